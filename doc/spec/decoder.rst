@@ -1,3 +1,12 @@
+The decoder inflates one granted stream at a time, up to 8 bytes a cycle, and
+passes every output byte to the compare. It is a pipeline in which no loop
+makes more than one selection a cycle. The symbol stage reads the stream one
+64-bit word a cycle and resolves, for each word, the symbols that start in
+it. Formation gives every symbol its output position, and the copy stage
+turns the symbols into output bytes. Every step outside the three loops named
+below is feed-forward and registered, so the latency is fixed and does not
+depend on the data.
+
 Accepted input
 --------------
 
@@ -32,91 +41,213 @@ distance (07), then the length (08). A pair is truncated if any of its four
 fields passes the end. A stream of zero bytes is TRUNCATED.
 The header is checked BTYPE first, so BTYPE 00 with BFINAL 0 is code 01.
 Length symbols 286 and 287 give code 05 as soon as their 8 code bits are in
-the stream, and distance codes 30 and 31 are taken with no extra bits.
+the stream, and distance codes 30 and 31 are taken with no extra bits. At the
+end-of-block code, TRUNCATED comes first, then OUTPUT_SHORT, then
+TRAILING_DATA. The padded end is the first byte boundary at or after the
+last bit of the end-of-block code.
 
 Groups
 ------
 
-The symbol stage resolves one group per cycle. A group is taken from the
-current bit position in stream order, symbol by symbol, while all of these
-hold:
+Stream bit b is bit (b mod 8) of stream byte (b div 8), and stream word k
+holds bytes 8k to 8k+7, so word k covers bits 64k to 64k+63. A symbol is a
+literal code, the end-of-block code, or a pair (a length code with its extra
+bits, a distance code and its extra bits). A symbol is 7, 8 or 9 bits long
+when it is a code alone and 12 to 31 bits long when it is a pair.
 
-* fewer than 8 symbols have been taken into the group;
-* the symbol is a literal, the end-of-block code, or a length code when fewer
-  than 2 pairs have been taken into the group (a pair is the length code, its
-  extra bits, the distance code and its extra bits);
-* the bits of the group including this symbol number at most 64.
+The group of word k is the set of symbols that start in word k, in stream
+order. The 3 header bits are taken before the first group, so the first
+symbol starts at bit 3. The offset of a symbol is its start bit minus 64k,
+from 0 to 63, and the entry offset of word k is the offset of its first
+symbol. A symbol that starts at offset p with length l either ends in its
+own word, and the next symbol starts at p + l, or passes the end of the word,
+and then p + l - 64 is the entry offset of word k+1. Since no symbol is
+longer than 31 bits, an entry offset is at most 30, so every word of a
+stream up to its end-of-block code holds at least one symbol. A group holds
+at most 8 symbols, of which at most 6 are pairs.
 
-The 3 header bits are consumed before the first group and are not counted
-in it.
+The job's groups end with the group of the word that holds its end-of-block
+code, or with the group that holds its first failing symbol. The group
+sequence is a function of the stream alone.
 
-The end-of-block code ends the group and the job's symbol stage. A symbol that
-fails a check of table 6.1 ends the job with its code. The group sequence is a
-function of the stream alone. The stream fetch must keep the bit window
-filled, so the symbol stage never waits for stream words.
+Symbol stage
+------------
 
-Queue and copy stage
---------------------
+The fetch reads the stream's words in order, one a cycle, and appends words
+of zeros after the stream's last word, so that a symbol that passes the end
+still decodes and fails the truncation check. Stream bits past the stream's
+last byte count as past the end.
 
-Groups wait in a queue of 4. The symbol stage forms a group in a cycle only if
-fewer than 4 groups are held at the start of that cycle. A group formed in
-cycle t can be used by the copy stage from cycle t+1, and is held until the
-end of the cycle in which its last item is copied.
+For every offset p of word k, with word k+1 in view, the symbol that would
+start at p is decoded into its kind (literal, end-of-block, pair, or a code
+that fails a check) and its length. A symbol that passes the stream's end is
+flagged truncated, and an end-of-block code whose padding bits are not all
+zero is flagged as well.
 
-The copy stage produces up to 8 output bytes a cycle from the items of at most
-the two oldest groups held. It takes items in order. A literal fills one byte.
-A match, or the rest of a partly copied match, fills min(remaining, free
-bytes) and counts towards a limit of 2 matches a cycle. The cycle ends when 8
-bytes are filled, when the next item is a match and 2 matches have been used,
-or when no further item is held. The end-of-block item takes no byte.
+The exit table of word k gives, for every start offset p, the entry offset
+of word k+1 reached by walking the symbols from p, and whether that walk
+meets an end-of-block code or a failing symbol (the stop flag). It is built
+from the top of the word down: when p plus the length at p passes the end of
+the word, the exit is p plus that length minus 64, and otherwise the exit and
+the stop flag are those of offset p plus the length. The stop flag of an
+end-of-block code or a failing symbol is set. Each entry is one choice among
+the 23 possible lengths, and the table is spread over as many registered
+stages as table 6.5 gives.
+
+The symbol loop takes one word a cycle. Its state is the entry offset of the
+next word, and its step is one 32-way select of a 5-bit value: the exit
+table entry at the current entry offset. It stops after the word whose entry
+shows the stop flag. The loop takes a word only while the group credit
+allows it (below), and after word 0 it never waits for a word, because the
+fetch runs ahead into a buffer that holds every word requested and not yet
+taken.
+
+After the loop, a feed-forward walk from the entry offset finds the group's
+symbol starts, at most 8. The fields of the symbols are decoded only at
+those starts: the literal value, the length with its extra bits, the
+distance with its extra bits, and the code checks.
+
+Formation
+---------
+
+Formation gives every symbol of a group its byte count (1 for a literal,
+the length for a pair, 0 for the end-of-block code), its output position
+(the bytes output before it, accumulated across the groups of the job) and
+its running match count. The accumulation across groups is formation's loop,
+one addition a cycle. The checks that need the output position
+(DISTANCE_TOO_FAR, OUTPUT_LONG, OUTPUT_SHORT) are made here, and the first
+failure in stream order, the symbol stage's flags included, wins. Formation
+then passes the group to the queue as a list of items: the literals and
+matches ahead of the job's end, and an end item that carries the decoder code
+(OK for an accepted end-of-block code). A failed job's end item follows the
+items ahead of its failing symbol, and any later group of the job is
+dropped. A failure found in formation stops the symbol loop and the fetch.
+
+Group credit
+------------
+
+A group is counted from the cycle in which the symbol loop takes its word
+until the end of the cycle in which the copy stage takes its last item. A
+group dropped by formation is counted until the end of its formation cycle.
+The symbol loop takes a word in a cycle only if fewer than GROUP_CREDIT (16)
+groups are counted at the start of that cycle, so the credit is a registered
+count and never a combinational full flag. A group taken by the loop in
+cycle t can be used by the copy stage from cycle t + 9.
+
+Copy stage
+----------
+
+The copy stage produces up to 8 output bytes a cycle. In each cycle it takes
+items in order from the two oldest groups that can be used at the start of
+the cycle, and it goes on to the second group only once the first group's
+items are all taken. A literal fills one byte. A match, or the rest of a
+partly copied match, fills min(remaining, free bytes) and counts towards a
+limit of 2 matches a cycle. The cycle ends when 8 bytes are filled, when the
+next item is a match and 2 matches have been used, when a match is left
+partly copied, or when no further item can be used. The end item takes no
+byte and no match, and it is taken in the same cycle as the item before it
+whenever it can be used then. The cycle in which the copy stage takes the
+end item is the job's end cycle.
+
+The copy loop carries only the head item, the bytes of it already copied and
+the output position. With the output positions and running match counts
+prepared by formation, the end of each cycle follows from parallel compares
+and one select.
 
 History and bypass
 ------------------
 
 The history is byte-interleaved over 8 banks by output position modulo 8 and
-is held twice, one copy for each match of a cycle. A match whose source bytes
-are still in flight (distance shorter than the bytes written in this and the
-previous cycles that have not reached the history) reads them through a
-bypass. The bypass adds no stall.
+held twice, one copy for each match of a cycle, so two matches can each read
+8 bytes at any alignment in one cycle. Every output byte is written into both
+copies. A byte produced in copy cycle c can be read from the history by the
+copy cycles from c + 4 on. A match byte whose source lies in one of the three
+copy cycles before its own is taken from the output registers, and one whose
+source lies in its own cycle is traced back to a literal of the cycle or to
+a byte of the history or of the output registers. The data stage is a loop,
+because a match can take its source from the output of the previous cycle:
+each output byte makes one select among the rotated history bytes, the
+literals of its cycle and the output bytes of the last three cycles, with
+the select code computed ahead and nothing registered inside that select.
+The history is read only for positions already written, and the bypass adds
+no stall.
 
 Timing
 ------
 
 The cycle in which the arbiter's grant reaches the decoder (start_valid) is
-cycle 0. Table 6.2 gives the fixed latencies. They do not depend on the data.
+cycle 0 of the job. Table 6.2 gives the fixed latencies. They do not depend
+on the data.
 
 .. table:: Table 6.2 Decoder timing
 
    ===============================  ======  ====================================================
    Figure                           Cycles  Definition
    ===============================  ======  ====================================================
-   DECODER_LATENCY                  8       start_valid to the first out_valid
+   F                                21      start_valid to the first copy cycle of the first group
+   B                                6       a copy cycle to the compare cycle of its bytes
+   DECODER_LATENCY                  25      start_valid to the first out_valid
    COMPARE_LATENCY                  2       out_valid to the compare cycle of those bytes
-   L_AC                             10      grant to the first compare cycle
+   L_AC                             27      grant to the first compare cycle (F plus B)
    ===============================  ======  ====================================================
 
-The decode cycles of a job are the cycles from its first out_valid to its last
-out_valid, both included. The model gives L_AC and the decode cycles of every
-job, and the testbench checks both on every job that decodes without error.
+The symbol loop takes word 0 in cycle 12, and the first group reaches the
+copy stage in cycle 21 (F). Each copy cycle that fills bytes gives an
+out_valid 4 cycles later. The decode cycles of a job are the cycles from its
+first out_valid to its last out_valid, both included. The model gives L_AC
+and the decode cycles of every job, and the testbench checks both on every
+job that decodes without error.
 
-The decoder raises ready in cycle t if no job occupies it in cycle t. A job
-occupies the decoder from the cycle after its start cycle through its last
-out_valid cycle, or through the cycle in which it reports an error. Ready is
-therefore still high in the cycle of start_valid, and the arbiter must not
-grant in two cycles in a row. The arbiter grants only while ready is high, so
-the copy stage is always free L_AC cycles after a grant. The verdict is given
-in the cycle after the last out_valid. A failed job outputs the bytes of the
-symbols ahead of the failing one and gives its verdict in the cycle after the
-last of them, or in cycle DECODER_LATENCY when there are none.
+The decoder raises ready in cycle t if no job occupies its front end in
+cycle t. A job occupies the front end from the cycle after its start cycle
+through its end cycle, so ready rises in the cycle after the end cycle, while
+the job's last bytes are still in the back end. Ready is still high in the
+cycle of start_valid, and the arbiter must not grant in two cycles in a row.
+A job granted as soon as ready rises has its start_valid 2 cycles after the
+previous job's end cycle, so its first group reaches the copy stage F cycles
+later and each job pays F cycles of fill, not F plus B. The decoder
+occupancy of a job is the number of cycles from its start_valid to the
+earliest start_valid of the next job: its end cycle plus 2, which is F + 1
+plus its decode cycles when the end item is taken with the last bytes.
+
+out_last marks the job's end in the output stream. It is high 4 cycles after
+the end cycle, together with the job's last out_valid when the end item was
+taken with the last bytes, and alone otherwise. The verdict is given
+COMPARE_LATENCY cycles after out_last, in the cycle of the compare result of
+the job's last bytes. A job that fails before any byte has no out_valid, and
+its out_last and verdict follow its end cycle in the same way. At most two
+jobs are in the decoder at once, one in the front end and one whose last
+bytes and verdict are still in the back end, and the verdicts come in grant
+order.
+
+Shortest job
+------------
+
+Six engines finish a job of n bytes every n / 6 cycles on average, so the
+decoder keeps pace with them only if a job's occupancy stays within n / 6
+cycles. The fill of F + 1 cycles is paid by every job, so the shortest job
+length at which every job of a class keeps pace follows from the model's
+decode cycles. Table 6.3 gives it per class.
+
+.. table:: Table 6.3 Shortest job length at which the decoder keeps pace
+
+   ==========  ===============  ==================================================
+   Class       Shortest length  Occupancy of the slowest job at that length
+   ==========  ===============  ==================================================
+   text        to be set        from make model-rates
+   repetitive  to be set        from make model-rates
+   ==========  ===============  ==================================================
+
+Random blocks expand and are never decoded.
 
 Ports
 -----
 
-Table 6.3 gives the decoder's ports. Output bytes are placed in lanes by
+Table 6.4 gives the decoder's ports. Output bytes are placed in lanes by
 output position modulo 8. out_position is the position of the first byte of
 the cycle.
 
-.. table:: Table 6.3 Decoder ports
+.. table:: Table 6.4 Decoder ports
 
    ====================  ===  =====  ==========================================================
    Signal                Dir  Width  Description
@@ -134,6 +265,7 @@ the cycle.
    out_enable            out  8      byte enables, lane = position modulo 8
    out_data              out  64     output bytes by lane
    out_position          out  12     output position of the first byte in this cycle
+   out_last              out  1      end of the job in the output stream, with or without bytes
    verdict_valid         out  1      job finished, one cycle
    verdict_code          out  8      table 6.1 code
    verdict_cycles        out  13     decode cycles
@@ -142,42 +274,37 @@ the cycle.
 Implementation
 --------------
 
-The decoder is a pipeline of six stages. Table 6.4 gives the cycle in which
-each stage handles the first group of a job, counted from start_valid in
-cycle 0.
+Table 6.5 gives the cycle in which each stage handles word 0 or the first
+group of a job, counted from start_valid in cycle 0. A stage that handles
+word k of a job that never stalls does so k cycles later.
 
-.. table:: Table 6.4 Decoder stages
+.. table:: Table 6.5 Decoder stages
 
-   ===============  =====  ===========================================================
-   Stage            Cycle  Work
-   ===============  =====  ===========================================================
-   Stream fetch     0      word 0 requested, one word a cycle after it
-   Length decode    3      symbol bits at every offset of word 0, once word 1 arrives
-   Symbol walk      4      the symbol starts and the end of the group
-   Group formation  5      symbol fields, checks of table 6.1, queue entry
-   Copy             6      bytes of the cycle, history reads
-   Data             7      byte sources, history data and bypass into the outputs
-   ===============  =====  ===========================================================
+   ===============  ==========  ===========================================================
+   Stage            Cycles      Work
+   ===============  ==========  ===========================================================
+   Fetch            1           word 0 requested, one word a cycle after it
+   Stream words     3 to 4      word 0 and word 1 registered
+   Symbol decode    5 to 6      kind, length and flags at every offset of word 0
+   Exit table       7 to 11     exit offset and stop flag for every start offset
+   Symbol loop      12          entry offset of word 1
+   Walk             13 to 16    the symbol starts of the group
+   Fields           17 to 18    literal values, lengths, distances and code checks
+   Formation        19 to 20    byte counts, output positions, match counts, checks, items
+   Copy             21          bytes of the cycle
+   History read     22 to 23    addresses, history data rotated to the output lanes
+   Data             24          byte selects with the bypass into the output registers
+   Output           25          out_valid, out_last; history write
+   Compare          27          compare result in staging; verdict
+   ===============  ==========  ===========================================================
 
-The fetch requests a word whenever fewer than 6 words are held or in flight,
-and appends 3 words of zeros to the stream, so that a symbol passing the end
-still decodes and fails the truncation check. The length of the symbol
-starting at every bit offset of a word (7, 8 or 9 bits, a pair with all four
-fields) is decoded when the next word arrives, and two words are kept decoded.
+The exit table is computed in two halves side by side, each a chain of four
+one-choice stages, and joined by one select: the lower half gives the first
+start at offset 32 or above reached from every offset below 32, and the
+upper half gives the exit of every offset from 32 up. The fetch requests a
+word whenever the words requested and not yet taken by the symbol loop
+number fewer than 16, so the buffer in front of the loop never runs dry.
 
-The symbol walk is the only loop that carries state from one group to the
-next, and the state is the bit position alone. The decoded lengths are rotated
-to the position, and the symbol starts are walked as one-hot vectors over the
-65 bit offsets of a group. The 64-bit rule is a constant mask per offset and
-length, and the end of the group follows from the eight steps, the pair flags
-and the fit of each symbol. The fields and the checks of the group's symbols
-are taken in the following cycle, which is the formation cycle of table 6.2.
-
-The history holds 8 banks of 512 bytes in each of two copies, one per match
-of a copy cycle, and every output byte is written into both. Bytes reach the
-history two cycles after their own data stage, so a source byte written in
-either of the two previous copy cycles is taken from the two output
-registers. A match byte whose source lies in its own cycle is traced back to
-a literal of the cycle or to the source of the first match, so no byte waits
-for another in the data stage, and the sources are resolved there while the
-history is read.
+The group queue holds GROUP_CREDIT groups of up to 8 items. The copy stage
+reads the items of the two oldest groups, and formation writes one group a
+cycle. The history holds 8 banks of 512 bytes in each of two copies.

@@ -35,10 +35,15 @@ Compare and reader 0
 
 Port B serves two readers. Reader 0 feeds the compare and has fixed priority.
 compare_start (the grant, in the cycle of the decoder's start_valid) gives the
-slot and the job length. From the next cycle reader 0 reads the job's words
-in order, one a cycle, into a buffer of 8 words, and stops when the buffer is
-full or the job's last word has been read. The buffer is emptied at every
-compare_start.
+slot and the job length. The decoder takes a new grant while the last bytes
+of the previous job are still on their way to the compare, so reader 0 holds
+two jobs: the current job, whose bytes the compare is checking, and the next
+job, named by a compare_start that comes before the current job's out_last.
+Reader 0 reads the current job's words in order, one a cycle, and then the
+next job's, into a buffer of 8 words, and stops when the buffer is full or
+the last word of the last job it holds has been read. When out_last reaches
+the compare, the words left of the current job are dropped and the next job
+becomes current.
 
 The compare takes the decoder's output bytes by byte enable at any
 alignment. Lane k of out_data holds the byte at the position q with q mod 8
@@ -50,12 +55,16 @@ compare_parity_error if an enabled byte read from staging has odd parity.
 Only enabled bytes are checked, so the bytes after the job's end in its last
 word never raise an error.
 
-The first out_valid comes DECODER_LATENCY cycles after the grant, by which
-time reader 0 has read 7 words. Output advances at most one word a cycle, and
-the buffer is refilled at one word a cycle, so the compare never waits. Reader 0 does not read a slot while a word for that
-slot is held in the crossbar, so the grant must come after the job's last
-stage word has been taken (the engine's done event comes later). The RTL
-asserts that every word the compare needs is in the buffer.
+The first out_valid of a job comes DECODER_LATENCY (25) cycles after its
+grant. The grant comes at least 2 cycles after the previous job's end cycle,
+and that job's last out_valid comes 4 cycles after it, so at most 3 out_valid
+cycles of the previous job, 4 words at most, follow a compare_start, and
+reader 0 has read them before it. Output advances at most one word a cycle,
+and the buffer is refilled at one word a cycle, so the compare never waits.
+Reader 0 does not read a slot while a word for that slot is held in the
+crossbar, so the grant must come after the job's last stage word has been
+taken (the engine's done event comes later). The RTL asserts that every word
+the compare needs is in the buffer.
 
 Reader 1
 --------
@@ -138,10 +147,11 @@ on clk_core. Engine ports are packed arrays indexed by engine.
    compare_start           in   1      grant, in the cycle of the decoder's start_valid
    compare_slot            in   4      slot of the granted job
    compare_length          in   13     job length n
-   out_valid               in   1      decoder output bytes (table 6.3)
+   out_valid               in   1      decoder output bytes (table 6.4)
    out_enable              in   8      byte enables by lane
    out_data                in   64     output bytes by lane
    out_position            in   12     position of the first byte of the cycle
+   out_last                in   1      end of the current job in the output stream
    compare_valid           out  1      compare result of the out_valid 2 cycles earlier
    compare_mismatch        out  1      an enabled byte differs, with compare_valid
    compare_parity_error    out  1      an enabled byte has odd parity, with compare_valid

@@ -14,9 +14,9 @@ cycle in which the last job of the set has been loaded. Jobs are injected
 at the core job port as fast as it accepts them, and results are drained
 at the result port at its full rate, because the host link carries only
 118 MB/s. A decoder rate is source bytes over decoder-busy cycles, summed
-over every decoded job of a class, where a job keeps the decoder busy from
-its grant through its last output cycle (DECODER_LATENCY plus its decode
-cycles).
+over every decoded job of a class, where a job keeps the decoder busy for
+its occupancy of section 6 (from its start_valid to the earliest start_valid
+of the next job).
 
 Clocks
 ------
@@ -65,7 +65,7 @@ the mix.
      - Decoder rate per class with fill time, model; decode cycles of
        every job compared with the model in the core testbench
    * - Arbitration-to-compare latency
-     - L_AC = 10 cycles, every job
+     - L_AC = 27 cycles, every job
      - Testbench assertion on every job, against the model's figure
    * - Per-job result
      - bit-exact to the model

@@ -42,12 +42,16 @@ and that done_retry matches its attempt. The done bus arrives two cycles after
 done_valid, and the FIFO half is taken from the FIFO's done_half.
 
 A verdict finds its entry by an associative match on engine and compressed
-FIFO half across all 16 entries in DECODE. The tracker resolves a verdict 3
-cycles after verdict_valid. Compare results (compare_valid with
-compare_mismatch or compare_parity_error) seen from the previous resolution up
-to the resolving cycle belong to the job, which covers the last compare
-COMPARE_LATENCY cycles after the last out_valid. The next job's first compare
-comes L_AC cycles after its grant, so the two never mix.
+FIFO half across all 16 entries in DECODE. The decoder takes its next grant
+before the previous job's verdict, so the engine and half of each grant are
+held in a queue of two in grant order, and a verdict takes the oldest. The
+tracker resolves a verdict 3 cycles after verdict_valid. The verdict comes in
+the cycle of the compare result of the job's last bytes, so the compare
+results (compare_valid with compare_mismatch or compare_parity_error) seen
+after the previous verdict cycle up to and including this verdict's cycle
+belong to the job, and are held with the verdict until it resolves. The next
+job's first compare comes L_AC cycles after its grant, and its grant comes
+after the previous job's end cycle, so the two never mix.
 
 Table 8.2 gives the outcome of each event. A failing code is the decoder's
 code, or MISMATCH (10) when the decoder accepted the stream and the compare
@@ -185,7 +189,7 @@ on clk_core. Engine ports are packed arrays indexed by engine.
    stream_read_half            out  1      half of the granted stream
    stream_read_index           out  9      word index
    stream_read_data            in   6x64   FIFO words, one cycle after the read
-   decoder_ready               in   1      decoder (table 6.3)
+   decoder_ready               in   1      decoder (table 6.4)
    decoder_start_valid         out  1      grant
    decoder_start_length        out  13     job length
    decoder_start_stream_bytes  out  13     stream bytes
