@@ -30,6 +30,7 @@ module tb_staging;
   logic [7:0]                 out_enable = '0;
   logic [63:0]                out_data = '0;
   logic [11:0]                out_position = '0;
+  logic                       out_last = 1'b0;
   logic                       compare_valid, compare_mismatch, compare_parity_error;
   logic                       read1_request = 1'b0;
   logic [3:0]                 read1_slot = '0;
@@ -162,6 +163,22 @@ module tb_staging;
   int  decode_stop;
   int  decode_wait;
   int  idle_after = 0;
+  int  end_delay = 0;
+
+  // Decoder back end: a copy cycle's bytes reach out_valid OUTPUT_DELAY
+  // cycles later, and the next job may be granted before they do
+  localparam int OUTPUT_DELAY = 4;
+  bit           pipe_valid [OUTPUT_DELAY];
+  bit           pipe_last [OUTPUT_DELAY];
+  int           pipe_slot [OUTPUT_DELAY];
+  logic [7:0]   pipe_enable [OUTPUT_DELAY];
+  logic [63:0]  pipe_data [OUTPUT_DELAY];
+  int           pipe_position [OUTPUT_DELAY];
+  bit           pipe_mismatch [OUTPUT_DELAY];
+  bit           pipe_parity [OUTPUT_DELAY];
+  int           overlapped_grants = 0;
+  int           out_last_cycle [ENTRIES];
+  int           lone_lasts = 0;
 
   // Expected compare results by cycle
   bit  expect_valid [8];
@@ -255,6 +272,11 @@ module tb_staging;
       expect_valid[i] = 1'b0;
     decoding = 1'b0;
     idle_after = 0;
+    end_delay = 0;
+    for (int k = 0; k < OUTPUT_DELAY; k++) begin
+      pipe_valid[k] = 1'b0;
+      pipe_last[k]  = 1'b0;
+    end
     reader_busy = 1'b0;
     reader_expect_cycle.delete();
     reader_expect_slot.delete();
@@ -277,6 +299,7 @@ module tb_staging;
     read1_request <= 1'b1;
     compare_start <= 1'b0;
     out_valid     <= 1'b0;
+    out_last      <= 1'b0;
     reset_cycles--;
     if (reset_cycles == 0) begin
       rst_n <= 1'b1;
@@ -452,15 +475,53 @@ module tb_staging;
 
     compare_start <= 1'b0;
     out_valid     <= 1'b0;
+    out_last      <= 1'b0;
 
+    // Output of the back end
+    if (pipe_valid[OUTPUT_DELAY-1]) begin
+      out_valid    <= 1'b1;
+      out_enable   <= pipe_enable[OUTPUT_DELAY-1];
+      out_data     <= pipe_data[OUTPUT_DELAY-1];
+      out_position <= 12'(pipe_position[OUTPUT_DELAY-1]);
+      expect_valid[(cycle + 3) % 8]    = 1'b1;
+      expect_mismatch[(cycle + 3) % 8] = pipe_mismatch[OUTPUT_DELAY-1];
+      expect_parity[(cycle + 3) % 8]   = pipe_parity[OUTPUT_DELAY-1];
+    end
+    if (pipe_last[OUTPUT_DELAY-1]) begin
+      out_last <= 1'b1;
+      slot_state[pipe_slot[OUTPUT_DELAY-1]] = SLOT_COMPARED;
+      out_last_cycle[pipe_slot[OUTPUT_DELAY-1]] = cycle;
+      jobs_compared++;
+      if (!pipe_valid[OUTPUT_DELAY-1])
+        lone_lasts++;
+    end
+    for (int k = OUTPUT_DELAY - 1; k > 0; k--) begin
+      pipe_valid[k]    = pipe_valid[k-1];
+      pipe_last[k]     = pipe_last[k-1];
+      pipe_slot[k]     = pipe_slot[k-1];
+      pipe_enable[k]   = pipe_enable[k-1];
+      pipe_data[k]     = pipe_data[k-1];
+      pipe_position[k] = pipe_position[k-1];
+      pipe_mismatch[k] = pipe_mismatch[k-1];
+      pipe_parity[k]   = pipe_parity[k-1];
+    end
+    pipe_valid[0] = 1'b0;
+    pipe_last[0]  = 1'b0;
+    pipe_slot[0]  = decode_slot;
+
+    // Copy cycles of the job in the front end; its end item may come with
+    // its last bytes or in a later cycle of its own
     if (decoding) begin
       if (decode_wait > 0)
         decode_wait--;
       else if (decode_position >= decode_stop) begin
-        decoding = 1'b0;
-        slot_state[decode_slot] = SLOT_COMPARED;
-        jobs_compared++;
-        idle_after = random_below(3) == 0 ? 0 : random_below(6);
+        if (end_delay > 0)
+          end_delay--;
+        else begin
+          decoding = 1'b0;
+          pipe_last[0] = 1'b1;
+          idle_after = random_below(3) == 0 ? 0 : random_below(6);
+        end
       end else if (random_below(8) == 0) begin
         // Gap in the output
       end else begin
@@ -501,21 +562,22 @@ module tb_staging;
           mismatches_planted++;
         end
         alignment_seen[offset][count]++;
-        out_valid    <= 1'b1;
-        out_enable   <= enable;
-        out_data     <= data;
-        out_position <= 12'(decode_position);
-        expect_valid[(cycle + 3) % 8]    = 1'b1;
-        expect_mismatch[(cycle + 3) % 8] = mismatch;
-        expect_parity[(cycle + 3) % 8]   = parity;
+        pipe_valid[0]    = 1'b1;
+        pipe_enable[0]   = enable;
+        pipe_data[0]     = data;
+        pipe_position[0] = decode_position;
+        pipe_mismatch[0] = mismatch;
+        pipe_parity[0]   = parity;
         if (parity)
           slot_fault[decode_slot] = -1;
         decode_position += count;
         if (decode_position >= decode_stop) begin
-          decoding = 1'b0;
-          slot_state[decode_slot] = SLOT_COMPARED;
-          jobs_compared++;
-          idle_after = random_below(3) == 0 ? 0 : random_below(6);
+          end_delay = random_below(4) == 0 ? 1 + random_below(2) : 0;
+          if (end_delay == 0) begin
+            decoding = 1'b0;
+            pipe_last[0] = 1'b1;
+            idle_after = random_below(3) == 0 ? 0 : random_below(6);
+          end
         end
       end
     end else if (idle_after > 0) begin
@@ -529,8 +591,14 @@ module tb_staging;
         decode_position = 0;
         decode_stop     = (random_below(10) == 0 && slot_fault[s] != FAULT_COMPARE && !slot_corrupt[s]) ?
                           random_below(slot_length[s]) : slot_length[s];
-        decode_wait     = DECODER_LATENCY - 1;
+        decode_wait     = DECODER_LATENCY - OUTPUT_DELAY - 1;
+        end_delay       = 0;
         slot_state[s]   = SLOT_GRANTED;
+        for (int k = 0; k < OUTPUT_DELAY; k++)
+          if (pipe_valid[k] || pipe_last[k]) begin
+            overlapped_grants++;
+            break;
+          end
         compare_start  <= 1'b1;
         compare_slot   <= 4'(s);
         compare_length <= 13'(slot_length[s]);
@@ -590,8 +658,9 @@ module tb_staging;
       kind = (faults_planted[0] + faults_planted[1] + faults_planted[2] + faults_planted[3]) % 4;
       s = -1;
       for (int t = 0; t < ENTRIES; t++)
+        // Reader 0 leaves a job's slot in the cycle after its out_last
         if (slot_state[t] == SLOT_FREE && t != decode_slot && !slot_corrupt[t] &&
-            !(reader_busy && reader_slot == t))
+            !(reader_busy && reader_slot == t) && cycle > out_last_cycle[t] + 2)
           s = t;
       if (s >= 0 &&
           !fault_compare_parity && !fault_retry_parity && !fault_stored_parity && !fault_even_corruption) begin
@@ -654,6 +723,8 @@ module tb_staging;
                reader_refused, reader_refused_by_compare);
       $display("longest engine wait %0d cycles, alignments covered %0d of 64, resets %0d",
                engine_wait_max, covered, resets_done);
+      $display("grants before the previous job's out_last %0d, out_last without bytes %0d",
+               overlapped_grants, lone_lasts);
       $display("faults planted/caught: compare %0d/%0d, retry %0d/%0d, stored %0d/%0d, even %0d/%0d (taken %0d)",
                faults_planted[0], faults_caught[0], faults_planted[1], faults_caught[1],
                faults_planted[2], faults_caught[2], faults_planted[3], faults_caught[3], even_taken);
@@ -665,6 +736,8 @@ module tb_staging;
         fail("reader 1 never met reader 0");
       if (resets_done == 0)
         fail("no reset in mid-traffic");
+      if (overlapped_grants == 0 || lone_lasts == 0)
+        fail("no grant overlapped a job's last bytes, or no out_last came alone");
       for (int kind = 0; kind < 4; kind++)
         if (faults_caught[kind] == 0 || faults_caught[kind] != faults_planted[kind])
           fail($sformatf("fault kind %0d planted %0d times, caught %0d times", kind,
