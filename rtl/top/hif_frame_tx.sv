@@ -74,6 +74,18 @@ module hif_frame_tx #(
   logic [31:0] fetch_pointer;
   logic        link_event_pending;
 
+  // The link events come from the management block and the receive clock
+  // monitor, placed by the PHY pins. They are registered here and act a
+  // cycle later, so that no path runs from those blocks into the replay
+  // decision and back.
+  logic        link_event;
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n)
+      link_event <= 1'b0;
+    else
+      link_event <= link_up_event || rx_return_event;
+
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       ack_check      <= 1'b0;
@@ -114,7 +126,7 @@ module hif_frame_tx #(
 
       if (replay_apply)
         replay_pending <= 1'b0;
-      if (ack_gap_apply || link_up_event || rx_return_event
+      if (ack_gap_apply || link_event
           || (timed_out && unacknowledged && !replay_apply && timeout_count != 0))
         replay_pending <= 1'b1;
     end
@@ -373,7 +385,7 @@ module hif_frame_tx #(
         settle <= settle - 1'b1;
       if (status_request)
         status_wanted <= 1'b1;
-      if (link_up_event || rx_return_event)
+      if (link_event)
         link_event_pending <= 1'b1;
 
       if (replay_apply) begin

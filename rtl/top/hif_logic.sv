@@ -51,37 +51,35 @@ module hif_logic #(
   input  logic [31:0] csr_read_data,
   input  logic        csr_error,
 
-  // SDRAM client 0, ring writer
-  output logic        ring_write_command_valid,
-  input  logic        ring_write_command_ready,
-  output logic        ring_write_command_write,
-  output logic [23:0] ring_write_command_address,
-  output logic [6:0]  ring_write_command_words,
-  output logic        ring_write_valid,
-  input  logic        ring_write_ready,
-  output logic [31:0] ring_write_data,
+  // SDRAM link, client 0 (ring writer)
+  output logic        ring_write_link_command_valid,
+  output logic [31:0] ring_write_link_command,
+  output logic        ring_write_link_write_valid,
+  output logic [31:0] ring_write_link_write_data,
+  input  logic        ring_write_link_command_credit,
+  input  logic        ring_write_link_write_credit,
 
-  // SDRAM client 1, ring reader
-  output logic        ring_read_command_valid,
-  input  logic        ring_read_command_ready,
-  output logic        ring_read_command_write,
-  output logic [23:0] ring_read_command_address,
-  output logic [6:0]  ring_read_command_words,
-  input  logic        ring_read_valid,
-  input  logic [31:0] ring_read_data,
+  // SDRAM link, client 1 (ring reader)
+  output logic        ring_read_link_command_valid,
+  output logic [31:0] ring_read_link_command,
+  input  logic        ring_read_link_command_credit,
+  input  logic        ring_read_link_read_valid,
 
-  // SDRAM client 3, trace reader
-  output logic        trace_command_valid,
-  input  logic        trace_command_ready,
-  output logic        trace_command_write,
-  output logic [23:0] trace_command_address,
-  output logic [6:0]  trace_command_words,
-  input  logic        trace_read_valid,
-  input  logic [31:0] trace_read_data,
+  // SDRAM link, client 3 (trace reader)
+  output logic        trace_read_link_command_valid,
+  output logic [31:0] trace_read_link_command,
+  input  logic        trace_read_link_command_credit,
+  input  logic        trace_read_link_read_valid,
+
+  // Read words for clients 1 and 3
+  input  logic [31:0] link_read_data,
 
   // Trace writer state
   input  logic [22:0] trace_write_pointer,
-  input  logic        trace_wrapped
+  input  logic        trace_wrapped,
+
+  // PHY link bit from the last management read
+  output logic        link_up
 );
 
   // ==========================================================================
@@ -219,7 +217,7 @@ module hif_logic #(
   logic [15:0] register_sequence, register_address;
   logic [31:0] register_data;
   logic        dropped_frame, duplicate_chunk, dropped_chunk;
-  logic        link_up, link_up_event, link_down_event;
+  logic        link_up_event, link_down_event;
 
   hif_frame_rx #(.RING_BYTES(RING_BYTES)) frame_rx (
     .clk_sys              (clk_sys),
@@ -280,6 +278,12 @@ module hif_logic #(
   // Results
   // ==========================================================================
 
+  logic        ring_write_command_valid, ring_write_command_ready, ring_write_command_write;
+  logic [23:0] ring_write_command_address;
+  logic [6:0]  ring_write_command_words;
+  logic        ring_write_valid, ring_write_ready;
+  logic [31:0] ring_write_data;
+
   logic        result_full, result_valid, result_ready;
   logic [65:0] result_data;
   logic [9:0]  result_count;
@@ -325,6 +329,12 @@ module hif_logic #(
   // ==========================================================================
   // Transmit
   // ==========================================================================
+
+  logic        ring_read_command_valid, ring_read_command_ready, ring_read_command_write;
+  logic [23:0] ring_read_command_address;
+  logic [6:0]  ring_read_command_words;
+  logic        ring_read_valid;
+  logic [31:0] ring_read_data;
 
   logic [31:0] replay_timeout, sys_status;
   logic        response_pending, response_sent;
@@ -404,6 +414,26 @@ module hif_logic #(
   // Registers
   // ==========================================================================
 
+  logic        trace_command_valid, trace_command_ready, trace_command_write;
+  logic [23:0] trace_command_address;
+  logic [6:0]  trace_command_words;
+  logic        trace_read_valid;
+  logic [31:0] trace_read_data;
+
+  // The trace writer is placed by the SDRAM controller, so its pointer is
+  // registered on arrival before the register read multiplexer
+  logic [22:0] trace_pointer_held;
+  logic        trace_wrapped_held;
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n) begin
+      trace_pointer_held <= '0;
+      trace_wrapped_held <= 1'b0;
+    end else begin
+      trace_pointer_held <= trace_write_pointer;
+      trace_wrapped_held <= trace_wrapped;
+    end
+
   logic        bridge_request_toggle, bridge_write, bridge_acknowledge_toggle, bridge_error;
   logic [11:0] bridge_address;
   logic [31:0] bridge_write_data, bridge_read_data;
@@ -434,8 +464,8 @@ module hif_logic #(
     .dropped_frame             (dropped_frame),
     .duplicate_chunk           (duplicate_chunk),
     .dropped_chunk             (dropped_chunk),
-    .trace_write_pointer       (trace_write_pointer),
-    .trace_wrapped             (trace_wrapped),
+    .trace_write_pointer       (trace_pointer_held),
+    .trace_wrapped             (trace_wrapped_held),
     .core_reset_request        (core_reset_request),
     .sys_mac                   (sys_mac),
     .replay_timeout            (replay_timeout),
@@ -473,6 +503,87 @@ module hif_logic #(
     .csr_write_data       (csr_write_data),
     .csr_read_data        (csr_read_data),
     .csr_error            (csr_error)
+  );
+
+  // ==========================================================================
+  // SDRAM links
+  // ==========================================================================
+
+  // The controller is placed at its own pins across the die. Each client
+  // reaches it through a link that leaves and lands in flops on both sides,
+  // with credits for its queues.
+  logic             writer_read_valid;
+  logic [31:0]      writer_read_data;
+  logic [1:0]       reader_word_ready, reader_word_valid;
+  logic [1:0][31:0] reader_word;
+
+  sdram_client_port ring_write_port (
+    .clk                 (clk_sys),
+    .rst_n               (rst_sys_n),
+    .command_valid       (ring_write_command_valid),
+    .command_ready       (ring_write_command_ready),
+    .command_write       (ring_write_command_write),
+    .command_address     (ring_write_command_address),
+    .command_words       (ring_write_command_words),
+    .write_valid         (ring_write_valid),
+    .write_ready         (ring_write_ready),
+    .write_data          (ring_write_data),
+    .read_valid          (writer_read_valid),
+    .read_data           (writer_read_data),
+    .link_command_valid  (ring_write_link_command_valid),
+    .link_command        (ring_write_link_command),
+    .link_write_valid    (ring_write_link_write_valid),
+    .link_write_data     (ring_write_link_write_data),
+    .link_command_credit (ring_write_link_command_credit),
+    .link_write_credit   (ring_write_link_write_credit),
+    .link_read_valid     (1'b0),
+    .link_read_data      ('0)
+  );
+
+  sdram_client_port ring_read_port (
+    .clk                 (clk_sys),
+    .rst_n               (rst_sys_n),
+    .command_valid       (ring_read_command_valid),
+    .command_ready       (ring_read_command_ready),
+    .command_write       (ring_read_command_write),
+    .command_address     (ring_read_command_address),
+    .command_words       (ring_read_command_words),
+    .write_valid         (1'b0),
+    .write_ready         (reader_word_ready[0]),
+    .write_data          ('0),
+    .read_valid          (ring_read_valid),
+    .read_data           (ring_read_data),
+    .link_command_valid  (ring_read_link_command_valid),
+    .link_command        (ring_read_link_command),
+    .link_write_valid    (reader_word_valid[0]),
+    .link_write_data     (reader_word[0]),
+    .link_command_credit (ring_read_link_command_credit),
+    .link_write_credit   (1'b0),
+    .link_read_valid     (ring_read_link_read_valid),
+    .link_read_data      (link_read_data)
+  );
+
+  sdram_client_port trace_read_port (
+    .clk                 (clk_sys),
+    .rst_n               (rst_sys_n),
+    .command_valid       (trace_command_valid),
+    .command_ready       (trace_command_ready),
+    .command_write       (trace_command_write),
+    .command_address     (trace_command_address),
+    .command_words       (trace_command_words),
+    .write_valid         (1'b0),
+    .write_ready         (reader_word_ready[1]),
+    .write_data          ('0),
+    .read_valid          (trace_read_valid),
+    .read_data           (trace_read_data),
+    .link_command_valid  (trace_read_link_command_valid),
+    .link_command        (trace_read_link_command),
+    .link_write_valid    (reader_word_valid[1]),
+    .link_write_data     (reader_word[1]),
+    .link_command_credit (trace_read_link_command_credit),
+    .link_write_credit   (1'b0),
+    .link_read_valid     (trace_read_link_read_valid),
+    .link_read_data      (link_read_data)
   );
 
 endmodule

@@ -13,7 +13,8 @@ module verify_top #(
   parameter int SDRAM_INIT_CYCLES  = 25_000,
   parameter int TRACE_FLUSH_CYCLES = 4096,
   parameter int RESET_HOLD_BITS    = 16,
-  parameter int LED_HOLD_BITS      = 20
+  parameter int LED_HOLD_BITS      = 20,
+  parameter int SDRAM_LINK_STAGES  = 1
 ) (
   // Board clock, button and LEDs, bank 1
   input  logic        clk_ref,
@@ -158,6 +159,7 @@ module verify_top #(
   // SDRAM clients, index 0 served first
   // ==========================================================================
 
+  // Controller side of the client ports
   logic [3:0]       command_valid, command_ready, command_write;
   logic [3:0][23:0] command_address;
   logic [3:0][6:0]  command_words;
@@ -165,8 +167,16 @@ module verify_top #(
   logic [3:0][31:0] write_data;
   logic [31:0]      read_data;
 
+  // Client side of the links
+  logic [3:0]       link_command_valid, link_write_valid;
+  logic [3:0][31:0] link_command, link_write_data;
+  logic [3:0]       link_command_credit, link_write_credit;
+  logic [3:0]       link_read_valid;
+  logic [31:0]      link_read_data;
+
   logic [22:0] trace_write_pointer;
   logic        trace_wrapped;
+  logic        link_up;
 
   // ==========================================================================
   // Host interface
@@ -180,68 +190,62 @@ module verify_top #(
     .RX_LOST_CYCLES    (RX_LOST_CYCLES),
     .RX_RELEASE_CYCLES (RX_RELEASE_CYCLES)
   ) host (
-    .clk_sys                    (clk_sys),
-    .clk_tx90                   (clk_tx90),
-    .clk_core                   (clk_core),
-    .rst_sys_n                  (rst_sys_n),
-    .rst_rx_n                   (rst_rx_n),
-    .rst_core_n                 (rst_core_n),
-    .rgmii_rxc                  (rgmii_rxc),
-    .rgmii_rxd                  (rgmii_rxd),
-    .rgmii_rx_ctl               (rgmii_rx_ctl),
-    .rgmii_txc                  (rgmii_txc),
-    .rgmii_txd                  (rgmii_txd),
-    .rgmii_tx_ctl               (rgmii_tx_ctl),
-    .phy_mdc                    (mdc),
-    .phy_mdio                   (mdio),
-    .phy_reset_n                (phy_reset_n),
-    .core_reset_request         (core_reset_request),
-    .job_valid                  (job_valid),
-    .job_ready                  (job_ready),
-    .job_data                   (job_data),
-    .res_valid                  (res_valid),
-    .res_ready                  (res_ready),
-    .res_data                   (res_data),
-    .res_last                   (res_last),
-    .res_abort                  (res_abort),
-    .csr_phase                  (csr_phase),
-    .csr_request                (csr_request),
-    .csr_write                  (csr_write),
-    .csr_address                (csr_address),
-    .csr_write_data             (csr_write_data),
-    .csr_read_data              (csr_read_data),
-    .csr_error                  (csr_error),
-    .ring_write_command_valid   (command_valid[0]),
-    .ring_write_command_ready   (command_ready[0]),
-    .ring_write_command_write   (command_write[0]),
-    .ring_write_command_address (command_address[0]),
-    .ring_write_command_words   (command_words[0]),
-    .ring_write_valid           (write_valid[0]),
-    .ring_write_ready           (write_ready[0]),
-    .ring_write_data            (write_data[0]),
-    .ring_read_command_valid    (command_valid[1]),
-    .ring_read_command_ready    (command_ready[1]),
-    .ring_read_command_write    (command_write[1]),
-    .ring_read_command_address  (command_address[1]),
-    .ring_read_command_words    (command_words[1]),
-    .ring_read_valid            (read_valid[1]),
-    .ring_read_data             (read_data),
-    .trace_command_valid        (command_valid[3]),
-    .trace_command_ready        (command_ready[3]),
-    .trace_command_write        (command_write[3]),
-    .trace_command_address      (command_address[3]),
-    .trace_command_words        (command_words[3]),
-    .trace_read_valid           (read_valid[3]),
-    .trace_read_data            (read_data),
-    .trace_write_pointer        (trace_write_pointer),
-    .trace_wrapped              (trace_wrapped)
+    .clk_sys                        (clk_sys),
+    .clk_tx90                       (clk_tx90),
+    .clk_core                       (clk_core),
+    .rst_sys_n                      (rst_sys_n),
+    .rst_rx_n                       (rst_rx_n),
+    .rst_core_n                     (rst_core_n),
+    .rgmii_rxc                      (rgmii_rxc),
+    .rgmii_rxd                      (rgmii_rxd),
+    .rgmii_rx_ctl                   (rgmii_rx_ctl),
+    .rgmii_txc                      (rgmii_txc),
+    .rgmii_txd                      (rgmii_txd),
+    .rgmii_tx_ctl                   (rgmii_tx_ctl),
+    .phy_mdc                        (mdc),
+    .phy_mdio                       (mdio),
+    .phy_reset_n                    (phy_reset_n),
+    .core_reset_request             (core_reset_request),
+    .job_valid                      (job_valid),
+    .job_ready                      (job_ready),
+    .job_data                       (job_data),
+    .res_valid                      (res_valid),
+    .res_ready                      (res_ready),
+    .res_data                       (res_data),
+    .res_last                       (res_last),
+    .res_abort                      (res_abort),
+    .csr_phase                      (csr_phase),
+    .csr_request                    (csr_request),
+    .csr_write                      (csr_write),
+    .csr_address                    (csr_address),
+    .csr_write_data                 (csr_write_data),
+    .csr_read_data                  (csr_read_data),
+    .csr_error                      (csr_error),
+    .ring_write_link_command_valid  (link_command_valid[0]),
+    .ring_write_link_command        (link_command[0]),
+    .ring_write_link_write_valid    (link_write_valid[0]),
+    .ring_write_link_write_data     (link_write_data[0]),
+    .ring_write_link_command_credit (link_command_credit[0]),
+    .ring_write_link_write_credit   (link_write_credit[0]),
+    .ring_read_link_command_valid   (link_command_valid[1]),
+    .ring_read_link_command         (link_command[1]),
+    .ring_read_link_command_credit  (link_command_credit[1]),
+    .ring_read_link_read_valid      (link_read_valid[1]),
+    .trace_read_link_command_valid  (link_command_valid[3]),
+    .trace_read_link_command        (link_command[3]),
+    .trace_read_link_command_credit (link_command_credit[3]),
+    .trace_read_link_read_valid     (link_read_valid[3]),
+    .link_read_data                 (link_read_data),
+    .trace_write_pointer            (trace_write_pointer),
+    .trace_wrapped                  (trace_wrapped),
+    .link_up                        (link_up)
   );
 
   // The read clients have no write words
-  assign write_valid[1] = 1'b0;
-  assign write_data[1]  = '0;
-  assign write_valid[3] = 1'b0;
-  assign write_data[3]  = '0;
+  assign link_write_valid[1] = 1'b0;
+  assign link_write_data[1]  = '0;
+  assign link_write_valid[3] = 1'b0;
+  assign link_write_data[3]  = '0;
 
   // ==========================================================================
   // Trace
@@ -292,6 +296,12 @@ module verify_top #(
     .read_count  (record_count)
   );
 
+  logic        trace_command_valid, trace_command_ready, trace_command_write;
+  logic [23:0] trace_command_address;
+  logic [6:0]  trace_command_words;
+  logic        trace_word_valid, trace_word_ready;
+  logic [31:0] trace_word;
+
   trace_writer #(.FLUSH_CYCLES(TRACE_FLUSH_CYCLES)) trace_drain (
     .clk_sys             (clk_sys),
     .rst_sys_n           (rst_sys_n),
@@ -299,28 +309,102 @@ module verify_top #(
     .record_data         (record_out),
     .record_ready        (record_ready),
     .record_count        (record_count),
-    .command_valid       (command_valid[2]),
-    .command_ready       (command_ready[2]),
-    .command_write       (command_write[2]),
-    .command_address     (command_address[2]),
-    .command_words       (command_words[2]),
-    .write_valid         (write_valid[2]),
-    .write_ready         (write_ready[2]),
-    .write_data          (write_data[2]),
+    .command_valid       (trace_command_valid),
+    .command_ready       (trace_command_ready),
+    .command_write       (trace_command_write),
+    .command_address     (trace_command_address),
+    .command_words       (trace_command_words),
+    .write_valid         (trace_word_valid),
+    .write_ready         (trace_word_ready),
+    .write_data          (trace_word),
     .trace_write_pointer (trace_write_pointer),
     .trace_wrapped       (trace_wrapped)
+  );
+
+  // The trace FIFO's block RAM output feeds the write words, so the link
+  // registers sit beside the writer
+  sdram_client_port trace_write_port (
+    .clk                 (clk_sys),
+    .rst_n               (rst_sys_n),
+    .command_valid       (trace_command_valid),
+    .command_ready       (trace_command_ready),
+    .command_write       (trace_command_write),
+    .command_address     (trace_command_address),
+    .command_words       (trace_command_words),
+    .write_valid         (trace_word_valid),
+    .write_ready         (trace_word_ready),
+    .write_data          (trace_word),
+    .read_valid          (),
+    .read_data           (),
+    .link_command_valid  (link_command_valid[2]),
+    .link_command        (link_command[2]),
+    .link_write_valid    (link_write_valid[2]),
+    .link_write_data     (link_write_data[2]),
+    .link_command_credit (link_command_credit[2]),
+    .link_write_credit   (link_write_credit[2]),
+    .link_read_valid     (1'b0),
+    .link_read_data      ('0)
   );
 
   // ==========================================================================
   // SDRAM
   // ==========================================================================
 
+  // Links between the client ends and the controller. Every stage is a
+  // register, and the credits make the queues at the controller end hold
+  // whatever is in flight, so the stage count changes latency only. All
+  // clients take the same stage count, which keeps a read issued after a
+  // write's last word behind that write at the controller.
+  for (genvar i = 0; i < 4; i++) begin : sdram_link
+    logic        command_arrived, word_arrived, command_credit, word_credit;
+    logic [31:0] command, word;
+
+    sdram_link_pipe #(.WIDTH(66), .STAGES(SDRAM_LINK_STAGES)) request_pipe (
+      .clk      (clk_sys),
+      .rst_n    (rst_sys_n),
+      .data_in  ({link_command_valid[i], link_command[i], link_write_valid[i], link_write_data[i]}),
+      .data_out ({command_arrived, command, word_arrived, word})
+    );
+
+    sdram_controller_port port (
+      .clk                 (clk_sys),
+      .rst_n               (rst_sys_n),
+      .link_command_valid  (command_arrived),
+      .link_command        (command),
+      .link_write_valid    (word_arrived),
+      .link_write_data     (word),
+      .link_command_credit (command_credit),
+      .link_write_credit   (word_credit),
+      .command_valid       (command_valid[i]),
+      .command_ready       (command_ready[i]),
+      .command_write       (command_write[i]),
+      .command_address     (command_address[i]),
+      .command_words       (command_words[i]),
+      .write_valid         (write_valid[i]),
+      .write_ready         (write_ready[i]),
+      .write_data          (write_data[i])
+    );
+
+    sdram_link_pipe #(.WIDTH(2), .STAGES(SDRAM_LINK_STAGES)) credit_pipe (
+      .clk      (clk_sys),
+      .rst_n    (rst_sys_n),
+      .data_in  ({command_credit, word_credit}),
+      .data_out ({link_command_credit[i], link_write_credit[i]})
+    );
+  end
+
+  sdram_link_pipe #(.WIDTH(36), .STAGES(SDRAM_LINK_STAGES)) read_pipe (
+    .clk      (clk_sys),
+    .rst_n    (rst_sys_n),
+    .data_in  ({read_valid, read_data}),
+    .data_out ({link_read_valid, link_read_data})
+  );
+
   logic        pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_dq_drive;
   logic [1:0]  pin_ba;
   logic [12:0] pin_a;
   logic [3:0]  pin_dqm;
   logic [31:0] pin_dq_out, pin_dq_in;
-  logic        sdram_ready;
 
   sdram_controller #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) sdram (
     .clk             (clk_sys),
@@ -346,7 +430,7 @@ module verify_top #(
     .pin_dq_out      (pin_dq_out),
     .pin_dq_drive    (pin_dq_drive),
     .pin_dq_in       (pin_dq_in),
-    .init_done       (sdram_ready)
+    .init_done       ()
   );
 
   sdram_pins sdram_io (
@@ -395,19 +479,24 @@ module verify_top #(
       busy_seen <= busy_hold != 0;
     end
 
-  // The lock, busy and lost levels come from other clocks
+  // The lock, busy and lost levels come from other clocks. The link bit is
+  // a clk_sys flop of the host interface across the die from the LED pins,
+  // so it passes one more register on its way.
   (* keep *) logic [2:0] led_meta;
   logic [2:0]            led_sync;
+  logic                  link_led;
 
   always_ff @(posedge clk_sys or negedge rst_sys_n)
     if (!rst_sys_n) begin
       led_meta <= '0;
       led_sync <= '0;
+      link_led <= 1'b0;
       led      <= '0;
     end else begin
       led_meta <= {records_lost, busy_seen, pll_locked};
       led_sync <= led_meta;
-      led      <= {led_sync[2:1], sdram_ready, led_sync[0]};
+      link_led <= link_up;
+      led      <= {led_sync[2:1], link_led, led_sync[0]};
     end
 
 endmodule

@@ -15,7 +15,8 @@ bench=$4
 # name # file # sed expression # test that must fail
 plants=(
   "duplicate#hif_frame_rx.sv#s/duplicate_held     <= distance == 16'd0 || distance\[15\];/duplicate_held     <= distance[15];/#duplicate"
-  "gap#hif_frame_tx.sv#s/if (ack_gap_apply || link_up_event/if (link_up_event/#replay_gap"
+  "gap#hif_frame_tx.sv#s/if (ack_gap_apply || link_event/if (link_event/#replay_gap"
+  "link_led#hif_mdio.sv#s/link_up         <= read_data\[2\];/link_up         <= link_up || read_data[2];/#link_led"
 )
 
 caught=0

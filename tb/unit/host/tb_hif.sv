@@ -80,6 +80,12 @@ module tb_hif;
   logic [23:0] c3_ca;
   logic [6:0]  c3_cn;
   logic [31:0] c3_rd = 0;
+
+  logic        l0_cv, l0_wv, l0_cc, l0_wc, l1_cv, l1_cc, l1_rv, l3_cv, l3_cc, l3_rv;
+  logic [31:0] l0_c, l0_wd, l1_c, l3_c, link_read_data;
+  logic        p0_cv, p0_wv, p0_cc, p0_wc, p1_cv, p1_cc, p3_cv, p3_cc;
+  logic [31:0] p0_c, p0_wd, p1_c, p3_c;
+  logic        link_up;
   logic [22:0] trace_write_pointer = 23'h01234;
   logic        trace_wrapped = 1;
 
@@ -102,18 +108,55 @@ module tb_hif;
     .csr_phase (csr_phase), .csr_request (csr_request), .csr_write (csr_write),
     .csr_address (csr_address), .csr_write_data (csr_write_data),
     .csr_read_data (csr_read_data), .csr_error (csr_error),
-    .ring_write_command_valid (c0_cv), .ring_write_command_ready (c0_cr),
-    .ring_write_command_write (c0_cw), .ring_write_command_address (c0_ca),
-    .ring_write_command_words (c0_cn), .ring_write_valid (c0_wv),
-    .ring_write_ready (c0_wr), .ring_write_data (c0_wd),
-    .ring_read_command_valid (c1_cv), .ring_read_command_ready (c1_cr),
-    .ring_read_command_write (c1_cw), .ring_read_command_address (c1_ca),
-    .ring_read_command_words (c1_cn), .ring_read_valid (c1_rv), .ring_read_data (c1_rd),
-    .trace_command_valid (c3_cv), .trace_command_ready (c3_cr),
-    .trace_command_write (c3_cw), .trace_command_address (c3_ca),
-    .trace_command_words (c3_cn), .trace_read_valid (c3_rv), .trace_read_data (c3_rd),
-    .trace_write_pointer (trace_write_pointer), .trace_wrapped (trace_wrapped)
+    .ring_write_link_command_valid (l0_cv), .ring_write_link_command (l0_c),
+    .ring_write_link_write_valid (l0_wv), .ring_write_link_write_data (l0_wd),
+    .ring_write_link_command_credit (l0_cc), .ring_write_link_write_credit (l0_wc),
+    .ring_read_link_command_valid (l1_cv), .ring_read_link_command (l1_c),
+    .ring_read_link_command_credit (l1_cc), .ring_read_link_read_valid (l1_rv),
+    .trace_read_link_command_valid (l3_cv), .trace_read_link_command (l3_c),
+    .trace_read_link_command_credit (l3_cc), .trace_read_link_read_valid (l3_rv),
+    .link_read_data (link_read_data),
+    .trace_write_pointer (trace_write_pointer), .trace_wrapped (trace_wrapped),
+    .link_up (link_up)
   );
+
+  // ==========================================================================
+  // SDRAM links as on the chip: one register stage each way and the
+  // controller ends of clients 0, 1 and 3 in front of the model
+  // ==========================================================================
+
+  sdram_link_pipe #(.WIDTH(66)) request_pipe_0 (
+    .clk (clk_sys), .rst_n (rst_sys_n),
+    .data_in ({l0_cv, l0_c, l0_wv, l0_wd}), .data_out ({p0_cv, p0_c, p0_wv, p0_wd}));
+  sdram_link_pipe #(.WIDTH(33)) request_pipe_1 (
+    .clk (clk_sys), .rst_n (rst_sys_n), .data_in ({l1_cv, l1_c}), .data_out ({p1_cv, p1_c}));
+  sdram_link_pipe #(.WIDTH(33)) request_pipe_3 (
+    .clk (clk_sys), .rst_n (rst_sys_n), .data_in ({l3_cv, l3_c}), .data_out ({p3_cv, p3_c}));
+  sdram_link_pipe #(.WIDTH(4)) credit_pipe (
+    .clk (clk_sys), .rst_n (rst_sys_n),
+    .data_in ({p0_cc, p0_wc, p1_cc, p3_cc}), .data_out ({l0_cc, l0_wc, l1_cc, l3_cc}));
+  sdram_link_pipe #(.WIDTH(34)) read_pipe (
+    .clk (clk_sys), .rst_n (rst_sys_n),
+    .data_in ({c1_rv, c3_rv, c1_rv ? c1_rd : c3_rd}), .data_out ({l1_rv, l3_rv, link_read_data}));
+
+  sdram_controller_port controller_end_0 (
+    .clk (clk_sys), .rst_n (rst_sys_n),
+    .link_command_valid (p0_cv), .link_command (p0_c), .link_write_valid (p0_wv), .link_write_data (p0_wd),
+    .link_command_credit (p0_cc), .link_write_credit (p0_wc),
+    .command_valid (c0_cv), .command_ready (c0_cr), .command_write (c0_cw), .command_address (c0_ca),
+    .command_words (c0_cn), .write_valid (c0_wv), .write_ready (c0_wr), .write_data (c0_wd));
+  sdram_controller_port controller_end_1 (
+    .clk (clk_sys), .rst_n (rst_sys_n),
+    .link_command_valid (p1_cv), .link_command (p1_c), .link_write_valid (1'b0), .link_write_data ('0),
+    .link_command_credit (p1_cc), .link_write_credit (),
+    .command_valid (c1_cv), .command_ready (c1_cr), .command_write (c1_cw), .command_address (c1_ca),
+    .command_words (c1_cn), .write_valid (), .write_ready (1'b0), .write_data ());
+  sdram_controller_port controller_end_3 (
+    .clk (clk_sys), .rst_n (rst_sys_n),
+    .link_command_valid (p3_cv), .link_command (p3_c), .link_write_valid (1'b0), .link_write_data ('0),
+    .link_command_credit (p3_cc), .link_write_credit (),
+    .command_valid (c3_cv), .command_ready (c3_cr), .command_write (c3_cw), .command_address (c3_ca),
+    .command_words (c3_cn), .write_valid (), .write_ready (1'b0), .write_data ());
 
   // ==========================================================================
   // Checks
@@ -166,6 +209,19 @@ module tb_hif;
         mdio_bit  = -1;
       end
     end
+  end
+
+  // link_up only ever moves to the PHY's present link state
+  bit link_watch = 0;
+  int link_moves = 0;
+  logic link_up_previous = 0;
+
+  always @(posedge clk_sys) begin
+    if (link_watch && link_up !== link_up_previous) begin
+      link_moves++;
+      check(link_up === phy_link, $sformatf("link_up moved to %0d while the PHY link is %0d", link_up, phy_link));
+    end
+    link_up_previous <= link_up;
   end
 
   // ==========================================================================
@@ -664,7 +720,7 @@ module tb_hif;
     #200000;
     tb_core_reset = 0;
     sys_cycles(RELEASE + 200);
-    while (!dut.logic_block.link_up) sys_cycles(10);
+    while (!link_up) sys_cycles(10);
     sys_cycles(200);
     run_test(test_name);
     sys_cycles(200);

@@ -421,6 +421,34 @@ task automatic test_line_rate();
         $sformatf("%0d of %0d full frames after a 12-byte gap", full_frames_at_minimum_gap, full_frames));
 endtask
 
+task automatic test_link_led();
+  // The PHY can change just after a read has latched its register, so the
+  // bound is the poll interval of 2000 cycles and two reads of 65 bits at
+  // 8 cycles a bit
+  localparam int BOUND = 2000 + 2 * 65 * 8 + 8;
+  int hold[4] = '{3500, 5200, 3300, 4000};
+  logic [31:0] value;
+
+  // The link-up output, which drives LED 1 on the board, takes every new
+  // PHY link state within one poll and read, and only ever moves to it
+  link_watch = 1;
+  foreach (hold[i]) begin
+    int cycles;
+    cycles = 0;
+    phy_link = !phy_link;
+    while (link_up != phy_link && cycles < BOUND) begin sys_cycles(1); cycles++; end
+    $display("link_led: PHY link %0d, link_up after %0d cycles", phy_link, cycles);
+    check(link_up == phy_link, $sformatf("link_up %0d after %0d cycles of PHY link %0d", link_up, cycles, phy_link));
+    sys_cycles(hold[i] - cycles);
+    check(link_up == phy_link, $sformatf("link_up %0d at the end of PHY link %0d", link_up, phy_link));
+  end
+  link_watch = 0;
+  check(link_moves == 4, $sformatf("link_up moved %0d times for 4 PHY changes", link_moves));
+
+  read_register(REG_SYS_STATUS, value);
+  check(value[0] == link_up, "SYS_STATUS LINK differs from link_up");
+endtask
+
 task automatic run_test(input string name);
   case (name)
     "basic":          test_basic();
@@ -436,6 +464,7 @@ task automatic run_test(input string name);
     "link":           test_link();
     "line_rate":      test_line_rate();
     "status_lost":    test_status_lost();
+    "link_led":       test_link_led();
     default: check(0, {"unknown test ", name});
   endcase
 endtask
