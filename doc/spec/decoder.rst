@@ -39,12 +39,14 @@ Checks are made in stream order and the first failure is reported. Within one
 symbol, TRUNCATED is checked first, then the code value (05, 06), then the
 distance (07), then the length (08). A pair is truncated if any of its four
 fields passes the end. A stream of zero bytes is TRUNCATED.
-The header is checked BTYPE first, so BTYPE 00 with BFINAL 0 is code 01.
+The header is checked BTYPE first, so BTYPE 00 with BFINAL 0 is code 01, and a
+stream of 1 byte with a good header is TRUNCATED at its first symbol.
 Length symbols 286 and 287 give code 05 as soon as their 8 code bits are in
 the stream, and distance codes 30 and 31 are taken with no extra bits. At the
 end-of-block code, TRUNCATED comes first, then OUTPUT_SHORT, then
-TRAILING_DATA. The padded end is the first byte boundary at or after the
-last bit of the end-of-block code.
+TRAILING_DATA. An end-of-block code that starts at stream bit s ends at bit
+s + 6, and the padded end of the stream is the end of the byte that holds that
+bit, floor((s + 6) / 8) + 1 bytes.
 
 Groups
 ------
@@ -60,14 +62,17 @@ order. The 3 header bits are taken before the first group, so the first
 symbol starts at bit 3. The offset of a symbol is its start bit minus 64k,
 from 0 to 63, and the entry offset of word k is the offset of its first
 symbol. A symbol that starts at offset p with length l either ends in its
-own word, and the next symbol starts at p + l, or passes the end of the word,
-and then p + l - 64 is the entry offset of word k+1. Since no symbol is
+own word (p + l below 64), and the next symbol starts at p + l, or reaches the
+end of the word (p + l at least 64), and then p + l - 64 is the entry offset of
+word k+1. Since no symbol is
 longer than 31 bits, an entry offset is at most 30, so every word of a
 stream up to its end-of-block code holds at least one symbol. A group holds
 at most 8 symbols, of which at most 6 are pairs.
 
 The job's groups end with the group of the word that holds its end-of-block
-code, or with the group that holds its first failing symbol. The group
+code, or with the group that holds its first failing symbol. A header that
+fails its check makes word 0's group a single end item with the header's
+code. The group
 sequence is a function of the stream alone.
 
 Symbol stage
@@ -87,10 +92,11 @@ zero is flagged as well.
 The exit table of word k gives, for every start offset p, the entry offset
 of word k+1 reached by walking the symbols from p, and whether that walk
 meets an end-of-block code or a failing symbol (the stop flag). It is built
-from the top of the word down: when p plus the length at p passes the end of
-the word, the exit is p plus that length minus 64, and otherwise the exit and
-the stop flag are those of offset p plus the length. The stop flag of an
-end-of-block code or a failing symbol is set. Each entry is one choice among
+from the top of the word down: when p plus the length at p is 64 or more, the
+exit is p plus that length minus 64, and otherwise the exit and the stop flag
+are those of offset p plus the length. The stop flag of an end-of-block code
+or a failing symbol is set, and in word 0 a header that fails its check sets
+the stop flag of offset 3. Each entry is one choice among
 the 23 possible lengths, and the table is spread over as many registered
 stages as table 6.5 gives.
 
@@ -99,8 +105,10 @@ next word, and its step is one 32-way select of a 5-bit value: the exit
 table entry at the current entry offset. It stops after the word whose entry
 shows the stop flag. The loop takes a word only while the group credit
 allows it (below), and after word 0 it never waits for a word, because the
-fetch runs ahead into a buffer that holds every word requested and not yet
-taken.
+fetch runs ahead into a buffer in front of the loop that holds every word
+requested and not yet taken, each with its exit table and its decoded lengths.
+The fetch stops after the word whose entry shows the stop flag has been taken,
+and start_valid empties the buffer and the words in flight.
 
 After the loop, a feed-forward walk from the entry offset finds the group's
 symbol starts, at most 8. The fields of the symbols are decoded only at
@@ -122,6 +130,7 @@ matches ahead of the job's end, and an end item that carries the decoder code
 (OK for an accepted end-of-block code). A failed job's end item follows the
 items ahead of its failing symbol, and any later group of the job is
 dropped. A failure found in formation stops the symbol loop and the fetch.
+Formation takes two cycles, and a dropped group leaves in the second.
 
 Group credit
 ------------
@@ -146,7 +155,8 @@ limit of 2 matches a cycle. The cycle ends when 8 bytes are filled, when the
 next item is a match and 2 matches have been used, when a match is left
 partly copied, or when no further item can be used. The end item takes no
 byte and no match, and it is taken in the same cycle as the item before it
-whenever it can be used then. The cycle in which the copy stage takes the
+when its group is one of the two groups of that cycle. An end item in a third
+group waits for the next cycle. The cycle in which the copy stage takes the
 end item is the job's end cycle.
 
 The copy loop carries only the head item, the bytes of it already copied and
@@ -218,7 +228,11 @@ the job's last bytes. A job that fails before any byte has no out_valid, and
 its out_last and verdict follow its end cycle in the same way. At most two
 jobs are in the decoder at once, one in the front end and one whose last
 bytes and verdict are still in the back end, and the verdicts come in grant
-order.
+order. verdict_cycles is 0 for a job with no out_valid.
+
+A grant may reach staging in the cycle of the previous job's out_last, and the
+tracker may see a grant in the cycle of the previous job's verdict. In both
+cases the previous job ends first and the granted job follows it.
 
 Shortest job
 ------------
@@ -227,7 +241,9 @@ Six engines finish a job of n bytes every n / 6 cycles on average, so the
 decoder keeps pace with them only if a job's occupancy stays within n / 6
 cycles. The fill of F + 1 cycles is paid by every job, so the shortest job
 length at which every job of a class keeps pace follows from the model's
-decode cycles. Table 6.3 gives it per class.
+decode cycles. Even at 8 bytes a cycle a job needs F + 1 + n / 8 cycles, which
+stays within n / 6 only for n of 528 or more, so no shorter job keeps pace.
+Table 6.3 gives the shortest length per class.
 
 .. table:: Table 6.3 Shortest job length at which the decoder keeps pace
 
