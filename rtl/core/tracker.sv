@@ -6,7 +6,7 @@
 module tracker
   import verify_pkg::*;
 #(
-  parameter int VERDICT_WAIT = COMPARE_LATENCY + 1
+  parameter int VERDICT_WAIT = 3
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -443,6 +443,8 @@ module tracker
   logic                       verdict_half;
   logic                       mismatch_seen;
   logic                       parity_seen;
+  logic                       verdict_mismatch;
+  logic                       verdict_parity;
   logic                       resolve;
   logic [ENTRIES-1:0]         resolve_hit;
   logic                       retried_at_resolve;
@@ -451,6 +453,34 @@ module tracker
 
   assign fault_mismatch_taken = resolve && fault_mismatch && !retried_at_resolve;
 
+  // The decoder takes its next grant before the previous verdict, so the
+  // engine and half of each grant wait in a queue of two
+  logic [1:0][3:0]            granted;
+  logic [1:0]                 granted_count;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      granted       <= '0;
+      granted_count <= '0;
+    end else begin
+      case ({decoder_start_valid, verdict_valid})
+        2'b10: begin
+          granted[granted_count[0]] <= {grant_engine, grant_half};
+          granted_count             <= granted_count + 2'd1;
+        end
+        2'b01: begin
+          granted[0]    <= granted[1];
+          granted_count <= granted_count - 2'd1;
+        end
+        2'b11: begin
+          granted[0] <= granted_count == 2'd1 ? {grant_engine, grant_half} : granted[1];
+          granted[1] <= {grant_engine, grant_half};
+        end
+        default: ;
+      endcase
+    end
+
+  // Compare results up to and including the verdict cycle are the job's
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       verdict_pipe        <= '0;
@@ -460,22 +490,35 @@ module tracker
       verdict_half        <= 1'b0;
       mismatch_seen       <= 1'b0;
       parity_seen         <= 1'b0;
+      verdict_mismatch    <= 1'b0;
+      verdict_parity      <= 1'b0;
     end else begin
       verdict_pipe <= {verdict_pipe[VERDICT_WAIT-2:0], verdict_valid};
       if (verdict_valid) begin
         verdict_held_code   <= verdict_code;
         verdict_held_cycles <= verdict_cycles;
-        verdict_engine      <= grant_engine;
-        verdict_half        <= grant_half;
-      end
-      if (resolve) begin
-        mismatch_seen <= compare_valid && compare_mismatch;
-        parity_seen   <= compare_valid && compare_parity_error;
+        {verdict_engine, verdict_half} <= granted[0];
+        verdict_mismatch    <= mismatch_seen || (compare_valid && compare_mismatch);
+        verdict_parity      <= parity_seen || (compare_valid && compare_parity_error);
+        mismatch_seen       <= 1'b0;
+        parity_seen         <= 1'b0;
       end else begin
         mismatch_seen <= mismatch_seen | (compare_valid && compare_mismatch);
         parity_seen   <= parity_seen | (compare_valid && compare_parity_error);
       end
     end
+
+`ifndef SYNTHESIS
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge clk) disable iff (!rst_n) verdict_valid |-> granted_count != 2'd0)
+    else $error("tracker: verdict with no grant outstanding");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   decoder_start_valid && !verdict_valid |-> granted_count != 2'd2)
+    else $error("tracker: third grant before a verdict");
+  assert property (@(posedge clk) disable iff (!rst_n) verdict_valid |-> verdict_pipe == '0)
+    else $error("tracker: verdict while another resolves");
+  // verilator lint_on SYNCASYNCNET
+`endif
 
   // Verdicts find their entry by engine and FIFO half
   always_comb
@@ -499,9 +542,8 @@ module tracker
   logic                       resolve_fail;
 
   always_comb begin
-    mismatch_final = mismatch_seen || (compare_valid && compare_mismatch) ||
-                     (fault_mismatch && !retried_at_resolve);
-    parity_final   = parity_seen || (compare_valid && compare_parity_error);
+    mismatch_final = verdict_mismatch || (fault_mismatch && !retried_at_resolve);
+    parity_final   = verdict_parity;
     fail_code      = verdict_held_code != CODE_OK ? verdict_held_code : CODE_MISMATCH;
     resolve_fail   = verdict_held_code != CODE_OK || mismatch_final;
   end

@@ -520,8 +520,17 @@ module tb_control;
   bit          decode_bad;
   int          decode_index;
   bit          decode_busy = 0;
-  int          mismatch_delay = -1;
   bit          attempt_second [int];
+
+  // Back end: the verdict comes 6 cycles after the end cycle, and the job's
+  // compare results up to it, while the next job may already be granted
+  localparam int VERDICT_AFTER_END = 6;
+  longint      verdict_at [$];
+  logic [7:0]  verdict_code_queue [$];
+  int          verdict_cycles_queue [$];
+  longint      mismatch_at [$];
+  longint      parity_at [$];
+  int          overlapped_grants = 0;
 
   assign decoder_ready = !decode_busy;
 
@@ -531,15 +540,26 @@ module tb_control;
     compare_mismatch     <= 1'b0;
     compare_parity_error <= 1'b0;
     decoder_read_enable  <= 1'b0;
-    if (mismatch_delay >= 0) begin
-      if (mismatch_delay == 0) begin
-        compare_valid    <= 1'b1;
-        compare_mismatch <= 1'b1;
-      end
-      mismatch_delay--;
+    if (mismatch_at.size() > 0 && mismatch_at[0] == cycle + 1) begin
+      void'(mismatch_at.pop_front());
+      compare_valid    <= 1'b1;
+      compare_mismatch <= 1'b1;
+    end
+    if (parity_at.size() > 0 && parity_at[0] == cycle + 1) begin
+      void'(parity_at.pop_front());
+      compare_valid        <= 1'b1;
+      compare_parity_error <= 1'b1;
+    end
+    if (verdict_at.size() > 0 && verdict_at[0] == cycle + 1) begin
+      void'(verdict_at.pop_front());
+      verdict_valid  <= 1'b1;
+      verdict_code   <= verdict_code_queue.pop_front();
+      verdict_cycles <= 13'(verdict_cycles_queue.pop_front());
     end
     if (decoder_start_valid) begin
       if (decode_busy) fail("grant while the decoder is busy");
+      if (verdict_at.size() > 0)
+        overlapped_grants++;
       decode_busy       = 1'b1;
       decode_entry      = compare_entry;
       decode_job        = entry_job[compare_entry];
@@ -586,15 +606,15 @@ module tb_control;
         automatic bit force_fail = (!second && p inside {PLAN_MISMATCH_ONCE, PLAN_DECODE_ERROR_ONCE, PLAN_FAIL_TWICE,
                                                PLAN_RETRY_PARITY, PLAN_RETRY_CORRUPT}) ||
                          ((p == PLAN_FAIL_TWICE || stored_twice));
-        verdict_valid  <= 1'b1;
-        verdict_cycles <= 13'(decode_words);
-        verdict_code   <= (force_fail && p == PLAN_DECODE_ERROR_ONCE) ? CODE_BAD_LENGTH_CODE : CODE_OK;
+        // The end cycle is this one; the job's compare results come in the
+        // last few cycles up to and including its verdict
+        verdict_at.push_back(cycle + VERDICT_AFTER_END);
+        verdict_cycles_queue.push_back(decode_words);
+        verdict_code_queue.push_back((force_fail && p == PLAN_DECODE_ERROR_ONCE) ? CODE_BAD_LENGTH_CODE : CODE_OK);
         if (decode_bad || (force_fail && p != PLAN_DECODE_ERROR_ONCE))
-          mismatch_delay = 1;
-        if (p == PLAN_COMPARE_PARITY) begin
-          compare_valid        <= 1'b1;
-          compare_parity_error <= 1'b1;
-        end
+          mismatch_at.push_back(cycle + VERDICT_AFTER_END - (decode_job % 3));
+        if (p == PLAN_COMPARE_PARITY)
+          parity_at.push_back(cycle + VERDICT_AFTER_END - (decode_job % 2));
         attempt_second[decode_job] = 1'b1;
         decoded[decode_job] = decode_words;
         decode_busy = 1'b0;
@@ -810,6 +830,8 @@ module tb_control;
                      jobs_total, cycle));
     if (aborted_job != -1) fail("aborted record without its error record");
     if (waiting_order.size() != 0) fail("finished streams never granted");
+    if (overlapped_grants == 0) fail("no grant came before the previous job's verdict");
+    $display("tb_control: %0d grants before the previous job's verdict", overlapped_grants);
     foreach (plan[j]) plan_count[plan[j]]++;
     foreach (plan_count[p]) $display("tb_control: %-24s %0d jobs", p.name(), plan_count[p]);
     $display("tb_control: %0d jobs, %0d cycles, peak entries %0d, %0d retries, %0d aborted records, errors %0d",
