@@ -179,6 +179,8 @@ module tb_staging;
   int           overlapped_grants = 0;
   int           out_last_cycle [ENTRIES];
   int           lone_lasts = 0;
+  int           grants_with_last = 0;
+  bit           last_driven;
 
   // Expected compare results by cycle
   bit  expect_valid [8];
@@ -478,6 +480,7 @@ module tb_staging;
     out_last      <= 1'b0;
 
     // Output of the back end
+    last_driven = pipe_last[OUTPUT_DELAY-1];
     if (pipe_valid[OUTPUT_DELAY-1]) begin
       out_valid    <= 1'b1;
       out_enable   <= pipe_enable[OUTPUT_DELAY-1];
@@ -594,6 +597,8 @@ module tb_staging;
         decode_wait     = DECODER_LATENCY - OUTPUT_DELAY - 1;
         end_delay       = 0;
         slot_state[s]   = SLOT_GRANTED;
+        if (last_driven)
+          grants_with_last++;
         for (int k = 0; k < OUTPUT_DELAY; k++)
           if (pipe_valid[k] || pipe_last[k]) begin
             overlapped_grants++;
@@ -723,8 +728,8 @@ module tb_staging;
                reader_refused, reader_refused_by_compare);
       $display("longest engine wait %0d cycles, alignments covered %0d of 64, resets %0d",
                engine_wait_max, covered, resets_done);
-      $display("grants before the previous job's out_last %0d, out_last without bytes %0d",
-               overlapped_grants, lone_lasts);
+      $display("grants before the previous job's out_last %0d (%0d in its cycle), out_last without bytes %0d",
+               overlapped_grants, grants_with_last, lone_lasts);
       $display("faults planted/caught: compare %0d/%0d, retry %0d/%0d, stored %0d/%0d, even %0d/%0d (taken %0d)",
                faults_planted[0], faults_caught[0], faults_planted[1], faults_caught[1],
                faults_planted[2], faults_caught[2], faults_planted[3], faults_caught[3], even_taken);
@@ -736,7 +741,7 @@ module tb_staging;
         fail("reader 1 never met reader 0");
       if (resets_done == 0)
         fail("no reset in mid-traffic");
-      if (overlapped_grants == 0 || lone_lasts == 0)
+      if (overlapped_grants == 0 || grants_with_last == 0 || lone_lasts == 0)
         fail("no grant overlapped a job's last bytes, or no out_last came alone");
       for (int kind = 0; kind < 4; kind++)
         if (faults_caught[kind] == 0 || faults_caught[kind] != faults_planted[kind])
