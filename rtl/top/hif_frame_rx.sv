@@ -222,7 +222,8 @@ module hif_frame_rx #(
         last_chunk_held <= last_chunk;
         ethertype_ok    <= ethertype == ETHERTYPE;
         is_job          <= frame_type == TYPE_JOB_CHUNK;
-        type_known      <= frame_type inside {TYPE_JOB_CHUNK, TYPE_REG_READ, TYPE_REG_WRITE, TYPE_ACK};
+        type_known      <= frame_type == TYPE_JOB_CHUNK || frame_type == TYPE_REG_READ ||
+                           frame_type == TYPE_REG_WRITE || frame_type == TYPE_ACK;
         payload_end     <= payload_bytes + 16'd33;
         payload_last    <= payload_bytes - 16'd1;
       end
@@ -415,8 +416,10 @@ module hif_frame_rx #(
       fill_buffer       <= 1'b0;
       last_accepted     <= '0;
       buffer_full       <= '0;
-      buffer_length     <= '{default: '0};
-      buffer_job_id     <= '{default: '0};
+      buffer_length[0]  <= '0;
+      buffer_length[1]  <= '0;
+      buffer_job_id[0]  <= '0;
+      buffer_job_id[1]  <= '0;
     end else begin
       if (rx_flush || link_down_event || chunk_dropped || first_chunk_lost)
         assembling <= 1'b0;

@@ -72,7 +72,8 @@ module hif_ring_writer #(
       entries <= '0;
       head    <= 1'b0;
       tail    <= 1'b0;
-      slot    <= '{default: '0};
+      slot[0] <= '0;
+      slot[1] <= '0;
       count   <= '0;
       fifo_count_held <= '0;
     end else begin

@@ -77,7 +77,7 @@ module rgmii_rx (
             state <= IDLE;
           else if (rx_byte == 8'hD5) begin
             // A frame that starts before the last marker was written is lost whole
-            state       <= marker_pending ? DISCARD : DATA;
+            state       <= state_t'(marker_pending ? DISCARD : DATA);
             crc         <= '1;
             frame_error <= 1'b0;
           end else if (rx_byte != 8'h55)

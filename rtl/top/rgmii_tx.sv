@@ -77,7 +77,7 @@ module rgmii_tx (
             length <= length + 1'b1;
           if (frame_last) begin
             count <= '0;
-            state <= (length >= 7'(MIN_DATA - 1)) ? FCS : PAD;
+            state <= state_t'((length >= 7'(MIN_DATA - 1)) ? FCS : PAD);
           end
         end
 
