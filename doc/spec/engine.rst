@@ -50,6 +50,14 @@ cycle after the last byte of the job before, when the next job is loaded, a
 tracker entry is granted (first attempts only) and a compressed FIFO half is
 free. A cycle in which a loaded job waits for any of these is an engine stall.
 
+A compressed FIFO half belongs to a job from the cycle its byte 0 is taken
+until the tracker releases the half, and stream_half_free is high while a
+half belongs to no job (section 7). The engine raises stream_start in the
+cycle it takes byte 0, and the FIFO gives the job its half then. A job can
+therefore start while the job before still writes its stream, and its
+stream follows in the other half. At most two jobs of an engine are between
+their start and their release.
+
 A job is loaded when its last data word has been written. Its first word must
 then be fetched from the input half, so byte 0 is taken at the earliest in
 the fourth cycle after the last data word, and an idle engine counts the
@@ -121,7 +129,9 @@ descriptor in order, one per cycle at most, with gaps allowed.
    start_length        out  13     its length
    start_grant         in   1      entry granted in this cycle
    start_entry         in   4      the granted entry
-   stream_half_free    in   1      the compressed FIFO has a free half
+   stream_half_free    in   1      a compressed FIFO half belongs to no job
+   stream_start        out  1      byte 0 of a job is taken, and the job owns a FIFO half from
+                                   this cycle
    stream_valid        out  1      stream word written to the compressed FIFO
    stream_data         out  64     stream word
    stage_valid         out  1      source word for staging is held

@@ -181,13 +181,21 @@ memory is split into two halves of 512 words (4 KB), half h at addresses
 h x 512 to h x 512 + 511, so one half can be read while the engine writes
 the other.
 
-Port A takes the engine's stream words and, in the cycles without one,
-result reads. The engine writes its stream from word 0 of the current write
-half. At the engine's done event the FIFO reports that half on done_half in
-the same cycle, marks it full and makes the other half the write half, so
-jobs alternate between the halves. stream_half_free is high while the write
-half is not full. A half stays full until the tracker releases it, which it
-does when the half's record has left or its stream is no longer needed.
+A half belongs to a job from the job's start until the tracker releases
+the half. The engine raises stream_start in the cycle it takes byte 0, and
+the FIFO gives the job the half that belongs to no job, or half 0 when both
+are free. stream_half_free is high while a half belongs to no job. Because
+the engine starts a job while the job before still writes its stream, up to
+two streams are open (started and not yet done). A flag on the current write
+half alone would let a job start whose half still holds a stream waiting for
+the decoder or for its record.
+
+Port A takes the stream words of the oldest open stream, from word 0 of its
+half, and, in the cycles without one, result reads. At the engine's done
+event the FIFO reports that half on done_half in the same cycle and marks it
+full. A half stays full until the tracker releases it, which it does when the
+half's record has left or its stream is no longer needed, and it is free
+again in the next cycle.
 
 Port B is read by the decoder through the tracker's multiplexer. A read in
 cycle t returns its word in cycle t + 1 (FIFO_READ_LATENCY), and the
@@ -204,7 +212,9 @@ cycle later. Table 7.4 gives the ports.
    rst_n                   in   1      asynchronous reset, active low
    stream_valid            in   1      engine stream word
    stream_data             in   64     the word, stream byte 0 in bits 7:0
-   stream_half_free        out  1      the write half is free, to the engine
+   stream_half_free        out  1      a half belongs to no job, to the engine
+   stream_start            in   1      the engine takes byte 0 of a job, which owns a half from
+                                       this cycle
    done_valid              in   1      the engine's done event
    done_half               out  1      half that holds the finished stream, with done_valid
    half_release            in   2      free the half, one bit per half, one cycle
@@ -222,5 +232,7 @@ cycle later. Table 7.4 gives the ports.
    ======================  ===  =====  =============================================================
 
 A stream never passes 512 words, because the engine stops writing when its
-byte count would pass the job length. The RTL asserts this, and that a
-release never names a half that is not full.
+byte count would pass the job length. The RTL asserts this, that a release
+never names a half that is not full, that no job starts while
+stream_half_free is low, and that no stream word or done event comes without
+an open stream.

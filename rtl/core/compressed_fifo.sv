@@ -8,9 +8,10 @@ module compressed_fifo (
   input  logic          rst_n,
 
   // Engine
+  output logic          stream_half_free,
+  input  logic          stream_start,
   input  logic          stream_valid,
   input  logic [63:0]   stream_data,
-  output logic          stream_half_free,
   input  logic          done_valid,
   output logic          done_half,
 
@@ -49,22 +50,42 @@ module compressed_fifo (
     else
       running <= 1'b1;
 
-  assign stream_half_free = running && !half_full[write_half];
+  // A half belongs to a job from its start until the tracker releases it.
+  // The engine starts a job while the one before still writes its stream, so
+  // each job is given its half at the start and up to two streams are open.
+  logic [1:0]           half_owned;
+  logic [1:0]           streams_open;
+  logic                 start_half;
+  logic                 second_half;
+
+  assign start_half       = half_owned[0];
+  assign stream_half_free = running && half_owned != 2'b11;
   assign done_half        = write_half;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      write_half  <= 1'b0;
-      write_count <= '0;
-      half_full   <= '0;
+      write_half   <= 1'b0;
+      second_half  <= 1'b0;
+      write_count  <= '0;
+      half_owned   <= '0;
+      half_full    <= '0;
+      streams_open <= '0;
     end else begin
-      if (done_valid) begin
-        write_half  <= !write_half;
+      if (stream_start && streams_open == 2'(done_valid))
+        write_half <= start_half;
+      else if (done_valid)
+        write_half <= second_half;
+      if (stream_start)
+        second_half <= start_half;
+
+      if (done_valid)
         write_count <= '0;
-      end else if (stream_valid) begin
+      else if (stream_valid)
         write_count <= write_count + 10'd1;
-      end
-      half_full <= (half_full & ~half_release) | (done_valid ? 2'(1) << write_half : 2'b0);
+
+      streams_open <= streams_open + 2'(stream_start) - 2'(done_valid);
+      half_owned   <= (half_owned & ~half_release) | (stream_start ? 2'(1) << start_half : 2'b0);
+      half_full    <= (half_full & ~half_release) | (done_valid ? 2'(1) << write_half : 2'b0);
     end
 
   // --------------------------------------------------------------------------
@@ -124,6 +145,10 @@ module compressed_fifo (
         else $error("compressed_fifo: stream passes 512 words");
       assert (!(stream_valid && half_full[write_half]))
         else $error("compressed_fifo: stream written into a full half");
+      assert (!(stream_start && !stream_half_free))
+        else $error("compressed_fifo: job started without a free half");
+      assert (!((stream_valid || done_valid) && streams_open == '0))
+        else $error("compressed_fifo: stream word or done event without a started job");
       assert ((half_release & ~half_full) == '0)
         else $error("compressed_fifo: release of a half that is not full");
     end

@@ -32,6 +32,7 @@ module compressor_engine
 
   // Compressed FIFO
   input  logic        stream_half_free,
+  output logic        stream_start,
   output logic        stream_valid,
   output logic [63:0] stream_data,
 
@@ -335,6 +336,7 @@ module compressor_engine
   assign start_now = !run_active && next_fetched && source_count != '0 &&
                      entry_ok && stream_half_free && (next_retry || !stage_spare_valid);
 
+  assign stream_start  = start_now;
   assign start_request = first_valid && first_loaded && !first_granted && (!run_active || run_last);
   assign start_job_id  = first_job_id;
   assign start_length  = first_length;

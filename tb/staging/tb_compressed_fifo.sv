@@ -14,6 +14,7 @@ module tb_compressed_fifo;
   logic          stream_valid = 1'b0;
   logic [63:0]   stream_data = '0;
   logic          stream_half_free;
+  logic          stream_start = 1'b0;
   logic          done_valid = 1'b0;
   logic          done_half;
   logic [1:0]    half_release = '0;
@@ -58,14 +59,19 @@ module tb_compressed_fifo;
   bit          decoder_done [2];
   bit          result_done [2];
   int          release_wait [2];
-  int          model_write_half = 0;
+  bit          model_owned [2];
+  int          open_half [$];
   bit          model_free;
 
-  bit          writing = 1'b0;
-  int          stream_length;
+  // Engine: a stream starts while the one before may still be written
+  int          drive_length [$];
+  int          drive_start [$];
   int          stream_written;
   int          idle = 0;
+  int          streams_started = 0;
   int          streams_done = 0;
+  int          overlapped_starts = 0;
+  int          old_rule_cycles = 0;
   int          decoder_words = 0;
   int          result_words = 0;
   int          result_refused = 0;
@@ -96,6 +102,7 @@ module tb_compressed_fifo;
       random_state = seed;
     for (int h = 0; h < 2; h++) begin
       model_full[h] = 1'b0;
+      model_owned[h] = 1'b0;
       release_wait[h] = -1;
     end
     repeat (3) @(posedge clk);
@@ -127,12 +134,15 @@ module tb_compressed_fifo;
     // Outputs of this cycle
     if (half_full !== {model_full[1], model_full[0]})
       fail($sformatf("half_full %b, expected %b%b", half_full, model_full[1], model_full[0]));
-    // Nothing is free in the first cycle after reset
-    model_free = cycle > 1 && cycle != reset_end && !model_full[model_write_half];
+    // A half is owned from the start of its stream to its release, and
+    // nothing is free in the first cycle after reset
+    model_free = cycle > 1 && cycle != reset_end && !(model_owned[0] && model_owned[1]);
     if (stream_half_free !== model_free)
       fail("stream_half_free differs from the model");
-    if (done_valid && done_half !== 1'(model_write_half))
-      fail($sformatf("done_half %0d, expected %0d", done_half, model_write_half));
+    if (open_half.size() == 1 && model_full[1 - open_half[0]])
+      old_rule_cycles++;
+    if (done_valid && (open_half.size() == 0 || done_half !== 1'(open_half[0])))
+      fail($sformatf("done_half %0d, expected the half of the oldest open stream", done_half));
 
     if (decoder_expect && decoder_read_data !== decoder_expect_data)
       fail($sformatf("decoder word %h, expected %h", decoder_read_data, decoder_expect_data));
@@ -162,56 +172,77 @@ module tb_compressed_fifo;
       decoder_words++;
     end
 
-    // Stream writes of this cycle
+    // Starts and stream writes of this cycle. A stream takes the free half,
+    // or the lower one when both are free.
+    if (stream_start) begin
+      int half;
+      half = model_owned[0] ? 1 : 0;
+      if (open_half.size() != 0)
+        overlapped_starts++;
+      model_owned[half] = 1'b1;
+      open_half.push_back(half);
+    end
     if (stream_valid) begin
-      contents[model_write_half][stream_written] = stream_data;
+      contents[open_half[0]][stream_written] = stream_data;
       stream_written++;
     end
     if (done_valid) begin
-      model_full[model_write_half]   = 1'b1;
-      half_words[model_write_half]   = stream_written;
-      decoder_done[model_write_half] = random_below(4) == 0;
-      result_done[model_write_half]  = random_below(4) == 0;
-      model_write_half = 1 - model_write_half;
-      writing = 1'b0;
+      model_full[open_half[0]]   = 1'b1;
+      half_words[open_half[0]]   = stream_written;
+      decoder_done[open_half[0]] = random_below(4) == 0;
+      result_done[open_half[0]]  = random_below(4) == 0;
+      void'(open_half.pop_front());
+      stream_written = 0;
       streams_done++;
-      idle = random_below(3) == 0 ? 0 : random_below(20);
     end
 
     // Releases of this cycle
     for (int h = 0; h < 2; h++)
-      if (half_release[h])
-        model_full[h] = 1'b0;
+      if (half_release[h]) begin
+        model_full[h]  = 1'b0;
+        model_owned[h] = 1'b0;
+      end
 
     // ------------------------------------------------------------------------
     // Engine
     // ------------------------------------------------------------------------
 
+    stream_start <= 1'b0;
     stream_valid <= 1'b0;
     done_valid   <= 1'b0;
-    if (!writing && streams_done < STREAMS) begin
+    if (streams_started < STREAMS) begin
       if (idle > 0)
         idle--;
-      else if (!model_full[model_write_half]) begin
-        writing = 1'b1;
-        stream_length = (random_below(4) == 0) ? 512 : 1 + random_below(512);
-        stream_written = 0;
+      else if (cycle + 1 != reset_end && !(model_owned[0] && model_owned[1])) begin
+        stream_start <= 1'b1;
+        drive_length.push_back((random_below(4) == 0) ? 512 : 1 + random_below(512));
+        drive_start.push_back(cycle + 1);
+        streams_started++;
+        idle = random_below(3) == 0 ? 0 : random_below(20);
       end else
         stall_cycles++;
     end
-    if (writing && !done_valid) begin
+
+    // Words of the oldest stream, from the cycle after its start
+    if (drive_length.size() != 0 && drive_start[0] <= cycle && !done_valid) begin
       // The done event can come with the last word or after it
       int pending;
       pending = stream_written + int'(stream_valid);
-      if (pending < stream_length) begin
+      if (pending < drive_length[0]) begin
         if (random_below(3) != 0) begin
           stream_valid <= 1'b1;
           stream_data  <= {random_word(), random_word()};
-          if (pending + 1 == stream_length && random_below(2) == 0)
+          if (pending + 1 == drive_length[0] && random_below(2) == 0) begin
             done_valid <= 1'b1;
+            void'(drive_length.pop_front());
+            void'(drive_start.pop_front());
+          end
         end
-      end else if (!(stream_valid && done_valid))
+      end else if (!(stream_valid && done_valid)) begin
         done_valid <= 1'b1;
+        void'(drive_length.pop_front());
+        void'(drive_start.pop_front());
+      end
     end
 
     // ------------------------------------------------------------------------
@@ -271,23 +302,29 @@ module tb_compressed_fifo;
     // Reset once, halfway, while a stream is written and a half is full
     // ------------------------------------------------------------------------
 
-    if (resets_done == 0 && streams_done >= STREAMS / 2 && writing && (model_full[0] || model_full[1])) begin
+    if (resets_done == 0 && streams_done >= STREAMS / 2 && open_half.size() != 0 &&
+        (model_full[0] || model_full[1])) begin
       resets_done++;
       reset_cycles = 2 + random_below(3);
       rst_n <= 1'b0;
       for (int h = 0; h < 2; h++) begin
         model_full[h]   = 1'b0;
+        model_owned[h]  = 1'b0;
         release_wait[h] = -1;
         decoder_done[h] = 1'b0;
         result_done[h]  = 1'b0;
       end
-      model_write_half = 0;
-      writing          = 1'b0;
+      streams_started  = streams_done;
+      open_half.delete();
+      drive_length.delete();
+      drive_start.delete();
+      stream_written   = 0;
       idle             = 0;
       decoder_half     = -1;
       result_half      = -1;
       decoder_expect   = 1'b0;
       result_expect    = 1'b0;
+      stream_start    <= 1'b0;
       stream_valid    <= 1'b0;
       done_valid      <= 1'b0;
       half_release    <= '0;
@@ -298,13 +335,18 @@ module tb_compressed_fifo;
     // End
     // ------------------------------------------------------------------------
 
-    if ((streams_done >= STREAMS && !model_full[0] && !model_full[1]) || cycle > STREAMS * 3000) begin
+    if ((streams_started >= STREAMS && streams_done == streams_started && !model_owned[0] && !model_owned[1])
+        || cycle > STREAMS * 3000) begin
       $display("streams %0d, decoder words %0d, result words %0d, result reads refused %0d, engine stalls %0d",
                streams_done, decoder_words, result_words, result_refused, stall_cycles);
+      $display("starts behind an open stream %0d, cycles with one stream open and the other half full %0d",
+               overlapped_starts, old_rule_cycles);
       if (cycle > STREAMS * 3000)
         fail("timed out");
       if (result_refused == 0 || stall_cycles == 0)
         fail("port A contention or a full-FIFO stall was never seen");
+      if (overlapped_starts == 0 || old_rule_cycles == 0)
+        fail("no start behind an open stream, or no open stream beside a full half");
       if (resets_done == 0)
         fail("no reset in mid-traffic");
       if (errors != 0)

@@ -276,6 +276,13 @@ int main(int argc, char** argv) {
       fail("%s", cycle, std::string("stalled is ") + (dut->stalled ? "high" : "low"));
     stall_cycles += dut->stalled;
 
+    // The FIFO is told of every start, in the cycle byte 0 is taken
+    bool take_first = dut->probe_take_valid && dut->probe_take_index == 0;
+    if (bool(dut->stream_start) != take_first)
+      fail("%s", cycle, std::string("stream_start is ") + (dut->stream_start ? "high" : "low"));
+    if (dut->stream_start && !dut->stream_half_free)
+      fail("%s", cycle, "job started while stream_half_free is low");
+
     // With grants at once and a free FIFO half, a loaded job that waits
     // with the staging spare full must follow a job of fewer than 8 bytes
     if (options.spare_rule && dut->stalled && dut->probe_stage_spare && !started.empty() && next >= 0 &&

@@ -28,6 +28,7 @@ module engine_tb
   input  logic [3:0]  start_entry,
 
   input  logic        stream_half_free,
+  output logic        stream_start,
   output logic        stream_valid,
   output logic [63:0] stream_data,
 

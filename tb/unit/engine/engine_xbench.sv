@@ -30,6 +30,7 @@ module engine_xbench;
   logic        start_grant;
   logic [3:0]  start_entry;
   logic        stream_half_free;
+  logic        stream_start;
   logic        stream_valid;
   logic [63:0] stream_data;
   logic        stage_valid;
