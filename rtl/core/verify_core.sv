@@ -93,6 +93,8 @@ module verify_core
   logic [ENGINES-1:0]         stalled;
 
   // Engine streams and staging words
+  logic [ENGINES-1:0]         stream_half_free;
+  logic [ENGINES-1:0]         stream_start;
   logic [ENGINES-1:0]         stream_valid;
   logic [ENGINES-1:0][63:0]   stream_data;
   logic [ENGINES-1:0]         stage_valid;
@@ -103,7 +105,6 @@ module verify_core
 
   // Compressed FIFOs
   logic [ENGINES-1:0][1:0]    half_full;
-  logic [ENGINES-1:0]         engine_half_free;
   logic [ENGINES-1:0][1:0]    half_release;
   logic [ENGINES-1:0]         stream_read_enable;
   logic                       stream_read_half;
@@ -234,14 +235,6 @@ module verify_core
   // Engines and compressed FIFOs
   // --------------------------------------------------------------------------
 
-  // An engine starts its next job while the previous one still writes its
-  // stream, and that job writes into the other half after the done event.
-  // The engine is therefore told a half is free only while neither half is
-  // full, because the FIFO's own flag covers just the current write half.
-  for (genvar i = 0; i < ENGINES; i++) begin : half_gate
-    assign engine_half_free[i] = half_full[i] == 2'b00;
-  end
-
   for (genvar i = 0; i < ENGINES; i++) begin : eng
     compressor_engine #(
       .ENGINE_ID (i)
@@ -262,7 +255,8 @@ module verify_core
       .start_length     (start_length[i]),
       .start_grant      (start_grant[i]),
       .start_entry      (start_entry),
-      .stream_half_free (engine_half_free[i]),
+      .stream_half_free (stream_half_free[i]),
+      .stream_start     (stream_start[i]),
       .stream_valid     (stream_valid[i]),
       .stream_data      (stream_data[i]),
       .stage_valid      (stage_valid[i]),
@@ -284,11 +278,10 @@ module verify_core
     compressed_fifo fifo (
       .clk                 (clk),
       .rst_n               (rst_n),
+      .stream_half_free    (stream_half_free[i]),
+      .stream_start        (stream_start[i]),
       .stream_valid        (stream_valid[i]),
       .stream_data         (stream_data[i]),
-      // verilator lint_off PINCONNECTEMPTY
-      .stream_half_free    (),
-      // verilator lint_on PINCONNECTEMPTY
       .done_valid          (done_valid[i]),
       .done_half           (done_half[i]),
       .half_release        (half_release[i]),
