@@ -79,11 +79,9 @@ done event of an expanded or rejected attempt, at a failing verdict, or when
 a Deflate record has left the result port.
 
 An engine starts its next job while the previous job still writes its
-stream, and the next stream goes into the other half after the done event.
-verify_core therefore drives an engine's stream_half_free high only while
-neither half of its compressed FIFO is full (half_full of table 7.4 both
-low), because the FIFO's own stream_half_free covers the current write half
-only.
+stream. Each job owns its compressed FIFO half from its start, and the engine
+starts a job only while a half belongs to no job (stream_half_free of table
+7.4), so a release is what lets a waiting engine start.
 
 Retries
 -------
