@@ -246,3 +246,159 @@ report.
        record built from its own job's stream or slot, oldest-first grant and
        retry order, and no state that no cycle can change
      - loaded job started before a retry, FIFO half freed at the done event
+
+Review of the decoder structure
+===============================
+
+The first decoder walked up to eight symbols from a bit position in one
+cycle, about 40 LUT levels in its loop, and reached 19.5 MHz alone against
+67 MHz. The plan was changed to a decoder whose loops each make one selection
+a cycle, and that change was worked through with concrete cases before its
+RTL was written, from the requirements and the plan and then from the
+requirements and the rewritten decoder section of the specification. Table
+4.1 gives the findings.
+
+.. list-table:: Table 4.1 Findings on the decoder structure
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - The arbiter grants only when the copy stage will be free L_AC cycles
+       later, which a data-dependent copy loop cannot tell that far ahead.
+       Waiting for the whole pipeline instead makes every job pay a fill of
+       about 20 cycles, and a 512-byte job takes about 88 cycles against the
+       85 that six engines allow.
+     - high
+     - L_AC is the front end's depth F plus the back end's depth B. The
+       decoder is ready once the copy stage has taken the job's end item, so
+       the front end refills while the back end drains and each job pays F.
+       The specification states the shortest job length that keeps pace.
+     - model-rates with the new fill; verification-core (L_AC and decode
+       cycles on every job, back-to-back grants); the short-job set
+   * - 20
+     - A match of distance 8 in cycle c+1 takes its source from the two
+       matches copied in cycle c, which are not yet in the history. Taking
+       them from cycle c's output makes the byte select of c+1 depend on the
+       same stage in cycle c, and resolving each byte back to its original
+       position sends both matches to the same history copy.
+     - medium
+     - The data stage is declared a loop of one select per output byte among
+       the rotated history bytes, the literals of the cycle and the output
+       bytes of the last three cycles, with the select code computed ahead.
+       The history is read only for positions already written.
+     - decoder-sim directed streams of chained short-distance matches
+       (distances 1 to 24, two a cycle, in consecutive cycles);
+       decoder-ooc timing of the copy and data stages
+   * - 21
+     - The plan kept 6,000 LUTs for a decoder that decodes every offset of a
+       64-bit word. Counted by structure it needs about 15,000, and the
+       design total moves from 52,000 to about 61,000 LUTs.
+     - high
+     - The decoder's figure is derived by structure (12,000 to 15,000 LUTs),
+       fields are decoded only at the chosen starts, and the symbol stage is
+       synthesized alone before the rest. Nothing is padded or cut.
+     - runs/ooc-decoder (LUT4, FF and EBR by stage); full-run utilization
+   * - 22
+     - With the host interface held at the left banks and the SDRAM
+       controller at the right banks, the ring reads into record packing and
+       the acknowledgements and restarts back to the ring pointers span
+       about 120 tile columns at 125 MHz. The units timed alone do not
+       contain these paths.
+     - medium
+     - Every clk_sys signal between the host interface and the SDRAM
+       controller goes flop to flop, with pipeline registers and credit flow
+       control.
+     - full-run clk_sys on four seeds and its list of host-to-SDRAM paths
+       with their routed delays
+   * - 23
+     - A stream with an extra word after its padded end, or with non-zero
+       padding bits, decodes to exactly the job length and passes the
+       compare.
+     - low
+     - Both end the job with TRAILING_DATA.
+     - decoder-sim directed streams with one extra byte, one extra word and
+       each padding bit set
+   * - 24
+     - The budgets still charged the old 8-cycle latency per job: 674 decode
+       cycles allowed, a 64-byte job held for 16 cycles at 4 B/cycle. With
+       the new fill of F + 1 = 22 cycles the text class runs at about
+       7.2 B/cycle, not 7.386, and a 64-byte job at about 2.1 B/cycle.
+     - medium
+     - The model's schedule follows the new rules, and the budgets and
+       targets sections are regenerated from its rates.
+     - model-rates record
+   * - 25
+     - The shortest job length that keeps pace was left unset, while even at
+       8 bytes a cycle a job needs F + 1 + n / 8 cycles, which stays within
+       n / 6 only from 528 bytes. Verification had no figure to check.
+     - low
+     - The bound is stated, and the shortest length per class comes from the
+       model.
+     - model-rates short-job set; the same set in the core testbench
+   * - 26
+     - Counted by structure, the exit table alone comes to about 10,400 LUT4
+       (two halves of four one-choice stages plus the join), and the field
+       extraction over the 95-bit window to about 5,000, above the plan's
+       split of the decoder's figure.
+     - medium
+     - The decoder's figure is taken from its synthesis by stage and carried
+       in the budgets with the plan's derivation beside it. It fits the
+       device.
+     - runs/ooc-decoder; full-run utilization
+   * - 27
+     - Job A ends with words up to 15 ahead of its end requested and never
+       taken by the loop. If the fetch count is not cleared, job B starts
+       with the buffer counted full, never requests a word and hangs.
+     - low
+     - start_valid empties the buffer and the words in flight, and the fetch
+       stops after the word whose entry shows the stop flag.
+     - decoder-sim jobs granted as soon as ready allows (next grant 2 cycles
+       after the end cycle)
+   * - 28
+     - A literal at offset 56 or an end-of-block code at offset 57 ends
+       exactly at the end of its word. The exit rule as first written looked
+       up offset 64 for it, which does not exist.
+     - low
+     - A symbol with p + l of 64 or more leaves the word, with exit p + l - 64.
+     - decoder-sim end-of-block at every bit offset of the last word
+   * - 29
+     - An end-of-block code at bits 58 to 64 ends in the first bit of byte 8,
+       so the engine's stream is 9 bytes. The padded end as first written
+       gave 8 bytes and flagged the valid stream as TRAILING_DATA.
+     - low
+     - The padded end is floor((s + 6) / 8) + 1 bytes for a code starting at
+       bit s.
+     - decoder-sim end-of-block at every bit offset of the last word
+   * - 30
+     - With BTYPE 00 the bits after the header decode as fixed codes with no
+       stop flag, so the loop runs on over the stream and no group carries
+       the header's code.
+     - low
+     - A failing header makes word 0's group a single end item with its code
+       and sets the stop flag at offset 3.
+     - decoder-sim codes 01 to 04
+   * - 31
+     - The end item sits in the third-oldest group while everything before
+       it fits in the cycle. One rule lets it go with the item before it, the
+       other makes it wait, and out_last, the verdict and the occupancy move
+       by a cycle between the two.
+     - low
+     - The end item goes with the item before it only when its group is one
+       of the cycle's two groups, and otherwise waits for the next cycle.
+     - model unit tests (end item in a later group than the last bytes);
+       decoder-sim against the model on the corpus
+   * - 32
+     - The next job's compare_start can reach staging in the cycle of the
+       previous job's out_last, and a grant can reach the tracker in the
+       cycle of a verdict. An implementation that updates its current and
+       next job separately loses one of them.
+     - low
+     - In both cases the previous job ends first and the granted job follows
+       it.
+     - staging-tb (grants in the cycle of out_last counted and required);
+       core-control (grants before the previous verdict)
