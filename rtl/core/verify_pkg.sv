@@ -16,10 +16,14 @@ package verify_pkg;
   localparam int MIN_MATCH      = 3;
 
   // Decoder and compare timing, in core cycles
-  localparam int L_AC           = 10;
-  localparam int DECODER_LATENCY = 8;
-  localparam int COMPARE_LATENCY = L_AC - DECODER_LATENCY;
+  localparam int L_AC                = 27;
+  localparam int DECODER_LATENCY     = 25;
+  localparam int COMPARE_LATENCY     = L_AC - DECODER_LATENCY;
+  localparam int DECODER_FILL        = 21;
+  localparam int COPY_TO_OUTPUT      = DECODER_LATENCY - DECODER_FILL;
   localparam int STREAM_READ_LATENCY = 2;
+  localparam int GROUP_CREDIT        = 16;
+  localparam int GROUP_ITEMS         = 8;
   localparam int GROUP_QUEUE_DEPTH   = 4;
 
   // Record types
