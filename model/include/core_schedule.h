@@ -14,6 +14,7 @@ struct ScheduleJob {
   unsigned stream_bytes = 0;   // bytes written to the compressed FIFO
   bool expanded = false;
   unsigned decode_cycles = 0;
+  unsigned end_cycle = 0;      // decoder end cycle from start_valid, at least F when decoded
 };
 
 struct ScheduleConfig {
@@ -34,7 +35,7 @@ struct ScheduleResult {
   uint64_t window_idle = 0;        // engine cycles with no job loaded
   uint64_t stalls = 0;             // whole run
   uint64_t source_bytes = 0;
-  uint64_t decoder_busy = 0;       // window
+  uint64_t decoder_busy = 0;       // window, cycles inside a job's decoder occupancy
   uint64_t result_words = 0;       // window
   uint64_t result_blocked = 0;     // window, cycles a record word waited for its memory port
   double entries_mean = 0;         // window
@@ -42,8 +43,10 @@ struct ScheduleResult {
   double halves_mean = 0;          // compressed FIFO halves held per engine, window
   unsigned halves_max = 0;
   unsigned ready_max = 0;          // streams waiting for the decoder
-  uint64_t grant_wait_max = 0;     // done event to grant
+  uint64_t grant_wait_max = 0;     // done event to grant decision
   uint64_t latency_max = 0;        // job start to record end
+  std::vector<uint64_t> start_cycles;    // decoder start_valid per job, 0 when not decoded
+  std::vector<uint64_t> verdict_cycles;  // decoder verdict per job, 0 when not decoded
 };
 
 ScheduleResult run_schedule(const std::vector<ScheduleJob>& jobs,

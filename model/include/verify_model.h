@@ -13,8 +13,19 @@ namespace verify_model {
 constexpr int kEngines = 6;
 constexpr int kEntries = 16;
 constexpr int kJobBytesMax = 4096;
-constexpr int kLac = 10;
-constexpr int kDecoderLatency = 8;
+
+// Decoder timing in core cycles, start_valid in cycle 0
+constexpr int kF = 21;                // start_valid to the first copy cycle
+constexpr int kB = 6;                 // copy cycle to the compare of its bytes
+constexpr int kDecoderLatency = 25;   // start_valid to the first out_valid
+constexpr int kCompareLatency = 2;    // out_valid to its compare
+constexpr int kLac = 27;              // grant to the first compare
+constexpr int kGroupCredit = 16;
+constexpr int kLoopStart = 12;        // symbol loop takes word 0
+constexpr int kLoopToCopy = 9;        // loop cycle to the first copy cycle of its group
+constexpr int kCopyToOutput = kDecoderLatency - kF;
+static_assert(kLac == kF + kB && kLac == kDecoderLatency + kCompareLatency, "L_AC");
+static_assert(kF == kLoopStart + kLoopToCopy, "F");
 
 using Bytes = std::vector<uint8_t>;
 
@@ -62,6 +73,14 @@ class Engine {
 };
 
 // Decoder, functional and cycle schedule
+struct DecodeGroup {
+  unsigned entry_offset = 0;      // offset of the first symbol in its word
+  unsigned items = 0;             // end item included
+  unsigned pairs = 0;
+  unsigned loop_cycle = 0;        // symbol loop takes the word
+  unsigned last_copy_cycle = 0;   // copy stage takes the last item
+};
+
 struct Decode {
   uint8_t code = 0;       // decoder code, 0 when accepted
   Bytes output;           // bytes produced up to the end or the error
@@ -70,10 +89,15 @@ struct Decode {
   std::vector<uint8_t> bytes_per_cycle;  // copy-stage bytes in each decode cycle
   unsigned symbols = 0;           // symbols resolved, end-of-block included
   unsigned pairs = 0;
-  unsigned queue_full_cycles = 0; // symbol stage held by a full queue
+  unsigned credit_stall_cycles = 0;  // symbol loop held by the group credit
+
+  // Cycles from start_valid
+  unsigned end_cycle = 0;         // copy stage takes the end item
+  unsigned out_last_cycle = 0;
+  unsigned verdict_cycle = 0;
+  unsigned occupancy = 0;         // start_valid to the earliest next start_valid
+  std::vector<DecodeGroup> group_timing;
 };
-constexpr int kGroupQueueDepth = 4;
-constexpr int kCompareLatency = kLac - kDecoderLatency;
 Decode decode(const uint8_t* stream, size_t stream_bytes, size_t job_length);
 
 // Hand-built decoder inputs, at least one for every code of table 6.1

@@ -34,6 +34,12 @@ struct JobState {
   uint64_t done = 0;
 };
 
+struct InFlight {
+  int entry;
+  uint64_t start;      // start_valid
+  uint64_t verdict;
+};
+
 struct Event {
   uint64_t cycle;
   int job;
@@ -64,9 +70,10 @@ ScheduleResult run_schedule(const std::vector<ScheduleJob>& jobs, const Schedule
 
   size_t next_job = 0;
   uint64_t port_free = 0;
-  int decoding = -1;
-  uint64_t decoder_free = 0;
-  uint64_t compare_until = 0;
+  std::deque<InFlight> decoding;
+  uint64_t decoder_ready = 0;     // first cycle of ready after the last start
+  uint64_t busy_start = kNever;
+  uint64_t busy_end = 0;
   int sending = -1;
   unsigned send_left = 0;
   size_t finished = 0;
@@ -75,6 +82,8 @@ ScheduleResult run_schedule(const std::vector<ScheduleJob>& jobs, const Schedule
   double halves_sum = 0;
   result.window_start = kNever;
   result.window_end = kNever;
+  result.start_cycles.assign(jobs.size(), 0);
+  result.verdict_cycles.assign(jobs.size(), 0);
 
   for (uint64_t t = 0; finished < jobs.size(); ++t) {
     if (t > 64 * (uint64_t(jobs.size()) + 16) * kJobBytesMax)
@@ -100,9 +109,11 @@ ScheduleResult run_schedule(const std::vector<ScheduleJob>& jobs, const Schedule
     if (sending >= 0) {
       const JobState& js = state[size_t(sending)];
       bool blocked;
-      if (jobs[size_t(sending)].expanded)
-        blocked = decoding >= 0 && t < compare_until && (state[size_t(decoding)].entry % 4) == (js.entry % 4);
-      else
+      if (jobs[size_t(sending)].expanded) {
+        blocked = false;
+        for (const InFlight& f : decoding)
+          blocked |= t >= f.start && t <= f.verdict && f.entry % 4 == js.entry % 4;
+      } else
         blocked = writes[js.engine];
       if (blocked) {
         if (in_window) ++result.result_blocked;
@@ -134,17 +145,29 @@ ScheduleResult run_schedule(const std::vector<ScheduleJob>& jobs, const Schedule
     }
     result.ready_max = std::max(result.ready_max, unsigned(ready.size()));
 
-    // Arbiter, oldest done event first, only while the decoder is free
-    if (t >= decoder_free && !ready.empty()) {
+    // Arbiter, oldest done event first. The grant is registered, so
+    // start_valid comes in the next cycle. Ready rises in the cycle after the
+    // job's end cycle, and the next ready cycle is set at the decision, which
+    // also keeps a decision out of the start_valid cycle.
+    while (!decoding.empty() && decoding.front().verdict < t) decoding.pop_front();
+    if (t >= decoder_ready && !ready.empty()) {
       int job = ready.front();
       ready.pop_front();
-      decoding = job;
-      decoder_free = t + kDecoderLatency + jobs[size_t(job)].decode_cycles;
-      compare_until = decoder_free + kCompareLatency;
-      events.push_back({decoder_free, job, true});
+      const ScheduleJob& sj = jobs[size_t(job)];
+      if (sj.end_cycle < unsigned(kF))
+        throw std::invalid_argument("decoded job without its decoder end cycle");
+      uint64_t start = t + 1;
+      uint64_t verdict = start + sj.end_cycle + kCopyToOutput + kCompareLatency;
+      decoding.push_back({state[size_t(job)].entry, start, verdict});
+      decoder_ready = start + sj.end_cycle + 1;
+      busy_start = start;
+      busy_end = start + sj.end_cycle + 2;
+      result.start_cycles[size_t(job)] = start;
+      result.verdict_cycles[size_t(job)] = verdict;
+      events.push_back({verdict, job, true});
       result.grant_wait_max = std::max(result.grant_wait_max, t - state[size_t(job)].done);
     }
-    if (in_window && t < decoder_free) ++result.decoder_busy;
+    if (in_window && t >= busy_start && t < busy_end) ++result.decoder_busy;
 
     // Engine starts, the oldest loaded job takes an entry first
     std::vector<int> waiting;

@@ -4,7 +4,7 @@
 // ============================================================================
 
 #include <algorithm>
-#include <deque>
+#include <stdexcept>
 
 #include "verify_model.h"
 
@@ -19,7 +19,7 @@ enum class Kind : uint8_t { Literal, Match, End };
 struct Item {
   Kind kind;
   uint16_t length;  // output bytes, 1 for a literal, 0 for the end
-  uint8_t bits;     // stream bits, a pair counts all four fields
+  size_t start;     // stream bit of the symbol
 };
 
 class BitReader {
@@ -76,8 +76,11 @@ int symbol_of(uint32_t code, int bits) {
 // Stream checks and items
 // ----------------------------------------------------------------------------
 
+// last_start is left at the start bit of the symbol that ends the job, the
+// end-of-block code or the failing symbol, and at 0 for a header failure.
 uint8_t parse(const uint8_t* stream, size_t stream_bytes, size_t n, Bytes& out,
-              std::vector<Item>& items) {
+              std::vector<Item>& items, size_t& last_start) {
+  last_start = 0;
   if (stream_bytes == 0) return kCodeTruncated;
   BitReader r(stream, stream_bytes);
 
@@ -92,6 +95,7 @@ uint8_t parse(const uint8_t* stream, size_t stream_bytes, size_t n, Bytes& out,
   // Symbols
   for (;;) {
     size_t start = r.position();
+    last_start = start;
     if (r.remaining() < 7) return kCodeTruncated;
     int bits = code_bits(r.peek_code(5));
     if (r.remaining() < size_t(bits)) return kCodeTruncated;
@@ -100,12 +104,12 @@ uint8_t parse(const uint8_t* stream, size_t stream_bytes, size_t n, Bytes& out,
     if (symbol < 256) {
       if (out.size() >= n) return kCodeOutputLong;
       out.push_back(uint8_t(symbol));
-      items.push_back({Kind::Literal, 1, uint8_t(bits)});
+      items.push_back({Kind::Literal, 1, start});
       continue;
     }
 
     if (symbol == 256) {
-      items.push_back({Kind::End, 0, uint8_t(bits)});
+      items.push_back({Kind::End, 0, start});
       if (out.size() < n) return kCodeOutputShort;
       size_t padded = (r.position() + 7) / 8;
       while (r.position() < padded * 8)
@@ -133,114 +137,121 @@ uint8_t parse(const uint8_t* stream, size_t stream_bytes, size_t n, Bytes& out,
     if (out.size() + size_t(length) > n) return kCodeOutputLong;
 
     for (int k = 0; k < length; ++k) out.push_back(out[out.size() - distance]);
-    items.push_back({Kind::Match, uint16_t(length), uint8_t(r.position() - start)});
+    items.push_back({Kind::Match, uint16_t(length), start});
   }
 }
 
 // ----------------------------------------------------------------------------
-// Groups
+// Groups, credit and copy stage
 // ----------------------------------------------------------------------------
 
 struct Group {
-  size_t first;
-  size_t count;
+  size_t first;      // first item
+  size_t end;        // one past the last item
 };
 
-std::vector<Group> form_groups(const std::vector<Item>& items) {
-  std::vector<Group> groups;
+// Groups are the items that start in one stream word, so the end item is in
+// the word of the end-of-block code or of the failing symbol.
+std::vector<Group> word_groups(const std::vector<Item>& items) {
+  size_t words = items.back().start / 64 + 1;
+  std::vector<Group> groups(words, Group{0, 0});
   size_t i = 0;
-  while (i < items.size()) {
-    Group g{i, 0};
-    int bits = 0;
-    int pairs = 0;
-    while (i < items.size() && g.count < 8) {
-      const Item& item = items[i];
-      if (item.kind == Kind::Match && pairs == 2) break;
-      if (bits + item.bits > 64) break;
-      bits += item.bits;
-      if (item.kind == Kind::Match) ++pairs;
-      ++g.count;
-      ++i;
-      if (item.kind == Kind::End) break;
-    }
-    groups.push_back(g);
+  for (size_t k = 0; k < words; ++k) {
+    groups[k].first = i;
+    while (i < items.size() && items[i].start / 64 == k) ++i;
+    groups[k].end = i;
+    if (groups[k].end == groups[k].first)
+      throw std::logic_error("decoder model: stream word with no symbol before the job's end");
   }
   return groups;
 }
 
-// ----------------------------------------------------------------------------
-// Queue and copy stage
-// ----------------------------------------------------------------------------
-
-struct Held {
-  size_t next;       // next item to copy
-  size_t end;        // one past the last item
-  unsigned left;     // bytes left of the item at next when it is a match
-};
-
+// Failing jobs follow the same rules up to the end item, which is taken after
+// the items ahead of the failing symbol. Groups that the symbol loop takes
+// after a failure found in formation are dropped and never reach the copy
+// stage, so they do not change the end cycle and are not modelled. Nor is the
+// timing of a header failure, whose end item is placed in the group of word 0.
+// Only jobs that decode without error are cycle-checked against the RTL.
 void schedule(const std::vector<Item>& items, Decode& d) {
-  std::vector<Group> groups = form_groups(items);
+  std::vector<Group> groups = word_groups(items);
   d.groups = unsigned(groups.size());
+  d.group_timing.assign(groups.size(), DecodeGroup());
+  for (size_t k = 0; k < groups.size(); ++k) {
+    DecodeGroup& timing = d.group_timing[k];
+    timing.entry_offset = unsigned(items[groups[k].first].start % 64);
+    timing.items = unsigned(groups[k].end - groups[k].first);
+    for (size_t i = groups[k].first; i < groups[k].end; ++i)
+      if (items[i].kind == Kind::Match) ++timing.pairs;
+  }
 
-  std::deque<Held> queue;
-  size_t formed = 0;
+  size_t taken = 0;      // words taken by the symbol loop
+  size_t released = 0;   // groups whose last item has been copied
+  size_t next = 0;       // next item to copy
+  unsigned left = 0;     // bytes left of a partly copied match
+  bool ended = false;
   std::vector<uint8_t> per_cycle;
-  bool started = false;
   size_t last_output = 0;
 
-  while (formed < groups.size() || !queue.empty()) {
-    bool form = formed < groups.size() && queue.size() < size_t(kGroupQueueDepth);
-    if (!form && formed < groups.size()) ++d.queue_full_cycles;
+  for (unsigned cycle = kLoopStart; !ended; ++cycle) {
+    if (cycle > kLoopStart + 64u * (items.size() + groups.size() + 16))
+      throw std::logic_error("decoder model: copy stage makes no progress");
+    size_t counted = taken - released;
 
-    // Copy stage on the two oldest groups held at cycle start
+    // Copy stage on the two oldest groups usable at the start of the cycle
     unsigned bytes = 0;
     int matches = 0;
-    bool stop = false;
-    for (size_t gi = 0; gi < 2 && gi < queue.size() && !stop; ++gi) {
-      Held& h = queue[gi];
-      while (h.next < h.end) {
-        const Item& item = items[h.next];
+    size_t head = released;
+    for (size_t g = head; g < head + 2 && g < taken; ++g) {
+      if (d.group_timing[g].loop_cycle + kLoopToCopy > cycle) break;
+      bool stop = false;
+      while (next < groups[g].end && !stop) {
+        const Item& item = items[next];
         if (item.kind == Kind::End) {
-          ++h.next;
-          continue;
-        }
-        if (bytes == 8) { stop = true; break; }
-        if (item.kind == Kind::Literal) {
+          ++next;
+          ended = true;
+          d.end_cycle = cycle;
+        } else if (bytes == 8) {
+          stop = true;
+        } else if (item.kind == Kind::Literal) {
           ++bytes;
-          ++h.next;
-          continue;
+          ++next;
+        } else if (matches == 2) {
+          stop = true;
+        } else {
+          if (left == 0) left = item.length;
+          unsigned take = std::min(left, 8u - bytes);
+          bytes += take;
+          left -= take;
+          ++matches;
+          if (left == 0) ++next;
+          else stop = true;
         }
-        if (matches == 2) { stop = true; break; }
-        if (h.left == 0) h.left = item.length;
-        unsigned take = std::min(h.left, 8u - bytes);
-        bytes += take;
-        h.left -= take;
-        ++matches;
-        if (h.left == 0) ++h.next;
-        else { stop = true; break; }
       }
-      if (h.next < h.end) stop = true;
+      if (next < groups[g].end) break;
+      d.group_timing[g].last_copy_cycle = cycle;
+      ++released;
     }
-    while (!queue.empty() && queue.front().next == queue.front().end) queue.pop_front();
 
     if (bytes) {
-      started = true;
       per_cycle.push_back(uint8_t(bytes));
       last_output = per_cycle.size();
-    } else if (started) {
+    } else if (!per_cycle.empty()) {
       per_cycle.push_back(0);
     }
 
-    // Symbol stage
-    if (form) {
-      const Group& g = groups[formed++];
-      queue.push_back({g.first, g.first + g.count, 0});
+    // Symbol loop, held while GROUP_CREDIT groups are counted
+    if (taken < groups.size()) {
+      if (counted < size_t(kGroupCredit)) d.group_timing[taken++].loop_cycle = cycle;
+      else ++d.credit_stall_cycles;
     }
   }
 
   per_cycle.resize(last_output);
   d.bytes_per_cycle = per_cycle;
   d.decode_cycles = unsigned(per_cycle.size());
+  d.out_last_cycle = d.end_cycle + kCopyToOutput;
+  d.verdict_cycle = d.out_last_cycle + kCompareLatency;
+  d.occupancy = d.end_cycle + 2;
 }
 
 }  // namespace
@@ -248,14 +259,17 @@ void schedule(const std::vector<Item>& items, Decode& d) {
 Decode decode(const uint8_t* stream, size_t stream_bytes, size_t job_length) {
   Decode d;
   std::vector<Item> items;
-  d.code = parse(stream, stream_bytes, job_length, d.output, items);
+  size_t last_start = 0;
+  d.code = parse(stream, stream_bytes, job_length, d.output, items, last_start);
 
-  // The failing symbol, the end item included, is not copied
-  if (d.code != kCodeOk && !items.empty() && items.back().kind == Kind::End) items.pop_back();
+  // The failing symbol is not copied, and the end item takes its place
+  if (!items.empty() && items.back().kind == Kind::End) items.pop_back();
   for (const Item& item : items) {
     ++d.symbols;
     if (item.kind == Kind::Match) ++d.pairs;
   }
+  if (d.code == kCodeOk) ++d.symbols;
+  items.push_back({Kind::End, 0, last_start});
   schedule(items, d);
   return d;
 }

@@ -162,18 +162,21 @@ int command_corpus(const Options& o) {
 // ----------------------------------------------------------------------------
 
 int command_rates(const Options& o) {
-  std::printf("min_match %d  L_AC %d  decoder latency %d  clock 50 MHz\n\n", o.min_match, kLac,
-              kDecoderLatency);
-  std::printf("%-11s %6s %7s %8s %8s %8s %8s %8s %8s %8s %8s %7s %7s %7s %7s\n", "set", "blocks",
-              "ratio", "expand%", "dec_rate", "dec_min", "dec_cyc", "stall%", "idle%", "B/cycle",
+  std::printf("min_match %d  F %d  B %d  L_AC %d  decoder latency %d  group credit %d  clock 50 MHz\n\n",
+              o.min_match, kF, kB, kLac, kDecoderLatency, kGroupCredit);
+  std::printf("%-11s %6s %7s %8s %8s %8s %8s %8s %8s %8s %8s %8s %7s %7s %7s %7s\n", "set", "blocks",
+              "ratio", "expand%", "dec_rate", "dec_min", "dec_cyc", "dec_occ", "stall%", "idle%", "B/cycle",
               "MB/s", "entries", "halves", "res_B/c", "dec_use");
   int failures = 0;
   std::vector<std::pair<std::string, double>> record_share;
+  std::vector<std::string> slowest;
   for (const auto& s : selected_sets(o)) {
     std::vector<ScheduleJob> jobs;
     uint64_t source = 0, output = 0, expanded = 0, record_bytes = 0;
-    uint64_t decoded_bytes = 0, decoder_cycles = 0, decode_cycles = 0;
+    uint64_t decoded_bytes = 0, occupancy = 0, decode_cycles = 0;
     double worst = 1e9;
+    long worst_index = -1;
+    Decode worst_decode;
     for (long i = 0; i < s.blocks; ++i) {
       Bytes b = set_block(s, i, nullptr);
       Stream st = compress(b.data(), b.size(), o.min_match);
@@ -194,24 +197,41 @@ int command_rates(const Options& o) {
           ++failures;
         }
         job.decode_cycles = d.decode_cycles;
+        job.end_cycle = d.end_cycle;
         output += st.bytes.size();
         decoded_bytes += b.size();
         decode_cycles += d.decode_cycles;
-        decoder_cycles += kDecoderLatency + d.decode_cycles;
-        worst = std::min(worst, double(b.size()) / double(kDecoderLatency + d.decode_cycles));
+        occupancy += d.occupancy;
+        double rate = double(b.size()) / double(d.occupancy);
+        if (rate < worst) {
+          worst = rate;
+          worst_index = i;
+          worst_decode = d;
+        }
       }
       jobs.push_back(job);
+    }
+    if (worst_index >= 0) {
+      char line[256];
+      std::snprintf(line, sizeof line,
+                    "%-11s block %ld  length %ld  decode cycles %u  end cycle %u  out_last %u  verdict %u  "
+                    "occupancy %u  %.3f B/cycle",
+                    s.name.c_str(), worst_index, s.length, worst_decode.decode_cycles, worst_decode.end_cycle,
+                    worst_decode.out_last_cycle, worst_decode.verdict_cycle, worst_decode.occupancy, worst);
+      slowest.push_back(line);
     }
 
     ScheduleResult r = run_schedule(jobs);
     double window = double(r.window_end - r.window_start);
     double rate = window > 0 ? double(r.window_bytes) / window : 0;
-    std::printf("%-11s %6ld %7.3f %8.1f %8.3f %8.3f %8.1f %8.3f %8.3f %8.3f %8.1f %7.2f %7.2f %7.3f %7.3f\n",
+    long decoded = s.blocks - long(expanded);
+    std::printf("%-11s %6ld %7.3f %8.1f %8.3f %8.3f %8.1f %8.1f %8.3f %8.3f %8.3f %8.1f %7.2f %7.2f %7.3f %7.3f\n",
                 s.name.c_str(), s.blocks, double(source) / double(output),
                 100.0 * double(expanded) / double(s.blocks),
-                decoder_cycles ? double(decoded_bytes) / double(decoder_cycles) : 0.0,
-                decoder_cycles ? worst : 0.0,
-                decoded_bytes ? double(decode_cycles) / double(s.blocks - long(expanded)) : 0.0,
+                occupancy ? double(decoded_bytes) / double(occupancy) : 0.0,
+                occupancy ? worst : 0.0,
+                decoded ? double(decode_cycles) / double(decoded) : 0.0,
+                decoded ? double(occupancy) / double(decoded) : 0.0,
                 window > 0 ? 100.0 * double(r.window_stalls) / (window * kEngines) : 0.0,
                 window > 0 ? 100.0 * double(r.window_idle) / (window * kEngines) : 0.0, rate, rate * 50.0,
                 r.entries_mean, r.halves_mean, window > 0 ? 8.0 * double(r.result_words) / window : 0.0,
@@ -226,6 +246,9 @@ int command_rates(const Options& o) {
                 (unsigned long long)r.result_blocked);
     record_share.push_back({s.name, double(record_bytes) / double(source)});
   }
+
+  std::printf("\nslowest decoded job per set\n");
+  for (const auto& line : slowest) std::printf("%s\n", line.c_str());
 
   // Host link: 1024-byte job chunks and 1484-byte result payloads, each with
   // a 16-byte protocol header, 38 bytes of Ethernet overhead per frame
