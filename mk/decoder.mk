@@ -4,18 +4,11 @@
 # ============================================================================
 
 DEC_BUILD    := $(BUILD)/decoder
-DEC_RTL      := rtl/core/verify_pkg.sv rtl/core/decoder.sv rtl/core/decoder_window.sv \
-                rtl/core/decoder_lengths.sv rtl/core/decoder_symbol.sv rtl/core/decoder_extract.sv \
-                rtl/core/decoder_copy.sv
+DEC_RTL       = rtl/core/verify_pkg.sv $(sort $(wildcard rtl/core/decoder*.sv))
 DEC_ASIC     := rtl/cells/asic/sram_sdp.sv
 DEC_FPGA     := rtl/cells/fpga/ebr_tile.sv rtl/cells/fpga/ebr_array.sv rtl/cells/fpga/sram_sdp.sv
 DEC_MODEL    := tb/models/dp16kd.sv
-DEC_BENCH    := tb/unit/decoder/decoder_bench.sv tb/unit/decoder/decoder_bench.cpp
-DEC_CASES    := tb/unit/decoder/decoder_cases.py
-DEC_LIB      := $(BUILD)/model/libverify_model.a
 DEC_SEEDS    ?= 1 2
-DEC_ENGINE   ?= 60
-DEC_JOBS     ?= 2
 
 # Step that is redone only when the content of its inputs changes:
 # dec_if_changed STAMP, INPUTS, COMMAND
@@ -28,77 +21,100 @@ define dec_if_changed
 	fi
 endef
 
-# Verilator build of the bench on an RTL folder: dec_bench OUTPUT, RTL FILES
-define dec_bench
-	verilator --cc --exe --build -j $(DEC_JOBS) --top-module decoder_bench --assert \
-	  -Wno-fatal -Wno-lint -Wno-style -Wno-ALWCOMBORDER --x-assign unique --x-initial unique \
-	  --Mdir $(dir $(1))obj -o $(abspath $(1)) \
-	  -CFLAGS "-O1 -std=c++17 -I$(abspath model/include)" -LDFLAGS "$(abspath $(DEC_LIB))" \
-	  $(2) $(DEC_ASIC) $(DEC_BENCH)
-endef
+.PHONY: decoder-lint decoder-cases decoder-sim decoder-plant decoder-long decoder-synth decoder-ooc
 
-.PHONY: decoder-lint decoder-sim decoder-plant decoder-long decoder-synth decoder-ooc
-
-CI_TESTS  += decoder-lint decoder-sim
+CI_TESTS  += decoder-lint decoder-cases decoder-sim
 FULL_RUNS += decoder-plant decoder-long decoder-ooc
 
 # ----------------------------------------------------------------------------
-# Lint and unit bench
+# Lint
 # ----------------------------------------------------------------------------
 
 decoder-lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
 	  -Wno-ALWCOMBORDER --top-module decoder $(DEC_RTL) $(DEC_ASIC)
 
-$(DEC_BUILD)/cases.txt: $(DEC_CASES)
-	@mkdir -p $(DEC_BUILD)
-	python3 $(DEC_CASES) --seed 1 --zlib 60 --out $@
+# ----------------------------------------------------------------------------
+# Directed streams through the model, and the port checks on a stand-in
+# ----------------------------------------------------------------------------
 
-decoder-sim: model-lib $(DEC_BUILD)/cases.txt
-	$(call dec_if_changed,$(DEC_BUILD)/sim/decoder_bench,$(DEC_RTL) $(DEC_ASIC) $(DEC_BENCH) $(DEC_LIB),\
-	  $(call dec_bench,$(DEC_BUILD)/sim/decoder_bench,$(DEC_RTL)))
-	$(DEC_BUILD)/sim/decoder_bench --cases $(DEC_BUILD)/cases.txt --engine $(DEC_ENGINE) --seed 1
+DEC_TEST     := $(BUILD)/decoder-tests
+DEC_TB       := tb/unit/decoder
+DEC_CASES    := $(DEC_TB)/decoder_cases.py
+DEC_HEADERS  := $(DEC_TB)/decoder_jobs.h $(DEC_TB)/decoder_run.h model/include/verify_model.h
+DEC_LIB      := $(BUILD)/model/libverify_model.a
+DEC_CXX      := g++ -O2 -std=c++17 -Wall -Wextra -Imodel/include -I$(DEC_TB)
+DEC_ENGINE   ?= 60
+DEC_JOBS     ?= 2
 
-# Longer run, outside CI
+$(DEC_TEST)/cases.txt: $(DEC_CASES) doc/spec/decoder.rst
+	@mkdir -p $(DEC_TEST)
+	python3 $(DEC_CASES) --seed 1 --zlib 60 --spec doc/spec/decoder.rst --out $@
+
+$(DEC_TEST)/cases-planted.txt: $(DEC_CASES) doc/spec/decoder.rst
+	@mkdir -p $(DEC_TEST)
+	python3 $(DEC_CASES) --seed 1 --zlib 60 --spec doc/spec/decoder.rst --plant --out $@
+
+# The cases must decode in the model to the code, output and schedule they
+# were written for, and five wrong expectations must each be reported
+decoder-cases: model-lib $(DEC_TEST)/cases.txt $(DEC_TEST)/cases-planted.txt
+	$(call dec_if_changed,$(DEC_TEST)/cases_check,$(DEC_TB)/decoder_cases_check.cpp $(DEC_HEADERS) $(DEC_LIB),\
+	  $(DEC_CXX) $(DEC_TB)/decoder_cases_check.cpp $(DEC_LIB) -o $(DEC_TEST)/cases_check)
+	$(call dec_if_changed,$(DEC_TEST)/selftest,$(DEC_TB)/decoder_selftest.cpp $(DEC_HEADERS) $(DEC_LIB),\
+	  $(DEC_CXX) $(DEC_TB)/decoder_selftest.cpp $(DEC_LIB) -o $(DEC_TEST)/selftest)
+	$(DEC_TEST)/cases_check --cases $(DEC_TEST)/cases.txt
+	@if $(DEC_TEST)/cases_check --cases $(DEC_TEST)/cases-planted.txt > $(DEC_TEST)/cases-planted.log; then \
+	  echo "decoder-cases: wrong expectations passed"; exit 1; fi
+	@for expect in "job too_far: model code 7, the case was written for 8" \
+	    "job ok_literals_and_match: the symbol loop never waits" \
+	    "job chain_distance_1: longest run of two-match copy cycles" \
+	    "job six_pairs_entry_0: most pairs in one group 6, written for 7" \
+	    "job ok_distance_equals_output: model output differs"; do \
+	  grep -q "FAIL $$expect" $(DEC_TEST)/cases-planted.log || \
+	    { echo "decoder-cases: not reported: $$expect"; exit 1; }; \
+	done
+	@echo "decoder-cases: five wrong expectations reported"
+	$(DEC_TEST)/selftest --cases $(DEC_TEST)/cases.txt
+
+# ----------------------------------------------------------------------------
+# Unit bench against the model
+# ----------------------------------------------------------------------------
+
+DEC_BENCH    := $(DEC_TB)/decoder_bench.sv $(DEC_TB)/decoder_bench.cpp
+
+# Verilator build of the bench on an RTL folder: dec_bench OUTPUT, RTL FILES
+define dec_bench
+	verilator --cc --exe --build -j $(DEC_JOBS) --top-module decoder_bench --assert \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-ALWCOMBORDER --x-assign unique --x-initial unique \
+	  --Mdir $(dir $(1))obj -o $(abspath $(1)) \
+	  -CFLAGS "-O1 -std=c++17 -I$(abspath model/include) -I$(abspath $(DEC_TB))" \
+	  -LDFLAGS "$(abspath $(DEC_LIB))" \
+	  $(2) $(DEC_ASIC) $(DEC_BENCH)
+endef
+
+decoder-sim: model-lib $(DEC_TEST)/cases.txt
+	$(call dec_if_changed,$(DEC_TEST)/sim/decoder_bench,$(DEC_RTL) $(DEC_ASIC) $(DEC_BENCH) $(DEC_HEADERS) $(DEC_LIB),\
+	  $(call dec_bench,$(DEC_TEST)/sim/decoder_bench,$(DEC_RTL)))
+	$(DEC_TEST)/sim/decoder_bench --cases $(DEC_TEST)/cases.txt --engine $(DEC_ENGINE) --seed 1 --grant mixed
+	$(DEC_TEST)/sim/decoder_bench --engine 24 --seed 2 --grant back
+
+# Longer runs, outside CI: more streams, every grant pattern
 decoder-long: decoder-sim
-	python3 $(DEC_CASES) --seed 7 --zlib 400 --out $(DEC_BUILD)/cases-long.txt
-	$(DEC_BUILD)/sim/decoder_bench --cases $(DEC_BUILD)/cases-long.txt --engine 600 --seed 7
+	python3 $(DEC_CASES) --seed 7 --zlib 400 --spec doc/spec/decoder.rst --out $(DEC_TEST)/cases-long.txt
+	@status=0; for grant in back random mixed; do \
+	  $(DEC_TEST)/sim/decoder_bench --cases $(DEC_TEST)/cases-long.txt --engine 600 --seed 7 \
+	    --grant $$grant > $(DEC_TEST)/long-$$grant.log 2>&1 || status=1; \
+	  grep -m 20 FAIL $(DEC_TEST)/long-$$grant.log; tail -n 2 $(DEC_TEST)/long-$$grant.log; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Planted faults: each copy of the RTL carries one, and the bench must fail
 # ----------------------------------------------------------------------------
 
-# bypass: the older output register is read in place of the one before it
-# verdict: the verdict of a job ending with bytes comes one cycle early
-# fetch: a buffer of three words lets the symbol walk wait for stream words
-DEC_PLANTS := bypass verdict fetch
+DEC_PLANTS :=
 
-decoder-plant: model-lib $(DEC_BUILD)/cases.txt
-	@for plant in $(DEC_PLANTS); do \
-	  rm -rf $(DEC_BUILD)/plant-$$plant/rtl; mkdir -p $(DEC_BUILD)/plant-$$plant/rtl; \
-	  cp $(DEC_RTL) $(DEC_BUILD)/plant-$$plant/rtl/; \
-	done
-	sed -i 's/SOURCE_OLDER:   value = older_data/SOURCE_OLDER:   value = out_data/' \
-	  $(DEC_BUILD)/plant-bypass/rtl/decoder_copy.sv
-	sed -i 's/verdict_pipe\[2\]          <= verdict_pipe\[1\] \&\& verdict_pipe_bytes\[1\];/verdict_pipe[2] <= verdict_pipe[1];/' \
-	  $(DEC_BUILD)/plant-verdict/rtl/decoder_copy.sv
-	sed -i 's/parameter int BUFFER_WORDS = 6/parameter int BUFFER_WORDS = 3/' \
-	  $(DEC_BUILD)/plant-fetch/rtl/decoder_window.sv
-	@for planted in bypass:decoder_copy.sv verdict:decoder_copy.sv fetch:decoder_window.sv; do \
-	  plant=$${planted%%:*}; file=$${planted#*:}; \
-	  if cmp -s rtl/core/$$file $(DEC_BUILD)/plant-$$plant/rtl/$$file; then \
-	    echo "decoder-plant: fault $$plant was not planted"; exit 1; fi; \
-	done
-	@for plant in $(DEC_PLANTS); do \
-	  files=$$(for f in $(DEC_RTL); do echo $(DEC_BUILD)/plant-$$plant/rtl/$$(basename $$f); done); \
-	  $(call dec_bench,$(DEC_BUILD)/plant-$$plant/decoder_bench,$$files) > $(DEC_BUILD)/plant-$$plant/build.log 2>&1 \
-	    || { echo "decoder-plant: build of $$plant failed"; exit 1; }; \
-	  if $(DEC_BUILD)/plant-$$plant/decoder_bench --cases $(DEC_BUILD)/cases.txt --engine 20 --seed 1 \
-	       > $(DEC_BUILD)/plant-$$plant/run.log; then \
-	    echo "decoder-plant: fault $$plant was not caught"; exit 1; fi; \
-	  grep -m 3 FAIL $(DEC_BUILD)/plant-$$plant/run.log; \
-	  echo "decoder-plant: fault $$plant caught"; \
-	done
+decoder-plant: model-lib $(DEC_TEST)/cases.txt
+	@echo "decoder-plant: no fault planted yet in the rebuilt decoder"; exit 1
 
 # ----------------------------------------------------------------------------
 # Out-of-context synthesis and placement, seeds side by side

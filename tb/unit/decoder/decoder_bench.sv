@@ -1,6 +1,6 @@
 // ============================================================================
 // decoder_bench.sv
-// Decoder unit bench top with the window starvation tap
+// Decoder unit bench top
 // ============================================================================
 
 module decoder_bench (
@@ -17,26 +17,12 @@ module decoder_bench (
   output logic [7:0]   out_enable,
   output logic [63:0]  out_data,
   output logic [11:0]  out_position,
+  output logic         out_last,
   output logic         verdict_valid,
   output logic [7:0]   verdict_code,
-  output logic [12:0]  verdict_cycles,
-  output logic         starved
+  output logic [12:0]  verdict_cycles
 );
 
   decoder dut (.*);
-
-  // The walk has waited for a stream word after its first group of the job
-  logic walked;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      walked <= 1'b0;
-    else if (dut.symbol.start_valid)
-      walked <= 1'b0;
-    else if (dut.symbol.run)
-      walked <= 1'b1;
-
-  assign starved = dut.symbol.live && walked && !dut.symbol.stop
-                   && (!dut.symbol.group_valid || dut.symbol.take) && !dut.symbol.ready_data;
 
 endmodule

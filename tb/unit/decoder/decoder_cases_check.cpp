@@ -1,0 +1,105 @@
+// ============================================================================
+// decoder_cases_check.cpp
+// Directed decoder streams checked through the model
+// ============================================================================
+
+#include <algorithm>
+#include <cstdio>
+#include <map>
+#include <string>
+
+#include "decoder_jobs.h"
+
+using decoder_tb::Job;
+
+namespace {
+
+unsigned failures = 0;
+
+void fail(const Job& job, const std::string& what) {
+  if (failures < 40) std::printf("FAIL job %s: %s\n", job.name.c_str(), what.c_str());
+  failures++;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  std::string cases;
+  unsigned seed = 1;
+  for (int i = 1; i < argc; i++) {
+    std::string arg = argv[i];
+    if (arg == "--cases" && i + 1 < argc) cases = argv[++i];
+    else if (arg == "--seed" && i + 1 < argc) seed = unsigned(std::atoi(argv[++i]));
+    else {
+      std::printf("FAIL unknown option %s\n", arg.c_str());
+      return 2;
+    }
+  }
+  std::vector<Job> jobs;
+  decoder_tb::load_cases(cases, seed, jobs);
+  if (jobs.empty()) {
+    std::printf("FAIL no jobs in %s\n", cases.c_str());
+    return 1;
+  }
+
+  std::map<int, unsigned> by_code;
+  unsigned stalled = 0, chained = 0, back = 0;
+  for (auto& job : jobs) {
+    job.model = verify_model::decode(job.stream.data(), job.stream.size(), job.length);
+    const auto& model = job.model;
+    by_code[model.code]++;
+    back += job.back;
+
+    // Code and output as written
+    if (job.expected >= 0 && model.code != job.expected)
+      fail(job, "model code " + std::to_string(model.code) + ", the case was written for " +
+                    std::to_string(job.expected));
+    if (job.has_output && model.output != job.output) {
+      size_t at = 0;
+      while (at < model.output.size() && at < job.output.size() && model.output[at] == job.output[at])
+        at++;
+      fail(job, "model output differs from the written output at byte " + std::to_string(at) +
+                    " (" + std::to_string(model.output.size()) + " bytes, written " +
+                    std::to_string(job.output.size()) + ")");
+    }
+
+    // Schedule properties the case was written for
+    if (job.stall) {
+      if (model.credit_stall_cycles == 0)
+        fail(job, "the symbol loop never waits on the group credit in the model");
+      else
+        stalled++;
+      std::printf("case %s: symbol loop waits %u cycles on the group credit\n", job.name.c_str(),
+                  model.credit_stall_cycles);
+    }
+    if (job.pairs) {
+      unsigned most = 0;
+      for (const auto& group : model.group_timing) most = std::max(most, group.pairs);
+      if (most != job.pairs)
+        fail(job, "most pairs in one group " + std::to_string(most) + ", written for " +
+                      std::to_string(job.pairs));
+    }
+    if (job.chain) {
+      unsigned run = decoder_tb::full_cycle_run(model.bytes_per_cycle);
+      if (run < job.chain)
+        fail(job, "longest run of two-match copy cycles " + std::to_string(run) + ", need " +
+                      std::to_string(job.chain));
+      else
+        chained++;
+    }
+  }
+
+  // Every code of table 6.1 is reached
+  for (int code = 0; code <= verify_model::kCodeTrailingData; code++)
+    if (!by_code.count(code)) {
+      failures++;
+      std::printf("FAIL no case ends with code %02x\n", code);
+    }
+
+  std::printf("decoder cases: %zu jobs, codes", jobs.size());
+  for (auto& [code, count] : by_code) std::printf(" %02x:%u", code, count);
+  std::printf(", %u credit stalls, %u chains, %u granted at once, %u failures\n", stalled, chained,
+              back, failures);
+  std::printf(failures ? "decoder cases: FAILED\n" : "decoder cases: PASSED\n");
+  return failures ? 1 : 0;
+}
