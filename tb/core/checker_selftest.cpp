@@ -2,6 +2,7 @@
 // checker_selftest.cpp
 // Checkers against a model stand-in, clean and with planted faults
 // ============================================================================
+#include <algorithm>
 #include <cstdio>
 #include <functional>
 #include <string>
@@ -28,6 +29,8 @@ enum class Fault {
   SplitCopyCycle,
   CorruptOutputByte,
   LateVerdict,
+  EarlyReady,
+  MissingCompare,
   GrantWhileBusy,
   EntryReuse,
   RetryFirstEngine,
@@ -39,28 +42,31 @@ enum class Fault {
 struct FaultCase {
   Fault fault;
   const char* name;
+  const char* expect;   // text of the first failure, empty when any failure will do
 };
 
 const FaultCase kCases[] = {
-    {Fault::PayloadBit, "payload bit flipped"},
-    {Fault::HeaderCrc, "header CRC-32 bit flipped"},
-    {Fault::DecodeCyclesField, "decode cycles field off by one"},
-    {Fault::WrongEngine, "engine field names another engine"},
-    {Fault::DroppedRecord, "record dropped"},
-    {Fault::DuplicateRecord, "record sent twice"},
-    {Fault::UnknownRecord, "record for an unknown job"},
-    {Fault::AbortedRecord, "record ended with res_abort"},
-    {Fault::LateFirstOutput, "first out_valid one cycle late"},
-    {Fault::ExtraDecodeCycle, "idle cycle inside the decode"},
-    {Fault::SplitCopyCycle, "copy cycle split in two"},
-    {Fault::CorruptOutputByte, "decoder output byte corrupted"},
-    {Fault::LateVerdict, "verdict one cycle late"},
-    {Fault::GrantWhileBusy, "grant while ready is low"},
-    {Fault::EntryReuse, "entry granted twice while held"},
-    {Fault::RetryFirstEngine, "retried record names the failed engine"},
-    {Fault::AbortNotAllowed, "void record where none may be"},
-    {Fault::VoidNotStored, "void record that is not stored"},
-    {Fault::VoidNotFollowed, "other record after a void record"},
+    {Fault::PayloadBit, "payload bit flipped", "payload byte"},
+    {Fault::HeaderCrc, "header CRC-32 bit flipped", "header CRC-32"},
+    {Fault::DecodeCyclesField, "decode cycles field off by one", "decode cycles"},
+    {Fault::WrongEngine, "engine field names another engine", "engine and entry"},
+    {Fault::DroppedRecord, "record dropped", ""},
+    {Fault::DuplicateRecord, "record sent twice", "second record"},
+    {Fault::UnknownRecord, "record for an unknown job", "never sent"},
+    {Fault::AbortedRecord, "record ended with res_abort", "res_abort"},
+    {Fault::LateFirstOutput, "first out_valid one cycle late", "L_AC: first compare cycle 28"},
+    {Fault::ExtraDecodeCycle, "idle cycle inside the decode", "out_valid with no job"},
+    {Fault::SplitCopyCycle, "copy cycle split in two", "out_valid with no job"},
+    {Fault::CorruptOutputByte, "decoder output byte corrupted", "matches no job"},
+    {Fault::LateVerdict, "verdict one cycle late", "verdict 3 cycles after out_last"},
+    {Fault::EarlyReady, "ready rises one cycle early", "out_last 5 cycles after the end cycle"},
+    {Fault::MissingCompare, "first compare result missing", "no compare_valid"},
+    {Fault::GrantWhileBusy, "grant while ready is low", "ready is low"},
+    {Fault::EntryReuse, "entry granted twice while held", "still holds it"},
+    {Fault::RetryFirstEngine, "retried record names the failed engine", "engine and entry"},
+    {Fault::AbortNotAllowed, "void record where none may be", "res_abort"},
+    {Fault::VoidNotStored, "void record that is not stored", "not stored"},
+    {Fault::VoidNotFollowed, "other record after a void record", "follows the void record"},
 };
 
 // Core stand-in: jobs go to engines and entries in turn, are decoded one after
@@ -148,18 +154,12 @@ struct StandIn {
     decoder.finish(cycle);
   }
 
+  // One job on the model's schedule: ready low through the end cycle, bytes
+  // from DECODER_LATENCY on, their compares COMPARE_LATENCY later, then
+  // out_last and the verdict
   void decode(const Job& job, Fault fault) {
-    DecoderSample start;
-    start.ready = fault != Fault::GrantWhileBusy;
-    start.start_valid = true;
-    start.start_length = unsigned(job.source.size());
-    start.start_stream_bytes = unsigned(job.stream.bytes.size());
-    decoder.sample(cycle++, start);
-
-    unsigned latency = verify_model::kDecoderLatency + (fault == Fault::LateFirstOutput);
-    idle(latency - 1, false);
-
-    std::vector<uint8_t> schedule = job.decode.bytes_per_cycle;
+    const verify_model::Decode& m = job.decode;
+    std::vector<uint8_t> schedule = m.bytes_per_cycle;
     if (fault == Fault::ExtraDecodeCycle) schedule.insert(schedule.begin() + 1, 0);
     if (fault == Fault::SplitCopyCycle) {
       for (size_t i = 0; i < schedule.size(); i++) {
@@ -171,32 +171,47 @@ struct StandIn {
         }
       }
     }
+    unsigned first = verify_model::kDecoderLatency + (fault == Fault::LateFirstOutput);
+    unsigned end = m.end_cycle - (fault == Fault::EarlyReady);
+    unsigned out_last = m.out_last_cycle;
+    unsigned verdict = m.verdict_cycle + (fault == Fault::LateVerdict);
+    unsigned finish = std::max<unsigned>(verdict, first + unsigned(schedule.size()) +
+                                                      verify_model::kCompareLatency);
 
+    std::vector<unsigned> positions;
     unsigned position = 0;
-    unsigned cycles = 0;
     for (uint8_t count : schedule) {
-      DecoderSample s;
-      s.out_valid = count > 0;
-      s.out_position = position & 0xFFF;
-      for (unsigned i = 0; i < count; i++) {
-        unsigned lane = (position + i) % 8;
-        uint8_t byte = job.source[position + i];
-        if (fault == Fault::CorruptOutputByte && position + i == job.source.size() / 2)
-          byte ^= 0x01;
-        s.out_enable |= uint8_t(1u << lane);
-        s.out_data |= uint64_t(byte) << (8 * lane);
-      }
+      positions.push_back(position);
       position += count;
-      cycles++;
+    }
+    for (unsigned t = 0; t <= finish; t++) {
+      DecoderSample s;
+      s.ready = t == 0 ? fault != Fault::GrantWhileBusy : t > end;
+      s.start_valid = t == 0;
+      s.start_length = unsigned(job.source.size());
+      s.start_stream_bytes = unsigned(job.stream.bytes.size());
+      if (t >= first && t - first < schedule.size() && schedule[t - first]) {
+        size_t i = t - first;
+        s.out_valid = true;
+        s.out_position = positions[i] & 0xFFF;
+        for (unsigned b = 0; b < schedule[i]; b++) {
+          unsigned lane = (positions[i] + b) % 8;
+          uint8_t byte = job.source[positions[i] + b];
+          if (fault == Fault::CorruptOutputByte && positions[i] + b == job.source.size() / 2)
+            byte ^= 0x01;
+          s.out_enable |= uint8_t(1u << lane);
+          s.out_data |= uint64_t(byte) << (8 * lane);
+        }
+      }
+      unsigned back = t - verify_model::kCompareLatency;
+      s.compare_valid = t >= first + verify_model::kCompareLatency && back - first < schedule.size() &&
+                        schedule[back - first] && !(fault == Fault::MissingCompare && back == first);
+      s.out_last = t == out_last;
+      s.verdict_valid = t == verdict;
+      s.verdict_code = m.code;
+      s.verdict_cycles = m.decode_cycles + (fault == Fault::ExtraDecodeCycle);
       decoder.sample(cycle++, s);
     }
-    if (fault == Fault::LateVerdict) idle(1, false);
-
-    DecoderSample verdict;
-    verdict.ready = true;
-    verdict.verdict_valid = true;
-    verdict.verdict_cycles = cycles;
-    decoder.sample(cycle++, verdict);
   }
 };
 
@@ -258,6 +273,11 @@ int main() {
       errors++;
     } else {
       auto& f = run.log.failures().front();
+      if (f.text.find(c.expect) == std::string::npos) {
+        printf("selftest: FAIL %s caught by another check: %s\n", c.name, f.text.c_str());
+        errors++;
+        continue;
+      }
       printf("selftest: caught %-36s cycle %llu: %s\n", c.name, (unsigned long long)f.cycle,
              f.text.c_str());
     }

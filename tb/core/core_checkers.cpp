@@ -293,48 +293,87 @@ void Scoreboard::finish(uint64_t cycle) {
 // ----------------------------------------------------------------------------
 
 void DecoderChecker::sample(uint64_t cycle, const DecoderSample& s) {
-  if (s.verdict_valid) {
-    if (!open_)
-      log_.fail(cycle, 0, "decoder verdict with no job");
-    else
-      close(cycle, s);
+  constexpr unsigned kCopyToOutput = unsigned(verify_model::kCopyToOutput);
+
+  // One compare result for every out_valid, COMPARE_LATENCY cycles later;
+  // L_AC ends at the first compare of the job
+  bool expected = !compares_.empty() && compares_.front().first == cycle;
+  if (s.compare_valid && !expected)
+    log_.fail(cycle, 0, format("compare_valid with no decoder out_valid %d cycles earlier",
+                               verify_model::kCompareLatency));
+  if (expected) {
+    size_t serial = compares_.front().second;
+    compares_.pop_front();
+    if (!s.compare_valid)
+      log_.fail(cycle, 0, format("no compare_valid %d cycles after a decoder out_valid",
+                                 verify_model::kCompareLatency));
+    for (auto& w : windows_) {
+      if (w.serial != serial || w.first_compare_seen) continue;
+      w.first_compare_seen = true;
+      unsigned lac = unsigned(cycle - w.start);
+      if (lac != unsigned(verify_model::kLac + planted_latency_))
+        log_.fail(cycle, 0, format("L_AC: first compare cycle %u cycles after the grant at %llu, "
+                                   "expected %d", lac, (unsigned long long)w.start,
+                                   verify_model::kLac + planted_latency_));
+    }
   }
 
+  // Verdicts in grant order
+  if (s.verdict_valid) {
+    if (windows_.empty()) {
+      log_.fail(cycle, 0, "decoder verdict with no job");
+    } else {
+      close(cycle, s);
+      windows_.pop_front();
+    }
+  }
+
+  // Grants: ready high, never two cycles in a row, front end free
   if (s.start_valid) {
     if (!s.ready) log_.fail(cycle, 0, "decoder grant while ready is low");
-    if (open_) log_.fail(cycle, 0, "decoder grant while a job occupies the decoder");
-    if (any_verdict_) {
-      verdict_to_grant_.push_back(cycle - last_verdict_cycle_);
-      if (last_ended_long_match_ && cycle - last_verdict_cycle_ <= 1) grants_after_long_match_++;
-    }
-    open_ = true;
-    window_ = Window();
-    window_.start = cycle;
-    window_.length = s.start_length;
-    window_.stream_bytes = s.start_stream_bytes;
+    if (started_last_) log_.fail(cycle, 0, "decoder grants in two cycles in a row");
+    if (!windows_.empty() && !windows_.back().ended)
+      log_.fail(cycle, 0, "decoder grant while a job occupies the front end");
+    if (!windows_.empty() && windows_.back().ended && cycle == windows_.back().end + 2)
+      grants_at_once_++;
+    Window w;
+    w.serial = serial_++;
+    w.start = cycle;
+    w.length = s.start_length;
+    w.stream_bytes = s.start_stream_bytes;
+    windows_.push_back(w);
+  }
+  started_last_ = s.start_valid;
+  if (!s.ready) busy_cycles_++;
+
+  // The front end is free again in the cycle after the end cycle
+  if (!windows_.empty() && !windows_.back().ended && cycle > windows_.back().start && s.ready) {
+    windows_.back().ended = true;
+    windows_.back().end = cycle - 1;
   }
 
-  if (open_) busy_cycles_++;
-
-  if (s.out_valid) {
-    if (!open_ || cycle == window_.start) {
-      log_.fail(cycle, 0, "decoder out_valid with no job");
-      return;
+  // Output bytes and out_last belong to the oldest job without its out_last
+  if (!s.out_valid && !s.out_last) return;
+  Window* target = nullptr;
+  for (auto& w : windows_)
+    if (!w.last_seen) {
+      target = &w;
+      break;
     }
-    Window& w = window_;
+  if (!target) {
+    log_.fail(cycle, 0, s.out_valid ? "decoder out_valid with no job" : "decoder out_last with no job");
+    return;
+  }
+  Window& w = *target;
+  if (s.out_valid) {
     if (!w.first_seen) {
       w.first_seen = true;
       w.first_out = cycle;
-      unsigned latency = unsigned(cycle - w.start);
-      if (latency != unsigned(verify_model::kDecoderLatency + planted_latency_))
-        log_.fail(cycle, 0,
-                  format("L_AC: first compare cycle %u cycles after the grant at %llu, "
-                         "expected %d", latency + 2, (unsigned long long)w.start,
-                         verify_model::kLac + planted_latency_));
     } else {
       for (uint64_t c = w.last_out + 1; c < cycle; c++) w.per_cycle.push_back(0);
     }
     w.last_out = cycle;
+    compares_.push_back({cycle + verify_model::kCompareLatency, w.serial});
 
     int count = popcount8(s.out_enable);
     uint8_t mask = 0;
@@ -348,6 +387,16 @@ void DecoderChecker::sample(uint64_t cycle, const DecoderSample& s) {
       w.output.push_back(uint8_t(s.out_data >> (8 * ((w.next_position + i) % 8))));
     w.next_position += count;
     w.per_cycle.push_back(uint8_t(count));
+  }
+  if (s.out_last) {
+    w.last_seen = true;
+    w.out_last = cycle;
+    if (!w.ended)
+      log_.fail(cycle, 0, format("decoder out_last while the job granted at %llu occupies the "
+                                 "front end", (unsigned long long)w.start));
+    else if (cycle != w.end + kCopyToOutput)
+      log_.fail(cycle, 0, format("decoder out_last %llu cycles after the end cycle, expected %u",
+                                 (unsigned long long)(cycle - w.end), kCopyToOutput));
   }
 }
 
@@ -368,11 +417,14 @@ const Job* DecoderChecker::identify(const Window& w) const {
 }
 
 void DecoderChecker::close(uint64_t cycle, const DecoderSample& s) {
-  Window& w = window_;
-  open_ = false;
-  any_verdict_ = true;
-  last_verdict_cycle_ = cycle;
-  last_ended_long_match_ = false;
+  const Window& w = windows_.front();
+  if (!w.last_seen)
+    log_.fail(cycle, 0, format("decoder verdict with no out_last for the job granted at %llu",
+                               (unsigned long long)w.start));
+  else if (cycle != w.out_last + verify_model::kCompareLatency)
+    log_.fail(cycle, 0, format("decoder verdict %llu cycles after out_last, expected %d",
+                               (unsigned long long)(cycle - w.out_last),
+                               verify_model::kCompareLatency));
 
   if (s.verdict_code != 0) {
     faulted_decodes_++;
@@ -401,11 +453,13 @@ void DecoderChecker::close(uint64_t cycle, const DecoderSample& s) {
   }
   decodes_[job->id]++;
   decoded_jobs_++;
-  last_ended_long_match_ = job->ends_long_match;
 
   unsigned cycles = unsigned(w.last_out - w.first_out + 1);
   decode_cycles_ += cycles;
   decoded_bytes_ += w.output.size();
+  if (w.ended) occupied_cycles_ += w.end + 2 - w.start;
+  if (job->ends_long_match && windows_.size() > 1 && w.ended && windows_[1].start == w.end + 2)
+    grants_after_long_match_++;
   const verify_model::Decode& model = job->decode;
 
   if (cycles != model.decode_cycles)
@@ -418,30 +472,28 @@ void DecoderChecker::close(uint64_t cycle, const DecoderSample& s) {
       break;
     }
   }
-  if (cycle != w.last_out + 1)
-    log_.fail(cycle, job->id, format("verdict %llu cycles after the last out_valid, expected 1",
-                                     (unsigned long long)(cycle - w.last_out)));
+  if (w.ended && w.end - w.start != model.end_cycle)
+    log_.fail(cycle, job->id, format("decoder end cycle %llu cycles after the grant, model %u",
+                                     (unsigned long long)(w.end - w.start), model.end_cycle));
+  if (cycle - w.start != model.verdict_cycle)
+    log_.fail(cycle, job->id, format("decoder verdict %llu cycles after the grant, model %u",
+                                     (unsigned long long)(cycle - w.start), model.verdict_cycle));
   if (s.verdict_cycles != (cycles & 0x1FFF))
     log_.fail(cycle, job->id, format("verdict_cycles %u, counted %u", s.verdict_cycles, cycles));
 }
 
 void DecoderChecker::finish(uint64_t cycle) {
-  if (open_)
+  for (auto& w : windows_)
     log_.fail(cycle, 0, format("decoder job granted at %llu never finished",
-                               (unsigned long long)window_.start));
+                               (unsigned long long)w.start));
+  if (!compares_.empty())
+    log_.fail(cycle, 0, format("%zu compare results still due at the end", compares_.size()));
   for (auto& [id, job] : scoreboard_.jobs()) {
     if (job.stream.expanded) continue;
     auto count = decodes_.find(id);
     if (count == decodes_.end() || count->second == 0)
       log_.fail(cycle, id, "job never decoded without error");
   }
-}
-
-uint64_t DecoderChecker::grants_after_verdict(unsigned within) const {
-  uint64_t n = 0;
-  for (auto gap : verdict_to_grant_)
-    if (gap <= within) n++;
-  return n;
 }
 
 }  // namespace core_tb

@@ -5,6 +5,7 @@
 #pragma once
 
 #include <cstdint>
+#include <deque>
 #include <map>
 #include <string>
 #include <vector>
@@ -125,6 +126,8 @@ struct DecoderSample {
   uint8_t out_enable = 0;
   uint64_t out_data = 0;
   unsigned out_position = 0;
+  bool out_last = false;
+  bool compare_valid = false;
   bool verdict_valid = false;
   uint8_t verdict_code = 0;
   unsigned verdict_cycles = 0;
@@ -137,7 +140,11 @@ class DecoderChecker {
   void sample(uint64_t cycle, const DecoderSample& s);
   void finish(uint64_t cycle);
   void plant_latency(int cycles) { planted_latency_ = cycles; }
-  void reset() { open_ = false; any_verdict_ = false; last_ended_long_match_ = false; }
+  void reset() {
+    windows_.clear();
+    compares_.clear();
+    started_last_ = false;
+  }
   void allow_faults() { faults_allowed_ = true; }
   uint64_t faulted_decodes() const { return faulted_decodes_; }
 
@@ -145,19 +152,27 @@ class DecoderChecker {
   uint64_t decoded_jobs() const { return decoded_jobs_; }
   uint64_t decode_cycles() const { return decode_cycles_; }
   uint64_t decoded_bytes() const { return decoded_bytes_; }
+  uint64_t occupied_cycles() const { return occupied_cycles_; }
   uint64_t busy_cycles() const { return busy_cycles_; }
   uint64_t grants_after_long_match() const { return grants_after_long_match_; }
-  uint64_t grants_after_verdict(unsigned within) const;
+  uint64_t grants_at_once() const { return grants_at_once_; }
   const std::map<uint32_t, unsigned>& decodes_per_job() const { return decodes_; }
 
  private:
+  // One granted job, from its grant to its verdict
   struct Window {
+    uint64_t serial = 0;
     uint64_t start = 0;
     unsigned length = 0;
     unsigned stream_bytes = 0;
+    bool ended = false;           // ready has risen after the end cycle
+    uint64_t end = 0;
     bool first_seen = false;
     uint64_t first_out = 0;
     uint64_t last_out = 0;
+    bool first_compare_seen = false;
+    bool last_seen = false;
+    uint64_t out_last = 0;
     unsigned next_position = 0;
     Bytes output;
     std::vector<uint8_t> per_cycle;
@@ -167,20 +182,20 @@ class DecoderChecker {
 
   Log& log_;
   const Scoreboard& scoreboard_;
-  bool open_ = false;
   int planted_latency_ = 0;
   bool faults_allowed_ = false;
   uint64_t faulted_decodes_ = 0;
-  Window window_;
-  bool last_ended_long_match_ = false;
-  uint64_t last_verdict_cycle_ = 0;
-  bool any_verdict_ = false;
-  std::vector<uint64_t> verdict_to_grant_;
+  std::deque<Window> windows_;
+  std::deque<std::pair<uint64_t, size_t>> compares_;   // expected compare cycle, window serial
+  uint64_t serial_ = 0;                                 // windows opened so far
+  bool started_last_ = false;
   uint64_t decoded_jobs_ = 0;
   uint64_t decode_cycles_ = 0;
   uint64_t decoded_bytes_ = 0;
+  uint64_t occupied_cycles_ = 0;
   uint64_t busy_cycles_ = 0;
   uint64_t grants_after_long_match_ = 0;
+  uint64_t grants_at_once_ = 0;
   std::map<uint32_t, unsigned> decodes_;
 };
 
