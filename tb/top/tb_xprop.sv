@@ -1,0 +1,430 @@
+// ============================================================================
+// tb_xprop.sv
+// Unknown pin values of verify_top in Icarus
+// ============================================================================
+
+`timescale 1ps/1ps
+
+module tb_xprop
+  import top_bench_pkg::*;
+#(
+  parameter int JOBS      = 3,
+  parameter int JOB_BYTES = 600,
+  parameter int LIMIT_US  = 400
+);
+
+  // ==========================================================================
+  // Board
+  // ==========================================================================
+
+  logic clk_ref = 0;
+  logic button_n = 0;
+
+  always #20000 clk_ref = ~clk_ref;
+
+  logic [3:0]  led;
+  logic        rgmii_rxc, rgmii_rx_ctl, rgmii_txc, rgmii_tx_ctl;
+  logic [3:0]  rgmii_rxd, rgmii_txd;
+  logic        mdc, phy_reset_n;
+  wire         mdio;
+
+  logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0]  sdram_ba;
+  logic [12:0] sdram_a;
+  logic [3:0]  sdram_dqm;
+  wire  [31:0] sdram_dq;
+
+  pullup (mdio);
+
+  // The chip bench's short figures, with an SDRAM power-up of 8 us
+  verify_top #(
+    .RING_BYTES        (65536),
+    .MDC_HALF          (4),
+    .MDIO_POLL_CYCLES  (4000),
+    .PHY_RESET_CYCLES  (250),
+    .RX_RELEASE_CYCLES (1024),
+    .SDRAM_INIT_CYCLES (1000),
+    .RESET_HOLD_BITS   (4)
+  ) dut (.*);
+
+  rgmii_phy phy (
+    .rxc     (rgmii_rxc),
+    .rxd     (rgmii_rxd),
+    .rx_ctl  (rgmii_rx_ctl),
+    .txc     (rgmii_txc),
+    .txd     (rgmii_txd),
+    .tx_ctl  (rgmii_tx_ctl),
+    .mdc     (mdc),
+    .mdio    (mdio),
+    .reset_n (phy_reset_n)
+  );
+
+  xprop_sdram sdram (
+    .clk   (sdram_clk),
+    .cke   (sdram_cke),
+    .cs_n  (sdram_cs_n),
+    .ras_n (sdram_ras_n),
+    .cas_n (sdram_cas_n),
+    .we_n  (sdram_we_n),
+    .ba    (sdram_ba),
+    .a     (sdram_a),
+    .dqm   (sdram_dqm),
+    .dq    (sdram_dq)
+  );
+
+  // ==========================================================================
+  // Unknown checks
+  // ==========================================================================
+
+  // Every pin is driven from clk_sys. Single-rate pins are sampled at the
+  // falling clk_sys edge, the RGMII transmit pins at both TXC edges, which
+  // fall in the middle of their data.
+  wire clk_sys   = dut.clk_sys;
+  wire rst_sys_n = dut.rst_sys_n;
+
+  longint cycle = 0;
+  int     unknowns = 0;
+  int     samples = 0;
+  string  plant_name = "";
+  longint plant_cycle = -1;
+
+  task automatic check(input string name, input int width, input logic [31:0] value);
+    bit    planted;
+    string text;
+    planted = name == plant_name && cycle == plant_cycle;
+    if (planted) value[0] = 1'bx;
+    samples++;
+    if ($isunknown(value)) begin
+      unknowns++;
+      text = "";
+      for (int i = width - 1; i >= 0; i--) text = {text, $sformatf("%b", value[i])};
+      if (planted) text = {text, " (planted)"};
+      if (unknowns <= 20)
+        $display("xcheck: FAIL cycle %0d: %s is %s", cycle, name, text);
+    end
+  endtask
+
+  // A released bit reads z, which is allowed, but never x
+  task automatic check_bus(input string name, input logic [31:0] value);
+    logic [31:0] driven;
+    for (int i = 0; i < 32; i++) driven[i] = value[i] === 1'bz ? 1'b0 : value[i];
+    check(name, 32, driven);
+  endtask
+
+  always @(negedge clk_sys)
+    if (rst_sys_n === 1'b1) begin
+      logic [3:0] command;
+      command = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
+
+      check("led", 4, 32'(led));
+      check("mdc", 1, 32'(mdc));
+      check("mdio", 1, 32'(mdio));
+      check("phy_reset_n", 1, 32'(phy_reset_n));
+      check("rgmii_txc", 1, 32'(rgmii_txc));
+      check("sdram_clk", 1, 32'(sdram_clk));
+      check("sdram_cke", 1, 32'(sdram_cke));
+      check("sdram_command", 4, 32'(command));
+      check("sdram_dqm", 4, 32'(sdram_dqm));
+      check_bus("sdram_dq", sdram_dq);
+
+      // Address with ACTIVE, READ, WRITE, PRECHARGE and LOAD MODE
+      if (command == 4'b0011 || command == 4'b0101 || command == 4'b0100 ||
+          command == 4'b0010 || command == 4'b0000) begin
+        check("sdram_ba", 2, 32'(sdram_ba));
+        check("sdram_a", 13, 32'(sdram_a));
+      end
+
+      // Write data in the bytes that the mask lets through
+      if (command == 4'b0100)
+        for (int i = 0; i < 4; i++)
+          if (!sdram_dqm[i]) check($sformatf("sdram_dq[%0d:%0d]", 8 * i + 7, 8 * i), 8, 32'(sdram_dq[8 * i +: 8]));
+
+      cycle++;
+    end
+
+  always @(posedge rgmii_txc or negedge rgmii_txc)
+    if (rst_sys_n === 1'b1) begin
+      check("rgmii_tx_ctl", 1, 32'(rgmii_tx_ctl));
+      if (rgmii_tx_ctl === 1'b1) check("rgmii_txd", 4, 32'(rgmii_txd));
+    end
+
+  // ==========================================================================
+  // Host
+  // ==========================================================================
+
+  localparam logic [47:0] HOST_MAC  = 48'h02_00_00_00_00_0A;
+  localparam logic [47:0] BOARD_MAC = 48'h02_54_56_00_00_01;
+
+  int          credit = 0;
+  int          accepted = 0;
+  int          link_events = 0;
+  int          result_frames = 0;
+  logic [31:0] expected_offset = '0;
+  bit          response_valid = 0;
+  int          response_number;
+  logic [31:0] response_data;
+
+  // Records in the result stream, each a 32-byte header and its payload
+  // rounded up to 8 bytes
+  byte unsigned record_bytes[$];
+  int           records = 0;
+
+  // Icarus fails on queues passed as arguments or held in automatic
+  // variables, so the frames are kept in module queues
+  byte unsigned tx_frame[$], tx_payload[$], rx_frame[$];
+
+  task automatic send_frame(input int frame_type, input int number, input int field_8,
+                            input int field_10, input logic [31:0] field_12);
+    logic [31:0] crc;
+
+    tx_frame.delete();
+    for (int i = 5; i >= 0; i--) tx_frame.push_back(BOARD_MAC[8*i +: 8]);
+    for (int i = 5; i >= 0; i--) tx_frame.push_back(HOST_MAC[8*i +: 8]);
+    tx_frame.push_back(8'h88);
+    tx_frame.push_back(8'hB5);
+    tx_frame.push_back(8'(frame_type));
+    tx_frame.push_back(8'h00);
+    tx_frame.push_back(8'(number >> 8));
+    tx_frame.push_back(8'(number));
+    for (int i = 3; i >= 0; i--) tx_frame.push_back(expected_offset[8*i +: 8]);
+    tx_frame.push_back(8'(field_8 >> 8));
+    tx_frame.push_back(8'(field_8));
+    tx_frame.push_back(8'(field_10 >> 8));
+    tx_frame.push_back(8'(field_10));
+    for (int i = 3; i >= 0; i--) tx_frame.push_back(field_12[8*i +: 8]);
+    foreach (tx_payload[i]) tx_frame.push_back(tx_payload[i]);
+    while (tx_frame.size() < 60) tx_frame.push_back(8'h00);
+
+    crc = 32'hFFFF_FFFF;
+    foreach (tx_frame[i]) crc = crc32_byte(crc, tx_frame[i]);
+    crc = ~crc;
+    for (int i = 0; i < 4; i++) tx_frame.push_back(crc[8*i +: 8]);
+
+    // The PHY model's send_frame, without its queue argument
+    repeat (7) to_board.push_back(8'h55);
+    to_board.push_back(8'hD5);
+    foreach (tx_frame[i]) to_board.push_back(int'(tx_frame[i]));
+    to_board.push_back(FRAME_END);
+    phy.frames_queued++;
+    tx_payload.delete();
+  endtask
+
+  task automatic take_result(input int count);
+    int payload;
+    for (int i = 0; i < count; i++) begin
+      record_bytes.push_back(rx_frame[30 + i]);
+      if (record_bytes.size() >= 32) begin
+        payload = {record_bytes[5], record_bytes[4]};
+        if (record_bytes.size() == 32 + (payload + 7) / 8 * 8) begin
+          records++;
+          record_bytes.delete();
+        end
+      end
+    end
+    expected_offset += 32'(count);
+  endtask
+
+  initial forever begin
+    int frame_type, count;
+    wait (frames_to_host > 0);
+    rx_frame.delete();
+    while (to_host[0] != FRAME_END) rx_frame.push_back(8'(to_host.pop_front()));
+    void'(to_host.pop_front());
+    frames_to_host--;
+
+    frame_type = rx_frame[14];
+    count      = {rx_frame[24], rx_frame[25]};
+    if (rx_frame[15] & 8'h01) link_events++;
+    if (frame_type != 8'h82) begin
+      accepted = {rx_frame[16], rx_frame[17]};
+      credit   = {rx_frame[22], rx_frame[23]};
+    end
+    case (frame_type)
+      8'h81: begin
+        result_frames++;
+        if ({rx_frame[18], rx_frame[19], rx_frame[20], rx_frame[21]} == expected_offset) take_result(count);
+      end
+      8'h82: begin
+        response_valid  = 1;
+        response_number = {rx_frame[16], rx_frame[17]};
+        response_data   = {rx_frame[26], rx_frame[27], rx_frame[28], rx_frame[29]};
+      end
+      default: ;
+    endcase
+  end
+
+  task automatic register_read(input int number, input int address, output logic [31:0] value);
+    realtime start;
+    response_valid = 0;
+    send_frame(8'h02, number, 0, address, 0);
+    start = $realtime;
+    while (!(response_valid && response_number == number) && $realtime - start < 50_000_000) #1000;
+    value = response_valid ? response_data : 'x;
+  endtask
+
+  // Job bytes of a text-like mix, so that the engines find matches
+  function automatic byte unsigned job_byte(input int job, input int index);
+    return 8'(97 + (index * 7 + job + (index / 40) * 3) % 13);
+  endfunction
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  int problems = 0;
+
+  task automatic expect_that(input bit condition, input string message);
+    if (!condition) begin
+      problems++;
+      $display("tb_xprop: %s", message);
+    end
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    string       plant, number;
+    realtime     start;
+    int          separator;
+
+    if ($value$plusargs("plant_unknown=%s", plant)) begin
+      separator = -1;
+      for (int i = 0; i < plant.len(); i++) if (plant[i] == "@") separator = i;
+      plant_name  = plant.substr(0, separator - 1);
+      number      = plant.substr(separator + 1, plant.len() - 1);
+      plant_cycle = number.atoi();
+    end
+
+    // Bring-up
+    #2_000_000;
+    button_n = 1;
+    start = $realtime;
+    while (link_events == 0 && $realtime - start < 100_000_000) #10000;
+    expect_that(link_events > 0, "no LINK_EVENT within 100 us");
+
+    register_read(1, 'h0000, value);
+    expect_that(value === 32'h5456_0100, $sformatf("SYS_ID read %08x", value));
+    register_read(2, 'h1000, value);
+    expect_that(value === 32'h5456_0001, $sformatf("CORE_ID read %08x", value));
+
+    // Jobs as credits allow, one chunk each
+    for (int job = 1; job <= JOBS; job++) begin
+      start = $realtime;
+      while (credit < job && $realtime - start < 100_000_000) #1000;
+      for (int i = 0; i < JOB_BYTES; i++) tx_payload.push_back(job_byte(job, i));
+      send_frame(8'h01, job, JOB_BYTES, JOB_BYTES, 32'h100 + 32'(job));
+    end
+
+    // Records, then an acknowledgement of the whole stream
+    start = $realtime;
+    while (records < JOBS && $realtime - start < 200_000_000) #10000;
+    send_frame(8'h04, 0, 0, 0, 0);
+    #20_000_000;
+
+    expect_that(accepted == JOBS, $sformatf("%0d of %0d jobs accepted", accepted, JOBS));
+    expect_that(records == JOBS, $sformatf("%0d of %0d records received", records, JOBS));
+    $display("tb_xprop: %0d records in %0d result frames, %0d SDRAM writes and %0d reads, %0d MDIO reads",
+             records, result_frames, sdram.writes, sdram.reads, phy.mdio_reads);
+    $display("tb_xprop: %0d samples in %0d clk_sys cycles after reset, %0d unknown", samples, cycle, unknowns);
+    if (unknowns == 0 && problems == 0 && failures == 0)
+      $display("tb_xprop: PASS");
+    else
+      $display("tb_xprop: FAIL, %0d unknown, %0d run problems, %0d model check failures",
+               unknowns, problems, failures);
+    $finish;
+  end
+
+  initial begin
+    #(longint'(LIMIT_US) * 1_000_000);
+    $display("tb_xprop: FAIL, time limit of %0d us", LIMIT_US);
+    $finish;
+  end
+
+endmodule
+
+// ============================================================================
+// Reduced SDRAM device
+// ============================================================================
+
+// Icarus has no associative arrays, which the chip bench's SDRAM model
+// stores its words in. This device keeps the words in a small hash table and
+// checks no timing. Read data for the command at edge n is driven from 1 ns
+// to 6 ns after edge n+3, around the controller's capture 3.5 ns after that
+// edge.
+module xprop_sdram (
+  input  logic        clk,
+  input  logic        cke,
+  input  logic        cs_n,
+  input  logic        ras_n,
+  input  logic        cas_n,
+  input  logic        we_n,
+  input  logic [1:0]  ba,
+  input  logic [12:0] a,
+  input  logic [3:0]  dqm,
+  inout  wire  [31:0] dq
+);
+
+  localparam int SLOTS = 1 << 14;
+
+  int          slot_key  [SLOTS];
+  logic [31:0] slot_word [SLOTS];
+  logic [12:0] open_row  [4];
+  int          writes = 0, reads = 0, used = 0;
+
+  logic [31:0] drive_value = '0;
+  logic        drive_enable = 1'b0;
+
+  assign dq = drive_enable ? drive_value : 'z;
+
+  initial
+    for (int i = 0; i < SLOTS; i++) slot_key[i] = -1;
+
+  function automatic int slot_of(input int key);
+    int index;
+    index = (key * 40503) & (SLOTS - 1);
+    while (slot_key[index] != -1 && slot_key[index] != key) index = (index + 1) & (SLOTS - 1);
+    return index;
+  endfunction
+
+  longint      edge_count = 0;
+  longint      due_edge [$];
+  logic [31:0] due_word [$];
+
+  always @(posedge clk) begin
+    int key, index;
+    edge_count++;
+
+    if (due_edge.size() > 0 && due_edge[0] == edge_count) begin
+      void'(due_edge.pop_front());
+      drive_value  <= #1000 due_word.pop_front();
+      drive_enable <= #1000 1'b1;
+      drive_enable <= #6000 1'b0;
+    end
+
+    if (cke && !cs_n) begin
+      key = int'({ba, open_row[ba], a[8:0]});
+      case ({ras_n, cas_n, we_n})
+        3'b011: open_row[ba] = a;
+        3'b101: begin
+          index = slot_of(key);
+          due_edge.push_back(edge_count + 3);
+          due_word.push_back(slot_key[index] == key ? slot_word[index] : 32'hDEAD_0000 | 32'(key & 16'hFFFF));
+          reads++;
+        end
+        3'b100: begin
+          index = slot_of(key);
+          if (slot_key[index] != key) begin
+            if (used == SLOTS - 1) $fatal(1, "xprop_sdram: hash table full");
+            slot_key[index]  = key;
+            slot_word[index] = 32'hDEAD_0000 | 32'(key & 16'hFFFF);
+            used++;
+          end
+          for (int i = 0; i < 4; i++)
+            if (!dqm[i]) slot_word[index][8*i +: 8] = dq[8*i +: 8];
+          writes++;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+endmodule
