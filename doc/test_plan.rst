@@ -438,3 +438,39 @@ The SDRAM figures and the read return delay are assumed until the interface
 timing budgets are part of the specification. Setup and hold of the command,
 address and write data pins at the device are not checked, because the bench
 has no output delays for them.
+
+Unknown values on the pins
+--------------------------
+
+A second bench (tb_xprop) runs verify_top four-state in Icarus with the same
+PHY model, the stand-ins and the parameters of table 6.1, except a power-up
+wait of 1,000 cycles. Icarus has no associative arrays, so a reduced SDRAM
+device stores the words and returns read data three clocks after READ, with
+no timing checks. A small host reads SYS_ID and CORE_ID and sends three jobs
+of 600 bytes, and the run must end with three whole records received and no
+unknown value, in about 20 seconds. Table 6.6 gives the pins that are
+checked from the first clk_sys cycle after rst_sys_n is released. An x or z
+on a checked pin fails, except that a released SDRAM data bit may read z.
+
+.. table:: Table 6.6 Pins checked for unknown values
+
+   ==================================================  ==============================================
+   Pins                                                Checked
+   ==================================================  ==============================================
+   led, mdc, mdio, phy_reset_n, rgmii_txc, sdram_clk,  every clk_sys cycle, at the falling edge
+   sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
+   sdram_we_n, sdram_dqm
+   sdram_dq                                            every cycle, each bit 0, 1 or z
+   sdram_ba, sdram_a                                   with ACTIVE, READ, WRITE, PRECHARGE and LOAD MODE
+   sdram_dq bytes                                      with WRITE, where DQM is low
+   rgmii_tx_ctl                                        both TXC edges
+   rgmii_txd                                           both TXC edges while TX_CTL is high
+   ==================================================  ==============================================
+
+The run is target top-xprop. Target top-xprop-plant makes the SDRAM command
+unknown in cycle 500 and must see it reported, and top-xprop-unreset builds
+the chip with a copy of hif_mdio whose mdio_enable flop has no reset and must
+see the MDIO pin reported unknown. As in the core-level run, the design's own
+assertions are left out, because Icarus does not parse them. The internal
+signals are not checked, and an unknown that never reaches a pin in this
+short run is not found.
