@@ -229,7 +229,7 @@ int main(int argc, char** argv) {
   bool polling = false;
   std::vector<uint32_t> episode_ids;
   struct {
-    uint64_t jobs = 0, retries = 0, stalls = 0, decoder_busy = 0;
+    uint64_t jobs = 0, retries = 0, stalls = 0, decoder_busy = 0, half_waits = 0;
     uint64_t records = 0, stored = 0, errors = 0, aborted = 0;
   } counts;
   uint8_t record_type = 0;
@@ -522,6 +522,9 @@ int main(int argc, char** argv) {
           lost_planted = true;
         }
         bool lost = loaded && r.loaded_age > kFetchCycles && start_ready && !take;
+        bool idle = !((top->eng_running >> e) & 1);
+        if (idle && loaded && r.loaded_age > kFetchCycles && !((top->eng_half_free >> e) & 1))
+          counts.half_waits++;
         r.lost += lost;
         if (lost && in_window) r.window_lost++;
         if (stalled && !lost && in_window) r.stalled++;
@@ -683,6 +686,8 @@ int main(int argc, char** argv) {
          tag, (unsigned long long)cover_long, (unsigned long long)short_after_long,
          (unsigned long long)retries_traced, (unsigned long long)decoder.faulted_decodes(),
          (unsigned long long)retry_deadlock, (unsigned long long)lost_cycles);
+  printf("%s: engine stall cycles %llu, %llu of them with the engine idle and a loaded job "
+         "waiting for a compressed FIFO half\n", tag, (unsigned long long)counts.stalls, (unsigned long long)counts.half_waits);
   if (scenario.cover == "retry_deadlock")
     printf("%s: at most %u entries waited for a retry to start, at most %u engines stopped while "
            "every entry held a failed job, %llu cycles with all 16 waiting and all 6 stopped\n",

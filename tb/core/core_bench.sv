@@ -76,6 +76,7 @@ module core_bench (
   output logic [5:0]    eng_next_retry,
   output logic [5:0]    eng_next_half,
   output logic [5:0]    eng_start_ready,
+  output logic [5:0]    eng_half_free,
   output logic [5:0]    eng_first_waiting,
   output logic [5:0]    eng_running,
 
@@ -157,6 +158,7 @@ module core_bench (
     assign eng_retry_ready[i]           = dut.eng[i].engine.retry_ready;
     assign eng_take[i]                  = dut.eng[i].engine.take_valid;
     assign eng_loaded[i]                = dut.eng[i].engine.next_valid && dut.eng[i].engine.next_loaded;
+    assign eng_half_free[i]             = dut.eng[i].engine.stream_half_free;
     assign eng_next_retry[i]            = dut.eng[i].engine.next_retry;
     assign eng_next_half[i]             = dut.eng[i].engine.next_half;
     assign eng_first_waiting[i]         = dut.eng[i].engine.first_valid && dut.eng[i].engine.first_loaded &&
