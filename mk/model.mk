@@ -12,9 +12,10 @@ MODEL_LIB      := $(MODEL_BUILD)/libverify_model.a
 MODEL_TOOL     := $(MODEL_BUILD)/verify_model
 MODEL_TESTS    := $(MODEL_BUILD)/model_tests
 MODEL_CORPUS   := tests/cases/corpus.def
+MODEL_SHORT    := tests/cases/short_jobs.def
 
 .PHONY: model-lib model-tool model-test model-corpus model-inflate model-inflate-plant \
-        model-inflate-full model-rates model-vectors model-vectors-plant model-fuzz model-fuzz-plant
+        model-inflate-full model-rates model-rates-short model-rates-short-plant model-shortest model-vectors model-vectors-plant model-fuzz model-fuzz-plant
 
 # Build stages are redone when the content of their inputs changes, so each
 # keeps a hash of its sources and flags next to its product.
@@ -77,6 +78,27 @@ model-fuzz-plant: model-tool
 model-rates: model-tool
 	$(MODEL_TOOL) rates --corpus $(MODEL_CORPUS) --min-match $(or $(MIN_MATCH),3)
 
+# Short jobs at the shortest keep-pace length: every set must hold 6 B/cycle
+# at the core and in the decoder with no engine stall
+model-rates-short: model-tool
+	$(MODEL_TOOL) corpus --corpus $(MODEL_SHORT)
+	$(MODEL_TOOL) rates --corpus $(MODEL_SHORT) --min-match 3 --expect-rate 6
+
+# The same sets at 400 bytes must fall short
+model-rates-short-plant: model-tool
+	@mkdir -p $(MODEL_BUILD)/plant
+	awk '$$1 == "set" { $$5 = 400 } $$1 != "check" { print }' $(MODEL_SHORT) > $(MODEL_BUILD)/plant/short_400.def
+	@if $(MODEL_TOOL) rates --corpus $(MODEL_BUILD)/plant/short_400.def --expect-rate 6 \
+	      > $(MODEL_BUILD)/plant/short_400.log 2>&1; then \
+	  echo "model-rates-short-plant: 400-byte jobs pass"; exit 1; fi
+	grep -c 'below 6.000 B/cycle' $(MODEL_BUILD)/plant/short_400.log
+
+# Shortest job length per class on the frozen corpus, outside CI
+model-shortest: model-tool
+	for set in text repetitive mix; do \
+	  $(MODEL_TOOL) shortest --corpus $(MODEL_CORPUS) --set $$set --min-match 3 --from 256 --to 4096 || exit 1; \
+	done
+
 # Testbench vectors, each set checked against zlib and the record layout
 MODEL_VECTORS := $(MODEL_BUILD)/vectors
 
@@ -101,5 +123,6 @@ model-vectors-plant: model-vectors
 	grep -q '^FAIL job 0: ' $(MODEL_VECTORS)/plant/log.txt
 
 CI_TESTS  += model-lib model-test model-test-plant model-corpus model-inflate model-inflate-plant \
-             model-vectors model-vectors-plant model-fuzz model-fuzz-plant
-FULL_RUNS += model-rates model-inflate-full
+             model-vectors model-vectors-plant model-fuzz model-fuzz-plant model-rates-short \
+             model-rates-short-plant
+FULL_RUNS += model-rates model-shortest model-inflate-full

@@ -35,12 +35,16 @@ struct Options {
   long count = 16;
   long length = 4096;
   long corrupt = -1;
+  long from = 64;
+  long to = kJobBytesMax;
+  long step = 1;
+  double expect_rate = 0;
   uint64_t seed = 1;
 };
 
 Options parse_options(int argc, char** argv) {
   Options o;
-  if (argc < 2) throw std::runtime_error("usage: verify_model corpus|rates|vectors|streams|fuzz [options]");
+  if (argc < 2) throw std::runtime_error("usage: verify_model corpus|rates|shortest|vectors|streams|fuzz [options]");
   o.command = argv[1];
   for (int i = 2; i < argc; ++i) {
     std::string key = argv[i];
@@ -54,11 +58,17 @@ Options parse_options(int argc, char** argv) {
     else if (key == "--count") o.count = std::stol(value);
     else if (key == "--length") o.length = std::stol(value);
     else if (key == "--corrupt") o.corrupt = std::stol(value);
+    else if (key == "--from") o.from = std::stol(value);
+    else if (key == "--to") o.to = std::stol(value);
+    else if (key == "--step") o.step = std::stol(value);
+    else if (key == "--expect-rate") o.expect_rate = std::stod(value);
     else if (key == "--seed") o.seed = std::stoull(value, nullptr, 0);
     else throw std::runtime_error("unknown option " + key);
   }
   if (o.min_match < 3 || o.min_match > 258) throw std::runtime_error("--min-match out of range");
   if (o.length < 1 || o.length > kJobBytesMax) throw std::runtime_error("--length out of range");
+  if (o.from < 1 || o.to > kJobBytesMax || o.from > o.to || o.step < 1)
+    throw std::runtime_error("--from, --to or --step out of range");
   return o;
 }
 
@@ -224,6 +234,17 @@ int command_rates(const Options& o) {
     ScheduleResult r = run_schedule(jobs);
     double window = double(r.window_end - r.window_start);
     double rate = window > 0 ? double(r.window_bytes) / window : 0;
+    if (o.expect_rate > 0) {
+      bool met = window > 0 && r.window_stalls == 0 && rate >= o.expect_rate;
+      met = met && (occupancy == 0 || double(decoded_bytes) / double(occupancy) >= o.expect_rate);
+      if (!met) {
+        std::fprintf(stderr, "%s: below %.3f B/cycle (core %.3f, decoder %.3f, %llu stall cycles)\n",
+                     s.name.c_str(), o.expect_rate, rate,
+                     occupancy ? double(decoded_bytes) / double(occupancy) : 0.0,
+                     (unsigned long long)r.window_stalls);
+        ++failures;
+      }
+    }
     long decoded = s.blocks - long(expanded);
     std::printf("%-11s %6ld %7.3f %8.1f %8.3f %8.3f %8.1f %8.1f %8.3f %8.3f %8.3f %8.1f %7.2f %7.2f %7.3f %7.3f\n",
                 s.name.c_str(), s.blocks, double(source) / double(output),
@@ -261,6 +282,67 @@ int command_rates(const Options& o) {
   for (const auto& share : record_share)
     std::printf("%-11s %12.4f %14.2f %14.2f %9.1f\n", share.first.c_str(), share.second, 118.0 * share.second,
                 job_capacity * share.second, 100.0 * job_capacity * share.second / result_capacity);
+  return failures ? 1 : 0;
+}
+
+// ----------------------------------------------------------------------------
+// shortest: job length from which every decoded job keeps pace
+// ----------------------------------------------------------------------------
+
+// Every block of a set is made again at each length n of the sweep, from the
+// same seed and index, and compressed and decoded. A job keeps pace with six
+// engines when its decoder occupancy is at most n / 6 cycles. The shortest
+// length is the lowest n of the sweep from which every job at every longer
+// swept length keeps pace.
+int command_shortest(const Options& o) {
+  std::printf("min_match %d  F %d  L_AC %d  lengths %ld to %ld step %ld\n\n", o.min_match, kF, kLac, o.from,
+              o.to, o.step);
+  std::printf("%-11s %6s %8s %8s %8s %10s %10s\n", "set", "length", "decoded", "behind", "slowest",
+              "occupancy", "limit");
+  int failures = 0;
+  std::vector<std::string> summary;
+  for (auto s : selected_sets(o)) {
+    if (s.name == "random") continue;
+    long shortest = -1;
+    std::string at_shortest;
+    for (long n = o.to; n >= o.from; n -= o.step) {
+      s.length = n;
+      long decoded = 0, behind = 0, slowest = -1;
+      unsigned worst = 0;
+      for (long i = 0; i < s.blocks; ++i) {
+        Bytes b = set_block(s, i, nullptr);
+        Stream st = compress(b.data(), b.size(), o.min_match);
+        if (st.expanded) continue;
+        Decode d = decode(st.bytes.data(), st.bytes.size(), b.size());
+        if (d.code != kCodeOk || d.output != b) {
+          std::fprintf(stderr, "%s block %ld length %ld: decoder code %02x or output differs\n", s.name.c_str(),
+                       i, n, d.code);
+          ++failures;
+        }
+        ++decoded;
+        if (6 * long(d.occupancy) > n) ++behind;
+        if (d.occupancy > worst) {
+          worst = d.occupancy;
+          slowest = i;
+        }
+      }
+      char line[160];
+      std::snprintf(line, sizeof line, "%-11s %6ld %8ld %8ld %8ld %10u %10.1f", s.name.c_str(), n, decoded, behind,
+                    slowest, worst, double(n) / 6.0);
+      std::printf("%s\n", line);
+      if (behind) break;
+      shortest = n;
+      at_shortest = line;
+    }
+    if (shortest < 0) {
+      summary.push_back(s.name + ": no swept length keeps pace");
+      ++failures;
+    } else {
+      summary.push_back("shortest " + at_shortest);
+    }
+  }
+  std::printf("\n");
+  for (const auto& line : summary) std::printf("%s\n", line.c_str());
   return failures ? 1 : 0;
 }
 
@@ -470,6 +552,7 @@ int main(int argc, char** argv) {
     Options o = parse_options(argc, argv);
     if (o.command == "corpus") return command_corpus(o);
     if (o.command == "rates") return command_rates(o);
+    if (o.command == "shortest") return command_shortest(o);
     if (o.command == "streams") return command_streams(o);
     if (o.command == "vectors") return command_vectors(o);
     if (o.command == "fuzz") return command_fuzz(o);
