@@ -104,7 +104,6 @@ module verify_core
   logic [ENGINES-1:0]         stage_ready;
 
   // Compressed FIFOs
-  logic [ENGINES-1:0][1:0]    half_full;
   logic [ENGINES-1:0][1:0]    half_release;
   logic [ENGINES-1:0]         stream_read_enable;
   logic                       stream_read_half;
@@ -285,7 +284,9 @@ module verify_core
       .done_valid          (done_valid[i]),
       .done_half           (done_half[i]),
       .half_release        (half_release[i]),
-      .half_full           (half_full[i]),
+      // verilator lint_off PINCONNECTEMPTY
+      .half_full           (),
+      // verilator lint_on PINCONNECTEMPTY
       .decoder_read_enable (stream_read_enable[i]),
       .decoder_read_half   (stream_read_half),
       .decoder_read_index  (stream_read_index),
