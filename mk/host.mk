@@ -54,12 +54,12 @@ HOST_SEED ?= 1
 
 $(HOST_BUILD)/ooc/hif_logic.json: $(HOST_RTL)
 	mkdir -p $(HOST_BUILD)/ooc
-	yosys -q -l $(HOST_BUILD)/ooc/yosys.log -p "read_slang $(HOST_RTL) --top hif_logic; \
+	yosys -q -l $(HOST_BUILD)/ooc/yosys.log -p "read_slang -D SYNTHESIS $(HOST_RTL) --top hif_logic; \
 	  synth_ecp5 -nowidelut -top hif_logic -json $@; tee -q -o $(HOST_BUILD)/ooc/stat.txt stat"
 
 $(HOST_BUILD)/top/hif.json: $(HOST_RTL) rtl/top/hif.sv
 	mkdir -p $(HOST_BUILD)/top
-	yosys -q -l $(HOST_BUILD)/top/yosys.log -p "read_slang $(HOST_RTL) rtl/top/hif.sv \
+	yosys -q -l $(HOST_BUILD)/top/yosys.log -p "read_slang -D SYNTHESIS $(HOST_RTL) rtl/top/hif.sv \
 	  $$(yosys-config --datdir)/ecp5/cells_bb.v --top hif; \
 	  synth_ecp5 -nowidelut -top hif -json $@; tee -q -o $(HOST_BUILD)/top/stat.txt stat"
 

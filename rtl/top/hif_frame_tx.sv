@@ -169,7 +169,12 @@ module hif_frame_tx #(
   end
 
   assign command_write = 1'b0;
-  assign prefetch_push = word_valid && discard == 0;
+
+`ifndef SYNTHESIS
+  always @(posedge clk_sys)
+    if (rst_sys_n && prefetch_push != (word_valid && discard == 0))
+      $fatal(1, "hif_frame_tx: registered push differs from the word register and discard count");
+`endif
 
   hif_fifo #(.WIDTH(32), .ADDR_BITS(9)) prefetch (
     .clk         (clk_sys),
@@ -183,12 +188,19 @@ module hif_frame_tx #(
     .count       (prefetch_count)
   );
 
+  // The push is registered a cycle ahead, so that the prefetch FIFO's count
+  // logic starts at a flop. It equals the word register's valid with a zero
+  // discard count. A replay is applied only with the reader idle, so no
+  // command adds to the outstanding count in that cycle, and the count left
+  // to discard is zero exactly when the outstanding count equals the word
+  // leaving now.
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       read_state      <= READ_IDLE;
       fetch_pointer   <= '0;
       outstanding     <= '0;
       discard         <= '0;
+      prefetch_push   <= 1'b0;
       available_bytes <= '0;
       available_words <= '0;
       free_words      <= '0;
@@ -201,11 +213,12 @@ module hif_frame_tx #(
       command_address <= '0;
       command_words   <= '0;
     end else begin
-      logic [9:0] outstanding_next;
+      logic [9:0] outstanding_next, discard_next;
 
       outstanding_next = outstanding - {9'd0, word_valid};
+      discard_next     = discard;
       if (word_valid && discard != 0)
-        discard <= discard - 1'b1;
+        discard_next = discard - 1'b1;
 
       available_bytes <= write_commit - fetch_pointer;
       available_words <= available_bytes[31:8] != 0 ? 7'd64 : available_bytes[8:2];
@@ -252,11 +265,14 @@ module hif_frame_tx #(
       // Words of reads already issued arrive after a replay and are dropped
       if (replay_apply) begin
         fetch_pointer <= {ack_pointer[31:2], 2'b00};
-        discard       <= outstanding_next;
+        discard_next  = outstanding_next;
         read_state    <= READ_IDLE;
       end
 
-      outstanding <= outstanding_next;
+      outstanding   <= outstanding_next;
+      discard       <= discard_next;
+      prefetch_push <= read_valid && (replay_apply ? outstanding == {9'd0, word_valid}
+                                                   : discard == 0 || (word_valid && discard == 10'd1));
     end
   end
 
