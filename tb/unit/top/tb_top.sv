@@ -144,7 +144,7 @@ module tb_top;
     if (precharges < 1 || refreshes != 8 || modes != 1 || others != 0)
       fail($sformatf("SDRAM start: %0d precharges, %0d refreshes, %0d modes, %0d others",
                      precharges, refreshes, modes, others));
-    if (led[1] !== 1'b1) fail("SDRAM ready LED off");
+    if (dut.sdram.init_done !== 1'b1) fail("SDRAM not initialized");
 
     // Core reset bit: the core alone
     force dut.core_reset_request = 1'b1;
