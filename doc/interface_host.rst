@@ -150,12 +150,15 @@ SDRAM clients and trace
 
 The host interface drives clients 0 (ring writer), 1 (ring reader) and 3
 (trace reader) of the SDRAM controller with the port of table 11.2 of the
-specification. Client 0 only writes, clients 1 and 3 only read, and a
-read-only client has no write data signals. The ring writer presents its
-write words from registers and never withdraws one, also when the core
-resets in the middle of a command, in which case the rest of the command is
-written with zero words beyond the write pointer. A read command is issued
-only with room for all its words.
+specification. It holds the client ends of their links (section 11.4 of the
+specification), so its ports toward the controller are the link signals of
+table 11.4 of the specification, each driven by a flop or taken into one.
+Client 0 only writes, clients 1 and 3 only read, and a read-only client has
+no write data signals. The ring writer presents its write words from
+registers and never withdraws one, also when the core resets in the middle
+of a command, in which case the rest of the command is written with zero
+words beyond the write pointer. A read command is issued only with room for
+all its words.
 
 The ring reader reads only committed bytes, so it relies on the controller
 executing commands in the order it takes them, as a read taken after a
@@ -164,7 +167,12 @@ reader issues one-word reads at byte address 0x2000000 plus four times
 TRACE_ADDRESS.
 
 The trace writer supplies trace_write_pointer[22:0] and trace_wrapped on
-clk_sys. They are shown in TRACE_WRITE without a crossing.
+clk_sys. They are registered on arrival and shown in TRACE_WRITE a cycle
+later, without a crossing.
+
+The link_up output carries the PHY link bit of the last management read
+(SYS_STATUS.LINK) on clk_sys. It is low from the sys reset until the first
+read finds the link up.
 
 Resets
 ------

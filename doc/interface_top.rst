@@ -55,14 +55,14 @@ their meaning.
 
 .. table:: Table 1.2 LEDs
 
-   ======  =================================================================
+   ======  ==================================================================================
    LED     Lit while
-   ======  =================================================================
+   ======  ==================================================================================
    led[0]  the PLL is locked
-   led[1]  the SDRAM has been initialized
+   led[1]  the PHY link is up (host interface link_up, section 10.3 of the specification)
    led[2]  the core was busy within the last 2^20 core cycles (21 ms)
    led[3]  a trace record has been dropped since the chip reset
-   ======  =================================================================
+   ======  ==================================================================================
 
 Resets
 ------
@@ -125,4 +125,5 @@ shorten the waits.
    TRACE_FLUSH_CYCLES   4,096        clk_sys cycles a trace record may wait
    RESET_HOLD_BITS      16           chip reset held 2^n clk_ref cycles
    LED_HOLD_BITS        20           core activity shown for 2^n core cycles
+   SDRAM_LINK_STAGES    1            register stages of each SDRAM link
    ===================  ===========  ===============================================

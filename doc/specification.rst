@@ -38,6 +38,7 @@ chip top level (verify_top) and in the core (verify_core).
    Register file         core.csr                           csr_clk                    Interfaces 2
    Host interface        host                               clk_rx, clk_sys, clk_core  10
    SDRAM controller      sdram, sdram_io                    clk_sys                    11
+   SDRAM links           sdram_link[0..3], read_pipe        clk_sys                    11
    Trace capture         trace, trace_buffer, trace_drain   clk_core, clk_sys          9, 11
    PLL and reset logic   clock_generator, reset_generator   clk_ref                    2, 3
    ====================  =================================  =========================  ============

@@ -162,7 +162,14 @@ for the frame on the line to end. The replay timeout counts sys cycles while
 the oldest unacknowledged byte and the next byte to send differ, and starts
 again at every acknowledgement progress and every restart. The link state is
 the link bit of the PHY's basic status register, read over MDIO every
-125,000 sys cycles.
+125,000 sys cycles. A read takes 65 MDC periods (4,160 sys cycles), and the
+state is taken in the cycle after its last bit.
+
+The host interface drives the link state on its link_up output, which lights
+LED 1 on the board. link_up follows a change of the PHY's link bit within
+one poll interval and two reads (133,320 sys cycles, 1.07 ms), and changes
+only to the PHY's present state. A link-up event or the return of RXC starts
+the restart and the LINK_EVENT flag one sys cycle after the event.
 
 Registers
 ---------

@@ -35,11 +35,12 @@ the lowest priority.
 Client port
 -----------
 
-Every client uses the same port on clk_sys, given in table 11.2. A command
-moves 1 to 64 consecutive 32-bit words and does not cross a 2 KB row. A write
-client presents its words after the command is taken. A read client must
-have room for all the words of a command when it issues it, because read data
-cannot be held back.
+Every client uses the same port on clk_sys, given in table 11.2. The
+controller has one such port per client, and each client sees one at the
+client end of its link (section 11.4). A command moves 1 to 64 consecutive
+32-bit words and does not cross a 2 KB row. A write client presents its
+words after the command is taken. A read client must have room for all the
+words of a command when it issues it, because read data cannot be held back.
 
 .. table:: Table 11.2 SDRAM client port
 
@@ -60,12 +61,12 @@ cannot be held back.
 
 The controller takes one command at a time and issues all its column
 commands before it takes the next, and read words return in the order of
-their column commands. Commands therefore complete in the order they are
-taken, and a read taken after the last word of a write has been taken
-returns the written data.
-command_ready is high for one cycle, only while the controller is idle and
-no refresh is due, and only for the highest-priority client with
-command_valid high. It depends on command_valid in the same cycle.
+their column commands. Commands therefore complete in the order the
+controller takes them.
+At the controller, command_ready is high for one cycle, only while the
+controller is idle and no refresh is due, and only for the highest-priority
+client with command_valid high. It depends on command_valid in the same
+cycle.
 
 write_ready is high in every cycle of the command's column phase in which the
 device can take a word. A word is written in each cycle with write_valid and
@@ -73,12 +74,12 @@ write_ready both high. A gap in write_valid lengthens the command by a cycle
 and delays a due refresh by as much, so a write client must present its words
 without waiting for any other port.
 
-The first read word of a command arrives at least 10 cycles after
-command_ready and the others follow in consecutive cycles. Read data pass
-through the I/O-cell input registers and one fabric register, 7 cycles after
-the column command is decided, and read_valid is high only for the client
-that issued the command. Table 11.3 gives the cycles of a command from the
-cycle in which it is taken.
+The first read word of a command leaves the controller at least 10 cycles
+after command_ready and the others follow in consecutive cycles. Read data
+pass through the I/O-cell input registers and one fabric register, 7 cycles
+after the column command is decided, and read_valid is high only for the
+client that issued the command. Table 11.3 gives the cycles of a command
+from the cycle in which the controller takes it.
 
 .. table:: Table 11.3 Command cycles at 125 MHz
 
@@ -92,15 +93,70 @@ cycle in which it is taken.
    Precharge within tRAS, extra            up to 1
    ======================================  ==========  ==================
 
+Client links
+------------
+
+The controller is placed by its pins in banks 2 and 3, and the host
+interface by its pins in banks 6 and 7, across the die. Every client
+therefore reaches the controller through a link whose signals leave a flop
+and land in a flop, with SDRAM_LINK_STAGES (1 on the board) register stages
+between. The client end (sdram_client_port) sits beside the client and
+offers the port of table 11.2. The controller end (sdram_controller_port)
+sits beside the controller and holds a queue of 2 commands and a queue of 16
+write words. The read words of the controller pass the same number of
+stages and land in a register of each read client's end. Table 11.4 gives the
+link signals.
+
+.. table:: Table 11.4 SDRAM link signals
+
+   ===================  ==========  =====  =======================================
+   Signal               Direction   Width  Description
+   ===================  ==========  =====  =======================================
+   link_command_valid   to memory   1      command taken at the client end
+   link_command         to memory   32     write (bit 31), words (30:24), address
+   link_write_valid     to memory   1      write word taken at the client end
+   link_write_data      to memory   32     write word
+   link_command_credit  to client   1      a command left the controller's queue
+   link_write_credit    to client   1      a word left the controller's queue
+   link_read_valid      to client   1      read word, one per read client
+   link_read_data       to client   32     read word, shared by the read clients
+   ===================  ==========  =====  =======================================
+
+The client end counts credits, 2 for commands and 16 for words, and returns
+command_ready and write_ready while it holds one. It spends a credit on every
+command and word it takes, and gets it back when the controller takes that
+entry from its queue. The queues therefore never overflow, whatever the
+number of stages, and the stages change only the latencies of table 11.5,
+where S is SDRAM_LINK_STAGES. A word credit is spent again after 6 + 2S
+cycles, so 16 credits keep a write at one word a cycle for S up to 5.
+
+.. table:: Table 11.5 Link latencies in clk_sys cycles
+
+   =============================================================  ==========  =====
+   From the cycle a command or word is taken at the client end    Cycles      S = 1
+   =============================================================  ==========  =====
+   command or word in the controller's queue                      3 + S       4
+   its credit usable again at the client end, at the earliest     6 + 2S      8
+   first read word at the client end, at the earliest             14 + 2S     16
+   =============================================================  ==========  =====
+
+Every link has the same number of stages, and a write client sends its
+command before its words. A write's command therefore reaches the
+controller's queue before any command that a client issues after the write's
+last word has been taken at its client end. The ring writer and the trace
+writer are served ahead of the ring reader and the trace reader, and the
+controller finishes a command before it takes the next, so such a read
+returns the written data. The ring reader and the trace reader rely on this.
+
 Device timing
 -------------
 
 The controller keeps one row open per bank until a command needs another row
-of that bank or a refresh is due. Table 11.4 gives the device figures it
+of that bank or a refresh is due. Table 11.6 gives the device figures it
 meets. They are generic figures for a 133 MHz SDR device and are assumed,
 because no device is named.
 
-.. table:: Table 11.4 Device timing, assumed figures
+.. table:: Table 11.6 Device timing, assumed figures
 
    ==========  ================  ===========  ===========================================
    Parameter   Device figure     Cycles used  Rule in the controller
@@ -136,12 +192,12 @@ most 70 cycles plus any write gaps. The average interval stays 960 cycles and
 Efficiency
 ----------
 
-Table 11.5 gives the share of the 125 MHz cycles that the client rates need,
+Table 11.7 gives the share of the 125 MHz cycles that the client rates need,
 with every command counted as a row miss of n + 6 cycles and each refresh as
 14 cycles. The trace reader moves one word per command and is counted at
 1 MB/s, well above the register traffic that the link carries.
 
-.. table:: Table 11.5 SDRAM cycle budget
+.. table:: Table 11.7 SDRAM cycle budget
 
    ====================  ========  =========  ================  ===============
    Client                Rate      Words per  Commands per      Cycles per
