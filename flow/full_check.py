@@ -5,13 +5,18 @@
 # ============================================================================
 """Exit status 0 only if the committed seed and one other seed meet every
 clock, every clock-domain pair is a listed crossing within its bound on every
-seed that completed, and every report parsed."""
+seed that completed, and every report parsed. With a floorplan, a seed also
+needs every unit cell inside its region and every connection across an SDRAM
+link flop to flop within the clk_sys period, read from nextpnr's detailed
+net timings (--detailed-timing-report)."""
 import argparse
+import importlib.util
 import json
 import os
 import re
 import subprocess
 import sys
+from collections import defaultdict
 
 
 def fail(message):
@@ -45,7 +50,7 @@ def domain_of(clock, domains):
     return found[0]
 
 
-def check_seed(directory, domains, bounds):
+def check_seed(directory, domains, bounds, plan):
     status_path = os.path.join(directory, "status")
     report_path = os.path.join(directory, "report.json")
     if not os.path.exists(status_path):
@@ -53,7 +58,7 @@ def check_seed(directory, domains, bounds):
     status = int(open(status_path).read().strip())
     if not os.path.exists(report_path):
         return {"status": status, "clocks": {}, "crossings": [], "hold": None, "pass": False,
-                "utilization": {}}
+                "utilization": {}, "regions": None, "links": None}
     report = json.load(open(report_path))
     for key in ("fmax", "critical_paths", "utilization"):
         if key not in report:
@@ -81,9 +86,120 @@ def check_seed(directory, domains, bounds):
 
     clocks_met = all(achieved >= constraint for achieved, constraint in clocks.values())
     crossings_met = all(bound is not None and delay <= bound for _, _, delay, bound in crossings)
+
+    regions = links = None
+    floorplan_met = True
+    if plan is not None:
+        placed_path = os.path.join(directory, "placed.json")
+        if not os.path.exists(placed_path):
+            fail(f"{placed_path} missing, regions and links cannot be checked")
+        cells = placed_cells(placed_path)
+        regions = check_regions(plan, cells)
+        if "sys" not in clocks:
+            fail(f"{report_path} has no sys clock for the link paths")
+        links = check_links(plan, cells, report, 1000.0 / clocks["sys"][1], report_path)
+        floorplan_met = all(outside == 0 for _, outside in regions.values()) and links["met"]
     return {"status": status, "clocks": clocks, "crossings": crossings, "hold": hold,
-            "pass": status == 0 and clocks_met and crossings_met and hold == 0,
-            "utilization": report["utilization"]}
+            "pass": status == 0 and clocks_met and crossings_met and hold == 0 and floorplan_met,
+            "utilization": report["utilization"], "regions": regions, "links": links}
+
+
+def load_floorplan(path):
+    spec = importlib.util.spec_from_file_location(
+        "floorplan", os.path.join(os.path.dirname(os.path.abspath(__file__)), "floorplan.py"))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module, module.load(path)
+
+
+def placed_cells(path):
+    design = json.load(open(path))
+    modules = list(design["modules"].values())
+    if len(modules) != 1:
+        fail(f"{path}: expected one flattened module")
+    cells = {}
+    for name, cell in modules[0]["cells"].items():
+        attributes = cell.get("attributes", {})
+        bel = attributes.get("NEXTPNR_BEL")
+        match = re.match(r"X(\d+)/Y(\d+)/", bel) if bel else None
+        cells[name] = (cell["type"], attributes.get("src", ""),
+                       (int(match.group(1)), int(match.group(2))) if match else None)
+    return cells
+
+
+def check_regions(plan, cells):
+    """Cells inside and outside each region, of the cells the pre-place
+    script constrained"""
+    module, rules = plan
+    counts = {unit: [0, 0] for unit in rules.regions}
+    for name, (cell_type, src, location) in cells.items():
+        if cell_type not in module.PLACED_TYPES:
+            continue
+        unit = module.unit_of(rules, name, src)
+        if unit is None:
+            continue
+        if location is None:
+            fail(f"cell {name} of unit {unit} is not placed")
+        counts[unit][0 if module.inside(rules.regions[unit], *location) else 1] += 1
+    for unit, (inner, outer) in counts.items():
+        if inner + outer == 0:
+            fail(f"no placed cell belongs to unit {unit}; the floorplan's rules match nothing")
+    return {unit: tuple(value) for unit, value in counts.items()}
+
+
+def check_links(plan, cells, report, period, report_path):
+    """Every connection between two link sides that are not local to each
+    other, with its routed delay. A path is clock to output, route and setup."""
+    module, rules = plan
+    if "detailed_net_timings" not in report:
+        fail(f"{report_path} has no detailed_net_timings section (--detailed-timing-report)")
+    steps = defaultdict(float)
+    for path in report["critical_paths"]:
+        for step in path["path"]:
+            if step["type"] in ("clk-to-q", "setup"):
+                steps[step["type"]] = max(steps[step["type"]], step["delay"])
+    if "clk-to-q" not in steps:
+        fail(f"{report_path}: no clock-to-output step in any critical path")
+    overhead = steps["clk-to-q"] + steps["setup"]
+
+    buses = {}
+    count = 0
+    for net in report["detailed_net_timings"]:
+        driver = net["driver"]
+        if driver not in cells:
+            fail(f"{report_path}: driver {driver} of {net['net']} is not in the placed netlist")
+        driver_type, driver_src, driver_location = cells[driver]
+        driver_side = module.side_of(rules, driver, driver_src)
+        if driver_side is None:
+            continue
+        for endpoint in net["endpoints"]:
+            if endpoint["port"] == "CLK":
+                continue
+            sink = endpoint["cell"]
+            if sink not in cells:
+                fail(f"{report_path}: sink {sink} of {net['net']} is not in the placed netlist")
+            sink_type, sink_src, sink_location = cells[sink]
+            sink_side = module.side_of(rules, sink, sink_src)
+            if sink_side is None or frozenset((driver_side, sink_side)) in rules.local:
+                continue
+            if driver_side == sink_side and driver_side != "stage":
+                continue
+            count += 1
+            flop_to_flop = (driver_type == "TRELLIS_FF" and net["port"] == "Q"
+                            and sink_type == "TRELLIS_FF")
+            route = max(endpoint["delay"])
+            key = (driver_side, sink_side, re.sub(r"\[\d+\]$", "", net["net"]))
+            worst = buses.get(key)
+            if worst is None or route > worst["route"]:
+                buses[key] = {"route": route, "path": overhead + route, "from": driver_location,
+                              "to": sink_location, "bits": 0 if worst is None else worst["bits"],
+                              "flop": True if worst is None else worst["flop"]}
+            buses[key]["bits"] += 1
+            buses[key]["flop"] = buses[key]["flop"] and flop_to_flop
+    if count == 0:
+        fail(f"{report_path}: no connection across an SDRAM link; the floorplan's link rules match nothing")
+    met = all(bus["flop"] and bus["path"] <= period for bus in buses.values())
+    return {"buses": buses, "count": count, "period": period, "overhead": overhead, "met": met}
 
 
 def main():
@@ -94,11 +210,13 @@ def main():
     parser.add_argument("--lpf", required=True)
     parser.add_argument("--crossings", required=True)
     parser.add_argument("--png", required=True)
+    parser.add_argument("--floorplan")
     args = parser.parse_args()
 
     domains, bounds = load_crossings(args.crossings)
+    plan = load_floorplan(args.floorplan) if args.floorplan else None
     seeds = args.seeds.split()
-    results = {seed: check_seed(os.path.join(args.dir, f"seed{seed}"), domains, bounds) for seed in seeds}
+    results = {seed: check_seed(os.path.join(args.dir, f"seed{seed}"), domains, bounds, plan) for seed in seeds}
 
     lines = []
     lines.append("Clock figures per seed (achieved / constraint, MHz)")
@@ -124,6 +242,35 @@ def main():
             verdict = "UNLISTED" if bound is None else ("ok" if delay <= bound else "OVER")
             bound_text = "-" if bound is None else f"{bound:.2f}"
             lines.append(f"seed {seed}: {source:>6s} -> {sink:<6s} {delay:6.2f} bound {bound_text:>6s}  {verdict}")
+
+    if plan is not None:
+        lines.append("")
+        lines.append("Floorplan regions, cells of each unit inside / outside its region")
+        for seed in seeds:
+            if results[seed]["regions"] is None:
+                lines.append(f"seed {seed}: no report")
+                continue
+            lines.append(f"seed {seed}: " + ", ".join(
+                f"{unit} {inner} / {outer}" for unit, (inner, outer) in sorted(results[seed]["regions"].items())))
+
+        lines.append("")
+        lines.append("SDRAM link connections on clk_sys, worst bit of each net (ns)")
+        for seed in seeds:
+            links = results[seed]["links"]
+            if links is None:
+                lines.append(f"seed {seed}: no report")
+                continue
+            worst = max(bus["path"] for bus in links["buses"].values())
+            lines.append(f"seed {seed}: {links['count']} connections in {len(links['buses'])} nets, "
+                         f"worst path {worst:.2f} of {links['period']:.2f} "
+                         f"(route plus {links['overhead']:.2f} clock to output and setup)")
+            lines.append(f"  {'from':>10s} -> {'to':<10s} {'sinks':>5s} {'route':>6s} {'path':>6s}  "
+                         f"{'placed':21s}  {'verdict':8s} net")
+            for (source, sink, net), bus in sorted(links["buses"].items(), key=lambda item: -item[1]["path"]):
+                verdict = "LOGIC" if not bus["flop"] else ("ok" if bus["path"] <= links["period"] else "OVER")
+                placed = f"{bus['from']}->{bus['to']}".replace(" ", "")
+                lines.append(f"  {source:>10s} -> {sink:<10s} {bus['bits']:5d} {bus['route']:6.2f} "
+                             f"{bus['path']:6.2f}  {placed:21s}  {verdict:8s} {net}")
 
     lines.append("")
     lines.append("Utilization, committed seed")

@@ -6,6 +6,7 @@
 FULL_TOP      := verify_top
 FULL_SOURCES   := $(sort $(wildcard rtl/cells/fpga/*.sv)) $(sort $(wildcard rtl/core/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 FULL_LPF      := constraints/top.lpf
+FULL_FLOORPLAN := constraints/floorplan.txt
 FULL_SEED     := 1
 FULL_SEEDS    := 1 2 3 4
 FULL_DEVICE   := --85k --package CABGA381 --speed 8
@@ -16,11 +17,12 @@ FULL_SYNTH_SCRIPT ?= flow/synth.tcl
 
 # Stages are keyed by the content of their inputs, not by file dates
 FULL_SYNTH_KEY := $(shell cat $(FULL_SOURCES) $(FULL_SYNTH_SCRIPT) flow/decoder/abc_fast.sh | sha1sum | cut -c1-12)
-FULL_PNR_KEY   := $(shell cat $(FULL_SOURCES) $(FULL_SYNTH_SCRIPT) flow/decoder/abc_fast.sh $(FULL_LPF) | sha1sum | cut -c1-12)
+FULL_PNR_KEY   := $(shell cat $(FULL_SOURCES) $(FULL_SYNTH_SCRIPT) flow/decoder/abc_fast.sh $(FULL_LPF) \
+                    $(FULL_FLOORPLAN) flow/floorplan.py | sha1sum | cut -c1-12)
 FULL_SYNTH_DIR = $(BUILD)/full/synth-$(FULL_SYNTH_KEY)
 FULL_PNR_DIR   = $(BUILD)/full/pnr-$(FULL_PNR_KEY)
 
-.PHONY: full-synth full-pnr full-pack full-check full-run ci-synth ci-pins ci-pack
+.PHONY: full-synth full-pnr full-pack full-check full-check-plant full-run ci-synth ci-pins ci-pack
 
 # Synthesis
 full-synth: $(FULL_SYNTH_DIR)/$(FULL_TOP).json
@@ -30,15 +32,18 @@ $(BUILD)/full/synth-%/$(FULL_TOP).json:
 	FULL_SOURCES="$(FULL_SOURCES)" FULL_TOP=$(FULL_TOP) FULL_OUT=$@ \
 	  yosys -l $(@D)/synth.log -c $(FULL_SYNTH_SCRIPT) > /dev/null
 
-# Place and route, one process per seed; the status is kept for the check
+# Place and route, one process per seed; the status is kept for the check.
+# The pre-place script puts the host interface and the SDRAM controller in
+# their regions and prints its counts to floorplan.log. The detailed net
+# timings give the routed delay of every link connection.
 full-pnr: $(foreach seed,$(FULL_SEEDS),$(FULL_PNR_DIR)/seed$(seed)/status)
 
 $(FULL_PNR_DIR)/seed%/status: $(FULL_SYNTH_DIR)/$(FULL_TOP).json
 	mkdir -p $(@D)
-	set +e; nextpnr-ecp5 $(FULL_DEVICE) --json $< --lpf $(FULL_LPF) \
-	  --placer static --seed $* --threads 1 \
-	  --textcfg $(@D)/$(FULL_TOP).config --report $(@D)/report.json \
-	  --write $(@D)/placed.json -l $(@D)/nextpnr.log > /dev/null 2>&1; \
+	set +e; FLOORPLAN=$(FULL_FLOORPLAN) nextpnr-ecp5 $(FULL_DEVICE) --json $< --lpf $(FULL_LPF) \
+	  --placer static --seed $* --threads 1 --pre-place flow/floorplan.py \
+	  --textcfg $(@D)/$(FULL_TOP).config --report $(@D)/report.json --detailed-timing-report \
+	  --write $(@D)/placed.json -l $(@D)/nextpnr.log > $(@D)/floorplan.log 2> /dev/null; \
 	  echo $$? > $@
 
 # Bitstream from the committed seed
@@ -52,7 +57,31 @@ $(FULL_PNR_DIR)/seed$(FULL_SEED)/$(FULL_TOP).bit: $(FULL_PNR_DIR)/seed$(FULL_SEE
 full-check: full-pnr
 	python3 flow/full_check.py --dir $(FULL_PNR_DIR) --seeds "$(FULL_SEEDS)" \
 	  --committed $(FULL_SEED) --lpf $(FULL_LPF) --crossings constraints/crossings.txt \
-	  --png $(FULL_PNR_DIR)/placement.png
+	  --floorplan $(FULL_FLOORPLAN) --png $(FULL_PNR_DIR)/placement.png
+
+# The floorplan checks on planted faults in copies of the committed seed's
+# files: the detailed net timings left out, one link register turned into a
+# LUT, and one link route made longer than the clk_sys period. Each must fail
+# with its own message.
+FULL_PLANT_DIR = $(FULL_PNR_DIR)/plant
+FULL_PLANT_CHECK = python3 flow/full_check.py --seeds $(FULL_SEED) --committed $(FULL_SEED) --lpf $(FULL_LPF) \
+  --crossings constraints/crossings.txt --floorplan $(FULL_FLOORPLAN)
+
+full-check-plant: full-pnr
+	for plant in timings logic delay; do \
+	  mkdir -p $(FULL_PLANT_DIR)/$$plant/seed$(FULL_SEED); \
+	  cp $(FULL_PNR_DIR)/seed$(FULL_SEED)/{status,nextpnr.log,placed.json,report.json} $(FULL_PLANT_DIR)/$$plant/seed$(FULL_SEED)/; \
+	done
+	python3 flow/full_check_plant.py $(FULL_PLANT_DIR) $(FULL_SEED) $(FULL_FLOORPLAN)
+	! $(FULL_PLANT_CHECK) --dir $(FULL_PLANT_DIR)/timings --png $(FULL_PLANT_DIR)/timings.png > $(FULL_PLANT_DIR)/timings.log 2>&1
+	grep "no detailed_net_timings section" $(FULL_PLANT_DIR)/timings.log
+	! $(FULL_PLANT_CHECK) --dir $(FULL_PLANT_DIR)/logic --png $(FULL_PLANT_DIR)/logic.png > $(FULL_PLANT_DIR)/logic.log 2>&1
+	grep " LOGIC " $(FULL_PLANT_DIR)/logic.log
+	! $(FULL_PLANT_CHECK) --dir $(FULL_PLANT_DIR)/delay --png $(FULL_PLANT_DIR)/delay.png > $(FULL_PLANT_DIR)/delay.log 2>&1
+	grep " OVER " $(FULL_PLANT_DIR)/delay.log
+	@echo "full-check-plant: each planted fault fails the floorplan checks"
+
+FULL_RUNS += full-check-plant
 
 # Whole flow; seeds run side by side, and the check runs even when a seed
 # fails so that its figures are kept
