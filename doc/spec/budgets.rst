@@ -1,8 +1,8 @@
 The budgets follow from the core clock of 50 MHz, the engine rate of one
 byte a cycle and the host link's line rate. Model figures are from make
 model-rates (verify_model rates, MIN_MATCH 3) on the frozen corpus at commit
-890988a, taken over the steady window of section 13 (cycles 3078 to 170500
-of each set).
+a7317ee, recorded in runs/model-rates and taken over the steady window of
+section 13 (cycles 3078 to 170500 of each set).
 
 Core rate
 ---------
@@ -13,55 +13,78 @@ job holds it for one descriptor beat and 512 data beats, so the port carries
 4096 / 513 = 7.98 B/cycle against a demand of 6 (75%).
 
 The decoder must keep the same pace. A 4096-byte job arrives every
-4096 / 6 = 682.7 cycles on average, so it may keep the decoder busy for at
-most 682.7 cycles, which is 674 decode cycles after the 8-cycle latency. At
-8 bytes a cycle with no loss the busy time would be 520 cycles
-(7.88 B/cycle). Table 14.1 gives the model's figures.
+4096 / 6 = 682.7 cycles on average, so its decoder occupancy of section 6 may
+be at most 682.7 cycles. A job whose end item goes with its last bytes
+occupies the decoder for F + 1 = 22 cycles of fill plus its decode cycles,
+which leaves 660 decode cycles. At 8 bytes a cycle with no loss the
+occupancy would be 22 + 512 = 534 cycles (7.67 B/cycle). Table 14.1 gives
+the model's figures.
 
 .. table:: Table 14.1 Decoder budget per 4096-byte job
 
-   ==========  =============  ===========  ===============  ===========
-   Set         Decode cycles  Busy cycles  Decoder B/cycle  Decoder use
-   ==========  =============  ===========  ===============  ===========
-   budget      674            682.7        6.000            100%
-   text        546.5          554.5        7.386            80.7%
-   repetitive  515.3          523.3        7.828            76.2%
-   mix         531.6          539.6        7.591            54.2%
-   ==========  =============  ===========  ===============  ===========
+   ==========  =============  =========  ===============  ===========  ===========
+   Set         Decode cycles  Occupancy  Decoder B/cycle  Slowest job  Decoder use
+   ==========  =============  =========  ===============  ===========  ===========
+   budget      660            682.7      6.000            6.000        100%
+   text        546.4          568.4      7.206            7.111        82.6%
+   repetitive  515.2          537.2      7.624            7.585        78.1%
+   mix         531.5          553.5      7.400            7.136        55.5%
+   ==========  =============  =========  ===============  ===========  ===========
 
-Decoder use is the share of window cycles in which the decoder holds a job.
-The mix uses it less because 30.5% of its jobs expand and are not decoded.
+Decode cycles and occupancy are means over the decoded jobs, and the slowest
+job is the lowest decoder rate of one job. Decoder use is the share of window
+cycles that fall within a decoded job's occupancy. The mix uses the decoder
+less because 30.5% of its jobs expand and are not decoded. The earlier
+schedule, with an 8-cycle latency and the decoder held to the last out_valid,
+gave 7.386, 7.828 and 7.591 B/cycle with a slowest job of 7.288.
 
-A short job costs the decoder its latency as well as its decode cycles, so a
-64-byte job holds the decoder for 8 + 8 = 16 cycles and a stream of such jobs
-runs at 4 B/cycle. The 300 MB/s target applies to 4 KB jobs. The model's unit
-tests show both limits.
+A short job pays the same 22 cycles of fill, so a 64-byte job of 8 decode
+cycles occupies the decoder for 30 cycles and a stream of such jobs runs at
+2.13 B/cycle (model unit tests). The 300 MB/s target applies to 4 KB jobs,
+and table 6.3 gives the shortest length at which every job of a class keeps
+pace. The short-job set (tests/cases/short_jobs.def) holds 512 jobs of each
+class at that length, made from seeds outside the frozen corpus. It runs at
+6.000 B/cycle with no engine stall, with decoder rates of 6.123 (text), 6.109
+(repetitive) and 6.182 (mix) B/cycle and no job below 6.000 (make
+model-rates-short, commit a7317ee, runs/model-rates).
 
 Staging slots and compressed FIFO halves
 ----------------------------------------
 
 A tracker entry and its staging slot are held from the job's start to the
 last word of its record. For a text job that is 4096 cycles of compression,
-2 cycles to the done event, 554.5 decoder-busy cycles, 1 cycle to the
-verdict and (32 + 2860) / 8 = 362 cycles on the result port, about 5016
-cycles or 1.22 slots per engine, 7.3 slots for six engines. Waits for the
-decoder and the result port add to this. A compressed FIFO half is held over
-the same interval, so an engine needs its second half during the
-decode and record of its last job. Table 14.2 gives the model's occupancy.
+2 cycles to the done event, 1 cycle from the grant to start_valid, 572.4
+cycles from start_valid to the verdict (the mean end cycle of 566.4, 4 cycles
+to out_last and COMPARE_LATENCY), 1 cycle to the record's start and
+(32 + 2860) / 8 = 362 cycles on the result port. That is about 5034 cycles
+or 1.23 slots per engine, 7.4 slots for six engines. Waits for the decoder
+and the result port add to this. The longer fill and the verdict 6 cycles
+after the end cycle hold each slot 19 cycles longer than under the earlier
+schedule (5016 cycles). The decoder now holds two jobs at once, but each
+already owns its entry, so the mean count of slots in use on text grows only
+from 7.53 to 7.61. A compressed FIFO half is held over the same interval, so
+an engine needs its second half during the decode and record of its last
+job. Table 14.2 gives the model's occupancy on the frozen corpus and on the
+short-job set.
 
 .. table:: Table 14.2 Occupancy in the steady window
 
-   ==========  ============  ===========  =================  ================  ============
-   Set         Entries mean  Entries max  Halves per engine  Halves max        Stall cycles
-   ==========  ============  ===========  =================  ================  ============
-   text        7.53          9            1.26               2                 0
-   repetitive  6.97          8            1.16               2                 0
-   random      6.77          8            1.13               2                 0
-   mix         7.27          11           1.21               2                 0
-   ==========  ============  ===========  =================  ================  ============
+   ================  ============  ===========  =================  ================  ============
+   Set               Entries mean  Entries max  Halves per engine  Halves max        Stall cycles
+   ================  ============  ===========  =================  ================  ============
+   text              7.61          9            1.27               2                 0
+   repetitive        7.05          8            1.17               2                 0
+   random            6.77          8            1.13               2                 0
+   mix               7.31          11           1.22               2                 0
+   short text        8.28          9            1.38               2                 0
+   short repetitive  7.87          9            1.31               2                 0
+   short mix         7.66          11           1.28               2                 0
+   ================  ============  ===========  =================  ================  ============
 
 No engine waits for an entry or a half, and the highest count of 11 entries
-leaves 5 of 16 free.
+leaves 5 of 16 free. Short jobs hold more slots on average, because the fill,
+the verdict and the record take a larger share of a job's life, but no set
+holds more than 11.
 
 Result port
 -----------
@@ -95,13 +118,13 @@ then keeps every held word within the 8 cycles it may wait.
 
 Port B of each group serves reader 0 (compare) with priority and reader 1
 (retry feed and stored blocks) in the cycles left. Reader 0 reads 512 words
-per 4096-byte job while the decoder holds it, 512 / 554.5 = 0.92 words a
-cycle on text, on the one group that holds the decoded slot. Reader 1 needs
+per 4096-byte job, 512 / 568.4 = 0.90 words per cycle of decoder occupancy
+on text, on the one group that holds the decoded slot. Reader 1 needs
 at most one word a cycle, and 6 x 4101 / 4096 / 8 = 0.75 words a cycle when
 every job is stored. The two meet only when the stored slot and the decoded
 slot are in the same group. The model holds reader 1 for the whole time the
 decoder holds a slot of that group, which is pessimistic, and its result
-port then waits for 4.6% of the mix window cycles (7752 of 167422) with no
+port then waits for 5.1% of the mix window cycles (8610 of 167422) with no
 engine stall following.
 
 Host link
@@ -169,7 +192,7 @@ one byte-interleaved copy of the 4 KB history over 8 banks gives one read per
 bank per cycle, so the history is held twice in 16 block RAMs. The design's
 estimate is then 144 of 208 block RAMs (69%). Holding the history once would
 limit the decoder to one match a cycle, which the text class cannot afford:
-its jobs carry about 760 pairs in 546.5 decode cycles.
+its jobs carry about 760 pairs in 546.4 decode cycles.
 
 Scheduling model
 ----------------
@@ -178,11 +201,11 @@ The stall, occupancy and load figures come from a cycle-level scheduling
 model of the core. It follows the rules of sections 5, 6, 7 and 8: the job
 port at 8 bytes a cycle feeding one job at a time into an engine with no
 job waiting, engines at one byte a cycle with two input halves and the start
-rules of section 5, 16 tracker entries, the oldest-first arbiter with the
-decoder's ready rule, each job's decode cycles from the decoder schedule of
-section 6 plus its fixed latency, two compressed FIFO halves per engine
-freed when their record has left, and the result port at 8 bytes a cycle
-with real record sizes. It simplifies the core as follows:
+rules of section 5, 16 tracker entries, the oldest-first arbiter with a
+registered grant and the decoder's ready rule, each job's end cycle and
+verdict from the decoder schedule of section 6, two compressed FIFO halves
+per engine freed when their record has left, and the result port at 8 bytes
+a cycle with real record sizes. It simplifies the core as follows:
 
 * Every decoded job passes, so no retry, parity error or CRC-32 error occurs.
 * The dispatcher loads the engine that will need a job first (an idle engine,
@@ -192,6 +215,7 @@ with real record sizes. It simplifies the core as follows:
 * An engine's stream words are spread evenly over its job. Result assembly
   loses a cycle whenever the record's engine writes a word in it.
 * A stored record's staging reads wait for as long as the decoder holds a
-  slot of the same group, from the grant to the last compare.
+  slot of the same group, from start_valid to the verdict of each of the two
+  jobs the decoder may hold.
 * A record starts on the result port in the cycle after its verdict, or
   after the done event of an expanded job.

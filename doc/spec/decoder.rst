@@ -243,15 +243,20 @@ cycles. The fill of F + 1 cycles is paid by every job, so the shortest job
 length at which every job of a class keeps pace follows from the model's
 decode cycles. Even at 8 bytes a cycle a job needs F + 1 + n / 8 cycles, which
 stays within n / 6 only for n of 528 or more, so no shorter job keeps pace.
-Table 6.3 gives the shortest length per class.
+Table 6.3 gives the shortest length per class. Every block of the frozen
+corpus was made again at each length from 256 to 4096 bytes from its own seed,
+and the shortest length is the lowest from which every decoded job at every
+longer length keeps pace (make model-shortest, MIN_MATCH 3, commit a7317ee,
+runs/model-rates).
 
 .. table:: Table 6.3 Shortest job length at which the decoder keeps pace
 
    ==========  ===============  ==================================================
    Class       Shortest length  Occupancy of the slowest job at that length
    ==========  ===============  ==================================================
-   text        to be set        from make model-rates
-   repetitive  to be set        from make model-rates
+   text        630              105 cycles
+   repetitive  588              98 cycles
+   mix         642              107 cycles
    ==========  ===============  ==================================================
 
 Random blocks expand and are never decoded.

@@ -76,17 +76,17 @@ the mix.
        compared in every cycle
 
 The model gives the following on the frozen corpus (make model-rates,
-commit 890988a). No engine stalls in any set.
+commit a7317ee, runs/model-rates). No engine stalls in any set.
 
 .. table:: Table 13.3 Model rates
 
    ==========  =====  ========  ===============  =========  ============  ======
    Set         Ratio  Expanded  Decoder B/cycle  Worst job  Core B/cycle  MB/s
    ==========  =====  ========  ===============  =========  ============  ======
-   text        1.432  0%        7.386            7.288      6.000         300.0
-   repetitive  4.756  0%        7.828            7.787      6.000         300.0
+   text        1.432  0%        7.206            7.111      6.000         300.0
+   repetitive  4.756  0%        7.624            7.585      6.000         300.0
    random      0.999  100%      none decoded                6.000         300.0
-   mix         1.591  30.5%     7.591            7.314      6.000         300.0
+   mix         1.591  30.5%     7.400            7.136      6.000         300.0
    ==========  =====  ========  ===============  =========  ============  ======
 
 The ratio is source bytes over returned payload bytes, stored blocks
@@ -97,9 +97,10 @@ Minimum match length
 
 MIN_MATCH is 3. The rule was to keep 3 if the text class decodes at 6 B/cycle
 or more with fill time included, and to use 4 otherwise. With 3 the text
-class decodes at 7.386 B/cycle and its slowest job at 7.288 B/cycle. With 4
-the text class would decode at 7.829 B/cycle and compress 3% worse (ratio
-1.386). The run is described in the minimum match length run record.
+class decodes at 7.206 B/cycle and its slowest job at 7.111 B/cycle. With 4
+the text class would decode at 7.628 B/cycle and compress 3% worse (ratio
+1.386). These figures are from commit a7317ee (runs/model-rates), and the
+decision is described in the minimum match length run record.
 
 Host link and memory
 --------------------
@@ -201,5 +202,5 @@ A release needs every check of table 13.6 from a clean checkout.
    * - Bitstream
      - ecppack packs the routed design
    * - Model checks
-     - make model-test, model-corpus and model-inflate pass, and their
-       planted faults are caught
+     - make model-test, model-corpus, model-inflate and model-rates-short
+       pass, and their planted faults are caught

@@ -56,6 +56,23 @@ Lines of the MIN_MATCH 3 run:
     text           256   1.432      0.0    7.386    7.288    546.5    0.000    0.000    6.000    300.0    7.53    1.26   4.204   0.807
     mix            256   1.591     30.5    7.591    7.314    531.6    0.000    0.000    6.000    300.0    7.27    1.21   3.820   0.542
 
+## Word-group decoder schedule
+
+The decision was checked again when the decoder moved to groups by stream word,
+with F + 1 = 22 cycles of fill per job and the decoder rate taken over each job's
+occupancy (end cycle plus 2). The rates were run at commit a7317ee (decoder schedule
+from c8dd285) with both values, and the run is recorded in runs/model-rates.
+
+| Set        | MIN_MATCH | Decoder B/cycle | Worst job | Decode cycles | Occupancy |
+|------------|-----------|-----------------|-----------|---------------|-----------|
+| text       | 3         | 7.206           | 7.111     | 546.4         | 568.4     |
+| mix        | 3         | 7.400           | 7.136     | 531.5         | 553.5     |
+| text       | 4         | 7.628           | 7.585     | 515.0         | 537.0     |
+| mix        | 4         | 7.637           | 7.599     | 514.4         | 536.4     |
+
+Text stays 20% above 6 B/cycle with MIN_MATCH 3, so the decision stands and the
+engine is unchanged.
+
 ## Not checked here
 
 The figures come from the model's group and copy schedule and its core

@@ -1,39 +1,65 @@
 # Core rates on the frozen corpus
 
 The reference model's rates were run on the frozen corpus (tests/cases/corpus.def,
-256 blocks of 4096 bytes per class and 256 mixed blocks) with MIN_MATCH 3. Every
-set runs at 6.000 B/cycle (300 MB/s at 50 MHz) over the steady window, from the
-cycle in which all six engines have started (3078) to the cycle in which the last
-job is loaded (170500), with no engine stall and no engine waiting for a job.
-The decoder keeps pace on every class with at least 7.288 B/cycle on its slowest
-job. These figures feed the targets and budgets sections of the specification.
+256 blocks of 4096 bytes per class and 256 mixed blocks) with MIN_MATCH 3, using
+the decoder schedule of the word-group decoder (F 21, B 6, L_AC 27, GROUP_CREDIT 16).
+Every set runs at 6.000 B/cycle (300 MB/s at 50 MHz) over the steady window, from
+the cycle in which all six engines have started (3078) to the cycle in which the
+last job is loaded (170500), with no engine stall and no engine waiting for a job.
 
-The random class needs the most of the result port (6.03 B/cycle of 8) and of the
-host link's result direction (99.4% with jobs at line rate). The mix reaches the
-highest tracker occupancy, 11 of 16 entries.
+A decoder rate is now source bytes over the summed decoder occupancy of the
+decoded jobs, where a job occupies the decoder from its start_valid to the earliest
+start_valid of the next job (its end cycle plus 2). Each job pays F + 1 = 22 cycles
+of fill against 8 before, so the decoder rates drop by 2.4% to 2.6%. The decode
+cycles themselves barely move (text 546.5 to 546.4 a job), because the copy stage
+still sets the rate. The text class decodes at 7.206 B/cycle and its slowest job
+(block 162) at 7.111, 18.5% above the 6 B/cycle of six engines, so the minimum
+match decision stands (MIN_MATCH 3).
 
 ## Command
 
-Run at commit 7ffe6cf (same figures as 890988a, which the specification cites):
+Run at commit a7317ee (decoder schedule from c8dd285):
 
     make model-rates
+    make model-rates MIN_MATCH=4
+    make model-rates-short
 
-which runs `build/model/verify_model rates --corpus tests/cases/corpus.def --min-match 3`.
-It takes under a second.
+`make model-rates` runs `build/model/verify_model rates --corpus tests/cases/corpus.def
+--min-match 3`. It takes under a second.
+
+## Before and after
+
+Table 1 compares the figures with those of the earlier schedule (groups of at most
+two pairs in 64 bits, a 4-group queue, an 8-cycle latency and a decoder held until
+its last out_valid).
+
+| Set        | Decoder B/cycle before | after | Slowest job before | after | Decode cycles before | after | Core B/cycle after |
+|------------|------------------------|-------|--------------------|-------|----------------------|-------|--------------------|
+| text       | 7.386                  | 7.206 | 7.288              | 7.111 | 546.5                | 546.4 | 6.000              |
+| repetitive | 7.828                  | 7.624 | 7.787              | 7.585 | 515.3                | 515.2 | 6.000              |
+| mix        | 7.591                  | 7.400 | 7.314              | 7.136 | 531.6                | 531.5 | 6.000              |
+
+With MIN_MATCH 4 the text class would decode at 7.628 B/cycle (slowest job 7.585)
+and compress to a ratio of 1.386 against 1.432.
 
 ## Output
 
-    min_match 3  L_AC 10  decoder latency 8  clock 50 MHz
+    min_match 3  F 21  B 6  L_AC 27  decoder latency 25  group credit 16  clock 50 MHz
 
-    set         blocks   ratio  expand% dec_rate  dec_min  dec_cyc   stall%    idle%  B/cycle     MB/s entries  halves res_B/c dec_use
-    text           256   1.432      0.0    7.386    7.288    546.5    0.000    0.000    6.000    300.0    7.53    1.26   4.204   0.807
-                window 3078..170500  total cycles 179219  stalls entry 0 half 0  entries max 9  halves max 2  ready max 1  grant wait max 223  record latency max 5274  result blocked 8418
-    repetitive     256   4.756      0.0    7.828    7.787    515.3    0.000    0.000    6.000    300.0    6.97    1.16   1.299   0.762
-                window 3078..170500  total cycles 178824  stalls entry 0 half 0  entries max 8  halves max 2  ready max 1  grant wait max 60  record latency max 4821  result blocked 740
-    random         256   0.999    100.0    0.000    0.000      0.0    0.000    0.000    6.000    300.0    6.77    1.13   6.027   0.000
+    set         blocks   ratio  expand% dec_rate  dec_min  dec_cyc  dec_occ   stall%    idle%  B/cycle     MB/s entries  halves res_B/c dec_use
+    text           256   1.432      0.0    7.206    7.111    546.4    568.4    0.000    0.000    6.000    300.0    7.61    1.27   4.202   0.826
+                window 3078..170500  total cycles 179280  stalls entry 0 half 0  entries max 9  halves max 2  ready max 1  grant wait max 293  record latency max 5362  result blocked 8416
+    repetitive     256   4.756      0.0    7.624    7.585    515.2    537.2    0.000    0.000    6.000    300.0    7.05    1.17   1.299   0.781
+                window 3078..170500  total cycles 178885  stalls entry 0 half 0  entries max 8  halves max 2  ready max 1  grant wait max 130  record latency max 4909  result blocked 732
+    random         256   0.999    100.0    0.000    0.000      0.0      0.0    0.000    0.000    6.000    300.0    6.77    1.13   6.027   0.000
                 window 3078..170500  total cycles 178711  stalls entry 0 half 0  entries max 8  halves max 2  ready max 0  grant wait max 0  record latency max 4634  result blocked 0
-    mix            256   1.591     30.5    7.591    7.314    531.6    0.000    0.000    6.000    300.0    7.27    1.21   3.820   0.542
-                window 3078..170500  total cycles 179150  stalls entry 0 half 0  entries max 11  halves max 2  ready max 1  grant wait max 168  record latency max 6309  result blocked 7752
+    mix            256   1.591     30.5    7.400    7.136    531.5    553.5    0.000    0.000    6.000    300.0    7.31    1.22   3.820   0.555
+                window 3078..170500  total cycles 179210  stalls entry 0 half 0  entries max 11  halves max 2  ready max 1  grant wait max 238  record latency max 6360  result blocked 8610
+
+    slowest decoded job per set
+    text        block 162  length 4096  decode cycles 554  end cycle 574  out_last 578  verdict 580  occupancy 576  7.111 B/cycle
+    repetitive  block 16  length 4096  decode cycles 518  end cycle 538  out_last 542  verdict 544  occupancy 540  7.585 B/cycle
+    mix         block 41  length 4096  decode cycles 552  end cycle 572  out_last 576  verdict 578  occupancy 574  7.136 B/cycle
 
     link: jobs 118.74 MB/s of 125 on the wire, result stream 120.61 MB/s
     set           record/src    res@118MB/s       res@line res_load%
@@ -47,20 +73,70 @@ The columns are as follows.
 | Column   | Meaning                                                                  |
 |----------|--------------------------------------------------------------------------|
 | ratio    | source bytes over returned payload bytes, stored blocks included          |
-| dec_rate | source bytes over decoder-busy cycles (8 plus decode cycles), all decoded jobs |
+| dec_rate | source bytes over decoder occupancy (end cycle + 2), all decoded jobs     |
 | dec_min  | the same for the slowest single job                                       |
-| dec_cyc  | mean decode cycles per decoded job                                        |
+| dec_cyc  | mean decode cycles (first to last out_valid) per decoded job              |
+| dec_occ  | mean decoder occupancy per decoded job                                    |
 | stall%   | engine cycles with a loaded job waiting for an entry or a FIFO half       |
 | idle%    | engine cycles with no job loaded                                          |
 | B/cycle  | source bytes taken by the engines per window cycle (MB/s at 50 MHz)       |
 | entries  | mean tracker entries held                                                 |
 | halves   | mean compressed FIFO halves held per engine                               |
 | res_B/c  | result port bytes per window cycle                                        |
-| dec_use  | share of window cycles in which the decoder holds a job                   |
+| dec_use  | share of window cycles inside a decoder occupancy                         |
+
+## Shortest job length
+
+`make model-shortest` runs `verify_model shortest --corpus tests/cases/corpus.def
+--set SET --min-match 3 --from 256 --to 4096` for text, repetitive and mix. Every
+block of the set is made again at each length n from its own seed and index,
+compressed and decoded, and a job keeps pace when its occupancy is at most n / 6.
+The sweep runs down from 4096 in steps of 1 and stops at the first length with a
+job behind, so the shortest length is the lowest from which every longer length
+keeps pace. The three sets took about 4 minutes run side by side. The lines
+at each threshold:
+
+    set         length  decoded   behind  slowest  occupancy      limit
+    text           631      256        0       36        105      105.2
+    text           630      256        0      111        105      105.0
+    text           629      256        1      111        105      104.8
+    repetitive     589      256        0       65         98       98.2
+    repetitive     588      256        0       65         98       98.0
+    repetitive     587      256        1       65         98       97.8
+    mix            643      178        0       13        107      107.2
+    mix            642      178        0       13        107      107.0
+    mix            641      178        1       13        107      106.8
+
+The mix decodes 178 of its 256 blocks, the others expanding. The shortest lengths
+are 630 (text), 588 (repetitive) and 642 (mix) bytes, and at each of them the
+slowest job's occupancy equals n / 6. No shorter job can keep pace in any case,
+because F + 1 + n / 8 cycles stay within n / 6 only from n = 528. Lengths below
+the threshold where every job happens to keep pace again were not searched for.
+
+## Short jobs
+
+`make model-rates-short` runs the same table on tests/cases/short_jobs.def, 512
+blocks per set at the shortest keep-pace length of each class (text 630, repetitive
+588, mix 642 bytes, found by `make model-shortest` on the frozen corpus). Its seeds
+differ from the frozen corpus, so the lengths were not set on these blocks. Every
+set holds 6.000 B/cycle at the core with no stall, and every decoded job keeps pace
+(slowest 6.000 B/cycle). The target fails if a set drops below 6 B/cycle at the
+core or in the decoder, and copies of the sets at 400 bytes fail it (make
+model-rates-short-plant).
+
+    set         blocks   ratio  expand% dec_rate  dec_min  dec_cyc  dec_occ   stall%    idle%  B/cycle     MB/s entries  halves res_B/c dec_use
+    text           512   1.254      0.0    6.123    6.000     80.9    102.9    0.000    0.000    6.000    300.0    8.28    1.38   5.088   0.968
+                window 480..53159  total cycles 54540  stalls entry 0 half 0  entries max 9  halves max 2  ready max 2  grant wait max 118  record latency max 934  result blocked 3711
+    repetitive     512   3.221      0.0    6.109    6.000     74.2     96.2    0.000    0.000    6.000    300.0    7.87    1.31   2.215   0.969
+                window 450..49616  total cycles 50872  stalls entry 0 half 0  entries max 9  halves max 2  ready max 2  grant wait max 109  record latency max 833  result blocked 566
+    mix            512   1.405     35.7    6.182    6.000     81.9    103.9    0.000    0.000    6.000    300.0    7.66    1.28   4.566   0.620
+                window 492..54173  total cycles 55579  stalls entry 0 half 0  entries max 11  halves max 2  ready max 2  grant wait max 114  record latency max 1099  result blocked 3604
 
 ## Not checked here
 
-These are model figures. The full-length Verilator core runs that must show the
-same rates on the RTL are not part of this record. Retries and error records do
-not occur in this run, and the scheduling model's simplifications are listed in
-the budgets section of the specification.
+These are model figures. The decode cycles, bytes per copy cycle and end cycles come
+from the model's group, credit and copy rules, which the decoder RTL and the
+full-length Verilator core runs have not yet been compared with on this schedule.
+Only jobs that decode without error follow rules that the testbench checks cycle by
+cycle. Retries and error records do not occur in these runs, and the scheduling
+model's simplifications are listed in the budgets section of the specification.
