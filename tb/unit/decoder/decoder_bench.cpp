@@ -69,6 +69,10 @@ int main(int argc, char** argv) {
               result.decode_cycles ? double(result.decoded_bytes) / double(result.decode_cycles) : 0.0,
               result.occupancy_cycles ? double(result.decoded_bytes) / double(result.occupancy_cycles) : 0.0,
               o.grant.c_str(), result.failures.size());
+  if (result.pace_jobs)
+    std::printf("decoder bench: %llu short jobs at the shortest keep-pace length, %.3f bytes per "
+                "occupied cycle\n", (unsigned long long)result.pace_jobs,
+                double(result.pace_bytes) / double(result.pace_cycles));
   std::printf(result.failures.empty() ? "decoder bench: PASSED\n" : "decoder bench: FAILED\n");
   return result.failures.empty() ? 0 : 1;
 }

@@ -16,7 +16,8 @@ the model gives it. A line
 
   corpus class length count flags
 
-asks the bench for count engine streams of that corpus class and length.
+asks the bench for count engine streams of that corpus class and length;
+there "pace" adds the jobs to a set that must keep 6 bytes per occupied cycle.
 
 zlib streams come from compressobj with raw Deflate (wbits -15) and Z_FIXED,
 which gives one final fixed-code block for these input sizes; each is checked
@@ -528,10 +529,10 @@ def shortest_lengths(spec):
     text_ = open(spec).read()
     table = text_.split("Table 6.3", 1)[1].split("Random blocks", 1)[0]
     for line in table.splitlines():
-        match = re.match(r"\s*(text|repetitive)\s+(\S+)", line)
+        match = re.match(r"\s*(text|repetitive|mix)\s+(\S+)", line)
         if match:
             lengths[match.group(1)] = int(match.group(2)) if match.group(2).isdigit() else None
-    if set(lengths) != {"text", "repetitive"}:
+    if not {"text", "repetitive"} <= set(lengths):
         raise SystemExit(f"decoder_cases: Table 6.3 not found in {spec}")
     return lengths
 
@@ -571,7 +572,7 @@ def main():
         if length is None:
             print(f"decoder_cases: Table 6.3 gives no shortest {cls} length yet, no jobs at it")
         else:
-            lines.append(f"corpus {cls} {length} 12 back")
+            lines.append(f"corpus {cls} {length} 12 back,pace")
     with open(args.out, "w") as f:
         f.write("\n".join(lines) + "\n")
     print(f"decoder_cases: {len(lines)} lines in {args.out}")

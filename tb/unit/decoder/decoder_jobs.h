@@ -27,6 +27,7 @@ struct Job {
   bool stall = false;         // the symbol loop must wait on the group credit
   unsigned chain = 0;         // copy cycles of two 4-byte matches in a row
   unsigned pairs = 0;         // pairs in one group
+  bool pace = false;          // counted in the short-job set that must keep pace
   verify_model::Decode model;
 };
 
@@ -52,6 +53,7 @@ inline void read_flags(const std::string& text, Job& job) {
     if (flag == "back") job.back = true;
     else if (flag == "stall") job.stall = true;
     else if (flag.rfind("chain=", 0) == 0) job.chain = unsigned(std::atoi(flag.c_str() + 6));
+    else if (flag == "pace") job.pace = true;
     else if (flag.rfind("pairs=", 0) == 0) job.pairs = unsigned(std::atoi(flag.c_str() + 6));
     else {
       std::printf("FAIL unknown case flag %s\n", flag.c_str());
@@ -60,17 +62,22 @@ inline void read_flags(const std::string& text, Job& job) {
   }
 }
 
-inline verify_model::CorpusClass class_of(const std::string& name) {
-  if (name == "text") return verify_model::CorpusClass::Text;
-  if (name == "repetitive") return verify_model::CorpusClass::Repetitive;
-  std::printf("FAIL corpus class %s is not decoded\n", name.c_str());
-  std::exit(1);
-}
-
-// Engine stream of one corpus block, or false when it expands
-inline bool engine_job(verify_model::CorpusClass cls, unsigned seed, unsigned index, size_t length,
+// Engine stream of one corpus block, or false when it expands; the mix
+// class draws its class from the seed and index
+inline bool engine_job(const std::string& cls, unsigned seed, unsigned index, size_t length,
                        const std::string& name, Job& job) {
-  verify_model::Bytes source = verify_model::corpus_block(cls, seed, index, length);
+  verify_model::Bytes source;
+  if (cls == "text") {
+    source = verify_model::corpus_block(verify_model::CorpusClass::Text, seed, index, length);
+  } else if (cls == "repetitive") {
+    source = verify_model::corpus_block(verify_model::CorpusClass::Repetitive, seed, index, length);
+  } else if (cls == "mix") {
+    verify_model::CorpusClass drawn;
+    source = verify_model::corpus_mix_block(seed, index, &drawn, length);
+  } else {
+    std::printf("FAIL corpus class %s is not decoded\n", cls.c_str());
+    std::exit(1);
+  }
   verify_model::Stream stream = verify_model::compress(source.data(), source.size(), 3);
   if (stream.expanded) return false;
   job = Job();
@@ -104,7 +111,11 @@ inline void load_cases(const std::string& path, unsigned seed, std::vector<Job>&
       for (unsigned k = 0, index = 0; k < count; index++) {
         Job job;
         std::string name = "corpus_" + cls + "_" + std::to_string(length) + "_" + std::to_string(k);
-        if (!engine_job(class_of(cls), seed, 1000 + index, length, name, job)) continue;
+        if (index > 16 * count) {
+          std::printf("FAIL corpus %s at %u bytes expands on nearly every block\n", cls.c_str(), length);
+          std::exit(1);
+        }
+        if (!engine_job(cls, seed, 1000 + index, length, name, job)) continue;
         read_flags(flags, job);
         jobs.push_back(job);
         k++;
@@ -129,7 +140,7 @@ inline void load_cases(const std::string& path, unsigned seed, std::vector<Job>&
 inline void add_engine_jobs(unsigned count, unsigned seed, std::vector<Job>& jobs) {
   std::mt19937 rng(seed);
   for (unsigned i = 0; i < count; i++) {
-    auto cls = i % 3 == 2 ? verify_model::CorpusClass::Repetitive : verify_model::CorpusClass::Text;
+    std::string cls = i % 3 == 2 ? "repetitive" : "text";
     size_t length = i % 4 == 0 ? 4096 : 1 + rng() % 4096;
     Job job;
     if (engine_job(cls, seed, i, length, "engine_" + std::to_string(i), job)) jobs.push_back(job);

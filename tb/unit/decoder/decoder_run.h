@@ -41,6 +41,9 @@ struct Result {
   uint64_t decoded_bytes = 0;
   uint64_t occupancy_cycles = 0;
   uint64_t overlapped = 0;         // grants while the previous job was still in the back end
+  uint64_t pace_jobs = 0;          // short-job set: jobs, bytes and occupied cycles
+  uint64_t pace_bytes = 0;
+  uint64_t pace_cycles = 0;
 
   void fail(uint64_t cycle, const std::string& job, const std::string& text) {
     failures.push_back({cycle, job, text});
@@ -298,6 +301,13 @@ void run(Top& top, const std::vector<Job>& jobs, const Options& o, Result& r) {
         if (top.verdict_cycles != (cycles & 0x1FFF))
           r.fail(cycle, name, "verdict_cycles " + str(top.verdict_cycles) + ", counted " + str(cycles));
 
+        // Short jobs at the shortest keep-pace length, occupancy from ready
+        if (job.pace && f.ended) {
+          r.pace_jobs++;
+          r.pace_bytes += f.output.size();
+          r.pace_cycles += f.end + 2 - f.start;
+        }
+
         // Schedule of a job that decodes without error
         if (model.code == 0) {
           r.accepted++;
@@ -350,6 +360,9 @@ void run(Top& top, const std::vector<Job>& jobs, const Options& o, Result& r) {
   if (next_job != jobs.size())
     r.fail(cycle, "-", "only " + str(next_job) + " of " + str(jobs.size()) + " jobs granted");
   r.cycles = cycle;
+  if (r.pace_jobs && r.pace_bytes < 6 * r.pace_cycles)
+    r.fail(cycle, "-", "short jobs at the shortest keep-pace length: " + str(r.pace_bytes) +
+                           " bytes in " + str(r.pace_cycles) + " occupied cycles, under 6 a cycle");
 }
 
 inline void print(const Result& r, size_t limit = 60) {

@@ -30,6 +30,7 @@ enum class Plant {
   SplitCycle,
   MemoryLatency,
   NextJobEarly,
+  SlowShortJobs,
 };
 
 struct PlantCase {
@@ -52,6 +53,7 @@ const PlantCase kPlants[] = {
     {Plant::SplitCycle, "one byte moved to the copy cycle before", "decode cycle"},
     {Plant::MemoryLatency, "stream memory one cycle slow", "read data"},
     {Plant::NextJobEarly, "back-to-back job's first bytes one cycle early", "first out_valid"},
+    {Plant::SlowShortJobs, "short jobs held 30 cycles longer", "under 6 a cycle"},
 };
 
 // Decoder stand-in that follows the model's schedule for each granted job
@@ -95,9 +97,14 @@ struct StandIn {
     return schedule[k] && schedule[k] < 8 && schedule[k + 1] >= 2;
   }
 
-  uint64_t end_cycle(const Held& h) const {
-    return h.start + model(h).end_cycle + (is_target(h) && plant == Plant::ReadyLate);
+  // Cycles added to the end of a job, and so to its out_last and verdict
+  uint64_t delay(const Held& h) const {
+    if (is_target(h) && plant == Plant::ReadyLate) return 1;
+    if ((*jobs)[h.job].pace && plant == Plant::SlowShortJobs) return 30;
+    return 0;
   }
+
+  uint64_t end_cycle(const Held& h) const { return h.start + model(h).end_cycle + delay(h); }
 
   void eval() {
     if (!rst_n) {
@@ -147,7 +154,7 @@ struct StandIn {
       }
       held.push_back(h);
     }
-    while (!held.empty() && now > held.front().start + model(held.front()).verdict_cycle + 4) held.pop_front();
+    while (!held.empty() && now > held.front().start + model(held.front()).verdict_cycle + 64) held.pop_front();
     now++;
   }
 
@@ -209,11 +216,9 @@ struct StandIn {
       }
 
       // End of the job and verdict
-      uint64_t last = h.start + m.out_last_cycle + (target_job && plant == Plant::ReadyLate) -
-                      (target_job && plant == Plant::OutLastEarly);
+      uint64_t last = h.start + m.out_last_cycle + delay(h) - (target_job && plant == Plant::OutLastEarly);
       if (now == last) out_last = 1;
-      uint64_t verdict = h.start + m.verdict_cycle + (target_job && plant == Plant::ReadyLate) +
-                         (target_job && plant == Plant::VerdictLate);
+      uint64_t verdict = h.start + m.verdict_cycle + delay(h) + (target_job && plant == Plant::VerdictLate);
       if (now == verdict) {
         verdict_valid = 1;
         verdict_code = uint8_t(m.code ^ (target_job && plant == Plant::Code ? 0x01 : 0));
@@ -307,12 +312,19 @@ int main(int argc, char** argv) {
       errors++;
       continue;
     }
-    const Failure& f = r.failures.front();
-    if (f.text.find(c.expect) == std::string::npos) {
-      std::printf("selftest: FAIL %s caught by another check: %s\n", c.name, f.text.c_str());
+    const Failure* hit = nullptr;
+    for (auto& failure : r.failures)
+      if (failure.text.find(c.expect) != std::string::npos) {
+        hit = &failure;
+        break;
+      }
+    if (!hit) {
+      std::printf("selftest: FAIL %s caught only by other checks: %s\n", c.name,
+                  r.failures.front().text.c_str());
       errors++;
       continue;
     }
+    const Failure& f = *hit;
     std::printf("selftest: caught %-48s cycle %llu job %s: %s\n", c.name, (unsigned long long)f.cycle,
                 f.job.c_str(), f.text.c_str());
   }
