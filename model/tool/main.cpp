@@ -35,12 +35,16 @@ struct Options {
   long count = 16;
   long length = 4096;
   long corrupt = -1;
+  long from = 64;
+  long to = kJobBytesMax;
+  long step = 1;
+  double expect_rate = 0;
   uint64_t seed = 1;
 };
 
 Options parse_options(int argc, char** argv) {
   Options o;
-  if (argc < 2) throw std::runtime_error("usage: verify_model corpus|rates|vectors|streams|fuzz [options]");
+  if (argc < 2) throw std::runtime_error("usage: verify_model corpus|rates|shortest|vectors|streams|fuzz [options]");
   o.command = argv[1];
   for (int i = 2; i < argc; ++i) {
     std::string key = argv[i];
@@ -54,11 +58,17 @@ Options parse_options(int argc, char** argv) {
     else if (key == "--count") o.count = std::stol(value);
     else if (key == "--length") o.length = std::stol(value);
     else if (key == "--corrupt") o.corrupt = std::stol(value);
+    else if (key == "--from") o.from = std::stol(value);
+    else if (key == "--to") o.to = std::stol(value);
+    else if (key == "--step") o.step = std::stol(value);
+    else if (key == "--expect-rate") o.expect_rate = std::stod(value);
     else if (key == "--seed") o.seed = std::stoull(value, nullptr, 0);
     else throw std::runtime_error("unknown option " + key);
   }
   if (o.min_match < 3 || o.min_match > 258) throw std::runtime_error("--min-match out of range");
   if (o.length < 1 || o.length > kJobBytesMax) throw std::runtime_error("--length out of range");
+  if (o.from < 1 || o.to > kJobBytesMax || o.from > o.to || o.step < 1)
+    throw std::runtime_error("--from, --to or --step out of range");
   return o;
 }
 
@@ -162,18 +172,21 @@ int command_corpus(const Options& o) {
 // ----------------------------------------------------------------------------
 
 int command_rates(const Options& o) {
-  std::printf("min_match %d  L_AC %d  decoder latency %d  clock 50 MHz\n\n", o.min_match, kLac,
-              kDecoderLatency);
-  std::printf("%-11s %6s %7s %8s %8s %8s %8s %8s %8s %8s %8s %7s %7s %7s %7s\n", "set", "blocks",
-              "ratio", "expand%", "dec_rate", "dec_min", "dec_cyc", "stall%", "idle%", "B/cycle",
+  std::printf("min_match %d  F %d  B %d  L_AC %d  decoder latency %d  group credit %d  clock 50 MHz\n\n",
+              o.min_match, kF, kB, kLac, kDecoderLatency, kGroupCredit);
+  std::printf("%-11s %6s %7s %8s %8s %8s %8s %8s %8s %8s %8s %8s %7s %7s %7s %7s\n", "set", "blocks",
+              "ratio", "expand%", "dec_rate", "dec_min", "dec_cyc", "dec_occ", "stall%", "idle%", "B/cycle",
               "MB/s", "entries", "halves", "res_B/c", "dec_use");
   int failures = 0;
   std::vector<std::pair<std::string, double>> record_share;
+  std::vector<std::string> slowest;
   for (const auto& s : selected_sets(o)) {
     std::vector<ScheduleJob> jobs;
     uint64_t source = 0, output = 0, expanded = 0, record_bytes = 0;
-    uint64_t decoded_bytes = 0, decoder_cycles = 0, decode_cycles = 0;
+    uint64_t decoded_bytes = 0, occupancy = 0, decode_cycles = 0;
     double worst = 1e9;
+    long worst_index = -1;
+    Decode worst_decode;
     for (long i = 0; i < s.blocks; ++i) {
       Bytes b = set_block(s, i, nullptr);
       Stream st = compress(b.data(), b.size(), o.min_match);
@@ -194,24 +207,52 @@ int command_rates(const Options& o) {
           ++failures;
         }
         job.decode_cycles = d.decode_cycles;
+        job.end_cycle = d.end_cycle;
         output += st.bytes.size();
         decoded_bytes += b.size();
         decode_cycles += d.decode_cycles;
-        decoder_cycles += kDecoderLatency + d.decode_cycles;
-        worst = std::min(worst, double(b.size()) / double(kDecoderLatency + d.decode_cycles));
+        occupancy += d.occupancy;
+        double rate = double(b.size()) / double(d.occupancy);
+        if (rate < worst) {
+          worst = rate;
+          worst_index = i;
+          worst_decode = d;
+        }
       }
       jobs.push_back(job);
+    }
+    if (worst_index >= 0) {
+      char line[256];
+      std::snprintf(line, sizeof line,
+                    "%-11s block %ld  length %ld  decode cycles %u  end cycle %u  out_last %u  verdict %u  "
+                    "occupancy %u  %.3f B/cycle",
+                    s.name.c_str(), worst_index, s.length, worst_decode.decode_cycles, worst_decode.end_cycle,
+                    worst_decode.out_last_cycle, worst_decode.verdict_cycle, worst_decode.occupancy, worst);
+      slowest.push_back(line);
     }
 
     ScheduleResult r = run_schedule(jobs);
     double window = double(r.window_end - r.window_start);
     double rate = window > 0 ? double(r.window_bytes) / window : 0;
-    std::printf("%-11s %6ld %7.3f %8.1f %8.3f %8.3f %8.1f %8.3f %8.3f %8.3f %8.1f %7.2f %7.2f %7.3f %7.3f\n",
+    if (o.expect_rate > 0) {
+      bool met = window > 0 && r.window_stalls == 0 && rate >= o.expect_rate;
+      met = met && (occupancy == 0 || double(decoded_bytes) / double(occupancy) >= o.expect_rate);
+      if (!met) {
+        std::fprintf(stderr, "%s: below %.3f B/cycle (core %.3f, decoder %.3f, %llu stall cycles)\n",
+                     s.name.c_str(), o.expect_rate, rate,
+                     occupancy ? double(decoded_bytes) / double(occupancy) : 0.0,
+                     (unsigned long long)r.window_stalls);
+        ++failures;
+      }
+    }
+    long decoded = s.blocks - long(expanded);
+    std::printf("%-11s %6ld %7.3f %8.1f %8.3f %8.3f %8.1f %8.1f %8.3f %8.3f %8.3f %8.1f %7.2f %7.2f %7.3f %7.3f\n",
                 s.name.c_str(), s.blocks, double(source) / double(output),
                 100.0 * double(expanded) / double(s.blocks),
-                decoder_cycles ? double(decoded_bytes) / double(decoder_cycles) : 0.0,
-                decoder_cycles ? worst : 0.0,
-                decoded_bytes ? double(decode_cycles) / double(s.blocks - long(expanded)) : 0.0,
+                occupancy ? double(decoded_bytes) / double(occupancy) : 0.0,
+                occupancy ? worst : 0.0,
+                decoded ? double(decode_cycles) / double(decoded) : 0.0,
+                decoded ? double(occupancy) / double(decoded) : 0.0,
                 window > 0 ? 100.0 * double(r.window_stalls) / (window * kEngines) : 0.0,
                 window > 0 ? 100.0 * double(r.window_idle) / (window * kEngines) : 0.0, rate, rate * 50.0,
                 r.entries_mean, r.halves_mean, window > 0 ? 8.0 * double(r.result_words) / window : 0.0,
@@ -227,6 +268,9 @@ int command_rates(const Options& o) {
     record_share.push_back({s.name, double(record_bytes) / double(source)});
   }
 
+  std::printf("\nslowest decoded job per set\n");
+  for (const auto& line : slowest) std::printf("%s\n", line.c_str());
+
   // Host link: 1024-byte job chunks and 1484-byte result payloads, each with
   // a 16-byte protocol header, 38 bytes of Ethernet overhead per frame
   const double line = 125.0;
@@ -238,6 +282,67 @@ int command_rates(const Options& o) {
   for (const auto& share : record_share)
     std::printf("%-11s %12.4f %14.2f %14.2f %9.1f\n", share.first.c_str(), share.second, 118.0 * share.second,
                 job_capacity * share.second, 100.0 * job_capacity * share.second / result_capacity);
+  return failures ? 1 : 0;
+}
+
+// ----------------------------------------------------------------------------
+// shortest: job length from which every decoded job keeps pace
+// ----------------------------------------------------------------------------
+
+// Every block of a set is made again at each length n of the sweep, from the
+// same seed and index, and compressed and decoded. A job keeps pace with six
+// engines when its decoder occupancy is at most n / 6 cycles. The shortest
+// length is the lowest n of the sweep from which every job at every longer
+// swept length keeps pace.
+int command_shortest(const Options& o) {
+  std::printf("min_match %d  F %d  L_AC %d  lengths %ld to %ld step %ld\n\n", o.min_match, kF, kLac, o.from,
+              o.to, o.step);
+  std::printf("%-11s %6s %8s %8s %8s %10s %10s\n", "set", "length", "decoded", "behind", "slowest",
+              "occupancy", "limit");
+  int failures = 0;
+  std::vector<std::string> summary;
+  for (auto s : selected_sets(o)) {
+    if (s.name == "random") continue;
+    long shortest = -1;
+    std::string at_shortest;
+    for (long n = o.to; n >= o.from; n -= o.step) {
+      s.length = n;
+      long decoded = 0, behind = 0, slowest = -1;
+      unsigned worst = 0;
+      for (long i = 0; i < s.blocks; ++i) {
+        Bytes b = set_block(s, i, nullptr);
+        Stream st = compress(b.data(), b.size(), o.min_match);
+        if (st.expanded) continue;
+        Decode d = decode(st.bytes.data(), st.bytes.size(), b.size());
+        if (d.code != kCodeOk || d.output != b) {
+          std::fprintf(stderr, "%s block %ld length %ld: decoder code %02x or output differs\n", s.name.c_str(),
+                       i, n, d.code);
+          ++failures;
+        }
+        ++decoded;
+        if (6 * long(d.occupancy) > n) ++behind;
+        if (d.occupancy > worst) {
+          worst = d.occupancy;
+          slowest = i;
+        }
+      }
+      char line[160];
+      std::snprintf(line, sizeof line, "%-11s %6ld %8ld %8ld %8ld %10u %10.1f", s.name.c_str(), n, decoded, behind,
+                    slowest, worst, double(n) / 6.0);
+      std::printf("%s\n", line);
+      if (behind) break;
+      shortest = n;
+      at_shortest = line;
+    }
+    if (shortest < 0) {
+      summary.push_back(s.name + ": no swept length keeps pace");
+      ++failures;
+    } else {
+      summary.push_back("shortest " + at_shortest);
+    }
+  }
+  std::printf("\n");
+  for (const auto& line : summary) std::printf("%s\n", line.c_str());
   return failures ? 1 : 0;
 }
 
@@ -447,6 +552,7 @@ int main(int argc, char** argv) {
     Options o = parse_options(argc, argv);
     if (o.command == "corpus") return command_corpus(o);
     if (o.command == "rates") return command_rates(o);
+    if (o.command == "shortest") return command_shortest(o);
     if (o.command == "streams") return command_streams(o);
     if (o.command == "vectors") return command_vectors(o);
     if (o.command == "fuzz") return command_fuzz(o);
