@@ -1,0 +1,152 @@
+// ============================================================================
+// decoder_fetch.sv
+// Stream word requests and word pairs
+// ============================================================================
+
+module decoder_fetch
+  import verify_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic          start_valid,
+  input  logic [12:0]   start_stream_bytes,
+  input  logic          stop,
+  input  logic          take,
+
+  output logic          read_enable,
+  output logic [8:0]    read_index,
+  input  logic [63:0]   read_data,
+
+  output logic          pair_valid,
+  output logic [94:0]   pair_bits,
+  output logic [6:0]    pair_left,
+  output logic          pair_first,
+  output logic [7:0]    pair_header
+);
+
+  localparam int OUTSTANDING = 16;
+
+  // --------------------------------------------------------------------------
+  // Requests
+  // --------------------------------------------------------------------------
+
+  logic        active;
+  logic [9:0]  stream_words;
+  logic [9:0]  index;
+  logic [4:0]  outstanding;
+  logic        issue;
+  logic        issue_real;
+
+  assign issue       = active && !stop && outstanding < 5'(OUTSTANDING);
+  assign issue_real  = index < stream_words;
+  assign read_enable = issue && issue_real;
+  assign read_index  = index[8:0];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      active       <= 1'b0;
+      stream_words <= '0;
+      index        <= '0;
+      outstanding  <= '0;
+    end else if (start_valid) begin
+      active       <= 1'b1;
+      stream_words <= start_stream_bytes > 13'(JOB_BYTES_MAX) ? 10'(JOB_WORDS_MAX)
+                      : 10'(start_stream_bytes[12:3]) + 10'(|start_stream_bytes[2:0]);
+      index        <= '0;
+      outstanding  <= '0;
+    end else begin
+      if (issue && index != '1)
+        index <= index + 10'd1;
+      outstanding <= outstanding + 5'(issue) - 5'(take);
+    end
+
+  // --------------------------------------------------------------------------
+  // Arrivals, STREAM_READ_LATENCY cycles after the request
+  // --------------------------------------------------------------------------
+
+  logic [1:0]  pipe_valid;
+  logic [1:0]  pipe_real;
+  logic        arrive;
+  logic [15:0] bits_left;
+  logic [63:0] arrive_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pipe_valid <= '0;
+      pipe_real  <= '0;
+    end else begin
+      pipe_valid <= start_valid ? 2'b00 : {pipe_valid[0], issue};
+      pipe_real  <= {pipe_real[0], issue_real};
+    end
+
+  assign arrive = pipe_valid[1];
+
+  // Bytes past the stream's end read as zero
+  always_comb
+    for (int b = 0; b < 8; b++)
+      arrive_data[8*b +: 8] = pipe_real[1] && bits_left > 16'(8 * b) ? read_data[8*b +: 8] : 8'd0;
+
+  // --------------------------------------------------------------------------
+  // Word pairs
+  // --------------------------------------------------------------------------
+
+  logic [63:0] held;
+  logic        held_valid;
+  logic [6:0]  held_left;
+  logic        held_first;
+  logic        first_pending;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      held          <= '0;
+      held_valid    <= 1'b0;
+      held_left     <= '0;
+      held_first    <= 1'b0;
+      first_pending <= 1'b0;
+      bits_left     <= '0;
+    end else if (start_valid) begin
+      held_valid    <= 1'b0;
+      first_pending <= 1'b1;
+      bits_left     <= {start_stream_bytes, 3'b000};
+    end else if (arrive) begin
+      held          <= arrive_data;
+      held_valid    <= 1'b1;
+      held_left     <= bits_left > 16'd127 ? 7'd127 : 7'(bits_left);
+      held_first    <= first_pending;
+      first_pending <= 1'b0;
+      bits_left     <= bits_left > 16'd64 ? bits_left - 16'd64 : 16'd0;
+    end
+
+  // Header of word 0, BTYPE checked ahead of BFINAL
+  logic [7:0] header;
+
+  always_comb
+    if (held_left == '0)
+      header = CODE_TRUNCATED;
+    else
+      case (held[2:1])
+        2'd0:    header = CODE_BTYPE_STORED;
+        2'd2:    header = CODE_BTYPE_DYNAMIC;
+        2'd3:    header = CODE_BTYPE_RESERVED;
+        default: header = held[0] ? CODE_OK : CODE_NOT_FINAL;
+      endcase
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pair_valid  <= 1'b0;
+      pair_bits   <= '0;
+      pair_left   <= '0;
+      pair_first  <= 1'b0;
+      pair_header <= '0;
+    end else begin
+      pair_valid <= arrive && held_valid && !start_valid;
+      if (arrive) begin
+        pair_bits   <= {arrive_data[30:0], held};
+        pair_left   <= held_left;
+        pair_first  <= held_first;
+        pair_header <= held_first ? header : CODE_OK;
+      end
+    end
+
+endmodule

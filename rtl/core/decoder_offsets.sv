@@ -1,0 +1,195 @@
+// ============================================================================
+// decoder_offsets.sv
+// Symbol length and stop flag at every offset
+// ============================================================================
+
+// A length of 0 marks a symbol that stops the walk: the end-of-block code,
+// length symbols 286 and 287, distance codes 30 and 31, a symbol passing the
+// stream's end, and offset 3 of word 0 behind a failing header.
+module decoder_offsets
+  import verify_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               start_valid,
+  input  logic               pair_valid,
+  input  logic [94:0]        pair_bits,
+  input  logic [6:0]         pair_left,
+  input  logic               pair_first,
+  input  logic [7:0]         pair_header,
+
+  output logic               word_valid,
+  output logic [3:0]         word_slot,
+  output logic [63:0][4:0]   word_lengths,
+  output logic [94:0]        word_bits,
+  output logic [6:0]         word_left,
+  output logic               word_first,
+  output logic [7:0]         word_header
+);
+
+  // --------------------------------------------------------------------------
+  // Codes at every offset
+  // --------------------------------------------------------------------------
+
+  // Fixed-code tables, kept as constants so that they map to LUTs and not
+  // to carry chains
+  function automatic logic [31:0][3:0] extra_table();
+    for (int code = 0; code < 32; code++)
+      extra_table[code] = code < 4 || code >= 30 ? 4'd0 : 4'(code / 2 - 1);
+  endfunction
+
+  // Distance code position behind the length code, 7 to 13 bits from the
+  // start, as 0 to 6, by {short code, length symbol 257 to 287 as 1 to 31}
+  function automatic logic [63:0][2:0] select_table();
+    for (int index = 0; index < 64; index++) begin
+      int symbol;
+      int length_extra;
+      symbol       = index % 32;
+      length_extra = symbol <= 8 || symbol == 29 ? 0 : (symbol - 5) / 4;
+      select_table[index] = 3'(index >= 32 ? length_extra : length_extra + 1);
+    end
+  endfunction
+
+  localparam logic [31:0][3:0] EXTRA  = extra_table();
+  localparam logic [63:0][2:0] SELECT = select_table();
+
+  // Distance extra bits and the 30/31 flag for a distance code at every bit
+  logic [76:0][3:0] distance_extra;
+  logic [76:0]      distance_bad;
+
+  always_comb
+    for (int q = 0; q < 77; q++) begin
+      logic [4:0] code;
+      code              = {pair_bits[q], pair_bits[q+1], pair_bits[q+2], pair_bits[q+3], pair_bits[q+4]};
+      distance_bad[q]   = code[4:1] == 4'b1111;
+      distance_extra[q] = EXTRA[code];
+    end
+
+  typedef enum logic [1:0] {
+    KIND_LITERAL,
+    KIND_END,
+    KIND_PAIR,
+    KIND_BAD
+  } kind_t;
+
+  logic [63:0][1:0] first_kind;
+  logic [63:0][4:0] first_length;
+  logic [63:0][3:0] first_extra;
+  logic [63:0]      first_bad;
+
+  always_comb
+    for (int p = 0; p < 64; p++) begin
+      logic [4:0] head;
+      logic [6:0] code;
+      logic [2:0] low;
+      logic       short_code;
+      logic [4:0] symbol;
+      logic [2:0] select;
+
+      head       = {pair_bits[p], pair_bits[p+1], pair_bits[p+2], pair_bits[p+3], pair_bits[p+4]};
+      code       = {pair_bits[p], pair_bits[p+1], pair_bits[p+2], pair_bits[p+3], pair_bits[p+4],
+                    pair_bits[p+5], pair_bits[p+6]};
+      low        = {pair_bits[p+5], pair_bits[p+6], pair_bits[p+7]};
+      short_code = head <= 5'd5;
+
+      // Length symbols 257 to 287 as 1 to 31
+      symbol = short_code ? 5'(code) : {2'b11, low};
+      select = SELECT[{short_code, symbol}];
+
+      first_extra[p] = '0;
+      first_bad[p]   = 1'b0;
+      for (int d = 0; d < 7; d++)
+        if (select == 3'(d)) begin
+          first_extra[p] = distance_extra[p + 7 + d];
+          first_bad[p]   = distance_bad[p + 7 + d];
+        end
+
+      if (short_code && code == '0) begin
+        first_kind[p]   = KIND_END;
+        first_length[p] = 5'd7;
+      end else if (short_code || (head == 5'd24 && low < 3'd6)) begin
+        first_kind[p]   = KIND_PAIR;
+        first_length[p] = 5'(select) | 5'd12;
+        if (select >= 3'd4)
+          first_length[p] = 5'd16 | 5'(select[1:0]);
+      end else if (head == 5'd24) begin
+        first_kind[p]   = KIND_BAD;
+        first_length[p] = 5'd8;
+      end else begin
+        first_kind[p]   = KIND_LITERAL;
+        first_length[p] = head >= 5'd25 ? 5'd9 : 5'd8;
+      end
+    end
+
+  logic                     decode_valid;
+  logic [3:0]               decode_slot;
+  logic [63:0][1:0]         decode_kind;
+  logic [63:0][4:0]         decode_length;
+  logic [63:0][3:0]         decode_extra;
+  logic [63:0]              decode_bad;
+  logic [94:0]              decode_bits;
+  logic [6:0]               decode_left;
+  logic                     decode_first;
+  logic [7:0]               decode_header;
+  logic [3:0]               pair_slot;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      decode_valid <= 1'b0;
+      pair_slot    <= '0;
+    end else begin
+      decode_valid <= pair_valid && !start_valid;
+      if (start_valid)
+        pair_slot <= '0;
+      else if (pair_valid)
+        pair_slot <= pair_slot + 4'd1;
+    end
+
+  always_ff @(posedge clk) begin
+    decode_slot   <= pair_slot;
+    decode_kind   <= first_kind;
+    decode_length <= first_length;
+    decode_extra  <= first_extra;
+    decode_bad    <= first_bad;
+    decode_bits   <= pair_bits;
+    decode_left   <= pair_left;
+    decode_first  <= pair_first;
+    decode_header <= pair_header;
+  end
+
+  // --------------------------------------------------------------------------
+  // Lengths, truncation and stops
+  // --------------------------------------------------------------------------
+
+  logic [63:0][4:0] lengths;
+
+  always_comb
+    for (int p = 0; p < 64; p++) begin
+      logic [4:0] length;
+      logic       stop;
+      length = decode_length[p] + (decode_kind[p] == KIND_PAIR ? 5'(decode_extra[p]) : 5'd0);
+      stop   = decode_kind[p] == KIND_END || decode_kind[p] == KIND_BAD
+               || (decode_kind[p] == KIND_PAIR && decode_bad[p])
+               || 7'(p) + 7'(length) > decode_left;
+      if (p == 3 && decode_first && decode_header != CODE_OK)
+        stop = 1'b1;
+      lengths[p] = stop ? 5'd0 : length;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      word_valid <= 1'b0;
+    else
+      word_valid <= decode_valid && !start_valid;
+
+  always_ff @(posedge clk) begin
+    word_slot    <= decode_slot;
+    word_lengths <= lengths;
+    word_bits    <= decode_bits;
+    word_left    <= decode_left;
+    word_first   <= decode_first;
+    word_header  <= decode_header;
+  end
+
+endmodule
