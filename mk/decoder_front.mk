@@ -1,0 +1,87 @@
+# ============================================================================
+# decoder_front.mk
+# Decoder front end alone: bench, planted faults, stage timing
+# ============================================================================
+
+FRONT_BUILD  := $(BUILD)/decoder-front
+FRONT_RTL    := rtl/core/verify_pkg.sv rtl/core/decoder_fetch.sv rtl/core/decoder_offsets.sv \
+                rtl/core/decoder_table.sv rtl/core/decoder_loop.sv rtl/core/decoder_symbols.sv \
+                rtl/core/decoder_walk.sv rtl/core/decoder_fields.sv rtl/core/decoder_formation.sv \
+                rtl/core/decoder_front.sv
+FRONT_BENCH  := tb/unit/decoder/front_bench.cpp
+FRONT_SEEDS  ?= 1 2
+FRONT_JOBS   ?= 400
+FRONT_FLAGS  := --cc --exe --build -j 4 --assert -Wno-fatal -Wno-lint -Wno-style \
+                --x-assign unique --x-initial unique --top-module decoder_front --public-flat-rw -CFLAGS -O1
+
+.PHONY: decoder-front-lint decoder-front-sim decoder-front-plant decoder-front-ooc
+
+CI_TESTS  += decoder-front-lint decoder-front-sim
+FULL_RUNS += decoder-front-plant decoder-front-ooc
+
+# ----------------------------------------------------------------------------
+# Lint and bench
+# ----------------------------------------------------------------------------
+
+decoder-front-lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
+	  -Wno-ALWCOMBORDER --top-module decoder_front $(FRONT_RTL)
+
+# Bench run on one RTL folder: front_run FOLDER, RTL FILES, SEEDS
+define front_run
+	@mkdir -p $(1)
+	tb/core/if_changed.sh $(1)/obj/Vdecoder_front $(2) $(FRONT_BENCH) mk/decoder_front.mk -- \
+	  verilator $(FRONT_FLAGS) -Mdir $(abspath $(1))/obj $(2) $(abspath $(FRONT_BENCH)) > $(1)/build.log 2>&1
+	@status=0; for seed in $(3); do \
+	  $(1)/obj/Vdecoder_front --seed $$seed --jobs $(FRONT_JOBS) > $(1)/seed-$$seed.log 2>&1 || true; \
+	  head -n 8 $(1)/seed-$$seed.log; \
+	  if ! grep -q "^PASS front_bench" $(1)/seed-$$seed.log || grep -q "%Error" $(1)/seed-$$seed.log; then \
+	    status=1; fi; \
+	done; exit $$status
+endef
+
+decoder-front-sim:
+	$(call front_run,$(FRONT_BUILD)/sim,$(FRONT_RTL),$(FRONT_SEEDS))
+
+# ----------------------------------------------------------------------------
+# Planted faults: each copy of the RTL carries one, and the bench must fail
+# ----------------------------------------------------------------------------
+
+# credit: the loop takes a word with 16 groups counted
+# join: the lower half's stop flag is lost in the join
+# far: a distance equal to the bytes output so far is too far
+# fetch: 11 words requested ahead, so the loop waits after a credit stall
+FRONT_PLANTS := credit:decoder_loop.sv join:decoder_table.sv far:decoder_formation.sv \
+                fetch:decoder_fetch.sv
+
+decoder-front-plant:
+	@for planted in $(FRONT_PLANTS); do \
+	  plant=$${planted%%:*}; rm -rf $(FRONT_BUILD)/plant-$$plant/rtl; mkdir -p $(FRONT_BUILD)/plant-$$plant/rtl; \
+	  cp $(FRONT_RTL) $(FRONT_BUILD)/plant-$$plant/rtl/; \
+	done
+	sed -i "s/credit < 5'(GROUP_CREDIT);/credit <= 5'(GROUP_CREDIT);/" \
+	  $(FRONT_BUILD)/plant-credit/rtl/decoder_loop.sv
+	sed -i "s/table_exit\[p\] = lower\[5\] ? 6'b100000 : upper;/table_exit[p] = upper;/" \
+	  $(FRONT_BUILD)/plant-join/rtl/decoder_table.sv
+	sed -i 's/too_far   = $$signed(far_limit\[i\]) > /too_far   = $$signed(far_limit[i]) >= /' \
+	  $(FRONT_BUILD)/plant-far/rtl/decoder_formation.sv
+	sed -i 's/localparam int OUTSTANDING = 16;/localparam int OUTSTANDING = 11;/' \
+	  $(FRONT_BUILD)/plant-fetch/rtl/decoder_fetch.sv
+	@for planted in $(FRONT_PLANTS); do \
+	  plant=$${planted%%:*}; file=$${planted#*:}; \
+	  if cmp -s rtl/core/$$file $(FRONT_BUILD)/plant-$$plant/rtl/$$file; then \
+	    echo "decoder-front-plant: fault $$plant was not planted"; exit 1; fi; \
+	done
+	@for planted in $(FRONT_PLANTS); do \
+	  plant=$${planted%%:*}; \
+	  if $(MAKE) --no-print-directory front-plant-run PLANT_DIR=$(FRONT_BUILD)/plant-$$plant \
+	       PLANT_RTL="$(foreach f,$(FRONT_RTL),$(FRONT_BUILD)/plant-$$plant/rtl/$(notdir $(f)))" \
+	       > $(FRONT_BUILD)/plant-$$plant/run.log 2>&1; then \
+	    echo "decoder-front-plant: fault $$plant was not caught"; exit 1; fi; \
+	  grep -m 2 -E "FAIL|%Error" $(FRONT_BUILD)/plant-$$plant/run.log; \
+	  echo "decoder-front-plant: fault $$plant caught"; \
+	done
+
+.PHONY: front-plant-run
+front-plant-run:
+	$(call front_run,$(PLANT_DIR),$(PLANT_RTL),1)

@@ -1,0 +1,220 @@
+// ============================================================================
+// decoder_fields.sv
+// Literal values, lengths, distances and code checks at the starts
+// ============================================================================
+
+module decoder_fields
+  import verify_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               start_valid,
+  input  logic               walk_valid,
+  input  logic [7:0][5:0]    walk_starts,
+  input  logic [3:0]         walk_count,
+  input  logic [94:0]        walk_bits,
+  input  logic [6:0]         walk_left,
+  input  logic               walk_first,
+  input  logic [7:0]         walk_header,
+
+  output logic               field_valid,
+  output logic [3:0]         field_count,
+  output logic [7:0][1:0]    field_kind,
+  output logic [7:0][8:0]    field_value,
+  output logic [7:0][12:0]   field_distance,
+  output logic [7:0][7:0]    field_code
+);
+
+  typedef enum logic [1:0] {
+    FIELD_LITERAL,
+    FIELD_MATCH,
+    FIELD_END,
+    FIELD_FAIL
+  } field_kind_t;
+
+  // --------------------------------------------------------------------------
+  // Tables of RFC 1951 section 3.2.5
+  // --------------------------------------------------------------------------
+
+  // Length tables by symbol - 256
+  function automatic logic [31:0][8:0] length_base_table();
+    int base;
+    base = 3;
+    length_base_table = '0;
+    for (int symbol = 1; symbol < 32; symbol++) begin
+      int extra;
+      extra = symbol < 9 || symbol >= 29 ? 0 : (symbol - 1) / 4 - 1;
+      length_base_table[symbol] = symbol == 29 ? 9'd258 : 9'(base);
+      base += 1 << extra;
+    end
+  endfunction
+
+  function automatic logic [31:0][2:0] length_extra_table();
+    for (int symbol = 0; symbol < 32; symbol++)
+      length_extra_table[symbol] = symbol < 9 || symbol >= 29 ? 3'd0 : 3'((symbol - 1) / 4 - 1);
+  endfunction
+
+  // Distance code position by {short code, symbol - 256}
+  function automatic logic [63:0][3:0] distance_at_table();
+    for (int index = 0; index < 64; index++) begin
+      int symbol;
+      int extra;
+      symbol = index % 32;
+      extra  = symbol < 9 || symbol >= 29 ? 0 : (symbol - 1) / 4 - 1;
+      distance_at_table[index] = 4'(index >= 32 ? 7 + extra : 8 + extra);
+    end
+  endfunction
+
+  function automatic logic [31:0][15:0] distance_base_table();
+    int base;
+    base = 1;
+    for (int code = 0; code < 32; code++) begin
+      int extra;
+      extra = code < 4 ? 0 : code / 2 - 1;
+      distance_base_table[code] = 16'(base);
+      base += 1 << extra;
+    end
+  endfunction
+
+  function automatic logic [31:0][3:0] distance_extra_table();
+    for (int code = 0; code < 32; code++)
+      distance_extra_table[code] = code < 4 || code >= 30 ? 4'd0 : 4'(code / 2 - 1);
+  endfunction
+
+  localparam logic [31:0][8:0]  LENGTH_BASE    = length_base_table();
+  localparam logic [31:0][2:0]  LENGTH_EXTRA   = length_extra_table();
+  localparam logic [63:0][3:0]  DISTANCE_AT    = distance_at_table();
+  localparam logic [31:0][15:0] DISTANCE_BASE  = distance_base_table();
+  localparam logic [31:0][3:0]  DISTANCE_EXTRA = distance_extra_table();
+
+  // --------------------------------------------------------------------------
+  // Windows at the starts
+  // --------------------------------------------------------------------------
+
+  logic               window_valid;
+  logic [7:0][30:0]   window;
+  logic [7:0][5:0]    window_start;
+  logic [3:0]         window_count;
+  logic [6:0]         window_left;
+  logic               window_first;
+  logic [7:0]         window_header;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      window_valid <= 1'b0;
+    else
+      window_valid <= walk_valid && !start_valid;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++)
+      window[i] <= 31'(walk_bits >> walk_starts[i]);
+    window_start  <= walk_starts;
+    window_count  <= walk_count;
+    window_left   <= walk_left;
+    window_first  <= walk_first;
+    window_header <= walk_header;
+  end
+
+  // --------------------------------------------------------------------------
+  // Symbol fields
+  // --------------------------------------------------------------------------
+
+  logic [7:0][1:0]  kind;
+  logic [7:0][8:0]  value;
+  logic [7:0][12:0] distance;
+  logic [7:0][7:0]  code;
+
+  always_comb
+    for (int i = 0; i < 8; i++) begin
+      logic [30:0] w;
+      logic [4:0]  head;
+      logic [6:0]  code7;
+      logic [7:0]  code8;
+      logic [8:0]  code9;
+      logic        short_code;
+      logic [4:0]  symbol;
+      logic [2:0]  length_extra;
+      logic [3:0]  head_bits;
+      logic [3:0]  distance_at;
+      logic [30:0] rest;
+      logic [4:0]  distance_code;
+      logic [3:0]  distance_extra;
+      logic [15:0] distance_full;
+      logic [5:0]  length;
+      logic [2:0]  pad_bits;
+      logic [6:0]  padded_end;
+      logic        truncated;
+      logic        trailing;
+
+      w          = window[i];
+      head       = {w[0], w[1], w[2], w[3], w[4]};
+      code7      = {w[0], w[1], w[2], w[3], w[4], w[5], w[6]};
+      code8      = {code7, w[7]};
+      code9      = {code8, w[8]};
+      short_code = head <= 5'd5;
+
+      // Length symbols 257 to 287 as 1 to 31
+      symbol       = short_code ? 5'(code7) : {2'b11, code8[2:0]};
+      length_extra = LENGTH_EXTRA[symbol];
+      head_bits    = short_code ? 4'd7 : 4'd8;
+      distance_at  = DISTANCE_AT[{short_code, symbol}];
+
+      rest           = w >> distance_at;
+      distance_code  = {rest[0], rest[1], rest[2], rest[3], rest[4]};
+      distance_extra = DISTANCE_EXTRA[distance_code];
+      distance_full  = DISTANCE_BASE[distance_code]
+                       + (16'(rest >> 5) & ~(16'hFFFF << distance_extra));
+
+      kind[i]     = FIELD_LITERAL;
+      value[i]    = head >= 5'd25 ? 9'(code9[7:0]) : 9'(code8 - 8'h30);
+      // Distance codes from 24 start past any output position and saturate
+      distance[i] = distance_code >= 5'd24 ? '1 : 13'(distance_full);
+      code[i]     = CODE_OK;
+      length      = head >= 5'd25 ? 6'd9 : 6'd8;
+      if (short_code && code7 == '0) begin
+        kind[i] = FIELD_END;
+        length  = 6'd7;
+      end else if (short_code || (head == 5'd24 && code8[2:0] < 3'd6)) begin
+        kind[i]  = FIELD_MATCH;
+        value[i] = LENGTH_BASE[symbol] + 9'((w >> head_bits) & ~(31'h7FFFFFFF << length_extra));
+        length   = 6'(distance_at) + 6'd5 + 6'(distance_extra);
+      end
+      truncated  = 7'(window_start[i]) + 7'(length) > window_left;
+      pad_bits   = 3'd1 - window_start[i][2:0];
+      padded_end = 7'({4'((7'(window_start[i]) + 7'd6) >> 3), 3'b000}) + 7'd8;
+      trailing   = |(w[14:7] & ~(8'hFF << pad_bits)) || padded_end != window_left;
+
+      if (truncated) begin
+        kind[i] = FIELD_FAIL;
+        code[i] = CODE_TRUNCATED;
+      end else if (head == 5'd24 && code8[2:0] >= 3'd6) begin
+        kind[i] = FIELD_FAIL;
+        code[i] = CODE_BAD_LENGTH_CODE;
+      end else if (kind[i] == FIELD_MATCH && distance_code >= 5'd30) begin
+        kind[i] = FIELD_FAIL;
+        code[i] = CODE_BAD_DISTANCE_CODE;
+      end else if (kind[i] == FIELD_END && trailing) begin
+        code[i] = CODE_TRAILING_DATA;
+      end
+      if (i == 0 && window_first && window_header != CODE_OK) begin
+        kind[i] = FIELD_FAIL;
+        code[i] = window_header;
+      end
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      field_valid <= 1'b0;
+    else
+      field_valid <= window_valid && !start_valid;
+
+  always_ff @(posedge clk) begin
+    field_count    <= window_count;
+    field_kind     <= kind;
+    field_value    <= value;
+    field_distance <= distance;
+    field_code     <= code;
+  end
+
+endmodule

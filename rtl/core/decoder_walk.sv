@@ -1,0 +1,114 @@
+// ============================================================================
+// decoder_walk.sv
+// Symbol starts of a group, two steps a cycle
+// ============================================================================
+
+module decoder_walk (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               start_valid,
+  input  logic               group_valid,
+  input  logic [4:0]         group_entry,
+  input  logic [63:0][4:0]   group_lengths,
+  input  logic [94:0]        group_bits,
+  input  logic [6:0]         group_left,
+  input  logic               group_first,
+  input  logic [7:0]         group_header,
+
+  output logic               walk_valid,
+  output logic [7:0][5:0]    walk_starts,
+  output logic [3:0]         walk_count,
+  output logic [94:0]        walk_bits,
+  output logic [6:0]         walk_left,
+  output logic               walk_first,
+  output logic [7:0]         walk_header
+);
+
+  localparam int STAGES = 4;
+
+  logic [STAGES:0]               stage_valid;
+  logic [STAGES:0][63:0][4:0]    stage_lengths;
+  logic [STAGES:0][94:0]         stage_bits;
+  logic [STAGES:0][6:0]          stage_left;
+  logic [STAGES:0]               stage_first;
+  logic [STAGES:0][7:0]          stage_header;
+  logic [STAGES:0][7:0][5:0]     stage_starts;
+  logic [STAGES:0][3:0]          stage_count;
+  logic [STAGES:0][5:0]          stage_next;
+  logic [STAGES:0]               stage_done;
+
+  assign stage_valid[0]   = group_valid;
+  assign stage_lengths[0] = group_lengths;
+  assign stage_bits[0]    = group_bits;
+  assign stage_left[0]    = group_left;
+  assign stage_first[0]   = group_first;
+  assign stage_header[0]  = group_header;
+  assign stage_starts[0]  = '0;
+  assign stage_count[0]   = '0;
+  assign stage_next[0]    = 6'(group_entry);
+  assign stage_done[0]    = 1'b0;
+
+  // The group ends at a stop (length 0) or at a start past the word
+  for (genvar s = 0; s < STAGES; s++) begin : stage
+    logic [7:0][5:0] starts;
+    logic [3:0]      count;
+    logic [5:0]      next;
+    logic            done;
+
+    always_comb begin
+      starts = stage_starts[s];
+      count  = stage_count[s];
+      next   = stage_next[s];
+      done   = stage_done[s];
+      for (int step = 2 * s; step < 2 * s + 2; step++) begin
+        logic [4:0] length;
+        logic [6:0] after;
+        length = stage_lengths[s][next];
+        after  = 7'(next) + 7'(length);
+        if (!done) begin
+          starts[step] = next;
+          count        = 4'(step + 1);
+          done         = length == '0 || after[6];
+          next         = after[5:0];
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        stage_valid[s+1] <= 1'b0;
+      else
+        stage_valid[s+1] <= stage_valid[s] && !start_valid;
+
+    always_ff @(posedge clk) begin
+      stage_lengths[s+1] <= stage_lengths[s];
+      stage_bits[s+1]    <= stage_bits[s];
+      stage_left[s+1]    <= stage_left[s];
+      stage_first[s+1]   <= stage_first[s];
+      stage_header[s+1]  <= stage_header[s];
+      stage_starts[s+1]  <= starts;
+      stage_count[s+1]   <= count;
+      stage_next[s+1]    <= next;
+      stage_done[s+1]    <= done;
+    end
+  end
+
+  assign walk_valid  = stage_valid[STAGES];
+  assign walk_starts = stage_starts[STAGES];
+  assign walk_count  = stage_count[STAGES];
+  assign walk_bits   = stage_bits[STAGES];
+  assign walk_left   = stage_left[STAGES];
+  assign walk_first  = stage_first[STAGES];
+  assign walk_header = stage_header[STAGES];
+
+`ifndef SYNTHESIS
+  // verilator lint_off SYNCASYNCNET
+  always_ff @(posedge clk)
+    if (rst_n && walk_valid)
+      assert (stage_done[STAGES])
+        else $error("decoder_walk: group of more than 8 symbols");
+  // verilator lint_on SYNCASYNCNET
+`endif
+
+endmodule
