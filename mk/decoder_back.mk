@@ -66,7 +66,7 @@ decoder-back-plant:
 	  $(BACK_BUILD)/plant-matches/rtl/decoder_copy.sv
 	sed -i 's/if (lane_type\[lane\] == SOURCE_OWN) begin/if (1'"'"'b0) begin/' \
 	  $(BACK_BUILD)/plant-own/rtl/decoder_data.sv
-	sed -i 's/= match_valid\[m\] && offset_type\[m\]\[step\] == SOURCE_HISTORY;/= match_valid[m];/' \
+	sed -i 's/= match_valid\[m\] \&\& !reach\[12\] \&\& (reach\[11:3\] != .0 || step < reach\[2:0\]);/= match_valid[m];/' \
 	  $(BACK_BUILD)/plant-history/rtl/decoder_copy.sv
 	@for planted in $(BACK_PLANTS); do \
 	  plant=$${planted%%:*}; file=$${planted#*:}; \

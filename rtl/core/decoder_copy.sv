@@ -73,11 +73,21 @@ module decoder_copy
 
   assign limit = position + 13'd8;
 
+  // Slot end relative to the cycle's first byte, compared in LUTs
+  logic [15:0][13:0] difference;
+  logic [15:0]       ahead;
+
+  always_comb
+    for (int i = 0; i < 16; i++) begin
+      difference[i] = {1'b0, slot_end[i]} - {1'b0, position};
+      ahead[i]      = !difference[i][13] && difference[i][12:4] != '0;
+    end
+
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       below[i]   = i < 8 && 3'(i) < head_item;
       live[i]    = i < 8 ? usable[0] && !below[i] : usable[1];
-      fit[i]     = slot_end[i] <= limit;
+      fit[i]     = difference[i][13] || (!ahead[i] && difference[i][3:0] <= 4'd8);
       counted[i] = 3'(slot_matches[i] - match_base) <= 3'd2;
       take[i]    = below[i] || (live[i] && fit[i] && counted[i]);
     end
@@ -146,10 +156,8 @@ module decoder_copy
 
   always_comb
     for (int i = 0; i < 16; i++) begin
-      logic [13:0] difference;
-      difference      = {1'b0, slot_end[i]} - {1'b0, position};
-      relative_end[i] = difference[13] ? 4'd0 : difference > 14'd8 ? 4'd8 : difference[3:0];
-      starts_inside[i] = difference[13] || difference < 14'd8;
+      relative_end[i]  = difference[i][13] ? 4'd0 : !fit[i] ? 4'd8 : difference[i][3:0];
+      starts_inside[i] = difference[i][13] || (!ahead[i] && difference[i][3:0] < 4'd8);
     end
 
   // A match slot eight matches on would alias, but it starts past the cycle
@@ -160,9 +168,8 @@ module decoder_copy
                            && 3'(slot_matches[i] - match_base) == 3'(m + 1)
                            && (i == 0 || starts_inside[(i + 15) % 16]);
 
-  logic [15:0]        window_literal;
+  logic [15:0][7:0]   window_literal;
   logic [15:0][7:0]   window_value;
-  logic [15:0][3:0]   window_relative_end;
   logic [1:0]         window_match;
   logic [1:0][3:0]    window_first;
   logic [1:0][3:0]    window_last;
@@ -176,7 +183,6 @@ module decoder_copy
     if (!rst_n) begin
       window_literal      <= '0;
       window_value        <= '0;
-      window_relative_end <= '0;
       window_match        <= '0;
       window_first        <= '0;
       window_last         <= '0;
@@ -186,11 +192,13 @@ module decoder_copy
       window_end          <= 1'b0;
       window_code         <= '0;
     end else begin
+      // A literal's lane follows from its own end position
       for (int i = 0; i < 16; i++) begin
-        window_literal[i] <= take[i] && !below[i] && slot_kind[i] == KIND_LITERAL;
-        window_value[i]   <= slot_value[i][7:0];
+        for (int lane = 0; lane < 8; lane++)
+          window_literal[i][lane] <= take[i] && !below[i] && slot_kind[i] == KIND_LITERAL
+                                     && slot_end[i][2:0] - 3'd1 == 3'(lane);
+        window_value[i] <= slot_value[i][7:0];
       end
-      window_relative_end <= relative_end;
       for (int m = 0; m < 2; m++) begin
         logic [3:0]  first;
         logic [3:0]  final_end;
@@ -250,22 +258,28 @@ module decoder_copy
   logic [1:0][7:0][2:0]  offset_type;
   logic [1:0][7:0][2:0]  offset_lane;
 
+  // The three cycles before hold at most 24 bytes, so a source 32 or more
+  // bytes back is always in the history and the rest is compared in 7 bits.
   always_comb
     for (int m = 0; m < 2; m++) begin
-      logic [13:0] gap;
+      logic [12:0] gap;
+      logic        far;
       match_valid[m]         = window_match[m] && window_first[m] < window_bytes;
       match_base_position[m] = window_position + 13'(window_first[m]) - 13'(window_distance[m]);
-      gap                    = 14'(window_distance[m]) - 14'(window_first[m]);
+      gap                    = 13'(window_distance[m]) - 13'(window_first[m]);
+      far                    = !gap[12] && gap[11:5] != '0;
       for (int o = 0; o < 8; o++) begin
-        logic [13:0] back;
-        back = gap - 14'(o);
-        if (back[13] || back == '0)
+        logic [6:0] back;
+        back = gap[6:0] - 7'(o);
+        if (far)
+          offset_type[m][o] = SOURCE_HISTORY;
+        else if (back[6] || back == '0)
           offset_type[m][o] = m == 0 ? SOURCE_LITERAL : SOURCE_OWN;
-        else if (back <= 14'(count_recent))
+        else if (back[5:0] <= 6'(count_recent))
           offset_type[m][o] = SOURCE_RECENT;
-        else if (back <= 14'(count_older))
+        else if (back[5:0] <= 6'(count_older))
           offset_type[m][o] = SOURCE_OLDER;
-        else if (back <= 14'(count_oldest))
+        else if (back[5:0] <= 6'(count_oldest))
           offset_type[m][o] = SOURCE_OLDEST;
         else
           offset_type[m][o] = SOURCE_HISTORY;
@@ -277,16 +291,21 @@ module decoder_copy
   // History read addresses
   // --------------------------------------------------------------------------
 
+  // A bank is read only when its position lies below the first byte of the
+  // copy cycle three back, which the history already holds.
   always_comb
-    for (int m = 0; m < 2; m++)
+    for (int m = 0; m < 2; m++) begin
+      logic [12:0] reach;
+      reach = 13'(window_distance[m]) - 13'(6'(window_first[m]) + 6'(count_oldest));
       for (int bank = 0; bank < 8; bank++) begin
         logic [2:0]  step;
         logic [11:0] source;
-        step                    = 3'(bank) - match_base_position[m][2:0];
-        source                  = match_base_position[m][11:0] + 12'(step);
-        read_address[m][bank]   = source[11:3];
-        read_enable[m][bank]    = match_valid[m] && offset_type[m][step] == SOURCE_HISTORY;
+        step                  = 3'(bank) - match_base_position[m][2:0];
+        source                = match_base_position[m][11:0] + 12'(step);
+        read_address[m][bank] = source[11:3];
+        read_enable[m][bank]  = match_valid[m] && !reach[12] && (reach[11:3] != '0 || step < reach[2:0]);
       end
+    end
 
   // --------------------------------------------------------------------------
   // Source of every output lane
@@ -333,7 +352,7 @@ module decoder_copy
 
       next_literal[lane] = '0;
       for (int i = 0; i < 16; i++)
-        if (window_literal[i] && window_relative_end[i] == 4'(offset) + 4'd1)
+        if (window_literal[i][lane])
           next_literal[lane] = next_literal[lane] | window_value[i];
     end
 

@@ -229,6 +229,7 @@ module back_bench;
 
   // Coverage
   int covered_two_short_chain = 0;
+  int covered_chain_distance [25];
   int covered_own_cycle = 0;
   int covered_recent = 0;
   int covered_older = 0;
@@ -329,6 +330,7 @@ module back_bench;
     int  usable;
     byte lane_data [8];
     int  short_matches;
+    int  short_distance_seen [2];
     ref_released = 0;
     ref_ended    = 1'b0;
     ref_bytes    = 0;
@@ -370,7 +372,10 @@ module back_bench;
             else if (cycle_starts.size() >= 3 && source >= cycle_starts[2]) covered_oldest++;
             else covered_history++;
           end
-          if (copy_distance[i] <= 24) short_matches++;
+          if (copy_distance[i] <= 24) begin
+            short_distance_seen[short_matches] = copy_distance[i];
+            short_matches++;
+          end
           if (copy_value[i] == 258 && copy_distance[i] == 1 && copy_left == 258) covered_run++;
           ref_bytes += take;
           copy_left -= take;
@@ -389,7 +394,11 @@ module back_bench;
     if (usable >= 3 && ref_released == 2 && queue_size[2] == 1 && copy_kind[queue_first[2]] == KIND_END)
       covered_third_group_end++;
     if (short_matches == 2) begin
-      if (last_short_pair_cycle == cycle - 1) covered_two_short_chain++;
+      if (last_short_pair_cycle == cycle - 1) begin
+        covered_two_short_chain++;
+        covered_chain_distance[short_distance_seen[0]]++;
+        covered_chain_distance[short_distance_seen[1]]++;
+      end
       last_short_pair_cycle = cycle;
     end
     repeat (ref_released) begin
@@ -577,6 +586,9 @@ module back_bench;
              covered_own_cycle, covered_recent, covered_older, covered_oldest, covered_history);
     $display("back-to-back jobs %0d, credit full %0d cycles, end alone in a third group %0d, jobs without bytes %0d",
              covered_back_to_back, covered_credit_full, covered_third_group_end, covered_empty_jobs);
+    for (int d = 1; d <= 24; d++)
+      if (covered_chain_distance[d] == 0)
+        fail($sformatf("distance %0d never in two short matches of consecutive cycles", d));
     if (jobs_done != jobs_wanted) fail($sformatf("%0d of %0d jobs gave a verdict", jobs_done, jobs_wanted));
     if (covered_two_short_chain == 0 || covered_own_cycle == 0 || covered_recent == 0 || covered_older == 0
         || covered_oldest == 0 || covered_history == 0 || covered_run == 0 || covered_back_to_back == 0
