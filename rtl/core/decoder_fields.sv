@@ -13,6 +13,7 @@ module decoder_fields
   input  logic               walk_valid,
   input  logic [7:0][5:0]    walk_starts,
   input  logic [3:0]         walk_count,
+  input  logic [2:0]         walk_stop,
   input  logic [94:0]        walk_bits,
   input  logic [6:0]         walk_left,
   input  logic               walk_first,
@@ -88,16 +89,43 @@ module decoder_fields
   localparam logic [31:0][15:0] DISTANCE_BASE  = distance_base_table();
   localparam logic [31:0][3:0]  DISTANCE_EXTRA = distance_extra_table();
 
+  localparam logic [2:0] STOP_END       = 3'd1;
+  localparam logic [2:0] STOP_TRUNCATED = 3'd2;
+  localparam logic [2:0] STOP_LENGTH    = 3'd3;
+  localparam logic [2:0] STOP_DISTANCE  = 3'd4;
+
   // --------------------------------------------------------------------------
-  // Windows at the starts
+  // Windows at the starts and the position of the distance code
   // --------------------------------------------------------------------------
+
+  logic [7:0][30:0] shifted;
+  logic [7:0]       shifted_short;
+  logic [7:0][4:0]  shifted_symbol;
+  logic [7:0][3:0]  shifted_distance_at;
+
+  always_comb
+    for (int i = 0; i < 8; i++) begin
+      logic [4:0] head;
+      shifted[i]       = 31'(walk_bits >> walk_starts[i]);
+      head             = {shifted[i][0], shifted[i][1], shifted[i][2], shifted[i][3], shifted[i][4]};
+      shifted_short[i] = head <= 5'd5;
+
+      // Length symbols 257 to 287 as 1 to 31
+      shifted_symbol[i] = shifted_short[i]
+                          ? {shifted[i][2], shifted[i][3], shifted[i][4], shifted[i][5], shifted[i][6]}
+                          : {2'b11, shifted[i][5], shifted[i][6], shifted[i][7]};
+      shifted_distance_at[i] = DISTANCE_AT[{shifted_short[i], shifted_symbol[i]}];
+    end
 
   logic               window_valid;
   logic [7:0][30:0]   window;
+  logic [7:0]         window_short;
+  logic [7:0][4:0]    window_symbol;
+  logic [7:0][3:0]    window_distance_at;
   logic [7:0][5:0]    window_start;
   logic [3:0]         window_count;
+  logic [2:0]         window_stop;
   logic [6:0]         window_left;
-  logic               window_first;
   logic [7:0]         window_header;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -107,13 +135,15 @@ module decoder_fields
       window_valid <= walk_valid && !start_valid;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++)
-      window[i] <= 31'(walk_bits >> walk_starts[i]);
-    window_start  <= walk_starts;
-    window_count  <= walk_count;
-    window_left   <= walk_left;
-    window_first  <= walk_first;
-    window_header <= walk_header;
+    window             <= shifted;
+    window_short       <= shifted_short;
+    window_symbol      <= shifted_symbol;
+    window_distance_at <= shifted_distance_at;
+    window_start       <= walk_starts;
+    window_count       <= walk_count;
+    window_stop        <= walk_stop;
+    window_left        <= walk_left;
+    window_header      <= walk_header;
   end
 
   // --------------------------------------------------------------------------
@@ -128,78 +158,64 @@ module decoder_fields
   always_comb
     for (int i = 0; i < 8; i++) begin
       logic [30:0] w;
-      logic [4:0]  head;
-      logic [6:0]  code7;
       logic [7:0]  code8;
       logic [8:0]  code9;
-      logic        short_code;
       logic [4:0]  symbol;
       logic [2:0]  length_extra;
       logic [3:0]  head_bits;
-      logic [3:0]  distance_at;
       logic [30:0] rest;
       logic [4:0]  distance_code;
       logic [3:0]  distance_extra;
       logic [15:0] distance_full;
-      logic [5:0]  length;
       logic [2:0]  pad_bits;
       logic [6:0]  padded_end;
-      logic        truncated;
       logic        trailing;
+      logic        last;
 
-      w          = window[i];
-      head       = {w[0], w[1], w[2], w[3], w[4]};
-      code7      = {w[0], w[1], w[2], w[3], w[4], w[5], w[6]};
-      code8      = {code7, w[7]};
-      code9      = {code8, w[8]};
-      short_code = head <= 5'd5;
+      w         = window[i];
+      code8     = {w[0], w[1], w[2], w[3], w[4], w[5], w[6], w[7]};
+      code9     = {code8, w[8]};
+      symbol    = window_symbol[i];
+      head_bits = window_short[i] ? 4'd7 : 4'd8;
 
-      // Length symbols 257 to 287 as 1 to 31
-      symbol       = short_code ? 5'(code7) : {2'b11, code8[2:0]};
-      length_extra = LENGTH_EXTRA[symbol];
-      head_bits    = short_code ? 4'd7 : 4'd8;
-      distance_at  = DISTANCE_AT[{short_code, symbol}];
-
-      rest           = w >> distance_at;
+      length_extra   = LENGTH_EXTRA[symbol];
+      rest           = w >> window_distance_at[i];
       distance_code  = {rest[0], rest[1], rest[2], rest[3], rest[4]};
       distance_extra = DISTANCE_EXTRA[distance_code];
       distance_full  = DISTANCE_BASE[distance_code]
                        + (16'(rest >> 5) & ~(16'hFFFF << distance_extra));
 
-      kind[i]     = FIELD_LITERAL;
-      value[i]    = head >= 5'd25 ? 9'(code9[7:0]) : 9'(code8 - 8'h30);
-      // Distance codes from 24 start past any output position and saturate
-      distance[i] = distance_code >= 5'd24 ? '1 : 13'(distance_full);
-      code[i]     = CODE_OK;
-      length      = head >= 5'd25 ? 6'd9 : 6'd8;
-      if (short_code && code7 == '0) begin
-        kind[i] = FIELD_END;
-        length  = 6'd7;
-      end else if (short_code || (head == 5'd24 && code8[2:0] < 3'd6)) begin
-        kind[i]  = FIELD_MATCH;
-        value[i] = LENGTH_BASE[symbol] + 9'((w >> head_bits) & ~(31'h7FFFFFFF << length_extra));
-        length   = 6'(distance_at) + 6'd5 + 6'(distance_extra);
-      end
-      truncated  = 7'(window_start[i]) + 7'(length) > window_left;
+      // Padding after an end-of-block code and the padded end, in bits from
+      // the start of the word
       pad_bits   = 3'd1 - window_start[i][2:0];
       padded_end = 7'({4'((7'(window_start[i]) + 7'd6) >> 3), 3'b000}) + 7'd8;
       trailing   = |(w[14:7] & ~(8'hFF << pad_bits)) || padded_end != window_left;
 
-      if (truncated) begin
-        kind[i] = FIELD_FAIL;
-        code[i] = CODE_TRUNCATED;
-      end else if (head == 5'd24 && code8[2:0] >= 3'd6) begin
-        kind[i] = FIELD_FAIL;
-        code[i] = CODE_BAD_LENGTH_CODE;
-      end else if (kind[i] == FIELD_MATCH && distance_code >= 5'd30) begin
-        kind[i] = FIELD_FAIL;
-        code[i] = CODE_BAD_DISTANCE_CODE;
-      end else if (kind[i] == FIELD_END && trailing) begin
-        code[i] = CODE_TRAILING_DATA;
+      // Distance codes from 24 start past any output position and saturate
+      distance[i] = distance_code >= 5'd24 ? '1 : 13'(distance_full);
+
+      if (window_short[i] || code8[7:3] == 5'b11000) begin
+        kind[i]  = FIELD_MATCH;
+        value[i] = LENGTH_BASE[symbol] + 9'((w >> head_bits) & ~(31'h7FFFFFFF << length_extra));
+      end else begin
+        kind[i]  = FIELD_LITERAL;
+        value[i] = code8[7:3] >= 5'd25 ? 9'(code9[7:0]) : 9'(code8 - 8'h30);
       end
-      if (i == 0 && window_first && window_header != CODE_OK) begin
+      code[i] = CODE_OK;
+
+      last = 4'(i) + 4'd1 == window_count;
+      if (last && window_stop != '0) begin
         kind[i] = FIELD_FAIL;
-        code[i] = window_header;
+        case (window_stop)
+          STOP_END: begin
+            kind[i] = FIELD_END;
+            code[i] = trailing ? CODE_TRAILING_DATA : CODE_OK;
+          end
+          STOP_TRUNCATED: code[i] = CODE_TRUNCATED;
+          STOP_LENGTH:    code[i] = CODE_BAD_LENGTH_CODE;
+          STOP_DISTANCE:  code[i] = CODE_BAD_DISTANCE_CODE;
+          default:        code[i] = window_header;
+        endcase
       end
     end
 

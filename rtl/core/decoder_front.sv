@@ -42,6 +42,7 @@ module decoder_front
   logic               walk_valid;
   logic [7:0][5:0]    walk_starts;
   logic [3:0]         walk_count;
+  logic [2:0]         walk_stop;
   logic [94:0]        walk_bits;
   logic [6:0]         walk_left;
   logic               walk_first;
@@ -88,6 +89,7 @@ module decoder_front
     .walk_valid    (walk_valid),
     .walk_starts   (walk_starts),
     .walk_count    (walk_count),
+    .walk_stop     (walk_stop),
     .walk_bits     (walk_bits),
     .walk_left     (walk_left),
     .walk_first    (walk_first),
@@ -101,6 +103,7 @@ module decoder_front
     .walk_valid     (walk_valid),
     .walk_starts    (walk_starts),
     .walk_count     (walk_count),
+    .walk_stop      (walk_stop),
     .walk_bits      (walk_bits),
     .walk_left      (walk_left),
     .walk_first     (walk_first),

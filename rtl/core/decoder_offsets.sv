@@ -3,9 +3,8 @@
 // Symbol length and stop flag at every offset
 // ============================================================================
 
-// A length of 0 marks a symbol that stops the walk: the end-of-block code,
-// length symbols 286 and 287, distance codes 30 and 31, a symbol passing the
-// stream's end, and offset 3 of word 0 behind a failing header.
+// A symbol that stops the walk carries its reason in place of a length, as
+// a value below 7 (STOP_*).
 module decoder_offsets
   import verify_pkg::*;
 (
@@ -65,6 +64,12 @@ module decoder_offsets
       distance_bad[q]   = code[4:1] == 4'b1111;
       distance_extra[q] = EXTRA[code];
     end
+
+  localparam logic [4:0] STOP_END       = 5'd1;
+  localparam logic [4:0] STOP_TRUNCATED = 5'd2;
+  localparam logic [4:0] STOP_LENGTH    = 5'd3;
+  localparam logic [4:0] STOP_DISTANCE  = 5'd4;
+  localparam logic [4:0] STOP_HEADER    = 5'd5;
 
   typedef enum logic [1:0] {
     KIND_LITERAL,
@@ -167,14 +172,19 @@ module decoder_offsets
   always_comb
     for (int p = 0; p < 64; p++) begin
       logic [4:0] length;
-      logic       stop;
       length = decode_length[p] + (decode_kind[p] == KIND_PAIR ? 5'(decode_extra[p]) : 5'd0);
-      stop   = decode_kind[p] == KIND_END || decode_kind[p] == KIND_BAD
-               || (decode_kind[p] == KIND_PAIR && decode_bad[p])
-               || 7'(p) + 7'(length) > decode_left;
       if (p == 3 && decode_first && decode_header != CODE_OK)
-        stop = 1'b1;
-      lengths[p] = stop ? 5'd0 : length;
+        lengths[p] = STOP_HEADER;
+      else if (7'(p) + 7'(length) > decode_left)
+        lengths[p] = STOP_TRUNCATED;
+      else if (decode_kind[p] == KIND_BAD)
+        lengths[p] = STOP_LENGTH;
+      else if (decode_kind[p] == KIND_PAIR && decode_bad[p])
+        lengths[p] = STOP_DISTANCE;
+      else if (decode_kind[p] == KIND_END)
+        lengths[p] = STOP_END;
+      else
+        lengths[p] = length;
     end
 
   always_ff @(posedge clk or negedge rst_n)

@@ -19,6 +19,7 @@ module decoder_walk (
   output logic               walk_valid,
   output logic [7:0][5:0]    walk_starts,
   output logic [3:0]         walk_count,
+  output logic [2:0]         walk_stop,
   output logic [94:0]        walk_bits,
   output logic [6:0]         walk_left,
   output logic               walk_first,
@@ -37,6 +38,7 @@ module decoder_walk (
   logic [STAGES:0][3:0]          stage_count;
   logic [STAGES:0][5:0]          stage_next;
   logic [STAGES:0]               stage_done;
+  logic [STAGES:0][2:0]          stage_stop;
 
   assign stage_valid[0]   = group_valid;
   assign stage_lengths[0] = group_lengths;
@@ -48,19 +50,23 @@ module decoder_walk (
   assign stage_count[0]   = '0;
   assign stage_next[0]    = 6'(group_entry);
   assign stage_done[0]    = 1'b0;
+  assign stage_stop[0]    = '0;
 
-  // The group ends at a stop (length 0) or at a start past the word
+  // The group ends at a stop (a length below 7, which gives the reason) or at
+  // a start past the word
   for (genvar s = 0; s < STAGES; s++) begin : stage
     logic [7:0][5:0] starts;
     logic [3:0]      count;
     logic [5:0]      next;
     logic            done;
+    logic [2:0]      stop;
 
     always_comb begin
       starts = stage_starts[s];
       count  = stage_count[s];
       next   = stage_next[s];
       done   = stage_done[s];
+      stop   = stage_stop[s];
       for (int step = 2 * s; step < 2 * s + 2; step++) begin
         logic [4:0] length;
         logic [6:0] after;
@@ -69,7 +75,8 @@ module decoder_walk (
         if (!done) begin
           starts[step] = next;
           count        = 4'(step + 1);
-          done         = length == '0 || after[6];
+          done         = length < 5'd7 || after[6];
+          stop         = length < 5'd7 ? 3'(length) : 3'd0;
           next         = after[5:0];
         end
       end
@@ -91,12 +98,14 @@ module decoder_walk (
       stage_count[s+1]   <= count;
       stage_next[s+1]    <= next;
       stage_done[s+1]    <= done;
+      stage_stop[s+1]    <= stop;
     end
   end
 
   assign walk_valid  = stage_valid[STAGES];
   assign walk_starts = stage_starts[STAGES];
   assign walk_count  = stage_count[STAGES];
+  assign walk_stop   = stage_stop[STAGES];
   assign walk_bits   = stage_bits[STAGES];
   assign walk_left   = stage_left[STAGES];
   assign walk_first  = stage_first[STAGES];
