@@ -33,7 +33,7 @@ module decoder_front
 
   logic               symbol_valid;
   logic [4:0]         symbol_entry;
-  logic [63:0][4:0]   symbol_lengths;
+  logic [63:0][6:0]   symbol_next;
   logic [94:0]        symbol_bits;
   logic [6:0]         symbol_left;
   logic               symbol_first;
@@ -68,7 +68,7 @@ module decoder_front
     .drop               (drop),
     .group_valid        (symbol_valid),
     .group_entry        (symbol_entry),
-    .group_lengths      (symbol_lengths),
+    .group_next         (symbol_next),
     .group_bits         (symbol_bits),
     .group_left         (symbol_left),
     .group_first        (symbol_first),
@@ -81,7 +81,7 @@ module decoder_front
     .start_valid   (start_valid),
     .group_valid   (symbol_valid),
     .group_entry   (symbol_entry),
-    .group_lengths (symbol_lengths),
+    .group_next    (symbol_next),
     .group_bits    (symbol_bits),
     .group_left    (symbol_left),
     .group_first   (symbol_first),

@@ -36,7 +36,7 @@ module decoder_loop
 
   output logic               group_valid,
   output logic [4:0]         group_entry,
-  output logic [63:0][4:0]   group_lengths,
+  output logic [63:0][6:0]   group_next,
   output logic [94:0]        group_bits,
   output logic [6:0]         group_left,
   output logic               group_first,
@@ -113,9 +113,21 @@ module decoder_loop
     else
       group_valid <= take && !start_valid;
 
+  // The walk steps from start to start, so each length becomes the next start
+  // here, outside the loop. A stop keeps its reason, which is below 7.
+  logic [63:0][4:0] read_lengths;
+  logic [63:0][6:0] read_next;
+
+  always_comb
+    for (int p = 0; p < 64; p++)
+      read_next[p] = read_lengths[p] < 5'd7 ? 7'(read_lengths[p]) : 7'(p) + 7'(read_lengths[p]);
+
+  assign read_lengths = word_read[64*5-1:0];
+
   always_ff @(posedge clk) begin
     group_entry <= entry;
-    {group_header, group_first, group_left, group_bits, group_lengths} <= word_read;
+    group_next  <= read_next;
+    {group_header, group_first, group_left, group_bits} <= word_read[WORD_WIDTH-1:64*5];
   end
 
 `ifndef SYNTHESIS

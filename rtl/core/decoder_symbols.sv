@@ -22,7 +22,7 @@ module decoder_symbols
 
   output logic               group_valid,
   output logic [4:0]         group_entry,
-  output logic [63:0][4:0]   group_lengths,
+  output logic [63:0][6:0]   group_next,
   output logic [94:0]        group_bits,
   output logic [6:0]         group_left,
   output logic               group_first,
@@ -118,7 +118,7 @@ module decoder_symbols
     .stopped       (stopped),
     .group_valid   (group_valid),
     .group_entry   (group_entry),
-    .group_lengths (group_lengths),
+    .group_next    (group_next),
     .group_bits    (group_bits),
     .group_left    (group_left),
     .group_first   (group_first),

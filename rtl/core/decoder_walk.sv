@@ -10,7 +10,7 @@ module decoder_walk (
   input  logic               start_valid,
   input  logic               group_valid,
   input  logic [4:0]         group_entry,
-  input  logic [63:0][4:0]   group_lengths,
+  input  logic [63:0][6:0]   group_next,
   input  logic [94:0]        group_bits,
   input  logic [6:0]         group_left,
   input  logic               group_first,
@@ -29,7 +29,7 @@ module decoder_walk (
   localparam int STAGES = 4;
 
   logic [STAGES:0]               stage_valid;
-  logic [STAGES:0][63:0][4:0]    stage_lengths;
+  logic [STAGES:0][63:0][6:0]    stage_following;
   logic [STAGES:0][94:0]         stage_bits;
   logic [STAGES:0][6:0]          stage_left;
   logic [STAGES:0]               stage_first;
@@ -41,7 +41,7 @@ module decoder_walk (
   logic [STAGES:0][2:0]          stage_stop;
 
   assign stage_valid[0]   = group_valid;
-  assign stage_lengths[0] = group_lengths;
+  assign stage_following[0] = group_next;
   assign stage_bits[0]    = group_bits;
   assign stage_left[0]    = group_left;
   assign stage_first[0]   = group_first;
@@ -52,8 +52,8 @@ module decoder_walk (
   assign stage_done[0]    = 1'b0;
   assign stage_stop[0]    = '0;
 
-  // The group ends at a stop (a length below 7, which gives the reason) or at
-  // a start past the word
+  // The group ends at a stop (a next start below 7, which gives the reason)
+  // or at a start past the word
   for (genvar s = 0; s < STAGES; s++) begin : stage
     logic [7:0][5:0] starts;
     logic [3:0]      count;
@@ -68,15 +68,13 @@ module decoder_walk (
       done   = stage_done[s];
       stop   = stage_stop[s];
       for (int step = 2 * s; step < 2 * s + 2; step++) begin
-        logic [4:0] length;
         logic [6:0] after;
-        length = stage_lengths[s][next];
-        after  = 7'(next) + 7'(length);
+        after = stage_following[s][next];
         if (!done) begin
           starts[step] = next;
           count        = 4'(step + 1);
-          done         = length < 5'd7 || after[6];
-          stop         = length < 5'd7 ? 3'(length) : 3'd0;
+          done         = after < 7'd7 || after[6];
+          stop         = after < 7'd7 ? 3'(after) : 3'd0;
           next         = after[5:0];
         end
       end
@@ -89,7 +87,7 @@ module decoder_walk (
         stage_valid[s+1] <= stage_valid[s] && !start_valid;
 
     always_ff @(posedge clk) begin
-      stage_lengths[s+1] <= stage_lengths[s];
+      stage_following[s+1] <= stage_following[s];
       stage_bits[s+1]    <= stage_bits[s];
       stage_left[s+1]    <= stage_left[s];
       stage_first[s+1]   <= stage_first[s];
