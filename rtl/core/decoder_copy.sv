@@ -74,8 +74,8 @@ module decoder_copy
   assign limit = position + 13'd8;
 
   // Slot end relative to the cycle's first byte, compared in LUTs
-  logic [15:0][13:0] difference;
-  logic [15:0]       ahead;
+  logic [13:0] difference [16];
+  logic [15:0] ahead;
 
   always_comb
     for (int i = 0; i < 16; i++) begin
@@ -152,7 +152,7 @@ module decoder_copy
 
   logic [15:0][3:0]   relative_end;
   logic [15:0]        starts_inside;
-  logic [1:0][15:0]   match_slot;
+  logic [15:0]        match_slot [2];
 
   always_comb
     for (int i = 0; i < 16; i++) begin
@@ -162,11 +162,14 @@ module decoder_copy
 
   // A match slot eight matches on would alias, but it starts past the cycle
   always_comb
-    for (int m = 0; m < 2; m++)
+    for (int m = 0; m < 2; m++) begin
+      logic [15:0] found;
       for (int i = 0; i < 16; i++)
-        match_slot[m][i] = live[i] && slot_kind[i] == KIND_MATCH
-                           && 3'(slot_matches[i] - match_base) == 3'(m + 1)
-                           && (i == 0 || starts_inside[(i + 15) % 16]);
+        found[i] = live[i] && slot_kind[i] == KIND_MATCH
+                   && 3'(slot_matches[i] - match_base) == 3'(m + 1)
+                   && (i == 0 || starts_inside[(i + 15) % 16]);
+      match_slot[m] = found;
+    end
 
   logic [15:0][7:0]   window_literal;
   logic [15:0][7:0]   window_value;
@@ -194,20 +197,28 @@ module decoder_copy
     end else begin
       // A literal's lane follows from its own end position
       for (int i = 0; i < 16; i++) begin
+        logic [12:0] end_position;
+        logic [11:0] value;
+        logic [7:0]  lanes;
+        end_position = slot_end[i];
+        value        = slot_value[i];
         for (int lane = 0; lane < 8; lane++)
-          window_literal[i][lane] <= take[i] && !below[i] && slot_kind[i] == KIND_LITERAL
-                                     && slot_end[i][2:0] - 3'd1 == 3'(lane);
-        window_value[i] <= slot_value[i][7:0];
+          lanes[lane] = take[i] && !below[i] && slot_kind[i] == KIND_LITERAL
+                        && end_position[2:0] - 3'd1 == 3'(lane);
+        window_literal[i] <= lanes;
+        window_value[i]   <= value[7:0];
       end
       for (int m = 0; m < 2; m++) begin
         logic [3:0]  first;
         logic [3:0]  final_end;
         logic [11:0] distance;
+        logic [15:0] found;
         first     = '0;
         final_end = '0;
         distance  = '0;
+        found     = match_slot[m];
         for (int i = 0; i < 16; i++)
-          if (match_slot[m][i]) begin
+          if (found[i]) begin
             first     = first | (i == 0 ? 4'd0 : relative_end[(i + 15) % 16]);
             final_end = final_end | relative_end[i];
             distance  = distance | slot_value[i];
@@ -256,35 +267,37 @@ module decoder_copy
   logic [1:0]            match_valid;
   logic [1:0][12:0]      match_base_position;
   logic [1:0][7:0][2:0]  offset_type;
-  logic [1:0][7:0][2:0]  offset_lane;
 
   // The three cycles before hold at most 24 bytes, so a source 32 or more
   // bytes back is always in the history and the rest is compared in 7 bits.
   always_comb
     for (int m = 0; m < 2; m++) begin
-      logic [12:0] gap;
-      logic        far;
-      match_valid[m]         = window_match[m] && window_first[m] < window_bytes;
-      match_base_position[m] = window_position + 13'(window_first[m]) - 13'(window_distance[m]);
-      gap                    = 13'(window_distance[m]) - 13'(window_first[m]);
-      far                    = !gap[12] && gap[11:5] != '0;
+      logic [12:0]     base;
+      logic [12:0]     gap;
+      logic            far;
+      logic [7:0][2:0] types;
+      base = window_position + 13'(window_first[m]) - 13'(window_distance[m]);
+      gap  = 13'(window_distance[m]) - 13'(window_first[m]);
+      far  = !gap[12] && gap[11:5] != '0;
       for (int o = 0; o < 8; o++) begin
         logic [6:0] back;
         back = gap[6:0] - 7'(o);
         if (far)
-          offset_type[m][o] = SOURCE_HISTORY;
+          types[o] = SOURCE_HISTORY;
         else if (back[6] || back == '0)
-          offset_type[m][o] = m == 0 ? SOURCE_LITERAL : SOURCE_OWN;
+          types[o] = m == 0 ? SOURCE_LITERAL : SOURCE_OWN;
         else if (back[5:0] <= 6'(count_recent))
-          offset_type[m][o] = SOURCE_RECENT;
+          types[o] = SOURCE_RECENT;
         else if (back[5:0] <= 6'(count_older))
-          offset_type[m][o] = SOURCE_OLDER;
+          types[o] = SOURCE_OLDER;
         else if (back[5:0] <= 6'(count_oldest))
-          offset_type[m][o] = SOURCE_OLDEST;
+          types[o] = SOURCE_OLDEST;
         else
-          offset_type[m][o] = SOURCE_HISTORY;
-        offset_lane[m][o] = match_base_position[m][2:0] + 3'(o);
+          types[o] = SOURCE_HISTORY;
       end
+      match_valid[m]         = window_match[m] && window_first[m] < window_bytes;
+      match_base_position[m] = base;
+      offset_type[m]         = types;
     end
 
   // --------------------------------------------------------------------------
@@ -295,16 +308,22 @@ module decoder_copy
   // copy cycle three back, which the history already holds.
   always_comb
     for (int m = 0; m < 2; m++) begin
-      logic [12:0] reach;
+      logic [12:0]     reach;
+      logic [12:0]     base;
+      logic [7:0][8:0] addresses;
+      logic [7:0]      enables;
       reach = 13'(window_distance[m]) - 13'(6'(window_first[m]) + 6'(count_oldest));
+      base  = match_base_position[m];
       for (int bank = 0; bank < 8; bank++) begin
         logic [2:0]  step;
         logic [11:0] source;
-        step                  = 3'(bank) - match_base_position[m][2:0];
-        source                = match_base_position[m][11:0] + 12'(step);
-        read_address[m][bank] = source[11:3];
-        read_enable[m][bank]  = match_valid[m] && !reach[12] && (reach[11:3] != '0 || step < reach[2:0]);
+        step            = 3'(bank) - base[2:0];
+        source          = base[11:0] + 12'(step);
+        addresses[bank] = source[11:3];
+        enables[bank]   = match_valid[m] && !reach[12] && (reach[11:3] != '0 || step < reach[2:0]);
       end
+      read_address[m] = addresses;
+      read_enable[m]  = enables;
     end
 
   // --------------------------------------------------------------------------
@@ -332,17 +351,19 @@ module decoder_copy
       logic [1:0][2:0] step;
       offset = 3'(lane) - window_position[2:0];
       for (int m = 0; m < 2; m++) begin
-        covered[m] = match_valid[m] && {1'b0, offset} >= window_first[m] && {1'b0, offset} < window_last[m]
-                    && {1'b0, offset} < window_bytes;
-        step[m]   = repeat_offset(offset - window_first[m][2:0], window_distance[m]);
+        logic [3:0] first;
+        first      = window_first[m];
+        covered[m] = match_valid[m] && {1'b0, offset} >= first && {1'b0, offset} < window_last[m]
+                     && {1'b0, offset} < window_bytes;
+        step[m]    = repeat_offset(offset - first[2:0], window_distance[m]);
       end
       if (covered[1]) begin
         next_type[lane]   = offset_type[1][step[1]];
-        next_source[lane] = offset_lane[1][step[1]];
+        next_source[lane] = match_base_position[1][2:0] + step[1];
         next_copy[lane]   = 1'b1;
       end else if (covered[0]) begin
         next_type[lane]   = offset_type[0][step[0]];
-        next_source[lane] = offset_lane[0][step[0]];
+        next_source[lane] = match_base_position[0][2:0] + step[0];
         next_copy[lane]   = 1'b0;
       end else begin
         next_type[lane]   = {1'b0, offset} < window_bytes ? SOURCE_LITERAL : SOURCE_NONE;
@@ -351,9 +372,12 @@ module decoder_copy
       end
 
       next_literal[lane] = '0;
-      for (int i = 0; i < 16; i++)
-        if (window_literal[i][lane])
+      for (int i = 0; i < 16; i++) begin
+        logic [7:0] lanes;
+        lanes = window_literal[i];
+        if (lanes[lane])
           next_literal[lane] = next_literal[lane] | window_value[i];
+      end
     end
 
   // --------------------------------------------------------------------------

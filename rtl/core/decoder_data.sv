@@ -58,11 +58,16 @@ module decoder_data
   logic [7:0][7:0]         next_history;
   logic [7:0][7:0]         next_literal;
 
+  logic [15:0][7:0] history_all;
+
+  assign history_all = read_data;
+
   always_comb
     for (int lane = 0; lane < 8; lane++) begin
-      logic [2:0] kind;
-      logic [2:0] source;
-      logic       copy;
+      logic [2:0]         kind;
+      logic [2:0]         source;
+      logic               copy;
+      logic [CHOICES-1:0] code;
       if (lane_type[lane] == SOURCE_OWN) begin
         kind   = lane_type[lane_source[lane]];
         source = lane_source[lane_source[lane]];
@@ -72,17 +77,18 @@ module decoder_data
         source = lane_source[lane];
         copy   = lane_copy[lane];
       end
-      next_history[lane] = read_data[copy][source];
+      next_history[lane] = history_all[{copy, source}];
       next_literal[lane] = lane_literal[source];
-      next_choice[lane]  = '0;
+      code = '0;
       case (kind)
-        SOURCE_LITERAL: next_choice[lane][CHOICE_LITERAL] = 1'b1;
-        SOURCE_HISTORY: next_choice[lane][CHOICE_HISTORY] = 1'b1;
-        SOURCE_RECENT:  next_choice[lane][CHOICE_RECENT + int'(source)] = 1'b1;
-        SOURCE_OLDER:   next_choice[lane][CHOICE_OLDER + int'(source)] = 1'b1;
-        SOURCE_OLDEST:  next_choice[lane][CHOICE_OLDEST + int'(source)] = 1'b1;
+        SOURCE_LITERAL: code[CHOICE_LITERAL] = 1'b1;
+        SOURCE_HISTORY: code[CHOICE_HISTORY] = 1'b1;
+        SOURCE_RECENT:  code[CHOICE_RECENT + int'(source)] = 1'b1;
+        SOURCE_OLDER:   code[CHOICE_OLDER + int'(source)] = 1'b1;
+        SOURCE_OLDEST:  code[CHOICE_OLDEST + int'(source)] = 1'b1;
         default: ;
       endcase
+      next_choice[lane] = code;
     end
 
   logic [7:0][CHOICES-1:0] choice;
@@ -126,14 +132,16 @@ module decoder_data
 
   always_comb
     for (int lane = 0; lane < 8; lane++) begin
-      logic [7:0] value;
-      value = ({8{choice[lane][CHOICE_LITERAL]}} & literal_byte[lane])
-            | ({8{choice[lane][CHOICE_HISTORY]}} & history_byte[lane]);
+      logic [7:0]         value;
+      logic [CHOICES-1:0] code;
+      code  = choice[lane];
+      value = ({8{code[CHOICE_LITERAL]}} & literal_byte[lane])
+            | ({8{code[CHOICE_HISTORY]}} & history_byte[lane]);
       for (int source = 0; source < 8; source++)
         value = value
-              | ({8{choice[lane][CHOICE_RECENT + source]}} & out_data[source*8 +: 8])
-              | ({8{choice[lane][CHOICE_OLDER + source]}}  & older_data[source*8 +: 8])
-              | ({8{choice[lane][CHOICE_OLDEST + source]}} & oldest_data[source*8 +: 8]);
+              | ({8{code[CHOICE_RECENT + source]}} & out_data[source*8 +: 8])
+              | ({8{code[CHOICE_OLDER + source]}}  & older_data[source*8 +: 8])
+              | ({8{code[CHOICE_OLDEST + source]}} & oldest_data[source*8 +: 8]);
       next_data[lane*8 +: 8] = value;
     end
 

@@ -57,19 +57,21 @@ module decoder_queue
     write_word = '0;
     for (int i = 0; i < 8; i++) begin
       logic [1:0]  kind;
+      logic [8:0]  literal;
       logic [11:0] value;
       logic [12:0] end_position;
       logic [2:0]  match_count;
+      literal = item_value[i];
       if (4'(i) < group_count) begin
         kind         = item_kind[i];
-        value        = item_kind[i] == KIND_LITERAL ? {4'd0, item_value[i][7:0]} : item_distance[i];
+        value        = item_kind[i] == KIND_LITERAL ? {4'd0, literal[7:0]} : item_distance[i];
         end_position = item_end[i];
-        match_count      = item_matches[i];
+        match_count  = item_matches[i];
       end else begin
         kind         = KIND_EMPTY;
         value        = '0;
         end_position = last_end;
-        match_count      = last_matches;
+        match_count  = last_matches;
       end
       write_word[i*SLOT_BITS +: SLOT_BITS] = {kind, value, end_position, match_count};
     end
@@ -120,10 +122,12 @@ module decoder_queue
 
   always_comb
     for (int g = 0; g < 2; g++) begin
+      logic [GROUP_BITS-1:0] word;
+      word = read_word[g];
       for (int i = 0; i < 8; i++)
         {slot_kind[g*8+i], slot_value[g*8+i], slot_end[g*8+i], slot_matches[g*8+i]} =
-          read_word[g][i*SLOT_BITS +: SLOT_BITS];
-      slot_code[g] = read_word[g][8*SLOT_BITS +: 8];
+          word[i*SLOT_BITS +: SLOT_BITS];
+      slot_code[g] = word[8*SLOT_BITS +: 8];
     end
 
   // --------------------------------------------------------------------------
