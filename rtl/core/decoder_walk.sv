@@ -68,8 +68,15 @@ module decoder_walk (
       done   = stage_done[s];
       stop   = stage_stop[s];
       for (int step = 2 * s; step < 2 * s + 2; step++) begin
-        logic [6:0] after;
-        after = stage_following[s][next];
+        logic [63:0][6:0] reachable;
+        logic [6:0]       after;
+
+        // A symbol has at least 7 bits, so step k starts at 7k or later. The
+        // entries below are never selected and are left open to shrink the
+        // select.
+        for (int q = 0; q < 64; q++)
+          reachable[q] = q >= 7 * step ? stage_following[s][q] : 'x;
+        after = reachable[next];
         if (!done) begin
           starts[step] = next;
           count        = 4'(step + 1);
