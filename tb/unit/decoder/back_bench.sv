@@ -231,6 +231,7 @@ module back_bench;
   int covered_two_short_chain = 0;
   int covered_chain_distance [25];
   int covered_own_cycle = 0;
+  int covered_through_first = 0;
   int covered_recent = 0;
   int covered_older = 0;
   int covered_oldest = 0;
@@ -331,6 +332,8 @@ module back_bench;
     byte lane_data [8];
     int  short_matches;
     int  short_distance_seen [2];
+    int  first_match_start;
+    int  first_match_end;
     ref_released = 0;
     ref_ended    = 1'b0;
     ref_bytes    = 0;
@@ -366,6 +369,8 @@ module back_bench;
           for (int b = 0; b < take; b++) begin
             int source;
             source = start + ref_bytes + b - copy_distance[i];
+            if (match_total == 1 && source >= first_match_start && source < first_match_end)
+              covered_through_first++;
             if (source >= start) covered_own_cycle++;
             else if (cycle_starts.size() >= 1 && source >= cycle_starts[0]) covered_recent++;
             else if (cycle_starts.size() >= 2 && source >= cycle_starts[1]) covered_older++;
@@ -377,6 +382,10 @@ module back_bench;
             short_matches++;
           end
           if (copy_value[i] == 258 && copy_distance[i] == 1 && copy_left == 258) covered_run++;
+          if (match_total == 0) begin
+            first_match_start = start + ref_bytes;
+            first_match_end   = start + ref_bytes + take;
+          end
           ref_bytes += take;
           copy_left -= take;
           match_total++;
@@ -582,15 +591,15 @@ module back_bench;
     $display("jobs %0d, bytes %0d, cycles %0d", jobs_done, bytes_total, cycle);
     $display("two short matches in consecutive cycles %0d, partial matches %0d, runs of 258 at distance 1 %0d",
              covered_two_short_chain, covered_partial, covered_run);
-    $display("sources: own cycle %0d, previous cycle %0d, two back %0d, three back %0d, history %0d",
-             covered_own_cycle, covered_recent, covered_older, covered_oldest, covered_history);
+    $display("sources: own cycle %0d (second match from the first %0d), previous cycle %0d, two back %0d, three back %0d, history %0d",
+             covered_own_cycle, covered_through_first, covered_recent, covered_older, covered_oldest, covered_history);
     $display("back-to-back jobs %0d, credit full %0d cycles, end alone in a third group %0d, jobs without bytes %0d",
              covered_back_to_back, covered_credit_full, covered_third_group_end, covered_empty_jobs);
     for (int d = 1; d <= 24; d++)
       if (covered_chain_distance[d] == 0)
         fail($sformatf("distance %0d never in two short matches of consecutive cycles", d));
     if (jobs_done != jobs_wanted) fail($sformatf("%0d of %0d jobs gave a verdict", jobs_done, jobs_wanted));
-    if (covered_two_short_chain == 0 || covered_own_cycle == 0 || covered_recent == 0 || covered_older == 0
+    if (covered_two_short_chain == 0 || covered_own_cycle == 0 || covered_through_first == 0 || covered_recent == 0 || covered_older == 0
         || covered_oldest == 0 || covered_history == 0 || covered_run == 0 || covered_back_to_back == 0
         || covered_credit_full == 0 || covered_third_group_end == 0 || covered_empty_jobs == 0)
       fail("a case was not reached");
