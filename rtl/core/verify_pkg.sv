@@ -24,7 +24,6 @@ package verify_pkg;
   localparam int STREAM_READ_LATENCY = 2;
   localparam int GROUP_CREDIT        = 16;
   localparam int GROUP_ITEMS         = 8;
-  localparam int GROUP_QUEUE_DEPTH   = 4;
 
   // Record types
   localparam logic [7:0] RECORD_DEFLATE = 8'h01;
