@@ -142,7 +142,7 @@ module decoder_queue
         else $error("decoder_queue: group written into a full queue");
       assert (5'(release_count) <= held)
         else $error("decoder_queue: more groups released than held");
-      assert (!group_valid || (group_count != 4'd0 && group_count <= 4'd8))
+      assert (!group_valid || (group_count != 4'd0 && group_count <= 4'(GROUP_ITEMS)))
         else $error("decoder_queue: group of %0d items", group_count);
     end
   // verilator lint_on SYNCASYNCNET

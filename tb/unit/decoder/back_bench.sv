@@ -189,6 +189,7 @@ module back_bench;
   int front_groups;
   int front_taken;
   int loop_start;
+  int job_start;
   bit front_active;
   bit front_stalls;
   int job_number;
@@ -264,6 +265,7 @@ module back_bench;
     front_groups = job_group_size.size();
     front_taken  = 0;
     loop_start   = start_cycle + 12;
+    job_start    = start_cycle;
     front_active = 1'b1;
     front_stalls = pick(0, 9) == 0;
 
@@ -421,7 +423,7 @@ module back_bench;
       foreach (lane_data[l]) lane_data[l] = 8'hxx;
       for (int b = 0; b < ref_bytes; b++)
         lane_data[(start + b) % 8] = copy_bytes[start + b];
-      expect_cycle.push_back(cycle + 4);
+      expect_cycle.push_back(cycle + COPY_TO_OUTPUT);
       expect_position.push_back(start);
       expect_count.push_back(ref_bytes);
       expect_data.push_back(lane_data);
@@ -433,8 +435,8 @@ module back_bench;
     cycle_starts.push_front(start);
     if (cycle_starts.size() > 3) void'(cycle_starts.pop_back());
     if (ref_ended) begin
-      expect_last_cycle.push_back(cycle + 4);
-      expect_verdict_cycle.push_back(cycle + 6);
+      expect_last_cycle.push_back(cycle + COPY_TO_OUTPUT);
+      expect_verdict_cycle.push_back(cycle + COPY_TO_OUTPUT + COMPARE_LATENCY);
       expect_verdict_code.push_back(copy_code);
       expect_verdict_cycles.push_back(first_bytes_cycle < 0 ? 0 : last_bytes_cycle - first_bytes_cycle + 1);
       if (first_bytes_cycle < 0) covered_empty_jobs++;
@@ -542,6 +544,8 @@ module back_bench;
         queue_first.push_back(write_first[0]);
         queue_size.push_back(write_size[0]);
         queue_usable.push_back(cycle + 1);
+        if (write_first[0] == 0 && !front_stalls && cycle + 1 != job_start + DECODER_FILL)
+          fail($sformatf("first group usable %0d cycles after the start", cycle + 1 - job_start));
         void'(write_cycle.pop_front());
         void'(write_first.pop_front());
         void'(write_size.pop_front());
