@@ -270,6 +270,8 @@ module decoder_copy
 
   // The three cycles before hold at most 24 bytes, so a source 32 or more
   // bytes back is always in the history and the rest is compared in 7 bits.
+  // Only literals precede the first match in its cycle, so a source of the
+  // first match inside the cycle is a literal.
   always_comb
     for (int m = 0; m < 2; m++) begin
       logic [12:0]     base;
