@@ -63,7 +63,7 @@ decoder-front-plant:
 	  $(FRONT_BUILD)/plant-credit/rtl/decoder_loop.sv
 	sed -i "s/table_exit\[p\] = lower\[5\] ? 6'b100000 : upper;/table_exit[p] = upper;/" \
 	  $(FRONT_BUILD)/plant-join/rtl/decoder_table.sv
-	sed -i 's/too_far   = $$signed(far_limit\[i\]) > /too_far   = $$signed(far_limit[i]) >= /' \
+	sed -i 's/) > $$signed(base_ahead);/) >= $$signed(base_ahead);/' \
 	  $(FRONT_BUILD)/plant-far/rtl/decoder_formation.sv
 	sed -i 's/localparam int OUTSTANDING = 16;/localparam int OUTSTANDING = 11;/' \
 	  $(FRONT_BUILD)/plant-fetch/rtl/decoder_fetch.sv

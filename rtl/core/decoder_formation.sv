@@ -4,9 +4,11 @@
 // ============================================================================
 
 // The group leaves in the second cycle without a register, so the queue
-// writes it at the end of that cycle. The checks compare the output position
-// before the group (base) with values prepared in the first cycle, so the
-// formation loop is the one addition base + group bytes.
+// writes it at the end of that cycle. The checks are made in the first cycle
+// against the base the group will see: base, plus the bytes of the group in
+// its second cycle when that group is written. The formation loop is then the
+// one addition base + group bytes, and the second cycle keeps only the
+// first-failure select.
 module decoder_formation
   import verify_pkg::*;
 (
@@ -85,8 +87,6 @@ module decoder_formation
       matches_before[i+1] = matches_before[i] + 3'(present[i] && field_kind[i] == FIELD_MATCH);
   end
 
-  // Checks against base: a distance beyond base + preceding[i], an item ending
-  // past n, an end-of-block code before n
   logic              ready_valid;
   logic [3:0]        ready_count;
   logic [7:0][1:0]   ready_kind;
@@ -95,9 +95,21 @@ module decoder_formation
   logic [7:0][7:0]   ready_code;
   logic [8:0][12:0]  ready_preceding;
   logic [8:0][2:0]   ready_matches;
-  logic [7:0][13:0]  far_limit;
-  logic [7:0][13:0]  long_limit;
-  logic [7:0][13:0]  short_limit;
+  logic [7:0]        ready_far;
+  logic [7:0]        ready_long;
+  logic [7:0]        ready_short;
+
+  logic [12:0] base;
+  logic [2:0]  matches_base;
+  logic        ended;
+  logic        writing;
+  logic [13:0] base_ahead;
+  logic [13:0] room;
+
+  // Checks: a distance beyond the output position, an item ending past n, an
+  // end-of-block code before n
+  assign base_ahead = 14'(base) + (writing ? 14'(ready_preceding[8]) : 14'd0);
+  assign room       = 14'(job_length) - base_ahead;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -106,27 +118,23 @@ module decoder_formation
       ready_valid <= field_valid && !start_valid;
 
   always_ff @(posedge clk) begin
-    ready_count    <= field_count;
-    ready_kind     <= field_kind;
-    ready_value    <= field_value;
-    ready_code     <= field_code;
-    ready_preceding   <= preceding;
-    ready_matches  <= matches_before;
+    ready_count     <= field_count;
+    ready_kind      <= field_kind;
+    ready_value     <= field_value;
+    ready_code      <= field_code;
+    ready_preceding <= preceding;
+    ready_matches   <= matches_before;
     for (int i = 0; i < 8; i++) begin
       ready_distance[i] <= field_distance[i][11:0];
-      far_limit[i]      <= 14'(field_distance[i]) - 14'(preceding[i]);
-      long_limit[i]     <= 14'(job_length) - 14'(preceding[i+1]);
-      short_limit[i]    <= 14'(job_length) - 14'(preceding[i]);
+      ready_far[i]      <= $signed(14'(field_distance[i]) - 14'(preceding[i])) > $signed(base_ahead);
+      ready_long[i]     <= $signed(14'(preceding[i+1])) > $signed(room);
+      ready_short[i]    <= $signed(14'(preceding[i])) < $signed(room);
     end
   end
 
   // --------------------------------------------------------------------------
   // First failure and items
   // --------------------------------------------------------------------------
-
-  logic [12:0] base;
-  logic [2:0]  matches_base;
-  logic        ended;
 
   logic [7:0]       ends;
   logic [7:0][7:0]  end_code;
@@ -138,9 +146,9 @@ module decoder_formation
       logic too_far;
       logic too_long;
       logic too_short;
-      too_far   = $signed(far_limit[i]) > $signed({1'b0, base});
-      too_long  = $signed({1'b0, base}) > $signed(long_limit[i]);
-      too_short = $signed({1'b0, base}) < $signed(short_limit[i]);
+      too_far   = ready_far[i];
+      too_long  = ready_long[i];
+      too_short = ready_short[i];
 
       ends[i]     = 1'b1;
       end_code[i] = ready_code[i];
@@ -183,6 +191,7 @@ module decoder_formation
   end
 
   assign group_valid = ready_valid && !ended && !start_valid;
+  assign writing     = group_valid;
   assign drop        = ready_valid && ended && !start_valid;
   assign failed      = ended;
 
