@@ -56,7 +56,7 @@ $(DEC_TEST)/cases-planted.txt: $(DEC_CASES) doc/spec/decoder.rst
 	python3 $(DEC_CASES) --seed 1 --zlib 60 --spec doc/spec/decoder.rst --plant --out $@
 
 # The cases must decode in the model to the code, output and schedule they
-# were written for, and five wrong expectations must each be reported
+# were written for, and six wrong expectations must each be reported
 decoder-cases: model-lib $(DEC_TEST)/cases.txt $(DEC_TEST)/cases-planted.txt
 	$(call dec_if_changed,$(DEC_TEST)/cases_check,$(DEC_TB)/decoder_cases_check.cpp $(DEC_HEADERS) $(DEC_LIB),\
 	  $(DEC_CXX) $(DEC_TB)/decoder_cases_check.cpp $(DEC_LIB) -o $(DEC_TEST)/cases_check)
@@ -69,11 +69,12 @@ decoder-cases: model-lib $(DEC_TEST)/cases.txt $(DEC_TEST)/cases-planted.txt
 	    "job ok_literals_and_match: the symbol loop never waits" \
 	    "job chain_distance_1: longest run of two-match copy cycles" \
 	    "job six_pairs_entry_0: most pairs in one group 6, written for 7" \
-	    "job ok_distance_equals_output: model output differs"; do \
+	    "job ok_distance_equals_output: model output differs" \
+	    "job ok_match_ends_at_length: the model takes the end item with the last bytes"; do \
 	  grep -q "FAIL $$expect" $(DEC_TEST)/cases-planted.log || \
 	    { echo "decoder-cases: not reported: $$expect"; exit 1; }; \
 	done
-	@echo "decoder-cases: five wrong expectations reported"
+	@echo "decoder-cases: six wrong expectations reported"
 	$(DEC_TEST)/selftest --cases $(DEC_TEST)/cases.txt
 
 # ----------------------------------------------------------------------------

@@ -11,7 +11,8 @@ code is the expected decoder code, or -1 when the model alone decides. flags
 is a comma-separated list or "-": "back" grants the job as soon as ready
 allows after the job before it, "stall" expects the symbol loop to wait on the
 group credit, "chain=N" expects a run of N copy cycles of two 4-byte matches
-each, and "pairs=N" a group of N pairs. stream and output are hex, "-" when empty, and output is "*" when only
+each, "pairs=N" a group of N pairs, and "alone" out_last in a cycle of its
+own after the last bytes. stream and output are hex, "-" when empty, and output is "*" when only
 the model gives it. A line
 
   corpus class length count flags
@@ -308,6 +309,29 @@ def end_offset_cases():
     return cases
 
 
+def third_group_cases():
+    """End-of-block alone in the word after the last literals, while a long
+    match holds the copy stage: the last match bytes and every literal fit in
+    one cycle, so the end item is in a third group and is taken alone."""
+    cases = []
+    for offset in range(7):
+        w = Bits()
+        w.header()
+        w.literals(seed_bytes(64, 70 + offset))
+        for _ in range(11):
+            w.match(258, 64)
+        w.match(258 - (4 if offset == 5 else 3), 64)
+        entry = 20 + offset
+        w.align(36 + entry, minimum=64, seed=offset)
+        w.match(257, 3100)
+        assert w.at % 64 == entry
+        w.literals(bytes([0xA1, 0xA2, 0x41, 0xA3, 0xA4]))
+        assert w.at % 64 == offset
+        w.end()
+        cases.append(built(f"end_third_group_{offset}", w, OK, flags=["alone"]))
+    return cases
+
+
 def group_cases():
     cases = []
 
@@ -544,12 +568,12 @@ def main():
     parser.add_argument("--spec", default="doc/spec/decoder.rst")
     parser.add_argument("--out", required=True)
     parser.add_argument("--plant", action="store_true",
-                        help="write five wrong expectations, which the model check must report")
+                        help="write six wrong expectations, which the model check must report")
     args = parser.parse_args()
     rng = random.Random(args.seed)
 
     cases = (zlib_cases(rng, args.zlib) + code_cases() + crossing_cases() + end_offset_cases()
-             + group_cases() + run_cases() + stall_cases() + sequence_cases() + short_cases(rng))
+             + third_group_cases() + group_cases() + run_cases() + stall_cases() + sequence_cases() + short_cases(rng))
     names = [c.name for c in cases]
     assert len(names) == len(set(names)), "case names repeat"
     for case in cases:
@@ -565,6 +589,8 @@ def main():
                 case.flags = ["chain=40"]
             elif case.name == "six_pairs_entry_0":
                 case.flags = ["pairs=7"]
+            elif case.name == "ok_match_ends_at_length":
+                case.flags.append("alone")
             elif case.name == "ok_distance_equals_output":
                 case.output = case.output[:-1] + b"?"
     lines = [c.line() for c in cases]

@@ -43,7 +43,7 @@ int main(int argc, char** argv) {
   }
 
   std::map<int, unsigned> by_code;
-  unsigned stalled = 0, chained = 0, back = 0;
+  unsigned stalled = 0, chained = 0, back = 0, last_alone = 0, last_with_bytes = 0;
   for (auto& job : jobs) {
     job.model = verify_model::decode(job.stream.data(), job.stream.size(), job.length);
     const auto& model = job.model;
@@ -61,6 +61,14 @@ int main(int argc, char** argv) {
       fail(job, "model output differs from the written output at byte " + std::to_string(at) +
                     " (" + std::to_string(model.output.size()) + " bytes, written " +
                     std::to_string(job.output.size()) + ")");
+    }
+
+    // out_last with the last bytes or alone after them
+    if (model.code == 0) {
+      bool with_bytes = model.end_cycle + verify_model::kCopyToOutput ==
+                        unsigned(verify_model::kDecoderLatency) + model.decode_cycles - 1;
+      (with_bytes ? last_with_bytes : last_alone)++;
+      if (job.alone && with_bytes) fail(job, "the model takes the end item with the last bytes");
     }
 
     // Schedule properties the case was written for
@@ -96,10 +104,17 @@ int main(int argc, char** argv) {
       std::printf("FAIL no case ends with code %02x\n", code);
     }
 
+  if (!last_alone || !last_with_bytes) {
+    failures++;
+    std::printf("FAIL accepted jobs with out_last alone %u, with the last bytes %u; both are needed\n",
+                last_alone, last_with_bytes);
+  }
+
   std::printf("decoder cases: %zu jobs, codes", jobs.size());
   for (auto& [code, count] : by_code) std::printf(" %02x:%u", code, count);
-  std::printf(", %u credit stalls, %u chains, %u granted at once, %u failures\n", stalled, chained,
-              back, failures);
+  std::printf(", %u credit stalls, %u chains, %u granted at once, out_last alone on %u accepted "
+              "jobs and with the last bytes on %u, %u failures\n", stalled, chained, back, last_alone,
+              last_with_bytes, failures);
   std::printf(failures ? "decoder cases: FAILED\n" : "decoder cases: PASSED\n");
   return failures ? 1 : 0;
 }

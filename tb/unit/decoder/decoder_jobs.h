@@ -28,6 +28,7 @@ struct Job {
   unsigned chain = 0;         // copy cycles of two 4-byte matches in a row
   unsigned pairs = 0;         // pairs in one group
   bool pace = false;          // counted in the short-job set that must keep pace
+  bool alone = false;         // out_last after the last bytes, in a cycle of its own
   verify_model::Decode model;
 };
 
@@ -54,6 +55,7 @@ inline void read_flags(const std::string& text, Job& job) {
     else if (flag == "stall") job.stall = true;
     else if (flag.rfind("chain=", 0) == 0) job.chain = unsigned(std::atoi(flag.c_str() + 6));
     else if (flag == "pace") job.pace = true;
+    else if (flag == "alone") job.alone = true;
     else if (flag.rfind("pairs=", 0) == 0) job.pairs = unsigned(std::atoi(flag.c_str() + 6));
     else {
       std::printf("FAIL unknown case flag %s\n", flag.c_str());
