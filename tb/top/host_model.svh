@@ -87,6 +87,12 @@
   int          job_resends  = 0;
   int          resend_timeout_ns = 400_000;
   int          next_job_id  = 'h100;
+  int          pause_after_job = 0;
+  bit          link_resend_due = 0;
+  int          link_resends = 0;
+  realtime     link_up_at = 0;
+
+  initial forever @(posedge phy.link_up) link_up_at = $realtime;
 
   // Register responses
   int          reg_sequence = 0;
@@ -209,10 +215,16 @@
     forever begin
       if (host_paused || !phy.link_up)
         #1000;
-      else if (job_id.exists(send_pointer) && send_pointer <= credit_total() && phy.frames_waiting() < 4) begin
+      else if (link_resend_due) begin
+        link_resend_due = 0;
+        send_pointer = accepted_total() + 1;
+        job_resends++;
+        link_resends++;
+      end else if (job_id.exists(send_pointer) && send_pointer <= credit_total() && phy.frames_waiting() < 4) begin
         send_job_frames(send_pointer, job_bad_chunk[send_pointer]);
         job_bad_chunk[send_pointer] = -1;
         job_sent[send_pointer] = $realtime;
+        if (send_pointer == pause_after_job) host_paused = 1;
         send_pointer++;
       end else if (send_pointer - 1 > accepted_total() &&
                    $realtime - job_sent[accepted_total() + 1] > real'(resend_timeout_ns) * 1000.0) begin
@@ -220,6 +232,32 @@
         job_resends++;
       end else
         #200;
+    end
+  end
+
+  // Line time lost for want of a credit: a job is ready, the link is up and
+  // nothing is queued for the line
+  bit          credit_monitor     = 0;
+  realtime     credit_dry_total   = 0;
+  realtime     credit_dry_longest = 0;
+  int          credit_dry_periods = 0;
+
+  initial begin
+    realtime dry_start;
+    bit      dry = 0;
+    forever begin
+      bit now_dry;
+      #8000;
+      now_dry = credit_monitor && !host_paused && phy.link_up && job_id.exists(send_pointer) &&
+                send_pointer > credit_total() && phy.frames_waiting() == 0;
+      if (now_dry && !dry) begin
+        dry_start = $realtime;
+        credit_dry_periods++;
+      end else if (!now_dry && dry) begin
+        credit_dry_total += $realtime - dry_start;
+        if ($realtime - dry_start > credit_dry_longest) credit_dry_longest = $realtime - dry_start;
+      end
+      dry = now_dry;
     end
   end
 
@@ -292,7 +330,13 @@
       board_credit = credit;
       check_ring_reservation();
     end
-    if (flags[0]) link_events++;
+    // Jobs sent before the link last came up may have been lost with it, so
+    // the host starts again after the last job the board accepted
+    if (flags[0]) begin
+      link_events++;
+      if (send_pointer - 1 > accepted_total() && job_sent[accepted_total() + 1] < link_up_at)
+        link_resend_due = 1;
+    end
 
     case (frame_type)
       8'h81: begin

@@ -108,6 +108,20 @@ module tb_top
   int aborted_records = 0;
   int aborted_words   = 0;
 
+  // Job identifiers in the order their outcomes were fixed, and the time
+  // each record's last word left the core
+  int          completion_order [$];
+  realtime     record_left [int];
+  int          left_words = 0;
+  logic [31:0] left_job;
+
+  // The core's job port in the cycles after its reset ends: whether a job
+  // was offered in the first cycle, and the cycle of the first word taken
+  int          core_releases = 0;
+  bit          offered_first = 0;
+  int          first_take = -1;
+  int          release_cycle = -1;
+
 `ifndef NETLIST
   int record_words = 0;
 
@@ -122,6 +136,33 @@ module tb_top
         record_words = 0;
       end
     end
+
+  always @(posedge dut.clk_core) begin
+    if (!dut.rst_core_n)
+      release_cycle = 0;
+    else if (release_cycle >= 0) begin
+      release_cycle++;
+      if (release_cycle == 1) begin
+        core_releases++;
+        offered_first = dut.job_valid;
+        first_take    = -1;
+      end
+      if (dut.job_valid && dut.job_ready && first_take < 0) first_take = release_cycle;
+      if (release_cycle == 64) release_cycle = -1;
+    end
+  end
+
+  always @(posedge dut.clk_core) begin
+    if (dut.trace_complete_valid) completion_order.push_back(int'(dut.trace_complete_job_id));
+    if (dut.res_valid && dut.res_ready) begin
+      if (left_words == 1) left_job = dut.res_data[31:0];
+      left_words++;
+      if (dut.res_last) begin
+        if (!dut.res_abort) record_left[int'(left_job)] = $realtime;
+        left_words = 0;
+      end
+    end
+  end
 `endif
 
   // ==========================================================================

@@ -152,6 +152,11 @@
     for (int n = 0; n < 8; n++) void'(add_job(4096, n % 3));
     wait_job_accepted(4, 1_000);
 
+    // Reset with records on their way to the host and jobs in the core
+    while (result_bytes == 0 && $realtime < 2.0e9) #1000_000;
+    if (result_bytes == 0 || tb_records_checked() >= accepted_total())
+      fail("TEST", $sformatf("%0d result bytes at the host and %0d of %0d records before the reset", result_bytes,
+                             tb_records_checked(), accepted_total()));
     register_write(SYS_CONTROL, 1);
     register_read(SYS_STATUS, value);
     if (!value[2]) fail("TEST", "CORE_IN_RESET low with CORE_RESET set");
@@ -170,6 +175,13 @@
     check_first_answer("core reset", answer_ns, first_ns, 0.0);
     register_read(CORE_ID, value);
     expect_equal("CORE_ID after the reset", value, 32'h5456_0001);
+
+    // A job held in the job buffer through the reset enters the core once
+    // the job handshake has started again
+    $display("[%0t] after the core reset: job offered in the first cycle %0d, first word taken in cycle %0d", $time,
+             offered_first, first_take);
+    if (core_releases != 2) fail("TEST", $sformatf("%0d core reset releases seen", core_releases));
+    if (first_take < 0) fail("TEST", "no job word taken in the first 64 core cycles after the reset");
 
     for (int n = 0; n < 6; n++) void'(add_job(200 + 500 * n, n % 3));
     wait_records(6_000);
@@ -372,6 +384,158 @@
     if (completions != 3) fail("TEST", $sformatf("%0d completion events for 3 jobs", completions));
   endtask
 
+  // The link drops while the last chunk of a job is on the line. The host
+  // resends only on the LINK_EVENT after link-up, because its resend timeout
+  // is set beyond the test.
+  task automatic test_link_loss();
+    int          target, accepted_at_loss, link_events_at_loss;
+    logic [31:0] value;
+    bring_up();
+    resend_timeout_ns = 1_000_000_000;
+
+    for (int n = 0; n < 5; n++) void'(add_job(4096, n % 3));
+    target = 3;
+    pause_after_job = target;
+    wait (host_paused);
+    while (!(phy.frames_queued == 1 && phy.in_frame && phy.frame_bytes > 200)) #1000;
+    accepted_at_loss = accepted_total();
+    link_events_at_loss = link_events;
+    if (accepted_at_loss >= target)
+      fail("TEST", $sformatf("job %0d accepted before its last chunk ended", target));
+
+    // RXC stops for less than the receive monitor's limit, so the frame is
+    // cut without an rx reset
+    phy.link_up = 0;
+    phy.stop_clock(100, phy.ppm, 0);
+    if (phy.frames_cut != 1) fail("TEST", "the link loss did not cut the last chunk");
+    #120_000_000;
+    phy.link_up = 1;
+    wait_link_events(link_events_at_loss + 1, 200);
+    host_paused = 0;
+    pause_after_job = 0;
+    wait_records(4_000);
+    if (link_resends == 0) fail("TEST", "no resend after link-up");
+    if (tb_job_records(job_id[target]) != 1)
+      fail("TEST", $sformatf("job %0d has %0d records", target, tb_job_records(job_id[target])));
+    $display("[%0t] link loss with job %0d of %0d accepted, %0d resends after link-up", $time,
+             accepted_at_loss, target, link_resends);
+    expect_counter("JOB_SEQUENCE last accepted", JOB_SEQUENCE, 5 + 65536 * 5, 5 + 65536 * 7);
+    expect_counter("DUPLICATE_CHUNKS", DUPLICATE_CHUNKS, 0, 0);
+    expect_counter("DROPPED_FRAMES", DROPPED_FRAMES, 1, 1);
+    register_read(SYS_STATUS, value);
+    if (!value[0]) fail("TEST", "LINK low after the link returned");
+    if (value[1]) fail("TEST", "RX_CLOCK_LOST set by a stop shorter than the monitor's limit");
+  endtask
+
+  // Random 4096-byte jobs back to back at line rate, each returned as a
+  // 4,136-byte stored record. Acknowledgements ride in the chunks.
+  task automatic test_line_rate(input int jobs);
+    realtime chunk_end [int];
+    realtime record_at [int];
+    int      record_order [$];
+    realtime sample_time [$];
+    longint  sample_bytes [$];
+    int      frames, warmup, window_jobs;
+    longint  backlog, backlog_most, backlog_first, backlog_last, committed;
+    int      quarter, sample;
+    real     window_us, job_rate, result_rate, dry_limit, latency, latency_most;
+
+    bring_up();
+    for (int n = 0; n < jobs; n++) begin
+      int id;
+      id = add_job(4096, 2);
+      if (tb_job_record_bytes(id) != 4136) fail("TEST", $sformatf("job %0d would not be stored", n + 1));
+    end
+    ack_interval_ns = 1_000_000_000;
+    credit_monitor = 1;
+
+    // Chunk ends on the line, and record arrivals at the host
+    frames = phy.frames_sent;
+    for (int tick = 0; record_at.num() < jobs && $realtime < real'(limit_us) * 1.0e6 - 1.0e6; tick++) begin
+      if (phy.frames_sent != frames) begin
+        frames = phy.frames_sent;
+        chunk_end[chunk_end.num()] = $realtime;
+      end
+      if (tick % 20 == 0) begin
+        sample_time.push_back($realtime);
+        sample_bytes.push_back(result_bytes);
+        for (int s = 1; s <= jobs; s++)
+          if (!record_at.exists(s) && tb_job_records(job_id[s]) != 0) begin
+            record_at[s] = $realtime;
+            record_order.push_back(job_id[s]);
+          end
+      end
+      #50_000;
+    end
+    credit_monitor = 0;
+    if (record_at.num() < jobs) begin
+      fail("TEST", $sformatf("%0d of %0d records arrived", record_at.num(), jobs));
+      return;
+    end
+    if (job_resends != 0 || chunk_end.num() != 4 * jobs)
+      fail("TEST", $sformatf("%0d frames on the line for %0d jobs, %0d resends", chunk_end.num(), jobs, job_resends));
+
+    // Records reach the host in the order their outcomes were fixed
+    if (record_order.size() != completion_order.size())
+      fail("TEST", $sformatf("%0d records, %0d completions traced", record_order.size(), completion_order.size()));
+    else
+      foreach (record_order[i])
+        if (record_order[i] != completion_order[i])
+          fail("TEST", $sformatf("record %0d is of job %08x, completion %0d of job %08x", i, record_order[i], i,
+                                 completion_order[i]));
+
+    // Rates over the jobs after the warm-up
+    warmup      = 4;
+    window_jobs = jobs - warmup;
+    window_us   = (chunk_end[4 * jobs - 1] - chunk_end[4 * warmup - 1]) / 1.0e6;
+    job_rate    = real'(window_jobs) * 4096.0 / window_us;
+    result_rate = real'(window_jobs) * 4136.0 /
+                  ((record_at[record_order[jobs - 1] - job_id[1] + 1] -
+                    record_at[record_order[warmup - 1] - job_id[1] + 1]) / 1.0e6);
+
+    // Result bytes in the ring and not yet at the host when each record
+    // leaves the core
+    committed = 0;
+    backlog_most = 0;
+    latency_most = 0;
+    quarter = (jobs - warmup) / 4;
+    backlog_first = 0;
+    backlog_last = 0;
+    sample = 0;
+    for (int k = 0; k < jobs; k++) begin
+      int s;
+      committed += 4136;
+      s = record_order[k] - job_id[1] + 1;
+      latency = (record_at[s] - record_left[record_order[k]]) / 1.0e6;
+      if (latency > latency_most) latency_most = latency;
+      while (sample + 1 < sample_time.size() && sample_time[sample + 1] <= record_left[record_order[k]]) sample++;
+      backlog = committed - sample_bytes[sample];
+      if (backlog > backlog_most) backlog_most = backlog;
+      if (k >= warmup && k < warmup + quarter) backlog_first += backlog;
+      if (k >= jobs - quarter) backlog_last += backlog;
+    end
+    backlog_first /= quarter;
+    backlog_last /= quarter;
+
+    $display("[%0t] line rate: %0d jobs after %0d in %0.1f us, jobs %0.2f MB/s, results %0.2f MB/s", $time,
+             window_jobs, warmup, window_us, job_rate, result_rate);
+    $display("[%0t] line rate: credit dry %0.2f us in %0d periods, longest %0.2f us; result backlog %0d bytes in the first quarter, %0d in the last, at most %0d; record to host at most %0.1f us",
+             $time, credit_dry_total / 1.0e6, credit_dry_periods, credit_dry_longest / 1.0e6, backlog_first,
+             backlog_last, backlog_most, latency_most);
+
+    // The job direction carries 118.74 MB/s at line rate against the 118
+    // MB/s required, so at most 0.62% of the line time may wait for a credit
+    dry_limit = window_us * (1.0 - 118.0 / 118.74);
+    if (job_rate < 118.0) fail("TEST", $sformatf("jobs at %0.2f MB/s, below 118 MB/s", job_rate));
+    if (credit_dry_total / 1.0e6 > dry_limit)
+      fail("TEST", $sformatf("line waited %0.2f us for credit, limit %0.2f us", credit_dry_total / 1.0e6, dry_limit));
+
+    // A result direction that falls behind the records grows its backlog
+    // without bound and in the end holds the credit back
+    if (backlog_last - backlog_first > 4136)
+      fail("TEST", $sformatf("result backlog grew from %0d to %0d bytes", backlog_first, backlog_last));
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "smoke":        test_smoke();
@@ -383,6 +547,9 @@
       "parity_abort": test_parity_abort();
       "ring_full":    test_ring_full();
       "trace":        test_trace();
+      "link_loss":    test_link_loss();
+      "line_rate":    test_line_rate(24);
+      "line_rate_long": test_line_rate(300);
       default:        fail("BENCH", $sformatf("unknown test %s", name));
     endcase
   endtask
