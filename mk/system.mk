@@ -21,8 +21,8 @@ SYSTEM_BENCH     = tb/top/top_bench_pkg.sv $(SYSTEM_STAND_INS) $(SYSTEM_RTL) tb/
                    tb/top/sdram_model.sv tb/top/tb_top.sv
 
 # CI tests, under five minutes together, and the longer ones
-SYSTEM_CI_TESTS := smoke short core_reset rx_reset full_reset lost_result
-SYSTEM_LONG     := parity_abort trace
+SYSTEM_CI_TESTS := smoke short core_reset rx_reset full_reset lost_result link_loss line_rate
+SYSTEM_LONG     := parity_abort trace line_rate_long
 
 .PHONY: system-netlist-synth system-checkers system-build system-sim system-long system-ring system-plant system-netlist
 CI_TESTS  += system-checkers system-sim system-plant
