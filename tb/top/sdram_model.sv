@@ -7,7 +7,8 @@
 
 // Timing figures are assumed for a generic 32-bit SDR SDRAM of the speed
 // grade that runs CAS latency 3 at 125 MHz. Figures in ps unless named in
-// clocks.
+// clocks. The ports are the FPGA's pins. The board figures default to zero,
+// which puts the device on those pins.
 module sdram_model
   import top_bench_pkg::*;
 #(
@@ -27,8 +28,19 @@ module sdram_model
   parameter int INIT_REFRESHES = 8,
   parameter int T_AC           = 5_400,
   parameter int T_OH           = 2_500,
-  parameter int READ_RETURN    = 2_000,
-  parameter bit READ_WINDOW    = 1
+  parameter int T_IS           = 1_500,
+  parameter int T_IH           = 800,
+  parameter bit READ_WINDOW    = 1,
+
+  // Board: FPGA output delay (tCO plus trace) at the two corners, spread of
+  // the other output pins around the clock pin, trace back to the FPGA and
+  // the FPGA input register aperture
+  parameter int OUT_DELAY_MIN  = 0,
+  parameter int OUT_DELAY_MAX  = 0,
+  parameter int OUT_SKEW       = 0,
+  parameter int RETURN_DELAY   = 0,
+  parameter int CAPTURE_SETUP  = 0,
+  parameter int CAPTURE_HOLD   = 0
 ) (
   input  logic        clk,
   input  logic        cke,
@@ -41,6 +53,144 @@ module sdram_model
   input  logic [3:0]  dqm,
   inout  wire  [31:0] dq
 );
+
+  // ==========================================================================
+  // Board
+  // ==========================================================================
+
+  // Delays are read at time 0 and can be changed per run. +sdram_corner=min
+  // takes the fast corner. +sdram_clock_shift moves the device clock alone,
+  // which is the same as moving the phase of clk_sdram. +sdram_ideal removes
+  // every board figure, and +sdram_return then gives the whole read round
+  // trip, as the bench had it before the board was modelled.
+  int out_delay, clock_delay, out_skew, return_delay, capture_setup, capture_hold;
+
+  initial begin
+    int shift;
+    out_delay     = $test$plusargs("sdram_corner=min") ? OUT_DELAY_MIN : OUT_DELAY_MAX;
+    out_skew      = OUT_SKEW;
+    return_delay  = RETURN_DELAY;
+    capture_setup = CAPTURE_SETUP;
+    capture_hold  = CAPTURE_HOLD;
+    if ($test$plusargs("sdram_ideal")) begin
+      out_delay     = 0;
+      out_skew      = 0;
+      return_delay  = 0;
+      capture_setup = 0;
+      capture_hold  = 0;
+    end
+    void'($value$plusargs("sdram_return=%d", return_delay));
+    shift = 0;
+    void'($value$plusargs("sdram_clock_shift=%d", shift));
+    clock_delay = out_delay + shift;
+    if (clock_delay < 0 || out_skew > out_delay || return_delay < 0)
+      $fatal(1, "sdram: board delays out of range: clock %0d, skew %0d around %0d, return %0d",
+             clock_delay, out_skew, out_delay, return_delay);
+    $display("sdram: clock pin %0d ps, other pins %0d +- %0d ps, return %0d ps, capture aperture %0d/%0d ps",
+             clock_delay, out_delay, out_skew, return_delay, capture_setup, capture_hold);
+  end
+
+  // Device side of the pins. Each pin change lands at out_delay and is
+  // uncertain for out_skew either side, which the input checks take from
+  // the window queues.
+  logic        device_clk = 0;
+  logic        device_cke = 0, device_cs_n = 1, device_ras_n = 1, device_cas_n = 1, device_we_n = 1;
+  logic [1:0]  device_ba = '0;
+  logic [12:0] device_a = '0;
+  logic [3:0]  device_dqm = '0;
+  logic [31:0] device_dq = '0;
+
+  realtime control_start [$], control_end [$];
+  realtime data_start [$], data_end [$];
+  realtime device_edge = -1;
+  bit      last_write_edge = 0;
+  int      pin_violations [string];
+
+  wire [23:0] control_pins = {cke, cs_n, ras_n, cas_n, we_n, ba, a, dqm};
+
+  always @(clk) clock_change(clk);
+  always @(control_pins) control_change(control_pins);
+  always @(dq) data_change(dq);
+
+  task automatic clock_change(logic value);
+    if (clock_delay == 0)
+      device_clk = value;
+    else fork
+      begin
+        #(clock_delay);
+        device_clk = value;
+      end
+    join_none
+  endtask
+
+  task automatic control_change(logic [23:0] value);
+    window_check("command/address/DQM", $realtime + out_delay - out_skew, $realtime + out_delay + out_skew);
+    control_start.push_back($realtime + out_delay - out_skew);
+    control_end.push_back($realtime + out_delay + out_skew);
+    if (out_delay == 0)
+      {device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n, device_ba, device_a, device_dqm} = value;
+    else fork
+      begin
+        #(out_delay);
+        {device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n, device_ba, device_a, device_dqm} = value;
+      end
+    join_none
+  endtask
+
+  // Read data the model drives itself pass here too, never near a write clock_edge
+  task automatic data_change(logic [31:0] value);
+    if (last_write_edge) window_check("write data", $realtime + out_delay - out_skew, $realtime + out_delay + out_skew);
+    data_start.push_back($realtime + out_delay - out_skew);
+    data_end.push_back($realtime + out_delay + out_skew);
+    if (out_delay == 0)
+      device_dq = value;
+    else fork
+      begin
+        #(out_delay);
+        device_dq = value;
+      end
+    join_none
+  endtask
+
+  function automatic void window_check(string name, realtime start, realtime finish);
+    if (device_edge >= 0 && start < device_edge + T_IH && finish > device_edge - T_IS)
+      pin_violation(name, start <= device_edge, device_edge, start, finish);
+  endfunction
+
+  // Every edge checks the command pins, a write edge the data pins as well
+  function automatic void edge_checks(realtime clock_edge, bit write_edge);
+    queue_check("command/address/DQM", control_start, control_end, clock_edge);
+    if (write_edge) queue_check("write data", data_start, data_end, clock_edge);
+    else queue_check("", data_start, data_end, clock_edge);
+    device_edge     = clock_edge;
+    last_write_edge = write_edge;
+  endfunction
+
+  function automatic void queue_check(string name, ref realtime starts [$], ref realtime ends [$], input realtime clock_edge);
+    while (ends.size() > 0 && ends[0] <= clock_edge - T_IS) begin
+      void'(starts.pop_front());
+      void'(ends.pop_front());
+    end
+    if (name != "")
+      foreach (starts[i])
+        if (starts[i] < clock_edge + T_IH && ends[i] > clock_edge - T_IS)
+          pin_violation(name, starts[i] <= clock_edge, clock_edge, starts[i], ends[i]);
+  endfunction
+
+  function automatic void pin_violation(string name, bit before_edge, realtime clock_edge, realtime start, realtime finish);
+    string kind;
+    kind = {name, before_edge ? " setup" : " hold"};
+    if (!pin_violations.exists(kind)) pin_violations[kind] = 0;
+    pin_violations[kind]++;
+
+    // A phase outside the window fails on every edge, so only the first few are printed
+    if (pin_violations[kind] > 4)
+      violations++;
+    else if (before_edge)
+      violation($sformatf("%s: settled %0t ps before the clock edge, tIS is %0d", kind, clock_edge - finish, T_IS));
+    else
+      violation($sformatf("%s: changed %0t ps after the clock edge, tIH is %0d", kind, start - clock_edge, T_IH));
+  endfunction
 
   // ==========================================================================
   // State
@@ -113,25 +263,31 @@ module sdram_model
 
   // Output after each edge: the old word holds for tOH, and with READ_WINDOW
   // an inverted word fills the time until tAC, so that a capture outside the
-  // valid window fails. The bench has no pin or board delays, so READ_RETURN
-  // (an assumed figure) adds the clock path to the device and the data path
-  // back to the FPGA pins, and the output moves that much later.
+  // valid window fails. The window is narrowed by the capture register's
+  // setup and hold, so a capture that meets it in the bench meets the
+  // aperture on the board.
   task automatic drive_next(longint next_cycle);
     bit          due;
     logic [31:0] value;
+    int          invalid, valid;
     due = read_data.exists(next_cycle) && !read_masked.exists(next_cycle);
     value = due ? read_data[next_cycle] : '0;
     if (read_data.exists(next_cycle)) read_data.delete(next_cycle);
     if (read_masked.exists(next_cycle)) read_masked.delete(next_cycle);
+    invalid = return_delay + T_OH - capture_hold;
+    valid   = return_delay + T_AC + capture_setup;
+    if (invalid < 0) invalid = 0;
     fork
       begin
-        #(READ_RETURN + T_OH);
+        #(invalid);
+        if (READ_WINDOW && due) begin
+          drive_value  = ~value;
+          drive_enable = 1;
+        end else if (READ_WINDOW && drive_enable)
+          drive_value = ~drive_value;
+        #(return_delay + T_OH - invalid);
         if (due) begin
-          if (READ_WINDOW) begin
-            drive_value  = ~value;
-            drive_enable = 1;
-          end
-          #(T_AC - T_OH);
+          #(valid - return_delay - T_OH);
           drive_value  = value;
           drive_enable = 1;
         end else
@@ -144,7 +300,7 @@ module sdram_model
   // Commands
   // ==========================================================================
 
-  always @(posedge clk) begin
+  always @(posedge device_clk) begin
     realtime now;
     logic [3:0] command;
     now = $realtime;
@@ -156,8 +312,8 @@ module sdram_model
     cycle++;
 
     // DQM masks read data two clocks later
-    if (dqm != 4'h0 && read_data.exists(cycle + 2)) begin
-      if (dqm != 4'hF) violation("partial DQM on read data is not supported by the model");
+    if (device_dqm != 4'h0 && read_data.exists(cycle + 2)) begin
+      if (device_dqm != 4'hF) violation("partial DQM on read data is not supported by the model");
       read_masked[cycle + 2] = 1;
     end
 
@@ -176,9 +332,11 @@ module sdram_model
       if (bank_open[b] && now - bank_activate[b] > T_RAS_MAX)
         violation($sformatf("bank %0d open longer than tRAS max", b));
 
-    command = cke ? {cs_n, ras_n, cas_n, we_n} : 4'b1111;
-    if (!cke && init_state == CONFIGURED)
+    command = device_cke ? {device_cs_n, device_ras_n, device_cas_n, device_we_n} : 4'b1111;
+    if (!device_cke && init_state == CONFIGURED)
       violation("CKE low after initialization");
+
+    edge_checks(now, command == 4'b0100 || (burst_active && burst_write && !command_is_column(command)));
 
     // Write burst data on this edge
     if (burst_active && burst_write && !command_is_column(command)) write_beat(now);
@@ -215,7 +373,7 @@ module sdram_model
 
   function automatic void activate(realtime now);
     int b;
-    b = int'(ba);
+    b = int'(device_ba);
     check_configured("ACTIVE");
     if (bank_open[b])
       violation($sformatf("ACTIVE to open bank %0d", b));
@@ -226,14 +384,14 @@ module sdram_model
     if (now - last_activate < T_RRD)
       violation($sformatf("ACTIVE %0t ps after another bank's, tRRD is %0d", now - last_activate, T_RRD));
     bank_open[b]     = 1;
-    bank_row[b]      = a;
+    bank_row[b]      = device_a;
     bank_activate[b] = now;
     last_activate    = now;
   endfunction
 
   function automatic void column(realtime now, bit write);
     int b;
-    b = int'(ba);
+    b = int'(device_ba);
     check_configured(write ? "WRITE" : "READ");
     if (!bank_open[b]) begin
       violation($sformatf("%s to closed bank %0d", write ? "WRITE" : "READ", b));
@@ -242,16 +400,16 @@ module sdram_model
     if (now - bank_activate[b] < T_RCD)
       violation($sformatf("%s bank %0d %0t ps after ACTIVE, tRCD is %0d", write ? "WRITE" : "READ", b,
                           now - bank_activate[b], T_RCD));
-    if (a[10])
+    if (device_a[10])
       violation("auto precharge is not supported by the model");
-    if (a[12:11] != 0 || a[9] != 0)
-      violation($sformatf("column address bits above 8 set: %h", a));
+    if (device_a[12:11] != 0 || device_a[9] != 0)
+      violation($sformatf("column address bits above 8 set: %h", device_a));
 
     // A column command ends the burst before it
     burst_active = 1;
     burst_write  = write;
-    burst_bank   = ba;
-    burst_column = a[8:0];
+    burst_bank   = device_ba;
+    burst_column = device_a[8:0];
     burst_left   = write && single_write ? 1 : burst_length;
     if (write) begin
       // Read data still due on the bus would meet the write data
@@ -272,10 +430,10 @@ module sdram_model
     key   = address_of(burst_bank, bank_row[burst_bank], burst_column);
     value = memory.exists(key) ? memory[key] : '0;
     for (int i = 0; i < 4; i++)
-      if (!dqm[i]) value[8*i +: 8] = dq[8*i +: 8];
+      if (!device_dqm[i]) value[8*i +: 8] = device_dq[8*i +: 8];
     memory[key] = value;
     if (verbose) $display("[%0t] sdram: write bank %0d row %h column %h dqm %b data %08x", $time, burst_bank,
-                          bank_row[burst_bank], burst_column, dqm, value);
+                          bank_row[burst_bank], burst_column, device_dqm, value);
     bank_write_end[burst_bank] = now;
     next_beat();
   endfunction
@@ -311,7 +469,7 @@ module sdram_model
 
   function automatic void precharge(realtime now);
     if (init_state == POWER_UP) begin
-      if (!a[10])
+      if (!device_a[10])
         violation("first command is a single-bank precharge");
       else if (first_edge < 0 || now - first_edge < T_INIT)
         violation($sformatf("PRECHARGE ALL %0t ps after the clock started, the wait is %0d", now - first_edge, T_INIT));
@@ -320,10 +478,10 @@ module sdram_model
       return;
     end
     if (init_state == CONFIGURED) check_configured("PRECHARGE");
-    if (a[10])
+    if (device_a[10])
       for (int b = 0; b < 4; b++) close_bank(b, now);
     else
-      close_bank(int'(ba), now);
+      close_bank(int'(device_ba), now);
   endfunction
 
   function automatic void refresh(realtime now);
@@ -356,19 +514,19 @@ module sdram_model
     end
     if (init_state == POWER_UP) violation("MODE REGISTER SET before the first PRECHARGE ALL");
     if (now - last_refresh < T_RFC) violation("MODE REGISTER SET within tRFC of a refresh");
-    if (ba != 0 || a[12:10] != 0 || a[8:7] != 0)
-      violation($sformatf("reserved mode register bits set: ba %0d a %h", ba, a));
-    case (a[2:0])
+    if (device_ba != 0 || device_a[12:10] != 0 || device_a[8:7] != 0)
+      violation($sformatf("reserved mode register bits set: ba %0d a %h", device_ba, device_a));
+    case (device_a[2:0])
       3'd0: burst_length = 1;
       3'd1: burst_length = 2;
       3'd2: burst_length = 4;
       3'd3: burst_length = 8;
-      default: violation($sformatf("burst length code %0d is not supported by the model", a[2:0]));
+      default: violation($sformatf("burst length code %0d is not supported by the model", device_a[2:0]));
     endcase
-    if (a[3]) violation("interleaved burst order is not supported by the model");
-    cas_latency  = int'(a[6:4]);
+    if (device_a[3]) violation("interleaved burst order is not supported by the model");
+    cas_latency  = int'(device_a[6:4]);
     if (cas_latency != 3) violation($sformatf("CAS latency %0d, the design runs 3", cas_latency));
-    single_write = a[9];
+    single_write = device_a[9];
     mode_set     = 1;
     mode_cycle   = cycle;
     if (init_state == PRECHARGED) finish_init(now);
