@@ -8,8 +8,7 @@
 module tb_top
   import top_bench_pkg::*;
 #(
-  parameter int RING_BYTES   = 1 << 16,
-  parameter int READ_RETURN  = 2_000
+  parameter int RING_BYTES   = 1 << 16
 );
 
   // ==========================================================================
@@ -86,7 +85,15 @@ module tb_top
     .reset_n (phy_reset_n)
   );
 
-  sdram_model #(.READ_RETURN(READ_RETURN)) sdram (
+  // Board and FPGA I/O figures of the SDRAM timing budget (assumed)
+  sdram_model #(
+    .OUT_DELAY_MIN (2_500),
+    .OUT_DELAY_MAX (3_900),
+    .OUT_SKEW      (600),
+    .RETURN_DELAY  (500),
+    .CAPTURE_SETUP (500),
+    .CAPTURE_HOLD  (1_000)
+  ) sdram (
     .clk   (sdram_clk),
     .cke   (sdram_cke),
     .cs_n  (sdram_cs_n),
