@@ -36,6 +36,66 @@ last run (8eca34d, with the RTL of the shared tree after 1dfc565).
 | ring_full    | system-ring     | pass, 10 records, 400 us without link       | not run                       |
 | netlist      | system-netlist  | fail, no host frame answered (below)        | not run                       |
 
+## Link loss, line rate and resets in mid-traffic
+
+Three tests were added in 454fd0b and run on the RTL of 8743cab. link_loss
+cuts the last 1024-byte chunk of job 3 on the line (RXC held for 100 ns, too
+short for an rx reset) while the PHY link bit falls, keeps the link down for
+120 us and holds the host until the board's LINK_EVENT. The host's resend
+timeout is set past the end of the test, so the job can only come back
+through the resend from the last accepted number that the LINK_EVENT starts.
+line_rate sends 24 random 4096-byte jobs back to back, every one returned as
+a 4,136-byte stored record, and line_rate_long sends 300. Both check every
+record once, bit for bit and in the order of the core's completion events,
+and measure the job rate from the chunk ends on the line and the result
+backlog when each record leaves the core.
+
+The specification's budgets give no bound on how long the credit may run
+dry. The tests take one from the job direction's budget: the line carries
+118.74 MB/s of job data against the 118 MB/s required, so at most 0.62% of
+the line time may pass with a job ready, nothing queued and no credit. The
+result direction must not fall behind, which the tests check as a backlog
+in the last quarter of the records no more than one record above the first
+quarter.
+
+    [1056425000] line rate: 20 jobs after 4 in 690.4 us, jobs 118.66 MB/s, results 116.34 MB/s
+    [1056425000] line rate: credit dry 0.50 us in 1 periods, longest 0.50 us; result backlog 7848 bytes in the first quarter, 9171 in the last, at most 12436; record to host at most 98.1 us
+    [10584425000] line rate: 296 jobs after 4 in 10215.4 us, jobs 118.69 MB/s, results 119.57 MB/s
+    [10584425000] line rate: credit dry 5.41 us in 11 periods, longest 0.64 us; result backlog 9554 bytes in the first quarter, 9660 in the last, at most 13764; record to host at most 113.6 us
+
+The long run carries 118.69 MB/s of jobs and 119.57 MB/s of results (the
+budget's 119.90 less the edges of the window), loses 0.05% of the line to
+credit waits and keeps a stationary backlog of about 2.3 records. The short
+run's result rate is not asserted, because records arrive up to 60 us
+apart from their even spacing and the window is only 690 us.
+
+core_reset now asserts the reset only once records are on their way to the
+host and jobs are in the core, and checks the job held in the job buffer
+through the reset. That job is offered 6 core cycles after the reset ends,
+once the job handshake has started again, and its first word is taken then.
+No host access can reach the core in its first cycle after a reset, because
+the register bridge and the job handshake both restart first, so the first
+cycle itself is covered by the core test core_reset. rx_reset and
+full_reset already reset in mid-traffic with register reads back to back
+across the release, and were rerun unchanged.
+
+The results and planted faults follow, each fault in a copy of the RTL of
+8743cab built beside the bench with the committed tests.
+
+| Test           | Target      | 8743cab                                             | Planted fault                                                       | With it |
+|----------------|-------------|-----------------------------------------------------|---------------------------------------------------------------------|---------|
+| link_loss      | system-sim  | pass, cut with job 2 accepted, 1 resend after link-up, no duplicate, 1 dropped frame | LINK_EVENT not set at link-up (hif_frame_tx) | fail, no LINK_EVENT, job 3 without a record |
+| line_rate      | system-sim  | pass, 118.66 MB/s, credit wait 0.50 us              | credit only with both job buffers free (hif_frame_rx)               | fail, 75.22 MB/s, 434.29 us of credit wait against 6.79 us |
+| line_rate_long | system-long | pass, 118.69 and 119.57 MB/s, 154 s                 | RESULT_PAYLOAD 1024, 118.74 MB/s of result capacity (hif_pkg)       | fail, backlog grew from 9,889 to 19,099 bytes |
+| core_reset     | system-sim  | pass, held job taken 6 cycles after the reset       | none, the added checks were not seen to fail on a planted fault     |         |
+
+The eight system-sim tests took 35 s of simulation together, about 20 s two
+at a time, against 15 s for the six before. On the tree of cf1f9e2,
+link_loss and line_rate pass (118.66 MB/s, 0.49 us of credit wait), but
+short, core_reset, full_reset and lost_result fail on byte 18 of Deflate
+records: the decode cycles of the model's new decoder schedule are one less
+than those of the RTL decoder, which has not yet been changed to it.
+
 ## Core register address on the link
 
 The parity_abort and trace tests write FAULT_ARM at link address 0x1009.
