@@ -16,6 +16,7 @@ const
   FAULT_ONE_PENDING_JOB           : false;
   FAULT_LOADED_JOB_BEFORE_RETRY   : false;
   FAULT_FIFO_FREED_AT_DONE        : false;
+  FAULT_DISPATCHER_AHEAD_OF_RETRY : false;
 
 type
   Engine     : 0..ENGINES-1;
@@ -240,6 +241,12 @@ begin
   stored_waiting := previous_result.count > 0
                     & previous_entry[previous_result.item[0]].source = FROM_STAGING;
   reader_for_retry := retry_engine < ENGINES & (!stored_waiting | !stored_first);
+  if FAULT_DISPATCHER_AHEAD_OF_RETRY & dispatcher_valid
+     & exists i : Engine do
+         free_half(previous_engine[i]) < 2 & !waiting_first(previous_engine[i])
+       end then
+    reader_for_retry := false;
+  end;
 
   -- Result port, one record leaves in verdict order
   if previous_result.count > 0 then

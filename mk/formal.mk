@@ -44,7 +44,7 @@ define formal_catch
 	@echo "$(1): planted fault caught ($(2))"
 endef
 
-.PHONY: model formal-link formal-tracker formal-link-planted formal-tracker-planted
+.PHONY: model formal-link formal-tracker formal-link-planted formal-tracker-planted formal-tracker-ahead
 
 model: formal-link formal-tracker formal-link-planted formal-tracker-planted
 
@@ -69,3 +69,9 @@ formal-tracker-planted:
 	$(call formal_catch,tracker_fifo,invariant "a FIFO half belongs to one entry" failed)
 	$(call formal_run,tracker_pending,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),ONE_PENDING_JOB)
 	$(call formal_catch,tracker_pending,deadlock)
+
+# Listed miss, outside make model: the tracker at its size does not reach the
+# deadlock of a dispatcher that loads a job ahead of a pending retry
+formal-tracker-ahead:
+	$(call formal_run,tracker_ahead,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),DISPATCHER_AHEAD_OF_RETRY)
+	$(call formal_catch,tracker_ahead,deadlock)

@@ -226,3 +226,19 @@ on clk_core. Engine ports are packed arrays indexed by engine.
    trace_*                     out         trace taps (Interfaces, table 2.4)
    entries_used                out  5      entries not FREE, registered
    ==========================  ===  =====  ========================================================
+
+Model check
+-----------
+
+The rules of this section are model-checked in Murphi (make model, outside
+CI) on 3 engines, 3 entries and 6 jobs, each with a fate fixed at arrival,
+with compression and records of one to three cycles. The model leaves out
+parity and CRC-32 error records, the done bus delay, the 3-cycle verdict
+resolution, the registered grant, result port stalls, livelock and any size
+above the one stated. A dispatcher that loads a job from the job port ahead
+of a pending retry is not caught at that size, nor at nine jobs with the
+expanded and fallback fates left out, and nine jobs with every fate do not
+finish within the model's five-minute limit. The rule that a pending retry
+goes ahead of the job port is therefore not covered by a model check, and
+the core scenario written for the same deadlock does not yet reach its
+precondition.

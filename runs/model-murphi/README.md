@@ -26,6 +26,7 @@ reach the error along different paths.
 | tracker_order | loaded job started before a retry | 496,982 | 1,365,989 | 12 s | deadlock |
 | tracker_fifo | FIFO half freed at the done event | 425 | 851 | 0 s | invariant "a FIFO half belongs to one entry" failed |
 | tracker_pending | engine refuses a load while a job waits to start | 610,846 | 1,692,869 | 14 s | deadlock |
+| tracker_ahead (outside `make model`) | dispatcher loads a job ahead of a pending retry | 8,802,321 | 25,495,739 | 186 s | no error, not caught (below) |
 
 The tracker's cover property (every entry held by a retried job while every
 engine holds a loaded first attempt) shows that the state the retry rules
@@ -143,6 +144,35 @@ Each case below is a test to write. Rule names are those of the models.
 6. FIFO half freed at done (tracker_fifo). Two entries name the same FIFO
    half after 6 cycles. The core testbench reports the same fault in the
    RTL today (lengths, short_after_long and result_stall).
+
+## Dispatcher ahead of a retry
+
+The tracker model now carries a sixth planted fault,
+FAULT_DISPATCHER_AHEAD_OF_RETRY: the dispatcher loads a job from the job
+port whenever an engine can take it, and a pending retry gets reader 1 only
+in a cycle without such a load. `make formal-tracker-ahead` runs it outside
+`make model` and fails, because the checker finds no error at the model's
+size. Attempts to enlarge the model were made with the plant in a copy of
+formal/tracker.m, rumur v2025.02.02, C with -O2 -mcx16, idle fields
+undefined, under the five-minute limit.
+
+| Engines, entries, jobs | Fates | Threads | Planted | States | Time | Outcome |
+|---|---|---|---|---|---|---|
+| 3, 3, 6 | all four | 2 | yes | 8,802,321 | 205 s | no error, fault not caught |
+| 3, 3, 9 | all four | 2 | yes | over 10.7 million | 300 s | stopped unfinished, 3.4 million states queued |
+| 3, 3, 9 | pass, failed once | 3 | yes | 21,263,948 | 374 s | no error, fault not caught, over the limit |
+| 3, 3, 9 | pass, failed once | 3 | no | 10,705,327 | 223 s | no error |
+
+With every fate, nine jobs do not finish in five minutes. Without the
+expanded and stored-fallback fates the clean model finishes in 223 s, but
+the planted variant still finds no deadlock, and takes 374 s. The fault is
+therefore not caught at any size that fits the limit, and stays listed. The
+core scenario that would show it with the plant in a copy of the RTL
+(verification-core-deadlock) does not reach its own precondition yet, so
+that route is closed as well. `make formal-tracker-ahead` on the committed
+model gave the first row's count again (8,802,321 states, 186 s, no error),
+and `make formal-tracker` still passes with the new fault switched off
+(4,906,739 states, 111 s, cover hit 25,600 times).
 
 ## Not run
 
