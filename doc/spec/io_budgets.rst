@@ -72,21 +72,9 @@ because the clock leaves the FPGA and the data return to it. The capture
 needs the word from 4T - tSU_in = 31.5 ns to 4T + tH_in = 33.0 ns, so the
 read path allows φ from 3.5 ns to 5.7 ns.
 
-Table 12.2 gives the margins at the chosen phase. clk_sdram is CLKOS with
-CPHASE 4 and FPHASE 2 against CLKOP's CPHASE 2, which is 2.25 VCO periods or
-4.5 ns (202.5 degrees) after clk_sys, the 0.25 ns step nearest the middle of
-the common window of 3.5 ns to 5.7 ns.
-
-.. table:: Table 12.2 SDRAM margins at φ = 4.5 ns
-
-   ======================  ==============  ========
-   Check                   Window for φ    Margin
-   ======================  ==============  ========
-   command setup           above 2.1 ns    2.4 ns
-   command hold            below 6.6 ns    2.1 ns
-   read capture setup      below 5.7 ns    1.2 ns
-   read capture hold       above 3.5 ns    1.0 ns
-   ======================  ==============  ========
+clk_sdram is CLKOS with CPHASE 4 and FPHASE 2 against CLKOP's CPHASE 2, which
+is 2.25 VCO periods or 4.5 ns (202.5 degrees) after clk_sys, the 0.25 ns
+step nearest the middle of the common window of 3.5 ns to 5.7 ns.
 
 The data bus turns round without overlap. A write follows a read by at
 least 5 cycles, so the FPGA drives from 5T + tCO(min) = 42.0 ns while the
@@ -94,6 +82,81 @@ device releases the bus by 3T + φ + tCO(max) + t_board + tHZ = 37.8 ns. A read
 may follow a write at once, because the FPGA releases the bus by
 T + tCO(max) = 11.4 ns after the write and the device drives no earlier than
 3T + φ + tCO(min) + t_board + tLZ = 32.0 ns after it.
+
+Table 12.2 gives every SDRAM check with its window for φ and its margin at
+the chosen phase. Every figure in the calculations is an assumed figure of
+table 12.1, and step is the only one that is not. Write data leave the same
+kind of output register as the command pins, on the same clk_sys edge, so
+the device's tIS and tIH give them the same window.
+
+.. table:: Table 12.2 SDRAM margins at φ = 4.5 ns
+
+   ===========================  ==================================  =============  ========
+   Check                        Calculation                         Window for φ   Margin
+   ===========================  ==================================  =============  ========
+   command, address, DQM setup  φ - s - tIS                         above 2.1 ns   2.4 ns
+   command, address, DQM hold   T - φ - s - tIH                     below 6.6 ns   2.1 ns
+   write data setup             φ - s - tIS                         above 2.1 ns   2.4 ns
+   write data hold              T - φ - s - tIH                     below 6.6 ns   2.1 ns
+   read capture setup           2T - φ - tCO(max) - 2 t_board       below 5.7 ns   1.2 ns
+                                - tAC - tSU_in
+   read capture hold            φ + tCO(min) + 2 t_board + tOH      above 3.5 ns   1.0 ns
+                                - T - tH_in
+   bus release before a write   5T + tCO(min) - 3T - φ - tCO(max)   below 8.7 ns   4.2 ns
+                                - t_board - tHZ
+   bus release before a read    3T + φ + tCO(min) + t_board + tLZ   any            20.6 ns
+                                - T - tCO(max)
+   ===========================  ==================================  =============  ========
+
+Chip testbench
+--------------
+
+The chip testbench carries the figures of table 12.1 in its SDRAM model, and
+its timing checks then give the same windows as the calculation. The model's
+clock pin is delayed by tCO + t_board at one corner (3.9 ns slow, 2.5 ns
+fast). Every other pin reaches the device over s (0.6 ns) either side of the
+same delay, and the device checks tIS and tIH of the command, address, BA and
+DQM pins at every clock edge and of DQ at every write edge. Read data return
+over t_board, and the model's valid read window is narrowed by tSU_in and
+tH_in, so a capture that meets it in simulation meets the input register's
+aperture at the pads. The model drives no tHZ or tLZ, so the bus turnaround
+rows of table 12.2 are not checked in simulation.
+
+The read capture is compared in one measure. The read round trip r is the
+delay from a clk_sdram edge at the I/O cells, through the clock pin, the
+device and back to the FPGA pads, with tAC or tOH left out. r is
+tCO + 2 t_board, 3.0 ns to 4.4 ns. The capture meets its aperture when
+T - φ - tOH + tH_in ≤ r ≤ 2T - φ - tAC - tSU_in. Before the board figures were
+in the model, the testbench had one fixed r and no aperture, and the capture
+worked for r from 1.0 ns to 6.1 ns at φ = 4.5 ns. That window is
+T - tAC + tOH = 5.1 ns wide. The aperture takes tH_in (1.0 ns) off its lower
+end and tSU_in (0.5 ns) off its upper end, which leaves 2.0 ns to 5.6 ns. The
+spread of r (1.4 ns, from tCO) must fit inside, so the window for φ is
+5.1 - 1.5 - 1.4 = 2.2 ns wide, 3.5 ns to 5.7 ns.
+
+Table 12.3 compares the windows found by sweeping the chip testbench's smoke
+test in steps of 0.1 ns (make sdram-sweep) with the calculation, from
+runs/io-budgets at commit 0483818. A point passes when the smoke test
+passes. A point at exactly zero margin fails in the read rows, because the
+sample and the change of data fall in one time step.
+
+.. table:: Table 12.3 SDRAM windows in the testbench and by calculation
+
+   ======================================  ==========  =================  =================
+   Sweep                                   Swept       Testbench passes   Calculation
+   ======================================  ==========  =================  =================
+   no board figures, no aperture           r           1.1 to 6.1 ns      1.0 to 6.1 ns
+   slow corner, r = 4.4 ns                 φ           2.2 to 5.7 ns      2.1 to 5.7 ns
+   fast corner, r = 3.0 ns                 φ           3.6 to 6.6 ns      3.5 to 6.6 ns
+   both corners                            φ           3.6 to 5.7 ns      3.5 to 5.7 ns
+   command and write data checks, slow     φ           2.1 to 6.6 ns      2.1 to 6.6 ns
+   ======================================  ==========  =================  =================
+
+At the slow corner the read capture sets both ends. At the fast corner the
+read capture sets the lower end and the command hold the upper end (the read
+capture alone allows φ up to 7.1 ns). The input checks are seen to fail with
+clk_sdram moved to 2.0 ns and to 6.75 ns, outside the command window, by
+make sdram-pins.
 
 RGMII
 -----
@@ -107,10 +170,10 @@ The transmit data leave ODDRX1F cells clocked by clk_sys and change at both
 edges of clk_sys. TXC leaves an ODDRX1F clocked by clk_tx90, CLKOS3 with
 CPHASE 3 against CLKOP's 2, one VCO period (2.0 ns, 90 degrees) later, in the
 middle of each 4 ns half period. The skew between TXC and the data pins is at
-most s_out + s_pll + s_board + t_dcd = 0.8 ns. Table 12.3 gives the margins at
+most s_out + s_pll + s_board + t_dcd = 0.8 ns. Table 12.4 gives the margins at
 the PHY, whose internal transmit delay is off.
 
-.. table:: Table 12.3 RGMII margins
+.. table:: Table 12.4 RGMII margins
 
    ================  ========================================  ==========  ========
    Check             Calculation                               Available   Margin
