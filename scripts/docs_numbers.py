@@ -130,6 +130,7 @@ def main():
     parser.add_argument("--specification", required=True)
     parser.add_argument("--interfaces", required=True)
     parser.add_argument("--crossings", required=True)
+    parser.add_argument("--handoff")
     args = parser.parse_args()
 
     specification, spec_sections, spec_tables = outline(args.specification)
@@ -139,6 +140,9 @@ def main():
     check_references(args.specification, specification, others["specification"], others)
     check_references(args.interfaces, interfaces, others["Interfaces"], others)
     check_crossings(args.specification, spec_tables, args.crossings)
+    if args.handoff:
+        handoff, handoff_sections, handoff_tables = outline(args.handoff)
+        check_references(args.handoff, handoff, (handoff_sections, handoff_tables), others)
 
     for message in errors:
         print(f"docs_numbers: {message}", file=sys.stderr)
