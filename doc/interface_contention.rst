@@ -2,7 +2,8 @@ Where two requests can meet on one address or resource, the design decides
 the outcome by a fixed rule, or the order is left free and either outcome is
 correct. Table 4.1 gives these meetings, with the test that exercises
 each. A make target is named with the test it runs, and "no test" means that
-no test aims at the meeting or counts it.
+no test aims at the meeting or counts it. Where the specification gives no
+rule, the outcome is taken from the RTL, and the row says so.
 
 .. list-table:: Table 4.1 Contention and ordering
    :header-rows: 1
@@ -43,6 +44,15 @@ no test aims at the meeting or counts it.
        stays presented. The two never address one half, because the write
        half is never full and a record is read from a full half.
      - staging-fifo-tb
+   * - Compressed FIFO halves
+     - An engine starting a stream, and the decoder or a result read on the
+       other half
+     - A half belongs to one job from the engine's stream_start to its
+       release by the tracker. An engine starts a job only while
+       stream_half_free shows a half that belongs to no job, and the job
+       takes that half, so an engine never writes a half that the decoder or
+       a result read is using.
+     - staging-fifo-tb, fifo-half-free planted
    * - Tracker allocation
      - Several engines requesting an entry in one cycle
      - The lowest-numbered engine gets the lowest free entry. The others are
@@ -69,6 +79,12 @@ no test aims at the meeting or counts it.
      - The verdict's record is queued first and the other in a later
        cycle.
      - no test
+   * - Result port
+     - Records of several jobs with their outcomes fixed
+     - They leave one at a time and whole, in the order in which the
+       tracker queued their outcomes. An aborted stored record is followed
+       at once by the same job's error record, before any other record.
+     - system-sim line_rate, records in completion order
    * - Tracker entry
      - Last word of a record and a new allocation
      - The entry is FREE from the cycle after the last word has left the
@@ -84,6 +100,12 @@ no test aims at the meeting or counts it.
      - The oldest by done order is granted, only with decoder_ready high
        and never in a cycle with start_valid high.
      - core-control, and the grant check of verification-core
+   * - Decoder and tracker
+     - A grant and the previous job's out_last or verdict in one cycle
+     - The previous job ends first and the granted job follows it, in
+       staging when the grant reaches it in the cycle of out_last, and in
+       the tracker when it sees the grant in the cycle of the verdict.
+     - verification-core, decoder checker, meetings not counted
    * - Dispatcher
      - A retry and a job from the job port, both wanting an engine half
      - The retry goes first, to the lowest engine other than the one that
@@ -141,6 +163,29 @@ no test aims at the meeting or counts it.
      - The access answers DOMAIN_RESET without reaching the core. So does
        an access that arrives before the sys side sees the core ready.
      - host-sim core_reset, system-sim core_reset
+   * - FAULT_ARM
+     - A register write and a fault applied in the same csr_clk cycle
+     - The applied fault's bit clears and the written bits are set, so a bit
+       written in that cycle stays armed for the next operation of its kind.
+       A write with bit 31 set clears every bit. Taken from the RTL of the
+       register file.
+     - no test
+   * - Core counters and status
+     - A read at the csr_clk edge that counts an event
+     - The read returns the value before the edge. The events of the two
+       core cycles of a csr_clk cycle are summed, so none is lost. Taken from
+       the RTL of the register file.
+     - no test
+   * - SYS_STATUS.RX_CLOCK_LOST
+     - A write of 1 to clear it and a new loss of RXC in one sys cycle
+     - The clear wins and the bit stays clear. RX_CLOCK_LOSSES still counts
+       the loss. Taken from the RTL of the sys registers.
+     - no test
+   * - TRACE_ADDRESS
+     - A register write and the advance after a TRACE_DATA read
+     - They never meet, because the sys registers execute one request at a
+       time.
+     - none needed
    * - Core registers after reset
      - A core access in the first cycles after the core reset ends
      - The sys side sees the core ready two sys cycles after the reset
@@ -165,7 +210,28 @@ no test aims at the meeting or counts it.
        falls due and the partial job is kept.
      - host-sim duplicate, host-sim restart, system-sim short
    * - SDRAM controller
-     - Commands of several clients in one cycle
+     - Commands of several clients in one cycle, and a refresh falling due
      - Fixed priority, ring writer, ring reader, trace writer, trace reader.
-       One command is executed at a time, in the order taken.
+       One command is executed at a time, in the order taken. A due refresh
+       goes before any command not yet taken.
      - top-sdram-sim
+   * - SDRAM word
+     - A read of a word that a write command of another client is writing
+     - A read issued after the write's last word has been taken at its
+       client end returns the written data. For the ring reader this holds
+       for every byte below RING_WRITE, and for the trace reader for every
+       word below TRACE_WRITE. A trace read at or above TRACE_WRITE returns
+       the old or the new content, and the order is free.
+     - top-sdram-sim, reads checked against the written words, meetings
+       not counted
+   * - Trace FIFO
+     - Events of two or three kinds in one cycle, or an event whose kind's
+       record is still pending
+     - Each kind holds one pending record. Pending records enter the FIFO
+       one a cycle while it has room, grants first, then completions, then
+       retries, and a records-dropped record only when none is pending. An
+       event that finds its kind's record pending is dropped and counted,
+       unless that record enters the FIFO in the same cycle, in which case
+       the event takes its place. The same-cycle case is taken from the RTL
+       of the trace capture.
+     - top-trace-sim, drops counted against the records-dropped records
