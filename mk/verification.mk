@@ -153,34 +153,8 @@ verification-core-full: $(VER_CORE_BIN) model-tool
 	    "$(VER_RUN_SOURCE)" || status=1; \
 	exit $$status
 
-# Line coverage of the core RTL over the CI scenarios, outside CI
-VER_COVERAGE_BIN := $(VER_BUILD)/coverage/core_bench
-
-.PHONY: $(VER_COVERAGE_BIN) verification-coverage
-$(VER_COVERAGE_BIN): model-lib
-	@mkdir -p $(VER_BUILD)/coverage
-	$(VER_IF_CHANGED) $@ tb/core/core_bench.sv tb/core/core_bench.cpp $(VER_TB_CPP) $(VER_TB_HDR) \
-	    $(VER_MODEL_LIB) $(VER_CORE_RTL) $(VER_ASIC_CELLS) mk/verification.mk -- \
-	    verilator --cc --exe --build -j 2 -O2 --top-module core_bench --coverage-line \
-	        --assert -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-	        -Irtl/core -Irtl/cells/asic --Mdir $(VER_BUILD)/coverage/obj -o $(abspath $@) \
-	        -CFLAGS "-O2 -std=c++17 -I$(abspath tb/core) -I$(abspath model/include)" \
-	        -LDFLAGS "$(abspath $(VER_MODEL_LIB))" \
-	        $(VER_CORE_RTL) $(VER_ASIC_CELLS) tb/core/core_bench.sv \
-	        tb/core/core_bench.cpp $(VER_TB_CPP)
-
-FULL_RUNS += verification-coverage
-verification-coverage: $(VER_COVERAGE_BIN)
-	@rm -f $(VER_BUILD)/coverage/*.dat
-	@for s in $(VER_CI_SCENARIOS); do \
-	    $(VER_COVERAGE_BIN) --scenario $$s --seed $(VER_SEED) \
-	        --coverage $(VER_BUILD)/coverage/$$s.dat > $(VER_BUILD)/coverage/$$s.log 2>&1; \
-	    tail -n 1 $(VER_BUILD)/coverage/$$s.log; \
-	    test -f $(VER_BUILD)/coverage/$$s.dat || { echo "$$s: no coverage data"; exit 1; }; \
-	done
-	verilator_coverage --write-info $(VER_BUILD)/coverage/core.info $(VER_BUILD)/coverage/*.dat
-	python3 tb/core/coverage_record.py $(VER_BUILD)/coverage/core.info \
-	    runs/core-coverage/README.md "$(VER_RUN_SOURCE)"
+# Line coverage of the core over the CI scenarios is built and merged in
+# coverage.mk (verification-coverage and coverage-all)
 
 # ----------------------------------------------------------------------------
 # Cell-library comparison in Verilator

@@ -421,6 +421,9 @@ int main(int argc, char** argv) {
                errors, min_load_gap, stall_cycles, spare_cycles, overtakes);
   std::fclose(results);
   dut->final();
+#if VM_COVERAGE
+  context->coveragep()->write((options.results + ".dat").c_str());
+#endif
   if (errors) std::fprintf(stderr, "engine_tb: %d errors\n", errors);
   return errors ? 1 : 0;
 }

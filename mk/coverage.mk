@@ -1,0 +1,225 @@
+# ============================================================================
+# coverage.mk
+# Line coverage of the whole RTL over the benches
+# ============================================================================
+
+COV_BUILD    := $(BUILD)/coverage
+COV_TARGET   ?= 90
+COV_SOURCE   ?= the working tree
+COV_RTL       = $(sort $(wildcard rtl/core/*.sv rtl/cells/asic/*.sv rtl/cells/fpga/*.sv rtl/top/*.sv))
+COV_RECORD   := tb/core/coverage_record.py
+COV_VLT      := tb/core/coverage_off.vlt
+COV_COMMA    := ,
+
+# Every bench writes one .dat file per run into its own folder, and the merge
+# fails if any of these is missing
+COV_CORE_DATS   = $(patsubst %,$(COV_BUILD)/core/%.dat,$(VER_CI_SCENARIOS))
+COV_CHIP_DATS   = $(patsubst %,$(COV_BUILD)/chip/%.dat,$(SYSTEM_CI_TESTS) $(SYSTEM_LONG)) \
+                  $(COV_BUILD)/ring/ring_full.dat
+COV_HOST_DATS   = $(patsubst %,$(COV_BUILD)/host/%.dat,$(HOST_TESTS))
+COV_TOP_DATS    = $(COV_BUILD)/top-chip/top.dat
+COV_STAGE_DATS  = $(patsubst %,$(COV_BUILD)/staging/seed-%.dat,$(STAGING_SEEDS)) \
+                  $(COV_BUILD)/fifo-asic/fifo.dat $(COV_BUILD)/fifo-fpga/fifo.dat
+COV_UNIT_DATS   = $(patsubst %,$(COV_BUILD)/control/run-%.dat,1 2 3 4) \
+                  $(patsubst %,$(COV_BUILD)/result/seed-%.dat,1 2) \
+                  $(COV_BUILD)/smoke/short.dat $(COV_BUILD)/smoke/long.dat
+COV_CELLS_DATS  = $(COV_BUILD)/cells/fpga.dat
+COV_ENGINE_DATS = $(patsubst %,$(COV_BUILD)/engine-mm3/run/%.results.dat,$(subst $(COV_COMMA), ,$(COV_ENGINE_MM3))) \
+                  $(patsubst %,$(COV_BUILD)/engine-mm4/run/%.results.dat,$(subst $(COV_COMMA), ,$(COV_ENGINE_MM4)))
+COV_DATS        = $(COV_CORE_DATS) $(COV_CHIP_DATS) $(COV_HOST_DATS) $(COV_TOP_DATS) \
+                  $(COV_STAGE_DATS) $(COV_UNIT_DATS) $(COV_CELLS_DATS) $(COV_ENGINE_DATS)
+
+.PHONY: coverage-all coverage-runs coverage-report coverage-core coverage-chip coverage-host \
+        coverage-top coverage-staging coverage-units coverage-cells coverage-engine verification-coverage
+FULL_RUNS += coverage-all
+
+coverage-all: coverage-runs
+	$(MAKE) --no-print-directory coverage-report
+
+coverage-runs: coverage-core coverage-chip coverage-host coverage-top coverage-staging \
+               coverage-units coverage-cells coverage-engine
+
+# ----------------------------------------------------------------------------
+# Core testbench on the ASIC cell library
+# ----------------------------------------------------------------------------
+
+COV_CORE_BIN := $(COV_BUILD)/core/core_bench
+
+.PHONY: $(COV_CORE_BIN)
+$(COV_CORE_BIN): model-lib
+	@mkdir -p $(COV_BUILD)/core
+	$(VER_IF_CHANGED) $@ tb/core/core_bench.sv tb/core/core_bench.cpp $(VER_TB_CPP) $(VER_TB_HDR) \
+	    $(VER_MODEL_LIB) $(VER_CORE_RTL) $(VER_ASIC_CELLS) mk/coverage.mk $(COV_VLT) -- \
+	    verilator --cc --exe --build -j 2 -O2 --top-module core_bench --coverage-line $(COV_VLT) \
+	        --assert -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	        -Irtl/core -Irtl/cells/asic --Mdir $(COV_BUILD)/core/obj -o $(abspath $@) \
+	        -CFLAGS "-O2 -std=c++17 -I$(abspath tb/core) -I$(abspath model/include)" \
+	        -LDFLAGS "$(abspath $(VER_MODEL_LIB))" \
+	        $(VER_CORE_RTL) $(VER_ASIC_CELLS) tb/core/core_bench.sv \
+	        tb/core/core_bench.cpp $(VER_TB_CPP) > $(COV_BUILD)/core/build.log 2>&1 \
+	    || { grep -m 20 -i error $(COV_BUILD)/core/build.log; exit 1; }
+
+coverage-core: $(COV_CORE_BIN)
+	@rm -f $(COV_BUILD)/core/*.dat
+	@status=0; for s in $(VER_CI_SCENARIOS); do \
+	    if $(COV_CORE_BIN) --scenario $$s --seed $(VER_SEED) --coverage $(COV_BUILD)/core/$$s.dat \
+	        > $(COV_BUILD)/core/$$s.log 2>&1; then tail -n 1 $(COV_BUILD)/core/$$s.log; \
+	    else status=1; rm -f $(COV_BUILD)/core/$$s.dat; \
+	         echo "coverage core $$s: FAIL (log $(COV_BUILD)/core/$$s.log)"; fi; \
+	done; exit $$status
+
+# The core alone, for the core's own record
+verification-coverage: coverage-core
+	verilator_coverage --write-info $(COV_BUILD)/core/core.info $(COV_CORE_DATS)
+	python3 $(COV_RECORD) --info $(COV_BUILD)/core/core.info --scope core \
+	    --readme runs/core-coverage/README.md --source "$(COV_SOURCE)" --target $(COV_TARGET)
+
+FULL_RUNS += verification-coverage
+
+# ----------------------------------------------------------------------------
+# Chip testbench on the FPGA cell library
+# ----------------------------------------------------------------------------
+
+# cov_chip FOLDER RING_BYTES: coverage build of the chip bench
+define cov_chip
+	@mkdir -p $(COV_BUILD)/$(1)
+	@$(SYSTEM_IF_CHANGED) $(COV_BUILD)/$(1)/tb_top $(SYSTEM_BENCH) tb/top/host_model.svh tb/top/top_tests.svh \
+	  $(SYSTEM_CPP) $(MODEL_LIB) mk/coverage.mk $(COV_VLT) -- \
+	  verilator $(SYSTEM_VFLAGS) --coverage-line $(COV_VLT) --top-module tb_top -GRING_BYTES=$(2) \
+	  --Mdir $(COV_BUILD)/$(1)/obj $(SYSTEM_LINK) $(SYSTEM_BENCH) $(CURDIR)/$(SYSTEM_CPP) -o ../tb_top \
+	  > $(COV_BUILD)/$(1)/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/$(1)/build.log; exit 1; }
+endef
+
+# cov_runs FOLDER PASS_PATTERN COMMAND TESTS: one run per test, two at a time,
+# each writing TEST.dat; the pattern and command may use $$test
+define cov_runs
+	@rm -f $(COV_BUILD)/$(1)/*.dat
+	@echo $(4) | tr ' ' '\n' | xargs -P 2 -I{} sh -c 'test={}; \
+	  if $(3) +verilator+coverage+file+$(COV_BUILD)/$(1)/$$test.dat > $(COV_BUILD)/$(1)/$$test.log 2>&1 \
+	     && grep -q "$(2)" $(COV_BUILD)/$(1)/$$test.log; then echo "coverage $(1) $$test: pass"; \
+	  else rm -f $(COV_BUILD)/$(1)/$$test.dat; \
+	       echo "coverage $(1) $$test: FAIL (log $(COV_BUILD)/$(1)/$$test.log)"; exit 1; fi'
+endef
+
+coverage-chip: model-lib
+	$(call cov_chip,chip,65536)
+	$(call cov_chip,ring,8192)
+	$(call cov_runs,chip,^PASS $$test$$,$(COV_BUILD)/chip/tb_top +test=$$test,$(SYSTEM_CI_TESTS) $(SYSTEM_LONG))
+	$(call cov_runs,ring,^PASS $$test$$,$(COV_BUILD)/ring/tb_top +test=$$test,ring_full)
+
+# ----------------------------------------------------------------------------
+# Host interface and chip top unit benches
+# ----------------------------------------------------------------------------
+
+coverage-host:
+	@mkdir -p $(COV_BUILD)/host
+	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/host/tb_hif $(HOST_RTL) $(HOST_TB) tb/unit/host/tb_hif_tests.svh mk/coverage.mk $(COV_VLT) -- \
+	  verilator $(HOST_VFLAGS) --coverage-line $(COV_VLT) --Mdir $(COV_BUILD)/host/obj $(HOST_RTL) $(HOST_TB) -o ../tb_hif \
+	  > $(COV_BUILD)/host/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/host/build.log; exit 1; }
+	$(call cov_runs,host,^PASS $$test,$(COV_BUILD)/host/tb_hif +test=$$test,$(HOST_TESTS))
+
+coverage-top:
+	@mkdir -p $(COV_BUILD)/top-chip
+	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/top-chip/tb_top $(TOP_CHIP_RTL) $(TOP_CHIP_TB) mk/coverage.mk $(COV_VLT) -- \
+	  verilator $(TOP_VFLAGS) --coverage-line $(COV_VLT) --top-module tb_top --Mdir $(COV_BUILD)/top-chip/obj \
+	  $(TOP_CHIP_TB) $(TOP_CHIP_RTL) -o ../tb_top \
+	  > $(COV_BUILD)/top-chip/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/top-chip/build.log; exit 1; }
+	$(call cov_runs,top-chip,^PASS top,timeout 600 $(COV_BUILD)/top-chip/tb_top,top)
+
+# ----------------------------------------------------------------------------
+# Staging, compressed FIFO and core control unit benches
+# ----------------------------------------------------------------------------
+
+# cov_build FOLDER TOP FLAGS SOURCES: coverage build of a --binary bench
+define cov_build
+	@mkdir -p $(COV_BUILD)/$(1)
+	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/$(1)/bench $(4) mk/coverage.mk $(COV_VLT) -- \
+	  verilator $(3) --coverage-line $(COV_VLT) --top-module $(2) --Mdir $(COV_BUILD)/$(1)/obj $(4) -o ../bench \
+	  > $(COV_BUILD)/$(1)/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/$(1)/build.log; exit 1; }
+endef
+
+coverage-staging:
+	$(call cov_build,staging,tb_staging,$(STAGING_VFLAGS),$(CELLS_ASIC) $(STAGING_RTL) tb/staging/tb_staging.sv)
+	$(call cov_build,fifo-asic,tb_compressed_fifo,$(STAGING_VFLAGS),$(CELLS_ASIC) $(FIFO_RTL) tb/staging/tb_compressed_fifo.sv)
+	$(call cov_build,fifo-fpga,tb_compressed_fifo,$(STAGING_VFLAGS),$(CELLS_FPGA) $(FIFO_RTL) tb/staging/tb_compressed_fifo.sv)
+	$(call cov_runs,staging,^PASS,$(COV_BUILD)/staging/bench +seed=$$(echo $$test | cut -d- -f2),$(patsubst %,seed-%,$(STAGING_SEEDS)))
+	$(call cov_runs,fifo-asic,^PASS,$(COV_BUILD)/fifo-asic/bench,fifo)
+	$(call cov_runs,fifo-fpga,^PASS,$(COV_BUILD)/fifo-fpga/bench,fifo)
+
+COV_CONTROL_RUNS := "+jobs=1500 +seed=1 +max_length=600" "+jobs=400 +seed=2 +max_length=64 +fail_from=0 +fail_count=400" \
+                    "+jobs=120 +seed=3 +max_length=4096" "+jobs=400 +seed=4 +ready_pct=20"
+
+coverage-units:
+	$(call cov_build,control,tb_control,$(CORE_TB_FLAGS),$(CORE_CONTROL) tb/unit/core/tb_control.sv)
+	$(call cov_build,result,tb_result,$(CORE_TB_FLAGS),rtl/core/verify_pkg.sv rtl/core/result_assembly.sv tb/unit/core/tb_result.sv)
+	$(call cov_build,smoke,tb_core_smoke,$(CORE_TB_FLAGS),$(CORE_ALL) tb/unit/core/tb_core_smoke.sv)
+	@rm -f $(COV_BUILD)/control/*.dat
+	@run=0; for arguments in $(COV_CONTROL_RUNS); do run=$$((run + 1)); \
+	  $(COV_BUILD)/control/bench $$arguments +verilator+coverage+file+$(COV_BUILD)/control/run-$$run.dat \
+	    > $(COV_BUILD)/control/run-$$run.log 2>&1 && grep -q "tb_control: PASS" $(COV_BUILD)/control/run-$$run.log \
+	  || { rm -f $(COV_BUILD)/control/run-$$run.dat; \
+	       echo "coverage control run $$run: FAIL (log $(COV_BUILD)/control/run-$$run.log)"; exit 1; }; \
+	  echo "coverage control run $$run: pass"; done
+	$(call cov_runs,result,tb_result: PASS,$(COV_BUILD)/result/bench +seed=$$(echo $$test | cut -d- -f2),seed-1 seed-2)
+	@rm -f $(COV_BUILD)/smoke/*.dat
+	cd $(COV_BUILD)/smoke && { ./bench +jobs=12 +seed=1 +dump=short.txt +verilator+coverage+file+short.dat \
+	  > short.log 2>&1 && python3 $(CURDIR)/tb/unit/core/check_smoke.py short.txt 12=1 13=1 14=5; } \
+	  || { rm -f short.dat; echo "coverage smoke short: FAIL"; exit 1; }
+	cd $(COV_BUILD)/smoke && { ./bench +jobs=60 +seed=7 +dump=long.txt +verilator+coverage+file+long.dat \
+	  > long.log 2>&1 && python3 $(CURDIR)/tb/unit/core/check_smoke.py long.txt 60=1 61=1 62=5; } \
+	  || { rm -f long.dat; echo "coverage smoke long: FAIL"; exit 1; }
+
+# Library comparison bench on the FPGA cell library
+$(COV_BUILD)/cells/boundary.svh: rtl/core/verify_core.sv tb/cells/gen_boundary.py
+	@mkdir -p $(@D)
+	python3 tb/cells/gen_boundary.py rtl/core/verify_core.sv $@
+
+coverage-cells: $(COV_BUILD)/cells/boundary.svh
+	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/cells/bench $^ tb/cells/cells_bench.sv $(VER_CORE_RTL) $(VER_FPGA_CELLS) \
+	  mk/coverage.mk $(COV_VLT) -- \
+	  $(filter-out -I$(VER_CELLS),$(VER_CELL_SIM)) -I$(COV_BUILD)/cells --coverage-line $(COV_VLT) \
+	    --Mdir $(COV_BUILD)/cells/obj -o ../bench $(VER_CORE_RTL) $(VER_FPGA_CELLS) tb/cells/cells_bench.sv \
+	  > $(COV_BUILD)/cells/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/cells/build.log; exit 1; }
+	$(call cov_runs,cells,cells_bench: PASS,$(COV_BUILD)/cells/bench +jobs=$(VER_CELL_JOBS) +trace=$(COV_BUILD)/cells/fpga.trace,fpga)
+
+# ----------------------------------------------------------------------------
+# Engine unit bench, which writes CASE.results.dat beside each result file
+# ----------------------------------------------------------------------------
+
+# cov_engine FOLDER MATCH_MIN
+define cov_engine
+	@mkdir -p $(COV_BUILD)/$(1)
+	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/$(1)/engine_tb $(ENGINE_RTL) $(ENGINE_ASIC) $(ENGINE_TB) $(ENGINE_MODEL_LIB) \
+	  mk/coverage.mk $(COV_VLT) -- \
+	  verilator --cc --exe --build -j 2 -O2 --top-module engine_tb -GMATCH_MIN=$(2) --coverage-line $(COV_VLT) \
+	    -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique --assert \
+	    --Mdir $(COV_BUILD)/$(1)/obj -o $(abspath $(COV_BUILD)/$(1)/engine_tb) \
+	    -CFLAGS "-O2 -std=c++17 -DENGINE_MODEL -DMATCH_MIN=$(2) -I$(abspath model/include)" \
+	    -LDFLAGS "$(abspath $(ENGINE_MODEL_LIB))" $(ENGINE_RTL) $(ENGINE_ASIC) $(ENGINE_TB) \
+	  > $(COV_BUILD)/$(1)/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/$(1)/build.log; exit 1; }
+endef
+
+COV_ENGINE_MM3 := directed,back-to-back,idle-start,short,retry-wait,random
+COV_ENGINE_MM4 := directed,back-to-back
+
+coverage-engine: model-lib
+	$(call cov_engine,engine-mm3,3)
+	$(call cov_engine,engine-mm4,4)
+	rm -f $(COV_BUILD)/engine-mm3/run/*.dat $(COV_BUILD)/engine-mm4/run/*.dat
+	$(ENGINE_RUN) --bench $(COV_BUILD)/engine-mm3/engine_tb --build $(COV_BUILD)/engine-mm3/run --min-match 3 \
+	  --cases $(COV_ENGINE_MM3) || { rm -f $(COV_BUILD)/engine-mm3/run/*.dat; exit 1; }
+	$(ENGINE_RUN) --bench $(COV_BUILD)/engine-mm4/engine_tb --build $(COV_BUILD)/engine-mm4/run --min-match 4 \
+	  --cases $(COV_ENGINE_MM4) || { rm -f $(COV_BUILD)/engine-mm4/run/*.dat; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Merge, record and threshold
+# ----------------------------------------------------------------------------
+
+coverage-report:
+	@missing=0; for dat in $(COV_DATS); do \
+	  test -s $$dat || { echo "coverage: input $$dat is missing"; missing=1; }; done; \
+	  test $$missing -eq 0
+	verilator_coverage --write-info $(COV_BUILD)/all.info $(COV_DATS)
+	python3 $(COV_RECORD) --info $(COV_BUILD)/all.info --scope all --rtl $(COV_RTL) \
+	    --readme runs/coverage/README.md --notes runs/coverage/notes.md \
+	    --uncovered $(COV_BUILD)/uncovered.txt --source "$(COV_SOURCE)" --target $(COV_TARGET)
