@@ -457,6 +457,8 @@ int main(int argc, char** argv) {
       s.out_enable = top->dec_out_enable;
       s.out_data = top->dec_out_data;
       s.out_position = top->dec_out_position;
+      s.out_last = top->dec_out_last;
+      s.compare_valid = top->dec_compare_valid;
       s.verdict_valid = top->dec_verdict_valid;
       s.verdict_code = top->dec_verdict_code;
       s.verdict_cycles = top->dec_verdict_cycles;
@@ -745,17 +747,17 @@ int main(int argc, char** argv) {
     uint64_t jobs = decoder.decoded_jobs();
     double decoder_rate =
         decoder.decode_cycles() ? double(decoder.decoded_bytes()) / decoder.decode_cycles() : 0;
+    // Occupancy: start_valid to the earliest next start_valid, fill included
     double decoder_fill =
-        jobs ? double(decoder.decoded_bytes()) /
-                   double(decoder.decode_cycles() + jobs * verify_model::kDecoderLatency)
-             : 0;
+        jobs && decoder.occupied_cycles() ? double(decoder.decoded_bytes()) / double(decoder.occupied_cycles())
+                                          : 0;
     double stall_rate = window ? double(stalls) / double(6 * window) : 0.0;
     double busy = cycle ? double(decoder.busy_cycles()) / double(cycle) : 0.0;
     printf("aggregate %.4f bytes/cycle (%.1f MB/s at %.0f MHz), decoder %.4f bytes per decode "
-           "cycle (%.4f with the %d-cycle fill), decoder busy %.3f, stall rate %.5f, "
+           "cycle (%.4f per occupied cycle), decoder busy %.3f, stall rate %.5f, "
            "lost cycles %llu\n",
            aggregate, aggregate * kCoreMhz, kCoreMhz, decoder_rate, decoder_fill,
-           verify_model::kDecoderLatency, busy, stall_rate, (unsigned long long)lost);
+           busy, stall_rate, (unsigned long long)lost);
     snprintf(line, sizeof line,
              "window_start=%llu\nwindow_end=%llu\naggregate=%.4f\naggregate_mbps=%.1f\n"
              "decoder_rate=%.4f\ndecoder_rate_fill=%.4f\ndecoder_busy=%.4f\nstall_rate=%.5f\n"

@@ -57,6 +57,8 @@ module core_bench (
   output logic          dec_verdict_valid,
   output logic [7:0]    dec_verdict_code,
   output logic [12:0]   dec_verdict_cycles,
+  output logic          dec_out_last,
+  output logic          dec_compare_valid,
 
   // Engine probes
   output logic [5:0]    eng_start_grant,
@@ -141,6 +143,8 @@ module core_bench (
   assign dec_verdict_valid      = dut.dec.verdict_valid;
   assign dec_verdict_code       = dut.dec.verdict_code;
   assign dec_verdict_cycles     = dut.dec.verdict_cycles;
+  assign dec_out_last           = dut.dec.out_last;
+  assign dec_compare_valid      = dut.stg.compare_valid;
 
   // Engines
   for (genvar i = 0; i < 6; i++) begin : probe

@@ -92,8 +92,9 @@ def main():
         out.append("| " + " | ".join(str(v).ljust(w) for v, w in zip(r, widths)) + " |\n")
     out.append("\n")
     out.append(
-        "The decoder columns are source bytes per decoder cycle with the 8-cycle fill of "
-        "every job counted, as in the model's dec_rate. A lost cycle is a cycle in the "
+        "The decoder columns are source bytes over the decoder occupancy of every job "
+        "(from its start_valid to the earliest start_valid of the next job, the fill "
+        "included), as in the model's dec_rate. A lost cycle is a cycle in the "
         "window in which an engine holds a loaded job whose start conditions hold (an "
         "entry for a first attempt, a free compressed FIFO half and room in staging) and "
         "takes no byte, counted from the engine's byte-take strobe. The three fetch cycles "
