@@ -230,6 +230,7 @@ module tb_staging;
   int  faults_caught [4];
   int  even_taken = 0;
   bit  faults_pending;
+  bit  all_kinds_planted;
   bit  drained;
 
   // --------------------------------------------------------------------------
@@ -658,7 +659,10 @@ module tb_staging;
     // Fault plants in the last phase, each on an idle slot
     // ------------------------------------------------------------------------
 
-    if (phase == 3 && jobs_started < JOBS) begin
+    // Jobs go on past JOBS until every kind of fault has been planted once
+    all_kinds_planted = faults_planted[0] > 0 && faults_planted[1] > 0 && faults_planted[2] > 0 &&
+                        faults_planted[3] > 0;
+    if (phase == 3 && (jobs_started < JOBS || !all_kinds_planted)) begin
       int kind, s;
       kind = (faults_planted[0] + faults_planted[1] + faults_planted[2] + faults_planted[3]) % 4;
       s = -1;
@@ -703,7 +707,8 @@ module tb_staging;
     // End
     // ------------------------------------------------------------------------
 
-    faults_pending = fault_compare_parity || fault_retry_parity || fault_stored_parity || fault_even_corruption;
+    faults_pending = fault_compare_parity || fault_retry_parity || fault_stored_parity || fault_even_corruption ||
+                     !all_kinds_planted;
     for (int t = 0; t < ENTRIES; t++)
       if (slot_fault[t] >= 0)
         faults_pending = 1'b1;
