@@ -6,19 +6,36 @@ The decoder is synthesized alone on the FPGA cell library of rtl/cells/fpga,
 whose block RAM tiles are DP16KD instances (the DP16KD simulation model is
 read as a black box). The script flow/decoder/synth.ys runs the stages of
 `synth_ecp5 -nowidelut` with three steps left out, because none of them
-finished in the time given to it on this design: the SAT-based `share` pass
-of the coarse stage, the `&mfs` step of the ABC9 script and the `&verify`
-check that ABC9 appends (section 3). LUT mapping is called directly, with `-maxlut 4` in place of the
-`-nowidelut` that `synth_ecp5` would pass to it. Placement and routing use
-nextpnr-ecp5 0.11 for the LFE5U-85F-8BG381 with `--out-of-context --placer
-static --freq 67`, two seeds side by side. The command is `make decoder-ooc`
-(seeds in `DEC_SEEDS`), which fails when a seed misses 67 MHz.
+finished in the time given to it on the first decoder: the SAT-based `share`
+pass of the coarse stage, the `&mfs` step of the ABC9 script and the
+`&verify` check that ABC9 appends. LUT mapping is called directly, with
+`-maxlut 4` in place of the `-nowidelut` that `synth_ecp5` would pass to it,
+so every figure below is for LUT4 cells without PFUMX or L6MUX21. Placement
+and routing use nextpnr-ecp5 for the LFE5U-85F-8BG381 with `--out-of-context
+--placer static --freq 67`, two seeds side by side. The whole decoder is run
+with `make decoder-ooc`, which fails when a seed misses 67 MHz. A part of the
+front end is run alone with the same script and `-top` set to that part.
 
 ## 2. Results
 
-The table below gives every run. Fmax is the figure nextpnr reports after
-routing, and "walk" rows are the symbol walk (decoder_symbol) synthesized
-alone with the same script.
+The rebuilt decoder follows the word-group structure of the specification's
+decoder section, with at most one select in each loop. The table below gives
+the runs of the rebuilt front end and of the whole decoder. Fmax is the
+figure nextpnr reports after routing.
+
+| Run | Commit  | Part                         | LUT4   | CCU2C | DPR16X4 | FF    | EBR | Seed 1 (MHz) | Seed 2 (MHz) |
+|-----|---------|------------------------------|--------|-------|---------|-------|-----|--------------|--------------|
+| 7   | d231a49 | symbol stage (fetch to loop) | 14,783 | 870   | 156     | 3,565 | 0   | 103.75       | 105.01       |
+| 8   | 4038899 | front end                    | 22,272 | 1,481 | 156     | 6,260 | 0   | 59.34        | 60.60        |
+| 9   | 91e08cf | front end                    | 22,838 | 1,426 | 156     | 6,377 | 0   | 60.27        | 57.95        |
+| 10  | 91e08cf | whole decoder                | not kept | not kept | not kept | not kept | 16 | 57.58 | 60.33   |
+| 11  | e85262d | front end                    | 24,129 | 1,685 | 156     | 6,753 | 0   | 62.16        | 65.12        |
+| 12  | e85262d | whole decoder                | 30,982 | 2,244 | 280     | 7,961 | 16  | 60.00        | 61.93        |
+| 13  | 9706891 | front end                    | 22,862 | 1,685 | 156     | 6,243 | 0   | 77.35        | 73.92        |
+| 14  | 06d91ea | whole decoder                | 29,655 | 2,204 | 280     | 7,251 | 16  | 68.42        | 68.14        |
+
+The first decoder, which walked up to eight symbols in one cycle, is kept
+below as the figures before the rebuild.
 
 | Run | Change                                   | LUT4   | CCU2C | FF    | EBR | Seed 1 (MHz) | Seed 2 (MHz) |
 |-----|------------------------------------------|--------|-------|-------|-----|--------------|--------------|
@@ -28,158 +45,102 @@ alone with the same script.
 | 4   | pair limit without adders, word count    | 29,163 | 2,559 | 2,588 | 16  | 14.91        | 15.10        |
 | 5   | output count independent of the checks   | 29,375 | 2,559 | 2,588 | 16  | 18.00        | 17.92        |
 | 6   | pair fields taken in the walk cycle      | 29,256 | 2,568 | 2,632 | 16  | 19.47        | 19.51        |
-| walk | run 2 symbol walk alone                 | 9,075  | 93    | 375   | 0   | 26.27        | not run      |
-| walk | run 4 symbol walk alone                 | 9,563  | 75    | 369   | 0   | 28.04        | not run      |
-| walk-4 | walk of at most 4 symbols (not the contract) | 8,052 | 78 | 294 | 0 | 36.00 | not run |
 
-Run 6, the committed RTL, uses 29,256 LUT4 and 2,632 flip-flops, which
-nextpnr packs into 37,582 of the 83,640 TRELLIS_COMB cells (45%), and the 16
-DP16KD of the two history copies. That is about five times the estimate of
-6,000 LUTs, and the design was neither padded nor cut toward it. In the
-plan's table of units the decoder's 6,000 LUTs are part of a 52,000-LUT total,
-which this decoder alone would raise to about 75,000 of 83,640. Every run
-misses 67 MHz by a factor of 3.4 or more, and the 50 MHz of the core by a
-factor of 2.5 or more.
+Run 14, at commit 06d91ea, meets 67 MHz on both seeds, against 19.5 MHz
+before the rebuild. Its 29,655 LUT4 and 280 distributed RAM cells (156 in the
+front end's word buffer, the rest in the group queue) pack into 38,503 of the
+83,640 TRELLIS_COMB cells (46 %). Run 12 used the back end's decoder_copy.sv
+as it stood uncommitted in the working tree. Run 10's netlist and logs were
+overwritten by run 12 in the same folder, so only its frequencies are kept.
 
-## 3. Runs 1 to 6
+## 3. Parts of the front end against the structural estimate
 
-The first attempt used `synth_ecp5 -nowidelut` as it stands and was stopped
-after five minutes in the `share` pass. Two later attempts with the script of
-section 1 were stopped in `&mfs` and `&verify` of ABC9 after 13 and 12
-minutes, so those steps are left out. Run 1 then called ABC9 without
-`-maxlut 4`, and its netlist holds 4,331 PFUMX and 709 L6MUX21 cells besides
-31,709 LUT4. It does not meet the rule of 4-input LUTs and is kept only as a
-figure.
+Each part was synthesized alone at commit 06d91ea. The table below sets the
+LUT4 count of each part against the figure derived by structure for the
+decoder's budget. A CCU2C cell holds two LUT4. The parts alone sum to 23,850
+LUT4, and the back end takes the remaining 6,000 to 7,000 LUT4 of run 14 and
+its 16 EBR.
 
-Run 2 maps to LUT4 alone. It also takes the 31-bit fields of only the first
-two pairs of a group, where run 1 took them for all eight symbols, which
-saved little (about 500 LUTs) because the walk's rotation and compares
-dominate. Its two seeds end in different stages. Seed 1 ends in group
-formation, from the pair flags of the pending group through the pair fields,
-the distance, the running output count and the checks to the output count
-register. Seed 2 ends in the copy stage, from the queue through the byte
-counts and the match sources to the output enables:
+| Part                          | Module            | LUT4  | CCU2C | FF    | Estimate |
+|-------------------------------|-------------------|-------|-------|-------|----------|
+| Fetch and word pairs          | decoder_fetch     | 181   | 72    | 222   | none     |
+| Per-offset decode             | decoder_offsets   | 6,312 | 792   | 1,324 | 2,200    |
+| Exit table                    | decoder_table     | 8,705 | 0     | 1,490 | 3,600    |
+| Word buffer and symbol loop   | decoder_loop      | 544   | 284   | 552   | none     |
+| Walk                          | decoder_walk      | 1,868 | 24    | 1,365 | 1,100    |
+| Field selection               | decoder_fields    | 5,562 | 176   | 716   | 3,900    |
+| Formation                     | decoder_formation | 678   | 297   | 422   | 4,000 with queue and copy |
 
-```
-Info:   clk-to-q  0.40  0.40 Source symbol.is_pair_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_2.Q
-Info: 22.16 ns logic, 45.05 ns routing
-ERROR: Max frequency for clock 'clk': 14.88 MHz (FAIL at 67.00 MHz)
+The exit table is over its estimate because of the join of the two halves.
+Synthesized without the join, the four band stages of both halves take 2,257
+LUT4. The join makes one 31-way select of a 6-bit entry for each of the 32
+lower offsets, about 6,400 LUT4, and the estimate did not count it. A table
+built from the top down with two one-choice bands a cycle would need no join
+and should stay near the band figure, but that is not the structure the
+specification gives and it was not built.
 
-Info:   clk-to-q  0.40  0.40 Source copy.source_kind_LUT4_Z_13_D_LUT4_D_Z_LUT4_C_Z_...
-Info: 18.00 ns logic, 46.93 ns routing
-ERROR: Max frequency for clock 'clk': 15.40 MHz (FAIL at 67.00 MHz)
-```
+The per-offset decode spends most of its LUT4 on the distance code position,
+a 7-way select of the distance extra bits behind each of the 64 possible
+starts. Writing the fixed-code tables as constants in place of arithmetic
+moved about 190 CCU2C into LUT4 without a net saving. The word buffer holds
+16 words of lengths, stream bits and exit entries in 156 TRELLIS_DPR16X4,
+read without a clock by the loop, and the loop cycle turns the lengths into
+next starts for the walk (the CCU2C of decoder_loop).
 
-Run 3 moves the resolution of every byte's source (repeats within the
-cycle, output registers or history copy) from the copy cycle into the data
-stage, where it runs beside the history read. The copy cycle keeps the byte
-counts, the queue state and the history addresses. The copy stage then left
-the worst paths, and both seeds end in group formation, 70.8 and 70.0 ns
-with 23 ns of logic. The small loss against run 2 is placement, since the
-formation logic did not change:
+## 4. Runs 7 to 12
 
-```
-Info:   clk-to-q  0.40  0.40 Source symbol.is_pair_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_2.Q
-Info: 23.05 ns logic, 47.75 ns routing
-ERROR: Max frequency for clock 'clk': 14.12 MHz (FAIL at 67.00 MHz)
-```
+Run 7 is the symbol stage alone: fetch, per-offset decode, exit table, word
+buffer and symbol loop. Both seeds end in the first cycle of the per-offset
+decode, from the stream bits through the distance code position to the
+selected extra bits, with 2.75 ns of logic and 6.9 ns of routing. The loop
+itself, one 32-way select of the exit entry by the 5-bit entry offset, is not
+among the worst paths.
 
-Run 4 shortens the walk. The pair limit (a third pair ends the group) was
-counted with small adders that mapped to carry chains, and the absolute bit
-position of the group was kept with a 16-bit adder behind the group end. The
-limit is now an at-least-two test on the pair flags, and the position is
-rebuilt from a count of words consumed and the offset. The walk alone went
-from 26.27 to 28.04 MHz. The whole decoder still ends in group formation,
-67.1 ns with 22.5 ns of logic, so its figure did not move.
+Run 8 added the walk, fields and formation and ended in the fields, from the
+window through the symbol, the distance code position, the distance and the
+full pair length to the truncation compare and the kind (16.85 ns on seed 1).
+In run 9 a stopping symbol carries its reason in place of its length from
+the per-offset decode (end-of-block, truncated, bad length code, bad
+distance code, failing header), so the fields no longer recompute the length
+or the truncation, and the distance code position is found in the window
+cycle. The fields left the worst paths, and both seeds then ended in the
+walk, two steps of a 64-way select of the length and an addition, 17.3 ns
+with 13.7 ns of routing on seed 2.
 
-Run 5 takes the running output count of group formation off the checks. The
-count after a group had waited for the first failing or final symbol, to
-leave that symbol out, although such a symbol ends the job and no later group
-uses the count. It is now the sum over all symbols of the group. Both seeds
-still end in formation, but at the queue entry, from the pair flags through
-the pair fields, the distance and the checks to the kinds and count of the
-entry, 55.5 and 55.8 ns:
+In run 11 the loop cycle turns every length into the next start, so a walk
+step is one select without an adder. The front end reached 62.16 and 65.12
+MHz and still ended in the walk, with 3.4 ns of logic and 12.7 ns of routing
+over 19 cells. In the whole decoder (run 12) the worst path on both seeds ran
+from the checks of the second formation cycle through the first failing item
+and the end item's code into the write data of the group queue's distributed
+RAM:
 
 ```
-Info:   clk-to-q  0.40  0.40 Source symbol.is_pair_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_2.Q
-Info:                          Sink copy.literal_value_LUT4_Z_20_D_LUT4_Z_C_LUT4_Z_C_LUT4_Z_C_LUT4_Z
-Info: 17.01 ns logic, 38.54 ns routing
-ERROR: Max frequency for clock 'clk': 18.00 MHz (FAIL at 67.00 MHz)
+Info:                          Sink back.queue.storage.0.56$DPRAM_COMB1.WD
+Info: 4.60 ns logic, 11.55 ns routing
+ERROR: Max frequency for clock 'clk': 61.93 MHz (FAIL at 67.00 MHz)
 ```
 
-Run 6 takes the 31-bit fields of the first two pairs in the walk cycle,
-beside the walk, and registers them with the pending group, so formation
-starts from the fields. Formation left the worst paths. Seed 1 now ends in
-the data stage, from the first match's registered position through the
-source of a repeated byte to the output data, 51.4 ns, and seed 2 in the copy
-cycle, through the byte counts of the slots, 51.3 ns, against 35.7 ns for
-the walk alone:
+Two changes closed both. A walk step at step k can only start at 7k or
+later, so the entries below are left open and each select shrinks (run 13,
+front end 77.35 and 73.92 MHz). Formation makes its checks in the first cycle
+against the base the group will see, which is the base plus the bytes of the
+group being written in the second cycle, so the second cycle keeps only the
+first-failure select ahead of the queue write. Run 14 then ends on both seeds
+in the first formation cycle, from the fields through the positions within
+the group to the distance check, with 0.3 ns to spare:
 
 ```
-Info:   clk-to-q  0.40  0.40 Source copy.match_before_TRELLIS_FF_DI_3.Q
-Info:                          Sink copy.out_data_TRELLIS_FF_Q_55.DI
-Info: 14.48 ns logic, 36.89 ns routing
-ERROR: Max frequency for clock 'clk': 19.47 MHz (FAIL at 67.00 MHz)
+Info: 5.99 ns logic, 8.62 ns routing
+Info: Max frequency for clock 'clk': 68.42 MHz (PASS at 67.00 MHz)
 ```
 
-## 4. The symbol walk
+## 5. Not covered
 
-The walk alone of run 2 reached 26.27 MHz. Its worst path ran from the
-bit offset through the rotation of the decoded lengths, the length compares,
-the one-hot steps, the pair count and the group end back to the position:
-
-```
-Info:   clk-to-q  0.40  0.40 Source shift_LUT4_Z_D_CCU2C_S0_CIN_CCU2C_COUT_S0_LUT4_D_Z_TRELLIS_FF_DI_1.Q
-Info:                          Sink position_TRELLIS_FF_Q_3.DI
-Info: 9.04 ns logic, 29.02 ns routing
-ERROR: Max frequency for clock 'clk': 26.27 MHz (FAIL at 67.00 MHz)
-```
-
-The path holds 47 cells and spends three quarters of its 38 ns in routing.
-In run 4 the path of the walk alone ends at the word count, 35.7 ns over 40
-cells with 7.2 ns of logic. Each of the eight steps chooses the next start among 23 possible symbol
-lengths, an AND-OR of 23 terms per offset, which takes three LUT4 levels.
-The rotation of the window to the position adds six levels, the compares
-two, and the group end with the return to the position about eight, about 40
-levels in all. At the 0.8 ns per cell seen in these paths, 67 MHz leaves
-room for about 18. A walk of at most four symbols (walk-4, not the contract,
-built from the run 2 walk) still reaches only 36.00 MHz.
-
-Nothing around the walk can take a deeper pipeline either. With the first
-out_valid 8 cycles after start_valid and word 0 arriving in cycle 2, the
-length decode, the walk, group formation, the copy cycle and the data stage
-each get exactly one cycle (the specification's table 6.4), and formation
-and the copy stage are longer than the walk. Within the group, queue, copy and
-timing rules of the specification, 67 MHz is not reached by this design, and
-no change found here would close a factor of two to four. Closing it needs a
-decision on the contract, for example fewer symbols a group together with a
-longer DECODER_LATENCY that lets formation and the copy stage be split.
-
-The reference model gives the decoder rate for a group of at most 4 symbols
-(scratch build of the model with that one limit changed, frozen corpus,
-minimum match 3):
-
-| Set        | dec_rate, 8 symbols | dec_rate, 4 symbols | Worst block, 4 symbols | Engine stall, 4 symbols |
-|------------|---------------------|---------------------|------------------------|-------------------------|
-| text       | 7.386               | 6.961               | 6.815                  | 0.000 %                 |
-| repetitive | 7.828               | 7.735               | 7.670                  | 0.000 %                 |
-| mix        | 7.591               | 7.304               | 6.849                  | 0.000 %                 |
-
-## 5. Changes after run 6
-
-The loops that indexed two packed dimensions with a loop variable now go
-through local one-dimensional variables, so Icarus elaborates the decoder,
-and the unused bits and the `starved` output of the walk (now formed in the
-unit bench) were removed to clear the whole-core lint. The four-state run
-then showed that the literal byte of items 4 to 7 of each queue group was
-selected with the signed index `3'(i % 8)`, which Icarus and yosys read as
-negative and so as unknown, while Verilator read the intended byte. The
-index is now unsigned, and the figures of section 2 were taken before this
-fix.
-
-## 6. Not covered
-
-Only the core clock of the decoder is timed, without the core around it, and
-the paths from the read port and to the output ports are not constrained out
-of context. The netlists were not simulated, and the &verify check of ABC9
-was not run. Seed 3 was not run for any run.
+The margin of run 14 is 2 % on both seeds, and no third seed was run. The
+first formation cycle holds three additions in series for the positions
+within the group and the check after them; it can be relieved by taking the
+positions of pairs of items in the fields' second cycle. Only the core clock
+is timed, the paths from the read port and to the output ports are not
+constrained out of context, the netlists were not simulated, and the &verify
+check of ABC9 was not run.
