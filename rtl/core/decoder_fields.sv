@@ -83,11 +83,12 @@ module decoder_fields
       distance_extra_table[code] = code < 4 || code >= 30 ? 4'd0 : 4'(code / 2 - 1);
   endfunction
 
-  localparam logic [31:0][8:0]  LENGTH_BASE    = length_base_table();
-  localparam logic [31:0][2:0]  LENGTH_EXTRA   = length_extra_table();
-  localparam logic [63:0][3:0]  DISTANCE_AT    = distance_at_table();
-  localparam logic [31:0][15:0] DISTANCE_BASE  = distance_base_table();
-  localparam logic [31:0][3:0]  DISTANCE_EXTRA = distance_extra_table();
+  // Tables are flat vectors, because Icarus takes no packed-array parameter
+  localparam logic [32*9-1:0]  LENGTH_BASE    = length_base_table();
+  localparam logic [32*3-1:0]  LENGTH_EXTRA   = length_extra_table();
+  localparam logic [64*4-1:0]  DISTANCE_AT    = distance_at_table();
+  localparam logic [32*16-1:0] DISTANCE_BASE  = distance_base_table();
+  localparam logic [32*4-1:0]  DISTANCE_EXTRA = distance_extra_table();
 
   localparam logic [2:0] STOP_END       = 3'd1;
   localparam logic [2:0] STOP_TRUNCATED = 3'd2;
@@ -105,16 +106,17 @@ module decoder_fields
 
   always_comb
     for (int i = 0; i < 8; i++) begin
-      logic [4:0] head;
-      shifted[i]       = 31'(walk_bits >> walk_starts[i]);
-      head             = {shifted[i][0], shifted[i][1], shifted[i][2], shifted[i][3], shifted[i][4]};
+      logic [4:0]  head;
+      logic [30:0] bits;
+      bits             = 31'(walk_bits >> walk_starts[i]);
+      shifted[i]       = bits;
+      head             = {bits[0], bits[1], bits[2], bits[3], bits[4]};
       shifted_short[i] = head <= 5'd5;
 
       // Length symbols 257 to 287 as 1 to 31
-      shifted_symbol[i] = shifted_short[i]
-                          ? {shifted[i][2], shifted[i][3], shifted[i][4], shifted[i][5], shifted[i][6]}
-                          : {2'b11, shifted[i][5], shifted[i][6], shifted[i][7]};
-      shifted_distance_at[i] = DISTANCE_AT[{shifted_short[i], shifted_symbol[i]}];
+      shifted_symbol[i] = shifted_short[i] ? {bits[2], bits[3], bits[4], bits[5], bits[6]}
+                                           : {2'b11, bits[5], bits[6], bits[7]};
+      shifted_distance_at[i] = DISTANCE_AT[{shifted_short[i], shifted_symbol[i]}*4 +: 4];
     end
 
   logic               window_valid;
@@ -168,6 +170,7 @@ module decoder_fields
       logic [3:0]  distance_extra;
       logic [15:0] distance_full;
       logic [2:0]  pad_bits;
+      logic [5:0]  start;
       logic [6:0]  padded_end;
       logic        trailing;
       logic        last;
@@ -178,17 +181,18 @@ module decoder_fields
       symbol    = window_symbol[i];
       head_bits = window_short[i] ? 4'd7 : 4'd8;
 
-      length_extra   = LENGTH_EXTRA[symbol];
+      length_extra   = LENGTH_EXTRA[symbol*3 +: 3];
       rest           = w >> window_distance_at[i];
       distance_code  = {rest[0], rest[1], rest[2], rest[3], rest[4]};
-      distance_extra = DISTANCE_EXTRA[distance_code];
-      distance_full  = DISTANCE_BASE[distance_code]
+      distance_extra = DISTANCE_EXTRA[distance_code*4 +: 4];
+      distance_full  = DISTANCE_BASE[distance_code*16 +: 16]
                        + (16'(rest >> 5) & ~(16'hFFFF << distance_extra));
 
       // Padding after an end-of-block code and the padded end, in bits from
       // the start of the word
-      pad_bits   = 3'd1 - window_start[i][2:0];
-      padded_end = 7'({4'((7'(window_start[i]) + 7'd6) >> 3), 3'b000}) + 7'd8;
+      start      = window_start[i];
+      pad_bits   = 3'd1 - start[2:0];
+      padded_end = 7'({4'((7'(start) + 7'd6) >> 3), 3'b000}) + 7'd8;
       trailing   = |(w[14:7] & ~(8'hFF << pad_bits)) || padded_end != window_left;
 
       // Distance codes from 24 start past any output position and saturate
@@ -196,7 +200,7 @@ module decoder_fields
 
       if (window_short[i] || code8[7:3] == 5'b11000) begin
         kind[i]  = FIELD_MATCH;
-        value[i] = LENGTH_BASE[symbol] + 9'((w >> head_bits) & ~(31'h7FFFFFFF << length_extra));
+        value[i] = LENGTH_BASE[symbol*9 +: 9] + 9'((w >> head_bits) & ~(31'h7FFFFFFF << length_extra));
       end else begin
         kind[i]  = FIELD_LITERAL;
         value[i] = code8[7:3] >= 5'd25 ? 9'(code9[7:0]) : 9'(code8 - 8'h30);

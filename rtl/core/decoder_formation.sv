@@ -125,7 +125,7 @@ module decoder_formation
     ready_preceding <= preceding;
     ready_matches   <= matches_before;
     for (int i = 0; i < 8; i++) begin
-      ready_distance[i] <= field_distance[i][11:0];
+      ready_distance[i] <= 12'(field_distance[i]);
       ready_far[i]      <= $signed(14'(field_distance[i]) - 14'(preceding[i])) > $signed(base_ahead);
       ready_long[i]     <= $signed(14'(preceding[i+1])) > $signed(room);
       ready_short[i]    <= $signed(14'(preceding[i])) < $signed(room);

@@ -50,8 +50,9 @@ module decoder_offsets
     end
   endfunction
 
-  localparam logic [31:0][3:0] EXTRA  = extra_table();
-  localparam logic [63:0][2:0] SELECT = select_table();
+  // Flat vectors, because Icarus takes no packed-array parameter
+  localparam logic [32*4-1:0] EXTRA  = extra_table();
+  localparam logic [64*3-1:0] SELECT = select_table();
 
   // Distance extra bits and the 30/31 flag for a distance code at every bit
   logic [76:0][3:0] distance_extra;
@@ -62,7 +63,7 @@ module decoder_offsets
       logic [4:0] code;
       code              = {pair_bits[q], pair_bits[q+1], pair_bits[q+2], pair_bits[q+3], pair_bits[q+4]};
       distance_bad[q]   = code[4:1] == 4'b1111;
-      distance_extra[q] = EXTRA[code];
+      distance_extra[q] = EXTRA[code*4 +: 4];
     end
 
   localparam logic [4:0] STOP_END       = 5'd1;
@@ -100,7 +101,7 @@ module decoder_offsets
 
       // Length symbols 257 to 287 as 1 to 31
       symbol = short_code ? 5'(code) : {2'b11, low};
-      select = SELECT[{short_code, symbol}];
+      select = SELECT[{short_code, symbol}*3 +: 3];
 
       first_extra[p] = '0;
       first_bad[p]   = 1'b0;

@@ -49,10 +49,10 @@ module decoder_table (
   logic [STAGES:0][63:0][4:0]      stage_lengths;
   logic [STAGES:0][63:0][5:0]      stage_entry;
 
-  assign stage_valid[0]   = word_valid;
-  assign stage_slot[0]    = word_slot;
-  assign stage_lengths[0] = word_lengths;
-  assign stage_entry[0]   = '0;
+  always_comb stage_valid[0]   = word_valid;
+  always_comb stage_slot[0]    = word_slot;
+  always_comb stage_lengths[0] = word_lengths;
+  always_comb stage_entry[0]   = '0;
 
   for (genvar s = 0; s < STAGES; s++) begin : stage
     logic [63:0][5:0] next;

@@ -40,17 +40,17 @@ module decoder_walk (
   logic [STAGES:0]               stage_done;
   logic [STAGES:0][2:0]          stage_stop;
 
-  assign stage_valid[0]   = group_valid;
-  assign stage_following[0] = group_next;
-  assign stage_bits[0]    = group_bits;
-  assign stage_left[0]    = group_left;
-  assign stage_first[0]   = group_first;
-  assign stage_header[0]  = group_header;
-  assign stage_starts[0]  = '0;
-  assign stage_count[0]   = '0;
-  assign stage_next[0]    = 6'(group_entry);
-  assign stage_done[0]    = 1'b0;
-  assign stage_stop[0]    = '0;
+  always_comb stage_valid[0]   = group_valid;
+  always_comb stage_following[0] = group_next;
+  always_comb stage_bits[0]    = group_bits;
+  always_comb stage_left[0]    = group_left;
+  always_comb stage_first[0]   = group_first;
+  always_comb stage_header[0]  = group_header;
+  always_comb stage_starts[0]  = '0;
+  always_comb stage_count[0]   = '0;
+  always_comb stage_next[0]    = 6'(group_entry);
+  always_comb stage_done[0]    = 1'b0;
+  always_comb stage_stop[0]    = '0;
 
   // The group ends at a stop (a next start below 7, which gives the reason)
   // or at a start past the word
