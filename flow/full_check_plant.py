@@ -5,10 +5,12 @@
 # ============================================================================
 """Usage: full_check_plant.py PLANT_DIR SEED FLOORPLAN
 
-PLANT_DIR holds timings/, logic/ and delay/, each with a copy of seedSEED.
-timings loses the detailed net timings, logic gets one link stage register
-turned into a LUT in the placed netlist, and delay gets 10 ns added to the
-routes of one link stage's output."""
+PLANT_DIR holds timings/, logic/, delay/ and region/, each with a copy of
+seedSEED. timings loses the detailed net timings, logic gets one link stage
+register turned into a LUT in the placed netlist, delay gets 10 ns added to
+the routes of one link stage's output, and region has every cell of the
+first region's unit moved 60 tiles to the right, as if unconstrained."""
+import re
 import importlib.util
 import json
 import os
@@ -58,3 +60,16 @@ for net in report["detailed_net_timings"]:
 else:
     sys.exit("full_check_plant: no timed net from a link stage register")
 json.dump(report, open(seed_file("delay", "report.json"), "w"))
+
+# A unit placed as if its region had not been applied
+placed = json.load(open(seed_file("region", "placed.json")))
+unit = next(iter(plan.regions))
+moved = 0
+for name, cell in list(placed["modules"].values())[0]["cells"].items():
+    attributes = cell.get("attributes", {})
+    if cell["type"] in floorplan.PLACED_TYPES and floorplan.unit_of(plan, name, attributes.get("src", "")) == unit:
+        attributes["NEXTPNR_BEL"] = re.sub(r"^X(\d+)/", lambda m: f"X{int(m.group(1)) + 60}/",
+                                           attributes["NEXTPNR_BEL"])
+        moved += 1
+json.dump(placed, open(seed_file("region", "placed.json"), "w"))
+print(f"region: {moved} cells of {unit} moved 60 tiles")

@@ -61,14 +61,14 @@ full-check: full-pnr
 
 # The floorplan checks on planted faults in copies of the committed seed's
 # files: the detailed net timings left out, one link register turned into a
-# LUT, and one link route made longer than the clk_sys period. Each must fail
-# with its own message.
+# LUT, one link route made longer than the clk_sys period, and a unit's
+# cells moved out of its region. Each must fail with its own message.
 FULL_PLANT_DIR = $(FULL_PNR_DIR)/plant
 FULL_PLANT_CHECK = python3 flow/full_check.py --seeds $(FULL_SEED) --committed $(FULL_SEED) --lpf $(FULL_LPF) \
   --crossings constraints/crossings.txt --floorplan $(FULL_FLOORPLAN)
 
 full-check-plant: full-pnr
-	for plant in timings logic delay; do \
+	for plant in timings logic delay region; do \
 	  mkdir -p $(FULL_PLANT_DIR)/$$plant/seed$(FULL_SEED); \
 	  cp $(FULL_PNR_DIR)/seed$(FULL_SEED)/{status,nextpnr.log,placed.json,report.json} $(FULL_PLANT_DIR)/$$plant/seed$(FULL_SEED)/; \
 	done
@@ -79,6 +79,8 @@ full-check-plant: full-pnr
 	grep " LOGIC " $(FULL_PLANT_DIR)/logic.log
 	! $(FULL_PLANT_CHECK) --dir $(FULL_PLANT_DIR)/delay --png $(FULL_PLANT_DIR)/delay.png > $(FULL_PLANT_DIR)/delay.log 2>&1
 	grep " OVER " $(FULL_PLANT_DIR)/delay.log
+	! $(FULL_PLANT_CHECK) --dir $(FULL_PLANT_DIR)/region --png $(FULL_PLANT_DIR)/region.png > $(FULL_PLANT_DIR)/region.log 2>&1
+	grep "NOT APPLIED" $(FULL_PLANT_DIR)/region.log
 	@echo "full-check-plant: each planted fault fails the floorplan checks"
 
 FULL_RUNS += full-check-plant
