@@ -14,6 +14,7 @@ import argparse
 import os
 import re
 import sys
+import textwrap
 
 UNITS = [
     (r"rtl/core/(compressor_engine|engine_matcher|engine_coder)\.sv", "Compressor engine"),
@@ -75,16 +76,24 @@ def ranges(numbers):
     return ", ".join(out)
 
 
+def paragraph(text):
+    return textwrap.fill(text, width=78) + "\n\n"
+
+
 def percent(hit, total):
     return 100.0 * hit / total if total else 100.0
 
 
-def table(rows, header):
+def table(rows, header, align=None):
     widths = [max(len(str(r[i])) for r in rows + [header]) for i in range(len(header))]
     text = "| " + " | ".join(h.ljust(w) for h, w in zip(header, widths)) + " |\n"
     text += "|" + "|".join("-" * (w + 2) for w in widths) + "|\n"
     for r in rows:
-        cells = [str(c).ljust(w) if i == 0 else str(c).rjust(w) for i, (c, w) in enumerate(zip(r, widths))]
+        if align:
+            cells = [str(c).rjust(w) if a == "r" else str(c).ljust(w) for c, w, a in zip(r, widths, align)]
+        else:
+            cells = [str(c).rjust(w) if re.fullmatch(r"[0-9.]+%?", str(c)) else str(c).ljust(w)
+                     for c, w in zip(r, widths)]
         text += "| " + " | ".join(cells) + " |\n"
     return text
 
@@ -104,15 +113,15 @@ def core_record(files, args):
     rows.append(("total", total, hit, f"{percent(hit, total):.1f}%"))
     figure = percent(hit, total)
     verdict = "meets" if figure >= args.target else "does not meet"
-    text = ("# Core line coverage\n\n"
+    text = "# Core line coverage\n\n" + paragraph(
             "The core testbench was built with Verilator line coverage and run on every CI "
             f"scenario of make verification-core, from {args.source}. Table 1 gives the lines hit "
             "in each RTL file of the core and its cell library. Verilator counts a line for "
             "each block of statements it instruments, so declarations and comments are not "
             "counted and a block counts once, however many lines it spans. This file was "
             "written by tb/core/coverage_record.py with make verification-coverage. The whole "
-            "RTL is measured in runs/coverage.\n\n"
-            "Table 1. Lines hit per file\n\n")
+            "RTL is measured in runs/coverage.")
+    text += "Table 1. Lines hit per file\n\n"
     text += table(rows, ("File", "Lines", "Hit", "Percent"))
     text += f"\nThe total of {figure:.1f}% {verdict} the release target of {args.target:.0f}%.\n"
     return text, figure, hit, total, []
@@ -161,7 +170,7 @@ def all_record(files, args):
     unit_rows.append(("whole RTL", total, hit, total - hit, f"{figure:.1f}%"))
 
     verdict = "meets" if figure >= args.target else "does not meet"
-    text = ("# Line coverage of the whole RTL\n\n"
+    text = "# Line coverage of the whole RTL\n\n" + paragraph(
             "Every Verilator bench whose design files are the RTL itself was built with "
             "line coverage, and the coverage files of all their runs were merged by file and "
             f"line. The runs were made from {args.source} with make coverage-all, which "
@@ -171,28 +180,29 @@ def all_record(files, args):
             "it instruments, so declarations, continuous assignments and comments are not "
             "counted and a block counts once, however many lines it spans. This file was "
             "written by tb/core/coverage_record.py from the merged coverage; the notes at the "
-            "end are kept in runs/coverage/notes.md.\n\n")
+            "end are kept in runs/coverage/notes.md.")
     text += "## 1. Figures\n\n"
     text += "Table 1 gives the figure of each unit and of the whole RTL.\n\n"
     text += "Table 1. Lines hit per unit\n\n"
     text += table(unit_rows, ("Unit", "Lines", "Hit", "Missed", "Percent"))
-    text += f"\nThe whole-RTL figure of {figure:.1f}% {verdict} the release target of {args.target:.0f}%.\n\n"
+    text += "\n" + paragraph(f"The whole-RTL figure of {figure:.1f}% {verdict} the release target of "
+                              f"{args.target:.0f}%.")
     text += "Table 2 gives the figure of each file.\n\n"
     text += "Table 2. Lines hit per file\n\n"
     text += table(file_rows, ("File", "Unit", "Lines", "Hit", "Percent"))
     if silent:
-        text += ("\nThese files hold no procedural code, so Verilator instruments no line in "
-                 "them: " + ", ".join(silent) + ".\n")
+        text += "\n" + paragraph("These files hold no procedural code, so Verilator instruments no line "
+                                  "in them: " + ", ".join(silent) + ".").rstrip("\n") + "\n"
     text += "\n## 2. Uncovered lines\n\n"
-    text += ("Table 3 lists, by unit and file, the first line of every instrumented block "
-             "that no run reached.\n\n")
+    text += paragraph("Table 3 lists, by unit and file, the first line of every instrumented block "
+                      "that no run reached.")
     text += "Table 3. Uncovered lines\n\n"
     rows = []
     for u in order:
         for name in sorted(uncovered):
             if unit_of(name) == u:
-                rows.append((name, len(uncovered[name]), ranges(uncovered[name])))
-    text += table(rows, ("File", "Missed", "Lines")) if rows else "No line was missed.\n"
+                rows.append((u, name, len(uncovered[name]), ranges(uncovered[name])))
+    text += table(rows, ("Unit", "File", "Missed", "Lines"), "llrl") if rows else "No line was missed.\n"
     if args.notes:
         with open(args.notes) as f:
             text += "\n" + f.read()
