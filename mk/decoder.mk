@@ -105,17 +105,49 @@ decoder-long: decoder-sim
 	@status=0; for grant in back random mixed; do \
 	  $(DEC_TEST)/sim/decoder_bench --cases $(DEC_TEST)/cases-long.txt --engine 600 --seed 7 \
 	    --grant $$grant > $(DEC_TEST)/long-$$grant.log 2>&1 || status=1; \
-	  grep -m 20 FAIL $(DEC_TEST)/long-$$grant.log; tail -n 2 $(DEC_TEST)/long-$$grant.log; \
+	  grep -m 20 FAIL $(DEC_TEST)/long-$$grant.log || true; tail -n 2 $(DEC_TEST)/long-$$grant.log; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Planted faults: each copy of the RTL carries one, and the bench must fail
 # ----------------------------------------------------------------------------
 
-DEC_PLANTS :=
+# exit: a 9-bit literal that leaves its half gets an exit one bit too far
+# credit: the symbol loop takes a word with GROUP_CREDIT groups counted
+# bypass: a source one cycle older is read from the newest output register
+# ready: ready rises in the end cycle instead of the cycle after it
+DEC_PLANTS := exit:decoder_table.sv credit:decoder_loop.sv bypass:decoder_data.sv ready:decoder.sv
 
 decoder-plant: model-lib $(DEC_TEST)/cases.txt
-	@echo "decoder-plant: no fault planted yet in the rebuilt decoder"; exit 1
+	@for planted in $(DEC_PLANTS); do \
+	  plant=$${planted%%:*}; \
+	  rm -rf $(DEC_TEST)/plant-$$plant/rtl; mkdir -p $(DEC_TEST)/plant-$$plant/rtl; \
+	  cp $(DEC_RTL) $(DEC_TEST)/plant-$$plant/rtl/; \
+	done
+	sed -i "s/choice\[v\] = {1'b0, 5'(p + v - limit)};/choice[v] = {1'b0, 5'(p + v - limit + (v == 9 ? 1 : 0))};/" \
+	  $(DEC_TEST)/plant-exit/rtl/decoder_table.sv
+	sed -i "s/credit < 5'(GROUP_CREDIT);/credit <= 5'(GROUP_CREDIT);/" \
+	  $(DEC_TEST)/plant-credit/rtl/decoder_loop.sv
+	sed -i "s/({8{code\[CHOICE_OLDER + source\]}}  \& older_data\[source\*8 +: 8\])/({8{code[CHOICE_OLDER + source]}}  \& out_data[source*8 +: 8])/" \
+	  $(DEC_TEST)/plant-bypass/rtl/decoder_data.sv
+	sed -i "s/assign ready = !busy;/assign ready = !busy || end_taken;/" \
+	  $(DEC_TEST)/plant-ready/rtl/decoder.sv
+	@for planted in $(DEC_PLANTS); do \
+	  plant=$${planted%%:*}; file=$${planted#*:}; \
+	  if cmp -s rtl/core/$$file $(DEC_TEST)/plant-$$plant/rtl/$$file; then \
+	    echo "decoder-plant: fault $$plant was not planted"; exit 1; fi; \
+	done
+	@status=0; for planted in $(DEC_PLANTS); do \
+	  plant=$${planted%%:*}; \
+	  files=$$(for f in $(DEC_RTL); do echo $(DEC_TEST)/plant-$$plant/rtl/$$(basename $$f); done); \
+	  $(call dec_bench,$(DEC_TEST)/plant-$$plant/decoder_bench,$$files) > $(DEC_TEST)/plant-$$plant/build.log 2>&1 \
+	    || { echo "decoder-plant: build of $$plant failed"; status=1; continue; }; \
+	  if $(DEC_TEST)/plant-$$plant/decoder_bench --cases $(DEC_TEST)/cases.txt --engine 20 --seed 1 --grant mixed \
+	       > $(DEC_TEST)/plant-$$plant/run.log 2>&1; then \
+	    echo "decoder-plant: fault $$plant was not caught"; status=1; continue; fi; \
+	  grep -m 3 -E "FAIL|Assertion|error" $(DEC_TEST)/plant-$$plant/run.log || true; \
+	  echo "decoder-plant: fault $$plant caught"; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Out-of-context synthesis and placement, seeds side by side
