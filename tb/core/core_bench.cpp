@@ -682,6 +682,8 @@ int main(int argc, char** argv) {
   uint64_t cover_long = decoder.grants_after_long_match();
   uint64_t lost_cycles = 0;
   for (auto& r : engines) lost_cycles += r.lost;
+  printf("%s: decoder grants 2 cycles after the previous job's end cycle %llu\n", tag,
+         (unsigned long long)decoder.grants_at_once());
   printf("%s: cover grant right after a 258-byte match end %llu, short job after long %llu, "
          "retries traced %llu, faulted decodes %llu, retry deadlock state %llu cycles, "
          "lost cycles %llu\n",
