@@ -24,9 +24,10 @@ SYSTEM_BENCH     = tb/top/top_bench_pkg.sv $(SYSTEM_STAND_INS) $(SYSTEM_RTL) tb/
 SYSTEM_CI_TESTS := smoke short core_reset rx_reset full_reset lost_result link_loss line_rate
 SYSTEM_LONG     := parity_abort trace line_rate_long
 
-.PHONY: system-netlist-synth system-checkers system-build system-sim system-long system-ring system-plant system-netlist
+.PHONY: system-netlist-synth system-checkers system-build system-sim system-long system-ring system-plant system-netlist \
+        system-netlist-plant
 CI_TESTS  += system-checkers system-sim system-plant
-FULL_RUNS += system-long system-ring system-netlist
+FULL_RUNS += system-long system-ring system-netlist system-netlist-plant
 
 # ----------------------------------------------------------------------------
 # Checkers on bad inputs
@@ -92,7 +93,7 @@ SYSTEM_SYNTH_SOURCES = $(sort $(wildcard rtl/cells/fpga/*.sv)) $(sort $(wildcard
 SYSTEM_NETLIST      := $(SYSTEM_BUILD)/netlist/verify_top.v
 SYSTEM_NETLIST_CELLS := $(SYSTEM_BUILD)/netlist/cells_sim.v
 SYSTEM_NETLIST_BENCH = tb/top/top_bench_pkg.sv tb/top/ecp5_stand_ins.sv $(SYSTEM_NETLIST_CELLS) tb/top/trellis_io.sv \
-                       $(SYSTEM_GATES) $(SYSTEM_NETLIST) \
+                       tb/models/dp16kd.sv $(SYSTEM_GATES) $(SYSTEM_NETLIST) \
                        tb/top/rgmii_phy.sv tb/top/sdram_model.sv tb/top/tb_top.sv
 
 system-netlist-synth:
@@ -115,3 +116,10 @@ system-netlist: system-netlist-synth model-lib
 	  -o ../tb_top > $(SYSTEM_BUILD)/netlist/build.log 2>&1 \
 	  || { grep -m 20 -i error $(SYSTEM_BUILD)/netlist/build.log; exit 1; }
 	$(SYSTEM_RUN) $(SYSTEM_BUILD)/netlist/tb_top $(SYSTEM_BUILD)/netlist/logs smoke
+
+# The netlist smoke test on a wrong expected record must fail on that record
+system-netlist-plant: system-netlist
+	$(SYSTEM_RUN) $(SYSTEM_BUILD)/netlist/tb_top $(SYSTEM_BUILD)/netlist/plant smoke +plant_record=2 || true
+	grep -q "^FAIL smoke" $(SYSTEM_BUILD)/netlist/plant/smoke.log
+	grep -m 1 "RECORD CHECK FAILED" $(SYSTEM_BUILD)/netlist/plant/smoke.log
+	@echo "system-netlist-plant: wrong record caught"

@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 # ============================================================================
 # netlist_cells.py
-# Yosys ECP5 cell models without TRELLIS_IO, includes inlined
+# Yosys ECP5 cell models for the netlist bench
 # ============================================================================
 
 # Verilator rejects the unknown test on T in the yosys TRELLIS_IO model, so
 # the bench supplies its own TRELLIS_IO and this copy leaves the yosys one out.
+# The yosys DP16KD is an empty black box whose outputs simulate as constants,
+# so it is left out for the project's model. Any other black box left in the
+# copy stops the build.
 
 import os
 import re
@@ -27,7 +30,13 @@ def inline(path):
 
 
 text = inline(source)
-text, removed = re.subn(r"^module TRELLIS_IO\(.*?^endmodule\s*$", "", text, flags=re.M | re.S)
-if removed != 1:
-    sys.exit(f"netlist_cells: expected one TRELLIS_IO module in {source}, found {removed}")
+for name in ("TRELLIS_IO", "DP16KD"):
+    pattern = r"^(\(\*[^*]*\*\)\s*)?module " + name + r"\b.*?^endmodule\s*$"
+    text, removed = re.subn(pattern, "", text, flags=re.M | re.S)
+    if removed != 1:
+        sys.exit(f"netlist_cells: expected one {name} module in {source}, found {removed}")
+
+boxes = re.findall(r"\(\*[^*]*\bblackbox\b[^*]*\*\)\s*module\s+(\S+?)\s*[(#]", text)
+if boxes:
+    sys.exit(f"netlist_cells: black boxes left in the cell models: {' '.join(boxes)}")
 open(output, "w").write(text)
