@@ -61,8 +61,8 @@ module sdram_controller_port #(
   logic [WRITE_BITS:0]     word_count;
   logic                    command_taken, word_taken;
 
-  assign command_valid = command_count != 0;
-  assign write_valid   = word_count != 0;
+  // The valid outputs are flops, set from the next counts, because the
+  // controller decides its command and column cycle from them
   assign command_taken = command_valid && command_ready;
   assign word_taken    = write_valid && write_ready;
 
@@ -84,21 +84,31 @@ module sdram_controller_port #(
       word_head           <= '0;
       word_tail           <= '0;
       word_count          <= '0;
+      command_valid       <= 1'b0;
+      write_valid         <= 1'b0;
       link_command_credit <= 1'b0;
       link_write_credit   <= 1'b0;
     end else begin
+      logic [COMMAND_BITS:0] command_count_next;
+      logic [WRITE_BITS:0]   word_count_next;
+
+      command_count_next = command_count + ($bits(command_count))'(command_arrived)
+                                         - ($bits(command_count))'(command_taken);
+      word_count_next    = word_count + ($bits(word_count))'(word_arrived) - ($bits(word_count))'(word_taken);
+
       if (command_arrived)
         command_tail <= command_tail + 1'b1;
       if (command_taken)
         command_head <= command_head + 1'b1;
-      command_count <= command_count + ($bits(command_count))'(command_arrived)
-                                     - ($bits(command_count))'(command_taken);
+      command_count <= command_count_next;
+      command_valid <= command_count_next != 0;
 
       if (word_arrived)
         word_tail <= word_tail + 1'b1;
       if (word_taken)
         word_head <= word_head + 1'b1;
-      word_count <= word_count + ($bits(word_count))'(word_arrived) - ($bits(word_count))'(word_taken);
+      word_count  <= word_count_next;
+      write_valid <= word_count_next != 0;
 
       link_command_credit <= command_taken;
       link_write_credit   <= word_taken;
