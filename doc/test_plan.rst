@@ -414,8 +414,12 @@ Verilator build of about 80 seconds.
                                  record's engine and entry
    ring_full     system-ring     8 KB ring, ten random 4 KB jobs, link down for 400 us with    passes
                  (outside CI)    jobs in flight, reservation check at every credit step
-   Netlist       system-netlist  smoke on the netlist of synth_ecp5 with the bench's           fails, section
-   smoke         (outside CI)    parameters, yosys ECP5 cell models and the stand-ins          6.4
+   Netlist       system-netlist  smoke on the netlist of synth_ecp5 with the bench's           passes
+   smoke         (outside CI)    parameters, yosys ECP5 cell models but DP16KD, the
+                                 project's DP16KD model and the stand-ins
+   Planted       system-         netlist smoke with one byte of the third record changed on    caught
+   netlist       netlist-plant   arrival must fail
+   record        (outside CI)
    ============  ==============  ============================================================  ================
 
 Known failures and gaps
@@ -427,12 +431,11 @@ that the core registers sit at word address bits 11:0. Both failed until the
 chip top passed the link word address to the core as byte address four times
 the word, and pass since.
 
-The smoke test fails on the synthesized netlist. The board sends STATUS
-frames with a good FCS and LINK_EVENT, and reads the PHY link bit, but answers
-no host frame within 60 us, where the RTL answers the first register read
-1.3 us after it is sent. The cause has not been found. The netlist uses the
-yosys DP16KD model where the RTL uses the project's, and the receive FIFO is
-a block RAM, so the two models are compared first.
+The smoke test on the synthesized netlist answered no host frame while the
+bench took DP16KD from the yosys library, which holds it only as an empty
+black box, so every block RAM read back a constant. The bench has used the
+project's model since, and the netlist answers as the RTL does
+(runs/top-tests, 8743cab with 0120ab6).
 
 The SDRAM figures and the read return delay are assumed until the interface
 timing budgets are part of the specification. Setup and hold of the command,
@@ -448,9 +451,10 @@ wait of 1,000 cycles. Icarus has no associative arrays, so a reduced SDRAM
 device stores the words and returns read data three clocks after READ, with
 no timing checks. A small host reads SYS_ID and CORE_ID and sends three jobs
 of 600 bytes, and the run must end with three whole records received and no
-unknown value, in about 20 seconds. Table 6.6 gives the pins that are
-checked from the first clk_sys cycle after rst_sys_n is released. An x or z
-on a checked pin fails, except that a released SDRAM data bit may read z.
+unknown value. The run and its two planted faults take about 15 seconds
+together (runs/top-tests, 0a97986). Table 6.6 gives the pins that are checked
+from the first clk_sys cycle after rst_sys_n is released. An x or z on a
+checked pin fails, except that a released SDRAM data bit may read z.
 
 .. table:: Table 6.6 Pins checked for unknown values
 
