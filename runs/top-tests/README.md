@@ -11,6 +11,7 @@ confirm. The smoke test on the synthesized netlist is described at the end.
 
     make system-checkers system-sim system-plant     # CI
     make system-long system-ring system-netlist      # outside CI
+    make system-netlist-plant                        # outside CI
 
 The CI targets took 1 min 52 s together from a clean export of 9d402fb with
 the target fix of 1f90a9b, both Verilator builds and the model library
@@ -34,7 +35,7 @@ last run (8eca34d, with the RTL of the shared tree after 1dfc565).
 | parity_abort | system-long     | fail, FAULT_ARM write answered BAD_ADDRESS  | pass, abort after the header  |
 | trace        | system-long     | fail, FAULT_ARM write answered BAD_ADDRESS  | pass, two grants, one retry   |
 | ring_full    | system-ring     | pass, 10 records, 400 us without link       | not run                       |
-| netlist      | system-netlist  | fail, no host frame answered (below)        | not run                       |
+| netlist      | system-netlist  | fail, no host frame answered (below)        | pass on 8743cab with 0120ab6 (below) |
 
 ## Link loss, line rate and resets in mid-traffic
 
@@ -146,30 +147,113 @@ budget must show that the board's delay falls in that range.
 
 ## Netlist smoke test
 
-The netlist was synthesized with tb/top/netlist.tcl from the working tree at
-9d402fb (synth_ecp5 -nowidelut, the bench's parameters): 61,618 LUT4, 24,744
-TRELLIS_FF, 4,881 CCU2C, 136 DP16KD, 17 TRELLIS_DPR16X4 and one $_TBUF_ for
-MDIO, which synthesis leaves without an I/O buffer. Synthesis took about 25
-minutes, the Verilator build of the 91 MB netlist 25 minutes on one thread
-and 3.8 GB, and the bench then runs at about 10 us of simulated time a
-second. The yosys TRELLIS_IO model tests T against z, which Verilator
-rejects for a top-level pin, so the bench replaces it (tb/top/trellis_io.sv).
-
-The smoke test fails:
+The first netlist was synthesized with tb/top/netlist.tcl from the working
+tree at 9d402fb (synth_ecp5 -nowidelut, the bench's parameters): 61,618
+LUT4, 24,744 TRELLIS_FF, 4,881 CCU2C, 136 DP16KD, 17 TRELLIS_DPR16X4 and one
+$_TBUF_ for MDIO, which synthesis leaves without an I/O buffer. The yosys
+TRELLIS_IO model tests T against z, which Verilator rejects for a top-level
+pin, so the bench replaces it (tb/top/trellis_io.sv). The smoke test failed:
 
     [11534000] host: frame 83 flags 01 accepted 0 offset 0 credit 2 count 0 word 00000008
     [37584000] phy: MDIO read of 1, link 1
     [39470000] host: frame 83 flags 01 accepted 0 offset 0 credit 2 count 0 word 00000009
     [60000000] BENCH CHECK FAILED: time limit of 60 us
 
-The transmit path, the MDIO read and the rx clock monitor work (STATUS frames
-with a good FCS, LINK_EVENT for RXC and for the link), but the register read
-sent at 11.5 us is never answered, where the RTL answers it at 12.9 us. The
-cause was not found before this record. The netlist uses the yosys DP16KD
-model and the RTL the project's, and the receive FIFO is a block RAM, so the
-next step is to run the netlist with the project's model. That model does
-not yet take the CLKAMUX, CLKBMUX and INITVAL parameters that the netlist
-sets, so Verilator refused it in the one attempt made.
+The transmit path, the MDIO read and the rx clock monitor worked (STATUS
+frames with a good FCS, LINK_EVENT for RXC and for the link), but the
+register read sent at 11.5 us was never answered, where the RTL answers it
+at 12.9 us.
+
+### Cause
+
+The yosys ECP5 simulation library declares DP16KD as an empty black box.
+The netlist bench took it from that library, so all 136 block RAMs of the
+netlist had undriven outputs, which stay constant in Verilator. The receive
+FIFO, the job buffer, the result FIFO, the transmit prefetch and every core
+memory read back zero. The transmit path still sent STATUS frames, because
+they are built from registers, but no host frame left the receive FIFO.
+
+The project's DP16KD model could not stand in, because it did not take the
+parameters that the netlist sets. Yosys memory mapping adds CLKAMUX,
+CLKBMUX and INITVAL_00 to INITVAL_3F to the 16 block RAMs that it infers in
+the host interface and the trace FIFO, and 13 of them use the
+READBEFOREWRITE write mode, which the model refused.
+
+### Fix
+
+Commit 0120ab6 changes the bench and the model, not the RTL:
+
+| File                      | Change                                                                   |
+|---------------------------|--------------------------------------------------------------------------|
+| tb/top/netlist_cells.py   | leaves the yosys DP16KD out of the cell copy, and stops the build if any other black box is left in it |
+| mk/system.mk              | compiles tb/models/dp16kd.sv into the netlist bench, adds system-netlist-plant |
+| tb/models/dp16kd.sv       | takes CLKAMUX and CLKBMUX (with clock inversion), WID, INIT_DATA and INITVAL_xx (loaded at 9 bits and up), and models WRITETHROUGH and READBEFOREWRITE |
+
+Every other cell of the netlist was compared with its model. LUT4, CCU2C,
+TRELLIS_FF (start value from REGSET, as on the device after configuration)
+and TRELLIS_DPR16X4 come from the yosys library and are behavioural, and
+$_TBUF_ comes from the yosys gate library. The yosys library has no model of
+EHXPLLL, IDDRX1F and ODDRX1F, so the netlist uses the bench's stand-ins, as
+the RTL does. The users of the DP16KD model passed with the changed model on
+a clean export of 8743cab (verification-cells, decoder-sim,
+staging-cells-map, staging-cells-sim, staging-tb-fpga).
+
+### Result
+
+The netlist was synthesized from a clean export of 8743cab with the fix
+applied: 62,385 LUT4, 25,364 TRELLIS_FF, 4,866 CCU2C, 136 DP16KD, no
+TRELLIS_DPR16X4 and the one $_TBUF_. Synthesis took 64 minutes, most of it
+in ABC9 on a loaded machine, and the Verilator bench build about 14 minutes
+on two threads. The smoke test then runs at about 9 us of simulated time a
+second. Table 3 compares the same netlist with the two DP16KD models and
+with the RTL.
+
+| Run (8743cab)                          | First register read answered | smoke                                       |
+|----------------------------------------|------------------------------|---------------------------------------------|
+| RTL, system-sim                        | 12,878 ns                    | pass, 6 records, 1,205 SDRAM commands, end at 134,887 ns |
+| Netlist, yosys DP16KD (black box)      | never                        | fail, time limit of 60 us                   |
+| Netlist, project's DP16KD              | 12,878 ns                    | pass, 6 records, 1,205 SDRAM commands, end at 134,887 ns |
+| Netlist, project's DP16KD, one record byte changed (system-netlist-plant) | 12,878 ns | fail, byte 40 of the third record reported |
+
+    [134887000] records 6 checked, 0 failed; frames to host 22 (result 2, status 16), bad 0; gaps 0, resends 0
+    [134887000] SDRAM commands 1205, reads 580, writes 600, refreshes 12, violations 0; RXC stops 0, ppm -80.1
+    PASS smoke
+
+The RTL and the netlist print the same summary lines. A netlist of the same
+tree made with the reduced-effort script (flow/synth_quick.tcl, 8 minutes)
+gave the same result, with 63,746 LUT4. The first netlist, of 9d402fb, was
+rerun with the project's model once. It answered the register reads at
+12.9 us, but 3 of its 6 records had the length of stored blocks where the
+current model expects Deflate streams. That netlist is older than the model library it ran
+against, so the difference was not pursued.
+
+The netlist bench covers the smoke test only, outside CI. TRELLIS_DPR16X4
+is not in the current netlist, and DP16KD initial contents are all zero, so
+the model's INITVAL loading and clock inversion were not exercised.
+
+## Four-state run of the chip top
+
+Target top-xprop runs verify_top in Icarus with tb/top/tb_xprop.sv (test
+plan, section 6.5). Icarus 13 first stopped on four constructs of the chip
+top: an inside expression and two '{default: '0} resets in the host
+interface, and enum selects of the two RGMII state machines that it would
+not assign without a cast. Commit 8421741 rewrote them with the same logic,
+and the Verilator lint of the four files gives the same warnings as before.
+The PHY model's send_frame takes a queue argument, on which Icarus crashes
+at start-up, so the bench puts its frames on the PHY's queue itself.
+
+On a clean export of 0a97986 the three targets take 15 s together with
+three make jobs, the Icarus build included:
+
+    tb_xprop: 3 records in 4 result frames, 120 SDRAM writes and 128 reads, 1 MDIO reads
+    tb_xprop: 106330 samples in 8520 clk_sys cycles after reset, 0 unknown
+    tb_xprop: PASS
+    top-xprop-plant: caught, xcheck: FAIL cycle 500: sdram_command is 011x (planted)
+    top-xprop-unreset: caught, xcheck: FAIL cycle 0: mdio is x
+
+With the reset of mdio_enable removed, the MDIO pin is unknown in 4,000
+cycles, from the release until the first poll. The run checks the pins
+only, and its SDRAM device checks no timing.
 
 ## Not checked
 
