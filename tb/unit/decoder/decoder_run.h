@@ -190,6 +190,14 @@ void run(Top& top, const std::vector<Job>& jobs, const Options& o, Result& r) {
                                       str(job.model.end_cycle));
         if (end < uint64_t(verify_model::kF))
           r.fail(cycle, job.name, "end cycle " + str(end) + " ahead of the first copy cycle");
+
+        // A failing header is a lone end item in the group of word 0, which
+        // reaches the copy stage F cycles after start_valid
+        bool header = job.model.code >= verify_model::kCodeBtypeStored &&
+                      job.model.code <= verify_model::kCodeNotFinal;
+        if (header && end != uint64_t(verify_model::kF))
+          r.fail(cycle, job.name, "header failure ends in cycle " + str(end) + ", not F (" +
+                                      str(verify_model::kF) + ")");
         front = nullptr;
       } else if (cycle - front->start > 8000) {
         r.fail(cycle, job.name, "ready still low 8000 cycles after start_valid");

@@ -31,6 +31,7 @@ enum class Plant {
   MemoryLatency,
   NextJobEarly,
   SlowShortJobs,
+  LateHeaderEnd,
 };
 
 struct PlantCase {
@@ -54,6 +55,7 @@ const PlantCase kPlants[] = {
     {Plant::MemoryLatency, "stream memory one cycle slow", "read data"},
     {Plant::NextJobEarly, "back-to-back job's first bytes one cycle early", "first out_valid"},
     {Plant::SlowShortJobs, "short jobs held 30 cycles longer", "under 6 a cycle"},
+    {Plant::LateHeaderEnd, "header failures end a cycle late", "header failure ends in cycle 22"},
 };
 
 // Decoder stand-in that follows the model's schedule for each granted job
@@ -101,6 +103,8 @@ struct StandIn {
   uint64_t delay(const Held& h) const {
     if (is_target(h) && plant == Plant::ReadyLate) return 1;
     if ((*jobs)[h.job].pace && plant == Plant::SlowShortJobs) return 30;
+    uint8_t code = model(h).code;
+    if (code >= 1 && code <= 4 && plant == Plant::LateHeaderEnd) return 1;
     return 0;
   }
 
