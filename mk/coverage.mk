@@ -26,18 +26,21 @@ COV_UNIT_DATS   = $(patsubst %,$(COV_BUILD)/control/run-%.dat,1 2 3 4) \
 COV_CELLS_DATS  = $(COV_BUILD)/cells/fpga.dat
 COV_ENGINE_DATS = $(patsubst %,$(COV_BUILD)/engine-mm3/run/%.results.dat,$(subst $(COV_COMMA), ,$(COV_ENGINE_MM3))) \
                   $(patsubst %,$(COV_BUILD)/engine-mm4/run/%.results.dat,$(subst $(COV_COMMA), ,$(COV_ENGINE_MM4)))
+COV_DECODER_DATS = $(COV_BUILD)/decoder/cases.dat $(COV_BUILD)/decoder/engine.dat
 COV_DATS        = $(COV_CORE_DATS) $(COV_CHIP_DATS) $(COV_HOST_DATS) $(COV_TOP_DATS) \
-                  $(COV_STAGE_DATS) $(COV_UNIT_DATS) $(COV_CELLS_DATS) $(COV_ENGINE_DATS)
+                  $(COV_STAGE_DATS) $(COV_UNIT_DATS) $(COV_CELLS_DATS) $(COV_ENGINE_DATS) \
+                  $(COV_DECODER_DATS)
 
 .PHONY: coverage-all coverage-runs coverage-report coverage-core coverage-chip coverage-host \
-        coverage-top coverage-staging coverage-units coverage-cells coverage-engine verification-coverage
+        coverage-top coverage-staging coverage-units coverage-cells coverage-engine coverage-decoder \
+        verification-coverage
 FULL_RUNS += coverage-all
 
 coverage-all: coverage-runs
 	$(MAKE) --no-print-directory coverage-report
 
 coverage-runs: coverage-core coverage-chip coverage-host coverage-top coverage-staging \
-               coverage-units coverage-cells coverage-engine
+               coverage-units coverage-cells coverage-engine coverage-decoder
 
 # ----------------------------------------------------------------------------
 # Core testbench on the ASIC cell library
@@ -210,6 +213,23 @@ coverage-engine: model-lib
 	  --cases $(COV_ENGINE_MM3) || { rm -f $(COV_BUILD)/engine-mm3/run/*.dat; exit 1; }
 	$(ENGINE_RUN) --bench $(COV_BUILD)/engine-mm4/engine_tb --build $(COV_BUILD)/engine-mm4/run --min-match 4 \
 	  --cases $(COV_ENGINE_MM4) || { rm -f $(COV_BUILD)/engine-mm4/run/*.dat; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Decoder unit bench, the decoder-sim runs
+# ----------------------------------------------------------------------------
+
+$(COV_BUILD)/decoder/cases.txt: $(DEC_CASES) doc/spec/decoder.rst
+	@mkdir -p $(@D)
+	python3 $(DEC_CASES) --seed 1 --zlib 60 --spec doc/spec/decoder.rst --out $@
+
+coverage-decoder: model-lib $(COV_BUILD)/decoder/cases.txt
+	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/decoder/decoder_bench $(DEC_RTL) $(DEC_ASIC) $(DEC_BENCH) $(DEC_HEADERS) \
+	  $(DEC_LIB) mk/coverage.mk $(COV_VLT) -- \
+	  $(subst --assert,--assert --coverage-line $(COV_VLT),$(call dec_bench,$(COV_BUILD)/decoder/decoder_bench,$(DEC_RTL))) \
+	  > $(COV_BUILD)/decoder/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/decoder/build.log; exit 1; }
+	$(call cov_runs,decoder,decoder bench: PASSED,$(COV_BUILD)/decoder/decoder_bench \
+	  $$(if [ $$test = cases ]; then echo --cases $(COV_BUILD)/decoder/cases.txt --engine $(DEC_ENGINE) --seed 1 --grant mixed; \
+	     else echo --engine 24 --seed 2 --grant back; fi),cases engine)
 
 # ----------------------------------------------------------------------------
 # Merge, record and threshold

@@ -59,6 +59,9 @@ int main(int argc, char** argv) {
   Vdecoder_bench top;
   run(top, jobs, o, result);
   top.final();
+#if VM_COVERAGE
+  Verilated::threadContextp()->coveragep()->write();
+#endif
 
   print(result);
   std::printf("decoder bench: %zu jobs (%llu accepted, %llu granted at the first ready cycle, %llu "
