@@ -52,16 +52,20 @@ Table 2.1 lists the checks made by the core testbench.
    Record count                     one record per job, none for unknown identifiers, no res_abort
    Engine and entry fields          engine and entry seen at the engine ports for the job
    Entry ownership                  an entry is granted only after its previous job's record has left
-   L_AC                             first out_valid 8 cycles after start_valid, so the first compare
-                                    cycle is 10 cycles after the grant
+   L_AC                             first compare_valid of the job L_AC cycles after start_valid, the
+                                    model's figure, and one compare_valid COMPARE_LATENCY cycles after
+                                    every out_valid
    Decode cycles                    first to last out_valid equals the model's decode cycles
    Copy bytes                       bytes in each decode cycle equal the model's schedule
    Output lanes                     out_position follows the output count, enables are the lanes
                                     from position modulo 8
-   Verdict                          one cycle after the last out_valid, code 00, verdict_cycles equal
-                                    to the decode cycles
+   End cycle                        ready rises in the cycle after the model's end cycle, and
+                                    out_last comes 4 cycles after the end cycle
+   Verdict                          COMPARE_LATENCY cycles after out_last and in the model's verdict
+                                    cycle, code 00, verdict_cycles equal to the decode cycles
    Decoder output                   equal to the source of a job sent, for every accepted decode
-   Grant                            start_valid only while ready is high and the decoder is free
+   Grant                            start_valid only while ready is high, never in two cycles in a
+                                    row and never while a job occupies the decoder's front end
    Void records                     only a stored record may end with res_abort, only in a fault
                                     episode that allows it, and the job's error record follows at once
    Faults taken                     FAULT_ARM reads zero at the end of every fault episode
@@ -99,20 +103,21 @@ minutes together, the Verilator build included.
    =========================  ===========================  ========================================================  ===========================
    Test                       Target                       Stimulus and purpose                                      Status
    =========================  ===========================  ========================================================  ===========================
-   Checker self-test          verification-checkers        model stand-in through every checker, clean and with 19   passes
+   Checker self-test          verification-checkers        model stand-in through every checker, clean and with 21   passes
                                                            planted faults (record bits, CRC, decode cycles field,
                                                            engine field, retry engine field, dropped, duplicated,
                                                            unknown and void records, void record not stored or not
-                                                           followed by its error record, late first output, extra
-                                                           or split copy cycle, wrong output byte, late verdict,
-                                                           grant while busy, entry reuse)
+                                                           followed by its error record, late first output caught
+                                                           as a wrong L_AC, extra or split copy cycle, wrong output
+                                                           byte, late verdict, early ready, missing compare, grant
+                                                           while busy, entry reuse), each caught by its own check
    lengths                    verification-core            lengths 1 to 16, word and match edges to 4096, 20         passes
                                                            random; three corpus classes, result stalls 25%, job
                                                            gaps 10%
    classes                    verification-core            4 blocks of each corpus class, full rate                  passes
    long_open                  verification-core            jobs that open with a 258-byte match at position 1 to 7   passes
    long_end                   verification-core            12 jobs ending in a 258-byte match, finishing together;   passes, 7 grants hit
-                                                           cover: a grant in the cycle after such a job's verdict
+                                                           cover: a grant 2 cycles after such a job's end cycle
    short_after_long           verification-core            4096-byte jobs then 1 to 36-byte jobs on every engine;    passes, 2 short loads
                                                            cover: a short load after a long one on one engine
    full_rate                  verification-core            24 blocks back to back, port always ready; no engine      passes
@@ -478,3 +483,91 @@ see the MDIO pin reported unknown. As in the core-level run, the design's own
 assertions are left out, because Icarus does not parse them. The internal
 signals are not checked, and an unknown that never reaches a pin in this
 short run is not found.
+
+Decoder unit bench
+==================
+
+The decoder unit bench (decoder_bench, Verilator) drives the decoder's own
+ports and checks every job against the model's decoder. A stream memory
+returns the word of each read request STREAM_READ_LATENCY (2) cycles later
+and random data in every other cycle, with random bytes past the stream's
+last byte. The arbiter is registered: start_valid follows a cycle in which
+ready was high, never comes in two cycles in a row, and the next grant is
+given either as soon as ready allows, 2 cycles after the previous job's end
+cycle, or after a random wait of up to 47 cycles. Jobs marked for it are
+always granted at once. At most two jobs are in flight, and output bytes and
+out_last belong to the oldest job whose out_last has not been seen.
+
+Table 7.1 lists the checks, made on every job.
+
+.. table:: Table 7.1 Decoder unit bench checks
+
+   ===============================  ==================================================================
+   Check                            Rule
+   ===============================  ==================================================================
+   Output                           every byte equal to the model's output up to the job's end or its
+                                    failing symbol, out_position equal to the bytes before it, and
+                                    out_enable the contiguous lanes from out_position modulo 8
+   First bytes                      first out_valid DECODER_LATENCY cycles after start_valid
+   Ready                            low from the cycle after start_valid through the end cycle, high
+                                    in the cycle after it and whenever no job is in the front end
+   out_last                         4 cycles after the end cycle, with the last bytes or alone after
+                                    them as the model takes the end item
+   Verdict                          COMPARE_LATENCY cycles after out_last, in grant order, with the
+                                    model's code and verdict_cycles equal to the decode cycles counted
+   Schedule                         for accepted jobs, the end cycle, out_last and verdict cycles,
+                                    decode cycles and the bytes of every decode cycle equal the model's
+   Occupancy                        a job granted at once starts the model's occupancy after the job
+                                    before it
+   Stream reads                     only while a job is in its front end and only for words of its
+                                    stream
+   Short jobs                       the jobs at the shortest keep-pace lengths of the specification's
+                                    decoder section keep 6 bytes per occupied cycle together
+   ===============================  ==================================================================
+
+The directed streams are written bit by bit by the case generator, which
+asserts the bit offset of every symbol that a case is about. The case check
+runs each through the model and requires the code and output it was written
+for, a group-credit stall where one is intended, 24 cycles in a row of two
+4-byte matches in the chained cases, a group of six pairs, out_last alone
+where intended, every code of the specification's decoder section, and
+accepted jobs with out_last both alone and with bytes. The port checks are
+also run on a stand-in that follows the model's schedule, clean with every
+grant pattern and with one planted fault at a time.
+
+Table 7.2 lists the tests.
+
+.. table:: Table 7.2 Decoder unit tests
+
+   ==================  =============================================================  ===========================
+   Target              Stimulus and purpose                                           Status
+   ==================  =============================================================  ===========================
+   decoder-cases       directed streams and zlib streams through the model, and six   passes, 337 jobs, 6 and 15 faults caught
+                       wrong expectations that must each be reported. Port checks
+                       on the stand-in, clean with back-to-back, random and mixed
+                       grants and with 15 planted faults
+   decoder-sim         60 zlib streams, every code (header, length and distance       passes, 420 and 47 jobs
+                       codes, distance, output length, truncation, an extra
+                       byte, an extra word and each padding bit), a long pair
+                       starting at every offset from 33 to 63, end-of-block at
+                       every offset of a word and alone in a third group, six
+                       pairs in one word, 258-byte runs, chained matches at
+                       distances 1 to 24, two credit stalls, a header failure
+                       and an empty stream granted at once after long jobs,
+                       jobs of 1, 64 and 512 bytes, 12 jobs of each class at
+                       the shortest keep-pace length, the model's own cases and
+                       60 engine streams, with mixed grants, then 24 engine
+                       streams granted at once
+   decoder-long        the same with 400 zlib streams and 600 engine streams, each    passes, 1,293 jobs each
+   (outside CI)        with back-to-back, random and mixed grants
+   decoder-plant       copies of the RTL with one fault each: a wrong exit-table      4 of 4 caught
+   (outside CI)        entry for 9-bit literals, the group credit compared with
+                       <=, the older bypass register read from the newest, and
+                       ready raised in the end cycle
+   ==================  =============================================================  ===========================
+
+The statuses are those of the decoder unit run record (commit 48af88c). The
+end cycle and the bytes of each cycle of a job that fails are not compared
+with the model, which does not claim them. Such a job is checked for its
+bytes, its code, out_last 4 cycles after its end cycle and, for a header
+failure, an end cycle of F.
