@@ -72,6 +72,9 @@ int main(int argc, char** argv) {
               result.decode_cycles ? double(result.decoded_bytes) / double(result.decode_cycles) : 0.0,
               result.occupancy_cycles ? double(result.decoded_bytes) / double(result.occupancy_cycles) : 0.0,
               o.grant.c_str(), result.failures.size());
+  std::printf("decoder bench: symbol loop held by the group credit in %llu accepted jobs, %llu "
+              "cycles in all\n", (unsigned long long)result.stalled_jobs,
+              (unsigned long long)result.stall_cycles);
   if (result.pace_jobs)
     std::printf("decoder bench: %llu short jobs at the shortest keep-pace length, %.3f bytes per "
                 "occupied cycle\n", (unsigned long long)result.pace_jobs,

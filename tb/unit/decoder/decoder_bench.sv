@@ -20,9 +20,15 @@ module decoder_bench (
   output logic         out_last,
   output logic         verdict_valid,
   output logic [7:0]   verdict_code,
-  output logic [12:0]  verdict_cycles
+  output logic [12:0]  verdict_cycles,
+  output logic         credit_held
 );
 
   decoder dut (.*);
+
+  // Symbol loop held by the group credit
+  assign credit_held = dut.front.symbols.loop.active && !dut.front.symbols.loop.stopped
+                       && !dut.front.symbols.loop.failed
+                       && dut.front.symbols.loop.credit >= 5'(verify_pkg::GROUP_CREDIT);
 
 endmodule

@@ -41,6 +41,8 @@ struct Result {
   uint64_t decoded_bytes = 0;
   uint64_t occupancy_cycles = 0;
   uint64_t overlapped = 0;         // grants while the previous job was still in the back end
+  uint64_t stalled_jobs = 0;       // accepted jobs whose loop waited on the group credit
+  uint64_t stall_cycles = 0;
   uint64_t pace_jobs = 0;          // short-job set: jobs, bytes and occupied cycles
   uint64_t pace_bytes = 0;
   uint64_t pace_cycles = 0;
@@ -65,6 +67,7 @@ struct Flight {
   bool last_seen = false;
   uint64_t out_last = 0;
   bool last_with_bytes = false;
+  unsigned credit_held = 0;        // cycles the symbol loop waits on the group credit
 };
 
 inline std::string str(uint64_t v) { return std::to_string(v); }
@@ -179,6 +182,10 @@ void run(Top& top, const std::vector<Job>& jobs, const Options& o, Result& r) {
 
     // Front end and ready
     Flight* front = !flights.empty() && !flights.back().ended ? &flights.back() : nullptr;
+    if (top.credit_held) {
+      if (front && cycle > front->start && !ready) front->credit_held++;
+      else r.fail(cycle, "-", "symbol loop held by the group credit with no job in the front end");
+    }
     if (front && cycle > front->start) {
       const Job& job = jobs[front->job];
       if (ready) {
@@ -331,6 +338,11 @@ void run(Top& top, const std::vector<Job>& jobs, const Options& o, Result& r) {
                                                 str(model.bytes_per_cycle[i]));
               break;
             }
+          r.stalled_jobs += f.credit_held != 0;
+          r.stall_cycles += f.credit_held;
+          if (f.credit_held != model.credit_stall_cycles)
+            r.fail(cycle, name, "symbol loop held by the group credit " + str(f.credit_held) +
+                                    " cycles, model " + str(model.credit_stall_cycles));
           if (f.per_cycle.size() != model.bytes_per_cycle.size())
             r.fail(cycle, name, "cycles with bytes " + str(f.per_cycle.size()) + ", model " +
                                     str(model.bytes_per_cycle.size()));

@@ -32,6 +32,7 @@ enum class Plant {
   NextJobEarly,
   SlowShortJobs,
   LateHeaderEnd,
+  CreditStall,
 };
 
 struct PlantCase {
@@ -56,6 +57,7 @@ const PlantCase kPlants[] = {
     {Plant::NextJobEarly, "back-to-back job's first bytes one cycle early", "first out_valid"},
     {Plant::SlowShortJobs, "short jobs held 30 cycles longer", "under 6 a cycle"},
     {Plant::LateHeaderEnd, "header failures end a cycle late", "header failure ends in cycle 22"},
+    {Plant::CreditStall, "one credit stall cycle missing", "held by the group credit"},
 };
 
 // Decoder stand-in that follows the model's schedule for each granted job
@@ -72,6 +74,7 @@ struct StandIn {
   uint16_t out_position = 0;
   uint8_t out_last = 0, verdict_valid = 0, verdict_code = 0;
   uint16_t verdict_cycles = 0;
+  uint8_t credit_held = 0;
 
   const std::vector<Job>* jobs = nullptr;
   Plant plant = Plant::None;
@@ -174,6 +177,7 @@ struct StandIn {
     verdict_valid = 0;
     verdict_code = 0;
     verdict_cycles = 0;
+    credit_held = 0;
     for (auto& h : held) {
       const auto& m = model(h);
       const Job& job = (*jobs)[h.job];
@@ -189,6 +193,12 @@ struct StandIn {
           read_index = uint16_t(k);
         }
       }
+
+      // Credit stalls from the loop's first cycle, as many as the model counts
+      uint64_t stalls = m.credit_stall_cycles - (m.credit_stall_cycles && plant == Plant::CreditStall &&
+                                                 job.stall);
+      uint64_t loop = h.start + verify_model::kLoopStart;
+      if (now > loop && now <= loop + stalls && now <= end_cycle(h)) credit_held = 1;
 
       // Output bytes
       int64_t shift = 0;
