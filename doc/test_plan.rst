@@ -517,6 +517,9 @@ Table 7.1 lists the checks, made on every job.
                                     model's code and verdict_cycles equal to the decode cycles counted
    Schedule                         for accepted jobs, the end cycle, out_last and verdict cycles,
                                     decode cycles and the bytes of every decode cycle equal the model's
+   Group credit                     for accepted jobs, the cycles in which the symbol loop is held by
+                                    the group credit (a tap on the loop) equal the model's credit
+                                    stalls
    Occupancy                        a job granted at once starts the model's occupancy after the job
                                     before it
    Stream reads                     only while a job is in its front end and only for words of its
@@ -542,10 +545,10 @@ Table 7.2 lists the tests.
    ==================  =============================================================  ===========================
    Target              Stimulus and purpose                                           Status
    ==================  =============================================================  ===========================
-   decoder-cases       directed streams and zlib streams through the model, and six   passes, 337 jobs, 6 and 15 faults caught
+   decoder-cases       directed streams and zlib streams through the model, and six   passes, 337 jobs, 6 and 16 faults caught
                        wrong expectations that must each be reported. Port checks
                        on the stand-in, clean with back-to-back, random and mixed
-                       grants and with 15 planted faults
+                       grants and with 16 planted faults
    decoder-sim         60 zlib streams, every code (header, length and distance       passes, 420 and 47 jobs
                        codes, distance, output length, truncation, an extra
                        byte, an extra word and each padding bit), a long pair
@@ -566,7 +569,8 @@ Table 7.2 lists the tests.
                        ready raised in the end cycle
    ==================  =============================================================  ===========================
 
-The statuses are those of the decoder unit run record (commit 48af88c). The
+The statuses are those of the decoder unit run record (commits 48af88c and
+bd8965c). The
 end cycle and the bytes of each cycle of a job that fails are not compared
 with the model, which does not claim them. Such a job is checked for its
 bytes, its code, out_last 4 cycles after its end cycle and, for a header

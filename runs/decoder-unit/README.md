@@ -34,6 +34,22 @@ once) 6.139 bytes per occupied cycle:
     decoder bench: 420 jobs (325 accepted, 244 granted at the first ready cycle, 352 while the previous job was in the back end), 63768 cycles, 7.794 bytes per decode cycle, 6.857 bytes per occupied cycle, grants mixed, 0 failures
     decoder bench: 36 short jobs at the shortest keep-pace length, 6.139 bytes per occupied cycle
 
+## Group credit
+
+Commit bd8965c adds a tap on the symbol loop's credit hold, and the bench
+requires the hold cycles of every accepted job to equal the model's credit
+stalls. `make decoder-sim decoder-long decoder-plant` was run on that commit in
+the working tree. Every job agrees with the model, and both credit-stall
+streams are held 379 cycles:
+
+    decoder bench: symbol loop held by the group credit in 126 accepted jobs, 11229 cycles in all
+    decoder bench: symbol loop held by the group credit in 760 accepted jobs, 90819 cycles in all
+
+The first line is decoder-sim with mixed grants, the second each of the three
+long runs. The stand-in gains a sixteenth planted fault, one stall cycle
+missing on the stalling streams, caught as "symbol loop held by the group
+credit 378 cycles, model 379".
+
 ## Planted faults
 
 Each fault is planted in a copy of the RTL, and the bench must fail. The
@@ -49,9 +65,10 @@ first lines of each failing run:
     decoder-plant: fault ready caught
 
 The credit fault stops the run at the RTL's own assertion. Built with
-SYNTHESIS defined, which leaves the assertions out, the same copy fails the
-bench's own checks first on cross_medium_33_to_63 at cycle 24,588
-(out_position 567 where 182 was due). The two decoder rows of the
+SYNTHESIS defined, which leaves the assertions out, the same copy failed the
+bench's output checks first on cross_medium_33_to_63 at cycle 24,588
+(out_position 567 where 182 was due) on 48af88c, and on bd8965c the credit
+tap reports it first, at cycle 662 on zlib_nine_bit (9 hold cycles, model 8). The two decoder rows of the
 planted-fault table were applied by `mutation/mutate.py run --only 5` and
 `--only 6` and both were caught, and the unit bench alone fails on each
 (row 5 with verdict code 0A on zlib_one_byte, row 6 with out_last in cycle 1
@@ -65,5 +82,6 @@ The bench checks for such jobs only that out_last follows the end cycle by 4
 cycles and the verdict follows out_last by 2, that a header failure ends in
 cycle F, and that the output bytes and code are the model's. A probe build
 of 48af88c found the decoder's end cycle equal to the model's on all 95
-failing jobs of the case file and the model's own cases. The group-credit stall is seen through the
-model's schedule of the stalling streams, not through a tap on the loop.
+failing jobs of the case file and the model's own cases. The credit tap reads the loop's own
+registers by hierarchical name, so a renamed loop signal stops the bench build
+rather than the check.
