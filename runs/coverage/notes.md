@@ -1,40 +1,35 @@
 ## 3. Benches
 
-The figure was made on the RTL of commit a98844d, whose decoder is the
-structure of 58b7c2f (decoder.sv, decoder_window, decoder_lengths,
-decoder_symbol, decoder_extract and decoder_copy). The rebuilt decoder had
-not landed, and from c8dd285 on the model and the core and chip benches
-expect its schedule (L_AC 27), so on later commits the core and chip runs
-fail against the old decoder and make coverage-all stops before the merge.
-The chip start bench of a98844d still expected LED 1 to show the SDRAM
-initialization, which ebe5a35 corrected in the bench alone, so that one file
-was taken from ebe5a35. The figure must be made again with make coverage-all
-once the rebuilt decoder is in, and Table 2 then lists its files.
+The figure was made on commit e2a0df5, which holds the rebuilt decoder of
+7105362 (decoder.sv and decoder_back, copy, data, fetch, fields, formation,
+front, history, loop, offsets, queue, symbols, table and walk). An earlier
+run on a98844d, with the decoder of 58b7c2f and the chip start bench of
+ebe5a35, gave 97.5% of 3,936 lines. Between c8dd285 and 7105362 the model
+and the benches already expected the rebuilt decoder, so make coverage-all
+failed there on the core and chip runs, as it must.
 
 Table 4 lists the benches that were merged. Each was built with Verilator
 line coverage on the RTL files themselves, and every run had to pass its own
 checks.
 
-| Bench                 | Follows                 | Runs                                                                                | Cells |
-|-----------------------|-------------------------|-------------------------------------------------------------------------------------|-------|
-| core bench            | verification-core       | the 10 CI scenarios, seed 1                                                         | ASIC  |
-| chip bench            | system-sim, system-long | smoke, short, core_reset, rx_reset, full_reset, lost_result, parity_abort and trace | FPGA  |
-| chip bench, 8 KB ring | system-ring             | ring_full                                                                           | FPGA  |
-| host interface        | host-sim                | the 14 tests                                                                        | none  |
-| chip start            | top-chip-sim            | one run                                                                             | FPGA  |
-| staging               | staging-tb              | seeds 1 to 3                                                                        | ASIC  |
-| compressed FIFO       | staging-fifo-tb         | one run on each library                                                             | both  |
-| control path          | core-control            | the 4 runs                                                                          | none  |
-| result assembly       | core-result             | seeds 1 and 2                                                                       | none  |
-| core smoke            | core-smoke              | 12 and 60 jobs, flags checked                                                       | ASIC  |
-| library comparison    | verification-cells      | 40 jobs on the FPGA build                                                           | FPGA  |
-| engine                | engine-test             | 6 cases at minimum match 3, 2 at minimum match 4                                    | ASIC  |
+| Bench                 | Follows                 | Runs                                                                                                                      | Cells |
+|-----------------------|-------------------------|---------------------------------------------------------------------------------------------------------------------------|-------|
+| core bench            | verification-core       | the 10 CI scenarios, seed 1                                                                                               | ASIC  |
+| chip bench            | system-sim, system-long | smoke, short, core_reset, rx_reset, full_reset, lost_result, link_loss, line_rate, parity_abort, trace and line_rate_long | FPGA  |
+| chip bench, 8 KB ring | system-ring             | ring_full                                                                                                                 | FPGA  |
+| host interface        | host-sim                | the 14 tests                                                                                                              | none  |
+| chip start            | top-chip-sim            | one run                                                                                                                   | FPGA  |
+| staging               | staging-tb              | seeds 1 to 3                                                                                                              | ASIC  |
+| compressed FIFO       | staging-fifo-tb         | one run on each library                                                                                                   | both  |
+| control path          | core-control            | the 4 runs                                                                                                                | none  |
+| result assembly       | core-result             | seeds 1 and 2                                                                                                             | none  |
+| core smoke            | core-smoke              | 12 and 60 jobs, flags checked                                                                                             | ASIC  |
+| library comparison    | verification-cells      | 40 jobs on the FPGA build                                                                                                 | FPGA  |
+| engine                | engine-test             | 6 cases at minimum match 3, 2 at minimum match 4                                                                          | ASIC  |
+| decoder               | decoder-sim             | directed and model cases with 60 engine streams, then 24 engine streams back to back                                      | ASIC  |
 
 These benches are not merged:
 
-- The decoder unit bench (decoder-sim) writes no coverage file from its C++
-  main, and its RTL is being replaced. It is the bench that sends the
-  invalid streams.
 - The SDRAM and trace unit benches (top-sdram-sim, top-trace-sim) run in
   Icarus. Built in Verilator, both fail their own checks (36,368 and 3,586
   errors), so their coverage would come from failing runs.
@@ -45,11 +40,11 @@ These benches are not merged:
   are Icarus or netlist simulations.
 
 Coverage is turned off in the benches' own files (tb/core/coverage_off.vlt).
-With the benches instrumented as well, run 1 of the control-path bench
-failed on compare-parity plans (21 errors), although it passes in its plain build and
-with coverage limited to the RTL. Its result therefore depends on the order
-in which Verilator runs its processes, a weakness of that bench that was not
-followed further.
+With the benches instrumented as well, run 1 of the control-path bench failed
+on compare-parity plans (21 errors, on the tree of 14bafc8), although it
+passes in its plain build and with coverage limited to the RTL. Its result
+therefore depends on the order in which Verilator runs its processes, a
+weakness of that bench that was not followed further.
 
 ## 4. Causes of the uncovered lines
 
@@ -64,25 +59,22 @@ which no instance uses, and lines 41 and 56 make the read data unknown when a
 read meets a write to the same address on the other port, which never
 happened.
 
-Decoder, 22 lines. decoder_extract.sv lines 227 to 264 and 309 to 312 are the
-error codes for invalid streams (bad length or distance code, dynamic or
-reserved block type, BFINAL clear), which only the decoder unit bench sends.
-Lines 49 to 56 are the body of length_base, reported unreached although
-every match length passes through its call at line 162, so Verilator does
-not count the lines of this function. decoder_symbol.sv line 240 clears a
-group that is taken without a new one.
+Decoder, 40 lines. decoder_fields.sv lines 42 to 83 and decoder_offsets.sv
+lines 36 to 49 are the constant functions that build the fixed-code tables,
+evaluated at elaboration only. Every other decoder line is hit, the
+invalid-stream codes by the decoder unit bench.
 
 Tracker, dispatcher and register file, 5 lines. The default branches of the
 dispatcher state and register address cases cannot be reached. tracker.sv
-line 698 ends a retry whose stream expanded, which needs a first attempt that
+line 740 ends a retry whose stream expanded, which needs a first attempt that
 did not expand but whose retry does, on identical source bytes. register_file
 line 218 is a FAULT_ARM write with bit 31 (clear every armed fault), which no
 core scenario makes.
 
-Host interface, 22 lines. Seven are default branches of state cases. The
-receive side's error paths were never driven: a preamble cut short or broken
-by another byte (rgmii_rx.sv lines 76, 77, 84 and 102 to 104), RX_ER within a
-frame (line 90) and a receive FIFO overflow (line 68). hif_registers.sv lines
+Host interface, 21 lines. Seven are default branches of state cases. Two
+receive error paths were never driven: a preamble cut short or broken by
+another byte (rgmii_rx.sv lines 76, 77, 84 and 102 to 104) and a receive
+FIFO overflow (line 68). hif_registers.sv lines
 262 and 264 are writes of SYS_MAC_HIGH and SYS_MAC_LOW, and lines 282 to 286
 answer a core register access while the core is in reset. Tests for these
 follow from the interface description (any number of 0x55 bytes before 0xD5,
@@ -104,14 +96,14 @@ merged.
     make coverage-report       # merge and record only, from the .dat files in build/coverage
     make verification-coverage # the core alone, runs/core-coverage
 
-make coverage-report was seen to fail on a missing input, with the chip
-bench's ring_full run left out:
+make coverage-report was seen to fail on a missing input, with the host
+bench's link run left out:
 
-    coverage: input build/coverage/ring/ring_full.dat is missing
-    make: *** [mk/coverage.mk:219: coverage-report] Error 1
+    coverage: input build/coverage/host/link.dat is missing
+    make: *** [mk/coverage.mk:239: coverage-report] Error 1
 
 and with COV_TARGET=98, above the figure:
 
-    coverage_record: 3836 of 3936 lines, 97.5% against 98%, wrote runs/coverage/README.md
-    coverage: FAIL, 97.5% is below 98%
-    make: *** [mk/coverage.mk:221: coverage-report] Error 1
+    coverage_record: 4103 of 4220 lines, 97.2% against 98%, wrote runs/coverage/README.md
+    coverage: FAIL, 97.2% is below 98%
+    make: *** [mk/coverage.mk:241: coverage-report] Error 1
