@@ -75,31 +75,37 @@ The remaining half waits are cycles in which both halves belong to jobs,
 which the rule must hold. The total run lengths did not change by more than
 76 cycles, because the result port sets the pace in these scenarios. At full
 load the rule and the gate agree: full_rate has no half wait and no stall in
-its rate window.
+its rate window. On e2a0df5, with the rebuilt decoder, the rule gives 196,
+1,094, 350 and 0 half waits in the first four scenarios (the coverage build
+of make coverage-all).
 
 ## 3. Full-length rates
 
-make verification-core-full was run from a clean export of a98844d, which
-has the rule and the decoder of 58b7c2f (the rebuilt decoder had not landed).
-Table 3 gives the result. Every engine took 1.0000 byte a cycle with no lost
-cycle and no stall in the rate window on every set, and every record matched
-the model, as on 889bdab with the gate.
+make verification-core-full was run from clean exports of a98844d, which has
+the rule and the decoder of 58b7c2f, and of e2a0df5, which has the rule and
+the rebuilt decoder of 7105362. Table 3 gives the result. On both, every
+engine took 1.0000 byte a cycle with no lost cycle and no stall in the rate
+window on every set, and every record matched the model, as on 889bdab with
+the gate. The decoder columns follow each commit's own measure (bytes per
+decode cycle with the 8-cycle fill on a98844d, per occupied cycle on
+e2a0df5).
 
-| Set        | Core B/cycle | Decoder B/cycle with fill | Stall rate | Lost cycles | Records    |
-|------------|--------------|---------------------------|------------|-------------|------------|
-| text       | 6.0000       | 7.3864                    | 0.00000    | 0           | 256 of 256 |
-| repetitive | 6.0000       | 7.8278                    | 0.00000    | 0           | 256 of 256 |
-| random     | 6.0000       | none decoded              | 0.00000    | 0           | 256 of 256 |
-| mix        | 6.0000       | 7.5914                    | 0.00000    | 0           | 256 of 256 |
+| Set        | Core B/cycle | Decoder, a98844d | Decoder, e2a0df5 | Stall rate | Lost cycles | Records    |
+|------------|--------------|------------------|------------------|------------|-------------|------------|
+| text       | 6.0000       | 7.3864           | 7.2056           | 0.00000    | 0           | 256 of 256 |
+| repetitive | 6.0000       | 7.8278           | 7.6242           | 0.00000    | 0           | 256 of 256 |
+| random     | 6.0000       | none decoded     | none decoded     | 0.00000    | 0           | 256 of 256 |
+| mix        | 6.0000       | 7.5914           | 7.4000           | 0.00000    | 0           | 256 of 256 |
 
     rate_text: rate window cycles 12850 to 179245
-    aggregate 6.0000 bytes/cycle (300.0 MB/s at 50 MHz), decoder 7.4945 bytes per decode cycle (7.3864 with the 8-cycle fill), decoder busy 0.785, stall rate 0.00000, lost cycles 0
-    rate_text: 256 jobs, 256 records, 0 aborted, 256 decodes, 180871 cycles
+    aggregate 6.0000 bytes/cycle (300.0 MB/s at 50 MHz), decoder 7.4957 bytes per decode cycle (7.2056 per occupied cycle), decoder busy 0.802, stall rate 0.00000, lost cycles 0
+    rate_text: 256 jobs, 256 records, 0 aborted, 256 decodes, 180915 cycles
+
+The rates record of the core (runs/core-rates) was left as it is; these runs
+wrote it only in their exports.
 
 ## 4. Not done
 
 The Murphi tracker model still encodes the gate (a start only while neither
 FIFO half holds a finished stream), so it checks a stricter rule than the RTL
-now has. The rates and the core scenarios were not rerun on the rebuilt
-decoder, whose model schedule the core bench at later commits already
-expects.
+now has. The gate columns of table 2 were measured on the old decoder only.
