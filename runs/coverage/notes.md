@@ -74,12 +74,15 @@ core scenario makes.
 Host interface, 21 lines. Seven are default branches of state cases. Two
 receive error paths were never driven: a preamble cut short or broken by
 another byte (rgmii_rx.sv lines 76, 77, 84 and 102 to 104) and a receive
-FIFO overflow (line 68). hif_registers.sv lines
-262 and 264 are writes of SYS_MAC_HIGH and SYS_MAC_LOW, and lines 282 to 286
-answer a core register access while the core is in reset. Tests for these
-follow from the interface description (any number of 0x55 bytes before 0xD5,
-the MAC registers as read-write, no transfer accepted in reset) and belong
-in the host interface bench.
+FIFO overflow (line 68). hif_registers.sv lines 262 and 264 are writes of
+SYS_MAC_HIGH and SYS_MAC_LOW, which no bench makes. Lines 282 to 286 answer
+DOMAIN_RESET when the core enters reset in the one cycle between the address
+check and the bridge load. The host bench tests an access during a core
+reset and one pending across it, but not that cycle. Tests for the preamble
+(any number of 0x55 bytes before 0xD5) and for the MAC registers follow from
+the interface description and belong in the host interface bench. Note that
+the receiver needs at least one 0x55 byte before 0xD5, which "any number"
+does not state.
 
 SDRAM controller, 3 lines. The default branch of the command state, and
 sdram_link_pipe.sv line 27, the copy between register stages, which exists
