@@ -243,7 +243,8 @@ bench's link run left out:
     coverage: input build/coverage/host/link.dat is missing
     make: *** [mk/coverage.mk:239: coverage-report] Error 1
 
-and with COV_TARGET=98, above the figure:
+and with COV_TARGET=98, above the figure (make coverage-all with the same
+target stops there too, 1 min 49 s with the builds already made):
 
     coverage_record: 4103 of 4220 lines, 97.2% against 98%, wrote runs/coverage/README.md
     coverage: FAIL, 97.2% is below 98%
