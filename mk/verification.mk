@@ -139,19 +139,62 @@ verification-core-seeds: $(VER_CORE_BIN)
 	echo "verification-core-seeds: $(words $(VER_MORE_SEEDS)) seeds of $(words $(VER_CI_SCENARIOS)) scenarios"; \
 	exit $$status
 
-# Full-length rates, outside CI
+# Full-length rates, outside CI: the frozen corpus and the short jobs, each
+# beside the model's rate table, and the run record written from both
+VER_RATES        := $(VER_BUILD)/core/rates
+VER_RATE_SETS    := text repetitive random mix
+VER_SHORT_SETS   := text repetitive mix
+VER_SHORT_BLOCKS ?= 512
+
+# One rate scenario: $(call ver_rate_run,SCENARIO,BLOCKS,FOLDER)
+ver_rate_run = $(VER_CORE_BIN) --scenario $(1) --seed $(VER_SEED) --scale $(2) \
+    --report $(3)/$(1).txt > $(3)/$(1).log 2>&1
+
 verification-core-full: $(VER_CORE_BIN) model-tool
-	@mkdir -p $(VER_BUILD)/core/rates
+	@mkdir -p $(VER_RATES)
 	@test -x $(VER_MODEL_CLI) || { echo "verification: $(VER_MODEL_CLI) is missing"; exit 1; }
-	$(VER_MODEL_CLI) rates --corpus tests/cases/corpus.def --min-match 3 > $(VER_BUILD)/core/rates/model.txt
-	@status=0; for s in rate_text rate_repetitive rate_random rate_mix; do \
-	    $(VER_CORE_BIN) --scenario $$s --seed $(VER_SEED) --scale $(VER_FULL_BLOCKS) \
-	        --report $(VER_BUILD)/core/rates/$$s.txt > $(VER_BUILD)/core/rates/$$s.log 2>&1 || status=1; \
-	    tail -n 12 $(VER_BUILD)/core/rates/$$s.log; \
+	rm -f $(VER_RATES)/*.txt $(VER_RATES)/*.log
+	$(VER_MODEL_CLI) rates --corpus tests/cases/corpus.def --min-match 3 > $(VER_RATES)/model.txt
+	$(VER_MODEL_CLI) rates --corpus tests/cases/short_jobs.def --min-match 3 > $(VER_RATES)/model_short.txt
+	@status=0; for s in $(addprefix rate_,$(VER_RATE_SETS)); do \
+	    $(call ver_rate_run,$$s,$(VER_FULL_BLOCKS),$(VER_RATES)) || status=1; \
+	    tail -n 12 $(VER_RATES)/$$s.log; \
 	done; \
-	python3 tb/core/rates_record.py $(VER_BUILD)/core/rates runs/core-rates/README.md \
+	for s in $(addprefix short_,$(VER_SHORT_SETS)); do \
+	    $(call ver_rate_run,$$s,$(VER_SHORT_BLOCKS),$(VER_RATES)) || status=1; \
+	    tail -n 12 $(VER_RATES)/$$s.log; \
+	done; \
+	python3 tb/core/rates_record.py $(VER_RATES) runs/core-rates/README.md \
 	    "$(VER_RUN_SOURCE)" || status=1; \
 	exit $$status
+
+# The short jobs alone, without the run record, in a folder of their own so
+# that make -j full can run them beside verification-core-full
+VER_SHORT := $(VER_BUILD)/core/short
+FULL_RUNS += verification-core-short
+.PHONY: verification-core-short
+verification-core-short: $(VER_CORE_BIN)
+	@mkdir -p $(VER_SHORT)
+	@status=0; for s in $(addprefix short_,$(VER_SHORT_SETS)); do \
+	    if $(call ver_rate_run,$$s,$(VER_SHORT_BLOCKS),$(VER_SHORT)); then tail -n 1 $(VER_SHORT)/$$s.log; \
+	    else status=1; grep -E ": FAIL" $(VER_SHORT)/$$s.log | head -n 20; \
+	         echo "$$s: FAIL (log $(VER_SHORT)/$$s.log)"; fi; \
+	    grep -E "^aggregate|occupied cycles" $(VER_SHORT)/$$s.log; \
+	done; exit $$status
+
+# The decoder occupancy off by one cycle from the model's must fail the bench,
+# and the record must list a rate below 6, a lost cycle and a decoder rate off
+# the model's table as misses
+CI_TESTS += verification-core-rates-plant
+.PHONY: verification-core-rates-plant
+verification-core-rates-plant: $(VER_CORE_BIN)
+	@mkdir -p $(VER_BUILD)/core/log
+	@if $(VER_CORE_BIN) --scenario full_rate --plant occupancy > $(VER_BUILD)/core/log/plant_occupancy.log 2>&1; \
+	    then echo "plant occupancy: FAIL, a decoder occupancy off the model's passed"; exit 1; fi
+	@grep -q "decoder rate over occupancy differs from the model's" $(VER_BUILD)/core/log/plant_occupancy.log || \
+	    { echo "plant occupancy: FAIL, run failed for another reason"; tail -n 5 $(VER_BUILD)/core/log/plant_occupancy.log; exit 1; }
+	@echo "plant occupancy: caught"
+	python3 tb/core/rates_record.py --self-test $(VER_BUILD)/core/record_plant
 
 # Line coverage of the core over the CI scenarios is built and merged in
 # coverage.mk (verification-coverage and coverage-all)

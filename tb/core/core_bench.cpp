@@ -44,7 +44,7 @@ struct Options {
   std::string scenario = "lengths";
   uint64_t seed = 1;
   unsigned scale = 1;
-  std::string plant;      // record, lac, cover, counter, reset, trace, lost
+  std::string plant;      // record, lac, cover, counter, reset, trace, lost, occupancy
   std::string report;     // rate summary file
   bool verbose = false;   // print grants, loads, records and decoder windows
   std::string coverage;   // coverage data file, in a coverage build
@@ -188,7 +188,7 @@ int main(int argc, char** argv) {
   else if (opt.plant == "lac") decoder.plant_latency(1);
   else if (opt.plant == "cover") scenario.cover = "short_after_long";
   else if (opt.plant == "counter" || opt.plant == "reset" || opt.plant == "trace" ||
-           opt.plant == "lost") {}
+           opt.plant == "lost" || opt.plant == "occupancy") {}
   else if (!opt.plant.empty()) { fprintf(stderr, "unknown plant %s\n", opt.plant.c_str()); return 2; }
 
   auto context = std::make_unique<VerilatedContext>();
@@ -753,6 +753,27 @@ int main(int argc, char** argv) {
     double decoder_fill =
         jobs && decoder.occupied_cycles() ? double(decoder.decoded_bytes()) / double(decoder.occupied_cycles())
                                           : 0;
+
+    // Model decoder rate over the same jobs, each occupying the model's occupancy
+    uint64_t model_bytes = 0, model_occupancy = opt.plant == "occupancy";
+    for (const Job& job : scenario.jobs) {
+      if (job.stream.expanded) continue;
+      model_bytes += job.source.size();
+      model_occupancy += job.decode.occupancy;
+    }
+    double model_fill = model_occupancy ? double(model_bytes) / double(model_occupancy) : 0;
+    printf("%s: decoder %llu bytes over %llu occupied cycles, model %llu over %llu (%.4f)\n", tag,
+           (unsigned long long)decoder.decoded_bytes(), (unsigned long long)decoder.occupied_cycles(),
+           (unsigned long long)model_bytes, (unsigned long long)model_occupancy, model_fill);
+    if (!faults && (decoder.decoded_bytes() != model_bytes || decoder.occupied_cycles() != model_occupancy))
+      log.fail(cycle, 0, "decoder rate over occupancy differs from the model's on the same jobs");
+    snprintf(line, sizeof line,
+             "decoder_bytes=%llu\ndecoder_occupancy=%llu\nmodel_decoder_bytes=%llu\n"
+             "model_decoder_occupancy=%llu\nmodel_decoder_rate_fill=%.4f\n",
+             (unsigned long long)decoder.decoded_bytes(), (unsigned long long)decoder.occupied_cycles(),
+             (unsigned long long)model_bytes, (unsigned long long)model_occupancy, model_fill);
+    summary += line;
+
     double stall_rate = window ? double(stalls) / double(6 * window) : 0.0;
     double busy = cycle ? double(decoder.busy_cycles()) / double(cycle) : 0.0;
     printf("aggregate %.4f bytes/cycle (%.1f MB/s at %.0f MHz), decoder %.4f bytes per decode "

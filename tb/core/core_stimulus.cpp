@@ -120,6 +120,25 @@ void plain_episode(Scenario& s, const std::string& name) {
   s.episodes.push_back(e);
 }
 
+// Blocks of a corpus file's set, in the order the model's rate table uses
+void corpus_jobs(Scenario& s, uint64_t seed, const std::string& set, const std::string& path,
+                 unsigned scale) {
+  CorpusSet corpus = corpus_set(set, path);
+  unsigned count = std::min<unsigned>(scale > 1 ? scale : corpus.blocks, corpus.blocks);
+  for (unsigned i = 0; i < count; i++) {
+    Bytes b;
+    if (set == "mix") {
+      CorpusClass cls;
+      b = verify_model::corpus_mix_block(corpus.seed, i, &cls, corpus.length);
+    } else {
+      b = block(corpus.cls, corpus.seed, i, corpus.length);
+    }
+    add(s, seed, std::move(b));
+  }
+  s.warmup_jobs = 12;
+  s.rates = true;
+}
+
 }  // namespace
 
 Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale) {
@@ -258,22 +277,9 @@ Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale) 
     s.reset_at = 6000;
     s.reset_cycles = 8;
   } else if (name.rfind("rate_", 0) == 0) {
-    // Blocks of the frozen corpus set, in the order the model's rate table uses
-    std::string set = name.substr(5);
-    CorpusSet corpus = corpus_set(set);
-    unsigned count = std::min<unsigned>(scale > 1 ? scale : corpus.blocks, corpus.blocks);
-    for (unsigned i = 0; i < count; i++) {
-      Bytes b;
-      if (set == "mix") {
-        CorpusClass cls;
-        b = verify_model::corpus_mix_block(corpus.seed, i, &cls, corpus.length);
-      } else {
-        b = block(corpus.cls, corpus.seed, i, corpus.length);
-      }
-      add(s, seed, std::move(b));
-    }
-    s.warmup_jobs = 12;
-    s.rates = true;
+    corpus_jobs(s, seed, name.substr(5), "tests/cases/corpus.def", scale);
+  } else if (name == "short_text" || name == "short_repetitive" || name == "short_mix") {
+    corpus_jobs(s, seed, name.substr(6), "tests/cases/short_jobs.def", scale);
   } else {
     fprintf(stderr, "unknown scenario %s\n", name.c_str());
     exit(2);
