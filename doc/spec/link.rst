@@ -168,8 +168,9 @@ state is taken in the cycle after its last bit.
 The host interface drives the link state on its link_up output, which lights
 LED 1 on the board. link_up follows a change of the PHY's link bit within
 one poll interval and two reads (133,320 sys cycles, 1.07 ms), and changes
-only to the PHY's present state. A link-up event or the return of RXC starts
-the restart and the LINK_EVENT flag one sys cycle after the event.
+only to the PHY's present state. The link-up and RXC-return events reach the
+transmitter through a register, so the restart and the LINK_EVENT flag are
+pending from the second sys cycle after the event.
 
 Registers
 ---------
