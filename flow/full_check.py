@@ -6,9 +6,9 @@
 """Exit status 0 only if the committed seed and one other seed meet every
 clock, every clock-domain pair is a listed crossing within its bound on every
 seed that completed, and every report parsed. With a floorplan, a seed also
-needs every unit cell inside its region and every connection across an SDRAM
-link flop to flop within the clk_sys period, read from nextpnr's detailed
-net timings (--detailed-timing-report)."""
+needs most of each unit's cells inside its region and every connection across
+an SDRAM link flop to flop within the clk_sys period, read from nextpnr's
+detailed net timings (--detailed-timing-report)."""
 import argparse
 import importlib.util
 import json
