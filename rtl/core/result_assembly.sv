@@ -197,6 +197,11 @@ module result_assembly
   logic                       read_taken;
   logic                       return_valid;
   logic [63:0]                return_data;
+  logic                       arrive_valid;
+  logic [63:0]                arrive_data;
+  logic                       arrive_last;
+  logic                       arrive_first;
+  logic                       arrive_parity;
   logic                       stage_valid;
   logic [63:0]                stage_data;
   logic                       stage_last;
@@ -205,7 +210,8 @@ module result_assembly
   logic                       return_last;
   logic [63:0]                return_mask;
 
-  assign in_flight   = (COUNT_BITS + 1)'(reads_issued - reads_returned) + (COUNT_BITS + 1)'(stage_valid);
+  assign in_flight   = (COUNT_BITS + 1)'(reads_issued - reads_returned) + (COUNT_BITS + 1)'(arrive_valid) +
+                       (COUNT_BITS + 1)'(stage_valid);
   assign room        = (COUNT_BITS + 1)'(buffer_count) + in_flight < (COUNT_BITS + 1)'(BUFFER_DEPTH - 2);
   assign read_wanted = state == PAYLOAD && reads_issued != source_words && room;
 
@@ -244,16 +250,35 @@ module result_assembly
   logic                       parity_seen;
   logic                       stored_bad;
 
+  // Returned words are registered before the CRC-32 and the packing, because
+  // the compressed FIFO's block RAM drives them without an output register
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      arrive_valid  <= 1'b0;
+      arrive_data   <= '0;
+      arrive_last   <= 1'b0;
+      arrive_first  <= 1'b0;
+      arrive_parity <= 1'b0;
+    end else begin
+      arrive_valid <= return_valid;
+      if (return_valid) begin
+        arrive_data   <= return_data & return_mask;
+        arrive_last   <= return_last;
+        arrive_first  <= reads_returned == '0;
+        arrive_parity <= return_parity;
+      end
+    end
+
   always_comb
-    case (return_last ? last_bytes : 4'd8)
-      4'd1:    crc_next = crc_update(crc_state, return_data & return_mask, 1);
-      4'd2:    crc_next = crc_update(crc_state, return_data & return_mask, 2);
-      4'd3:    crc_next = crc_update(crc_state, return_data & return_mask, 3);
-      4'd4:    crc_next = crc_update(crc_state, return_data & return_mask, 4);
-      4'd5:    crc_next = crc_update(crc_state, return_data & return_mask, 5);
-      4'd6:    crc_next = crc_update(crc_state, return_data & return_mask, 6);
-      4'd7:    crc_next = crc_update(crc_state, return_data & return_mask, 7);
-      default: crc_next = crc_update(crc_state, return_data & return_mask, 8);
+    case (arrive_last ? last_bytes : 4'd8)
+      4'd1:    crc_next = crc_update(crc_state, arrive_data, 1);
+      4'd2:    crc_next = crc_update(crc_state, arrive_data, 2);
+      4'd3:    crc_next = crc_update(crc_state, arrive_data, 3);
+      4'd4:    crc_next = crc_update(crc_state, arrive_data, 4);
+      4'd5:    crc_next = crc_update(crc_state, arrive_data, 5);
+      4'd6:    crc_next = crc_update(crc_state, arrive_data, 6);
+      4'd7:    crc_next = crc_update(crc_state, arrive_data, 7);
+      default: crc_next = crc_update(crc_state, arrive_data, 8);
     endcase
 
   assign stored_bad = parity_seen || ~crc_state != crc_held;
@@ -366,14 +391,15 @@ module result_assembly
         PAYLOAD: begin
           if (read_taken)
             reads_issued <= reads_issued + 10'd1;
-          if (return_valid) begin
+          if (return_valid)
             reads_returned <= reads_returned + 10'd1;
+          if (arrive_valid) begin
             stage_valid    <= 1'b1;
-            stage_data     <= return_data & return_mask;
-            stage_last     <= return_last;
-            stage_first    <= reads_returned == '0;
+            stage_data     <= arrive_data;
+            stage_last     <= arrive_last;
+            stage_first    <= arrive_first;
             crc_state      <= crc_next;
-            parity_seen    <= parity_seen | return_parity;
+            parity_seen    <= parity_seen | arrive_parity;
           end
           if (stage_valid && stored)
             carry <= stage_data[63:24];
