@@ -26,15 +26,14 @@ model, with the same stimulus. The yosys ECP5 library holds DP16KD and
 PDPW16KD only as blackboxes, so they cannot be used for simulation. Every output
 of verify_core is written in every cycle and the two traces must be identical,
 from the first cycle of reset. The stimulus sends jobs of 1 to 4096 bytes,
-stalls the result port and reads the registers in a loop. Verilator is used,
-because it elaborates the whole core on both libraries, where Icarus 13 rejects
-variable indices into multi-dimensional packed arrays in the decoder. Every
-variable starts at zero in both builds, because flops without a reset would
-otherwise differ by their random start values alone.
+stalls the result port and reads the registers in a loop. Verilator is used
+for speed. Every variable starts at zero in both builds, because flops without
+a reset would otherwise differ by their random start values alone.
 
 The same bench runs four-state in Icarus on the ASIC library and checks that
 no control output of verify_core is unknown in any cycle after reset is
-released. It needs the core to elaborate in Icarus.
+released. The core elaborates in Icarus since commit 7105362, which wrote the
+decoder's tables as flat vectors with the same logic.
 
 Every check is also run once against a planted fault and must report it.
 
@@ -137,7 +136,7 @@ minutes together, the Verilator build included.
                                                            after the reset and a CORE_ID read; the jobs in the core
                                                            are lost and no port may take a transfer in reset
    retry_deadlock             verification-core-deadlock   48 jobs of 1024 bytes at full rate, MISMATCH armed again  fails, cover point not
-                                                           as soon as FAULT_ARM reads it taken, 16 times;            hit, see 5.2
+                                                           as soon as FAULT_ARM reads it taken, 16 times;            hit, see 5.1
                                                            every job must end in its record (retried Deflate or
                                                            stored) with no hang; cover: the retry deadlock state
    Planted core faults        verification-core-plant      long_end with a wrong expected CRC-32, with L_AC          passes (all caught)
@@ -150,18 +149,29 @@ minutes together, the Verilator build included.
    More seeds                 verification-core-seeds      the CI scenarios on seeds 2 to 9, which change the        80 runs passed before
                               (outside CI)                 corpus blocks, lengths, stalls and job identifiers        retry_deadlock was added;
                                                                                                                      not run since
-   Rates                      verification-core-full       every set of the frozen corpus, 256 blocks at full rate,  6.0 bytes a cycle on every
-                              (outside CI)                 rates beside the model's, in the core rates record        set, as the model
-   Line coverage              verification-coverage        the CI scenarios in a Verilator build with line           97.7% of instrumented lines
-                              (outside CI)                 coverage, per file in the core coverage record; 90%
-                                                           required
+   Rates                      verification-core-full       every set of the frozen corpus, 256 blocks at full rate,  6.0000 B/cycle on every
+                              (outside CI)                 and the three short-job sets of tests/cases/short_jobs    set, 0 lost cycles, 0
+                                                           (512 jobs each); the decoder's bytes over occupancy must  stalls, decoder rates
+                                                           equal the model's over the same jobs, and the record      equal to the model's
+                                                           lists as a miss any set off 6.0000 B/cycle, with a lost   (runs/core-rates, 225caa0)
+                                                           cycle or stall, or with a decoder rate off the model's
+   Short jobs                 verification-core-short      the three short-job sets alone, without the record, so    6.0000 B/cycle on every
+                              (outside CI)                 that they can run beside verification-core-full           set (runs/core-rates,
+                                                                                                                     225caa0)
+   Planted rate faults        verification-core-rates-     full_rate with the decoder occupancy one cycle off the    passes (all caught)
+                              plant                        model's must fail; the record writer given a set below
+                                                           6 B/cycle, a lost cycle and a decoder rate off the
+                                                           model's table must list each as a miss
+   Core line coverage         verification-coverage        the CI scenarios in a Verilator build with line           96.5% of the core's lines
+                              (outside CI)                 coverage, per file in the core coverage record; 90%       (runs/coverage, e2a0df5)
+                                                           required; built and merged in mk/coverage.mk
    Library comparison         verification-cells           40 jobs, 1 to 4096 bytes, random result stalls, register  passes, 19,118 cycles
                                                            reads, both libraries, every output in every cycle
    Planted output difference  verification-cells-plant     res_valid inverted in cycle 60 of the FPGA trace          passes (caught)
-   Unknowns after reset       verification-xprop           4 jobs on the ASIC library in Icarus, job_ready,          cannot run, see 5.1
-                                                           res_valid, res_last, res_abort, csr_phase and every
-                                                           trace valid checked in every cycle after reset
-   Planted unknown            verification-xprop-plant     res_valid forced unknown in cycle 40                      cannot run, see 5.1
+   Unknowns after reset       verification-xprop           4 jobs on the ASIC library in Icarus, job_ready,          passes, 4 records, 0
+                                                           res_valid, res_last, res_abort, csr_phase and every       unknown control values
+                                                           trace valid checked in every cycle after reset            (7105362)
+   Planted unknown            verification-xprop-plant     res_valid forced unknown in cycle 40                      passes (caught)
    Unknown check self-test    verification-xprop-selftest  the same bench in Icarus on a small stand-in core: clean  passes
                                                            it must pass, and an unknown planted on res_valid and a
                                                            res_last flop without a reset must both be reported
@@ -197,16 +207,8 @@ Known failures
 The first run on the whole core also found an entry reused before its record
 had left the result port, and a stream written into a full compressed FIFO
 half. Both were fixed in the RTL and are described in the core test run
-record. The failures below remain.
-
-Core does not elaborate in Icarus
----------------------------------
-
-Icarus 13 stops with 59 errors in decoder_copy, decoder_symbol and
-decoder_extract, all of them variable indices into multi-dimensional packed
-arrays.
-The four-state check and its planted fault cannot run until these are
-rewritten, and both targets fail until then.
+record. The four-state run could not elaborate the first decoder in Icarus
+until commit 7105362. The failure below remains.
 
 Retry deadlock state not reached
 --------------------------------
@@ -306,9 +308,8 @@ The SDRAM model is a 32-bit device of 4 banks, 8192 rows and 512 columns. It
 decodes the mode register (burst length 1 to 8, sequential, CAS latency 3
 only), stores written words with their byte masks, returns read data CAS
 latency clocks later with DQM masking two clocks later, and fails on any
-violation of table 6.3. The figures are assumed for a generic device of the
-speed grade that runs CAS latency 3 at 125 MHz, because the specification
-does not yet give them.
+violation of table 6.3. The figures are the specification's assumed device
+timing for a generic device that runs CAS latency 3 at 125 MHz.
 
 .. table:: Table 6.3 SDRAM model checks
 
@@ -339,8 +340,8 @@ Read data leave the model tAC (5.4 ns) after the clock edge before the one
 that samples them and are held for tOH (2.5 ns) after it. Between the hold
 and the next tAC the model drives the inverted word, so that a capture
 outside the valid window returns wrong data and fails the record check. The
-bench has no pin or board delays, so the model delays its read data by an
-assumed 2.0 ns for the clock path to the device and the data path back.
+valid window is narrowed by the input register aperture, and the board
+delays are those given under known failures and gaps below.
 
 The host model sends jobs as the credits allow and resends from the number
 after the last accepted one when a job has not been accepted within a
@@ -375,9 +376,10 @@ arrives. Table 6.4 gives the checks on frames from the board.
 Tests
 -----
 
-Table 6.5 lists the chip tests with their status on the last run. The tests
-of system-sim run in about 15 seconds together, two at a time, after a
-Verilator build of about 80 seconds.
+Table 6.5 lists the chip tests with their status on the last run. The eight
+tests of system-sim run in about 20 seconds, two at a time, after a
+Verilator build of about 80 seconds (runs/top-tests, 8743cab). Every CI
+target of the table passed on commit 3c1f39b.
 
 .. table:: Table 6.5 Chip tests
 
@@ -408,6 +410,17 @@ Verilator build of about 80 seconds.
    lost_result   system-sim      one RESULT_DATA frame dropped with frames after it (GAP),     passes
                                  then the last frame dropped with no acknowledgement
                                  (resent after SYS_REPLAY_TIMEOUT of 20,000 cycles)
+   link_loss     system-sim      PHY link low and RXC held 100 ns while the last chunk of      passes; LINK_EVENT
+                                 job 3 is on the line, link down 120 us; the host resends      not set at
+                                 only on the LINK_EVENT after link-up; one record of the       link-up planted
+                                 job, DROPPED_FRAMES 1, no duplicate, LINK high and            in hif_frame_tx
+                                 RX_CLOCK_LOST low at the end                                  caught
+   line_rate     system-sim      24 random 4096-byte jobs back to back, each a 4,136-byte      passes, 118.66
+                                 stored record; records in completion order, jobs at 118       MB/s; credit only
+                                 MB/s or more, credit wait at most 0.62% of the line time,     with both job
+                                 result backlog in the last quarter at most one record         buffers free
+                                 above the first                                               caught (75.22
+                                                                                               MB/s)
    Planted       system-plant    smoke with one byte of the third record changed on arrival    caught
    record                        must fail
    parity_abort  system-long     STORED_PARITY armed, a random 4 KB job: error record with     passes
@@ -417,6 +430,12 @@ Verilator build of about 80 seconds.
                  (outside CI)    TRACE_ADDRESS and TRACE_DATA, two grants and one retry of
                                  that job, retry on another engine, completions on the
                                  record's engine and entry
+   line_rate\_   system-long     line_rate with 300 jobs                                       passes, 118.69 and
+   long          (outside CI)                                                                  119.57 MB/s;
+                                                                                               RESULT_PAYLOAD
+                                                                                               1024 planted
+                                                                                               caught (backlog
+                                                                                               9,889 to 19,099)
    ring_full     system-ring     8 KB ring, ten random 4 KB jobs, link down for 400 us with    passes
                  (outside CI)    jobs in flight, reservation check at every credit step
    Netlist       system-netlist  smoke on the netlist of synth_ecp5 with the bench's           passes
@@ -425,7 +444,28 @@ Verilator build of about 80 seconds.
    Planted       system-         netlist smoke with one byte of the third record changed on    caught
    netlist       netlist-plant   arrival must fail
    record        (outside CI)
+   SDRAM pins    sdram-pins      smoke at the fast corner must pass; clk_sdram moved to 2.0    passes, all four
+                                 ns and to 6.75 ns, outside the command window of 2.1 to       checks caught
+                                 6.6 ns, must fail the device's tIS and tIH checks on the
+                                 command, address and DQM pins and on the write data
+   SDRAM sweep   sdram-sweep     198 smoke runs: the read round trip without board figures,    windows equal to
+                 (outside CI)    and the phase of clk_sdram at both corners, 0.1 ns steps;     the calculation
+                                 the passing points of each sweep must form one interval       to 0.1 ns; both
+                                                                                               corners pass 3.6
+                                                                                               to 5.7 ns
+   Unknown pins  top-xprop       three jobs of 600 bytes on verify_top in Icarus, pins of      passes, 0
+                                 table 6.6 checked from the first clk_sys cycle after reset    unknown in 8,520
+                                                                                               cycles
+   Planted       top-xprop-      the SDRAM command pins forced unknown in cycle 500            caught
+   unknown pin   plant
+   Unreset       top-xprop-      hif_mdio copy without the reset of mdio_enable; the MDIO      caught, cycle 0
+   flop          unreset         pin must be reported unknown
    ============  ==============  ============================================================  ================
+
+The statuses of sdram-pins and sdram-sweep are those of the I/O budget run
+record (runs/io-budgets, 0483818), and those of the unknown-pin targets come
+from runs/top-tests (0a97986). A planted fault for the added core_reset
+checks (a job held in the job buffer through the reset) has not been run.
 
 Known failures and gaps
 -----------------------
@@ -442,10 +482,15 @@ black box, so every block RAM read back a constant. The bench has used the
 project's model since, and the netlist answers as the RTL does
 (runs/top-tests, 8743cab with 0120ab6).
 
-The SDRAM figures and the read return delay are assumed until the interface
-timing budgets are part of the specification. Setup and hold of the command,
-address and write data pins at the device are not checked, because the bench
-has no output delays for them.
+The SDRAM model carries the board figures of the specification's SDRAM
+budget, all of them assumed: FPGA output delay 2.5 ns at the fast corner and
+3.9 ns at the slow corner (the default), 0.6 ns of spread between pins, a
+0.5 ns return trace and an input register aperture of 0.5 and 1.0 ns. It
+checks tIS (1.5 ns) and tIH (0.8 ns) of the command, address, DQM and write
+data pins at the device clock edge. The model drives no tHZ or tLZ, so the
+bus turnaround margins are not checked, every pin other than the clock moves
+by the same delay, and the netlist smoke test has not been rerun with these
+figures.
 
 Unknown values on the pins
 --------------------------
@@ -542,32 +587,56 @@ Table 7.2 lists the tests.
 
 .. table:: Table 7.2 Decoder unit tests
 
-   ==================  =============================================================  ===========================
-   Target              Stimulus and purpose                                           Status
-   ==================  =============================================================  ===========================
-   decoder-cases       directed streams and zlib streams through the model, and six   passes, 337 jobs, 6 and 16 faults caught
-                       wrong expectations that must each be reported. Port checks
-                       on the stand-in, clean with back-to-back, random and mixed
-                       grants and with 16 planted faults
-   decoder-sim         60 zlib streams, every code (header, length and distance       passes, 420 and 47 jobs
-                       codes, distance, output length, truncation, an extra
-                       byte, an extra word and each padding bit), a long pair
-                       starting at every offset from 33 to 63, end-of-block at
-                       every offset of a word and alone in a third group, six
-                       pairs in one word, 258-byte runs, chained matches at
-                       distances 1 to 24, two credit stalls, a header failure
-                       and an empty stream granted at once after long jobs,
-                       jobs of 1, 64 and 512 bytes, 12 jobs of each class at
-                       the shortest keep-pace length, the model's own cases and
-                       60 engine streams, with mixed grants, then 24 engine
-                       streams granted at once
-   decoder-long        the same with 400 zlib streams and 600 engine streams, each    passes, 1,293 jobs each
-   (outside CI)        with back-to-back, random and mixed grants
-   decoder-plant       copies of the RTL with one fault each: a wrong exit-table      4 of 4 caught
-   (outside CI)        entry for 9-bit literals, the group credit compared with
-                       <=, the older bypass register read from the newest, and
-                       ready raised in the end cycle
-   ==================  =============================================================  ===========================
+   ====================  =============================================================  ===========================
+   Target                Stimulus and purpose                                           Status
+   ====================  =============================================================  ===========================
+   decoder-lint          Verilator lint of the decoder with its own waivers; no         clean
+                         planted fault
+   decoder-cases         directed streams and zlib streams through the model, and six   passes, 337 jobs, 6 and 16 faults caught
+                         wrong expectations that must each be reported. Port checks
+                         on the stand-in, clean with back-to-back, random and mixed
+                         grants and with 16 planted faults
+   decoder-sim           60 zlib streams, every code (header, length and distance       passes, 420 and 47 jobs
+                         codes, distance, output length, truncation, an extra
+                         byte, an extra word and each padding bit), a long pair
+                         starting at every offset from 33 to 63, end-of-block at
+                         every offset of a word and alone in a third group, six
+                         pairs in one word, 258-byte runs, chained matches at
+                         distances 1 to 24, two credit stalls, a header failure
+                         and an empty stream granted at once after long jobs,
+                         jobs of 1, 64 and 512 bytes, 12 jobs of each class at
+                         the shortest keep-pace length, the model's own cases and
+                         60 engine streams, with mixed grants, then 24 engine
+                         streams granted at once
+   decoder-long          the same with 400 zlib streams and 600 engine streams, each    passes, 1,293 jobs each
+   (outside CI)          with back-to-back, random and mixed grants
+   decoder-plant         copies of the RTL with one fault each: a wrong exit-table      4 of 4 caught
+   (outside CI)          entry for 9-bit literals, the group credit compared with
+                         <=, the older bypass register read from the newest, and
+                         ready raised in the end cycle
+   decoder-ooc           the decoder alone at 67 MHz, seeds 1 and 2 side by side;       68.42 and 68.14 MHz
+   (outside CI)          fails below 67 MHz                                             (runs/ooc-decoder, 06d91ea)
+   decoder-front-lint    Verilator lint of the front end alone                          clean
+   decoder-front-sim     the front end against a reference of its groups, 400 jobs on   passes
+                         seeds 1 and 2: read index, loop cycle of every word, emit
+                         cycle, item count and kind of every group
+   decoder-front-plant   copies with one fault each: the group credit compared with     4 of 4 caught
+   (outside CI)          <=, the lower half's stop flag lost in the join, a distance
+                         equal to the output taken as too far, and 11 words
+                         requested ahead
+   decoder-front-ooc     listed in the full runs but has no recipe, so it does          not a check
+   (outside CI)          nothing and exits 0
+   decoder-back-lint     Verilator lint of the back end alone                           clean
+   decoder-back-sim      the back end against a cycle reference of the copy stage,      passes
+                         300 jobs on seeds 1 to 3; every output, group_release and
+                         end_taken compared in every cycle
+   decoder-back-plant    copies with one fault each: the byte two cycles back taken     5 of 5 caught
+   (outside CI)          from three, the verdict a cycle early, a third match in a
+                         cycle, a byte taken from the lane its own source names, and
+                         every history bank read before it is written
+   decoder-back-ooc      the back end alone at 67 MHz, seeds 1 and 2                    76.31 and 77.69 MHz
+   (outside CI)                                                                         (runs/ooc-decoder)
+   ====================  =============================================================  ===========================
 
 The statuses are those of the decoder unit run record (commits 48af88c and
 bd8965c). The
