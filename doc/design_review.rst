@@ -79,8 +79,8 @@ Table 1.1 gives the findings on the plan.
      - Jobs carry sequence numbers, every board frame carries the last
        number accepted in full, and a job at or below it is discarded as a
        duplicate.
-     - model formal-link, host-sim bad_fcs and duplicate. Link loss during
-       the last chunk at top level: open
+     - model formal-link, host-sim bad_fcs and duplicate, system-sim
+       link_loss (link lost during the last chunk at top level)
    * - 6
      - After a 100-byte job the head table still holds positions of an
        earlier job. The next job on that engine matches one of them and emits
@@ -118,7 +118,8 @@ Table 1.1 gives the findings on the plan.
        (120.6 MB/s), and acknowledgements and credits ride in every frame
        header. The specification gives the budget per direction and corpus
        class.
-     - host-sim line_rate. Top-level line-rate run on random blocks: open
+     - host-sim line_rate, system-sim line_rate and system-long
+       line_rate_long (random 4096-byte jobs returned as stored records)
    * - 10
      - The core reset bit sat in the register file inside the core, so it
        cleared itself a few nanoseconds after it was set and the core could not
@@ -279,7 +280,8 @@ requirements and the rewritten decoder section of the specification. Table
        the front end refills while the back end drains and each job pays F.
        The specification states the shortest job length that keeps pace.
      - model-rates with the new fill; verification-core (L_AC and decode
-       cycles on every job, back-to-back grants); the short-job set
+       cycles on every job, back-to-back grants); the short-job sets in
+       model-rates-short and verification-core-short
    * - 20
      - A match of distance 8 in cycle c+1 takes its source from the two
        matches copied in cycle c, which are not yet in the history. Taking
@@ -293,7 +295,8 @@ requirements and the rewritten decoder section of the specification. Table
        The history is read only for positions already written.
      - decoder-sim directed streams of chained short-distance matches
        (distances 1 to 24, two a cycle, in consecutive cycles);
-       decoder-ooc timing of the copy and data stages
+       decoder-back-plant (bypass and history faults); decoder-ooc and
+       decoder-back-ooc timing of the copy and data stages
    * - 21
      - The plan kept 6,000 LUTs for a decoder that decodes every offset of a
        64-bit word. Counted by structure it needs about 15,000, and the
@@ -314,7 +317,7 @@ requirements and the rewritten decoder section of the specification. Table
        controller goes flop to flop, with pipeline registers and credit flow
        control.
      - full-run clk_sys on four seeds and its list of host-to-SDRAM paths
-       with their routed delays
+       with their routed delays (runs/full-7105362), full-check-plant
    * - 23
      - A stream with an extra word after its padded end, or with non-zero
        padding bits, decodes to exactly the job length and passes the
@@ -339,7 +342,8 @@ requirements and the rewritten decoder section of the specification. Table
      - low
      - The bound is stated, and the shortest length per class comes from the
        model.
-     - model-rates short-job set; the same set in the core testbench
+     - model-rates-short; the same sets in verification-core-short and
+       verification-core-full
    * - 26
      - Counted by structure, the exit table alone comes to about 10,400 LUT4
        (two halves of four one-choice stages plus the join), and the field
@@ -358,14 +362,18 @@ requirements and the rewritten decoder section of the specification. Table
      - start_valid empties the buffer and the words in flight, and the fetch
        stops after the word whose entry shows the stop flag.
      - decoder-sim jobs granted as soon as ready allows (next grant 2 cycles
-       after the end cycle)
+       after the end cycle), every one of which must start the model's
+       occupancy after the job before it, and the bench's limit of 8,000
+       cycles with ready low
    * - 28
      - A literal at offset 56 or an end-of-block code at offset 57 ends
        exactly at the end of its word. The exit rule as first written looked
        up offset 64 for it, which does not exist.
      - low
      - A symbol with p + l of 64 or more leaves the word, with exit p + l - 64.
-     - decoder-sim end-of-block at every bit offset of the last word
+     - decoder-sim end_at_0 to end_at_63 (end-of-block at every bit offset
+       of the last word, 57 among them) and eight_literals_a_word (a
+       literal at offset 56 in every word)
    * - 29
      - An end-of-block code at bits 58 to 64 ends in the first bit of byte 8,
        so the engine's stream is 9 bytes. The padded end as first written
@@ -373,7 +381,9 @@ requirements and the rewritten decoder section of the specification. Table
      - low
      - The padded end is floor((s + 6) / 8) + 1 bytes for a code starting at
        bit s.
-     - decoder-sim end-of-block at every bit offset of the last word
+     - decoder-sim end_at_58 to end_at_63, whose code ends in byte 8 of
+       its word, each checked against the model, which the case check
+       holds to code 00
    * - 30
      - With BTYPE 00 the bits after the header decode as fixed codes with no
        stop flag, so the loop runs on over the stream and no group carries
@@ -381,7 +391,9 @@ requirements and the rewritten decoder section of the specification. Table
      - low
      - A failing header makes word 0's group a single end item with its code
        and sets the stop flag at offset 3.
-     - decoder-sim codes 01 to 04
+     - decoder-sim directed headers for codes 01 to 04 (stored, dynamic and
+       reserved, each final and not final, and a non-final fixed block),
+       each ending in cycle F with the header's code
    * - 31
      - The end item sits in the third-oldest group while everything before
        it fits in the cycle. One rule lets it go with the item before it, the
@@ -390,8 +402,9 @@ requirements and the rewritten decoder section of the specification. Table
      - low
      - The end item goes with the item before it only when its group is one
        of the cycle's two groups, and otherwise waits for the next cycle.
-     - model unit tests (end item in a later group than the last bytes);
-       decoder-sim against the model on the corpus
+     - model-test (end item in the third group waits a cycle);
+       decoder-sim end_third_group_0 to end_third_group_6, whose case
+       check requires out_last alone
    * - 32
      - The next job's compare_start can reach staging in the cycle of the
        previous job's out_last, and a grant can reach the tracker in the
@@ -400,5 +413,7 @@ requirements and the rewritten decoder section of the specification. Table
      - low
      - In both cases the previous job ends first and the granted job follows
        it.
-     - staging-tb (grants in the cycle of out_last counted and required);
-       core-control (grants before the previous verdict)
+     - staging-tb (grants in the cycle of out_last counted and required).
+       core-control requires grants before the previous job's verdict but
+       neither counts nor requires one in the verdict's own cycle, so the
+       tracker case is open
