@@ -644,3 +644,138 @@ end cycle and the bytes of each cycle of a job that fails are not compared
 with the model, which does not claim them. Such a job is checked for its
 bytes, its code, out_last 4 cycles after its end cycle and, for a header
 failure, an end cycle of F.
+
+Unit, model and flow targets
+============================
+
+The remaining targets check one unit, the model or the implementation flow.
+Table 8.1 gives each with what it checks and the planted fault that was seen
+to make it fail, or none where no fault has been planted. Targets marked
+full run outside CI. Every CI target passed on commit 3c1f39b.
+
+.. table:: Table 8.1 Unit, model and flow targets
+
+   ==============================  ==========================================================  ========================
+   Target                          Check                                                       Planted fault or status
+   ==============================  ==========================================================  ========================
+   core-lint-units                 Verilator and Icarus lint of the tracker, dispatcher,       none
+                                   result assembly, read share, fault control and register
+                                   file, each alone
+   core-lint                       Verilator lint of the whole core                            none
+   core-control                    tracker, dispatcher and result assembly against a decoder   core-plant
+                                   and engine stand-in, four runs (mixed plans, 400 first-
+                                   attempt failures, 4 KB jobs, result port ready 20%);
+                                   grants before the previous verdict required
+   core-result                     result assembly at every alignment, 4 KB records, parity    core-plant
+                                   and CRC-32 failures in the first, a middle and the last
+                                   word of stored blocks
+   core-plant                      seven faults of tb/unit/core/planted.txt, each with the     passes, 7 of 7 caught
+                                   message its bench must print: grant not oldest first,
+                                   retry on the failed engine, abort not raised, verdict
+                                   matched without its half, a second unstarted first
+                                   attempt, a wrong word count, abort on parity alone
+   core-smoke                      whole core, 12 and 60 jobs, the last three with a           none
+                                   mismatch, a flipped bit and a double failure, flags
+                                   checked by check_smoke.py
+   core-ooc-tracker (full)         tracker alone at 67 MHz on seeds 1 to 3                     none (runs/ooc-tracker)
+   core-synth (full)               whole-core synthesis on the FPGA cell library, cell counts  none
+   engine-test                     engine against the model with minimum match 3 and 4,        engine-test-plant
+                                   directed, back-to-back, idle-start, short, retry-wait and
+                                   random cases
+   engine-test-x                   four-state engine runs in Icarus, outputs never unknown,    engine-test-plant
+                                   FPGA library equal to ASIC in done cycles and streams
+   engine-test-plant               head-table bypass removed, candidate check as an            passes, 3 of 3 caught
+                                   expression, retry refused while a first attempt waits:
+                                   each must fail
+   engine-test-full (full)         the engine cases with the long random set, both minimum     none
+                                   match lengths
+   engine-test-plant-full (full)   seven more faults, one per bench check                      7 planted
+                                   (tb/unit/engine/plant_checks.sh)
+   staging-cells-map               every block RAM configuration of the FPGA library maps to   staging-cells-plant
+                                   its tiles
+   staging-cells-sim               FPGA library against the ASIC models, 2,000 cycles          staging-cells-plant
+   staging-cells-plant             a write lane mask ignored and the tile width changed: both  passes, 2 of 2 caught
+                                   must fail
+   staging-lint                    Verilator lint of staging and the compressed FIFO           none
+   staging-tb                      staging with reader 0 holding two jobs, reader 1, six       staging-plant
+                                   writers and planted compare, retry, stored and even
+                                   faults, seeds 1 to 3; every alignment, reader 1 meeting
+                                   reader 0, a reset, grants in the cycle of out_last and a
+                                   lone out_last required
+   staging-tb-fpga                 the same on the FPGA library, same figures                  staging-plant
+   staging-fifo-tb                 compressed FIFO on both libraries against an ownership      staging-plant
+                                   model of its halves, stream_half_free included
+   staging-plant                   eight faults of tests/cases/staging_plants.txt, among them  passes, 8 of 8 caught
+                                   fifo-half-free (free flag from the write half alone)
+   staging-ooc (full)              staging alone at 67 MHz                                     none (runs/ooc-staging)
+   host-lint                       Verilator lint of the host interface                        none
+   host-sim                        14 tests of the host interface: basic, bad_fcs, duplicate,  host-plant
+                                   restart, credit, replay_gap, replay_timeout, abort,
+                                   core_reset, rx_clock, link, line_rate, status_lost and
+                                   link_led (link-up output on LED 1 follows every PHY link
+                                   change within a poll and two reads, and only then)
+   host-plant                      duplicate test, GAP ignored and link_led latched high,      passes, 3 of 3 caught
+                                   each caught by its test
+   host-ooc (full)                 hif_logic alone at 167 MHz on every clock, and the pin-     none (runs/ooc-host)
+                                   level top
+   model-lib, model-test           model library build and unit tests, among them the end      model-test-plant
+                                   item in a third group
+   model-test-plant                15 faults in copies of the model sources, each must fail    passes, 15 caught
+                                   the unit tests
+   model-corpus                    corpus fingerprints against the frozen definition           none
+   model-inflate                   every stream the model does not expand inflated by zlib     model-inflate-plant
+   model-inflate-plant             one corrupted stream must be reported alone                 passes
+   model-vectors                   testbench vectors against zlib and the record layout        model-vectors-plant
+   model-vectors-plant             one stream word of job 0 changed, job 0 must be named       passes
+   model-fuzz                      20,000 damaged streams, the model's codes agree with zlib   model-fuzz-plant
+   model-fuzz-plant                500 damaged streams with a planted disagreement, which      passes
+                                   must be reported
+   model-rates-short               short-job sets at the shortest keep-pace length hold 6      model-rates-short-plant
+                                   B/cycle with no engine stall
+   model-rates-short-plant         the same sets at 400 bytes must fall short                  passes
+   model-rates (full)              full rate table of the corpus                               none (runs/model-rates)
+   model-shortest (full)           shortest job length per class                               none
+   model-inflate-full (full)       model-inflate with the other minimum match length           none
+   top-lint                        Verilator lint of the chip top units without primitives     none
+   top-sdram-sim                   SDRAM controller against the device model                   top-sdram-plant
+   top-sdram-plant                 a precharge that ignores tRAS must be caught                passes
+   top-sdram-pack                  57 SDRAM pin registers land in IOLOGIC                      none
+   top-sdram-ooc (full)            controller logic alone at 167 MHz                           none (runs/ooc-sdram)
+   top-trace-sim                   trace FIFO and writer with overflow and a wrapping region   top-trace-plant
+   top-trace-plant                 retry events lost without being counted must break the      passes
+                                   count balance
+   top-chip-sim                    chip top out of reset in Verilator                          top-chip-plant
+   top-chip-plant                  a core reset that ignores the reset bit must be caught      passes
+   top-clocks-pnr                  PLL, resets and SDRAM pins placed on the board pins: four   none
+                                   derived PLL clocks, phases in the bitstream, 57 IOLOGIC
+   ci-synth, ci-pack               reduced-effort synthesis of verify_top and packing for the  none
+                                   device
+   ci-pins                         every port has its pin and I/O standard, banks at their     flow-selftest; mutation-
+                                   voltage                                                     run row 1 (on ci-pins-
+                                                                                               elaborated)
+   flow-selftest                   full_check.py and pins_check.py on a two-clock design:      passes
+                                   passes clean, fails on a tight and an unlisted crossing, a
+                                   missing pin and a wrong voltage
+   full-run (full)                 stock synthesis, seeds 1 to 4, then full_check.py (every    fails, clk_core 47.51
+                                   clock, hold, crossings, host and SDRAM regions, the routed  MHz on seed 1
+                                   delay of every link connection) and the bitstream           (runs/full-7105362)
+   full-check-plant (full)         full_check.py on copies of the committed seed: detailed     4 of 4 caught
+                                   timings removed, a link register made a LUT, a link route   (runs/full-sys-559c66f)
+                                   beyond the clk_sys period, a unit out of its region
+   coverage-all (full)             line coverage over 13 benches merged, 90% required; fails   97.2% of 4,220 lines
+                                   on a missing input file or a target above the figure        (runs/coverage, e2a0df5)
+   mutation-run                    each row of mutation/table.tsv applied to a copy, its       rows 1, 2, 4, 5 and 6
+                                   check must fail
+   docs-check                      documents render without warnings, table numbers and        docs-plant
+                                   references, crossing bounds and pin tables agree
+   docs-plant                      a broken table, a table out of order, a crossing bound and  passes
+                                   a moved pin must each fail
+   model (outside CI)              Murphi models of the link and the tracker, then five        passes (runs/model-
+                                   planted variants that must stop on their error              murphi, ca3b84a)
+   formal-tracker-ahead            tracker model with the dispatcher loading ahead of a        fails, listed miss: no
+                                   pending retry must deadlock                                 error found at the
+                                                                                               model's size
+   ==============================  ==========================================================  ========================
+
+The lint, synthesis, packing and out-of-context targets have no planted fault
+of their own, and decoder-front-ooc (table 7.2) has no recipe at all.
