@@ -624,8 +624,6 @@ Table 7.2 lists the tests.
    (outside CI)          <=, the lower half's stop flag lost in the join, a distance
                          equal to the output taken as too far, and 11 words
                          requested ahead
-   decoder-front-ooc     listed in the full runs but has no recipe, so it does          not a check
-   (outside CI)          nothing and exits 0
    decoder-back-lint     Verilator lint of the back end alone                           clean
    decoder-back-sim      the back end against a cycle reference of the copy stage,      passes
                          300 jobs on seeds 1 to 3; every output, group_release and
@@ -778,4 +776,5 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    ==============================  ==========================================================  ========================
 
 The lint, synthesis, packing and out-of-context targets have no planted fault
-of their own, and decoder-front-ooc (table 7.2) has no recipe at all.
+of their own. The front end alone was timed by hand and is recorded in the
+decoder's out-of-context record; no make target repeats it.

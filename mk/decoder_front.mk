@@ -14,10 +14,10 @@ FRONT_JOBS   ?= 400
 FRONT_FLAGS  := --cc --exe --build -j 4 --assert -Wno-fatal -Wno-lint -Wno-style \
                 --x-assign unique --x-initial unique --top-module decoder_front --public-flat-rw -CFLAGS -O1
 
-.PHONY: decoder-front-lint decoder-front-sim decoder-front-plant decoder-front-ooc
+.PHONY: decoder-front-lint decoder-front-sim decoder-front-plant
 
 CI_TESTS  += decoder-front-lint decoder-front-sim
-FULL_RUNS += decoder-front-plant decoder-front-ooc
+FULL_RUNS += decoder-front-plant
 
 # ----------------------------------------------------------------------------
 # Lint and bench
