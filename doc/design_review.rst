@@ -413,7 +413,6 @@ requirements and the rewritten decoder section of the specification. Table
      - low
      - In both cases the previous job ends first and the granted job follows
        it.
-     - staging-tb (grants in the cycle of out_last counted and required).
-       core-control requires grants before the previous job's verdict but
-       neither counts nor requires one in the verdict's own cycle, so the
-       tracker case is open
+     - staging-tb (grants in the cycle of out_last counted and required);
+       core-control (grants in the cycle of the previous verdict counted and
+       required, and core-plant's grant-queue fault caught)

@@ -531,6 +531,8 @@ module tb_control;
   longint      mismatch_at [$];
   longint      parity_at [$];
   int          overlapped_grants = 0;
+  int          grants_at_verdict = 0;
+  longint      release_at = -1;
 
   assign decoder_ready = !decode_busy;
 
@@ -556,10 +558,18 @@ module tb_control;
       verdict_code   <= verdict_code_queue.pop_front();
       verdict_cycles <= 13'(verdict_cycles_queue.pop_front());
     end
+    // Every fourth job holds the front end 5 cycles past its end, so that the
+    // next grant meets its verdict
+    if (release_at >= 0 && cycle + 1 >= release_at) begin
+      decode_busy = 1'b0;
+      release_at  = -1;
+    end
     if (decoder_start_valid) begin
       if (decode_busy) fail("grant while the decoder is busy");
       if (verdict_at.size() > 0)
         overlapped_grants++;
+      if (verdict_valid)
+        grants_at_verdict++;
       decode_busy       = 1'b1;
       decode_entry      = compare_entry;
       decode_job        = entry_job[compare_entry];
@@ -617,7 +627,10 @@ module tb_control;
           parity_at.push_back(cycle + VERDICT_AFTER_END - (decode_job % 2));
         attempt_second[decode_job] = 1'b1;
         decoded[decode_job] = decode_words;
-        decode_busy = 1'b0;
+        if (decode_job % 4 == 0)
+          release_at = cycle + VERDICT_AFTER_END - 1;
+        else
+          decode_busy = 1'b0;
       end
     end
   end
@@ -831,7 +844,9 @@ module tb_control;
     if (aborted_job != -1) fail("aborted record without its error record");
     if (waiting_order.size() != 0) fail("finished streams never granted");
     if (overlapped_grants == 0) fail("no grant came before the previous job's verdict");
-    $display("tb_control: %0d grants before the previous job's verdict", overlapped_grants);
+    if (grants_at_verdict == 0) fail("no grant came in the cycle of the previous job's verdict");
+    $display("tb_control: %0d grants before the previous job's verdict, %0d in its cycle", overlapped_grants,
+             grants_at_verdict);
     foreach (plan[j]) plan_count[plan[j]]++;
     foreach (plan_count[p]) $display("tb_control: %-24s %0d jobs", p.name(), plan_count[p]);
     $display("tb_control: %0d jobs, %0d cycles, peak entries %0d, %0d retries, %0d aborted records, errors %0d",
