@@ -162,13 +162,17 @@ def check_links(plan, cells, report, period, report_path):
     module, rules = plan
     if "detailed_net_timings" not in report:
         fail(f"{report_path} has no detailed_net_timings section (--detailed-timing-report)")
+    # Every link connection must be flop to flop, so the clock to output and
+    # setup are taken from flip-flops only; a block RAM's 4 ns clock to output
+    # on another clock's critical path says nothing of a link
     steps = defaultdict(float)
     for path in report["critical_paths"]:
         for step in path["path"]:
-            if step["type"] in ("clk-to-q", "setup"):
+            end = "from" if step["type"] == "clk-to-q" else "to"
+            if step["type"] in ("clk-to-q", "setup") and cells.get(step[end]["cell"], ("",))[0] == "TRELLIS_FF":
                 steps[step["type"]] = max(steps[step["type"]], step["delay"])
-    if "clk-to-q" not in steps:
-        fail(f"{report_path}: no clock-to-output step in any critical path")
+    if "clk-to-q" not in steps or "setup" not in steps:
+        fail(f"{report_path}: no flip-flop clock-to-output or setup step in any critical path")
     overhead = steps["clk-to-q"] + steps["setup"]
 
     buses = {}
