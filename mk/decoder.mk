@@ -112,7 +112,7 @@ decoder-long: decoder-sim
 # Planted faults: each copy of the RTL carries one, and the bench must fail
 # ----------------------------------------------------------------------------
 
-# exit: a 9-bit literal that leaves its half gets an exit one bit too far
+# exit: a 9-bit literal that leaves the word gets an exit one bit too far
 # credit: the symbol loop takes a word with GROUP_CREDIT groups counted
 # bypass: a source one cycle older is read from the newest output register
 # ready: ready rises in the end cycle instead of the cycle after it
@@ -124,7 +124,7 @@ decoder-plant: model-lib $(DEC_TEST)/cases.txt
 	  rm -rf $(DEC_TEST)/plant-$$plant/rtl; mkdir -p $(DEC_TEST)/plant-$$plant/rtl; \
 	  cp $(DEC_RTL) $(DEC_TEST)/plant-$$plant/rtl/; \
 	done
-	sed -i "s/choice\[v\] = {1'b0, 5'(p + v - limit)};/choice[v] = {1'b0, 5'(p + v - limit + (v == 9 ? 1 : 0))};/" \
+	sed -i "s/choice\[v\] = {1'b0, 5'(p + v - 64)};/choice[v] = {1'b0, 5'(p + v - 64 + (v == 9 ? 1 : 0))};/" \
 	  $(DEC_TEST)/plant-exit/rtl/decoder_table.sv
 	sed -i "s/credit < 5'(GROUP_CREDIT);/credit <= 5'(GROUP_CREDIT);/" \
 	  $(DEC_TEST)/plant-credit/rtl/decoder_loop.sv

@@ -48,10 +48,10 @@ decoder-front-sim:
 # ----------------------------------------------------------------------------
 
 # credit: the loop takes a word with 16 groups counted
-# join: the lower half's stop flag is lost in the join
+# stop: an entry takes the exit of the next start without its stop flag
 # far: a distance equal to the bytes output so far is too far
 # fetch: 11 words requested ahead, so the loop waits after a credit stall
-FRONT_PLANTS := credit:decoder_loop.sv join:decoder_table.sv far:decoder_formation.sv \
+FRONT_PLANTS := credit:decoder_loop.sv stop:decoder_table.sv far:decoder_formation.sv \
                 fetch:decoder_fetch.sv
 
 decoder-front-plant:
@@ -61,8 +61,8 @@ decoder-front-plant:
 	done
 	sed -i "s/credit < 5'(GROUP_CREDIT);/credit <= 5'(GROUP_CREDIT);/" \
 	  $(FRONT_BUILD)/plant-credit/rtl/decoder_loop.sv
-	sed -i "s/table_exit\[p\] = lower\[5\] ? 6'b100000 : upper;/table_exit[p] = upper;/" \
-	  $(FRONT_BUILD)/plant-join/rtl/decoder_table.sv
+	sed -i "s/choice\[v\] = above\[p + v\];/choice[v] = {1'b0, above[p + v][4:0]};/" \
+	  $(FRONT_BUILD)/plant-stop/rtl/decoder_table.sv
 	sed -i 's/) > $$signed(base_ahead);/) >= $$signed(base_ahead);/' \
 	  $(FRONT_BUILD)/plant-far/rtl/decoder_formation.sv
 	sed -i 's/localparam int OUTSTANDING = 16;/localparam int OUTSTANDING = 11;/' \

@@ -319,12 +319,15 @@ word k of a job that never stalls does so k cycles later.
    Compare          27          compare result in staging; verdict
    ===============  ==========  ===========================================================
 
-The exit table is computed in two halves side by side, each a chain of four
-one-choice stages, and joined by one select: the lower half gives the first
-start at offset 32 or above reached from every offset below 32, and the
-upper half gives the exit of every offset from 32 up. The fetch requests a
-word whenever the words requested and not yet taken by the symbol loop
-number fewer than 16, so the buffer in front of the loop never runs dry.
+The exit table is computed from the top of the word down in bands of 7
+offsets. A symbol that does not stop is at least 7 bits long, so the entries
+of offsets 57 to 63 follow from their lengths alone and every lower band
+reads only the entries of the bands above it. Cycles 7 to 10 compute offsets
+50 to 63, 36 to 49, 22 to 35 and 8 to 21, two bands each, and cycle 11
+computes offsets 0 to 7, so no cycle holds more than two selects in series.
+The fetch requests a word whenever the words requested and not yet taken by
+the symbol loop number fewer than 16, so the buffer in front of the loop
+never runs dry.
 
 The group queue holds GROUP_CREDIT groups of up to 8 items. The copy stage
 reads the items of the two oldest groups, and formation writes one group a
