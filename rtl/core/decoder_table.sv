@@ -39,15 +39,6 @@ module decoder_table (
     return choice[length];
   endfunction
 
-  // Offsets of stage s: 50 to 63, 36 to 49, 22 to 35, 8 to 21, 0 to 7
-  function automatic int stage_high(input int s);
-    return 63 - SPAN * s;
-  endfunction
-
-  function automatic int stage_low(input int s);
-    return s == STAGES - 1 ? 0 : 64 - SPAN * (s + 1);
-  endfunction
-
   logic [STAGES-1:0]               stage_valid;
   logic [STAGES-1:0][3:0]          stage_slot;
   logic [STAGES-1:0][63:0][4:0]    stage_lengths;
@@ -58,14 +49,18 @@ module decoder_table (
   always_comb stage_lengths[0] = word_lengths;
   always_comb stage_entry[0]   = '0;
 
+  // Offsets of stage s: 50 to 63, 36 to 49, 22 to 35, 8 to 21, 0 to 7
   for (genvar s = 0; s < STAGES; s++) begin : stage
+    localparam int HIGH = 63 - SPAN * s;
+    localparam int LOW  = s == STAGES - 1 ? 0 : 64 - SPAN * (s + 1);
+
     logic [63:0][5:0] next;
 
     // Bands from the top down
     always_comb begin
       logic [63:0][5:0] known;
       known = stage_entry[s];
-      for (int p = stage_high(s); p >= stage_low(s); p--)
+      for (int p = HIGH; p >= LOW; p--)
         known[p] = entry(p, stage_lengths[s][p], known);
       next = known;
     end
