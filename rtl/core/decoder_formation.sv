@@ -61,6 +61,7 @@ module decoder_formation
   logic [7:0][8:0]  bytes;
   logic [8:0][12:0] preceding;
   logic [8:0][2:0]  matches_before;
+  logic [7:0][13:0] distance_left;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -81,6 +82,14 @@ module decoder_formation
     preceding[6] = preceding[4] + (13'(bytes[4]) + 13'(bytes[5]));
     preceding[7] = preceding[4] + (13'(bytes[4]) + 13'(bytes[5]) + 13'(bytes[6]));
     preceding[8] = preceding[4] + (13'(bytes[4]) + 13'(bytes[5]) + 13'(bytes[6]) + 13'(bytes[7]));
+
+    // Distance less the bytes before each item as one sum, so the far check
+    // does not wait for the adders of the positions
+    for (int i = 0; i < 8; i++) begin
+      distance_left[i] = 14'(field_distance[i]);
+      for (int j = 0; j < i; j++)
+        distance_left[i] = distance_left[i] - 14'(bytes[j]);
+    end
 
     matches_before[0] = '0;
     for (int i = 0; i < 8; i++)
@@ -126,7 +135,7 @@ module decoder_formation
     ready_matches   <= matches_before;
     for (int i = 0; i < 8; i++) begin
       ready_distance[i] <= 12'(field_distance[i]);
-      ready_far[i]      <= $signed(14'(field_distance[i]) - 14'(preceding[i])) > $signed(base_ahead);
+      ready_far[i]      <= $signed(distance_left[i]) > $signed(base_ahead);
       ready_long[i]     <= $signed(14'(preceding[i+1])) > $signed(room);
       ready_short[i]    <= $signed(14'(preceding[i])) < $signed(room);
     end
