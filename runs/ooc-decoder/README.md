@@ -33,6 +33,9 @@ figure nextpnr reports after routing.
 | 12  | e85262d | whole decoder                | 30,982 | 2,244 | 280     | 7,961 | 16  | 60.00        | 61.93        |
 | 13  | 9706891 | front end                    | 22,862 | 1,685 | 156     | 6,243 | 0   | 77.35        | 73.92        |
 | 14  | 06d91ea | whole decoder                | 29,655 | 2,204 | 280     | 7,251 | 16  | 68.42        | 68.14        |
+| 15  | b3bebdc | whole decoder                | 26,345 | 2,204 | 280     | 6,985 | 16  | 66.59        | 65.62        |
+| 16  | f8391e1 | whole decoder                | 26,301 | 2,204 | 280     | 6,985 | 16  | 67.70        | 64.97        |
+| 17  | 94fdc7b | whole decoder                | 26,672 | 2,204 | 280     | 6,985 | 16  | 71.65        | 68.56        |
 
 The first decoder, which walked up to eight symbols in one cycle, is kept
 below as the figures before the rebuild.
@@ -74,10 +77,8 @@ its 16 EBR.
 The exit table is over its estimate because of the join of the two halves.
 Synthesized without the join, the four band stages of both halves take 2,257
 LUT4. The join makes one 31-way select of a 6-bit entry for each of the 32
-lower offsets, about 6,400 LUT4, and the estimate did not count it. A table
-built from the top down with two one-choice bands a cycle would need no join
-and should stay near the band figure, but that is not the structure the
-specification gives and it was not built.
+lower offsets, about 6,400 LUT4, and the estimate did not count it. The table
+built from the top down, which needs no join, is given in section 5.
 
 The per-offset decode spends most of its LUT4 on the distance code position,
 a 7-way select of the distance extra bits behind each of the 64 possible
@@ -135,11 +136,77 @@ Info: 5.99 ns logic, 8.62 ns routing
 Info: Max frequency for clock 'clk': 68.42 MHz (PASS at 67.00 MHz)
 ```
 
-## 5. Not covered
+## 5. Exit table in bands
 
-The margin of run 14 is 2 % on both seeds, and no third seed was run. The
-first formation cycle holds three additions in series for the positions
-within the group and the check after them; it can be relieved by taking the
+From commit b3bebdc the exit table is built from the top of the word down in
+bands of 7 offsets, with two bands in each of cycles 7 to 10 and offsets 0 to
+7 in cycle 11. It keeps the five cycles of table 6.5 and gives the same
+entries, and decoder-sim, decoder-plant and the front-end bench pass on it.
+The table alone was synthesized with the same script and `-top
+decoder_table` and placed on the same two seeds. The table below compares it
+with the two halves and their join, as they stood at b0c686f.
+
+| Exit table               | Commit  | LUT4  | FF    | Seed 1 (MHz) | Seed 2 (MHz) |
+|--------------------------|---------|-------|-------|--------------|--------------|
+| two halves and the join  | b0c686f | 8,712 | 1,490 | 211.10       | 205.51       |
+| bands from the top down  | f8391e1 | 5,597 | 1,224 | 144.30       | 143.62       |
+
+The bands take 3,115 LUT4 less than the halves with their join, but more
+than the 2,257 of the halves' band stages alone. In a half, an offset close
+to the boundary reaches it with most lengths, so most of its choices are
+constants. In one table every offset below 33 takes an entry of the same
+word for each of the 23 lengths, which makes 1,018 chained choices against
+564 in the two halves. Alone, the table ends on seed 1 in the two band
+selects of cycle 9, eight LUT4 with 1.84 ns of logic and 5.09 ns of routing.
+
+In the whole decoder the table saves 3,354 LUT4 and 266 FF (run 16 against
+run 14), and the packed design takes 35,149 of the 83,640 TRELLIS_COMB cells
+(42 %). Runs 15 and 16, which differ only in how the table's loop bounds are
+written, each miss 67 MHz on at least one seed. Every failing seed ends in
+the first formation cycle, on the path that left 0.3 ns in run 14, from the
+field count through the positions within the group to the distance check:
+
+```
+Info:                          Sink front.formation.ready_far_TRELLIS_FF_Q_5.DI
+Info: 5.90 ns logic, 9.49 ns routing
+ERROR: Max frequency for clock 'clk': 64.97 MHz (FAIL at 67.00 MHz)
+```
+
+The table is not on it, and the path moves with the placement alone. A
+trial on b3bebdc that bracketed the pair sums of the positions, as it stood
+uncommitted in the working tree, reached only 63.69 and 63.19 MHz on the
+same path and was dropped.
+
+The distance check waited for the position of the item (up to three
+additions) and then for the subtraction and the compare. In run 17 the
+distance less the bytes before each item is formed as one sum of all its
+terms, so the check no longer follows the positions' adders. The positions
+are kept for the end and length checks. The values are the same because the
+bytes before an item never reach 8,192. Formation alone grows from 678 to
+964 LUT4, the whole decoder by 371. Run 17 meets 67 MHz on both seeds. Seed 1 ends in the length check of the first formation
+cycle and seed 2 in the back end, from the history read to the data stage:
+
+```
+Info:                          Sink front.formation.ready_long_TRELLIS_FF_Q_7.DI
+Info: 5.07 ns logic, 8.88 ns routing
+Info: Max frequency for clock 'clk': 71.65 MHz (PASS at 67.00 MHz)
+
+Info:                          Sink back.data.next_choice_LUT4_Z_76_D_LUT4_Z_C_TRELLIS_FF_Q_2.DI
+Info: 3.90 ns logic, 10.68 ns routing
+Info: Max frequency for clock 'clk': 68.56 MHz (PASS at 67.00 MHz)
+```
+
+decoder-lint, decoder-sim, decoder-plant (4 of 4 caught), the front-end
+bench and its planted faults (4 of 4 caught), core-lint, verification-core,
+verification-cells and verification-xprop pass at 94fdc7b.
+
+## 6. Not covered
+
+The margin of run 17 is 2 % on seed 2, and no third seed was run. Runs 14
+to 17 show that the first formation cycle and the back end's data stage sit
+within a few percent of 67 MHz, so a seed can move across it with the
+placement alone. The length check of the first formation cycle still waits
+for three additions and a compare. It can be relieved by taking the
 positions of pairs of items in the fields' second cycle. Only the core clock
 is timed, the paths from the read port and to the output ports are not
 constrained out of context, the netlists were not simulated, and the &verify
