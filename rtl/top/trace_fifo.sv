@@ -71,21 +71,33 @@ module trace_fifo #(
   // Read side, first word shown ahead
   // --------------------------------------------------------------------------
 
+  // The block RAM's read word is registered once more before it leaves, so
+  // the 4 ns clock-to-out of the block RAM and the route to the trace writer's
+  // SDRAM link fall in different cycles
   logic [ADDR_BITS:0] read_pointer;
   (* keep *) logic [ADDR_BITS:0] write_gray_meta;
   logic [ADDR_BITS:0] write_gray_synced, write_pointer_synced;
   logic               fetch;
+  logic               fetched_valid;
+  logic [WIDTH-1:0]   fetched_data;
+  logic               advance;
 
-  assign fetch = read_gray != write_gray_synced && (!read_valid || read_ready);
+  assign advance = fetched_valid && (!read_valid || read_ready);
+  assign fetch   = read_gray != write_gray_synced && (!fetched_valid || advance);
 
   always_ff @(posedge read_clk)
     if (fetch)
-      read_data <= memory[read_pointer[ADDR_BITS-1:0]];
+      fetched_data <= memory[read_pointer[ADDR_BITS-1:0]];
+
+  always_ff @(posedge read_clk)
+    if (advance)
+      read_data <= fetched_data;
 
   always_ff @(posedge read_clk or negedge read_rst_n)
     if (!read_rst_n) begin
       read_pointer         <= '0;
       read_gray            <= '0;
+      fetched_valid        <= 1'b0;
       read_valid           <= 1'b0;
       write_gray_meta      <= '0;
       write_gray_synced    <= '0;
@@ -95,13 +107,19 @@ module trace_fifo #(
       write_gray_meta      <= write_gray;
       write_gray_synced    <= write_gray_meta;
       write_pointer_synced <= from_gray(write_gray_synced);
-      read_count           <= write_pointer_synced - read_pointer + (ADDR_BITS + 1)'(read_valid);
-
+      read_count           <= write_pointer_synced - read_pointer + (ADDR_BITS + 1)'(fetched_valid) +
+                              (ADDR_BITS + 1)'(read_valid);
       if (fetch) begin
         read_pointer <= read_pointer + 1'b1;
         read_gray    <= to_gray(read_pointer + 1'b1);
-        read_valid   <= 1'b1;
-      end else if (read_ready)
+      end
+      if (fetch)
+        fetched_valid <= 1'b1;
+      else if (advance)
+        fetched_valid <= 1'b0;
+      if (advance)
+        read_valid <= 1'b1;
+      else if (read_ready)
         read_valid <= 1'b0;
     end
 
