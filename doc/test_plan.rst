@@ -621,9 +621,9 @@ Table 7.2 lists the tests.
                          seeds 1 and 2: read index, loop cycle of every word, emit
                          cycle, item count and kind of every group
    decoder-front-plant   copies with one fault each: the group credit compared with     4 of 4 caught
-   (outside CI)          <=, the lower half's stop flag lost in the join, a distance
-                         equal to the output taken as too far, and 11 words
-                         requested ahead
+   (outside CI)          <=, a chained exit-table entry losing the stop flag of the
+                         entry it takes, a distance equal to the output taken as too
+                         far, and 11 words requested ahead
    decoder-back-lint     Verilator lint of the back end alone                           clean
    decoder-back-sim      the back end against a cycle reference of the copy stage,      passes
                          300 jobs on seeds 1 to 3; every output, group_release and
