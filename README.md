@@ -23,7 +23,7 @@ after installing what it needs. On commit 3c1f39b it passed all 71 checks in
 | Command | What it does | Where |
 |---|---|---|
 | `make test` | every CI check: lint, unit and core testbenches against the model, cell-library comparison, four-state runs of the core and the chip, chip smoke and short tests, whole-design synthesis, pin check, pack check, planted faults | CI (`.ci/run`) |
-| `make full-run` | whole design with the stock `synth_ecp5 -nowidelut` (or `FULL_SYNTH_SCRIPT=flow/synth_quick.tcl`), host and SDRAM placement regions, nextpnr-ecp5 static placer on seeds 1 (committed) to 4 side by side, timing, hold, crossing, region, link and pin checks, placement picture, bitstream from seed 1 | outside CI, about 70 minutes |
+| `make full-run` | whole design with the stock `synth_ecp5 -nowidelut` (or `FULL_SYNTH_SCRIPT=flow/synth_quick.tcl`), host and SDRAM placement regions, nextpnr-ecp5 static placer on seeds 1 (committed) to 4 side by side, timing, hold, crossing, region, link and pin checks, placement picture, bitstream from seed 1 | outside CI, 70 to 90 minutes |
 | `make verification-core-full` | full-length core runs in Verilator on every corpus class, the mix and the short-job set, beside the model's rates | outside CI, under 2 minutes |
 | `make system-netlist` | the chip smoke test on the synthesized netlist | outside CI, about 22 minutes |
 | `make coverage-all` | line coverage of the whole RTL over 13 benches, listed by unit | outside CI |
@@ -46,48 +46,44 @@ it was made from.
 | Decoder keeps pace | 7.2056 (text), 7.6242 (repetitive), 7.4000 (mix) B/cycle over the decoder occupancy, fill included, equal to the model; short jobs at 630, 588 and 642 bytes 6.1230, 6.1091, 6.1816 | met in Verilator | `runs/core-rates`, 225caa0 |
 | Minimum match length | 3, since the text class decodes at 7.206 B/cycle with the new fill (at least 6 needed) | decided | `runs/model-min-match`, `runs/model-rates`, a7317ee |
 | Per-job results bit-exact to the model, L_AC of 27 cycles on every job | every record, L_AC, end cycle, verdict cycle, decode cycles and bytes of every copy cycle checked on the 10 CI scenarios and the rate sets | met | `runs/core-rates`, 225caa0; `runs/decoder-unit`, 3e976b4 |
-| Core cycle-identical on both cell libraries | 29 boundary outputs equal for 19,134 cycles, 40 records | met | `make verification-cells`, 1054239 |
-| Core clock 50 MHz on the full device | 47.51 MHz on the committed seed; 48.08, 49.85 and 46.38 on seeds 2 to 4, all limited by result assembly's CRC-32 path (registered in 1054239) | **not met** | `runs/full-7105362`, 7105362 |
-| clk_sys 125 MHz on the full device | 128.77 MHz on the committed seed; 131.54 and 132.93 on seeds 2 and 3; 108.90 on seed 4 (trace FIFO read across the die) | met on 3 of 4 seeds | `runs/full-7105362`, 7105362 |
-| RGMII receive 125 MHz on the full device | 161.76, 198.14, 164.50 and 163.37 MHz | met on every seed | `runs/full-7105362`, 7105362 |
-| Hold on every clock | no hold violation on any seed | met | `runs/full-7105362`, 7105362 |
-| Every crossing listed, synchronized and bounded | 7 domain pairs on every seed, worst 3.43 ns against 8 ns | met | `runs/full-7105362`, 7105362 |
+| Core cycle-identical on both cell libraries | 29 boundary outputs equal for 19,134 cycles, 40 records | met | `make verification-cells`, bca1f23 |
+| Core clock 50 MHz on the full device | 56.63 MHz on the committed seed; 56.02, 55.63 and 52.90 on seeds 2 to 4 | met on every seed | `runs/full-bca1f23`, bca1f23 |
+| clk_sys 125 MHz on the full device | 140.98 MHz on the committed seed; 135.57 and 130.99 on seeds 3 and 4; 124.18 on seed 2 (host transmitter prefetch) | met on 3 of 4 seeds | `runs/full-bca1f23`, bca1f23 |
+| RGMII receive 125 MHz on the full device | 218.01, 186.53, 189.50 and 207.77 MHz | met on every seed | `runs/full-bca1f23`, bca1f23 |
+| Hold on every clock | no hold violation on any seed | met | `runs/full-bca1f23`, bca1f23 |
+| Every crossing listed, synchronized and bounded | 7 domain pairs on every seed, worst 3.68 ns against 8 ns; 448 host-to-SDRAM link connections flop to flop, worst 5.44 ns of 8 | met | `runs/full-bca1f23`, bca1f23 |
 | Every port with its pin and I/O standard | 78 ports in banks 1, 2, 3 (3.3 V) and 6, 7 (2.5 V), checked against the LPF and the package database | met | `make ci-pins`, `make docs-check` |
-| Committed seed and one of three others meet every clock | no seed meets clk_core | **not met** | `runs/full-7105362`, 7105362 |
-| Units timed alone, a third faster than their clock | decoder 68.42 and 68.14 MHz (67), its back end 76.31 and 77.69; engine 85.55 and 86.44, staging 93.57, 92.70, 87.32, tracker 79.71, 82.24, 78.84 (67); SDRAM 200.56 and 212.45, hif_logic 167.76 and 167.08 (167) | met | `runs/ooc-decoder`, 06d91ea; `runs/ooc-host`, 5f53e0a; other `runs/ooc-*` |
+| Committed seed and one of three others meet every clock | committed seed 1 and seeds 3 and 4 meet every clock; seed 2 misses clk_sys by 0.7% | met | `runs/full-bca1f23`, bca1f23 |
+| Units timed alone, a third faster than their clock | decoder 71.65 and 68.56 MHz (67), its back end 76.31 and 77.69; engine 85.55 and 86.44, staging 93.57, 92.70, 87.32, tracker 79.71, 82.24, 78.84 (67); SDRAM 200.56 and 212.45, hif_logic 167.76 and 167.08 (167) | met | `runs/ooc-decoder`, 94fdc7b; `runs/ooc-host`, 5f53e0a; other `runs/ooc-*` |
 | Link at 118 MB/s each way | 118.69 MB/s of jobs and 119.57 MB/s of results on random blocks in the chip bench (300 jobs, every record once and bit-exact); 118.74 and 120.61 MB/s by calculation | met | `runs/top-tests`, 8743cab |
 | SDRAM 286 of 350 MB/s | 65.5% of the 125 MHz bus cycles for the client rates with refresh and turnaround | met by calculation; 462 MB/s moved by three clients in simulation | specification, SDRAM section; `top-sdram-sim` |
 | SDRAM and RGMII timing budgets | SDRAM command, write and read windows calculated with the assumed figures marked, and checked in the chip bench (command window 2.1 to 6.6 ns, read 3.6 to 5.7 ns against 3.5 to 5.7 ns calculated) | met by calculation and simulation | `runs/io-budgets`, 0483818 |
 | Testbench covers 90% of the RTL's lines | 97.2% of 4,220 lines over the whole RTL, every unit listed | met | `runs/coverage`, e2a0df5 |
-| Smoke test on the synthesized netlist | passes, same summary as the RTL (the netlist's DP16KD were empty black boxes before) | met | `runs/top-tests`, 0120ab6; rerun on 48af88c |
-| Four-state run in Icarus after reset | core: 4 records, 0 unknown control values; chip: 3 records, 0 unknown pins in 8,520 cycles | met | `make verification-xprop`, 7105362; `make top-xprop`, bfcf9f5 |
+| Smoke test on the synthesized netlist | passes, same summary as the RTL (the netlist's DP16KD were empty black boxes before) | met | `runs/top-tests`, 0120ab6; rerun on 48af88c and bca1f23 |
+| Four-state run in Icarus after reset | core: 4 records, 0 unknown control values; chip: 3 records, 0 unknown pins in 8,520 cycles | met | `make verification-xprop`, bca1f23; `make top-xprop`, bfcf9f5 |
 | Link and tracker protocols model-checked | both models pass and catch their planted bugs in 4 min 43 s; the planted "dispatcher ahead of a retry" is not caught | met, with the cuts and the miss listed | `runs/model-murphi`; `make model`, 48af88c |
 | Planted faults caught by CI | every row of `mutation/table.tsv` caught, one equivalent, one left with its deleted file | met | `make mutation-run` in CI, 3c1f39b |
-| Bitstream packs | ecppack of seed 1 | met | `runs/full-7105362`, 7105362 |
+| Bitstream packs | ecppack of seed 1 | met | `runs/full-bca1f23`, bca1f23 |
 
 ## Known issues
 
 Each entry gives what is missed or not built, its best figure and what limits
 it.
 
-1. **Core clock.** 49.85 MHz is the best seed of run 7105362 and 47.51 MHz
-   the committed one, against 50 MHz. All four seeds end in result assembly,
-   from an unregistered compressed FIFO block RAM output (4.1 ns
-   clock-to-out) through the CRC-32 of up to eight bytes. Commit 1054239
-   registers that path; its full-size run had not been recorded when this
-   list was written. The paths behind it are not known, because nextpnr
-   reports one path per clock. Attempts so far: the walk-era decoder
-   (14.94 and 18.87 MHz, six runs of one structure), the rebuilt decoder of
-   one-select loops (47.51 MHz), and the result-assembly register.
-2. **Sizes.** The rebuilt decoder is 29,655 LUT4 alone against the plan's
-   12,000 to 15,000 (per-offset decode 6,312, exit table 8,705 of which the
-   join of its two halves is about 6,400, fields 5,562, back end 6,986), and
-   the tracker 8,450 against 2,500. The chip fills 94% of the logic cells.
-   Nothing was padded or cut.
-3. **clk_sys on seed 4.** The trace FIFO's block RAM output feeds the trace
-   write port's link register without a register of its own, and on seed 4
-   that register is placed by the SDRAM controller, 60 columns away
-   (108.90 MHz). The other seeds meet 125 MHz.
+1. **Clock margins.** Every clock is met on the committed seed and on two
+   others of run bca1f23, but clk_sys misses by 0.7% on seed 2 (124.18 MHz,
+   host transmitter prefetch) and by 1.3% on the committed seed of run
+   1054239 (123.43 MHz, inside the SDRAM controller), and the core clock's
+   worst seed is 52.90 MHz. Both clk_sys misses lie inside a placement
+   region shared with core logic at 90% to 94% of the logic cells. nextpnr
+   reports one path per clock, so the paths behind the worst are not known.
+2. **Sizes.** The rebuilt decoder is 26,672 LUT4 alone against the plan's
+   12,000 to 15,000 (per-offset decode 6,312, exit table 5,597 in bands,
+   fields 5,562, back end 6,986), and the tracker 8,450 against 2,500. The
+   chip fills 90% of the logic cells. Nothing was padded or cut.
+3. **Run 1054239's seed 3 log.** A second nextpnr started by another make
+   target wrote into that seed's folder while it routed; its figures come
+   from the report and the process's last lines (`runs/full-1054239`).
 4. **Retry-deadlock core scenario** (`make verification-core-deadlock`,
    outside CI) never reaches its precondition and fails on its cover point:
    at most 6 to 12 of 16 entries wait for a retry at once, because the fixed
