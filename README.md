@@ -16,9 +16,15 @@ The design is described in `doc/specification.rst` (the datasheet),
 
 ## Commands
 
+Release 1.0 is commit af86b6d. From clean worktrees of that commit, `make
+full-run` met every clock on the committed seed and on two of the three
+others, the full-length rates, the netlist smoke test and `make model`
+passed, and the bitstream packed (`runs/release-1.0`). What is not met is
+listed under Known issues.
+
 The test command is `make test`, which `.ci/run` calls on a clean clone
-after installing what it needs. On commit 3c1f39b it passed all 71 checks in
-12 minutes from a clean clone with an empty HOME.
+after installing what it needs. On commit af86b6d it passed all 71 checks in
+9 minutes from a clean clone with an empty HOME.
 
 | Command | What it does | Where |
 |---|---|---|
@@ -41,12 +47,12 @@ it was made from.
 
 | Target (from the requirements) | Figure | State | Run, commit |
 |---|---|---|---|
-| Every engine at 1 B/cycle, no cycle lost between jobs | 1.0000 B/cycle on every engine, 0 lost cycles, 0 stalls, every corpus set and the short-job set | met in Verilator | `runs/core-rates`, 225caa0 |
-| 300 MB/s at the core boundary on every corpus class | 6.0000 B/cycle (300.0 MB/s at 50 MHz) on text, repetitive, random, mix and the three short-job sets; model 6.000 | met in Verilator | `runs/core-rates`, 225caa0; `runs/model-rates`, a7317ee |
-| Decoder keeps pace | 7.2056 (text), 7.6242 (repetitive), 7.4000 (mix) B/cycle over the decoder occupancy, fill included, equal to the model; short jobs at 630, 588 and 642 bytes 6.1230, 6.1091, 6.1816 | met in Verilator | `runs/core-rates`, 225caa0 |
+| Every engine at 1 B/cycle, no cycle lost between jobs | 1.0000 B/cycle on every engine, 0 lost cycles, 0 stalls, every corpus set and the short-job set | met in Verilator | `runs/core-rates`, af86b6d |
+| 300 MB/s at the core boundary on every corpus class | 6.0000 B/cycle (300.0 MB/s at 50 MHz) on text, repetitive, random, mix and the three short-job sets; model 6.000 | met in Verilator | `runs/core-rates`, af86b6d; `runs/model-rates`, a7317ee |
+| Decoder keeps pace | 7.2056 (text), 7.6242 (repetitive), 7.4000 (mix) B/cycle over the decoder occupancy, fill included, equal to the model; short jobs at 630, 588 and 642 bytes 6.1230, 6.1091, 6.1816 | met in Verilator | `runs/core-rates`, af86b6d |
 | Minimum match length | 3, since the text class decodes at 7.206 B/cycle with the new fill (at least 6 needed) | decided | `runs/model-min-match`, `runs/model-rates`, a7317ee |
-| Per-job results bit-exact to the model, L_AC of 27 cycles on every job | every record, L_AC, end cycle, verdict cycle, decode cycles and bytes of every copy cycle checked on the 10 CI scenarios and the rate sets | met | `runs/core-rates`, 225caa0; `runs/decoder-unit`, 3e976b4 |
-| Core cycle-identical on both cell libraries | 29 boundary outputs equal for 19,134 cycles, 40 records | met | `make verification-cells`, bca1f23 |
+| Per-job results bit-exact to the model, L_AC of 27 cycles on every job | every record, L_AC, end cycle, verdict cycle, decode cycles and bytes of every copy cycle checked on the 10 CI scenarios and the rate sets | met | `runs/core-rates`, af86b6d; `runs/decoder-unit`, 3e976b4 |
+| Core cycle-identical on both cell libraries | 29 boundary outputs equal for 19,134 cycles, 40 records | met | `make verification-cells` in CI, af86b6d |
 | Core clock 50 MHz on the full device | 56.63 MHz on the committed seed; 56.02, 55.63 and 52.90 on seeds 2 to 4 | met on every seed | `runs/full-bca1f23`, bca1f23 |
 | clk_sys 125 MHz on the full device | 140.98 MHz on the committed seed; 135.57 and 130.99 on seeds 3 and 4; 124.18 on seed 2 (host transmitter prefetch) | met on 3 of 4 seeds | `runs/full-bca1f23`, bca1f23 |
 | RGMII receive 125 MHz on the full device | 218.01, 186.53, 189.50 and 207.77 MHz | met on every seed | `runs/full-bca1f23`, bca1f23 |
@@ -58,11 +64,11 @@ it was made from.
 | Link at 118 MB/s each way | 118.69 MB/s of jobs and 119.57 MB/s of results on random blocks in the chip bench (300 jobs, every record once and bit-exact); 118.74 and 120.61 MB/s by calculation | met | `runs/top-tests`, 8743cab |
 | SDRAM 286 of 350 MB/s | 65.5% of the 125 MHz bus cycles for the client rates with refresh and turnaround | met by calculation; 462 MB/s moved by three clients in simulation | specification, SDRAM section; `top-sdram-sim` |
 | SDRAM and RGMII timing budgets | SDRAM command, write and read windows calculated with the assumed figures marked, and checked in the chip bench (command window 2.1 to 6.6 ns, read 3.6 to 5.7 ns against 3.5 to 5.7 ns calculated) | met by calculation and simulation | `runs/io-budgets`, 0483818 |
-| Testbench covers 90% of the RTL's lines | 97.2% of 4,220 lines over the whole RTL, every unit listed | met | `runs/coverage`, e2a0df5 |
-| Smoke test on the synthesized netlist | passes, same summary as the RTL (the netlist's DP16KD were empty black boxes before) | met | `runs/top-tests`, 0120ab6; rerun on 48af88c and bca1f23 |
-| Four-state run in Icarus after reset | core: 4 records, 0 unknown control values; chip: 3 records, 0 unknown pins in 8,520 cycles | met | `make verification-xprop`, bca1f23; `make top-xprop`, bfcf9f5 |
-| Link and tracker protocols model-checked | both models pass and catch their planted bugs in 4 min 43 s; the planted "dispatcher ahead of a retry" is not caught | met, with the cuts and the miss listed | `runs/model-murphi`; `make model`, 48af88c |
-| Planted faults caught by CI | every row of `mutation/table.tsv` caught, one equivalent, one left with its deleted file | met | `make mutation-run` in CI, 3c1f39b |
+| Testbench covers 90% of the RTL's lines | 97.2% of 4,235 lines over the whole RTL, every unit listed | met | `runs/coverage`, af86b6d |
+| Smoke test on the synthesized netlist | passes, same summary as the RTL (the netlist's DP16KD were empty black boxes before) | met | `runs/top-tests`, 0120ab6; rerun on af86b6d (`runs/release-1.0`) |
+| Four-state run in Icarus after reset | core: 4 records, 0 unknown control values; chip: 3 records, 0 unknown pins in 8,520 cycles | met | `make verification-xprop` and `make top-xprop` in CI, af86b6d |
+| Link and tracker protocols model-checked | both models pass and catch their planted bugs in 3 min 52 s; the planted "dispatcher ahead of a retry" is not caught | met, with the cuts and the miss listed | `runs/model-murphi`; `make model`, af86b6d |
+| Planted faults caught by CI | every row of `mutation/table.tsv` caught, one equivalent, one left with its deleted file | met | `make mutation-run` in CI, af86b6d |
 | Bitstream packs | ecppack of seed 1 | met | `runs/full-bca1f23`, bca1f23 |
 
 ## Known issues

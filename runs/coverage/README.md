@@ -2,7 +2,7 @@
 
 Every Verilator bench whose design files are the RTL itself was built with
 line coverage, and the coverage files of all their runs were merged by file
-and line. The runs were made from a clean export of commit e2a0df5 with make
+and line. The runs were made from a clean worktree of commit af86b6d with make
 coverage-all, which fails when an input coverage file is missing, when a run
 fails, when a file with procedural code is not instrumented by any bench, or
 when the whole-RTL figure is below 90%. Verilator counts a line for each block
@@ -20,20 +20,20 @@ Table 1. Lines hit per unit
 | Unit                            | Lines | Hit  | Missed | Percent |
 |---------------------------------|-------|------|--------|---------|
 | Compressor engine               |   498 |  498 |      0 |  100.0% |
-| Decoder                         |   921 |  881 |     40 |   95.7% |
+| Decoder                         |   911 |  871 |     40 |   95.6% |
 | Staging                         |   213 |  213 |      0 |  100.0% |
 | Compressed FIFO                 |    33 |   33 |      0 |  100.0% |
 | Tracker and dispatcher          |   545 |  542 |      3 |   99.4% |
-| Result assembly                 |   183 |  183 |      0 |  100.0% |
+| Result assembly                 |   198 |  198 |      0 |  100.0% |
 | Register file and fault control |    96 |   94 |      2 |   97.9% |
 | ASIC cell library               |    37 |   31 |      6 |   83.8% |
 | FPGA cell library               |    48 |   13 |     35 |   27.1% |
 | Host interface                  |  1189 | 1168 |     21 |   98.2% |
 | SDRAM controller                |   266 |  263 |      3 |   98.9% |
-| Trace capture                   |   149 |  142 |      7 |   95.3% |
+| Trace capture                   |   159 |  152 |      7 |   95.6% |
 | Clocks and resets               |    15 |   15 |      0 |  100.0% |
 | Chip top level                  |    27 |   27 |      0 |  100.0% |
-| whole RTL                       |  4220 | 4103 |    117 |   97.2% |
+| whole RTL                       |  4235 | 4118 |    117 |   97.2% |
 
 The whole-RTL figure of 97.2% meets the release target of 90%.
 
@@ -57,12 +57,12 @@ Table 2. Lines hit per file
 | rtl/core/decoder_data.sv             | Decoder                         |    92 |  92 |  100.0% |
 | rtl/core/decoder_fetch.sv            | Decoder                         |    67 |  67 |  100.0% |
 | rtl/core/decoder_fields.sv           | Decoder                         |   116 |  86 |   74.1% |
-| rtl/core/decoder_formation.sv        | Decoder                         |    90 |  90 |  100.0% |
+| rtl/core/decoder_formation.sv        | Decoder                         |    94 |  94 |  100.0% |
 | rtl/core/decoder_history.sv          | Decoder                         |    19 |  19 |  100.0% |
 | rtl/core/decoder_loop.sv             | Decoder                         |    45 |  45 |  100.0% |
 | rtl/core/decoder_offsets.sv          | Decoder                         |    97 |  87 |   89.7% |
 | rtl/core/decoder_queue.sv            | Decoder                         |    56 |  56 |  100.0% |
-| rtl/core/decoder_table.sv            | Decoder                         |    42 |  42 |  100.0% |
+| rtl/core/decoder_table.sv            | Decoder                         |    28 |  28 |  100.0% |
 | rtl/core/decoder_walk.sv             | Decoder                         |    47 |  47 |  100.0% |
 | rtl/core/dispatcher.sv               | Tracker and dispatcher          |    98 |  96 |   98.0% |
 | rtl/core/engine_coder.sv             | Compressor engine               |   168 | 168 |  100.0% |
@@ -70,7 +70,7 @@ Table 2. Lines hit per file
 | rtl/core/fault_control.sv            | Register file and fault control |    11 |  11 |  100.0% |
 | rtl/core/read_share.sv               | Tracker and dispatcher          |    11 |  11 |  100.0% |
 | rtl/core/register_file.sv            | Register file and fault control |    85 |  83 |   97.6% |
-| rtl/core/result_assembly.sv          | Result assembly                 |   183 | 183 |  100.0% |
+| rtl/core/result_assembly.sv          | Result assembly                 |   198 | 198 |  100.0% |
 | rtl/core/staging.sv                  | Staging                         |    36 |  36 |  100.0% |
 | rtl/core/staging_compare.sv          | Staging                         |   117 | 117 |  100.0% |
 | rtl/core/staging_crossbar.sv         | Staging                         |    60 |  60 |  100.0% |
@@ -97,7 +97,7 @@ Table 2. Lines hit per file
 | rtl/top/sdram_controller_port.sv     | SDRAM controller                |    50 |  50 |  100.0% |
 | rtl/top/sdram_link_pipe.sv           | SDRAM controller                |     7 |   6 |   85.7% |
 | rtl/top/trace_capture.sv             | Trace capture                   |    53 |  49 |   92.5% |
-| rtl/top/trace_fifo.sv                | Trace capture                   |    46 |  46 |  100.0% |
+| rtl/top/trace_fifo.sv                | Trace capture                   |    56 |  56 |  100.0% |
 | rtl/top/trace_writer.sv              | Trace capture                   |    50 |  47 |   94.0% |
 | rtl/top/verify_top.sv                | Chip top level                  |    27 |  27 |  100.0% |
 
