@@ -118,6 +118,12 @@ it.
 10. **Coverage** counts procedural lines only (Verilator), so continuous
     assignments are not in the figure. The SDRAM, trace and cell-macro unit
     benches run in Icarus and are not merged.
+11. **Checks not seen to fail.** The lint, synthesis, packing and
+    out-of-context targets, core-smoke, top-sdram-pack, top-clocks-pnr and
+    the chip-level core_reset additions have no planted fault of their own.
+    The planted-fault script sends faults in `rtl/top/sdram*.sv` to
+    top-sdram-sim, which does not compile the SDRAM link modules, and
+    `mk/top.mk` does not lint those modules.
 
 ## Layout
 
