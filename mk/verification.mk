@@ -83,47 +83,30 @@ verification-core-deadlock: $(VER_CORE_BIN)
 
 FULL_RUNS += verification-core-deadlock
 
+# A fault planted in the core bench must fail its run with its own message:
+# ver_plant NAME, SCENARIO, FAILURE TEXT, MESSAGE
+comma := ,
+define ver_plant
+	@if $(VER_CORE_BIN) --scenario $(2) --plant $(1) > $(VER_BUILD)/core/log/plant_$(1).log 2>&1; \
+	    then echo "plant $(1): FAIL, $(3)"; exit 1; fi
+	@grep -q "$(4)" $(VER_BUILD)/core/log/plant_$(1).log || \
+	    { echo "plant $(1): FAIL, run failed for another reason"; tail -n 5 $(VER_BUILD)/core/log/plant_$(1).log; exit 1; }
+	@echo "plant $(1): caught"
+endef
+
 # A wrong expected record, a wrong L_AC, a cover point that the jobs cannot hit,
 # a wrong expected counter, a reset check held past the release, a wrong
 # expected grant sequence and a byte take hidden from the lost-cycle count must
 # each be caught
 verification-core-plant: $(VER_CORE_BIN)
 	@mkdir -p $(VER_BUILD)/core/log
-	@if $(VER_CORE_BIN) --scenario long_end --plant record > $(VER_BUILD)/core/log/plant_record.log 2>&1; \
-	    then echo "plant record: FAIL, a corrupted expected record passed"; exit 1; fi
-	@grep -q "header CRC-32" $(VER_BUILD)/core/log/plant_record.log || \
-	    { echo "plant record: FAIL, run failed for another reason"; tail -n 5 $(VER_BUILD)/core/log/plant_record.log; exit 1; }
-	@echo "plant record: caught"
-	@if $(VER_CORE_BIN) --scenario long_end --plant lac > $(VER_BUILD)/core/log/plant_lac.log 2>&1; \
-	    then echo "plant lac: FAIL, a wrong L_AC passed"; exit 1; fi
-	@grep -q "L_AC" $(VER_BUILD)/core/log/plant_lac.log || \
-	    { echo "plant lac: FAIL, run failed for another reason"; tail -n 5 $(VER_BUILD)/core/log/plant_lac.log; exit 1; }
-	@echo "plant lac: caught"
-	@if $(VER_CORE_BIN) --scenario long_end --plant cover > $(VER_BUILD)/core/log/plant_cover.log 2>&1; \
-	    then echo "plant cover: FAIL, a cover point that was not hit passed"; exit 1; fi
-	@grep -q "cover point not hit: short job" $(VER_BUILD)/core/log/plant_cover.log || \
-	    { echo "plant cover: FAIL, run failed for another reason"; tail -n 5 $(VER_BUILD)/core/log/plant_cover.log; exit 1; }
-	@echo "plant cover: caught"
-	@if $(VER_CORE_BIN) --scenario long_end --plant counter > $(VER_BUILD)/core/log/plant_counter.log 2>&1; \
-	    then echo "plant counter: FAIL, a wrong expected JOBS_IN passed"; exit 1; fi
-	@grep -q "JOBS_IN reads 12, the bench counted 13" $(VER_BUILD)/core/log/plant_counter.log || \
-	    { echo "plant counter: FAIL, run failed for another reason"; tail -n 5 $(VER_BUILD)/core/log/plant_counter.log; exit 1; }
-	@echo "plant counter: caught"
-	@if $(VER_CORE_BIN) --scenario core_reset --plant reset > $(VER_BUILD)/core/log/plant_reset.log 2>&1; \
-	    then echo "plant reset: FAIL, a transfer outside reset passed as one in reset"; exit 1; fi
-	@grep -q "a port offers a transfer in reset" $(VER_BUILD)/core/log/plant_reset.log || \
-	    { echo "plant reset: FAIL, run failed for another reason"; tail -n 5 $(VER_BUILD)/core/log/plant_reset.log; exit 1; }
-	@echo "plant reset: caught"
-	@if $(VER_CORE_BIN) --scenario long_end --plant trace > $(VER_BUILD)/core/log/plant_trace.log 2>&1; \
-	    then echo "plant trace: FAIL, a wrong grant sequence passed"; exit 1; fi
-	@grep -q "trace: grant sequence 0, expected 1" $(VER_BUILD)/core/log/plant_trace.log || \
-	    { echo "plant trace: FAIL, run failed for another reason"; tail -n 5 $(VER_BUILD)/core/log/plant_trace.log; exit 1; }
-	@echo "plant trace: caught"
-	@if $(VER_CORE_BIN) --scenario full_rate --plant lost > $(VER_BUILD)/core/log/plant_lost.log 2>&1; \
-	    then echo "plant lost: FAIL, a byte not taken passed"; exit 1; fi
-	@grep -q "engine 0 lost 1 cycles in the rate window" $(VER_BUILD)/core/log/plant_lost.log || \
-	    { echo "plant lost: FAIL, run failed for another reason"; tail -n 5 $(VER_BUILD)/core/log/plant_lost.log; exit 1; }
-	@echo "plant lost: caught"
+	$(call ver_plant,record,long_end,a corrupted expected record passed,header CRC-32)
+	$(call ver_plant,lac,long_end,a wrong L_AC passed,L_AC)
+	$(call ver_plant,cover,long_end,a cover point that was not hit passed,cover point not hit: short job)
+	$(call ver_plant,counter,long_end,a wrong expected JOBS_IN passed,JOBS_IN reads 12$(comma) the bench counted 13)
+	$(call ver_plant,reset,core_reset,a transfer outside reset passed as one in reset,a port offers a transfer in reset)
+	$(call ver_plant,trace,long_end,a wrong grant sequence passed,trace: grant sequence 0$(comma) expected 1)
+	$(call ver_plant,lost,full_rate,a byte not taken passed,engine 0 lost 1 cycles in the rate window)
 
 # The CI scenarios on more seeds, outside CI
 VER_MORE_SEEDS ?= 2 3 4 5 6 7 8 9
@@ -189,11 +172,7 @@ CI_TESTS += verification-core-rates-plant
 .PHONY: verification-core-rates-plant
 verification-core-rates-plant: $(VER_CORE_BIN)
 	@mkdir -p $(VER_BUILD)/core/log
-	@if $(VER_CORE_BIN) --scenario full_rate --plant occupancy > $(VER_BUILD)/core/log/plant_occupancy.log 2>&1; \
-	    then echo "plant occupancy: FAIL, a decoder occupancy off the model's passed"; exit 1; fi
-	@grep -q "decoder rate over occupancy differs from the model's" $(VER_BUILD)/core/log/plant_occupancy.log || \
-	    { echo "plant occupancy: FAIL, run failed for another reason"; tail -n 5 $(VER_BUILD)/core/log/plant_occupancy.log; exit 1; }
-	@echo "plant occupancy: caught"
+	$(call ver_plant,occupancy,full_rate,a decoder occupancy off the model's passed,decoder rate over occupancy differs from the model's)
 	python3 tb/core/rates_record.py --self-test $(VER_BUILD)/core/record_plant
 
 # Line coverage of the core over the CI scenarios is built and merged in
