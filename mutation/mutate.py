@@ -32,7 +32,9 @@ TARGETS = [
     (r"^rtl/core/(staging|compressed_fifo).*\.sv$", "staging-tb verification-core"),
     (r"^rtl/core/(tracker|dispatcher|result_assembly|verify_core)\.sv$", "core-control core-smoke verification-core"),
     (r"^rtl/top/(hif|rgmii).*\.sv$", "host-sim system-sim"),
-    (r"^rtl/top/sdram.*\.sv$", "top-sdram-sim"),
+    (r"^rtl/top/sdram_(controller|pins)\.sv$", "top-sdram-sim"),
+    # The SDRAM link modules are compiled by the host bench, not the SDRAM one
+    (r"^rtl/top/sdram_(link_pipe|client_port|controller_port)\.sv$", "host-sim"),
     (r"^constraints/top\.lpf$", "ci-pins-elaborated"),
 ]
 
