@@ -90,6 +90,24 @@ core-smoke: $(CORE_BUILD)/smoke/tb_core_smoke
 	cd $(CORE_BUILD)/smoke && ./tb_core_smoke +jobs=60 +seed=7 +dump=long.txt | grep "tb_core_smoke:"
 	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/long.txt 60=1 61=1 62=5
 
+# The record check of the smoke run on its own dump with a wrong expected
+# flag, with the first record's CRC-32 cleared and with the first record left out
+CORE_SMOKE_PLANT := $(PLANT_BUILD)/core-smoke
+
+.PHONY: core-smoke-plant
+CI_TESTS += core-smoke-plant
+
+core-smoke-plant: core-smoke
+	@mkdir -p $(CORE_SMOKE_PLANT)
+	sed -E '0,/^[0-9a-f]{16} /s/^([0-9a-f]{16}) [0-9a-f]{16}/\1 0000000000000000/' \
+	  $(CORE_BUILD)/smoke/short.txt > $(CORE_SMOKE_PLANT)/crc.txt
+	sed -E '0,/^[0-9a-f]{16} /{/^[0-9a-f]{16} /d}' $(CORE_BUILD)/smoke/short.txt > $(CORE_SMOKE_PLANT)/missing.txt
+	@! cmp -s $(CORE_BUILD)/smoke/short.txt $(CORE_SMOKE_PLANT)/crc.txt
+	@! cmp -s $(CORE_BUILD)/smoke/short.txt $(CORE_SMOKE_PLANT)/missing.txt
+	$(call check_plant,core-smoke-flags,python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/short.txt 12=1 13=1 14=4,ERROR job 14: flags 5$(comma) expected 4)
+	$(call check_plant,core-smoke-crc,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/crc.txt 12=1 13=1 14=5,ERROR job 0: length [0-9]* or CRC-32 00000000 wrong)
+	$(call check_plant,core-smoke-missing,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/missing.txt 12=1 13=1 14=5,ERROR no record for jobs \[0\])
+
 # ----------------------------------------------------------------------------
 # Out-of-context timing of the tracker at 67 MHz
 # ----------------------------------------------------------------------------
@@ -100,18 +118,8 @@ $(CORE_BUILD)/ooc-tracker/tracker.json: rtl/core/verify_pkg.sv rtl/core/tracker.
 	  rtl/core/tracker.sv --top tracker -DSYNTHESIS; synth_ecp5 -nowidelut -top tracker \
 	  -json $@; stat"
 
-# Two seeds side by side, then the third
 core-ooc-tracker: $(CORE_BUILD)/ooc-tracker/tracker.json
-	cd $(CORE_BUILD)/ooc-tracker && \
-	for seed in 1 2; do \
-	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json tracker.json --out-of-context \
-	    --placer static --freq 67 --seed $$seed --report report$$seed.json > pnr$$seed.log 2>&1 & \
-	done; wait; \
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json tracker.json --out-of-context \
-	  --placer static --freq 67 --seed 3 --report report3.json > pnr3.log 2>&1; \
-	grep -H "Max frequency" pnr1.log pnr2.log pnr3.log; \
-	for seed in $(CORE_SEEDS); do grep -q "Routing complete" pnr$$seed.log || exit 1; \
-	  tail -n 5 pnr$$seed.log | grep -q "PASS at 67.00 MHz" || exit 1; done
+	$(call ooc_pnr,$(CORE_BUILD)/ooc-tracker,$<,67,$(CORE_SEEDS))
 
 # ----------------------------------------------------------------------------
 # Whole-core synthesis

@@ -110,14 +110,8 @@ engine-ooc:
 	  yosys -q -l $(ENGINE_BUILD)/ooc/synth.log -p "read_slang tb/models/dp16kd.sv $(ENGINE_RTL) $(ENGINE_FPGA) \
 	    --blackboxed-module DP16KD --top compressor_engine; synth_ecp5 -nowidelut -top compressor_engine \
 	    -json $(ENGINE_BUILD)/ooc/engine.json; tee -o $(ENGINE_BUILD)/ooc/stat.txt stat"
-	echo $(ENGINE_SEEDS) | tr ' ' '\n' | xargs -P 2 -I{} sh -c \
-	  'nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(ENGINE_BUILD)/ooc/engine.json \
-	     --out-of-context --placer static --freq 67 --seed {} \
-	     --report $(ENGINE_BUILD)/ooc/report-{}.json > $(ENGINE_BUILD)/ooc/pnr-{}.log 2>&1'
 	grep -E "LUT4|TRELLIS_FF|DP16KD" $(ENGINE_BUILD)/ooc/stat.txt
-	for seed in $(ENGINE_SEEDS); do \
-	  grep "Max frequency for clock" $(ENGINE_BUILD)/ooc/pnr-$$seed.log | tail -1 | sed "s/^/seed $$seed: /"; \
-	done
+	$(call ooc_pnr,$(ENGINE_BUILD)/ooc,$(ENGINE_BUILD)/ooc/engine.json,67,$(ENGINE_SEEDS))
 
 CI_TESTS  += engine-test engine-test-x engine-test-plant
 FULL_RUNS += engine-test-full engine-test-plant-full

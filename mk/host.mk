@@ -64,6 +64,4 @@ $(HOST_BUILD)/top/hif.json: $(HOST_RTL) rtl/top/hif.sv
 	  synth_ecp5 -nowidelut -top hif -json $@; tee -q -o $(HOST_BUILD)/top/stat.txt stat"
 
 host-ooc: $(HOST_BUILD)/ooc/hif_logic.json $(HOST_BUILD)/top/hif.json
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --out-of-context --placer static \
-	  --freq 167 --seed $(HOST_SEED) --report $(HOST_BUILD)/ooc/report-$(HOST_SEED).json \
-	  -l $(HOST_BUILD)/ooc/nextpnr-$(HOST_SEED).log
+	$(call ooc_pnr,$(HOST_BUILD)/ooc,$<,167,$(HOST_SEED))

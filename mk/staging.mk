@@ -117,13 +117,7 @@ staging-ooc:
 	  yosys -q -l $(STAGING_OOC)/synth.log -p "read_slang -D SYNTHESIS $(CELL_MODEL) $(STAGING_FPGA_RTL) \
 	    $(STAGING_RTL) --blackboxed-module DP16KD --top staging; synth_ecp5 -nowidelut -top staging \
 	    -json $(STAGING_OOC)/staging.json; tee -o $(STAGING_OOC)/stat.txt stat"
-	echo $(STAGING_OOC_SEEDS) | tr ' ' '\n' | xargs -P 2 -I{} sh -c \
-	  'nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(STAGING_OOC)/staging.json \
-	     --out-of-context --placer static --freq 67 --seed {} \
-	     --report $(STAGING_OOC)/report-{}.json > $(STAGING_OOC)/pnr-{}.log 2>&1'
 	grep -E "LUT4|TRELLIS_FF|DP16KD|CCU2C" $(STAGING_OOC)/stat.txt
-	for seed in $(STAGING_OOC_SEEDS); do \
-	  grep "Max frequency for clock" $(STAGING_OOC)/pnr-$$seed.log | tail -1 | sed "s/^/seed $$seed: /"; \
-	done
+	$(call ooc_pnr,$(STAGING_OOC),$(STAGING_OOC)/staging.json,67,$(STAGING_OOC_SEEDS))
 
 FULL_RUNS += staging-ooc

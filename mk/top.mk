@@ -9,12 +9,15 @@ TOP_IVERILOG := iverilog -g2012 -Wno-timescale
 
 .PHONY: top-lint top-sdram-sim top-sdram-plant top-sdram-pack top-sdram-ooc
 
-# Units without primitives, each on its own
-TOP_LINT_UNITS := sdram_controller trace_capture trace_fifo trace_writer resets
+# Units without primitives, each on its own, with the SDRAM link modules
+TOP_LINT_UNITS   := sdram_controller trace_capture trace_fifo trace_writer resets \
+                    sdram_link_pipe sdram_client_port sdram_controller_port
+TOP_LINT_SOURCES  = $(foreach unit,$(TOP_LINT_UNITS),rtl/top/$(unit).sv)
 
 top-lint:
-	for unit in $(TOP_LINT_UNITS); do \
-	  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module $$unit rtl/top/$$unit.sv || exit 1; \
+	for source in $(TOP_LINT_SOURCES); do \
+	  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL tb/unit/top/top_lint.vlt \
+	    --top-module $$(basename $$source .sv) $$source || exit 1; \
 	done
 
 CI_TESTS += top-lint
@@ -65,9 +68,22 @@ top-sdram-pack: $(TOP_BUILD)/pack/sdram_pack_top.json
 	  --lpf-allow-unconstrained --pack-only -l $(TOP_BUILD)/pack/pack.log > /dev/null 2>&1 \
 	  || { grep -m 5 ERROR $(TOP_BUILD)/pack/pack.log; exit 1; }
 	grep -E "^Info:\s+IOLOGIC:" $(TOP_BUILD)/pack/pack.log
-	grep -qE "^Info:\s+IOLOGIC:\s+57/" $(TOP_BUILD)/pack/pack.log
+	grep -qE "^Info:\s+IOLOGIC:\s+57/" $(TOP_BUILD)/pack/pack.log || \
+	  { echo "top-sdram-pack: FAIL, not 57 IOLOGIC cells"; exit 1; }
 
-CI_TESTS += top-sdram-sim top-sdram-plant top-sdram-pack
+# A control pin inverted after its output register must fail the packer, and
+# control registers made fabric flops must fail the count
+TOP_PLANT_INVERTED := s/} = control_pin;/} = {control_pin[23:1], !control_pin[0]};/
+TOP_PLANT_FABRIC   := s/wire  \[23:0\] control_pin;/logic [23:0] control_pin;/;s/OFS1P3DX io_register (.*control_pin\[i\]));/always_ff @(posedge clk_sys) control_pin[i] <= control_in[i];/
+
+.PHONY: top-sdram-pack-plant
+top-sdram-pack-plant:
+	$(call source_plant,top-sdram-pack-logic,top-sdram-pack,TOP_SDRAM_RTL,rtl/top/sdram_pins.sv,$(TOP_PLANT_INVERTED),\
+	  ERROR: Failed to pack flipflop .* into IOLOGIC,TOP_BUILD=$(PLANT_BUILD)/top-sdram-pack-logic)
+	$(call source_plant,top-sdram-pack-fabric,top-sdram-pack,TOP_SDRAM_RTL,rtl/top/sdram_pins.sv,$(TOP_PLANT_FABRIC),\
+	  ^top-sdram-pack: FAIL$(comma) not 57 IOLOGIC cells,TOP_BUILD=$(PLANT_BUILD)/top-sdram-pack-fabric)
+
+CI_TESTS += top-sdram-sim top-sdram-plant top-sdram-pack top-sdram-pack-plant
 
 # ----------------------------------------------------------------------------
 # Trace capture, FIFO and writer with overflow and a wrapping region
@@ -116,13 +132,7 @@ $(TOP_BUILD)/ooc-sdram/sdram_controller.json: rtl/top/sdram_controller.sv
 	  synth_ecp5 -nowidelut -top sdram_controller -json $@; tee -o $(@D)/stat.txt stat"
 
 top-sdram-ooc: $(TOP_BUILD)/ooc-sdram/sdram_controller.json
-	for seed in $(TOP_OOC_SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --out-of-context --placer static \
-	    --freq 167 --seed $$seed --report $(TOP_BUILD)/ooc-sdram/report-$$seed.json \
-	    -l $(TOP_BUILD)/ooc-sdram/nextpnr-$$seed.log > /dev/null 2>&1 & \
-	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	grep -h "Max frequency for clock" $(foreach seed,$(TOP_OOC_SEEDS),$(TOP_BUILD)/ooc-sdram/nextpnr-$(seed).log); \
-	exit $$status
+	$(call ooc_pnr,$(TOP_BUILD)/ooc-sdram,$<,167,$(TOP_OOC_SEEDS))
 
 FULL_RUNS += top-sdram-ooc
 
@@ -188,16 +198,57 @@ top-clocks-pnr: $(TOP_BUILD)/clocks-pnr/top.json
 	  --placer static --seed 1 --textcfg $(TOP_BUILD)/clocks-pnr/top.config \
 	  -l $(TOP_BUILD)/clocks-pnr/nextpnr.log > /dev/null 2>&1 \
 	  || { grep -m 5 ERROR $(TOP_BUILD)/clocks-pnr/nextpnr.log; exit 1; }
-	grep "Derived frequency" $(TOP_BUILD)/clocks-pnr/nextpnr.log
+	$(MAKE) --no-print-directory top-clocks-check
+
+# Clocks, phases and pin registers from the log and configuration in
+# TOP_CLOCKS_DIR, then the bitstream
+TOP_CLOCKS_DIR ?= $(TOP_BUILD)/clocks-pnr
+
+.PHONY: top-clocks-check
+top-clocks-check:
+	grep "Derived frequency" $(TOP_CLOCKS_DIR)/nextpnr.log
 	for clock in "125.0 MHz for net clk_sys" "125.0 MHz for net clk_sdram" "50.0 MHz for net clk_core" \
 	             "125.0 MHz for net clk_tx90"; do \
-	  grep -q "Derived frequency constraint of $$clock" $(TOP_BUILD)/clocks-pnr/nextpnr.log || exit 1; \
+	  grep -q "Derived frequency constraint of $$clock" $(TOP_CLOCKS_DIR)/nextpnr.log || \
+	    { echo "top-clocks-pnr: FAIL, no derived frequency of $$clock"; exit 1; }; \
 	done
-	grep -E "word: CLKO(P|S|S2|S3)_(C|F)PHASE" $(TOP_BUILD)/clocks-pnr/top.config | tr '\n' ' '; echo
-	grep -q "word: CLKOS_CPHASE 0000100" $(TOP_BUILD)/clocks-pnr/top.config
-	grep -q "word: CLKOS_FPHASE 010" $(TOP_BUILD)/clocks-pnr/top.config
-	grep -q "word: CLKOS3_CPHASE 0000011" $(TOP_BUILD)/clocks-pnr/top.config
-	grep -qE "^Info:\s+IOLOGIC:\s+57/" $(TOP_BUILD)/clocks-pnr/nextpnr.log
-	ecppack $(TOP_BUILD)/clocks-pnr/top.config $(TOP_BUILD)/clocks-pnr/top.bit
+	grep -E "word: CLKO(P|S|S2|S3)_(C|F)PHASE" $(TOP_CLOCKS_DIR)/top.config | tr '\n' ' '; echo
+	for word in "CLKOS_CPHASE 0000100" "CLKOS_FPHASE 010" "CLKOS3_CPHASE 0000011"; do \
+	  grep -q "word: $$word" $(TOP_CLOCKS_DIR)/top.config || \
+	    { echo "top-clocks-pnr: FAIL, no PLL word $$word"; exit 1; }; \
+	done
+	grep -qE "^Info:\s+IOLOGIC:\s+57/" $(TOP_CLOCKS_DIR)/nextpnr.log || \
+	  { echo "top-clocks-pnr: FAIL, not 57 IOLOGIC cells"; exit 1; }
+	ecppack $(TOP_CLOCKS_DIR)/top.config $(TOP_CLOCKS_DIR)/top.bit
 
-CI_TESTS += top-clocks-pnr
+# The checks on copies of the routed log and configuration, each with one
+# planted fault: clk_core derived at 62.5 MHz, CLKOS one VCO period late, a
+# pin register outside its IOLOGIC and an arc from a wire that does not exist
+TOP_CLOCKS_PLANTS := core phase iologic arc
+
+.PHONY: top-clocks-plant
+top-clocks-plant: top-clocks-pnr
+	@for plant in $(TOP_CLOCKS_PLANTS); do \
+	  mkdir -p $(PLANT_BUILD)/clocks-$$plant/routed; \
+	  cp $(TOP_BUILD)/clocks-pnr/nextpnr.log $(TOP_BUILD)/clocks-pnr/top.config $(PLANT_BUILD)/clocks-$$plant/routed/; \
+	done
+	sed -i 's/constraint of 50.0 MHz for net clk_core/constraint of 62.5 MHz for net clk_core/' \
+	  $(PLANT_BUILD)/clocks-core/routed/nextpnr.log
+	sed -i 's/word: CLKOS_CPHASE 0000100/word: CLKOS_CPHASE 0000101/' $(PLANT_BUILD)/clocks-phase/routed/top.config
+	sed -i -E 's/^(Info:\s+IOLOGIC:\s+)57/\156/' $(PLANT_BUILD)/clocks-iologic/routed/nextpnr.log
+	sed -i '0,/^arc: /s/^arc: \([^ ]*\) .*/arc: \1 PLANTED_WIRE/' $(PLANT_BUILD)/clocks-arc/routed/top.config
+	@for plant in $(TOP_CLOCKS_PLANTS); do \
+	  if cmp -s $(TOP_BUILD)/clocks-pnr/nextpnr.log $(PLANT_BUILD)/clocks-$$plant/routed/nextpnr.log && \
+	     cmp -s $(TOP_BUILD)/clocks-pnr/top.config $(PLANT_BUILD)/clocks-$$plant/routed/top.config; then \
+	    echo "plant clocks-$$plant: FAIL, not planted"; exit 1; fi; \
+	done
+	$(call check_plant,clocks-core,$(MAKE) --no-print-directory top-clocks-check TOP_CLOCKS_DIR=$(PLANT_BUILD)/clocks-core/routed,\
+	  ^top-clocks-pnr: FAIL$(comma) no derived frequency of 50.0 MHz for net clk_core)
+	$(call check_plant,clocks-phase,$(MAKE) --no-print-directory top-clocks-check TOP_CLOCKS_DIR=$(PLANT_BUILD)/clocks-phase/routed,\
+	  ^top-clocks-pnr: FAIL$(comma) no PLL word CLKOS_CPHASE 0000100)
+	$(call check_plant,clocks-iologic,$(MAKE) --no-print-directory top-clocks-check TOP_CLOCKS_DIR=$(PLANT_BUILD)/clocks-iologic/routed,\
+	  ^top-clocks-pnr: FAIL$(comma) not 57 IOLOGIC cells)
+	$(call check_plant,clocks-arc,$(MAKE) --no-print-directory top-clocks-check TOP_CLOCKS_DIR=$(PLANT_BUILD)/clocks-arc/routed,\
+	  has no driver named PLANTED_WIRE)
+
+CI_TESTS += top-clocks-pnr top-clocks-plant
