@@ -17,6 +17,7 @@ const
   FAULT_LOADED_JOB_BEFORE_RETRY   : false;
   FAULT_FIFO_FREED_AT_DONE        : false;
   FAULT_DISPATCHER_AHEAD_OF_RETRY : false;
+  FAULT_HALF_FREE_FROM_WRITE_HALF : false;
 
 type
   Engine     : 0..ENGINES-1;
@@ -29,7 +30,7 @@ type
 
   Fate       : enum { PASS, EXPANDED, RETRY_PASS, FALLBACK };
   HalfState  : enum { HALF_FREE, HALF_LOADED, HALF_RUNNING };
-  FifoState  : enum { FIFO_FREE, FIFO_WRITING, FIFO_HELD };
+  FifoState  : enum { FIFO_FREE, FIFO_WRITING, FIFO_FULL };
   EntryState : enum { ENTRY_FREE, FIRST_GRANTED, FIRST_RUNNING, RETRY_WAITING, RETRY_LOADED,
                       RETRY_RUNNING, STREAM_READY, DECODING, RECORD_WAITING };
   Source     : enum { FROM_FIFO, FROM_STAGING };
@@ -42,15 +43,17 @@ type
   end;
 
   EngineState : record
-    input     : array [Half] of InputHalf;
-    running   : boolean;
-    half      : Half;
-    remaining : 1..JOB_CYCLES;
-    entry     : Entry;
-    fifo_half : Half;
-    done_half : Half;
-    fifo      : array [Half] of FifoState;
-    fifo_data : array [Half] of Job;
+    input      : array [Half] of InputHalf;
+    running    : boolean;
+    half       : Half;
+    remaining  : 1..JOB_CYCLES;
+    entry      : Entry;
+    fifo_half  : Half;
+    tail       : boolean;
+    tail_entry : Entry;
+    tail_half  : Half;
+    fifo       : array [Half] of FifoState;
+    fifo_data  : array [Half] of Job;
   end;
 
   EntryRecord : record
@@ -147,6 +150,16 @@ begin
   return 2;
 end;
 
+function load_ready(state : EngineState) : boolean;
+begin
+  return free_half(state) < 2 & !not_started(state);
+end;
+
+function retry_ready(state : EngineState) : boolean;
+begin
+  return free_half(state) < 2 & loaded_half(state, true) = 2;
+end;
+
 procedure free_entry(i : Entry);
 begin
   undefine entry[i];
@@ -168,6 +181,7 @@ end;
 
 procedure free_stream(e : Engine; h : Half);
 begin
+  assert engine[e].fifo[h] != FIFO_FREE "release of a FIFO half that belongs to no job";
   engine[e].fifo[h] := FIFO_FREE;
   undefine engine[e].fifo_data[h];
 end;
@@ -222,14 +236,14 @@ begin
   previous_result := result_queue;
   previous_busy   := decoder_busy;
 
-  -- Retry target: next free input half of an engine other than the failed one
+  -- Retry target: lowest engine other than the failed one with retry_ready
   retry_engine := ENGINES;
   retry_half := 2;
   if previous_retry.count > 0 then
     head := previous_retry.item[0];
     for i : Engine do
       if retry_engine = ENGINES & i != previous_entry[head].failed_engine
-         & free_half(previous_engine[i]) < 2
+         & retry_ready(previous_engine[i])
          & !(FAULT_ONE_PENDING_JOB & not_started(previous_engine[i])) then
         retry_engine := i;
         retry_half := free_half(previous_engine[i]);
@@ -243,7 +257,7 @@ begin
   reader_for_retry := retry_engine < ENGINES & (!stored_waiting | !stored_first);
   if FAULT_DISPATCHER_AHEAD_OF_RETRY & dispatcher_valid
      & exists i : Engine do
-         free_half(previous_engine[i]) < 2 & !waiting_first(previous_engine[i])
+         load_ready(previous_engine[i]) & !waiting_first(previous_engine[i])
        end then
     reader_for_retry := false;
   end;
@@ -256,7 +270,7 @@ begin
       if previous_entry[head].source = FROM_FIFO then
         e := previous_entry[head].engine;
         h := previous_entry[head].fifo_half;
-        assert engine[e].fifo[h] = FIFO_HELD "record read from a FIFO half not held";
+        assert engine[e].fifo[h] = FIFO_FULL "record read from a FIFO half not full";
         assert engine[e].fifo_data[h] = job "record data from another job's stream";
         free_stream(e, h);
       else
@@ -327,53 +341,64 @@ begin
     pop(ready_queue);
   end;
 
-  -- Engines: last byte and done event, matched on engine and FIFO half
+  -- Engines: the done event comes in the cycle after the last byte, and is
+  -- matched on engine and FIFO half. The next job can start in that cycle.
   for i : Engine do
-    undefine engine[i].done_half;
-    if previous_engine[i].running then
-      if previous_engine[i].remaining = 1 then
-        h := previous_engine[i].fifo_half;
-        matches := 0;
+    if previous_engine[i].tail then
+      h := previous_engine[i].tail_half;
+      matches := 0;
+      for m : Entry do
+        if (previous_entry[m].state = FIRST_RUNNING | previous_entry[m].state = RETRY_RUNNING)
+           & previous_entry[m].engine = i & previous_entry[m].fifo_half = h then
+          matches := matches + 1;
+          k := m;
+        end;
+      end;
+      assert matches = 1 "done event matches no entry or several";
+      assert k = previous_engine[i].tail_entry "done event finds another entry";
+      job := entry[k].job;
+      engine[i].tail := false;
+      undefine engine[i].tail_entry;
+      undefine engine[i].tail_half;
+      if fate[job] = EXPANDED then
+        free_stream(i, h);
+        entry[k].state := RECORD_WAITING;
+        entry[k].source := FROM_STAGING;
+        undefine entry[k].engine;
+        undefine entry[k].fifo_half;
+        push(result_queue, k);
+      else
+        if FAULT_FIFO_FREED_AT_DONE then
+          engine[i].fifo[h] := FIFO_FREE;
+        else
+          engine[i].fifo[h] := FIFO_FULL;
+        end;
+        engine[i].fifo_data[h] := job;
+        entry[k].state := STREAM_READY;
         for m : Entry do
-          if (previous_entry[m].state = FIRST_RUNNING | previous_entry[m].state = RETRY_RUNNING)
-             & previous_entry[m].engine = i & previous_entry[m].fifo_half = h then
-            matches := matches + 1;
-            k := m;
+          if entry[m].state = STREAM_READY & m != k then
+            done_before[m][k] := true;
           end;
         end;
-        assert matches = 1 "done event matches no entry or several";
-        assert k = previous_engine[i].entry "done event finds another entry";
+        push(ready_queue, k);
+      end;
+    end;
+
+    -- Last byte frees the input half
+    if previous_engine[i].running then
+      if previous_engine[i].remaining = 1 then
+        k := previous_engine[i].entry;
         job := previous_engine[i].input[previous_engine[i].half].job;
         assert job = entry[k].job "engine ran another job's bytes";
         free_input(i, previous_engine[i].half);
-        engine[i].done_half := h;
+        engine[i].tail := true;
+        engine[i].tail_entry := k;
+        engine[i].tail_half := previous_engine[i].fifo_half;
         engine[i].running := false;
         undefine engine[i].half;
         undefine engine[i].remaining;
         undefine engine[i].entry;
         undefine engine[i].fifo_half;
-        if fate[job] = EXPANDED then
-          free_stream(i, h);
-          entry[k].state := RECORD_WAITING;
-          entry[k].source := FROM_STAGING;
-          undefine entry[k].engine;
-          undefine entry[k].fifo_half;
-          push(result_queue, k);
-        else
-          if FAULT_FIFO_FREED_AT_DONE then
-            engine[i].fifo[h] := FIFO_FREE;
-          else
-            engine[i].fifo[h] := FIFO_HELD;
-          end;
-          engine[i].fifo_data[h] := job;
-          entry[k].state := STREAM_READY;
-          for m : Entry do
-            if entry[m].state = STREAM_READY & m != k then
-              done_before[m][k] := true;
-            end;
-          end;
-          push(ready_queue, k);
-        end;
       else
         engine[i].remaining := engine[i].remaining - 1;
       end;
@@ -413,16 +438,14 @@ begin
 
   -- Engine starts: a loaded retry before the engine's own loaded job, and a
   -- first attempt once it holds its entry, a grant of this cycle included.
-  -- stream_half_free is high only while neither FIFO half holds a finished
-  -- stream. The stream of a job that ended in the cycle before still counts
-  -- as being written, because the engine starts while its tail is written.
+  -- The job owns the lowest FIFO half that belongs to no job from this cycle
+  -- until its release. A half released in this cycle is free in the next.
   for i : Engine do
     fifo_half := free_fifo(previous_engine[i]);
-    if !previous_engine[i].running & fifo_half < 2
-       & forall f : Half do
-           previous_engine[i].fifo[f] != FIFO_HELD
-           | (!isundefined(previous_engine[i].done_half) & previous_engine[i].done_half = f)
-         end then
+    if FAULT_HALF_FREE_FROM_WRITE_HALF & previous_engine[i].tail then
+      fifo_half := 1 - previous_engine[i].tail_half;
+    end;
+    if !previous_engine[i].running & fifo_half < 2 then
       if FAULT_LOADED_JOB_BEFORE_RETRY & loaded_half(previous_engine[i], false) < 2 then
         candidate := loaded_half(previous_engine[i], false);
       elsif loaded_half(previous_engine[i], true) < 2 then
@@ -464,14 +487,14 @@ begin
   end;
 
   -- Dispatcher: one load a cycle, a retry ahead of a job from the job port,
-  -- and a first attempt only into an engine with none waiting for an entry
+  -- and a first attempt only where load_ready is high and no first attempt
+  -- waits for an entry
   dispatch_engine := ENGINES;
   dispatch_half := 2;
   if dispatcher_valid & !reader_for_retry then
     for i : Engine do
-      if dispatch_engine = ENGINES & free_half(previous_engine[i]) < 2
-         & !waiting_first(previous_engine[i])
-         & !(FAULT_ONE_PENDING_JOB & not_started(previous_engine[i])) then
+      if dispatch_engine = ENGINES & load_ready(previous_engine[i])
+         & !waiting_first(previous_engine[i]) then
         dispatch_engine := i;
         dispatch_half := free_half(previous_engine[i]);
       end;
@@ -539,6 +562,7 @@ begin
       engine[i].fifo[h] := FIFO_FREE;
     end;
     engine[i].running := false;
+    engine[i].tail := false;
   end;
   undefine entry;
   undefine slot;

@@ -69,9 +69,11 @@ formal-tracker-planted:
 	$(call formal_catch,tracker_fifo,invariant "a FIFO half belongs to one entry" failed)
 	$(call formal_run,tracker_pending,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),ONE_PENDING_JOB)
 	$(call formal_catch,tracker_pending,deadlock)
+	$(call formal_run,tracker_write_half,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),HALF_FREE_FROM_WRITE_HALF)
+	$(call formal_catch,tracker_write_half,FIFO half owned twice)
 
-# Listed miss, outside make model: the tracker at its size does not reach the
-# deadlock of a dispatcher that loads a job ahead of a pending retry
+# Listed miss, outside make model: a dispatcher that loads a job ahead of a
+# pending retry only delays the retry, so the model finds no deadlock
 formal-tracker-ahead:
 	$(call formal_run,tracker_ahead,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),DISPATCHER_AHEAD_OF_RETRY)
 	$(call formal_catch,tracker_ahead,deadlock)
