@@ -84,6 +84,21 @@ system-plant: system-build
 	grep -m 1 "RECORD CHECK FAILED" $(SYSTEM_BUILD)/sim/plant/smoke.log
 	@echo "system-plant: wrong record caught"
 
+# The core reset test on planted faults: the reset only after every record
+# has reached the host, a second core reset pulse after bring-up, and the
+# core's job port held off through the reset and 64 cycles after it
+SYSTEM_RESET_PLANT = $(call check_plant,core-reset-$(1),$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top \
+                     $(PLANT_BUILD)/core-reset-$(1) core_reset +plant_core_reset=$(1),$(2),\
+                     $(PLANT_BUILD)/core-reset-$(1)/core_reset.log)
+
+.PHONY: system-core-reset-plant
+CI_TESTS += system-core-reset-plant
+
+system-core-reset-plant: system-build
+	$(call SYSTEM_RESET_PLANT,late,TEST CHECK FAILED: [0-9]* result bytes at the host and [0-9]* of [0-9]* records before the reset)
+	$(call SYSTEM_RESET_PLANT,twice,TEST CHECK FAILED: 3 core reset releases seen)
+	$(call SYSTEM_RESET_PLANT,port,TEST CHECK FAILED: no job word taken in the first 64 core cycles after the reset)
+
 # ----------------------------------------------------------------------------
 # Smoke test on the synthesized netlist, outside CI
 # ----------------------------------------------------------------------------

@@ -128,6 +128,7 @@ module tb_top
   bit          offered_first = 0;
   int          first_take = -1;
   int          release_cycle = -1;
+  string       plant_core_reset = "";
 
 `ifndef NETLIST
   int record_words = 0;
@@ -158,6 +159,25 @@ module tb_top
       if (release_cycle == 64) release_cycle = -1;
     end
   end
+
+  // Planted faults of the core reset test, by +plant_core_reset: the core
+  // reset asserted again for one cycle, 8 cycles after its first release
+  // (twice), and the core's job port held off through every reset and the
+  // 64 cycles after it (port)
+  always @(posedge dut.clk_core)
+    if (plant_core_reset == "twice" && core_releases == 1 && release_cycle == 8)
+      force dut.rst_core_n = 1'b0;
+    else if (plant_core_reset == "twice")
+      release dut.rst_core_n;
+
+  always @(posedge dut.clk_core)
+    if (plant_core_reset == "port" && release_cycle >= 0) begin
+      force dut.job_valid = 1'b0;
+      force dut.job_ready = 1'b0;
+    end else if (plant_core_reset == "port") begin
+      release dut.job_valid;
+      release dut.job_ready;
+    end
 
   always @(posedge dut.clk_core) begin
     if (dut.trace_complete_valid) completion_order.push_back(int'(dut.trace_complete_job_id));
@@ -201,6 +221,7 @@ module tb_top
       int number;
       if ($value$plusargs("plant_record=%d", number)) tb_plant_record(number);
     end
+    void'($value$plusargs("plant_core_reset=%s", plant_core_reset));
     $display("[%0t] test %s", $time, test_name);
 
     run_test(test_name);

@@ -154,6 +154,8 @@
 
     // Reset with records on their way to the host and jobs in the core
     while (result_bytes == 0 && $realtime < 2.0e9) #1000_000;
+    if (plant_core_reset == "late")
+      while (tb_records_checked() < accepted_total() && $realtime < 2.0e9) #1000_000;
     if (result_bytes == 0 || tb_records_checked() >= accepted_total())
       fail("TEST", $sformatf("%0d result bytes at the host and %0d of %0d records before the reset", result_bytes,
                              tb_records_checked(), accepted_total()));
