@@ -70,7 +70,10 @@ Table 1.1 gives the findings on the plan.
        retry takes a free input half ahead of the dispatcher, and the engine
        starts a loaded retry before its own job.
      - model formal-tracker and its planted variant, verification-core
-       retry_load (12 consecutive failures at full rate)
+       retry_load (12 consecutive failures at full rate) and retry_deadlock
+       (every entry held by a failed job while every engine holds a first
+       attempt), verification-deadlock-plant (a core copy with the old rules
+       deadlocks in retry_deadlock)
    * - 5
      - A job whose third chunk has a bad FCS is dropped, and the credits that
        follow look the same as after an accepted job. The host either loses
@@ -208,10 +211,11 @@ carries each decision.
        waits for an entry (retry_ready), starts the retry first, and the
        dispatcher places retries by retry_ready.
      - model formal-tracker-planted (variant with the old rule, which must
-       report the deadlock), engine-test retry-wait and its planted fault.
-       verification-core-deadlock runs 16 failures at full rate with every
-       record returned, but its stimulus never reaches the deadlock state,
-       so it fails on its cover point and is listed as a miss
+       report the deadlock), engine-test retry-wait and its planted fault,
+       verification-core retry_deadlock (reaches the state and returns every
+       record), verification-deadlock-plant (the same scenario on a core copy
+       that refuses a retry beside a waiting first attempt and loads jobs
+       ahead of retries must stop)
    * - 18
      - A stream is written into a compressed FIFO half whose previous stream
        still waits for the decoder or for its record, and a record carries

@@ -135,10 +135,18 @@ minutes together, the Verilator build included.
                                                            at cycle 6000, then 12 jobs offered from the first cycle
                                                            after the reset and a CORE_ID read; the jobs in the core
                                                            are lost and no port may take a transfer in reset
-   retry_deadlock             verification-core-deadlock   48 jobs of 1024 bytes at full rate, MISMATCH armed again  fails, cover point not
-                                                           as soon as FAULT_ARM reads it taken, 16 times;            hit, see 5.1
-                                                           every job must end in its record (retried Deflate or
-                                                           stored) with no hang; cover: the retry deadlock state
+   retry_deadlock             verification-core            five 4096-byte jobs fail on engines 1 to 5 and their      passes, state held 655
+                                                           retries take engines 0 to 4; one short job is sent after  cycles, 17 retries
+                                                           each retry starts, then short jobs on engine 5 alone;
+                                                           MISMATCH written again after every write until 16
+                                                           retries; every job must end in its record with no hang;
+                                                           cover: the retry deadlock state
+   Retry deadlock plants      verification-deadlock-plant  retry_deadlock on a core copy with a job from the job     passes (deadlock
+                              verification-deadlock-ahead  port ahead of a pending retry and an engine that takes   caught, 199,951 cycles
+                                                           no retry beside a waiting first attempt, which must       stopped); ahead alone
+                                                           stop with all 16 entries waiting and all 6 engines        passes
+                                                           stopped; and with the first change alone, which must
+                                                           pass
    Planted core faults        verification-core-plant      long_end with a wrong expected CRC-32, with L_AC          passes (all caught)
                                                            expected one cycle later, with a cover point it cannot
                                                            hit, with JOBS_IN expected one higher, core_reset with
@@ -201,35 +209,46 @@ Table 4.1 lists the tests that are planned but not yet written.
                                      required (both stored-block faults gave one on the last run)
    ================================  ================================================================
 
-Known failures
+Failures found
 ==============
 
 The first run on the whole core also found an entry reused before its record
 had left the result port, and a stream written into a full compressed FIFO
 half. Both were fixed in the RTL and are described in the core test run
 record. The four-state run could not elaborate the first decoder in Icarus
-until commit 7105362. The failure below remains.
+until commit 7105362. The retry deadlock scenario failed on its cover point
+until its stimulus was rebuilt as described below. No core failure remains.
 
-Retry deadlock state not reached
---------------------------------
+Retry deadlock state
+--------------------
 
 The tracker model reaches a state in which every entry holds a job whose first
 attempt failed while every engine holds a first attempt waiting for an entry.
-With the old load rule the core deadlocks there. retry_deadlock arms 16
-mismatches one after another at full rate, and all 16 retries and all 48 records are
-seen without a hang, but the core never comes near that state: at most 6
-entries wait for a retry to start at once, and never are all 16 held by failed
-jobs. The scenario therefore runs in its own target outside CI,
-verification-core-deadlock, which fails until a stimulus reaches the state. An engine that starts its next first attempt has a free input half and
-no unstarted job, so the dispatcher places a waiting retry there first, and
-retries never pile up behind busy engines. The stimulus does not reach the
-state, so the cover point fails. The stricter form (all 16 entries waiting for
-a retry to start and all 6 engines stopped) is counted beside it and was also
-never seen. Jobs of 4096 bytes with 16 mismatches gave at most 6 entries, and
-jobs of 256 and 1024 bytes with 30 and 48 mismatches armed at most 7. Result
-port stalls of 50, 80 and 95% of cycles left the figure at 6. Whether
-the 16 failed first attempts are consecutive is not checked, because another
-first attempt can resolve while FAULT_ARM is read and written again.
+With the old load rule the core deadlocks there. Failures spread over the load
+never reach it, because an engine whose job has left the matcher takes the
+oldest retry into its free half, and retries then finish as fast as first
+attempts fail (at most 6 to 12 of 16 entries held failed jobs with 16 to 48
+failures, result stalls of 50 to 95% and jobs of 256 to 4096 bytes).
+
+retry_deadlock builds the state on purpose. Five 4096-byte first attempts run
+on engines 1 to 5, kept apart by 64-byte random blocks that expand, and fail.
+Each retry takes the lowest engine with a free half other than its own, so the
+retries land on engines 0 to 4 in turn, and the bench sends one short job after
+each retry starts, which that engine holds behind its retry. The remaining short
+jobs then run on engine 5 alone, and each fails. Their retries cannot go back to
+engine 5 and find no other free half, so after eleven of them every entry holds
+a failed job and engine 5 also holds a first attempt waiting for an entry. The
+state lasts 426 to 660 cycles on seeds 1 to 10, until the first long retry
+finishes, and every record then arrives.
+
+verification-deadlock-plant runs the same scenario on a copy of the core with
+two of the plan's first rules put back: a job from the job port goes ahead of
+a pending retry, and an engine takes no retry while a first attempt waits. The
+core then stops with all 16 entries waiting and all 6 engines stopped, and the
+run fails on the progress limit. With the first change alone
+(verification-deadlock-ahead) the scenario passes, because a stopped engine
+holds its first attempt as its only unstarted job, so the dispatcher has no
+job for it and its free half goes to the retry.
 
 The runs behind this status are described, with lines from their output, in
 the core test run record, and the rate figures in the core rates record.
@@ -423,6 +442,10 @@ target of the table passed on commit 3c1f39b.
                                                                                                MB/s)
    Planted       system-plant    smoke with one byte of the third record changed on arrival    caught
    record                        must fail
+   Planted core  system-core-    core_reset with the reset only after every record is back, a  3 of 3 caught
+   reset         reset-plant     second core reset pulse 8 cycles after bring-up, and the
+                                 core's job port held off through the reset and the 64 cycles
+                                 after it; each must fail its own check
    parity_abort  system-long     STORED_PARITY armed, a random 4 KB job: error record with     passes
                  (outside CI)    code 20 and one aborted record with its header out, then 3
                                  jobs
@@ -464,8 +487,8 @@ target of the table passed on commit 3c1f39b.
 
 The statuses of sdram-pins and sdram-sweep are those of the I/O budget run
 record (runs/io-budgets, 0483818), and those of the unknown-pin targets come
-from runs/top-tests (0a97986). A planted fault for the added core_reset
-checks (a job held in the job buffer through the reset) has not been run.
+from runs/top-tests (0a97986). The faults of system-core-reset-plant are
+forced from the bench by +plant_core_reset, so it needs no build of its own.
 
 Known failures and gaps
 -----------------------
@@ -590,8 +613,8 @@ Table 7.2 lists the tests.
    ====================  =============================================================  ===========================
    Target                Stimulus and purpose                                           Status
    ====================  =============================================================  ===========================
-   decoder-lint          Verilator lint of the decoder with its own waivers; no         clean
-                         planted fault
+   decoder-lint          Verilator lint of the decoder with its own waivers; planted    clean
+                         fault in lint-plant
    decoder-cases         directed streams and zlib streams through the model, and six   passes, 337 jobs, 6 and 16 faults caught
                          wrong expectations that must each be reported. Port checks
                          on the stand-in, clean with back-to-back, random and mixed
@@ -656,10 +679,10 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    ==============================  ==========================================================  ========================
    Target                          Check                                                       Planted fault or status
    ==============================  ==========================================================  ========================
-   core-lint-units                 Verilator and Icarus lint of the tracker, dispatcher,       none
+   core-lint-units                 Verilator and Icarus lint of the tracker, dispatcher,       lint-plant
                                    result assembly, read share, fault control and register
                                    file, each alone
-   core-lint                       Verilator lint of the whole core                            none
+   core-lint                       Verilator lint of the whole core                            lint-plant
    core-control                    tracker, dispatcher and result assembly against a decoder   core-plant
                                    and engine stand-in, four runs (mixed plans, 400 first-
                                    attempt failures, 4 KB jobs, result port ready 20%);
@@ -672,11 +695,11 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    retry on the failed engine, abort not raised, verdict
                                    matched without its half, a second unstarted first
                                    attempt, a wrong word count, abort on parity alone
-   core-smoke                      whole core, 12 and 60 jobs, the last three with a           none
+   core-smoke                      whole core, 12 and 60 jobs, the last three with a           core-smoke-plant
                                    mismatch, a flipped bit and a double failure, flags
                                    checked by check_smoke.py
-   core-ooc-tracker (full)         tracker alone at 67 MHz on seeds 1 to 3                     none (runs/ooc-tracker)
-   core-synth (full)               whole-core synthesis on the FPGA cell library, cell counts  none
+   core-ooc-tracker (full)         tracker alone at 67 MHz on seeds 1 to 3                     ooc-plant
+   core-synth (full)               whole-core synthesis on the FPGA cell library, cell counts  synth-plant
    engine-test                     engine against the model with minimum match 3 and 4,        engine-test-plant
                                    directed, back-to-back, idle-start, short, retry-wait and
                                    random cases
@@ -694,7 +717,7 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    staging-cells-sim               FPGA library against the ASIC models, 2,000 cycles          staging-cells-plant
    staging-cells-plant             a write lane mask ignored and the tile width changed: both  passes, 2 of 2 caught
                                    must fail
-   staging-lint                    Verilator lint of staging and the compressed FIFO           none
+   staging-lint                    Verilator lint of staging and the compressed FIFO           lint-plant
    staging-tb                      staging with reader 0 holding two jobs, reader 1, six       staging-plant
                                    writers and planted compare, retry, stored and even
                                    faults, seeds 1 to 3; every alignment, reader 1 meeting
@@ -705,8 +728,8 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    model of its halves, stream_half_free included
    staging-plant                   eight faults of tests/cases/staging_plants.txt, among them  passes, 8 of 8 caught
                                    fifo-half-free (free flag from the write half alone)
-   staging-ooc (full)              staging alone at 67 MHz                                     none (runs/ooc-staging)
-   host-lint                       Verilator lint of the host interface                        none
+   staging-ooc (full)              staging alone at 67 MHz                                     ooc-plant
+   host-lint                       Verilator lint of the host interface                        lint-plant
    host-sim                        14 tests of the host interface: basic, bad_fcs, duplicate,  host-plant
                                    restart, credit, replay_gap, replay_timeout, abort,
                                    core_reset, rx_clock, link, line_rate, status_lost and
@@ -714,7 +737,7 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    change within a poll and two reads, and only then)
    host-plant                      duplicate test, GAP ignored and link_led latched high,      passes, 3 of 3 caught
                                    each caught by its test
-   host-ooc (full)                 hif_logic alone at 167 MHz on every clock, and the pin-     none (runs/ooc-host)
+   host-ooc (full)                 hif_logic alone at 167 MHz on every clock, and the pin-     ooc-plant
                                    level top
    model-lib, model-test           model library build and unit tests, among them the end      model-test-plant
                                    item in a third group
@@ -734,20 +757,42 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    model-rates (full)              full rate table of the corpus                               none (runs/model-rates)
    model-shortest (full)           shortest job length per class                               none
    model-inflate-full (full)       model-inflate with the other minimum match length           none
-   top-lint                        Verilator lint of the chip top units without primitives     none
+   top-lint                        Verilator lint of the chip top units without primitives     lint-plant
+                                   and of the SDRAM link modules
    top-sdram-sim                   SDRAM controller against the device model                   top-sdram-plant
    top-sdram-plant                 a precharge that ignores tRAS must be caught                passes
-   top-sdram-pack                  57 SDRAM pin registers land in IOLOGIC                      none
-   top-sdram-ooc (full)            controller logic alone at 167 MHz                           none (runs/ooc-sdram)
+   top-sdram-pack                  57 SDRAM pin registers land in IOLOGIC                      top-sdram-pack-plant
+   top-sdram-ooc (full)            controller logic alone at 167 MHz                           ooc-plant
    top-trace-sim                   trace FIFO and writer with overflow and a wrapping region   top-trace-plant
    top-trace-plant                 retry events lost without being counted must break the      passes
                                    count balance
    top-chip-sim                    chip top out of reset in Verilator                          top-chip-plant
    top-chip-plant                  a core reset that ignores the reset bit must be caught      passes
-   top-clocks-pnr                  PLL, resets and SDRAM pins placed on the board pins: four   none
+   top-clocks-pnr                  PLL, resets and SDRAM pins placed on the board pins: four   top-clocks-plant
                                    derived PLL clocks, phases in the bitstream, 57 IOLOGIC
-   ci-synth, ci-pack               reduced-effort synthesis of verify_top and packing for the  none
+   ci-synth, ci-pack               reduced-effort synthesis of verify_top and packing for the  synth-plant, pack-plant
                                    device
+   lint-plant                      each lint target on a copy of one source with a truncated   passes, 11 of 11 caught
+                                   constant, and the Icarus pass of core-lint-units and the
+                                   slang pass of host-lint on an unknown module hidden from
+                                   Verilator
+   synth-plant                     core-synth, decoder-synth, decoder-back-synth and ci-synth  passes, 4 of 4 caught
+                                   on a copy of one source with a wait inside a clocked
+                                   process
+   pack-plant, full-pack-plant     ci-pack on a cut netlist and on ports without pins, full-   passes, 4 of 4 caught
+                                   pack on an empty configuration and on an arc from a wire
+                                   that does not exist
+   ooc-plant                       the frequency check that ends every out-of-context target,  passes, 3 of 3 caught
+                                   on the two-clock design: routed for 1000 MHz, held to a
+                                   planted 1000 MHz, and a log cut before routing ends
+   core-smoke-plant                check_smoke.py on the smoke dump with a wrong expected      passes, 3 of 3 caught
+                                   flag, a cleared CRC-32 and a record left out
+   top-sdram-pack-plant            a control pin inverted after its register, and the control  passes, 2 of 2 caught
+                                   registers as fabric flops
+   top-clocks-plant                the checks of top-clocks-pnr on copies of its log and       passes, 4 of 4 caught
+                                   configuration: clk_core at 62.5 MHz, CLKOS one VCO period
+                                   late, 56 IOLOGIC and an arc from a wire that does not
+                                   exist
    ci-pins                         every port has its pin and I/O standard, banks at their     flow-selftest; mutation-
                                    voltage                                                     run row 1 (on ci-pins-
                                                                                                elaborated)
@@ -775,6 +820,10 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                                                                                model's size
    ==============================  ==========================================================  ========================
 
-The lint, synthesis, packing and out-of-context targets have no planted fault
-of their own. The front end alone was timed by hand and is recorded in the
+The lint and synthesis plants run each target through make with one source
+replaced by a planted copy, so the commands are those of the target. Every
+out-of-context target places its unit on each seed and then runs
+flow/ooc_check.py, which requires routing to complete, nextpnr to exit
+cleanly and every clock after routing to reach the target frequency. The
+front end alone was timed by hand and is recorded in the
 decoder's out-of-context record; no make target repeats it.

@@ -46,22 +46,24 @@ verification-checkers: model-lib
 
 VER_CORE_BIN := $(VER_BUILD)/core/core_bench
 
+# Core bench from one copy of the core RTL: $(call ver_verilate,RTL,OBJECT FOLDER,BINARY)
+ver_verilate = verilator --cc --exe --build -j 2 -O3 --top-module core_bench \
+    --assert -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+    -I$(dir $(firstword $(1))) -Irtl/cells/asic --Mdir $(2) -o $(abspath $(3)) \
+    -CFLAGS "-O2 -std=c++17 -I$(abspath tb/core) -I$(abspath model/include)" \
+    -LDFLAGS "$(abspath $(VER_MODEL_LIB))" \
+    $(1) $(VER_ASIC_CELLS) tb/core/core_bench.sv tb/core/core_bench.cpp $(VER_TB_CPP)
+
 .PHONY: $(VER_CORE_BIN)
 $(VER_CORE_BIN): model-lib
 	@mkdir -p $(VER_BUILD)/core
 	@test -f rtl/core/verify_core.sv || { echo "verification: rtl/core/verify_core.sv is missing"; exit 1; }
 	$(VER_IF_CHANGED) $@ tb/core/core_bench.sv tb/core/core_bench.cpp $(VER_TB_CPP) $(VER_TB_HDR) \
 	    $(VER_MODEL_LIB) $(VER_CORE_RTL) $(VER_ASIC_CELLS) mk/verification.mk -- \
-	    verilator --cc --exe --build -j 2 -O3 --top-module core_bench \
-	        --assert -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-	        -Irtl/core -Irtl/cells/asic --Mdir $(VER_BUILD)/core/obj -o $(abspath $@) \
-	        -CFLAGS "-O2 -std=c++17 -I$(abspath tb/core) -I$(abspath model/include)" \
-	        -LDFLAGS "$(abspath $(VER_MODEL_LIB))" \
-	        $(VER_CORE_RTL) $(VER_ASIC_CELLS) tb/core/core_bench.sv \
-	        tb/core/core_bench.cpp $(VER_TB_CPP)
+	    $(call ver_verilate,$(VER_CORE_RTL),$(VER_BUILD)/core/obj,$@)
 
 VER_CI_SCENARIOS := lengths classes long_open long_end short_after_long full_rate result_stall \
-                    faults retry_load core_reset
+                    faults retry_load core_reset retry_deadlock
 
 verification-core: $(VER_CORE_BIN)
 	@mkdir -p $(VER_BUILD)/core/log
@@ -72,16 +74,46 @@ verification-core: $(VER_CORE_BIN)
 	         echo "$$s: FAIL (log $(VER_BUILD)/core/log/$$s.log)"; fi; \
 	done; exit $$status
 
-# Known miss, outside CI: the stimulus never reaches its cover point (every
-# entry waiting on a retry while every engine holds a waiting first attempt),
-# so the scenario fails although every record arrives
-verification-core-deadlock: $(VER_CORE_BIN)
-	@mkdir -p $(VER_BUILD)/core/log
-	$(VER_CORE_BIN) --scenario retry_deadlock --seed $(VER_SEED) > $(VER_BUILD)/core/log/retry_deadlock.log 2>&1 \
-	  || { grep -E ": FAIL" $(VER_BUILD)/core/log/retry_deadlock.log | head -n 20; \
-	       echo "retry_deadlock: FAIL (log $(VER_BUILD)/core/log/retry_deadlock.log)"; exit 1; }
+# Retry deadlock with the plan's first rules: a job from the job port ahead of
+# a pending retry (ahead), and an engine that takes no retry while a first
+# attempt waits (refuse). Together they must deadlock retry_deadlock, which the
+# fixed core passes; the first alone must not, because a stopped engine still
+# takes a retry into its free half.
+VER_DEADLOCK := $(VER_BUILD)/deadlock
+VER_DEADLOCK_EDITS ?= ahead refuse
 
-FULL_RUNS += verification-core-deadlock
+# $(call ver_deadlock_core,NAME,EDITS)
+define ver_deadlock_core
+	@mkdir -p $(VER_DEADLOCK)/$(1)
+	$(VER_IF_CHANGED) $(VER_DEADLOCK)/$(1)/core_bench tb/core/deadlock_plant.py tb/core/core_bench.sv \
+	    tb/core/core_bench.cpp $(VER_TB_CPP) $(VER_TB_HDR) $(VER_MODEL_LIB) $(VER_CORE_RTL) \
+	    $(VER_ASIC_CELLS) mk/verification.mk -- \
+	    sh -c 'python3 tb/core/deadlock_plant.py rtl/core $(VER_DEADLOCK)/$(1)/rtl $(2) && \
+	           $(call ver_verilate,$(VER_DEADLOCK)/$(1)/rtl/verify_pkg.sv $(filter-out $(VER_DEADLOCK)/$(1)/rtl/verify_pkg.sv,$(patsubst rtl/core/%,$(VER_DEADLOCK)/$(1)/rtl/%,$(VER_CORE_RTL))),$(VER_DEADLOCK)/$(1)/obj,$(VER_DEADLOCK)/$(1)/core_bench)'
+endef
+
+.PHONY: verification-deadlock-plant verification-deadlock-ahead
+CI_TESTS += verification-deadlock-plant verification-deadlock-ahead
+
+verification-deadlock-plant: model-lib
+	$(call ver_deadlock_core,plan,$(VER_DEADLOCK_EDITS))
+	@if $(VER_DEADLOCK)/plan/core_bench --scenario retry_deadlock --seed $(VER_SEED) \
+	      > $(VER_DEADLOCK)/plan/retry_deadlock.log 2>&1; then \
+	    echo "deadlock plant: FAIL, the plan's first retry rules passed retry_deadlock"; exit 1; fi
+	@grep -q "no progress for" $(VER_DEADLOCK)/plan/retry_deadlock.log && \
+	  grep -Eq "[1-9][0-9]* cycles with all 16 waiting and all 6 stopped" $(VER_DEADLOCK)/plan/retry_deadlock.log || \
+	  { echo "deadlock plant: FAIL, run failed for another reason"; \
+	    grep -v "no record received\|never decoded" $(VER_DEADLOCK)/plan/retry_deadlock.log | tail -n 5; exit 1; }
+	@grep -E "all 16 waiting|no progress" $(VER_DEADLOCK)/plan/retry_deadlock.log | sed 's/^/deadlock plant: /'
+	@echo "deadlock plant: caught"
+
+verification-deadlock-ahead: model-lib
+	$(call ver_deadlock_core,ahead,ahead)
+	@$(VER_DEADLOCK)/ahead/core_bench --scenario retry_deadlock --seed $(VER_SEED) \
+	    > $(VER_DEADLOCK)/ahead/retry_deadlock.log 2>&1 \
+	  || { grep -E ": FAIL" $(VER_DEADLOCK)/ahead/retry_deadlock.log | head -n 10; \
+	       echo "deadlock ahead: FAIL, a job ahead of a pending retry alone failed retry_deadlock"; exit 1; }
+	@tail -n 1 $(VER_DEADLOCK)/ahead/retry_deadlock.log | sed 's/^/deadlock ahead: /'
 
 # A fault planted in the core bench must fail its run with its own message:
 # ver_plant NAME, SCENARIO, FAILURE TEXT, MESSAGE

@@ -174,7 +174,7 @@ int main(int argc, char** argv) {
     for (size_t i = 0; i < scenario.jobs.size(); i++) all.jobs.push_back(i);
     scenario.episodes.push_back(all);
   }
-  bool faults = scenario.random_mismatches > 0;
+  bool faults = scenario.random_mismatches > 0 || scenario.held_mismatches > 0;
   for (auto& e : scenario.episodes) faults |= e.arm != 0;
   printf("%s: %zu jobs in %zu episodes, seed %llu, result stall %.2f, job gap %.2f\n", tag,
          scenario.jobs.size(), scenario.episodes.size(), (unsigned long long)opt.seed,
@@ -217,7 +217,7 @@ int main(int argc, char** argv) {
   unsigned previous_length[6] = {0, 0, 0, 0, 0, 0};
   uint64_t retry_deadlock = 0;
   uint64_t retry_deadlock_stopped = 0;
-  unsigned retry_wait_most = 0, stopped_most = 0;
+  unsigned retry_wait_most = 0, stopped_most = 0, retried_most = 0;
   bool lost_planted = false;
 
   // Episode sequencing
@@ -225,7 +225,9 @@ int main(int argc, char** argv) {
   Phase phase = Phase::Arm;
   bool arm_clear = false;
   unsigned mismatches_armed = 0;
+  bool held_disarmed = false;
   uint64_t retries_traced = 0;
+  uint64_t retry_starts = 0;
   bool polling = false;
   std::vector<uint32_t> episode_ids;
   struct {
@@ -333,6 +335,18 @@ int main(int argc, char** argv) {
           });
           break;
         case Phase::Drain:
+          if (scenario.held_mismatches && !polling && retries_traced < scenario.held_mismatches) {
+            // Written again as soon as the last write has ended, with no read between, so
+            // that a first attempt resolving right after another finds the fault armed
+            polling = true;
+            registers.push({true, kAddressFaultArm, kFaultMismatch, [&](uint32_t, bool error) {
+                              polling = false;
+                              if (error) log.fail(cycle, 0, "FAULT_ARM write ended with an error");
+                            }});
+          } else if (scenario.held_mismatches && !polling && !held_disarmed) {
+            held_disarmed = true;
+            write_register(kAddressFaultArm, kFaultDisarm);
+          }
           if (scenario.random_mismatches && !polling && mismatches_armed < scenario.random_mismatches &&
               !words.empty()) {
             polling = true;
@@ -396,7 +410,11 @@ int main(int argc, char** argv) {
 
     // Inputs for this cycle
     if (!in_reset && csr_edge) registers.after_edge(top.get());
-    bool offer = !in_reset && !words.empty() && chance(random) >= scenario.job_gap;
+    // Held jobs: one more for each retry started, all once release_retries have started
+    bool held_back = scenario.release_retries && counts.jobs >= scenario.release_job &&
+                     words_left_in_job == 0 && retry_starts < scenario.release_retries &&
+                     counts.jobs - scenario.release_job >= retry_starts;
+    bool offer = !in_reset && !words.empty() && !held_back && chance(random) >= scenario.job_gap;
     top->job_valid = offer || mid_reset;
     top->job_data = offer ? words.front() : mid_reset ? 0xDEAD00010001ull : 0;
     top->res_ready = mid_reset || (!in_reset && chance(random) >= scenario.result_stall);
@@ -444,7 +462,7 @@ int main(int argc, char** argv) {
       }
       if (top->trace_retry_valid) {
         retries_traced++;
-        if (scenario.random_mismatches)
+        if (scenario.random_mismatches || scenario.held_mismatches)
           scoreboard.expect_retry(cycle, top->trace_retry_job_id, top->trace_retry_code);
       }
 
@@ -509,6 +527,7 @@ int main(int argc, char** argv) {
         bool loaded = (top->eng_loaded >> e) & 1;
         bool next_retry = (top->eng_next_retry >> e) & 1;
         bool next_half = (top->eng_next_half >> e) & 1;
+        if (r.was_loaded && r.next_retry && !(loaded && next_retry)) retry_starts++;
         if (!loaded || !r.was_loaded || next_retry != r.next_retry || next_half != r.next_half)
           r.loaded_age = 0;
         if (loaded) r.loaded_age++;
@@ -574,6 +593,7 @@ int main(int argc, char** argv) {
       unsigned stopped = __builtin_popcount(top->eng_first_waiting & ~top->eng_running);
       bool blocked = top->eng_first_waiting == 0x3F;
       retry_wait_most = std::max(retry_wait_most, waiting);
+      retried_most = std::max(retried_most, retried);
       if (retried == 16) stopped_most = std::max(stopped_most, stopped);
       if (retried == 16 && blocked) {
         if (retry_deadlock == 0)
@@ -620,7 +640,7 @@ int main(int argc, char** argv) {
                              std::to_string(retry_load.entry));
         else if (!p || p->first_engine != top->trace_retry_engine)
           trace_fail(id, "retry names failed engine " + std::to_string(top->trace_retry_engine));
-        if (!scenario.random_mismatches && scoreboard.jobs().count(id) &&
+        if (!scenario.random_mismatches && !scenario.held_mismatches && scoreboard.jobs().count(id) &&
             top->trace_retry_code != scoreboard.jobs().at(id).outcome.first_code)
           trace_fail(id, "retry code " + std::to_string(top->trace_retry_code) + ", expected " +
                              std::to_string(scoreboard.jobs().at(id).outcome.first_code));
@@ -693,9 +713,10 @@ int main(int argc, char** argv) {
   printf("%s: engine stall cycles %llu, %llu of them with the engine idle and a loaded job "
          "waiting for a compressed FIFO half\n", tag, (unsigned long long)counts.stalls, (unsigned long long)counts.half_waits);
   if (scenario.cover == "retry_deadlock")
-    printf("%s: at most %u entries waited for a retry to start, at most %u engines stopped while "
-           "every entry held a failed job, %llu cycles with all 16 waiting and all 6 stopped\n",
-           tag, retry_wait_most, stopped_most, (unsigned long long)retry_deadlock_stopped);
+    printf("%s: at most %u entries held a failed job whose retry had not finished, at most %u "
+           "waited for a retry to start, at most %u engines stopped while every entry held a failed "
+           "job, %llu cycles with all 16 waiting and all 6 stopped\n",
+           tag, retried_most, retry_wait_most, stopped_most, (unsigned long long)retry_deadlock_stopped);
   if (scenario.cover == "retry_deadlock" && retry_deadlock == 0)
     log.fail(cycle, 0, "cover point not hit: every entry holding a failed job while every engine "
                        "holds a first attempt waiting for an entry");

@@ -251,12 +251,31 @@ Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale) 
       add(s, seed, block(kClasses[i % 2], seed, 800 + i, 4096));
     s.random_mismatches = 12 * scale;
   } else if (name == "retry_deadlock") {
-    // Sixteen first attempts failed in a row at full rate fill every entry with
-    // a job waiting on its retry, while the engines stop on the jobs behind them
-    const unsigned length = 1024;
-    for (unsigned i = 0; i < 48 * scale; i++)
-      add(s, seed, block(kClasses[i % 2], seed, 1000 + i, length));
-    s.random_mismatches = 16 * scale;
+    // Five long first attempts fail on engines 1 to 5 and their retries take
+    // engines 0 to 4 in turn. One short job is sent after each retry starts,
+    // so each of those engines holds a first attempt behind its retry. Engine 5
+    // then turns short jobs over alone, and their retries, which cannot go back
+    // to it, wait until every entry holds a failed job. The random blocks
+    // expand and keep the long jobs off engine 0 and off each other's engine.
+    auto text = [&](unsigned i) { add(s, seed, block(CorpusClass::Text, seed, 1000 + i, 4096)); };
+    auto random_block = [&](unsigned i, size_t length) {
+      add(s, seed, block(CorpusClass::Random, seed, 1100 + i, length));
+    };
+    random_block(0, 3072);
+    text(0);
+    random_block(1, 64);
+    random_block(2, 64);
+    for (unsigned pair = 0; pair < 2; pair++) {
+      text(1 + 2 * pair);
+      text(2 + 2 * pair);
+      random_block(3 + 2 * pair, 64);
+      random_block(4 + 2 * pair, 64);
+    }
+    s.release_job = s.jobs.size();
+    s.release_retries = 5;
+    for (unsigned i = 0; i < 28 * scale; i++)
+      add(s, seed, block(CorpusClass::Repetitive, seed, 1200 + i, 64 + 64 * (i % 2)));
+    s.held_mismatches = 16;
     s.cover = "retry_deadlock";
   } else if (name == "core_reset") {
     // Jobs in flight when the core is reset are lost, and the second episode

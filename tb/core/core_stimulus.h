@@ -42,6 +42,9 @@ struct Scenario {
   unsigned warmup_jobs = 0;       // jobs left out of the rate window
   std::vector<Episode> episodes;  // empty: all jobs at once, no faults
   unsigned random_mismatches = 0; // mismatches armed one after another under load
+  unsigned held_mismatches = 0;   // MISMATCH kept armed until this many retries
+  size_t release_job = 0;         // jobs from this index wait for release_retries retries
+  unsigned release_retries = 0;
   uint64_t reset_at = 0;          // core reset in mid-traffic at this cycle, 0 for none
   unsigned reset_cycles = 0;
 };

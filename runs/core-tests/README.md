@@ -35,6 +35,46 @@ library and the Verilator build included, and the library comparison with its
 two builds 2 min 27 s. The full-length rate runs and the line coverage run of
 the same export are in the core rates and core coverage records.
 
+## Retry deadlock state reached
+
+The retry_deadlock stimulus was rebuilt so that it reaches the state it covers
+(every entry holding a failed job whose retry has not finished while every
+engine holds a first attempt waiting for an entry). Five 4096-byte first
+attempts fail on engines 1 to 5, their retries take engines 0 to 4, one short
+job is sent after each retry starts, and engine 5 then turns short jobs over
+alone until their waiting retries hold every entry. MISMATCH is written again
+after every write, with no read between, until 16 retries have been traced.
+`make verification-core verification-core-plant verification-deadlock-plant
+verification-deadlock-ahead verification-core-seeds` was run in the working
+tree on top of ce1ec3f, not from a clean export:
+
+    retry_deadlock: every entry holds a failed job and every engine a first attempt waiting for an entry, at cycle 9586
+    retry_deadlock: at most 16 entries held a failed job whose retry had not finished, at most 11 waited for a retry to start, at most 2 engines stopped while every entry held a failed job, 0 cycles with all 16 waiting and all 6 stopped
+    retry_deadlock: 40 jobs, 40 records, 0 aborted, 49 decodes, 14295 cycles
+    retry_deadlock: PASS
+
+The state lasted 655 cycles on seed 1 and 426 to 660 cycles on seeds 2 to 10.
+The eleven CI scenarios passed on seeds 2 to 9 (88 runs, 31 s). The scenario
+is now one of the CI scenarios. A copy of the core with a job from the job port
+ahead of a pending retry and an engine that takes no retry beside a waiting
+first attempt stops in the same scenario and is caught on the progress limit:
+
+    deadlock plant: retry_deadlock: at most 16 entries held a failed job whose retry had not finished, at most 16 waited for a retry to start, at most 6 engines stopped while every entry held a failed job, 199951 cycles with all 16 waiting and all 6 stopped
+    deadlock plant: retry_deadlock: FAIL cycle 213795 job 00000000: no progress for 200000 cycles in episode 'all jobs'
+
+With the first change alone the scenario passes (verification-deadlock-ahead),
+because a stopped engine holds its first attempt as its only unstarted job and
+so takes the retry into its free half. The plant target was seen to fail when
+run with that change alone (`VER_DEADLOCK_EDITS=ahead`: "the plan's first
+retry rules passed retry_deadlock") and with an unknown edit name.
+
+| Figure | Earlier stimulus (ce1ec3f) | Rebuilt stimulus |
+|---|---|---|
+| entries holding a failed job at once, most | 10 | 16 |
+| cycles in the retry deadlock state | 0 | 655 |
+| records | 48 of 48 | 40 of 40 |
+| result | fail, cover point not hit | pass |
+
 ## Lost cycles and the retry deadlock case
 
 Commit 889bdab counts lost cycles per engine from the byte-take strobe
