@@ -67,6 +67,7 @@ it was made from.
 | Testbench covers 90% of the RTL's lines | 97.2% of 4,235 lines over the whole RTL, every unit listed | met | `runs/coverage`, af86b6d |
 | Smoke test on the synthesized netlist | passes, same summary as the RTL (the netlist's DP16KD were empty black boxes before) | met | `runs/top-tests`, 0120ab6; rerun on af86b6d (`runs/release-1.0`) |
 | Four-state run in Icarus after reset | core: 4 records, 0 unknown control values; chip: 3 records, 0 unknown pins in 8,520 cycles | met | `make verification-xprop` and `make top-xprop` in CI, af86b6d |
+| Retry deadlock state reached in the core and survived | every entry held by a failed job while every engine holds a waiting first attempt for 655 cycles, all 40 records returned; a core copy with the plan's first retry rules stops there | met | `runs/core-tests` (retry_deadlock, verification-deadlock-plant in CI), dd180fe |
 | Link and tracker protocols model-checked | both models pass and catch their planted bugs in 3 min 52 s; the planted "dispatcher ahead of a retry" is not caught | met, with the cuts and the miss listed | `runs/model-murphi`; `make model`, af86b6d |
 | Planted faults caught by CI | every row of `mutation/table.tsv` caught, one equivalent, one left with its deleted file | met | `make mutation-run` in CI, af86b6d |
 | Bitstream packs | ecppack of seed 1 | met | `runs/full-bca1f23`, bca1f23 |
@@ -90,35 +91,31 @@ it.
 3. **Run 1054239's seed 3 log.** A second nextpnr started by another make
    target wrote into that seed's folder while it routed; its figures come
    from the report and the process's last lines (`runs/full-1054239`).
-4. **Retry-deadlock core scenario** (`make verification-core-deadlock`,
-   outside CI) never reaches its precondition and fails on its cover point:
-   at most 6 to 12 of 16 entries wait for a retry at once, because the fixed
-   engine starts a retry as soon as it stops. It stays as a listed miss.
-5. **Murphi models.** The link model holds one frame in flight per direction
+4. **Murphi models.** The link model holds one frame in flight per direction
    and does not check reordering; the tracker model runs 3 entries and 3
    engines, does not check livelock, nor parity and CRC-32 errors, and still
    models the old half-free gate. The planted "dispatcher ahead of a retry"
    is not caught at any size that fits five minutes (21 million states,
    374 s, no error at 9 jobs).
-6. **Link tests.** The line-rate run uses the bench's 64 KB ring, not the
+5. **Link tests.** The line-rate run uses the bench's 64 KB ring, not the
    board's 32 MB, and its record-order check reads a core probe, so it
    cannot run on the netlist. The core testbench cannot aim a fault at a
    given payload word of a stored block; the abort is tested in the result
    assembly unit bench and at top level instead.
-7. **Assumed figures.** The SDRAM and RGMII budgets use ECP5 and device
+6. **Assumed figures.** The SDRAM and RGMII budgets use ECP5 and device
    figures marked as assumed, and the chip bench models no bus turnaround
    (tHZ, tLZ).
-8. **Models of primitives.** Yosys ships DP16KD only as a black box, so the
+7. **Models of primitives.** Yosys ships DP16KD only as a black box, so the
    cell-library comparison and the netlist smoke test use the project's own
    DP16KD model; EHXPLLL, IDDRX1F and ODDRX1F use the bench's stand-ins in
    the netlist run as well.
-9. **Receiver preamble.** The receiver needs at least one 0x55 byte before
+8. **Receiver preamble.** The receiver needs at least one 0x55 byte before
    the start-of-frame byte, where the interface description allows any
    number.
-10. **Coverage** counts procedural lines only (Verilator), so continuous
+9. **Coverage** counts procedural lines only (Verilator), so continuous
     assignments are not in the figure. The SDRAM, trace and cell-macro unit
     benches run in Icarus and are not merged.
-11. **Checks not seen to fail.** The lint, synthesis, packing and
+10. **Checks not seen to fail.** The lint, synthesis, packing and
     out-of-context targets, core-smoke, top-sdram-pack, top-clocks-pnr and
     the chip-level core_reset additions have no planted fault of their own.
     The planted-fault script sends faults in `rtl/top/sdram*.sv` to
