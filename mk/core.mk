@@ -91,8 +91,11 @@ core-smoke: $(CORE_BUILD)/smoke/tb_core_smoke
 	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/long.txt 60=1 61=1 62=5
 
 # The record check of the smoke run on its own dump with a wrong expected
-# flag, with the first record's CRC-32 cleared and with the first record left out
+# flag, with the first record's CRC-32 cleared and with the first record left
+# out, and the bench's record count on a register file whose RECORDS_OUT
+# never counts
 CORE_SMOKE_PLANT := $(PLANT_BUILD)/core-smoke
+CORE_PLANT_COUNT := s/<= records_out         + 32.(event_sum\[1\]);/<= records_out;/
 
 .PHONY: core-smoke-plant
 CI_TESTS += core-smoke-plant
@@ -107,6 +110,8 @@ core-smoke-plant: core-smoke
 	$(call check_plant,core-smoke-flags,python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/short.txt 12=1 13=1 14=4,ERROR job 14: flags 5$(comma) expected 4)
 	$(call check_plant,core-smoke-crc,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/crc.txt 12=1 13=1 14=5,ERROR job 0: length [0-9]* or CRC-32 00000000 wrong)
 	$(call check_plant,core-smoke-missing,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/missing.txt 12=1 13=1 14=5,ERROR no record for jobs \[0\])
+	$(call source_plant,core-smoke-count,core-smoke,CORE_ALL,rtl/core/register_file.sv,$(CORE_PLANT_COUNT),\
+	  tb_core_smoke: FAIL,CORE_BUILD=$(PLANT_BUILD)/core-smoke-count)
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing of the tracker at 67 MHz
