@@ -118,36 +118,51 @@ decoder-long: decoder-sim
 # ready: ready rises in the end cycle instead of the cycle after it
 DEC_PLANTS := exit:decoder_table.sv credit:decoder_loop.sv bypass:decoder_data.sv ready:decoder.sv
 
-decoder-plant: model-lib $(DEC_TEST)/cases.txt
-	@for planted in $(DEC_PLANTS); do \
-	  plant=$${planted%%:*}; \
-	  rm -rf $(DEC_TEST)/plant-$$plant/rtl; mkdir -p $(DEC_TEST)/plant-$$plant/rtl; \
-	  cp $(DEC_RTL) $(DEC_TEST)/plant-$$plant/rtl/; \
+# Planted copies of a decoder unit's RTL, every one of which its bench must
+# fail: dec_plant TARGET, FOLDER, RTL FILES, PLANTS, PLANTING, BUILD, RUN, PASS.
+# PLANTS are name:file pairs and PLANTING the commands that plant them. BUILD
+# and RUN see the plant's name as $$plant and its RTL as $$files, and a run
+# passes with exit status 0, its PASS line and no %Error line.
+define dec_plant
+	@for planted in $(4); do \
+	  plant=$${planted%%:*}; rm -rf $(2)/plant-$$plant/rtl; mkdir -p $(2)/plant-$$plant/rtl; \
+	  cp $(3) $(2)/plant-$$plant/rtl/; \
 	done
-	sed -i "s/choice\[v\] = {1'b0, 5'(p + v - 64)};/choice[v] = {1'b0, 5'(p + v - 64 + (v == 9 ? 1 : 0))};/" \
-	  $(DEC_TEST)/plant-exit/rtl/decoder_table.sv
-	sed -i "s/credit < 5'(GROUP_CREDIT);/credit <= 5'(GROUP_CREDIT);/" \
-	  $(DEC_TEST)/plant-credit/rtl/decoder_loop.sv
-	sed -i "s/({8{code\[CHOICE_OLDER + source\]}}  \& older_data\[source\*8 +: 8\])/({8{code[CHOICE_OLDER + source]}}  \& out_data[source*8 +: 8])/" \
-	  $(DEC_TEST)/plant-bypass/rtl/decoder_data.sv
-	sed -i "s/assign ready = !busy;/assign ready = !busy || end_taken;/" \
-	  $(DEC_TEST)/plant-ready/rtl/decoder.sv
-	@for planted in $(DEC_PLANTS); do \
+	$(5)
+	@for planted in $(4); do \
 	  plant=$${planted%%:*}; file=$${planted#*:}; \
-	  if cmp -s rtl/core/$$file $(DEC_TEST)/plant-$$plant/rtl/$$file; then \
-	    echo "decoder-plant: fault $$plant was not planted"; exit 1; fi; \
+	  if cmp -s rtl/core/$$file $(2)/plant-$$plant/rtl/$$file; then \
+	    echo "$(1): fault $$plant was not planted"; exit 1; fi; \
 	done
-	@status=0; for planted in $(DEC_PLANTS); do \
+	@status=0; for planted in $(4); do \
 	  plant=$${planted%%:*}; \
-	  files=$$(for f in $(DEC_RTL); do echo $(DEC_TEST)/plant-$$plant/rtl/$$(basename $$f); done); \
-	  $(call dec_bench,$(DEC_TEST)/plant-$$plant/decoder_bench,$$files) > $(DEC_TEST)/plant-$$plant/build.log 2>&1 \
-	    || { echo "decoder-plant: build of $$plant failed"; status=1; continue; }; \
-	  if $(DEC_TEST)/plant-$$plant/decoder_bench --cases $(DEC_TEST)/cases.txt --engine 20 --seed 1 --grant mixed \
-	       > $(DEC_TEST)/plant-$$plant/run.log 2>&1; then \
-	    echo "decoder-plant: fault $$plant was not caught"; status=1; continue; fi; \
-	  grep -m 3 -E "FAIL|Assertion|error" $(DEC_TEST)/plant-$$plant/run.log || true; \
-	  echo "decoder-plant: fault $$plant caught"; \
+	  files=$$(for f in $(3); do printf "%s " $(2)/plant-$$plant/rtl/$$(basename $$f); done); \
+	  $(6) > $(2)/plant-$$plant/build.log 2>&1 \
+	    || { echo "$(1): build of $$plant failed"; status=1; continue; }; \
+	  if $(7) > $(2)/plant-$$plant/run.log 2>&1 && grep -q "$(strip $(8))" $(2)/plant-$$plant/run.log \
+	       && ! grep -q "^%Error" $(2)/plant-$$plant/run.log; then \
+	    echo "$(1): fault $$plant was not caught"; status=1; continue; fi; \
+	  grep -m 3 -E "FAIL|Assertion|%Error" $(2)/plant-$$plant/run.log || true; \
+	  echo "$(1): fault $$plant caught"; \
 	done; exit $$status
+endef
+
+define DEC_PLANTING
+sed -i "s/choice\[v\] = {1'b0, 5'(p + v - 64)};/choice[v] = {1'b0, 5'(p + v - 64 + (v == 9 ? 1 : 0))};/" \
+  $(DEC_TEST)/plant-exit/rtl/decoder_table.sv
+sed -i "s/credit < 5'(GROUP_CREDIT);/credit <= 5'(GROUP_CREDIT);/" \
+  $(DEC_TEST)/plant-credit/rtl/decoder_loop.sv
+sed -i "s/({8{code\[CHOICE_OLDER + source\]}}  \& older_data\[source\*8 +: 8\])/({8{code[CHOICE_OLDER + source]}}  \& out_data[source*8 +: 8])/" \
+  $(DEC_TEST)/plant-bypass/rtl/decoder_data.sv
+sed -i "s/assign ready = !busy;/assign ready = !busy || end_taken;/" \
+  $(DEC_TEST)/plant-ready/rtl/decoder.sv
+endef
+
+decoder-plant: model-lib $(DEC_TEST)/cases.txt
+	$(call dec_plant,decoder-plant,$(DEC_TEST),$(DEC_RTL),$(DEC_PLANTS),$(DEC_PLANTING),\
+	  $(call dec_bench,$(DEC_TEST)/plant-$$plant/decoder_bench,$$files),\
+	  $(DEC_TEST)/plant-$$plant/decoder_bench --cases $(DEC_TEST)/cases.txt --engine 20 --seed 1 --grant mixed,\
+	  ^decoder bench: PASSED)
 
 # ----------------------------------------------------------------------------
 # Out-of-context synthesis and placement, seeds side by side
@@ -161,13 +176,4 @@ decoder-synth:
 	grep -E "LUT4|TRELLIS_FF|DP16KD|CCU2C" $(DEC_BUILD)/ooc/stat.txt
 
 decoder-ooc: decoder-synth
-	for seed in $(DEC_SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(DEC_BUILD)/ooc/decoder.json \
-	    --out-of-context --placer static --freq 67 --seed $$seed \
-	    --report $(DEC_BUILD)/ooc/report-$$seed.json > $(DEC_BUILD)/ooc/pnr-$$seed.log 2>&1 & \
-	done; wait
-	@status=0; for seed in $(DEC_SEEDS); do \
-	  line=$$(grep "Max frequency for clock" $(DEC_BUILD)/ooc/pnr-$$seed.log | tail -1); \
-	  echo "seed $$seed: $${line:-no frequency in the log}"; \
-	  echo "$$line" | grep -q "PASS at 67.00 MHz" || status=1; \
-	done; exit $$status
+	$(call ooc_pnr,$(DEC_BUILD)/ooc,$(DEC_BUILD)/ooc/decoder.json,67,$(DEC_SEEDS))

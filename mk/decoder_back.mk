@@ -53,39 +53,24 @@ decoder-back-sim:
 BACK_PLANTS := bypass:decoder_data.sv verdict:decoder_data.sv matches:decoder_copy.sv \
                own:decoder_data.sv history:decoder_copy.sv
 
-decoder-back-plant:
-	@for planted in $(BACK_PLANTS); do \
-	  plant=$${planted%%:*}; rm -rf $(BACK_BUILD)/plant-$$plant/rtl; mkdir -p $(BACK_BUILD)/plant-$$plant/rtl; \
-	  cp $(BACK_RTL) $(BACK_BUILD)/plant-$$plant/rtl/; \
-	done
-	sed -i 's/CHOICE_OLDER + source\]}}  & older_data/CHOICE_OLDER + source]}}  \& oldest_data/' \
-	  $(BACK_BUILD)/plant-bypass/rtl/decoder_data.sv
-	sed -i 's/verdict_valid       <= verdict_next;/verdict_valid       <= out_last;/' \
-	  $(BACK_BUILD)/plant-verdict/rtl/decoder_data.sv
-	sed -i "s/match_base) <= 3'd2;/match_base) <= 3'd3;/" \
-	  $(BACK_BUILD)/plant-matches/rtl/decoder_copy.sv
-	sed -i 's/if (lane_type\[lane\] == SOURCE_OWN) begin/if (1'"'"'b0) begin/' \
-	  $(BACK_BUILD)/plant-own/rtl/decoder_data.sv
-	sed -i 's/= match_valid\[m\] \&\& !reach\[12\] \&\& (reach\[11:3\] != .0 || step < reach\[2:0\]);/= match_valid[m];/' \
-	  $(BACK_BUILD)/plant-history/rtl/decoder_copy.sv
-	@for planted in $(BACK_PLANTS); do \
-	  plant=$${planted%%:*}; file=$${planted#*:}; \
-	  if cmp -s rtl/core/$$file $(BACK_BUILD)/plant-$$plant/rtl/$$file; then \
-	    echo "decoder-back-plant: fault $$plant was not planted"; exit 1; fi; \
-	done
-	@for planted in $(BACK_PLANTS); do \
-	  plant=$${planted%%:*}; \
-	  files=$$(for f in $(BACK_RTL); do printf "%s " $(BACK_BUILD)/plant-$$plant/rtl/$$(basename $$f); done); \
-	  if $(MAKE) --no-print-directory BACK_SEEDS=1 BACK_JOBS=100 BACK_FOLDER=$(BACK_BUILD)/plant-$$plant \
-	       BACK_FILES="$$files" decoder-back-run > $(BACK_BUILD)/plant-$$plant/run.log 2>&1; then \
-	    echo "decoder-back-plant: fault $$plant was not caught"; exit 1; fi; \
-	  grep -m 2 "FAIL\|%Error" $(BACK_BUILD)/plant-$$plant/run.log || true; \
-	  echo "decoder-back-plant: fault $$plant caught"; \
-	done
+define BACK_PLANTING
+sed -i 's/CHOICE_OLDER + source\]}}  & older_data/CHOICE_OLDER + source]}}  \& oldest_data/' \
+  $(BACK_BUILD)/plant-bypass/rtl/decoder_data.sv
+sed -i 's/verdict_valid       <= verdict_next;/verdict_valid       <= out_last;/' \
+  $(BACK_BUILD)/plant-verdict/rtl/decoder_data.sv
+sed -i "s/match_base) <= 3'd2;/match_base) <= 3'd3;/" \
+  $(BACK_BUILD)/plant-matches/rtl/decoder_copy.sv
+sed -i 's/if (lane_type\[lane\] == SOURCE_OWN) begin/if (1'"'"'b0) begin/' \
+  $(BACK_BUILD)/plant-own/rtl/decoder_data.sv
+sed -i 's/= match_valid\[m\] \&\& !reach\[12\] \&\& (reach\[11:3\] != .0 || step < reach\[2:0\]);/= match_valid[m];/' \
+  $(BACK_BUILD)/plant-history/rtl/decoder_copy.sv
+endef
 
-.PHONY: decoder-back-run
-decoder-back-run:
-	$(call back_run,$(BACK_FOLDER),$(BACK_FILES),$(BACK_SEEDS))
+decoder-back-plant:
+	$(call dec_plant,decoder-back-plant,$(BACK_BUILD),$(BACK_RTL),$(BACK_PLANTS),$(BACK_PLANTING),\
+	  verilator $(BACK_FLAGS) -Mdir $(BACK_BUILD)/plant-$$plant/obj $$files $(DEC_ASIC) $(BACK_BENCH),\
+	  $(BACK_BUILD)/plant-$$plant/obj/Vback_bench +seed=1 +jobs=100,\
+	  ^PASS$$)
 
 # ----------------------------------------------------------------------------
 # Out-of-context synthesis and placement, seeds side by side
@@ -106,13 +91,4 @@ decoder-back-synth:
 	grep -E "LUT4|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|CCU2C" $(BACK_OOC)/stat.txt
 
 decoder-back-ooc: decoder-back-synth
-	for seed in $(DEC_SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BACK_OOC)/decoder_back.json \
-	    --out-of-context --placer static --freq 67 --seed $$seed \
-	    --report $(BACK_OOC)/report-$$seed.json > $(BACK_OOC)/pnr-$$seed.log 2>&1 & \
-	done; wait
-	@status=0; for seed in $(DEC_SEEDS); do \
-	  line=$$(grep "Max frequency for clock" $(BACK_OOC)/pnr-$$seed.log | tail -1); \
-	  echo "seed $$seed: $${line:-no frequency in the log}"; \
-	  echo "$$line" | grep -q "PASS at 67.00 MHz" || status=1; \
-	done; exit $$status
+	$(call ooc_pnr,$(BACK_OOC),$(BACK_OOC)/decoder_back.json,67,$(DEC_SEEDS))

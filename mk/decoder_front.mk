@@ -54,34 +54,19 @@ decoder-front-sim:
 FRONT_PLANTS := credit:decoder_loop.sv stop:decoder_table.sv far:decoder_formation.sv \
                 fetch:decoder_fetch.sv
 
-decoder-front-plant:
-	@for planted in $(FRONT_PLANTS); do \
-	  plant=$${planted%%:*}; rm -rf $(FRONT_BUILD)/plant-$$plant/rtl; mkdir -p $(FRONT_BUILD)/plant-$$plant/rtl; \
-	  cp $(FRONT_RTL) $(FRONT_BUILD)/plant-$$plant/rtl/; \
-	done
-	sed -i "s/credit < 5'(GROUP_CREDIT);/credit <= 5'(GROUP_CREDIT);/" \
-	  $(FRONT_BUILD)/plant-credit/rtl/decoder_loop.sv
-	sed -i "s/choice\[v\] = above\[p + v\];/choice[v] = {1'b0, above[p + v][4:0]};/" \
-	  $(FRONT_BUILD)/plant-stop/rtl/decoder_table.sv
-	sed -i 's/) > $$signed(base_ahead);/) >= $$signed(base_ahead);/' \
-	  $(FRONT_BUILD)/plant-far/rtl/decoder_formation.sv
-	sed -i 's/localparam int OUTSTANDING = 16;/localparam int OUTSTANDING = 11;/' \
-	  $(FRONT_BUILD)/plant-fetch/rtl/decoder_fetch.sv
-	@for planted in $(FRONT_PLANTS); do \
-	  plant=$${planted%%:*}; file=$${planted#*:}; \
-	  if cmp -s rtl/core/$$file $(FRONT_BUILD)/plant-$$plant/rtl/$$file; then \
-	    echo "decoder-front-plant: fault $$plant was not planted"; exit 1; fi; \
-	done
-	@for planted in $(FRONT_PLANTS); do \
-	  plant=$${planted%%:*}; \
-	  if $(MAKE) --no-print-directory front-plant-run PLANT_DIR=$(FRONT_BUILD)/plant-$$plant \
-	       PLANT_RTL="$(foreach f,$(FRONT_RTL),$(FRONT_BUILD)/plant-$$plant/rtl/$(notdir $(f)))" \
-	       > $(FRONT_BUILD)/plant-$$plant/run.log 2>&1; then \
-	    echo "decoder-front-plant: fault $$plant was not caught"; exit 1; fi; \
-	  grep -m 2 -E "FAIL|%Error" $(FRONT_BUILD)/plant-$$plant/run.log; \
-	  echo "decoder-front-plant: fault $$plant caught"; \
-	done
+define FRONT_PLANTING
+sed -i "s/credit < 5'(GROUP_CREDIT);/credit <= 5'(GROUP_CREDIT);/" \
+  $(FRONT_BUILD)/plant-credit/rtl/decoder_loop.sv
+sed -i "s/choice\[v\] = above\[p + v\];/choice[v] = {1'b0, above[p + v][4:0]};/" \
+  $(FRONT_BUILD)/plant-stop/rtl/decoder_table.sv
+sed -i 's/) > $$signed(base_ahead);/) >= $$signed(base_ahead);/' \
+  $(FRONT_BUILD)/plant-far/rtl/decoder_formation.sv
+sed -i 's/localparam int OUTSTANDING = 16;/localparam int OUTSTANDING = 11;/' \
+  $(FRONT_BUILD)/plant-fetch/rtl/decoder_fetch.sv
+endef
 
-.PHONY: front-plant-run
-front-plant-run:
-	$(call front_run,$(PLANT_DIR),$(PLANT_RTL),1)
+decoder-front-plant:
+	$(call dec_plant,decoder-front-plant,$(FRONT_BUILD),$(FRONT_RTL),$(FRONT_PLANTS),$(FRONT_PLANTING),\
+	  verilator $(FRONT_FLAGS) -Mdir $(abspath $(FRONT_BUILD))/plant-$$plant/obj $$files $(abspath $(FRONT_BENCH)),\
+	  $(FRONT_BUILD)/plant-$$plant/obj/Vdecoder_front --seed 1 --jobs $(FRONT_JOBS),\
+	  ^PASS front_bench)
