@@ -785,8 +785,10 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    ooc-plant                       the frequency check that ends every out-of-context target,  passes, 3 of 3 caught
                                    on the two-clock design: routed for 1000 MHz, held to a
                                    planted 1000 MHz, and a log cut before routing ends
-   core-smoke-plant                check_smoke.py on the smoke dump with a wrong expected      passes, 3 of 3 caught
-                                   flag, a cleared CRC-32 and a record left out
+   core-smoke-plant                check_smoke.py on the smoke dump with a wrong expected      passes, 4 of 4 caught
+                                   flag, a cleared CRC-32 and a record left out, and the
+                                   bench's record count on a register file whose RECORDS_OUT
+                                   never counts
    top-sdram-pack-plant            a control pin inverted after its register, and the control  passes, 2 of 2 caught
                                    registers as fabric flops
    top-clocks-plant                the checks of top-clocks-pnr on copies of its log and       passes, 4 of 4 caught
@@ -807,8 +809,9 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    beyond the clk_sys period, a unit out of its region
    coverage-all (full)             line coverage over 13 benches merged, 90% required; fails   97.2% of 4,220 lines
                                    on a missing input file or a target above the figure        (runs/coverage, e2a0df5)
-   mutation-run                    each row of mutation/table.tsv applied to a copy, its       rows 1, 2, 4, 5 and 6
-                                   check must fail
+   mutation-run                    each row of mutation/table.tsv applied to a copy, its       rows 1, 2, 4, 5, 6 and 8
+                                   check must fail; faults in the SDRAM link modules go to     caught, 3 and 7
+                                   host-sim, whose bench compiles them                         equivalent
    docs-check                      documents render without warnings, table numbers and        docs-plant
                                    references, crossing bounds and pin tables agree
    docs-plant                      a broken table, a table out of order, a crossing bound and  passes
