@@ -147,3 +147,20 @@ ooc-plant: $(PLANT_OOC)/pair.json
 
 ooc-plant-run: $(PLANT_OOC)/pair.json
 	$(call ooc_pnr,$(PLANT_OOC)/mhz-$(OOC_PLANT_MHZ),$<,$(OOC_PLANT_MHZ),1)
+
+# The same check held to a planted 1000 MHz on seed 1 of every unit's own run,
+# outside CI because it needs those runs
+OOC_TARGETS := core-ooc-tracker decoder-ooc decoder-back-ooc engine-ooc host-ooc staging-ooc top-sdram-ooc
+OOC_PLANT_UNIT = $(call check_plant,ooc-$(1),python3 flow/ooc_check.py --mhz 1000 $(2)/pnr-1.log,$(2)/pnr-1.log: clock .* below 1000.00 MHz)
+
+.PHONY: ooc-plant-units
+FULL_RUNS += ooc-plant-units
+
+ooc-plant-units: $(OOC_TARGETS)
+	$(call OOC_PLANT_UNIT,tracker,$(CORE_BUILD)/ooc-tracker)
+	$(call OOC_PLANT_UNIT,decoder,$(DEC_BUILD)/ooc)
+	$(call OOC_PLANT_UNIT,decoder-back,$(BACK_OOC))
+	$(call OOC_PLANT_UNIT,engine,$(ENGINE_BUILD)/ooc)
+	$(call OOC_PLANT_UNIT,host,$(HOST_BUILD)/ooc)
+	$(call OOC_PLANT_UNIT,staging,$(STAGING_OOC))
+	$(call OOC_PLANT_UNIT,sdram,$(TOP_BUILD)/ooc-sdram)
