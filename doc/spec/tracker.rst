@@ -232,13 +232,18 @@ Model check
 
 The rules of this section are model-checked in Murphi (make model, outside
 CI) on 3 engines, 3 entries and 6 jobs, each with a fate fixed at arrival,
-with compression and records of one to three cycles. The model leaves out
-parity and CRC-32 error records, the done bus delay, the 3-cycle verdict
-resolution, the registered grant, result port stalls, livelock and any size
-above the one stated. A dispatcher that loads a job from the job port ahead
-of a pending retry is not caught at that size, nor at nine jobs with the
-expanded and fallback fates left out, and nine jobs with every fate do not
-finish within the model's five-minute limit. The rule that a pending retry
-goes ahead of the job port is therefore not covered by a model check, and
-the core scenario written for the same deadlock does not yet reach its
-precondition.
+with compression and records of one to three cycles and the done event one
+cycle after the last byte. A job owns its FIFO half from its start until the
+release, as stated above, and a released half is free in the next cycle.
+The model leaves out parity and CRC-32 error records, the done bus delay,
+the registered half_release, the 3-cycle verdict resolution, the registered
+grant, result port stalls, livelock and any size above the one stated.
+
+A dispatcher that loads a job from the job port ahead of a pending retry is
+not caught, because it only delays the retry. It holds the retry back only
+in a cycle in which it loads a job, and each load leaves its engine with
+load_ready low, so the retry is placed once every engine holds a first
+attempt. No run from 2 engines, 1 entry and 3 jobs up to the model's size
+found a deadlock (runs/model-murphi, 3d66df4). The rule that a pending
+retry goes ahead of the job port keeps a retry from waiting behind new jobs,
+and is not covered by a model check.
