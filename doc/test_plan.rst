@@ -142,7 +142,7 @@ minutes together, the Verilator build included.
                                                            retries; every job must end in its record with no hang;
                                                            cover: the retry deadlock state
    Retry deadlock plants      verification-deadlock-plant  retry_deadlock on a core copy with a job from the job     passes (deadlock
-                              verification-deadlock-ahead  port ahead of a pending retry and an engine that takes   caught, 199,951 cycles
+                              verification-deadlock-ahead  port ahead of a pending retry and an engine that takes    caught, 199,951 cycles
                                                            no retry beside a waiting first attempt, which must       stopped); ahead alone
                                                            stop with all 16 entries waiting and all 6 engines        passes
                                                            stopped; and with the first change alone, which must
