@@ -816,11 +816,13 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    references, crossing bounds and pin tables agree
    docs-plant                      a broken table, a table out of order, a crossing bound and  passes
                                    a moved pin must each fail
-   model (outside CI)              Murphi models of the link and the tracker, then five        passes (runs/model-
-                                   planted variants that must stop on their error              murphi, ca3b84a)
-   formal-tracker-ahead            tracker model with the dispatcher loading ahead of a        fails, listed miss: no
-                                   pending retry must deadlock                                 error found at the
-                                                                                               model's size
+   model (outside CI)              Murphi models of the link and the tracker, then six         passes (runs/model-
+                                   planted variants that must stop on their error              murphi, 3d66df4)
+   formal-tracker-ahead            tracker model with the dispatcher loading ahead of a        fails, listed miss: the
+                                   pending retry must deadlock                                 fault only delays a
+                                                                                               retry, no deadlock from
+                                                                                               2 engines, 1 entry and
+                                                                                               3 jobs up
    ==============================  ==========================================================  ========================
 
 The lint and synthesis plants run each target through make with one source
