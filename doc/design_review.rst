@@ -250,7 +250,10 @@ report.
      - an entry, slot, input half and FIFO half owned by one job at a time, a
        record built from its own job's stream or slot, oldest-first grant and
        retry order, and no state that no cycle can change
-     - loaded job started before a retry, FIFO half freed at the done event
+     - loaded job started before a retry, FIFO half freed at the done event,
+       an engine held to one job that has not started, a free flag taken
+       from the half being written (a job loaded ahead of a pending retry is
+       run alone and is not caught, because it only delays the retry)
 
 Review of the decoder structure
 ===============================

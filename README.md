@@ -68,7 +68,7 @@ it was made from.
 | Smoke test on the synthesized netlist | passes, same summary as the RTL (the netlist's DP16KD were empty black boxes before) | met | `runs/top-tests`, 0120ab6; rerun on af86b6d (`runs/release-1.0`) |
 | Four-state run in Icarus after reset | core: 4 records, 0 unknown control values; chip: 3 records, 0 unknown pins in 8,520 cycles | met | `make verification-xprop` and `make top-xprop` in CI, af86b6d |
 | Retry deadlock state reached in the core and survived | every entry held by a failed job while every engine holds a waiting first attempt for 655 cycles, all 40 records returned; a core copy with the plan's first retry rules stops there | met | `runs/core-tests` (retry_deadlock, verification-deadlock-plant in CI), dd180fe |
-| Link and tracker protocols model-checked | both models pass and catch their planted bugs in 3 min 52 s; the planted "dispatcher ahead of a retry" is not caught | met, with the cuts and the miss listed | `runs/model-murphi`; `make model`, af86b6d |
+| Link and tracker protocols model-checked | both models pass and catch their six planted bugs in 4 min 35 s, the tracker under the settled FIFO half rule (7,410,519 states, 138 s); the planted "dispatcher ahead of a retry" is not caught, because it only delays a retry and the model checks no livelock | met, with the cuts and the miss listed | `runs/model-murphi`, 3d66df4 |
 | Planted faults caught by CI | every row of `mutation/table.tsv` caught, one equivalent, one left with its deleted file | met | `make mutation-run` in CI, af86b6d |
 | Bitstream packs | ecppack of seed 1 | met | `runs/full-bca1f23`, bca1f23 |
 
@@ -92,11 +92,15 @@ it.
    target wrote into that seed's folder while it routed; its figures come
    from the report and the process's last lines (`runs/full-1054239`).
 4. **Murphi models.** The link model holds one frame in flight per direction
-   and does not check reordering; the tracker model runs 3 entries and 3
-   engines, does not check livelock, nor parity and CRC-32 errors, and still
-   models the old half-free gate. The planted "dispatcher ahead of a retry"
-   is not caught at any size that fits five minutes (21 million states,
-   374 s, no error at 9 jobs).
+   and does not check reordering. The tracker model runs 3 entries and 3
+   engines, with the done event one cycle after the last byte (about 13 in
+   the RTL), and checks neither livelock nor parity and CRC-32 rejections.
+   The planted "dispatcher ahead of a retry" is not caught at any size: it
+   holds a retry back only in a cycle in which a job is loaded, so it delays
+   the retry but cannot deadlock, and the model has no bounded-wait
+   property. The core bench agrees (`verification-deadlock-ahead` passes),
+   and the deadlock of the plan's first rules is shown there instead
+   (`verification-deadlock-plant`).
 5. **Link tests.** The line-rate run uses the bench's 64 KB ring, not the
    board's 32 MB, and its record-order check reads a core probe, so it
    cannot run on the netlist. The core testbench cannot aim a fault at a
