@@ -13,7 +13,7 @@ HOST_RTL     := rtl/top/hif_pkg.sv rtl/top/hif_sync.sv rtl/top/hif_reset_bridge.
 HOST_TB      := tb/unit/host/ecp5_io_models.sv rtl/top/hif.sv rtl/top/sdram_link_pipe.sv \
                 rtl/top/sdram_controller_port.sv tb/unit/host/tb_hif.sv
 HOST_TESTS   := basic bad_fcs duplicate restart credit replay_gap replay_timeout abort core_reset rx_clock link line_rate status_lost \
-               link_led
+               link_led preamble
 HOST_VFLAGS  := --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_hif \
                 -Itb/unit/host -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 HOST_LINT    := -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET -Wno-PROCASSINIT

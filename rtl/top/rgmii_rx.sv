@@ -68,11 +68,8 @@ module rgmii_rx (
         frame_error <= 1'b1;
 
       case (state)
-        IDLE:
-          if (rx_valid && rx_byte == 8'h55)
-            state <= PREAMBLE;
-
-        PREAMBLE:
+        // Any number of preamble bytes, none included, before the SFD
+        IDLE, PREAMBLE:
           if (!rx_valid)
             state <= IDLE;
           else if (rx_byte == 8'hD5) begin
@@ -80,7 +77,9 @@ module rgmii_rx (
             state       <= state_t'(marker_pending ? DISCARD : DATA);
             crc         <= '1;
             frame_error <= 1'b0;
-          end else if (rx_byte != 8'h55)
+          end else if (rx_byte == 8'h55)
+            state <= PREAMBLE;
+          else if (state == PREAMBLE)
             state <= DISCARD;
 
         DATA:

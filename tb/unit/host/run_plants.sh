@@ -17,6 +17,7 @@ plants=(
   "duplicate#hif_frame_rx.sv#s/duplicate_held     <= distance == 16'd0 || distance\[15\];/duplicate_held     <= distance[15];/#duplicate"
   "gap#hif_frame_tx.sv#s/if (ack_gap_apply || link_event/if (link_event/#replay_gap"
   "link_led#hif_mdio.sv#s/link_up         <= read_data\[2\];/link_up         <= link_up || read_data[2];/#link_led"
+  "preamble#rgmii_rx.sv#s/else if (rx_byte == 8'hD5) begin/else if (rx_byte == 8'hD5 \&\& state == PREAMBLE) begin/#preamble"
 )
 
 caught=0

@@ -375,13 +375,14 @@ module tb_hif;
   endfunction
 
   int rx_stop_at = -1;
+  byte unsigned rx_preamble[$] = '{8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55};
 
   task automatic rgmii_send(input byte unsigned frame[$], input bit bad_fcs);
     byte unsigned line[$];
     logic [31:0] fcs;
     fcs = crc_of(frame);
     if (bad_fcs) fcs ^= 32'h0000_0100;
-    repeat (7) line.push_back(8'h55);
+    foreach (rx_preamble[i]) line.push_back(rx_preamble[i]);
     line.push_back(8'hD5);
     foreach (frame[i]) line.push_back(frame[i]);
     for (int i = 0; i < 4; i++) line.push_back(fcs[8*i +: 8]);

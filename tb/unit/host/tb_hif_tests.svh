@@ -449,6 +449,47 @@ task automatic test_link_led();
   check(value[0] == link_up, "SYS_STATUS LINK differs from link_up");
 endtask
 
+task automatic test_preamble();
+  byte unsigned job[$], broken[$];
+  byte unsigned standard[$] = rx_preamble;
+  int lengths[3] = '{0, 1, 7};
+  logic [31:0] value;
+  logic [1:0]  status;
+
+  // A job and a register write after each preamble length, each case on
+  // its own so that one lost job does not drop the next
+  foreach (lengths[k]) begin
+    int jobs_before = core_jobs.size();
+    logic [15:0] sequence_number = board_accepted + 1'b1;
+    rx_preamble.delete();
+    repeat (lengths[k]) rx_preamble.push_back(8'h55);
+    wait_credit(sequence_number, 5000);
+    make_job(job, 1500 + 700 * k, 20 + k);
+    host_job(sequence_number, job, 32'hE000 + k);
+    wait_jobs(jobs_before + 1, 20000);
+    check_job(jobs_before, 32'hE000 + k, job);
+    register_access(1, 16'h1005, 32'h5500 + k, status, value);
+    check(status == STATUS_OK && core_registers[5] == 32'h5500 + k,
+          $sformatf("register write after %0d preamble bytes", lengths[k]));
+  end
+  rx_preamble = standard;
+  read_register(REG_DROPPED_FRAMES, value);
+  check(value == 0, $sformatf("dropped frames %0d", value));
+
+  // A preamble broken by another byte still loses the frame
+  broken = '{8'h55, 8'h55, 8'h12};
+  host_take();
+  rx_preamble = broken;
+  register_sequence++;
+  host_send(TYPE_REG_WRITE, register_sequence, 0, 16'h1006, 32'h0BAD, no_payload);
+  rx_preamble = standard;
+  host_give();
+  sys_cycles(3000);
+  check(core_registers[6] == 32'h1006, "register written by a frame with a broken preamble");
+  read_register(REG_DROPPED_FRAMES, value);
+  check(value == 0, $sformatf("frame with a broken preamble counted, dropped frames %0d", value));
+endtask
+
 task automatic run_test(input string name);
   case (name)
     "basic":          test_basic();
@@ -465,6 +506,7 @@ task automatic run_test(input string name);
     "line_rate":      test_line_rate();
     "status_lost":    test_status_lost();
     "link_led":       test_link_led();
+    "preamble":       test_preamble();
     default: check(0, {"unknown test ", name});
   endcase
 endtask
