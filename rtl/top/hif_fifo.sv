@@ -22,7 +22,7 @@ module hif_fifo #(
 
   logic [WIDTH-1:0]   memory [2**ADDR_BITS];
   logic [ADDR_BITS:0] write_pointer, read_pointer, stored;
-  logic               has_data, fetch;
+  logic               has_data, single, fetch;
 
   // has_data is kept as a flop, so a pop reaches the read pointer through
   // two gates and the count through a multiplexer
@@ -42,6 +42,7 @@ module hif_fifo #(
       read_pointer  <= '0;
       stored        <= '0;
       has_data      <= 1'b0;
+      single        <= 1'b0;
       read_valid    <= 1'b0;
       count         <= '0;
     end else if (clear) begin
@@ -49,6 +50,7 @@ module hif_fifo #(
       read_pointer  <= '0;
       stored        <= '0;
       has_data      <= 1'b0;
+      single        <= 1'b0;
       read_valid    <= 1'b0;
       count         <= '0;
     end else begin
@@ -60,8 +62,17 @@ module hif_fifo #(
         2'b01:   stored_next = stored - 1'b1;
         default: stored_next = stored;
       endcase
-      stored   <= stored_next;
-      has_data <= stored_next != 0;
+      stored <= stored_next;
+
+      // The flags are taken from the flags and a compare on the held count,
+      // not from stored_next, because the fetch's route can cross the host
+      // region on the full device and then leaves time for one gate only.
+      has_data <= write_valid || (fetch ? !single : has_data);
+      case ({write_valid, fetch})
+        2'b10:   single <= !has_data;
+        2'b01:   single <= stored == 2;
+        default: ;
+      endcase
 
       // Entries held, the output register included, as a register
       case ({write_valid, read_valid && read_ready})
@@ -79,5 +90,11 @@ module hif_fifo #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst_n && (has_data != (stored != 0) || single != (stored == 1)))
+      $fatal(1, "hif_fifo: occupancy flags differ from the stored count %0d", stored);
+`endif
 
 endmodule
