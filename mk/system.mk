@@ -25,9 +25,9 @@ SYSTEM_CI_TESTS := smoke short core_reset rx_reset full_reset lost_result link_l
 SYSTEM_LONG     := parity_abort trace line_rate_long
 
 .PHONY: system-netlist-synth system-checkers system-build system-sim system-long system-ring system-plant system-netlist \
-        system-netlist-plant
+        system-netlist-plant system-turnaround-plant
 CI_TESTS  += system-checkers system-sim system-plant
-FULL_RUNS += system-long system-ring system-netlist system-netlist-plant
+FULL_RUNS += system-long system-ring system-netlist system-netlist-plant system-turnaround-plant
 
 # ----------------------------------------------------------------------------
 # Checkers on bad inputs
@@ -52,14 +52,15 @@ system-checkers: model-lib
 # ----------------------------------------------------------------------------
 
 # One build per ring size: the board's tests on a 64 KB ring, the ring test
-# on the smallest ring the host interface takes
+# on the smallest ring the host interface takes. A third argument replaces
+# the bench's sources.
 define system_build
 	@mkdir -p $(SYSTEM_BUILD)/$(1)
 	@echo "system: bench build in $(SYSTEM_BUILD)/$(1), ring of $(2) bytes"
-	@$(SYSTEM_IF_CHANGED) $(SYSTEM_BUILD)/$(1)/tb_top $(SYSTEM_BENCH) tb/top/host_model.svh tb/top/top_tests.svh \
-	  $(SYSTEM_CPP) $(MODEL_LIB) -- \
+	@$(SYSTEM_IF_CHANGED) $(SYSTEM_BUILD)/$(1)/tb_top $(or $(3),$(SYSTEM_BENCH)) tb/top/host_model.svh \
+	  tb/top/top_tests.svh $(SYSTEM_CPP) $(MODEL_LIB) -- \
 	  verilator $(SYSTEM_VFLAGS) --top-module tb_top -GRING_BYTES=$(2) --Mdir $(SYSTEM_BUILD)/$(1)/obj \
-	  $(SYSTEM_LINK) $(SYSTEM_BENCH) $(CURDIR)/$(SYSTEM_CPP) -o ../tb_top \
+	  $(SYSTEM_LINK) $(or $(3),$(SYSTEM_BENCH)) $(CURDIR)/$(SYSTEM_CPP) -o ../tb_top \
 	  > $(SYSTEM_BUILD)/$(1)/build.log 2>&1 || { grep -m 20 -i error $(SYSTEM_BUILD)/$(1)/build.log; exit 1; }
 endef
 
@@ -83,6 +84,21 @@ system-plant: system-build
 	grep -q "^FAIL smoke" $(SYSTEM_BUILD)/sim/plant/smoke.log
 	grep -m 1 "RECORD CHECK FAILED" $(SYSTEM_BUILD)/sim/plant/smoke.log
 	@echo "system-plant: wrong record caught"
+
+# The SDRAM model's bus check on a controller that writes four clocks after
+# a read instead of five: the smoke test must fail on a DQ conflict
+SYSTEM_TURNAROUND := $(SYSTEM_BUILD)/turnaround
+
+system-turnaround-plant: model-lib
+	@mkdir -p $(SYSTEM_TURNAROUND)
+	sed 's/parameter int READ_TO_WRITE    = 5,/parameter int READ_TO_WRITE    = 4,/' rtl/top/sdram_controller.sv \
+	  > $(SYSTEM_TURNAROUND)/sdram_controller.sv
+	! cmp -s rtl/top/sdram_controller.sv $(SYSTEM_TURNAROUND)/sdram_controller.sv
+	$(call system_build,turnaround,65536,$(subst rtl/top/sdram_controller.sv,$(SYSTEM_TURNAROUND)/sdram_controller.sv,$(SYSTEM_BENCH)))
+	$(SYSTEM_RUN) $(SYSTEM_BUILD)/turnaround/tb_top $(SYSTEM_BUILD)/turnaround/logs smoke || true
+	grep -q "^FAIL smoke" $(SYSTEM_BUILD)/turnaround/logs/smoke.log
+	grep -m 1 "DQ driven by the FPGA and the device" $(SYSTEM_BUILD)/turnaround/logs/smoke.log
+	@echo "system-turnaround-plant: write too close to a read caught"
 
 # ----------------------------------------------------------------------------
 # Smoke test on the synthesized netlist, outside CI

@@ -28,6 +28,8 @@ module sdram_model
   parameter int INIT_REFRESHES = 8,
   parameter int T_AC           = 5_400,
   parameter int T_OH           = 2_500,
+  parameter int T_HZ           = 5_400,
+  parameter int T_LZ           = 1_000,
   parameter int T_IS           = 1_500,
   parameter int T_IH           = 800,
   parameter bit READ_WINDOW    = 1,
@@ -51,7 +53,10 @@ module sdram_model
   input  logic [1:0]  ba,
   input  logic [12:0] a,
   input  logic [3:0]  dqm,
-  inout  wire  [31:0] dq
+  inout  wire  [31:0] dq,
+
+  // The FPGA's DQ output enable at its pin registers, before tCO
+  input  logic        dq_drive
 );
 
   // ==========================================================================
@@ -86,6 +91,8 @@ module sdram_model
     if (clock_delay < 0 || out_skew > out_delay || return_delay < 0)
       $fatal(1, "sdram: board delays out of range: clock %0d, skew %0d around %0d, return %0d",
              clock_delay, out_skew, out_delay, return_delay);
+    if (T_LZ > T_AC || T_HZ < T_OH)
+      $fatal(1, "sdram: tLZ %0d after tAC %0d or tHZ %0d before tOH %0d", T_LZ, T_AC, T_HZ, T_OH);
     $display("sdram: clock pin %0d ps, other pins %0d +- %0d ps, return %0d ps, capture aperture %0d/%0d ps",
              clock_delay, out_delay, out_skew, return_delay, capture_setup, capture_hold);
   end
@@ -258,6 +265,7 @@ module sdram_model
 
   logic [31:0] drive_value = '0;
   bit          drive_enable = 0;
+  bit          word_ahead = 0;
 
   assign dq = drive_enable ? drive_value : 'z;
 
@@ -265,36 +273,106 @@ module sdram_model
   // an inverted word fills the time until tAC, so that a capture outside the
   // valid window fails. The window is narrowed by the capture register's
   // setup and hold, so a capture that meets it in the bench meets the
-  // aperture on the board.
+  // aperture on the board. The bus is unknown from tLZ after the edge
+  // before the first word and from tOH to tHZ after the edge of the last.
   task automatic drive_next(longint next_cycle);
-    bit          due;
+    bit          due, turn_on, turn_off;
     logic [31:0] value;
-    int          invalid, valid;
+    int          invalid, valid, low_z, hold, high_z;
     due = read_data.exists(next_cycle) && !read_masked.exists(next_cycle);
     value = due ? read_data[next_cycle] : '0;
     if (read_data.exists(next_cycle)) read_data.delete(next_cycle);
     if (read_masked.exists(next_cycle)) read_masked.delete(next_cycle);
+    turn_on    = due && !word_ahead;
+    turn_off   = !due && word_ahead;
+    word_ahead = due;
     invalid = return_delay + T_OH - capture_hold;
     valid   = return_delay + T_AC + capture_setup;
+    low_z   = return_delay + T_LZ;
+    hold    = return_delay + T_OH;
+    high_z  = return_delay + T_HZ;
     if (invalid < 0) invalid = 0;
-    fork
+
+    if (turn_on) fork
+      begin
+        int inverted;
+        inverted = invalid > low_z ? invalid : low_z;
+        #(low_z);
+        drive_value  = 'x;
+        drive_enable = 1;
+        #(inverted - low_z);
+        if (READ_WINDOW) drive_value = ~value;
+        #(valid - inverted);
+        drive_value = value;
+      end
+    join_none
+    else if (due) fork
       begin
         #(invalid);
-        if (READ_WINDOW && due) begin
-          drive_value  = ~value;
-          drive_enable = 1;
-        end else if (READ_WINDOW && drive_enable)
-          drive_value = ~drive_value;
-        #(return_delay + T_OH - invalid);
-        if (due) begin
-          #(valid - return_delay - T_OH);
-          drive_value  = value;
-          drive_enable = 1;
-        end else
-          drive_enable = 0;
+        if (READ_WINDOW) drive_value = ~value;
+        #(valid - invalid);
+        drive_value = value;
+      end
+    join_none
+    else if (turn_off) fork
+      begin
+        #(invalid);
+        if (READ_WINDOW) drive_value = ~drive_value;
+        #(hold - invalid);
+        drive_value = 'x;
+        #(high_z - hold);
+        drive_enable = 0;
       end
     join_none
   endtask
+
+  // Both ends driving DQ at the FPGA pins. The FPGA's enable reaches its
+  // pins tCO after its register, the output delay less the return trace,
+  // widened by the pin spread.
+  bit      fpga_driving = 0;
+  longint  conflict_cycle = -1;
+  int      conflicts = 0;
+
+  always @(dq_drive) fpga_enable_change(dq_drive);
+
+  task automatic fpga_enable_change(logic value);
+    int delay;
+    delay = out_delay - return_delay + (value ? -out_skew : out_skew);
+    if (delay < 0) delay = 0;
+    fork
+      begin
+        #(delay);
+        fpga_driving = value;
+      end
+    join_none
+  endtask
+
+  always @(fpga_driving or drive_enable)
+    if (fpga_driving && drive_enable && conflict_cycle != cycle) begin
+      conflict_cycle = cycle;
+      conflicts++;
+      if (conflicts <= 4)
+        violation($sformatf("DQ driven by the FPGA and the device at once, clock %0d", cycle));
+      else
+        violations++;
+    end
+
+  // Smallest time between one end releasing DQ and the other driving it
+  realtime fpga_released = -1, device_released = -1;
+  realtime write_gap = -1, read_gap = -1;
+
+  always @(posedge fpga_driving)
+    if (device_released >= 0 && !drive_enable && (write_gap < 0 || $realtime - device_released < write_gap))
+      write_gap = $realtime - device_released;
+  always @(negedge fpga_driving) fpga_released = $realtime;
+  always @(posedge drive_enable)
+    if (fpga_released >= 0 && !fpga_driving && (read_gap < 0 || $realtime - fpga_released < read_gap))
+      read_gap = $realtime - fpga_released;
+  always @(negedge drive_enable) device_released = $realtime;
+
+  final
+    $display("sdram: DQ turnaround, FPGA drives %0t ps at least after the device releases, device %0t ps after the FPGA, %0d conflicts",
+             write_gap, read_gap, conflicts);
 
   // ==========================================================================
   // Commands

@@ -135,7 +135,7 @@ module tb_checkers
 
   sdram_model sdram (
     .clk (sdram_clk), .cke (cke), .cs_n (cs_n), .ras_n (ras_n), .cas_n (cas_n),
-    .we_n (we_n), .ba (ba), .a (a), .dqm (dqm), .dq (dq)
+    .we_n (we_n), .ba (ba), .a (a), .dqm (dqm), .dq (dq), .dq_drive (dq_drive)
   );
 
   // One command for the next rising edge, from a falling edge
@@ -149,6 +149,18 @@ module tb_checkers
 
   task automatic nops(input int count);
     repeat (count) @(negedge sdram_clk);
+  endtask
+
+  // A write drives its data from the falling edge before the edge that takes it
+  task automatic write_command(input logic [1:0] bank, input logic [12:0] address, input logic [31:0] value);
+    {cs_n, ras_n, cas_n, we_n} = 4'b0100;
+    ba       = bank;
+    a        = address;
+    dq_out   = value;
+    dq_drive = 1;
+    @(negedge sdram_clk);
+    {cs_n, ras_n, cas_n, we_n} = 4'b0111;
+    dq_drive = 0;
   endtask
 
   task automatic sdram_checks();
@@ -192,6 +204,26 @@ module tb_checkers
     command(4'b0010, 1, 13'h000);
     nops(4);
     expect_failures("SDRAM clean sequence", earlier, 0);
+
+    // Bus turnaround: the last read word leaves the bus tHZ after the edge
+    // three clocks after its READ
+    earlier = failures;
+    command(4'b0011, 1, 13'h0123);
+    nops(2);
+    command(4'b0101, 1, 13'h005);
+    nops(4);
+    write_command(1, 13'h006, 32'h1234_5678);
+    nops(4);
+    expect_failures("SDRAM WRITE five clocks after READ", earlier, 0);
+
+    earlier = failures;
+    command(4'b0101, 1, 13'h005);
+    nops(3);
+    write_command(1, 13'h007, 32'h8765_4321);
+    nops(4);
+    command(4'b0010, 1, 13'h000);
+    nops(4);
+    expect_failures("SDRAM WRITE four clocks after READ (bus turnaround)", earlier, 1);
 
     earlier = failures;
     command(4'b0011, 2, 13'h0001);

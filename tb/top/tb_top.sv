@@ -85,6 +85,18 @@ module tb_top
     .reset_n (phy_reset_n)
   );
 
+  // DQ output enable at the FPGA's pin registers. Every pin has its own
+  // release register on the same input, and the netlist keeps pin 0's by name.
+  logic [31:0] fpga_dq_drive;
+
+`ifdef NETLIST
+  assign fpga_dq_drive = {32{!dut.\sdram_io.dq_pin_cell[0].release_out }};
+`else
+  for (genvar i = 0; i < 32; i++) begin : dq_enable
+    assign fpga_dq_drive[i] = !dut.sdram_io.dq_pin_cell[i].release_out;
+  end
+`endif
+
   // Board and FPGA I/O figures of the SDRAM timing budget (assumed)
   sdram_model #(
     .OUT_DELAY_MIN (2_500),
@@ -102,8 +114,9 @@ module tb_top
     .we_n  (sdram_we_n),
     .ba    (sdram_ba),
     .a     (sdram_a),
-    .dqm   (sdram_dqm),
-    .dq    (sdram_dq)
+    .dqm      (sdram_dqm),
+    .dq       (sdram_dq),
+    .dq_drive (|fpga_dq_drive)
   );
 
   // ==========================================================================
