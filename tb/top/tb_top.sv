@@ -106,14 +106,14 @@ module tb_top
     .CAPTURE_SETUP (500),
     .CAPTURE_HOLD  (1_000)
   ) sdram (
-    .clk   (sdram_clk),
-    .cke   (sdram_cke),
-    .cs_n  (sdram_cs_n),
-    .ras_n (sdram_ras_n),
-    .cas_n (sdram_cas_n),
-    .we_n  (sdram_we_n),
-    .ba    (sdram_ba),
-    .a     (sdram_a),
+    .clk      (sdram_clk),
+    .cke      (sdram_cke),
+    .cs_n     (sdram_cs_n),
+    .ras_n    (sdram_ras_n),
+    .cas_n    (sdram_cas_n),
+    .we_n     (sdram_we_n),
+    .ba       (sdram_ba),
+    .a        (sdram_a),
     .dqm      (sdram_dqm),
     .dq       (sdram_dq),
     .dq_drive (|fpga_dq_drive)
