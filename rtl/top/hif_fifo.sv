@@ -66,7 +66,7 @@ module hif_fifo #(
 
       // The flags are taken from the flags and a compare on the held count,
       // not from stored_next, because the fetch's route can cross the host
-      // region on the full device and then leaves time for one gate only.
+      // region on the full device.
       has_data <= write_valid || (fetch ? !single : has_data);
       case ({write_valid, fetch})
         2'b10:   single <= !has_data;
