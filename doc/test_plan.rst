@@ -333,7 +333,9 @@ timing for a generic device that runs CAS latency 3 at 125 MHz.
    Bank state                               READ or WRITE to an open bank only, ACTIVE to
                                             a closed bank only, REFRESH and mode register
                                             with every bank closed
-   Bus turnaround                           no WRITE while read data is due
+   Bus turnaround              tLZ 1.0 ns,  no WRITE while read data is due, and no
+                               tHZ 5.4 ns   clock in which the FPGA and the model both
+                                            drive DQ
    ==========================  ===========  ==========================================
 
 Read data leave the model tAC (5.4 ns) after the clock edge before the one
@@ -341,7 +343,11 @@ that samples them and are held for tOH (2.5 ns) after it. Between the hold
 and the next tAC the model drives the inverted word, so that a capture
 outside the valid window returns wrong data and fails the record check. The
 valid window is narrowed by the input register aperture, and the board
-delays are those given under known failures and gaps below.
+delays are those given under known failures and gaps below. The bus is
+unknown from tLZ after the edge before a read's first word, and from tOH
+after the edge of its last word until tHZ, when the model releases it. The
+FPGA's DQ output enable is taken from its pin registers and moved by tCO,
+the output delay less the return trace, with the pin spread either side.
 
 The host model sends jobs as the credits allow and resends from the number
 after the last accepted one when a job has not been accepted within a
@@ -388,10 +394,11 @@ target of the table passed on commit 3c1f39b.
    ============  ==============  ============================================================  ================
    Checkers      system-         a clean frame and a corrupted FCS, a short preamble, a        passes
                  checkers        9-byte gap and a runt into the PHY checker; a clean SDRAM
-                                 sequence and READ 1 clock after ACTIVE, PRECHARGE 2 clocks
-                                 after ACTIVE, REFRESH back to back and 150 us without
-                                 REFRESH; the model's records, one with a changed byte and
-                                 one twice, into the record checker
+                                 sequence, WRITE 5 clocks after READ (clean) and 4 (DQ
+                                 driven by both), READ 1 clock after ACTIVE, PRECHARGE
+                                 2 clocks after ACTIVE, REFRESH back to back and 150 us
+                                 without REFRESH; the model's records, one with a changed
+                                 byte and one twice, into the record checker
    smoke         system-sim      6 jobs of 17 to 1500 bytes, all classes, records back         passes
    short         system-sim      24 jobs of 1 to 60 bytes and 8 up to 200, host stalls, a      passes
                                  2,500-byte job with a bad FCS in its middle chunk (resent),
@@ -423,6 +430,10 @@ target of the table passed on commit 3c1f39b.
                                                                                                MB/s)
    Planted       system-plant    smoke with one byte of the third record changed on arrival    caught
    record                        must fail
+   Planted       system-         smoke with the controller's read-to-write gap of 5 clocks     caught
+   turnaround    turnaround-     cut to 4 must fail on DQ driven by both ends
+                 plant (outside
+                 CI)
    parity_abort  system-long     STORED_PARITY armed, a random 4 KB job: error record with     passes
                  (outside CI)    code 20 and one aborted record with its header out, then 3
                                  jobs
@@ -487,10 +498,13 @@ budget, all of them assumed: FPGA output delay 2.5 ns at the fast corner and
 3.9 ns at the slow corner (the default), 0.6 ns of spread between pins, a
 0.5 ns return trace and an input register aperture of 0.5 and 1.0 ns. It
 checks tIS (1.5 ns) and tIH (0.8 ns) of the command, address, DQM and write
-data pins at the device clock edge. The model drives no tHZ or tLZ, so the
-bus turnaround margins are not checked, every pin other than the clock moves
-by the same delay, and the netlist smoke test has not been rerun with these
-figures.
+data pins at the device clock edge, and the bus turnaround with tHZ and tLZ
+(smallest gap 4.5 ns from the device's release to the FPGA's drive, 45.9 ns
+the other way, runs/link-fixes, commit 201ae5f). Every pin other than the
+clock moves by the same delay, and the netlist smoke test has not been rerun
+with these figures. In the netlist the turnaround check reads the FPGA's
+output enable from pin 0's release register by name, and that build has not
+been run.
 
 Unknown values on the pins
 --------------------------
@@ -707,13 +721,15 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    fifo-half-free (free flag from the write half alone)
    staging-ooc (full)              staging alone at 67 MHz                                     none (runs/ooc-staging)
    host-lint                       Verilator lint of the host interface                        none
-   host-sim                        14 tests of the host interface: basic, bad_fcs, duplicate,  host-plant
+   host-sim                        15 tests of the host interface: basic, bad_fcs, duplicate,  host-plant
                                    restart, credit, replay_gap, replay_timeout, abort,
-                                   core_reset, rx_clock, link, line_rate, status_lost and
+                                   core_reset, rx_clock, link, line_rate, status_lost,
                                    link_led (link-up output on LED 1 follows every PHY link
-                                   change within a poll and two reads, and only then)
-   host-plant                      duplicate test, GAP ignored and link_led latched high,      passes, 3 of 3 caught
-                                   each caught by its test
+                                   change within a poll and two reads, and only then) and
+                                   preamble (a job and a register write after 0, 1 and 7
+                                   preamble bytes, a broken preamble not taken)
+   host-plant                      duplicate test, GAP ignored, link_led latched high and an   passes, 4 of 4 caught
+                                   SFD taken only after a 0x55 byte, each caught by its test
    host-ooc (full)                 hif_logic alone at 167 MHz on every clock, and the pin-     none (runs/ooc-host)
                                    level top
    model-lib, model-test           model library build and unit tests, among them the end      model-test-plant

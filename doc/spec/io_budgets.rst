@@ -119,8 +119,20 @@ same delay, and the device checks tIS and tIH of the command, address, BA and
 DQM pins at every clock edge and of DQ at every write edge. Read data return
 over t_board, and the model's valid read window is narrowed by tSU_in and
 tH_in, so a capture that meets it in simulation meets the input register's
-aperture at the pads. The model drives no tHZ or tLZ, so the bus turnaround
-rows of table 12.2 are not checked in simulation.
+aperture at the pads.
+
+The model drives DQ unknown from tLZ after the clock edge before a read's
+first word, and from tOH after the edge of its last word until it releases
+the bus at tHZ. It fails on any clock in which its own drive overlaps the
+FPGA's, where the FPGA's DQ output enable is taken at its pin registers and
+reaches the pins tCO later (the output delay less the return trace, widened
+by s). The bus turnaround rows of table 12.2 are checked in this way, and a
+controller that writes four clocks after a read fails the smoke test (make
+system-turnaround-plant). The smallest gap from the device's release to the
+FPGA's drive is 4.5 ns at both corners, against 4.2 ns calculated, and the
+smallest gap the other way is 45.9 ns, because no test puts a read right
+after a write (runs/link-fixes, commit 201ae5f). Verilator has two states,
+so the unknown word reads as zero there.
 
 The read capture is compared in one measure. The read round trip r is the
 delay from a clk_sdram edge at the I/O cells, through the clock pin, the

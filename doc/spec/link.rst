@@ -9,6 +9,10 @@ Frames with a bad FCS, another EtherType, a short header or an unknown type
 are dropped and counted. Table 10.1 gives the header. Multi-byte fields are
 big-endian, as in other network headers.
 
+The receiver takes a frame after any number of 0x55 preamble bytes, none
+included, followed by the start delimiter 0xD5. A preamble broken by any
+other byte loses the frame without counting it.
+
 The protocol assumes a link that delivers frames in the order they were sent
 (the point-to-point link to the host does). A frame can be lost, and a
 resent frame can arrive after an earlier copy of itself.
@@ -139,6 +143,13 @@ for 64 sys cycles.
 Only bytes of whole records are waiting, and a RESULT_DATA frame starts only
 when all its bytes have been read from the ring. Records are multiples of 8
 bytes, so every RESULT_DATA frame carries a multiple of 4 bytes.
+
+Ring words reach the transmitter through a 512-word prefetch FIFO. Its
+empty and one-word flags are registered and derived from each other and a
+compare on the held count, not from the next count, because the pop's route
+can cross the host region (seed 2 of run bca1f23). The fetch then reaches
+no flop through more than two LUT levels, where it reached the empty flag
+through five (runs/link-fixes, commits ce1ec3f and 4b4f4ac).
 
 Every host frame carries a result acknowledgement offset: the host holds every
 stream byte before it. An acknowledgement between the oldest unacknowledged
