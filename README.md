@@ -60,7 +60,7 @@ it was made from.
 | Every crossing listed, synchronized and bounded | 7 domain pairs on every seed, worst 3.68 ns against 8 ns; 448 host-to-SDRAM link connections flop to flop, worst 5.44 ns of 8 | met | `runs/full-bca1f23`, bca1f23 |
 | Every port with its pin and I/O standard | 78 ports in banks 1, 2, 3 (3.3 V) and 6, 7 (2.5 V), checked against the LPF and the package database | met | `make ci-pins`, `make docs-check` |
 | Committed seed and one of three others meet every clock | committed seed 1 and seeds 3 and 4 meet every clock; seed 2 misses clk_sys by 0.7% | met | `runs/full-bca1f23`, bca1f23 |
-| Units timed alone, a third faster than their clock | decoder 71.65 and 68.56 MHz (67), its back end 76.31 and 77.69; engine 85.55 and 86.44, staging 93.57, 92.70, 87.32, tracker 79.71, 82.24, 78.84 (67); SDRAM 200.56 and 212.45, hif_logic 167.76 and 167.08 (167) | met | `runs/ooc-decoder`, 94fdc7b; `runs/ooc-host`, 5f53e0a; other `runs/ooc-*` |
+| Units timed alone, a third faster than their clock | decoder 71.65 and 68.56 MHz (67), its back end 76.31 and 77.69; engine 85.55 and 86.44, staging 93.57, 92.70, 87.32, tracker 79.71, 82.24, 78.84 (67); SDRAM 200.56 and 212.45, hif_logic 173.37 and 169.52 (167; 166.42 on seed 1 before the prefetch flags were moved) | met | `runs/ooc-decoder`, 94fdc7b; `runs/link-fixes`, 4b4f4ac; other `runs/ooc-*` |
 | Link at 118 MB/s each way | 118.69 MB/s of jobs and 119.57 MB/s of results on random blocks in the chip bench (300 jobs, every record once and bit-exact); 118.74 and 120.61 MB/s by calculation | met | `runs/top-tests`, 8743cab |
 | SDRAM 286 of 350 MB/s | 65.5% of the 125 MHz bus cycles for the client rates with refresh and turnaround | met by calculation; 462 MB/s moved by three clients in simulation | specification, SDRAM section; `top-sdram-sim` |
 | SDRAM and RGMII timing budgets | SDRAM command, write and read windows calculated with the assumed figures marked, and checked in the chip bench (command window 2.1 to 6.6 ns, read 3.6 to 5.7 ns against 3.5 to 5.7 ns calculated) | met by calculation and simulation | `runs/io-budgets`, 0483818 |
@@ -69,7 +69,7 @@ it was made from.
 | Four-state run in Icarus after reset | core: 4 records, 0 unknown control values; chip: 3 records, 0 unknown pins in 8,520 cycles | met | `make verification-xprop` and `make top-xprop` in CI, af86b6d |
 | Retry deadlock state reached in the core and survived | every entry held by a failed job while every engine holds a waiting first attempt for 655 cycles, all 40 records returned; a core copy with the plan's first retry rules stops there | met | `runs/core-tests` (retry_deadlock, verification-deadlock-plant in CI), dd180fe |
 | Link and tracker protocols model-checked | both models pass and catch their six planted bugs in 4 min 35 s, the tracker under the settled FIFO half rule (7,410,519 states, 138 s); the planted "dispatcher ahead of a retry" is not caught, because it only delays a retry and the model checks no livelock | met, with the cuts and the miss listed | `runs/model-murphi`, 3d66df4 |
-| Planted faults caught by CI | every row of `mutation/table.tsv` caught, one equivalent, one left with its deleted file | met | `make mutation-run` in CI, af86b6d |
+| Planted faults caught by CI | every row of `mutation/table.tsv` caught (rows 1, 2, 4, 5, 6, 8), rows 3 and 7 listed equivalent; every lint, synthesis, packing, out-of-context, smoke and pin check also fails once on its own planted input | met | `make mutation-run`, `lint-plant`, `synth-plant`, `pack-plant`, `ooc-plant` and the other plant targets in CI, d7de80e |
 | Bitstream packs | ecppack of seed 1 | met | `runs/full-bca1f23`, bca1f23 |
 
 ## Known issues
@@ -107,24 +107,24 @@ it.
    given payload word of a stored block; the abort is tested in the result
    assembly unit bench and at top level instead.
 6. **Assumed figures.** The SDRAM and RGMII budgets use ECP5 and device
-   figures marked as assumed, and the chip bench models no bus turnaround
-   (tHZ, tLZ).
+   figures marked as assumed, tLZ and tHZ of the chip bench's SDRAM model
+   among them. No test puts a read right after a write, so the
+   read-after-write turnaround was seen only at 45.9 ns against a worst case
+   of 20.6 ns (`runs/link-fixes`). The four-state chip bench uses its own
+   SDRAM model without the turnaround.
 7. **Models of primitives.** Yosys ships DP16KD only as a black box, so the
    cell-library comparison and the netlist smoke test use the project's own
    DP16KD model; EHXPLLL, IDDRX1F and ODDRX1F use the bench's stand-ins in
    the netlist run as well.
-8. **Receiver preamble.** The receiver needs at least one 0x55 byte before
-   the start-of-frame byte, where the interface description allows any
-   number.
-9. **Coverage** counts procedural lines only (Verilator), so continuous
+8. **Coverage** counts procedural lines only (Verilator), so continuous
     assignments are not in the figure. The SDRAM, trace and cell-macro unit
     benches run in Icarus and are not merged.
-10. **Checks not seen to fail.** The lint, synthesis, packing and
-    out-of-context targets, core-smoke, top-sdram-pack, top-clocks-pnr and
-    the chip-level core_reset additions have no planted fault of their own.
-    The planted-fault script sends faults in `rtl/top/sdram*.sv` to
-    top-sdram-sim, which does not compile the SDRAM link modules, and
-    `mk/top.mk` does not lint those modules.
+9. **Planted-fault gaps.** Synthesis passes an undriven register input
+   (only lint catches it), so the synthesis plants use a construct that
+   fails at elaboration. The top-clocks-pnr plants edit copies of its log
+   and configuration, and the chip core_reset plants are forced from the
+   bench, not built from RTL copies. The planted-fault script draws from
+   simulation-only code as well (row 7, listed equivalent).
 
 ## Layout
 
