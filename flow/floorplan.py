@@ -79,9 +79,10 @@ def side_of(plan, name, src):
     return link_side(plan, src) or unit_of(plan, name, src)
 
 
-def inside(region, x, y):
+def distance(region, x, y):
+    """Tiles from (x, y) to the nearest tile of the region, 0 inside it."""
     x0, y0, x1, y1 = region
-    return x0 <= x <= x1 and y0 <= y <= y1
+    return max(x0 - x, 0, x - x1) + max(y0 - y, 0, y - y1)
 
 
 def constrain(ctx, plan):

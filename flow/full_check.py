@@ -145,8 +145,7 @@ def check_regions(plan, cells):
             continue
         if location is None:
             fail(f"cell {name} of unit {unit} is not placed")
-        x0, y0, x1, y1 = rules.regions[unit]
-        distance = max(x0 - location[0], 0, location[0] - x1) + max(y0 - location[1], 0, location[1] - y1)
+        distance = module.distance(rules.regions[unit], *location)
         counts[unit][0 if distance == 0 else 1] += 1
         counts[unit][2] = max(counts[unit][2], distance)
     for unit, (inner, outer, _) in counts.items():
