@@ -94,6 +94,8 @@ Table 3. Benches on the cleaned-up RTL
 | top-chip-sim                                        | PASS top                                                                    |
 | system smoke test (`run_tests.sh ... smoke`)        | 1 passed, 0 failed                                                          |
 | flow-selftest                                       | pass                                                                        |
+| top-xprop, top-xprop-plant, top-xprop-unreset       | pass in Icarus on the whole chip, both planted unknowns reported            |
+| ci-synth, ci-pins, ci-pack                          | pass, the reduced-effort netlist of the whole chip packs for the device     |
 
 The decoder was synthesized out of context with `make decoder-synth`, and
 the release RTL with the same command from an export of ce1ec3f, whose
