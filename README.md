@@ -28,12 +28,13 @@ after installing what it needs. On commit af86b6d it passed all 71 checks in
 
 | Command | What it does | Where |
 |---|---|---|
-| `make test` | every CI check: lint, unit and core testbenches against the model, cell-library comparison, four-state runs of the core and the chip, chip smoke and short tests, whole-design synthesis, pin check, pack check, planted faults | CI (`.ci/run`) |
+| `make test` | every CI check: lint, unit and core testbenches against the model (the retry deadlock scenario and its planted-rule deadlock included), cell-library comparison, four-state runs of the core and the chip, chip smoke and short tests, whole-design synthesis, pin check, pack check, planted faults of the design and of every tool check | CI (`.ci/run`) |
 | `make full-run` | whole design with the stock `synth_ecp5 -nowidelut` (or `FULL_SYNTH_SCRIPT=flow/synth_quick.tcl`), host and SDRAM placement regions, nextpnr-ecp5 static placer on seeds 1 (committed) to 4 side by side, timing, hold, crossing, region, link and pin checks, placement picture, bitstream from seed 1 | outside CI, 70 to 90 minutes |
 | `make verification-core-full` | full-length core runs in Verilator on every corpus class, the mix and the short-job set, beside the model's rates | outside CI, under 2 minutes |
 | `make system-netlist` | the chip smoke test on the synthesized netlist | outside CI, about 22 minutes |
 | `make coverage-all` | line coverage of the whole RTL over 13 benches, listed by unit | outside CI |
 | `make model` | the two Murphi models and their planted protocol bugs | outside CI, about 5 minutes |
+| `make equivalence` | the rewritten decoder stage registers and trace FIFO proved equal to release 1.0 cycle for cycle (`make equivalence-plant` refutes three planted differences) | outside CI, about 5 minutes and 9 GB |
 | `make model-rates` | the model's compression ratio, stall rate and decoder rate per class | outside CI |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never
