@@ -16,22 +16,23 @@ The design is described in `doc/specification.rst` (the datasheet),
 
 ## Commands
 
-Release 1.0 is commit af86b6d. From clean worktrees of that commit, `make
-full-run` met every clock on the committed seed and on two of the three
-others, the full-length rates, the netlist smoke test and `make model`
-passed, and the bitstream packed (`runs/release-1.0`). What is not met is
-listed under Known issues.
+Release 1.1 is commit 03903ea. From a worktree of that commit, `make
+full-run` met every clock on all four seeds, the committed one included, the
+full-length rates, the netlist smoke test, `make model` and whole-RTL
+coverage passed, and the bitstream packed (`runs/release-1.1`). Release 1.0
+is commit af86b6d (`runs/release-1.0`). What is not met is listed under
+Known issues.
 
 The test command is `make test`, which `.ci/run` calls on a clean clone
-after installing what it needs. On commit af86b6d it passed all 71 checks in
-9 minutes from a clean clone with an empty HOME.
+after installing what it needs. On commit 03903ea it passed all 82 checks in
+11 minutes from a clean clone with an empty HOME.
 
 | Command | What it does | Where |
 |---|---|---|
 | `make test` | every CI check: lint, unit and core testbenches against the model (the retry deadlock scenario and its planted-rule deadlock included), cell-library comparison, four-state runs of the core and the chip, chip smoke and short tests, whole-design synthesis, pin check, pack check, planted faults of the design and of every tool check | CI (`.ci/run`) |
-| `make full-run` | whole design with the stock `synth_ecp5 -nowidelut` (or `FULL_SYNTH_SCRIPT=flow/synth_quick.tcl`), host and SDRAM placement regions, nextpnr-ecp5 static placer on seeds 1 (committed) to 4 side by side, timing, hold, crossing, region, link and pin checks, placement picture, bitstream from seed 1 | outside CI, 70 to 90 minutes |
+| `make full-run` | whole design with the stock `synth_ecp5 -nowidelut` (or `FULL_SYNTH_SCRIPT=flow/synth_quick.tcl`), host and SDRAM placement regions, nextpnr-ecp5 static placer on seeds 1 (committed) to 4 side by side, timing, hold, crossing, region, link and pin checks, placement picture, bitstream from seed 1 | outside CI, 60 to 90 minutes |
 | `make verification-core-full` | full-length core runs in Verilator on every corpus class, the mix and the short-job set, beside the model's rates | outside CI, under 2 minutes |
-| `make system-netlist` | the chip smoke test on the synthesized netlist | outside CI, about 22 minutes |
+| `make system-netlist` | the chip smoke test on the synthesized netlist | outside CI, about 20 minutes |
 | `make coverage-all` | line coverage of the whole RTL over 13 benches, listed by unit | outside CI |
 | `make model` | the two Murphi models and their planted protocol bugs | outside CI, about 5 minutes |
 | `make equivalence` | the rewritten decoder stage registers and trace FIFO proved equal to release 1.0 cycle for cycle (`make equivalence-plant` refutes three planted differences) | outside CI, about 5 minutes and 9 GB |
@@ -48,47 +49,51 @@ it was made from.
 
 | Target (from the requirements) | Figure | State | Run, commit |
 |---|---|---|---|
-| Every engine at 1 B/cycle, no cycle lost between jobs | 1.0000 B/cycle on every engine, 0 lost cycles, 0 stalls, every corpus set and the short-job set | met in Verilator | `runs/core-rates`, af86b6d |
-| 300 MB/s at the core boundary on every corpus class | 6.0000 B/cycle (300.0 MB/s at 50 MHz) on text, repetitive, random, mix and the three short-job sets; model 6.000 | met in Verilator | `runs/core-rates`, af86b6d; `runs/model-rates`, a7317ee |
-| Decoder keeps pace | 7.2056 (text), 7.6242 (repetitive), 7.4000 (mix) B/cycle over the decoder occupancy, fill included, equal to the model; short jobs at 630, 588 and 642 bytes 6.1230, 6.1091, 6.1816 | met in Verilator | `runs/core-rates`, af86b6d |
+| Every engine at 1 B/cycle, no cycle lost between jobs | 1.0000 B/cycle on every engine, 0 lost cycles, 0 stalls, every corpus set and the short-job set | met in Verilator | `runs/core-rates`, 03903ea |
+| 300 MB/s at the core boundary on every corpus class | 6.0000 B/cycle (300.0 MB/s at 50 MHz) on text, repetitive, random, mix and the three short-job sets; model 6.000 | met in Verilator | `runs/core-rates`, 03903ea; `runs/model-rates`, a7317ee |
+| Decoder keeps pace | 7.2056 (text), 7.6242 (repetitive), 7.4000 (mix) B/cycle over the decoder occupancy, fill included, equal to the model; short jobs at 630, 588 and 642 bytes 6.1230, 6.1091, 6.1816 | met in Verilator | `runs/core-rates`, 03903ea |
 | Minimum match length | 3, since the text class decodes at 7.206 B/cycle with the new fill (at least 6 needed) | decided | `runs/model-min-match`, `runs/model-rates`, a7317ee |
-| Per-job results bit-exact to the model, L_AC of 27 cycles on every job | every record, L_AC, end cycle, verdict cycle, decode cycles and bytes of every copy cycle checked on the 10 CI scenarios and the rate sets | met | `runs/core-rates`, af86b6d; `runs/decoder-unit`, 3e976b4 |
-| Core cycle-identical on both cell libraries | 29 boundary outputs equal for 19,134 cycles, 40 records | met | `make verification-cells` in CI, af86b6d |
-| Core clock 50 MHz on the full device | 56.63 MHz on the committed seed; 56.02, 55.63 and 52.90 on seeds 2 to 4 | met on every seed | `runs/full-bca1f23`, bca1f23 |
-| clk_sys 125 MHz on the full device | 140.98 MHz on the committed seed; 135.57 and 130.99 on seeds 3 and 4; 124.18 on seed 2 (host transmitter prefetch) | met on 3 of 4 seeds | `runs/full-bca1f23`, bca1f23 |
-| RGMII receive 125 MHz on the full device | 218.01, 186.53, 189.50 and 207.77 MHz | met on every seed | `runs/full-bca1f23`, bca1f23 |
-| Hold on every clock | no hold violation on any seed | met | `runs/full-bca1f23`, bca1f23 |
-| Every crossing listed, synchronized and bounded | 7 domain pairs on every seed, worst 3.68 ns against 8 ns; 448 host-to-SDRAM link connections flop to flop, worst 5.44 ns of 8 | met | `runs/full-bca1f23`, bca1f23 |
+| Per-job results bit-exact to the model, L_AC of 27 cycles on every job | every record, L_AC, end cycle, verdict cycle, decode cycles and bytes of every copy cycle checked on the 11 CI scenarios and the rate sets | met | `runs/core-rates`, 03903ea; `runs/decoder-unit`, 3e976b4 |
+| Core cycle-identical on both cell libraries | 29 boundary outputs equal for 19,134 cycles, 40 records | met | `make verification-cells` in CI, 03903ea |
+| Core clock 50 MHz on the full device | 53.97 MHz on the committed seed; 54.84, 56.06 and 55.76 on seeds 2 to 4 | met on every seed | `runs/full-03903ea`, 03903ea |
+| clk_sys 125 MHz on the full device | 139.94 MHz on the committed seed; 132.33, 125.79 and 144.18 on seeds 2 to 4 | met on every seed | `runs/full-03903ea`, 03903ea |
+| RGMII receive 125 MHz on the full device | 202.14, 205.30, 182.55 and 203.38 MHz | met on every seed | `runs/full-03903ea`, 03903ea |
+| Hold on every clock | no hold violation on any seed | met | `runs/full-03903ea`, 03903ea |
+| Every crossing listed, synchronized and bounded | 7 domain pairs on every seed, worst 3.21 ns against 8 ns; 448 host-to-SDRAM link connections flop to flop, worst 4.95 ns of 8 | met | `runs/full-03903ea`, 03903ea |
 | Every port with its pin and I/O standard | 78 ports in banks 1, 2, 3 (3.3 V) and 6, 7 (2.5 V), checked against the LPF and the package database | met | `make ci-pins`, `make docs-check` |
-| Committed seed and one of three others meet every clock | committed seed 1 and seeds 3 and 4 meet every clock; seed 2 misses clk_sys by 0.7% | met | `runs/full-bca1f23`, bca1f23 |
+| Committed seed and one of three others meet every clock | all four seeds meet every clock, on this run and on run af67adb | met | `runs/full-03903ea`, 03903ea; `runs/full-af67adb`, af67adb |
 | Units timed alone, a third faster than their clock | decoder 71.65 and 68.56 MHz (67), its back end 76.31 and 77.69; engine 85.55 and 86.44, staging 93.57, 92.70, 87.32, tracker 79.71, 82.24, 78.84 (67); SDRAM 200.56 and 212.45, hif_logic 173.37 and 169.52 (167; 166.42 on seed 1 before the prefetch flags were moved) | met | `runs/ooc-decoder`, 94fdc7b; `runs/link-fixes`, 4b4f4ac; other `runs/ooc-*` |
-| Link at 118 MB/s each way | 118.69 MB/s of jobs and 119.57 MB/s of results on random blocks in the chip bench (300 jobs, every record once and bit-exact); 118.74 and 120.61 MB/s by calculation | met | `runs/top-tests`, 8743cab |
+| Link at 118 MB/s each way | 118.69 MB/s of jobs and 119.57 MB/s of results on random blocks in the chip bench (300 jobs, every record once and bit-exact); 118.74 and 120.61 MB/s by calculation | met | `runs/top-tests`, 8743cab; 118.69 and 119.56 MB/s after the prefetch change (`runs/link-fixes`, 4b4f4ac) |
 | SDRAM 286 of 350 MB/s | 65.5% of the 125 MHz bus cycles for the client rates with refresh and turnaround | met by calculation; 462 MB/s moved by three clients in simulation | specification, SDRAM section; `top-sdram-sim` |
 | SDRAM and RGMII timing budgets | SDRAM command, write and read windows calculated with the assumed figures marked, and checked in the chip bench (command window 2.1 to 6.6 ns, read 3.6 to 5.7 ns against 3.5 to 5.7 ns calculated) | met by calculation and simulation | `runs/io-budgets`, 0483818 |
-| Testbench covers 90% of the RTL's lines | 97.2% of 4,235 lines over the whole RTL, every unit listed | met | `runs/coverage`, af86b6d |
-| Smoke test on the synthesized netlist | passes, same summary as the RTL (the netlist's DP16KD were empty black boxes before) | met | `runs/top-tests`, 0120ab6; rerun on af86b6d (`runs/release-1.0`) |
-| Four-state run in Icarus after reset | core: 4 records, 0 unknown control values; chip: 3 records, 0 unknown pins in 8,520 cycles | met | `make verification-xprop` and `make top-xprop` in CI, af86b6d |
+| Testbench covers 90% of the RTL's lines | 97.4% of 4,224 lines over the whole RTL, every unit listed | met | `runs/coverage`, 03903ea |
+| Smoke test on the synthesized netlist | passes, same summary as the RTL (the netlist's DP16KD were empty black boxes before) | met | `runs/top-tests`, 0120ab6; rerun on 03903ea (`runs/release-1.1`) |
+| Four-state run in Icarus after reset | core: 4 records, 0 unknown control values; chip: 3 records, 0 unknown pins in 8,521 cycles | met | `make verification-xprop` and `make top-xprop` in CI, 03903ea |
 | Retry deadlock state reached in the core and survived | every entry held by a failed job while every engine holds a waiting first attempt for 655 cycles, all 40 records returned; a core copy with the plan's first retry rules stops there | met | `runs/core-tests` (retry_deadlock, verification-deadlock-plant in CI), dd180fe |
-| Link and tracker protocols model-checked | both models pass and catch their six planted bugs in 4 min 35 s, the tracker under the settled FIFO half rule (7,410,519 states, 138 s); the planted "dispatcher ahead of a retry" is not caught, because it only delays a retry and the model checks no livelock | met, with the cuts and the miss listed | `runs/model-murphi`, 3d66df4 |
-| Planted faults caught by CI | every row of `mutation/table.tsv` caught (rows 1, 2, 4, 5, 6, 8), rows 3 and 7 listed equivalent; every lint, synthesis, packing, out-of-context, smoke and pin check also fails once on its own planted input | met | `make mutation-run`, `lint-plant`, `synth-plant`, `pack-plant`, `ooc-plant` and the other plant targets in CI, d7de80e |
-| Bitstream packs | ecppack of seed 1 | met | `runs/full-bca1f23`, bca1f23 |
+| Link and tracker protocols model-checked | both models pass and catch their six planted bugs in 4 min 35 s, the tracker under the settled FIFO half rule (7,410,519 states, 138 s); the planted "dispatcher ahead of a retry" is not caught, because it only delays a retry and the model checks no livelock | met, with the cuts and the miss listed | `runs/model-murphi`, 3d66df4; rerun on 03903ea in 5 min 53 s (`runs/release-1.1`) |
+| Planted faults caught by CI | every row of `mutation/table.tsv` caught (rows 1, 2, 4, 5, 6, 8), rows 3 and 7 listed equivalent; every lint, synthesis, packing, out-of-context, smoke and pin check also fails once on its own planted input | met | `make mutation-run`, `lint-plant`, `synth-plant`, `pack-plant`, `ooc-plant` and the other plant targets in CI, 03903ea |
+| Bitstream packs | ecppack of seed 1 | met | `runs/full-03903ea`, 03903ea |
 
 ## Known issues
 
 Each entry gives what is missed or not built, its best figure and what limits
 it.
 
-1. **Clock margins.** Every clock is met on the committed seed and on two
-   others of run bca1f23, but clk_sys misses by 0.7% on seed 2 (124.18 MHz,
-   host transmitter prefetch) and by 1.3% on the committed seed of run
-   1054239 (123.43 MHz, inside the SDRAM controller), and the core clock's
-   worst seed is 52.90 MHz. Both clk_sys misses lie inside a placement
-   region shared with core logic at 90% to 94% of the logic cells. nextpnr
-   reports one path per clock, so the paths behind the worst are not known.
+1. **Clock margins.** Every clock is met on all four seeds of runs af67adb
+   and 03903ea, but the margins are small: clk_sys reaches 125.79 MHz on
+   seed 3 of 03903ea (0.6%, inside the SDRAM controller's bank address
+   pins), and the core clock 51.14 MHz on seed 3 of af67adb (2.3%, in the
+   tracker, whose cells spread over the left half of the device). Earlier
+   runs missed clk_sys on one seed each (124.18 MHz on seed 2 of bca1f23,
+   123.43 MHz on seed 1 of 1054239). The chip fills 90% of the logic cells,
+   and nextpnr reports one path per clock, so the paths behind the worst are
+   not known.
 2. **Sizes.** The rebuilt decoder is 26,672 LUT4 alone against the plan's
    12,000 to 15,000 (per-offset decode 6,312, exit table 5,597 in bands,
-   fields 5,562, back end 6,986), and the tracker 8,450 against 2,500. The
-   chip fills 90% of the logic cells. Nothing was padded or cut.
+   fields 5,562, back end 6,986; `runs/ooc-decoder`), and 26,633 with the
+   shared stage register (`runs/cleanup-equivalence`, synthesis only, not
+   timed alone since). The tracker is 8,450 against 2,500. The chip fills
+   90% of the logic cells. Nothing was padded or cut.
 3. **Run 1054239's seed 3 log.** A second nextpnr started by another make
    target wrote into that seed's folder while it routed; its figures come
    from the report and the process's last lines (`runs/full-1054239`).

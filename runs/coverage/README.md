@@ -2,7 +2,7 @@
 
 Every Verilator bench whose design files are the RTL itself was built with
 line coverage, and the coverage files of all their runs were merged by file
-and line. The runs were made from a clean worktree of commit af86b6d with make
+and line. The runs were made from a clean worktree of commit 03903ea with make
 coverage-all, which fails when an input coverage file is missing, when a run
 fails, when a file with procedural code is not instrumented by any bench, or
 when the whole-RTL figure is below 90%. Verilator counts a line for each block
@@ -20,22 +20,22 @@ Table 1. Lines hit per unit
 | Unit                            | Lines | Hit  | Missed | Percent |
 |---------------------------------|-------|------|--------|---------|
 | Compressor engine               |   498 |  498 |      0 |  100.0% |
-| Decoder                         |   911 |  871 |     40 |   95.6% |
+| Decoder                         |   894 |  854 |     40 |   95.5% |
 | Staging                         |   213 |  213 |      0 |  100.0% |
 | Compressed FIFO                 |    33 |   33 |      0 |  100.0% |
 | Tracker and dispatcher          |   545 |  542 |      3 |   99.4% |
 | Result assembly                 |   198 |  198 |      0 |  100.0% |
-| Register file and fault control |    96 |   94 |      2 |   97.9% |
+| Register file and fault control |    96 |   95 |      1 |   99.0% |
 | ASIC cell library               |    37 |   31 |      6 |   83.8% |
 | FPGA cell library               |    48 |   13 |     35 |   27.1% |
-| Host interface                  |  1189 | 1168 |     21 |   98.2% |
+| Host interface                  |  1196 | 1181 |     15 |   98.7% |
 | SDRAM controller                |   266 |  263 |      3 |   98.9% |
-| Trace capture                   |   159 |  152 |      7 |   95.6% |
+| Trace capture                   |   158 |  151 |      7 |   95.6% |
 | Clocks and resets               |    15 |   15 |      0 |  100.0% |
 | Chip top level                  |    27 |   27 |      0 |  100.0% |
-| whole RTL                       |  4235 | 4118 |    117 |   97.2% |
+| whole RTL                       |  4224 | 4114 |    110 |   97.4% |
 
-The whole-RTL figure of 97.2% meets the release target of 90%.
+The whole-RTL figure of 97.4% meets the release target of 90%.
 
 Table 2 gives the figure of each file.
 
@@ -62,14 +62,15 @@ Table 2. Lines hit per file
 | rtl/core/decoder_loop.sv             | Decoder                         |    45 |  45 |  100.0% |
 | rtl/core/decoder_offsets.sv          | Decoder                         |    97 |  87 |   89.7% |
 | rtl/core/decoder_queue.sv            | Decoder                         |    56 |  56 |  100.0% |
-| rtl/core/decoder_table.sv            | Decoder                         |    28 |  28 |  100.0% |
-| rtl/core/decoder_walk.sv             | Decoder                         |    47 |  47 |  100.0% |
+| rtl/core/decoder_stage.sv            | Decoder                         |     6 |   6 |  100.0% |
+| rtl/core/decoder_table.sv            | Decoder                         |    20 |  20 |  100.0% |
+| rtl/core/decoder_walk.sv             | Decoder                         |    32 |  32 |  100.0% |
 | rtl/core/dispatcher.sv               | Tracker and dispatcher          |    98 |  96 |   98.0% |
 | rtl/core/engine_coder.sv             | Compressor engine               |   168 | 168 |  100.0% |
 | rtl/core/engine_matcher.sv           | Compressor engine               |   136 | 136 |  100.0% |
 | rtl/core/fault_control.sv            | Register file and fault control |    11 |  11 |  100.0% |
 | rtl/core/read_share.sv               | Tracker and dispatcher          |    11 |  11 |  100.0% |
-| rtl/core/register_file.sv            | Register file and fault control |    85 |  83 |   97.6% |
+| rtl/core/register_file.sv            | Register file and fault control |    85 |  84 |   98.8% |
 | rtl/core/result_assembly.sv          | Result assembly                 |   198 | 198 |  100.0% |
 | rtl/core/staging.sv                  | Staging                         |    36 |  36 |  100.0% |
 | rtl/core/staging_compare.sv          | Staging                         |   117 | 117 |  100.0% |
@@ -78,7 +79,7 @@ Table 2. Lines hit per file
 | rtl/top/hif.sv                       | Host interface                  |     1 |   1 |  100.0% |
 | rtl/top/hif_async_fifo.sv            | Host interface                  |    37 |  37 |  100.0% |
 | rtl/top/hif_csr_bridge.sv            | Host interface                  |    30 |  29 |   96.7% |
-| rtl/top/hif_fifo.sv                  | Host interface                  |    39 |  39 |  100.0% |
+| rtl/top/hif_fifo.sv                  | Host interface                  |    47 |  47 |  100.0% |
 | rtl/top/hif_frame_rx.sv              | Host interface                  |   272 | 272 |  100.0% |
 | rtl/top/hif_frame_tx.sv              | Host interface                  |   235 | 234 |   99.6% |
 | rtl/top/hif_job_buffer.sv            | Host interface                  |    72 |  71 |   98.6% |
@@ -90,14 +91,14 @@ Table 2. Lines hit per file
 | rtl/top/hif_rx_monitor.sv            | Host interface                  |    29 |  29 |  100.0% |
 | rtl/top/hif_sync.sv                  | Host interface                  |     7 |   7 |  100.0% |
 | rtl/top/resets.sv                    | Clocks and resets               |    15 |  15 |  100.0% |
-| rtl/top/rgmii_rx.sv                  | Host interface                  |    55 |  47 |   85.5% |
+| rtl/top/rgmii_rx.sv                  | Host interface                  |    54 |  52 |   96.3% |
 | rtl/top/rgmii_tx.sv                  | Host interface                  |    55 |  54 |   98.2% |
 | rtl/top/sdram_client_port.sv         | SDRAM controller                |    28 |  28 |  100.0% |
 | rtl/top/sdram_controller.sv          | SDRAM controller                |   181 | 179 |   98.9% |
 | rtl/top/sdram_controller_port.sv     | SDRAM controller                |    50 |  50 |  100.0% |
 | rtl/top/sdram_link_pipe.sv           | SDRAM controller                |     7 |   6 |   85.7% |
 | rtl/top/trace_capture.sv             | Trace capture                   |    53 |  49 |   92.5% |
-| rtl/top/trace_fifo.sv                | Trace capture                   |    56 |  56 |  100.0% |
+| rtl/top/trace_fifo.sv                | Trace capture                   |    55 |  55 |  100.0% |
 | rtl/top/trace_writer.sv              | Trace capture                   |    50 |  47 |   94.0% |
 | rtl/top/verify_top.sv                | Chip top level                  |    27 |  27 |  100.0% |
 
@@ -121,7 +122,7 @@ Table 3. Uncovered lines
 | Decoder                         | rtl/core/decoder_offsets.sv |     10 | 36-38, 43-49                      |
 | Tracker and dispatcher          | rtl/core/dispatcher.sv      |      2 | 184-185                           |
 | Tracker and dispatcher          | rtl/core/tracker.sv         |      1 | 740                               |
-| Register file and fault control | rtl/core/register_file.sv   |      2 | 173, 218                          |
+| Register file and fault control | rtl/core/register_file.sv   |      1 | 173                               |
 | ASIC cell library               | rtl/cells/asic/sram_tdp.sv  |      6 | 41, 51-54, 56                     |
 | FPGA cell library               | rtl/cells/fpga/ebr_array.sv |     35 | 34-41, 45-52, 57-74, 77           |
 | Host interface                  | rtl/top/hif_csr_bridge.sv   |      1 | 76                                |
@@ -129,7 +130,7 @@ Table 3. Uncovered lines
 | Host interface                  | rtl/top/hif_job_buffer.sv   |      1 | 168                               |
 | Host interface                  | rtl/top/hif_registers.sv    |      8 | 262, 264, 282-286, 318            |
 | Host interface                  | rtl/top/hif_ring_writer.sv  |      1 | 214                               |
-| Host interface                  | rtl/top/rgmii_rx.sv         |      8 | 68, 76-77, 84, 102-104, 106       |
+| Host interface                  | rtl/top/rgmii_rx.sv         |      2 | 68, 105                           |
 | Host interface                  | rtl/top/rgmii_tx.sv         |      1 | 111                               |
 | SDRAM controller                | rtl/top/sdram_controller.sv |      2 | 356-357                           |
 | SDRAM controller                | rtl/top/sdram_link_pipe.sv  |      1 | 27                                |
