@@ -108,8 +108,23 @@ def tracked_files():
 def candidates(path):
     lines = open(os.path.join(ROOT, path)).read().split("\n")
     found = []
+    # Simulation-only blocks are skipped, since a fault there leaves the
+    # synthesized design unchanged: True for a branch outside synthesis
+    branches = []
     for number, text in enumerate(lines, 1):
         code = text.split("//", 1)[0]
+        directive = code.strip().split()
+        if kind_of(path) == "sv" and directive and directive[0] in ("`ifdef", "`ifndef", "`else", "`endif"):
+            if directive[0] == "`endif" and branches:
+                branches.pop()
+            elif directive[0] == "`else" and branches and branches[-1] is not None:
+                branches[-1] = not branches[-1]
+            elif directive[0] in ("`ifdef", "`ifndef"):
+                synthesis = len(directive) > 1 and directive[1] == "SYNTHESIS"
+                branches.append((directive[0] == "`ifndef") if synthesis else None)
+            continue
+        if any(branches):
+            continue
         if not code.strip() or code.strip().startswith("#") and kind_of(path) == "lpf":
             continue
         for name, pattern, _ in OPERATORS[kind_of(path)]:
