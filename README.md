@@ -129,8 +129,9 @@ it.
    (only lint catches it), so the synthesis plants use a construct that
    fails at elaboration. The top-clocks-pnr plants edit copies of its log
    and configuration, and the chip core_reset plants are forced from the
-   bench, not built from RTL copies. The planted-fault script draws from
-   simulation-only code as well (row 7, listed equivalent).
+   bench, not built from RTL copies. Row 7 of the planted-fault table was
+   drawn from simulation-only code and is listed equivalent; the draw skips
+   such code since commit 88a5e05.
 
 ## Layout
 
