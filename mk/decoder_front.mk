@@ -5,9 +5,9 @@
 
 FRONT_BUILD  := $(BUILD)/decoder-front
 FRONT_RTL    := rtl/core/verify_pkg.sv rtl/core/decoder_fetch.sv rtl/core/decoder_offsets.sv \
-                rtl/core/decoder_stage.sv rtl/core/decoder_table.sv rtl/core/decoder_loop.sv \
-                rtl/core/decoder_symbols.sv rtl/core/decoder_walk.sv rtl/core/decoder_fields.sv \
-                rtl/core/decoder_formation.sv rtl/core/decoder_front.sv
+                rtl/core/decoder_table.sv rtl/core/decoder_loop.sv rtl/core/decoder_symbols.sv \
+                rtl/core/decoder_walk.sv rtl/core/decoder_fields.sv rtl/core/decoder_formation.sv \
+                rtl/core/decoder_front.sv
 FRONT_BENCH  := tb/unit/decoder/front_bench.cpp
 FRONT_SEEDS  ?= 1 2
 FRONT_JOBS   ?= 400

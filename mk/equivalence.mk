@@ -14,8 +14,6 @@ EQUIV_LIMIT ?= 1800
 define equiv_base
 	@mkdir -p $(EQUIV_BUILD)/base
 	git show $(EQUIV_BASE):rtl/top/trace_fifo.sv > $(EQUIV_BUILD)/base/trace_fifo.sv
-	git show $(EQUIV_BASE):rtl/core/decoder_table.sv > $(EQUIV_BUILD)/base/decoder_table.sv
-	git show $(EQUIV_BASE):rtl/core/decoder_walk.sv > $(EQUIV_BUILD)/base/decoder_walk.sv
 endef
 
 # Miter of two versions and its sequential proof in ABC:
@@ -45,30 +43,18 @@ endef
 
 equivalence:
 	$(equiv_base)
-	$(call equiv_check,$(EQUIV_BUILD)/decoder_table,decoder_table,$(EQUIV_BUILD)/base/decoder_table.sv,\
-	  rtl/core/decoder_stage.sv rtl/core/decoder_table.sv,proved)
-	$(call equiv_check,$(EQUIV_BUILD)/decoder_walk,decoder_walk,$(EQUIV_BUILD)/base/decoder_walk.sv,\
-	  rtl/core/decoder_stage.sv rtl/core/decoder_walk.sv,proved)
 	$(call equiv_check,$(EQUIV_BUILD)/trace_fifo,trace_fifo,$(EQUIV_BUILD)/base/trace_fifo.sv,\
 	  rtl/top/trace_fifo.sv,proved)
-	@echo "equivalence: decoder_table, decoder_walk and trace_fifo match $(EQUIV_BASE) cycle for cycle"
+	@echo "equivalence: trace_fifo matches $(EQUIV_BASE) cycle for cycle"
 
-# Planted differences: the FIFO drops its fetched word on read_ready instead
-# of when the word moves out, and the stage register keeps its valid bit
-# through a job start
+# Planted difference: the FIFO drops its fetched word on read_ready instead
+# of when the word moves out
 equivalence-plant:
 	$(equiv_base)
 	@mkdir -p $(EQUIV_BUILD)/plant
 	sed 's/end else if (advance) begin/end else if (read_ready) begin/' rtl/top/trace_fifo.sv \
 	  > $(EQUIV_BUILD)/plant/trace_fifo.sv
 	! cmp -s rtl/top/trace_fifo.sv $(EQUIV_BUILD)/plant/trace_fifo.sv
-	sed 's/out_valid <= in_valid && !start_valid;/out_valid <= in_valid;/' rtl/core/decoder_stage.sv \
-	  > $(EQUIV_BUILD)/plant/decoder_stage.sv
-	! cmp -s rtl/core/decoder_stage.sv $(EQUIV_BUILD)/plant/decoder_stage.sv
-	$(call equiv_check,$(EQUIV_BUILD)/plant-decoder_table,decoder_table,$(EQUIV_BUILD)/base/decoder_table.sv,\
-	  $(EQUIV_BUILD)/plant/decoder_stage.sv rtl/core/decoder_table.sv,refuted)
-	$(call equiv_check,$(EQUIV_BUILD)/plant-decoder_walk,decoder_walk,$(EQUIV_BUILD)/base/decoder_walk.sv,\
-	  $(EQUIV_BUILD)/plant/decoder_stage.sv rtl/core/decoder_walk.sv,refuted)
 	$(call equiv_check,$(EQUIV_BUILD)/plant-trace_fifo,trace_fifo,$(EQUIV_BUILD)/base/trace_fifo.sv,\
 	  $(EQUIV_BUILD)/plant/trace_fifo.sv,refuted)
-	@echo "equivalence-plant: each planted difference is found"
+	@echo "equivalence-plant: the planted difference is found"

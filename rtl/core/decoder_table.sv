@@ -66,17 +66,17 @@ module decoder_table (
     end
 
     if (s < STAGES - 1) begin : register
-      decoder_stage #(
-        .WIDTH ($bits({stage_slot[s], stage_lengths[s], next}))
-      ) pipe (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .start_valid (start_valid),
-        .in_valid    (stage_valid[s]),
-        .in_data     ({stage_slot[s], stage_lengths[s], next}),
-        .out_valid   (stage_valid[s+1]),
-        .out_data    ({stage_slot[s+1], stage_lengths[s+1], stage_entry[s+1]})
-      );
+      always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+          stage_valid[s+1] <= 1'b0;
+        else
+          stage_valid[s+1] <= stage_valid[s] && !start_valid;
+
+      always_ff @(posedge clk) begin
+        stage_slot[s+1]    <= stage_slot[s];
+        stage_lengths[s+1] <= stage_lengths[s];
+        stage_entry[s+1]   <= next;
+      end
     end else begin : last
       // Lowest offsets straight into the loop's buffer
       assign table_exit = next[31:0];

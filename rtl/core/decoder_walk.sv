@@ -87,21 +87,24 @@ module decoder_walk (
       end
     end
 
-    decoder_stage #(
-      .WIDTH ($bits({stage_following[s], stage_bits[s], stage_left[s], stage_first[s], stage_header[s],
-                     starts, count, next, done, stop}))
-    ) pipe (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .start_valid (start_valid),
-      .in_valid    (stage_valid[s]),
-      .in_data     ({stage_following[s], stage_bits[s], stage_left[s], stage_first[s], stage_header[s],
-                     starts, count, next, done, stop}),
-      .out_valid   (stage_valid[s+1]),
-      .out_data    ({stage_following[s+1], stage_bits[s+1], stage_left[s+1], stage_first[s+1],
-                     stage_header[s+1], stage_starts[s+1], stage_count[s+1], stage_next[s+1],
-                     stage_done[s+1], stage_stop[s+1]})
-    );
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        stage_valid[s+1] <= 1'b0;
+      else
+        stage_valid[s+1] <= stage_valid[s] && !start_valid;
+
+    always_ff @(posedge clk) begin
+      stage_following[s+1] <= stage_following[s];
+      stage_bits[s+1]    <= stage_bits[s];
+      stage_left[s+1]    <= stage_left[s];
+      stage_first[s+1]   <= stage_first[s];
+      stage_header[s+1]  <= stage_header[s];
+      stage_starts[s+1]  <= starts;
+      stage_count[s+1]   <= count;
+      stage_next[s+1]    <= next;
+      stage_done[s+1]    <= done;
+      stage_stop[s+1]    <= stop;
+    end
   end
 
   assign walk_valid  = stage_valid[STAGES];

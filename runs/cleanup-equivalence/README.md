@@ -136,3 +136,19 @@ not run on the new RTL. The equivalence check sets x constants to zero on
 both sides, so it does not compare how the two versions propagate unknowns.
 The trace FIFO and `hif_async_fifo` still share the pointer and
 synchronizer structure, which this clean-up left alone.
+
+## Decoder change withdrawn
+
+The decoder's shared stage register was taken out again after release 1.1's
+worktree was timed alone. With it, `make decoder-ooc` on 03903ea gave 65.30
+and 66.80 MHz against the 67 MHz that the unit must reach, where the release
+1.0 decoder gives 71.65 and 68.56 MHz on the same seeds. The worst path on
+both seeds lies in the formation stage (front.formation, from the field
+count through the preceding-match chain to ready_short and ready_long),
+which the change did not touch. The logic was proved equal, so the loss comes
+from a netlist that synthesis mapped differently (26,633 against 26,672
+LUT4) and that the placer then laid out differently. The decoder RTL is again
+that of release 1.0, `make decoder-ooc` gives 71.65 and 68.56 MHz once more,
+and `make equivalence` now covers the trace FIFO alone. The repeated stage
+register block in `decoder_table.sv` and `decoder_walk.sv` stays, and the
+decoder's thin margin on its second seed is the real limit.
