@@ -19,7 +19,9 @@ The design is described in `doc/specification.rst` (the datasheet),
 Release 1.1 is commit 03903ea. From a worktree of that commit, `make
 full-run` met every clock on all four seeds, the committed one included, the
 full-length rates, the netlist smoke test, `make model` and whole-RTL
-coverage passed, and the bitstream packed (`runs/release-1.1`). Release 1.0
+coverage passed, and the bitstream packed (`runs/release-1.1`). Commit
+b58978c then withdrew its decoder change, since the decoder timed alone
+missed 67 MHz with it; the runs of b58978c are not yet recorded. Release 1.0
 is commit af86b6d (`runs/release-1.0`). What is not met is listed under
 Known issues.
 
@@ -90,9 +92,8 @@ it.
    not known.
 2. **Sizes.** The rebuilt decoder is 26,672 LUT4 alone against the plan's
    12,000 to 15,000 (per-offset decode 6,312, exit table 5,597 in bands,
-   fields 5,562, back end 6,986; `runs/ooc-decoder`), and 26,633 with the
-   shared stage register (`runs/cleanup-equivalence`, synthesis only, not
-   timed alone since). The tracker is 8,450 against 2,500. The chip fills
+   fields 5,562, back end 6,986; `runs/ooc-decoder`). The tracker is 8,450
+   against 2,500. The chip fills
    90% of the logic cells. Nothing was padded or cut.
 3. **Run 1054239's seed 3 log.** A second nextpnr started by another make
    target wrote into that seed's folder while it routed; its figures come
