@@ -825,11 +825,6 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    beyond the clk_sys period, a unit out of its region
    coverage-all (full)             line coverage over 13 benches merged, 90% required; fails   97.4% of 4,224 lines
                                    on a missing input file or a target above the figure        (runs/coverage, 03903ea)
-   equivalence (full)              the trace FIFO against release 1.0: miter over both clocks  proved, 528,084 latches
-                                   and resets, signal correspondence and dprove in ABC         (runs/cleanup-
-                                                                                               equivalence)
-   equivalence-plant (full)        the FIFO dropping its fetched word on read_ready must be    refuted
-                                   refuted
    mutation-run                    each row of mutation/table.tsv applied to a copy, its       rows 1, 2, 4, 5, 6 and 8
                                    check must fail; faults in the SDRAM link modules go to     caught, 3 and 7
                                    host-sim, whose bench compiles them                         equivalent

@@ -110,12 +110,13 @@ module trace_fifo #(
       read_count           <= write_pointer_synced - read_pointer + (ADDR_BITS + 1)'(fetched_valid) +
                               (ADDR_BITS + 1)'(read_valid);
       if (fetch) begin
-        read_pointer  <= read_pointer + 1'b1;
-        read_gray     <= to_gray(read_pointer + 1'b1);
-        fetched_valid <= 1'b1;
-      end else if (advance) begin
-        fetched_valid <= 1'b0;
+        read_pointer <= read_pointer + 1'b1;
+        read_gray    <= to_gray(read_pointer + 1'b1);
       end
+      if (fetch)
+        fetched_valid <= 1'b1;
+      else if (advance)
+        fetched_valid <= 1'b0;
       if (advance)
         read_valid <= 1'b1;
       else if (read_ready)

@@ -37,7 +37,6 @@ after installing what it needs. On commit 03903ea it passed all 82 checks in
 | `make system-netlist` | the chip smoke test on the synthesized netlist | outside CI, about 20 minutes |
 | `make coverage-all` | line coverage of the whole RTL over 13 benches, listed by unit | outside CI |
 | `make model` | the two Murphi models and their planted protocol bugs | outside CI, about 5 minutes |
-| `make equivalence` | the rewritten trace FIFO proved equal to release 1.0 cycle for cycle over both clocks (`make equivalence-plant` refutes a planted difference) | outside CI, about 5 minutes and 9 GB |
 | `make model-rates` | the model's compression ratio, stall rate and decoder rate per class | outside CI |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never

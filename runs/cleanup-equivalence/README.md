@@ -152,3 +152,17 @@ that of release 1.0, `make decoder-ooc` gives 71.65 and 68.56 MHz once more,
 and `make equivalence` now covers the trace FIFO alone. The repeated stage
 register block in `decoder_table.sv` and `decoder_walk.sv` stays, and the
 decoder's thin margin on its second seed is the real limit.
+
+## Trace FIFO change withdrawn
+
+The full-size run of b58978c, which carried the trace FIFO's single fetch
+branch without the decoder change, missed clk_sys on the committed seed
+(122.41 MHz, a trace writer path with one 4.17 ns net from (119,91) to
+(88,39)) and on seed 3 (124.86 MHz, host registers), where run af67adb, the
+same RTL but for that branch, met every clock on all four seeds
+(`runs/full-b58978c`, `runs/full-af67adb`). The logic is proved equal, so the
+loss is again a different netlist on a clock with little margin. The branch
+was withdrawn, the RTL is that of af67adb, and the equivalence targets, which
+would now compare the trace FIFO with itself, were removed. The region
+check's distance helper in `flow/floorplan.py` stays; the pre-place code it
+sits beside is unchanged.
