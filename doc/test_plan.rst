@@ -823,8 +823,8 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    full-check-plant (full)         full_check.py on copies of the committed seed: detailed     4 of 4 caught
                                    timings removed, a link register made a LUT, a link route   (runs/full-sys-559c66f)
                                    beyond the clk_sys period, a unit out of its region
-   coverage-all (full)             line coverage over 13 benches merged, 90% required; fails   97.4% of 4,224 lines
-                                   on a missing input file or a target above the figure        (runs/coverage, 03903ea)
+   coverage-all (full)             line coverage over 13 benches merged, 90% required; fails   97.4% of 4,242 lines
+                                   on a missing input file or a target above the figure        (runs/coverage, d28cb2c)
    mutation-run                    each row of mutation/table.tsv applied to a copy, its       rows 1, 2, 4, 5, 6 and 8
                                    check must fail; faults in the SDRAM link modules go to     caught, 3 and 7
                                    host-sim, whose bench compiles them                         equivalent

@@ -16,18 +16,16 @@ The design is described in `doc/specification.rst` (the datasheet),
 
 ## Commands
 
-Release 1.1 is commit 03903ea. From a worktree of that commit, `make
+Release 1.1 is commit d28cb2c. From a worktree of that commit, `make
 full-run` met every clock on all four seeds, the committed one included, the
 full-length rates, the netlist smoke test, `make model` and whole-RTL
-coverage passed, and the bitstream packed (`runs/release-1.1`). Commit
-b58978c then withdrew its decoder change, since the decoder timed alone
-missed 67 MHz with it; the runs of b58978c are not yet recorded. Release 1.0
-is commit af86b6d (`runs/release-1.0`). What is not met is listed under
-Known issues.
+coverage passed, and the bitstream packed (`runs/release-1.1`). Two earlier
+candidates, 03903ea and b58978c, were withdrawn there. Release 1.0 is commit
+af86b6d (`runs/release-1.0`). What is not met is listed under Known issues.
 
 The test command is `make test`, which `.ci/run` calls on a clean clone
-after installing what it needs. On commit 03903ea it passed all 82 checks in
-11 minutes from a clean clone with an empty HOME.
+after installing what it needs. On commit d28cb2c it passed all 82 checks in
+9 minutes from a clean clone with an empty HOME.
 
 | Command | What it does | Where |
 |---|---|---|
@@ -50,42 +48,43 @@ it was made from.
 
 | Target (from the requirements) | Figure | State | Run, commit |
 |---|---|---|---|
-| Every engine at 1 B/cycle, no cycle lost between jobs | 1.0000 B/cycle on every engine, 0 lost cycles, 0 stalls, every corpus set and the short-job set | met in Verilator | `runs/core-rates`, 03903ea |
-| 300 MB/s at the core boundary on every corpus class | 6.0000 B/cycle (300.0 MB/s at 50 MHz) on text, repetitive, random, mix and the three short-job sets; model 6.000 | met in Verilator | `runs/core-rates`, 03903ea; `runs/model-rates`, a7317ee |
-| Decoder keeps pace | 7.2056 (text), 7.6242 (repetitive), 7.4000 (mix) B/cycle over the decoder occupancy, fill included, equal to the model; short jobs at 630, 588 and 642 bytes 6.1230, 6.1091, 6.1816 | met in Verilator | `runs/core-rates`, 03903ea |
+| Every engine at 1 B/cycle, no cycle lost between jobs | 1.0000 B/cycle on every engine, 0 lost cycles, 0 stalls, every corpus set and the short-job set | met in Verilator | `runs/core-rates`, d28cb2c |
+| 300 MB/s at the core boundary on every corpus class | 6.0000 B/cycle (300.0 MB/s at 50 MHz) on text, repetitive, random, mix and the three short-job sets; model 6.000 | met in Verilator | `runs/core-rates`, d28cb2c; `runs/model-rates`, a7317ee |
+| Decoder keeps pace | 7.2056 (text), 7.6242 (repetitive), 7.4000 (mix) B/cycle over the decoder occupancy, fill included, equal to the model; short jobs at 630, 588 and 642 bytes 6.1230, 6.1091, 6.1816 | met in Verilator | `runs/core-rates`, d28cb2c |
 | Minimum match length | 3, since the text class decodes at 7.206 B/cycle with the new fill (at least 6 needed) | decided | `runs/model-min-match`, `runs/model-rates`, a7317ee |
-| Per-job results bit-exact to the model, L_AC of 27 cycles on every job | every record, L_AC, end cycle, verdict cycle, decode cycles and bytes of every copy cycle checked on the 11 CI scenarios and the rate sets | met | `runs/core-rates`, 03903ea; `runs/decoder-unit`, 3e976b4 |
-| Core cycle-identical on both cell libraries | 29 boundary outputs equal for 19,134 cycles, 40 records | met | `make verification-cells` in CI, 03903ea |
-| Core clock 50 MHz on the full device | 53.97 MHz on the committed seed; 54.84, 56.06 and 55.76 on seeds 2 to 4 | met on every seed | `runs/full-03903ea`, 03903ea |
-| clk_sys 125 MHz on the full device | 139.94 MHz on the committed seed; 132.33, 125.79 and 144.18 on seeds 2 to 4 | met on every seed | `runs/full-03903ea`, 03903ea |
-| RGMII receive 125 MHz on the full device | 202.14, 205.30, 182.55 and 203.38 MHz | met on every seed | `runs/full-03903ea`, 03903ea |
-| Hold on every clock | no hold violation on any seed | met | `runs/full-03903ea`, 03903ea |
-| Every crossing listed, synchronized and bounded | 7 domain pairs on every seed, worst 3.21 ns against 8 ns; 448 host-to-SDRAM link connections flop to flop, worst 4.95 ns of 8 | met | `runs/full-03903ea`, 03903ea |
+| Per-job results bit-exact to the model, L_AC of 27 cycles on every job | every record, L_AC, end cycle, verdict cycle, decode cycles and bytes of every copy cycle checked on the 11 CI scenarios and the rate sets | met | `runs/core-rates`, d28cb2c; `runs/decoder-unit`, 3e976b4 |
+| Core cycle-identical on both cell libraries | 29 boundary outputs equal for 19,134 cycles, 40 records | met | `make verification-cells` in CI, d28cb2c |
+| Core clock 50 MHz on the full device | 54.22 MHz on the committed seed; 58.13, 51.14 and 54.47 on seeds 2 to 4 | met on every seed | `runs/full-d28cb2c`, d28cb2c |
+| clk_sys 125 MHz on the full device | 133.92 MHz on the committed seed; 152.09, 135.26 and 134.48 on seeds 2 to 4 | met on every seed | `runs/full-d28cb2c`, d28cb2c |
+| RGMII receive 125 MHz on the full device | 241.43, 185.98, 251.19 and 221.39 MHz | met on every seed | `runs/full-d28cb2c`, d28cb2c |
+| Hold on every clock | no hold violation on any seed | met | `runs/full-d28cb2c`, d28cb2c |
+| Every crossing listed, synchronized and bounded | 7 domain pairs on every seed, worst 3.33 ns against 8 ns; 448 host-to-SDRAM link connections flop to flop, worst 5.04 ns of 8 | met | `runs/full-d28cb2c`, d28cb2c |
 | Every port with its pin and I/O standard | 78 ports in banks 1, 2, 3 (3.3 V) and 6, 7 (2.5 V), checked against the LPF and the package database | met | `make ci-pins`, `make docs-check` |
-| Committed seed and one of three others meet every clock | all four seeds meet every clock, on this run and on run af67adb | met | `runs/full-03903ea`, 03903ea; `runs/full-af67adb`, af67adb |
+| Committed seed and one of three others meet every clock | all four seeds meet every clock | met | `runs/full-d28cb2c`, d28cb2c |
 | Units timed alone, a third faster than their clock | decoder 71.65 and 68.56 MHz (67), its back end 76.31 and 77.69; engine 85.55 and 86.44, staging 93.57, 92.70, 87.32, tracker 79.71, 82.24, 78.84 (67); SDRAM 200.56 and 212.45, hif_logic 173.37 and 169.52 (167; 166.42 on seed 1 before the prefetch flags were moved) | met | `runs/ooc-decoder`, 94fdc7b; `runs/link-fixes`, 4b4f4ac; other `runs/ooc-*` |
 | Link at 118 MB/s each way | 118.69 MB/s of jobs and 119.57 MB/s of results on random blocks in the chip bench (300 jobs, every record once and bit-exact); 118.74 and 120.61 MB/s by calculation | met | `runs/top-tests`, 8743cab; 118.69 and 119.56 MB/s after the prefetch change (`runs/link-fixes`, 4b4f4ac) |
 | SDRAM 286 of 350 MB/s | 65.5% of the 125 MHz bus cycles for the client rates with refresh and turnaround | met by calculation; 462 MB/s moved by three clients in simulation | specification, SDRAM section; `top-sdram-sim` |
 | SDRAM and RGMII timing budgets | SDRAM command, write and read windows calculated with the assumed figures marked, and checked in the chip bench (command window 2.1 to 6.6 ns, read 3.6 to 5.7 ns against 3.5 to 5.7 ns calculated) | met by calculation and simulation | `runs/io-budgets`, 0483818 |
-| Testbench covers 90% of the RTL's lines | 97.4% of 4,224 lines over the whole RTL, every unit listed | met | `runs/coverage`, 03903ea |
-| Smoke test on the synthesized netlist | passes, same summary as the RTL (the netlist's DP16KD were empty black boxes before) | met | `runs/top-tests`, 0120ab6; rerun on 03903ea (`runs/release-1.1`) |
-| Four-state run in Icarus after reset | core: 4 records, 0 unknown control values; chip: 3 records, 0 unknown pins in 8,521 cycles | met | `make verification-xprop` and `make top-xprop` in CI, 03903ea |
+| Testbench covers 90% of the RTL's lines | 97.4% of 4,242 lines over the whole RTL, every unit listed | met | `runs/coverage`, d28cb2c |
+| Smoke test on the synthesized netlist | passes, same summary as the RTL (the netlist's DP16KD were empty black boxes before) | met | `runs/top-tests`, 0120ab6; rerun on d28cb2c (`runs/release-1.1`) |
+| Four-state run in Icarus after reset | core: 4 records, 0 unknown control values; chip: 3 records, 0 unknown pins in 8,521 cycles | met | `make verification-xprop` and `make top-xprop` in CI, d28cb2c |
 | Retry deadlock state reached in the core and survived | every entry held by a failed job while every engine holds a waiting first attempt for 655 cycles, all 40 records returned; a core copy with the plan's first retry rules stops there | met | `runs/core-tests` (retry_deadlock, verification-deadlock-plant in CI), dd180fe |
-| Link and tracker protocols model-checked | both models pass and catch their six planted bugs in 4 min 35 s, the tracker under the settled FIFO half rule (7,410,519 states, 138 s); the planted "dispatcher ahead of a retry" is not caught, because it only delays a retry and the model checks no livelock | met, with the cuts and the miss listed | `runs/model-murphi`, 3d66df4; rerun on 03903ea in 5 min 53 s (`runs/release-1.1`) |
-| Planted faults caught by CI | every row of `mutation/table.tsv` caught (rows 1, 2, 4, 5, 6, 8), rows 3 and 7 listed equivalent; every lint, synthesis, packing, out-of-context, smoke and pin check also fails once on its own planted input | met | `make mutation-run`, `lint-plant`, `synth-plant`, `pack-plant`, `ooc-plant` and the other plant targets in CI, 03903ea |
-| Bitstream packs | ecppack of seed 1 | met | `runs/full-03903ea`, 03903ea |
+| Link and tracker protocols model-checked | both models pass and catch their six planted bugs in 4 min 35 s, the tracker under the settled FIFO half rule (7,410,519 states, 138 s); the planted "dispatcher ahead of a retry" is not caught, because it only delays a retry and the model checks no livelock | met, with the cuts and the miss listed | `runs/model-murphi`, 3d66df4; rerun on d28cb2c in 4 min 25 s (`runs/release-1.1`) |
+| Planted faults caught by CI | every row of `mutation/table.tsv` caught (rows 1, 2, 4, 5, 6, 8), rows 3 and 7 listed equivalent; every lint, synthesis, packing, out-of-context, smoke and pin check also fails once on its own planted input | met | `make mutation-run`, `lint-plant`, `synth-plant`, `pack-plant`, `ooc-plant` and the other plant targets in CI, d28cb2c |
+| Bitstream packs | ecppack of seed 1 | met | `runs/full-d28cb2c`, d28cb2c |
 
 ## Known issues
 
 Each entry gives what is missed or not built, its best figure and what limits
 it.
 
-1. **Clock margins.** Every clock is met on all four seeds of runs af67adb
-   and 03903ea, but the margins are small: clk_sys reaches 125.79 MHz on
-   seed 3 of 03903ea (0.6%, inside the SDRAM controller's bank address
-   pins), and the core clock 51.14 MHz on seed 3 of af67adb (2.3%, in the
-   tracker, whose cells spread over the left half of the device). Earlier
-   runs missed clk_sys on one seed each (124.18 MHz on seed 2 of bca1f23,
+1. **Clock margins.** Every clock is met on all four seeds of run d28cb2c,
+   but the margins are small and move with the netlist. The core clock
+   reaches 51.14 MHz on seed 3 (2.3%, in the tracker, whose cells spread
+   over the left half of the device). Two netlists of logic proved equal to
+   this one missed clk_sys on two seeds (122.41 MHz on a trace writer path
+   crossing the die, 124.86 MHz in the host registers, run b58978c), and
+   earlier runs missed it on one seed each (124.18 MHz on seed 2 of bca1f23,
    123.43 MHz on seed 1 of 1054239). The chip fills 90% of the logic cells,
    and nextpnr reports one path per clock, so the paths behind the worst are
    not known.

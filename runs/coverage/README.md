@@ -2,7 +2,7 @@
 
 Every Verilator bench whose design files are the RTL itself was built with
 line coverage, and the coverage files of all their runs were merged by file
-and line. The runs were made from a clean worktree of commit 03903ea with make
+and line. The runs were made from a clean worktree of commit d28cb2c with make
 coverage-all, which fails when an input coverage file is missing, when a run
 fails, when a file with procedural code is not instrumented by any bench, or
 when the whole-RTL figure is below 90%. Verilator counts a line for each block
@@ -20,7 +20,7 @@ Table 1. Lines hit per unit
 | Unit                            | Lines | Hit  | Missed | Percent |
 |---------------------------------|-------|------|--------|---------|
 | Compressor engine               |   498 |  498 |      0 |  100.0% |
-| Decoder                         |   894 |  854 |     40 |   95.5% |
+| Decoder                         |   911 |  871 |     40 |   95.6% |
 | Staging                         |   213 |  213 |      0 |  100.0% |
 | Compressed FIFO                 |    33 |   33 |      0 |  100.0% |
 | Tracker and dispatcher          |   545 |  542 |      3 |   99.4% |
@@ -30,10 +30,10 @@ Table 1. Lines hit per unit
 | FPGA cell library               |    48 |   13 |     35 |   27.1% |
 | Host interface                  |  1196 | 1181 |     15 |   98.7% |
 | SDRAM controller                |   266 |  263 |      3 |   98.9% |
-| Trace capture                   |   158 |  151 |      7 |   95.6% |
+| Trace capture                   |   159 |  152 |      7 |   95.6% |
 | Clocks and resets               |    15 |   15 |      0 |  100.0% |
 | Chip top level                  |    27 |   27 |      0 |  100.0% |
-| whole RTL                       |  4224 | 4114 |    110 |   97.4% |
+| whole RTL                       |  4242 | 4132 |    110 |   97.4% |
 
 The whole-RTL figure of 97.4% meets the release target of 90%.
 
@@ -62,9 +62,8 @@ Table 2. Lines hit per file
 | rtl/core/decoder_loop.sv             | Decoder                         |    45 |  45 |  100.0% |
 | rtl/core/decoder_offsets.sv          | Decoder                         |    97 |  87 |   89.7% |
 | rtl/core/decoder_queue.sv            | Decoder                         |    56 |  56 |  100.0% |
-| rtl/core/decoder_stage.sv            | Decoder                         |     6 |   6 |  100.0% |
-| rtl/core/decoder_table.sv            | Decoder                         |    20 |  20 |  100.0% |
-| rtl/core/decoder_walk.sv             | Decoder                         |    32 |  32 |  100.0% |
+| rtl/core/decoder_table.sv            | Decoder                         |    28 |  28 |  100.0% |
+| rtl/core/decoder_walk.sv             | Decoder                         |    47 |  47 |  100.0% |
 | rtl/core/dispatcher.sv               | Tracker and dispatcher          |    98 |  96 |   98.0% |
 | rtl/core/engine_coder.sv             | Compressor engine               |   168 | 168 |  100.0% |
 | rtl/core/engine_matcher.sv           | Compressor engine               |   136 | 136 |  100.0% |
@@ -98,7 +97,7 @@ Table 2. Lines hit per file
 | rtl/top/sdram_controller_port.sv     | SDRAM controller                |    50 |  50 |  100.0% |
 | rtl/top/sdram_link_pipe.sv           | SDRAM controller                |     7 |   6 |   85.7% |
 | rtl/top/trace_capture.sv             | Trace capture                   |    53 |  49 |   92.5% |
-| rtl/top/trace_fifo.sv                | Trace capture                   |    55 |  55 |  100.0% |
+| rtl/top/trace_fifo.sv                | Trace capture                   |    56 |  56 |  100.0% |
 | rtl/top/trace_writer.sv              | Trace capture                   |    50 |  47 |   94.0% |
 | rtl/top/verify_top.sv                | Chip top level                  |    27 |  27 |  100.0% |
 
