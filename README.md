@@ -91,8 +91,8 @@ it.
 2. **Sizes.** The rebuilt decoder is 26,672 LUT4 alone against the plan's
    12,000 to 15,000 (per-offset decode 6,312, exit table 5,597 in bands,
    fields 5,562, back end 6,986; `runs/ooc-decoder`). The tracker is 8,450
-   against 2,500. The chip fills
-   90% of the logic cells. Nothing was padded or cut.
+   against 2,500. The chip fills 90% of the logic cells. Nothing was padded
+   or cut.
 3. **Run 1054239's seed 3 log.** A second nextpnr started by another make
    target wrote into that seed's folder while it routed; its figures come
    from the report and the process's last lines (`runs/full-1054239`).
