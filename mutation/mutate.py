@@ -8,6 +8,7 @@
   run   [--only ID]          apply each row to a copy of the checkout and run
                              its check, which must fail
   show  ID                   print the mutated line of a row as it applies now
+  selftest                   check the simulation-only filter on fixed cases
 """
 import argparse
 import difflib
@@ -106,28 +107,43 @@ def tracked_files():
 
 
 def candidates(path):
-    lines = open(os.path.join(ROOT, path)).read().split("\n")
+    return candidates_in(open(os.path.join(ROOT, path)).read().split("\n"), kind_of(path))
+
+
+def candidates_in(lines, kind):
     found = []
-    # Simulation-only blocks are skipped, since a fault there leaves the
-    # synthesized design unchanged: True for a branch outside synthesis
+    # Simulation-only branches are skipped, since a fault there leaves the
+    # synthesized design unchanged. Each open conditional keeps the state of
+    # its current branch and of the branches still to come: True outside
+    # synthesis, False inside it, None where SYNTHESIS does not decide.
     branches = []
     for number, text in enumerate(lines, 1):
         code = text.split("//", 1)[0]
         directive = code.strip().split()
-        if kind_of(path) == "sv" and directive and directive[0] in ("`ifdef", "`ifndef", "`else", "`endif"):
-            if directive[0] == "`endif" and branches:
+        if kind == "sv" and directive and directive[0] in ("`ifdef", "`ifndef", "`elsif", "`else", "`endif"):
+            synthesis = len(directive) > 1 and directive[1] == "SYNTHESIS"
+            if directive[0] == "`ifdef":
+                branches.append([False, True] if synthesis else [None, None])
+            elif directive[0] == "`ifndef":
+                branches.append([True, False] if synthesis else [None, None])
+            elif not branches:
+                continue
+            elif directive[0] == "`endif":
                 branches.pop()
-            elif directive[0] == "`else" and branches and branches[-1] is not None:
-                branches[-1] = not branches[-1]
-            elif directive[0] in ("`ifdef", "`ifndef"):
-                synthesis = len(directive) > 1 and directive[1] == "SYNTHESIS"
-                branches.append((directive[0] == "`ifndef") if synthesis else None)
+            elif directive[0] == "`else":
+                branches[-1][0] = branches[-1][1]
+            elif synthesis:
+                # `elsif SYNTHESIS is synthesized unless an earlier branch
+                # already settled SYNTHESIS, and every later branch is not
+                branches[-1] = [True, True] if branches[-1][1] is True else [False, True]
+            else:
+                branches[-1][0] = branches[-1][1]
             continue
-        if any(branches):
+        if any(state[0] for state in branches):
             continue
-        if not code.strip() or code.strip().startswith("#") and kind_of(path) == "lpf":
+        if not code.strip() or code.strip().startswith("#") and kind == "lpf":
             continue
-        for name, pattern, _ in OPERATORS[kind_of(path)]:
+        for name, pattern, _ in OPERATORS[kind]:
             if re.search(pattern, code):
                 found.append((number, name, text))
     return found
@@ -257,6 +273,40 @@ def run(only):
     print("mutate: every planted fault was caught")
 
 
+# Filter cases: each source and the lines a fault may be drawn from
+SELFTEST_CASES = [
+    ("plain code", ["a = b == c;"], [1]),
+    ("ifndef SYNTHESIS skipped, else kept",
+     ["`ifndef SYNTHESIS", "a = b == c;", "`else", "a = b != c;", "`endif", "d = e && f;"], [4, 6]),
+    ("ifdef SYNTHESIS kept, else skipped",
+     ["`ifdef SYNTHESIS", "a = b == c;", "`else", "a = b != c;", "`endif"], [2]),
+    ("other macro kept on both sides",
+     ["`ifdef FAST", "a = b == c;", "`else", "a = b != c;", "`endif"], [2, 4]),
+    ("elsif after ifdef SYNTHESIS skipped",
+     ["`ifdef SYNTHESIS", "a = b == c;", "`elsif FAST", "a = b != c;", "`else", "d = e && f;", "`endif",
+      "g = h || i;"], [2, 8]),
+    ("elsif after ifndef SYNTHESIS kept",
+     ["`ifndef SYNTHESIS", "a = b == c;", "`elsif FAST", "a = b != c;", "`else", "d = e && f;", "`endif"], [4, 6]),
+    ("elsif SYNTHESIS after another macro",
+     ["`ifdef FAST", "a = b == c;", "`elsif SYNTHESIS", "a = b != c;", "`else", "d = e && f;", "`endif"], [2, 4]),
+    ("nested simulation block inside an elsif",
+     ["`ifdef FAST", "a = b == c;", "`elsif SLOW", "`ifndef SYNTHESIS", "a = b != c;", "`endif", "d = e && f;",
+      "`endif"], [2, 7]),
+]
+
+
+def selftest():
+    failed = 0
+    for name, lines, expected in SELFTEST_CASES:
+        got = sorted({number for number, _, _ in candidates_in(lines, "sv")})
+        if got != expected:
+            print(f"selftest {name}: lines {got}, expected {expected}: FAIL")
+            failed += 1
+    if failed:
+        sys.exit(f"mutate: {failed} of {len(SELFTEST_CASES)} filter cases failed")
+    print(f"mutate: {len(SELFTEST_CASES)} filter cases pass")
+
+
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest="command", required=True)
@@ -268,11 +318,14 @@ def main():
     p.add_argument("--only")
     p = sub.add_parser("show")
     p.add_argument("id")
+    sub.add_parser("selftest")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args.count, args.seed, args.pool)
     elif args.command == "run":
         run(args.only)
+    elif args.command == "selftest":
+        selftest()
     else:
         for row in read_table():
             if row["id"] == args.id:
