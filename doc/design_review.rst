@@ -423,3 +423,73 @@ requirements and the rewritten decoder section of the specification. Table
      - staging-tb (grants in the cycle of out_last counted and required);
        core-control (grants in the cycle of the previous verdict counted and
        required, and core-plant's grant-queue fault caught)
+
+Review of zlib framing
+======================
+
+Release 2 adds zlib framing with a format bit per job, Adler-32 in each
+engine's slice of result assembly and in the stored path, and an Adler-32
+check in the decoder. The change was worked through with concrete cases from
+the requirements and the plan, before its RTL was written. The arithmetic of
+section 15 of the specification was recomputed and holds: 78 01 is 31 x 991,
+B for 4096 bytes of 0xFF is 2,139,621,376, below 2^31, 65536 is 15 modulo
+65521, the word step with weights 8 - i equals eight byte steps, a zlib
+stored record of 4096 bytes is 4,144 bytes padded, and random blocks need
+120.1 MB/s of the 120.6 MB/s that the link carries. Table 5.1 gives the
+findings. A test named as planned in the last column has not been written.
+
+.. list-table:: Table 5.1 Findings on zlib framing
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - Release 1 fills 75,642 of 83,640 logic cells (90%), and the 92% rule
+       allows 1,306 more. The Adler-32 logic was estimated at 2,000 cells
+       before the header and trailer handling, so release 2 would land at
+       93% or more, with the decoder's loops already close to 50 MHz.
+     - high
+     - Release 2 is budgeted against the built count of release 1. The
+       Adler-32 units are synthesized and placed alone first, and the
+       specification names the savings that make room, taken from the
+       decoder first (26,672 LUT4 against a derivation of 12,000 to
+       15,000). The savings are made and timed before the zlib RTL is
+       added.
+     - runs/ooc-adler32 (both units alone, 319 and 857 logic cells, about
+       4,360 with the estimated handling); the decoder's savings run and
+       the full-run utilization of release 2 (planned)
+   * - 34
+     - Engine 2's Adler-32 slice gives a wrong value for a zlib job. The
+       decoder's check fails and the retry on engine 4 passes with a correct
+       trailer, but the first attempt's value was carried in header word 3,
+       so the record disagrees with its own trailer. Had the retry failed as
+       well, the stored record would have taken the same wrong trailer, and
+       a recomputation over a good staging payload would have turned the job
+       into an error record.
+     - medium
+     - No Adler-32 value passes between attempts. A zlib stream record
+       returns the trailer that the decoder checked, and a zlib stored
+       record's trailer is computed by result assembly over the payload as
+       it leaves staging, with the payload guarded by parity and the CRC-32
+       recomputation as before. Header word 3 stays zero.
+     - core test with a planted Adler-32 fault in one engine slice, the
+       retry passing and the record bit-exact with the model and inflated
+       by Python's zlib, and the same with a retry that fails on a mismatch
+       and ends in a good zlib stored record (planned)
+   * - 35
+     - A 4096-byte text job with a Deflate stream of 2,979 bytes puts its
+       trailer in zlib stream bytes 2,981 to 2,984, bytes 5 to 7 of FIFO
+       word 372 and byte 0 of word 373. Whenever the trailer starts at
+       byte 5, 6 or 7 of a word, three offsets in eight, it takes two
+       writes, where one cycle was planned.
+     - low
+     - The trailer goes through the stream's byte packer and output queue,
+       and the specification gives the port A cycle of each trailer word,
+       one or two, and shows each free while the engine runs its next job.
+     - directed engine and core cases with the stream ending at every byte
+       offset of a word, back to back with a next job on the same engine
+       (planned)

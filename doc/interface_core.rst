@@ -42,8 +42,9 @@ Job port
 
 A job is a header word followed by ceil(n/8) data words, each taken in a
 cycle with job_valid and job_ready high. The header holds the length n in
-bits 12:0 and the host job identifier in bits 47:16. The other header bits are
-ignored. Data word k holds bytes 8k to 8k+7 with byte 8k in bits 7:0, and the
+bits 12:0, the host job identifier in bits 47:16 and the format bit ZLIB in
+bit 48 (0 raw Deflate, 1 zlib, section 15 of the specification). The other
+header bits are ignored. Data word k holds bytes 8k to 8k+7 with byte 8k in bits 7:0, and the
 bytes after the job's end in its last word are ignored. The host interface
 must refuse a job with n outside 1 to 4096, and the core asserts that it never
 receives one. job_ready depends on job_valid in the header cycle, so the

@@ -121,8 +121,9 @@ is high in the core cycles that end with a csr_clk edge.
    ==================  ===  =====  ==========================================================
    job_valid           out  1      job word presented
    job_ready           in   1      job word taken
-   job_data            out  64     header (length in bits 12:0, identifier in 47:16, other
-                                   bits zero), then ceil(n/8) data words, byte 0 in bits 7:0
+   job_data            out  64     header (length in bits 12:0, identifier in 47:16, ZLIB in
+                                   48, other bits zero), then ceil(n/8) data words, byte 0 in
+                                   bits 7:0
    res_valid           in   1      result word presented
    res_ready           out  1      result word taken, low while the core side is in reset
    res_data            in   64     result record word

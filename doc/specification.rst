@@ -14,7 +14,8 @@ decoder inflates every finished stream at up to 8 bytes a cycle and compares
 the output with the source bytes held in staging SRAM. A stream that fails is
 compressed again on another engine, and a job that fails twice, or whose
 stream is longer than its source, is returned as a stored block. Jobs complete
-out of order.
+out of order. A job can also ask for zlib framing (RFC 1950), in which case
+its stream carries a zlib header and an Adler-32 trailer (section 15).
 
 The prototype runs on an LFE5U-85F-8BG381. The core is ASIC-style RTL on one
 50 MHz clock. A gigabit RGMII link carries jobs, results and register access
@@ -217,3 +218,8 @@ Budgets
 =======
 
 .. include:: spec/budgets.rst
+
+zlib framing
+============
+
+.. include:: spec/zlib.rst

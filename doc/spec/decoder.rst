@@ -14,7 +14,8 @@ The decoder accepts exactly what an engine produces: one block with BFINAL 1
 and BTYPE 01, whose output is exactly the job length, followed only by zero
 padding to the end of the stream's last byte. The job length n and the stream
 length in bytes are given at the start. Anything else ends the job with one of
-the codes in table 6.1.
+the codes in table 6.1. A zlib job's stream is checked by the same rules
+after its header, and its header, trailer and Adler-32 by those of section 15.
 
 .. table:: Table 6.1 Decoder codes
 
@@ -33,6 +34,10 @@ the codes in table 6.1.
    09    OUTPUT_SHORT            end-of-block with fewer than n bytes output
    0A    TRUNCATED               a symbol, its extra bits or the header pass the stream's end
    0B    TRAILING_DATA           non-zero padding, or stream bytes after the padded end
+   0C    ZLIB_CHECK              zlib header fails FCHECK (section 15)
+   0D    ZLIB_DICTIONARY         zlib header passes FCHECK and asks for a preset dictionary
+   0E    ZLIB_HEADER             any other zlib header than 78 01
+   0F    ADLER                   Adler-32 of the output differs from the zlib trailer
    ====  ======================  =============================================================
 
 Checks are made in stream order and the first failure is reported. Within one

@@ -23,7 +23,8 @@ resent frame can arrive after an earlier copy of itself.
    Bytes   Host to board                Board to host
    ======  ===========================  ===========================================
    0       type                         type
-   1       flags: bit 0 GAP             flags: bit 0 LINK_EVENT
+   1       flags: bit 0 GAP, bit 1      flags: bit 0 LINK_EVENT
+           ZLIB (JOB_CHUNK)
    2, 3    job sequence (JOB_CHUNK),    last job sequence accepted in full
            register sequence (REG_*)    (register sequence in REG_RESPONSE)
    4..7    result acknowledgement       result stream offset of the first
@@ -82,7 +83,10 @@ have arrived in order with a good FCS and s is the next expected number (last
 accepted plus one, modulo 2^16). A job at or below the last accepted number
 (within 2^15 behind it) is discarded as a duplicate. A chunk out of order, with
 a different s, n or identifier than the job being assembled, or for a number
-beyond the next expected one, drops the partial job. A job with n of 0 or
+beyond the next expected one, drops the partial job. The ZLIB flag of a
+JOB_CHUNK gives the job's format (section 15), and a chunk whose flag differs
+from that of the job being assembled is handled as one with a different
+identifier. A job with n of 0 or
 above 4096 is dropped and counted.
 
 After a reset the last accepted number is 0 and the credit limit is 0, so
@@ -118,7 +122,7 @@ the last accepted one.
 
 The credit limit moves forward only when the host interface holds a free job
 buffer for every credited job and the ring has room for a maximum-size record
-(4,136 bytes) for every job that has been accepted or credited and whose
+(4,144 bytes, a zlib stored record of 4096 bytes) for every job that has been accepted or credited and whose
 record has not reached the ring. It never moves back. The host interface has
 two job buffers, so the credit limit is at most two ahead of the last
 accepted number. Room in the ring is counted from the committed write

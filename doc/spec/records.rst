@@ -11,12 +11,14 @@ outcomes were fixed (section 8). Table 9.1 gives the header.
    ====  ======  ===========================================================================
    Word  Bits    Field
    ====  ======  ===========================================================================
-   0     7:0     record type: 01 Deflate stream, 02 stored block, 03 error
+   0     7:0     record type: 01 Deflate stream, 02 stored block, 03 error, 04 zlib stream,
+                 05 zlib stored block (section 15)
    0     15:8    code: 00, or the error code of an error record (tables 6.1 and 9.2)
    0     23:16   flags: bit 0 retried, bit 1 expanded, bit 2 stored after a second failure
    0     27:24   engine of the attempt whose stream or CRC-32 is returned
    0     31:28   tracker entry
-   0     47:32   payload bytes before padding (stream bytes, n + 5 for stored, 0 for error)
+   0     47:32   payload bytes before padding (stream bytes, n + 5 for stored, n + 11 for zlib
+                 stored, 0 for error)
    0     63:48   job length n
    1     31:0    host job identifier
    1     63:32   CRC-32 of the source, from the first attempt

@@ -1,0 +1,466 @@
+A job can ask for a zlib stream (RFC 1950) instead of a raw Deflate stream.
+The zlib stream wraps the Deflate stream of section 5, unchanged, in a
+two-byte header and an Adler-32 trailer. Each engine's slice of result
+assembly computes the Adler-32 of the source as the engine takes it, and the
+engine's packer writes the header ahead of the stream and the trailer after
+it, so the compressed FIFO holds the whole zlib stream. The decoder checks
+the header, inflates the Deflate stream by the rules of section 6 and
+compares the trailer with the Adler-32 of its own output. Raw jobs are
+handled as in the sections before, and their records are the same bit for
+bit.
+
+Job format
+----------
+
+The format of a job is one bit, ZLIB, which is 0 for raw Deflate and 1 for
+zlib. The dispatcher takes it from the job header together with the length.
+From then on the bit travels with the job and is never read from a port
+again. Table 15.1 gives every place that holds it.
+
+.. table:: Table 15.1 Format bit
+
+   ==============================  ==============  ==================================================
+   Place                           Field           Written by
+   ==============================  ==============  ==================================================
+   JOB_CHUNK header (table 10.1)   flags bit 1     host, the same in every chunk of the job
+   Host job buffer                 one bit         job protocol, from chunk 0
+   Core job header                 job_data[48]    host interface
+   Engine descriptor               load_zlib       dispatcher, for a first attempt and for a retry
+   Tracker entry                   zlib            allocation, from the engine's start_zlib
+   Retry request                   retry_zlib      tracker, from the entry
+   Decoder grant                   start_zlib      tracker, from the entry, with start_length
+   Record queue head               record_zlib     tracker, from the entry
+   ==============================  ==============  ==================================================
+
+Because the bit is fixed when the header word is taken, no change of format
+can meet a job in flight. The first attempt, the retry and the stored
+fallback each follow the bit held in the entry. A chunk whose ZLIB flag
+differs from that of chunk 0 of the job being assembled is handled as a
+chunk with a different identifier (table 10.3), which drops the partial
+job.
+
+zlib stream
+-----------
+
+Table 15.2 gives the zlib stream of a job of n bytes whose Deflate stream,
+padded to a byte, is s - 2 bytes long. The Deflate stream is the one a raw
+job gives for the same bytes. It starts at bit 0 of byte 2, so bit b of the
+raw stream is bit b + 16 of the zlib stream.
+
+.. table:: Table 15.2 zlib stream
+
+   ==============  ==========================================================================
+   Bytes           Content
+   ==============  ==========================================================================
+   0               CMF 0x78: CM 8 (Deflate), CINFO 7 (32 KB window)
+   1               FLG 0x01: FCHECK 1, FDICT 0, FLEVEL 0 (fastest)
+   2 to s - 1      Deflate stream of section 5
+   s to s + 3      Adler-32 of the n source bytes, most significant byte first
+   ==============  ==========================================================================
+
+The header 0x7801 is 30,721, which is 31 x 991, so it meets the FCHECK rule.
+Every header field is fixed, because the engines have one window and one
+level and use no dictionary. The zlib stream is s + 4 bytes, six more than
+the raw stream.
+
+A zlib job is expanded when its zlib stream, s + 4 bytes, would be longer
+than n. Every zlib stream that is kept is then at most 4096 bytes and fits
+one 4 KB half of the compressed FIFO. A job whose raw stream would have been
+kept can be expanded by the six framing bytes alone.
+
+A zlib stored record carries 78 01, the stored block of section 9 (01, LEN,
+NLEN and the n source bytes) and the Adler-32 of the source, n + 11 bytes.
+For a 4096-byte job that is 4107 bytes, padded to 4112, and the record is
+32 + 4112 = 4144 bytes.
+
+The records of zlib jobs use two record types of table 9.1: 04 for a zlib
+stream and 05 for a zlib stored block. The payload length field gives the
+zlib stream bytes, or n + 11 for a zlib stored block. An error record keeps
+type 03 whatever the format. No other header field changes. Word 1 carries
+the first attempt's CRC-32 and word 3 stays zero, so no Adler-32 value
+appears in the header.
+
+Engine slice
+------------
+
+The slice takes every source byte in the cycle the engine takes it, from the
+same strobe as the CRC-32, and accumulates the Adler-32 in an adler32_byte
+unit. The sum is final ADLER_BYTE_LATENCY (4) cycles after the job's last
+byte. The last item reaches the packer in stage 11 of table 5.3 or later, so
+the sum is always waiting for it. A retry computes its own sum over the
+bytes that staging feeds it.
+
+For a zlib job the coder puts the 16 header bits in front of the three
+Deflate header bits in the job's first item. Position 0 is always a literal,
+so that item holds at most 16 + 3 + 9 bits, and 7 more when it is also the
+last, which is within the 38 bits of table 5.3's item. At the job's end the
+packer pads the last item to a byte and appends the four trailer bytes. It
+then holds at most 101 bits of stream, 13 bytes, and 4 trailer bytes, which
+is at most three words. They leave the output queue one a cycle in order, as
+every stream word does, and done_valid follows alone in the cycle after the
+last word, as for a raw job.
+
+The trailer takes one word or two, depending on where the Deflate stream
+ends. Table 15.3 gives the words that hold trailer bytes. Each is written on
+port A in the cycle in which it leaves the output queue with stream_valid.
+For a job whose last stream word is written in cycle w, that is cycle w, or
+cycles w - 1 and w when the trailer spans two words.
+
+.. table:: Table 15.3 Trailer words
+
+   ========  =======================================================  =====  ============
+   s mod 8   Trailer bytes                                            Words  Port A
+   ========  =======================================================  =====  ============
+   0         bytes 0 to 3 of a new word                               1      w
+   1 to 4    bytes s mod 8 to s mod 8 + 3 of the last Deflate word    1      w
+   5 to 7    bytes s mod 8 to 7 of the last Deflate word, and bytes   2      w - 1, w
+             0 to (s mod 8) - 5 of one more word
+   ========  =======================================================  =====  ============
+
+Port A has each of these cycles free although the engine is already running
+its next job. Port A takes the engine's stream words first, and result
+reads use the cycles between them (section 7). A trailer word is a stream
+word of its own job, and it leaves the one output queue that every stream
+word of the engine leaves, one a cycle and in order, so no word of the next
+job can claim its cycle. The packer takes the job's last item in some cycle
+c, and its end words are written in cycles c + 2 to c + 4 at the latest,
+with done_valid in the cycle after the last. The next job's items reach the
+packer from cycle c + 1, one position a cycle. By cycle c + 3 they hold at
+most the header, the literal of position 0, a literal of position 1 and a
+symbol of position 2, which is 28 + 9 + 18 = 55 bits, since a match at
+position 2 has a distance of 1 or 2 and no distance extra bits. A next job
+that does not end by then cannot push its first word before cycle c + 4,
+and that word is written after done_valid. A short next job can end within
+its first items and push up to three end words at once, so the four-word
+queue then relies on the cycles an engine needs to load and start such a
+job. The engine asserts that its queue never overflows, and back-to-back
+short zlib jobs must be among its bench cases.
+
+A zlib stream is six bytes longer than the raw stream, so it needs at most
+one more port A write per job, and a result read waits at most one more
+cycle per job.
+
+Adler-32 arithmetic
+-------------------
+
+Adler-32 keeps two sums over the job's bytes b[0] to b[n-1]. A starts at 1
+and gains each byte, and B starts at 0 and gains A after each byte. Both
+are reduced modulo 65521, and the checksum is B x 65536 + A. The units keep
+A and B without reduction over the whole job and reduce once at its end.
+After n bytes
+
+   A = 1 + sum of b[i], and B = n + sum of (n - i) b[i], over i from 0 to n - 1.
+
+Both sums are largest when every byte is 0xFF. With n = 4096, A is at most
+1 + 255 x 4096 = 1,044,481, below 2^20, and B is at most
+4096 + 255 x 4096 x 4097 / 2 = 2,139,621,376, below 2^31 (2,147,483,648).
+A is held in 21 bits and B in 31 bits, and neither can wrap.
+
+The reduction uses 65536 = 15 (mod 65521). A value x is folded into
+15 h + l, where h and l are its bits above and below bit 16, and 15 h is
+formed as 16 h - h with a shift, so no multiplier is used. Table 15.4 gives
+the steps, one registered stage each.
+
+.. table:: Table 15.4 Reduction steps
+
+   =====  =================================  ====================================================
+   Stage  A                                  B
+   =====  =================================  ====================================================
+   1      fold: at most 15 x 15 + 65535      fold: at most 15 x 32767 + 65535 = 557,040 (20 bits)
+          = 65,760
+   2      subtract 65521 if at least 65521   fold: at most 15 x 8 + 65535 = 65,655
+   3                                         subtract 65521 if at least 65521
+   =====  =================================  ====================================================
+
+After its folds each value is below 2 x 65521, so one conditional
+subtraction leaves it between 0 and 65520. A result reduced once at the end
+equals RFC 1950's, which reduces after every byte, because reduction modulo
+65521 commutes with addition.
+
+The byte unit (adler32_byte) takes one byte a cycle. Its loop adds the byte
+to A and the new A to B, in the cycle the byte is taken, beside the CRC-32.
+The sums of the job's last byte are copied into the reduction, and the loop
+starts again from A = 1 and B = 0 in the same cycle, so the next job's byte
+0 can follow at once. The checksum is valid 4 cycles after the last byte.
+
+The word unit (adler32_word) takes one aligned 64-bit word a cycle at most.
+Byte i of word k is job byte 8k + i, and the byte enables are all set on
+every word but the last, which has its first n mod 8 enables set, or all
+eight when n is a multiple of 8. The disabled bytes count as zeros. For
+bytes b0 to b7 of a word, the loop makes
+
+   A' = A + S, and B' = B + 8 A + T, where S = sum of b_i and
+   T = sum of (8 - i) b_i, over i from 0 to 7.
+
+The weights are fixed, so S and T are formed ahead of the loop, in two
+stages of adders that take the halves of the word first, and the loop holds
+one 21-bit and one 31-bit addition. This word step equals eight byte steps.
+After byte j of the word, A has gained b0 + ... + bj, so B gains
+
+   (A + b0) + (A + b0 + b1) + ... + (A + b0 + ... + b7) = 8 A + T,
+
+because b_i appears in the 8 - i partial sums from the i-th on, and A gains
+S. Each word step therefore gives the same A and B as byte steps over its
+bytes, and the unit's result after the last word equals the byte unit's.
+
+The last partial word is folded in by taking it as a whole word with zeros
+in the disabled bytes and then removing the padding. A zero byte leaves A
+unchanged and adds A to B, so z bytes of padding after the job add z x A to
+B, with A final. The unit subtracts z x A, formed from A, 2 A and 4 A by
+the bits of z, before the reduction. The padded job holds at most 4096
+bytes, so its B also stays below 2^31. The checksum is valid
+ADLER_WORD_LATENCY (8) cycles after the last word: two stages of sums, the
+loop, two stages that remove the padding and the three reduction stages.
+
+Decoder
+-------
+
+The tracker passes the format bit to the decoder with the grant
+(start_zlib), and start_stream_bytes gives the whole zlib stream, header and
+trailer included. A zlib stream is checked in stream order as follows, and
+the first failure ends the job with its code from table 6.1.
+
+1. A stream of fewer than 2 bytes is TRUNCATED.
+2. A header whose 16-bit value, byte 0 x 256 + byte 1, is not a multiple of
+   31 fails FCHECK and gives ZLIB_CHECK (0C).
+3. A header that passes FCHECK and has FDICT (bit 5 of byte 1) set asks for
+   a preset dictionary and gives ZLIB_DICTIONARY (0D).
+4. Any other header than 78 01 gives ZLIB_HEADER (0E).
+5. The Deflate header follows in bits 16 to 18, and its checks are those of
+   a raw stream.
+
+The header is taken from word 0, with the Deflate header, before the first
+group. The first symbol starts at bit 19, so the entry offset of word 0 is
+19 instead of 3. A header that fails its check makes word 0's group a single
+end item with the header's code and sets the stop flag of offset 19. Every
+later rule of section 6 applies to the zlib stream's bits unchanged.
+
+Exactly four trailer bytes must follow the byte that holds the end-of-block
+code. For an end-of-block code that starts at stream bit s, the padded end
+is floor((s + 6) / 8) + 1 bytes, as for a raw stream, and the trailer is the
+four bytes from there. A stream shorter than the padded end plus 4 is
+TRUNCATED, and a longer one gives TRAILING_DATA, as do padding bits that are
+not zero. At the end-of-block code TRUNCATED still comes first, then
+OUTPUT_SHORT, then TRAILING_DATA. The trailer lies in the word of the
+end-of-block code or in the next word, which the symbol stage already has
+in view, so it takes no extra fetch and does not move the end cycle.
+
+The decoder computes the Adler-32 of its output and compares it with the
+trailer. A difference gives ADLER (0F). It is checked only after every
+check above has passed, so a stream with a Deflate or framing error reports
+that error. The tracker's rule of section 8 is unchanged: the decoder's code
+is the failing code, so a zlib job whose output differs from staging and
+whose trailer also differs fails with 0F, and with 10 only when the
+checksum agrees.
+
+The decoder's adler32_word unit takes its words from the output stage. The
+output lanes are output positions modulo 8, so a cycle's bytes can complete
+one aligned word and begin the next. A collection register holds the bytes
+of the word in progress. A word whose lane 7 has been written is passed to
+the unit in the next cycle, at most one a cycle, because the copy stage
+gives at most 8 bytes a cycle. The job's last word, whole or partial, is
+passed in the second cycle after out_last, so that it never meets a whole
+word completed in the cycle of out_last.
+
+Table 15.5 gives the timing of a zlib job against that of a raw job. Cycle
+numbers count from start_valid as in table 6.2.
+
+.. table:: Table 15.5 Decoder timing of a zlib job
+
+   ===============================  ======  =====================================================
+   Figure                           Cycles  Definition
+   ===============================  ======  =====================================================
+   L_AC                             27      grant to the first compare cycle, as for a raw job
+   Last word to the Adler-32 unit   2       out_last to the unit's word_valid of the last word
+   ADLER_WORD_LATENCY               8       the unit's last word_valid to its sum_valid
+   Trailer compare                  1       sum_valid to verdict_valid
+   Verdict after out_last           11      2 + 8 + 1, against COMPARE_LATENCY (2) for a raw job
+   ZLIB_CHECK_LATENCY               9       the compare result of the job's last bytes to its
+                                            verdict
+   ===============================  ======  =====================================================
+
+The verdict of every zlib job comes 11 cycles after out_last, whatever its
+code, and 9 cycles after the compare result of its last bytes.
+verdict_cycles still gives the decode cycles. L_AC does not move, because
+the header is taken from word 0, which the decoder reads anyway, and the
+symbol loop takes word 0 in cycle 12 for both formats. Only the entry offset
+that it reads from the exit table changes, from 3 to 19, and offset 19 is
+ready a cycle earlier, in the band of offsets 8 to 21. The first group
+holds at least one symbol, because a symbol that starts at bit 19 starts in
+word 0.
+
+The later verdict keeps the rules of sections 6 and 8. A job's end cycle is
+not moved, so the ready rule and the occupancy are those of section 6. The
+next grant comes at least 2 cycles after the end cycle and its first compare
+result L_AC cycles later, 29 cycles after the end cycle at the earliest,
+while a zlib verdict comes 4 + 11 = 15 cycles after it. The compare results
+of the two jobs therefore never mix, the verdicts stay in grant order, and
+at most two jobs are in the decoder at once. The decoder's unit has finished
+a job's last word long before the next job's first word, which comes at
+least 27 cycles after the end cycle, so one unit serves every job.
+
+Retries and stored fallback
+---------------------------
+
+An Adler-32 difference is a failed verdict. On a first attempt it leads to a
+retry on another engine, and on a retry to the stored fallback, exactly as a
+mismatch does (table 8.2). No Adler-32 value passes from one attempt to
+another. An attempt that fails on its checksum is the attempt whose value is
+wrong, so a value carried forward would put that wrong value into a later
+record.
+
+A zlib stream record returns the zlib stream of the attempt that passed, read
+from its FIFO half, so its trailer is the one the decoder checked. For a
+zlib stored record, result assembly computes the Adler-32 over the payload as
+it leaves staging, with an adler32_word unit on the reader 1 words, which are
+aligned to the slot, and writes it as the trailer after the last source
+byte. The payload is guarded as in release 1, by parity on every staging
+read and by the CRC-32 recomputed against the first attempt's. The trailer
+is valid 8 cycles after the last staging word, and the record's final word
+waits for it, which costs the result port at most 8 cycles per zlib stored
+record.
+
+New signals
+-----------
+
+Table 15.6 lists the signals that zlib framing adds between units. Every
+other port of sections 5 to 8 is unchanged.
+
+.. table:: Table 15.6 Signals added for zlib jobs
+
+   ==================  ===============================  ==================================================
+   Signal              From, to                         Description
+   ==================  ===============================  ==================================================
+   job_data[48]        host interface, dispatcher       ZLIB bit of the job header word
+   load_zlib           dispatcher, engine               format of the loaded job
+   start_zlib          engine, tracker                  format of the job waiting for an entry
+   take_valid          engine, slice                    a source byte is taken in this cycle
+   take_data           engine, slice                    the byte
+   take_last           engine, slice                    it is the job's last byte
+   trailer_sum         slice, engine                    Adler-32 of the job, for the packer
+   retry_zlib          tracker, dispatcher              format of the retry
+   start_zlib          tracker, decoder                 format of the granted job
+   record_zlib         tracker, result assembly         format of the record queue head
+   ==================  ===============================  ==================================================
+
+Budgets of zlib jobs
+--------------------
+
+The budgets of section 14 change as follows for zlib jobs. Raw jobs keep
+their figures. The model gives the figures of zlib jobs on the frozen
+corpus framed as zlib. Until that run is made, the cells marked "model"
+below hold no figure, and each is to be filled from the model with the
+formula given.
+
+Every zlib record is six bytes longer than the raw record before padding,
+and at most one word longer after it. A zlib stored record of a 4096-byte
+job is 4144 bytes. Table 15.7 gives the figures that follow from record
+sizes alone, for random blocks, every one of which is stored.
+
+.. table:: Table 15.7 Random blocks framed as zlib
+
+   ===================================  ======================  ======================
+   Figure                               Raw                     zlib
+   ===================================  ======================  ======================
+   Record per 4096-byte job             4136 bytes              4144 bytes
+   Record bytes per source byte         1.00977                 1.01172
+   Result port load                     6.06 B/cycle (76%)      6.07 B/cycle (76%)
+   Results at jobs of 118 MB/s          119.15 MB/s             119.38 MB/s
+   Results at jobs of 118.74 MB/s       119.90 MB/s             120.13 MB/s
+   Link result capacity used            99.4%                   99.6%
+   SDRAM total                          290.51 MB/s (58.1%)     290.74 MB/s (58.1%)
+   ===================================  ======================  ======================
+
+The job direction is unchanged at 118.74 MB/s, because the ZLIB bit rides in
+the flags byte of every chunk. The result direction of random blocks needs
+120.13 MB/s of the 120.61 MB/s that the link carries, a margin of
+0.48 MB/s. The SDRAM total is 120.13 MB/s of ring writes, 120.61 MB/s of
+ring reads at the link's result capacity and 50 MB/s of trace, which is
+58.1% of the 500 MB/s peak and leaves 59.26 MB/s of the 350 MB/s budget. The
+credit limit of section 10 reserves ring space for a maximum-size record,
+which becomes 4144 bytes for every job.
+
+For the other classes the result rate is the record bytes per source byte
+of zlib jobs, from the model, times the job rate, against the same
+capacities as table 14.4.
+
+A staging slot and a compressed FIFO half are held as in section 14, with
+three changes for a zlib job: the verdict comes 9 cycles later, the record
+is one word longer at most, and the decode cycles are those of the zlib
+stream. For a text job that is about 5034 + 9 + 1 = 5044 cycles, 1.23 slots
+per engine. Staging port B is not loaded more, because the stored path
+computes its Adler-32 on the words that reader 1 already reads.
+
+The decoder rate of a class is its source bytes over the summed occupancy of
+its decoded jobs, where a job's occupancy is its end cycle plus 2 (section
+6). The 16 header bits shift every symbol by two bytes within the stream
+words, so the groups and the decode cycles differ from the raw stream's and
+are taken from the model's decoder schedule of the zlib stream. The fill and
+the trailer add nothing to the occupancy. The shortest job that keeps pace
+is found by the method of table 6.3, with every block made again at each
+length from 256 to 4096 bytes and framed as zlib. The bound of section 6
+holds as it is, since a job of n bytes needs at least F + 1 + n / 8 cycles
+in either format, so no zlib job shorter than 528 bytes keeps pace. Table
+15.8 gives the figures.
+
+.. table:: Table 15.8 Decoder budget of zlib jobs
+
+   ==========  ===============  ===============  ===============  =================
+   Set         Decoder B/cycle  Slowest job      Shortest length  Entries max
+   ==========  ===============  ===============  ===============  =================
+   text        model            model            model            model
+   repetitive  model            model            model            model
+   mix         model            model            model            model
+   ==========  ===============  ===============  ===============  =================
+
+Logic cells
+-----------
+
+Release 1 uses 75,642 of the device's 83,640 logic cells (90.4%, run
+full-d28cb2c, commit d28cb2c). The rule of 92% allows 76,948.8 cells, so at
+most 76,948 whole cells, which leaves 1,306 for release 2 before any saving.
+Table 15.9 gives the zlib logic. The Adler-32 units were synthesized with
+synth_ecp5 -nowidelut and placed alone, and their logic cells are the
+TRELLIS_COMB count of nextpnr (runs/ooc-adler32, commit of the units). The
+header and trailer handling is estimated by structure and will be replaced
+by the count of its RTL.
+
+.. table:: Table 15.9 zlib logic
+
+   ======================================  =====  ==============  ==========================
+   Item                                    Count  Logic cells     Source
+   ======================================  =====  ==============  ==========================
+   adler32_byte, engine slices             6      319 each        runs/ooc-adler32
+   adler32_word, decoder and stored path   2      857 each        runs/ooc-adler32
+   Decoder collection register             1      about 70        estimate, 64 lane selects
+   Decoder header, trailer and compare     1      about 250       estimate
+   Packer header and trailer, per engine   6      about 60 each   estimate
+   Format bit through the units            1      about 50        estimate
+   Total                                          about 4,360
+   ======================================  =====  ==============  ==========================
+
+The units alone come to 6 x 319 + 2 x 857 = 3,628 cells, and the estimates
+to about 730 more. Release 1 and the zlib logic then need about 80,000
+cells, 3,052 more than the ceiling. Most of a unit's cells are adders: the
+loop and the reduction in adler32_byte (121 LUT4 and 80 CCU2C), and the
+weighted sums ahead of the loop in adler32_word (501 LUT4 and 143 CCU2C). Both units reach more than 200 MHz alone against 67 MHz,
+so their stages can be merged where that saves cells.
+The zlib logic does not fit in 1,306 cells, so the savings of table 15.10
+are made, timed and counted before the zlib RTL is added. With the units as
+they stand they must come to at least 3,052 cells. They are taken
+from the decoder first, whose 26,672 LUT4 (runs/ooc-decoder) stand well
+above its derivation of 12,000 to 15,000. The figures of table 15.10 come
+from the decoder's savings run, which has not been made, and are to be
+filled from it.
+
+.. table:: Table 15.10 Logic cell budget of release 2
+
+   ======================================  ==============  =========================
+   Item                                    Logic cells     Source
+   ======================================  ==============  =========================
+   Release 1                               75,642          runs/full-d28cb2c
+   zlib logic (table 15.9)                 about 4,360     runs/ooc-adler32, estimate
+   Savings in the decoder                  decoder run     to be filled
+   Release 2                               sum             to be filled
+   Ceiling (92% of 83,640)                 76,948
+   ======================================  ==============  =========================
