@@ -421,7 +421,7 @@ full-d28cb2c, commit d28cb2c). The rule of 92% allows 76,948.8 cells, so at
 most 76,948 whole cells, which leaves 1,306 for release 2 before any saving.
 Table 15.9 gives the zlib logic. The Adler-32 units were synthesized with
 synth_ecp5 -nowidelut and placed alone, and their logic cells are the
-TRELLIS_COMB count of nextpnr (runs/ooc-adler32, commit of the units). The
+TRELLIS_COMB count of nextpnr (runs/ooc-adler32, commit 4568b3a). The
 header and trailer handling is estimated by structure and will be replaced
 by the count of its RTL.
 
@@ -443,8 +443,13 @@ The units alone come to 6 x 319 + 2 x 857 = 3,628 cells, and the estimates
 to about 730 more. Release 1 and the zlib logic then need about 80,000
 cells, 3,052 more than the ceiling. Most of a unit's cells are adders: the
 loop and the reduction in adler32_byte (121 LUT4 and 80 CCU2C), and the
-weighted sums ahead of the loop in adler32_word (501 LUT4 and 143 CCU2C). Both units reach more than 200 MHz alone against 67 MHz,
-so their stages can be merged where that saves cells.
+weighted sums ahead of the loop in adler32_word (501 LUT4 and 143 CCU2C).
+Weighted sums built from registered two-operand adds save only about 60
+cells of adler32_word for 4 more cycles, so they were not taken. One
+reduction shared by the six engine slices would save about 700 cells, since
+a reduction is 174 cells and a slice needs its sum only 11 cycles after its
+last byte, but it has not been written or placed.
+
 The zlib logic does not fit in 1,306 cells, so the savings of table 15.10
 are made, timed and counted before the zlib RTL is added. With the units as
 they stand they must come to at least 3,052 cells. They are taken
