@@ -46,9 +46,16 @@ yosys turns every sum of three or more operands (the weighted sums of a
 word, the three-operand loop of B, the folds and the padding product) into
 a carry-save tree of LUT4 ahead of one carry chain. A 31-bit sum of three
 operands then takes 16 CCU2C and 61 LUT4, where two registered two-operand
-adds take 32 CCU2C and no LUT4, 64 cells against 93. Both units reach more
-than three times 67 MHz, so stages can be split into registered
-two-operand adds, at one cycle of latency each, to save cells.
+adds take 32 CCU2C and no LUT4, 64 cells against 93.
+
+A copy of adler32_word whose weighted sums join pairs, then quads, then the
+word (S = S1 + S2, T = T1 + m S1 + T2) with one registered two-operand add
+per stage was synthesized only. It gave 324 LUT4, 201 CCU2C and 684 FF
+against 501, 143 and 422, about 726 cells by LUT4 plus two per CCU2C against
+787, for 4 more cycles of latency. The saving of about 60 cells did not
+justify the later verdict, and the copy was not kept. Besides the adders,
+the masking of the last word's bytes (64 LUT4) and the reduction (174 cells)
+are the largest parts.
 
 ## Bench
 
