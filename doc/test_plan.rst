@@ -207,6 +207,13 @@ Table 4.1 lists the tests that are planned but not yet written.
    Abort of a started stored block   the episodes arm faults before the job is sent and cannot aim at
                                      a given payload word, so a void record is allowed but not
                                      required (both stored-block faults gave one on the last run)
+   zlib Adler-32 fault in a slice    planned with the zlib RTL: a wrong sum in one engine slice, the
+                                     retry passing, the record equal to the model's and inflated by
+                                     Python's zlib, and the same with a retry that fails on a
+                                     mismatch and ends in a zlib stored record
+   zlib trailer at every offset      planned with the zlib RTL: streams ending at every byte offset
+                                     of a word, back to back with a next job on the same engine,
+                                     short zlib jobs among them
    ================================  ================================================================
 
 Failures found
@@ -693,6 +700,14 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    ==============================  ==========================================================  ========================
    Target                          Check                                                       Planted fault or status
    ==============================  ==========================================================  ========================
+   adler32-lint                    Verilator lint of both Adler-32 units                       adler32-plant
+   adler32-test                    adler32_byte and adler32_word against Python's              adler32-plant
+                                   zlib.adler32, 40 jobs twice (back to back, then with
+                                   gaps), 4096 bytes of 0xFF and one-byte jobs among them,
+                                   result latency of every job
+   adler32-plant                   four faults of tests/cases/adler32_plants.txt and a         passes, 5 of 5 caught
+                                   truncated constant for adler32-lint
+   adler32-ooc (full)              each unit alone at 67 MHz on seeds 1 and 2                  ooc-plant
    core-lint-units                 Verilator and Icarus lint of the tracker, dispatcher,       lint-plant
                                    result assembly, read share, fault control and register
                                    file, each alone

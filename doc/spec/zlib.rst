@@ -86,14 +86,16 @@ Engine slice
 The slice takes every source byte in the cycle the engine takes it, from the
 same strobe as the CRC-32, and accumulates the Adler-32 in an adler32_byte
 unit. The sum is final ADLER_BYTE_LATENCY (4) cycles after the job's last
-byte. The last item reaches the packer in stage 11 of table 5.3 or later, so
-the sum is always waiting for it. A retry computes its own sum over the
+byte. The job's last item reaches the packer 10 cycles after the last byte
+at the earliest (stages 8 to 10 of table 5.3), so the sum is always waiting
+for it, also when the slice registers the engine's strobe once more. A retry computes its own sum over the
 bytes that staging feeds it.
 
 For a zlib job the coder puts the 16 header bits in front of the three
 Deflate header bits in the job's first item. Position 0 is always a literal,
-so that item holds at most 16 + 3 + 9 bits, and 7 more when it is also the
-last, which is within the 38 bits of table 5.3's item. At the job's end the
+so that item holds at most 16 + 3 + 9 = 28 set bits, and 7 zero bits more
+when it is also the last, which fits the coder's item of at most 31 set bits
+in 38. At the job's end the
 packer pads the last item to a byte and appends the four trailer bytes. It
 then holds at most 101 bits of stream, 13 bytes, and 4 trailer bytes, which
 is at most three words. They leave the output queue one a cycle in order, as
@@ -248,8 +250,8 @@ in view, so it takes no extra fetch and does not move the end cycle.
 The decoder computes the Adler-32 of its output and compares it with the
 trailer. A difference gives ADLER (0F). It is checked only after every
 check above has passed, so a stream with a Deflate or framing error reports
-that error. The tracker's rule of section 8 is unchanged: the decoder's code
-is the failing code, so a zlib job whose output differs from staging and
+that error. The tracker's rule of section 8 is unchanged, and the decoder's
+code is the failing code, so a zlib job whose output differs from staging and
 whose trailer also differs fails with 0F, and with 10 only when the
 checksum agrees.
 
@@ -335,7 +337,7 @@ other port of sections 5 to 8 is unchanged.
    load_zlib           dispatcher, engine               format of the loaded job
    start_zlib          engine, tracker                  format of the job waiting for an entry
    take_valid          engine, slice                    a source byte is taken in this cycle
-   take_data           engine, slice                    the byte
+   take_byte           engine, slice                    the byte
    take_last           engine, slice                    it is the job's last byte
    trailer_sum         slice, engine                    Adler-32 of the job, for the packer
    retry_zlib          tracker, dispatcher              format of the retry
