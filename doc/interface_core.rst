@@ -59,7 +59,10 @@ The records of section 9 of the specification leave in the order in which
 the tracker fixed their outcomes (section 8 of the specification), one word
 per cycle with res_valid and res_ready high. res_valid stays high until the word is taken.
 A record whose final word carries res_abort is void, and the same job's error
-record follows it at once. Only stored records can be aborted.
+record follows it at once. Only stored records (types 02 and 05) can be
+aborted. A zlib job's record has type 04 (zlib stream) or 05 (zlib stored
+block), or 03 when it is an error record, and every other header field is
+laid out as for a raw job.
 
 Register port
 -------------
