@@ -100,7 +100,9 @@ packer pads the last item to a byte and appends the four trailer bytes. It
 then holds at most 101 bits of stream, 13 bytes, and 4 trailer bytes, which
 is at most three words. They leave the output queue one a cycle in order, as
 every stream word does, and done_valid follows alone in the cycle after the
-last word, as for a raw job.
+last word, as for a raw job. For a zlib job done_bytes gives the whole zlib stream,
+s + 4 bytes, which the tracker passes on as start_stream_bytes and as the
+record's payload length, and done_expanded follows the rule above.
 
 The trailer takes one word or two, depending on where the Deflate stream
 ends. Table 15.3 gives the words that hold trailer bytes. Each is written on
