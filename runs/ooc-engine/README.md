@@ -94,3 +94,18 @@ start_grant input comes from the tracker in the same cycle as start_request,
 so the path through the tracker's allocation into the engine's start logic is
 timed only in a core-level run. The run with minimum match 4 was not placed,
 and run 3 was placed with seeds 1 and 2 only.
+
+## 7. Rerun on release 1.1
+
+The engine was run again at commit 9fd63d7, whose RTL is that of release
+1.1 (d28cb2c), with `make engine-ooc` (stock `synth_ecp5 -nowidelut`,
+nextpnr-ecp5 `--out-of-context --placer static --freq 67`, seeds 1 and 2).
+The figures below replace those of run 3, which predate the reset gating
+and the retry flush of the final RTL. The seed 1 figure is the one first
+given, without a record, when the common frequency check was planted.
+
+| Run | Commit  | LUT4  | CCU2C | FF    | EBR | Seed 1 (MHz) | Seed 2 (MHz) |
+|-----|---------|-------|-------|-------|-----|--------------|--------------|
+| 4   | 9fd63d7 | 2,691 | 208   | 2,001 | 8   | 82.74        | 89.12        |
+
+The placed engine takes 3,287 TRELLIS_COMB cells.

@@ -73,3 +73,17 @@ in runs 2 and 3 is known only to be above the figures in the table. Hold time is
 assertions are left out of synthesis by defining `SYNTHESIS`. The LUT count (3092) is above
 the requirements' estimate of 2,000 for staging, and the design was neither padded nor cut
 to meet it.
+
+## Rerun on release 1.1
+
+Staging was run again at commit 9fd63d7, whose RTL is that of release 1.1
+(d28cb2c), with `make staging-ooc` (stock `synth_ecp5 -nowidelut`,
+nextpnr-ecp5 `--out-of-context --placer static --freq 67`, seeds 1 to 3).
+The seed 1 figure is the one first given, without a record, when the common
+frequency check was planted.
+
+| Run | Commit  | LUT4  | CCU2C | FF    | EBR | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|-----|---------|-------|-------|-------|-----|--------------|--------------|--------------|
+| 4   | 9fd63d7 | 3,148 | 42    | 1,366 | 32  | 91.89        | 89.98        | 92.57        |
+
+The placed unit takes 3,278 TRELLIS_COMB cells.

@@ -105,3 +105,29 @@ flip-flop entries (job identifier, CRC-32, lengths and codes for the grant,
 the retry head, the record head and the trace taps), which take 15 LUT4 per
 bit without wide multiplexers. The estimate was not used to cut the design.
 Hold was not reported separately by these runs.
+
+## Rerun on release 1.1
+
+The tracker was run again at commit 9fd63d7, whose RTL is that of release
+1.1 (d28cb2c), with `make core-ooc-tracker` (stock `synth_ecp5 -nowidelut`,
+nextpnr-ecp5 `--out-of-context --placer static --freq 67`, seeds 1 to 3).
+The seed 1 figure is the one first given, without a record, when the common
+frequency check was planted.
+
+| Run | Commit  | LUT4  | CCU2C | FF    | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|-----|---------|-------|-------|-------|--------------|--------------|--------------|
+| 6   | 9fd63d7 | 8,430 | 17    | 3,471 | 77.21        | 73.96        | 77.42        |
+
+The placed tracker takes 8,482 TRELLIS_COMB cells. Every seed's worst path
+starts at a flip-flop that synthesis named after record_flags and has 2.56
+ns of logic and over 10 ns of routing. Seed 2 ends in the decoder grant's
+stream byte count and seed 3 in a clock enable of the resolved entry; seed
+1's endpoint name does not show its logic:
+
+    seed 1: 2.56 ns logic, 10.40 ns routing  (12.95 ns)
+    seed 2: 2.56 ns logic, 10.97 ns routing  (13.52 ns)
+    seed 3: 2.56 ns logic, 10.36 ns routing  (12.92 ns)
+
+Seed 2 is 8 MHz below run 5's. The tracker RTL changed after run 5 (the
+settled FIFO half rule, 8,430 LUT4 against 8,450), so the two runs do not
+separate the effect of placement from that of the logic.
