@@ -33,6 +33,7 @@ module sdram_model
   parameter int T_IS           = 1_500,
   parameter int T_IH           = 800,
   parameter bit READ_WINDOW    = 1,
+  parameter int STORE_WORDS    = 1 << 18,
 
   // Board: FPGA output delay (tCO plus trace) at the two corners, spread of
   // the other output pins around the clock pin, trace back to the FPGA and
@@ -107,11 +108,15 @@ module sdram_model
   logic [3:0]  device_dqm = '0;
   logic [31:0] device_dq = '0;
 
-  realtime control_start [$], control_end [$];
-  realtime data_start [$], data_end [$];
+  // One queue of pin windows in time order, each marked as a data or a
+  // control window. Icarus takes neither queues as arguments nor
+  // associative arrays, so the kinds share the queue.
+  realtime window_start [$], window_end [$];
+  bit      window_data [$];
   realtime device_edge = -1;
   bit      last_write_edge = 0;
-  int      pin_violations [string];
+  int      pin_violations [4];
+  int      violations = 0;
 
   wire [23:0] control_pins = {cke, cs_n, ras_n, cas_n, we_n, ba, a, dqm};
 
@@ -132,8 +137,9 @@ module sdram_model
 
   task automatic control_change(logic [23:0] value);
     window_check("command/address/DQM", $realtime + out_delay - out_skew, $realtime + out_delay + out_skew);
-    control_start.push_back($realtime + out_delay - out_skew);
-    control_end.push_back($realtime + out_delay + out_skew);
+    window_start.push_back($realtime + out_delay - out_skew);
+    window_end.push_back($realtime + out_delay + out_skew);
+    window_data.push_back(0);
     if (out_delay == 0)
       {device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n, device_ba, device_a, device_dqm} = value;
     else fork
@@ -147,8 +153,9 @@ module sdram_model
   // Read data the model drives itself pass here too, never near a write clock_edge
   task automatic data_change(logic [31:0] value);
     if (last_write_edge) window_check("write data", $realtime + out_delay - out_skew, $realtime + out_delay + out_skew);
-    data_start.push_back($realtime + out_delay - out_skew);
-    data_end.push_back($realtime + out_delay + out_skew);
+    window_start.push_back($realtime + out_delay - out_skew);
+    window_end.push_back($realtime + out_delay + out_skew);
+    window_data.push_back(1);
     if (out_delay == 0)
       device_dq = value;
     else fork
@@ -166,32 +173,28 @@ module sdram_model
 
   // Every edge checks the command pins, a write edge the data pins as well
   function automatic void edge_checks(realtime clock_edge, bit write_edge);
-    queue_check("command/address/DQM", control_start, control_end, clock_edge);
-    if (write_edge) queue_check("write data", data_start, data_end, clock_edge);
-    else queue_check("", data_start, data_end, clock_edge);
+    while (window_end.size() > 0 && window_end[0] <= clock_edge - T_IS) begin
+      void'(window_start.pop_front());
+      void'(window_end.pop_front());
+      void'(window_data.pop_front());
+    end
+    for (int i = 0; i < window_start.size(); i++)
+      if ((write_edge || !window_data[i]) && window_start[i] < clock_edge + T_IH && window_end[i] > clock_edge - T_IS)
+        pin_violation(window_data[i] ? "write data" : "command/address/DQM", window_start[i] <= clock_edge,
+                      clock_edge, window_start[i], window_end[i]);
     device_edge     = clock_edge;
     last_write_edge = write_edge;
   endfunction
 
-  function automatic void queue_check(string name, ref realtime starts [$], ref realtime ends [$], input realtime clock_edge);
-    while (ends.size() > 0 && ends[0] <= clock_edge - T_IS) begin
-      void'(starts.pop_front());
-      void'(ends.pop_front());
-    end
-    if (name != "")
-      foreach (starts[i])
-        if (starts[i] < clock_edge + T_IH && ends[i] > clock_edge - T_IS)
-          pin_violation(name, starts[i] <= clock_edge, clock_edge, starts[i], ends[i]);
-  endfunction
-
   function automatic void pin_violation(string name, bit before_edge, realtime clock_edge, realtime start, realtime finish);
     string kind;
-    kind = {name, before_edge ? " setup" : " hold"};
-    if (!pin_violations.exists(kind)) pin_violations[kind] = 0;
-    pin_violations[kind]++;
+    int    index;
+    kind  = {name, before_edge ? " setup" : " hold"};
+    index = (name == "write data" ? 2 : 0) + (before_edge ? 0 : 1);
+    pin_violations[index]++;
 
     // A phase outside the window fails on every edge, so only the first few are printed
-    if (pin_violations[kind] > 4)
+    if (pin_violations[index] > 4)
       violations++;
     else if (before_edge)
       violation($sformatf("%s: settled %0t ps before the clock edge, tIS is %0d", kind, clock_edge - finish, T_IS));
@@ -226,12 +229,24 @@ module sdram_model
   int          cas_latency = 3;
   bit          single_write = 0;
 
-  // Storage, 32-bit words by {bank, row, column}
-  logic [31:0] memory [int];
+  // Storage, 32-bit words by {bank, row, column} in an open-addressed table
+  int          stored_key [STORE_WORDS];
+  logic [31:0] stored_word [STORE_WORDS];
+  int          stored = 0;
 
-  // Read data due at a future edge
-  logic [31:0] read_data [longint];
-  bit          read_masked [longint];
+  initial
+    for (int i = 0; i < STORE_WORDS; i++) stored_key[i] = -1;
+
+  // Read data due at a future edge, by edge number modulo 8
+  logic [31:0] due_word [8];
+  bit          due_valid [8];
+  bit          due_masked [8];
+
+  initial
+    for (int i = 0; i < 8; i++) begin
+      due_valid[i]  = 0;
+      due_masked[i] = 0;
+    end
 
   // Burst in progress
   bit          burst_active = 0;
@@ -242,7 +257,6 @@ module sdram_model
 
   int          commands = 0, reads = 0, writes = 0, refreshes = 0;
   bit          verbose = 0;
-  int          violations = 0;
 
   function automatic void violation(string message);
     violations++;
@@ -253,10 +267,18 @@ module sdram_model
     return int'({bank, row, column});
   endfunction
 
+  function automatic int slot_of(int key);
+    int index;
+    index = (key * 40503) & (STORE_WORDS - 1);
+    while (stored_key[index] != -1 && stored_key[index] != key) index = (index + 1) & (STORE_WORDS - 1);
+    return index;
+  endfunction
+
   function automatic logic [31:0] read_word(logic [1:0] bank, logic [12:0] row, logic [8:0] column);
-    int key;
-    key = address_of(bank, row, column);
-    return memory.exists(key) ? memory[key] : 32'hDEAD_0000 | 32'(key & 16'hFFFF);
+    int key, index;
+    key   = address_of(bank, row, column);
+    index = slot_of(key);
+    return stored_key[index] == key ? stored_word[index] : 32'hDEAD_0000 | 32'(key & 16'hFFFF);
   endfunction
 
   // ==========================================================================
@@ -279,10 +301,10 @@ module sdram_model
     bit          due, turn_on, turn_off;
     logic [31:0] value;
     int          invalid, valid, low_z, hold, high_z;
-    due = read_data.exists(next_cycle) && !read_masked.exists(next_cycle);
-    value = due ? read_data[next_cycle] : '0;
-    if (read_data.exists(next_cycle)) read_data.delete(next_cycle);
-    if (read_masked.exists(next_cycle)) read_masked.delete(next_cycle);
+    due   = due_valid[next_cycle % 8] && !due_masked[next_cycle % 8];
+    value = due ? due_word[next_cycle % 8] : '0;
+    due_valid[next_cycle % 8]  = 0;
+    due_masked[next_cycle % 8] = 0;
     turn_on    = due && !word_ahead;
     turn_off   = !due && word_ahead;
     word_ahead = due;
@@ -357,22 +379,59 @@ module sdram_model
         violations++;
     end
 
-  // Smallest time between one end releasing DQ and the other driving it
+  // Time between one end releasing DQ and the other driving it, the latest
+  // and the smallest each way
   realtime fpga_released = -1, device_released = -1;
-  realtime write_gap = -1, read_gap = -1;
+  realtime write_gap = -1, read_gap = -1, last_write_gap = -1, last_read_gap = -1;
 
   always @(posedge fpga_driving)
-    if (device_released >= 0 && !drive_enable && (write_gap < 0 || $realtime - device_released < write_gap))
-      write_gap = $realtime - device_released;
+    if (device_released >= 0 && !drive_enable) begin
+      last_write_gap = $realtime - device_released;
+      if (write_gap < 0 || last_write_gap < write_gap) write_gap = last_write_gap;
+    end
   always @(negedge fpga_driving) fpga_released = $realtime;
   always @(posedge drive_enable)
-    if (fpga_released >= 0 && !fpga_driving && (read_gap < 0 || $realtime - fpga_released < read_gap))
-      read_gap = $realtime - fpga_released;
+    if (fpga_released >= 0 && !fpga_driving) begin
+      last_read_gap = $realtime - fpga_released;
+      if (read_gap < 0 || last_read_gap < read_gap) read_gap = last_read_gap;
+    end
   always @(negedge drive_enable) device_released = $realtime;
 
-  final
+  // Clocks from the last column command of one kind to the first of the
+  // other, the latest and the smallest each way, and the refreshes between
+  // a WRITE and the READ after it
+  longint      last_read_cycle = -1, last_write_cycle = -1;
+  int          read_to_write = -1, write_to_read = -1;
+  int          read_to_write_least = -1, write_to_read_least = -1;
+  int          refreshes_at_write = 0, refreshes_between = 0;
+  logic [1:0]  write_bank = '0;
+  logic [12:0] write_row = '0;
+
+  function automatic void column_spacing(bit write);
+    if (write && last_read_cycle > last_write_cycle) begin
+      read_to_write = int'(cycle - last_read_cycle);
+      if (read_to_write_least < 0 || read_to_write < read_to_write_least) read_to_write_least = read_to_write;
+    end
+    if (!write && last_write_cycle > last_read_cycle) begin
+      write_to_read     = int'(cycle - last_write_cycle);
+      refreshes_between = refreshes - refreshes_at_write;
+      if (write_to_read_least < 0 || write_to_read < write_to_read_least) write_to_read_least = write_to_read;
+    end
+    if (write) begin
+      last_write_cycle   = cycle;
+      refreshes_at_write = refreshes;
+      write_bank         = device_ba;
+      write_row          = bank_row[device_ba];
+    end else
+      last_read_cycle = cycle;
+  endfunction
+
+  final begin
     $display("sdram: DQ turnaround, FPGA drives %0t ps at least after the device releases, device %0t ps after the FPGA, %0d conflicts",
              write_gap, read_gap, conflicts);
+    $display("sdram: WRITE %0d clocks at least after a READ, READ %0d clocks at least after a WRITE",
+             read_to_write_least, write_to_read_least);
+  end
 
   // ==========================================================================
   // Commands
@@ -390,9 +449,9 @@ module sdram_model
     cycle++;
 
     // DQM masks read data two clocks later
-    if (device_dqm != 4'h0 && read_data.exists(cycle + 2)) begin
+    if (device_dqm != 4'h0 && due_valid[(cycle + 2) % 8]) begin
       if (device_dqm != 4'hF) violation("partial DQM on read data is not supported by the model");
-      read_masked[cycle + 2] = 1;
+      due_masked[(cycle + 2) % 8] = 1;
     end
 
     // Refresh interval, with the device's allowance of postponed refreshes
@@ -489,10 +548,11 @@ module sdram_model
     burst_bank   = device_ba;
     burst_column = device_a[8:0];
     burst_left   = write && single_write ? 1 : burst_length;
+    column_spacing(write);
     if (write) begin
       // Read data still due on the bus would meet the write data
       for (longint k = cycle; k <= cycle + 1; k++)
-        if (read_data.exists(k) && !read_masked.exists(k))
+        if (due_valid[k % 8] && !due_masked[k % 8])
           violation("WRITE while read data is due on the bus");
       writes++;
       write_beat(now);
@@ -503,13 +563,20 @@ module sdram_model
   endfunction
 
   function automatic void write_beat(realtime now);
-    int          key;
+    int          key, index;
     logic [31:0] value;
     key   = address_of(burst_bank, bank_row[burst_bank], burst_column);
-    value = memory.exists(key) ? memory[key] : '0;
+    index = slot_of(key);
+    if (stored_key[index] != key) begin
+      if (stored == STORE_WORDS - 1) $fatal(1, "sdram: more than %0d words stored", STORE_WORDS - 1);
+      stored_key[index]  = key;
+      stored_word[index] = '0;
+      stored++;
+    end
+    value = stored_word[index];
     for (int i = 0; i < 4; i++)
       if (!device_dqm[i]) value[8*i +: 8] = device_dq[8*i +: 8];
-    memory[key] = value;
+    stored_word[index] = value;
     if (verbose) $display("[%0t] sdram: write bank %0d row %h column %h dqm %b data %08x", $time, burst_bank,
                           bank_row[burst_bank], burst_column, device_dqm, value);
     bank_write_end[burst_bank] = now;
@@ -519,9 +586,11 @@ module sdram_model
   function automatic void read_beat();
     longint due;
     due = cycle + cas_latency;
-    read_data[due] = read_word(burst_bank, bank_row[burst_bank], burst_column);
+    due_word[due % 8]   = read_word(burst_bank, bank_row[burst_bank], burst_column);
+    due_valid[due % 8]  = 1;
+    due_masked[due % 8] = 0;
     if (verbose) $display("[%0t] sdram: read bank %0d row %h column %h data %08x", $time, burst_bank,
-                          bank_row[burst_bank], burst_column, read_data[due]);
+                          bank_row[burst_bank], burst_column, due_word[due % 8]);
     next_beat();
   endfunction
 
