@@ -27,7 +27,7 @@ CI_TESTS += top-lint
 # ----------------------------------------------------------------------------
 
 TOP_SDRAM_RTL := rtl/top/sdram_controller.sv rtl/top/sdram_pins.sv
-TOP_SDRAM_TB  := $(TOP_MODELS) tb/unit/top/sdram_model.sv tb/unit/top/tb_sdram.sv
+TOP_SDRAM_TB  := $(TOP_MODELS) tb/top/top_bench_pkg.sv tb/top/sdram_model.sv tb/unit/top/tb_sdram.sv
 
 $(TOP_BUILD)/sdram/tb_sdram: $(TOP_SDRAM_RTL) $(TOP_SDRAM_TB)
 	mkdir -p $(@D)
@@ -35,6 +35,7 @@ $(TOP_BUILD)/sdram/tb_sdram: $(TOP_SDRAM_RTL) $(TOP_SDRAM_TB)
 
 top-sdram-sim: $(TOP_BUILD)/sdram/tb_sdram
 	cd $(TOP_BUILD)/sdram && timeout 600 vvp -n tb_sdram > sim.log 2>&1 || true
+	grep "^turnaround" $(TOP_BUILD)/sdram/sim.log
 	tail -8 $(TOP_BUILD)/sdram/sim.log
 	grep -q "^PASS sdram" $(TOP_BUILD)/sdram/sim.log
 
@@ -49,8 +50,37 @@ $(TOP_BUILD)/sdram-plant/tb_sdram: $(TOP_SDRAM_RTL) $(TOP_SDRAM_TB)
 top-sdram-plant: $(TOP_BUILD)/sdram-plant/tb_sdram
 	cd $(TOP_BUILD)/sdram-plant && timeout 600 vvp -n tb_sdram > sim.log 2>&1 || true
 	grep -q "^FAIL sdram" $(TOP_BUILD)/sdram-plant/sim.log
-	grep -m 2 "CHECK FAILED sdram.*tRAS" $(TOP_BUILD)/sdram-plant/sim.log
+	grep -m 2 "SDRAM CHECK FAILED: .*tRAS" $(TOP_BUILD)/sdram-plant/sim.log
 	@echo "top-sdram-plant: planted tRAS fault caught"
+
+# The turnaround cases on two planted controllers must end in a DQ conflict:
+# a WRITE four clocks after a READ, and DQ held by the FPGA from its first
+# write on, which meets the data of the READ that follows
+TOP_TURNAROUND_PLANTS := write-after-read read-after-write
+
+$(TOP_BUILD)/turnaround-write-after-read/sdram_controller.sv: rtl/top/sdram_controller.sv
+	mkdir -p $(@D)
+	sed 's/parameter int READ_TO_WRITE    = 5,/parameter int READ_TO_WRITE    = 4,/' $< > $@
+
+$(TOP_BUILD)/turnaround-read-after-write/sdram_controller.sv: rtl/top/sdram_controller.sv
+	mkdir -p $(@D)
+	sed "/^      pin_dq_drive <= 1'b0;$$/d" $< > $@
+
+$(TOP_BUILD)/turnaround-%/tb_sdram: $(TOP_BUILD)/turnaround-%/sdram_controller.sv $(TOP_SDRAM_TB) rtl/top/sdram_pins.sv
+	! cmp -s rtl/top/sdram_controller.sv $<
+	$(TOP_IVERILOG) -s tb_sdram -o $@ $(TOP_SDRAM_TB) $< rtl/top/sdram_pins.sv
+
+.PHONY: top-sdram-turnaround-plant
+top-sdram-turnaround-plant: $(foreach plant,$(TOP_TURNAROUND_PLANTS),$(TOP_BUILD)/turnaround-$(plant)/tb_sdram)
+	for plant in $(TOP_TURNAROUND_PLANTS); do \
+	  (cd $(TOP_BUILD)/turnaround-$$plant && timeout 300 vvp -n tb_sdram +turnaround_only > sim.log 2>&1) || true; \
+	  grep -q "^FAIL sdram" $(TOP_BUILD)/turnaround-$$plant/sim.log || \
+	    { echo "top-sdram-turnaround-plant: FAIL, $$plant passed"; exit 1; }; \
+	  grep -m 1 "SDRAM CHECK FAILED: DQ driven by the FPGA and the device at once" \
+	    $(TOP_BUILD)/turnaround-$$plant/sim.log || \
+	    { echo "top-sdram-turnaround-plant: FAIL, $$plant failed without a DQ conflict"; exit 1; }; \
+	done
+	@echo "top-sdram-turnaround-plant: both planted turnarounds caught"
 
 # Every SDRAM pin register must land in its IOLOGIC: 56 registered pins and
 # the clock's output cell
@@ -83,7 +113,7 @@ top-sdram-pack-plant:
 	$(call source_plant,top-sdram-pack-fabric,top-sdram-pack,TOP_SDRAM_RTL,rtl/top/sdram_pins.sv,$(TOP_PLANT_FABRIC),\
 	  ^top-sdram-pack: FAIL$(comma) not 57 IOLOGIC cells,TOP_BUILD=$(PLANT_BUILD)/top-sdram-pack-fabric)
 
-CI_TESTS += top-sdram-sim top-sdram-plant top-sdram-pack top-sdram-pack-plant
+CI_TESTS += top-sdram-sim top-sdram-plant top-sdram-turnaround-plant top-sdram-pack top-sdram-pack-plant
 
 # ----------------------------------------------------------------------------
 # Trace capture, FIFO and writer with overflow and a wrapping region

@@ -12,7 +12,7 @@ module tb_sdram;
 
   // --------------------------------------------------------------------------
   // Clocks: clk_sdram 4.5 ns after clk_sys, outputs 3 ns after their edge
-  // and 0.5 ns of board in each direction
+  // in the pin cell models and 0.5 ns of board in each direction
   // --------------------------------------------------------------------------
 
   logic clk_sys = 1'b0, clk_sdram = 1'b0, rst_n = 1'b0;
@@ -100,27 +100,31 @@ module tb_sdram;
     .sdram_dq     (sdram_dq)
   );
 
-  logic        board_clk, board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n;
-  logic [1:0]  board_ba;
-  logic [12:0] board_a;
-  logic [3:0]  board_dqm;
+  // The chip bench's device model. The pin cells already give tCO, so the
+  // model adds the board alone and takes the DQ enable at the pads.
+  logic dq_drive;
 
-  assign #0.5ns {board_clk, board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n,
-                 board_ba, board_a, board_dqm} =
-                {sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
-                 sdram_ba, sdram_a, sdram_dqm};
+  assign dq_drive = !pins.dq_pin_cell[0].release_out;
 
-  sdram_model #(.T_POWER_UP(INIT_CYCLES * 8.0 - 100.0)) device (
-    .clk   (board_clk),
-    .cke   (board_cke),
-    .cs_n  (board_cs_n),
-    .ras_n (board_ras_n),
-    .cas_n (board_cas_n),
-    .we_n  (board_we_n),
-    .ba    (board_ba),
-    .a     (board_a),
-    .dqm   (board_dqm),
-    .dq    (sdram_dq)
+  sdram_model #(
+    .T_INIT        (longint'(INIT_CYCLES) * 8_000 - 100_000),
+    .OUT_DELAY_MIN (500),
+    .OUT_DELAY_MAX (500),
+    .RETURN_DELAY  (500),
+    .CAPTURE_SETUP (500),
+    .CAPTURE_HOLD  (1_000)
+  ) device (
+    .clk      (sdram_clk),
+    .cke      (sdram_cke),
+    .cs_n     (sdram_cs_n),
+    .ras_n    (sdram_ras_n),
+    .cas_n    (sdram_cas_n),
+    .we_n     (sdram_we_n),
+    .ba       (sdram_ba),
+    .a        (sdram_a),
+    .dqm      (sdram_dqm),
+    .dq       (sdram_dq),
+    .dq_drive (dq_drive)
   );
 
   // --------------------------------------------------------------------------
@@ -142,9 +146,15 @@ module tb_sdram;
   int          words_moved = 0;
   int          read_words [4] = '{0, 0, 0, 0};
 
+  // A word never written reads as the device model gives it, which is its
+  // bank, row and column in the low half
   initial
-    for (int i = 0; i < (1 << 18); i++)
-      reference[i] = 32'hA5A5_0000 ^ i;
+    for (int i = 0; i < (1 << 18); i++) begin
+      logic [23:0] address, key;
+      address      = 24'(i);
+      key          = {address[10:9], address[23:11], address[8:0]};
+      reference[i] = 32'hDEAD_0000 | 32'(key[15:0]);
+    end
 
   // Write address of each client, advanced per word taken
   logic [3:0][23:0] write_address;
@@ -212,6 +222,29 @@ module tb_sdram;
     end
   end
 
+  task automatic issue(input int c, input logic is_write, input logic [23:0] address, input int words);
+    @(negedge clk_sys);
+    command_valid[c]   = 1'b1;
+    command_write[c]   = is_write;
+    command_address[c] = address;
+    command_words[c]   = 7'(words);
+    @(posedge clk_sys);
+    while (!command_ready[c]) @(posedge clk_sys);
+    @(negedge clk_sys);
+    command_valid[c] = 1'b0;
+    if (is_write)
+      for (int w = 0; w < words; w++) begin
+        if (gaps[c])
+          repeat ($urandom_range(2, 0)) @(negedge clk_sys);
+        write_valid[c] = 1'b1;
+        write_data[c]  = $urandom;
+        @(posedge clk_sys);
+        while (!write_ready[c]) @(posedge clk_sys);
+        @(negedge clk_sys);
+        write_valid[c] = 1'b0;
+      end
+  endtask
+
   task automatic run_client(input int c, input logic is_write, input int count, input int words_max,
                             input int region);
     for (int n = 0; n < count; n++) begin
@@ -229,27 +262,113 @@ module tb_sdram;
       end
       if (32'(address[8:0]) + words > 512)
         address[8:0] = 9'(512 - words);
-      @(negedge clk_sys);
-      command_valid[c]   = 1'b1;
-      command_write[c]   = is_write;
-      command_address[c] = address;
-      command_words[c]   = 7'(words);
-      @(posedge clk_sys);
-      while (!command_ready[c]) @(posedge clk_sys);
-      @(negedge clk_sys);
-      command_valid[c] = 1'b0;
-      if (is_write)
-        for (int w = 0; w < words; w++) begin
-          if (gaps[c])
-            repeat ($urandom_range(2, 0)) @(negedge clk_sys);
-          write_valid[c] = 1'b1;
-          write_data[c]  = $urandom;
-          @(posedge clk_sys);
-          while (!write_ready[c]) @(posedge clk_sys);
-          @(negedge clk_sys);
-          write_valid[c] = 1'b0;
-        end
+      issue(c, is_write, address, words);
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Bus turnaround at the shortest spacing
+  // --------------------------------------------------------------------------
+
+  // Least spacings of the I/O budget in clocks. A READ may follow a WRITE
+  // in the next clock, because CAS latency 3 keeps the device off the bus
+  // for 20.6 ns after the FPGA has released it. A WRITE needs 5 clocks
+  // after a READ for the device to release the bus (tHZ).
+  localparam int BUDGET_READ_AFTER_WRITE = 1;
+  localparam int BUDGET_WRITE_AFTER_READ = 5;
+
+  int turnaround_cases = 0;
+
+  function automatic logic [23:0] word_address(input int bank, input int row, input int column);
+    return {13'(row), 2'(bank), 9'(column)};
+  endfunction
+
+  // Start away from a refresh, or 8 cycles before one falls due, so that
+  // it is taken between the write and the read
+  task automatic wait_for_start(input bit refresh);
+    @(posedge clk_sys);
+    if (refresh)
+      while (controller.refresh_timer != 8 || controller.refresh_pending) @(posedge clk_sys);
+    else
+      while (controller.refresh_timer < 200 || controller.refresh_timer > 800 || controller.refresh_pending)
+        @(posedge clk_sys);
+    device.write_to_read = -1;
+    device.read_to_write = -1;
+    device.last_read_gap = -1;
+    device.last_write_gap = -1;
+  endtask
+
+  task automatic wait_for_reads();
+    for (int c = 0; c < 4; c++)
+      while (expected_head[c] != expected_tail[c]) @(posedge clk_sys);
+    repeat (20) @(posedge clk_sys);
+  endtask
+
+  task automatic turnaround_result(input string name, input int clocks, input int expected, input int least,
+                                   input realtime gap);
+    turnaround_cases++;
+    if (gap > 0)
+      $display("turnaround %-40s %3d clocks, %0d expected, %0d allowed; DQ idle %0.1f ns", name, clocks, expected,
+               least, gap / 1000.0);
+    else
+      $display("turnaround %-40s %3d clocks, %0d expected, %0d allowed; DQ not released between", name, clocks,
+               expected, least);
+    if (clocks != expected)
+      fail($sformatf("%s: %0d clocks, the controller's shortest is %0d", name, clocks, expected));
+    if (clocks < least)
+      fail($sformatf("%s: %0d clocks, below the %0d of the I/O budget", name, clocks, least));
+    if (gap <= 0)
+      fail($sformatf("%s: no turnaround seen on DQ", name));
+  endtask
+
+  // The read is presented with the write, so the controller takes it in the
+  // first idle cycle after the write's last word
+  task automatic read_after_write(input string name, input logic [23:0] write_at, input logic [23:0] read_at,
+                                  input int expected, input int refreshes);
+    wait_for_start(refreshes != 0);
+    fork
+      issue(0, 1'b1, write_at, 8);
+      issue(1, 1'b0, read_at, 8);
+    join
+    wait_for_reads();
+    turnaround_result({"READ after WRITE, ", name}, device.write_to_read, expected, BUDGET_READ_AFTER_WRITE,
+                      device.last_read_gap);
+    if (device.refreshes_between != refreshes)
+      fail($sformatf("%s: %0d refreshes between the WRITE and the READ, %0d intended", name,
+                     device.refreshes_between, refreshes));
+  endtask
+
+  task automatic write_after_read(input string name, input logic [23:0] read_at, input logic [23:0] write_at,
+                                  input int expected);
+    wait_for_start(0);
+    fork
+      issue(1, 1'b0, read_at, 8);
+      begin
+        @(posedge clk_sys);
+        while (!command_ready[1]) @(posedge clk_sys);
+        issue(0, 1'b1, write_at, 8);
+      end
+    join
+    wait_for_reads();
+    turnaround_result({"WRITE after READ, ", name}, device.read_to_write, expected, BUDGET_WRITE_AFTER_READ,
+                      device.last_write_gap);
+  endtask
+
+  // Shortest spacings from the command cycles of the controller: the read
+  // is taken in the cycle after the last WRITE and has its first column
+  // cycle 3, 4 or 6 cycles later. A refresh adds tWR, the precharge, tRP,
+  // the refresh and tRFC, and leaves the bank closed.
+  task automatic turnaround_cases_run();
+    issue(0, 1'b1, word_address(1, 41, 100), 8);
+    wait_for_reads();
+    read_after_write("same bank and row",      word_address(0, 40, 0),   word_address(0, 40, 0),   4, 0);
+    read_after_write("other bank, row open",   word_address(0, 40, 16),  word_address(1, 41, 100), 4, 0);
+    read_after_write("other bank, closed",     word_address(1, 41, 200), word_address(3, 43, 8),   5, 0);
+    read_after_write("same bank, other row",   word_address(0, 40, 32),  word_address(0, 44, 0),   7, 0);
+    read_after_write("refresh between",        word_address(2, 42, 0),   word_address(2, 42, 0),   18, 1);
+    write_after_read("same bank and row",      word_address(0, 40, 0),   word_address(0, 40, 64),  5);
+    if (turnaround_cases != 6)
+      fail($sformatf("%0d of 6 turnaround cases run", turnaround_cases));
   endtask
 
   // --------------------------------------------------------------------------
@@ -269,50 +388,59 @@ module tb_sdram;
     wait (init_done);
     $display("init done at %0t", $realtime);
 
-    // Fill the tested rows so that reads never meet unwritten words
-    mode = 2;
-    run_client(0, 1'b1, 512, 64, 0);
-    mode = 0;
+    turnaround_cases_run();
 
-    // Random commands of every client, some write words late
-    gaps = 4'b0101;
-    fork
-      run_client(0, 1'b1, RANDOM_COMMANDS / 4, 64, 0);
-      run_client(1, 1'b0, RANDOM_COMMANDS / 4, 64, 0);
-      run_client(2, 1'b1, RANDOM_COMMANDS / 4, 64, 0);
-      run_client(3, 1'b0, RANDOM_COMMANDS / 4, 1, 0);
-    join
+    // The turnaround cases alone, for the planted faults
+    if (!$test$plusargs("turnaround_only")) begin
+      // Fill the tested rows so that reads never meet unwritten words
+      mode = 2;
+      run_client(0, 1'b1, 512, 64, 0);
+      mode = 0;
 
-    // Saturated 64-word commands of the three streaming clients
-    gaps = 4'b0000;
-    mode = 1;
-    measure_start = $realtime;
-    measure_words = words_moved;
-    fork
-      run_client(0, 1'b1, 300, 64, 0);
-      run_client(1, 1'b0, 300, 64, 0);
-      run_client(2, 1'b1, 300, 64, 0);
-    join
-    measure_end = $realtime;
+      // Random commands of every client, some write words late
+      gaps = 4'b0101;
+      fork
+        run_client(0, 1'b1, RANDOM_COMMANDS / 4, 64, 0);
+        run_client(1, 1'b0, RANDOM_COMMANDS / 4, 64, 0);
+        run_client(2, 1'b1, RANDOM_COMMANDS / 4, 64, 0);
+        run_client(3, 1'b0, RANDOM_COMMANDS / 4, 1, 0);
+      join
+
+      // Saturated 64-word commands of the three streaming clients
+      gaps = 4'b0000;
+      mode = 1;
+      measure_start = $realtime;
+      measure_words = words_moved;
+      fork
+        run_client(0, 1'b1, 300, 64, 0);
+        run_client(1, 1'b0, 300, 64, 0);
+        run_client(2, 1'b1, 300, 64, 0);
+      join
+      measure_end = $realtime;
+    end
 
     repeat (20) @(posedge clk_sys);
-    device.final_checks($realtime);
     for (int c = 0; c < 4; c++)
       if (expected_head[c] != expected_tail[c])
         fail($sformatf("client %0d: %0d read words never returned", c, expected_tail[c] - expected_head[c]));
 
-    $display("device: %0d activates, %0d reads, %0d writes, %0d precharges, %0d refreshes",
-             device.activates, device.reads, device.writes, device.precharges, device.refreshes);
-    $display("longest refresh gap %0t", device.longest_refresh_gap);
-    $display("saturated: %0d words in %0t, %0.1f MB/s", words_moved - measure_words,
-             measure_end - measure_start,
-             (words_moved - measure_words) * 4.0 * 1000.0 / (measure_end - measure_start));
-    $display("read words per client: %0d %0d %0d %0d", read_words[0], read_words[1], read_words[2], read_words[3]);
+    $display("device: %0d commands, %0d reads, %0d writes, %0d refreshes, %0d checks failed",
+             device.commands, device.reads, device.writes, device.refreshes, top_bench_pkg::failures);
+    $display("DQ idle at least %0.1f ns before a READ's data and %0.1f ns before a WRITE's, %0d conflicts",
+             device.read_gap / 1000.0, device.write_gap / 1000.0, device.conflicts);
+    if (!$test$plusargs("turnaround_only")) begin
+      $display("saturated: %0d words in %0t, %0.1f MB/s", words_moved - measure_words,
+               measure_end - measure_start,
+               (words_moved - measure_words) * 4.0 * 1000.0 / (measure_end - measure_start));
+      $display("read words per client: %0d %0d %0d %0d", read_words[0], read_words[1], read_words[2], read_words[3]);
+      if (device.reads < 1000 || device.refreshes < 10)
+        fail($sformatf("%0d reads and %0d refreshes, too few", device.reads, device.refreshes));
+    end
 
-    if (errors == 0 && device.errors == 0 && device.reads > 1000 && device.refreshes > 10)
+    if (errors == 0 && top_bench_pkg::failures == 0)
       $display("PASS sdram");
     else
-      $display("FAIL sdram: %0d testbench and %0d device errors", errors, device.errors);
+      $display("FAIL sdram: %0d testbench and %0d device errors", errors, top_bench_pkg::failures);
     $finish;
   end
 
