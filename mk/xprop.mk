@@ -4,7 +4,8 @@
 # ============================================================================
 
 XPROP_BUILD    := $(BUILD)/xprop
-XPROP_BENCH     = tb/top/top_bench_pkg.sv $(SYSTEM_STAND_INS) $(SYSTEM_RTL) tb/top/rgmii_phy.sv tb/top/tb_xprop.sv
+XPROP_BENCH     = tb/top/top_bench_pkg.sv $(SYSTEM_STAND_INS) $(SYSTEM_RTL) tb/top/rgmii_phy.sv tb/top/sdram_model.sv \
+                 tb/top/tb_xprop.sv
 XPROP_IVERILOG := iverilog -g2012 -DSYNTHESIS -s tb_xprop
 XPROP_RUN      := timeout 600 vvp -n
 

@@ -59,17 +59,30 @@ module tb_xprop
     .reset_n (phy_reset_n)
   );
 
-  xprop_sdram sdram (
-    .clk   (sdram_clk),
-    .cke   (sdram_cke),
-    .cs_n  (sdram_cs_n),
-    .ras_n (sdram_ras_n),
-    .cas_n (sdram_cas_n),
-    .we_n  (sdram_we_n),
-    .ba    (sdram_ba),
-    .a     (sdram_a),
-    .dqm   (sdram_dqm),
-    .dq    (sdram_dq)
+  // The chip bench's device model and board figures, with the power-up
+  // wait of the short SDRAM start
+  wire dq_release = dut.sdram_io.dq_pin_cell[0].release_out;
+
+  sdram_model #(
+    .T_INIT        (7_900_000),
+    .OUT_DELAY_MIN (2_500),
+    .OUT_DELAY_MAX (3_900),
+    .OUT_SKEW      (600),
+    .RETURN_DELAY  (500),
+    .CAPTURE_SETUP (500),
+    .CAPTURE_HOLD  (1_000)
+  ) sdram (
+    .clk      (sdram_clk),
+    .cke      (sdram_cke),
+    .cs_n     (sdram_cs_n),
+    .ras_n    (sdram_ras_n),
+    .cas_n    (sdram_cas_n),
+    .we_n     (sdram_we_n),
+    .ba       (sdram_ba),
+    .a        (sdram_a),
+    .dqm      (sdram_dqm),
+    .dq       (sdram_dq),
+    .dq_drive (dq_release === 1'b0)
   );
 
   // ==========================================================================
@@ -125,7 +138,11 @@ module tb_xprop
       check("sdram_cke", 1, 32'(sdram_cke));
       check("sdram_command", 4, 32'(command));
       check("sdram_dqm", 4, 32'(sdram_dqm));
-      check_bus("sdram_dq", sdram_dq);
+
+      // The device drives an unknown word around its own turnaround, so DQ
+      // is checked only while the FPGA drives it, and the enable always
+      check("sdram_dq_release", 1, 32'(dq_release));
+      if (dq_release === 1'b0) check_bus("sdram_dq", sdram_dq);
 
       // Address with ACTIVE, READ, WRITE, PRECHARGE and LOAD MODE
       if (command == 4'b0011 || command == 4'b0101 || command == 4'b0100 ||
@@ -337,94 +354,6 @@ module tb_xprop
     #(longint'(LIMIT_US) * 1_000_000);
     $display("tb_xprop: FAIL, time limit of %0d us", LIMIT_US);
     $finish;
-  end
-
-endmodule
-
-// ============================================================================
-// Reduced SDRAM device
-// ============================================================================
-
-// Icarus has no associative arrays, which the chip bench's SDRAM model
-// stores its words in. This device keeps the words in a small hash table and
-// checks no timing. Read data for the command at edge n is driven from 1 ns
-// to 6 ns after edge n+3, around the controller's capture 3.5 ns after that
-// edge.
-module xprop_sdram (
-  input  logic        clk,
-  input  logic        cke,
-  input  logic        cs_n,
-  input  logic        ras_n,
-  input  logic        cas_n,
-  input  logic        we_n,
-  input  logic [1:0]  ba,
-  input  logic [12:0] a,
-  input  logic [3:0]  dqm,
-  inout  wire  [31:0] dq
-);
-
-  localparam int SLOTS = 1 << 14;
-
-  int          slot_key  [SLOTS];
-  logic [31:0] slot_word [SLOTS];
-  logic [12:0] open_row  [4];
-  int          writes = 0, reads = 0, used = 0;
-
-  logic [31:0] drive_value = '0;
-  logic        drive_enable = 1'b0;
-
-  assign dq = drive_enable ? drive_value : 'z;
-
-  initial
-    for (int i = 0; i < SLOTS; i++) slot_key[i] = -1;
-
-  function automatic int slot_of(input int key);
-    int index;
-    index = (key * 40503) & (SLOTS - 1);
-    while (slot_key[index] != -1 && slot_key[index] != key) index = (index + 1) & (SLOTS - 1);
-    return index;
-  endfunction
-
-  longint      edge_count = 0;
-  longint      due_edge [$];
-  logic [31:0] due_word [$];
-
-  always @(posedge clk) begin
-    int key, index;
-    edge_count++;
-
-    if (due_edge.size() > 0 && due_edge[0] == edge_count) begin
-      void'(due_edge.pop_front());
-      drive_value  <= #1000 due_word.pop_front();
-      drive_enable <= #1000 1'b1;
-      drive_enable <= #6000 1'b0;
-    end
-
-    if (cke && !cs_n) begin
-      key = int'({ba, open_row[ba], a[8:0]});
-      case ({ras_n, cas_n, we_n})
-        3'b011: open_row[ba] = a;
-        3'b101: begin
-          index = slot_of(key);
-          due_edge.push_back(edge_count + 3);
-          due_word.push_back(slot_key[index] == key ? slot_word[index] : 32'hDEAD_0000 | 32'(key & 16'hFFFF));
-          reads++;
-        end
-        3'b100: begin
-          index = slot_of(key);
-          if (slot_key[index] != key) begin
-            if (used == SLOTS - 1) $fatal(1, "xprop_sdram: hash table full");
-            slot_key[index]  = key;
-            slot_word[index] = 32'hDEAD_0000 | 32'(key & 16'hFFFF);
-            used++;
-          end
-          for (int i = 0; i < 4; i++)
-            if (!dqm[i]) slot_word[index][8*i +: 8] = dq[8*i +: 8];
-          writes++;
-        end
-        default: ;
-      endcase
-    end
   end
 
 endmodule
