@@ -21,13 +21,13 @@ SYSTEM_BENCH     = tb/top/top_bench_pkg.sv $(SYSTEM_STAND_INS) $(SYSTEM_RTL) tb/
                    tb/top/sdram_model.sv tb/top/tb_top.sv
 
 # CI tests, under five minutes together, and the longer ones
-SYSTEM_CI_TESTS := smoke short core_reset rx_reset full_reset lost_result link_loss line_rate
+SYSTEM_CI_TESTS := smoke short core_reset rx_reset full_reset lost_result link_loss line_rate sdram_turnaround
 SYSTEM_LONG     := parity_abort trace line_rate_long
 
 .PHONY: system-netlist-synth system-checkers system-build system-sim system-long system-ring system-plant system-netlist \
-        system-netlist-plant system-turnaround-plant
+        system-netlist-plant system-turnaround-plant system-spacing-plant
 CI_TESTS  += system-checkers system-sim system-plant
-FULL_RUNS += system-long system-ring system-netlist system-netlist-plant system-turnaround-plant
+FULL_RUNS += system-long system-ring system-netlist system-netlist-plant system-turnaround-plant system-spacing-plant
 
 # ----------------------------------------------------------------------------
 # Checkers on bad inputs
@@ -114,6 +114,21 @@ system-turnaround-plant: model-lib
 	grep -q "^FAIL smoke" $(SYSTEM_BUILD)/turnaround/logs/smoke.log
 	grep -m 1 "DQ driven by the FPGA and the device" $(SYSTEM_BUILD)/turnaround/logs/smoke.log
 	@echo "system-turnaround-plant: write too close to a read caught"
+
+# The turnaround test on a controller that waits an idle cycle after every
+# write must miss the shortest ring READ
+SYSTEM_SPACING := $(SYSTEM_BUILD)/spacing
+
+system-spacing-plant: model-lib
+	@mkdir -p $(SYSTEM_SPACING)
+	sed '$(TOP_TURNAROUND_IDLE)' rtl/top/sdram_controller.sv > $(SYSTEM_SPACING)/sdram_controller.sv
+	! cmp -s rtl/top/sdram_controller.sv $(SYSTEM_SPACING)/sdram_controller.sv
+	$(call system_build,spacing,65536,$(subst rtl/top/sdram_controller.sv,$(SYSTEM_SPACING)/sdram_controller.sv,$(SYSTEM_BENCH)))
+	$(SYSTEM_RUN) $(SYSTEM_BUILD)/spacing/tb_top $(SYSTEM_BUILD)/spacing/logs sdram_turnaround || true
+	grep -q "^FAIL sdram_turnaround" $(SYSTEM_BUILD)/spacing/logs/sdram_turnaround.log
+	grep -m 1 "ring READ at 5 clocks at least after a ring WRITE, the shortest is 4" \
+	  $(SYSTEM_BUILD)/spacing/logs/sdram_turnaround.log
+	@echo "system-spacing-plant: ring READ later than the shortest caught"
 
 # ----------------------------------------------------------------------------
 # Smoke test on the synthesized netlist, outside CI

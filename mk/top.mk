@@ -53,10 +53,11 @@ top-sdram-plant: $(TOP_BUILD)/sdram-plant/tb_sdram
 	grep -m 2 "SDRAM CHECK FAILED: .*tRAS" $(TOP_BUILD)/sdram-plant/sim.log
 	@echo "top-sdram-plant: planted tRAS fault caught"
 
-# The turnaround cases on two planted controllers must end in a DQ conflict:
-# a WRITE four clocks after a READ, and DQ held by the FPGA from its first
-# write on, which meets the data of the READ that follows
-TOP_TURNAROUND_PLANTS := write-after-read read-after-write
+# The turnaround cases on planted controllers: a WRITE four clocks after a
+# READ, and DQ held by the FPGA from its first write on, must end in a DQ
+# conflict, and an idle cycle after every write must miss the shortest READ
+TOP_TURNAROUND_PLANTS := write-after-read read-after-write idle-after-write
+TOP_TURNAROUND_IDLE   := s/^  assign take = state == IDLE && !refresh_pending && pick_valid;/  assign take = state == IDLE \&\& !refresh_pending \&\& pick_valid \&\& !pin_dq_drive;/;s/^          else if (pick_valid) begin/          else if (pick_valid \&\& !pin_dq_drive) begin/
 
 $(TOP_BUILD)/turnaround-write-after-read/sdram_controller.sv: rtl/top/sdram_controller.sv
 	mkdir -p $(@D)
@@ -66,21 +67,30 @@ $(TOP_BUILD)/turnaround-read-after-write/sdram_controller.sv: rtl/top/sdram_cont
 	mkdir -p $(@D)
 	sed "/^      pin_dq_drive <= 1'b0;$$/d" $< > $@
 
+$(TOP_BUILD)/turnaround-idle-after-write/sdram_controller.sv: rtl/top/sdram_controller.sv
+	mkdir -p $(@D)
+	sed '$(TOP_TURNAROUND_IDLE)' $< > $@
+	test "$$(diff $< $@ | grep -c '^<')" = 2
+
 $(TOP_BUILD)/turnaround-%/tb_sdram: $(TOP_BUILD)/turnaround-%/sdram_controller.sv $(TOP_SDRAM_TB) rtl/top/sdram_pins.sv
 	! cmp -s rtl/top/sdram_controller.sv $<
 	$(TOP_IVERILOG) -s tb_sdram -o $@ $(TOP_SDRAM_TB) $< rtl/top/sdram_pins.sv
 
+TOP_TURNAROUND_CAUGHT_write-after-read := SDRAM CHECK FAILED: DQ driven by the FPGA and the device at once
+TOP_TURNAROUND_CAUGHT_read-after-write := SDRAM CHECK FAILED: DQ driven by the FPGA and the device at once
+TOP_TURNAROUND_CAUGHT_idle-after-write := CHECK FAILED tb .*: READ after WRITE, same bank and row: 5 clocks, the controller's shortest is 4
+
 .PHONY: top-sdram-turnaround-plant
 top-sdram-turnaround-plant: $(foreach plant,$(TOP_TURNAROUND_PLANTS),$(TOP_BUILD)/turnaround-$(plant)/tb_sdram)
-	for plant in $(TOP_TURNAROUND_PLANTS); do \
+	@for plant in $(TOP_TURNAROUND_PLANTS); do \
 	  (cd $(TOP_BUILD)/turnaround-$$plant && timeout 300 vvp -n tb_sdram +turnaround_only > sim.log 2>&1) || true; \
-	  grep -q "^FAIL sdram" $(TOP_BUILD)/turnaround-$$plant/sim.log || \
-	    { echo "top-sdram-turnaround-plant: FAIL, $$plant passed"; exit 1; }; \
-	  grep -m 1 "SDRAM CHECK FAILED: DQ driven by the FPGA and the device at once" \
-	    $(TOP_BUILD)/turnaround-$$plant/sim.log || \
-	    { echo "top-sdram-turnaround-plant: FAIL, $$plant failed without a DQ conflict"; exit 1; }; \
 	done
-	@echo "top-sdram-turnaround-plant: both planted turnarounds caught"
+	@$(foreach plant,$(TOP_TURNAROUND_PLANTS),\
+	  grep -q "^FAIL sdram" $(TOP_BUILD)/turnaround-$(plant)/sim.log || \
+	    { echo "top-sdram-turnaround-plant: FAIL, $(plant) passed"; exit 1; }; \
+	  grep -m 1 "$(TOP_TURNAROUND_CAUGHT_$(plant))" $(TOP_BUILD)/turnaround-$(plant)/sim.log || \
+	    { echo "top-sdram-turnaround-plant: FAIL, $(plant) failed for another reason"; exit 1; };)
+	@echo "top-sdram-turnaround-plant: every planted turnaround caught"
 
 # Every SDRAM pin register must land in its IOLOGIC: 56 registered pins and
 # the clock's output cell

@@ -403,9 +403,9 @@ module sdram_model
   longint      last_read_cycle = -1, last_write_cycle = -1;
   int          read_to_write = -1, write_to_read = -1;
   int          read_to_write_least = -1, write_to_read_least = -1;
-  int          refreshes_at_write = 0, refreshes_between = 0;
+  int          refreshes_at_write = 0, refreshes_between = 0, reads_after_write = 0;
   logic [1:0]  write_bank = '0;
-  logic [12:0] write_row = '0;
+  logic [12:0] write_row = '0, read_row = '0;
 
   function automatic void column_spacing(bit write);
     if (write && last_read_cycle > last_write_cycle) begin
@@ -415,6 +415,8 @@ module sdram_model
     if (!write && last_write_cycle > last_read_cycle) begin
       write_to_read     = int'(cycle - last_write_cycle);
       refreshes_between = refreshes - refreshes_at_write;
+      read_row          = bank_row[device_ba];
+      reads_after_write++;
       if (write_to_read_least < 0 || write_to_read < write_to_read_least) write_to_read_least = write_to_read;
     end
     if (write) begin

@@ -538,6 +538,53 @@
       fail("TEST", $sformatf("result backlog grew from %0d to %0d bytes", backlog_first, backlog_last));
   endtask
 
+  // ==========================================================================
+  // SDRAM read after write
+  // ==========================================================================
+
+  // Every READ that follows a WRITE, by region: the least spacing in clocks
+  // and how often the controller's shortest (a READ to an open row, taken in
+  // the cycle after the WRITE's last word) was seen. Trace rows have the top
+  // row bit set.
+  localparam int SDRAM_SHORTEST_READ = 4;
+
+  int ring_after_ring_least = -1, ring_after_trace_least = -1;
+  int ring_after_ring_shortest = 0, ring_after_trace_shortest = 0;
+
+  always @(sdram.reads_after_write)
+    if (!sdram.read_row[12]) begin
+      if (sdram.write_row[12]) begin
+        if (ring_after_trace_least < 0 || sdram.write_to_read < ring_after_trace_least)
+          ring_after_trace_least = sdram.write_to_read;
+        if (sdram.write_to_read == SDRAM_SHORTEST_READ) ring_after_trace_shortest++;
+      end else begin
+        if (ring_after_ring_least < 0 || sdram.write_to_read < ring_after_ring_least)
+          ring_after_ring_least = sdram.write_to_read;
+        if (sdram.write_to_read == SDRAM_SHORTEST_READ) ring_after_ring_shortest++;
+      end
+    end
+
+  // The ring reader fetches a record as soon as its last word is written,
+  // so a ring READ follows the ring WRITE that ends each record at the
+  // controller's shortest spacing. Short jobs between the stored records
+  // add trace records. A ring READ right after a trace WRITE is reported
+  // but not required, because this traffic does not produce it.
+  task automatic test_sdram_turnaround();
+    bring_up();
+    for (int n = 0; n < 10; n++) begin
+      void'(add_job(4096, 2));
+      for (int k = 0; k < 4; k++) void'(add_job(1 + $urandom_range(30), k % 3));
+    end
+    wait_records(3_000);
+    $display("[%0t] ring READ after a ring WRITE at %0d clocks at least (%0d at %0d), after a trace WRITE at %0d (%0d at %0d); DQ idle %0.1f ns at least before read data",
+             $time, ring_after_ring_least, ring_after_ring_shortest, SDRAM_SHORTEST_READ, ring_after_trace_least,
+             ring_after_trace_shortest, SDRAM_SHORTEST_READ, sdram.read_gap / 1000.0);
+    if (ring_after_ring_least != SDRAM_SHORTEST_READ)
+      fail("TEST", $sformatf("ring READ at %0d clocks at least after a ring WRITE, the shortest is %0d",
+                             ring_after_ring_least, SDRAM_SHORTEST_READ));
+    if (sdram.conflicts != 0) fail("TEST", $sformatf("%0d DQ conflicts", sdram.conflicts));
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "smoke":        test_smoke();
@@ -552,6 +599,7 @@
       "link_loss":    test_link_loss();
       "line_rate":    test_line_rate(24);
       "line_rate_long": test_line_rate(300);
+      "sdram_turnaround": test_sdram_turnaround();
       default:        fail("BENCH", $sformatf("unknown test %s", name));
     endcase
   endtask
