@@ -402,9 +402,11 @@ Tests
 -----
 
 Table 6.5 lists the chip tests with their status on the last run. The eight
-tests of system-sim run in about 20 seconds, two at a time, after a
-Verilator build of about 80 seconds (runs/top-tests, 8743cab). Every CI
-target of the table passed on commit 3c1f39b.
+tests of system-sim before sdram_turnaround ran in about 20 seconds, two at
+a time, after a Verilator build of about 80 seconds (runs/top-tests,
+8743cab), and sdram_turnaround adds about 9 seconds of simulation
+(runs/sdram-turnaround, f15c4ce). Every CI target of the table passed on
+commit 3c1f39b, and again on f15c4ce.
 
 .. table:: Table 6.5 Chip tests
 
@@ -447,6 +449,12 @@ target of the table passed on commit 3c1f39b.
                                  result backlog in the last quarter at most one record         buffers free
                                  above the first                                               caught (75.22
                                                                                                MB/s)
+   sdram\_       system-sim      10 random 4096-byte jobs, each followed by 4 jobs of 1 to     passes, 12 ring
+   turnaround                    31 bytes: a ring READ 4 clocks after a ring WRITE, the        READs at 4
+                                 controller's shortest, must be seen, and no clock with DQ     clocks, DQ idle
+                                 driven from both ends; the least spacing of a ring READ       45.9 ns; after a
+                                 after a trace WRITE is reported                               trace WRITE 44
+                                                                                               clocks at least
    Planted       system-plant    smoke with one byte of the third record changed on arrival    caught
    record                        must fail
    Planted core  system-core-    core_reset with the reset only after every record is back, a  3 of 3 caught
@@ -457,6 +465,9 @@ target of the table passed on commit 3c1f39b.
    turnaround    turnaround-     cut to 4 must fail on DQ driven by both ends
                  plant (outside
                  CI)
+   Planted       system-         sdram_turnaround on a controller that waits an idle cycle     caught
+   spacing       spacing-plant   after every write must fail on a ring READ at 5 clocks
+                 (outside CI)
    parity_abort  system-long     STORED_PARITY armed, a random 4 KB job: error record with     passes
                  (outside CI)    code 20 and one aborted record with its header out, then 3
                                  jobs
@@ -523,25 +534,29 @@ budget, all of them assumed: FPGA output delay 2.5 ns at the fast corner and
 checks tIS (1.5 ns) and tIH (0.8 ns) of the command, address, DQM and write
 data pins at the device clock edge, and the bus turnaround with tHZ and tLZ
 (smallest gap 4.5 ns from the device's release to the FPGA's drive, 45.9 ns
-the other way, runs/link-fixes, commit 201ae5f). Every pin other than the
-clock moves by the same delay, and the netlist smoke test has not been rerun
-with these figures. In the netlist the turnaround check reads the FPGA's
-output enable from pin 0's release register by name, and that build has not
-been run.
+the other way, runs/link-fixes, commit 201ae5f). The 45.9 ns gap is a READ 4
+clocks after a WRITE, the controller's shortest spacing, which the test
+sdram_turnaround requires (runs/sdram-turnaround, f15c4ce). Every pin other
+than the clock moves by the same delay, and the netlist smoke test has not
+been rerun with these figures. In the netlist the turnaround check reads the
+FPGA's output enable from pin 0's release register by name, and that build
+has not been run. The SDRAM unit bench and the four-state bench run the same
+model.
 
 Unknown values on the pins
 --------------------------
 
 A second bench (tb_xprop) runs verify_top four-state in Icarus with the same
 PHY model, the stand-ins and the parameters of table 6.1, except a power-up
-wait of 1,000 cycles. Icarus has no associative arrays, so a reduced SDRAM
-device stores the words and returns read data three clocks after READ, with
-no timing checks. A small host reads SYS_ID and CORE_ID and sends three jobs
-of 600 bytes, and the run must end with three whole records received and no
-unknown value. The run and its two planted faults take about 15 seconds
-together (runs/top-tests, 0a97986). Table 6.6 gives the pins that are checked
-from the first clk_sys cycle after rst_sys_n is released. An x or z on a
-checked pin fails, except that a released SDRAM data bit may read z.
+wait of 1,000 cycles. The SDRAM model is the chip bench's, with its board
+figures and a power-up wait of 7.9 us, so its command, pin and turnaround
+checks also run four-state. A small host reads SYS_ID and CORE_ID and sends
+three jobs of 600 bytes, and the run must end with three whole records
+received, no unknown value and no failed model check. The run takes about
+40 seconds (runs/sdram-turnaround, f15c4ce). Table 6.6 gives the pins that
+are checked from the first clk_sys cycle after rst_sys_n is released. An x
+or z on a checked pin fails. The device drives DQ unknown around its own
+turnaround, so DQ is checked only while the FPGA drives it.
 
 .. table:: Table 6.6 Pins checked for unknown values
 
@@ -551,7 +566,8 @@ checked pin fails, except that a released SDRAM data bit may read z.
    led, mdc, mdio, phy_reset_n, rgmii_txc, sdram_clk,  every clk_sys cycle, at the falling edge
    sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
    sdram_we_n, sdram_dqm
-   sdram_dq                                            every cycle, each bit 0, 1 or z
+   DQ release register of pin 0                        every clk_sys cycle, at the falling edge
+   sdram_dq                                            every cycle in which that register is low
    sdram_ba, sdram_a                                   with ACTIVE, READ, WRITE, PRECHARGE and LOAD MODE
    sdram_dq bytes                                      with WRITE, where DQM is low
    rgmii_tx_ctl                                        both TXC edges
@@ -775,8 +791,17 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    model-inflate-full (full)       model-inflate with the other minimum match length           none
    top-lint                        Verilator lint of the chip top units without primitives     lint-plant
                                    and of the SDRAM link modules
-   top-sdram-sim                   SDRAM controller against the device model                   top-sdram-plant
+   top-sdram-sim                   SDRAM controller against the chip bench's device model:     top-sdram-plant,
+                                   READ after WRITE at the shortest spacing to the same row    top-sdram-turnaround-
+                                   (4 clocks), an open row of another bank (4), a closed bank  plant
+                                   (5), another row (7) and across a refresh (18), WRITE
+                                   after READ (5), no clock with DQ driven from both ends;
+                                   then random and saturated traffic of the four clients
    top-sdram-plant                 a precharge that ignores tRAS must be caught                passes
+   top-sdram-turnaround-plant      the turnaround cases on a WRITE 4 clocks after a READ and   passes, 3 of 3 caught
+                                   on DQ held by the FPGA after a write must fail on a DQ
+                                   conflict, and on an idle cycle after every write on a READ
+                                   5 clocks after a WRITE
    top-sdram-pack                  57 SDRAM pin registers land in IOLOGIC                      top-sdram-pack-plant
    top-sdram-ooc (full)            controller logic alone at 167 MHz                           ooc-plant
    top-trace-sim                   trace FIFO and writer with overflow and a wrapping region   top-trace-plant

@@ -239,3 +239,60 @@ first cycle with room in the FIFO and no event record pending, carries the
 number dropped since the previous such record, and saturates at 65,535.
 The timestamp counts clk_core cycles from the release of the chip reset and
 is not cleared by the core reset alone.
+
+Bus turnaround
+--------------
+
+The FPGA and the device share DQ, and the controller turns the bus round by
+the spacing of its column commands alone. The FPGA's DQ output enable leaves
+a release register in the I/O cell of each data pin on the same clk_sys edge
+as the command pins, so a WRITE and its data reach the pins together and the
+FPGA releases DQ one clock after the last WRITE. A read command is taken in
+the cycle after the last WRITE at the earliest, and its first column cycle
+follows table 11.3. The controller therefore puts a READ 4 clocks after a
+WRITE when the row is open in its bank, 5 when the bank is closed and 7 when
+another row of the bank is open. A refresh that falls due during the write
+adds the precharge after tWR, tRP, the refresh and tRFC, and leaves the bank
+closed, which gives 18 clocks. A WRITE follows a READ by READ_TO_WRITE (5)
+clocks.
+
+The least spacing follows from CAS latency 3, tLZ, tHZ and the I/O registers
+at 125 MHz, with the figures and notation of the SDRAM budget in section 12.
+The FPGA has released DQ by T + tCO(max) after the edge of the last WRITE.
+For a READ s clocks after that WRITE, the device drives DQ from tLZ after
+its clock edge two clocks after the READ, no earlier than
+(s + 2)T + φ + tCO(min) + t_board + tLZ. The bus is then idle for
+(s + 1)T + φ + tCO(min) + t_board + tLZ - tCO(max) = (s + 1)T + 4.6 ns,
+which is positive for every s, so a READ may follow a WRITE in the next
+clock (20.6 ns, table 12.2). In the other direction the device releases DQ
+by 3T + φ + tCO(max) + t_board + tHZ = 37.8 ns after a READ and the FPGA
+drives from sT + tCO(min), which needs s of at least 5 (4.2 ns at s = 5,
+3.8 ns short at s = 4).
+
+Table 11.8 gives the idle time of DQ at each of the controller's shortest
+spacings, by calculation and in the two testbenches that check it. The unit
+bench (make top-sdram-sim) issues each case at its shortest spacing and
+fails on any other spacing. Its pin cells have a fixed tCO of 3.0 ns and no
+pin spread, so its idle times lie 1.9 ns (READ) and 0.9 ns (WRITE) above the
+calculation. The chip bench runs at the slow corner of section 12, and its
+sdram_turnaround test must see a ring READ 4 clocks after a ring WRITE. Both
+fail on any clock in which the FPGA and the device drive DQ together.
+
+.. table:: Table 11.8 DQ idle time at the shortest spacing
+
+   ================================  ======  ===========  ==========  ==========
+   Case                              Clocks  Calculated   Unit bench  Chip bench
+   ================================  ======  ===========  ==========  ==========
+   READ after WRITE, row open        4       44.6 ns      46.5 ns     45.9 ns
+   READ after WRITE, bank closed     5       52.6 ns      54.5 ns     not seen
+   READ after WRITE, other row       7       68.6 ns      70.5 ns     not seen
+   READ after WRITE, refresh         18      156.6 ns     158.5 ns    not seen
+   WRITE after READ                  5       4.2 ns       5.1 ns      4.5 ns
+   ================================  ======  ===========  ==========  ==========
+
+The chip bench figures are least values over a whole test, so only the
+shortest case of each direction shows in them. No chip test has put a ring
+READ right after a trace WRITE at 4 clocks (the least seen is 44), because
+the ring reader fetches a record as soon as its last word is written and
+the trace writer yields to it. The figures are from runs/sdram-turnaround,
+commit f15c4ce.
