@@ -291,8 +291,9 @@ fail on any clock in which the FPGA and the device drive DQ together.
    ================================  ======  ===========  ==========  ==========
 
 The chip bench figures are least values over a whole test, so only the
-shortest case of each direction shows in them. No chip test has put a ring
-READ right after a trace WRITE at 4 clocks (the least seen is 44), because
-the ring reader fetches a record as soon as its last word is written and
-the trace writer yields to it. The figures are from runs/sdram-turnaround,
-commit f15c4ce.
+shortest case of each direction shows in them. A ring READ 4 clocks after a
+trace WRITE is seen in longer traffic but is not required, because the host
+cannot force it. The ring reader fetches a record as soon as its last word
+is written and the trace writer yields to it, so a trace WRITE is mostly
+followed by a ring WRITE, and a ring READ meets the end of a trace WRITE
+only by chance. The figures are from runs/sdram-turnaround, commit f15c4ce.

@@ -105,18 +105,39 @@ system-sim tests took 52 s of simulation, two at a time, sdram_turnaround
 
 ## Not checked
 
-No chip test puts a ring READ 4 clocks after a trace WRITE. The ring reader
-fetches each record as soon as its last word is written, so a ring READ
-nearly always follows a ring WRITE, and the trace writer has the lower
-priority. In a trial mix of 10 stored records and 240 short jobs, one ring READ
-followed a trace WRITE, 127 clocks later, and the committed mix gives 44. At
-the controller a trace-to-ring change is a READ to another bank or another
-row, which the unit bench covers. The chip bench's least figures are per
-test, so only the shortest case of each direction shows in them.
+The CI test does not require a ring READ 4 clocks after a trace WRITE. The
+ring reader fetches each record as soon as its last word is written, and
+the trace writer has the lower priority, so a trace WRITE is mostly
+followed by a ring WRITE. A ring READ lands right after a trace WRITE only
+when the reader asks for more words while a trace WRITE is on the bus.
+Trial runs of the test with other traffic, on a copy of f15c4ce with the job
+counts and the seed taken from plusargs, gave these spacings:
 
-The netlist smoke test (system-netlist) and system-long were not rerun on
-the changed model. The unit bench's pin cells have one tCO of 3.0 ns and no
-spread, so its idle times sit above the calculated worst case, and neither
+| Traffic (stored records, short jobs after each) | Seed    | ring READs after a trace WRITE | at 4 clocks | Run time |
+|-------------------------------------------------|---------|--------------------------------|-------------|----------|
+| 10, 4 (committed)                               | default | 1                              | 0 (44)      | 9 s      |
+| 10, 24 (build before f15c4ce, same test)        | default | 1                              | 0 (127)     | 22 s     |
+| 24, 0                                           | default | 9                              | 0 (18)      | not timed |
+| 20, 8                                           | default | 17                             | 1           | not timed |
+| 30, 8                                           | default | 27                             | 2           | 29 s     |
+| 30, 8                                           | 1, 2, 3 | 27, 26, 28                     | 1, 2, 2     | 30-36 s  |
+| 40, 8                                           | default | 37                             | 0           | 48 s     |
+| 40, 8                                           | 3       | 38                             | 2           | 44 s     |
+| 60, 8                                           | default | 57                             | 3           | 71 s     |
+
+About one in twenty of these READs comes at 4 clocks, and a change of
+traffic or seed moves which ones, so a required hit would fail on changes
+that have nothing to do with the turnaround. At the controller a
+trace-to-ring change is a READ to another bank or another row, which the
+unit bench covers. The chip bench's least figures are per test, so only the
+shortest case of each direction shows in them.
+
+system-long (parity_abort, trace and line_rate_long, 118.69 and 119.56
+MB/s as before) and system-turnaround-plant (caught at clock 13140, as in
+runs/link-fixes) pass on ff4e2a1, which has the model of f15c4ce. The
+netlist smoke test (system-netlist) was not rerun on the changed model. The
+unit bench's pin cells have one tCO of 3.0 ns and no spread, so its idle
+times sit above the calculated worst case, and neither
 bench has a fast device clock path with a slow FPGA enable, which is the
 corner the calculation takes. Every figure of the model is still an assumed
 one.
