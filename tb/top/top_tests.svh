@@ -568,7 +568,7 @@
   // so a ring READ follows the ring WRITE that ends each record at the
   // controller's shortest spacing. Short jobs between the stored records
   // add trace records. A ring READ right after a trace WRITE is reported
-  // but not required, because this traffic does not produce it.
+  // but not required, because it comes only by chance.
   task automatic test_sdram_turnaround();
     bring_up();
     for (int n = 0; n < 10; n++) begin
