@@ -130,8 +130,9 @@ by s). The bus turnaround rows of table 12.2 are checked in this way, and a
 controller that writes four clocks after a read fails the smoke test (make
 system-turnaround-plant). The smallest gap from the device's release to the
 FPGA's drive is 4.5 ns at both corners, against 4.2 ns calculated, and the
-smallest gap the other way is 45.9 ns, because no test puts a read right
-after a write (runs/link-fixes, commit 201ae5f). Verilator has two states,
+smallest gap the other way is 45.9 ns, at a READ 4 clocks after a WRITE,
+which is the controller's shortest spacing (section 11.8; runs/sdram-turnaround,
+commit f15c4ce). Verilator has two states,
 so the unknown word reads as zero there.
 
 The read capture is compared in one measure. The read round trip r is the
