@@ -111,11 +111,24 @@ $(TOP_BUILD)/trace-plant/tb_trace: $(TOP_TRACE_RTL) $(TOP_TRACE_TB)
 	$(TOP_IVERILOG) -s tb_trace -o $@ $(TOP_TRACE_TB) $(@D)/trace_capture.sv \
 	  $(filter-out rtl/top/trace_capture.sv,$(TOP_TRACE_RTL))
 
-top-trace-plant: $(TOP_BUILD)/trace-plant/tb_trace
+# A record fetched into full output slots of the FIFO must be missed
+$(TOP_BUILD)/trace-skid-plant/tb_trace: $(TOP_TRACE_RTL) $(TOP_TRACE_TB)
+	mkdir -p $(@D)
+	sed "s/assign advance    = fetched_valid && held != 2'd2;/assign advance    = fetched_valid;/" \
+	  rtl/top/trace_fifo.sv > $(@D)/trace_fifo.sv
+	! cmp -s rtl/top/trace_fifo.sv $(@D)/trace_fifo.sv
+	$(TOP_IVERILOG) -s tb_trace -o $@ $(TOP_TRACE_TB) $(@D)/trace_fifo.sv \
+	  $(filter-out rtl/top/trace_fifo.sv,$(TOP_TRACE_RTL))
+
+top-trace-plant: $(TOP_BUILD)/trace-plant/tb_trace $(TOP_BUILD)/trace-skid-plant/tb_trace
 	cd $(TOP_BUILD)/trace-plant && timeout 600 vvp -n tb_trace > sim.log 2>&1 || true
 	grep -q "^FAIL trace" $(TOP_BUILD)/trace-plant/sim.log
 	grep -m 2 "CHECK FAILED" $(TOP_BUILD)/trace-plant/sim.log
 	@echo "top-trace-plant: planted count fault caught"
+	cd $(TOP_BUILD)/trace-skid-plant && timeout 600 vvp -n tb_trace > sim.log 2>&1 || true
+	grep -q "^FAIL trace" $(TOP_BUILD)/trace-skid-plant/sim.log
+	grep -m 2 "CHECK FAILED" $(TOP_BUILD)/trace-skid-plant/sim.log
+	@echo "top-trace-plant: planted output slot overrun caught"
 
 CI_TESTS += top-trace-sim top-trace-plant
 

@@ -71,9 +71,11 @@ module trace_fifo #(
   // Read side, first word shown ahead
   // --------------------------------------------------------------------------
 
-  // The block RAM's read word is registered once more before it leaves, so
-  // the 4 ns clock-to-out of the block RAM and the route to the trace writer's
-  // SDRAM link fall in different cycles
+  // The block RAM's read word goes straight into one of two output slots, so
+  // the 4 ns clock-to-out of the block RAM and the route to the trace
+  // writer's SDRAM link fall in different cycles. The block RAM side sees
+  // only the slot count, so read_ready from the writer's SDRAM credits ends
+  // at the slot pointers and never reaches the block RAM enable.
   logic [ADDR_BITS:0] read_pointer;
   (* keep *) logic [ADDR_BITS:0] write_gray_meta;
   logic [ADDR_BITS:0] write_gray_synced, write_pointer_synced;
@@ -81,24 +83,36 @@ module trace_fifo #(
   logic               fetched_valid;
   logic [WIDTH-1:0]   fetched_data;
   logic               advance;
+  logic               taken;
+  logic [1:0]         held;
+  logic               fill_slot, drain_slot;
+  logic [WIDTH-1:0]   slot_data_0, slot_data_1;
 
-  assign advance = fetched_valid && (!read_valid || read_ready);
-  assign fetch   = read_gray != write_gray_synced && (!fetched_valid || advance);
+  assign advance    = fetched_valid && held != 2'd2;
+  assign fetch      = read_gray != write_gray_synced && (!fetched_valid || advance);
+  assign read_valid = held != 2'd0;
+  assign read_data  = drain_slot ? slot_data_1 : slot_data_0;
+  assign taken      = read_valid && read_ready;
 
   always_ff @(posedge read_clk)
     if (fetch)
       fetched_data <= memory[read_pointer[ADDR_BITS-1:0]];
 
-  always_ff @(posedge read_clk)
-    if (advance)
-      read_data <= fetched_data;
+  always_ff @(posedge read_clk) begin
+    if (advance && !fill_slot)
+      slot_data_0 <= fetched_data;
+    if (advance && fill_slot)
+      slot_data_1 <= fetched_data;
+  end
 
   always_ff @(posedge read_clk or negedge read_rst_n)
     if (!read_rst_n) begin
       read_pointer         <= '0;
       read_gray            <= '0;
       fetched_valid        <= 1'b0;
-      read_valid           <= 1'b0;
+      held                 <= '0;
+      fill_slot            <= 1'b0;
+      drain_slot           <= 1'b0;
       write_gray_meta      <= '0;
       write_gray_synced    <= '0;
       write_pointer_synced <= '0;
@@ -108,7 +122,7 @@ module trace_fifo #(
       write_gray_synced    <= write_gray_meta;
       write_pointer_synced <= from_gray(write_gray_synced);
       read_count           <= write_pointer_synced - read_pointer + (ADDR_BITS + 1)'(fetched_valid) +
-                              (ADDR_BITS + 1)'(read_valid);
+                              (ADDR_BITS + 1)'(held);
       if (fetch) begin
         read_pointer <= read_pointer + 1'b1;
         read_gray    <= to_gray(read_pointer + 1'b1);
@@ -117,10 +131,11 @@ module trace_fifo #(
         fetched_valid <= 1'b1;
       else if (advance)
         fetched_valid <= 1'b0;
-      if (advance)
-        read_valid <= 1'b1;
-      else if (read_ready)
-        read_valid <= 1'b0;
+
+      // Output slots
+      held       <= held + 2'(advance) - 2'(taken);
+      fill_slot  <= fill_slot ^ advance;
+      drain_slot <= drain_slot ^ taken;
     end
 
 endmodule

@@ -95,6 +95,14 @@ module tb_trace;
   logic [22:0]      trace_write_pointer;
   logic             trace_wrapped, init_done;
 
+  // The writer's client may refuse commands and words in any cycle, as the
+  // chip's client port does when it runs out of credits
+  logic refuse = 1'b0;
+  logic writer_command_valid, writer_write_valid;
+
+  assign command_valid[2] = writer_command_valid && !refuse;
+  assign write_valid[2]   = writer_write_valid && !refuse;
+
   trace_writer #(.FLUSH_CYCLES(300), .START_POINTER(START_POINTER)) writer (
     .clk_sys             (clk_sys),
     .rst_sys_n           (rst_sys_n),
@@ -102,13 +110,13 @@ module tb_trace;
     .record_data         (record_out),
     .record_ready        (record_ready),
     .record_count        (record_count),
-    .command_valid       (command_valid[2]),
-    .command_ready       (command_ready[2]),
+    .command_valid       (writer_command_valid),
+    .command_ready       (command_ready[2] && !refuse),
     .command_write       (command_write[2]),
     .command_address     (command_address[2]),
     .command_words       (command_words[2]),
-    .write_valid         (write_valid[2]),
-    .write_ready         (write_ready[2]),
+    .write_valid         (writer_write_valid),
+    .write_ready         (write_ready[2] && !refuse),
     .write_data          (write_data[2]),
     .trace_write_pointer (trace_write_pointer),
     .trace_wrapped       (trace_wrapped)
@@ -259,6 +267,28 @@ module tb_trace;
   always @(posedge clk_core)
     if (record_full)
       full_cycles++;
+
+  // Output slots of the FIFO: both full while the writer is refused, and a
+  // record taken from full slots
+  int slots_full_refused = 0, slots_full_taken = 0;
+
+  always @(posedge clk_sys)
+    if (rst_sys_n && fifo.held == 2'd2) begin
+      if (writer.state == writer.DATA && refuse)
+        slots_full_refused++;
+      if (record_valid && record_ready)
+        slots_full_taken++;
+    end
+
+  // Refusals in bursts of 1 to 24 cycles while enabled
+  logic refusing = 1'b0;
+
+  always @(posedge clk_sys) begin
+    if (refusing && $urandom_range(7, 0) == 0)
+      refuse <= $urandom_range(2, 0) != 0;
+    else if (!refusing)
+      refuse <= 1'b0;
+  end
   int last_job [4] = '{-1, -1, -1, -1};
 
   task automatic check_records;
@@ -318,6 +348,12 @@ module tb_trace;
     // Sparse events, drained as they come
     repeat (3000) tap_cycle(4);
 
+    // Dense events with the writer's client refusing in bursts
+    refusing = 1'b1;
+    repeat (600) tap_cycle(30);
+    refusing = 1'b0;
+    repeat (3000) tap_cycle(4);
+
     // Every tap in every cycle while the memory is held, so the FIFO fills
     hog = 1'b1;
     repeat (1500) tap_cycle(100);
@@ -337,6 +373,10 @@ module tb_trace;
     $display("events %0d, records %0d, dropped %0d in %0d records, write pointer %h, wrapped %b",
              events, records_found, dropped_sum, dropped_records, trace_write_pointer, trace_wrapped);
     $display("FIFO full for %0d core cycles", full_cycles);
+    $display("output slots full for %0d refused cycles, %0d records taken from full slots",
+             slots_full_refused, slots_full_taken);
+    if (slots_full_refused == 0 || slots_full_taken == 0)
+      fail("the FIFO's output slots were never full under refusal");
     if (records_found + dropped_sum != events)
       fail($sformatf("%0d records and %0d dropped for %0d events", records_found, dropped_sum, events));
     if (dropped_sum == 0 || full_cycles == 0 || !records_lost)
