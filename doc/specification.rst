@@ -98,6 +98,58 @@ FIFO and the core activity LED run on clk_core under a reset of their own
 (rst_trace_n) that only the chip reset asserts, so a core reset leaves them
 running.
 
+Outside the core, a synchronizer's output does not reach the flops of a unit
+directly. It passes through one registered fan-out stage per unit, which is
+asserted together with the synchronizer and released one cycle after it.
+The stage is placed beside its unit, so the only reset route that can cross
+the die is one net from the synchronizer to the stage, with a whole cycle of
+its clock. Every unit behind one synchronizer has exactly one stage, so all
+of them leave reset in the same cycle. Table 3.1 lists the stages.
+
+.. table:: Table 3.1 Reset fan-out stages
+
+   ============================  ========  ====================================================  =======
+   Synchronizer                  Clock     Units, one stage each                                 Release
+   ============================  ========  ====================================================  =======
+   reset_generator.sys_bridge    clk_sys   host interface, SDRAM controller with its links,       3
+                                           trace drain (FIFO read side, writer, client port),
+                                           LEDs
+   reset_generator.trace_bridge  clk_core  trace capture with the FIFO write side, activity LED  3
+   reset_generator.core_bridge   clk_core  none, rst_core_n enters the core                      2
+   reset_generator.rx_bridge     clk_rx    none, rst_rx_n is a source of the host's rx bridges   2
+   host rx_domain_reset          clk_rx    receive MAC, receive FIFO write side                  3
+   host rx_fifo_reset            clk_sys   receive FIFO read side                                3
+   host core_handshake_reset     clk_core  job port, result FIFO write side, register bridge     3
+   host sys_handshake_reset      clk_sys   result FIFO read side                                 3
+   ============================  ========  ====================================================  =======
+
+The Release column gives the cycles of its clock from the clearing of the
+synchronizer's source to the release of the units. The host's sources are
+combinations of the host's own sys stage, rst_rx_n, rst_core_n, the receive
+clock monitor and the core reset bit, so the host sides of the core ports
+and of the receive FIFO leave reset at least three cycles of their clock
+after the core or the rx domain. The resulting order of release is as
+follows:
+
+1. Within one domain, the SDRAM controller, its links, the ring clients of
+   the host interface and the trace writer with its client port leave reset
+   in the same sys cycle, so no client meets a controller end in reset.
+2. The core leaves reset before the host's side of the job port, the result
+   port and the register bridge. job_valid and the register request stay low
+   and res_ready stays low until that side is released.
+3. The host's sys logic sees the core and rx domains ready through two-flop
+   synchronizers, one cycle before the read sides of the result and receive
+   FIFOs leave reset. A FIFO in reset presents nothing, so a read in that
+   cycle finds it empty.
+4. The two sides of the trace FIFO leave reset on their own clocks. Both were
+   emptied when the chip reset was asserted, and neither is reset alone.
+
+The core has no fan-out stages. Its reset rst_core_n reaches every core unit
+from core_bridge, because a stage per core unit would move the cycle from
+which the core's job and register ports are served after a reset (Talavera
+Verify Subsystem: Interfaces, table 4.1), and the net has a whole clk_core
+period of 20 ns.
+
 The following rules hold for every reset:
 
 * A port never accepts a transfer while the logic behind it is in reset.

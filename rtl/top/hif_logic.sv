@@ -89,16 +89,17 @@ module hif_logic #(
   // The rx domain and both sides of the receive FIFO are reset together.
   // The same holds for the core side and the sys side of every handshake.
   logic rx_hold, rx_lost_event, rx_return_event;
-  logic rx_source_n, rx_domain_rst_n, rx_fifo_read_rst_n;
-  logic handshake_source_n, core_handshake_rst_n, sys_handshake_rst_n;
+  logic rx_source_n, receiver_rst_n, rx_fifo_write_rst_n, rx_fifo_read_rst_n;
+  logic handshake_source_n, sys_handshake_rst_n;
+  logic job_handshake_rst_n, result_write_rst_n, register_handshake_rst_n;
 
   assign rx_source_n        = rst_rx_n & rst_sys_n & ~rx_hold;
   assign handshake_source_n = rst_sys_n & rst_core_n & ~core_reset_request;
 
-  hif_reset_bridge rx_domain_reset (
+  hif_reset_bridge #(.UNITS(2)) rx_domain_reset (
     .clk         (clk_rx),
     .async_rst_n (rx_source_n),
-    .rst_n       (rx_domain_rst_n)
+    .rst_n       ({rx_fifo_write_rst_n, receiver_rst_n})
   );
 
   hif_reset_bridge rx_fifo_reset (
@@ -107,10 +108,10 @@ module hif_logic #(
     .rst_n       (rx_fifo_read_rst_n)
   );
 
-  hif_reset_bridge core_handshake_reset (
+  hif_reset_bridge #(.UNITS(3)) core_handshake_reset (
     .clk         (clk_core),
     .async_rst_n (handshake_source_n),
-    .rst_n       (core_handshake_rst_n)
+    .rst_n       ({register_handshake_rst_n, result_write_rst_n, job_handshake_rst_n})
   );
 
   // Sys logic sees both resets through synchronizers, so that none of its
@@ -162,7 +163,7 @@ module hif_logic #(
 
   rgmii_rx receiver (
     .clk_rx       (clk_rx),
-    .rst_rx_n     (rx_domain_rst_n),
+    .rst_rx_n     (receiver_rst_n),
     .data_rise    (rx_data_rise),
     .data_fall    (rx_data_fall),
     .control_rise (rx_control_rise),
@@ -174,7 +175,7 @@ module hif_logic #(
 
   hif_async_fifo #(.WIDTH(9), .ADDR_BITS(11)) rx_fifo (
     .write_clk   (clk_rx),
-    .write_rst_n (rx_domain_rst_n),
+    .write_rst_n (rx_fifo_write_rst_n),
     .write_valid (rx_write_valid),
     .write_data  (rx_write_data),
     .write_full  (rx_write_full),
@@ -268,7 +269,7 @@ module hif_logic #(
     .buffer_release       (buffer_release),
     .buffer_release_index (buffer_release_index),
     .clk_core             (clk_core),
-    .core_handshake_rst_n (core_handshake_rst_n),
+    .core_handshake_rst_n (job_handshake_rst_n),
     .job_valid            (job_valid),
     .job_ready            (job_ready),
     .job_data             (job_data)
@@ -288,11 +289,11 @@ module hif_logic #(
   logic [65:0] result_data;
   logic [9:0]  result_count;
 
-  assign res_ready = core_handshake_rst_n && !result_full;
+  assign res_ready = result_write_rst_n && !result_full;
 
   hif_async_fifo #(.WIDTH(66), .ADDR_BITS(9)) result_fifo (
     .write_clk   (clk_core),
-    .write_rst_n (core_handshake_rst_n),
+    .write_rst_n (result_write_rst_n),
     .write_valid (res_valid && res_ready),
     .write_data  ({res_abort, res_last, res_data}),
     .write_full  (result_full),
@@ -488,7 +489,7 @@ module hif_logic #(
 
   hif_csr_bridge csr_bridge (
     .clk_core             (clk_core),
-    .core_handshake_rst_n (core_handshake_rst_n),
+    .core_handshake_rst_n (register_handshake_rst_n),
     .csr_phase            (csr_phase),
     .request_toggle       (bridge_request_toggle),
     .request_write        (bridge_write),

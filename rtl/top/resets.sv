@@ -4,7 +4,9 @@
 // ============================================================================
 
 module resets #(
-  parameter int HOLD_BITS = 16
+  parameter int HOLD_BITS   = 16,
+  parameter int SYS_UNITS   = 4,
+  parameter int TRACE_UNITS = 2
 ) (
   input  logic clk_ref,
   input  logic button_n,
@@ -18,7 +20,10 @@ module resets #(
   output logic rst_sys_n,
   output logic rst_core_n,
   output logic rst_trace_n,
-  output logic rst_rx_n
+  output logic rst_rx_n,
+
+  output logic [SYS_UNITS-1:0]   sys_unit_rst_n,
+  output logic [TRACE_UNITS-1:0] trace_unit_rst_n
 );
 
   // --------------------------------------------------------------------------
@@ -55,6 +60,41 @@ module resets #(
   resets_bridge core_bridge  (.clk(clk_core), .async_rst_n(core_source_n), .rst_n(rst_core_n));
   resets_bridge trace_bridge (.clk(clk_core), .async_rst_n(chip_n),        .rst_n(rst_trace_n));
   resets_bridge rx_bridge    (.clk(clk_rx),   .async_rst_n(chip_n),        .rst_n(rst_rx_n));
+
+  // --------------------------------------------------------------------------
+  // Fan-out stages, one per unit
+  // --------------------------------------------------------------------------
+
+  // Every unit of a domain is one stage from its bridge, so all of them
+  // leave reset in the same cycle. A stage is asserted with its bridge and
+  // placed beside its unit, so the route across the die is a single net
+  // between two flops.
+  resets_fan_out #(.UNITS(SYS_UNITS))   sys_fan_out   (.clk(clk_sys),  .rst_in_n(rst_sys_n),   .rst_n(sys_unit_rst_n));
+  resets_fan_out #(.UNITS(TRACE_UNITS)) trace_fan_out (.clk(clk_core), .rst_in_n(rst_trace_n), .rst_n(trace_unit_rst_n));
+
+endmodule
+
+module resets_fan_out #(
+  parameter int UNITS = 1
+) (
+  input  logic             clk,
+  input  logic             rst_in_n,
+  output logic [UNITS-1:0] rst_n
+);
+
+  // The keep stops synthesis from merging the equal stages into one flop
+  for (genvar i = 0; i < UNITS; i++) begin : unit
+    (* keep *) logic stage_n;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_in_n)
+      if (!rst_in_n)
+        stage_n <= 1'b0;
+      else
+        stage_n <= 1'b1;
+
+    assign rst_n[i] = stage_n;
+  end
 
 endmodule
 

@@ -51,6 +51,8 @@ module verify_top #(
 
   logic clk_sys, clk_sdram, clk_core, clk_tx90, pll_locked;
   logic rst_sys_n, rst_core_n, rst_trace_n, rst_rx_n;
+  logic rst_host_n, rst_sdram_n, rst_drain_n, rst_led_n;
+  logic rst_capture_n, rst_busy_n;
   logic core_reset_request;
 
   clocks clock_generator (
@@ -73,7 +75,9 @@ module verify_top #(
     .rst_sys_n          (rst_sys_n),
     .rst_core_n         (rst_core_n),
     .rst_trace_n        (rst_trace_n),
-    .rst_rx_n           (rst_rx_n)
+    .rst_rx_n           (rst_rx_n),
+    .sys_unit_rst_n     ({rst_led_n, rst_drain_n, rst_sdram_n, rst_host_n}),
+    .trace_unit_rst_n   ({rst_busy_n, rst_capture_n})
   );
 
   // ==========================================================================
@@ -193,7 +197,7 @@ module verify_top #(
     .clk_sys                        (clk_sys),
     .clk_tx90                       (clk_tx90),
     .clk_core                       (clk_core),
-    .rst_sys_n                      (rst_sys_n),
+    .rst_sys_n                      (rst_host_n),
     .rst_rx_n                       (rst_rx_n),
     .rst_core_n                     (rst_core_n),
     .rgmii_rxc                      (rgmii_rxc),
@@ -257,7 +261,7 @@ module verify_top #(
 
   trace_capture trace (
     .clk_core                (clk_core),
-    .rst_n                   (rst_trace_n),
+    .rst_n                   (rst_capture_n),
     .trace_grant_valid       (trace_grant_valid),
     .trace_grant_entry       (trace_grant_entry),
     .trace_grant_engine      (trace_grant_engine),
@@ -284,12 +288,12 @@ module verify_top #(
 
   trace_fifo trace_buffer (
     .write_clk   (clk_core),
-    .write_rst_n (rst_trace_n),
+    .write_rst_n (rst_capture_n),
     .write_valid (record_write),
     .write_data  (record_in),
     .write_full  (record_full),
     .read_clk    (clk_sys),
-    .read_rst_n  (rst_sys_n),
+    .read_rst_n  (rst_drain_n),
     .read_valid  (record_valid),
     .read_data   (record_out),
     .read_ready  (record_ready),
@@ -304,7 +308,7 @@ module verify_top #(
 
   trace_writer #(.FLUSH_CYCLES(TRACE_FLUSH_CYCLES)) trace_drain (
     .clk_sys             (clk_sys),
-    .rst_sys_n           (rst_sys_n),
+    .rst_sys_n           (rst_drain_n),
     .record_valid        (record_valid),
     .record_data         (record_out),
     .record_ready        (record_ready),
@@ -325,7 +329,7 @@ module verify_top #(
   // registers sit beside the writer
   sdram_client_port trace_write_port (
     .clk                 (clk_sys),
-    .rst_n               (rst_sys_n),
+    .rst_n               (rst_drain_n),
     .command_valid       (trace_command_valid),
     .command_ready       (trace_command_ready),
     .command_write       (trace_command_write),
@@ -361,14 +365,14 @@ module verify_top #(
 
     sdram_link_pipe #(.WIDTH(66), .STAGES(SDRAM_LINK_STAGES)) request_pipe (
       .clk      (clk_sys),
-      .rst_n    (rst_sys_n),
+      .rst_n    (rst_sdram_n),
       .data_in  ({link_command_valid[i], link_command[i], link_write_valid[i], link_write_data[i]}),
       .data_out ({command_arrived, command, word_arrived, word})
     );
 
     sdram_controller_port port (
       .clk                 (clk_sys),
-      .rst_n               (rst_sys_n),
+      .rst_n               (rst_sdram_n),
       .link_command_valid  (command_arrived),
       .link_command        (command),
       .link_write_valid    (word_arrived),
@@ -387,7 +391,7 @@ module verify_top #(
 
     sdram_link_pipe #(.WIDTH(2), .STAGES(SDRAM_LINK_STAGES)) credit_pipe (
       .clk      (clk_sys),
-      .rst_n    (rst_sys_n),
+      .rst_n    (rst_sdram_n),
       .data_in  ({command_credit, word_credit}),
       .data_out ({link_command_credit[i], link_write_credit[i]})
     );
@@ -395,7 +399,7 @@ module verify_top #(
 
   sdram_link_pipe #(.WIDTH(36), .STAGES(SDRAM_LINK_STAGES)) read_pipe (
     .clk      (clk_sys),
-    .rst_n    (rst_sys_n),
+    .rst_n    (rst_sdram_n),
     .data_in  ({read_valid, read_data}),
     .data_out ({link_read_valid, link_read_data})
   );
@@ -408,7 +412,7 @@ module verify_top #(
 
   sdram_controller #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) sdram (
     .clk             (clk_sys),
-    .rst_n           (rst_sys_n),
+    .rst_n           (rst_sdram_n),
     .command_valid   (command_valid),
     .command_ready   (command_ready),
     .command_write   (command_write),
@@ -467,8 +471,8 @@ module verify_top #(
   logic [LED_HOLD_BITS-1:0] busy_hold;
   logic                     busy_seen;
 
-  always_ff @(posedge clk_core or negedge rst_trace_n)
-    if (!rst_trace_n) begin
+  always_ff @(posedge clk_core or negedge rst_busy_n)
+    if (!rst_busy_n) begin
       busy_hold <= '0;
       busy_seen <= 1'b0;
     end else begin
@@ -486,8 +490,8 @@ module verify_top #(
   logic [2:0]            led_sync;
   logic                  link_led;
 
-  always_ff @(posedge clk_sys or negedge rst_sys_n)
-    if (!rst_sys_n) begin
+  always_ff @(posedge clk_sys or negedge rst_led_n)
+    if (!rst_led_n) begin
       led_meta <= '0;
       led_sync <= '0;
       link_led <= 1'b0;

@@ -192,6 +192,39 @@ module tb_top
       release dut.job_ready;
     end
 
+  // Reset stages: the units of one bridge leave reset in the same cycle, the
+  // core never after the host's side of its ports, and no port takes a
+  // transfer while a side of it is in reset
+  logic [3:0] sys_stages;
+  logic [1:0] trace_stages;
+  logic [2:0] core_handshake_stages;
+
+  assign sys_stages            = {dut.rst_led_n, dut.rst_drain_n, dut.rst_sdram_n, dut.rst_host_n};
+  assign trace_stages          = {dut.rst_busy_n, dut.rst_capture_n};
+  assign core_handshake_stages = {dut.host.logic_block.register_handshake_rst_n,
+                                  dut.host.logic_block.result_write_rst_n,
+                                  dut.host.logic_block.job_handshake_rst_n};
+
+  always @(posedge dut.clk_sys) begin
+    if (sys_stages != '0 && sys_stages != '1)
+      fail("RESET", $sformatf("sys units released apart: %b", sys_stages));
+    if (dut.record_valid && dut.record_ready && !dut.rst_drain_n)
+      fail("RESET", "trace record taken in reset");
+  end
+
+  always @(posedge dut.clk_core) begin
+    if (trace_stages != '0 && trace_stages != '1)
+      fail("RESET", $sformatf("trace units released apart: %b", trace_stages));
+    if (core_handshake_stages != '0 && core_handshake_stages != '1)
+      fail("RESET", $sformatf("core ends of the host handshakes released apart: %b", core_handshake_stages));
+    if (core_handshake_stages[0] && !dut.rst_core_n)
+      fail("RESET", "host side of the core ports out of reset before the core");
+    if (dut.job_valid && dut.job_ready && !(dut.rst_core_n && core_handshake_stages[0]))
+      fail("RESET", "job word taken in reset");
+    if (dut.res_valid && dut.res_ready && !(dut.rst_core_n && core_handshake_stages[1]))
+      fail("RESET", "result word taken in reset");
+  end
+
   always @(posedge dut.clk_core) begin
     if (dut.trace_complete_valid) completion_order.push_back(int'(dut.trace_complete_job_id));
     if (dut.res_valid && dut.res_ready) begin
