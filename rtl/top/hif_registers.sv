@@ -122,7 +122,8 @@ module hif_registers (
   // Request execution
   // ==========================================================================
 
-  typedef enum logic [2:0] {IDLE, EXECUTE, RESPOND, BRIDGE_LOAD, BRIDGE_WAIT, TRACE_COMMAND, TRACE_WAIT} state_t;
+  typedef enum logic [2:0] {IDLE, DECIDE, EXECUTE, RESPOND, BRIDGE_LOAD, BRIDGE_WAIT, TRACE_COMMAND,
+                            TRACE_WAIT} state_t;
 
   state_t      state;
   logic        stored_valid;
@@ -133,6 +134,8 @@ module hif_registers (
   logic        act_repeat, act_core, act_bad, act_trace, act_local;
   logic [SYS_REGISTERS-1:0] write_select;
   logic        bridge_issue;
+  logic        bridge_answered;
+  logic        sequence_match, low_page;
 
   assign trace_command_write = 1'b0;
   assign trace_command_words = 7'd1;
@@ -173,13 +176,12 @@ module hif_registers (
       replay_timeout        <= REPLAY_DEFAULT;
       trace_address         <= '0;
       rx_clock_lost         <= 1'b0;
-      complete              <= 1'b0;
-      complete_status       <= '0;
-      complete_data         <= '0;
       request_write         <= 1'b0;
       request_sequence      <= '0;
       request_address       <= '0;
       request_data          <= '0;
+      sequence_match        <= 1'b0;
+      low_page              <= 1'b0;
       select                <= '0;
       write_select          <= '0;
       act_repeat            <= 1'b0;
@@ -188,7 +190,6 @@ module hif_registers (
       act_trace             <= 1'b0;
       act_local             <= 1'b0;
     end else begin
-      complete     <= 1'b0;
       bridge_issue <= 1'b0;
 
       if (response_sent)
@@ -197,34 +198,41 @@ module hif_registers (
         rx_clock_lost <= 1'b1;
 
       case (state)
-        // The outcome of the request is chosen while it is latched, as one
-        // flag per action
+        // A request that meets an unsent response is dropped, and the
+        // host's repeat then finds the stored response.
         IDLE:
-          // A request that meets an unsent response is dropped, and the
-          // host's repeat then finds the stored response.
           if (register_request && !response_pending && !complete) begin
-            logic repeating, core, known, trace;
-
-            repeating = stored_valid && register_sequence == response_sequence;
-            core      = register_address[15:12] == 4'h1;
-            known     = register_address < 16'(SYS_REGISTERS);
-            trace     = register_address == REG_TRACE_DATA && !register_write;
-
             request_write    <= register_write;
             request_sequence <= register_sequence;
             request_address  <= register_address;
             request_data     <= register_data;
-            for (int i = 0; i < SYS_REGISTERS; i++) begin
-              select[i]       <= register_address == 16'(i);
-              write_select[i] <= register_address == 16'(i) && register_write;
-            end
-            act_repeat <= repeating;
-            act_core   <= !repeating && core;
-            act_bad    <= !repeating && !core && !known;
-            act_trace  <= !repeating && trace;
-            act_local  <= !repeating && !core && known && !trace;
-            state      <= EXECUTE;
+            sequence_match   <= register_sequence == response_sequence;
+            low_page         <= register_address[15:5] == '0;
+            state            <= DECIDE;
           end
+
+        // The outcome is chosen a cycle after the latch, one flag per
+        // action. The sequence compare and the upper address bits end at
+        // flops of their own, so each flag is a short function of flops.
+        DECIDE: begin
+          logic repeating, core, known, trace;
+
+          repeating = stored_valid && sequence_match;
+          core      = request_address[15:12] == 4'h1;
+          known     = low_page && request_address[4:0] < 5'(SYS_REGISTERS);
+          trace     = low_page && request_address[4:0] == 5'(REG_TRACE_DATA) && !request_write;
+
+          for (int i = 0; i < SYS_REGISTERS; i++) begin
+            select[i]       <= low_page && request_address[4:0] == 5'(i);
+            write_select[i] <= low_page && request_address[4:0] == 5'(i) && request_write;
+          end
+          act_repeat <= repeating;
+          act_core   <= !repeating && core;
+          act_bad    <= !repeating && !core && !known;
+          act_trace  <= !repeating && trace;
+          act_local  <= !repeating && !core && known && !trace;
+          state      <= EXECUTE;
+        end
 
         EXECUTE: begin
           state <= IDLE;
@@ -250,9 +258,6 @@ module hif_registers (
           // A local read answers a cycle later, from the registered value
           if (act_local)
             state <= RESPOND;
-          complete        <= (act_core && !core_ready) || act_bad;
-          complete_status <= act_bad ? STATUS_BAD_ADDRESS : STATUS_DOMAIN_RESET;
-          complete_data   <= '0;
 
           if (write_select[5'(REG_SYS_CONTROL)])
             core_reset_request <= request_data[0];
@@ -268,37 +273,21 @@ module hif_registers (
             trace_address <= request_data[22:0];
         end
 
-        RESPOND: begin
-          complete        <= 1'b1;
-          complete_status <= STATUS_OK;
-          complete_data   <= read_held;
-          state           <= IDLE;
-        end
+        RESPOND:
+          state <= IDLE;
 
         BRIDGE_LOAD: begin
           bridge_issue <= 1'b1;
           state        <= BRIDGE_WAIT;
           if (!core_ready) begin
-            bridge_issue    <= 1'b0;
-            complete        <= 1'b1;
-            complete_status <= STATUS_DOMAIN_RESET;
-            complete_data   <= '0;
-            state           <= IDLE;
+            bridge_issue <= 1'b0;
+            state        <= IDLE;
           end
         end
 
         BRIDGE_WAIT:
-          if (!core_ready) begin
-            complete        <= 1'b1;
-            complete_status <= STATUS_DOMAIN_RESET;
-            complete_data   <= '0;
-            state           <= IDLE;
-          end else if (!bridge_issue && acknowledge_synced == bridge_request_toggle) begin
-            complete        <= 1'b1;
-            complete_status <= bridge_error ? STATUS_BAD_ADDRESS : STATUS_OK;
-            complete_data   <= bridge_read_data;
-            state           <= IDLE;
-          end
+          if (!core_ready || bridge_answered)
+            state <= IDLE;
 
         TRACE_COMMAND:
           if (trace_command_ready) begin
@@ -308,11 +297,8 @@ module hif_registers (
 
         TRACE_WAIT:
           if (trace_read_valid) begin
-            complete        <= 1'b1;
-            complete_status <= STATUS_OK;
-            complete_data   <= trace_read_data;
-            trace_address   <= trace_address + 1'b1;
-            state           <= IDLE;
+            trace_address <= trace_address + 1'b1;
+            state         <= IDLE;
           end
 
         default: state <= IDLE;
@@ -324,6 +310,47 @@ module hif_registers (
         response_status  <= complete_status;
         response_data    <= complete_data;
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Completion
+  // --------------------------------------------------------------------------
+
+  // The core's answer is seen one cycle after the acknowledgement matches,
+  // so the toggle compare ends in bridge_answered alone. Each completion
+  // field is a short function of the state and of flops, and is used only in
+  // the cycle after complete is set.
+  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
+    if (!rst_sys_n) begin
+      bridge_answered <= 1'b0;
+      complete        <= 1'b0;
+      complete_status <= '0;
+      complete_data   <= '0;
+    end else begin
+      bridge_answered <= state == BRIDGE_WAIT && !bridge_answered && !bridge_issue &&
+                         acknowledge_synced == bridge_request_toggle;
+
+      case (state)
+        EXECUTE:     complete <= (act_core && !core_ready) || act_bad;
+        RESPOND:     complete <= 1'b1;
+        BRIDGE_LOAD: complete <= !core_ready;
+        BRIDGE_WAIT: complete <= !core_ready || bridge_answered;
+        TRACE_WAIT:  complete <= trace_read_valid;
+        default:     complete <= 1'b0;
+      endcase
+
+      case (state)
+        EXECUTE:     complete_status <= act_bad ? STATUS_BAD_ADDRESS : STATUS_DOMAIN_RESET;
+        BRIDGE_LOAD: complete_status <= STATUS_DOMAIN_RESET;
+        BRIDGE_WAIT: complete_status <= !core_ready  ? STATUS_DOMAIN_RESET :
+                                        bridge_error ? STATUS_BAD_ADDRESS : STATUS_OK;
+        default:     complete_status <= STATUS_OK;
+      endcase
+
+      complete_data <= ({32{state == RESPOND}} & read_held) |
+                       ({32{state == BRIDGE_WAIT && core_ready}} & bridge_read_data) |
+                       ({32{state == TRACE_WAIT}} & trace_read_data);
     end
   end
 
