@@ -141,12 +141,17 @@ is high in the core cycles that end with a csr_clk edge.
 The bridge changes csr_request and its fields only at csr_clk edges. The
 register file samples the request at the csr_clk edge at which csr_request is
 high, and registers csr_read_data and csr_error at that edge. The bridge
-samples them at the following csr_clk edge. The sys registers take the
-answer one sys cycle after the synchronized acknowledgement matches the
-request, because the match is registered before it completes the response,
-to keep the compare out of the response logic. Between the last word of one
+samples them at the following csr_clk edge. Between the last word of one
 job and the header of the next, the job port is idle for the round trip of
 the job handshake, a few core cycles.
+
+The sys registers execute a request in the second sys cycle after they latch
+it, and take a core answer one sys cycle after the synchronized
+acknowledgement matches the request. The sequence compare, the address page
+test and the acknowledgement compare each end in a flop of their own, so
+that the decisions that follow stay within four LUT levels at 125 MHz. The
+host sees only the longer response time, two sys cycles for a core register
+and one for the others.
 
 SDRAM clients and trace
 -----------------------

@@ -449,10 +449,11 @@ target of the table passed on commit 3c1f39b.
                                                                                                MB/s)
    Planted       system-plant    smoke with one byte of the third record changed on arrival    caught
    record                        must fail
-   Planted core  system-core-    core_reset with the reset only after every record is back, a  3 of 3 caught
-   reset         reset-plant     second core reset pulse 8 cycles after bring-up, and the
-                                 core's job port held off through the reset and the 64 cycles
-                                 after it; each must fail its own check
+   Planted core  system-core-    core_reset with the reset only after every record is back, a  4 of 4 caught
+   reset         reset-plant     second core reset pulse 8 cycles after bring-up, the core's
+                                 job port held off through the reset and the 64 cycles after
+                                 it, and the host's job port stage released while the core is
+                                 in reset; each must fail its own check
    Planted       system-         smoke with the controller's read-to-write gap of 5 clocks     caught
    turnaround    turnaround-     cut to 4 must fail on DQ driven by both ends
                  plant (outside
@@ -500,6 +501,11 @@ The statuses of sdram-pins and sdram-sweep are those of the I/O budget run
 record (runs/io-budgets, 0483818), and those of the unknown-pin targets come
 from runs/top-tests (0a97986). The faults of system-core-reset-plant are
 forced from the bench by +plant_core_reset, so it needs no build of its own.
+Every chip bench test also checks the reset fan-out stages of the
+specification's section 3 in every cycle: the units behind one synchronizer
+leave reset together, the host side of the core ports never leaves reset
+before the core, and no job, result or trace word moves while a side of its
+port is in reset.
 
 Known failures and gaps
 -----------------------
@@ -779,9 +785,12 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    top-sdram-plant                 a precharge that ignores tRAS must be caught                passes
    top-sdram-pack                  57 SDRAM pin registers land in IOLOGIC                      top-sdram-pack-plant
    top-sdram-ooc (full)            controller logic alone at 167 MHz                           ooc-plant
-   top-trace-sim                   trace FIFO and writer with overflow and a wrapping region   top-trace-plant
+   top-trace-sim                   trace FIFO and writer with overflow, a wrapping region and  top-trace-plant
+                                   the writer's client refusing in bursts, with the FIFO's
+                                   output slots full and taken from while full
    top-trace-plant                 retry events lost without being counted must break the      passes
-                                   count balance
+                                   count balance, and a record fetched into full output slots
+                                   must be missed
    top-chip-sim                    chip top out of reset in Verilator                          top-chip-plant
    top-chip-plant                  a core reset that ignores the reset bit must be caught      passes
    top-clocks-pnr                  PLL, resets and SDRAM pins placed on the board pins: four   top-clocks-plant

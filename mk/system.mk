@@ -86,8 +86,9 @@ system-plant: system-build
 	@echo "system-plant: wrong record caught"
 
 # The core reset test on planted faults: the reset only after every record
-# has reached the host, a second core reset pulse after bring-up, and the
-# core's job port held off through the reset and 64 cycles after it
+# has reached the host, a second core reset pulse after bring-up, the
+# core's job port held off through the reset and 64 cycles after it, and the
+# host's job port stage released while the core is in reset
 SYSTEM_RESET_PLANT = $(call check_plant,core-reset-$(1),$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top \
                      $(PLANT_BUILD)/core-reset-$(1) core_reset +plant_core_reset=$(1),$(2),\
                      $(PLANT_BUILD)/core-reset-$(1)/core_reset.log)
@@ -98,6 +99,7 @@ CI_TESTS += system-core-reset-plant
 system-core-reset-plant: system-build
 	$(call SYSTEM_RESET_PLANT,late,TEST CHECK FAILED: [0-9]* result bytes at the host and [0-9]* of [0-9]* records before the reset)
 	$(call SYSTEM_RESET_PLANT,twice,TEST CHECK FAILED: 3 core reset releases seen)
+	$(call SYSTEM_RESET_PLANT,stage,RESET CHECK FAILED: host side of the core ports out of reset before the core)
 	$(call SYSTEM_RESET_PLANT,port,TEST CHECK FAILED: no job word taken in the first 64 core cycles after the reset)
 
 # The SDRAM model's bus check on a controller that writes four clocks after

@@ -183,6 +183,14 @@ module tb_top
     else if (plant_core_reset == "twice")
       release dut.rst_core_n;
 
+  // Planted: the job port's stage in the host released while the core is
+  // held in reset (stage)
+  always @(posedge dut.clk_core)
+    if (plant_core_reset == "stage" && core_releases >= 1 && !dut.rst_core_n)
+      force dut.host.logic_block.job_handshake_rst_n = 1'b1;
+    else if (plant_core_reset == "stage")
+      release dut.host.logic_block.job_handshake_rst_n;
+
   always @(posedge dut.clk_core)
     if (plant_core_reset == "port" && release_cycle >= 0) begin
       force dut.job_valid = 1'b0;
