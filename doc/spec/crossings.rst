@@ -50,7 +50,8 @@ period. The reasons in the Why column are as follows:
   a clk_ref edge can shorten the count by one cycle. chip_n samples a low
   counter bit at that edge and rises only at the end of the count.
 * Release only. A reset source is asserted asynchronously and released
-  through two flops in each destination domain.
+  through two flops in each destination domain, then through the fan-out
+  stage of each unit (section 3).
 
 clk_sdram and clk_tx90 drive only the output cells of the sdram_clk and
 rgmii_txc pins, with constant data, so they take part in no crossing.
