@@ -54,13 +54,14 @@ read answers one more sys cycle later still.
 
 hif_logic out of context at 167 MHz on every clock (`make host-ooc
 HOST_SEED="1 2"`, before on 9fd63d7 in a build folder of its own, after on
-f09a4fe, which has the RTL of bc90ff0):
+f09a4fe, whose RTL is unchanged up to f5ce237):
 
 | Seed | clk_sys before | clk_sys after | clk_rx before | clk_rx after | clk_core before | clk_core after |
 |------|----------------|---------------|---------------|--------------|-----------------|----------------|
 | 1    | 173.37 MHz     | 174.16 MHz    | 222.47 MHz    | 189.04 MHz   | 206.02 MHz      | 229.15 MHz     |
 | 2    | 169.52 MHz     | 182.48 MHz    | 238.72 MHz    | 211.10 MHz   | 178.57 MHz      | 208.59 MHz     |
 
+clk_rx fell on both seeds and keeps 22 and 44 MHz of margin, clk_core rose.
 The worst clk_sys path of seed 1 before ended in the register logic (5.77 ns);
 after, it runs from job_buffer.buffer_release into the job buffer's count
 (5.74 ns) on seed 1 and from the ring read port's read_valid (5.48 ns) on
@@ -89,11 +90,21 @@ folder of its own):
 
     Info: 	        TRELLIS_COMB:   76341/  83640    91%
 
-The logic cells fall by 35 and the flip-flops rise by 151, mostly for the
-second output slot of the trace FIFO (128), the thirteen reset stages and the
-new register flags. The synthesized netlist holds all thirteen stages as separate flops.
-The stock synthesis of the full run was not repeated on the new RTL; on
-9fd63d7 it gives 60,163 LUT4 as in run d28cb2c.
+The stock synthesis of the full run (`make full-synth`, flow/synth.tcl),
+packed with `nextpnr-ecp5 --pack-only` and the board LPF, gives the figures
+below. The packed count of 9fd63d7 equals the seed 1 utilization of run
+d28cb2c.
+
+| Commit  | LUT4   | CCU2C | Flip-flops | TRELLIS_COMB after packing | TRELLIS_FF after packing |
+|---------|--------|-------|------------|----------------------------|--------------------------|
+| 9fd63d7 | 60,163 | 4,601 | 30,785     | 75,642 (90%)               | 30,665                   |
+| f09a4fe | 60,202 | 4,591 | 30,936     | 75,653 (90%)               | 30,816                   |
+
+The logic cells change by 35 fewer (CI script) and 11 more (stock script),
+and the flip-flops rise by 151, mostly for the second output slot of the
+trace FIFO (128), the thirteen reset stages and the new register flags. Both
+netlists hold the thirteen stages as separate flops. The stock figure stays
+1,296 cells below the 92% ceiling (76,949).
 
 ## Checks run on the changes
 
