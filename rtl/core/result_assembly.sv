@@ -434,13 +434,27 @@ module result_assembly
       else if (state == ERROR_HEADER && push)
         header_word <= header_word + 2'd1;
 
-      if (record_done)
+      if (state == FINISH && buffer_count == '0)
         state <= IDLE;
     end
 
-  // The entry is freed only when the record's last word has left the port
-  assign record_done    = state == FINISH && buffer_count == '0;
-  assign stored_start   = state == IDLE && record_valid && record_type == RECORD_STORED;
+  // The entry is freed only when the record's last word has left the port.
+  // record_done is registered for the tracker, which is placed apart, and the
+  // offer it still shows in that cycle is not taken again.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      record_done <= 1'b0;
+    else
+      record_done <= state == FINISH && buffer_count == '0;
+
+  assign stored_start   = state == IDLE && record_valid && !record_done && record_type == RECORD_STORED;
   assign record_sent    = pop && res_last && !res_abort;
+
+`ifndef SYNTHESIS
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge clk) disable iff (!rst_n) record_done |-> $past(pop && res_last, 2))
+    else $error("result_assembly: record_done not two cycles after the record's last word");
+  // verilator lint_on SYNCASYNCNET
+`endif
 
 endmodule

@@ -642,29 +642,58 @@ module tracker
       record_count <= record_count + 5'(record_push) - 5'(record_done);
     end
 
-  logic [3:0]                 head;
-  assign head = record_queue[0];
+  // Record offer
+  // The head record is offered to result assembly from registers, and
+  // record_done comes back from a register there, because the two units are
+  // placed apart. A done record's successor is loaded in the same cycle as
+  // the pop when it was already queued, so back-to-back records lose one cycle.
+  logic [3:0]                 offer_index;
+  logic                       offer_load;
+  logic                       offer_keep;
 
-  assign record_valid        = record_count != '0;
-  assign record_entry        = head;
-  assign record_type         = kind[head] == KIND_DEFLATE ? RECORD_DEFLATE :
-                               kind[head] == KIND_STORED  ? RECORD_STORED  : RECORD_ERROR;
-  assign record_code         = kind[head] == KIND_ERROR ? error_code[head] : CODE_OK;
-  always_comb begin
-    record_flags                = '0;
-    record_flags[FLAG_RETRIED]  = retried[head];
-    record_flags[FLAG_EXPANDED] = expanded[head];
-    record_flags[FLAG_FALLBACK] = fallback[head];
-  end
-  assign record_engine       = kind[head] == KIND_DEFLATE ? engine[head] : first_engine[head];
-  assign record_half         = half[head];
-  assign record_length       = length[head];
-  assign record_stream_bytes = stream_bytes[head];
-  assign record_job_id       = job_id[head];
-  assign record_crc          = crc[head];
-  assign record_first_code   = first_code[head];
-  assign record_second_code  = second_code[head];
-  assign record_cycles       = kind[head] == KIND_DEFLATE ? cycles[head] : '0;
+  assign offer_index = record_done ? record_queue[1] : record_queue[0];
+  assign offer_load  = record_done ? record_count > 5'd1 : !record_valid && record_count != '0;
+  assign offer_keep  = record_valid && !record_done;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      record_valid        <= 1'b0;
+      record_entry        <= '0;
+      record_type         <= '0;
+      record_code         <= '0;
+      record_flags        <= '0;
+      record_engine       <= '0;
+      record_half         <= 1'b0;
+      record_length       <= '0;
+      record_stream_bytes <= '0;
+      record_job_id       <= '0;
+      record_crc          <= '0;
+      record_first_code   <= '0;
+      record_second_code  <= '0;
+      record_cycles       <= '0;
+    end else begin
+      record_valid <= offer_load || offer_keep;
+      if (offer_load) begin
+        record_entry                <= offer_index;
+        record_type                 <= kind[offer_index] == KIND_DEFLATE ? RECORD_DEFLATE :
+                                       kind[offer_index] == KIND_STORED  ? RECORD_STORED  : RECORD_ERROR;
+        record_code                 <= kind[offer_index] == KIND_ERROR ? error_code[offer_index] : CODE_OK;
+        record_flags                <= '0;
+        record_flags[FLAG_RETRIED]  <= retried[offer_index];
+        record_flags[FLAG_EXPANDED] <= expanded[offer_index];
+        record_flags[FLAG_FALLBACK] <= fallback[offer_index];
+        record_engine               <= kind[offer_index] == KIND_DEFLATE ? engine[offer_index]
+                                                                         : first_engine[offer_index];
+        record_half                 <= half[offer_index];
+        record_length               <= length[offer_index];
+        record_stream_bytes         <= stream_bytes[offer_index];
+        record_job_id               <= job_id[offer_index];
+        record_crc                  <= crc[offer_index];
+        record_first_code           <= first_code[offer_index];
+        record_second_code          <= second_code[offer_index];
+        record_cycles               <= kind[offer_index] == KIND_DEFLATE ? cycles[offer_index] : '0;
+      end
+    end
 
   // --------------------------------------------------------------------------
   // Entry update
@@ -781,7 +810,7 @@ module tracker
         end
 
         // Record has left
-        if (record_done && head == 4'(i))
+        if (record_done && record_entry == 4'(i))
           state[i] <= ENTRY_FREE;
       end
     end
@@ -802,9 +831,9 @@ module tracker
   assign release_done          = (done_hit & (retried_mask & (poisoned_mask | poison_hit | ~crc_equal))) != '0 ||
                                  (done_bus_valid && done_bus_expanded);
   assign release_verdict       = resolve && resolve_hit != '0 && (parity_final || resolve_fail);
-  assign release_record        = record_done && kind[head] == KIND_DEFLATE;
-  assign record_release_engine = engine[head];
-  assign record_release_half   = half[head];
+  assign release_record        = record_done && record_type == RECORD_DEFLATE;
+  assign record_release_engine = record_engine;
+  assign record_release_half   = record_half;
 
   logic [2*ENGINES-1:0]       release_next;
 
@@ -970,6 +999,12 @@ module tracker
     done_bus_valid |-> state[done_bus_entry] == ENTRY_RUN && engine[done_bus_entry] == done_bus_engine &&
                        done_bus_retry == retried[done_bus_entry])
     else $error("tracker: done event of engine %0d does not match entry %0d", done_bus_engine, done_bus_entry);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    record_done |-> record_valid && state[record_entry] == ENTRY_RECORD && record_entry == record_queue[0])
+    else $error("tracker: record_done with no record offered");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    record_valid |-> record_entry == record_queue[0] && record_count != '0)
+    else $error("tracker: offered record %0d is not the queue head", record_entry);
   // verilator lint_on SYNCASYNCNET
 `endif
 
