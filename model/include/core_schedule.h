@@ -22,6 +22,8 @@ struct ScheduleConfig {
   unsigned result_port_bytes = 8;  // per cycle
   unsigned engine_flush = 2;       // last byte to done event
   unsigned record_header = 32;
+  unsigned record_offer = 1;       // queue push to result assembly, registered offer
+  unsigned record_done = 1;        // last record word to entry and half free, registered
 };
 
 struct ScheduleResult {
@@ -47,6 +49,9 @@ struct ScheduleResult {
   uint64_t latency_max = 0;        // job start to record end
   std::vector<uint64_t> start_cycles;    // decoder start_valid per job, 0 when not decoded
   std::vector<uint64_t> verdict_cycles;  // decoder verdict per job, 0 when not decoded
+  std::vector<uint64_t> done_cycles;     // engine done event per job
+  std::vector<uint64_t> record_cycles;   // first record word per job
+  std::vector<uint64_t> release_cycles;  // entry and half free again per job
 };
 
 ScheduleResult run_schedule(const std::vector<ScheduleJob>& jobs,

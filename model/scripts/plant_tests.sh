@@ -24,6 +24,8 @@ plants=(
   'core_schedule.cpp|s/decoder_ready = start + sj.end_cycle + 1;/decoder_ready = start + sj.end_cycle;/'
   'core_schedule.cpp|s/uint64_t start = t + 1;/uint64_t start = t;/'
   'core_schedule.cpp|s/start + sj.end_cycle + kCopyToOutput + kCompareLatency;/start + sj.end_cycle + kCopyToOutput;/'
+  'core_schedule.cpp|s/t + 1 + config.record_offer/t + 1/'
+  'core_schedule.cpp|s/release_cycle = t + config.record_done;/release_cycle = t;/'
   'decode.cpp|s/if (distance > out.size()) return kCodeDistanceTooFar;/if (distance >= out.size()) return kCodeDistanceTooFar;/'
   'decode.cpp|s/if (r.remaining() < 5) return kCodeTruncated;/if (r.remaining() < 4) return kCodeTruncated;/'
 )

@@ -76,6 +76,8 @@ ScheduleResult run_schedule(const std::vector<ScheduleJob>& jobs, const Schedule
   uint64_t busy_end = 0;
   int sending = -1;
   unsigned send_left = 0;
+  int releasing = -1;
+  uint64_t release_cycle = 0;
   size_t finished = 0;
   uint64_t started_engines = 0;
   double entries_sum = 0;
@@ -84,6 +86,9 @@ ScheduleResult run_schedule(const std::vector<ScheduleJob>& jobs, const Schedule
   result.window_end = kNever;
   result.start_cycles.assign(jobs.size(), 0);
   result.verdict_cycles.assign(jobs.size(), 0);
+  result.done_cycles.assign(jobs.size(), 0);
+  result.record_cycles.assign(jobs.size(), 0);
+  result.release_cycles.assign(jobs.size(), 0);
 
   for (uint64_t t = 0; finished < jobs.size(); ++t) {
     if (t > 64 * (uint64_t(jobs.size()) + 16) * kJobBytesMax)
@@ -100,8 +105,21 @@ ScheduleResult run_schedule(const std::vector<ScheduleJob>& jobs, const Schedule
       writes[e] = words_written(job, es.taken) > before;
     }
 
-    // Result port
-    if (sending < 0 && !results.empty() && results.front().second <= t) {
+    // Result port. record_done is registered, so the entry and half are free
+    // record_done cycles after the last word, and the next record is offered
+    // in the cycle after that.
+    auto release = [&]() {
+      const JobState& js = state[size_t(releasing)];
+      entry_used[size_t(js.entry)] = false;
+      --engines[size_t(js.engine)].halves;
+      result.latency_max = std::max(result.latency_max, t - js.start);
+      result.release_cycles[size_t(releasing)] = t;
+      ++finished;
+      releasing = -1;
+    };
+    if (releasing >= 0) {
+      if (t >= release_cycle) release();
+    } else if (sending < 0 && !results.empty() && results.front().second <= t) {
       sending = results.front().first;
       send_left = record_words(jobs[size_t(sending)], config);
       results.pop_front();
@@ -119,12 +137,12 @@ ScheduleResult run_schedule(const std::vector<ScheduleJob>& jobs, const Schedule
         if (in_window) ++result.result_blocked;
       } else {
         if (in_window) ++result.result_words;
+        if (result.record_cycles[size_t(sending)] == 0) result.record_cycles[size_t(sending)] = t;
         if (--send_left == 0) {
-          entry_used[size_t(js.entry)] = false;
-          --engines[size_t(js.engine)].halves;
-          result.latency_max = std::max(result.latency_max, t - js.start);
-          ++finished;
+          releasing = sending;
+          release_cycle = t + config.record_done;
           sending = -1;
+          if (release_cycle == t) release();
         }
       }
     }
@@ -136,8 +154,9 @@ ScheduleResult run_schedule(const std::vector<ScheduleJob>& jobs, const Schedule
     while (!events.empty() && events.front().cycle == t) {
       Event ev = events.front();
       events.pop_front();
+      if (!ev.verdict) result.done_cycles[size_t(ev.job)] = t;
       if (ev.verdict || jobs[size_t(ev.job)].expanded) {
-        results.push_back({ev.job, t + 1});
+        results.push_back({ev.job, t + 1 + config.record_offer});
       } else {
         state[size_t(ev.job)].done = t;
         ready.push_back(ev.job);

@@ -3,12 +3,14 @@
 // Unit tests of the reference model
 // ============================================================================
 
+#include <algorithm>
 #include <cctype>
 #include <cstdio>
 #include <cstring>
 #include <set>
 #include <stdexcept>
 #include <string>
+#include <vector>
 
 #include "../src/bit_writer.h"
 #include "core_schedule.h"
@@ -475,6 +477,30 @@ void test_core_schedule() {
   CHECK(r.decoder_busy == 0);
   double load = 8.0 * double(r.result_words) / double(r.window_end - r.window_start);
   CHECK(load > 5.9 && load < 6.1);
+
+  // Registered record_done: the entry is free one cycle after the last word,
+  // and a waiting record starts one cycle after that
+  const unsigned stored_words = (32 + 4096 + 5 + 7) / 8;
+  std::vector<size_t> order(96);
+  for (size_t i = 0; i < order.size(); ++i) order[i] = i;
+  std::sort(order.begin(), order.end(),
+            [&](size_t a, size_t b) { return r.record_cycles[a] < r.record_cycles[b]; });
+  unsigned back_to_back = 0, overlapped = 0;
+  for (size_t k = 0; k < order.size(); ++k) {
+    size_t job = order[k];
+    CHECK(r.release_cycles[job] == r.record_cycles[job] + stored_words);
+    if (k == 0) continue;
+    uint64_t previous = r.release_cycles[order[k - 1]];
+    if (r.record_cycles[job] == previous + 1) ++back_to_back;
+    if (r.record_cycles[job] <= previous) ++overlapped;
+  }
+  CHECK(back_to_back > 0 && overlapped == 0);
+
+  // A lone stored record is offered from a register, two cycles after its
+  // done event
+  r = run_schedule(std::vector<ScheduleJob>(1, stored));
+  CHECK(r.record_cycles[0] == r.done_cycles[0] + 2);
+  CHECK(r.release_cycles[0] == r.record_cycles[0] + stored_words);
 
   // 64-byte jobs of one group and one copy cycle (end cycle F): the decoder
   // holds each for F + 2 cycles, and with a backlog the next start_valid
