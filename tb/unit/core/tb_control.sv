@@ -808,6 +808,22 @@ module tb_control;
       end
     end
 
+  // Idle cycles between a record that left whole and the next record's first
+  // word, which the registered record offer and record_done hold to at least
+  // RECORD_GAP
+  localparam int RECORD_GAP = 4;
+  longint record_end = -1;
+  int     record_gap_min = 1 << 30;
+
+  always @(posedge clk)
+    if (rst_n && res_valid) begin
+      if (record_end >= 0) begin
+        if (int'(cycle - record_end - 1) < record_gap_min) record_gap_min = int'(cycle - record_end - 1);
+        record_end = -1;
+      end
+      if (res_ready && res_last && !res_abort) record_end = cycle;
+    end
+
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
@@ -845,6 +861,8 @@ module tb_control;
     if (waiting_order.size() != 0) fail("finished streams never granted");
     if (overlapped_grants == 0) fail("no grant came before the previous job's verdict");
     if (grants_at_verdict == 0) fail("no grant came in the cycle of the previous job's verdict");
+    if (record_gap_min != RECORD_GAP)
+      fail($sformatf("shortest gap between records %0d cycles, expected %0d", record_gap_min, RECORD_GAP));
     $display("tb_control: %0d grants before the previous job's verdict, %0d in its cycle", overlapped_grants,
              grants_at_verdict);
     foreach (plan[j]) plan_count[plan[j]]++;
