@@ -87,9 +87,11 @@ rule, the outcome is taken from the RTL, and the row says so.
      - system-sim line_rate, records in completion order
    * - Tracker entry
      - Last word of a record and a new allocation
-     - The entry is FREE from the cycle after the last word has left the
-       result port, and can be allocated from then.
-     - verification-core, entry ownership check
+     - The entry is FREE from the third cycle after the one in which the
+       record's last word is taken, once record_done has passed through
+       the registers between result assembly and the tracker, and can be
+       allocated from then.
+     - verification-core, entry ownership check; core-control, record gap
    * - Tracker status query
      - JOB_QUERY lookup and an entry update in one cycle
      - The answer is registered from the entry before the update, so

@@ -57,6 +57,9 @@ Result port
 The records of section 9 of the specification leave in the order in which
 the tracker fixed their outcomes (section 8 of the specification), one word
 per cycle with res_valid and res_ready high. res_valid stays high until the word is taken.
+Between a record that left whole and the next record, res_valid is low for
+at least 4 cycles, which the registered handshake between the tracker and
+result assembly sets (table 8.3 of the specification).
 A record whose final word carries res_abort is void, and the same job's error
 record follows it at once. Only stored records can be aborted.
 

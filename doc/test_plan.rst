@@ -700,15 +700,19 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    core-control                    tracker, dispatcher and result assembly against a decoder   core-plant
                                    and engine stand-in, four runs (mixed plans, 400 first-
                                    attempt failures, 4 KB jobs, result port ready 20%);
-                                   grants before the previous verdict required
+                                   grants before the previous verdict required, and a
+                                   shortest gap of exactly 4 idle cycles between a whole
+                                   record and the next (3 on the RTL before the registered
+                                   record handshake fails it)
    core-result                     result assembly at every alignment, 4 KB records, parity    core-plant
                                    and CRC-32 failures in the first, a middle and the last
                                    word of stored blocks
-   core-plant                      seven faults of tb/unit/core/planted.txt, each with the     passes, 7 of 7 caught
+   core-plant                      eight faults of tb/unit/core/planted.txt, each with the     passes, 8 of 8 caught
                                    message its bench must print: grant not oldest first,
                                    retry on the failed engine, abort not raised, verdict
                                    matched without its half, a second unstarted first
-                                   attempt, a wrong word count, abort on parity alone
+                                   attempt, a wrong word count, abort on parity alone, a
+                                   grant queue that loses its newer grant
    core-smoke                      whole core, 12 and 60 jobs, the last three with a           core-smoke-plant
                                    mismatch, a flipped bit and a double failure, flags
                                    checked by check_smoke.py
@@ -757,7 +761,7 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    level top
    model-lib, model-test           model library build and unit tests, among them the end      model-test-plant
                                    item in a third group
-   model-test-plant                15 faults in copies of the model sources, each must fail    passes, 15 caught
+   model-test-plant                17 faults in copies of the model sources, each must fail    passes, 17 caught
                                    the unit tests
    model-corpus                    corpus fingerprints against the frozen definition           none
    model-inflate                   every stream the model does not expand inflated by zlib     model-inflate-plant

@@ -55,17 +55,22 @@ A tracker entry and its staging slot are held from the job's start to the
 last word of its record. For a text job that is 4096 cycles of compression,
 2 cycles to the done event, 1 cycle from the grant to start_valid, 572.4
 cycles from start_valid to the verdict (the mean end cycle of 566.4, 4 cycles
-to out_last and COMPARE_LATENCY), 1 cycle to the record's start and
-(32 + 2860) / 8 = 362 cycles on the result port. That is about 5034 cycles
-or 1.23 slots per engine, 7.4 slots for six engines. Waits for the decoder
-and the result port add to this. The longer fill and the verdict 6 cycles
-after the end cycle hold each slot 19 cycles longer than under the earlier
+to out_last and COMPARE_LATENCY), 2 cycles to the record's start,
+(32 + 2860) / 8 = 362 cycles on the result port and 1 cycle for record_done.
+That is about 5036 cycles or 1.23 slots per engine, 7.4 slots for six
+engines. Waits for the decoder and the result port add to this. The
+registered record offer and record_done between the tracker and result
+assembly (section 8) account for 2 of these cycles, and the longer fill and
+the verdict 6 cycles after the end cycle for 19 more than under the earlier
 schedule (5016 cycles). The decoder now holds two jobs at once, but each
 already owns its entry, so the mean count of slots in use on text grows only
 from 7.53 to 7.61. A compressed FIFO half is held over the same interval, so
 an engine needs its second half during the decode and record of its last
 job. Table 14.2 gives the model's occupancy on the frozen corpus and on the
-short-job set.
+short-job set at commit 6d403d3 (runs/model-rates). The two registered
+cycles moved the random set from 6.77 to 6.78 entries, the short sets by
+0.02 to 0.06 entries and the short mix from 1.28 to 1.29 halves per engine,
+and left every maximum and stall count as it was.
 
 .. table:: Table 14.2 Occupancy in the steady window
 
@@ -74,11 +79,11 @@ short-job set.
    ================  ============  ===========  =================  ================  ============
    text              7.61          9            1.27               2                 0
    repetitive        7.05          8            1.17               2                 0
-   random            6.77          8            1.13               2                 0
+   random            6.78          8            1.13               2                 0
    mix               7.31          11           1.22               2                 0
-   short text        8.28          9            1.38               2                 0
-   short repetitive  7.87          9            1.31               2                 0
-   short mix         7.66          11           1.28               2                 0
+   short text        8.30          9            1.38               2                 0
+   short repetitive  7.89          9            1.31               2                 0
+   short mix         7.72          11           1.29               2                 0
    ================  ============  ===========  =================  ================  ============
 
 No engine waits for an entry or a half, and the highest count of 11 entries
@@ -217,5 +222,11 @@ a cycle with real record sizes. It simplifies the core as follows:
 * A stored record's staging reads wait for as long as the decoder holds a
   slot of the same group, from start_valid to the verdict of each of the two
   jobs the decoder may hold.
-* A record starts on the result port in the cycle after its verdict, or
-  after the done event of an expanded job.
+* A record starts on the result port 2 cycles after its verdict, or after
+  the done event of an expanded job, and the next record waits until the
+  cycle after the entry is freed. An entry and its FIFO half are freed 1
+  cycle after the record's last word. Only these two cycles of the
+  registered record offer and record_done are modelled, so the model's
+  records start and free their entries a few cycles earlier than the RTL's
+  (the verdict is resolved 3 cycles after verdict_valid, and the header is
+  formed after the offer is taken).

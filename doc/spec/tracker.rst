@@ -2,9 +2,9 @@ Entries
 -------
 
 The tracker keeps 16 entries in flip-flops. Entry i owns staging slot i. An
-entry is allocated when an engine starts a first attempt, and freed in the
-cycle after the last word of the job's record has left the result port. A
-retry keeps its entry. Each entry holds the
+entry is allocated when an engine starts a first attempt, and freed by
+record_done after the last word of the job's record has left the result port
+(Records below). A retry keeps its entry. Each entry holds the
 state, host job identifier, length, current and first engine, FIFO half,
 attempt, stream bytes, expanded flag, CRC-32 of the first attempt, the codes
 of the failed attempts, the decode cycles and the record kind.
@@ -123,6 +123,37 @@ Records leave in the order in which their outcome was fixed: verdicts in
 verdict order, and outcomes fixed at a done event in done order. A verdict
 and a done-time outcome in the same cycle are queued verdict first.
 
+The tracker and result assembly are placed apart, so the record handshake
+is registered on both sides. The tracker offers the head of its record queue
+from registers (record_valid and the header fields), and result assembly
+returns record_done from a register. Result assembly takes an offer in a
+cycle in which it is idle and record_done is low. Table 8.3 gives the cycles
+of the handshake, counted from the cycle in which an outcome is queued and
+from the cycle in which the record's last word is taken on the result port.
+
+.. table:: Table 8.3 Record handshake
+
+   ==================================================  ===============
+   Step                                                Cycle
+   ==================================================  ===============
+   outcome queued, no record offered                   c
+   record_valid and the fields offered                 c + 2
+   header word 0 offered on the result port            c + 4
+   last word of the record taken                       p
+   record_done, one cycle                              p + 2
+   entry FREE, next queued record offered              p + 3
+   half_release of a Deflate record's FIFO half        p + 3
+   next record's header word 0 on the result port      p + 5
+   ==================================================  ===============
+
+A record that follows another therefore leaves at least 4 idle cycles on the
+result port, against 3 before the handshake was registered, and an entry and
+a Deflate record's FIFO half are held 1 cycle longer. The control bench
+checks the gap of 4 cycles and result assembly asserts the 2 cycles from the
+last word to record_done. The offer is loaded in the cycle after the outcome
+is queued, because the entry's fields are written in the queueing cycle. On
+record_done the next queued record is loaded in the same cycle as the pop.
+
 Result assembly sends the header of table 9.1 from the entry, then the
 payload. A Deflate payload is read from the FIFO half. A stored payload is
 read from the staging slot through reader 1, the CRC-32 is recomputed over
@@ -162,10 +193,10 @@ entry's number, state, engine and attempt are registered for the read.
 Tracker ports
 -------------
 
-Table 8.3 gives the tracker's ports (module tracker, instance trk). All are
+Table 8.4 gives the tracker's ports (module tracker, instance trk). All are
 on clk_core. Engine ports are packed arrays indexed by engine.
 
-.. table:: Table 8.3 Tracker ports
+.. table:: Table 8.4 Tracker ports
 
    ==========================  ===  =====  ========================================================
    Signal                      Dir  Width  Description
@@ -212,9 +243,9 @@ on clk_core. Engine ports are packed arrays indexed by engine.
    retry_engine                in   3      engine that takes it
    retry_parity_error          in   1      parity error on a fed word
    retry_parity_entry          in   4      its entry
-   record_valid                out  1      record queue head, to result assembly
-   record_entry ... cycles     out         header fields of the head entry
-   record_done                 in   1      the head record has been read out
+   record_valid                out  1      record queue head offered, registered (table 8.3)
+   record_entry ... cycles     out         header fields of the head entry, registered
+   record_done                 in   1      the head record has been read out, registered
    fault_stream_flip           in   1      arm a stream bit flip
    fault_stream_word           in   9      word of the flip
    fault_stream_bit            in   6      bit of the flip
@@ -236,8 +267,9 @@ with compression and records of one to three cycles and the done event one
 cycle after the last byte. A job owns its FIFO half from its start until the
 release, as stated above, and a released half is free in the next cycle.
 The model leaves out parity and CRC-32 error records, the done bus delay,
-the registered half_release, the 3-cycle verdict resolution, the registered
-grant, result port stalls, livelock and any size above the one stated.
+the registered half_release, the registered record offer and record_done,
+the 3-cycle verdict resolution, the registered grant, result port stalls,
+livelock and any size above the one stated.
 
 A dispatcher that loads a job from the job port ahead of a pending retry is
 not caught, because it only delays the retry. It holds the retry back only
