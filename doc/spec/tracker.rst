@@ -123,10 +123,11 @@ Records leave in the order in which their outcome was fixed: verdicts in
 verdict order, and outcomes fixed at a done event in done order. A verdict
 and a done-time outcome in the same cycle are queued verdict first.
 
-The tracker and result assembly are placed apart, so the record handshake
-is registered on both sides. The tracker offers the head of its record queue
-from registers (record_valid and the header fields), and result assembly
-returns record_done from a register. Result assembly takes an offer in a
+The placer can put the tracker and result assembly far apart (the worst core
+path of seed 3 in runs/full-d28cb2c ran from one to the other with 15.02 ns
+of routing), so the record handshake is registered on both sides. The
+tracker offers the head of its record queue from registers (record_valid and
+the header fields), and result assembly returns record_done from a register. Result assembly takes an offer in a
 cycle in which it is idle and record_done is low. Table 8.3 gives the cycles
 of the handshake, counted from the cycle in which an outcome is queued and
 from the cycle in which the record's last word is taken on the result port.
@@ -153,6 +154,8 @@ checks the gap of 4 cycles and result assembly asserts the 2 cycles from the
 last word to record_done. The offer is loaded in the cycle after the outcome
 is queued, because the entry's fields are written in the queueing cycle. On
 record_done the next queued record is loaded in the same cycle as the pop.
+Both registers lie after the verdict, so L_AC and the end and verdict cycles
+of every job are unchanged.
 
 Result assembly sends the header of table 9.1 from the entry, then the
 payload. A Deflate payload is read from the FIFO half. A stored payload is
