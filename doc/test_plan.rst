@@ -704,6 +704,11 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    shortest gap of exactly 4 idle cycles between a whole
                                    record and the next (3 on the RTL before the registered
                                    record handshake fails it)
+   core-boundary                   every bit of the tracker's record offer and result          core-boundary-plant
+                                   assembly's record_done driven straight from a flip-flop
+                                   (yosys proc of each unit alone)
+   core-boundary-plant             record_done formed without its register must fail           passes
+                                   core-boundary
    core-result                     result assembly at every alignment, 4 KB records, parity    core-plant
                                    and CRC-32 failures in the first, a middle and the last
                                    word of stored blocks

@@ -127,6 +127,33 @@ core-ooc-tracker: $(CORE_BUILD)/ooc-tracker/tracker.json
 	$(call ooc_pnr,$(CORE_BUILD)/ooc-tracker,$<,67,$(CORE_SEEDS))
 
 # ----------------------------------------------------------------------------
+# Registered record handshake between the tracker and result assembly
+# ----------------------------------------------------------------------------
+
+CORE_BOUNDARY_RA    := rtl/core/result_assembly.sv
+CORE_RECORD_PORTS   := record_valid record_entry record_type record_code record_flags record_engine \
+                       record_half record_length record_stream_bytes record_job_id record_crc \
+                       record_first_code record_second_code record_cycles
+CORE_BOUNDARY_PLANT := /^  \/\/ The entry is freed only/,/record_done <= state == FINISH/c\  assign record_done = state == FINISH && buffer_count == 0;
+
+.PHONY: core-boundary core-boundary-plant
+CI_TESTS += core-boundary core-boundary-plant
+
+core-boundary:
+	mkdir -p $(CORE_BUILD)/boundary
+	yosys -q -p "read_slang rtl/core/verify_pkg.sv rtl/core/tracker.sv --top tracker -DSYNTHESIS; proc; opt_clean; \
+	  write_json $(CORE_BUILD)/boundary/tracker.json"
+	python3 flow/registered_ports.py --json $(CORE_BUILD)/boundary/tracker.json --top tracker $(CORE_RECORD_PORTS)
+	yosys -q -p "read_slang rtl/core/verify_pkg.sv $(CORE_BOUNDARY_RA) --top result_assembly -DSYNTHESIS; proc; \
+	  opt_clean; write_json $(CORE_BUILD)/boundary/result_assembly.json"
+	python3 flow/registered_ports.py --json $(CORE_BUILD)/boundary/result_assembly.json --top result_assembly record_done
+
+# record_done formed without its register must fail the check
+core-boundary-plant:
+	$(call source_plant,core-boundary,core-boundary,CORE_BOUNDARY_RA,rtl/core/result_assembly.sv,$(CORE_BOUNDARY_PLANT),\
+	  result_assembly.record_done\[0\] is driven by,CORE_BUILD=$(PLANT_BUILD)/core-boundary/build)
+
+# ----------------------------------------------------------------------------
 # Whole-core synthesis
 # ----------------------------------------------------------------------------
 
