@@ -8,7 +8,7 @@ L_AC, the decode cycles, the end cycle, the verdict cycle and the bytes of every
 cycle against the model's decoder schedule. The rate window opens at the twelfth engine
 completion, to leave out start-up, and each engine is measured from its first completion
 in the window to its last completion, where it has no job left. The runs were made from a
-clean worktree of commit d28cb2c with make verification-core-full, and this file was
+clean worktree of commit f9a4e89 with make verification-core-full, and this file was
 written by tb/core/rates_record.py from their output.
 
 Table 1 sets the core's figures on the frozen corpus beside the model's rate table for
@@ -164,13 +164,13 @@ verify_model rates --corpus tests/cases/corpus.def --min-match 3:
 
     set         blocks   ratio  expand% dec_rate  dec_min  dec_cyc  dec_occ   stall%    idle%  B/cycle     MB/s entries  halves res_B/c dec_use
     text           256   1.432      0.0    7.206    7.111    546.4    568.4    0.000    0.000    6.000    300.0    7.61    1.27   4.202   0.826
-                window 3078..170500  total cycles 179280  stalls entry 0 half 0  entries max 9  halves max 2  ready max 1  grant wait max 293  record latency max 5362  result blocked 8416
+                window 3078..170500  total cycles 179282  stalls entry 0 half 0  entries max 9  halves max 2  ready max 1  grant wait max 293  record latency max 5364  result blocked 8418
     repetitive     256   4.756      0.0    7.624    7.585    515.2    537.2    0.000    0.000    6.000    300.0    7.05    1.17   1.299   0.781
-                window 3078..170500  total cycles 178885  stalls entry 0 half 0  entries max 8  halves max 2  ready max 1  grant wait max 130  record latency max 4909  result blocked 732
-    random         256   0.999    100.0    0.000    0.000      0.0      0.0    0.000    0.000    6.000    300.0    6.77    1.13   6.027   0.000
-                window 3078..170500  total cycles 178711  stalls entry 0 half 0  entries max 8  halves max 2  ready max 0  grant wait max 0  record latency max 4634  result blocked 0
+                window 3078..170500  total cycles 178887  stalls entry 0 half 0  entries max 8  halves max 2  ready max 1  grant wait max 130  record latency max 4911  result blocked 733
+    random         256   0.999    100.0    0.000    0.000      0.0      0.0    0.000    0.000    6.000    300.0    6.78    1.13   6.027   0.000
+                window 3078..170500  total cycles 178716  stalls entry 0 half 0  entries max 8  halves max 2  ready max 0  grant wait max 0  record latency max 4641  result blocked 0
     mix            256   1.591     30.5    7.400    7.136    531.5    553.5    0.000    0.000    6.000    300.0    7.31    1.22   3.820   0.555
-                window 3078..170500  total cycles 179210  stalls entry 0 half 0  entries max 11  halves max 2  ready max 1  grant wait max 238  record latency max 6360  result blocked 8610
+                window 3078..170500  total cycles 179212  stalls entry 0 half 0  entries max 11  halves max 2  ready max 1  grant wait max 238  record latency max 6363  result blocked 8592
 
     slowest decoded job per set
     text        block 162  length 4096  decode cycles 554  end cycle 574  out_last 578  verdict 580  occupancy 576  7.111 B/cycle
@@ -189,12 +189,12 @@ verify_model rates --corpus tests/cases/short_jobs.def --min-match 3:
     min_match 3  F 21  B 6  L_AC 27  decoder latency 25  group credit 16  clock 50 MHz
 
     set         blocks   ratio  expand% dec_rate  dec_min  dec_cyc  dec_occ   stall%    idle%  B/cycle     MB/s entries  halves res_B/c dec_use
-    text           512   1.254      0.0    6.123    6.000     80.9    102.9    0.000    0.000    6.000    300.0    8.28    1.38   5.088   0.968
-                window 480..53159  total cycles 54540  stalls entry 0 half 0  entries max 9  halves max 2  ready max 2  grant wait max 118  record latency max 934  result blocked 3711
-    repetitive     512   3.221      0.0    6.109    6.000     74.2     96.2    0.000    0.000    6.000    300.0    7.87    1.31   2.215   0.969
-                window 450..49616  total cycles 50872  stalls entry 0 half 0  entries max 9  halves max 2  ready max 2  grant wait max 109  record latency max 833  result blocked 566
-    mix            512   1.405     35.7    6.182    6.000     81.9    103.9    0.000    0.000    6.000    300.0    7.66    1.28   4.566   0.620
-                window 492..54173  total cycles 55579  stalls entry 0 half 0  entries max 11  halves max 2  ready max 2  grant wait max 114  record latency max 1099  result blocked 3604
+    text           512   1.254      0.0    6.123    6.000     80.9    102.9    0.000    0.000    6.000    300.0    8.30    1.38   5.088   0.968
+                window 480..53159  total cycles 54542  stalls entry 0 half 0  entries max 9  halves max 2  ready max 2  grant wait max 118  record latency max 936  result blocked 3700
+    repetitive     512   3.221      0.0    6.109    6.000     74.2     96.2    0.000    0.000    6.000    300.0    7.89    1.31   2.215   0.969
+                window 450..49616  total cycles 50874  stalls entry 0 half 0  entries max 9  halves max 2  ready max 2  grant wait max 109  record latency max 835  result blocked 536
+    mix            512   1.405     35.7    6.182    6.000     81.9    103.9    0.000    0.000    6.000    300.0    7.72    1.29   4.566   0.620
+                window 492..54173  total cycles 55581  stalls entry 0 half 0  entries max 11  halves max 2  ready max 2  grant wait max 114  record latency max 1103  result blocked 4393
 
     slowest decoded job per set
     text        block 152  length 630  decode cycles 83  end cycle 103  out_last 107  verdict 109  occupancy 105  6.000 B/cycle
