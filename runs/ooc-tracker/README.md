@@ -105,3 +105,89 @@ flip-flop entries (job identifier, CRC-32, lengths and codes for the grant,
 the retry head, the record head and the trace taps), which take 15 LUT4 per
 bit without wide multiplexers. The estimate was not used to cut the design.
 Hold was not reported separately by these runs.
+
+## Run 6: registered record handshake (commit 425e5f6)
+
+Seed 3 of the full run of d28cb2c ended the core clock at 51.14 MHz on a
+path from the tracker to result assembly (19.56 ns, 15.02 ns of routing,
+`runs/full-d28cb2c`). The record queue head reached result assembly through
+the tracker's 16-way field selects and result assembly's capture enables,
+and record_done went back through the queue pop, the entry states and the
+FIFO half release, so each direction crossed the die through logic of both
+units. The tracker now offers the head from registers and result assembly
+returns record_done from a register. A record starts one cycle later,
+back-to-back records lose one more cycle (4 idle cycles on the result port
+instead of 3), and an entry and a Deflate record's FIFO half are held one
+cycle longer. `make core-boundary` checks that every bit crossing between
+the two units comes from a flip-flop.
+
+Neither unit timed alone contains the crossing path, so the figures below
+only show that the registers cost no speed inside either unit. Whether the
+full device gains is for the next full run. The tracker was timed with
+`make core-ooc-tracker` (the synthesis and nextpnr command above) at
+9fd63d7, whose tracker is that of d28cb2c, and at 425e5f6. Result assembly
+has no target of its own. It was timed by hand with the same settings:
+
+    yosys -p "read_slang rtl/core/verify_pkg.sv rtl/core/result_assembly.sv --top result_assembly \
+      -DSYNTHESIS; synth_ecp5 -nowidelut -top result_assembly -json ra.json; stat"
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json ra.json --out-of-context \
+      --placer static --freq 67 --seed N
+
+| Unit | Commit | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|
+| tracker | 9fd63d7 (before) | 8,430 | 17 | 3,471 | 77.21 MHz | 73.96 MHz | 77.42 MHz |
+| tracker | 425e5f6 (after) | 8,520 | 19 | 3,612 | 76.28 MHz | 82.32 MHz | 74.58 MHz |
+| result assembly | 9fd63d7 (before) | 1,872 | 32 | 925 | 79.55 MHz | 80.70 MHz | 81.45 MHz |
+| result assembly | 425e5f6 (after) | 1,864 | 32 | 926 | 80.10 MHz | 78.54 MHz | 79.47 MHz |
+
+The offer adds 141 flip-flops and 90 LUT4 to the tracker. The select that
+feeds the offer is the one that fed the ports before, with its entry number
+taken from the second queue place when record_done pops the head. Every
+seed closes 67 MHz, and the spread of 74 to 82 MHz is that of the earlier
+runs. The worst tracker paths are still its own grant and verdict logic,
+about 2.5 ns of logic and 9.4 to 11.0 ns of routing:
+
+    before seed 2: 2.56 ns logic, 10.97 ns routing, ends at decoder_start_stream_bytes
+    after seed 1:  2.56 ns logic, 10.55 ns routing
+    after seed 2:  2.73 ns logic, 9.41 ns routing
+    after seed 3:  2.38 ns logic, 11.03 ns routing, ends at decoder_start_stream_bytes
+
+Synthesis names most cells after done_hit, record_flags or grant_pick, so
+the cell names of the other seeds do not show the logic.
+
+## Tracker outputs still combinational
+
+After this change eleven tracker outputs are not driven straight from
+flip-flops (found with flow/registered_ports.py on every output port):
+start_grant and start_entry (allocation from start_request and the entry
+states), retry_valid, retry_pending, retry_failed_engine, retry_length and
+retry_job_id (the retry queue count and 16-way selects of its head),
+stream_read_enable and stream_read_index (the decoder's read passed to the
+granted FIFO), and the two fault taken pulses. None goes to result assembly.
+
+The path reported as core.trk.retry_queue to itself (17.82 ns on seed 1 of
+run b58978c) is most likely the retry handshake with the dispatcher, read
+from the RTL, since the cell names need not show the logic. The head entry
+number selects the failed engine out of 16 entries, the dispatcher compares
+it with every engine's retry_ready and picks the lowest engine, and its
+retry_accept comes back to shift the 16-place queue and to form the tail
+index for a push in the same cycle (retry_count minus retry_accept). That
+is two 16-way structures and a priority pick in one cycle between two
+units. Holding the head's failed engine, length and identifier in
+registers, updated when the head changes, and registering retry_accept in
+the dispatcher would cut it, at the cost of a cycle per retry load. This
+was not done here. The allocation grant to the engines has the same form.
+
+## Earlier reruns named only in a commit message
+
+The message of commit d7de80e gives seed 1 of each unit's own
+out-of-context run at that time, made for the planted frequency check. The
+logs are not kept.
+
+| Unit | Seed 1 at 67 MHz |
+|---|---|
+| tracker | 77.21 MHz |
+| decoder | 71.65 MHz |
+| decoder back end | 76.31 MHz |
+| engine | 82.74 MHz |
+| staging | 91.89 MHz |
