@@ -140,3 +140,30 @@ full-length Verilator core runs have not yet been compared with on this schedule
 Only jobs that decode without error follow rules that the testbench checks cycle by
 cycle. Retries and error records do not occur in these runs, and the scheduling
 model's simplifications are listed in the budgets section of the specification.
+
+## Registered record handshake (commit 6d403d3)
+
+The tracker now offers its record queue head to result assembly from
+registers, and result assembly returns record_done from a register. The
+scheduling model follows both: a record starts on the result port two
+cycles after its verdict or expanded done event instead of one, the entry
+and FIFO half are free one cycle after the record's last word instead of in
+that cycle, and the next record starts one cycle after that. `make
+model-rates` and `make model-rates-short` were rerun at 6d403d3. The decoder
+figures, the core rate of 6.000 B/cycle, the stall counts, the maxima and
+the result port load are unchanged. Only the occupancy moved:
+
+| Set | Entries mean before | after | Halves per engine before | after | Record latency max before | after |
+|---|---|---|---|---|---|---|
+| text | 7.61 | 7.61 | 1.27 | 1.27 | 5362 | 5364 |
+| repetitive | 7.05 | 7.05 | 1.17 | 1.17 | 4909 | 4911 |
+| random | 6.77 | 6.78 | 1.13 | 1.13 | 4634 | 4641 |
+| mix | 7.31 | 7.31 | 1.22 | 1.22 | 6360 | 6363 |
+| short text | 8.28 | 8.30 | 1.38 | 1.38 | 934 | 936 |
+| short repetitive | 7.87 | 7.89 | 1.31 | 1.31 | 833 | 835 |
+| short mix | 7.66 | 7.72 | 1.28 | 1.29 | 1099 | 1103 |
+
+The model still starts records earlier than the RTL, which resolves a
+verdict 3 cycles after verdict_valid and forms the header after taking the
+offer. The Verilator core runs of the same commit's RTL keep 6.0000 B/cycle
+on every set (`runs/core-rates`).
