@@ -173,7 +173,7 @@ minutes together, the Verilator build included.
    Core line coverage         verification-coverage        the CI scenarios in a Verilator build with line           96.5% of the core's lines
                               (outside CI)                 coverage, per file in the core coverage record; 90%       (runs/coverage, e2a0df5)
                                                            required; built and merged in mk/coverage.mk
-   Library comparison         verification-cells           40 jobs, 1 to 4096 bytes, random result stalls, register  passes, 19,118 cycles
+   Library comparison         verification-cells           40 jobs, 1 to 4096 bytes, random result stalls, register  passes, 19,136 cycles
                                                            reads, both libraries, every output in every cycle
    Planted output difference  verification-cells-plant     res_valid inverted in cycle 60 of the FPGA trace          passes (caught)
    Unknowns after reset       verification-xprop           4 jobs on the ASIC library in Icarus, job_ready,          passes, 4 records, 0
