@@ -176,6 +176,9 @@ module tb_core_smoke;
     register_access(0, 8'h30, 0, value);
     if (!value[31]) $fatal(1, "job %0d not found by the status query (%08h)", next_id - 1, value);
     drain(next_id);
+
+    // The entry is FREE from the third cycle after the record's last word
+    repeat (3) @(posedge clk);
     register_access(0, 8'h30, 0, value);
     if (value[31]) $fatal(1, "job %0d still found after its record (%08h)", next_id - 1, value);
 
