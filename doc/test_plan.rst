@@ -173,7 +173,7 @@ minutes together, the Verilator build included.
    Core line coverage         verification-coverage        the CI scenarios in a Verilator build with line           96.5% of the core's lines
                               (outside CI)                 coverage, per file in the core coverage record; 90%       (runs/coverage, e2a0df5)
                                                            required; built and merged in mk/coverage.mk
-   Library comparison         verification-cells           40 jobs, 1 to 4096 bytes, random result stalls, register  passes, 19,118 cycles
+   Library comparison         verification-cells           40 jobs, 1 to 4096 bytes, random result stalls, register  passes, 19,136 cycles
                                                            reads, both libraries, every output in every cycle
    Planted output difference  verification-cells-plant     res_valid inverted in cycle 60 of the FPGA trace          passes (caught)
    Unknowns after reset       verification-xprop           4 jobs on the ASIC library in Icarus, job_ready,          passes, 4 records, 0
@@ -737,15 +737,24 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    core-control                    tracker, dispatcher and result assembly against a decoder   core-plant
                                    and engine stand-in, four runs (mixed plans, 400 first-
                                    attempt failures, 4 KB jobs, result port ready 20%);
-                                   grants before the previous verdict required
+                                   grants before the previous verdict required, and a
+                                   shortest gap of exactly 4 idle cycles between a whole
+                                   record and the next (3 on the RTL before the registered
+                                   record handshake fails it)
+   core-boundary                   every bit of the tracker's record offer and result          core-boundary-plant
+                                   assembly's record_done driven straight from a flip-flop
+                                   (yosys proc of each unit alone)
+   core-boundary-plant             record_done formed without its register must fail           passes
+                                   core-boundary
    core-result                     result assembly at every alignment, 4 KB records, parity    core-plant
                                    and CRC-32 failures in the first, a middle and the last
                                    word of stored blocks
-   core-plant                      seven faults of tb/unit/core/planted.txt, each with the     passes, 7 of 7 caught
+   core-plant                      eight faults of tb/unit/core/planted.txt, each with the     passes, 8 of 8 caught
                                    message its bench must print: grant not oldest first,
                                    retry on the failed engine, abort not raised, verdict
                                    matched without its half, a second unstarted first
-                                   attempt, a wrong word count, abort on parity alone
+                                   attempt, a wrong word count, abort on parity alone, a
+                                   grant queue that loses its newer grant
    core-smoke                      whole core, 12 and 60 jobs, the last three with a           core-smoke-plant
                                    mismatch, a flipped bit and a double failure, flags
                                    checked by check_smoke.py
@@ -794,7 +803,7 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    level top
    model-lib, model-test           model library build and unit tests, among them the end      model-test-plant
                                    item in a third group
-   model-test-plant                15 faults in copies of the model sources, each must fail    passes, 15 caught
+   model-test-plant                17 faults in copies of the model sources, each must fail    passes, 17 caught
                                    the unit tests
    model-corpus                    corpus fingerprints against the frozen definition           none
    model-inflate                   every stream the model does not expand inflated by zlib     model-inflate-plant
