@@ -8,7 +8,9 @@ clock, every clock-domain pair is a listed crossing within its bound on every
 seed that completed, and every report parsed. With a floorplan, a seed also
 needs most of each unit's cells inside its region and every connection across
 an SDRAM link flop to flop within the clk_sys period, read from nextpnr's
-detailed net timings (--detailed-timing-report)."""
+detailed net timings (--detailed-timing-report). With --worst N, each clock
+of each routed seed also lists its N worst setup endpoints from the SDF, and
+the check fails unless their arrival times are nextpnr's own."""
 import argparse
 import importlib.util
 import json
@@ -17,6 +19,8 @@ import re
 import subprocess
 import sys
 from collections import defaultdict
+
+import worst_paths
 
 
 def fail(message):
@@ -50,7 +54,7 @@ def domain_of(clock, domains):
     return found[0]
 
 
-def check_seed(directory, domains, bounds, plan):
+def check_seed(directory, domains, bounds, plan, worst):
     status_path = os.path.join(directory, "status")
     report_path = os.path.join(directory, "report.json")
     if not os.path.exists(status_path):
@@ -58,7 +62,7 @@ def check_seed(directory, domains, bounds, plan):
     status = int(open(status_path).read().strip())
     if not os.path.exists(report_path):
         return {"status": status, "clocks": {}, "crossings": [], "hold": None, "pass": False,
-                "utilization": {}, "regions": None, "links": None}
+                "utilization": {}, "regions": None, "links": None, "worst": None}
     report = json.load(open(report_path))
     for key in ("fmax", "critical_paths", "utilization"):
         if key not in report:
@@ -87,21 +91,31 @@ def check_seed(directory, domains, bounds, plan):
     clocks_met = all(achieved >= constraint for achieved, constraint in clocks.values())
     crossings_met = all(bound is not None and delay <= bound for _, _, delay, bound in crossings)
 
-    regions = links = None
+    regions = links = design = None
     floorplan_met = True
-    if plan is not None:
+    if plan is not None or worst:
         placed_path = os.path.join(directory, "placed.json")
         if not os.path.exists(placed_path):
-            fail(f"{placed_path} missing, regions and links cannot be checked")
-        cells = placed_cells(placed_path)
+            fail(f"{placed_path} missing, regions, links and paths cannot be checked")
+        design = json.load(open(placed_path))
+    if plan is not None:
+        cells = placed_cells(design, placed_path)
         regions = check_regions(plan, cells)
         if "sys" not in clocks:
             fail(f"{report_path} has no sys clock for the link paths")
         links = check_links(plan, cells, report, 1000.0 / clocks["sys"][1], report_path)
         floorplan_met = all(region["met"] for region in regions.values()) and links["met"]
+
+    paths = None
+    if worst:
+        try:
+            paths = worst_paths.check_seed(directory, report, design, worst)
+        except worst_paths.MissingData as error:
+            fail(str(error))
+    paths_met = paths is None or not paths["problems"]
     return {"status": status, "clocks": clocks, "crossings": crossings, "hold": hold,
-            "pass": status == 0 and clocks_met and crossings_met and hold == 0 and floorplan_met,
-            "utilization": report["utilization"], "regions": regions, "links": links}
+            "pass": status == 0 and clocks_met and crossings_met and hold == 0 and floorplan_met and paths_met,
+            "utilization": report["utilization"], "regions": regions, "links": links, "worst": paths}
 
 
 def load_floorplan(path):
@@ -112,8 +126,7 @@ def load_floorplan(path):
     return module, module.load(path)
 
 
-def placed_cells(path):
-    design = json.load(open(path))
+def placed_cells(design, path):
     modules = list(design["modules"].values())
     if len(modules) != 1:
         fail(f"{path}: expected one flattened module")
@@ -223,12 +236,14 @@ def main():
     parser.add_argument("--crossings", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--floorplan")
+    parser.add_argument("--worst", type=int, default=0)
     args = parser.parse_args()
 
     domains, bounds = load_crossings(args.crossings)
     plan = load_floorplan(args.floorplan) if args.floorplan else None
     seeds = args.seeds.split()
-    results = {seed: check_seed(os.path.join(args.dir, f"seed{seed}"), domains, bounds, plan) for seed in seeds}
+    results = {seed: check_seed(os.path.join(args.dir, f"seed{seed}"), domains, bounds, plan, args.worst)
+               for seed in seeds}
 
     lines = []
     lines.append("Clock figures per seed (achieved / constraint, MHz)")
@@ -285,6 +300,15 @@ def main():
                 lines.append(f"  {source:>10s} -> {sink:<10s} {bus['bits']:5d} {bus['route']:6.2f} "
                              f"{bus['path']:6.2f}  {placed:21s}  {verdict:8s} {net}")
 
+    if args.worst:
+        lines.append("")
+        lines.append(f"Worst {args.worst} setup endpoints per clock (ns, logic includes clock to output and setup)")
+        for seed in seeds:
+            if results[seed]["worst"] is None:
+                lines.append(f"seed {seed}: no report")
+                continue
+            lines.extend(worst_paths.summary_lines(seed, results[seed]["worst"]))
+
     lines.append("")
     lines.append("Utilization, committed seed")
     for bel, figures in sorted(results[args.committed]["utilization"].items()):
@@ -293,9 +317,14 @@ def main():
 
     committed_pass = results[args.committed]["pass"]
     others_pass = [s for s in seeds if s != args.committed and results[s]["pass"]]
+    # A list that disagrees with nextpnr on any seed fails the run, since the
+    # method and not the seed is then in doubt
+    disagreeing = [s for s in seeds if results[s]["worst"] and results[s]["worst"]["problems"]]
     lines.append("")
     lines.append(f"committed seed {args.committed}: {'PASS' if committed_pass else 'FAIL'}; "
                  f"other seeds passing: {' '.join(others_pass) if others_pass else 'none'}")
+    if args.worst:
+        lines.append(f"worst path lists: {'DISAGREE on seed ' + ' '.join(disagreeing) if disagreeing else 'agree with nextpnr'}")
     summary = "\n".join(lines)
     print(summary)
     open(os.path.join(args.dir, "summary.txt"), "w").write(summary + "\n")
@@ -307,7 +336,7 @@ def main():
     else:
         fail(f"{placed} missing, no placement picture")
 
-    sys.exit(0 if committed_pass and others_pass else 1)
+    sys.exit(0 if committed_pass and others_pass and not disagreeing else 1)
 
 
 if __name__ == "__main__":

@@ -9,12 +9,16 @@ PLANT_DIR holds timings/, logic/, delay/ and region/, each with a copy of
 seedSEED. timings loses the detailed net timings, logic gets one link stage
 register turned into a LUT in the placed netlist, delay gets 10 ns added to
 the routes of one link stage's output, and region has every cell of the
-first region's unit moved 60 tiles to the right, as if unconstrained."""
+first region's unit moved 60 tiles to the right, as if unconstrained. The
+SDF faults of worst_paths_plant.py go into paths/, sdf/, unparsed/ and
+detail/."""
 import re
 import importlib.util
 import json
 import os
 import sys
+
+import worst_paths_plant
 
 plant_dir, seed, floorplan_path = sys.argv[1:4]
 spec = importlib.util.spec_from_file_location(
@@ -73,3 +77,6 @@ for name, cell in list(placed["modules"].values())[0]["cells"].items():
         moved += 1
 json.dump(placed, open(seed_file("region", "placed.json"), "w"))
 print(f"region: {moved} cells of {unit} moved 60 tiles")
+
+# Worst path lists
+worst_paths_plant.plant(plant_dir, seed)

@@ -35,7 +35,8 @@ $(BUILD)/full/synth-%/$(FULL_TOP).json:
 # Place and route, one process per seed; the status is kept for the check.
 # The pre-place script puts the host interface and the SDRAM controller in
 # their regions and prints its counts to floorplan.log. The detailed net
-# timings give the routed delay of every link connection.
+# timings give the routed delay of every link connection, and the SDF every
+# cell and route delay for the ten worst paths per clock.
 full-pnr: $(foreach seed,$(FULL_SEEDS),$(FULL_PNR_DIR)/seed$(seed)/status)
 
 $(FULL_PNR_DIR)/seed%/status: $(FULL_SYNTH_DIR)/$(FULL_TOP).json
@@ -43,7 +44,7 @@ $(FULL_PNR_DIR)/seed%/status: $(FULL_SYNTH_DIR)/$(FULL_TOP).json
 	set +e; FLOORPLAN=$(FULL_FLOORPLAN) nextpnr-ecp5 $(FULL_DEVICE) --json $< --lpf $(FULL_LPF) \
 	  --placer static --seed $* --threads 1 --pre-place flow/floorplan.py \
 	  --textcfg $(@D)/$(FULL_TOP).config --report $(@D)/report.json --detailed-timing-report \
-	  --write $(@D)/placed.json -l $(@D)/nextpnr.log > $(@D)/floorplan.log 2> /dev/null; \
+	  --write $(@D)/placed.json --sdf $(@D)/routed.sdf -l $(@D)/nextpnr.log > $(@D)/floorplan.log 2> /dev/null; \
 	  echo $$? > $@
 
 # Bitstream from the committed seed
@@ -57,20 +58,23 @@ $(FULL_PNR_DIR)/seed$(FULL_SEED)/$(FULL_TOP).bit: $(FULL_PNR_DIR)/seed$(FULL_SEE
 full-check: full-pnr
 	python3 flow/full_check.py --dir $(FULL_PNR_DIR) --seeds "$(FULL_SEEDS)" \
 	  --committed $(FULL_SEED) --lpf $(FULL_LPF) --crossings constraints/crossings.txt \
-	  --floorplan $(FULL_FLOORPLAN) --png $(FULL_PNR_DIR)/placement.png
+	  --floorplan $(FULL_FLOORPLAN) --worst 10 --png $(FULL_PNR_DIR)/placement.png
 
 # The floorplan checks on planted faults in copies of the committed seed's
 # files: the detailed net timings left out, one link register turned into a
 # LUT, one link route made longer than the clk_sys period, and a unit's
-# cells moved out of its region. Each must fail with its own message.
+# cells moved out of its region. The worst path lists on a route 1 ns longer
+# in the SDF than nextpnr timed it, on no SDF and on an SDF line they cannot
+# read. Each must fail with its own message.
 FULL_PLANT_DIR = $(FULL_PNR_DIR)/plant
 FULL_PLANT_CHECK = python3 flow/full_check.py --seeds $(FULL_SEED) --committed $(FULL_SEED) --lpf $(FULL_LPF) \
   --crossings constraints/crossings.txt --floorplan $(FULL_FLOORPLAN)
 
 full-check-plant: full-pnr
-	for plant in timings logic delay region; do \
+	for plant in timings logic delay region paths sdf unparsed detail; do \
 	  mkdir -p $(FULL_PLANT_DIR)/$$plant/seed$(FULL_SEED); \
-	  cp $(FULL_PNR_DIR)/seed$(FULL_SEED)/{status,nextpnr.log,placed.json,report.json} $(FULL_PLANT_DIR)/$$plant/seed$(FULL_SEED)/; \
+	  cp $(FULL_PNR_DIR)/seed$(FULL_SEED)/{status,nextpnr.log,placed.json,report.json,routed.sdf} \
+	    $(FULL_PLANT_DIR)/$$plant/seed$(FULL_SEED)/; \
 	done
 	python3 flow/full_check_plant.py $(FULL_PLANT_DIR) $(FULL_SEED) $(FULL_FLOORPLAN)
 	! $(FULL_PLANT_CHECK) --dir $(FULL_PLANT_DIR)/timings --png $(FULL_PLANT_DIR)/timings.png > $(FULL_PLANT_DIR)/timings.log 2>&1
@@ -81,9 +85,45 @@ full-check-plant: full-pnr
 	grep " OVER " $(FULL_PLANT_DIR)/delay.log
 	! $(FULL_PLANT_CHECK) --dir $(FULL_PLANT_DIR)/region --png $(FULL_PLANT_DIR)/region.png > $(FULL_PLANT_DIR)/region.log 2>&1
 	grep "NOT APPLIED" $(FULL_PLANT_DIR)/region.log
-	@echo "full-check-plant: each planted fault fails the floorplan checks"
+	! $(FULL_PLANT_CHECK) --worst 10 --dir $(FULL_PLANT_DIR)/paths --png $(FULL_PLANT_DIR)/paths.png > $(FULL_PLANT_DIR)/paths.log 2>&1
+	grep "DISAGREES.*nextpnr's fmax" $(FULL_PLANT_DIR)/paths.log
+	! $(FULL_PLANT_CHECK) --worst 10 --dir $(FULL_PLANT_DIR)/sdf --png $(FULL_PLANT_DIR)/sdf.png > $(FULL_PLANT_DIR)/sdf.log 2>&1
+	grep "routed.sdf missing" $(FULL_PLANT_DIR)/sdf.log
+	! $(FULL_PLANT_CHECK) --worst 10 --dir $(FULL_PLANT_DIR)/unparsed --png $(FULL_PLANT_DIR)/unparsed.png > $(FULL_PLANT_DIR)/unparsed.log 2>&1
+	grep "unparsed line" $(FULL_PLANT_DIR)/unparsed.log
+	@echo "full-check-plant: each planted fault fails the floorplan or worst path checks"
 
 FULL_RUNS += full-check-plant
+
+# The worst path lists on the two-clock design, and the SDF faults above in
+# copies of its first seed plus a report without detailed net timings
+WORST_BUILD := $(BUILD)/worst-paths
+WORST_CHECK = python3 flow/full_check.py --seeds "1 2" --committed 1 --lpf $(FLOW_CASES)/pair.lpf \
+  --crossings $(FLOW_CASES)/crossings_good.txt --worst 10
+
+$(WORST_BUILD)/good/seed%/status: $(FLOW_BUILD)/pair.json $(FLOW_CASES)/pair.lpf
+	mkdir -p $(@D)
+	set +e; nextpnr-ecp5 $(FULL_DEVICE) --json $< --lpf $(FLOW_CASES)/pair.lpf --placer static --seed $* \
+	  --report $(@D)/report.json --detailed-timing-report --write $(@D)/placed.json --sdf $(@D)/routed.sdf \
+	  -l $(@D)/nextpnr.log > /dev/null 2>&1; echo $$? > $@
+
+.PHONY: worst-paths-plant
+worst-paths-plant: $(WORST_BUILD)/good/seed1/status $(WORST_BUILD)/good/seed2/status
+	$(WORST_CHECK) --dir $(WORST_BUILD)/good --png $(WORST_BUILD)/good.png > $(WORST_BUILD)/good.log
+	grep "agree with nextpnr" $(WORST_BUILD)/good.log
+	for plant in paths sdf unparsed detail; do rm -rf $(WORST_BUILD)/$$plant; cp -r $(WORST_BUILD)/good $(WORST_BUILD)/$$plant; done
+	python3 flow/worst_paths_plant.py $(WORST_BUILD) 1
+	! $(WORST_CHECK) --dir $(WORST_BUILD)/paths --png $(WORST_BUILD)/paths.png > $(WORST_BUILD)/paths.log 2>&1
+	grep "DISAGREES.*nextpnr's fmax" $(WORST_BUILD)/paths.log
+	! $(WORST_CHECK) --dir $(WORST_BUILD)/sdf --png $(WORST_BUILD)/sdf.png > $(WORST_BUILD)/sdf.log 2>&1
+	grep "routed.sdf missing" $(WORST_BUILD)/sdf.log
+	! $(WORST_CHECK) --dir $(WORST_BUILD)/unparsed --png $(WORST_BUILD)/unparsed.png > $(WORST_BUILD)/unparsed.log 2>&1
+	grep "unparsed line" $(WORST_BUILD)/unparsed.log
+	! $(WORST_CHECK) --dir $(WORST_BUILD)/detail --png $(WORST_BUILD)/detail.png > $(WORST_BUILD)/detail.log 2>&1
+	grep "no detailed_net_timings section" $(WORST_BUILD)/detail.log
+	@echo "worst-paths-plant: the lists agree with nextpnr on both seeds and each planted fault fails"
+
+CI_TESTS += worst-paths-plant
 
 # Whole flow; seeds run side by side, and the check runs even when a seed
 # fails so that its figures are kept
