@@ -10,7 +10,11 @@ import re
 import sys
 from collections import defaultdict
 
+# The worst path of a clock must match nextpnr's to TOLERANCE. Arrival times
+# at endpoints are sums of the same picosecond delays, so they must match to
+# ARRIVAL_TOLERANCE, which covers the rounding of the report's figures.
 TOLERANCE = 0.05
+ARRIVAL_TOLERANCE = 0.002
 SDF_NAME = "routed.sdf"
 
 
@@ -51,7 +55,7 @@ def read_sdf(path):
     wrote them (maximum of rise and fall, picoseconds in the file)."""
     if not os.path.exists(path):
         raise MissingData(f"{path} missing (nextpnr --sdf)")
-    cells, arcs, checks, routes = {}, defaultdict(list), defaultdict(list), []
+    arcs, checks, routes = defaultdict(list), defaultdict(list), []
     cell = None
     timescale = False
     for number, line in enumerate(open(path), 1):
@@ -72,26 +76,21 @@ def read_sdf(path):
             if check not in checks[cell]:
                 checks[cell].append(check)
             continue
-        found = CELLTYPE.match(line)
-        if found:
-            cell_type = found.group(1)
-            continue
         found = INSTANCE.match(line)
         if found:
             cell = unescape(found.group(1))
-            cells[cell] = cell_type
             continue
         if line == "(TIMESCALE 1ps)":
             timescale = True
             continue
-        if HEADER.match(line):
+        if HEADER.match(line) or CELLTYPE.match(line):
             continue
         raise MissingData(f"{path}:{number}: unparsed line: {line[:120]}")
     if not timescale:
         raise MissingData(f"{path}: no TIMESCALE 1ps line")
     if not routes or not checks:
         raise MissingData(f"{path}: no routed connection or no setup check")
-    return cells, arcs, checks, routes
+    return arcs, checks, routes
 
 
 # ----------------------------------------------------------------------------
@@ -175,10 +174,8 @@ def arrival_times(arcs, checks, routes, nets):
     for node, domains in start.items():
         for domain, (delay, skew) in domains.items():
             arrival[node][domain] = (delay, None, skew)
-    visited = 0
     while ready:
         node = ready.pop()
-        visited += 1
         times = arrival.get(node)
         for target, delay, kind in edges.get(node, ()):
             if times:
@@ -214,7 +211,7 @@ def trace(arrival, endpoint, domain):
 # ----------------------------------------------------------------------------
 
 def worst_paths(sdf_path, design, count):
-    cells, arcs, checks, routes = read_sdf(sdf_path)
+    arcs, checks, routes = read_sdf(sdf_path)
     nets, places = netlist(design)
     arrival, clock_delay = arrival_times(arcs, checks, routes, nets)
 
@@ -323,7 +320,7 @@ def compare(clocks, arrival, checks, nets, report, report_path, count):
         times = arrival.get(key[:2], {}) if key in found else {}
         unmatched = list(reported.get(key, []))
         for launch, (time, _, _) in times.items():
-            close = [value for value in unmatched if abs(value - time) <= TOLERANCE]
+            close = [value for value in unmatched if abs(value - time) <= ARRIVAL_TOLERANCE]
             if not close:
                 listed = ", ".join(f"{value:.3f}" for value in reported.get(key, [])) or "none"
                 problems.append(f"{key[0]}/{key[1]}: arrival {time:.3f} ns from {launch[1]} {launch[0]}, "
@@ -349,9 +346,9 @@ def summary_lines(seed, result):
     lines = []
     for clock, found in sorted(result["clocks"].items()):
         reason = "" if found["endpoints"] >= result["count"] else f", the clock has only {found['endpoints']}"
-        nextpnr = f"{found['nextpnr']:.2f}" if "nextpnr" in found else "-"
+        nextpnr = f"{found['nextpnr']:.3f}" if "nextpnr" in found else "-"
         lines.append(f"seed {seed}: {clock}, {len(found['paths'])} of {found['endpoints']} endpoints{reason}, "
-                     f"worst {found['paths'][0]['figure']:.2f} ns, nextpnr {nextpnr} ns")
+                     f"worst {found['paths'][0]['figure']:.3f} ns, nextpnr {nextpnr} ns")
         lines.append(f"  {'rank':>4s} {'path':>6s} {'logic':>6s} {'route':>6s} {'skew':>6s} {'levels':>6s} {'net':>6s}  "
                      f"start -> end")
         for rank, path in enumerate(found["paths"], 1):
