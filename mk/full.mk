@@ -64,8 +64,9 @@ full-check: full-pnr
 # files: the detailed net timings left out, one link register turned into a
 # LUT, one link route made longer than the clk_sys period, and a unit's
 # cells moved out of its region. The worst path lists on a route 1 ns longer
-# in the SDF than nextpnr timed it, on no SDF and on an SDF line they cannot
-# read. Each must fail with its own message.
+# in the SDF than nextpnr timed it, on no SDF, on an SDF line they cannot
+# read and on a report without detailed net timings. Each must fail with its
+# own message.
 FULL_PLANT_DIR = $(FULL_PNR_DIR)/plant
 FULL_PLANT_CHECK = python3 flow/full_check.py --seeds $(FULL_SEED) --committed $(FULL_SEED) --lpf $(FULL_LPF) \
   --crossings constraints/crossings.txt --floorplan $(FULL_FLOORPLAN)
@@ -73,8 +74,10 @@ FULL_PLANT_CHECK = python3 flow/full_check.py --seeds $(FULL_SEED) --committed $
 full-check-plant: full-pnr
 	for plant in timings logic delay region paths sdf unparsed detail; do \
 	  mkdir -p $(FULL_PLANT_DIR)/$$plant/seed$(FULL_SEED); \
-	  cp $(FULL_PNR_DIR)/seed$(FULL_SEED)/{status,nextpnr.log,placed.json,report.json,routed.sdf} \
-	    $(FULL_PLANT_DIR)/$$plant/seed$(FULL_SEED)/; \
+	  cp $(FULL_PNR_DIR)/seed$(FULL_SEED)/{status,nextpnr.log,placed.json,report.json} $(FULL_PLANT_DIR)/$$plant/seed$(FULL_SEED)/; \
+	done
+	for plant in paths sdf unparsed detail; do \
+	  cp $(FULL_PNR_DIR)/seed$(FULL_SEED)/routed.sdf $(FULL_PLANT_DIR)/$$plant/seed$(FULL_SEED)/; \
 	done
 	python3 flow/full_check_plant.py $(FULL_PLANT_DIR) $(FULL_SEED) $(FULL_FLOORPLAN)
 	! $(FULL_PLANT_CHECK) --dir $(FULL_PLANT_DIR)/timings --png $(FULL_PLANT_DIR)/timings.png > $(FULL_PLANT_DIR)/timings.log 2>&1
@@ -91,12 +94,14 @@ full-check-plant: full-pnr
 	grep "routed.sdf missing" $(FULL_PLANT_DIR)/sdf.log
 	! $(FULL_PLANT_CHECK) --worst 10 --dir $(FULL_PLANT_DIR)/unparsed --png $(FULL_PLANT_DIR)/unparsed.png > $(FULL_PLANT_DIR)/unparsed.log 2>&1
 	grep "unparsed line" $(FULL_PLANT_DIR)/unparsed.log
+	! $(FULL_PLANT_CHECK) --worst 10 --dir $(FULL_PLANT_DIR)/detail --png $(FULL_PLANT_DIR)/detail.png > $(FULL_PLANT_DIR)/detail.log 2>&1
+	grep "no detailed_net_timings section" $(FULL_PLANT_DIR)/detail.log
 	@echo "full-check-plant: each planted fault fails the floorplan or worst path checks"
 
 FULL_RUNS += full-check-plant
 
-# The worst path lists on the two-clock design, and the SDF faults above in
-# copies of its first seed plus a report without detailed net timings
+# The worst path lists on the two-clock design, and the four faults above in
+# copies of its first seed
 WORST_BUILD := $(BUILD)/worst-paths
 WORST_CHECK = python3 flow/full_check.py --seeds "1 2" --committed 1 --lpf $(FLOW_CASES)/pair.lpf \
   --crossings $(FLOW_CASES)/crossings_good.txt --worst 10
