@@ -243,7 +243,7 @@ def worst_paths(sdf_path, design, count):
             steps = trace(arrival, node, path["launch"])
             skew = steps[0][2] - path["capture_delay"]
             logic = steps[0][1] - steps[0][2] + path["setup"]
-            routing, levels, largest = 0.0, 0, (0.0, None)
+            routing, passed, largest = 0.0, 0, (0.0, None)
             for (previous, previous_time, _), (here, time, kind) in zip(steps, steps[1:]):
                 if kind == "route":
                     routing += time - previous_time
@@ -251,12 +251,12 @@ def worst_paths(sdf_path, design, count):
                         largest = (time - previous_time, nets.get(previous, f"{previous[0]}/{previous[1]}"))
                 else:
                     logic += time - previous_time
-                    levels += 1
+                    passed += 1
             paths.append({"delay": path["delay"], "figure": path["figure"], "logic": logic, "routing": routing,
                           "skew": skew,
                           "half": path["launch"][1] != path["capture"][1],
                           "from": f"{steps[0][0][0]}/{steps[0][0][1]}", "to": f"{node[0]}/{node[1]}",
-                          "net": largest[1], "net_delay": largest[0], "levels": levels,
+                          "net": largest[1], "net_delay": largest[0], "cells": passed,
                           "start": places.get(steps[0][0][0], ("-", "-")), "end": places.get(node[0], ("-", "-"))})
         clocks[clock] = {"endpoints": len(found), "paths": paths}
     return clocks, arrival, checks, nets
@@ -349,12 +349,12 @@ def summary_lines(seed, result):
         nextpnr = f"{found['nextpnr']:.3f}" if "nextpnr" in found else "-"
         lines.append(f"seed {seed}: {clock}, {len(found['paths'])} of {found['endpoints']} endpoints{reason}, "
                      f"worst {found['paths'][0]['figure']:.3f} ns, nextpnr {nextpnr} ns")
-        lines.append(f"  {'rank':>4s} {'path':>6s} {'logic':>6s} {'route':>6s} {'skew':>6s} {'levels':>6s} {'net':>6s}  "
+        lines.append(f"  {'rank':>4s} {'path':>6s} {'logic':>6s} {'route':>6s} {'skew':>6s} {'cells':>6s} {'net':>6s}  "
                      f"start -> end")
         for rank, path in enumerate(found["paths"], 1):
             half = " (half period)" if path["half"] else ""
             lines.append(f"  {rank:4d} {path['delay']:6.2f} {path['logic']:6.2f} {path['routing']:6.2f} {path['skew']:6.2f} "
-                         f"{path['levels']:6d} {path['net_delay']:6.2f}  {path['from']} -> {path['to']}{half}")
+                         f"{path['cells']:6d} {path['net_delay']:6.2f}  {path['from']} -> {path['to']}{half}")
             lines.append(f"  {'':4s} {'':6s} {'':6s} {'':6s} {'':6s} {'':6s} {'':6s}  {path['start'][0]} {path['start'][1]} -> "
                          f"{path['end'][0]} {path['end'][1]}, net {path['net']}")
     for problem in result["problems"]:
