@@ -5,11 +5,14 @@
 
 -- Sizes
 const
-  ENGINES       : 3;
-  ENTRIES       : 3;
-  JOBS          : 6;
-  JOB_CYCLES    : 3;
-  DECODE_CYCLES : 1;
+  ENGINES    : 3;
+  ENTRIES    : 2;
+  JOBS       : 5;
+  JOB_CYCLES : 3;
+
+-- Latest done bus write, in cycles after the last byte, before bus waits.
+-- It lets a done event land after the last byte of the engine's next job.
+  DONE_LATEST : JOB_CYCLES + 1;
 
 -- Planted faults, all false in the design as specified
 const
@@ -18,6 +21,8 @@ const
   FAULT_FIFO_FREED_AT_DONE        : false;
   FAULT_DISPATCHER_AHEAD_OF_RETRY : false;
   FAULT_HALF_FREE_FROM_WRITE_HALF : false;
+  FAULT_PARITY_VERDICT_RETRIES    : false;
+  FAULT_FREED_AT_RECORD_START     : false;
 
 type
   Engine     : 0..ENGINES-1;
@@ -26,20 +31,28 @@ type
   EntryCount : 0..ENTRIES;
   Job        : 1..JOBS;
   JobCount   : 0..JOBS;
-  Choice     : 0..4;
+  DoneAge    : 0..DONE_LATEST-1;
 
-  Fate       : enum { PASS, EXPANDED, RETRY_PASS, FALLBACK };
-  HalfState  : enum { HALF_FREE, HALF_LOADED, HALF_RUNNING };
-  FifoState  : enum { FIFO_FREE, FIFO_WRITING, FIFO_FULL };
-  EntryState : enum { ENTRY_FREE, FIRST_GRANTED, FIRST_RUNNING, RETRY_WAITING, RETRY_LOADED,
-                      RETRY_RUNNING, STREAM_READY, DECODING, RECORD_WAITING };
-  Source     : enum { FROM_FIFO, FROM_STAGING };
+  HalfState  : enum { HALF_FREE, HALF_FEEDING, HALF_LOADED, HALF_RUNNING };
+  FifoState  : enum { FIFO_FREE, FIFO_WRITING, FIFO_FULL, FIFO_RELEASING };
+  EntryState : enum { ENTRY_FREE, FIRST_GRANTED, FIRST_RUNNING, RETRY_WAITING, RETRY_FEEDING,
+                      RETRY_LOADED, RETRY_RUNNING, STREAM_READY, DECODING, RESOLVED,
+                      RECORD_WAITING };
+  Kind       : enum { KIND_DEFLATE, KIND_STORED, KIND_ERROR };
+  Outcome    : enum { NORMAL, EXPANDED, REJECTED };
+  Verdict    : enum { PASS, FAIL, PARITY };
 
   InputHalf : record
     state : HalfState;
     job   : Job;
     retry : boolean;
     entry : Entry;
+  end;
+
+  DoneEvent : record
+    entry : Entry;
+    half  : Half;
+    age   : DoneAge;
   end;
 
   EngineState : record
@@ -49,11 +62,10 @@ type
     remaining  : 1..JOB_CYCLES;
     entry      : Entry;
     fifo_half  : Half;
-    tail       : boolean;
-    tail_entry : Entry;
-    tail_half  : Half;
     fifo       : array [Half] of FifoState;
     fifo_data  : array [Half] of Job;
+    done       : array [Half] of DoneEvent;
+    done_count : 0..2;
   end;
 
   EntryRecord : record
@@ -62,7 +74,8 @@ type
     fifo_half     : Half;
     attempt       : 1..2;
     failed_engine : Engine;
-    source        : Source;
+    kind          : Kind;
+    poisoned      : boolean;
     job           : Job;
   end;
 
@@ -71,25 +84,42 @@ type
     count : EntryCount;
   end;
 
+  Grant : record
+    engine : Engine;
+    half   : Half;
+  end;
+
+  Sending : record
+    entry  : Entry;
+    job    : Job;
+    kind   : Kind;
+    engine : Engine;
+    half   : Half;
+  end;
+
 var
-  engine            : array [Engine] of EngineState;
-  entry             : array [Entry] of EntryRecord;
-  slot              : array [Entry] of Job;
-  ready_queue       : Queue;
-  retry_queue       : Queue;
-  result_queue      : Queue;
-  decoder_busy      : boolean;
-  decoder_entry     : Entry;
-  decoder_remaining : 1..DECODE_CYCLES;
-  dispatcher_valid  : boolean;
-  dispatcher_job    : Job;
-  arrived           : JobCount;
+  engine           : array [Engine] of EngineState;
+  entry            : array [Entry] of EntryRecord;
+  slot             : array [Entry] of Job;
+  ready_queue      : Queue;
+  retry_queue      : Queue;
+  resolved_queue   : Queue;
+  resolved_picked  : boolean;
+  result_queue     : Queue;
+  granted          : array [Half] of Grant;
+  granted_count    : 0..2;
+  granted_last     : boolean;
+  sending          : boolean;
+  sent             : Sending;
+  dispatcher_valid : boolean;
+  dispatcher_job   : Job;
+  arrived          : JobCount;
 
   -- Ghost state for the checks
-  fate              : array [Job] of Fate;
-  emitted           : array [Job] of boolean;
-  done_before       : array [Entry] of array [Entry] of boolean;
-  failed_before     : array [Entry] of array [Entry] of boolean;
+  error_outcome    : array [Job] of boolean;
+  emitted          : array [Job] of boolean;
+  done_before      : array [Entry] of array [Entry] of boolean;
+  failed_before    : array [Entry] of array [Entry] of boolean;
 
 -- ============================================================================
 -- Queues
@@ -111,15 +141,35 @@ begin
   undefine queue.item[queue.count];
 end;
 
+-- ============================================================================
+-- Engine port table
+-- ============================================================================
+
 function not_started(state : EngineState) : boolean;
 begin
-  return state.input[0].state = HALF_LOADED | state.input[1].state = HALF_LOADED;
+  for h : Half do
+    if state.input[h].state = HALF_LOADED | state.input[h].state = HALF_FEEDING then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 function waiting_first(state : EngineState) : boolean;
 begin
   for h : Half do
     if state.input[h].state = HALF_LOADED & !state.input[h].retry then return true; end;
+  end;
+  return false;
+end;
+
+function holds_retry(state : EngineState) : boolean;
+begin
+  for h : Half do
+    if state.input[h].state = HALF_FEEDING
+       | (state.input[h].state = HALF_LOADED & state.input[h].retry) then
+      return true;
+    end;
   end;
   return false;
 end;
@@ -157,8 +207,19 @@ end;
 
 function retry_ready(state : EngineState) : boolean;
 begin
-  return free_half(state) < 2 & loaded_half(state, true) = 2;
+  return free_half(state) < 2 & !holds_retry(state);
 end;
+
+function feeding() : boolean;
+begin
+  return exists i : Engine do exists h : Half do
+           engine[i].input[h].state = HALF_FEEDING
+         end end;
+end;
+
+-- ============================================================================
+-- Releases
+-- ============================================================================
 
 procedure free_entry(i : Entry);
 begin
@@ -173,17 +234,20 @@ begin
   end;
 end;
 
+-- The release pulse is registered and the FIFO's ownership flag follows a
+-- cycle later, so a half released in cycle c takes a job in cycle c+2
+procedure release_stream(e : Engine; h : Half);
+begin
+  assert engine[e].fifo[h] = FIFO_WRITING | engine[e].fifo[h] = FIFO_FULL
+    "release of a FIFO half that belongs to no job";
+  engine[e].fifo[h] := FIFO_RELEASING;
+  undefine engine[e].fifo_data[h];
+end;
+
 procedure free_input(e : Engine; h : Half);
 begin
   undefine engine[e].input[h];
   engine[e].input[h].state := HALF_FREE;
-end;
-
-procedure free_stream(e : Engine; h : Half);
-begin
-  assert engine[e].fifo[h] != FIFO_FREE "release of a FIFO half that belongs to no job";
-  engine[e].fifo[h] := FIFO_FREE;
-  undefine engine[e].fifo_data[h];
 end;
 
 function all_emitted() : boolean;
@@ -195,136 +259,326 @@ begin
 end;
 
 -- ============================================================================
+-- Events
+-- ============================================================================
+
+-- Two events from outside the tracker a cycle at most: one engine's oldest
+-- done event with its outcome (the done bus carries one a cycle), and one of
+-- a job at the job port, a decoder grant, a verdict, the end of a retry feed
+-- or the end of the record at the result port. Everything else in the cycle
+-- follows from the state.
+const
+  EVENT_NONE    : 0;
+  EVENT_ARRIVAL : 1;
+  EVENT_GRANT   : 2;
+  EVENT_VERDICT : 3;
+  EVENT_FEED    : 6;
+  EVENT_RECORD  : 8;
+  EVENTS        : 10;
+
+type
+  Event      : 0..EVENTS-1;
+  DoneChoice : 0..3*ENGINES;
+
+function done_engine(done : DoneChoice) : Engine;
+begin
+  return (done - 1) / 3;
+end;
+
+function done_outcome(done : DoneChoice) : Outcome;
+begin
+  switch (done - 1) % 3
+    case 0: return NORMAL;
+    case 1: return EXPANDED;
+  else
+    return REJECTED;
+  end;
+end;
+
+function verdict_of(event : Event) : Verdict;
+begin
+  switch event - EVENT_VERDICT
+    case 0: return PASS;
+    case 1: return FAIL;
+  else
+    return PARITY;
+  end;
+end;
+
+-- An engine other than the failed one that takes the oldest retry
+function takes_retry(i : Engine) : boolean;
+begin
+  return i != entry[retry_queue.item[0]].failed_engine & retry_ready(engine[i])
+         & !(FAULT_ONE_PENDING_JOB & not_started(engine[i]));
+end;
+
+-- Retry target: the lowest such engine, ENGINES when the oldest retry is
+-- not loaded in this cycle
+function retry_target() : 0..ENGINES;
+begin
+  if retry_queue.count = 0 | feeding() then return ENGINES; end;
+  if FAULT_DISPATCHER_AHEAD_OF_RETRY & dispatcher_valid
+     & exists i : Engine do load_ready(engine[i]) & !waiting_first(engine[i]) end then
+    return ENGINES;
+  end;
+  for i : Engine do
+    if takes_retry(i) then return i; end;
+  end;
+  return ENGINES;
+end;
+
+-- Dispatcher: one load a cycle, a retry ahead of a job from the job port,
+-- none while a retry feed runs, and a first attempt only where load_ready
+-- is high and no first attempt waits for an entry
+function dispatch_target() : 0..ENGINES;
+begin
+  if !dispatcher_valid | feeding() then return ENGINES; end;
+  if retry_target() < ENGINES then return ENGINES; end;
+  for i : Engine do
+    if load_ready(engine[i]) & !waiting_first(engine[i]) then return i; end;
+  end;
+  return ENGINES;
+end;
+
+-- A done event at its latest cycle takes the bus
+function done_ok(done : DoneChoice) : boolean;
+var
+  i : Engine;
+  k : Entry;
+begin
+  if exists m : Engine do
+       engine[m].done_count > 0 & engine[m].done[0].age = DONE_LATEST - 1
+     end then
+    if done = 0 then return false; end;
+    if engine[done_engine(done)].done_count = 0 then return false; end;
+    if engine[done_engine(done)].done[0].age != DONE_LATEST - 1 then return false; end;
+  end;
+
+  if done = 0 then return true; end;
+  i := done_engine(done);
+  if engine[i].done_count = 0 then return false; end;
+  k := engine[i].done[0].entry;
+  if entry[k].attempt = 1 then return done_outcome(done) != REJECTED; end;
+  return done_outcome(done) = NORMAL | (!entry[k].poisoned & done_outcome(done) = REJECTED);
+end;
+
+function event_ok(event : Event) : boolean;
+begin
+  if event = EVENT_NONE then
+    return true;
+  elsif event = EVENT_ARRIVAL then
+    return arrived < JOBS & (!dispatcher_valid | dispatch_target() < ENGINES);
+  elsif event = EVENT_GRANT then
+    return !granted_last & granted_count < 2 & ready_queue.count > 0;
+  elsif event < EVENT_FEED then
+    return granted_count > 0;
+  elsif event < EVENT_RECORD then
+    return feeding();
+  else
+    return sending & (event = EVENT_RECORD | sent.kind = KIND_STORED);
+  end;
+end;
+
+-- ============================================================================
 -- One core cycle
 -- ============================================================================
 
 -- Every decision below is taken from the state at the start of the cycle
 -- (the copies named previous), so the rule behaves as one clock edge.
-ruleset arrival : Choice; stored_first : boolean do
+ruleset done : DoneChoice; event : Event do
 rule "core cycle"
-  arrival = 0 | arrived < JOBS
+  done_ok(done) & event_ok(event)
 ==>
 var
-  previous_engine  : array [Engine] of EngineState;
-  previous_entry   : array [Entry] of EntryRecord;
-  previous_ready   : Queue;
-  previous_retry   : Queue;
-  previous_result  : Queue;
-  previous_busy    : boolean;
-  head             : Entry;
-  job              : Job;
-  e                : Engine;
-  h                : Half;
-  k                : Entry;
-  found            : boolean;
-  matches          : 0..ENTRIES;
-  granted          : boolean;
-  grant_entry      : 0..ENTRIES;
-  retry_engine     : 0..ENGINES;
-  retry_half       : 0..2;
-  dispatch_engine  : 0..ENGINES;
-  dispatch_half    : 0..2;
-  reader_for_retry : boolean;
-  stored_waiting   : boolean;
-  candidate        : 0..2;
-  fifo_half        : 0..2;
+  previous_engine   : array [Engine] of EngineState;
+  previous_entry    : array [Entry] of EntryRecord;
+  previous_ready    : Queue;
+  previous_retry    : Queue;
+  previous_resolved : Queue;
+  previous_result   : Queue;
+  previous_picked   : boolean;
+  previous_sending  : boolean;
+  previous_feeding  : boolean;
+  head              : Entry;
+  job               : Job;
+  e                 : Engine;
+  h                 : Half;
+  k                 : Entry;
+  found             : boolean;
+  matches           : 0..ENTRIES;
+  granted_now       : boolean;
+  grant_entry       : 0..ENTRIES;
+  verdict_pushed    : boolean;
+  retry_engine      : 0..ENGINES;
+  dispatch_engine   : 0..ENGINES;
+  candidate         : 0..2;
+  fifo_half         : 0..2;
+  outcome           : Outcome;
+  verdict           : Verdict;
 begin
-  previous_engine := engine;
-  previous_entry  := entry;
-  previous_ready  := ready_queue;
-  previous_retry  := retry_queue;
-  previous_result := result_queue;
-  previous_busy   := decoder_busy;
+  retry_engine    := retry_target();
+  dispatch_engine := dispatch_target();
 
-  -- Retry target: lowest engine other than the failed one with retry_ready
-  retry_engine := ENGINES;
-  retry_half := 2;
-  if previous_retry.count > 0 then
-    head := previous_retry.item[0];
-    for i : Engine do
-      if retry_engine = ENGINES & i != previous_entry[head].failed_engine
-         & retry_ready(previous_engine[i])
-         & !(FAULT_ONE_PENDING_JOB & not_started(previous_engine[i])) then
-        retry_engine := i;
-        retry_half := free_half(previous_engine[i]);
+  -- A waiting retry is loaded in the first cycle that an engine can take it
+  -- and no feed runs
+  if retry_queue.count > 0 & !feeding() then
+    assert retry_engine < ENGINES | !exists i : Engine do takes_retry(i) end
+      "a retry held back while an engine can take it";
+  end;
+
+  previous_engine   := engine;
+  previous_entry    := entry;
+  previous_ready    := ready_queue;
+  previous_retry    := retry_queue;
+  previous_resolved := resolved_queue;
+  previous_result   := result_queue;
+  previous_picked   := resolved_picked;
+  previous_sending  := sending;
+  previous_feeding  := feeding();
+
+  -- FIFO halves released last cycle are free from the next
+  for i : Engine do
+    for f : Half do
+      if previous_engine[i].fifo[f] = FIFO_RELEASING then
+        engine[i].fifo[f] := FIFO_FREE;
       end;
     end;
   end;
 
-  -- Reader 1: stored block at the head of the result order, or retry feed
-  stored_waiting := previous_result.count > 0
-                    & previous_entry[previous_result.item[0]].source = FROM_STAGING;
-  reader_for_retry := retry_engine < ENGINES & (!stored_waiting | !stored_first);
-  if FAULT_DISPATCHER_AHEAD_OF_RETRY & dispatcher_valid
-     & exists i : Engine do
-         load_ready(previous_engine[i]) & !waiting_first(previous_engine[i])
-       end then
-    reader_for_retry := false;
-  end;
-
-  -- Result port, one record leaves in verdict order
-  if previous_result.count > 0 then
-    head := previous_result.item[0];
-    if previous_entry[head].source = FROM_FIFO | !reader_for_retry then
-      job := previous_entry[head].job;
-      if previous_entry[head].source = FROM_FIFO then
-        e := previous_entry[head].engine;
-        h := previous_entry[head].fifo_half;
-        assert engine[e].fifo[h] = FIFO_FULL "record read from a FIFO half not full";
-        assert engine[e].fifo_data[h] = job "record data from another job's stream";
-        free_stream(e, h);
-      else
-        assert slot[head] = job "stored block from another job's slot";
+  -- Result port: a record that started in an earlier cycle may end
+  if event >= EVENT_RECORD then
+    k := sent.entry;
+    job := sent.job;
+    if sent.kind = KIND_DEFLATE then
+      found := engine[sent.engine].fifo[sent.half] = FIFO_FULL;
+      if found then
+        found := engine[sent.engine].fifo_data[sent.half] = job;
       end;
-      assert !emitted[job] "record sent twice";
-      emitted[job] := true;
-      undefine fate[job];
-      free_entry(head);
-      pop(result_queue);
-    end;
-  end;
-
-  -- Decoder verdict
-  if previous_busy then
-    if decoder_remaining = 1 then
-      k := decoder_entry;
-      job := entry[k].job;
-      e := entry[k].engine;
-      h := entry[k].fifo_half;
-      if fate[job] = PASS | (fate[job] = RETRY_PASS & entry[k].attempt = 2) then
-        entry[k].state := RECORD_WAITING;
-        entry[k].source := FROM_FIFO;
-        push(result_queue, k);
-      elsif entry[k].attempt = 1 then
-        free_stream(e, h);
-        entry[k].state := RETRY_WAITING;
-        entry[k].failed_engine := e;
-        undefine entry[k].engine;
-        undefine entry[k].fifo_half;
-        for i : Entry do
-          if entry[i].state = RETRY_WAITING & i != k then
-            failed_before[i][k] := true;
-          end;
-        end;
-        push(retry_queue, k);
-      else
-        free_stream(e, h);
-        entry[k].state := RECORD_WAITING;
-        entry[k].source := FROM_STAGING;
-        undefine entry[k].engine;
-        undefine entry[k].fifo_half;
-        push(result_queue, k);
-      end;
-      decoder_busy := false;
-      undefine decoder_entry;
-      undefine decoder_remaining;
     else
-      decoder_remaining := decoder_remaining - 1;
+      found := !isundefined(slot[k]);
+      if found then
+        found := slot[k] = job;
+      end;
+    end;
+    assert found "record read from a FIFO half or slot after its release";
+
+    if event = EVENT_RECORD + 1 then
+      error_outcome[job] := true;
+    end;
+    assert !emitted[job] "record sent twice";
+    assert error_outcome[job] = (sent.kind = KIND_ERROR | event = EVENT_RECORD + 1)
+      "record kind differs from the job's outcome";
+    emitted[job] := true;
+    undefine error_outcome[job];
+
+    if !FAULT_FREED_AT_RECORD_START then
+      if sent.kind = KIND_DEFLATE then
+        release_stream(sent.engine, sent.half);
+      end;
+      free_entry(k);
+    end;
+    pop(result_queue);
+    sending := false;
+    undefine sent;
+  end;
+
+  -- Result port: the head of the record queue starts once the port is idle
+  if !previous_sending & previous_result.count > 0 then
+    k := previous_result.item[0];
+    assert previous_entry[k].state = RECORD_WAITING "record of an entry not waiting";
+    sending := true;
+    sent.entry := k;
+    sent.job := previous_entry[k].job;
+    sent.kind := previous_entry[k].kind;
+    if previous_entry[k].kind = KIND_DEFLATE then
+      sent.engine := previous_entry[k].engine;
+      sent.half := previous_entry[k].fifo_half;
+    end;
+    if FAULT_FREED_AT_RECORD_START then
+      if previous_entry[k].kind = KIND_DEFLATE then
+        release_stream(sent.engine, sent.half);
+      end;
+      free_entry(k);
     end;
   end;
 
-  -- Arbiter, oldest done first while the decoder is ready
-  if !previous_busy & previous_ready.count > 0 then
+  -- Verdict of the oldest grant, found by engine and FIFO half
+  verdict_pushed := false;
+  if event >= EVENT_VERDICT & event < EVENT_FEED then
+    verdict := verdict_of(event);
+    matches := 0;
+    for m : Entry do
+      if previous_entry[m].state = DECODING & previous_entry[m].engine = granted[0].engine
+         & previous_entry[m].fifo_half = granted[0].half then
+        matches := matches + 1;
+        k := m;
+      end;
+    end;
+    assert matches = 1 "verdict matches no entry or several";
+    job := entry[k].job;
+    e := entry[k].engine;
+    h := entry[k].fifo_half;
+    if verdict = PARITY then
+      error_outcome[job] := true;
+    end;
+
+    if verdict = PASS then
+      entry[k].state := RECORD_WAITING;
+      entry[k].kind := KIND_DEFLATE;
+      push(result_queue, k);
+      verdict_pushed := true;
+    elsif verdict = PARITY & !(FAULT_PARITY_VERDICT_RETRIES & entry[k].attempt = 1) then
+      release_stream(e, h);
+      entry[k].state := RECORD_WAITING;
+      entry[k].kind := KIND_ERROR;
+      undefine entry[k].engine;
+      undefine entry[k].fifo_half;
+      push(result_queue, k);
+      verdict_pushed := true;
+    elsif entry[k].attempt = 1 then
+      assert !error_outcome[job] "a job with an error outcome is queued for a retry";
+      release_stream(e, h);
+      entry[k].state := RETRY_WAITING;
+      entry[k].failed_engine := e;
+      undefine entry[k].engine;
+      undefine entry[k].fifo_half;
+      for i : Entry do
+        if entry[i].state = RETRY_WAITING & i != k then
+          failed_before[i][k] := true;
+        end;
+      end;
+      push(retry_queue, k);
+    else
+      release_stream(e, h);
+      entry[k].state := RECORD_WAITING;
+      entry[k].kind := KIND_STORED;
+      undefine entry[k].engine;
+      undefine entry[k].fifo_half;
+      push(result_queue, k);
+      verdict_pushed := true;
+    end;
+
+    granted[0] := granted[1];
+    undefine granted[1];
+    granted_count := granted_count - 1;
+  end;
+
+  -- Outcomes fixed at a done event, picked a cycle ahead of their push and
+  -- queued behind a verdict of the same cycle
+  if previous_picked & !verdict_pushed then
+    k := previous_resolved.item[0];
+    assert entry[k].state = RESOLVED "picked entry not resolved";
+    entry[k].state := RECORD_WAITING;
+    push(result_queue, k);
+    pop(resolved_queue);
+    resolved_picked := previous_resolved.count > 1;
+  elsif !previous_picked then
+    resolved_picked := previous_resolved.count > 0;
+  end;
+
+  -- Arbiter, oldest done first, a registered grant every other cycle at most
+  granted_now := event = EVENT_GRANT;
+  if granted_now then
     head := previous_ready.item[0];
     for i : Entry do
       assert !(previous_entry[i].state = STREAM_READY & done_before[i][head])
@@ -335,65 +589,86 @@ begin
       done_before[head][i] := false;
     end;
     entry[head].state := DECODING;
-    decoder_busy := true;
-    decoder_entry := head;
-    decoder_remaining := DECODE_CYCLES;
+    granted[granted_count].engine := previous_entry[head].engine;
+    granted[granted_count].half := previous_entry[head].fifo_half;
+    granted_count := granted_count + 1;
     pop(ready_queue);
   end;
+  granted_last := granted_now;
 
-  -- Engines: the done event comes in the cycle after the last byte, and is
-  -- matched on engine and FIFO half. The next job can start in that cycle.
-  for i : Engine do
-    if previous_engine[i].tail then
-      h := previous_engine[i].tail_half;
-      matches := 0;
+  -- Done bus: one engine's oldest done event, selected by the engine's own
+  -- entry number
+  if done > 0 then
+    e := done_engine(done);
+    outcome := done_outcome(done);
+    k := previous_engine[e].done[0].entry;
+    h := previous_engine[e].done[0].half;
+    assert (previous_entry[k].state = FIRST_RUNNING | previous_entry[k].state = RETRY_RUNNING)
+           & previous_entry[k].engine = e & previous_entry[k].fifo_half = h
+      "done event finds an entry not running on its engine and half";
+    job := entry[k].job;
+    for d : Half do
+      if d + 1 < previous_engine[e].done_count then
+        engine[e].done[d] := engine[e].done[d+1];
+      end;
+    end;
+    engine[e].done_count := engine[e].done_count - 1;
+    undefine engine[e].done[engine[e].done_count];
+
+    if entry[k].attempt = 2 & (entry[k].poisoned | outcome = REJECTED) then
+      error_outcome[job] := true;
+      release_stream(e, h);
+      entry[k].state := RESOLVED;
+      entry[k].kind := KIND_ERROR;
+      undefine entry[k].engine;
+      undefine entry[k].fifo_half;
+      push(resolved_queue, k);
+    elsif outcome = EXPANDED then
+      release_stream(e, h);
+      entry[k].state := RESOLVED;
+      entry[k].kind := KIND_STORED;
+      undefine entry[k].engine;
+      undefine entry[k].fifo_half;
+      push(resolved_queue, k);
+    else
+      if FAULT_FIFO_FREED_AT_DONE then
+        engine[e].fifo[h] := FIFO_FREE;
+        undefine engine[e].fifo_data[h];
+      else
+        engine[e].fifo[h] := FIFO_FULL;
+        engine[e].fifo_data[h] := job;
+      end;
+      entry[k].state := STREAM_READY;
       for m : Entry do
-        if (previous_entry[m].state = FIRST_RUNNING | previous_entry[m].state = RETRY_RUNNING)
-           & previous_entry[m].engine = i & previous_entry[m].fifo_half = h then
-          matches := matches + 1;
-          k := m;
+        if entry[m].state = STREAM_READY & m != k then
+          done_before[m][k] := true;
         end;
       end;
-      assert matches = 1 "done event matches no entry or several";
-      assert k = previous_engine[i].tail_entry "done event finds another entry";
-      job := entry[k].job;
-      engine[i].tail := false;
-      undefine engine[i].tail_entry;
-      undefine engine[i].tail_half;
-      if fate[job] = EXPANDED then
-        free_stream(i, h);
-        entry[k].state := RECORD_WAITING;
-        entry[k].source := FROM_STAGING;
-        undefine entry[k].engine;
-        undefine entry[k].fifo_half;
-        push(result_queue, k);
-      else
-        if FAULT_FIFO_FREED_AT_DONE then
-          engine[i].fifo[h] := FIFO_FREE;
-        else
-          engine[i].fifo[h] := FIFO_FULL;
+      push(ready_queue, k);
+    end;
+  end;
+
+  -- Engines: done events age, and the last byte queues one
+  for i : Engine do
+    for d : Half do
+      if d < engine[i].done_count then
+        if engine[i].done[d].age < DONE_LATEST - 1 then
+          engine[i].done[d].age := engine[i].done[d].age + 1;
         end;
-        engine[i].fifo_data[h] := job;
-        entry[k].state := STREAM_READY;
-        for m : Entry do
-          if entry[m].state = STREAM_READY & m != k then
-            done_before[m][k] := true;
-          end;
-        end;
-        push(ready_queue, k);
       end;
     end;
 
-    -- Last byte frees the input half
     if previous_engine[i].running then
       if previous_engine[i].remaining = 1 then
         k := previous_engine[i].entry;
         job := previous_engine[i].input[previous_engine[i].half].job;
         assert job = entry[k].job "engine ran another job's bytes";
         free_input(i, previous_engine[i].half);
-        engine[i].tail := true;
-        engine[i].tail_entry := k;
-        engine[i].tail_half := previous_engine[i].fifo_half;
+        assert engine[i].done_count < 2 "a third open stream on one engine";
+        engine[i].done[engine[i].done_count].entry := k;
+        engine[i].done[engine[i].done_count].half := previous_engine[i].fifo_half;
+        engine[i].done[engine[i].done_count].age := 0;
+        engine[i].done_count := engine[i].done_count + 1;
         engine[i].running := false;
         undefine engine[i].half;
         undefine engine[i].remaining;
@@ -407,11 +682,11 @@ begin
 
   -- Entry grant: one a cycle, the lowest free entry to the lowest engine
   -- requesting in its last byte cycle or while idle
-  granted := false;
+  found := false;
   grant_entry := ENTRIES;
   for i : Engine do
     candidate := loaded_half(previous_engine[i], false);
-    if !granted & candidate < 2
+    if !found & candidate < 2
        & (!previous_engine[i].running | previous_engine[i].remaining = 1) then
       h := candidate;
       if isundefined(previous_engine[i].input[h].entry) then
@@ -422,12 +697,13 @@ begin
         end;
         if grant_entry < ENTRIES then
           k := grant_entry;
-          granted := true;
+          found := true;
           job := previous_engine[i].input[h].job;
           assert entry[k].state = ENTRY_FREE "entry allocated twice";
           assert isundefined(slot[k]) "staging slot written while owned";
           entry[k].state := FIRST_GRANTED;
           entry[k].attempt := 1;
+          entry[k].poisoned := false;
           entry[k].job := job;
           slot[k] := job;
           engine[i].input[h].entry := k;
@@ -439,11 +715,11 @@ begin
   -- Engine starts: a loaded retry before the engine's own loaded job, and a
   -- first attempt once it holds its entry, a grant of this cycle included.
   -- The job owns the lowest FIFO half that belongs to no job from this cycle
-  -- until its release. A half released in this cycle is free in the next.
+  -- until its release.
   for i : Engine do
     fifo_half := free_fifo(previous_engine[i]);
-    if FAULT_HALF_FREE_FROM_WRITE_HALF & previous_engine[i].tail then
-      fifo_half := 1 - previous_engine[i].tail_half;
+    if FAULT_HALF_FREE_FROM_WRITE_HALF & previous_engine[i].done_count > 0 then
+      fifo_half := 1 - previous_engine[i].done[0].half;
     end;
     if !previous_engine[i].running & fifo_half < 2 then
       if FAULT_LOADED_JOB_BEFORE_RETRY & loaded_half(previous_engine[i], false) < 2 then
@@ -471,7 +747,7 @@ begin
         end;
 
         if found then
-          assert engine[i].fifo[fifo_half] = FIFO_FREE "FIFO half owned twice";
+          assert previous_engine[i].fifo[fifo_half] = FIFO_FREE "FIFO half owned twice";
           engine[i].fifo[fifo_half] := FIFO_WRITING;
           engine[i].input[h].state := HALF_RUNNING;
           engine[i].running := true;
@@ -486,23 +762,26 @@ begin
     end;
   end;
 
-  -- Dispatcher: one load a cycle, a retry ahead of a job from the job port,
-  -- and a first attempt only where load_ready is high and no first attempt
-  -- waits for an entry
-  dispatch_engine := ENGINES;
-  dispatch_half := 2;
-  if dispatcher_valid & !reader_for_retry then
+  -- Retry feed from staging reader 1 may end, with a parity error marking
+  -- the entry in the cycle the half becomes loaded
+  if event >= EVENT_FEED & event < EVENT_RECORD then
     for i : Engine do
-      if dispatch_engine = ENGINES & load_ready(previous_engine[i])
-         & !waiting_first(previous_engine[i]) then
-        dispatch_engine := i;
-        dispatch_half := free_half(previous_engine[i]);
+      for f : Half do
+        if previous_engine[i].input[f].state = HALF_FEEDING then
+          k := previous_engine[i].input[f].entry;
+          engine[i].input[f].state := HALF_LOADED;
+          entry[k].state := RETRY_LOADED;
+          if event = EVENT_FEED + 1 then
+            entry[k].poisoned := true;
+            error_outcome[entry[k].job] := true;
+          end;
+        end;
       end;
     end;
   end;
 
-  -- Retry feed from staging through reader 1
-  if reader_for_retry then
+  -- Retry load and job load, chosen at the start of the cycle
+  if retry_engine < ENGINES then
     head := previous_retry.item[0];
     for i : Entry do
       assert !(previous_entry[i].state = RETRY_WAITING & failed_before[i][head])
@@ -513,19 +792,19 @@ begin
       failed_before[head][i] := false;
     end;
     e := retry_engine;
-    h := retry_half;
+    h := free_half(previous_engine[e]);
     assert engine[e].input[h].state = HALF_FREE "retry loaded into an owned half";
-    engine[e].input[h].state := HALF_LOADED;
+    engine[e].input[h].state := HALF_FEEDING;
     engine[e].input[h].job := slot[head];
     engine[e].input[h].retry := true;
     engine[e].input[h].entry := head;
-    entry[head].state := RETRY_LOADED;
+    entry[head].state := RETRY_FEEDING;
     pop(retry_queue);
   end;
 
   if dispatch_engine < ENGINES then
     e := dispatch_engine;
-    h := dispatch_half;
+    h := free_half(previous_engine[e]);
     assert engine[e].input[h].state = HALF_FREE "job loaded into an owned half";
     engine[e].input[h].state := HALF_LOADED;
     engine[e].input[h].job := dispatcher_job;
@@ -535,17 +814,13 @@ begin
   end;
 
   -- Job port, the next job presented in the cycle the dispatcher hands one on
-  if arrival > 0 & !dispatcher_valid then
+  if event = EVENT_ARRIVAL & !dispatcher_valid then
     arrived := arrived + 1;
     dispatcher_valid := true;
     dispatcher_job := arrived;
-    switch arrival
-      case 1: fate[arrived] := PASS;
-      case 2: fate[arrived] := EXPANDED;
-      case 3: fate[arrived] := RETRY_PASS;
-      case 4: fate[arrived] := FALLBACK;
-    end;
+    error_outcome[arrived] := false;
   end;
+
 end;
 end;
 
@@ -562,24 +837,29 @@ begin
       engine[i].fifo[h] := FIFO_FREE;
     end;
     engine[i].running := false;
-    engine[i].tail := false;
+    engine[i].done_count := 0;
   end;
   undefine entry;
   undefine slot;
   for k : Entry do entry[k].state := ENTRY_FREE; end;
   undefine ready_queue;
   undefine retry_queue;
+  undefine resolved_queue;
   undefine result_queue;
   ready_queue.count := 0;
   retry_queue.count := 0;
+  resolved_queue.count := 0;
   result_queue.count := 0;
-  decoder_busy := false;
-  undefine decoder_entry;
-  undefine decoder_remaining;
+  resolved_picked := false;
+  undefine granted;
+  granted_count := 0;
+  granted_last := false;
+  sending := false;
+  undefine sent;
   dispatcher_valid := false;
   undefine dispatcher_job;
   arrived := 0;
-  undefine fate;
+  undefine error_outcome;
   for j : Job do emitted[j] := false; end;
   for i : Entry do
     for k : Entry do
@@ -600,6 +880,15 @@ rule "all jobs out, next run"
   all_emitted()
 ==>
 begin
+  for k : Entry do
+    assert entry[k].state = ENTRY_FREE "entry still held after every record has left";
+  end;
+  for i : Engine do
+    for h : Half do
+      assert engine[i].fifo[h] = FIFO_FREE | engine[i].fifo[h] = FIFO_RELEASING
+        "FIFO half still held after every record has left";
+    end;
+  end;
   reset_core();
 end;
 
@@ -627,8 +916,8 @@ invariant "a FIFO half belongs to one entry"
 
 cover "every entry held by a retry while every engine holds a loaded job"
   forall k : Entry do
-    entry[k].state = RETRY_WAITING | entry[k].state = RETRY_LOADED
-    | entry[k].state = RETRY_RUNNING
+    entry[k].state = RETRY_WAITING | entry[k].state = RETRY_FEEDING
+    | entry[k].state = RETRY_LOADED | entry[k].state = RETRY_RUNNING
     | ((entry[k].state = STREAM_READY | entry[k].state = DECODING) & entry[k].attempt = 2)
   end
   & forall i : Engine do loaded_half(engine[i], false) < 2 end;

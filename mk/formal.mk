@@ -62,7 +62,7 @@ formal-link-planted:
 	$(call formal_run,link_replay,$(FORMAL_LINK),$(FORMAL_LINK_OPTIONS),NO_REPLAY_ON_GAP NO_REPLAY_TIMEOUT)
 	$(call formal_catch,link_replay,liveness property "every result reaches the host" violated)
 
-formal-tracker-planted:
+formal-tracker-planted: formal-tracker-ahead
 	$(call formal_run,tracker_order,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),LOADED_JOB_BEFORE_RETRY)
 	$(call formal_catch,tracker_order,deadlock)
 	$(call formal_run,tracker_fifo,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),FIFO_FREED_AT_DONE)
@@ -71,9 +71,14 @@ formal-tracker-planted:
 	$(call formal_catch,tracker_pending,deadlock)
 	$(call formal_run,tracker_write_half,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),HALF_FREE_FROM_WRITE_HALF)
 	$(call formal_catch,tracker_write_half,FIFO half owned twice)
+	$(call formal_run,tracker_parity,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),PARITY_VERDICT_RETRIES)
+	$(call formal_catch,tracker_parity,a job with an error outcome is queued for a retry)
+	$(call formal_run,tracker_record,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),FREED_AT_RECORD_START)
+	$(call formal_catch,tracker_record,record read from a FIFO half or slot after its release)
 
-# Listed miss, outside make model: a dispatcher that loads a job ahead of a
-# pending retry only delays the retry, so the model finds no deadlock
+# A dispatcher that loads a job ahead of a pending retry only delays the
+# retry, so no deadlock follows. It is caught by the rule that a waiting retry
+# is loaded in the first cycle an engine can take it.
 formal-tracker-ahead:
 	$(call formal_run,tracker_ahead,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),DISPATCHER_AHEAD_OF_RETRY)
-	$(call formal_catch,tracker_ahead,deadlock)
+	$(call formal_catch,tracker_ahead,a retry held back while an engine can take it)
