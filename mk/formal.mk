@@ -62,23 +62,27 @@ formal-link-planted:
 	$(call formal_run,link_replay,$(FORMAL_LINK),$(FORMAL_LINK_OPTIONS),NO_REPLAY_ON_GAP NO_REPLAY_TIMEOUT)
 	$(call formal_catch,link_replay,liveness property "every result reaches the host" violated)
 
+# Tracker plants run on one thread, so that the first error found is the
+# same on every run
+FORMAL_TRACKER_PLANT := $(FORMAL_TRACKER_OPTIONS) --threads 1
+
 formal-tracker-planted: formal-tracker-ahead
-	$(call formal_run,tracker_order,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),LOADED_JOB_BEFORE_RETRY)
+	$(call formal_run,tracker_order,$(FORMAL_TRACKER),$(FORMAL_TRACKER_PLANT),LOADED_JOB_BEFORE_RETRY)
 	$(call formal_catch,tracker_order,deadlock)
-	$(call formal_run,tracker_fifo,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),FIFO_FREED_AT_DONE)
+	$(call formal_run,tracker_fifo,$(FORMAL_TRACKER),$(FORMAL_TRACKER_PLANT),FIFO_FREED_AT_DONE)
 	$(call formal_catch,tracker_fifo,invariant "a FIFO half belongs to one entry" failed)
-	$(call formal_run,tracker_pending,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),ONE_PENDING_JOB)
+	$(call formal_run,tracker_pending,$(FORMAL_TRACKER),$(FORMAL_TRACKER_PLANT),ONE_PENDING_JOB)
 	$(call formal_catch,tracker_pending,deadlock)
-	$(call formal_run,tracker_write_half,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),HALF_FREE_FROM_WRITE_HALF)
+	$(call formal_run,tracker_write_half,$(FORMAL_TRACKER),$(FORMAL_TRACKER_PLANT),HALF_FREE_FROM_WRITE_HALF)
 	$(call formal_catch,tracker_write_half,FIFO half owned twice)
-	$(call formal_run,tracker_parity,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),PARITY_VERDICT_RETRIES)
+	$(call formal_run,tracker_parity,$(FORMAL_TRACKER),$(FORMAL_TRACKER_PLANT),PARITY_VERDICT_RETRIES)
 	$(call formal_catch,tracker_parity,a job with an error outcome is queued for a retry)
-	$(call formal_run,tracker_record,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),FREED_AT_RECORD_START)
+	$(call formal_run,tracker_record,$(FORMAL_TRACKER),$(FORMAL_TRACKER_PLANT),FREED_AT_RECORD_START)
 	$(call formal_catch,tracker_record,record read from a FIFO half or slot after its release)
 
 # A dispatcher that loads a job ahead of a pending retry only delays the
 # retry, so no deadlock follows. It is caught by the rule that a waiting retry
 # is loaded in the first cycle an engine can take it.
 formal-tracker-ahead:
-	$(call formal_run,tracker_ahead,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),DISPATCHER_AHEAD_OF_RETRY)
+	$(call formal_run,tracker_ahead,$(FORMAL_TRACKER),$(FORMAL_TRACKER_PLANT),DISPATCHER_AHEAD_OF_RETRY)
 	$(call formal_catch,tracker_ahead,a retry held back while an engine can take it)
