@@ -832,13 +832,12 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    references, crossing bounds and pin tables agree
    docs-plant                      a broken table, a table out of order, a crossing bound and  passes
                                    a moved pin must each fail
-   model (outside CI)              Murphi models of the link and the tracker, then six         passes (runs/model-
-                                   planted variants that must stop on their error              murphi, 3d66df4)
-   formal-tracker-ahead            tracker model with the dispatcher loading ahead of a        fails, listed miss: the
-                                   pending retry must deadlock                                 fault only delays a
-                                                                                               retry, no deadlock from
-                                                                                               2 engines, 1 entry and
-                                                                                               3 jobs up
+   model (outside CI)              Murphi models of the link and the tracker (the tracker      passes (runs/model-
+                                   with the RTL's event gaps and error records), then nine     murphi, b631a22)
+                                   planted variants that must stop on their error
+   formal-tracker-ahead            tracker model with the dispatcher loading ahead of a        passes (caught), run by
+                                   pending retry must report a retry held back while an        make model
+                                   engine can take it
    ==============================  ==========================================================  ========================
 
 The lint and synthesis plants run each target through make with one source

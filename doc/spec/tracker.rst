@@ -90,6 +90,10 @@ The retry queue holds failed entries in the order of their verdicts. The
 oldest failure takes the next free input half of any engine other than the one
 that failed and whose retry_ready is high, lowest engine number first, ahead of a job from the job port. The
 dispatcher loads it with load_retry and feeds its words from staging reader 1.
+It is loaded in the first cycle in which the dispatcher is idle and such an
+engine exists, so a retry that an engine can take waits only for the load in
+progress, a word a cycle from the job port or from reader 1 and then one
+settle cycle.
 A parity error on any fed word marks the entry, and its done event then ends
 the job with an error record. The engine starts a loaded retry before its own
 loaded first attempt.
@@ -227,23 +231,99 @@ on clk_core. Engine ports are packed arrays indexed by engine.
    entries_used                out  5      entries not FREE, registered
    ==========================  ===  =====  ========================================================
 
+Event timing
+------------
+
+Table 8.4 gives the cycles between the events that write the entry table
+and the events that read it. The RTL column comes from the RTL and from the
+core testbench's --verbose traces of lengths, faults, long_end, result_stall
+and retry_load (seed 1, commit 9fd63d7). A gap runs from the cycle of the
+first event to the first cycle in which the second can act on it. The model
+column gives the same gap in the tracker model (section Model check).
+
+.. table:: Table 8.4 Event gaps
+
+   ===============================================  ==============================  ====================
+   Gap                                              RTL, cycles                     Model, cycles
+   ===============================================  ==============================  ====================
+   start_request to start_grant and entry write     0                               0
+   last byte to done_valid                          14 to 17                        next row
+   done_valid to the done bus write                 2, plus 1 for each older event  next row
+                                                    held, up to 5
+   last byte to the done bus write                  16 to 24                        1 to 4, one a cycle
+   done bus write to a grant decision               1 or more                       1 or more
+   grant decision to the next one                   2 or more                       2 or more
+   grant decision to verdict_valid                  27 plus the decode cycles, 28   row after next
+                                                    for a failing code
+   verdict_valid to the resolve                     3                               next row
+   grant decision to the resolve                    30 or 31 plus the decode        1 or more, open
+                                                    cycles
+   resolve to retry_valid and record_valid          1                               1
+   done-time outcome to its record push             2, more behind verdict pushes   the same
+   record push to record_valid                      1                               1
+   record_valid to record_done                      6 or more, open with stalls     1 or more, open
+   record_done to the entry's next allocation       1                               1
+   release decision to stream_half_free             2                               2
+   retry_accept to the retry loaded                 1 a word, open while reader 1   1 or more, open
+                                                    serves a stored block
+   parity error on a fed word to the entry's flag   1, so the last word's in the    0 after the feed
+                                                    cycle the retry is loaded
+   retry loaded to its done bus write               19 or more                      4 or more
+   ===============================================  ==============================  ====================
+
+A job in the model takes 3 cycles, so its done bus write lands before the
+engine's next job starts, while that job runs or after its last byte. These
+are the orders that the RTL allows, because a job takes 1 to 4096 cycles
+against 16 to 24 on the done path, and the two FIFO halves stop a third job
+from starting before the first done event. The gaps that the RTL leaves open
+(decode time, result port stalls and reader 1 sharing) are open in the
+model. Every other gap of three cycles or less keeps its RTL figure, except
+that a verdict may resolve in the cycle after its grant, which only adds
+orders. A register stage between the tracker and result assembly adds one
+cycle to the record rows and may delay an outcome by one cycle. A record's
+end is open in the model and nothing is read at its start, and the done and
+resolve gaps reach past the RTL figures, so such a stage is covered.
+
+The poisoned flag is written in the cycle the retry is marked loaded, at
+least 19 cycles before its done event reads the entry, and the tracker also
+takes a parity error of the same cycle. The model found no order of events
+in which a done event, a verdict or an allocation reads the tables before
+the write it depends on.
+
 Model check
 -----------
 
 The rules of this section are model-checked in Murphi (make model, outside
-CI) on 3 engines, 3 entries and 6 jobs, each with a fate fixed at arrival,
-with compression and records of one to three cycles and the done event one
-cycle after the last byte. A job owns its FIFO half from its start until the
-release, as stated above, and a released half is free in the next cycle.
-The model leaves out parity and CRC-32 error records, the done bus delay,
-the registered half_release, the 3-cycle verdict resolution, the registered
-grant, result port stalls, livelock and any size above the one stated.
+CI) on 3 engines, 2 entries and 5 jobs with the gaps of table 8.4. Each
+cycle takes up to two events from outside the tracker: one done event on the
+done bus with its outcome (a stream, an expanded attempt or, for a retry, a
+CRC-32 other than the first attempt's), and one of a job at the job port, a
+grant that the decoder takes, a verdict (pass, fail or a compare parity
+error), the end of a retry feed (with or without a parity error) and the end
+of the record at the result port (for a stored block, with or without a
+failed parity or CRC-32 check). The tracker's own steps follow from the state
+at the start of the cycle.
 
-A dispatcher that loads a job from the job port ahead of a pending retry is
-not caught, because it only delays the retry. It holds the retry back only
-in a cycle in which it loads a job, and each load leaves its engine with
-load_ready low, so the retry is placed once every engine holds a first
-attempt. No run from 2 engines, 1 entry and 3 jobs up to the model's size
-found a deadlock (runs/model-murphi, 3d66df4). The rule that a pending
-retry goes ahead of the job port keeps a retry from waiting behind new jobs,
-and is not covered by a model check.
+The model checks that entries, slots, input halves and FIFO halves are owned
+by one job at a time, and that every record is read from its own job's
+stream or slot before their release and is sent once. A record is an error
+record exactly when its job met a parity error or a CRC-32 difference, and
+such a job is never queued for a retry. Grants go oldest first and retries
+oldest failure first, and done events and verdicts each find exactly one
+entry. Every entry and half is free once all records have left. A waiting
+retry is loaded in the first cycle in which no feed runs and an engine other
+than the failed one has retry_ready. Finally, no state is left that no cycle
+changes. Seven planted faults each stop the check with their own error,
+among them a dispatcher that loads a job ahead of a pending retry, which
+only delays the retry and is caught by the retry rule above
+(runs/model-murphi).
+
+At 3 entries and 6 jobs the check had explored over 13 million states in
+600 seconds without finishing, so the model is cut to 2 entries and 5 jobs,
+the fewest at which every entry can hold a failed job while every engine
+holds a first attempt. It leaves out a third entry and a sixth job, two
+events from outside the tracker in one cycle other than a done event beside
+one other event, job loads lasting more than one cycle, the dispatcher's
+settle cycle, a retry that expands, the staging crossbar and spare register,
+and livelock, since a retry can wait without bound while verdicts, feeds and
+records are open-ended.

@@ -4,36 +4,41 @@ Two models are checked with rumur before and beside the RTL: the host link
 protocol (formal/link.m) and the tracker pipeline cycle by cycle
 (formal/tracker.m). `make model` builds each checker with rumur, compiles it
 with `cc -O2 -mcx16 ... -lpthread`, runs it on two threads under a 300-second
-limit, and then builds six planted variants that must each stop on their
-expected error. It is not part of CI. Idle fields (empty channel slots,
-unused frame fields, free entries, freed ring words and the ghost stream
-below the host's offset) are undefined, so that states differing only in
-dead values are one state.
+limit, and then builds nine planted variants that must each stop on their
+expected error (the tracker's on one thread). It is not part of CI. Idle
+fields (empty channel slots, unused frame fields, free entries, freed ring
+words and the ghost stream below the host's offset) are undefined, so that
+states differing only in dead values are one state.
 
 ## Result
 
-Run at commit 3d66df4 with rumur v2025.02.02 on two threads, in the working
-tree with formal/ and mk/formal.mk as committed. The whole `make model` took
-4 min 35 s of wall time for its eight checkers. The counts of the planted
-variants change a little from run to run, because two threads reach the error
-along different paths.
+The link rows were run at commit 3d66df4 with rumur v2025.02.02 on two
+threads, in the working tree with formal/ and mk/formal.mk as committed. The
+counts of the link's planted variants change a little from run to run,
+because two threads reach the error along different paths. The tracker rows
+are from `make model` at commit e8b0c92 with the same rumur, the clean model
+on two threads and the planted ones on one. That `make model` took 7 min 12 s
+of wall time for its eleven checkers on a loaded machine (load average 10 to
+16), with the unchanged link model at 147 s against 74 s at 3d66df4 and the
+tracker at 114 s (94 s in a run at b631a22).
 
 | Checker | Planted fault | States | Rules fired | Time | Outcome |
 |---|---|---|---|---|---|
 | link | none | 4,595,196 | 33,562,025 | 74 s | no error, liveness proved |
-| tracker | none | 7,410,519 | 23,388,959 | 138 s | no error, cover hit 34,304 times |
+| tracker | none | 1,259,586 | 4,262,489 | 114 s | no error, cover hit 4,864 times |
 | link_credit | credit without ring reservation | 746,746 | 3,909,719 | 3 s | ring overflow over unacknowledged units |
 | link_replay | no restart on GAP or timeout | 997,164 | 6,164,890 | 21 s | liveness "every result reaches the host" violated |
-| tracker_order | loaded job started before a retry | 647,632 | 1,839,229 | 11 s | deadlock |
-| tracker_fifo | FIFO half freed at the done event | 1,710 | 3,781 | 0 s | invariant "a FIFO half belongs to one entry" failed |
-| tracker_pending | engine refuses a load while a job waits to start | 290,523 | 738,828 | 4 s | deadlock |
-| tracker_write_half | stream_half_free from the write half alone | 318,721 | 817,232 | 5 s | FIFO half owned twice |
-| tracker_ahead (outside `make model`) | dispatcher loads a job ahead of a pending retry | 13,142,682 | 38,403,685 | 236 s | no error, not caught (below) |
+| tracker_ahead | dispatcher loads a job ahead of a pending retry | 11,170 | 29,222 | 1 s | a retry held back while an engine can take it |
+| tracker_order | loaded job started before a retry | 20,149 | 48,857 | 2 s | deadlock |
+| tracker_fifo | FIFO half freed at the done event | 109 | 148 | 0 s | invariant "a FIFO half belongs to one entry" failed |
+| tracker_pending | engine refuses a load while a job waits to start | 9,076 | 24,282 | 1 s | deadlock |
+| tracker_write_half | stream_half_free from the write half alone | 3,795 | 9,975 | 0 s | FIFO half owned twice |
+| tracker_parity | compare parity error of a first attempt queued for a retry | 328 | 449 | 0 s | a job with an error outcome is queued for a retry |
+| tracker_record | entry and half freed when the record starts | 2,180 | 4,300 | 0 s | record read from a FIFO half or slot after its release |
 
-The tracker_ahead row is from `make formal-tracker-ahead` at the same
-commit, run on its own after `make model`. Before the half rule, at ca3b84a,
-the clean tracker took 4,906,739 states and 126 s. The one-cycle tail after
-the last byte adds the states in which two streams of one engine are open.
+Before this change, at 3d66df4, the tracker model ran 3 entries and 6 jobs
+with the done event one cycle after the last byte (7,410,519 states, 138 s),
+and its dispatcher-ahead plant was a listed miss outside `make model`.
 
 The tracker's cover property (every entry held by a retried job while every
 engine holds a loaded first attempt) shows that the state the retry rules
@@ -75,54 +80,64 @@ frame in flight per direction (see below).
 
 ## Tracker model
 
-Three engines with two input halves and two compressed FIFO halves each,
-three entries with their slots, the dispatcher, the retry queue, the
-arbiter's done-order queue, the decoder and the result port in verdict
-order. A job compresses in 3 cycles and its done event follows one cycle
-after its last byte. It is granted one cycle and gets its verdict the next,
-and its record leaves in one cycle. Six jobs arrive, at most one a cycle,
-each with a fate chosen at arrival: pass, expanded, failed once then passed,
-or failed twice (stored fallback). Six is the least number at which every
-entry can hold a failed job while every engine holds a first attempt.
+Three engines with two input halves and two compressed FIFO halves each, two
+entries with their slots, the dispatcher, the retry queue, the arbiter's
+done-order queue, the decoder's two outstanding grants, the queue of
+outcomes fixed at a done event, the record queue and the result port. Five
+jobs arrive, and a job compresses in 3 cycles. The gaps between the events
+that write and read the tables follow table 8.4 of the specification, which
+gives the RTL figure of each and the model's range. The figures were taken
+from the RTL and from `core_bench --verbose` on lengths, faults, long_end,
+result_stall and retry_load at seed 1 (9fd63d7), for example:
 
-The model follows the specification's rules: one entry granted a cycle, the
-lowest free entry to the lowest engine that requests in its last byte cycle
-or while idle (an idle engine starts in the cycle of its grant), a loaded
-retry started before the engine's first attempt, one load a cycle with the
-oldest retry ahead of the job port, load_ready and retry_ready as the
-engine's port table gives them, a first attempt only into an engine with
-none waiting, done events of one cycle queued by engine number, verdicts
-queued ahead of done-time outcomes, and either order on staging reader 1.
-Every decision is taken from the state at the start of the cycle.
+    lengths: 20: engine 0 starts job 1bdcb3c6 in entry 0   (1 byte)
+    lengths: 36: engine 0 done                               (done_valid 16 after the last byte)
+    faults: 1047: engine 0 done
+    faults: 1051: decoder grant, length 900, stream 712 bytes
+    faults: 1194: decoder verdict 00, 117 cycles             (start_valid + 26 + 117)
+    faults: 27051: decoder verdict 00, 197 cycles            (compare parity armed)
+    faults: 27060: record end, abort 0                       (error record)
 
-A job owns a compressed FIFO half from the cycle it takes byte 0, the lowest
-half that belongs to no job, and an engine starts only while such a half
-exists. The half is released at the done event of an expanded attempt, at a
-failing verdict, or when a Deflate record leaves the result port, and is free
-in the next cycle. Because the done event comes a cycle after the last byte,
-the next job starts while the stream before is still open, and its own
-stream goes to the other half. The model has no other bypass or stall on the
-halves. The earlier model held the verify_core gate instead (a start only
-while neither half held a finished stream).
+Over the five traces, done_valid came 14 to 17 cycles after the last byte
+and verdict_valid 26 cycles plus the decode cycles after start_valid (27 for
+the one failing code).
+
+A done event reaches the entries 1 to 4 cycles after the last byte, one a
+cycle, so the next job on the engine may start and finish first and two
+streams of one engine can be open at once. A released FIFO half takes a job
+two cycles after the release, and an outcome fixed at a done event is pushed
+two cycles after it, behind a verdict of the same cycle. A verdict, a retry
+feed and a record end in any cycle after they start. Each cycle takes up to
+two events from outside the tracker: a done event with its outcome, and one
+of a job arrival, a grant, a verdict, a feed end and a record end. The
+outcomes are chosen where the RTL decides them: expanded at the first done
+event, a CRC-32 difference at a retry's done event, pass, fail or a compare
+parity error at a verdict, a parity error at the end of a retry feed, and a
+failed stored-block check at the end of a stored record. A parity error or a
+CRC-32 difference makes the job's only record an error record.
 
 Checked: an entry, slot, input half and FIFO half owned by one job at a
-time, no release of a half that belongs to no job, every record built from
-its own job's stream or slot and sent once, grants oldest first and retries
-oldest failure first, done events matching exactly one entry on engine and
-FIFO half, and no state that no cycle changes. A finished run starts again,
-so the finished state is not taken for a deadlock. The release check was
-seen to fail once, on a copy that releases the half twice at a failing
-verdict ("release of a FIFO half that belongs to no job", 1 s). The start
-rule is checked by tracker_write_half.
+time, no release of a half that belongs to no job and no start into a half
+that was not free at the start of the cycle, every record read from its own
+job's stream or slot before their release, sent once and of the kind the
+job's outcomes give, no retry for a job with an error outcome, grants oldest
+first and retries oldest failure first, done events and verdicts matching
+exactly one entry, every entry and half free once all records have left, a
+waiting retry loaded in the first cycle in which no feed runs and an engine
+other than the failed one has retry_ready, and no state that no cycle
+changes. Two checks were also seen to fail on copies outside `make model`: a
+retry's done event that ignores the poisoned flag stopped on "record kind
+differs from the job's outcome" (109,160 states, 10 s), and an error record
+at a retry's done event that keeps its half stopped on a deadlock (986,560
+states, 112 s). The check that every half is free at the end was not seen to
+fail on its own, because that copy deadlocked first.
 
-Left out: parity and CRC-32 error records and the rejected retries that
-release their half at the done event, the done bus delay and its one event a
-cycle, a pipeline longer than one cycle between the last byte and the done
-event, the tracker's registered half_release (a half is free one cycle after
-the release in the model and two in the RTL), the 3-cycle verdict
-resolution, the registered grant, the staging crossbar and spare register,
-records and loads lasting more than one cycle, result port stalls, and
-livelock (see below).
+Left out: a third entry and a sixth job, two outside events in one cycle
+other than a done event beside one other event, job loads lasting more than
+one cycle and the dispatcher's settle cycle, a retry that expands, the
+staging crossbar and spare register, the register file's fault controls, and
+livelock (a retry can wait without bound while verdicts, feeds and records
+are open-ended).
 
 ## Cuts
 
@@ -130,10 +145,24 @@ livelock (see below).
 |---|---|---|---|---|
 | link | 2 frames in flight per direction, 1 job buffer, records written a unit a step | over 88 million states after 600 s, stopped | 1 frame per direction, 2 job buffers, whole records | 4.6 million states, 86 s |
 | tracker | liveness property (every job leaves), grant only to an engine that can start | 4.76 million states, 579 s | deadlock as a state no cycle changes | 4.9 million states, 126 s |
+| tracker with the RTL's gaps | 3 engines, 3 entries, 6 jobs, jobs of 2 cycles, one outside event a cycle | over 13 million states after 600 s, stopped | 2 entries, 5 jobs, jobs of 3 cycles, a done event beside one other event | 1.26 million states, 114 s |
 
 With one frame per direction, no frame waits behind another on the line, and
 a repeated frame directly follows its original. The tracker no longer
 checks for a livelock, a cycle of states in which no record leaves.
+
+The first form of the gaps took every outside event in every cycle (1,440
+rule instances a state) and explored about 7,000 states a second. One
+outside event a cycle brought that to about 26,000. At 3 entries and 6 jobs
+it still explored 13.1 million states in 600 s on two threads with 3.3
+million queued, and a budget of one error outcome a run did not change
+that. On one thread and 2-cycle jobs, 2 entries and 5 jobs took 642,000
+states, 2 entries and 6 jobs 2.27 million in 179 s, and 2 engines with 3
+entries and 5 jobs over 4 million unfinished. The model keeps 5 jobs, the
+fewest at 2 entries that reach the cover state, and uses the margin for a
+done event beside another event and for 3-cycle jobs, which
+tracker_write_half needs (with 2-cycle jobs it found no error in 695,228
+states).
 
 ## Counterexamples
 
@@ -163,26 +192,59 @@ Each case below is a test to write. Rule names are those of the models.
    holding two maximum records, three stored records written while one unit
    is acknowledged: the third overwrites unacknowledged units. Covered by
    host-sim credit.
-5. Loaded job before retry (tracker_order). Deadlock after 17 cycles with a
+5. Loaded job before retry (tracker_order). Deadlock after 13 cycles with a
    retry loaded behind a first attempt that can never get an entry.
-6. FIFO half freed at done (tracker_fifo). Two entries name the same FIFO
-   half after 7 cycles. The core testbench reported the same fault in the
-   RTL before the half rule (lengths, short_after_long and result_stall).
+6. FIFO half freed at done (tracker_fifo). Job 1's done event in cycle 6
+   frees its half, and job 2 starts into it in cycle 7, so two entries name
+   the same half. The core testbench reported the same fault in the RTL
+   before the half rule (lengths, short_after_long and result_stall).
 7. stream_half_free from the write half (tracker_write_half), the FIFO
-   reading that the half rule replaced. In cycle 17 engine 0 is in the tail
-   of a retry in half 1 while half 0 holds another job's stream in the
-   decoder. The flag sees half 1 still being written and reports a free
-   half, and the next first attempt, granted in that cycle, starts into
-   half 0.
+   reading that the half rule replaced. Job 1's record leaves engine 0 in
+   cycle 10 and releases half 0. In cycle 11 job 2's stream in half 1 still
+   waits for its done event, and job 3, granted job 1's entry in that cycle,
+   starts. The flag sees half 1 being written and reports half 0 free, one
+   cycle before the release reaches the FIFO. The RTL's half_owned flag
+   holds the half until the registered release, which the core scenarios
+   cover.
+8. Compare parity error queued for a retry (tracker_parity). Job 1's verdict
+   in cycle 8 carries a compare parity error and the entry goes to the
+   retry queue. The RTL gives the error record with no retry, which the
+   faults scenario checks (compare parity episode, code 20, flags 0).
+9. Entry and half freed at the record's start (tracker_record). Job 1's
+   Deflate record starts in cycle 9 and ends in cycle 10, after its half was
+   released. The RTL frees both at record_done, and the core testbench found
+   the same fault in the RTL before (an entry reused before its record had
+   left the result port, runs/core-tests).
+10. Dispatcher ahead of a retry (tracker_ahead). Two first attempts fail in
+    cycles 8 and 11, the first retry is fed, and in cycle 13 the dispatcher
+    loads job 3 while an engine other than the failed one can take the
+    second retry. See below.
+
+The clean model gave no counterexample, so no new core scenario was written.
+Cases 8 and 9 are faults that the core scenarios named above already catch
+in the RTL. Case 10 is not checked on the RTL (below).
 
 ## Dispatcher ahead of a retry
 
 FAULT_DISPATCHER_AHEAD_OF_RETRY makes the dispatcher load a job from the job
-port whenever an engine can take one, so a pending retry gets reader 1 only
-in a cycle without such a load. `make formal-tracker-ahead` runs it outside
-`make model` and expects a deadlock. On the model of 3d66df4 it explored
-13,142,682 states in 236 s, hit the cover 261,632 times and found no error,
-so the target fails and the fault stays listed.
+port whenever an engine can take one, so a pending retry gets the dispatcher
+only in a cycle without such a load. It only delays the retry and cannot
+deadlock the model, as the runs below showed. It is now caught by the rule
+that a waiting retry is loaded in the first cycle in which no feed runs and
+an engine other than the failed one has retry_ready, which the specification
+states and the RTL's dispatcher meets, since take_retry is combinational in
+its IDLE state. The rule is a bound of zero cycles on that wait in the
+model, where a job load takes one cycle. In the RTL the retry also waits for
+the load in progress. It is cheap (11,170 states, 1 s), and `make
+formal-tracker-ahead` now runs inside `make model`.
+
+The core testbench does not check the rule, so verification-deadlock-ahead,
+which runs the RTL with the same change, still passes (runs/core-tests).
+A bench check would need the dispatcher's state, the retry queue head and
+the engines' retry_ready as probes.
+
+The paragraphs below are the earlier search for a deadlock, on the model of
+3d66df4.
 
 The deadlock it was meant to reach needs every entry held by a failed job
 and every engine holding a first attempt. That takes at least as many jobs
@@ -233,7 +295,8 @@ after 300 s with every fate), all without an error.
 
 ## Not run
 
-The tracker at 16 entries and 6 engines was not run. A link variant with two
+The tracker at 16 entries and 6 engines, or at 3 entries with the RTL's gaps,
+was not run to the end. A link variant with two
 frames in flight per direction, a rule that swaps them, and 2 jobs explored
 55 million states in 400 s without an error and was stopped unfinished, so
 reordering remains unchecked. The first tracker
