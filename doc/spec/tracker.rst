@@ -92,8 +92,8 @@ that failed and whose retry_ready is high, lowest engine number first, ahead of 
 dispatcher loads it with load_retry and feeds its words from staging reader 1.
 It is loaded in the first cycle in which the dispatcher is idle and such an
 engine exists, so a retry that an engine can take waits only for the load in
-progress, a word a cycle from the job port or from reader 1 and then one
-settle cycle.
+progress (its words from the job port or from reader 1, then one settle
+cycle).
 A parity error on any fed word marks the entry, and its done event then ends
 the job with an error record. The engine starts a loaded retry before its own
 loaded first attempt.
@@ -264,8 +264,9 @@ column gives the same gap in the tracker model (section Model check).
    record_valid to record_done                      6 or more, open with stalls     1 or more, open
    record_done to the entry's next allocation       1                               1
    release decision to stream_half_free             2                               2
-   retry_accept to the retry loaded                 1 a word, open while reader 1   1 or more, open
-                                                    serves a stored block
+   retry_accept to the retry loaded                 a word a cycle at best, open    1 or more, open
+                                                    while reader 1 serves a stored
+                                                    block
    parity error on a fed word to the entry's flag   1, so the last word's in the    0 after the feed
                                                     cycle the retry is loaded
    retry loaded to its done bus write               19 or more                      4 or more
@@ -278,11 +279,12 @@ against 16 to 24 on the done path, and the two FIFO halves stop a third job
 from starting before the first done event. The gaps that the RTL leaves open
 (decode time, result port stalls and reader 1 sharing) are open in the
 model. Every other gap of three cycles or less keeps its RTL figure, except
-that a verdict may resolve in the cycle after its grant, which only adds
-orders. A register stage between the tracker and result assembly adds one
-cycle to the record rows and may delay an outcome by one cycle. A record's
-end is open in the model and nothing is read at its start, and the done and
-resolve gaps reach past the RTL figures, so such a stage is covered.
+that a verdict may resolve in the cycle after its grant and a loaded job
+starts in the next cycle, which only adds orders. A register stage between
+the tracker and result assembly adds one cycle to the record rows and may
+delay an outcome by one cycle. A record's end is open in the model and
+nothing is read at its start, and the done and resolve gaps already allow
+every order with the events around them, so such a stage is covered.
 
 The poisoned flag is written in the cycle the retry is marked loaded, at
 least 19 cycles before its done event reads the entry, and the tracker also
@@ -318,8 +320,9 @@ among them a dispatcher that loads a job ahead of a pending retry, which
 only delays the retry and is caught by the retry rule above
 (runs/model-murphi).
 
-At 3 entries and 6 jobs the check had explored over 13 million states in
-600 seconds without finishing, so the model is cut to 2 entries and 5 jobs,
+At 3 entries and 6 jobs, with one outside event a cycle, the check had
+explored over 13 million states in 600 seconds without finishing
+(runs/model-murphi), so the model is cut to 2 entries and 5 jobs,
 the fewest at which every entry can hold a failed job while every engine
 holds a first attempt. It leaves out a third entry and a sixth job, two
 events from outside the tracker in one cycle other than a done event beside

@@ -151,8 +151,9 @@ With one frame per direction, no frame waits behind another on the line, and
 a repeated frame directly follows its original. The tracker no longer
 checks for a livelock, a cycle of states in which no record leaves.
 
-The first form of the gaps took every outside event in every cycle (1,440
-rule instances a state) and explored about 7,000 states a second. One
+These size runs used working copies of formal/tracker.m made before commit
+b631a22, with the sizes and event rules as stated. The first form of the
+gaps took every outside event in every cycle (1,440 rule instances a state) and explored about 7,000 states a second. One
 outside event a cycle brought that to about 26,000. At 3 entries and 6 jobs
 it still explored 13.1 million states in 600 s on two threads with 3.3
 million queued, and a budget of one error outcome a run did not change
