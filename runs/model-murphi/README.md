@@ -161,9 +161,12 @@ that. On one thread and 2-cycle jobs, 2 entries and 5 jobs took 642,000
 states, 2 entries and 6 jobs 2.27 million in 179 s, and 2 engines with 3
 entries and 5 jobs over 4 million unfinished. The model keeps 5 jobs, the
 fewest at 2 entries that reach the cover state, and uses the margin for a
-done event beside another event and for 3-cycle jobs, which
-tracker_write_half needs (with 2-cycle jobs it found no error in 695,228
-states).
+done event beside another event and for 3-cycle jobs. A first run of
+tracker_write_half found no error in 695,228 states, because its start check
+read the FIFO half after the cycle's own update, which already showed a half
+released in the cycle before as free. The check now reads the half as it was
+at the start of the cycle, and the plant is caught with 2-cycle jobs (3,209
+states) as with 3-cycle jobs.
 
 ## Counterexamples
 
