@@ -269,7 +269,7 @@ column gives the same gap in the tracker model (section Model check).
                                                     block
    parity error on a fed word to the entry's flag   1, so the last word's in the    0 after the feed
                                                     cycle the retry is loaded
-   retry loaded to its done bus write               19 or more                      4 or more
+   retry loaded to its done bus write               17 or more                      4 or more
    ===============================================  ==============================  ====================
 
 A job in the model takes 3 cycles, so its done bus write lands before the
@@ -287,7 +287,7 @@ nothing is read at its start, and the done and resolve gaps already allow
 every order with the events around them, so such a stage is covered.
 
 The poisoned flag is written in the cycle the retry is marked loaded, at
-least 19 cycles before its done event reads the entry, and the tracker also
+least 17 cycles before its done event reads the entry, and the tracker also
 takes a parity error of the same cycle. The model found no order of events
 in which a done event, a verdict or an allocation reads the tables before
 the write it depends on.
