@@ -33,7 +33,7 @@ type
   JobCount   : 0..JOBS;
   DoneAge    : 0..DONE_LATEST-1;
 
-  HalfState  : enum { HALF_FREE, HALF_FEEDING, HALF_LOADED, HALF_RUNNING };
+  HalfState  : enum { HALF_FREE, HALF_LOADING, HALF_LOADED, HALF_RUNNING };
   FifoState  : enum { FIFO_FREE, FIFO_WRITING, FIFO_FULL, FIFO_RELEASING };
   EntryState : enum { ENTRY_FREE, FIRST_GRANTED, FIRST_RUNNING, RETRY_WAITING, RETRY_FEEDING,
                       RETRY_LOADED, RETRY_RUNNING, STREAM_READY, DECODING, RESOLVED,
@@ -148,7 +148,7 @@ end;
 function not_started(state : EngineState) : boolean;
 begin
   for h : Half do
-    if state.input[h].state = HALF_LOADED | state.input[h].state = HALF_FEEDING then
+    if state.input[h].state = HALF_LOADED | state.input[h].state = HALF_LOADING then
       return true;
     end;
   end;
@@ -158,7 +158,10 @@ end;
 function waiting_first(state : EngineState) : boolean;
 begin
   for h : Half do
-    if state.input[h].state = HALF_LOADED & !state.input[h].retry then return true; end;
+    if (state.input[h].state = HALF_LOADED | state.input[h].state = HALF_LOADING)
+       & !state.input[h].retry then
+      return true;
+    end;
   end;
   return false;
 end;
@@ -166,8 +169,8 @@ end;
 function holds_retry(state : EngineState) : boolean;
 begin
   for h : Half do
-    if state.input[h].state = HALF_FEEDING
-       | (state.input[h].state = HALF_LOADED & state.input[h].retry) then
+    if (state.input[h].state = HALF_LOADING | state.input[h].state = HALF_LOADED)
+       & state.input[h].retry then
       return true;
     end;
   end;
@@ -205,15 +208,25 @@ begin
   return free_half(state) < 2 & !not_started(state);
 end;
 
+-- Low while a first attempt is still being loaded
 function retry_ready(state : EngineState) : boolean;
 begin
-  return free_half(state) < 2 & !holds_retry(state);
+  return free_half(state) < 2 & !holds_retry(state)
+         & !exists h : Half do state.input[h].state = HALF_LOADING & !state.input[h].retry end;
 end;
 
-function feeding() : boolean;
+-- The dispatcher loads one job or retry at a time
+function loading() : boolean;
 begin
   return exists i : Engine do exists h : Half do
-           engine[i].input[h].state = HALF_FEEDING
+           engine[i].input[h].state = HALF_LOADING
+         end end;
+end;
+
+function loading_retry() : boolean;
+begin
+  return exists i : Engine do exists h : Half do
+           engine[i].input[h].state = HALF_LOADING & engine[i].input[h].retry
          end end;
 end;
 
@@ -264,15 +277,15 @@ end;
 
 -- Two events from outside the tracker a cycle at most: one engine's oldest
 -- done event with its outcome (the done bus carries one a cycle), and one of
--- a job at the job port, a decoder grant, a verdict, the end of a retry feed
--- or the end of the record at the result port. Everything else in the cycle
--- follows from the state.
+-- a job at the job port, a decoder grant, a verdict, the end of a load into
+-- an engine or the end of the record at the result port. Everything else in
+-- the cycle follows from the state.
 const
   EVENT_NONE    : 0;
   EVENT_ARRIVAL : 1;
   EVENT_GRANT   : 2;
   EVENT_VERDICT : 3;
-  EVENT_FEED    : 6;
+  EVENT_LOAD    : 6;
   EVENT_RECORD  : 8;
   EVENTS        : 10;
 
@@ -316,7 +329,7 @@ end;
 -- not loaded in this cycle
 function retry_target() : 0..ENGINES;
 begin
-  if retry_queue.count = 0 | feeding() then return ENGINES; end;
+  if retry_queue.count = 0 | loading() then return ENGINES; end;
   if FAULT_DISPATCHER_AHEAD_OF_RETRY & dispatcher_valid
      & exists i : Engine do load_ready(engine[i]) & !waiting_first(engine[i]) end then
     return ENGINES;
@@ -328,11 +341,11 @@ begin
 end;
 
 -- Dispatcher: one load a cycle, a retry ahead of a job from the job port,
--- none while a retry feed runs, and a first attempt only where load_ready
+-- none while a load runs, and a first attempt only where load_ready
 -- is high and no first attempt waits for an entry
 function dispatch_target() : 0..ENGINES;
 begin
-  if !dispatcher_valid | feeding() then return ENGINES; end;
+  if !dispatcher_valid | loading() then return ENGINES; end;
   if retry_target() < ENGINES then return ENGINES; end;
   for i : Engine do
     if load_ready(engine[i]) & !waiting_first(engine[i]) then return i; end;
@@ -370,10 +383,12 @@ begin
     return arrived < JOBS & (!dispatcher_valid | dispatch_target() < ENGINES);
   elsif event = EVENT_GRANT then
     return !granted_last & granted_count < 2 & ready_queue.count > 0;
-  elsif event < EVENT_FEED then
+  elsif event < EVENT_LOAD then
     return granted_count > 0;
+  elsif event = EVENT_LOAD then
+    return loading();
   elsif event < EVENT_RECORD then
-    return feeding();
+    return loading_retry();
   else
     return sending & (event = EVENT_RECORD | sent.kind = KIND_STORED);
   end;
@@ -398,7 +413,7 @@ var
   previous_result   : Queue;
   previous_picked   : boolean;
   previous_sending  : boolean;
-  previous_feeding  : boolean;
+  previous_loading  : boolean;
   head              : Entry;
   job               : Job;
   e                 : Engine;
@@ -420,8 +435,8 @@ begin
   dispatch_engine := dispatch_target();
 
   -- A waiting retry is loaded in the first cycle that an engine can take it
-  -- and no feed runs
-  if retry_queue.count > 0 & !feeding() then
+  -- and no load runs
+  if retry_queue.count > 0 & !loading() then
     assert retry_engine < ENGINES | !exists i : Engine do takes_retry(i) end
       "a retry held back while an engine can take it";
   end;
@@ -434,7 +449,7 @@ begin
   previous_result   := result_queue;
   previous_picked   := resolved_picked;
   previous_sending  := sending;
-  previous_feeding  := feeding();
+  previous_loading  := loading();
 
   -- FIFO halves released last cycle are free from the next
   for i : Engine do
@@ -504,7 +519,7 @@ begin
 
   -- Verdict of the oldest grant, found by engine and FIFO half
   verdict_pushed := false;
-  if event >= EVENT_VERDICT & event < EVENT_FEED then
+  if event >= EVENT_VERDICT & event < EVENT_LOAD then
     verdict := verdict_of(event);
     matches := 0;
     for m : Entry do
@@ -762,18 +777,20 @@ begin
     end;
   end;
 
-  -- Retry feed from staging reader 1 may end, with a parity error marking
-  -- the entry in the cycle the half becomes loaded
-  if event >= EVENT_FEED & event < EVENT_RECORD then
+  -- A load may end. A retry's words come from staging reader 1, and a parity
+  -- error marks the entry in the cycle the half becomes loaded.
+  if event >= EVENT_LOAD & event < EVENT_RECORD then
     for i : Engine do
       for f : Half do
-        if previous_engine[i].input[f].state = HALF_FEEDING then
-          k := previous_engine[i].input[f].entry;
+        if previous_engine[i].input[f].state = HALF_LOADING then
           engine[i].input[f].state := HALF_LOADED;
-          entry[k].state := RETRY_LOADED;
-          if event = EVENT_FEED + 1 then
-            entry[k].poisoned := true;
-            error_outcome[entry[k].job] := true;
+          if previous_engine[i].input[f].retry then
+            k := previous_engine[i].input[f].entry;
+            entry[k].state := RETRY_LOADED;
+            if event = EVENT_LOAD + 1 then
+              entry[k].poisoned := true;
+              error_outcome[entry[k].job] := true;
+            end;
           end;
         end;
       end;
@@ -794,7 +811,7 @@ begin
     e := retry_engine;
     h := free_half(previous_engine[e]);
     assert engine[e].input[h].state = HALF_FREE "retry loaded into an owned half";
-    engine[e].input[h].state := HALF_FEEDING;
+    engine[e].input[h].state := HALF_LOADING;
     engine[e].input[h].job := slot[head];
     engine[e].input[h].retry := true;
     engine[e].input[h].entry := head;
@@ -806,7 +823,7 @@ begin
     e := dispatch_engine;
     h := free_half(previous_engine[e]);
     assert engine[e].input[h].state = HALF_FREE "job loaded into an owned half";
-    engine[e].input[h].state := HALF_LOADED;
+    engine[e].input[h].state := HALF_LOADING;
     engine[e].input[h].job := dispatcher_job;
     engine[e].input[h].retry := false;
     dispatcher_valid := false;
@@ -898,8 +915,10 @@ end;
 
 invariant "an engine holds at most one first attempt that has not started"
   forall i : Engine do
-    !(engine[i].input[0].state = HALF_LOADED & !engine[i].input[0].retry
-      & engine[i].input[1].state = HALF_LOADED & !engine[i].input[1].retry)
+    !((engine[i].input[0].state = HALF_LOADED | engine[i].input[0].state = HALF_LOADING)
+      & !engine[i].input[0].retry
+      & (engine[i].input[1].state = HALF_LOADED | engine[i].input[1].state = HALF_LOADING)
+      & !engine[i].input[1].retry)
   end;
 
 invariant "a job owns at most one entry"
