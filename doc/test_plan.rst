@@ -833,7 +833,7 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    docs-plant                      a broken table, a table out of order, a crossing bound and  passes
                                    a moved pin must each fail
    model (outside CI)              Murphi models of the link and the tracker (the tracker      passes (runs/model-
-                                   with the RTL's event gaps and error records), then nine     murphi, b631a22)
+                                   with the RTL's event gaps and error records), then nine     murphi, ccaf0a4)
                                    planted variants that must stop on their error
    formal-tracker-ahead            tracker model with the dispatcher loading ahead of a        passes (caught), run by
                                    pending retry must report a retry held back while an        make model

@@ -264,6 +264,8 @@ column gives the same gap in the tracker model (section Model check).
    record_valid to record_done                      6 or more, open with stalls     1 or more, open
    record_done to the entry's next allocation       1                               1
    release decision to stream_half_free             2                               2
+   job accepted to the job loaded                   a word a cycle at best, open    1 or more, open
+                                                    with gaps at the job port
    retry_accept to the retry loaded                 a word a cycle at best, open    1 or more, open
                                                     while reader 1 serves a stored
                                                     block
@@ -277,8 +279,8 @@ engine's next job starts, while that job runs or after its last byte. These
 are the orders that the RTL allows, because a job takes 1 to 4096 cycles
 against 16 to 24 on the done path, and the two FIFO halves stop a third job
 from starting before the first done event. The gaps that the RTL leaves open
-(decode time, result port stalls and reader 1 sharing) are open in the
-model. Every other gap of three cycles or less keeps its RTL figure, except
+(decode time, result port stalls, job port gaps and reader 1 sharing) are
+open in the model. Every other gap of three cycles or less keeps its RTL figure, except
 that a verdict may resolve in the cycle after its grant and a loaded job
 starts in the next cycle, which only adds orders. A register stage between
 the tracker and result assembly adds one cycle to the record rows and may
@@ -301,8 +303,8 @@ cycle takes up to two events from outside the tracker: one done event on the
 done bus with its outcome (a stream, an expanded attempt or, for a retry, a
 CRC-32 other than the first attempt's), and one of a job at the job port, a
 grant that the decoder takes, a verdict (pass, fail or a compare parity
-error), the end of a retry feed (with or without a parity error) and the end
-of the record at the result port (for a stored block, with or without a
+error), the end of a load into an engine (for a retry, with or without a
+parity error on its feed) and the end of the record at the result port (for a stored block, with or without a
 failed parity or CRC-32 check). The tracker's own steps follow from the state
 at the start of the cycle.
 
@@ -313,7 +315,7 @@ record exactly when its job met a parity error or a CRC-32 difference, and
 such a job is never queued for a retry. Grants go oldest first and retries
 oldest failure first, and done events and verdicts each find exactly one
 entry. Every entry and half is free once all records have left. A waiting
-retry is loaded in the first cycle in which no feed runs and an engine other
+retry is loaded in the first cycle in which no load runs and an engine other
 than the failed one has retry_ready. Finally, no state is left that no cycle
 changes. Seven planted faults each stop the check with their own error,
 among them a dispatcher that loads a job ahead of a pending retry, which
@@ -322,11 +324,10 @@ only delays the retry and is caught by the retry rule above
 
 At 3 entries and 6 jobs, with one outside event a cycle, the check had
 explored over 13 million states in 600 seconds without finishing
-(runs/model-murphi), so the model is cut to 2 entries and 5 jobs,
-the fewest at which every entry can hold a failed job while every engine
-holds a first attempt. It leaves out a third entry and a sixth job, two
-events from outside the tracker in one cycle other than a done event beside
-one other event, job loads lasting more than one cycle, the dispatcher's
-settle cycle, a retry that expands, the staging crossbar and spare register,
-and livelock, since a retry can wait without bound while verdicts, feeds and
-records are open-ended.
+(runs/model-murphi), so the model is cut to 2 entries and 5 jobs, the fewest
+at which every entry can hold a failed job while every engine holds a first
+attempt. It leaves out a third entry and a sixth job, two events from
+outside the tracker in one cycle other than a done event beside one other
+event, the dispatcher's settle cycle, a retry that expands, the staging
+crossbar and spare register, and livelock, since a retry can wait without
+bound while verdicts, loads and records are open-ended.

@@ -16,29 +16,31 @@ The link rows were run at commit 3d66df4 with rumur v2025.02.02 on two
 threads, in the working tree with formal/ and mk/formal.mk as committed. The
 counts of the link's planted variants change a little from run to run,
 because two threads reach the error along different paths. The tracker rows
-are from `make model` at commit e8b0c92 with the same rumur, the clean model
-on two threads and the planted ones on one. That `make model` took 7 min 12 s
-of wall time for its eleven checkers on a loaded machine (load average 10 to
-16), with the unchanged link model at 147 s against 74 s at 3d66df4 and the
-tracker at 114 s (94 s in a run at b631a22).
+are from `make model` at commit ccaf0a4 with the same rumur, the clean model
+on two threads and the planted ones on one. That `make model` took 6 min 50 s
+of wall time for its eleven checkers on a loaded machine (load average about
+11), with the unchanged link model at 115 s against 74 s at 3d66df4 and the
+tracker at 130 s.
 
 | Checker | Planted fault | States | Rules fired | Time | Outcome |
 |---|---|---|---|---|---|
 | link | none | 4,595,196 | 33,562,025 | 74 s | no error, liveness proved |
-| tracker | none | 1,259,586 | 4,262,489 | 114 s | no error, cover hit 4,864 times |
+| tracker | none | 1,703,538 | 6,488,370 | 130 s | no error, cover hit 4,071 times |
 | link_credit | credit without ring reservation | 746,746 | 3,909,719 | 3 s | ring overflow over unacknowledged units |
 | link_replay | no restart on GAP or timeout | 997,164 | 6,164,890 | 21 s | liveness "every result reaches the host" violated |
-| tracker_ahead | dispatcher loads a job ahead of a pending retry | 11,170 | 29,222 | 1 s | a retry held back while an engine can take it |
-| tracker_order | loaded job started before a retry | 20,149 | 48,857 | 2 s | deadlock |
-| tracker_fifo | FIFO half freed at the done event | 109 | 148 | 0 s | invariant "a FIFO half belongs to one entry" failed |
-| tracker_pending | engine refuses a load while a job waits to start | 9,076 | 24,282 | 1 s | deadlock |
-| tracker_write_half | stream_half_free from the write half alone | 3,795 | 9,975 | 0 s | FIFO half owned twice |
-| tracker_parity | compare parity error of a first attempt queued for a retry | 328 | 449 | 0 s | a job with an error outcome is queued for a retry |
-| tracker_record | entry and half freed when the record starts | 2,180 | 4,300 | 0 s | record read from a FIFO half or slot after its release |
+| tracker_ahead | dispatcher loads a job ahead of a pending retry | 2,545 | 5,391 | 0 s | a retry held back while an engine can take it |
+| tracker_order | loaded job started before a retry | 104,120 | 320,526 | 10 s | deadlock |
+| tracker_fifo | FIFO half freed at the done event | 143 | 211 | 0 s | invariant "a FIFO half belongs to one entry" failed |
+| tracker_pending | engine refuses a load while a job waits to start | 29,200 | 82,216 | 4 s | deadlock |
+| tracker_write_half | stream_half_free from the write half alone | 5,642 | 16,170 | 1 s | FIFO half owned twice |
+| tracker_parity | compare parity error of a first attempt queued for a retry | 295 | 507 | 0 s | a job with an error outcome is queued for a retry |
+| tracker_record | entry and half freed when the record starts | 2,477 | 5,143 | 0 s | record read from a FIFO half or slot after its release |
 
 Before this change, at 3d66df4, the tracker model ran 3 entries and 6 jobs
 with the done event one cycle after the last byte (7,410,519 states, 138 s),
-and its dispatcher-ahead plant was a listed miss outside `make model`.
+and its dispatcher-ahead plant was a listed miss outside `make model`. At
+b631a22, with job loads of one cycle, the tracker took 1,259,586 states in
+94 to 114 s.
 
 The tracker's cover property (every entry held by a retried job while every
 engine holds a loaded first attempt) shows that the state the retry rules
@@ -106,15 +108,17 @@ A done event reaches the entries 1 to 4 cycles after the last byte, one a
 cycle, so the next job on the engine may start and finish first and two
 streams of one engine can be open at once. A released FIFO half takes a job
 two cycles after the release, and an outcome fixed at a done event is pushed
-two cycles after it, behind a verdict of the same cycle. A verdict, a retry
-feed and a record end in any cycle after they start. Each cycle takes up to
-two events from outside the tracker: a done event with its outcome, and one
-of a job arrival, a grant, a verdict, a feed end and a record end. The
-outcomes are chosen where the RTL decides them: expanded at the first done
-event, a CRC-32 difference at a retry's done event, pass, fail or a compare
-parity error at a verdict, a parity error at the end of a retry feed, and a
-failed stored-block check at the end of a stored record. A parity error or a
-CRC-32 difference makes the job's only record an error record.
+two cycles after it, behind a verdict of the same cycle. A verdict, a load
+into an engine (a job from the job port or a retry from reader 1) and a
+record end in any cycle after they start, and the dispatcher loads nothing
+else while a load runs. Each cycle takes up to two events from outside the
+tracker: a done event with its outcome, and one of a job arrival, a grant, a
+verdict, a load end and a record end. The outcomes are chosen where the RTL
+decides them: expanded at the first done event, a CRC-32 difference at a
+retry's done event, pass, fail or a compare parity error at a verdict, a
+parity error at the end of a retry feed, and a failed stored-block check at
+the end of a stored record. A parity error or a CRC-32 difference makes the
+job's only record an error record.
 
 Checked: an entry, slot, input half and FIFO half owned by one job at a
 time, no release of a half that belongs to no job and no start into a half
@@ -123,21 +127,21 @@ job's stream or slot before their release, sent once and of the kind the
 job's outcomes give, no retry for a job with an error outcome, grants oldest
 first and retries oldest failure first, done events and verdicts matching
 exactly one entry, every entry and half free once all records have left, a
-waiting retry loaded in the first cycle in which no feed runs and an engine
+waiting retry loaded in the first cycle in which no load runs and an engine
 other than the failed one has retry_ready, and no state that no cycle
-changes. Two checks were also seen to fail on copies outside `make model`: a
-retry's done event that ignores the poisoned flag stopped on "record kind
-differs from the job's outcome" (109,160 states, 10 s), and an error record
-at a retry's done event that keeps its half stopped on a deadlock (986,560
-states, 112 s). The check that every half is free at the end was not seen to
-fail on its own, because that copy deadlocked first.
+changes. Two checks were also seen to fail on copies of ccaf0a4 outside
+`make model`, on one thread: a retry's done event that ignores the poisoned
+flag stopped on "record kind differs from the job's outcome" (126,912
+states, 13 s), and a failing first verdict that keeps its half stopped on
+"FIFO half still held after every record has left" with 2 jobs (3,365
+states). With 5 jobs the same copy deadlocked first (1,298,048 states,
+158 s).
 
 Left out: a third entry and a sixth job, two outside events in one cycle
-other than a done event beside one other event, job loads lasting more than
-one cycle and the dispatcher's settle cycle, a retry that expands, the
-staging crossbar and spare register, the register file's fault controls, and
-livelock (a retry can wait without bound while verdicts, feeds and records
-are open-ended).
+other than a done event beside one other event, the dispatcher's settle
+cycle, a retry that expands, the staging crossbar and spare register, the
+register file's fault controls, and livelock (a retry can wait without bound
+while verdicts, loads and records are open-ended).
 
 ## Cuts
 
@@ -145,7 +149,7 @@ are open-ended).
 |---|---|---|---|---|
 | link | 2 frames in flight per direction, 1 job buffer, records written a unit a step | over 88 million states after 600 s, stopped | 1 frame per direction, 2 job buffers, whole records | 4.6 million states, 86 s |
 | tracker | liveness property (every job leaves), grant only to an engine that can start | 4.76 million states, 579 s | deadlock as a state no cycle changes | 4.9 million states, 126 s |
-| tracker with the RTL's gaps | 3 engines, 3 entries, 6 jobs, jobs of 2 cycles, one outside event a cycle | over 13 million states after 600 s, stopped | 2 entries, 5 jobs, jobs of 3 cycles, a done event beside one other event | 1.26 million states, 114 s |
+| tracker with the RTL's gaps | 3 engines, 3 entries, 6 jobs, jobs of 2 cycles, one outside event a cycle | over 13 million states after 600 s, stopped | 2 entries, 5 jobs, jobs of 3 cycles, a done event beside one other event, loads of one or more cycles | 1.70 million states, 130 s |
 
 With one frame per direction, no frame waits behind another on the line, and
 a repeated frame directly follows its original. The tracker no longer
@@ -153,20 +157,22 @@ checks for a livelock, a cycle of states in which no record leaves.
 
 These size runs used working copies of formal/tracker.m made before commit
 b631a22, with the sizes and event rules as stated. The first form of the
-gaps took every outside event in every cycle (1,440 rule instances a state) and explored about 7,000 states a second. One
-outside event a cycle brought that to about 26,000. At 3 entries and 6 jobs
-it still explored 13.1 million states in 600 s on two threads with 3.3
-million queued, and a budget of one error outcome a run did not change
-that. On one thread and 2-cycle jobs, 2 entries and 5 jobs took 642,000
-states, 2 entries and 6 jobs 2.27 million in 179 s, and 2 engines with 3
-entries and 5 jobs over 4 million unfinished. The model keeps 5 jobs, the
-fewest at 2 entries that reach the cover state, and uses the margin for a
-done event beside another event and for 3-cycle jobs. A first run of
-tracker_write_half found no error in 695,228 states, because its start check
-read the FIFO half after the cycle's own update, which already showed a half
-released in the cycle before as free. The check now reads the half as it was
-at the start of the cycle, and the plant is caught with 2-cycle jobs (3,209
-states) as with 3-cycle jobs.
+gaps took every outside event in every cycle (1,440 rule instances a state)
+and explored about 7,000 states a second. One outside event a cycle brought
+that to about 26,000. At 3 entries and 6 jobs it still explored 13.1 million
+states in 600 s on two threads with 3.3 million queued, and with a budget of
+one error outcome a run it was still unfinished after 420 s with 10.4
+million states. On one thread and 2-cycle jobs, 2 entries and 5 jobs took
+642,000 states, 2 entries and 6 jobs 2.27 million in 179 s, and 2 engines
+with 3 entries and 5 jobs over 4 million unfinished. The model keeps 5 jobs,
+the fewest at 2 entries that reach the cover state, and uses the margin for
+a done event beside another event, for 3-cycle jobs and, from ccaf0a4, for
+job loads of one or more cycles (1,259,586 states before, 1,703,538 after).
+A first run of tracker_write_half found no error in 695,228 states, because
+its start check read the FIFO half after the cycle's own update, which
+already showed a half released in the cycle before as free. The check now
+reads the half as it was at the start of the cycle, and the plant is caught
+with 2-cycle jobs (3,209 states) as with 3-cycle jobs.
 
 ## Counterexamples
 
@@ -196,33 +202,33 @@ Each case below is a test to write. Rule names are those of the models.
    holding two maximum records, three stored records written while one unit
    is acknowledged: the third overwrites unacknowledged units. Covered by
    host-sim credit.
-5. Loaded job before retry (tracker_order). Deadlock after 13 cycles with a
+5. Loaded job before retry (tracker_order). Deadlock after 17 cycles with a
    retry loaded behind a first attempt that can never get an entry.
-6. FIFO half freed at done (tracker_fifo). Job 1's done event in cycle 6
-   frees its half, and job 2 starts into it in cycle 7, so two entries name
+6. FIFO half freed at done (tracker_fifo). Job 1's done event in cycle 7
+   frees its half, and job 2 starts into it in cycle 8, so two entries name
    the same half. The core testbench reported the same fault in the RTL
    before the half rule (lengths, short_after_long and result_stall).
 7. stream_half_free from the write half (tracker_write_half), the FIFO
    reading that the half rule replaced. Job 1's record leaves engine 0 in
-   cycle 10 and releases half 0. In cycle 11 job 2's stream in half 1 still
+   cycle 11 and releases half 0. In cycle 12 job 2's stream in half 1 still
    waits for its done event, and job 3, granted job 1's entry in that cycle,
    starts. The flag sees half 1 being written and reports half 0 free, one
    cycle before the release reaches the FIFO. The RTL's half_owned flag
    holds the half until the registered release, which the core scenarios
    cover.
 8. Compare parity error queued for a retry (tracker_parity). Job 1's verdict
-   in cycle 8 carries a compare parity error and the entry goes to the
+   in cycle 9 carries a compare parity error and the entry goes to the
    retry queue. The RTL gives the error record with no retry, which the
    faults scenario checks (compare parity episode, code 20, flags 0).
 9. Entry and half freed at the record's start (tracker_record). Job 1's
-   Deflate record starts in cycle 9 and ends in cycle 10, after its half was
-   released. The RTL frees both at record_done, and the core testbench found
-   the same fault in the RTL before (an entry reused before its record had
-   left the result port, runs/core-tests).
-10. Dispatcher ahead of a retry (tracker_ahead). Two first attempts fail in
-    cycles 8 and 11, the first retry is fed, and in cycle 13 the dispatcher
-    loads job 3 while an engine other than the failed one can take the
-    second retry. See below.
+   Deflate record starts in cycle 10 and ends in cycle 11, after its half
+   was released. The RTL frees both at record_done, and the core testbench
+   found the same fault in the RTL before (an entry reused before its record
+   had left the result port, runs/core-tests).
+10. Dispatcher ahead of a retry (tracker_ahead). Job 1 fails its verdict in
+    cycle 9 and a load ends in cycle 10. In cycle 11 no load runs and an
+    engine other than engine 0 can take the retry, but the dispatcher loads
+    job 3. See below.
 
 The clean model gave no counterexample, so no new core scenario was written.
 Cases 8 and 9 are faults that the core scenarios named above already catch
@@ -234,13 +240,13 @@ FAULT_DISPATCHER_AHEAD_OF_RETRY makes the dispatcher load a job from the job
 port whenever an engine can take one, so a pending retry gets the dispatcher
 only in a cycle without such a load. It only delays the retry and cannot
 deadlock the model, as the runs below showed. It is now caught by the rule
-that a waiting retry is loaded in the first cycle in which no feed runs and
+that a waiting retry is loaded in the first cycle in which no load runs and
 an engine other than the failed one has retry_ready, which the specification
 states and the RTL's dispatcher meets, since take_retry is combinational in
-its IDLE state. The rule is a bound of zero cycles on that wait in the
-model, where a job load takes one cycle. In the RTL the retry also waits for
-the load in progress. It is cheap (11,170 states, 1 s), and `make
-formal-tracker-ahead` now runs inside `make model`.
+its IDLE state. It bounds the wait of a retry that an engine can take by the
+load in progress, so it is a bounded-wait property, though not a bound in
+cycles, since loads are open-ended. It is cheap (2,545 states, under 1 s),
+and `make formal-tracker-ahead` now runs inside `make model`.
 
 The core testbench does not check the rule, so verification-deadlock-ahead,
 which runs the RTL with the same change, still passes (runs/core-tests).
