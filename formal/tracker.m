@@ -106,7 +106,7 @@ var
   resolved_queue   : Queue;
   resolved_picked  : boolean;
   result_queue     : Queue;
-  granted          : array [Half] of Grant;
+  granted          : array [0..1] of Grant;
   granted_count    : 0..2;
   granted_last     : boolean;
   sending          : boolean;
