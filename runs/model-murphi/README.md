@@ -20,7 +20,9 @@ are from `make model` at commit ccaf0a4 with the same rumur, the clean model
 on two threads and the planted ones on one. That `make model` took 6 min 50 s
 of wall time for its eleven checkers on a loaded machine (load average about
 11), with the unchanged link model at 115 s against 74 s at 3d66df4 and the
-tracker at 130 s.
+tracker at 130 s. The same tracker model took 117 s to 170 s on two threads
+in other runs as the load average moved between 11 and 15, the last at
+8c68425, where only a type name changed.
 
 | Checker | Planted fault | States | Rules fired | Time | Outcome |
 |---|---|---|---|---|---|
