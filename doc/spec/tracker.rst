@@ -280,13 +280,14 @@ are the orders that the RTL allows, because a job takes 1 to 4096 cycles
 against 16 to 24 on the done path, and the two FIFO halves stop a third job
 from starting before the first done event. The gaps that the RTL leaves open
 (decode time, result port stalls, job port gaps and reader 1 sharing) are
-open in the model. Every other gap of three cycles or less keeps its RTL figure, except
-that a verdict may resolve in the cycle after its grant and a loaded job
-starts in the next cycle, which only adds orders. A register stage between
-the tracker and result assembly adds one cycle to the record rows and may
-delay an outcome by one cycle. A record's end is open in the model and
-nothing is read at its start, and the done and resolve gaps already allow
-every order with the events around them, so such a stage is covered.
+open in the model. Every other gap of three cycles or less keeps its RTL
+figure, except that a verdict may resolve in the cycle after its grant and a
+loaded job starts in the next cycle, which only adds orders. A register
+stage between the tracker and result assembly adds one cycle to the record
+rows and may delay an outcome by one cycle. A record's end is open in the
+model and nothing is read at its start, and the done and resolve gaps
+already allow every order with the events around them, so such a stage is
+covered.
 
 The poisoned flag is written in the cycle the retry is marked loaded, at
 least 17 cycles before its done event reads the entry, and the tracker also
