@@ -268,14 +268,14 @@ on clk_core. Engine ports are packed arrays indexed by engine.
 Event timing
 ------------
 
-Table 8.4 gives the cycles between the events that write the entry table
+Table 8.5 gives the cycles between the events that write the entry table
 and the events that read it. The RTL column comes from the RTL and from the
 core testbench's --verbose traces of lengths, faults, long_end, result_stall
 and retry_load (seed 1, commit 9fd63d7). A gap runs from the cycle of the
 first event to the first cycle in which the second can act on it. The model
 column gives the same gap in the tracker model (section Model check).
 
-.. table:: Table 8.4 Event gaps
+.. table:: Table 8.5 Event gaps
 
    ===============================================  ==============================  ====================
    Gap                                              RTL, cycles                     Model, cycles
@@ -333,7 +333,7 @@ Model check
 -----------
 
 The rules of this section are model-checked in Murphi (make model, outside
-CI) on 3 engines, 2 entries and 5 jobs with the gaps of table 8.4. Each
+CI) on 3 engines, 2 entries and 5 jobs with the gaps of table 8.5. Each
 cycle takes up to two events from outside the tracker: one done event on the
 done bus with its outcome (a stream, an expanded attempt or, for a retry, a
 CRC-32 other than the first attempt's), and one of a job at the job port, a

@@ -89,7 +89,7 @@ entries with their slots, the dispatcher, the retry queue, the arbiter's
 done-order queue, the decoder's two outstanding grants, the queue of
 outcomes fixed at a done event, the record queue and the result port. Five
 jobs arrive, and a job compresses in 3 cycles. The gaps between the events
-that write and read the tables follow table 8.4 of the specification, which
+that write and read the tables follow table 8.5 of the specification, which
 gives the RTL figure of each and the model's range. The figures were taken
 from the RTL and from `core_bench --verbose` on lengths, faults, long_end,
 result_stall and retry_load at seed 1 (9fd63d7), for example:
