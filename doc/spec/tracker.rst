@@ -271,7 +271,10 @@ Event timing
 Table 8.5 gives the cycles between the events that write the entry table
 and the events that read it. The RTL column comes from the RTL and from the
 core testbench's --verbose traces of lengths, faults, long_end, result_stall
-and retry_load (seed 1, commit 9fd63d7). A gap runs from the cycle of the
+and retry_load (seed 1, commit 9fd63d7), with the record offer of table 8.3,
+which came later and moved one row by a cycle. The model still offers a
+record 1 cycle after its push, so an outside event that falls in the second
+cycle of the RTL's offer is not explored in that position. A gap runs from the cycle of the
 first event to the first cycle in which the second can act on it. The model
 column gives the same gap in the tracker model (section Model check).
 
@@ -294,7 +297,7 @@ column gives the same gap in the tracker model (section Model check).
                                                     cycles
    resolve to retry_valid and record_valid          1                               1
    done-time outcome to its record push             2, more behind verdict pushes   the same
-   record push to record_valid                      1                               1
+   record push to record_valid                      2 (table 8.3)                   1
    record_valid to record_done                      6 or more, open with stalls     1 or more, open
    record_done to the entry's next allocation       1                               1
    release decision to stream_half_free             2                               2
