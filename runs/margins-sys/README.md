@@ -108,6 +108,13 @@ netlists hold the thirteen stages as separate flops. The stock figure stays
 
 ## Checks run on the changes
 
+`make test` passes all 82 targets on the RTL of f09a4fe (56 minutes on a
+shared machine):
+
+    test: all checks passed (82 targets)
+
+Among them:
+
 host-lint, top-lint, host-sim (15 tests), host-plant (4 of 4 caught),
 top-trace-sim and top-trace-plant (both planted faults caught),
 system-sim (8 tests), system-core-reset-plant (4 of 4 caught),
