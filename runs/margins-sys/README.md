@@ -134,3 +134,10 @@ slots sit, and the routed delay of each synchronizer-to-stage net was not
 measured. The trace drain has no out-of-context target of its own and was
 not timed alone. The core's reset still reaches every core unit on one net
 from its synchronizer, with a 20 ns period.
+
+record_ready still comes from the client port's credit count through the
+writer's word logic and ends in the slot count and read pointer of the FIFO,
+so that path can still cross the die if placement puts the slots beside the
+block RAM. Each stage drives its unit's reset through one inverter LUT, as
+the synchronizer did before. The chip bench's trace test (system-long) and
+the netlist runs outside CI were not run.
