@@ -108,6 +108,13 @@ netlists hold the thirteen stages as separate flops. The stock figure stays
 
 ## Checks run on the changes
 
+`make test` passes all 82 targets on the RTL of f09a4fe (56 minutes on a
+shared machine):
+
+    test: all checks passed (82 targets)
+
+Among them:
+
 host-lint, top-lint, host-sim (15 tests), host-plant (4 of 4 caught),
 top-trace-sim and top-trace-plant (both planted faults caught),
 system-sim (8 tests), system-core-reset-plant (4 of 4 caught),
@@ -127,3 +134,10 @@ slots sit, and the routed delay of each synchronizer-to-stage net was not
 measured. The trace drain has no out-of-context target of its own and was
 not timed alone. The core's reset still reaches every core unit on one net
 from its synchronizer, with a 20 ns period.
+
+record_ready still comes from the client port's credit count through the
+writer's word logic and ends in the slot count and read pointer of the FIFO,
+so that path can still cross the die if placement puts the slots beside the
+block RAM. Each stage drives its unit's reset through one inverter LUT, as
+the synchronizer did before. The chip bench's trace test (system-long) and
+the netlist runs outside CI were not run.
