@@ -86,10 +86,27 @@ Engine slice
 The slice takes every source byte in the cycle the engine takes it, from the
 same strobe as the CRC-32, and accumulates the Adler-32 in an adler32_byte
 unit. The sum is final ADLER_BYTE_LATENCY (4) cycles after the job's last
-byte. The job's last item reaches the packer 10 cycles after the last byte
-at the earliest (stages 8 to 10 of table 5.3), so the sum is always waiting
-for it, also when the slice registers the engine's strobe once more. A retry computes its own sum over the
-bytes that staging feeds it.
+byte, when the slice presents it on trailer_sum with trailer_valid for one
+cycle. The job's last item reaches the packer 10 cycles after the last byte
+at the earliest (stages 8 to 10 of table 5.3), so the sum is ready before
+it, also when the slice registers the engine's strobe once more. A retry
+computes its own sum over the bytes that staging feeds it.
+
+The next job can end before that item arrives. A one-byte job that starts in
+the cycle after the last byte has its sum 5 cycles after that byte, and a
+next job of up to 6 bytes always has its sum before the job's last item, so
+a sum held in the slice's output register alone would be replaced. The
+engine therefore keeps the sums in a queue of two, in the order of the
+jobs' last bytes, and the packer takes the oldest with the last item of
+every job, raw or zlib, and drops it for a raw job. A third sum cannot
+arrive first. A third job takes its byte 0 only after the first job's input
+half has been released behind stage 7 and loaded again, at least 13 cycles
+after the first job's last byte, so its sum comes 17 or more cycles after
+that byte. The first job's last item reaches the packer at most 14 cycles
+after it, because done_valid follows the last item by at least 3 cycles and
+comes at most 17 cycles after the last byte (table 8.5). The engine asserts
+that the queue never overflows and is never empty when the packer takes a
+sum.
 
 For a zlib job the coder puts the 16 header bits in front of the three
 Deflate header bits in the job's first item. Position 0 is always a literal,
@@ -342,6 +359,7 @@ other port of sections 5 to 8 is unchanged.
    take_byte           engine, slice                    the byte
    take_last           engine, slice                    it is the job's last byte
    trailer_sum         slice, engine                    Adler-32 of the job, for the packer
+   trailer_valid       slice, engine                    trailer_sum is final, one cycle
    retry_zlib          tracker, dispatcher              format of the retry
    start_zlib          tracker, decoder                 format of the granted job
    record_zlib         tracker, result assembly         format of the record queue head
