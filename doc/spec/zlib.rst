@@ -277,11 +277,14 @@ checksum agrees.
 The decoder's adler32_word unit takes its words from the output stage. The
 output lanes are output positions modulo 8, so a cycle's bytes can complete
 one aligned word and begin the next. A collection register holds the bytes
-of the word in progress. A word whose lane 7 has been written is passed to
-the unit in the next cycle, at most one a cycle, because the copy stage
-gives at most 8 bytes a cycle. The job's last word, whole or partial, is
-passed in the second cycle after out_last, so that it never meets a whole
-word completed in the cycle of out_last.
+of the word in progress. Every word but the job's last is passed to the
+unit in the cycle after its lane 7 has been written, at most one a cycle,
+because the copy stage gives at most 8 bytes a cycle. The job's last word,
+whole or partial, is passed once, in the second cycle after out_last, so
+that it never meets a whole word completed in the cycle of out_last. When n
+is a multiple of 8 the last word is whole and its lane 7 is written with the
+last out_valid, at or before out_last, but it still goes to the unit only
+in the second cycle after out_last.
 
 Table 15.5 gives the timing of a zlib job against that of a raw job. Cycle
 numbers count from start_valid as in table 6.2.
