@@ -340,9 +340,12 @@ it leaves staging, with an adler32_word unit on the reader 1 words, which are
 aligned to the slot, and writes it as the trailer after the last source
 byte. The payload is guarded as in release 1, by parity on every staging
 read and by the CRC-32 recomputed against the first attempt's. The trailer
-is valid 8 cycles after the last staging word, and the record's final word
-waits for it, which costs the result port at most 8 cycles per zlib stored
-record.
+is payload bytes n + 7 to n + 10. It lies in the record's final word, and
+starts in the word before it when n mod 8 is 0, 6 or 7 (for 4096 bytes,
+byte 7 of payload word 512 and bytes 0 to 2 of word 513). The trailer is
+valid 8 cycles after the last staging word, and the one or two record words
+that hold trailer bytes wait for it, which costs the result port at most 8
+cycles per zlib stored record.
 
 New signals
 -----------
