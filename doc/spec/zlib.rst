@@ -380,10 +380,15 @@ corpus framed as zlib. Until that run is made, the cells marked "model"
 below hold no figure, and each is to be filled from the model with the
 formula given.
 
-Every zlib record is six bytes longer than the raw record before padding,
-and at most one word longer after it. A zlib stored record of a 4096-byte
-job is 4144 bytes. Table 15.7 gives the figures that follow from record
-sizes alone, for random blocks, every one of which is stored.
+A zlib record is six bytes longer than the raw record of the same job
+before padding, and at most one word longer after it, when both are streams
+or both are stored blocks. A job whose raw stream of n - 5 to n bytes would
+be kept is expanded by the framing, and its stored record of n + 11 bytes is
+11 to 16 bytes and at most two words longer than the raw record (4144 bytes
+against 4128 for a 4096-byte job with a raw stream of 4091 bytes). A zlib
+stored record of a 4096-byte job is 4144 bytes. Table 15.7 gives the
+figures that follow from record sizes alone, for random blocks, every one of
+which is stored.
 
 .. table:: Table 15.7 Random blocks framed as zlib
 
@@ -414,10 +419,11 @@ capacities as table 14.4.
 
 A staging slot and a compressed FIFO half are held as in section 14, with
 three changes for a zlib job: the verdict comes 9 cycles later, the record
-is one word longer at most, and the decode cycles are those of the zlib
-stream. For a text job that is about 5034 + 9 + 1 = 5044 cycles, 1.23 slots
-per engine. Staging port B is not loaded more, because the stored path
-computes its Adler-32 on the words that reader 1 already reads.
+is one word longer at most, or two for a job that only the framing
+expands, and the decode cycles are those of the zlib stream. For a text job
+that is about 5036 + 9 + 1 = 5046 cycles, 1.23 slots per engine. Staging
+port B is not loaded more, because the stored path computes its Adler-32 on
+the words that reader 1 already reads.
 
 The decoder rate of a class is its source bytes over the summed occupancy of
 its decoded jobs, where a job's occupancy is its end cycle plus 2 (section
