@@ -323,6 +323,14 @@ at most two jobs are in the decoder at once. The decoder's unit has finished
 a job's last word long before the next job's first word, which comes at
 least 27 cycles after the end cycle, so one unit serves every job.
 
+The gaps of table 8.5 that end at a verdict are 9 cycles longer for a zlib
+job. Grant decision to verdict_valid is 36 plus the decode cycles (37 for a
+failing code), and grant decision to the resolve 39 or 40 plus the decode
+cycles. The end of a zlib stream takes up to three words where the end of a
+raw stream takes up to two, so done_valid can follow the job's last item a
+cycle later, and the gaps from the last byte to done_valid and to the done
+bus write can be a cycle longer than the figures of that table.
+
 Retries and stored fallback
 ---------------------------
 
