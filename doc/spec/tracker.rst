@@ -166,8 +166,8 @@ payload. A Deflate payload is read from the FIFO half. A stored payload is
 read from the staging slot through reader 1, the CRC-32 is recomputed over
 the n source bytes, and each parity flag is kept. If either check fails, the
 record's final word carries res_abort and the job's error record follows at
-once. In records of type 02 and 03 the engine field gives the first attempt's
-engine, whose CRC-32 the header carries.
+once. In records of types 02, 03 and 05 the engine field gives the first
+attempt's engine, whose CRC-32 the header carries.
 
 Faults
 ------
