@@ -435,7 +435,10 @@ section 15 of the specification was recomputed and holds: 78 01 is 31 x 991,
 B for 4096 bytes of 0xFF is 2,139,621,376, below 2^31, 65536 is 15 modulo
 65521, the word step with weights 8 - i equals eight byte steps, a zlib
 stored record of 4096 bytes is 4,144 bytes padded, and random blocks need
-120.1 MB/s of the 120.6 MB/s that the link carries. Table 5.1 gives the
+120.1 MB/s of the 120.6 MB/s that the link carries. The specification of
+zlib framing and the changes it made to the decoder, tracker, record, link
+and interface sections were then worked through again from the requirements
+and the specification alone, which gave rows 36 to 41. Table 5.1 gives the
 findings. A test named as planned in the last column has not been written.
 
 .. list-table:: Table 5.1 Findings on zlib framing
@@ -493,3 +496,110 @@ findings. A test named as planned in the last column has not been written.
      - directed engine and core cases with the stream ending at every byte
        offset of a word, back to back with a next job on the same engine
        (planned)
+   * - 36
+     - Zlib job A ends on an engine with its last byte in cycle t, and a
+       one-byte job B, loaded during A, takes its byte 0 in t + 1. The
+       slice's sum of A is final in t + 4 and that of B in t + 5, while A's
+       last item reaches the packer in t + 10 at the earliest, so A's trailer
+       carries B's Adler-32 and the decoder fails A with ADLER. Every next
+       job of up to 6 bytes does the same.
+     - medium
+     - The engine keeps the sums in a queue of two in the order of the jobs'
+       last bytes (trailer_valid marks a final sum), and the packer takes the
+       oldest with the last item of every job. A third job cannot end first.
+       The engine asserts that the queue neither overflows nor runs empty.
+     - engine bench, a zlib job followed at once by raw and zlib jobs of 1 to
+       8 bytes, every trailer checked against Python's zlib (planned)
+   * - 37
+     - A 4096-byte zlib job whose end item goes with its last bytes has the
+       lane 7 of its last word written in the cycle of out_last. One rule
+       passed that word to the decoder's Adler-32 unit in the next cycle and
+       the other, as the last word, in the second cycle, so it could be added
+       twice and every zlib job whose length is a multiple of 8 would fail
+       ADLER.
+     - medium
+     - Every word but the last goes to the unit in the cycle after its lane 7
+       is written, and the last word, whole or partial, goes once, in the
+       second cycle after out_last.
+     - decoder bench, zlib jobs of 8, 4088 and 4096 bytes with the end item
+       taken with the last bytes and alone, each verdict 11 cycles after
+       out_last (planned)
+   * - 38
+     - A zlib stored record of a 4096-byte job has its trailer in payload
+       bytes 4103 to 4106, byte 7 of word 512 and bytes 0 to 2 of word 513.
+       The word before the final word cannot leave with the last staging
+       word, as the rule that only the final word waits for the trailer
+       implied. The same holds whenever n mod 8 is 0, 6 or 7.
+     - low
+     - The specification gives the trailer's payload bytes, and the one or
+       two words that hold them wait for it, at most 8 cycles a record.
+     - core test, zlib stored records with n mod 8 from 0 to 7, with parity
+       and CRC-32 aborts, every whole record inflated by Python's zlib
+       (planned)
+   * - 39
+     - A 4096-byte job with a raw stream of 4091 bytes keeps a raw stream
+       record of 4128 bytes, but its zlib stream of 4097 bytes is expanded
+       and returns a stored record of 4144 bytes, 16 bytes and two words
+       longer, where the budget allowed six bytes and one word. The slot hold
+       of a zlib text job was also built on 5034 cycles, where section 14 of
+       the specification gives 5036.
+     - low
+     - The budget names the raw streams of n - 5 to n bytes whose zlib jobs
+       are stored, with records up to two words longer, and a zlib text job
+       holds its slot for about 5046 cycles.
+     - core test at n = 4096 with zlib streams of 4096 bytes (kept in 512
+       FIFO words) and 4097 bytes (stored) (planned); the model's budget of
+       zlib jobs, table 15.8 (planned)
+   * - 40
+     - A zlib job granted in cycle g with D decode cycles has its
+       verdict_valid in g + 36 + D and its resolve in g + 39 or 40 + D, where
+       the tracker's gap table gives 27 and 30 or 31 for every job. A zlib end
+       of 97 to 101 bits takes three words where a raw end takes two, so
+       done_valid comes a cycle later after the same last item.
+     - low
+     - The zlib section gives these gaps beside the raw figures of the
+       tracker's table.
+     - core bench gap checks on zlib jobs (planned)
+   * - 41
+     - A zlib job that fails on engine 2 and again on its retry on engine 4
+       returns a type 05 record with engine 2's CRC-32. The tracker section
+       named the engine field for types 02 and 03 only, so the field could be
+       read as engine 4.
+     - low
+     - Type 05 is listed with types 02 and 03.
+     - the core test of row 34 with a failing retry, the record compared with
+       the model (planned)
+
+The second pass found no fault in the following, each worked through or
+recomputed from the specification, with the Adler-32 values, the streams of
+the engine's algorithm and the stored blocks checked against Python's zlib
+module. Table 15.3 gives the right trailer words for every value of s mod 8,
+one for 0 to 4 and two for 5 to 7, each on port A in its stated cycle. A job
+that ends in three words in cycles c + 2 to c + 4, followed by a one-byte
+zlib job whose two end words enter in cycle c + 3, fills the output queue to
+exactly its four words, and a longer next job pushes no word before c + 4. A
+raw and a zlib job granted back to back keep their order in the decoder:
+offset 19 is ready in cycle 10, L_AC stays 27, and a zlib verdict 15 cycles
+after the end cycle comes before the next job's first compare result or
+verdict, at least 29 cycles after it. A retry after ADLER runs on another
+engine with the entry's format bit and its own sum, and returns a type 04
+record with 0F as the first code and the first attempt's CRC-32. A stored
+fallback that meets a parity error or a CRC-32 difference ends in a void
+record and a type 03 error record. A one-byte job gives a 9-byte zlib
+stream, so it is stored, in 12 payload bytes and a 48-byte record. At
+n = 4096 a zlib stream of 4096 bytes is kept, and one of 4097 bytes is
+stored. Of the 65,536 two-byte headers, 63,421 fail FCHECK, 1,057 give
+ZLIB_DICTIONARY, 1,057 give ZLIB_HEADER (78 9C among them) and only 78 01
+passes. A trailer short by one byte gives TRUNCATED, one extra byte
+TRAILING_DATA, a corrupt trailer ADLER, and a Deflate error with a bad
+trailer its Deflate code. The fold bounds of table 15.4 hold (the second
+fold of B reaches 65,640), the final subtraction is needed, for example, on
+A after 514 bytes of 0xFF and on B after 3,702, and both units, the word
+unit with z x A removed, equal zlib.adler32 on 2,000 jobs of 1 to 4096 bytes
+and at every last-word length. With 4144-byte records, random blocks load the result port
+with 6.07 B/cycle, need 120.13 of the link's 120.61 MB/s and 290.74 MB/s of
+the SDRAM, which at n + 6 cycles a command uses 66.5% of its cycles. The
+link also keeps pace when every record goes alone in three frames, 4,306
+bytes on the wire against the 4,312 of the job's four chunks. The ring
+reservation of 4144 bytes covers every zlib record, and the sums of tables
+15.9 and 15.10 hold.
