@@ -94,7 +94,7 @@ computes its own sum over the bytes that staging feeds it.
 
 The next job can end before that item arrives. A one-byte job that starts in
 the cycle after the last byte has its sum 5 cycles after that byte, and a
-next job of up to 6 bytes always has its sum before the job's last item, so
+next job of up to 6 bytes has its sum no later than the job's last item, so
 a sum held in the slice's output register alone would be replaced. The
 engine therefore keeps the sums in a queue of two, in the order of the
 jobs' last bytes, and the packer takes the oldest with the last item of
@@ -104,9 +104,9 @@ half has been released behind stage 7 and loaded again, at least 13 cycles
 after the first job's last byte, so its sum comes 17 or more cycles after
 that byte. The first job's last item reaches the packer at most 14 cycles
 after it, because done_valid follows the last item by at least 3 cycles and
-comes at most 17 cycles after the last byte (table 8.5). The engine asserts
-that the queue never overflows and is never empty when the packer takes a
-sum.
+comes at most 17 cycles after the last byte of a raw job (table 8.5), and
+the last item does not depend on the format. The engine asserts that the
+queue never overflows and is never empty when the packer takes a sum.
 
 For a zlib job the coder puts the 16 header bits in front of the three
 Deflate header bits in the job's first item. Position 0 is always a literal,
