@@ -48,9 +48,17 @@ endef
 
 model: formal-link formal-tracker formal-link-planted formal-tracker-planted
 
+# The two reordering models each take one direction of the link
+FORMAL_LINK_JOBS    := formal/link_jobs.m
+FORMAL_LINK_RESULTS := formal/link_results.m
+
 formal-link:
 	$(call formal_run,link,$(FORMAL_LINK),$(FORMAL_LINK_OPTIONS),)
 	$(call formal_pass,link)
+	$(call formal_run,link_jobs,$(FORMAL_LINK_JOBS),$(FORMAL_LINK_OPTIONS),)
+	$(call formal_pass,link_jobs)
+	$(call formal_run,link_results,$(FORMAL_LINK_RESULTS),$(FORMAL_LINK_OPTIONS),)
+	$(call formal_pass,link_results)
 
 formal-tracker:
 	$(call formal_run,tracker,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),)
@@ -61,6 +69,12 @@ formal-link-planted:
 	$(call formal_catch,link_credit,ring overflow over unacknowledged units)
 	$(call formal_run,link_replay,$(FORMAL_LINK),$(FORMAL_LINK_OPTIONS),NO_REPLAY_ON_GAP NO_REPLAY_TIMEOUT)
 	$(call formal_catch,link_replay,liveness property "every result reaches the host" violated)
+	$(call formal_run,link_skipped,$(FORMAL_LINK_JOBS),$(FORMAL_LINK_OPTIONS),SKIPPED_SEQUENCE)
+	$(call formal_catch,link_skipped,job accepted out of order or twice)
+	$(call formal_run,link_stale_ack,$(FORMAL_LINK_RESULTS),$(FORMAL_LINK_OPTIONS),STALE_ACK)
+	$(call formal_catch,link_stale_ack,invariant "every unacknowledged unit is held in the ring" failed)
+	$(call formal_run,link_resume,$(FORMAL_LINK_RESULTS),$(FORMAL_LINK_OPTIONS),RESUME_AFTER_OLDEST)
+	$(call formal_catch,link_resume,liveness property "every record reaches the host once and in ring order" violated)
 
 formal-tracker-planted:
 	$(call formal_run,tracker_order,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),LOADED_JOB_BEFORE_RETRY)
