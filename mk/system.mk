@@ -21,7 +21,8 @@ SYSTEM_BENCH     = tb/top/top_bench_pkg.sv $(SYSTEM_STAND_INS) $(SYSTEM_RTL) tb/
                    tb/top/sdram_model.sv tb/top/tb_top.sv
 
 # CI tests, under five minutes together, and the longer ones
-SYSTEM_CI_TESTS := smoke short core_reset rx_reset full_reset lost_result link_loss line_rate
+SYSTEM_CI_TESTS := smoke short core_reset rx_reset full_reset lost_result link_loss line_rate \
+                   job_overtake result_overtake stale_ack lost_ack
 SYSTEM_LONG     := parity_abort trace line_rate_long
 
 .PHONY: system-netlist-synth system-checkers system-build system-sim system-long system-ring system-plant system-netlist \
@@ -114,6 +115,31 @@ system-turnaround-plant: model-lib
 	grep -q "^FAIL smoke" $(SYSTEM_BUILD)/turnaround/logs/smoke.log
 	grep -m 1 "DQ driven by the FPGA and the device" $(SYSTEM_BUILD)/turnaround/logs/smoke.log
 	@echo "system-turnaround-plant: write too close to a read caught"
+
+# The ordering faults of the link models, each in a copy of the host RTL:
+# a job whose number skips one taken as the next, an acknowledgement below
+# the acknowledged offset taken, and a restart one word past the oldest
+# unacknowledged byte. Each reordering test must fail on its own fault, and
+# lost_ack must fail with a host that answers only frames that move its offset.
+SYSTEM_PLANT_SKIPPED := s/\(next_expected_held <= distance == 16.d1\);/\1 || distance == 2;/
+SYSTEM_PLANT_STALE   := s/ack_distance <= send_distance;/ack_candidate <= send_pointer;/
+SYSTEM_PLANT_RESUME  := s/\(_pointer *<= {ack_pointer\[31:2\]$(comma) 2.b00}\);/\1 + (ack_pointer != send_pointer ? 4 : 0);/
+
+.PHONY: system-order-plant
+FULL_RUNS += system-order-plant
+
+system-order-plant: system-build
+	$(call source_plant,link-skipped,system-sim,SYSTEM_BENCH,rtl/top/hif_frame_rx.sv,$(SYSTEM_PLANT_SKIPPED),\
+	  TEST CHECK FAILED: last accepted job 2 after job 2 overtook job 1,\
+	  SYSTEM_BUILD=$(PLANT_BUILD)/link-skipped SYSTEM_CI_TESTS=job_overtake)
+	$(call source_plant,link-stale-ack,system-sim,SYSTEM_BENCH,rtl/top/hif_frame_tx.sv,$(SYSTEM_PLANT_STALE),\
+	  TEST CHECK FAILED: RING_ACK after a stale acknowledgement,\
+	  SYSTEM_BUILD=$(PLANT_BUILD)/link-stale-ack SYSTEM_CI_TESTS=stale_ack)
+	$(call source_plant,link-resume,system-sim,SYSTEM_BENCH,rtl/top/hif_frame_tx.sv,$(SYSTEM_PLANT_RESUME),\
+	  jobs without a record,\
+	  SYSTEM_BUILD=$(PLANT_BUILD)/link-resume SYSTEM_CI_TESTS=result_overtake)
+	$(call check_plant,link-host-ack,$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top $(PLANT_BUILD)/link-host-ack lost_ack \
+	  +plant_host_ack,TEST CHECK FAILED: [0-9]* RESULT_DATA frames sent again in the last 0.5 ms)
 
 # ----------------------------------------------------------------------------
 # Smoke test on the synthesized netlist, outside CI

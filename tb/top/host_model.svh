@@ -75,6 +75,22 @@
   bit          host_paused     = 0;
   int          ring_bytes_limit = 0;
 
+  // Reordering made on purpose: a RESULT_DATA frame held back and handed on
+  // after the next one, and an acknowledgement offset sent in place of the
+  // host's own
+  int          overtake_results  = 0;
+  int          results_overtaken = 0;
+  longint      ack_override      = -1;
+  logic [31:0] acks_sent [$];
+  int          drop_acks         = 0;
+  int          acks_dropped      = 0;
+
+  // Every RESULT_DATA frame is answered, a duplicate too, because the
+  // acknowledgement that answered its first copy may have been lost.
+  // +plant_host_ack answers only frames that move the expected offset.
+  bit          ack_owed          = 0;
+  bit          plant_host_ack    = 0;
+
   // Jobs by absolute number; the number on the wire restarts at 1 after a
   // full reset, and sequence_base holds the jobs before it
   int          job_id [int];
@@ -124,6 +140,7 @@
     byte unsigned frame[$];
     logic [31:0]  crc;
     logic [7:0]   flags;
+    logic [31:0]  ack;
 
     flags = {7'b0, gap_pending};
     if (gap_pending) begin
@@ -131,7 +148,14 @@
       gap_sent    = 1;
       gaps_sent++;
     end
-    acked_offset = expected_offset;
+    if (ack_override >= 0)
+      ack = 32'(ack_override);
+    else begin
+      ack = expected_offset;
+      acked_offset = expected_offset;
+      ack_owed = 0;
+      if (acks_sent.size() == 0 || acks_sent[$] != ack) acks_sent.push_back(ack);
+    end
 
     for (int i = 5; i >= 0; i--) frame.push_back(BOARD_MAC[8*i +: 8]);
     for (int i = 5; i >= 0; i--) frame.push_back(HOST_MAC[8*i +: 8]);
@@ -141,7 +165,7 @@
     frame.push_back(flags);
     frame.push_back(8'(number >> 8));
     frame.push_back(8'(number));
-    for (int i = 3; i >= 0; i--) frame.push_back(expected_offset[8*i +: 8]);
+    for (int i = 3; i >= 0; i--) frame.push_back(ack[8*i +: 8]);
     frame.push_back(8'(field_8 >> 8));
     frame.push_back(8'(field_8));
     frame.push_back(8'(field_10 >> 8));
@@ -155,10 +179,14 @@
     crc = ~crc;
     if (bad_fcs) crc = crc ^ 32'h0000_0100;
     for (int i = 0; i < 4; i++) frame.push_back(crc[8*i +: 8]);
-    phy.send_frame(frame);
+    if (frame_type == 8'h04 && drop_acks > 0) begin
+      drop_acks--;
+      acks_dropped++;
+    end else
+      phy.send_frame(frame);
     if (verbose)
       $display("[%0t] host: sent %02x number %0d ack %0d field %04x %04x %08x, %0d bytes%s", $time, frame_type,
-               number, expected_offset, field_8, field_10, field_12, frame.size(), bad_fcs ? ", bad FCS" : "");
+               number, ack, field_8, field_10, field_12, frame.size(), bad_fcs ? ", bad FCS" : "");
   endtask
 
   task automatic send_ack();
@@ -166,20 +194,20 @@
     send_frame(8'h04, 0, 0, 0, 0, none);
   endtask
 
-  // A job is sent whole, chunk by chunk; bad_chunk marks one chunk's FCS bad
-  task automatic send_job_frames(input int number, input int bad_chunk);
-    int id, length, chunks;
+  task automatic send_job_chunk(input int number, input int k, input bit bad_fcs = 0);
+    byte unsigned payload[$];
+    int id, length, bytes;
     id     = job_id[number];
     length = job_length[number];
-    chunks = (length + 1023) / 1024;
-    for (int k = 0; k < chunks; k++) begin
-      byte unsigned payload[$];
-      int bytes;
-      bytes = length - 1024 * k < 1024 ? length - 1024 * k : 1024;
-      for (int i = 0; i < bytes; i++) payload.push_back(8'(tb_job_byte(id, 1024 * k + i)));
-      send_frame(8'h01, wrap16(number - sequence_base), (k << 13) | length, bytes, 32'(id), payload,
-                 k == bad_chunk);
-    end
+    bytes  = length - 1024 * k < 1024 ? length - 1024 * k : 1024;
+    for (int i = 0; i < bytes; i++) payload.push_back(8'(tb_job_byte(id, 1024 * k + i)));
+    send_frame(8'h01, wrap16(number - sequence_base), (k << 13) | length, bytes, 32'(id), payload, bad_fcs);
+  endtask
+
+  // A job is sent whole, chunk by chunk; bad_chunk marks one chunk's FCS bad
+  task automatic send_job_frames(input int number, input int bad_chunk);
+    for (int k = 0; k < (job_length[number] + 1023) / 1024; k++)
+      send_job_chunk(number, k, k == bad_chunk);
   endtask
 
   // ==========================================================================
@@ -279,7 +307,7 @@
   // Frames from the board
   // ==========================================================================
 
-  task automatic receive_frame(input byte unsigned frame[$]);
+  task automatic receive_frame(input byte unsigned frame[$], input bit late = 0);
     logic [47:0] destination, source;
     int          frame_type, flags, accepted, credit, count;
     logic [31:0] offset, word_12;
@@ -316,17 +344,19 @@
     word_12    = {frame[26], frame[27], frame[28], frame[29]};
 
     // Sequence numbers and credits never move back, and a register response
-    // carries its own number number instead of the last accepted job
+    // carries its own number number instead of the last accepted job. A
+    // frame handed on late may carry older numbers, which are ignored.
     if (frame_type != 8'h82) begin
-      if (distance16(accepted, board_accepted) < 0)
+      if (distance16(accepted, board_accepted) < 0 && !late)
         fail("HOST", $sformatf("last accepted moved back from %0d to %0d", board_accepted, accepted));
       if (distance16(credit, accepted) < 0 || distance16(credit, accepted) > 2)
         fail("HOST", $sformatf("credit limit %0d with last accepted %0d", credit, accepted));
-      board_accepted = accepted;
+      if (!late || distance16(accepted, board_accepted) > 0)
+        board_accepted = accepted;
     end
-    if (distance16(credit, board_credit) < 0)
+    if (distance16(credit, board_credit) < 0 && !late)
       fail("HOST", $sformatf("credit limit moved back from %0d to %0d", board_credit, credit));
-    if (credit != board_credit) begin
+    if (credit != board_credit && (!late || distance16(credit, board_credit) > 0)) begin
       board_credit = credit;
       check_ring_reservation();
     end
@@ -349,8 +379,10 @@
         else if (drop_result_frames > 0) begin
           drop_result_frames--;
           results_dropped++;
-        end else
+        end else begin
+          if (!plant_host_ack) ack_owed = 1;
           take_results(offset, frame, count);
+        end
       end
       8'h82: begin
         board_knows_host  = 1;
@@ -411,15 +443,28 @@
                              tb_stream_partial(), jobs));
   endfunction
 
-  initial forever begin
-    wait (frames_to_host > 0);
-    begin
+  initial begin
+    byte unsigned held[$];
+    bit           holding = 0;
+    forever begin
       byte unsigned frame[$];
+      wait (frames_to_host > 0);
       frame.delete();
       while (to_host[0] != FRAME_END) frame.push_back(8'(to_host.pop_front()));
       void'(to_host.pop_front());
       frames_to_host--;
-      receive_frame(frame);
+      if (overtake_results > 0 && !holding && frame.size() > 14 && frame[14] == 8'h81) begin
+        held = frame;
+        holding = 1;
+        overtake_results--;
+      end else begin
+        receive_frame(frame);
+        if (holding && frame.size() > 14 && frame[14] == 8'h81) begin
+          holding = 0;
+          results_overtaken++;
+          receive_frame(held, 1);
+        end
+      end
     end
   end
 
@@ -427,7 +472,7 @@
   int ack_interval_ns = 20_000;
   initial forever begin
     #(ack_interval_ns * 1000);
-    if (!host_paused && phy.link_up && (gap_pending || acked_offset != expected_offset) &&
+    if (!host_paused && phy.link_up && (gap_pending || ack_owed || acked_offset != expected_offset) &&
         phy.frames_waiting() == 0)
       send_ack();
   end

@@ -235,6 +235,7 @@ module tb_top
       if ($value$plusargs("plant_record=%d", number)) tb_plant_record(number);
     end
     void'($value$plusargs("plant_core_reset=%s", plant_core_reset));
+    plant_host_ack = $test$plusargs("plant_host_ack");
     $display("[%0t] test %s", $time, test_name);
 
     run_test(test_name);

@@ -538,6 +538,115 @@
       fail("TEST", $sformatf("result backlog grew from %0d to %0d bytes", backlog_first, backlog_last));
   endtask
 
+  // The chunks of job 2 overtake those of job 1, as a reordering link would
+  // deliver them. Job 2 is beyond the next expected number and is dropped,
+  // job 1 is accepted alone, and job 2 comes in again from the host.
+  task automatic test_job_overtake();
+    bring_up();
+    host_paused = 1;
+    void'(add_job(1500, 0));
+    void'(add_job(2000, 1));
+    void'(add_job(700, 2));
+    void'(add_job(3000, 0));
+    while (credit_total() < 2) #10000;
+
+    for (int k = 0; k < 2; k++) send_job_chunk(2, k);
+    for (int k = 0; k < 2; k++) send_job_chunk(1, k);
+    wait_job_accepted(1, 200);
+    #40_000_000;
+    if (accepted_total() != 1)
+      fail("TEST", $sformatf("last accepted job %0d after job 2 overtook job 1, expected 1", accepted_total()));
+    expect_counter("DROPPED_CHUNKS", DROPPED_CHUNKS, 2, 2);
+
+    send_pointer = 2;
+    host_paused = 0;
+    wait_records(3_000);
+    expect_counter("JOB_SEQUENCE last accepted", JOB_SEQUENCE, 4 + 65536 * 4, 4 + 65536 * 6);
+    expect_counter("DUPLICATE_CHUNKS", DUPLICATE_CHUNKS, 0, 0);
+    expect_counter("DROPPED_CHUNKS", DROPPED_CHUNKS, 2, 2);
+  endtask
+
+  // RESULT_DATA frames overtaken by the next one three times. The host sees
+  // each late frame's successor first, discards it and sets GAP, and the
+  // board sends again from the oldest unacknowledged byte.
+  task automatic test_result_overtake();
+    bring_up();
+    register_write(SYS_REPLAY_TIMEOUT, 20_000);
+    overtake_results = 3;
+    for (int n = 0; n < 6; n++) void'(add_job(1000 + 500 * n, n % 3));
+    wait_records(4_000);
+    if (results_overtaken != 3)
+      fail("TEST", $sformatf("%0d RESULT_DATA frames overtaken, expected 3", results_overtaken));
+    if (gaps_sent == 0) fail("TEST", "no GAP sent after an overtaken frame");
+  endtask
+
+  // An earlier acknowledgement arrives after a later one. The board must
+  // keep its acknowledged offset, because the bytes between were freed and
+  // may hold newer records.
+  task automatic test_stale_ack();
+    logic [31:0] value, stale;
+    bring_up();
+    for (int n = 0; n < 5; n++) void'(add_job(1200 + 600 * n, n % 3));
+    wait_records(3_000);
+    host_paused = 1;
+    ack_interval_ns = 1_000_000_000;
+    send_ack();
+    #2_000_000;
+    register_read(RING_ACK, value);
+    expect_equal("RING_ACK with every record home", value, expected_offset);
+    if (acks_sent.size() < 3) begin
+      fail("TEST", $sformatf("%0d acknowledgement offsets sent", acks_sent.size()));
+      return;
+    end
+    stale = acks_sent[acks_sent.size() / 2];
+    if (stale == 0 || stale >= expected_offset)
+      fail("TEST", $sformatf("stale acknowledgement %0d against %0d", stale, expected_offset));
+
+    // The request that reads the offset back carries the stale value too
+    ack_override = stale;
+    send_ack();
+    #2_000_000;
+    register_read(RING_ACK, value);
+    ack_override = -1;
+    $display("[%0t] stale acknowledgement %0d after %0d: RING_ACK %0d", $time, stale, expected_offset, value);
+    expect_equal("RING_ACK after a stale acknowledgement", value, expected_offset);
+
+    host_paused = 0;
+    ack_interval_ns = 20_000;
+    for (int n = 0; n < 3; n++) void'(add_job(4096, n));
+    wait_records(3_000);
+    send_ack();
+    #2_000_000;
+    register_read(RING_ACK, value);
+    expect_equal("RING_ACK at the end", value, expected_offset);
+  endtask
+
+  // Every ACK is lost until the records are home, so only the job chunks
+  // carried acknowledgements. The board then sends the unacknowledged bytes
+  // again after each replay timeout, and once ACKs pass again the host's
+  // answer to a duplicate must end the repeats.
+  task automatic test_lost_ack();
+    int frames_at_home, frames_settled;
+    bring_up();
+    register_write(SYS_REPLAY_TIMEOUT, 20_000);
+    drop_acks = 1_000_000;
+    for (int n = 0; n < 4; n++) void'(add_job(1500 + 700 * n, n % 3));
+    wait_records(3_000);
+    frames_at_home = result_frames;
+    #400_000_000;
+    drop_acks = 0;
+    if (acks_dropped == 0) fail("TEST", "no ACK was lost");
+    if (result_frames == frames_at_home) fail("TEST", "no RESULT_DATA frame sent again after the records were home");
+
+    #500_000_000;
+    frames_settled = result_frames;
+    #500_000_000;
+    $display("[%0t] lost ACKs %0d; RESULT_DATA frames %0d when the records were home, %0d 0.9 ms later, %0d 1.4 ms later",
+             $time, acks_dropped, frames_at_home, frames_settled, result_frames);
+    if (result_frames != frames_settled)
+      fail("TEST", $sformatf("%0d RESULT_DATA frames sent again in the last 0.5 ms", result_frames - frames_settled));
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "smoke":        test_smoke();
@@ -550,6 +659,10 @@
       "ring_full":    test_ring_full();
       "trace":        test_trace();
       "link_loss":    test_link_loss();
+      "job_overtake": test_job_overtake();
+      "result_overtake": test_result_overtake();
+      "stale_ack":    test_stale_ack();
+      "lost_ack":     test_lost_ack();
       "line_rate":    test_line_rate(24);
       "line_rate_long": test_line_rate(300);
       default:        fail("BENCH", $sformatf("unknown test %s", name));
