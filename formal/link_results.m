@@ -16,6 +16,7 @@ const
 const
   FAULT_STALE_ACK           : false;
   FAULT_RESUME_AFTER_OLDEST : false;
+  FAULT_ACK_ON_PROGRESS     : false;
 
 type
   JobCount  : 0..JOBS;
@@ -213,7 +214,8 @@ begin
 end;
 
 -- Units below the expected offset are discarded, and a frame that starts
--- beyond it raises GAP
+-- beyond it raises GAP. Every frame is answered, a duplicate too, because
+-- the acknowledgement that answered its first copy may have been lost.
 ruleset i : Slot do
   rule "host receives frame"
     i < to_host_count
@@ -225,7 +227,7 @@ ruleset i : Slot do
   begin
     frame := to_host[i];
     take_to_host(i);
-    host_ack_due := true;
+    host_ack_due := host_ack_due | !FAULT_ACK_ON_PROGRESS;
 
     if frame.offset > host_expected then
       host_gap_due := true;
@@ -243,6 +245,7 @@ ruleset i : Slot do
             end;
             undefine stream[offset];
             host_expected := host_expected + 1;
+            host_ack_due := true;
           end;
         end;
       end;

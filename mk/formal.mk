@@ -75,6 +75,8 @@ formal-link-planted:
 	$(call formal_catch,link_stale_ack,invariant "every unacknowledged unit is held in the ring" failed)
 	$(call formal_run,link_resume,$(FORMAL_LINK_RESULTS),$(FORMAL_LINK_OPTIONS),RESUME_AFTER_OLDEST)
 	$(call formal_catch,link_resume,liveness property "every record reaches the host once and in ring order" violated)
+	$(call formal_run,link_ack,$(FORMAL_LINK_RESULTS),$(FORMAL_LINK_OPTIONS),ACK_ON_PROGRESS)
+	$(call formal_catch,link_ack,liveness property "every record reaches the host once and in ring order" violated)
 
 formal-tracker-planted:
 	$(call formal_run,tracker_order,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),LOADED_JOB_BEFORE_RETRY)
