@@ -75,9 +75,9 @@
   bit          host_paused     = 0;
   int          ring_bytes_limit = 0;
 
-  // Reordering made on purpose: a RESULT_DATA frame held back and handed on
-  // after the next one, and an acknowledgement offset sent in place of the
-  // host's own
+  // Reordering and loss made on purpose: a RESULT_DATA frame held back and
+  // handed on after the next one, an acknowledgement offset sent in place of
+  // the host's own, and ACK frames lost
   int          overtake_results  = 0;
   int          results_overtaken = 0;
   longint      ack_override      = -1;
@@ -344,7 +344,7 @@
     word_12    = {frame[26], frame[27], frame[28], frame[29]};
 
     // Sequence numbers and credits never move back, and a register response
-    // carries its own number number instead of the last accepted job. A
+    // carries its own number instead of the last accepted job. A
     // frame handed on late may carry older numbers, which are ignored.
     if (frame_type != 8'h82) begin
       if (distance16(accepted, board_accepted) < 0 && !late)
