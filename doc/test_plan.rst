@@ -404,7 +404,10 @@ Tests
 Table 6.5 lists the chip tests with their status on the last run. The eight
 tests of system-sim run in about 20 seconds, two at a time, after a
 Verilator build of about 80 seconds (runs/top-tests, 8743cab). Every CI
-target of the table passed on commit 3c1f39b.
+target of the table passed on commit 3c1f39b. The four link tests from the
+link models (job_overtake to lost_ack) were added at commit 4410501, where
+the twelve tests passed in about 50 seconds on a shared machine, about 20
+of them in the four new tests (runs/model-murphi).
 
 .. table:: Table 6.5 Chip tests
 
@@ -447,6 +450,21 @@ target of the table passed on commit 3c1f39b.
                                  result backlog in the last quarter at most one record         buffers free
                                  above the first                                               caught (75.22
                                                                                                MB/s)
+   job_overtake  system-sim      the two chunks of job 2 sent ahead of those of job 1, as a    passes
+                                 reordering link would deliver them: job 2 dropped
+                                 (DROPPED_CHUNKS 2) and job 1 accepted alone, then jobs 2
+                                 to 4 in order, one record each and no duplicate chunk
+   result\_      system-sim      three RESULT_DATA frames each handed to the host after the    passes, 3
+   overtake                      next one; the host raises GAP and ignores the older numbers   overtaken
+                                 of the late frame; every record once and in ring order
+   stale_ack     system-sim      with every record home, an acknowledgement offset from the    passes
+                                 middle of the run sent again, in an ACK and in the RING_ACK
+                                 read after it; RING_ACK must not move back; then 3 more
+                                 jobs
+   lost_ack      system-sim      every ACK lost until the records are home and for 0.4 ms      passes
+                                 after, so the board sends its last bytes again; once ACKs
+                                 pass, the host's answer to a repeat must end the repeats,
+                                 none in the last 0.5 ms of 1.4 ms
    Planted       system-plant    smoke with one byte of the third record changed on arrival    caught
    record                        must fail
    Planted core  system-core-    core_reset with the reset only after every record is back, a  3 of 3 caught
@@ -457,6 +475,13 @@ target of the table passed on commit 3c1f39b.
    turnaround    turnaround-     cut to 4 must fail on DQ driven by both ends
                  plant (outside
                  CI)
+   Planted link  system-order-   job_overtake, stale_ack and result_overtake, each on a copy   4 of 4 caught
+   order         plant (outside  of the host RTL with the ordering fault planted in its link        (4410501)
+                 CI)             model: a job numbered two ahead taken as the next, an
+                                 acknowledgement below RING_ACK taken, and a restart one
+                                 word past the oldest unacknowledged byte; lost_ack with a
+                                 host that answers only frames that move its offset
+                                 (+plant_host_ack); each must fail
    parity_abort  system-long     STORED_PARITY armed, a random 4 KB job: error record with     passes
                  (outside CI)    code 20 and one aborted record with its header out, then 3
                                  jobs
@@ -832,8 +857,8 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    references, crossing bounds and pin tables agree
    docs-plant                      a broken table, a table out of order, a crossing bound and  passes
                                    a moved pin must each fail
-   model (outside CI)              Murphi models of the link and the tracker, then six         passes (runs/model-
-                                   planted variants that must stop on their error              murphi, 3d66df4)
+   model (outside CI)              Murphi models of the link (three) and the tracker, then     passes (runs/model-
+                                   ten planted variants that must stop on their error          murphi, 4410501)
    formal-tracker-ahead            tracker model with the dispatcher loading ahead of a        fails, listed miss: the
                                    pending retry must deadlock                                 fault only delays a
                                                                                                retry, no deadlock from

@@ -13,9 +13,16 @@ The receiver takes a frame after any number of 0x55 preamble bytes, none
 included, followed by the start delimiter 0xD5. A preamble broken by any
 other byte loses the frame without counting it.
 
-The protocol assumes a link that delivers frames in the order they were sent
-(the point-to-point link to the host does). A frame can be lost, and a
-resent frame can arrive after an earlier copy of itself.
+A point-to-point gigabit link delivers frames in the order they were sent
+and never duplicates one. The PHYs and the cable can lose a frame (a bad
+FCS, a link loss, RXC stopping) or cut the frame on the line, and a
+standard bridge between the two ends also keeps frames of one priority
+between one pair of addresses in order. Frames can still arrive out of
+order in two ways. A host that sends from more than one transmit queue can
+put a later frame on the line first, and every frame that either end sends
+again arrives after newer ones, as a stale copy. The rules below therefore
+make no use of frame order, and the model check at the end of this section
+lets any frame in flight overtake another.
 
 .. table:: Table 10.1 Protocol header
 
@@ -114,7 +121,9 @@ chunk of the partial job.
 Every frame to the host carries the last job sequence number accepted in full
 and the credit limit. The host sends a job only if its sequence number is at
 or below the credit limit, and after a loss it resends from the number after
-the last accepted one.
+the last accepted one. A frame that arrives late can carry older numbers than
+the host holds, so the host takes either number only when it is ahead of its
+own (within 2^15) and ignores it otherwise.
 
 The credit limit moves forward only when the host interface holds a free job
 buffer for every credited job and the ring has room for a maximum-size record
@@ -163,7 +172,12 @@ is ignored. The sender restarts from the oldest unacknowledged byte when:
   (SYS_REPLAY_TIMEOUT, reset value 125,000 sys cycles, 1 ms) with no
   acknowledgement progress.
 
-The host discards stream bytes below its expected offset.
+The host discards stream bytes below its expected offset. It answers every
+RESULT_DATA frame, a repeated one too, with a frame that carries its
+acknowledgement offset (an ACK when it has nothing else to send). A host
+that answers only frames that move its offset can lose its last
+acknowledgement for good, and the board then sends the same bytes again
+after every replay timeout.
 
 The next byte to send is the offset after the last RESULT_DATA frame
 started, and a restart sets it to the oldest unacknowledged byte rounded
@@ -200,3 +214,87 @@ core, and so does one that is pending when the core enters reset. A request
 that arrives while an earlier one is still executing or its response has not
 yet been sent is dropped, and the host's repeat then finds the stored
 response. Writes to read-only sys registers are ignored and answer OK.
+
+Model check
+-----------
+
+The job and result rules of this section are model-checked in Murphi (make
+model, outside CI) by three models, as table 10.4 gives them. The first
+takes both directions with one frame in flight each way, delivered in order,
+so it is the one in which credits wait for ring room that acknowledgements
+free. The other two each take one direction with two frames in flight each
+way, and any frame in flight can be delivered before the other or lost. A
+frame that either end sends again can therefore arrive behind newer frames,
+and a lost frame can be followed by frames sent after it. The link never
+duplicates a frame in these two models, because Ethernet does not, and
+duplicates come only from resends. The in-order model can repeat a frame.
+A frame that overtakes two or more others is not covered, nor is reordering
+in a model that holds both directions. Sequence numbers run modulo 8 from a last
+accepted number of 6, so the numbers of a run wrap.
+
+.. table:: Table 10.4 Link models
+
+   ============  ===========  ==========================  ==========================================
+   Model         In flight    Sizes                       Left out
+   ============  ===========  ==========================  ==========================================
+   link          1 each way,  3 jobs of 2 chunks, 2 job   reordering, more than one frame in flight
+                 in order,    buffers, ring of 4 units,
+                 may repeat   records of 1 or 2 units or
+                              aborted, one link loss
+   link_jobs     2 each way,  4 jobs of 3 chunks, 2 job   acknowledgements and results, ring room
+                 any order    buffers, one link loss      (a credit may wait for it at any time)
+   link_results  2 each way,  3 records of 1 or 2 units,  the job direction and the job buffers (a
+                 any order    ring of 4 units, frames of  credited job may enter the core at any
+                              1 or 2 units                time), aborted records, the link loss
+   ============  ===========  ==========================  ==========================================
+
+A unit stands for part of a record, and a record of 2 units is a maximum
+record, so the ring of 4 units holds the reservations of two jobs. Every model
+leaves out register frames, offset wrap at 2^32, the 64-cycle idle rule and
+the 1484-byte frame size, the rounding of the restart offset to 4 bytes, and
+a core reset. The replay timeout, the STATUS timer and the host's job timeout
+may fire at any time while they are allowed. A chunk 0 of the next expected
+job that arrives with a bad FCS drops the partial job (link_jobs).
+
+The models check that every job is accepted once and in sequence order and
+reaches the core in that order, that the credit limit never passes the free
+job buffers, that every unit reaches the host once, in ring order and with
+the data written, that no record is written over an unacknowledged unit and
+every unacknowledged unit is still held in the ring, and that neither end
+receives an acknowledgement of a unit never sent or a number never given.
+Every model also stops on a state with no enabled rule, but the timers leave
+a rule enabled in nearly every state, so a deadlock shows as a failure of
+the liveness property. That property requires a path from every reachable
+state on which every job reaches the core and every record reaches the host.
+
+No model found a fault in the board's rules as stated. Table 10.5 gives the
+faults planted in the models, each caught, and the chip test that makes the
+same case on the chip.
+
+.. table:: Table 10.5 Planted faults of the link models
+
+   ===================================  ============  =========================================  ===============
+   Fault                                Model         Caught as                                  Chip test
+   ===================================  ============  =========================================  ===============
+   a job whose number skips one taken   link_jobs     job accepted out of order, after the       job_overtake
+   as the next expected                               chunks of the job before it are lost or
+                                                      overtaken
+   an acknowledgement below the         link_results  an unacknowledged unit no longer held in   stale_ack
+   acknowledged offset taken                          the ring, after an earlier
+                                                      acknowledgement arrives behind a later
+                                                      one
+   the restart one unit past the        link_results  liveness: a unit that is lost or           result_overtake
+   oldest unacknowledged one                          overtaken never reaches the host
+   a host that acknowledges only        link_results  liveness: after a lost last ACK the        lost_ack
+   frames that move its offset                        board repeats its last units for ever
+   ===================================  ============  =========================================  ===============
+
+The second fault shows why an acknowledgement is compared modulo 2^32 with
+both the oldest unacknowledged byte and the next byte to send. A stale one
+would move the pointer back over ring words that already hold newer records.
+Only a channel that reorders gives that case, because the host's offsets
+never fall. Reordering also has a cost that the rules accept. A chunk of job
+s+1 that arrives before the last chunk of job s is beyond the next expected
+number, so it drops the partial job s, and the host sends both again. A
+RESULT_DATA frame that arrives before the one ahead of it is discarded and
+raises GAP, and the board sends again from the oldest unacknowledged byte.

@@ -1,14 +1,95 @@
 # Murphi models of the link protocol and the tracker
 
-Two models are checked with rumur before and beside the RTL: the host link
-protocol (formal/link.m) and the tracker pipeline cycle by cycle
-(formal/tracker.m). `make model` builds each checker with rumur, compiles it
-with `cc -O2 -mcx16 ... -lpthread`, runs it on two threads under a 300-second
-limit, and then builds six planted variants that must each stop on their
-expected error. It is not part of CI. Idle fields (empty channel slots,
-unused frame fields, free entries, freed ring words and the ghost stream
-below the host's offset) are undefined, so that states differing only in
-dead values are one state.
+Four models are checked with rumur before and beside the RTL: the host link
+protocol with one frame in flight each way (formal/link.m), its job and
+result directions with two frames in flight each way and reordering
+(formal/link_jobs.m, formal/link_results.m), and the tracker pipeline cycle
+by cycle (formal/tracker.m). `make model` builds each checker with rumur,
+compiles it with `cc -O2 -mcx16 ... -lpthread`, runs it on two threads under
+a 300-second limit, and then builds ten planted variants that must each
+stop on their expected error. It is not part of CI. Idle fields (empty
+channel slots, unused frame fields, free entries, freed ring words and the
+ghost stream below the host's offset) are undefined, so that states
+differing only in dead values are one state.
+
+## Reordering
+
+The link model held one frame in flight per direction, so no frame could
+overtake another or be lost behind a later one, and its order checks could
+not fail on a fault that needs either. A first try at two frames in flight
+in the same model ran past 88 million states (see Cuts), so the two
+directions are now checked apart, each with two frames in flight each way.
+A frame in flight is delivered in any order or lost, and the frames in
+flight are kept sorted, so that the order in which they were sent makes no
+new state. Each model takes the other direction as free as it can be:
+link_jobs lets a credit wait for ring room for any time, and link_results
+lets a credited job enter the core at any time. The in-order model stays,
+because it is the one in which credits wait for the acknowledgements that
+free ring room.
+
+Neither new model found a fault in the board's rules of the specification
+and the RTL (hif_frame_rx, hif_frame_tx, hif_ring_writer). Three ordering
+faults of the board were planted and each is caught. The stale
+acknowledgement is the one that only reordering shows, because the host's
+offsets never fall. A fourth plant is a host that acknowledges only the
+frames that move its offset. It fails the liveness property, because a lost
+last ACK is never repeated, and the chip bench's host model had that rule
+(counterexample 11).
+
+| Checker | Planted fault | States | Rules fired | Time | Outcome |
+|---|---|---|---|---|---|
+| link | none | 4,595,196 | 33,562,025 | 114 s | no error, liveness proved |
+| link_jobs | none | 1,010,940 | 8,990,960 | 16 s | no error, liveness proved |
+| link_results | none | 3,687,178 | 28,858,063 | 83 s | no error, liveness proved |
+| link_credit | credit without ring reservation | 677,543 | 3,471,832 | 4 s | ring overflow over unacknowledged units |
+| link_replay | no restart on GAP or timeout | 997,164 | 6,164,890 | 36 s | liveness "every result reaches the host" violated |
+| link_skipped | job numbered two ahead taken as the next | 9,115 | 48,451 | 0 s | job accepted out of order or twice |
+| link_stale_ack | acknowledgement below the acknowledged offset taken | 2,251 | 5,201 | 0 s | invariant "every unacknowledged unit is held in the ring" failed |
+| link_resume | restart one unit past the oldest unacknowledged one | 1,865,417 | 14,737,839 | 41 s | liveness "every record reaches the host once and in ring order" violated |
+| link_ack | host acknowledges only frames that move its offset | 2,301,395 | 17,549,658 | 48 s | the same liveness property violated |
+
+The rows are of one `make formal-link formal-link-planted` at commit 0bcaf11
+(6 min 22 s of wall time), with the machine shared by other jobs (load
+average 12 to 18 on 15 cores). An earlier run of the same targets at 329e6f7,
+under a load of 21 to 25, took 188 s for the in-order link and 90 s for
+link_results, so a loaded run of the in-order link can come near the
+300-second limit. At 3d66df4 on a quieter machine it took 74 s with the same
+state count. The tracker rows below were not run again here.
+
+| Link order property | Before (one frame each way, in order) | After (two frames each way, any order) |
+|---|---|---|
+| frame overtakes another | never | jobs and results, each direction |
+| frame lost behind a later one | never | jobs and results |
+| stale acknowledgement at the board | never | reached; taking it is caught |
+| stale accepted number at the host | never | reached; ignored within half the range |
+| chunk of job s+1 before job s is whole | never | reached; drops job s, both resent |
+| planted faults of the new models caught | none planted | 4 of 4 |
+
+## Chip tests of the link counterexamples
+
+Each counterexample of the new models has its test in the chip bench, in
+system-sim, and `make system-order-plant` (outside CI) runs each on its
+fault. The three board faults are planted in copies of hif_frame_rx and
+hif_frame_tx by sed, as in the models, and the host fault by
++plant_host_ack. At commit 4410501 the twelve tests of system-sim passed, and
+every plant was caught:
+
+    PASS job_overtake (3 s)
+    PASS result_overtake (4 s)
+    PASS stale_ack (7 s)
+    PASS lost_ack (24 s)
+    12 passed, 0 failed
+    plant link-skipped: caught, TEST CHECK FAILED: last accepted job 2 after job 2 overtook job 1, expected 1
+    plant link-stale-ack: caught, TEST CHECK FAILED: RING_ACK after a stale acknowledgement is 00000f58, expected 00001af0
+    plant link-resume: caught, HOST CHECK FAILED: 4 jobs without a record after 4000 us
+    plant link-host-ack: caught, TEST CHECK FAILED: 16 RESULT_DATA frames sent again in the last 0.5 ms
+
+The stale_ack test sends an ACK of 3,928 after the host holds 6,896 bytes
+and reads RING_ACK with the same stale offset in the request, so that no
+newer acknowledgement reaches the board first. With every ACK lost,
+lost_ack saw the board send its last bytes again in 15 RESULT_DATA frames
+before the ACKs passed, and none after. The plant build takes about three
+minutes a copy, so the target took 12 min 17 s.
 
 ## Result
 
@@ -16,7 +97,14 @@ Run at commit 3d66df4 with rumur v2025.02.02 on two threads, in the working
 tree with formal/ and mk/formal.mk as committed. The whole `make model` took
 4 min 35 s of wall time for its eight checkers. The counts of the planted
 variants change a little from run to run, because two threads reach the error
-along different paths.
+along different paths. The link rows of this table are of the in-order model
+alone, and the reordering models are in the table above. The whole `make
+model` passed again at 4410501, with the two new models and their four
+plants, in 12 min 24 s for its fourteen checkers on the shared machine. Its
+longest checkers were the tracker (258 s, the same 7,410,519 states, so a
+loaded machine brings it near the 300-second limit), the in-order link
+(114 s) and link_results (70 s). Every planted variant stopped on its
+expected error.
 
 | Checker | Planted fault | States | Rules fired | Time | Outcome |
 |---|---|---|---|---|---|
@@ -53,8 +141,8 @@ replay timeout, the status timer and the host's job timeout are events that
 may fire at any time while they are allowed (the replay timeout only while
 sent bytes are unacknowledged).
 
-The link keeps frame order, as the point-to-point link to the host does, and
-the specification now states this. Reordering was not checked.
+This model's link keeps frame order. Reordering is checked by the two
+models below.
 
 A frame that the receiving state cannot expect stops the check: an
 acknowledgement of a unit never sent, a unit not yet committed, or an
@@ -72,6 +160,42 @@ Left out: register frames, 32-bit offset wrap, the 64-cycle idle rule and the
 1484-byte frame size (the sender may send any frame size that is waiting),
 rounding of the restart offset to 4 bytes, LINK_EVENT, and more than one
 frame in flight per direction (see below).
+
+## Link models with reordering
+
+link_jobs sends 4 jobs of 3 chunks, numbered 7, 0, 1 and 2, against 2 job
+buffers. Each chunk is received by the rules of the chunk table. A chunk 0
+of the next expected job may arrive with a bad FCS, which drops the partial
+job as the RTL's first_chunk_lost does. The link can go down once, losing
+the frames in flight and the partial job, and the host then sends again from
+the job after the last accepted one. Every board frame carries the last
+accepted number and the credit limit, and the host ignores numbers more than
+half the range behind its own. Checked: every job accepted once and in
+order, reaching the core in that order, the credit limit never past the free
+buffers, no number at the host that the board never had, and from every
+state a path on which every job reaches the core and the host sees it
+accepted.
+
+link_results writes 3 records of 1 or 2 units, in any completion order,
+into a ring of 4 units, with the credit limit held by ring room as in the
+in-order model. The board sends RESULT_DATA frames of 1 or 2 units from its
+send pointer, and the host answers each frame with an ACK that carries its
+expected offset and GAP when a frame started beyond that offset. The board
+takes an acknowledgement above its acknowledged offset and at most its next
+unit to send, and restarts from the oldest unacknowledged unit on GAP and on
+the replay timeout. Checked: every unit reaching the host in ring order with
+the data written, each record once, no write over an unacknowledged unit,
+every unacknowledged unit still in the ring, no acknowledgement of a unit
+never sent, and from every state a path on which every record reaches the
+host and is acknowledged.
+
+A timer rule or a frame in flight leaves some rule enabled in nearly every
+state of both models, so deadlock is checked by the liveness property as
+well as by the stuck check.
+link_results leaves out aborted records, the job buffers and the link loss
+(see Cuts), all three still in the in-order model. A link loss there is
+only the loss of every frame in flight and a restart, which single losses
+and the replay timeout already give.
 
 ## Tracker model
 
@@ -129,11 +253,18 @@ livelock (see below).
 | Model | First size | Result | Cut to | Result |
 |---|---|---|---|---|
 | link | 2 frames in flight per direction, 1 job buffer, records written a unit a step | over 88 million states after 600 s, stopped | 1 frame per direction, 2 job buffers, whole records | 4.6 million states, 86 s |
+| link_results | aborted records, 2 job buffers, one link loss | 14,039,756 states, 295 s, no error (2 threads, loaded machine) | none of the three | 3.7 million states, 83 to 90 s |
+| link_jobs | 3 jobs of 3 chunks, 3 frames in flight each way | 6,533,428 states, 157 s, no error | 4 jobs of 3 chunks, 2 frames each way | 1.0 million states, 15 to 31 s |
 | tracker | liveness property (every job leaves), grant only to an engine that can start | 4.76 million states, 579 s | deadlock as a state no cycle changes | 4.9 million states, 126 s |
 
 With one frame per direction, no frame waits behind another on the line, and
-a repeated frame directly follows its original. The tracker no longer
-checks for a livelock, a cycle of states in which no record leaves.
+a repeated frame directly follows its original. The two reordering models
+take that case instead. Without aborted records, link_results no longer
+checks that a voided record's units are written over by its error record
+while frames are reordered, and link_jobs with three frames in flight ran
+once by hand, too close to the limit on a loaded machine to stay in `make
+model`. The tracker no longer checks for a livelock, a cycle of states in
+which no record leaves.
 
 ## Counterexamples
 
@@ -144,8 +275,8 @@ Each case below is a test to write. Rule names are those of the models.
    sends ack, frame to board lost: no rule is enabled, the host holds no
    credit and the board has nothing to send. The specification makes a
    STATUS frame due at link-up and after the replay timeout with no frame
-   sent. Test: drop the first STATUS frame after link-up and check that
-   the host gets its credit within the replay timeout (open).
+   sent. Covered by host-sim status_lost, which loses every STATUS frame
+   around link-up and requires the next within the replay timeout.
 2. Engine refusing a retry (tracker_pending, the engine RTL's load_ready).
    Six jobs arrive in 9 cycles: pass, failed once three times, pass, pass.
    By cycle 15 the three entries hold failed first attempts in the retry
@@ -174,6 +305,41 @@ Each case below is a test to write. Rule names are those of the models.
    decoder. The flag sees half 1 still being written and reports a free
    half, and the next first attempt, granted in that cycle, starts into
    half 0.
+8. Job numbered two ahead taken (link_skipped, 18 steps at 0bcaf11). The
+   host holds a credit of 1 and its three chunks of job 1 are lost. With a
+   credit of 2 it sends job 2, whose chunks the board takes after a last
+   accepted number of 6, so job 1 never reaches the core. The run at 329e6f7
+   reached the same error with job 1's last chunk still in flight and
+   overtaken by job 2's chunks. Test: chip job_overtake, which sends job 2's
+   chunks ahead of job 1's and must see job 2 dropped.
+9. Stale acknowledgement taken (link_stale_ack, 14 steps). A 2-unit record
+   goes out a unit a frame, and the host answers each with an ACK, of 1 and
+   then of 2. The ACK of 2 overtakes the ACK of 1 and frees both units, and
+   the board then takes the late ACK of 1, so its acknowledged offset claims
+   a ring unit it no longer holds. Test: chip stale_ack, which sends an
+   earlier offset again and must see RING_ACK stay.
+10. Restart past the oldest unacknowledged unit (link_resume, 28 steps). A
+   unit is lost, and every restart begins one unit past the acknowledged
+   offset, so the lost unit is never sent again. At 329e6f7 the first trace
+   began with one unit overtaking the one before it. Test: chip
+   result_overtake, which hands three RESULT_DATA frames on late and must
+   receive every record.
+11. Host answering only new bytes (link_ack, 27 steps). The host's last ACK
+   is lost. The board sends the unacknowledged units again after each replay
+   timeout, and the host, which already holds them, never answers, so the
+   ring is never freed. The chip bench's host sent an ACK only while its
+   offset was ahead of the last one it had sent, so it had this fault. It
+   now answers every RESULT_DATA frame, and the specification states the
+   rule. Test: chip lost_ack, which loses every ACK until the records are
+   home and then requires the repeats to stop, and fails with the old rule
+   (+plant_host_ack).
+12. Older numbers on a late frame (chip result_overtake, first run). The
+   host model checked that the last accepted number and the credit limit
+   never move back, frame by frame, and failed on the late frame ("credit
+   limit moved back from 8 to 7"). link_jobs' host ignores numbers behind
+   its own, and the specification now states that rule for the host. The
+   bench host follows it for frames it hands on late and keeps the check
+   for every other frame.
 
 ## Dispatcher ahead of a retry
 
@@ -235,8 +401,10 @@ after 300 s with every fate), all without an error.
 
 The tracker at 16 entries and 6 engines was not run. A link variant with two
 frames in flight per direction, a rule that swaps them, and 2 jobs explored
-55 million states in 400 s without an error and was stopped unfinished, so
-reordering remains unchecked. The first tracker
+55 million states in 400 s without an error and was stopped unfinished.
+Reordering is checked one direction at a time instead (Reordering above), and
+no model with both directions and two frames in flight each way has
+finished. The first tracker
 version held its order flags after a grant, which made the planted variant
 report a false ordering error. The flags are now cleared at the grant and at
 the retry load.
