@@ -42,8 +42,9 @@ Job port
 
 A job is a header word followed by ceil(n/8) data words, each taken in a
 cycle with job_valid and job_ready high. The header holds the length n in
-bits 12:0 and the host job identifier in bits 47:16. The other header bits are
-ignored. Data word k holds bytes 8k to 8k+7 with byte 8k in bits 7:0, and the
+bits 12:0, the host job identifier in bits 47:16 and the format bit ZLIB in
+bit 48 (0 raw Deflate, 1 zlib, section 15 of the specification). The other
+header bits are ignored. Data word k holds bytes 8k to 8k+7 with byte 8k in bits 7:0, and the
 bytes after the job's end in its last word are ignored. The host interface
 must refuse a job with n outside 1 to 4096, and the core asserts that it never
 receives one. job_ready depends on job_valid in the header cycle, so the
@@ -57,8 +58,14 @@ Result port
 The records of section 9 of the specification leave in the order in which
 the tracker fixed their outcomes (section 8 of the specification), one word
 per cycle with res_valid and res_ready high. res_valid stays high until the word is taken.
+Between a record that left whole and the next record, res_valid is low for
+at least 4 cycles, which the registered handshake between the tracker and
+result assembly sets (table 8.3 of the specification).
 A record whose final word carries res_abort is void, and the same job's error
-record follows it at once. Only stored records can be aborted.
+record follows it at once. Only stored records (types 02 and 05) can be
+aborted. A zlib job's record has type 04 (zlib stream) or 05 (zlib stored
+block), or 03 when it is an error record, and every other header field is
+laid out as for a raw job.
 
 Register port
 -------------

@@ -121,8 +121,9 @@ is high in the core cycles that end with a csr_clk edge.
    ==================  ===  =====  ==========================================================
    job_valid           out  1      job word presented
    job_ready           in   1      job word taken
-   job_data            out  64     header (length in bits 12:0, identifier in 47:16, other
-                                   bits zero), then ceil(n/8) data words, byte 0 in bits 7:0
+   job_data            out  64     header (length in bits 12:0, identifier in 47:16, ZLIB in
+                                   48, other bits zero), then ceil(n/8) data words, byte 0 in
+                                   bits 7:0
    res_valid           in   1      result word presented
    res_ready           out  1      result word taken, low while the core side is in reset
    res_data            in   64     result record word
@@ -144,6 +145,14 @@ high, and registers csr_read_data and csr_error at that edge. The bridge
 samples them at the following csr_clk edge. Between the last word of one
 job and the header of the next, the job port is idle for the round trip of
 the job handshake, a few core cycles.
+
+The sys registers execute a request in the second sys cycle after they latch
+it, and take a core answer one sys cycle after the synchronized
+acknowledgement matches the request. The sequence compare, the address page
+test and the acknowledgement compare each end in a flop of their own, so
+that the decisions that follow stay within four LUT levels at 125 MHz. The
+host sees only the longer response time, two sys cycles for a core register
+and one for the others.
 
 SDRAM clients and trace
 -----------------------

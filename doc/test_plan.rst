@@ -173,7 +173,7 @@ minutes together, the Verilator build included.
    Core line coverage         verification-coverage        the CI scenarios in a Verilator build with line           96.5% of the core's lines
                               (outside CI)                 coverage, per file in the core coverage record; 90%       (runs/coverage, e2a0df5)
                                                            required; built and merged in mk/coverage.mk
-   Library comparison         verification-cells           40 jobs, 1 to 4096 bytes, random result stalls, register  passes, 19,118 cycles
+   Library comparison         verification-cells           40 jobs, 1 to 4096 bytes, random result stalls, register  passes, 19,136 cycles
                                                            reads, both libraries, every output in every cycle
    Planted output difference  verification-cells-plant     res_valid inverted in cycle 60 of the FPGA trace          passes (caught)
    Unknowns after reset       verification-xprop           4 jobs on the ASIC library in Icarus, job_ready,          passes, 4 records, 0
@@ -207,6 +207,13 @@ Table 4.1 lists the tests that are planned but not yet written.
    Abort of a started stored block   the episodes arm faults before the job is sent and cannot aim at
                                      a given payload word, so a void record is allowed but not
                                      required (both stored-block faults gave one on the last run)
+   zlib Adler-32 fault in a slice    planned with the zlib RTL: a wrong sum in one engine slice, the
+                                     retry passing, the record equal to the model's and inflated by
+                                     Python's zlib, and the same with a retry that fails on a
+                                     mismatch and ends in a zlib stored record
+   zlib trailer at every offset      planned with the zlib RTL: streams ending at every byte offset
+                                     of a word, back to back with a next job on the same engine,
+                                     short zlib jobs among them
    ================================  ================================================================
 
 Failures found
@@ -402,12 +409,14 @@ Tests
 -----
 
 Table 6.5 lists the chip tests with their status on the last run. The eight
-tests of system-sim run in about 20 seconds, two at a time, after a
-Verilator build of about 80 seconds (runs/top-tests, 8743cab). Every CI
-target of the table passed on commit 3c1f39b. The four link tests from the
-link models (job_overtake to lost_ack) were added at commit 4410501, where
-the twelve tests passed in about 50 seconds on a shared machine, about 20
-of them in the four new tests (runs/model-murphi).
+tests of system-sim before sdram_turnaround ran in about 20 seconds, two at
+a time, after a Verilator build of about 80 seconds (runs/top-tests,
+8743cab), and sdram_turnaround adds about 9 seconds of simulation
+(runs/sdram-turnaround, f15c4ce). Every CI target of the table passed on
+commit 3c1f39b, and again on f15c4ce. The four link tests from the link
+models (job_overtake to lost_ack) were added at commit 4410501, where the
+twelve tests then in system-sim passed in about 50 seconds on a shared
+machine, about 20 of them in the four new tests (runs/model-murphi).
 
 .. table:: Table 6.5 Chip tests
 
@@ -465,16 +474,26 @@ of them in the four new tests (runs/model-murphi).
                                  after, so the board sends its last bytes again; once ACKs
                                  pass, the host's answer to a repeat must end the repeats,
                                  none in the last 0.5 ms of 1.4 ms
+   sdram\_       system-sim      10 random 4096-byte jobs, each followed by 4 jobs of 1 to     passes, 12 ring
+   turnaround                    31 bytes: a ring READ 4 clocks after a ring WRITE, the        READs at 4
+                                 controller's shortest, must be seen, and no clock with DQ     clocks, DQ idle
+                                 driven from both ends; the least spacing of a ring READ       45.9 ns; after a
+                                 after a trace WRITE is reported                               trace WRITE 44
+                                                                                               clocks at least
    Planted       system-plant    smoke with one byte of the third record changed on arrival    caught
    record                        must fail
-   Planted core  system-core-    core_reset with the reset only after every record is back, a  3 of 3 caught
-   reset         reset-plant     second core reset pulse 8 cycles after bring-up, and the
-                                 core's job port held off through the reset and the 64 cycles
-                                 after it; each must fail its own check
+   Planted core  system-core-    core_reset with the reset only after every record is back, a  4 of 4 caught
+   reset         reset-plant     second core reset pulse 8 cycles after bring-up, the core's
+                                 job port held off through the reset and the 64 cycles after
+                                 it, and the host's job port stage released while the core is
+                                 in reset; each must fail its own check
    Planted       system-         smoke with the controller's read-to-write gap of 5 clocks     caught
    turnaround    turnaround-     cut to 4 must fail on DQ driven by both ends
                  plant (outside
                  CI)
+   Planted       system-         sdram_turnaround on a controller that waits an idle cycle     caught
+   spacing       spacing-plant   after every write must fail on a ring READ at 5 clocks
+                 (outside CI)
    Planted link  system-order-   job_overtake, stale_ack and result_overtake, each on a copy   4 of 4 caught
    order         plant (outside  of the host RTL with the ordering fault planted in its link        (4410501)
                  CI)             model: a job numbered two ahead taken as the next, an
@@ -525,6 +544,11 @@ The statuses of sdram-pins and sdram-sweep are those of the I/O budget run
 record (runs/io-budgets, 0483818), and those of the unknown-pin targets come
 from runs/top-tests (0a97986). The faults of system-core-reset-plant are
 forced from the bench by +plant_core_reset, so it needs no build of its own.
+Every chip bench test also checks the reset fan-out stages of the
+specification's section 3 in every cycle: the units behind one synchronizer
+leave reset together, the host side of the core ports never leaves reset
+before the core, and no job, result or trace word moves while a side of its
+port is in reset.
 
 Known failures and gaps
 -----------------------
@@ -548,25 +572,29 @@ budget, all of them assumed: FPGA output delay 2.5 ns at the fast corner and
 checks tIS (1.5 ns) and tIH (0.8 ns) of the command, address, DQM and write
 data pins at the device clock edge, and the bus turnaround with tHZ and tLZ
 (smallest gap 4.5 ns from the device's release to the FPGA's drive, 45.9 ns
-the other way, runs/link-fixes, commit 201ae5f). Every pin other than the
-clock moves by the same delay, and the netlist smoke test has not been rerun
-with these figures. In the netlist the turnaround check reads the FPGA's
-output enable from pin 0's release register by name, and that build has not
-been run.
+the other way, runs/link-fixes, commit 201ae5f). The 45.9 ns gap is a READ 4
+clocks after a WRITE, the controller's shortest spacing, which the test
+sdram_turnaround requires (runs/sdram-turnaround, f15c4ce). Every pin other
+than the clock moves by the same delay, and the netlist smoke test has not
+been rerun with these figures. In the netlist the turnaround check reads the
+FPGA's output enable from pin 0's release register by name, and that build
+has not been run. The SDRAM unit bench and the four-state bench run the same
+model.
 
 Unknown values on the pins
 --------------------------
 
 A second bench (tb_xprop) runs verify_top four-state in Icarus with the same
 PHY model, the stand-ins and the parameters of table 6.1, except a power-up
-wait of 1,000 cycles. Icarus has no associative arrays, so a reduced SDRAM
-device stores the words and returns read data three clocks after READ, with
-no timing checks. A small host reads SYS_ID and CORE_ID and sends three jobs
-of 600 bytes, and the run must end with three whole records received and no
-unknown value. The run and its two planted faults take about 15 seconds
-together (runs/top-tests, 0a97986). Table 6.6 gives the pins that are checked
-from the first clk_sys cycle after rst_sys_n is released. An x or z on a
-checked pin fails, except that a released SDRAM data bit may read z.
+wait of 1,000 cycles. The SDRAM model is the chip bench's, with its board
+figures and a power-up wait of 7.9 us, so its command, pin and turnaround
+checks also run four-state. A small host reads SYS_ID and CORE_ID and sends
+three jobs of 600 bytes, and the run must end with three whole records
+received, no unknown value and no failed model check. The run takes about
+40 seconds (runs/sdram-turnaround, f15c4ce). Table 6.6 gives the pins that
+are checked from the first clk_sys cycle after rst_sys_n is released. An x
+or z on a checked pin fails. The device drives DQ unknown around its own
+turnaround, so DQ is checked only while the FPGA drives it.
 
 .. table:: Table 6.6 Pins checked for unknown values
 
@@ -576,7 +604,8 @@ checked pin fails, except that a released SDRAM data bit may read z.
    led, mdc, mdio, phy_reset_n, rgmii_txc, sdram_clk,  every clk_sys cycle, at the falling edge
    sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
    sdram_we_n, sdram_dqm
-   sdram_dq                                            every cycle, each bit 0, 1 or z
+   DQ release register of pin 0                        every clk_sys cycle, at the falling edge
+   sdram_dq                                            every cycle in which that register is low
    sdram_ba, sdram_a                                   with ACTIVE, READ, WRITE, PRECHARGE and LOAD MODE
    sdram_dq bytes                                      with WRITE, where DQM is low
    rgmii_tx_ctl                                        both TXC edges
@@ -718,6 +747,14 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    ==============================  ==========================================================  ========================
    Target                          Check                                                       Planted fault or status
    ==============================  ==========================================================  ========================
+   adler32-lint                    Verilator lint of both Adler-32 units                       adler32-plant
+   adler32-test                    adler32_byte and adler32_word against Python's              adler32-plant
+                                   zlib.adler32, 40 jobs twice (back to back, then with
+                                   gaps), 4096 bytes of 0xFF and one-byte jobs among them,
+                                   result latency of every job
+   adler32-plant                   four faults of tests/cases/adler32_plants.txt and a         passes, 5 of 5 caught
+                                   truncated constant for adler32-lint
+   adler32-ooc (full)              each unit alone at 67 MHz on seeds 1 and 2                  ooc-plant
    core-lint-units                 Verilator and Icarus lint of the tracker, dispatcher,       lint-plant
                                    result assembly, read share, fault control and register
                                    file, each alone
@@ -725,15 +762,24 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    core-control                    tracker, dispatcher and result assembly against a decoder   core-plant
                                    and engine stand-in, four runs (mixed plans, 400 first-
                                    attempt failures, 4 KB jobs, result port ready 20%);
-                                   grants before the previous verdict required
+                                   grants before the previous verdict required, and a
+                                   shortest gap of exactly 4 idle cycles between a whole
+                                   record and the next (3 on the RTL before the registered
+                                   record handshake fails it)
+   core-boundary                   every bit of the tracker's record offer and result          core-boundary-plant
+                                   assembly's record_done driven straight from a flip-flop
+                                   (yosys proc of each unit alone)
+   core-boundary-plant             record_done formed without its register must fail           passes
+                                   core-boundary
    core-result                     result assembly at every alignment, 4 KB records, parity    core-plant
                                    and CRC-32 failures in the first, a middle and the last
                                    word of stored blocks
-   core-plant                      seven faults of tb/unit/core/planted.txt, each with the     passes, 7 of 7 caught
+   core-plant                      eight faults of tb/unit/core/planted.txt, each with the     passes, 8 of 8 caught
                                    message its bench must print: grant not oldest first,
                                    retry on the failed engine, abort not raised, verdict
                                    matched without its half, a second unstarted first
-                                   attempt, a wrong word count, abort on parity alone
+                                   attempt, a wrong word count, abort on parity alone, a
+                                   grant queue that loses its newer grant
    core-smoke                      whole core, 12 and 60 jobs, the last three with a           core-smoke-plant
                                    mismatch, a flipped bit and a double failure, flags
                                    checked by check_smoke.py
@@ -782,7 +828,7 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    level top
    model-lib, model-test           model library build and unit tests, among them the end      model-test-plant
                                    item in a third group
-   model-test-plant                15 faults in copies of the model sources, each must fail    passes, 15 caught
+   model-test-plant                17 faults in copies of the model sources, each must fail    passes, 17 caught
                                    the unit tests
    model-corpus                    corpus fingerprints against the frozen definition           none
    model-inflate                   every stream the model does not expand inflated by zlib     model-inflate-plant
@@ -800,13 +846,25 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    model-inflate-full (full)       model-inflate with the other minimum match length           none
    top-lint                        Verilator lint of the chip top units without primitives     lint-plant
                                    and of the SDRAM link modules
-   top-sdram-sim                   SDRAM controller against the device model                   top-sdram-plant
+   top-sdram-sim                   SDRAM controller against the chip bench's device model:     top-sdram-plant,
+                                   READ after WRITE at the shortest spacing to the same row    top-sdram-turnaround-
+                                   (4 clocks), an open row of another bank (4), a closed bank  plant
+                                   (5), another row (7) and across a refresh (18), WRITE
+                                   after READ (5), no clock with DQ driven from both ends;
+                                   then random and saturated traffic of the four clients
    top-sdram-plant                 a precharge that ignores tRAS must be caught                passes
+   top-sdram-turnaround-plant      the turnaround cases on a WRITE 4 clocks after a READ and   passes, 3 of 3 caught
+                                   on DQ held by the FPGA after a write must fail on a DQ
+                                   conflict, and on an idle cycle after every write on a READ
+                                   5 clocks after a WRITE
    top-sdram-pack                  57 SDRAM pin registers land in IOLOGIC                      top-sdram-pack-plant
    top-sdram-ooc (full)            controller logic alone at 167 MHz                           ooc-plant
-   top-trace-sim                   trace FIFO and writer with overflow and a wrapping region   top-trace-plant
+   top-trace-sim                   trace FIFO and writer with overflow, a wrapping region and  top-trace-plant
+                                   the writer's client refusing in bursts, with the FIFO's
+                                   output slots full and taken from while full
    top-trace-plant                 retry events lost without being counted must break the      passes
-                                   count balance
+                                   count balance, and a record fetched into full output slots
+                                   must be missed
    top-chip-sim                    chip top out of reset in Verilator                          top-chip-plant
    top-chip-plant                  a core reset that ignores the reset bit must be caught      passes
    top-clocks-pnr                  PLL, resets and SDRAM pins placed on the board pins: four   top-clocks-plant

@@ -21,14 +21,14 @@ SYSTEM_BENCH     = tb/top/top_bench_pkg.sv $(SYSTEM_STAND_INS) $(SYSTEM_RTL) tb/
                    tb/top/sdram_model.sv tb/top/tb_top.sv
 
 # CI tests, under five minutes together, and the longer ones
-SYSTEM_CI_TESTS := smoke short core_reset rx_reset full_reset lost_result link_loss line_rate \
+SYSTEM_CI_TESTS := smoke short core_reset rx_reset full_reset lost_result link_loss line_rate sdram_turnaround \
                    job_overtake result_overtake stale_ack lost_ack
 SYSTEM_LONG     := parity_abort trace line_rate_long
 
 .PHONY: system-netlist-synth system-checkers system-build system-sim system-long system-ring system-plant system-netlist \
-        system-netlist-plant system-turnaround-plant
+        system-netlist-plant system-turnaround-plant system-spacing-plant
 CI_TESTS  += system-checkers system-sim system-plant
-FULL_RUNS += system-long system-ring system-netlist system-netlist-plant system-turnaround-plant
+FULL_RUNS += system-long system-ring system-netlist system-netlist-plant system-turnaround-plant system-spacing-plant
 
 # ----------------------------------------------------------------------------
 # Checkers on bad inputs
@@ -87,8 +87,9 @@ system-plant: system-build
 	@echo "system-plant: wrong record caught"
 
 # The core reset test on planted faults: the reset only after every record
-# has reached the host, a second core reset pulse after bring-up, and the
-# core's job port held off through the reset and 64 cycles after it
+# has reached the host, a second core reset pulse after bring-up, the
+# core's job port held off through the reset and 64 cycles after it, and the
+# host's job port stage released while the core is in reset
 SYSTEM_RESET_PLANT = $(call check_plant,core-reset-$(1),$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top \
                      $(PLANT_BUILD)/core-reset-$(1) core_reset +plant_core_reset=$(1),$(2),\
                      $(PLANT_BUILD)/core-reset-$(1)/core_reset.log)
@@ -99,6 +100,7 @@ CI_TESTS += system-core-reset-plant
 system-core-reset-plant: system-build
 	$(call SYSTEM_RESET_PLANT,late,TEST CHECK FAILED: [0-9]* result bytes at the host and [0-9]* of [0-9]* records before the reset)
 	$(call SYSTEM_RESET_PLANT,twice,TEST CHECK FAILED: 3 core reset releases seen)
+	$(call SYSTEM_RESET_PLANT,stage,RESET CHECK FAILED: host side of the core ports out of reset before the core)
 	$(call SYSTEM_RESET_PLANT,port,TEST CHECK FAILED: no job word taken in the first 64 core cycles after the reset)
 
 # The SDRAM model's bus check on a controller that writes four clocks after
@@ -115,6 +117,21 @@ system-turnaround-plant: model-lib
 	grep -q "^FAIL smoke" $(SYSTEM_BUILD)/turnaround/logs/smoke.log
 	grep -m 1 "DQ driven by the FPGA and the device" $(SYSTEM_BUILD)/turnaround/logs/smoke.log
 	@echo "system-turnaround-plant: write too close to a read caught"
+
+# The turnaround test on a controller that waits an idle cycle after every
+# write must miss the shortest ring READ
+SYSTEM_SPACING := $(SYSTEM_BUILD)/spacing
+
+system-spacing-plant: model-lib
+	@mkdir -p $(SYSTEM_SPACING)
+	sed '$(TOP_TURNAROUND_IDLE)' rtl/top/sdram_controller.sv > $(SYSTEM_SPACING)/sdram_controller.sv
+	! cmp -s rtl/top/sdram_controller.sv $(SYSTEM_SPACING)/sdram_controller.sv
+	$(call system_build,spacing,65536,$(subst rtl/top/sdram_controller.sv,$(SYSTEM_SPACING)/sdram_controller.sv,$(SYSTEM_BENCH)))
+	$(SYSTEM_RUN) $(SYSTEM_BUILD)/spacing/tb_top $(SYSTEM_BUILD)/spacing/logs sdram_turnaround || true
+	grep -q "^FAIL sdram_turnaround" $(SYSTEM_BUILD)/spacing/logs/sdram_turnaround.log
+	grep -m 1 "ring READ at 5 clocks at least after a ring WRITE, the shortest is 4" \
+	  $(SYSTEM_BUILD)/spacing/logs/sdram_turnaround.log
+	@echo "system-spacing-plant: ring READ later than the shortest caught"
 
 # The ordering faults of the link models, each in a copy of the host RTL:
 # a job whose number skips one taken as the next, an acknowledgement below
