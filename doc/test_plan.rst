@@ -416,7 +416,8 @@ a time, after a Verilator build of about 80 seconds (runs/top-tests,
 commit 3c1f39b, and again on f15c4ce. The four link tests from the link
 models (job_overtake to lost_ack) were added at commit 4410501, where the
 twelve tests then in system-sim passed in about 50 seconds on a shared
-machine, about 20 of them in the four new tests (runs/model-murphi).
+machine, about 20 of them in the four new tests, and all thirteen passed on
+the merge 6c67636 (runs/model-murphi).
 
 .. table:: Table 6.5 Chip tests
 
@@ -495,8 +496,8 @@ machine, about 20 of them in the four new tests (runs/model-murphi).
    spacing       spacing-plant   after every write must fail on a ring READ at 5 clocks
                  (outside CI)
    Planted link  system-order-   job_overtake, stale_ack and result_overtake, each on a copy   4 of 4 caught
-   order         plant (outside  of the host RTL with the ordering fault planted in its link        (4410501)
-                 CI)             model: a job numbered two ahead taken as the next, an
+   order         plant (outside  of the host RTL with the ordering fault planted in its link        (4410501,
+                 CI)             model: a job numbered two ahead taken as the next, an         6c67636)
                                  acknowledgement below RING_ACK taken, and a restart one
                                  word past the oldest unacknowledged byte; lost_ack with a
                                  host that answers only frames that move its offset

@@ -89,7 +89,10 @@ and reads RING_ACK with the same stale offset in the request, so that no
 newer acknowledgement reaches the board first. With every ACK lost,
 lost_ack saw the board send its last bytes again in 15 RESULT_DATA frames
 before the ACKs passed, and none after. The plant build takes about three
-minutes a copy, so the target took 12 min 17 s.
+minutes a copy, so the target took 12 min 17 s. After main was merged in
+(6c67636, with sdram_turnaround added to system-sim and the host RTL of the
+link unchanged), system-sim passed 13 of 13 and `make system-order-plant`
+caught all four again, with the same messages, in 11 min 44 s.
 
 ## Result
 
