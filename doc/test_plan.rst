@@ -496,7 +496,7 @@ the merge 6c67636 (runs/model-murphi).
    spacing       spacing-plant   after every write must fail on a ring READ at 5 clocks
                  (outside CI)
    Planted link  system-order-   job_overtake, stale_ack and result_overtake, each on a copy   4 of 4 caught
-   order         plant (outside  of the host RTL with the ordering fault planted in its link        (4410501,
+   order         plant (outside  of the host RTL with the ordering fault planted in its link   (4410501,
                  CI)             model: a job numbered two ahead taken as the next, an         6c67636)
                                  acknowledgement below RING_ACK taken, and a restart one
                                  word past the oldest unacknowledged byte; lost_ack with a
