@@ -413,7 +413,11 @@ tests of system-sim before sdram_turnaround ran in about 20 seconds, two at
 a time, after a Verilator build of about 80 seconds (runs/top-tests,
 8743cab), and sdram_turnaround adds about 9 seconds of simulation
 (runs/sdram-turnaround, f15c4ce). Every CI target of the table passed on
-commit 3c1f39b, and again on f15c4ce.
+commit 3c1f39b, and again on f15c4ce. The four link tests from the link
+models (job_overtake to lost_ack) were added at commit 4410501, where the
+twelve tests then in system-sim passed in about 50 seconds on a shared
+machine, about 20 of them in the four new tests, and all thirteen passed on
+the merge 6c67636 (runs/model-murphi).
 
 .. table:: Table 6.5 Chip tests
 
@@ -456,6 +460,21 @@ commit 3c1f39b, and again on f15c4ce.
                                  result backlog in the last quarter at most one record         buffers free
                                  above the first                                               caught (75.22
                                                                                                MB/s)
+   job_overtake  system-sim      the two chunks of job 2 sent ahead of those of job 1, as a    passes
+                                 reordering link would deliver them: job 2 dropped
+                                 (DROPPED_CHUNKS 2) and job 1 accepted alone, then jobs 2
+                                 to 4 in order, one record each and no duplicate chunk
+   result\_      system-sim      three RESULT_DATA frames each handed to the host after the    passes, 3
+   overtake                      next one; the host raises GAP and ignores the older numbers   overtaken
+                                 of the late frame; every record once and in ring order
+   stale_ack     system-sim      with every record home, an acknowledgement offset from the    passes
+                                 middle of the run sent again, in an ACK and in the RING_ACK
+                                 read after it; RING_ACK must not move back; then 3 more
+                                 jobs
+   lost_ack      system-sim      every ACK lost until the records are home and for 0.4 ms      passes
+                                 after, so the board sends its last bytes again; once ACKs
+                                 pass, the host's answer to a repeat must end the repeats,
+                                 none in the last 0.5 ms of 1.4 ms
    sdram\_       system-sim      10 random 4096-byte jobs, each followed by 4 jobs of 1 to     passes, 12 ring
    turnaround                    31 bytes: a ring READ 4 clocks after a ring WRITE, the        READs at 4
                                  controller's shortest, must be seen, and no clock with DQ     clocks, DQ idle
@@ -476,6 +495,13 @@ commit 3c1f39b, and again on f15c4ce.
    Planted       system-         sdram_turnaround on a controller that waits an idle cycle     caught
    spacing       spacing-plant   after every write must fail on a ring READ at 5 clocks
                  (outside CI)
+   Planted link  system-order-   job_overtake, stale_ack and result_overtake, each on a copy   4 of 4 caught
+   order         plant (outside  of the host RTL with the ordering fault planted in its link   (4410501,
+                 CI)             model: a job numbered two ahead taken as the next, an         6c67636)
+                                 acknowledgement below RING_ACK taken, and a restart one
+                                 word past the oldest unacknowledged byte; lost_ack with a
+                                 host that answers only frames that move its offset
+                                 (+plant_host_ack); each must fail
    parity_abort  system-long     STORED_PARITY armed, a random 4 KB job: error record with     passes
                  (outside CI)    code 20 and one aborted record with its header out, then 3
                                  jobs
@@ -890,9 +916,10 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    references, crossing bounds and pin tables agree
    docs-plant                      a broken table, a table out of order, a crossing bound and  passes
                                    a moved pin must each fail
-   model (outside CI)              Murphi models of the link and the tracker (the tracker      passes (runs/model-
-                                   with the RTL's event gaps and error records), then nine     murphi, ccaf0a4)
-                                   planted variants that must stop on their error
+   model (outside CI)              Murphi models of the link (one in order, two with two       passes (runs/model-
+                                   frames in flight in any order, one direction each) and the  murphi)
+                                   tracker (with the RTL's event gaps and error records), then
+                                   thirteen planted variants that must stop on their error
    formal-tracker-ahead            tracker model with the dispatcher loading ahead of a        passes (caught), run by
                                    pending retry must report a retry held back while an        make model
                                    engine can take it
