@@ -917,9 +917,10 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    docs-plant                      a broken table, a table out of order, a crossing bound and  passes
                                    a moved pin must each fail
    model (outside CI)              Murphi models of the link (one in order, two with two       passes (runs/model-
-                                   frames in flight in any order, one direction each) and the  murphi)
-                                   tracker (with the RTL's event gaps and error records), then
-                                   thirteen planted variants that must stop on their error
+                                   frames in flight in any order, one direction each) and      murphi)
+                                   the tracker (with the RTL's event gaps and error
+                                   records), then thirteen planted variants that must stop
+                                   on their error
    formal-tracker-ahead            tracker model with the dispatcher loading ahead of a        passes (caught), run by
                                    pending retry must report a retry held back while an        make model
                                    engine can take it
