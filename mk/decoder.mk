@@ -21,7 +21,8 @@ define dec_if_changed
 	fi
 endef
 
-.PHONY: decoder-lint decoder-cases decoder-sim decoder-plant decoder-long decoder-synth decoder-ooc
+.PHONY: decoder-lint decoder-cases decoder-sim decoder-plant decoder-long decoder-synth decoder-ooc \
+        decoder-stages
 
 CI_TESTS  += decoder-lint decoder-cases decoder-sim
 FULL_RUNS += decoder-plant decoder-long decoder-ooc
@@ -148,7 +149,7 @@ define dec_plant
 endef
 
 define DEC_PLANTING
-sed -i "s/choice\[v\] = {1'b0, 5'(p + v - 64)};/choice[v] = {1'b0, 5'(p + v - 64 + (v == 9 ? 1 : 0))};/" \
+sed -i "s/return {1'b0, finish\[4:0\]};/return {1'b0, finish[4:0] + 5'(finish == 7'(p + 9))};/" \
   $(DEC_TEST)/plant-exit/rtl/decoder_table.sv
 sed -i "s/credit < 5'(GROUP_CREDIT);/credit <= 5'(GROUP_CREDIT);/" \
   $(DEC_TEST)/plant-credit/rtl/decoder_loop.sv
@@ -177,3 +178,21 @@ decoder-synth:
 
 decoder-ooc: decoder-synth
 	$(call ooc_pnr,$(DEC_BUILD)/ooc,$(DEC_BUILD)/ooc/decoder.json,67,$(DEC_SEEDS))
+
+# ----------------------------------------------------------------------------
+# Cells by stage, each module synthesized alone with the same script
+# ----------------------------------------------------------------------------
+
+DEC_STAGES     := decoder_fetch decoder_offsets decoder_table decoder_loop decoder_walk \
+                  decoder_fields decoder_formation decoder_queue decoder_copy decoder_history \
+                  decoder_data decoder_front decoder_back
+DEC_STAGE_JOBS ?= 3
+
+decoder-stages:
+	@mkdir -p $(DEC_BUILD)/stages
+	echo $(DEC_STAGES) | tr ' ' '\n' | xargs -P $(DEC_STAGE_JOBS) -I{} sh -c \
+	  'sed "s/-top decoder\b/-top {}/" flow/decoder/synth.ys > $(DEC_BUILD)/stages/{}.ys && \
+	   yosys -q -l $(DEC_BUILD)/stages/{}.log -p "read_slang -D SYNTHESIS --unroll-limit 100000 \
+	     $(DEC_MODEL) $(DEC_RTL) $(DEC_FPGA) --blackboxed-module DP16KD --top {}; \
+	     script $(DEC_BUILD)/stages/{}.ys; tee -q -o $(DEC_BUILD)/stages/{}.stat stat" > /dev/null'
+	python3 flow/decoder/stage_table.py $(foreach stage,$(DEC_STAGES),$(DEC_BUILD)/stages/$(stage).stat)

@@ -57,7 +57,7 @@ FRONT_PLANTS := credit:decoder_loop.sv stop:decoder_table.sv far:decoder_formati
 define FRONT_PLANTING
 sed -i "s/credit < 5'(GROUP_CREDIT);/credit <= 5'(GROUP_CREDIT);/" \
   $(FRONT_BUILD)/plant-credit/rtl/decoder_loop.sv
-sed -i "s/choice\[v\] = above\[p + v\];/choice[v] = {1'b0, above[p + v][4:0]};/" \
+sed -i "s/? above\[q\] : 'x;/? {1'b0, above[q][4:0]} : 'x;/" \
   $(FRONT_BUILD)/plant-stop/rtl/decoder_table.sv
 sed -i 's/) > $$signed(base_ahead);/) >= $$signed(base_ahead);/' \
   $(FRONT_BUILD)/plant-far/rtl/decoder_formation.sv

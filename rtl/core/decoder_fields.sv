@@ -104,20 +104,28 @@ module decoder_fields
   logic [7:0][4:0]  shifted_symbol;
   logic [7:0][3:0]  shifted_distance_at;
 
-  always_comb
-    for (int i = 0; i < 8; i++) begin
-      logic [4:0]  head;
-      logic [30:0] bits;
-      bits             = 31'(walk_bits >> walk_starts[i]);
-      shifted[i]       = bits;
-      head             = {bits[0], bits[1], bits[2], bits[3], bits[4]};
-      shifted_short[i] = head <= 5'd5;
+  // Symbol i starts at bit 8i or later, so its window is selected only from
+  // the starts it can take. Starts past the group's count are never used.
+  for (genvar i = 0; i < 8; i++) begin : starts
+    logic [63:0][30:0] windows;
+    logic [4:0]        head;
+    logic [30:0]       bits;
 
-      // Length symbols 257 to 287 as 1 to 31
-      shifted_symbol[i] = shifted_short[i] ? {bits[2], bits[3], bits[4], bits[5], bits[6]}
-                                           : {2'b11, bits[5], bits[6], bits[7]};
-      shifted_distance_at[i] = DISTANCE_AT[{shifted_short[i], shifted_symbol[i]}*4 +: 4];
-    end
+    always_comb
+      for (int q = 0; q < 64; q++)
+        windows[q] = q >= 8 * i ? walk_bits[q +: 31] : 'x;
+
+    assign bits = windows[walk_starts[i]];
+    assign head = {bits[0], bits[1], bits[2], bits[3], bits[4]};
+
+    assign shifted[i]       = bits;
+    assign shifted_short[i] = head[4:3] == 2'b00 && head[2:1] != 2'b11;
+
+    // Length symbols 257 to 287 as 1 to 31
+    assign shifted_symbol[i] = shifted_short[i] ? {bits[2], bits[3], bits[4], bits[5], bits[6]}
+                                                : {2'b11, bits[5], bits[6], bits[7]};
+    assign shifted_distance_at[i] = DISTANCE_AT[{shifted_short[i], shifted_symbol[i]}*4 +: 4];
+  end
 
   logic               window_valid;
   logic [7:0][30:0]   window;
@@ -196,14 +204,15 @@ module decoder_fields
       trailing   = |(w[14:7] & ~(8'hFF << pad_bits)) || padded_end != window_left;
 
       // Distance codes from 24 start past any output position and saturate
-      distance[i] = distance_code >= 5'd24 ? '1 : 13'(distance_full);
+      distance[i] = distance_code[4:3] == 2'b11 ? '1 : 13'(distance_full);
 
       if (window_short[i] || code8[7:3] == 5'b11000) begin
         kind[i]  = FIELD_MATCH;
         value[i] = LENGTH_BASE[symbol*9 +: 9] + 9'((w >> head_bits) & ~(31'h7FFFFFFF << length_extra));
       end else begin
         kind[i]  = FIELD_LITERAL;
-        value[i] = code8[7:3] >= 5'd25 ? 9'(code9[7:0]) : 9'(code8 - 8'h30);
+        value[i] = code8[7:6] == 2'b11 && code8[5:3] != 3'd0 ? 9'(code9[7:0])
+                 : 9'({code8[7:4] - 4'd3, code8[3:0]});
       end
       code[i] = CODE_OK;
 

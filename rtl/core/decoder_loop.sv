@@ -17,7 +17,7 @@ module decoder_loop
 
   input  logic               word_valid,
   input  logic [3:0]         word_slot,
-  input  logic [63:0][4:0]   word_lengths,
+  input  logic [63:0][6:0]   word_ends,
   input  logic [94:0]        word_bits,
   input  logic [6:0]         word_left,
   input  logic               word_first,
@@ -43,7 +43,7 @@ module decoder_loop
   output logic [7:0]         group_header
 );
 
-  localparam int WORD_WIDTH = 64 * 5 + 95 + 7 + 1 + 8;
+  localparam int WORD_WIDTH = 64 * 7 + 95 + 7 + 1 + 8;
 
   // --------------------------------------------------------------------------
   // Buffers
@@ -57,7 +57,7 @@ module decoder_loop
 
   always_ff @(posedge clk) begin
     if (word_valid)
-      word_buffer[word_slot] <= {word_header, word_first, word_left, word_bits, word_lengths};
+      word_buffer[word_slot] <= {word_header, word_first, word_left, word_bits, word_ends};
     if (table_valid)
       exit_buffer[table_slot] <= table_exit;
   end
@@ -113,21 +113,11 @@ module decoder_loop
     else
       group_valid <= take && !start_valid;
 
-  // The walk steps from start to start, so each length becomes the next start
-  // here, outside the loop. A stop keeps its reason, which is below 7.
-  logic [63:0][4:0] read_lengths;
-  logic [63:0][6:0] read_next;
-
-  always_comb
-    for (int p = 0; p < 64; p++)
-      read_next[p] = read_lengths[p] < 5'd7 ? 7'(read_lengths[p]) : 7'(p) + 7'(read_lengths[p]);
-
-  assign read_lengths = word_read[64*5-1:0];
-
+  // The walk steps from start to start, and the end of each symbol is the
+  // next start. A stop keeps its reason, which is below 7.
   always_ff @(posedge clk) begin
     group_entry <= entry;
-    group_next  <= read_next;
-    {group_header, group_first, group_left, group_bits} <= word_read[WORD_WIDTH-1:64*5];
+    {group_header, group_first, group_left, group_bits, group_next} <= word_read;
   end
 
 `ifndef SYNTHESIS

@@ -1,10 +1,11 @@
 // ============================================================================
 // decoder_offsets.sv
-// Symbol length and stop flag at every offset
+// Symbol end and stop flag at every offset
 // ============================================================================
 
-// A symbol that stops the walk carries its reason in place of a length, as
-// a value below 7 (STOP_*).
+// Every offset gives the bit at which its symbol ends, counted from the start
+// of the word (8 to 94). A symbol that stops the walk carries its reason in
+// place of that bit, as a value below 7 (STOP_*).
 module decoder_offsets
   import verify_pkg::*;
 (
@@ -20,7 +21,7 @@ module decoder_offsets
 
   output logic               word_valid,
   output logic [3:0]         word_slot,
-  output logic [63:0][4:0]   word_lengths,
+  output logic [63:0][6:0]   word_ends,
   output logic [94:0]        word_bits,
   output logic [6:0]         word_left,
   output logic               word_first,
@@ -32,10 +33,11 @@ module decoder_offsets
   // --------------------------------------------------------------------------
 
   // Fixed-code tables, kept as constants so that they map to LUTs and not
-  // to carry chains
-  function automatic logic [31:0][3:0] extra_table();
-    for (int code = 0; code < 32; code++)
-      extra_table[code] = code < 4 || code >= 30 ? 4'd0 : 4'(code / 2 - 1);
+  // to carry chains. The extra bits of a distance code follow from its four
+  // high bits.
+  function automatic logic [15:0][3:0] extra_table();
+    for (int high = 0; high < 16; high++)
+      extra_table[high] = high < 2 || high == 15 ? 4'd0 : 4'(high - 1);
   endfunction
 
   // Distance code position behind the length code, 7 to 13 bits from the
@@ -51,20 +53,8 @@ module decoder_offsets
   endfunction
 
   // Flat vectors, because Icarus takes no packed-array parameter
-  localparam logic [32*4-1:0] EXTRA  = extra_table();
+  localparam logic [16*4-1:0] EXTRA  = extra_table();
   localparam logic [64*3-1:0] SELECT = select_table();
-
-  // Distance extra bits and the 30/31 flag for a distance code at every bit
-  logic [76:0][3:0] distance_extra;
-  logic [76:0]      distance_bad;
-
-  always_comb
-    for (int q = 0; q < 77; q++) begin
-      logic [4:0] code;
-      code              = {pair_bits[q], pair_bits[q+1], pair_bits[q+2], pair_bits[q+3], pair_bits[q+4]};
-      distance_bad[q]   = code[4:1] == 4'b1111;
-      distance_extra[q] = EXTRA[code*4 +: 4];
-    end
 
   localparam logic [4:0] STOP_END       = 5'd1;
   localparam logic [4:0] STOP_TRUNCATED = 5'd2;
@@ -92,24 +82,25 @@ module decoder_offsets
       logic       short_code;
       logic [4:0] symbol;
       logic [2:0] select;
+      logic [3:0] high;
 
       head       = {pair_bits[p], pair_bits[p+1], pair_bits[p+2], pair_bits[p+3], pair_bits[p+4]};
       code       = {pair_bits[p], pair_bits[p+1], pair_bits[p+2], pair_bits[p+3], pair_bits[p+4],
                     pair_bits[p+5], pair_bits[p+6]};
       low        = {pair_bits[p+5], pair_bits[p+6], pair_bits[p+7]};
-      short_code = head <= 5'd5;
+      short_code = head[4:3] == 2'b00 && head[2:1] != 2'b11;
 
       // Length symbols 257 to 287 as 1 to 31
       symbol = short_code ? 5'(code) : {2'b11, low};
       select = SELECT[{short_code, symbol}*3 +: 3];
 
-      first_extra[p] = '0;
-      first_bad[p]   = 1'b0;
+      // High bits of the distance code, selected before they are decoded
+      high = '0;
       for (int d = 0; d < 7; d++)
-        if (select == 3'(d)) begin
-          first_extra[p] = distance_extra[p + 7 + d];
-          first_bad[p]   = distance_bad[p + 7 + d];
-        end
+        if (select == 3'(d))
+          high = {pair_bits[p+7+d], pair_bits[p+8+d], pair_bits[p+9+d], pair_bits[p+10+d]};
+      first_extra[p] = EXTRA[high*4 +: 4];
+      first_bad[p]   = high == 4'hF;
 
       if (short_code && code == '0) begin
         first_kind[p]   = KIND_END;
@@ -124,7 +115,7 @@ module decoder_offsets
         first_length[p] = 5'd8;
       end else begin
         first_kind[p]   = KIND_LITERAL;
-        first_length[p] = head >= 5'd25 ? 5'd9 : 5'd8;
+        first_length[p] = head[4:3] == 2'b11 && head[2:0] != 3'd0 ? 5'd9 : 5'd8;
       end
     end
 
@@ -165,27 +156,29 @@ module decoder_offsets
   end
 
   // --------------------------------------------------------------------------
-  // Lengths, truncation and stops
+  // Ends, truncation and stops
   // --------------------------------------------------------------------------
 
-  logic [63:0][4:0] lengths;
+  logic [63:0][6:0] ends;
 
   always_comb
     for (int p = 0; p < 64; p++) begin
       logic [4:0] length;
+      logic [6:0] finish;
       length = decode_length[p] + (decode_kind[p] == KIND_PAIR ? 5'(decode_extra[p]) : 5'd0);
+      finish = 7'(p) + 7'(length);
       if (p == 3 && decode_first && decode_header != CODE_OK)
-        lengths[p] = STOP_HEADER;
-      else if (7'(p) + 7'(length) > decode_left)
-        lengths[p] = STOP_TRUNCATED;
+        ends[p] = 7'(STOP_HEADER);
+      else if (finish > decode_left)
+        ends[p] = 7'(STOP_TRUNCATED);
       else if (decode_kind[p] == KIND_BAD)
-        lengths[p] = STOP_LENGTH;
+        ends[p] = 7'(STOP_LENGTH);
       else if (decode_kind[p] == KIND_PAIR && decode_bad[p])
-        lengths[p] = STOP_DISTANCE;
+        ends[p] = 7'(STOP_DISTANCE);
       else if (decode_kind[p] == KIND_END)
-        lengths[p] = STOP_END;
+        ends[p] = 7'(STOP_END);
       else
-        lengths[p] = length;
+        ends[p] = finish;
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -196,7 +189,7 @@ module decoder_offsets
 
   always_ff @(posedge clk) begin
     word_slot    <= decode_slot;
-    word_lengths <= lengths;
+    word_ends    <= ends;
     word_bits    <= decode_bits;
     word_left    <= decode_left;
     word_first   <= decode_first;

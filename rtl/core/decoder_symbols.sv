@@ -40,7 +40,7 @@ module decoder_symbols
 
   logic               word_valid;
   logic [3:0]         word_slot;
-  logic [63:0][4:0]   word_lengths;
+  logic [63:0][6:0]   word_ends;
   logic [94:0]        word_bits;
   logic [6:0]         word_left;
   logic               word_first;
@@ -78,7 +78,7 @@ module decoder_symbols
     .pair_header  (pair_header),
     .word_valid   (word_valid),
     .word_slot    (word_slot),
-    .word_lengths (word_lengths),
+    .word_ends    (word_ends),
     .word_bits    (word_bits),
     .word_left    (word_left),
     .word_first   (word_first),
@@ -91,7 +91,7 @@ module decoder_symbols
     .start_valid  (start_valid),
     .word_valid   (word_valid),
     .word_slot    (word_slot),
-    .word_lengths (word_lengths),
+    .word_ends    (word_ends),
     .table_valid  (table_valid),
     .table_slot   (table_slot),
     .table_exit   (table_exit)
@@ -103,7 +103,7 @@ module decoder_symbols
     .start_valid   (start_valid),
     .word_valid    (word_valid),
     .word_slot     (word_slot),
-    .word_lengths  (word_lengths),
+    .word_ends     (word_ends),
     .word_bits     (word_bits),
     .word_left     (word_left),
     .word_first    (word_first),

@@ -71,17 +71,17 @@ module decoder_walk (
         logic [63:0][6:0] reachable;
         logic [6:0]       after;
 
-        // A symbol has at least 7 bits, so step k starts at 7k or later. The
-        // entries below are never selected and are left open to shrink the
-        // select.
+        // A symbol that does not stop has at least 8 bits, so step k starts
+        // at 8k or later. The entries below are never selected and are left
+        // open to shrink the select. Ends are 8 or more and stops below 7.
         for (int q = 0; q < 64; q++)
-          reachable[q] = q >= 7 * step ? stage_following[s][q] : 'x;
+          reachable[q] = q >= 8 * step ? stage_following[s][q] : 'x;
         after = reachable[next];
         if (!done) begin
           starts[step] = next;
           count        = 4'(step + 1);
-          done         = after < 7'd7 || after[6];
-          stop         = after < 7'd7 ? 3'(after) : 3'd0;
+          done         = after[6:3] == 4'd0 || after[6];
+          stop         = after[6:3] == 4'd0 ? 3'(after) : 3'd0;
           next         = after[5:0];
         end
       end
