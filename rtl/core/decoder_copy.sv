@@ -278,21 +278,28 @@ module decoder_copy
       logic [12:0]     gap;
       logic            far;
       logic [7:0][2:0] types;
+      logic [6:0]      past_recent;
+      logic [6:0]      past_older;
+      logic [6:0]      past_oldest;
       base = window_position + 13'(window_first[m]) - 13'(window_distance[m]);
       gap  = 13'(window_distance[m]) - 13'(window_first[m]);
       far  = !gap[12] && gap[11:5] != '0;
+
+      // Offset o reaches back gap - o bytes, so each bound is met from the
+      // offset at which gap less that bound is at most o
+      past_recent = 7'(gap[4:0]) - 7'(count_recent);
+      past_older  = 7'(gap[4:0]) - 7'(count_older);
+      past_oldest = 7'(gap[4:0]) - 7'(count_oldest);
       for (int o = 0; o < 8; o++) begin
-        logic [6:0] back;
-        back = gap[6:0] - 7'(o);
         if (far)
           types[o] = SOURCE_HISTORY;
-        else if (back[6] || back == '0)
+        else if (gap[12] || (gap[4:3] == 2'b00 && gap[2:0] <= 3'(o)))
           types[o] = m == 0 ? SOURCE_LITERAL : SOURCE_OWN;
-        else if (back[5:0] <= 6'(count_recent))
+        else if (past_recent[6] || (past_recent[5:3] == 3'b000 && past_recent[2:0] <= 3'(o)))
           types[o] = SOURCE_RECENT;
-        else if (back[5:0] <= 6'(count_older))
+        else if (past_older[6] || (past_older[5:3] == 3'b000 && past_older[2:0] <= 3'(o)))
           types[o] = SOURCE_OLDER;
-        else if (back[5:0] <= 6'(count_oldest))
+        else if (past_oldest[6] || (past_oldest[5:3] == 3'b000 && past_oldest[2:0] <= 3'(o)))
           types[o] = SOURCE_OLDEST;
         else
           types[o] = SOURCE_HISTORY;
@@ -307,21 +314,22 @@ module decoder_copy
   // --------------------------------------------------------------------------
 
   // A bank is read only when its position lies below the first byte of the
-  // copy cycle three back, which the history already holds.
+  // copy cycle three back, which the history already holds. A bank below
+  // the base's own bank reads the next row.
   always_comb
     for (int m = 0; m < 2; m++) begin
       logic [12:0]     reach;
       logic [12:0]     base;
+      logic [8:0]      row_next;
       logic [7:0][8:0] addresses;
       logic [7:0]      enables;
-      reach = 13'(window_distance[m]) - 13'(6'(window_first[m]) + 6'(count_oldest));
-      base  = match_base_position[m];
+      reach    = 13'(window_distance[m]) - 13'(6'(window_first[m]) + 6'(count_oldest));
+      base     = match_base_position[m];
+      row_next = base[11:3] + 9'd1;
       for (int bank = 0; bank < 8; bank++) begin
-        logic [2:0]  step;
-        logic [11:0] source;
+        logic [2:0] step;
         step            = 3'(bank) - base[2:0];
-        source          = base[11:0] + 12'(step);
-        addresses[bank] = source[11:3];
+        addresses[bank] = 3'(bank) < base[2:0] ? row_next : base[11:3];
         enables[bank]   = match_valid[m] && !reach[12] && (reach[11:3] != '0 || step < reach[2:0]);
       end
       read_address[m] = addresses;
@@ -332,13 +340,17 @@ module decoder_copy
   // Source of every output lane
   // --------------------------------------------------------------------------
 
+  // Offset within a match of distance 1 to 7 that repeats its own bytes, by
+  // {distance, offset}, as a table so that it maps to LUTs
+  function automatic logic [63:0][2:0] repeat_table();
+    for (int index = 0; index < 64; index++)
+      repeat_table[index] = index < 8 ? 3'(index) : 3'((index % 8) % (index / 8));
+  endfunction
+
+  localparam logic [64*3-1:0] REPEAT = repeat_table();
+
   function automatic logic [2:0] repeat_offset(input logic [2:0] offset, input logic [11:0] distance);
-    logic [2:0] result;
-    result = offset;
-    for (int d = 1; d < 8; d++)
-      if (distance == 12'(d))
-        result = 3'(int'(offset) % d);
-    return result;
+    return distance[11:3] == '0 ? REPEAT[{distance[2:0], offset}*3 +: 3] : offset;
   endfunction
 
   logic [7:0][2:0] next_type;

@@ -82,10 +82,15 @@ module decoder_fetch
 
   assign arrive = pipe_valid[1];
 
-  // Bytes past the stream's end read as zero
+  // Bytes past the stream's end read as zero. The compare is written out so
+  // that it maps to LUTs and not to carry chains.
   always_comb
-    for (int b = 0; b < 8; b++)
-      arrive_data[8*b +: 8] = pipe_real[1] && bits_left > 16'(8 * b) ? read_data[8*b +: 8] : 8'd0;
+    for (int b = 0; b < 8; b++) begin
+      logic present;
+      present = bits_left[15:6] != '0 || bits_left[5:3] > 3'(b)
+                || (bits_left[5:3] == 3'(b) && bits_left[2:0] != '0);
+      arrive_data[8*b +: 8] = pipe_real[1] && present ? read_data[8*b +: 8] : 8'd0;
+    end
 
   // --------------------------------------------------------------------------
   // Word pairs

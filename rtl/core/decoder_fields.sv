@@ -83,12 +83,19 @@ module decoder_fields
       distance_extra_table[code] = code < 4 || code >= 30 ? 4'd0 : 4'(code / 2 - 1);
   endfunction
 
+  // End of the byte that holds bit start + 6, plus one byte, in bits
+  function automatic logic [63:0][6:0] padded_end_table();
+    for (int start = 0; start < 64; start++)
+      padded_end_table[start] = 7'((start + 6) / 8 * 8 + 8);
+  endfunction
+
   // Tables are flat vectors, because Icarus takes no packed-array parameter
   localparam logic [32*9-1:0]  LENGTH_BASE    = length_base_table();
   localparam logic [32*3-1:0]  LENGTH_EXTRA   = length_extra_table();
   localparam logic [64*4-1:0]  DISTANCE_AT    = distance_at_table();
   localparam logic [32*16-1:0] DISTANCE_BASE  = distance_base_table();
   localparam logic [32*4-1:0]  DISTANCE_EXTRA = distance_extra_table();
+  localparam logic [64*7-1:0]  PADDED_END     = padded_end_table();
 
   localparam logic [2:0] STOP_END       = 3'd1;
   localparam logic [2:0] STOP_TRUNCATED = 3'd2;
@@ -200,7 +207,7 @@ module decoder_fields
       // the start of the word
       start      = window_start[i];
       pad_bits   = 3'd1 - start[2:0];
-      padded_end = 7'({4'((7'(start) + 7'd6) >> 3), 3'b000}) + 7'd8;
+      padded_end = PADDED_END[start*7 +: 7];
       trailing   = |(w[14:7] & ~(8'hFF << pad_bits)) || padded_end != window_left;
 
       // Distance codes from 24 start past any output position and saturate

@@ -26,14 +26,14 @@ module decoder_history
 
   logic [7:0][8:0] write_address;
 
+  // A bank below the position's own bank takes the next row
+  logic [8:0] row_next;
+
+  assign row_next = write_position[11:3] + 9'd1;
+
   always_comb
-    for (int bank = 0; bank < 8; bank++) begin
-      logic [2:0]  step;
-      logic [11:0] target;
-      step                = 3'(bank) - write_position[2:0];
-      target              = write_position + 12'(step);
-      write_address[bank] = target[11:3];
-    end
+    for (int bank = 0; bank < 8; bank++)
+      write_address[bank] = 3'(bank) < write_position[2:0] ? row_next : write_position[11:3];
 
   for (genvar copy = 0; copy < 2; copy++) begin : copies
     for (genvar bank = 0; bank < 8; bank++) begin : banks

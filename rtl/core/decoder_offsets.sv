@@ -70,7 +70,7 @@ module decoder_offsets
   } kind_t;
 
   logic [63:0][1:0] first_kind;
-  logic [63:0][4:0] first_length;
+  logic [63:0][6:0] first_reach;
   logic [63:0][3:0] first_extra;
   logic [63:0]      first_bad;
 
@@ -99,30 +99,34 @@ module decoder_offsets
       for (int d = 0; d < 7; d++)
         if (select == 3'(d))
           high = {pair_bits[p+7+d], pair_bits[p+8+d], pair_bits[p+9+d], pair_bits[p+10+d]};
-      first_extra[p] = EXTRA[high*4 +: 4];
-      first_bad[p]   = high == 4'hF;
+      first_bad[p] = high == 4'hF;
 
+      // End of the symbol without the distance extra bits, from constants
+      // so that no carry chain is needed
+      first_extra[p] = '0;
       if (short_code && code == '0) begin
-        first_kind[p]   = KIND_END;
-        first_length[p] = 5'd7;
+        first_kind[p]  = KIND_END;
+        first_reach[p] = 7'(p + 7);
       end else if (short_code || (head == 5'd24 && low < 3'd6)) begin
-        first_kind[p]   = KIND_PAIR;
-        first_length[p] = 5'(select) | 5'd12;
-        if (select >= 3'd4)
-          first_length[p] = 5'd16 | 5'(select[1:0]);
+        first_kind[p]  = KIND_PAIR;
+        first_extra[p] = EXTRA[high*4 +: 4];
+        first_reach[p] = 7'(p + 12);
+        for (int d = 1; d < 7; d++)
+          if (select == 3'(d))
+            first_reach[p] = 7'(p + 12 + d);
       end else if (head == 5'd24) begin
-        first_kind[p]   = KIND_BAD;
-        first_length[p] = 5'd8;
+        first_kind[p]  = KIND_BAD;
+        first_reach[p] = 7'(p + 8);
       end else begin
-        first_kind[p]   = KIND_LITERAL;
-        first_length[p] = head[4:3] == 2'b11 && head[2:0] != 3'd0 ? 5'd9 : 5'd8;
+        first_kind[p]  = KIND_LITERAL;
+        first_reach[p] = head[4:3] == 2'b11 && head[2:0] != 3'd0 ? 7'(p + 9) : 7'(p + 8);
       end
     end
 
   logic                     decode_valid;
   logic [3:0]               decode_slot;
   logic [63:0][1:0]         decode_kind;
-  logic [63:0][4:0]         decode_length;
+  logic [63:0][6:0]         decode_reach;
   logic [63:0][3:0]         decode_extra;
   logic [63:0]              decode_bad;
   logic [94:0]              decode_bits;
@@ -146,7 +150,7 @@ module decoder_offsets
   always_ff @(posedge clk) begin
     decode_slot   <= pair_slot;
     decode_kind   <= first_kind;
-    decode_length <= first_length;
+    decode_reach  <= first_reach;
     decode_extra  <= first_extra;
     decode_bad    <= first_bad;
     decode_bits   <= pair_bits;
@@ -161,15 +165,21 @@ module decoder_offsets
 
   logic [63:0][6:0] ends;
 
+  // Compared bit by bit, so that it maps to LUTs and not to a carry chain
+  function automatic logic beyond(input logic [6:0] finish, input logic [6:0] left);
+    beyond = 1'b0;
+    for (int b = 0; b < 7; b++)
+      if (finish[b] != left[b])
+        beyond = finish[b];
+  endfunction
+
   always_comb
     for (int p = 0; p < 64; p++) begin
-      logic [4:0] length;
       logic [6:0] finish;
-      length = decode_length[p] + (decode_kind[p] == KIND_PAIR ? 5'(decode_extra[p]) : 5'd0);
-      finish = 7'(p) + 7'(length);
+      finish = decode_reach[p] + 7'(decode_extra[p]);
       if (p == 3 && decode_first && decode_header != CODE_OK)
         ends[p] = 7'(STOP_HEADER);
-      else if (finish > decode_left)
+      else if (beyond(finish, decode_left))
         ends[p] = 7'(STOP_TRUNCATED);
       else if (decode_kind[p] == KIND_BAD)
         ends[p] = 7'(STOP_LENGTH);
