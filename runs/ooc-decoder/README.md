@@ -36,6 +36,8 @@ figure nextpnr reports after routing.
 | 15  | b3bebdc | whole decoder                | 26,345 | 2,204 | 280     | 6,985 | 16  | 66.59        | 65.62        |
 | 16  | f8391e1 | whole decoder                | 26,301 | 2,204 | 280     | 6,985 | 16  | 67.70        | 64.97        |
 | 17  | 94fdc7b | whole decoder                | 26,672 | 2,204 | 280     | 6,985 | 16  | 71.65        | 68.56        |
+| 18  | a6dd304 | whole decoder                | 23,816 | 1,590 | 304     | 7,134 | 16  | 68.01        | 68.60        |
+| 19  | fc1959a | whole decoder                | 23,776 | 852   | 312     | 7,235 | 16  | 70.16        | 69.81        |
 
 The first decoder, which walked up to eight symbols in one cycle, is kept
 below as the figures before the rebuild.
@@ -200,7 +202,111 @@ decoder-lint, decoder-sim, decoder-plant (4 of 4 caught), the front-end
 bench and its planted faults (4 of 4 caught), core-lint, verification-core,
 verification-cells and verification-xprop pass at 94fdc7b.
 
-## 6. Not covered
+## 6. Logic cells made free for zlib framing
+
+Release 1.1 fills 75,642 of the 83,640 logic cells, and the zlib logic must
+fit under 92 % (76,949). At 9fd63d7, whose decoder RTL is that of run 17,
+the decoder alone packs into 35,520 TRELLIS_COMB cells. `make
+decoder-stages` synthesizes every decoder module alone with the script of
+section 1 and tabulates its cells, and `make decoder-ooc` gives the packed
+figure in the nextpnr log. Three causes account for most of the excess over
+the structural estimate.
+
+First, the per-offset decode decoded the extra bits of a distance code at
+each of 77 bit positions and then chose four extra bits and a flag behind
+every offset, and then added the extra bits to the length, the offset to the
+length for the truncation compare, and the loop added the offset to the
+length once more for the walk. Second, every carry chain costs logic cells
+beyond its CCU2C, because nextpnr adds CCU2C cells that feed the carry in
+and out of each chain. A 16-bit adder alone packs into 22 TRELLIS_COMB for
+its 8 CCU2C (`nextpnr-ecp5 --pack-only`), and two 8-bit adders into 26.
+Yosys maps to chains every compare of more than four bits, even against a
+constant, and the division behind `%`. At 9fd63d7 the decoder has 673
+chains, and the packed design holds 7,166 cells in carry mode, 4,408 for its
+2,204 CCU2C and 2,758 added by nextpnr. A TRELLIS_DPR16X4 takes six cells,
+four for the RAM and two blocked by its write port. Third, the field windows
+and the walk selects covered all 64 starts for every symbol of a group.
+
+The changes keep the cycle of every stage in table 6.5, so the schedule,
+L_AC and every record stay as they were. Only values inside the symbol stage
+change, and the walk receives the same next starts as before:
+
+- The per-offset decode selects the four high bits of the distance code
+  behind the length code and decodes them once (the extra bits follow from
+  them), and gives the bit at which the symbol ends (8 to 94) in place of its
+  length, with the stop reasons below 7 as before. The end without the
+  distance extra bits is a constant in each branch of the decode, so one
+  addition gives the end, and the truncation compare is written bit by bit.
+- The word buffer holds the ends, which are the next starts that the walk
+  needs, so the 64 adders of the loop cycle go. The buffer grows from 156 to
+  188 TRELLIS_DPR16X4.
+- An exit table entry whose end is 64 or more is that end less 64, and below
+  64 it selects only among the ends that a symbol at its offset can reach.
+- A symbol that does not stop is at least 8 bits long, because the 7-bit
+  end-of-block code always stops. The walk step k and field window k then
+  start at bit 8k or later, and their selects cover only those starts.
+- The copy stage finds the source of each byte with three subtractions per
+  match in place of 32 compares, the repeat offset of a match of distance 1
+  to 7 comes from a table, and a history row address is the base row or the
+  next one. Compares against constants in the per-offset decode, the fields,
+  the walk and the fetch, and the padded end of the fields, are LUT logic.
+
+The three decoder lints, decoder-sim, decoder-plant (4 of 4 caught), the
+front-end bench and its planted faults (4 of 4), the back-end bench,
+core-lint, verification-core, verification-cells and verification-xprop
+pass at a6dd304 and at fc1959a. At fc1959a the back-end planted faults (5 of
+5) and decoder-long (1,293 jobs on each of the three grant patterns) pass as
+well. Two planted faults followed their lines into the new exit table: a
+9-bit symbol that leaves the word gets an exit one bit too far
+(decoder-plant), and an entry takes the exit of the next start without its
+stop flag (decoder-front-plant). The table below gives the cells by stage. A
+CCU2C is counted as two LUT4 in the last column, which does not include the
+chain cells.
+
+| Stage       | LUT4 9fd63d7 | CCU2C 9fd63d7 | LUT4+2 CCU2C 9fd63d7 | LUT4 fc1959a | CCU2C fc1959a | LUT4+2 CCU2C fc1959a |
+|-------------|--------------|---------------|----------------------|--------------|---------------|----------------------|
+| fetch       | 181          | 72            | 325                  | 160          | 31            | 222                  |
+| offsets     | 6,431        | 792           | 8,015                | 4,876        | 214           | 5,304                |
+| table       | 5,597        | 0             | 5,597                | 5,380        | 0             | 5,380                |
+| loop        | 544          | 284           | 1,112                | 206          | 6             | 218                  |
+| walk        | 1,849        | 24            | 1,897                | 1,648        | 0             | 1,648                |
+| fields      | 5,584        | 176           | 5,936                | 4,226        | 96            | 4,418                |
+| formation   | 964          | 297           | 1,558                | 964          | 297           | 1,558                |
+| queue       | 415          | 5             | 425                  | 415          | 5             | 425                  |
+| copy        | 3,358        | 516           | 4,390                | 3,366        | 198           | 3,762                |
+| history     | 18           | 42            | 102                  | 75           | 5             | 85                   |
+| data        | 3,414        | 0             | 3,414                | 3,414        | 0             | 3,414                |
+
+The word buffer (loop) holds 156 TRELLIS_DPR16X4 at 9fd63d7 and 188 at
+fc1959a, and the queue 124 in both. The FF count of the front end grows from
+5,777 to 6,027, because the stage registers of the exit table and the
+per-offset decode carry 7-bit ends and ends without their extra bits. At
+a6dd304, the first of the two commits, the stages are as at fc1959a except
+offsets (5,072 LUT4, 536 CCU2C), fields (4,187, 120), fetch, copy and history
+(as at 9fd63d7).
+
+The whole decoder, placed on three seeds, gives the following figures.
+Chain cells are the CCU2C cells that nextpnr adds, and TRELLIS_COMB is
+LUT4, twice the CCU2C, the chain cells and six cells per DPR16X4.
+
+| Commit  | LUT4   | CCU2C | Chains | Chain cells | DPR16X4 | FF    | EBR | TRELLIS_COMB | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|---------|--------|-------|--------|-------------|---------|-------|-----|--------------|--------------|--------------|--------------|
+| 9fd63d7 | 26,672 | 2,204 | 673    | 2,758       | 280     | 6,985 | 16  | 35,520       | 71.65        | 68.56        | not run      |
+| a6dd304 | 23,816 | 1,590 | 398    | 1,658       | 304     | 7,134 | 16  | 30,480       | 68.01        | 68.60        | 69.30        |
+| fc1959a | 23,776 | 852   | 161    | 710         | 312     | 7,235 | 16  | 28,064       | 70.16        | 69.81        | 69.13        |
+
+The decoder gives up 7,456 logic cells (21 %). Every seed of both commits
+ends in the length check of the first formation cycle, which was not
+changed:
+
+```
+Info:      setup  0.00  14.25 Source front.formation.ready_long_TRELLIS_FF_Q_6.DI
+Info: 5.26 ns logic, 9.00 ns routing
+Info: Max frequency for clock 'clk': 70.16 MHz (PASS at 67.00 MHz)
+Info: 	        TRELLIS_COMB:   28064/  83640    33%
+```
+
+## 7. Not covered
 
 The margin of run 17 is 2 % on seed 2, and no third seed was run. Runs 14
 to 17 show that the first formation cycle and the back end's data stage sit
@@ -211,3 +317,15 @@ positions of pairs of items in the fields' second cycle. Only the core clock
 is timed, the paths from the read port and to the output ports are not
 constrained out of context, the netlists were not simulated, and the &verify
 check of ABC9 was not run.
+
+The savings of section 6 were measured on the decoder alone. The full run
+synthesizes the chip with the stock `synth_ecp5 -nowidelut` and not with the
+script of section 1, so the chip figure can differ from 7,456 and is known
+only from the next full run. No proof of equivalence with 9fd63d7 was made,
+so the savings rest on the unit benches, the core scenarios and the
+cell-library comparison, which check every record, L_AC, the end and verdict
+cycles and the loop cycle of every word against the model. Field windows of
+starts past a group's count are now left open, so they read as unknown in a
+four-state simulation, and no output depends on them. The worst path, the
+length check of the first formation cycle, leaves 3 % to 5 % on the three
+seeds of fc1959a.
