@@ -23,6 +23,7 @@ module decoder_fields
   output logic [3:0]         field_count,
   output logic [7:0][1:0]    field_kind,
   output logic [7:0][8:0]    field_value,
+  output logic [7:0][8:0]    field_bytes,
   output logic [7:0][12:0]   field_distance,
   output logic [7:0][7:0]    field_code
 );
@@ -169,6 +170,7 @@ module decoder_fields
 
   logic [7:0][1:0]  kind;
   logic [7:0][8:0]  value;
+  logic [7:0][8:0]  bytes;
   logic [7:0][12:0] distance;
   logic [7:0][7:0]  code;
 
@@ -237,6 +239,12 @@ module decoder_fields
           default:        code[i] = window_header;
         endcase
       end
+
+      // Bytes output by the symbol, taken here to shorten formation's first
+      // cycle
+      bytes[i] = 4'(i) >= window_count ? 9'd0
+               : kind[i] == FIELD_LITERAL ? 9'd1
+               : kind[i] == FIELD_MATCH ? value[i] : 9'd0;
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -249,6 +257,7 @@ module decoder_fields
     field_count    <= window_count;
     field_kind     <= kind;
     field_value    <= value;
+    field_bytes    <= bytes;
     field_distance <= distance;
     field_code     <= code;
   end

@@ -22,6 +22,7 @@ module decoder_formation
   input  logic [3:0]          field_count,
   input  logic [7:0][1:0]     field_kind,
   input  logic [7:0][8:0]     field_value,
+  input  logic [7:0][8:0]     field_bytes,
   input  logic [7:0][12:0]    field_distance,
   input  logic [7:0][7:0]     field_code,
 
@@ -66,9 +67,7 @@ module decoder_formation
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       present[i] = 4'(i) < field_count;
-      bytes[i]   = !present[i] ? 9'd0
-                 : field_kind[i] == FIELD_LITERAL ? 9'd1
-                 : field_kind[i] == FIELD_MATCH ? field_value[i] : 9'd0;
+      bytes[i]   = field_bytes[i];
     end
 
     // Sums of pairs, then of fours, so that no position waits for more than

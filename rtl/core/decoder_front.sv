@@ -52,6 +52,7 @@ module decoder_front
   logic [3:0]         field_count;
   logic [7:0][1:0]    field_kind;
   logic [7:0][8:0]    field_value;
+  logic [7:0][8:0]    field_bytes;
   logic [7:0][12:0]   field_distance;
   logic [7:0][7:0]    field_code;
 
@@ -112,6 +113,7 @@ module decoder_front
     .field_count    (field_count),
     .field_kind     (field_kind),
     .field_value    (field_value),
+    .field_bytes    (field_bytes),
     .field_distance (field_distance),
     .field_code     (field_code)
   );
@@ -125,6 +127,7 @@ module decoder_front
     .field_count    (field_count),
     .field_kind     (field_kind),
     .field_value    (field_value),
+    .field_bytes    (field_bytes),
     .field_distance (field_distance),
     .field_code     (field_code),
     .failed         (failed),
