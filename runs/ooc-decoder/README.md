@@ -38,6 +38,7 @@ figure nextpnr reports after routing.
 | 17  | 94fdc7b | whole decoder                | 26,672 | 2,204 | 280     | 6,985 | 16  | 71.65        | 68.56        |
 | 18  | a6dd304 | whole decoder                | 23,816 | 1,590 | 304     | 7,134 | 16  | 68.01        | 68.60        |
 | 19  | fc1959a | whole decoder                | 23,776 | 852   | 312     | 7,235 | 16  | 70.16        | 69.81        |
+| 20  | 165cae3 | whole decoder                | 23,755 | 852   | 312     | 7,299 | 16  | 73.57        | 75.20        |
 
 The first decoder, which walked up to eight symbols in one cycle, is kept
 below as the figures before the rebuild.
@@ -287,17 +288,19 @@ offsets (5,072 LUT4, 536 CCU2C), fields (4,187, 120), fetch, copy and history
 
 The whole decoder, placed on three seeds, gives the following figures.
 Chain cells are the CCU2C cells that nextpnr adds, and TRELLIS_COMB is
-LUT4, twice the CCU2C, the chain cells and six cells per DPR16X4.
+LUT4, twice the CCU2C, the chain cells, six cells per DPR16X4 and the two
+cells that drive constants.
 
 | Commit  | LUT4   | CCU2C | Chains | Chain cells | DPR16X4 | FF    | EBR | TRELLIS_COMB | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
 |---------|--------|-------|--------|-------------|---------|-------|-----|--------------|--------------|--------------|--------------|
 | 9fd63d7 | 26,672 | 2,204 | 673    | 2,758       | 280     | 6,985 | 16  | 35,520       | 71.65        | 68.56        | not run      |
 | a6dd304 | 23,816 | 1,590 | 398    | 1,658       | 304     | 7,134 | 16  | 30,480       | 68.01        | 68.60        | 69.30        |
 | fc1959a | 23,776 | 852   | 161    | 710         | 312     | 7,235 | 16  | 28,064       | 70.16        | 69.81        | 69.13        |
+| 165cae3 | 23,755 | 852   | 161    | 710         | 312     | 7,299 | 16  | 28,043       | 73.57        | 75.20        | 74.37        |
 
-The decoder gives up 7,456 logic cells (21 %). Every seed of both commits
-ends in the length check of the first formation cycle, which was not
-changed:
+The decoder gives up 7,456 logic cells (21 %) at fc1959a. Every seed of
+a6dd304 and fc1959a ends in the length check of the first formation cycle,
+which those commits did not change:
 
 ```
 Info:      setup  0.00  14.25 Source front.formation.ready_long_TRELLIS_FF_Q_6.DI
@@ -305,6 +308,26 @@ Info: 5.26 ns logic, 9.00 ns routing
 Info: Max frequency for clock 'clk': 70.16 MHz (PASS at 67.00 MHz)
 Info: 	        TRELLIS_COMB:   28064/  83640    33%
 ```
+
+That check waited for the byte count of each item (a select on its kind and
+the group's count) ahead of three additions and the compare. From 165cae3
+the fields' second cycle gives the byte count with the other fields, and the
+first formation cycle starts its sums from registers. Fields grow to 4,253
+LUT4 and 796 FF, formation falls to 887 LUT4, and the decoder packs into
+28,043 cells (7,477 fewer than at 9fd63d7). Seeds 1 and 2 now end in the
+copy loop, from the queue's read pointer through the slot selects to the
+copy position, and seed 3 in the same formation check:
+
+```
+Info:                          Sink back.copy.position_TRELLIS_FF_Q_1.DI
+Info: 3.25 ns logic, 10.35 ns routing
+Info: Max frequency for clock 'clk': 73.57 MHz (PASS at 67.00 MHz)
+```
+
+decoder-lint, decoder-front-lint, decoder-sim, decoder-long, decoder-plant
+(4 of 4), the front-end bench and its planted faults (4 of 4), core-lint,
+verification-core, verification-cells and verification-xprop pass at
+165cae3, whose back end is that of fc1959a.
 
 ## 7. Not covered
 
@@ -326,6 +349,7 @@ so the savings rest on the unit benches, the core scenarios and the
 cell-library comparison, which check every record, L_AC, the end and verdict
 cycles and the loop cycle of every word against the model. Field windows of
 starts past a group's count are now left open, so they read as unknown in a
-four-state simulation, and no output depends on them. The worst path, the
-length check of the first formation cycle, leaves 3 % to 5 % on the three
-seeds of fc1959a.
+four-state simulation, and no output depends on them. The three seeds of
+165cae3 leave 10 % to 12 % over 67 MHz, but runs 15 to 17 showed that a
+seed can move by a few percent with the placement alone, and the zlib logic
+will change the decoder's netlist again.
