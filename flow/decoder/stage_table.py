@@ -25,7 +25,7 @@ def counts(path):
     return found
 
 
-# Logic cells as packed, counting a CCU2C as two
+# The last column counts a CCU2C as two LUT4
 print(f"{'Stage':<20}" + "".join(f"{name:>17}" for name in CELLS) + f"{'LUT4+2*CCU2C':>15}")
 for path in sys.argv[1:]:
     found = counts(path)
