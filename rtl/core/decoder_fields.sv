@@ -23,6 +23,7 @@ module decoder_fields
   output logic [3:0]         field_count,
   output logic [7:0][1:0]    field_kind,
   output logic [7:0][8:0]    field_value,
+  output logic [7:0][8:0]    field_bytes,
   output logic [7:0][12:0]   field_distance,
   output logic [7:0][7:0]    field_code
 );
@@ -83,12 +84,19 @@ module decoder_fields
       distance_extra_table[code] = code < 4 || code >= 30 ? 4'd0 : 4'(code / 2 - 1);
   endfunction
 
+  // End of the byte that holds bit start + 6, plus one byte, in bits
+  function automatic logic [63:0][6:0] padded_end_table();
+    for (int start = 0; start < 64; start++)
+      padded_end_table[start] = 7'((start + 6) / 8 * 8 + 8);
+  endfunction
+
   // Tables are flat vectors, because Icarus takes no packed-array parameter
   localparam logic [32*9-1:0]  LENGTH_BASE    = length_base_table();
   localparam logic [32*3-1:0]  LENGTH_EXTRA   = length_extra_table();
   localparam logic [64*4-1:0]  DISTANCE_AT    = distance_at_table();
   localparam logic [32*16-1:0] DISTANCE_BASE  = distance_base_table();
   localparam logic [32*4-1:0]  DISTANCE_EXTRA = distance_extra_table();
+  localparam logic [64*7-1:0]  PADDED_END     = padded_end_table();
 
   localparam logic [2:0] STOP_END       = 3'd1;
   localparam logic [2:0] STOP_TRUNCATED = 3'd2;
@@ -104,20 +112,28 @@ module decoder_fields
   logic [7:0][4:0]  shifted_symbol;
   logic [7:0][3:0]  shifted_distance_at;
 
-  always_comb
-    for (int i = 0; i < 8; i++) begin
-      logic [4:0]  head;
-      logic [30:0] bits;
-      bits             = 31'(walk_bits >> walk_starts[i]);
-      shifted[i]       = bits;
-      head             = {bits[0], bits[1], bits[2], bits[3], bits[4]};
-      shifted_short[i] = head <= 5'd5;
+  // Symbol i starts at bit 8i or later, so its window is selected only from
+  // the starts it can take. Starts past the group's count are never used.
+  for (genvar i = 0; i < 8; i++) begin : starts
+    logic [63:0][30:0] windows;
+    logic [4:0]        head;
+    logic [30:0]       bits;
 
-      // Length symbols 257 to 287 as 1 to 31
-      shifted_symbol[i] = shifted_short[i] ? {bits[2], bits[3], bits[4], bits[5], bits[6]}
-                                           : {2'b11, bits[5], bits[6], bits[7]};
-      shifted_distance_at[i] = DISTANCE_AT[{shifted_short[i], shifted_symbol[i]}*4 +: 4];
-    end
+    always_comb
+      for (int q = 0; q < 64; q++)
+        windows[q] = q >= 8 * i ? walk_bits[q +: 31] : 'x;
+
+    assign bits = windows[walk_starts[i]];
+    assign head = {bits[0], bits[1], bits[2], bits[3], bits[4]};
+
+    assign shifted[i]       = bits;
+    assign shifted_short[i] = head[4:3] == 2'b00 && head[2:1] != 2'b11;
+
+    // Length symbols 257 to 287 as 1 to 31
+    assign shifted_symbol[i] = shifted_short[i] ? {bits[2], bits[3], bits[4], bits[5], bits[6]}
+                                                : {2'b11, bits[5], bits[6], bits[7]};
+    assign shifted_distance_at[i] = DISTANCE_AT[{shifted_short[i], shifted_symbol[i]}*4 +: 4];
+  end
 
   logic               window_valid;
   logic [7:0][30:0]   window;
@@ -154,6 +170,7 @@ module decoder_fields
 
   logic [7:0][1:0]  kind;
   logic [7:0][8:0]  value;
+  logic [7:0][8:0]  bytes;
   logic [7:0][12:0] distance;
   logic [7:0][7:0]  code;
 
@@ -192,18 +209,19 @@ module decoder_fields
       // the start of the word
       start      = window_start[i];
       pad_bits   = 3'd1 - start[2:0];
-      padded_end = 7'({4'((7'(start) + 7'd6) >> 3), 3'b000}) + 7'd8;
+      padded_end = PADDED_END[start*7 +: 7];
       trailing   = |(w[14:7] & ~(8'hFF << pad_bits)) || padded_end != window_left;
 
       // Distance codes from 24 start past any output position and saturate
-      distance[i] = distance_code >= 5'd24 ? '1 : 13'(distance_full);
+      distance[i] = distance_code[4:3] == 2'b11 ? '1 : 13'(distance_full);
 
       if (window_short[i] || code8[7:3] == 5'b11000) begin
         kind[i]  = FIELD_MATCH;
         value[i] = LENGTH_BASE[symbol*9 +: 9] + 9'((w >> head_bits) & ~(31'h7FFFFFFF << length_extra));
       end else begin
         kind[i]  = FIELD_LITERAL;
-        value[i] = code8[7:3] >= 5'd25 ? 9'(code9[7:0]) : 9'(code8 - 8'h30);
+        value[i] = code8[7:6] == 2'b11 && code8[5:3] != 3'd0 ? 9'(code9[7:0])
+                 : 9'({code8[7:4] - 4'd3, code8[3:0]});
       end
       code[i] = CODE_OK;
 
@@ -221,6 +239,12 @@ module decoder_fields
           default:        code[i] = window_header;
         endcase
       end
+
+      // Bytes output by the symbol, taken here to shorten formation's first
+      // cycle
+      bytes[i] = 4'(i) >= window_count ? 9'd0
+               : kind[i] == FIELD_LITERAL ? 9'd1
+               : kind[i] == FIELD_MATCH ? value[i] : 9'd0;
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -233,6 +257,7 @@ module decoder_fields
     field_count    <= window_count;
     field_kind     <= kind;
     field_value    <= value;
+    field_bytes    <= bytes;
     field_distance <= distance;
     field_code     <= code;
   end
