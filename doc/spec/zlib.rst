@@ -494,11 +494,29 @@ last byte, but it has not been written or placed.
 
 The zlib logic does not fit in 1,306 cells, so the savings of table 15.10
 are made, timed and counted before the zlib RTL is added. With the units as
-they stand they must come to at least 3,052 cells. They are taken
-from the decoder first, whose 26,672 LUT4 (runs/ooc-decoder) stand well
-above its derivation of 12,000 to 15,000. The figures of table 15.10 come
-from the decoder's savings run, which has not been made, and are to be
-filled from it.
+they stand they must come to at least 3,052 cells. They are taken from the
+decoder, whose 26,672 LUT4 (runs/ooc-decoder) stood well above its
+derivation of 12,000 to 15,000, with its cycle schedule, L_AC and records
+unchanged. Alone it packs into 28,043 logic cells against 35,520 before
+(runs/ooc-decoder, commit 165cae3), and it meets 67 MHz on three seeds. The
+savings come from five structures:
+
+* The per-offset decode selects the distance code's high bits before it
+  decodes them, and gives the bit at which each symbol ends in place of its
+  length (8,015 to 5,304 cells).
+* The symbol loop no longer turns lengths into next starts, so its 64
+  adders go (1,112 to 218 cells, with 32 more distributed RAM cells).
+* The walk and the field windows cover only the starts that a step can
+  reach, since a symbol that does not stop is at least 8 bits long (1,897 to
+  1,648 and 5,936 to 4,418 cells).
+* The copy stage finds its byte sources with three subtractions for each
+  match (4,390 to 3,762 cells).
+* Compares and short sums that need no carry are built from LUTs, so the
+  decoder's carry chains fall from 673 to 161 and the cells that nextpnr
+  adds to pack them fall by 2,048.
+
+The figures are those of the decoder alone. The whole device's figure with
+the savings comes from its next full run, and release 2's from its own.
 
 .. table:: Table 15.10 Logic cell budget of release 2
 
@@ -507,7 +525,7 @@ filled from it.
    ======================================  ==============  =========================
    Release 1                               75,642          runs/full-d28cb2c
    zlib logic (table 15.9)                 about 4,360     runs/ooc-adler32, estimate
-   Savings in the decoder                  decoder run     to be filled
-   Release 2                               sum             to be filled
+   Savings in the decoder                  7,477           runs/ooc-decoder, alone
+   Release 2                               about 72,525    sum, 86.7% of 83,640
    Ceiling (92% of 83,640)                 76,948
    ======================================  ==============  =========================
