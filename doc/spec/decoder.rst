@@ -311,12 +311,12 @@ word k of a job that never stalls does so k cycles later.
    ===============  ==========  ===========================================================
    Fetch            1           word 0 requested, one word a cycle after it
    Stream words     3 to 4      word 0 and word 1 registered
-   Symbol decode    5 to 6      kind, length and flags at every offset of word 0
+   Symbol decode    5 to 6      kind, end bit and flags at every offset of word 0
    Exit table       7 to 11     exit offset and stop flag for every start offset
    Symbol loop      12          entry offset of word 1
    Walk             13 to 16    the symbol starts of the group
-   Fields           17 to 18    literal values, lengths, distances and code checks
-   Formation        19 to 20    byte counts, output positions, match counts, checks, items
+   Fields           17 to 18    literal values, lengths, distances, byte counts, code checks
+   Formation        19 to 20    output positions, match counts, checks, items
    Copy             21          bytes of the cycle
    History read     22 to 23    addresses, history data rotated to the output lanes
    Data             24          byte selects with the bypass into the output registers
