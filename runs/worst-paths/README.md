@@ -65,3 +65,123 @@ seed 1, which the walk reproduces.
 | hif_logic out of context, 167 MHz | 1, 2 | 3 | 6,552 per seed | 0.000 ns |
 | clocks_pnr_top (PLL, global buffers, 57 IOLOGIC) with the top LPF | 1 | 4 | 734 | 0.000 ns |
 | hif_fifo at 16 by 16 bits (4 TRELLIS_DPR16X4) out of context, 167 MHz | 1 | 1 | 133 | 0.000 ns |
+| verify_top, `full-pnr` seed 1 | 1 | 4 | 73,068 | 0.000 ns |
+
+## Whole device
+
+The whole device was placed and routed on seed 1 in a build folder of its
+own, with the `full-pnr` recipe of this branch (commit 9fd63d7 plus the SDF
+option, stock synthesis with the content key 473f8a1f1980 of run d28cb2c,
+95 minutes of place and route on a loaded machine). Its clock figures are
+those of seed 1 in run d28cb2c to the last digit, which was routed without
+the SDF option. full_check then took 44 s and 1.3 GB for the seed:
+
+    seed    exit              core               ref                rx               sys  hold  result
+    1          0     54.22/50.00      311.43/25.00      241.43/125.00     133.92/125.00      0  PASS
+    seed 1: $glbnet$clk_core, 10 of 60098 endpoints, worst 18.445 ns, nextpnr 18.445 ns
+    seed 1: $glbnet$clk_ref$TRELLIS_IO_IN, 10 of 34 endpoints, worst 3.211 ns, nextpnr 3.211 ns
+    seed 1: $glbnet$clk_sys, 10 of 12419 endpoints, worst 7.467 ns, nextpnr 7.467 ns
+    seed 1: $glbnet$rgmii_rxc$TRELLIS_IO_IN, 10 of 291 endpoints, worst 4.142 ns, nextpnr 4.142 ns
+    seed 1: 73068 endpoint arrival times compared with nextpnr's, 0 disagreements
+    worst path lists: agree with nextpnr
+
+The following table compares what the run record held for seed 1 before
+with what the check lists now.
+
+| Clock | Before: paths per clock | Now: endpoints listed | Worst path | Tenth path |
+|---|---|---|---|---|
+| clk_core | 1 | 10 of 60,098 | 18.44 ns | 17.42 ns |
+| clk_sys | 1 | 10 of 12,419 | 7.47 ns | 6.86 ns |
+| rgmii_rxc | 1 | 10 of 291 | 4.14 ns | 3.72 ns |
+| clk_ref | 1 | 10 of 34 | 3.21 ns | 2.02 ns |
+
+On clk_core the ten fall into three classes. Three are the tracker's retry
+queue, whose flops were placed 16 tiles apart around core.retry_accept. Six
+run from result assembly's push_last at (20,40) into the clock enables of
+staging block RAMs up to (116,46) across the die. One is engine 1's coder.
+On clk_sys, seven are the SDRAM controller's client select into the command
+address registers and three are the fan-out of the sys reset bridge into
+reset inputs, the worst of them led_sync at the far corner. rgmii_rxc and
+clk_ref stay inside the receiver and the reset counter. The start and end
+are given by their source line and placed tile, because the cell names that
+synthesis derives do not show the logic. Every path has zero skew, since all
+four clocks are on the global network, and the cells count includes each
+carry chain stage.
+
+The ten worst of the 60,098 clk_core endpoints are these:
+
+| Rank | Path | Logic | Route | Cells | Start (source, tile) | End (source, tile, pin) | Largest net |
+|---|---|---|---|---|---|---|---|
+| 1 | 18.44 | 3.09 | 15.35 | 15 | rtl/core/tracker.sv:565 (10,18) | rtl/core/tracker.sv:565 (20,30) DI | core.retry_accept (2.32) |
+| 2 | 18.41 | 3.09 | 15.31 | 15 | rtl/core/tracker.sv:565 (10,18) | rtl/core/tracker.sv:565 (21,30) DI | core.retry_accept (2.32) |
+| 3 | 17.86 | 3.84 | 14.01 | 22 | rtl/core/result_assembly.sv:328 (20,40) | rtl/cells/fpga/ebr_tile.sv:44 (116,46) CEB | core.stg.groups[3].read_enable (2.57) |
+| 4 | 17.85 | 3.84 | 14.01 | 22 | rtl/core/result_assembly.sv:328 (20,40) | rtl/cells/fpga/ebr_tile.sv:44 (114,46) CEB | core.stg.groups[3].read_enable (2.56) |
+| 5 | 17.78 | 3.84 | 13.94 | 22 | rtl/core/result_assembly.sv:328 (20,40) | rtl/cells/fpga/ebr_tile.sv:44 (109,46) CEB | core.stg.groups[2].read_enable (2.45) |
+| 6 | 17.73 | 3.09 | 14.63 | 15 | rtl/core/tracker.sv:565 (10,18) | rtl/core/tracker.sv:565 (10,18) DI | core.retry_accept (2.32) |
+| 7 | 17.55 | 3.84 | 13.71 | 22 | rtl/core/result_assembly.sv:328 (20,40) | rtl/cells/fpga/ebr_tile.sv:44 (4,46) CEB | core.stg.groups[3].read_enable (2.26) |
+| 8 | 17.50 | 3.84 | 13.66 | 22 | rtl/core/result_assembly.sv:328 (20,40) | rtl/cells/fpga/ebr_tile.sv:44 (105,46) CEB | core.res.push_data_LUT4_Z_12_D_LUT4_Z_1_D[0] (2.02) |
+| 9 | 17.48 | 3.84 | 13.63 | 22 | rtl/core/result_assembly.sv:328 (20,40) | rtl/cells/fpga/ebr_tile.sv:44 (111,46) CEB | core.stg.groups[2].read_enable (2.15) |
+| 10 | 17.42 | 4.10 | 13.32 | 18 | rtl/core/engine_coder.sv:203 (36,13) | rtl/core/engine_coder.sv:331 (15,9) DI | core.eng[1].engine.pack_expanded (2.37) |
+
+The ten worst of the 12,419 clk_sys endpoints are these:
+
+| Rank | Path | Logic | Route | Cells | Start (source, tile) | End (source, tile, pin) | Largest net |
+|---|---|---|---|---|---|---|---|
+| 1 | 7.47 | 0.86 | 6.61 | 1 | rtl/top/resets.sv:69 (22,54) | rtl/top/verify_top.sv:489 (113,13) LSR | reset_generator.sys_bridge.meta_TRELLIS_FF_DI_Q_LUT4_D_Z (4.64) |
+| 2 | 7.20 | 1.29 | 5.90 | 5 | rtl/top/sdram_controller.sv:194 (107,54) | rtl/top/sdram_controller.sv:194 (108,54) CE | sdram.client[0] (1.41) |
+| 3 | 7.20 | 1.47 | 5.72 | 6 | rtl/top/sdram_controller.sv:194 (107,54) | - (105,48) DI | sdram.client[0] (1.41) |
+| 4 | 7.03 | 1.29 | 5.73 | 5 | rtl/top/sdram_controller.sv:194 (107,54) | rtl/top/sdram_controller.sv:194 (107,50) CE | sdram.client[0] (1.41) |
+| 5 | 6.98 | 1.29 | 5.69 | 5 | rtl/top/sdram_controller.sv:194 (107,54) | rtl/top/sdram_controller.sv:194 (110,51) CE | sdram.client[0] (1.41) |
+| 6 | 6.98 | 1.29 | 5.69 | 5 | rtl/top/sdram_controller.sv:194 (107,54) | rtl/top/sdram_controller.sv:194 (110,51) CE | sdram.client[0] (1.41) |
+| 7 | 6.97 | 1.29 | 5.67 | 5 | rtl/top/sdram_controller.sv:194 (107,54) | rtl/top/sdram_controller.sv:194 (107,53) CE | sdram.client[0] (1.41) |
+| 8 | 6.95 | 0.86 | 6.09 | 1 | rtl/top/resets.sv:69 (22,54) | rtl/top/sdram_controller.sv:370 (105,26) LSR | reset_generator.sys_bridge.meta_TRELLIS_FF_DI_Q_LUT4_D_Z (4.13) |
+| 9 | 6.95 | 0.86 | 6.09 | 1 | rtl/top/resets.sv:69 (22,54) | rtl/top/sdram_controller.sv:370 (105,26) LSR | reset_generator.sys_bridge.meta_TRELLIS_FF_DI_Q_LUT4_D_Z (4.13) |
+| 10 | 6.86 | 1.29 | 5.57 | 5 | rtl/top/sdram_controller.sv:194 (107,54) | rtl/top/sdram_controller.sv:194 (107,48) CE | sdram.client[0] (1.41) |
+
+The ten worst of the 291 rgmii_rxc endpoints are these:
+
+| Rank | Path | Logic | Route | Cells | Start (source, tile) | End (source, tile, pin) | Largest net |
+|---|---|---|---|---|---|---|---|
+| 1 | 4.14 | 1.48 | 2.67 | 6 | rtl/top/hif_async_fifo.sv:53 (6,68) | rtl/top/rgmii_rx.sv:51 (5,68) DI | host.logic_block.receiver.state_LUT4_C_Z_TRELLIS_FF_CE_Q_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1_D[2] (0.85) |
+| 2 | 4.13 | 1.30 | 2.83 | 5 | rtl/top/hif_async_fifo.sv:53 (6,68) | rtl/top/rgmii_rx.sv:51 (3,67) CE | host.logic_block.receiver.state_LUT4_C_Z_TRELLIS_FF_CE_Q_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1_D[2] (0.85) |
+| 3 | 4.07 | 1.12 | 2.95 | 4 | rtl/top/rgmii_rx.sv:51 (7,65) | rtl/top/rgmii_rx.sv:51 (4,65) DI | host.logic_block.receiver.control_fall_LUT4_C_Z_TRELLIS_FF_DI_Q_LUT4_A_B_LUT4_B_Z_LUT4_Z_13_C_LUT4_D_Z_LUT4_Z_C[3] (1.01) |
+| 4 | 3.95 | 1.30 | 2.66 | 5 | rtl/top/hif_async_fifo.sv:53 (6,68) | rtl/top/rgmii_rx.sv:51 (2,67) DI | host.logic_block.receiver.state_LUT4_C_Z_TRELLIS_FF_CE_Q_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1_D[2] (0.85) |
+| 5 | 3.90 | 1.30 | 2.60 | 5 | rtl/top/hif_async_fifo.sv:53 (6,68) | rtl/top/rgmii_rx.sv:51 (5,65) DI | host.logic_block.receiver.state_LUT4_C_Z_TRELLIS_FF_CE_Q_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1_D[2] (0.85) |
+| 6 | 3.81 | 1.12 | 2.69 | 4 | rtl/top/rgmii_rx.sv:33 (5,64) | rtl/top/rgmii_rx.sv:51 (7,66) DI | host.logic_block.receiver.control_fall_LUT4_C_Z_TRELLIS_FF_DI_Q_LUT4_A_B_LUT4_B_Z_LUT4_Z_13_C_LUT4_D_Z_LUT4_Z_A[1] (0.91) |
+| 7 | 3.80 | 1.12 | 2.69 | 4 | rtl/top/rgmii_rx.sv:33 (5,64) | rtl/top/rgmii_rx.sv:51 (5,67) DI | host.logic_block.receiver.control_fall_LUT4_C_Z_TRELLIS_FF_DI_Q_LUT4_A_B_LUT4_B_Z_LUT4_Z_13_C_LUT4_D_Z_LUT4_Z_A[1] (0.91) |
+| 8 | 3.79 | 1.12 | 2.67 | 4 | rtl/top/rgmii_rx.sv:33 (5,64) | rtl/top/rgmii_rx.sv:51 (5,65) DI | host.logic_block.receiver.control_fall_LUT4_C_Z_TRELLIS_FF_DI_Q_LUT4_A_B_LUT4_B_Z_LUT4_Z_13_C_LUT4_D_Z_LUT4_Z_A[1] (0.91) |
+| 9 | 3.74 | 1.12 | 2.62 | 4 | rtl/top/rgmii_rx.sv:51 (6,65) | rtl/top/rgmii_rx.sv:51 (7,65) DI | host.logic_block.receiver.control_fall_LUT4_C_Z_TRELLIS_FF_DI_Q_LUT4_A_B_LUT4_B_Z_LUT4_Z_13_B_LUT4_C_Z[3] (0.72) |
+| 10 | 3.72 | 1.12 | 2.60 | 4 | rtl/top/rgmii_rx.sv:33 (5,63) | rtl/top/rgmii_rx.sv:51 (7,66) DI | host.logic_block.receiver.control_fall_LUT4_C_Z_TRELLIS_FF_DI_Q_LUT4_A_B_LUT4_B_Z_LUT4_Z_13_C_LUT4_D_Z_LUT4_Z_D[1] (0.79) |
+
+The ten worst of the 34 clk_ref endpoints are these:
+
+| Rank | Path | Logic | Route | Cells | Start (source, tile) | End (source, tile, pin) | Largest net |
+|---|---|---|---|---|---|---|---|
+| 1 | 3.21 | 1.65 | 1.56 | 18 | rtl/top/resets.sv:35 (30,6) | rtl/top/resets.sv:35 (28,7) DI | reset_generator.hold_TRELLIS_FF_Q_DI_LUT4_Z_D[1] (0.78) |
+| 2 | 2.73 | 0.40 | 2.33 | 0 | rtl/top/resets.sv:35 (28,7) | rtl/top/resets.sv:35 (28,51) M | reset_generator.hold[16] (2.33) |
+| 3 | 2.22 | 1.44 | 0.78 | 16 | rtl/top/resets.sv:35 (30,6) | rtl/top/resets.sv:35 (32,5) DI | reset_generator.hold_TRELLIS_FF_Q_DI_LUT4_Z_D_CCU2C_S0_CIN_CCU2C_COUT_S1_LUT4_Z_D (0.66) |
+| 4 | 2.19 | 1.41 | 0.78 | 15 | rtl/top/resets.sv:35 (30,6) | rtl/top/resets.sv:35 (32,5) DI | reset_generator.hold_TRELLIS_FF_Q_DI_LUT4_Z_D_CCU2C_S0_CIN_CCU2C_COUT_S1_LUT4_Z_D (0.66) |
+| 5 | 2.16 | 1.38 | 0.78 | 14 | rtl/top/resets.sv:35 (30,6) | rtl/top/resets.sv:35 (31,5) DI | reset_generator.hold_TRELLIS_FF_Q_DI_LUT4_Z_D_CCU2C_S0_CIN_CCU2C_COUT_S1_LUT4_Z_D (0.66) |
+| 6 | 2.14 | 1.36 | 0.78 | 13 | rtl/top/resets.sv:35 (30,6) | rtl/top/resets.sv:35 (31,5) DI | reset_generator.hold_TRELLIS_FF_Q_DI_LUT4_Z_D_CCU2C_S0_CIN_CCU2C_COUT_S1_LUT4_Z_D (0.66) |
+| 7 | 2.08 | 1.30 | 0.78 | 11 | rtl/top/resets.sv:35 (30,6) | rtl/top/resets.sv:35 (31,5) DI | reset_generator.hold_TRELLIS_FF_Q_DI_LUT4_Z_D_CCU2C_S0_CIN_CCU2C_COUT_S1_LUT4_Z_D (0.66) |
+| 8 | 2.05 | 1.27 | 0.78 | 10 | rtl/top/resets.sv:35 (30,6) | rtl/top/resets.sv:35 (31,5) DI | reset_generator.hold_TRELLIS_FF_Q_DI_LUT4_Z_D_CCU2C_S0_CIN_CCU2C_COUT_S1_LUT4_Z_D (0.66) |
+| 9 | 2.03 | 1.25 | 0.78 | 9 | rtl/top/resets.sv:35 (30,6) | rtl/top/resets.sv:35 (31,5) DI | reset_generator.hold_TRELLIS_FF_Q_DI_LUT4_Z_D_CCU2C_S0_CIN_CCU2C_COUT_S1_LUT4_Z_D (0.66) |
+| 10 | 2.02 | 1.32 | 0.70 | 12 | rtl/top/resets.sv:35 (30,6) | rtl/top/resets.sv:35 (31,5) DI | reset_generator.hold_TRELLIS_FF_Q_DI_LUT4_Z_D_CCU2C_S0_CIN_CCU2C_COUT_S1_LUT4_Z_D (0.66) |
+
+## Not checked
+
+Only seed 1 of the whole device was routed. Seed 3 was started beside it and
+stopped before routing finished, to keep to the machine's share. Hold paths
+are not listed, nor paths between clocks, whose worst path per clock pair is
+already bounded by the crossing check. Paths from input pins and to output
+pins are not walked. An endpoint is a cell pin, so the bits of one bus can
+fill the list (six of the ten clk_core endpoints are clock enables of block
+RAMs driven by one register). The method depends on the SDF that nextpnr
+0.11.1 writes and on its timing model, including the clk-skew step, and any
+change of either shows as a disagreement rather than a wrong list.
+
+The SDRAM link check in full_check reads the detailed net timings as routed
+delays, but they hold arrival times at the sink, so each link figure already
+contains the driving flop's clock-to-output time (0.40 ns), and the check
+adds it again. The link figures are therefore high by that amount, which
+errs on the safe side. The check was left as it is.
