@@ -11,8 +11,9 @@ adds the setup time and the clock routing difference (nextpnr's clk-skew step,
 zero on the global network). An endpoint is a cell input pin with a setup
 check. Each clock's endpoints are ranked by the delay of their worst path,
 doubled for a path between opposite edges as nextpnr's fmax does, and the ten
-worst are listed with their logic, routing and skew delay, LUT levels, the
-largest net, the placed tiles and the source lines of the start and end cells.
+worst are listed with their logic, routing and skew delay, the number of
+cells passed through, the largest net, the placed tiles and the source lines
+of the start and end cells.
 
 `full_check.py --worst 10` (the `full-check` target) adds the lists to its
 output and to `summary.txt` for every seed. The lists are checked against
@@ -70,11 +71,13 @@ seed 1, which the walk reproduces.
 ## Whole device
 
 The whole device was placed and routed on seed 1 in a build folder of its
-own, with the `full-pnr` recipe of this branch (commit 9fd63d7 plus the SDF
-option, stock synthesis with the content key 473f8a1f1980 of run d28cb2c,
-95 minutes of place and route on a loaded machine). Its clock figures are
-those of seed 1 in run d28cb2c to the last digit, which was routed without
-the SDF option. full_check then took 44 s and 1.3 GB for the seed:
+own by `make full-synth` and `make full-pnr FULL_SEEDS=1` at commit c7dc0f2,
+which is main at 9fd63d7 with the SDF option in the recipe. Stock synthesis
+gave the netlist of run d28cb2c (60,163 LUT4, 30,785 flip-flops), and place
+and route took 95 minutes on a loaded machine. Run d28cb2c routed the same
+netlist on seed 1 without the SDF option, and the clock figures are the same
+to the last digit. full_check with `--worst 10` then took 44 s and 1.3 GB for
+the seed:
 
     seed    exit              core               ref                rx               sys  hold  result
     1          0     54.22/50.00      311.43/25.00      241.43/125.00     133.92/125.00      0  PASS
@@ -167,6 +170,22 @@ The ten worst of the 34 clk_ref endpoints are these:
 | 8 | 2.05 | 1.27 | 0.78 | 10 | rtl/top/resets.sv:35 (30,6) | rtl/top/resets.sv:35 (31,5) DI | reset_generator.hold_TRELLIS_FF_Q_DI_LUT4_Z_D_CCU2C_S0_CIN_CCU2C_COUT_S1_LUT4_Z_D (0.66) |
 | 9 | 2.03 | 1.25 | 0.78 | 9 | rtl/top/resets.sv:35 (30,6) | rtl/top/resets.sv:35 (31,5) DI | reset_generator.hold_TRELLIS_FF_Q_DI_LUT4_Z_D_CCU2C_S0_CIN_CCU2C_COUT_S1_LUT4_Z_D (0.66) |
 | 10 | 2.02 | 1.32 | 0.70 | 12 | rtl/top/resets.sv:35 (30,6) | rtl/top/resets.sv:35 (31,5) DI | reset_generator.hold_TRELLIS_FF_Q_DI_LUT4_Z_D_CCU2C_S0_CIN_CCU2C_COUT_S1_LUT4_Z_D (0.66) |
+
+## Planted faults
+
+`make worst-paths-plant` runs in CI in about 7 s. It places and routes the
+two-clock design on seeds 1 and 2, requires full_check to pass with the
+lists, and then plants four faults in copies of seed 1, each of which must
+fail with its own message. `make full-check-plant` plants the same four in
+copies of the whole device's seed 1 after its four floorplan faults. The
+following table gives the results of both.
+
+| Fault | Message | Two-clock design | Whole device, seed 1 |
+|---|---|---|---|
+| Last route of nextpnr's critical path 1 ns longer in the SDF | `DISAGREES ... nextpnr's fmax gives` | caught (clk_sys, 1.780 against 0.780 ns) | caught (clk_ref, 4.211 against 3.211 ns) |
+| SDF removed | `routed.sdf missing` | caught | caught |
+| Conditional IOPATH line added to the SDF | `unparsed line` | caught | caught (line 841,256) |
+| Detailed net timings removed from the report | `no detailed_net_timings section` | caught | caught |
 
 ## Not checked
 
