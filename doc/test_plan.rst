@@ -901,6 +901,9 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    flow-selftest                   full_check.py and pins_check.py on a two-clock design:      passes
                                    passes clean, fails on a tight and an unlisted crossing, a
                                    missing pin and a wrong voltage
+   worst-paths-plant               full_check.py --worst 10 on the two-clock design passes on  passes, 4 of 4 caught
+                                   seeds 1 and 2 and fails on a route 1 ns longer in the SDF,  (runs/worst-paths)
+                                   no SDF, an unknown SDF line and no detailed net timings
    full-run (full)                 stock synthesis, seeds 1 to 4, then full_check.py (every    fails, clk_core 47.51
                                    clock, hold, crossings, host and SDRAM regions, the routed  MHz on seed 1
                                    delay of every link connection) and the bitstream           (runs/full-7105362)
@@ -912,6 +915,9 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    mutation-run                    each row of mutation/table.tsv applied to a copy, its       rows 1, 2, 4, 5, 6 and 8
                                    check must fail; faults in the SDRAM link modules go to     caught, 3 and 7
                                    host-sim, whose bench compiles them                         equivalent
+   mutation-selftest               the draw's simulation-only filter on eight fixed cases,     passes; plant caught
+                                   `elsif chains among them; mutation-selftest-plant runs a
+                                   copy without the `elsif rule, which the cases must reject
    docs-check                      documents render without warnings, table numbers and        docs-plant
                                    references, crossing bounds and pin tables agree
    docs-plant                      a broken table, a table out of order, a crossing bound and  passes
