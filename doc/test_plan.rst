@@ -916,8 +916,8 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    check must fail; faults in the SDRAM link modules go to     caught, 3 and 7
                                    host-sim, whose bench compiles them                         equivalent
    mutation-selftest               the draw's simulation-only filter on eight fixed cases,     passes; plant caught
-                                   `elsif chains among them; mutation-selftest-plant runs a
-                                   copy without the `elsif rule, which the cases must reject
+                                   elsif chains among them; mutation-selftest-plant runs a
+                                   copy without the elsif rule, which the cases must reject
    docs-check                      documents render without warnings, table numbers and        docs-plant
                                    references, crossing bounds and pin tables agree
    docs-plant                      a broken table, a table out of order, a crossing bound and  passes
