@@ -9,7 +9,12 @@ COV_SOURCE   ?= the working tree
 COV_RTL       = $(sort $(wildcard rtl/core/*.sv rtl/cells/asic/*.sv rtl/cells/fpga/*.sv rtl/top/*.sv))
 COV_RECORD   := tb/core/coverage_record.py
 COV_VLT      := tb/core/coverage_off.vlt
+COV_BUILDER  := tb/core/coverage_build.py
 COV_COMMA    := ,
+
+# Toggle points give the continuous assignments their figure. The width limit
+# is raised from 256 so that the decoder's wide words get toggle points too.
+COV_FLAGS    := --coverage-line --coverage-toggle --coverage-max-width 8192
 
 # Every bench writes one .dat file per run into its own folder, and the merge
 # fails if any of these is missing
@@ -17,7 +22,7 @@ COV_CORE_DATS   = $(patsubst %,$(COV_BUILD)/core/%.dat,$(VER_CI_SCENARIOS))
 COV_CHIP_DATS   = $(patsubst %,$(COV_BUILD)/chip/%.dat,$(SYSTEM_CI_TESTS) $(SYSTEM_LONG)) \
                   $(COV_BUILD)/ring/ring_full.dat
 COV_HOST_DATS   = $(patsubst %,$(COV_BUILD)/host/%.dat,$(HOST_TESTS))
-COV_TOP_DATS    = $(COV_BUILD)/top-chip/top.dat
+COV_TOP_DATS    = $(COV_BUILD)/top-chip/top.dat $(COV_BUILD)/sdram/sdram.dat
 COV_STAGE_DATS  = $(patsubst %,$(COV_BUILD)/staging/seed-%.dat,$(STAGING_SEEDS)) \
                   $(COV_BUILD)/fifo-asic/fifo.dat $(COV_BUILD)/fifo-fpga/fifo.dat
 COV_UNIT_DATS   = $(patsubst %,$(COV_BUILD)/control/run-%.dat,1 2 3 4) \
@@ -27,20 +32,21 @@ COV_CELLS_DATS  = $(COV_BUILD)/cells/fpga.dat
 COV_ENGINE_DATS = $(patsubst %,$(COV_BUILD)/engine-mm3/run/%.results.dat,$(subst $(COV_COMMA), ,$(COV_ENGINE_MM3))) \
                   $(patsubst %,$(COV_BUILD)/engine-mm4/run/%.results.dat,$(subst $(COV_COMMA), ,$(COV_ENGINE_MM4)))
 COV_DECODER_DATS = $(COV_BUILD)/decoder/cases.dat $(COV_BUILD)/decoder/engine.dat
+COV_ADLER_DATS  = $(patsubst %,$(COV_BUILD)/adler32/seed-%.dat,$(ADLER_SEEDS))
 COV_DATS        = $(COV_CORE_DATS) $(COV_CHIP_DATS) $(COV_HOST_DATS) $(COV_TOP_DATS) \
                   $(COV_STAGE_DATS) $(COV_UNIT_DATS) $(COV_CELLS_DATS) $(COV_ENGINE_DATS) \
-                  $(COV_DECODER_DATS)
+                  $(COV_DECODER_DATS) $(COV_ADLER_DATS)
 
 .PHONY: coverage-all coverage-runs coverage-report coverage-core coverage-chip coverage-host \
-        coverage-top coverage-staging coverage-units coverage-cells coverage-engine coverage-decoder \
-        verification-coverage
+        coverage-top coverage-sdram coverage-staging coverage-units coverage-cells coverage-engine coverage-decoder \
+        coverage-adler32 verification-coverage
 FULL_RUNS += coverage-all
 
 coverage-all: coverage-runs
 	$(MAKE) --no-print-directory coverage-report
 
-coverage-runs: coverage-core coverage-chip coverage-host coverage-top coverage-staging \
-               coverage-units coverage-cells coverage-engine coverage-decoder
+coverage-runs: coverage-core coverage-chip coverage-host coverage-top coverage-sdram coverage-staging \
+               coverage-units coverage-cells coverage-engine coverage-decoder coverage-adler32
 
 # ----------------------------------------------------------------------------
 # Core testbench on the ASIC cell library
@@ -52,8 +58,8 @@ COV_CORE_BIN := $(COV_BUILD)/core/core_bench
 $(COV_CORE_BIN): model-lib
 	@mkdir -p $(COV_BUILD)/core
 	$(VER_IF_CHANGED) $@ tb/core/core_bench.sv tb/core/core_bench.cpp $(VER_TB_CPP) $(VER_TB_HDR) \
-	    $(VER_MODEL_LIB) $(VER_CORE_RTL) $(VER_ASIC_CELLS) mk/coverage.mk $(COV_VLT) -- \
-	    verilator --cc --exe --build -j 2 -O2 --top-module core_bench --coverage-line $(COV_VLT) \
+	    $(VER_MODEL_LIB) $(VER_CORE_RTL) $(VER_ASIC_CELLS) mk/coverage.mk $(COV_VLT) $(COV_BUILDER) -- \
+	    python3 $(COV_BUILDER) $(COV_BUILD)/core/design.tree.json verilator --cc --exe --build -j 2 -O2 --top-module core_bench $(COV_FLAGS) $(COV_VLT) \
 	        --assert -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
 	        -Irtl/core -Irtl/cells/asic --Mdir $(COV_BUILD)/core/obj -o $(abspath $@) \
 	        -CFLAGS "-O2 -std=c++17 -I$(abspath tb/core) -I$(abspath model/include)" \
@@ -73,8 +79,9 @@ coverage-core: $(COV_CORE_BIN)
 
 # The core alone, for the core's own record
 verification-coverage: coverage-core
-	verilator_coverage --write-info $(COV_BUILD)/core/core.info $(COV_CORE_DATS)
-	python3 $(COV_RECORD) --info $(COV_BUILD)/core/core.info --scope core \
+	$(call cov_merge,$(COV_BUILD)/core,$(COV_CORE_DATS))
+	python3 $(COV_RECORD) --info $(COV_BUILD)/core/all.info --toggle $(COV_BUILD)/core/toggle.dat \
+	    --design $(COV_BUILD)/core/design.tree.json --scope core --rtl $(COV_RTL) \
 	    --readme runs/core-coverage/README.md --source "$(COV_SOURCE)" --target $(COV_TARGET)
 
 FULL_RUNS += verification-coverage
@@ -87,8 +94,8 @@ FULL_RUNS += verification-coverage
 define cov_chip
 	@mkdir -p $(COV_BUILD)/$(1)
 	@$(SYSTEM_IF_CHANGED) $(COV_BUILD)/$(1)/tb_top $(SYSTEM_BENCH) tb/top/host_model.svh tb/top/top_tests.svh \
-	  $(SYSTEM_CPP) $(MODEL_LIB) mk/coverage.mk $(COV_VLT) -- \
-	  verilator $(SYSTEM_VFLAGS) --coverage-line $(COV_VLT) --top-module tb_top -GRING_BYTES=$(2) \
+	  $(SYSTEM_CPP) $(MODEL_LIB) mk/coverage.mk $(COV_VLT) $(COV_BUILDER) -- \
+	  python3 $(COV_BUILDER) $(COV_BUILD)/$(1)/design.tree.json verilator $(SYSTEM_VFLAGS) $(COV_FLAGS) $(COV_VLT) --top-module tb_top -GRING_BYTES=$(2) \
 	  --Mdir $(COV_BUILD)/$(1)/obj $(SYSTEM_LINK) $(SYSTEM_BENCH) $(CURDIR)/$(SYSTEM_CPP) -o ../tb_top \
 	  > $(COV_BUILD)/$(1)/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/$(1)/build.log; exit 1; }
 endef
@@ -116,18 +123,30 @@ coverage-chip: model-lib
 
 coverage-host:
 	@mkdir -p $(COV_BUILD)/host
-	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/host/tb_hif $(HOST_RTL) $(HOST_TB) tb/unit/host/tb_hif_tests.svh mk/coverage.mk $(COV_VLT) -- \
-	  verilator $(HOST_VFLAGS) --coverage-line $(COV_VLT) --Mdir $(COV_BUILD)/host/obj $(HOST_RTL) $(HOST_TB) -o ../tb_hif \
+	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/host/tb_hif $(HOST_RTL) $(HOST_TB) tb/unit/host/tb_hif_tests.svh mk/coverage.mk $(COV_VLT) $(COV_BUILDER) -- \
+	  python3 $(COV_BUILDER) $(COV_BUILD)/host/design.tree.json verilator $(HOST_VFLAGS) $(COV_FLAGS) $(COV_VLT) --Mdir $(COV_BUILD)/host/obj $(HOST_RTL) $(HOST_TB) -o ../tb_hif \
 	  > $(COV_BUILD)/host/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/host/build.log; exit 1; }
 	$(call cov_runs,host,^PASS $$test,$(COV_BUILD)/host/tb_hif +test=$$test,$(HOST_TESTS))
 
 coverage-top:
 	@mkdir -p $(COV_BUILD)/top-chip
-	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/top-chip/tb_top $(TOP_CHIP_RTL) $(TOP_CHIP_TB) mk/coverage.mk $(COV_VLT) -- \
-	  verilator $(TOP_VFLAGS) --coverage-line $(COV_VLT) --top-module tb_top --Mdir $(COV_BUILD)/top-chip/obj \
+	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/top-chip/tb_top $(TOP_CHIP_RTL) $(TOP_CHIP_TB) mk/coverage.mk $(COV_VLT) $(COV_BUILDER) -- \
+	  python3 $(COV_BUILDER) $(COV_BUILD)/top-chip/design.tree.json verilator $(TOP_VFLAGS) $(COV_FLAGS) $(COV_VLT) --top-module tb_top --Mdir $(COV_BUILD)/top-chip/obj \
 	  $(TOP_CHIP_TB) $(TOP_CHIP_RTL) -o ../tb_top \
 	  > $(COV_BUILD)/top-chip/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/top-chip/build.log; exit 1; }
 	$(call cov_runs,top-chip,^PASS top,timeout 600 $(COV_BUILD)/top-chip/tb_top,top)
+
+# ----------------------------------------------------------------------------
+# SDRAM controller unit bench on the chip bench's device model
+# ----------------------------------------------------------------------------
+
+coverage-sdram:
+	@mkdir -p $(COV_BUILD)/sdram
+	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/sdram/tb_sdram $(TOP_SDRAM_RTL) $(TOP_SDRAM_TB) mk/coverage.mk $(COV_VLT) $(COV_BUILDER) -- \
+	  python3 $(COV_BUILDER) $(COV_BUILD)/sdram/design.tree.json verilator $(TOP_VFLAGS) $(COV_FLAGS) $(COV_VLT) --top-module tb_sdram --Mdir $(COV_BUILD)/sdram/obj \
+	  $(TOP_SDRAM_TB) $(TOP_SDRAM_RTL) -o ../tb_sdram \
+	  > $(COV_BUILD)/sdram/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/sdram/build.log; exit 1; }
+	$(call cov_runs,sdram,^PASS sdram,timeout 600 $(COV_BUILD)/sdram/tb_sdram,sdram)
 
 # ----------------------------------------------------------------------------
 # Staging, compressed FIFO and core control unit benches
@@ -136,8 +155,8 @@ coverage-top:
 # cov_build FOLDER TOP FLAGS SOURCES: coverage build of a --binary bench
 define cov_build
 	@mkdir -p $(COV_BUILD)/$(1)
-	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/$(1)/bench $(4) mk/coverage.mk $(COV_VLT) -- \
-	  verilator $(3) --coverage-line $(COV_VLT) --top-module $(2) --Mdir $(COV_BUILD)/$(1)/obj $(4) -o ../bench \
+	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/$(1)/bench $(4) mk/coverage.mk $(COV_VLT) $(COV_BUILDER) -- \
+	  python3 $(COV_BUILDER) $(COV_BUILD)/$(1)/design.tree.json verilator $(3) $(COV_FLAGS) $(COV_VLT) --top-module $(2) --Mdir $(COV_BUILD)/$(1)/obj $(4) -o ../bench \
 	  > $(COV_BUILD)/$(1)/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/$(1)/build.log; exit 1; }
 endef
 
@@ -179,8 +198,8 @@ $(COV_BUILD)/cells/boundary.svh: rtl/core/verify_core.sv tb/cells/gen_boundary.p
 
 coverage-cells: $(COV_BUILD)/cells/boundary.svh
 	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/cells/bench $^ tb/cells/cells_bench.sv $(VER_CORE_RTL) $(VER_FPGA_CELLS) \
-	  mk/coverage.mk $(COV_VLT) -- \
-	  $(filter-out -I$(VER_CELLS),$(VER_CELL_SIM)) -I$(COV_BUILD)/cells --coverage-line $(COV_VLT) \
+	  mk/coverage.mk $(COV_VLT) $(COV_BUILDER) -- \
+	  python3 $(COV_BUILDER) $(COV_BUILD)/cells/design.tree.json $(filter-out -I$(VER_CELLS),$(VER_CELL_SIM)) -I$(COV_BUILD)/cells $(COV_FLAGS) $(COV_VLT) \
 	    --Mdir $(COV_BUILD)/cells/obj -o ../bench $(VER_CORE_RTL) $(VER_FPGA_CELLS) tb/cells/cells_bench.sv \
 	  > $(COV_BUILD)/cells/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/cells/build.log; exit 1; }
 	$(call cov_runs,cells,cells_bench: PASS,$(COV_BUILD)/cells/bench +jobs=$(VER_CELL_JOBS) +trace=$(COV_BUILD)/cells/fpga.trace,fpga)
@@ -193,8 +212,8 @@ coverage-cells: $(COV_BUILD)/cells/boundary.svh
 define cov_engine
 	@mkdir -p $(COV_BUILD)/$(1)
 	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/$(1)/engine_tb $(ENGINE_RTL) $(ENGINE_ASIC) $(ENGINE_TB) $(ENGINE_MODEL_LIB) \
-	  mk/coverage.mk $(COV_VLT) -- \
-	  verilator --cc --exe --build -j 2 -O2 --top-module engine_tb -GMATCH_MIN=$(2) --coverage-line $(COV_VLT) \
+	  mk/coverage.mk $(COV_VLT) $(COV_BUILDER) -- \
+	  python3 $(COV_BUILDER) $(COV_BUILD)/$(1)/design.tree.json verilator --cc --exe --build -j 2 -O2 --top-module engine_tb -GMATCH_MIN=$(2) $(COV_FLAGS) $(COV_VLT) \
 	    -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique --assert \
 	    --Mdir $(COV_BUILD)/$(1)/obj -o $(abspath $(COV_BUILD)/$(1)/engine_tb) \
 	    -CFLAGS "-O2 -std=c++17 -DENGINE_MODEL -DMATCH_MIN=$(2) -I$(abspath model/include)" \
@@ -224,22 +243,96 @@ $(COV_BUILD)/decoder/cases.txt: $(DEC_CASES) doc/spec/decoder.rst
 
 coverage-decoder: model-lib $(COV_BUILD)/decoder/cases.txt
 	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/decoder/decoder_bench $(DEC_RTL) $(DEC_ASIC) $(DEC_BENCH) $(DEC_HEADERS) \
-	  $(DEC_LIB) mk/coverage.mk $(COV_VLT) -- \
-	  $(subst --assert,--assert --coverage-line $(COV_VLT),$(call dec_bench,$(COV_BUILD)/decoder/decoder_bench,$(DEC_RTL))) \
+	  $(DEC_LIB) mk/coverage.mk $(COV_VLT) $(COV_BUILDER) -- \
+	  python3 $(COV_BUILDER) $(COV_BUILD)/decoder/design.tree.json $(subst --assert,--assert $(COV_FLAGS) $(COV_VLT),$(call dec_bench,$(COV_BUILD)/decoder/decoder_bench,$(DEC_RTL))) \
 	  > $(COV_BUILD)/decoder/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/decoder/build.log; exit 1; }
 	$(call cov_runs,decoder,decoder bench: PASSED,$(COV_BUILD)/decoder/decoder_bench \
 	  $$(if [ $$test = cases ]; then echo --cases $(COV_BUILD)/decoder/cases.txt --engine $(DEC_ENGINE) --seed 1 --grant mixed; \
 	     else echo --engine 24 --seed 2 --grant back; fi),cases engine)
 
 # ----------------------------------------------------------------------------
+# Adler-32 unit bench, both units on the adler32-test cases
+# ----------------------------------------------------------------------------
+
+coverage-adler32:
+	@mkdir -p $(COV_BUILD)/adler32
+	python3 $(ADLER_CASES) --out $(COV_BUILD)/adler32/cases --seed 1
+	$(call cov_build,adler32,tb_adler32,$(ADLER_VFLAGS) -GCASES=\"$(COV_BUILD)/adler32/cases\",$(ADLER_RTL) $(ADLER_BENCH))
+	$(call cov_runs,adler32,^PASS,$(COV_BUILD)/adler32/bench +seed=$$(echo $$test | cut -d- -f2),$(patsubst %,seed-%,$(ADLER_SEEDS)))
+
+# ----------------------------------------------------------------------------
 # Merge, record and threshold
 # ----------------------------------------------------------------------------
 
+COV_DESIGNS = $(patsubst %,$(COV_BUILD)/%/design.tree.json,core chip ring host top-chip sdram staging \
+              fifo-asic fifo-fpga control result smoke cells engine-mm3 engine-mm4 decoder adler32)
+
+# cov_merge FOLDER DATS: procedural points (line and branch, as Verilator
+# counts its lines) into FOLDER/all.info, toggle points into FOLDER/toggle.dat
+define cov_merge
+	verilator_coverage --filter-type line --write $(1)/line.dat $(2)
+	verilator_coverage --filter-type branch --write $(1)/branch.dat $(2)
+	verilator_coverage --write-info $(1)/all.info $(1)/line.dat $(1)/branch.dat
+	verilator_coverage --filter-type toggle --write $(1)/toggle.dat $(2)
+endef
+
 coverage-report:
-	@missing=0; for dat in $(COV_DATS); do \
-	  test -s $$dat || { echo "coverage: input $$dat is missing"; missing=1; }; done; \
+	@missing=0; for input in $(COV_DATS) $(COV_DESIGNS); do \
+	  test -s $$input || { echo "coverage: input $$input is missing"; missing=1; }; done; \
 	  test $$missing -eq 0
-	verilator_coverage --write-info $(COV_BUILD)/all.info $(COV_DATS)
-	python3 $(COV_RECORD) --info $(COV_BUILD)/all.info --scope all --rtl $(COV_RTL) \
-	    --readme runs/coverage/README.md --notes runs/coverage/notes.md \
+	$(call cov_merge,$(COV_BUILD),$(COV_DATS))
+	python3 $(COV_RECORD) --info $(COV_BUILD)/all.info --toggle $(COV_BUILD)/toggle.dat --design $(COV_DESIGNS) \
+	    --scope all --rtl $(COV_RTL) --readme runs/coverage/README.md --notes runs/coverage/notes.md \
 	    --uncovered $(COV_BUILD)/uncovered.txt --source "$(COV_SOURCE)" --target $(COV_TARGET)
+
+# ----------------------------------------------------------------------------
+# The record's own checks on a small counter, in CI
+# ----------------------------------------------------------------------------
+
+COV_PLANT       := $(BUILD)/coverage-plant
+COV_PLANT_RTL   := tests/cases/coverage/rtl/plant_counter.sv
+COV_PLANT_BENCH := tests/cases/coverage/tb_plant_counter.sv
+COV_PLANT_RUN    = python3 $(COV_RECORD) --info $(COV_PLANT)/all.info --scope all --rtl $(COV_PLANT_RTL) \
+                   --root tests/cases/coverage/rtl/ --source "the record check"
+
+.PHONY: coverage-record-plant
+CI_TESTS += coverage-record-plant
+
+# A good input must pass with its one quiet assignment missed, and a figure
+# below the target, an assignment without toggle points, a missing design
+# tree and a missing run must each fail for their own reason
+coverage-record-plant:
+	rm -rf $(COV_PLANT)
+	mkdir -p $(COV_PLANT)
+	python3 $(COV_BUILDER) $(COV_PLANT)/design.tree.json verilator --binary -j 2 $(COV_FLAGS) \
+	  --top-module tb_plant_counter --Mdir $(COV_PLANT)/obj $(COV_PLANT_RTL) $(COV_PLANT_BENCH) -o ../bench \
+	  > $(COV_PLANT)/build.log 2>&1 || { grep -m 20 -i error $(COV_PLANT)/build.log; exit 1; }
+	$(COV_PLANT)/bench +verilator+coverage+file+$(COV_PLANT)/run.dat > $(COV_PLANT)/run.log
+	grep -q "^PASS plant_counter" $(COV_PLANT)/run.log
+	$(call cov_merge,$(COV_PLANT),$(COV_PLANT)/run.dat)
+
+	$(COV_PLANT_RUN) --toggle $(COV_PLANT)/toggle.dat --design $(COV_PLANT)/design.tree.json \
+	  --readme $(COV_PLANT)/good.md --target 80 > $(COV_PLANT)/good.log
+	grep "^coverage_record:" $(COV_PLANT)/good.log
+	grep -q "^coverage_record: 6 of 7 lines, 85.7% against 80%" $(COV_PLANT)/good.log
+	grep -q "plant_counter.sv:21: wide: 4 of 8 bits never toggled both ways" $(COV_PLANT)/good.log
+
+	! $(COV_PLANT_RUN) --toggle $(COV_PLANT)/toggle.dat --design $(COV_PLANT)/design.tree.json \
+	  --readme $(COV_PLANT)/below.md --target 90 > $(COV_PLANT)/below.log
+	grep "FAIL" $(COV_PLANT)/below.log
+	grep -q "^coverage: FAIL, 85.7% is below 90%" $(COV_PLANT)/below.log
+
+	grep -a -v -P '\x02odd:' $(COV_PLANT)/toggle.dat > $(COV_PLANT)/unmapped.dat
+	! $(COV_PLANT_RUN) --toggle $(COV_PLANT)/unmapped.dat --design $(COV_PLANT)/design.tree.json \
+	  --readme $(COV_PLANT)/unmapped.md --target 80 > $(COV_PLANT)/unmapped.log
+	grep "FAIL" $(COV_PLANT)/unmapped.log
+	grep -q "^coverage: FAIL, .*plant_counter.sv:18: odd (.*) has no toggle point" $(COV_PLANT)/unmapped.log
+
+	! $(COV_PLANT_RUN) --toggle $(COV_PLANT)/toggle.dat --design $(COV_PLANT)/missing.tree.json \
+	  --readme $(COV_PLANT)/missing.md --target 80 > $(COV_PLANT)/missing.log 2>&1
+	cat $(COV_PLANT)/missing.log
+	grep -q "missing.tree.json is missing" $(COV_PLANT)/missing.log
+
+	! $(MAKE) --no-print-directory coverage-report COV_BUILD=$(COV_PLANT)/empty > $(COV_PLANT)/report.log 2>&1
+	grep -m 1 "is missing" $(COV_PLANT)/report.log
+	@echo "coverage-record-plant: good input passed, four bad inputs caught"

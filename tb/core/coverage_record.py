@@ -1,20 +1,28 @@
 #!/usr/bin/env python3
 # ============================================================================
 # coverage_record.py
-# Line coverage record of the RTL from merged benches
+# Coverage record of the RTL from merged benches
 # ============================================================================
-"""Write a coverage record from a Verilator lcov info file.
+"""Write a coverage record from merged Verilator coverage.
 
---scope core writes the core's table only. --scope all takes every RTL file,
-groups the files by unit, fails on a file with procedural code that no bench
-instrumented, and lists the lines no bench reached.
+Procedural lines come from the lcov info file of the line and branch points.
+Continuous assignments come from the design trees and the merged toggle
+points (coverage_assign.py). --scope core writes the core's table only.
+--scope all takes every RTL file, groups the files by unit, fails on a file
+with procedural code that no bench instrumented, and lists the lines no bench
+reached. Either scope fails on an assignment that cannot be mapped and on a
+combined figure below the target.
 """
 
 import argparse
+import json
 import os
 import re
 import sys
 import textwrap
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import coverage_assign  # noqa: E402
 
 UNITS = [
     (r"rtl/core/(compressor_engine|engine_matcher|engine_coder)\.sv", "Compressor engine"),
@@ -23,6 +31,7 @@ UNITS = [
     (r"rtl/core/compressed_fifo\.sv", "Compressed FIFO"),
     (r"rtl/core/(tracker|dispatcher|read_share)\.sv", "Tracker and dispatcher"),
     (r"rtl/core/result_assembly\.sv", "Result assembly"),
+    (r"rtl/core/adler32\w*\.sv", "Adler-32 units"),
     (r"rtl/core/(register_file|fault_control)\.sv", "Register file and fault control"),
     (r"rtl/core/verify_(core|pkg)\.sv", "Core top level"),
     (r"rtl/cells/asic/.*\.sv", "ASIC cell library"),
@@ -35,6 +44,7 @@ UNITS = [
 ]
 
 PROCEDURAL = re.compile(r"^\s*(always(_ff|_comb|_latch)?|initial|final)\b", re.MULTILINE)
+KINDS = ("Procedural", "Assignment", "Combined")
 
 
 def unit_of(name):
@@ -44,7 +54,7 @@ def unit_of(name):
     return "Other"
 
 
-def read_info(path):
+def read_info(path, root):
     files = {}
     current = None
     with open(path) as f:
@@ -59,7 +69,7 @@ def read_info(path):
                 lines[int(number)] = lines.get(int(number), 0) + int(hits)
             elif line and not line.startswith(("TN:", "FN", "BR", "LF:", "LH:", "end_of_record")):
                 sys.exit(f"coverage_record: unparsed line in {path}: {line}")
-    return {k: v for k, v in files.items() if k.startswith("rtl/")}
+    return {k: v for k, v in files.items() if k.startswith(root)}
 
 
 def ranges(numbers):
@@ -84,6 +94,10 @@ def percent(hit, total):
     return 100.0 * hit / total if total else 100.0
 
 
+def figure_text(hit, total):
+    return f"{percent(hit, total):.1f}%" if total else "-"
+
+
 def table(rows, header, align=None):
     widths = [max(len(str(r[i])) for r in rows + [header]) for i in range(len(header))]
     text = "| " + " | ".join(h.ljust(w) for h, w in zip(header, widths)) + " |\n"
@@ -92,128 +106,262 @@ def table(rows, header, align=None):
         if align:
             cells = [str(c).rjust(w) if a == "r" else str(c).ljust(w) for c, w, a in zip(r, widths, align)]
         else:
-            cells = [str(c).rjust(w) if re.fullmatch(r"[0-9.]+%?", str(c)) else str(c).ljust(w)
+            cells = [str(c).rjust(w) if re.fullmatch(r"[0-9.,]+%?|-", str(c)) else str(c).ljust(w)
                      for c, w in zip(r, widths)]
         text += "| " + " | ".join(cells) + " |\n"
     return text
 
 
-def core_record(files, args):
-    core = {k: v for k, v in files.items() if k.startswith(("rtl/core/", "rtl/cells/asic/"))}
+# ----------------------------------------------------------------------------
+# Figures per file: procedural and assignment lines, hit and missed
+# ----------------------------------------------------------------------------
+
+class Figures:
+    def __init__(self):
+        self.counts = {kind: [0, 0] for kind in KINDS}
+
+    def add(self, kind, lines, hit):
+        self.counts[kind][0] += lines
+        self.counts[kind][1] += hit
+        self.counts["Combined"][0] += lines
+        self.counts["Combined"][1] += hit
+
+    def merge(self, other):
+        for kind in KINDS:
+            self.counts[kind][0] += other.counts[kind][0]
+            self.counts[kind][1] += other.counts[kind][1]
+
+    def cells(self):
+        out = []
+        for kind in KINDS:
+            lines, hit = self.counts[kind]
+            out += [lines, hit, lines - hit, figure_text(hit, lines)]
+        return out
+
+    def combined(self):
+        return self.counts["Combined"]
+
+
+HEADER = ("Proc. lines", "Hit", "Missed", "Percent",
+          "Assign lines", "Hit", "Missed", "Percent",
+          "All lines", "Hit", "Missed", "Percent")
+
+
+def measure(procedural, assignments, names):
+    per_file = {}
+    for name in names:
+        figures = Figures()
+        if name in procedural:
+            lines = procedural[name]
+            figures.add("Procedural", len(lines), sum(1 for c in lines.values() if c > 0))
+        if name in assignments:
+            lines = assignments[name]
+            figures.add("Assignment", len(lines), sum(1 for covered, _ in lines.values() if covered))
+        per_file[name] = figures
+    return per_file
+
+
+def assignment_rule(target):
+    return ("Verilator counts a procedural line for each block of statements it instruments, "
+            "so declarations and comments are not counted and a block counts once, however many "
+            "lines it spans. An assignment line is an assign statement or a net declaration with "
+            "an initializer, one per source line that holds one. It is hit when every bit that "
+            "its assignments drive, in every elaborated copy, rose and fell at least once, "
+            "counted over every instance and run (Verilator toggle points on the same runs). A "
+            "constant select or index limits this to the bits or element it names, and a "
+            "variable select takes the whole variable. An assignment whose left-hand side has "
+            "no toggle point fails the record. An assign statement that no bench elaborates "
+            "counts as missed, and one whose right-hand side holds only literals and upper-case "
+            "constants is a tie-off that Verilator folds away, so it is listed and not counted. "
+            "A port connection whose expression holds an operator (an inversion or a compare, "
+            "say) is logic as well and counts the same way, judged on the input port it drives "
+            "at the instances of that name. Connections of a signal, a select, a concatenation "
+            "or a constant are wiring and are not counted. "
+            f"The release target of {target:.0f}% applies to the combined figure.")
+
+
+def judge_assignments(args, names):
+    try:
+        lines, errors, tie_offs, ports = coverage_assign.judge(args.design, args.toggle, names)
+    except (coverage_assign.AssignError, OSError, json.JSONDecodeError, KeyError) as error:
+        sys.exit(f"coverage_record: {error}")
+    lines = {k: v for k, v in lines.items() if k in names}
+    return lines, errors, [t for t in tie_offs if t[0] in names], ports
+
+
+# ----------------------------------------------------------------------------
+# Core record
+# ----------------------------------------------------------------------------
+
+def core_record(procedural, args):
+    core = sorted({k for k in procedural} | set(os.path.relpath(r) for r in args.rtl))
+    core = [k for k in core if k.startswith(("rtl/core/", "rtl/cells/asic/"))]
     if not core:
         sys.exit("coverage_record: no core RTL lines in " + args.info)
+    assignments, errors, tie_offs, ports = judge_assignments(args, core)
+
+    # Files that the core bench does not build at all belong to other benches
+    built = [name for name in core if name in procedural or
+             any(reason != coverage_assign.NOT_BUILT for _, reason in assignments.get(name, {}).values())]
+    core = [name for name in core if name in built]
+    per_file = measure(procedural, assignments, core)
     rows = []
-    total = hit = 0
-    for name in sorted(core):
-        lines = len(core[name])
-        hits = sum(1 for c in core[name].values() if c > 0)
-        total += lines
-        hit += hits
-        rows.append((name, lines, hits, f"{percent(hits, lines):.1f}%"))
-    rows.append(("total", total, hit, f"{percent(hit, total):.1f}%"))
-    figure = percent(hit, total)
+    total = Figures()
+    for name in core:
+        figures = per_file[name]
+        if figures.combined()[0] == 0:
+            continue
+        total.merge(figures)
+        rows.append([name] + figures.cells())
+    rows.append(["total"] + total.cells())
+    hit_total = total.combined()
+    figure = percent(hit_total[1], hit_total[0])
     verdict = "meets" if figure >= args.target else "does not meet"
-    text = "# Core line coverage\n\n" + paragraph(
-            "The core testbench was built with Verilator line coverage and run on every CI "
-            f"scenario of make verification-core, from {args.source}. Table 1 gives the lines hit "
-            "in each RTL file of the core and its cell library. Verilator counts a line for "
-            "each block of statements it instruments, so declarations and comments are not "
-            "counted and a block counts once, however many lines it spans. This file was "
-            "written by tb/core/coverage_record.py with make verification-coverage. The whole "
-            "RTL is measured in runs/coverage.")
+    text = "# Core coverage\n\n" + paragraph(
+            "The core testbench was built with Verilator line and toggle coverage and run on "
+            f"every CI scenario of make verification-core, from {args.source}. Table 1 gives the "
+            "procedural lines, the continuous-assignment lines and both together for each RTL "
+            "file of the core and its cell library. " + assignment_rule(args.target) + " This file "
+            "was written by tb/core/coverage_record.py with make verification-coverage. The "
+            "whole RTL is measured in runs/coverage.")
     text += "Table 1. Lines hit per file\n\n"
-    text += table(rows, ("File", "Lines", "Hit", "Percent"))
-    text += f"\nThe total of {figure:.1f}% {verdict} the release target of {args.target:.0f}%.\n"
-    return text, figure, hit, total, []
+    text += table(rows, ("File",) + HEADER)
+    text += f"\nThe combined total of {figure:.1f}% {verdict} the release target of {args.target:.0f}%.\n"
+    return text, hit_total, errors
 
 
-def all_record(files, args):
+# ----------------------------------------------------------------------------
+# Whole-RTL record
+# ----------------------------------------------------------------------------
+
+def all_record(procedural, args, root):
     problems = []
-    measured = {}
+    names = sorted(os.path.relpath(r) for r in args.rtl)
     silent = []
-    for name in args.rtl:
-        name = os.path.relpath(name)
-        if name in files:
-            measured[name] = files[name]
+    for name in names:
+        if name in procedural:
             continue
         with open(name) as f:
             source = f.read()
         if PROCEDURAL.search(source):
             problems.append(f"{name} has procedural code but no bench instrumented it")
-        else:
-            silent.append(name)
-    for name in files:
-        if name not in measured:
+    for name in procedural:
+        if name not in names:
             problems.append(f"{name} is in the coverage data but not in the RTL list")
 
-    units = {}
-    file_rows = []
-    uncovered = {}
-    for name in sorted(measured):
-        lines = len(measured[name])
-        hits = sum(1 for c in measured[name].values() if c > 0)
-        unit = unit_of(name)
-        units.setdefault(unit, [0, 0])
-        units[unit][0] += lines
-        units[unit][1] += hits
-        file_rows.append((name, unit, lines, hits, f"{percent(hits, lines):.1f}%"))
-        missed = [n for n, c in measured[name].items() if c == 0]
-        if missed:
-            uncovered[name] = missed
-    total = sum(v[0] for v in units.values())
-    hit = sum(v[1] for v in units.values())
-    figure = percent(hit, total)
+    assignments, errors, tie_offs, ports = judge_assignments(args, names)
+    problems += errors
+    per_file = measure(procedural, assignments, names)
 
     order = [u for _, u in UNITS] + ["Other"]
-    unit_rows = [(u, units[u][0], units[u][1], units[u][0] - units[u][1], f"{percent(units[u][1], units[u][0]):.1f}%")
-                 for u in order if u in units]
-    unit_rows.append(("whole RTL", total, hit, total - hit, f"{figure:.1f}%"))
+    units = {}
+    file_rows = []
+    for name in names:
+        figures = per_file[name]
+        if figures.combined()[0] == 0:
+            silent.append(name)
+            continue
+        units.setdefault(unit_of(name), Figures()).merge(figures)
+        file_rows.append([name, unit_of(name)] + figures.cells())
+    whole = Figures()
+    for figures in units.values():
+        whole.merge(figures)
+    unit_rows = [[u] + units[u].cells() for u in order if u in units]
+    unit_rows.append(["whole RTL"] + whole.cells())
+    combined = whole.combined()
+    figure = percent(combined[1], combined[0])
+    procedural_figure = whole.counts["Procedural"]
+    assignment_figure = whole.counts["Assignment"]
 
     verdict = "meets" if figure >= args.target else "does not meet"
     text = "# Line coverage of the whole RTL\n\n" + paragraph(
-            "Every Verilator bench whose design files are the RTL itself was built with "
-            "line coverage, and the coverage files of all their runs were merged by file and "
-            f"line. The runs were made from {args.source} with make coverage-all, which "
-            "fails when an input coverage file is missing, when a run fails, when a file with "
-            "procedural code is not instrumented by any bench, or when the whole-RTL figure "
-            f"is below {args.target:.0f}%. Verilator counts a line for each block of statements "
-            "it instruments, so declarations, continuous assignments and comments are not "
-            "counted and a block counts once, however many lines it spans. This file was "
-            "written by tb/core/coverage_record.py from the merged coverage; the notes at the "
-            "end are kept in runs/coverage/notes.md.")
+            "Every Verilator bench whose design files are the RTL itself was built with line "
+            "and toggle coverage, and the coverage files of all their runs were merged. The "
+            f"runs were made from {args.source} with make coverage-all, which fails when an "
+            "input coverage file or design tree is missing, when a run fails, when a file with "
+            "procedural code is not instrumented by any bench, when an assignment cannot be "
+            f"mapped to toggle points, or when the combined figure is below {args.target:.0f}%.")
+    text += paragraph(assignment_rule(args.target))
+    text += paragraph("This file was written by tb/core/coverage_record.py from the merged "
+                      "coverage and the design trees. The notes at the end are kept in "
+                      "runs/coverage/notes.md.")
     text += "## 1. Figures\n\n"
     text += "Table 1 gives the figure of each unit and of the whole RTL.\n\n"
     text += "Table 1. Lines hit per unit\n\n"
-    text += table(unit_rows, ("Unit", "Lines", "Hit", "Missed", "Percent"))
-    text += "\n" + paragraph(f"The whole-RTL figure of {figure:.1f}% {verdict} the release target of "
-                              f"{args.target:.0f}%.")
+    text += table(unit_rows, ("Unit",) + HEADER)
+    text += "\n" + paragraph(
+        f"The combined whole-RTL figure of {figure:.1f}% {verdict} the release target of "
+        f"{args.target:.0f}%. The procedural lines alone give "
+        f"{figure_text(procedural_figure[1], procedural_figure[0])} and the assignment lines "
+        f"alone {figure_text(assignment_figure[1], assignment_figure[0])}.")
     text += "Table 2 gives the figure of each file.\n\n"
     text += "Table 2. Lines hit per file\n\n"
-    text += table(file_rows, ("File", "Unit", "Lines", "Hit", "Percent"))
+    text += table(file_rows, ("File", "Unit") + HEADER)
     if silent:
-        text += "\n" + paragraph("These files hold no procedural code, so Verilator instruments no line "
-                                  "in them: " + ", ".join(silent) + ".").rstrip("\n") + "\n"
+        text += "\n" + paragraph("These files hold neither procedural code nor a continuous "
+                                  "assignment that is elaborated: " + ", ".join(silent) + ".").rstrip("\n") + "\n"
+    if tie_offs:
+        text += "\n" + paragraph("These assign statements are tie-offs and are not counted: " +
+                                  ", ".join(f"{f} line {n}" for f, n in tie_offs) + ".").rstrip("\n") + "\n"
+
     text += "\n## 2. Uncovered lines\n\n"
     text += paragraph("Table 3 lists, by unit and file, the first line of every instrumented block "
                       "that no run reached.")
-    text += "Table 3. Uncovered lines\n\n"
+    text += "Table 3. Uncovered procedural lines\n\n"
+    uncovered = {n: [k for k, c in procedural[n].items() if c == 0] for n in procedural}
     rows = []
     for u in order:
-        for name in sorted(uncovered):
-            if unit_of(name) == u:
+        for name in names:
+            if unit_of(name) == u and uncovered.get(name):
                 rows.append((u, name, len(uncovered[name]), ranges(uncovered[name])))
     text += table(rows, ("Unit", "File", "Missed", "Lines"), "llrl") if rows else "No line was missed.\n"
+    text += "\n" + paragraph("Table 4 lists every missed assignment line with the first signal "
+                             "that did not toggle both ways, or the reason it was not measured.")
+    text += "Table 4. Uncovered assignment lines\n\n"
+    rows = []
+    for u in order:
+        for name in names:
+            if unit_of(name) != u:
+                continue
+            for line, (covered, reason) in sorted(assignments.get(name, {}).items()):
+                if not covered:
+                    rows.append((u, name, line, reason))
+    text += table(rows, ("Unit", "File", "Line", "Cause"), "llrl") if rows else "No line was missed.\n"
     if args.notes:
         with open(args.notes) as f:
             text += "\n" + f.read()
-    return text, figure, hit, total, problems, uncovered, units, order
+
+    report = []
+    for u in order:
+        if u in units:
+            lines, hit = units[u].combined()
+            report.append(f"coverage: {u:34s} {hit:5d} of {lines:5d} lines, {percent(hit, lines):5.1f}%")
+    for u in order:
+        for name in names:
+            if unit_of(name) == u and uncovered.get(name):
+                report.append(f"uncovered: {u}: {name}: {ranges(uncovered[name])}")
+    for u, name, line, reason in rows:
+        report.append(f"uncovered assignment: {u}: {name}:{line}: {reason}")
+    if args.uncovered:
+        with open(args.uncovered, "w") as out:
+            for name in sorted(uncovered):
+                with open(name) as f:
+                    source = f.read().split("\n")
+                for n in sorted(uncovered[name]):
+                    out.write(f"{name}:{n}: {source[n - 1].strip()}\n")
+            for u, name, line, reason in rows:
+                out.write(f"{name}:{line}: assignment, {reason}\n")
+    return text, combined, problems, report
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--info", required=True)
+    parser.add_argument("--toggle", required=True)
+    parser.add_argument("--design", nargs="+", required=True)
     parser.add_argument("--scope", choices=("core", "all"), required=True)
     parser.add_argument("--rtl", nargs="*", default=[])
+    parser.add_argument("--root", default="rtl/")
     parser.add_argument("--readme", required=True)
     parser.add_argument("--notes")
     parser.add_argument("--uncovered")
@@ -221,37 +369,30 @@ def main():
     parser.add_argument("--target", type=float, default=90.0)
     args = parser.parse_args()
 
-    files = read_info(args.info)
-    if not files:
+    for path in [args.info, args.toggle] + args.design:
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            sys.exit(f"coverage_record: input {path} is missing or empty")
+    procedural = read_info(args.info, args.root)
+    if not procedural:
         sys.exit("coverage_record: no RTL lines in " + args.info)
 
     if args.scope == "core":
-        text, figure, hit, total, problems = core_record(files, args)
+        text, combined, problems = core_record(procedural, args)
+        report = []
     else:
         if not args.rtl:
             sys.exit("coverage_record: --scope all needs the RTL file list")
-        text, figure, hit, total, problems, uncovered, units, order = all_record(files, args)
-        for u in order:
-            if u in units:
-                print(f"coverage: {u:34s} {units[u][1]:5d} of {units[u][0]:5d} lines, "
-                      f"{percent(units[u][1], units[u][0]):5.1f}%")
-        for u in order:
-            for name in sorted(uncovered):
-                if unit_of(name) == u:
-                    print(f"uncovered: {u}: {name}: {ranges(uncovered[name])}")
-        if args.uncovered:
-            with open(args.uncovered, "w") as out:
-                for name in sorted(uncovered):
-                    with open(name) as f:
-                        source = f.read().split("\n")
-                    for n in sorted(uncovered[name]):
-                        out.write(f"{name}:{n}: {source[n - 1].strip()}\n")
+        text, combined, problems, report = all_record(procedural, args, args.root)
+    for line in report:
+        print(line)
 
-    os.makedirs(os.path.dirname(args.readme), exist_ok=True)
+    os.makedirs(os.path.dirname(args.readme) or ".", exist_ok=True)
     with open(args.readme, "w") as f:
         f.write(text)
     for problem in problems:
         print("coverage: FAIL, " + problem)
+    total, hit = combined
+    figure = percent(hit, total)
     print(f"coverage_record: {hit} of {total} lines, {figure:.1f}% against {args.target:.0f}%, wrote {args.readme}")
     if figure < args.target:
         print(f"coverage: FAIL, {figure:.1f}% is below {args.target:.0f}%")
