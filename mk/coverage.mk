@@ -39,14 +39,14 @@ COV_DATS        = $(COV_CORE_DATS) $(COV_CHIP_DATS) $(COV_HOST_DATS) $(COV_TOP_D
 
 .PHONY: coverage-all coverage-runs coverage-report coverage-core coverage-chip coverage-host \
         coverage-top coverage-sdram coverage-staging coverage-units coverage-cells coverage-engine coverage-decoder \
-        coverage-adler32 verification-coverage
+        coverage-adler32 coverage-trace verification-coverage
 FULL_RUNS += coverage-all
 
 coverage-all: coverage-runs
 	$(MAKE) --no-print-directory coverage-report
 
 coverage-runs: coverage-core coverage-chip coverage-host coverage-top coverage-sdram coverage-staging \
-               coverage-units coverage-cells coverage-engine coverage-decoder coverage-adler32
+               coverage-units coverage-cells coverage-engine coverage-decoder coverage-adler32 coverage-trace
 
 # ----------------------------------------------------------------------------
 # Core testbench on the ASIC cell library
@@ -147,6 +147,22 @@ coverage-sdram:
 	  $(TOP_SDRAM_TB) $(TOP_SDRAM_RTL) -o ../tb_sdram \
 	  > $(COV_BUILD)/sdram/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/sdram/build.log; exit 1; }
 	$(call cov_runs,sdram,^PASS sdram,timeout 600 $(COV_BUILD)/sdram/tb_sdram,sdram)
+
+# ----------------------------------------------------------------------------
+# Trace capture unit bench, kept out of the figure
+# ----------------------------------------------------------------------------
+
+# Its device model checks DQ for Z, which two-state Verilator cannot show, so
+# every write fails there. The run must still pass every testbench check, and
+# the record lists the lines that it alone reaches.
+coverage-trace:
+	@mkdir -p $(COV_BUILD)/trace
+	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/trace/tb_trace $(TOP_TRACE_RTL) $(TOP_TRACE_TB) mk/coverage.mk $(COV_VLT) $(COV_BUILDER) -- \
+	  python3 $(COV_BUILDER) $(COV_BUILD)/trace/design.tree.json verilator $(TOP_VFLAGS) $(COV_FLAGS) $(COV_VLT) --top-module tb_trace --Mdir $(COV_BUILD)/trace/obj \
+	  $(TOP_TRACE_TB) $(TOP_TRACE_RTL) -o ../tb_trace \
+	  > $(COV_BUILD)/trace/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/trace/build.log; exit 1; }
+	$(call cov_runs,trace,^PASS trace\|^FAIL trace: 0 testbench and [0-9]* device errors$$,timeout 600 $(COV_BUILD)/trace/tb_trace,trace)
+	$(call cov_merge,$(COV_BUILD)/trace,$(COV_BUILD)/trace/trace.dat)
 
 # ----------------------------------------------------------------------------
 # Staging, compressed FIFO and core control unit benches
@@ -277,13 +293,14 @@ define cov_merge
 endef
 
 coverage-report:
-	@missing=0; for input in $(COV_DATS) $(COV_DESIGNS); do \
+	@missing=0; for input in $(COV_DATS) $(COV_DESIGNS) $(COV_BUILD)/trace/trace.dat $(COV_BUILD)/trace/design.tree.json; do \
 	  test -s $$input || { echo "coverage: input $$input is missing"; missing=1; }; done; \
 	  test $$missing -eq 0
 	$(call cov_merge,$(COV_BUILD),$(COV_DATS))
 	python3 $(COV_RECORD) --info $(COV_BUILD)/all.info --toggle $(COV_BUILD)/toggle.dat --design $(COV_DESIGNS) \
 	    --scope all --rtl $(COV_RTL) --readme runs/coverage/README.md --notes runs/coverage/notes.md \
-	    --uncovered $(COV_BUILD)/uncovered.txt --source "$(COV_SOURCE)" --target $(COV_TARGET)
+	    --uncovered $(COV_BUILD)/uncovered.txt --source "$(COV_SOURCE)" --target $(COV_TARGET) \
+	    --alone top-trace-sim $(COV_BUILD)/trace/all.info $(COV_BUILD)/trace/toggle.dat $(COV_BUILD)/trace/design.tree.json
 
 # ----------------------------------------------------------------------------
 # The record's own checks on a small counter, in CI

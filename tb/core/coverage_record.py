@@ -327,6 +327,8 @@ def all_record(procedural, args, root):
                 if not covered:
                     rows.append((u, name, line, reason))
     text += table(rows, ("Unit", "File", "Line", "Cause"), "llrl") if rows else "No line was missed.\n"
+    if args.alone:
+        text += alone_table(args, names, procedural, assignments, uncovered)
     if args.notes:
         with open(args.notes) as f:
             text += "\n" + f.read()
@@ -354,6 +356,32 @@ def all_record(procedural, args, root):
     return text, combined, problems, report
 
 
+def alone_table(args, names, procedural, assignments, uncovered):
+    bench, info, toggle, design = args.alone
+    extra_procedural = read_info(info, args.root)
+    try:
+        extra_assignments, errors, _, _ = coverage_assign.judge([design], toggle, names)
+    except (coverage_assign.AssignError, OSError, json.JSONDecodeError, KeyError) as error:
+        sys.exit(f"coverage_record: {bench}: {error}")
+    if errors:
+        sys.exit(f"coverage_record: {bench}: " + "; ".join(errors))
+    rows = []
+    for name in names:
+        reached = [n for n in uncovered.get(name, []) if extra_procedural.get(name, {}).get(n, 0) > 0]
+        if reached:
+            rows.append((unit_of(name), name, "procedural", ranges(reached)))
+        reached = [n for n, (covered, _) in assignments.get(name, {}).items()
+                   if not covered and extra_assignments.get(name, {}).get(n, (False, ""))[0]]
+        if reached:
+            rows.append((unit_of(name), name, "assignment", ranges(reached)))
+    text = "\n" + paragraph(f"{bench} is built in Verilator with the same coverage but kept out "
+                            "of the figure. Table 5 lists the missed procedural lines that it "
+                            "reaches and the missed assignment lines that it covers on its own.")
+    text += f"Table 5. Missed lines reached by {bench} alone\n\n"
+    text += table(rows, ("Unit", "File", "Kind", "Lines"), "llll") if rows else "It reaches none.\n"
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--info", required=True)
@@ -367,9 +395,11 @@ def main():
     parser.add_argument("--uncovered")
     parser.add_argument("--source", required=True)
     parser.add_argument("--target", type=float, default=90.0)
+    parser.add_argument("--alone", nargs=4, metavar=("BENCH", "INFO", "TOGGLE", "DESIGN"),
+                        help="a bench kept out of the figure, whose extra lines are listed")
     args = parser.parse_args()
 
-    for path in [args.info, args.toggle] + args.design:
+    for path in [args.info, args.toggle] + args.design + (args.alone[1:] if args.alone else []):
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             sys.exit(f"coverage_record: input {path} is missing or empty")
     procedural = read_info(args.info, args.root)
