@@ -11,13 +11,16 @@ merged bench (--json-only, beside each coverage build). A source line is
 covered when every bit that its assignments drive, in every elaborated copy,
 rose and fell at least once, counted over every instance and run. A constant
 select names its bits and a constant index its element. A variable select is
-judged on the whole variable.
+judged on the whole variable. A port connection whose expression holds an
+operator is judged the same way on the input port it drives, at the instances
+of that name.
 
 An assignment whose left-hand side has no toggle point, or a left-hand side
-this script cannot read, is an error. An assign statement of the source that
-no design tree holds is counted as a missed line, unless its right-hand side
-holds no name other than upper-case constants, which makes it a tie-off that
-Verilator folds away before the tree is written.
+this script cannot read, is an error. An assignment of a constant (literals
+and parameters) is a tie-off and is not counted. An assign statement of the
+source that no design tree holds is counted as a missed line, unless its
+right-hand side holds no name other than upper-case constants, which makes it
+a tie-off that Verilator folds away before the tree is written.
 
 Run alone, it prints the assignment lines of the given trees and toggle file.
 """
@@ -168,15 +171,20 @@ def read_tree(path, names):
              else value["filename"] for key, value in meta["files"].items()}
 
     variables = {}
+    parameters = set()
 
     def declare(node, path):
         if node.get("type") == "VAR" and "loc" in node:
             file_name, _ = location(node, files)
             variables[node["addr"]] = (file_name, ".".join(path + (node["name"],)))
+            if node.get("isParam"):
+                parameters.add(node["addr"])
     walk(tree, declare)
 
     assignments = []
     ports = []
+    outside = set()
+    tied = set()
 
     def collect(node, path):
         if node.get("type") == "CELL":
@@ -189,7 +197,11 @@ def read_tree(path, names):
                 if pin.get("modVarp") not in variables:
                     raise AssignError(f"{file_name}:{line}: port {pin['name']} of {node['name']} "
                                       "is not declared in the tree")
-                ports.append((file_name, line, variables[pin["modVarp"]], node["name"]))
+                port = variables[pin["modVarp"]]
+                if port[0] in names:
+                    ports.append((file_name, line, port, node["name"]))
+                else:
+                    outside.add((file_name, line))
             return False
         if node.get("type") != "ASSIGNW":
             return True
@@ -197,10 +209,22 @@ def read_tree(path, names):
         if file_name not in names:
             return False
         where = f"{file_name}:{line}"
-        assignments.append((file_name, line, targets(node["lhsp"][0], variables, where)))
+        if constant_expression(node["rhsp"][0], parameters):
+            tied.add((file_name, line))
+        else:
+            assignments.append((file_name, line, targets(node["lhsp"][0], variables, where)))
         return False
     walk(tree, collect)
-    return assignments, ports
+    return assignments, ports, outside, tied
+
+
+def constant_expression(node, parameters):
+    if node.get("type") == "VARREF":
+        return node["varp"] in parameters
+    if node.get("type") in ("FUNCREF", "TASKREF"):
+        return False
+    return all(constant_expression(child, parameters) for value in node.values() if isinstance(value, list)
+               for child in value if isinstance(child, dict) and "type" in child)
 
 
 def operators(node):
@@ -273,13 +297,15 @@ def judge(trees, toggle_path, rtl):
     toggles = read_toggles(toggle_path)
     lines = {}
     errors = []
-    port_lines = set()
+    unmeasured = set()
+    constants = set()
     for tree in trees:
-        assignments, ports = read_tree(tree, set(rtl))
+        assignments, ports, outside, tied = read_tree(tree, set(rtl))
+        unmeasured |= outside
+        constants |= tied
         for file_name, line, port, cell in ports:
             where = f"{file_name}:{line}"
             entry = lines.setdefault(file_name, {}).setdefault(line, [True, ""])
-            port_lines.add((file_name, line))
             table = toggles.get(port + (cell,))
             if not table:
                 errors.append(f"{where}: port {port[1]} of {cell} has no toggle point")
@@ -307,17 +333,17 @@ def judge(trees, toggle_path, rtl):
                     if not entry[1]:
                         entry[1] = f"{name}: {len(quiet)} of {len(chosen)} bits never toggled both ways"
 
-    tie_offs = []
+    tie_offs = sorted((f, n) for f, n in constants if n not in lines.get(f, {}))
     for file_name in rtl:
         known = lines.get(file_name, {})
         for start, equals, rhs in statement_lines(file_name):
-            if equals in known or start in known:
+            if equals in known or start in known or (file_name, equals) in constants:
                 continue
             if tie_off(rhs):
                 tie_offs.append((file_name, start))
             else:
                 lines.setdefault(file_name, {})[equals or start] = [False, NOT_BUILT]
-    return lines, errors, tie_offs, sorted(port_lines)
+    return lines, errors, tie_offs, sorted(unmeasured - {(f, n) for f in lines for n in lines[f]})
 
 
 def main():
@@ -337,7 +363,7 @@ def main():
     for file_name, line in tie_offs:
         print(f"{file_name}:{line}: tie-off")
     for file_name, line in ports:
-        print(f"{file_name}:{line}: port connection with logic")
+        print(f"{file_name}:{line}: port connection with logic into a cell outside the RTL, not measured")
     for error in errors:
         print("coverage_assign: " + error)
     return 1 if errors else 0

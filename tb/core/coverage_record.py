@@ -171,8 +171,12 @@ def assignment_rule(target):
             "constant select or index limits this to the bits or element it names, and a "
             "variable select takes the whole variable. An assignment whose left-hand side has "
             "no toggle point fails the record. An assign statement that no bench elaborates "
-            "counts as missed, and one whose right-hand side holds only literals and upper-case "
-            "constants is a tie-off that Verilator folds away, so it is listed and not counted. "
+            "counts as missed. One whose whole right-hand side is constant (literals and "
+            "parameters) is a tie-off and is listed but not counted. Verilator folds some tie-offs "
+            "away before the tree is written, and these are recognized in the source by a "
+            "right-hand side of literals and upper-case names alone. Bits that a concatenation or "
+            "a zero extension sets to a constant are still required, so a line such as "
+            "{28'd0, flags} can never be hit and is listed with its cause. "
             "A port connection whose expression holds an operator (an inversion or a compare, "
             "say) is logic as well and counts the same way, judged on the input port it drives "
             "at the instances of that name. Connections of a signal, a select, a concatenation "
@@ -298,12 +302,17 @@ def all_record(procedural, args, root):
     text += "Table 2. Lines hit per file\n\n"
     text += table(file_rows, ("File", "Unit") + HEADER)
     if silent:
-        text += "\n" + paragraph("These files hold neither procedural code nor a continuous "
-                                  "assignment that is elaborated: " + ", ".join(silent) + ".").rstrip("\n") + "\n"
+        text += "\n" + paragraph("These files hold neither procedural code nor an elaborated "
+                                  "continuous assignment: " + ", ".join(silent) + ".").rstrip("\n") + "\n"
     if tie_offs:
         text += "\n" + paragraph("These assign statements are tie-offs and are not counted: " +
                                   ", ".join(f"{f} line {n}" for f, n in tie_offs) + ".").rstrip("\n") + "\n"
 
+    if ports:
+        text += "\n" + paragraph("These port connections hold logic but drive a cell outside the RTL, "
+                                  "a primitive that the benches model with coverage turned off, so "
+                                  "they have no toggle point of their own and are not counted: " +
+                                  ", ".join(f"{f} line {n}" for f, n in ports) + ".").rstrip("\n") + "\n"
     text += "\n## 2. Uncovered lines\n\n"
     text += paragraph("Table 3 lists, by unit and file, the first line of every instrumented block "
                       "that no run reached.")
