@@ -1,12 +1,32 @@
-## 3. Benches
+## 3. Change from the earlier record
 
-Table 6 lists the benches that were merged. Each was built with Verilator
+The earlier record (commit d28cb2c) counted procedural lines only, because
+Verilator's line coverage instruments blocks of statements and leaves
+continuous assignments out, and it merged no bench that ran in Icarus. The
+benches are now built with toggle coverage as well, each build writes its
+design tree, and every continuous assignment is judged by the toggle points of
+its left-hand side. The SDRAM unit bench moved into the figure, and the
+Adler-32 units, added since, are measured by their own bench. Table 6 compares
+the two records.
+
+Table 6. Figures before and after
+
+| Figure                   | Commit d28cb2c         | This record            |
+|--------------------------|------------------------|------------------------|
+| Benches merged           | 13                     | 15                     |
+| Procedural lines         | 97.4% of 4,242         | 97.5% of 4,342         |
+| Assignment lines         | not counted            | 83.7% of 404           |
+| Combined                 | 97.4% of 4,242         | 96.3% of 4,746         |
+
+## 4. Benches
+
+Table 7 lists the benches that were merged. Each was built with Verilator
 line and toggle coverage on the RTL files themselves (coverage is turned off
 in the benches' own files by tb/core/coverage_off.vlt), and every run had to
 pass its own checks. Each build also writes its elaborated design tree, from
 which the record takes the continuous assignments that bench builds.
 
-Table 6. Benches merged
+Table 7. Benches merged
 
 | Bench                 | Follows                 | Runs                                                                                                                                        | Cells |
 |-----------------------|-------------------------|---------------------------------------------------------------------------------------------------------------------------------------------|-------|
@@ -59,7 +79,7 @@ figure:
 - The four-state runs (verification-xprop, top-xprop) and the netlist run,
   which are Icarus or netlist simulations.
 
-## 4. Causes of the uncovered lines
+## 5. Causes of the uncovered lines
 
 Procedural lines, 110. FPGA cell library, 35 lines: ebr_array.sv lines 34
 to 77 are the constant functions that choose the tile width, which run at
@@ -130,7 +150,7 @@ lines put down to counts that stay low were not followed further.
   19 and 20, built only by staging-cells-sim) and the direct branch of
   sdram_link_pipe.sv (line 17), which exists only with no register stage.
 
-## 5. Command
+## 6. Command
 
     make coverage-all          # every bench, merge, this record; fails below 90%
     make coverage-report       # merge and record only, from build/coverage
