@@ -170,9 +170,11 @@ minutes together, the Verilator build included.
                               plant                        model's must fail; the record writer given a set below
                                                            6 B/cycle, a lost cycle and a decoder rate off the
                                                            model's table must list each as a miss
-   Core line coverage         verification-coverage        the CI scenarios in a Verilator build with line           96.5% of the core's lines
-                              (outside CI)                 coverage, per file in the core coverage record; 90%       (runs/coverage, e2a0df5)
-                                                           required; built and merged in mk/coverage.mk
+   Core coverage              verification-coverage        the CI scenarios in a Verilator build with line and       96.4% of 2,792 lines
+                              (outside CI)                 toggle coverage; procedural lines, continuous             combined (runs/core-
+                                                           assignments and both per file in the core coverage        coverage, 88b60bd)
+                                                           record; 90% required on the combined figure; built and
+                                                           merged in mk/coverage.mk
    Library comparison         verification-cells           40 jobs, 1 to 4096 bytes, random result stalls, register  passes, 19,118 cycles
                                                            reads, both libraries, every output in every cycle
    Planted output difference  verification-cells-plant     res_valid inverted in cycle 60 of the FPGA trace          passes (caught)
@@ -863,8 +865,14 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    full-check-plant (full)         full_check.py on copies of the committed seed: detailed     4 of 4 caught
                                    timings removed, a link register made a LUT, a link route   (runs/full-sys-559c66f)
                                    beyond the clk_sys period, a unit out of its region
-   coverage-all (full)             line coverage over 13 benches merged, 90% required; fails   97.4% of 4,242 lines
-                                   on a missing input file or a target above the figure        (runs/coverage, d28cb2c)
+   coverage-all (full)             procedural and continuous-assignment lines over 15 benches  96.3% of 4,746 lines
+                                   merged, 90% required on the combined figure; fails on a     (runs/coverage, 88b60bd)
+                                   missing run or design tree, a failed run, an assignment
+                                   without toggle points or a target above the figure
+   coverage-record-plant           the coverage record on a small counter passes with its one  passes (4 of 4 caught)
+                                   quiet assignment missed, and must fail on a target above
+                                   its figure, an assignment without toggle points, a missing
+                                   design tree and a missing run
    mutation-run                    each row of mutation/table.tsv applied to a copy, its       rows 1, 2, 4, 5, 6 and 8
                                    check must fail; faults in the SDRAM link modules go to     caught, 3 and 7
                                    host-sim, whose bench compiles them                         equivalent
