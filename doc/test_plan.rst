@@ -866,7 +866,7 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    timings removed, a link register made a LUT, a link route   (runs/full-sys-559c66f)
                                    beyond the clk_sys period, a unit out of its region
    coverage-all (full)             procedural and continuous-assignment lines over 15 benches  96.3% of 4,746 lines
-                                   merged, 90% required on the combined figure; fails on a     (runs/coverage, 88b60bd)
+                                   merged, 90% required on the combined figure; fails on a     (runs/coverage, af1fc06)
                                    missing run or design tree, a failed run, an assignment
                                    without toggle points or a target above the figure
    coverage-record-plant           the coverage record on a small counter passes with its one  passes (4 of 4 caught)
