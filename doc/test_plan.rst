@@ -172,7 +172,7 @@ minutes together, the Verilator build included.
                                                            model's table must list each as a miss
    Core coverage              verification-coverage        the CI scenarios in a Verilator build with line and       96.4% of 2,792 lines
                               (outside CI)                 toggle coverage; procedural lines, continuous             combined (runs/core-
-                                                           assignments and both per file in the core coverage        coverage, 88b60bd)
+                                                           assignments and both per file in the core coverage        coverage, af1fc06)
                                                            record; 90% required on the combined figure; built and
                                                            merged in mk/coverage.mk
    Library comparison         verification-cells           40 jobs, 1 to 4096 bytes, random result stalls, register  passes, 19,118 cycles
