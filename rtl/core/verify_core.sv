@@ -57,10 +57,37 @@ module verify_core
 );
 
   logic                       clk;
-  logic                       rst_n;
 
-  assign clk   = clk_core;
-  assign rst_n = rst_core_n;
+  assign clk = clk_core;
+
+  // --------------------------------------------------------------------------
+  // Reset fan-out
+  // --------------------------------------------------------------------------
+
+  // Placement keeps no core units together, so every instance has a stage
+  // of its own and rst_core_n is a single net to the stages. Every unit
+  // leaves reset one cycle after rst_core_n rises.
+  localparam int RESET_ENGINE   = 0;
+  localparam int RESET_FIFO     = RESET_ENGINE + ENGINES;
+  localparam int RESET_DECODER  = RESET_FIFO + ENGINES;
+  localparam int RESET_STAGING  = RESET_DECODER + 1;
+  localparam int RESET_DISPATCH = RESET_STAGING + 1;
+  localparam int RESET_TRACKER  = RESET_DISPATCH + 1;
+  localparam int RESET_READ     = RESET_TRACKER + 1;
+  localparam int RESET_RESULT   = RESET_READ + 1;
+  localparam int RESET_FAULT    = RESET_RESULT + 1;
+  localparam int RESET_REGISTER = RESET_FAULT + 1;
+  localparam int RESET_UNITS    = RESET_REGISTER + 1;
+
+  logic [RESET_UNITS-1:0]     unit_rst_n;
+
+  core_reset_fan_out #(
+    .UNITS (RESET_UNITS)
+  ) reset_fan_out (
+    .clk        (clk),
+    .rst_core_n (rst_core_n),
+    .rst_n      (unit_rst_n)
+  );
 
   // --------------------------------------------------------------------------
   // Nets
@@ -240,7 +267,7 @@ module verify_core
       .ENGINE_ID (i)
     ) engine (
       .clk              (clk),
-      .rst_n            (rst_n),
+      .rst_n            (unit_rst_n[RESET_ENGINE + i]),
       .load_ready       (load_ready[i]),
       .retry_ready      (retry_ready[i]),
       .load_valid       (load_valid[i]),
@@ -277,7 +304,7 @@ module verify_core
   for (genvar i = 0; i < ENGINES; i++) begin : cfq
     compressed_fifo fifo (
       .clk                 (clk),
-      .rst_n               (rst_n),
+      .rst_n               (unit_rst_n[RESET_FIFO + i]),
       .stream_half_free    (stream_half_free[i]),
       .stream_start        (stream_start[i]),
       .stream_valid        (stream_valid[i]),
@@ -307,7 +334,7 @@ module verify_core
 
   decoder dec (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (unit_rst_n[RESET_DECODER]),
     .ready              (decoder_ready),
     .start_valid        (decoder_start_valid),
     .start_length       (decoder_start_length),
@@ -327,7 +354,7 @@ module verify_core
 
   staging stg (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (unit_rst_n[RESET_STAGING]),
     .stage_valid           (stage_valid),
     .stage_entry           (stage_entry),
     .stage_index           (stage_index),
@@ -366,7 +393,7 @@ module verify_core
 
   dispatcher dsp (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (unit_rst_n[RESET_DISPATCH]),
     .job_valid           (job_valid),
     .job_ready           (job_ready),
     .job_data            (job_data),
@@ -401,7 +428,7 @@ module verify_core
 
   tracker trk (
     .clk                        (clk),
-    .rst_n                      (rst_n),
+    .rst_n                      (unit_rst_n[RESET_TRACKER]),
     .start_request              (start_request),
     .start_job_id               (start_job_id),
     .start_length               (start_length),
@@ -498,7 +525,7 @@ module verify_core
 
   read_share rd1 (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (unit_rst_n[RESET_READ]),
     .feed_request       (feed_request),
     .feed_slot          (feed_slot),
     .feed_index         (feed_index),
@@ -524,7 +551,7 @@ module verify_core
 
   result_assembly res (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (unit_rst_n[RESET_RESULT]),
     .record_valid        (record_valid),
     .record_entry        (record_entry),
     .record_type         (record_type),
@@ -564,7 +591,7 @@ module verify_core
 
   fault_control flt (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (unit_rst_n[RESET_FAULT]),
     .arm_compare_parity    (fault_compare_parity),
     .arm_retry_parity      (fault_retry_parity),
     .arm_stored_parity     (fault_stored_parity),
@@ -597,7 +624,7 @@ module verify_core
 
   register_file csr (
     .clk                         (clk),
-    .rst_n                       (rst_n),
+    .rst_n                       (unit_rst_n[RESET_REGISTER]),
     .csr_phase                   (csr_phase),
     .csr_request                 (csr_request),
     .csr_write                   (csr_write),
@@ -637,5 +664,43 @@ module verify_core
     .fault_stream_flip_taken     (fault_stream_taken),
     .fault_mismatch_taken        (fault_mismatch_taken)
   );
+
+  // --------------------------------------------------------------------------
+  // Reset release check
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // Taken from the reset port of every unit, so a unit wired past its stage
+  // is seen as well as a stage that is released apart
+  logic [RESET_UNITS-1:0] unit_in_reset;
+  logic                   core_was_released;
+
+  for (genvar i = 0; i < ENGINES; i++) begin : reset_probe
+    assign unit_in_reset[RESET_ENGINE + i] = !eng[i].engine.rst_n;
+    assign unit_in_reset[RESET_FIFO + i]   = !cfq[i].fifo.rst_n;
+  end
+
+  assign unit_in_reset[RESET_DECODER]  = !dec.rst_n;
+  assign unit_in_reset[RESET_STAGING]  = !stg.rst_n;
+  assign unit_in_reset[RESET_DISPATCH] = !dsp.rst_n;
+  assign unit_in_reset[RESET_TRACKER]  = !trk.rst_n;
+  assign unit_in_reset[RESET_READ]     = !rd1.rst_n;
+  assign unit_in_reset[RESET_RESULT]   = !res.rst_n;
+  assign unit_in_reset[RESET_FAULT]    = !flt.rst_n;
+  assign unit_in_reset[RESET_REGISTER] = !csr.rst_n;
+
+  always_ff @(posedge clk or negedge rst_core_n)
+    if (!rst_core_n)
+      core_was_released <= 1'b0;
+    else
+      core_was_released <= 1'b1;
+
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge clk)
+    unit_in_reset == {RESET_UNITS{!(rst_core_n && core_was_released)}})
+    else $error("verify_core: units in reset %b, rst_core_n %b, released a cycle ago %b",
+                unit_in_reset, rst_core_n, core_was_released);
+  // verilator lint_on SYNCASYNCNET
+`endif
 
 endmodule
