@@ -140,6 +140,18 @@ verification-core-plant: $(VER_CORE_BIN)
 	$(call ver_plant,trace,long_end,a wrong grant sequence passed,trace: grant sequence 0$(comma) expected 1)
 	$(call ver_plant,lost,full_rate,a byte not taken passed,engine 0 lost 1 cycles in the rate window)
 
+# A core copy whose decoder takes rst_core_n past its fan-out stage must fail
+# the core's release check in core_reset
+VER_RESET_PLANT := s/(unit_rst_n\[RESET_DECODER\])/(rst_core_n)/
+
+.PHONY: verification-core-reset-plant
+CI_TESTS += verification-core-reset-plant
+
+verification-core-reset-plant: model-lib
+	$(call source_plant,core-reset-stage,verification-core,VER_CORE_RTL,rtl/core/verify_core.sv,$(VER_RESET_PLANT),\
+	  verify_core: units in reset,VER_BUILD=$(PLANT_BUILD)/core-reset-stage/build VER_CI_SCENARIOS=core_reset,\
+	  $(PLANT_BUILD)/core-reset-stage/build/core/log/core_reset.log)
+
 # The CI scenarios on more seeds, outside CI
 VER_MORE_SEEDS ?= 2 3 4 5 6 7 8 9
 FULL_RUNS += verification-core-seeds

@@ -271,8 +271,13 @@ int main(int argc, char** argv) {
     bool in_reset = cycle < kResetCycles || mid_reset;
     top->rst_n = in_reset ? 0 : 1;
 
+    // The units leave reset a cycle after rst_n, through their fan-out stages,
+    // and the job port opens a cycle after the units
+    uint64_t release_at = scenario.reset_at + scenario.reset_cycles;
+    bool port_closed = scenario.reset_at && cycle >= release_at && cycle < release_at + 2;
+
     // Core reset in mid-traffic: the jobs in the core are lost, and the next
-    // episode is sent from the first cycle after the reset
+    // episode is sent once a CORE_ID read after the reset has ended
     if (scenario.reset_at && cycle == scenario.reset_at) {
       size_t lost = scoreboard.reset(cycle);
       decoder.reset();
@@ -415,13 +420,13 @@ int main(int argc, char** argv) {
                      words_left_in_job == 0 && retry_starts < scenario.release_retries &&
                      counts.jobs - scenario.release_job >= retry_starts;
     bool offer = !in_reset && !words.empty() && !held_back && chance(random) >= scenario.job_gap;
-    top->job_valid = offer || mid_reset;
-    top->job_data = offer ? words.front() : mid_reset ? 0xDEAD00010001ull : 0;
+    top->job_valid = offer || mid_reset || port_closed;
+    top->job_data = offer ? words.front() : mid_reset || port_closed ? 0xDEAD00010001ull : 0;
     top->res_ready = mid_reset || (!in_reset && chance(random) >= scenario.result_stall);
     top->clk = 0;
     top->eval();
     // Planted: the check is held for 200 cycles after the release, when transfers are legal
-    bool reset_check = mid_reset || (opt.plant == "reset" && scenario.reset_at &&
+    bool reset_check = mid_reset || port_closed || (opt.plant == "reset" && scenario.reset_at &&
                                      cycle >= scenario.reset_at &&
                                      cycle < scenario.reset_at + scenario.reset_cycles + 200);
     if (reset_check && (top->job_ready || top->res_valid || top->csr_ack))
@@ -433,7 +438,7 @@ int main(int argc, char** argv) {
     // Transfers and probes at this edge
     csr_edge = top->csr_phase;
     if (!in_reset) {
-      if (top->job_valid && top->job_ready) {
+      if (top->job_valid && top->job_ready && !port_closed) {
         if (words_left_in_job == 0) {
           words_left_in_job = (size_t(words.front() & 0x1FFF) + 7) / 8;
           counts.jobs++;
