@@ -87,8 +87,10 @@ system-plant: system-build
 
 # The core reset test on planted faults: the reset only after every record
 # has reached the host, a second core reset pulse after bring-up, the
-# core's job port held off through the reset and 64 cycles after it, and the
-# host's job port stage released while the core is in reset
+# core's job port held off through the reset and 64 cycles after it, the
+# host's job port stage released while the core is in reset, the decoder
+# released with rst_core_n, a cycle before the other core units, and a trace
+# tap event raised while the core is in reset
 SYSTEM_RESET_PLANT = $(call check_plant,core-reset-$(1),$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top \
                      $(PLANT_BUILD)/core-reset-$(1) core_reset +plant_core_reset=$(1),$(2),\
                      $(PLANT_BUILD)/core-reset-$(1)/core_reset.log)
@@ -101,6 +103,8 @@ system-core-reset-plant: system-build
 	$(call SYSTEM_RESET_PLANT,twice,TEST CHECK FAILED: 3 core reset releases seen)
 	$(call SYSTEM_RESET_PLANT,stage,RESET CHECK FAILED: host side of the core ports out of reset before the core)
 	$(call SYSTEM_RESET_PLANT,port,TEST CHECK FAILED: no job word taken in the first 64 core cycles after the reset)
+	$(call SYSTEM_RESET_PLANT,unit,Assertion failed in tb_top.dut.core: verify_core: units in reset)
+	$(call SYSTEM_RESET_PLANT,tap,RESET CHECK FAILED: trace tap event 001 in reset)
 
 # The SDRAM model's bus check on a controller that writes four clocks after
 # a read instead of five: the smoke test must fail on a DQ conflict

@@ -191,6 +191,23 @@ module tb_top
     else if (plant_core_reset == "stage")
       release dut.host.logic_block.job_handshake_rst_n;
 
+  // Planted: the decoder released with rst_core_n, past its stage, which the
+  // core's own release assertion must report (unit)
+  always @(posedge dut.rst_core_n)
+    if (plant_core_reset == "unit")
+      force dut.core.dec.rst_n = 1'b1;
+
+  always @(posedge dut.core.unit_rst_n[dut.core.RESET_DECODER])
+    if (plant_core_reset == "unit")
+      release dut.core.dec.rst_n;
+
+  // Planted: a grant event on the trace taps while the core is in reset (tap)
+  always @(posedge dut.clk_core)
+    if (plant_core_reset == "tap" && core_releases >= 1 && !dut.rst_core_n)
+      force dut.trace_grant_valid = 1'b1;
+    else if (plant_core_reset == "tap")
+      release dut.trace_grant_valid;
+
   always @(posedge dut.clk_core)
     if (plant_core_reset == "port" && release_cycle >= 0) begin
       force dut.job_valid = 1'b0;
@@ -206,12 +223,16 @@ module tb_top
   logic [3:0] sys_stages;
   logic [1:0] trace_stages;
   logic [2:0] core_handshake_stages;
+  logic [2:0] core_port_units;
+  logic [2:0] trace_taps;
 
   assign sys_stages            = {dut.rst_led_n, dut.rst_drain_n, dut.rst_sdram_n, dut.rst_host_n};
   assign trace_stages          = {dut.rst_busy_n, dut.rst_capture_n};
   assign core_handshake_stages = {dut.host.logic_block.register_handshake_rst_n,
                                   dut.host.logic_block.result_write_rst_n,
                                   dut.host.logic_block.job_handshake_rst_n};
+  assign core_port_units       = {dut.core.csr.rst_n, dut.core.res.rst_n, dut.core.dsp.rst_n};
+  assign trace_taps            = {dut.trace_retry_valid, dut.trace_complete_valid, dut.trace_grant_valid};
 
   always @(posedge dut.clk_sys) begin
     if (sys_stages != '0 && sys_stages != '1)
@@ -225,12 +246,14 @@ module tb_top
       fail("RESET", $sformatf("trace units released apart: %b", trace_stages));
     if (core_handshake_stages != '0 && core_handshake_stages != '1)
       fail("RESET", $sformatf("core ends of the host handshakes released apart: %b", core_handshake_stages));
-    if (core_handshake_stages[0] && !dut.rst_core_n)
+    if ((core_handshake_stages & ~core_port_units) != '0)
       fail("RESET", "host side of the core ports out of reset before the core");
-    if (dut.job_valid && dut.job_ready && !(dut.rst_core_n && core_handshake_stages[0]))
+    if (dut.job_valid && dut.job_ready && !(core_port_units[0] && core_handshake_stages[0]))
       fail("RESET", "job word taken in reset");
-    if (dut.res_valid && dut.res_ready && !(dut.rst_core_n && core_handshake_stages[1]))
+    if (dut.res_valid && dut.res_ready && !(core_port_units[1] && core_handshake_stages[1]))
       fail("RESET", "result word taken in reset");
+    if (trace_taps != '0 && !(dut.core.trk.rst_n && dut.rst_capture_n))
+      fail("RESET", $sformatf("trace tap event %b in reset", trace_taps));
   end
 
   always @(posedge dut.clk_core) begin
