@@ -116,9 +116,9 @@ rule, the outcome is taken from the RTL, and the row says so.
        waiting for an entry.
      - verification-core retry_load, meetings not counted
    * - Core job port after reset
-     - A header offered in reset or in the first cycle after it
-     - job_ready stays low in both. The header can be taken from the
-       second cycle after the reset.
+     - A header offered in reset or in the first two cycles after it
+     - job_ready stays low in all of them. The header can be taken from the
+       third cycle after the reset.
      - verification-core core_reset
    * - Ring write pointer
      - Record commit, abort and core reset

@@ -4,8 +4,10 @@ Core ports
 The core (module verify_core) runs on clk_core. All its ports are on clk_core
 except the register port, which is on the csr_clk edges described below. The
 core is held in reset by rst_core_n, asserted asynchronously and released
-synchronously to clk_core, and no port accepts a transfer while it is low.
-Table 2.1 lists the ports.
+synchronously to clk_core. Each core unit takes it through a registered
+stage of its own, so every unit enters reset with rst_core_n and leaves it at
+the end of the first cycle after rst_core_n rises. No port accepts a transfer
+while rst_core_n is low or in that first cycle. Table 2.1 lists the ports.
 
 .. table:: Table 2.1 Core ports
 
@@ -13,7 +15,7 @@ Table 2.1 lists the ports.
    Signal                   Dir  Width  Description
    =======================  ===  =====  ==============================================================
    clk_core                 in   1      core clock, 50 MHz
-   rst_core_n               in   1      core reset, active low
+   rst_core_n               in   1      core reset, active low, followed by the units a cycle later
    job_valid                in   1      job word offered
    job_ready                out  1      job word taken in this cycle
    job_data                 in   64     header word, then the data words
@@ -50,7 +52,8 @@ must refuse a job with n outside 1 to 4096, and the core asserts that it never
 receives one. job_ready depends on job_valid in the header cycle, so the
 sender must not wait for job_ready before raising job_valid. At most one word
 is taken per cycle, and a job of n bytes holds the port for ceil(n/8) + 2
-cycles at full rate.
+cycles at full rate. After a reset, job_ready stays low in the first two
+cycles after rst_core_n rises, and a header can be taken from the third.
 
 Result port
 -----------
@@ -71,7 +74,8 @@ Register port
 -------------
 
 The register file runs on csr_clk, which has a rising edge at the end of
-every core cycle with csr_phase high. The bridge outside the core changes
+every core cycle with csr_phase high. csr_phase is low in reset and first
+rises in the third cycle after rst_core_n rises. The bridge outside the core changes
 csr_request, csr_write, csr_address and csr_write_data only in the core cycle
 after a csr_clk edge, and samples csr_ack, csr_error and csr_read_data at the
 end of a core cycle with csr_phase high. The access is a four-phase

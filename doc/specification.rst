@@ -99,13 +99,13 @@ FIFO and the core activity LED run on clk_core under a reset of their own
 (rst_trace_n) that only the chip reset asserts, so a core reset leaves them
 running.
 
-Outside the core, a synchronizer's output does not reach the flops of a unit
-directly. It passes through one registered fan-out stage per unit, which is
-asserted together with the synchronizer and released one cycle after it.
-The stage is placed beside its unit, so the only reset route that can cross
-the die is one net from the synchronizer to the stage, with a whole cycle of
-its clock. Every unit behind one synchronizer has exactly one stage, so all
-of them leave reset in the same cycle. Table 3.1 lists the stages.
+A synchronizer's output does not reach the flops of a unit directly. It
+passes through one registered fan-out stage per unit, which is asserted
+together with the synchronizer and released one cycle after it. The stage is
+placed beside its unit, so the only reset route that can cross the die is one
+net from the synchronizer to the stage, with a whole cycle of its clock.
+Every unit behind one synchronizer has exactly one stage, so all of them
+leave reset in the same cycle. Table 3.1 lists the stages.
 
 .. table:: Table 3.1 Reset fan-out stages
 
@@ -116,7 +116,9 @@ of them leave reset in the same cycle. Table 3.1 lists the stages.
                                            trace drain (FIFO read side, writer, client port),
                                            LEDs
    reset_generator.trace_bridge  clk_core  trace capture with the FIFO write side, activity LED  3
-   reset_generator.core_bridge   clk_core  none, rst_core_n enters the core                      2
+   reset_generator.core_bridge   clk_core  core engines 0 to 5, compressed FIFOs 0 to 5,         3
+                                           decoder, staging, dispatcher, tracker, reader 1
+                                           share, result assembly, fault aiming, register file
    reset_generator.rx_bridge     clk_rx    none, rst_rx_n is a source of the host's rx bridges   2
    host rx_domain_reset          clk_rx    receive MAC, receive FIFO write side                  3
    host rx_fifo_reset            clk_sys   receive FIFO read side                                3
@@ -127,17 +129,17 @@ of them leave reset in the same cycle. Table 3.1 lists the stages.
 The Release column gives the cycles of its clock from the clearing of the
 synchronizer's source to the release of the units. The host's sources are
 combinations of the host's own sys stage, rst_rx_n, rst_core_n, the receive
-clock monitor and the core reset bit, so the host sides of the core ports
-and of the receive FIFO leave reset at least three cycles of their clock
-after the core or the rx domain. The resulting order of release is as
-follows:
+clock monitor and the core reset bit. The host sides of the core ports
+therefore leave reset three core cycles after rst_core_n rises, two cycles
+after the core's units, and the host side of the receive FIFO three rx
+cycles after rst_rx_n. The resulting order of release is as follows:
 
 1. Within one domain, the SDRAM controller, its links, the ring clients of
    the host interface and the trace writer with its client port leave reset
    in the same sys cycle, so no client meets a controller end in reset.
-2. The core leaves reset before the host's side of the job port, the result
-   port and the register bridge. job_valid and the register request stay low
-   and res_ready stays low until that side is released.
+2. The core's units leave reset two core cycles before the host's side of
+   the job port, the result port and the register bridge. job_valid, the
+   register request and res_ready stay low until that side is released.
 3. The host's sys logic sees the core and rx domains ready through two-flop
    synchronizers, one cycle before the read sides of the result and receive
    FIFOs leave reset. A FIFO in reset presents nothing, so a read in that
@@ -145,11 +147,18 @@ follows:
 4. The two sides of the trace FIFO leave reset on their own clocks. Both were
    emptied when the chip reset was asserted, and neither is reset alone.
 
-The core has no fan-out stages. Its reset rst_core_n reaches every core unit
-from core_bridge, because a stage per core unit would move the cycle from
-which the core's job and register ports are served after a reset (Talavera
-Verify Subsystem: Interfaces, table 4.1), and the net has a whole clk_core
-period of 20 ns.
+Inside the core, rst_core_n drives only the twenty stages of
+core.reset_fan_out. Every core unit is placed freely, with no region that
+holds two of them together, so each instance of table 1.1 has a stage of its
+own and none is shared, the six engines and the six compressed FIFOs
+included. The trace taps are flops of the tracker and take its stage. Every
+core unit is held in reset while rst_core_n is low and in the first cycle
+after it rises, and in no other cycle, which verify_core asserts in every
+cycle from the reset input of each unit. A job header can be taken from the
+third cycle after rst_core_n rises (Talavera Verify Subsystem: Interfaces,
+table 4.1), one cycle later than with rst_core_n driving the units directly.
+The chip's order is unchanged, because the host side of every core port
+waits for rst_core_n through a synchronizer and a stage of its own.
 
 The following rules hold for every reset:
 

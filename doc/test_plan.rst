@@ -132,9 +132,10 @@ minutes together, the Verilator build included.
                                                            after another; retried jobs found from the retry trace
                                                            tap
    core_reset                 verification-core            24 jobs with result stalls, the core reset for 8 cycles   passes, 19 jobs lost
-                                                           at cycle 6000, then 12 jobs offered from the first cycle
-                                                           after the reset and a CORE_ID read; the jobs in the core
-                                                           are lost and no port may take a transfer in reset
+                                                           at cycle 6000, a header offered through the reset and
+                                                           the two cycles after it, then a CORE_ID read and 12
+                                                           jobs; the jobs in the core are lost and no port may take
+                                                           a transfer in reset or in those two cycles
    retry_deadlock             verification-core            five 4096-byte jobs fail on engines 1 to 5 and their      passes, state held 655
                                                            retries take engines 0 to 4; one short job is sent after  cycles, 17 retries
                                                            each retry starts, then short jobs on engine 5 alone;
@@ -154,6 +155,12 @@ minutes together, the Verilator build included.
                                                            long_end with the grant count expected one higher, and
                                                            full_rate with byte 0 of one job hidden from the lost-
                                                            cycle count; each must fail
+   Reset release              every verification-core      verify_core asserts in every cycle that every core unit   passes
+                              scenario                     is in reset exactly while rst_core_n is low and in the
+                                                           first cycle after it rises
+   Planted reset stage        verification-core-reset-     core_reset on a core copy whose decoder takes rst_core_n  caught, decoder out of
+                              plant                        past its fan-out stage; the release assertion must fail   reset alone in the
+                                                                                                                     release cycle
    More seeds                 verification-core-seeds      the CI scenarios on seeds 2 to 9, which change the        80 runs passed before
                               (outside CI)                 corpus blocks, lengths, stalls and job identifiers        retry_deadlock was added;
                                                                                                                      not run since
@@ -464,11 +471,14 @@ commit 3c1f39b, and again on f15c4ce.
                                                                                                clocks at least
    Planted       system-plant    smoke with one byte of the third record changed on arrival    caught
    record                        must fail
-   Planted core  system-core-    core_reset with the reset only after every record is back, a  4 of 4 caught
+   Planted core  system-core-    core_reset with the reset only after every record is back, a  6 of 6 caught
    reset         reset-plant     second core reset pulse 8 cycles after bring-up, the core's
                                  job port held off through the reset and the 64 cycles after
-                                 it, and the host's job port stage released while the core is
-                                 in reset; each must fail its own check
+                                 it, the host's job port stage released while the core is in
+                                 reset, the decoder released with rst_core_n, a cycle before
+                                 the other core units (the core's release assertion), and a
+                                 grant event on the trace taps during the core reset; each
+                                 must fail its own check
    Planted       system-         smoke with the controller's read-to-write gap of 5 clocks     caught
    turnaround    turnaround-     cut to 4 must fail on DQ driven by both ends
                  plant (outside
@@ -521,9 +531,11 @@ from runs/top-tests (0a97986). The faults of system-core-reset-plant are
 forced from the bench by +plant_core_reset, so it needs no build of its own.
 Every chip bench test also checks the reset fan-out stages of the
 specification's section 3 in every cycle: the units behind one synchronizer
-leave reset together, the host side of the core ports never leaves reset
-before the core, and no job, result or trace word moves while a side of its
-port is in reset.
+leave reset together, the host side of each core port never leaves reset
+before the core unit behind it, no job, result or trace word moves while a
+side of its port is in reset, and no trace tap event is raised while the
+tracker or the trace capture is in reset. The core's own release assertion
+runs in the chip bench as well and checks the core units.
 
 Known failures and gaps
 -----------------------
