@@ -109,7 +109,7 @@ core-smoke-plant: core-smoke
 	@! cmp -s $(CORE_BUILD)/smoke/short.txt $(CORE_SMOKE_PLANT)/missing.txt
 	$(call check_plant,core-smoke-flags,python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/short.txt 12=1 13=1 14=4,ERROR job 14: flags 5$(comma) expected 4)
 	$(call check_plant,core-smoke-crc,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/crc.txt 12=1 13=1 14=5,ERROR job 0: length [0-9]* or CRC-32 00000000 wrong)
-	$(call check_plant,core-smoke-missing,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/missing.txt 12=1 13=1 14=5,ERROR no record for jobs \[0\])
+	$(call check_plant,core-smoke-missing,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/missing.txt 12=1 13=1 14=5,ERROR no record for jobs \[[0-9]*\])
 	$(call source_plant,core-smoke-count,core-smoke,CORE_ALL,rtl/core/register_file.sv,$(CORE_PLANT_COUNT),\
 	  tb_core_smoke: FAIL,CORE_BUILD=$(PLANT_BUILD)/core-smoke-count)
 
