@@ -141,3 +141,82 @@ so that path can still cross the die if placement puts the slots beside the
 block RAM. Each stage drives its unit's reset through one inverter LUT, as
 the synchronizer did before. The chip bench's trace test (system-long) and
 the netlist runs outside CI were not run.
+
+## Core reset fan-out
+
+rst_core_n left core_bridge and reached every flop of the core on one net,
+the six engines, the decoder and staging included, so the core was the one
+domain whose reset could still cross the die in a cycle. The core now has
+twenty stages in core.reset_fan_out (rtl/core/core_reset_fan_out.sv), one
+per unit instance: engines 0 to 5, compressed FIFOs 0 to 5, decoder,
+staging, dispatcher, tracker, reader 1 share, result assembly, fault aiming
+and register file. The core units are placed freely, with no region that
+keeps any two of them together, so no stage is shared. The stages are plain
+flops with a keep attribute, written like those of resets_fan_out, so both
+cell libraries take the same RTL. Yosys keeps all twenty apart when the
+module is synthesized alone (20 TRELLIS_FF, against one without the
+attribute).
+
+Every core unit now leaves reset one cycle after rst_core_n rises. The
+dispatcher still opens the job port a cycle after its own reset, so a header
+can be taken from the third cycle after rst_core_n instead of the second,
+and csr_phase first rises in the third cycle too. The host side of the
+core ports is released three core cycles after rst_core_n through its own
+bridge, so it still follows the core units, now by two cycles instead of
+three, and the release order did not need a change. In the chip bench the
+first job word after a core reset is still taken in core cycle 7.
+
+An assertion in verify_core compares the reset input of every unit with
+rst_core_n in every cycle. On a core copy whose decoder takes rst_core_n
+directly (verification-core-reset-plant) it fails in the first release:
+
+    %Error: verify_core.sv:701: Assertion failed in TOP.core_bench.dut: verify_core: units in reset 11111110111111111111, rst_core_n 1, released a cycle ago 0
+
+| Figure (before a611b0a, after ef8e84d)                 | Before        | After         |
+|--------------------------------------------------------|---------------|---------------|
+| Core reset stages                                      | 0             | 20            |
+| Core units released after rst_core_n rises             | same edge     | one cycle     |
+| First cycle a job header can be taken                  | 2             | 3             |
+| First cycle with csr_phase high                        | 2             | 3             |
+| Host side of the core ports after the core units       | 3 cycles      | 2 cycles      |
+| Chip bench core_reset, first job word taken            | cycle 7       | cycle 7       |
+| Cell-library comparison, 40 records                    | 19,134 cycles | 19,136 cycles |
+| CI synthesis (synth_quick.tcl), LUT4                   | 60,932        | 60,923        |
+| CI synthesis, flip-flops                               | 31,078        | 31,105        |
+| After packing, TRELLIS_COMB                            | 76,471 (91%)  | 76,462 (91%)  |
+| After packing, TRELLIS_FF                              | 30,958        | 30,985        |
+
+The synthesis rows come from make ci-synth ci-pack on both commits, each in a
+build folder of its own. The netlist after holds all twenty core stages as
+separate flops. The header and csr_phase cycles come from a short Icarus run of the core
+alone with a header offered from the start, on both commits. The
+cell-library figure before is that of d28cb2c. The core bench's core_reset
+now offers a header in the two cycles after rst_core_n rises, and run on the
+verify_core of a611b0a it fails in the second of them:
+
+    core_reset: FAIL cycle 6009 job 00000000: a port offers a transfer in reset (job_ready 1, res_valid 0, csr_ack 0)
+
+Run on the change, each passing: core-lint, core-lint-units, top-lint,
+verification-core (all 11 scenarios), verification-core-plant (7 of 7),
+verification-core-reset-plant, verification-checkers, verification-cells
+(29 outputs equal for 19,136 cycles) and its plant, verification-xprop
+(4 records, 0 unknown control values) and its plant, core-control,
+core-result, core-plant (8 of 8), core-smoke, core-smoke-plant,
+core-boundary and its plant, system-sim (9 of 9), system-core-reset-plant
+(6 of 6, with the decoder released past its stage and a trace tap event in
+reset added), top-xprop (0 unknown pins in 8,535 clk_sys cycles),
+top-xprop-plant, top-xprop-unreset and docs-check. core-smoke-plant first
+failed on its missing-record case, which expected the first record of the
+dump to be job 0. The smoke bench draws res_ready at random in every cycle,
+so the one-cycle shift changed its jobs, and the first record is now job
+1's. The case now accepts any single job number. make test as a whole was
+not run.
+
+Not checked: no place and route was run, so the routed delay from
+core_bridge to the twenty stages and from each stage into its unit was not
+measured. The decoder is one unit of about 27,000 LUT4 behind one stage,
+so its own reset net still spans the whole decoder. The outside_range flop
+of verify_top, which answers register words beyond the core, still takes
+rst_core_n directly and leaves reset a cycle before the core units. It
+changes only on a csr_phase edge with a request, so it acts after the
+register file is out of reset.
