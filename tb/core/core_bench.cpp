@@ -3,6 +3,7 @@
 // Verilator harness for verify_core against the model
 // ============================================================================
 #include <algorithm>
+#include <cstdint>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -25,6 +26,7 @@ namespace {
 
 constexpr uint64_t kResetCycles = 16;
 constexpr uint64_t kIdleLimit = 200000;
+constexpr int kDesignErrorLimit = 1000;
 constexpr double kCoreMhz = 50.0;
 
 template <size_t N>
@@ -220,6 +222,19 @@ int main(int argc, char** argv) {
   unsigned retry_wait_most = 0, stopped_most = 0, retried_most = 0;
   bool lost_planted = false;
 
+  // Done events on their way to the done bus: posting cycles per engine, the
+  // last pick, and the margin from a pick to the same engine's next posting
+  // (negative while two events of one engine are held)
+  struct {
+    std::deque<uint64_t> posted[6];
+    uint64_t last_done[6] = {};
+    uint64_t last_pick[6] = {};
+    bool picked[6] = {};
+    uint64_t end_bursts = 0, done_bursts = 0, held_twice = 0;
+    uint64_t spacing_least = ~0ull, wait_most = 0;
+    int64_t margin_least = INT64_MAX;
+  } held;
+
   // Episode sequencing
   size_t episode = 0;
   Phase phase = Phase::Arm;
@@ -286,6 +301,11 @@ int main(int argc, char** argv) {
       counts = {};
       traced.grants = 0;
       for (auto& r : engines) r = EngineRate();
+      for (int e = 0; e < 6; e++) {
+        held.posted[e].clear();
+        held.last_done[e] = 0;
+        held.picked[e] = false;
+      }
       window_started = false;
       dones = 0;
       episode = std::min(episode + 1, scenario.episodes.size() - 1);
@@ -585,6 +605,43 @@ int main(int argc, char** argv) {
       }
     }
 
+    // Done bursts and the holding of done events
+    if (!in_reset) {
+      if (top->eng_take_last == 0x3F) {
+        held.end_bursts++;
+        if (opt.verbose) printf("%llu: all six engines take a last byte\n", (unsigned long long)cycle);
+      }
+      if (top->eng_done_valid == 0x3F) held.done_bursts++;
+      auto margin = [&](int64_t m) {
+        held.margin_least = std::min(held.margin_least, m);
+        held.held_twice += m < 0;
+      };
+      if (top->done_bus_valid) {
+        int f = top->done_bus_engine;
+        if (held.posted[f].empty()) {
+          log.fail(cycle, 0, "done bus names engine " + std::to_string(f) + " with no event posted");
+        } else {
+          uint64_t posted = held.posted[f].front();
+          held.posted[f].pop_front();
+          held.wait_most = std::max(held.wait_most, cycle - posted - 2);
+          held.last_pick[f] = cycle - 1;
+          held.picked[f] = true;
+          if (!held.posted[f].empty()) margin(int64_t(held.posted[f].front()) - int64_t(cycle - 1));
+        }
+      }
+      for (int e = 0; e < 6; e++) {
+        if (!((top->eng_done_valid >> e) & 1)) continue;
+        if (held.last_done[e]) held.spacing_least = std::min(held.spacing_least, cycle - held.last_done[e]);
+        if (held.posted[e].empty() && held.picked[e]) margin(int64_t(cycle) - int64_t(held.last_pick[e]));
+        held.last_done[e] = cycle;
+        held.posted[e].push_back(cycle);
+      }
+      if (opt.verbose && top->eng_take_last)
+        for (int e = 0; e < 6; e++)
+          if ((top->eng_take_last >> e) & 1)
+            printf("%llu: engine %d takes its last byte\n", (unsigned long long)cycle, e);
+    }
+
     // Every entry waits on a retry while every engine is stopped with a first
     // attempt that waits for an entry
     if (!in_reset) {
@@ -669,6 +726,12 @@ int main(int argc, char** argv) {
     }
     cycle++;
 
+    // A design that has gone wrong can assert in every cycle from then on
+    if (design_errors > kDesignErrorLimit) {
+      log.fail(cycle, 0, "run stopped after " + std::to_string(design_errors) + " design assertions");
+      break;
+    }
+
     if (phase == Phase::Done && registers.idle()) break;
     if (cycle - last_progress > kIdleLimit) {
       log.fail(cycle, 0, "no progress for " + std::to_string(kIdleLimit) + " cycles in episode '" +
@@ -717,6 +780,19 @@ int main(int argc, char** argv) {
            "waited for a retry to start, at most %u engines stopped while every entry held a failed "
            "job, %llu cycles with all 16 waiting and all 6 stopped\n",
            tag, retried_most, retry_wait_most, stopped_most, (unsigned long long)retry_deadlock_stopped);
+  if (scenario.cover == "done_burst")
+    printf("%s: %llu cycles with six last bytes, %llu with six done events, done events of one "
+           "engine at least %llu cycles apart, held at most %llu cycles, pick to the same engine's "
+           "next event at least %lld cycles, %llu events posted while their engine's last was held\n",
+           tag, (unsigned long long)held.end_bursts, (unsigned long long)held.done_bursts,
+           (unsigned long long)held.spacing_least, (unsigned long long)held.wait_most,
+           (long long)held.margin_least, (unsigned long long)held.held_twice);
+  if (scenario.cover == "done_burst" && (held.end_bursts == 0 || held.done_bursts == 0 || held.held_twice == 0))
+    log.fail(cycle, 0, "cover point not hit: six engines ending jobs and posting done events in one "
+                       "cycle, with a done event posted while the same engine's last is held");
+  for (int e = 0; e < 6; e++)
+    if (!held.posted[e].empty())
+      log.fail(cycle, 0, "engine " + std::to_string(e) + " done event never reached the done bus");
   if (scenario.cover == "retry_deadlock" && retry_deadlock == 0)
     log.fail(cycle, 0, "cover point not hit: every entry holding a failed job while every engine "
                        "holds a first attempt waiting for an entry");

@@ -81,10 +81,13 @@ module core_bench (
   output logic [5:0]    eng_half_free,
   output logic [5:0]    eng_first_waiting,
   output logic [5:0]    eng_running,
+  output logic [5:0]    eng_take_last,
 
   // Tracker probes
   output logic [15:0]   entry_retry_wait,
-  output logic [15:0]   entry_retried
+  output logic [15:0]   entry_retried,
+  output logic          done_bus_valid,
+  output logic [2:0]    done_bus_engine
 );
 
   // Codes of the tracker's entry states, which the probes below compare with.
@@ -168,6 +171,7 @@ module core_bench (
     assign eng_first_waiting[i]         = dut.eng[i].engine.first_valid && dut.eng[i].engine.first_loaded &&
                                           !dut.eng[i].engine.first_granted;
     assign eng_running[i]               = dut.eng[i].engine.run_active;
+    assign eng_take_last[i]             = dut.eng[i].engine.take_last;
   end
 
   // Start conditions of the engine contract: the next job loaded, an entry
@@ -179,6 +183,10 @@ module core_bench (
                                  ((dut.eng[i].engine.first_granted || dut.eng[i].engine.start_grant) &&
                                   !dut.eng[i].engine.stage_spare_valid));
   end
+
+  // Done bus
+  assign done_bus_valid  = dut.trk.done_bus_valid;
+  assign done_bus_engine = dut.trk.done_bus_engine;
 
   // Entries whose first attempt failed and whose retry has not finished
   // (entry_retried), and those whose retry has not started (entry_retry_wait):

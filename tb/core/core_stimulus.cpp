@@ -77,7 +77,7 @@ Bytes run_ending_block(uint64_t seed, size_t prefix, uint8_t fill) {
 std::vector<std::string> ci_scenarios() {
   return {"lengths",   "classes",      "long_open", "long_end",  "short_after_long",
           "full_rate", "result_stall", "faults",    "retry_load", "core_reset",
-          "retry_deadlock"};
+          "retry_deadlock", "done_burst"};
 }
 
 // First failure code of an attempt whose stream has one bit flipped on its way
@@ -277,6 +277,32 @@ Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale) 
       add(s, seed, block(CorpusClass::Repetitive, seed, 1200 + i, 64 + 64 * (i % 2)));
     s.held_mismatches = 16;
     s.cover = "retry_deadlock";
+  } else if (name == "done_burst") {
+    // Loaded in the order long 0, long 1, short 0, long 2, short 1 and so on.
+    // Each long job goes to the next engine, because the engine loaded just
+    // before has not started yet, and each short job goes behind the long job
+    // on the engine before. A long job is shorter than the one before by the
+    // cycles its load ends later, so all six take their last byte in one
+    // cycle and request entries for their one-byte jobs together. The common
+    // tail gives every long job the same last-byte to done delay.
+    size_t lengths[6];
+    lengths[5] = 1000;
+    for (int k = 4; k >= 0; k--)
+      lengths[k] = lengths[k + 1] + (k == 0 ? 2 : 5) + (lengths[k + 1] + 7) / 8;
+    Bytes tail = block(CorpusClass::Text, seed, 1399, 64);
+    auto long_job = [&](unsigned k) {
+      Bytes b = block(CorpusClass::Text, seed, 1300 + k, lengths[k]);
+      std::copy(tail.begin(), tail.end(), b.end() - 64);
+      add(s, seed, b);
+    };
+    auto short_job = [&](unsigned k) { add(s, seed, block(kClasses[k % 3], seed, 1310 + k, 1)); };
+    long_job(0);
+    for (unsigned k = 1; k < 6; k++) {
+      long_job(k);
+      short_job(k - 1);
+    }
+    short_job(5);
+    s.cover = "done_burst";
   } else if (name == "core_reset") {
     // Jobs in flight when the core is reset are lost, and the second episode
     // starts in the first cycle after the reset

@@ -50,7 +50,7 @@ struct Scenario {
 };
 
 // Names: lengths, classes, long_open, long_end, short_after_long, full_rate,
-// result_stall, faults, retry_load, core_reset, retry_deadlock, rate_<set> for
+// result_stall, faults, retry_load, core_reset, retry_deadlock, done_burst, rate_<set> for
 // each set of the frozen corpus and short_<set> for each set of the short jobs
 Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale);
 std::vector<std::string> ci_scenarios();
