@@ -63,7 +63,7 @@ $(VER_CORE_BIN): model-lib
 	    $(call ver_verilate,$(VER_CORE_RTL),$(VER_BUILD)/core/obj,$@)
 
 VER_CI_SCENARIOS := lengths classes long_open long_end short_after_long full_rate result_stall \
-                    faults retry_load core_reset retry_deadlock
+                    faults retry_load core_reset retry_deadlock done_burst
 
 verification-core: $(VER_CORE_BIN)
 	@mkdir -p $(VER_BUILD)/core/log
@@ -114,6 +114,23 @@ verification-deadlock-ahead: model-lib
 	  || { grep -E ": FAIL" $(VER_DEADLOCK)/ahead/retry_deadlock.log | head -n 10; \
 	       echo "deadlock ahead: FAIL, a job ahead of a pending retry alone failed retry_deadlock"; exit 1; }
 	@tail -n 1 $(VER_DEADLOCK)/ahead/retry_deadlock.log | sed 's/^/deadlock ahead: /'
+
+# One holding register per engine, as before the second place, must overrun
+# in done_burst
+.PHONY: verification-done-plant
+CI_TESTS += verification-done-plant
+
+verification-done-plant: model-lib
+	$(call ver_deadlock_core,single_hold,single_hold)
+	@if $(VER_DEADLOCK)/single_hold/core_bench --scenario done_burst --seed $(VER_SEED) \
+	      > $(VER_DEADLOCK)/single_hold/done_burst.log 2>&1; then \
+	    echo "done plant: FAIL, one holding register per engine passed done_burst"; exit 1; fi
+	@grep -q "overruns its holding register" $(VER_DEADLOCK)/single_hold/done_burst.log || \
+	  { echo "done plant: FAIL, run failed for another reason"; \
+	    tail -n 5 $(VER_DEADLOCK)/single_hold/done_burst.log; exit 1; }
+	@grep -m 4 "overruns its holding register" $(VER_DEADLOCK)/single_hold/done_burst.log | \
+	  sed 's/^.*tracker: /done plant: /'
+	@echo "done plant: caught"
 
 # A fault planted in the core bench must fail its run with its own message:
 # ver_plant NAME, SCENARIO, FAILURE TEXT, MESSAGE

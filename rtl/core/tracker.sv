@@ -217,26 +217,43 @@ module tracker
   // Done events are held per engine and passed to the table one per cycle,
   // oldest first, with ties taken by engine number. This keeps the entry match
   // on one shared bus instead of a six-way select in every entry.
-  logic [ENGINES-1:0]         held_valid;
-  logic [ENGINES-1:0]         held_half;
-  logic [ENGINES-1:0]         held_retry;
-  logic [ENGINES-1:0][3:0]    held_entry;
-  logic [ENGINES-1:0][12:0]   held_bytes;
-  logic [ENGINES-1:0]         held_expanded;
-  logic [ENGINES-1:0][31:0]   held_crc;
-  logic [ENGINES-1:0]         held_older [ENGINES];
-  logic [ENGINES-1:0]         held_pick;
-  logic [2:0]                 held_pick_engine;
+  // Each engine has two places, 2e and 2e + 1, because its next done event can
+  // come 2 cycles after the last while the last waits up to 5 cycles behind
+  // the other engines. A third cannot come while both are held, since the
+  // engine has only two FIFO halves.
+  localparam int PLACES = 2 * ENGINES;
+
+  logic [PLACES-1:0]          held_valid;
+  logic [PLACES-1:0]          held_half;
+  logic [PLACES-1:0]          held_retry;
+  logic [PLACES-1:0][3:0]     held_entry;
+  logic [PLACES-1:0][12:0]    held_bytes;
+  logic [PLACES-1:0]          held_expanded;
+  logic [PLACES-1:0][31:0]    held_crc;
+  logic [PLACES-1:0]          held_older [PLACES];
+  logic [PLACES-1:0]          held_pick;
+  logic [PLACES-1:0]          held_stay;
+  logic [PLACES-1:0]          held_arrive;
+  logic [ENGINES-1:0]         held_second;
+  logic [3:0]                 held_pick_place;
 
   always_comb begin
-    held_pick_engine = '0;
-    for (int e = 0; e < ENGINES; e++)
-      held_pick[e] = held_valid[e] && (held_older[e] & held_valid) == '0;
-    for (int e = ENGINES - 1; e >= 0; e--)
-      if (held_pick[e])
-        held_pick_engine = 3'(e);
+    held_pick_place = '0;
+    for (int p = 0; p < PLACES; p++)
+      held_pick[p] = held_valid[p] && (held_older[p] & held_valid) == '0;
+    for (int p = PLACES - 1; p >= 0; p--)
+      if (held_pick[p])
+        held_pick_place = 4'(p);
+    held_stay = held_valid & ~held_pick;
+    for (int e = 0; e < ENGINES; e++) begin
+      held_second[e]       = held_stay[2*e];
+      held_arrive[2*e]     = done_valid[e] && !held_second[e];
+      held_arrive[2*e + 1] = done_valid[e] && held_second[e];
+    end
   end
 
+  // A picked place leaves every age row, so that a new event in it is younger
+  // than all events still held
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       held_valid    <= '0;
@@ -246,23 +263,22 @@ module tracker
       held_bytes    <= '0;
       held_expanded <= '0;
       held_crc      <= '0;
-      for (int e = 0; e < ENGINES; e++)
-        held_older[e] <= '0;
+      for (int p = 0; p < PLACES; p++)
+        held_older[p] <= '0;
     end else begin
-      if (held_valid != '0)
-        held_valid[held_pick_engine] <= 1'b0;
-      for (int e = 0; e < ENGINES; e++)
-        if (done_valid[e]) begin
-          held_valid[e]    <= 1'b1;
-          held_half[e]     <= done_half[e];
-          held_retry[e]    <= done_retry[e];
-          held_entry[e]    <= done_entry[e];
-          held_bytes[e]    <= done_bytes[e];
-          held_expanded[e] <= done_expanded[e];
-          held_crc[e]      <= done_crc[e];
-          for (int f = 0; f < ENGINES; f++)
-            held_older[e][f] <= held_valid[f] && !(f == 32'(held_pick_engine) && held_valid != '0) ||
-                                (done_valid[f] && f < e);
+      held_valid <= held_stay | held_arrive;
+      for (int p = 0; p < PLACES; p++)
+        if (held_arrive[p]) begin
+          held_half[p]     <= done_half[p/2];
+          held_retry[p]    <= done_retry[p/2];
+          held_entry[p]    <= done_entry[p/2];
+          held_bytes[p]    <= done_bytes[p/2];
+          held_expanded[p] <= done_expanded[p/2];
+          held_crc[p]      <= done_crc[p/2];
+          for (int q = 0; q < PLACES; q++)
+            held_older[p][q] <= held_stay[q] || (held_arrive[q] && q/2 < p/2);
+        end else begin
+          held_older[p] <= held_older[p] & ~held_pick;
         end
     end
 
@@ -288,13 +304,13 @@ module tracker
       done_bus_crc      <= '0;
     end else begin
       done_bus_valid    <= held_valid != '0;
-      done_bus_engine   <= held_pick_engine;
-      done_bus_half     <= held_half[held_pick_engine];
-      done_bus_retry    <= held_retry[held_pick_engine];
-      done_bus_entry    <= held_entry[held_pick_engine];
-      done_bus_bytes    <= held_bytes[held_pick_engine];
-      done_bus_expanded <= held_expanded[held_pick_engine];
-      done_bus_crc      <= held_crc[held_pick_engine];
+      done_bus_engine   <= held_pick_place[3:1];
+      done_bus_half     <= held_half[held_pick_place];
+      done_bus_retry    <= held_retry[held_pick_place];
+      done_bus_entry    <= held_entry[held_pick_place];
+      done_bus_bytes    <= held_bytes[held_pick_place];
+      done_bus_expanded <= held_expanded[held_pick_place];
+      done_bus_crc      <= held_crc[held_pick_place];
     end
 
   // The engine's own entry number selects the entry, because a job that
@@ -990,11 +1006,14 @@ module tracker
 
 `ifndef SYNTHESIS
   // verilator lint_off SYNCASYNCNET
-  for (genvar e = 0; e < ENGINES; e++) begin : check
+  for (genvar p = 0; p < PLACES; p++) begin : check
     assert property (@(posedge clk) disable iff (!rst_n)
-      done_valid[e] |-> !held_valid[e] || (held_pick_engine == 3'(e)))
-      else $error("tracker: done event of engine %0d overruns its holding register", e);
+      held_arrive[p] |-> !held_stay[p])
+      else $error("tracker: done event of engine %0d overruns its holding register", p / 2);
   end
+  assert property (@(posedge clk) disable iff (!rst_n)
+    held_valid != '0 |-> $onehot(held_pick))
+    else $error("tracker: held done events are not in one age order");
   assert property (@(posedge clk) disable iff (!rst_n)
     done_bus_valid |-> state[done_bus_entry] == ENTRY_RUN && engine[done_bus_entry] == done_bus_engine &&
                        done_bus_retry == retried[done_bus_entry])

@@ -282,26 +282,40 @@ Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale) 
     // Each long job goes to the next engine, because the engine loaded just
     // before has not started yet, and each short job goes behind the long job
     // on the engine before. A long job is shorter than the one before by the
-    // cycles its load ends later, so all six take their last byte in one
-    // cycle and request entries for their one-byte jobs together. The common
-    // tail gives every long job the same last-byte to done delay.
-    size_t lengths[6];
-    lengths[5] = 1000;
-    for (int k = 4; k >= 0; k--)
-      lengths[k] = lengths[k + 1] + (k == 0 ? 2 : 5) + (lengths[k + 1] + 7) / 8;
-    Bytes tail = block(CorpusClass::Text, seed, 1399, 64);
-    auto long_job = [&](unsigned k) {
-      Bytes b = block(CorpusClass::Text, seed, 1300 + k, lengths[k]);
-      std::copy(tail.begin(), tail.end(), b.end() - 64);
-      add(s, seed, b);
+    // cycles its load ends later, less the stagger, so the six last bytes
+    // fall in one cycle (stagger 0) or a cycle apart (stagger 1).
+    // The long jobs' data does not follow the run's seed, because the last
+    // byte to done delay depends on it, and with this data all six done
+    // events of the first round fall in one cycle too.
+    const uint64_t data_seed = 5;
+    auto burst = [&](const std::string& round, unsigned index, unsigned stagger) {
+      size_t lengths[6];
+      lengths[5] = 1000;
+      for (int k = 4; k >= 0; k--)
+        lengths[k] = lengths[k + 1] + (k == 0 ? 2 : 5) + (lengths[k + 1] + 7) / 8 - stagger;
+      Bytes tail = block(CorpusClass::Text, data_seed, index + 99, 64);
+      Episode e;
+      e.name = round;
+      auto long_job = [&](unsigned k) {
+        Bytes b = block(CorpusClass::Text, data_seed, index + k, lengths[k]);
+        std::copy(tail.begin(), tail.end(), b.end() - 64);
+        add(s, seed, b);
+        e.jobs.push_back(s.jobs.size() - 1);
+      };
+      auto short_job = [&](unsigned k) {
+        add(s, seed, block(kClasses[k % 3], seed, index + 10 + k, 1));
+        e.jobs.push_back(s.jobs.size() - 1);
+      };
+      long_job(0);
+      for (unsigned k = 1; k < 6; k++) {
+        long_job(k);
+        short_job(k - 1);
+      }
+      short_job(5);
+      s.episodes.push_back(e);
     };
-    auto short_job = [&](unsigned k) { add(s, seed, block(kClasses[k % 3], seed, 1310 + k, 1)); };
-    long_job(0);
-    for (unsigned k = 1; k < 6; k++) {
-      long_job(k);
-      short_job(k - 1);
-    }
-    short_job(5);
+    burst("last bytes in one cycle", 1300, 0);
+    burst("last bytes a cycle apart", 1400, 1);
     s.cover = "done_burst";
   } else if (name == "core_reset") {
     // Jobs in flight when the core is reset are lost, and the second episode

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # deadlock_plant.py
-# Core RTL copy with the plan's first retry rules
+# Core RTL copy with planted tracker and dispatcher rules
 # ============================================================================
 import shutil
 import sys
@@ -19,6 +19,11 @@ EDITS = {
         ("compressor_engine.sv",
          "assign retry_ready = !retry_valid && (!first_valid || first_loaded) && half_busy != 2'b11;",
          "assign retry_ready = !retry_valid && !first_valid && half_busy != 2'b11;"),
+    ],
+    "single_hold": [
+        ("tracker.sv",
+         "held_second[e]       = held_stay[2*e];",
+         "held_second[e]       = 1'b0;"),
     ],
 }
 
