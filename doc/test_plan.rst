@@ -141,6 +141,12 @@ minutes together, the Verilator build included.
                                                            MISMATCH written again after every write until 16
                                                            retries; every job must end in its record with no hang;
                                                            cover: the retry deadlock state
+   done_burst                 verification-core            six long jobs with one-byte jobs loaded behind, their     passes, 7 events
+                                                           last bytes in one cycle, then a cycle apart; cover: six   posted while their
+                                                           last bytes and six done events in one cycle, and a done   engine's last was held,
+                                                           event posted while its engine's last is still held        up to 3 cycles early
+   Done holding plant         verification-done-plant      done_burst on a core copy with one holding place per      passes (overrun caught
+                                                           engine, which must fail on the overrun assertion          on engines 2 to 5)
    Retry deadlock plants      verification-deadlock-plant  retry_deadlock on a core copy with a job from the job     passes (deadlock
                               verification-deadlock-ahead  port ahead of a pending retry and an engine that takes    caught, 199,951 cycles
                                                            no retry beside a waiting first attempt, which must       stopped); ahead alone

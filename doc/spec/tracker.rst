@@ -33,9 +33,25 @@ Table 8.1 gives the entry states.
 Events
 ------
 
-Engine done events are held in one register per engine and passed to the
+Engine done events are held in two places per engine and passed to the
 entries one per cycle on a done bus, oldest first, with events of the same
-cycle taken by engine number. The bus selects the entry named by the engine's
+cycle taken by engine number. A picked place is cleared from the age order of
+every other place, so an event written into it is younger than all events
+still held.
+
+Two places are needed because an engine can post done events 2 cycles apart
+(the coder's output queue passes no word in the cycle of a job end). A long
+job followed by a one-byte job does this, and the second event then comes
+while the first still waits behind up to five events of other engines. In the
+core testbench six jobs ending in one cycle with one-byte jobs behind them
+(scenario done_burst) brought a second event 3 cycles before its engine's
+first was picked, and a single register per engine lost it. A third event
+cannot come while two are held. Every job owns a compressed FIFO half from its
+start, an engine has two, and a half is released at its job's done bus write
+at the earliest, so an engine's third job starts only after its first event
+has left. An event therefore waits behind at most 11 others (two of each
+other engine and the first of its own engine), and the RTL asserts that no
+event is written into a place that stays held. The bus selects the entry named by the engine's
 done_entry, because the next job on the same engine can already be running
 when the bus arrives. The RTL asserts that the entry is in RUN on that engine
 and that done_retry matches its attempt. The done bus arrives two cycles after
@@ -286,7 +302,7 @@ column gives the same gap in the tracker model (section Model check).
    start_request to start_grant and entry write     0                               0
    last byte to done_valid                          14 to 17                        next row
    done_valid to the done bus write                 2, plus 1 for each older event  next row
-                                                    held, up to 5
+                                                    held, up to 11
    last byte to the done bus write                  16 to 24                        1 to 4, one a cycle
    done bus write to a grant decision               1 or more                       1 or more
    grant decision to the next one                   2 or more                       2 or more

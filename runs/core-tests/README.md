@@ -191,3 +191,49 @@ The 16-byte trace records written by trace capture are not checked here, only
 the core's trace taps. No fault is aimed at a stored block whose payload has started to
 leave (the two stored-block faults each produced a void record, which was
 allowed but not required).
+
+## Done events of one engine held together
+
+The tracker held each engine's done event in one register until the done bus
+took it. An engine posts its next done event 2 cycles after the last at the
+earliest (the coder's output queue passes no word in the cycle of a job end),
+and an event can wait up to 5 cycles behind the other engines' events. The
+scenario done_burst loads six long jobs whose last bytes fall in one cycle,
+each with a one-byte job behind it. On the old tracker (commit fa63d52, seed 1)
+the six one-byte jobs took their entries one a cycle and their events arrived
+while the long jobs' events were still held:
+
+    2098: engine 0 done ... engine 5 done (engine 2 at 2099)
+    tracker: done event of engine 2 overruns its holding register
+    tracker: done event of engine 3 overruns its holding register
+    tracker: done event of engine 4 overruns its holding register
+    tracker: done event of engine 5 overruns its holding register
+    tracker: done event of engine 0 does not match entry 6
+
+The overwritten events were lost and their entries never finished. The age
+order was also wrong, because a picked register stayed in the other engines'
+age rows, so a new event in it could count as older than an event held before
+it. The fix (commit 5e44a53) gives each engine two holding places and clears a
+picked place from every age row. A third place is not needed, because an
+engine's third job needs the FIFO half of its first, which is released at the
+first job's done bus write at the earliest.
+
+Table 2. done_burst and the tracker out of context, before and after
+
+| Check                                   | fa63d52 (one register)             | 5e44a53 (two places)                    |
+|-----------------------------------------|------------------------------------|-----------------------------------------|
+| done_burst, seed 1                      | 4 overruns, events lost, run hangs | pass, 24 records                        |
+| events posted while the last was held   | not countable                      | 7, the earliest 3 cycles before the pick |
+| six last bytes / six done events in one cycle | 1 / 1                        | 1 / 1                                   |
+| other 11 CI scenarios, seed 1           | pass                               | pass, --verbose traces identical        |
+| verification-done-plant                 | not written                        | single place caught on engines 2 to 5   |
+| tracker LUT4 / FF (yosys)               | 8,450 / 3,459                      | 9,262 / 4,032                           |
+| tracker at 67 MHz, seeds 1 and 2        | 79.71 / 82.24 MHz                  | 78.39 / 78.75 MHz                       |
+
+The long jobs' data in done_burst is fixed whatever the seed, because the
+last byte to done delay depends on it and only some data gives six done
+events in one cycle. The second round ends the jobs a cycle apart, which
+avoids the one-a-cycle entry grants and holds the events longer. The Murphi
+tracker model holds no done events (one event a cycle on the done bus) and was
+not changed or rerun. The scheduling model keeps an unbounded event list, so
+no cycle of it moved. The CI scenarios on seeds 2 to 9 were not run.
