@@ -15,6 +15,7 @@ struct ScheduleJob {
   bool expanded = false;
   unsigned decode_cycles = 0;
   unsigned end_cycle = 0;      // decoder end cycle from start_valid, at least F when decoded
+  bool zlib = false;           // zlib framing: later verdict, n + 11 bytes when stored
 };
 
 struct ScheduleConfig {

@@ -27,6 +27,31 @@ constexpr int kCopyToOutput = kDecoderLatency - kF;
 static_assert(kLac == kF + kB && kLac == kDecoderLatency + kCompareLatency, "L_AC");
 static_assert(kF == kLoopStart + kLoopToCopy, "F");
 
+// Framing of a job, fixed at dispatch and followed by every attempt
+enum class Format : uint8_t { Raw, Zlib };
+
+// zlib framing and its verdict timing
+constexpr uint8_t kZlibCmf = 0x78;          // CM 8, CINFO 7
+constexpr uint8_t kZlibFlg = 0x01;          // FCHECK 1, FDICT 0, FLEVEL 0
+constexpr int kZlibHeaderBytes = 2;
+constexpr int kZlibTrailerBytes = 4;
+constexpr int kZlibStoredExtra = 11;        // 78 01, stored header, Adler-32
+constexpr int kFirstSymbolRaw = 3;
+constexpr int kFirstSymbolZlib = 19;
+constexpr int kAdlerLastWord = 2;           // out_last to the unit's last word_valid
+constexpr int kAdlerWordLatency = 8;        // last word_valid to sum_valid
+constexpr int kAdlerByteLatency = 4;        // last byte to the engine slice's sum
+constexpr int kTrailerCompare = 1;          // sum_valid to verdict_valid
+constexpr int kZlibVerdictLatency = kAdlerLastWord + kAdlerWordLatency + kTrailerCompare;
+constexpr int kZlibCheckLatency = kZlibVerdictLatency - kCompareLatency;
+static_assert(kZlibVerdictLatency == 11 && kZlibCheckLatency == 9, "zlib verdict");
+static_assert(kFirstSymbolZlib == kFirstSymbolRaw + 8 * kZlibHeaderBytes, "first symbol");
+
+// out_last to verdict_valid
+constexpr int verdict_latency(Format format) {
+  return format == Format::Zlib ? kZlibVerdictLatency : kCompareLatency;
+}
+
 using Bytes = std::vector<uint8_t>;
 
 // Decoder and verify codes
@@ -43,21 +68,36 @@ enum Code : uint8_t {
   kCodeOutputShort = 0x09,
   kCodeTruncated = 0x0A,
   kCodeTrailingData = 0x0B,
+  kCodeZlibCheck = 0x0C,
+  kCodeZlibDictionary = 0x0D,
+  kCodeZlibHeader = 0x0E,
+  kCodeAdler = 0x0F,
   kCodeMismatch = 0x10,
   kCodeParity = 0x20,
   kCodeCrc = 0x21,
 };
 
-// Compressor engine
+// Compressor engine. A zlib stream is 78 01, the Deflate stream of a raw
+// job and the Adler-32 of the source, most significant byte first.
 struct Stream {
-  Bytes bytes;            // Deflate stream padded to a byte, its first n bytes when expanded
+  Bytes bytes;            // stream padded to a byte, its first n bytes when expanded
   uint32_t crc32 = 0;
   bool expanded = false;
   unsigned literals = 0;
   unsigned matches = 0;
+  Format format = Format::Raw;
+  uint32_t adler32 = 0;   // engine slice's sum, zlib jobs only
+  size_t done_bytes = 0;  // whole stream bytes, also when expanded
 };
-Stream compress(const uint8_t* source, size_t length, int min_match);
+Stream compress(const uint8_t* source, size_t length, int min_match, Format format = Format::Raw);
+// The coder's whole stream, never cut at the job length
+Stream compress_whole(const uint8_t* source, size_t length, int min_match, Format format);
 uint32_t crc32(const uint8_t* data, size_t length);
+
+// Adler-32: RFC 1950 reference, and the two units with one reduction at the end
+uint32_t adler32(const uint8_t* data, size_t length);
+uint32_t adler32_byte_unit(const uint8_t* data, size_t length);
+uint32_t adler32_word_unit(const uint8_t* data, size_t length);
 
 constexpr int kMatchMax = 258;
 constexpr int kHashEntries = 2048;
@@ -66,7 +106,8 @@ constexpr int kHashEntries = 2048;
 class Engine {
  public:
   explicit Engine(uint64_t fill_seed = 0);
-  Stream compress(const uint8_t* source, size_t length, int min_match);
+  Stream compress(const uint8_t* source, size_t length, int min_match, Format format = Format::Raw);
+  Stream compress_whole(const uint8_t* source, size_t length, int min_match, Format format);
 
  private:
   uint16_t head_[kHashEntries];
@@ -97,8 +138,14 @@ struct Decode {
   unsigned verdict_cycle = 0;
   unsigned occupancy = 0;         // start_valid to the earliest next start_valid
   std::vector<DecodeGroup> group_timing;
+
+  // zlib jobs
+  Format format = Format::Raw;
+  uint32_t adler32 = 0;           // word unit over the output, when every other check passed
+  uint32_t trailer = 0;           // the stream's trailer, most significant byte first
 };
-Decode decode(const uint8_t* stream, size_t stream_bytes, size_t job_length);
+Decode decode(const uint8_t* stream, size_t stream_bytes, size_t job_length,
+              Format format = Format::Raw);
 
 // Hand-built decoder inputs, at least one for every code of table 6.1
 struct DecoderCase {
@@ -106,13 +153,31 @@ struct DecoderCase {
   Bytes stream;
   size_t length;          // job length n
   uint8_t code;           // expected decoder code
+  Format format = Format::Raw;
 };
 std::vector<DecoderCase> decoder_cases();
 
 // Result records
 Bytes stored_block(const uint8_t* source, size_t length);
+// 78 01, the stored block and the Adler-32 computed over the payload as it leaves
+Bytes zlib_stored_block(const uint8_t* source, size_t length);
+
+enum RecordType : uint8_t {
+  kRecordDeflate = 1,
+  kRecordStored = 2,
+  kRecordError = 3,
+  kRecordZlib = 4,
+  kRecordZlibStored = 5,
+};
+constexpr uint8_t stream_record_type(Format format) {
+  return format == Format::Zlib ? kRecordZlib : kRecordDeflate;
+}
+constexpr uint8_t stored_record_type(Format format) {
+  return format == Format::Zlib ? kRecordZlibStored : kRecordStored;
+}
+
 struct Outcome {
-  uint8_t type = 1;       // 1 deflate, 2 stored, 3 error
+  uint8_t type = 1;       // record type
   uint8_t code = 0;
   uint8_t flags = 0;
   uint8_t engine = 0;
@@ -123,6 +188,26 @@ struct Outcome {
 // Whole record as it leaves the result port, header and padded payload
 Bytes record(uint32_t job_id, const uint8_t* source, size_t length,
              const Stream& stream, const Decode& decode, const Outcome& outcome);
+
+// A job through the verify path: first attempt, retry on another engine and
+// stored fallback. Faults stand for a wrong engine slice sum or a forced
+// compare difference. No Adler-32 passes from one attempt to the next.
+struct AttemptFault {
+  uint32_t trailer_xor = 0;  // XOR on the Adler-32 that the slice writes
+  bool mismatch = false;     // the compare finds a difference
+};
+struct JobRun {
+  Outcome outcome;
+  Stream first;
+  Stream retry;              // empty when there was no retry
+  Decode first_decode;
+  Decode retry_decode;
+  bool retried = false;
+  Bytes record;
+};
+JobRun run_job(uint32_t job_id, const uint8_t* source, size_t length, Format format, int min_match,
+               int first_engine, int retry_engine, const AttemptFault& first = AttemptFault(),
+               const AttemptFault& retry = AttemptFault());
 
 // Corpus
 enum class CorpusClass { Text, Repetitive, Random };

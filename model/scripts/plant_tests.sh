@@ -23,7 +23,7 @@ plants=(
   'decode.cpp|s/d.occupancy = d.end_cycle + 2;/d.occupancy = d.end_cycle + 1;/'
   'core_schedule.cpp|s/decoder_ready = start + sj.end_cycle + 1;/decoder_ready = start + sj.end_cycle;/'
   'core_schedule.cpp|s/uint64_t start = t + 1;/uint64_t start = t;/'
-  'core_schedule.cpp|s/start + sj.end_cycle + kCopyToOutput + kCompareLatency;/start + sj.end_cycle + kCopyToOutput;/'
+  'core_schedule.cpp|s/(sj.zlib ? kZlibVerdictLatency : kCompareLatency);/(sj.zlib ? kZlibVerdictLatency : 0);/'
   'decode.cpp|s/if (distance > out.size()) return kCodeDistanceTooFar;/if (distance >= out.size()) return kCodeDistanceTooFar;/'
   'decode.cpp|s/if (r.remaining() < 5) return kCodeTruncated;/if (r.remaining() < 4) return kCodeTruncated;/'
 )

@@ -58,10 +58,12 @@ Engine::Engine(uint64_t fill_seed) {
   }
 }
 
-Stream Engine::compress(const uint8_t* b, size_t n, int min_match) {
+Stream Engine::compress_whole(const uint8_t* b, size_t n, int min_match, Format format) {
   Stream s;
+  s.format = format;
   s.crc32 = crc32(b, n);
-  BitWriter w(s.bytes);
+  Bytes deflate;
+  BitWriter w(deflate);
 
   // Header
   w.put(1, 1);
@@ -98,6 +100,23 @@ Stream Engine::compress(const uint8_t* b, size_t n, int min_match) {
   // End of block, padding is implicit in the writer
   put_literal_length(w, 256);
 
+  // zlib header and trailer around the unchanged Deflate stream
+  if (format == Format::Zlib) {
+    s.adler32 = adler32_byte_unit(b, n);
+    s.bytes = {kZlibCmf, kZlibFlg};
+    s.bytes.insert(s.bytes.end(), deflate.begin(), deflate.end());
+    for (int shift = 24; shift >= 0; shift -= 8) s.bytes.push_back(uint8_t(s.adler32 >> shift));
+  } else {
+    s.bytes = std::move(deflate);
+  }
+  s.done_bytes = s.bytes.size();
+  return s;
+}
+
+// The engine stops writing when the stream, zlib framing included, would
+// pass the job length.
+Stream Engine::compress(const uint8_t* b, size_t n, int min_match, Format format) {
+  Stream s = compress_whole(b, n, min_match, format);
   if (s.bytes.size() > n) {
     s.expanded = true;
     s.bytes.resize(n);
@@ -105,9 +124,14 @@ Stream Engine::compress(const uint8_t* b, size_t n, int min_match) {
   return s;
 }
 
-Stream compress(const uint8_t* source, size_t length, int min_match) {
+Stream compress(const uint8_t* source, size_t length, int min_match, Format format) {
   Engine engine;
-  return engine.compress(source, length, min_match);
+  return engine.compress(source, length, min_match, format);
+}
+
+Stream compress_whole(const uint8_t* source, size_t length, int min_match, Format format) {
+  Engine engine;
+  return engine.compress_whole(source, length, min_match, format);
 }
 
 }  // namespace verify_model

@@ -47,7 +47,8 @@ struct Event {
 };
 
 unsigned record_words(const ScheduleJob& job, const ScheduleConfig& config) {
-  unsigned payload = job.expanded ? job.length + 5 : job.stream_bytes;
+  unsigned stored = job.length + (job.zlib ? unsigned(kZlibStoredExtra) : 5u);
+  unsigned payload = job.expanded ? stored : job.stream_bytes;
   return (config.record_header + payload + 7) / 8;
 }
 
@@ -76,6 +77,7 @@ ScheduleResult run_schedule(const std::vector<ScheduleJob>& jobs, const Schedule
   uint64_t busy_end = 0;
   int sending = -1;
   unsigned send_left = 0;
+  unsigned trailer_wait = 0;
   size_t finished = 0;
   uint64_t started_engines = 0;
   double entries_sum = 0;
@@ -105,6 +107,12 @@ ScheduleResult run_schedule(const std::vector<ScheduleJob>& jobs, const Schedule
       sending = results.front().first;
       send_left = record_words(jobs[size_t(sending)], config);
       results.pop_front();
+
+      // The final word of a zlib stored record waits for the trailer, which
+      // comes ADLER_WORD_LATENCY cycles after the last staging word at most.
+      // The bound is taken, since reader 1 is not modelled word by word.
+      const ScheduleJob& head = jobs[size_t(sending)];
+      trailer_wait = head.zlib && head.expanded ? unsigned(kAdlerWordLatency) : 0;
     }
     if (sending >= 0) {
       const JobState& js = state[size_t(sending)];
@@ -115,6 +123,10 @@ ScheduleResult run_schedule(const std::vector<ScheduleJob>& jobs, const Schedule
           blocked |= t >= f.start && t <= f.verdict && f.entry % 4 == js.entry % 4;
       } else
         blocked = writes[js.engine];
+      if (send_left == 1 && trailer_wait) {
+        --trailer_wait;
+        blocked = true;
+      }
       if (blocked) {
         if (in_window) ++result.result_blocked;
       } else {
@@ -157,7 +169,8 @@ ScheduleResult run_schedule(const std::vector<ScheduleJob>& jobs, const Schedule
       if (sj.end_cycle < unsigned(kF))
         throw std::invalid_argument("decoded job without its decoder end cycle");
       uint64_t start = t + 1;
-      uint64_t verdict = start + sj.end_cycle + kCopyToOutput + kCompareLatency;
+      uint64_t verdict = start + sj.end_cycle + kCopyToOutput +
+                         (sj.zlib ? kZlibVerdictLatency : kCompareLatency);
       decoding.push_back({state[size_t(job)].entry, start, verdict});
       decoder_ready = start + sj.end_cycle + 1;
       busy_start = start;

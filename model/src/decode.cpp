@@ -28,6 +28,7 @@ class BitReader {
 
   size_t position() const { return position_; }
   size_t remaining() const { return total_ - position_; }
+  void skip(size_t bits) { position_ += bits; }
 
   uint32_t get(int bits) {
     uint32_t value = 0;
@@ -78,13 +79,25 @@ int symbol_of(uint32_t code, int bits) {
 
 // last_start is left at the start bit of the symbol that ends the job, the
 // end-of-block code or the failing symbol, and at 0 for a header failure.
-uint8_t parse(const uint8_t* stream, size_t stream_bytes, size_t n, Bytes& out,
-              std::vector<Item>& items, size_t& last_start) {
+// trailer_at is the zlib trailer's first byte once the stream is accepted.
+uint8_t parse(const uint8_t* stream, size_t stream_bytes, size_t n, Format format, Bytes& out,
+              std::vector<Item>& items, size_t& last_start, size_t& trailer_at) {
   last_start = 0;
-  if (stream_bytes == 0) return kCodeTruncated;
+  trailer_at = 0;
   BitReader r(stream, stream_bytes);
 
-  // Header
+  // zlib header: FCHECK, then FDICT, then anything but 78 01
+  if (format == Format::Zlib) {
+    if (stream_bytes < size_t(kZlibHeaderBytes)) return kCodeTruncated;
+    unsigned header = unsigned(stream[0]) << 8 | stream[1];
+    if (header % 31 != 0) return kCodeZlibCheck;
+    if (stream[1] & 0x20) return kCodeZlibDictionary;
+    if (stream[0] != kZlibCmf || stream[1] != kZlibFlg) return kCodeZlibHeader;
+    r.skip(8 * kZlibHeaderBytes);
+  }
+
+  // Block header
+  if (r.remaining() < 3) return kCodeTruncated;
   uint32_t final_block = r.get(1);
   uint32_t type = r.get(2);
   if (type == 0) return kCodeBtypeStored;
@@ -110,11 +123,14 @@ uint8_t parse(const uint8_t* stream, size_t stream_bytes, size_t n, Bytes& out,
 
     if (symbol == 256) {
       items.push_back({Kind::End, 0, start});
-      if (out.size() < n) return kCodeOutputShort;
       size_t padded = (r.position() + 7) / 8;
+      size_t trailer = format == Format::Zlib ? size_t(kZlibTrailerBytes) : 0;
+      if (stream_bytes < padded + trailer) return kCodeTruncated;
+      if (out.size() < n) return kCodeOutputShort;
       while (r.position() < padded * 8)
         if (r.get(1)) return kCodeTrailingData;
-      if (stream_bytes != padded) return kCodeTrailingData;
+      if (stream_bytes != padded + trailer) return kCodeTrailingData;
+      trailer_at = padded;
       return kCodeOk;
     }
 
@@ -250,17 +266,27 @@ void schedule(const std::vector<Item>& items, Decode& d) {
   d.bytes_per_cycle = per_cycle;
   d.decode_cycles = unsigned(per_cycle.size());
   d.out_last_cycle = d.end_cycle + kCopyToOutput;
-  d.verdict_cycle = d.out_last_cycle + kCompareLatency;
+  d.verdict_cycle = d.out_last_cycle + verdict_latency(d.format);
   d.occupancy = d.end_cycle + 2;
 }
 
 }  // namespace
 
-Decode decode(const uint8_t* stream, size_t stream_bytes, size_t job_length) {
+Decode decode(const uint8_t* stream, size_t stream_bytes, size_t job_length, Format format) {
   Decode d;
+  d.format = format;
   std::vector<Item> items;
   size_t last_start = 0;
-  d.code = parse(stream, stream_bytes, job_length, d.output, items, last_start);
+  size_t trailer_at = 0;
+  d.code = parse(stream, stream_bytes, job_length, format, d.output, items, last_start, trailer_at);
+  bool accepted = d.code == kCodeOk;
+
+  // Adler-32 of the output against the trailer, after every other check
+  if (format == Format::Zlib && accepted) {
+    for (int k = 0; k < kZlibTrailerBytes; ++k) d.trailer = d.trailer << 8 | stream[trailer_at + k];
+    d.adler32 = adler32_word_unit(d.output.data(), d.output.size());
+    if (d.adler32 != d.trailer) d.code = kCodeAdler;
+  }
 
   // The failing symbol is not copied, and the end item takes its place
   if (!items.empty() && items.back().kind == Kind::End) items.pop_back();
@@ -268,7 +294,7 @@ Decode decode(const uint8_t* stream, size_t stream_bytes, size_t job_length) {
     ++d.symbols;
     if (item.kind == Kind::Match) ++d.pairs;
   }
-  if (d.code == kCodeOk) ++d.symbols;
+  if (accepted) ++d.symbols;
   items.push_back({Kind::End, 0, last_start});
   schedule(items, d);
   return d;

@@ -40,6 +40,31 @@ DecoderCase make(const char* name, size_t length, uint8_t code, void (*build)(Bi
   return c;
 }
 
+// zlib stream: header, Deflate body, padding, then the Adler-32 of the
+// intended output. The edit damages the finished stream.
+DecoderCase make_zlib(const char* name, size_t length, uint8_t code, const char* output,
+                      void (*body)(BitWriter&), void (*edit)(Bytes&) = nullptr,
+                      uint8_t cmf = kZlibCmf, uint8_t flg = kZlibFlg) {
+  DecoderCase c{name, {}, length, code, Format::Zlib};
+  BitWriter w(c.stream);
+  w.put(cmf, 8);
+  w.put(flg, 8);
+  body(w);
+  w.align();
+  uint32_t sum = adler32(reinterpret_cast<const uint8_t*>(output), std::string(output).size());
+  for (int shift = 24; shift >= 0; shift -= 8) w.put((sum >> shift) & 0xFF, 8);
+  if (edit) edit(c.stream);
+  return c;
+}
+
+// abc and a match of 6 at distance 3, 46 Deflate bits
+void abc_repeated(BitWriter& w) {
+  header(w, 1, 1);
+  literals(w, "abc");
+  put_match(w, 6, 3);
+  end_of_block(w);
+}
+
 }  // namespace
 
 std::vector<DecoderCase> decoder_cases() {
@@ -189,6 +214,62 @@ std::vector<DecoderCase> decoder_cases() {
     w.put(0, 6);
     w.put(0, 8);
   }));
+
+  // zlib: accepted
+  cases.push_back(make_zlib("zlib_ok", 9, kCodeOk, "abcabcabc", abc_repeated));
+
+  // zlib: too short for the header or the Deflate header
+  cases.push_back(make_zlib("zlib_empty", 9, kCodeTruncated, "", abc_repeated, [](Bytes& s) { s.clear(); }));
+  cases.push_back(make_zlib("zlib_one_byte", 9, kCodeTruncated, "", abc_repeated, [](Bytes& s) { s.resize(1); }));
+  cases.push_back(make_zlib("zlib_header_alone", 9, kCodeTruncated, "", abc_repeated,
+                            [](Bytes& s) { s.resize(2); }));
+
+  // zlib: each header byte wrong, FCHECK first, then FDICT, then the value
+  cases.push_back(make_zlib("zlib_cmf_fails_fcheck", 9, kCodeZlibCheck, "abcabcabc", abc_repeated, nullptr, 0x79));
+  cases.push_back(make_zlib("zlib_flg_fails_fcheck", 9, kCodeZlibCheck, "abcabcabc", abc_repeated, nullptr,
+                            kZlibCmf, 0x02));
+  cases.push_back(make_zlib("zlib_dictionary_fails_fcheck", 9, kCodeZlibCheck, "abcabcabc", abc_repeated,
+                            nullptr, kZlibCmf, 0x21));
+  cases.push_back(make_zlib("zlib_dictionary", 9, kCodeZlibDictionary, "abcabcabc", abc_repeated, nullptr,
+                            kZlibCmf, 0x20));
+  cases.push_back(make_zlib("zlib_window_16k", 9, kCodeZlibHeader, "abcabcabc", abc_repeated, nullptr, 0x68, 0x05));
+  cases.push_back(make_zlib("zlib_window_64k", 9, kCodeZlibHeader, "abcabcabc", abc_repeated, nullptr, 0x88, 0x1C));
+  cases.push_back(make_zlib("zlib_method_15", 9, kCodeZlibHeader, "abcabcabc", abc_repeated, nullptr, 0x7F, 0x07));
+  cases.push_back(make_zlib("zlib_level_default", 9, kCodeZlibHeader, "abcabcabc", abc_repeated, nullptr,
+                            kZlibCmf, 0x9C));
+
+  // zlib: Deflate checks after a good header
+  cases.push_back(make_zlib("zlib_btype_dynamic", 9, kCodeBtypeDynamic, "abcabcabc", [](BitWriter& w) {
+    header(w, 1, 2);
+    w.put(0x1D, 13);
+  }));
+  cases.push_back(make_zlib("zlib_distance_too_far_bad_trailer", 9, kCodeDistanceTooFar, "wrong", [](BitWriter& w) {
+    header(w, 1, 1);
+    literals(w, "abc");
+    put_match(w, 6, 4);
+    end_of_block(w);
+  }));
+  cases.push_back(make_zlib("zlib_output_long_bad_trailer", 8, kCodeOutputLong, "wrong", abc_repeated));
+  cases.push_back(make_zlib("zlib_output_short_bad_trailer", 10, kCodeOutputShort, "wrong", abc_repeated));
+
+  // zlib: trailer
+  cases.push_back(make_zlib("zlib_trailer_short", 9, kCodeTruncated, "abcabcabc", abc_repeated,
+                            [](Bytes& s) { s.pop_back(); }));
+  cases.push_back(make_zlib("zlib_no_trailer", 9, kCodeTruncated, "abcabcabc", abc_repeated,
+                            [](Bytes& s) { s.resize(s.size() - 4); }));
+  cases.push_back(make_zlib("zlib_trailer_short_before_output_short", 10, kCodeTruncated, "abcabcabc",
+                            abc_repeated, [](Bytes& s) { s.pop_back(); }));
+  cases.push_back(make_zlib("zlib_byte_after_trailer", 9, kCodeTrailingData, "abcabcabc", abc_repeated,
+                            [](Bytes& s) { s.push_back(0); }));
+  cases.push_back(make_zlib("zlib_padding_not_zero", 9, kCodeTrailingData, "abcabcabc", [](BitWriter& w) {
+    abc_repeated(w);
+    w.put(0, 1);
+    w.put(1, 1);
+  }));
+  cases.push_back(make_zlib("zlib_adler", 9, kCodeAdler, "abcabcabc", abc_repeated,
+                            [](Bytes& s) { s.back() ^= 0x10; }));
+  cases.push_back(make_zlib("zlib_adler_high_byte", 9, kCodeAdler, "abcabcabc", abc_repeated,
+                            [](Bytes& s) { s[s.size() - 4] ^= 0x80; }));
   return cases;
 }
 

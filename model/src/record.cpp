@@ -3,6 +3,8 @@
 // Result record and stored block builders
 // ============================================================================
 
+#include <algorithm>
+
 #include "verify_model.h"
 
 namespace verify_model {
@@ -28,15 +30,28 @@ Bytes stored_block(const uint8_t* source, size_t length) {
   return block;
 }
 
+// The trailer is computed by result assembly over the payload as it leaves
+// staging, never taken from an attempt.
+Bytes zlib_stored_block(const uint8_t* source, size_t length) {
+  Bytes block = {kZlibCmf, kZlibFlg};
+  Bytes stored = stored_block(source, length);
+  block.insert(block.end(), stored.begin(), stored.end());
+  uint32_t sum = adler32_word_unit(source, length);
+  for (int shift = 24; shift >= 0; shift -= 8) block.push_back(uint8_t(sum >> shift));
+  return block;
+}
+
 Bytes record(uint32_t job_id, const uint8_t* source, size_t length, const Stream& stream,
              const Decode& decode, const Outcome& outcome) {
   Bytes payload;
   unsigned cycles = 0;
-  if (outcome.type == 1) {
+  if (outcome.type == kRecordDeflate || outcome.type == kRecordZlib) {
     payload = stream.bytes;
     cycles = decode.decode_cycles;
-  } else if (outcome.type == 2) {
+  } else if (outcome.type == kRecordStored) {
     payload = stored_block(source, length);
+  } else if (outcome.type == kRecordZlibStored) {
+    payload = zlib_stored_block(source, length);
   }
 
   // Header
@@ -57,6 +72,81 @@ Bytes record(uint32_t job_id, const uint8_t* source, size_t length, const Stream
   out.insert(out.end(), payload.begin(), payload.end());
   while (out.size() % 8) out.push_back(0);
   return out;
+}
+
+// ----------------------------------------------------------------------------
+// Attempts, retry and stored fallback
+// ----------------------------------------------------------------------------
+
+namespace {
+
+void apply_fault(Stream& stream, const AttemptFault& fault) {
+  if (stream.expanded || stream.format != Format::Zlib || !fault.trailer_xor) return;
+  stream.adler32 ^= fault.trailer_xor;
+  size_t at = stream.bytes.size() - size_t(kZlibTrailerBytes);
+  for (int k = 0; k < kZlibTrailerBytes; ++k) stream.bytes[at + size_t(k)] = uint8_t(stream.adler32 >> (24 - 8 * k));
+}
+
+// Failing code of a decoded attempt: the decoder's, or MISMATCH when the
+// decoder accepted the stream and the compare found a difference
+uint8_t failing_code(const Decode& decode, const uint8_t* source, size_t length, const AttemptFault& fault) {
+  if (decode.code != kCodeOk) return decode.code;
+  bool same = decode.output.size() == length && std::equal(decode.output.begin(), decode.output.end(), source);
+  return same && !fault.mismatch ? uint8_t(kCodeOk) : uint8_t(kCodeMismatch);
+}
+
+}  // namespace
+
+JobRun run_job(uint32_t job_id, const uint8_t* source, size_t length, Format format, int min_match,
+               int first_engine, int retry_engine, const AttemptFault& first, const AttemptFault& retry) {
+  JobRun run;
+  Outcome& o = run.outcome;
+  o.engine = uint8_t(first_engine);
+
+  // First attempt
+  Engine first_unit;
+  run.first = first_unit.compress(source, length, min_match, format);
+  apply_fault(run.first, first);
+  if (run.first.expanded) {
+    o.type = stored_record_type(format);
+    o.flags = 0x02;
+    run.record = record(job_id, source, length, run.first, Decode(), o);
+    return run;
+  }
+  run.first_decode = decode(run.first.bytes.data(), run.first.bytes.size(), length, format);
+  o.first_code = failing_code(run.first_decode, source, length, first);
+  if (o.first_code == kCodeOk) {
+    o.type = stream_record_type(format);
+    run.record = record(job_id, source, length, run.first, run.first_decode, o);
+    return run;
+  }
+
+  // Retry on another engine, whose table holds other contents
+  run.retried = true;
+  o.flags = 0x01;
+  Engine retry_unit(0x5EED0000u + uint64_t(retry_engine));
+  run.retry = retry_unit.compress(source, length, min_match, format);
+  apply_fault(run.retry, retry);
+  if (run.retry.expanded) {
+    o.type = stored_record_type(format);
+    o.flags |= 0x02;
+    run.record = record(job_id, source, length, run.first, Decode(), o);
+    return run;
+  }
+  run.retry_decode = decode(run.retry.bytes.data(), run.retry.bytes.size(), length, format);
+  o.second_code = failing_code(run.retry_decode, source, length, retry);
+  if (o.second_code == kCodeOk) {
+    o.type = stream_record_type(format);
+    o.engine = uint8_t(retry_engine);
+    run.record = record(job_id, source, length, run.retry, run.retry_decode, o);
+    return run;
+  }
+
+  // Stored fallback, with the first attempt's CRC-32 in the header
+  o.type = stored_record_type(format);
+  o.flags |= 0x04;
+  run.record = record(job_id, source, length, run.first, Decode(), o);
+  return run;
 }
 
 }  // namespace verify_model

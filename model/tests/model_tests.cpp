@@ -65,12 +65,12 @@ void test_crc() {
 void test_decoder_codes() {
   std::set<int> seen;
   for (const DecoderCase& c : decoder_cases()) {
-    Decode d = decode(c.stream.data(), c.stream.size(), c.length);
+    Decode d = decode(c.stream.data(), c.stream.size(), c.length, c.format);
     if (d.code != c.code) std::printf("  case %s: code %02x, expected %02x\n", c.name, d.code, c.code);
     CHECK(d.code == c.code);
     seen.insert(c.code);
   }
-  for (int code = 0; code <= 0x0B; ++code) {
+  for (int code = 0; code <= kCodeAdler; ++code) {
     if (!seen.count(code)) std::printf("  no case for code %02x\n", code);
     CHECK(seen.count(code) == 1);
   }
