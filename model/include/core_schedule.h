@@ -38,6 +38,7 @@ struct ScheduleResult {
   uint64_t source_bytes = 0;
   uint64_t decoder_busy = 0;       // window, cycles inside a job's decoder occupancy
   uint64_t result_words = 0;       // window
+  uint64_t result_words_all = 0;   // whole run
   uint64_t result_blocked = 0;     // window, cycles a record word waited for its memory port
   double entries_mean = 0;         // window
   unsigned entries_max = 0;

@@ -131,6 +131,7 @@ ScheduleResult run_schedule(const std::vector<ScheduleJob>& jobs, const Schedule
         if (in_window) ++result.result_blocked;
       } else {
         if (in_window) ++result.result_words;
+        ++result.result_words_all;
         if (--send_left == 0) {
           entry_used[size_t(js.entry)] = false;
           --engines[size_t(js.engine)].halves;

@@ -27,13 +27,13 @@ class BitReader {
   BitReader(const uint8_t* data, size_t bytes) : data_(data), total_(bytes * 8) {}
 
   size_t position() const { return position_; }
-  size_t remaining() const { return total_ - position_; }
+  size_t remaining() const { return position_ < total_ ? total_ - position_ : 0; }
   void skip(size_t bits) { position_ += bits; }
 
+  // Bits past the end read as zeros, as the fetch appends zero words
   uint32_t get(int bits) {
     uint32_t value = 0;
-    for (int i = 0; i < bits; ++i, ++position_)
-      value |= uint32_t((data_[position_ >> 3] >> (position_ & 7)) & 1) << i;
+    for (int i = 0; i < bits; ++i, ++position_) value |= bit(position_) << i;
     return value;
   }
 
@@ -46,14 +46,13 @@ class BitReader {
 
   uint32_t peek_code(int bits) const {
     uint32_t value = 0;
-    for (int i = 0; i < bits; ++i) {
-      size_t p = position_ + i;
-      value = (value << 1) | ((data_[p >> 3] >> (p & 7)) & 1);
-    }
+    for (int i = 0; i < bits; ++i) value = (value << 1) | bit(position_ + size_t(i));
     return value;
   }
 
  private:
+  uint32_t bit(size_t p) const { return p < total_ ? (data_[p >> 3] >> (p & 7)) & 1 : 0; }
+
   const uint8_t* data_;
   size_t total_;
   size_t position_ = 0;

@@ -69,6 +69,9 @@ void test_decoder_codes() {
     if (d.code != c.code) std::printf("  case %s: code %02x, expected %02x\n", c.name, d.code, c.code);
     CHECK(d.code == c.code);
     seen.insert(c.code);
+
+    // The pair cut in its distance code is not copied
+    if (std::string(c.name) == "distance_code_cut") CHECK((d.output == Bytes{200, 201}));
   }
   for (int code = 0; code <= kCodeAdler; ++code) {
     if (!seen.count(code)) std::printf("  no case for code %02x\n", code);
@@ -541,6 +544,330 @@ void test_corpus() {
   CHECK(words.size() >= 2000);
 }
 
+// ----------------------------------------------------------------------------
+// zlib framing
+// ----------------------------------------------------------------------------
+
+uint32_t big_endian(const uint8_t* b) {
+  return uint32_t(b[0]) << 24 | uint32_t(b[1]) << 16 | uint32_t(b[2]) << 8 | b[3];
+}
+
+Bytes zlib_of(const Bytes& deflate, const Bytes& output) {
+  Bytes out = {0x78, 0x01};
+  out.insert(out.end(), deflate.begin(), deflate.end());
+  uint32_t sum = adler32(output.data(), output.size());
+  for (int shift = 24; shift >= 0; shift -= 8) out.push_back(uint8_t(sum >> shift));
+  return out;
+}
+
+void test_adler() {
+  Bytes wiki = text("Wikipedia");
+  CHECK(adler32(wiki.data(), wiki.size()) == 0x11E60398u);
+  CHECK(adler32(nullptr, 0) == 1u);
+  Bytes abc = text("abc");
+  CHECK(adler32(abc.data(), abc.size()) == 0x024D0127u);
+
+  // Both units against the reference at every length up to 80 and on the
+  // largest sums, where B reaches 2,139,621,376 before its reduction
+  Bytes b = corpus_block(CorpusClass::Random, 31, 0);
+  for (size_t n = 0; n <= 80; ++n) {
+    uint32_t expected = adler32(b.data(), n);
+    CHECK(adler32_byte_unit(b.data(), n) == expected);
+    CHECK(adler32_word_unit(b.data(), n) == expected);
+  }
+  for (size_t n : {4089u, 4093u, 4095u, 4096u}) {
+    Bytes ones = repeat(0xFF, n);
+    CHECK(adler32_byte_unit(ones.data(), n) == adler32(ones.data(), n));
+    CHECK(adler32_word_unit(ones.data(), n) == adler32(ones.data(), n));
+    CHECK(adler32_word_unit(b.data(), n) == adler32(b.data(), n));
+  }
+  Bytes ones = repeat(0xFF, 4096);
+  CHECK(adler32(ones.data(), ones.size()) == 0x8161F0E2u);
+
+  // A job longer than 4096 bytes is refused, since B could pass 2^31
+  bool refused = false;
+  try {
+    Bytes longer = repeat(0xFF, 4097);
+    adler32_word_unit(longer.data(), longer.size());
+  } catch (const std::invalid_argument&) {
+    refused = true;
+  }
+  CHECK(refused);
+}
+
+void test_zlib_stream() {
+  for (int i = 0; i < 4; ++i) {
+    Bytes b = corpus_block(i % 2 ? CorpusClass::Repetitive : CorpusClass::Text, 41, uint64_t(i), 1000 + 777 * i);
+    Stream raw = compress(b.data(), b.size(), 3);
+    Stream z = compress(b.data(), b.size(), 3, Format::Zlib);
+    CHECK(!z.expanded && z.format == Format::Zlib);
+    CHECK(z.bytes.size() == raw.bytes.size() + 6 && z.done_bytes == z.bytes.size());
+    CHECK(z.bytes[0] == 0x78 && z.bytes[1] == 0x01);
+    CHECK(Bytes(z.bytes.begin() + 2, z.bytes.end() - 4) == raw.bytes);
+    CHECK(z.adler32 == adler32(b.data(), b.size()));
+    CHECK(big_endian(&z.bytes[z.bytes.size() - 4]) == z.adler32);
+    CHECK(z.crc32 == raw.crc32);
+
+    Decode d = decode(z.bytes.data(), z.bytes.size(), b.size(), Format::Zlib);
+    CHECK(d.code == kCodeOk && d.output == b);
+    CHECK(d.trailer == z.adler32 && d.adler32 == z.adler32);
+    CHECK(!d.group_timing.empty() && d.group_timing[0].entry_offset == 19);
+    CHECK(d.verdict_cycle == d.out_last_cycle + 11);
+    CHECK(d.out_last_cycle == d.end_cycle + 4 && d.occupancy == d.end_cycle + 2);
+
+    // The raw decoder rejects the zlib stream at its header, and the zlib
+    // decoder a raw stream
+    CHECK(decode(z.bytes.data(), z.bytes.size(), b.size()).code != kCodeOk);
+    CHECK(decode(raw.bytes.data(), raw.bytes.size(), b.size(), Format::Zlib).code != kCodeOk);
+  }
+}
+
+void test_zlib_groups() {
+  // Eight literals from bit 19: six start in word 0 and two in word 1 with
+  // the end code, where the raw stream holds all eight in word 0
+  Bytes deflate = build([](BitWriter& w) {
+    for (char c : std::string("ABCDEFGH")) put_literal_length(w, uint8_t(c));
+  });
+  Decode raw = decode(deflate.data(), deflate.size(), 8);
+  CHECK(raw.code == kCodeOk);
+  CHECK((raw.bytes_per_cycle == std::vector<uint8_t>{8}));
+  CHECK(raw.end_cycle == 22 && raw.verdict_cycle == 28);
+
+  Bytes z = zlib_of(deflate, text("ABCDEFGH"));
+  Decode d = decode(z.data(), z.size(), 8, Format::Zlib);
+  CHECK(d.code == kCodeOk);
+  CHECK(d.groups == 2);
+  CHECK(d.group_timing.size() == 2);
+  if (d.group_timing.size() != 2) return;
+  CHECK(d.group_timing[0].entry_offset == 19 && d.group_timing[0].items == 6);
+  CHECK(d.group_timing[1].entry_offset == 3 && d.group_timing[1].items == 3);
+  CHECK((loop_cycles(d) == std::vector<unsigned>{12, 13}));
+  CHECK((d.bytes_per_cycle == std::vector<uint8_t>{6, 2}));
+  CHECK(d.decode_cycles == 2);
+  CHECK(d.end_cycle == 22);
+  CHECK(d.out_last_cycle == 26);
+  CHECK(d.verdict_cycle == 37);
+  CHECK(d.occupancy == 24);
+
+  // A header failure ends in word 0's group, and its verdict too comes 11
+  // cycles after out_last
+  z[1] = 0x9C;
+  d = decode(z.data(), z.size(), 8, Format::Zlib);
+  CHECK(d.code == kCodeZlibHeader);
+  CHECK(d.decode_cycles == 0 && d.output.empty());
+  CHECK(d.end_cycle == unsigned(kF));
+  CHECK(d.verdict_cycle == unsigned(kDecoderLatency + 11));
+
+  // An Adler-32 failure keeps the whole schedule of the accepted stream
+  z = zlib_of(deflate, text("ABCDEFGX"));
+  d = decode(z.data(), z.size(), 8, Format::Zlib);
+  CHECK(d.code == kCodeAdler && d.output == text("ABCDEFGH"));
+  CHECK((d.bytes_per_cycle == std::vector<uint8_t>{6, 2}));
+  CHECK(d.verdict_cycle == 37);
+}
+
+// Shortest text job of the seed whose zlib stream is exactly n + extra bytes
+bool boundary_job(long extra, Bytes* job) {
+  for (uint64_t index = 0; index < 64; ++index)
+    for (size_t n = 8; n <= 400; ++n) {
+      Bytes b = corpus_block(CorpusClass::Text, 43, index, n);
+      if (long(compress_whole(b.data(), n, 3, Format::Zlib).bytes.size()) == long(n) + extra) {
+        *job = b;
+        return true;
+      }
+    }
+  return false;
+}
+
+void test_zlib_expanded() {
+  // Stream of exactly n bytes is kept, one byte longer is stored
+  Bytes exact, longer;
+  CHECK(boundary_job(0, &exact));
+  CHECK(boundary_job(1, &longer));
+  Stream kept = compress(exact.data(), exact.size(), 3, Format::Zlib);
+  CHECK(!kept.expanded && kept.bytes.size() == exact.size());
+  CHECK(!compress(exact.data(), exact.size(), 3).expanded);
+  Stream cut = compress(longer.data(), longer.size(), 3, Format::Zlib);
+  Stream whole = compress_whole(longer.data(), longer.size(), 3, Format::Zlib);
+  CHECK(cut.expanded && cut.bytes.size() == longer.size());
+  CHECK(cut.done_bytes == longer.size() + 1);
+  CHECK(Bytes(whole.bytes.begin(), whole.bytes.begin() + long(longer.size())) == cut.bytes);
+
+  // The raw stream of the same job fits, the six framing bytes expand it
+  CHECK(!compress(longer.data(), longer.size(), 3).expanded);
+
+  // One-byte jobs: 9 bytes of zlib stream, a stored record of 12
+  for (int value : {0x00, 0x61, 0xFF}) {
+    Bytes one = {uint8_t(value)};
+    Stream s = compress(one.data(), 1, 3, Format::Zlib);
+    CHECK(s.expanded && s.done_bytes == 9 && s.bytes.size() == 1);
+    Bytes stored = zlib_stored_block(one.data(), 1);
+    Bytes expected = {0x78, 0x01, 0x01, 0x01, 0x00, 0xFE, 0xFF, uint8_t(value)};
+    uint32_t sum = adler32(one.data(), 1);
+    for (int shift = 24; shift >= 0; shift -= 8) expected.push_back(uint8_t(sum >> shift));
+    CHECK(stored == expected);
+  }
+}
+
+void test_zlib_records() {
+  // Stored record of a 4096-byte random job: 4107 bytes padded to 4112
+  Bytes b = corpus_block(CorpusClass::Random, 5, 0);
+  Stream s = compress(b.data(), b.size(), 3, Format::Zlib);
+  CHECK(s.expanded);
+  Outcome outcome;
+  outcome.type = stored_record_type(Format::Zlib);
+  outcome.flags = 0x02;
+  outcome.engine = 3;
+  outcome.entry = 9;
+  Bytes rec = record(0x12345678u, b.data(), b.size(), s, Decode(), outcome);
+  CHECK(rec.size() == 4144);
+  if (rec.size() != 4144) return;
+  CHECK(rec[0] == 0x05 && rec[2] == 0x02 && rec[3] == 0x93);
+  CHECK((rec[4] | rec[5] << 8) == 4107);
+  CHECK(rec[12] == uint8_t(s.crc32) && rec[15] == uint8_t(s.crc32 >> 24));
+  CHECK(Bytes(rec.begin() + 16, rec.end() - 4112) == Bytes(16, 0));
+  Bytes stored = stored_block(b.data(), b.size());
+  CHECK(rec[32] == 0x78 && rec[33] == 0x01);
+  CHECK(Bytes(rec.begin() + 34, rec.begin() + 34 + 4101) == stored);
+  CHECK(big_endian(&rec[32 + 4103]) == adler32(b.data(), b.size()));
+  CHECK(Bytes(rec.begin() + 32 + 4107, rec.end()) == Bytes(5, 0));
+
+  // Stream record: the zlib stream whole, with the decode cycles
+  b = corpus_block(CorpusClass::Text, 9, 1);
+  s = compress(b.data(), b.size(), 3, Format::Zlib);
+  Decode d = decode(s.bytes.data(), s.bytes.size(), b.size(), Format::Zlib);
+  outcome = Outcome();
+  outcome.type = stream_record_type(Format::Zlib);
+  rec = record(7, b.data(), b.size(), s, d, outcome);
+  CHECK(rec[0] == 0x04);
+  CHECK((rec[4] | rec[5] << 8) == int(s.bytes.size()));
+  CHECK((rec[18] | rec[19] << 8) == int(d.decode_cycles));
+  CHECK(Bytes(rec.begin() + 32, rec.begin() + 32 + long(s.bytes.size())) == s.bytes);
+  CHECK(rec.size() == 32 + (s.bytes.size() + 7) / 8 * 8);
+
+  // The trailer starts at every byte offset of a word, in the stream (s mod
+  // 8 of the zlib specification's trailer words) and in the stored record
+  std::set<size_t> stream_offsets, stored_offsets;
+  for (size_t n = 1; n <= 200; ++n) {
+    Bytes job = corpus_block(n % 3 ? CorpusClass::Repetitive : CorpusClass::Text, 47, n, 100 + 7 * n);
+    Stream z = compress(job.data(), job.size(), 3, Format::Zlib);
+    if (!z.expanded) {
+      size_t at = z.bytes.size() - 4;
+      stream_offsets.insert(at % 8);
+      CHECK(big_endian(&z.bytes[at]) == adler32(job.data(), job.size()));
+    }
+    Bytes zs = zlib_stored_block(job.data(), job.size());
+    stored_offsets.insert((zs.size() - 4) % 8);
+    CHECK(zs.size() == job.size() + 11);
+    CHECK(big_endian(&zs[zs.size() - 4]) == adler32(job.data(), job.size()));
+  }
+  CHECK(stream_offsets.size() == 8);
+  CHECK(stored_offsets.size() == 8);
+}
+
+// Record of a job as the tracker resolves it, built by hand
+Bytes hand_record(uint32_t id, const Bytes& b, const Stream& stream, const Decode& decode, uint8_t type,
+                  uint8_t flags, uint8_t engine, uint8_t first, uint8_t second) {
+  Outcome o;
+  o.type = type;
+  o.flags = flags;
+  o.engine = engine;
+  o.first_code = first;
+  o.second_code = second;
+  return record(id, b.data(), b.size(), stream, decode, o);
+}
+
+void test_retry_and_fallback() {
+  Bytes b = corpus_block(CorpusClass::Text, 53, 2, 2000);
+  uint32_t adler = adler32(b.data(), b.size());
+
+  // Passes on the first attempt
+  JobRun run = run_job(11, b.data(), b.size(), Format::Zlib, 3, 2, 4);
+  Stream z = compress(b.data(), b.size(), 3, Format::Zlib);
+  Decode d = decode(z.bytes.data(), z.bytes.size(), b.size(), Format::Zlib);
+  CHECK(!run.retried && run.outcome.type == kRecordZlib);
+  CHECK(run.record == hand_record(11, b, z, d, 4, 0, 2, 0, 0));
+
+  // A wrong sum in engine 2's slice fails on Adler-32, and the retry on
+  // engine 4 returns its own stream with the trailer that was checked
+  AttemptFault slice;
+  slice.trailer_xor = 0x00010000;
+  run = run_job(12, b.data(), b.size(), Format::Zlib, 3, 2, 4, slice);
+  CHECK(run.retried && run.first_decode.code == kCodeAdler);
+  CHECK(run.outcome.first_code == kCodeAdler && run.outcome.second_code == 0);
+  CHECK(run.record == hand_record(12, b, z, d, 4, 0x01, 4, kCodeAdler, 0));
+  CHECK(big_endian(&run.record[32 + z.bytes.size() - 4]) == adler);
+  CHECK(big_endian(&run.record[32 + z.bytes.size() - 4]) == run.retry_decode.trailer);
+
+  // The same with a retry that fails on a mismatch: the stored record's
+  // trailer is computed over the payload, not taken from either attempt
+  AttemptFault compare;
+  compare.mismatch = true;
+  run = run_job(13, b.data(), b.size(), Format::Zlib, 3, 2, 4, slice, compare);
+  CHECK(run.outcome.type == kRecordZlibStored && run.outcome.flags == 0x05);
+  CHECK(run.outcome.first_code == kCodeAdler && run.outcome.second_code == kCodeMismatch);
+  CHECK(run.record == hand_record(13, b, z, Decode(), 5, 0x05, 2, kCodeAdler, kCodeMismatch));
+  CHECK(big_endian(&run.record[32 + b.size() + 7]) == adler);
+  CHECK(run.first.adler32 != adler);
+
+  // Both attempts with a wrong sum end stored with the right trailer
+  run = run_job(14, b.data(), b.size(), Format::Zlib, 3, 2, 4, slice, slice);
+  CHECK(run.outcome.second_code == kCodeAdler);
+  CHECK(big_endian(&run.record[32 + b.size() + 7]) == adler);
+
+  // A compare difference with a good trailer fails with MISMATCH
+  run = run_job(15, b.data(), b.size(), Format::Zlib, 3, 1, 0, compare);
+  CHECK(run.outcome.first_code == kCodeMismatch && run.outcome.type == kRecordZlib);
+  CHECK(run.outcome.engine == 0);
+
+  // Raw jobs resolve as in release 1
+  Stream raw = compress(b.data(), b.size(), 3);
+  Decode raw_decode = decode(raw.bytes.data(), raw.bytes.size(), b.size());
+  run = run_job(16, b.data(), b.size(), Format::Raw, 3, 5, 1, compare);
+  CHECK(run.record == hand_record(16, b, raw, raw_decode, 1, 0x01, 1, kCodeMismatch, 0));
+  run = run_job(17, b.data(), b.size(), Format::Raw, 3, 5, 1, compare, compare);
+  CHECK(run.record == hand_record(17, b, raw, Decode(), 2, 0x05, 5, kCodeMismatch, kCodeMismatch));
+  Bytes r = corpus_block(CorpusClass::Random, 53, 3, 300);
+  run = run_job(18, r.data(), r.size(), Format::Zlib, 3, 0, 1);
+  CHECK(run.outcome.type == kRecordZlibStored && run.outcome.flags == 0x02 && !run.retried);
+  CHECK(run.record.size() == 32 + (300 + 11 + 7) / 8 * 8);
+}
+
+void test_zlib_schedule() {
+  // zlib verdicts come 9 cycles after the raw ones, with the same starts
+  ScheduleJob fast;
+  fast.length = 4096;
+  fast.stream_bytes = 2806;
+  fast.decode_cycles = 546;
+  fast.end_cycle = kF + 545;
+  ScheduleJob zlib = fast;
+  zlib.zlib = true;
+  ScheduleResult raw_run = run_schedule(std::vector<ScheduleJob>(96, fast));
+  ScheduleResult zlib_run = run_schedule(std::vector<ScheduleJob>(96, zlib));
+  CHECK(zlib_run.window_stalls == 0);
+  CHECK(zlib_run.start_cycles == raw_run.start_cycles);
+  for (size_t i = 0; i < 96; ++i)
+    CHECK(zlib_run.verdict_cycles[i] == zlib_run.start_cycles[i] + zlib.end_cycle + 4 + 11);
+
+  // Stored records of n + 11 bytes, each final word held for the trailer
+  ScheduleJob stored;
+  stored.length = 4096;
+  stored.stream_bytes = 4096;
+  stored.expanded = true;
+  ScheduleJob zlib_stored = stored;
+  zlib_stored.zlib = true;
+  ScheduleResult raw_stored = run_schedule(std::vector<ScheduleJob>(96, stored));
+  ScheduleResult z_stored = run_schedule(std::vector<ScheduleJob>(96, zlib_stored));
+  CHECK(z_stored.window_stalls == 0);
+  CHECK(raw_stored.result_words_all == 96 * 517 && z_stored.result_words_all == 96 * 518);
+  CHECK(raw_stored.result_blocked == 0);
+  uint64_t window = z_stored.window_end - z_stored.window_start;
+  double load = 8.0 * double(z_stored.result_words) / double(window);
+  CHECK(load > 6.0 && load < 6.15);
+  CHECK(z_stored.result_blocked >= 8 * (z_stored.result_words / 518) &&
+        z_stored.result_blocked <= 8 * (z_stored.result_words / 518 + 1));
+}
+
 }  // namespace
 
 int main() {
@@ -561,6 +888,13 @@ int main() {
   test_short_after_long();
   test_core_schedule();
   test_corpus();
+  test_adler();
+  test_zlib_stream();
+  test_zlib_groups();
+  test_zlib_expanded();
+  test_zlib_records();
+  test_retry_and_fallback();
+  test_zlib_schedule();
   std::printf("model_tests: %d checks, %d failed\n", checks, failures);
   return failures ? 1 : 0;
 }
