@@ -15,7 +15,8 @@ MODEL_CORPUS   := tests/cases/corpus.def
 MODEL_SHORT    := tests/cases/short_jobs.def
 
 .PHONY: model-lib model-tool model-test model-corpus model-inflate model-inflate-plant \
-        model-inflate-full model-rates model-rates-short model-rates-short-plant model-shortest model-vectors model-vectors-plant model-fuzz model-fuzz-plant
+        model-inflate-full model-rates model-rates-short model-rates-short-plant model-shortest model-vectors model-vectors-plant model-fuzz model-fuzz-plant \
+        model-zlib model-zlib-plant model-fuzz-zlib model-fuzz-zlib-plant model-rates-zlib model-shortest-zlib
 
 # Build stages are redone when the content of their inputs changes, so each
 # keeps a hash of its sources and flags next to its product.
@@ -58,6 +59,15 @@ model-inflate: model-tool
 model-inflate-full: model-inflate
 	python3 model/scripts/inflate_check.py --tool $(MODEL_TOOL) --corpus $(MODEL_CORPUS) --min-match 4
 
+# Every zlib stream and zlib record of the corpus, 2,000 random jobs, the
+# one-byte jobs and the expanded boundary, checked with Python's zlib
+model-zlib: model-tool
+	python3 model/scripts/zlib_check.py --tool $(MODEL_TOOL) --corpus $(MODEL_CORPUS)
+
+# The trailer of one record is changed, and the check must name that job alone
+model-zlib-plant: model-tool
+	python3 model/scripts/zlib_check.py --tool $(MODEL_TOOL) --corpus $(MODEL_CORPUS) --plant
+
 # One stream is corrupted, and the check must report exactly that one
 model-inflate-plant: model-tool
 	python3 model/scripts/inflate_check.py --tool $(MODEL_TOOL) --corpus $(MODEL_CORPUS) \
@@ -74,9 +84,20 @@ model-fuzz: model-tool
 model-fuzz-plant: model-tool
 	python3 model/scripts/fuzz_check.py --tool $(MODEL_TOOL) --count 500 --seed 1 --plant
 
+# Damaged zlib streams: header, trailer and Adler-32 codes against zlib
+model-fuzz-zlib: model-tool
+	python3 model/scripts/fuzz_check.py --tool $(MODEL_TOOL) --count 20000 --seed 1 --format zlib
+
+model-fuzz-zlib-plant: model-tool
+	python3 model/scripts/fuzz_check.py --tool $(MODEL_TOOL) --count 500 --seed 1 --format zlib --plant
+
 # Full rate table, outside CI
 model-rates: model-tool
 	$(MODEL_TOOL) rates --corpus $(MODEL_CORPUS) --min-match $(or $(MIN_MATCH),3)
+
+# The same corpus framed as zlib, which must hold 6 B/cycle, outside CI
+model-rates-zlib: model-tool
+	$(MODEL_TOOL) rates --corpus $(MODEL_CORPUS) --min-match 3 --format zlib --expect-rate 6
 
 # Short jobs at the shortest keep-pace length: every set must hold 6 B/cycle
 # at the core and in the decoder with no engine stall
@@ -99,6 +120,16 @@ model-shortest: model-tool
 	  $(MODEL_TOOL) shortest --corpus $(MODEL_CORPUS) --set $$set --min-match 3 --from 256 --to 4096 || exit 1; \
 	done
 
+# The same for zlib jobs, the three sets side by side
+model-shortest-zlib: model-tool
+	@mkdir -p $(MODEL_BUILD)/shortest-zlib
+	for set in text repetitive mix; do \
+	  $(MODEL_TOOL) shortest --corpus $(MODEL_CORPUS) --set $$set --min-match 3 --from 256 --to 4096 \
+	    --format zlib > $(MODEL_BUILD)/shortest-zlib/$$set.txt & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	tail -n 1 $(MODEL_BUILD)/shortest-zlib/*.txt; exit $$failed
+
 # Testbench vectors, each set checked against zlib and the record layout
 MODEL_VECTORS := $(MODEL_BUILD)/vectors
 
@@ -110,6 +141,10 @@ model-vectors: model-tool
 	done
 	$(MODEL_TOOL) vectors --set text --count 64 --seed 2 --length 300 --out $(MODEL_VECTORS)/text-300
 	python3 model/scripts/vector_check.py $(MODEL_VECTORS)/text-300
+	for set in text mix random; do \
+	  $(MODEL_TOOL) vectors --set $$set --count 32 --seed 3 --format zlib --out $(MODEL_VECTORS)/zlib-$$set; \
+	  python3 model/scripts/vector_check.py $(MODEL_VECTORS)/zlib-$$set; \
+	done
 	$(MODEL_TOOL) vectors --set cases --out $(MODEL_VECTORS)/cases
 	python3 model/scripts/vector_check.py --cases $(MODEL_VECTORS)/cases
 
@@ -121,8 +156,22 @@ model-vectors-plant: model-vectors
 	  open(p, 'w').write('\n'.join(lines) + '\n')" $(MODEL_VECTORS)/plant/streams.hex
 	python3 model/scripts/vector_check.py --expect-failures $(MODEL_VECTORS)/plant | tee $(MODEL_VECTORS)/plant/log.txt
 	grep -q '^FAIL job 0: ' $(MODEL_VECTORS)/plant/log.txt
+	rm -rf $(MODEL_VECTORS)/plant-zlib && cp -r $(MODEL_VECTORS)/zlib-text $(MODEL_VECTORS)/plant-zlib
+	python3 -c "import sys; p = sys.argv[1]; words = open(p).read().split(); \
+	  last = 3 + ((int(words[1], 16) & 0x1FFF) + 7) // 8 - 1; \
+	  words[last] = '%016x' % (int(words[last], 16) ^ (1 << 8 * (((int(words[1], 16) & 0x1FFF) - 1) % 8))); \
+	  open(p, 'w').write('\n'.join(words) + '\n')" $(MODEL_VECTORS)/plant-zlib/streams.hex
+	python3 model/scripts/vector_check.py --expect-failures $(MODEL_VECTORS)/plant-zlib | tee $(MODEL_VECTORS)/plant-zlib/log.txt
+	grep -q '^FAIL job 0: zlib trailer' $(MODEL_VECTORS)/plant-zlib/log.txt
+	rm -rf $(MODEL_VECTORS)/plant-cases && cp -r $(MODEL_VECTORS)/cases $(MODEL_VECTORS)/plant-cases
+	python3 -c "import sys; p = sys.argv[1]; words = open(p).read().split(); \
+	  at = [i for i, w in enumerate(words) if int(w, 16) >> 48 == 0x20F]; \
+	  words[at[0]] = '%016x' % (int(words[at[0]], 16) ^ (0x04 << 48)); \
+	  open(p, 'w').write('\n'.join(words) + '\n')" $(MODEL_VECTORS)/plant-cases/streams.hex
+	python3 model/scripts/vector_check.py --cases --expect-failures $(MODEL_VECTORS)/plant-cases | tee $(MODEL_VECTORS)/plant-cases/log.txt
+	grep -q '^FAIL case [0-9]*: code 0B, zlib gives' $(MODEL_VECTORS)/plant-cases/log.txt
 
 CI_TESTS  += model-lib model-test model-test-plant model-corpus model-inflate model-inflate-plant \
              model-vectors model-vectors-plant model-fuzz model-fuzz-plant model-rates-short \
-             model-rates-short-plant
-FULL_RUNS += model-rates model-shortest model-inflate-full
+             model-rates-short-plant model-zlib model-zlib-plant model-fuzz-zlib model-fuzz-zlib-plant
+FULL_RUNS += model-rates model-shortest model-inflate-full model-rates-zlib model-shortest-zlib

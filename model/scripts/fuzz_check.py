@@ -10,14 +10,54 @@ import sys
 import zlib
 
 
-def inflate(stream):
+def inflate(stream, wbits=-15):
     # Returns output, end reached, unused bytes, zlib error text
-    inflater = zlib.decompressobj(-15)
+    inflater = zlib.decompressobj(wbits)
     try:
         output = inflater.decompress(stream) + inflater.flush()
     except zlib.error as error:
         return None, False, b"", str(error)
     return output, inflater.eof, inflater.unused_data, ""
+
+
+def judge_zlib(n, code, stream, output):
+    zout, ended, unused, error = inflate(stream, 15)
+    header = int.from_bytes(stream[:2], "big") if len(stream) >= 2 else None
+    good_header = header == 0x7801
+    if code == 0x0C:
+        if "incorrect header check" not in error:
+            return f"code 0C, zlib gives '{error or 'no error'}'"
+    elif code == 0x0D:
+        # zlib checks the method and window ahead of FDICT, the decoder after it
+        if not (header % 31 == 0 and stream[1] & 0x20 and error):
+            return f"code 0D, zlib gives '{error or 'no error'}'"
+        if header >> 8 == 0x78 and "Error 2 " not in error:
+            return f"code 0D with 78, zlib gives '{error}'"
+    elif code == 0x0E:
+        if not (header % 31 == 0 and not stream[1] & 0x20 and not good_header):
+            return "code 0E for a header that zlib's rules or 78 01 accept"
+    elif not good_header and not (code == 0x0A and len(stream) < 2):
+        return f"code {code:02x} after a header other than 78 01"
+    elif code == 0x0F:
+        if "incorrect data check" not in error:
+            return f"code 0F, zlib gives '{error or 'no error'}'"
+    elif code == 0x0B:
+        # Non-zero padding passes zlib, and a trailer damaged as well fails it
+        if error and "incorrect data check" not in error:
+            return f"code 0B, zlib gives '{error}'"
+        if not error and (not ended or len(zout) != n or zout[:len(output)] != output):
+            return f"code 0B, zlib gives end {ended} and {len(zout)} bytes for n = {n}"
+    elif code == 0x0A:
+        if ended:
+            return "code 0A, zlib reaches the end of the stream"
+    elif code == 0x00:
+        if error or not ended or unused or zout != output or len(output) != n:
+            return f"accepted, but zlib gives error '{error}', end {ended}, {len(unused)} unused bytes"
+    else:
+        # Deflate checks behind the header are those of a raw stream, and
+        # zlib fails the trailer only after them
+        return judge(n, code, stream[2:], output)
+    return ""
 
 
 def judge(n, code, stream, output):
@@ -60,15 +100,18 @@ def main():
     parser.add_argument("--tool", required=True)
     parser.add_argument("--count", type=int, default=4000)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--format", choices=("raw", "zlib"), default="raw")
     parser.add_argument("--plant", action="store_true",
-                        help="alter the model's output of the first accepted case, which must be reported")
+                        help="alter the model's output of the first accepted case and, for zlib, relabel the "
+                             "first 0F case as 0E and the first 0C case as 0F; each must be reported")
     args = parser.parse_args()
 
-    listing = subprocess.run([args.tool, "fuzz", "--count", str(args.count), "--seed", str(args.seed)],
-                             check=True, capture_output=True, text=True).stdout
+    listing = subprocess.run([args.tool, "fuzz", "--count", str(args.count), "--seed", str(args.seed),
+                              "--format", args.format], check=True, capture_output=True, text=True).stdout
     codes = {}
     failures = []
     planted = False
+    relabel = {0x0F: 0x0E, 0x0C: 0x0F} if args.format == "zlib" else {}
     for number, line in enumerate(listing.splitlines()):
         fields = line.split(" ")
         if len(fields) != 4:
@@ -79,8 +122,10 @@ def main():
         if args.plant and code == 0 and not planted:
             output = bytes([output[0] ^ 1]) + output[1:]
             planted = True
+        elif args.plant and code in relabel:
+            code = relabel.pop(code)
         codes[code] = codes.get(code, 0) + 1
-        verdict = judge(n, code, stream, output)
+        verdict = (judge_zlib if args.format == "zlib" else judge)(n, code, stream, output)
         if verdict:
             failures.append(f"case {number}: {verdict}")
 
@@ -92,7 +137,7 @@ def main():
         print("FAIL case count differs from the request")
         return 1
     if args.plant:
-        caught = planted and len(failures) == 1
+        caught = planted and not relabel and len(failures) == 1 + (2 if args.format == "zlib" else 0)
         print(f"fuzz_check: planted fault {'caught' if caught else 'NOT caught'}")
         return 0 if caught else 1
     print(f"fuzz_check: {len(failures)} failures")

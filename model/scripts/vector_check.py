@@ -15,6 +15,12 @@ def read_words(path):
         return [int(line, 16) for line in handle if line.strip()]
 
 
+def zlib_stored(source):
+    length = len(source)
+    stored = bytes([1, length & 0xFF, length >> 8, ~length & 0xFF, (~length >> 8) & 0xFF])
+    return b"\x78\x01" + stored + source + struct.pack(">I", zlib.adler32(source))
+
+
 def take_bytes(words, index, count):
     data = b"".join(struct.pack("<Q", w) for w in words[index:index + (count + 7) // 8])
     return data[:count], index + (count + 7) // 8
@@ -50,7 +56,7 @@ def check_jobs(directory, failures):
     j = s = r = c = 1
     inflated = 0
     for job in range(count):
-        job_id, length = jobs[j] & 0xFFFFFFFF, (jobs[j] >> 32) & 0x1FFF
+        job_id, length, zlib_job = jobs[j] & 0xFFFFFFFF, (jobs[j] >> 32) & 0x1FFF, (jobs[j] >> 48) & 1
         source, j = take_bytes(jobs, j + 1, length)
 
         descriptor = streams[s]
@@ -59,15 +65,22 @@ def check_jobs(directory, failures):
         cycles = (descriptor >> 32) & 0x1FFF
         code = (descriptor >> 48) & 0xFF
         expanded = (descriptor >> 56) & 1
+        failures.check((descriptor >> 57) & 1 == zlib_job, f"job {job}: format bits differ")
         crc = streams[s + 1] & 0xFFFFFFFF
         stream, s = take_bytes(streams, s + 2, stream_bytes)
         failures.check(crc == zlib.crc32(source), f"job {job}: CRC-32")
 
         if expanded:
             failures.check(stream_bytes == length, f"job {job}: expanded stream not cut at n")
-            payload = bytes([1, length & 0xFF, length >> 8, ~length & 0xFF, (~length >> 8) & 0xFF]) + source
+            if zlib_job:
+                payload = zlib_stored(source)
+                failures.check(zlib.decompress(payload) == source, f"job {job}: zlib stored record")
+            else:
+                payload = bytes([1, length & 0xFF, length >> 8, ~length & 0xFF, (~length >> 8) & 0xFF]) + source
         else:
-            inflater = zlib.decompressobj(-15)
+            failures.check(not zlib_job or stream[-4:] == struct.pack(">I", zlib.adler32(source)),
+                           f"job {job}: zlib trailer")
+            inflater = zlib.decompressobj(15 if zlib_job else -15)
             try:
                 output = inflater.decompress(stream) + inflater.flush()
                 failures.check(output == source and inflater.eof and not inflater.unused_data,
@@ -81,7 +94,7 @@ def check_jobs(directory, failures):
         record_words = records[r]
         record, r = take_bytes(records, r + 1, 8 * record_words)
         w0, w1, w2, w3 = struct.unpack("<4Q", record[:32])
-        failures.check(w0 & 0xFF == (2 if expanded else 1), f"job {job}: record type")
+        failures.check(w0 & 0xFF == (2 if expanded else 1) + 3 * zlib_job, f"job {job}: record type")
         failures.check((w0 >> 16) & 0xFF == (2 if expanded else 0), f"job {job}: record flags")
         failures.check((w0 >> 32) & 0xFFFF == len(payload), f"job {job}: record payload bytes")
         failures.check(w0 >> 48 == length, f"job {job}: record job length")
@@ -103,6 +116,31 @@ def check_jobs(directory, failures):
     return count, inflated
 
 
+# zlib's own verdict on a zlib case, against the model's code for the
+# header and the trailer
+def zlib_verdict(stream, length, code):
+    inflater = zlib.decompressobj(15)
+    try:
+        output = inflater.decompress(stream) + inflater.flush()
+        error = ""
+    except zlib.error as caught:
+        output, error = b"", str(caught)
+    header = int.from_bytes(stream[:2], "big") if len(stream) >= 2 else None
+    if code == 0x0C and "incorrect header check" not in error:
+        return f"code 0C, zlib gives '{error or 'no error'}'"
+    if code == 0x0D and not (header % 31 == 0 and stream[1] & 0x20 and "Error 2 " in error):
+        return f"code 0D, zlib gives '{error or 'no error'}'"
+    if code == 0x0E and not (header % 31 == 0 and not stream[1] & 0x20 and header != 0x7801):
+        return "code 0E for a header that zlib's rules or 78 01 accept"
+    if code == 0x0F and "incorrect data check" not in error:
+        return f"code 0F, zlib gives '{error or 'no error'}'"
+    if code == 0x0A and not error and inflater.eof:
+        return "code 0A, zlib reaches the end of the stream"
+    if code == 0x0B and not (not error and inflater.eof and len(output) == length):
+        return f"code 0B, zlib gives '{error}', end {inflater.eof}"
+    return ""
+
+
 def check_cases(directory, failures):
     streams = read_words(f"{directory}/streams.hex")
     schedule = read_words(f"{directory}/schedule.hex")
@@ -117,15 +155,18 @@ def check_cases(directory, failures):
         length = (descriptor >> 16) & 0x1FFF
         cycles = (descriptor >> 32) & 0x1FFF
         code = (descriptor >> 48) & 0xFF
+        zlib_case = (descriptor >> 57) & 1
         stream, s = take_bytes(streams, s + 2, stream_bytes)
         codes.add(code)
         if code == 0:
-            inflater = zlib.decompressobj(-15)
+            inflater = zlib.decompressobj(15 if zlib_case else -15)
             output = inflater.decompress(stream) + inflater.flush()
             failures.check(len(output) == length and inflater.eof, f"case {case}: accepted case does not inflate")
             inflated += 1
+        if zlib_case:
+            failures.check(not zlib_verdict(stream, length, code), f"case {case}: {zlib_verdict(stream, length, code)}")
         c = check_schedule(schedule, c, case, cycles, length, code, failures)
-    failures.check(codes == set(range(0x0C)), f"codes covered: {sorted(codes)}")
+    failures.check(codes == set(range(0x10)), f"codes covered: {sorted(codes)}")
     return count, inflated
 
 

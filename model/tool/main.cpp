@@ -40,11 +40,13 @@ struct Options {
   long step = 1;
   double expect_rate = 0;
   uint64_t seed = 1;
+  Format format = Format::Raw;
 };
 
 Options parse_options(int argc, char** argv) {
   Options o;
-  if (argc < 2) throw std::runtime_error("usage: verify_model corpus|rates|shortest|vectors|streams|fuzz [options]");
+  if (argc < 2)
+    throw std::runtime_error("usage: verify_model corpus|rates|shortest|vectors|streams|zlib|fuzz [options]");
   o.command = argv[1];
   for (int i = 2; i < argc; ++i) {
     std::string key = argv[i];
@@ -63,6 +65,8 @@ Options parse_options(int argc, char** argv) {
     else if (key == "--step") o.step = std::stol(value);
     else if (key == "--expect-rate") o.expect_rate = std::stod(value);
     else if (key == "--seed") o.seed = std::stoull(value, nullptr, 0);
+    else if (key == "--format" && (value == "raw" || value == "zlib"))
+      o.format = value == "zlib" ? Format::Zlib : Format::Raw;
     else throw std::runtime_error("unknown option " + key);
   }
   if (o.min_match < 3 || o.min_match > 258) throw std::runtime_error("--min-match out of range");
@@ -172,8 +176,10 @@ int command_corpus(const Options& o) {
 // ----------------------------------------------------------------------------
 
 int command_rates(const Options& o) {
-  std::printf("min_match %d  F %d  B %d  L_AC %d  decoder latency %d  group credit %d  clock 50 MHz\n\n",
-              o.min_match, kF, kB, kLac, kDecoderLatency, kGroupCredit);
+  bool zlib = o.format == Format::Zlib;
+  std::printf("min_match %d  F %d  B %d  L_AC %d  decoder latency %d  group credit %d  clock 50 MHz%s\n\n",
+              o.min_match, kF, kB, kLac, kDecoderLatency, kGroupCredit,
+              zlib ? "  format zlib, verdict 11 cycles after out_last" : "");
   std::printf("%-11s %6s %7s %8s %8s %8s %8s %8s %8s %8s %8s %8s %7s %7s %7s %7s\n", "set", "blocks",
               "ratio", "expand%", "dec_rate", "dec_min", "dec_cyc", "dec_occ", "stall%", "idle%", "B/cycle",
               "MB/s", "entries", "halves", "res_B/c", "dec_use");
@@ -189,18 +195,20 @@ int command_rates(const Options& o) {
     Decode worst_decode;
     for (long i = 0; i < s.blocks; ++i) {
       Bytes b = set_block(s, i, nullptr);
-      Stream st = compress(b.data(), b.size(), o.min_match);
+      Stream st = compress(b.data(), b.size(), o.min_match, o.format);
       ScheduleJob job;
       job.length = unsigned(b.size());
       job.stream_bytes = unsigned(st.bytes.size());
       job.expanded = st.expanded;
+      job.zlib = zlib;
       source += b.size();
-      record_bytes += 32 + ((st.expanded ? b.size() + 5 : st.bytes.size()) + 7) / 8 * 8;
+      size_t stored = b.size() + (zlib ? size_t(kZlibStoredExtra) : 5);
+      record_bytes += 32 + ((st.expanded ? stored : st.bytes.size()) + 7) / 8 * 8;
       if (st.expanded) {
         ++expanded;
-        output += b.size() + 5;
+        output += stored;
       } else {
-        Decode d = decode(st.bytes.data(), st.bytes.size(), b.size());
+        Decode d = decode(st.bytes.data(), st.bytes.size(), b.size(), o.format);
         if (d.code != kCodeOk || d.output != b) {
           std::fprintf(stderr, "%s block %ld: decoder code %02x or output differs\n", s.name.c_str(), i,
                        d.code);
@@ -295,8 +303,8 @@ int command_rates(const Options& o) {
 // length is the lowest n of the sweep from which every job at every longer
 // swept length keeps pace.
 int command_shortest(const Options& o) {
-  std::printf("min_match %d  F %d  L_AC %d  lengths %ld to %ld step %ld\n\n", o.min_match, kF, kLac, o.from,
-              o.to, o.step);
+  std::printf("min_match %d  F %d  L_AC %d  lengths %ld to %ld step %ld%s\n\n", o.min_match, kF, kLac, o.from,
+              o.to, o.step, o.format == Format::Zlib ? "  format zlib" : "");
   std::printf("%-11s %6s %8s %8s %8s %10s %10s\n", "set", "length", "decoded", "behind", "slowest",
               "occupancy", "limit");
   int failures = 0;
@@ -311,9 +319,9 @@ int command_shortest(const Options& o) {
       unsigned worst = 0;
       for (long i = 0; i < s.blocks; ++i) {
         Bytes b = set_block(s, i, nullptr);
-        Stream st = compress(b.data(), b.size(), o.min_match);
+        Stream st = compress(b.data(), b.size(), o.min_match, o.format);
         if (st.expanded) continue;
-        Decode d = decode(st.bytes.data(), st.bytes.size(), b.size());
+        Decode d = decode(st.bytes.data(), st.bytes.size(), b.size(), o.format);
         if (d.code != kCodeOk || d.output != b) {
           std::fprintf(stderr, "%s block %ld length %ld: decoder code %02x or output differs\n", s.name.c_str(),
                        i, n, d.code);
@@ -374,12 +382,95 @@ int command_streams(const Options& o) {
 }
 
 // ----------------------------------------------------------------------------
+// zlib: every zlib output of the model, for the check with Python's zlib
+// ----------------------------------------------------------------------------
+
+// One line per job: label, n, expanded flag, CRC-32, Adler-32 of the
+// engine slice, source hex, whole raw stream hex, whole zlib stream hex, and
+// the record of a first attempt that passes (or the zlib stored record)
+// as it leaves the result port. --set takes a corpus set, or one of:
+//   jobs      --count jobs of every class, lengths 1 to 4096, from --seed
+//   one-byte  every byte value as a one-byte job
+//   boundary  text jobs whose zlib stream is exactly n and n + 1 bytes
+void put_hex(FILE* f, const Bytes& bytes) {
+  std::fputc(' ', f);
+  if (bytes.empty()) std::fputc('-', f);
+  for (uint8_t x : bytes) std::fprintf(f, "%02x", x);
+}
+
+void list_zlib_job(FILE* out, const std::string& label, uint32_t job_id, const Bytes& b, int min_match) {
+  Stream raw = compress_whole(b.data(), b.size(), min_match, Format::Raw);
+  Stream whole = compress_whole(b.data(), b.size(), min_match, Format::Zlib);
+  Stream st = compress(b.data(), b.size(), min_match, Format::Zlib);
+  Decode d;
+  Outcome outcome;
+  if (st.expanded) {
+    outcome.type = kRecordZlibStored;
+    outcome.flags = 0x02;
+  } else {
+    d = decode(st.bytes.data(), st.bytes.size(), b.size(), Format::Zlib);
+    if (d.code != kCodeOk || d.output != b) throw std::runtime_error("zlib stream does not decode for " + label);
+    outcome.type = kRecordZlib;
+  }
+  std::fprintf(out, "%s %zu %d %08x %08x", label.c_str(), b.size(), st.expanded ? 1 : 0, st.crc32, st.adler32);
+  put_hex(out, b);
+  put_hex(out, raw.bytes);
+  put_hex(out, whole.bytes);
+  put_hex(out, record(job_id, b.data(), b.size(), st, d, outcome));
+  std::fputc('\n', out);
+}
+
+int command_zlib(const Options& o) {
+  FILE* out = o.out.empty() ? stdout : std::fopen(o.out.c_str(), "w");
+  if (!out) throw std::runtime_error("cannot write " + o.out);
+  uint32_t job_id = uint32_t(o.seed << 16);
+  if (o.set == "jobs") {
+    uint64_t state = o.seed * 0x9E3779B97F4A7C15ull + 7;
+    auto next = [&state](uint32_t bound) {
+      state = state * 6364136223846793005ull + 1442695040888963407ull;
+      return uint32_t((state >> 33) % bound);
+    };
+    for (long i = 0; i < o.count; ++i) {
+      CorpusClass cls = CorpusClass(next(3));
+      size_t length = next(4) ? 1 + next(kJobBytesMax) : 1 + next(64);
+      Bytes b = corpus_block(cls, o.seed, uint64_t(i), length);
+      list_zlib_job(out, std::string("jobs/") + corpus_class_name(cls) + "/" + std::to_string(i), job_id++, b,
+                    o.min_match);
+    }
+  } else if (o.set == "one-byte") {
+    for (int value = 0; value < 256; ++value)
+      list_zlib_job(out, "one-byte/" + std::to_string(value), job_id++, Bytes{uint8_t(value)}, o.min_match);
+  } else if (o.set == "boundary") {
+    int found[2] = {0, 0};
+    for (uint64_t index = 0; index < 4096 && (found[0] < o.count || found[1] < o.count); ++index)
+      for (size_t n = 8; n <= 600; ++n) {
+        Bytes b = corpus_block(CorpusClass::Text, o.seed, index, n);
+        long extra = long(compress_whole(b.data(), n, o.min_match, Format::Zlib).bytes.size()) - long(n);
+        if ((extra == 0 || extra == 1) && found[extra] < o.count) {
+          ++found[extra];
+          list_zlib_job(out, std::string(extra ? "boundary/longer/" : "boundary/exact/") + std::to_string(n),
+                        job_id++, b, o.min_match);
+          break;
+        }
+      }
+    if (found[0] < o.count || found[1] < o.count) throw std::runtime_error("boundary jobs not found");
+  } else {
+    for (const auto& s : selected_sets(o))
+      for (long i = 0; i < s.blocks; ++i)
+        list_zlib_job(out, s.name + "/" + std::to_string(i), job_id++, set_block(s, i, nullptr), o.min_match);
+  }
+  if (out != stdout) std::fclose(out);
+  return 0;
+}
+
+// ----------------------------------------------------------------------------
 // fuzz: damaged streams with the model decoder's verdict
 // ----------------------------------------------------------------------------
 
 // One line per case: job length, decoder code, stream hex, output hex. The
 // streams are model streams of short corpus blocks with bits flipped, bytes
-// cut or added, or the job length changed.
+// cut or added, or the job length changed. zlib streams also get flips aimed
+// at the header and at the trailer.
 int command_fuzz(const Options& o) {
   uint64_t state = o.seed * 0x9E3779B97F4A7C15ull + 1;
   auto next = [&state](uint32_t bound) {
@@ -390,11 +481,13 @@ int command_fuzz(const Options& o) {
     CorpusClass cls = next(2) ? CorpusClass::Text : CorpusClass::Repetitive;
     size_t length = 1 + next(600);
     Bytes b = corpus_block(cls, o.seed, uint64_t(i), length);
-    Stream st = compress(b.data(), b.size(), o.min_match);
+    bool zlib = o.format == Format::Zlib;
+    Stream st = zlib ? compress_whole(b.data(), b.size(), o.min_match, o.format)
+                     : compress(b.data(), b.size(), o.min_match);
     Bytes stream = st.bytes;
     size_t n = b.size();
 
-    switch (next(5)) {
+    switch (next(zlib ? 7 : 5)) {
       case 0:
         stream.resize(next(uint32_t(stream.size()) + 1));
         break;
@@ -404,6 +497,19 @@ int command_fuzz(const Options& o) {
       case 2:
         n = next(2) ? n + 1 + next(4) : (n > 1 ? n - 1 - next(uint32_t(std::min<size_t>(n - 1, 4))) : n);
         break;
+      case 5:
+        if (next(2)) {
+          stream[next(2)] ^= uint8_t(1u << next(8));
+        } else {
+          // Another header that passes FCHECK, with or without FDICT
+          unsigned cmf = next(256), flags = next(8) << 5;
+          stream[0] = uint8_t(cmf);
+          stream[1] = uint8_t(flags | (31 - (cmf * 256 + flags) % 31) % 31);
+        }
+        break;
+      case 6:
+        stream[stream.size() - 1 - next(4)] ^= uint8_t(1u << next(8));
+        break;
       default:
         for (uint32_t k = 0, flips = 1 + next(3); k < flips && !stream.empty(); ++k) {
           uint32_t bit = next(uint32_t(stream.size() * 8));
@@ -412,7 +518,7 @@ int command_fuzz(const Options& o) {
         break;
     }
 
-    Decode d = decode(stream.data(), stream.size(), n);
+    Decode d = decode(stream.data(), stream.size(), n, o.format);
     std::printf("%zu %02x ", n, d.code);
     for (uint8_t x : stream) std::printf("%02x", x);
     std::printf(" ");
@@ -430,11 +536,12 @@ int command_fuzz(const Options& o) {
 // byte 0 in bits 7:0. Word 0 of every file is the job count. Each job then
 // follows in order.
 //
-//   jobs.hex      descriptor: bits 31:0 job identifier, bits 44:32 length n
-//                 then ceil(n/8) source words, the last padded with zeros
+//   jobs.hex      descriptor: bits 31:0 job identifier, bits 44:32 length n,
+//                 bit 48 zlib, then ceil(n/8) source words, the last padded
+//                 with zeros
 //   streams.hex   descriptor: bits 12:0 stream bytes (bytes written when
 //                 expanded), bits 28:16 n, bits 44:32 decode cycles,
-//                 bits 55:48 decoder code, bit 56 expanded
+//                 bits 55:48 decoder code, bit 56 expanded, bit 57 zlib
 //                 second word: bits 31:0 CRC-32
 //                 then ceil(stream bytes / 8) stream words
 //   records.hex   record word count, then the record as it leaves the
@@ -458,9 +565,9 @@ void put_bytes(FILE* f, const Bytes& bytes) {
   }
 }
 
-uint64_t stream_descriptor(size_t stream_bytes, size_t length, const Decode& d, bool expanded) {
+uint64_t stream_descriptor(size_t stream_bytes, size_t length, const Decode& d, bool expanded, Format format) {
   return uint64_t(stream_bytes) | uint64_t(length) << 16 | uint64_t(d.decode_cycles) << 32 |
-         uint64_t(d.code) << 48 | uint64_t(expanded) << 56;
+         uint64_t(d.code) << 48 | uint64_t(expanded) << 56 | uint64_t(format == Format::Zlib) << 57;
 }
 
 void put_schedule(FILE* f, const Decode& d) {
@@ -478,9 +585,9 @@ int command_cases(const Options& o) {
   put_word(streams, cases.size());
   put_word(schedule, cases.size());
   for (const DecoderCase& c : cases) {
-    Decode d = decode(c.stream.data(), c.stream.size(), c.length);
+    Decode d = decode(c.stream.data(), c.stream.size(), c.length, c.format);
     if (d.code != c.code) throw std::runtime_error(std::string("decoder case ") + c.name + " gives another code");
-    put_word(streams, stream_descriptor(c.stream.size(), c.length, d, false));
+    put_word(streams, stream_descriptor(c.stream.size(), c.length, d, false, c.format));
     put_word(streams, 0);
     put_bytes(streams, c.stream);
     put_schedule(schedule, d);
@@ -516,22 +623,24 @@ int command_vectors(const Options& o) {
   for (long i = 0; i < o.count; ++i) {
     Bytes b = set_block(s, i, nullptr);
     uint32_t job_id = uint32_t((o.seed & 0xFFFF) << 16 | uint64_t(i & 0xFFFF));
-    Stream st = compress(b.data(), b.size(), o.min_match);
+    Stream st = compress(b.data(), b.size(), o.min_match, o.format);
     Decode d;
-    if (!st.expanded) d = decode(st.bytes.data(), st.bytes.size(), b.size());
+    if (!st.expanded) d = decode(st.bytes.data(), st.bytes.size(), b.size(), o.format);
     if (!st.expanded && (d.code != kCodeOk || d.output != b))
       throw std::runtime_error("model stream does not decode for block " + std::to_string(i));
+    bool zlib = o.format == Format::Zlib;
 
-    put_word(files[0], uint64_t(job_id) | uint64_t(b.size()) << 32);
+    put_word(files[0], uint64_t(job_id) | uint64_t(b.size()) << 32 | uint64_t(zlib) << 48);
     put_bytes(files[0], b);
 
-    put_word(files[1], stream_descriptor(st.bytes.size(), b.size(), d, st.expanded));
+    put_word(files[1], stream_descriptor(st.bytes.size(), b.size(), d, st.expanded, o.format));
     put_word(files[1], st.crc32);
     put_bytes(files[1], st.bytes);
 
     Outcome outcome;
+    outcome.type = stream_record_type(o.format);
     if (st.expanded) {
-      outcome.type = 2;
+      outcome.type = stored_record_type(o.format);
       outcome.flags = 0x02;
     }
     Bytes rec = record(job_id, b.data(), b.size(), st, d, outcome);
@@ -554,6 +663,7 @@ int main(int argc, char** argv) {
     if (o.command == "rates") return command_rates(o);
     if (o.command == "shortest") return command_shortest(o);
     if (o.command == "streams") return command_streams(o);
+    if (o.command == "zlib") return command_zlib(o);
     if (o.command == "vectors") return command_vectors(o);
     if (o.command == "fuzz") return command_fuzz(o);
     throw std::runtime_error("unknown command " + o.command);
