@@ -16,7 +16,8 @@ MODEL_SHORT    := tests/cases/short_jobs.def
 
 .PHONY: model-lib model-tool model-test model-corpus model-inflate model-inflate-plant \
         model-inflate-full model-rates model-rates-short model-rates-short-plant model-shortest model-vectors model-vectors-plant model-fuzz model-fuzz-plant \
-        model-zlib model-zlib-plant model-fuzz-zlib model-fuzz-zlib-plant model-rates-zlib model-shortest-zlib
+        model-zlib model-zlib-plant model-fuzz-zlib model-fuzz-zlib-plant model-rates-zlib model-shortest-zlib \
+        model-rates-short-zlib model-rates-short-zlib-plant
 
 # Build stages are redone when the content of their inputs changes, so each
 # keeps a hash of its sources and flags next to its product.
@@ -114,6 +115,28 @@ model-rates-short-plant: model-tool
 	  echo "model-rates-short-plant: 400-byte jobs pass"; exit 1; fi
 	grep -c 'below 6.000 B/cycle' $(MODEL_BUILD)/plant/short_400.log
 
+# The short-job sets made again at the shortest keep-pace lengths of zlib
+# jobs and framed as zlib must hold 6 B/cycle as well, and at 400 bytes fall
+# short. The lengths are those of make model-shortest-zlib.
+MODEL_SHORT_ZLIB := text 636 repetitive 588 mix 642
+
+define model_short_zlib_def
+	@mkdir -p $(dir $(2))
+	awk -v lengths='$(1)' 'BEGIN { n = split(lengths, f, " "); for (i = 1; i < n; i += 2) length_of[f[i]] = f[i + 1] } \
+	  $$1 == "set" { $$5 = length_of[$$2] } $$1 != "check" { print }' $(MODEL_SHORT) > $(2)
+endef
+
+model-rates-short-zlib: model-tool
+	$(call model_short_zlib_def,$(MODEL_SHORT_ZLIB),$(MODEL_BUILD)/short-zlib/short_zlib.def)
+	$(MODEL_TOOL) rates --corpus $(MODEL_BUILD)/short-zlib/short_zlib.def --min-match 3 --format zlib --expect-rate 6
+
+model-rates-short-zlib-plant: model-tool
+	$(call model_short_zlib_def,text 400 repetitive 400 mix 400,$(MODEL_BUILD)/plant/short_zlib_400.def)
+	@if $(MODEL_TOOL) rates --corpus $(MODEL_BUILD)/plant/short_zlib_400.def --format zlib --expect-rate 6 \
+	      > $(MODEL_BUILD)/plant/short_zlib_400.log 2>&1; then \
+	  echo "model-rates-short-zlib-plant: 400-byte zlib jobs pass"; exit 1; fi
+	grep -c 'below 6.000 B/cycle' $(MODEL_BUILD)/plant/short_zlib_400.log
+
 # Shortest job length per class on the frozen corpus, outside CI
 model-shortest: model-tool
 	for set in text repetitive mix; do \
@@ -173,5 +196,6 @@ model-vectors-plant: model-vectors
 
 CI_TESTS  += model-lib model-test model-test-plant model-corpus model-inflate model-inflate-plant \
              model-vectors model-vectors-plant model-fuzz model-fuzz-plant model-rates-short \
-             model-rates-short-plant model-zlib model-zlib-plant model-fuzz-zlib model-fuzz-zlib-plant
+             model-rates-short-plant model-zlib model-zlib-plant model-fuzz-zlib model-fuzz-zlib-plant \
+             model-rates-short-zlib model-rates-short-zlib-plant
 FULL_RUNS += model-rates model-shortest model-inflate-full model-rates-zlib model-shortest-zlib
