@@ -771,22 +771,40 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    host-ooc (full)                 hif_logic alone at 167 MHz on every clock, and the pin-     ooc-plant
                                    level top
    model-lib, model-test           model library build and unit tests, among them the end      model-test-plant
-                                   item in a third group
-   model-test-plant                15 faults in copies of the model sources, each must fail    passes, 15 caught
-                                   the unit tests
+                                   item in a third group, the zlib groups from bit 19, the
+                                   expanded boundary, every new decoder code, and a retry
+                                   after a wrong engine slice sum
+   model-test-plant                32 faults in copies of the model sources, 17 of them in     passes, 32 caught
+                                   the zlib framing, each must fail the unit tests
    model-corpus                    corpus fingerprints against the frozen definition           none
    model-inflate                   every stream the model does not expand inflated by zlib     model-inflate-plant
    model-inflate-plant             one corrupted stream must be reported alone                 passes
-   model-vectors                   testbench vectors against zlib and the record layout        model-vectors-plant
-   model-vectors-plant             one stream word of job 0 changed, job 0 must be named       passes
+   model-zlib                      every zlib stream and zlib record of the corpus, 2,000      model-zlib-plant
+                                   random jobs, the 256 one-byte jobs and jobs at the
+                                   expanded boundary inflated by zlib, trailers checked with
+                                   zlib.adler32, the trailer at every byte offset of a word
+   model-zlib-plant                one record trailer changed, that job must be named alone    passes
+   model-vectors                   testbench vectors of both formats and the decoder cases     model-vectors-plant
+                                   against zlib and the record layout
+   model-vectors-plant             one stream word of job 0 changed, job 0 must be named, the  passes
+                                   same on a zlib trailer byte, and a zlib case relabelled
    model-fuzz                      20,000 damaged streams, the model's codes agree with zlib   model-fuzz-plant
    model-fuzz-plant                500 damaged streams with a planted disagreement, which      passes
                                    must be reported
+   model-fuzz-zlib                 20,000 damaged zlib streams (header, trailer and body),     model-fuzz-zlib-plant
+                                   the model's codes agree with zlib
+   model-fuzz-zlib-plant           500 damaged zlib streams with an altered output and two     passes
+                                   relabelled codes, each must be reported
    model-rates-short               short-job sets at the shortest keep-pace length hold 6      model-rates-short-plant
                                    B/cycle with no engine stall
    model-rates-short-plant         the same sets at 400 bytes must fall short                  passes
+   model-rates-short-zlib          the short-job sets at the zlib shortest lengths, framed     model-rates-short-zlib-plant
+                                   as zlib, hold 6 B/cycle with no engine stall
+   model-rates-short-zlib-plant    the same sets at 400 bytes must fall short                  passes
    model-rates (full)              full rate table of the corpus                               none (runs/model-rates)
+   model-rates-zlib (full)         the same for the corpus framed as zlib, 6 B/cycle needed    none (runs/model-rates)
    model-shortest (full)           shortest job length per class                               none
+   model-shortest-zlib (full)      the same for zlib jobs                                      none
    model-inflate-full (full)       model-inflate with the other minimum match length           none
    top-lint                        Verilator lint of the chip top units without primitives     lint-plant
                                    and of the SDRAM link modules

@@ -351,10 +351,9 @@ Budgets of zlib jobs
 --------------------
 
 The budgets of section 14 change as follows for zlib jobs. Raw jobs keep
-their figures. The model gives the figures of zlib jobs on the frozen
-corpus framed as zlib. Until that run is made, the cells marked "model"
-below hold no figure, and each is to be filled from the model with the
-formula given.
+their figures. The model figures below are from the frozen corpus framed as
+zlib (make model-rates-zlib, model-shortest-zlib and model-rates-short-zlib,
+MIN_MATCH 3, commit 5532fd5, runs/model-rates).
 
 Every zlib record is six bytes longer than the raw record before padding,
 and at most one word longer after it. A zlib stored record of a 4096-byte
@@ -385,15 +384,21 @@ credit limit of section 10 reserves ring space for a maximum-size record,
 which becomes 4144 bytes for every job.
 
 For the other classes the result rate is the record bytes per source byte
-of zlib jobs, from the model, times the job rate, against the same
-capacities as table 14.4.
+of zlib jobs times the job rate, against the same capacities as table 14.4.
+The model gives 0.7085 for text, 0.2205 for repetitive and 0.6386 for the
+mix, so jobs at 118.74 MB/s return 84.13, 26.18 and 75.83 MB/s. For random
+blocks it gives the figures of table 15.7.
 
 A staging slot and a compressed FIFO half are held as in section 14, with
 three changes for a zlib job: the verdict comes 9 cycles later, the record
 is one word longer at most, and the decode cycles are those of the zlib
 stream. For a text job that is about 5034 + 9 + 1 = 5044 cycles, 1.23 slots
-per engine. Staging port B is not loaded more, because the stored path
-computes its Adler-32 on the words that reader 1 already reads.
+per engine. The model holds 7.63 entries on average on text (7.61 for raw
+jobs) and at most the counts of table 15.8. Staging port B is not loaded
+more, because the stored path computes its Adler-32 on the words that
+reader 1 already reads. The model holds the final word of every zlib stored
+record for the full 8 cycles, which bounds the result port's wait from
+above.
 
 The decoder rate of a class is its source bytes over the summed occupancy of
 its decoded jobs, where a job's occupancy is its end cycle plus 2 (section
@@ -405,17 +410,27 @@ is found by the method of table 6.3, with every block made again at each
 length from 256 to 4096 bytes and framed as zlib. The bound of section 6
 holds as it is, since a job of n bytes needs at least F + 1 + n / 8 cycles
 in either format, so no zlib job shorter than 528 bytes keeps pace. Table
-15.8 gives the figures.
+15.8 gives the figures. The decoder rate and the slowest job are those of
+the 4096-byte jobs, and the entries are the most held at once in the steady
+window of that run.
 
 .. table:: Table 15.8 Decoder budget of zlib jobs
 
    ==========  ===============  ===============  ===============  =================
    Set         Decoder B/cycle  Slowest job      Shortest length  Entries max
    ==========  ===============  ===============  ===============  =================
-   text        model            model            model            model
-   repetitive  model            model            model            model
-   mix         model            model            model            model
+   text        7.202            7.111            636              9
+   repetitive  7.620            7.571            588              8
+   mix         7.396            7.136            642              11
    ==========  ===============  ===============  ===============  =================
+
+Every set runs at 6.000 B/cycle at the core with no engine stall, as raw
+jobs do, and no job of the mix expands as zlib that fits as raw. The text
+class needs 6 bytes more than raw jobs for its shortest length (630), and
+the other two classes keep theirs. The short-job sets of section 14, made
+again at these lengths and framed as zlib, hold 6.000 B/cycle at the core,
+decode at 6.120 (text), 6.095 (repetitive) and 6.169 (mix) B/cycle with no
+job below 6.000, and hold at most 10, 9 and 11 entries.
 
 Logic cells
 -----------

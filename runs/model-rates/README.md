@@ -140,3 +140,87 @@ full-length Verilator core runs have not yet been compared with on this schedule
 Only jobs that decode without error follow rules that the testbench checks cycle by
 cycle. Retries and error records do not occur in these runs, and the scheduling
 model's simplifications are listed in the budgets section of the specification.
+
+## zlib jobs
+
+The model now frames a job as zlib when asked: 78 01, the unchanged Deflate
+stream and the Adler-32 of the source. The stream is expanded when its zlib
+form would pass the job length, and the verdict comes 11 cycles after out_last
+instead of 2. The same corpus was run framed as zlib at commit 5532fd5, whose
+raw figures above are unchanged bit for bit (streams, vectors, fuzz codes and
+the rate table compared with those of the commit before the change).
+
+    make model-rates-zlib
+    make model-shortest-zlib
+    make model-rates-short-zlib
+
+The two header bytes move every symbol 16 bits further into the stream words,
+so the first group starts at bit 19 and the groups differ from the raw
+stream's. The decode cycles change by a fraction of a cycle per job, and the
+decoder rates by at most 0.004 B/cycle. Every set still runs at 6.000 B/cycle
+at the core with no stall, and random blocks need the 120.13 MB/s of results
+that the specification derives from record sizes.
+
+| Set        | Decoder B/cycle raw | zlib  | Slowest job raw | zlib  | Shortest length raw | zlib | Entries max raw | zlib |
+|------------|---------------------|-------|-----------------|-------|---------------------|------|-----------------|------|
+| text       | 7.206               | 7.202 | 7.111           | 7.111 | 630                 | 636  | 9               | 9    |
+| repetitive | 7.624               | 7.620 | 7.585           | 7.571 | 588                 | 588  | 8               | 8    |
+| mix        | 7.400               | 7.396 | 7.136           | 7.136 | 642                 | 642  | 11              | 11   |
+
+    min_match 3  F 21  B 6  L_AC 27  decoder latency 25  group credit 16  clock 50 MHz  format zlib, verdict 11 cycles after out_last
+
+    set         blocks   ratio  expand% dec_rate  dec_min  dec_cyc  dec_occ   stall%    idle%  B/cycle     MB/s entries  halves res_B/c dec_use
+    text           256   1.429      0.0    7.202    7.111    546.7    568.7    0.000    0.000    6.000    300.0    7.63    1.27   4.210   0.826
+                window 3078..170500  total cycles 179290  stalls entry 0 half 0  entries max 9  halves max 2  ready max 1  grant wait max 297  record latency max 5377  result blocked 8453
+    repetitive     256   4.723      0.0    7.620    7.571    515.5    537.5    0.000    0.000    6.000    300.0    7.06    1.18   1.308   0.782
+                window 3078..170500  total cycles 178895  stalls entry 0 half 0  entries max 8  halves max 2  ready max 1  grant wait max 132  record latency max 4921  result blocked 749
+    random         256   0.997    100.0    0.000    0.000      0.0      0.0    0.000    0.000    6.000    300.0    6.81    1.14   6.037   0.000
+                window 3078..170500  total cycles 178747  stalls entry 0 half 0  entries max 8  halves max 2  ready max 0  grant wait max 0  record latency max 4688  result blocked 1944
+    mix            256   1.588     30.5    7.396    7.136    531.8    553.8    0.000    0.000    6.000    300.0    7.32    1.22   3.830   0.555
+                window 3078..170500  total cycles 179221  stalls entry 0 half 0  entries max 11  halves max 2  ready max 1  grant wait max 238  record latency max 6396  result blocked 9390
+
+    slowest decoded job per set
+    text        block 162  length 4096  decode cycles 554  end cycle 574  out_last 578  verdict 589  occupancy 576  7.111 B/cycle
+    repetitive  block 18  length 4096  decode cycles 519  end cycle 539  out_last 543  verdict 554  occupancy 541  7.571 B/cycle
+    mix         block 41  length 4096  decode cycles 552  end cycle 572  out_last 576  verdict 587  occupancy 574  7.136 B/cycle
+
+    set           record/src    res@118MB/s       res@line res_load%
+    text              0.7085          83.60          84.13      69.8
+    repetitive        0.2205          26.01          26.18      21.7
+    random            1.0117         119.38         120.13      99.6
+    mix               0.6386          75.35          75.83      62.9
+
+The mix expands the same 78 of its 256 blocks in both formats. The result
+port waits longer on random blocks (1944 blocked cycles against none),
+because the model holds the final word of each zlib stored record for the
+full 8 cycles that its trailer can take. That is the upper bound, since the
+model does not follow reader 1 word by word.
+
+The sweep for the shortest length took 6 minutes 42 seconds with the three
+sets side by side. The lines at each threshold:
+
+    text           637      256        0       66        106      106.2
+    text           636      256        0       76        106      106.0
+    text           635      256        4       76        106      105.8
+    repetitive     589      256        0       24         98       98.2
+    repetitive     588      256        0       25         98       98.0
+    repetitive     587      256        2       30         98       97.8
+    mix            643      178        0       13        107      107.2
+    mix            642      178        0       13        107      107.0
+    mix            641      178        1       13        107      106.8
+
+`make model-rates-short-zlib` makes the short-job sets again at 636, 588 and
+642 bytes and frames them as zlib. Every set holds 6.000 B/cycle at the core
+with no stall, and every decoded job keeps pace (slowest 6.000 B/cycle). At
+400 bytes all three sets fall short (`model-rates-short-zlib-plant`).
+
+    set         blocks   ratio  expand% dec_rate  dec_min  dec_cyc  dec_occ   stall%    idle%  B/cycle     MB/s entries  halves res_B/c dec_use
+    text           512   1.241      0.0    6.120    6.000     81.9    103.9    0.000    0.000    6.000    300.0    8.37    1.39   5.138   0.968
+    repetitive     512   3.118      0.0    6.095    6.000     74.5     96.5    0.000    0.000    6.000    300.0    7.97    1.33   2.277   0.972
+    mix            512   1.387     35.7    6.169    6.000     82.1    104.1    0.000    0.000    6.000    300.0    7.84    1.31   4.628   0.621
+
+These are model figures. No zlib RTL exists yet, so neither the decode cycles
+of zlib streams nor the 11-cycle verdict has been compared with a decoder,
+and the core bench does not yet send zlib jobs. The retry and stored fallback
+of zlib jobs are exercised in the model's unit tests only, not in these
+rate runs, which have no failed attempts.
