@@ -40,7 +40,6 @@ constexpr int kFirstSymbolRaw = 3;
 constexpr int kFirstSymbolZlib = 19;
 constexpr int kAdlerLastWord = 2;           // out_last to the unit's last word_valid
 constexpr int kAdlerWordLatency = 8;        // last word_valid to sum_valid
-constexpr int kAdlerByteLatency = 4;        // last byte to the engine slice's sum
 constexpr int kTrailerCompare = 1;          // sum_valid to verdict_valid
 constexpr int kZlibVerdictLatency = kAdlerLastWord + kAdlerWordLatency + kTrailerCompare;
 constexpr int kZlibCheckLatency = kZlibVerdictLatency - kCompareLatency;
@@ -147,7 +146,9 @@ struct Decode {
 Decode decode(const uint8_t* stream, size_t stream_bytes, size_t job_length,
               Format format = Format::Raw);
 
-// Hand-built decoder inputs, at least one for every code of table 6.1
+// Hand-built decoder inputs, at least one for every code of table 6.1. The
+// raw cases are those of the raw decoder's bench, and the zlib cases are kept
+// apart for that reason.
 struct DecoderCase {
   const char* name;
   Bytes stream;
@@ -156,6 +157,7 @@ struct DecoderCase {
   Format format = Format::Raw;
 };
 std::vector<DecoderCase> decoder_cases();
+std::vector<DecoderCase> zlib_decoder_cases();
 
 // Result records
 Bytes stored_block(const uint8_t* source, size_t length);

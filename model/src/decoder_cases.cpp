@@ -214,17 +214,22 @@ std::vector<DecoderCase> decoder_cases() {
     w.put(0, 6);
     w.put(0, 8);
   }));
+  return cases;
+}
 
-  // zlib: accepted
+std::vector<DecoderCase> zlib_decoder_cases() {
+  std::vector<DecoderCase> cases;
+
+  // Accepted
   cases.push_back(make_zlib("zlib_ok", 9, kCodeOk, "abcabcabc", abc_repeated));
 
-  // zlib: too short for the header or the Deflate header
+  // Too short for the header or the Deflate header
   cases.push_back(make_zlib("zlib_empty", 9, kCodeTruncated, "", abc_repeated, [](Bytes& s) { s.clear(); }));
   cases.push_back(make_zlib("zlib_one_byte", 9, kCodeTruncated, "", abc_repeated, [](Bytes& s) { s.resize(1); }));
   cases.push_back(make_zlib("zlib_header_alone", 9, kCodeTruncated, "", abc_repeated,
                             [](Bytes& s) { s.resize(2); }));
 
-  // zlib: each header byte wrong, FCHECK first, then FDICT, then the value
+  // Each header byte wrong, FCHECK first, then FDICT, then the value
   cases.push_back(make_zlib("zlib_cmf_fails_fcheck", 9, kCodeZlibCheck, "abcabcabc", abc_repeated, nullptr, 0x79));
   cases.push_back(make_zlib("zlib_flg_fails_fcheck", 9, kCodeZlibCheck, "abcabcabc", abc_repeated, nullptr,
                             kZlibCmf, 0x02));
@@ -238,7 +243,7 @@ std::vector<DecoderCase> decoder_cases() {
   cases.push_back(make_zlib("zlib_level_default", 9, kCodeZlibHeader, "abcabcabc", abc_repeated, nullptr,
                             kZlibCmf, 0x9C));
 
-  // zlib: Deflate checks after a good header
+  // Deflate checks after a good header
   cases.push_back(make_zlib("zlib_btype_dynamic", 9, kCodeBtypeDynamic, "abcabcabc", [](BitWriter& w) {
     header(w, 1, 2);
     w.put(0x1D, 13);
@@ -252,7 +257,7 @@ std::vector<DecoderCase> decoder_cases() {
   cases.push_back(make_zlib("zlib_output_long_bad_trailer", 8, kCodeOutputLong, "wrong", abc_repeated));
   cases.push_back(make_zlib("zlib_output_short_bad_trailer", 10, kCodeOutputShort, "wrong", abc_repeated));
 
-  // zlib: trailer
+  // Trailer
   cases.push_back(make_zlib("zlib_trailer_short", 9, kCodeTruncated, "abcabcabc", abc_repeated,
                             [](Bytes& s) { s.pop_back(); }));
   cases.push_back(make_zlib("zlib_no_trailer", 9, kCodeTruncated, "abcabcabc", abc_repeated,

@@ -64,7 +64,13 @@ void test_crc() {
 
 void test_decoder_codes() {
   std::set<int> seen;
-  for (const DecoderCase& c : decoder_cases()) {
+  std::vector<DecoderCase> cases = decoder_cases();
+  for (const DecoderCase& c : cases) CHECK(c.format == Format::Raw);
+  for (const DecoderCase& c : zlib_decoder_cases()) {
+    CHECK(c.format == Format::Zlib);
+    cases.push_back(c);
+  }
+  for (const DecoderCase& c : cases) {
     Decode d = decode(c.stream.data(), c.stream.size(), c.length, c.format);
     if (d.code != c.code) std::printf("  case %s: code %02x, expected %02x\n", c.name, d.code, c.code);
     CHECK(d.code == c.code);
@@ -611,8 +617,9 @@ void test_zlib_stream() {
     Decode d = decode(z.bytes.data(), z.bytes.size(), b.size(), Format::Zlib);
     CHECK(d.code == kCodeOk && d.output == b);
     CHECK(d.trailer == z.adler32 && d.adler32 == z.adler32);
-    CHECK(!d.group_timing.empty() && d.group_timing[0].entry_offset == 19);
+    CHECK(!d.group_timing.empty() && d.group_timing[0].entry_offset == unsigned(kFirstSymbolZlib));
     CHECK(d.verdict_cycle == d.out_last_cycle + 11);
+    CHECK(d.verdict_cycle == d.out_last_cycle + kCompareLatency + kZlibCheckLatency);
     CHECK(d.out_last_cycle == d.end_cycle + 4 && d.occupancy == d.end_cycle + 2);
 
     // The raw decoder rejects the zlib stream at its header, and the zlib

@@ -553,7 +553,8 @@ int command_fuzz(const Options& o) {
 // The job identifier of job k is the seed's low 16 bits times 65536 plus k.
 //
 // --set cases writes streams.hex and schedule.hex only, for the hand-built
-// decoder inputs, with the expected decoder code in each descriptor. Their
+// decoder inputs of both formats, with the expected decoder code in each
+// descriptor. Their
 // decode cycles cover the symbols before the failing one.
 void put_word(FILE* f, uint64_t w) { std::fprintf(f, "%016llx\n", (unsigned long long)w); }
 
@@ -577,6 +578,7 @@ void put_schedule(FILE* f, const Decode& d) {
 
 int command_cases(const Options& o) {
   std::vector<DecoderCase> cases = decoder_cases();
+  for (const DecoderCase& c : zlib_decoder_cases()) cases.push_back(c);
   std::string streams_path = o.out + "/streams.hex";
   std::string schedule_path = o.out + "/schedule.hex";
   FILE* streams = std::fopen(streams_path.c_str(), "w");
