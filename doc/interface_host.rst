@@ -146,6 +146,14 @@ samples them at the following csr_clk edge. Between the last word of one
 job and the header of the next, the job port is idle for the round trip of
 the job handshake, a few core cycles.
 
+The sys registers execute a request in the second sys cycle after they latch
+it, and take a core answer one sys cycle after the synchronized
+acknowledgement matches the request. The sequence compare, the address page
+test and the acknowledgement compare each end in a flop of their own, so
+that the decisions that follow stay within four LUT levels at 125 MHz. The
+host sees only the longer response time, two sys cycles for a core register
+and one for the others.
+
 SDRAM clients and trace
 -----------------------
 

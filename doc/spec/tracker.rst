@@ -2,9 +2,9 @@ Entries
 -------
 
 The tracker keeps 16 entries in flip-flops. Entry i owns staging slot i. An
-entry is allocated when an engine starts a first attempt, and freed in the
-cycle after the last word of the job's record has left the result port. A
-retry keeps its entry. Each entry holds the
+entry is allocated when an engine starts a first attempt, and freed by
+record_done after the last word of the job's record has left the result port
+(Records below). A retry keeps its entry. Each entry holds the
 state, host job identifier, length, current and first engine, FIFO half,
 attempt, stream bytes, expanded flag, CRC-32 of the first attempt, the codes
 of the failed attempts, the decode cycles and the record kind.
@@ -90,6 +90,10 @@ The retry queue holds failed entries in the order of their verdicts. The
 oldest failure takes the next free input half of any engine other than the one
 that failed and whose retry_ready is high, lowest engine number first, ahead of a job from the job port. The
 dispatcher loads it with load_retry and feeds its words from staging reader 1.
+It is loaded in the first cycle in which the dispatcher is idle and such an
+engine exists, so a retry that an engine can take waits only for the load in
+progress (its words from the job port or from reader 1, then one settle
+cycle).
 A parity error on any fed word marks the entry, and its done event then ends
 the job with an error record. The engine starts a loaded retry before its own
 loaded first attempt.
@@ -122,6 +126,40 @@ Records
 Records leave in the order in which their outcome was fixed: verdicts in
 verdict order, and outcomes fixed at a done event in done order. A verdict
 and a done-time outcome in the same cycle are queued verdict first.
+
+The placer can put the tracker and result assembly far apart (the worst core
+path of seed 3 in runs/full-d28cb2c ran from one to the other with 15.02 ns
+of routing), so the record handshake is registered on both sides. The
+tracker offers the head of its record queue from registers (record_valid and
+the header fields), and result assembly returns record_done from a register. Result assembly takes an offer in a
+cycle in which it is idle and record_done is low. Table 8.3 gives the cycles
+of the handshake, counted from the cycle in which an outcome is queued and
+from the cycle in which the record's last word is taken on the result port.
+
+.. table:: Table 8.3 Record handshake
+
+   ==================================================  ===============
+   Step                                                Cycle
+   ==================================================  ===============
+   outcome queued, no record offered                   c
+   record_valid and the fields offered                 c + 2
+   header word 0 offered on the result port            c + 4
+   last word of the record taken                       p
+   record_done, one cycle                              p + 2
+   entry FREE, next queued record offered              p + 3
+   half_release of a Deflate record's FIFO half        p + 3
+   next record's header word 0 on the result port      p + 5
+   ==================================================  ===============
+
+A record that follows another therefore leaves at least 4 idle cycles on the
+result port, against 3 before the handshake was registered, and an entry and
+a Deflate record's FIFO half are held 1 cycle longer. The control bench
+checks the gap of 4 cycles and result assembly asserts the 2 cycles from the
+last word to record_done. The offer is loaded in the cycle after the outcome
+is queued, because the entry's fields are written in the queueing cycle. On
+record_done the next queued record is loaded in the same cycle as the pop.
+Both registers lie after the verdict, so L_AC and the end and verdict cycles
+of every job are unchanged.
 
 Result assembly sends the header of table 9.1 from the entry, then the
 payload. A Deflate payload is read from the FIFO half. A stored payload is
@@ -162,10 +200,10 @@ entry's number, state, engine and attempt are registered for the read.
 Tracker ports
 -------------
 
-Table 8.3 gives the tracker's ports (module tracker, instance trk). All are
+Table 8.4 gives the tracker's ports (module tracker, instance trk). All are
 on clk_core. Engine ports are packed arrays indexed by engine.
 
-.. table:: Table 8.3 Tracker ports
+.. table:: Table 8.4 Tracker ports
 
    ==========================  ===  =====  ========================================================
    Signal                      Dir  Width  Description
@@ -212,9 +250,9 @@ on clk_core. Engine ports are packed arrays indexed by engine.
    retry_engine                in   3      engine that takes it
    retry_parity_error          in   1      parity error on a fed word
    retry_parity_entry          in   4      its entry
-   record_valid                out  1      record queue head, to result assembly
-   record_entry ... cycles     out         header fields of the head entry
-   record_done                 in   1      the head record has been read out
+   record_valid                out  1      record queue head offered, registered (table 8.3)
+   record_entry ... cycles     out         header fields of the head entry, registered
+   record_done                 in   1      the head record has been read out, registered
    fault_stream_flip           in   1      arm a stream bit flip
    fault_stream_word           in   9      word of the flip
    fault_stream_bit            in   6      bit of the flip
@@ -227,23 +265,107 @@ on clk_core. Engine ports are packed arrays indexed by engine.
    entries_used                out  5      entries not FREE, registered
    ==========================  ===  =====  ========================================================
 
+Event timing
+------------
+
+Table 8.5 gives the cycles between the events that write the entry table
+and the events that read it. The RTL column comes from the RTL and from the
+core testbench's --verbose traces of lengths, faults, long_end, result_stall
+and retry_load (seed 1, commit 9fd63d7), with the record offer of table 8.3,
+which came later and moved one row by a cycle. The model still offers a
+record 1 cycle after its push, so an outside event that falls in the second
+cycle of the RTL's offer is not explored in that position. A gap runs from the cycle of the
+first event to the first cycle in which the second can act on it. The model
+column gives the same gap in the tracker model (section Model check).
+
+.. table:: Table 8.5 Event gaps
+
+   ===============================================  ==============================  ====================
+   Gap                                              RTL, cycles                     Model, cycles
+   ===============================================  ==============================  ====================
+   start_request to start_grant and entry write     0                               0
+   last byte to done_valid                          14 to 17                        next row
+   done_valid to the done bus write                 2, plus 1 for each older event  next row
+                                                    held, up to 5
+   last byte to the done bus write                  16 to 24                        1 to 4, one a cycle
+   done bus write to a grant decision               1 or more                       1 or more
+   grant decision to the next one                   2 or more                       2 or more
+   grant decision to verdict_valid                  27 plus the decode cycles, 28   row after next
+                                                    for a failing code
+   verdict_valid to the resolve                     3                               next row
+   grant decision to the resolve                    30 or 31 plus the decode        1 or more, open
+                                                    cycles
+   resolve to retry_valid and record_valid          1                               1
+   done-time outcome to its record push             2, more behind verdict pushes   the same
+   record push to record_valid                      2 (table 8.3)                   1
+   record_valid to record_done                      6 or more, open with stalls     1 or more, open
+   record_done to the entry's next allocation       1                               1
+   release decision to stream_half_free             2                               2
+   job accepted to the job loaded                   a word a cycle at best, open    1 or more, open
+                                                    with gaps at the job port
+   retry_accept to the retry loaded                 a word a cycle at best, open    1 or more, open
+                                                    while reader 1 serves a stored
+                                                    block
+   parity error on a fed word to the entry's flag   1, so the last word's in the    0 after the feed
+                                                    cycle the retry is loaded
+   retry loaded to its done bus write               17 or more                      4 or more
+   ===============================================  ==============================  ====================
+
+A job in the model takes 3 cycles, so its done bus write lands before the
+engine's next job starts, while that job runs or after its last byte. These
+are the orders that the RTL allows, because a job takes 1 to 4096 cycles
+against 16 to 24 on the done path, and the two FIFO halves stop a third job
+from starting before the first done event. The gaps that the RTL leaves open
+(decode time, result port stalls, job port gaps and reader 1 sharing) are
+open in the model. Every other gap of three cycles or less keeps its RTL
+figure, except that a verdict may resolve in the cycle after its grant and a
+loaded job starts in the next cycle, which only adds orders. A register
+stage between the tracker and result assembly adds one cycle to the record
+rows and may delay an outcome by one cycle. A record's end is open in the
+model and nothing is read at its start, and the done and resolve gaps
+already allow every order with the events around them, so such a stage is
+covered.
+
+The poisoned flag is written in the cycle the retry is marked loaded, at
+least 17 cycles before its done event reads the entry, and the tracker also
+takes a parity error of the same cycle. The model found no order of events
+in which a done event, a verdict or an allocation reads the tables before
+the write it depends on.
+
 Model check
 -----------
 
 The rules of this section are model-checked in Murphi (make model, outside
-CI) on 3 engines, 3 entries and 6 jobs, each with a fate fixed at arrival,
-with compression and records of one to three cycles and the done event one
-cycle after the last byte. A job owns its FIFO half from its start until the
-release, as stated above, and a released half is free in the next cycle.
-The model leaves out parity and CRC-32 error records, the done bus delay,
-the registered half_release, the 3-cycle verdict resolution, the registered
-grant, result port stalls, livelock and any size above the one stated.
+CI) on 3 engines, 2 entries and 5 jobs with the gaps of table 8.5. Each
+cycle takes up to two events from outside the tracker: one done event on the
+done bus with its outcome (a stream, an expanded attempt or, for a retry, a
+CRC-32 other than the first attempt's), and one of a job at the job port, a
+grant that the decoder takes, a verdict (pass, fail or a compare parity
+error), the end of a load into an engine (for a retry, with or without a
+parity error on its feed) and the end of the record at the result port (for a stored block, with or without a
+failed parity or CRC-32 check). The tracker's own steps follow from the state
+at the start of the cycle.
 
-A dispatcher that loads a job from the job port ahead of a pending retry is
-not caught, because it only delays the retry. It holds the retry back only
-in a cycle in which it loads a job, and each load leaves its engine with
-load_ready low, so the retry is placed once every engine holds a first
-attempt. No run from 2 engines, 1 entry and 3 jobs up to the model's size
-found a deadlock (runs/model-murphi, 3d66df4). The rule that a pending
-retry goes ahead of the job port keeps a retry from waiting behind new jobs,
-and is not covered by a model check.
+The model checks that entries, slots, input halves and FIFO halves are owned
+by one job at a time, and that every record is read from its own job's
+stream or slot before their release and is sent once. A record is an error
+record exactly when its job met a parity error or a CRC-32 difference, and
+such a job is never queued for a retry. Grants go oldest first and retries
+oldest failure first, and done events and verdicts each find exactly one
+entry. Every entry and half is free once all records have left. A waiting
+retry is loaded in the first cycle in which no load runs and an engine other
+than the failed one has retry_ready. Finally, no state is left that no cycle
+changes. Seven planted faults each stop the check with their own error,
+among them a dispatcher that loads a job ahead of a pending retry, which
+only delays the retry and is caught by the retry rule above
+(runs/model-murphi).
+
+At 3 entries and 6 jobs, with one outside event a cycle, the check had
+explored over 13 million states in 600 seconds without finishing
+(runs/model-murphi), so the model is cut to 2 entries and 5 jobs, the fewest
+at which every entry can hold a failed job while every engine holds a first
+attempt. It leaves out a third entry and a sixth job, two events from
+outside the tracker in one cycle other than a done event beside one other
+event, the dispatcher's settle cycle, a retry that expands, the staging
+crossbar and spare register, and livelock, since a retry can wait without
+bound while verdicts, loads and records are open-ended.
