@@ -353,7 +353,7 @@ Budgets of zlib jobs
 The budgets of section 14 change as follows for zlib jobs. Raw jobs keep
 their figures. The model figures below are from the frozen corpus framed as
 zlib (make model-rates-zlib, model-shortest-zlib and model-rates-short-zlib,
-MIN_MATCH 3, commit 5532fd5, runs/model-rates).
+MIN_MATCH 3, commit 1d3b527, runs/model-rates).
 
 Every zlib record is six bytes longer than the raw record before padding,
 and at most one word longer after it. A zlib stored record of a 4096-byte

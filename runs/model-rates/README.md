@@ -173,9 +173,11 @@ on every set (`runs/core-rates`).
 The model now frames a job as zlib when asked: 78 01, the unchanged Deflate
 stream and the Adler-32 of the source. The stream is expanded when its zlib
 form would pass the job length, and the verdict comes 11 cycles after out_last
-instead of 2. The same corpus was run framed as zlib at commit 5532fd5, whose
-raw figures above are unchanged bit for bit (streams, vectors, fuzz codes and
-the rate table compared with those of the commit before the change).
+instead of 2. The same corpus was run framed as zlib at commit 1d3b527, which
+follows the registered record handshake above. Its raw figures are unchanged
+bit for bit: the streams, vectors, fuzz codes and rate tables were compared
+with those of the commit before the change, and after the merge the raw rate
+tables with those of main.
 
     make model-rates-zlib
     make model-shortest-zlib
@@ -198,13 +200,13 @@ that the specification derives from record sizes.
 
     set         blocks   ratio  expand% dec_rate  dec_min  dec_cyc  dec_occ   stall%    idle%  B/cycle     MB/s entries  halves res_B/c dec_use
     text           256   1.429      0.0    7.202    7.111    546.7    568.7    0.000    0.000    6.000    300.0    7.63    1.27   4.210   0.826
-                window 3078..170500  total cycles 179290  stalls entry 0 half 0  entries max 9  halves max 2  ready max 1  grant wait max 297  record latency max 5377  result blocked 8453
+                window 3078..170500  total cycles 179292  stalls entry 0 half 0  entries max 9  halves max 2  ready max 1  grant wait max 297  record latency max 5379  result blocked 8460
     repetitive     256   4.723      0.0    7.620    7.571    515.5    537.5    0.000    0.000    6.000    300.0    7.06    1.18   1.308   0.782
-                window 3078..170500  total cycles 178895  stalls entry 0 half 0  entries max 8  halves max 2  ready max 1  grant wait max 132  record latency max 4921  result blocked 749
-    random         256   0.997    100.0    0.000    0.000      0.0      0.0    0.000    0.000    6.000    300.0    6.81    1.14   6.037   0.000
-                window 3078..170500  total cycles 178747  stalls entry 0 half 0  entries max 8  halves max 2  ready max 0  grant wait max 0  record latency max 4688  result blocked 1944
-    mix            256   1.588     30.5    7.396    7.136    531.8    553.8    0.000    0.000    6.000    300.0    7.32    1.22   3.830   0.555
-                window 3078..170500  total cycles 179221  stalls entry 0 half 0  entries max 11  halves max 2  ready max 1  grant wait max 238  record latency max 6396  result blocked 9390
+                window 3078..170500  total cycles 178897  stalls entry 0 half 0  entries max 8  halves max 2  ready max 1  grant wait max 132  record latency max 4923  result blocked 742
+    random         256   0.997    100.0    0.000    0.000      0.0      0.0    0.000    0.000    6.000    300.0    6.82    1.14   6.037   0.000
+                window 3078..170500  total cycles 178752  stalls entry 0 half 0  entries max 8  halves max 2  ready max 0  grant wait max 0  record latency max 4695  result blocked 1944
+    mix            256   1.588     30.5    7.396    7.136    531.8    553.8    0.000    0.000    6.000    300.0    7.33    1.22   3.829   0.555
+                window 3078..170500  total cycles 179223  stalls entry 0 half 0  entries max 11  halves max 2  ready max 1  grant wait max 238  record latency max 6401  result blocked 9384
 
     slowest decoded job per set
     text        block 162  length 4096  decode cycles 554  end cycle 574  out_last 578  verdict 589  occupancy 576  7.111 B/cycle
@@ -223,8 +225,9 @@ because the model holds the final word of each zlib stored record for the
 full 8 cycles that its trailer can take. That is the upper bound, since the
 model does not follow reader 1 word by word.
 
-The sweep for the shortest length took 6 minutes 42 seconds with the three
-sets side by side. The lines at each threshold:
+The sweep for the shortest length took 6 minutes 42 seconds at 5532fd5 with
+the three sets side by side, and the rerun at 1d3b527 found the same lines.
+The lines at each threshold:
 
     text           637      256        0       66        106      106.2
     text           636      256        0       76        106      106.0
@@ -242,9 +245,14 @@ with no stall, and every decoded job keeps pace (slowest 6.000 B/cycle). At
 400 bytes all three sets fall short (`model-rates-short-zlib-plant`).
 
     set         blocks   ratio  expand% dec_rate  dec_min  dec_cyc  dec_occ   stall%    idle%  B/cycle     MB/s entries  halves res_B/c dec_use
-    text           512   1.241      0.0    6.120    6.000     81.9    103.9    0.000    0.000    6.000    300.0    8.37    1.39   5.138   0.968
-    repetitive     512   3.118      0.0    6.095    6.000     74.5     96.5    0.000    0.000    6.000    300.0    7.97    1.33   2.277   0.972
-    mix            512   1.387     35.7    6.169    6.000     82.1    104.1    0.000    0.000    6.000    300.0    7.84    1.31   4.628   0.621
+    text           512   1.241      0.0    6.120    6.000     81.9    103.9    0.000    0.000    6.000    300.0    8.39    1.40   5.138   0.968
+    repetitive     512   3.118      0.0    6.095    6.000     74.5     96.5    0.000    0.000    6.000    300.0    7.99    1.33   2.277   0.972
+    mix            512   1.387     35.7    6.169    6.000     82.1    104.1    0.000    0.000    6.000    300.0    7.82    1.30   4.628   0.621
+
+The first run, at 5532fd5 before the registered record handshake, gave the
+same decoder figures, shortest lengths and maxima. Only the occupancy moved,
+by at most 0.02 entries on average and 5 cycles of record latency on the
+corpus (mix 6396 to 6401).
 
 These are model figures. No zlib RTL exists yet, so neither the decode cycles
 of zlib streams nor the 11-cycle verdict has been compared with a decoder,
