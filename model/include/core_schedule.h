@@ -15,6 +15,7 @@ struct ScheduleJob {
   bool expanded = false;
   unsigned decode_cycles = 0;
   unsigned end_cycle = 0;      // decoder end cycle from start_valid, at least F when decoded
+  bool zlib = false;           // zlib framing: later verdict, n + 11 bytes when stored
 };
 
 struct ScheduleConfig {
@@ -39,6 +40,7 @@ struct ScheduleResult {
   uint64_t source_bytes = 0;
   uint64_t decoder_busy = 0;       // window, cycles inside a job's decoder occupancy
   uint64_t result_words = 0;       // window
+  uint64_t result_words_all = 0;   // whole run
   uint64_t result_blocked = 0;     // window, cycles a record word waited for its memory port
   double entries_mean = 0;         // window
   unsigned entries_max = 0;
