@@ -4,7 +4,8 @@
 # ============================================================================
 
 DEC_BUILD    := $(BUILD)/decoder
-DEC_RTL       = rtl/core/verify_pkg.sv $(sort $(wildcard rtl/core/decoder*.sv))
+DEC_RTL       = rtl/core/verify_pkg.sv $(sort $(wildcard rtl/core/decoder*.sv)) rtl/core/adler32_word.sv \
+                rtl/core/adler32_reduce.sv
 DEC_ASIC     := rtl/cells/asic/sram_sdp.sv
 DEC_FPGA     := rtl/cells/fpga/ebr_tile.sv rtl/cells/fpga/ebr_array.sv rtl/cells/fpga/sram_sdp.sv
 DEC_MODEL    := tb/models/dp16kd.sv

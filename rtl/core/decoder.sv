@@ -11,6 +11,7 @@ module decoder
 
   output logic         ready,
   input  logic         start_valid,
+  input  logic         start_zlib,
   input  logic [12:0]  start_length,
   input  logic [12:0]  start_stream_bytes,
 
@@ -59,11 +60,16 @@ module decoder
   logic [7:0][2:0]   item_matches;
   logic [7:0]        group_code;
   logic [1:0]        group_release;
+  logic [31:0]       trailer;
+  logic              check_valid;
+  logic [7:0]        check_code;
+  logic [12:0]       check_cycles;
 
   decoder_front front (
     .clk                (clk),
     .rst_n              (rst_n),
     .start_valid        (start_valid),
+    .start_zlib         (start_zlib),
     .start_length       (start_length),
     .start_stream_bytes (start_stream_bytes),
     .read_enable        (read_enable),
@@ -77,7 +83,8 @@ module decoder
     .item_end           (item_end),
     .item_matches       (item_matches),
     .group_code         (group_code),
-    .group_release      (group_release)
+    .group_release      (group_release),
+    .trailer            (trailer)
   );
 
   decoder_back back (
@@ -98,6 +105,31 @@ module decoder
     .out_data       (out_data),
     .out_position   (out_position),
     .out_last       (out_last),
+    .verdict_valid  (check_valid),
+    .verdict_code   (check_code),
+    .verdict_cycles (check_cycles)
+  );
+
+  // --------------------------------------------------------------------------
+  // Adler-32 check and verdict
+  // --------------------------------------------------------------------------
+
+  decoder_adler adler (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start_valid    (start_valid),
+    .start_zlib     (start_zlib),
+    .start_length   (start_length),
+    .end_taken      (end_taken),
+    .trailer        (trailer),
+    .out_valid      (out_valid),
+    .out_enable     (out_enable),
+    .out_data       (out_data),
+    .out_position   (out_position),
+    .out_last       (out_last),
+    .check_valid    (check_valid),
+    .check_code     (check_code),
+    .check_cycles   (check_cycles),
     .verdict_valid  (verdict_valid),
     .verdict_code   (verdict_code),
     .verdict_cycles (verdict_cycles)

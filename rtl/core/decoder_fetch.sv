@@ -10,6 +10,7 @@ module decoder_fetch
   input  logic          rst_n,
 
   input  logic          start_valid,
+  input  logic          start_zlib,
   input  logic [12:0]   start_stream_bytes,
   input  logic          stop,
   input  logic          take,
@@ -22,7 +23,9 @@ module decoder_fetch
   output logic [94:0]   pair_bits,
   output logic [6:0]    pair_left,
   output logic          pair_first,
-  output logic [7:0]    pair_header
+  output logic [7:0]    pair_header,
+
+  output logic [31:0]   trailer
 );
 
   localparam int OUTSTANDING = 16;
@@ -38,6 +41,11 @@ module decoder_fetch
   logic        issue;
   logic        issue_real;
 
+  logic [9:0]  start_words;
+
+  assign start_words = start_stream_bytes > 13'(JOB_BYTES_MAX) ? 10'(JOB_WORDS_MAX)
+                       : 10'(start_stream_bytes[12:3]) + 10'(|start_stream_bytes[2:0]);
+
   assign issue       = active && !stop && outstanding < 5'(OUTSTANDING);
   assign issue_real  = index < stream_words;
   assign read_enable = issue && issue_real;
@@ -51,8 +59,7 @@ module decoder_fetch
       outstanding  <= '0;
     end else if (start_valid) begin
       active       <= 1'b1;
-      stream_words <= start_stream_bytes > 13'(JOB_BYTES_MAX) ? 10'(JOB_WORDS_MAX)
-                      : 10'(start_stream_bytes[12:3]) + 10'(|start_stream_bytes[2:0]);
+      stream_words <= start_words;
       index        <= '0;
       outstanding  <= '0;
     end else begin
@@ -123,18 +130,91 @@ module decoder_fetch
       bits_left     <= bits_left > 16'd64 ? bits_left - 16'd64 : 16'd0;
     end
 
-  // Header of word 0, BTYPE checked ahead of BFINAL
+  // --------------------------------------------------------------------------
+  // Trailer, the stream's last four bytes
+  // --------------------------------------------------------------------------
+
+  // An accepted zlib stream ends exactly four bytes after its padded end, so
+  // its trailer is the stream's last four bytes. With r bytes in the last
+  // word (8 for a whole word), trailer byte j is byte (r + 4 + j) mod 8 of
+  // the last word when r + j is 4 or more, and of the word before otherwise.
+  // Trailer byte 0 is the most significant.
+  logic       held_new;
+  logic [9:0] words_after;
+  logic [2:0] tail_bytes;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      held_new    <= 1'b0;
+      words_after <= '0;
+      tail_bytes  <= '0;
+      trailer     <= '0;
+    end else if (start_valid) begin
+      held_new    <= 1'b0;
+      words_after <= start_words;
+      tail_bytes  <= start_stream_bytes[2:0];
+    end else begin
+      held_new <= arrive && pipe_real[1];
+      if (arrive)
+        words_after <= words_after - 10'd1;
+      if (held_new)
+        for (int j = 0; j < 4; j++) begin
+          logic [2:0] lane;
+          logic       in_last;
+          lane    = tail_bytes + 3'(4 + j);
+          in_last = tail_bytes == '0 || 4'(tail_bytes) + 4'(j) >= 4'd4;
+          if (in_last ? words_after == '0 : words_after == 10'd1)
+            trailer[8*(3-j) +: 8] <= held[8*lane +: 8];
+        end
+    end
+
+  // --------------------------------------------------------------------------
+  // Headers of word 0
+  // --------------------------------------------------------------------------
+
+  localparam logic [7:0] CODE_ZLIB_CHECK      = 8'h0C;
+  localparam logic [7:0] CODE_ZLIB_DICTIONARY = 8'h0D;
+  localparam logic [7:0] CODE_ZLIB_HEADER     = 8'h0E;
+
+  logic zlib;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      zlib <= 1'b0;
+    else if (start_valid)
+      zlib <= start_zlib;
+
+  // 32 is 1 modulo 31, so the 5-bit digits of a value sum to it modulo 31.
+  // Four digits of a 16-bit value sum to at most 94.
+  function automatic logic multiple_of_31(input logic [15:0] value);
+    logic [6:0] digits;
+    digits = 7'(value[4:0]) + 7'(value[9:5]) + 7'(value[14:10]) + 7'(value[15]);
+    return digits == 7'd0 || digits == 7'd31 || digits == 7'd62 || digits == 7'd93;
+  endfunction
+
+  // The Deflate header follows the two zlib bytes, BTYPE checked ahead of BFINAL
+  logic [2:0] block;
   logic [7:0] header;
 
+  assign block = zlib ? held[18:16] : held[2:0];
+
   always_comb
-    if (held_left == '0)
+    if (zlib && held_left[6:4] == '0)
+      header = CODE_TRUNCATED;
+    else if (zlib && !multiple_of_31({held[7:0], held[15:8]}))
+      header = CODE_ZLIB_CHECK;
+    else if (zlib && held[13])
+      header = CODE_ZLIB_DICTIONARY;
+    else if (zlib && held[15:0] != 16'h0178)
+      header = CODE_ZLIB_HEADER;
+    else if (zlib ? held_left[6:3] < 4'd3 : held_left == '0)
       header = CODE_TRUNCATED;
     else
-      case (held[2:1])
+      case (block[2:1])
         2'd0:    header = CODE_BTYPE_STORED;
         2'd2:    header = CODE_BTYPE_DYNAMIC;
         2'd3:    header = CODE_BTYPE_RESERVED;
-        default: header = held[0] ? CODE_OK : CODE_NOT_FINAL;
+        default: header = block[0] ? CODE_OK : CODE_NOT_FINAL;
       endcase
 
   always_ff @(posedge clk or negedge rst_n)

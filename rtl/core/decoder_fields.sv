@@ -10,6 +10,7 @@ module decoder_fields
   input  logic               rst_n,
 
   input  logic               start_valid,
+  input  logic               start_zlib,
   input  logic               walk_valid,
   input  logic [7:0][5:0]    walk_starts,
   input  logic [3:0]         walk_count,
@@ -84,10 +85,19 @@ module decoder_fields
       distance_extra_table[code] = code < 4 || code >= 30 ? 4'd0 : 4'(code / 2 - 1);
   endfunction
 
-  // End of the byte that holds bit start + 6, plus one byte, in bits
-  function automatic logic [63:0][6:0] padded_end_table();
+  // End of the byte that holds bit start + 6, plus one byte, in bits, and
+  // with the trailer of a zlib stream behind it
+  function automatic logic [63:0][6:0] padded_end_table(input int trailer_bits);
     for (int start = 0; start < 64; start++)
-      padded_end_table[start] = 7'((start + 6) / 8 * 8 + 8);
+      padded_end_table[start] = 7'((start + 6) / 8 * 8 + 8 + trailer_bits);
+  endfunction
+
+  // Compared bit by bit, so that it maps to LUTs and not to a carry chain
+  function automatic logic below(input logic [6:0] left, input logic [6:0] finish);
+    below = 1'b0;
+    for (int b = 0; b < 7; b++)
+      if (left[b] != finish[b])
+        below = finish[b];
   endfunction
 
   // Tables are flat vectors, because Icarus takes no packed-array parameter
@@ -96,7 +106,8 @@ module decoder_fields
   localparam logic [64*4-1:0]  DISTANCE_AT    = distance_at_table();
   localparam logic [32*16-1:0] DISTANCE_BASE  = distance_base_table();
   localparam logic [32*4-1:0]  DISTANCE_EXTRA = distance_extra_table();
-  localparam logic [64*7-1:0]  PADDED_END     = padded_end_table();
+  localparam logic [64*7-1:0]  PADDED_END     = padded_end_table(0);
+  localparam logic [64*7-1:0]  ZLIB_END       = padded_end_table(32);
 
   localparam logic [2:0] STOP_END       = 3'd1;
   localparam logic [2:0] STOP_TRUNCATED = 3'd2;
@@ -135,6 +146,7 @@ module decoder_fields
     assign shifted_distance_at[i] = DISTANCE_AT[{shifted_short[i], shifted_symbol[i]}*4 +: 4];
   end
 
+  logic               zlib;
   logic               window_valid;
   logic [7:0][30:0]   window;
   logic [7:0]         window_short;
@@ -147,10 +159,14 @@ module decoder_fields
   logic [7:0]         window_header;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
+      zlib         <= 1'b0;
       window_valid <= 1'b0;
-    else
+    end else begin
+      if (start_valid)
+        zlib <= start_zlib;
       window_valid <= walk_valid && !start_valid;
+    end
 
   always_ff @(posedge clk) begin
     window             <= shifted;
@@ -188,7 +204,8 @@ module decoder_fields
       logic [15:0] distance_full;
       logic [2:0]  pad_bits;
       logic [5:0]  start;
-      logic [6:0]  padded_end;
+      logic [6:0]  stream_end;
+      logic        cut;
       logic        trailing;
       logic        last;
 
@@ -205,12 +222,14 @@ module decoder_fields
       distance_full  = DISTANCE_BASE[distance_code*16 +: 16]
                        + (16'(rest >> 5) & ~(16'hFFFF << distance_extra));
 
-      // Padding after an end-of-block code and the padded end, in bits from
-      // the start of the word
+      // Padding after an end-of-block code and the stream's end, in bits
+      // from the start of the word. A zlib stream that ends inside its
+      // trailer is cut, which is checked ahead of the output length.
       start      = window_start[i];
       pad_bits   = 3'd1 - start[2:0];
-      padded_end = PADDED_END[start*7 +: 7];
-      trailing   = |(w[14:7] & ~(8'hFF << pad_bits)) || padded_end != window_left;
+      stream_end = zlib ? ZLIB_END[start*7 +: 7] : PADDED_END[start*7 +: 7];
+      cut        = zlib && below(window_left, stream_end);
+      trailing   = |(w[14:7] & ~(8'hFF << pad_bits)) || stream_end != window_left;
 
       // Distance codes from 24 start past any output position and saturate
       distance[i] = distance_code[4:3] == 2'b11 ? '1 : 13'(distance_full);
@@ -230,8 +249,8 @@ module decoder_fields
         kind[i] = FIELD_FAIL;
         case (window_stop)
           STOP_END: begin
-            kind[i] = FIELD_END;
-            code[i] = trailing ? CODE_TRAILING_DATA : CODE_OK;
+            kind[i] = cut ? FIELD_FAIL : FIELD_END;
+            code[i] = cut ? CODE_TRUNCATED : trailing ? CODE_TRAILING_DATA : CODE_OK;
           end
           STOP_TRUNCATED: code[i] = CODE_TRUNCATED;
           STOP_LENGTH:    code[i] = CODE_BAD_LENGTH_CODE;

@@ -10,6 +10,7 @@ module decoder_front
   input  logic                rst_n,
 
   input  logic                start_valid,
+  input  logic                start_zlib,
   input  logic [12:0]         start_length,
   input  logic [12:0]         start_stream_bytes,
 
@@ -25,7 +26,9 @@ module decoder_front
   output logic [7:0][12:0]    item_end,
   output logic [7:0][2:0]     item_matches,
   output logic [7:0]          group_code,
-  input  logic [1:0]          group_release
+  input  logic [1:0]          group_release,
+
+  output logic [31:0]         trailer
 );
 
   logic               failed;
@@ -60,6 +63,7 @@ module decoder_front
     .clk                (clk),
     .rst_n              (rst_n),
     .start_valid        (start_valid),
+    .start_zlib         (start_zlib),
     .start_stream_bytes (start_stream_bytes),
     .read_enable        (read_enable),
     .read_index         (read_index),
@@ -73,7 +77,8 @@ module decoder_front
     .group_bits         (symbol_bits),
     .group_left         (symbol_left),
     .group_first        (symbol_first),
-    .group_header       (symbol_header)
+    .group_header       (symbol_header),
+    .trailer            (trailer)
   );
 
   decoder_walk walk (
@@ -101,6 +106,7 @@ module decoder_front
     .clk            (clk),
     .rst_n          (rst_n),
     .start_valid    (start_valid),
+    .start_zlib     (start_zlib),
     .walk_valid     (walk_valid),
     .walk_starts    (walk_starts),
     .walk_count     (walk_count),

@@ -14,6 +14,7 @@ module decoder_loop
   input  logic               rst_n,
 
   input  logic               start_valid,
+  input  logic               start_zlib,
 
   input  logic               word_valid,
   input  logic [3:0]         word_slot,
@@ -89,7 +90,7 @@ module decoder_loop
     end else if (start_valid) begin
       active      <= 1'b1;
       stopped     <= 1'b0;
-      entry       <= 5'd3;
+      entry       <= start_zlib ? 5'd19 : 5'd3;
       read_slot   <= '0;
       ready_words <= '0;
       credit      <= '0;

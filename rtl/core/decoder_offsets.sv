@@ -13,6 +13,7 @@ module decoder_offsets
   input  logic               rst_n,
 
   input  logic               start_valid,
+  input  logic               start_zlib,
   input  logic               pair_valid,
   input  logic [94:0]        pair_bits,
   input  logic [6:0]         pair_left,
@@ -164,6 +165,13 @@ module decoder_offsets
   // --------------------------------------------------------------------------
 
   logic [63:0][6:0] ends;
+  logic             zlib;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      zlib <= 1'b0;
+    else if (start_valid)
+      zlib <= start_zlib;
 
   // Compared bit by bit, so that it maps to LUTs and not to a carry chain
   function automatic logic beyond(input logic [6:0] finish, input logic [6:0] left);
@@ -177,7 +185,8 @@ module decoder_offsets
     for (int p = 0; p < 64; p++) begin
       logic [6:0] finish;
       finish = decode_reach[p] + 7'(decode_extra[p]);
-      if (p == 3 && decode_first && decode_header != CODE_OK)
+      // The first symbol starts at bit 3, or at bit 19 behind a zlib header
+      if ((p == 3 && !zlib || p == 19 && zlib) && decode_first && decode_header != CODE_OK)
         ends[p] = 7'(STOP_HEADER);
       else if (beyond(finish, decode_left))
         ends[p] = 7'(STOP_TRUNCATED);

@@ -10,6 +10,7 @@ module decoder_symbols
   input  logic               rst_n,
 
   input  logic               start_valid,
+  input  logic               start_zlib,
   input  logic [12:0]        start_stream_bytes,
 
   output logic               read_enable,
@@ -26,7 +27,9 @@ module decoder_symbols
   output logic [94:0]        group_bits,
   output logic [6:0]         group_left,
   output logic               group_first,
-  output logic [7:0]         group_header
+  output logic [7:0]         group_header,
+
+  output logic [31:0]        trailer
 );
 
   logic               take;
@@ -54,6 +57,7 @@ module decoder_symbols
     .clk                (clk),
     .rst_n              (rst_n),
     .start_valid        (start_valid),
+    .start_zlib         (start_zlib),
     .start_stream_bytes (start_stream_bytes),
     .stop               (stopped || failed),
     .take               (take),
@@ -64,13 +68,15 @@ module decoder_symbols
     .pair_bits          (pair_bits),
     .pair_left          (pair_left),
     .pair_first         (pair_first),
-    .pair_header        (pair_header)
+    .pair_header        (pair_header),
+    .trailer            (trailer)
   );
 
   decoder_offsets offsets (
     .clk          (clk),
     .rst_n        (rst_n),
     .start_valid  (start_valid),
+    .start_zlib   (start_zlib),
     .pair_valid   (pair_valid),
     .pair_bits    (pair_bits),
     .pair_left    (pair_left),
@@ -101,6 +107,7 @@ module decoder_symbols
     .clk           (clk),
     .rst_n         (rst_n),
     .start_valid   (start_valid),
+    .start_zlib    (start_zlib),
     .word_valid    (word_valid),
     .word_slot     (word_slot),
     .word_ends     (word_ends),

@@ -310,6 +310,7 @@ module verify_core
     .rst_n              (rst_n),
     .ready              (decoder_ready),
     .start_valid        (decoder_start_valid),
+    .start_zlib         (1'b0),
     .start_length       (decoder_start_length),
     .start_stream_bytes (decoder_start_stream_bytes),
     .read_enable        (decoder_read_enable),

@@ -8,6 +8,7 @@ module decoder_bench (
   input  logic         rst_n,
   output logic         ready,
   input  logic         start_valid,
+  input  logic         start_zlib,
   input  logic [12:0]  start_length,
   input  logic [12:0]  start_stream_bytes,
   output logic         read_enable,

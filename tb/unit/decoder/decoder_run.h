@@ -88,6 +88,7 @@ void run(Top& top, const std::vector<Job>& jobs, const Options& o, Result& r) {
   top.clk = 0;
   top.rst_n = 0;
   top.start_valid = 0;
+  top.start_zlib = 0;
   top.start_length = 0;
   top.start_stream_bytes = 0;
   top.read_data = 0;

@@ -419,6 +419,7 @@ int main(int argc, char** argv) {
 
   top.rst_n = 0;
   top.start_valid = 0;
+  top.start_zlib = 0;
   top.group_release = 0;
   top.clk = 0;
   top.eval();
