@@ -337,6 +337,7 @@ module verify_core
     .rst_n              (unit_rst_n[RESET_DECODER]),
     .ready              (decoder_ready),
     .start_valid        (decoder_start_valid),
+    .start_zlib         (1'b0),
     .start_length       (decoder_start_length),
     .start_stream_bytes (decoder_start_stream_bytes),
     .read_enable        (decoder_read_enable),
