@@ -453,7 +453,7 @@ module hif_frame_rx #(
   // three steps, so no credit is given for four cycles after any event that
   // moves one of them.
   function automatic logic [31:0] reserve_bytes(input logic [11:0] jobs);
-    return ({20'd0, jobs} << 12) + ({20'd0, jobs} << 5) + ({20'd0, jobs} << 3);
+    return ({20'd0, jobs} << 12) + ({20'd0, jobs} << 5) + ({20'd0, jobs} << 4);
   endfunction
 
   logic [11:0] reserved_jobs, jobs_in_core;

@@ -8,7 +8,7 @@ package hif_pkg;
   // Frame format
   localparam logic [15:0] ETHERTYPE       = 16'h88B5;
   localparam int          RESULT_PAYLOAD  = 1484;
-  localparam int          RECORD_RESERVE  = 4136;
+  localparam int          RECORD_RESERVE  = 4144;
 
   // Frame types
   localparam logic [7:0] TYPE_JOB_CHUNK    = 8'h01;

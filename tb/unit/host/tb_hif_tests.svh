@@ -191,7 +191,7 @@ task automatic test_credit();
   read_register(REG_DROPPED_CHUNKS, value);
   check(value == 2, $sformatf("chunks beyond credit dropped %0d", value));
 
-  // The ring holds three reservations of 4,136 bytes
+  // The ring holds three reservations of 4,144 bytes
   core_accepting = 1;
   wait_jobs(2, 20000);
   sys_cycles(2000);
