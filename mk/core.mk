@@ -7,7 +7,8 @@ CORE_BUILD      := $(BUILD)/core
 CORE_CELLS      := rtl/cells/asic/cell_icg.sv rtl/cells/asic/cell_clock_divider.sv \
                    rtl/cells/asic/sram_sdp.sv rtl/cells/asic/sram_tdp.sv
 CORE_CONTROL    := rtl/core/verify_pkg.sv rtl/core/tracker.sv rtl/core/dispatcher.sv \
-                   rtl/core/result_assembly.sv rtl/core/read_share.sv
+                   rtl/core/result_assembly.sv rtl/core/read_share.sv rtl/core/adler32_reduce.sv \
+                   rtl/core/adler32_word.sv
 CORE_OWN        := $(CORE_CONTROL) rtl/core/register_file.sv rtl/core/fault_control.sv
 CORE_TB_FLAGS   := --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert -O1 -j 2 \
                    --timescale 1ns/1ps
@@ -62,10 +63,13 @@ core-plant:
 # Result assembly testbench
 # ----------------------------------------------------------------------------
 
-$(CORE_BUILD)/result/tb_result: rtl/core/verify_pkg.sv rtl/core/result_assembly.sv tb/unit/core/tb_result.sv
+CORE_RESULT     := rtl/core/verify_pkg.sv rtl/core/result_assembly.sv rtl/core/adler32_reduce.sv \
+                   rtl/core/adler32_word.sv
+
+$(CORE_BUILD)/result/tb_result: $(CORE_RESULT) tb/unit/core/tb_result.sv
 	mkdir -p $(CORE_BUILD)/result
 	verilator $(CORE_TB_FLAGS) --Mdir $(CORE_BUILD)/result/obj --top-module tb_result \
-	  rtl/core/verify_pkg.sv rtl/core/result_assembly.sv tb/unit/core/tb_result.sv -o ../tb_result
+	  $(CORE_RESULT) tb/unit/core/tb_result.sv -o ../tb_result
 
 # Every alignment, 4 KB records, and parity and CRC-32 failures in the first,
 # a middle and the last word of stored blocks

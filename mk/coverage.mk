@@ -154,7 +154,7 @@ COV_CONTROL_RUNS := "+jobs=1500 +seed=1 +max_length=600" "+jobs=400 +seed=2 +max
 
 coverage-units:
 	$(call cov_build,control,tb_control,$(CORE_TB_FLAGS),$(CORE_CONTROL) tb/unit/core/tb_control.sv)
-	$(call cov_build,result,tb_result,$(CORE_TB_FLAGS),rtl/core/verify_pkg.sv rtl/core/result_assembly.sv tb/unit/core/tb_result.sv)
+	$(call cov_build,result,tb_result,$(CORE_TB_FLAGS),$(CORE_RESULT) tb/unit/core/tb_result.sv)
 	$(call cov_build,smoke,tb_core_smoke,$(CORE_TB_FLAGS),$(CORE_ALL) tb/unit/core/tb_core_smoke.sv)
 	@rm -f $(COV_BUILD)/control/*.dat
 	@run=0; for arguments in $(COV_CONTROL_RUNS); do run=$$((run + 1)); \

@@ -4,8 +4,9 @@
 # ============================================================================
 
 ENGINE_BUILD     := $(BUILD)/engine
+ENGINE_SLICE     := rtl/core/adler32_reduce.sv rtl/core/adler32_byte.sv rtl/core/result_slice.sv
 ENGINE_RTL       := rtl/core/verify_pkg.sv rtl/core/engine_matcher.sv rtl/core/engine_coder.sv \
-                    rtl/core/compressor_engine.sv
+                    $(ENGINE_SLICE) rtl/core/compressor_engine.sv
 ENGINE_ASIC      := rtl/cells/asic/sram_sdp.sv rtl/cells/asic/sram_tdp.sv
 ENGINE_FPGA      := $(sort $(wildcard rtl/cells/fpga/*.sv))
 ENGINE_TB        := tb/unit/engine/engine_tb.sv tb/unit/engine/engine_tb.cpp
@@ -32,7 +33,7 @@ engine-test: model-lib
 	$(call engine_bench,$(ENGINE_BUILD)/mm3/engine_tb,3,$(ENGINE_RTL))
 	$(call engine_bench,$(ENGINE_BUILD)/mm4/engine_tb,4,$(ENGINE_RTL))
 	$(ENGINE_RUN) --bench $(ENGINE_BUILD)/mm3/engine_tb --build $(ENGINE_BUILD)/mm3/run --min-match 3 \
-	  --cases directed,back-to-back,idle-start,short,retry-wait,random
+	  --cases directed,back-to-back,idle-start,short,retry-wait,random,zlib
 	$(ENGINE_RUN) --bench $(ENGINE_BUILD)/mm4/engine_tb --build $(ENGINE_BUILD)/mm4/run --min-match 4 \
 	  --cases directed,back-to-back
 
@@ -61,14 +62,16 @@ engine-test-x:
 # and the streams must differ from the reference. The unknown-safe candidate
 # check becomes an expression, and the four-state run must report unknowns.
 # A retry is refused while a first attempt waits to start, and the stopped
-# engine must deadlock in the retry-wait case.
+# engine must deadlock in the retry-wait case. Every Adler-32 sum goes into
+# the head of the trailer queue, so a short next job's sum replaces a zlib
+# job's own, and the zlib case must fail.
 engine-test-plant: model-lib
-	@mkdir -p $(ENGINE_BUILD)/plant $(ENGINE_BUILD)/plant-x $(ENGINE_BUILD)/plant-retry
+	@mkdir -p $(ENGINE_BUILD)/plant $(ENGINE_BUILD)/plant-x $(ENGINE_BUILD)/plant-retry $(ENGINE_BUILD)/plant-trailer
 	sed 's/assign candidate_now = bypass ? stage_index\[4\] - 12.d1 : head_data;/assign candidate_now = head_data;/' \
 	  rtl/core/engine_matcher.sv > $(ENGINE_BUILD)/plant/engine_matcher.sv
 	! cmp -s rtl/core/engine_matcher.sv $(ENGINE_BUILD)/plant/engine_matcher.sv
 	$(call engine_bench,$(ENGINE_BUILD)/plant/engine_tb,3,rtl/core/verify_pkg.sv \
-	  $(ENGINE_BUILD)/plant/engine_matcher.sv rtl/core/engine_coder.sv rtl/core/compressor_engine.sv)
+	  $(ENGINE_BUILD)/plant/engine_matcher.sv rtl/core/engine_coder.sv $(ENGINE_SLICE) rtl/core/compressor_engine.sv)
 	$(ENGINE_RUN) --bench $(ENGINE_BUILD)/plant/engine_tb --build $(ENGINE_BUILD)/plant/run --min-match 3 \
 	  --cases directed --expect-failure
 	sed -e '/else if (stage_valid\[4\] && stage_long\[4\] && candidate_now < stage_index\[4\])/,+3c\' \
@@ -77,16 +80,23 @@ engine-test-plant: model-lib
 	! cmp -s rtl/core/engine_matcher.sv $(ENGINE_BUILD)/plant-x/engine_matcher.sv
 	iverilog -g2012 -DSYNTHESIS -o $(ENGINE_BUILD)/plant-x/engine_xbench.vvp -s engine_xbench \
 	  rtl/core/verify_pkg.sv $(ENGINE_BUILD)/plant-x/engine_matcher.sv rtl/core/engine_coder.sv \
-	  rtl/core/compressor_engine.sv $(ENGINE_ASIC) tb/unit/engine/engine_xbench.sv
+	  $(ENGINE_SLICE) rtl/core/compressor_engine.sv $(ENGINE_ASIC) tb/unit/engine/engine_xbench.sv
 	$(ENGINE_RUN) --simulator icarus --bench $(ENGINE_BUILD)/plant-x/engine_xbench.vvp \
 	  --build $(ENGINE_BUILD)/plant-x/run --min-match 3 --cases directed --expect-failure
 	sed 's/assign retry_ready = .*;/assign retry_ready = load_ready;/' \
 	  rtl/core/compressor_engine.sv > $(ENGINE_BUILD)/plant-retry/compressor_engine.sv
 	! cmp -s rtl/core/compressor_engine.sv $(ENGINE_BUILD)/plant-retry/compressor_engine.sv
 	$(call engine_bench,$(ENGINE_BUILD)/plant-retry/engine_tb,3,rtl/core/verify_pkg.sv \
-	  rtl/core/engine_matcher.sv rtl/core/engine_coder.sv $(ENGINE_BUILD)/plant-retry/compressor_engine.sv)
+	  rtl/core/engine_matcher.sv rtl/core/engine_coder.sv $(ENGINE_SLICE) $(ENGINE_BUILD)/plant-retry/compressor_engine.sv)
 	$(ENGINE_RUN) --bench $(ENGINE_BUILD)/plant-retry/engine_tb --build $(ENGINE_BUILD)/plant-retry/run \
 	  --min-match 3 --cases retry-wait --expect-failure
+	sed 's/assign trailer_slot = .*;/assign trailer_slot = 1'"'"'b0;/' \
+	  rtl/core/compressor_engine.sv > $(ENGINE_BUILD)/plant-trailer/compressor_engine.sv
+	! cmp -s rtl/core/compressor_engine.sv $(ENGINE_BUILD)/plant-trailer/compressor_engine.sv
+	$(call engine_bench,$(ENGINE_BUILD)/plant-trailer/engine_tb,3,rtl/core/verify_pkg.sv \
+	  rtl/core/engine_matcher.sv rtl/core/engine_coder.sv $(ENGINE_SLICE) $(ENGINE_BUILD)/plant-trailer/compressor_engine.sv)
+	$(ENGINE_RUN) --bench $(ENGINE_BUILD)/plant-trailer/engine_tb --build $(ENGINE_BUILD)/plant-trailer/run \
+	  --min-match 3 --cases zlib --expect-failure
 
 # More planted faults, one for each of the other bench checks
 engine-test-plant-full: model-lib

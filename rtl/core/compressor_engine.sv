@@ -17,6 +17,7 @@ module compressor_engine
   output logic        retry_ready,
   input  logic        load_valid,
   input  logic [12:0] load_length,
+  input  logic        load_zlib,
   input  logic [31:0] load_job_id,
   input  logic        load_retry,
   input  logic [3:0]  load_entry,
@@ -27,6 +28,7 @@ module compressor_engine
   output logic        start_request,
   output logic [31:0] start_job_id,
   output logic [12:0] start_length,
+  output logic        start_zlib,
   input  logic        start_grant,
   input  logic [3:0]  start_entry,
 
@@ -78,6 +80,7 @@ module compressor_engine
   logic        first_loaded;
   logic        first_half;
   logic [12:0] first_length;
+  logic        first_zlib;
   logic [31:0] first_job_id;
   logic        first_granted;
   logic [3:0]  first_entry;
@@ -86,6 +89,7 @@ module compressor_engine
   logic        retry_loaded;
   logic        retry_half;
   logic [12:0] retry_length;
+  logic        retry_zlib;
   logic [3:0]  retry_entry;
 
   logic        next_retry;
@@ -93,6 +97,7 @@ module compressor_engine
   logic        next_loaded;
   logic        next_half;
   logic [12:0] next_length;
+  logic        next_zlib;
 
   logic        retire_valid;
   logic        retire_half;
@@ -112,6 +117,7 @@ module compressor_engine
   assign next_loaded = next_retry ? retry_loaded : first_loaded;
   assign next_half   = next_retry ? retry_half : first_half;
   assign next_length = next_retry ? retry_length : first_length;
+  assign next_zlib   = next_retry ? retry_zlib : first_zlib;
 
   // Load
   always_ff @(posedge clk or negedge rst_n)
@@ -144,6 +150,7 @@ module compressor_engine
       first_loaded  <= 1'b0;
       first_half    <= 1'b0;
       first_length  <= '0;
+      first_zlib    <= 1'b0;
       first_job_id  <= '0;
       first_granted <= 1'b0;
       first_entry   <= '0;
@@ -152,6 +159,7 @@ module compressor_engine
       first_loaded  <= 1'b0;
       first_half    <= half_busy[0];
       first_length  <= load_length;
+      first_zlib    <= load_zlib;
       first_job_id  <= load_job_id;
       first_granted <= 1'b0;
     end else begin
@@ -172,12 +180,14 @@ module compressor_engine
       retry_loaded <= 1'b0;
       retry_half   <= 1'b0;
       retry_length <= '0;
+      retry_zlib   <= 1'b0;
       retry_entry  <= '0;
     end else if (load_take && load_retry) begin
       retry_valid  <= 1'b1;
       retry_loaded <= 1'b0;
       retry_half   <= half_busy[0];
       retry_length <= load_length;
+      retry_zlib   <= load_zlib;
       retry_entry  <= load_entry;
     end else begin
       if (load_last && load_to_retry)
@@ -340,6 +350,7 @@ module compressor_engine
   assign start_request = first_valid && first_loaded && !first_granted && (!run_active || run_last);
   assign start_job_id  = first_job_id;
   assign start_length  = first_length;
+  assign start_zlib    = first_zlib;
   assign stalled       = !run_active && next_valid && next_loaded && !start_now;
 
   assign take_valid  = run_active || start_now;
@@ -382,6 +393,7 @@ module compressor_engine
   localparam int SLOTS = 4;
 
   logic [SLOTS-1:0][12:0] slot_length;
+  logic [SLOTS-1:0]       slot_zlib;
   logic [SLOTS-1:0]       slot_retry;
   logic [SLOTS-1:0][3:0]  slot_entry;
   logic [SLOTS-1:0][31:0] slot_crc;
@@ -416,6 +428,7 @@ module compressor_engine
   always_ff @(posedge clk) begin
     if (start_now) begin
       slot_length[slot_start] <= next_length;
+      slot_zlib[slot_start]   <= next_zlib;
       slot_retry[slot_start]  <= next_retry;
       slot_entry[slot_start]  <= next_retry ? retry_entry : first_granted ? first_entry : start_entry;
     end
@@ -499,6 +512,45 @@ module compressor_engine
   end
 
   // --------------------------------------------------------------------------
+  // Adler-32 slice and trailer queue
+  // --------------------------------------------------------------------------
+
+  logic        trailer_valid;
+  logic [31:0] trailer_sum;
+
+  result_slice slice (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .take_valid    (take_valid),
+    .take_byte     (take_byte),
+    .take_last     (take_last),
+    .trailer_valid (trailer_valid),
+    .trailer_sum   (trailer_sum)
+  );
+
+  // The next job can end before this job's last item reaches the packer, so
+  // two sums are held in the order of the jobs' last bytes. The packer takes
+  // the oldest with the last item of every job and drops it for a raw job.
+  logic [1:0][31:0] trailer_queue;
+  logic [1:0]       trailer_count;
+  logic             trailer_slot;
+
+  assign trailer_slot = trailer_count[0] ^ pack_end;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      trailer_count <= '0;
+    else
+      trailer_count <= trailer_count + 2'(trailer_valid) - 2'(pack_end);
+
+  always_ff @(posedge clk) begin
+    if (pack_end)
+      trailer_queue[0] <= trailer_queue[1];
+    if (trailer_valid)
+      trailer_queue[trailer_slot] <= trailer_sum;
+  end
+
+  // --------------------------------------------------------------------------
   // Matcher and coder
   // --------------------------------------------------------------------------
 
@@ -551,6 +603,9 @@ module compressor_engine
     .symbol_first    (symbol_first),
     .symbol_last     (symbol_last),
     .job_length      (slot_length[slot_pack]),
+    .job_zlib        (slot_zlib[slot_pack]),
+    .next_zlib       (slot_zlib[slot_pack + 2'd1]),
+    .trailer         (trailer_queue[0]),
     .pack_end        (pack_end),
     .pack_bytes      (pack_bytes),
     .pack_expanded   (pack_expanded),
@@ -589,6 +644,12 @@ module compressor_engine
   assert property (@(posedge clk) disable iff (!rst_n)
     slots_used + 3'(start_now) <= 3'(SLOTS))
     else $error("engine %0d: job records overflow", ENGINE_ID);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(trailer_valid && !pack_end && trailer_count == 2'd2))
+    else $error("engine %0d: trailer queue overflow", ENGINE_ID);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    pack_end |-> trailer_count != '0)
+    else $error("engine %0d: trailer queue empty at a job end", ENGINE_ID);
   // verilator lint_on SYNCASYNCNET
 `endif
 

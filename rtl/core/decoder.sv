@@ -11,6 +11,7 @@ module decoder
 
   output logic         ready,
   input  logic         start_valid,
+  input  logic         start_zlib,
   input  logic [12:0]  start_length,
   input  logic [12:0]  start_stream_bytes,
 

@@ -19,6 +19,7 @@ module dispatcher
   input  logic [ENGINES-1:0]            retry_ready,
   output logic [ENGINES-1:0]            load_valid,
   output logic [12:0]                   load_length,
+  output logic                          load_zlib,
   output logic [31:0]                   load_job_id,
   output logic                          load_retry,
   output logic [3:0]                    load_entry,
@@ -31,6 +32,7 @@ module dispatcher
   input  logic [3:0]                    retry_entry,
   input  logic [2:0]                    retry_failed_engine,
   input  logic [12:0]                   retry_length,
+  input  logic                          retry_zlib,
   input  logic [31:0]                   retry_job_id,
   output logic                          retry_accept,
   output logic [2:0]                    retry_engine,
@@ -198,6 +200,7 @@ module dispatcher
     if (!rst_n) begin
       load_valid         <= '0;
       load_length        <= '0;
+      load_zlib          <= 1'b0;
       load_job_id        <= '0;
       load_retry         <= 1'b0;
       load_entry         <= '0;
@@ -211,12 +214,14 @@ module dispatcher
       if (take_retry) begin
         load_valid[retry_pick] <= 1'b1;
         load_length            <= retry_length;
+        load_zlib              <= retry_zlib;
         load_job_id            <= retry_job_id;
         load_retry             <= 1'b1;
         load_entry             <= retry_entry;
       end else if (take_job) begin
         load_valid[job_pick] <= 1'b1;
         load_length          <= job_data[12:0];
+        load_zlib            <= job_data[48];
         load_job_id          <= job_data[47:16];
         load_retry           <= 1'b0;
         load_entry           <= '0;

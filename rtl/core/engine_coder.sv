@@ -16,8 +16,11 @@ module engine_coder (
   input  logic        symbol_first,
   input  logic        symbol_last,
 
-  // Length of the job being packed
+  // Job being packed, the format of the job after it, and its Adler-32
   input  logic [12:0] job_length,
+  input  logic        job_zlib,
+  input  logic        next_zlib,
+  input  logic [31:0] trailer,
 
   // Job packed, in the cycle of its last item
   output logic        pack_end,
@@ -155,11 +158,19 @@ module engine_coder (
   // --------------------------------------------------------------------------
 
   // The header goes in front of the first symbol and code 256 (seven zero
-  // bits) after the last, so an item holds at most 28 set bits in 38.
+  // bits) after the last, so an item holds at most 28 set bits in 38. A zlib
+  // job's 16 header bits go in front of its first item, whose symbol is
+  // always a literal. A first symbol in the cycle of the packer's job end
+  // belongs to the next job.
   logic [27:0] symbol_bits;
   logic [4:0]  symbol_count;
   logic [30:0] item_now;
   logic [5:0]  item_count_now;
+  logic        item_zlib;
+  logic        item_valid;
+  logic        item_last;
+
+  assign item_zlib = item_valid && item_last ? next_zlib : job_zlib;
 
   always_comb begin
     logic [13:0] length_part;
@@ -178,7 +189,10 @@ module engine_coder (
       symbol_count = 5'(code_bits);
     end
 
-    if (code_first) begin
+    if (code_first && item_zlib) begin
+      item_now       = {symbol_bits[11:0], 3'b011, 16'h0178};
+      item_count_now = 6'(symbol_count) + 6'd19;
+    end else if (code_first) begin
       item_now       = {symbol_bits, 3'b011};
       item_count_now = 6'(symbol_count) + 6'd3;
     end else begin
@@ -189,8 +203,6 @@ module engine_coder (
       item_count_now = item_count_now + 6'd7;
   end
 
-  logic        item_valid;
-  logic        item_last;
   logic [30:0] item;
   logic [5:0]  item_count;
 
@@ -219,6 +231,7 @@ module engine_coder (
   logic [6:0]   merged_count;
   logic [15:0]  total_bits;
   logic [12:0]  total_bytes;
+  logic [12:0]  job_bytes;
   logic         expanded_now;
   logic         full_word;
   logic         full_allowed;
@@ -227,28 +240,37 @@ module engine_coder (
   assign merged_count = 7'(fill) + 7'(item_count);
   assign total_bits   = job_bits + 16'(item_count);
   assign total_bytes  = 13'((total_bits + 16'd7) >> 3);
-  assign expanded_now = total_bytes > job_length;
+  assign job_bytes    = job_zlib ? total_bytes + 13'd4 : total_bytes;
+  assign expanded_now = job_bytes > job_length;
   assign full_word    = merged_count >= 7'd64;
   assign full_allowed = room >= 14'd8;
 
-  // Words pushed this cycle
-  logic        push_first;
-  logic        push_second;
-  logic [63:0] second_word;
+  // Job end: the last item padded to a byte, then a zlib job's Adler-32 in
+  // up to 13 + 4 bytes, most significant byte first
+  logic [3:0]   end_padded;
+  logic [31:0]  trailer_bytes;
+  logic [135:0] end_bits;
+  logic [1:0]   end_words;
 
-  always_comb begin
-    push_first  = 1'b0;
-    push_second = 1'b0;
-    second_word = 64'(merged[101:64]);
-    if (item_valid) begin
-      if (!item_last)
-        push_first = full_word && full_allowed;
-      else if (!expanded_now) begin
-        push_first  = merged_count != '0;
-        push_second = merged_count > 7'd64;
-      end
-    end
-  end
+  assign end_padded    = 4'((merged_count + 7'd7) >> 3);
+  assign trailer_bytes = {trailer[7:0], trailer[15:8], trailer[23:16], trailer[31:24]};
+  assign end_bits      = 136'(merged) |
+                         (job_zlib && item_last ? 136'(trailer_bytes) << {end_padded, 3'b000} : '0);
+
+  always_comb
+    if (expanded_now)
+      end_words = 2'd0;
+    else if (job_zlib)
+      end_words = 2'd1 + 2'(merged_count > 7'd32) + 2'(merged_count > 7'd96);
+    else
+      end_words = 2'(merged_count != '0) + 2'(merged_count > 7'd64);
+
+  // Words pushed this cycle, the end of an expanded job as a done marker alone
+  logic        push_stream;
+  logic        push_end;
+
+  assign push_stream = item_valid && !item_last && full_word && full_allowed;
+  assign push_end    = item_valid && item_last;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -279,15 +301,15 @@ module engine_coder (
     end
 
   assign pack_end      = item_valid && item_last;
-  assign pack_bytes    = total_bytes;
+  assign pack_bytes    = job_bytes;
   assign pack_expanded = expanded_now;
 
   // --------------------------------------------------------------------------
   // Output queue
   // --------------------------------------------------------------------------
 
-  // A job end can push two words in one cycle, so words wait here and leave
-  // one a cycle.
+  // A job end can push three words in one cycle, so words wait here and
+  // leave one a cycle.
   localparam int QUEUE_DEPTH = 4;
 
   logic [QUEUE_DEPTH-1:0][63:0] queue_word;
@@ -300,14 +322,9 @@ module engine_coder (
 
   logic [1:0]  push_count;
   logic        pop;
-  logic        first_has_word;
-  logic        first_last;
 
-  assign first_has_word = push_first;
-  assign first_last     = item_valid && item_last && !push_second;
-  assign push_count     = item_valid && item_last ? (push_second ? 2'd2 : 2'd1)
-                                                  : (push_first ? 2'd1 : 2'd0);
-  assign pop            = queue_count != '0 && !done_pending;
+  assign push_count = push_end ? (end_words == '0 ? 2'd1 : end_words) : 2'(push_stream);
+  assign pop        = queue_count != '0 && !done_pending;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -329,16 +346,12 @@ module engine_coder (
   assign job_done = done_pending;
 
   always_ff @(posedge clk) begin
-    if (push_count != '0) begin
-      queue_word[queue_write]     <= merged[63:0];
-      queue_has_word[queue_write] <= first_has_word;
-      queue_last[queue_write]     <= first_last;
-    end
-    if (push_second) begin
-      queue_word[queue_write + 2'd1]     <= second_word;
-      queue_has_word[queue_write + 2'd1] <= 1'b1;
-      queue_last[queue_write + 2'd1]     <= 1'b1;
-    end
+    for (int k = 0; k < 3; k++)
+      if (2'(k) < push_count) begin
+        queue_word[queue_write + 2'(k)]     <= 64'(end_bits[64*k +: 64]);
+        queue_has_word[queue_write + 2'(k)] <= !(push_end && end_words == '0);
+        queue_last[queue_write + 2'(k)]     <= push_end && 2'(k) == push_count - 2'd1;
+      end
     if (pop)
       stream_data <= queue_word[queue_read];
   end
@@ -348,6 +361,9 @@ module engine_coder (
   assert property (@(posedge clk) disable iff (!rst_n)
     4'(queue_count) + 4'(push_count) - 4'(pop) <= 4'(QUEUE_DEPTH))
     else $error("engine_coder: output queue overflow");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    code_valid && code_first |-> !code_match)
+    else $error("engine_coder: a job starts with a match");
   // verilator lint_on SYNCASYNCNET
 `endif
 

@@ -21,6 +21,7 @@ module result_assembly
   input  logic                          record_half,
   input  logic [12:0]                   record_length,
   input  logic [12:0]                   record_stream_bytes,
+  input  logic                          record_zlib,
   input  logic [31:0]                   record_job_id,
   input  logic [31:0]                   record_crc,
   input  logic [7:0]                    record_first_code,
@@ -140,6 +141,7 @@ module result_assembly
   logic [3:0]                 entry_held;
   logic [12:0]                length_held;
   logic [12:0]                stream_bytes_held;
+  logic                       zlib_held;
   logic [31:0]                job_id_held;
   logic [31:0]                crc_held;
   logic [7:0]                 first_code_held;
@@ -152,21 +154,35 @@ module result_assembly
   assign stored  = type_held == RECORD_STORED;
   assign deflate = type_held == RECORD_DEFLATE;
 
+  // A zlib record keeps its kind in type_held and is given type 04 or 05 in
+  // the header only
+  logic [7:0]                 header_type;
+
+  always_comb
+    if (zlib_held && deflate)
+      header_type = RECORD_ZLIB;
+    else if (zlib_held && stored)
+      header_type = RECORD_ZLIB_STORED;
+    else
+      header_type = type_held;
+
   // Payload layout
   logic [9:0]                 source_words;
   logic [3:0]                 last_bytes;
   logic                       extra_word;
+  logic                       second_tail;
   logic [12:0]                source_bytes;
 
   assign source_bytes  = stored ? length_held : stream_bytes_held;
   assign source_words  = 10'((source_bytes + 13'd7) >> 3);
   assign last_bytes    = source_bytes[2:0] == 3'd0 ? 4'd8 : {1'b0, source_bytes[2:0]};
-  assign extra_word    = stored && (source_bytes[2:0] == 3'd0 || source_bytes[2:0] > 3'd3);
+  assign extra_word    = stored && (zlib_held || source_bytes[2:0] == 3'd0 || source_bytes[2:0] > 3'd3);
+  assign second_tail   = stored && zlib_held && (source_bytes[2:0] == 3'd0 || source_bytes[2:0] > 3'd5);
 
   always_comb
     case (type_held)
       RECORD_DEFLATE: payload_bytes = {3'b0, stream_bytes_held};
-      RECORD_STORED:  payload_bytes = {3'b0, length_held} + 16'd5;
+      RECORD_STORED:  payload_bytes = {3'b0, length_held} + (zlib_held ? 16'd11 : 16'd5);
       default:        payload_bytes = '0;
     endcase
 
@@ -176,7 +192,7 @@ module result_assembly
   always_comb
     case (header_word)
       2'd0:    header_data = {3'b0, length_held, payload_bytes, entry_held, 1'b0, engine_held,
-                              flags_held, code_held, type_held};
+                              flags_held, code_held, header_type};
       2'd1:    header_data = {crc_held, job_id_held};
       2'd2:    header_data = {35'b0, (type_held == RECORD_DEFLATE ? cycles_held : 13'd0),
                               second_code_held, first_code_held};
@@ -244,7 +260,7 @@ module result_assembly
   // Payload words
   // --------------------------------------------------------------------------
 
-  logic [39:0]                carry;
+  logic [55:0]                carry;
   logic [31:0]                crc_state;
   logic [31:0]                crc_next;
   logic                       parity_seen;
@@ -283,6 +299,38 @@ module result_assembly
 
   assign stored_bad = parity_seen || ~crc_state != crc_held;
 
+  // --------------------------------------------------------------------------
+  // Adler-32 of a zlib stored record
+  // --------------------------------------------------------------------------
+
+  // The sum is taken over the staging words as they arrive, which are aligned
+  // to the slot, and its bytes follow the last source byte, most significant
+  // first. The one or two tail words that hold them wait for it.
+  logic                       adler_valid;
+  logic [31:0]                adler_sum;
+  logic                       trailer_ready;
+  logic [31:0]                trailer_held;
+  logic [31:0]                trailer_bytes;
+  logic [127:0]               tail_bits;
+  logic                       tail_word;
+  logic [7:0]                 arrive_enable;
+
+  assign arrive_enable = arrive_last ? 8'((9'd1 << last_bytes) - 9'd1) : 8'hFF;
+
+  adler32_word adler (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .word_valid  (arrive_valid && stored && zlib_held),
+    .word_data   (arrive_data),
+    .word_enable (arrive_enable),
+    .word_last   (arrive_last),
+    .sum_valid   (adler_valid),
+    .sum         (adler_sum)
+  );
+
+  assign trailer_bytes = {trailer_held[7:0], trailer_held[15:8], trailer_held[23:16], trailer_held[31:24]};
+  assign tail_bits     = {72'b0, carry} | (128'(trailer_bytes) << {3'(last_bytes - 4'd1), 3'b000});
+
   always_comb begin
     push       = 1'b0;
     push_data  = '0;
@@ -303,19 +351,24 @@ module result_assembly
         push = stage_valid;
         if (!stored)
           push_data = stage_data;
+        else if (stage_first && zlib_held)
+          push_data = {stage_data[7:0], ~{3'b0, length_held[12:8]}, ~length_held[7:0],
+                       3'b0, length_held[12:8], length_held[7:0], 8'h01, 8'h01, 8'h78};
         else if (stage_first)
           push_data = {stage_data[23:0], ~{3'b0, length_held[12:8]}, ~length_held[7:0],
                        3'b0, length_held[12:8], length_held[7:0], 8'h01};
+        else if (zlib_held)
+          push_data = {stage_data[7:0], carry};
         else
-          push_data = {stage_data[23:0], carry};
+          push_data = {stage_data[23:0], carry[39:0]};
         push_last  = stage_last && !extra_word;
         push_abort = stage_last && !extra_word && stored && stored_bad;
       end
       TAIL: begin
-        push       = 1'b1;
-        push_data  = {24'b0, carry};
-        push_last  = 1'b1;
-        push_abort = stored_bad;
+        push       = buffer_count < COUNT_BITS'(BUFFER_DEPTH) && (!zlib_held || trailer_ready);
+        push_data  = zlib_held ? tail_bits[64*tail_word +: 64] : {24'b0, carry[39:0]};
+        push_last  = !second_tail || tail_word;
+        push_abort = push_last && stored_bad;
       end
       default: ;
     endcase
@@ -351,8 +404,17 @@ module result_assembly
       carry             <= '0;
       crc_state         <= '1;
       parity_seen       <= 1'b0;
+      zlib_held         <= 1'b0;
+      trailer_ready     <= 1'b0;
+      trailer_held      <= '0;
+      tail_word         <= 1'b0;
     end else begin
       stage_valid <= 1'b0;
+
+      if (adler_valid) begin
+        trailer_ready <= 1'b1;
+        trailer_held  <= adler_sum;
+      end
 
       case (state)
         IDLE:
@@ -367,6 +429,9 @@ module result_assembly
             entry_held        <= record_entry;
             length_held       <= record_length;
             stream_bytes_held <= record_stream_bytes;
+            zlib_held         <= record_zlib;
+            trailer_ready     <= 1'b0;
+            tail_word         <= 1'b0;
             job_id_held       <= record_job_id;
             crc_held          <= record_crc;
             first_code_held   <= record_first_code;
@@ -402,7 +467,7 @@ module result_assembly
             parity_seen    <= parity_seen | arrive_parity;
           end
           if (stage_valid && stored)
-            carry <= stage_data[63:24];
+            carry <= zlib_held ? stage_data[63:8] : {16'b0, stage_data[63:24]};
           if (stage_valid && stage_last)
             if (extra_word)
               state <= TAIL;
@@ -413,9 +478,11 @@ module result_assembly
         end
 
         TAIL:
-          if (stored_bad)
+          if (push && !push_last)
+            tail_word <= 1'b1;
+          else if (push && stored_bad)
             state <= ERROR_HEADER;
-          else
+          else if (push)
             state <= FINISH;
 
         default: ;
@@ -423,7 +490,7 @@ module result_assembly
 
       // Error record after an aborted stored block
       if ((state == PAYLOAD && stage_valid && stage_last && !extra_word && stored_bad && stored) ||
-          (state == TAIL && stored_bad)) begin
+          (state == TAIL && push && push_last && stored_bad)) begin
         type_held   <= RECORD_ERROR;
         code_held   <= parity_seen ? CODE_PARITY : CODE_CRC;
         header_word <= '0;

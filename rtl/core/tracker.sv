@@ -15,6 +15,7 @@ module tracker
   input  logic [ENGINES-1:0]            start_request,
   input  logic [ENGINES-1:0][31:0]      start_job_id,
   input  logic [ENGINES-1:0][12:0]      start_length,
+  input  logic [ENGINES-1:0]            start_zlib,
   output logic [ENGINES-1:0]            start_grant,
   output logic [3:0]                    start_entry,
 
@@ -39,6 +40,7 @@ module tracker
   output logic                          decoder_start_valid,
   output logic [12:0]                   decoder_start_length,
   output logic [12:0]                   decoder_start_stream_bytes,
+  output logic                          decoder_start_zlib,
   input  logic                          decoder_read_enable,
   input  logic [8:0]                    decoder_read_index,
   output logic [63:0]                   decoder_read_data,
@@ -59,6 +61,7 @@ module tracker
   output logic [3:0]                    retry_entry,
   output logic [2:0]                    retry_failed_engine,
   output logic [12:0]                   retry_length,
+  output logic                          retry_zlib,
   output logic [31:0]                   retry_job_id,
   input  logic                          retry_accept,
   input  logic [2:0]                    retry_engine,
@@ -75,6 +78,7 @@ module tracker
   output logic                          record_half,
   output logic [12:0]                   record_length,
   output logic [12:0]                   record_stream_bytes,
+  output logic                          record_zlib,
   output logic [31:0]                   record_job_id,
   output logic [31:0]                   record_crc,
   output logic [7:0]                    record_first_code,
@@ -147,6 +151,7 @@ module tracker
   entry_state_t               state          [ENTRIES];
   logic [31:0]                job_id         [ENTRIES];
   logic [12:0]                length         [ENTRIES];
+  logic                       zlib           [ENTRIES];
   logic [2:0]                 engine         [ENTRIES];
   logic [2:0]                 first_engine   [ENTRIES];
   logic                       half           [ENTRIES];
@@ -366,6 +371,7 @@ module tracker
       decoder_start_valid        <= 1'b0;
       decoder_start_length       <= '0;
       decoder_start_stream_bytes <= '0;
+      decoder_start_zlib         <= 1'b0;
       grant_entry                <= '0;
       grant_engine               <= '0;
       grant_half                 <= 1'b0;
@@ -375,6 +381,7 @@ module tracker
       if (grant) begin
         decoder_start_length       <= length[grant_pick];
         decoder_start_stream_bytes <= stream_bytes[grant_pick];
+        decoder_start_zlib         <= zlib[grant_pick];
         grant_entry                <= grant_pick;
         grant_engine               <= engine[grant_pick];
         grant_half                 <= half[grant_pick];
@@ -580,6 +587,7 @@ module tracker
   assign retry_entry         = retry_queue[0];
   assign retry_failed_engine = engine[retry_queue[0]];
   assign retry_length        = length[retry_queue[0]];
+  assign retry_zlib          = zlib[retry_queue[0]];
   assign retry_job_id        = job_id[retry_queue[0]];
   assign retry_pending       = retry_valid;
 
@@ -666,6 +674,7 @@ module tracker
       record_half         <= 1'b0;
       record_length       <= '0;
       record_stream_bytes <= '0;
+      record_zlib         <= 1'b0;
       record_job_id       <= '0;
       record_crc          <= '0;
       record_first_code   <= '0;
@@ -687,6 +696,7 @@ module tracker
         record_half                 <= half[offer_index];
         record_length               <= length[offer_index];
         record_stream_bytes         <= stream_bytes[offer_index];
+        record_zlib                 <= zlib[offer_index];
         record_job_id               <= job_id[offer_index];
         record_crc                  <= crc[offer_index];
         record_first_code           <= first_code[offer_index];
@@ -705,6 +715,7 @@ module tracker
         state[i]        <= ENTRY_FREE;
         job_id[i]       <= '0;
         length[i]       <= '0;
+        zlib[i]         <= 1'b0;
         engine[i]       <= '0;
         first_engine[i] <= '0;
         half[i]         <= 1'b0;
@@ -728,6 +739,7 @@ module tracker
           state[i]        <= ENTRY_RUN;
           job_id[i]       <= start_job_id[allocate_engine];
           length[i]       <= start_length[allocate_engine];
+          zlib[i]         <= start_zlib[allocate_engine];
           engine[i]       <= allocate_engine;
           first_engine[i] <= allocate_engine;
           retried[i]      <= 1'b0;

@@ -71,6 +71,7 @@ module verify_core
   logic [ENGINES-1:0]         retry_ready;
   logic [ENGINES-1:0]         load_valid;
   logic [12:0]                load_length;
+  logic                       load_zlib;
   logic [31:0]                load_job_id;
   logic                       load_retry;
   logic [3:0]                 load_entry;
@@ -81,6 +82,7 @@ module verify_core
   logic [ENGINES-1:0]         start_request;
   logic [ENGINES-1:0][31:0]   start_job_id;
   logic [ENGINES-1:0][12:0]   start_length;
+  logic [ENGINES-1:0]         start_zlib;
   logic [ENGINES-1:0]         start_grant;
   logic [3:0]                 start_entry;
   logic [ENGINES-1:0]         done_valid;
@@ -121,6 +123,7 @@ module verify_core
   logic                       decoder_start_valid;
   logic [12:0]                decoder_start_length;
   logic [12:0]                decoder_start_stream_bytes;
+  logic                       decoder_start_zlib;
   logic                       decoder_read_enable;
   logic [8:0]                 decoder_read_index;
   logic [63:0]                decoder_read_data;
@@ -146,6 +149,7 @@ module verify_core
   logic [3:0]                 retry_entry;
   logic [2:0]                 retry_failed_engine;
   logic [12:0]                retry_length;
+  logic                       retry_zlib;
   logic [31:0]                retry_job_id;
   logic                       retry_accept;
   logic [2:0]                 retry_engine;
@@ -162,6 +166,7 @@ module verify_core
   logic                       record_half;
   logic [12:0]                record_length;
   logic [12:0]                record_stream_bytes;
+  logic                       record_zlib;
   logic [31:0]                record_job_id;
   logic [31:0]                record_crc;
   logic [7:0]                 record_first_code;
@@ -239,38 +244,40 @@ module verify_core
     compressor_engine #(
       .ENGINE_ID (i)
     ) engine (
-      .clk              (clk),
-      .rst_n            (rst_n),
-      .load_ready       (load_ready[i]),
-      .retry_ready      (retry_ready[i]),
-      .load_valid       (load_valid[i]),
-      .load_length      (load_length),
-      .load_job_id      (load_job_id),
-      .load_retry       (load_retry),
-      .load_entry       (load_entry),
-      .load_word_valid  (load_word_valid[i]),
-      .load_word        (load_word),
-      .start_request    (start_request[i]),
-      .start_job_id     (start_job_id[i]),
-      .start_length     (start_length[i]),
-      .start_grant      (start_grant[i]),
-      .start_entry      (start_entry),
-      .stream_half_free (stream_half_free[i]),
-      .stream_start     (stream_start[i]),
-      .stream_valid     (stream_valid[i]),
-      .stream_data      (stream_data[i]),
-      .stage_valid      (stage_valid[i]),
-      .stage_entry      (stage_entry[i]),
-      .stage_index      (stage_index[i]),
-      .stage_data       (stage_data[i]),
-      .stage_ready      (stage_ready[i]),
-      .done_valid       (done_valid[i]),
-      .done_retry       (done_retry[i]),
-      .done_entry       (done_entry[i]),
-      .done_bytes       (done_bytes[i]),
-      .done_expanded    (done_expanded[i]),
-      .done_crc         (done_crc[i]),
-      .stalled          (stalled[i])
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .load_ready        (load_ready[i]),
+      .retry_ready       (retry_ready[i]),
+      .load_valid        (load_valid[i]),
+      .load_length       (load_length),
+      .load_zlib         (load_zlib),
+      .load_job_id       (load_job_id),
+      .load_retry        (load_retry),
+      .load_entry        (load_entry),
+      .load_word_valid   (load_word_valid[i]),
+      .load_word         (load_word),
+      .start_request     (start_request[i]),
+      .start_job_id      (start_job_id[i]),
+      .start_length      (start_length[i]),
+      .start_zlib        (start_zlib[i]),
+      .start_grant       (start_grant[i]),
+      .start_entry       (start_entry),
+      .stream_half_free  (stream_half_free[i]),
+      .stream_start      (stream_start[i]),
+      .stream_valid      (stream_valid[i]),
+      .stream_data       (stream_data[i]),
+      .stage_valid       (stage_valid[i]),
+      .stage_entry       (stage_entry[i]),
+      .stage_index       (stage_index[i]),
+      .stage_data        (stage_data[i]),
+      .stage_ready       (stage_ready[i]),
+      .done_valid        (done_valid[i]),
+      .done_retry        (done_retry[i]),
+      .done_entry        (done_entry[i]),
+      .done_bytes        (done_bytes[i]),
+      .done_expanded     (done_expanded[i]),
+      .done_crc          (done_crc[i]),
+      .stalled           (stalled[i])
     );
   end
 
@@ -310,6 +317,7 @@ module verify_core
     .rst_n              (rst_n),
     .ready              (decoder_ready),
     .start_valid        (decoder_start_valid),
+    .start_zlib         (decoder_start_zlib),
     .start_length       (decoder_start_length),
     .start_stream_bytes (decoder_start_stream_bytes),
     .read_enable        (decoder_read_enable),
@@ -374,6 +382,7 @@ module verify_core
     .retry_ready         (retry_ready),
     .load_valid          (load_valid),
     .load_length         (load_length),
+    .load_zlib           (load_zlib),
     .load_job_id         (load_job_id),
     .load_retry          (load_retry),
     .load_entry          (load_entry),
@@ -384,6 +393,7 @@ module verify_core
     .retry_entry         (retry_entry),
     .retry_failed_engine (retry_failed_engine),
     .retry_length        (retry_length),
+    .retry_zlib          (retry_zlib),
     .retry_job_id        (retry_job_id),
     .retry_accept        (retry_accept),
     .retry_engine        (retry_engine),
@@ -405,6 +415,7 @@ module verify_core
     .start_request              (start_request),
     .start_job_id               (start_job_id),
     .start_length               (start_length),
+    .start_zlib                 (start_zlib),
     .start_grant                (start_grant),
     .start_entry                (start_entry),
     .done_valid                 (done_valid),
@@ -423,6 +434,7 @@ module verify_core
     .decoder_start_valid        (decoder_start_valid),
     .decoder_start_length       (decoder_start_length),
     .decoder_start_stream_bytes (decoder_start_stream_bytes),
+    .decoder_start_zlib         (decoder_start_zlib),
     .decoder_read_enable        (decoder_read_enable),
     .decoder_read_index         (decoder_read_index),
     .decoder_read_data          (decoder_read_data),
@@ -439,6 +451,7 @@ module verify_core
     .retry_entry                (retry_entry),
     .retry_failed_engine        (retry_failed_engine),
     .retry_length               (retry_length),
+    .retry_zlib                 (retry_zlib),
     .retry_job_id               (retry_job_id),
     .retry_accept               (retry_accept),
     .retry_engine               (retry_engine),
@@ -453,6 +466,7 @@ module verify_core
     .record_half                (record_half),
     .record_length              (record_length),
     .record_stream_bytes        (record_stream_bytes),
+    .record_zlib                (record_zlib),
     .record_job_id              (record_job_id),
     .record_crc                 (record_crc),
     .record_first_code          (record_first_code),
@@ -534,6 +548,7 @@ module verify_core
     .record_half         (record_half),
     .record_length       (record_length),
     .record_stream_bytes (record_stream_bytes),
+    .record_zlib         (record_zlib),
     .record_job_id       (record_job_id),
     .record_crc          (record_crc),
     .record_first_code   (record_first_code),

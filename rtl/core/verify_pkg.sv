@@ -26,9 +26,11 @@ package verify_pkg;
   localparam int GROUP_ITEMS         = 8;
 
   // Record types
-  localparam logic [7:0] RECORD_DEFLATE = 8'h01;
-  localparam logic [7:0] RECORD_STORED  = 8'h02;
-  localparam logic [7:0] RECORD_ERROR   = 8'h03;
+  localparam logic [7:0] RECORD_DEFLATE     = 8'h01;
+  localparam logic [7:0] RECORD_STORED      = 8'h02;
+  localparam logic [7:0] RECORD_ERROR       = 8'h03;
+  localparam logic [7:0] RECORD_ZLIB        = 8'h04;
+  localparam logic [7:0] RECORD_ZLIB_STORED = 8'h05;
 
   // Record flags
   localparam int FLAG_RETRIED  = 0;

@@ -24,6 +24,7 @@ module hif_frame_rx #(
   output logic [1:0]  buffer_full,
   output logic [12:0] buffer_length [2],
   output logic [31:0] buffer_job_id [2],
+  output logic        buffer_zlib [2],
   input  logic        buffer_release,
   input  logic        buffer_release_index,
 
@@ -136,6 +137,7 @@ module hif_frame_rx #(
   logic [12:0] job_length;
   logic [2:0]  chunk_index;
   logic [31:0] job_id;
+  logic        job_zlib;
   logic [1:0]  last_chunk;
 
   for (genvar i = 0; i < 16; i++) begin : header_byte
@@ -149,6 +151,7 @@ module hif_frame_rx #(
   assign job_length      = chunk_word[12:0];
   assign chunk_index     = chunk_word[15:13];
   assign job_id          = {header[12], header[13], header[14], header[15]};
+  assign job_zlib        = header[1][1];
 
   // The last chunk holds n mod 1024 bytes, or 1024 when that is zero
   assign last_chunk = job_length[9:0] == 10'd0 ? 2'(job_length[12:10] - 1'b1) : job_length[11:10];
@@ -161,6 +164,7 @@ module hif_frame_rx #(
   logic [15:0] assembly_sequence;
   logic [12:0] assembly_length;
   logic [31:0] assembly_id;
+  logic        assembly_zlib;
   logic [1:0]  next_chunk;
   logic        fill_buffer;
 
@@ -170,7 +174,7 @@ module hif_frame_rx #(
   // its FCS, so the verdict is ready before the marker.
   logic [15:0] distance;
   logic        length_ok, last_is_full, payload_full, payload_tail, credit_ok;
-  logic        sequence_match, length_match, id_match;
+  logic        sequence_match, length_match, id_match, zlib_match;
   logic [1:0]  last_chunk_held;
   logic        ethertype_ok, type_known, is_job;
   logic [15:0] payload_end, payload_last;
@@ -190,6 +194,7 @@ module hif_frame_rx #(
       sequence_match     <= 1'b0;
       length_match       <= 1'b0;
       id_match           <= 1'b0;
+      zlib_match         <= 1'b0;
       last_chunk_held    <= '0;
       ethertype_ok       <= 1'b0;
       type_known         <= 1'b0;
@@ -219,6 +224,7 @@ module hif_frame_rx #(
         sequence_match  <= sequence_number == assembly_sequence;
         length_match    <= job_length == assembly_length;
         id_match        <= job_id == assembly_id;
+        zlib_match      <= job_zlib == assembly_zlib;
         last_chunk_held <= last_chunk;
         ethertype_ok    <= ethertype == ETHERTYPE;
         is_job          <= frame_type == TYPE_JOB_CHUNK;
@@ -238,7 +244,7 @@ module hif_frame_rx #(
         credit_ok_held     <= credit_ok;
         starts_held        <= chunk_index == 3'd0;
         continues_held     <= assembling && chunk_index != 3'd0 && chunk_index == {1'b0, next_chunk}
-                              && sequence_match && length_match && id_match;
+                              && sequence_match && length_match && id_match && zlib_match;
         is_last_held       <= chunk_index[1:0] == last_chunk_held;
       end
 
@@ -412,6 +418,7 @@ module hif_frame_rx #(
       assembly_sequence <= '0;
       assembly_length   <= '0;
       assembly_id       <= '0;
+      assembly_zlib     <= 1'b0;
       next_chunk        <= '0;
       fill_buffer       <= 1'b0;
       last_accepted     <= '0;
@@ -420,6 +427,8 @@ module hif_frame_rx #(
       buffer_length[1]  <= '0;
       buffer_job_id[0]  <= '0;
       buffer_job_id[1]  <= '0;
+      buffer_zlib[0]    <= 1'b0;
+      buffer_zlib[1]    <= 1'b0;
     end else begin
       if (rx_flush || link_down_event || chunk_dropped || first_chunk_lost)
         assembling <= 1'b0;
@@ -428,6 +437,7 @@ module hif_frame_rx #(
         assembly_sequence <= sequence_number;
         assembly_length   <= job_length;
         assembly_id       <= job_id;
+        assembly_zlib     <= job_zlib;
         next_chunk        <= chunk_index[1:0] + 1'b1;
       end
 
@@ -436,6 +446,7 @@ module hif_frame_rx #(
         buffer_full[fill_buffer]   <= 1'b1;
         buffer_length[fill_buffer] <= job_length;
         buffer_job_id[fill_buffer] <= job_id;
+        buffer_zlib[fill_buffer]   <= job_zlib;
         fill_buffer                <= ~fill_buffer;
       end
 

@@ -19,6 +19,7 @@ module hif_job_buffer (
   input  logic [1:0]  buffer_full,
   input  logic [12:0] buffer_length [2],
   input  logic [31:0] buffer_job_id [2],
+  input  logic        buffer_zlib [2],
   output logic        buffer_release,
   output logic        buffer_release_index,
 
@@ -45,6 +46,7 @@ module hif_job_buffer (
   logic        request_buffer;
   logic [12:0] request_length;
   logic [31:0] request_id;
+  logic        request_zlib;
   logic        acknowledge_toggle;
 
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
@@ -53,11 +55,13 @@ module hif_job_buffer (
       request_buffer <= 1'b0;
       request_length <= '0;
       request_id     <= '0;
+      request_zlib   <= 1'b0;
     end else begin
       if (!waiting && buffer_full[drain_buffer]) begin
         request_buffer <= drain_buffer;
         request_length <= buffer_length[drain_buffer];
         request_id     <= buffer_job_id[drain_buffer];
+        request_zlib   <= buffer_zlib[drain_buffer];
       end
       if (buffer_release)
         drain_buffer <= ~drain_buffer;
@@ -111,6 +115,7 @@ module hif_job_buffer (
   logic        current_buffer;
   logic [12:0] job_length;
   logic [31:0] job_id;
+  logic        job_zlib;
   logic [8:0]  word_index, last_word;
   logic [63:0] read_word;
   logic        word_taken;
@@ -137,6 +142,7 @@ module hif_job_buffer (
       current_buffer         <= 1'b0;
       job_length         <= '0;
       job_id             <= '0;
+      job_zlib           <= 1'b0;
       word_index         <= '0;
       last_word          <= '0;
     end else begin
@@ -147,6 +153,7 @@ module hif_job_buffer (
             current_buffer   <= request_buffer;
             job_length   <= request_length;
             job_id       <= request_id;
+            job_zlib     <= request_zlib;
             last_word    <= 9'((request_length - 1'b1) >> 3);
             word_index   <= '0;
             state        <= HEADER;
@@ -171,6 +178,6 @@ module hif_job_buffer (
   end
 
   assign job_valid = state == HEADER || state == DATA;
-  assign job_data  = state == HEADER ? {16'd0, job_id, 3'd0, job_length} : read_word;
+  assign job_data  = state == HEADER ? {15'd0, job_zlib, job_id, 3'd0, job_length} : read_word;
 
 endmodule

@@ -208,6 +208,7 @@ module hif_logic #(
   logic [1:0]  buffer_full;
   logic [12:0] buffer_length [2];
   logic [31:0] buffer_job_id [2];
+  logic        buffer_zlib [2];
   logic [31:0] write_commit, ack_pointer, send_pointer;
   logic        record_commit, writer_idle;
   logic [15:0] last_accepted, credit_limit;
@@ -234,6 +235,7 @@ module hif_logic #(
     .buffer_full          (buffer_full),
     .buffer_length        (buffer_length),
     .buffer_job_id        (buffer_job_id),
+    .buffer_zlib          (buffer_zlib),
     .buffer_release       (buffer_release),
     .buffer_release_index (buffer_release_index),
     .ring_used            (write_commit - ack_pointer),
@@ -266,6 +268,7 @@ module hif_logic #(
     .buffer_full          (buffer_full),
     .buffer_length        (buffer_length),
     .buffer_job_id        (buffer_job_id),
+    .buffer_zlib          (buffer_zlib),
     .buffer_release       (buffer_release),
     .buffer_release_index (buffer_release_index),
     .clk_core             (clk_core),

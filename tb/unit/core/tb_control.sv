@@ -134,6 +134,8 @@ module tb_control;
   logic [3:0]                    retry_entry;
   logic [2:0]                    retry_failed_engine;
   logic [12:0]                   retry_length;
+  logic                          retry_zlib;
+  logic                          record_zlib;
   logic [31:0]                   retry_job_id;
   logic                          retry_accept;
   logic [2:0]                    retry_engine;
@@ -188,10 +190,12 @@ module tb_control;
     .clk (clk), .rst_n (rst_n),
     .job_valid (job_valid), .job_ready (job_ready), .job_data (job_data),
     .load_ready (load_ready), .retry_ready (load_ready), .load_valid (load_valid), .load_length (load_length),
+    .load_zlib (),
     .load_job_id (load_job_id), .load_retry (load_retry), .load_entry (load_entry),
     .load_word_valid (load_word_valid), .load_word (load_word), .start_grant (start_grant),
     .retry_valid (retry_valid), .retry_entry (retry_entry), .retry_failed_engine (retry_failed_engine),
-    .retry_length (retry_length), .retry_job_id (retry_job_id), .retry_accept (retry_accept),
+    .retry_length (retry_length), .retry_zlib (retry_zlib), .retry_job_id (retry_job_id),
+    .retry_accept (retry_accept),
     .retry_engine (retry_engine), .retry_parity_error (retry_parity_error),
     .retry_parity_entry (retry_parity_entry),
     .read_request (feed_request), .read_slot (feed_slot), .read_index (feed_index),
@@ -203,6 +207,7 @@ module tb_control;
   tracker trk (
     .clk (clk), .rst_n (rst_n),
     .start_request (start_request), .start_job_id (start_job_id), .start_length (start_length),
+    .start_zlib ('0),
     .start_grant (start_grant), .start_entry (start_entry),
     .done_valid (done_valid), .done_retry (done_retry), .done_entry (done_entry),
     .done_bytes (done_bytes), .done_expanded (done_expanded), .done_crc (done_crc),
@@ -212,19 +217,21 @@ module tb_control;
     .decoder_ready (decoder_ready), .decoder_start_valid (decoder_start_valid),
     .decoder_start_length (decoder_start_length),
     .decoder_start_stream_bytes (decoder_start_stream_bytes),
+    .decoder_start_zlib (),
     .decoder_read_enable (decoder_read_enable), .decoder_read_index (decoder_read_index),
     .decoder_read_data (decoder_read_data),
     .verdict_valid (verdict_valid), .verdict_code (verdict_code), .verdict_cycles (verdict_cycles),
     .compare_start (compare_start), .compare_slot (compare_entry), .compare_length (compare_length),
     .compare_valid (compare_valid), .compare_mismatch (compare_mismatch), .compare_parity_error (compare_parity_error),
     .retry_valid (retry_valid), .retry_entry (retry_entry), .retry_failed_engine (retry_failed_engine),
-    .retry_length (retry_length), .retry_job_id (retry_job_id), .retry_accept (retry_accept),
+    .retry_length (retry_length), .retry_zlib (retry_zlib), .retry_job_id (retry_job_id),
+    .retry_accept (retry_accept),
     .retry_engine (retry_engine), .retry_parity_error (retry_parity_error),
     .retry_parity_entry (retry_parity_entry),
     .record_valid (record_valid), .record_entry (record_entry), .record_type (record_type),
     .record_code (record_code), .record_flags (record_flags), .record_engine (record_engine),
     .record_half (record_half), .record_length (record_length),
-    .record_stream_bytes (record_stream_bytes), .record_job_id (record_job_id),
+    .record_stream_bytes (record_stream_bytes), .record_zlib (record_zlib), .record_job_id (record_job_id),
     .record_crc (record_crc), .record_first_code (record_first_code),
     .record_second_code (record_second_code), .record_cycles (record_cycles),
     .record_done (record_done),
@@ -248,7 +255,7 @@ module tb_control;
     .record_valid (record_valid), .record_entry (record_entry), .record_type (record_type),
     .record_code (record_code), .record_flags (record_flags), .record_engine (record_engine),
     .record_half (record_half), .record_length (record_length),
-    .record_stream_bytes (record_stream_bytes), .record_job_id (record_job_id),
+    .record_stream_bytes (record_stream_bytes), .record_zlib (record_zlib), .record_job_id (record_job_id),
     .record_crc (record_crc), .record_first_code (record_first_code),
     .record_second_code (record_second_code), .record_cycles (record_cycles),
     .record_done (record_done),

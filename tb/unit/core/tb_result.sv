@@ -41,6 +41,7 @@ module tb_result;
   logic                          record_half;
   logic [12:0]                   record_length;
   logic [12:0]                   record_stream_bytes;
+  logic                          record_zlib = 1'b0;
   logic [31:0]                   record_job_id;
   logic [31:0]                   record_crc;
   logic [7:0]                    record_first_code;
@@ -68,7 +69,7 @@ module tb_result;
     .record_valid (record_valid), .record_entry (record_entry), .record_type (record_type),
     .record_code (record_code), .record_flags (record_flags), .record_engine (record_engine),
     .record_half (record_half), .record_length (record_length),
-    .record_stream_bytes (record_stream_bytes), .record_job_id (record_job_id),
+    .record_stream_bytes (record_stream_bytes), .record_zlib (record_zlib), .record_job_id (record_job_id),
     .record_crc (record_crc), .record_first_code (record_first_code),
     .record_second_code (record_second_code), .record_cycles (record_cycles),
     .record_done (record_done),
@@ -154,8 +155,19 @@ module tb_result;
     return {16'(length), 16'(payload_bytes), 4'(entry), 4'(engine), 8'(flags), 8'(code), 8'(kind)};
   endfunction
 
-  // Runs one record and compares every word with the expected one
-  task automatic run_record(int kind, int length, int stream_bytes, int fault, bit parity);
+  function automatic logic [31:0] adler32(byte data [$]);
+    int unsigned a = 1, b = 0;
+    foreach (data[i]) begin
+      a = (a + int'({24'b0, data[i]})) % 65521;
+      b = (b + a) % 65521;
+    end
+    return {16'(b), 16'(a)};
+  endfunction
+
+  // Runs one record and compares every word with the expected one. A zlib
+  // stream record differs from a raw one in its type alone, and a zlib
+  // stored record carries 78 01, the stored block and the source's Adler-32.
+  task automatic run_record(int kind, int length, int stream_bytes, int fault, bit parity, bit zlib_job = 0);
     logic [63:0] expect_words [$];
     byte         expect_payload [$];
     byte         source [$];
@@ -165,12 +177,16 @@ module tb_result;
     logic [31:0] crc;
     int          payload_bytes;
     int          total;
+    int          header_kind;
+    logic [31:0] adler;
 
     payload.delete();
     for (int i = 0; i < (kind == 1 ? stream_bytes : length); i++)
       payload.push_back(byte'($urandom));
     source = payload;
     crc = crc32(source);
+    adler = adler32(source);
+    header_kind = zlib_job && kind != 3 ? kind + 3 : kind;
     fault_word   = fault;
     fault_parity = parity;
 
@@ -184,6 +200,7 @@ module tb_result;
     record_half         = 1'($urandom);
     record_length       = 13'(length);
     record_stream_bytes = 13'(stream_bytes);
+    record_zlib         = zlib_job;
     record_job_id       = 32'(job);
     record_crc          = crc;
     record_first_code   = 8'h10;
@@ -191,8 +208,8 @@ module tb_result;
     record_cycles       = 13'd77;
 
     // Expected words
-    payload_bytes = kind == 1 ? stream_bytes : kind == 2 ? length + 5 : 0;
-    expect_words.push_back(header0(kind, kind == 3 ? 8'h10 : 0, 2, engine, entry, payload_bytes, length));
+    payload_bytes = kind == 1 ? stream_bytes : kind == 2 ? length + (zlib_job ? 11 : 5) : 0;
+    expect_words.push_back(header0(header_kind, kind == 3 ? 8'h10 : 0, 2, engine, entry, payload_bytes, length));
     expect_words.push_back({crc, 32'(job)});
     expect_words.push_back({35'b0, kind == 1 ? 13'd77 : 13'd0, 8'h05, 8'h10});
     expect_words.push_back(64'b0);
@@ -200,6 +217,8 @@ module tb_result;
       expect_payload = source;
     if (kind == 2)
       expect_payload = {8'h01, byte'(length), byte'(length >> 8), byte'(~length), byte'(~length >> 8), source};
+    if (kind == 2 && zlib_job)
+      expect_payload = {8'h78, 8'h01, expect_payload, adler[31:24], adler[23:16], adler[15:8], adler[7:0]};
     while (expect_payload.size() % 8 != 0) expect_payload.push_back(8'h00);
     for (int w = 0; w < expect_payload.size() / 8; w++)
       expect_words.push_back({expect_payload[8*w+7], expect_payload[8*w+6], expect_payload[8*w+5],
@@ -263,6 +282,19 @@ module tb_result;
     run_record(3, 100, 0, -1, 0);
     records++;
 
+    // zlib records, the stored trailer at every alignment
+    for (int n = 1; n <= 24; n++) begin
+      run_record(2, n, 0, -1, 0, 1);
+      records++;
+    end
+    for (int n = 4089; n <= 4096; n++) begin
+      run_record(2, n, 0, -1, 0, 1);
+      run_record(1, n, n, -1, 0, 1);
+      records += 2;
+    end
+    run_record(3, 100, 0, -1, 0, 1);
+    records++;
+
     // Parity and CRC-32 failures in the first, a middle and the last word
     foreach (fault_lengths[i]) begin
       automatic int n = fault_lengths[i];
@@ -271,7 +303,9 @@ module tb_result;
       foreach (positions[k]) begin
         run_record(2, n, 0, positions[k], 1);
         run_record(2, n, 0, positions[k], 0);
-        records += 2;
+        run_record(2, n, 0, positions[k], 1, 1);
+        run_record(2, n, 0, positions[k], 0, 1);
+        records += 4;
       end
     end
 

@@ -35,6 +35,7 @@ struct Job {
   uint32_t id = 0;
   int hold = 0;
   int gate = 0;
+  bool zlib = false;
   std::vector<uint8_t> data;
 
   long last_word = -1;
@@ -85,8 +86,10 @@ std::vector<Job> read_jobs(const std::string& path) {
     Job job;
     int retry;
     std::string hex;
-    fields >> retry >> job.entry >> job.id >> job.hold >> job.gate >> hex;
+    int zlib = 0;
+    fields >> retry >> job.entry >> job.id >> job.hold >> job.gate >> hex >> zlib;
     job.retry = retry != 0;
+    job.zlib = zlib != 0;
     for (size_t i = 0; i + 1 < hex.size(); i += 2)
       job.data.push_back(uint8_t(std::stoi(hex.substr(i, 2), nullptr, 16)));
     if (job.data.empty() || job.data.size() > 4096) {
@@ -221,6 +224,7 @@ int main(int argc, char** argv) {
       waiting.push_back(next_load);
       dut->load_valid = 1;
       dut->load_length = uint32_t(job.data.size());
+      dut->load_zlib = job.zlib;
       dut->load_job_id = job.id;
       dut->load_retry = job.retry;
       dut->load_entry = job.entry;
@@ -361,6 +365,8 @@ int main(int argc, char** argv) {
       std::fprintf(results, "\n");
 
 #ifdef ENGINE_MODEL
+      // zlib streams are checked by the case script against Python's zlib
+      if (!job.zlib) {
       verify_model::Stream model =
           verify_model::compress(job.data.data(), job.data.size(), MATCH_MIN);
       bool same = model.crc32 == dut->done_crc && model.expanded == bool(dut->done_expanded);
@@ -372,6 +378,7 @@ int main(int argc, char** argv) {
         same = same && std::equal(stream.begin(), stream.begin() + common, model.bytes.begin());
       }
       if (!same) fail("%s", cycle, "differs from verify_model::compress, job " + std::to_string(index));
+      }
 #endif
       stream.clear();
       ++next_done;

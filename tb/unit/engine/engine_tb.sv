@@ -15,6 +15,7 @@ module engine_tb
   output logic        retry_ready,
   input  logic        load_valid,
   input  logic [12:0] load_length,
+  input  logic        load_zlib,
   input  logic [31:0] load_job_id,
   input  logic        load_retry,
   input  logic [3:0]  load_entry,
@@ -24,6 +25,7 @@ module engine_tb
   output logic        start_request,
   output logic [31:0] start_job_id,
   output logic [12:0] start_length,
+  output logic        start_zlib,
   input  logic        start_grant,
   input  logic [3:0]  start_entry,
 

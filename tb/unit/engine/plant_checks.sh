@@ -25,7 +25,8 @@ for plant in "${plants[@]}"; do
   IFS='#' read -r name file expression case <<< "$plant"
   dir=$build/$name
   mkdir -p "$dir"
-  cp rtl/core/verify_pkg.sv rtl/core/compressor_engine.sv rtl/core/engine_matcher.sv rtl/core/engine_coder.sv "$dir/"
+  cp rtl/core/verify_pkg.sv rtl/core/compressor_engine.sv rtl/core/engine_matcher.sv rtl/core/engine_coder.sv \
+     rtl/core/adler32_reduce.sv rtl/core/adler32_byte.sv rtl/core/result_slice.sv "$dir/"
   sed -i "$expression" "$dir/$file"
   if cmp -s "rtl/core/$file" "$dir/$file"; then
     echo "plant $name: the expression did not change $file"
@@ -37,7 +38,8 @@ for plant in "${plants[@]}"; do
     --Mdir "$dir/obj" -o "$(realpath "$dir")/engine_tb" \
     -CFLAGS "-O2 -std=c++17 -DENGINE_MODEL -DMATCH_MIN=3 -I$(realpath model/include)" \
     -LDFLAGS "$(realpath "$model_lib")" \
-    "$dir/verify_pkg.sv" "$dir/engine_matcher.sv" "$dir/engine_coder.sv" "$dir/compressor_engine.sv" \
+    "$dir/verify_pkg.sv" "$dir/engine_matcher.sv" "$dir/engine_coder.sv" "$dir/adler32_reduce.sv" \
+    "$dir/adler32_byte.sv" "$dir/result_slice.sv" "$dir/compressor_engine.sv" \
     rtl/cells/asic/sram_sdp.sv rtl/cells/asic/sram_tdp.sv \
     tb/unit/engine/engine_tb.sv tb/unit/engine/engine_tb.cpp > "$dir/build.log" 2>&1
   if python3 tb/unit/engine/run_engine_tb.py --bench "$dir/engine_tb" --build "$dir/run" \

@@ -19,8 +19,9 @@ import engine_ref as ref  # noqa: E402
 # Cases
 # ----------------------------------------------------------------------------
 
-def job(data, retry=0, entry=0, job_id=0, hold=0, gate=0):
-    return {"data": bytes(data), "retry": retry, "entry": entry, "id": job_id, "hold": hold, "gate": gate}
+def job(data, retry=0, entry=0, job_id=0, hold=0, gate=0, zlib_job=0):
+    return {"data": bytes(data), "retry": retry, "entry": entry, "id": job_id, "hold": hold, "gate": gate,
+            "zlib": zlib_job}
 
 
 def case_directed(rng):
@@ -123,7 +124,36 @@ def case_retry_wait(rng):
     return jobs
 
 
+def case_zlib(rng):
+    # A zlib job followed at once by raw and zlib jobs of 1 to 8 bytes, so
+    # that their sums are final before its trailer is packed; streams that
+    # end at every byte offset of a word; the expanded boundary; retries
+    jobs = []
+    for length in range(1, 9):
+        jobs.append(job(ref.text_like(rng, 4096), zlib_job=1))
+        jobs.append(job(ref.text_like(rng, length), zlib_job=length % 2))
+        jobs.append(job(ref.random_bytes(rng, length), zlib_job=1))
+    ends = set()
+    for _ in range(400):
+        length = rng.randrange(30, 400)
+        data = ref.text_like(rng, length)
+        end = (len(ref.Engine(fill_seed=7).compress(data, 3)["stream"]) + 2) % 8
+        if end not in ends:
+            ends.add(end)
+            jobs.append(job(data, zlib_job=1))
+            jobs.append(job(ref.run_of(rng.randrange(256), rng.randrange(1, 6)), zlib_job=1))
+    for length in (4096, 2048, 100):
+        jobs.append(job(ref.random_bytes(rng, length), zlib_job=1))
+        jobs.append(job(ref.run_of(0x41, length), zlib_job=1))
+    jobs.append(job(ref.text_like(rng, 1500), retry=1, entry=4, zlib_job=1))
+    jobs.append(job(ref.repetitive(rng, 700), retry=1, entry=5, zlib_job=1))
+    for index, item in enumerate(jobs):
+        item["id"] = 7000 + index
+    return jobs
+
+
 CASES = {
+    "zlib": (case_zlib, []),
     "idle-start": (case_idle_start, []),
     "short": (case_short, ["--stage-rate", "0.1", "--stage-wait", "5", "--spare-rule", "1"]),
     "directed": (case_directed, ["--word-rate", "0.6", "--stage-rate", "0.5", "--half-free-rate", "0.7",
@@ -170,6 +200,8 @@ def check(jobs, results_path, min_match, name):
         cleared.head = [4095] * ref.HASH_ENTRIES
         if cleared.compress(data, min_match)["stream"] != expect["stream"]:
             failures.append(f"job {index}: reference output depends on stale head entries")
+        if jobs[index]["zlib"]:
+            expect = zlib_framed(expect, data)
 
         tag = f"job {index} (n={n})"
         if crc != expect["crc"]:
@@ -187,7 +219,7 @@ def check(jobs, results_path, min_match, name):
             if len(stream) < bytes_out or stream[bytes_out:] != bytes(len(stream) - bytes_out):
                 failures.append(f"{tag}: word padding is not zero")
             try:
-                output, eof, unused = ref.inflate(payload)
+                output, eof, unused = inflate_zlib(payload) if jobs[index]["zlib"] else ref.inflate(payload)
                 if output != data or not eof or unused:
                     failures.append(f"{tag}: zlib inflate does not return the source")
             except zlib.error as error:
@@ -204,6 +236,17 @@ def check(jobs, results_path, min_match, name):
         if engine.stale_below == 0:
             failures.append("no stale head entry below the current position was read")
     return failures
+
+
+def zlib_framed(expect, data):
+    stream = b"\x78\x01" + expect["stream"] + zlib.adler32(data).to_bytes(4, "big")
+    return dict(expect, stream=stream, expanded=len(stream) > len(data))
+
+
+def inflate_zlib(stream):
+    decoder = zlib.decompressobj()
+    data = decoder.decompress(stream) + decoder.flush()
+    return data, decoder.eof, decoder.unused_data
 
 
 def expected_prefix(stream, expect):
@@ -237,7 +280,7 @@ def main():
         with open(jobs_path, "w") as out:
             for item in jobs:
                 out.write(f"{item['retry']} {item['entry']} {item['id']} {item['hold']} {item['gate']} "
-                          f"{item['data'].hex()}\n")
+                          f"{item['data'].hex()} {item['zlib']}\n")
         if args.simulator == "icarus":
             descriptors_path = os.path.join(args.build, f"{name}.descriptors")
             data_path = os.path.join(args.build, f"{name}.data")
