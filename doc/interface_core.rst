@@ -108,6 +108,7 @@ effect and ends with csr_error high. Table 2.2 gives the registers. Counters are
    0x30     JOB_STATUS           RO    bit 31 found, bits 3:0 entry, bits 6:4 state (FREE 0 to
                                        RECORD 6 in the order of table 8.1 of the specification),
                                        bits 10:8 engine, bit 11 retried
+   0x34     FAULT_ENGINE         RW    bits 2:0 engine whose slice takes the ADLER fault
    =======  ===================  ====  ==========================================================
 
 JOB_STATUS answers for the lowest entry in use whose job identifier equals
@@ -137,6 +138,8 @@ armed at a time.
    3    EVEN_CORRUPTION         two bits flipped in a staging word of the next allocated entry
    4    STREAM_FLIP             bit FAULT_STREAM of the next granted stream is inverted
    5    MISMATCH                the next resolved first attempt fails with code 10
+   6    ADLER                   bit 0 of the Adler-32 trailer is inverted in the next zlib first
+                                attempt packed by engine FAULT_ENGINE
    ===  ======================  =================================================================
 
 A compare parity error ends the job with an error record (code 20). A retry or
@@ -144,7 +147,12 @@ stored-block parity error gives an error record or an aborted stored record
 followed by one. An even corruption makes the first attempt's compare fail,
 and the retry, fed from the corrupted slot, then ends with code 21. A stream
 flip fails whichever attempt is granted next, so it gives a retry on a first
-attempt and a stored block on a retry.
+attempt and a stored block on a retry. An ADLER fault makes the decoder fail
+that attempt with code 0F, and the retry on another engine computes its own
+sum, so the job's record is the retry's zlib stream. An expanded zlib job is
+stored without a decode and its record is not changed by the fault. The
+fault waits until a zlib first attempt ends on its engine, and a raw job or a
+retry there leaves it armed.
 
 Trace taps
 ----------

@@ -53,7 +53,11 @@ module compressor_engine
   output logic        done_expanded,
   output logic [31:0] done_crc,
 
-  output logic        stalled
+  output logic        stalled,
+
+  // Adler-32 fault on the next zlib first attempt
+  input  logic        fault_adler,
+  output logic        fault_adler_taken
 );
 
   function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
@@ -537,6 +541,9 @@ module compressor_engine
 
   assign trailer_slot = trailer_count[0] ^ pack_end;
 
+  // A test fault inverts bit 0 of the sum that goes into the trailer
+  assign fault_adler_taken = fault_adler && pack_end && slot_zlib[slot_pack] && !slot_retry[slot_pack];
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       trailer_count <= '0;
@@ -605,7 +612,7 @@ module compressor_engine
     .job_length      (slot_length[slot_pack]),
     .job_zlib        (slot_zlib[slot_pack]),
     .next_zlib       (slot_zlib[slot_pack + 2'd1]),
-    .trailer         (trailer_queue[0]),
+    .trailer         (trailer_queue[0] ^ {31'd0, fault_adler_taken}),
     .pack_end        (pack_end),
     .pack_bytes      (pack_bytes),
     .pack_expanded   (pack_expanded),

@@ -50,12 +50,15 @@ module register_file
   output logic                          fault_mismatch,
   output logic [8:0]                    fault_stream_word,
   output logic [5:0]                    fault_stream_bit,
+  output logic                          fault_adler,
+  output logic [2:0]                    fault_adler_engine,
   input  logic                          fault_compare_parity_taken,
   input  logic                          fault_retry_parity_taken,
   input  logic                          fault_stored_parity_taken,
   input  logic                          fault_even_corruption_taken,
   input  logic                          fault_stream_flip_taken,
-  input  logic                          fault_mismatch_taken
+  input  logic                          fault_mismatch_taken,
+  input  logic                          fault_adler_taken
 );
 
   // --------------------------------------------------------------------------
@@ -75,6 +78,7 @@ module register_file
   localparam logic [7:0]  ADDRESS_FAULT_STREAM   = 8'h28;
   localparam logic [7:0]  ADDRESS_JOB_QUERY      = 8'h2C;
   localparam logic [7:0]  ADDRESS_JOB_STATUS     = 8'h30;
+  localparam logic [7:0]  ADDRESS_FAULT_ENGINE   = 8'h34;
 
   localparam logic [31:0] CORE_ID                = 32'h5456_0001;
 
@@ -99,7 +103,7 @@ module register_file
 
   // Events of the core cycle before a csr_clk edge wait in these flops; the
   // edge then adds them together with the events of its own cycle.
-  localparam int EVENTS = 13;
+  localparam int EVENTS = 14;
 
   logic [EVENTS-1:0][2:0]     event_now;
   logic [EVENTS-1:0][2:0]     event_held;
@@ -120,6 +124,7 @@ module register_file
     event_now[10] = 3'(fault_even_corruption_taken);
     event_now[11] = 3'(fault_stream_flip_taken);
     event_now[12] = 3'(fault_mismatch_taken);
+    event_now[13] = 3'(fault_adler_taken);
     for (int k = 0; k < EVENTS; k++)
       event_sum[k] = 4'(event_held[k]) + 4'(event_now[k]);
   end
@@ -142,13 +147,14 @@ module register_file
   logic [31:0]                errors;
   logic [31:0]                engine_stalls;
   logic [31:0]                decoder_busy_cycles;
-  logic [5:0]                 fault_arm;
+  logic [6:0]                 fault_arm;
   logic [8:0]                 stream_word;
   logic [5:0]                 stream_bit;
+  logic [2:0]                 adler_engine;
   logic                       execute;
   logic                       address_valid;
   logic [31:0]                read_value;
-  logic [5:0]                 fault_taken;
+  logic [6:0]                 fault_taken;
 
   assign execute = csr_request && !csr_ack;
 
@@ -165,17 +171,18 @@ module register_file
       ADDRESS_ERRORS:        read_value = errors;
       ADDRESS_ENGINE_STALLS: read_value = engine_stalls;
       ADDRESS_DECODER_BUSY:  read_value = decoder_busy_cycles;
-      ADDRESS_FAULT_ARM:     read_value = {26'b0, fault_arm};
+      ADDRESS_FAULT_ARM:     read_value = {25'b0, fault_arm};
       ADDRESS_FAULT_STREAM:  read_value = {10'b0, stream_bit, 7'b0, stream_word};
       ADDRESS_JOB_QUERY:     read_value = query_job_id;
       ADDRESS_JOB_STATUS:    read_value = {query_found, 19'b0, query_retried, query_engine,
                                            1'b0, query_state, query_entry};
+      ADDRESS_FAULT_ENGINE:  read_value = {29'b0, adler_engine};
       default:               address_valid = 1'b0;
     endcase
   end
 
   always_comb
-    for (int k = 0; k < 6; k++)
+    for (int k = 0; k < 7; k++)
       fault_taken[k] = event_sum[7 + k] != '0;
 
   always_ff @(posedge csr_clk or negedge rst_n)
@@ -193,13 +200,15 @@ module register_file
       fault_arm           <= '0;
       stream_word         <= '0;
       stream_bit          <= '0;
+      adler_engine        <= '0;
       query_job_id        <= '0;
     end else if (csr_enable) begin
       csr_ack <= csr_request;
       if (execute) begin
         csr_error     <= !address_valid || (csr_write && csr_address != ADDRESS_FAULT_ARM &&
                                             csr_address != ADDRESS_FAULT_STREAM &&
-                                            csr_address != ADDRESS_JOB_QUERY);
+                                            csr_address != ADDRESS_JOB_QUERY &&
+                                            csr_address != ADDRESS_FAULT_ENGINE);
         csr_read_data <= csr_write ? 32'b0 : read_value;
       end
 
@@ -217,7 +226,7 @@ module register_file
         if (csr_write_data[31])
           fault_arm <= '0;
         else
-          fault_arm <= (fault_arm & ~fault_taken) | csr_write_data[5:0];
+          fault_arm <= (fault_arm & ~fault_taken) | csr_write_data[6:0];
       end
       if (execute && csr_write && csr_address == ADDRESS_JOB_QUERY)
         query_job_id <= csr_write_data;
@@ -225,6 +234,8 @@ module register_file
         stream_word <= csr_write_data[8:0];
         stream_bit  <= csr_write_data[21:16];
       end
+      if (execute && csr_write && csr_address == ADDRESS_FAULT_ENGINE)
+        adler_engine <= csr_write_data[2:0];
     end
 
   // --------------------------------------------------------------------------
@@ -233,10 +244,10 @@ module register_file
 
   // A fault taken in the cycle before a csr_clk edge is still armed until the
   // edge, so it is masked here to avoid injecting it twice.
-  logic [5:0]                 fault_live;
+  logic [6:0]                 fault_live;
 
   always_comb
-    for (int k = 0; k < 6; k++)
+    for (int k = 0; k < 7; k++)
       fault_live[k] = fault_arm[k] && event_held[7 + k] == '0;
 
   assign fault_compare_parity  = fault_live[0];
@@ -247,5 +258,7 @@ module register_file
   assign fault_mismatch        = fault_live[5];
   assign fault_stream_word     = stream_word;
   assign fault_stream_bit      = stream_bit;
+  assign fault_adler           = fault_live[6];
+  assign fault_adler_engine    = adler_engine;
 
 endmodule

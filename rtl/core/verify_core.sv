@@ -212,6 +212,9 @@ module verify_core
   logic                       fault_even_corruption_taken;
   logic                       fault_stream_taken;
   logic                       fault_mismatch_taken;
+  logic                       fault_adler;
+  logic [2:0]                 fault_adler_engine;
+  logic [ENGINES-1:0]         fault_adler_taken;
   logic [3:0]                 fault_slot;
   logic                       staging_compare_parity;
   logic                       staging_retry_parity;
@@ -277,7 +280,9 @@ module verify_core
       .done_bytes        (done_bytes[i]),
       .done_expanded     (done_expanded[i]),
       .done_crc          (done_crc[i]),
-      .stalled           (stalled[i])
+      .stalled           (stalled[i]),
+      .fault_adler       (fault_adler && fault_adler_engine == 3'(i)),
+      .fault_adler_taken (fault_adler_taken[i])
     );
   end
 
@@ -645,12 +650,15 @@ module verify_core
     .fault_mismatch              (fault_mismatch),
     .fault_stream_word           (fault_stream_word),
     .fault_stream_bit            (fault_stream_bit),
+    .fault_adler                 (fault_adler),
+    .fault_adler_engine          (fault_adler_engine),
     .fault_compare_parity_taken  (fault_compare_parity_taken),
     .fault_retry_parity_taken    (fault_retry_parity_taken),
     .fault_stored_parity_taken   (fault_stored_parity_taken),
     .fault_even_corruption_taken (fault_even_corruption_taken),
     .fault_stream_flip_taken     (fault_stream_taken),
-    .fault_mismatch_taken        (fault_mismatch_taken)
+    .fault_mismatch_taken        (fault_mismatch_taken),
+    .fault_adler_taken           (fault_adler_taken != '0)
   );
 
 endmodule

@@ -49,6 +49,9 @@ module engine_tb
 
   output logic        stalled,
 
+  input  logic        fault_adler,
+  output logic        fault_adler_taken,
+
   // Probes
   output logic        probe_take_valid,
   output logic [11:0] probe_take_index,

@@ -20,6 +20,8 @@ module engine_xbench;
   logic        load_valid;
   logic [12:0] load_length;
   logic        load_zlib = 1'b0;
+  logic        fault_adler = 1'b0;
+  logic        fault_adler_taken;
   logic [31:0] load_job_id;
   logic        load_retry;
   logic [3:0]  load_entry;
