@@ -350,10 +350,13 @@ byte. The payload is guarded as in release 1, by parity on every staging
 read and by the CRC-32 recomputed against the first attempt's. The trailer
 is payload bytes n + 7 to n + 10. It lies in the record's final word, and
 starts in the word before it when n mod 8 is 0, 6 or 7 (for 4096 bytes,
-byte 7 of payload word 512 and bytes 0 to 2 of word 513). The trailer is
-valid 8 cycles after the last staging word, and the one or two record words
-that hold trailer bytes wait for it, which costs the result port at most 8
-cycles per zlib stored record.
+byte 7 of payload word 512 and bytes 0 to 2 of word 513). The unit takes
+each staging word in the cycle after reader 1 returns it, beside the CRC-32,
+and its sum is valid ADLER_WORD_LATENCY (8) cycles after the last word. The
+one or two record words that hold trailer bytes wait for it and leave from
+the next cycle, at the earliest 10 cycles after reader 1 returns the last
+word. A zlib stored record therefore holds the result port at most 8 cycles
+longer than a raw stored record of the same length.
 
 New signals
 -----------
