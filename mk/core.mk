@@ -87,17 +87,22 @@ $(CORE_BUILD)/smoke/tb_core_smoke: $(CORE_ALL) tb/unit/core/tb_core_smoke.sv
 	  $(CORE_ALL) tb/unit/core/tb_core_smoke.sv -o ../tb_core_smoke
 
 # The last three jobs of each run carry a mismatch, a flipped stream bit and a
-# double failure, so their flags are checked
+# double failure, so their flags are checked. The zlib run sends every other
+# job as zlib and ends with an Adler-32 fault on engine 0, and every zlib
+# record must inflate in Python's zlib and carry the source's Adler-32.
 core-smoke: $(CORE_BUILD)/smoke/tb_core_smoke
 	cd $(CORE_BUILD)/smoke && ./tb_core_smoke +jobs=12 +seed=1 +dump=short.txt | grep "tb_core_smoke:"
 	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/short.txt 12=1 13=1 14=5
 	cd $(CORE_BUILD)/smoke && ./tb_core_smoke +jobs=60 +seed=7 +dump=long.txt | grep "tb_core_smoke:"
 	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/long.txt 60=1 61=1 62=5
+	cd $(CORE_BUILD)/smoke && ./tb_core_smoke +jobs=16 +seed=3 +zlib +dump=zlib.txt | grep "tb_core_smoke:"
+	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/zlib.txt
 
 # The record check of the smoke run on its own dump with a wrong expected
 # flag, with the first record's CRC-32 cleared and with the first record left
-# out, and the bench's record count on a register file whose RECORDS_OUT
-# never counts
+# out, the zlib dump with a zlib job listed as raw and with the header byte
+# 78 of the first zlib stored record changed, and the bench's record count on
+# a register file whose RECORDS_OUT never counts
 CORE_SMOKE_PLANT := $(PLANT_BUILD)/core-smoke
 CORE_PLANT_COUNT := s/<= records_out         + 32.(event_sum\[1\]);/<= records_out;/
 
@@ -111,8 +116,16 @@ core-smoke-plant: core-smoke
 	sed -E '0,/^[0-9a-f]{16} /{/^[0-9a-f]{16} /d}' $(CORE_BUILD)/smoke/short.txt > $(CORE_SMOKE_PLANT)/missing.txt
 	@! cmp -s $(CORE_BUILD)/smoke/short.txt $(CORE_SMOKE_PLANT)/crc.txt
 	@! cmp -s $(CORE_BUILD)/smoke/short.txt $(CORE_SMOKE_PLANT)/missing.txt
+	sed -E '0,/^job [0-9]+ [0-9]+ 1$$/s/^(job [0-9]+ [0-9]+) 1$$/\1 0/' $(CORE_BUILD)/smoke/zlib.txt \
+	  > $(CORE_SMOKE_PLANT)/format.txt
+	sed -E '0,/ [0-9a-f]{10}010178 /s/ ([0-9a-f]{10})010178 / \1010179 /' $(CORE_BUILD)/smoke/zlib.txt \
+	  > $(CORE_SMOKE_PLANT)/header.txt
+	@! cmp -s $(CORE_BUILD)/smoke/zlib.txt $(CORE_SMOKE_PLANT)/format.txt
+	@! cmp -s $(CORE_BUILD)/smoke/zlib.txt $(CORE_SMOKE_PLANT)/header.txt
 	$(call check_plant,core-smoke-flags,python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/short.txt 12=1 13=1 14=4,ERROR job 14: flags 5$(comma) expected 4)
 	$(call check_plant,core-smoke-crc,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/crc.txt 12=1 13=1 14=5,ERROR job 0: length [0-9]* or CRC-32 00000000 wrong)
+	$(call check_plant,core-smoke-format,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/format.txt,for a raw job)
+	$(call check_plant,core-smoke-header,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/header.txt,zlib header or Adler-32 trailer wrong)
 	$(call check_plant,core-smoke-missing,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/missing.txt 12=1 13=1 14=5,ERROR no record for jobs \[0\])
 	$(call source_plant,core-smoke-count,core-smoke,CORE_ALL,rtl/core/register_file.sv,$(CORE_PLANT_COUNT),\
 	  tb_core_smoke: FAIL,CORE_BUILD=$(PLANT_BUILD)/core-smoke-count)

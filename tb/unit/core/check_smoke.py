@@ -7,13 +7,14 @@ import struct
 import sys
 import zlib
 
-jobs, records, errors = {}, [], []
+jobs, formats, records, errors = {}, {}, [], []
 for line in open(sys.argv[1]):
     fields = line.split()
     if not fields:
         continue
     if fields[0] == "job":
         identifier, length = int(fields[1]), int(fields[2])
+        formats[identifier] = len(fields) > 3 and fields[3] == "1"
         continue
     if len(fields[0]) != 16:
         jobs[identifier] = bytes.fromhex(fields[0]) if length else b""
@@ -21,8 +22,14 @@ for line in open(sys.argv[1]):
     words = [int(word, 16) for word in fields[:-1]]
     records.append((b"".join(struct.pack("<Q", word) for word in words), fields[-1]))
 
-expected_flags = {int(name): int(value) for name, value in
-                  (item.split("=") for item in sys.argv[2:])}
+# Expected outcomes: job=flags, or job=flags:code of the first failed attempt
+expected_flags, expected_code = {}, {}
+for item in sys.argv[2:]:
+    name, value = item.split("=")
+    flags, _, code = value.partition(":")
+    expected_flags[int(name)] = int(flags)
+    if code:
+        expected_code[int(name)] = int(code, 16)
 seen = set()
 for data, end in records:
     word0, word1, word2 = struct.unpack("<QQQ", data[:24])
@@ -42,6 +49,11 @@ for data, end in records:
         errors.append(f"{name}: length {length} or CRC-32 {crc:08x} wrong")
     if len(data) != 32 + (payload_bytes + 7) // 8 * 8 or any(data[32 + payload_bytes:]):
         errors.append(f"{name}: padding or record size wrong")
+    n = len(source)
+    stored = bytes([1, n & 0xFF, n >> 8, ~n & 0xFF, (~n >> 8) & 0xFF]) + source
+    trailer = zlib.adler32(source).to_bytes(4, "big")
+    if kind in (1, 2, 4, 5) and (kind >= 4) != formats[identifier]:
+        errors.append(f"{name}: record type {kind:02x} for a {'zlib' if formats[identifier] else 'raw'} job")
     if kind == 1:
         try:
             if zlib.decompress(payload, -15) != source:
@@ -49,13 +61,24 @@ for data, end in records:
         except zlib.error as error:
             errors.append(f"{name}: stream does not inflate ({error})")
     elif kind == 2:
-        n = len(source)
-        if payload != bytes([1, n & 0xFF, n >> 8, ~n & 0xFF, (~n >> 8) & 0xFF]) + source:
+        if payload != stored:
             errors.append(f"{name}: stored block differs")
+    elif kind in (4, 5):
+        try:
+            if zlib.decompress(payload) != source:
+                errors.append(f"{name}: zlib record does not inflate to the source")
+        except zlib.error as error:
+            errors.append(f"{name}: zlib record does not inflate ({error})")
+        if payload[:2] != b"\x78\x01" or payload[-4:] != trailer:
+            errors.append(f"{name}: zlib header or Adler-32 trailer wrong")
+        if kind == 5 and payload != b"\x78\x01" + stored + trailer:
+            errors.append(f"{name}: zlib stored block differs")
     else:
         errors.append(f"{name}: error record, code {code:02x}")
     if identifier in expected_flags and flags != expected_flags[identifier]:
         errors.append(f"{name}: flags {flags}, expected {expected_flags[identifier]}")
+    if identifier in expected_code and word2 & 0xFF != expected_code[identifier]:
+        errors.append(f"{name}: first code {word2 & 0xFF:02x}, expected {expected_code[identifier]:02x}")
     if identifier in seen:
         errors.append(f"{name}: second record")
     seen.add(identifier)

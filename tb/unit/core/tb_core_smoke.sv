@@ -8,6 +8,7 @@ module tb_core_smoke;
 
   int unsigned jobs_total = 48;
   int unsigned seed       = 1;
+  bit          zlib_run   = 0;
   string       dump_name  = "records.txt";
   int          dump;
 
@@ -87,7 +88,7 @@ module tb_core_smoke;
   endtask
 
   // Text-like jobs compress, random jobs expand
-  task automatic send_job(int id, int length, bit random_bytes);
+  task automatic send_job(int id, int length, bit random_bytes, bit zlib_job = 0);
     string words [8] = '{"core ", "engine ", "stream ", "verify ", "block ", "the ", "match ", "of "};
     source.delete();
     while (source.size() < length) begin
@@ -99,10 +100,10 @@ module tb_core_smoke;
           source.push_back(byte'(w[i]));
       end
     end
-    $fdisplay(dump, "job %0d %0d", id, length);
+    $fdisplay(dump, "job %0d %0d %0d", id, length, zlib_job);
     for (int i = 0; i < length; i++) $fwrite(dump, "%02x", source[i]);
     $fdisplay(dump, "");
-    present({16'h0, 32'(id), 3'b0, 13'(length)});
+    present({15'h0, zlib_job, 32'(id), 3'b0, 13'(length)});
     for (int w = 0; w < (length + 7) / 8; w++) begin
       logic [63:0] word;
       word = '0;
@@ -153,6 +154,7 @@ module tb_core_smoke;
     void'($value$plusargs("jobs=%d", jobs_total));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("dump=%s", dump_name));
+    zlib_run = $test$plusargs("zlib");
     void'($urandom(seed));
     dump = $fopen(dump_name, "w");
     repeat (4) @(posedge clk);
@@ -161,9 +163,13 @@ module tb_core_smoke;
     register_access(0, 8'h00, 0, value);
     if (value != 32'h5456_0001) $fatal(1, "identification register reads %08h", value);
 
-    // Plain traffic
+    // Plain traffic, every other job zlib in a zlib run, and zlib jobs with
+    // every length modulo 8
     for (int j = 0; j < int'(jobs_total); j++)
-      send_job(next_id++, $urandom_range(1, 4096), j % 5 == 4);
+      send_job(next_id++, $urandom_range(1, 4096), j % 5 == 4, zlib_run && j % 2 == 1);
+    if (zlib_run)
+      for (int k = 0; k < 8; k++)
+        send_job(next_id++, 1000 + k, k == 5, 1);
 
     // Each fault waits for an idle core, so it lands on the job sent after it
     drain(next_id);
@@ -171,7 +177,7 @@ module tb_core_smoke;
     // A forced mismatch gives one retry; the job is found by its identifier
     // while it runs, and no longer after its record has left
     register_access(1, 8'h24, 32'h20, value);
-    send_job(next_id++, 2000, 0);
+    send_job(next_id++, 2000, 0, zlib_run);
     register_access(1, 8'h2C, 32'(next_id - 1), value);
     register_access(0, 8'h30, 0, value);
     if (!value[31]) $fatal(1, "job %0d not found by the status query (%08h)", next_id - 1, value);
@@ -185,15 +191,28 @@ module tb_core_smoke;
     // A flipped stream bit fails the next granted attempt
     register_access(1, 8'h28, 32'h0003_0002, value);
     register_access(1, 8'h24, 32'h10, value);
-    send_job(next_id++, 1500, 0);
+    send_job(next_id++, 1500, 0, zlib_run);
     drain(next_id);
 
     // A mismatch, then a flipped bit in the retry, gives a stored block
     register_access(1, 8'h24, 32'h20, value);
-    send_job(next_id++, 900, 0);
+    send_job(next_id++, 900, 0, zlib_run);
     do register_access(0, 8'h24, 0, value); while (value != 0);
     register_access(1, 8'h24, 32'h10, value);
     drain(next_id);
+
+    // An idle core loads the next job on engine 0, whose slice then gives
+    // the zlib first attempt a wrong Adler-32, and the fault is taken once
+    if (zlib_run) begin
+      register_access(1, 8'h34, 32'h0, value);
+      register_access(1, 8'h24, 32'h40, value);
+      send_job(next_id++, 1700, 0, 1);
+      drain(next_id);
+      register_access(0, 8'h24, 0, value);
+      if (value != 0) $fatal(1, "Adler-32 fault still armed after its job (%08h)", value);
+      send_job(next_id++, 1300, 0, 1);
+      drain(next_id);
+    end
 
     repeat (50) @(posedge clk);
     register_access(0, 8'h0C, 0, value);
