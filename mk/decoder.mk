@@ -22,10 +22,10 @@ define dec_if_changed
 endef
 
 .PHONY: decoder-lint decoder-cases decoder-sim decoder-plant decoder-long decoder-synth decoder-ooc \
-        decoder-stages
+        decoder-stages decoder-zlib-cases decoder-zlib-sim decoder-zlib-long
 
-CI_TESTS  += decoder-lint decoder-cases decoder-sim
-FULL_RUNS += decoder-plant decoder-long decoder-ooc
+CI_TESTS  += decoder-lint decoder-cases decoder-sim decoder-zlib-cases
+FULL_RUNS += decoder-plant decoder-long decoder-ooc decoder-zlib-long
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -107,6 +107,58 @@ decoder-long: decoder-sim
 	  $(DEC_TEST)/sim/decoder_bench --cases $(DEC_TEST)/cases-long.txt --engine 600 --seed 7 \
 	    --grant $$grant > $(DEC_TEST)/long-$$grant.log 2>&1 || status=1; \
 	  grep -m 20 FAIL $(DEC_TEST)/long-$$grant.log || true; tail -n 2 $(DEC_TEST)/long-$$grant.log; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# zlib jobs: header, trailer and Adler-32 cases beside raw jobs
+# ----------------------------------------------------------------------------
+
+DEC_ZLIB_CASES := $(DEC_TB)/zlib_cases.py
+
+$(DEC_TEST)/cases-zlib.txt: $(DEC_ZLIB_CASES) $(DEC_CASES) doc/spec/zlib.rst
+	@mkdir -p $(DEC_TEST)
+	python3 $(DEC_ZLIB_CASES) --seed 1 --spec doc/spec/zlib.rst --out $@
+
+$(DEC_TEST)/cases-zlib-planted.txt: $(DEC_ZLIB_CASES) $(DEC_CASES) doc/spec/zlib.rst
+	@mkdir -p $(DEC_TEST)
+	python3 $(DEC_ZLIB_CASES) --seed 1 --spec doc/spec/zlib.rst --plant --out $@
+
+# The codes written from the zlib rules must be the model's, four wrong ones
+# must each be reported, and the port checks must catch the zlib faults of
+# the stand-in
+decoder-zlib-cases: model-lib $(DEC_TEST)/cases-zlib.txt $(DEC_TEST)/cases-zlib-planted.txt
+	$(call dec_if_changed,$(DEC_TEST)/cases_check,$(DEC_TB)/decoder_cases_check.cpp $(DEC_HEADERS) $(DEC_LIB),\
+	  $(DEC_CXX) $(DEC_TB)/decoder_cases_check.cpp $(DEC_LIB) -o $(DEC_TEST)/cases_check)
+	$(call dec_if_changed,$(DEC_TEST)/selftest,$(DEC_TB)/decoder_selftest.cpp $(DEC_HEADERS) $(DEC_LIB),\
+	  $(DEC_CXX) $(DEC_TB)/decoder_selftest.cpp $(DEC_LIB) -o $(DEC_TEST)/selftest)
+	$(DEC_TEST)/cases_check --zlib --cases $(DEC_TEST)/cases-zlib.txt
+	@if $(DEC_TEST)/cases_check --zlib --cases $(DEC_TEST)/cases-zlib-planted.txt \
+	    > $(DEC_TEST)/cases-zlib-planted.log; then \
+	  echo "decoder-zlib-cases: wrong expectations passed"; exit 1; fi
+	@for expect in "job zlib_header_78_21: model code 12, the case was written for 13" \
+	    "job zlib_trailer_three_bytes: model code 10, the case was written for 15" \
+	    "job zlib_short_bad_trailer: model code 9, the case was written for 15" \
+	    "job zlib_alone_4096_0: the model takes the end item after the last bytes"; do \
+	  grep -q "FAIL $$expect" $(DEC_TEST)/cases-zlib-planted.log || \
+	    { echo "decoder-zlib-cases: not reported: $$expect"; exit 1; }; \
+	done
+	@echo "decoder-zlib-cases: four wrong expectations reported"
+	$(DEC_TEST)/selftest --cases $(DEC_TEST)/cases-zlib.txt --formats mix
+
+# The RTL on the zlib cases, the model's zlib cases and engine streams of both formats
+decoder-zlib-sim: model-lib $(DEC_TEST)/cases-zlib.txt
+	$(call dec_if_changed,$(DEC_TEST)/sim/decoder_bench,$(DEC_RTL) $(DEC_ASIC) $(DEC_BENCH) $(DEC_HEADERS) $(DEC_LIB),\
+	  $(call dec_bench,$(DEC_TEST)/sim/decoder_bench,$(DEC_RTL)))
+	$(DEC_TEST)/sim/decoder_bench --cases $(DEC_TEST)/cases-zlib.txt --model-cases zlib --engine 30 \
+	  --formats mix --seed 1 --grant mixed
+	$(DEC_TEST)/sim/decoder_bench --engine 24 --formats zlib --seed 2 --grant back
+
+decoder-zlib-long: decoder-zlib-sim
+	python3 $(DEC_ZLIB_CASES) --seed 7 --count 400 --spec doc/spec/zlib.rst --out $(DEC_TEST)/cases-zlib-long.txt
+	@status=0; for grant in back random mixed; do \
+	  $(DEC_TEST)/sim/decoder_bench --cases $(DEC_TEST)/cases-zlib-long.txt --model-cases both --engine 600 \
+	    --formats mix --seed 7 --grant $$grant > $(DEC_TEST)/zlib-long-$$grant.log 2>&1 || status=1; \
+	  grep -m 20 FAIL $(DEC_TEST)/zlib-long-$$grant.log || true; tail -n 3 $(DEC_TEST)/zlib-long-$$grant.log; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------------

@@ -10,6 +10,7 @@ module decoder_bench (
   input  logic         start_valid,
   input  logic [12:0]  start_length,
   input  logic [12:0]  start_stream_bytes,
+  input  logic         start_zlib,
   output logic         read_enable,
   output logic [8:0]   read_index,
   input  logic [63:0]  read_data,

@@ -26,9 +26,11 @@ void fail(const Job& job, const std::string& what) {
 int main(int argc, char** argv) {
   std::string cases;
   unsigned seed = 1;
+  bool zlib = false;   // the zlib case file, with its own coverage
   for (int i = 1; i < argc; i++) {
     std::string arg = argv[i];
     if (arg == "--cases" && i + 1 < argc) cases = argv[++i];
+    else if (arg == "--zlib") zlib = true;
     else if (arg == "--seed" && i + 1 < argc) seed = unsigned(std::atoi(argv[++i]));
     else {
       std::printf("FAIL unknown option %s\n", arg.c_str());
@@ -44,10 +46,20 @@ int main(int argc, char** argv) {
 
   std::map<int, unsigned> by_code;
   unsigned stalled = 0, chained = 0, back = 0, last_alone = 0, last_with_bytes = 0;
-  for (auto& job : jobs) {
-    job.model = verify_model::decode(job.stream.data(), job.stream.size(), job.length);
+  std::map<int, unsigned> zlib_codes;
+  std::map<unsigned, unsigned> trailer_offsets;   // accepted zlib jobs by trailer start mod 8
+  unsigned eight_alone = 0, eight_with = 0;        // accepted zlib jobs of a multiple of 8 bytes
+  unsigned zlib_after_raw = 0, raw_after_zlib = 0;
+  for (size_t k = 0; k < jobs.size(); k++) {
+    Job& job = jobs[k];
+    job.model = verify_model::decode(job.stream.data(), job.stream.size(), job.length, job.format);
     const auto& model = job.model;
+    bool is_zlib = job.format == verify_model::Format::Zlib;
     by_code[model.code]++;
+    if (is_zlib) zlib_codes[model.code]++;
+    if (k > 0 && job.back && is_zlib != (jobs[k - 1].format == verify_model::Format::Zlib))
+      (is_zlib ? zlib_after_raw : raw_after_zlib)++;
+    if (is_zlib && model.code == 0) trailer_offsets[unsigned(job.stream.size() - 4) % 8]++;
     back += job.back;
 
     // Code and output as written
@@ -68,7 +80,9 @@ int main(int argc, char** argv) {
       bool with_bytes = model.end_cycle + verify_model::kCopyToOutput ==
                         unsigned(verify_model::kDecoderLatency) + model.decode_cycles - 1;
       (with_bytes ? last_with_bytes : last_alone)++;
+      if (is_zlib && job.length % 8 == 0) (with_bytes ? eight_with : eight_alone)++;
       if (job.alone && with_bytes) fail(job, "the model takes the end item with the last bytes");
+      if (job.with && !with_bytes) fail(job, "the model takes the end item after the last bytes");
     }
 
     // Schedule properties the case was written for
@@ -97,12 +111,38 @@ int main(int argc, char** argv) {
     }
   }
 
-  // Every code of table 6.1 is reached
-  for (int code = 0; code <= verify_model::kCodeTrailingData; code++)
-    if (!by_code.count(code)) {
+  // Every code of table 6.1 is reached, or for the zlib file every zlib code
+  // and the Deflate codes a zlib trailer can meet
+  if (!zlib) {
+    for (int code = 0; code <= verify_model::kCodeTrailingData; code++)
+      if (!by_code.count(code)) {
+        failures++;
+        std::printf("FAIL no case ends with code %02x\n", code);
+      }
+  } else {
+    for (int code : {0x00, 0x02, 0x05, 0x07, 0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x0D, 0x0E, 0x0F})
+      if (!zlib_codes.count(code)) {
+        failures++;
+        std::printf("FAIL no zlib case ends with code %02x\n", code);
+      }
+    for (unsigned offset = 0; offset < 8; offset++)
+      if (!trailer_offsets.count(offset)) {
+        failures++;
+        std::printf("FAIL no accepted zlib case has its trailer at byte %u of a word\n", offset);
+      }
+    if (!eight_alone || !eight_with || !zlib_after_raw || !raw_after_zlib) {
       failures++;
-      std::printf("FAIL no case ends with code %02x\n", code);
+      std::printf("FAIL zlib jobs of a multiple of 8 bytes with out_last alone %u, with the last bytes "
+                  "%u; zlib granted at once after raw %u, raw after zlib %u; each is needed\n",
+                  eight_alone, eight_with, zlib_after_raw, raw_after_zlib);
     }
+    std::printf("decoder cases: zlib codes");
+    for (auto& [code, count] : zlib_codes) std::printf(" %02x:%u", code, count);
+    std::printf(", trailer offsets");
+    for (auto& [offset, count] : trailer_offsets) std::printf(" %u:%u", offset, count);
+    std::printf(", multiples of 8 alone %u and with the last bytes %u, at once zlib after raw %u and "
+                "raw after zlib %u\n", eight_alone, eight_with, zlib_after_raw, raw_after_zlib);
+  }
 
   if (!last_alone || !last_with_bytes) {
     failures++;

@@ -29,6 +29,8 @@ struct Job {
   unsigned pairs = 0;         // pairs in one group
   bool pace = false;          // counted in the short-job set that must keep pace
   bool alone = false;         // out_last after the last bytes, in a cycle of its own
+  bool with = false;          // out_last with the last bytes
+  verify_model::Format format = verify_model::Format::Raw;
   verify_model::Decode model;
 };
 
@@ -56,6 +58,8 @@ inline void read_flags(const std::string& text, Job& job) {
     else if (flag.rfind("chain=", 0) == 0) job.chain = unsigned(std::atoi(flag.c_str() + 6));
     else if (flag == "pace") job.pace = true;
     else if (flag == "alone") job.alone = true;
+    else if (flag == "with") job.with = true;
+    else if (flag == "zlib") job.format = verify_model::Format::Zlib;
     else if (flag.rfind("pairs=", 0) == 0) job.pairs = unsigned(std::atoi(flag.c_str() + 6));
     else {
       std::printf("FAIL unknown case flag %s\n", flag.c_str());
@@ -67,7 +71,8 @@ inline void read_flags(const std::string& text, Job& job) {
 // Engine stream of one corpus block, or false when it expands; the mix
 // class draws its class from the seed and index
 inline bool engine_job(const std::string& cls, unsigned seed, unsigned index, size_t length,
-                       const std::string& name, Job& job) {
+                       const std::string& name, Job& job,
+                       verify_model::Format format = verify_model::Format::Raw) {
   verify_model::Bytes source;
   if (cls == "text") {
     source = verify_model::corpus_block(verify_model::CorpusClass::Text, seed, index, length);
@@ -80,10 +85,11 @@ inline bool engine_job(const std::string& cls, unsigned seed, unsigned index, si
     std::printf("FAIL corpus class %s is not decoded\n", cls.c_str());
     std::exit(1);
   }
-  verify_model::Stream stream = verify_model::compress(source.data(), source.size(), 3);
+  verify_model::Stream stream = verify_model::compress(source.data(), source.size(), 3, format);
   if (stream.expanded) return false;
   job = Job();
   job.name = name;
+  job.format = format;
   job.stream = stream.bytes;
   job.length = unsigned(source.size());
   job.expected = 0;
@@ -111,13 +117,15 @@ inline void load_cases(const std::string& path, unsigned seed, std::vector<Job>&
         std::exit(1);
       }
       for (unsigned k = 0, index = 0; k < count; index++) {
-        Job job;
-        std::string name = "corpus_" + cls + "_" + std::to_string(length) + "_" + std::to_string(k);
+        Job job, flagged;
+        read_flags(flags, flagged);
+        std::string name = "corpus_" + cls + "_" + std::to_string(length) + "_" + std::to_string(k) +
+                           (flagged.format == verify_model::Format::Zlib ? "_zlib" : "");
         if (index > 16 * count) {
           std::printf("FAIL corpus %s at %u bytes expands on nearly every block\n", cls.c_str(), length);
           std::exit(1);
         }
-        if (!engine_job(cls, seed, 1000 + index, length, name, job)) continue;
+        if (!engine_job(cls, seed, 1000 + index, length, name, job, flagged.format)) continue;
         read_flags(flags, job);
         jobs.push_back(job);
         k++;
@@ -138,14 +146,21 @@ inline void load_cases(const std::string& path, unsigned seed, std::vector<Job>&
   }
 }
 
-// Engine streams of random length, text and repetitive
-inline void add_engine_jobs(unsigned count, unsigned seed, std::vector<Job>& jobs) {
+// Engine streams of random length, text and repetitive; formats raw, zlib,
+// or drawn per job (mix)
+inline void add_engine_jobs(unsigned count, unsigned seed, std::vector<Job>& jobs,
+                            const std::string& formats = "raw") {
   std::mt19937 rng(seed);
+  std::mt19937 draw(seed * 31 + 7);
   for (unsigned i = 0; i < count; i++) {
     std::string cls = i % 3 == 2 ? "repetitive" : "text";
     size_t length = i % 4 == 0 ? 4096 : 1 + rng() % 4096;
+    bool zlib = formats == "zlib" || (formats == "mix" && draw() % 2);
     Job job;
-    if (engine_job(cls, seed, i, length, "engine_" + std::to_string(i), job)) jobs.push_back(job);
+    std::string name = std::string(zlib ? "engine_zlib_" : "engine_") + std::to_string(i);
+    if (engine_job(cls, seed, i, length, name, job,
+                   zlib ? verify_model::Format::Zlib : verify_model::Format::Raw))
+      jobs.push_back(job);
   }
 }
 

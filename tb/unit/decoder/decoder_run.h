@@ -19,6 +19,23 @@ namespace decoder_tb {
 constexpr int kStreamReadLatency = 2;
 constexpr int kCopyToOutput = verify_model::kCopyToOutput;
 
+// zlib figures of the specification, kept apart from the model's constants
+constexpr uint64_t kZlibVerdictAfterOutLast = 11;
+constexpr uint64_t kZlibHeaderVerdict = 36;      // F, out_last 4 later, verdict 11 after it
+
+inline bool is_zlib(const Job& job) { return job.format == verify_model::Format::Zlib; }
+
+// Jobs decoded to their end-of-block code, whose schedule the model gives
+inline bool decoded(const Job& job) {
+  return job.model.code == 0 || (is_zlib(job) && job.model.code == verify_model::kCodeAdler);
+}
+
+inline bool header_failure(const Job& job) {
+  uint8_t code = job.model.code;
+  if (code >= verify_model::kCodeBtypeStored && code <= verify_model::kCodeNotFinal) return true;
+  return is_zlib(job) && code >= verify_model::kCodeZlibCheck && code <= verify_model::kCodeZlibHeader;
+}
+
 struct Options {
   std::string grant = "mixed";     // back, random or mixed
   unsigned seed = 1;
@@ -46,6 +63,9 @@ struct Result {
   uint64_t pace_jobs = 0;          // short-job set: jobs, bytes and occupied cycles
   uint64_t pace_bytes = 0;
   uint64_t pace_cycles = 0;
+  uint64_t zlib_jobs = 0;          // zlib verdicts, and by code
+  uint64_t zlib_codes[256] = {};
+  uint64_t format_changes = 0;     // grants at once whose format differs from the job before
 
   void fail(uint64_t cycle, const std::string& job, const std::string& text) {
     failures.push_back({cycle, job, text});
@@ -74,7 +94,7 @@ inline std::string str(uint64_t v) { return std::to_string(v); }
 
 inline void prepare(std::vector<Job>& jobs, Result& r) {
   for (auto& job : jobs) {
-    job.model = verify_model::decode(job.stream.data(), job.stream.size(), job.length);
+    job.model = verify_model::decode(job.stream.data(), job.stream.size(), job.length, job.format);
     if (job.expected >= 0 && job.model.code != job.expected)
       r.fail(0, job.name, "model code " + str(job.model.code) + ", case says " + str(job.expected));
     if (job.has_output && job.model.output != job.output)
@@ -90,6 +110,7 @@ void run(Top& top, const std::vector<Job>& jobs, const Options& o, Result& r) {
   top.start_valid = 0;
   top.start_length = 0;
   top.start_stream_bytes = 0;
+  top.start_zlib = 0;
   top.read_data = 0;
   top.eval();
   top.clk = 1;
@@ -99,6 +120,7 @@ void run(Top& top, const std::vector<Job>& jobs, const Options& o, Result& r) {
   top.rst_n = 1;
 
   std::mt19937 rng(o.seed);
+  std::mt19937 noise(o.seed * 7 + 3);    // start_zlib outside start_valid
   std::deque<Flight> flights;
   size_t next_job = 0;
   bool granting = false;           // grant registered in the previous cycle
@@ -131,6 +153,7 @@ void run(Top& top, const std::vector<Job>& jobs, const Options& o, Result& r) {
     }
     top.read_data = data;
     top.start_valid = 0;
+    top.start_zlib = noise() & 1;
     top.clk = 0;
     top.eval();
 
@@ -147,7 +170,8 @@ void run(Top& top, const std::vector<Job>& jobs, const Options& o, Result& r) {
       if (at_once && have_previous) {
         const Job& before = jobs[previous_job];
         r.at_once++;
-        if (before.model.code == 0 && cycle - previous_start != before.model.occupancy)
+        if (is_zlib(before) != is_zlib(job)) r.format_changes++;
+        if (decoded(before) && cycle - previous_start != before.model.occupancy)
           r.fail(cycle, job.name, "granted at once " + str(cycle - previous_start) +
                                       " cycles after job " + before.name + ", model occupancy " +
                                       str(before.model.occupancy));
@@ -155,6 +179,7 @@ void run(Top& top, const std::vector<Job>& jobs, const Options& o, Result& r) {
       top.start_valid = 1;
       top.start_length = job.length & 0x1FFF;
       top.start_stream_bytes = unsigned(job.stream.size()) & 0x1FFF;
+      top.start_zlib = is_zlib(job);
       top.eval();
       Flight f;
       f.job = next_job++;
@@ -192,7 +217,7 @@ void run(Top& top, const std::vector<Job>& jobs, const Options& o, Result& r) {
         front->ended = true;
         front->end = cycle - 1;
         uint64_t end = front->end - front->start;
-        if (job.model.code == 0 && end != job.model.end_cycle)
+        if (decoded(job) && end != job.model.end_cycle)
           r.fail(cycle, job.name, "ready rose after end cycle " + str(end) + ", model " +
                                       str(job.model.end_cycle));
         if (end < uint64_t(verify_model::kF))
@@ -200,9 +225,7 @@ void run(Top& top, const std::vector<Job>& jobs, const Options& o, Result& r) {
 
         // A failing header is a lone end item in the group of word 0, which
         // reaches the copy stage F cycles after start_valid
-        bool header = job.model.code >= verify_model::kCodeBtypeStored &&
-                      job.model.code <= verify_model::kCodeNotFinal;
-        if (header && end != uint64_t(verify_model::kF))
+        if (header_failure(job) && end != uint64_t(verify_model::kF))
           r.fail(cycle, job.name, "header failure ends in cycle " + str(end) + ", not F (" +
                                       str(verify_model::kF) + ")");
         front = nullptr;
@@ -299,10 +322,22 @@ void run(Top& top, const std::vector<Job>& jobs, const Options& o, Result& r) {
         if (!f.ended) r.fail(cycle, name, "verdict while the job occupies the front end");
         if (!f.last_seen) {
           r.fail(cycle, name, "verdict with no out_last");
+        } else if (is_zlib(job)) {
+          if (cycle != f.out_last + kZlibVerdictAfterOutLast)
+            r.fail(cycle, name, "verdict " + str(cycle - f.out_last) + " cycles after out_last, " +
+                                    str(kZlibVerdictAfterOutLast) + " for a zlib job");
         } else {
           if (cycle != f.out_last + verify_model::kCompareLatency)
             r.fail(cycle, name, "verdict " + str(cycle - f.out_last) + " cycles after out_last, "
                                 "COMPARE_LATENCY " + str(verify_model::kCompareLatency));
+        }
+        if (is_zlib(job)) {
+          r.zlib_jobs++;
+          r.zlib_codes[top.verdict_code & 0xFF]++;
+          if (header_failure(job) && cycle - f.start != kZlibHeaderVerdict)
+            r.fail(cycle, name, "header failure's verdict " + str(cycle - f.start) +
+                                    " cycles after start_valid, " + str(kZlibHeaderVerdict) +
+                                    " for a zlib job");
         }
         if (f.output != model.output) {
           size_t at = 0;
@@ -323,12 +358,14 @@ void run(Top& top, const std::vector<Job>& jobs, const Options& o, Result& r) {
           r.pace_cycles += f.end + 2 - f.start;
         }
 
-        // Schedule of a job that decodes without error
+        // Schedule of a job that decodes to its end-of-block code
         if (model.code == 0) {
           r.accepted++;
           r.decode_cycles += cycles;
           r.decoded_bytes += f.output.size();
           r.occupancy_cycles += model.occupancy;
+        }
+        if (decoded(job)) {
           if (cycles != model.decode_cycles)
             r.fail(cycle, name, "decode cycles " + str(cycles) + ", model " + str(model.decode_cycles));
           for (size_t i = 0; i < std::min(f.per_cycle.size(), model.bytes_per_cycle.size()); i++)
@@ -338,8 +375,10 @@ void run(Top& top, const std::vector<Job>& jobs, const Options& o, Result& r) {
                                                 str(model.bytes_per_cycle[i]));
               break;
             }
-          r.stalled_jobs += f.credit_held != 0;
-          r.stall_cycles += f.credit_held;
+          if (model.code == 0) {
+            r.stalled_jobs += f.credit_held != 0;
+            r.stall_cycles += f.credit_held;
+          }
           if (f.credit_held != model.credit_stall_cycles)
             r.fail(cycle, name, "symbol loop held by the group credit " + str(f.credit_held) +
                                     " cycles, model " + str(model.credit_stall_cycles));

@@ -33,6 +33,10 @@ enum class Plant {
   SlowShortJobs,
   LateHeaderEnd,
   CreditStall,
+  ZlibVerdictEarly,
+  ZlibAdlerMissed,
+  ZlibHeaderLate,
+  ZlibTrailerLate,
 };
 
 struct PlantCase {
@@ -60,12 +64,21 @@ const PlantCase kPlants[] = {
     {Plant::CreditStall, "one credit stall cycle missing", "held by the group credit"},
 };
 
+// Faults of zlib jobs, planted in every zlib job of their kind
+const PlantCase kZlibPlants[] = {
+    {Plant::ZlibVerdictEarly, "zlib verdicts at COMPARE_LATENCY after out_last", "for a zlib job"},
+    {Plant::ZlibAdlerMissed, "Adler-32 difference reported as OK", "verdict code"},
+    {Plant::ZlibHeaderLate, "zlib header failures end a cycle late", "header failure ends in cycle 22"},
+    {Plant::ZlibTrailerLate, "accepted zlib verdicts a cycle late", "cycles after out_last, 11"},
+};
+
 // Decoder stand-in that follows the model's schedule for each granted job
 struct StandIn {
   // Ports
   uint8_t clk = 0, rst_n = 0;
   uint8_t ready = 1, start_valid = 0;
   uint16_t start_length = 0, start_stream_bytes = 0;
+  uint8_t start_zlib = 0;
   uint8_t read_enable = 0;
   uint16_t read_index = 0;
   uint64_t read_data = 0;
@@ -108,6 +121,7 @@ struct StandIn {
     if ((*jobs)[h.job].pace && plant == Plant::SlowShortJobs) return 30;
     uint8_t code = model(h).code;
     if (code >= 1 && code <= 4 && plant == Plant::LateHeaderEnd) return 1;
+    if (code >= 0x0C && code <= 0x0E && plant == Plant::ZlibHeaderLate) return 1;
     return 0;
   }
 
@@ -152,7 +166,8 @@ struct StandIn {
       h.job = granted++;
       h.start = now;
       const Job& job = (*jobs)[h.job];
-      if (start_length != job.length || start_stream_bytes != job.stream.size())
+      if (start_length != job.length || start_stream_bytes != job.stream.size() ||
+          bool(start_zlib) != is_zlib(job))
         errors.push_back("grant " + str(h.job) + " does not name job " + job.name);
       unsigned position = 0;
       for (uint8_t bytes : job.model.bytes_per_cycle) {
@@ -233,9 +248,13 @@ struct StandIn {
       uint64_t last = h.start + m.out_last_cycle + delay(h) - (target_job && plant == Plant::OutLastEarly);
       if (now == last) out_last = 1;
       uint64_t verdict = h.start + m.verdict_cycle + delay(h) + (target_job && plant == Plant::VerdictLate);
+      if (is_zlib(job) && plant == Plant::ZlibVerdictEarly)
+        verdict = h.start + m.out_last_cycle + delay(h) + verify_model::kCompareLatency;
+      if (is_zlib(job) && plant == Plant::ZlibTrailerLate && m.code == 0) verdict++;
       if (now == verdict) {
         verdict_valid = 1;
         verdict_code = uint8_t(m.code ^ (target_job && plant == Plant::Code ? 0x01 : 0));
+        if (m.code == verify_model::kCodeAdler && plant == Plant::ZlibAdlerMissed) verdict_code = 0;
         verdict_cycles = uint16_t((m.decode_cycles + (target_job && plant == Plant::VerdictCycles)) & 0x1FFF);
       }
     }
@@ -262,9 +281,11 @@ Result run_stand_in(const std::vector<Job>& jobs, Plant plant, size_t target, co
 
 int main(int argc, char** argv) {
   std::string cases;
+  std::string formats = "raw";
   for (int i = 1; i < argc; i++) {
     std::string arg = argv[i];
     if (arg == "--cases" && i + 1 < argc) cases = argv[++i];
+    else if (arg == "--formats" && i + 1 < argc) formats = argv[++i];
     else {
       std::printf("FAIL unknown option %s\n", arg.c_str());
       return 2;
@@ -272,7 +293,7 @@ int main(int argc, char** argv) {
   }
   std::vector<Job> jobs;
   load_cases(cases, 1, jobs);
-  add_engine_jobs(12, 1, jobs);
+  add_engine_jobs(12, 1, jobs, formats);
   Result prepared;
   prepare(jobs, prepared);
   int errors = 0;
@@ -317,7 +338,11 @@ int main(int argc, char** argv) {
     }
   }
 
-  for (auto& c : kPlants) {
+  std::vector<PlantCase> plants(std::begin(kPlants), std::end(kPlants));
+  bool zlib = false;
+  for (const Job& job : jobs) zlib |= is_zlib(job);
+  if (zlib) plants.insert(plants.end(), std::begin(kZlibPlants), std::end(kZlibPlants));
+  for (auto& c : plants) {
     StandIn dut;
     Result r = run_stand_in(jobs, c.plant, c.plant == Plant::SplitCycle ? split_target : target,
                             "mixed", dut);
