@@ -211,6 +211,77 @@ verification-core-rates-plant: $(VER_CORE_BIN)
 # coverage.mk (verification-coverage and coverage-all)
 
 # ----------------------------------------------------------------------------
+# zlib jobs
+# ----------------------------------------------------------------------------
+
+VER_ZLIB          := $(VER_BUILD)/core/zlib
+VER_ZLIB_SCENARIOS := zlib_edges zlib_faults
+VER_ZLIB_RATES    := $(VER_BUILD)/core/rates-zlib
+
+.PHONY: verification-zlib-records verification-core-zlib verification-core-zlib-plant \
+        verification-core-full-zlib
+CI_TESTS  += verification-zlib-records
+FULL_RUNS += verification-core-full-zlib
+
+# The inflater on the records of the checkers' stand-in: every zlib record
+# inflates to its source, and one flipped payload bit must be reported
+verification-zlib-records: verification-checkers
+	@mkdir -p $(VER_ZLIB)
+	$(VER_BUILD)/checker_selftest --records $(VER_ZLIB)/selftest.records > $(VER_ZLIB)/selftest.log
+	python3 tb/core/inflate_records.py --require-zlib $(VER_ZLIB)/selftest.records
+	@if python3 tb/core/inflate_records.py --plant $(VER_ZLIB)/selftest.records > $(VER_ZLIB)/plant.log; \
+	  then echo "inflate plant: FAIL, a flipped zlib record passed"; exit 1; fi
+	@grep -q "incorrect data check\|invalid\|differing" $(VER_ZLIB)/plant.log || \
+	  { echo "inflate plant: FAIL, run failed for another reason"; cat $(VER_ZLIB)/plant.log; exit 1; }
+	@echo "inflate plant: caught, $$(grep -m1 FAIL $(VER_ZLIB)/plant.log)"
+
+# The CI scenarios with raw and zlib jobs mixed, the zlib edge and fault
+# scenarios, and every record inflated by Python's zlib
+verification-core-zlib: $(VER_CORE_BIN)
+	@mkdir -p $(VER_ZLIB)/log
+	rm -f $(VER_ZLIB)/*.records
+	@status=0; for s in $(VER_CI_SCENARIOS) $(VER_ZLIB_SCENARIOS); do \
+	    if $(VER_CORE_BIN) --scenario $$s --seed $(VER_SEED) --formats mix \
+	         --records $(VER_ZLIB)/$$s.records > $(VER_ZLIB)/log/$$s.log 2>&1; \
+	    then tail -n 1 $(VER_ZLIB)/log/$$s.log; grep -h "zlib verdicts" $(VER_ZLIB)/log/$$s.log; \
+	    else status=1; grep -E ": FAIL" $(VER_ZLIB)/log/$$s.log | head -n 20; \
+	         echo "$$s: FAIL (log $(VER_ZLIB)/log/$$s.log)"; fi; \
+	done; \
+	python3 tb/core/inflate_records.py --require-zlib $(VER_ZLIB)/*.records || status=1; \
+	exit $$status
+
+# A wrong expected zlib record must fail the zlib scenario
+verification-core-zlib-plant: $(VER_CORE_BIN)
+	@mkdir -p $(VER_BUILD)/core/log
+	@if $(VER_CORE_BIN) --scenario zlib_edges --formats zlib --plant record \
+	      > $(VER_BUILD)/core/log/plant_zlib_record.log 2>&1; \
+	    then echo "plant zlib record: FAIL, a corrupted expected record passed"; exit 1; fi
+	@grep -q "header CRC-32" $(VER_BUILD)/core/log/plant_zlib_record.log || \
+	    { echo "plant zlib record: FAIL, run failed for another reason"; \
+	      tail -n 5 $(VER_BUILD)/core/log/plant_zlib_record.log; exit 1; }
+	@echo "plant zlib record: caught"
+
+# Full-length rates of zlib jobs on every corpus set and the short zlib sets,
+# outside CI, beside the raw figures of verification-core-full
+verification-core-full-zlib: $(VER_CORE_BIN)
+	@mkdir -p $(VER_ZLIB_RATES)
+	rm -f $(VER_ZLIB_RATES)/*.txt $(VER_ZLIB_RATES)/*.log
+	@status=0; for s in $(addprefix rate_,$(VER_RATE_SETS)); do \
+	    $(VER_CORE_BIN) --scenario $$s --seed $(VER_SEED) --scale $(VER_FULL_BLOCKS) --formats zlib \
+	      --report $(VER_ZLIB_RATES)/$$s.txt > $(VER_ZLIB_RATES)/$$s.log 2>&1 || status=1; \
+	    tail -n 4 $(VER_ZLIB_RATES)/$$s.log; \
+	done; \
+	for s in $(addprefix short_zlib_,$(VER_SHORT_SETS)); do \
+	    $(VER_CORE_BIN) --scenario $$s --seed $(VER_SEED) --scale $(VER_SHORT_BLOCKS) --formats zlib \
+	      --report $(VER_ZLIB_RATES)/$$s.txt > $(VER_ZLIB_RATES)/$$s.log 2>&1 || status=1; \
+	    tail -n 4 $(VER_ZLIB_RATES)/$$s.log; \
+	done; \
+	grep -H -E "^(aggregate|lost_cycles|decoder_rate_fill|model_decoder_rate_fill|failures)=" \
+	  $(VER_ZLIB_RATES)/*.txt; \
+	exit $$status
+
+
+# ----------------------------------------------------------------------------
 # Cell-library comparison in Verilator
 # ----------------------------------------------------------------------------
 

@@ -37,6 +37,10 @@ enum class Fault {
   AbortNotAllowed,
   VoidNotStored,
   VoidNotFollowed,
+  ZlibVerdictEarly,
+  ZlibRecordType,
+  ZlibTrailerByte,
+  ZlibStoredTrailer,
 };
 
 struct FaultCase {
@@ -67,7 +71,16 @@ const FaultCase kCases[] = {
     {Fault::AbortNotAllowed, "void record where none may be", "res_abort"},
     {Fault::VoidNotStored, "void record that is not stored", "not stored"},
     {Fault::VoidNotFollowed, "other record after a void record", "follows the void record"},
+    {Fault::ZlibVerdictEarly, "zlib verdict at COMPARE_LATENCY", "expected 11 for a zlib job"},
+    {Fault::ZlibRecordType, "zlib stream record typed as Deflate", "record type"},
+    {Fault::ZlibTrailerByte, "zlib record trailer byte flipped", "payload byte"},
+    {Fault::ZlibStoredTrailer, "zlib stored record with a raw stored payload", "payload"},
 };
+
+bool zlib_fault(Fault fault) {
+  return fault == Fault::ZlibVerdictEarly || fault == Fault::ZlibRecordType ||
+         fault == Fault::ZlibTrailerByte || fault == Fault::ZlibStoredTrailer;
+}
 
 // Core stand-in: jobs go to engines and entries in turn, are decoded one after
 // another on the model's schedule and leave as the model's records.
@@ -104,7 +117,14 @@ struct StandIn {
       const Job& job = jobs[k];
       int engine = int(k % 6);
       int entry = int(k % 16);
+      // zlib faults go to the first zlib stream job, or the first zlib stored job
       bool target = k == 0;
+      if (zlib_fault(fault)) {
+        size_t first = jobs.size();
+        for (size_t i = 0; i < jobs.size() && first == jobs.size(); i++)
+          if (is_zlib(jobs[i]) && jobs[i].stream.expanded == (fault == Fault::ZlibStoredTrailer)) first = i;
+        target = k == first;
+      }
       if (!(fault == Fault::EntryReuse && k == 1))
         scoreboard.place_first(cycle, job.id, engine, entry);
       if (target && fault == Fault::EntryReuse) scoreboard.place_first(cycle, jobs[1].id, 1, 0);
@@ -138,6 +158,18 @@ struct StandIn {
       if (target && fault == Fault::HeaderCrc) record[13] ^= 0x01;
       if (target && fault == Fault::DecodeCyclesField) record[18] ^= 0x04;
       if (target && fault == Fault::UnknownRecord) record[8] ^= 0x80;
+      if (target && fault == Fault::ZlibRecordType) record[0] = 1;
+      if (target && fault == Fault::ZlibTrailerByte) {
+        size_t payload = record[4] | size_t(record[5]) << 8;
+        record[32 + payload - 2] ^= 0x04;
+      }
+      if (target && fault == Fault::ZlibStoredTrailer) {
+        verify_model::Outcome raw = outcome;
+        raw.type = verify_model::kRecordStored;
+        record = verify_model::record(job.id, job.source.data(), job.source.size(), job.stream,
+                                      job.decode, raw);
+        record[0] = verify_model::kRecordZlibStored;
+      }
 
       // Planted: job 2's error record is held back behind job 3's record
       if (fault == Fault::VoidNotFollowed && k == 2) {
@@ -175,6 +207,7 @@ struct StandIn {
     unsigned end = m.end_cycle - (fault == Fault::EarlyReady);
     unsigned out_last = m.out_last_cycle;
     unsigned verdict = m.verdict_cycle + (fault == Fault::LateVerdict);
+    if (fault == Fault::ZlibVerdictEarly) verdict = out_last + verify_model::kCompareLatency;
     unsigned finish = std::max<unsigned>(verdict, first + unsigned(schedule.size()) +
                                                       verify_model::kCompareLatency);
 
@@ -190,6 +223,8 @@ struct StandIn {
       s.start_valid = t == 0;
       s.start_length = unsigned(job.source.size());
       s.start_stream_bytes = unsigned(job.stream.bytes.size());
+      s.grant_traced = t == 0;
+      s.grant_job_id = job.id;
       if (t >= first && t - first < schedule.size() && schedule[t - first]) {
         size_t i = t - first;
         s.out_valid = true;
@@ -217,8 +252,8 @@ struct StandIn {
 
 std::vector<Job> job_set() {
   std::vector<Job> jobs;
-  auto add = [&](Bytes b) {
-    jobs.push_back(make_job(uint32_t(0x51000000u + jobs.size() * 0x10001u), std::move(b)));
+  auto add = [&](Bytes b, Format format = Format::Raw) {
+    jobs.push_back(make_job(uint32_t(0x51000000u + jobs.size() * 0x10001u), std::move(b), format));
   };
   add(verify_model::corpus_block(verify_model::CorpusClass::Text, 1, 0, 4096));
   add(verify_model::corpus_block(verify_model::CorpusClass::Repetitive, 1, 1, 4096));
@@ -235,12 +270,28 @@ std::vector<Job> job_set() {
   for (size_t n = 1; n <= 9; n++)
     add(verify_model::corpus_block(verify_model::CorpusClass::Text, 1, 10 + n, n));
   add(verify_model::corpus_block(verify_model::CorpusClass::Text, 1, 30, 3333));
+
+  // zlib: streams, a stored random block and a stored one-byte job
+  add(verify_model::corpus_block(verify_model::CorpusClass::Text, 1, 40, 4096), Format::Zlib);
+  add(verify_model::corpus_block(verify_model::CorpusClass::Random, 1, 41, 4096), Format::Zlib);
+  add(verify_model::corpus_block(verify_model::CorpusClass::Repetitive, 1, 42, 1500), Format::Zlib);
+  add(Bytes(1, 'z'), Format::Zlib);
+  add(verify_model::corpus_block(verify_model::CorpusClass::Text, 1, 43, 700), Format::Zlib);
   return jobs;
 }
 
 }  // namespace
 
-int main() {
+int main(int argc, char** argv) {
+  std::string records;   // the clean run's records, for the inflater
+  for (int i = 1; i < argc; i++) {
+    std::string a = argv[i];
+    if (a == "--records" && i + 1 < argc) records = argv[++i];
+    else {
+      printf("selftest: unknown option %s\n", a.c_str());
+      return 2;
+    }
+  }
   std::vector<Job> jobs = job_set();
   int errors = 0;
   unsigned expanded = 0;
@@ -255,7 +306,14 @@ int main() {
   strict[2].abort_allowed = false;
 
   StandIn clean;
+  FILE* record_file = records.empty() ? nullptr : fopen(records.c_str(), "w");
+  if (!records.empty() && !record_file) {
+    perror(records.c_str());
+    return 2;
+  }
+  if (record_file) clean.scoreboard.dump_records(record_file);
   clean.run(jobs, Fault::None);
+  if (record_file) fclose(record_file);
   if (clean.log.clean() && clean.scoreboard.received() == jobs.size()) {
     printf("selftest: clean stand-in passes, %zu records, %llu decodes\n", jobs.size(),
            (unsigned long long)clean.decoder.decoded_jobs());

@@ -48,6 +48,8 @@ struct Options {
   std::string report;     // rate summary file
   bool verbose = false;   // print grants, loads, records and decoder windows
   std::string coverage;   // coverage data file, in a coverage build
+  std::string formats = "raw";   // raw, zlib or mix
+  std::string records;    // every whole record with its job's source, for the inflater
 };
 
 // Register port master: inputs change only in the cycle after a csr_clk edge
@@ -127,9 +129,9 @@ void check_completion(const Job& job, const Placement& p, const Vcore_bench* top
   const verify_model::Outcome& o = job.outcome;
   bool retried = p.retry_engine >= 0;
   int engine = retried ? p.retry_engine : p.first_engine;
-  bool fallback = o.type == 2 && (o.flags & 4);
+  bool fallback = is_stored_type(o.type) && (o.flags & 4);
   unsigned code = o.type == 3 ? o.code : fallback ? o.second_code : 0;
-  bool stored = o.type == 2;
+  bool stored = is_stored_type(o.type);
   bool expanded = (o.flags & 2) != 0;
   bool as_error = top->trace_complete_code == code && top->trace_complete_stored == stored;
   bool as_stored = job.abort_allowed && top->trace_complete_code == 0 && top->trace_complete_stored;
@@ -162,11 +164,13 @@ int main(int argc, char** argv) {
     else if (a == "--report") opt.report = next();
     else if (a == "--verbose") opt.verbose = true;
     else if (a == "--coverage") opt.coverage = next();
+    else if (a == "--formats") opt.formats = next();
+    else if (a == "--records") opt.records = next();
     else if (a.rfind("+verilator", 0) == 0) continue;
     else { fprintf(stderr, "unknown option %s\n", a.c_str()); return 2; }
   }
 
-  Scenario scenario = build_scenario(opt.scenario, opt.seed, opt.scale);
+  Scenario scenario = build_scenario(opt.scenario, opt.seed, opt.scale, opt.formats);
   const char* tag = opt.scenario.c_str();
   if (scenario.episodes.empty()) {
     Episode all;
@@ -176,14 +180,25 @@ int main(int argc, char** argv) {
   }
   bool faults = scenario.random_mismatches > 0 || scenario.held_mismatches > 0;
   for (auto& e : scenario.episodes) faults |= e.arm != 0;
-  printf("%s: %zu jobs in %zu episodes, seed %llu, result stall %.2f, job gap %.2f\n", tag,
-         scenario.jobs.size(), scenario.episodes.size(), (unsigned long long)opt.seed,
+  size_t zlib_jobs = 0;
+  for (const Job& job : scenario.jobs) zlib_jobs += is_zlib(job);
+  printf("%s: %zu jobs (%zu zlib) in %zu episodes, seed %llu, result stall %.2f, job gap %.2f\n", tag,
+         scenario.jobs.size(), zlib_jobs, scenario.episodes.size(), (unsigned long long)opt.seed,
          scenario.result_stall, scenario.job_gap);
 
   Log log;
   Scoreboard scoreboard(log);
   DecoderChecker decoder(log, scoreboard);
   if (faults) decoder.allow_faults();
+  FILE* record_file = nullptr;
+  if (!opt.records.empty()) {
+    record_file = fopen(opt.records.c_str(), "w");
+    if (!record_file) {
+      perror(opt.records.c_str());
+      return 2;
+    }
+    scoreboard.dump_records(record_file);
+  }
   if (opt.plant == "record") scoreboard.plant_record(scenario.jobs[scenario.jobs.size() / 2].id);
   else if (opt.plant == "lac") decoder.plant_latency(1);
   else if (opt.plant == "cover") scenario.cover = "short_after_long";
@@ -315,7 +330,8 @@ int main(int argc, char** argv) {
           for (size_t j : e.jobs) {
             const Job& job = scenario.jobs[j];
             scoreboard.expect(job);
-            words.push_back(uint64_t(job.source.size()) | (uint64_t(job.id) << 16));
+            words.push_back(uint64_t(job.source.size()) | (uint64_t(job.id) << 16) |
+                            (uint64_t(is_zlib(job)) << 48));
             for (size_t w = 0; w < job.source.size(); w += 8) {
               uint64_t d = 0;
               for (size_t b = 0; b < 8 && w + b < job.source.size(); b++)
@@ -453,7 +469,7 @@ int main(int argc, char** argv) {
         if (top->res_last) {
           counts.aborted += top->res_abort;
           counts.records += !top->res_abort;
-          counts.stored += !top->res_abort && record_type == 2;
+          counts.stored += !top->res_abort && is_stored_type(record_type);
           counts.errors += !top->res_abort && record_type == 3;
         }
         record_words = top->res_last ? 0 : record_words + 1;
@@ -480,6 +496,8 @@ int main(int argc, char** argv) {
       s.verdict_valid = top->dec_verdict_valid;
       s.verdict_code = top->dec_verdict_code;
       s.verdict_cycles = top->dec_verdict_cycles;
+      s.grant_traced = top->trace_grant_valid;
+      s.grant_job_id = top->trace_grant_job_id;
       decoder.sample(cycle, s);
       counts.decoder_busy += !s.ready;
       if (opt.verbose && s.start_valid)
@@ -687,6 +705,7 @@ int main(int argc, char** argv) {
   }
   scoreboard.finish(cycle);
   decoder.finish(cycle);
+  if (record_file) fclose(record_file);
   for (auto& [id, job] : scoreboard.jobs())
     if (scoreboard.done(id) && traced.completions[id] != 1)
       log.fail(cycle, id, "trace: " + std::to_string(traced.completions[id]) +
@@ -816,6 +835,10 @@ int main(int argc, char** argv) {
   printf("%s: %zu jobs, %zu records, %zu aborted, %llu decodes, %llu cycles\n", tag,
          scenario.jobs.size(), scoreboard.received(), scoreboard.aborted(),
          (unsigned long long)decoder.decoded_jobs(), (unsigned long long)cycle);
+  if (zlib_jobs)
+    printf("%s: %llu zlib verdicts, %zu zlib stream records, %zu zlib stored records\n", tag,
+           (unsigned long long)decoder.zlib_verdicts(), scoreboard.records_of_type(4),
+           scoreboard.records_of_type(5));
   log.print(tag);
   if (!opt.report.empty()) {
     FILE* f = fopen(opt.report.c_str(), "w");

@@ -37,18 +37,19 @@ int popcount8(uint8_t v) { return __builtin_popcount(v); }
 // Jobs
 // ----------------------------------------------------------------------------
 
-Job make_job(uint32_t id, Bytes source) {
+Job make_job(uint32_t id, Bytes source, Format format) {
   Job job;
   job.id = id;
+  job.format = format;
   job.source = std::move(source);
-  job.stream = verify_model::compress(job.source.data(), job.source.size(), kMinMatch);
+  job.stream = verify_model::compress(job.source.data(), job.source.size(), kMinMatch, format);
   if (job.stream.expanded) {
-    job.outcome.type = 2;
+    job.outcome.type = verify_model::stored_record_type(format);
     job.outcome.flags = 1u << 1;
   } else {
     job.decode = verify_model::decode(job.stream.bytes.data(), job.stream.bytes.size(),
-                                      job.source.size());
-    job.outcome.type = 1;
+                                      job.source.size(), format);
+    job.outcome.type = verify_model::stream_record_type(format);
     if (job.decode.code != 0 || job.decode.output != job.source) {
       fprintf(stderr, "model: job %08x of %zu bytes does not decode to its source (code %02x)\n",
               id, job.source.size(), job.decode.code);
@@ -186,7 +187,8 @@ void Scoreboard::beat(uint64_t cycle, uint64_t data, bool last, bool abort) {
   if (abort) {
     aborted_++;
     if (!abort_allowed_[id]) log_.fail(cycle, id, "record ended with res_abort");
-    if (record[0] != 2) log_.fail(cycle, id, format("void record of type %02x, not stored", record[0]));
+    if (!is_stored_type(record[0]))
+      log_.fail(cycle, id, format("void record of type %02x, not stored", record[0]));
     if (void_pending_) log_.fail(cycle, id, "second void record before an error record");
     void_job_ = id;
     void_pending_ = true;
@@ -201,7 +203,7 @@ void Scoreboard::beat(uint64_t cycle, uint64_t data, bool last, bool abort) {
       log_.fail(cycle, id, format("record of type %02x follows the job's void record", record[0]));
     void_pending_ = false;
   }
-  by_type_[record[0] & 3]++;
+  by_type_[record[0] & 7]++;
   check_record(cycle, record, cycles);
 }
 
@@ -221,6 +223,13 @@ void Scoreboard::check_record(uint64_t cycle, const Bytes& record,
   done_[id] = true;
 
   const Job& job = it->second;
+  if (dump_) {
+    fprintf(dump_, "%08x %s ", id, is_zlib(job) ? "zlib" : "raw");
+    for (uint8_t b : job.source) fprintf(dump_, "%02x", b);
+    fputc(' ', dump_);
+    for (uint8_t b : record) fprintf(dump_, "%02x", b);
+    fputc('\n', dump_);
+  }
   auto placed = placement_.find(id);
   if (placed == placement_.end()) {
     log_.fail(cycle, id, "record for a job that no engine started");
@@ -232,7 +241,7 @@ void Scoreboard::check_record(uint64_t cycle, const Bytes& record,
   // The engine field names the attempt whose stream is returned, and the first
   // attempt (whose CRC-32 is returned) for stored and error records
   verify_model::Outcome outcome = job.outcome;
-  bool retried_stream = outcome.type == 1 && (outcome.flags & 1u);
+  bool retried_stream = is_stream_type(outcome.type) && (outcome.flags & 1u);
   if (retried_stream && p.retry_engine < 0) {
     log_.fail(cycle, id, "retried record, but no retry was loaded on an engine");
     return;
@@ -339,6 +348,11 @@ void DecoderChecker::sample(uint64_t cycle, const DecoderSample& s) {
     Window w;
     w.serial = serial_++;
     w.start = cycle;
+    auto granted = scoreboard_.jobs().find(s.grant_job_id);
+    if (!s.grant_traced || granted == scoreboard_.jobs().end())
+      log_.fail(cycle, s.grant_job_id, "decoder grant with no traced job, so its format is unknown");
+    else
+      w.zlib = is_zlib(granted->second);
     w.length = s.start_length;
     w.stream_bytes = s.start_stream_bytes;
     windows_.push_back(w);
@@ -404,7 +418,7 @@ const Job* DecoderChecker::identify(const Window& w) const {
   const Job* best = nullptr;
   unsigned best_count = ~0u;
   for (auto& [id, job] : scoreboard_.jobs()) {
-    if (job.stream.expanded || job.source.size() != w.length) continue;
+    if (job.stream.expanded || job.source.size() != w.length || is_zlib(job) != w.zlib) continue;
     if (job.stream.bytes.size() != w.stream_bytes || job.source != w.output) continue;
     auto count = decodes_.find(id);
     unsigned n = count == decodes_.end() ? 0 : count->second;
@@ -417,14 +431,18 @@ const Job* DecoderChecker::identify(const Window& w) const {
 }
 
 void DecoderChecker::close(uint64_t cycle, const DecoderSample& s) {
+  // The zlib verdict waits for the Adler-32 of the last word: 11 cycles after
+  // out_last, whatever the code
   const Window& w = windows_.front();
+  unsigned latency = w.zlib ? 11u : unsigned(verify_model::kCompareLatency);
+  zlib_verdicts_ += w.zlib;
   if (!w.last_seen)
     log_.fail(cycle, 0, format("decoder verdict with no out_last for the job granted at %llu",
                                (unsigned long long)w.start));
-  else if (cycle != w.out_last + verify_model::kCompareLatency)
-    log_.fail(cycle, 0, format("decoder verdict %llu cycles after out_last, expected %d",
-                               (unsigned long long)(cycle - w.out_last),
-                               verify_model::kCompareLatency));
+  else if (cycle != w.out_last + latency)
+    log_.fail(cycle, 0, format("decoder verdict %llu cycles after out_last, expected %u for a %s job",
+                               (unsigned long long)(cycle - w.out_last), latency,
+                               w.zlib ? "zlib" : "raw"));
 
   if (s.verdict_code != 0) {
     faulted_decodes_++;

@@ -5,6 +5,7 @@
 #pragma once
 
 #include <cstdint>
+#include <cstdio>
 #include <deque>
 #include <map>
 #include <string>
@@ -19,9 +20,12 @@ using verify_model::Bytes;
 constexpr int kMinMatch = 3;
 constexpr int kHeaderBytes = 32;
 
+using verify_model::Format;
+
 // Job and its model results
 struct Job {
   uint32_t id = 0;
+  Format format = Format::Raw;
   Bytes source;
   verify_model::Stream stream;
   verify_model::Decode decode;
@@ -29,7 +33,14 @@ struct Job {
   bool ends_long_match = false;
   bool abort_allowed = false;
 };
-Job make_job(uint32_t id, Bytes source);
+Job make_job(uint32_t id, Bytes source, Format format = Format::Raw);
+inline bool is_zlib(const Job& job) { return job.format == Format::Zlib; }
+inline bool is_stored_type(uint8_t type) {
+  return type == verify_model::kRecordStored || type == verify_model::kRecordZlibStored;
+}
+inline bool is_stream_type(uint8_t type) {
+  return type == verify_model::kRecordDeflate || type == verify_model::kRecordZlib;
+}
 Bytes expected_record(const Job& job);
 
 // Failure log shared by every checker
@@ -71,6 +82,8 @@ class Scoreboard {
   }
   void allow_abort(uint32_t job_id) { abort_allowed_[job_id] = true; }
   void plant_record(uint32_t job_id) { planted_ = job_id; planted_set_ = true; }
+  // Every whole record is written with its job's format and source, for the inflater
+  void dump_records(FILE* file) { dump_ = file; }
   void place_first(uint64_t cycle, uint32_t job_id, int engine, int entry);
   void place_retry(uint64_t cycle, int entry, int engine);
 
@@ -81,7 +94,7 @@ class Scoreboard {
   size_t expected() const { return jobs_.size(); }
   size_t received() const { return received_; }
   size_t aborted() const { return aborted_; }
-  size_t records_of_type(uint8_t type) const { return by_type_[type & 3]; }
+  size_t records_of_type(uint8_t type) const { return by_type_[type & 7]; }
   uint64_t payload_bytes() const { return payload_bytes_; }
   const std::map<uint32_t, Job>& jobs() const { return jobs_; }
   const Placement* placement(uint32_t job_id) const {
@@ -112,7 +125,8 @@ class Scoreboard {
   bool void_pending_ = false;
   size_t received_ = 0;
   size_t aborted_ = 0;
-  size_t by_type_[4] = {0, 0, 0, 0};
+  size_t by_type_[8] = {};
+  FILE* dump_ = nullptr;
   uint64_t payload_bytes_ = 0;
 };
 
@@ -128,6 +142,8 @@ struct DecoderSample {
   unsigned out_position = 0;
   bool out_last = false;
   bool compare_valid = false;
+  bool grant_traced = false;      // trace_grant_valid, whose job gives the format
+  uint32_t grant_job_id = 0;
   bool verdict_valid = false;
   uint8_t verdict_code = 0;
   unsigned verdict_cycles = 0;
@@ -156,6 +172,7 @@ class DecoderChecker {
   uint64_t busy_cycles() const { return busy_cycles_; }
   uint64_t grants_after_long_match() const { return grants_after_long_match_; }
   uint64_t grants_at_once() const { return grants_at_once_; }
+  uint64_t zlib_verdicts() const { return zlib_verdicts_; }
   const std::map<uint32_t, unsigned>& decodes_per_job() const { return decodes_; }
 
  private:
@@ -165,6 +182,7 @@ class DecoderChecker {
     uint64_t start = 0;
     unsigned length = 0;
     unsigned stream_bytes = 0;
+    bool zlib = false;            // format of the granted job, from the grant trace
     bool ended = false;           // ready has risen after the end cycle
     uint64_t end = 0;
     bool first_seen = false;
@@ -196,6 +214,7 @@ class DecoderChecker {
   uint64_t busy_cycles_ = 0;
   uint64_t grants_after_long_match_ = 0;
   uint64_t grants_at_once_ = 0;
+  uint64_t zlib_verdicts_ = 0;
   std::map<uint32_t, unsigned> decodes_;
 };
 

@@ -22,10 +22,24 @@ uint32_t job_id(uint64_t seed, size_t index) {
   return uint32_t((index + 1) * 0x9E3779B1u) ^ uint32_t(seed * 0x85EBCA77u);
 }
 
+// Format of each job added: raw, zlib, or drawn from the job identifier
+std::string g_formats = "raw";
+
+Format drawn_format(uint32_t id) {
+  if (g_formats == "zlib") return Format::Zlib;
+  if (g_formats == "mix") return ((id * 0x2545F491u) >> 29) & 1 ? Format::Zlib : Format::Raw;
+  return Format::Raw;
+}
+
 void add(Scenario& s, uint64_t seed, Bytes source, bool ends_long_match = false) {
-  Job job = make_job(job_id(seed, s.jobs.size()), std::move(source));
+  uint32_t id = job_id(seed, s.jobs.size());
+  Job job = make_job(id, std::move(source), drawn_format(id));
   job.ends_long_match = ends_long_match;
   s.jobs.push_back(std::move(job));
+}
+
+void add_format(Scenario& s, uint64_t seed, Bytes source, Format format) {
+  s.jobs.push_back(make_job(job_id(seed, s.jobs.size()), std::move(source), format));
 }
 
 Bytes block(CorpusClass cls, uint64_t seed, uint64_t index, size_t length) {
@@ -87,7 +101,8 @@ uint8_t flipped_stream_code(const Job& job, uint32_t word, uint32_t bit) {
   size_t byte = word * 8 + bit / 8;
   if (byte >= stream.size()) return 0;
   stream[byte] ^= uint8_t(1u << (bit % 8));
-  verify_model::Decode d = verify_model::decode(stream.data(), stream.size(), job.source.size());
+  verify_model::Decode d = verify_model::decode(stream.data(), stream.size(), job.source.size(),
+                                                job.format);
   if (d.code != 0) return d.code;
   return d.output == job.source ? 0 : 0x10;
 }
@@ -98,6 +113,8 @@ void episode(Scenario& s, const std::string& name, uint32_t arm, uint32_t stream
              uint32_t rearm, uint8_t type, uint8_t code, uint8_t flags, uint8_t first,
              uint8_t second, bool abort_allowed) {
   Job& job = s.jobs.back();
+  if (type == verify_model::kRecordDeflate) type = verify_model::stream_record_type(job.format);
+  if (type == verify_model::kRecordStored) type = verify_model::stored_record_type(job.format);
   job.outcome.type = type;
   job.outcome.code = code;
   job.outcome.flags = flags;
@@ -141,7 +158,33 @@ void corpus_jobs(Scenario& s, uint64_t seed, const std::string& set, const std::
 
 }  // namespace
 
-Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale) {
+// Source of exactly length bytes whose whole zlib stream is stream_bytes long:
+// random 8-bit literals, with a run at the front and some 9-bit literals to
+// set the length
+static Bytes zlib_stream_of(uint64_t seed, size_t length, size_t stream_bytes) {
+  std::mt19937_64 random(seed);
+  Bytes base(length);
+  for (auto& b : base) b = uint8_t(random() % 144);
+  for (size_t run = 0; run < length / 2; run++)
+    for (size_t nine = 0; nine < 24; nine++) {
+      Bytes b = base;
+      std::fill(b.begin(), b.begin() + run, uint8_t('#'));
+      for (size_t k = 0; k < nine; k++) b[run + 1 + k * 5] = uint8_t(0xC0 + k);
+      verify_model::Stream whole = verify_model::compress_whole(b.data(), b.size(), kMinMatch,
+                                                                Format::Zlib);
+      if (whole.done_bytes == stream_bytes) return b;
+    }
+  fprintf(stderr, "no %zu-byte source gives a zlib stream of %zu bytes\n", length, stream_bytes);
+  exit(2);
+}
+
+Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale,
+                        const std::string& formats) {
+  if (formats != "raw" && formats != "zlib" && formats != "mix") {
+    fprintf(stderr, "formats are raw, zlib or mix, not %s\n", formats.c_str());
+    exit(2);
+  }
+  g_formats = formats;
   Scenario s;
   s.name = name;
   std::mt19937_64 random(seed ^ 0xC0DEC0DEull);
@@ -295,6 +338,76 @@ Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale) 
     s.result_stall = 0.3;
     s.reset_at = 6000;
     s.reset_cycles = 8;
+  } else if (name == "zlib_edges") {
+    // One-byte jobs, streams of exactly n and n + 1 bytes, stored records
+    // with n mod 8 from 0 to 7, and text jobs with the trailer at every byte
+    // offset of a word, back to back with short jobs of both formats
+    add_format(s, seed, Bytes(1, 'Z'), Format::Zlib);
+    add_format(s, seed, Bytes(1, 'R'), Format::Raw);
+    add_format(s, seed, zlib_stream_of(seed, 4096, 4096), Format::Zlib);
+    add_format(s, seed, zlib_stream_of(seed + 1, 4096, 4097), Format::Zlib);
+    add_format(s, seed, zlib_stream_of(seed + 2, 300, 300), Format::Zlib);
+    add_format(s, seed, zlib_stream_of(seed + 3, 300, 301), Format::Zlib);
+    for (size_t k = 0; k < 8; k++)
+      add_format(s, seed, block(CorpusClass::Random, seed, 1300 + k, 4096 - k), Format::Zlib);
+    bool offsets[8] = {};
+    for (unsigned i = 0, found = 0; found < 8 && i < 4000; i++) {
+      size_t length = 200 + random() % 3897;
+      Bytes b = block(CorpusClass::Text, seed, 1400 + i, length);
+      verify_model::Stream z = verify_model::compress(b.data(), b.size(), kMinMatch, Format::Zlib);
+      size_t offset = (z.bytes.size() - 4) % 8;
+      if (z.expanded || offsets[offset]) continue;
+      offsets[offset] = true;
+      found++;
+      add_format(s, seed, std::move(b), Format::Zlib);
+      for (unsigned e = 0; e < 2; e++)
+        add_format(s, seed, block(CorpusClass::Text, seed, 1500 + i * 2 + e, 1 + random() % 8),
+                   e ? Format::Zlib : Format::Raw);
+    }
+    for (bool hit : offsets)
+      if (!hit) {
+        fprintf(stderr, "zlib_edges: no text job puts the trailer at every byte offset\n");
+        exit(2);
+      }
+    s.result_stall = 0.2;
+  } else if (name == "zlib_faults") {
+    // Adler-32 differences on zlib jobs: a trailer bit flipped on its way to
+    // the decoder, and a wrong sum from an engine slice, each failing the
+    // first attempt and then the retry as well
+    const uint8_t stored = 2, deflate = 1, retried = 1, fallback = 4, adler = 0x0F;
+    Bytes text = block(CorpusClass::Text, seed, 1600, 4096);
+    auto zlib_job = [&](size_t length) {
+      add_format(s, seed, Bytes(text.begin(), text.begin() + length), Format::Zlib);
+      return &s.jobs.back();
+    };
+    zlib_job(1200);
+    plain_episode(s, "clean zlib");
+    Job* j = zlib_job(3001);
+    uint32_t last_word = uint32_t((j->stream.bytes.size() - 1) / 8);
+    uint32_t trailer_bit = uint32_t(((j->stream.bytes.size() - 1) % 8) * 8 + 2);
+    if (flipped_stream_code(*j, last_word, trailer_bit) != adler) {
+      fprintf(stderr, "zlib_faults: the trailer flip does not give ADLER\n");
+      exit(2);
+    }
+    episode(s, "trailer flip", kFaultStreamFlip, last_word | (trailer_bit << 16), 0, deflate, 0,
+            retried, adler, 0, false);
+    j = zlib_job(2500);
+    last_word = uint32_t((j->stream.bytes.size() - 1) / 8);
+    trailer_bit = uint32_t(((j->stream.bytes.size() - 1) % 8) * 8 + 5);
+    episode(s, "trailer flip twice", kFaultStreamFlip, last_word | (trailer_bit << 16),
+            kFaultStreamFlip, stored, 0, retried | fallback, adler, adler, false);
+    zlib_job(4096);
+    episode(s, "slice sum", kFaultAdlerSlice, 0, 0, deflate, 0, retried, adler, 0, false);
+    j = zlib_job(3500);
+    last_word = uint32_t((j->stream.bytes.size() - 1) / 8);
+    trailer_bit = uint32_t(((j->stream.bytes.size() - 1) % 8) * 8);
+    episode(s, "slice sum, then the retry flipped", kFaultAdlerSlice, last_word | (trailer_bit << 16),
+            kFaultStreamFlip, stored, 0, retried | fallback, adler, adler, false);
+    zlib_job(4096);
+    plain_episode(s, "clean after faults");
+  } else if (name.rfind("short_zlib_", 0) == 0) {
+    g_formats = "zlib";
+    corpus_jobs(s, seed, name.substr(11), "tests/cases/short_zlib_jobs.def", scale);
   } else if (name.rfind("rate_", 0) == 0) {
     corpus_jobs(s, seed, name.substr(5), "tests/cases/corpus.def", scale);
   } else if (name == "short_text" || name == "short_repetitive" || name == "short_mix") {

@@ -51,8 +51,12 @@ struct Scenario {
 
 // Names: lengths, classes, long_open, long_end, short_after_long, full_rate,
 // result_stall, faults, retry_load, core_reset, retry_deadlock, rate_<set> for
-// each set of the frozen corpus and short_<set> for each set of the short jobs
-Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale);
+// each set of the frozen corpus, short_<set> for each set of the short jobs,
+// short_zlib_<set> for the short jobs at the zlib lengths, and zlib_edges and
+// zlib_faults. formats is raw, zlib or mix (drawn per job from the seed); the
+// zlib scenarios set their own formats.
+Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale,
+                        const std::string& formats = "raw");
 std::vector<std::string> ci_scenarios();
 
 struct CorpusSet {
@@ -65,6 +69,10 @@ CorpusSet corpus_set(const std::string& name,
                      const std::string& path = "tests/cases/corpus.def");
 
 uint8_t flipped_stream_code(const Job& job, uint32_t word, uint32_t bit);
+
+// Fault of the zlib engine slice: the Adler-32 that one slice writes is wrong
+// for the next zlib first attempt that starts on it
+constexpr uint32_t kFaultAdlerSlice = 1u << 6;
 Bytes run_ending_block(uint64_t seed, size_t prefix, uint8_t fill);
 
 }  // namespace core_tb
