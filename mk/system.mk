@@ -24,6 +24,8 @@ SYSTEM_BENCH     = tb/top/top_bench_pkg.sv $(SYSTEM_STAND_INS) $(SYSTEM_RTL) tb/
 SYSTEM_CI_TESTS := smoke short core_reset rx_reset full_reset lost_result link_loss line_rate sdram_turnaround \
                    job_overtake result_overtake stale_ack lost_ack
 SYSTEM_LONG     := parity_abort trace line_rate_long
+SYSTEM_ZLIB     := zlib_mix zlib_line_rate
+SYSTEM_ZLIB_LONG := zlib_line_rate_long
 
 .PHONY: system-netlist-synth system-checkers system-build system-sim system-long system-ring system-plant system-netlist \
         system-netlist-plant system-turnaround-plant system-spacing-plant
@@ -73,6 +75,17 @@ system-sim: system-build
 
 system-long: system-build
 	$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top $(SYSTEM_BUILD)/sim/logs $(SYSTEM_LONG)
+
+# zlib jobs over the link: raw and zlib jobs mixed, and random blocks as zlib
+# stored records at line rate both ways
+.PHONY: system-zlib system-zlib-long
+FULL_RUNS += system-zlib-long
+
+system-zlib: system-build
+	$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top $(SYSTEM_BUILD)/sim/logs $(SYSTEM_ZLIB)
+
+system-zlib-long: system-build
+	$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top $(SYSTEM_BUILD)/sim/logs $(SYSTEM_ZLIB_LONG)
 
 system-ring: model-lib
 	$(call system_build,ring,8192)

@@ -6,6 +6,7 @@
   import "DPI-C" function int  tb_job_create(input int id, input int cls, input int seed,
                                               input int index, input int length);
   import "DPI-C" function int  tb_job_byte(input int id, input int index);
+  import "DPI-C" function void tb_job_zlib(input int id);
   import "DPI-C" function void tb_job_expect(input int id, input int outcome_kind);
   import "DPI-C" function int  tb_job_records(input int id);
   import "DPI-C" function int  tb_job_owed(input int id);
@@ -96,6 +97,7 @@
   int          job_id [int];
   int          job_length [int];
   int          job_bad_chunk [int];
+  bit          job_zlib [int];
   realtime     job_sent [int];
   int          jobs_total   = 0;
   int          sequence_base = 0;
@@ -136,13 +138,13 @@
 
   task automatic send_frame(input int frame_type, input int number, input int field_8,
                             input int field_10, input logic [31:0] field_12,
-                            input byte unsigned payload[$], input bit bad_fcs = 0);
+                            input byte unsigned payload[$], input bit bad_fcs = 0, input bit zlib = 0);
     byte unsigned frame[$];
     logic [31:0]  crc;
     logic [7:0]   flags;
     logic [31:0]  ack;
 
-    flags = {7'b0, gap_pending};
+    flags = {6'b0, zlib, gap_pending};
     if (gap_pending) begin
       gap_pending = 0;
       gap_sent    = 1;
@@ -201,7 +203,8 @@
     length = job_length[number];
     bytes  = length - 1024 * k < 1024 ? length - 1024 * k : 1024;
     for (int i = 0; i < bytes; i++) payload.push_back(8'(tb_job_byte(id, 1024 * k + i)));
-    send_frame(8'h01, wrap16(number - sequence_base), (k << 13) | length, bytes, 32'(id), payload, bad_fcs);
+    send_frame(8'h01, wrap16(number - sequence_base), (k << 13) | length, bytes, 32'(id), payload, bad_fcs,
+               job_zlib[number]);
   endtask
 
   // A job is sent whole, chunk by chunk; bad_chunk marks one chunk's FCS bad
@@ -216,15 +219,17 @@
 
   // Class 0 text, 1 repetitive, 2 random
   function automatic int add_job(input int length, input int cls, input int outcome_kind = EXPECT_MODEL,
-                                 input int bad_chunk = -1);
+                                 input int bad_chunk = -1, input bit zlib = 0);
     int id;
     id = next_job_id++;
     void'(tb_job_create(id, cls, 7, id, length));
+    if (zlib) tb_job_zlib(id);
     tb_job_expect(id, outcome_kind);
     jobs_total++;
     job_id[jobs_total]        = id;
     job_length[jobs_total]    = length;
     job_bad_chunk[jobs_total] = bad_chunk;
+    job_zlib[jobs_total]      = zlib;
     return id;
   endfunction
 

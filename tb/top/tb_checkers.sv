@@ -12,8 +12,10 @@ module tb_checkers
   import "DPI-C" function int  tb_job_create(input int id, input int cls, input int seed,
                                               input int index, input int length);
   import "DPI-C" function void tb_feed_model_record(input int id, input int flip_byte);
+  import "DPI-C" function void tb_job_zlib(input int id);
   import "DPI-C" function int  tb_record_failures();
   import "DPI-C" function int  tb_records_checked();
+  import "DPI-C" function int  tb_job_record_bytes(input int id);
 
   int missed = 0;
 
@@ -281,6 +283,28 @@ module tb_checkers
       $display("MISSED record checker second record");
     end else
       $display("CAUGHT record checker second record");
+
+    // zlib records: a stream and a stored block, then a trailer byte changed
+    earlier = tb_record_failures();
+    void'(tb_job_create(4, 0, 3, 4, 1200));
+    void'(tb_job_create(5, 2, 3, 5, 700));
+    void'(tb_job_create(6, 1, 3, 6, 64));
+    tb_job_zlib(4);
+    tb_job_zlib(5);
+    tb_job_zlib(6);
+    tb_feed_model_record(4, -1);
+    tb_feed_model_record(5, -1);
+    if (tb_record_failures() != earlier) begin
+      missed++;
+      $display("MISSED record checker clean zlib records: %0d failures", tb_record_failures() - earlier);
+    end else
+      $display("CLEAN record checker zlib records");
+    tb_feed_model_record(6, 32 + tb_job_record_bytes(6) - 40);
+    if (tb_record_failures() == earlier) begin
+      missed++;
+      $display("MISSED record checker changed zlib record byte");
+    end else
+      $display("CAUGHT record checker changed zlib record byte");
   endtask
 
   initial begin

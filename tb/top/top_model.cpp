@@ -26,6 +26,7 @@ enum Expect : int {
 };
 
 struct Job {
+  verify_model::Format format = verify_model::Format::Raw;
   Bytes source;
   verify_model::Stream stream;
   verify_model::Decode decode;
@@ -94,14 +95,14 @@ void check_record(Bytes record) {
     outcome.code = verify_model::kCodeParity;
     outcome.flags = job.stream.expanded ? 0x02 : 0x00;
   } else if (job.expect == kExpectRetry && !job.stream.expanded) {
-    outcome.type = 1;
+    outcome.type = verify_model::stream_record_type(job.format);
     outcome.flags = 0x01;
     outcome.first_code = verify_model::kCodeMismatch;
   } else if (job.stream.expanded) {
-    outcome.type = 2;
+    outcome.type = verify_model::stored_record_type(job.format);
     outcome.flags = 0x02;
   } else {
-    outcome.type = 1;
+    outcome.type = verify_model::stream_record_type(job.format);
   }
   Bytes expected = verify_model::record(id, job.source.data(), job.source.size(), job.stream,
                                         job.decode, outcome);
@@ -142,6 +143,17 @@ int tb_job_create(int id, int cls, int seed, int index, int length) {
   return job.stream.expanded ? 1 : 0;
 }
 
+// The job framed as zlib from now on
+void tb_job_zlib(int id) {
+  Job& job = jobs.at(uint32_t(id));
+  job.format = verify_model::Format::Zlib;
+  job.stream = verify_model::compress(job.source.data(), job.source.size(), kMinMatch, job.format);
+  job.decode = verify_model::Decode();
+  if (!job.stream.expanded)
+    job.decode = verify_model::decode(job.stream.bytes.data(), job.stream.bytes.size(),
+                                      job.source.size(), job.format);
+}
+
 int tb_job_byte(int id, int index) { return jobs.at(uint32_t(id)).source.at(size_t(index)); }
 
 void tb_job_expect(int id, int expect) { jobs.at(uint32_t(id)).expect = expect; }
@@ -156,7 +168,8 @@ int tb_job_owed(int id) {
 // Bytes of the job's record as the model gives it
 int tb_job_record_bytes(int id) {
   const Job& job = jobs.at(uint32_t(id));
-  size_t payload = job.stream.expanded ? job.source.size() + 5 : job.stream.bytes.size();
+  size_t stored = job.source.size() + (job.format == verify_model::Format::Zlib ? 11 : 5);
+  size_t payload = job.stream.expanded ? stored : job.stream.bytes.size();
   if (job.expect == kExpectParity) payload = 0;
   return int(kHeaderBytes + (payload + 7) / 8 * 8);
 }
@@ -165,7 +178,8 @@ int tb_job_record_bytes(int id) {
 void tb_feed_model_record(int id, int flip_byte) {
   const Job& job = jobs.at(uint32_t(id));
   verify_model::Outcome outcome;
-  outcome.type = job.stream.expanded ? 2 : 1;
+  outcome.type = job.stream.expanded ? verify_model::stored_record_type(job.format)
+                                     : verify_model::stream_record_type(job.format);
   outcome.flags = job.stream.expanded ? 0x02 : 0x00;
   Bytes record = verify_model::record(uint32_t(id), job.source.data(), job.source.size(),
                                       job.stream, job.decode, outcome);

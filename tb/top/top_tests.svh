@@ -108,6 +108,18 @@
     expect_counter("DROPPED_FRAMES", DROPPED_FRAMES, 0, 0);
   endtask
 
+  // Raw and zlib jobs of every class, short and long, sent in turn
+  task automatic test_zlib_mix();
+    bring_up();
+    for (int n = 0; n < 36; n++) begin
+      int length;
+      length = n % 4 == 0 ? 4096 : n % 4 == 1 ? 1 + $urandom_range(63) : 64 + $urandom_range(2000);
+      void'(add_job(length, n % 3, EXPECT_MODEL, -1, n % 2 == 0 || n % 5 == 0));
+    end
+    wait_records(8_000);
+    expect_counter("DROPPED_FRAMES", DROPPED_FRAMES, 0, 0);
+  endtask
+
   // Short frames, host stalls, a bad FCS in a middle chunk, a duplicate job
   // and a fast-drifting receive clock
   task automatic test_short();
@@ -431,7 +443,7 @@
 
   // Random 4096-byte jobs back to back at line rate, each returned as a
   // 4,136-byte stored record. Acknowledgements ride in the chunks.
-  task automatic test_line_rate(input int jobs);
+  task automatic test_line_rate(input int jobs, input bit zlib = 0);
     realtime chunk_end [int];
     realtime record_at [int];
     int      record_order [$];
@@ -441,12 +453,16 @@
     longint  backlog, backlog_most, backlog_first, backlog_last, committed;
     int      quarter, sample;
     real     window_us, job_rate, result_rate, dry_limit, latency, latency_most;
+    int      record_bytes;
 
+    // A zlib stored record of a 4096-byte job is 4144 bytes, a raw one 4136
+    record_bytes = zlib ? 4144 : 4136;
     bring_up();
     for (int n = 0; n < jobs; n++) begin
       int id;
-      id = add_job(4096, 2);
-      if (tb_job_record_bytes(id) != 4136) fail("TEST", $sformatf("job %0d would not be stored", n + 1));
+      id = add_job(4096, 2, EXPECT_MODEL, -1, zlib);
+      if (tb_job_record_bytes(id) != record_bytes)
+        fail("TEST", $sformatf("job %0d would not be stored in %0d bytes", n + 1, record_bytes));
     end
     ack_interval_ns = 1_000_000_000;
     credit_monitor = 1;
@@ -491,7 +507,7 @@
     window_jobs = jobs - warmup;
     window_us   = (chunk_end[4 * jobs - 1] - chunk_end[4 * warmup - 1]) / 1.0e6;
     job_rate    = real'(window_jobs) * 4096.0 / window_us;
-    result_rate = real'(window_jobs) * 4136.0 /
+    result_rate = real'(window_jobs) * real'(record_bytes) /
                   ((record_at[record_order[jobs - 1] - job_id[1] + 1] -
                     record_at[record_order[warmup - 1] - job_id[1] + 1]) / 1.0e6);
 
@@ -506,7 +522,7 @@
     sample = 0;
     for (int k = 0; k < jobs; k++) begin
       int s;
-      committed += 4136;
+      committed += record_bytes;
       s = record_order[k] - job_id[1] + 1;
       latency = (record_at[s] - record_left[record_order[k]]) / 1.0e6;
       if (latency > latency_most) latency_most = latency;
@@ -534,7 +550,7 @@
 
     // A result direction that falls behind the records grows its backlog
     // without bound and in the end holds the credit back
-    if (backlog_last - backlog_first > 4136)
+    if (backlog_last - backlog_first > record_bytes)
       fail("TEST", $sformatf("result backlog grew from %0d to %0d bytes", backlog_first, backlog_last));
   endtask
 
@@ -712,6 +728,9 @@
       "lost_ack":     test_lost_ack();
       "line_rate":    test_line_rate(24);
       "line_rate_long": test_line_rate(300);
+      "zlib_mix":     test_zlib_mix();
+      "zlib_line_rate": test_line_rate(24, 1);
+      "zlib_line_rate_long": test_line_rate(300, 1);
       "sdram_turnaround": test_sdram_turnaround();
       default:        fail("BENCH", $sformatf("unknown test %s", name));
     endcase
