@@ -60,9 +60,15 @@ Table 2.1 lists the checks made by the core testbench.
                                     from position modulo 8
    End cycle                        ready rises in the cycle after the model's end cycle, and
                                     out_last comes 4 cycles after the end cycle
-   Verdict                          COMPARE_LATENCY cycles after out_last and in the model's verdict
-                                    cycle, code 00, verdict_cycles equal to the decode cycles
-   Decoder output                   equal to the source of a job sent, for every accepted decode
+   Verdict                          COMPARE_LATENCY cycles after out_last, or 11 for a zlib job
+                                    (its format taken from the grant trace's job), and in the
+                                    model's verdict cycle, code 00, verdict_cycles equal to the
+                                    decode cycles
+   Decoder output                   equal to the source of a job sent in the same format, for every
+                                    accepted decode
+   Inflated records                 every record written with --records, and every record of types
+                                    04 and 05 inflates with Python's zlib to its job's source with
+                                    nothing after the Adler-32; a zlib job gives type 03, 04 or 05
    Grant                            start_valid only while ready is high, never in two cycles in a
                                     row and never while a job occupies the decoder's front end
    Void records                     only a stored record may end with res_abort, only in a fault
@@ -102,14 +108,20 @@ minutes together, the Verilator build included.
    =========================  ===========================  ========================================================  ===========================
    Test                       Target                       Stimulus and purpose                                      Status
    =========================  ===========================  ========================================================  ===========================
-   Checker self-test          verification-checkers        model stand-in through every checker, clean and with 21   passes
+   Checker self-test          verification-checkers        model stand-in through every checker, clean and with 25   passes
                                                            planted faults (record bits, CRC, decode cycles field,
                                                            engine field, retry engine field, dropped, duplicated,
                                                            unknown and void records, void record not stored or not
                                                            followed by its error record, late first output caught
                                                            as a wrong L_AC, extra or split copy cycle, wrong output
                                                            byte, late verdict, early ready, missing compare, grant
-                                                           while busy, entry reuse), each caught by its own check
+                                                           while busy, entry reuse; a zlib verdict at
+                                                           COMPARE_LATENCY, a zlib record typed 01, a trailer byte
+                                                           and a zlib stored record with a raw payload), each
+                                                           caught by its own check
+   zlib records               verification-zlib-records    the records of the clean stand-in (3 of type 04, 2 of     passes, one flipped bit
+                                                           type 05) inflated by Python's zlib to their sources by    caught (incorrect data
+                                                           inflate_records.py; one payload bit flipped must fail     check)
    lengths                    verification-core            lengths 1 to 16, word and match edges to 4096, 20         passes
                                                            random; three corpus classes, result stalls 25%, job
                                                            gaps 10%
@@ -166,6 +178,32 @@ minutes together, the Verilator build included.
    Short jobs                 verification-core-short      the three short-job sets alone, without the record, so    6.0000 B/cycle on every
                               (outside CI)                 that they can run beside verification-core-full           set (runs/core-rates,
                                                                                                                      225caa0)
+   zlib jobs                  verification-core-zlib       the 11 CI scenarios with raw and zlib jobs mixed (ZLIB    fails on the RTL of main,
+                              (outside CI until the zlib   drawn per job), zlib_edges and zlib_faults; records of    which has no zlib framing:
+                              RTL is on main)              types 04 and 05 against the model, the verdict 11 cycles  13 of 13 scenarios, every
+                                                           after out_last on zlib jobs, and every record inflated    zlib job's record typed 01
+                                                           by inflate_records.py                                     or 02 (runs/zlib-tests)
+   zlib_edges                 verification-core-zlib       one-byte raw and zlib jobs, 4096-byte and 300-byte jobs   as above
+                                                           whose zlib stream is exactly n bytes (kept) and n + 1
+                                                           (stored), random zlib jobs of 4089 to 4096 bytes (stored
+                                                           records with n mod 8 from 0 to 7), text jobs with the
+                                                           trailer at each byte offset of a word, each followed by
+                                                           a raw and a zlib job of 1 to 8 bytes; result stalls 20%
+   zlib_faults                verification-core-zlib       one zlib job per episode: a trailer bit flipped on its    as above
+                                                           way to the decoder (ADLER, the retry passes, type 04
+                                                           with first code 0F), the flip again on the retry (type
+                                                           05, codes 0F and 0F), the engine slice fault (FAULT_ARM
+                                                           bit 6) with the retry passing, and the slice fault with
+                                                           the retry flipped (type 05)
+   Planted zlib record        verification-core-zlib-      zlib_edges, every job zlib, with a wrong expected CRC-32  not run (needs the zlib
+                              plant                        must fail                                                 RTL)
+   zlib rates                 verification-core-full-zlib  every set of the frozen corpus framed as zlib, 256        not run (needs the zlib
+                              (outside CI)                 blocks at full rate, and the short-job sets at the zlib   RTL)
+                                                           shortest lengths of tests/cases/short_zlib_jobs (512
+                                                           jobs each); 6.0000 B/cycle, no lost cycle and the
+                                                           decoder's bytes over occupancy equal to the model's
+                                                           needed, beside the raw figures of
+                                                           verification-core-full
    Planted rate faults        verification-core-rates-     full_rate with the decoder occupancy one cycle off the    passes (all caught)
                               plant                        model's must fail; the record writer given a set below
                                                            6 B/cycle, a lost cycle and a decoder rate off the
@@ -207,13 +245,12 @@ Table 4.1 lists the tests that are planned but not yet written.
    Abort of a started stored block   the episodes arm faults before the job is sent and cannot aim at
                                      a given payload word, so a void record is allowed but not
                                      required (both stored-block faults gave one on the last run)
-   zlib Adler-32 fault in a slice    planned with the zlib RTL: a wrong sum in one engine slice, the
-                                     retry passing, the record equal to the model's and inflated by
-                                     Python's zlib, and the same with a retry that fails on a
-                                     mismatch and ends in a zlib stored record
-   zlib trailer at every offset      planned with the zlib RTL: streams ending at every byte offset
-                                     of a word, back to back with a next job on the same engine,
-                                     short zlib jobs among them
+   zlib retry failing on MISMATCH    MISMATCH (FAULT_ARM bit 5) fails only a first attempt, and a
+                                     zlib retry whose output differs from staging fails with ADLER
+                                     unless its trailer agrees, so zlib_faults fails the retry with a
+                                     trailer flip instead
+   Planted fault in the zlib RTL     a row drawn by mutation/mutate.py in the zlib logic of the
+                                     decoder or an engine once that RTL is on main
    ================================  ================================================================
 
 Failures found
@@ -430,7 +467,8 @@ the merge 6c67636 (runs/model-murphi).
                                  driven by both), READ 1 clock after ACTIVE, PRECHARGE
                                  2 clocks after ACTIVE, REFRESH back to back and 150 us
                                  without REFRESH; the model's records, one with a changed
-                                 byte and one twice, into the record checker
+                                 byte and one twice, into the record checker, then two
+                                 zlib records and one with a changed byte
    smoke         system-sim      6 jobs of 17 to 1500 bytes, all classes, records back         passes
    short         system-sim      24 jobs of 1 to 60 bytes and 8 up to 200, host stalls, a      passes
                                  2,500-byte job with a bad FCS in its middle chunk (resent),
@@ -515,6 +553,17 @@ the merge 6c67636 (runs/model-murphi).
                                                                                                1024 planted
                                                                                                caught (backlog
                                                                                                9,889 to 19,099)
+   zlib_mix      system-zlib     36 jobs of every class, 1 to 4096 bytes, about 60% of them    fails on the RTL
+                 (outside CI     zlib (the JOB_CHUNK ZLIB flag set in every chunk); every      of main, which
+                 until the zlib  record once and equal to the model's, types 04 and 05 for     returns raw
+                 RTL is on       the zlib jobs                                                 records for zlib
+                 main)                                                                         jobs
+   zlib_line\_   system-zlib     line_rate with every job zlib: 24 random 4096-byte jobs,      fails on the RTL
+   rate                          each a 4,144-byte zlib stored record, jobs at 118 MB/s or     of main (4,136-
+                                 more and the same credit and backlog rules                    byte raw records)
+   zlib_line\_   system-zlib-    zlib_line_rate with 300 jobs                                  not run
+   rate_long     long (outside
+                 CI)
    ring_full     system-ring     8 KB ring, ten random 4 KB jobs, link down for 400 us with    passes
                  (outside CI)    jobs in flight, reservation check at every credit step
    Netlist       system-netlist  smoke on the netlist of synth_ecp5 with the bench's           passes
@@ -650,10 +699,13 @@ Table 7.1 lists the checks, made on every job.
                                     in the cycle after it and whenever no job is in the front end
    out_last                         4 cycles after the end cycle, with the last bytes or alone after
                                     them as the model takes the end item
-   Verdict                          COMPARE_LATENCY cycles after out_last, in grant order, with the
-                                    model's code and verdict_cycles equal to the decode cycles counted
-   Schedule                         for accepted jobs, the end cycle, out_last and verdict cycles,
-                                    decode cycles and the bytes of every decode cycle equal the model's
+   Verdict                          COMPARE_LATENCY cycles after out_last, or 11 for a zlib job
+                                    whatever its code, in grant order, with the model's code and
+                                    verdict_cycles equal to the decode cycles counted; a zlib header
+                                    failure's verdict 36 cycles after start_valid
+   Schedule                         for accepted jobs and zlib jobs failing with ADLER, the end
+                                    cycle, out_last and verdict cycles, decode cycles and the bytes
+                                    of every decode cycle equal the model's
    Group credit                     for accepted jobs, the cycles in which the symbol loop is held by
                                     the group credit (a tap on the loop) equal the model's credit
                                     stalls
@@ -702,6 +754,28 @@ Table 7.2 lists the tests.
                          streams granted at once
    decoder-long          the same with 400 zlib streams and 600 engine streams, each    passes, 1,293 jobs each
    (outside CI)          with back-to-back, random and mixed grants
+   decoder-zlib-cases    the zlib cases through the model (every expected code from     passes, 228 jobs, 4 and 20
+                         the zlib rules of the specification), four wrong               faults caught
+                         expectations that must each be reported, and the port
+                         checks on the stand-in with raw and zlib engine streams,
+                         clean and with the 16 raw faults and 4 zlib faults (zlib
+                         verdicts at COMPARE_LATENCY or a cycle late, ADLER
+                         reported as OK, zlib header failures a cycle late)
+   decoder-zlib-sim      the zlib cases: the good header and every other header with    fails on the RTL of main,
+   (outside CI until     a byte or bit wrong (FCHECK, FDICT, window, level, method),    which has no start_zlib:
+   the zlib RTL is on    0, 1 and 2 bytes, the trailer starting at every byte of a      the 255 zlib jobs of 281
+   main)                 word in short and long jobs, short and long by one byte, no    decoded as raw streams
+                         trailer, an extra word, each trailer byte flipped, the         (248 of them code 01)
+                         trailer of other bytes, Deflate errors with a bad trailer,
+                         zlib jobs of 8, 16, 4088 and 4096 bytes with out_last
+                         alone and with the last bytes, raw and zlib jobs granted at
+                         once in both orders after good, ADLER and header-failing
+                         jobs, a credit stall, 12 jobs of each class at the zlib
+                         shortest lengths, the model's zlib cases and 30 engine
+                         streams of both formats; then 24 zlib engine streams at
+                         once
+   decoder-zlib-long     the same with 400 zlib streams and 600 engine streams of       not run
+   (outside CI)          both formats, each grant pattern
    decoder-plant         copies of the RTL with one fault each: a wrong exit-table      4 of 4 caught
    (outside CI)          entry for 9-bit literals, the group credit compared with
                          <=, the older bypass register read from the newest, and
@@ -727,6 +801,18 @@ Table 7.2 lists the tests.
    decoder-back-ooc      the back end alone at 67 MHz, seeds 1 and 2                    76.31 and 77.69 MHz
    (outside CI)                                                                         (runs/ooc-decoder)
    ====================  =============================================================  ===========================
+
+The zlib cases are written by zlib_cases.py beside the raw case generator.
+Every expected code follows the rules of the specification's zlib section
+(FCHECK first, then FDICT, then any other header than 78 01, the Deflate
+checks, and ADLER last), and every accepted stream is inflated by Python's
+zlib module as it is written. The case check requires every zlib code, the
+Deflate codes 02, 05, 07, 08, 09, 0A and 0B in zlib jobs, the trailer at each
+byte offset of a word, zlib jobs of a multiple of 8 bytes with out_last alone
+and with the last bytes, and raw and zlib jobs granted at once in both
+orders. A zlib job that fails with ADLER has decoded to its end-of-block
+code, so its schedule is compared with the model's as for an accepted job.
+The zlib statuses are those of runs/zlib-tests.
 
 The statuses are those of the decoder unit run record (commits 48af88c and
 bd8965c). The
