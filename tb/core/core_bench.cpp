@@ -242,6 +242,7 @@ int main(int argc, char** argv) {
   unsigned mismatches_armed = 0;
   bool held_disarmed = false;
   uint64_t retries_traced = 0;
+  uint64_t retries_at_arm = 0;
   uint64_t retry_starts = 0;
   bool polling = false;
   std::vector<uint32_t> episode_ids;
@@ -320,6 +321,8 @@ int main(int argc, char** argv) {
       const std::string name = e.name;
       switch (phase) {
         case Phase::Arm:
+          retries_at_arm = retries_traced;
+          if (e.fault_engine >= 0) write_register(kAddressFaultEngine, uint32_t(e.fault_engine));
           if (e.stream) write_register(kAddressFaultStream, e.stream);
           if (e.arm) write_register(kAddressFaultArm, e.arm);
           phase = Phase::Send;
@@ -342,7 +345,15 @@ int main(int argc, char** argv) {
           phase = e.rearm ? Phase::Rearm : Phase::Drain;
           break;
         case Phase::Rearm:
-          // Arm the second fault once the first has been taken
+          // Arm the second fault once the first has been taken, or once a
+          // retry has been loaded
+          if (e.rearm_on_retry) {
+            if (retries_traced > retries_at_arm) {
+              write_register(kAddressFaultArm, rearm);
+              phase = Phase::Drain;
+            }
+            break;
+          }
           read_arm([&, arm, rearm](uint32_t value) {
             if ((value & arm) == 0) {
               write_register(kAddressFaultArm, rearm);

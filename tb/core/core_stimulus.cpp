@@ -396,13 +396,20 @@ Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale,
     trailer_bit = uint32_t(((j->stream.bytes.size() - 1) % 8) * 8 + 5);
     episode(s, "trailer flip twice", kFaultStreamFlip, last_word | (trailer_bit << 16),
             kFaultStreamFlip, stored, 0, retried | fallback, adler, adler, false);
+    // A lone job on an idle core starts on engine 0, and its retry runs on
+    // another engine, so the slice fault is aimed at engine 0. The flip of
+    // the retry is armed once the retry has been loaded, after the first
+    // attempt's grant.
     zlib_job(4096);
     episode(s, "slice sum", kFaultAdlerSlice, 0, 0, deflate, 0, retried, adler, 0, false);
+    s.episodes.back().fault_engine = 0;
     j = zlib_job(3500);
     last_word = uint32_t((j->stream.bytes.size() - 1) / 8);
     trailer_bit = uint32_t(((j->stream.bytes.size() - 1) % 8) * 8);
     episode(s, "slice sum, then the retry flipped", kFaultAdlerSlice, last_word | (trailer_bit << 16),
             kFaultStreamFlip, stored, 0, retried | fallback, adler, adler, false);
+    s.episodes.back().fault_engine = 0;
+    s.episodes.back().rearm_on_retry = true;
     zlib_job(4096);
     plain_episode(s, "clean after faults");
   } else if (name.rfind("short_zlib_", 0) == 0) {

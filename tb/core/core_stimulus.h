@@ -30,6 +30,8 @@ struct Episode {
   uint32_t arm = 0;
   uint32_t stream = 0;            // FAULT_STREAM: word in bits 8:0, bit in 21:16
   uint32_t rearm = 0;             // armed again once the first arm has been taken
+  bool rearm_on_retry = false;    // rearm once a retry has been loaded instead
+  int fault_engine = -1;          // FAULT_ENGINE for the ADLER fault, -1 to leave it
 };
 
 struct Scenario {
@@ -70,8 +72,9 @@ CorpusSet corpus_set(const std::string& name,
 
 uint8_t flipped_stream_code(const Job& job, uint32_t word, uint32_t bit);
 
-// Fault of the zlib engine slice: the Adler-32 that one slice writes is wrong
-// for the next zlib first attempt that starts on it
+// ADLER fault: bit 0 of the trailer inverted in the next zlib first attempt
+// packed by engine FAULT_ENGINE
+constexpr uint8_t kAddressFaultEngine = 0x34;
 constexpr uint32_t kFaultAdlerSlice = 1u << 6;
 Bytes run_ending_block(uint64_t seed, size_t prefix, uint8_t fill);
 
