@@ -192,9 +192,10 @@ minutes together, the Verilator build included.
    zlib_faults                verification-core-zlib       one zlib job per episode: a trailer bit flipped on its    as above
                                                            way to the decoder (ADLER, the retry passes, type 04
                                                            with first code 0F), the flip again on the retry (type
-                                                           05, codes 0F and 0F), the engine slice fault (FAULT_ARM
-                                                           bit 6) with the retry passing, and the slice fault with
-                                                           the retry flipped (type 05)
+                                                           05, codes 0F and 0F), the ADLER fault (FAULT_ARM bit 6)
+                                                           aimed at engine 0 through FAULT_ENGINE with the retry
+                                                           passing, and the same with the retry flipped once it
+                                                           has been loaded (type 05)
    Planted zlib record        verification-core-zlib-      zlib_edges, every job zlib, with a wrong expected CRC-32  not run (needs the zlib
                               plant                        must fail                                                 RTL)
    zlib rates                 verification-core-full-zlib  every set of the frozen corpus framed as zlib, 256        not run (needs the zlib

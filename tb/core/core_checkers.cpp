@@ -506,8 +506,12 @@ void DecoderChecker::finish(uint64_t cycle) {
                                (unsigned long long)w.start));
   if (!compares_.empty())
     log_.fail(cycle, 0, format("%zu compare results still due at the end", compares_.size()));
+  // A job whose two attempts both fail in the decoder by design is never
+  // decoded without error
   for (auto& [id, job] : scoreboard_.jobs()) {
+    const verify_model::Outcome& o = job.outcome;
     if (job.stream.expanded) continue;
+    if (is_stored_type(o.type) && (o.flags & 4) && o.first_code != verify_model::kCodeMismatch) continue;
     auto count = decodes_.find(id);
     if (count == decodes_.end() || count->second == 0)
       log_.fail(cycle, id, "job never decoded without error");
