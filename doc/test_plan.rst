@@ -178,28 +178,28 @@ minutes together, the Verilator build included.
    Short jobs                 verification-core-short      the three short-job sets alone, without the record, so    6.0000 B/cycle on every
                               (outside CI)                 that they can run beside verification-core-full           set (runs/core-rates,
                                                                                                                      225caa0)
-   zlib jobs                  verification-core-zlib       the 11 CI scenarios with raw and zlib jobs mixed (ZLIB    fails on the RTL of main,
-                              (outside CI until the zlib   drawn per job), zlib_edges and zlib_faults; records of    which has no zlib framing:
-                              RTL is on main)              types 04 and 05 against the model, the verdict 11 cycles  13 of 13 scenarios, every
-                                                           after out_last on zlib jobs, and every record inflated    zlib job's record typed 01
-                                                           by inflate_records.py                                     or 02 (runs/zlib-tests)
-   zlib_edges                 verification-core-zlib       one-byte raw and zlib jobs, 4096-byte and 300-byte jobs   as above
+   zlib jobs                  verification-core-zlib       the 11 CI scenarios with raw and zlib jobs mixed (ZLIB    passes on the zlib RTL
+                              (outside CI until the zlib   drawn per job), zlib_edges and zlib_faults; records of    branches, 13 of 13, 329
+                              RTL is on main)              types 04 and 05 against the model, the verdict 11 cycles  records inflated; fails on
+                                                           after out_last on zlib jobs, and every record inflated    main's RTL, 13 of 13
+                                                           by inflate_records.py                                     (runs/zlib-tests)
+   zlib_edges                 verification-core-zlib       one-byte raw and zlib jobs, 4096-byte and 300-byte jobs   passes (zlib RTL)
                                                            whose zlib stream is exactly n bytes (kept) and n + 1
                                                            (stored), random zlib jobs of 4089 to 4096 bytes (stored
                                                            records with n mod 8 from 0 to 7), text jobs with the
                                                            trailer at each byte offset of a word, each followed by
                                                            a raw and a zlib job of 1 to 8 bytes; result stalls 20%
-   zlib_faults                verification-core-zlib       one zlib job per episode: a trailer bit flipped on its    as above
+   zlib_faults                verification-core-zlib       one zlib job per episode: a trailer bit flipped on its    passes (zlib RTL)
                                                            way to the decoder (ADLER, the retry passes, type 04
                                                            with first code 0F), the flip again on the retry (type
                                                            05, codes 0F and 0F), the ADLER fault (FAULT_ARM bit 6)
                                                            aimed at engine 0 through FAULT_ENGINE with the retry
                                                            passing, and the same with the retry flipped once it
                                                            has been loaded (type 05)
-   Planted zlib record        verification-core-zlib-      zlib_edges, every job zlib, with a wrong expected CRC-32  not run (needs the zlib
-                              plant                        must fail                                                 RTL)
-   zlib rates                 verification-core-full-zlib  every set of the frozen corpus framed as zlib, 256        not run (needs the zlib
-                              (outside CI)                 blocks at full rate, and the short-job sets at the zlib   RTL)
+   Planted zlib record        verification-core-zlib-      zlib_edges, every job zlib, with a wrong expected CRC-32  caught (zlib RTL)
+                              plant                        must fail
+   zlib rates                 verification-core-full-zlib  every set of the frozen corpus framed as zlib, 256        see runs/zlib-tests
+                              (outside CI)                 blocks at full rate, and the short-job sets at the zlib
                                                            shortest lengths of tests/cases/short_zlib_jobs (512
                                                            jobs each); 6.0000 B/cycle, no lost cycle and the
                                                            decoder's bytes over occupancy equal to the model's
@@ -554,14 +554,15 @@ the merge 6c67636 (runs/model-murphi).
                                                                                                1024 planted
                                                                                                caught (backlog
                                                                                                9,889 to 19,099)
-   zlib_mix      system-zlib     36 jobs of every class, 1 to 4096 bytes, about 60% of them    fails on the RTL
-                 (outside CI     zlib (the JOB_CHUNK ZLIB flag set in every chunk); every      of main, which
-                 until the zlib  record once and equal to the model's, types 04 and 05 for     returns raw
-                 RTL is on       the zlib jobs                                                 records for zlib
-                 main)                                                                         jobs
-   zlib_line\_   system-zlib     line_rate with every job zlib: 24 random 4096-byte jobs,      fails on the RTL
-   rate                          each a 4,144-byte zlib stored record, jobs at 118 MB/s or     of main (4,136-
-                                 more and the same credit and backlog rules                    byte raw records)
+   zlib_mix      system-zlib     36 jobs of every class, 1 to 4096 bytes, about 60% of them    passes on the
+                 (outside CI     zlib (the JOB_CHUNK ZLIB flag set in every chunk); every      zlib RTL; fails
+                 until the zlib  record once and equal to the model's, types 04 and 05 for     on main's RTL
+                 RTL is on       the zlib jobs                                                 (raw records)
+                 main)
+   zlib_line\_   system-zlib     line_rate with every job zlib: 24 random 4096-byte jobs,      passes on the
+   rate                          each a 4,144-byte zlib stored record, jobs at 118 MB/s or     zlib RTL, 118.66
+                                 more and the same credit and backlog rules                    MB/s; fails on
+                                                                                               main's RTL
    zlib_line\_   system-zlib-    zlib_line_rate with 300 jobs                                  not run
    rate_long     long (outside
                  CI)
@@ -762,11 +763,11 @@ Table 7.2 lists the tests.
                          clean and with the 16 raw faults and 4 zlib faults (zlib
                          verdicts at COMPARE_LATENCY or a cycle late, ADLER
                          reported as OK, zlib header failures a cycle late)
-   decoder-zlib-sim      the zlib cases: the good header and every other header with    fails on the RTL of main,
-   (outside CI until     a byte or bit wrong (FCHECK, FDICT, window, level, method),    which has no start_zlib:
-   the zlib RTL is on    0, 1 and 2 bytes, the trailer starting at every byte of a      the 255 zlib jobs of 281
-   main)                 word in short and long jobs, short and long by one byte, no    decoded as raw streams
-                         trailer, an extra word, each trailer byte flipped, the         (248 of them code 01)
+   decoder-zlib-sim      the zlib cases: the good header and every other header with    passes on the decoder
+   (outside CI until     a byte or bit wrong (FCHECK, FDICT, window, level, method),    branch, 281 and 47 jobs;
+   the zlib RTL is on    0, 1 and 2 bytes, the trailer starting at every byte of a      fails on main's RTL, the
+   main)                 word in short and long jobs, short and long by one byte, no    255 zlib jobs decoded as
+                         trailer, an extra word, each trailer byte flipped, the         raw streams
                          trailer of other bytes, Deflate errors with a bad trailer,
                          zlib jobs of 8, 16, 4088 and 4096 bytes with out_last
                          alone and with the last bytes, raw and zlib jobs granted at
