@@ -30,6 +30,8 @@ struct Episode {
   uint32_t arm = 0;
   uint32_t stream = 0;            // FAULT_STREAM: word in bits 8:0, bit in 21:16
   uint32_t rearm = 0;             // armed again once the first arm has been taken
+  bool rearm_on_retry = false;    // rearm once a retry has been loaded instead
+  int fault_engine = -1;          // FAULT_ENGINE for the ADLER fault, -1 to leave it
 };
 
 struct Scenario {
@@ -50,9 +52,13 @@ struct Scenario {
 };
 
 // Names: lengths, classes, long_open, long_end, short_after_long, full_rate,
-// result_stall, faults, retry_load, core_reset, retry_deadlock, done_burst, rate_<set> for
-// each set of the frozen corpus and short_<set> for each set of the short jobs
-Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale);
+// result_stall, faults, retry_load, core_reset, retry_deadlock, done_burst, rate_<set>
+// for each set of the frozen corpus, short_<set> for each set of the short jobs,
+// short_zlib_<set> for the short jobs at the zlib lengths, and zlib_edges and
+// zlib_faults. formats is raw, zlib or mix (drawn per job from the seed); the
+// zlib scenarios set their own formats.
+Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale,
+                        const std::string& formats = "raw");
 std::vector<std::string> ci_scenarios();
 
 struct CorpusSet {
@@ -65,6 +71,11 @@ CorpusSet corpus_set(const std::string& name,
                      const std::string& path = "tests/cases/corpus.def");
 
 uint8_t flipped_stream_code(const Job& job, uint32_t word, uint32_t bit);
+
+// ADLER fault: bit 0 of the trailer inverted in the next zlib first attempt
+// packed by engine FAULT_ENGINE
+constexpr uint8_t kAddressFaultEngine = 0x34;
+constexpr uint32_t kFaultAdlerSlice = 1u << 6;
 Bytes run_ending_block(uint64_t seed, size_t prefix, uint8_t fill);
 
 }  // namespace core_tb
