@@ -25,7 +25,7 @@ endef
 .PHONY: decoder-lint decoder-cases decoder-sim decoder-plant decoder-long decoder-synth decoder-ooc \
         decoder-stages decoder-zlib-cases decoder-zlib-sim decoder-zlib-long
 
-CI_TESTS  += decoder-lint decoder-cases decoder-sim decoder-zlib-cases
+CI_TESTS  += decoder-lint decoder-cases decoder-sim decoder-zlib-cases decoder-zlib-sim
 FULL_RUNS += decoder-plant decoder-long decoder-ooc decoder-zlib-long
 
 # ----------------------------------------------------------------------------

@@ -79,6 +79,7 @@ system-long: system-build
 # zlib jobs over the link: raw and zlib jobs mixed, and random blocks as zlib
 # stored records at line rate both ways
 .PHONY: system-zlib system-zlib-long
+CI_TESTS  += system-zlib
 FULL_RUNS += system-zlib-long
 
 system-zlib: system-build

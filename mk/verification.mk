@@ -249,7 +249,7 @@ VER_ZLIB_RATES    := $(VER_BUILD)/core/rates-zlib
 
 .PHONY: verification-zlib-records verification-core-zlib verification-core-zlib-plant \
         verification-core-full-zlib
-CI_TESTS  += verification-zlib-records
+CI_TESTS  += verification-zlib-records verification-core-zlib verification-core-zlib-plant
 FULL_RUNS += verification-core-full-zlib
 
 # The inflater on the records of the checkers' stand-in: every zlib record

@@ -330,8 +330,12 @@ Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale,
     // The long jobs' data does not follow the run's seed, because the last
     // byte to done delay depends on it, and with this data all six done
     // events of the first round fall in one cycle too.
+    // Under mixed formats each round's long jobs share one format, because a
+    // zlib job's done event comes later than a raw job's of the same length
+    // and a drawn mix would spread the six done events over several cycles.
     const uint64_t data_seed = 5;
-    auto burst = [&](const std::string& round, unsigned index, unsigned stagger) {
+    auto burst = [&](const std::string& round, unsigned index, unsigned stagger, Format mixed) {
+      const Format format = g_formats == "mix" ? mixed : drawn_format(0);
       size_t lengths[6];
       lengths[5] = 1000;
       for (int k = 4; k >= 0; k--)
@@ -342,7 +346,7 @@ Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale,
       auto long_job = [&](unsigned k) {
         Bytes b = block(CorpusClass::Text, data_seed, index + k, lengths[k]);
         std::copy(tail.begin(), tail.end(), b.end() - 64);
-        add(s, seed, b);
+        add_format(s, seed, b, format);
         e.jobs.push_back(s.jobs.size() - 1);
       };
       auto short_job = [&](unsigned k) {
@@ -357,8 +361,8 @@ Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale,
       short_job(5);
       s.episodes.push_back(e);
     };
-    burst("last bytes in one cycle", 1300, 0);
-    burst("last bytes a cycle apart", 1400, 1);
+    burst("last bytes in one cycle", 1300, 0, Format::Raw);
+    burst("last bytes a cycle apart", 1400, 1, Format::Zlib);
     s.cover = "done_burst";
   } else if (name == "core_reset") {
     // Jobs in flight when the core is reset are lost, and the second episode
