@@ -337,14 +337,21 @@ $(VER_CELLS)/fpga_sim: $(VER_CELLS)/boundary.svh
 	    $(VER_CELL_SIM) --Mdir $(VER_CELLS)/fpga_obj -o $(abspath $@) \
 	        $(VER_CORE_RTL) $(VER_FPGA_CELLS) tb/cells/cells_bench.sv
 
+# Raw and zlib jobs alternate, and every record's type must match its job's
+# format. Each build must pass on its own before the traces are compared.
 verification-cells: $(VER_CELLS)/asic_sim $(VER_CELLS)/fpga_sim
-	$(VER_CELLS)/asic_sim +jobs=$(VER_CELL_JOBS) \
-	    +trace=$(VER_CELLS)/asic.trace | grep cells_bench
-	$(VER_CELLS)/fpga_sim +jobs=$(VER_CELL_JOBS) \
-	    +trace=$(VER_CELLS)/fpga.trace | grep cells_bench
+	$(VER_CELLS)/asic_sim +jobs=$(VER_CELL_JOBS) +check_records \
+	    +trace=$(VER_CELLS)/asic.trace > $(VER_CELLS)/asic.log
+	@grep cells_bench $(VER_CELLS)/asic.log
+	@grep -q "cells_bench: PASS" $(VER_CELLS)/asic.log
+	$(VER_CELLS)/fpga_sim +jobs=$(VER_CELL_JOBS) +check_records \
+	    +trace=$(VER_CELLS)/fpga.trace > $(VER_CELLS)/fpga.log
+	@grep cells_bench $(VER_CELLS)/fpga.log
+	@grep -q "cells_bench: PASS" $(VER_CELLS)/fpga.log
 	python3 tb/cells/compare_traces.py $(VER_CELLS)/asic.trace $(VER_CELLS)/fpga.trace
 
-# One output bit flipped in one cycle of the FPGA build must be reported
+# One output bit flipped in one cycle of the FPGA build must be reported, and
+# zlib jobs sent without their ZLIB bit must fail the record check
 verification-cells-plant: $(VER_CELLS)/asic_sim $(VER_CELLS)/fpga_sim
 	$(VER_CELLS)/asic_sim +jobs=4 +trace=$(VER_CELLS)/plant_asic.trace | grep cells_bench
 	$(VER_CELLS)/fpga_sim +jobs=4 +trace=$(VER_CELLS)/plant_fpga.trace +plant_flip=res_valid@60 | grep cells_bench
@@ -353,6 +360,13 @@ verification-cells-plant: $(VER_CELLS)/asic_sim $(VER_CELLS)/fpga_sim
 	@grep -q "FAIL cycle 60: res_valid" $(VER_CELLS)/plant.log || \
 	    { echo "plant flip: FAIL, wrong report"; cat $(VER_CELLS)/plant.log; exit 1; }
 	@echo "plant flip: caught, $$(grep 'FAIL cycle' $(VER_CELLS)/plant.log | head -n 1)"
+	$(VER_CELLS)/fpga_sim +jobs=4 +check_records +plant_format > $(VER_CELLS)/plant_format.log
+	@! grep -q "cells_bench: PASS" $(VER_CELLS)/plant_format.log || \
+	    { echo "plant format: FAIL, zlib jobs sent as raw passed"; exit 1; }
+	@grep -q "FAIL record of job 1: type 0[12] for a zlib job" $(VER_CELLS)/plant_format.log && \
+	  grep -q "FAIL no record of type 04" $(VER_CELLS)/plant_format.log || \
+	    { echo "plant format: FAIL, wrong report"; grep cells_bench $(VER_CELLS)/plant_format.log; exit 1; }
+	@echo "plant format: caught, $$(grep -m 1 'FAIL record' $(VER_CELLS)/plant_format.log)"
 
 # ----------------------------------------------------------------------------
 # Unknown control outputs after reset, four-state in Icarus
@@ -367,8 +381,9 @@ $(VER_CELLS)/asic.vvp: $(VER_CELLS)/boundary.svh
 	    $(VER_IVERILOG) -o $@ -I$(VER_CELLS) -Irtl/core -s cells_bench \
 	        $(VER_CORE_RTL) $(VER_ASIC_CELLS) tb/cells/cells_bench.sv
 
+# The first four jobs give records of types 01, 02, 04 and 05
 verification-xprop: $(VER_CELLS)/asic.vvp
-	vvp -n $(VER_CELLS)/asic.vvp +jobs=4 > $(VER_CELLS)/xprop.log
+	vvp -n $(VER_CELLS)/asic.vvp +jobs=4 +check_records > $(VER_CELLS)/xprop.log
 	@grep -E "cells_bench|xcheck" $(VER_CELLS)/xprop.log | head -n 25
 	@grep -q "cells_bench: PASS" $(VER_CELLS)/xprop.log
 
@@ -397,9 +412,18 @@ verification-xprop-selftest: tb/cells/xcheck_standin.sv tb/cells/cells_bench.sv 
 	    { echo "xprop self-test: FAIL, unreset res_last not reported"; tail -n 5 $(VER_XSELF)/unreset.log; exit 1; }
 	@echo "xprop self-test: clean stand-in passes; $$(grep -m1 'xcheck: FAIL' $(VER_XSELF)/plant.log); $$(grep -m1 'xcheck: FAIL' $(VER_XSELF)/unreset.log)"
 
-# An unknown planted on res_valid after reset must be reported
+# An unknown planted on res_valid after reset, and one in the first record
+# word from cycle 64 on, must be reported. On this RTL that word is the
+# trailer word of job 1's zlib stored record.
+VER_XPROP_DATA_CYCLE := 64
+
 verification-xprop-plant: $(VER_CELLS)/asic.vvp
 	vvp -n $(VER_CELLS)/asic.vvp +jobs=1 +plant_unknown=res_valid@40 > $(VER_CELLS)/xprop_plant.log
 	@grep -q "xcheck: FAIL cycle 40: res_valid is x (planted)" $(VER_CELLS)/xprop_plant.log || \
 	    { echo "plant unknown: FAIL, not reported"; tail -n 5 $(VER_CELLS)/xprop_plant.log; exit 1; }
 	@echo "plant unknown: caught, $$(grep 'xcheck: FAIL' $(VER_CELLS)/xprop_plant.log | head -n 1)"
+	vvp -n $(VER_CELLS)/asic.vvp +jobs=2 +plant_unknown=res_data@$(VER_XPROP_DATA_CYCLE) > $(VER_CELLS)/xprop_data.log
+	@grep -q "xcheck: FAIL cycle [0-9]*: res_data is .* (planted)" $(VER_CELLS)/xprop_data.log && \
+	  grep -q "cells_bench: FAIL" $(VER_CELLS)/xprop_data.log || \
+	    { echo "plant unknown data: FAIL, not reported"; tail -n 5 $(VER_CELLS)/xprop_data.log; exit 1; }
+	@echo "plant unknown data: caught, $$(grep 'xcheck: FAIL' $(VER_CELLS)/xprop_data.log | head -n 1)"

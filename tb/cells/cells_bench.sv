@@ -9,8 +9,11 @@ module cells_bench;
 
   import verify_pkg::*;
 
-  // Plusargs: +jobs=N +trace=FILE +plant_flip=NAME@CYCLE +plant_unknown=NAME@CYCLE
+  // Plusargs: +jobs=N +trace=FILE +check_records +plant_flip=NAME@CYCLE
+  // +plant_unknown=NAME@CYCLE +plant_format
   int          job_count;
+  bit          check_records;
+  bit          plant_format;
   int          trace_fd;
   string       trace_file;
   string       flip_name, unknown_name;
@@ -80,11 +83,22 @@ module cells_bench;
     endcase
   endfunction
 
+  // Odd jobs are zlib in the first twelve and even ones in the next, so every
+  // length and class of the cycle of twelve is sent in both formats
+  function automatic bit job_zlib(input int index);
+    return ((index + index / 12) % 2) == 1;
+  endfunction
+
+  function automatic logic [31:0] job_identifier(input int index);
+    return mix(32'(index) + 32'h1234);
+  endfunction
+
   function automatic logic [63:0] job_word(input int index, input int word);
     logic [63:0] w;
     w = '0;
     if (word == 0)
-      return 64'(job_length(index)) | (64'(mix(32'(index) + 32'h1234)) << 16);
+      return 64'(job_length(index)) | (64'(job_identifier(index)) << 16) |
+             (64'(job_zlib(index) && !plant_format) << 48);
     for (int b = 0; b < 8; b++)
       if ((word - 1) * 8 + b < job_length(index))
         w[8*b +: 8] = job_byte(index, (word - 1) * 8 + b);
@@ -136,6 +150,72 @@ module cells_bench;
       records <= records + 1;
   end
 
+  // Record types against the job's format
+  int          record_word = 0;
+  logic [63:0] record_header;
+  logic [31:0] record_identifier;
+  int          type_count [1:5];
+  int          record_errors = 0;
+
+  initial foreach (type_count[t]) type_count[t] = 0;
+
+  always @(posedge clk)
+    if (rst_n && res_valid && res_ready) begin
+      check_data(res_data);
+      if (record_word == 0) record_header = res_data;
+      if (record_word == 1) record_identifier = res_data[31:0];
+      record_word <= res_last ? 0 : record_word + 1;
+      if (res_last && !res_abort && check_records)
+        check_record(record_header, record_identifier);
+    end
+
+  // A planted unknown goes into the first record word at or after its cycle
+  bit data_planted = 1'b0;
+
+  task automatic check_data(input logic [63:0] data);
+    string note;
+    note = "";
+    if (unknown_name == "res_data" && cycle >= unknown_cycle && !data_planted) begin
+      data_planted = 1'b1;
+      data[0] = 1'bx;
+      note = " (planted)";
+    end
+    if ($isunknown(data)) begin
+      xerrors++;
+      if (xerrors <= 20) $display("xcheck: FAIL cycle %0d: res_data is %h in record word %0d%s", cycle, data, record_word, note);
+    end
+  endtask
+
+  task automatic check_record(input logic [63:0] header, input logic [31:0] identifier);
+    int          index, kind, length, payload, expected_payload;
+    bit          zlib;
+    string       problem;
+    index = -1;
+    for (int j = 0; j < job_count; j++)
+      if (job_identifier(j) == identifier) index = j;
+    kind    = header[7:0];
+    payload = header[47:32];
+    length  = header[63:48];
+    problem = "";
+    if (index < 0) begin
+      problem = $sformatf("identifier %08x is no job's", identifier);
+    end else begin
+      zlib = job_zlib(index);
+      expected_payload = kind == 2 ? length + 5 : kind == 5 ? length + 11 : payload;
+      if (!(zlib ? kind == 4 || kind == 5 : kind == 1 || kind == 2))
+        problem = $sformatf("type %02x for a %s job", 8'(kind), zlib ? "zlib" : "raw");
+      else if (length != job_length(index))
+        problem = $sformatf("job length %0d, sent %0d", length, job_length(index));
+      else if (payload != expected_payload)
+        problem = $sformatf("type %02x with %0d payload bytes, expected %0d", 8'(kind), payload, expected_payload);
+    end
+    if (kind >= 1 && kind <= 5) type_count[kind]++;
+    if (problem != "") begin
+      record_errors++;
+      if (record_errors <= 10) $display("cells_bench: FAIL record of job %0d: %s", index, problem);
+    end
+  endtask
+
   // Sample between edges so both builds are read after their outputs settle
   always @(negedge clk) begin
     if (trace_fd != 0) dump_outputs(trace_fd, cycle);
@@ -146,6 +226,8 @@ module cells_bench;
   initial begin
     string plant;
     if (!$value$plusargs("jobs=%d", job_count)) job_count = 8;
+    check_records = $test$plusargs("check_records");
+    plant_format  = $test$plusargs("plant_format");
     flip_name = "";
     unknown_name = "";
     if ($value$plusargs("plant_flip=%s", plant)) split_plant(plant, flip_name, flip_cycle);
@@ -169,9 +251,20 @@ module cells_bench;
       $fwrite(trace_fd, "END records %0d of %0d cycles %0d\n", records, job_count, cycle);
       $fclose(trace_fd);
     end
-    $display("cells_bench: %0d of %0d records in %0d cycles, %0d unknown control values (%0d controls: %s)",
+    $display("cells_bench: %0d of %0d records in %0d cycles, %0d unknown values (%0d controls: %s; res_data of record words)",
              records, job_count, cycle, xerrors, CONTROL_COUNT, CONTROL_NAMES);
-    if (records == job_count && xerrors == 0)
+
+    // The job cycle gives every record type but 03 from its first four jobs
+    if (check_records) begin
+      $display("cells_bench: record types 01 %0d, 02 %0d, 03 %0d, 04 %0d, 05 %0d, %0d wrong",
+               type_count[1], type_count[2], type_count[3], type_count[4], type_count[5], record_errors);
+      for (int t = 1; t <= 5; t++)
+        if (t != 3 && type_count[t] == 0) begin
+          record_errors++;
+          $display("cells_bench: FAIL no record of type %02x", 8'(t));
+        end
+    end
+    if (records == job_count && xerrors == 0 && record_errors == 0)
       $display("cells_bench: PASS");
     else
       $display("cells_bench: FAIL");
