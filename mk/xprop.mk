@@ -25,7 +25,8 @@ top-xprop: $(XPROP_BUILD)/top.vvp
 	@grep "^xcheck\|^tb_xprop" $(XPROP_BUILD)/run.log | head -n 25
 	@grep -q "^tb_xprop: PASS" $(XPROP_BUILD)/run.log
 
-# An unknown planted on the SDRAM command pins in one cycle must be reported
+# An unknown planted on the SDRAM command pins in one cycle must be reported,
+# and zlib jobs sent without their ZLIB flag must fail the record type check
 top-xprop-plant: $(XPROP_BUILD)/top.vvp
 	$(XPROP_RUN) $< +plant_unknown=sdram_command@500 > $(XPROP_BUILD)/plant.log 2>&1 || true
 	@grep -q "^xcheck: FAIL cycle 500: sdram_command is .* (planted)$$" $(XPROP_BUILD)/plant.log || \
@@ -33,6 +34,11 @@ top-xprop-plant: $(XPROP_BUILD)/top.vvp
 	@grep -q "^tb_xprop: FAIL" $(XPROP_BUILD)/plant.log || \
 	  { echo "top-xprop-plant: run passed with the plant"; exit 1; }
 	@echo "top-xprop-plant: caught, $$(grep -m1 '^xcheck: FAIL' $(XPROP_BUILD)/plant.log)"
+	$(XPROP_RUN) $< +plant_format > $(XPROP_BUILD)/plant_format.log 2>&1 || true
+	@grep -q "^tb_xprop: record of job 2 has type 01, expected 04$$" $(XPROP_BUILD)/plant_format.log && \
+	  grep -q "^tb_xprop: FAIL" $(XPROP_BUILD)/plant_format.log || \
+	  { echo "top-xprop-plant: zlib jobs sent as raw passed the type check"; tail -n 5 $(XPROP_BUILD)/plant_format.log; exit 1; }
+	@echo "top-xprop-plant: caught, $$(grep -m1 '^tb_xprop: record of' $(XPROP_BUILD)/plant_format.log)"
 
 # A copy of the MDIO master whose output enable has no reset: the MDIO pin
 # must be reported unknown until the first poll

@@ -8,8 +8,7 @@
 module tb_xprop
   import top_bench_pkg::*;
 #(
-  parameter int JOBS      = 3,
-  parameter int JOB_BYTES = 600,
+  parameter int JOBS      = 4,
   parameter int LIMIT_US  = 400
 );
 
@@ -191,7 +190,7 @@ module tb_xprop
   byte unsigned tx_frame[$], tx_payload[$], rx_frame[$];
 
   task automatic send_frame(input int frame_type, input int number, input int field_8,
-                            input int field_10, input logic [31:0] field_12);
+                            input int field_10, input logic [31:0] field_12, input logic [7:0] flags = '0);
     logic [31:0] crc;
 
     tx_frame.delete();
@@ -200,7 +199,7 @@ module tb_xprop
     tx_frame.push_back(8'h88);
     tx_frame.push_back(8'hB5);
     tx_frame.push_back(8'(frame_type));
-    tx_frame.push_back(8'h00);
+    tx_frame.push_back(flags);
     tx_frame.push_back(8'(number >> 8));
     tx_frame.push_back(8'(number));
     for (int i = 3; i >= 0; i--) tx_frame.push_back(expected_offset[8*i +: 8]);
@@ -234,6 +233,7 @@ module tb_xprop
         payload = {record_bytes[5], record_bytes[4]};
         if (record_bytes.size() == 32 + (payload + 7) / 8 * 8) begin
           records++;
+          check_record_type();
           record_bytes.delete();
         end
       end
@@ -284,6 +284,44 @@ module tb_xprop
     return 8'(97 + (index * 7 + job + (index / 40) * 3) % 13);
   endfunction
 
+  // Jobs and the record type each must return: text as a raw and a zlib
+  // stream, and one-byte jobs, which every format stores
+  function automatic int job_bytes(input int job);
+    return job <= 2 ? 600 : 1;
+  endfunction
+
+  function automatic bit job_zlib(input int job);
+    return job == 2 || job == 3;
+  endfunction
+
+  function automatic int job_type(input int job);
+    case (job)
+      1:       return 8'h01;
+      2:       return 8'h04;
+      3:       return 8'h05;
+      default: return 8'h02;
+    endcase
+  endfunction
+
+  int type_count [1:5];
+  int wrong_types = 0;
+  bit plant_format = 0;
+
+  initial foreach (type_count[t]) type_count[t] = 0;
+
+  // The job identifier of job j is 0x100 + j
+  task automatic check_record_type();
+    int kind, job;
+    kind = record_bytes[0];
+    job  = {record_bytes[11], record_bytes[10], record_bytes[9], record_bytes[8]} - 'h100;
+    if (kind >= 1 && kind <= 5) type_count[kind]++;
+    if (job < 1 || job > JOBS || kind != job_type(job)) begin
+      wrong_types++;
+      $display("tb_xprop: record of job %0d has type %02x, expected %02x", job, 8'(kind),
+               job >= 1 && job <= JOBS ? 8'(job_type(job)) : 8'h00);
+    end
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -323,12 +361,14 @@ module tb_xprop
     register_read(2, 'h1000, value);
     expect_that(value === 32'h5456_0001, $sformatf("CORE_ID read %08x", value));
 
-    // Jobs as credits allow, one chunk each
+    // Jobs as credits allow, one chunk each, ZLIB in flags bit 1
+    plant_format = $test$plusargs("plant_format");
     for (int job = 1; job <= JOBS; job++) begin
       start = $realtime;
       while (credit < job && $realtime - start < 100_000_000) #1000;
-      for (int i = 0; i < JOB_BYTES; i++) tx_payload.push_back(job_byte(job, i));
-      send_frame(8'h01, job, JOB_BYTES, JOB_BYTES, 32'h100 + 32'(job));
+      for (int i = 0; i < job_bytes(job); i++) tx_payload.push_back(job_byte(job, i));
+      send_frame(8'h01, job, job_bytes(job), job_bytes(job), 32'h100 + 32'(job),
+                 job_zlib(job) && !plant_format ? 8'h02 : 8'h00);
     end
 
     // Records, then an acknowledgement of the whole stream
@@ -339,6 +379,9 @@ module tb_xprop
 
     expect_that(accepted == JOBS, $sformatf("%0d of %0d jobs accepted", accepted, JOBS));
     expect_that(records == JOBS, $sformatf("%0d of %0d records received", records, JOBS));
+    expect_that(wrong_types == 0, $sformatf("%0d records of the wrong type", wrong_types));
+    $display("tb_xprop: record types 01 %0d, 02 %0d, 03 %0d, 04 %0d, 05 %0d",
+             type_count[1], type_count[2], type_count[3], type_count[4], type_count[5]);
     $display("tb_xprop: %0d records in %0d result frames, %0d SDRAM writes and %0d reads, %0d MDIO reads",
              records, result_frames, sdram.writes, sdram.reads, phy.mdio_reads);
     $display("tb_xprop: %0d samples in %0d clk_sys cycles after reset, %0d unknown", samples, cycle, unknowns);
