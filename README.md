@@ -23,23 +23,31 @@ coverage passed, and the bitstream packed (`runs/release-1.1`). Two earlier
 candidates, 03903ea and b58978c, were withdrawn there. Release 1.0 is commit
 af86b6d (`runs/release-1.0`). What is not met is listed under Known issues.
 
+Main now carries release 1's logic with registered handshakes and reset
+stages for timing margin, a smaller decoder, and zlib framing (RFC 1950) in
+the RTL, the model and the tests. Its first full run meets every clock on
+all four seeds but packs 92.6% of the logic cells against a ceiling of 92%,
+so release 2 is open (section Release 2 below).
+
 The test command is `make test`, which `.ci/run` calls on a clean clone
-after installing what it needs. On commit d28cb2c it passed all 82 checks in
-9 minutes from a clean clone with an empty HOME.
+after installing what it needs. On commit 0183c3c it passed all 106
+checks in 12 min 21 s from a clean clone with an empty HOME, with other
+builds sharing the machine.
 
 | Command | What it does | Where |
 |---|---|---|
-| `make test` | every CI check: lint, unit and core testbenches against the model (the retry deadlock scenario and its planted-rule deadlock included), cell-library comparison, four-state runs of the core and the chip, chip smoke and short tests, whole-design synthesis, pin check, pack check, planted faults of the design and of every tool check | CI (`.ci/run`) |
-| `make full-run` | whole design with the stock `synth_ecp5 -nowidelut` (or `FULL_SYNTH_SCRIPT=flow/synth_quick.tcl`), host and SDRAM placement regions, nextpnr-ecp5 static placer on seeds 1 (committed) to 4 side by side, timing, hold, crossing, region, link and pin checks, placement picture, bitstream from seed 1 | outside CI, 60 to 90 minutes |
+| `make test` | every CI check: lint, unit and core testbenches against the model (the retry deadlock and done burst scenarios and their planted rules included), cell-library comparison, four-state runs of the core and the chip, chip smoke and short tests with the link reordering and SDRAM turnaround cases, the model's zlib checks against Python's zlib, whole-design synthesis, pin check, pack check, planted faults of the design and of every tool check | CI (`.ci/run`) |
+| `make full-run` | whole design with the stock `synth_ecp5 -nowidelut` (or `FULL_SYNTH_SCRIPT=flow/synth_quick.tcl`), host and SDRAM placement regions, nextpnr-ecp5 static placer on seeds 1 (committed) to 4 side by side, timing, hold, crossing, region, link and pin checks, the ten worst setup endpoints per clock from nextpnr's SDF, placement picture, bitstream from seed 1 | outside CI, 50 minutes to about 3 hours on a shared machine |
 | `make verification-core-full` | full-length core runs in Verilator on every corpus class, the mix and the short-job set, beside the model's rates | outside CI, under 2 minutes |
 | `make system-netlist` | the chip smoke test on the synthesized netlist | outside CI, about 20 minutes |
-| `make coverage-all` | line coverage of the whole RTL over 13 benches, listed by unit | outside CI |
-| `make model` | the two Murphi models and their planted protocol bugs | outside CI, about 5 minutes |
-| `make model-rates` | the model's compression ratio, stall rate and decoder rate per class | outside CI |
+| `make coverage-all` | procedural line and continuous assignment coverage of the whole RTL over the merged Verilator benches, listed by unit | outside CI |
+| `make model` | the Murphi models (link in order, link jobs and link results with reordering, tracker) and their thirteen planted protocol bugs | outside CI, 6 min 15 s at 0183c3c |
+| `make model-rates` | the model's compression ratio, stall rate and decoder rate per class (`model-rates-zlib` for zlib jobs) | outside CI |
+| `make decoder-ooc`, `make adler32-ooc` | the decoder and the Adler-32 units alone at 67 MHz | outside CI |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never
-committed; every stage is keyed by the content of its inputs. `.ci/run` makes
-its own link under `/tmp` on a clean clone.
+committed; every stage is keyed by the content of its inputs. `.ci/run` links a
+new empty folder under `/tmp` on a clean clone.
 
 ## Status
 
@@ -48,89 +56,108 @@ it was made from.
 
 | Target (from the requirements) | Figure | State | Run, commit |
 |---|---|---|---|
-| Every engine at 1 B/cycle, no cycle lost between jobs | 1.0000 B/cycle on every engine, 0 lost cycles, 0 stalls, every corpus set and the short-job set | met in Verilator | `runs/core-rates`, d28cb2c |
-| 300 MB/s at the core boundary on every corpus class | 6.0000 B/cycle (300.0 MB/s at 50 MHz) on text, repetitive, random, mix and the three short-job sets; model 6.000 | met in Verilator | `runs/core-rates`, d28cb2c; `runs/model-rates`, a7317ee |
-| Decoder keeps pace | 7.2056 (text), 7.6242 (repetitive), 7.4000 (mix) B/cycle over the decoder occupancy, fill included, equal to the model; short jobs at 630, 588 and 642 bytes 6.1230, 6.1091, 6.1816 | met in Verilator | `runs/core-rates`, d28cb2c |
+| Every engine at 1 B/cycle, no cycle lost between jobs | 1.0000 B/cycle on every engine, 0 lost cycles, 0 stalls, every corpus set and the short-job set | met in Verilator | `runs/core-rates`, f9a4e89 |
+| 300 MB/s at the core boundary on every corpus class | 6.0000 B/cycle (300.0 MB/s at 50 MHz) on text, repetitive, random, mix and the three short-job sets; model 6.000 | met in Verilator | `runs/core-rates`, f9a4e89; `runs/model-rates`, a7317ee |
+| Decoder keeps pace | 7.2056 (text), 7.6242 (repetitive), 7.4000 (mix) B/cycle over the decoder occupancy, fill included, equal to the model; short jobs at 630, 588 and 642 bytes 6.1230, 6.1091, 6.1816 | met in Verilator | `runs/core-rates`, f9a4e89 |
 | Minimum match length | 3, since the text class decodes at 7.206 B/cycle with the new fill (at least 6 needed) | decided | `runs/model-min-match`, `runs/model-rates`, a7317ee |
-| Per-job results bit-exact to the model, L_AC of 27 cycles on every job | every record, L_AC, end cycle, verdict cycle, decode cycles and bytes of every copy cycle checked on the 11 CI scenarios and the rate sets | met | `runs/core-rates`, d28cb2c; `runs/decoder-unit`, 3e976b4 |
-| Core cycle-identical on both cell libraries | 29 boundary outputs equal for 19,134 cycles, 40 records | met | `make verification-cells` in CI, d28cb2c |
-| Core clock 50 MHz on the full device | 54.22 MHz on the committed seed; 58.13, 51.14 and 54.47 on seeds 2 to 4 | met on every seed | `runs/full-d28cb2c`, d28cb2c |
-| clk_sys 125 MHz on the full device | 133.92 MHz on the committed seed; 152.09, 135.26 and 134.48 on seeds 2 to 4 | met on every seed | `runs/full-d28cb2c`, d28cb2c |
-| RGMII receive 125 MHz on the full device | 241.43, 185.98, 251.19 and 221.39 MHz | met on every seed | `runs/full-d28cb2c`, d28cb2c |
-| Hold on every clock | no hold violation on any seed | met | `runs/full-d28cb2c`, d28cb2c |
-| Every crossing listed, synchronized and bounded | 7 domain pairs on every seed, worst 3.33 ns against 8 ns; 448 host-to-SDRAM link connections flop to flop, worst 5.04 ns of 8 | met | `runs/full-d28cb2c`, d28cb2c |
+| Per-job results bit-exact to the model, L_AC of 27 cycles on every job | every record, L_AC, end cycle, verdict cycle, decode cycles and bytes of every copy cycle checked on the CI scenarios and the rate sets, with the record handshake registered | met | `runs/core-rates`, f9a4e89; `runs/decoder-unit`, 3e976b4 |
+| Core cycle-identical on both cell libraries | 29 boundary outputs equal for 15,777 cycles, 40 records of which 14 zlib streams and 6 zlib stored records | met | `make verification-cells` in CI, 2b55574 and the cell bench change after it |
+| Core clock 50 MHz on the full device | 59.47 MHz on the committed seed; 61.12, 63.95 and 60.88 on seeds 2 to 4, with the zlib RTL (6a92dcc without it: 59.34; 57.77, 59.73, 56.18) | met on every seed | `runs/full-2b55574`, 2b55574 |
+| clk_sys 125 MHz on the full device | 148.15 MHz on the committed seed; 148.08, 143.82 and 134.72 on seeds 2 to 4 | met on every seed | `runs/full-2b55574`, 2b55574 |
+| RGMII receive 125 MHz on the full device | 209.07, 197.39, 167.79 and 213.95 MHz | met on every seed | `runs/full-2b55574`, 2b55574 |
+| Hold on every clock | no hold violation on any seed | met | `runs/full-2b55574`, 2b55574 |
+| Every crossing listed, synchronized and bounded | 7 domain pairs on every seed, worst 4.14 ns against 8 ns; 450 host-to-SDRAM link connections flop to flop, worst 4.98 ns of 8 | met | `runs/full-2b55574`, 2b55574 |
+| The ten worst paths per clock listed | ten worst setup endpoints of every clock on every seed, each seed's endpoint arrival times equal to nextpnr's | met | `runs/full-2b55574`, `runs/worst-paths` |
+| Logic cells at or below 92% (76,949) | 77,470 of 83,640 (92.6%) with the zlib RTL, 521 over; the zlib RTL costs about 8,350 cells against its 4,360 estimate (6a92dcc without zlib or decoder savings: 76,029, 90.9%) | not met | `runs/full-2b55574`, 2b55574 |
 | Every port with its pin and I/O standard | 78 ports in banks 1, 2, 3 (3.3 V) and 6, 7 (2.5 V), checked against the LPF and the package database | met | `make ci-pins`, `make docs-check` |
-| Committed seed and one of three others meet every clock | all four seeds meet every clock | met | `runs/full-d28cb2c`, d28cb2c |
-| Units timed alone, a third faster than their clock | decoder 71.65 and 68.56 MHz (67), its back end 76.31 and 77.69; engine 85.55 and 86.44, staging 93.57, 92.70, 87.32, tracker 79.71, 82.24, 78.84 (67); SDRAM 200.56 and 212.45, hif_logic 173.37 and 169.52 (167; 166.42 on seed 1 before the prefetch flags were moved) | met | `runs/ooc-decoder`, 94fdc7b; `runs/link-fixes`, 4b4f4ac; other `runs/ooc-*` |
-| Link at 118 MB/s each way | 118.69 MB/s of jobs and 119.57 MB/s of results on random blocks in the chip bench (300 jobs, every record once and bit-exact); 118.74 and 120.61 MB/s by calculation | met | `runs/top-tests`, 8743cab; 118.69 and 119.56 MB/s after the prefetch change (`runs/link-fixes`, 4b4f4ac) |
+| Committed seed and one of three others meet every clock | all four seeds meet every clock | met | `runs/full-2b55574`, 2b55574 |
+| Units timed alone, a third faster than their clock | before the zlib RTL: decoder 73.57, 75.20, 74.37 MHz (67), its back end 76.31 and 77.69; engine 82.74 and 89.12, staging 91.89, 89.98, 92.57, tracker 78.39 and 78.75 with two done holding places, result assembly 80.10, 78.54, 79.47, adler32_byte 204.33 and 207.30, adler32_word 229.04 and 217.86 (67); SDRAM 200.56 and 212.45, hif_logic 174.16 and 182.48 (167) | met before the zlib RTL; the decoder, engine and result assembly with their zlib logic not yet timed alone | `runs/ooc-decoder`, 165cae3; tracker `runs/core-tests`, 5e44a53; result assembly `runs/ooc-tracker`, 425e5f6; `runs/ooc-engine`, `runs/ooc-staging`, 9fd63d7; `runs/ooc-adler32`, 4568b3a; `runs/margins-sys`; other `runs/ooc-*` |
+| Link at 118 MB/s each way | 118.69 MB/s of jobs and 119.56 MB/s of results on random blocks in the chip bench (300 jobs, every record once and bit-exact); 118.74 and 120.61 MB/s by calculation | met | `runs/link-fixes`, 4b4f4ac; unchanged after the SDRAM model change (`runs/sdram-turnaround`) |
 | SDRAM 286 of 350 MB/s | 65.5% of the 125 MHz bus cycles for the client rates with refresh and turnaround | met by calculation; 462 MB/s moved by three clients in simulation | specification, SDRAM section; `top-sdram-sim` |
-| SDRAM and RGMII timing budgets | SDRAM command, write and read windows calculated with the assumed figures marked, and checked in the chip bench (command window 2.1 to 6.6 ns, read 3.6 to 5.7 ns against 3.5 to 5.7 ns calculated) | met by calculation and simulation | `runs/io-budgets`, 0483818 |
-| Testbench covers 90% of the RTL's lines | 97.4% of 4,242 lines over the whole RTL, every unit listed | met | `runs/coverage`, d28cb2c |
-| Smoke test on the synthesized netlist | passes, same summary as the RTL (the netlist's DP16KD were empty black boxes before) | met | `runs/top-tests`, 0120ab6; rerun on d28cb2c (`runs/release-1.1`) |
-| Four-state run in Icarus after reset | core: 4 records, 0 unknown control values; chip: 3 records, 0 unknown pins in 8,521 cycles | met | `make verification-xprop` and `make top-xprop` in CI, d28cb2c |
-| Retry deadlock state reached in the core and survived | every entry held by a failed job while every engine holds a waiting first attempt for 655 cycles, all 40 records returned; a core copy with the plan's first retry rules stops there | met | `runs/core-tests` (retry_deadlock, verification-deadlock-plant in CI), dd180fe |
-| Link and tracker protocols model-checked | both models pass and catch their six planted bugs in 4 min 35 s, the tracker under the settled FIFO half rule (7,410,519 states, 138 s); the planted "dispatcher ahead of a retry" is not caught, because it only delays a retry and the model checks no livelock | met, with the cuts and the miss listed | `runs/model-murphi`, 3d66df4; rerun on d28cb2c in 4 min 25 s (`runs/release-1.1`) |
-| Planted faults caught by CI | every row of `mutation/table.tsv` caught (rows 1, 2, 4, 5, 6, 8), rows 3 and 7 listed equivalent; every lint, synthesis, packing, out-of-context, smoke and pin check also fails once on its own planted input | met | `make mutation-run`, `lint-plant`, `synth-plant`, `pack-plant`, `ooc-plant` and the other plant targets in CI, d28cb2c |
-| Bitstream packs | ecppack of seed 1 | met | `runs/full-d28cb2c`, d28cb2c |
+| SDRAM and RGMII timing budgets | command, write and read windows calculated with the assumed figures marked and checked in the chip bench; DQ turnaround at the controller's shortest spacings (READ 4 clocks after a WRITE: 44.6 ns calculated, 45.9 ns in the chip bench) with the conflict check in the unit, chip and four-state benches | met by calculation and simulation | `runs/io-budgets`, 0483818; `runs/sdram-turnaround`, f15c4ce |
+| Testbench covers 90% of the RTL's lines | 96.3% of 4,746 lines: procedural 97.5% of 4,342, continuous assignments 83.7% of 404 (every driven bit rising and falling), every unit listed | met before the zlib RTL; not yet measured with it | `runs/coverage`, af1fc06 |
+| Smoke test on the synthesized netlist | passes, same summary as the RTL | met on release 1.1; not rerun with the zlib RTL | `runs/release-1.1`, d28cb2c |
+| Four-state run in Icarus after reset | core: 4 records of types 01, 02, 04 and 05, 0 unknown control values; chip: raw and zlib records, 0 unknown pins in 8,520 cycles, one SDRAM model with turnaround for every bench | met | `make verification-xprop` and `make top-xprop` in CI |
+| Retry deadlock state reached in the core and survived | every entry held by a failed job while every engine holds a waiting first attempt, all 40 records returned; a core copy with the plan's first retry rules stops there | met | `runs/core-tests` (retry_deadlock, verification-deadlock-plant in CI) |
+| Six done events in one cycle with short jobs behind | done_burst reaches the burst, the tracker holds two done events per engine, a single holding place is caught (it lost events before) | met | `runs/core-tests`, 5e44a53 |
+| Link and tracker protocols model-checked | the link in order and, one direction at a time, with two frames in flight in any order (1.0 and 3.7 million states), every counterexample a chip test; the tracker with the RTL's event gaps and error records at 2 entries and 5 jobs (1.70 million states); thirteen planted bugs caught, the dispatcher-ahead plant among them | met, with the cuts listed | `runs/model-murphi`, ccaf0a4 and 4410501; `make model` passed at 0183c3c in 6 min 15 s, over its 5-minute aim |
+| Planted faults caught by CI | every row of `mutation/table.tsv` caught (rows 1, 2, 4, 5, 6, 8), rows 3 and 7 listed equivalent; every lint, synthesis, packing, out-of-context, smoke, pin, coverage-record and worst-path check also fails once on its own planted input | met | `make mutation-run` and the plant targets in CI |
+| Bitstream packs | ecppack of seed 1 | met | `runs/full-2b55574`, 2b55574 |
+| zlib jobs bit-exact to the model, every zlib record inflated by Python's zlib | the CI scenarios with raw and zlib jobs mixed, zlib_edges and zlib_faults (retry after an Adler-32 fault, stored fallback): 353 records inflated, 0 failures; decoder bench on every zlib case; chip bench zlib_mix and zlib_line_rate (118.66 MB/s of zlib jobs) | met in Verilator | `verification-core-zlib`, `decoder-zlib-sim`, `system-zlib` in CI; `runs/zlib-tests` |
+| zlib jobs at 6.0000 B/cycle at the core, decoder at pace | 6.0000 B/cycle and 0 lost cycles on every class and the short zlib sets, decoder equal to the model | met in Verilator on the zlib RTL branches before they came to main | `runs/zlib-tests`; not rerun on main |
+
+## Release 2 (zlib framing)
+
+Release 2 is open. On main: the specification (its zlib section), its review
+(the review table's zlib rows), the model of both formats, and the zlib RTL:
+the ZLIB flag of a job from the host interface through dispatcher, tracker
+and engines, Adler-32 in each engine's slice and in the zlib stored record,
+and the decoder's header, trailer and Adler-32 check. Every CI bench passes
+with raw and zlib jobs, every zlib record inflates with Python's zlib, and
+the cell-library comparison and both four-state runs carry zlib jobs.
+
+The first full run with the zlib RTL (`runs/full-2b55574`) meets every clock
+on all four seeds, hold too, but packs 77,470 logic cells (92.6%), 521 over
+the 92% ceiling. The zlib RTL as built costs about 8,350 cells against the
+4,360 of the specification's budget, most of it in the six engines (about
+887 cells each: the Adler-32 unit, the two-sum trailer queue and the packer's
+trailer insertion). Not yet done: savings that bring the device under the
+ceiling with no cycle change, the zlib units timed alone, coverage and the
+netlist smoke test with the zlib RTL, the full-length zlib rates on main, a
+planted fault drawn in the zlib logic, and the release run from a clean
+checkout.
 
 ## Known issues
 
 Each entry gives what is missed or not built, its best figure and what limits
 it.
 
-1. **Clock margins.** Every clock is met on all four seeds of run d28cb2c,
-   but the margins are small and move with the netlist. The core clock
-   reaches 51.14 MHz on seed 3 (2.3%, in the tracker, whose cells spread
-   over the left half of the device). Two netlists of logic proved equal to
-   this one missed clk_sys on two seeds (122.41 MHz on a trace writer path
-   crossing the die, 124.86 MHz in the host registers, run b58978c), and
-   earlier runs missed it on one seed each (124.18 MHz on seed 2 of bca1f23,
-   123.43 MHz on seed 1 of 1054239). The chip fills 90% of the logic cells,
-   and nextpnr reports one path per clock, so the paths behind the worst are
-   not known.
-2. **Sizes.** The rebuilt decoder is 26,672 LUT4 alone against the plan's
-   12,000 to 15,000 (per-offset decode 6,312, exit table 5,597 in bands,
-   fields 5,562, back end 6,986; `runs/ooc-decoder`). The tracker is 8,450
-   against 2,500. The chip fills 90% of the logic cells. Nothing was padded
-   or cut.
-3. **Run 1054239's seed 3 log.** A second nextpnr started by another make
-   target wrote into that seed's folder while it routed; its figures come
-   from the report and the process's last lines (`runs/full-1054239`).
-4. **Murphi models.** The link model holds one frame in flight per direction
-   and does not check reordering. The tracker model runs 3 entries and 3
-   engines, with the done event one cycle after the last byte (about 13 in
-   the RTL), and checks neither livelock nor parity and CRC-32 rejections.
-   The planted "dispatcher ahead of a retry" is not caught at any size: it
-   holds a retry back only in a cycle in which a job is loaded, so it delays
-   the retry but cannot deadlock, and the model has no bounded-wait
-   property. The core bench agrees (`verification-deadlock-ahead` passes),
-   and the deadlock of the plan's first rules is shown there instead
-   (`verification-deadlock-plant`).
+1. **Logic cells.** Run 2b55574 packs 77,470 of 83,640 logic cells (92.6%)
+   against a ceiling of 76,949 (92%). This is the first attempt with the
+   zlib RTL; the decoder savings of about 7,500 cells are in it. The engines'
+   zlib logic is the largest growth (per unit alone: engine 2,691 to 3,398
+   LUT4 each, decoder 23,543 to 24,548, result assembly 1,864 to 2,698).
+2. **Sizes.** The decoder is 24,548 LUT4 alone with its zlib logic, against
+   the plan's 12,000 to 15,000. The tracker is 9,130 against 2,500. Nothing
+   was padded or cut.
+3. **Clock margins.** Every clock is met on all four seeds of run 2b55574,
+   the worst core seed at 59.47 MHz. The core clock now ends in result
+   assembly's state driving staging's block RAM read enables across the die
+   (13.3 ns of routing) or in the tracker's path into the register file, and
+   clk_sys in the SDRAM controller's take to its command pin registers. The
+   SDRAM link figures count the driving flop's clock to output twice, so
+   they are high by about 0.4 ns.
+4. **Murphi models.** The link reordering models take one direction at a
+   time with two frames in flight; the tracker model runs 2 entries, 3
+   engines and 5 jobs, and offers a record one cycle after its push where
+   the RTL takes two. `make model` takes 6 min 15 s, over its 5-minute aim.
 5. **Link tests.** The line-rate run uses the bench's 64 KB ring, not the
    board's 32 MB, and its record-order check reads a core probe, so it
    cannot run on the netlist. The core testbench cannot aim a fault at a
    given payload word of a stored block; the abort is tested in the result
    assembly unit bench and at top level instead.
 6. **Assumed figures.** The SDRAM and RGMII budgets use ECP5 and device
-   figures marked as assumed, tLZ and tHZ of the chip bench's SDRAM model
-   among them. No test puts a read right after a write, so the
-   read-after-write turnaround was seen only at 45.9 ns against a worst case
-   of 20.6 ns (`runs/link-fixes`). The four-state chip bench uses its own
-   SDRAM model without the turnaround.
+   figures marked as assumed, tLZ and tHZ of the SDRAM model among them. A
+   read right after a trace write is reached only by chance; the directed
+   turnaround cases use the host clients.
 7. **Models of primitives.** Yosys ships DP16KD only as a black box, so the
    cell-library comparison and the netlist smoke test use the project's own
    DP16KD model; EHXPLLL, IDDRX1F and ODDRX1F use the bench's stand-ins in
    the netlist run as well.
-8. **Coverage** counts procedural lines only (Verilator), so continuous
-    assignments are not in the figure. The SDRAM, trace and cell-macro unit
-    benches run in Icarus and are not merged.
-9. **Planted-fault gaps.** Synthesis passes an undriven register input
-   (only lint catches it), so the synthesis plants use a construct that
-   fails at elaboration. The top-clocks-pnr plants edit copies of its log
-   and configuration, and the chip core_reset plants are forced from the
-   bench, not built from RTL copies. Row 7 of the planted-fault table was
-   drawn from simulation-only code and is listed equivalent; the draw skips
-   such code since commit 88a5e05.
+8. **Coverage.** The figure (96.3%) was measured before the zlib RTL. An
+   assignment counts as covered when each driven bit toggles both ways, and
+   constant bits inside a concatenation count against it. The trace unit
+   bench and the cell-macro comparison stay outside the merged figure.
+9. **Planted-fault gaps.** No row of the planted-fault table is drawn in
+   the zlib logic yet; the zlib benches' own plants are in CI. Synthesis
+   passes an undriven register input (only lint catches it), so the
+   synthesis plants use a construct that fails at elaboration. The
+   top-clocks-pnr plants edit copies of its log and configuration, and the
+   chip core_reset plants are forced from the bench. Row 7 of the table was
+   drawn from simulation-only code and is listed equivalent.
+10. **zlib choices.** A zlib job whose output matches but whose trailer
+    differs fails with code 0F, which hides a compare mismatch behind it;
+    a two-byte zlib stream fails as TRUNCATED.
 
 ## Layout
 
