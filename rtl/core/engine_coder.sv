@@ -245,17 +245,39 @@ module engine_coder (
   assign full_word    = merged_count >= 7'd64;
   assign full_allowed = room >= 14'd8;
 
-  // Job end: the last item padded to a byte, then a zlib job's Adler-32 in
-  // up to 13 + 4 bytes, most significant byte first
+  // Job end: the last item padded to a byte, then a zlib job's Adler-32,
+  // most significant byte first, from byte end_padded of up to 17
   logic [3:0]   end_padded;
   logic [31:0]  trailer_bytes;
+  logic [31:0]  trailer_turned;
+  logic [16:0]  trailer_lane;
   logic [135:0] end_bits;
   logic [1:0]   end_words;
 
   assign end_padded    = 4'((merged_count + 7'd7) >> 3);
   assign trailer_bytes = {trailer[7:0], trailer[15:8], trailer[23:16], trailer[31:24]};
-  assign end_bits      = 136'(merged) |
-                         (job_zlib && item_last ? 136'(trailer_bytes) << {end_padded, 3'b000} : '0);
+
+  // The trailer is turned by end_padded modulo 4 bytes, so that byte j of
+  // the end takes byte j modulo 4 of the turned value in its lane. This
+  // replaces a 136-bit byte shifter.
+  always_comb begin
+    trailer_turned = end_padded[0] ? {trailer_bytes[23:0], trailer_bytes[31:24]} : trailer_bytes;
+    if (end_padded[1])
+      trailer_turned = {trailer_turned[15:0], trailer_turned[31:16]};
+  end
+
+  always_comb begin
+    trailer_lane = '0;
+    for (int j = 0; j < 17; j++)
+      for (int i = 0; i < 4; i++)
+        if (j - i >= 0 && j - i < 16 && end_padded == 4'(j - i))
+          trailer_lane[j] = job_zlib && item_last;
+  end
+
+  always_comb
+    for (int j = 0; j < 17; j++)
+      end_bits[8*j +: 8] = (j < 13 ? 8'(merged >> (8*j)) : 8'd0) |
+                           (trailer_lane[j] ? trailer_turned[8*(j%4) +: 8] : 8'd0);
 
   always_comb
     if (expanded_now)
@@ -309,15 +331,15 @@ module engine_coder (
   // --------------------------------------------------------------------------
 
   // A job end can push three words in one cycle, so words wait here and
-  // leave one a cycle.
+  // leave one a cycle. The queue shifts toward place 0, from which every
+  // word leaves.
   localparam int QUEUE_DEPTH = 4;
 
   logic [QUEUE_DEPTH-1:0][63:0] queue_word;
   logic [QUEUE_DEPTH-1:0]       queue_has_word;
   logic [QUEUE_DEPTH-1:0]       queue_last;
-  logic [1:0]                   queue_read;
-  logic [1:0]                   queue_write;
   logic [2:0]                   queue_count;
+  logic [2:0]                   queue_kept;
   logic                         done_pending;
 
   logic [1:0]  push_count;
@@ -325,20 +347,17 @@ module engine_coder (
 
   assign push_count = push_end ? (end_words == '0 ? 2'd1 : end_words) : 2'(push_stream);
   assign pop        = queue_count != '0 && !done_pending;
+  assign queue_kept = queue_count - 3'(pop);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      queue_read   <= '0;
-      queue_write  <= '0;
       queue_count  <= '0;
       done_pending <= 1'b0;
       stream_valid <= 1'b0;
     end else begin
-      queue_write  <= queue_write + push_count;
-      queue_read   <= queue_read + 2'(pop);
-      queue_count  <= queue_count + 3'(push_count) - 3'(pop);
-      stream_valid <= pop && queue_has_word[queue_read];
-      done_pending <= pop && queue_last[queue_read];
+      queue_count  <= queue_kept + 3'(push_count);
+      stream_valid <= pop && queue_has_word[0];
+      done_pending <= pop && queue_last[0];
     end
 
   // The engine registers job_done, so done_valid falls in the cycle after the
@@ -346,14 +365,21 @@ module engine_coder (
   assign job_done = done_pending;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++)
-      if (2'(k) < push_count) begin
-        queue_word[queue_write + 2'(k)]     <= 64'(end_bits[64*k +: 64]);
-        queue_has_word[queue_write + 2'(k)] <= !(push_end && end_words == '0);
-        queue_last[queue_write + 2'(k)]     <= push_end && 2'(k) == push_count - 2'd1;
+    for (int place = 0; place < QUEUE_DEPTH; place++) begin
+      if (pop && place < QUEUE_DEPTH - 1) begin
+        queue_word[place]     <= queue_word[place + 1];
+        queue_has_word[place] <= queue_has_word[place + 1];
+        queue_last[place]     <= queue_last[place + 1];
       end
+      for (int k = 0; k < 3; k++)
+        if (2'(k) < push_count && queue_kept + 3'(k) == 3'(place)) begin
+          queue_word[place]     <= 64'(end_bits[64*k +: 64]);
+          queue_has_word[place] <= !(push_end && end_words == '0);
+          queue_last[place]     <= push_end && 2'(k) == push_count - 2'd1;
+        end
+    end
     if (pop)
-      stream_data <= queue_word[queue_read];
+      stream_data <= queue_word[0];
   end
 
 `ifndef SYNTHESIS
