@@ -532,8 +532,16 @@ savings come from five structures:
   decoder's carry chains fall from 673 to 161 and the cells that nextpnr
   adds to pack them fall by 2,048.
 
-The figures are those of the decoder alone. The whole device's figure with
-the savings comes from its next full run, and release 2's from its own.
+The figures are those of the decoder alone.
+
+The zlib RTL came to about 8,350 cells, against the 4,360 of table 15.9, and
+the whole device packed 77,470 cells at run full-2b55574 (commit 2b55574),
+522 above the ceiling. Most of the excess was in the packer of each engine,
+whose trailer was placed by a 136-bit byte shifter. The trailer is now turned
+by the end's byte count modulo 4 and placed by byte lanes, and the output
+queue shifts toward its head instead of reading through a pointer. These
+save 343 LUT4 in each engine with every cycle unchanged (runs/zlib-room,
+commit 6a8ad4a). Table 15.10 gives the budget as measured.
 
 .. table:: Table 15.10 Logic cell budget of release 2
 
@@ -541,8 +549,12 @@ the savings comes from its next full run, and release 2's from its own.
    Item                                    Logic cells     Source
    ======================================  ==============  =========================
    Release 1                               75,642          runs/full-d28cb2c
-   zlib logic (table 15.9)                 about 4,360     runs/ooc-adler32, estimate
-   Savings in the decoder                  7,477           runs/ooc-decoder, alone
-   Release 2                               about 72,525    sum, 86.7% of 83,640
+   Release 2 with the zlib RTL             77,470          runs/full-2b55574
+   Savings in the packer, six engines      2,055           runs/zlib-room, packed
+   Release 2                               75,415          runs/zlib-room, 90.2%
    Ceiling (92% of 83,640)                 76,948
    ======================================  ==============  =========================
+
+The release 2 figure is that of stock synthesis packed alone, which leaves
+1,533 cells below the ceiling. Its full run gives the figure after place and
+route.
