@@ -14,9 +14,10 @@ CORE_TB_FLAGS   := --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert -O
                    --timescale 1ns/1ps
 CORE_SEEDS      := 1 2 3
 
-.PHONY: core-lint-units core-lint core-control core-result core-plant core-smoke core-ooc-tracker core-synth
+.PHONY: core-lint-units core-lint core-control core-result core-plant core-smoke core-ooc-tracker core-ooc-result \
+        core-synth
 CI_TESTS  += core-lint-units core-lint core-control core-result core-plant core-smoke
-FULL_RUNS += core-ooc-tracker core-synth
+FULL_RUNS += core-ooc-tracker core-ooc-result core-synth
 
 CORE_ALL        := $(CORE_CELLS) rtl/core/verify_pkg.sv \
                    $(filter-out rtl/core/verify_pkg.sv,$(sort $(wildcard rtl/core/*.sv)))
@@ -131,7 +132,7 @@ core-smoke-plant: core-smoke
 	  tb_core_smoke: FAIL,CORE_BUILD=$(PLANT_BUILD)/core-smoke-count)
 
 # ----------------------------------------------------------------------------
-# Out-of-context timing of the tracker at 67 MHz
+# Out-of-context timing of the tracker and result assembly at 67 MHz
 # ----------------------------------------------------------------------------
 
 $(CORE_BUILD)/ooc-tracker/tracker.json: rtl/core/verify_pkg.sv rtl/core/tracker.sv
@@ -142,6 +143,16 @@ $(CORE_BUILD)/ooc-tracker/tracker.json: rtl/core/verify_pkg.sv rtl/core/tracker.
 
 core-ooc-tracker: $(CORE_BUILD)/ooc-tracker/tracker.json
 	$(call ooc_pnr,$(CORE_BUILD)/ooc-tracker,$<,67,$(CORE_SEEDS))
+
+# Result assembly with its stored-path Adler-32 unit, with the same settings
+$(CORE_BUILD)/ooc-result/result_assembly.json: $(CORE_RESULT)
+	mkdir -p $(CORE_BUILD)/ooc-result
+	yosys -q -l $(CORE_BUILD)/ooc-result/synth.log -p "read_slang $(CORE_RESULT) --top result_assembly \
+	  -DSYNTHESIS; synth_ecp5 -nowidelut -top result_assembly -json $@; tee -o $(CORE_BUILD)/ooc-result/stat.txt stat"
+
+core-ooc-result: $(CORE_BUILD)/ooc-result/result_assembly.json
+	grep -E "LUT4|TRELLIS_FF|CCU2C" $(CORE_BUILD)/ooc-result/stat.txt
+	$(call ooc_pnr,$(CORE_BUILD)/ooc-result,$<,67,$(CORE_SEEDS))
 
 # ----------------------------------------------------------------------------
 # Registered record handshake between the tracker and result assembly

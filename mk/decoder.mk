@@ -23,10 +23,10 @@ define dec_if_changed
 endef
 
 .PHONY: decoder-lint decoder-cases decoder-sim decoder-plant decoder-long decoder-synth decoder-ooc \
-        decoder-stages decoder-zlib-cases decoder-zlib-sim decoder-zlib-long
+        decoder-adler-ooc decoder-stages decoder-zlib-cases decoder-zlib-sim decoder-zlib-long
 
 CI_TESTS  += decoder-lint decoder-cases decoder-sim decoder-zlib-cases decoder-zlib-sim
-FULL_RUNS += decoder-plant decoder-long decoder-ooc decoder-zlib-long
+FULL_RUNS += decoder-plant decoder-long decoder-ooc decoder-adler-ooc decoder-zlib-long
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -231,6 +231,18 @@ decoder-synth:
 
 decoder-ooc: decoder-synth
 	$(call ooc_pnr,$(DEC_BUILD)/ooc,$(DEC_BUILD)/ooc/decoder.json,67,$(DEC_SEEDS))
+
+# The Adler-32 check alone, with the decoder's script
+DEC_ADLER_OOC := $(DEC_BUILD)/ooc-adler
+
+decoder-adler-ooc:
+	@mkdir -p $(DEC_ADLER_OOC)
+	sed "s/-top decoder\b/-top decoder_adler/" flow/decoder/synth.ys > $(DEC_ADLER_OOC)/synth.ys
+	yosys -q -l $(DEC_ADLER_OOC)/synth.log -p "read_slang -D SYNTHESIS $(DEC_RTL) --top decoder_adler; \
+	  script $(DEC_ADLER_OOC)/synth.ys; write_json $(DEC_ADLER_OOC)/decoder_adler.json; \
+	  tee -o $(DEC_ADLER_OOC)/stat.txt stat"
+	grep -E "LUT4|TRELLIS_FF|CCU2C" $(DEC_ADLER_OOC)/stat.txt
+	$(call ooc_pnr,$(DEC_ADLER_OOC),$(DEC_ADLER_OOC)/decoder_adler.json,67,$(DEC_SEEDS))
 
 # ----------------------------------------------------------------------------
 # Cells by stage, each module synthesized alone with the same script

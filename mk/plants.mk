@@ -150,7 +150,8 @@ ooc-plant-run: $(PLANT_OOC)/pair.json
 
 # The same check held to a planted 1000 MHz on seed 1 of every unit's own run,
 # outside CI because it needs those runs
-OOC_TARGETS := core-ooc-tracker decoder-ooc decoder-back-ooc engine-ooc host-ooc staging-ooc top-sdram-ooc
+OOC_TARGETS := core-ooc-tracker core-ooc-result decoder-ooc decoder-adler-ooc decoder-back-ooc engine-ooc host-ooc \
+               staging-ooc top-sdram-ooc
 OOC_PLANT_UNIT = $(call check_plant,ooc-$(1),python3 flow/ooc_check.py --mhz 1000 $(2)/pnr-1.log,$(2)/pnr-1.log: clock .* below 1000.00 MHz)
 
 .PHONY: ooc-plant-units
@@ -158,7 +159,9 @@ FULL_RUNS += ooc-plant-units
 
 ooc-plant-units: $(OOC_TARGETS)
 	$(call OOC_PLANT_UNIT,tracker,$(CORE_BUILD)/ooc-tracker)
+	$(call OOC_PLANT_UNIT,result,$(CORE_BUILD)/ooc-result)
 	$(call OOC_PLANT_UNIT,decoder,$(DEC_BUILD)/ooc)
+	$(call OOC_PLANT_UNIT,decoder-adler,$(DEC_ADLER_OOC))
 	$(call OOC_PLANT_UNIT,decoder-back,$(BACK_OOC))
 	$(call OOC_PLANT_UNIT,engine,$(ENGINE_BUILD)/ooc)
 	$(call OOC_PLANT_UNIT,host,$(HOST_BUILD)/ooc)
