@@ -86,3 +86,62 @@ bench is a smoke check of the units alone. The engine slice, the decoder's
 collection register, the stored path and the header and trailer handling are
 not written, and their cells in the specification are estimates. The units
 were placed on seeds 1 and 2 only.
+
+## Release 2: the zlib logic in the units
+
+`make adler32-ooc` was run again on the zlib RTL of commit 2b55574, whose
+Adler-32 units are those of 4568b3a. It gave the same cells and the same
+frequencies on both seeds (319 and 857 logic cells, 204.33 and 207.30 MHz,
+229.04 and 217.86 MHz). The units that hold the zlib logic were then timed
+alone at 67 MHz at 2b55574 and, for the figures before zlib, on the RTL of
+02e55ab, the last commit on main without zlib (runs/ooc-decoder section 8,
+runs/ooc-engine section 8, runs/ooc-tracker run 8). Every seed of every
+unit meets 67 MHz. The table below gives the worst seed of each and its
+growth in logic cells against the specification's logic budget for zlib
+framing (table 15.9).
+
+| Unit | Seeds | Worst seed after | Worst seed before | Cells before | Cells after | Growth | Budget |
+|---|---|---|---|---|---|---|---|
+| compressor engine, each of 6 | 3 | 75.38 MHz | 82.74 MHz | 3,287 | 4,218 | 931 | about 379 |
+| decoder | 3 | 72.84 MHz | 73.57 MHz | 28,043 | 29,418 | 1,375 | about 1,177 |
+| decoder_adler, alone | 2 | 153.66 MHz | none | none | 1,042 | part of the decoder | |
+| result assembly | 3 | 80.95 MHz | 78.54 MHz | 1,954 | 3,154 | 1,200 | 857 |
+| tracker | 3 | 74.09 MHz | 75.05 MHz | 9,322 | 9,190 | -132 | about 50 with the other units |
+
+The engine's budget is the slice's 319 cells and about 60 for the packer's
+header and trailer. The slice takes the 319 cells of its budget, and the
+packer 537, because the trailer is shifted across 136 bits and each place
+of the output queue selects among three words. The six engines take 5,586
+cells against about 2,274, which is 3,312 more and most of the excess. The
+decoder is 198 cells over, result assembly 343, and the tracker's format
+bit costs no cells within the mapper's spread.
+
+The whole design was synthesized with the reduced-effort script of CI and
+packed (`make ci-pack`) at both commits to compare with the budget of
+release 2 (table 15.10). Its logic cells are those of nextpnr's packer.
+
+| Commit | TRELLIS_COMB | Share of 83,640 | TRELLIS_FF |
+|---|---|---|---|
+| 02e55ab (before zlib) | 69,785 | 83.4 % | 31,719 |
+| 2b55574 (zlib) | 78,131 | 93.4 % | 34,651 |
+
+The zlib RTL adds 8,346 cells against the budget's 4,360. The units timed
+alone account for 8,029 of them (six engines, decoder, result assembly and
+tracker). The other 317 lie in units not timed alone (dispatcher, register
+file, host interface) and in the difference between a unit's synthesis
+alone and in the whole design. The budget's estimate of 72,525 cells for
+release 2 is 5,606 below 78,131. Of these, 3,986 are the excess of the
+zlib logic, and 1,620 were there before zlib: the budget started from
+release 1's 75,642 cells less the decoder's 7,477, which is 68,165 against
+the 69,785 of 02e55ab. That difference comes from the reduced-effort script,
+which its own notes put at about 2 % more LUTs than the stock flow, and
+from the changes that reached main between release 1 and 02e55ab. The two
+were not separated. The ceiling of 92 % (76,948 cells) is missed by 1,183
+cells on this count. The stock synthesis of the full-size run gives the
+figure that counts.
+
+No unit missed 67 MHz, so no RTL was changed and no bench was run again.
+Only the core clock of each unit is timed. Hold, the ports of each unit and
+the paths between units are not, and they are for the full-size run. The
+dispatcher, register file and host interface were not timed or counted
+alone.

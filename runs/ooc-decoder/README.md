@@ -353,3 +353,61 @@ four-state simulation, and no output depends on them. The three seeds of
 165cae3 leave 10 % to 12 % over 67 MHz, but runs 15 to 17 showed that a
 seed can move by a few percent with the placement alone, and the zlib logic
 will change the decoder's netlist again.
+
+## 8. Release 2 with zlib framing
+
+The decoder was timed again on the zlib RTL of commit 2b55574, which adds
+the header and trailer handling of the front end and the Adler-32 check
+(decoder_adler with its adler32_word unit). The command is `make
+decoder-ooc` with the flow of section 1 on seeds 1 and 2, and `make
+decoder-ooc DEC_SEEDS=3` for the third seed. The decoder RTL of 165cae3 is
+that of commit 02e55ab, the last one on main without zlib, so the 165cae3
+row is the figure before zlib. The table below compares the two. Chain cells
+are derived as in section 6.
+
+| Commit  | LUT4   | CCU2C | Chain cells | DPR16X4 | FF    | EBR | TRELLIS_COMB | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|---------|--------|-------|-------------|---------|-------|-----|--------------|--------------|--------------|--------------|
+| 165cae3 | 23,755 | 852   | 710         | 312     | 7,299 | 16  | 28,043       | 73.57        | 75.20        | 74.37        |
+| 2b55574 | 24,734 | 1,010 | 790         | 312     | 8,020 | 16  | 29,418       | 72.84        | 75.23        | 74.73        |
+
+Every seed meets 67 MHz with at least 8.7 % to spare, and no worst path
+passes through the zlib logic. Seed 1 ends in the walk, from the symbol
+loop's group entry to a stop flag of the first walk stage. Seeds 2 and 3
+end in the copy loop, from the queue's read pointers through the slot
+selects to the copy position (decoder_queue.sv line 103 and
+decoder_copy.sv line 82 in the report's sources), which was the worst path
+of 165cae3 too:
+
+```
+Info:                          Sink front.walk.stage_stop_TRELLIS_FF_Q_5.DI
+Info: 2.56 ns logic, 11.17 ns routing
+Info: Max frequency for clock 'clk': 72.84 MHz (PASS at 67.00 MHz)
+
+Info:                          Sink back.copy.position_TRELLIS_FF_Q_5.DI
+Info: 3.32 ns logic, 10.07 ns routing
+Info: Max frequency for clock 'clk': 74.73 MHz (PASS at 67.00 MHz)
+```
+
+The decoder grows by 1,375 logic cells. The Adler-32 check alone was
+synthesized with the same script and `-top decoder_adler` and placed on
+seeds 1 and 2 (`make decoder-adler-ooc`):
+
+| Part          | Commit  | LUT4 | CCU2C | FF  | TRELLIS_COMB | Seed 1 (MHz) | Seed 2 (MHz) |
+|---------------|---------|------|-------|-----|--------------|--------------|--------------|
+| decoder_adler | 2b55574 | 670  | 149   | 662 | 1,042        | 153.66       | 156.10       |
+
+Its worst path runs from the job slot's zlib flag through the word select
+into the weighted sums of adler32_word (2.09 ns of logic, 4.42 ns of
+routing on seed 1). The other 333 cells of the growth lie in the front
+end's header and trailer handling, which changed decoder_fetch,
+decoder_offsets, decoder_loop, decoder_symbols and decoder_fields. They
+were not counted stage by stage.
+The specification's logic budget for zlib framing estimated 1,177 cells
+for the decoder (adler32_word 857, the collection register about 70, the
+header, trailer and compare about 250), so the decoder is 198 cells over
+its estimate.
+
+Out of context the input ports of decoder_adler are not timed, so the
+paths from the back end's output into the collection banks are timed only
+in the whole decoder, where none of them is the worst. No RTL was
+changed for this record, so the decoder benches were not run again.

@@ -109,3 +109,56 @@ given, without a record, when the common frequency check was planted.
 | 4   | 9fd63d7 | 2,691 | 208   | 2,001 | 8   | 82.74        | 89.12        |
 
 The placed engine takes 3,287 TRELLIS_COMB cells.
+
+## 8. Release 2 with zlib framing
+
+The engine was timed on the zlib RTL of commit 2b55574 with `make
+engine-ooc` (seeds 1 and 2) and `make engine-ooc ENGINE_SEEDS=3`. It now
+holds its slice of result assembly (result_slice with adler32_byte), a
+queue of two sums and the format bit of each job, and the coder packs the
+zlib header in front of the first item and the Adler-32 trailer after the
+last. The engine RTL of run 4 (9fd63d7) is that of commit 02e55ab, the last
+one on main without zlib, so run 4 is the figure before zlib.
+
+| Run | Commit  | LUT4  | CCU2C | FF    | EBR | TRELLIS_COMB | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|-----|---------|-------|-------|-------|-----|--------------|--------------|--------------|--------------|
+| 4   | 9fd63d7 | 2,691 | 208   | 2,001 | 8   | 3,287        | 82.74        | 89.12        | not run      |
+| 5   | 2b55574 | 3,398 | 298   | 2,282 | 8   | 4,218        | 79.98        | 75.38        | 80.50        |
+
+Every seed meets 67 MHz, the slowest with 12.5 % to spare against 23 %
+before. The worst path of every seed now lies in the zlib logic of the
+packer. It runs from the item count (seeds 1 and 3) or a register that
+synthesis names after the byte count (seed 2) through the byte count, the 4 trailer bytes added for a zlib job (engine_coder.sv
+lines 241 to 244), the expansion compare and the count of end words into
+the write data of the output queue:
+
+```
+Info:   clk-to-q  0.40  0.40 Source coder.item_count_TRELLIS_FF_Q_5.Q
+Info:                          Sink coder.queue_word_TRELLIS_FF_Q_237.DI
+Info: 4.43 ns logic, 8.07 ns routing
+Info: Max frequency for clock 'clk': 79.98 MHz (PASS at 67.00 MHz)
+
+Info:                          Sink coder.queue_word_TRELLIS_FF_Q_99.DI
+Info: 4.45 ns logic, 8.81 ns routing
+Info: Max frequency for clock 'clk': 75.38 MHz (PASS at 67.00 MHz)
+```
+
+The engine grows by 931 logic cells, and the six engines by 5,586. Two
+parts were synthesized alone with `synth_ecp5 -nowidelut` and packed with
+`nextpnr-ecp5 --out-of-context --pack-only`, at 02e55ab and at 2b55574:
+
+| Part           | Commit  | LUT4  | CCU2C | FF  | TRELLIS_COMB |
+|----------------|---------|-------|-------|-----|--------------|
+| engine_coder   | 02e55ab | 1,295 | 76    | 516 | 1,531        |
+| engine_coder   | 2b55574 | 1,804 | 86    | 516 | 2,068        |
+| result_slice   | 2b55574 | 121   | 80    | 220 | 319          |
+
+The slice takes the 319 cells that the specification's logic budget gives
+it. The packer grows by 537 cells against about 60 in that budget. A
+zlib job's trailer can start at any of 14 byte offsets behind the last
+item, so its 32 bits are shifted across 136 bits, and each place of the
+output queue now takes one of three words of that field in place of one of
+two. The rest of the growth, about 75 cells, is the queue of two sums and
+the format bit in the engine's job places.
+
+No RTL was changed for this record, so engine-test was not run again.

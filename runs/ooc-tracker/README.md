@@ -181,6 +181,53 @@ about 2.5 ns of logic and 9.4 to 11.0 ns of routing:
 Synthesis names most cells after done_hit, record_flags or grant_pick, so
 the cell names of the other seeds do not show the logic.
 
+## Run 8: zlib framing (commit 2b55574)
+
+The zlib RTL adds a format bit to every tracker entry, the retry queue and
+the record offer, and to result assembly the zlib header of stored records,
+the Adler-32 of the stored payload (adler32_word) and the one or two tail
+words that carry it. Both units were timed at 2b55574 and, as the figures
+before zlib, at 02e55ab, the last commit on main without zlib, whose tracker
+and result assembly differ from those of run 7 (the second done holding
+place and the core reset stages). The tracker was run with `make
+core-ooc-tracker`. Result assembly was run by hand at 02e55ab with the
+commands of run 7 and at 2b55574 with `make core-ooc-result`, which holds
+the same settings and reads the Adler-32 units too. Every run used seeds 1
+to 3, and TRELLIS_COMB is nextpnr's count of logic cells.
+
+| Unit | Commit | LUT4 | CCU2C | FF | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|---|
+| tracker | 02e55ab (before) | 9,262 | 19 | 4,032 | 9,322 | 78.39 MHz | 78.75 MHz | 75.05 MHz |
+| tracker | 2b55574 (after) | 9,130 | 19 | 4,050 | 9,190 | 80.55 MHz | 74.69 MHz | 74.09 MHz |
+| result assembly | 02e55ab (before) | 1,864 | 32 | 926 | 1,954 | 80.10 MHz | 78.54 MHz | 79.47 MHz |
+| result assembly | 2b55574 (after) | 2,698 | 179 | 1,399 | 3,154 | 83.06 MHz | 81.70 MHz | 80.95 MHz |
+
+Every seed of both units meets 67 MHz, the slowest (tracker, seed 3) with
+10.6 % to spare. The tracker's worst paths are the grant and query logic
+of the earlier runs. Seeds 2 and 3 end in decoder_start_stream_bytes, and
+seed 1 starts at a register that synthesis named after query_engine:
+
+    seed 1: 2.73 ns logic, 9.68 ns routing   (12.42 ns)
+    seed 2: 2.56 ns logic, 10.83 ns routing  (13.39 ns), ends at decoder_start_stream_bytes
+    seed 3: 2.73 ns logic, 10.76 ns routing  (13.50 ns), ends at decoder_start_stream_bytes
+
+The format bit adds 18 flip-flops to the tracker, and its LUT4 count falls
+by 132, which is within the spread of the mapper on this unit. Result
+assembly's worst paths run between the arrival register and the push data
+of the result buffer (seeds 1 and 3) and from the push data through the
+source word count to the arrival register (seed 2, result_assembly.sv lines
+177 and 249 in the report's sources), 12.0 to 12.4 ns with 2.7 to 3.4 ns
+of logic. None passes through the Adler-32 unit, whose own worst path alone
+is 4.4 ns (runs/ooc-adler32).
+
+Result assembly grows by 1,200 logic cells against 857 in the
+specification's logic budget, which counted adler32_word alone. The other
+343 cells were not counted part by part. Besides the unit, the RTL adds the
+tail words, whose trailer is shifted to any of eight byte offsets behind
+the last source byte, the wider carry of zlib stored words, and the zlib
+header and record types. No RTL was changed for this
+record, so core-control, core-result and core-boundary were not run again.
+
 ## Tracker outputs still combinational
 
 After this change eleven tracker outputs are not driven straight from
