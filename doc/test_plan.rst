@@ -802,8 +802,10 @@ Table 7.2 lists the tests.
    (outside CI)          entry for 9-bit literals, the group credit compared with
                          <=, the older bypass register read from the newest, and
                          ready raised in the end cycle
-   decoder-ooc           the decoder alone at 67 MHz, seeds 1 and 2 side by side;       68.42 and 68.14 MHz
-   (outside CI)          fails below 67 MHz                                             (runs/ooc-decoder, 06d91ea)
+   decoder-ooc           the decoder alone at 67 MHz, seeds 1 and 2 side by side;       72.84 and 75.23 MHz
+   (outside CI)          fails below 67 MHz                                             (runs/ooc-decoder, 2b55574)
+   decoder-adler-ooc     the Adler-32 check alone at 67 MHz, seeds 1 and 2, with the    153.66 and 156.10 MHz
+   (outside CI)          decoder's script                                               (runs/ooc-decoder, 2b55574)
    decoder-front-lint    Verilator lint of the front end alone                          clean
    decoder-front-sim     the front end against a reference of its groups, 400 jobs on   passes
                          seeds 1 and 2: read index, loop cycle of every word, emit
@@ -893,6 +895,8 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    mismatch, a flipped bit and a double failure, flags
                                    checked by check_smoke.py
    core-ooc-tracker (full)         tracker alone at 67 MHz on seeds 1 to 3                     ooc-plant
+   core-ooc-result (full)          result assembly with adler32_word alone at 67 MHz on        ooc-plant
+                                   seeds 1 to 3
    core-synth (full)               whole-core synthesis on the FPGA cell library, cell counts  synth-plant
    engine-test                     engine against the model with minimum match 3 and 4,        engine-test-plant
                                    directed, back-to-back, idle-start, short, retry-wait and
