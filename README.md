@@ -68,7 +68,7 @@ it was made from.
 | Hold on every clock | no hold violation on any seed | met | `runs/full-2b55574`, 2b55574 |
 | Every crossing listed, synchronized and bounded | 7 domain pairs on every seed, worst 4.14 ns against 8 ns; 450 host-to-SDRAM link connections flop to flop, worst 4.98 ns of 8 | met | `runs/full-2b55574`, 2b55574 |
 | The ten worst paths per clock listed | ten worst setup endpoints of every clock on every seed, each seed's endpoint arrival times equal to nextpnr's | met | `runs/full-2b55574`, `runs/worst-paths` |
-| Logic cells at or below 92% (76,949) | 77,470 of 83,640 (92.6%) with the zlib RTL, 521 over; the zlib RTL costs about 8,350 cells against its 4,360 estimate (6a92dcc without zlib or decoder savings: 76,029, 90.9%) | not met | `runs/full-2b55574`, 2b55574 |
+| Logic cells at or below 92% (76,949) | 77,470 of 83,640 (92.6%) with the zlib RTL, 521 over; the zlib RTL costs about 8,350 cells against its 4,360 estimate (6a92dcc without zlib or decoder savings: 76,029, 90.9%) | not met at 2b55574; 75,415 (90.2%) after the packer savings of b81a172 by stock synthesis and packing only, not yet placed and routed | `runs/full-2b55574`, 2b55574; `runs/zlib-room`, b81a172 |
 | Every port with its pin and I/O standard | 78 ports in banks 1, 2, 3 (3.3 V) and 6, 7 (2.5 V), checked against the LPF and the package database | met | `make ci-pins`, `make docs-check` |
 | Committed seed and one of three others meet every clock | all four seeds meet every clock | met | `runs/full-2b55574`, 2b55574 |
 | Units timed alone, a third faster than their clock | before the zlib RTL: decoder 73.57, 75.20, 74.37 MHz (67), its back end 76.31 and 77.69; engine 82.74 and 89.12, staging 91.89, 89.98, 92.57, tracker 78.39 and 78.75 with two done holding places, result assembly 80.10, 78.54, 79.47, adler32_byte 204.33 and 207.30, adler32_word 229.04 and 217.86 (67); SDRAM 200.56 and 212.45, hif_logic 174.16 and 182.48 (167) | met before the zlib RTL; the decoder, engine and result assembly with their zlib logic not yet timed alone | `runs/ooc-decoder`, 165cae3; tracker `runs/core-tests`, 5e44a53; result assembly `runs/ooc-tracker`, 425e5f6; `runs/ooc-engine`, `runs/ooc-staging`, 9fd63d7; `runs/ooc-adler32`, 4568b3a; `runs/margins-sys`; other `runs/ooc-*` |
@@ -101,8 +101,13 @@ on all four seeds, hold too, but packs 77,470 logic cells (92.6%), 521 over
 the 92% ceiling. The zlib RTL as built costs about 8,350 cells against the
 4,360 of the specification's budget, most of it in the six engines (about
 887 cells each: the Adler-32 unit, the two-sum trailer queue and the packer's
-trailer insertion). Not yet done: savings that bring the device under the
-ceiling with no cycle change, the zlib units timed alone, coverage and the
+trailer insertion). The engines' packer was since rebuilt with no cycle change
+(trailer placed by byte lanes, output queue shifting to one place), and the
+device packs 75,415 cells (90.2%) without place and route
+(`runs/zlib-room`, b81a172); every zlib unit alone meets 67 MHz on every
+seed (`runs/ooc-decoder`, `runs/ooc-engine`, `runs/ooc-tracker`,
+`runs/ooc-adler32`, 2b55574). Not yet done: the full run that confirms the
+cell figure and clocks with the savings, coverage and the
 netlist smoke test with the zlib RTL, the full-length zlib rates on main, a
 planted fault drawn in the zlib logic, and the release run from a clean
 checkout.
