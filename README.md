@@ -119,7 +119,9 @@ it.
 
 1. **Logic cells.** Run 2b55574 packs 77,470 of 83,640 logic cells (92.6%)
    against a ceiling of 76,949 (92%). This is the first attempt with the
-   zlib RTL; the decoder savings of about 7,500 cells are in it. The engines'
+   zlib RTL; the decoder savings of about 7,500 cells are in it. The
+   packer savings of b81a172 give 75,415 cells (90.2%) by packing alone;
+   the full run that confirms them has not been made. The engines'
    zlib logic is the largest growth (per unit alone: engine 2,691 to 3,398
    LUT4 each, decoder 23,543 to 24,548, result assembly 1,864 to 2,698).
 2. **Sizes.** The decoder is 24,548 LUT4 alone with its zlib logic, against
