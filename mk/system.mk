@@ -24,7 +24,7 @@ SYSTEM_BENCH     = tb/top/top_bench_pkg.sv $(SYSTEM_STAND_INS) $(SYSTEM_RTL) tb/
 SYSTEM_CI_TESTS := smoke short core_reset rx_reset full_reset lost_result link_loss line_rate sdram_turnaround \
                    job_overtake result_overtake stale_ack lost_ack
 SYSTEM_LONG     := parity_abort trace line_rate_long
-SYSTEM_ZLIB     := zlib_mix zlib_line_rate
+SYSTEM_ZLIB     := zlib_smoke zlib_mix zlib_line_rate
 SYSTEM_ZLIB_LONG := zlib_line_rate_long
 
 .PHONY: system-netlist-synth system-checkers system-build system-sim system-long system-ring system-plant system-netlist \
@@ -78,12 +78,20 @@ system-long: system-build
 
 # zlib jobs over the link: raw and zlib jobs mixed, and random blocks as zlib
 # stored records at line rate both ways
-.PHONY: system-zlib system-zlib-long
-CI_TESTS  += system-zlib
+.PHONY: system-zlib system-zlib-long system-zlib-plant
+CI_TESTS  += system-zlib system-zlib-plant
 FULL_RUNS += system-zlib-long
 
 system-zlib: system-build
 	$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top $(SYSTEM_BUILD)/sim/logs $(SYSTEM_ZLIB)
+
+# One byte changed in the second record of zlib_smoke, a zlib stored record,
+# must fail that record
+system-zlib-plant: system-build
+	$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top $(SYSTEM_BUILD)/sim/plant-zlib zlib_smoke +plant_record=1 || true
+	grep -q "^FAIL zlib_smoke" $(SYSTEM_BUILD)/sim/plant-zlib/zlib_smoke.log
+	grep -m 1 "RECORD CHECK FAILED: .* (type 5," $(SYSTEM_BUILD)/sim/plant-zlib/zlib_smoke.log
+	@echo "system-zlib-plant: wrong zlib stored record caught"
 
 system-zlib-long: system-build
 	$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top $(SYSTEM_BUILD)/sim/logs $(SYSTEM_ZLIB_LONG)
@@ -196,8 +204,10 @@ system-netlist-synth:
 	  yosys -q -l $(SYSTEM_BUILD)/netlist/synth.log -c tb/top/netlist.tcl > /dev/null
 	grep -A14 " cells$$" $(SYSTEM_BUILD)/netlist/stat.txt | head -15
 
-# The netlist build takes about 25 minutes and 4 GB, the smoke test itself
-# runs far slower than on the RTL
+# The netlist build takes about 25 minutes and 4 GB, the smoke tests
+# themselves run far slower than on the RTL
+SYSTEM_NETLIST_TESTS := smoke zlib_smoke
+
 system-netlist: system-netlist-synth model-lib
 	python3 tb/top/netlist_cells.py $(SYSTEM_CELLS) $(SYSTEM_NETLIST_CELLS)
 	@echo "system: netlist bench build in $(SYSTEM_BUILD)/netlist"
@@ -207,11 +217,15 @@ system-netlist: system-netlist-synth model-lib
 	  --Mdir $(SYSTEM_BUILD)/netlist/obj $(SYSTEM_LINK) $(SYSTEM_NETLIST_BENCH) $(CURDIR)/$(SYSTEM_CPP) \
 	  -o ../tb_top > $(SYSTEM_BUILD)/netlist/build.log 2>&1 \
 	  || { grep -m 20 -i error $(SYSTEM_BUILD)/netlist/build.log; exit 1; }
-	$(SYSTEM_RUN) $(SYSTEM_BUILD)/netlist/tb_top $(SYSTEM_BUILD)/netlist/logs smoke
+	$(SYSTEM_RUN) $(SYSTEM_BUILD)/netlist/tb_top $(SYSTEM_BUILD)/netlist/logs $(SYSTEM_NETLIST_TESTS)
 
-# The netlist smoke test on a wrong expected record must fail on that record
+# The netlist smoke tests with one record byte changed must fail on that
+# record, a raw stream in smoke and a zlib stored record in zlib_smoke
 system-netlist-plant: system-netlist
 	$(SYSTEM_RUN) $(SYSTEM_BUILD)/netlist/tb_top $(SYSTEM_BUILD)/netlist/plant smoke +plant_record=2 || true
 	grep -q "^FAIL smoke" $(SYSTEM_BUILD)/netlist/plant/smoke.log
 	grep -m 1 "RECORD CHECK FAILED" $(SYSTEM_BUILD)/netlist/plant/smoke.log
-	@echo "system-netlist-plant: wrong record caught"
+	$(SYSTEM_RUN) $(SYSTEM_BUILD)/netlist/tb_top $(SYSTEM_BUILD)/netlist/plant zlib_smoke +plant_record=1 || true
+	grep -q "^FAIL zlib_smoke" $(SYSTEM_BUILD)/netlist/plant/zlib_smoke.log
+	grep -m 1 "RECORD CHECK FAILED: .* (type 5," $(SYSTEM_BUILD)/netlist/plant/zlib_smoke.log
+	@echo "system-netlist-plant: wrong records caught"

@@ -16,6 +16,7 @@
   import "DPI-C" function void tb_stream_byte(input int value);
   import "DPI-C" function int  tb_record_failures();
   import "DPI-C" function int  tb_records_checked();
+  import "DPI-C" function int  tb_records_of_type(input int record_type);
   import "DPI-C" function int  tb_records_missing();
   import "DPI-C" function int  tb_stream_partial();
 

@@ -42,6 +42,7 @@ uint64_t stream_offset = 0;
 int failures = 0;
 int records_checked = 0;
 int plant_record = -1;
+int records_of_type[6] = {};
 
 constexpr int kMinMatch = 3;
 constexpr size_t kHeaderBytes = 32;
@@ -66,10 +67,12 @@ uint64_t word(const Bytes& bytes, size_t index) {
 
 void check_record(Bytes record) {
   int number = records_checked++;
-  if (number == plant_record) record[40] ^= 0x01;
+  // A 40-byte record, a raw stored one of one byte, has its last byte flipped
+  if (number == plant_record) record[record.size() > 40 ? 40 : record.size() - 1] ^= 0x01;
 
   uint64_t w0 = word(record, 0);
   uint32_t id = uint32_t(word(record, 1));
+  if (record[0] >= 1 && record[0] <= 5) records_of_type[record[0]]++;
   auto it = jobs.find(id);
   if (it == jobs.end()) {
     fail(id, "record for a job that was never sent");
@@ -215,6 +218,8 @@ void tb_stream_byte(int value) {
 int tb_record_failures() { return failures; }
 
 int tb_records_checked() { return records_checked; }
+
+int tb_records_of_type(int type) { return type >= 1 && type <= 5 ? records_of_type[type] : 0; }
 
 // Jobs that still owe a record, and bytes of a record not yet closed
 int tb_records_missing() {

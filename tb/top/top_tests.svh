@@ -108,6 +108,31 @@
     expect_counter("DROPPED_FRAMES", DROPPED_FRAMES, 0, 0);
   endtask
 
+  // The smoke jobs framed as zlib, beside raw jobs, one-byte jobs of both
+  // formats and random jobs that zlib stores
+  localparam int ZLIB_SMOKE_TYPES [4] = '{1, 2, 4, 5};
+
+  task automatic test_zlib_smoke();
+    bring_up();
+    void'(add_job(100, 0, EXPECT_MODEL, -1, 1));
+    void'(add_job(300, 1, EXPECT_MODEL, -1, 1));
+    void'(add_job(64, 2, EXPECT_MODEL, -1, 1));
+    void'(add_job(1500, 0, EXPECT_MODEL, -1, 0));
+    void'(add_job(1, 1, EXPECT_MODEL, -1, 1));
+    void'(add_job(700, 2, EXPECT_MODEL, -1, 1));
+    void'(add_job(1, 0, EXPECT_MODEL, -1, 0));
+    void'(add_job(17, 1, EXPECT_MODEL, -1, 1));
+    wait_records(3_000);
+    expect_counter("DROPPED_FRAMES", DROPPED_FRAMES, 0, 0);
+
+    // Every record is the model's, so this only shows what the jobs gave
+    foreach (ZLIB_SMOKE_TYPES[i])
+      if (tb_records_of_type(ZLIB_SMOKE_TYPES[i]) == 0)
+        fail("TEST", $sformatf("no record of type %02x", 8'(ZLIB_SMOKE_TYPES[i])));
+    $display("[%0t] record types 01 %0d, 02 %0d, 03 %0d, 04 %0d, 05 %0d", $time, tb_records_of_type(1),
+             tb_records_of_type(2), tb_records_of_type(3), tb_records_of_type(4), tb_records_of_type(5));
+  endtask
+
   // Raw and zlib jobs of every class, short and long, sent in turn
   task automatic test_zlib_mix();
     bring_up();
@@ -729,6 +754,7 @@
       "line_rate":    test_line_rate(24);
       "line_rate_long": test_line_rate(300);
       "zlib_mix":     test_zlib_mix();
+      "zlib_smoke":   test_zlib_smoke();
       "zlib_line_rate": test_line_rate(24, 1);
       "zlib_line_rate_long": test_line_rate(300, 1);
       "sdram_turnaround": test_sdram_turnaround();
