@@ -29,7 +29,7 @@ COLUMNS = ["id", "file", "line", "operator", "check", "original"]
 # Files a fault may be drawn from, with the check that must catch it
 TARGETS = [
     (r"^rtl/core/engine.*\.sv$", "engine-test verification-core"),
-    (r"^rtl/core/decoder.*\.sv$", "decoder-sim verification-core"),
+    (r"^rtl/core/decoder(?!_adler).*\.sv$", "decoder-sim decoder-zlib-sim verification-core"),
     (r"^rtl/core/(staging|compressed_fifo).*\.sv$", "staging-tb verification-core"),
     (r"^rtl/core/(tracker|dispatcher|result_assembly|verify_core)\.sv$", "core-control core-smoke verification-core"),
     (r"^rtl/top/(hif|rgmii).*\.sv$", "host-sim system-sim"),
@@ -37,6 +37,8 @@ TARGETS = [
     # The SDRAM link modules are compiled by the host bench, not the SDRAM one
     (r"^rtl/top/sdram_(link_pipe|client_port|controller_port)\.sv$", "host-sim"),
     (r"^constraints/top\.lpf$", "ci-pins-elaborated"),
+    # zlib framing: the Adler-32 units, the engine slices and the decoder's check
+    (r"^rtl/core/(decoder_adler|result_slice|adler32_\w+)\.sv$", "adler32-test decoder-zlib-sim verification-core-zlib"),
 ]
 
 # Fixed list of operators: name, pattern, replacement
