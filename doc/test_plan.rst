@@ -26,13 +26,21 @@ model, with the same stimulus. The yosys ECP5 library holds DP16KD and
 PDPW16KD only as blackboxes, so they cannot be used for simulation. Every output
 of verify_core is written in every cycle and the two traces must be identical,
 from the first cycle of reset. The stimulus sends jobs of 1 to 4096 bytes,
-stalls the result port and reads the registers in a loop. Verilator is used
-for speed. Every variable starts at zero in both builds, because flops without
+raw and zlib in turn, stalls the result port and reads the registers in a
+loop. The odd jobs of the first twelve are zlib, then the even jobs of the
+next twelve, so every length and class of the cycle is sent in both formats.
+Each record's type must be 01 or 02 for a raw job and 04 or 05 for a zlib
+job, with the job's length and, for a stored record, n + 5 or n + 11 payload
+bytes, and a run must return records of types 01, 02, 04 and 05. Verilator is
+used for speed. Every variable starts at zero in both builds, because flops without
 a reset would otherwise differ by their random start values alone.
 
 The same bench runs four-state in Icarus on the ASIC library and checks that
 no control output of verify_core is unknown in any cycle after reset is
-released. The core elaborates in Icarus since commit 7105362, which wrote the
+released, and that no word of a record on the result port is unknown. Its
+four jobs give one record of each of the types 01, 02, 04 and 05, so the
+Adler-32 trailers of a zlib stream and of a zlib stored record are among the
+words checked. The core elaborates in Icarus since commit 7105362, which wrote the
 decoder's tables as flat vectors with the same logic.
 
 Every check is also run once against a planted fault and must report it.
@@ -191,25 +199,25 @@ minutes together, the Verilator build included.
    Short jobs                 verification-core-short      the three short-job sets alone, without the record, so    6.0000 B/cycle on every
                               (outside CI)                 that they can run beside verification-core-full           set (runs/core-rates,
                                                                                                                      225caa0)
-   zlib jobs                  verification-core-zlib       the 11 CI scenarios with raw and zlib jobs mixed (ZLIB    passes on the zlib RTL
-                              (outside CI until the zlib   drawn per job), zlib_edges and zlib_faults; records of    branches, 13 of 13, 329
-                              RTL is on main)              types 04 and 05 against the model, the verdict 11 cycles  records inflated; fails on
-                                                           after out_last on zlib jobs, and every record inflated    main's RTL, 13 of 13
-                                                           by inflate_records.py                                     (runs/zlib-tests)
-   zlib_edges                 verification-core-zlib       one-byte raw and zlib jobs, 4096-byte and 300-byte jobs   passes (zlib RTL)
+   zlib jobs                  verification-core-zlib       the 12 CI scenarios with raw and zlib jobs mixed (ZLIB    passes, 14 of 14, 353
+                                                           drawn per job), zlib_edges and zlib_faults; records of    records inflated, 132 of
+                                                           types 04 and 05 against the model, the verdict 11 cycles  type 04 and 95 of type 05
+                                                           after out_last on zlib jobs, and every record inflated    (runs/zlib-cells)
+                                                           by inflate_records.py
+   zlib_edges                 verification-core-zlib       one-byte raw and zlib jobs, 4096-byte and 300-byte jobs   passes
                                                            whose zlib stream is exactly n bytes (kept) and n + 1
                                                            (stored), random zlib jobs of 4089 to 4096 bytes (stored
                                                            records with n mod 8 from 0 to 7), text jobs with the
                                                            trailer at each byte offset of a word, each followed by
                                                            a raw and a zlib job of 1 to 8 bytes; result stalls 20%
-   zlib_faults                verification-core-zlib       one zlib job per episode: a trailer bit flipped on its    passes (zlib RTL)
+   zlib_faults                verification-core-zlib       one zlib job per episode: a trailer bit flipped on its    passes
                                                            way to the decoder (ADLER, the retry passes, type 04
                                                            with first code 0F), the flip again on the retry (type
                                                            05, codes 0F and 0F), the ADLER fault (FAULT_ARM bit 6)
                                                            aimed at engine 0 through FAULT_ENGINE with the retry
                                                            passing, and the same with the retry flipped once it
                                                            has been loaded (type 05)
-   Planted zlib record        verification-core-zlib-      zlib_edges, every job zlib, with a wrong expected CRC-32  caught (zlib RTL)
+   Planted zlib record        verification-core-zlib-      zlib_edges, every job zlib, with a wrong expected CRC-32  caught
                               plant                        must fail
    zlib rates                 verification-core-full-zlib  every set of the frozen corpus framed as zlib, 256        see runs/zlib-tests
                               (outside CI)                 blocks at full rate, and the short-job sets at the zlib
@@ -227,13 +235,21 @@ minutes together, the Verilator build included.
                                                            assignments and both per file in the core coverage        coverage, af1fc06)
                                                            record; 90% required on the combined figure; built and
                                                            merged in mk/coverage.mk
-   Library comparison         verification-cells           40 jobs, 1 to 4096 bytes, random result stalls, register  passes, 19,136 cycles
-                                                           reads, both libraries, every output in every cycle
-   Planted output difference  verification-cells-plant     res_valid inverted in cycle 60 of the FPGA trace          passes (caught)
-   Unknowns after reset       verification-xprop           4 jobs on the ASIC library in Icarus, job_ready,          passes, 4 records, 0
-                                                           res_valid, res_last, res_abort, csr_phase and every       unknown control values
-                                                           trace valid checked in every cycle after reset            (7105362)
-   Planted unknown            verification-xprop-plant     res_valid forced unknown in cycle 40                      passes (caught)
+   Library comparison         verification-cells           40 jobs, 1 to 4096 bytes, raw and zlib in turn (zlib      passes, 15,777 cycles;
+                                                           jobs of one byte, of 4 KB and stored ones among them),    types 01 14, 02 6, 04 14
+                                                           random result stalls, register reads, both libraries,     and 05 6 on each library
+                                                           every output in every cycle; each record's type, job      (runs/zlib-cells)
+                                                           length and stored payload size checked against its job
+   Planted output difference  verification-cells-plant     res_valid inverted in cycle 60 of the FPGA trace; 4 jobs  passes (both caught)
+                                                           sent without the ZLIB bit must fail the record check
+   Unknowns after reset       verification-xprop           4 jobs on the ASIC library in Icarus, records of types    passes, 4 records, 0
+                                                           01, 02, 04 and 05 checked as in verification-cells;       unknown values (runs/zlib-
+                                                           job_ready, res_valid, res_last, res_abort, csr_phase and  cells)
+                                                           every trace valid checked in every cycle after reset,
+                                                           and res_data in every record word
+   Planted unknown            verification-xprop-plant     res_valid forced unknown in cycle 40, and res_data in     passes (both caught)
+                                                           the first record word from cycle 64 (the trailer word of
+                                                           job 1, a zlib stored record)
    Unknown check self-test    verification-xprop-selftest  the same bench in Icarus on a small stand-in core: clean  passes
                                                            it must pass, and an unknown planted on res_valid and a
                                                            res_last flop without a reset must both be reported
@@ -265,8 +281,6 @@ Table 4.1 lists the tests that are planned but not yet written.
                                      zlib retry whose output differs from staging fails with ADLER
                                      unless its trailer agrees, so zlib_faults fails the retry with a
                                      trailer flip instead
-   Planted fault in the zlib RTL     a row drawn by mutation/mutate.py in the zlib logic of the
-                                     decoder or an engine once that RTL is on main
    ================================  ================================================================
 
 Failures found
@@ -470,7 +484,8 @@ commit 3c1f39b, and again on f15c4ce. The four link tests from the link
 models (job_overtake to lost_ack) were added at commit 4410501, where the
 twelve tests then in system-sim passed in about 50 seconds on a shared
 machine, about 20 of them in the four new tests, and all thirteen passed on
-the merge 6c67636 (runs/model-murphi).
+the merge 6c67636 (runs/model-murphi). The three tests of system-zlib ran in
+about 13 seconds of simulation (runs/zlib-cells).
 
 .. table:: Table 6.5 Chip tests
 
@@ -537,6 +552,8 @@ the merge 6c67636 (runs/model-murphi).
                                                                                                clocks at least
    Planted       system-plant    smoke with one byte of the third record changed on arrival    caught
    record                        must fail
+   Planted       system-zlib-    zlib_smoke with one byte of the second record, a zlib stored  caught
+   zlib record   plant           record, changed on arrival must fail
    Planted core  system-core-    core_reset with the reset only after every record is back, a  6 of 6 caught
    reset         reset-plant     second core reset pulse 8 cycles after bring-up, the core's
                                  job port held off through the reset and the 64 cycles after
@@ -572,26 +589,29 @@ the merge 6c67636 (runs/model-murphi).
                                                                                                1024 planted
                                                                                                caught (backlog
                                                                                                9,889 to 19,099)
-   zlib_mix      system-zlib     36 jobs of every class, 1 to 4096 bytes, about 60% of them    passes on the
-                 (outside CI     zlib (the JOB_CHUNK ZLIB flag set in every chunk); every      zlib RTL; fails
-                 until the zlib  record once and equal to the model's, types 04 and 05 for     on main's RTL
-                 RTL is on       the zlib jobs                                                 (raw records)
-                 main)
-   zlib_line\_   system-zlib     line_rate with every job zlib: 24 random 4096-byte jobs,      passes on the
-   rate                          each a 4,144-byte zlib stored record, jobs at 118 MB/s or     zlib RTL, 118.66
-                                 more and the same credit and backlog rules                    MB/s; fails on
-                                                                                               main's RTL
+   zlib_smoke    system-zlib     8 jobs: text of 100 bytes, repetitive of 300, random of 64    passes, types 01
+                                 and 700, a repetitive one-byte job and 17 repetitive bytes    1, 02 1, 04 2,
+                                 as zlib, text of 1500 bytes and one byte as raw; every        05 4
+                                 record equal to the model's, and records of types 01, 02, 04
+                                 and 05 required
+   zlib_mix      system-zlib     36 jobs of every class, 1 to 4096 bytes, about 60% of them    passes, 36
+                                 zlib (the JOB_CHUNK ZLIB flag set in every chunk); every      records
+                                 record once and equal to the model's, types 04 and 05 for     (runs/zlib-
+                                 the zlib jobs                                                 cells)
+   zlib_line\_   system-zlib     line_rate with every job zlib: 24 random 4096-byte jobs,      passes, 118.66
+   rate                          each a 4,144-byte zlib stored record, jobs at 118 MB/s or     MB/s (runs/zlib-
+                                 more and the same credit and backlog rules                    cells)
    zlib_line\_   system-zlib-    zlib_line_rate with 300 jobs                                  not run
    rate_long     long (outside
                  CI)
    ring_full     system-ring     8 KB ring, ten random 4 KB jobs, link down for 400 us with    passes
                  (outside CI)    jobs in flight, reservation check at every credit step
-   Netlist       system-netlist  smoke on the netlist of synth_ecp5 with the bench's           passes
-   smoke         (outside CI)    parameters, yosys ECP5 cell models but DP16KD, the
-                                 project's DP16KD model and the stand-ins
-   Planted       system-         netlist smoke with one byte of the third record changed on    caught
-   netlist       netlist-plant   arrival must fail
-   record        (outside CI)
+   Netlist       system-netlist  smoke and zlib_smoke on the netlist of synth_ecp5 with the    passes, both
+   smoke         (outside CI)    bench's parameters, yosys ECP5 cell models but DP16KD, the    (runs/zlib-
+                                 project's DP16KD model and the stand-ins                      cells)
+   Planted       system-         netlist smoke with one byte of the third record, and          caught, both
+   netlist       netlist-plant   zlib_smoke with one byte of the second (a zlib stored
+   record        (outside CI)    record), changed on arrival must each fail
    SDRAM pins    sdram-pins      smoke at the fast corner must pass; clk_sdram moved to 2.0    passes, all four
                                  ns and to 6.75 ns, outside the command window of 2.1 to       checks caught
                                  6.6 ns, must fail the device's tIS and tIH checks on the
@@ -601,18 +621,21 @@ the merge 6c67636 (runs/model-murphi).
                                  the passing points of each sweep must form one interval       to 0.1 ns; both
                                                                                                corners pass 3.6
                                                                                                to 5.7 ns
-   Unknown pins  top-xprop       three jobs of 600 bytes on verify_top in Icarus, pins of      passes, 0
-                                 table 6.6 checked from the first clk_sys cycle after reset    unknown in 8,520
-                                                                                               cycles
-   Planted       top-xprop-      the SDRAM command pins forced unknown in cycle 500            caught
-   unknown pin   plant
+   Unknown pins  top-xprop       four jobs on verify_top in Icarus, 600 bytes of text as a     passes, 0
+                                 raw and a zlib job and one byte as a zlib and a raw job,      unknown in 8,520
+                                 which must give records of types 01, 04, 05 and 02; pins of   cycles
+                                 table 6.6 checked from the first clk_sys cycle after reset    (runs/zlib-
+                                                                                               cells)
+   Planted       top-xprop-      the SDRAM command pins forced unknown in cycle 500, and the   caught, both
+   unknown pin   plant           jobs sent without the ZLIB flag, which must fail the type
+                                 check
    Unreset       top-xprop-      hif_mdio copy without the reset of mdio_enable; the MDIO      caught, cycle 0
    flop          unreset         pin must be reported unknown
    ============  ==============  ============================================================  ================
 
 The statuses of sdram-pins and sdram-sweep are those of the I/O budget run
-record (runs/io-budgets, 0483818), and those of the unknown-pin targets come
-from runs/top-tests (0a97986). The faults of system-core-reset-plant are
+record (runs/io-budgets, 0483818), and those of the unknown-pin targets, the
+zlib tests and the netlist tests come from runs/zlib-cells. The faults of system-core-reset-plant are
 forced from the bench by +plant_core_reset, so it needs no build of its own.
 Every chip bench test also checks the reset fan-out stages of the
 specification's section 3 in every cycle: the units behind one synchronizer
@@ -647,10 +670,10 @@ data pins at the device clock edge, and the bus turnaround with tHZ and tLZ
 the other way, runs/link-fixes, commit 201ae5f). The 45.9 ns gap is a READ 4
 clocks after a WRITE, the controller's shortest spacing, which the test
 sdram_turnaround requires (runs/sdram-turnaround, f15c4ce). Every pin other
-than the clock moves by the same delay, and the netlist smoke test has not
-been rerun with these figures. In the netlist the turnaround check reads the
-FPGA's output enable from pin 0's release register by name, and that build
-has not been run. The SDRAM unit bench and the four-state bench run the same
+than the clock moves by the same delay. The netlist smoke tests ran with
+these figures (runs/zlib-cells), with the turnaround check reading the
+FPGA's output enable from pin 0's release register by name, and saw no
+clock with DQ driven from both ends. The SDRAM unit bench and the four-state bench run the same
 model.
 
 Unknown values on the pins
@@ -661,9 +684,11 @@ PHY model, the stand-ins and the parameters of table 6.1, except a power-up
 wait of 1,000 cycles. The SDRAM model is the chip bench's, with its board
 figures and a power-up wait of 7.9 us, so its command, pin and turnaround
 checks also run four-state. A small host reads SYS_ID and CORE_ID and sends
-three jobs of 600 bytes, and the run must end with three whole records
-received, no unknown value and no failed model check. The run takes about
-40 seconds (runs/sdram-turnaround, f15c4ce). Table 6.6 gives the pins that
+four jobs, 600 bytes of text as a raw and as a zlib job (ZLIB flag set in the
+JOB_CHUNK header) and one byte as a zlib and as a raw job. The run must end
+with four whole records, each of the type its job must give (01, 04, 05 and
+02, found by the job identifier), no unknown value and no failed model check. The simulation
+takes about 13 seconds (runs/zlib-cells). Table 6.6 gives the pins that
 are checked from the first clk_sys cycle after rst_sys_n is released. An x
 or z on a checked pin fails. The device drives DQ unknown around its own
 turnaround, so DQ is checked only while the FPGA drives it.
@@ -685,7 +710,9 @@ turnaround, so DQ is checked only while the FPGA drives it.
    ==================================================  ==============================================
 
 The run is target top-xprop. Target top-xprop-plant makes the SDRAM command
-unknown in cycle 500 and must see it reported, and top-xprop-unreset builds
+unknown in cycle 500 and must see it reported, then sends the zlib jobs
+without their ZLIB flag and must see the record types fail, and
+top-xprop-unreset builds
 the chip with a copy of hif_mdio whose mdio_enable flop has no reset and must
 see the MDIO pin reported unknown. As in the core-level run, the design's own
 assertions are left out, because Icarus does not parse them. The internal
@@ -783,19 +810,18 @@ Table 7.2 lists the tests.
                          clean and with the 16 raw faults and 4 zlib faults (zlib
                          verdicts at COMPARE_LATENCY or a cycle late, ADLER
                          reported as OK, zlib header failures a cycle late)
-   decoder-zlib-sim      the zlib cases: the good header and every other header with    passes on the decoder
-   (outside CI until     a byte or bit wrong (FCHECK, FDICT, window, level, method),    branch, 281 and 47 jobs;
-   the zlib RTL is on    0, 1 and 2 bytes, the trailer starting at every byte of a      fails on main's RTL, the
-   main)                 word in short and long jobs, short and long by one byte, no    255 zlib jobs decoded as
-                         trailer, an extra word, each trailer byte flipped, the         raw streams
+   decoder-zlib-sim      the zlib cases: the good header and every other header with a  passes, 281 and 47 jobs
+                         byte or bit wrong (FCHECK, FDICT, window, level, method), 0,   (runs/zlib-cells)
+                         1 and 2 bytes, the trailer starting at every byte of a word
+                         in short and long jobs, short and long by one byte, no
+                         trailer, an extra word, each trailer byte flipped, the
                          trailer of other bytes, Deflate errors with a bad trailer,
-                         zlib jobs of 8, 16, 4088 and 4096 bytes with out_last
-                         alone and with the last bytes, raw and zlib jobs granted at
-                         once in both orders after good, ADLER and header-failing
-                         jobs, a credit stall, 12 jobs of each class at the zlib
-                         shortest lengths, the model's zlib cases and 30 engine
-                         streams of both formats; then 24 zlib engine streams at
-                         once
+                         zlib jobs of 8, 16, 4088 and 4096 bytes with out_last alone
+                         and with the last bytes, raw and zlib jobs granted at once in
+                         both orders after good, ADLER and header-failing jobs, a
+                         credit stall, 12 jobs of each class at the zlib shortest
+                         lengths, the model's zlib cases and 30 engine streams of both
+                         formats; then 24 zlib engine streams at once
    decoder-zlib-long     the same with 400 zlib streams and 600 engine streams of       not run
    (outside CI)          both formats, each grant pattern
    decoder-plant         copies of the RTL with one fault each: a wrong exit-table      4 of 4 caught
@@ -1044,9 +1070,11 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    quiet assignment missed, and must fail on a target above
                                    its figure, an assignment without toggle points, a missing
                                    design tree and a missing run
-   mutation-run                    each row of mutation/table.tsv applied to a copy, its       rows 1, 2, 4, 5, 6 and 8
-                                   check must fail; faults in the SDRAM link modules go to     caught, 3 and 7
-                                   host-sim, whose bench compiles them                         equivalent
+   mutation-run                    each row of mutation/table.tsv applied to a copy, its       rows 1, 2, 4, 5, 6, 8
+                                   check must fail; faults in the SDRAM link modules go to     and 9 caught, 3 and 7
+                                   host-sim, whose bench compiles them, and faults in the      equivalent
+                                   Adler-32 units, the engine slices and decoder_adler to
+                                   adler32-test, decoder-zlib-sim and verification-core-zlib
    mutation-selftest               the draw's simulation-only filter on eight fixed cases,     passes; plant caught
                                    elsif chains among them; mutation-selftest-plant runs a
                                    copy without the elsif rule, which the cases must reject
