@@ -108,8 +108,9 @@ adler32_word only.
 
 ## CI time
 
-make -k -j4 test passed all 107 targets in 771 seconds in the branch's
-worktree with the cell-comparison and chip bench builds already made. The
+make -k -j4 test passed all 107 targets in 864 seconds (14.4 minutes) on a
+clean clone of commit 83fea09 with an empty build folder, and in 771
+seconds in the branch's worktree with some builds already made. The
 row 9 check alone took 94 seconds in mutation-run.
 
 ## Not checked
