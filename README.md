@@ -76,12 +76,12 @@ it was made from.
 | SDRAM 286 of 350 MB/s | 65.5% of the 125 MHz bus cycles for the client rates with refresh and turnaround | met by calculation; 462 MB/s moved by three clients in simulation | specification, SDRAM section; `top-sdram-sim` |
 | SDRAM and RGMII timing budgets | command, write and read windows calculated with the assumed figures marked and checked in the chip bench; DQ turnaround at the controller's shortest spacings (READ 4 clocks after a WRITE: 44.6 ns calculated, 45.9 ns in the chip bench) with the conflict check in the unit, chip and four-state benches | met by calculation and simulation | `runs/io-budgets`, 0483818; `runs/sdram-turnaround`, f15c4ce |
 | Testbench covers 90% of the RTL's lines | 96.3% of 4,746 lines: procedural 97.5% of 4,342, continuous assignments 83.7% of 404 (every driven bit rising and falling), every unit listed | met before the zlib RTL; not yet measured with it | `runs/coverage`, af1fc06 |
-| Smoke test on the synthesized netlist | passes, same summary as the RTL | met on release 1.1; not rerun with the zlib RTL | `runs/release-1.1`, d28cb2c |
+| Smoke test on the synthesized netlist | smoke and zlib_smoke pass on the netlist of the zlib RTL at 2b55574 with the zlib bench changes; not rerun after the packer savings | met | `runs/zlib-cells`, 83fea09 |
 | Four-state run in Icarus after reset | core: 4 records of types 01, 02, 04 and 05, 0 unknown control values; chip: raw and zlib records, 0 unknown pins in 8,520 cycles, one SDRAM model with turnaround for every bench | met | `make verification-xprop` and `make top-xprop` in CI |
 | Retry deadlock state reached in the core and survived | every entry held by a failed job while every engine holds a waiting first attempt, all 40 records returned; a core copy with the plan's first retry rules stops there | met | `runs/core-tests` (retry_deadlock, verification-deadlock-plant in CI) |
 | Six done events in one cycle with short jobs behind | done_burst reaches the burst, the tracker holds two done events per engine, a single holding place is caught (it lost events before) | met | `runs/core-tests`, 5e44a53 |
 | Link and tracker protocols model-checked | the link in order and, one direction at a time, with two frames in flight in any order (1.0 and 3.7 million states), every counterexample a chip test; the tracker with the RTL's event gaps and error records at 2 entries and 5 jobs (1.70 million states); thirteen planted bugs caught, the dispatcher-ahead plant among them | met, with the cuts listed | `runs/model-murphi`, ccaf0a4 and 4410501; `make model` passed at 0183c3c in 6 min 15 s, over its 5-minute aim |
-| Planted faults caught by CI | every row of `mutation/table.tsv` caught (rows 1, 2, 4, 5, 6, 8), rows 3 and 7 listed equivalent; every lint, synthesis, packing, out-of-context, smoke, pin, coverage-record and worst-path check also fails once on its own planted input | met | `make mutation-run` and the plant targets in CI |
+| Planted faults caught by CI | every row of `mutation/table.tsv` caught (rows 1, 2, 4, 5, 6, 8, and 9 in the Adler-32 byte unit), rows 3 and 7 listed equivalent; every lint, synthesis, packing, out-of-context, smoke, pin, coverage-record and worst-path check also fails once on its own planted input | met | `make mutation-run` and the plant targets in CI |
 | Bitstream packs | ecppack of seed 1 | met | `runs/full-2b55574`, 2b55574 |
 | zlib jobs bit-exact to the model, every zlib record inflated by Python's zlib | the CI scenarios with raw and zlib jobs mixed, zlib_edges and zlib_faults (retry after an Adler-32 fault, stored fallback): 353 records inflated, 0 failures; decoder bench on every zlib case; chip bench zlib_mix and zlib_line_rate (118.66 MB/s of zlib jobs) | met in Verilator | `verification-core-zlib`, `decoder-zlib-sim`, `system-zlib` in CI; `runs/zlib-tests` |
 | zlib jobs at 6.0000 B/cycle at the core, decoder at pace | 6.0000 B/cycle and 0 lost cycles on every class and the short zlib sets, decoder equal to the model | met in Verilator on the zlib RTL branches before they came to main | `runs/zlib-tests`; not rerun on main |
@@ -107,10 +107,10 @@ device packs 75,415 cells (90.2%) without place and route
 (`runs/zlib-room`, b81a172); every zlib unit alone meets 67 MHz on every
 seed (`runs/ooc-decoder`, `runs/ooc-engine`, `runs/ooc-tracker`,
 `runs/ooc-adler32`, 2b55574). Not yet done: the full run that confirms the
-cell figure and clocks with the savings, coverage and the
-netlist smoke test with the zlib RTL, the full-length zlib rates on main, a
-planted fault drawn in the zlib logic, and the release run from a clean
-checkout.
+cell figure and clocks with the savings, coverage with the zlib RTL, the
+full-length zlib rates on main, and the release run from a clean checkout.
+The netlist smoke test passes with zlib jobs, and row 9 of the planted-fault
+table, in the Adler-32 byte unit, is caught by CI (`runs/zlib-cells`).
 
 ## Known issues
 
@@ -155,8 +155,10 @@ it.
    assignment counts as covered when each driven bit toggles both ways, and
    constant bits inside a concatenation count against it. The trace unit
    bench and the cell-macro comparison stay outside the merged figure.
-9. **Planted-fault gaps.** No row of the planted-fault table is drawn in
-   the zlib logic yet; the zlib benches' own plants are in CI. Synthesis
+9. **Planted-fault gaps.** One row of the planted-fault table is drawn in
+   the zlib logic (the Adler-32 byte unit); the decoder's zlib logic has
+   none, and the four-state runs see only the core's outputs and the chip's
+   pins. Synthesis
    passes an undriven register input (only lint catches it), so the
    synthesis plants use a construct that fails at elaboration. The
    top-clocks-pnr plants edit copies of its log and configuration, and the
