@@ -172,8 +172,8 @@ core-boundary:
 	yosys -q -p "read_slang rtl/core/verify_pkg.sv rtl/core/tracker.sv --top tracker -DSYNTHESIS; proc; opt_clean; \
 	  write_json $(CORE_BUILD)/boundary/tracker.json"
 	python3 flow/registered_ports.py --json $(CORE_BUILD)/boundary/tracker.json --top tracker $(CORE_RECORD_PORTS)
-	yosys -q -p "read_slang rtl/core/verify_pkg.sv rtl/core/adler32_reduce.sv rtl/core/adler32_word.sv \
-	  $(CORE_BOUNDARY_RA) --top result_assembly -DSYNTHESIS; proc; \
+	yosys -q -p "read_slang $(filter-out rtl/core/result_assembly.sv,$(CORE_RESULT)) $(CORE_BOUNDARY_RA) \
+	  --top result_assembly -DSYNTHESIS; proc; \
 	  opt_clean; write_json $(CORE_BUILD)/boundary/result_assembly.json"
 	python3 flow/registered_ports.py --json $(CORE_BUILD)/boundary/result_assembly.json --top result_assembly record_done
 
