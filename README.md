@@ -30,9 +30,8 @@ all four seeds but packs 92.6% of the logic cells against a ceiling of 92%,
 so release 2 is open (section Release 2 below).
 
 The test command is `make test`, which `.ci/run` calls on a clean clone
-after installing what it needs. On commit 0183c3c it passed all 106
-checks in 12 min 21 s from a clean clone with an empty HOME, with other
-builds sharing the machine.
+after installing what it needs. On commit 15d4bab it passed all 107
+checks in 13 min 32 s from a clean clone with an empty HOME.
 
 | Command | What it does | Where |
 |---|---|---|
