@@ -28,8 +28,8 @@ adler32-test:
 	@mkdir -p $(ADLER_BUILD)
 	python3 $(ADLER_CASES) --out $(ADLER_BUILD)/cases --seed 1
 	tb/core/if_changed.sh $(ADLER_BUILD)/obj/Vtb_adler32 $(ADLER_RTL) $(ADLER_BENCH) mk/adler32.mk -- \
-	  verilator $(ADLER_VFLAGS) --top-module tb_adler32 -Mdir $(ADLER_BUILD)/obj $(ADLER_RTL) $(ADLER_BENCH) \
-	  > $(ADLER_BUILD)/build.log 2>&1
+	  verilator $(ADLER_VFLAGS) -GCASES=\"$(ADLER_BUILD)/cases\" --top-module tb_adler32 -Mdir $(ADLER_BUILD)/obj \
+	  $(ADLER_RTL) $(ADLER_BENCH) > $(ADLER_BUILD)/build.log 2>&1
 	for seed in $(ADLER_SEEDS); do \
 	  $(ADLER_BUILD)/obj/Vtb_adler32 +seed=$$seed > $(ADLER_BUILD)/seed-$$seed.log; \
 	  grep -v "^- " $(ADLER_BUILD)/seed-$$seed.log; \
