@@ -85,12 +85,20 @@ FULL_RUNS += system-zlib-long
 system-zlib: system-build
 	$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top $(SYSTEM_BUILD)/sim/logs $(SYSTEM_ZLIB)
 
+# system_record_plant BENCH FOLDER TEST RECORD PATTERN: TEST with one byte
+# of record RECORD changed on arrival must fail, on a line matching PATTERN
+SYSTEM_STORED_FAIL := RECORD CHECK FAILED: .* (type 5,
+
+define system_record_plant
+	$(SYSTEM_RUN) $(1) $(2) $(3) +plant_record=$(4) || true
+	grep -q "^FAIL $(3)" $(2)/$(3).log
+	grep -m 1 "$(5)" $(2)/$(3).log
+endef
+
 # One byte changed in the second record of zlib_smoke, a zlib stored record,
 # must fail that record
 system-zlib-plant: system-build
-	$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top $(SYSTEM_BUILD)/sim/plant-zlib zlib_smoke +plant_record=1 || true
-	grep -q "^FAIL zlib_smoke" $(SYSTEM_BUILD)/sim/plant-zlib/zlib_smoke.log
-	grep -m 1 "RECORD CHECK FAILED: .* (type 5," $(SYSTEM_BUILD)/sim/plant-zlib/zlib_smoke.log
+	$(call system_record_plant,$(SYSTEM_BUILD)/sim/tb_top,$(SYSTEM_BUILD)/sim/plant-zlib,zlib_smoke,1,$(SYSTEM_STORED_FAIL))
 	@echo "system-zlib-plant: wrong zlib stored record caught"
 
 system-zlib-long: system-build
@@ -103,9 +111,7 @@ system-ring: model-lib
 # The host model's record check on a wrong record: the smoke test with one
 # record byte changed on arrival must fail on that record
 system-plant: system-build
-	$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top $(SYSTEM_BUILD)/sim/plant smoke +plant_record=2 || true
-	grep -q "^FAIL smoke" $(SYSTEM_BUILD)/sim/plant/smoke.log
-	grep -m 1 "RECORD CHECK FAILED" $(SYSTEM_BUILD)/sim/plant/smoke.log
+	$(call system_record_plant,$(SYSTEM_BUILD)/sim/tb_top,$(SYSTEM_BUILD)/sim/plant,smoke,2,RECORD CHECK FAILED)
 	@echo "system-plant: wrong record caught"
 
 # The core reset test on planted faults: the reset only after every record
@@ -222,10 +228,6 @@ system-netlist: system-netlist-synth model-lib
 # The netlist smoke tests with one record byte changed must fail on that
 # record, a raw stream in smoke and a zlib stored record in zlib_smoke
 system-netlist-plant: system-netlist
-	$(SYSTEM_RUN) $(SYSTEM_BUILD)/netlist/tb_top $(SYSTEM_BUILD)/netlist/plant smoke +plant_record=2 || true
-	grep -q "^FAIL smoke" $(SYSTEM_BUILD)/netlist/plant/smoke.log
-	grep -m 1 "RECORD CHECK FAILED" $(SYSTEM_BUILD)/netlist/plant/smoke.log
-	$(SYSTEM_RUN) $(SYSTEM_BUILD)/netlist/tb_top $(SYSTEM_BUILD)/netlist/plant zlib_smoke +plant_record=1 || true
-	grep -q "^FAIL zlib_smoke" $(SYSTEM_BUILD)/netlist/plant/zlib_smoke.log
-	grep -m 1 "RECORD CHECK FAILED: .* (type 5," $(SYSTEM_BUILD)/netlist/plant/zlib_smoke.log
+	$(call system_record_plant,$(SYSTEM_BUILD)/netlist/tb_top,$(SYSTEM_BUILD)/netlist/plant,smoke,2,RECORD CHECK FAILED)
+	$(call system_record_plant,$(SYSTEM_BUILD)/netlist/tb_top,$(SYSTEM_BUILD)/netlist/plant,zlib_smoke,1,$(SYSTEM_STORED_FAIL))
 	@echo "system-netlist-plant: wrong records caught"

@@ -7,9 +7,9 @@ result port always ready. Every record was checked bit for bit against the model
 L_AC, the decode cycles, the end cycle, the verdict cycle and the bytes of every copy
 cycle against the model's decoder schedule. The rate window opens at the twelfth engine
 completion, to leave out start-up, and each engine is measured from its first completion
-in the window to its last completion, where it has no job left. The runs were made from a
-clean worktree of commit f9a4e89 with make verification-core-full, and this file was
-written by tb/core/rates_record.py from their output.
+in the window to its last completion, where it has no job left. The runs were made from
+commit 3ce5d11 with make verification-core-full, and this file was written by
+tb/core/rates_record.py from their output.
 
 Table 1 sets the core's figures on the frozen corpus beside the model's rate table for
 tests/cases/corpus.def.
@@ -67,7 +67,7 @@ equals the model's.
 
 rate_text:
 
-    rate_text: rate window cycles 12850 to 179245
+    rate_text: rate window cycles 12851 to 179246
     engine       jobs      bytes  bytes/cycle       lost   stalls
     0              40     163840       1.0000          0        0
     1              41     167936       1.0000          0        0
@@ -80,7 +80,7 @@ rate_text:
 
 rate_repetitive:
 
-    rate_repetitive: rate window cycles 12850 to 179244
+    rate_repetitive: rate window cycles 12851 to 179245
     engine       jobs      bytes  bytes/cycle       lost   stalls
     0              40     163840       1.0000          0        0
     1              41     167936       1.0000          0        0
@@ -93,7 +93,7 @@ rate_repetitive:
 
 rate_random:
 
-    rate_random: rate window cycles 12850 to 179244
+    rate_random: rate window cycles 12851 to 179245
     engine       jobs      bytes  bytes/cycle       lost   stalls
     0              40     163840       1.0000          0        0
     1              41     167936       1.0000          0        0
@@ -106,7 +106,7 @@ rate_random:
 
 rate_mix:
 
-    rate_mix: rate window cycles 12851 to 179245
+    rate_mix: rate window cycles 12852 to 179246
     engine       jobs      bytes  bytes/cycle       lost   stalls
     0              40     163840       1.0000          0        0
     1              41     167936       1.0000          0        0
@@ -119,7 +119,7 @@ rate_mix:
 
 short_text:
 
-    short_text: rate window cycles 2022 to 54617
+    short_text: rate window cycles 2023 to 54618
     engine       jobs      bytes  bytes/cycle       lost   stalls
     0              83      52290       1.0000          0        0
     1              84      52920       1.0000          0        0
@@ -132,7 +132,7 @@ short_text:
 
 short_repetitive:
 
-    short_repetitive: rate window cycles 1893 to 50980
+    short_repetitive: rate window cycles 1894 to 50981
     engine       jobs      bytes  bytes/cycle       lost   stalls
     0              83      48804       1.0000          0        0
     1              84      49392       1.0000          0        0
@@ -145,7 +145,7 @@ short_repetitive:
 
 short_mix:
 
-    short_mix: rate window cycles 2063 to 55659
+    short_mix: rate window cycles 2064 to 55660
     engine       jobs      bytes  bytes/cycle       lost   stalls
     0              83      53286       1.0000          0        0
     1              84      53928       1.0000          0        0
