@@ -4,7 +4,9 @@
 # Draws planted faults and checks that the tests catch them
 # ============================================================================
 """Commands:
-  draw  --count N --seed S   add N rows to table.tsv (existing rows are kept)
+  draw  --count N --seed S   add N rows to table.tsv (existing rows are kept);
+        [--pool P]           only targets whose file pattern contains P
+        [--lines F:A-B,C]    only these lines of file F (repeatable)
   run   [--only ID]          apply each row to a copy of the checkout and run
                              its check, which must fail
   show  ID                   print the mutated line of a row as it applies now
@@ -19,6 +21,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
@@ -194,28 +197,62 @@ def read_equivalent():
     return rows
 
 
-def draw(count, seed, pool=None):
+def parse_lines(specs):
+    """Line sets of --lines: path:first-last,line,... for each file named."""
+    allowed = {}
+    for spec in specs or []:
+        path, _, ranges = spec.rpartition(":")
+        if not path or not ranges:
+            sys.exit(f"mutate: --lines {spec}: expected path:lines")
+        numbers = allowed.setdefault(path, set())
+        for part in ranges.split(","):
+            first, _, last = part.partition("-")
+            if not first.isdigit() or last and not last.isdigit():
+                sys.exit(f"mutate: --lines {spec}: unparsed range {part}")
+            numbers.update(range(int(first), int(last or first) + 1))
+    return allowed
+
+
+def draw(count, seed, pool=None, lines=None):
     rows = read_table()
     generator = random.Random(seed)
     files = tracked_files()
+    allowed = parse_lines(lines)
+    for path in allowed:
+        if path not in files:
+            sys.exit(f"mutate: --lines names {path}, which is not a tracked file")
+        if not any(c[0] in allowed[path] for c in candidates(path)):
+            sys.exit(f"mutate: --lines gives no line of {path} that an operator applies to")
     pools = []
     for pattern, check in TARGETS:
         if pool and not re.search(pool, pattern):
             continue
-        matching = [f for f in files if re.match(pattern, f)]
+        matching = [f for f in files if re.match(pattern, f) and (not allowed or f in allowed)]
         if matching:
             pools.append((matching, check))
     if not pools:
         sys.exit("mutate: no file to draw from")
+    pooled = {f for matching, _ in pools for f in matching}
+    for path in allowed:
+        if path not in pooled:
+            sys.exit(f"mutate: --lines names {path}, which no target of the draw holds")
     used = {(r["file"], r["line"]) for r in rows}
+
+    def open_options(path):
+        return [c for c in candidates(path) if (path, str(c[0])) not in used
+                and (not allowed or c[0] in allowed[path])]
+
     next_id = max([int(r["id"]) for r in rows], default=0) + 1
     # One row from the constraints first, then round robin over the units
     order = sorted(pools, key=lambda p: not p[0][0].endswith(".lpf"))
     added = 0
     while added < count:
         matching, check = order[added % len(order)]
+        # Checked without drawing, so that the draws of a seed stay as they were
+        if not any(open_options(f) for f in matching):
+            sys.exit(f"mutate: every line of {' '.join(matching)} already has a row")
         path = generator.choice(matching)
-        options = [c for c in candidates(path) if (path, str(c[0])) not in used]
+        options = open_options(path)
         if not options:
             continue
         number, operator, text = generator.choice(options)
@@ -226,6 +263,15 @@ def draw(count, seed, pool=None):
         added += 1
     write_table(rows)
     print(f"mutate: table has {len(rows)} rows")
+
+
+def failure_lines(output):
+    """The targets that failed and the first report of each kind, for the run's log."""
+    failed = re.findall(r"^make: \*\*\* \[[^\]]*: ([^\]]+)\] Error", output, re.M)
+    reports = [line.strip() for line in output.split("\n")
+               if re.search(r"FAIL|ERROR|%Error|Assertion failed|\$error|mismatch", line)
+               and not line.startswith("make")][:3]
+    return ([f"failed: {' '.join(failed)}"] if failed else []) + [line[:200] for line in reports]
 
 
 def run(only):
@@ -247,6 +293,8 @@ def run(only):
             continue
         mutated = apply(lines[index], row["operator"], row["file"])
         work = tempfile.mkdtemp(prefix="mutate-")
+        build = tempfile.mkdtemp(prefix="mutate-build-")
+        started = time.monotonic()
         try:
             subprocess.run(["git", "worktree", "add", "--detach", "-q", work, "HEAD"], cwd=ROOT, check=True)
             # The working copy's uncommitted files count too
@@ -257,19 +305,24 @@ def run(only):
                     shutil.copy2(source, os.path.join(work, path))
             lines[index] = mutated
             open(os.path.join(work, row["file"]), "w").write("\n".join(lines))
-            os.symlink(tempfile.mkdtemp(prefix="mutate-build-"), os.path.join(work, "build"))
+            os.symlink(build, os.path.join(work, "build"))
             result = subprocess.run(["make", "-k"] + row["check"].split(), cwd=work,
                                     capture_output=True, text=True, timeout=1800)
             caught = result.returncode != 0
             print(f"row {row['id']}: {row['file']}:{index + 1} {row['operator']}: "
-                  f"{'caught' if caught else 'MISSED'} by {row['check']}")
-            if not caught:
+                  f"{'caught' if caught else 'MISSED'} by {row['check']} "
+                  f"({time.monotonic() - started:.0f} s)")
+            if caught:
+                for line in failure_lines(result.stdout + result.stderr):
+                    print(f"    {line}")
+            else:
                 missed.append(row["id"])
         except subprocess.TimeoutExpired:
             print(f"row {row['id']}: check timed out: FAIL")
             missed.append(row["id"])
         finally:
             subprocess.run(["git", "worktree", "remove", "--force", work], cwd=ROOT)
+            shutil.rmtree(build, ignore_errors=True)
     if missed:
         sys.exit(f"mutate: rows not caught: {' '.join(missed)}")
     print("mutate: every planted fault was caught")
@@ -316,6 +369,8 @@ def main():
     p.add_argument("--count", type=int, required=True)
     p.add_argument("--seed", type=int, required=True)
     p.add_argument("--pool", help="draw only from targets whose file pattern contains this")
+    p.add_argument("--lines", action="append",
+                   help="draw only from these lines, as path:first-last,line (repeatable)")
     p = sub.add_parser("run")
     p.add_argument("--only")
     p = sub.add_parser("show")
@@ -323,7 +378,7 @@ def main():
     sub.add_parser("selftest")
     args = parser.parse_args()
     if args.command == "draw":
-        draw(args.count, args.seed, args.pool)
+        draw(args.count, args.seed, args.pool, args.lines)
     elif args.command == "run":
         run(args.only)
     elif args.command == "selftest":
