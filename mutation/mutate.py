@@ -266,12 +266,19 @@ def draw(count, seed, pool=None, lines=None):
 
 
 def failure_lines(output):
-    """The targets that failed and the first report of each kind, for the run's log."""
-    failed = re.findall(r"^make: \*\*\* \[[^\]]*: ([^\]]+)\] Error", output, re.M)
-    reports = [line.strip() for line in output.split("\n")
-               if re.search(r"FAIL|ERROR|%Error|Assertion failed|\$error|mismatch", line)
-               and not line.startswith("make")][:3]
-    return ([f"failed: {' '.join(failed)}"] if failed else []) + [line[:200] for line in reports]
+    """Each target that failed with the first report before its make error.
+    The targets run one after another, so a report belongs to the next
+    target that make gives up on."""
+    found = []
+    first = None
+    for line in output.split("\n"):
+        failed = re.match(r"make: \*\*\* \[[^\]]*: ([^\]]+)\] Error", line)
+        if failed:
+            found.append(f"{failed.group(1)}: {first or 'no report line'}")
+            first = None
+        elif first is None and re.search(r"FAIL|ERROR|%Error|Assertion failed|mismatch", line):
+            first = line.strip()[:200]
+    return found
 
 
 def run(only):
@@ -306,14 +313,14 @@ def run(only):
             lines[index] = mutated
             open(os.path.join(work, row["file"]), "w").write("\n".join(lines))
             os.symlink(build, os.path.join(work, "build"))
-            result = subprocess.run(["make", "-k"] + row["check"].split(), cwd=work,
-                                    capture_output=True, text=True, timeout=1800)
+            result = subprocess.run(["make", "-k"] + row["check"].split(), cwd=work, stdout=subprocess.PIPE,
+                                    stderr=subprocess.STDOUT, text=True, timeout=1800)
             caught = result.returncode != 0
             print(f"row {row['id']}: {row['file']}:{index + 1} {row['operator']}: "
                   f"{'caught' if caught else 'MISSED'} by {row['check']} "
                   f"({time.monotonic() - started:.0f} s)")
             if caught:
-                for line in failure_lines(result.stdout + result.stderr):
+                for line in failure_lines(result.stdout):
                     print(f"    {line}")
             else:
                 missed.append(row["id"])
