@@ -272,7 +272,7 @@ def failure_lines(output):
     found = []
     first = None
     for line in output.split("\n"):
-        failed = re.match(r"make: \*\*\* \[[^\]]*: ([^\]]+)\] Error", line)
+        failed = re.match(r"make(?:\[\d+\])?: \*\*\* \[[^\]]*: ([^\]]+)\] Error", line)
         if failed:
             found.append(f"{failed.group(1)}: {first or 'no report line'}")
             first = None
