@@ -271,13 +271,18 @@ def failure_lines(output):
     target that make gives up on."""
     found = []
     first = None
+    last = None
     for line in output.split("\n"):
         failed = re.match(r"make(?:\[\d+\])?: \*\*\* \[[^\]]*: ([^\]]+)\] Error", line)
         if failed:
-            found.append(f"{failed.group(1)}: {first or 'no report line'}")
-            first = None
+            found.append(f"{failed.group(1)}: {first or last or 'no output'}")
+            first = last = None
+        elif re.match(r"make(?:\[\d+\])?: ", line) or not line.strip():
+            continue
         elif first is None and re.search(r"FAIL|ERROR|%Error|Assertion failed|mismatch", line):
             first = line.strip()[:200]
+        else:
+            last = line.strip()[:200]
     return found
 
 
