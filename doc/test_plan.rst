@@ -1074,9 +1074,9 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    quiet assignment missed, and must fail on a target above
                                    its figure, an assignment without toggle points, a missing
                                    design tree and a missing run
-   mutation-run                    each row of mutation/table.tsv applied to a copy, its       rows 1, 2, 4, 5, 6, 8
-                                   check must fail; faults in the SDRAM link modules go to     and 9 caught, 3 and 7
-                                   host-sim, whose bench compiles them, and faults in the      equivalent
+   mutation-run                    each row of mutation/table.tsv applied to a copy, its       rows 1, 2, 4 to 6 and 8
+                                   check must fail; faults in the SDRAM link modules go to     to 11 caught, 7
+                                   host-sim, whose bench compiles them, and faults in the      equivalent (Table 9.1)
                                    Adler-32 units, the engine slices and decoder_adler to
                                    adler32-test, decoder-zlib-sim and verification-core-zlib
    mutation-selftest               the draw's simulation-only filter on eight fixed cases,     passes; plant caught
@@ -1103,3 +1103,122 @@ flow/ooc_check.py, which requires routing to complete, nextpnr to exit
 cleanly and every clock after routing to reach the target frequency. The
 front end alone was timed by hand and is recorded in the
 decoder's out-of-context record; no make target repeats it.
+
+Planted faults
+==============
+
+CI plants faults in copies of the design and fails unless the checks catch
+every one (mutation-run). The faults are the rows of mutation/table.tsv.
+mutation/mutate.py applies each row to a copy of the checkout, runs the row's
+check there with make -k and counts the row as caught when the check fails.
+For every row it prints the time taken, the targets that failed and the first
+failure line of each.
+
+Rows are drawn by mutate.py from a seed and are never chosen by hand. Each
+file pattern of the script carries its own check. The draw takes the patterns
+in turn, the constraints first, picks a file of the pattern at random and then
+a line and an operator at random among the lines that an operator of the fixed
+list applies to. Simulation-only code is never drawn. The table is committed
+before its rows are run and only grows. A row follows its line when the line
+moves or is rewritten, and it leaves the table only when its logic is deleted,
+as row 3 did with the walk-era symbol stage. A row shown to be equivalent
+stays in the table, is listed with its reason in mutation/equivalent.tsv and
+is not run.
+
+Table 9.1 gives every row with the result of the last mutation-run, made at
+commit 1ffcc0d on the RTL of main (1d067e9), and each line as the run found
+it. The run took 596 s.
+
+.. table:: Table 9.1 Planted-fault rows
+
+   ====  ===============================================  ========================  =========================  ========
+   Row   Fault                                            Check                     Failed                     Time (s)
+   ====  ===============================================  ========================  =========================  ========
+   1     constraints/top.lpf line 33, mdc moved to a      ci-pins-elaborated        ci-pins-elaborated         8
+         site of another bank
+   2     engine_matcher.sv line 352, invert-condition     engine-test,              both                       85
+                                                          verification-core
+   4     staging.sv line 180, invert-condition on the     staging-tb,               both                       64
+         parity of a reader 1 lane                        verification-core
+   5     decoder_offsets.sv line 108, equal-to-unequal    decoder-sim,              both                       78
+         on the zero 7-bit code                           verification-core
+   6     decoder_data.sv line 110, bit-zero-to-one        decoder-sim,              both                       107
+         on select_end                                    verification-core
+   7     sdram_controller_port.sv line 120,               host-sim                  equivalent, not run
+         invert-condition
+   8     sdram_controller_port.sv line 89,                host-sim                  host-sim                   22
+         bit-zero-to-one on a credit during reset
+   9     adler32_byte.sv line 30, plus-to-minus           adler32-test,             adler32-test,              83
+                                                          decoder-zlib-sim,         verification-core-zlib
+                                                          verification-core-zlib
+   10    decoder_fetch.sv line 208, unequal-to-equal      decoder-sim,              decoder-zlib-sim           73
+         on the 78 01 header compare                      decoder-zlib-sim,
+                                                          verification-core
+   11    decoder_adler.sv line 192, and-to-or on the      adler32-test,             decoder-zlib-sim,          73
+         verdict strobe                                   decoder-zlib-sim,         verification-core-zlib
+                                                          verification-core-zlib
+   ====  ===============================================  ========================  =========================  ========
+
+Rows in the decoder's zlib logic
+--------------------------------
+
+Apart from decoder_adler.sv, the decoder's zlib logic shares its files with
+the Deflate logic, so a draw over whole files would seldom reach it. Rows 10
+and 11 were drawn with the --lines option, which keeps the seeded choice of
+file and line but makes it only among the lines given. Table 9.2 gives the
+set. It holds every line of the decoder's zlib logic that an operator applies
+to, at commit 6a1a270, and the BTYPE and BFINAL checks that raw and zlib jobs
+share are left out. The instances and wiring in decoder.sv, decoder_front.sv
+and decoder_symbols.sv hold no such line. decoder_adler.sv falls under the
+zlib pattern and the other files under the decoder pattern, so a draw of two
+rows takes one from each.
+
+.. table:: Table 9.2 Lines of the decoder's zlib logic
+
+   ==================  =====================================  ==========================================  =====
+   File                Lines                                  Logic                                       Sites
+   ==================  =====================================  ==========================================  =====
+   decoder_adler.sv    1 to 216                               output words by bank, the word unit's       41
+                                                              feed, trailer compare and verdict
+   decoder_fetch.sv    133 to 211                             trailer capture, format flag, FCHECK,       34
+                                                              preset dictionary, the 78 01 compare and
+                                                              the zlib truncation check
+   decoder_fields.sv   110, 149, 163, 166, 167, 230, 231,     format flag, stream end behind the          3
+                       252, 253                               trailer, a cut trailer
+   decoder_offsets.sv  168 to 174, 188 to 190                 format flag, first symbol at bit 19         7
+   decoder_loop.sv     93                                     first walk entry at bit 19                  1
+   ==================  =====================================  ==========================================  =====
+
+The seed was fixed before the draw as the number of the first new row. The
+draw was made with this command::
+
+   python3 mutation/mutate.py draw --count 2 --seed 10 \
+     --lines rtl/core/decoder_adler.sv:1-216 \
+     --lines rtl/core/decoder_fetch.sv:133-211 \
+     --lines rtl/core/decoder_fields.sv:110,149,163,166-167,230-231,252-253 \
+     --lines rtl/core/decoder_offsets.sv:168-174,188-190 \
+     --lines rtl/core/decoder_loop.sv:93
+
+Row 10 turns the header compare around, so the header 78 01 fails with
+ZLIB_HEADER (0E) and a header that passes FCHECK without a preset dictionary
+but is not 78 01 would be accepted. decoder-zlib-sim fails on its first case.
+decoder-sim and verification-core send raw jobs only and pass::
+
+   FAIL cycle 23 job zlib_header_good: ready rose after end cycle 21, model 23
+   FAIL cycle 37 job zlib_header_good: verdict code 14, model 0
+
+Row 11 makes the verdict strobe ``last_delay[0] || !last_zlib || sum_valid``,
+so verdict_valid is high in every cycle after reset or a raw job. Both
+decoder-zlib-sim and verification-core-zlib fail, from the first cycles.
+adler32-test passes, because its bench holds the Adler-32 units without
+decoder_adler::
+
+   FAIL cycle 1 job zlib_header_good: verdict while the job occupies the front end
+   lengths: FAIL cycle 18 job 00000000: decoder verdict with no job
+
+Neither row is equivalent. The rows run one after another with a build
+folder each, so the two rows add their own time to mutation-run, 146 s of the
+596 s above (158 s of 645 s in an earlier run at commit 9ed33ea). make test
+runs mutation-run beside the other targets at -j4, so the CI time grows by
+that much only where mutation-run is the last target to end. The whole CI
+run was not repeated for this change.
