@@ -272,9 +272,12 @@ module tb_trace;
   // record taken from full slots
   int slots_full_refused = 0, slots_full_taken = 0;
 
+  // The writer's state is compared by name, because Verilator 5.046 loses
+  // an enum item named through an instance with parameter overrides
+  // (writer.DATA) and stops with an internal error
   always @(posedge clk_sys)
     if (rst_sys_n && fifo.held == 2'd2) begin
-      if (writer.state == writer.DATA && refuse)
+      if (writer.state.name() == "DATA" && refuse)
         slots_full_refused++;
       if (record_valid && record_ready)
         slots_full_taken++;
