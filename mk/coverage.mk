@@ -19,7 +19,8 @@ COV_FLAGS    := --coverage-line --coverage-toggle --coverage-max-width 8192
 # Every bench writes one .dat file per run into its own folder, and the merge
 # fails if any of these is missing
 COV_CORE_DATS   = $(patsubst %,$(COV_BUILD)/core/%.dat,$(VER_CI_SCENARIOS))
-COV_CHIP_DATS   = $(patsubst %,$(COV_BUILD)/chip/%.dat,$(SYSTEM_CI_TESTS) $(SYSTEM_LONG)) \
+COV_ZLIB_DATS   = $(patsubst %,$(COV_BUILD)/core-zlib/%.dat,$(COV_CORE_ZLIB))
+COV_CHIP_DATS   = $(patsubst %,$(COV_BUILD)/chip/%.dat,$(COV_CHIP_TESTS)) \
                   $(COV_BUILD)/ring/ring_full.dat
 COV_HOST_DATS   = $(patsubst %,$(COV_BUILD)/host/%.dat,$(HOST_TESTS))
 COV_TOP_DATS    = $(COV_BUILD)/top-chip/top.dat $(COV_BUILD)/sdram/sdram.dat
@@ -27,17 +28,17 @@ COV_STAGE_DATS  = $(patsubst %,$(COV_BUILD)/staging/seed-%.dat,$(STAGING_SEEDS))
                   $(COV_BUILD)/fifo-asic/fifo.dat $(COV_BUILD)/fifo-fpga/fifo.dat
 COV_UNIT_DATS   = $(patsubst %,$(COV_BUILD)/control/run-%.dat,1 2 3 4) \
                   $(patsubst %,$(COV_BUILD)/result/seed-%.dat,1 2) \
-                  $(COV_BUILD)/smoke/short.dat $(COV_BUILD)/smoke/long.dat
+                  $(patsubst %,$(COV_BUILD)/smoke/%.dat,short long zlib)
 COV_CELLS_DATS  = $(COV_BUILD)/cells/fpga.dat
 COV_ENGINE_DATS = $(patsubst %,$(COV_BUILD)/engine-mm3/run/%.results.dat,$(subst $(COV_COMMA), ,$(COV_ENGINE_MM3))) \
                   $(patsubst %,$(COV_BUILD)/engine-mm4/run/%.results.dat,$(subst $(COV_COMMA), ,$(COV_ENGINE_MM4)))
-COV_DECODER_DATS = $(COV_BUILD)/decoder/cases.dat $(COV_BUILD)/decoder/engine.dat
+COV_DECODER_DATS = $(patsubst %,$(COV_BUILD)/decoder/%.dat,$(COV_DECODER_RUNS))
 COV_ADLER_DATS  = $(patsubst %,$(COV_BUILD)/adler32/seed-%.dat,$(ADLER_SEEDS))
-COV_DATS        = $(COV_CORE_DATS) $(COV_CHIP_DATS) $(COV_HOST_DATS) $(COV_TOP_DATS) \
+COV_DATS        = $(COV_CORE_DATS) $(COV_ZLIB_DATS) $(COV_CHIP_DATS) $(COV_HOST_DATS) $(COV_TOP_DATS) \
                   $(COV_STAGE_DATS) $(COV_UNIT_DATS) $(COV_CELLS_DATS) $(COV_ENGINE_DATS) \
                   $(COV_DECODER_DATS) $(COV_ADLER_DATS)
 
-.PHONY: coverage-all coverage-runs coverage-report coverage-core coverage-chip coverage-host \
+.PHONY: coverage-all coverage-runs coverage-report coverage-core coverage-core-zlib coverage-chip coverage-host \
         coverage-top coverage-sdram coverage-staging coverage-units coverage-cells coverage-engine coverage-decoder \
         coverage-adler32 coverage-trace verification-coverage
 FULL_RUNS += coverage-all
@@ -45,7 +46,7 @@ FULL_RUNS += coverage-all
 coverage-all: coverage-runs
 	$(MAKE) --no-print-directory coverage-report
 
-coverage-runs: coverage-core coverage-chip coverage-host coverage-top coverage-sdram coverage-staging \
+coverage-runs: coverage-core coverage-core-zlib coverage-chip coverage-host coverage-top coverage-sdram coverage-staging \
                coverage-units coverage-cells coverage-engine coverage-decoder coverage-adler32 coverage-trace
 
 # ----------------------------------------------------------------------------
@@ -76,6 +77,22 @@ coverage-core: $(COV_CORE_BIN)
 	    else status=1; rm -f $(COV_BUILD)/core/$$s.dat; \
 	         echo "coverage core $$s: FAIL (log $(COV_BUILD)/core/$$s.log)"; fi; \
 	done; exit $$status
+
+# Raw and zlib jobs mixed on the CI scenarios, and the zlib scenarios, two
+# at a time as in verification-core-zlib, with every record inflated
+COV_CORE_ZLIB  = $(VER_CI_SCENARIOS) $(VER_ZLIB_SCENARIOS)
+
+coverage-core-zlib: $(COV_CORE_BIN)
+	@mkdir -p $(COV_BUILD)/core-zlib
+	@rm -f $(COV_BUILD)/core-zlib/*.dat $(COV_BUILD)/core-zlib/*.records
+	@echo $(COV_CORE_ZLIB) | tr ' ' '\n' | xargs -P 2 -I{} sh -c 'test={}; \
+	  if $(COV_CORE_BIN) --scenario $$test --seed $(VER_SEED) --formats mix \
+	       --records $(COV_BUILD)/core-zlib/$$test.records --coverage $(COV_BUILD)/core-zlib/$$test.dat \
+	       > $(COV_BUILD)/core-zlib/$$test.log 2>&1; then tail -n 1 $(COV_BUILD)/core-zlib/$$test.log; \
+	  else rm -f $(COV_BUILD)/core-zlib/$$test.dat; \
+	       echo "coverage core-zlib $$test: FAIL (log $(COV_BUILD)/core-zlib/$$test.log)"; exit 1; fi'
+	python3 tb/core/inflate_records.py --require-zlib $(COV_BUILD)/core-zlib/*.records \
+	  || { rm -f $(COV_BUILD)/core-zlib/*.dat; exit 1; }
 
 # The core alone, for the core's own record
 verification-coverage: coverage-core
@@ -111,10 +128,12 @@ define cov_runs
 	       echo "coverage $(1) $$test: FAIL (log $(COV_BUILD)/$(1)/$$test.log)"; exit 1; fi'
 endef
 
+COV_CHIP_TESTS = $(SYSTEM_CI_TESTS) $(SYSTEM_LONG) $(SYSTEM_ZLIB)
+
 coverage-chip: model-lib
 	$(call cov_chip,chip,65536)
 	$(call cov_chip,ring,8192)
-	$(call cov_runs,chip,^PASS $$test$$,$(COV_BUILD)/chip/tb_top +test=$$test,$(SYSTEM_CI_TESTS) $(SYSTEM_LONG))
+	$(call cov_runs,chip,^PASS $$test$$,$(COV_BUILD)/chip/tb_top +test=$$test,$(COV_CHIP_TESTS))
 	$(call cov_runs,ring,^PASS $$test$$,$(COV_BUILD)/ring/tb_top +test=$$test,ring_full)
 
 # ----------------------------------------------------------------------------
@@ -206,6 +225,9 @@ coverage-units:
 	cd $(COV_BUILD)/smoke && { ./bench +jobs=60 +seed=7 +dump=long.txt +verilator+coverage+file+long.dat \
 	  > long.log 2>&1 && python3 $(CURDIR)/tb/unit/core/check_smoke.py long.txt 60=1 61=1 62=5; } \
 	  || { rm -f long.dat; echo "coverage smoke long: FAIL"; exit 1; }
+	cd $(COV_BUILD)/smoke && { ./bench +jobs=16 +seed=3 +zlib +dump=zlib.txt +verilator+coverage+file+zlib.dat \
+	  > zlib.log 2>&1 && python3 $(CURDIR)/tb/unit/core/check_smoke.py zlib.txt; } \
+	  || { rm -f zlib.dat; echo "coverage smoke zlib: FAIL"; exit 1; }
 
 # Library comparison bench on the FPGA cell library
 $(COV_BUILD)/cells/boundary.svh: rtl/core/verify_core.sv tb/cells/gen_boundary.py
@@ -218,7 +240,8 @@ coverage-cells: $(COV_BUILD)/cells/boundary.svh
 	  python3 $(COV_BUILDER) $(COV_BUILD)/cells/design.tree.json $(filter-out -I$(VER_CELLS),$(VER_CELL_SIM)) -I$(COV_BUILD)/cells $(COV_FLAGS) $(COV_VLT) \
 	    --Mdir $(COV_BUILD)/cells/obj -o ../bench $(VER_CORE_RTL) $(VER_FPGA_CELLS) tb/cells/cells_bench.sv \
 	  > $(COV_BUILD)/cells/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/cells/build.log; exit 1; }
-	$(call cov_runs,cells,cells_bench: PASS,$(COV_BUILD)/cells/bench +jobs=$(VER_CELL_JOBS) +trace=$(COV_BUILD)/cells/fpga.trace,fpga)
+	$(call cov_runs,cells,cells_bench: PASS,$(COV_BUILD)/cells/bench +jobs=$(VER_CELL_JOBS) +check_records \
+	  +trace=$(COV_BUILD)/cells/fpga.trace,fpga)
 
 # ----------------------------------------------------------------------------
 # Engine unit bench, which writes CASE.results.dat beside each result file
@@ -237,7 +260,7 @@ define cov_engine
 	  > $(COV_BUILD)/$(1)/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/$(1)/build.log; exit 1; }
 endef
 
-COV_ENGINE_MM3 := directed,back-to-back,idle-start,short,retry-wait,random
+COV_ENGINE_MM3 := directed,back-to-back,idle-start,short,retry-wait,random,zlib
 COV_ENGINE_MM4 := directed,back-to-back
 
 coverage-engine: model-lib
@@ -250,21 +273,34 @@ coverage-engine: model-lib
 	  --cases $(COV_ENGINE_MM4) || { rm -f $(COV_BUILD)/engine-mm4/run/*.dat; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Decoder unit bench, the decoder-sim runs
+# Decoder unit bench, the decoder-sim and decoder-zlib-sim runs
 # ----------------------------------------------------------------------------
 
-$(COV_BUILD)/decoder/cases.txt: $(DEC_CASES) doc/spec/decoder.rst
+# The case scripts are named here, because decoder.mk is read after this file
+# and its names are still empty in a prerequisite list
+$(COV_BUILD)/decoder/cases.txt: tb/unit/decoder/decoder_cases.py doc/spec/decoder.rst
 	@mkdir -p $(@D)
 	python3 $(DEC_CASES) --seed 1 --zlib 60 --spec doc/spec/decoder.rst --out $@
 
-coverage-decoder: model-lib $(COV_BUILD)/decoder/cases.txt
+$(COV_BUILD)/decoder/cases-zlib.txt: tb/unit/decoder/zlib_cases.py tb/unit/decoder/decoder_cases.py doc/spec/zlib.rst
+	@mkdir -p $(@D)
+	python3 $(DEC_ZLIB_CASES) --seed 1 --spec doc/spec/zlib.rst --out $@
+
+# The cases file's zlib streams are raw Deflate from Python's zlib, so the
+# zlib framing comes from the zlib runs alone
+COV_DECODER_RUNS := cases engine zlib-cases zlib-engine
+
+coverage-decoder: model-lib $(COV_BUILD)/decoder/cases.txt $(COV_BUILD)/decoder/cases-zlib.txt
 	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/decoder/decoder_bench $(DEC_RTL) $(DEC_ASIC) $(DEC_BENCH) $(DEC_HEADERS) \
 	  $(DEC_LIB) mk/coverage.mk $(COV_VLT) $(COV_BUILDER) -- \
 	  python3 $(COV_BUILDER) $(COV_BUILD)/decoder/design.tree.json $(subst --assert,--assert $(COV_FLAGS) $(COV_VLT),$(call dec_bench,$(COV_BUILD)/decoder/decoder_bench,$(DEC_RTL))) \
 	  > $(COV_BUILD)/decoder/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/decoder/build.log; exit 1; }
-	$(call cov_runs,decoder,decoder bench: PASSED,$(COV_BUILD)/decoder/decoder_bench \
-	  $$(if [ $$test = cases ]; then echo --cases $(COV_BUILD)/decoder/cases.txt --engine $(DEC_ENGINE) --seed 1 --grant mixed; \
-	     else echo --engine 24 --seed 2 --grant back; fi),cases engine)
+	$(call cov_runs,decoder,decoder bench: PASSED,$(COV_BUILD)/decoder/decoder_bench $$(case $$test in \
+	  (cases) echo --cases $(COV_BUILD)/decoder/cases.txt --engine $(DEC_ENGINE) --seed 1 --grant mixed;; \
+	  (engine) echo --engine 24 --seed 2 --grant back;; \
+	  (zlib-cases) echo --cases $(COV_BUILD)/decoder/cases-zlib.txt --model-cases zlib --engine 30 \
+	               --formats mix --seed 1 --grant mixed;; \
+	  (zlib-engine) echo --engine 24 --formats zlib --seed 2 --grant back;; esac),$(COV_DECODER_RUNS))
 
 # ----------------------------------------------------------------------------
 # Adler-32 unit bench, both units on the adler32-test cases
