@@ -49,8 +49,13 @@ class AssignError(Exception):
 # Toggle points
 # ----------------------------------------------------------------------------
 
+def module_of(name):
+    """Module name without the suffix of a parameterized copy."""
+    return name.split("__", 1)[0]
+
+
 def read_toggles(path):
-    """Return {(file, variable): {index tuple: [rises, falls]}} from a .dat."""
+    """Return {(file, module, variable): {index tuple: [rises, falls]}} from a .dat."""
     points = {}
     with open(path, encoding="latin-1") as f:
         header = f.readline()
@@ -69,14 +74,19 @@ def read_toggles(path):
             if fields.get("t") != "toggle":
                 raise AssignError(f"{path} holds a point of type {fields.get('t')}")
             file_name = os.path.relpath(fields["f"])
+            page = fields.get("page", "")
+            if not page.startswith("v_toggle/"):
+                raise AssignError(f"toggle point without a module in {path}: {fields.get('o')}")
+            module = module_of(page[len("v_toggle/"):])
             signal, _, direction = fields["o"].rpartition(":")
             if direction not in ("0->1", "1->0"):
                 raise AssignError(f"toggle point without a direction in {path}: {fields['o']}")
             match = POINT_NAME.match(signal)
             index = tuple(int(i) for i in re.findall(r"\[(\d+)\]", match.group("index")))
             instance = fields.get("h", "").rsplit(".", 1)[-1]
-            for table in (points.setdefault((file_name, match.group("name")), {}),
-                          points.setdefault((file_name, match.group("name"), instance), {})):
+            # Two modules of one file may declare variables of the same name
+            for table in (points.setdefault((file_name, module, match.group("name")), {}),
+                          points.setdefault((file_name, module, match.group("name"), instance), {})):
                 entry = table.setdefault(index, [0, 0])
                 entry[0 if direction == "0->1" else 1] += int(count)
     return points
@@ -173,13 +183,17 @@ def read_tree(path, names):
     variables = {}
     parameters = set()
 
-    def declare(node, path):
-        if node.get("type") == "VAR" and "loc" in node:
-            file_name, _ = location(node, files)
-            variables[node["addr"]] = (file_name, ".".join(path + (node["name"],)))
-            if node.get("isParam"):
-                parameters.add(node["addr"])
-    walk(tree, declare)
+    def declarations(module):
+        def declare(node, path):
+            if node.get("type") == "VAR" and "loc" in node:
+                file_name, _ = location(node, files)
+                variables[node["addr"]] = (file_name, module, ".".join(path + (node["name"],)))
+                if node.get("isParam"):
+                    parameters.add(node["addr"])
+        return declare
+    for module in tree.get("modulesp", []):
+        walk(module, declarations(module_of(module.get("origName") or module["name"])))
+    walk({key: value for key, value in tree.items() if key != "modulesp"}, declarations(""))
 
     assignments = []
     ports = []
@@ -239,8 +253,8 @@ def operators(node):
 # ----------------------------------------------------------------------------
 
 def points_of(target, toggles, where):
-    (file_name, name), elements, bits = target
-    table = toggles.get((file_name, name))
+    (file_name, module, name), elements, bits = target
+    table = toggles.get((file_name, module, name))
     if not table:
         raise AssignError(f"{where}: {name} ({file_name}) has no toggle point")
     chosen = []
@@ -308,14 +322,14 @@ def judge(trees, toggle_path, rtl):
             entry = lines.setdefault(file_name, {}).setdefault(line, [True, ""])
             table = toggles.get(port + (cell,))
             if not table:
-                errors.append(f"{where}: port {port[1]} of {cell} has no toggle point")
+                errors.append(f"{where}: port {port[2]} of {cell} has no toggle point")
                 entry[0] = False
                 continue
             quiet = [index for index, (rise, fall) in table.items() if rise == 0 or fall == 0]
             if quiet:
                 entry[0] = False
                 if not entry[1]:
-                    entry[1] = f"port {port[1]} of {cell}: {len(quiet)} of {len(table)} bits never toggled both ways"
+                    entry[1] = f"port {port[2]} of {cell}: {len(quiet)} of {len(table)} bits never toggled both ways"
         for file_name, line, lhs in assignments:
             where = f"{file_name}:{line}"
             entry = lines.setdefault(file_name, {}).setdefault(line, [True, ""])
@@ -329,7 +343,7 @@ def judge(trees, toggle_path, rtl):
                 quiet = [index for index, (rise, fall) in chosen if rise == 0 or fall == 0]
                 if quiet:
                     entry[0] = False
-                    name = target[0][1]
+                    name = target[0][2]
                     if not entry[1]:
                         entry[1] = f"{name}: {len(quiet)} of {len(chosen)} bits never toggled both ways"
 
