@@ -2,11 +2,11 @@
 
 Every Verilator bench whose design files are the RTL itself was built with
 line and toggle coverage, and the coverage files of all their runs were
-merged. The runs were made from a clean worktree of commit af1fc06 with make
-coverage-all, which fails when an input coverage file or design tree is
-missing, when a run fails, when a file with procedural code is not
-instrumented by any bench, when an assignment cannot be mapped to toggle
-points, or when the combined figure is below 90%.
+merged. The runs were made from commit 11955b2 with make coverage-all, which
+fails when an input coverage file or design tree is missing, when a run fails,
+when a file with procedural code is not instrumented by any bench, when an
+assignment cannot be mapped to toggle points, or when the combined figure is
+below 90%.
 
 Verilator counts a procedural line for each block of statements it
 instruments, so declarations and comments are not counted and a block counts
@@ -41,26 +41,26 @@ Table 1. Lines hit per unit
 
 | Unit                            | Proc. lines | Hit  | Missed | Percent | Assign lines | Hit | Missed | Percent | All lines | Hit  | Missed | Percent |
 |---------------------------------|-------------|------|--------|---------|--------------|-----|--------|---------|-----------|------|--------|---------|
-| Compressor engine               |         498 |  498 |      0 |  100.0% |           69 |  69 |      0 |  100.0% |       567 |  567 |      0 |  100.0% |
-| Decoder                         |         911 |  871 |     40 |   95.6% |           38 |  33 |      5 |   86.8% |       949 |  904 |     45 |   95.3% |
+| Compressor engine               |         524 |  524 |      0 |  100.0% |           80 |  79 |      1 |   98.8% |       604 |  603 |      1 |   99.8% |
+| Decoder                         |        1035 |  984 |     51 |   95.1% |           56 |  47 |      9 |   83.9% |      1091 | 1031 |     60 |   94.5% |
 | Staging                         |         213 |  213 |      0 |  100.0% |           28 |  27 |      1 |   96.4% |       241 |  240 |      1 |   99.6% |
 | Compressed FIFO                 |          33 |   33 |      0 |  100.0% |            9 |   7 |      2 |   77.8% |        42 |   40 |      2 |   95.2% |
-| Tracker and dispatcher          |         545 |  542 |      3 |   99.4% |           68 |  63 |      5 |   92.6% |       613 |  605 |      8 |   98.7% |
-| Result assembly                 |         198 |  198 |      0 |  100.0% |           28 |  27 |      1 |   96.4% |       226 |  225 |      1 |   99.6% |
+| Tracker and dispatcher          |         588 |  585 |      3 |   99.5% |           58 |  58 |      0 |  100.0% |       646 |  643 |      3 |   99.5% |
+| Result assembly                 |         234 |  234 |      0 |  100.0% |           32 |  30 |      2 |   93.8% |       266 |  264 |      2 |   99.2% |
 | Adler-32 units                  |         100 |  100 |      0 |  100.0% |            4 |   2 |      2 |   50.0% |       104 |  102 |      2 |   98.1% |
-| Register file and fault control |          96 |   95 |      1 |   99.0% |           20 |  18 |      2 |   90.0% |       116 |  113 |      3 |   97.4% |
-| Core top level                  |           0 |    0 |      0 |       - |            5 |   5 |      0 |  100.0% |         5 |    5 |      0 |  100.0% |
+| Register file and fault control |         101 |  100 |      1 |   99.0% |           22 |  19 |      3 |   86.4% |       123 |  119 |      4 |   96.7% |
+| Core top level                  |           8 |    8 |      0 |  100.0% |            7 |   7 |      0 |  100.0% |        15 |   15 |      0 |  100.0% |
 | ASIC cell library               |          37 |   31 |      6 |   83.8% |            2 |   2 |      0 |  100.0% |        39 |   33 |      6 |   84.6% |
 | FPGA cell library               |          48 |   13 |     35 |   27.1% |           24 |  10 |     14 |   41.7% |        72 |   23 |     49 |   31.9% |
-| Host interface                  |        1196 | 1181 |     15 |   98.7% |           68 |  49 |     19 |   72.1% |      1264 | 1230 |     34 |   97.3% |
+| Host interface                  |        1216 | 1204 |     12 |   99.0% |           70 |  51 |     19 |   72.9% |      1286 | 1255 |     31 |   97.6% |
 | SDRAM controller                |         266 |  263 |      3 |   98.9% |           19 |  14 |      5 |   73.7% |       285 |  277 |      8 |   97.2% |
-| Trace capture                   |         159 |  152 |      7 |   95.6% |           16 |   9 |      7 |   56.2% |       175 |  161 |     14 |   92.0% |
-| Clocks and resets               |          15 |   15 |      0 |  100.0% |            2 |   2 |      0 |  100.0% |        17 |   17 |      0 |  100.0% |
+| Trace capture                   |         163 |  156 |      7 |   95.7% |           19 |  11 |      8 |   57.9% |       182 |  167 |     15 |   91.8% |
+| Clocks and resets               |          19 |   19 |      0 |  100.0% |            3 |   3 |      0 |  100.0% |        22 |   22 |      0 |  100.0% |
 | Chip top level                  |          27 |   27 |      0 |  100.0% |            4 |   1 |      3 |   25.0% |        31 |   28 |      3 |   90.3% |
-| whole RTL                       |        4342 | 4232 |    110 |   97.5% |          404 | 338 |     66 |   83.7% |      4746 | 4570 |    176 |   96.3% |
+| whole RTL                       |        4612 | 4494 |    118 |   97.4% |          437 | 368 |     69 |   84.2% |      5049 | 4862 |    187 |   96.3% |
 
 The combined whole-RTL figure of 96.3% meets the release target of 90%. The
-procedural lines alone give 97.5% and the assignment lines alone 83.7%.
+procedural lines alone give 97.4% and the assignment lines alone 84.2%.
 
 Table 2 gives the figure of each file.
 
@@ -80,47 +80,50 @@ Table 2. Lines hit per file
 | rtl/core/adler32_reduce.sv           | Adler-32 units                  |          22 |  22 |      0 |  100.0% |            0 |   0 |      0 |       - |        22 |  22 |      0 |  100.0% |
 | rtl/core/adler32_word.sv             | Adler-32 units                  |          63 |  63 |      0 |  100.0% |            2 |   1 |      1 |   50.0% |        65 |  64 |      1 |   98.5% |
 | rtl/core/compressed_fifo.sv          | Compressed FIFO                 |          33 |  33 |      0 |  100.0% |            9 |   7 |      2 |   77.8% |        42 |  40 |      2 |   95.2% |
-| rtl/core/compressor_engine.sv        | Compressor engine               |         194 | 194 |      0 |  100.0% |           38 |  38 |      0 |  100.0% |       232 | 232 |      0 |  100.0% |
+| rtl/core/compressor_engine.sv        | Compressor engine               |         209 | 209 |      0 |  100.0% |           44 |  44 |      0 |  100.0% |       253 | 253 |      0 |  100.0% |
+| rtl/core/core_reset_fan_out.sv       | Core top level                  |           4 |   4 |      0 |  100.0% |            1 |   1 |      0 |  100.0% |         5 |   5 |      0 |  100.0% |
 | rtl/core/decoder.sv                  | Decoder                         |           9 |   9 |      0 |  100.0% |            1 |   1 |      0 |  100.0% |        10 |  10 |      0 |  100.0% |
-| rtl/core/decoder_copy.sv             | Decoder                         |         241 | 241 |      0 |  100.0% |            4 |   2 |      2 |   50.0% |       245 | 243 |      2 |   99.2% |
+| rtl/core/decoder_adler.sv            | Decoder                         |          68 |  68 |      0 |  100.0% |           10 |   7 |      3 |   70.0% |        78 |  75 |      3 |   96.2% |
+| rtl/core/decoder_copy.sv             | Decoder                         |         243 | 240 |      3 |   98.8% |            4 |   2 |      2 |   50.0% |       247 | 242 |      5 |   98.0% |
 | rtl/core/decoder_data.sv             | Decoder                         |          92 |  92 |      0 |  100.0% |            1 |   1 |      0 |  100.0% |        93 |  93 |      0 |  100.0% |
-| rtl/core/decoder_fetch.sv            | Decoder                         |          67 |  67 |      0 |  100.0% |            5 |   5 |      0 |  100.0% |        72 |  72 |      0 |  100.0% |
-| rtl/core/decoder_fields.sv           | Decoder                         |         116 |  86 |     30 |   74.1% |            0 |   0 |      0 |       - |       116 |  86 |     30 |   74.1% |
-| rtl/core/decoder_formation.sv        | Decoder                         |          94 |  94 |      0 |  100.0% |            6 |   5 |      1 |   83.3% |       100 |  99 |      1 |   99.0% |
-| rtl/core/decoder_history.sv          | Decoder                         |          19 |  19 |      0 |  100.0% |            1 |   1 |      0 |  100.0% |        20 |  20 |      0 |  100.0% |
-| rtl/core/decoder_loop.sv             | Decoder                         |          45 |  45 |      0 |  100.0% |            5 |   5 |      0 |  100.0% |        50 |  50 |      0 |  100.0% |
-| rtl/core/decoder_offsets.sv          | Decoder                         |          97 |  87 |     10 |   89.7% |            0 |   0 |      0 |       - |        97 |  87 |     10 |   89.7% |
+| rtl/core/decoder_fetch.sv            | Decoder                         |         111 | 111 |      0 |  100.0% |            7 |   7 |      0 |  100.0% |       118 | 118 |      0 |  100.0% |
+| rtl/core/decoder_fields.sv           | Decoder                         |         129 |  96 |     33 |   74.4% |            6 |   6 |      0 |  100.0% |       135 | 102 |     33 |   75.6% |
+| rtl/core/decoder_formation.sv        | Decoder                         |          92 |  92 |      0 |  100.0% |            6 |   5 |      1 |   83.3% |        98 |  97 |      1 |   99.0% |
+| rtl/core/decoder_history.sv          | Decoder                         |          15 |  15 |      0 |  100.0% |            2 |   2 |      0 |  100.0% |        17 |  17 |      0 |  100.0% |
+| rtl/core/decoder_loop.sv             | Decoder                         |          41 |  41 |      0 |  100.0% |            4 |   3 |      1 |   75.0% |        45 |  44 |      1 |   97.8% |
+| rtl/core/decoder_offsets.sv          | Decoder                         |         104 |  94 |     10 |   90.4% |            0 |   0 |      0 |       - |       104 |  94 |     10 |   90.4% |
 | rtl/core/decoder_queue.sv            | Decoder                         |          56 |  56 |      0 |  100.0% |            3 |   3 |      0 |  100.0% |        59 |  59 |      0 |  100.0% |
 | rtl/core/decoder_symbols.sv          | Decoder                         |           0 |   0 |      0 |       - |            1 |   1 |      0 |  100.0% |         1 |   1 |      0 |  100.0% |
-| rtl/core/decoder_table.sv            | Decoder                         |          28 |  28 |      0 |  100.0% |            3 |   3 |      0 |  100.0% |        31 |  31 |      0 |  100.0% |
+| rtl/core/decoder_table.sv            | Decoder                         |          28 |  23 |      5 |   82.1% |            3 |   3 |      0 |  100.0% |        31 |  26 |      5 |   83.9% |
 | rtl/core/decoder_walk.sv             | Decoder                         |          47 |  47 |      0 |  100.0% |            8 |   6 |      2 |   75.0% |        55 |  53 |      2 |   96.4% |
-| rtl/core/dispatcher.sv               | Tracker and dispatcher          |          98 |  96 |      2 |   98.0% |           11 |  11 |      0 |  100.0% |       109 | 107 |      2 |   98.2% |
-| rtl/core/engine_coder.sv             | Compressor engine               |         168 | 168 |      0 |  100.0% |           15 |  15 |      0 |  100.0% |       183 | 183 |      0 |  100.0% |
+| rtl/core/dispatcher.sv               | Tracker and dispatcher          |         101 |  99 |      2 |   98.0% |           11 |  11 |      0 |  100.0% |       112 | 110 |      2 |   98.2% |
+| rtl/core/engine_coder.sv             | Compressor engine               |         179 | 179 |      0 |  100.0% |           20 |  19 |      1 |   95.0% |       199 | 198 |      1 |   99.5% |
 | rtl/core/engine_matcher.sv           | Compressor engine               |         136 | 136 |      0 |  100.0% |           16 |  16 |      0 |  100.0% |       152 | 152 |      0 |  100.0% |
 | rtl/core/fault_control.sv            | Register file and fault control |          11 |  11 |      0 |  100.0% |           11 |  11 |      0 |  100.0% |        22 |  22 |      0 |  100.0% |
 | rtl/core/read_share.sv               | Tracker and dispatcher          |          11 |  11 |      0 |  100.0% |           15 |  15 |      0 |  100.0% |        26 |  26 |      0 |  100.0% |
-| rtl/core/register_file.sv            | Register file and fault control |          85 |  84 |      1 |   98.8% |            9 |   7 |      2 |   77.8% |        94 |  91 |      3 |   96.8% |
-| rtl/core/result_assembly.sv          | Result assembly                 |         198 | 198 |      0 |  100.0% |           28 |  27 |      1 |   96.4% |       226 | 225 |      1 |   99.6% |
+| rtl/core/register_file.sv            | Register file and fault control |          90 |  89 |      1 |   98.9% |           11 |   8 |      3 |   72.7% |       101 |  97 |      4 |   96.0% |
+| rtl/core/result_assembly.sv          | Result assembly                 |         227 | 227 |      0 |  100.0% |           32 |  30 |      2 |   93.8% |       259 | 257 |      2 |   99.2% |
+| rtl/core/result_slice.sv             | Result assembly                 |           7 |   7 |      0 |  100.0% |            0 |   0 |      0 |       - |         7 |   7 |      0 |  100.0% |
 | rtl/core/staging.sv                  | Staging                         |          36 |  36 |      0 |  100.0% |           10 |  10 |      0 |  100.0% |        46 |  46 |      0 |  100.0% |
 | rtl/core/staging_compare.sv          | Staging                         |         117 | 117 |      0 |  100.0% |           10 |  10 |      0 |  100.0% |       127 | 127 |      0 |  100.0% |
 | rtl/core/staging_crossbar.sv         | Staging                         |          60 |  60 |      0 |  100.0% |            8 |   7 |      1 |   87.5% |        68 |  67 |      1 |   98.5% |
-| rtl/core/tracker.sv                  | Tracker and dispatcher          |         436 | 435 |      1 |   99.8% |           42 |  37 |      5 |   88.1% |       478 | 472 |      6 |   98.7% |
-| rtl/core/verify_core.sv              | Core top level                  |           0 |   0 |      0 |       - |            5 |   5 |      0 |  100.0% |         5 |   5 |      0 |  100.0% |
+| rtl/core/tracker.sv                  | Tracker and dispatcher          |         476 | 475 |      1 |   99.8% |           32 |  32 |      0 |  100.0% |       508 | 507 |      1 |   99.8% |
+| rtl/core/verify_core.sv              | Core top level                  |           4 |   4 |      0 |  100.0% |            6 |   6 |      0 |  100.0% |        10 |  10 |      0 |  100.0% |
 | rtl/top/hif.sv                       | Host interface                  |           1 |   1 |      0 |  100.0% |            1 |   1 |      0 |  100.0% |         2 |   2 |      0 |  100.0% |
 | rtl/top/hif_async_fifo.sv            | Host interface                  |          37 |  37 |      0 |  100.0% |            3 |   1 |      2 |   33.3% |        40 |  38 |      2 |   95.0% |
 | rtl/top/hif_csr_bridge.sv            | Host interface                  |          30 |  29 |      1 |   96.7% |            0 |   0 |      0 |       - |        30 |  29 |      1 |   96.7% |
 | rtl/top/hif_fifo.sv                  | Host interface                  |          47 |  47 |      0 |  100.0% |            1 |   1 |      0 |  100.0% |        48 |  48 |      0 |  100.0% |
-| rtl/top/hif_frame_rx.sv              | Host interface                  |         272 | 272 |      0 |  100.0% |           16 |  16 |      0 |  100.0% |       288 | 288 |      0 |  100.0% |
+| rtl/top/hif_frame_rx.sv              | Host interface                  |         279 | 279 |      0 |  100.0% |           17 |  17 |      0 |  100.0% |       296 | 296 |      0 |  100.0% |
 | rtl/top/hif_frame_tx.sv              | Host interface                  |         235 | 234 |      1 |   99.6% |            4 |   4 |      0 |  100.0% |       239 | 238 |      1 |   99.6% |
-| rtl/top/hif_job_buffer.sv            | Host interface                  |          72 |  71 |      1 |   98.6% |            3 |   3 |      0 |  100.0% |        75 |  74 |      1 |   98.7% |
+| rtl/top/hif_job_buffer.sv            | Host interface                  |          76 |  75 |      1 |   98.7% |            3 |   3 |      0 |  100.0% |        79 |  78 |      1 |   98.7% |
 | rtl/top/hif_logic.sv                 | Host interface                  |          14 |  14 |      0 |  100.0% |            8 |   7 |      1 |   87.5% |        22 |  21 |      1 |   95.5% |
 | rtl/top/hif_mdio.sv                  | Host interface                  |          54 |  54 |      0 |  100.0% |            2 |   2 |      0 |  100.0% |        56 |  56 |      0 |  100.0% |
-| rtl/top/hif_registers.sv             | Host interface                  |         164 | 156 |      8 |   95.1% |           16 |   0 |     16 |    0.0% |       180 | 156 |     24 |   86.7% |
-| rtl/top/hif_reset_bridge.sv          | Host interface                  |           7 |   7 |      0 |  100.0% |            0 |   0 |      0 |       - |         7 |   7 |      0 |  100.0% |
+| rtl/top/hif_registers.sv             | Host interface                  |         169 | 164 |      5 |   97.0% |           16 |   0 |     16 |    0.0% |       185 | 164 |     21 |   88.6% |
+| rtl/top/hif_reset_bridge.sv          | Host interface                  |          11 |  11 |      0 |  100.0% |            1 |   1 |      0 |  100.0% |        12 |  12 |      0 |  100.0% |
 | rtl/top/hif_ring_writer.sv           | Host interface                  |         118 | 117 |      1 |   99.2% |            9 |   9 |      0 |  100.0% |       127 | 126 |      1 |   99.2% |
 | rtl/top/hif_rx_monitor.sv            | Host interface                  |          29 |  29 |      0 |  100.0% |            1 |   1 |      0 |  100.0% |        30 |  30 |      0 |  100.0% |
 | rtl/top/hif_sync.sv                  | Host interface                  |           7 |   7 |      0 |  100.0% |            0 |   0 |      0 |       - |         7 |   7 |      0 |  100.0% |
-| rtl/top/resets.sv                    | Clocks and resets               |          15 |  15 |      0 |  100.0% |            2 |   2 |      0 |  100.0% |        17 |  17 |      0 |  100.0% |
+| rtl/top/resets.sv                    | Clocks and resets               |          19 |  19 |      0 |  100.0% |            3 |   3 |      0 |  100.0% |        22 |  22 |      0 |  100.0% |
 | rtl/top/rgmii_rx.sv                  | Host interface                  |          54 |  52 |      2 |   96.3% |            2 |   2 |      0 |  100.0% |        56 |  54 |      2 |   96.4% |
 | rtl/top/rgmii_tx.sv                  | Host interface                  |          55 |  54 |      1 |   98.2% |            2 |   2 |      0 |  100.0% |        57 |  56 |      1 |   98.2% |
 | rtl/top/sdram_client_port.sv         | SDRAM controller                |          28 |  28 |      0 |  100.0% |            4 |   4 |      0 |  100.0% |        32 |  32 |      0 |  100.0% |
@@ -129,7 +132,7 @@ Table 2. Lines hit per file
 | rtl/top/sdram_link_pipe.sv           | SDRAM controller                |           7 |   6 |      1 |   85.7% |            2 |   1 |      1 |   50.0% |         9 |   7 |      2 |   77.8% |
 | rtl/top/sdram_pins.sv                | SDRAM controller                |           0 |   0 |      0 |       - |            3 |   1 |      2 |   33.3% |         3 |   1 |      2 |   33.3% |
 | rtl/top/trace_capture.sv             | Trace capture                   |          53 |  49 |      4 |   92.5% |            9 |   4 |      5 |   44.4% |        62 |  53 |      9 |   85.5% |
-| rtl/top/trace_fifo.sv                | Trace capture                   |          56 |  56 |      0 |  100.0% |            3 |   2 |      1 |   66.7% |        59 |  58 |      1 |   98.3% |
+| rtl/top/trace_fifo.sv                | Trace capture                   |          60 |  60 |      0 |  100.0% |            6 |   4 |      2 |   66.7% |        66 |  64 |      2 |   97.0% |
 | rtl/top/trace_writer.sv              | Trace capture                   |          50 |  47 |      3 |   94.0% |            4 |   3 |      1 |   75.0% |        54 |  50 |      4 |   92.6% |
 | rtl/top/verify_top.sv                | Chip top level                  |          27 |  27 |      0 |  100.0% |            4 |   1 |      3 |   25.0% |        31 |  28 |      3 |   90.3% |
 
@@ -140,12 +143,17 @@ rtl/top/clocks.sv, rtl/top/clocks_primitives.sv, rtl/top/hif_pkg.sv.
 
 These assign statements are tie-offs and are not counted:
 rtl/cells/fpga/ebr_array.sv line 127, rtl/cells/fpga/ebr_array.sv line 128,
+rtl/core/verify_core.sv line 702, rtl/core/verify_core.sv line 703,
+rtl/core/verify_core.sv line 706, rtl/core/verify_core.sv line 707,
+rtl/core/verify_core.sv line 708, rtl/core/verify_core.sv line 709,
+rtl/core/verify_core.sv line 710, rtl/core/verify_core.sv line 711,
+rtl/core/verify_core.sv line 712, rtl/core/verify_core.sv line 713,
 rtl/top/hif_registers.sv line 87, rtl/top/hif_registers.sv line 101,
-rtl/top/verify_top.sv line 245, rtl/top/verify_top.sv line 246,
-rtl/top/verify_top.sv line 247, rtl/top/verify_top.sv line 248,
+rtl/top/verify_top.sv line 249, rtl/top/verify_top.sv line 250,
+rtl/top/verify_top.sv line 251, rtl/top/verify_top.sv line 252,
 rtl/cells/asic/cell_icg.sv line 25, rtl/top/hif_frame_tx.sv line 171,
-rtl/top/hif_mdio.sv line 56, rtl/top/hif_registers.sv line 137,
-rtl/top/hif_registers.sv line 138, rtl/top/hif_ring_writer.sv line 128,
+rtl/top/hif_mdio.sv line 56, rtl/top/hif_registers.sv line 140,
+rtl/top/hif_registers.sv line 141, rtl/top/hif_ring_writer.sv line 128,
 rtl/top/trace_writer.sv line 44.
 
 These port connections hold logic but drive a cell outside the RTL, a
@@ -159,26 +167,28 @@ that no run reached.
 
 Table 3. Uncovered procedural lines
 
-| Unit                            | File                        | Missed | Lines                             |
-|---------------------------------|-----------------------------|--------|-----------------------------------|
-| Decoder                         | rtl/core/decoder_fields.sv  |     30 | 42-50, 54-56, 60-66, 70-77, 81-83 |
-| Decoder                         | rtl/core/decoder_offsets.sv |     10 | 36-38, 43-49                      |
-| Tracker and dispatcher          | rtl/core/dispatcher.sv      |      2 | 184-185                           |
-| Tracker and dispatcher          | rtl/core/tracker.sv         |      1 | 740                               |
-| Register file and fault control | rtl/core/register_file.sv   |      1 | 173                               |
-| ASIC cell library               | rtl/cells/asic/sram_tdp.sv  |      6 | 41, 51-54, 56                     |
-| FPGA cell library               | rtl/cells/fpga/ebr_array.sv |     35 | 34-41, 45-52, 57-74, 77           |
-| Host interface                  | rtl/top/hif_csr_bridge.sv   |      1 | 76                                |
-| Host interface                  | rtl/top/hif_frame_tx.sv     |      1 | 262                               |
-| Host interface                  | rtl/top/hif_job_buffer.sv   |      1 | 168                               |
-| Host interface                  | rtl/top/hif_registers.sv    |      8 | 262, 264, 282-286, 318            |
-| Host interface                  | rtl/top/hif_ring_writer.sv  |      1 | 214                               |
-| Host interface                  | rtl/top/rgmii_rx.sv         |      2 | 68, 105                           |
-| Host interface                  | rtl/top/rgmii_tx.sv         |      1 | 111                               |
-| SDRAM controller                | rtl/top/sdram_controller.sv |      2 | 356-357                           |
-| SDRAM controller                | rtl/top/sdram_link_pipe.sv  |      1 | 27                                |
-| Trace capture                   | rtl/top/trace_capture.sv    |      4 | 118, 148-149, 151                 |
-| Trace capture                   | rtl/top/trace_writer.sv     |      3 | 107, 112-113                      |
+| Unit                            | File                        | Missed | Lines                                    |
+|---------------------------------|-----------------------------|--------|------------------------------------------|
+| Decoder                         | rtl/core/decoder_copy.sv    |      3 | 345-347                                  |
+| Decoder                         | rtl/core/decoder_fields.sv  |     33 | 44-52, 56-58, 62-68, 72-79, 83-85, 90-92 |
+| Decoder                         | rtl/core/decoder_offsets.sv |     10 | 39-41, 46-52                             |
+| Decoder                         | rtl/core/decoder_table.sv   |      5 | 35-38, 40                                |
+| Tracker and dispatcher          | rtl/core/dispatcher.sv      |      2 | 186-187                                  |
+| Tracker and dispatcher          | rtl/core/tracker.sv         |      1 | 797                                      |
+| Register file and fault control | rtl/core/register_file.sv   |      1 | 180                                      |
+| ASIC cell library               | rtl/cells/asic/sram_tdp.sv  |      6 | 41, 51-54, 56                            |
+| FPGA cell library               | rtl/cells/fpga/ebr_array.sv |     35 | 34-41, 45-52, 57-74, 77                  |
+| Host interface                  | rtl/top/hif_csr_bridge.sv   |      1 | 76                                       |
+| Host interface                  | rtl/top/hif_frame_tx.sv     |      1 | 262                                      |
+| Host interface                  | rtl/top/hif_job_buffer.sv   |      1 | 175                                      |
+| Host interface                  | rtl/top/hif_registers.sv    |      5 | 267, 269, 283-284, 304                   |
+| Host interface                  | rtl/top/hif_ring_writer.sv  |      1 | 214                                      |
+| Host interface                  | rtl/top/rgmii_rx.sv         |      2 | 68, 105                                  |
+| Host interface                  | rtl/top/rgmii_tx.sv         |      1 | 111                                      |
+| SDRAM controller                | rtl/top/sdram_controller.sv |      2 | 356-357                                  |
+| SDRAM controller                | rtl/top/sdram_link_pipe.sv  |      1 | 27                                       |
+| Trace capture                   | rtl/top/trace_capture.sv    |      4 | 118, 148-149, 151                        |
+| Trace capture                   | rtl/top/trace_writer.sv     |      3 | 107, 112-113                             |
 
 Table 4 lists every missed assignment line with the first signal that did not
 toggle both ways, or the reason it was not measured.
@@ -187,24 +197,26 @@ Table 4. Uncovered assignment lines
 
 | Unit                            | File                             | Line | Cause                                                             |
 |---------------------------------|----------------------------------|------|-------------------------------------------------------------------|
-| Decoder                         | rtl/core/decoder_copy.sv         |  395 | span_now: 3 of 13 bits never toggled both ways                    |
-| Decoder                         | rtl/core/decoder_copy.sv         |  396 | last_now: 3 of 13 bits never toggled both ways                    |
-| Decoder                         | rtl/core/decoder_formation.sv    |  120 | base_ahead: 1 of 14 bits never toggled both ways                  |
+| Compressor engine               | rtl/core/engine_coder.sv         |  350 | queue_kept: 1 of 3 bits never toggled both ways                   |
+| Decoder                         | rtl/core/decoder_adler.sv        |  146 | word_enable: 1 of 8 bits never toggled both ways                  |
+| Decoder                         | rtl/core/decoder_adler.sv        |  199 | verdict_code: 4 of 8 bits never toggled both ways                 |
+| Decoder                         | rtl/core/decoder_adler.sv        |  200 | verdict_cycles: 3 of 13 bits never toggled both ways              |
+| Decoder                         | rtl/core/decoder_copy.sv         |  407 | span_now: 3 of 13 bits never toggled both ways                    |
+| Decoder                         | rtl/core/decoder_copy.sv         |  408 | last_now: 3 of 13 bits never toggled both ways                    |
+| Decoder                         | rtl/core/decoder_formation.sv    |  119 | base_ahead: 1 of 14 bits never toggled both ways                  |
+| Decoder                         | rtl/core/decoder_loop.sv         |   66 | word_read: 5 of 559 bits never toggled both ways                  |
 | Decoder                         | rtl/core/decoder_walk.sv         |  111 | walk_starts: 1 of 48 bits never toggled both ways                 |
 | Decoder                         | rtl/core/decoder_walk.sv         |  117 | walk_header: 4 of 8 bits never toggled both ways                  |
 | Staging                         | rtl/core/staging_crossbar.sv     |  127 | corrupt_now: 1 of 1 bits never toggled both ways                  |
 | Compressed FIFO                 | rtl/core/compressed_fifo.sv      |  128 | unused_port_b_high: 8 of 8 bits never toggled both ways           |
 | Compressed FIFO                 | rtl/core/compressed_fifo.sv      |  129 | unused_port_a_high: 8 of 8 bits never toggled both ways           |
-| Tracker and dispatcher          | rtl/core/tracker.sv              |  650 | record_type: 6 of 8 bits never toggled both ways                  |
-| Tracker and dispatcher          | rtl/core/tracker.sv              |  652 | record_code: 6 of 8 bits never toggled both ways                  |
-| Tracker and dispatcher          | rtl/core/tracker.sv              |  665 | record_first_code: 4 of 8 bits never toggled both ways            |
-| Tracker and dispatcher          | rtl/core/tracker.sv              |  666 | record_second_code: 4 of 8 bits never toggled both ways           |
-| Tracker and dispatcher          | rtl/core/tracker.sv              |  667 | record_cycles: 3 of 13 bits never toggled both ways               |
-| Result assembly                 | rtl/core/result_assembly.sv      |  213 | in_flight: 2 of 5 bits never toggled both ways                    |
+| Result assembly                 | rtl/core/result_assembly.sv      |  229 | in_flight: 2 of 5 bits never toggled both ways                    |
+| Result assembly                 | rtl/core/result_assembly.sv      |  318 | arrive_enable: 1 of 8 bits never toggled both ways                |
 | Adler-32 units                  | rtl/core/adler32_byte.sv         |   29 | next_a: 1 of 21 bits never toggled both ways                      |
 | Adler-32 units                  | rtl/core/adler32_word.sv         |   95 | next_a: 1 of 21 bits never toggled both ways                      |
-| Register file and fault control | rtl/core/register_file.sv        |  248 | fault_stream_word: 8 of 9 bits never toggled both ways            |
-| Register file and fault control | rtl/core/register_file.sv        |  249 | fault_stream_bit: 4 of 6 bits never toggled both ways             |
+| Register file and fault control | rtl/core/register_file.sv        |  259 | fault_stream_word: 3 of 9 bits never toggled both ways            |
+| Register file and fault control | rtl/core/register_file.sv        |  260 | fault_stream_bit: 1 of 6 bits never toggled both ways             |
+| Register file and fault control | rtl/core/register_file.sv        |  262 | fault_adler_engine: 3 of 3 bits never toggled both ways           |
 | FPGA cell library               | rtl/cells/fpga/cell_icg.sv       |   19 | not elaborated by any merged bench                                |
 | FPGA cell library               | rtl/cells/fpga/cell_icg.sv       |   20 | not elaborated by any merged bench                                |
 | FPGA cell library               | rtl/cells/fpga/ebr_array.sv      |   99 | b_data_padded: 72 of 72 bits never toggled both ways              |
@@ -221,7 +233,7 @@ Table 4. Uncovered assignment lines
 | FPGA cell library               | rtl/cells/fpga/ebr_tile.sv       |   30 | b_read_data: 4 of 36 bits never toggled both ways                 |
 | Host interface                  | rtl/top/hif_async_fifo.sv        |   46 | write_full: 1 of 1 bits never toggled both ways                   |
 | Host interface                  | rtl/top/hif_async_fifo.sv        |   82 | read_count: 3 of 12 bits never toggled both ways                  |
-| Host interface                  | rtl/top/hif_logic.sv             |  238 | port ring_used of frame_rx: 19 of 32 bits never toggled both ways |
+| Host interface                  | rtl/top/hif_logic.sv             |  241 | port ring_used of frame_rx: 20 of 32 bits never toggled both ways |
 | Host interface                  | rtl/top/hif_registers.sv         |   74 | sys_status: 28 of 32 bits never toggled both ways                 |
 | Host interface                  | rtl/top/hif_registers.sv         |   88 | register_value: 31 of 32 bits never toggled both ways             |
 | Host interface                  | rtl/top/hif_registers.sv         |   89 | register_value: 28 of 32 bits never toggled both ways             |
@@ -249,10 +261,11 @@ Table 4. Uncovered assignment lines
 | Trace capture                   | rtl/top/trace_capture.sv         |  103 | retry_lost: 1 of 1 bits never toggled both ways                   |
 | Trace capture                   | rtl/top/trace_capture.sv         |  104 | lost: 2 of 2 bits never toggled both ways                         |
 | Trace capture                   | rtl/top/trace_fifo.sv            |   49 | write_full: 1 of 1 bits never toggled both ways                   |
-| Trace capture                   | rtl/top/trace_writer.sv          |   46 | write_data: 7 of 32 bits never toggled both ways                  |
-| Chip top level                  | rtl/top/verify_top.sv            |  106 | core_range: 1 of 1 bits never toggled both ways                   |
-| Chip top level                  | rtl/top/verify_top.sv            |  114 | csr_error: 1 of 1 bits never toggled both ways                    |
-| Chip top level                  | rtl/top/verify_top.sv            |  115 | csr_read_data: 24 of 32 bits never toggled both ways              |
+| Trace capture                   | rtl/top/trace_fifo.sv            |   94 | read_data: 38 of 128 bits never toggled both ways                 |
+| Trace capture                   | rtl/top/trace_writer.sv          |   46 | write_data: 6 of 32 bits never toggled both ways                  |
+| Chip top level                  | rtl/top/verify_top.sv            |  110 | core_range: 1 of 1 bits never toggled both ways                   |
+| Chip top level                  | rtl/top/verify_top.sv            |  118 | csr_error: 1 of 1 bits never toggled both ways                    |
+| Chip top level                  | rtl/top/verify_top.sv            |  119 | csr_read_data: 24 of 32 bits never toggled both ways              |
 
 top-trace-sim is built in Verilator with the same coverage but kept out of the
 figure. Table 5 lists the missed procedural lines that it reaches and the
@@ -269,118 +282,235 @@ Table 5. Missed lines reached by top-trace-sim alone
 
 ## 3. Change from the earlier record
 
-The earlier record (commit d28cb2c) counted procedural lines only, because
-Verilator's line coverage instruments blocks of statements and leaves
-continuous assignments out, and it merged no bench that ran in Icarus. The
-benches are now built with toggle coverage as well, each build writes its
-design tree, and every continuous assignment is judged by the toggle points of
-its left-hand side. The SDRAM unit bench moved into the figure, and the
-Adler-32 units, added since, are measured by their own bench. Table 6 compares
-the two records.
+The earlier record (commit af1fc06) was made before the zlib RTL: the
+Adler-32 units in the engine slices, in result assembly and in the decoder
+(decoder_adler.sv), the zlib header and trailer paths of the engine coder,
+the decoder and result assembly, and the format bit of the host interface.
+The RTL has grown from 4,746 to 5,049 counted lines since then, with the
+reset fan-out stages and the decoder savings as well as zlib.
+
+coverage-all now adds 21 runs with zlib jobs to the 72 runs that it already
+merged: the core bench on the 12 CI scenarios with raw and zlib jobs mixed
+and on zlib_edges and zlib_faults (as verification-core-zlib), the chip
+bench on zlib_smoke, zlib_mix and zlib_line_rate (as system-zlib), the
+engine's zlib case, the core smoke run with zlib jobs, and the decoder on
+the zlib cases and the zlib engine streams of decoder-zlib-sim. Each writes
+its own coverage file, and coverage-report fails when any of them is
+missing.
+
+Table 6 compares the earlier record with two merges of the runs of this
+record. The middle column merges the same coverage files less the 21 zlib
+runs, with the same record script, so it shows what the zlib runs add on
+the same RTL. That merge was made by hand with verilator_coverage and
+coverage_record.py and is not kept.
 
 Table 6. Figures before and after
 
-| Figure                   | Commit d28cb2c         | This record            |
-|--------------------------|------------------------|------------------------|
-| Benches merged           | 13                     | 15                     |
-| Procedural lines         | 97.4% of 4,242         | 97.5% of 4,342         |
-| Assignment lines         | not counted            | 83.7% of 404           |
-| Combined                 | 97.4% of 4,242         | 96.3% of 4,746         |
+| Figure            | Commit af1fc06 | This RTL, earlier runs | This record    |
+|-------------------|----------------|------------------------|----------------|
+| Benches merged    | 15             | 15                     | 15             |
+| Runs merged       | not recorded   | 72                     | 93             |
+| Procedural lines  | 97.5% of 4,342 | 97.4% of 4,612         | 97.4% of 4,612 |
+| Assignment lines  | 83.7% of 404   | 82.8% of 437           | 84.2% of 437   |
+| Combined          | 96.3% of 4,746 | 96.1% of 5,049         | 96.3% of 5,049 |
+
+Table 7 gives the combined figure of each unit in the same three merges.
+Units whose lines changed since af1fc06 are not comparable with the first
+column line for line.
+
+Table 7. Combined figure per unit
+
+| Unit                            | Commit af1fc06 | This RTL, earlier runs | This record |
+|---------------------------------|----------------|------------------------|-------------|
+| Compressor engine               | 100.0% of 567  | 99.7% of 604           | 99.8%       |
+| Decoder                         | 95.3% of 949   | 94.3% of 1,091         | 94.5%       |
+| Staging                         | 99.6% of 241   | 99.6% of 241           | 99.6%       |
+| Compressed FIFO                 | 95.2% of 42    | 95.2% of 42            | 95.2%       |
+| Tracker and dispatcher          | 98.7% of 613   | 99.5% of 646           | 99.5%       |
+| Result assembly                 | 99.6% of 226   | 99.2% of 266           | 99.2%       |
+| Adler-32 units                  | 98.1% of 104   | 98.1% of 104           | 98.1%       |
+| Register file and fault control | 97.4% of 116   | 94.3% of 123           | 96.7%       |
+| Core top level                  | 100.0% of 5    | 86.7% of 15            | 100.0%      |
+| ASIC cell library               | 84.6% of 39    | 84.6% of 39            | 84.6%       |
+| FPGA cell library               | 31.9% of 72    | 31.9% of 72            | 31.9%       |
+| Host interface                  | 97.3% of 1,264 | 97.6% of 1,286         | 97.6%       |
+| SDRAM controller                | 97.2% of 285   | 97.2% of 285           | 97.2%       |
+| Trace capture                   | 92.0% of 175   | 91.8% of 182           | 91.8%       |
+| Clocks and resets               | 100.0% of 17   | 100.0% of 22           | 100.0%      |
+| Chip top level                  | 90.3% of 31    | 90.3% of 31            | 90.3%       |
+| whole RTL                       | 96.3% of 4,746 | 96.1% of 5,049         | 96.3%       |
+
+The gain is small because the earlier runs already carried zlib jobs: the
+library comparison alternates raw and zlib jobs, and the result assembly and
+Adler-32 unit benches build zlib records. The zlib runs add the Adler-32
+fault on an engine (the FAULT_ENGINE register of register_file.sv, lines 179
+and 238, and fault_adler and fault_adler_taken through compressor_engine.sv
+line 545 and verify_core.sv lines 311 and 688), more planted stream faults
+(register_file.sv lines 259 to 261), the first words of a zlib stream
+(decoder_fetch.sv line 46) and the last partial word of a failing zlib job
+into the decoder's Adler-32 unit (decoder_adler.sv line 151). The bits of
+trace_fifo.sv line 94 and trace_writer.sv line 46 also move a little.
+
+Two faults outside the RTL stopped make coverage-all and were fixed for this
+record:
+
+- The trace bench did not build in Verilator 5.046. It named the writer's
+  state as writer.DATA, an enum item reached through an instance with
+  parameter overrides, which Verilator reads from freed memory. The build
+  stopped with "EnumItemRef can't deref back to an Enum" in V3Width, or with
+  bad_alloc, depending on the options, and it does so without coverage as
+  well. The bench now compares writer.state.name() with "DATA". The Icarus
+  logs of top-trace-sim and top-trace-plant are the same as before the
+  change, line for line, except the line number of $finish (809 refused
+  cycles with full output slots and 2,808 records taken from full slots in
+  top-trace-sim, and both planted faults caught).
+- The record matched toggle points to variables by file and name. resets.sv
+  declares rst_n in resets_bridge as one bit and in resets_fan_out as a
+  vector, so the record failed with 18 bits that did not match their toggle
+  points once the fan-out stages were added. Points and variables are now
+  matched by file, module and name, and a toggle file whose points carry no
+  module fails.
 
 ## 4. Benches
 
-Table 7 lists the benches that were merged. Each was built with Verilator
+Table 8 lists the benches that were merged. Each was built with Verilator
 line and toggle coverage on the RTL files themselves (coverage is turned off
 in the benches' own files by tb/core/coverage_off.vlt), and every run had to
 pass its own checks. Each build also writes its elaborated design tree, from
 which the record takes the continuous assignments that bench builds.
 
-Table 7. Benches merged
+Table 8. Benches merged
 
-| Bench                 | Follows                 | Runs                                                                                                                                        | Cells |
-|-----------------------|-------------------------|---------------------------------------------------------------------------------------------------------------------------------------------|-------|
-| core bench            | verification-core       | the 11 CI scenarios, seed 1                                                                                                                 | ASIC  |
-| chip bench            | system-sim, system-long | smoke, short, core_reset, rx_reset, full_reset, lost_result, link_loss, line_rate, sdram_turnaround, parity_abort, trace and line_rate_long | FPGA  |
-| chip bench, 8 KB ring | system-ring             | ring_full                                                                                                                                   | FPGA  |
-| host interface        | host-sim                | the 14 tests                                                                                                                                | none  |
-| chip start            | top-chip-sim            | one run                                                                                                                                     | FPGA  |
-| SDRAM controller      | top-sdram-sim           | one run, the turnaround cases and the client traffic                                                                                        | none  |
-| staging               | staging-tb              | seeds 1 to 3                                                                                                                                | ASIC  |
-| compressed FIFO       | staging-fifo-tb         | one run on each library                                                                                                                     | both  |
-| control path          | core-control            | the 4 runs                                                                                                                                  | none  |
-| result assembly       | core-result             | seeds 1 and 2                                                                                                                               | none  |
-| core smoke            | core-smoke              | 12 and 60 jobs, flags checked                                                                                                               | ASIC  |
-| library comparison    | verification-cells      | 40 jobs on the FPGA build                                                                                                                   | FPGA  |
-| engine                | engine-test             | 6 cases at minimum match 3, 2 at minimum match 4                                                                                            | ASIC  |
-| decoder               | decoder-sim             | directed and model cases with 60 engine streams, then 24 engine streams back to back                                                        | ASIC  |
-| Adler-32 units        | adler32-test            | seeds 1 and 2                                                                                                                               | none  |
+| Bench                 | Follows                              | Runs                                                                                                               | Cells |
+|-----------------------|--------------------------------------|--------------------------------------------------------------------------------------------------------------------|-------|
+| core bench            | verification-core                    | the 12 CI scenarios, raw jobs, seed 1                                                                              | ASIC  |
+| core bench, zlib      | verification-core-zlib               | the 12 CI scenarios with raw and zlib jobs mixed, zlib_edges and zlib_faults, seed 1, every record inflated        | ASIC  |
+| chip bench            | system-sim, system-long, system-zlib | the 13 CI tests, parity_abort, trace, line_rate_long, zlib_smoke, zlib_mix and zlib_line_rate                      | FPGA  |
+| chip bench, 8 KB ring | system-ring                          | ring_full                                                                                                          | FPGA  |
+| host interface        | host-sim                             | the 15 tests                                                                                                       | none  |
+| chip start            | top-chip-sim                         | one run                                                                                                            | FPGA  |
+| SDRAM controller      | top-sdram-sim                        | one run, the turnaround cases and the client traffic                                                               | none  |
+| staging               | staging-tb                           | seeds 1 to 3                                                                                                       | ASIC  |
+| compressed FIFO       | staging-fifo-tb                      | one run on each library                                                                                            | both  |
+| control path          | core-control                         | the 4 runs                                                                                                         | none  |
+| result assembly       | core-result                          | seeds 1 and 2                                                                                                      | none  |
+| core smoke            | core-smoke                           | 12 and 60 raw jobs with flags checked, 16 jobs with every other one zlib                                          | ASIC  |
+| library comparison    | verification-cells                   | 40 jobs on the FPGA build, raw and zlib alternating, record types checked                                          | FPGA  |
+| engine                | engine-test                          | 7 cases at minimum match 3 (the zlib case among them), 2 at minimum match 4                                        | ASIC  |
+| decoder               | decoder-sim, decoder-zlib-sim        | directed and model cases with 60 engine streams, 24 engine streams back to back, the zlib cases with the model's zlib cases and 30 engine streams, 24 zlib engine streams back to back | ASIC  |
+| Adler-32 units        | adler32-test                         | seeds 1 and 2                                                                                                      | none  |
 
-The SDRAM unit bench runs on the chip bench's device model since commit
-d5ac78d, and that model runs in Verilator as well as Icarus. Its Verilator
-build passes (PASS sdram, 0 conflicts), so it is now merged. The Adler-32
-units are not yet instantiated in the core, and their own bench is merged
-so that every RTL file with procedural code is measured.
+The 14 runs of the core bench with zlib jobs gave 353 records, all of which
+Python's zlib inflated to their sources (types 01: 78, 02: 43, 03: 5, 04:
+132, 05: 95). The Adler-32 units are now instantiated in the core, and
+their own bench stays merged beside it.
+
+The decoder's case file of decoder-sim is made with --zlib 60, which asks
+for 60 streams from Python's zlib library in raw Deflate (window bits -15),
+not for zlib framing. No decoder unit run had a zlib header or trailer
+before this record. The zlib runs of decoder-zlib-sim now bring the header
+codes, the trailer lengths and the Adler-32 differences to the decoder
+alone. Every procedural line of decoder_adler.sv was reached already by the
+core and library comparison benches, and three of its assignment lines stay
+missed for the reasons in section 5.
 
 These benches are not merged, and what they alone exercise stays outside the
 figure:
 
 - The trace unit bench (top-trace-sim). Its device model marks DQ undriven
   with Z and checks for it, which two-state Verilator cannot show, so the
-  Verilator build reports 3,586 device errors ("write data not driven") while
-  every testbench check passes (0 testbench errors, 5,944 events, wrapped 1).
-  make coverage-trace builds it anyway, and Table 5 lists the missed lines
-  that this run reaches: the overflow count and lost-event flags of
-  trace_capture.sv, the full flag of trace_fifo.sv and the wrap flag of
-  trace_writer.sv. Every other trace capture line is already reached by the
-  chip bench.
+  Verilator build reports 3,619 device errors ("write data not driven")
+  while every testbench check passes (0 testbench errors, 6,845 events,
+  2,776 records, 889 refused cycles with full output slots, wrapped 1).
+  Its random refusals fall differently from the Icarus run, so these counts
+  differ from those of top-trace-sim. make coverage-trace builds it anyway,
+  and Table 5 lists the missed lines that this run reaches: the overflow
+  count and lost-event flags of trace_capture.sv, the full flag of
+  trace_fifo.sv and the wrap flag of trace_writer.sv.
 - The cell macro comparison (staging-cells-sim). It compares four-state
   traces of both libraries in Icarus and skips the bits that the behavioral
   models leave unknown. A coverage build was tried with the behavioral side
-  in Icarus and the FPGA side in Verilator on the same stimulus (the benches
-  draw it from their own generator). It failed on the first two cases: the
-  clock gate and divider outputs differ by one cycle, and the DP16KD model
-  reads zeros in Verilator. This was not followed further. By reading its
+  in Icarus and the FPGA side in Verilator on the same stimulus for the
+  earlier record, and it failed on the first two cases. By reading its
   sources, the lines it alone builds are the FPGA clock gate (cell_icg.sv
-  lines 19 and 20, whose only instance is in this bench). Its configurations
-  two tile rows deep and with 8-bit lanes should also move the row select
-  and lanes of ebr_array.sv (lines 100, 101, 124 and 125), which the merged
-  benches leave still. Neither was measured.
-- The four-state runs (verification-xprop, top-xprop) and the netlist run,
-  which are Icarus or netlist simulations.
+  lines 19 and 20). Its configurations two tile rows deep and with 8-bit
+  lanes should also move the row select and lanes of ebr_array.sv (lines
+  100, 101, 124 and 125). Neither was measured.
+- The four-state runs (verification-xprop, top-xprop), the netlist run and
+  the longer runs outside coverage-all (system-zlib-long, decoder-zlib-long,
+  the rate runs), which are Icarus or netlist simulations or were not
+  built with coverage.
 
 ## 5. Causes of the uncovered lines
 
-Procedural lines, 110. FPGA cell library, 35 lines: ebr_array.sv lines 34
+### 5.1 zlib lines
+
+Every zlib line that no merged run reaches is listed here. None of them is
+reached by another scenario or test that the project already has.
+
+- Elaboration only: decoder_fields.sv lines 90 to 92 build the padded end
+  tables, one of them with the 32 trailer bits of a zlib stream, as
+  parameters.
+- decoder_adler.sv line 146, bit 0 of word_enable. Bit 0 is set in every
+  value (all ones, 01, or a prefix of output bytes), so it can never fall.
+  The same holds for bit 0 of arrive_enable in result_assembly.sv line 318,
+  which is (1 << last_bytes) - 1 with last_bytes of 1 to 8.
+- decoder_adler.sv line 199, bits 4 to 7 of verdict_code. The decoder's
+  codes end at 0F (CODE_ADLER), so these bits are always zero.
+- decoder_adler.sv line 200, bits 10 to 12 of verdict_cycles. No job stayed
+  in the decoder for 1,024 cycles or more.
+- engine_coder.sv line 350, bit 1 of queue_kept. Two words kept after a pop
+  need a job end of three words, which only a zlib job whose last symbol and
+  end-of-block code take the packer past 96 bits can give (at least 59 bits
+  waiting and a final match code with most of its distance extra bits). No
+  run made one. zlib_edges places the trailer at every byte offset, but not
+  behind such a match.
+- register_file.sv line 262, fault_adler_engine. zlib_faults and the core
+  smoke run plant the Adler-32 fault on engine 0 only, so no engine number
+  other than 0 is ever written.
+
+### 5.2 Other procedural lines
+
+Procedural lines, 118. FPGA cell library, 35 lines: ebr_array.sv lines 34
 to 77 are the constant functions that choose the tile width, which run at
-elaboration only, and their choice is checked against the configuration list
-by staging-cells-map. Decoder, 40 lines: decoder_fields.sv lines 42 to 83 and
-decoder_offsets.sv lines 36 to 49 are the constant functions that build the
-fixed-code tables, also evaluated at elaboration only. ASIC cell library, 6
-lines: sram_tdp.sv lines 51 to 54 are the port B write, which no instance
-uses, and lines 41 and 56 make the read data unknown when a read meets a
-write to the same address on the other port, which never happened.
+elaboration only, and their choice is checked against the configuration
+list by staging-cells-map. Decoder, 51 lines: decoder_fields.sv lines 44 to
+92, decoder_offsets.sv lines 39 to 52 and decoder_copy.sv lines 345 to 347
+are constant functions that build tables at elaboration. decoder_table.sv
+lines 35 to 40 are the body of entry(), which the exit table calls in every
+cycle. Verilator 5.046 does not count the lines of a function that leaves
+through return when it is called from an always_comb loop. A small module of
+that form counted its always_comb once and the return lines never, while
+the same function written with assignments to its name counted every call.
+The RTL was left as it is, and these lines are missed by measurement only.
+ASIC cell library, 6 lines: sram_tdp.sv lines 51 to 54 are the port B write,
+which no instance uses, and lines 41 and 56 make the read data unknown when
+a read meets a write to the same address on the other port, which never
+happened.
 
 Tracker, dispatcher and register file, 4 lines. The default branches of the
-dispatcher state and register address cases cannot be reached. tracker.sv
-line 740 ends a retry whose stream expanded, which needs a first attempt that
-did not expand but whose retry does, on identical source bytes.
-register_file.sv line 173 is a FAULT_ARM write with bit 31 (clear every armed
-fault), which no core scenario makes.
+dispatcher state and register address cases cannot be reached.
+register_file.sv line 180 answers a read outside the register map, which no
+core scenario makes. tracker.sv line 797 ends a retry whose stream expanded,
+which needs a first attempt that did not expand but whose retry does, on
+identical source bytes and in the same format.
 
-Host interface, 15 lines. Default branches of state cases, a preamble cut
-short or broken by another byte and a receive FIFO overflow (rgmii_rx.sv),
-writes of SYS_MAC_HIGH and SYS_MAC_LOW (hif_registers.sv lines 262 and 264),
-and the DOMAIN_RESET answer when the core enters reset in the one cycle
-between the address check and the bridge load (lines 282 to 286). SDRAM
-controller, 3 lines: the default branch of the command state, and
-sdram_link_pipe.sv line 27, the copy between register stages, which exists
-only with more than the one stage the chip uses. Trace capture, 7 lines: the
-overflow count, the wrap flag and a default branch, of which Table 5 shows
-four reached by top-trace-sim.
+Host interface, 12 lines. Default branches of state cases, a preamble cut
+short or broken by another byte (rgmii_rx.sv line 68), writes of
+SYS_MAC_HIGH and SYS_MAC_LOW (hif_registers.sv lines 267 and 269), and the
+DOMAIN_RESET answer when the core enters reset in the one cycle between the
+address check and the bridge load (lines 283 and 284). SDRAM controller, 3
+lines: the default branch of the command state, and sdram_link_pipe.sv line
+27, the copy between register stages, which exists only with more than the
+one stage the chip uses. Trace capture, 7 lines: the overflow count, the
+wrap flag and a default branch, of which Table 5 shows four reached by
+top-trace-sim.
 
-Assignment lines, 66. The causes below were read from the source at each
-line that Table 4 names. They were not confirmed by a further run, and the
-lines put down to counts that stay low were not followed further.
+### 5.3 Other assignment lines
+
+The causes below were read from the source at each line that Table 4 names.
+They were not confirmed by a further run, and the lines put down to counts
+that stay low were not followed further.
 
 - Bits that can never change. A constant in a concatenation or a zero
   extension: the 28 zero bits of sys_status (hif_registers.sv line 74), the
@@ -389,32 +519,31 @@ lines put down to counts that stay low were not followed further.
   lines 128 and 129) and CS, which the controller holds low in every command
   (sdram_pins.sv lines 42 and 43). Bit 20 of next_a in both Adler-32 units
   cannot be set, because A stays below 1 + 255 x 4096 = 1,044,481, which is
-  less than 2^20. The port B write data of ebr_array.sv line 99 belongs to the
-  port B write, which no instance uses.
+  less than 2^20. The ends of symbols that start at bit 0 to 3 of a word
+  (decoder_loop.sv line 66, bits 5, 6, 13, 20 and 27 of word_read) stay
+  below 35, because a symbol holds at most 31 bits. The port B write data
+  of ebr_array.sv line 99 belongs to the port B write, which no instance
+  uses.
 - Events the benches never make. No chip-level register access goes beyond
-  the core's 64 words (verify_top.sv lines 106, 114 and 115), and no bench
-  writes SYS_MAC_HIGH or SYS_MAC_LOW (hif_registers.sv lines 90 and 91, as
-  the procedural lines 262 and 264 show too). The receive and trace FIFOs
-  never fill (hif_async_fifo.sv line 46, trace_fifo.sv line 49), and the
-  trace event losses of trace_capture.sv lines 79 and 101 to 104 come only
-  from top-trace-sim. Some record types and error codes never leave the
-  tracker in a merged run (tracker.sv lines 650, 652, 665 and 666), even
-  corruption was armed on some staging groups only (staging_crossbar.sv line
-  127), and planted stream faults stay in a few low words and bits
-  (register_file.sv lines 248 and 249).
+  the core's 64 words (verify_top.sv lines 110, 118 and 119), and no bench
+  writes SYS_MAC_HIGH or SYS_MAC_LOW (hif_registers.sv lines 90 and 91). The
+  receive and trace FIFOs never fill (hif_async_fifo.sv line 46,
+  trace_fifo.sv line 49), and the trace event losses of trace_capture.sv
+  lines 79 and 101 to 104 come only from top-trace-sim. Corruption was armed
+  on some staging groups only (staging_crossbar.sv line 127), and planted
+  stream faults stay in a few words and bits (register_file.sv lines 259 and
+  260).
 - Counts and addresses whose high bits the runs do not reach: the register
   read values of hif_registers.sv lines 88, 89 and 92 to 103, which also
   hold zero-filled fields, the copy span and last offset of decoder_copy.sv
-  lines 395 and 396, decoder_formation.sv line 120, the decoder walk of
-  decoder_walk.sv lines 111 and 117, the tracker's cycle count (line 667),
-  result_assembly.sv line 213, the SDRAM pick and command addresses, the FIFO
-  read count, the ring use of hif_logic.sv line 238, the trace write data and
-  the tile addresses and pins of ebr_array.sv lines 102, 103, 134 and 135.
+  lines 407 and 408, decoder_formation.sv line 119, the decoder walk of
+  decoder_walk.sv lines 111 and 117, result_assembly.sv line 229, the SDRAM pick and
+  command addresses, the FIFO read count, the ring use of hif_logic.sv line
+  241, the trace read and write data and the tile addresses and pins of
+  ebr_array.sv lines 102, 103, 134 and 135.
 - Tile rows and lanes of the FPGA library that no merged configuration
   moves: the row select of ebr_array.sv lines 100 and 101, the mask lanes of
-  lines 124 and 125, and port B of ebr_tile.sv lines 28 and 30. The cell
-  macro comparison builds configurations two tile rows deep and with 8-bit
-  lanes, which should reach some of them, but that was not measured.
+  lines 124 and 125, and port B of ebr_tile.sv lines 28 and 30.
 - Not elaborated by any merged bench: the FPGA clock gate (cell_icg.sv lines
   19 and 20, built only by staging-cells-sim) and the direct branch of
   sdram_link_pipe.sv (line 17), which exists only with no register stage.
@@ -424,14 +553,18 @@ lines put down to counts that stay low were not followed further.
     make coverage-all          # every bench, merge, this record; fails below 90%
     make coverage-report       # merge and record only, from build/coverage
     make coverage-trace        # the trace bench outside the figure, for Table 5
-    make verification-coverage # the core alone, runs/core-coverage
+    make verification-coverage # the core alone, raw runs, runs/core-coverage
     make coverage-record-plant # the record's own checks, in make test
 
-make coverage-all took 32 minutes on a machine shared with other work, with
-every build made afresh. coverage-record-plant runs the record on a small
-counter (tests/cases/coverage) in about 25 seconds. The good input passes
-with its one quiet assignment missed, and each of four bad inputs fails for
-its own reason:
+make -j6 coverage-all took 13 minutes 7 seconds on a machine shared with
+other work (a full run and other long runs beside it), with every build made
+afresh. With zlib_faults.dat of the core bench removed, make coverage-report
+stopped before the merge with "coverage: input
+build/coverage/core-zlib/zlib_faults.dat is missing", and the file was then
+restored. coverage-record-plant runs the record on a small counter
+(tests/cases/coverage), in 7 seconds here. The good input passes with its
+one quiet assignment missed, and each of four bad inputs fails for its own
+reason:
 
     coverage_record: 6 of 7 lines, 85.7% against 80%, wrote build/coverage-plant/good.md
     coverage: FAIL, 85.7% is below 90%

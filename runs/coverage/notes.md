@@ -274,12 +274,13 @@ that stay low were not followed further.
     make verification-coverage # the core alone, raw runs, runs/core-coverage
     make coverage-record-plant # the record's own checks, in make test
 
-make -j6 coverage-all took RUN_TIME on a machine shared with other work,
-with every build made afresh. With zlib_faults.dat of the core bench
-removed, make coverage-report stopped before the merge with "coverage:
-input build/coverage/core-zlib/zlib_faults.dat is missing". The file was
-then restored. coverage-record-plant runs the record on a small counter
-(tests/cases/coverage) in about 25 seconds. The good input passes with its
+make -j6 coverage-all took 13 minutes 7 seconds on a machine shared with
+other work (a full run and other long runs beside it), with every build made
+afresh. With zlib_faults.dat of the core bench removed, make coverage-report
+stopped before the merge with "coverage: input
+build/coverage/core-zlib/zlib_faults.dat is missing", and the file was then
+restored. coverage-record-plant runs the record on a small counter
+(tests/cases/coverage), in 7 seconds here. The good input passes with its
 one quiet assignment missed, and each of four bad inputs fails for its own
 reason:
 
