@@ -13,7 +13,9 @@ rose and fell at least once, counted over every instance and run. A constant
 select names its bits and a constant index its element. A variable select is
 judged on the whole variable. A port connection whose expression holds an
 operator is judged the same way on the input port it drives, at the instances
-of that name.
+of that name. Points that a bench wrote added up over instances of different
+names (Verilator's default) are not used for it, and a connection left with
+no point of its own is an error that names the module and its hierarchy.
 
 An assignment whose left-hand side has no toggle point, or a left-hand side
 this script cannot read, is an error. An assignment of a constant (literals
@@ -55,8 +57,11 @@ def module_of(name):
 
 
 def read_toggles(path):
-    """Return {(file, module, variable): {index tuple: [rises, falls]}} from a .dat."""
+    """Return {(file, module, variable): {index tuple: [rises, falls]}} from a .dat,
+    with the same per instance name under (file, module, variable, instance), and
+    {(file, module, variable): hierarchies} of the points added up over instances."""
     points = {}
+    combined = {}
     with open(path, encoding="latin-1") as f:
         header = f.readline()
         if not header.startswith("# SystemC::Coverage"):
@@ -83,13 +88,23 @@ def read_toggles(path):
                 raise AssignError(f"toggle point without a direction in {path}: {fields['o']}")
             match = POINT_NAME.match(signal)
             index = tuple(int(i) for i in re.findall(r"\[(\d+)\]", match.group("index")))
-            instance = fields.get("h", "").rsplit(".", 1)[-1]
+            hierarchy = fields.get("h", "")
+            instance = hierarchy.rsplit(".", 1)[-1]
+            variable = (file_name, module, match.group("name"))
+
             # Two modules of one file may declare variables of the same name
-            for table in (points.setdefault((file_name, module, match.group("name")), {}),
-                          points.setdefault((file_name, module, match.group("name"), instance), {})):
+            tables = [points.setdefault(variable, {})]
+
+            # Unless told to write per instance, Verilator adds up the points of
+            # every instance of a module and puts a * where their names differ
+            if "*" in instance:
+                combined.setdefault(variable, set()).add(hierarchy)
+            else:
+                tables.append(points.setdefault(variable + (instance,), {}))
+            for table in tables:
                 entry = table.setdefault(index, [0, 0])
                 entry[0 if direction == "0->1" else 1] += int(count)
-    return points
+    return points, combined
 
 
 # ----------------------------------------------------------------------------
@@ -308,7 +323,7 @@ def tie_off(rhs):
 
 def judge(trees, toggle_path, rtl):
     """Return ({file: {line: (covered, reason)}}, errors, tie-offs)."""
-    toggles = read_toggles(toggle_path)
+    toggles, combined = read_toggles(toggle_path)
     lines = {}
     errors = []
     unmeasured = set()
@@ -322,8 +337,15 @@ def judge(trees, toggle_path, rtl):
             entry = lines.setdefault(file_name, {}).setdefault(line, [True, ""])
             table = toggles.get(port + (cell,))
             if not table:
-                errors.append(f"{where}: port {port[2]} of {cell} has no toggle point")
+                if port in combined:
+                    reason = (f"port {port[2]} of {cell} has no toggle point of its own, because the "
+                              f"points of {port[1]} were written added up over its instances "
+                              f"({', '.join(sorted(combined[port]))})")
+                else:
+                    reason = f"port {port[2]} of {cell} has no toggle point"
+                errors.append(f"{where}: {reason}")
                 entry[0] = False
+                entry[1] = entry[1] or reason
                 continue
             quiet = [index for index, (rise, fall) in table.items() if rise == 0 or fall == 0]
             if quiet:

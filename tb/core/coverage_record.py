@@ -225,13 +225,27 @@ def core_record(procedural, args):
             "The core testbench was built with Verilator line and toggle coverage and run on "
             f"every CI scenario of make verification-core, from {args.source}. Table 1 gives the "
             "procedural lines, the continuous-assignment lines and both together for each RTL "
-            "file of the core and its cell library. " + assignment_rule(args.target) + " This file "
-            "was written by tb/core/coverage_record.py with make verification-coverage. The "
-            "whole RTL is measured in runs/coverage.")
+            "file of the core and its cell library. " + assignment_rule(args.target) + " The "
+            "testbench writes its coverage points per instance, so a port connection is judged "
+            "on the points of its own instance and not on their sum with another instance of "
+            "the same module. This file was written by tb/core/coverage_record.py with make "
+            "verification-coverage. The whole RTL is measured in runs/coverage.")
     text += "Table 1. Lines hit per file\n\n"
     text += table(rows, ("File",) + HEADER)
     text += f"\nThe combined total of {figure:.1f}% {verdict} the release target of {args.target:.0f}%.\n"
+    if errors:
+        text += "\n" + paragraph("The record fails all the same, because the lines of Table 2 could "
+                                  "not be judged. They are counted as missed in Table 1.")
+        text += "Table 2. Lines that could not be judged\n\n"
+        text += table([unjudged(error) for error in errors], ("File", "Line", "Cause"), "lrl")
     return text, hit_total, errors
+
+
+def unjudged(error):
+    match = re.fullmatch(r"(\S+?):(\d+): (.*)", error, re.DOTALL)
+    if not match:
+        sys.exit(f"coverage_record: unparsed assignment error: {error}")
+    return match.groups()
 
 
 # ----------------------------------------------------------------------------
