@@ -791,6 +791,10 @@ int main(int argc, char** argv) {
                               " completions for a job with a record");
   top->final();
 #if VM_COVERAGE
+  // Each instance's points are written under its own hierarchy, because the
+  // default write adds up every instance of a module into one point, and a
+  // port connection could then not be judged on the instance it feeds
+  context->coveragep()->forcePerInstance(true);
   if (!opt.coverage.empty()) context->coveragep()->write(opt.coverage.c_str());
 #endif
   if (design_errors > 3)
