@@ -347,13 +347,20 @@ COV_PLANT_RTL   := tests/cases/coverage/rtl/plant_counter.sv
 COV_PLANT_BENCH := tests/cases/coverage/tb_plant_counter.sv
 COV_PLANT_RUN    = python3 $(COV_RECORD) --info $(COV_PLANT)/all.info --scope all --rtl $(COV_PLANT_RTL) \
                    --root tests/cases/coverage/rtl/ --source "the record check"
+COV_PAIR_RTL    := tests/cases/coverage/rtl/plant_pair.sv
+COV_PAIR_BENCH  := tests/cases/coverage/tb_plant_pair.sv
+COV_INSTANCES   := tb/core/coverage_instances.cpp
+COV_PAIR_RUN     = python3 $(COV_RECORD) --scope all --rtl $(COV_PAIR_RTL) --design $(COV_PLANT)/pair.tree.json \
+                   --root tests/cases/coverage/rtl/ --source "the record check" --target 80
 
 .PHONY: coverage-record-plant
 CI_TESTS += coverage-record-plant
 
 # A good input must pass with its one quiet assignment missed, and a figure
 # below the target, an assignment without toggle points, a missing design
-# tree and a missing run must each fail for their own reason
+# tree and a missing run must each fail for their own reason. One flag module
+# under two names must have each port connection judged on its own instance,
+# and fail with the cause when the bench adds up the instances.
 coverage-record-plant:
 	rm -rf $(COV_PLANT)
 	mkdir -p $(COV_PLANT)
@@ -388,4 +395,27 @@ coverage-record-plant:
 
 	! $(MAKE) --no-print-directory coverage-report COV_BUILD=$(COV_PLANT)/empty > $(COV_PLANT)/report.log 2>&1
 	grep -m 1 "is missing" $(COV_PLANT)/report.log
-	@echo "coverage-record-plant: good input passed, four bad inputs caught"
+
+	python3 $(COV_BUILDER) $(COV_PLANT)/pair.tree.json verilator --binary -j 2 $(COV_FLAGS) \
+	  --top-module tb_plant_pair --Mdir $(COV_PLANT)/pair-obj $(COV_PAIR_RTL) $(COV_PAIR_BENCH) $(COV_INSTANCES) \
+	  -o ../pair > $(COV_PLANT)/pair-build.log 2>&1 || { grep -m 20 -i error $(COV_PLANT)/pair-build.log; exit 1; }
+	mkdir -p $(COV_PLANT)/own $(COV_PLANT)/added
+	$(COV_PLANT)/pair +verilator+coverage+file+$(COV_PLANT)/own/run.dat > $(COV_PLANT)/own/run.log
+	$(COV_PLANT)/pair +combined +verilator+coverage+file+$(COV_PLANT)/added/run.dat > $(COV_PLANT)/added/run.log
+	grep -q "^PASS plant_pair" $(COV_PLANT)/own/run.log
+	grep -q "^PASS plant_pair" $(COV_PLANT)/added/run.log
+	$(call cov_merge,$(COV_PLANT)/own,$(COV_PLANT)/own/run.dat)
+	$(call cov_merge,$(COV_PLANT)/added,$(COV_PLANT)/added/run.dat)
+
+	$(COV_PAIR_RUN) --info $(COV_PLANT)/own/all.info --toggle $(COV_PLANT)/own/toggle.dat \
+	  --readme $(COV_PLANT)/own.md > $(COV_PLANT)/own.log
+	grep "^coverage_record:" $(COV_PLANT)/own.log
+	grep -q "^coverage_record: 10 of 11 lines, 90.9% against 80%" $(COV_PLANT)/own.log
+	grep -q "plant_pair.sv:31: port flag_in of stuck_flag: 1 of 1 bits never toggled both ways" $(COV_PLANT)/own.log
+
+	! $(COV_PAIR_RUN) --info $(COV_PLANT)/added/all.info --toggle $(COV_PLANT)/added/toggle.dat \
+	  --readme $(COV_PLANT)/added.md > $(COV_PLANT)/added.log
+	grep "FAIL" $(COV_PLANT)/added.log
+	grep -q "^coverage: FAIL, .*plant_pair.sv:55: port flag_in of carry_flag has no toggle point of its own, because the points of plant_flag were written added up over its instances (tb_plant_pair.pair.\*_flag)" $(COV_PLANT)/added.log
+	grep -q "| *31 | port flag_in of stuck_flag has no toggle point of its own" $(COV_PLANT)/added.md
+	@echo "coverage-record-plant: two good inputs passed, five bad inputs caught"
