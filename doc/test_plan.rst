@@ -230,11 +230,11 @@ minutes together, the Verilator build included.
                               plant                        model's must fail; the record writer given a set below
                                                            6 B/cycle, a lost cycle and a decoder rate off the
                                                            model's table must list each as a miss
-   Core coverage              verification-coverage        the CI scenarios in a Verilator build with line and       96.4% of 2,792 lines
-                              (outside CI)                 toggle coverage; procedural lines, continuous             combined (runs/core-
-                                                           assignments and both per file in the core coverage        coverage, af1fc06)
-                                                           record; 90% required on the combined figure; built and
-                                                           merged in mk/coverage.mk
+   Core coverage              verification-coverage        the CI scenarios in a Verilator build with line and       94.5% of 3,168 lines
+                              (outside CI)                 toggle coverage, written per instance; procedural         combined (runs/core-
+                                                           lines, continuous assignments and both per file in the    coverage, dc24092)
+                                                           core coverage record; 90% required on the combined
+                                                           figure; built and merged in mk/coverage.mk
    Library comparison         verification-cells           40 jobs, 1 to 4096 bytes, raw and zlib in turn (zlib      passes, 15,777 cycles;
                                                            jobs of one byte, of 4 KB and stored ones among them),    types 01 14, 02 6, 04 14
                                                            random result stalls, register reads, both libraries,     and 05 6 on each library
@@ -1070,10 +1070,13 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
                                    merged, 90% required on the combined figure; fails on a     (runs/coverage, af1fc06)
                                    missing run or design tree, a failed run, an assignment
                                    without toggle points or a target above the figure
-   coverage-record-plant           the coverage record on a small counter passes with its one  passes (4 of 4 caught)
+   coverage-record-plant           the coverage record on a small counter passes with its one  passes (5 of 5 caught)
                                    quiet assignment missed, and must fail on a target above
                                    its figure, an assignment without toggle points, a missing
-                                   design tree and a missing run
+                                   design tree and a missing run; one flag module under two
+                                   names passes with the held port connection missed when
+                                   written per instance, and must fail with the cause when
+                                   its instances are added up
    mutation-run                    each row of mutation/table.tsv applied to a copy, its       rows 1, 2, 4 to 6 and 8
                                    check must fail; faults in the SDRAM link modules go to     to 11 caught, 7
                                    host-sim, whose bench compiles them, and faults in the      equivalent (Table 9.1)
