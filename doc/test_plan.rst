@@ -194,7 +194,7 @@ minutes together, the Verilator build included.
                               (outside CI)                 and the three short-job sets of tests/cases/short_jobs    set, 0 lost cycles, 0
                                                            (512 jobs each); the decoder's bytes over occupancy must  stalls, decoder rates
                                                            equal the model's over the same jobs, and the record      equal to the model's
-                                                           lists as a miss any set off 6.0000 B/cycle, with a lost   (runs/core-rates, 225caa0)
+                                                           lists as a miss any set off 6.0000 B/cycle, with a lost   (runs/core-rates, 72b8460)
                                                            cycle or stall, or with a decoder rate off the model's
    Short jobs                 verification-core-short      the three short-job sets alone, without the record, so    6.0000 B/cycle on every
                               (outside CI)                 that they can run beside verification-core-full           set (runs/core-rates,
@@ -219,11 +219,11 @@ minutes together, the Verilator build included.
                                                            has been loaded (type 05)
    Planted zlib record        verification-core-zlib-      zlib_edges, every job zlib, with a wrong expected CRC-32  caught
                               plant                        must fail
-   zlib rates                 verification-core-full-zlib  every set of the frozen corpus framed as zlib, 256        see runs/zlib-tests
-                              (outside CI)                 blocks at full rate, and the short-job sets at the zlib
-                                                           shortest lengths of tests/cases/short_zlib_jobs (512
-                                                           jobs each); 6.0000 B/cycle, no lost cycle and the
-                                                           decoder's bytes over occupancy equal to the model's
+   zlib rates                 verification-core-full-zlib  every set of the frozen corpus framed as zlib, 256        6.0000 B/cycle on every
+                              (outside CI)                 blocks at full rate, and the short-job sets at the zlib   set, 0 lost cycles,
+                                                           shortest lengths of tests/cases/short_zlib_jobs (512      decoder rates equal to
+                                                           jobs each); 6.0000 B/cycle, no lost cycle and the         the model's (runs/
+                                                           decoder's bytes over occupancy equal to the model's       release-2.0, 72b8460)
                                                            needed, beside the raw figures of
                                                            verification-core-full
    Planted rate faults        verification-core-rates-     full_rate with the decoder occupancy one cycle off the    passes (all caught)
@@ -877,7 +877,8 @@ Unit, model and flow targets
 The remaining targets check one unit, the model or the implementation flow.
 Table 8.1 gives each with what it checks and the planted fault that was seen
 to make it fail, or none where no fault has been planted. Targets marked
-full run outside CI. Every CI target passed on commit 3c1f39b.
+full run outside CI. Every CI target passed on commit 72b8460 (clean
+clone, 107 targets).
 
 .. table:: Table 8.1 Unit, model and flow targets
 
@@ -1060,14 +1061,14 @@ full run outside CI. Every CI target passed on commit 3c1f39b.
    worst-paths-plant               full_check.py --worst 10 on the two-clock design passes on  passes, 4 of 4 caught
                                    seeds 1 and 2 and fails on a route 1 ns longer in the SDF,  (runs/worst-paths)
                                    no SDF, an unknown SDF line and no detailed net timings
-   full-run (full)                 stock synthesis, seeds 1 to 4, then full_check.py (every    fails, clk_core 47.51
-                                   clock, hold, crossings, host and SDRAM regions, the routed  MHz on seed 1
-                                   delay of every link connection) and the bitstream           (runs/full-7105362)
+   full-run (full)                 stock synthesis, seeds 1 to 4, then full_check.py (every    every clock met on all
+                                   clock, hold, crossings, host and SDRAM regions, the routed  four seeds, 90.2% of
+                                   delay of every link connection) and the bitstream           logic cells (runs/release-2.0)
    full-check-plant (full)         full_check.py on copies of the committed seed: detailed     4 of 4 caught
                                    timings removed, a link register made a LUT, a link route   (runs/full-sys-559c66f)
                                    beyond the clk_sys period, a unit out of its region
-   coverage-all (full)             procedural and continuous-assignment lines over 15 benches  96.3% of 4,746 lines
-                                   merged, 90% required on the combined figure; fails on a     (runs/coverage, af1fc06)
+   coverage-all (full)             procedural and continuous-assignment lines over 15 benches  96.3% of 5,049 lines
+                                   merged, 90% required on the combined figure; fails on a     (runs/coverage, 72b8460)
                                    missing run or design tree, a failed run, an assignment
                                    without toggle points or a target above the figure
    coverage-record-plant           the coverage record on a small counter passes with its one  passes (5 of 5 caught)

@@ -8,7 +8,7 @@ L_AC, the decode cycles, the end cycle, the verdict cycle and the bytes of every
 cycle against the model's decoder schedule. The rate window opens at the twelfth engine
 completion, to leave out start-up, and each engine is measured from its first completion
 in the window to its last completion, where it has no job left. The runs were made from
-commit 3ce5d11 with make verification-core-full, and this file was written by
+commit 72b8460 with make verification-core-full, and this file was written by
 tb/core/rates_record.py from their output.
 
 Table 1 sets the core's figures on the frozen corpus beside the model's rate table for

@@ -2,7 +2,7 @@
 
 Every Verilator bench whose design files are the RTL itself was built with
 line and toggle coverage, and the coverage files of all their runs were
-merged. The runs were made from commit 11955b2 with make coverage-all, which
+merged. The runs were made from commit 72b8460 with make coverage-all, which
 fails when an input coverage file or design tree is missing, when a run fails,
 when a file with procedural code is not instrumented by any bench, when an
 assignment cannot be mapped to toggle points, or when the combined figure is
