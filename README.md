@@ -78,7 +78,7 @@ it was made from.
 | Link and tracker protocols model-checked | the link in order and, one direction at a time, with two frames in flight in any order (4.6, 1.0 and 3.7 million states), every counterexample a chip test; the tracker with the RTL's event gaps and error records at 2 entries and 5 jobs (1.70 million states); thirteen planted bugs caught, the dispatcher-ahead plant among them | met, with the cuts listed | `runs/model-murphi`, ccaf0a4 and 4410501; `make -j6 model` passed at 72b8460 in 2 min 23 s |
 | Planted faults caught by CI | every row of `mutation/table.tsv` caught (rows 1, 2, 4, 5, 6, 8, and in the zlib logic row 9 in the Adler-32 byte unit and rows 10 and 11 in the decoder's header compare and verdict), row 7 listed equivalent; every lint, synthesis, packing, out-of-context, smoke, pin, coverage-record and worst-path check also fails once on its own planted input | met | `make mutation-run` and the plant targets in CI, 72b8460 |
 | Bitstream packs | ecppack of seed 1 | met | `runs/release-2.0`, 72b8460 |
-| zlib jobs bit-exact to the model, every zlib record inflated by Python's zlib | the CI scenarios with raw and zlib jobs mixed, zlib_edges and zlib_faults (retry after an Adler-32 fault, stored fallback): 353 records inflated, 0 failures; decoder bench on every zlib case; chip bench zlib_mix and zlib_line_rate (118.66 MB/s of zlib jobs) | met in Verilator | `verification-core-zlib`, `decoder-zlib-sim`, `system-zlib` in CI, 72b8460; `runs/zlib-tests` |
+| zlib jobs bit-exact to the model, every zlib record inflated by Python's zlib | the CI scenarios with raw and zlib jobs mixed, zlib_edges and zlib_faults (retry after an Adler-32 fault, stored fallback): 353 records inflated, 0 failures; decoder bench on every zlib case; chip bench zlib_mix and zlib_line_rate (118.66 MB/s of zlib jobs), and 300 random blocks as zlib jobs at 118.69 MB/s of jobs and 119.76 MB/s of results, every record once and bit-exact | met in Verilator | `verification-core-zlib`, `decoder-zlib-sim`, `system-zlib` in CI, 72b8460; `system-zlib-long` in `runs/release-2.0`; `runs/zlib-tests` |
 | zlib jobs at 6.0000 B/cycle at the core, decoder at pace | 6.0000 B/cycle and 0 lost cycles on every class and the short zlib sets (6.0001 on the short mix), decoder over its occupancy 7.2022, 7.6205, 7.3963 and 6.1196, 6.0950, 6.1689, equal to the model | met in Verilator | `runs/release-2.0`, 72b8460; `runs/zlib-tests` |
 
 ## Release 2.0 (zlib framing)
