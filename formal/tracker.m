@@ -109,6 +109,8 @@ var
   granted          : array [0..1] of Grant;
   granted_count    : 0..2;
   granted_last     : boolean;
+  offered          : boolean;
+  offer            : Sending;
   sending          : boolean;
   sent             : Sending;
   dispatcher_valid : boolean;
@@ -413,7 +415,10 @@ var
   previous_result   : Queue;
   previous_picked   : boolean;
   previous_sending  : boolean;
+  previous_offered  : boolean;
   previous_loading  : boolean;
+  offer_load        : boolean;
+  offer_index       : Entry;
   head              : Entry;
   job               : Job;
   e                 : Engine;
@@ -449,6 +454,7 @@ begin
   previous_result   := result_queue;
   previous_picked   := resolved_picked;
   previous_sending  := sending;
+  previous_offered  := offered;
   previous_loading  := loading();
 
   -- FIFO halves released last cycle are free from the next
@@ -497,24 +503,48 @@ begin
     undefine sent;
   end;
 
-  -- Result port: the head of the record queue starts once the port is idle
-  if !previous_sending & previous_result.count > 0 then
-    k := previous_result.item[0];
+  -- Result port: result assembly takes the offered record once it is idle
+  if !previous_sending & previous_offered then
+    k := offer.entry;
+    assert previous_result.count > 0 & previous_result.item[0] = k
+      "offered record is not the queue head";
     assert previous_entry[k].state = RECORD_WAITING "record of an entry not waiting";
     sending := true;
-    sent.entry := k;
-    sent.job := previous_entry[k].job;
-    sent.kind := previous_entry[k].kind;
-    if previous_entry[k].kind = KIND_DEFLATE then
-      sent.engine := previous_entry[k].engine;
-      sent.half := previous_entry[k].fifo_half;
-    end;
+    sent := offer;
     if FAULT_FREED_AT_RECORD_START then
       if previous_entry[k].kind = KIND_DEFLATE then
         release_stream(sent.engine, sent.half);
       end;
       free_entry(k);
     end;
+  end;
+
+  -- Record offer, loaded from the queue as it was at the start of the cycle,
+  -- so a record pushed in cycle c is offered and taken from c+2. In the cycle
+  -- of record_done the offer moves on to the second queued record.
+  if event >= EVENT_RECORD then
+    offer_index := 1;
+    offer_load := previous_result.count > 1;
+  else
+    offer_index := 0;
+    offer_load := !previous_offered & previous_result.count > 0;
+  end;
+  if offer_load then
+    k := previous_result.item[offer_index];
+    offered := true;
+    offer.entry := k;
+    offer.job := previous_entry[k].job;
+    offer.kind := previous_entry[k].kind;
+    if previous_entry[k].kind = KIND_DEFLATE then
+      offer.engine := previous_entry[k].engine;
+      offer.half := previous_entry[k].fifo_half;
+    else
+      undefine offer.engine;
+      undefine offer.half;
+    end;
+  elsif event >= EVENT_RECORD then
+    offered := false;
+    undefine offer;
   end;
 
   -- Verdict of the oldest grant, found by engine and FIFO half
@@ -871,6 +901,8 @@ begin
   undefine granted;
   granted_count := 0;
   granted_last := false;
+  offered := false;
+  undefine offer;
   sending := false;
   undefine sent;
   dispatcher_valid := false;
