@@ -288,10 +288,8 @@ Table 8.5 gives the cycles between the events that write the entry table
 and the events that read it. The RTL column comes from the RTL and from the
 core testbench's --verbose traces of lengths, faults, long_end, result_stall
 and retry_load (seed 1, commit 9fd63d7), with the record offer of table 8.3,
-which came later and moved one row by a cycle. The model still offers a
-record 1 cycle after its push, so an outside event that falls in the second
-cycle of the RTL's offer is not explored in that position. A gap runs from the cycle of the
-first event to the first cycle in which the second can act on it. The model
+which came later and moved one row by a cycle. A gap runs from the cycle of
+the first event to the first cycle in which the second can act on it. The model
 column gives the same gap in the tracker model (section Model check).
 
 .. table:: Table 8.5 Event gaps
@@ -313,7 +311,7 @@ column gives the same gap in the tracker model (section Model check).
                                                     cycles
    resolve to retry_valid and record_valid          1                               1
    done-time outcome to its record push             2, more behind verdict pushes   the same
-   record push to record_valid                      2 (table 8.3)                   1
+   record push to record_valid                      2 (table 8.3)                   2
    record_valid to record_done                      6 or more, open with stalls     1 or more, open
    record_done to the entry's next allocation       1                               1
    release decision to stream_half_free             2                               2
@@ -335,12 +333,13 @@ from starting before the first done event. The gaps that the RTL leaves open
 (decode time, result port stalls, job port gaps and reader 1 sharing) are
 open in the model. Every other gap of three cycles or less keeps its RTL
 figure, except that a verdict may resolve in the cycle after its grant and a
-loaded job starts in the next cycle, which only adds orders. A register
-stage between the tracker and result assembly adds one cycle to the record
-rows and may delay an outcome by one cycle. A record's end is open in the
-model and nothing is read at its start, and the done and resolve gaps
-already allow every order with the events around them, so such a stage is
-covered.
+loaded job starts in the next cycle, which only adds orders. The model
+registers the record offer as the RTL does. The head of the record queue is
+loaded into the offer in the cycle after its push and taken in the next
+cycle while result assembly is idle, and in the cycle of record_done the
+offer moves to the next queued record, which is taken one cycle later. An
+outside event can therefore fall between a record's push and its start. A
+record's end is open in the model and may come in any cycle after its start.
 
 The poisoned flag is written in the cycle the retry is marked loaded, at
 least 17 cycles before its done event reads the entry, and the tracker also
@@ -368,7 +367,8 @@ stream or slot before their release and is sent once. A record is an error
 record exactly when its job met a parity error or a CRC-32 difference, and
 such a job is never queued for a retry. Grants go oldest first and retries
 oldest failure first, and done events and verdicts each find exactly one
-entry. Every entry and half is free once all records have left. A waiting
+entry. The record taken by result assembly is the head of the record queue.
+Every entry and half is free once all records have left. A waiting
 retry is loaded in the first cycle in which no load runs and an engine other
 than the failed one has retry_ready. Finally, no state is left that no cycle
 changes. Seven planted faults each stop the check with their own error,

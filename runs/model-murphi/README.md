@@ -98,14 +98,17 @@ caught all four again, with the same messages, in 11 min 44 s.
 
 The rows below are of rumur v2025.02.02. The link rows were run at commit
 3d66df4 on two threads (the whole `make model` then took 4 min 35 s for its
-eight checkers). The tracker rows are of `make model` at commit ccaf0a4, the
-clean model on two threads and the planted ones on one, after the tracker
-model was rebuilt with the RTL's event gaps and error records and cut to 2
-entries and 5 jobs. That run took 6 min 50 s of wall time for its eleven
-checkers on a loaded machine (load average about 11), the unchanged link
-model 115 s against 74 s at 3d66df4 and the tracker 130 s, and the same
-tracker model took 117 s to 170 s in other runs as the load moved between 11
-and 15. The reordering models are in the table above. On the branch that
+eight checkers). The tracker rows are of `make -j3 model` at commit 44fbb0a,
+the clean model on two threads and the planted ones on one, after the record
+offer was registered in the model (Record offer below). That run passed its
+seventeen checkers in 2 min 31 s of wall time under a load average of 10 to
+14, the tracker taking 108 s. The tracker model had been rebuilt with the
+RTL's event gaps and error records and cut to 2 entries and 5 jobs at
+ccaf0a4, where `make model` took 6 min 50 s for its eleven checkers on a
+loaded machine (load average about 11), the unchanged link model 115 s
+against 74 s at 3d66df4 and the tracker 130 s, and the same tracker model
+took 117 s to 170 s in other runs as the load moved between 11 and 15. The
+reordering models are in the table above. On the branch that
 added them (4410501, before the tracker model was rebuilt) the whole `make
 model` passed in 12 min 24 s for fourteen checkers on the shared machine,
 its longest the old tracker (258 s), the in-order link (114 s) and
@@ -115,26 +118,91 @@ run to run, because two threads reach the error along different paths.
 | Checker | Planted fault | States | Rules fired | Time | Outcome |
 |---|---|---|---|---|---|
 | link | none | 4,595,196 | 33,562,025 | 74 s | no error, liveness proved |
-| tracker | none | 1,703,538 | 6,488,370 | 130 s | no error, cover hit 4,071 times |
+| tracker | none | 2,102,150 | 7,470,002 | 108 s | no error, cover hit 4,071 times |
 | link_credit | credit without ring reservation | 746,746 | 3,909,719 | 3 s | ring overflow over unacknowledged units |
 | link_replay | no restart on GAP or timeout | 997,164 | 6,164,890 | 21 s | liveness "every result reaches the host" violated |
-| tracker_ahead | dispatcher loads a job ahead of a pending retry | 2,545 | 5,391 | 0 s | a retry held back while an engine can take it |
-| tracker_order | loaded job started before a retry | 104,120 | 320,526 | 10 s | deadlock |
+| tracker_ahead | dispatcher loads a job ahead of a pending retry | 2,561 | 5,360 | 0 s | a retry held back while an engine can take it |
+| tracker_order | loaded job started before a retry | 100,382 | 296,610 | 8 s | deadlock |
 | tracker_fifo | FIFO half freed at the done event | 143 | 211 | 0 s | invariant "a FIFO half belongs to one entry" failed |
-| tracker_pending | engine refuses a load while a job waits to start | 29,200 | 82,216 | 4 s | deadlock |
-| tracker_write_half | stream_half_free from the write half alone | 5,642 | 16,170 | 1 s | FIFO half owned twice |
+| tracker_pending | engine refuses a load while a job waits to start | 28,784 | 81,365 | 2 s | deadlock |
+| tracker_write_half | stream_half_free from the write half alone | 9,934 | 31,071 | 0 s | FIFO half owned twice |
 | tracker_parity | compare parity error of a first attempt queued for a retry | 295 | 507 | 0 s | a job with an error outcome is queued for a retry |
-| tracker_record | entry and half freed when the record starts | 2,477 | 5,143 | 0 s | record read from a FIFO half or slot after its release |
+| tracker_record | entry and half freed when the record starts | 5,151 | 12,577 | 0 s | record read from a FIFO half or slot after its release |
 
-Before this change, at 3d66df4, the tracker model ran 3 entries and 6 jobs
+Before the rebuild, at 3d66df4, the tracker model ran 3 entries and 6 jobs
 with the done event one cycle after the last byte (7,410,519 states, 138 s),
 and its dispatcher-ahead plant was a listed miss outside `make model`. At
 b631a22, with job loads of one cycle, the tracker took 1,259,586 states in
-94 to 114 s.
+94 to 114 s, and from ccaf0a4 to 82395e6, with a record started one cycle
+after its push, 1,703,538 states.
 
 The tracker's cover property (every entry held by a retried job while every
 engine holds a loaded first attempt) shows that the state the retry rules
 exist for is reached and left.
+
+## Record offer
+
+Since the record handshake between the tracker and result assembly was
+registered, the RTL takes a record two cycles after its push, while the
+tracker model still started it one cycle after. The table below follows the
+RTL from a push in cycle c and from a record_done in cycle d.
+
+| Cycle | RTL | Model before | Model after |
+|---|---|---|---|
+| c | record_push writes the record queue (tracker.sv 648 to 667) | push | push |
+| c + 1 | offer_load sets record_valid and copies the head entry's fields into the record registers (tracker.sv 678 to 721) | record starts | offer loaded |
+| c + 2 | result assembly, idle with record_done low, takes the offer (result_assembly.sv 420 to 444) | record may end | record starts |
+| d | record_done, registered 2 cycles after the last word (result_assembly.sv 511 to 515, 522); the entry is written FREE, release_record is decided and the offer moves to the second queued record (tracker.sv 678 to 679, 841, 862) | record end | record end |
+| d + 1 | entry allocatable, half_release pulse (tracker.sv 875 to 879), next queued record taken | the same | the same |
+| d + 2 | stream_half_free, so a job can start into the half (compressed_fifo.sv 62, 87) | the same | the same |
+
+A record is therefore taken in cycle max(c + 2, d + 1), where d is the
+record_done of the record before it. A copy of the control testbench with a
+probe on these signals, built once outside the repository at 82395e6, found
+every one of the 2,420 records of the four core-control runs taken in that
+cycle, the 127 records pushed while the queue was empty and result assembly
+idle taken 2 cycles after the push, and every entry FREE and every one of 1,726 Deflate half_release
+pulses in the cycle after record_done.
+
+The model now holds the offer as a register (offered, offer). It is loaded
+in the cycle after the push from the queue as it stood at the start of that
+cycle, kept while the record is sent and, in the cycle of the record end,
+moved to the second queued record or cleared. Result assembly takes it in a
+cycle in which it is idle. A done event, a verdict, a grant, a load end or a
+job arrival, with the releases and allocations that follow them, can now
+fall between the push and the record's start. A new check requires the
+offered record to be the head of the record queue when it is taken.
+
+No error was found. The record's end was open in the model before, and only
+the planted fault acts at the record's start, so the extra cycle mainly
+removes one order that the RTL cannot give (a record ending 2 cycles after
+its push) and moves that plant's release by a cycle. The table below
+compares the tracker checkers before and after, each run by `make
+formal-tracker` and `make formal-tracker-planted` on the same machine.
+
+| Checker | States before (82395e6) | After (44fbb0a) | Rules before | After | Time before | After |
+|---|---|---|---|---|---|---|
+| tracker | 1,703,538 | 2,102,150 | 6,488,370 | 7,470,002 | 85 s | 104 s |
+| tracker_ahead | 2,545 | 2,561 | 5,391 | 5,360 | 0 s | 1 s |
+| tracker_order | 104,120 | 100,382 | 320,526 | 296,610 | 9 s | 8 s |
+| tracker_fifo | 143 | 143 | 211 | 211 | 0 s | 0 s |
+| tracker_pending | 29,200 | 28,784 | 82,216 | 81,365 | 1 s | 2 s |
+| tracker_write_half | 5,642 | 9,934 | 16,170 | 31,071 | 0 s | 1 s |
+| tracker_parity | 295 | 295 | 507 | 507 | 0 s | 0 s |
+| tracker_record | 2,477 | 5,151 | 5,143 | 12,577 | 0 s | 1 s |
+
+The clean runs had a load average of about 1 to 7 before and 7 after, and
+the cover count stayed at 4,071. Every planted fault is caught with its own
+error. The traces of tracker_write_half and tracker_record are one cycle
+longer (Counterexamples 7 and 9), and the other five are the same cycle for
+cycle. The new check was seen to fail on two copies of 44fbb0a run outside
+`make model` on one thread. An offer that is loaded again from the head in
+the cycle of record_done stopped on "offered record is not the queue head"
+with a second record queued (11,857 states) and with the queue otherwise
+empty (8,854 states).
+
+The record's end is still taken as 1 cycle or more after its start, where
+the RTL needs 6 or more, so the model allows more orders there than the RTL.
 
 ## Link model
 
@@ -234,10 +302,12 @@ A done event reaches the entries 1 to 4 cycles after the last byte, one a
 cycle, so the next job on the engine may start and finish first and two
 streams of one engine can be open at once. A released FIFO half takes a job
 two cycles after the release, and an outcome fixed at a done event is pushed
-two cycles after it, behind a verdict of the same cycle. A verdict, a load
-into an engine (a job from the job port or a retry from reader 1) and a
-record end in any cycle after they start, and the dispatcher loads nothing
-else while a load runs. Each cycle takes up to two events from outside the
+two cycles after it, behind a verdict of the same cycle. A record is
+offered from a register loaded in the cycle after its push and is taken in
+the next cycle while the result port is idle, or in the cycle after the
+record before it ends. A verdict, a load into an engine (a job from the job
+port or a retry from reader 1) and a record end in any cycle after they
+start, and the dispatcher loads nothing else while a load runs. Each cycle takes up to two events from outside the
 tracker: a done event with its outcome, and one of a job arrival, a grant, a
 verdict, a load end and a record end. The outcomes are chosen where the RTL
 decides them: expanded at the first done event, a CRC-32 difference at a
@@ -249,13 +319,13 @@ job's only record an error record.
 Checked: an entry, slot, input half and FIFO half owned by one job at a
 time, no release of a half that belongs to no job and no start into a half
 that was not free at the start of the cycle, every record read from its own
-job's stream or slot before their release, sent once and of the kind the
-job's outcomes give, no retry for a job with an error outcome, grants oldest
-first and retries oldest failure first, done events and verdicts matching
-exactly one entry, every entry and half free once all records have left, a
-waiting retry loaded in the first cycle in which no load runs and an engine
-other than the failed one has retry_ready, and no state that no cycle
-changes. Two checks were also seen to fail on copies of ccaf0a4 outside
+job's stream or slot before their release, taken from the head of the
+record queue, sent once and of the kind the job's outcomes give, no retry
+for a job with an error outcome, grants oldest first and retries oldest
+failure first, done events and verdicts matching exactly one entry, every
+entry and half free once all records have left, a waiting retry loaded in
+the first cycle in which no load runs and an engine other than the failed
+one has retry_ready, and no state that no cycle changes. Two checks were also seen to fail on copies of ccaf0a4 outside
 `make model`, on one thread: a retry's done event that ignores the poisoned
 flag stopped on "record kind differs from the job's outcome" (126,912
 states, 13 s), and a failing first verdict that keeps its half stopped on
@@ -343,7 +413,7 @@ Each case below is a test to write. Rule names are those of the models.
    before the half rule (lengths, short_after_long and result_stall).
 7. stream_half_free from the write half (tracker_write_half), the FIFO
    reading that the half rule replaced. Job 1's record leaves engine 0 in
-   cycle 11 and releases half 0. In cycle 12 job 2's stream in half 1 still
+   cycle 12 and releases half 0. In cycle 13 job 2's stream in half 1 still
    waits for its done event, and job 3, granted job 1's entry in that cycle,
    starts. The flag sees half 1 being written and reports half 0 free, one
    cycle before the release reaches the FIFO. The RTL's half_owned flag
@@ -354,10 +424,11 @@ Each case below is a test to write. Rule names are those of the models.
    retry queue. The RTL gives the error record with no retry, which the
    faults scenario checks (compare parity episode, code 20, flags 0).
 9. Entry and half freed at the record's start (tracker_record). Job 1's
-   Deflate record starts in cycle 10 and ends in cycle 11, after its half
-   was released. The RTL frees both at record_done, and the core testbench
-   found the same fault in the RTL before (an entry reused before its record
-   had left the result port, runs/core-tests).
+   verdict passes in cycle 9, and its Deflate record is offered in cycle 10,
+   starts in cycle 11 and ends in cycle 12, after its half was released.
+   The RTL frees both at record_done, and the core testbench found the same
+   fault in the RTL before (an entry reused before its record had left the
+   result port, runs/core-tests).
 10. Dispatcher ahead of a retry (tracker_ahead). Job 1 fails its verdict in
     cycle 9 and a load ends in cycle 10. In cycle 11 no load runs and an
     engine other than engine 0 can take the retry, but the dispatcher loads
