@@ -75,7 +75,7 @@ it was made from.
 | Four-state run in Icarus after reset | core: 4 records of types 01, 02, 04 and 05, 0 unknown control values; chip: raw and zlib records, 0 unknown pins in 8,520 cycles, one SDRAM model with turnaround for every bench | met | `make verification-xprop` and `make top-xprop` in CI, 72b8460 |
 | Retry deadlock state reached in the core and survived | every entry held by a failed job while every engine holds a waiting first attempt, all 40 records returned; a core copy with the plan's first retry rules stops there | met | `runs/core-tests` (retry_deadlock, verification-deadlock-plant in CI) |
 | Six done events in one cycle with short jobs behind | done_burst reaches the burst, the tracker holds two done events per engine, a single holding place is caught (it lost events before) | met | `runs/core-tests`, 5e44a53 |
-| Link and tracker protocols model-checked | the link in order and, one direction at a time, with two frames in flight in any order (4.6, 1.0 and 3.7 million states), every counterexample a chip test; the tracker with the RTL's event gaps and error records at 2 entries and 5 jobs (1.70 million states); thirteen planted bugs caught, the dispatcher-ahead plant among them | met, with the cuts listed | `runs/model-murphi`, ccaf0a4 and 4410501; `make -j6 model` passed at 72b8460 in 2 min 23 s |
+| Link and tracker protocols model-checked | the link in order and, one direction at a time, with two frames in flight in any order (4.6, 1.0 and 3.7 million states), every counterexample a chip test; the tracker with the RTL's event gaps, its registered record offer and error records at 2 entries and 5 jobs (2.10 million states after the release, 1.70 million at it); thirteen planted bugs caught, the dispatcher-ahead plant among them | met, with the cuts listed | `runs/model-murphi`, ccaf0a4 and 4410501; `make -j6 model` passed at 72b8460 in 2 min 23 s |
 | Planted faults caught by CI | every row of `mutation/table.tsv` caught (rows 1, 2, 4, 5, 6, 8, and in the zlib logic row 9 in the Adler-32 byte unit and rows 10 and 11 in the decoder's header compare and verdict), row 7 listed equivalent; every lint, synthesis, packing, out-of-context, smoke, pin, coverage-record and worst-path check also fails once on its own planted input | met | `make mutation-run` and the plant targets in CI, 72b8460 |
 | Bitstream packs | ecppack of seed 1 | met | `runs/release-2.0`, 72b8460 |
 | zlib jobs bit-exact to the model, every zlib record inflated by Python's zlib | the CI scenarios with raw and zlib jobs mixed, zlib_edges and zlib_faults (retry after an Adler-32 fault, stored fallback): 353 records inflated, 0 failures; decoder bench on every zlib case; chip bench zlib_mix and zlib_line_rate (118.66 MB/s of zlib jobs), and 300 random blocks as zlib jobs at 118.69 MB/s of jobs and 119.76 MB/s of results, every record once and bit-exact | met in Verilator | `verification-core-zlib`, `decoder-zlib-sim`, `system-zlib` in CI, 72b8460; `system-zlib-long` in `runs/release-2.0`; `runs/zlib-tests` |
@@ -116,8 +116,9 @@ it.
    about 0.4 ns.
 3. **Murphi models.** The link reordering models take one direction at a
    time with two frames in flight; the tracker model runs 2 entries, 3
-   engines and 5 jobs, and offers a record one cycle after its push where
-   the RTL takes two.
+   engines and 5 jobs, and lets a record end one cycle after it starts,
+   where the RTL takes six or more. Since the release the model offers a
+   record two cycles after its push, as the RTL does (`runs/model-murphi`).
 4. **Link tests.** The line-rate run uses the bench's 64 KB ring, not the
    board's 32 MB, and its record-order check reads a core probe, so it
    cannot run on the netlist. The core testbench cannot aim a fault at a
