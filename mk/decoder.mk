@@ -95,9 +95,14 @@ define dec_bench
 	  $(2) $(DEC_ASIC) $(DEC_BENCH)
 endef
 
-decoder-sim: model-lib $(DEC_TEST)/cases.txt
+# One rule builds the bench that decoder-sim and decoder-zlib-sim share, so
+# that make -j never links it twice at once
+.PHONY: decoder-bench
+decoder-bench: model-lib
 	$(call dec_if_changed,$(DEC_TEST)/sim/decoder_bench,$(DEC_RTL) $(DEC_ASIC) $(DEC_BENCH) $(DEC_HEADERS) $(DEC_LIB),\
 	  $(call dec_bench,$(DEC_TEST)/sim/decoder_bench,$(DEC_RTL)))
+
+decoder-sim: decoder-bench $(DEC_TEST)/cases.txt
 	$(DEC_TEST)/sim/decoder_bench --cases $(DEC_TEST)/cases.txt --engine $(DEC_ENGINE) --seed 1 --grant mixed
 	$(DEC_TEST)/sim/decoder_bench --engine 24 --seed 2 --grant back
 
@@ -147,9 +152,7 @@ decoder-zlib-cases: model-lib $(DEC_TEST)/cases-zlib.txt $(DEC_TEST)/cases-zlib-
 	$(DEC_TEST)/selftest --cases $(DEC_TEST)/cases-zlib.txt --formats mix
 
 # The RTL on the zlib cases, the model's zlib cases and engine streams of both formats
-decoder-zlib-sim: model-lib $(DEC_TEST)/cases-zlib.txt
-	$(call dec_if_changed,$(DEC_TEST)/sim/decoder_bench,$(DEC_RTL) $(DEC_ASIC) $(DEC_BENCH) $(DEC_HEADERS) $(DEC_LIB),\
-	  $(call dec_bench,$(DEC_TEST)/sim/decoder_bench,$(DEC_RTL)))
+decoder-zlib-sim: decoder-bench $(DEC_TEST)/cases-zlib.txt
 	$(DEC_TEST)/sim/decoder_bench --cases $(DEC_TEST)/cases-zlib.txt --model-cases zlib --engine 30 \
 	  --formats mix --seed 1 --grant mixed
 	$(DEC_TEST)/sim/decoder_bench --engine 24 --formats zlib --seed 2 --grant back
