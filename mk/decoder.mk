@@ -59,11 +59,16 @@ $(DEC_TEST)/cases-planted.txt: $(DEC_CASES) doc/spec/decoder.rst
 
 # The cases must decode in the model to the code, output and schedule they
 # were written for, and six wrong expectations must each be reported
-decoder-cases: model-lib $(DEC_TEST)/cases.txt $(DEC_TEST)/cases-planted.txt
+# The case checker and self-test that decoder-cases and decoder-zlib-cases
+# share, built by one rule for make -j
+.PHONY: decoder-checkers
+decoder-checkers: model-lib
 	$(call dec_if_changed,$(DEC_TEST)/cases_check,$(DEC_TB)/decoder_cases_check.cpp $(DEC_HEADERS) $(DEC_LIB),\
 	  $(DEC_CXX) $(DEC_TB)/decoder_cases_check.cpp $(DEC_LIB) -o $(DEC_TEST)/cases_check)
 	$(call dec_if_changed,$(DEC_TEST)/selftest,$(DEC_TB)/decoder_selftest.cpp $(DEC_HEADERS) $(DEC_LIB),\
 	  $(DEC_CXX) $(DEC_TB)/decoder_selftest.cpp $(DEC_LIB) -o $(DEC_TEST)/selftest)
+
+decoder-cases: decoder-checkers $(DEC_TEST)/cases.txt $(DEC_TEST)/cases-planted.txt
 	$(DEC_TEST)/cases_check --cases $(DEC_TEST)/cases.txt
 	@if $(DEC_TEST)/cases_check --cases $(DEC_TEST)/cases-planted.txt > $(DEC_TEST)/cases-planted.log; then \
 	  echo "decoder-cases: wrong expectations passed"; exit 1; fi
@@ -132,11 +137,7 @@ $(DEC_TEST)/cases-zlib-planted.txt: $(DEC_ZLIB_CASES) $(DEC_CASES) doc/spec/zlib
 # The codes written from the zlib rules must be the model's, four wrong ones
 # must each be reported, and the port checks must catch the zlib faults of
 # the stand-in
-decoder-zlib-cases: model-lib $(DEC_TEST)/cases-zlib.txt $(DEC_TEST)/cases-zlib-planted.txt
-	$(call dec_if_changed,$(DEC_TEST)/cases_check,$(DEC_TB)/decoder_cases_check.cpp $(DEC_HEADERS) $(DEC_LIB),\
-	  $(DEC_CXX) $(DEC_TB)/decoder_cases_check.cpp $(DEC_LIB) -o $(DEC_TEST)/cases_check)
-	$(call dec_if_changed,$(DEC_TEST)/selftest,$(DEC_TB)/decoder_selftest.cpp $(DEC_HEADERS) $(DEC_LIB),\
-	  $(DEC_CXX) $(DEC_TB)/decoder_selftest.cpp $(DEC_LIB) -o $(DEC_TEST)/selftest)
+decoder-zlib-cases: decoder-checkers $(DEC_TEST)/cases-zlib.txt $(DEC_TEST)/cases-zlib-planted.txt
 	$(DEC_TEST)/cases_check --zlib --cases $(DEC_TEST)/cases-zlib.txt
 	@if $(DEC_TEST)/cases_check --zlib --cases $(DEC_TEST)/cases-zlib-planted.txt \
 	    > $(DEC_TEST)/cases-zlib-planted.log; then \
