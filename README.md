@@ -155,12 +155,16 @@ it.
 9. **zlib choices.** A zlib job whose output matches but whose trailer
    differs fails with code 0F, which hides a compare mismatch behind it;
    a two-byte zlib stream fails as TRUNCATED.
-10. **Core coverage record at the release.** At 72b8460 `make
+10. **Mended after the release.** At 72b8460 `make
     verification-coverage`, the core bench's own record outside the
     release list, failed on three port connections of the two Adler-32
     word units, because the bench wrote their toggle points added up. It
-    passes after the release (94.5% of 3,168 lines, `runs/core-coverage`,
-    dc24092, merged in 63e25b8).
+    passes since dc24092 (94.5% of 3,168 lines, `runs/core-coverage`). The
+    release also holds a `make -j` race: decoder-sim and decoder-zlib-sim
+    linked the same decoder bench at once, and decoder-cases and
+    decoder-zlib-cases compiled the same two checkers. The clean-clone CI
+    of 72b8460 passed, but one of 82395e6 failed on it (the bench ran half
+    written). Each pair now shares one rule (07cb7e3, ff6f85c).
 
 ## Layout
 
