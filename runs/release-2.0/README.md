@@ -82,3 +82,10 @@ up over the instances. It was mended after the release (dc24092, merged in
 63e25b8) and passes at 94.5% of 3,168 lines; the whole-RTL figure is the same
 with the mended record. The model's time was taken with `-j6`, so its
 checkers ran side by side. What stays open is in the README's known issues.
+
+The release's make files hold a `make -j` race that the CI run above did not
+hit: decoder-sim and decoder-zlib-sim both link the decoder bench, and
+decoder-cases and decoder-zlib-cases both compile its case checker and
+self-test. A later clean-clone CI run, of 82395e6, failed on it when
+decoder-sim ran the bench while the other target was linking it. Both
+pairs share one rule since ff6f85c.
