@@ -16,6 +16,13 @@ COV_COMMA    := ,
 # is raised from 256 so that the decoder's wide words get toggle points too.
 COV_FLAGS    := --coverage-line --coverage-toggle --coverage-max-width 8192
 
+# Verilator's own write adds up the points of every instance of a module. The
+# benches with a C++ main write per instance themselves, and every --binary
+# bench gets coverage_instances.sv bound into its top module to do the same.
+COV_INSTANCES    := tb/core/coverage_instances.cpp
+COV_INSTANCES_SV := tb/core/coverage_instances.sv
+cov_instances     = -DCOVERAGE_TOP=$(1) $(COV_INSTANCES_SV) $(abspath $(COV_INSTANCES))
+
 # Every bench writes one .dat file per run into its own folder, and the merge
 # fails if any of these is missing
 COV_CORE_DATS   = $(patsubst %,$(COV_BUILD)/core/%.dat,$(VER_CI_SCENARIOS))
@@ -111,9 +118,9 @@ FULL_RUNS += verification-coverage
 define cov_chip
 	@mkdir -p $(COV_BUILD)/$(1)
 	@$(SYSTEM_IF_CHANGED) $(COV_BUILD)/$(1)/tb_top $(SYSTEM_BENCH) tb/top/host_model.svh tb/top/top_tests.svh \
-	  $(SYSTEM_CPP) $(MODEL_LIB) mk/coverage.mk $(COV_VLT) $(COV_BUILDER) -- \
+	  $(SYSTEM_CPP) $(MODEL_LIB) mk/coverage.mk $(COV_VLT) $(COV_BUILDER) $(COV_INSTANCES_SV) $(COV_INSTANCES) -- \
 	  python3 $(COV_BUILDER) $(COV_BUILD)/$(1)/design.tree.json verilator $(SYSTEM_VFLAGS) $(COV_FLAGS) $(COV_VLT) --top-module tb_top -GRING_BYTES=$(2) \
-	  --Mdir $(COV_BUILD)/$(1)/obj $(SYSTEM_LINK) $(SYSTEM_BENCH) $(CURDIR)/$(SYSTEM_CPP) -o ../tb_top \
+	  --Mdir $(COV_BUILD)/$(1)/obj $(SYSTEM_LINK) $(SYSTEM_BENCH) $(CURDIR)/$(SYSTEM_CPP) $(call cov_instances,tb_top) -o ../tb_top \
 	  > $(COV_BUILD)/$(1)/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/$(1)/build.log; exit 1; }
 endef
 
@@ -142,16 +149,19 @@ coverage-chip: model-lib
 
 coverage-host:
 	@mkdir -p $(COV_BUILD)/host
-	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/host/tb_hif $(HOST_RTL) $(HOST_TB) tb/unit/host/tb_hif_tests.svh mk/coverage.mk $(COV_VLT) $(COV_BUILDER) -- \
-	  python3 $(COV_BUILDER) $(COV_BUILD)/host/design.tree.json verilator $(HOST_VFLAGS) $(COV_FLAGS) $(COV_VLT) --Mdir $(COV_BUILD)/host/obj $(HOST_RTL) $(HOST_TB) -o ../tb_hif \
+	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/host/tb_hif $(HOST_RTL) $(HOST_TB) tb/unit/host/tb_hif_tests.svh mk/coverage.mk $(COV_VLT) $(COV_BUILDER) \
+	  $(COV_INSTANCES_SV) $(COV_INSTANCES) -- \
+	  python3 $(COV_BUILDER) $(COV_BUILD)/host/design.tree.json verilator $(HOST_VFLAGS) $(COV_FLAGS) $(COV_VLT) --Mdir $(COV_BUILD)/host/obj $(HOST_RTL) $(HOST_TB) \
+	  $(call cov_instances,tb_hif) -o ../tb_hif \
 	  > $(COV_BUILD)/host/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/host/build.log; exit 1; }
 	$(call cov_runs,host,^PASS $$test,$(COV_BUILD)/host/tb_hif +test=$$test,$(HOST_TESTS))
 
 coverage-top:
 	@mkdir -p $(COV_BUILD)/top-chip
-	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/top-chip/tb_top $(TOP_CHIP_RTL) $(TOP_CHIP_TB) mk/coverage.mk $(COV_VLT) $(COV_BUILDER) -- \
+	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/top-chip/tb_top $(TOP_CHIP_RTL) $(TOP_CHIP_TB) mk/coverage.mk $(COV_VLT) $(COV_BUILDER) \
+	  $(COV_INSTANCES_SV) $(COV_INSTANCES) -- \
 	  python3 $(COV_BUILDER) $(COV_BUILD)/top-chip/design.tree.json verilator $(TOP_VFLAGS) $(COV_FLAGS) $(COV_VLT) --top-module tb_top --Mdir $(COV_BUILD)/top-chip/obj \
-	  $(TOP_CHIP_TB) $(TOP_CHIP_RTL) -o ../tb_top \
+	  $(TOP_CHIP_TB) $(TOP_CHIP_RTL) $(call cov_instances,tb_top) -o ../tb_top \
 	  > $(COV_BUILD)/top-chip/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/top-chip/build.log; exit 1; }
 	$(call cov_runs,top-chip,^PASS top,timeout 600 $(COV_BUILD)/top-chip/tb_top,top)
 
@@ -161,9 +171,10 @@ coverage-top:
 
 coverage-sdram:
 	@mkdir -p $(COV_BUILD)/sdram
-	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/sdram/tb_sdram $(TOP_SDRAM_RTL) $(TOP_SDRAM_TB) mk/coverage.mk $(COV_VLT) $(COV_BUILDER) -- \
+	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/sdram/tb_sdram $(TOP_SDRAM_RTL) $(TOP_SDRAM_TB) mk/coverage.mk $(COV_VLT) $(COV_BUILDER) \
+	  $(COV_INSTANCES_SV) $(COV_INSTANCES) -- \
 	  python3 $(COV_BUILDER) $(COV_BUILD)/sdram/design.tree.json verilator $(TOP_VFLAGS) $(COV_FLAGS) $(COV_VLT) --top-module tb_sdram --Mdir $(COV_BUILD)/sdram/obj \
-	  $(TOP_SDRAM_TB) $(TOP_SDRAM_RTL) -o ../tb_sdram \
+	  $(TOP_SDRAM_TB) $(TOP_SDRAM_RTL) $(call cov_instances,tb_sdram) -o ../tb_sdram \
 	  > $(COV_BUILD)/sdram/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/sdram/build.log; exit 1; }
 	$(call cov_runs,sdram,^PASS sdram,timeout 600 $(COV_BUILD)/sdram/tb_sdram,sdram)
 
@@ -176,9 +187,10 @@ coverage-sdram:
 # the record lists the lines that it alone reaches.
 coverage-trace:
 	@mkdir -p $(COV_BUILD)/trace
-	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/trace/tb_trace $(TOP_TRACE_RTL) $(TOP_TRACE_TB) mk/coverage.mk $(COV_VLT) $(COV_BUILDER) -- \
+	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/trace/tb_trace $(TOP_TRACE_RTL) $(TOP_TRACE_TB) mk/coverage.mk $(COV_VLT) $(COV_BUILDER) \
+	  $(COV_INSTANCES_SV) $(COV_INSTANCES) -- \
 	  python3 $(COV_BUILDER) $(COV_BUILD)/trace/design.tree.json verilator $(TOP_VFLAGS) $(COV_FLAGS) $(COV_VLT) --top-module tb_trace --Mdir $(COV_BUILD)/trace/obj \
-	  $(TOP_TRACE_TB) $(TOP_TRACE_RTL) -o ../tb_trace \
+	  $(TOP_TRACE_TB) $(TOP_TRACE_RTL) $(call cov_instances,tb_trace) -o ../tb_trace \
 	  > $(COV_BUILD)/trace/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/trace/build.log; exit 1; }
 	$(call cov_runs,trace,^PASS trace\|^FAIL trace: 0 testbench and [0-9]* device errors$$,timeout 600 $(COV_BUILD)/trace/tb_trace,trace)
 	$(call cov_merge,$(COV_BUILD)/trace,$(COV_BUILD)/trace/trace.dat)
@@ -190,8 +202,9 @@ coverage-trace:
 # cov_build FOLDER TOP FLAGS SOURCES: coverage build of a --binary bench
 define cov_build
 	@mkdir -p $(COV_BUILD)/$(1)
-	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/$(1)/bench $(4) mk/coverage.mk $(COV_VLT) $(COV_BUILDER) -- \
-	  python3 $(COV_BUILDER) $(COV_BUILD)/$(1)/design.tree.json verilator $(3) $(COV_FLAGS) $(COV_VLT) --top-module $(2) --Mdir $(COV_BUILD)/$(1)/obj $(4) -o ../bench \
+	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/$(1)/bench $(4) mk/coverage.mk $(COV_VLT) $(COV_BUILDER) $(COV_INSTANCES_SV) $(COV_INSTANCES) -- \
+	  python3 $(COV_BUILDER) $(COV_BUILD)/$(1)/design.tree.json verilator $(3) $(COV_FLAGS) $(COV_VLT) --top-module $(2) --Mdir $(COV_BUILD)/$(1)/obj $(4) \
+	    $(call cov_instances,$(2)) -o ../bench \
 	  > $(COV_BUILD)/$(1)/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/$(1)/build.log; exit 1; }
 endef
 
@@ -236,9 +249,10 @@ $(COV_BUILD)/cells/boundary.svh: rtl/core/verify_core.sv tb/cells/gen_boundary.p
 
 coverage-cells: $(COV_BUILD)/cells/boundary.svh
 	$(SYSTEM_IF_CHANGED) $(COV_BUILD)/cells/bench $^ tb/cells/cells_bench.sv $(VER_CORE_RTL) $(VER_FPGA_CELLS) \
-	  mk/coverage.mk $(COV_VLT) $(COV_BUILDER) -- \
+	  mk/coverage.mk $(COV_VLT) $(COV_BUILDER) $(COV_INSTANCES_SV) $(COV_INSTANCES) -- \
 	  python3 $(COV_BUILDER) $(COV_BUILD)/cells/design.tree.json $(filter-out -I$(VER_CELLS),$(VER_CELL_SIM)) -I$(COV_BUILD)/cells $(COV_FLAGS) $(COV_VLT) \
 	    --Mdir $(COV_BUILD)/cells/obj -o ../bench $(VER_CORE_RTL) $(VER_FPGA_CELLS) tb/cells/cells_bench.sv \
+	    $(call cov_instances,cells_bench) \
 	  > $(COV_BUILD)/cells/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/cells/build.log; exit 1; }
 	$(call cov_runs,cells,cells_bench: PASS,$(COV_BUILD)/cells/bench +jobs=$(VER_CELL_JOBS) +check_records \
 	  +trace=$(COV_BUILD)/cells/fpga.trace,fpga)
@@ -349,7 +363,6 @@ COV_PLANT_RUN    = python3 $(COV_RECORD) --info $(COV_PLANT)/all.info --scope al
                    --root tests/cases/coverage/rtl/ --source "the record check"
 COV_PAIR_RTL    := tests/cases/coverage/rtl/plant_pair.sv
 COV_PAIR_BENCH  := tests/cases/coverage/tb_plant_pair.sv
-COV_INSTANCES   := tb/core/coverage_instances.cpp
 COV_PAIR_RUN     = python3 $(COV_RECORD) --scope all --rtl $(COV_PAIR_RTL) --design $(COV_PLANT)/pair.tree.json \
                    --root tests/cases/coverage/rtl/ --source "the record check" --target 80
 

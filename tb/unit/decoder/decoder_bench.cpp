@@ -74,6 +74,9 @@ int main(int argc, char** argv) {
   run(top, jobs, o, result);
   top.final();
 #if VM_COVERAGE
+  // Each instance's points are written apart, so a port connection is judged
+  // on its own instance and not on a sum over all instances of the module
+  Verilated::threadContextp()->coveragep()->forcePerInstance(true);
   Verilated::threadContextp()->coveragep()->write();
 #endif
 

@@ -429,6 +429,9 @@ int main(int argc, char** argv) {
   std::fclose(results);
   dut->final();
 #if VM_COVERAGE
+  // Each instance's points are written apart, so a port connection is judged
+  // on its own instance and not on a sum over all instances of the module
+  context->coveragep()->forcePerInstance(true);
   context->coveragep()->write((options.results + ".dat").c_str());
 #endif
   if (errors) std::fprintf(stderr, "engine_tb: %d errors\n", errors);
