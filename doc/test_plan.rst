@@ -1071,13 +1071,14 @@ clone, 107 targets).
                                    merged, 90% required on the combined figure; fails on a     (runs/coverage, 72b8460)
                                    missing run or design tree, a failed run, an assignment
                                    without toggle points or a target above the figure
-   coverage-record-plant           the coverage record on a small counter passes with its one  passes (5 of 5 caught)
+   coverage-record-plant           the coverage record on a small counter passes with its one  passes (6 of 6 caught)
                                    quiet assignment missed, and must fail on a target above
                                    its figure, an assignment without toggle points, a missing
                                    design tree and a missing run; one flag module under two
                                    names passes with the held port connection missed when
                                    written per instance, and must fail with the cause when
-                                   its instances are added up
+                                   its instances are added up, alone or merged with the
+                                   per-instance run
    mutation-run                    each row of mutation/table.tsv applied to a copy, its       rows 1, 2, 4 to 6 and 8
                                    check must fail; faults in the SDRAM link modules go to     to 11 caught, 7
                                    host-sim, whose bench compiles them, and faults in the      equivalent (Table 9.1)

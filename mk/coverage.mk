@@ -373,7 +373,8 @@ CI_TESTS += coverage-record-plant
 # below the target, an assignment without toggle points, a missing design
 # tree and a missing run must each fail for their own reason. One flag module
 # under two names must have each port connection judged on its own instance,
-# and fail with the cause when the bench adds up the instances.
+# and fail with the cause when the bench adds up the instances, alone or
+# merged with a run that wrote them apart.
 coverage-record-plant:
 	rm -rf $(COV_PLANT)
 	mkdir -p $(COV_PLANT)
@@ -412,13 +413,14 @@ coverage-record-plant:
 	python3 $(COV_BUILDER) $(COV_PLANT)/pair.tree.json verilator --binary -j 2 $(COV_FLAGS) \
 	  --top-module tb_plant_pair --Mdir $(COV_PLANT)/pair-obj $(COV_PAIR_RTL) $(COV_PAIR_BENCH) $(COV_INSTANCES) \
 	  -o ../pair > $(COV_PLANT)/pair-build.log 2>&1 || { grep -m 20 -i error $(COV_PLANT)/pair-build.log; exit 1; }
-	mkdir -p $(COV_PLANT)/own $(COV_PLANT)/added
+	mkdir -p $(COV_PLANT)/own $(COV_PLANT)/added $(COV_PLANT)/mixed
 	$(COV_PLANT)/pair +verilator+coverage+file+$(COV_PLANT)/own/run.dat > $(COV_PLANT)/own/run.log
 	$(COV_PLANT)/pair +combined +verilator+coverage+file+$(COV_PLANT)/added/run.dat > $(COV_PLANT)/added/run.log
 	grep -q "^PASS plant_pair" $(COV_PLANT)/own/run.log
 	grep -q "^PASS plant_pair" $(COV_PLANT)/added/run.log
 	$(call cov_merge,$(COV_PLANT)/own,$(COV_PLANT)/own/run.dat)
 	$(call cov_merge,$(COV_PLANT)/added,$(COV_PLANT)/added/run.dat)
+	$(call cov_merge,$(COV_PLANT)/mixed,$(COV_PLANT)/own/run.dat $(COV_PLANT)/added/run.dat)
 
 	$(COV_PAIR_RUN) --info $(COV_PLANT)/own/all.info --toggle $(COV_PLANT)/own/toggle.dat \
 	  --readme $(COV_PLANT)/own.md > $(COV_PLANT)/own.log
@@ -429,6 +431,12 @@ coverage-record-plant:
 	! $(COV_PAIR_RUN) --info $(COV_PLANT)/added/all.info --toggle $(COV_PLANT)/added/toggle.dat \
 	  --readme $(COV_PLANT)/added.md > $(COV_PLANT)/added.log
 	grep "FAIL" $(COV_PLANT)/added.log
-	grep -q "^coverage: FAIL, .*plant_pair.sv:55: port flag_in of carry_flag has no toggle point of its own, because the points of plant_flag were written added up over its instances (tb_plant_pair.pair.\*_flag)" $(COV_PLANT)/added.log
+	grep -q "^coverage: FAIL, .*plant_pair.sv:55: port flag_in of carry_flag has no toggle point of its own, because the points of plant_flag (tests/cases/coverage/rtl/plant_pair.sv) were written added up over its instances (tb_plant_pair.pair.\*_flag)" $(COV_PLANT)/added.log
 	grep -q "| *31 | port flag_in of stuck_flag has no toggle point of its own" $(COV_PLANT)/added.md
-	@echo "coverage-record-plant: two good inputs passed, five bad inputs caught"
+
+	! $(COV_PAIR_RUN) --info $(COV_PLANT)/mixed/all.info --toggle $(COV_PLANT)/mixed/toggle.dat \
+	  --readme $(COV_PLANT)/mixed.md > $(COV_PLANT)/mixed.log
+	grep "FAIL" $(COV_PLANT)/mixed.log
+	grep -q "^coverage: FAIL, .*plant_pair.sv:55: port flag_in of carry_flag is not judged, because a coverage file holds the points of plant_flag (tests/cases/coverage/rtl/plant_pair.sv) added up over its instances (tb_plant_pair.pair.\*_flag)" $(COV_PLANT)/mixed.log
+	grep -q "^coverage: FAIL, .*plant_pair.sv:31: port flag_in of stuck_flag is not judged" $(COV_PLANT)/mixed.log
+	@echo "coverage-record-plant: two good inputs passed, six bad inputs caught"

@@ -14,8 +14,10 @@ select names its bits and a constant index its element. A variable select is
 judged on the whole variable. A port connection whose expression holds an
 operator is judged the same way on the input port it drives, at the instances
 of that name. Points that a bench wrote added up over instances of different
-names (Verilator's default) are not used for it, and a connection left with
-no point of its own is an error that names the module and its hierarchy.
+names (Verilator's default) cannot be given to one instance. Any such point
+of the module that a connection feeds is an error that names the module and
+its hierarchy, whether or not other benches wrote points of that instance,
+because every bench is meant to write per instance.
 
 An assignment whose left-hand side has no toggle point, or a left-hand side
 this script cannot read, is an error. An assignment of a constant (literals
@@ -336,13 +338,23 @@ def judge(trees, toggle_path, rtl):
             where = f"{file_name}:{line}"
             entry = lines.setdefault(file_name, {}).setdefault(line, [True, ""])
             table = toggles.get(port + (cell,))
-            if not table:
-                if port in combined:
-                    reason = (f"port {port[2]} of {cell} has no toggle point of its own, because the "
-                              f"points of {port[1]} were written added up over its instances "
-                              f"({', '.join(sorted(combined[port]))})")
+
+            # A bench that added up the instances hides its runs from this one
+            # even where another bench wrote points of its own
+            reason = None
+            if port in combined:
+                hierarchies = ", ".join(sorted(combined[port]))
+                if table:
+                    reason = (f"port {port[2]} of {cell} is not judged, because a coverage file holds "
+                              f"the points of {port[1]} ({port[0]}) added up over its instances "
+                              f"({hierarchies})")
                 else:
-                    reason = f"port {port[2]} of {cell} has no toggle point"
+                    reason = (f"port {port[2]} of {cell} has no toggle point of its own, because the "
+                              f"points of {port[1]} ({port[0]}) were written added up over its "
+                              f"instances ({hierarchies})")
+            elif not table:
+                reason = f"port {port[2]} of {cell} has no toggle point"
+            if reason:
                 errors.append(f"{where}: {reason}")
                 entry[0] = False
                 entry[1] = entry[1] or reason
@@ -379,6 +391,8 @@ def judge(trees, toggle_path, rtl):
                 tie_offs.append((file_name, start))
             else:
                 lines.setdefault(file_name, {})[equals or start] = [False, NOT_BUILT]
+    # Every tree and every elaborated copy repeats the same connection
+    errors = list(dict.fromkeys(errors))
     return lines, errors, tie_offs, sorted(unmeasured - {(f, n) for f in lines for n in lines[f]})
 
 
