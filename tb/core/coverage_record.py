@@ -300,11 +300,12 @@ def all_record(procedural, args, root):
             "procedural code is not instrumented by any bench, when an assignment cannot be "
             f"mapped to toggle points, or when the combined figure is below {args.target:.0f}%.")
     text += paragraph(assignment_rule(args.target))
-    text += paragraph("Every bench writes its toggle points per instance, where Verilator would "
-                      "otherwise add up the instances of a module under one hierarchy name holding a *. "
-                      "A coverage file that holds such a point of a module fed by a port "
-                      "connection with logic fails the record, because that connection could not "
-                      "be judged on its own instance.")
+    text += paragraph("Every bench writes its toggle points per instance. Verilator would "
+                      "otherwise add up the instances of a module under one hierarchy name, with "
+                      "a star where their names differ (tb_top.dut.core.*). A coverage file that "
+                      "holds such a point of a module fed by a port connection with logic fails "
+                      "the record, because that connection could not be judged on its own "
+                      "instance.")
     text += paragraph("This file was written by tb/core/coverage_record.py from the merged "
                       "coverage and the design trees. The notes at the end are kept in "
                       "runs/coverage/notes.md.")
