@@ -1068,9 +1068,11 @@ clone, 107 targets).
                                    timings removed, a link register made a LUT, a link route   (runs/full-sys-559c66f)
                                    beyond the clk_sys period, a unit out of its region
    coverage-all (full)             procedural and continuous-assignment lines over 15 benches  96.3% of 5,049 lines
-                                   merged, 90% required on the combined figure; fails on a     (runs/coverage, 72b8460)
-                                   missing run or design tree, a failed run, an assignment
-                                   without toggle points or a target above the figure
+                                   merged, each written per instance, 90% required on the      (runs/coverage, feb66b8)
+                                   combined figure; fails on a missing run or design tree, a
+                                   failed run, an assignment without toggle points, a point
+                                   added up over instances of a module that a port connection
+                                   feeds or a target above the figure
    coverage-record-plant           the coverage record on a small counter passes with its one  passes (6 of 6 caught)
                                    quiet assignment missed, and must fail on a target above
                                    its figure, an assignment without toggle points, a missing

@@ -2,7 +2,7 @@
 
 Every Verilator bench whose design files are the RTL itself was built with
 line and toggle coverage, and the coverage files of all their runs were
-merged. The runs were made from commit 72b8460 with make coverage-all, which
+merged. The runs were made from commit feb66b8 with make coverage-all, which
 fails when an input coverage file or design tree is missing, when a run fails,
 when a file with procedural code is not instrumented by any bench, when an
 assignment cannot be mapped to toggle points, or when the combined figure is
@@ -29,6 +29,12 @@ and counts the same way, judged on the input port it drives at the instances
 of that name. Connections of a signal, a select, a concatenation or a constant
 are wiring and are not counted. The release target of 90% applies to the
 combined figure.
+
+Every bench writes its toggle points per instance. Verilator would otherwise
+add up the instances of a module under one hierarchy name, with a star where
+their names differ (tb_top.dut.core.*). A coverage file that holds such a
+point of a module fed by a port connection with logic fails the record,
+because that connection could not be judged on its own instance.
 
 This file was written by tb/core/coverage_record.py from the merged coverage
 and the design trees. The notes at the end are kept in runs/coverage/notes.md.
@@ -282,104 +288,146 @@ Table 5. Missed lines reached by top-trace-sim alone
 
 ## 3. Change from the earlier record
 
-The earlier record (commit af1fc06) was made before the zlib RTL: the
-Adler-32 units in the engine slices, in result assembly and in the decoder
-(decoder_adler.sv), the zlib header and trailer paths of the engine coder,
-the decoder and result assembly, and the format bit of the host interface.
-The RTL has grown from 4,746 to 5,049 counted lines since then, with the
-reset fan-out stages and the decoder savings as well as zlib.
+The earlier record (commit 72b8460) merged the same 93 runs of the same 15
+benches on the same RTL. Verilator's own coverage write adds up the points of
+every instance of a module and names them by one hierarchy with a * in it
+(tb_top.dut.core.* for the Adler-32 word units of the chip bench, for
+example). A port connection with logic is judged on the input port of the
+instance that it feeds, so the added-up points could not be used for it, and
+such a connection was judged only on the benches that wrote the instance by
+name: the core bench, which writes per instance since commit a76011d, and
+the benches in which the instance has a name of its own.
 
-coverage-all now adds 21 runs with zlib jobs to the 72 runs that it already
-merged: the core bench on the 12 CI scenarios with raw and zlib jobs mixed
-and on zlib_edges and zlib_faults (as verification-core-zlib), the chip
-bench on zlib_smoke, zlib_mix and zlib_line_rate (as system-zlib), the
-engine's zlib case, the core smoke run with zlib jobs, and the decoder on
-the zlib cases and the zlib engine streams of decoder-zlib-sim. Each writes
-its own coverage file, and coverage-report fails when any of them is
-missing.
+Every coverage build now writes its toggle points per instance. The engine
+and decoder benches have a C++ main of their own and call forcePerInstance
+before the write, under VM_COVERAGE. Every --binary build has
+tb/core/coverage_instances.sv bound into its top module (named by the macro
+COVERAGE_TOP), whose initial block calls forcePerInstance through DPI
+(tb/core/coverage_instances.cpp). Both files are given to the coverage builds
+alone, so the CI builds of these benches are unchanged. Table 6 gives the
+points that each bench added up before and the size of its coverage files.
 
-Table 6 compares the earlier record with two merges of the runs of this
-record. The middle column merges the same coverage files less the 21 zlib
-runs, with the same record script, so it shows what the zlib runs add on
-the same RTL. That merge was made by hand with verilator_coverage and
-coverage_record.py and is not kept.
+Table 6. Coverage files before and after the change
 
-Table 6. Figures before and after
+| Bench                 | Written per instance by | Most * points in one file before | Files | Size before | Size after |
+|-----------------------|-------------------------|----------------------------------|-------|-------------|------------|
+| core bench            | its main (already)      |                                0 |    12 |      664 MB |     664 MB |
+| core bench, zlib      | its main (already)      |                                0 |    14 |      775 MB |     775 MB |
+| chip bench            | bound module            |                           18,750 |    19 |      567 MB |   1,173 MB |
+| chip bench, 8 KB ring | bound module            |                           18,750 |     1 |       30 MB |      62 MB |
+| host interface        | bound module            |                            2,438 |    15 |       42 MB |      52 MB |
+| chip start            | bound module            |                           18,750 |     1 |       30 MB |      62 MB |
+| SDRAM controller      | bound module            |                                0 |     1 |      0.3 MB |     0.3 MB |
+| staging               | bound module            |                              148 |     3 |      3.7 MB |     5.6 MB |
+| compressed FIFO, ASIC | bound module            |                                0 |     1 |      0.2 MB |     0.2 MB |
+| compressed FIFO, FPGA | bound module            |                              502 |     1 |      0.7 MB |     0.9 MB |
+| control path          | bound module            |                                0 |     4 |      8.8 MB |     8.8 MB |
+| result assembly       | bound module            |                                0 |     2 |      1.5 MB |     1.5 MB |
+| core smoke            | bound module            |                           17,170 |     3 |       79 MB |     165 MB |
+| library comparison    | bound module            |                           16,079 |     1 |       26 MB |      57 MB |
+| engine                | its main                |                              383 |     9 |       12 MB |      13 MB |
+| decoder               | its main                |                            8,279 |     4 |       71 MB |     156 MB |
+| Adler-32 units        | bound module            |                              335 |     2 |      0.4 MB |     0.5 MB |
+| trace, not merged     | bound module            |                                0 |     1 |      0.7 MB |     0.7 MB |
 
-| Figure            | Commit af1fc06 | This RTL, earlier runs | This record    |
-|-------------------|----------------|------------------------|----------------|
-| Benches merged    | 15             | 15                     | 15             |
-| Runs merged       | not recorded   | 72                     | 93             |
-| Procedural lines  | 97.5% of 4,342 | 97.4% of 4,612         | 97.4% of 4,612 |
-| Assignment lines  | 83.7% of 404   | 82.8% of 437           | 84.2% of 437   |
-| Combined          | 96.3% of 4,746 | 96.1% of 5,049         | 96.3% of 5,049 |
+The files of the benches that added nothing up (every module there has one
+instance) are byte for byte the same as before, and so are those of the core
+bench, which shows that the runs repeat exactly. All coverage files together
+grew from 2.31 GB to 3.20 GB, the merged toggle file from 167 MB to 280 MB,
+and build/coverage as a whole, object folders included, takes 6.4 GB.
 
-Table 7 gives the combined figure of each unit in the same three merges.
-Units whose lines changed since af1fc06 are not comparable with the first
-column line for line.
+Table 7 compares the figures. The first column is make coverage-report at
+commit 82395e6 on the inputs of a make coverage-all there, with the core
+bench already per instance and every other bench added up, which gave the
+same figures and the same uncovered list as the record at 72b8460. The second
+is this record.
 
-Table 7. Combined figure per unit
+Table 7. Combined figure per unit before and after
 
-| Unit                            | Commit af1fc06 | This RTL, earlier runs | This record |
-|---------------------------------|----------------|------------------------|-------------|
-| Compressor engine               | 100.0% of 567  | 99.7% of 604           | 99.8%       |
-| Decoder                         | 95.3% of 949   | 94.3% of 1,091         | 94.5%       |
-| Staging                         | 99.6% of 241   | 99.6% of 241           | 99.6%       |
-| Compressed FIFO                 | 95.2% of 42    | 95.2% of 42            | 95.2%       |
-| Tracker and dispatcher          | 98.7% of 613   | 99.5% of 646           | 99.5%       |
-| Result assembly                 | 99.6% of 226   | 99.2% of 266           | 99.2%       |
-| Adler-32 units                  | 98.1% of 104   | 98.1% of 104           | 98.1%       |
-| Register file and fault control | 97.4% of 116   | 94.3% of 123           | 96.7%       |
-| Core top level                  | 100.0% of 5    | 86.7% of 15            | 100.0%      |
-| ASIC cell library               | 84.6% of 39    | 84.6% of 39            | 84.6%       |
-| FPGA cell library               | 31.9% of 72    | 31.9% of 72            | 31.9%       |
-| Host interface                  | 97.3% of 1,264 | 97.6% of 1,286         | 97.6%       |
-| SDRAM controller                | 97.2% of 285   | 97.2% of 285           | 97.2%       |
-| Trace capture                   | 92.0% of 175   | 91.8% of 182           | 91.8%       |
-| Clocks and resets               | 100.0% of 17   | 100.0% of 22           | 100.0%      |
-| Chip top level                  | 90.3% of 31    | 90.3% of 31            | 90.3%       |
-| whole RTL                       | 96.3% of 4,746 | 96.1% of 5,049         | 96.3%       |
+| Unit                            | Before, 82395e6 inputs | This record           |
+|---------------------------------|------------------------|-----------------------|
+| Compressor engine               | 603 of 604, 99.8%      | 603 of 604, 99.8%     |
+| Decoder                         | 1,031 of 1,091, 94.5%  | 1,031 of 1,091, 94.5% |
+| Staging                         | 240 of 241, 99.6%      | 240 of 241, 99.6%     |
+| Compressed FIFO                 | 40 of 42, 95.2%        | 40 of 42, 95.2%       |
+| Tracker and dispatcher          | 643 of 646, 99.5%      | 643 of 646, 99.5%     |
+| Result assembly                 | 264 of 266, 99.2%      | 264 of 266, 99.2%     |
+| Adler-32 units                  | 102 of 104, 98.1%      | 102 of 104, 98.1%     |
+| Register file and fault control | 119 of 123, 96.7%      | 119 of 123, 96.7%     |
+| Core top level                  | 15 of 15, 100.0%       | 15 of 15, 100.0%      |
+| ASIC cell library               | 33 of 39, 84.6%        | 33 of 39, 84.6%       |
+| FPGA cell library               | 23 of 72, 31.9%        | 23 of 72, 31.9%       |
+| Host interface                  | 1,255 of 1,286, 97.6%  | 1,255 of 1,286, 97.6% |
+| SDRAM controller                | 277 of 285, 97.2%      | 277 of 285, 97.2%     |
+| Trace capture                   | 167 of 182, 91.8%      | 167 of 182, 91.8%     |
+| Clocks and resets               | 22 of 22, 100.0%       | 22 of 22, 100.0%      |
+| Chip top level                  | 28 of 31, 90.3%        | 28 of 31, 90.3%       |
+| whole RTL                       | 4,862 of 5,049, 96.3%  | 4,862 of 5,049, 96.3% |
 
-The gain is small because the earlier runs already carried zlib jobs: the
-library comparison alternates raw and zlib jobs, and the result assembly and
-Adler-32 unit benches build zlib records. The zlib runs add the Adler-32
-fault on an engine (the FAULT_ENGINE register of register_file.sv, lines 179
-and 238, and fault_adler and fault_adler_taken through compressor_engine.sv
-line 545 and verify_core.sv lines 311 and 688), more planted stream faults
-(register_file.sv lines 259 to 261), the first words of a zlib stream
-(decoder_fetch.sv line 46) and the last partial word of a failing zlib job
-into the decoder's Adler-32 unit (decoder_adler.sv line 151). The bits of
-trace_fifo.sv line 94 and trace_writer.sv line 46 also move a little.
+No line changed its verdict. The uncovered list (build/coverage/uncovered.txt,
+187 lines) is the same line for line. An assignment line is judged on the sum
+over every instance, which is the same whether Verilator adds the instances
+up or writes them apart. The procedural lines hit and missed are the same in
+the merged lcov file. Its count changed on 188 of the 4,612 lines, because
+verilator_coverage gives a line the count of its largest point, and a point
+is now one instance instead of their sum.
 
-Two faults outside the RTL stopped make coverage-all and were fixed for this
-record:
+Of the 24 source lines with a port connection that holds logic, four feed a
+module that some bench added up. Table 8 names the benches whose points
+judged each of them. The other 20 feed a module that has one instance in
+every bench and were judged on the same points before and after. hif_logic.sv
+line 241 (ring_used of frame_rx) stays missed for the reason in section 5.3.
 
-- The trace bench did not build in Verilator 5.046. It named the writer's
-  state as writer.DATA, an enum item reached through an instance with
-  parameter overrides, which Verilator reads from freed memory. The build
-  stopped with "EnumItemRef can't deref back to an Enum" in V3Width, or with
-  bad_alloc, depending on the options, and it does so without coverage as
-  well. The bench now compares writer.state.name() with "DATA". The Icarus
-  logs of top-trace-sim and top-trace-plant are the same as before the
-  change, line for line, except the line number of $finish (809 refused
-  cycles with full output slots and 2,808 records taken from full slots in
-  top-trace-sim, and both planted faults caught).
-- The record matched toggle points to variables by file and name. resets.sv
-  declares rst_n in resets_bridge as one bit and in resets_fan_out as a
-  vector, so the record failed with 18 bits that did not match their toggle
-  points once the fan-out stages were added. Points and variables are now
-  matched by file, module and name, and a toggle file whose points carry no
-  module fails.
+Table 8. Port connections at modules that benches added up
+
+| Line                   | Port and instance       | Judged before on                                                      | Judged now on, in addition                             | Verdict  |
+|------------------------|-------------------------|-----------------------------------------------------------------------|--------------------------------------------------------|----------|
+| decoder_adler.sv 151   | word_valid of sum_unit  | core and decoder benches                                              | chip, 8 KB ring, chip start, library comparison, smoke | hit both |
+| decoder_adler.sv 152   | word_data of sum_unit   | core and decoder benches                                              | chip, 8 KB ring, chip start, library comparison, smoke | hit both |
+| result_assembly.sv 323 | word_valid of adler     | core, control and result benches                                      | chip, 8 KB ring, chip start, library comparison, smoke | hit both |
+| decoder_history.sv 46  | write_enable of history | core, decoder, smoke, library comparison, chip, 8 KB ring, chip start | none                                                   | hit both |
+
+The three Adler-32 word connections were already hit on the runs that
+counted before, so the runs that now count as well cannot change their
+verdict. The decoder's history copies
+all carry the instance name history and were written under it by every bench,
+since Verilator keeps the last name where only the parents differ
+(copies[*].history). The added-up sram_sdp points were those of the engines'
+history_a and history_b, which are other instances.
+
+The record now fails when a coverage file holds any added-up point of a
+module that a port connection with logic feeds, even where other benches
+wrote that instance's own points. Before, such points were left out without
+a word, and only a connection with no point of its own failed. On the inputs
+of commit 82395e6 the new record fails on the four lines of Table 8 (4,858 of
+5,049 lines counted). With the core smoke bench built again with Verilator's
+own write (17,170 added-up points in each of its files, as before), make
+coverage-report stopped with:
+
+    coverage: FAIL, rtl/core/result_assembly.sv:323: port word_valid of adler is not judged, because a coverage file holds the points of adler32_word (rtl/core/adler32_word.sv) added up over its instances (tb_core_smoke.dut.*)
+    coverage: FAIL, rtl/core/decoder_adler.sv:151: port word_valid of sum_unit is not judged, because a coverage file holds the points of adler32_word (rtl/core/adler32_word.sv) added up over its instances (tb_core_smoke.dut.*)
+    coverage: FAIL, rtl/core/decoder_adler.sv:152: port word_data of sum_unit is not judged, because a coverage file holds the points of adler32_word (rtl/core/adler32_word.sv) added up over its instances (tb_core_smoke.dut.*)
+    coverage: FAIL, rtl/core/decoder_history.sv:46: port write_enable of history is not judged, because a coverage file holds the points of sram_sdp (rtl/cells/asic/sram_sdp.sv) added up over its instances (tb_core_smoke.dut.eng[*)
+    coverage_record: 4858 of 5049 lines, 96.2% against 90%, wrote runs/coverage/README.md
+
+The bench was then built per instance again, and its three files were the
+same as those of the coverage-all run. Note that the check is wider than
+needed. It fails line 46 for the engines' history_a and history_b, because a
+hierarchy with a * does not tell which instances were added up, and every
+bench is meant to write per instance anyway.
+
+The zlib runs of the earlier record are unchanged. They raised the figure on
+this RTL from 96.1% to 96.3%, as the notes of the record at 72b8460 give.
 
 ## 4. Benches
 
-Table 8 lists the benches that were merged. Each was built with Verilator
+Table 9 lists the benches that were merged. Each was built with Verilator
 line and toggle coverage on the RTL files themselves (coverage is turned off
 in the benches' own files by tb/core/coverage_off.vlt), and every run had to
 pass its own checks. Each build also writes its elaborated design tree, from
 which the record takes the continuous assignments that bench builds.
 
-Table 8. Benches merged
+Table 9. Benches merged
 
 | Bench                 | Follows                              | Runs                                                                                                               | Cells |
 |-----------------------|--------------------------------------|--------------------------------------------------------------------------------------------------------------------|-------|
@@ -556,19 +604,27 @@ that stay low were not followed further.
     make verification-coverage # the core alone, raw runs, runs/core-coverage
     make coverage-record-plant # the record's own checks, in make test
 
-make -j6 coverage-all took 13 minutes 7 seconds on a machine shared with
-other work (a full run and other long runs beside it), with every build made
-afresh. With zlib_faults.dat of the core bench removed, make coverage-report
-stopped before the merge with "coverage: input
-build/coverage/core-zlib/zlib_faults.dat is missing", and the file was then
-restored. coverage-record-plant runs the record on a small counter
-(tests/cases/coverage), in 7 seconds here. The good input passes with its
-one quiet assignment missed, and each of four bad inputs fails for its own
-reason:
+make -j6 coverage-all took 13 minutes 52 seconds on a machine shared with
+other work (a full run beside it), with every build made afresh, against 13
+minutes 7 seconds for the earlier record. With zlib_faults.dat of the core
+bench removed, make coverage-report stopped before the merge with "coverage:
+input build/coverage/core-zlib/zlib_faults.dat is missing", and the file was
+then restored. coverage-record-plant runs the record on a small counter and
+on the flag pair (tests/cases/coverage), in 18 seconds here. The good inputs
+pass, the counter with its one quiet assignment missed and the pair written
+per instance with its held connection missed, and each of six bad inputs
+fails for its own reason. The last two are the pair written added up, alone
+and merged with the per-instance run:
 
     coverage_record: 6 of 7 lines, 85.7% against 80%, wrote build/coverage-plant/good.md
     coverage: FAIL, 85.7% is below 90%
     coverage: FAIL, tests/cases/coverage/rtl/plant_counter.sv:18: odd (tests/cases/coverage/rtl/plant_counter.sv) has no toggle point
+    coverage: FAIL, 71.4% is below 80%
     coverage_record: input build/coverage-plant/missing.tree.json is missing or empty
     coverage: input build/coverage-plant/empty/core/lengths.dat is missing
-    coverage-record-plant: good input passed, four bad inputs caught
+    coverage_record: 10 of 11 lines, 90.9% against 80%, wrote build/coverage-plant/own.md
+    coverage: FAIL, tests/cases/coverage/rtl/plant_pair.sv:55: port flag_in of carry_flag has no toggle point of its own, because the points of plant_flag (tests/cases/coverage/rtl/plant_pair.sv) were written added up over its instances (tb_plant_pair.pair.*_flag)
+    coverage: FAIL, tests/cases/coverage/rtl/plant_pair.sv:31: port flag_in of stuck_flag has no toggle point of its own, because the points of plant_flag (tests/cases/coverage/rtl/plant_pair.sv) were written added up over its instances (tb_plant_pair.pair.*_flag)
+    coverage: FAIL, tests/cases/coverage/rtl/plant_pair.sv:55: port flag_in of carry_flag is not judged, because a coverage file holds the points of plant_flag (tests/cases/coverage/rtl/plant_pair.sv) added up over its instances (tb_plant_pair.pair.*_flag)
+    coverage: FAIL, tests/cases/coverage/rtl/plant_pair.sv:31: port flag_in of stuck_flag is not judged, because a coverage file holds the points of plant_flag (tests/cases/coverage/rtl/plant_pair.sv) added up over its instances (tb_plant_pair.pair.*_flag)
+    coverage-record-plant: two good inputs passed, six bad inputs caught
