@@ -70,7 +70,7 @@ it was made from.
 | Link at 118 MB/s each way | 118.69 MB/s of jobs and 119.56 MB/s of results on random blocks in the chip bench (300 jobs, every record once and bit-exact); 118.74 and 120.61 MB/s by calculation | met | `runs/link-fixes`, 4b4f4ac; unchanged after the SDRAM model change (`runs/sdram-turnaround`) |
 | SDRAM 286 of 350 MB/s | 65.5% of the 125 MHz bus cycles for the client rates with refresh and turnaround | met by calculation; 462 MB/s moved by three clients in simulation | specification, SDRAM section; `top-sdram-sim` |
 | SDRAM and RGMII timing budgets | command, write and read windows calculated with the assumed figures marked and checked in the chip bench; DQ turnaround at the controller's shortest spacings (READ 4 clocks after a WRITE: 44.6 ns calculated, 45.9 ns in the chip bench) with the conflict check in the unit, chip and four-state benches | met by calculation and simulation | `runs/io-budgets`, 0483818; `runs/sdram-turnaround`, f15c4ce |
-| Testbench covers 90% of the RTL's lines | 96.3% of 5,049 lines with the zlib runs: procedural 97.4% of 4,612, continuous assignments 84.2% of 437 (every driven bit rising and falling), every unit listed | met | `runs/coverage`, 72b8460 |
+| Testbench covers 90% of the RTL's lines | 96.3% of 5,049 lines with the zlib runs: procedural 97.4% of 4,612, continuous assignments 84.2% of 437 (every driven bit rising and falling), every unit listed | met | `runs/release-2.0`, 72b8460; `runs/coverage`, feb66b8, the same figure with per-instance toggle points |
 | Smoke test on the synthesized netlist | smoke and zlib_smoke pass on the netlist, and one changed record byte fails each | met | `runs/release-2.0`, 72b8460 |
 | Four-state run in Icarus after reset | core: 4 records of types 01, 02, 04 and 05, 0 unknown control values; chip: raw and zlib records, 0 unknown pins in 8,520 cycles, one SDRAM model with turnaround for every bench | met | `make verification-xprop` and `make top-xprop` in CI, 72b8460 |
 | Retry deadlock state reached in the core and survived | every entry held by a failed job while every engine holds a waiting first attempt, all 40 records returned; a core copy with the plan's first retry rules stops there | met | `runs/core-tests` (retry_deadlock, verification-deadlock-plant in CI) |
@@ -135,10 +135,9 @@ it.
 7. **Coverage.** An assignment counts as covered when each driven bit
    toggles both ways, and constant bits inside a concatenation count
    against it. The trace unit bench and the cell-macro comparison stay
-   outside the merged figure. The chip, cell-comparison and core smoke
-   benches write their toggle points added up over the instances of a
-   module, so their runs do not count for port connections at modules with
-   several instances. Verilator 5.046 does not count five reached lines of
+   outside the merged figure. Since the release every coverage build
+   writes its toggle points per instance, with the same figure and the same
+   verdict on every line (feb66b8). Verilator 5.046 does not count five reached lines of
    a function in decoder_table.sv. Two zlib lines are reached by no run: a
    three-word zlib job end in engine_coder.sv, and the Adler-32 fault on
    any engine but 0.
