@@ -212,11 +212,14 @@ def check_links(plan, cells, report, period, report_path):
             count += 1
             flop_to_flop = (driver_type == "TRELLIS_FF" and net["port"] == "Q"
                             and sink_type == "TRELLIS_FF")
-            route = max(endpoint["delay"])
+            # nextpnr gives the arrival time at the sink, which holds the
+            # driving flop's clock to output already
+            arrival = max(endpoint["delay"])
+            route = arrival - steps["clk-to-q"]
             key = (driver_side, sink_side, re.sub(r"\[\d+\]$", "", net["net"]))
             worst = buses.get(key)
             if worst is None or route > worst["route"]:
-                buses[key] = {"route": route, "path": overhead + route, "from": driver_location,
+                buses[key] = {"route": route, "path": arrival + steps["setup"], "from": driver_location,
                               "to": sink_location, "bits": 0 if worst is None else worst["bits"],
                               "flop": True if worst is None else worst["flop"]}
             buses[key]["bits"] += 1
