@@ -61,7 +61,7 @@ it was made from.
 | clk_sys 125 MHz on the full device | 140.53 MHz on the committed seed; 139.94, 137.12 and 127.94 on seeds 2 to 4 | met on every seed | `runs/release-2.0`, 72b8460 |
 | RGMII receive 125 MHz on the full device | 165.89, 158.40, 173.34 and 177.18 MHz | met on every seed | `runs/release-2.0`, 72b8460 |
 | Hold on every clock | no hold violation on any seed | met | `runs/release-2.0`, 72b8460 |
-| Every crossing listed, synchronized and bounded | 7 domain pairs on every seed, worst 3.91 ns against 8 ns; 450 host-to-SDRAM link connections flop to flop, worst 5.05 ns of 8 | met | `runs/release-2.0`, 72b8460 |
+| Every crossing listed, synchronized and bounded | 7 domain pairs on every seed, worst 3.91 ns against 8 ns; 450 host-to-SDRAM link connections flop to flop, worst 4.66 ns of 8 (5.05 as the release's check counted, with the driving flop's clock to output twice) | met | `runs/release-2.0`, 72b8460 |
 | The ten worst paths per clock listed | ten worst setup endpoints of every clock on every seed, each seed's endpoint arrival times equal to nextpnr's | met | `runs/release-2.0`, 72b8460, `runs/full-3ce5d11`, `runs/worst-paths` |
 | Logic cells at or below 92% (76,948) | 75,415 of 83,640 (90.2%) with the zlib RTL; 77,470 (92.6%) before the engines' packer savings | met | `runs/release-2.0`, 72b8460; `runs/full-2b55574`, `runs/zlib-room` |
 | Every port with its pin and I/O standard | 78 ports in banks 1, 2, 3 (3.3 V) and 6, 7 (2.5 V), checked against the LPF and the package database | met | `make ci-pins`, `make docs-check` |
@@ -111,9 +111,7 @@ it.
    the SDRAM controller's take to its command pin registers (5.62 ns of
    routing inside the SDRAM region). The core clock ends in result
    assembly's state driving staging's block RAM read enables across the die
-   (13.8 ns of routing on seed 1) or in the tracker. The SDRAM link figures
-   count the driving flop's clock to output twice, so they are high by
-   about 0.4 ns.
+   (13.8 ns of routing on seed 1) or in the tracker.
 3. **Murphi models.** The link reordering models take one direction at a
    time with two frames in flight; the tracker model runs 2 entries, 3
    engines and 5 jobs, and lets a record end one cycle after it starts,
@@ -163,7 +161,10 @@ it.
     linked the same decoder bench at once, and decoder-cases and
     decoder-zlib-cases compiled the same two checkers. The clean-clone CI
     of 72b8460 passed, but one of 82395e6 failed on it (the bench ran half
-    written). Each pair now shares one rule (07cb7e3, ff6f85c).
+    written). Each pair now shares one rule (07cb7e3, ff6f85c). The
+    release's link check counted the driving flop's clock to output twice;
+    mended in full_check.py, the worst link path of the release's reports is
+    4.66 ns, not 5.05.
 
 ## Layout
 

@@ -89,3 +89,10 @@ decoder-cases and decoder-zlib-cases both compile its case checker and
 self-test. A later clean-clone CI run, of 82395e6, failed on it when
 decoder-sim ran the bench while the other target was linking it. Both
 pairs share one rule since ff6f85c.
+
+The SDRAM link figures of this run (worst 5.05 ns of 8 ns) count the driving
+flop's clock to output twice, because nextpnr's detailed net timings give the
+arrival time at the sink, which already holds it. With the check mended
+after the release, make full-check on the same reports gives a worst link
+path of 3.94, 4.66, 4.66 and 3.98 ns on seeds 1 to 4, and full-check-plant
+still catches every planted fault.
