@@ -7,17 +7,21 @@
   draw  --count N --seed S   add N rows to table.tsv (existing rows are kept);
         [--pool P]           only targets whose file pattern contains P
         [--lines F:A-B,C]    only these lines of file F (repeatable)
-  run   [--only ID]          apply each row to a copy of the checkout and run
-                             its check, which must fail
+  run   [--only ID]          run every check once without a fault, then apply
+        [--timeout S]        each row to a copy of the checkout and run its
+        [--every-check]      checks in turn until one reports the fault
   show  ID                   print the mutated line of a row as it applies now
-  selftest                   check the simulation-only filter on fixed cases
+  selftest                   check the simulation-only filter and the verdict
+                             on a check's output on fixed cases
 """
 import argparse
+import contextlib
 import difflib
 import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import tempfile
@@ -261,82 +265,228 @@ def draw(count, seed, pool=None, lines=None):
         used.add((path, str(number)))
         next_id += 1
         added += 1
+    unknown = sorted({check for row in rows[-count:] for check in row["check"].split()} - set(REPORTS))
+    if unknown:
+        sys.exit(f"mutate: no report lines are listed for {' '.join(unknown)}; list them before drawing its rows")
     write_table(rows)
     print(f"mutate: table has {len(rows)} rows")
 
 
-def failure_lines(output):
-    """Each target that failed with the first report before its make error.
-    The targets run one after another, so a report belongs to the next
-    target that make gives up on."""
-    found = []
-    first = None
-    last = None
-    for line in output.split("\n"):
-        failed = re.match(r"make(?:\[\d+\])?: \*\*\* \[[^\]]*: ([^\]]+)\] Error", line)
-        if failed:
-            found.append(f"{failed.group(1)}: {first or last or 'no output'}")
-            first = last = None
-        elif re.match(r"make(?:\[\d+\])?: ", line) or not line.strip():
-            continue
-        elif first is None and re.search(r"FAIL|ERROR|%Error|Assertion failed|mismatch", line):
-            first = line.strip()[:200]
-        else:
-            last = line.strip()[:200]
-    return found
+# Lines by which each check reports a fault: its bench's own reports, and
+# reports that a script derives from the files a bench left behind. Derived
+# reports count only where no crash was seen, because a crashed bench leaves
+# its files cut short.
+ASSERTION = r"%(Error|Fatal): \S+:\d+: Assertion failed in "
+CORE_FAIL = r"^\w+: FAIL cycle \d+ job [0-9a-f]{8}: "
+DECODER_FAIL = r"^FAIL cycle \d+ job \S+: "
+REPORTS = {
+    "decoder-sim":            ([DECODER_FAIL, ASSERTION], []),
+    "decoder-zlib-sim":       ([DECODER_FAIL, ASSERTION], []),
+    "verification-core":      ([CORE_FAIL, ASSERTION], []),
+    "verification-core-zlib": ([CORE_FAIL, ASSERTION], [r"^inflate_records: FAIL \S+ line \d+ job "]),
+    "adler32-test":           ([r"^ERROR (byte|word) unit", r"^ERROR \d+ byte and \d+ word results", ASSERTION], []),
+    "engine-test":            ([r"^(  bench exit \d+: )?engine_tb: cycle \d+: ", ASSERTION],
+                               [r"^engine \S+ +min_match \d+: .*: FAIL\n(  .*\n)*?  (?!bench exit |no results file)\S"]),
+    "staging-tb":             ([r"^FAIL cycle \d+: ", ASSERTION], []),
+    "host-sim":               ([r"^\[\d+\] CHECK FAILED: ", r"^FAIL \w+ \((\d+ checks failed|simulation time limit)\)$",
+                                ASSERTION], []),
+    "ci-pins-elaborated":     ([r"^pins_check: \S+: (no LOCATE|no or unknown IO_TYPE|site \S+ not in the package|"
+                                r"site \S+ also used by|\w+ in bank|site \S+ is not a|constrained but not a port)"], []),
+}
+
+# Causes of a failure without a report, looked for in this order. A signal
+# is named by the shell or by make, and a bench run from Python gives its
+# signal as a negative exit status.
+SIGNALS = r"(Segmentation fault|Aborted|Killed|Bus error|Floating point exception|Illegal instruction|Terminated)"
+CAUSES = [
+    ("crash", rf"^\S+: line \d+: +\d+ {SIGNALS}|\*\*\* \[[^\]]+\] {SIGNALS}|\] Error (12[89]|1[3-5]\d)$|"
+              r"terminate called after throwing|Traceback \(most recent call last\)|bench exit -\d+|"
+              r"didn't converge|Verilog \$stop"),
+    ("missing tool or file", r"command not found|: No such file or directory$|No rule to make target|"
+                             r"if_changed: input \S+ is missing|\] Error 127$"),
+    ("build error", r"%Error(-\w+)?: |\berror: |^ERROR: |undefined reference to|Exiting due to \d+ error"),
+]
+CRASH = CAUSES[0][1]
+
+CAUGHT = "caught"
+PASSED = "passed"
 
 
-def run(only):
+def line_of(pattern, output):
+    """The line holding the end of the first match, or None."""
+    match = re.search(pattern, output, re.M)
+    if not match:
+        return None
+    start = output.rfind("\n", 0, max(match.end() - 1, 0)) + 1
+    end = output.find("\n", match.end())
+    return output[start:end if end >= 0 else None].strip()[:200]
+
+
+def report_line(check, output):
+    own, derived = REPORTS[check]
+    crashed = line_of(CRASH, output) is not None
+    for pattern in own + ([] if crashed else derived):
+        line = line_of(pattern, output)
+        if line:
+            return line
+    return None
+
+
+def judge(check, status, output):
+    """Verdict of one check target on its exit status (None after a time-out)
+    and output: passed, caught with its report line, or the cause that kept
+    it from running, with the line that shows it."""
+    if status == 0:
+        return PASSED, ""
+    if status is None:
+        return "time-out", "killed by mutate.py"
+    found = report_line(check, output)
+    if found:
+        return CAUGHT, found
+    for cause, pattern in CAUSES:
+        line = line_of(pattern, output)
+        if line:
+            return cause, line
+    lines = [line.strip() for line in output.split("\n") if line.strip() and not re.match(r"make(\[\d+\])?: ", line)]
+    return "no report line", (lines[-1] if lines else "no output")[:200]
+
+
+def logs_named(work, output):
+    """Bench logs that a check names as (log PATH), which hold lines the check
+    does not print, such as assertion messages."""
+    text = ""
+    for path in dict.fromkeys(re.findall(r"\(log (\S+)\)", output)):
+        full = os.path.join(work, path)
+        if os.path.isfile(full):
+            with open(full, errors="replace") as handle:
+                text += f"\n{handle.read(1 << 20)}"
+    return text
+
+
+def run_check(work, check, timeout):
+    """One check target alone in a copy, so that every line of its output is its own."""
+    started = time.monotonic()
+    process = subprocess.Popen(["make", "-k", check], cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                               text=True, errors="replace", start_new_session=True)
+    try:
+        output, _ = process.communicate(timeout=timeout)
+        status = process.returncode
+    except subprocess.TimeoutExpired:
+        # The make and every bench it started go together
+        os.killpg(process.pid, signal.SIGKILL)
+        output, _ = process.communicate()
+        status = None
+    output += logs_named(work, output)
+    verdict, line = judge(check, status, output)
+    return verdict, line, time.monotonic() - started
+
+
+@contextlib.contextmanager
+def checkout_copy(mutation=None):
+    """A worktree of HEAD with the working copy's tracked files, an empty build
+    folder and, given (path, text), one file replaced."""
+    work = tempfile.mkdtemp(prefix="mutate-")
+    build = tempfile.mkdtemp(prefix="mutate-build-")
+    try:
+        subprocess.run(["git", "worktree", "add", "--detach", "-q", work, "HEAD"], cwd=ROOT, check=True)
+        # The working copy's uncommitted files count too
+        for path in tracked_files():
+            source = os.path.join(ROOT, path)
+            if os.path.isfile(source):
+                os.makedirs(os.path.dirname(os.path.join(work, path)), exist_ok=True)
+                shutil.copy2(source, os.path.join(work, path))
+        if mutation:
+            open(os.path.join(work, mutation[0]), "w").write(mutation[1])
+        os.symlink(build, os.path.join(work, "build"))
+        yield work
+    finally:
+        subprocess.run(["git", "worktree", "remove", "--force", work], cwd=ROOT)
+        shutil.rmtree(build, ignore_errors=True)
+
+
+def show(check, verdict, line, seconds, unmutated=False):
+    if unmutated and verdict == CAUGHT:
+        label = "FAILS WITHOUT THE FAULT"
+    elif verdict in (CAUGHT, PASSED):
+        label = verdict
+    else:
+        label = f"COULD NOT RUN, {verdict}"
+    return f"{check}: {label} ({seconds:.0f} s)" + (f": {line}" if line else "")
+
+
+def run(only, timeout, every_check):
     rows = read_table()
     if not rows:
         sys.exit("mutate: empty table")
     equivalent = read_equivalent()
-    missed = []
+    active = []
     for row in rows:
         if only and row["id"] != only:
             continue
         if row["id"] in equivalent:
             print(f"row {row['id']}: equivalent, not run: {equivalent[row['id']]}")
             continue
+        active.append(row)
+    if only and not active and only not in equivalent:
+        sys.exit(f"mutate: no row {only}")
+    checks = list(dict.fromkeys(check for row in active for check in row["check"].split()))
+    unknown = [check for check in checks if check not in REPORTS]
+    if unknown:
+        sys.exit(f"mutate: no report lines are listed for {' '.join(unknown)}, so a failure cannot be judged")
+
+    # Every check must pass once without a fault in a copy like the rows' own
+    broken = []
+    started = time.monotonic()
+    with checkout_copy() as work:
+        for check in checks:
+            verdict, line, seconds = run_check(work, check, timeout)
+            print(f"unmutated {show(check, verdict, line, seconds, unmutated=True)}")
+            if verdict != PASSED:
+                broken.append(check)
+    print(f"unmutated checks: {len(checks) - len(broken)} of {len(checks)} pass "
+          f"({time.monotonic() - started:.0f} s)")
+    if broken:
+        sys.exit(f"mutate: checks fail without the fault, so no row was run: {' '.join(broken)}")
+
+    missed = []
+    unrun = []
+    for row in active:
         lines, index = locate(row)
         if lines is None or index is None:
             print(f"row {row['id']}: line no longer found in {row['file']}: FAIL (update the table by the rules)")
             missed.append(row["id"])
             continue
-        mutated = apply(lines[index], row["operator"], row["file"])
-        work = tempfile.mkdtemp(prefix="mutate-")
-        build = tempfile.mkdtemp(prefix="mutate-build-")
+        lines[index] = apply(lines[index], row["operator"], row["file"])
         started = time.monotonic()
-        try:
-            subprocess.run(["git", "worktree", "add", "--detach", "-q", work, "HEAD"], cwd=ROOT, check=True)
-            # The working copy's uncommitted files count too
-            for path in tracked_files():
-                source = os.path.join(ROOT, path)
-                if os.path.isfile(source):
-                    os.makedirs(os.path.dirname(os.path.join(work, path)), exist_ok=True)
-                    shutil.copy2(source, os.path.join(work, path))
-            lines[index] = mutated
-            open(os.path.join(work, row["file"]), "w").write("\n".join(lines))
-            os.symlink(build, os.path.join(work, "build"))
-            result = subprocess.run(["make", "-k"] + row["check"].split(), cwd=work, stdout=subprocess.PIPE,
-                                    stderr=subprocess.STDOUT, text=True, timeout=1800)
-            caught = result.returncode != 0
-            print(f"row {row['id']}: {row['file']}:{index + 1} {row['operator']}: "
-                  f"{'caught' if caught else 'MISSED'} by {row['check']} "
-                  f"({time.monotonic() - started:.0f} s)")
-            if caught:
-                for line in failure_lines(result.stdout):
-                    print(f"    {line}")
-            else:
-                missed.append(row["id"])
-        except subprocess.TimeoutExpired:
-            print(f"row {row['id']}: check timed out: FAIL")
+        results = []
+        with checkout_copy((row["file"], "\n".join(lines))) as work:
+            for check in row["check"].split():
+                # One report settles the row, so later checks run only on request
+                if results and results[-1][1] == CAUGHT and not every_check:
+                    break
+                results.append((check,) + run_check(work, check, timeout))
+        verdicts = [verdict for _, verdict, _, _ in results]
+        if CAUGHT in verdicts:
+            summary = "caught"
+        elif all(verdict == PASSED for verdict in verdicts):
+            summary = "MISSED"
             missed.append(row["id"])
-        finally:
-            subprocess.run(["git", "worktree", "remove", "--force", work], cwd=ROOT)
-            shutil.rmtree(build, ignore_errors=True)
+        else:
+            summary = "CHECK COULD NOT RUN"
+            unrun.append(row["id"])
+        print(f"row {row['id']}: {row['file']}:{index + 1} {row['operator']}: {summary} "
+              f"({time.monotonic() - started:.0f} s)")
+        for result in results:
+            print(f"    {show(*result)}")
+        for check in row["check"].split()[len(results):]:
+            print(f"    {check}: not run, the fault was already reported")
+    problems = []
     if missed:
-        sys.exit(f"mutate: rows not caught: {' '.join(missed)}")
+        problems.append(f"rows not caught: {' '.join(missed)}")
+    if unrun:
+        problems.append(f"rows whose checks could not run: {' '.join(unrun)}")
+    if problems:
+        sys.exit("mutate: " + "; ".join(problems))
     print("mutate: every planted fault was caught")
 
 
@@ -362,6 +512,93 @@ SELFTEST_CASES = [
 ]
 
 
+# Verdict cases: a check, its exit status (None after a time-out), its output
+# and the verdict expected
+ENGINE_HEADER = "engine directed      min_match 3:   40 jobs,    61234 bytes,    71522 cycles: FAIL\n"
+SEGFAULT = "/bin/bash: line 1: 28772 Segmentation fault      (core dumped) "
+JUDGE_CASES = [
+    ("decoder bench report", "decoder-zlib-sim", 2,
+     "build/decoder-tests/sim/decoder_bench --cases build/decoder-tests/cases-zlib.txt --engine 30\n"
+     "FAIL cycle 23 job zlib_header_good: ready rose after end cycle 21, model 23\n"
+     "decoder bench: FAILED\nmake: *** [mk/decoder.mk:153: decoder-zlib-sim] Error 1\n", CAUGHT),
+    ("bench build error", "decoder-sim", 2,
+     "%Error: rtl/core/decoder_fetch.sv:208:33: syntax error, unexpected ->\n"
+     "  208 |     else if (zlib && held[15:0] <=-> 16'h0178)\n"
+     "%Error: Exiting due to 1 error(s)\nmake: *** [mk/decoder.mk:99: decoder-sim] Error 1\n", "build error"),
+    ("compiler error quoting a report", "decoder-sim", 2,
+     "tb/unit/decoder/decoder_run.h:434:5: error: 'printg' is not a member of 'std'\n"
+     "  434 |     std::printg(\"FAIL cycle %llu job %s: %s\\n\", (unsigned long long)f.cycle,\n"
+     "make: *** [mk/decoder.mk:99: decoder-sim] Error 1\n", "build error"),
+    ("core bench crash behind its FAIL summary", "verification-core", 2,
+     SEGFAULT + "build/verification/core/core_bench --scenario $s --seed 1 > build/verification/core/log/$s.log 2>&1\n"
+     "lengths: FAIL (log build/verification/core/log/lengths.log)\nclasses: 412 jobs, 412 records\n"
+     "make: *** [mk/verification.mk:69: verification-core] Error 1\n", "crash"),
+    ("core bench assertion in its log", "verification-core", 2,
+     "lengths: FAIL (log build/verification/core/log/lengths.log)\n"
+     "make: *** [mk/verification.mk:69: verification-core] Error 1\n"
+     "lengths: 96 jobs (0 zlib) in 4 episodes, seed 1\n"
+     "[4710] %Error: decoder.sv:142: Assertion failed in TOP.core_bench.dut.decoder: decoder: start_valid\n"
+     "%Error: rtl/core/decoder.sv:142: Verilog $stop\nAborting...\n", CAUGHT),
+    ("core bench report", "verification-core-zlib", 2,
+     "lengths: FAIL cycle 18 job 00000000: decoder verdict with no job\nlengths: FAIL\n"
+     "lengths: FAIL (log build/verification/core/zlib/log/lengths.log)\n", CAUGHT),
+    ("records of a crashed core bench", "verification-core-zlib", 2,
+     SEGFAULT + "build/verification/core/core_bench --scenario zlib_edges --seed 1 --formats mix\n"
+     "zlib_edges: FAIL (log build/verification/core/zlib/log/zlib_edges.log)\n"
+     "inflate_records: FAIL build/verification/core/zlib/zlib_edges.records line 7 job 00000006 type 04: "
+     "zlib: Error -5 while decompressing data: incomplete or truncated stream\n", "crash"),
+    ("records that do not inflate", "verification-core-zlib", 1,
+     "inflate_records: FAIL build/verification/core/zlib/lengths.records line 3 job 00000002 type 04: "
+     "inflates to 99 bytes, differing from the source at byte 12\n", CAUGHT),
+    ("engine check of a finished run", "engine-test", 2,
+     ENGINE_HEADER + "  job 3: stream words differ from the reference\n", CAUGHT),
+    ("engine bench report", "engine-test", 2,
+     ENGINE_HEADER + "  bench exit 1: engine_tb: cycle 4970: differs from verify_model::compress, job 0\n"
+     "engine_tb: 1 errors\n  no results file\n", CAUGHT),
+    ("engine bench crash with its results cut short", "engine-test", 2,
+     ENGINE_HEADER + "  bench exit -11: \n  12 done events for 40 jobs\n  job 11: stream words differ from the reference\n",
+     "crash"),
+    ("engine runner time-out", "engine-test", 2,
+     "Traceback (most recent call last):\n  File \"tb/unit/engine/run_engine_tb.py\", line 298, in main\n"
+     "subprocess.TimeoutExpired: Command '['build/engine/mm3/engine_tb']' timed out after 600 seconds\n",
+     "crash"),
+    ("engine recipe lines before a build error", "engine-test", 2,
+     ENGINE_HEADER.replace("FAIL", "pass") +
+     "tb/core/if_changed.sh build/engine/mm4/engine_tb rtl/core/verify_pkg.sv -- \\\n"
+     "  verilator --cc --exe --build -j 2 -O2 --top-module engine_tb -GMATCH_MIN=4 \\\n"
+     "%Error: rtl/core/engine_matcher.sv:352:14: syntax error, unexpected ')'\n", "build error"),
+    ("host bench check", "host-sim", 2,
+     "FAIL replay_gap\n[25820000] CHECK FAILED: record 3 arrived twice\nhost-sim: 14 passed, 1 failed\n", CAUGHT),
+    ("host RTL check", "host-sim", 2,
+     "FAIL replay_gap\n[25820000] %Fatal: sdram_controller_port.sv:122: Assertion failed in "
+     "tb_hif.controller_end_1: sdram_controller_port: arrival at a full queue\n"
+     "%Error: rtl/top/sdram_controller_port.sv:122: Verilog $stop\n", CAUGHT),
+    ("host crash behind the recipe's FAIL line", "host-sim", 2,
+     SEGFAULT + "build/host/sim/tb_hif +test=$test > build/host/sim/$test.log 2>&1\n"
+     "FAIL basic\nhost-sim: 14 passed, 1 failed\nmake: *** [mk/host.mk:35: host-sim] Error 1\n", "crash"),
+    ("missing simulator", "host-sim", 2,
+     "verilator --binary --timing --Mdir build/host/sim/obj -o ../tb_hif\n"
+     "make: verilator: No such file or directory\n"
+     "make: *** [mk/host.mk:31: build/host/sim/tb_hif] Error 127\n", "missing tool or file"),
+    ("pin check", "ci-pins-elaborated", 1,
+     "pins_check: mdc: LVCMOS25 in bank 0, which is at None V\n", CAUGHT),
+    ("elaboration error", "ci-pins-elaborated", 1,
+     "rtl/top/top.sv:88:3: error: unknown module 'hif_logix'\nERROR: Compilation failed\n", "build error"),
+    ("constraint file the check cannot read", "ci-pins-elaborated", 1,
+     "pins_check: constraints/top.lpf:33: unparsed line\n", "no report line"),
+    ("Adler-32 bench report", "adler32-test", 2,
+     "ERROR byte unit, job 3 of 17 bytes: 0a0b0c0d, expected 0a0b0c0e\nFAIL: 1 errors\n", CAUGHT),
+    ("Adler-32 bench without its cases", "adler32-test", 2, "FAIL: no jobs in build/adler32/cases\n",
+     "no report line"),
+    ("staging bench report", "staging-tb", 2,
+     "FAIL cycle 4410: engine 2 compare result 1, expected 0\n"
+     "[441000] %Fatal: tb_staging.sv:758: Assertion failed in TOP.tb_staging: FAIL: 1 errors\n", CAUGHT),
+    ("time-out", "decoder-sim", None, "FAIL cycle 23 job ok_literals: ready low in the cycle of start_valid\n",
+     "time-out"),
+    ("passing check", "decoder-sim", 0, "decoder bench: PASSED\n", PASSED),
+]
+
+
 def selftest():
     failed = 0
     for name, lines, expected in SELFTEST_CASES:
@@ -369,9 +606,15 @@ def selftest():
         if got != expected:
             print(f"selftest {name}: lines {got}, expected {expected}: FAIL")
             failed += 1
+    for name, check, status, output, expected in JUDGE_CASES:
+        verdict, line = judge(check, status, output)
+        if verdict != expected:
+            print(f"selftest {name}: {verdict} ({line}), expected {expected}: FAIL")
+            failed += 1
+    total = len(SELFTEST_CASES) + len(JUDGE_CASES)
     if failed:
-        sys.exit(f"mutate: {failed} of {len(SELFTEST_CASES)} filter cases failed")
-    print(f"mutate: {len(SELFTEST_CASES)} filter cases pass")
+        sys.exit(f"mutate: {failed} of {total} cases failed")
+    print(f"mutate: {len(SELFTEST_CASES)} filter cases and {len(JUDGE_CASES)} verdict cases pass")
 
 
 def main():
@@ -385,6 +628,9 @@ def main():
                    help="draw only from these lines, as path:first-last,line (repeatable)")
     p = sub.add_parser("run")
     p.add_argument("--only")
+    p.add_argument("--timeout", type=float, default=1800, help="seconds each check target may take")
+    p.add_argument("--every-check", action="store_true",
+                   help="run every check of a row, not only those up to the first that reports the fault")
     p = sub.add_parser("show")
     p.add_argument("id")
     sub.add_parser("selftest")
@@ -392,7 +638,7 @@ def main():
     if args.command == "draw":
         draw(args.count, args.seed, args.pool, args.lines)
     elif args.command == "run":
-        run(args.only)
+        run(args.only, args.timeout, args.every_check)
     elif args.command == "selftest":
         selftest()
     else:
