@@ -38,7 +38,7 @@ host-sim: $(HOST_BUILD)/sim/tb_hif
 	     && grep -q "^PASS $$test" $(HOST_BUILD)/sim/$$test.log; then \
 	    passed=$$((passed + 1)); echo "PASS $$test"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$test"; grep -m 5 "CHECK FAILED\|FAIL\|Error" $(HOST_BUILD)/sim/$$test.log || true; \
+	    failed=$$((failed + 1)); echo "FAIL $$test"; grep -m 5 "CHECK FAILED\|FAIL\|Error\|Fatal" $(HOST_BUILD)/sim/$$test.log || true; \
 	  fi; \
 	done; \
 	echo "host-sim: $$passed passed, $$failed failed"; \

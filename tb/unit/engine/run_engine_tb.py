@@ -300,7 +300,9 @@ def main():
             run = subprocess.CompletedProcess(command, 1, run.stdout, run.stdout + run.stderr)
         failures = []
         if run.returncode != 0:
-            failures.append(f"bench exit {run.returncode}: {run.stderr.strip()[-2000:]}")
+            # Verilator writes assertion messages to standard output
+            output = run.stderr if args.simulator == "icarus" else run.stdout + run.stderr
+            failures.append(f"bench exit {run.returncode}: {output.strip()[-2000:]}")
         if os.path.exists(results_path):
             failures += check(jobs, results_path, args.min_match, name)
         else:
