@@ -429,6 +429,9 @@ def run(only, timeout, every_check):
         active.append(row)
     if only and not active and only not in equivalent:
         sys.exit(f"mutate: no row {only}")
+    if not active:
+        print("mutate: no row to run")
+        return
     checks = list(dict.fromkeys(check for row in active for check in row["check"].split()))
     unknown = [check for check in checks if check not in REPORTS]
     if unknown:
@@ -446,7 +449,7 @@ def run(only, timeout, every_check):
     print(f"unmutated checks: {len(checks) - len(broken)} of {len(checks)} pass "
           f"({time.monotonic() - started:.0f} s)")
     if broken:
-        sys.exit(f"mutate: checks fail without the fault, so no row was run: {' '.join(broken)}")
+        sys.exit(f"mutate: checks that do not pass without the fault, so no row was run: {' '.join(broken)}")
 
     missed = []
     unrun = []
