@@ -1079,13 +1079,18 @@ clone, 107 targets).
                                    written per instance, and must fail with the cause when
                                    its instances are added up
    mutation-run                    each row of mutation/table.tsv applied to a copy, its       rows 1, 2, 4 to 6 and 8
-                                   check must fail; faults in the SDRAM link modules go to     to 11 caught, 7
-                                   host-sim, whose bench compiles them, and faults in the      equivalent (Table 9.1)
-                                   Adler-32 units, the engine slices and decoder_adler to
-                                   adler32-test, decoder-zlib-sim and verification-core-zlib
-   mutation-selftest               the draw's simulation-only filter on eight fixed cases,     passes; plant caught
-                                   elsif chains among them; mutation-selftest-plant runs a
-                                   copy without the elsif rule, which the cases must reject
+                                   checks run in turn until one reports the fault, after       to 11 caught, 7
+                                   each passed once without a fault (section 9); faults in     equivalent (Table 9.2)
+                                   the SDRAM link modules go to host-sim, whose bench
+                                   compiles them, and faults in the Adler-32 units, the
+                                   engine slices and decoder_adler to adler32-test,
+                                   decoder-zlib-sim and verification-core-zlib
+   mutation-selftest               the draw's simulation-only filter on eight fixed cases,     passes; three plants
+                                   elsif chains among them, and the verdict on a check's       caught
+                                   output on 25 cases; mutation-selftest-plant runs copies
+                                   that ignore elsif, count every failed check as caught and
+                                   trust derived lines after a crash, which the cases must
+                                   reject
    docs-check                      documents render without warnings, table numbers and        docs-plant
                                    references, crossing bounds and pin tables agree
    docs-plant                      a broken table, a table out of order, a crossing bound and  passes
@@ -1113,10 +1118,6 @@ Planted faults
 
 CI plants faults in copies of the design and fails unless the checks catch
 every one (mutation-run). The faults are the rows of mutation/table.tsv.
-mutation/mutate.py applies each row to a copy of the checkout, runs the row's
-check there with make -k and counts the row as caught when the check fails.
-For every row it prints the time taken, the targets that failed and the first
-failure line of each.
 
 Rows are drawn by mutate.py from a seed and are never chosen by hand. Each
 file pattern of the script carries its own check. The draw takes the patterns
@@ -1129,39 +1130,144 @@ as row 3 did with the walk-era symbol stage. A row shown to be equivalent
 stays in the table, is listed with its reason in mutation/equivalent.tsv and
 is not run.
 
-Table 9.1 gives every row with the result of the last mutation-run, made at
-commit 1ffcc0d on the RTL of main (1d067e9), and each line as the run found
-it. The run took 596 s.
+mutation/mutate.py judges a row by what its checks report. It first runs
+every check that the table names once, without a fault, in a copy of the
+checkout with an empty build folder. A check that fails there is named as
+failing without the fault, and mutation-run stops before any row is run. The
+script then applies each row to a new copy and runs the row's checks there in
+turn, each alone with make -k so that every line of its output is its own,
+until one of them reports the fault. For every row and check it prints the
+verdict, the time taken and the line that decided it.
 
-.. table:: Table 9.1 Planted-fault rows
+A row is caught only when one of its checks exits with an error and its
+output holds a report line of that check. A bench prints such a line only
+after it has been built and has run, so a build or elaboration error, a
+missing tool or a crash never counts as a report. A check that exits with an
+error and no report line could not run, and the script names the cause that
+it finds in the output (a crash, a missing tool or file, a build error, or
+none). A check still running after 1800 s is stopped with every process it
+started and counts as a time-out. A row that has a check which could not run
+and none that reported the fault fails mutation-run with that cause, and is
+counted as neither caught nor missed. A row whose checks all pass is missed,
+which fails mutation-run too.
+
+Two kinds of report are derived by a script from files that a bench left
+behind, the engine runner's comparison of the done events with the reference
+and the inflation of the core bench's records. They count only where the
+output shows no crash, because a crashed bench leaves its files cut short.
+verification-core prints only the FAIL lines of a scenario's log, so the
+script also reads the logs that the target names, where an assertion message
+would stand. Table 9.1 gives the report lines of each check, with N for a
+number.
+
+.. table:: Table 9.1 Report lines by check
+
+   ========================  ==================================================================
+   Check                     Report line
+   ========================  ==================================================================
+   decoder-sim,              FAIL cycle N job NAME from the decoder bench
+   decoder-zlib-sim
+   verification-core,        SCENARIO: FAIL cycle N job ID from the core bench's checkers, and
+   verification-core-zlib    for the zlib run an inflate_records: FAIL line of a record
+                             (derived)
+   adler32-test              ERROR byte unit, ERROR word unit, or ERROR on the count of results
+   engine-test               engine_tb: cycle N from the bench, or a failure under a case that
+                             the runner marks FAIL (derived)
+   staging-tb                FAIL cycle N
+   host-sim                  [N] CHECK FAILED, or FAIL TEST with its count of failed checks or
+                             the simulation time limit
+   ci-pins-elaborated        pins_check: PORT for a port without a site or I/O standard, off
+                             the package, on a site already taken, in a bank at another
+                             voltage or off its clock pin, or for a constraint with no port
+   every simulation check    a Verilator assertion message (Assertion failed in), which the
+                             RTL's assertions and $fatal checks print
+   ========================  ==================================================================
+
+The run without a fault adds one run of each check to mutation-run, where a
+run of every row's checks without its fault would double the time of the
+rows. Because one report decides a row, a row stops at its first report, so
+verification-core and verification-core-zlib run on a fault only where the
+unit benches named before them pass. The option --every-check runs all of a
+row's checks. The results of the same targets under make test were not used
+in place of the run without a fault, because mutation-run would then wait
+for those targets at -j4, and they run in the checkout rather than in a copy
+like the rows. A draw fails for a check that has no report lines listed in
+mutate.py, and so does mutation-run. core-control, core-smoke, system-sim and
+top-sdram-sim, which the draw's file patterns also name, have none listed yet.
+
+Row 8 is reported by the simulation-only queue check of
+sdram_controller_port.sv, whose $fatal Verilator prints as an assertion
+message. host-sim shows the %Fatal line of a failed test for this reason.
+
+Table 9.2 gives every row with the result of make mutation-run at commit
+8cb447b on the RTL of main (82395e6), and each line as the run found it. The
+run took 305 s, 136 s of them for the checks without a fault, and the time of
+each row is that of its checks up to the first report. The checks that
+reported each fault come from a run with --every-check at the same commit,
+which took 758 s. At commit 1ffcc0d, when every check of a row ran and any
+failure counted, mutation-run took 596 s. The whole CI run (make test) was
+not repeated for this change.
+
+.. table:: Table 9.2 Planted-fault rows
 
    ====  ===============================================  ========================  =========================  ========
-   Row   Fault                                            Check                     Failed                     Time (s)
+   Row   Fault                                            Check                     Reported by                Time (s)
    ====  ===============================================  ========================  =========================  ========
-   1     constraints/top.lpf line 33, mdc moved to a      ci-pins-elaborated        ci-pins-elaborated         8
+   1     constraints/top.lpf line 33, mdc moved to a      ci-pins-elaborated        ci-pins-elaborated         5
          site of another bank
-   2     engine_matcher.sv line 352, invert-condition     engine-test,              both                       85
+   2     engine_matcher.sv line 352, invert-condition     engine-test,              both                       18
                                                           verification-core
-   4     staging.sv line 180, invert-condition on the     staging-tb,               both                       64
+   4     staging.sv line 180, invert-condition on the     staging-tb,               both                       10
          parity of a reader 1 lane                        verification-core
-   5     decoder_offsets.sv line 108, equal-to-unequal    decoder-sim,              both                       78
+   5     decoder_offsets.sv line 108, equal-to-unequal    decoder-sim,              both                       24
          on the zero 7-bit code                           verification-core
-   6     decoder_data.sv line 110, bit-zero-to-one        decoder-sim,              both                       107
+   6     decoder_data.sv line 110, bit-zero-to-one        decoder-sim,              both                       24
          on select_end                                    verification-core
    7     sdram_controller_port.sv line 120,               host-sim                  equivalent, not run
          invert-condition
    8     sdram_controller_port.sv line 89,                host-sim                  host-sim                   22
          bit-zero-to-one on a credit during reset
-   9     adler32_byte.sv line 30, plus-to-minus           adler32-test,             adler32-test,              83
+   9     adler32_byte.sv line 30, plus-to-minus           adler32-test,             adler32-test,              7
                                                           decoder-zlib-sim,         verification-core-zlib
                                                           verification-core-zlib
-   10    decoder_fetch.sv line 208, unequal-to-equal      decoder-sim,              decoder-zlib-sim           73
+   10    decoder_fetch.sv line 208, unequal-to-equal      decoder-sim,              decoder-zlib-sim           26
          on the 78 01 header compare                      decoder-zlib-sim,
                                                           verification-core
-   11    decoder_adler.sv line 192, and-to-or on the      adler32-test,             decoder-zlib-sim,          73
+   11    decoder_adler.sv line 192, and-to-or on the      adler32-test,             decoder-zlib-sim,          33
          verdict strobe                                   decoder-zlib-sim,         verification-core-zlib
                                                           verification-core-zlib
    ====  ===============================================  ========================  =========================  ========
+
+Each verdict was seen once on a bad input in a scratch copy of the
+checkout, with mutate.py as at commit 8cb447b for the first two runs and at
+commit 347c44b for the others. The build error came from a row added by hand
+on a line added to sdram_controller_port.sv (wire equal_probe = rst_n <->
+clk), which the less-to-less-equal operator turns into <=->. The crash came
+from a decoder bench that raises SIGSEGV where it would print its FAIL lines.
+mutate.py of main (82395e6) counted both of these rows as caught. Table 9.3
+gives the runs. In CI, mutation-selftest-plant shows the verdicts failing on
+the fixed cases.
+
+.. table:: Table 9.3 Verdicts on bad inputs
+
+   ==============================  ==============================  ===============================================
+   Bad input                       Command                         Result
+   ==============================  ==============================  ===============================================
+   row 12, less-to-less-equal on   run --only 12                   host-sim could not run, build error (syntax
+   a line with <->                                                 error, unexpected ->), run fails after 21 s;
+                                                                   main's script: caught
+   decoder bench that raises       run --only 10                   decoder-zlib-sim could not run, crash (make
+   SIGSEGV in place of its FAIL                                    names a segmentation fault), decoder-sim and
+   lines                                                           verification-core pass, run fails after
+                                                                   157 s; main's script: caught
+   row 8's fault written into      run --only 8                    host-sim fails without the fault on the queue
+   the working copy                                                check, no row run, 23 s
+   yosys outside PATH              run --only 1 with PATH          ci-pins-elaborated could not run, missing tool
+                                   /usr/bin:/bin                   or file (yosys-config: command not found)
+   a 5 s limit per check           run --only 8 --timeout 5        host-sim could not run, time-out, 5 s
+   a draw from the tracker         draw --count 1 --seed 99        fails with no report lines listed for
+   pattern                         --pool tracker                  core-control and core-smoke, table unchanged
+   ==============================  ==============================  ===============================================
 
 Rows in the decoder's zlib logic
 --------------------------------
@@ -1169,7 +1275,7 @@ Rows in the decoder's zlib logic
 Apart from decoder_adler.sv, the decoder's zlib logic shares its files with
 the Deflate logic, so a draw over whole files would seldom reach it. Rows 10
 and 11 were drawn with the --lines option, which keeps the seeded choice of
-file and line but makes it only among the lines given. Table 9.2 gives the
+file and line but makes it only among the lines given. Table 9.4 gives the
 set. It holds every line of the decoder's zlib logic that an operator applies
 to, at commit 6a1a270, and the BTYPE and BFINAL checks that raw and zlib jobs
 share are left out. The instances and wiring in decoder.sv, decoder_front.sv
@@ -1177,7 +1283,7 @@ and decoder_symbols.sv hold no such line. decoder_adler.sv falls under the
 zlib pattern and the other files under the decoder pattern, so a draw of two
 rows takes one from each.
 
-.. table:: Table 9.2 Lines of the decoder's zlib logic
+.. table:: Table 9.4 Lines of the decoder's zlib logic
 
    ==================  =====================================  ==========================================  =====
    File                Lines                                  Logic                                       Sites
@@ -1221,8 +1327,7 @@ decoder_adler::
    lengths: FAIL cycle 18 job 00000000: decoder verdict with no job
 
 Neither row is equivalent. The rows run one after another with a build
-folder each, so the two rows add their own time to mutation-run, 146 s of the
-596 s above (158 s of 645 s in an earlier run at commit 9ed33ea). make test
-runs mutation-run beside the other targets at -j4, so the CI time grows by
-that much only where mutation-run is the last target to end. The whole CI
-run was not repeated for this change.
+folder each, so the two rows add their own time to mutation-run, 59 s of the
+305 s of Table 9.2 (146 s of 596 s at commit 1ffcc0d, when every check of a
+row ran). make test runs mutation-run beside the other targets at -j4, so the
+CI time grows by that much only where mutation-run is the last target to end.
