@@ -139,10 +139,15 @@ it.
    a function in decoder_table.sv. Two zlib lines are reached by no run: a
    three-word zlib job end in engine_coder.sv, and the Adler-32 fault on
    any engine but 0.
-8. **Planted-fault gaps.** A row counts as caught when its check exits with
-   an error for any reason. Faults in decoder_fetch.sv and the other shared
-   decoder files are checked by decoder-sim, decoder-zlib-sim and
-   verification-core, which send raw jobs only except decoder-zlib-sim. The
+8. **Planted-fault gaps.** Since the release a row counts as caught only
+   when one of its checks prints its own failure line, and a row stops at
+   its first catch, so CI does not show that verification-core and
+   verification-core-zlib also catch most rows (a run with --every-check
+   does). The file pools of core-control, core-smoke, system-sim and
+   top-sdram-sim have no failure lines listed yet, so a draw from them
+   fails. Faults in decoder_fetch.sv and the other shared decoder files
+   are checked by decoder-sim, decoder-zlib-sim and verification-core,
+   which send raw jobs only except decoder-zlib-sim. The
    four-state runs see only the core's outputs and the chip's pins.
    Synthesis passes an undriven register input (only lint catches it), so
    the synthesis plants use a construct that fails at elaboration. The
