@@ -27,7 +27,9 @@ d28cb2c (`runs/release-1.1`) and release 1.0 is commit af86b6d
 
 The test command is `make test`, which `.ci/run` calls on a clean clone
 after installing what it needs. On commit 72b8460 it passed all 107
-checks in 14 min 0 s from a clean clone with an empty HOME.
+checks in 14 min 0 s from a clean clone with an empty HOME, and on commit
+3beae41, with the changes listed under Known issues item 10 and the
+planted-fault rule, in 11 min 53 s.
 
 | Command | What it does | Where |
 |---|---|---|
