@@ -48,6 +48,8 @@ endef
 
 model: formal-link formal-tracker formal-link-planted formal-tracker-planted
 
+FULL_RUNS += model
+
 # The two reordering models each take one direction of the link
 FORMAL_LINK_JOBS    := formal/link_jobs.m
 FORMAL_LINK_RESULTS := formal/link_results.m

@@ -2,7 +2,8 @@
 
 Pre-silicon prototype of the verify subsystem of a compression accelerator on
 an LFE5U-85F-8BG381. Six compressor engines turn 4 KB jobs into raw Deflate
-streams with fixed Huffman codes, one shared decoder inflates every stream and
+streams with fixed Huffman codes, framed as zlib with Adler-32 where the job
+asks for it. One shared decoder inflates every stream, checks its framing and
 compares it with the source held in staging SRAM, and failed jobs are retried
 on another engine or returned as stored blocks. The core is ASIC-style
 SystemVerilog on a 50 MHz clock, with masked SRAM macros, an integrated clock
@@ -35,6 +36,7 @@ planted-fault rule, in 11 min 53 s.
 |---|---|---|
 | `make test` | every CI check: lint, unit and core testbenches against the model (the retry deadlock and done burst scenarios and their planted rules included), cell-library comparison, four-state runs of the core and the chip, chip smoke and short tests with the link reordering and SDRAM turnaround cases, the model's zlib checks against Python's zlib, whole-design synthesis, pin check, pack check, planted faults of the design and of every tool check | CI (`.ci/run`) |
 | `make full-run` | whole design with the stock `synth_ecp5 -nowidelut` (or `FULL_SYNTH_SCRIPT=flow/synth_quick.tcl`), host and SDRAM placement regions, nextpnr-ecp5 static placer on seeds 1 (committed) to 4 side by side, timing, hold, crossing, region, link and pin checks, the ten worst setup endpoints per clock from nextpnr's SDF, placement picture, bitstream from seed 1 | outside CI, 50 minutes to about 3 hours on a shared machine |
+| `make full` | every run outside CI, each rebuilt from committed files: `full-run`, the full-length and long runs, the netlist smoke test and its plant, `model`, `coverage-all`, the units alone and the model's rate tables | outside CI, several hours |
 | `make verification-core-full` | full-length core runs in Verilator on every corpus class, the mix and the short-job set, beside the model's rates (`verification-core-full-zlib` for zlib jobs) | outside CI, under 2 minutes |
 | `make system-netlist` | the chip smoke tests (raw and zlib) on the synthesized netlist | outside CI, about 16 minutes |
 | `make coverage-all` | procedural line and continuous assignment coverage of the whole RTL over the merged Verilator benches, listed by unit | outside CI |
