@@ -187,9 +187,8 @@ minutes together, the Verilator build included.
    Planted reset stage        verification-core-reset-     core_reset on a core copy whose decoder takes rst_core_n  caught, decoder out of
                               plant                        past its fan-out stage; the release assertion must fail   reset alone in the
                                                                                                                      release cycle
-   More seeds                 verification-core-seeds      the CI scenarios on seeds 2 to 9, which change the        80 runs passed before
-                              (outside CI)                 corpus blocks, lengths, stalls and job identifiers        retry_deadlock was added;
-                                                                                                                     not run since
+   More seeds                 verification-core-seeds      the CI scenarios on seeds 2 to 9, which change the        96 runs passed (8 seeds
+                              (outside CI)                 corpus blocks, lengths, stalls and job identifiers        of 12 scenarios, 93a0479)
    Rates                      verification-core-full       every set of the frozen corpus, 256 blocks at full rate,  6.0000 B/cycle on every
                               (outside CI)                 and the three short-job sets of tests/cases/short_jobs    set, 0 lost cycles, 0
                                                            (512 jobs each); the decoder's bytes over occupancy must  stalls, decoder rates
@@ -197,8 +196,8 @@ minutes together, the Verilator build included.
                                                            lists as a miss any set off 6.0000 B/cycle, with a lost   (runs/core-rates, 72b8460)
                                                            cycle or stall, or with a decoder rate off the model's
    Short jobs                 verification-core-short      the three short-job sets alone, without the record, so    6.0000 B/cycle on every
-                              (outside CI)                 that they can run beside verification-core-full           set (runs/core-rates,
-                                                                                                                     225caa0)
+                              (outside CI)                 that they can run beside verification-core-full           set, decoder equal to the
+                                                                                                                     model (93a0479)
    zlib jobs                  verification-core-zlib       the 12 CI scenarios with raw and zlib jobs mixed (ZLIB    passes, 14 of 14, 353
                                                            drawn per job), zlib_edges and zlib_faults; records of    records inflated, 132 of
                                                            types 04 and 05 against the model, the verdict 11 cycles  type 04 and 95 of type 05
