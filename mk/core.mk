@@ -49,12 +49,17 @@ $(CORE_BUILD)/control/tb_control: $(CORE_CONTROL) tb/unit/core/tb_control.sv
 	verilator $(CORE_TB_FLAGS) --Mdir $(CORE_BUILD)/control/obj --top-module tb_control \
 	  $(CORE_CONTROL) tb/unit/core/tb_control.sv -o ../tb_control
 
+# The filter keeps the bench's ERROR lines and Verilator's %Error and %Fatal
+# messages, since a run stopped by an RTL assertion or after 21 errors prints
+# no tb_control line
+CORE_CONTROL_LINES := "^(tb_control:|ERROR )|%(Error|Fatal):"
+
 # Mixed plans, a long run of first-attempt failures, 4 KB jobs and a slow result port
 core-control: $(CORE_BUILD)/control/tb_control
-	$< +jobs=1500 +seed=1 +max_length=600 | grep "tb_control:"
-	$< +jobs=400 +seed=2 +max_length=64 +fail_from=0 +fail_count=400 | grep "tb_control:"
-	$< +jobs=120 +seed=3 +max_length=4096 | grep "tb_control:"
-	$< +jobs=400 +seed=4 +ready_pct=20 | grep "tb_control:"
+	$< +jobs=1500 +seed=1 +max_length=600 | grep -E $(CORE_CONTROL_LINES)
+	$< +jobs=400 +seed=2 +max_length=64 +fail_from=0 +fail_count=400 | grep -E $(CORE_CONTROL_LINES)
+	$< +jobs=120 +seed=3 +max_length=4096 | grep -E $(CORE_CONTROL_LINES)
+	$< +jobs=400 +seed=4 +ready_pct=20 | grep -E $(CORE_CONTROL_LINES)
 
 core-plant:
 	python3 tb/unit/core/plant.py tb/unit/core/planted.txt $(CORE_BUILD)/plant \
@@ -90,13 +95,17 @@ $(CORE_BUILD)/smoke/tb_core_smoke: $(CORE_ALL) tb/unit/core/tb_core_smoke.sv
 # The last three jobs of each run carry a mismatch, a flipped stream bit and a
 # double failure, so their flags are checked. The zlib run sends every other
 # job as zlib and ends with an Adler-32 fault on engine 0, and every zlib
-# record must inflate in Python's zlib and carry the source's Adler-32.
+# record must inflate in Python's zlib and carry the source's Adler-32. The
+# bench and the RTL's assertions report through Verilator's %Error and %Fatal
+# messages, which the filter keeps.
+CORE_SMOKE_LINES := "^tb_core_smoke:|%(Error|Fatal):"
+
 core-smoke: $(CORE_BUILD)/smoke/tb_core_smoke
-	cd $(CORE_BUILD)/smoke && ./tb_core_smoke +jobs=12 +seed=1 +dump=short.txt | grep "tb_core_smoke:"
+	cd $(CORE_BUILD)/smoke && ./tb_core_smoke +jobs=12 +seed=1 +dump=short.txt | grep -E $(CORE_SMOKE_LINES)
 	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/short.txt 12=1 13=1 14=5
-	cd $(CORE_BUILD)/smoke && ./tb_core_smoke +jobs=60 +seed=7 +dump=long.txt | grep "tb_core_smoke:"
+	cd $(CORE_BUILD)/smoke && ./tb_core_smoke +jobs=60 +seed=7 +dump=long.txt | grep -E $(CORE_SMOKE_LINES)
 	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/long.txt 60=1 61=1 62=5
-	cd $(CORE_BUILD)/smoke && ./tb_core_smoke +jobs=16 +seed=3 +zlib +dump=zlib.txt | grep "tb_core_smoke:"
+	cd $(CORE_BUILD)/smoke && ./tb_core_smoke +jobs=16 +seed=3 +zlib +dump=zlib.txt | grep -E $(CORE_SMOKE_LINES)
 	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/zlib.txt
 
 # The record check of the smoke run on its own dump with a wrong expected
