@@ -292,6 +292,13 @@ REPORTS = {
                                 ASSERTION], []),
     "ci-pins-elaborated":     ([r"^pins_check: \S+: (no LOCATE|no or unknown IO_TYPE|site \S+ not in the package|"
                                 r"site \S+ also used by|\w+ in bank|site \S+ is not a|constrained but not a port)"], []),
+    "core-control":           ([r"^ERROR \d+: ", ASSERTION], []),
+    "core-smoke":             ([ASSERTION], [r"^ERROR (job \d+: |no record for jobs \[)"]),
+    # run_tests.sh indents the failure lines of a test's log under its FAIL line
+    "system-sim":             ([r"^    \[\d+\] [A-Z]+ CHECK FAILED: ", r"^    RECORD (CHECK FAILED|MISSING): job [0-9a-f]{8}",
+                                r"^    FAIL \w+: \d+ check failures, \d+ record failures$", ASSERTION], []),
+    "top-sdram-sim":          ([r"^CHECK FAILED tb \d+: ", r"^\[\d+\] SDRAM CHECK FAILED: ",
+                                r"^FAIL sdram: (\d+ testbench and \d+ device errors|time-out)$"], []),
 }
 
 # Causes of a failure without a report, looked for in this order. A signal
@@ -596,6 +603,42 @@ JUDGE_CASES = [
     ("staging bench report", "staging-tb", 2,
      "FAIL cycle 4410: engine 2 compare result 1, expected 0\n"
      "[441000] %Fatal: tb_staging.sv:758: Assertion failed in TOP.tb_staging: FAIL: 1 errors\n", CAUGHT),
+    ("control bench stopped after its errors", "core-control", 2,
+     "ERROR 7510000: grant of entry 0 is not the oldest finished stream (3)\n"
+     "[31450000] %Fatal: tb_control.sv:72: Assertion failed in tb_control.fail: too many errors\n"
+     "%Error: tb/unit/core/tb_control.sv:72: Verilog $stop\nmake: *** [mk/core.mk:59: core-control] Error 1\n",
+     CAUGHT),
+    ("control bench crash after a passing run", "core-control", 2,
+     "tb_control: 1500 jobs, 111315 cycles, peak entries 16, 473 retries, 154 aborted records, errors 0\n"
+     "tb_control: PASS\n" + SEGFAULT + "build/core/control/tb_control +jobs=400 +seed=2 +max_length=64 "
+     "+fail_from=0 +fail_count=400\nmake: *** [mk/core.mk:60: core-control] Error 139\n", "crash"),
+    ("smoke record check", "core-smoke", 2,
+     "tb_core_smoke: 15 jobs, 15 records, 3 retries, RECORDS_OUT 15\n"
+     "python3 tb/unit/core/check_smoke.py build/core/smoke/short.txt 12=1 13=1 14=5\n"
+     "ERROR job 3: stream does not inflate to the source\nERROR job 14: aborted record\n"
+     "check_smoke: 18 records, 15 jobs, 9 errors\nmake: *** [mk/core.mk:105: core-smoke] Error 1\n", CAUGHT),
+    ("smoke bench crash", "core-smoke", 2,
+     "tb_core_smoke: 15 jobs, 15 records, 3 retries, RECORDS_OUT 15\n"
+     "check_smoke: 15 records, 15 jobs, 0 errors\n" + SEGFAULT +
+     "./tb_core_smoke +jobs=60 +seed=7 +dump=long.txt\nmake: *** [mk/core.mk:106: core-smoke] Error 139\n", "crash"),
+    ("chip bench check", "system-sim", 1,
+     "PASS smoke (1 s)\nFAIL core_reset (4 s)\n"
+     "    [455047000] TEST CHECK FAILED: 19768 result bytes at the host and 8 of 8 records before the reset\n"
+     "    FAIL core_reset: 1 check failures, 0 record failures\n"
+     "12 passed, 1 failed\nmake: *** [mk/system.mk:74: system-sim] Error 1\n", CAUGHT),
+    ("chip bench crash behind its FAIL line", "system-sim", 1,
+     "tb/top/run_tests.sh: line 13: 30815 Segmentation fault      \"$binary\" +test=\"$test\" "
+     "\"${extra[@]}\" > \"$log\" 2>&1\nPASS smoke (1 s)\nFAIL short (3 s)\n"
+     "12 passed, 1 failed\nmake: *** [mk/system.mk:74: system-sim] Error 1\n", "crash"),
+    ("SDRAM bench check", "top-sdram-sim", 2,
+     "CHECK FAILED tb 11732000: READ after WRITE, same bank and row: 5 clocks, the controller's shortest is 4\n"
+     "tail -8 build/top/sdram/sim.log\nFAIL sdram: 4 testbench and 0 device errors\n"
+     "make: *** [mk/top.mk:43: top-sdram-sim] Error 1\n", CAUGHT),
+    ("SDRAM bench stopped by its time-out", "top-sdram-sim", 2,
+     "cd build/top/sdram && timeout 600 vvp -n tb_sdram > sim.log 2>&1 || true\n"
+     "tail -8 build/top/sdram/sim.log\ninit done at 11052000\n"
+     "turnaround READ after WRITE, same bank and row        4 clocks, 4 expected, 1 allowed; DQ idle 46.5 ns\n"
+     "make: *** [mk/top.mk:43: top-sdram-sim] Error 1\n", "no report line"),
     ("time-out", "decoder-sim", None, "FAIL cycle 23 job ok_literals: ready low in the cycle of start_valid\n",
      "time-out"),
     ("passing check", "decoder-sim", 0, "decoder bench: PASSED\n", PASSED),
