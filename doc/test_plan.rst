@@ -1090,7 +1090,7 @@ clone, 107 targets).
                                    decoder-zlib-sim and verification-core-zlib
    mutation-selftest               the draw's simulation-only filter on eight fixed cases,     passes; three plants
                                    elsif chains among them, and the verdict on a check's       caught
-                                   output on 25 cases; mutation-selftest-plant runs copies
+                                   output on 33 cases; mutation-selftest-plant runs copies
                                    that ignore elsif, count every failed check as caught and
                                    trust derived lines after a crash, which the cases must
                                    reject
@@ -1154,13 +1154,22 @@ and none that reported the fault fails mutation-run with that cause, and is
 counted as neither caught nor missed. A row whose checks all pass is missed,
 which fails mutation-run too.
 
-Two kinds of report are derived by a script from files that a bench left
-behind, the engine runner's comparison of the done events with the reference
-and the inflation of the core bench's records. They count only where the
-output shows no crash, because a crashed bench leaves its files cut short.
+Three kinds of report are derived by a script from files that a bench left
+behind: the engine runner's comparison of the done events with the
+reference, the inflation of the core bench's records, and check_smoke.py's
+check of the smoke run's records. They count only where the output shows no
+crash, because a crashed bench leaves its files cut short.
 verification-core prints only the FAIL lines of a scenario's log, so the
 script also reads the logs that the target names, where an assertion message
-would stand. Table 9.1 gives the report lines of each check, with N for a
+would stand. The other targets print their report lines themselves.
+core-control and core-smoke filter their bench's output, and the filter keeps
+the control bench's ERROR lines and every Verilator %Error and %Fatal
+message, because a control run stopped by an RTL assertion or after 21
+errors prints no summary and the smoke bench reports with $fatal. system-sim
+prints up to eight failure lines of a failed test's log, indented under the
+test's FAIL line. top-sdram-sim prints the first eight CHECK FAILED lines of
+its log ahead of the log's last eight lines, which hold the FAIL sdram
+summary. Table 9.1 gives the report lines of each check, with N for a
 number.
 
 .. table:: Table 9.1 Report lines by check
@@ -1182,8 +1191,19 @@ number.
    ci-pins-elaborated        pins_check: PORT for a port without a site or I/O standard, off
                              the package, on a site already taken, in a bank at another
                              voltage or off its clock pin, or for a constraint with no port
-   every simulation check    a Verilator assertion message (Assertion failed in), which the
-                             RTL's assertions and $fatal checks print
+   core-control              ERROR N from the control bench
+   core-smoke                ERROR job N or ERROR no record for jobs from check_smoke.py
+                             (derived)
+   system-sim                [N] SOURCE CHECK FAILED, where SOURCE is TEST, HOST, PHY, RESET,
+                             SDRAM or BENCH (the bench's time limit), RECORD CHECK FAILED or
+                             RECORD MISSING for a job, or FAIL TEST with its counts of
+                             failed checks and records, each indented under FAIL TEST (N s)
+   top-sdram-sim             CHECK FAILED tb N from the bench, [N] SDRAM CHECK FAILED from
+                             the device model, or FAIL sdram with its error counts or its
+                             time-out
+   every Verilator check     a Verilator assertion message (Assertion failed in), which the
+                             RTL's assertions and $fatal checks print (top-sdram-sim runs
+                             on Icarus, and its RTL holds no assertion)
    ========================  ==================================================================
 
 The run without a fault adds one run of each check to mutation-run, where a
@@ -1195,8 +1215,20 @@ row's checks. The results of the same targets under make test were not used
 in place of the run without a fault, because mutation-run would then wait
 for those targets at -j4, and they run in the checkout rather than in a copy
 like the rows. A draw fails for a check that has no report lines listed in
-mutate.py, and so does mutation-run. core-control, core-smoke, system-sim and
-top-sdram-sim, which the draw's file patterns also name, have none listed yet.
+mutate.py, and so does mutation-run. Every check that the draw's file
+patterns name has report lines listed.
+
+Every file of a pattern is compiled by at least one of the pattern's checks,
+though not always by the first. top-sdram-sim compiles sdram_controller.sv
+and sdram_pins.sv alone, so the SDRAM link modules (sdram_link_pipe.sv,
+sdram_client_port.sv and sdram_controller_port.sv) have a pattern of their
+own with host-sim, whose bench compiles all three. system-sim compiles them
+too but is not named for them. A check that does not compile a file of its
+pattern passes on a fault there and leaves it to the other checks: this is
+so for core-control with verify_core.sv, staging-tb with compressed_fifo.sv,
+adler32-test with decoder_adler.sv and result_slice.sv, and decoder-zlib-sim
+with adler32_byte.sv and result_slice.sv (from make -n of each check at
+commit 04a8b85).
 
 Row 8 is reported by the simulation-only queue check of
 sdram_controller_port.sv, whose $fatal Verilator prints as an assertion
@@ -1334,3 +1366,71 @@ folder each, so the two rows add their own time to mutation-run, 59 s of the
 305 s of Table 9.2 (146 s of 596 s at commit 1ffcc0d, when every check of a
 row ran). make test runs mutation-run beside the other targets at -j4, so the
 CI time grows by that much only where mutation-run is the last target to end.
+
+Report lines seen on planted faults
+-----------------------------------
+
+The report lines of core-control, core-smoke, system-sim and top-sdram-sim
+were each seen on a failing run of mutate.py. Rows 12 to 15 were added by
+hand to mutation/table.tsv in a scratch copy of the checkout, one in a file
+of each of the four patterns, and are not in the table. The copy held main
+(93a0479) with mk/core.mk, mk/top.mk and mutate.py as at commit 04a8b85,
+apart from two comments and the selftest cases, which were written after the
+runs. Each row was run with run --only N, and rows 12 to 14 with
+--every-check so that every check of the row ran.
+
+Row 12 turns the compare of result_assembly.sv line 178 around
+(equal-to-unequal), so the last word of a record counts 8 bytes where it
+holds fewer and none where it is full. Row 13 adds 2 to granted_count on a
+grant in tracker.sv line 492 (constant-plus-one). Row 14 moves the start
+delimiter of rgmii_tx.sv line 65 to preamble count 8, which is never
+reached, so every frame leaves with 55 in its place (constant-plus-one).
+Row 15 lets sdram_controller.sv line 303 precharge a bank once either its
+tRAS count or the write recovery count has run out (and-to-or). Table 9.5
+gives each check's verdict, its time and the line that decided it. Every
+row was caught by every check that ran. The runs without a fault took 34 s
+(row 15), 101 s and 108 s (rows 12 and 13) and 157 s (row 14).
+
+.. table:: Table 9.5 Hand-added rows in a scratch copy
+
+   ====  ==================  ========  ==============================================================
+   Row   Check               Time (s)  Report line
+   ====  ==================  ========  ==============================================================
+   12    core-control        14        ERROR 8710000: job 6 aborted
+   12    core-smoke          29        ERROR job 3: stream does not inflate to the source (derived)
+   12    verification-core   61        lengths: FAIL cycle 53 job 1bdcb3c6: record ended with
+                                       res_abort
+   13    core-control        14        [2470000] %Error: tracker.sv:540: Assertion failed in
+                                       tb_control.trk: tracker: third grant before a verdict
+   13    core-smoke          27        [43070000] %Error: tracker.sv:540: Assertion failed in
+                                       tb_core_smoke.dut.trk: tracker: third grant before a verdict
+   13    verification-core   101       lengths: FAIL cycle 282 job 00000000: design assertion
+                                       (message above)
+   14    host-sim            20        [1018000] CHECK FAILED: SFD
+   14    system-sim          682       [3374000] PHY CHECK FAILED: start delimiter is 55
+   15    top-sdram-sim       34        [403316000] SDRAM CHECK FAILED: PRECHARGE bank 3 40000 ps after
+                                       ACTIVE, tRAS is 42000
+   ====  ==================  ========  ==============================================================
+
+Both lines of row 13, and the ERROR lines of a control run stopped after 21
+errors, pass the filters of core-control and core-smoke only since commit
+fb410c5. Before it, core-control kept only lines holding tb_control:, so a
+control run on the tracker with its oldest-first grant check removed (the
+first fault of core-plant) printed no line of the bench, and mutate.py's
+verdict on that output is a check that could not run, with no report line.
+Row 15's line comes from the CHECK FAILED lines that top-sdram-sim prints
+since the same commit. Without them the report would have been the FAIL
+sdram summary with its error counts. system-sim took 682 s on row 14 because
+no frame reaches the host, so its tests run far longer than when they pass
+(60 to 103 s for the six tests whose times were looked at, against 1 to 11
+s). The RECORD CHECK FAILED line was seen, indented under FAIL smoke, in a
+run of run_tests.sh on the smoke test with a record byte changed on arrival
+(the input of system-plant). RECORD MISSING and the time-out of FAIL sdram
+were not seen.
+
+With the report lines listed, a draw of one row with seed 99 from the
+tracker, host interface and SDRAM controller patterns, made in the scratch
+copy and discarded, gave rows in verify_core.sv line 311, hif_ring_writer.sv
+line 166 and sdram_pins.sv line 54. The same draw on main (93a0479) from the
+tracker pattern still fails with no report lines listed for core-control and
+core-smoke, as in Table 9.3.
