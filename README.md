@@ -147,9 +147,8 @@ it.
    when one of its checks prints its own failure line, and a row stops at
    its first catch, so CI does not show that verification-core and
    verification-core-zlib also catch most rows (a run with --every-check
-   does). Four report patterns (RECORD MISSING, the SDRAM bench's
-   time-out, and two of the chip bench's) were never seen on a real failing
-   run, and a smoke-bench register access that never ends would be a
+   does). Two report patterns, the chip bench's RECORD MISSING and the
+   SDRAM bench's time-out, were never seen on a real failing run, and a smoke-bench register access that never ends would be a
    time-out, not a catch. Faults in decoder_fetch.sv and the other shared decoder files
    are checked by decoder-sim, decoder-zlib-sim and verification-core,
    which send raw jobs only except decoder-zlib-sim. The
