@@ -253,16 +253,20 @@ CI_TESTS  += verification-zlib-records verification-core-zlib verification-core-
 FULL_RUNS += verification-core-full-zlib
 
 # The inflater on the records of the checkers' stand-in: every zlib record
-# inflates to its source, and one flipped payload bit must be reported
+# inflates to its source, and one flipped payload bit must be reported. Its
+# records have a folder of their own, because verification-core-zlib clears
+# the zlib folder's records when both run under make -j.
+VER_ZLIB_SELFTEST := $(VER_BUILD)/core/zlib-selftest
+
 verification-zlib-records: verification-checkers
-	@mkdir -p $(VER_ZLIB)
-	$(VER_BUILD)/checker_selftest --records $(VER_ZLIB)/selftest.records > $(VER_ZLIB)/selftest.log
-	python3 tb/core/inflate_records.py --require-zlib $(VER_ZLIB)/selftest.records
-	@if python3 tb/core/inflate_records.py --plant $(VER_ZLIB)/selftest.records > $(VER_ZLIB)/plant.log; \
+	@mkdir -p $(VER_ZLIB_SELFTEST)
+	$(VER_BUILD)/checker_selftest --records $(VER_ZLIB_SELFTEST)/selftest.records > $(VER_ZLIB_SELFTEST)/selftest.log
+	python3 tb/core/inflate_records.py --require-zlib $(VER_ZLIB_SELFTEST)/selftest.records
+	@if python3 tb/core/inflate_records.py --plant $(VER_ZLIB_SELFTEST)/selftest.records > $(VER_ZLIB_SELFTEST)/plant.log; \
 	  then echo "inflate plant: FAIL, a flipped zlib record passed"; exit 1; fi
-	@grep -q "incorrect data check\|invalid\|differing" $(VER_ZLIB)/plant.log || \
-	  { echo "inflate plant: FAIL, run failed for another reason"; cat $(VER_ZLIB)/plant.log; exit 1; }
-	@echo "inflate plant: caught, $$(grep -m1 FAIL $(VER_ZLIB)/plant.log)"
+	@grep -q "incorrect data check\|invalid\|differing" $(VER_ZLIB_SELFTEST)/plant.log || \
+	  { echo "inflate plant: FAIL, run failed for another reason"; cat $(VER_ZLIB_SELFTEST)/plant.log; exit 1; }
+	@echo "inflate plant: caught, $$(grep -m1 FAIL $(VER_ZLIB_SELFTEST)/plant.log)"
 
 # The CI scenarios with raw and zlib jobs mixed, the zlib edge and fault
 # scenarios, and every record inflated by Python's zlib
