@@ -170,7 +170,11 @@ it.
     linked the same decoder bench at once, and decoder-cases and
     decoder-zlib-cases compiled the same two checkers. The clean-clone CI
     of 72b8460 passed, but one of 82395e6 failed on it (the bench ran half
-    written). Each pair now shares one rule (07cb7e3, ff6f85c). The
+    written). Each pair now shares one rule (07cb7e3, ff6f85c). A third
+    race, verification-core-zlib clearing the records that
+    verification-zlib-records had just written, failed the clean-clone CI
+    of 13db690; the stand-in's records now have a folder of their own
+    (1b848a4). The
     release's link check counted the driving flop's clock to output twice;
     mended in full_check.py, the worst link path of the release's reports is
     4.66 ns, not 5.05.

@@ -88,7 +88,10 @@ hit: decoder-sim and decoder-zlib-sim both link the decoder bench, and
 decoder-cases and decoder-zlib-cases both compile its case checker and
 self-test. A later clean-clone CI run, of 82395e6, failed on it when
 decoder-sim ran the bench while the other target was linking it. Both
-pairs share one rule since ff6f85c.
+pairs share one rule since ff6f85c. A third race of the same kind, in
+which verification-core-zlib cleared the zlib folder's records while
+verification-zlib-records was writing and reading its own there, failed the
+clean-clone CI of 13db690 and was mended in 1b848a4.
 
 The SDRAM link figures of this run (worst 5.05 ns of 8 ns) count the driving
 flop's clock to output twice, because nextpnr's detailed net timings give the
