@@ -165,9 +165,9 @@ VER_RESET_PLANT := s/(unit_rst_n\[RESET_DECODER\])/(rst_core_n)/
 CI_TESTS += verification-core-reset-plant
 
 verification-core-reset-plant: model-lib
-	$(call source_plant,core-reset-stage,verification-core,VER_CORE_RTL,rtl/core/verify_core.sv,$(VER_RESET_PLANT),\
-	  verify_core: units in reset,VER_BUILD=$(PLANT_BUILD)/core-reset-stage/build VER_CI_SCENARIOS=core_reset,\
-	  $(PLANT_BUILD)/core-reset-stage/build/core/log/core_reset.log)
+	$(call source_plant,core-unit-reset,verification-core,VER_CORE_RTL,rtl/core/verify_core.sv,$(VER_RESET_PLANT),\
+	  verify_core: units in reset,VER_BUILD=$(PLANT_BUILD)/core-unit-reset/build VER_CI_SCENARIOS=core_reset,\
+	  $(PLANT_BUILD)/core-unit-reset/build/core/log/core_reset.log)
 
 # The CI scenarios on more seeds, outside CI
 VER_MORE_SEEDS ?= 2 3 4 5 6 7 8 9
