@@ -29,8 +29,8 @@ d28cb2c (`runs/release-1.1`) and release 1.0 is commit af86b6d
 The test command is `make test`, which `.ci/run` calls on a clean clone
 after installing what it needs. On commit 72b8460 it passed all 107
 checks in 14 min 0 s from a clean clone with an empty HOME, and on commit
-3beae41, with the changes listed under Known issues item 10 and the
-planted-fault rule, in 11 min 53 s.
+3ae879e, with the changes listed under Known issues items 8 and 10, in
+14 min 45 s.
 
 | Command | What it does | Where |
 |---|---|---|
@@ -174,7 +174,10 @@ it.
     race, verification-core-zlib clearing the records that
     verification-zlib-records had just written, failed the clean-clone CI
     of 13db690; the stand-in's records now have a folder of their own
-    (1b848a4). The
+    (1b848a4). A listing of the paths that two CI targets' recipes write
+    found one more, two reset plants sharing a plant folder (3ae879e); the
+    listing read only output options and redirections, so a race through
+    another kind of write would not show. The
     release's link check counted the driving flop's clock to output twice;
     mended in full_check.py, the worst link path of the release's reports is
     4.66 ns, not 5.05.
