@@ -310,11 +310,10 @@ coverage-decoder: model-lib $(COV_BUILD)/decoder/cases.txt $(COV_BUILD)/decoder/
 	  python3 $(COV_BUILDER) $(COV_BUILD)/decoder/design.tree.json $(subst --assert,--assert $(COV_FLAGS) $(COV_VLT),$(call dec_bench,$(COV_BUILD)/decoder/decoder_bench,$(DEC_RTL))) \
 	  > $(COV_BUILD)/decoder/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/decoder/build.log; exit 1; }
 	$(call cov_runs,decoder,decoder bench: PASSED,$(COV_BUILD)/decoder/decoder_bench $$(case $$test in \
-	  (cases) echo --cases $(COV_BUILD)/decoder/cases.txt --engine $(DEC_ENGINE) --seed 1 --grant mixed;; \
-	  (engine) echo --engine 24 --seed 2 --grant back;; \
-	  (zlib-cases) echo --cases $(COV_BUILD)/decoder/cases-zlib.txt --model-cases zlib --engine 30 \
-	               --formats mix --seed 1 --grant mixed;; \
-	  (zlib-engine) echo --engine 24 --formats zlib --seed 2 --grant back;; esac),$(COV_DECODER_RUNS))
+	  (cases) echo $(call dec_cases_run,$(COV_BUILD)/decoder/cases.txt);; \
+	  (engine) echo $(DEC_ENGINE_RUN);; \
+	  (zlib-cases) echo $(call dec_zlib_cases_run,$(COV_BUILD)/decoder/cases-zlib.txt);; \
+	  (zlib-engine) echo $(DEC_ZLIB_ENGINE_RUN);; esac),$(COV_DECODER_RUNS))
 
 # ----------------------------------------------------------------------------
 # Adler-32 unit bench, both units on the adler32-test cases

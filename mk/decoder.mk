@@ -107,9 +107,16 @@ decoder-bench: model-lib
 	$(call dec_if_changed,$(DEC_TEST)/sim/decoder_bench,$(DEC_RTL) $(DEC_ASIC) $(DEC_BENCH) $(DEC_HEADERS) $(DEC_LIB),\
 	  $(call dec_bench,$(DEC_TEST)/sim/decoder_bench,$(DEC_RTL)))
 
+# Bench arguments of the four CI runs, shared with coverage-decoder:
+# dec_cases_run CASES and dec_zlib_cases_run CASES, and the engine streams
+dec_cases_run      = --cases $(1) --engine $(DEC_ENGINE) --seed 1 --grant mixed
+dec_zlib_cases_run = --cases $(1) --model-cases zlib --engine 30 --formats mix --seed 1 --grant mixed
+DEC_ENGINE_RUN      := --engine 24 --seed 2 --grant back
+DEC_ZLIB_ENGINE_RUN := --engine 24 --formats zlib --seed 2 --grant back
+
 decoder-sim: decoder-bench $(DEC_TEST)/cases.txt
-	$(DEC_TEST)/sim/decoder_bench --cases $(DEC_TEST)/cases.txt --engine $(DEC_ENGINE) --seed 1 --grant mixed
-	$(DEC_TEST)/sim/decoder_bench --engine 24 --seed 2 --grant back
+	$(DEC_TEST)/sim/decoder_bench $(call dec_cases_run,$(DEC_TEST)/cases.txt)
+	$(DEC_TEST)/sim/decoder_bench $(DEC_ENGINE_RUN)
 
 # Longer runs, outside CI: more streams, every grant pattern
 decoder-long: decoder-sim
@@ -154,9 +161,8 @@ decoder-zlib-cases: decoder-checkers $(DEC_TEST)/cases-zlib.txt $(DEC_TEST)/case
 
 # The RTL on the zlib cases, the model's zlib cases and engine streams of both formats
 decoder-zlib-sim: decoder-bench $(DEC_TEST)/cases-zlib.txt
-	$(DEC_TEST)/sim/decoder_bench --cases $(DEC_TEST)/cases-zlib.txt --model-cases zlib --engine 30 \
-	  --formats mix --seed 1 --grant mixed
-	$(DEC_TEST)/sim/decoder_bench --engine 24 --formats zlib --seed 2 --grant back
+	$(DEC_TEST)/sim/decoder_bench $(call dec_zlib_cases_run,$(DEC_TEST)/cases-zlib.txt)
+	$(DEC_TEST)/sim/decoder_bench $(DEC_ZLIB_ENGINE_RUN)
 
 decoder-zlib-long: decoder-zlib-sim
 	python3 $(DEC_ZLIB_CASES) --seed 7 --count 400 --spec doc/spec/zlib.rst --out $(DEC_TEST)/cases-zlib-long.txt
