@@ -29,8 +29,8 @@ d28cb2c (`runs/release-1.1`) and release 1.0 is commit af86b6d
 The test command is `make test`, which `.ci/run` calls on a clean clone
 after installing what it needs. On commit 72b8460 it passed all 107
 checks in 14 min 0 s from a clean clone with an empty HOME, and on commit
-3ae879e, with the changes listed under Known issues items 8 and 10, in
-14 min 45 s.
+1a2f8b7, with the changes listed under Known issues items 8 and 10, in
+13 min 14 s.
 
 | Command | What it does | Where |
 |---|---|---|
