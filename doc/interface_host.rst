@@ -70,7 +70,10 @@ word address. Addresses 0x1000 to 0x1FFF reach the core register file.
    Address  Name                Access  Reset        Content
    =======  ==================  ======  ===========  =================================================
    0x0000   SYS_ID              R       0x54560100   identification
-   0x0001   SYS_CONTROL         RW      0            bit 0 CORE_RESET, holds the core in reset
+   0x0001   SYS_CONTROL         RW      0            bit 0 CORE_RESET, holds the core in reset;
+                                                     bit 1 RUN_RESTART, write 1 to restart the
+                                                     core and the trace window, reads 1 until
+                                                     the restart has ended
    0x0002   SYS_STATUS          R, W1C  0            table 3.4
    0x0003   SYS_MAC_HIGH        RW      0x00000254   bits 15:0 are address bytes 0 and 1
    0x0004   SYS_MAC_LOW         RW      0x56000001   address bytes 2 to 5
@@ -87,10 +90,15 @@ word address. Addresses 0x1000 to 0x1FFF reach the core register file.
    0x000E   TRACE_DATA          R       none         trace word at TRACE_ADDRESS, which then
                                                      advances by one word
    0x000F   TRACE_WRITE         R       none         bits 22:0 trace write pointer (word),
-                                                     bit 31 the trace has wrapped
+                                                     bit 31 REGION_FULL, the writer reached the
+                                                     end of the region
    0x0010   RX_CLOCK_LOSSES     R       0            times the receive clock was lost
+   0x0011   BUILD_ID_LOW        R       BUILD_ID     BUILD_ID bits 31:0
+   0x0012   BUILD_ID_HIGH       R       BUILD_ID     BUILD_ID bits 63:32
+   0x0013   SYS_RUN             R       0            bits 7:0 run number, counts run restarts
    =======  ==================  ======  ===========  =================================================
 
+BUILD_ID identifies the RTL of the image (section 16 of the specification).
 The counters wrap at 2^32. The read data of a REG_WRITE response is the
 register's value before the write. Table 3.4 gives SYS_STATUS, which also fills bytes
 12 to 15 of every STATUS and RESULT_DATA frame.

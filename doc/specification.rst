@@ -284,3 +284,18 @@ zlib framing
 ============
 
 .. include:: spec/zlib.rst
+
+Boundary recorder and trace window
+==================================
+
+.. include:: spec/recorder.rst
+
+Host program
+============
+
+.. include:: spec/host_program.rst
+
+Replay
+======
+
+.. include:: spec/replay.rst

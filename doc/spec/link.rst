@@ -55,9 +55,13 @@ Table 10.2 gives the types.
    02    REG_READ      to board   none
    03    REG_WRITE     to board   none
    04    ACK           to board   none (acknowledgement and flags only)
+   05    TRACE_READ    to board   none; bytes 8, 9 word count (1 to 256), bytes 12 to
+                                  15 first trace word (bits 22:0)
    81    RESULT_DATA   to host    1 to 1484 bytes of the result stream
    82    REG_RESPONSE  to host    none; flags bits 3:2 give the status
    83    STATUS        to host    none
+   84    TRACE_DATA    to host    4 to 1024 bytes of trace words; bytes 2, 3 the
+                                  register sequence, bytes 12 to 15 the first word
    ====  ============  =========  =================================================
 
 The payload follows the header, and the board ignores bytes between the end
@@ -72,7 +76,7 @@ The board pads its own frames to 60 bytes before the FCS. In frames other
 than RESULT_DATA, bytes 4 to 7 carry the next offset to send, and LINK_EVENT
 is set in the first frame sent after the link comes up or RXC returns after
 an rx reset. Only one frame is chosen at a time, in the order REG_RESPONSE,
-RESULT_DATA, STATUS.
+TRACE_DATA, RESULT_DATA, STATUS.
 
 A STATUS frame is due when the last accepted sequence number or the credit
 limit differs from the values in the last frame that carried them, when a
@@ -218,6 +222,23 @@ core, and so does one that is pending when the core enters reset. A request
 that arrives while an earlier one is still executing or its response has not
 yet been sent is dropped, and the host's repeat then finds the stored
 response. Writes to read-only sys registers are ignored and answer OK.
+
+Trace read
+----------
+
+TRACE_READ reads up to 256 consecutive words of the trace region in one
+round trip, which the register window (TRACE_ADDRESS and TRACE_DATA) takes
+one word at a time. It carries a register sequence number and follows the
+rules of register requests: it is dropped while an earlier request is
+executing or its response has not been sent, and a request with the sequence
+number of the last one executed is not executed again. Its stored response
+is then sent again with the same words. The board answers with one
+TRACE_DATA frame that carries the sequence number, the first word in bytes
+12 to 15, the payload length in bytes 10 and 11 and the words in region
+order, each least significant byte first, so the payload holds the trace
+bytes as they lie in the SDRAM. Word addresses wrap at the end of the region.
+Words at or above TRACE_WRITE hold whatever the SDRAM held. TRACE_ADDRESS is
+not changed.
 
 Model check
 -----------
