@@ -117,10 +117,10 @@ FULL_RUNS += verification-coverage
 # cov_chip FOLDER RING_BYTES: coverage build of the chip bench
 define cov_chip
 	@mkdir -p $(COV_BUILD)/$(1)
-	@$(SYSTEM_IF_CHANGED) $(COV_BUILD)/$(1)/tb_top $(SYSTEM_BENCH) tb/top/host_model.svh tb/top/top_tests.svh \
+	@$(SYSTEM_IF_CHANGED) $(COV_BUILD)/$(1)/tb_top $(SYSTEM_BENCH) tb/top/host_model.svh tb/top/top_tests.svh tb/top/host_socket.svh \
 	  $(SYSTEM_CPP) $(MODEL_LIB) mk/coverage.mk $(COV_VLT) $(COV_BUILDER) $(COV_INSTANCES_SV) $(COV_INSTANCES) -- \
 	  python3 $(COV_BUILDER) $(COV_BUILD)/$(1)/design.tree.json verilator $(SYSTEM_VFLAGS) $(COV_FLAGS) $(COV_VLT) --top-module tb_top -GRING_BYTES=$(2) \
-	  --Mdir $(COV_BUILD)/$(1)/obj $(SYSTEM_LINK) $(SYSTEM_BENCH) $(CURDIR)/$(SYSTEM_CPP) $(call cov_instances,tb_top) -o ../tb_top \
+	  --Mdir $(COV_BUILD)/$(1)/obj $(SYSTEM_LINK) $(SYSTEM_BENCH) $(addprefix $(CURDIR)/,$(SYSTEM_CPP)) $(call cov_instances,tb_top) -o ../tb_top \
 	  > $(COV_BUILD)/$(1)/build.log 2>&1 || { grep -m 20 -i error $(COV_BUILD)/$(1)/build.log; exit 1; }
 endef
 

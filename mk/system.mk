@@ -5,8 +5,8 @@
 
 SYSTEM_BUILD    := $(BUILD)/system
 SYSTEM_MODELS   := tb/top/top_bench_pkg.sv tb/top/rgmii_phy.sv tb/top/sdram_model.sv
-SYSTEM_HOST     := tb/top/tb_top.sv tb/top/host_model.svh tb/top/top_tests.svh
-SYSTEM_CPP      := tb/top/top_model.cpp
+SYSTEM_HOST     := tb/top/tb_top.sv tb/top/host_model.svh tb/top/top_tests.svh tb/top/host_socket.svh
+SYSTEM_CPP      := tb/top/top_model.cpp tb/top/sim_transport.cpp
 SYSTEM_CELLS    := $(shell yosys-config --datdir)/ecp5/cells_sim.v
 SYSTEM_GATES    := $(shell yosys-config --datdir)/simcells.v
 SYSTEM_RTL       = $(sort $(wildcard rtl/cells/fpga/*.sv)) tb/models/dp16kd.sv rtl/core/verify_pkg.sv \
@@ -44,7 +44,7 @@ system-checkers: model-lib
 	@$(SYSTEM_IF_CHANGED) $(SYSTEM_BUILD)/checkers/tb_checkers $(SYSTEM_MODELS) tb/top/tb_checkers.sv \
 	  $(SYSTEM_CPP) $(MODEL_LIB) -- \
 	  verilator $(SYSTEM_VFLAGS) --top-module tb_checkers --Mdir $(SYSTEM_BUILD)/checkers/obj $(SYSTEM_LINK) \
-	  $(SYSTEM_MODELS) tb/top/tb_checkers.sv $(CURDIR)/$(SYSTEM_CPP) -o ../tb_checkers \
+	  $(SYSTEM_MODELS) tb/top/tb_checkers.sv $(addprefix $(CURDIR)/,$(SYSTEM_CPP)) -o ../tb_checkers \
 	  > $(SYSTEM_BUILD)/checkers/build.log 2>&1 || { tail -30 $(SYSTEM_BUILD)/checkers/build.log; exit 1; }
 	$(SYSTEM_BUILD)/checkers/tb_checkers > $(SYSTEM_BUILD)/checkers/run.log 2>&1 || true
 	grep "^CAUGHT\|^CLEAN\|^MISSED" $(SYSTEM_BUILD)/checkers/run.log
@@ -60,10 +60,10 @@ system-checkers: model-lib
 define system_build
 	@mkdir -p $(SYSTEM_BUILD)/$(1)
 	@echo "system: bench build in $(SYSTEM_BUILD)/$(1), ring of $(2) bytes"
-	@$(SYSTEM_IF_CHANGED) $(SYSTEM_BUILD)/$(1)/tb_top $(or $(3),$(SYSTEM_BENCH)) tb/top/host_model.svh \
+	@$(SYSTEM_IF_CHANGED) $(SYSTEM_BUILD)/$(1)/tb_top $(or $(3),$(SYSTEM_BENCH)) tb/top/host_model.svh tb/top/host_socket.svh \
 	  tb/top/top_tests.svh $(SYSTEM_CPP) $(MODEL_LIB) -- \
 	  verilator $(SYSTEM_VFLAGS) --top-module tb_top -GRING_BYTES=$(2) --Mdir $(SYSTEM_BUILD)/$(1)/obj \
-	  $(SYSTEM_LINK) $(or $(3),$(SYSTEM_BENCH)) $(CURDIR)/$(SYSTEM_CPP) -o ../tb_top \
+	  $(SYSTEM_LINK) $(or $(3),$(SYSTEM_BENCH)) $(addprefix $(CURDIR)/,$(SYSTEM_CPP)) -o ../tb_top \
 	  > $(SYSTEM_BUILD)/$(1)/build.log 2>&1 || { grep -m 20 -i error $(SYSTEM_BUILD)/$(1)/build.log; exit 1; }
 endef
 
@@ -217,10 +217,10 @@ SYSTEM_NETLIST_TESTS := smoke zlib_smoke
 system-netlist: system-netlist-synth model-lib
 	python3 tb/top/netlist_cells.py $(SYSTEM_CELLS) $(SYSTEM_NETLIST_CELLS)
 	@echo "system: netlist bench build in $(SYSTEM_BUILD)/netlist"
-	@$(SYSTEM_IF_CHANGED) $(SYSTEM_BUILD)/netlist/tb_top $(SYSTEM_NETLIST_BENCH) tb/top/host_model.svh \
+	@$(SYSTEM_IF_CHANGED) $(SYSTEM_BUILD)/netlist/tb_top $(SYSTEM_NETLIST_BENCH) tb/top/host_model.svh tb/top/host_socket.svh \
 	  tb/top/top_tests.svh $(SYSTEM_CPP) $(MODEL_LIB) -- \
 	  verilator $(SYSTEM_VFLAGS) -DNETLIST -Wno-SPECIFYIGN --top-module tb_top -GRING_BYTES=65536 \
-	  --Mdir $(SYSTEM_BUILD)/netlist/obj $(SYSTEM_LINK) $(SYSTEM_NETLIST_BENCH) $(CURDIR)/$(SYSTEM_CPP) \
+	  --Mdir $(SYSTEM_BUILD)/netlist/obj $(SYSTEM_LINK) $(SYSTEM_NETLIST_BENCH) $(addprefix $(CURDIR)/,$(SYSTEM_CPP)) \
 	  -o ../tb_top > $(SYSTEM_BUILD)/netlist/build.log 2>&1 \
 	  || { grep -m 20 -i error $(SYSTEM_BUILD)/netlist/build.log; exit 1; }
 	$(SYSTEM_RUN) $(SYSTEM_BUILD)/netlist/tb_top $(SYSTEM_BUILD)/netlist/logs $(SYSTEM_NETLIST_TESTS)

@@ -95,7 +95,8 @@ class LinkHost {
   // Queue a job; returns its sequence number
   uint16_t SubmitJob(Job job);
 
-  // Whether the first unsent job is inside the credit window
+  // Whether the first unsent job, or else a job submitted now, is inside the
+  // credit window
   bool CanSendJob() const;
 
   // Jobs queued but never sent
@@ -162,7 +163,7 @@ class LinkHost {
   struct HeldJob {
     uint16_t sequence = 0;
     Job job;
-    bool sent = false;
+    unsigned chunks_sent = 0;  // highest chunk sent, plus one
   };
 
   void TakeNumbers(const Frame& frame, bool with_last_accepted, Time now);
@@ -170,8 +171,9 @@ class LinkHost {
   void TakeResponseFrame(const Frame& frame, Time now);
   void ResendJobs();
   bool StartRequest(const Outstanding& request, Time now);
-  HeldJob* SendingJob();
-  void Address(Frame* frame);
+  bool InWindow(uint16_t sequence) const;
+  bool AnyJobSent() const;
+  void Finish(Frame* frame);
 
   LinkConfig config_;
   LinkCounters counters_;
@@ -188,6 +190,7 @@ class LinkHost {
   // Results
   uint32_t expected_offset_ = 0;
   bool gap_pending_ = false;
+  bool gap_sent_ = false;  // no further GAP until the offset moves
   bool ack_due_ = false;
   std::vector<uint8_t> stream_;
 

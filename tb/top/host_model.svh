@@ -75,6 +75,7 @@
   int          drop_result_frames = 0;
   int          results_dropped = 0;
   bit          host_paused     = 0;
+  bit          host_model_off  = 0;  // frames go to the host program's socket
   int          ring_bytes_limit = 0;
 
   // Reordering and loss made on purpose: a RESULT_DATA frame held back and
@@ -454,7 +455,7 @@
     bit           holding = 0;
     forever begin
       byte unsigned frame[$];
-      wait (frames_to_host > 0);
+      wait (frames_to_host > 0 && !host_model_off);
       frame.delete();
       while (to_host[0] != FRAME_END) frame.push_back(8'(to_host.pop_front()));
       void'(to_host.pop_front());

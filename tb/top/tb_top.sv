@@ -280,12 +280,14 @@ module tb_top
   // ==========================================================================
 
 `include "top_tests.svh"
+`include "host_socket.svh"
 
   string test_name;
   int    limit_us = 20_000;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    if ($value$plusargs("host_socket=%s", host_socket_path)) test_name = "host_socket";
     void'($value$plusargs("limit_us=%d", limit_us));
     verbose = $test$plusargs("verbose");
     sdram.verbose = $test$plusargs("sdram_verbose");
@@ -302,7 +304,10 @@ module tb_top
     plant_host_ack = $test$plusargs("plant_host_ack");
     $display("[%0t] test %s", $time, test_name);
 
-    run_test(test_name);
+    if (host_socket_path != "")
+      serve_host_socket();
+    else
+      run_test(test_name);
     finish_test();
   end
 

@@ -1,0 +1,1108 @@
+// ============================================================================
+// main.cpp
+// talavera-host, the lab host program
+// ============================================================================
+
+#include <sys/wait.h>
+#include <unistd.h>
+
+#include <algorithm>
+#include <cinttypes>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <fstream>
+#include <iterator>
+#include <map>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "frame.h"
+#include "link.h"
+#include "records.h"
+#include "session.h"
+#include "trace_text.h"
+#include "transport.h"
+
+using namespace talavera_host;
+
+namespace {
+
+const char kUsage[] = R"(usage: talavera-host COMMAND [options]
+
+Commands:
+  status                 identification, status, counters, SYS_RUN and TRACE_WRITE
+  run                    send jobs at line rate and check every record
+  drain                  take and acknowledge every result byte the board holds
+  fault NAME|clear       arm one fault of the core, or clear every armed fault
+  trace FILE             read the trace region into FILE
+  decode FILE            print the records of a trace file
+  replay LOG TRACE       run the replay program on a run log and a trace file
+
+Transport (one of):
+  --interface IF         raw packet socket on network interface IF (needs CAP_NET_RAW)
+  --sim PATH             chip testbench listening on socket PATH (+host_socket=PATH)
+
+Link options:
+  --board-mac MAC        board address (default 02:54:56:00:00:01)
+  --job-timeout US       job resend timeout in microseconds (default 1000)
+  --register-timeout US  register and trace request timeout in microseconds (default 1000)
+  --attempts N           frames sent for one request before it fails (default 8)
+  --connect-wait S       seconds to wait for the testbench socket (default 60)
+  --verbose              print every frame received
+
+run options:
+  --jobs FILE...         one job per file, 1 to 4096 bytes each (ends at the next option)
+  --class NAME           corpus class: text, repetitive, random or mix
+  --count N              corpus jobs (default 24)
+  --seed N               corpus seed (default 7)
+  --length N|MIN-MAX     corpus job length, or a seeded draw in the range (default 4096)
+  --format F             raw, zlib or mixed (default raw)
+  --first-id N           identifier of the first job (default 0x100)
+  --no-restart           no RUN_RESTART at the start
+  --fault NAME@N         arm fault NAME after N jobs, with its outcome checked on one job
+  --core-reset@N         core reset alone after N jobs (also --core-reset N)
+  --reset-rounds N       register round trips the core reset is held (default 2)
+  --log FILE             run log (default talavera-run.log)
+  --trace FILE           read the trace into FILE after the run
+  --wait US              longest wait for a credit or a record, in microseconds (default 20000)
+  --allow-absent         report registers and frames the image lacks without failing
+
+trace options:
+  --register-window      read through TRACE_ADDRESS and TRACE_DATA, one word a round trip
+  --decode               print the records after reading them
+
+replay options:
+  --program PATH         replay program (default replay)
+
+Faults: COMPARE_PARITY RETRY_PARITY STORED_PARITY EVEN_CORRUPTION STREAM_FLIP MISMATCH ADLER
+Every command ends with a verdict line and exits 0 only when every check passed.
+)";
+
+// ----------------------------------------------------------------------------
+// Options
+// ----------------------------------------------------------------------------
+
+struct Options {
+  std::string command;
+  std::vector<std::string> arguments;
+
+  std::string interface;
+  std::string sim_path;
+  MacAddress board_address = kBoardResetAddress;
+  double job_timeout_us = 1000;
+  double register_timeout_us = 1000;
+  unsigned attempts = 8;
+  double connect_wait = 60;
+  bool verbose = false;
+
+  std::vector<std::string> job_files;
+  std::string corpus_class;
+  unsigned count = 24;
+  uint64_t seed = 7;
+  unsigned length_low = 4096;
+  unsigned length_high = 4096;
+  std::string format = "raw";
+  uint32_t first_id = 0x100;
+  bool no_restart = false;
+  std::vector<std::pair<std::string, unsigned>> faults;
+  std::vector<unsigned> core_resets;
+  unsigned reset_rounds = 2;
+  std::string log_path = "talavera-run.log";
+  std::string trace_path;
+  double wait_us = 20000;
+  bool allow_absent = false;
+
+  bool register_window = false;
+  bool decode = false;
+  std::string replay_program = "replay";
+};
+
+class UsageError : public std::runtime_error {
+ public:
+  using std::runtime_error::runtime_error;
+};
+
+uint64_t ParseNumber(const std::string& text, const char* what) {
+  char* end = nullptr;
+  errno = 0;
+  const unsigned long long value = strtoull(text.c_str(), &end, 0);
+  if (text.empty() || *end != '\0' || errno != 0 || text[0] == '-')
+    throw UsageError(std::string(what) + ": '" + text + "' is not a number");
+  return value;
+}
+
+double ParseReal(const std::string& text, const char* what) {
+  char* end = nullptr;
+  const double value = strtod(text.c_str(), &end);
+  if (text.empty() || *end != '\0' || !(value > 0))
+    throw UsageError(std::string(what) + ": '" + text + "' is not a positive number");
+  return value;
+}
+
+MacAddress ParseMac(const std::string& text) {
+  MacAddress address{};
+  unsigned parts[6];
+  char extra;
+  if (sscanf(text.c_str(), "%x:%x:%x:%x:%x:%x%c", &parts[0], &parts[1], &parts[2], &parts[3], &parts[4],
+             &parts[5], &extra) != 6)
+    throw UsageError("--board-mac: '" + text + "' is not an address like 02:54:56:00:00:01");
+  for (int i = 0; i < 6; ++i) {
+    if (parts[i] > 0xFF) throw UsageError("--board-mac: '" + text + "' has a part above ff");
+    address[size_t(i)] = uint8_t(parts[i]);
+  }
+  return address;
+}
+
+Options ParseOptions(int argc, char** argv) {
+  Options options;
+  std::vector<std::string> words(argv + 1, argv + argc);
+  size_t i = 0;
+  auto value = [&](const std::string& name, std::string* inline_value) -> std::string {
+    if (!inline_value->empty()) return *inline_value;
+    if (i + 1 >= words.size()) throw UsageError(name + " needs a value");
+    return words[++i];
+  };
+
+  for (; i < words.size(); ++i) {
+    std::string word = words[i];
+    std::string inline_value;
+    if (word.rfind("--", 0) == 0 && word.find('=') != std::string::npos) {
+      inline_value = word.substr(word.find('=') + 1);
+      word = word.substr(0, word.find('='));
+    }
+    if (word == "--help" || word == "-h") {
+      fputs(kUsage, stdout);
+      exit(0);
+    } else if (word == "--interface") {
+      options.interface = value(word, &inline_value);
+    } else if (word == "--sim") {
+      options.sim_path = value(word, &inline_value);
+    } else if (word == "--board-mac") {
+      options.board_address = ParseMac(value(word, &inline_value));
+    } else if (word == "--job-timeout") {
+      options.job_timeout_us = ParseReal(value(word, &inline_value), "--job-timeout");
+    } else if (word == "--register-timeout") {
+      options.register_timeout_us = ParseReal(value(word, &inline_value), "--register-timeout");
+    } else if (word == "--attempts") {
+      options.attempts = unsigned(ParseNumber(value(word, &inline_value), "--attempts"));
+      if (options.attempts == 0) throw UsageError("--attempts must be at least 1");
+    } else if (word == "--connect-wait") {
+      options.connect_wait = ParseReal(value(word, &inline_value), "--connect-wait");
+    } else if (word == "--verbose") {
+      options.verbose = true;
+    } else if (word == "--jobs") {
+      if (!inline_value.empty()) options.job_files.push_back(inline_value);
+      while (i + 1 < words.size() && words[i + 1].rfind("--", 0) != 0) options.job_files.push_back(words[++i]);
+      if (options.job_files.empty()) throw UsageError("--jobs needs at least one file");
+    } else if (word == "--class") {
+      options.corpus_class = value(word, &inline_value);
+    } else if (word == "--count") {
+      options.count = unsigned(ParseNumber(value(word, &inline_value), "--count"));
+    } else if (word == "--seed") {
+      options.seed = ParseNumber(value(word, &inline_value), "--seed");
+    } else if (word == "--length") {
+      const std::string text = value(word, &inline_value);
+      const size_t dash = text.find('-');
+      options.length_low = unsigned(ParseNumber(text.substr(0, dash), "--length"));
+      options.length_high = dash == std::string::npos ? options.length_low
+                                                       : unsigned(ParseNumber(text.substr(dash + 1), "--length"));
+      if (options.length_low == 0 || options.length_high > kJobBytesMax || options.length_low > options.length_high)
+        throw UsageError("--length: jobs are 1 to 4096 bytes, given " + text);
+    } else if (word == "--format") {
+      options.format = value(word, &inline_value);
+      if (options.format != "raw" && options.format != "zlib" && options.format != "mixed")
+        throw UsageError("--format: raw, zlib or mixed, not " + options.format);
+    } else if (word == "--first-id") {
+      options.first_id = uint32_t(ParseNumber(value(word, &inline_value), "--first-id"));
+    } else if (word == "--no-restart") {
+      options.no_restart = true;
+    } else if (word == "--fault") {
+      const std::string text = value(word, &inline_value);
+      const size_t at = text.find('@');
+      if (at == std::string::npos) throw UsageError("--fault: NAME@N, not " + text);
+      options.faults.emplace_back(text.substr(0, at), unsigned(ParseNumber(text.substr(at + 1), "--fault")));
+    } else if (word.rfind("--core-reset@", 0) == 0) {
+      options.core_resets.push_back(unsigned(ParseNumber(word.substr(13), "--core-reset")));
+    } else if (word == "--core-reset") {
+      options.core_resets.push_back(unsigned(ParseNumber(value(word, &inline_value), "--core-reset")));
+    } else if (word == "--reset-rounds") {
+      options.reset_rounds = unsigned(ParseNumber(value(word, &inline_value), "--reset-rounds"));
+      if (options.reset_rounds == 0) throw UsageError("--reset-rounds must be at least 1");
+    } else if (word == "--log") {
+      options.log_path = value(word, &inline_value);
+    } else if (word == "--trace") {
+      options.trace_path = value(word, &inline_value);
+    } else if (word == "--wait") {
+      options.wait_us = ParseReal(value(word, &inline_value), "--wait");
+    } else if (word == "--allow-absent") {
+      options.allow_absent = true;
+    } else if (word == "--register-window") {
+      options.register_window = true;
+    } else if (word == "--decode") {
+      options.decode = true;
+    } else if (word == "--program") {
+      options.replay_program = value(word, &inline_value);
+    } else if (word.rfind("-", 0) == 0) {
+      throw UsageError("unknown option " + word + " (see --help)");
+    } else if (options.command.empty()) {
+      options.command = word;
+    } else {
+      options.arguments.push_back(word);
+    }
+  }
+  if (options.command.empty()) throw UsageError("no command given (see --help)");
+  return options;
+}
+
+// ----------------------------------------------------------------------------
+// Common steps
+// ----------------------------------------------------------------------------
+
+std::string Hex(uint64_t value, int digits) {
+  char text[32];
+  snprintf(text, sizeof(text), "%0*" PRIx64, digits, value);
+  return text;
+}
+
+std::string HexBytes(const uint8_t* data, size_t size) {
+  static const char kDigits[] = "0123456789abcdef";
+  std::string text(size * 2, '0');
+  for (size_t i = 0; i < size; ++i) {
+    text[2 * i] = kDigits[data[i] >> 4];
+    text[2 * i + 1] = kDigits[data[i] & 0xF];
+  }
+  return text;
+}
+
+Time Microseconds(double value) { return Time(value * double(kPicosecondsPerMicrosecond)); }
+
+std::unique_ptr<Session> OpenSession(const Options& options) {
+  if (options.interface.empty() == options.sim_path.empty())
+    throw UsageError("give exactly one transport, --interface IF or --sim PATH");
+  std::unique_ptr<Transport> transport = options.sim_path.empty()
+                                             ? OpenRawTransport(options.interface)
+                                             : OpenSimTransport(options.sim_path, options.connect_wait);
+  LinkConfig config;
+  config.host_address = transport->HostAddress();
+  config.board_address = options.board_address;
+  config.job_timeout = Microseconds(options.job_timeout_us);
+  config.register_timeout = Microseconds(options.register_timeout_us);
+  // A stored response from an earlier program must not answer the first request
+  config.first_register_sequence = uint16_t(getpid() * 7919u + uint32_t(transport->Now() >> 20));
+  if (!options.sim_path.empty()) config.first_register_sequence = 1;
+  printf("transport  %s\n", transport->Description().c_str());
+  return std::make_unique<Session>(std::move(transport), config, options.attempts, options.verbose);
+}
+
+// Checks of one command and the features the image lacks
+struct Verdict {
+  int failures = 0;
+  std::vector<std::string> absent;
+
+  void Fail(const std::string& message) {
+    failures++;
+    printf("CHECK FAILED: %s\n", message.c_str());
+  }
+  void Absent(const std::string& what, const std::string& why) {
+    absent.push_back(what);
+    printf("ABSENT: %s (%s)\n", what.c_str(), why.c_str());
+  }
+  std::string AbsentText() const {
+    if (absent.empty()) return "";
+    std::string text = "; absent:";
+    for (const std::string& what : absent) text += " " + what;
+    return text;
+  }
+  // Exit status; absent features fail unless allowed
+  int Finish(const char* command, const std::string& summary, bool allow_absent) {
+    const bool passed = failures == 0 && (absent.empty() || allow_absent);
+    printf("%s %s: %s%s%s\n", command, passed ? "PASSED" : "FAILED", summary.c_str(),
+           failures ? (", " + std::to_string(failures) + " checks failed").c_str() : "", AbsentText().c_str());
+    return passed ? 0 : 1;
+  }
+};
+
+// A register the image may lack: BAD_ADDRESS or no answer marks it absent
+bool ReadOptional(Session& session, uint16_t address, uint32_t* value, Verdict* verdict) {
+  const Access access = session.Read(address);
+  if (access.ok()) {
+    *value = access.data;
+    return true;
+  }
+  if (access.answered && access.status == RegisterStatus::kBadAddress)
+    verdict->Absent(RegisterName(address), "answers BAD_ADDRESS");
+  else
+    verdict->Fail("read of " + RegisterName(address) + ": " + access.Describe());
+  return false;
+}
+
+struct Identity {
+  uint32_t sys_id = 0;
+  uint32_t core_id = 0;
+  bool build_known = false;
+  uint64_t build_id = 0;
+};
+
+// Waits for the board, then checks both identification registers
+Identity ReadIdentity(Session& session, const Options& options, Verdict* verdict) {
+  Identity identity;
+  const Time limit = session.Now() + Microseconds(options.wait_us);
+  Access access;
+  do {
+    access = session.Read(reg::kSysId);
+  } while (!access.answered && session.Now() < limit);
+  if (!access.ok()) throw TransportError("no answer from the board to SYS_ID: " + access.Describe());
+  identity.sys_id = access.data;
+  if (identity.sys_id != reg::kSysIdValue)
+    verdict->Fail("SYS_ID is " + Hex(identity.sys_id, 8) + ", expected " + Hex(reg::kSysIdValue, 8));
+
+  access = session.Read(reg::kCoreId);
+  if (!access.ok())
+    verdict->Fail("read of CORE_ID: " + access.Describe());
+  else if (access.data != reg::kCoreIdValue)
+    verdict->Fail("CORE_ID is " + Hex(access.data, 8) + ", expected " + Hex(reg::kCoreIdValue, 8));
+  identity.core_id = access.data;
+
+  uint32_t low = 0, high = 0;
+  if (ReadOptional(session, reg::kBuildIdLow, &low, verdict) &&
+      ReadOptional(session, reg::kBuildIdHigh, &high, verdict)) {
+    identity.build_known = true;
+    identity.build_id = uint64_t(high) << 32 | low;
+  }
+  return identity;
+}
+
+std::string DescribeSysStatus(uint32_t value) {
+  std::string text;
+  text += value & 1 ? " LINK" : " link-down";
+  if (value & 2) text += " RX_CLOCK_LOST";
+  if (value & 4) text += " CORE_IN_RESET";
+  text += value & 8 ? " RX_RUNNING" : " rx-in-reset";
+  return text;
+}
+
+// ----------------------------------------------------------------------------
+// status
+// ----------------------------------------------------------------------------
+
+int CommandStatus(const Options& options) {
+  auto session = OpenSession(options);
+  Verdict verdict;
+  const Identity identity = ReadIdentity(*session, options, &verdict);
+  printf("SYS_ID           %08x\n", identity.sys_id);
+  printf("CORE_ID          %08x\n", identity.core_id);
+  if (identity.build_known) printf("BUILD_ID         %016" PRIx64 "\n", identity.build_id);
+
+  const uint32_t status = session->MustRead(reg::kSysStatus, "SYS_STATUS");
+  printf("SYS_STATUS       %08x %s\n", status, DescribeSysStatus(status).c_str());
+  const uint32_t control = session->MustRead(reg::kSysControl, "SYS_CONTROL");
+  printf("SYS_CONTROL      %08x%s%s\n", control, control & reg::kCoreReset ? " CORE_RESET" : "",
+         control & reg::kRunRestart ? " RUN_RESTART" : "");
+  uint32_t run = 0;
+  if (ReadOptional(*session, reg::kSysRun, &run, &verdict)) printf("SYS_RUN          %u\n", run & 0xFF);
+  const uint32_t trace_write = session->MustRead(reg::kTraceWrite, "TRACE_WRITE");
+  printf("TRACE_WRITE      %08x word %u%s\n", trace_write, trace_write & kTraceWordMask,
+         trace_write & reg::kRegionFull ? " REGION_FULL" : "");
+  const uint32_t sequence = session->MustRead(reg::kJobSequence, "JOB_SEQUENCE");
+  printf("JOB_SEQUENCE     %08x last accepted %u, credit limit %u\n", sequence, sequence & 0xFFFF, sequence >> 16);
+
+  const uint16_t counters[] = {reg::kRingWrite,        reg::kRingAck,       reg::kRingSend,
+                               reg::kReplayTimeout,    reg::kDroppedFrames, reg::kDuplicateChunks,
+                               reg::kDroppedChunks,    reg::kRxClockLosses, reg::kCoreStatus,
+                               reg::kJobsIn,           reg::kRecordsOut,    reg::kRetries,
+                               reg::kStored,           reg::kErrors,        reg::kEngineStalls,
+                               reg::kDecoderBusy,      reg::kFaultArm};
+  for (uint16_t address : counters) {
+    const Access access = session->Read(address);
+    if (access.ok())
+      printf("%-16s %08x %u\n", RegisterName(address).c_str(), access.data, access.data);
+    else
+      verdict.Fail("read of " + RegisterName(address) + ": " + access.Describe());
+  }
+  const LinkCounters& link = session->link().counters();
+  const std::string summary = "SYS_ID " + Hex(identity.sys_id, 8) + ", CORE_ID " + Hex(identity.core_id, 8) +
+                              ", " + std::to_string(link.requests) + " requests, " +
+                              std::to_string(link.request_resends) + " resent";
+  session->Close();
+  return verdict.Finish("STATUS", summary, options.allow_absent);
+}
+
+// ----------------------------------------------------------------------------
+// Faults
+// ----------------------------------------------------------------------------
+
+enum class Needs { kDecoded, kExpanded, kZlibDecoded, kAny };
+
+struct FaultSpec {
+  const char* name;
+  uint32_t bit;
+  Needs needs;
+};
+
+const FaultSpec kFaults[] = {
+    {"COMPARE_PARITY", 1u << 0, Needs::kDecoded},  {"RETRY_PARITY", 1u << 1, Needs::kDecoded},
+    {"STORED_PARITY", 1u << 2, Needs::kExpanded},  {"EVEN_CORRUPTION", 1u << 3, Needs::kAny},
+    {"STREAM_FLIP", 1u << 4, Needs::kDecoded},     {"MISMATCH", 1u << 5, Needs::kDecoded},
+    {"ADLER", 1u << 6, Needs::kZlibDecoded},
+};
+constexpr uint32_t kMismatchBit = 1u << 5;
+
+const FaultSpec* FindFault(const std::string& name) {
+  for (const FaultSpec& fault : kFaults)
+    if (name == fault.name) return &fault;
+  return nullptr;
+}
+
+bool Suits(const FaultSpec& fault, const ModelJob& job) {
+  switch (fault.needs) {
+    case Needs::kDecoded: return !job.stream.expanded;
+    case Needs::kExpanded: return job.stream.expanded;
+    case Needs::kZlibDecoded: return !job.stream.expanded && job.format == verify_model::Format::Zlib;
+    case Needs::kAny: return true;
+  }
+  return false;
+}
+
+// Decoder code of the job's stream with one bit flipped, 0 if it passes
+uint8_t FlippedStreamCode(const ModelJob& job, uint32_t word, uint32_t bit) {
+  Bytes stream = job.stream.bytes;
+  const size_t byte = size_t(word) * 8 + bit / 8;
+  if (byte >= stream.size()) return 0;
+  stream[byte] ^= uint8_t(1u << (bit % 8));
+  const verify_model::Decode decode =
+      verify_model::decode(stream.data(), stream.size(), job.source.size(), job.format);
+  if (decode.code != 0) return decode.code;
+  return decode.output == job.source ? 0 : verify_model::kCodeMismatch;
+}
+
+// Registers to write and the record that Interfaces table 2.3 gives
+struct FaultPlan {
+  uint32_t arm = 0;
+  uint32_t stream = 0;
+  uint32_t engine = 0;
+  verify_model::Outcome outcome;
+};
+
+bool PlanFault(const FaultSpec& fault, const ModelJob& job, FaultPlan* plan) {
+  using namespace verify_model;
+  const uint8_t retried = 0x01, expanded = 0x02;
+  plan->arm = fault.bit;
+  Outcome& outcome = plan->outcome;
+  const std::string name = fault.name;
+  if (name == "COMPARE_PARITY") {
+    outcome.type = kRecordError;
+    outcome.code = kCodeParity;
+  } else if (name == "RETRY_PARITY") {
+    // The retry feed exists only after a failed first attempt
+    plan->arm |= kMismatchBit;
+    outcome.type = kRecordError;
+    outcome.code = kCodeParity;
+    outcome.flags = retried;
+    outcome.first_code = kCodeMismatch;
+  } else if (name == "STORED_PARITY") {
+    outcome.type = kRecordError;
+    outcome.code = kCodeParity;
+    outcome.flags = expanded;
+  } else if (name == "EVEN_CORRUPTION") {
+    outcome.type = kRecordError;
+    outcome.code = kCodeCrc;
+    outcome.flags = job.stream.expanded ? expanded : retried;
+    outcome.first_code = job.stream.expanded ? 0 : kCodeMismatch;
+  } else if (name == "STREAM_FLIP") {
+    // The first bit from word 2 bit 13 on whose flip fails the stream
+    uint8_t code = 0;
+    const uint32_t bits = uint32_t(job.stream.bytes.size() * 8);
+    for (uint32_t index = 2 * 64 + 13; index < bits + 2 * 64 + 13 && code == 0; ++index) {
+      const uint32_t position = index % bits;
+      code = FlippedStreamCode(job, position / 64, position % 64);
+      if (code != 0 && position / 64 < 512) plan->stream = (position / 64) | (position % 64) << 16;
+      else code = 0;
+    }
+    if (code == 0) return false;
+    outcome.type = stream_record_type(job.format);
+    outcome.flags = retried;
+    outcome.first_code = code;
+  } else if (name == "MISMATCH") {
+    outcome.type = stream_record_type(job.format);
+    outcome.flags = retried;
+    outcome.first_code = kCodeMismatch;
+  } else if (name == "ADLER") {
+    // A lone job on an idle core starts on engine 0
+    plan->engine = 0;
+    outcome.type = stream_record_type(job.format);
+    outcome.flags = retried;
+    outcome.first_code = kCodeAdler;
+  }
+  return true;
+}
+
+int CommandFault(const Options& options) {
+  if (options.arguments.size() != 1) throw UsageError("fault needs one NAME, or clear");
+  const std::string name = options.arguments[0];
+  const FaultSpec* fault = FindFault(name);
+  if (!fault && name != "clear") throw UsageError("unknown fault " + name + " (see --help)");
+  auto session = OpenSession(options);
+  Verdict verdict;
+  ReadIdentity(*session, options, &verdict);
+  const uint32_t value = fault ? fault->bit : reg::kFaultDisarm;
+  session->MustWrite(reg::kFaultArm, value, "FAULT_ARM");
+  const uint32_t armed = session->MustRead(reg::kFaultArm, "FAULT_ARM");
+  if (fault && !(armed & fault->bit)) verdict.Fail(name + " does not read armed, FAULT_ARM " + Hex(armed, 8));
+  if (!fault && armed != 0) verdict.Fail("FAULT_ARM reads " + Hex(armed, 8) + " after clear");
+  session->Close();
+  return verdict.Finish("FAULT", name + ", FAULT_ARM " + Hex(armed, 8), options.allow_absent);
+}
+
+// ----------------------------------------------------------------------------
+// Trace
+// ----------------------------------------------------------------------------
+
+// Words 0 to TRACE_WRITE of the region, as raw bytes
+bool ReadTrace(Session& session, const Options& options, Bytes* trace, uint32_t* end_word, Verdict* verdict) {
+  const uint32_t trace_write = session.MustRead(reg::kTraceWrite, "TRACE_WRITE");
+  const uint32_t end = trace_write & kTraceWordMask;
+  *end_word = end;
+  printf("trace: TRACE_WRITE %08x, %u words%s\n", trace_write, end,
+         trace_write & reg::kRegionFull ? ", REGION_FULL" : "");
+  trace->clear();
+  const Time start = session.Now();
+  unsigned round_trips = 0;
+
+  if (options.register_window) {
+    session.MustWrite(reg::kTraceAddress, 0, "TRACE_ADDRESS");
+    for (uint32_t word = 0; word < end; ++word) {
+      const uint32_t value = session.MustRead(reg::kTraceData, "TRACE_DATA");
+      for (int i = 0; i < 4; ++i) trace->push_back(uint8_t(value >> (8 * i)));
+      round_trips++;
+    }
+  } else {
+    for (uint32_t word = 0; word < end; word += kTraceReadWordsMax) {
+      const unsigned words = std::min<uint32_t>(kTraceReadWordsMax, end - word);
+      Bytes bytes;
+      const Access access = session.ReadTrace(word, words, &bytes);
+      round_trips++;
+      if (!access.answered) {
+        verdict->Absent("TRACE_READ", "no TRACE_DATA after " + std::to_string(access.attempts) +
+                                          " requests; --register-window reads the trace word by word");
+        return false;
+      }
+      if (bytes.size() != size_t(words) * 4) {
+        verdict->Fail("TRACE_DATA for word " + std::to_string(word) + " carries " + std::to_string(bytes.size()) +
+                      " bytes, " + std::to_string(words * 4) + " asked");
+        return false;
+      }
+      trace->insert(trace->end(), bytes.begin(), bytes.end());
+    }
+  }
+  const double seconds = double(session.Now() - start) / 1e12;
+  printf("trace: %u words in %u round trips, %.3f ms, %.2f MB/s\n", end, round_trips, seconds * 1e3,
+         seconds > 0 ? trace->size() / seconds / 1e6 : 0.0);
+  return true;
+}
+
+bool WriteFile(const std::string& path, const Bytes& bytes) {
+  FILE* file = fopen(path.c_str(), "wb");
+  if (!file) return false;
+  const bool written = fwrite(bytes.data(), 1, bytes.size(), file) == bytes.size();
+  return fclose(file) == 0 && written;
+}
+
+// Lines of every record; unknown events and a partial record count as bad
+int DecodeTrace(const Bytes& trace, bool print) {
+  int bad = 0;
+  std::map<uint8_t, int> events;
+  for (size_t at = 0; at + kTraceRecordBytes <= trace.size(); at += kTraceRecordBytes) {
+    std::string line;
+    if (!DescribeTraceRecord(trace.data() + at, &line)) bad++;
+    events[trace[at + 6]]++;
+    if (print) printf("%8zu %s\n", at / kTraceRecordBytes, line.c_str());
+  }
+  if (trace.size() % kTraceRecordBytes != 0) {
+    printf("trace: %zu bytes after the last whole record\n", trace.size() % kTraceRecordBytes);
+    bad++;
+  }
+  printf("trace: %zu records;", trace.size() / kTraceRecordBytes);
+  for (auto [event, count] : events) printf(" %02x:%d", event, count);
+  printf("\n");
+  return bad;
+}
+
+int CommandTrace(const Options& options) {
+  if (options.arguments.size() != 1) throw UsageError("trace needs the FILE to write");
+  auto session = OpenSession(options);
+  Verdict verdict;
+  ReadIdentity(*session, options, &verdict);
+  Bytes trace;
+  uint32_t end = 0;
+  if (ReadTrace(*session, options, &trace, &end, &verdict)) {
+    if (!WriteFile(options.arguments[0], trace)) verdict.Fail("cannot write " + options.arguments[0]);
+    if (options.decode) {
+      const int bad = DecodeTrace(trace, true);
+      if (bad) verdict.Fail(std::to_string(bad) + " trace records not decoded");
+    }
+  }
+  session->Close();
+  return verdict.Finish("TRACE", std::to_string(end) + " words to " + options.arguments[0], options.allow_absent);
+}
+
+int CommandDecode(const Options& options) {
+  if (options.arguments.size() != 1) throw UsageError("decode needs a trace FILE");
+  std::ifstream file(options.arguments[0], std::ios::binary);
+  if (!file) throw UsageError("cannot read " + options.arguments[0]);
+  const Bytes trace((std::istreambuf_iterator<char>(file)), std::istreambuf_iterator<char>());
+  Verdict verdict;
+  const int bad = DecodeTrace(trace, true);
+  if (bad) verdict.Fail(std::to_string(bad) + " trace records not decoded");
+  if (trace.empty()) verdict.Fail("the trace file is empty");
+  return verdict.Finish("DECODE", std::to_string(trace.size() / kTraceRecordBytes) + " records", false);
+}
+
+// ----------------------------------------------------------------------------
+// drain
+// ----------------------------------------------------------------------------
+
+int CommandDrain(const Options& options) {
+  auto session = OpenSession(options);
+  Verdict verdict;
+  ReadIdentity(*session, options, &verdict);
+  const uint32_t sequence = session->MustRead(reg::kJobSequence, "JOB_SEQUENCE");
+  uint32_t ring_ack = session->MustRead(reg::kRingAck, "RING_ACK");
+  uint32_t ring_write = session->MustRead(reg::kRingWrite, "RING_WRITE");
+  session->link().Restart(uint16_t(sequence), uint16_t(sequence >> 16), ring_ack);
+  printf("drain: RING_ACK %08x, RING_WRITE %08x, %u bytes held\n", ring_ack, ring_write, ring_write - ring_ack);
+
+  uint64_t records = 0;
+  Bytes pending;
+  session->stream_sink = [&](uint32_t, const Bytes& bytes) {
+    pending.insert(pending.end(), bytes.begin(), bytes.end());
+    while (pending.size() >= kRecordHeaderBytes && pending.size() >= RecordBytes(pending.data())) {
+      const size_t size = RecordBytes(pending.data());
+      printf("drain: record type %02x job %s, %zu bytes\n", pending[0], HexBytes(pending.data() + 8, 4).c_str(), size);
+      pending.erase(pending.begin(), pending.begin() + long(size));
+      records++;
+    }
+  };
+  // The board's RING_ACK catches up once the last acknowledgement arrives
+  const Time limit = session->Now() + Microseconds(options.wait_us);
+  for (;;) {
+    const uint32_t target = ring_write;
+    if (!session->RunUntil([&] { return session->link().expected_offset() == target; }, limit)) {
+      verdict.Fail("stream stopped at " + Hex(session->link().expected_offset(), 8) + " short of RING_WRITE " +
+                   Hex(target, 8));
+      break;
+    }
+    ring_write = session->MustRead(reg::kRingWrite, "RING_WRITE");
+    ring_ack = session->MustRead(reg::kRingAck, "RING_ACK");
+    if (ring_write == target && ring_ack == target) break;
+  }
+  if (!pending.empty()) verdict.Fail(std::to_string(pending.size()) + " bytes of a partial record at the end");
+  session->Close();
+  return verdict.Finish("DRAIN", std::to_string(records) + " records acknowledged, RING_ACK " + Hex(ring_ack, 8),
+                        options.allow_absent);
+}
+
+// ----------------------------------------------------------------------------
+// run
+// ----------------------------------------------------------------------------
+
+uint64_t Mix(uint64_t value) {
+  value += 0x9E3779B97F4A7C15ull;
+  value = (value ^ (value >> 30)) * 0xBF58476D1CE4E5B9ull;
+  value = (value ^ (value >> 27)) * 0x94D049BB133111EBull;
+  return value ^ (value >> 31);
+}
+
+struct PlannedJob {
+  uint32_t identifier = 0;
+  verify_model::Format format = verify_model::Format::Raw;
+  Bytes bytes;
+};
+
+std::vector<PlannedJob> PlanJobs(const Options& options) {
+  std::vector<PlannedJob> jobs;
+  auto format_of = [&](size_t index) {
+    if (options.format == "zlib") return verify_model::Format::Zlib;
+    if (options.format == "mixed")
+      return Mix(options.seed * 31 + index) & 1 ? verify_model::Format::Zlib : verify_model::Format::Raw;
+    return verify_model::Format::Raw;
+  };
+  if (!options.job_files.empty()) {
+    if (!options.corpus_class.empty()) throw UsageError("give --jobs or --class, not both");
+    for (const std::string& path : options.job_files) {
+      std::ifstream file(path, std::ios::binary);
+      if (!file) throw UsageError("cannot read job file " + path);
+      PlannedJob job;
+      job.bytes.assign(std::istreambuf_iterator<char>(file), std::istreambuf_iterator<char>());
+      if (job.bytes.empty() || job.bytes.size() > kJobBytesMax)
+        throw UsageError("job file " + path + " has " + std::to_string(job.bytes.size()) + " bytes, not 1 to 4096");
+      jobs.push_back(std::move(job));
+    }
+  } else {
+    if (options.corpus_class.empty()) throw UsageError("run needs --jobs FILE... or --class NAME");
+    static const std::map<std::string, int> kClasses = {{"text", 0}, {"repetitive", 1}, {"random", 2}, {"mix", 3}};
+    auto found = kClasses.find(options.corpus_class);
+    if (found == kClasses.end()) throw UsageError("--class: text, repetitive, random or mix, not " + options.corpus_class);
+    for (unsigned i = 0; i < options.count; ++i) {
+      const unsigned span = options.length_high - options.length_low + 1;
+      const size_t length = options.length_low + size_t(Mix(options.seed ^ (uint64_t(i) << 20)) % span);
+      const uint64_t index = options.first_id + i;
+      PlannedJob job;
+      if (found->second == 3)
+        job.bytes = verify_model::corpus_mix_block(options.seed, index, nullptr, length);
+      else
+        job.bytes = verify_model::corpus_block(verify_model::CorpusClass(found->second), options.seed, index, length);
+      jobs.push_back(std::move(job));
+    }
+  }
+  for (size_t i = 0; i < jobs.size(); ++i) {
+    jobs[i].identifier = options.first_id + uint32_t(i);
+    jobs[i].format = format_of(i);
+  }
+  return jobs;
+}
+
+class Run {
+ public:
+  Run(Session& session, const Options& options, Verdict& verdict)
+      : session_(session), options_(options), verdict_(verdict) {}
+
+  int Execute();
+
+ private:
+  bool Quiesce(const char* why);
+  void Submit(size_t index);
+  void ArmFault(const std::string& name, size_t index);
+  void CoreReset(size_t index);
+  void TakeStream(uint32_t offset, const Bytes& bytes);
+  bool WaitCredit();
+
+  Session& session_;
+  const Options& options_;
+  Verdict& verdict_;
+  RecordChecker checker_;
+  std::vector<PlannedJob> jobs_;
+  FILE* log_ = nullptr;
+  size_t sent_ = 0;
+  uint32_t start_offset_ = 0;
+  uint64_t job_bytes_ = 0;
+  uint64_t record_bytes_ = 0;
+  uint64_t skipped_bytes_ = 0;
+  Time first_send_ = 0;
+  Time last_record_ = 0;
+  int faults_armed_ = 0;
+};
+
+void Run::TakeStream(uint32_t offset, const Bytes& bytes) {
+  // Bytes of records older than the run are acknowledged and not checked
+  uint32_t skip = 0;
+  const uint32_t before = start_offset_ - offset;
+  if (before != 0 && before < 0x80000000u) skip = std::min<uint32_t>(before, uint32_t(bytes.size()));
+  skipped_bytes_ += skip;
+  if (skip == bytes.size()) return;
+  std::vector<CompletedRecord> completed;
+  checker_.Take(offset + skip, Bytes(bytes.begin() + skip, bytes.end()), &completed);
+  for (const CompletedRecord& record : completed) {
+    fprintf(log_, "record %08x %s\n", record.offset, HexBytes(record.bytes.data(), record.bytes.size()).c_str());
+    record_bytes_ += record.bytes.size();
+    last_record_ = session_.Now();
+  }
+}
+
+bool Run::Quiesce(const char* why) {
+  const Time limit = session_.Now() + Microseconds(options_.wait_us);
+  auto done = [&] {
+    for (size_t i = 0; i < sent_; ++i)
+      if (!checker_.HasRecord(jobs_[i].identifier) && !checker_.Find(jobs_[i].identifier)->may_be_lost) return false;
+    return true;
+  };
+  if (session_.RunUntil(done, limit)) return true;
+  verdict_.Fail(std::string("records missing ") + why + " after " + std::to_string(options_.wait_us) + " us");
+  return false;
+}
+
+bool Run::WaitCredit() {
+  const Time limit = session_.Now() + Microseconds(options_.wait_us);
+  if (session_.RunUntil([&] { return session_.link().CanSendJob(); }, limit)) return true;
+  verdict_.Fail("no credit for job " + std::to_string(sent_ + 1) + " within " + std::to_string(options_.wait_us) +
+                " us (last accepted " + std::to_string(session_.link().last_accepted()) + ", credit limit " +
+                std::to_string(session_.link().credit_limit()) + ")");
+  return false;
+}
+
+void Run::Submit(size_t index) {
+  const PlannedJob& planned = jobs_[index];
+  Job job;
+  job.identifier = planned.identifier;
+  job.zlib = planned.format == verify_model::Format::Zlib;
+  job.bytes = planned.bytes;
+  if (sent_ == 0) first_send_ = session_.Now();
+  session_.link().SubmitJob(std::move(job));
+  fprintf(log_, "job %08x %s %zu %s\n", planned.identifier, job.zlib ? "zlib" : "raw", planned.bytes.size(),
+          HexBytes(planned.bytes.data(), planned.bytes.size()).c_str());
+  job_bytes_ += planned.bytes.size();
+  sent_++;
+}
+
+// The fault is armed on an idle core and the next job, the one it hits, is
+// sent alone, so that its record is known
+void Run::ArmFault(const std::string& name, size_t index) {
+  const FaultSpec* fault = FindFault(name);
+  size_t target = index;
+  while (target < jobs_.size() && !Suits(*fault, *checker_.Find(jobs_[target].identifier))) target++;
+  if (target == jobs_.size()) {
+    verdict_.Fail("no job from job " + std::to_string(index + 1) + " on suits fault " + name);
+    return;
+  }
+  std::swap(jobs_[index], jobs_[target]);
+  const ModelJob& job = *checker_.Find(jobs_[index].identifier);
+  FaultPlan plan;
+  if (!PlanFault(*fault, job, &plan)) {
+    verdict_.Fail("no stream bit of job " + Hex(job.identifier, 8) + " fails its decode for " + name);
+    return;
+  }
+  if (!Quiesce("before a fault")) return;
+
+  session_.MustWrite(reg::kFaultArm, reg::kFaultDisarm, "FAULT_ARM");
+  session_.MustWrite(reg::kFaultStream, plan.stream, "FAULT_STREAM");
+  session_.MustWrite(reg::kFaultEngine, plan.engine, "FAULT_ENGINE");
+  session_.MustWrite(reg::kFaultArm, plan.arm, "FAULT_ARM");
+  fprintf(log_, "fault %s %08x %08x %08x %zu\n", name.c_str(), plan.arm, plan.stream, plan.engine, sent_);
+  checker_.ExpectFault(job.identifier, plan.outcome);
+  faults_armed_++;
+  printf("fault: %s armed (FAULT_ARM %08x, FAULT_STREAM %08x, FAULT_ENGINE %u) for job %08x after %zu jobs\n",
+         name.c_str(), plan.arm, plan.stream, plan.engine, job.identifier, sent_);
+
+  if (!WaitCredit()) return;
+  Submit(index);
+  if (!Quiesce("after a fault")) return;
+  const uint32_t armed = session_.MustRead(reg::kFaultArm, "FAULT_ARM");
+  if (armed != 0) {
+    verdict_.Fail(name + " still armed after its job, FAULT_ARM " + Hex(armed, 8));
+    session_.MustWrite(reg::kFaultArm, reg::kFaultDisarm, "FAULT_ARM");
+  }
+  const ModelJob* after = checker_.Find(job.identifier);
+  printf("fault: %s on job %08x, record %s\n", name.c_str(), job.identifier,
+         after->records ? "with the fault's outcome checked" : "missing");
+}
+
+void Run::CoreReset(size_t index) {
+  if (!Quiesce("before a core reset")) return;
+  session_.MustWrite(reg::kSysControl, reg::kCoreReset, "SYS_CONTROL");
+  for (unsigned round = 0; round < options_.reset_rounds; ++round) {
+    const Access access = session_.Read(reg::kCoreId);
+    if (!access.answered || access.status != RegisterStatus::kDomainReset)
+      verdict_.Fail("CORE_ID in the core reset answered " + access.Describe() + ", expected DOMAIN_RESET");
+  }
+  session_.MustWrite(reg::kSysControl, 0, "SYS_CONTROL");
+  const Time limit = session_.Now() + Microseconds(options_.wait_us);
+  Access access;
+  do {
+    access = session_.Read(reg::kCoreId);
+  } while (access.answered && access.status == RegisterStatus::kDomainReset && session_.Now() < limit);
+  if (!access.ok() || access.data != reg::kCoreIdValue)
+    verdict_.Fail("CORE_ID after the core reset: " + access.Describe());
+  fprintf(log_, "reset %zu %u\n", index, options_.reset_rounds + 1);
+  printf("reset: core reset alone after %zu jobs, held for %u register round trips\n", index,
+         options_.reset_rounds + 1);
+}
+
+int Run::Execute() {
+  jobs_ = PlanJobs(options_);
+  for (const PlannedJob& job : jobs_)
+    if (!checker_.AddJob(job.identifier, job.format, job.bytes))
+      throw UsageError("job identifier " + Hex(job.identifier, 8) + " used twice");
+  for (const auto& [name, after] : options_.faults) {
+    if (!FindFault(name)) throw UsageError("unknown fault " + name + " (see --help)");
+    if (after >= jobs_.size()) throw UsageError("--fault " + name + "@" + std::to_string(after) + ": no job after it");
+  }
+  for (unsigned after : options_.core_resets)
+    if (after > jobs_.size()) throw UsageError("--core-reset@" + std::to_string(after) + " is past the last job");
+
+  log_ = fopen(options_.log_path.c_str(), "w");
+  if (!log_) throw UsageError("cannot write the log " + options_.log_path);
+  fprintf(log_, "log 1\n");
+
+  const Identity identity = ReadIdentity(session_, options_, &verdict_);
+  fprintf(log_, "board %08x %08x %s\n", identity.sys_id, identity.core_id,
+          identity.build_known ? Hex(identity.build_id, 16).c_str() : "none");
+
+  // Run restart, with the link idle
+  std::string run_text = "none";
+  if (!options_.no_restart) {
+    session_.MustWrite(reg::kSysControl, reg::kRunRestart, "SYS_CONTROL");
+    const Time limit = session_.Now() + Microseconds(options_.wait_us);
+    uint32_t control = 0;
+    do {
+      control = session_.MustRead(reg::kSysControl, "SYS_CONTROL");
+    } while ((control & reg::kRunRestart) && session_.Now() < limit);
+    if (control & reg::kRunRestart) verdict_.Fail("RUN_RESTART still reads 1 after " + std::to_string(options_.wait_us) + " us");
+    uint32_t run = 0;
+    if (ReadOptional(session_, reg::kSysRun, &run, &verdict_)) run_text = std::to_string(run & 0xFF);
+    else verdict_.Absent("RUN_RESTART", "SYS_RUN is absent, so the restart cannot be confirmed");
+  }
+  fprintf(log_, "run %s\n", run_text.c_str());
+
+  // The link state from the board's own numbers
+  const uint32_t sequence = session_.MustRead(reg::kJobSequence, "JOB_SEQUENCE");
+  const uint32_t ring_ack = session_.MustRead(reg::kRingAck, "RING_ACK");
+  start_offset_ = session_.MustRead(reg::kRingWrite, "RING_WRITE");
+  session_.link().Restart(uint16_t(sequence), uint16_t(sequence >> 16), ring_ack);
+  session_.stream_sink = [this](uint32_t offset, const Bytes& bytes) { TakeStream(offset, bytes); };
+  printf("run: %zu jobs from sequence %u, stream from %08x (%u older bytes held)\n", jobs_.size(),
+         uint16_t(sequence + 1), start_offset_, start_offset_ - ring_ack);
+
+  // Jobs, with faults and resets between them. A fault sends the job it
+  // hits itself, so a second fault after the same count follows that job.
+  std::multimap<size_t, std::string> faults;
+  for (const auto& [name, after] : options_.faults) faults.emplace(after, name);
+  std::multiset<size_t> resets(options_.core_resets.begin(), options_.core_resets.end());
+  while (verdict_.failures == 0) {
+    const size_t position = sent_;
+    auto reset = resets.find(position);
+    if (reset != resets.end()) {
+      resets.erase(reset);
+      CoreReset(position);
+      continue;
+    }
+    auto fault = faults.find(position);
+    if (fault != faults.end() && position < jobs_.size()) {
+      const std::string name = fault->second;
+      faults.erase(fault);
+      ArmFault(name, position);
+      for (auto later = faults.find(position); later != faults.end(); later = faults.find(position)) {
+        faults.emplace(sent_, later->second);
+        faults.erase(later);
+      }
+      continue;
+    }
+    if (sent_ >= jobs_.size() || !WaitCredit()) break;
+    Submit(sent_);
+  }
+  Quiesce("at the end of the run");
+  const Time end = last_record_ > first_send_ ? last_record_ : session_.Now();
+
+  // Summary
+  std::vector<std::string> missing_lines;
+  const int missing = checker_.Missing(8, &missing_lines);
+  for (const std::string& line : missing_lines) printf("%s\n", line.c_str());
+  if (missing) verdict_.Fail(std::to_string(missing) + " jobs without a record");
+  if (checker_.partial_bytes()) verdict_.Fail("stream ends inside a record, " + std::to_string(checker_.partial_bytes()) + " bytes");
+  if (checker_.faults_seen() != faults_armed_)
+    verdict_.Fail(std::to_string(faults_armed_) + " faults armed, " + std::to_string(checker_.faults_seen()) +
+                  " fault outcomes seen");
+  if (faults_armed_) {
+    const uint32_t armed = session_.MustRead(reg::kFaultArm, "FAULT_ARM");
+    if (armed) verdict_.Fail("FAULT_ARM reads " + Hex(armed, 8) + " at the end of the run");
+  }
+
+  const LinkCounters& link = session_.link().counters();
+  const SessionCounters& own = session_.counters();
+  printf("link: %" PRIu64 " frames sent, %" PRIu64 " received, %" PRIu64 " chunks resent, %" PRIu64
+         " job timeouts, %" PRIu64 " link events, %" PRIu64 " gaps sent, %" PRIu64 " repeated result bytes, %" PRIu64
+         " acks, %" PRIu64 " request resends, %" PRIu64 " undecodable, %" PRIu64 " foreign\n",
+         link.frames_sent, link.frames_received, link.job_chunks_resent, link.job_timeouts, link.link_events,
+         link.gaps_sent, link.result_bytes_repeated, link.acks_sent, link.request_resends, own.decode_errors,
+         own.foreign_frames);
+  const uint16_t board_counters[] = {reg::kDroppedFrames, reg::kDuplicateChunks, reg::kDroppedChunks,
+                                     reg::kRxClockLosses, reg::kJobsIn, reg::kRecordsOut, reg::kRetries,
+                                     reg::kStored, reg::kErrors};
+  printf("board:");
+  for (uint16_t address : board_counters) {
+    const Access access = session_.Read(address);
+    printf(" %s %s", RegisterName(address).c_str(), access.ok() ? std::to_string(access.data).c_str() : "?");
+  }
+  printf("\n");
+
+  // Trace after the run
+  if (!options_.trace_path.empty()) {
+    Bytes trace;
+    uint32_t end_word = 0;
+    if (ReadTrace(session_, options_, &trace, &end_word, &verdict_)) {
+      if (!WriteFile(options_.trace_path, trace)) verdict_.Fail("cannot write " + options_.trace_path);
+      fprintf(log_, "trace %s %u %u\n", options_.trace_path.c_str(), 0u, end_word);
+      const int bad = DecodeTrace(trace, false);
+      if (bad) verdict_.Fail(std::to_string(bad) + " trace records not decoded");
+    }
+  }
+
+  const int failed = checker_.failed() + missing;
+  fprintf(log_, "end %zu %d %d\n", sent_, checker_.records(), checker_.failed());
+  fclose(log_);
+
+  const double seconds = double(end - first_send_) / 1e12;
+  char summary[400];
+  snprintf(summary, sizeof(summary),
+           "%zu jobs, %d records checked (%d zlib and %d raw inflated by zlib), %d failed; "
+           "jobs %.2f MB/s, results %.2f MB/s over %.3f ms; %" PRIu64 " link events, %" PRIu64 " chunks resent",
+           sent_, checker_.records(), checker_.zlib_inflated(), checker_.raw_inflated(), failed,
+           seconds > 0 ? job_bytes_ / seconds / 1e6 : 0.0, seconds > 0 ? record_bytes_ / seconds / 1e6 : 0.0,
+           seconds * 1e3, link.link_events, link.job_chunks_resent);
+  verdict_.failures += checker_.failed();
+  return verdict_.Finish("RUN", summary, options_.allow_absent);
+}
+
+int CommandRun(const Options& options) {
+  auto session = OpenSession(options);
+  Verdict verdict;
+  Run run(*session, options, verdict);
+  const int status = run.Execute();
+  session->Close();
+  return status;
+}
+
+// ----------------------------------------------------------------------------
+// replay
+// ----------------------------------------------------------------------------
+
+int CommandReplay(const Options& options) {
+  if (options.arguments.size() != 2) throw UsageError("replay needs a LOG and a TRACE");
+  for (const std::string& path : options.arguments)
+    if (access(path.c_str(), R_OK) != 0) throw UsageError("cannot read " + path);
+  fflush(stdout);
+  const pid_t child = fork();
+  if (child == 0) {
+    execlp(options.replay_program.c_str(), options.replay_program.c_str(), options.arguments[0].c_str(),
+           options.arguments[1].c_str(), static_cast<char*>(nullptr));
+    printf("REPLAY FAILED: cannot start %s: %s\n", options.replay_program.c_str(), strerror(errno));
+    _exit(2);
+  }
+  int status = 0;
+  if (child < 0 || waitpid(child, &status, 0) < 0) {
+    printf("REPLAY FAILED: cannot run %s\n", options.replay_program.c_str());
+    return 2;
+  }
+  if (WIFSIGNALED(status)) {
+    printf("REPLAY FAILED: %s ended by signal %d\n", options.replay_program.c_str(), WTERMSIG(status));
+    return 2;
+  }
+  return WEXITSTATUS(status);
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  setvbuf(stdout, nullptr, _IOLBF, 0);
+  Options options;
+  try {
+    options = ParseOptions(argc, argv);
+    if (options.command == "status") return CommandStatus(options);
+    if (options.command == "run") return CommandRun(options);
+    if (options.command == "drain") return CommandDrain(options);
+    if (options.command == "fault") return CommandFault(options);
+    if (options.command == "trace") return CommandTrace(options);
+    if (options.command == "decode") return CommandDecode(options);
+    if (options.command == "replay") return CommandReplay(options);
+    throw UsageError("unknown command " + options.command + " (see --help)");
+  } catch (const UsageError& error) {
+    fprintf(stderr, "talavera-host: %s\n", error.what());
+    return 2;
+  } catch (const std::exception& error) {
+    const std::string command = options.command.empty() ? "RUN" : options.command;
+    std::string upper;
+    for (char c : command) upper += char(toupper(c));
+    printf("%s FAILED: %s\n", upper.c_str(), error.what());
+    return 1;
+  }
+}

@@ -1,0 +1,92 @@
+// ============================================================================
+// records.h
+// Result records checked against the model and zlib
+// ============================================================================
+#pragma once
+
+#include <cstdint>
+#include <map>
+#include <string>
+#include <vector>
+
+#include "verify_model.h"
+
+namespace talavera_host {
+
+using verify_model::Bytes;
+
+constexpr size_t kRecordHeaderBytes = 32;
+constexpr int kMinMatch = 3;
+
+// Job with the model's stream and decode, as the chip bench builds them
+struct ModelJob {
+  uint32_t identifier = 0;
+  verify_model::Format format = verify_model::Format::Raw;
+  Bytes source;
+  verify_model::Stream stream;
+  verify_model::Decode decode;
+  bool fault = false;  // the record must show fault_outcome
+  verify_model::Outcome fault_outcome;
+  bool may_be_lost = false;
+  int records = 0;
+};
+
+// Record as it first became whole in the result stream
+struct CompletedRecord {
+  uint32_t offset = 0;
+  Bytes bytes;
+  bool passed = false;
+};
+
+// Bytes of a record from its first 32
+size_t RecordBytes(const uint8_t* header);
+
+class RecordChecker {
+ public:
+  // Model the job; false if the identifier is taken
+  bool AddJob(uint32_t identifier, verify_model::Format format, Bytes source);
+
+  // Job by identifier, or null
+  const ModelJob* Find(uint32_t identifier) const;
+
+  // The job's record must show this outcome instead of the model's
+  void ExpectFault(uint32_t identifier, const verify_model::Outcome& outcome);
+
+  // The job may end without a record
+  void MayBeLost(uint32_t identifier);
+
+  // Stream bytes from the given offset; whole records are checked
+  void Take(uint32_t offset, const Bytes& bytes, std::vector<CompletedRecord>* completed);
+
+  // The outcome the model gives when no fault is armed
+  static verify_model::Outcome PlainOutcome(const ModelJob& job);
+
+  int records() const { return records_; }
+  int failed() const { return failed_; }
+  int zlib_inflated() const { return zlib_inflated_; }
+  int raw_inflated() const { return raw_inflated_; }
+  int faults_seen() const { return faults_seen_; }
+  size_t partial_bytes() const { return pending_.size(); }
+
+  // Jobs still owing a record, listed up to limit
+  int Missing(int limit, std::vector<std::string>* lines) const;
+
+  // Jobs whose record has arrived
+  bool HasRecord(uint32_t identifier) const;
+
+ private:
+  bool Check(uint32_t offset, const Bytes& record);
+  bool Inflate(const ModelJob& job, const Bytes& record, uint32_t offset);
+  void Fail(uint32_t identifier, uint32_t offset, const std::string& what);
+
+  std::map<uint32_t, ModelJob> jobs_;
+  Bytes pending_;
+  uint32_t pending_offset_ = 0;
+  int records_ = 0;
+  int failed_ = 0;
+  int zlib_inflated_ = 0;
+  int raw_inflated_ = 0;
+  int faults_seen_ = 0;
+};
+
+}  // namespace talavera_host
