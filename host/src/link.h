@@ -129,6 +129,9 @@ class LinkHost {
   // Frames sent so far for the outstanding request
   unsigned RequestAttempts() const { return request_.attempts; }
 
+  // Time at which the outstanding request is sent again
+  Time RequestDeadline() const { return request_send_ ? 0 : request_.deadline; }
+
   // Give up the outstanding request
   void CancelRequest();
 

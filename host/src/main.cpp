@@ -67,6 +67,7 @@ run options:
   --log FILE             run log (default talavera-run.log)
   --trace FILE           read the trace into FILE after the run
   --wait US              longest wait for a credit or a record, in microseconds (default 20000)
+  --expect-link-events N fail unless N LINK_EVENT frames arrive after the first job
   --allow-absent         report registers and frames the image lacks without failing
 
 trace options:
@@ -112,6 +113,7 @@ struct Options {
   std::string log_path = "talavera-run.log";
   std::string trace_path;
   double wait_us = 20000;
+  unsigned expect_link_events = 0;
   bool allow_absent = false;
 
   bool register_window = false;
@@ -236,6 +238,8 @@ Options ParseOptions(int argc, char** argv) {
       options.trace_path = value(word, &inline_value);
     } else if (word == "--wait") {
       options.wait_us = ParseReal(value(word, &inline_value), "--wait");
+    } else if (word == "--expect-link-events") {
+      options.expect_link_events = unsigned(ParseNumber(value(word, &inline_value), "--expect-link-events"));
     } else if (word == "--allow-absent") {
       options.allow_absent = true;
     } else if (word == "--register-window") {
@@ -790,8 +794,13 @@ class Run {
   uint64_t record_bytes_ = 0;
   uint64_t skipped_bytes_ = 0;
   Time first_send_ = 0;
+  Time last_accept_ = 0;
+  Time first_record_ = 0;
   Time last_record_ = 0;
+  uint64_t first_record_bytes_ = 0;
+  uint64_t accepted_seen_ = 0;
   int faults_armed_ = 0;
+  uint64_t link_events_before_ = 0;
 };
 
 void Run::TakeStream(uint32_t offset, const Bytes& bytes) {
@@ -805,6 +814,10 @@ void Run::TakeStream(uint32_t offset, const Bytes& bytes) {
   checker_.Take(offset + skip, Bytes(bytes.begin() + skip, bytes.end()), &completed);
   for (const CompletedRecord& record : completed) {
     fprintf(log_, "record %08x %s\n", record.offset, HexBytes(record.bytes.data(), record.bytes.size()).c_str());
+    if (record_bytes_ == 0) {
+      first_record_ = session_.Now();
+      first_record_bytes_ = record.bytes.size();
+    }
     record_bytes_ += record.bytes.size();
     last_record_ = session_.Now();
   }
@@ -837,7 +850,10 @@ void Run::Submit(size_t index) {
   job.identifier = planned.identifier;
   job.zlib = planned.format == verify_model::Format::Zlib;
   job.bytes = planned.bytes;
-  if (sent_ == 0) first_send_ = session_.Now();
+  if (sent_ == 0) {
+    first_send_ = session_.Now();
+    link_events_before_ = session_.counters().link_events;
+  }
   session_.link().SubmitJob(std::move(job));
   fprintf(log_, "job %08x %s %zu %s\n", planned.identifier, job.zlib ? "zlib" : "raw", planned.bytes.size(),
           HexBytes(planned.bytes.data(), planned.bytes.size()).c_str());
@@ -950,6 +966,12 @@ int Run::Execute() {
   start_offset_ = session_.MustRead(reg::kRingWrite, "RING_WRITE");
   session_.link().Restart(uint16_t(sequence), uint16_t(sequence >> 16), ring_ack);
   session_.stream_sink = [this](uint32_t offset, const Bytes& bytes) { TakeStream(offset, bytes); };
+  session_.after_frame = [this] {
+    if (session_.link().counters().jobs_accepted != accepted_seen_) {
+      accepted_seen_ = session_.link().counters().jobs_accepted;
+      last_accept_ = session_.Now();
+    }
+  };
   printf("run: %zu jobs from sequence %u, stream from %08x (%u older bytes held)\n", jobs_.size(),
          uint16_t(sequence + 1), start_offset_, start_offset_ - ring_ack);
 
@@ -992,6 +1014,10 @@ int Run::Execute() {
   if (checker_.faults_seen() != faults_armed_)
     verdict_.Fail(std::to_string(faults_armed_) + " faults armed, " + std::to_string(checker_.faults_seen()) +
                   " fault outcomes seen");
+  const uint64_t link_events = session_.counters().link_events - link_events_before_;
+  if (link_events < options_.expect_link_events)
+    verdict_.Fail(std::to_string(link_events) + " LINK_EVENT frames during the run, " +
+                  std::to_string(options_.expect_link_events) + " expected");
   if (faults_armed_) {
     const uint32_t armed = session_.MustRead(reg::kFaultArm, "FAULT_ARM");
     if (armed) verdict_.Fail("FAULT_ARM reads " + Hex(armed, 8) + " at the end of the run");
@@ -1031,14 +1057,21 @@ int Run::Execute() {
   fprintf(log_, "end %zu %d %d\n", sent_, checker_.records(), checker_.failed());
   fclose(log_);
 
-  const double seconds = double(end - first_send_) / 1e12;
+  // Jobs from the first send to the last acceptance, results from the end of
+  // the first record to the end of the last, so the fill of the pipeline
+  // counts in neither
+  const double job_seconds = double(last_accept_ - first_send_) / 1e12;
+  const double result_seconds = double(last_record_ - first_record_) / 1e12;
+  const double job_rate = last_accept_ > first_send_ ? job_bytes_ / job_seconds / 1e6 : 0.0;
+  const double result_rate =
+      last_record_ > first_record_ ? (record_bytes_ - first_record_bytes_) / result_seconds / 1e6 : 0.0;
   char summary[400];
   snprintf(summary, sizeof(summary),
            "%zu jobs, %d records checked (%d zlib and %d raw inflated by zlib), %d failed; "
-           "jobs %.2f MB/s, results %.2f MB/s over %.3f ms; %" PRIu64 " link events, %" PRIu64 " chunks resent",
-           sent_, checker_.records(), checker_.zlib_inflated(), checker_.raw_inflated(), failed,
-           seconds > 0 ? job_bytes_ / seconds / 1e6 : 0.0, seconds > 0 ? record_bytes_ / seconds / 1e6 : 0.0,
-           seconds * 1e3, link.link_events, link.job_chunks_resent);
+           "jobs %.2f MB/s, results %.2f MB/s, %.3f ms in all; %" PRIu64 " link events in the run, %" PRIu64
+           " chunks resent",
+           sent_, checker_.records(), checker_.zlib_inflated(), checker_.raw_inflated(), failed, job_rate,
+           result_rate, double(end - first_send_) / 1e9, link_events, link.job_chunks_resent);
   verdict_.failures += checker_.failed();
   return verdict_.Finish("RUN", summary, options_.allow_absent);
 }

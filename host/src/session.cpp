@@ -70,6 +70,7 @@ void Session::Handle(const std::vector<uint8_t>& bytes) {
   link_.TakeStream(&stream_);
   if (!stream_.empty() && stream_sink)
     stream_sink(link_.expected_offset() - uint32_t(stream_.size()), stream_);
+  if (after_frame) after_frame();
 }
 
 void Session::Step(Time until) {
@@ -104,8 +105,7 @@ Access Session::Complete(Response* response) {
       access.attempts = response->attempts;
       return access;
     }
-    if (give_up == kNever && link_.RequestAttempts() >= attempts_)
-      give_up = transport_->Now() + config_.register_timeout;
+    if (give_up == kNever && link_.RequestAttempts() >= attempts_) give_up = link_.RequestDeadline();
     if (transport_->Now() >= give_up) {
       access.attempts = link_.RequestAttempts();
       link_.CancelRequest();

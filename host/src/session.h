@@ -100,6 +100,9 @@ class Session {
   // Stream bytes in order, with the offset of the first
   std::function<void(uint32_t, const Bytes&)> stream_sink;
 
+  // Called after every frame taken by the link
+  std::function<void()> after_frame;
+
   // Send every frame due, then take at most one frame by the deadline
   void Step(Time until);
 

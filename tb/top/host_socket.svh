@@ -21,6 +21,12 @@
   int    socket_frames_out = 0;
   int    socket_frames_link_down = 0;
 
+  // Planted: one byte of the n-th RESULT_DATA payload inverted after the
+  // FCS check, so the program must report a wrong record
+  int     plant_result = 0;
+  int     plant_byte   = 9;
+  int     result_frames_out = 0;
+
   // Scripted link loss: the PHY's link bit falls and RXC stops briefly, which
   // cuts the frame on the line, as in the link_loss test
   longint link_loss_at_us = -1;
@@ -63,7 +69,18 @@
       #(step > 8000 ? 8000 : step);
     end
     if (frames_to_host > 0) begin
-      while (to_host[0] != FRAME_END) host_socket_put_byte(to_host.pop_front());
+      int position = 0;
+      bit planted  = 0;
+      if (to_host.size() > 14 && to_host[14] == 'h81) begin
+        result_frames_out++;
+        planted = result_frames_out == plant_result;
+      end
+      while (to_host[0] != FRAME_END) begin
+        int value = to_host.pop_front();
+        if (planted && position == 30 + plant_byte) value = value ^ 'hFF;
+        host_socket_put_byte(value);
+        position++;
+      end
       void'(to_host.pop_front());
       frames_to_host--;
       socket_frames_out++;
@@ -76,6 +93,8 @@
     longint deadline;
     int     kind;
     host_model_off = 1;
+    void'($value$plusargs("socket_plant_result=%d", plant_result));
+    void'($value$plusargs("socket_plant_byte=%d", plant_byte));
     button_n = 0;
     #2_000_000;
     button_n = 1;
