@@ -4,7 +4,7 @@
 # ============================================================================
 
 DOCS_BUILD   := $(BUILD)/docs
-DOCS_MAIN    := specification interface design_review test_plan handoff
+DOCS_MAIN    := specification interface design_review test_plan handoff host_program_guide
 DOCS_RENDER  := python3 -m docutils --halt=warning --report=warning --exit-status=warning
 DOCS_NUMBERS := python3 scripts/docs_numbers.py --specification doc/specification.rst \
                 --interfaces doc/interface.rst --crossings constraints/crossings.txt --handoff doc/handoff.rst

@@ -18,7 +18,7 @@ LAB_FAULTS    := --fault COMPARE_PARITY@4 --fault RETRY_PARITY@8 --fault STORED_
                  --fault EVEN_CORRUPTION@16 --fault STREAM_FLIP@20 --fault MISMATCH@24 --fault ADLER@28 \
                  --core-reset@32
 
-.PHONY: host-program host-program-sim
+.PHONY: host-program host-program-sim host-program-bridge
 CI_TESTS += host-program-sim
 
 host-program: model-lib
@@ -76,3 +76,14 @@ host-program-sim: host-program system-build
 	! python3 host/inflate_log.py $(LAB_BUILD)/plant-zlib.run > $(LAB_BUILD)/plant-zlib.log
 	grep -m 1 "INFLATE FAILED" $(LAB_BUILD)/plant-zlib.log
 	@echo "host-program-sim: status, mixed run through a link loss, seven faults and a core reset, trace read and decode passed; planted record and zlib faults caught"
+
+# ----------------------------------------------------------------------------
+# Raw transport against the chip bench over a veth pair, outside CI
+# ----------------------------------------------------------------------------
+
+# Needs root. The bench is simulated in 2 us steps while no frame waits, and
+# the program's timeouts are scaled to wall time.
+host-program-bridge: host-program system-build
+	rm -rf $(LAB_BUILD)-bridge
+	host/bridge_run.sh $(HOST_PROGRAM) $(LAB_BENCH) $(LAB_BUILD)-bridge $(LAB_JOBS) --count 24 --allow-absent
+	python3 host/inflate_log.py $(LAB_BUILD)-bridge/bridge.run

@@ -39,7 +39,8 @@ Times are picoseconds of simulated time, 64 bits, little-endian.
    ====  =========  =========  ==================================================================
    01    SEND       to bench   frame bytes; the PHY model sends the frame with preamble and FCS
                                behind any frame already on the line
-   02    RUN        to bench   deadline; simulate until a frame arrives or the deadline passes
+   02    RUN        to bench   deadline; simulate until a frame arrives or the deadline passes,
+                               a deadline of all ones until a frame arrives
    03    QUIT       to bench   none; the testbench ends and prints its verdict
    81    HELLO      to host    time, then text naming the testbench; sent once on connection
    82    FRAME      to host    time, then frame bytes; ends a RUN
@@ -59,7 +60,9 @@ sends a job only when the job's sequence number is at or below the credit
 limit, in sequence order and never more than two jobs ahead of the last
 accepted number, which is the board's own bound. It takes the board's last
 accepted number and credit limit only when they are ahead of its own (within
-2^15), as section 10 requires.
+2^15), as section 10 requires. The last accepted number is taken from
+RESULT_DATA and STATUS frames only, because REG_RESPONSE and TRACE_DATA carry
+the register sequence in those bytes.
 
 .. table:: Table 17.3 Host link state
 
@@ -79,7 +82,14 @@ job has been accepted for the job timeout (1 ms on a board, set by an option
 of the user guide), and at once when a frame with LINK_EVENT
 arrives. It answers every RESULT_DATA frame, a repeated one too, with a frame
 that carries its expected offset, and sets GAP in its next frame when a
-RESULT_DATA frame starts above the expected offset. A register or trace
+RESULT_DATA frame starts above the expected offset. The answer may wait up
+to the ACK delay (40 us by default) for a job chunk to carry the offset,
+which keeps ACK frames off a line that is busy with jobs: at 4096-byte jobs
+an ACK for every RESULT_DATA frame held the job rate at 114.4 MB/s in the
+chip testbench, and the delay gives 118.0 MB/s. GAP is not set again
+until the expected offset moves, because every frame already on the line
+behind the missing one would otherwise restart the sender once more. A lost
+GAP is covered by the board's replay timeout. A register or trace
 request is sent again with the same sequence number when no response has
 arrived within the register timeout, so a lost request or response is
 executed once. The resend of a job is logged once, with the job.
@@ -116,7 +126,8 @@ stream byte that the link sends again never appears twice.
    Keyword   Fields
    ========  ============================================================================
    log       format version (1)
-   board     SYS_ID, CORE_ID and BUILD_ID as read at the start, in hexadecimal
+   board     SYS_ID, CORE_ID and BUILD_ID as read at the start, in hexadecimal,
+             BUILD_ID as "none" for an image without the BUILD_ID registers
    run       run number (SYS_RUN after the run restart), or "none" for a run without
              a restart
    job       identifier (8 digits), raw or zlib, length n, the n job bytes
@@ -124,7 +135,7 @@ stream byte that the link sends again never appears twice.
              the number of jobs sent before it was armed
    reset     number of jobs sent before a core reset alone, and its length in register
              round trips
-   record    result stream offset (8 digits), the record bytes
+   record    result stream offset (8 hexadecimal digits), the record bytes
    trace     name of the trace file read after the run, and its first and end words
    end       jobs, records, records failed, in decimal
    ========  ============================================================================

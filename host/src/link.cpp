@@ -25,6 +25,7 @@ void LinkHost::Restart(uint16_t last_accepted, uint16_t credit_limit, uint32_t e
   gap_pending_ = false;
   gap_sent_ = false;
   ack_due_ = false;
+  ack_deadline_ = kNever;
   stream_.clear();
 }
 
@@ -81,7 +82,7 @@ void LinkHost::Receive(const Frame& frame, Time now) {
   switch (frame.type) {
     case FrameType::kResultData:
       TakeNumbers(frame, true, now);
-      TakeResult(frame);
+      TakeResult(frame, now);
       break;
     case FrameType::kStatus:
       TakeNumbers(frame, true, now);
@@ -127,8 +128,9 @@ void LinkHost::TakeNumbers(const Frame& frame, bool with_last_accepted, Time now
     counters_.stale_numbers++;
 }
 
-void LinkHost::TakeResult(const Frame& frame) {
+void LinkHost::TakeResult(const Frame& frame, Time now) {
   counters_.result_frames++;
+  if (!ack_due_) ack_deadline_ = now + config_.ack_delay;
   ack_due_ = true;
   const uint32_t count = uint32_t(frame.payload.size());
   const uint32_t behind = expected_offset_ - frame.offset;
@@ -244,6 +246,7 @@ bool LinkHost::TakeResponse(Response* response) {
 Time LinkHost::NextDeadline() const {
   Time deadline = job_deadline_;
   if (RequestOutstanding() && !request_send_) deadline = std::min(deadline, request_.deadline);
+  if (ack_due_ && !gap_pending_) deadline = std::min(deadline, ack_deadline_);
   return deadline;
 }
 
@@ -258,6 +261,7 @@ void LinkHost::Finish(Frame* frame) {
     counters_.gaps_sent++;
   }
   ack_due_ = false;
+  ack_deadline_ = kNever;
   counters_.frames_sent++;
 }
 
@@ -308,7 +312,7 @@ bool LinkHost::NextFrame(Time now, Frame* frame) {
   }
 
   // Acknowledgement of every RESULT_DATA frame
-  if (ack_due_ || gap_pending_) {
+  if (gap_pending_ || (ack_due_ && now >= ack_deadline_)) {
     *frame = MakeAck();
     counters_.acks_sent++;
     Finish(frame);

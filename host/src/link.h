@@ -32,6 +32,7 @@ struct LinkConfig {
   Time register_timeout = kPicosecondsPerMillisecond;
   uint16_t first_register_sequence = 1;
   unsigned jobs_ahead = 2;  // job buffers of the board
+  Time ack_delay = 0;       // an ACK waits this long for a job chunk to carry the offset
 };
 
 struct Job {
@@ -170,7 +171,7 @@ class LinkHost {
   };
 
   void TakeNumbers(const Frame& frame, bool with_last_accepted, Time now);
-  void TakeResult(const Frame& frame);
+  void TakeResult(const Frame& frame, Time now);
   void TakeResponseFrame(const Frame& frame, Time now);
   void ResendJobs();
   bool StartRequest(const Outstanding& request, Time now);
@@ -195,6 +196,7 @@ class LinkHost {
   bool gap_pending_ = false;
   bool gap_sent_ = false;  // no further GAP until the offset moves
   bool ack_due_ = false;
+  Time ack_deadline_ = kNever;
   std::vector<uint8_t> stream_;
 
   // Requests

@@ -3,6 +3,7 @@
 // talavera-host, the lab host program
 // ============================================================================
 
+#include <signal.h>
 #include <sys/wait.h>
 #include <unistd.h>
 
@@ -39,6 +40,8 @@ Commands:
   trace FILE             read the trace region into FILE
   decode FILE            print the records of a trace file
   replay LOG TRACE       run the replay program on a run log and a trace file
+  bridge                 forward frames between a testbench (--sim) and an interface
+                         (--interface), simulating in steps of --step US
 
 Transport (one of):
   --interface IF         raw packet socket on network interface IF (needs CAP_NET_RAW)
@@ -49,6 +52,7 @@ Link options:
   --job-timeout US       job resend timeout in microseconds (default 1000)
   --register-timeout US  register and trace request timeout in microseconds (default 1000)
   --attempts N           frames sent for one request before it fails (default 8)
+  --ack-delay US         time an ACK waits for a job chunk to carry the offset (default 40)
   --connect-wait S       seconds to wait for the testbench socket (default 60)
   --verbose              print every frame received
 
@@ -77,6 +81,9 @@ trace options:
 replay options:
   --program PATH         replay program (default replay)
 
+bridge options:
+  --step US              simulated time of one step when no frame is waiting (default 2)
+
 Faults: COMPARE_PARITY RETRY_PARITY STORED_PARITY EVEN_CORRUPTION STREAM_FLIP MISMATCH ADLER
 Every command ends with a verdict line and exits 0 only when every check passed.
 )";
@@ -95,6 +102,7 @@ struct Options {
   double job_timeout_us = 1000;
   double register_timeout_us = 1000;
   unsigned attempts = 8;
+  double ack_delay_us = 40;
   double connect_wait = 60;
   bool verbose = false;
 
@@ -119,6 +127,7 @@ struct Options {
   bool register_window = false;
   bool decode = false;
   std::string replay_program = "replay";
+  double step_us = 2;
 };
 
 class UsageError : public std::runtime_error {
@@ -190,6 +199,9 @@ Options ParseOptions(int argc, char** argv) {
     } else if (word == "--attempts") {
       options.attempts = unsigned(ParseNumber(value(word, &inline_value), "--attempts"));
       if (options.attempts == 0) throw UsageError("--attempts must be at least 1");
+    } else if (word == "--ack-delay") {
+      const std::string text = value(word, &inline_value);
+      options.ack_delay_us = text == "0" ? 0 : ParseReal(text, "--ack-delay");
     } else if (word == "--connect-wait") {
       options.connect_wait = ParseReal(value(word, &inline_value), "--connect-wait");
     } else if (word == "--verbose") {
@@ -246,6 +258,8 @@ Options ParseOptions(int argc, char** argv) {
       options.register_window = true;
     } else if (word == "--decode") {
       options.decode = true;
+    } else if (word == "--step") {
+      options.step_us = ParseReal(value(word, &inline_value), "--step");
     } else if (word == "--program") {
       options.replay_program = value(word, &inline_value);
     } else if (word.rfind("-", 0) == 0) {
@@ -293,6 +307,7 @@ std::unique_ptr<Session> OpenSession(const Options& options) {
   config.board_address = options.board_address;
   config.job_timeout = Microseconds(options.job_timeout_us);
   config.register_timeout = Microseconds(options.register_timeout_us);
+  config.ack_delay = Microseconds(options.ack_delay_us);
   // A stored response from an earlier program must not answer the first request
   config.first_register_sequence = uint16_t(getpid() * 7919u + uint32_t(transport->Now() >> 20));
   if (!options.sim_path.empty()) config.first_register_sequence = 1;
@@ -1113,6 +1128,56 @@ int CommandReplay(const Options& options) {
   return WEXITSTATUS(status);
 }
 
+// ----------------------------------------------------------------------------
+// bridge
+// ----------------------------------------------------------------------------
+
+volatile sig_atomic_t bridge_stop = 0;
+
+void StopBridge(int) { bridge_stop = 1; }
+
+// The testbench stands in for a board on a network interface. It simulates
+// only while no frame waits on the interface, one step at a time, so the
+// program on the other end sees the board at the testbench's own speed.
+int CommandBridge(const Options& options) {
+  if (options.sim_path.empty() || options.interface.empty())
+    throw UsageError("bridge needs --sim PATH and --interface IF");
+  auto bench = OpenSimTransport(options.sim_path, options.connect_wait);
+  auto line = OpenRawTransport(options.interface, true);
+  printf("bridge: %s to %s, steps of %.3f us\n", bench->Description().c_str(), line->Description().c_str(),
+         options.step_us);
+  signal(SIGINT, StopBridge);
+  signal(SIGTERM, StopBridge);
+
+  const Time step = Microseconds(options.step_us);
+  const Time wall_start = line->Now();
+  const Time simulated_start = bench->Now();
+  uint64_t to_board = 0, to_host = 0;
+  std::string ended = "stopped";
+  try {
+    while (!bridge_stop) {
+      std::vector<uint8_t> frame;
+      while (line->Receive(0, &frame)) {
+        bench->Send(frame);
+        to_board++;
+      }
+      if (bench->Receive(bench->Now() + step, &frame)) {
+        line->Send(frame);
+        to_host++;
+      }
+    }
+    bench->Close();
+  } catch (const TransportError& error) {
+    ended = error.what();
+  }
+  const double wall = double(line->Now() - wall_start) / 1e12;
+  const double simulated = double(bench->Now() - simulated_start) / 1e12;
+  printf("bridge: %s; %" PRIu64 " frames to the board, %" PRIu64 " to the host, %.3f ms simulated in %.1f s, "
+         "%.1f us simulated a second\n",
+         ended.c_str(), to_board, to_host, simulated * 1e3, wall, wall > 0 ? simulated * 1e6 / wall : 0.0);
+  return 0;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1127,6 +1192,7 @@ int main(int argc, char** argv) {
     if (options.command == "trace") return CommandTrace(options);
     if (options.command == "decode") return CommandDecode(options);
     if (options.command == "replay") return CommandReplay(options);
+    if (options.command == "bridge") return CommandBridge(options);
     throw UsageError("unknown command " + options.command + " (see --help)");
   } catch (const UsageError& error) {
     fprintf(stderr, "talavera-host: %s\n", error.what());

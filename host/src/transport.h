@@ -45,8 +45,9 @@ class Transport {
   virtual void Close() {}
 };
 
-// Raw packet socket on a network interface
-std::unique_ptr<Transport> OpenRawTransport(const std::string& interface);
+// Raw packet socket on a network interface, promiscuous where it stands in
+// for the board
+std::unique_ptr<Transport> OpenRawTransport(const std::string& interface, bool promiscuous = false);
 
 // Stream socket to the chip testbench; waits up to connect_seconds for it
 std::unique_ptr<Transport> OpenSimTransport(const std::string& path, double connect_seconds);

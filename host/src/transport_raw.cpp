@@ -8,6 +8,7 @@
 #include <net/if.h>
 #include <netinet/if_ether.h>
 #include <poll.h>
+#include <signal.h>
 #include <sys/ioctl.h>
 #include <sys/socket.h>
 #include <time.h>
@@ -31,7 +32,7 @@ Time MonotonicNow() {
 
 class RawTransport : public Transport {
  public:
-  explicit RawTransport(const std::string& interface) : interface_(interface) {
+  RawTransport(const std::string& interface, bool promiscuous) : interface_(interface) {
     socket_ = socket(AF_PACKET, SOCK_RAW, htons(kEtherType));
     if (socket_ < 0)
       throw TransportError("raw: packet socket: " + std::string(strerror(errno)) +
@@ -54,6 +55,14 @@ class RawTransport : public Transport {
     bound.sll_ifindex = index_;
     if (bind(socket_, reinterpret_cast<sockaddr*>(&bound), sizeof(bound)) < 0)
       throw TransportError("raw: bind to " + interface + ": " + strerror(errno));
+
+    if (promiscuous) {
+      packet_mreq membership{};
+      membership.mr_ifindex = index_;
+      membership.mr_type = PACKET_MR_PROMISC;
+      if (setsockopt(socket_, SOL_PACKET, PACKET_ADD_MEMBERSHIP, &membership, sizeof(membership)) < 0)
+        throw TransportError("raw: promiscuous mode on " + interface + ": " + strerror(errno));
+    }
 
     // Own frames are not looped back where the kernel allows it; the
     // packet type is checked on every frame as well
@@ -78,27 +87,30 @@ class RawTransport : public Transport {
     }
   }
 
+  // A deadline already passed still takes a frame that is waiting
   bool Receive(Time deadline, std::vector<uint8_t>* frame) override {
     uint8_t buffer[2048];
     for (;;) {
       const Time now = MonotonicNow();
-      if (now >= deadline) return false;
-      const Time wait = deadline - now;
-      const int milliseconds =
-          deadline == kNever ? -1 : int(std::min<Time>((wait + kPicosecondsPerMillisecond - 1) / kPicosecondsPerMillisecond, 1000));
+      const Time wait = deadline > now ? std::min<Time>(deadline - now, 1000 * kPicosecondsPerMillisecond) : 0;
+      const timespec timeout{time_t(wait / (1000 * kPicosecondsPerMillisecond)),
+                             long(wait % (1000 * kPicosecondsPerMillisecond) / kPicosecondsPerNanosecond)};
       pollfd ready{socket_, POLLIN, 0};
-      const int events = poll(&ready, 1, milliseconds);
+      const int events = ppoll(&ready, 1, &timeout, nullptr);
       if (events < 0 && errno != EINTR) throw TransportError("raw: poll: " + std::string(strerror(errno)));
-      if (events <= 0) continue;
-
-      sockaddr_ll from{};
-      socklen_t from_size = sizeof(from);
-      ssize_t got = recvfrom(socket_, buffer, sizeof(buffer), 0, reinterpret_cast<sockaddr*>(&from), &from_size);
-      if (got < 0 && errno == EINTR) continue;
-      if (got < 0) throw TransportError("raw: receive on " + interface_ + ": " + strerror(errno));
-      if (from.sll_pkttype == PACKET_OUTGOING) continue;
-      frame->assign(buffer, buffer + got);
-      return true;
+      if (events > 0) {
+        sockaddr_ll from{};
+        socklen_t from_size = sizeof(from);
+        ssize_t got =
+            recvfrom(socket_, buffer, sizeof(buffer), 0, reinterpret_cast<sockaddr*>(&from), &from_size);
+        if (got < 0 && errno != EINTR) throw TransportError("raw: receive on " + interface_ + ": " + strerror(errno));
+        if (got > 0 && from.sll_pkttype != PACKET_OUTGOING) {
+          frame->assign(buffer, buffer + got);
+          return true;
+        }
+        continue;
+      }
+      if (MonotonicNow() >= deadline) return false;
     }
   }
 
@@ -122,8 +134,8 @@ class RawTransport : public Transport {
 
 }  // namespace
 
-std::unique_ptr<Transport> OpenRawTransport(const std::string& interface) {
-  return std::make_unique<RawTransport>(interface);
+std::unique_ptr<Transport> OpenRawTransport(const std::string& interface, bool promiscuous) {
+  return std::make_unique<RawTransport>(interface, promiscuous);
 }
 
 }  // namespace talavera_host

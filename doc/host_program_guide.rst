@@ -1,0 +1,228 @@
+===================================================
+Talavera Verify Subsystem: Host Program User Guide
+===================================================
+
+.. sectnum::
+
+Design
+======
+
+talavera-host runs one board over the link of section 10 of the
+specification. It keeps the host side of the link rules in a state machine
+of its own (LinkHost), sends jobs as fast as the credits allow, cuts the
+result stream into records and checks each one against the bit-exact model
+and, for every stream or stored record, against zlib's inflater. It also
+arms the faults of the core, resets the core, reads the trace and starts
+replay. Every command prints a verdict line and exits with status 0 only
+when every check passed, 1 when a check failed and 2 on a usage error.
+
+The program is built by make host-program into build/host/talavera-host. It
+is C++17, built with g++ at -O2 and linked with the model library
+(libverify_model.a) and zlib (zlib1g-dev).
+
+Transports
+==========
+
+A transport moves frames from the destination address to the end of the
+payload and tells the time (table 17.1 of the specification). The program
+takes exactly one of the two options of table 2.1.
+
+.. table:: Table 2.1 Transport options
+
+   ==================  ===========================================================================
+   Option              Transport
+   ==================  ===========================================================================
+   --interface IF      raw packet socket on interface IF for EtherType 0x88B5, with the
+                       interface's own address as the source; needs CAP_NET_RAW
+   --sim PATH          stream socket to a chip testbench started with +host_socket=PATH; the
+                       program waits up to --connect-wait seconds for the testbench to listen
+   ==================  ===========================================================================
+
+With the sim transport every time is simulated time, so the timeouts of a
+run in simulation are given in simulated microseconds and a run is
+repeatable. The chip testbench (tb_top) serves the socket in place of a
+named test. It releases the chip reset 2 us into the simulation, listens,
+greets the program with HELLO and then simulates only inside a RUN. Frames
+from the board with a good FCS are delivered as FRAME, and frames with a bad
+FCS are dropped and counted by the PHY model. Frames that the program sends
+while the PHY's link is down are dropped, as on a cable. QUIT ends the
+testbench with its usual PASS or FAIL line. Table 2.2 gives the testbench
+arguments of the socket mode.
+
+.. table:: Table 2.2 Testbench arguments
+
+   ========================  ===========================================================================
+   Argument                  Use
+   ========================  ===========================================================================
+   +host_socket=PATH         serve the program on PATH instead of running a test
+   +limit_us=N               end the simulation at N us of simulated time (default 20,000)
+   +link_loss_at_us=N        at N us the PHY's link bit falls and RXC stops for 100 ns, which cuts
+                             the frame on the line, as in the link_loss test
+   +link_loss_us=N           length of the link loss (default 100 us)
+   +socket_plant_result=N    invert payload byte +socket_plant_byte (default 9) of the N-th
+                             RESULT_DATA frame after the FCS check, a planted fault for the
+                             program's record check
+   ========================  ===========================================================================
+
+Commands
+========
+
+Table 3.1 gives the commands. Options may come before or after the command.
+
+.. table:: Table 3.1 Commands
+
+   =================  =========================================================================  ==========
+   Command            Action                                                                     Verdict
+   =================  =========================================================================  ==========
+   status             reads SYS_ID, CORE_ID, BUILD_ID, SYS_STATUS (decoded), SYS_CONTROL,        STATUS
+                      SYS_RUN, TRACE_WRITE, JOB_SEQUENCE and every counter
+   run                sends the jobs of a run and checks every record (section 4)                RUN
+   drain              takes and acknowledges every result byte the board holds, until            DRAIN
+                      RING_ACK equals RING_WRITE
+   fault NAME         arms one fault of table 2.3 of Interfaces; fault clear writes bit 31       FAULT
+   trace FILE         reads words 0 to TRACE_WRITE of the trace region into FILE                  TRACE
+   decode FILE        prints every record of a trace file (tables 9.3 and 16.2 of the            DECODE
+                      specification)
+   replay LOG TRACE   runs the replay program (--program PATH) on a run log and a trace file;    REPLAY
+                      its verdict and exit status are passed on
+   =================  =========================================================================  ==========
+
+Every command but decode and replay first reads SYS_ID until the board
+answers (up to --wait) and checks SYS_ID and CORE_ID. A register that answers
+BAD_ADDRESS where the specification places one, and a TRACE_READ that no
+TRACE_DATA answers, are reported on an ABSENT line and listed in the verdict.
+They fail the command unless --allow-absent is given, which is meant for
+images built before the register or frame existed.
+
+Table 3.2 gives the options. Times are microseconds of the transport's time.
+
+.. table:: Table 3.2 Options
+
+   ========================  =========  ================================================================
+   Option                    Default    Meaning
+   ========================  =========  ================================================================
+   --board-mac MAC           02:54:56:  board address; frames from any other source are ignored
+                             00:00:01
+   --job-timeout US          1000       job resend timeout
+   --register-timeout US     1000       register and trace request timeout
+   --attempts N              8          frames sent for one request before it fails
+   --ack-delay US            40         time an ACK waits for a job chunk to carry the offset
+   --wait US                 20000      longest wait for the board, a credit or the records
+   --allow-absent            off        report missing registers and frames without failing
+   --verbose                 off        print every frame received
+   --jobs FILE...            none       run: one job per file, 1 to 4096 bytes each
+   --class NAME              none       run: corpus class text, repetitive, random or mix
+   --count N                 24         run: corpus jobs
+   --seed N                  7          run: corpus seed
+   --length N or MIN-MAX     4096       run: job length, or a seeded draw in the range
+   --format F                raw        run: raw, zlib, or mixed (a seeded draw per job)
+   --first-id N              0x100      run: identifier of the first job, the rest follow
+   --no-restart              off        run: no RUN_RESTART at the start
+   --fault NAME@N            none       run: arm fault NAME after N jobs (section 4)
+   --core-reset@N            none       run: core reset alone after N jobs
+   --reset-rounds N          2          run: register round trips the core reset is held
+   --log FILE                            run: run log, talavera-run.log by default
+   --trace FILE              none       run: read the trace into FILE after the run
+   --expect-link-events N    0          run: fail unless N LINK_EVENT frames arrive after the first job
+   --register-window         off        trace: read through TRACE_ADDRESS and TRACE_DATA
+   --decode                  off        trace: print the records after reading them
+   --program PATH            replay     replay: the replay program
+   ========================  =========  ================================================================
+
+Runs
+====
+
+A run builds its jobs before it starts, either from files or from the
+corpus of the model (corpus_block for one class, corpus_mix_block for the
+mix, indexed by the job identifier), and models every job as the chip
+testbench does, with a minimum match length of 3. It then writes
+SYS_CONTROL.RUN_RESTART, waits until the bit reads 0 and reads SYS_RUN,
+takes JOB_SEQUENCE, RING_ACK and RING_WRITE to start its link state, and
+sends the jobs in order. Result bytes below the RING_WRITE read at the start
+belong to earlier runs and are acknowledged without a check.
+
+Every record is checked when it is complete, against the model's record for
+its job with the engine and tracker entry taken from the record, and every
+stream or stored record is inflated by zlib (window bits 15 for types 04 and
+05, raw Deflate for 01 and 02) and compared with the job. A record for an
+identifier that the run never sent, a second record for a job, a job without
+a record at the end and a stream that ends inside a record fail the run.
+
+A fault is armed with the core idle. The program waits for the record of
+every job sent so far, writes FAULT_STREAM, FAULT_ENGINE and FAULT_ARM, then
+sends the next job that suits the fault alone (moving it forward in the run
+where needed) and waits for its record, which must be the record of table
+4.1. FAULT_ARM must then read 0. Where a fault needs a retry to act on, the
+program arms MISMATCH with it, and the log line gives the value written.
+
+.. table:: Table 4.1 Fault runs
+
+   ================  ======  =================  ===============================================
+   Fault             Armed   Job                Record checked
+   ================  ======  =================  ===============================================
+   COMPARE_PARITY    0x01    decoded            error, code 20
+   RETRY_PARITY      0x22    decoded            error, code 20, retried, first code 10
+   STORED_PARITY     0x04    expanded           error, code 20, expanded
+   EVEN_CORRUPTION   0x08    any                decoded: error, code 21, retried, first code 10;
+                                                expanded: error, code 21, expanded
+   STREAM_FLIP       0x10    decoded            stream of the retry, retried, first code as the
+                                                model decodes the flipped stream
+   MISMATCH          0x20    decoded            stream of the retry, retried, first code 10
+   ADLER             0x40    zlib, decoded      zlib stream of the retry, retried, first code 0F
+   ================  ======  =================  ===============================================
+
+STREAM_FLIP flips the first bit from word 2, bit 13 onward whose flip makes
+the model's decoder fail or differ from the job. ADLER aims at engine 0,
+because a lone job on an idle core starts there.
+
+A core reset alone also waits for every record first. It sets
+SYS_CONTROL.CORE_RESET, reads CORE_ID --reset-rounds times, each of which
+must answer DOMAIN_RESET, clears the bit and reads CORE_ID until it answers
+OK.
+
+The rates in the verdict line are taken from the first job sent to the last
+job accepted, and from the end of the first record to the end of the last,
+so that the filling of the pipeline is not counted.
+
+Files
+=====
+
+The run log is the text file of table 17.4 of the specification. The board
+line gives BUILD_ID as 16 hexadecimal digits, or none for an image without
+BUILD_ID_LOW. The fault line gives the value written to FAULT_ARM, so a
+RETRY_PARITY run shows 00000022. The trace file holds the trace words from
+word 0 to TRACE_WRITE as raw bytes.
+
+host/inflate_log.py inflates every record of a run log with Python's zlib
+and fails on a record that does not inflate to its job's bytes, a line that
+does not parse, a record for a job the log never sent, a second record for a
+job, and a log with fewer zlib records than --require-zlib (default 1).
+
+Continuous integration
+======================
+
+make host-program-sim runs the program against the chip testbench through
+the sim transport, five testbenches side by side, as table 6.1 gives them.
+All runs use a register timeout of 50 us, a job timeout of 300 us and the
+mixed corpus with lengths of 16 to 1500 bytes, raw and zlib drawn by the
+seed. Until the RTL has RUN_RESTART, SYS_RUN, BUILD_ID and TRACE_READ, the
+runs are given --allow-absent and show them on ABSENT lines.
+
+.. table:: Table 6.1 Runs of host-program-sim
+
+   ==========  ======  ===========================================================================
+   Run         Jobs    Checks
+   ==========  ======  ===========================================================================
+   status      none    SYS_ID and CORE_ID read and checked, every counter read
+   loss        48      every record against the model and zlib through a 100 us link loss at
+                       150 us, at least one LINK_EVENT after the first job
+   faults      40      the seven faults of table 4.1 and a core reset, then the trace read
+                       through the register window and decoded
+   burst       8       the trace read in TRACE_READ bursts
+   plant       8       the second RESULT_DATA frame changed after the FCS, which must fail
+                       with a RECORD CHECK FAILED line
+   ==========  ======  ===========================================================================
+
+The logs of the loss and faults runs are then inflated by
+host/inflate_log.py, and a copy of the loss log with one nibble of a zlib
+record changed must fail it.
