@@ -85,6 +85,8 @@ Table 3.1 gives the commands. Options may come before or after the command.
                       specification)
    replay LOG TRACE   runs the replay program (--program PATH) on a run log and a trace file;    REPLAY
                       its verdict and exit status are passed on
+   bridge             forwards frames between a testbench (--sim) and a network interface        none
+                      (--interface), section 6
    =================  =========================================================================  ==========
 
 Every command but decode and replay first reads SYS_ID until the board
@@ -178,7 +180,8 @@ because a lone job on an idle core starts there.
 A core reset alone also waits for every record first. It sets
 SYS_CONTROL.CORE_RESET, reads CORE_ID --reset-rounds times, each of which
 must answer DOMAIN_RESET, clears the bit and reads CORE_ID until it answers
-OK.
+OK. The log gives the reset's length as --reset-rounds + 1 round trips, from
+the write that sets the bit to the write that clears it.
 
 The rates in the verdict line are taken from the first job sent to the last
 job accepted, and from the end of the first record to the end of the last,
@@ -198,17 +201,35 @@ and fails on a record that does not inflate to its job's bytes, a line that
 does not parse, a record for a job the log never sent, a second record for a
 job, and a log with fewer zlib records than --require-zlib (default 1).
 
+Bridge
+======
+
+The bridge command stands the chip testbench in for a board on a network
+interface, so that the raw transport can be run without a board. It takes
+every frame waiting on the interface (promiscuously, since the frames are
+addressed to the board) to the testbench, and otherwise lets the testbench
+simulate one step of --step microseconds (default 2) and puts any frame from
+the board on the interface. make host-program-bridge, outside CI and as
+root, makes a network namespace with one end of a veth pair for the program
+and the other end for the bridge, and runs 24 mixed jobs with the timeouts
+given in wall time (register timeout 2 s, job timeout 20 s).
+
+The testbench simulates about 110 to 120 us a second, so the program sees a
+board about 8,000 times slower than a real one. The 24 jobs (19,990 bytes)
+passed in 2.07 s, about 0.01 MB/s of jobs, with every record checked against
+the model and zlib.
+
 Continuous integration
 ======================
 
 make host-program-sim runs the program against the chip testbench through
-the sim transport, five testbenches side by side, as table 6.1 gives them.
+the sim transport, five testbenches side by side, as table 7.1 gives them.
 All runs use a register timeout of 50 us, a job timeout of 300 us and the
 mixed corpus with lengths of 16 to 1500 bytes, raw and zlib drawn by the
 seed. Until the RTL has RUN_RESTART, SYS_RUN, BUILD_ID and TRACE_READ, the
 runs are given --allow-absent and show them on ABSENT lines.
 
-.. table:: Table 6.1 Runs of host-program-sim
+.. table:: Table 7.1 Runs of host-program-sim
 
    ==========  ======  ===========================================================================
    Run         Jobs    Checks

@@ -1083,7 +1083,7 @@ int Run::Execute() {
   char summary[400];
   snprintf(summary, sizeof(summary),
            "%zu jobs, %d records checked (%d zlib and %d raw inflated by zlib), %d failed; "
-           "jobs %.2f MB/s, results %.2f MB/s, %.3f ms in all; %" PRIu64 " link events in the run, %" PRIu64
+           "jobs %.4g MB/s, results %.4g MB/s, %.3f ms in all; %" PRIu64 " link events in the run, %" PRIu64
            " chunks resent",
            sent_, checker_.records(), checker_.zlib_inflated(), checker_.raw_inflated(), failed, job_rate,
            result_rate, double(end - first_send_) / 1e9, link_events, link.job_chunks_resent);
