@@ -127,6 +127,8 @@ Table 3.2 gives the options. Times are microseconds of the transport's time.
    --trace FILE              none       run: read the trace into FILE after the run
    --expect-link-events N    0          run: fail unless N LINK_EVENT frames arrive after the first job
    --register-window         off        trace: read through TRACE_ADDRESS and TRACE_DATA
+   --cross-check             off        trace, run --trace: read the words again through the register window and
+                                        compare them with the TRACE_READ bursts
    --decode                  off        trace: print the records after reading them
    --program PATH            replay     replay: the replay program
    ========================  =========  ================================================================
@@ -239,7 +241,8 @@ runs are given --allow-absent and show them on ABSENT lines.
                        150 us, at least one LINK_EVENT after the first job
    faults      40      the seven faults of table 4.1 and a core reset, then the trace read
                        through the register window and decoded
-   burst       8       the trace read in TRACE_READ bursts
+   burst       8       the trace read in TRACE_READ bursts and compared word by word with a
+                       read through the register window
    plant       8       the second RESULT_DATA frame changed after the FCS, which must fail
                        with a RECORD CHECK FAILED line
    ==========  ======  ===========================================================================

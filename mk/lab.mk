@@ -33,7 +33,7 @@ host-program: model-lib
 # Five benches side by side: status; a mixed raw and zlib run through a link
 # loss; every fault of Interfaces table 2.3 and a core reset, then the trace
 # through the register window; a short run with the trace read in TRACE_READ
-# bursts; and a run whose second RESULT_DATA frame is changed after the FCS,
+# bursts and compared with the register window; and a run whose second RESULT_DATA frame is changed after the FCS,
 # which must fail.
 # RUN_RESTART, SYS_RUN, BUILD_ID and TRACE_READ are reported absent until the
 # RTL has them.
@@ -50,7 +50,7 @@ host-program-sim: host-program system-build
 	  --log $(LAB_BUILD)/faults.run --trace $(LAB_BUILD)/faults.trace --register-window & faults=$$!; \
 	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) burst -- \
 	  $(HOST_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 8 --allow-absent \
-	  --log $(LAB_BUILD)/burst.run --trace $(LAB_BUILD)/burst.trace & burst=$$!; \
+	  --log $(LAB_BUILD)/burst.run --trace $(LAB_BUILD)/burst.trace --cross-check & burst=$$!; \
 	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) plant +socket_plant_result=2 -- \
 	  $(HOST_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 8 --allow-absent --log $(LAB_BUILD)/plant.run & plant=$$!; \
 	failed=0; \

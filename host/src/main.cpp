@@ -76,6 +76,7 @@ run options:
 
 trace options:
   --register-window      read through TRACE_ADDRESS and TRACE_DATA, one word a round trip
+  --cross-check          read the words again through the register window and compare
   --decode               print the records after reading them
 
 replay options:
@@ -125,6 +126,7 @@ struct Options {
   bool allow_absent = false;
 
   bool register_window = false;
+  bool cross_check = false;
   bool decode = false;
   std::string replay_program = "replay";
   double step_us = 2;
@@ -256,6 +258,8 @@ Options ParseOptions(int argc, char** argv) {
       options.allow_absent = true;
     } else if (word == "--register-window") {
       options.register_window = true;
+    } else if (word == "--cross-check") {
+      options.cross_check = true;
     } else if (word == "--decode") {
       options.decode = true;
     } else if (word == "--step") {
@@ -589,13 +593,17 @@ bool ReadTrace(Session& session, const Options& options, Bytes* trace, uint32_t*
   const Time start = session.Now();
   unsigned round_trips = 0;
 
-  if (options.register_window) {
+  auto read_window = [&](Bytes* words) {
     session.MustWrite(reg::kTraceAddress, 0, "TRACE_ADDRESS");
     for (uint32_t word = 0; word < end; ++word) {
       const uint32_t value = session.MustRead(reg::kTraceData, "TRACE_DATA");
-      for (int i = 0; i < 4; ++i) trace->push_back(uint8_t(value >> (8 * i)));
+      for (int i = 0; i < 4; ++i) words->push_back(uint8_t(value >> (8 * i)));
       round_trips++;
     }
+  };
+
+  if (options.register_window) {
+    read_window(trace);
   } else {
     for (uint32_t word = 0; word < end; word += kTraceReadWordsMax) {
       const unsigned words = std::min<uint32_t>(kTraceReadWordsMax, end - word);
@@ -618,6 +626,19 @@ bool ReadTrace(Session& session, const Options& options, Bytes* trace, uint32_t*
   const double seconds = double(session.Now() - start) / 1e12;
   printf("trace: %u words in %u round trips, %.3f ms, %.2f MB/s\n", end, round_trips, seconds * 1e3,
          seconds > 0 ? trace->size() / seconds / 1e6 : 0.0);
+
+  // The burst read against the register window, word by word
+  if (options.cross_check && !options.register_window) {
+    Bytes window;
+    read_window(&window);
+    for (size_t at = 0; at < trace->size(); at += 4)
+      if (!std::equal(trace->begin() + long(at), trace->begin() + long(at + 4), window.begin() + long(at))) {
+        verdict->Fail("trace word " + std::to_string(at / 4) + " is " + HexBytes(trace->data() + at, 4) +
+                      " in TRACE_DATA, " + HexBytes(window.data() + at, 4) + " through the register window");
+        return false;
+      }
+    printf("trace: %u words equal through the register window\n", end);
+  }
   return true;
 }
 
