@@ -60,8 +60,9 @@ arguments of the socket mode.
                              the frame on the line, as in the link_loss test
    +link_loss_us=N           length of the link loss (default 100 us)
    +socket_plant_result=N    invert payload byte +socket_plant_byte (default 9) of the N-th
-                             RESULT_DATA frame after the FCS check, a planted fault for the
-                             program's record check
+                             board frame of type +socket_plant_type (hexadecimal, default 81,
+                             RESULT_DATA) after the FCS check, a planted fault for the
+                             program's checks
    ========================  ===========================================================================
 
 Commands
@@ -225,7 +226,7 @@ Continuous integration
 ======================
 
 make host-program-sim runs the program against the chip testbench through
-the sim transport, five testbenches side by side, as table 7.1 gives them.
+the sim transport, six testbenches side by side, as table 7.1 gives them.
 All runs use a register timeout of 50 us, a job timeout of 300 us and the
 mixed corpus with lengths of 16 to 1500 bytes, raw and zlib drawn by the
 seed. Until the RTL has RUN_RESTART, SYS_RUN, BUILD_ID and TRACE_READ, the
@@ -233,19 +234,22 @@ runs are given --allow-absent and show them on ABSENT lines.
 
 .. table:: Table 7.1 Runs of host-program-sim
 
-   ==========  ======  ===========================================================================
-   Run         Jobs    Checks
-   ==========  ======  ===========================================================================
-   status      none    SYS_ID and CORE_ID read and checked, every counter read
-   loss        48      every record against the model and zlib through a 100 us link loss at
-                       150 us, at least one LINK_EVENT after the first job
-   faults      40      the seven faults of table 4.1 and a core reset, then the trace read
-                       through the register window and decoded
-   burst       8       the trace read in TRACE_READ bursts and compared word by word with a
-                       read through the register window
-   plant       8       the second RESULT_DATA frame changed after the FCS, which must fail
-                       with a RECORD CHECK FAILED line
-   ==========  ======  ===========================================================================
+   ===========  ======  ===========================================================================
+   Run          Jobs    Checks
+   ===========  ======  ===========================================================================
+   status       none    SYS_ID and CORE_ID read and checked, every counter read
+   loss         48      every record against the model and zlib through a 100 us link loss at
+                        150 us, at least one LINK_EVENT after the first job
+   faults       40      the seven faults of table 4.1 and a core reset, then the trace read
+                        through the register window and decoded
+   burst        8       the trace read in TRACE_READ bursts and compared word by word with a
+                        read through the register window
+   plant        8       the second RESULT_DATA frame changed after the FCS, which must fail
+                        with a RECORD CHECK FAILED line
+   plant-trace  8       the first TRACE_DATA frame changed after the FCS, which must fail the
+                        comparison with the register window (while TRACE_READ is absent, the
+                        run must report it absent as the burst run does)
+   ===========  ======  ===========================================================================
 
 The logs of the loss and faults runs are then inflated by
 host/inflate_log.py, and a copy of the loss log with one nibble of a zlib

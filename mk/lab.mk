@@ -30,11 +30,13 @@ host-program: model-lib
 # Against the chip bench through the sim transport
 # ----------------------------------------------------------------------------
 
-# Five benches side by side: status; a mixed raw and zlib run through a link
+# Six benches side by side: status; a mixed raw and zlib run through a link
 # loss; every fault of Interfaces table 2.3 and a core reset, then the trace
 # through the register window; a short run with the trace read in TRACE_READ
-# bursts and compared with the register window; and a run whose second RESULT_DATA frame is changed after the FCS,
-# which must fail.
+# bursts and compared with the register window; a run whose second
+# RESULT_DATA frame is changed after the FCS, which must fail; and one whose
+# first TRACE_DATA frame is changed, which must fail the comparison once the
+# RTL has TRACE_READ.
 # RUN_RESTART, SYS_RUN, BUILD_ID and TRACE_READ are reported absent until the
 # RTL has them.
 host-program-sim: host-program system-build
@@ -53,9 +55,12 @@ host-program-sim: host-program system-build
 	  --log $(LAB_BUILD)/burst.run --trace $(LAB_BUILD)/burst.trace --cross-check & burst=$$!; \
 	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) plant +socket_plant_result=2 -- \
 	  $(HOST_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 8 --allow-absent --log $(LAB_BUILD)/plant.run & plant=$$!; \
+	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) plant-trace +socket_plant_type=84 +socket_plant_result=1 -- \
+	  $(HOST_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 8 --allow-absent \
+	  --log $(LAB_BUILD)/plant-trace.run --trace $(LAB_BUILD)/plant-trace.trace --cross-check & plant_trace=$$!; \
 	failed=0; \
 	wait $$status || failed=1; wait $$loss || failed=1; wait $$faults || failed=1; wait $$burst || failed=1; \
-	wait $$plant || true; \
+	wait $$plant || true; wait $$plant_trace || true; \
 	exit $$failed
 	grep -E "^(ABSENT: TRACE_READ|trace:)" $(LAB_BUILD)/burst.log
 	grep -E "^CORE_ID +54560001" $(LAB_BUILD)/status.log
@@ -68,6 +73,12 @@ host-program-sim: host-program system-build
 	tail -2 $(LAB_BUILD)/decode.log
 	grep -m 2 "RECORD CHECK FAILED" $(LAB_BUILD)/plant.log
 	grep -q "^RUN FAILED" $(LAB_BUILD)/plant.log
+	if grep -q "^ABSENT: TRACE_READ" $(LAB_BUILD)/burst.log; then \
+	  grep "^ABSENT: TRACE_READ" $(LAB_BUILD)/plant-trace.log; \
+	else \
+	  grep "^CHECK FAILED: trace word .* through the register window$$" $(LAB_BUILD)/plant-trace.log && \
+	  grep -q "^RUN FAILED" $(LAB_BUILD)/plant-trace.log; \
+	fi
 	python3 host/inflate_log.py $(LAB_BUILD)/loss.run
 	python3 host/inflate_log.py $(LAB_BUILD)/faults.run
 	awk '!done && $$1 == "record" && substr($$3, 1, 2) == "04" { digit = substr($$3, 85, 1); \

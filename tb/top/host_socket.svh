@@ -21,10 +21,12 @@
   int    socket_frames_out = 0;
   int    socket_frames_link_down = 0;
 
-  // Planted: one byte of the n-th RESULT_DATA payload inverted after the
-  // FCS check, so the program must report a wrong record
+  // Planted: one payload byte of the n-th board frame of one type
+  // (RESULT_DATA unless given) inverted after the FCS check, so the program
+  // must report a wrong record or trace word
   int     plant_result = 0;
   int     plant_byte   = 9;
+  int     plant_type   = 'h81;
   int     result_frames_out = 0;
 
   // Scripted link loss: the PHY's link bit falls and RXC stops briefly, which
@@ -71,7 +73,7 @@
     if (frames_to_host > 0) begin
       int position = 0;
       bit planted  = 0;
-      if (to_host.size() > 14 && to_host[14] == 'h81) begin
+      if (to_host.size() > 14 && to_host[14] == plant_type) begin
         result_frames_out++;
         planted = result_frames_out == plant_result;
       end
@@ -95,6 +97,7 @@
     host_model_off = 1;
     void'($value$plusargs("socket_plant_result=%d", plant_result));
     void'($value$plusargs("socket_plant_byte=%d", plant_byte));
+    void'($value$plusargs("socket_plant_type=%h", plant_type));
     button_n = 0;
     #2_000_000;
     button_n = 1;
