@@ -16,7 +16,7 @@ arms the faults of the core, resets the core, reads the trace and starts
 replay. Every command prints a verdict line and exits with status 0 only
 when every check passed, 1 when a check failed and 2 on a usage error.
 
-The program is built by make host-program into build/host/talavera-host. It
+The program is built by make host-program into build/talavera-host/talavera-host. It
 is C++17, built with g++ at -O2 and linked with the model library
 (libverify_model.a) and zlib (zlib1g-dev).
 

@@ -3,28 +3,28 @@
 # Lab host program and its runs against the chip bench
 # ============================================================================
 
-HOST_BUILD    := $(BUILD)/host
-HOST_PROGRAM  := $(HOST_BUILD)/talavera-host
-HOST_SOURCES  := $(sort $(wildcard host/src/*.cpp))
-HOST_HEADERS  := $(sort $(wildcard host/src/*.h))
-HOST_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -Werror -Ihost/src -Imodel/include
+LAB_PROGRAM_BUILD := $(BUILD)/talavera-host
+LAB_PROGRAM       := $(LAB_PROGRAM_BUILD)/talavera-host
+LAB_SOURCES       := $(sort $(wildcard host/src/*.cpp))
+LAB_HEADERS       := $(sort $(wildcard host/src/*.h))
+LAB_CXXFLAGS      := -std=c++17 -O2 -Wall -Wextra -Werror -Ihost/src -Imodel/include
 
-LAB_BUILD     := $(BUILD)/lab
-LAB_RUN       := host/sim_run.sh
-LAB_BENCH      = $(SYSTEM_BUILD)/sim/tb_top
-LAB_LINK       = --register-timeout 50 --job-timeout 300 --wait 2000
-LAB_JOBS      := --class mix --length 16-1500 --format mixed --seed 11
-LAB_FAULTS    := --fault COMPARE_PARITY@4 --fault RETRY_PARITY@8 --fault STORED_PARITY@12 \
-                 --fault EVEN_CORRUPTION@16 --fault STREAM_FLIP@20 --fault MISMATCH@24 --fault ADLER@28 \
-                 --core-reset@32
+LAB_BUILD         := $(BUILD)/lab
+LAB_RUN           := host/sim_run.sh
+LAB_BENCH          = $(SYSTEM_BUILD)/sim/tb_top
+LAB_LINK           = --register-timeout 50 --job-timeout 300 --wait 2000
+LAB_JOBS          := --class mix --length 16-1500 --format mixed --seed 11
+LAB_FAULTS        := --fault COMPARE_PARITY@4 --fault RETRY_PARITY@8 --fault STORED_PARITY@12 \
+                     --fault EVEN_CORRUPTION@16 --fault STREAM_FLIP@20 --fault MISMATCH@24 --fault ADLER@28 \
+                     --core-reset@32
 
 .PHONY: host-program host-program-sim host-program-bridge
 CI_TESTS += host-program-sim
 
 host-program: model-lib
-	@mkdir -p $(HOST_BUILD)
-	@tb/core/if_changed.sh $(HOST_PROGRAM) $(HOST_SOURCES) $(HOST_HEADERS) $(MODEL_HEADERS) $(MODEL_LIB) -- \
-	  g++ $(HOST_CXXFLAGS) $(HOST_SOURCES) $(MODEL_LIB) -lz -o $(HOST_PROGRAM)
+	@mkdir -p $(LAB_PROGRAM_BUILD)
+	@tb/core/if_changed.sh $(LAB_PROGRAM) $(LAB_SOURCES) $(LAB_HEADERS) $(MODEL_HEADERS) $(MODEL_LIB) -- \
+	  g++ $(LAB_CXXFLAGS) $(LAB_SOURCES) $(MODEL_LIB) -lz -o $(LAB_PROGRAM)
 
 # ----------------------------------------------------------------------------
 # Against the chip bench through the sim transport
@@ -43,20 +43,20 @@ host-program-sim: host-program system-build
 	rm -rf $(LAB_BUILD)
 	mkdir -p $(LAB_BUILD)
 	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) status -- \
-	  $(HOST_PROGRAM) status $(LAB_LINK) --allow-absent & status=$$!; \
+	  $(LAB_PROGRAM) status $(LAB_LINK) --allow-absent & status=$$!; \
 	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) loss +link_loss_at_us=150 +link_loss_us=100 -- \
-	  $(HOST_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 48 --expect-link-events 1 --allow-absent \
+	  $(LAB_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 48 --expect-link-events 1 --allow-absent \
 	  --log $(LAB_BUILD)/loss.run & loss=$$!; \
 	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) faults -- \
-	  $(HOST_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 40 $(LAB_FAULTS) --allow-absent \
+	  $(LAB_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 40 $(LAB_FAULTS) --allow-absent \
 	  --log $(LAB_BUILD)/faults.run --trace $(LAB_BUILD)/faults.trace --register-window & faults=$$!; \
 	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) burst -- \
-	  $(HOST_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 8 --allow-absent \
+	  $(LAB_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 8 --allow-absent \
 	  --log $(LAB_BUILD)/burst.run --trace $(LAB_BUILD)/burst.trace --cross-check & burst=$$!; \
 	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) plant +socket_plant_result=2 -- \
-	  $(HOST_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 8 --allow-absent --log $(LAB_BUILD)/plant.run & plant=$$!; \
+	  $(LAB_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 8 --allow-absent --log $(LAB_BUILD)/plant.run & plant=$$!; \
 	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) plant-trace +socket_plant_type=84 +socket_plant_result=1 -- \
-	  $(HOST_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 8 --allow-absent \
+	  $(LAB_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 8 --allow-absent \
 	  --log $(LAB_BUILD)/plant-trace.run --trace $(LAB_BUILD)/plant-trace.trace --cross-check & plant_trace=$$!; \
 	failed=0; \
 	wait $$status || failed=1; wait $$loss || failed=1; wait $$faults || failed=1; wait $$burst || failed=1; \
@@ -69,7 +69,7 @@ host-program-sim: host-program system-build
 	grep "^fault: .* checked$$" $(LAB_BUILD)/faults.log
 	test "$$(grep -c '^fault: .* checked$$' $(LAB_BUILD)/faults.log)" = 7
 	grep "^reset: " $(LAB_BUILD)/faults.log
-	$(HOST_PROGRAM) decode $(LAB_BUILD)/faults.trace > $(LAB_BUILD)/decode.log
+	$(LAB_PROGRAM) decode $(LAB_BUILD)/faults.trace > $(LAB_BUILD)/decode.log
 	tail -2 $(LAB_BUILD)/decode.log
 	grep -m 2 "RECORD CHECK FAILED" $(LAB_BUILD)/plant.log
 	grep -q "^RUN FAILED" $(LAB_BUILD)/plant.log
@@ -96,5 +96,5 @@ host-program-sim: host-program system-build
 # the program's timeouts are scaled to wall time.
 host-program-bridge: host-program system-build
 	rm -rf $(LAB_BUILD)-bridge
-	host/bridge_run.sh $(HOST_PROGRAM) $(LAB_BENCH) $(LAB_BUILD)-bridge $(LAB_JOBS) --count 24 --allow-absent
+	host/bridge_run.sh $(LAB_PROGRAM) $(LAB_BENCH) $(LAB_BUILD)-bridge $(LAB_JOBS) --count 24 --allow-absent
 	python3 host/inflate_log.py $(LAB_BUILD)-bridge/bridge.run
