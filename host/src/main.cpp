@@ -808,6 +808,11 @@ class Run {
   Run(Session& session, const Options& options, Verdict& verdict)
       : session_(session), options_(options), verdict_(verdict) {}
 
+  // A run ended by an error keeps the log written so far
+  ~Run() {
+    if (log_) fclose(log_);
+  }
+
   int Execute();
 
  private:
@@ -1092,6 +1097,7 @@ int Run::Execute() {
   const int failed = checker_.failed() + missing;
   fprintf(log_, "end %zu %d %d\n", sent_, checker_.records(), checker_.failed());
   fclose(log_);
+  log_ = nullptr;
 
   // Jobs from the first send to the last acceptance, results from the end of
   // the first record to the end of the last, so the fill of the pipeline
