@@ -161,3 +161,269 @@ verify_top, so the sources themselves never hold it. BUILD_ID_LOW and
 BUILD_ID_HIGH (Interfaces, table 3.3) give bits 31:0 and 63:32, and the
 window start record carries bits 31:0. A build that does not set the
 parameter reads 0.
+
+Record rates
+------------
+
+Trace capture sends at most one record a cycle into the trace FIFO, and the
+trace writer must carry the records on to the SDRAM. The SDRAM budget of
+table 11.7 gives the trace writer 50 MB/s, which is 3,125,000 records a
+second, and allows 350 MB/s in all. The ring writer and the ring reader take
+119.90 and 120.61 MB/s at the link rates of section 14, so 240.51 MB/s of the
+total is taken before the trace.
+
+A job of a run without faults gives one JOB record, one GRANT record when its
+stream is decoded, one COMPLETION record, and the RESULT_PORT record of the
+span that its record end opens. An expanded job is stored without a grant.
+A retry adds a GRANT and a RETRY record. RESULT_PORT records come at most
+once in 32 cycles, 1,562,500 a second (25.0 MB/s), whatever res_ready does.
+They reach that bound only when res_ready keeps changing from one span to
+the next, which happens when the result FIFO backs up behind the ring
+writer.
+
+REGISTER records come one per core register access. The host program keeps
+one register request outstanding, and a round trip takes at least a minimum
+frame each way (84 byte times, 0.672 us), so they stay below 744,000 a second
+even with no host turnaround. A register frame also takes the place on the
+link of a job frame that would give more records, so table 16.3 leaves them
+out.
+
+The link cases of table 16.3 take jobs at line rate. A chunk of c bytes
+takes 54 + c byte times on the wire (preamble 8, Ethernet header 14, protocol
+header 16, FCS 4, gap 12), and at least 84 because a frame is padded to 64
+bytes (Interfaces, table 3.2). The core cases take six engines at one byte a
+cycle. The decoder keeps that pace only for jobs at or above the lengths of
+table 6.3, so 588 bytes is the shortest job at 300 MB/s. The normal figure
+counts four records per job with res_ready steady, and the worst figure
+counts three records per job with RESULT_PORT records at their bound.
+
+.. table:: Table 16.3 Trace record rates
+
+   =================  =========  =========  =========  ==========  =========  ==========  ===========
+   Case               Job bytes  Jobs/s     Normal     Normal      Worst      Worst       Worst trace
+                                            records/s  trace       records/s  trace       and ring
+   =================  =========  =========  =========  ==========  =========  ==========  ===========
+   core, 300 MB/s     4096       73,242     292,969    4.69 MB/s   1,782,227  28.52 MB/s  269.03 MB/s
+   core, 300 MB/s     588        510,204    2,040,816  32.65 MB/s  3,093,112  49.49 MB/s  290.00 MB/s
+   link, 118.74 MB/s  4096       28,989     115,955    1.86 MB/s   1,649,467  26.39 MB/s  266.90 MB/s
+   link, 118.74 MB/s  186        520,833    2,083,333  33.33 MB/s  3,125,000  50.00 MB/s  290.51 MB/s
+   link, 118.74 MB/s  106        781,250    3,125,000  50.00 MB/s  3,906,250  62.50 MB/s  303.01 MB/s
+   link, 118.74 MB/s  1 to 30    1,488,095  5,952,381  95.24 MB/s  6,026,786  96.43 MB/s  336.94 MB/s
+   =================  =========  =========  =========  ==========  =========  ==========  ===========
+
+Every case fits the SDRAM total of 350 MB/s. In the bus time of table 11.7,
+where every 64-word command counts as a row miss, the ring clients at their
+full link rates leave room for about 66 MB/s of trace within 70% of the
+cycles.
+
+The core cases stay within the trace writer's share. 4 KB jobs need 28.52
+MB/s at worst, and 588-byte jobs need 49.49 MB/s, which leaves 31,888 records
+a second. That case passes the share when more than about 3% of its jobs are
+retried. On the board the link holds jobs to 118.74 MB/s, so the core cases
+bound the recorder only.
+
+At line rate, 4 KB jobs need 26.39 MB/s at worst. Short jobs pass the share:
+with RESULT_PORT records at their bound, every job length below 186 bytes
+does, and with res_ready steady, every length below 106 bytes. 186 bytes is
+therefore the shortest job length at which a window is kept at line rate
+whatever res_ready does. The board credits at most two jobs ahead of the
+last accepted one (section 10), so a host rarely sends jobs this short at
+line rate, but the bound does not rely on it.
+
+The trace writer is served after the ring writer and the ring reader
+(section 11), and the budget promises it 50 MB/s only. Above that rate the
+trace FIFO of 1024 records takes the excess. In the worst link case 6,026,786
+records a second meet a drain of 3,125,000, so the FIFO fills in 353 us,
+about 525 jobs, and any shorter burst is absorbed. A sustained excess fills
+the FIFO, then the holding places, and the next event record is dropped. The
+window then ends at the cycle of that record. The writer drains faster than
+50 MB/s whenever the ring clients leave it cycles, so the drop may come later
+or never, but a window is promised only within the share.
+
+Trace capture takes at most one event of each kind in a cycle. The window
+start record is alone in cycle 0, because the core is in reset then. A
+CORE_RESET record shares its cycle with a RESULT_PORT record at most, because
+the taps are tracker flops held in reset from the cycle in which rst_core_n
+falls, and the host's core side holds job_valid and csr_request low while the
+core is in reset (section 3). Six records can therefore meet in one cycle: a
+GRANT, a COMPLETION, a RETRY, a JOB, a REGISTER and a RESULT_PORT record. The
+FIFO takes one record a cycle, so five of them wait. Table 16.4 gives the
+closest spacing of two events of one kind, which sets how such a burst goes
+on.
+
+.. table:: Table 16.4 Closest events of one kind
+
+   ===========  ==============  ==============================================================
+   Event        Spacing         Set by
+   ===========  ==============  ==============================================================
+   grant        22 cycles       the decoder fill of F + 1 cycles that every job pays
+                                (section 6)
+   completion   1 cycle         the tracker queues one outcome a cycle, and outcomes fixed at
+                                done events can follow each other while entries hold them
+   retry        5 cycles        the dispatcher takes a retry, reads at least one staging word
+                                through reader 1 with two cycles of latency, and settles for a
+                                cycle before it takes the next
+   JOB          6 cycles        the header, one data word and the job handshake round trip
+                                through two-flop synchronizers each way (table 4.1)
+   REGISTER     67 cycles       one register round trip, two minimum frames on the link
+   RESULT_PORT  32 cycles       one span
+   ===========  ==============  ==============================================================
+
+Only completions can come in consecutive cycles. A completion and a retry
+each belong to a tracker entry, and the granted job holds one more, so at
+most 15 of them can follow the meeting before new jobs take entries. The
+worst burst is then a COMPLETION in every cycle with a RETRY every 5 cycles
+and a JOB every 6. It brings 19 records in 11 cycles (11 completions, 3
+retries, 2 jobs and the grant, register and result port records of the first
+cycle), and at most 8 records wait for the FIFO at once, at the end of the
+eleventh cycle. After that the wait falls by about one record a cycle. The
+holding places are sized from these counts.
+
+Window size
+-----------
+
+The trace region holds 2^25 bytes (table 11.1), which is 2^21 = 2,097,152
+records. Trace capture keeps the last place for a final RECORDS_DROPPED
+record, so a window holds 2,097,151 other records. Two of them open it: the
+window start record and the CORE_RESET release record that follows it. A 4 KB
+job of a normal run gives four records, and an expanded job, as every random
+block is, gives three. Each change of res_ready can add one RESULT_PORT
+record per 32 cycles. Table 16.5 gives the jobs of one window at line rate,
+28,989 jobs of 4096 bytes a second (section 14).
+
+.. table:: Table 16.5 Jobs in one window
+
+   ====================================  ===============  =======  =================
+   Run                                   Records per job  Jobs     Time at line rate
+   ====================================  ===============  =======  =================
+   decoded 4 KB jobs, res_ready steady   4                524,287  18.1 s
+   expanded 4 KB jobs, res_ready steady  3                699,049  24.1 s
+   4 KB jobs, RESULT_PORT at its bound   56.9             36,856   1.27 s
+   ====================================  ===============  =======  =================
+
+The host program reads a full window, 2^23 words, with 32,768 TRACE_READ
+round trips of 256 words or with 8,388,608 reads of TRACE_DATA through the
+register window (section 17). The board side of each is taken from section
+11. The trace reader moves one word per command (table 11.7). With its two
+command credits returned 8 cycles after use (table 11.5) and a row open
+(table 11.3), it takes a command every 4 clk_sys cycles, and its first word
+reaches the client end 16 cycles after its command. 256 words then take
+1,040 cycles (8.32 us). A register read of TRACE_DATA is taken as 20 cycles
+(0.16 us), the 16 of its read and a few of the register logic. A request and
+a REG_RESPONSE are minimum frames of 84 byte times, and a TRACE_DATA frame of
+1024 bytes takes 1078 byte times (8.624 us).
+
+The host turnaround, from the end of a frame from the board to the start of
+the next request on the wire, is assumed to be 20 us for a program on a raw
+socket. It has not been measured. Table 16.6 gives the read-back time.
+
+.. table:: Table 16.6 Read-back of a full window
+
+   ===============  ===========  ========  ========  ========  ===============  ==========  ===========
+   Path             Round trips  Request   Board     Response  Host (assumed)   Round trip  Full window
+   ===============  ===========  ========  ========  ========  ===============  ==========  ===========
+   TRACE_READ       32,768       0.672 us  8.32 us   8.624 us  20 us            37.6 us     1.23 s
+   register window  8,388,608    0.672 us  0.16 us   0.672 us  20 us            21.5 us     180 s
+   ===============  ===========  ========  ========  ========  ===============  ==========  ===========
+
+A burst read takes 1.23 s, and 0.58 s with no host turnaround at all. The
+register window takes about 3 minutes at the assumed turnaround. Its time on
+the link and the board alone is 1.50 us a word, 12.6 s for the window, so it
+passes a minute through the host turnaround, at any turnaround above 5.6 us.
+A user-space program is assumed not to answer that fast, which is why the
+link carries TRACE_READ.
+
+Memories after a reset
+----------------------
+
+Every block RAM of the core keeps its content through a core reset, and the
+flip-flop arrays without a reset do too. Table 16.7 names each of them and
+the reason why no core output depends on content written before the core's
+reset. The reasons were taken from the RTL of rtl/core. Every other flop of
+the core either is reset or is a data register loaded together with a valid
+bit that is reset.
+
+.. list-table:: Table 16.7 Core memories after a reset
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - Memory
+     - Instances
+     - Why no output depends on older content
+   * - Engine input halves
+     - eng[0..5].engine.banks[0..3].input_bank
+     - A load writes words 0 to ceil(n/8) - 1 of a half before the job is
+       marked loaded, from the job port or from staging for a retry. The
+       source fetch reads only those words. An extension read can reach past
+       them, but a match ends at the job's last byte, so only bytes of the
+       job are compared.
+   * - Head tables
+     - eng[0..5].engine.matcher.head_table
+     - Never cleared, and any content gives the same stream (section 5). A
+       candidate is used only below the current position and only when its
+       first MIN_MATCH bytes equal those at the current position. An entry
+       written before the job that met both would have been overwritten by
+       the job itself.
+   * - History copies
+     - eng[0..5].engine.matcher.history_even, history_odd
+     - Each source word of the job is written 6 - MIN_MATCH cycles after its
+       first byte is taken. A read is issued only for a candidate below the
+       current position, which is then already written, and only its first
+       MIN_MATCH bytes are compared.
+   * - Compressed FIFOs
+     - cfq[0..5].fifo.ram
+     - A half belongs to one job from its start, and the stream is written
+       from word 0. The decoder reads only words below the stream length
+       and sets bytes past the stream's end to zero (decoder_fetch). Result
+       assembly reads the same words and masks the bytes past the end.
+   * - Staging banks
+     - stg.groups[0..3].banks[0..7].ram
+     - A first attempt writes every word of its slot, all eight lanes with
+       parity, and a slot with words still in the crossbar is not read. The
+       compare checks only the lanes of decoder output below n. Reader 1
+       reads words 0 to ceil(n/8) - 1 for a retry or a stored block, and the
+       first attempt of the same entry wrote each of them in full.
+   * - Decoder history
+     - dec.back.history, 16 banks
+     - A match that reaches before position 0 ends the job with code 07 at
+       formation, before any history read. Every read is of a position that
+       the current job has written, which decoder_history asserts in
+       simulation.
+   * - Decoder word and exit buffers, group queue
+     - dec.front.symbols.loop word_buffer and exit_buffer,
+       dec.back.queue.storage
+     - Read only behind counts that are reset and cleared at every
+       start_valid (ready_words, held), so a slot is read after the current
+       job has written it. The exit table's pipeline stages drop their valid
+       bits at start_valid, and the code tables are constants.
+   * - Compare buffer
+     - stg.compare.buffer, 8 words
+     - Filled from reader 0 before the compare uses a word, which
+       staging_compare asserts in simulation.
+   * - Result assembly buffer
+     - res.buffer, 8 words
+     - Reset to zero.
+   * - Tracker entries and queues, register file, Adler-32 sums
+     - trk, csr, the adler32 units
+     - Reset. The Adler-32 sums also start again after each job's last
+       word.
+
+Bytes past the end of a job in its last word reach the input half and the
+staging slot. The host interface writes them as zero, and no output depends
+on them either way, because the engine stops at byte n, the compare and the
+CRC-32 take only the job's bytes, and result assembly sets the bytes of a
+stored payload past n to zero.
+
+The data registers of the decoder's symbol, field and copy stages, of the
+engine coder and of the result slices were not traced one by one to their
+valid bits. The core testbench's core_reset scenario covers them by test: it
+resets the core at cycle 6000 with 19 jobs in flight and checks the records,
+L_AC and decode cycles of the 12 jobs that follow against the model.
+
+Flops on csr_clk need a falling edge of their reset in RTL simulation. The
+register file is reset through its fan-out stage, and csr_clk has no edge
+while the core is in reset, so a simulation that starts with that stage
+already low never resets the register file. On the FPGA and in silicon the
+reset is a level and the register file is reset. A replay that starts with
+unknown flop values must therefore hold rst_core_n high for one cycle
+before it lowers it, or start from zero.
