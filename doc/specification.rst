@@ -94,7 +94,8 @@ unlocked, and is released 2^16 clk_ref cycles (2.6 ms) after both have
 cleared. It resets every domain. There are three reset domains: core
 (clk_core, including csr_clk), sys (clk_sys) and rx (clk_rx). Each domain
 reset is asserted asynchronously and released through a two-flop
-synchronizer on its own clock. The trace capture, the write side of the trace
+synchronizer on its own clock, except that the core reset alone is also
+asserted at a clk_core edge (Core reset alone, below). The trace capture, the write side of the trace
 FIFO and the core activity LED run on clk_core under a reset of their own
 (rst_trace_n) that only the chip reset asserts, so a core reset leaves them
 running.
@@ -116,7 +117,7 @@ leave reset in the same cycle. Table 3.1 lists the stages.
                                            trace drain (FIFO read side, writer, client port),
                                            LEDs
    reset_generator.trace_bridge  clk_core  trace capture with the FIFO write side, activity LED  3
-   reset_generator.core_bridge   clk_core  core engines 0 to 5, compressed FIFOs 0 to 5,         3
+   reset_generator.core_hold_n   clk_core  core engines 0 to 5, compressed FIFOs 0 to 5,         4
                                            decoder, staging, dispatcher, tracker, reader 1
                                            share, result assembly, fault aiming, register file
    reset_generator.rx_bridge     clk_rx    none, rst_rx_n is a source of the host's rx bridges   2
@@ -173,21 +174,63 @@ The following rules hold for every reset:
 Core reset alone
 ----------------
 
-The core reset bit (SYS_CONTROL.CORE_RESET) is held in the sys domain, outside
-the core. While it is set, the core is held in reset and
-SYS_STATUS.CORE_IN_RESET is set. The job port and the register bridge refuse transfers, register
-accesses to the core range complete with status DOMAIN_RESET, and the result
-FIFO is flushed on both sides. A record that was partly written into the ring
-is discarded, because the ring write pointer moves only on a whole record.
-Jobs held in the core are lost, and their ring reservations are released.
-Jobs accepted by the host interface but not yet passed to the core stay in
-its job buffer and enter the core after the reset, and a job whose transfer
-was cut is sent again in full.
+The core is reset alone by SYS_CONTROL.CORE_RESET and by a run restart
+(SYS_CONTROL.RUN_RESTART). Either one sets the core reset request, a flop of
+the sys registers outside the core, so the core cannot end its own reset.
+The request passes a two-flop synchronizer on clk_core into the core hold
+flop, which drives rst_core_n. The chip reset clears all three flops
+asynchronously. rst_core_n therefore falls and rises only at clk_core edges,
+and every unit of the core sees the reset begin in the same core cycle. The
+hold flop is a clk_core flop already, so no bridge follows it. A bridge would
+release the units two cycles after the CORE_RESET record that trace capture
+takes from the same flop (section 16). Table 3.2 gives the cycles, counted in
+clk_core edges after the request flop changes.
+
+.. table:: Table 3.2 Core reset alone
+
+   ===============================  ========  ========
+   Step                             Assert    Release
+   ===============================  ========  ========
+   first synchronizer flop          1 or 2    1 or 2
+   core hold flop, rst_core_n       3 or 4    3 or 4
+   fan-out stages, core units       3 or 4    4 or 5
+   ===============================  ========  ========
+
+The first flop can miss the edge at which the request arrives and take it at
+the next, which gives the two values. The request is held for at least a
+register round trip, so it is never missed. After the release, a job header
+can be taken from the third cycle after rst_core_n rises, as after any core
+reset.
+
+While the core reset request is set, the core is held in reset and
+SYS_STATUS.CORE_IN_RESET is set. The job port and the register bridge refuse
+transfers, register accesses to the core range complete with status
+DOMAIN_RESET, and the result FIFO is flushed on both sides. A record that was
+partly written into the ring is discarded, because the ring write pointer
+moves only on a whole record. Jobs held in the core are lost, and their ring
+reservations are released. Jobs accepted by the host interface but not yet
+passed to the core stay in its job buffer and enter the core after the
+reset, and a job whose transfer was cut is sent again in full.
 
 The sys and rx domains are not reset. The transmit side keeps sending the
 committed ring, the link keeps taking frames, and credits resume once the
-reservations have been released. The trace capture, its FIFO and its
-timestamp are not reset, so the trace keeps every record already captured.
+reservations have been released. Trace capture, its FIFO and its cycle count
+are not reset by CORE_RESET, so the trace keeps every record already captured
+and its CORE_RESET records give the cycles in which rst_core_n fell and rose.
+
+A run restart holds the core in reset in the same way and starts a new trace
+window. The write of RUN_RESTART increments SYS_RUN, sets the core reset
+request and toggles the run restart request to trace capture. SYS_RUN
+changes at least one clk_sys cycle before the toggle and holds until the
+restart has ended, so trace capture can take the run number when it writes
+the window start record. Trace capture takes the toggle once it sees the core
+in reset, writes the window start record when its holding places and the
+trace FIFO are empty, and restarts its cycle count, drop count and record
+count. The trace writer writes that record at the start of the trace region
+and tells the sys registers, which then drop the core reset request unless
+CORE_RESET is set. The window start record is the only answer to the toggle,
+and it crosses in the trace FIFO. Section 16 gives the sequence. RUN_RESTART
+reads 1 from the write until the request is dropped.
 
 Rx reset alone
 --------------

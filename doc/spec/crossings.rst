@@ -22,8 +22,10 @@
    Core activity LEDs      clk_core   clk_sys          two-flop sync     8 ns   level                   led_meta[2:1] from trace.records_lost and busy_seen
    PLL lock LED            PLL        clk_sys          two-flop sync     none   level                   led_meta[0] from pll_locked
    Chip reset hold         pin, PLL   clk_ref          reset counter     none   count                   reset_generator.hold from button_n and pll_locked
-   Chip reset source       clk_ref    sys, core, rx    reset bridge      8 ns   release only            reset_generator.chip_n to sys_bridge, core_bridge, trace_bridge, rx_bridge
-   Core reset source       clk_sys    clk_core         reset bridge      8 ns   release only            reset_generator.core_source_n from chip_n and core_reset_request
+   Chip reset source       clk_ref    sys, core, rx    reset bridge      8 ns   release only            reset_generator.chip_n to sys_bridge, trace_bridge, rx_bridge and the core hold flop
+   Core reset request      clk_sys    clk_core         two-flop sync     8 ns   level                   reset_generator.release_meta from core_reset_request, into core_hold_n (rst_core_n)
+   Run restart toggle      clk_sys    clk_core         toggle handshake  8 ns   single bit              trace.restart_meta from the restart toggle of the sys registers
+   Run number              clk_sys    clk_core         toggle handshake  8 ns   fields held             trace.window_run from SYS_RUN bits 7:0, held with the restart toggle
    Rx reset source         sys, rx    rx, sys          reset bridge      8 ns   release only            rx_source_n from rst_rx_n, rst_sys_n and rx_monitor.rx_hold
    Handshake reset source  sys, core  core, sys        reset bridge      8 ns   release only            handshake_source_n from rst_sys_n, rst_core_n and core_reset_request
    ======================  =========  ===============  ================  =====  ======================  ======================================================================
@@ -41,11 +43,15 @@ period. The reasons in the Why column are as follows:
 * Fields held. The fields of a toggle handshake are loaded at least one cycle
   before the toggle moves and held until the other side has acknowledged, so
   they are sampled at least two cycles after they settle.
+* Single bit. A toggle is one flop, so a late edge only delays the
+  handshake by a cycle. The run restart toggle is answered by the window
+  start record, which reaches the sys side through the trace FIFO.
 * Buffer not written. The core side reads only the job buffer named in the
   request, which the sys side does not write until the job is released.
 * Level. The signal holds for many destination cycles (8 rx cycles for the
   receive clock toggle, 32 sys cycles for MDIO, 2^20 core cycles for core
-  activity), so a late bit only delays its edge.
+  activity, a register round trip of at least 67 core cycles for the core
+  reset request), so a late bit only delays its edge.
 * Count. The hold counter leaves reset asynchronously, so a release close to
   a clk_ref edge can shorten the count by one cycle. chip_n samples a low
   counter bit at that edge and rises only at the end of the count.

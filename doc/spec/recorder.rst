@@ -136,13 +136,13 @@ Core reset
 The core reset alone is asserted and released on clk_core edges. The core
 reset request, from SYS_CONTROL.CORE_RESET or a run restart, is a sys flop.
 It passes a two-flop synchronizer on clk_core into one flop, the core hold
-flop, which also takes the chip reset asynchronously. The core hold flop is
-the source of the core's reset bridge and is the flop that trace capture
-samples for its core reset records, so the cycle of each record is the cycle
-in which the core's rst_core_n changes. rst_core_n is low from the cycle of
-an assertion record, driven from the flop through the bridge's asynchronous
-clear, and high from the cycle of a release record. Every unit of the core
-then follows by its fan-out stage (section 3). The chip reset stays
+flop, which also takes the chip reset asynchronously. The core hold flop
+drives rst_core_n and is the flop that trace capture samples for its core
+reset records, so the cycle of each record is the cycle in which rst_core_n
+changes. rst_core_n is low from the cycle of an assertion record and high
+from the cycle of a release record. No bridge follows the flop, because a
+bridge would release the core two cycles after its record. Every unit of the
+core then follows by its fan-out stage (section 3). The chip reset stays
 asynchronous, and the core hold flop is held in reset by it, so a window
 that starts at the chip reset starts with the core in reset.
 
