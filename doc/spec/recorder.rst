@@ -183,8 +183,8 @@ writer.
 
 REGISTER records come one per core register access. The host program keeps
 one register request outstanding, and a round trip takes at least a minimum
-frame each way (84 byte times, 0.672 us), so they stay below 744,000 a second
-even with no host turnaround. A register frame also takes the place on the
+frame each way (84 byte times, 0.672 us), so they come at most 744,048
+times a second even with no host turnaround. A register frame also takes the place on the
 link of a job frame that would give more records, so table 16.3 leaves them
 out.
 
@@ -222,11 +222,11 @@ a second. That case passes the share when more than about 3% of its jobs are
 retried. On the board the link holds jobs to 118.74 MB/s, so the core cases
 bound the recorder only.
 
-At line rate, 4 KB jobs need 26.39 MB/s at worst. Short jobs pass the share:
-with RESULT_PORT records at their bound, every job length below 186 bytes
-does, and with res_ready steady, every length below 106 bytes. 186 bytes is
-therefore the shortest job length at which a window is kept at line rate
-whatever res_ready does. The board credits at most two jobs ahead of the
+At line rate, 4 KB jobs need 26.39 MB/s at worst, and short jobs pass the
+share. With RESULT_PORT records at their bound, every job length below 186
+bytes does, and with res_ready steady, every length below 106 bytes. 186
+bytes is therefore the shortest job length at which a window is kept at line
+rate whatever res_ready does. The board credits at most two jobs ahead of the
 last accepted one (section 10), so a host rarely sends jobs this short at
 line rate, but the bound does not rely on it.
 
@@ -284,10 +284,11 @@ Window size
 
 The trace region holds 2^25 bytes (table 11.1), which is 2^21 = 2,097,152
 records. Trace capture keeps the last place for a final RECORDS_DROPPED
-record, so a window holds 2,097,151 other records. Two of them open it: the
-window start record and the CORE_RESET release record that follows it. A 4 KB
-job of a normal run gives four records, and an expanded job, as every random
-block is, gives three. Each change of res_ready can add one RESULT_PORT
+record, so a window holds 2,097,151 other records. Three of them open it:
+the window start record, the CORE_RESET release record and the RESULT_PORT
+record of the span in which res_ready first rises. A 4 KB job of a normal
+run gives four records, and an expanded job, as every random block is, gives
+three. Each change of res_ready can add one RESULT_PORT
 record per 32 cycles. Table 16.5 gives the jobs of one window at line rate,
 28,989 jobs of 4096 bytes a second (section 14).
 
@@ -416,7 +417,7 @@ stored payload past n to zero.
 
 The data registers of the decoder's symbol, field and copy stages, of the
 engine coder and of the result slices were not traced one by one to their
-valid bits. The core testbench's core_reset scenario covers them by test: it
+valid bits. The core testbench's core_reset scenario covers them by test. It
 resets the core at cycle 6000 with 19 jobs in flight and checks the records,
 L_AC and decode cycles of the 12 jobs that follow against the model.
 
