@@ -129,11 +129,13 @@ leave reset in the same cycle. Table 3.1 lists the stages.
 
 The Release column gives the cycles of its clock from the clearing of the
 synchronizer's source to the release of the units. The host's sources are
-combinations of the host's own sys stage, rst_rx_n, rst_core_n, the receive
-clock monitor and the core reset bit. The host sides of the core ports
-therefore leave reset three core cycles after rst_core_n rises, two cycles
-after the core's units, and the host side of the receive FIFO three rx
-cycles after rst_rx_n. The resulting order of release is as follows:
+combinations of the host's own sys stage, rst_rx_n, rst_core_n and the
+receive clock monitor. The handshakes take rst_core_n and not the core reset
+request, so job_valid, csr_request and res_ready go low in the cycle in which
+the core enters reset. The host sides of the core ports therefore leave
+reset three core cycles after rst_core_n rises, two cycles after the core's
+units, and the host side of the receive FIFO three rx cycles after rst_rx_n.
+The resulting order of release is as follows:
 
 1. Within one domain, the SDRAM controller, its links, the ring clients of
    the host interface and the trace writer with its client port leave reset
@@ -230,7 +232,8 @@ count. The trace writer writes that record at the start of the trace region
 and tells the sys registers, which then drop the core reset request unless
 CORE_RESET is set. The window start record is the only answer to the toggle,
 and it crosses in the trace FIFO. Section 16 gives the sequence. RUN_RESTART
-reads 1 from the write until the request is dropped.
+reads 1 from the write until the trace writer has written the window start
+record, and a write of RUN_RESTART while it reads 1 is ignored.
 
 Rx reset alone
 --------------

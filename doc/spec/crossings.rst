@@ -23,11 +23,11 @@
    PLL lock LED            PLL        clk_sys          two-flop sync     none   level                   led_meta[0] from pll_locked
    Chip reset hold         pin, PLL   clk_ref          reset counter     none   count                   reset_generator.hold from button_n and pll_locked
    Chip reset source       clk_ref    sys, core, rx    reset bridge      8 ns   release only            reset_generator.chip_n to sys_bridge, trace_bridge, rx_bridge and the core hold flop
-   Core reset request      clk_sys    clk_core         two-flop sync     8 ns   level                   reset_generator.release_meta from core_reset_request, into core_hold_n (rst_core_n)
-   Run restart toggle      clk_sys    clk_core         toggle handshake  8 ns   single bit              trace.restart_meta from the restart toggle of the sys registers
-   Run number              clk_sys    clk_core         toggle handshake  8 ns   fields held             trace.window_run from SYS_RUN bits 7:0, held with the restart toggle
+   Core reset request      clk_sys    clk_core         two-flop sync     8 ns   level                   registers.core_reset_request to reset_generator.release_meta, then core_hold_n
+   Run restart toggle      clk_sys    clk_core         toggle handshake  8 ns   single bit              registers.trace_restart_toggle to trace.restart_meta
+   Run number              clk_sys    clk_core         toggle handshake  8 ns   fields held             registers.run_number[7:0] to trace.window_run
    Rx reset source         sys, rx    rx, sys          reset bridge      8 ns   release only            rx_source_n from rst_rx_n, rst_sys_n and rx_monitor.rx_hold
-   Handshake reset source  sys, core  core, sys        reset bridge      8 ns   release only            handshake_source_n from rst_sys_n, rst_core_n and core_reset_request
+   Handshake reset source  sys, core  core, sys        reset bridge      8 ns   release only            handshake_source_n from rst_sys_n and rst_core_n
    ======================  =========  ===============  ================  =====  ======================  ======================================================================
 
 Host interface signals are named inside its logic block (host.logic_block),
