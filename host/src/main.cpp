@@ -12,6 +12,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <deque>
 #include <fstream>
 #include <iterator>
 #include <map>
@@ -754,59 +755,61 @@ uint64_t Mix(uint64_t value) {
   return value ^ (value >> 31);
 }
 
-struct PlannedJob {
-  uint32_t identifier = 0;
-  verify_model::Format format = verify_model::Format::Raw;
-  Bytes bytes;
-};
-
-std::vector<PlannedJob> PlanJobs(const Options& options) {
-  std::vector<PlannedJob> jobs;
-  auto format_of = [&](size_t index) {
-    if (options.format == "zlib") return verify_model::Format::Zlib;
-    if (options.format == "mixed")
-      return Mix(options.seed * 31 + index) & 1 ? verify_model::Format::Zlib : verify_model::Format::Raw;
-    return verify_model::Format::Raw;
-  };
-  if (!options.job_files.empty()) {
-    if (!options.corpus_class.empty()) throw UsageError("give --jobs or --class, not both");
-    for (const std::string& path : options.job_files) {
-      std::ifstream file(path, std::ios::binary);
-      if (!file) throw UsageError("cannot read job file " + path);
-      PlannedJob job;
-      job.bytes.assign(std::istreambuf_iterator<char>(file), std::istreambuf_iterator<char>());
-      if (job.bytes.empty() || job.bytes.size() > kJobBytesMax)
-        throw UsageError("job file " + path + " has " + std::to_string(job.bytes.size()) + " bytes, not 1 to 4096");
-      jobs.push_back(std::move(job));
+// Jobs of a run, made one at a time, so a long run never holds them all
+class JobSource {
+ public:
+  explicit JobSource(const Options& options) : options_(options) {
+    if (!options.job_files.empty()) {
+      if (!options.corpus_class.empty()) throw UsageError("give --jobs or --class, not both");
+      for (const std::string& path : options.job_files) {
+        std::ifstream file(path, std::ios::binary);
+        if (!file) throw UsageError("cannot read job file " + path);
+        Bytes bytes((std::istreambuf_iterator<char>(file)), std::istreambuf_iterator<char>());
+        if (bytes.empty() || bytes.size() > kJobBytesMax)
+          throw UsageError("job file " + path + " has " + std::to_string(bytes.size()) + " bytes, not 1 to 4096");
+        files_.push_back(std::move(bytes));
+      }
+      count_ = files_.size();
+      return;
     }
-  } else {
     if (options.corpus_class.empty()) throw UsageError("run needs --jobs FILE... or --class NAME");
     static const std::map<std::string, int> kClasses = {{"text", 0}, {"repetitive", 1}, {"random", 2}, {"mix", 3}};
     auto found = kClasses.find(options.corpus_class);
-    if (found == kClasses.end()) throw UsageError("--class: text, repetitive, random or mix, not " + options.corpus_class);
-    for (unsigned i = 0; i < options.count; ++i) {
-      const unsigned span = options.length_high - options.length_low + 1;
-      const size_t length = options.length_low + size_t(Mix(options.seed ^ (uint64_t(i) << 20)) % span);
-      const uint64_t index = options.first_id + i;
-      PlannedJob job;
-      if (found->second == 3)
-        job.bytes = verify_model::corpus_mix_block(options.seed, index, nullptr, length);
-      else
-        job.bytes = verify_model::corpus_block(verify_model::CorpusClass(found->second), options.seed, index, length);
-      jobs.push_back(std::move(job));
-    }
+    if (found == kClasses.end())
+      throw UsageError("--class: text, repetitive, random or mix, not " + options.corpus_class);
+    corpus_class_ = found->second;
+    count_ = options.count;
   }
-  for (size_t i = 0; i < jobs.size(); ++i) {
-    jobs[i].identifier = options.first_id + uint32_t(i);
-    jobs[i].format = format_of(i);
+
+  size_t count() const { return count_; }
+
+  // Job i of the plan with the model's view of it
+  ModelJob Make(size_t i) const {
+    verify_model::Format format = verify_model::Format::Raw;
+    if (options_.format == "zlib") format = verify_model::Format::Zlib;
+    if (options_.format == "mixed" && (Mix(options_.seed * 31 + i) & 1)) format = verify_model::Format::Zlib;
+    const uint32_t identifier = options_.first_id + uint32_t(i);
+    if (!files_.empty()) return ModelOf(identifier, format, files_[i]);
+    const unsigned span = options_.length_high - options_.length_low + 1;
+    const size_t length = options_.length_low + size_t(Mix(options_.seed ^ (uint64_t(i) << 20)) % span);
+    const uint64_t index = identifier;
+    Bytes bytes = corpus_class_ == 3
+                      ? verify_model::corpus_mix_block(options_.seed, index, nullptr, length)
+                      : verify_model::corpus_block(verify_model::CorpusClass(corpus_class_), options_.seed, index, length);
+    return ModelOf(identifier, format, std::move(bytes));
   }
-  return jobs;
-}
+
+ private:
+  const Options& options_;
+  std::vector<Bytes> files_;
+  int corpus_class_ = 0;
+  size_t count_ = 0;
+};
 
 class Run {
  public:
   Run(Session& session, const Options& options, Verdict& verdict)
-      : session_(session), options_(options), verdict_(verdict) {}
+      : session_(session), options_(options), verdict_(verdict), source_(options) {}
 
   // A run ended by an error keeps the log written so far
   ~Run() {
@@ -817,8 +820,9 @@ class Run {
 
  private:
   bool Quiesce(const char* why);
-  void Submit(size_t index);
-  void ArmFault(const std::string& name, size_t index);
+  bool Take(const FaultSpec* fault, ModelJob* job);
+  void Submit(ModelJob job);
+  void ArmFault(const std::string& name);
   void CoreReset(size_t index);
   void TakeStream(uint32_t offset, const Bytes& bytes);
   bool WaitCredit();
@@ -827,7 +831,9 @@ class Run {
   const Options& options_;
   Verdict& verdict_;
   RecordChecker checker_;
-  std::vector<PlannedJob> jobs_;
+  JobSource source_;
+  std::deque<ModelJob> ahead_;  // made but not yet sent, in plan order
+  size_t made_ = 0;
   FILE* log_ = nullptr;
   size_t sent_ = 0;
   uint32_t start_offset_ = 0;
@@ -866,12 +872,7 @@ void Run::TakeStream(uint32_t offset, const Bytes& bytes) {
 
 bool Run::Quiesce(const char* why) {
   const Time limit = session_.Now() + Microseconds(options_.wait_us);
-  auto done = [&] {
-    for (size_t i = 0; i < sent_; ++i)
-      if (!checker_.HasRecord(jobs_[i].identifier) && !checker_.Find(jobs_[i].identifier)->may_be_lost) return false;
-    return true;
-  };
-  if (session_.RunUntil(done, limit)) return true;
+  if (session_.RunUntil([&] { return checker_.outstanding() == 0; }, limit)) return true;
   verdict_.Fail(std::string("records missing ") + why + " after " + std::to_string(options_.wait_us) + " us");
   return false;
 }
@@ -885,35 +886,47 @@ bool Run::WaitCredit() {
   return false;
 }
 
-void Run::Submit(size_t index) {
-  const PlannedJob& planned = jobs_[index];
+// The next job of the plan, or the first from it on that suits a fault
+bool Run::Take(const FaultSpec* fault, ModelJob* job) {
+  for (size_t i = 0;; ++i) {
+    if (i == ahead_.size()) {
+      if (made_ == source_.count()) return false;
+      ahead_.push_back(source_.Make(made_++));
+    }
+    if (!fault || Suits(*fault, ahead_[i])) {
+      *job = std::move(ahead_[i]);
+      ahead_.erase(ahead_.begin() + long(i));
+      return true;
+    }
+  }
+}
+
+void Run::Submit(ModelJob model) {
   Job job;
-  job.identifier = planned.identifier;
-  job.zlib = planned.format == verify_model::Format::Zlib;
-  job.bytes = planned.bytes;
+  job.identifier = model.identifier;
+  job.zlib = model.format == verify_model::Format::Zlib;
+  job.bytes = model.source;
   if (sent_ == 0) {
     first_send_ = session_.Now();
     link_events_before_ = session_.counters().link_events;
   }
-  session_.link().SubmitJob(std::move(job));
-  fprintf(log_, "job %08x %s %zu %s\n", planned.identifier, job.zlib ? "zlib" : "raw", planned.bytes.size(),
-          HexBytes(planned.bytes.data(), planned.bytes.size()).c_str());
-  job_bytes_ += planned.bytes.size();
+  fprintf(log_, "job %08x %s %zu %s\n", job.identifier, job.zlib ? "zlib" : "raw", job.bytes.size(),
+          HexBytes(job.bytes.data(), job.bytes.size()).c_str());
+  job_bytes_ += job.bytes.size();
   sent_++;
+  if (!checker_.AddJob(std::move(model))) throw UsageError("job identifier " + Hex(job.identifier, 8) + " used twice");
+  session_.link().SubmitJob(std::move(job));
 }
 
 // The fault is armed on an idle core and the next job, the one it hits, is
 // sent alone, so that its record is known
-void Run::ArmFault(const std::string& name, size_t index) {
+void Run::ArmFault(const std::string& name) {
   const FaultSpec* fault = FindFault(name);
-  size_t target = index;
-  while (target < jobs_.size() && !Suits(*fault, *checker_.Find(jobs_[target].identifier))) target++;
-  if (target == jobs_.size()) {
-    verdict_.Fail("no job from job " + std::to_string(index + 1) + " on suits fault " + name);
+  ModelJob job;
+  if (!Take(fault, &job)) {
+    verdict_.Fail("no job from job " + std::to_string(sent_ + 1) + " on suits fault " + name);
     return;
   }
-  std::swap(jobs_[index], jobs_[target]);
-  const ModelJob& job = *checker_.Find(jobs_[index].identifier);
   FaultPlan plan;
   if (!PlanFault(*fault, job, &plan)) {
     verdict_.Fail("no stream bit of job " + Hex(job.identifier, 8) + " fails its decode for " + name);
@@ -926,22 +939,23 @@ void Run::ArmFault(const std::string& name, size_t index) {
   session_.MustWrite(reg::kFaultEngine, plan.engine, "FAULT_ENGINE");
   session_.MustWrite(reg::kFaultArm, plan.arm, "FAULT_ARM");
   fprintf(log_, "fault %s %08x %08x %08x %zu\n", name.c_str(), plan.arm, plan.stream, plan.engine, sent_);
-  checker_.ExpectFault(job.identifier, plan.outcome);
+  job.fault = true;
+  job.fault_outcome = plan.outcome;
   faults_armed_++;
   printf("fault: %s armed (FAULT_ARM %08x, FAULT_STREAM %08x, FAULT_ENGINE %u) for job %08x after %zu jobs\n",
          name.c_str(), plan.arm, plan.stream, plan.engine, job.identifier, sent_);
 
+  const uint32_t identifier = job.identifier;
   if (!WaitCredit()) return;
-  Submit(index);
+  Submit(std::move(job));
   if (!Quiesce("after a fault")) return;
   const uint32_t armed = session_.MustRead(reg::kFaultArm, "FAULT_ARM");
   if (armed != 0) {
     verdict_.Fail(name + " still armed after its job, FAULT_ARM " + Hex(armed, 8));
     session_.MustWrite(reg::kFaultArm, reg::kFaultDisarm, "FAULT_ARM");
   }
-  const ModelJob* after = checker_.Find(job.identifier);
-  printf("fault: %s on job %08x, record %s\n", name.c_str(), job.identifier,
-         after->records ? "with the fault's outcome checked" : "missing");
+  printf("fault: %s on job %08x, record %s\n", name.c_str(), identifier,
+         checker_.HasRecord(identifier) ? "with the fault's outcome checked" : "missing");
 }
 
 void Run::CoreReset(size_t index) {
@@ -966,16 +980,13 @@ void Run::CoreReset(size_t index) {
 }
 
 int Run::Execute() {
-  jobs_ = PlanJobs(options_);
-  for (const PlannedJob& job : jobs_)
-    if (!checker_.AddJob(job.identifier, job.format, job.bytes))
-      throw UsageError("job identifier " + Hex(job.identifier, 8) + " used twice");
+  const size_t total = source_.count();
   for (const auto& [name, after] : options_.faults) {
     if (!FindFault(name)) throw UsageError("unknown fault " + name + " (see --help)");
-    if (after >= jobs_.size()) throw UsageError("--fault " + name + "@" + std::to_string(after) + ": no job after it");
+    if (after >= total) throw UsageError("--fault " + name + "@" + std::to_string(after) + ": no job after it");
   }
   for (unsigned after : options_.core_resets)
-    if (after > jobs_.size()) throw UsageError("--core-reset@" + std::to_string(after) + " is past the last job");
+    if (after > total) throw UsageError("--core-reset@" + std::to_string(after) + " is past the last job");
 
   log_ = fopen(options_.log_path.c_str(), "w");
   if (!log_) throw UsageError("cannot write the log " + options_.log_path);
@@ -1013,7 +1024,7 @@ int Run::Execute() {
       last_accept_ = session_.Now();
     }
   };
-  printf("run: %zu jobs from sequence %u, stream from %08x (%u older bytes held)\n", jobs_.size(),
+  printf("run: %zu jobs from sequence %u, stream from %08x (%u older bytes held)\n", total,
          uint16_t(sequence + 1), start_offset_, start_offset_ - ring_ack);
 
   // Jobs, with faults and resets between them. A fault sends the job it
@@ -1030,18 +1041,20 @@ int Run::Execute() {
       continue;
     }
     auto fault = faults.find(position);
-    if (fault != faults.end() && position < jobs_.size()) {
+    if (fault != faults.end() && position < total) {
       const std::string name = fault->second;
       faults.erase(fault);
-      ArmFault(name, position);
+      ArmFault(name);
       for (auto later = faults.find(position); later != faults.end(); later = faults.find(position)) {
         faults.emplace(sent_, later->second);
         faults.erase(later);
       }
       continue;
     }
-    if (sent_ >= jobs_.size() || !WaitCredit()) break;
-    Submit(sent_);
+    if (sent_ >= total || !WaitCredit()) break;
+    ModelJob job;
+    if (!Take(nullptr, &job)) break;
+    Submit(std::move(job));
   }
   Quiesce("at the end of the run");
   const Time end = last_record_ > first_send_ ? last_record_ : session_.Now();

@@ -39,8 +39,7 @@ size_t RecordBytes(const uint8_t* header) {
 // Jobs
 // ----------------------------------------------------------------------------
 
-bool RecordChecker::AddJob(uint32_t identifier, verify_model::Format format, Bytes source) {
-  if (jobs_.count(identifier)) return false;
+ModelJob ModelOf(uint32_t identifier, verify_model::Format format, Bytes source) {
   ModelJob job;
   job.identifier = identifier;
   job.format = format;
@@ -49,32 +48,20 @@ bool RecordChecker::AddJob(uint32_t identifier, verify_model::Format format, Byt
   if (!job.stream.expanded)
     job.decode = verify_model::decode(job.stream.bytes.data(), job.stream.bytes.size(),
                                       job.source.size(), format);
+  return job;
+}
+
+bool RecordChecker::AddJob(ModelJob job) {
+  const uint32_t identifier = job.identifier;
+  if (jobs_.count(identifier) || finished_.count(identifier)) return false;
   jobs_[identifier] = std::move(job);
   return true;
-}
-
-const ModelJob* RecordChecker::Find(uint32_t identifier) const {
-  auto found = jobs_.find(identifier);
-  return found == jobs_.end() ? nullptr : &found->second;
-}
-
-void RecordChecker::ExpectFault(uint32_t identifier, const verify_model::Outcome& outcome) {
-  ModelJob& job = jobs_.at(identifier);
-  job.fault = true;
-  job.fault_outcome = outcome;
-}
-
-void RecordChecker::MayBeLost(uint32_t identifier) { jobs_.at(identifier).may_be_lost = true; }
-
-bool RecordChecker::HasRecord(uint32_t identifier) const {
-  const ModelJob* job = Find(identifier);
-  return job && job->records > 0;
 }
 
 int RecordChecker::Missing(int limit, std::vector<std::string>* lines) const {
   int missing = 0;
   for (const auto& [identifier, job] : jobs_)
-    if (job.records == 0 && !job.may_be_lost) {
+    if (job.records == 0) {
       if (missing < limit)
         lines->push_back("RECORD MISSING: job " + Hex(identifier, 8) + " of " +
                          std::to_string(job.source.size()) + " bytes");
@@ -127,16 +114,21 @@ bool RecordChecker::Check(uint32_t offset, const Bytes& record) {
   records_++;
   const uint64_t word0 = Word(record.data(), 0);
   const uint32_t identifier = uint32_t(Word(record.data(), 1));
+  if (finished_.count(identifier)) {
+    Fail(identifier, offset, "second record for the job");
+    return false;
+  }
   auto found = jobs_.find(identifier);
   if (found == jobs_.end()) {
     Fail(identifier, offset, "record for a job that the run never sent");
     return false;
   }
-  ModelJob& job = found->second;
-  if (++job.records > 1) {
-    Fail(identifier, offset, "second record for the job");
-    return false;
-  }
+
+  // The job's model is dropped once this record is checked
+  ModelJob job = std::move(found->second);
+  jobs_.erase(found);
+  finished_.insert(identifier);
+  job.records++;
 
   // Engine and entry come from the design, within their range
   verify_model::Outcome outcome = job.fault ? job.fault_outcome : PlainOutcome(job);

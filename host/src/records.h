@@ -6,6 +6,7 @@
 
 #include <cstdint>
 #include <map>
+#include <unordered_set>
 #include <string>
 #include <vector>
 
@@ -27,7 +28,6 @@ struct ModelJob {
   verify_model::Decode decode;
   bool fault = false;  // the record must show fault_outcome
   verify_model::Outcome fault_outcome;
-  bool may_be_lost = false;
   int records = 0;
 };
 
@@ -41,19 +41,13 @@ struct CompletedRecord {
 // Bytes of a record from its first 32
 size_t RecordBytes(const uint8_t* header);
 
+// The model's stream and decode of a job
+ModelJob ModelOf(uint32_t identifier, verify_model::Format format, Bytes source);
+
 class RecordChecker {
  public:
-  // Model the job; false if the identifier is taken
-  bool AddJob(uint32_t identifier, verify_model::Format format, Bytes source);
-
-  // Job by identifier, or null
-  const ModelJob* Find(uint32_t identifier) const;
-
-  // The job's record must show this outcome instead of the model's
-  void ExpectFault(uint32_t identifier, const verify_model::Outcome& outcome);
-
-  // The job may end without a record
-  void MayBeLost(uint32_t identifier);
+  // A job sent to the board; false if the identifier was used before
+  bool AddJob(ModelJob job);
 
   // Stream bytes from the given offset; whole records are checked
   void Take(uint32_t offset, const Bytes& bytes, std::vector<CompletedRecord>* completed);
@@ -72,14 +66,20 @@ class RecordChecker {
   int Missing(int limit, std::vector<std::string>* lines) const;
 
   // Jobs whose record has arrived
-  bool HasRecord(uint32_t identifier) const;
+  bool HasRecord(uint32_t identifier) const { return finished_.count(identifier) != 0; }
+
+  // Jobs sent and still owing their record
+  size_t outstanding() const { return jobs_.size(); }
 
  private:
   bool Check(uint32_t offset, const Bytes& record);
   bool Inflate(const ModelJob& job, const Bytes& record, uint32_t offset);
   void Fail(uint32_t identifier, uint32_t offset, const std::string& what);
 
+  // A job leaves jobs_ when its record has been checked, so a long run holds
+  // only the jobs in flight
   std::map<uint32_t, ModelJob> jobs_;
+  std::unordered_set<uint32_t> finished_;
   Bytes pending_;
   uint32_t pending_offset_ = 0;
   int records_ = 0;
