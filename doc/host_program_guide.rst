@@ -219,8 +219,8 @@ given in wall time (register timeout 2 s, job timeout 20 s).
 
 The testbench simulates about 110 to 120 us a second, so the program sees a
 board about 8,000 times slower than a real one. The 24 jobs (19,990 bytes)
-passed in 2.07 s, about 0.01 MB/s of jobs, with every record checked against
-the model and zlib.
+passed in 2.07 to 2.35 s, about 0.011 MB/s of jobs and 0.005 MB/s of
+results, with every record checked against the model and zlib.
 
 Continuous integration
 ======================
@@ -239,7 +239,8 @@ runs are given --allow-absent and show them on ABSENT lines.
    ===========  ======  ===========================================================================
    status       none    SYS_ID and CORE_ID read and checked, every counter read
    loss         48      every record against the model and zlib through a 100 us link loss at
-                        150 us, at least one LINK_EVENT after the first job
+                        260 us, at least one LINK_EVENT after the first job, job chunks sent
+                        again by the program and result bytes sent again by the board
    faults       40      the seven faults of table 4.1 and a core reset, then the trace read
                         through the register window and decoded
    burst        8       the trace read in TRACE_READ bursts and compared word by word with a

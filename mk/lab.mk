@@ -44,7 +44,7 @@ host-program-sim: host-program system-build
 	mkdir -p $(LAB_BUILD)
 	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) status -- \
 	  $(LAB_PROGRAM) status $(LAB_LINK) --allow-absent & status=$$!; \
-	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) loss +link_loss_at_us=150 +link_loss_us=100 -- \
+	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) loss +link_loss_at_us=260 +link_loss_us=100 -- \
 	  $(LAB_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 48 --expect-link-events 1 --allow-absent \
 	  --log $(LAB_BUILD)/loss.run & loss=$$!; \
 	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) faults -- \
@@ -65,6 +65,7 @@ host-program-sim: host-program system-build
 	grep -E "^(ABSENT: TRACE_READ|trace:)" $(LAB_BUILD)/burst.log
 	grep -E "^CORE_ID +54560001" $(LAB_BUILD)/status.log
 	grep -E "^(ABSENT|link):" $(LAB_BUILD)/loss.log
+	grep -qE "^link: .* [1-9][0-9]* chunks resent, .* [1-9][0-9]* repeated result bytes" $(LAB_BUILD)/loss.log
 	grep "link loss\|frames to the board" $(LAB_BUILD)/loss.bench.log
 	grep "^fault: .* checked$$" $(LAB_BUILD)/faults.log
 	test "$$(grep -c '^fault: .* checked$$' $(LAB_BUILD)/faults.log)" = 7
