@@ -812,3 +812,114 @@ TEST(link_job_chunks) {
     }
   }
 }
+
+// ----------------------------------------------------------------------------
+// Timers at the deadlines they give
+// ----------------------------------------------------------------------------
+TEST(link_deadlines) {
+  Bench idle;
+  EXPECT_EQ(idle.link.NextDeadline(), kNever);
+
+  // Job timeout from the send
+  Bench jobs;
+  jobs.Restart(0, 2, 0);
+  jobs.link.SubmitJob(MakeJob(0xA00, 300));
+  const Time sent = 7 * kMicrosecond;
+  ExpectChunks(jobs.Drain(sent), {{1, 0}}, "first send");
+  const Time resend = sent + kMillisecond;
+  EXPECT_EQ(jobs.link.NextDeadline(), resend);
+  ExpectChunks(jobs.Drain(resend - 1), {}, "a picosecond before the job timeout");
+  ExpectChunks(jobs.Drain(resend), {{1, 0}}, "at the job timeout");
+  jobs.Status(1, 3, resend + kMicrosecond);
+  jobs.Drain(resend + kMicrosecond);
+  EXPECT_EQ(jobs.link.NextDeadline(), kNever);
+
+  // Register timeout from each attempt
+  Bench registers;
+  registers.Restart(0, 0, 0);
+  const Time asked = 9 * kMicrosecond;
+  EXPECT(registers.link.RequestRegisterRead(0x0002, asked));
+  EXPECT_EQ(Count(registers.Drain(asked), wire::kRegRead), 1u);
+  const Time again = asked + kMillisecond;
+  EXPECT_EQ(registers.link.RequestDeadline(), again);
+  EXPECT_EQ(registers.link.NextDeadline(), again);
+  EXPECT_EQ(Count(registers.Drain(again - 1), wire::kRegRead), 0u);
+  EXPECT_EQ(Count(registers.Drain(again), wire::kRegRead), 1u);
+  EXPECT_EQ(registers.link.RequestDeadline(), again + kMillisecond);
+
+  // ACK delay
+  LinkConfig config = Config();
+  config.ack_delay = 40 * kMicrosecond;
+  Bench results(config);
+  results.Restart(0, 0, 0);
+  const Time arrived = 11 * kMicrosecond;
+  results.Result(0, Pattern(32, 21), arrived);
+  std::vector<wire::Fields> frames = results.Drain(arrived);
+  if (frames.empty()) {
+    const Time due = results.link.NextDeadline();
+    EXPECT(due > arrived && due <= arrived + config.ack_delay);
+    EXPECT(results.Drain(due - 1).empty());
+    frames = results.Drain(due);
+  }
+  EXPECT_EQ(Count(frames, wire::kAck), 1u);
+  EXPECT_EQ(results.link.NextDeadline(), kNever);
+}
+
+// ----------------------------------------------------------------------------
+// Counters of the program's link line
+// ----------------------------------------------------------------------------
+TEST(link_counters) {
+  Bench bench;
+  LinkHost& link = bench.link;
+  bench.Restart(0, 2, 0);
+  link.SubmitJob(MakeJob(0xB00, 1500));
+  link.SubmitJob(MakeJob(0xB01, 100));
+  std::vector<wire::Fields> sent = bench.Drain(0);
+
+  // Jobs resent after a timeout and at LINK_EVENT
+  std::vector<wire::Fields> frames = bench.Drain(kMillisecond + kNanosecond);
+  sent.insert(sent.end(), frames.begin(), frames.end());
+  EXPECT_EQ(link.counters().job_timeouts, 1u);
+  EXPECT_EQ(link.counters().job_chunks_resent, 3u);
+  Time now = kMillisecond + 10 * kMicrosecond;
+  bench.Status(1, 3, now, wire::kLinkEvent);
+  frames = bench.Drain(now);
+  sent.insert(sent.end(), frames.begin(), frames.end());
+  EXPECT_EQ(link.counters().link_events, 1u);
+  EXPECT_EQ(link.counters().job_chunks_resent, 4u);
+  EXPECT_EQ(link.counters().jobs_accepted, 1u);
+  bench.Status(0, 1, now);
+  EXPECT(link.counters().stale_numbers >= 1);
+
+  // Result bytes new, repeated and above the expected offset
+  const std::vector<std::pair<uint32_t, size_t>> results = {{0, 64}, {0, 64}, {128, 32}, {160, 32}, {32, 64}};
+  for (const auto& [offset, size] : results) {
+    now += kMicrosecond;
+    bench.Result(offset, Pattern(size, 22), now);
+    frames = bench.Drain(now);
+    sent.insert(sent.end(), frames.begin(), frames.end());
+  }
+  EXPECT_EQ(link.counters().result_bytes, 96u);
+  EXPECT_EQ(link.counters().result_bytes_repeated, 96u);
+  EXPECT_EQ(link.counters().result_gaps, 2u);
+  EXPECT_EQ(link.counters().gaps_sent, 1u);
+  EXPECT_EQ(link.counters().gaps_sent, GapFrames(sent));
+
+  // A request sent twice, with a stale answer before its own
+  now += kMicrosecond;
+  EXPECT(link.RequestRegisterRead(0x0006, now));
+  frames = bench.Drain(now);
+  sent.insert(sent.end(), frames.begin(), frames.end());
+  now += kMillisecond + kNanosecond;
+  frames = bench.Drain(now);
+  sent.insert(sent.end(), frames.begin(), frames.end());
+  const uint16_t sequence = link.register_sequence();
+  bench.RegisterResponse(static_cast<uint16_t>(sequence - 1), 0x0006, 0, 0, now);
+  bench.RegisterResponse(sequence, 0x0006, 0x60, 0, now);
+  EXPECT_EQ(link.counters().requests, 1u);
+  EXPECT_EQ(link.counters().request_resends, 1u);
+  EXPECT_EQ(link.counters().stale_responses, 1u);
+
+  EXPECT_EQ(link.counters().acks_sent, Count(sent, wire::kAck));
+  EXPECT_EQ(link.counters().frames_sent, sent.size());
+}
