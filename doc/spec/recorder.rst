@@ -46,18 +46,25 @@ the sequence takes a few microseconds and not the writer's 4096-cycle age
 limit. Because the core is held in reset from step 2 to step 5, the job
 port, the register bridge and res_ready stay low, and no event can meet the
 window start. Jobs accepted by the host interface but not yet taken by the
-core stay in its job buffers and enter the core after the restart, so the
-host program restarts a run only when the link has no job outstanding.
+core stay in its job buffers and enter the core after the restart, and
+records already in the ring are sent after it. The host program therefore
+restarts a run only with both job buffers free and the core idle, and it
+takes no record below the ring write offset of the restart as part of the
+new run (section 17, Runs).
 
 The trace never wraps. The writer stops at the end of the region, and trace
 capture counts the records of the window so that the last record it sends
 fits in the region's last place. A window ends at the first event record
 that trace capture drops, because its holding place is full or because the
-region has room only for the final records-dropped record. The
-records-dropped record carries the cycle of the first event it counts, so
-every event of an earlier cycle is in the trace. Trace capture goes on
-recording after a drop until the region is full, for debugging, but replay
-stops at the end of the window.
+region has room only for the final records-dropped record. From then on
+every record still held is dropped as well. A result port span that is open
+when a record is dropped is dropped with it, because its record would be
+sent after the records-dropped record, where replay no longer reads. A
+records-dropped record carries the lowest cycle of the records it counts,
+which for a span is its first cycle, so every event of an earlier cycle is
+in the trace ahead of it. Trace capture goes on recording after a drop until
+the region is full, for debugging, but replay stops at the end of the
+window.
 
 Events
 ------
@@ -116,7 +123,7 @@ samples at the clk_core edge that ends cycle c.
    11 JOB              8-11   job identifier (job_data bits 47:16 of the header)
                        12-13  bits 12:0 job length n, bit 15 ZLIB (job_data bit 48)
    12 REGISTER         7      bit 0 csr_write
-                       8-9    csr_address (bits 11:0)
+                       8      csr_address, the core's byte address (Interfaces, table 2.1)
                        12-15  csr_write_data
    13 RESULT_PORT      8-11   bit i: res_ready in cycle c + i
                        12-15  bit i: a record end taken in cycle c + i
@@ -142,9 +149,17 @@ reset records, so the cycle of each record is the cycle in which rst_core_n
 changes. rst_core_n is low from the cycle of an assertion record and high
 from the cycle of a release record. No bridge follows the flop, because a
 bridge would release the core two cycles after its record. Every unit of the
-core then follows by its fan-out stage (section 3). The chip reset stays
-asynchronous, and the core hold flop is held in reset by it, so a window
-that starts at the chip reset starts with the core in reset.
+core then follows by its fan-out stage (section 3).
+
+The chip reset stays asynchronous. When it ends, the core hold flop and
+trace capture leave reset through synchronizers of their own. rst_core_n
+rises at the third clk_core edge after the chip reset clears, the edge at
+which trace capture is released (table 3.1), and either synchronizer can
+take one edge more. A window that starts at the chip reset can therefore
+begin with the core already out of reset and without a release record.
+Replay refuses such a window, and the host program starts every logged run
+with a run restart, whose window start record always shows the core in
+reset (section 18).
 
 No core output may depend on the content of a memory written before the
 core's reset. Replay starts every window from memories whose content is
@@ -159,8 +174,10 @@ which the flow reads them, which are the inputs of the synthesis content key
 without the synthesis script. The flow sets it as the BUILD_ID parameter of
 verify_top, so the sources themselves never hold it. BUILD_ID_LOW and
 BUILD_ID_HIGH (Interfaces, table 3.3) give bits 31:0 and 63:32, and the
-window start record carries bits 31:0. A build that does not set the
-parameter reads 0.
+window start record carries bits 31:0. The chip testbench is built with
+BUILD_ID set by the same rule, so a trace from a simulation carries the key
+of the RTL that it ran. A build that does not set the parameter reads 0,
+and replay refuses its traces.
 
 Record rates
 ------------
@@ -271,13 +288,26 @@ on.
 
 Only completions can come in consecutive cycles. A completion and a retry
 each belong to a tracker entry, and the granted job holds one more, so at
-most 15 of them can follow the meeting before new jobs take entries. The
-worst burst is then a COMPLETION in every cycle with a RETRY every 5 cycles
-and a JOB every 6. It brings 19 records in 11 cycles (11 completions, 3
-retries, 2 jobs and the grant, register and result port records of the first
-cycle), and at most 8 records wait for the FIFO at once, at the end of the
-eleventh cycle. After that the wait falls by about one record a cycle. The
-holding places are sized from these counts.
+most 15 of them can come in the cycle of the meeting and the cycles after
+it before new jobs take entries. The worst burst is then a COMPLETION in
+every cycle with a RETRY every 5 cycles and a JOB every 6. It brings 20
+records in 12 cycles (12 completions, 3 retries, 2 jobs and the grant,
+register and result port records of the first cycle).
+
+Trace capture writes each event into its holding place at the clk_core edge
+that ends the event's cycle. At each later edge it passes one held record
+into the trace FIFO, taking the kinds in the order RESULT_PORT, CORE_RESET,
+REGISTER, JOB, RETRY, GRANT and COMPLETION, and a records-dropped record only
+when no record is held. In the burst, 11 of the 20 records have entered the
+FIFO by the twelfth edge, so 9 are held. Each kind ahead of completions
+waits behind fewer records than its spacing in table 16.4 allows cycles, so
+its place is empty again before its next event, and a CORE_RESET record
+follows the one before it by at least a register round trip. A retry, for
+example, waits behind at most a result port, a register and a job record.
+These kinds
+therefore have one holding place each, and every other held record is a
+completion. Completions have ten places. Nine can be held at once with the
+spacings of table 16.4, and ten if jobs came every 5 cycles.
 
 Window size
 -----------
