@@ -2,9 +2,10 @@ The host program, talavera-host, runs the board over the link. It keeps the
 link rules of section 10 on the host side, sends jobs at line rate, checks
 every record against the bit-exact model and every zlib record with zlib's
 own inflater, arms faults, reads the trace back and starts replay. It is
-written in C++17, because one process must build, send and acknowledge about
-82,000 frames a second each way on a gigabit NIC, and because the bit-exact
-model is a C++ library that it links. The user guide (Talavera Verify
+written in C++17, because at line rate with 4 KB jobs one process must build
+and send 115,955 job frames a second (1078 byte times each) and take and
+acknowledge 81,274 result frames (1538 byte times each) on a gigabit NIC,
+and because the bit-exact model is a C++ library that it links. The user guide (Talavera Verify
 Subsystem: Host Program User Guide) gives its command line.
 
 Transports
@@ -69,12 +70,15 @@ the register sequence in those bytes.
    ====================  =======================================================================
    State                 Use
    ====================  =======================================================================
-   next sequence         number of the next job to send, from 1 after a run restart of the link
+   next sequence         number of the next job to send, from the last accepted number plus one
+                         as read at the start (Runs)
    last accepted         the board's last accepted number, as last taken
    credit limit          the board's credit limit, as last taken
-   expected offset       the next result stream byte the host needs; every byte below it is held
+   expected offset       the next result stream byte the host needs; every byte below it is held;
+                         RING_ACK as read at the start
    gap pending           an offset other than the expected one was seen; the next frame sets GAP
-   register sequence     number of the outstanding register or trace request
+   register sequence     number of the outstanding register or trace request, counted up from
+                         the first request of the process
    ====================  =======================================================================
 
 The program resends jobs from the number after the last accepted one when no
@@ -99,16 +103,59 @@ is 32 bytes plus its payload bytes (word 0 bits 47:32) rounded up to a
 multiple of 8. Every record is checked when it is complete. A job leaves
 the run when its record has been checked.
 
+Runs
+----
+
+Each command of the program runs as a process of its own, while the board
+keeps its sequence numbers, ring offsets and stored register response until
+the chip reset. A process therefore takes its state from the board before
+it sends anything else. Its first request is a REG_READ of SYS_ID. A
+response is taken only when its sequence number and its address are those
+of the request, and any other is the stored response of an earlier
+process's request with the same number, in which case the request is sent
+again with the next number. Because the first request reads a constant,
+that case is harmless. The process then reads JOB_SEQUENCE and RING_ACK and
+takes the last accepted number, the credit limit and the expected offset
+from them as read, without the rule that a number must be ahead of its own.
+Stream bytes from RING_ACK on are received and acknowledged as usual.
+
+A logged run starts in the following order:
+
+1. The program clears SYS_CONTROL.CORE_RESET if an earlier process left it
+   set. It then waits until the core is idle (CORE_STATUS bit 8 clear) and
+   the credit limit is two ahead of the last accepted number, so that no job
+   of an earlier process is in the core or waits in a job buffer.
+2. It writes RUN_RESTART and reads SYS_CONTROL until RUN_RESTART reads 0.
+3. It reads SYS_RUN, JOB_SEQUENCE, RING_ACK and RING_WRITE, takes its link
+   state from them again and logs the run line. Stream bytes below that
+   RING_WRITE belong to earlier runs and are acknowledged but not checked.
+   The restart's core reset flushed the result FIFO, so no record of an
+   earlier run can reach the ring after it.
+4. It sends the run's jobs.
+
+A fault or a core reset alone in a run is made on an idle core, after the
+record of every job sent so far has been checked, and the next job that
+suits a fault is sent alone (Talavera Verify Subsystem: Host Program User
+Guide, section 4). The record that a fault changes is then known, and a core
+reset alone loses no job. A job without a record when the run ends fails the
+run. A run ends when every job has a record, the core is idle and the
+expected offset has reached RING_WRITE. The program then waits 100 us after
+the run's last record and its last core register access before it reads the
+trace (Trace read).
+
 Record checks
 -------------
 
 Each record is compared byte for byte with the record that the bit-exact
 model gives for the job, as the chip testbench compares it, and the payload
 of every zlib record (types 04 and 05) is inflated with zlib's inflate and
-compared with the job's bytes. A job whose record the model cannot fix in
-advance, because a fault was armed for it, is checked against the outcomes
-that table 2.3 of Interfaces allows for that fault, and the record of every
-other job must equal the model's. A record with an identifier that no job of
+compared with the job's bytes. The record of a job sent alone after a fault
+was armed is checked against the outcome that table 2.3 of Interfaces gives
+for the fault, and FAULT_ARM must then read 0. The record of every other job
+must equal the model's. A fault armed while jobs are in the core, as the
+fault command can do during another process's run, hits the next operation
+of its kind, which can belong to any of them, so that run fails on the
+record that the fault changed. A record with an identifier that no job of
 the run has, or a second record for one job, fails the run.
 
 Log
@@ -129,7 +176,7 @@ stream byte that the link sends again never appears twice.
    board     SYS_ID, CORE_ID and BUILD_ID as read at the start, in hexadecimal,
              BUILD_ID as "none" for an image without the BUILD_ID registers
    run       run number (SYS_RUN after the run restart), or "none" for a run without
-             a restart
+             a restart, which replay refuses
    job       identifier (8 digits), raw or zlib, length n, the n job bytes
    fault     fault name, FAULT_ARM value, FAULT_STREAM value, FAULT_ENGINE value, and
              the number of jobs sent before it was armed
@@ -146,7 +193,13 @@ TRACE_WRITE, as raw bytes, so record r of the window lies at byte 16r.
 Trace read
 ----------
 
-The program reads the trace with TRACE_READ frames of 256 words each, one
-round trip at a time, and, with an option, word by word through the register
-window. A full region is 2^23 words, so a burst read takes 32,768 round
-trips and the register window 8,388,608.
+The trace writer holds fewer than 16 records for up to 4096 clk_sys cycles
+(32.8 us, section 11), and the last result port span of a run is sent 31
+core cycles after it opens, so the end of a window can still be in the trace
+FIFO when the run's last record arrives. The program therefore reads
+TRACE_WRITE no earlier than 100 us after the run's last record and its last
+core register access. TRACE_WRITE is a sys register, so the read adds no
+record to the trace. The program then reads the trace with TRACE_READ frames
+of 256 words each, one round trip at a time, and, with an option, word by
+word through the register window. A full region is 2^23 words, so a burst
+read takes 32,768 round trips and the register window 8,388,608.
