@@ -603,3 +603,387 @@ link also keeps pace when every record goes alone in three frames, 4,306
 bytes on the wire against the 4,312 of the job's four chunks. The ring
 reservation of 4144 bytes covers every zlib record, and the sums of tables
 15.9 and 15.10 hold.
+
+Review of the boundary recorder, host program and replay
+========================================================
+
+Release 3 adds a boundary recorder to trace capture, a run restart that
+starts a trace window, the TRACE_READ burst read, BUILD_ID, a host program
+with a raw Ethernet and a simulation transport, and a replay of a board's
+trace on verify_core alone. The change was worked through with concrete
+cases from the requirements and the plan before its RTL was written, which
+gave rows 42 to 47. Sections 16 to 18 of the specification, with its
+sections 3 and 10 and table 3.3 of Interfaces, were then worked through from
+the requirements, the plan and the specification, which gave rows 48 to 65.
+The record rates of table 16.3, the jobs per window of table 16.5 and the
+read-back times of table 16.6 were recomputed and hold. The burst of section
+16 was recounted with the fifteenth completion or retry that the entries
+allow, and it brings 20 records in 12 cycles, of which 9 are held at once
+when every event enters its holding place at the edge that ends its cycle.
+Table 6.1 gives the findings. A test named as planned in the last column has
+not been written, and a row that no test or run covers yet says so.
+
+.. list-table:: Table 6.1 Findings on the boundary recorder, host program and replay
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 42
+     - 4 KB jobs at line rate arrive at 28,989 a second and each gives at
+       least four 16-byte records, so a 32 MB region that wraps is
+       overwritten after 524,288 jobs (18.1 s). Read one word per register
+       round trip, the trace comes back at under 2.7 MB/s and cannot keep
+       ahead of the writer, so the wrap destroys the window start and the
+       first jobs from which replay must begin.
+     - high
+     - While a window is open the trace writer stops at the end of the
+       region, and a record that finds it full ends the window as a drop
+       does. A window holds 524,287 decoded or 699,049 expanded 4 KB jobs
+       (table 16.5), and TRACE_READ reads it back in 1.23 s, against about
+       3 minutes through the register window (table 16.6). Section 11 and
+       Interfaces still describe the wrap (row 48).
+     - not yet covered; the trace region step of the bring-up (Hand-off,
+       table 5.1) checks it on a board and has not been run
+   * - 43
+     - Only the chip reset, which the host cannot cause, reset the
+       timestamp, the trace pointer and trace capture. A second logged run
+       on one power-up was replayed from a trace that begins with the first
+       run's jobs, which its log lacks, and the first grant differed.
+     - medium
+     - SYS_CONTROL.RUN_RESTART resets the core and starts a window at the
+       start of the region with the cycle, drop and record counts cleared,
+       and the host program restarts at the start of every logged run.
+       Table 16.7 names the core memories that keep their content through a
+       core reset and why no output depends on it.
+     - verification-core core_reset checks the records, L_AC and decode
+       cycles of the jobs after a core reset against the model, which covers
+       the registers that table 16.7 leaves to test. Two logged runs back to
+       back, each replayed, are not yet covered.
+   * - 44
+     - Trace capture wrote one record a cycle and held one pending record per
+       kind. A CORE_STATUS poll that raises csr_request in the cycle of a
+       grant and a completion had its fall dropped two cycles later, which
+       ended the window, and a job of up to 8 bytes, whose job_valid is high
+       for three cycles, was lost the same way.
+     - medium
+     - Only the rises of job_valid and csr_request are recorded, because the
+       job port and the register bridge fix the falls. Section 16 derives the
+       worst burst from the spacings of table 16.4 and sizes the holding
+       places from it, with the order and depths of row 49.
+     - not yet covered
+   * - 45
+     - The core takes job 7's last word. A CORE_RESET write that lands within
+       the three clk_sys cycles before the sys side releases the buffer has
+       job 7 offered again after the reset, and one 24 ns later has job 8
+       follow, with the same trace in both cases. The reset alone was
+       asserted from a clk_sys flop, and one clk_sys edge in five falls 4 ns
+       before a clk_core edge, below the 8 ns routed bound, so units could
+       see it on either side of that edge.
+     - medium
+     - The request passes a two-flop synchronizer on clk_core into the core
+       hold flop, which drives rst_core_n and which trace capture samples for
+       its CORE_RESET records (section 3, table 3.2). The JOB record carries
+       the header's identifier, length and format bit, and replay takes each
+       job from the log by its identifier. Rows 51 and 52 give two replay
+       rules that this case also needs.
+     - not yet covered
+   * - 46
+     - A res_ready cycle forced low while res_valid is low changes nothing in
+       the core. While res_valid is high it delays the rest of the record by
+       a cycle, but with at most 11 of 16 entries in use and no engine
+       stall no grant, completion or retry moves and the record bytes are
+       the same, so replay agrees and the planted test cannot fail.
+     - medium
+     - The RESULT_PORT records hold the cycle of every record end taken, and
+       replay compares it. The planted cycle is placed where res_valid is
+       high, and the difference is expected at the end of that record
+       (section 18, Replay in simulation).
+     - not yet covered
+   * - 47
+     - The synthesis content key is 12 hexadecimal digits (48 bits), and the
+       host registers are 32 bits wide.
+     - low
+     - BUILD_ID is the first 16 hexadecimal digits of the SHA-1 of the chip's
+       RTL sources, in BUILD_ID_LOW and BUILD_ID_HIGH, and the window start
+       record carries bits 31:0.
+     - not yet covered; the CORE_ID and BUILD_ID step of the bring-up
+       (Hand-off, table 5.1), not run
+   * - 48
+     - Section 11 (Memory map, Trace writing) and Interfaces (the register
+       paragraph of its section 1, trace_wrapped in its section 3 and the
+       trace FIFO row of its table 4.1) still give the trace rules of
+       release 1. The region wraps and sets a sticky wrap flag, three kinds
+       hold one pending record each, served grants first, the
+       records-dropped record has no cycle of the first drop, and the
+       timestamp counts from the chip reset. Built to section 11, a window
+       of more than 2^21 records wraps and overwrites the window start
+       record at word 0, the case of row 42, and built to table 4.1 the
+       burst of row 49 drops a record. The frame order in table 4.1 of
+       Interfaces also leaves out TRACE_DATA.
+     - medium
+     - Section 11 and Interfaces take the rules of section 16 (the writer
+       stops at the end of the region, TRACE_WRITE bit 31 is REGION_FULL,
+       seven kinds with the holding places and order of section 16, the
+       records-dropped record of table 16.2, the timestamp from the window
+       start) and the frame order of section 10. Not made in this review,
+       which changed only sections 16 to 18.
+     - not yet covered; docs-check does not compare rules between sections
+   * - 49
+     - Section 16 sized the holding places from its burst but gave neither
+       their depths nor the order in which held records enter the FIFO, and
+       the only rule written, in section 11, gives one place per kind served
+       grants first, then completions. In the burst of section 16 (a
+       completion every cycle, a retry every 5 cycles and a job every 6
+       after a meeting of six records) completions then take the FIFO in
+       every cycle, the first retry is still held in cycle 6, and the second
+       retry is dropped, which ends the window.
+     - medium
+     - Held records enter the FIFO in the order RESULT_PORT, CORE_RESET,
+       REGISTER, JOB, RETRY, GRANT, COMPLETION, and a records-dropped record
+       only when nothing is held. Each kind ahead of completions waits
+       behind fewer records than its spacing allows, so one place each
+       suffices. The recounted burst holds at most nine completions, ten if
+       jobs came every 5 cycles, and completions have ten places. Section 16
+       changed.
+     - not yet covered; a chip test that makes the burst of section 16 with
+       a register poll and a one-word job, requires no record dropped and
+       replays the window in agreement (planned)
+   * - 50
+     - After the chip reset, table 3.1 releases trace capture at the third
+       clk_core edge, the core hold flop raises rst_core_n at the same edge,
+       and either synchronizer can take one edge more. In cycle 0 of the
+       window the core can already be out of reset, with no CORE_RESET
+       release record, although section 16 stated that such a window starts
+       with the core in reset. Replay drives rst_core_n high from cycle 0, never resets the
+       core's units, and cannot rebuild the window.
+     - low
+     - Replay refuses a window start record that shows the core out of
+       reset, and the host program starts every logged run with a run
+       restart, whose window start record always shows the core in reset.
+       Sections 16, 17 and 18 changed.
+     - not yet covered; a chip-bench trace taken after a chip reset without
+       a restart, on which replay must give REPLAY REFUSED when the core
+       leaves reset first (planned)
+   * - 51
+     - A CORE_RESET lands while a 4 KB job is on the job port. The host
+       interface lowers job_valid in the cycle in which the core enters
+       reset and offers the job again in full after the reset, with a JOB
+       record of its own (section 3). Table 18.1 held job_valid until the
+       last word was taken, so replay kept the cut job's next word on the
+       port through the reset, and the core took it as a header in the third
+       cycle after rst_core_n rose, before the board offered the job again.
+       Replay reports a difference on a board that behaved as specified,
+       whenever the reset of row 45 lands before a job's last word.
+     - medium
+     - A CORE_RESET assertion record ends the job in transfer and the
+       register request, which are low from its cycle, and the job comes
+       back only with its next JOB record. Section 18 changed.
+     - not yet covered; a chip test with a core reset alone at each clk_sys
+       phase from four core cycles before a job's last word to four after
+       it, each replayed in agreement (planned)
+   * - 52
+     - A 4,136-byte stored record leaves the core at one word a cycle, 0.8
+       SDRAM words per clk_sys cycle. If a 64-word ring read (70 clk_sys
+       cycles, table 11.3) and a due refresh hold the controller as the
+       record ends, the ring writer's last command waits behind them, and
+       the record is committed about 1 us, 40 core cycles or more, after
+       res_last. A core reset 20 cycles after res_last flushes the whole
+       record from the result FIFO, so it is missing from the log, while
+       section 18 excused only records sent within 16 cycles of the reset.
+     - medium
+     - A core reset can flush any number of the last whole records sent
+       before it and no earlier one, because the ring is written in order.
+       Replay drops the records sent before a CORE_RESET assertion that the
+       log lacks only when they are the last ones before it, with no cycle
+       bound, and a record missing anywhere else is a difference. Section 18
+       changed.
+     - not yet covered; the test of row 51 with a ring read in progress at
+       the reset, replayed in agreement, and the same trace with one earlier
+       record taken out of the log, which must give REPLAY DIFFERS (planned)
+   * - 53
+     - A record end in cycle c opens a result port span, whose record is sent
+       in cycle c + 31. The region then reaches its last place, a completion
+       of cycle c + 5 is dropped, and the final records-dropped record
+       carries c + 5, the cycle of the first event dropped. The span's record
+       is dropped as well, so replay has no record end for cycle c, finds
+       the core taking one there and reports a difference inside the window.
+       A drop from a full holding place meets the same case, and there the
+       span's record can even follow the records-dropped record, where
+       replay stops reading. Every window that runs until the region is
+       full can end this way.
+     - medium
+     - A span that is open when a record is dropped is dropped with it,
+       every held record is dropped once the region has room only for the
+       final records-dropped record, and a records-dropped record carries the
+       lowest cycle of the records it counts, a span's first cycle. Sections
+       16 and 18 changed.
+     - not yet covered; the small-region chip test of row 42 with the region
+       filling inside a span opened by a record end, replayed in agreement
+       (planned)
+   * - 54
+     - The trace writer holds fewer than 16 records for up to 4096 clk_sys
+       cycles (32.8 us), and the last result port span of a run is sent 31
+       cycles after it opens. A host program that reads TRACE_WRITE within
+       about 33 us of the run's last record or core register access finds
+       the end of the window still in the trace FIFO. Replay then ends the
+       window early and agrees on fewer records, or, when the missing end
+       holds a records-dropped record, finds the dropped event missing and
+       reports a difference.
+     - low
+     - The host program reads TRACE_WRITE no earlier than 100 us after the
+       run's last record and its last core register access, and the replay
+       verdict counts the log records after the window. Sections 17 and 18
+       changed.
+     - not yet covered; the CI replay run of section 18, which requires no
+       log record after the window (planned)
+   * - 55
+     - Each command of the host program is a process of its own, while the
+       board keeps its sequence numbers and offsets until the chip reset.
+       After the ring test and the trace region step of the bring-up
+       (16,300 and about 699,049 jobs) the board's last accepted number is
+       about 59,989 modulo 2^16. A process that starts with last accepted 0,
+       credit limit 0 and next sequence 1 (table 17.3) takes the board's
+       numbers only when they are within 2^15 ahead of its own, so it never
+       takes them and never sends a job. Started at offset 0 after the ring
+       test, it sees RESULT_DATA at 67,416,800, sets GAP, and the board sends
+       the same offset again for ever. A first register request whose number
+       equals the board's last executed one is answered from the stored
+       response and not executed, so a RUN_RESTART write can be lost.
+     - medium
+     - A process first reads SYS_ID, takes a response only with its own
+       sequence number and address, and takes the last accepted number, the
+       credit limit and its expected offset from JOB_SEQUENCE and RING_ACK
+       as read. Section 17 changed (Runs).
+     - not yet covered; a test of the host link state machine that starts
+       against a board 40,000 jobs and 67,416,800 stream bytes on, and two
+       processes run one after the other on the chip bench (planned)
+   * - 56
+     - A run process is stopped with 10 jobs in the core, 2 in the job
+       buffers and 3 records in the ring, and the next process restarts the
+       run. Section 16 allowed a restart once the link had no job
+       outstanding, which holds here. The restart ends the 10 jobs without
+       records, the 2 buffered jobs enter the new window, where replay
+       refuses their JOB records because the new log lacks them, and the 3
+       records arrive during the new run, which fails on records of jobs it
+       never sent.
+     - medium
+     - Before the restart the program waits until the core is idle and the
+       credit limit is two ahead of the last accepted number, with
+       CORE_RESET clear. Stream bytes below the RING_WRITE read after the
+       restart are acknowledged and not checked, because the restart's core
+       reset flushed the result FIFO and no earlier record can reach the
+       ring after it. Sections 16 and 17 changed.
+     - not yet covered; a chip test that stops a run process with jobs in
+       the core and starts another, whose run must pass and replay in
+       agreement (planned)
+   * - 57
+     - A core reset alone in a run ends the jobs held in the core, and whole
+       records still in the result FIFO are lost with them. Which ones
+       depends on the clk_sys phase of the reset. Section 17 gave no rule for
+       them, so the program waits for records that never come or fails the
+       run, and a job sent again under its identifier gives a second record
+       whenever its first copy had survived.
+     - medium
+     - A job accepted before the response to the write that clears
+       CORE_RESET arrived, and without a record when the run ends, is
+       counted as lost at the reset, is not sent again and does not fail
+       the run. A run ends when every job has a record or is lost, the core
+       is idle and the program has received every byte below RING_WRITE.
+       Section 17 changed, with the count on the end line of table 17.4.
+     - not yet covered; the CI replay run of section 18 (planned)
+   * - 58
+     - Table 16.2 recorded csr_address bits 11:0, which fit the host's
+       12-bit word address of table 3.5 of Interfaces, while verify_core
+       takes an 8-bit byte address of four times the word (Interfaces, table
+       2.1). A replay that drives
+       the recorded field unchanged, as table 18.1 said, gives FAULT_ARM
+       (link address 0x1009) the byte address 0x09, which the register file
+       refuses. The armed fault is never applied, and replay reports a
+       difference at the retry that the fault caused on the board. The chip
+       top once failed the same way (Core Test Plan, Known failures and
+       gaps).
+     - low
+     - The REGISTER record carries the core's byte address in byte 8, and
+       replay drives it as recorded. Sections 16 and 18 changed.
+     - not yet covered; the fault of the CI replay run of section 18
+       (planned)
+   * - 59
+     - Replay checked BUILD_ID but not the run. Given the trace of one run
+       and the log of another on the same image, it reports a difference at
+       the first job whose bytes differ, and with the same job set in both,
+       as two ring tests give, it agrees with the log of another run.
+     - low
+     - Replay refuses a log whose run line differs from the run number of
+       the window start record. Section 18 changed.
+     - not yet covered; two logged runs back to back, each replayed, and
+       each trace with the other's log refused (planned)
+   * - 60
+     - Section 18 did not say which cell library replay builds verify_core
+       with. Built with the FPGA library, a wrapper that changes a core
+       cycle, such as a block RAM that returns other data than the masked
+       macro when a read meets a write to its address, acts the same on the
+       board and in replay, so replay agrees although the board's core is not
+       cycle-identical to its own simulation.
+     - low
+     - Replay builds verify_core with the ASIC library and computes BUILD_ID
+       from the flow's list of sources, not from its own build. Section 18
+       changed.
+     - not yet covered; verification-cells compares the two libraries on the
+       CI scenarios only
+   * - 61
+     - Only the flow set BUILD_ID, and a build that does not set it reads 0.
+       The chip testbench that plays the board in CI is not built by the
+       flow, so its window start records carry 0 and replay refuses every CI
+       trace, or, if it accepts 0, takes a trace from any image that left
+       the parameter unset.
+     - low
+     - The chip testbench is built with BUILD_ID set by the rule of section
+       16, and replay refuses 0. Sections 16 and 18 changed.
+     - not yet covered; the CI replay run of section 18 (planned)
+   * - 62
+     - A MISMATCH armed while 12 jobs are in the core fails the next resolved
+       first attempt, which can belong to any of them or to a later job.
+       Section 17 checked "a job whose record the model cannot fix in
+       advance, because a fault was armed for it", which the program cannot
+       name when it arms the fault. Taking the next job sent fails a correct
+       run, and accepting any record as faulted leaves a check that cannot
+       fail.
+     - low
+     - For each fault armed, at most one record of a job that had no record
+       at the arm may differ from the model's, and only by an outcome that
+       table 2.3 of Interfaces allows. A fault bit still set when the run
+       ends fails it. Section 17 changed.
+     - not yet covered; the fault of the CI replay run of section 18
+       (planned)
+   * - 63
+     - Section 17 sized the program for about 82,000 frames a second each
+       way. 4 KB jobs at line rate need 115,955 job frames a second (1078
+       byte times each) and bring 81,274 result frames (1538 byte times), so
+       the sending side needs 41% more than was stated.
+     - low
+     - Section 17 gives both figures.
+     - not yet covered; the first job set step of the bring-up (Hand-off,
+       table 5.1), not run
+   * - 64
+     - led[3] is lit once a trace record has been dropped since the chip
+       reset (Interfaces, table 1.2). The trace region step of the bring-up
+       ends in a records-dropped record, and the first job set step, which
+       follows it without a chip reset, expects led[3] dark.
+     - low
+     - led[3] shows a drop in the current window and is cleared at a window
+       start, or the bring-up presses the button before the first job set.
+       Interfaces and the hand-off are not changed in this review.
+     - not yet covered; the bring-up, not run
+   * - 65
+     - The CI replay run of section 18 needs a link loss in the middle of the
+       program's traffic, but the simulation transport of table 17.2 gave the
+       program no message that makes the testbench lose the link, and no
+       testbench option was named for it.
+     - low
+     - Message 04 LINK_LOSS makes the PHY model hold its link bit low and
+       stop RXC for a given simulated time. Sections 17 and 18 changed.
+     - not yet covered; the CI replay run of section 18 (planned)
