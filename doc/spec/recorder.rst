@@ -56,13 +56,13 @@ The trace never wraps. The writer stops at the end of the region, and trace
 capture counts the records of the window so that the last record it sends
 fits in the region's last place. A window ends at the first event record
 that trace capture drops, because its holding place is full or because the
-region has room only for the final records-dropped record. From then on
-every record still held is dropped as well. A result port span that is open
-when a record is dropped is dropped with it, because its record would be
-sent after the records-dropped record, where replay no longer reads. A
-records-dropped record carries the lowest cycle of the records it counts,
-which for a span is its first cycle, so every event of an earlier cycle is
-in the trace ahead of it. Trace capture goes on recording after a drop until
+region has room only for the final records-dropped record, and in the
+second case every record still held is dropped with it. A result port span
+that is open when a record is dropped is dropped as well, because its record
+would be sent after the records-dropped record, where replay no longer
+reads. A records-dropped record carries the lowest cycle of the records it
+counts, which for a span is its first cycle, so every event of an earlier
+cycle is in the trace ahead of it. Trace capture goes on recording after a drop until
 the region is full, for debugging, but replay stops at the end of the
 window.
 
