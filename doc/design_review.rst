@@ -613,15 +613,16 @@ with a raw Ethernet and a simulation transport, and a replay of a board's
 trace on verify_core alone. The change was worked through with concrete
 cases from the requirements and the plan before its RTL was written, which
 gave rows 42 to 47. Sections 16 to 18 of the specification, with its
-sections 3 and 10 and table 3.3 of Interfaces, were then worked through from
-the requirements, the plan and the specification, which gave rows 48 to 65.
-The record rates of table 16.3, the jobs per window of table 16.5 and the
-read-back times of table 16.6 were recomputed and hold. The burst of section
-16 was recounted with the fifteenth completion or retry that the entries
-allow, and it brings 20 records in 12 cycles, of which 9 are held at once
-when every event enters its holding place at the edge that ends its cycle.
-Table 6.1 gives the findings. A test named as planned in the last column has
-not been written, and a row that no test or run covers yet says so.
+sections 3 and 10, table 3.3 of Interfaces and the host program's user
+guide, were then worked through from the requirements, the plan and these
+documents, which gave rows 48 to 64. The record rates of table 16.3, the
+jobs per window of table 16.5 and the read-back times of table 16.6 were
+recomputed and hold. The burst of section 16 was recounted with the
+fifteenth completion or retry that the entries allow, and it brings 20
+records in 12 cycles, of which 9 are held at once when every event enters
+its holding place at the edge that ends its cycle. Table 6.1 gives the
+findings. A test named as planned in the last column has not been written,
+and a row that no test or run covers yet says so.
 
 .. list-table:: Table 6.1 Findings on the boundary recorder, host program and replay
    :header-rows: 1
@@ -762,9 +763,9 @@ not been written, and a row that no test or run covers yet says so.
        core's units, and cannot rebuild the window.
      - low
      - Replay refuses a window start record that shows the core out of
-       reset, and the host program starts every logged run with a run
-       restart, whose window start record always shows the core in reset.
-       Sections 16, 17 and 18 changed.
+       reset and the log of a run without a restart. A run restart's window
+       start record always shows the core in reset. Sections 16, 17 and 18
+       changed.
      - not yet covered; a chip-bench trace taken after a chip reset without
        a restart, on which replay must give REPLAY REFUSED when the core
        leaves reset first (planned)
@@ -845,14 +846,18 @@ not been written, and a row that no test or run covers yet says so.
        board keeps its sequence numbers and offsets until the chip reset.
        After the ring test and the trace region step of the bring-up
        (16,300 and about 699,049 jobs) the board's last accepted number is
-       about 59,989 modulo 2^16. A process that starts with last accepted 0,
-       credit limit 0 and next sequence 1 (table 17.3) takes the board's
-       numbers only when they are within 2^15 ahead of its own, so it never
-       takes them and never sends a job. Started at offset 0 after the ring
-       test, it sees RESULT_DATA at 67,416,800, sets GAP, and the board sends
-       the same offset again for ever. A first register request whose number
+       about 59,989 modulo 2^16. A process built to table 17.3, which starts
+       with last accepted 0, credit limit 0 and next sequence 1, takes the
+       board's numbers only when they are within 2^15 ahead of its own, so it
+       never takes them and never sends a job. Started at offset 0 after the
+       ring test, it takes no RESULT_DATA frame, since every one starts at
+       67,416,800, and the board sends the same bytes again after its GAP
+       and after every replay timeout. A first register request whose number
        equals the board's last executed one is answered from the stored
-       response and not executed, so a RUN_RESTART write can be lost.
+       response and not executed, so a RUN_RESTART write can be lost. The
+       run of the user guide (Host Program User Guide, section 4) already
+       reads JOB_SEQUENCE, RING_ACK and RING_WRITE, which section 17 did not
+       say.
      - medium
      - A process first reads SYS_ID, takes a response only with its own
        sequence number and address, and takes the last accepted number, the
@@ -862,38 +867,38 @@ not been written, and a row that no test or run covers yet says so.
        against a board 40,000 jobs and 67,416,800 stream bytes on, and two
        processes run one after the other on the chip bench (planned)
    * - 56
-     - A run process is stopped with 10 jobs in the core, 2 in the job
-       buffers and 3 records in the ring, and the next process restarts the
-       run. Section 16 allowed a restart once the link had no job
-       outstanding, which holds here. The restart ends the 10 jobs without
-       records, the 2 buffered jobs enter the new window, where replay
-       refuses their JOB records because the new log lacks them, and the 3
-       records arrive during the new run, which fails on records of jobs it
-       never sent.
+     - A run process stops while it holds CORE_RESET, with two jobs accepted
+       into the job buffers, and the next process restarts the run. Section
+       16 allowed a restart once the link had no job outstanding, which holds
+       here, and the user guide's run writes RUN_RESTART at once, which also
+       clears CORE_RESET. The two buffered jobs enter the new window, where
+       replay refuses their JOB records because the new log lacks them, and
+       their records arrive above the RING_WRITE read after the restart, so
+       the new run fails on records of jobs it never sent.
      - medium
-     - Before the restart the program waits until the core is idle and the
-       credit limit is two ahead of the last accepted number, with
-       CORE_RESET clear. Stream bytes below the RING_WRITE read after the
-       restart are acknowledged and not checked, because the restart's core
-       reset flushed the result FIFO and no earlier record can reach the
-       ring after it. Sections 16 and 17 changed.
-     - not yet covered; a chip test that stops a run process with jobs in
-       the core and starts another, whose run must pass and replay in
-       agreement (planned)
+     - Before the restart the program clears CORE_RESET and waits until the
+       core is idle and the credit limit is two ahead of the last accepted
+       number. Stream bytes below the RING_WRITE read after the restart are
+       acknowledged and not checked, because the restart's core reset
+       flushed the result FIFO and no earlier record can reach the ring
+       after it. Sections 16 and 17 changed.
+     - not yet covered; a chip test that stops a run process while it holds
+       CORE_RESET with jobs in the job buffers and starts another, whose run
+       must pass and replay in agreement (planned)
    * - 57
-     - A core reset alone in a run ends the jobs held in the core, and whole
-       records still in the result FIFO are lost with them. Which ones
-       depends on the clk_sys phase of the reset. Section 17 gave no rule for
-       them, so the program waits for records that never come or fails the
-       run, and a job sent again under its identifier gives a second record
-       whenever its first copy had survived.
-     - medium
-     - A job accepted before the response to the write that clears
-       CORE_RESET arrived, and without a record when the run ends, is
-       counted as lost at the reset, is not sent again and does not fail
-       the run. A run ends when every job has a record or is lost, the core
-       is idle and the program has received every byte below RING_WRITE.
-       Section 17 changed, with the count on the end line of table 17.4.
+     - A core reset alone with jobs in the core ends them, and whole records
+       still in the result FIFO are lost with them, which ones depending on
+       the clk_sys phase of the reset. Section 17 logged a core reset but
+       gave no rule for these jobs, so a program built to it waits for
+       records that never come, or sends a job again under its identifier
+       and gets a second record whenever the first copy had survived. The
+       user guide resets only an idle core (Host Program User Guide, section
+       4), which section 17 did not say.
+     - low
+     - A fault or a core reset alone of a run is made on an idle core, after
+       every record so far has been checked, so no job is lost and a job
+       without a record fails the run. The reset against a job in transfer
+       is left to the chip test of row 51. Section 17 changed.
      - not yet covered; the CI replay run of section 18 (planned)
    * - 58
      - Table 16.2 recorded csr_address bits 11:0, which fit the host's
@@ -948,15 +953,17 @@ not been written, and a row that no test or run covers yet says so.
      - A MISMATCH armed while 12 jobs are in the core fails the next resolved
        first attempt, which can belong to any of them or to a later job.
        Section 17 checked "a job whose record the model cannot fix in
-       advance, because a fault was armed for it", which the program cannot
+       advance, because a fault was armed for it", which a program cannot
        name when it arms the fault. Taking the next job sent fails a correct
        run, and accepting any record as faulted leaves a check that cannot
-       fail.
+       fail. The user guide arms a fault on an idle core and sends the job it
+       hits alone, which section 17 did not say.
      - low
-     - For each fault armed, at most one record of a job that had no record
-       at the arm may differ from the model's, and only by an outcome that
-       table 2.3 of Interfaces allows. A fault bit still set when the run
-       ends fails it. Section 17 changed.
+     - A run arms a fault on an idle core and checks the record of the job
+       it then sends alone against table 2.3 of Interfaces, with FAULT_ARM
+       reading 0 after it. A fault armed with jobs in the core, as the fault
+       command can do during another process's run, fails that run on the
+       record it changes. Section 17 changed.
      - not yet covered; the fault of the CI replay run of section 18
        (planned)
    * - 63
@@ -978,12 +985,3 @@ not been written, and a row that no test or run covers yet says so.
        start, or the bring-up presses the button before the first job set.
        Interfaces and the hand-off are not changed in this review.
      - not yet covered; the bring-up, not run
-   * - 65
-     - The CI replay run of section 18 needs a link loss in the middle of the
-       program's traffic, but the simulation transport of table 17.2 gave the
-       program no message that makes the testbench lose the link, and no
-       testbench option was named for it.
-     - low
-     - Message 04 LINK_LOSS makes the PHY model hold its link bit low and
-       stop RXC for a given simulated time. Sections 17 and 18 changed.
-     - not yet covered; the CI replay run of section 18 (planned)

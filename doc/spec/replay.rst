@@ -103,9 +103,10 @@ Replay in simulation
 --------------------
 
 In CI the chip testbench plays the board. The host program runs traffic
-through the simulation transport with a link loss (LINK_LOSS, table 17.2),
-a fault armed in mid-run and a core reset alone, reads the trace back and
-replays it. The replay must agree, with no log record after the window. A
+through the simulation transport with a link loss, which the testbench
+makes at a time given by its arguments (Talavera Verify Subsystem: Host
+Program User Guide, table 2.2), a fault armed in mid-run and a core reset
+alone, reads the trace back and replays it. The replay must agree, with no log record after the window. A
 copy of the run in which the chip testbench forces res_ready low for one
 cycle while res_valid is high, below the recorder's tap, must give REPLAY
 DIFFERS at the end of that record.
