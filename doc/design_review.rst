@@ -647,7 +647,9 @@ and a row that no test or run covers yet says so.
        (table 16.5), and TRACE_READ reads it back in 1.23 s, against about
        3 minutes through the register window (table 16.6). Section 11 and
        Interfaces still describe the wrap (row 48).
-     - not yet covered; the trace region step of the bring-up (Hand-off,
+     - not yet covered; a chip test with a small trace region that fills, in
+       which the window ends at the cycle of the drop and replays in
+       agreement (planned); the trace region step of the bring-up (Hand-off,
        table 5.1) checks it on a board and has not been run
    * - 43
      - Only the chip reset, which the host cannot cause, reset the
@@ -823,8 +825,8 @@ and a row that no test or run covers yet says so.
        lowest cycle of the records it counts, a span's first cycle. Sections
        16 and 18 changed.
      - not yet covered; the small-region chip test of row 42 with the region
-       filling inside a span opened by a record end, replayed in agreement
-       (planned)
+       filling inside a span opened by a record end, which must replay in
+       agreement (planned)
    * - 54
      - The trace writer holds fewer than 16 records for up to 4096 clk_sys
        cycles (32.8 us), and the last result port span of a run is sent 31
