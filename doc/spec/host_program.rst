@@ -110,10 +110,10 @@ Each command of the program runs as a process of its own, while the board
 keeps its sequence numbers, ring offsets and stored register response until
 the chip reset. A process therefore takes its state from the board before
 it sends anything else. Its first request is a REG_READ of SYS_ID. A
-response is taken only when its sequence number and its address are those
-of the request, and any other is the stored response of an earlier
-process's request with the same number, in which case the request is sent
-again with the next number. Because the first request reads a constant,
+response is taken only when its sequence number and its address, or for
+TRACE_DATA its first word, are those of the request, and any other is the
+stored response of an earlier process's request with the same number, in
+which case the request is sent again with the next number. Because the first request reads a constant,
 that case is harmless. The process then reads JOB_SEQUENCE and RING_ACK and
 takes the last accepted number, the credit limit and the expected offset
 from them as read, without the rule that a number must be ahead of its own.
