@@ -67,17 +67,17 @@ HOST_PLANT_CHUNKS    := s/(job_bytes + kJobChunkBytesMax - 1) \/ kJobChunkBytesM
 .PHONY: host-unit-plant-wrap host-unit-plant-ethertype host-unit-plant-chunks host-unit-plant-empty
 host-unit-plant: host-unit-plant-wrap host-unit-plant-ethertype host-unit-plant-chunks host-unit-plant-empty
 
-host-unit-plant-wrap: host-unit
+host-unit-plant-wrap: model-lib
 	$(call host_unit_plant,wrap,frame.h,$(HOST_PLANT_WRAP),link_sequence_wrap)
 
-host-unit-plant-ethertype: host-unit
+host-unit-plant-ethertype: model-lib
 	$(call host_unit_plant,ethertype,frame.h,$(HOST_PLANT_ETHERTYPE),frame_fields_encoded)
 
-host-unit-plant-chunks: host-unit
+host-unit-plant-chunks: model-lib
 	$(call host_unit_plant,chunks,frame.h,$(HOST_PLANT_CHUNKS),link_job_chunks)
 
 # A test that makes no check must fail in the harness
-host-unit-plant-empty: host-unit
+host-unit-plant-empty: model-lib
 	@mkdir -p $(HOST_UNIT_PLANTS)/empty
 	printf '#include "unit.h"\n\nTEST(planted_empty) {}\n' > $(HOST_UNIT_PLANTS)/empty/empty_test.cpp
 	$(call host_unit_build,$(HOST_UNIT_PLANTS)/empty,host/src,$(HOST_UNIT_PLANTS)/empty/empty_test.cpp)

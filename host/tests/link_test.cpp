@@ -258,6 +258,15 @@ TEST(link_reset_state) {
   const std::vector<wire::Fields> frames = bench.Drain(kMicrosecond);
   ExpectChunks(frames, {{0x1234, 0}}, "first job after the restart");
   if (!frames.empty()) EXPECT_EQ(frames[0].bytes4, 0x400u);
+
+  // A restart takes the numbers as read, also when they are behind
+  bench.Status(0x1234, 0x1236, 2 * kMicrosecond);
+  bench.Restart(0x0005, 0x0007, 0x10);
+  EXPECT_EQ(link.next_sequence(), 0x0006);
+  EXPECT_EQ(link.last_accepted(), 0x0005);
+  EXPECT_EQ(link.credit_limit(), 0x0007);
+  EXPECT_EQ(link.expected_offset(), 0x10u);
+  EXPECT_EQ(link.jobs_unaccepted(), 0u);
 }
 
 // ----------------------------------------------------------------------------
@@ -703,7 +712,7 @@ TEST(link_register_resend) {
   EXPECT_EQ(Count(frames, wire::kRegWrite), 1u);
   if (frames.empty()) return;
   const uint16_t next = frames[0].bytes2;
-  EXPECT(next != sequence);
+  EXPECT_EQ(next, static_cast<uint16_t>(sequence + 1));
   EXPECT_EQ(frames[0].bytes10, 0x0004);
   EXPECT_EQ(frames[0].bytes12, 0x56000001u);
   bench.RegisterResponse(sequence, 0x0009, 0, 0, answered + 4 * kMillisecond);
