@@ -211,6 +211,13 @@ void LinkHost::TakeResponseFrame(const Frame& frame, Time now) {
             frame.trace_first_word() == request_.first_word;
   if (!match) {
     counters_.stale_responses++;
+
+    // A stored response of an earlier process's request with this number:
+    // the board would answer every resend with it, so move to the next number
+    if (frame.sequence == request_sequence_ && request_.kind != RequestKind::kNone) {
+      request_sequence_ = uint16_t(request_sequence_ + 1);
+      request_send_ = true;
+    }
     return;
   }
   response_ = Response();
