@@ -87,7 +87,10 @@ struct Stream {
   Format format = Format::Raw;
   uint32_t adler32 = 0;   // engine slice's sum, zlib jobs only
   size_t done_bytes = 0;  // whole stream bytes, also when expanded
+  unsigned end_bits = 0;  // packer bits with the last item: its word's bits before it and the item
 };
+// Stream words that the packer pushes with the job's last item (0 when expanded)
+int end_words(const Stream& stream);
 Stream compress(const uint8_t* source, size_t length, int min_match, Format format = Format::Raw);
 // The coder's whole stream, never cut at the job length
 Stream compress_whole(const uint8_t* source, size_t length, int min_match, Format format);
@@ -191,11 +194,19 @@ struct Outcome {
 Bytes record(uint32_t job_id, const uint8_t* source, size_t length,
              const Stream& stream, const Decode& decode, const Outcome& outcome);
 
+// Failing code of a decoded attempt. A decoder code other than ADLER comes
+// first. Otherwise an output that differs from the source, or a forced
+// compare difference, gives MISMATCH, so ADLER stands only for a trailer that
+// disagrees with an output equal to the source.
+uint8_t failing_code(const Decode& decode, const uint8_t* source, size_t length, bool mismatch = false);
+
 // A job through the verify path: first attempt, retry on another engine and
-// stored fallback. Faults stand for a wrong engine slice sum or a forced
-// compare difference. No Adler-32 passes from one attempt to the next.
+// stored fallback. Faults stand for a wrong engine slice sum, a stream bit
+// inverted on its way to the decoder or a forced compare difference. No
+// Adler-32 passes from one attempt to the next.
 struct AttemptFault {
   uint32_t trailer_xor = 0;  // XOR on the Adler-32 that the slice writes
+  int flip_bit = -1;         // stream bit inverted before the decoder, -1 for none
   bool mismatch = false;     // the compare finds a difference
 };
 struct JobRun {

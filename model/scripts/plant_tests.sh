@@ -47,6 +47,9 @@ plants=(
   'core_schedule.cpp|s/(job.zlib ? unsigned(kZlibStoredExtra) : 5u)/5u/'
   'core_schedule.cpp|s/head.zlib \&\& head.expanded ? unsigned(kAdlerWordLatency) : 0/head.zlib \&\& head.expanded ? 0 : 0/'
   'core_schedule.cpp|s/(sj.zlib ? kZlibVerdictLatency : kCompareLatency)/kCompareLatency/'
+  'record.cpp|s/if (decode.code != kCodeOk \&\& decode.code != kCodeAdler) return decode.code;/if (decode.code != kCodeOk) return decode.code;/'
+  'record.cpp|s/bytes\[size_t(fault.flip_bit \/ 8)\] ^= /bytes[0] ^= /'
+  'compress.cpp|s/item_start % 64 + /item_start % 32 + /'
 )
 
 # Objects of the unchanged sources and of the tests are built once

@@ -28,6 +28,8 @@ class BitWriter {
   // The next bit starts a new byte
   void align() { fill_ = 0; }
 
+  size_t bits() const { return out_.size() * 8 - size_t(fill_ ? 8 - fill_ : 0); }
+
   // Huffman codes go out most significant bit first
   void put_code(uint32_t code, int bits) {
     for (int i = bits - 1; i >= 0; --i) put((code >> i) & 1, 1);

@@ -69,9 +69,12 @@ Stream Engine::compress_whole(const uint8_t* b, size_t n, int min_match, Format 
   w.put(1, 1);
   w.put(1, 2);
 
-  // Greedy match with one candidate
+  // Greedy match with one candidate. The packer's first item carries the
+  // headers, so the last item starts at bit 0 when it is also the first.
   size_t p = 0;
+  size_t last_start = 0;
   while (p < n) {
+    last_start = p ? w.bits() : 0;
     int length = 0;
     size_t candidate = 0;
     if (p + 3 <= n) {
@@ -99,6 +102,9 @@ Stream Engine::compress_whole(const uint8_t* b, size_t n, int min_match, Format 
 
   // End of block, padding is implicit in the writer
   put_literal_length(w, 256);
+  size_t framing = format == Format::Zlib ? 8 * size_t(kZlibHeaderBytes) : 0;
+  size_t item_start = last_start ? last_start + framing : 0;
+  s.end_bits = unsigned(item_start % 64 + (w.bits() + framing - item_start));
 
   // zlib header and trailer around the unchanged Deflate stream
   if (format == Format::Zlib) {
@@ -122,6 +128,12 @@ Stream Engine::compress(const uint8_t* b, size_t n, int min_match, Format format
     s.bytes.resize(n);
   }
   return s;
+}
+
+int end_words(const Stream& stream) {
+  if (stream.expanded) return 0;
+  if (stream.format == Format::Zlib) return 1 + (stream.end_bits > 32) + (stream.end_bits > 96);
+  return (stream.end_bits != 0) + (stream.end_bits > 64);
 }
 
 Stream compress(const uint8_t* source, size_t length, int min_match, Format format) {

@@ -87,15 +87,22 @@ void apply_fault(Stream& stream, const AttemptFault& fault) {
   for (int k = 0; k < kZlibTrailerBytes; ++k) stream.bytes[at + size_t(k)] = uint8_t(stream.adler32 >> (24 - 8 * k));
 }
 
-// Failing code of a decoded attempt: the decoder's, or MISMATCH when the
-// decoder accepted the stream and the compare found a difference
-uint8_t failing_code(const Decode& decode, const uint8_t* source, size_t length, const AttemptFault& fault) {
-  if (decode.code != kCodeOk) return decode.code;
-  bool same = decode.output.size() == length && std::equal(decode.output.begin(), decode.output.end(), source);
-  return same && !fault.mismatch ? uint8_t(kCodeOk) : uint8_t(kCodeMismatch);
+// The stream as the decoder reads it, with the armed bit inverted
+Decode decode_attempt(const Stream& stream, size_t length, Format format, const AttemptFault& fault) {
+  Bytes bytes = stream.bytes;
+  if (fault.flip_bit >= 0 && size_t(fault.flip_bit / 8) < bytes.size())
+    bytes[size_t(fault.flip_bit / 8)] ^= uint8_t(1u << (fault.flip_bit % 8));
+  return decode(bytes.data(), bytes.size(), length, format);
 }
 
 }  // namespace
+
+uint8_t failing_code(const Decode& decode, const uint8_t* source, size_t length, bool mismatch) {
+  if (decode.code != kCodeOk && decode.code != kCodeAdler) return decode.code;
+  bool same = decode.output.size() == length && std::equal(decode.output.begin(), decode.output.end(), source);
+  if (!same || mismatch) return kCodeMismatch;
+  return decode.code;
+}
 
 JobRun run_job(uint32_t job_id, const uint8_t* source, size_t length, Format format, int min_match,
                int first_engine, int retry_engine, const AttemptFault& first, const AttemptFault& retry) {
@@ -113,8 +120,8 @@ JobRun run_job(uint32_t job_id, const uint8_t* source, size_t length, Format for
     run.record = record(job_id, source, length, run.first, Decode(), o);
     return run;
   }
-  run.first_decode = decode(run.first.bytes.data(), run.first.bytes.size(), length, format);
-  o.first_code = failing_code(run.first_decode, source, length, first);
+  run.first_decode = decode_attempt(run.first, length, format, first);
+  o.first_code = failing_code(run.first_decode, source, length, first.mismatch);
   if (o.first_code == kCodeOk) {
     o.type = stream_record_type(format);
     run.record = record(job_id, source, length, run.first, run.first_decode, o);
@@ -133,8 +140,8 @@ JobRun run_job(uint32_t job_id, const uint8_t* source, size_t length, Format for
     run.record = record(job_id, source, length, run.first, Decode(), o);
     return run;
   }
-  run.retry_decode = decode(run.retry.bytes.data(), run.retry.bytes.size(), length, format);
-  o.second_code = failing_code(run.retry_decode, source, length, retry);
+  run.retry_decode = decode_attempt(run.retry, length, format, retry);
+  o.second_code = failing_code(run.retry_decode, source, length, retry.mismatch);
   if (o.second_code == kCodeOk) {
     o.type = stream_record_type(format);
     o.engine = uint8_t(retry_engine);

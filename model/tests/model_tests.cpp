@@ -866,6 +866,101 @@ void test_retry_and_fallback() {
   CHECK(run.record.size() == 32 + (300 + 11 + 7) / 8 * 8);
 }
 
+// Packer bits at a job's end: the last item and the bits of its word before it
+void test_end_words() {
+  Bytes one = text("A");
+  Stream raw = compress_whole(one.data(), one.size(), 3, Format::Raw);
+  Stream z = compress_whole(one.data(), one.size(), 3, Format::Zlib);
+  CHECK(raw.end_bits == 3 + 8 + 7 && end_words(raw) == 1);
+  CHECK(z.end_bits == 16 + 3 + 8 + 7 && end_words(z) == 2);
+  Bytes two = text("AB");
+  raw = compress_whole(two.data(), two.size(), 3, Format::Raw);
+  z = compress_whole(two.data(), two.size(), 3, Format::Zlib);
+  CHECK(raw.end_bits == 11 + 8 + 7 && end_words(raw) == 1);
+  CHECK(z.end_bits == 27 + 8 + 7 && end_words(z) == 2);
+  z.expanded = true;
+  CHECK(end_words(z) == 0);
+
+  // 62 literal bits and then a 28-bit match: 97 bits, three words with the trailer
+  Bytes b;
+  for (int i = 0; i < 2400; ++i) b.push_back(uint8_t((i * 37 + i / 144) % 144));
+  size_t prefix = b.size();
+  Bytes head(b.begin(), b.begin() + 140);
+  b.insert(b.end(), head.begin(), head.end());
+  Stream s = compress_whole(b.data(), b.size(), 3, Format::Zlib);
+  CHECK(s.matches >= 1);
+  unsigned held = s.end_bits;
+  for (size_t k = 0; k < prefix && held != 97; ++k) {
+    b[k * 7 % prefix] = uint8_t(144 + k % 100);
+    std::copy(b.begin(), b.begin() + 140, b.begin() + long(prefix));
+    s = compress_whole(b.data(), b.size(), 3, Format::Zlib);
+    held = s.end_bits;
+  }
+  CHECK(held == 97 && end_words(s) == 3);
+}
+
+// A stream bit of a zlib job inverted before the decoder: a flip that leaves
+// a valid Deflate stream with other output fails the Adler-32 check as well,
+// and is reported as MISMATCH; a flip in the trailer alone stays ADLER; a
+// Deflate error keeps its own code
+void test_failing_code() {
+  Bytes b = corpus_block(CorpusClass::Text, 53, 4, 1500);
+  Stream z = compress(b.data(), b.size(), 3, Format::Zlib);
+  Decode good = decode(z.bytes.data(), z.bytes.size(), b.size(), Format::Zlib);
+  CHECK(failing_code(good, b.data(), b.size()) == kCodeOk);
+  CHECK(failing_code(good, b.data(), b.size(), true) == kCodeMismatch);
+
+  int body_flip = -1, deflate_flip = -1;
+  size_t body_bits = 8 * (z.bytes.size() - size_t(kZlibTrailerBytes));
+  for (size_t bit = 8 * size_t(kZlibHeaderBytes) + 64; bit < body_bits && (body_flip < 0 || deflate_flip < 0); ++bit) {
+    Bytes flipped = z.bytes;
+    flipped[bit / 8] ^= uint8_t(1u << (bit % 8));
+    Decode d = decode(flipped.data(), flipped.size(), b.size(), Format::Zlib);
+    if (d.code == kCodeAdler && d.output != b && body_flip < 0) body_flip = int(bit);
+    if (d.code != kCodeOk && d.code != kCodeAdler && deflate_flip < 0) deflate_flip = int(bit);
+  }
+  CHECK(body_flip >= 0 && deflate_flip >= 0);
+
+  AttemptFault flip;
+  flip.flip_bit = body_flip;
+  JobRun run = run_job(21, b.data(), b.size(), Format::Zlib, 3, 1, 2, flip);
+  CHECK(run.first_decode.code == kCodeAdler && run.first_decode.output != b);
+  CHECK(run.outcome.first_code == kCodeMismatch && run.outcome.type == kRecordZlib);
+  CHECK(run.record == hand_record(21, b, z, good, 4, 0x01, 2, kCodeMismatch, 0));
+
+  // The same flip on the retry too: a zlib stored record with two MISMATCH codes
+  run = run_job(22, b.data(), b.size(), Format::Zlib, 3, 1, 2, flip, flip);
+  CHECK(run.record == hand_record(22, b, z, Decode(), 5, 0x05, 1, kCodeMismatch, kCodeMismatch));
+
+  AttemptFault trailer;
+  trailer.flip_bit = int(8 * z.bytes.size() - 3);
+  run = run_job(23, b.data(), b.size(), Format::Zlib, 3, 1, 2, trailer);
+  CHECK(run.first_decode.output == b && run.outcome.first_code == kCodeAdler);
+
+  AttemptFault deflate;
+  deflate.flip_bit = deflate_flip;
+  run = run_job(24, b.data(), b.size(), Format::Zlib, 3, 1, 2, deflate);
+  CHECK(run.outcome.first_code == run.first_decode.code && run.first_decode.code != kCodeAdler);
+  CHECK(run.outcome.first_code != kCodeMismatch && run.outcome.first_code != kCodeOk);
+
+  // A wrong slice sum with a forced compare difference on the same attempt
+  AttemptFault both;
+  both.trailer_xor = 0x00000100;
+  both.mismatch = true;
+  run = run_job(25, b.data(), b.size(), Format::Zlib, 3, 1, 2, both);
+  CHECK(run.first_decode.code == kCodeAdler && run.outcome.first_code == kCodeMismatch);
+
+  // A raw job with the same flip keeps the decoder's code or MISMATCH
+  Stream raw = compress(b.data(), b.size(), 3);
+  AttemptFault raw_flip;
+  raw_flip.flip_bit = body_flip - 8 * kZlibHeaderBytes;
+  run = run_job(26, b.data(), b.size(), Format::Raw, 3, 1, 2, raw_flip);
+  Bytes flipped = raw.bytes;
+  flipped[size_t(raw_flip.flip_bit / 8)] ^= uint8_t(1u << (raw_flip.flip_bit % 8));
+  Decode raw_decode = decode(flipped.data(), flipped.size(), b.size());
+  CHECK(run.outcome.first_code == (raw_decode.code != kCodeOk ? raw_decode.code : uint8_t(kCodeMismatch)));
+}
+
 void test_zlib_schedule() {
   // zlib verdicts come 9 cycles after the raw ones, with the same starts
   ScheduleJob fast;
@@ -933,6 +1028,8 @@ int main() {
   test_zlib_expanded();
   test_zlib_records();
   test_retry_and_fallback();
+  test_failing_code();
+  test_end_words();
   test_zlib_schedule();
   std::printf("model_tests: %d checks, %d failed\n", checks, failures);
   return failures ? 1 : 0;
