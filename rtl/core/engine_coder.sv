@@ -279,11 +279,14 @@ module engine_coder (
       end_bits[8*j +: 8] = (j < 13 ? 8'(merged >> (8*j)) : 8'd0) |
                            (trailer_lane[j] ? trailer_turned[8*(j%4) +: 8] : 8'd0);
 
+  // A zlib end of 97 or 98 bits puts the trailer's last byte in a third word
   always_comb
     if (expanded_now)
       end_words = 2'd0;
+    else if (job_zlib && merged_count > 7'd96)
+      end_words = 2'd3;
     else if (job_zlib)
-      end_words = 2'd1 + 2'(merged_count > 7'd32) + 2'(merged_count > 7'd96);
+      end_words = 2'd1 + 2'(merged_count > 7'd32);
     else
       end_words = 2'(merged_count != '0) + 2'(merged_count > 7'd64);
 

@@ -459,6 +459,8 @@ module tracker
   // Verdicts
   // --------------------------------------------------------------------------
 
+  localparam logic [7:0]      CODE_ADLER = 8'h0F;
+
   logic [VERDICT_WAIT-1:0]    verdict_pipe;
   logic [7:0]                 verdict_held_code;
   logic [12:0]                verdict_held_cycles;
@@ -503,7 +505,11 @@ module tracker
       endcase
     end
 
-  // Compare results up to and including the verdict cycle are the job's
+  // Compare results up to and including the verdict cycle are the job's.
+  // A zlib output that differs from staging also fails its Adler-32 check,
+  // so ADLER with a compare difference is held as MISMATCH, here for the
+  // compare and at the resolve for the forced mismatch. Every other decoder
+  // code comes first in stream order and is kept.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       verdict_pipe        <= '0;
@@ -518,7 +524,8 @@ module tracker
     end else begin
       verdict_pipe <= {verdict_pipe[VERDICT_WAIT-2:0], verdict_valid};
       if (verdict_valid) begin
-        verdict_held_code   <= verdict_code;
+        verdict_held_code   <= verdict_code == CODE_ADLER && (mismatch_seen || (compare_valid && compare_mismatch))
+                             ? CODE_MISMATCH : verdict_code;
         verdict_held_cycles <= verdict_cycles;
         {verdict_engine, verdict_half} <= granted[0];
         verdict_mismatch    <= mismatch_seen || (compare_valid && compare_mismatch);
@@ -567,7 +574,9 @@ module tracker
   always_comb begin
     mismatch_final = verdict_mismatch || (fault_mismatch && !retried_at_resolve);
     parity_final   = verdict_parity;
-    fail_code      = verdict_held_code != CODE_OK ? verdict_held_code : CODE_MISMATCH;
+    fail_code      = verdict_held_code == CODE_OK ||
+                     (verdict_held_code == CODE_ADLER && fault_mismatch && !retried_at_resolve)
+                   ? CODE_MISMATCH : verdict_held_code;
     resolve_fail   = verdict_held_code != CODE_OK || mismatch_final;
   end
 
