@@ -64,7 +64,8 @@ engine-test-x:
 # A retry is refused while a first attempt waits to start, and the stopped
 # engine must deadlock in the retry-wait case. Every Adler-32 sum goes into
 # the head of the trailer queue, so a short next job's sum replaces a zlib
-# job's own, and the zlib case must fail.
+# job's own, and the zlib case must fail. A zlib end of 97 or 98 bits is
+# pushed in two words, and the zlib case must report the end words.
 engine-test-plant: model-lib
 	@mkdir -p $(ENGINE_BUILD)/plant $(ENGINE_BUILD)/plant-x $(ENGINE_BUILD)/plant-retry $(ENGINE_BUILD)/plant-trailer
 	sed 's/assign candidate_now = bypass ? stage_index\[4\] - 12.d1 : head_data;/assign candidate_now = head_data;/' \
@@ -97,6 +98,16 @@ engine-test-plant: model-lib
 	  rtl/core/engine_matcher.sv rtl/core/engine_coder.sv $(ENGINE_SLICE) $(ENGINE_BUILD)/plant-trailer/compressor_engine.sv)
 	$(ENGINE_RUN) --bench $(ENGINE_BUILD)/plant-trailer/engine_tb --build $(ENGINE_BUILD)/plant-trailer/run \
 	  --min-match 3 --cases zlib --expect-failure
+	@mkdir -p $(ENGINE_BUILD)/plant-ends
+	sed 's/job_zlib \&\& merged_count > 7.d96)/job_zlib \&\& merged_count > 7'"'"'d98)/' \
+	  rtl/core/engine_coder.sv > $(ENGINE_BUILD)/plant-ends/engine_coder.sv
+	! cmp -s rtl/core/engine_coder.sv $(ENGINE_BUILD)/plant-ends/engine_coder.sv
+	$(call engine_bench,$(ENGINE_BUILD)/plant-ends/engine_tb,3,rtl/core/verify_pkg.sv \
+	  rtl/core/engine_matcher.sv $(ENGINE_BUILD)/plant-ends/engine_coder.sv $(ENGINE_SLICE) rtl/core/compressor_engine.sv)
+	$(ENGINE_RUN) --bench $(ENGINE_BUILD)/plant-ends/engine_tb --build $(ENGINE_BUILD)/plant-ends/run \
+	  --min-match 3 --cases zlib --expect-failure > $(ENGINE_BUILD)/plant-ends/run.log
+	grep -m 1 "ends in 2 words, verify_model::end_words gives 3" $(ENGINE_BUILD)/plant-ends/run.log
+	grep -m 1 "0 job ends of three words, 3 expected" $(ENGINE_BUILD)/plant-ends/run.log
 
 # More planted faults, one for each of the other bench checks
 engine-test-plant-full: model-lib

@@ -244,7 +244,7 @@ verification-core-rates-plant: $(VER_CORE_BIN)
 # ----------------------------------------------------------------------------
 
 VER_ZLIB          := $(VER_BUILD)/core/zlib
-VER_ZLIB_SCENARIOS := zlib_edges zlib_faults
+VER_ZLIB_SCENARIOS := zlib_edges zlib_faults zlib_engines
 VER_ZLIB_RATES    := $(VER_BUILD)/core/rates-zlib
 
 .PHONY: verification-zlib-records verification-core-zlib verification-core-zlib-plant \
@@ -269,7 +269,8 @@ verification-zlib-records: verification-checkers
 	@echo "inflate plant: caught, $$(grep -m1 FAIL $(VER_ZLIB_SELFTEST)/plant.log)"
 
 # The CI scenarios with raw and zlib jobs mixed, the zlib edge and fault
-# scenarios, and every record inflated by Python's zlib
+# scenarios, the ADLER fault on each engine, and every record inflated by
+# Python's zlib
 verification-core-zlib: $(VER_CORE_BIN)
 	@mkdir -p $(VER_ZLIB)/log
 	rm -f $(VER_ZLIB)/*.records
@@ -283,7 +284,8 @@ verification-core-zlib: $(VER_CORE_BIN)
 	python3 tb/core/inflate_records.py --require-zlib $(VER_ZLIB)/*.records || status=1; \
 	exit $$status
 
-# A wrong expected zlib record must fail the zlib scenario
+# A wrong expected zlib record must fail the zlib scenario, and zlib_edges
+# must miss its cover point when the bench does not see the three-word ends
 verification-core-zlib-plant: $(VER_CORE_BIN)
 	@mkdir -p $(VER_BUILD)/core/log
 	@if $(VER_CORE_BIN) --scenario zlib_edges --formats zlib --plant record \
@@ -293,6 +295,19 @@ verification-core-zlib-plant: $(VER_CORE_BIN)
 	    { echo "plant zlib record: FAIL, run failed for another reason"; \
 	      tail -n 5 $(VER_BUILD)/core/log/plant_zlib_record.log; exit 1; }
 	@echo "plant zlib record: caught"
+	$(call ver_plant,ends,zlib_edges,three-word ends hidden from the bench passed,cover point not hit: a zlib job end of three stream words)
+
+# A core copy whose tracker keeps ADLER when the output also differs from
+# staging, as release 2 did, must fail zlib_faults
+VER_ADLER_PLANT := s/verdict_code == CODE_ADLER && (mismatch_seen || (compare_valid && compare_mismatch))/1 == 0/
+
+.PHONY: verification-core-adler-plant
+CI_TESTS += verification-core-adler-plant
+
+verification-core-adler-plant: model-lib
+	$(call source_plant,core-adler-code,verification-core-zlib,VER_CORE_RTL,rtl/core/tracker.sv,$(VER_ADLER_PLANT),\
+	  tracker resolved code 0f$(comma) expected 10,VER_BUILD=$(PLANT_BUILD)/core-adler-code/build VER_CI_SCENARIOS= \
+	  VER_ZLIB_SCENARIOS=zlib_faults)
 
 # Full-length rates of zlib jobs on every corpus set and the short zlib sets,
 # outside CI, beside the raw figures of verification-core-full

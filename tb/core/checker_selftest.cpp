@@ -41,6 +41,9 @@ enum class Fault {
   ZlibRecordType,
   ZlibTrailerByte,
   ZlibStoredTrailer,
+  LateResolve,
+  ResolveCode,
+  AttemptVerdictCode,
 };
 
 struct FaultCase {
@@ -75,7 +78,15 @@ const FaultCase kCases[] = {
     {Fault::ZlibRecordType, "zlib stream record typed as Deflate", "record type"},
     {Fault::ZlibTrailerByte, "zlib record trailer byte flipped", "payload byte"},
     {Fault::ZlibStoredTrailer, "zlib stored record with a raw stored payload", "payload"},
+    {Fault::LateResolve, "tracker resolve one cycle late", "resolve 4 cycles after the decoder verdict"},
+    {Fault::ResolveCode, "directed attempt resolved to ADLER", "tracker resolved code 0f, expected 00"},
+    {Fault::AttemptVerdictCode, "directed attempt with a decoder code", "first attempt: decoder code 0f, model 00"},
 };
+
+// Faults aimed at job 3, whose attempt is checked as a directed one
+bool directed_fault(Fault fault) {
+  return fault == Fault::LateResolve || fault == Fault::ResolveCode || fault == Fault::AttemptVerdictCode;
+}
 
 bool zlib_fault(Fault fault) {
   return fault == Fault::ZlibVerdictEarly || fault == Fault::ZlibRecordType ||
@@ -118,7 +129,7 @@ struct StandIn {
       int engine = int(k % 6);
       int entry = int(k % 16);
       // zlib faults go to the first zlib stream job, or the first zlib stored job
-      bool target = k == 0;
+      bool target = directed_fault(fault) ? k == 3 : k == 0;
       if (zlib_fault(fault)) {
         size_t first = jobs.size();
         for (size_t i = 0; i < jobs.size() && first == jobs.size(); i++)
@@ -129,7 +140,7 @@ struct StandIn {
         scoreboard.place_first(cycle, job.id, engine, entry);
       if (target && fault == Fault::EntryReuse) scoreboard.place_first(cycle, jobs[1].id, 1, 0);
 
-      if (!job.stream.expanded) decode(job, target ? fault : Fault::None);
+      if (!job.stream.expanded) decode(job, target ? fault : Fault::None, job.outcome.first_code);
 
       // Job 1 is retried on the next engine after a mismatch
       verify_model::Outcome outcome = job.outcome;
@@ -137,7 +148,7 @@ struct StandIn {
       if (k == 1) {
         int retry_engine = (engine + 1) % 6;
         scoreboard.place_retry(cycle, entry, retry_engine);
-        if (!job.stream.expanded) decode(job, Fault::None);
+        if (!job.stream.expanded) decode(job, Fault::None, job.outcome.second_code);
         if (fault != Fault::RetryFirstEngine) outcome.engine = uint8_t(retry_engine);
       }
       // Job 2 ends in a void stored record, which is followed by its error record
@@ -188,8 +199,8 @@ struct StandIn {
 
   // One job on the model's schedule: ready low through the end cycle, bytes
   // from DECODER_LATENCY on, their compares COMPARE_LATENCY later, then
-  // out_last and the verdict
-  void decode(const Job& job, Fault fault) {
+  // out_last, the verdict and the tracker's resolve with its code
+  void decode(const Job& job, Fault fault, uint8_t resolve_code) {
     const verify_model::Decode& m = job.decode;
     std::vector<uint8_t> schedule = m.bytes_per_cycle;
     if (fault == Fault::ExtraDecodeCycle) schedule.insert(schedule.begin() + 1, 0);
@@ -208,7 +219,8 @@ struct StandIn {
     unsigned out_last = m.out_last_cycle;
     unsigned verdict = m.verdict_cycle + (fault == Fault::LateVerdict);
     if (fault == Fault::ZlibVerdictEarly) verdict = out_last + verify_model::kCompareLatency;
-    unsigned finish = std::max<unsigned>(verdict, first + unsigned(schedule.size()) +
+    unsigned resolve = verdict + unsigned(kVerdictWait) + (fault == Fault::LateResolve);
+    unsigned finish = std::max<unsigned>(resolve, first + unsigned(schedule.size()) +
                                                       verify_model::kCompareLatency);
 
     std::vector<unsigned> positions;
@@ -243,8 +255,10 @@ struct StandIn {
                         schedule[back - first] && !(fault == Fault::MissingCompare && back == first);
       s.out_last = t == out_last;
       s.verdict_valid = t == verdict;
-      s.verdict_code = m.code;
+      s.verdict_code = uint8_t(m.code | (fault == Fault::AttemptVerdictCode ? 0x0F : 0));
       s.verdict_cycles = m.decode_cycles + (fault == Fault::ExtraDecodeCycle);
+      s.resolve = t == resolve;
+      s.resolve_code = uint8_t(resolve_code | (fault == Fault::ResolveCode ? 0x0F : 0));
       decoder.sample(cycle++, s);
     }
   }
@@ -267,6 +281,8 @@ std::vector<Job> job_set() {
   jobs[2].abort_allowed = true;
   jobs[2].outcome.type = 3;
   jobs[2].outcome.code = 0x20;
+  jobs[3].check_attempts = true;
+  jobs[3].attempt_decode[0] = jobs[3].decode;
   for (size_t n = 1; n <= 9; n++)
     add(verify_model::corpus_block(verify_model::CorpusClass::Text, 1, 10 + n, n));
   add(verify_model::corpus_block(verify_model::CorpusClass::Text, 1, 30, 3333));

@@ -46,7 +46,7 @@ struct Options {
   std::string scenario = "lengths";
   uint64_t seed = 1;
   unsigned scale = 1;
-  std::string plant;      // record, lac, cover, counter, reset, trace, lost, occupancy
+  std::string plant;      // record, lac, cover, counter, reset, trace, lost, occupancy, ends
   std::string report;     // rate summary file
   bool verbose = false;   // print grants, loads, records and decoder windows
   std::string coverage;   // coverage data file, in a coverage build
@@ -205,7 +205,7 @@ int main(int argc, char** argv) {
   else if (opt.plant == "lac") decoder.plant_latency(1);
   else if (opt.plant == "cover") scenario.cover = "short_after_long";
   else if (opt.plant == "counter" || opt.plant == "reset" || opt.plant == "trace" ||
-           opt.plant == "lost" || opt.plant == "occupancy") {}
+           opt.plant == "lost" || opt.plant == "occupancy" || opt.plant == "ends") {}
   else if (!opt.plant.empty()) { fprintf(stderr, "unknown plant %s\n", opt.plant.c_str()); return 2; }
 
   auto context = std::make_unique<VerilatedContext>();
@@ -222,6 +222,7 @@ int main(int argc, char** argv) {
   RegisterDriver registers;
   EngineRate engines[6];
   std::deque<uint64_t> words;
+  std::deque<unsigned> word_holds;
   uint64_t cycle = 0;
   uint64_t last_progress = 0;
   uint64_t dones = 0;
@@ -236,6 +237,7 @@ int main(int argc, char** argv) {
   uint64_t retry_deadlock_stopped = 0;
   unsigned retry_wait_most = 0, stopped_most = 0, retried_most = 0;
   bool lost_planted = false;
+  uint64_t three_word_ends = 0;
 
   // Done events on their way to the done bus: posting cycles per engine, the
   // last pick, and the margin from a pick to the same engine's next posting
@@ -315,6 +317,7 @@ int main(int argc, char** argv) {
       printf("%s: core reset at cycle %llu, %zu jobs lost\n", tag, (unsigned long long)cycle, lost);
       if (lost == 0) log.fail(cycle, 0, "core reset found no job in flight");
       words.clear();
+      word_holds.clear();
       words_left_in_job = 0;
       record_words = 0;
       registers = RegisterDriver();
@@ -360,11 +363,13 @@ int main(int argc, char** argv) {
             scoreboard.expect(job);
             words.push_back(uint64_t(job.source.size()) | (uint64_t(job.id) << 16) |
                             (uint64_t(is_zlib(job)) << 48));
+            word_holds.push_back(job.hold);
             for (size_t w = 0; w < job.source.size(); w += 8) {
               uint64_t d = 0;
               for (size_t b = 0; b < 8 && w + b < job.source.size(); b++)
                 d |= uint64_t(job.source[w + b]) << (8 * b);
               words.push_back(d);
+              word_holds.push_back(0);
             }
           }
           phase = e.rearm ? Phase::Rearm : Phase::Drain;
@@ -424,6 +429,14 @@ int main(int argc, char** argv) {
           }
           break;
         case Phase::Check:
+          if (e.fault_job >= 0) {
+            const Job& target = scenario.jobs[size_t(e.fault_job)];
+            const Placement* p = scoreboard.placement(target.id);
+            if (!p || p->first_engine != e.fault_engine)
+              log.fail(cycle, target.id, "episode '" + name + "': the ADLER fault is aimed at engine " +
+                                             std::to_string(e.fault_engine) + ", but the job's first attempt ran on " +
+                                             (p ? "engine " + std::to_string(p->first_engine) : "no engine"));
+          }
           printf("%s: episode '%s' done at cycle %llu\n", tag, name.c_str(),
                  (unsigned long long)cycle);
           episode++;
@@ -466,7 +479,10 @@ int main(int argc, char** argv) {
     bool held_back = scenario.release_retries && counts.jobs >= scenario.release_job &&
                      words_left_in_job == 0 && retry_starts < scenario.release_retries &&
                      counts.jobs - scenario.release_job >= retry_starts;
-    bool offer = !in_reset && !words.empty() && !held_back && chance(random) >= scenario.job_gap;
+    // A header with a hold waits that many cycles after the word before it
+    bool holding = !in_reset && !word_holds.empty() && word_holds.front() > 0;
+    if (holding) word_holds.front()--;
+    bool offer = !in_reset && !words.empty() && !held_back && !holding && chance(random) >= scenario.job_gap;
     top->job_valid = offer || mid_reset || port_closed;
     top->job_data = offer ? words.front() : mid_reset || port_closed ? 0xDEAD00010001ull : 0;
     top->res_ready = mid_reset || (!in_reset && chance(random) >= scenario.result_stall);
@@ -493,6 +509,7 @@ int main(int argc, char** argv) {
           words_left_in_job--;
         }
         words.pop_front();
+        word_holds.pop_front();
         last_progress = cycle;
       }
       if (top->res_valid && top->res_ready) {
@@ -534,6 +551,8 @@ int main(int argc, char** argv) {
       s.verdict_cycles = top->dec_verdict_cycles;
       s.grant_traced = top->trace_grant_valid;
       s.grant_job_id = top->trace_grant_job_id;
+      s.resolve = top->trk_resolve;
+      s.resolve_code = top->trk_resolve_code;
       decoder.sample(cycle, s);
       counts.decoder_busy += !s.ready;
       if (opt.verbose && s.start_valid)
@@ -638,6 +657,10 @@ int main(int argc, char** argv) {
         }
       }
     }
+
+    // Job ends of three stream words, hidden from the count by the ends plant
+    if (!in_reset && opt.plant != "ends")
+      for (int e = 0; e < 6; e++) three_word_ends += ((top->eng_end_words >> (2 * e)) & 3) == 3;
 
     // Done bursts and the holding of done events
     if (!in_reset) {
@@ -812,6 +835,8 @@ int main(int argc, char** argv) {
          tag, (unsigned long long)cover_long, (unsigned long long)short_after_long,
          (unsigned long long)retries_traced, (unsigned long long)decoder.faulted_decodes(),
          (unsigned long long)retry_deadlock, (unsigned long long)lost_cycles);
+  printf("%s: job ends of three words %llu, directed attempts checked %llu\n", tag,
+         (unsigned long long)three_word_ends, (unsigned long long)decoder.attempts_checked());
   printf("%s: engine stall cycles %llu, %llu of them with the engine idle and a loaded job "
          "waiting for a compressed FIFO half\n", tag, (unsigned long long)counts.stalls, (unsigned long long)counts.half_waits);
   if (scenario.cover == "retry_deadlock")
@@ -839,6 +864,17 @@ int main(int argc, char** argv) {
     log.fail(cycle, 0, "cover point not hit: grant right after a job ending in a 258-byte match");
   if (scenario.cover == "short_after_long" && short_after_long == 0)
     log.fail(cycle, 0, "cover point not hit: short job after a long one on one engine");
+  if (scenario.cover == "three_word_end" && three_word_ends == 0)
+    log.fail(cycle, 0, "cover point not hit: a zlib job end of three stream words");
+
+  // Every attempt of a directed fault job had its decoder verdict and
+  // resolved code checked: two where the first attempt fails, one otherwise
+  uint64_t attempts_expected = 0;
+  for (const Job& job : scenario.jobs)
+    if (job.check_attempts && scoreboard.jobs().count(job.id)) attempts_expected += job.outcome.first_code ? 2 : 1;
+  if (decoder.attempts_checked() != attempts_expected)
+    log.fail(cycle, 0, "checked " + std::to_string(decoder.attempts_checked()) + " directed attempts, expected " +
+                           std::to_string(attempts_expected));
   if (scenario.random_mismatches && retries_traced < mismatches_armed)
     log.fail(cycle, 0, "armed " + std::to_string(mismatches_armed) + " mismatches, traced " +
                            std::to_string(retries_traced) + " retries");

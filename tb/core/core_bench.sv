@@ -59,6 +59,8 @@ module core_bench (
   output logic [12:0]   dec_verdict_cycles,
   output logic          dec_out_last,
   output logic          dec_compare_valid,
+  output logic          trk_resolve,
+  output logic [7:0]    trk_resolve_code,
 
   // Engine probes
   output logic [5:0]    eng_start_grant,
@@ -82,6 +84,7 @@ module core_bench (
   output logic [5:0]    eng_first_waiting,
   output logic [5:0]    eng_running,
   output logic [5:0]    eng_take_last,
+  output logic [6*2-1:0]  eng_end_words,
 
   // Tracker probes
   output logic [15:0]   entry_retry_wait,
@@ -149,6 +152,10 @@ module core_bench (
   assign dec_out_last           = dut.dec.out_last;
   assign dec_compare_valid      = dut.stg.compare_valid;
 
+  // Tracker resolve and the code it gives the entry
+  assign trk_resolve      = dut.trk.resolve;
+  assign trk_resolve_code = dut.trk.parity_final ? 8'h20 : dut.trk.resolve_fail ? dut.trk.fail_code : 8'h00;
+
   // Engines
   for (genvar i = 0; i < 6; i++) begin : probe
     assign eng_start_grant[i]           = dut.eng[i].engine.start_grant;
@@ -172,6 +179,7 @@ module core_bench (
                                           !dut.eng[i].engine.first_granted;
     assign eng_running[i]               = dut.eng[i].engine.run_active;
     assign eng_take_last[i]             = dut.eng[i].engine.take_last;
+    assign eng_end_words[i*2 +: 2]      = dut.eng[i].engine.coder.push_end ? dut.eng[i].engine.coder.end_words : 2'd0;
   end
 
   // Start conditions of the engine contract: the next job loaded, an entry

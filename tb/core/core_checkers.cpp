@@ -327,6 +327,21 @@ void DecoderChecker::sample(uint64_t cycle, const DecoderSample& s) {
     }
   }
 
+  // The tracker resolves each verdict a fixed number of cycles later
+  if (s.resolve) {
+    if (resolves_.empty()) {
+      log_.fail(cycle, 0, "tracker resolve with no decoder verdict waiting");
+    } else {
+      const Pending& p = resolves_.front();
+      if (cycle != p.verdict + kVerdictWait)
+        log_.fail(cycle, p.job_id, format("tracker resolve %llu cycles after the decoder verdict, expected %d",
+                                          (unsigned long long)(cycle - p.verdict), kVerdictWait));
+      else if (p.code_known && s.resolve_code != p.code)
+        log_.fail(cycle, p.job_id, format("tracker resolved code %02x, expected %02x", s.resolve_code, p.code));
+      resolves_.pop_front();
+    }
+  }
+
   // Verdicts in grant order
   if (s.verdict_valid) {
     if (windows_.empty()) {
@@ -348,6 +363,8 @@ void DecoderChecker::sample(uint64_t cycle, const DecoderSample& s) {
     Window w;
     w.serial = serial_++;
     w.start = cycle;
+    w.job_id = s.grant_job_id;
+    w.attempt = grants_[s.grant_job_id]++;
     auto granted = scoreboard_.jobs().find(s.grant_job_id);
     if (!s.grant_traced || granted == scoreboard_.jobs().end())
       log_.fail(cycle, s.grant_job_id, "decoder grant with no traced job, so its format is unknown");
@@ -444,6 +461,8 @@ void DecoderChecker::close(uint64_t cycle, const DecoderSample& s) {
                                (unsigned long long)(cycle - w.out_last), latency,
                                w.zlib ? "zlib" : "raw"));
 
+  check_attempt(cycle, w, s);
+
   if (s.verdict_code != 0) {
     faulted_decodes_++;
     if (!faults_allowed_)
@@ -500,12 +519,42 @@ void DecoderChecker::close(uint64_t cycle, const DecoderSample& s) {
     log_.fail(cycle, job->id, format("verdict_cycles %u, counted %u", s.verdict_cycles, cycles));
 }
 
+// Directed attempts: the decoder's code and verdict cycle against the model's
+// decode of the stream the attempt hands it, and the code the tracker must
+// resolve it to
+void DecoderChecker::check_attempt(uint64_t cycle, const Window& w, const DecoderSample& s) {
+  Pending pending;
+  pending.verdict = cycle;
+  pending.job_id = w.job_id;
+  auto found = scoreboard_.jobs().find(w.job_id);
+  if (found != scoreboard_.jobs().end() && found->second.check_attempts) {
+    const Job& job = found->second;
+    if (w.attempt > 1) {
+      log_.fail(cycle, job.id, format("decoder grant %u of a job with two attempts", w.attempt + 1));
+    } else {
+      const verify_model::Decode& model = job.attempt_decode[w.attempt];
+      const char* attempt = w.attempt ? "retry" : "first attempt";
+      if (s.verdict_code != model.code)
+        log_.fail(cycle, job.id, format("%s: decoder code %02x, model %02x", attempt, s.verdict_code, model.code));
+      if (cycle - w.start != model.verdict_cycle)
+        log_.fail(cycle, job.id, format("%s: decoder verdict %llu cycles after the grant, model %u", attempt,
+                                        (unsigned long long)(cycle - w.start), model.verdict_cycle));
+      pending.code_known = true;
+      pending.code = job.attempt_code[w.attempt];
+      attempts_checked_++;
+    }
+  }
+  resolves_.push_back(pending);
+}
+
 void DecoderChecker::finish(uint64_t cycle) {
   for (auto& w : windows_)
     log_.fail(cycle, 0, format("decoder job granted at %llu never finished",
                                (unsigned long long)w.start));
   if (!compares_.empty())
     log_.fail(cycle, 0, format("%zu compare results still due at the end", compares_.size()));
+  if (!resolves_.empty())
+    log_.fail(cycle, resolves_.front().job_id, format("%zu decoder verdicts never resolved", resolves_.size()));
   // A job whose two attempts both fail in the decoder by design is never
   // decoded without error
   for (auto& [id, job] : scoreboard_.jobs()) {

@@ -32,6 +32,14 @@ struct Job {
   verify_model::Outcome outcome;
   bool ends_long_match = false;
   bool abort_allowed = false;
+  unsigned hold = 0;              // cycles the header waits after the word before it
+
+  // Attempts whose decoder verdict and resolved code are checked: the
+  // model's decode of the stream each attempt hands the decoder, faults
+  // included, and the code the tracker resolves it to
+  bool check_attempts = false;
+  verify_model::Decode attempt_decode[2];
+  uint8_t attempt_code[2] = {0, 0};
 };
 Job make_job(uint32_t id, Bytes source, Format format = Format::Raw);
 inline bool is_zlib(const Job& job) { return job.format == Format::Zlib; }
@@ -147,7 +155,12 @@ struct DecoderSample {
   bool verdict_valid = false;
   uint8_t verdict_code = 0;
   unsigned verdict_cycles = 0;
+  bool resolve = false;           // the tracker resolves the oldest verdict
+  uint8_t resolve_code = 0;       // its code: 00, the failing code or PARITY
 };
+
+// Tracker resolve, this many cycles after the decoder's verdict
+constexpr int kVerdictWait = 3;
 
 class DecoderChecker {
  public:
@@ -159,6 +172,8 @@ class DecoderChecker {
   void reset() {
     windows_.clear();
     compares_.clear();
+    resolves_.clear();
+    grants_.clear();
     started_last_ = false;
   }
   void allow_faults() { faults_allowed_ = true; }
@@ -173,6 +188,7 @@ class DecoderChecker {
   uint64_t grants_after_long_match() const { return grants_after_long_match_; }
   uint64_t grants_at_once() const { return grants_at_once_; }
   uint64_t zlib_verdicts() const { return zlib_verdicts_; }
+  uint64_t attempts_checked() const { return attempts_checked_; }
   const std::map<uint32_t, unsigned>& decodes_per_job() const { return decodes_; }
 
  private:
@@ -180,6 +196,8 @@ class DecoderChecker {
   struct Window {
     uint64_t serial = 0;
     uint64_t start = 0;
+    uint32_t job_id = 0;          // from the grant trace
+    unsigned attempt = 0;         // grants of the job before this one
     unsigned length = 0;
     unsigned stream_bytes = 0;
     bool zlib = false;            // format of the granted job, from the grant trace
@@ -196,7 +214,16 @@ class DecoderChecker {
     std::vector<uint8_t> per_cycle;
   };
   void close(uint64_t cycle, const DecoderSample& s);
+  void check_attempt(uint64_t cycle, const Window& w, const DecoderSample& s);
   const Job* identify(const Window& w) const;
+
+  // A verdict on its way to the tracker's resolve
+  struct Pending {
+    uint64_t verdict = 0;
+    uint32_t job_id = 0;
+    bool code_known = false;
+    uint8_t code = 0;
+  };
 
   Log& log_;
   const Scoreboard& scoreboard_;
@@ -215,7 +242,10 @@ class DecoderChecker {
   uint64_t grants_after_long_match_ = 0;
   uint64_t grants_at_once_ = 0;
   uint64_t zlib_verdicts_ = 0;
+  uint64_t attempts_checked_ = 0;
   std::map<uint32_t, unsigned> decodes_;
+  std::map<uint32_t, unsigned> grants_;      // grants per job, attempts included
+  std::deque<Pending> resolves_;
 };
 
 std::string field_name(size_t byte_offset);

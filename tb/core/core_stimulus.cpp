@@ -94,25 +94,46 @@ std::vector<std::string> ci_scenarios() {
           "retry_deadlock", "done_burst"};
 }
 
-// First failure code of an attempt whose stream has one bit flipped on its way
-// to the decoder: the decoder's code, or MISMATCH when it accepts other bytes
-uint8_t flipped_stream_code(const Job& job, uint32_t word, uint32_t bit) {
+// Model decode of the stream an attempt hands the decoder: the bit at
+// FAULT_STREAM's position inverted by a stream flip, and bit 0 of the trailer
+// by the ADLER fault
+static verify_model::Decode attempt_decode(const Job& job, bool flip, uint32_t position, bool slice) {
   Bytes stream = job.stream.bytes;
-  size_t byte = word * 8 + bit / 8;
-  if (byte >= stream.size()) return 0;
-  stream[byte] ^= uint8_t(1u << (bit % 8));
-  verify_model::Decode d = verify_model::decode(stream.data(), stream.size(), job.source.size(),
-                                                job.format);
-  if (d.code != 0) return d.code;
-  return d.output == job.source ? 0 : 0x10;
+  size_t byte = (position & 0x1FF) * 8 + ((position >> 16) & 0x3F) / 8;
+  if (flip && byte < stream.size()) stream[byte] ^= uint8_t(1u << (((position >> 16) & 0x3F) % 8));
+  if (slice && job.format == Format::Zlib) stream.back() ^= 0x01;
+  return verify_model::decode(stream.data(), stream.size(), job.source.size(), job.format);
+}
+
+// First failure code of an attempt whose stream has one bit flipped on its way
+// to the decoder, by the model's rule
+uint8_t flipped_stream_code(const Job& job, uint32_t word, uint32_t bit) {
+  if (word * 8 + bit / 8 >= job.stream.bytes.size()) return 0;
+  verify_model::Decode d = attempt_decode(job, true, word | (bit << 16), false);
+  return verify_model::failing_code(d, job.source.data(), job.source.size());
+}
+
+// FAULT_STREAM position of the first body bit from word from_word on whose
+// flip leaves a stream without a Deflate error that decodes to other bytes,
+// so that the decoder reports ADLER for a zlib job
+static uint32_t other_output_flip(const Job& job, uint32_t from_word) {
+  size_t body_bits = 8 * (job.stream.bytes.size() - size_t(verify_model::kZlibTrailerBytes));
+  for (size_t bit = size_t(from_word) * 64; bit < body_bits; bit++) {
+    uint32_t position = uint32_t(bit / 64) | uint32_t(bit % 64) << 16;
+    verify_model::Decode d = attempt_decode(job, true, position, false);
+    if (d.code == verify_model::kCodeAdler && d.output != job.source) return position;
+  }
+  fprintf(stderr, "no stream flip of job %08x gives other output with ADLER\n", job.id);
+  exit(2);
 }
 
 namespace {
 
-void episode(Scenario& s, const std::string& name, uint32_t arm, uint32_t stream,
-             uint32_t rearm, uint8_t type, uint8_t code, uint8_t flags, uint8_t first,
-             uint8_t second, bool abort_allowed) {
-  Job& job = s.jobs.back();
+// Outcome of a job in a fault episode. Where no staging fault is armed, the
+// decoder's code and verdict cycle of each attempt and the tracker's code
+// are checked as well.
+void expect_outcome(Job& job, uint32_t arm, uint32_t stream, uint32_t rearm, uint8_t type,
+                    uint8_t code, uint8_t flags, uint8_t first, uint8_t second) {
   if (type == verify_model::kRecordDeflate) type = verify_model::stream_record_type(job.format);
   if (type == verify_model::kRecordStored) type = verify_model::stored_record_type(job.format);
   job.outcome.type = type;
@@ -120,6 +141,20 @@ void episode(Scenario& s, const std::string& name, uint32_t arm, uint32_t stream
   job.outcome.flags = flags;
   job.outcome.first_code = first;
   job.outcome.second_code = second;
+  const uint32_t staging = kFaultCompareParity | kFaultRetryParity | kFaultStoredParity | kFaultEvenCorruption;
+  if (job.stream.expanded || ((arm | rearm) & staging)) return;
+  job.check_attempts = true;
+  job.attempt_decode[0] = attempt_decode(job, arm & kFaultStreamFlip, stream, arm & kFaultAdlerSlice);
+  job.attempt_decode[1] = attempt_decode(job, rearm & kFaultStreamFlip, stream, false);
+  job.attempt_code[0] = first;
+  job.attempt_code[1] = second;
+}
+
+void episode(Scenario& s, const std::string& name, uint32_t arm, uint32_t stream,
+             uint32_t rearm, uint8_t type, uint8_t code, uint8_t flags, uint8_t first,
+             uint8_t second, bool abort_allowed) {
+  Job& job = s.jobs.back();
+  expect_outcome(job, arm, stream, rearm, type, code, flags, first, second);
   job.abort_allowed = abort_allowed;
   Episode e;
   e.name = name;
@@ -175,6 +210,31 @@ static Bytes zlib_stream_of(uint64_t seed, size_t length, size_t stream_bytes) {
       if (whole.done_bytes == stream_bytes) return b;
     }
   fprintf(stderr, "no %zu-byte source gives a zlib stream of %zu bytes\n", length, stream_bytes);
+  exit(2);
+}
+
+// A zlib job whose last symbol is a match of 131 to 257 bytes at a distance
+// above 2048, 28 bits with its extra bits, starting at bit 62 or 63 of a
+// stream word. The packer then holds 97 or 98 bits with the end-of-block
+// code, and with the trailer the job ends in three words. Literals below 144
+// are 8 bits long, and each one from 144 up moves the match start by a bit.
+static Bytes three_word_end(uint64_t seed) {
+  std::mt19937_64 random(seed);
+  for (int tries = 0; tries < 200; tries++) {
+    size_t prefix = 2100 + random() % 1700;
+    size_t length = 131 + random() % (std::min<size_t>(257, 4096 - prefix) - 130);
+    Bytes b(prefix);
+    for (auto& c : b) c = uint8_t(random() % 144);
+    for (int nine = 0; nine < 64; nine++) {
+      Bytes job(prefix + length);
+      std::copy(b.begin(), b.end(), job.begin());
+      std::copy(b.begin(), b.begin() + long(length), job.begin() + long(prefix));
+      verify_model::Stream z = verify_model::compress(job.data(), job.size(), kMinMatch, Format::Zlib);
+      if (verify_model::end_words(z) == 3) return job;
+      b[random() % prefix] = uint8_t(144 + random() % 112);
+    }
+  }
+  fprintf(stderr, "no zlib job found whose end takes three words\n");
   exit(2);
 }
 
@@ -413,7 +473,12 @@ Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale,
         fprintf(stderr, "zlib_edges: no text job puts the trailer at every byte offset\n");
         exit(2);
       }
+    // Job ends of three words, one with a one-byte zlib job right behind it
+    add_format(s, seed, three_word_end(seed), Format::Zlib);
+    add_format(s, seed, Bytes(1, 'E'), Format::Zlib);
+    add_format(s, seed, three_word_end(seed + 1), Format::Zlib);
     s.result_stall = 0.2;
+    s.cover = "three_word_end";
   } else if (name == "zlib_faults") {
     // Adler-32 differences on zlib jobs: a trailer bit flipped on its way to
     // the decoder, and a wrong sum from an engine slice, each failing the
@@ -447,14 +512,65 @@ Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale,
     zlib_job(4096);
     episode(s, "slice sum", kFaultAdlerSlice, 0, 0, deflate, 0, retried, adler, 0, false);
     s.episodes.back().fault_engine = 0;
+    s.episodes.back().fault_job = s.jobs.size() - 1;
     j = zlib_job(3500);
     last_word = uint32_t((j->stream.bytes.size() - 1) / 8);
     trailer_bit = uint32_t(((j->stream.bytes.size() - 1) % 8) * 8);
     episode(s, "slice sum, then the retry flipped", kFaultAdlerSlice, last_word | (trailer_bit << 16),
             kFaultStreamFlip, stored, 0, retried | fallback, adler, adler, false);
     s.episodes.back().fault_engine = 0;
+    s.episodes.back().fault_job = s.jobs.size() - 1;
     s.episodes.back().rearm_on_retry = true;
+
+    // A flip in the Deflate body that the decoder accepts with other output,
+    // so its Adler-32 differs too: MISMATCH, not ADLER. Then the same on a
+    // retry after a forced mismatch, and ADLER with a forced mismatch on one
+    // attempt.
+    const uint8_t mismatch = 0x10;
+    j = zlib_job(2800);
+    uint32_t other = other_output_flip(*j, 1);
+    episode(s, "stream flip, other output", kFaultStreamFlip, other, 0, deflate, 0, retried, mismatch, 0,
+            false);
+    j = zlib_job(2000);
+    other = other_output_flip(*j, 3);
+    episode(s, "mismatch then stream flip, other output", kFaultMismatch, other, kFaultStreamFlip, stored, 0,
+            retried | fallback, mismatch, mismatch, false);
+    zlib_job(1800);
+    episode(s, "slice sum and mismatch", kFaultAdlerSlice | kFaultMismatch, 0, 0, deflate, 0, retried,
+            mismatch, 0, false);
+    s.episodes.back().fault_engine = 0;
+    s.episodes.back().fault_job = s.jobs.size() - 1;
     zlib_job(4096);
+    plain_episode(s, "clean after faults");
+  } else if (name == "zlib_engines") {
+    // The ADLER fault on each engine in turn. Each engine below the target
+    // holds a 4 KB raw job and a short raw job behind it, which cannot start
+    // before the first ends. The dispatcher passes over such an engine, so
+    // the zlib job is the target engine's next first attempt, and its retry
+    // runs on another engine and passes. The short job waits until the long
+    // one has started, because the dispatcher passes over an engine whose
+    // job has not started yet.
+    const uint8_t deflate = 1, retried = 1, adler = 0x0F;
+    Bytes text = block(CorpusClass::Text, seed, 1700, 4096);
+    for (int target = 0; target < 6; target++) {
+      Episode e;
+      e.name = "slice sum on engine " + std::to_string(target);
+      for (int busy = 0; busy < target; busy++) {
+        add_format(s, seed, block(kClasses[busy % 3], seed, 1710 + target * 10 + busy, 4096), Format::Raw);
+        e.jobs.push_back(s.jobs.size() - 1);
+        add_format(s, seed, block(CorpusClass::Text, seed, 1780 + target * 10 + busy, 64), Format::Raw);
+        s.jobs.back().hold = 16;
+        e.jobs.push_back(s.jobs.size() - 1);
+      }
+      add_format(s, seed, Bytes(text.begin(), text.begin() + 1500 + 300 * target), Format::Zlib);
+      expect_outcome(s.jobs.back(), kFaultAdlerSlice, 0, 0, deflate, 0, retried, adler, 0);
+      e.jobs.push_back(s.jobs.size() - 1);
+      e.arm = kFaultAdlerSlice;
+      e.fault_engine = target;
+      e.fault_job = s.jobs.size() - 1;
+      s.episodes.push_back(e);
+    }
+    add_format(s, seed, Bytes(text.begin(), text.begin() + 3000), Format::Zlib);
     plain_episode(s, "clean after faults");
   } else if (name.rfind("short_zlib_", 0) == 0) {
     g_formats = "zlib";

@@ -32,6 +32,7 @@ struct Episode {
   uint32_t rearm = 0;             // armed again once the first arm has been taken
   bool rearm_on_retry = false;    // rearm once a retry has been loaded instead
   int fault_engine = -1;          // FAULT_ENGINE for the ADLER fault, -1 to leave it
+  long fault_job = -1;            // job whose first attempt must run on fault_engine
 };
 
 struct Scenario {
@@ -55,7 +56,7 @@ struct Scenario {
 // result_stall, faults, retry_load, core_reset, retry_deadlock, done_burst, rate_<set>
 // for each set of the frozen corpus, short_<set> for each set of the short jobs,
 // short_zlib_<set> for the short jobs at the zlib lengths, and zlib_edges and
-// zlib_faults. formats is raw, zlib or mix (drawn per job from the seed); the
+// zlib_faults and zlib_engines. formats is raw, zlib or mix (drawn per job from the seed); the
 // zlib scenarios set their own formats.
 Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale,
                         const std::string& formats = "raw");

@@ -83,7 +83,9 @@ class Engine:
         symbols = []
         written = set()
         p = 0
+        last_start = 0
         while p < n:
+            last_start = writer.count if p else 0
             length = 0
             candidate = 0
             if p + 3 <= n:
@@ -116,7 +118,22 @@ class Engine:
             "expanded": len(stream) > n,
             "crc": zlib.crc32(bytes(b)) & 0xFFFFFFFF,
             "symbols": symbols,
+            "last_start": last_start,
+            "bits": writer.count,
         }
+
+
+def end_words(expect, zlib_job):
+    """Stream words the packer pushes with a job's last item. The first item
+    carries the headers, so a last item that is also the first starts at bit 0."""
+    if expect["expanded"]:
+        return 0
+    framing = 16 if zlib_job else 0
+    start = expect["last_start"] + framing if expect["last_start"] else 0
+    held = start % 64 + expect["bits"] + framing - start
+    if zlib_job:
+        return 1 + (held > 32) + (held > 96)
+    return (held > 0) + (held > 64)
 
 
 def inflate(stream):

@@ -200,6 +200,8 @@ int main(int argc, char** argv) {
   long stall_cycles = 0;
   long spare_cycles = 0;
   long last_stream = -1;
+  size_t next_end = 0;
+  long end_counts[4] = {0, 0, 0, 0};
 
   long cycle = 0;
   for (; cycle < options.max_cycles && next_done < jobs.size(); ++cycle) {
@@ -336,6 +338,26 @@ int main(int argc, char** argv) {
       }
     }
 
+    // Words the packer pushes at each job end, which follow the job order
+    if (dut->probe_pack_end) {
+      if (next_end >= started.size()) {
+        fail("%s", cycle, "packer job end for a job that has not started");
+      } else {
+        size_t index = started[next_end++];
+        int words = int(dut->probe_end_words);
+        ++end_counts[words];
+        std::fprintf(results, "end %zu %d\n", index, words);
+#ifdef ENGINE_MODEL
+        const Job& job = jobs[index];
+        verify_model::Stream model = verify_model::compress(
+            job.data.data(), job.data.size(), MATCH_MIN, job.zlib ? verify_model::Format::Zlib : verify_model::Format::Raw);
+        if (words != verify_model::end_words(model))
+          fail("%s", cycle, "job " + std::to_string(index) + " ends in " + std::to_string(words) +
+                                " words, verify_model::end_words gives " + std::to_string(verify_model::end_words(model)));
+#endif
+      }
+    }
+
     if (dut->stream_valid) {
       uint64_t word = dut->stream_data;
       for (int k = 0; k < 8; ++k) stream.push_back(uint8_t(word >> (8 * k)));
@@ -424,6 +446,9 @@ int main(int argc, char** argv) {
                             ", retry's last byte at " + std::to_string(after.last_take));
   }
 
+  if (next_end != started.size())
+    fail("%s", cycle, std::to_string(started.size() - next_end) + " started jobs without a packer end");
+  std::fprintf(results, "ends %ld %ld %ld %ld\n", end_counts[0], end_counts[1], end_counts[2], end_counts[3]);
   std::fprintf(results, "cycles %ld errors %d load_to_start %ld stalls %ld spare %ld overtakes %ld\n", cycle,
                errors, min_load_gap, stall_cycles, spare_cycles, overtakes);
   std::fclose(results);

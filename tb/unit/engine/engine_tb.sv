@@ -56,7 +56,9 @@ module engine_tb
   output logic        probe_take_valid,
   output logic [11:0] probe_take_index,
   output logic        probe_take_last,
-  output logic        probe_stage_spare
+  output logic        probe_stage_spare,
+  output logic        probe_pack_end,
+  output logic [1:0]  probe_end_words
 );
 
   compressor_engine #(
@@ -68,5 +70,7 @@ module engine_tb
   assign probe_take_index  = engine.take_index;
   assign probe_take_last   = engine.take_last;
   assign probe_stage_spare = engine.stage_spare_valid;
+  assign probe_pack_end    = engine.coder.pack_end;
+  assign probe_end_words   = engine.coder.end_words;
 
 endmodule

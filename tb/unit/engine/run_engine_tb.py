@@ -124,6 +124,24 @@ def case_retry_wait(rng):
     return jobs
 
 
+def three_word_end(rng):
+    """A zlib job whose last symbol is a match of 131 to 257 bytes at a
+    distance above 2048 (28 bits with its extra bits), starting at bit 62 or
+    63 of a stream word, so that the last item leaves 97 or 98 bits in the
+    packer and the end with the trailer takes three words. Literals below 144
+    are 8 bits long, and each one from 144 up adds a bit to the start."""
+    for _ in range(200):
+        prefix = bytearray(rng.randrange(144) for _ in range(rng.randrange(2100, 3800)))
+        length = rng.randrange(131, min(257, 4096 - len(prefix)) + 1)
+        for nine in range(64):
+            data = bytes(prefix + prefix[:length])
+            expect = ref.Engine(fill_seed=7).compress(data, 3)
+            if ref.end_words(zlib_framed(expect, data), 1) == 3:
+                return data
+            prefix[rng.randrange(len(prefix))] = rng.randrange(144, 256)
+    raise RuntimeError("no job found whose zlib end takes three words")
+
+
 def case_zlib(rng):
     # A zlib job followed at once by raw and zlib jobs of 1 to 8 bytes, so
     # that their sums are final before its trailer is packed; streams that
@@ -147,6 +165,12 @@ def case_zlib(rng):
         jobs.append(job(ref.run_of(0x41, length), zlib_job=1))
     jobs.append(job(ref.text_like(rng, 1500), retry=1, entry=4, zlib_job=1))
     jobs.append(job(ref.repetitive(rng, 700), retry=1, entry=5, zlib_job=1))
+    # Ends of three words, one followed at once by a one-byte zlib job whose
+    # two end words fill the output queue, and one retried
+    for follow in (b"Z", b"zlib end"):
+        jobs.append(job(three_word_end(rng), zlib_job=1))
+        jobs.append(job(follow, zlib_job=1))
+    jobs.append(job(three_word_end(rng), retry=1, entry=6, zlib_job=1))
     for index, item in enumerate(jobs):
         item["id"] = 7000 + index
     return jobs
@@ -176,11 +200,14 @@ def check(jobs, results_path, min_match, name):
     engine = ref.Engine(fill_seed=7)
     cleared = ref.Engine(fill_seed=7)
     done = []
+    ends = None
     with open(results_path) as results:
         for line in results:
             fields = line.split()
             if fields and fields[0] == "done":
                 done.append(fields)
+            if fields and fields[0] == "ends":
+                ends = [int(count) for count in fields[1:5]]
     if len(done) != len(jobs):
         failures.append(f"{len(done)} done events for {len(jobs)} jobs")
     symbols = set()
@@ -228,6 +255,13 @@ def check(jobs, results_path, min_match, name):
             if len(stream) > n:
                 failures.append(f"{tag}: expanded job wrote {len(stream)} bytes")
     # The directed jobs must reach the cases they are there for
+    if name == "zlib":
+        expected = sum(1 for item in jobs if item["zlib"] and ref.end_words(
+            zlib_framed(ref.Engine(fill_seed=7).compress(item["data"], min_match), item["data"]), 1) == 3)
+        if ends is None:
+            failures.append("no ends line in the results")
+        elif expected == 0 or ends[3] != expected:
+            failures.append(f"{ends[3]} job ends of three words, {expected} expected")
     if name == "directed":
         if (258, 300) not in symbols:
             failures.append("no match of 258 bytes at distance 300")
