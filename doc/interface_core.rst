@@ -146,17 +146,19 @@ armed at a time.
                                 attempt packed by engine FAULT_ENGINE
    ===  ======================  =================================================================
 
-A compare parity error ends the job with an error record (code 20). A retry or
-stored-block parity error gives an error record or an aborted stored record
-followed by one. An even corruption makes the first attempt's compare fail,
-and the retry, fed from the corrupted slot, then ends with code 21. A stream
-flip fails whichever attempt is granted next, so it gives a retry on a first
-attempt and a stored block on a retry. An ADLER fault makes the decoder fail
-that attempt with code 0F, and the retry on another engine computes its own
-sum, so the job's record is the retry's zlib stream. An expanded zlib job is
-stored without a decode and its record is not changed by the fault. The
-fault waits until a zlib first attempt ends on its engine, and a raw job or a
-retry there leaves it armed.
+A compare parity error ends the job with an error record (code 20). A retry
+or stored-block parity error gives an error record or an aborted stored
+record followed by one. An even corruption makes the first attempt's compare
+fail, and the retry, fed from the corrupted slot, then ends with code 21. A
+stream flip fails whichever attempt is granted next, so it gives a retry on a
+first attempt and a stored block on a retry. A flip in a zlib stream that the
+decoder inflates to other bytes fails its Adler-32 check too, and the attempt
+fails with code 10. An ADLER fault makes the decoder fail that attempt with
+code 0F, and the retry on another engine computes its own sum, so the job's
+record is the retry's zlib stream. Armed with MISMATCH on the same attempt,
+it gives code 10. An expanded zlib job is stored without a decode and its
+record is not changed by the fault. The fault waits until a zlib first
+attempt ends on its engine, and a raw job or a retry there leaves it armed.
 
 Trace taps
 ----------

@@ -40,7 +40,7 @@ Table 9.2 gives the codes that the verify path adds to the decoder's.
    ====  ============  ===============================================================
    Code  Name          Condition
    ====  ============  ===============================================================
-   10    MISMATCH      decoder output differs from staging (first-attempt code only)
+   10    MISMATCH      decoder output differs from staging, whether a zlib trailer differs or not
    20    PARITY        parity error on a staging read
    21    CRC           retry or stored-block CRC-32 differs from the first attempt's
    ====  ============  ===============================================================

@@ -70,8 +70,11 @@ job's first compare comes L_AC cycles after its grant, and its grant comes
 after the previous job's end cycle, so the two never mix.
 
 Table 8.2 gives the outcome of each event. A failing code is the decoder's
-code, or MISMATCH (10) when the decoder accepted the stream and the compare
-found a difference.
+code, or MISMATCH (10) when the compare found a difference and the decoder
+either accepted the stream or failed it with ADLER (0F). ADLER is kept only
+when the output equals staging, because a zlib output that differs also
+fails its Adler-32 check (section 15). The forced mismatch counts as a
+compare difference.
 
 .. table:: Table 8.2 Event outcomes
 

@@ -121,6 +121,17 @@ last word, as for a raw job. For a zlib job done_bytes gives the whole zlib stre
 s + 4 bytes, which the tracker passes on as start_stream_bytes and as the
 record's payload length, and done_expanded follows the rule above.
 
+The end of a zlib job takes one word when the packer holds at most 32 bits
+with the last item, two words for 33 to 96 bits and three words above 96.
+Three words need 97 or 98 bits, which is 13 bytes after padding and 4
+trailer bytes. The packer must then hold 62 or 63 bits of its word before
+the last item, and the last symbol must be a match of 28 bits (a length of
+131 to 257 at a distance above 2048), or of 27 bits when 63 bits are held (a
+length of 115 to 130 at a distance above 2048, or 131 to 257 at 1025 to
+2048). The end-of-block code adds its 7 bits. Such an end is rare in the
+corpus, so the engine and core bench cases must include jobs built to give
+it, one of them followed at once by a one-byte zlib job.
+
 The trailer takes one word or two, depending on where the Deflate stream
 ends. Table 15.3 gives the words that hold trailer bytes. Each is written on
 port A in the cycle in which it leaves the output queue with stream_valid.
@@ -269,10 +280,14 @@ in view, so it takes no extra fetch and does not move the end cycle.
 The decoder computes the Adler-32 of its output and compares it with the
 trailer. A difference gives ADLER (0F). It is checked only after every
 check above has passed, so a stream with a Deflate or framing error reports
-that error. The tracker's rule of section 8 is unchanged, and the decoder's
-code is the failing code, so a zlib job whose output differs from staging and
-whose trailer also differs fails with 0F, and with 10 only when the
-checksum agrees.
+that error. An output that differs from staging nearly always fails the
+Adler-32 check as well, because the trailer holds the sum of the source.
+The tracker therefore reports MISMATCH (10) for a zlib attempt whenever the
+compare found a difference and the decoder accepted the stream or failed it
+on ADLER alone (section 8). ADLER is kept only for an output equal to
+staging with a trailer that differs. A Huffman or matcher fault in a zlib
+job then reads as a mismatch, as it does in a raw job, and ADLER points at
+the trailer or at the sum of the engine slice.
 
 The decoder's adler32_word unit takes its words from the output stage. The
 output lanes are output positions modulo 8, so a cycle's bytes can complete
@@ -312,6 +327,14 @@ that it reads from the exit table changes, from 3 to 19, and offset 19 is
 ready a cycle earlier, in the band of offsets 8 to 21. The first group
 holds at least one symbol, because a symbol that starts at bit 19 starts in
 word 0.
+
+Every compare result of a zlib job has arrived when its verdict comes, and
+the tracker forms the failing code at the resolve, VERDICT_WAIT (3) cycles
+after verdict_valid. An attempt whose output differs from staging (MISMATCH)
+and one whose trailer alone differs (ADLER) both decode to their
+end-of-block code, so each has the verdict cycle of an accepted stream with
+the same groups, with verdict_valid 11 cycles and the resolve 14 cycles after
+out_last. The choice of code moves no cycle.
 
 The later verdict keeps the rules of sections 6 and 8. A job's end cycle is
 not moved, so the ready rule and the occupancy are those of section 6. The
