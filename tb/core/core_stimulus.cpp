@@ -549,10 +549,11 @@ Scenario build_scenario(const std::string& name, uint64_t seed, unsigned scale,
     // the zlib job is the target engine's next first attempt, and its retry
     // runs on another engine and passes. The short job waits until the long
     // one has started, because the dispatcher passes over an engine whose
-    // job has not started yet.
+    // job has not started yet. The order of the engines takes every bit of
+    // FAULT_ENGINE both ways.
     const uint8_t deflate = 1, retried = 1, adler = 0x0F;
     Bytes text = block(CorpusClass::Text, seed, 1700, 4096);
-    for (int target = 0; target < 6; target++) {
+    for (int target : {5, 2, 4, 1, 3, 0}) {
       Episode e;
       e.name = "slice sum on engine " + std::to_string(target);
       for (int busy = 0; busy < target; busy++) {
