@@ -155,10 +155,18 @@ The fall of 226 cells in the CI synthesis and of 59 LUT4 in the tracker is
 the mapping's own spread, since the first form of the same rule mapped the
 tracker to 9,277 LUT4 and the device to 75,869.
 
+## Clean clone
+
+`make -k -j4 test`, as .ci/run calls it, passed all 108 checks from a clean
+clone of commit f3003ee with an empty build folder, in 18 min 52 s while
+other runs kept the machine's load between 15 and 24. The chip tests
+(system-sim and system-zlib among them) passed there on the changed RTL, and
+its CI synthesis packed the same 75,741 TRELLIS_COMB.
+
 ## Not run
 
-The chip benches (system-sim, system-zlib) and the full place and route
-were not run. No chip test arms the ADLER fault, and their faults (stored
-parity and MISMATCH without a decoder code) resolve as before. The whole
-coverage record (`make coverage-all`) was not rebuilt; the figures above
-come from the engine and core coverage runs alone.
+The full place and route (`make full-run`) and the long chip runs were not
+made. No chip test arms the ADLER fault, and their faults (stored parity and
+MISMATCH without a decoder code) resolve as before. The whole coverage
+record (`make coverage-all`) was not rebuilt, so the figures above come from
+the engine and core coverage runs alone.
