@@ -497,8 +497,7 @@ uint8_t FlippedStreamCode(const ModelJob& job, uint32_t word, uint32_t bit) {
   stream[byte] ^= uint8_t(1u << (bit % 8));
   const verify_model::Decode decode =
       verify_model::decode(stream.data(), stream.size(), job.source.size(), job.format);
-  if (decode.code != 0) return decode.code;
-  return decode.output == job.source ? 0 : verify_model::kCodeMismatch;
+  return verify_model::failing_code(decode, job.source.data(), job.source.size());
 }
 
 // Registers to write and the record that Interfaces table 2.3 gives
