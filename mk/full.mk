@@ -15,6 +15,11 @@ FULL_DEVICE   := --85k --package CABGA381 --speed 8
 # the reduced-effort netlist that CI checks
 FULL_SYNTH_SCRIPT ?= flow/synth.tcl
 
+# BUILD_ID of an image: the first 16 hexadecimal digits of the SHA-1 of the
+# RTL sources in the order synthesis reads them. It changes with every
+# source, and so with every synthesis key below.
+RTL_KEY := $(shell cat $(FULL_SOURCES) | sha1sum | cut -c1-16)
+
 # Stages are keyed by the content of their inputs, not by file dates
 FULL_SYNTH_KEY := $(shell cat $(FULL_SOURCES) $(FULL_SYNTH_SCRIPT) flow/decoder/abc_fast.sh | sha1sum | cut -c1-12)
 FULL_PNR_KEY   := $(shell cat $(FULL_SOURCES) $(FULL_SYNTH_SCRIPT) flow/decoder/abc_fast.sh $(FULL_LPF) \
@@ -29,7 +34,7 @@ full-synth: $(FULL_SYNTH_DIR)/$(FULL_TOP).json
 
 $(BUILD)/full/synth-%/$(FULL_TOP).json:
 	mkdir -p $(@D)
-	FULL_SOURCES="$(FULL_SOURCES)" FULL_TOP=$(FULL_TOP) FULL_OUT=$@ \
+	FULL_SOURCES="$(FULL_SOURCES)" FULL_TOP=$(FULL_TOP) FULL_OUT=$@ FULL_BUILD_ID=$(RTL_KEY) \
 	  yosys -l $(@D)/synth.log -c $(FULL_SYNTH_SCRIPT) > /dev/null
 
 # Place and route, one process per seed; the status is kept for the check.

@@ -56,13 +56,16 @@ system-checkers: model-lib
 
 # One build per ring size: the board's tests on a 64 KB ring, the ring test
 # on the smallest ring the host interface takes. A third argument replaces
-# the bench's sources.
+# the bench's sources. Every build carries the RTL key as BUILD_ID, as the
+# full synthesis does.
+SYSTEM_BUILD_ID := -GBUILD_ID="64'h$(RTL_KEY)"
+
 define system_build
 	@mkdir -p $(SYSTEM_BUILD)/$(1)
 	@echo "system: bench build in $(SYSTEM_BUILD)/$(1), ring of $(2) bytes"
 	@$(SYSTEM_IF_CHANGED) $(SYSTEM_BUILD)/$(1)/tb_top $(or $(3),$(SYSTEM_BENCH)) tb/top/host_model.svh \
 	  tb/top/top_tests.svh $(SYSTEM_CPP) $(MODEL_LIB) -- \
-	  verilator $(SYSTEM_VFLAGS) --top-module tb_top -GRING_BYTES=$(2) --Mdir $(SYSTEM_BUILD)/$(1)/obj \
+	  verilator $(SYSTEM_VFLAGS) --top-module tb_top -GRING_BYTES=$(2) $(SYSTEM_BUILD_ID) --Mdir $(SYSTEM_BUILD)/$(1)/obj \
 	  $(SYSTEM_LINK) $(or $(3),$(SYSTEM_BENCH)) $(CURDIR)/$(SYSTEM_CPP) -o ../tb_top \
 	  > $(SYSTEM_BUILD)/$(1)/build.log 2>&1 || { grep -m 20 -i error $(SYSTEM_BUILD)/$(1)/build.log; exit 1; }
 endef
@@ -206,7 +209,7 @@ system-netlist-synth:
 	@mkdir -p $(SYSTEM_BUILD)/netlist
 	@echo "system: synthesis of verify_top to $(SYSTEM_NETLIST)"
 	@$(SYSTEM_IF_CHANGED) $(SYSTEM_NETLIST) $(SYSTEM_SYNTH_SOURCES) tb/top/netlist.tcl tb/models/dp16kd.sv -- \
-	  env SYSTEM_SOURCES="$(SYSTEM_SYNTH_SOURCES)" SYSTEM_NETLIST=$(SYSTEM_NETLIST) \
+	  env SYSTEM_SOURCES="$(SYSTEM_SYNTH_SOURCES)" SYSTEM_NETLIST=$(SYSTEM_NETLIST) SYSTEM_BUILD_ID=$(RTL_KEY) \
 	  yosys -q -l $(SYSTEM_BUILD)/netlist/synth.log -c tb/top/netlist.tcl > /dev/null
 	grep -A14 " cells$$" $(SYSTEM_BUILD)/netlist/stat.txt | head -15
 
@@ -219,7 +222,7 @@ system-netlist: system-netlist-synth model-lib
 	@echo "system: netlist bench build in $(SYSTEM_BUILD)/netlist"
 	@$(SYSTEM_IF_CHANGED) $(SYSTEM_BUILD)/netlist/tb_top $(SYSTEM_NETLIST_BENCH) tb/top/host_model.svh \
 	  tb/top/top_tests.svh $(SYSTEM_CPP) $(MODEL_LIB) -- \
-	  verilator $(SYSTEM_VFLAGS) -DNETLIST -Wno-SPECIFYIGN --top-module tb_top -GRING_BYTES=65536 \
+	  verilator $(SYSTEM_VFLAGS) -DNETLIST -Wno-SPECIFYIGN --top-module tb_top -GRING_BYTES=65536 $(SYSTEM_BUILD_ID) \
 	  --Mdir $(SYSTEM_BUILD)/netlist/obj $(SYSTEM_LINK) $(SYSTEM_NETLIST_BENCH) $(CURDIR)/$(SYSTEM_CPP) \
 	  -o ../tb_top > $(SYSTEM_BUILD)/netlist/build.log 2>&1 \
 	  || { grep -m 20 -i error $(SYSTEM_BUILD)/netlist/build.log; exit 1; }

@@ -129,7 +129,9 @@ top-sdram-pack-plant:
 CI_TESTS += top-sdram-sim top-sdram-plant top-sdram-turnaround-plant top-sdram-pack top-sdram-pack-plant
 
 # ----------------------------------------------------------------------------
-# Trace capture, FIFO and writer with overflow and a wrapping region
+# Trace capture, FIFO and writer: five windows with every event kind, the
+# coincidences of events, drops, a run restart with records in the FIFO and
+# a region that fills
 # ----------------------------------------------------------------------------
 
 TOP_TRACE_RTL := rtl/top/trace_capture.sv rtl/top/trace_fifo.sv rtl/top/trace_writer.sv $(TOP_SDRAM_RTL)
@@ -142,36 +144,77 @@ $(TOP_BUILD)/trace/tb_trace: $(TOP_TRACE_RTL) $(TOP_TRACE_TB)
 	$(TOP_IVERILOG) -s tb_trace -o $@ $(TOP_TRACE_TB) $(TOP_TRACE_RTL)
 
 top-trace-sim: $(TOP_BUILD)/trace/tb_trace
-	cd $(TOP_BUILD)/trace && timeout 600 vvp -n tb_trace > sim.log 2>&1 || true
-	tail -4 $(TOP_BUILD)/trace/sim.log
+	cd $(TOP_BUILD)/trace && timeout 900 vvp -n tb_trace > sim.log 2>&1 || true
+	grep "^window\|^span ends\|^output slots" $(TOP_BUILD)/trace/sim.log
+	grep -m 8 "CHECK FAILED" $(TOP_BUILD)/trace/sim.log || true
+	tail -2 $(TOP_BUILD)/trace/sim.log
 	grep -q "^PASS trace" $(TOP_BUILD)/trace/sim.log
 
-# Retry events lost without being counted must break the count balance
-$(TOP_BUILD)/trace-plant/tb_trace: $(TOP_TRACE_RTL) $(TOP_TRACE_TB)
-	mkdir -p $(@D)
-	sed "s/2'(complete_lost) + 2'(retry_lost)/2'(complete_lost)/" rtl/top/trace_capture.sv > $(@D)/trace_capture.sv
-	! cmp -s rtl/top/trace_capture.sv $(@D)/trace_capture.sv
-	$(TOP_IVERILOG) -s tb_trace -o $@ $(TOP_TRACE_TB) $(@D)/trace_capture.sv \
-	  $(filter-out rtl/top/trace_capture.sv,$(TOP_TRACE_RTL))
+# Each check of the bench on a planted copy of one unit, by name: the file,
+# the sed script and the failure line expected. count: retry events dropped
+# without being counted; skid: a record fetched into full output slots of
+# the FIFO; queue: completions with one holding place; region: a writer that
+# never finds the region full; past: the same with a capture that sends 16
+# records more than the region holds; restart: a window start record written
+# where the pointer is; first: a records-dropped record that takes the cycle
+# of the last event dropped; span: spans of 31 cycles; reset: core reset
+# records a cycle late; stamp: the cycle's upper bits taken without the
+# borrow of an older stamp.
+TOP_TRACE_PLANTS := count skid queue region past restart first span reset stamp
 
-# A record fetched into full output slots of the FIFO must be missed
-$(TOP_BUILD)/trace-skid-plant/tb_trace: $(TOP_TRACE_RTL) $(TOP_TRACE_TB)
-	mkdir -p $(@D)
-	sed "s/assign advance    = fetched_valid && held != 2'd2;/assign advance    = fetched_valid;/" \
-	  rtl/top/trace_fifo.sv > $(@D)/trace_fifo.sv
-	! cmp -s rtl/top/trace_fifo.sv $(@D)/trace_fifo.sv
-	$(TOP_IVERILOG) -s tb_trace -o $@ $(TOP_TRACE_TB) $(@D)/trace_fifo.sv \
-	  $(filter-out rtl/top/trace_fifo.sv,$(TOP_TRACE_RTL))
+TRACE_PLANT_FILE_count   := trace_capture.sv
+TRACE_PLANT_SED_count    := s/assign lost_count  = count_bits(lost);/assign lost_count  = count_bits(lost \& ~7'b1);/
+TRACE_PLANT_CAUGHT_count := records and [0-9]* dropped for [0-9]* events
+TRACE_PLANT_FILE_skid    := trace_fifo.sv
+TRACE_PLANT_SED_skid     := s/assign advance    = fetched_valid \&\& held != 2'd2;/assign advance    = fetched_valid;/
+TRACE_PLANT_CAUGHT_skid  := record written at word [0-9]*, the window's next word is
+TRACE_PLANT_FILE_queue   := trace_capture.sv
+TRACE_PLANT_SED_queue    := s/assign full = {completion_count\[4\], place_held};/assign full = {completion_count != 0, place_held};/
+TRACE_PLANT_CAUGHT_queue := coincidences and shortest spacings: records dropped
+TRACE_PLANT_FILE_region  := trace_writer.sv
+TRACE_PLANT_SED_region   := s/if (pointer == 23'(REGION_WORDS - 1))/if (1'b0)/
+TRACE_PLANT_CAUGHT_region := REGION_FULL not set by the full region
+TRACE_PLANT_FILE_past    := trace_writer.sv
+TRACE_PLANT_SED_past     := $(TRACE_PLANT_SED_region)
+TRACE_PLANT_FILE2_past   := trace_capture.sv
+TRACE_PLANT_SED2_past    := s/WINDOW_PLACES = 22'(TRACE_RECORDS - 1);/WINDOW_PLACES = 22'(TRACE_RECORDS + 15);/
+TRACE_PLANT_CAUGHT_past  := passes the end of the region
+TRACE_PLANT_FILE_restart := trace_writer.sv
+TRACE_PLANT_SED_restart  := s/assign pointer_clear = .*;/assign pointer_clear = 1'b0;/
+TRACE_PLANT_CAUGHT_restart := window start record written at word [1-9]
+TRACE_PLANT_FILE_first   := trace_capture.sv
+TRACE_PLANT_SED_first    := s/drop_room <= drop_room || room_lost;/drop_room <= drop_room || room_lost; if (lost != 0) drop_stamp <= cycle[7:0];/
+TRACE_PLANT_CAUGHT_first := first records-dropped record names cycle
+TRACE_PLANT_FILE_span    := trace_capture.sv
+TRACE_PLANT_SED_span     := s/span_count == 5'd31;/span_count == 5'd30;/
+TRACE_PLANT_CAUGHT_span  := record 13@[0-9]*:.* \(missing\|not expected\)
+TRACE_PLANT_FILE_reset   := trace_capture.sv
+TRACE_PLANT_SED_reset    := s/reset_stamp    <= cycle\[7:0\];/reset_stamp    <= cycle[7:0] + 8'd1;/
+TRACE_PLANT_CAUGHT_reset := record 14@[0-9]*:.* \(missing\|not expected\)
+TRACE_PLANT_FILE_stamp   := trace_capture.sv
+TRACE_PLANT_SED_stamp    := s/assign upper       = cycle\[47:8\] - 40'(stamp > cycle\[7:0\]);/assign upper       = cycle[47:8];/
+TRACE_PLANT_CAUGHT_stamp := record .* \(missing\|not expected\)
 
-top-trace-plant: $(TOP_BUILD)/trace-plant/tb_trace $(TOP_BUILD)/trace-skid-plant/tb_trace
-	cd $(TOP_BUILD)/trace-plant && timeout 600 vvp -n tb_trace > sim.log 2>&1 || true
-	grep -q "^FAIL trace" $(TOP_BUILD)/trace-plant/sim.log
-	grep -m 2 "CHECK FAILED" $(TOP_BUILD)/trace-plant/sim.log
-	@echo "top-trace-plant: planted count fault caught"
-	cd $(TOP_BUILD)/trace-skid-plant && timeout 600 vvp -n tb_trace > sim.log 2>&1 || true
-	grep -q "^FAIL trace" $(TOP_BUILD)/trace-skid-plant/sim.log
-	grep -m 2 "CHECK FAILED" $(TOP_BUILD)/trace-skid-plant/sim.log
-	@echo "top-trace-plant: planted output slot overrun caught"
+$(TOP_BUILD)/trace-plant-%/tb_trace: $(TOP_TRACE_RTL) $(TOP_TRACE_TB)
+	mkdir -p $(@D)
+	sed "$(TRACE_PLANT_SED_$*)" rtl/top/$(TRACE_PLANT_FILE_$*) > $(@D)/$(TRACE_PLANT_FILE_$*)
+	! cmp -s rtl/top/$(TRACE_PLANT_FILE_$*) $(@D)/$(TRACE_PLANT_FILE_$*)
+	$(if $(TRACE_PLANT_FILE2_$*),sed "$(TRACE_PLANT_SED2_$*)" rtl/top/$(TRACE_PLANT_FILE2_$*) > $(@D)/$(TRACE_PLANT_FILE2_$*))
+	$(if $(TRACE_PLANT_FILE2_$*),! cmp -s rtl/top/$(TRACE_PLANT_FILE2_$*) $(@D)/$(TRACE_PLANT_FILE2_$*))
+	$(TOP_IVERILOG) -s tb_trace -o $@ $(TOP_TRACE_TB) \
+	  $(foreach source,$(TOP_TRACE_RTL),$(if $(filter $(notdir $(source)),$(TRACE_PLANT_FILE_$*) $(TRACE_PLANT_FILE2_$*)),$(@D)/$(notdir $(source)),$(source)))
+
+top-trace-plant: $(foreach plant,$(TOP_TRACE_PLANTS),$(TOP_BUILD)/trace-plant-$(plant)/tb_trace)
+	@printf '%s\n' $(TOP_TRACE_PLANTS) | xargs -P 5 -I {} \
+	  sh -c 'cd $(TOP_BUILD)/trace-plant-{} && timeout 900 vvp -n tb_trace > sim.log 2>&1 || true'
+	@$(foreach plant,$(TOP_TRACE_PLANTS),\
+	  grep -q "^FAIL trace" $(TOP_BUILD)/trace-plant-$(plant)/sim.log || \
+	    { echo "top-trace-plant: FAIL, $(plant) passed"; exit 1; }; \
+	  grep -q "CHECK FAILED tb .*$(TRACE_PLANT_CAUGHT_$(plant))" $(TOP_BUILD)/trace-plant-$(plant)/sim.log || \
+	    { echo "top-trace-plant: FAIL, $(plant) failed for another reason"; \
+	      grep -m 3 "CHECK FAILED" $(TOP_BUILD)/trace-plant-$(plant)/sim.log; exit 1; }; \
+	  echo "top-trace-plant: $(plant) caught, $$(grep -m 1 "CHECK FAILED tb .*$(TRACE_PLANT_CAUGHT_$(plant))" \
+	    $(TOP_BUILD)/trace-plant-$(plant)/sim.log | cut -c1-150)";)
 
 CI_TESTS += top-trace-sim top-trace-plant
 

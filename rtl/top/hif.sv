@@ -4,6 +4,7 @@
 // ============================================================================
 
 module hif #(
+  parameter logic [63:0] BUILD_ID   = '0,
   parameter int RING_BYTES          = 1 << 25,
   parameter int MDC_HALF            = 32,
   parameter int MDIO_POLL_CYCLES    = 125_000,
@@ -65,7 +66,11 @@ module hif #(
   input  logic [31:0] link_read_data,
 
   input  logic [22:0] trace_write_pointer,
-  input  logic        trace_wrapped,
+  input  logic        trace_region_full,
+  input  logic        trace_restart_done,
+  output logic        trace_restart_toggle,
+  output logic        trace_restart_waiting,
+  output logic [7:0]  run_number,
 
   output logic        link_up
 );
@@ -108,6 +113,7 @@ module hif #(
   assign phy_mdio = mdio_enable ? mdio_out : 1'bz;
 
   hif_logic #(
+    .BUILD_ID          (BUILD_ID),
     .RING_BYTES        (RING_BYTES),
     .MDC_HALF          (MDC_HALF),
     .MDIO_POLL_CYCLES  (MDIO_POLL_CYCLES),
@@ -164,7 +170,11 @@ module hif #(
     .trace_read_link_read_valid     (trace_read_link_read_valid),
     .link_read_data                 (link_read_data),
     .trace_write_pointer            (trace_write_pointer),
-    .trace_wrapped                  (trace_wrapped),
+    .trace_region_full              (trace_region_full),
+    .trace_restart_done             (trace_restart_done),
+    .trace_restart_toggle           (trace_restart_toggle),
+    .trace_restart_waiting          (trace_restart_waiting),
+    .run_number                     (run_number),
     .link_up                        (link_up)
   );
 

@@ -4,6 +4,7 @@
 // ============================================================================
 
 module hif_logic #(
+  parameter logic [63:0] BUILD_ID   = '0,
   parameter int RING_BYTES          = 1 << 25,
   parameter int MDC_HALF            = 32,
   parameter int MDIO_POLL_CYCLES    = 125_000,
@@ -74,9 +75,13 @@ module hif_logic #(
   // Read words for clients 1 and 3
   input  logic [31:0] link_read_data,
 
-  // Trace writer state
+  // Trace writer state and run restart
   input  logic [22:0] trace_write_pointer,
-  input  logic        trace_wrapped,
+  input  logic        trace_region_full,
+  input  logic        trace_restart_done,
+  output logic        trace_restart_toggle,
+  output logic        trace_restart_waiting,
+  output logic [7:0]  run_number,
 
   // PHY link bit from the last management read
   output logic        link_up
@@ -88,13 +93,15 @@ module hif_logic #(
 
   // The rx domain and both sides of the receive FIFO are reset together.
   // The same holds for the core side and the sys side of every handshake.
+  // They follow rst_core_n and not the core reset request, so the core ports
+  // go low in the cycle in which the core enters reset.
   logic rx_hold, rx_lost_event, rx_return_event;
   logic rx_source_n, receiver_rst_n, rx_fifo_write_rst_n, rx_fifo_read_rst_n;
   logic handshake_source_n, sys_handshake_rst_n;
   logic job_handshake_rst_n, result_write_rst_n, register_handshake_rst_n;
 
   assign rx_source_n        = rst_rx_n & rst_sys_n & ~rx_hold;
-  assign handshake_source_n = rst_sys_n & rst_core_n & ~core_reset_request;
+  assign handshake_source_n = rst_sys_n & rst_core_n;
 
   hif_reset_bridge #(.UNITS(2)) rx_domain_reset (
     .clk         (clk_rx),
@@ -424,25 +431,27 @@ module hif_logic #(
   logic        trace_read_valid;
   logic [31:0] trace_read_data;
 
-  // The trace writer is placed by the SDRAM controller, so its pointer is
-  // registered on arrival before the register read multiplexer
+  // The trace writer is placed by the SDRAM controller, so its state is
+  // registered on arrival
   logic [22:0] trace_pointer_held;
-  logic        trace_wrapped_held;
+  logic        trace_full_held, trace_done_held;
 
   always_ff @(posedge clk_sys or negedge rst_sys_n)
     if (!rst_sys_n) begin
       trace_pointer_held <= '0;
-      trace_wrapped_held <= 1'b0;
+      trace_full_held    <= 1'b0;
+      trace_done_held    <= 1'b0;
     end else begin
       trace_pointer_held <= trace_write_pointer;
-      trace_wrapped_held <= trace_wrapped;
+      trace_full_held    <= trace_region_full;
+      trace_done_held    <= trace_restart_done;
     end
 
   logic        bridge_request_toggle, bridge_write, bridge_acknowledge_toggle, bridge_error;
   logic [11:0] bridge_address;
   logic [31:0] bridge_write_data, bridge_read_data;
 
-  hif_registers registers (
+  hif_registers #(.BUILD_ID(BUILD_ID)) registers (
     .clk_sys                   (clk_sys),
     .rst_sys_n                 (rst_sys_n),
     .core_ready                (core_ready),
@@ -469,8 +478,12 @@ module hif_logic #(
     .duplicate_chunk           (duplicate_chunk),
     .dropped_chunk             (dropped_chunk),
     .trace_write_pointer       (trace_pointer_held),
-    .trace_wrapped             (trace_wrapped_held),
+    .trace_region_full         (trace_full_held),
     .core_reset_request        (core_reset_request),
+    .trace_restart_toggle      (trace_restart_toggle),
+    .trace_restart_waiting     (trace_restart_waiting),
+    .run_number                (run_number),
+    .trace_restart_done        (trace_done_held),
     .sys_mac                   (sys_mac),
     .replay_timeout            (replay_timeout),
     .sys_status                (sys_status),

@@ -42,6 +42,9 @@ package hif_pkg;
   localparam logic [15:0] REG_TRACE_DATA         = 16'h000E;
   localparam logic [15:0] REG_TRACE_WRITE        = 16'h000F;
   localparam logic [15:0] REG_RX_CLOCK_LOSSES    = 16'h0010;
+  localparam logic [15:0] REG_BUILD_ID_LOW       = 16'h0011;
+  localparam logic [15:0] REG_BUILD_ID_HIGH      = 16'h0012;
+  localparam logic [15:0] REG_SYS_RUN            = 16'h0013;
 
   localparam logic [31:0] SYS_ID_VALUE    = 32'h5456_0100;
   localparam logic [47:0] SYS_MAC_DEFAULT = 48'h02_54_56_00_00_01;

@@ -3,7 +3,9 @@
 // Sys registers, stored response and register bridge
 // ============================================================================
 
-module hif_registers (
+module hif_registers #(
+  parameter logic [63:0] BUILD_ID = '0
+) (
   input  logic        clk_sys,
   input  logic        rst_sys_n,
   input  logic        core_ready,
@@ -34,10 +36,14 @@ module hif_registers (
   input  logic        duplicate_chunk,
   input  logic        dropped_chunk,
   input  logic [22:0] trace_write_pointer,
-  input  logic        trace_wrapped,
+  input  logic        trace_region_full,
 
   // Controls
   output logic        core_reset_request,
+  output logic        trace_restart_toggle,
+  output logic        trace_restart_waiting,
+  output logic [7:0]  run_number,
+  input  logic        trace_restart_done,
   output logic [47:0] sys_mac,
   output logic [31:0] replay_timeout,
   output logic [31:0] sys_status,
@@ -67,7 +73,7 @@ module hif_registers (
   // Registers and counters
   // ==========================================================================
 
-  logic        rx_clock_lost;
+  logic        rx_clock_lost, core_reset_bit, restart_load;
   logic [31:0] dropped_frames, duplicate_chunks, dropped_chunks, rx_clock_losses;
   logic [22:0] trace_address;
 
@@ -75,7 +81,7 @@ module hif_registers (
 
   // The request is latched with its address decoded to one bit per
   // register, and executed in the next cycle
-  localparam int SYS_REGISTERS = 17;
+  localparam int SYS_REGISTERS = 20;
 
   logic        request_write;
   logic [15:0] request_sequence, request_address;
@@ -85,7 +91,7 @@ module hif_registers (
   logic [31:0] read_value;
 
   assign register_value[5'(REG_SYS_ID)]             = SYS_ID_VALUE;
-  assign register_value[5'(REG_SYS_CONTROL)]        = {31'd0, core_reset_request};
+  assign register_value[5'(REG_SYS_CONTROL)]        = {30'd0, trace_restart_waiting, core_reset_bit};
   assign register_value[5'(REG_SYS_STATUS)]         = sys_status;
   assign register_value[5'(REG_SYS_MAC_HIGH)]       = {16'd0, sys_mac[47:32]};
   assign register_value[5'(REG_SYS_MAC_LOW)]        = sys_mac[31:0];
@@ -99,8 +105,11 @@ module hif_registers (
   assign register_value[5'(REG_DROPPED_CHUNKS)]     = dropped_chunks;
   assign register_value[5'(REG_TRACE_ADDRESS)]      = {9'd0, trace_address};
   assign register_value[5'(REG_TRACE_DATA)]         = '0;
-  assign register_value[5'(REG_TRACE_WRITE)]        = {trace_wrapped, 8'd0, trace_write_pointer};
+  assign register_value[5'(REG_TRACE_WRITE)]        = {trace_region_full, 8'd0, trace_write_pointer};
   assign register_value[5'(REG_RX_CLOCK_LOSSES)]    = rx_clock_losses;
+  assign register_value[5'(REG_BUILD_ID_LOW)]       = BUILD_ID[31:0];
+  assign register_value[5'(REG_BUILD_ID_HIGH)]      = BUILD_ID[63:32];
+  assign register_value[5'(REG_SYS_RUN)]            = {24'd0, run_number};
 
   always_comb begin
     read_value = '0;
@@ -171,7 +180,6 @@ module hif_registers (
       bridge_write_data     <= '0;
       trace_command_valid   <= 1'b0;
       trace_command_address <= '0;
-      core_reset_request    <= 1'b0;
       sys_mac               <= SYS_MAC_DEFAULT;
       replay_timeout        <= REPLAY_DEFAULT;
       trace_address         <= '0;
@@ -259,8 +267,6 @@ module hif_registers (
           if (act_local)
             state <= RESPOND;
 
-          if (write_select[5'(REG_SYS_CONTROL)])
-            core_reset_request <= request_data[0];
           if (write_select[5'(REG_SYS_STATUS)] && request_data[1])
             rx_clock_lost <= 1'b0;
           if (write_select[5'(REG_SYS_MAC_HIGH)])
@@ -351,6 +357,41 @@ module hif_registers (
       complete_data <= ({32{state == RESPOND}} & read_held) |
                        ({32{state == BRIDGE_WAIT && core_ready}} & bridge_read_data) |
                        ({32{state == TRACE_WAIT}} & trace_read_data);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Core reset and run restart
+  // --------------------------------------------------------------------------
+
+  // A run restart holds the core in reset until the trace writer has put the
+  // window start record at word 0. The run number is loaded a cycle before
+  // the restart toggle moves and held until the restart ends, and a write of
+  // RUN_RESTART during a restart is ignored.
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
+    if (!rst_sys_n) begin
+      core_reset_bit        <= 1'b0;
+      trace_restart_waiting <= 1'b0;
+      trace_restart_toggle  <= 1'b0;
+      restart_load          <= 1'b0;
+      run_number            <= '0;
+      core_reset_request    <= 1'b0;
+    end else begin
+      restart_load <= 1'b0;
+      if (state == EXECUTE && write_select[5'(REG_SYS_CONTROL)]) begin
+        core_reset_bit <= request_data[0];
+        if (request_data[1] && !trace_restart_waiting) begin
+          trace_restart_waiting <= 1'b1;
+          restart_load          <= 1'b1;
+          run_number            <= run_number + 1'b1;
+        end
+      end
+      if (restart_load)
+        trace_restart_toggle <= ~trace_restart_toggle;
+      if (trace_restart_done)
+        trace_restart_waiting <= 1'b0;
+      core_reset_request <= core_reset_bit || trace_restart_waiting;
     end
   end
 

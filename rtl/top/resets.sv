@@ -51,15 +51,36 @@ module resets #(
   // Domain resets, asserted at once and released in their own clock
   // --------------------------------------------------------------------------
 
-  logic core_source_n;
+  resets_bridge sys_bridge   (.clk(clk_sys),  .async_rst_n(chip_n), .rst_n(rst_sys_n));
+  resets_bridge trace_bridge (.clk(clk_core), .async_rst_n(chip_n), .rst_n(rst_trace_n));
+  resets_bridge rx_bridge    (.clk(clk_rx),   .async_rst_n(chip_n), .rst_n(rst_rx_n));
 
-  // core_reset_request comes from a sys flop and holds the core alone
-  assign core_source_n = chip_n && !core_reset_request;
+  // --------------------------------------------------------------------------
+  // Core hold flop
+  // --------------------------------------------------------------------------
 
-  resets_bridge sys_bridge   (.clk(clk_sys),  .async_rst_n(chip_n),        .rst_n(rst_sys_n));
-  resets_bridge core_bridge  (.clk(clk_core), .async_rst_n(core_source_n), .rst_n(rst_core_n));
-  resets_bridge trace_bridge (.clk(clk_core), .async_rst_n(chip_n),        .rst_n(rst_trace_n));
-  resets_bridge rx_bridge    (.clk(clk_rx),   .async_rst_n(chip_n),        .rst_n(rst_rx_n));
+  // The request is a sys flop. It passes two flops on clk_core into the hold
+  // flop, which drives rst_core_n itself, so a core reset alone is asserted
+  // and released at clk_core edges and trace capture records the cycle in
+  // which the core sees it. The hold flop also waits for the capture stage,
+  // so that the first window after the chip reset opens with the core in
+  // reset whichever flop caught the release of chip_n first.
+  (* keep *) logic release_meta;
+  logic            release_synced;
+  logic            core_hold_n;
+
+  always_ff @(posedge clk_core or negedge chip_n)
+    if (!chip_n) begin
+      release_meta   <= 1'b0;
+      release_synced <= 1'b0;
+      core_hold_n    <= 1'b0;
+    end else begin
+      release_meta   <= !core_reset_request;
+      release_synced <= release_meta;
+      core_hold_n    <= release_synced && trace_unit_rst_n[0];
+    end
+
+  assign rst_core_n = core_hold_n;
 
   // --------------------------------------------------------------------------
   // Fan-out stages, one per unit

@@ -6,14 +6,17 @@
 // Both sides take resets bridged from the same chip reset, so a reset
 // empties the FIFO on both sides before either side is released.
 module trace_fifo #(
-  parameter int WIDTH     = 128,
-  parameter int ADDR_BITS = 10
+  parameter int WIDTH       = 128,
+  parameter int ADDR_BITS   = 10,
+  parameter int ROOM_MARGIN = 32
 ) (
   input  logic                 write_clk,
   input  logic                 write_rst_n,
   input  logic                 write_valid,
   input  logic [WIDTH-1:0]     write_data,
   output logic                 write_full,
+  output logic                 write_empty,
+  output logic                 write_room,
 
   input  logic                 read_clk,
   input  logic                 read_rst_n,
@@ -47,6 +50,23 @@ module trace_fifo #(
   logic [ADDR_BITS:0] read_gray;
 
   assign write_full = write_gray == {~read_gray_synced[ADDR_BITS:ADDR_BITS-1], read_gray_synced[ADDR_BITS-2:0]};
+
+  // Every record written has been fetched by the read side, as the write side
+  // sees the read pointer; the output slots may still hold up to three
+  assign write_empty = write_gray == read_gray_synced;
+
+  // More than ROOM_MARGIN places free. The count is registered and read
+  // pointers arrive late, so it can only be high by records already read.
+  logic [ADDR_BITS:0] read_pointer_seen;
+
+  always_ff @(posedge write_clk or negedge write_rst_n)
+    if (!write_rst_n) begin
+      read_pointer_seen <= '0;
+      write_room        <= 1'b1;
+    end else begin
+      read_pointer_seen <= from_gray(read_gray_synced);
+      write_room        <= write_pointer - read_pointer_seen < (ADDR_BITS + 1)'(2**ADDR_BITS - ROOM_MARGIN);
+    end
 
   always_ff @(posedge write_clk)
     if (write_valid && !write_full)

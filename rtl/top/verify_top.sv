@@ -4,6 +4,7 @@
 // ============================================================================
 
 module verify_top #(
+  parameter logic [63:0] BUILD_ID  = '0,
   parameter int RING_BYTES         = 1 << 25,
   parameter int MDC_HALF           = 32,
   parameter int MDIO_POLL_CYCLES   = 125_000,
@@ -12,6 +13,7 @@ module verify_top #(
   parameter int RX_RELEASE_CYCLES  = 1024,
   parameter int SDRAM_INIT_CYCLES  = 25_000,
   parameter int TRACE_FLUSH_CYCLES = 4096,
+  parameter int TRACE_RECORDS      = 1 << 21,
   parameter int RESET_HOLD_BITS    = 16,
   parameter int LED_HOLD_BITS      = 20,
   parameter int SDRAM_LINK_STAGES  = 1
@@ -86,9 +88,9 @@ module verify_top #(
 
   logic        job_valid, job_ready;
   logic [63:0] job_data;
-  logic        res_valid, res_ready, res_last, res_abort;
+  logic        res_valid, res_ready, core_res_ready, res_last, res_abort;
   logic [63:0] res_data;
-  logic        csr_phase, csr_request, csr_write, csr_ack, core_csr_error, csr_error;
+  logic        csr_phase, csr_request, core_csr_request, csr_write, csr_ack, core_csr_error, csr_error;
   logic [11:0] csr_address;
   logic [31:0] csr_write_data, core_csr_read_data, csr_read_data;
 
@@ -107,7 +109,8 @@ module verify_top #(
   // from it and answered with an error at the same csr_clk edge.
   logic core_range, outside_range;
 
-  assign core_range = csr_address[11:6] == 6'h00;
+  assign core_range       = csr_address[11:6] == 6'h00;
+  assign core_csr_request = csr_request && core_range;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n)
@@ -118,6 +121,9 @@ module verify_top #(
   assign csr_error     = core_csr_error || outside_range;
   assign csr_read_data = outside_range ? 32'h0 : core_csr_read_data;
 
+  // Test hook: a bench may force the core's copy of res_ready, which trace capture does not see
+  assign core_res_ready = res_ready;
+
   verify_core core (
     .clk_core                (clk_core),
     .rst_core_n              (rst_core_n),
@@ -125,12 +131,12 @@ module verify_top #(
     .job_ready               (job_ready),
     .job_data                (job_data),
     .res_valid               (res_valid),
-    .res_ready               (res_ready),
+    .res_ready               (core_res_ready),
     .res_data                (res_data),
     .res_last                (res_last),
     .res_abort               (res_abort),
     .csr_phase               (csr_phase),
-    .csr_request             (csr_request && core_range),
+    .csr_request             (core_csr_request),
     .csr_write               (csr_write),
     .csr_address             ({csr_address[5:0], 2'b00}),
     .csr_write_data          (csr_write_data),
@@ -179,7 +185,8 @@ module verify_top #(
   logic [31:0]      link_read_data;
 
   logic [22:0] trace_write_pointer;
-  logic        trace_wrapped;
+  logic        trace_region_full, trace_restart_done, trace_restart_toggle, trace_restart_waiting;
+  logic [7:0]  run_number;
   logic        link_up;
 
   // ==========================================================================
@@ -187,6 +194,7 @@ module verify_top #(
   // ==========================================================================
 
   hif #(
+    .BUILD_ID          (BUILD_ID),
     .RING_BYTES        (RING_BYTES),
     .MDC_HALF          (MDC_HALF),
     .MDIO_POLL_CYCLES  (MDIO_POLL_CYCLES),
@@ -241,7 +249,11 @@ module verify_top #(
     .trace_read_link_read_valid     (link_read_valid[3]),
     .link_read_data                 (link_read_data),
     .trace_write_pointer            (trace_write_pointer),
-    .trace_wrapped                  (trace_wrapped),
+    .trace_region_full              (trace_region_full),
+    .trace_restart_done             (trace_restart_done),
+    .trace_restart_toggle           (trace_restart_toggle),
+    .trace_restart_waiting          (trace_restart_waiting),
+    .run_number                     (run_number),
     .link_up                        (link_up)
   );
 
@@ -255,11 +267,14 @@ module verify_top #(
   // Trace
   // ==========================================================================
 
-  logic         record_write, record_full, record_valid, record_ready, records_lost;
+  logic         record_write, record_full, record_empty, record_room, record_valid, record_ready, records_lost;
   logic [127:0] record_in, record_out;
   logic [10:0]  record_count;
 
-  trace_capture trace (
+  trace_capture #(
+    .TRACE_RECORDS (TRACE_RECORDS),
+    .BUILD_ID_LOW  (BUILD_ID[31:0])
+  ) trace (
     .clk_core                (clk_core),
     .rst_n                   (rst_capture_n),
     .trace_grant_valid       (trace_grant_valid),
@@ -280,9 +295,23 @@ module verify_top #(
     .trace_retry_job_id      (trace_retry_job_id),
     .trace_retry_code        (trace_retry_code),
     .trace_retry_target      (trace_retry_target),
+    .core_reset_n            (rst_core_n),
+    .job_valid               (job_valid),
+    .job_header              (job_data[48:0]),
+    .csr_request             (core_csr_request),
+    .csr_write               (csr_write),
+    .csr_address             (csr_address),
+    .csr_write_data          (csr_write_data),
+    .res_valid               (res_valid),
+    .res_ready               (res_ready),
+    .res_last                (res_last),
+    .restart_toggle          (trace_restart_toggle),
+    .run_number              (run_number),
     .record_valid            (record_write),
     .record_data             (record_in),
     .record_full             (record_full),
+    .record_empty            (record_empty),
+    .record_room             (record_room),
     .records_lost            (records_lost)
   );
 
@@ -292,6 +321,8 @@ module verify_top #(
     .write_valid (record_write),
     .write_data  (record_in),
     .write_full  (record_full),
+    .write_empty (record_empty),
+    .write_room  (record_room),
     .read_clk    (clk_sys),
     .read_rst_n  (rst_drain_n),
     .read_valid  (record_valid),
@@ -306,13 +337,18 @@ module verify_top #(
   logic        trace_word_valid, trace_word_ready;
   logic [31:0] trace_word;
 
-  trace_writer #(.FLUSH_CYCLES(TRACE_FLUSH_CYCLES)) trace_drain (
+  trace_writer #(
+    .FLUSH_CYCLES (TRACE_FLUSH_CYCLES),
+    .REGION_WORDS (4 * TRACE_RECORDS)
+  ) trace_drain (
     .clk_sys             (clk_sys),
     .rst_sys_n           (rst_drain_n),
     .record_valid        (record_valid),
     .record_data         (record_out),
     .record_ready        (record_ready),
     .record_count        (record_count),
+    .restart_waiting     (trace_restart_waiting),
+    .restart_done        (trace_restart_done),
     .command_valid       (trace_command_valid),
     .command_ready       (trace_command_ready),
     .command_write       (trace_command_write),
@@ -322,7 +358,7 @@ module verify_top #(
     .write_ready         (trace_word_ready),
     .write_data          (trace_word),
     .trace_write_pointer (trace_write_pointer),
-    .trace_wrapped       (trace_wrapped)
+    .region_full         (trace_region_full)
   );
 
   // The trace FIFO's block RAM output feeds the write words, so the link

@@ -43,6 +43,9 @@
   localparam int TRACE_DATA         = 'h000E;
   localparam int TRACE_WRITE        = 'h000F;
   localparam int RX_CLOCK_LOSSES    = 'h0010;
+  localparam int BUILD_ID_LOW       = 'h0011;
+  localparam int BUILD_ID_HIGH      = 'h0012;
+  localparam int SYS_RUN            = 'h0013;
   localparam int CORE_ID            = 'h1000;
   localparam int CORE_FAULT_ARM     = 'h1009;
 

@@ -8,7 +8,8 @@
 module tb_top
   import top_bench_pkg::*;
 #(
-  parameter int RING_BYTES   = 1 << 16
+  parameter int          RING_BYTES = 1 << 16,
+  parameter logic [63:0] BUILD_ID   = '0
 );
 
   // ==========================================================================
@@ -39,6 +40,7 @@ module tb_top
   `define TOP_PARAMETERS
 `else
   `define TOP_PARAMETERS #( \
+    .BUILD_ID          (BUILD_ID), \
     .RING_BYTES        (RING_BYTES), \
     .MDC_HALF          (4), \
     .MDIO_POLL_CYCLES  (4000), \
@@ -300,7 +302,8 @@ module tb_top
     end
     void'($value$plusargs("plant_core_reset=%s", plant_core_reset));
     plant_host_ack = $test$plusargs("plant_host_ack");
-    $display("[%0t] test %s", $time, test_name);
+    if ($test$plusargs("plant_build_id")) build_id_expected[0] = !build_id_expected[0];
+    $display("[%0t] test %s, BUILD_ID %016x", $time, test_name, BUILD_ID);
 
     run_test(test_name);
     finish_test();

@@ -19,6 +19,9 @@
       fail("TEST", $sformatf("no LINK_EVENT within %0d us", limit_us));
   endtask
 
+  // The RTL key the bench was built with; +plant_build_id expects another
+  logic [63:0] build_id_expected = BUILD_ID;
+
   task automatic bring_up();
     logic [31:0] value;
     button_n = 0;
@@ -29,6 +32,10 @@
     expect_equal("SYS_ID", value, 32'h5456_0100);
     register_read(CORE_ID, value);
     expect_equal("CORE_ID", value, 32'h5456_0001);
+    register_read(BUILD_ID_LOW, value);
+    expect_equal("BUILD_ID_LOW", value, build_id_expected[31:0]);
+    register_read(BUILD_ID_HIGH, value);
+    expect_equal("BUILD_ID_HIGH", value, build_id_expected[63:32]);
   endtask
 
   task automatic expect_counter(input string name, input int address, input int low, input int high);

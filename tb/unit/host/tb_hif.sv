@@ -116,7 +116,8 @@ module tb_hif;
     .trace_read_link_command_valid (l3_cv), .trace_read_link_command (l3_c),
     .trace_read_link_command_credit (l3_cc), .trace_read_link_read_valid (l3_rv),
     .link_read_data (link_read_data),
-    .trace_write_pointer (trace_write_pointer), .trace_wrapped (trace_wrapped),
+    .trace_write_pointer (trace_write_pointer), .trace_region_full (trace_wrapped),
+    .trace_restart_done (1'b0), .trace_restart_toggle (), .trace_restart_waiting (), .run_number (),
     .link_up (link_up)
   );
 

@@ -6,3 +6,8 @@
 
 // The queue-overflow assertion samples the asynchronous reset on the clock
 lint_off -rule SYNCASYNCNET -file "*/sdram_controller_port.sv"
+
+// Counters cleared both by the unit's reset and by a window start use the
+// reset as a synchronous clear, so the clear costs no logic
+lint_off -rule SYNCASYNCNET -file "*/trace_capture.sv"
+lint_off -rule SYNCASYNCNET -file "*/trace_writer.sv"
