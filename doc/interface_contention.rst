@@ -227,13 +227,31 @@ rule, the outcome is taken from the RTL, and the row says so.
      - top-sdram-sim, reads checked against the written words, meetings
        not counted
    * - Trace FIFO
-     - Events of two or three kinds in one cycle, or an event whose kind's
-       record is still pending
-     - Each kind holds one pending record. Pending records enter the FIFO
-       one a cycle while it has room, grants first, then completions, then
-       retries, and a records-dropped record only when none is pending. An
-       event that finds its kind's record pending is dropped and counted,
-       unless that record enters the FIFO in the same cycle, in which case
-       the event takes its place. The same-cycle case is taken from the RTL
-       of the trace capture.
-     - top-trace-sim, drops counted against the records-dropped records
+     - Events of several kinds in one cycle, or an event whose kind's
+       holding place is still full
+     - Each kind holds one record, and completions a queue of 16. Held
+       records enter the FIFO one a cycle, in the order of section 16 of
+       the specification. An event that finds its place full is dropped and
+       counted, unless that record enters the FIFO in the same cycle, in
+       which case the event takes its place. Events of one cycle are kept
+       together or dropped together.
+     - top-trace-sim, every kind at its shortest spacing with no drop, and
+       drops counted against the records-dropped records
+   * - SYS_CONTROL
+     - A write of RUN_RESTART while a run restart is in progress
+     - The write is ignored, SYS_RUN does not count, and the restart in
+       progress ends as it would have. CORE_RESET takes the written bit.
+     - no test
+   * - SYS_CONTROL
+     - RUN_RESTART and CORE_RESET both set, in one write or apart
+     - The restart runs with the core in reset and ends once the window
+       start record is written. The core stays in reset until CORE_RESET is
+       cleared, and its release is recorded in the new window.
+     - no test
+   * - Trace region
+     - The last place of the region and an event, and the end of the region
+       and a record still in the FIFO
+     - The last place goes to a records-dropped record. Records that reach
+       the writer after the region's last word are discarded, and a window
+       start record is written at word 0.
+     - top-trace-sim, region filled

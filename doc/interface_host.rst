@@ -183,9 +183,20 @@ write's last word has been taken must return the written data. The trace
 reader issues one-word reads at byte address 0x2000000 plus four times
 TRACE_ADDRESS.
 
-The trace writer supplies trace_write_pointer[22:0] and trace_wrapped on
-clk_sys. They are registered on arrival and shown in TRACE_WRITE a cycle
-later, without a crossing.
+The trace writer supplies trace_write_pointer[22:0], trace_region_full and
+the one-cycle trace_restart_done on clk_sys. They are registered on arrival,
+and the first two are shown in TRACE_WRITE a cycle later, without a
+crossing. The sys registers drive trace_restart_waiting to the trace writer
+on clk_sys, and trace_restart_toggle and run_number[7:0] to trace capture
+on clk_core (section 16 of the specification).
+
+A write of 1 to SYS_CONTROL.RUN_RESTART, with no run restart in progress,
+counts SYS_RUN up by one, raises trace_restart_waiting and the core reset
+request, and moves trace_restart_toggle a cycle later. trace_restart_done
+drops trace_restart_waiting, and the core reset request a cycle after that
+unless CORE_RESET is set. RUN_RESTART reads trace_restart_waiting and
+CORE_RESET the bit last written. The core reset request is a flop, set from
+both, one sys cycle after the write.
 
 The link_up output carries the PHY link bit of the last management read
 (SYS_STATUS.LINK) on clk_sys. It is low from the sys reset until the first
@@ -205,8 +216,8 @@ Table 3.6 gives what each reset does to the host interface.
    rx (RXC lost, rst_rx_n)      receive MAC and both sides of the receive FIFO, partial
                                 frame and partial job dropped, RX_CLOCK_LOST set, replay
                                 when RXC returns
-   core (rst_core_n or          job port and register bridge core side, both sides of the
-   CORE_RESET)                  result FIFO, the sys ends of the job and register
+   core (rst_core_n, from       job port and register bridge core side, both sides of the
+   CORE_RESET or RUN_RESTART)   result FIFO, the sys ends of the job and register
                                 handshakes, a partial record in the ring writer, the
                                 reservations of jobs held in the core
    ===========================  ===========================================================

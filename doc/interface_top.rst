@@ -101,8 +101,10 @@ so FAULT_ARM (core byte address 0x24) is at 0x1009. Accesses from 0x1040 to
 that the register file does not decode. The trace is read through
 TRACE_ADDRESS, TRACE_DATA and TRACE_WRITE of the host interface. TRACE_WRITE
 bits 22:0 hold the trace write pointer in words. Words below it have been
-written, 4 per record in the layout of table 9.3 of the specification, and
-records before the wrap point are overwritten once bit 31 (wrapped) is set.
+written, 4 per record in the layout of table 9.3 and section 16 of the
+specification, from the window start record at word 0. Bit 31 (REGION_FULL)
+is set when every word of the region has been written, and bits 22:0 then
+read 0.
 
 Parameters
 ----------
@@ -115,6 +117,8 @@ shorten the waits.
    ===================  ===========  ===============================================
    Parameter            Board        Meaning
    ===================  ===========  ===============================================
+   BUILD_ID             RTL key      64 bits, BUILD_ID_LOW and BUILD_ID_HIGH and the
+                                     window start record; 0 where not set
    RING_BYTES           2^25         result ring size, passed to the host interface
    MDC_HALF             32           host interface, table 3.7
    MDIO_POLL_CYCLES     125,000      host interface
@@ -123,6 +127,7 @@ shorten the waits.
    RX_RELEASE_CYCLES    1,024        host interface
    SDRAM_INIT_CYCLES    25,000       clk_sys cycles of SDRAM power-up wait
    TRACE_FLUSH_CYCLES   4,096        clk_sys cycles a trace record may wait
+   TRACE_RECORDS        2^21         records in the trace region, a multiple of 128
    RESET_HOLD_BITS      16           chip reset held 2^n clk_ref cycles
    LED_HOLD_BITS        20           core activity shown for 2^n core cycles
    SDRAM_LINK_STAGES    1            register stages of each SDRAM link

@@ -116,7 +116,7 @@ leave reset in the same cycle. Table 3.1 lists the stages.
                                            trace drain (FIFO read side, writer, client port),
                                            LEDs
    reset_generator.trace_bridge  clk_core  trace capture with the FIFO write side, activity LED  3
-   reset_generator.core_bridge   clk_core  core engines 0 to 5, compressed FIFOs 0 to 5,         3
+   reset_generator.core_hold_n   clk_core  core engines 0 to 5, compressed FIFOs 0 to 5,         4
                                            decoder, staging, dispatcher, tracker, reader 1
                                            share, result assembly, fault aiming, register file
    reset_generator.rx_bridge     clk_rx    none, rst_rx_n is a source of the host's rx bridges   2
@@ -127,9 +127,13 @@ leave reset in the same cycle. Table 3.1 lists the stages.
    ============================  ========  ====================================================  =======
 
 The Release column gives the cycles of its clock from the clearing of the
-synchronizer's source to the release of the units. The host's sources are
-combinations of the host's own sys stage, rst_rx_n, rst_core_n, the receive
-clock monitor and the core reset bit. The host sides of the core ports
+synchronizer's source to the release of the units. The core's synchronizer
+is the core reset request's two flops and the core hold flop, whose output
+is rst_core_n (Core reset alone, below). After the chip reset the hold flop
+also waits a cycle for the fan-out stage of trace capture, so the core's
+units leave reset 5 cycles after chip_n. The host's sources are
+combinations of the host's own sys stage, rst_rx_n, rst_core_n and the
+receive clock monitor. The host sides of the core ports
 therefore leave reset three core cycles after rst_core_n rises, two cycles
 after the core's units, and the host side of the receive FIFO three rx
 cycles after rst_rx_n. The resulting order of release is as follows:
@@ -175,7 +179,13 @@ Core reset alone
 
 The core reset bit (SYS_CONTROL.CORE_RESET) is held in the sys domain, outside
 the core. While it is set, the core is held in reset and
-SYS_STATUS.CORE_IN_RESET is set. The job port and the register bridge refuse transfers, register
+SYS_STATUS.CORE_IN_RESET is set. The bit and a run restart (section 16) make
+the core reset request, a sys flop, which passes two flops on clk_core into
+the core hold flop. The hold flop drives rst_core_n, so the core reset alone
+is asserted and released at clk_core edges, in the third core cycle after
+the request changes, and the host's core-side handshakes are reset from
+rst_core_n in the same cycle as the core. The trace records the cycle of
+each change. The job port and the register bridge refuse transfers, register
 accesses to the core range complete with status DOMAIN_RESET, and the result
 FIFO is flushed on both sides. A record that was partly written into the ring
 is discarded, because the ring write pointer moves only on a whole record.
@@ -188,6 +198,8 @@ The sys and rx domains are not reset. The transmit side keeps sending the
 committed ring, the link keeps taking frames, and credits resume once the
 reservations have been released. The trace capture, its FIFO and its
 timestamp are not reset, so the trace keeps every record already captured.
+A run restart holds the core in reset in the same way while it starts a new
+trace window.
 
 Rx reset alone
 --------------

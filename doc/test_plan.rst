@@ -362,6 +362,7 @@ passed to verify_top. The other parameters keep their board values.
    PHY_RESET_CYCLES   1,250,000    250         PHY reset of 2 us
    RESET_HOLD_BITS    16           4           chip reset held 16 reference cycles
    SDRAM_INIT_CYCLES  25,000       12,600      100.8 us before the first precharge
+   BUILD_ID           RTL key      RTL key     the key of make's RTL_KEY, as in synthesis
    =================  ===========  ==========  ==========================================
 
 Models
@@ -507,6 +508,14 @@ about 13 seconds of simulation (runs/zlib-cells).
    core_reset    system-sim      CORE_RESET set with 4 KB jobs in flight, a core read in       passes
                                  reset (DOMAIN_RESET), core reads back to back from the
                                  release, then 6 jobs
+   run_restart   system-sim      three runs on one power-up: 8 jobs raw and zlib, RUN_RESTART  passes, windows
+                                 polled until it reads 0, SYS_RUN 1, CORE_ID, 3 jobs, then a   of 34, 15 and 7
+                                 second restart (SYS_RUN 2) and a job; each window read        records
+                                 through the register window must start at word 0 with its
+                                 run number, the core in reset and BUILD_ID bits 31:0, hold
+                                 exactly the records of the core boundary, and run 1 must
+                                 open with the core reset release; the end of run 0 beyond
+                                 run 1 must hold the core reset record of the restart
    rx_reset      system-sim      RXC stopped 5 us in mid-chunk and restarted at another        passes
                                  frequency and phase; reads back to back from the restart,
                                  none answered that started before the rx reset ended and
@@ -578,10 +587,15 @@ about 13 seconds of simulation (runs/zlib-cells).
    parity_abort  system-long     STORED_PARITY armed, a random 4 KB job: error record with     passes
                  (outside CI)    code 20 and one aborted record with its header out, then 3
                                  jobs
-   trace         system-long     MISMATCH armed, a retried job: trace read through             passes
-                 (outside CI)    TRACE_ADDRESS and TRACE_DATA, two grants and one retry of
+   trace         system-sim      MISMATCH armed, a retried job and a zlib job: trace read      passes, 20
+                                 through TRACE_ADDRESS and TRACE_DATA must hold exactly the    records
+                                 records of the core boundary, two grants and one retry of
                                  that job, retry on another engine, completions on the
-                                 record's engine and entry
+                                 record's engine and entry, a job record for each job and
+                                 register records for CORE_ID and FAULT_ARM twice
+   Planted core  system-reset-   run_restart with trace capture given the core reset           caught
+   reset record  record-plant    synchronizer's output, a cycle ahead of rst_core_n, must
+                 (outside CI)    fail on a core reset record the core boundary does not give
    line_rate\_   system-long     line_rate with 300 jobs                                       passes, 118.69 and
    long          (outside CI)                                                                  119.57 MB/s;
                                                                                                RESULT_PAYLOAD
@@ -643,6 +657,24 @@ before the core unit behind it, no job, result or trace word moves while a
 side of its port is in reset, and no trace tap event is raised while the
 tracker or the trace capture is in reset. The core's own release assertion
 runs in the chip bench as well and checks the core units.
+
+Every chip bench test on the RTL also builds the records that the
+recorder's rules give from verify_core's ports and taps (section 16 of the
+specification), with res_ready as the host drives it and the window's cycle
+count taken from trace capture, and the tests that read the trace compare
+the trace with them record for record. The core reset records are compared
+with the cycles in which verify_core's rst_core_n changes. In every cycle
+with rst_core_n low, job_valid, the core's csr_request and res_ready must be
+low. At the end of each test the bench fails when an event kind came closer
+than the spacing of the specification's table 16.3 or more than 16
+completions came in consecutive cycles, and it prints the shortest spacing
+of each kind. On the CI tests at the last run these were at least 33 cycles
+for jobs, 34 for register requests, 46 for grants and 2,156 for core reset
+changes, with at most one retry in a window and no two completions in
+consecutive cycles, so the chip tests do not reach the spacings of table
+16.3 and top-trace-sim does. bring_up reads BUILD_ID_LOW and BUILD_ID_HIGH
+and compares them with the key the bench was built with (+plant_build_id
+expects another).
 
 Known failures and gaps
 -----------------------
@@ -1016,14 +1048,32 @@ clone, 107 targets).
                                    5 clocks after a WRITE
    top-sdram-pack                  57 SDRAM pin registers land in IOLOGIC                      top-sdram-pack-plant
    top-sdram-ooc (full)            controller logic alone at 167 MHz                           ooc-plant
-   top-trace-sim                   trace FIFO and writer with overflow, a wrapping region and  top-trace-plant
-                                   the writer's client refusing in bursts, with the FIFO's
-                                   output slots full and taken from while full
-   top-trace-plant                 retry events lost without being counted must break the      passes
-                                   count balance, and a record fetched into full output slots
-                                   must be missed
+   top-trace-sim                   trace capture, FIFO and writer on a region of 2,048         top-trace-plant
+                                   records in five windows, every record compared with the
+                                   recorder's rules applied to the bench's own signals:
+                                   every kind sparse with the writer refused in bursts (the
+                                   FIFO's output slots full and taken from while full) and a
+                                   run restart with records in the FIFO; the coincidences of
+                                   design review finding 21 in one cycle and in consecutive
+                                   cycles, then every kind at its shortest spacing of table
+                                   16.3 with completions in runs of 16, none dropped; grants
+                                   and completions in every cycle and the SDRAM held until
+                                   the FIFO runs short of room, the first dropped cycle and
+                                   the count checked; a region that fills, ending in a
+                                   records-dropped record for want of room with REGION_FULL
+                                   set and nothing written past it; a window after it
+   top-trace-plant                 ten planted copies, each caught on its own line: retry      passes, 10 of 10
+                                   drops not counted, a record fetched into full output        caught
+                                   slots, one completion place, no REGION_FULL, 16 records
+                                   past the region, a window start record where the pointer
+                                   is, the last dropped cycle in place of the first, spans of
+                                   31 cycles, core reset records a cycle late, a stamp
+                                   without its borrow
+   top-trace-ooc (full)            trace capture alone at 67 MHz and the trace writer at 167   82.94, 85.76 and 249.25,
+                                   MHz, seeds 1 and 2                                          237.02 MHz
+                                                                                               (runs/ooc-recorder)
    top-chip-sim                    chip top out of reset in Verilator                          top-chip-plant
-   top-chip-plant                  a core reset that ignores the reset bit must be caught      passes
+   top-chip-plant                  a core reset that ignores the reset request must be caught  passes
    top-clocks-pnr                  PLL, resets and SDRAM pins placed on the board pins: four   top-clocks-plant
                                    derived PLL clocks, phases in the bitstream, 57 IOLOGIC
    ci-synth, ci-pack               reduced-effort synthesis of verify_top and packing for the  synth-plant, pack-plant

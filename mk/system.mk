@@ -21,9 +21,9 @@ SYSTEM_BENCH     = tb/top/top_bench_pkg.sv $(SYSTEM_STAND_INS) $(SYSTEM_RTL) tb/
                    tb/top/sdram_model.sv tb/top/tb_top.sv
 
 # CI tests, under five minutes together, and the longer ones
-SYSTEM_CI_TESTS := smoke short core_reset rx_reset full_reset lost_result link_loss line_rate sdram_turnaround \
-                   job_overtake result_overtake stale_ack lost_ack
-SYSTEM_LONG     := parity_abort trace line_rate_long
+SYSTEM_CI_TESTS := smoke short core_reset run_restart trace rx_reset full_reset lost_result link_loss line_rate \
+                   sdram_turnaround job_overtake result_overtake stale_ack lost_ack
+SYSTEM_LONG     := parity_abort line_rate_long
 SYSTEM_ZLIB     := zlib_smoke zlib_mix zlib_line_rate
 SYSTEM_ZLIB_LONG := zlib_line_rate_long
 
@@ -192,6 +192,19 @@ system-order-plant: system-build
 	  SYSTEM_BUILD=$(PLANT_BUILD)/link-resume SYSTEM_CI_TESTS=result_overtake)
 	$(call check_plant,link-host-ack,$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top $(PLANT_BUILD)/link-host-ack lost_ack \
 	  +plant_host_ack,TEST CHECK FAILED: [0-9]* RESULT_DATA frames sent again in the last 0.5 ms)
+
+# The trace's core reset records against the core's own rst_core_n: the
+# capture given the synchronizer's output, a cycle ahead of the hold flop,
+# must fail run_restart on the records of the core boundary
+SYSTEM_PLANT_RESET_RECORD := s/\.core_reset_n            (rst_core_n),/.core_reset_n            (reset_generator.release_synced),/
+
+.PHONY: system-reset-record-plant
+FULL_RUNS += system-reset-record-plant
+
+system-reset-record-plant: model-lib
+	$(call source_plant,reset-record,system-sim,SYSTEM_BENCH,rtl/top/verify_top.sv,$(SYSTEM_PLANT_RESET_RECORD),\
+	  TRACE CHECK FAILED: record 14@[0-9]*:[0-9a-f]* not given by the core boundary,\
+	  SYSTEM_BUILD=$(PLANT_BUILD)/reset-record SYSTEM_CI_TESTS=run_restart)
 
 # ----------------------------------------------------------------------------
 # Smoke test on the synthesized netlist, outside CI

@@ -219,6 +219,24 @@ top-trace-plant: $(foreach plant,$(TOP_TRACE_PLANTS),$(TOP_BUILD)/trace-plant-$(
 CI_TESTS += top-trace-sim top-trace-plant
 
 # ----------------------------------------------------------------------------
+# Trace capture alone at 67 MHz and the trace writer at 167 MHz, a third
+# faster than clk_core and clk_sys, two seeds each
+# ----------------------------------------------------------------------------
+
+.PHONY: top-trace-ooc
+
+$(TOP_BUILD)/ooc-trace-%/unit.json: rtl/top/%.sv
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "read_slang $< --top $*; synth_ecp5 -nowidelut -top $* -json $@; \
+	  tee -o $(@D)/stat.txt stat"
+
+top-trace-ooc: $(TOP_BUILD)/ooc-trace-trace_capture/unit.json $(TOP_BUILD)/ooc-trace-trace_writer/unit.json
+	$(call ooc_pnr,$(TOP_BUILD)/ooc-trace-trace_capture,$<,67,$(TOP_OOC_SEEDS))
+	$(call ooc_pnr,$(TOP_BUILD)/ooc-trace-trace_writer,$(word 2,$^),167,$(TOP_OOC_SEEDS))
+
+FULL_RUNS += top-trace-ooc
+
+# ----------------------------------------------------------------------------
 # Out-of-context timing of the controller logic at 167 MHz, two seeds side
 # by side. The pin registers need real pins, so they are left out here.
 # ----------------------------------------------------------------------------
@@ -258,10 +276,10 @@ top-chip-sim: $(TOP_BUILD)/chip/tb_top
 	grep -m 20 -E "^(PASS|FAIL|CHECK FAILED)" $(TOP_BUILD)/chip/sim.log
 	grep -q "^PASS top" $(TOP_BUILD)/chip/sim.log
 
-# A core reset that ignores the reset bit must be caught
+# A core reset that ignores the reset request must be caught
 $(TOP_BUILD)/chip-plant/tb_top: $(TOP_CHIP_RTL) $(TOP_CHIP_TB)
 	mkdir -p $(@D)
-	sed 's/assign core_source_n = chip_n && !core_reset_request;/assign core_source_n = chip_n;/' \
+	sed "s/release_meta   <= !core_reset_request;/release_meta   <= 1'b1;/" \
 	  rtl/top/resets.sv > $(@D)/resets.sv
 	! cmp -s rtl/top/resets.sv $(@D)/resets.sv
 	verilator $(TOP_VFLAGS) --top-module tb_top --Mdir $(@D)/obj $(TOP_CHIP_TB) \

@@ -17,15 +17,16 @@
    Job buffer data         clk_sys    clk_core         buffer            none   buffer not written      job_buffer memory, four EBR
    Register request        clk_sys    clk_core         toggle handshake  8 ns   fields held             bridge_request_toggle, bridge_write, bridge_address, bridge_write_data
    Register response       clk_core   clk_sys          toggle handshake  8 ns   fields held             csr_bridge.acknowledge_toggle, response_read_data, response_error
+   Run restart request     clk_sys    clk_core         toggle handshake  8 ns   fields held             trace_restart_toggle to trace.restart_meta, run_number to trace.window_run
    Receive clock toggle    clk_rx     clk_sys          two-flop sync     8 ns   level                   rx_monitor.divider[3]
    MDIO input              pin        clk_sys          two-flop sync     none   level                   management.mdio_in
    Core activity LEDs      clk_core   clk_sys          two-flop sync     8 ns   level                   led_meta[2:1] from trace.records_lost and busy_seen
    PLL lock LED            PLL        clk_sys          two-flop sync     none   level                   led_meta[0] from pll_locked
    Chip reset hold         pin, PLL   clk_ref          reset counter     none   count                   reset_generator.hold from button_n and pll_locked
-   Chip reset source       clk_ref    sys, core, rx    reset bridge      8 ns   release only            reset_generator.chip_n to sys_bridge, core_bridge, trace_bridge, rx_bridge
-   Core reset source       clk_sys    clk_core         reset bridge      8 ns   release only            reset_generator.core_source_n from chip_n and core_reset_request
+   Chip reset source       clk_ref    sys, core, rx    reset bridge      8 ns   release only            reset_generator.chip_n to sys_bridge, core hold flop, trace_bridge, rx_bridge
+   Core reset request      clk_sys    clk_core         two-flop sync     8 ns   level                   reset_generator.release_meta from core_reset_request
    Rx reset source         sys, rx    rx, sys          reset bridge      8 ns   release only            rx_source_n from rst_rx_n, rst_sys_n and rx_monitor.rx_hold
-   Handshake reset source  sys, core  core, sys        reset bridge      8 ns   release only            handshake_source_n from rst_sys_n, rst_core_n and core_reset_request
+   Handshake reset source  sys, core  core, sys        reset bridge      8 ns   release only            handshake_source_n from rst_sys_n and rst_core_n
    ======================  =========  ===============  ================  =====  ======================  ======================================================================
 
 Host interface signals are named inside its logic block (host.logic_block),
@@ -40,12 +41,15 @@ period. The reasons in the Why column are as follows:
   written.
 * Fields held. The fields of a toggle handshake are loaded at least one cycle
   before the toggle moves and held until the other side has acknowledged, so
-  they are sampled at least two cycles after they settle.
+  they are sampled at least two cycles after they settle. The run number is
+  held until the run restart ends, and its end, the trace writer's
+  restart_done, is a clk_sys signal.
 * Buffer not written. The core side reads only the job buffer named in the
   request, which the sys side does not write until the job is released.
 * Level. The signal holds for many destination cycles (8 rx cycles for the
   receive clock toggle, 32 sys cycles for MDIO, 2^20 core cycles for core
-  activity), so a late bit only delays its edge.
+  activity, the core reset request from one register write to the next or
+  through a run restart), so a late bit only delays its edge.
 * Count. The hold counter leaves reset asynchronously, so a release close to
   a clk_ref edge can shorten the count by one cycle. chip_n samples a low
   counter bit at that edge and rises only at the end of the count.

@@ -55,7 +55,8 @@ Trace records
 -------------
 
 A trace record is 16 bytes, little-endian, written to the SDRAM trace region.
-Table 9.3 gives its fields.
+Table 9.3 gives the fields of the grant, completion, retry and
+records-dropped records, and section 16 those of the boundary records.
 
 .. table:: Table 9.3 Trace record
 
@@ -63,7 +64,8 @@ Table 9.3 gives its fields.
    Bytes    Field
    =======  ===================================================================
    0 to 5   core cycle count at the event, 48 bits
-   6        event: 01 grant, 02 completion, 03 retry, 0F records dropped
+   6        event: 01 grant, 02 completion, 03 retry, 0F records dropped, 10 to 14
+            boundary records (table 16.1)
    7        bits 3:0 tracker entry, bits 7:4 engine
    8 to 11  host job identifier
    12       code: the verdict code of a completion, the failed code of a retry

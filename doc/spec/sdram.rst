@@ -18,7 +18,7 @@ Result stream offset o is held at ring address o mod RING_BYTES. RING_BYTES is
 2^25 on the board, and is a synthesis parameter so that tests can fill a
 small ring. The ring write pointer moves only when a whole record has been
 written, and returns to the record's start on res_abort. Trace records are
-written in order from the start of the trace region and wrap at its end.
+written in order from the start of the trace region and stop at its end.
 
 A 24-bit word address splits into column (bits 8:0), bank (bits 10:9) and
 row (bits 23:11). Each 2 KB block of the address space is therefore one row
@@ -226,19 +226,16 @@ records (8 EBR). The trace writer writes whole records, 16 at a time when 16
 are waiting, or all that are waiting once the oldest has waited 4096 clk_sys
 cycles (32.8 us). A command never crosses a row, so it may carry fewer than
 16 records. The trace write pointer (TRACE_WRITE) counts words from the start
-of the trace region, moves at the end of each command, and wraps from the
-last word of the region to 0, which sets the wrap flag until the next chip
-reset.
+of the trace region and moves at the end of each command. Once the last word
+of the region is written, TRACE_WRITE.REGION_FULL is set and the writer
+discards records until a window start record, which it writes at word 0
+(section 16). While a run restart waits, the writer takes each record as it
+arrives, in a command of its own.
 
-Trace capture never holds the core. Each of the three event kinds (grant,
-completion, retry) has one pending record. A pending record is written into
-the FIFO when the FIFO is not full, grants first, then completions, then
-retries. An event that finds its kind's record still pending is dropped and
-counted. The count is written as a records-dropped record (event 0F) in the
-first cycle with room in the FIFO and no event record pending, carries the
-number dropped since the previous such record, and saturates at 65,535.
-The timestamp counts clk_core cycles from the release of the chip reset and
-is not cleared by the core reset alone.
+Trace capture never holds the core. Its holding places, their order and the
+records-dropped record are given in section 16. The timestamp counts
+clk_core cycles from the window start, at the release of the chip reset or
+at a run restart, and is not cleared by the core reset alone.
 
 Bus turnaround
 --------------

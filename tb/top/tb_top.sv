@@ -258,6 +258,129 @@ module tb_top
       fail("RESET", $sformatf("trace tap event %b in reset", trace_taps));
   end
 
+  // The host's side of every core port is in reset with the core, in the
+  // same cycle, so the trace's core reset records fix the ports too
+  always @(posedge dut.clk_core)
+    if (!dut.core.rst_core_n && (dut.job_valid || dut.core_csr_request || dut.res_ready))
+      fail("RESET", $sformatf("core in reset with job_valid %b, csr_request %b, res_ready %b", dut.job_valid,
+                              dut.core_csr_request, dut.res_ready));
+
+  // ==========================================================================
+  // Boundary records
+  // ==========================================================================
+
+  // The records the recorder must write, by its rules, from what the core's
+  // ports carry and its taps. res_ready is the host's, which the recorder
+  // reads. The window's cycle count is the one thing taken from the capture.
+  logic [127:0] boundary_record [$];
+  int           boundary_window [$];
+  int           boundary_windows = 0;
+  logic         boundary_reset_n = 1'b0, boundary_job = 1'b0, boundary_csr = 1'b0, boundary_ready = 1'b0;
+  bit           boundary_span = 0;
+  int           boundary_span_count;
+  logic [47:0]  boundary_span_cycle;
+  logic [31:0]  boundary_span_ready, boundary_span_ends;
+
+  // Shortest spacing of each event kind at the core boundary, and the
+  // longest run of completions in consecutive cycles, against the figures
+  // of the recorder's holding places (specification, section 16)
+  localparam int SPACING_KINDS = 5;
+  localparam string SPACING_NAME [SPACING_KINDS] = '{"retry", "job", "register", "core reset", "grant"};
+  localparam int    SPACING_LEAST [SPACING_KINDS] = '{4, 6, 10, 10, 23};
+
+  int          spacing_least [SPACING_KINDS] = '{default: 1 << 30};
+  logic [47:0] spacing_last [SPACING_KINDS];
+  bit          spacing_seen [SPACING_KINDS] = '{default: 0};
+  int          completion_run = 0, completion_run_longest = 0;
+
+  function automatic void expect_boundary(input logic [7:0] kind, input logic [47:0] at, input logic [7:0] byte7,
+                                          input logic [31:0] bytes8, input logic [31:0] bytes12);
+    boundary_record.push_back({bytes12, bytes8, byte7, kind, at});
+    boundary_window.push_back(boundary_windows - 1);
+  endfunction
+
+  always @(posedge dut.clk_core)
+    if (dut.rst_capture_n) begin
+      logic [47:0] cycle;
+      logic        end_taken;
+      cycle     = dut.trace.cycle;
+      end_taken = dut.res_valid && dut.res_ready && dut.res_last;
+      if (dut.trace.window_first) begin
+        boundary_windows++;
+        expect_boundary(8'h10, '0, dut.run_number, {30'd0, dut.res_ready, !dut.core.rst_core_n}, BUILD_ID[31:0]);
+        boundary_ready = dut.res_ready;
+        boundary_span  = 0;
+      end else begin
+        if (dut.core.rst_core_n != boundary_reset_n)
+          expect_boundary(8'h14, cycle, {7'd0, !dut.core.rst_core_n}, '0, '0);
+        if (dut.job_valid && !boundary_job)
+          expect_boundary(8'h11, cycle, '0, dut.job_data[47:16], {16'd0, dut.job_data[48], 2'd0, dut.job_data[12:0]});
+        if (dut.core_csr_request && !boundary_csr)
+          expect_boundary(8'h12, cycle, {7'd0, dut.csr_write}, {20'd0, dut.csr_address}, dut.csr_write_data);
+        if (dut.trace_grant_valid)
+          expect_boundary(8'h01, cycle, {1'b0, dut.trace_grant_engine, dut.trace_grant_entry}, dut.trace_grant_job_id,
+                          {dut.trace_grant_sequence, 16'd0});
+        if (dut.trace_complete_valid)
+          expect_boundary(8'h02, cycle, {1'b0, dut.trace_complete_engine, dut.trace_complete_entry},
+                          dut.trace_complete_job_id, {18'd0, dut.trace_complete_expanded, dut.trace_complete_stored,
+                                                      4'd0, dut.trace_complete_code});
+        if (dut.trace_retry_valid)
+          expect_boundary(8'h03, cycle, {1'b0, dut.trace_retry_engine, dut.trace_retry_entry}, dut.trace_retry_job_id,
+                          {21'd0, dut.trace_retry_target, dut.trace_retry_code});
+        if (!boundary_span && (dut.res_ready != boundary_ready || end_taken)) begin
+          boundary_span       = 1;
+          boundary_span_count = 0;
+          boundary_span_cycle = cycle;
+        end
+        if (boundary_span) begin
+          boundary_span_ready[boundary_span_count] = dut.res_ready;
+          boundary_span_ends[boundary_span_count]  = end_taken;
+          boundary_span_count++;
+          if (boundary_span_count == 32) begin
+            expect_boundary(8'h13, boundary_span_cycle, '0, boundary_span_ready, boundary_span_ends);
+            boundary_ready = dut.res_ready;
+            boundary_span  = 0;
+          end
+        end
+      end
+
+      if (dut.trace.window_first)
+        for (int k = 0; k < SPACING_KINDS; k++) spacing_seen[k] = 0;
+      else begin
+        logic [SPACING_KINDS-1:0] now;
+        now = {dut.trace_grant_valid, dut.core.rst_core_n != boundary_reset_n, dut.core_csr_request && !boundary_csr,
+               dut.job_valid && !boundary_job, dut.trace_retry_valid};
+        for (int k = 0; k < SPACING_KINDS; k++)
+          if (now[k]) begin
+            if (spacing_seen[k] && int'(cycle - spacing_last[k]) < spacing_least[k])
+              spacing_least[k] = int'(cycle - spacing_last[k]);
+            spacing_seen[k] = 1;
+            spacing_last[k] = cycle;
+          end
+        completion_run = dut.trace_complete_valid ? completion_run + 1 : 0;
+        if (completion_run > completion_run_longest) completion_run_longest = completion_run;
+      end
+
+      boundary_reset_n = dut.core.rst_core_n;
+      boundary_job     = dut.job_valid;
+      boundary_csr     = dut.core_csr_request;
+    end
+
+  function automatic void check_spacing();
+    string line;
+    line = "";
+    for (int k = 0; k < SPACING_KINDS; k++) begin
+      line = {line, $sformatf(" %s %0s", SPACING_NAME[k], spacing_least[k] == (1 << 30) ? "none" :
+                                                          $sformatf("%0d", spacing_least[k]))};
+      if (spacing_least[k] < SPACING_LEAST[k])
+        fail("TRACE", $sformatf("%s events %0d cycles apart, the recorder's holding places assume %0d",
+                                SPACING_NAME[k], spacing_least[k], SPACING_LEAST[k]));
+    end
+    $display("[%0t] shortest event spacing:%s; longest completion run %0d", $time, line, completion_run_longest);
+    if (completion_run_longest > 16)
+      fail("TRACE", $sformatf("%0d completions in consecutive cycles, the queue holds 16", completion_run_longest));
+  endfunction
+
   always @(posedge dut.clk_core) begin
     if (dut.trace_complete_valid) completion_order.push_back(int'(dut.trace_complete_job_id));
     if (dut.res_valid && dut.res_ready) begin
@@ -317,6 +440,9 @@ module tb_top
 
   task automatic finish_test();
     int missing, partial, record_failures;
+`ifndef NETLIST
+    check_spacing();
+`endif
     missing         = tb_records_missing();
     partial         = tb_stream_partial();
     record_failures = tb_record_failures();

@@ -355,54 +355,121 @@
       fail("TEST", $sformatf("RING_WRITE %0d after every record reached the host at %0d", value, expected_offset));
   endtask
 
+  // ==========================================================================
+  // Trace
+  // ==========================================================================
+
+  // Words of the trace region from word first on, count of them, through
+  // the register window
+  task automatic read_trace_words(input int first, input int count, output logic [127:0] records[$]);
+    logic [31:0] words[$];
+    logic [31:0] value;
+    records.delete();
+    register_write(TRACE_ADDRESS, first);
+    for (int i = 0; i < count; i++) begin
+      register_read(TRACE_DATA, value);
+      words.push_back(value);
+    end
+    for (int r = 0; r + 3 < words.size(); r += 4)
+      records.push_back({words[r + 3], words[r + 2], words[r + 1], words[r]});
+  endtask
+
+  // The current window, once every record of it is written: the traffic
+  // has stopped, a span has ended and the writer has flushed by age
+  task automatic read_window(output logic [127:0] records[$], output int expected_count);
+    logic [31:0] pointer;
+    #60_000_000;
+    expected_count = boundary_record.size();
+    register_read(TRACE_WRITE, pointer);
+    if (pointer[31]) fail("TEST", "REGION_FULL set");
+    if (pointer[22:0] % 4 != 0 || pointer[22:0] == 0)
+      fail("TEST", $sformatf("trace write pointer %0d", pointer[22:0]));
+    read_trace_words(0, pointer[22:0] > 16384 ? 16384 : int'(pointer[22:0]), records);
+  endtask
+
+  function automatic string show_record(input logic [127:0] record);
+    return $sformatf("%02x@%0d:%h", record[55:48], record[47:0], record[127:56]);
+  endfunction
+
+  // Every record the recorder's rules give for window w from the core's
+  // boundary, among the first expected_count, exactly once, and no other
+  function automatic void check_window(input int w, input logic [127:0] records[$], input int expected_count,
+                                       input logic [7:0] run);
+    int pool [string];
+    int wanted = 0, shown = 0;
+    int kinds [int];
+    for (int i = 0; i < expected_count; i++)
+      if (boundary_window[i] == w) begin
+        pool[show_record(boundary_record[i])]++;
+        wanted++;
+      end
+    if (records.size() == 0 || records[0][55:48] != 8'h10)
+      fail("TRACE", "the trace does not begin with a window start record");
+    else begin
+      if (records[0][63:56] != run) fail("TRACE", $sformatf("window start of run %0d, expected %0d", records[0][63:56], run));
+      if (records[0][65:64] != 2'b01) fail("TRACE", $sformatf("window start with core reset and res_ready %b", records[0][65:64]));
+      if (records[0][127:96] != build_id_expected[31:0])
+        fail("TRACE", $sformatf("window start with BUILD_ID %08x, expected %08x", records[0][127:96],
+                                build_id_expected[31:0]));
+    end
+    foreach (records[i]) begin
+      string key;
+      key = show_record(records[i]);
+      kinds[int'(records[i][55:48])]++;
+      if (records[i][55:48] == 8'h0F)
+        fail("TRACE", $sformatf("records dropped: %0d from cycle %0d", records[i][127:112], records[i][47:0]));
+      else if (!pool.exists(key) || pool[key] == 0)
+        fail("TRACE", $sformatf("record %s not given by the core boundary", key));
+      else
+        pool[key]--;
+    end
+    foreach (pool[key])
+      if (pool[key] != 0) begin
+        if (shown < 8) fail("TRACE", $sformatf("record %s of the core boundary missing", key));
+        shown++;
+      end
+    $display("[%0t] window %0d: %0d records, %0d expected; window start %0d, core reset %0d, job %0d, register %0d, result port %0d, grant %0d, completion %0d, retry %0d",
+             $time, w, records.size(), wanted, kinds[16], kinds[20], kinds[17], kinds[18], kinds[19], kinds[1],
+             kinds[2], kinds[3]);
+  endfunction
+
   // Trace of a retried job read back through the register window
   import "DPI-C" function int tb_job_engine(input int id);
   import "DPI-C" function int tb_job_entry(input int id);
 
   task automatic test_trace();
-    logic [31:0] value, pointer;
-    logic [31:0] words[$];
-    int          retried, grants, retries, completions;
-    logic [47:0] last_stamp;
+    logic [31:0]  value;
+    logic [127:0] records[$];
+    int           retried, grants, retries, completions, jobs, registers, expected_count;
 
     bring_up();
     void'(add_job(1200, 0));
     wait_records(2_000);
     register_write(CORE_FAULT_ARM, 32'h20);
     retried = add_job(2000, 0, EXPECT_RETRY);
-    void'(add_job(500, 1));
+    void'(add_job(500, 1, EXPECT_MODEL, -1, 1));
     wait_records(2_000);
     register_read(CORE_FAULT_ARM, value);
     expect_equal("FAULT_ARM after the fault", value, 0);
-    #20_000_000;
 
-    register_read(TRACE_WRITE, pointer);
-    if (pointer[22:0] % 4 != 0 || pointer[22:0] == 0)
-      fail("TEST", $sformatf("trace write pointer %0d", pointer[22:0]));
-    register_write(TRACE_ADDRESS, 0);
-    for (int i = 0; i < int'(pointer[22:0]) && i < 256; i++) begin
-      register_read(TRACE_DATA, value);
-      words.push_back(value);
-    end
+    read_window(records, expected_count);
+    check_window(0, records, expected_count, 8'd0);
 
     grants = 0;
     retries = 0;
     completions = 0;
-    last_stamp = 0;
-    for (int r = 0; r + 3 < words.size(); r += 4) begin
+    jobs = 0;
+    registers = 0;
+    foreach (records[r]) begin
       logic [127:0] record;
-      logic [47:0]  stamp;
       logic [7:0]   event_type, where, code, detail;
       logic [31:0]  id;
-      record     = {words[r + 3], words[r + 2], words[r + 1], words[r]};
-      stamp      = record[47:0];
+      record     = records[r];
       event_type = record[55:48];
       where      = record[63:56];
       id         = record[95:64];
       code       = record[103:96];
       detail     = record[111:104];
-      if (stamp < last_stamp) fail("TEST", $sformatf("trace record %0d goes back in time", r / 4));
-      last_stamp = stamp;
       case (event_type)
         8'h01: grants += id == retried;
         8'h02: begin
@@ -421,13 +488,86 @@
             fail("TEST", $sformatf("retry engine %0d, record names %0d", detail[3:0], tb_job_engine(retried)));
           if (where[7:4] == detail[3:0]) fail("TEST", "retry on the engine that failed");
         end
-        8'h0F: fail("TEST", "trace records dropped");
-        default: fail("TEST", $sformatf("trace event %02x", event_type));
+        8'h11: begin
+          jobs++;
+          if (tb_job_records(int'(id)) != 1) fail("TEST", $sformatf("job record for job %08x", id));
+        end
+        8'h12: registers++;
+        default: ;
       endcase
     end
     if (grants != 2) fail("TEST", $sformatf("%0d grants of the retried job", grants));
     if (retries != 1) fail("TEST", $sformatf("%0d retry events", retries));
     if (completions != 3) fail("TEST", $sformatf("%0d completion events for 3 jobs", completions));
+    if (jobs != 3) fail("TEST", $sformatf("%0d job records for 3 jobs", jobs));
+    if (registers != 3) fail("TEST", $sformatf("%0d register records, expected CORE_ID and FAULT_ARM twice", registers));
+  endtask
+
+  // Two logged runs on one power-up, each from a run restart: the core is
+  // held in reset, the new window starts at word 0 with its run number, and
+  // the old window ends with the core reset record
+  task automatic run_restart(input int run);
+    logic [31:0] value;
+    realtime     start;
+    register_write(SYS_CONTROL, 2);
+    start = $realtime;
+    do begin
+      register_read(SYS_CONTROL, value);
+    end while (value[1] && $realtime - start < 200.0e6);
+    if (value[1]) fail("TEST", "RUN_RESTART still set after 200 us");
+    if (value[0]) fail("TEST", "CORE_RESET set by a run restart");
+    register_read(SYS_RUN, value);
+    expect_equal("SYS_RUN", value, run);
+    register_read(TRACE_WRITE, value);
+    if (value[31]) fail("TEST", "REGION_FULL set after a run restart");
+    jobs_may_be_lost();
+  endtask
+
+  task automatic test_run_restart();
+    logic [31:0]  value, old_end;
+    logic [127:0] records[$], tail[$];
+    int           expected_count, first_job;
+    bit           asserted;
+
+    // Run 0 from the chip reset, longer than run 1 so that its end stays
+    bring_up();
+    for (int n = 0; n < 8; n++) void'(add_job(300 + 400 * n, n % 3, EXPECT_MODEL, -1, n % 2));
+    wait_records(4_000);
+    read_window(records, expected_count);
+    check_window(0, records, expected_count, 8'd0);
+    register_read(TRACE_WRITE, old_end);
+
+    // Run 1
+    run_restart(1);
+    first_job = jobs_total + 1;
+    register_read(CORE_ID, value);
+    expect_equal("CORE_ID after the run restart", value, 32'h5456_0001);
+    for (int n = 0; n < 3; n++) void'(add_job(100 + 700 * n, n % 3, EXPECT_MODEL, -1, n == 1));
+    wait_records(4_000);
+    read_window(records, expected_count);
+    check_window(1, records, expected_count, 8'd1);
+    if (records.size() > 1 && (records[1][55:48] != 8'h14 || records[1][56]))
+      fail("TEST", $sformatf("record 1 of run 1 is %s, not the core reset release", show_record(records[1])));
+    foreach (records[r])
+      if (records[r][55:48] == 8'h11 && int'(records[r][95:64]) < job_id[first_job])
+        fail("TEST", $sformatf("run 1 holds job %08x of run 0", records[r][95:64]));
+
+    // The end of run 0 is still in the region beyond run 1's records, and
+    // holds the core reset of the restart
+    if (records.size() * 4 >= int'(old_end[22:0]))
+      fail("TEST", "run 1 is longer than run 0");
+    read_trace_words(int'(old_end[22:0]), 32, tail);
+    asserted = 0;
+    foreach (tail[r])
+      if (tail[r][55:48] == 8'h14 && tail[r][56]) asserted = 1;
+    if (!asserted) fail("TEST", "no core reset record at the end of run 0");
+
+    // Run 2 straight after
+    run_restart(2);
+    void'(add_job(64, 1));
+    wait_records(2_000);
+    read_window(records, expected_count);
+    check_window(2, records, expected_count, 8'd2);
   endtask
 
   // The link drops while the last chunk of a job is on the line. The host
@@ -753,6 +893,7 @@
       "parity_abort": test_parity_abort();
       "ring_full":    test_ring_full();
       "trace":        test_trace();
+      "run_restart":  test_run_restart();
       "link_loss":    test_link_loss();
       "job_overtake": test_job_overtake();
       "result_overtake": test_result_overtake();
