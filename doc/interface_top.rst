@@ -101,7 +101,7 @@ so FAULT_ARM (core byte address 0x24) is at 0x1009. Accesses from 0x1040 to
 that the register file does not decode. The trace is read through
 TRACE_ADDRESS, TRACE_DATA and TRACE_WRITE of the host interface. TRACE_WRITE
 bits 22:0 hold the trace write pointer in words. Words below it have been
-written, 4 per record in the layout of table 9.3 and section 16 of the
+written, 4 per record in the layouts of tables 9.3 and 16.2 of the
 specification, from the window start record at word 0. Bit 31 (REGION_FULL)
 is set when every word of the region has been written, and bits 22:0 then
 read 0.

@@ -117,6 +117,14 @@ system-plant: system-build
 	$(call system_record_plant,$(SYSTEM_BUILD)/sim/tb_top,$(SYSTEM_BUILD)/sim/plant,smoke,2,RECORD CHECK FAILED)
 	@echo "system-plant: wrong record caught"
 
+# The BUILD_ID read at bring-up against another key than the bench's
+.PHONY: system-build-id-plant
+CI_TESTS += system-build-id-plant
+
+system-build-id-plant: system-build
+	$(call check_plant,build-id,$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top $(PLANT_BUILD)/build-id smoke +plant_build_id,\
+	  TEST CHECK FAILED: BUILD_ID_LOW is [0-9a-f]*$(comma) expected [0-9a-f]*,$(PLANT_BUILD)/build-id/smoke.log)
+
 # The core reset test on planted faults: the reset only after every record
 # has reached the host, a second core reset pulse after bring-up, the
 # core's job port held off through the reset and 64 cycles after it, the

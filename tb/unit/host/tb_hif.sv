@@ -49,7 +49,7 @@ module tb_hif;
   bit   csr_stall = 0;
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) csr_phase <= 1'b0;
-    else if (!csr_stall) csr_phase <= ~csr_phase;
+    else csr_phase <= !csr_stall && !csr_phase;
 
   // ==========================================================================
   // Device under test

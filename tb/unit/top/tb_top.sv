@@ -146,10 +146,11 @@ module tb_top;
                      precharges, refreshes, modes, others));
     if (dut.sdram.init_done !== 1'b1) fail("SDRAM not initialized");
 
-    // Core reset bit: the core alone
+    // Core reset bit: the core alone, after the request's two flops and the
+    // hold flop on clk_core
     force dut.core_reset_request = 1'b1;
-    #1ns;
-    expect_resets(1, 0, 1, 1, "core reset bit, at once");
+    #70ns;
+    expect_resets(1, 0, 1, 1, "core reset bit, three core cycles on");
     #2us;
     expect_resets(1, 0, 1, 1, "core reset bit held");
     // Forced back to the driven value first, because a released net can keep
