@@ -171,7 +171,7 @@ Table 1.1 gives the findings on the plan.
      - medium
      - A lowest-priority SDRAM trace reader behind a register window, with
        the trace write pointer and wrap status readable.
-     - host-sim basic (trace window read), system-long trace
+     - host-sim basic (trace window read), system-sim trace
 
 Findings of the models
 ======================

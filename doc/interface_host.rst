@@ -144,7 +144,7 @@ is high in the core cycles that end with a csr_clk edge.
    csr_write_data      out  32     write data
    csr_read_data       in   32     read data, registered by the register file
    csr_error           in   1      address not in the register file
-   core_reset_request  out  1      SYS_CONTROL.CORE_RESET, to the chip reset logic (clk_sys)
+   core_reset_request  out  1      CORE_RESET or a run restart, to the core hold flop (clk_sys)
    ==================  ===  =====  ==========================================================
 
 The bridge changes csr_request and its fields only at csr_clk edges. The
