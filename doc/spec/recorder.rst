@@ -46,9 +46,9 @@ The trace writer flushes the FIFO at once while a restart waits for it, one
 record to a command, so the sequence takes a few microseconds and not the
 writer's 4096-cycle age limit, and the window start record always heads a
 command of its own. A write of RUN_RESTART while a restart is in progress is
-ignored, and SYS_RUN counts the restarts from 1, modulo 256. Because the core is held in reset from step 2 to step 5, the job
-port, the register bridge and res_ready stay low, and no event can meet the
-window start. Jobs accepted by the host interface but not yet taken by the
+ignored, and SYS_RUN counts the restarts from 1, modulo 256. Because the
+core is held in reset from step 2 to step 5, the job port, the register
+bridge and res_ready stay low, and no event can meet the window start. Jobs accepted by the host interface but not yet taken by the
 core stay in its job buffers and enter the core after the restart, so the
 host program restarts a run only when the link has no job outstanding.
 
@@ -72,12 +72,12 @@ Events
 
 Trace capture records the events of table 16.1. Each kind has its own
 holding place, so events of different kinds in one cycle never meet
-(Holding places, below). The
-falls of job_valid and of csr_request are not recorded, because the job port
-holds job_valid until the job's last word is taken and the register bridge
-lowers csr_request by a fixed rule (Interfaces, section 2). The job words are
-not recorded either, since the host program logs every job and replay takes
-it from the log by its identifier.
+(Holding places, below). The falls of job_valid and of csr_request are not
+recorded, because the job port holds job_valid until the job's last word is
+taken and the register bridge lowers csr_request by a fixed rule
+(Interfaces, section 2). The job words are not recorded either, since the
+host program logs every job and replay takes it from the log by its
+identifier.
 
 .. table:: Table 16.1 Recorded events
 
@@ -209,7 +209,7 @@ cycles, 25.0 MB/s, and the other records come with jobs. With the core at
 300 MB/s on 4 KB jobs, 73,242 jobs a second give a job, a grant and a
 completion record each, 3.5 MB/s. With the link at 118 MB/s they give
 1.4 MB/s. Both stay within the trace writer's 50 MB/s share of the SDRAM
-budget (section 13). The shortest jobs over the link, one byte in a frame of
+budget (section 14). The shortest jobs over the link, one byte in a frame of
 84 byte times, give 1.49 million jobs a second with a job and a completion
 record each, 47.6 MB/s, and with their result port records up to 72.6 MB/s.
 That is above the 50 MB/s share, and fits the SDRAM because the ring then
