@@ -1,0 +1,73 @@
+# ============================================================================
+# replay.mk
+# Replay of a trace window on verify_core alone
+# ============================================================================
+
+REPLAY_BUILD   := $(BUILD)/replay
+REPLAY_OBJ     := $(REPLAY_BUILD)/obj
+REPLAY_BIN     := $(REPLAY_BUILD)/talavera-replay
+REPLAY_GEN     := $(REPLAY_BUILD)/replay-generate
+REPLAY_LIB     := $(REPLAY_OBJ)/Vverify_core__ALL.a
+REPLAY_SELF    := $(REPLAY_BUILD)/selftest
+REPLAY_PLAN    := tests/cases/replay/window.def
+REPLAY_CASES   := tests/cases/replay/plants.txt
+
+# The core on the FPGA cells, as the chip builds it
+REPLAY_RTL     := rtl/core/verify_pkg.sv $(filter-out rtl/core/verify_pkg.sv,$(sort $(wildcard rtl/core/*.sv))) \
+                  $(sort $(wildcard rtl/cells/fpga/*.sv)) tb/models/dp16kd.sv
+
+# RTL key of the chip sources in the flow's order, the BUILD_ID that a
+# trace and a log must carry
+REPLAY_RTL_KEY := $(shell cat $(FULL_SOURCES) | sha1sum | cut -c1-16)
+
+REPLAY_COMMON  := replay/core_harness.cpp replay/trace_record.cpp replay/host_log.cpp
+REPLAY_HEADERS := $(sort $(wildcard replay/*.h))
+REPLAY_VROOT    = $(shell verilator --getenv VERILATOR_ROOT)
+REPLAY_CXXFLAGS = -O2 -std=c++17 -Wall -Wextra -Ireplay -Imodel/include -isystem $(REPLAY_OBJ) \
+                  -isystem $(REPLAY_VROOT)/include -isystem $(REPLAY_VROOT)/include/vltstd -faligned-new \
+                  -DVM_COVERAGE=0 -DVM_SC=0 -DVM_TIMING=0 -DVM_TRACE=0 -DVM_TRACE_FST=0 -DVM_TRACE_VCD=0 \
+                  -DREPLAY_BUILD_ID=0x$(REPLAY_RTL_KEY)
+REPLAY_LDLIBS   = $(REPLAY_LIB) $(REPLAY_OBJ)/libverilated.a -pthread -latomic
+
+.PHONY: replay-build replay-selftest
+CI_TESTS += replay-selftest
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+# Flops without a reset start random (x-initial unique), as on a board
+$(REPLAY_LIB):
+	@mkdir -p $(REPLAY_OBJ)
+	@test -n "$(REPLAY_RTL_KEY)" || { echo "replay: no RTL key"; exit 1; }
+	tb/core/if_changed.sh $@ $(REPLAY_RTL) replay/replay.vlt mk/replay.mk -- \
+	    verilator --cc --build -j 2 -O3 --top-module verify_core --assert -Wno-fatal -Wno-lint -Wno-style \
+	        --x-assign unique --x-initial unique -Irtl/core --Mdir $(REPLAY_OBJ) \
+	        replay/replay.vlt $(REPLAY_RTL) > $(REPLAY_BUILD)/verilator.log
+
+$(REPLAY_BIN): $(REPLAY_LIB)
+	tb/core/if_changed.sh $@ replay/replay_main.cpp $(REPLAY_COMMON) $(REPLAY_HEADERS) $(REPLAY_LIB) mk/replay.mk -- \
+	    g++ $(REPLAY_CXXFLAGS) replay/replay_main.cpp $(REPLAY_COMMON) $(REPLAY_LDLIBS) -o $@
+
+$(REPLAY_GEN): $(REPLAY_LIB) model-lib
+	tb/core/if_changed.sh $@ replay/trace_generate.cpp replay/boundary_recorder.cpp $(REPLAY_COMMON) \
+	    $(REPLAY_HEADERS) $(REPLAY_LIB) $(MODEL_LIB) mk/replay.mk -- \
+	    g++ $(REPLAY_CXXFLAGS) replay/trace_generate.cpp replay/boundary_recorder.cpp $(REPLAY_COMMON) \
+	        $(REPLAY_LDLIBS) $(MODEL_LIB) -o $@
+
+.PHONY: $(REPLAY_LIB) $(REPLAY_BIN) $(REPLAY_GEN)
+
+replay-build: $(REPLAY_BIN) $(REPLAY_GEN)
+	@echo "replay-build: RTL key $(REPLAY_RTL_KEY)"
+
+# ----------------------------------------------------------------------------
+# Self-test
+# ----------------------------------------------------------------------------
+
+# A window generated on the same core without the chip must replay in
+# agreement, and every planted case must get its own verdict
+replay-selftest: replay-build
+	@rm -rf $(REPLAY_SELF) && mkdir -p $(REPLAY_SELF)
+	$(REPLAY_GEN) --plan $(REPLAY_PLAN) --trace $(REPLAY_SELF)/window.trace --log $(REPLAY_SELF)/window.log
+	python3 replay/selftest.py --replay $(REPLAY_BIN) --trace $(REPLAY_SELF)/window.trace \
+	    --log $(REPLAY_SELF)/window.log --cases $(REPLAY_CASES) --work $(REPLAY_SELF)/cases

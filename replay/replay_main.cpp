@@ -1,0 +1,482 @@
+// ============================================================================
+// replay_main.cpp
+// Board trace window replayed on verify_core alone
+// ============================================================================
+#include <algorithm>
+#include <cinttypes>
+#include <cstdarg>
+#include <cstdio>
+#include <cstdlib>
+#include <map>
+#include <string>
+#include <vector>
+
+#include "core_harness.h"
+#include "host_log.h"
+#include "trace_record.h"
+
+#ifndef REPLAY_BUILD_ID
+#error "REPLAY_BUILD_ID must be set to the RTL key of the build"
+#endif
+
+using namespace replay;
+
+namespace {
+
+constexpr uint64_t kBuildId = REPLAY_BUILD_ID;
+constexpr uint64_t kWindowTail = 64;
+constexpr uint64_t kFlushCycles = 16;
+
+std::string text(const char* format, ...) __attribute__((format(printf, 1, 2)));
+std::string text(const char* format, ...) {
+  char buffer[400];
+  va_list args;
+  va_start(args, format);
+  vsnprintf(buffer, sizeof buffer, format, args);
+  va_end(args);
+  return buffer;
+}
+
+[[noreturn]] void refuse(const std::string& reason) {
+  printf("REPLAY REFUSED: %s\n", reason.c_str());
+  fflush(stdout);
+  exit(2);
+}
+
+[[noreturn]] void differs(uint64_t cycle, const std::string& field, const std::string& board,
+                          const std::string& replay) {
+  printf("REPLAY DIFFERS at cycle %" PRIu64 ": %s, board %s, replay %s\n", cycle, field.c_str(), board.c_str(),
+         replay.c_str());
+  fflush(stdout);
+  exit(1);
+}
+
+std::string record_name(size_t index, const Record& r) {
+  return text("record %zu (%s of cycle %" PRIu64 ")", index, event_name(r.event()), r.cycle());
+}
+
+// ----------------------------------------------------------------------------
+// Window schedule from the trace
+// ----------------------------------------------------------------------------
+
+struct JobRise {
+  uint32_t id = 0;
+  unsigned length = 0;
+  bool zlib = false;
+};
+
+struct RegisterRise {
+  bool write = false;
+  uint16_t address = 0;
+  uint32_t data = 0;
+};
+
+struct Span {
+  uint32_t ready = 0;
+  uint32_t ends = 0;
+};
+
+struct Window {
+  unsigned run = 0;
+  bool start_in_reset = true;
+  bool start_ready = false;
+  uint64_t end = 0;
+  bool dropped = false;
+  uint64_t last_record_cycle = 0;
+  std::map<uint64_t, bool> resets;          // true for an assertion
+  std::map<uint64_t, JobRise> jobs;
+  std::map<uint64_t, RegisterRise> registers;
+  std::map<uint64_t, Span> spans;
+  std::map<uint64_t, Record> grants, completions, retries;
+};
+
+Window build_window(const std::vector<Record>& records, const HostLog& log) {
+  Window w;
+  if (records.empty()) refuse("the trace holds no record");
+  const Record& start = records[0];
+  if (start.event() != kEventWindowStart)
+    refuse("the trace does not begin with a window start record (record 0 is " +
+           std::string(event_name(start.event())) + text(", event %02x)", start.event()));
+  if (start.cycle() != 0) refuse(text("the window start record has cycle %" PRIu64 ", not 0", start.cycle()));
+
+  // Every record must parse before anything is rebuilt
+  for (size_t i = 0; i < records.size(); i++) {
+    const Record& r = records[i];
+    if (!known_event(r.event())) refuse(text("record %zu has the unknown event %02x", i, r.event()));
+    int reserved = reserved_byte_set(r);
+    if (reserved >= 0) refuse(record_name(i, r) + text(" has byte %d set outside its fields", reserved));
+    if (i > 0 && r.event() == kEventWindowStart) refuse(record_name(i, r) + " starts a second window");
+  }
+
+  // Identity of the RTL and of the run
+  uint32_t trace_build = start.word(12);
+  if (trace_build != uint32_t(kBuildId))
+    refuse(text("the window start record carries BUILD_ID bits 31:0 %08x, and this replay is built from RTL "
+                "%016" PRIx64,
+                trace_build, kBuildId));
+  if (log.build_id != kBuildId)
+    refuse(text("the log's board line carries BUILD_ID %016" PRIx64 ", and this replay is built from RTL %016" PRIx64,
+                log.build_id, kBuildId));
+  w.run = start.byte(7);
+  if (log.run_restarted && log.run != w.run)
+    refuse(text("the log is of run %u and the trace window of run %u", log.run, w.run));
+  w.start_in_reset = start.byte(8) & 1;
+  w.start_ready = start.byte(8) & 2;
+  if (!w.start_in_reset) refuse("the window starts with the core out of reset, so its state is not known");
+
+  // Window end: the first cycle that the trace may not hold in full
+  for (const Record& r : records) {
+    if (r.event() == kEventDropped && (!w.dropped || r.cycle() < w.end)) {
+      w.dropped = true;
+      w.end = r.cycle();
+    }
+    w.last_record_cycle = std::max(w.last_record_cycle, r.cycle());
+  }
+  if (!w.dropped) w.end = w.last_record_cycle + kWindowTail;
+
+  // Events of the window
+  for (size_t i = 1; i < records.size(); i++) {
+    const Record& r = records[i];
+    uint64_t c = r.cycle();
+    if (c >= w.end) continue;
+    auto once = [&](auto& map, const auto& value) {
+      if (!map.emplace(c, value).second) refuse(record_name(i, r) + " is the second of its kind in its cycle");
+    };
+    switch (r.event()) {
+      case kEventCoreReset:
+        once(w.resets, bool(r.byte(7) & 1));
+        break;
+      case kEventJob: {
+        JobRise job;
+        job.id = r.word(8);
+        job.length = r.half(12) & 0x1FFF;
+        job.zlib = r.half(12) & 0x8000;
+        auto it = log.jobs.find(job.id);
+        if (it == log.jobs.end())
+          refuse(record_name(i, r) + text(" carries job %08x, which the log does not hold", job.id));
+        if (it->second.bytes.size() != job.length || it->second.zlib != job.zlib)
+          refuse(record_name(i, r) + text(" gives job %08x as %s of %u bytes, and the log as %s of %zu", job.id,
+                                          job.zlib ? "zlib" : "raw", job.length, it->second.zlib ? "zlib" : "raw",
+                                          it->second.bytes.size()));
+        once(w.jobs, job);
+        break;
+      }
+      case kEventRegister: {
+        RegisterRise access;
+        access.write = r.byte(7) & 1;
+        access.address = r.half(8) & 0xFFF;
+        access.data = r.word(12);
+        once(w.registers, access);
+        break;
+      }
+      case kEventResultPort:
+        once(w.spans, Span{r.word(8), r.word(12)});
+        break;
+      case kEventGrant: once(w.grants, r); break;
+      case kEventCompletion: once(w.completions, r); break;
+      case kEventRetry: once(w.retries, r); break;
+      default: break;
+    }
+  }
+
+  // Spans cover 32 cycles each and never overlap, and resets alternate
+  uint64_t span_free = 0;
+  for (auto& s : w.spans) {
+    if (s.first < span_free)
+      refuse(text("the result port span of cycle %" PRIu64 " opens inside the span before it", s.first));
+    span_free = s.first + kSpanCycles;
+  }
+  bool reset_level = true;
+  for (auto& r : w.resets) {
+    if (r.second == reset_level)
+      refuse(text("the core reset record of cycle %" PRIu64 " %s the core reset, which is already %s", r.first,
+                  r.second ? "asserts" : "releases", r.second ? "asserted" : "released"));
+    reset_level = r.second;
+  }
+  return w;
+}
+
+// ----------------------------------------------------------------------------
+// Comparison of the taps
+// ----------------------------------------------------------------------------
+
+void compare_field(uint64_t cycle, const char* kind, const char* field, unsigned board, unsigned replay,
+                   bool hex = false) {
+  if (board == replay) return;
+  const char* format = hex ? "%08x" : "%u";
+  differs(cycle, std::string(kind) + " " + field, text(format, board), text(format, replay));
+}
+
+void compare_grant(uint64_t c, const Record* board, const GrantTap& tap) {
+  if (!board && !tap.valid) return;
+  if (!board) differs(c, "grant", "none", text("job %08x on engine %u", tap.job_id, tap.engine));
+  if (!tap.valid) differs(c, "grant", text("job %08x on engine %u", board->word(8), board->byte(7) >> 4), "none");
+  compare_field(c, "grant", "job", board->word(8), tap.job_id, true);
+  compare_field(c, "grant", "entry", board->byte(7) & 15, tap.entry);
+  compare_field(c, "grant", "engine", board->byte(7) >> 4, tap.engine);
+  compare_field(c, "grant", "sequence", board->half(14), tap.sequence);
+}
+
+void compare_completion(uint64_t c, const Record* board, const CompletionTap& tap) {
+  if (!board && !tap.valid) return;
+  if (!board) differs(c, "completion", "none", text("job %08x code %02x", tap.job_id, tap.code));
+  if (!tap.valid) differs(c, "completion", text("job %08x code %02x", board->word(8), board->byte(12)), "none");
+  compare_field(c, "completion", "job", board->word(8), tap.job_id, true);
+  compare_field(c, "completion", "entry", board->byte(7) & 15, tap.entry);
+  compare_field(c, "completion", "engine", board->byte(7) >> 4, tap.engine);
+  compare_field(c, "completion", "code", board->byte(12), tap.code);
+  compare_field(c, "completion", "stored", (board->byte(13) >> 4) & 1, tap.stored);
+  compare_field(c, "completion", "expanded", (board->byte(13) >> 5) & 1, tap.expanded);
+}
+
+void compare_retry(uint64_t c, const Record* board, const RetryTap& tap) {
+  if (!board && !tap.valid) return;
+  if (!board) differs(c, "retry", "none", text("job %08x from engine %u", tap.job_id, tap.engine));
+  if (!tap.valid) differs(c, "retry", text("job %08x from engine %u", board->word(8), board->byte(7) >> 4), "none");
+  compare_field(c, "retry", "job", board->word(8), tap.job_id, true);
+  compare_field(c, "retry", "entry", board->byte(7) & 15, tap.entry);
+  compare_field(c, "retry", "engine", board->byte(7) >> 4, tap.engine);
+  compare_field(c, "retry", "code", board->byte(12), tap.code);
+  compare_field(c, "retry", "target engine", board->byte(13) & 15, tap.target);
+}
+
+template <typename Map>
+const Record* at(const Map& map, uint64_t cycle) {
+  auto it = map.find(cycle);
+  return it == map.end() ? nullptr : &it->second;
+}
+
+struct Options {
+  std::string trace;
+  std::string log;
+  uint32_t seed = 1;
+  MemoryStart memories = MemoryStart::Model;
+  bool verbose = false;
+};
+
+void usage() {
+  printf(
+      "usage: talavera-replay --trace FILE --log FILE [--seed N] [--memories model|random] [--verbose]\n"
+      "Replays a trace window on verify_core and compares it with the board's trace and log.\n"
+      "  --seed N            start values of flops without a reset (default 1)\n"
+      "  --memories MODE     block RAM contents at time 0: model (the DP16KD model's INITVAL,\n"
+      "                      zero) or random (from the seed); default model\n"
+      "  --verbose           print every event of the window\n"
+      "Exit status 0 agrees, 1 differs, 2 refused.\n");
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Options opt;
+  for (int i = 1; i < argc; i++) {
+    std::string a = argv[i];
+    auto value = [&]() -> std::string {
+      if (i + 1 >= argc) refuse("option " + a + " needs a value");
+      return argv[++i];
+    };
+    if (a == "--trace") opt.trace = value();
+    else if (a == "--log") opt.log = value();
+    else if (a == "--seed") opt.seed = uint32_t(strtoul(value().c_str(), nullptr, 0));
+    else if (a == "--memories") {
+      std::string mode = value();
+      if (mode == "model") opt.memories = MemoryStart::Model;
+      else if (mode == "random") opt.memories = MemoryStart::Random;
+      else refuse("--memories takes model or random, not " + mode);
+    } else if (a == "--verbose") opt.verbose = true;
+    else if (a == "--help") {
+      usage();
+      return 0;
+    } else refuse("unknown option " + a);
+  }
+  if (opt.trace.empty() || opt.log.empty()) refuse("both --trace and --log are needed");
+
+  std::string error;
+  HostLog log;
+  if (!read_log(opt.log, log, error)) refuse(error);
+  std::vector<Record> records;
+  if (!read_trace(opt.trace, records, error)) refuse(error);
+  Window w = build_window(records, log);
+
+  printf("replay: RTL %016" PRIx64 ", run %u, %zu trace records, %zu jobs and %zu records in the log\n", kBuildId,
+         w.run, records.size(), log.jobs.size(), log.records.size());
+  printf("replay: window of %" PRIu64 " cycles, %s\n", w.end,
+         w.dropped ? "ended by a records-dropped record" : "64 cycles past its last record");
+  printf("replay: seed %u, flops without reset random, block RAM %s\n", opt.seed,
+         opt.memories == MemoryStart::Random ? "random" : "as the DP16KD model loads it (INITVAL, zero)");
+  fflush(stdout);
+
+  CoreHarness core(opt.seed, opt.memories);
+  if (opt.memories == MemoryStart::Random) {
+    if (core.memories_filled() == 0) refuse("no block RAM contents were found to fill (the build has no public memory)");
+    printf("replay: %zu DP16KD blocks filled with random bits\n", core.memories_filled());
+  }
+
+  // Board side of the ports
+  bool core_reset = true;
+  const LogJob* offered = nullptr;
+  uint32_t offered_id = 0;
+  bool header = false;
+  size_t word = 0;
+  unsigned request_cycles = 0;
+  RegisterRise access;
+  bool ready = w.start_ready;
+  uint64_t span_start = 0;
+  const Span* span = nullptr;
+
+  // Counts and the log comparison
+  uint64_t grants = 0, completions = 0, retries = 0, record_ends = 0, aborted = 0, flushed = 0;
+  size_t next_log = 0, replay_records = 0;
+  std::vector<uint8_t> current;
+  bool phase_before = false;
+  int errors_before = core.design_errors();
+  std::vector<uint64_t> assertions;
+  for (auto& r : w.resets)
+    if (r.second) assertions.push_back(r.first);
+
+  for (uint64_t c = 0; c < w.end; c++) {
+    // Core reset from its records; the job buffer and the bridge follow it
+    auto reset = w.resets.find(c);
+    if (reset != w.resets.end()) {
+      core_reset = reset->second;
+      if (core_reset) {
+        offered = nullptr;
+        request_cycles = 0;
+      }
+    }
+
+    // Job port
+    auto rise = w.jobs.find(c);
+    if (rise != w.jobs.end()) {
+      if (offered)
+        differs(c, "job port", text("job %08x rises", rise->second.id),
+                text("job %08x still offered with %zu of its words not taken", offered_id,
+                     (offered->bytes.size() + 7) / 8 - (header ? 0 : word)));
+      offered = &log.jobs.at(rise->second.id);
+      offered_id = rise->second.id;
+      header = true;
+      word = 0;
+      if (opt.verbose) printf("%" PRIu64 ": job %08x\n", c, offered_id);
+    }
+    CoreInputs in;
+    in.rst_core_n = !core_reset;
+    in.job_valid = offered != nullptr;
+    if (offered && header) {
+      in.job_data = uint64_t(offered->bytes.size()) | (uint64_t(offered_id) << 16) | (uint64_t(offered->zlib) << 48);
+    } else if (offered) {
+      for (size_t b = 0; b < 8 && word * 8 + b < offered->bytes.size(); b++)
+        in.job_data |= uint64_t(offered->bytes[word * 8 + b]) << (8 * b);
+    }
+
+    // Register port, one csr_clk cycle of request per record
+    auto request = w.registers.find(c);
+    if (request != w.registers.end()) {
+      access = request->second;
+      request_cycles = core_reset ? 0 : 2;
+      if (opt.verbose)
+        printf("%" PRIu64 ": register %s %03x %08x\n", c, access.write ? "write" : "read", access.address,
+               access.data);
+    }
+    in.csr_request = request_cycles > 0 && access.address < 64;
+    in.csr_write = access.write;
+    in.csr_address = uint8_t((access.address & 0x3F) << 2);
+    in.csr_write_data = access.data;
+
+    // res_ready from the spans, held between them
+    auto opened = w.spans.find(c);
+    if (opened != w.spans.end()) {
+      span = &opened->second;
+      span_start = c;
+    }
+    bool in_span = span && c < span_start + kSpanCycles;
+    if (in_span) ready = (span->ready >> (c - span_start)) & 1;
+    in.res_ready = ready;
+    bool board_end = in_span && ((span->ends >> (c - span_start)) & 1);
+
+    CoreOutputs out = core.begin_cycle(in);
+
+    // The bridge raises csr_request only after a csr_clk edge
+    if (request != w.registers.end() && !phase_before)
+      differs(c, "csr_phase in the cycle before a REGISTER record", "1", "0");
+
+    // Taps
+    compare_grant(c, at(w.grants, c), out.grant);
+    compare_completion(c, at(w.completions, c), out.completion);
+    compare_retry(c, at(w.retries, c), out.retry);
+    grants += out.grant.valid;
+    completions += out.completion.valid;
+    retries += out.retry.valid;
+    if (opt.verbose && out.grant.valid) printf("%" PRIu64 ": grant %08x engine %u\n", c, out.grant.job_id, out.grant.engine);
+    if (opt.verbose && out.completion.valid)
+      printf("%" PRIu64 ": completion %08x code %02x\n", c, out.completion.job_id, out.completion.code);
+    if (opt.verbose && out.retry.valid) printf("%" PRIu64 ": retry %08x\n", c, out.retry.job_id);
+
+    // Record ends against the spans
+    bool replay_end = out.res_valid && in.res_ready && out.res_last;
+    if (replay_end != board_end) differs(c, "record end", board_end ? "1" : "0", replay_end ? "1" : "0");
+    record_ends += replay_end;
+
+    // Whole records against the log
+    if (out.res_valid && in.res_ready) {
+      for (int b = 0; b < 8; b++) current.push_back(uint8_t(out.res_data >> (8 * b)));
+      if (out.res_last) {
+        if (out.res_abort) {
+          aborted++;
+        } else {
+          replay_records++;
+          uint32_t id = current.size() >= 12 ? uint32_t(current[8]) | uint32_t(current[9]) << 8 |
+                                                   uint32_t(current[10]) << 16 | uint32_t(current[11]) << 24
+                                             : 0;
+          bool flushable = std::any_of(assertions.begin(), assertions.end(),
+                                       [&](uint64_t a) { return a > c && a - c < kFlushCycles; });
+          bool same = next_log < log.records.size() && log.records[next_log].bytes == current;
+          if (same) {
+            next_log++;
+          } else if (flushable) {
+            flushed++;
+          } else if (next_log >= log.records.size()) {
+            differs(c, text("record %zu", next_log), "none in the log", text("record of job %08x", id));
+          } else {
+            const std::vector<uint8_t>& board = log.records[next_log].bytes;
+            size_t k = 0;
+            while (k < board.size() && k < current.size() && board[k] == current[k]) k++;
+            std::string field = text("record %zu (log line %zu, job %08x) byte %zu", next_log,
+                                     log.records[next_log].line, id, k);
+            differs(c, field, k < board.size() ? text("%02x", board[k]) : "past its end",
+                    k < current.size() ? text("%02x", current[k]) : "past its end");
+          }
+          if (opt.verbose) printf("%" PRIu64 ": record of job %08x, %zu bytes\n", c, id, current.size());
+        }
+        current.clear();
+      }
+    }
+    if (core_reset) current.clear();
+
+    // Edge that ends the cycle
+    if (offered && out.job_ready) {
+      if (header) {
+        header = false;
+        word = 0;
+      } else if (++word == (offered->bytes.size() + 7) / 8) {
+        offered = nullptr;
+      }
+    }
+    if (request_cycles) request_cycles--;
+    phase_before = out.csr_phase;
+    core.end_cycle();
+    if (core.design_errors() != errors_before)
+      differs(c, "design assertion", "none", text("%d assertion errors, printed above", core.design_errors() - errors_before));
+  }
+
+  // A whole window accounts for every record of the log
+  if (!w.dropped && next_log < log.records.size())
+    differs(w.end, "records", text("%zu in the log", log.records.size()), text("%zu matched", next_log));
+
+  printf("replay: %zu records compared with the log, %" PRIu64 " aborted, %" PRIu64
+         " left out of the log by a core reset\n",
+         next_log, aborted, flushed);
+  printf("REPLAY AGREES: window of %" PRIu64 " cycles, %" PRIu64 " grants, %" PRIu64 " completions, %" PRIu64
+         " retries, %" PRIu64 " record ends, %zu records\n",
+         w.end, grants, completions, retries, record_ends, next_log);
+  return 0;
+}
