@@ -11,6 +11,7 @@ REPLAY_LIB     := $(REPLAY_OBJ)/Vverify_core__ALL.a
 REPLAY_SELF    := $(REPLAY_BUILD)/selftest
 REPLAY_PLAN    := tests/cases/replay/window.def
 REPLAY_CASES   := tests/cases/replay/plants.txt
+REPLAY_WRONG   := tests/cases/replay/plants_wrong.txt
 
 # The core on the FPGA cells, as the chip builds it
 REPLAY_RTL     := rtl/core/verify_pkg.sv $(filter-out rtl/core/verify_pkg.sv,$(sort $(wildcard rtl/core/*.sv))) \
@@ -65,9 +66,24 @@ replay-build: $(REPLAY_BIN) $(REPLAY_GEN)
 # ----------------------------------------------------------------------------
 
 # A window generated on the same core without the chip must replay in
-# agreement, and every planted case must get its own verdict
+# agreement, and every planted case must get its own verdict. The driver
+# must reject wrong expectations, and the generator's own model check a
+# record with a flipped payload bit.
 replay-selftest: replay-build
 	@rm -rf $(REPLAY_SELF) && mkdir -p $(REPLAY_SELF)
 	$(REPLAY_GEN) --plan $(REPLAY_PLAN) --trace $(REPLAY_SELF)/window.trace --log $(REPLAY_SELF)/window.log
 	python3 replay/selftest.py --replay $(REPLAY_BIN) --trace $(REPLAY_SELF)/window.trace \
 	    --log $(REPLAY_SELF)/window.log --cases $(REPLAY_CASES) --work $(REPLAY_SELF)/cases
+	@if python3 replay/selftest.py --replay $(REPLAY_BIN) --trace $(REPLAY_SELF)/window.trace \
+	      --log $(REPLAY_SELF)/window.log --cases $(REPLAY_WRONG) --work $(REPLAY_SELF)/wrong \
+	      > $(REPLAY_SELF)/wrong.log; then \
+	    echo "replay self-test: FAIL, the driver passed wrong expectations"; cat $(REPLAY_SELF)/wrong.log; exit 1; fi
+	@test "$$(grep -c '^plant .*: FAIL, REPLAY' $(REPLAY_SELF)/wrong.log)" = "$$(grep -c '^[a-z_]* *|' $(REPLAY_WRONG))" || \
+	    { echo "replay self-test: FAIL, the driver missed a wrong expectation"; cat $(REPLAY_SELF)/wrong.log; exit 1; }
+	@echo "replay self-test: driver rejects $$(grep -c '^plant' $(REPLAY_SELF)/wrong.log) wrong expectations"
+	@if $(REPLAY_GEN) --plan $(REPLAY_PLAN) --trace $(REPLAY_SELF)/plant.trace --log $(REPLAY_SELF)/plant.log \
+	      --plant-record 3 > $(REPLAY_SELF)/plant.out 2>&1; then \
+	    echo "replay self-test: FAIL, a flipped record passed the generator's model check"; exit 1; fi
+	@grep -q " 1 records failed the model" $(REPLAY_SELF)/plant.out || \
+	    { echo "replay self-test: FAIL, the generator failed for another reason"; tail -n 3 $(REPLAY_SELF)/plant.out; exit 1; }
+	@echo "replay self-test: generator plant caught, $$(grep -m1 'fails:' $(REPLAY_SELF)/plant.out)"

@@ -350,8 +350,9 @@ int main(int argc, char** argv) {
     if (rise != w.jobs.end()) {
       if (offered)
         differs(c, "job port", text("job %08x rises", rise->second.id),
-                text("job %08x still offered with %zu of its words not taken", offered_id,
-                     (offered->bytes.size() + 7) / 8 - (header ? 0 : word)));
+                header ? text("job %08x still offered, its header not taken", offered_id)
+                       : text("job %08x still offered, %zu of its words not taken", offered_id,
+                              (offered->bytes.size() + 7) / 8 - word));
       offered = &log.jobs.at(rise->second.id);
       offered_id = rise->second.id;
       header = true;

@@ -147,6 +147,83 @@ def plant(kind, args, trace, log_lines):
         values.update(index=index, cycle=cycle_of(records[index]), job=job)
         log_lines = [text for text in log_lines if not text.startswith("job " + job + " ")]
 
+    elif kind == "xor":
+        event, offset, mask = EVENTS[args[0]], int(args[1]), int(args[2], 0)
+        picks = [i for i, r in enumerate(records) if r[6] == event]
+        index = middle(picks, args[0] + " record")
+        values.update(index=index, cycle=cycle_of(records[index]), job="%08x" % word(records[index], 8))
+        records[index][offset] ^= mask
+
+    elif kind == "duplicate":
+        event = EVENTS[args[0]]
+        index = middle([i for i, r in enumerate(records) if r[6] == event], args[0] + " record")
+        values.update(index=index + 1, cycle=cycle_of(records[index]))
+        records.insert(index + 1, bytearray(records[index]))
+
+    elif kind == "shift":
+        event, delta = EVENTS[args[0]], int(args[1])
+        index = middle([i for i, r in enumerate(records) if r[6] == event], args[0] + " record")
+        values["cycle"] = cycle_of(records[index]) + delta
+        records[index][0:6] = values["cycle"].to_bytes(6, "little")
+
+    elif kind == "overlap-span":
+        spans = [i for i, r in enumerate(records) if r[6] == EVENTS["RESULT_PORT"]]
+        position = len(spans) // 2
+        if position < 1:
+            raise PlantError("the window has fewer than two spans")
+        values["cycle"] = cycle_of(records[spans[position - 1]]) + 8
+        records[spans[position]][0:6] = values["cycle"].to_bytes(6, "little")
+
+    elif kind == "job-early":
+        # A job that rises while the job before it, of 256 bytes or more,
+        # still holds the port
+        jobs = [i for i, r in enumerate(records) if r[6] == EVENTS["JOB"]]
+        picks = [b for a, b in zip(jobs, jobs[1:])
+                 if int.from_bytes(records[a][12:14], "little") & 0x1FFF >= 256]
+        index = middle(picks, "JOB record after a long job")
+        before = jobs[jobs.index(index) - 1]
+        values.update(cycle=cycle_of(records[before]) + 2, job="%08x" % word(records[index], 8))
+        records[index][0:6] = values["cycle"].to_bytes(6, "little")
+
+    elif kind == "drop-at":
+        index = len(records) // 2
+        values["cycle"] = cycle_of(records[index])
+        dropped = bytearray(RECORD)
+        dropped[0:6] = values["cycle"].to_bytes(6, "little")
+        dropped[6] = EVENTS["RECORDS_DROPPED"]
+        dropped[14] = 1
+        records.append(dropped)
+
+    elif kind == "log-run":
+        n = next(n for n, text in enumerate(log_lines) if text.startswith("run "))
+        log_lines[n] = "run " + args[0]
+
+    elif kind in ("log-cut-record", "log-offset"):
+        lines = [n for n, text in enumerate(log_lines) if text.startswith("record ")]
+        n = middle(lines, "record in the log")
+        keyword, stream_offset, data = log_lines[n].split(" ")
+        values["line"] = n + 1
+        if kind == "log-cut-record":
+            values["bytes"] = len(data) // 2 - 8
+            values["length"] = len(data) // 2
+            data = data[:-16]
+        else:
+            values["offset"] = stream_offset = "%08x" % (int(stream_offset, 16) + 8)
+        log_lines[n] = " ".join([keyword, stream_offset, data])
+
+    elif kind == "log-extra-record":
+        lines = [n for n, text in enumerate(log_lines) if text.startswith("record ")]
+        keyword, stream_offset, data = log_lines[lines[-1]].split(" ")
+        copy = " ".join([keyword, "%08x" % (int(stream_offset, 16) + len(data) // 2), data])
+        log_lines.insert(lines[-1] + 1, copy)
+        values.update(count=len(lines) + 1, matched=len(lines))
+
+    elif kind == "log-drop-last-record":
+        lines = [n for n, text in enumerate(log_lines) if text.startswith("record ")]
+        data = bytearray.fromhex(log_lines[lines[-1]].split(" ")[2])
+        values.update(index=len(lines) - 1, job="%08x" % int.from_bytes(data[8:12], "little"))
+        del log_lines[lines[-1]]
+
     else:
         raise PlantError("unknown plant " + kind)
 

@@ -445,6 +445,7 @@ struct Options {
   std::string trace;
   std::string log;
   uint32_t seed = 0;
+  long plant_record = -1;
 };
 
 }  // namespace
@@ -462,8 +463,10 @@ int main(int argc, char** argv) {
     else if (a == "--trace") opt.trace = value();
     else if (a == "--log") opt.log = value();
     else if (a == "--seed") opt.seed = uint32_t(number(value(), a));
+    else if (a == "--plant-record") opt.plant_record = long(number(value(), a));
     else if (a == "--help") {
-      printf("usage: replay-generate --plan FILE --trace FILE --log FILE [--corpus FILE] [--seed N]\n");
+      printf("usage: replay-generate --plan FILE --trace FILE --log FILE [--corpus FILE] [--seed N]\n"
+             "                       [--plant-record N]\n");
       return 0;
     } else die("unknown option " + a);
   }
@@ -738,6 +741,13 @@ int main(int argc, char** argv) {
     log.record(uint32_t(record_offset), r.bytes);
     record_offset += r.bytes.size();
     logged.push_back(std::move(r));
+  }
+
+  // Planted: one payload bit of a logged record, which the model check must find
+  if (opt.plant_record >= 0) {
+    if (size_t(opt.plant_record) >= logged.size() || logged[size_t(opt.plant_record)].bytes.size() <= 40)
+      die("no record " + std::to_string(opt.plant_record) + " with a payload to plant in");
+    logged[size_t(opt.plant_record)].bytes[40] ^= 0x01;
   }
 
   // Every logged record against the model, as the host program checks it
