@@ -105,29 +105,45 @@ Log
 ---
 
 The log is a text file of one item a line, each line led by a keyword, with
-fields separated by single spaces and bytes written as lower-case
-hexadecimal. Table 17.4 gives the lines. A job is logged once, when it is
-first sent, and a record once, when it is first complete, so a job or a
-stream byte that the link sends again never appears twice.
+fields separated by single spaces. Numbers in hexadecimal are written in
+lower case with the stated number of digits, and decimal numbers without
+leading zeros. A run of bytes is one field of two hexadecimal digits a byte,
+byte 0 first. Table 17.4 gives the lines. The log line comes first, and the
+board and run lines each appear once. A job is logged once, when it is first
+sent, and a record once, when it is first complete, so a job or a stream byte
+that the link sends again never appears twice.
 
 .. table:: Table 17.4 Log lines
 
    ========  ============================================================================
    Keyword   Fields
    ========  ============================================================================
-   log       format version (1)
-   board     SYS_ID, CORE_ID and BUILD_ID as read at the start, in hexadecimal
-   run       run number (SYS_RUN after the run restart), or "none" for a run without
-             a restart
-   job       identifier (8 digits), raw or zlib, length n, the n job bytes
-   fault     fault name, FAULT_ARM value, FAULT_STREAM value, FAULT_ENGINE value, and
-             the number of jobs sent before it was armed
+   log       format version, 1
+   board     SYS_ID and CORE_ID (8 digits each) and BUILD_ID (16 digits) as read at the
+             start
+   run       run number in decimal (SYS_RUN after the run restart), or "none" for a run
+             without a restart
+   job       identifier (8 digits), raw or zlib, length n in decimal (1 to 4096), the n
+             job bytes
+   fault     fault name of Interfaces table 2.3, the FAULT_ARM, FAULT_STREAM and
+             FAULT_ENGINE values written (8 digits each), and the number of jobs sent
+             before it was armed, in decimal
    reset     number of jobs sent before a core reset alone, and its length in register
-             round trips
+             round trips, in decimal
    record    result stream offset (8 digits), the record bytes
    trace     name of the trace file read after the run, and its first and end words
+             (8 digits each)
    end       jobs, records, records failed, in decimal
    ========  ============================================================================
+
+For example, a one-byte raw job and the start of a log read as follows.
+
+.. code-block:: text
+
+   log 1
+   board 54560100 54560001 7fd239d619e0221b
+   run 3
+   job 4a16cc89 raw 1 61
 
 The trace file holds the trace words as read, from word 0 of the region to
 TRACE_WRITE, as raw bytes, so record r of the window lies at byte 16r.

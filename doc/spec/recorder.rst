@@ -68,7 +68,10 @@ falls of job_valid and of csr_request are not recorded, because the job port
 holds job_valid until the job's last word is taken and the register bridge
 lowers csr_request by a fixed rule (Interfaces, section 2). The job words are
 not recorded either, since the host program logs every job and replay takes
-it from the log by its identifier.
+it from the log by its identifier. The register record is taken at the
+bridge, ahead of the top level's range gate, so it holds the word address of
+every access to the core page, also of those that the top level answers
+itself.
 
 .. table:: Table 16.1 Recorded events
 
@@ -78,7 +81,8 @@ it from the log by its identifier.
    window start  cycle 0 of a window                                       10 WINDOW_START
    core reset    each change of the sampled core reset flop                14 CORE_RESET
    job           each cycle in which job_valid rises                       11 JOB
-   register      each cycle in which csr_request rises                     12 REGISTER
+   register      each cycle in which the register bridge raises            12 REGISTER
+                 csr_request
    result port   a span of 32 cycles, opened by a change of res_ready or   13 RESULT_PORT
                  a record end taken (res_valid, res_ready and res_last)
    grant         trace_grant_valid (section 9)                             01 GRANT
@@ -116,7 +120,8 @@ samples at the clk_core edge that ends cycle c.
    11 JOB              8-11   job identifier (job_data bits 47:16 of the header)
                        12-13  bits 12:0 job length n, bit 15 ZLIB (job_data bit 48)
    12 REGISTER         7      bit 0 csr_write
-                       8-9    csr_address (bits 11:0)
+                       8-9    word address in the core page (the bridge's csr_address,
+                              bits 11:0)
                        12-15  csr_write_data
    13 RESULT_PORT      8-11   bit i: res_ready in cycle c + i
                        12-15  bit i: a record end taken in cycle c + i
