@@ -221,6 +221,8 @@ void LogWriter::board(uint32_t sys_id, uint32_t core_id, uint64_t build_id) {
 
 void LogWriter::run(unsigned number) { line("run %u", number); }
 
+void LogWriter::run_without_restart() { line("run none"); }
+
 void LogWriter::job(uint32_t id, bool zlib, const std::vector<uint8_t>& bytes) {
   line("job %08x %s %zu %s", id, zlib ? "zlib" : "raw", bytes.size(), hex_bytes(bytes).c_str());
 }

@@ -47,6 +47,7 @@ class LogWriter {
   LogWriter();
   void board(uint32_t sys_id, uint32_t core_id, uint64_t build_id);
   void run(unsigned number);
+  void run_without_restart();
   void job(uint32_t id, bool zlib, const std::vector<uint8_t>& bytes);
   void fault(const std::string& name, uint32_t arm, uint32_t stream, uint32_t engine, uint64_t jobs_sent);
   void reset(uint64_t jobs_sent, unsigned round_trips);

@@ -194,6 +194,20 @@ def plant(kind, args, trace, log_lines):
         dropped[14] = 1
         records.append(dropped)
 
+    elif kind == "log-version":
+        log_lines[0] = "log " + args[0]
+
+    elif kind in ("log-job-twice", "log-job-short"):
+        lines = [n for n, text in enumerate(log_lines) if text.startswith("job ")]
+        n = middle(lines, "job in the log")
+        values.update(line=n + 2 if kind == "log-job-twice" else n + 1, job=log_lines[n].split(" ")[1])
+        if kind == "log-job-twice":
+            log_lines.insert(n + 1, log_lines[n])
+        else:
+            keyword, job, form, length, data = log_lines[n].split(" ")
+            values["length"] = length
+            log_lines[n] = " ".join([keyword, job, form, length, data[:-2]])
+
     elif kind == "log-run":
         n = next(n for n, text in enumerate(log_lines) if text.startswith("run "))
         log_lines[n] = "run " + args[0]

@@ -504,7 +504,7 @@ int main(int argc, char** argv) {
     log = LogWriter();
     log.board(kSysId, kCoreId, kBuildId);
     if (restarted) log.run(run);
-    else log.run(0);
+    else log.run_without_restart();
     run_jobs.clear();
     logged.clear();
     record_offset = 0;

@@ -37,7 +37,7 @@ ready       high
 gap         5
 jobs        12 text mixed 1 4096
 poll        CORE_STATUS 3
-write       JOB_QUERY 0x4a10003b
+write       JOB_QUERY 0x4a16cc89
 read        JOB_STATUS
 wait        taken 6
 ready       low
