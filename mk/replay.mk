@@ -10,6 +10,7 @@ REPLAY_GEN     := $(REPLAY_BUILD)/replay-generate
 REPLAY_LIB     := $(REPLAY_OBJ)/Vverify_core__ALL.a
 REPLAY_SELF    := $(REPLAY_BUILD)/selftest
 REPLAY_PLAN    := tests/cases/replay/window.def
+REPLAY_CHIP_PLAN := tests/cases/replay/chip_reset.def
 REPLAY_CASES   := tests/cases/replay/plants.txt
 REPLAY_WRONG   := tests/cases/replay/plants_wrong.txt
 
@@ -74,6 +75,10 @@ replay-selftest: replay-build
 	$(REPLAY_GEN) --plan $(REPLAY_PLAN) --trace $(REPLAY_SELF)/window.trace --log $(REPLAY_SELF)/window.log
 	python3 replay/selftest.py --replay $(REPLAY_BIN) --trace $(REPLAY_SELF)/window.trace \
 	    --log $(REPLAY_SELF)/window.log --cases $(REPLAY_CASES) --work $(REPLAY_SELF)/cases
+	$(REPLAY_GEN) --plan $(REPLAY_CHIP_PLAN) --trace $(REPLAY_SELF)/chip.trace --log $(REPLAY_SELF)/chip.log
+	$(REPLAY_BIN) --trace $(REPLAY_SELF)/chip.trace --log $(REPLAY_SELF)/chip.log --seed 5 --memories random \
+	    > $(REPLAY_SELF)/chip.out || { tail -n 1 $(REPLAY_SELF)/chip.out; exit 1; }
+	@grep "^REPLAY AGREES" $(REPLAY_SELF)/chip.out | sed 's/^/window from the chip reset: /'
 	@if python3 replay/selftest.py --replay $(REPLAY_BIN) --trace $(REPLAY_SELF)/window.trace \
 	      --log $(REPLAY_SELF)/window.log --cases $(REPLAY_WRONG) --work $(REPLAY_SELF)/wrong \
 	      > $(REPLAY_SELF)/wrong.log; then \

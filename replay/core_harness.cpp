@@ -22,8 +22,7 @@ CoreHarness::CoreHarness(uint32_t seed, MemoryStart memories) {
   context_->errorLimit(1 << 30);
   core_ = std::make_unique<Vverify_core>(context_.get(), "verify_core");
 
-  // Time 0 runs the initial blocks, then the reset is asserted by an edge
-  // of its own so that every asynchronous clear acts
+  // Time 0 runs the initial blocks
   core_->clk_core = 0;
   core_->rst_core_n = 1;
   core_->job_valid = 0;
@@ -31,9 +30,22 @@ CoreHarness::CoreHarness(uint32_t seed, MemoryStart memories) {
   core_->csr_request = 0;
   core_->eval();
   if (memories == MemoryStart::Random) fill_memories(seed);
+
+  // A unit's reset stage that starts low from its random value gives that
+  // unit no falling edge, so its flops are only cleared at a clock edge.
+  // The core is therefore held in reset for a few edges before cycle 0, as
+  // it is on the board for longer.
   context_->timeInc(1);
   core_->rst_core_n = 0;
   core_->eval();
+  for (int edge = 0; edge < kResetEdges; edge++) {
+    context_->timeInc(1);
+    core_->clk_core = 1;
+    core_->eval();
+    context_->timeInc(1);
+    core_->clk_core = 0;
+    core_->eval();
+  }
 }
 
 CoreHarness::~CoreHarness() {

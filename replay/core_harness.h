@@ -59,6 +59,9 @@ struct CoreOutputs {
 
 enum class MemoryStart { Model, Random };
 
+// Clock edges with the core in reset before cycle 0
+constexpr int kResetEdges = 4;
+
 // Flops and variables without a reset take random values from the seed
 // (Verilator --x-initial unique with random reset). The block RAM model loads
 // its INITVAL contents, zero, at time 0; MemoryStart::Random then overwrites

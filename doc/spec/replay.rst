@@ -18,7 +18,9 @@ is c, so the window start record is in cycle 0. A cycle begins with a
 clk_core edge and ends with the next, at which the core samples its inputs.
 Replay sets the inputs of cycle c after the edge that begins it and reads
 the outputs of cycle c before the edge that ends it. The core reset is
-asserted at time 0, before the first edge.
+asserted at time 0 and held for four clk_core edges before cycle 0. In
+simulation a unit whose reset stage starts low from its random value sees no
+falling reset edge, and its flops are cleared only at a clock edge.
 
 Replay drives every input of verify_core in every cycle of the window from
 the records of section 16, as table 18.1 gives it.
