@@ -92,3 +92,34 @@ replay-selftest: replay-build
 	@grep -q " 1 records failed the model" $(REPLAY_SELF)/plant.out || \
 	    { echo "replay self-test: FAIL, the generator failed for another reason"; tail -n 3 $(REPLAY_SELF)/plant.out; exit 1; }
 	@echo "replay self-test: generator plant caught, $$(grep -m1 'fails:' $(REPLAY_SELF)/plant.out)"
+
+# ----------------------------------------------------------------------------
+# Memory written before the window, outside CI
+# ----------------------------------------------------------------------------
+
+# A matcher copy that takes a head table candidate at or past the current
+# position compares the job with history bytes left by earlier jobs. The
+# generator's core carries those from the run before the window and the
+# replay's does not, so the replay of its window must differ.
+REPLAY_PLANT        := $(REPLAY_BUILD)/memory-plant
+REPLAY_MEMORY_PLANT := s/ \&\& candidate_now < stage_index\[4\])/)/
+
+.PHONY: replay-memory-plant
+FULL_RUNS += replay-memory-plant
+
+replay-memory-plant:
+	@rm -rf $(REPLAY_PLANT) && mkdir -p $(REPLAY_PLANT)/rtl
+	cp rtl/core/*.sv $(REPLAY_PLANT)/rtl/
+	sed -i '$(REPLAY_MEMORY_PLANT)' $(REPLAY_PLANT)/rtl/engine_matcher.sv
+	@! cmp -s rtl/core/engine_matcher.sv $(REPLAY_PLANT)/rtl/engine_matcher.sv || \
+	    { echo "replay memory plant: FAIL, not planted"; exit 1; }
+	$(MAKE) --no-print-directory replay-build REPLAY_BUILD=$(REPLAY_PLANT)/build \
+	    REPLAY_RTL="$(patsubst rtl/core/%,$(REPLAY_PLANT)/rtl/%,$(REPLAY_RTL))"
+	$(REPLAY_PLANT)/build/replay-generate --plan $(REPLAY_PLAN) --trace $(REPLAY_PLANT)/window.trace \
+	    --log $(REPLAY_PLANT)/window.log
+	@if $(REPLAY_PLANT)/build/talavera-replay --trace $(REPLAY_PLANT)/window.trace \
+	      --log $(REPLAY_PLANT)/window.log > $(REPLAY_PLANT)/replay.out; then \
+	    echo "replay memory plant: FAIL, a core that reads memory of an earlier run replayed in agreement"; exit 1; fi
+	@grep -q "^REPLAY DIFFERS at cycle" $(REPLAY_PLANT)/replay.out || \
+	    { echo "replay memory plant: FAIL, no difference reported"; tail -n 3 $(REPLAY_PLANT)/replay.out; exit 1; }
+	@echo "replay memory plant: caught, $$(grep '^REPLAY DIFFERS' $(REPLAY_PLANT)/replay.out)"
