@@ -90,77 +90,79 @@ bool read_log(const std::string& path, HostLog& log, std::string& error) {
   };
   while (std::getline(in, line)) {
     number++;
-    std::vector<std::string> f = split(line);
-    const std::string& keyword = f[0];
-    uint64_t a = 0, b = 0, c = 0, d = 0;
+    std::vector<std::string> fields = split(line);
+    const std::string& keyword = fields[0];
+    uint64_t first = 0, second = 0, third = 0, fourth = 0;
     if (!seen_version && keyword != "log") return fail("the log does not begin with a log line");
     if (keyword == "log") {
-      if (seen_version || f.size() != 2 || !decimal_field(f[1], a)) return fail("does not parse as a log line");
-      if (a != kLogVersion) return fail("format version " + f[1] + ", replay reads version 1");
+      if (seen_version || fields.size() != 2 || !decimal_field(fields[1], first))
+        return fail("does not parse as a log line");
+      if (first != kLogVersion) return fail("format version " + fields[1] + ", replay reads version 1");
       seen_version = true;
     } else if (keyword == "board") {
-      if (seen_board || f.size() != 4 || !hex_field(f[1], 8, a) || !hex_field(f[2], 8, b) ||
-          !hex_field(f[3], 16, c))
+      if (seen_board || fields.size() != 4 || !hex_field(fields[1], 8, first) || !hex_field(fields[2], 8, second) ||
+          !hex_field(fields[3], 16, third))
         return fail("does not parse as a board line");
-      log.sys_id = uint32_t(a);
-      log.core_id = uint32_t(b);
-      log.build_id = c;
+      log.sys_id = uint32_t(first);
+      log.core_id = uint32_t(second);
+      log.build_id = third;
       seen_board = true;
     } else if (keyword == "run") {
-      if (seen_run || f.size() != 2) return fail("does not parse as a run line");
-      if (f[1] == "none") {
+      if (seen_run || fields.size() != 2) return fail("does not parse as a run line");
+      if (fields[1] == "none") {
         log.run_restarted = false;
       } else {
-        if (!decimal_field(f[1], a) || a > 255) return fail("does not parse as a run line");
+        if (!decimal_field(fields[1], first) || first > 255) return fail("does not parse as a run line");
         log.run_restarted = true;
-        log.run = unsigned(a);
+        log.run = unsigned(first);
       }
       seen_run = true;
     } else if (keyword == "job") {
       LogJob job;
-      if (f.size() != 5 || !hex_field(f[1], 8, a) || (f[2] != "raw" && f[2] != "zlib") ||
-          !decimal_field(f[3], b) || !byte_field(f[4], job.bytes))
+      if (fields.size() != 5 || !hex_field(fields[1], 8, first) || (fields[2] != "raw" && fields[2] != "zlib") ||
+          !decimal_field(fields[3], second) || !byte_field(fields[4], job.bytes))
         return fail("does not parse as a job line");
-      if (b < 1 || b > 4096) return fail("job length " + f[3] + " is outside 1 to 4096");
-      if (job.bytes.size() != b)
-        return fail("job of length " + f[3] + " carries " + std::to_string(job.bytes.size()) + " bytes");
-      job.id = uint32_t(a);
-      job.zlib = f[2] == "zlib";
+      if (second < 1 || second > 4096) return fail("job length " + fields[3] + " is outside 1 to 4096");
+      if (job.bytes.size() != second)
+        return fail("job of length " + fields[3] + " carries " + std::to_string(job.bytes.size()) + " bytes");
+      job.id = uint32_t(first);
+      job.zlib = fields[2] == "zlib";
       job.line = number;
-      if (log.jobs.count(job.id)) return fail("job " + f[1] + " is logged twice");
+      if (log.jobs.count(job.id)) return fail("job " + fields[1] + " is logged twice");
       log.jobs[job.id] = std::move(job);
     } else if (keyword == "fault") {
-      if (f.size() != 6 || !fault_name(f[1]) || !hex_field(f[2], 8, a) || !hex_field(f[3], 8, b) ||
-          !hex_field(f[4], 8, c) || !decimal_field(f[5], d))
+      if (fields.size() != 6 || !fault_name(fields[1]) || !hex_field(fields[2], 8, first) ||
+          !hex_field(fields[3], 8, second) || !hex_field(fields[4], 8, third) || !decimal_field(fields[5], fourth))
         return fail("does not parse as a fault line");
     } else if (keyword == "reset") {
-      if (f.size() != 3 || !decimal_field(f[1], a) || !decimal_field(f[2], b))
+      if (fields.size() != 3 || !decimal_field(fields[1], first) || !decimal_field(fields[2], second))
         return fail("does not parse as a reset line");
     } else if (keyword == "record") {
       LogRecord record;
-      if (f.size() != 3 || !hex_field(f[1], 8, a) || !byte_field(f[2], record.bytes))
+      if (fields.size() != 3 || !hex_field(fields[1], 8, first) || !byte_field(fields[2], record.bytes))
         return fail("does not parse as a record line");
       if (record.bytes.size() < 32 || record.bytes.size() != record_length_from_header(record.bytes))
         return fail("record of " + std::to_string(record.bytes.size()) + " bytes, its header gives " +
                     std::to_string(record_length_from_header(record.bytes)));
-      if (have_offset && a != (next_offset & 0xFFFFFFFFu))
-        return fail("record at offset " + f[1] + " does not follow the record before it");
-      record.offset = uint32_t(a);
+      if (have_offset && first != (next_offset & 0xFFFFFFFFu))
+        return fail("record at offset " + fields[1] + " does not follow the record before it");
+      record.offset = uint32_t(first);
       record.line = number;
       have_offset = true;
-      next_offset = a + record.bytes.size();
+      next_offset = first + record.bytes.size();
       log.records.push_back(std::move(record));
     } else if (keyword == "trace") {
-      if (f.size() != 4 || f[1].empty() || !hex_field(f[2], 8, a) || !hex_field(f[3], 8, b))
+      if (fields.size() != 4 || fields[1].empty() || !hex_field(fields[2], 8, first) ||
+          !hex_field(fields[3], 8, second))
         return fail("does not parse as a trace line");
     } else if (keyword == "end") {
-      if (log.ended || f.size() != 4 || !decimal_field(f[1], a) || !decimal_field(f[2], b) ||
-          !decimal_field(f[3], c))
+      if (log.ended || fields.size() != 4 || !decimal_field(fields[1], first) || !decimal_field(fields[2], second) ||
+          !decimal_field(fields[3], third))
         return fail("does not parse as an end line");
       log.ended = true;
-      log.end_jobs = a;
-      log.end_records = b;
-      log.end_failed = c;
+      log.end_jobs = first;
+      log.end_records = second;
+      log.end_failed = third;
     } else {
       return fail("unknown keyword '" + keyword + "'");
     }

@@ -91,7 +91,7 @@ struct Window {
 };
 
 Window build_window(const std::vector<Record>& records, const HostLog& log) {
-  Window w;
+  Window window;
   if (records.empty()) refuse("the trace holds no record");
   const Record& start = records[0];
   if (start.event() != kEventWindowStart)
@@ -101,11 +101,11 @@ Window build_window(const std::vector<Record>& records, const HostLog& log) {
 
   // Every record must parse before anything is rebuilt
   for (size_t i = 0; i < records.size(); i++) {
-    const Record& r = records[i];
-    if (!known_event(r.event())) refuse(text("record %zu has the unknown event %02x", i, r.event()));
-    int reserved = reserved_byte_set(r);
-    if (reserved >= 0) refuse(record_name(i, r) + text(" has byte %d set outside its fields", reserved));
-    if (i > 0 && r.event() == kEventWindowStart) refuse(record_name(i, r) + " starts a second window");
+    const Record& record = records[i];
+    if (!known_event(record.event())) refuse(text("record %zu has the unknown event %02x", i, record.event()));
+    int reserved = reserved_byte_set(record);
+    if (reserved >= 0) refuse(record_name(i, record) + text(" has byte %d set outside its fields", reserved));
+    if (i > 0 && record.event() == kEventWindowStart) refuse(record_name(i, record) + " starts a second window");
   }
 
   // Identity of the RTL and of the run
@@ -117,83 +117,83 @@ Window build_window(const std::vector<Record>& records, const HostLog& log) {
   if (log.build_id != kBuildId)
     refuse(text("the log's board line carries BUILD_ID %016" PRIx64 ", and this replay is built from RTL %016" PRIx64,
                 log.build_id, kBuildId));
-  w.run = start.byte(7);
-  if (log.run_restarted && log.run != w.run)
-    refuse(text("the log is of run %u and the trace window of run %u", log.run, w.run));
-  w.start_in_reset = start.byte(8) & 1;
-  w.start_ready = start.byte(8) & 2;
-  if (!w.start_in_reset) refuse("the window starts with the core out of reset, so its state is not known");
+  window.run = start.byte(7);
+  if (log.run_restarted && log.run != window.run)
+    refuse(text("the log is of run %u and the trace window of run %u", log.run, window.run));
+  window.start_in_reset = start.byte(8) & 1;
+  window.start_ready = start.byte(8) & 2;
+  if (!window.start_in_reset) refuse("the window starts with the core out of reset, so its state is not known");
 
   // Window end: the first cycle that the trace may not hold in full
-  for (const Record& r : records) {
-    if (r.event() == kEventDropped && (!w.dropped || r.cycle() < w.end)) {
-      w.dropped = true;
-      w.end = r.cycle();
+  for (const Record& record : records) {
+    if (record.event() == kEventDropped && (!window.dropped || record.cycle() < window.end)) {
+      window.dropped = true;
+      window.end = record.cycle();
     }
-    w.last_record_cycle = std::max(w.last_record_cycle, r.cycle());
+    window.last_record_cycle = std::max(window.last_record_cycle, record.cycle());
   }
-  if (!w.dropped) w.end = w.last_record_cycle + kWindowTail;
+  if (!window.dropped) window.end = window.last_record_cycle + kWindowTail;
 
   // Events of the window
   for (size_t i = 1; i < records.size(); i++) {
-    const Record& r = records[i];
-    uint64_t c = r.cycle();
-    if (c >= w.end) continue;
+    const Record& record = records[i];
+    uint64_t c = record.cycle();
+    if (c >= window.end) continue;
     auto once = [&](auto& map, const auto& value) {
-      if (!map.emplace(c, value).second) refuse(record_name(i, r) + " is the second of its kind in its cycle");
+      if (!map.emplace(c, value).second) refuse(record_name(i, record) + " is the second of its kind in its cycle");
     };
-    switch (r.event()) {
+    switch (record.event()) {
       case kEventCoreReset:
-        once(w.resets, bool(r.byte(7) & 1));
+        once(window.resets, bool(record.byte(7) & 1));
         break;
       case kEventJob: {
         JobRise job;
-        job.id = r.word(8);
-        job.length = r.half(12) & 0x1FFF;
-        job.zlib = r.half(12) & 0x8000;
+        job.id = record.word(8);
+        job.length = record.half(12) & 0x1FFF;
+        job.zlib = record.half(12) & 0x8000;
         auto it = log.jobs.find(job.id);
         if (it == log.jobs.end())
-          refuse(record_name(i, r) + text(" carries job %08x, which the log does not hold", job.id));
+          refuse(record_name(i, record) + text(" carries job %08x, which the log does not hold", job.id));
         if (it->second.bytes.size() != job.length || it->second.zlib != job.zlib)
-          refuse(record_name(i, r) + text(" gives job %08x as %s of %u bytes, and the log as %s of %zu", job.id,
+          refuse(record_name(i, record) + text(" gives job %08x as %s of %u bytes, and the log as %s of %zu", job.id,
                                           job.zlib ? "zlib" : "raw", job.length, it->second.zlib ? "zlib" : "raw",
                                           it->second.bytes.size()));
-        once(w.jobs, job);
+        once(window.jobs, job);
         break;
       }
       case kEventRegister: {
         RegisterRise access;
-        access.write = r.byte(7) & 1;
-        access.address = r.half(8) & 0xFFF;
-        access.data = r.word(12);
-        once(w.registers, access);
+        access.write = record.byte(7) & 1;
+        access.address = record.half(8) & 0xFFF;
+        access.data = record.word(12);
+        once(window.registers, access);
         break;
       }
       case kEventResultPort:
-        once(w.spans, Span{r.word(8), r.word(12)});
+        once(window.spans, Span{record.word(8), record.word(12)});
         break;
-      case kEventGrant: once(w.grants, r); break;
-      case kEventCompletion: once(w.completions, r); break;
-      case kEventRetry: once(w.retries, r); break;
+      case kEventGrant: once(window.grants, record); break;
+      case kEventCompletion: once(window.completions, record); break;
+      case kEventRetry: once(window.retries, record); break;
       default: break;
     }
   }
 
   // Spans cover 32 cycles each and never overlap, and resets alternate
   uint64_t span_free = 0;
-  for (auto& s : w.spans) {
-    if (s.first < span_free)
-      refuse(text("the result port span of cycle %" PRIu64 " opens inside the span before it", s.first));
-    span_free = s.first + kSpanCycles;
+  for (auto& span : window.spans) {
+    if (span.first < span_free)
+      refuse(text("the result port span of cycle %" PRIu64 " opens inside the span before it", span.first));
+    span_free = span.first + kSpanCycles;
   }
   bool reset_level = true;
-  for (auto& r : w.resets) {
-    if (r.second == reset_level)
-      refuse(text("the core reset record of cycle %" PRIu64 " %s the core reset, which is already %s", r.first,
-                  r.second ? "asserts" : "releases", r.second ? "asserted" : "released"));
-    reset_level = r.second;
+  for (auto& reset : window.resets) {
+    if (reset.second == reset_level)
+      refuse(text("the core reset record of cycle %" PRIu64 " %s the core reset, which is already %s", reset.first,
+                  reset.second ? "asserts" : "releases", reset.second ? "asserted" : "released"));
+    reset_level = reset.second;
   }
-  return w;
+  return window;
 }
 
 // ----------------------------------------------------------------------------
@@ -268,47 +268,48 @@ void usage() {
 }  // namespace
 
 int main(int argc, char** argv) {
-  Options opt;
+  Options options;
   for (int i = 1; i < argc; i++) {
     std::string a = argv[i];
     auto value = [&]() -> std::string {
       if (i + 1 >= argc) refuse("option " + a + " needs a value");
       return argv[++i];
     };
-    if (a == "--trace") opt.trace = value();
-    else if (a == "--log") opt.log = value();
-    else if (a == "--seed") opt.seed = uint32_t(strtoul(value().c_str(), nullptr, 0));
+    if (a == "--trace") options.trace = value();
+    else if (a == "--log") options.log = value();
+    else if (a == "--seed") options.seed = uint32_t(strtoul(value().c_str(), nullptr, 0));
     else if (a == "--memories") {
       std::string mode = value();
-      if (mode == "model") opt.memories = MemoryStart::Model;
-      else if (mode == "random") opt.memories = MemoryStart::Random;
+      if (mode == "model") options.memories = MemoryStart::Model;
+      else if (mode == "random") options.memories = MemoryStart::Random;
       else refuse("--memories takes model or random, not " + mode);
-    } else if (a == "--verbose") opt.verbose = true;
+    } else if (a == "--verbose") options.verbose = true;
     else if (a == "--help") {
       usage();
       return 0;
     } else refuse("unknown option " + a);
   }
-  if (opt.trace.empty() || opt.log.empty()) refuse("both --trace and --log are needed");
+  if (options.trace.empty() || options.log.empty()) refuse("both --trace and --log are needed");
 
   std::string error;
   HostLog log;
-  if (!read_log(opt.log, log, error)) refuse(error);
+  if (!read_log(options.log, log, error)) refuse(error);
   std::vector<Record> records;
-  if (!read_trace(opt.trace, records, error)) refuse(error);
-  Window w = build_window(records, log);
+  if (!read_trace(options.trace, records, error)) refuse(error);
+  Window window = build_window(records, log);
 
   printf("replay: RTL %016" PRIx64 ", run %u, %zu trace records, %zu jobs and %zu records in the log\n", kBuildId,
-         w.run, records.size(), log.jobs.size(), log.records.size());
-  printf("replay: window of %" PRIu64 " cycles, %s\n", w.end,
-         w.dropped ? "ended by a records-dropped record" : "64 cycles past its last record");
-  printf("replay: seed %u, flops without reset random, block RAM %s\n", opt.seed,
-         opt.memories == MemoryStart::Random ? "random" : "as the DP16KD model loads it (INITVAL, zero)");
+         window.run, records.size(), log.jobs.size(), log.records.size());
+  printf("replay: window of %" PRIu64 " cycles, %s\n", window.end,
+         window.dropped ? "ended by a records-dropped record" : "64 cycles past its last record");
+  printf("replay: seed %u, flops without reset random, block RAM %s\n", options.seed,
+         options.memories == MemoryStart::Random ? "random" : "as the DP16KD model loads it (INITVAL, zero)");
   fflush(stdout);
 
-  CoreHarness core(opt.seed, opt.memories);
-  if (opt.memories == MemoryStart::Random) {
-    if (core.memories_filled() == 0) refuse("no block RAM contents were found to fill (the build has no public memory)");
+  CoreHarness core(options.seed, options.memories);
+  if (options.memories == MemoryStart::Random) {
+    if (core.memories_filled() == 0)
+      refuse("no block RAM contents were found to fill (the build has no public memory)");
     printf("replay: %zu DP16KD blocks filled with random bits\n", core.memories_filled());
   }
 
@@ -320,7 +321,7 @@ int main(int argc, char** argv) {
   size_t word = 0;
   unsigned request_cycles = 0;
   RegisterRise access;
-  bool ready = w.start_ready;
+  bool ready = window.start_ready;
   uint64_t span_start = 0;
   const Span* span = nullptr;
 
@@ -331,13 +332,13 @@ int main(int argc, char** argv) {
   bool phase_before = false;
   int errors_before = core.design_errors();
   std::vector<uint64_t> assertions;
-  for (auto& r : w.resets)
-    if (r.second) assertions.push_back(r.first);
+  for (auto& reset : window.resets)
+    if (reset.second) assertions.push_back(reset.first);
 
-  for (uint64_t c = 0; c < w.end; c++) {
+  for (uint64_t c = 0; c < window.end; c++) {
     // Core reset from its records; the job buffer and the bridge follow it
-    auto reset = w.resets.find(c);
-    if (reset != w.resets.end()) {
+    auto reset = window.resets.find(c);
+    if (reset != window.resets.end()) {
       core_reset = reset->second;
       if (core_reset) {
         offered = nullptr;
@@ -346,8 +347,8 @@ int main(int argc, char** argv) {
     }
 
     // Job port
-    auto rise = w.jobs.find(c);
-    if (rise != w.jobs.end()) {
+    auto rise = window.jobs.find(c);
+    if (rise != window.jobs.end()) {
       if (offered)
         differs(c, "job port", text("job %08x rises", rise->second.id),
                 header ? text("job %08x still offered, its header not taken", offered_id)
@@ -357,71 +358,73 @@ int main(int argc, char** argv) {
       offered_id = rise->second.id;
       header = true;
       word = 0;
-      if (opt.verbose) printf("%" PRIu64 ": job %08x\n", c, offered_id);
+      if (options.verbose) printf("%" PRIu64 ": job %08x\n", c, offered_id);
     }
-    CoreInputs in;
-    in.rst_core_n = !core_reset;
-    in.job_valid = offered != nullptr;
+    CoreInputs inputs;
+    inputs.rst_core_n = !core_reset;
+    inputs.job_valid = offered != nullptr;
     if (offered && header) {
-      in.job_data = uint64_t(offered->bytes.size()) | (uint64_t(offered_id) << 16) | (uint64_t(offered->zlib) << 48);
+      inputs.job_data =
+          uint64_t(offered->bytes.size()) | (uint64_t(offered_id) << 16) | (uint64_t(offered->zlib) << 48);
     } else if (offered) {
       for (size_t b = 0; b < 8 && word * 8 + b < offered->bytes.size(); b++)
-        in.job_data |= uint64_t(offered->bytes[word * 8 + b]) << (8 * b);
+        inputs.job_data |= uint64_t(offered->bytes[word * 8 + b]) << (8 * b);
     }
 
     // Register port, one csr_clk cycle of request per record
-    auto request = w.registers.find(c);
-    if (request != w.registers.end()) {
+    auto request = window.registers.find(c);
+    if (request != window.registers.end()) {
       access = request->second;
       request_cycles = core_reset ? 0 : 2;
-      if (opt.verbose)
+      if (options.verbose)
         printf("%" PRIu64 ": register %s %03x %08x\n", c, access.write ? "write" : "read", access.address,
                access.data);
     }
-    in.csr_request = request_cycles > 0 && access.address < 64;
-    in.csr_write = access.write;
-    in.csr_address = uint8_t((access.address & 0x3F) << 2);
-    in.csr_write_data = access.data;
+    inputs.csr_request = request_cycles > 0 && access.address < 64;
+    inputs.csr_write = access.write;
+    inputs.csr_address = uint8_t((access.address & 0x3F) << 2);
+    inputs.csr_write_data = access.data;
 
     // res_ready from the spans, held between them
-    auto opened = w.spans.find(c);
-    if (opened != w.spans.end()) {
+    auto opened = window.spans.find(c);
+    if (opened != window.spans.end()) {
       span = &opened->second;
       span_start = c;
     }
     bool in_span = span && c < span_start + kSpanCycles;
     if (in_span) ready = (span->ready >> (c - span_start)) & 1;
-    in.res_ready = ready;
+    inputs.res_ready = ready;
     bool board_end = in_span && ((span->ends >> (c - span_start)) & 1);
 
-    CoreOutputs out = core.begin_cycle(in);
+    CoreOutputs outputs = core.begin_cycle(inputs);
 
     // The bridge raises csr_request only after a csr_clk edge
-    if (request != w.registers.end() && !phase_before)
+    if (request != window.registers.end() && !phase_before)
       differs(c, "csr_phase in the cycle before a REGISTER record", "1", "0");
 
     // Taps
-    compare_grant(c, at(w.grants, c), out.grant);
-    compare_completion(c, at(w.completions, c), out.completion);
-    compare_retry(c, at(w.retries, c), out.retry);
-    grants += out.grant.valid;
-    completions += out.completion.valid;
-    retries += out.retry.valid;
-    if (opt.verbose && out.grant.valid) printf("%" PRIu64 ": grant %08x engine %u\n", c, out.grant.job_id, out.grant.engine);
-    if (opt.verbose && out.completion.valid)
-      printf("%" PRIu64 ": completion %08x code %02x\n", c, out.completion.job_id, out.completion.code);
-    if (opt.verbose && out.retry.valid) printf("%" PRIu64 ": retry %08x\n", c, out.retry.job_id);
+    compare_grant(c, at(window.grants, c), outputs.grant);
+    compare_completion(c, at(window.completions, c), outputs.completion);
+    compare_retry(c, at(window.retries, c), outputs.retry);
+    grants += outputs.grant.valid;
+    completions += outputs.completion.valid;
+    retries += outputs.retry.valid;
+    if (options.verbose && outputs.grant.valid)
+      printf("%" PRIu64 ": grant %08x engine %u\n", c, outputs.grant.job_id, outputs.grant.engine);
+    if (options.verbose && outputs.completion.valid)
+      printf("%" PRIu64 ": completion %08x code %02x\n", c, outputs.completion.job_id, outputs.completion.code);
+    if (options.verbose && outputs.retry.valid) printf("%" PRIu64 ": retry %08x\n", c, outputs.retry.job_id);
 
     // Record ends against the spans
-    bool replay_end = out.res_valid && in.res_ready && out.res_last;
+    bool replay_end = outputs.res_valid && inputs.res_ready && outputs.res_last;
     if (replay_end != board_end) differs(c, "record end", board_end ? "1" : "0", replay_end ? "1" : "0");
     record_ends += replay_end;
 
     // Whole records against the log
-    if (out.res_valid && in.res_ready) {
-      for (int b = 0; b < 8; b++) current.push_back(uint8_t(out.res_data >> (8 * b)));
-      if (out.res_last) {
-        if (out.res_abort) {
+    if (outputs.res_valid && inputs.res_ready) {
+      for (int b = 0; b < 8; b++) current.push_back(uint8_t(outputs.res_data >> (8 * b)));
+      if (outputs.res_last) {
+        if (outputs.res_abort) {
           aborted++;
         } else {
           replay_records++;
@@ -446,7 +449,7 @@ int main(int argc, char** argv) {
             differs(c, field, k < board.size() ? text("%02x", board[k]) : "past its end",
                     k < current.size() ? text("%02x", current[k]) : "past its end");
           }
-          if (opt.verbose) printf("%" PRIu64 ": record of job %08x, %zu bytes\n", c, id, current.size());
+          if (options.verbose) printf("%" PRIu64 ": record of job %08x, %zu bytes\n", c, id, current.size());
         }
         current.clear();
       }
@@ -454,7 +457,7 @@ int main(int argc, char** argv) {
     if (core_reset) current.clear();
 
     // Edge that ends the cycle
-    if (offered && out.job_ready) {
+    if (offered && outputs.job_ready) {
       if (header) {
         header = false;
         word = 0;
@@ -463,21 +466,22 @@ int main(int argc, char** argv) {
       }
     }
     if (request_cycles) request_cycles--;
-    phase_before = out.csr_phase;
+    phase_before = outputs.csr_phase;
     core.end_cycle();
     if (core.design_errors() != errors_before)
-      differs(c, "design assertion", "none", text("%d assertion errors, printed above", core.design_errors() - errors_before));
+      differs(c, "design assertion", "none",
+              text("%d assertion errors, printed above", core.design_errors() - errors_before));
   }
 
   // A whole window accounts for every record of the log
-  if (!w.dropped && next_log < log.records.size())
-    differs(w.end, "records", text("%zu in the log", log.records.size()), text("%zu matched", next_log));
+  if (!window.dropped && next_log < log.records.size())
+    differs(window.end, "records", text("%zu in the log", log.records.size()), text("%zu matched", next_log));
 
   printf("replay: %zu records compared with the log, %" PRIu64 " aborted, %" PRIu64
          " left out of the log by a core reset\n",
          next_log, aborted, flushed);
   printf("REPLAY AGREES: window of %" PRIu64 " cycles, %" PRIu64 " grants, %" PRIu64 " completions, %" PRIu64
          " retries, %" PRIu64 " record ends, %zu records\n",
-         w.end, grants, completions, retries, record_ends, next_log);
+         window.end, grants, completions, retries, record_ends, next_log);
   return 0;
 }

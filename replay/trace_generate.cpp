@@ -153,16 +153,16 @@ class JobSender {
     return ids;
   }
 
-  void drive(CoreInputs& in, bool in_reset) {
-    in.job_valid = !in_reset && state_ != State::Idle;
-    in.job_data = random_();
-    if (!in.job_valid) return;
+  void drive(CoreInputs& inputs, bool in_reset) {
+    inputs.job_valid = !in_reset && state_ != State::Idle;
+    inputs.job_data = random_();
+    if (!inputs.job_valid) return;
     if (state_ == State::Header) {
-      in.job_data = uint64_t(current_.bytes.size()) | (uint64_t(current_.id) << 16) |
+      inputs.job_data = uint64_t(current_.bytes.size()) | (uint64_t(current_.id) << 16) |
                     (uint64_t(current_.zlib) << 48);
       return;
     }
-    uint64_t word = in.job_data;
+    uint64_t word = inputs.job_data;
     for (size_t b = 0; b < 8; b++) {
       size_t position = word_ * 8 + b;
       if (position < current_.bytes.size()) {
@@ -170,7 +170,7 @@ class JobSender {
         word |= uint64_t(current_.bytes[position]) << (8 * b);
       }
     }
-    in.job_data = word;
+    inputs.job_data = word;
   }
 
   // At the edge that ends the cycle
@@ -230,23 +230,23 @@ class Bridge {
   uint64_t accesses() const { return accesses_; }
   uint64_t errors() const { return errors_; }
 
-  void drive(CoreInputs& in, BoundarySample& sample, bool in_reset) {
+  void drive(CoreInputs& inputs, BoundarySample& sample, bool in_reset) {
     bool request = !in_reset && request_;
     sample.csr_request = request;
     sample.csr_write = access_.write;
     sample.csr_address = access_.address;
     sample.csr_write_data = access_.data;
-    in.csr_request = request && access_.address < 64;
-    in.csr_write = access_.write;
-    in.csr_address = uint8_t((access_.address & 0x3F) << 2);
-    in.csr_write_data = access_.data;
+    inputs.csr_request = request && access_.address < 64;
+    inputs.csr_write = access_.write;
+    inputs.csr_address = uint8_t((access_.address & 0x3F) << 2);
+    inputs.csr_write_data = access_.data;
     // The core reads these only with csr_request, so other cycles carry
     // random values to show it
-    if (!in.csr_request) {
+    if (!inputs.csr_request) {
       uint64_t junk = random_();
-      in.csr_write = junk & 1;
-      in.csr_address = uint8_t(junk >> 8);
-      in.csr_write_data = uint32_t(junk >> 32);
+      inputs.csr_write = junk & 1;
+      inputs.csr_address = uint8_t(junk >> 8);
+      inputs.csr_write_data = uint32_t(junk >> 32);
     }
   }
 
@@ -451,32 +451,33 @@ struct Options {
 }  // namespace
 
 int main(int argc, char** argv) {
-  Options opt;
+  Options options;
   for (int i = 1; i < argc; i++) {
     std::string a = argv[i];
     auto value = [&]() -> std::string {
       if (i + 1 >= argc) die(a + " needs a value");
       return argv[++i];
     };
-    if (a == "--plan") opt.plan = value();
-    else if (a == "--corpus") opt.corpus = value();
-    else if (a == "--trace") opt.trace = value();
-    else if (a == "--log") opt.log = value();
-    else if (a == "--seed") opt.seed = uint32_t(number(value(), a));
-    else if (a == "--plant-record") opt.plant_record = long(number(value(), a));
+    if (a == "--plan") options.plan = value();
+    else if (a == "--corpus") options.corpus = value();
+    else if (a == "--trace") options.trace = value();
+    else if (a == "--log") options.log = value();
+    else if (a == "--seed") options.seed = uint32_t(number(value(), a));
+    else if (a == "--plant-record") options.plant_record = long(number(value(), a));
     else if (a == "--help") {
       printf("usage: replay-generate --plan FILE --trace FILE --log FILE [--corpus FILE] [--seed N]\n"
              "                       [--plant-record N]\n");
       return 0;
     } else die("unknown option " + a);
   }
-  if (opt.plan.empty() || opt.trace.empty() || opt.log.empty()) die("--plan, --trace and --log are required");
+  if (options.plan.empty() || options.trace.empty() || options.log.empty())
+    die("--plan, --trace and --log are required");
 
-  std::vector<Step> plan = read_plan(opt.plan);
-  CorpusSeeds corpus = read_corpus(opt.corpus);
-  uint64_t plan_seed = opt.seed;
-  for (const Step& s : plan)
-    if (s.verb == "seed" && !opt.seed) plan_seed = number(s.args.at(0), s.where());
+  std::vector<Step> plan = read_plan(options.plan);
+  CorpusSeeds corpus = read_corpus(options.corpus);
+  uint64_t plan_seed = options.seed;
+  for (const Step& step : plan)
+    if (step.verb == "seed" && !options.seed) plan_seed = number(step.args.at(0), step.where());
   if (!plan_seed) plan_seed = 1;
   std::mt19937_64 random(plan_seed * 0x9E3779B97F4A7C15ull + 1);
 
@@ -522,15 +523,15 @@ int main(int argc, char** argv) {
   recorder.restart(0, uint32_t(kBuildId));
   start_run();
 
-  auto send_jobs = [&](const Step& s) {
-    if (s.args.size() != 5) die(s.where() + ": jobs COUNT SET FORMAT MIN MAX");
-    uint64_t count = number(s.args[0], s.where());
-    const std::string& set = s.args[1];
-    const std::string& format = s.args[2];
-    uint64_t least = number(s.args[3], s.where()), most = number(s.args[4], s.where());
-    if (!corpus.seed.count(set)) die(s.where() + ": no corpus set " + set);
-    if (format != "raw" && format != "zlib" && format != "mixed") die(s.where() + ": format raw, zlib or mixed");
-    if (least < 1 || most > 4096 || least > most) die(s.where() + ": lengths within 1 to 4096");
+  auto send_jobs = [&](const Step& step) {
+    if (step.args.size() != 5) die(step.where() + ": jobs COUNT SET FORMAT MIN MAX");
+    uint64_t count = number(step.args[0], step.where());
+    const std::string& set = step.args[1];
+    const std::string& format = step.args[2];
+    uint64_t least = number(step.args[3], step.where()), most = number(step.args[4], step.where());
+    if (!corpus.seed.count(set)) die(step.where() + ": no corpus set " + set);
+    if (format != "raw" && format != "zlib" && format != "mixed") die(step.where() + ": format raw, zlib or mixed");
+    if (least < 1 || most > 4096 || least > most) die(step.where() + ": lengths within 1 to 4096");
     int slot = set == "text" ? 0 : set == "repetitive" ? 1 : set == "random" ? 2 : 3;
     for (uint64_t j = 0; j < count; j++) {
       Job job;
@@ -560,107 +561,107 @@ int main(int argc, char** argv) {
   bool core_reset_pending = false, wait_for_record = false;
   uint64_t assert_at = 0, reset_delay = 0, reset_length = 0;
 
-  size_t step = 0;
+  size_t step_index = 0;
   uint64_t step_began = 0;
   bool step_started = false;
   bool stop = false;
   uint64_t cycle = 0;
-  CoreOutputs last_out;
+  CoreOutputs last_outputs;
 
   while (!stop) {
     if (cycle > kCycleLimit)
-      die("no end after " + std::to_string(kCycleLimit) + " cycles, at plan step " + std::to_string(step + 1));
+      die("no end after " + std::to_string(kCycleLimit) + " cycles, at plan step " + std::to_string(step_index + 1));
 
     // Plan steps that act now, up to the first that waits
-    while (step < plan.size()) {
-      const Step& s = plan[step];
+    while (step_index < plan.size()) {
+      const Step& step = plan[step_index];
       bool first = !step_started;
       if (first) {
         step_started = true;
         step_began = cycle;
       }
       bool done = true;
-      if (s.verb == "seed") {
-      } else if (s.verb == "chip_reset") {
-        done = cycle >= number(s.args.at(0), s.where());
+      if (step.verb == "seed") {
+      } else if (step.verb == "chip_reset") {
+        done = cycle >= number(step.args.at(0), step.where());
         if (done) in_reset = false;
-      } else if (s.verb == "ready") {
-        ready.set(s);
-      } else if (s.verb == "gap") {
-        sender.gap(unsigned(number(s.args.at(0), s.where())));
-      } else if (s.verb == "jobs") {
-        send_jobs(s);
-      } else if (s.verb == "read" || s.verb == "poll") {
-        uint16_t address = register_address(s.args.at(0), s.where());
-        uint64_t count = s.verb == "poll" ? number(s.args.at(1), s.where()) : 1;
+      } else if (step.verb == "ready") {
+        ready.set(step);
+      } else if (step.verb == "gap") {
+        sender.gap(unsigned(number(step.args.at(0), step.where())));
+      } else if (step.verb == "jobs") {
+        send_jobs(step);
+      } else if (step.verb == "read" || step.verb == "poll") {
+        uint16_t address = register_address(step.args.at(0), step.where());
+        uint64_t count = step.verb == "poll" ? number(step.args.at(1), step.where()) : 1;
         for (uint64_t k = 0; k < count; k++) bridge.queue({false, address, 0});
-      } else if (s.verb == "write") {
-        if (s.args.size() != 2) die(s.where() + ": write ADDRESS VALUE");
-        write_register(register_address(s.args[0], s.where()), uint32_t(number(s.args[1], s.where())));
-      } else if (s.verb == "fault") {
-        if (s.args.empty() || s.args.size() > 2) die(s.where() + ": fault NAME [VALUE]");
+      } else if (step.verb == "write") {
+        if (step.args.size() != 2) die(step.where() + ": write ADDRESS VALUE");
+        write_register(register_address(step.args[0], step.where()), uint32_t(number(step.args[1], step.where())));
+      } else if (step.verb == "fault") {
+        if (step.args.empty() || step.args.size() > 2) die(step.where() + ": fault NAME [VALUE]");
         int bit = -1;
         for (int k = 0; k < 7; k++)
-          if (s.args[0] == kFaults[k]) bit = k;
-        if (bit < 0) die(s.where() + ": unknown fault " + s.args[0]);
-        uint32_t extra = s.args.size() == 2 ? uint32_t(number(s.args[1], s.where())) : 0;
+          if (step.args[0] == kFaults[k]) bit = k;
+        if (bit < 0) die(step.where() + ": unknown fault " + step.args[0]);
+        uint32_t extra = step.args.size() == 2 ? uint32_t(number(step.args[1], step.where())) : 0;
         uint32_t stream = 0, engine = 0;
-        if (s.args[0] == "STREAM_FLIP") write_register(0x00A, stream = extra);
-        if (s.args[0] == "ADLER") write_register(0x00D, engine = extra);
+        if (step.args[0] == "STREAM_FLIP") write_register(0x00A, stream = extra);
+        if (step.args[0] == "ADLER") write_register(0x00D, engine = extra);
         write_register(0x009, 1u << bit);
-        log.fault(s.args[0], 1u << bit, stream, engine, jobs_sent);
+        log.fault(step.args[0], 1u << bit, stream, engine, jobs_sent);
         faults_armed = true;
-      } else if (s.verb == "wait") {
-        const std::string what = s.args.at(0);
-        if (what == "records") done = records_whole >= number(s.args.at(1), s.where());
-        else if (what == "taken") done = sender.headers_taken() >= number(s.args.at(1), s.where());
-        else if (what == "cycles") done = cycle - step_began >= number(s.args.at(1), s.where());
+      } else if (step.verb == "wait") {
+        const std::string what = step.args.at(0);
+        if (what == "records") done = records_whole >= number(step.args.at(1), step.where());
+        else if (what == "taken") done = sender.headers_taken() >= number(step.args.at(1), step.where());
+        else if (what == "cycles") done = cycle - step_began >= number(step.args.at(1), step.where());
         else if (what == "idle")
-          done = !in_reset && sender.idle() && bridge.idle() && last_out.entries_used == 0 &&
-                 !last_out.core_busy && !last_out.res_valid;
-        else die(s.where() + ": wait records N, taken N, cycles N or idle");
-      } else if (s.verb == "restart") {
+          done = !in_reset && sender.idle() && bridge.idle() && last_outputs.entries_used == 0 &&
+                 !last_outputs.core_busy && !last_outputs.res_valid;
+        else die(step.where() + ": wait records N, taken N, cycles N or idle");
+      } else if (step.verb == "restart") {
         if (first) {
           restart_pending = true;
           in_reset = true;
           window_at = cycle + kRestartDrain;
-          release_after = number(s.args.at(0), s.where());
+          release_after = number(step.args.at(0), step.where());
         }
         done = !restart_pending && !in_reset;
-      } else if (s.verb == "core_reset") {
+      } else if (step.verb == "core_reset") {
         if (first) {
-          if (s.args.size() != 1 && !(s.args.size() == 3 && s.args[1] == "after_record"))
-            die(s.where() + ": core_reset ROUND_TRIPS [after_record CYCLES]");
-          uint64_t trips = number(s.args[0], s.where());
+          if (step.args.size() != 1 && !(step.args.size() == 3 && step.args[1] == "after_record"))
+            die(step.where() + ": core_reset ROUND_TRIPS [after_record CYCLES]");
+          uint64_t trips = number(step.args[0], step.where());
           reset_length = trips * kRoundTripCycles;
-          wait_for_record = s.args.size() == 3;
-          reset_delay = wait_for_record ? number(s.args[2], s.where()) : 0;
+          wait_for_record = step.args.size() == 3;
+          reset_delay = wait_for_record ? number(step.args[2], step.where()) : 0;
           assert_at = cycle;
           core_reset_pending = true;
           log.reset(jobs_sent, unsigned(trips));
         }
         done = !core_reset_pending && !in_reset;
-      } else if (s.verb == "resend") {
+      } else if (step.verb == "resend") {
         // Every job of the run without a record in the log, as the host
         // sees it after a core reset, unless it still waits to be sent
         std::set<uint32_t> answered, waiting = sender.queued();
-        for (const SentRecord& r : logged) answered.insert(record_job(r.bytes));
+        for (const SentRecord& record : logged) answered.insert(record_job(record.bytes));
         for (auto& entry : run_jobs)
           if (!answered.count(entry.first) && !waiting.count(entry.first)) {
             sender.queue(entry.second);
             resent++;
           }
-      } else if (s.verb == "end") {
-        done = cycle - step_began >= number(s.args.at(0), s.where());
+      } else if (step.verb == "end") {
+        done = cycle - step_began >= number(step.args.at(0), step.where());
         if (done) stop = true;
       } else {
-        die(s.where() + ": unknown step");
+        die(step.where() + ": unknown step");
       }
       if (!done) break;
-      step++;
+      step_index++;
       step_started = false;
     }
-    if (step >= plan.size()) stop = true;
+    if (step_index >= plan.size()) stop = true;
     if (stop) break;
 
     // Resets for this cycle
@@ -687,29 +688,29 @@ int main(int argc, char** argv) {
     }
 
     // Inputs of this cycle
-    CoreInputs in;
+    CoreInputs inputs;
     BoundarySample sample;
-    in.rst_core_n = !in_reset;
-    sender.drive(in, in_reset);
-    bridge.drive(in, sample, in_reset);
-    in.res_ready = ready.next(in_reset);
-    CoreOutputs out = core.begin_cycle(in);
+    inputs.rst_core_n = !in_reset;
+    sender.drive(inputs, in_reset);
+    bridge.drive(inputs, sample, in_reset);
+    inputs.res_ready = ready.next(in_reset);
+    CoreOutputs outputs = core.begin_cycle(inputs);
 
     // What the recorder sees, all from the core's ports and taps
     sample.core_in_reset = in_reset;
-    sample.job_valid = in.job_valid;
-    sample.job_data = in.job_data;
-    sample.res_ready = in.res_ready;
-    sample.record_end = out.res_valid && in.res_ready && out.res_last;
-    sample.grant = out.grant;
-    sample.completion = out.completion;
-    sample.retry = out.retry;
+    sample.job_valid = inputs.job_valid;
+    sample.job_data = inputs.job_data;
+    sample.res_ready = inputs.res_ready;
+    sample.record_end = outputs.res_valid && inputs.res_ready && outputs.res_last;
+    sample.grant = outputs.grant;
+    sample.completion = outputs.completion;
+    sample.retry = outputs.retry;
     recorder.observe(sample);
 
-    if (out.res_valid && in.res_ready) {
-      ring.word(cycle, out.res_data, out.res_last, out.res_abort);
-      if (out.res_last) {
-        records_whole += !out.res_abort;
+    if (outputs.res_valid && inputs.res_ready) {
+      ring.word(cycle, outputs.res_data, outputs.res_last, outputs.res_abort);
+      if (outputs.res_last) {
+        records_whole += !outputs.res_abort;
         if (core_reset_pending && wait_for_record && cycle >= assert_at) {
           wait_for_record = false;
           assert_at = cycle + reset_delay;
@@ -718,70 +719,71 @@ int main(int argc, char** argv) {
     }
 
     // Edge that ends the cycle
-    sender.edge(in_reset, out.job_ready && in.job_valid);
-    bridge.edge(in_reset, out);
+    sender.edge(in_reset, outputs.job_ready && inputs.job_valid);
+    bridge.edge(in_reset, outputs);
     core.end_cycle();
-    last_out = out;
+    last_outputs = outputs;
     was_in_reset = in_reset;
     cycle++;
 
     std::vector<SentRecord> written;
     ring.advance(cycle, written);
-    for (SentRecord& r : written) {
-      log.record(uint32_t(record_offset), r.bytes);
-      record_offset += r.bytes.size();
-      logged.push_back(std::move(r));
+    for (SentRecord& record : written) {
+      log.record(uint32_t(record_offset), record.bytes);
+      record_offset += record.bytes.size();
+      logged.push_back(std::move(record));
     }
   }
 
   // Records still on their way to the ring
   std::vector<SentRecord> written;
   ring.advance(cycle + kFlushCycles, written);
-  for (SentRecord& r : written) {
-    log.record(uint32_t(record_offset), r.bytes);
-    record_offset += r.bytes.size();
-    logged.push_back(std::move(r));
+  for (SentRecord& record : written) {
+    log.record(uint32_t(record_offset), record.bytes);
+    record_offset += record.bytes.size();
+    logged.push_back(std::move(record));
   }
 
   // Planted: one payload bit of a logged record, which the model check must find
-  if (opt.plant_record >= 0) {
-    if (size_t(opt.plant_record) >= logged.size() || logged[size_t(opt.plant_record)].bytes.size() <= 40)
-      die("no record " + std::to_string(opt.plant_record) + " with a payload to plant in");
-    logged[size_t(opt.plant_record)].bytes[40] ^= 0x01;
+  if (options.plant_record >= 0) {
+    if (size_t(options.plant_record) >= logged.size() || logged[size_t(options.plant_record)].bytes.size() <= 40)
+      die("no record " + std::to_string(options.plant_record) + " with a payload to plant in");
+    logged[size_t(options.plant_record)].bytes[40] ^= 0x01;
   }
 
   // Every logged record against the model, as the host program checks it
   uint64_t failed = 0;
-  for (const SentRecord& r : logged) {
+  for (const SentRecord& record : logged) {
     std::string why;
-    if (!record_good(r.bytes, run_jobs, faults_armed, why)) {
+    if (!record_good(record.bytes, run_jobs, faults_armed, why)) {
       failed++;
-      fprintf(stderr, "replay-generate: record ending in core cycle %" PRIu64 " fails: %s\n", r.end_cycle,
+      fprintf(stderr, "replay-generate: record ending in core cycle %" PRIu64 " fails: %s\n", record.end_cycle,
               why.c_str());
     }
   }
 
   const std::vector<Record>& records = recorder.records();
-  std::string base = opt.trace.substr(opt.trace.find_last_of('/') == std::string::npos ? 0
-                                                                                        : opt.trace.find_last_of('/') + 1);
+  size_t slash = options.trace.find_last_of('/');
+  std::string base = slash == std::string::npos ? options.trace : options.trace.substr(slash + 1);
   log.trace(base, 0, uint32_t(records.size() * (kRecordBytes / 4)));
   log.end(run_jobs.size(), logged.size(), failed);
 
   std::string error;
-  if (!write_trace(opt.trace, records, error)) die(error);
-  if (!log.save(opt.log)) die("cannot write the log " + opt.log);
+  if (!write_trace(options.trace, records, error)) die(error);
+  if (!log.save(options.log)) die("cannot write the log " + options.log);
 
   // Summary
   std::map<uint8_t, uint64_t> kinds;
-  for (const Record& r : records) kinds[r.event()]++;
+  for (const Record& record : records) kinds[record.event()]++;
   printf("replay-generate: window of run %u, %" PRIu64 " cycles, %zu records:", run, recorder.cycle() + 1,
          records.size());
-  for (auto& k : kinds) printf(" %s %" PRIu64, event_name(k.first), k.second);
+  for (auto& kind : kinds) printf(" %s %" PRIu64, event_name(kind.first), kind.second);
   printf("\n");
   printf("replay-generate: %zu jobs logged, %zu records logged (%zu flushed by a core reset, %" PRIu64
          " aborted), %" PRIu64 " core resets alone, %" PRIu64 " register accesses (%" PRIu64
          " answered with csr_error), %" PRIu64 " jobs sent again after a core reset\n",
-         run_jobs.size(), logged.size(), size_t(ring.flushed().size() - flushed_before), ring.aborted() - aborted_before,
+         run_jobs.size(), logged.size(), size_t(ring.flushed().size() - flushed_before),
+         ring.aborted() - aborted_before,
          resets_alone, bridge.accesses() - accesses_before, bridge.errors() - errors_before, resent);
   printf("replay-generate: %" PRIu64 " cycles simulated, %" PRIu64 " design assertion errors, %" PRIu64
          " records failed the model\n",
