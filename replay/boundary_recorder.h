@@ -29,8 +29,8 @@ struct BoundarySample {
   RetryTap retry;
 };
 
-// Records of one window in the order trace capture writes them: the events
-// of a cycle in that cycle, and a result port span in its last cycle
+// Records of one window in the order trace capture writes them, so a result
+// port span comes in its last cycle
 class BoundaryRecorder {
  public:
   // The next observed cycle is cycle 0 of a new window

@@ -64,8 +64,8 @@ constexpr int kResetEdges = 4;
 
 // Flops and variables without a reset take random values from the seed
 // (Verilator --x-initial unique with random reset). The block RAM model loads
-// its INITVAL contents, zero, at time 0; MemoryStart::Random then overwrites
-// every block's contents with random bits from the same seed.
+// its INITVAL contents, zero, at time 0, and MemoryStart::Random overwrites
+// them with random bits from the same seed.
 class CoreHarness {
  public:
   CoreHarness(uint32_t seed, MemoryStart memories);

@@ -38,7 +38,7 @@ struct HostLog {
   uint64_t end_jobs = 0, end_records = 0, end_failed = 0;
 };
 
-// Every line must parse; error names the line and what is wrong with it
+// Every line must parse, and error names the line and its fault
 bool read_log(const std::string& path, HostLog& log, std::string& error);
 
 // Lines in the order of table 17.4, kept in memory until saved
@@ -62,7 +62,7 @@ class LogWriter {
   std::string text_;
 };
 
-// Whole record length from its header: 32 bytes and the payload padded to 8
+// Whole record length from its header
 size_t record_length_from_header(const std::vector<uint8_t>& record);
 
 }  // namespace replay

@@ -124,7 +124,7 @@ Window build_window(const std::vector<Record>& records, const HostLog& log) {
   window.start_ready = start.byte(8) & 2;
   if (!window.start_in_reset) refuse("the window starts with the core out of reset, so its state is not known");
 
-  // Window end: the first cycle that the trace may not hold in full
+  // Window end, the first cycle that the trace may not hold in full
   for (const Record& record : records) {
     if (record.event() == kEventDropped && (!window.dropped || record.cycle() < window.end)) {
       window.dropped = true;
@@ -336,7 +336,7 @@ int main(int argc, char** argv) {
     if (reset.second) assertions.push_back(reset.first);
 
   for (uint64_t c = 0; c < window.end; c++) {
-    // Core reset from its records; the job buffer and the bridge follow it
+    // Core reset, followed by the job buffer and the bridge
     auto reset = window.resets.find(c);
     if (reset != window.resets.end()) {
       core_reset = reset->second;

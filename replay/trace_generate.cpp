@@ -134,10 +134,9 @@ struct Job {
   Bytes bytes;
 };
 
-// Job buffer of the host interface: the header, then every word held until
-// it is taken, and at least one idle cycle between jobs. What the port
-// carries outside a job, and after a job's last byte, is left over from
-// earlier jobs on the board, so random bytes stand for it here.
+// Job buffer of the host interface, with at least one idle cycle between
+// jobs. Outside a job and after a job's last byte the board's port carries
+// bytes left over from earlier jobs, so random bytes stand for them here.
 class JobSender {
  public:
   explicit JobSender(std::mt19937_64& random) : random_(random) {}
@@ -379,9 +378,9 @@ class Ring {
   uint64_t aborted_ = 0;
 };
 
-// A record against its job: the stream inflates to the job's bytes, a stored
-// payload is the job's stored block, and the CRC-32 is the job's. Error
-// records pass only in a run with faults armed.
+// A stream must inflate to its job and a stored payload must be the job's
+// stored block, both with the job's CRC-32. Error records pass only in a run
+// with faults armed.
 bool record_good(const Bytes& record, const std::map<uint32_t, Job>& jobs, bool faults, std::string& why) {
   uint8_t type = record[0];
   size_t payload = size_t(record[4]) | (size_t(record[5]) << 8);
@@ -553,7 +552,7 @@ int main(int argc, char** argv) {
 
   auto write_register = [&](uint16_t address, uint32_t data) { bridge.queue({true, address, data}); };
 
-  // Reset state: the core hold flop, low in cycles with in_reset
+  // Core hold flop, asserted in cycles with in_reset
   bool in_reset = true, was_in_reset = true;
   uint64_t release_at = 0;          // planned release, 0 for none
   bool restart_pending = false;

@@ -46,7 +46,7 @@ struct Record {
 
 Record make_record(uint64_t cycle, uint8_t event);
 
-// A whole trace file: records from word 0 of the region
+// Whole trace file, from word 0 of the region
 bool read_trace(const std::string& path, std::vector<Record>& records, std::string& error);
 bool write_trace(const std::string& path, const std::vector<Record>& records, std::string& error);
 
