@@ -1,0 +1,73 @@
+# Replay self-test on generated windows
+
+Until the chip's boundary recorder lands, replay is checked against windows
+that replay-generate writes without the chip. The generator runs the same
+Verilator build of verify_core on the FPGA cells and drives it through
+models of the host interface's job buffer, the register bridge with the top
+level's range gate, the result FIFO's drain and the core hold flop. Its
+recorder takes every record from the core's ports and taps as section 16 of
+the specification gives them, and its log holds the jobs and the records
+that reach the ring. The main window (tests/cases/replay/window.def) follows
+a run of 10 jobs and a run restart, so the generator's memories hold that
+run's data at the window start and the replay's do not.
+
+## Results
+
+Commit 112095d, `make replay-selftest`:
+
+    replay-generate: window of run 1, 27658 cycles, 827 records: GRANT 40 COMPLETION 55 RETRY 3 WINDOW_START 1 JOB 68 REGISTER 16 RESULT_PORT 641 CORE_RESET 3
+    replay-generate: 54 jobs logged, 54 records logged (1 flushed by a core reset, 0 aborted), 1 core resets alone, 16 register accesses (1 answered with csr_error), 13 jobs sent again after a core reset
+    plant window: REPLAY AGREES: window of 27664 cycles, 40 grants, 55 completions, 3 retries, 55 record ends, 54 records
+    plant ready_flipped: REPLAY DIFFERS at cycle 14378: record end, board 1, replay 0
+    plant log_byte: REPLAY DIFFERS at cycle 14378: record 27 (log line 89, job 4a0b3224) byte 40, board e2, replay b8
+    plant trace_build_id: REPLAY REFUSED: the window start record carries BUILD_ID bits 31:0 19e1221b, and this replay is built from RTL 7fd239d619e0221b
+    selftest: 34 passed, 0 failed
+    window from the chip reset: REPLAY AGREES: window of 11083 cycles, 6 grants, 10 completions, 0 retries, 11 record ends, 10 records
+    replay self-test: driver rejects 3 wrong expectations
+    replay self-test: generator plant caught, replay-generate: record ending in core cycle 13239 fails: job 4a18a73a: stream does not inflate to the job (code 00)
+
+The three retries of the window are a stream flip (code 06), an ADLER fault
+on engine 4 (0F) and a MISMATCH (10). The main window replayed in agreement
+with replay seeds 1 to 10, each with the DP16KD model's zero contents and
+with random block RAM contents, and the windows that the generator wrote
+with plan seeds 2 to 8 replayed in agreement with random contents.
+
+`make replay-memory-plant`, outside CI, builds a copy of the core whose
+matcher drops the test that a head table candidate lies below the current
+position, so the matcher compares the job with history left by earlier
+jobs:
+
+    replay memory plant: caught, REPLAY DIFFERS at cycle 2350: retry code, board 1, replay 7
+
+## Reset before cycle 0
+
+The first window opened by the chip reset did not replay. Its first record
+after the window start was a grant of no job in cycle 0, which the
+generator's own core had produced. A unit's reset stage that starts low from
+its random value gives the unit no falling reset edge in simulation, so its
+flops keep their random values until the first clock edge. The main window
+hid this, because the generator held the core in reset for nine cycles
+before its window start. Replay and the generator now hold the core in reset
+for four clock edges before cycle 0, which the specification states.
+
+| Window from the chip reset | Before                                                         | After                                         |
+|----------------------------|----------------------------------------------------------------|-----------------------------------------------|
+| Generator's records        | GRANT 7, COMPLETION 11, RETRY 1                                | GRANT 6, COMPLETION 10, RETRY 0               |
+| Replay, seed 5             | REPLAY DIFFERS at cycle 0: grant, board job 7188abae on engine 2, replay none | REPLAY AGREES: window of 11083 cycles |
+
+## Times
+
+On a machine with a load average of 12 to 14 from other work, `make
+replay-selftest` took 1 min 32 s on an empty build folder, of which the
+Verilator build of the core took 57 s (two build jobs), and 21 s when built.
+Replay ran the 27,664-cycle window in 1.6 to 2.0 s (about 15,000 core cycles
+a second) and in 1.0 s on a lightly loaded machine, in 10 MB.
+
+## Not run
+
+No trace of the chip bench or of a board was replayed, because the recorder
+and the host program are not on this branch. The design assertion path of
+replay was never taken, since no input that the log accepts makes the core
+assert. The log parser's checks were seen to fail for an unknown keyword,
+another version, a job logged twice, a short job line, a record length and
+a record offset, and not for each field format of every keyword.
