@@ -477,9 +477,9 @@ int main(int argc, char** argv) {
   if (!window.dropped && next_log < log.records.size())
     differs(window.end, "records", text("%zu in the log", log.records.size()), text("%zu matched", next_log));
 
-  printf("replay: %zu records compared with the log, %" PRIu64 " aborted, %" PRIu64
-         " left out of the log by a core reset\n",
-         next_log, aborted, flushed);
+  printf("replay: %zu whole records sent, %zu of them compared with the log, %" PRIu64
+         " left out of the log by a core reset, %" PRIu64 " aborted\n",
+         replay_records, next_log, flushed, aborted);
   printf("REPLAY AGREES: window of %" PRIu64 " cycles, %" PRIu64 " grants, %" PRIu64 " completions, %" PRIu64
          " retries, %" PRIu64 " record ends, %zu records\n",
          window.end, grants, completions, retries, record_ends, next_log);
