@@ -13,7 +13,7 @@
 namespace replay {
 
 // What the chip's recorder sees in one core cycle. The register request is
-// the bridge's, ahead of the top level's range gate.
+// the core's, with the bridge's word address.
 struct BoundarySample {
   bool core_in_reset = true;
   bool job_valid = false;

@@ -101,11 +101,12 @@ bool read_log(const std::string& path, HostLog& log, std::string& error) {
       seen_version = true;
     } else if (keyword == "board") {
       if (seen_board || fields.size() != 4 || !hex_field(fields[1], 8, first) || !hex_field(fields[2], 8, second) ||
-          !hex_field(fields[3], 16, third))
+          !(fields[3] == "none" || hex_field(fields[3], 16, third)))
         return fail("does not parse as a board line");
       log.sys_id = uint32_t(first);
       log.core_id = uint32_t(second);
       log.build_id = third;
+      log.build_known = fields[3] != "none";
       seen_board = true;
     } else if (keyword == "run") {
       if (seen_run || fields.size() != 2) return fail("does not parse as a run line");
@@ -152,8 +153,8 @@ bool read_log(const std::string& path, HostLog& log, std::string& error) {
       next_offset = first + record.bytes.size();
       log.records.push_back(std::move(record));
     } else if (keyword == "trace") {
-      if (fields.size() != 4 || fields[1].empty() || !hex_field(fields[2], 8, first) ||
-          !hex_field(fields[3], 8, second))
+      if (fields.size() != 4 || fields[1].empty() || !decimal_field(fields[2], first) ||
+          !decimal_field(fields[3], second))
         return fail("does not parse as a trace line");
     } else if (keyword == "end") {
       if (log.ended || fields.size() != 4 || !decimal_field(fields[1], first) || !decimal_field(fields[2], second) ||
@@ -243,7 +244,7 @@ void LogWriter::record(uint32_t offset, const std::vector<uint8_t>& bytes) {
 }
 
 void LogWriter::trace(const std::string& name, uint32_t first_word, uint32_t end_word) {
-  line("trace %s %08x %08x", name.c_str(), first_word, end_word);
+  line("trace %s %u %u", name.c_str(), first_word, end_word);
 }
 
 void LogWriter::end(uint64_t jobs, uint64_t records, uint64_t failed) {

@@ -30,6 +30,7 @@ struct HostLog {
   uint32_t sys_id = 0;
   uint32_t core_id = 0;
   uint64_t build_id = 0;
+  bool build_known = false;       // false for a board line with BUILD_ID none
   bool run_restarted = false;
   unsigned run = 0;
   std::map<uint32_t, LogJob> jobs;

@@ -114,6 +114,9 @@ Window build_window(const std::vector<Record>& records, const HostLog& log) {
     refuse(text("the window start record carries BUILD_ID bits 31:0 %08x, and this replay is built from RTL "
                 "%016" PRIx64,
                 trace_build, kBuildId));
+  if (!log.build_known)
+    refuse(text("the log's board line carries no BUILD_ID, and this replay is built from RTL %016" PRIx64,
+                kBuildId));
   if (log.build_id != kBuildId)
     refuse(text("the log's board line carries BUILD_ID %016" PRIx64 ", and this replay is built from RTL %016" PRIx64,
                 log.build_id, kBuildId));
@@ -257,6 +260,7 @@ struct Options {
 void usage() {
   printf(
       "usage: talavera-replay --trace FILE --log FILE [--seed N] [--memories model|random] [--verbose]\n"
+      "       talavera-replay [options] LOG TRACE\n"
       "Replays a trace window on verify_core and compares it with the board's trace and log.\n"
       "  --seed N            start values of flops without a reset (default 1)\n"
       "  --memories MODE     block RAM contents at time 0: model (the DP16KD model's INITVAL,\n"
@@ -269,6 +273,7 @@ void usage() {
 
 int main(int argc, char** argv) {
   Options options;
+  std::vector<std::string> positional;
   for (int i = 1; i < argc; i++) {
     std::string a = argv[i];
     auto value = [&]() -> std::string {
@@ -287,9 +292,17 @@ int main(int argc, char** argv) {
     else if (a == "--help") {
       usage();
       return 0;
-    } else refuse("unknown option " + a);
+    } else if (a.rfind("-", 0) == 0) refuse("unknown option " + a);
+    else positional.push_back(a);
   }
-  if (options.trace.empty() || options.log.empty()) refuse("both --trace and --log are needed");
+  // talavera-host replay runs the program as PROGRAM LOG TRACE
+  if (positional.size() == 2 && options.trace.empty() && options.log.empty()) {
+    options.log = positional[0];
+    options.trace = positional[1];
+  } else if (!positional.empty()) {
+    refuse("give a LOG and a TRACE, or --log and --trace");
+  }
+  if (options.trace.empty() || options.log.empty()) refuse("both a trace and a log are needed");
 
   std::string error;
   HostLog log;

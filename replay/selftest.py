@@ -117,8 +117,7 @@ def plant(kind, args, trace, log_lines):
     elif kind == "log-build-id":
         n = next(n for n, text in enumerate(log_lines) if text.startswith("board "))
         fields = log_lines[n].split(" ")
-        build = int(fields[3], 16) ^ 0x1
-        fields[3] = "%016x" % build
+        fields[3] = args[0] if args else "%016x" % (int(fields[3], 16) ^ 0x1)
         log_lines[n] = " ".join(fields)
         values["board"] = fields[3]
 
@@ -296,7 +295,11 @@ def main():
         with open(log_path, "w") as f:
             f.write("\n".join(planted_log) + "\n")
 
-        command = [args.replay, "--trace", trace_path, "--log", log_path] + case["options"]
+        # The positional form is the one talavera-host replay uses
+        if case["options"] == ["positional"]:
+            command = [args.replay, log_path, trace_path]
+        else:
+            command = [args.replay, "--trace", trace_path, "--log", log_path] + case["options"]
         try:
             run = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
         except subprocess.TimeoutExpired:

@@ -213,7 +213,8 @@ class JobSender {
 
 // Core side of the register bridge. Its flops move only at the end of core
 // cycles with csr_phase high. The top level passes a request to the core
-// only for word addresses below 64, as byte address 4n.
+// only for word addresses below 64, as byte address 4n, and the recorder
+// takes the request behind that gate.
 class Bridge {
  public:
   struct Access {
@@ -231,7 +232,7 @@ class Bridge {
 
   void drive(CoreInputs& inputs, BoundarySample& sample, bool in_reset) {
     bool request = !in_reset && request_;
-    sample.csr_request = request;
+    sample.csr_request = request && access_.address < 64;
     sample.csr_write = access_.write;
     sample.csr_address = access_.address;
     sample.csr_write_data = access_.data;

@@ -68,10 +68,10 @@ falls of job_valid and of csr_request are not recorded, because the job port
 holds job_valid until the job's last word is taken and the register bridge
 lowers csr_request by a fixed rule (Interfaces, section 2). The job words are
 not recorded either, since the host program logs every job and replay takes
-it from the log by its identifier. The register record is taken at the
-bridge, ahead of the top level's range gate, so it holds the word address of
-every access to the core page, also of those that the top level answers
-itself.
+it from the log by its identifier. The register record is taken of the
+core's csr_request, behind the top level's range gate, with the bridge's word
+address, so it holds every access that reaches the core register file and
+none of those that the top level answers itself.
 
 .. table:: Table 16.1 Recorded events
 
@@ -81,8 +81,7 @@ itself.
    window start  cycle 0 of a window                                       10 WINDOW_START
    core reset    each change of the sampled core reset flop                14 CORE_RESET
    job           each cycle in which job_valid rises                       11 JOB
-   register      each cycle in which the register bridge raises            12 REGISTER
-                 csr_request
+   register      each cycle in which the core's csr_request rises          12 REGISTER
    result port   a span of 32 cycles, opened by a change of res_ready or   13 RESULT_PORT
                  a record end taken (res_valid, res_ready and res_last)
    grant         trace_grant_valid (section 9)                             01 GRANT
@@ -427,9 +426,10 @@ resets the core at cycle 6000 with 19 jobs in flight and checks the records,
 L_AC and decode cycles of the 12 jobs that follow against the model.
 
 Flops on csr_clk need a falling edge of their reset in RTL simulation. The
-register file is reset through its fan-out stage, and csr_clk has no edge
-while the core is in reset, so a simulation that starts with that stage
-already low never resets the register file. On the FPGA and in silicon the
-reset is a level and the register file is reset. A replay that starts with
-unknown flop values must therefore hold rst_core_n high for one cycle
-before it lowers it, or start from zero.
+register file is reset through its fan-out stage, and on the ASIC library
+csr_clk has no edge while the core is in reset, so a simulation that starts
+with that stage already low never resets the register file. On the FPGA and
+in silicon the reset is a level and the register file is reset. On the FPGA
+cell library csr_clk is clk_core itself, so the first clock edge in reset
+resets the register file, and replay holds the core in reset for four clock
+edges before its window (section 18).

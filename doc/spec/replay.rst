@@ -147,7 +147,7 @@ passes them.
    trace  a CORE_RESET record does not change the reset level
    log    a line does not parse (table 17.4)
    log    it does not begin with the log line, or lacks the board or run line
-   log    the board line carries another BUILD_ID
+   log    the board line carries another BUILD_ID, or none
    log    the run line names another run than the window start record
    log    a job is logged twice
    log    a record's length differs from its header's, or its offset does not
