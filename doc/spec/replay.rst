@@ -8,7 +8,8 @@ The replay program, talavera-replay, is built from verify_core on the FPGA
 cell library with the project's DP16KD model, as the chip maps it. The build
 carries the BUILD_ID of the chip sources it was made from (section 16), and
 replay refuses a trace whose window start record, or a log whose board line,
-carries another.
+carries another. The host program's replay command runs it with the log and
+the trace file as its two arguments.
 
 Core boundary
 -------------
@@ -60,7 +61,7 @@ records do not show:
   others itself (Interfaces, section 1).
 * The core ignores job_data while job_valid is low and the bytes after a
   job's end, and it ignores csr_write, csr_address and csr_write_data while
-  csr_request is low. The board drives other values there.
+  csr_request is low. The board may drive other values there.
 * A window starts with the core in reset. The number of cycles for which
   the core has been in reset before cycle 0 does not change any output.
 
