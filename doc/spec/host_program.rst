@@ -165,3 +165,9 @@ The program reads the trace with TRACE_READ frames of 256 words each, one
 round trip at a time, and, with an option, word by word through the register
 window. A full region is 2^23 words, so a burst read takes 32,768 round
 trips and the register window 8,388,608.
+
+A run's trace is read no sooner than 100 us after the run's last record has
+arrived. The trace writer holds records in the trace FIFO for up to its age
+limit of 4096 core cycles (81.92 us) before it writes them, and TRACE_WRITE
+read before then leaves out the run's last events, which replay then
+reports as differences (section 18).

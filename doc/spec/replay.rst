@@ -101,8 +101,7 @@ there is one, and otherwise 64 cycles after the highest cycle of the
 records, which covers the last RESULT_PORT span. Events of the core at or
 after the end are not compared. A window that no drop ends must account for
 every record of the log. The trace must therefore be read after every record
-of the run has been written, at least the trace writer's age limit of 4096
-core cycles after the last event of the run, or the events of a record still
+of the run has been written (section 17), or the events of a record still
 held in the trace FIFO show as differences.
 
 The trace holds no register response, job_ready, entries_used or core_busy,

@@ -55,6 +55,35 @@ for four clock edges before cycle 0, which the specification states.
 | Generator's records        | GRANT 7, COMPLETION 11, RETRY 1                                | GRANT 6, COMPLETION 10, RETRY 0               |
 | Replay, seed 5             | REPLAY DIFFERS at cycle 0: grant, board job 7188abae on engine 2, replay none | REPLAY AGREES: window of 11083 cycles |
 
+## Chip bench traces
+
+A scratch merge of this branch at 19d1807 (main at 786a859 included) with
+the boundary recorder RTL at 2d59638, not committed, ran talavera-host
+against the chip bench through the sim transport and replayed its logs and
+traces, the trace read through the register window. The logs of
+talavera-host parse as table 17.4 gives them.
+
+| Run                                              | Replay                                                                                         |
+|--------------------------------------------------|------------------------------------------------------------------------------------------------|
+| 24 mixed jobs                                    | REPLAY AGREES: window of 13933 cycles, 16 grants, 24 completions, 0 retries, 24 record ends, 24 records |
+| 48 mixed jobs through a link loss                | REPLAY AGREES: window of 30870 cycles, 34 grants, 48 completions, 0 retries, 48 record ends, 48 records |
+| 40 jobs, seven faults, a core reset alone        | REPLAY DIFFERS at cycle 50065: records, board 40 in the log, replay 39 matched                 |
+| the same, trace read 100 us after the last record | REPLAY AGREES: window of 52248 cycles, 32 grants, 40 completions, 4 retries, 42 record ends, 40 records |
+
+The faults run first read the trace as soon as its last record had arrived,
+before the trace writer had written the last job's events, so its window
+ended early and the log held a record more than the window. With the host
+program changed in the scratch copy to wait 100 us before the read, the same
+run replayed in agreement with replay seeds 1 and 2 and random block RAM.
+Section 17 now gives that wait.
+
+A bench change in the scratch copy forced the core's copy of res_ready low
+for one cycle inside the tenth record while res_valid was high. The host's
+result FIFO then took that word twice, the host program failed the run, and
+replay reported the record:
+
+    REPLAY DIFFERS at cycle 7311: record 10 (log line 38, job 00000108) byte 8, board 01, replay 08
+
 ## Times
 
 On a machine with a load average of 12 to 14 from other work, `make
@@ -65,8 +94,8 @@ a second) and in 1.0 s on a lightly loaded machine, in 10 MB.
 
 ## Not run
 
-No trace of the chip bench or of a board was replayed, because the recorder
-and the host program are not on this branch. The design assertion path of
+No board trace was replayed. The chip bench traces above come from a
+scratch merge, and no CI target replays one until the recorder lands. The design assertion path of
 replay was never taken, since no input that the log accepts makes the core
 assert. The log parser's checks were seen to fail for an unknown keyword,
 another version, a job logged twice, a short job line, a record length and
