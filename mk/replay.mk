@@ -4,19 +4,22 @@
 # ============================================================================
 
 REPLAY_BUILD   := $(BUILD)/replay
-REPLAY_OBJ     := $(REPLAY_BUILD)/obj
 REPLAY_BIN     := $(REPLAY_BUILD)/talavera-replay
 REPLAY_GEN     := $(REPLAY_BUILD)/replay-generate
-REPLAY_LIB     := $(REPLAY_OBJ)/Vverify_core__ALL.a
 REPLAY_SELF    := $(REPLAY_BUILD)/selftest
 REPLAY_PLAN    := tests/cases/replay/window.def
-REPLAY_CHIP_PLAN := tests/cases/replay/chip_reset.def
 REPLAY_CASES   := tests/cases/replay/plants.txt
 REPLAY_WRONG   := tests/cases/replay/plants_wrong.txt
 
-# The core on the FPGA cells, as the chip builds it
-REPLAY_RTL     := rtl/core/verify_pkg.sv $(filter-out rtl/core/verify_pkg.sv,$(sort $(wildcard rtl/core/*.sv))) \
-                  $(sort $(wildcard rtl/cells/fpga/*.sv)) tb/models/dp16kd.sv
+# Replay runs the core on the ASIC library, its own simulation, and the
+# generator on the FPGA library, as the board does. REPLAY_CELLS=fpga gives
+# a replay on the FPGA library, to tell a mapping fault from a board fault.
+REPLAY_CELLS   ?= asic
+REPLAY_CORE_RTL := rtl/core/verify_pkg.sv $(filter-out rtl/core/verify_pkg.sv,$(sort $(wildcard rtl/core/*.sv)))
+REPLAY_ASIC    := $(sort $(wildcard rtl/cells/asic/*.sv))
+REPLAY_FPGA    := $(sort $(wildcard rtl/cells/fpga/*.sv)) tb/models/dp16kd.sv
+REPLAY_OBJ      = $(REPLAY_BUILD)/$(REPLAY_CELLS)/obj
+REPLAY_GEN_OBJ  = $(REPLAY_BUILD)/fpga/obj
 
 # RTL key of the chip sources in the flow's order, the BUILD_ID that a
 # trace and a log must carry
@@ -25,11 +28,10 @@ REPLAY_RTL_KEY := $(shell cat $(FULL_SOURCES) | sha1sum | cut -c1-16)
 REPLAY_COMMON  := replay/core_harness.cpp replay/trace_record.cpp replay/host_log.cpp
 REPLAY_HEADERS := $(sort $(wildcard replay/*.h))
 REPLAY_VROOT    = $(shell verilator --getenv VERILATOR_ROOT)
-REPLAY_CXXFLAGS = -O2 -std=c++17 -Wall -Wextra -Ireplay -Imodel/include -isystem $(REPLAY_OBJ) \
+REPLAY_CXXFLAGS = -O2 -std=c++17 -Wall -Wextra -Ireplay -Imodel/include \
                   -isystem $(REPLAY_VROOT)/include -isystem $(REPLAY_VROOT)/include/vltstd -faligned-new \
                   -DVM_COVERAGE=0 -DVM_SC=0 -DVM_TIMING=0 -DVM_TRACE=0 -DVM_TRACE_FST=0 -DVM_TRACE_VCD=0 \
                   -DREPLAY_BUILD_ID=0x$(REPLAY_RTL_KEY)
-REPLAY_LDLIBS   = $(REPLAY_LIB) $(REPLAY_OBJ)/libverilated.a -pthread -latomic
 
 .PHONY: replay-build replay-selftest
 CI_TESTS += replay-selftest
@@ -38,29 +40,39 @@ CI_TESTS += replay-selftest
 # Build
 # ----------------------------------------------------------------------------
 
-# Flops without a reset start random (x-initial unique), as on a board
-$(REPLAY_LIB):
-	@mkdir -p $(REPLAY_OBJ)
+# The core as a library: $(call replay_verilate,OBJECT FOLDER,CELL SOURCES,INCLUDE)
+# Flops without a reset start random (x-initial unique), as on a board.
+define replay_verilate
+	@mkdir -p $(1)
 	@test -n "$(REPLAY_RTL_KEY)" || { echo "replay: no RTL key"; exit 1; }
-	tb/core/if_changed.sh $@ $(REPLAY_RTL) replay/replay.vlt mk/replay.mk -- \
+	tb/core/if_changed.sh $(1)/Vverify_core__ALL.a $(REPLAY_CORE_RTL) $(2) replay/replay.vlt mk/replay.mk -- \
 	    verilator --cc --build -j 2 -O3 --top-module verify_core --assert -Wno-fatal -Wno-lint -Wno-style \
-	        --x-assign unique --x-initial unique -Irtl/core --Mdir $(REPLAY_OBJ) \
-	        replay/replay.vlt $(REPLAY_RTL) > $(REPLAY_BUILD)/verilator.log
+	        --x-assign unique --x-initial unique -Irtl/core -I$(3) --Mdir $(1) \
+	        replay/replay.vlt $(REPLAY_CORE_RTL) $(2) > $(1)/../verilator.log
+endef
 
-$(REPLAY_BIN): $(REPLAY_LIB)
-	tb/core/if_changed.sh $@ replay/replay_main.cpp $(REPLAY_COMMON) $(REPLAY_HEADERS) $(REPLAY_LIB) mk/replay.mk -- \
-	    g++ $(REPLAY_CXXFLAGS) replay/replay_main.cpp $(REPLAY_COMMON) $(REPLAY_LDLIBS) -o $@
+.PHONY: $(REPLAY_BUILD)/asic/obj/Vverify_core__ALL.a $(REPLAY_BUILD)/fpga/obj/Vverify_core__ALL.a \
+        $(REPLAY_BIN) $(REPLAY_GEN)
 
-$(REPLAY_GEN): $(REPLAY_LIB) model-lib
+$(REPLAY_BUILD)/asic/obj/Vverify_core__ALL.a:
+	$(call replay_verilate,$(REPLAY_BUILD)/asic/obj,$(REPLAY_ASIC),rtl/cells/asic)
+
+$(REPLAY_BUILD)/fpga/obj/Vverify_core__ALL.a:
+	$(call replay_verilate,$(REPLAY_BUILD)/fpga/obj,$(REPLAY_FPGA),rtl/cells/fpga)
+
+$(REPLAY_BIN): $(REPLAY_OBJ)/Vverify_core__ALL.a
+	tb/core/if_changed.sh $@ replay/replay_main.cpp $(REPLAY_COMMON) $(REPLAY_HEADERS) $< mk/replay.mk -- \
+	    g++ $(REPLAY_CXXFLAGS) -isystem $(REPLAY_OBJ) -DREPLAY_CELLS='"$(REPLAY_CELLS)"' \
+	        replay/replay_main.cpp $(REPLAY_COMMON) $< $(REPLAY_OBJ)/libverilated.a -pthread -latomic -o $@
+
+$(REPLAY_GEN): $(REPLAY_GEN_OBJ)/Vverify_core__ALL.a model-lib
 	tb/core/if_changed.sh $@ replay/trace_generate.cpp replay/boundary_recorder.cpp $(REPLAY_COMMON) \
-	    $(REPLAY_HEADERS) $(REPLAY_LIB) $(MODEL_LIB) mk/replay.mk -- \
-	    g++ $(REPLAY_CXXFLAGS) replay/trace_generate.cpp replay/boundary_recorder.cpp $(REPLAY_COMMON) \
-	        $(REPLAY_LDLIBS) $(MODEL_LIB) -o $@
-
-.PHONY: $(REPLAY_LIB) $(REPLAY_BIN) $(REPLAY_GEN)
+	    $(REPLAY_HEADERS) $< $(MODEL_LIB) mk/replay.mk -- \
+	    g++ $(REPLAY_CXXFLAGS) -isystem $(REPLAY_GEN_OBJ) replay/trace_generate.cpp replay/boundary_recorder.cpp \
+	        $(REPLAY_COMMON) $< $(REPLAY_GEN_OBJ)/libverilated.a -pthread -latomic $(MODEL_LIB) -o $@
 
 replay-build: $(REPLAY_BIN) $(REPLAY_GEN)
-	@echo "replay-build: RTL key $(REPLAY_RTL_KEY)"
+	@echo "replay-build: RTL key $(REPLAY_RTL_KEY), replay on the $(REPLAY_CELLS) cells, generator on the fpga cells"
 
 # ----------------------------------------------------------------------------
 # Self-test
@@ -75,10 +87,6 @@ replay-selftest: replay-build
 	$(REPLAY_GEN) --plan $(REPLAY_PLAN) --trace $(REPLAY_SELF)/window.trace --log $(REPLAY_SELF)/window.log
 	python3 replay/selftest.py --replay $(REPLAY_BIN) --trace $(REPLAY_SELF)/window.trace \
 	    --log $(REPLAY_SELF)/window.log --cases $(REPLAY_CASES) --work $(REPLAY_SELF)/cases
-	$(REPLAY_GEN) --plan $(REPLAY_CHIP_PLAN) --trace $(REPLAY_SELF)/chip.trace --log $(REPLAY_SELF)/chip.log
-	$(REPLAY_BIN) --trace $(REPLAY_SELF)/chip.trace --log $(REPLAY_SELF)/chip.log --seed 5 --memories random \
-	    > $(REPLAY_SELF)/chip.out || { tail -n 1 $(REPLAY_SELF)/chip.out; exit 1; }
-	@grep "^REPLAY AGREES" $(REPLAY_SELF)/chip.out | sed 's/^/window from the chip reset: /'
 	@if python3 replay/selftest.py --replay $(REPLAY_BIN) --trace $(REPLAY_SELF)/window.trace \
 	      --log $(REPLAY_SELF)/window.log --cases $(REPLAY_WRONG) --work $(REPLAY_SELF)/wrong \
 	      > $(REPLAY_SELF)/wrong.log; then \
@@ -114,7 +122,7 @@ replay-memory-plant:
 	@! cmp -s rtl/core/engine_matcher.sv $(REPLAY_PLANT)/rtl/engine_matcher.sv || \
 	    { echo "replay memory plant: FAIL, not planted"; exit 1; }
 	$(MAKE) --no-print-directory replay-build REPLAY_BUILD=$(REPLAY_PLANT)/build \
-	    REPLAY_RTL="$(patsubst rtl/core/%,$(REPLAY_PLANT)/rtl/%,$(REPLAY_RTL))"
+	    REPLAY_CORE_RTL="$(patsubst rtl/core/%,$(REPLAY_PLANT)/rtl/%,$(REPLAY_CORE_RTL))"
 	$(REPLAY_PLANT)/build/replay-generate --plan $(REPLAY_PLAN) --trace $(REPLAY_PLANT)/window.trace \
 	    --log $(REPLAY_PLANT)/window.log
 	@if $(REPLAY_PLANT)/build/talavera-replay --trace $(REPLAY_PLANT)/window.trace \

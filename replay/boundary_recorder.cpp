@@ -50,7 +50,7 @@ void BoundaryRecorder::observe(const BoundarySample& s) {
   if (s.csr_request && !previous_.csr_request) {
     Record r = make_record(cycle_, kEventRegister);
     r.bytes[7] = s.csr_write ? 1 : 0;
-    r.set_half(8, uint16_t(s.csr_address & 0xFFF));
+    r.bytes[8] = s.csr_address;
     r.set_word(12, s.csr_write_data);
     records_.push_back(r);
   }

@@ -12,15 +12,14 @@
 
 namespace replay {
 
-// What the chip's recorder sees in one core cycle. The register request is
-// the core's, with the bridge's word address.
+// What the chip's recorder sees in one core cycle
 struct BoundarySample {
   bool core_in_reset = true;
   bool job_valid = false;
   uint64_t job_data = 0;
   bool csr_request = false;
   bool csr_write = false;
-  uint16_t csr_address = 0;
+  uint8_t csr_address = 0;
   uint32_t csr_write_data = 0;
   bool res_ready = false;
   bool record_end = false;

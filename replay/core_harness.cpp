@@ -31,39 +31,53 @@ CoreHarness::CoreHarness(uint32_t seed, MemoryStart memories) {
   core_->eval();
   if (memories == MemoryStart::Random) fill_memories(seed);
 
-  // A unit's reset stage that starts low from its random value gives that
-  // unit no falling edge, so its flops are only cleared at a clock edge.
-  // The core is therefore held in reset for a few edges before cycle 0, as
-  // it is on the board for longer.
+  // One edge with rst_core_n high sets every unit's reset stage, so that
+  // the reset then gives every unit a falling edge. The register file on
+  // the ASIC library's gated csr_clk is reset by that edge alone. The
+  // design's assertions are off until then, because the state is random.
+  context_->assertOn(false);
+  edge();
   context_->timeInc(1);
   core_->rst_core_n = 0;
   core_->eval();
-  for (int edge = 0; edge < kResetEdges; edge++) {
-    context_->timeInc(1);
-    core_->clk_core = 1;
-    core_->eval();
-    context_->timeInc(1);
-    core_->clk_core = 0;
-    core_->eval();
-  }
+  context_->assertOn(true);
+  for (int count = 0; count < kResetEdges; count++) edge();
+}
+
+void CoreHarness::edge() {
+  context_->timeInc(1);
+  core_->clk_core = 1;
+  core_->eval();
+  context_->timeInc(1);
+  core_->clk_core = 0;
+  core_->eval();
 }
 
 CoreHarness::~CoreHarness() {
   if (core_) core_->final();
 }
 
-// Every DP16KD block keeps its contents in the public array "memory"
+// Every SRAM macro model and DP16KD block keeps its contents in a public
+// array named memory. Bits above an entry's width stay zero.
 void CoreHarness::fill_memories(uint32_t seed) {
   std::mt19937 random(seed ^ 0x6D656D6Fu);
   const VerilatedScopeNameMap* scopes = context_->scopeNameMap();
   if (!scopes) return;
   for (const auto& named : *scopes) {
-    const VerilatedScope* scope = named.second;
-    VerilatedVar* memory = scope->varFind("memory");
-    if (!memory || memory->vltype() != VLVT_UINT8 || memory->udims() != 1) continue;
-    auto* bits = static_cast<uint8_t*>(memory->datap());
-    int count = memory->unpackedRanges()[0].elements();
-    for (int i = 0; i < count; i++) bits[i] = uint8_t(random() & 1);
+    VerilatedVar* memory = named.second->varFind("memory");
+    if (!memory || memory->udims() != 1) continue;
+    auto* bytes = static_cast<uint8_t*>(memory->datap());
+    size_t entry_bytes = memory->entSize();
+    size_t bits = memory->entBits();
+    size_t entries = memory->unpackedRanges()[0].elements();
+    for (size_t entry = 0; entry < entries; entry++)
+      for (size_t b = 0; b < entry_bytes; b++) {
+        size_t low = b * 8;
+        uint8_t value = uint8_t(random());
+        if (low >= bits) value = 0;
+        else if (bits - low < 8) value &= uint8_t((1u << (bits - low)) - 1);
+        bytes[entry * entry_bytes + b] = value;
+      }
     memories_filled_++;
   }
 }

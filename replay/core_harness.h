@@ -59,13 +59,14 @@ struct CoreOutputs {
 
 enum class MemoryStart { Model, Random };
 
-// Clock edges with the core in reset before cycle 0
+// Clock edges with the core in reset before cycle 0, after one edge with
+// rst_core_n high
 constexpr int kResetEdges = 4;
 
 // Flops and variables without a reset take random values from the seed
-// (Verilator --x-initial unique with random reset). The block RAM model loads
+// (Verilator --x-initial unique with random reset). The DP16KD model loads
 // its INITVAL contents, zero, at time 0, and MemoryStart::Random overwrites
-// them with random bits from the same seed.
+// every memory array with random bits from the same seed.
 class CoreHarness {
  public:
   CoreHarness(uint32_t seed, MemoryStart memories);
@@ -82,6 +83,7 @@ class CoreHarness {
 
  private:
   void fill_memories(uint32_t seed);
+  void edge();
 
   std::unique_ptr<VerilatedContext> context_;
   std::unique_ptr<Vverify_core> core_;

@@ -4,5 +4,5 @@
 // ============================================================================
 `verilator_config
 
-// Block RAM contents reachable from C++, for random start contents
-public_flat_rw -module "DP16KD" -var "memory"
+// SRAM and block RAM contents reachable from C++, for random start contents
+public_flat_rw -module "*" -var "memory"

@@ -18,6 +18,9 @@
 #ifndef REPLAY_BUILD_ID
 #error "REPLAY_BUILD_ID must be set to the RTL key of the build"
 #endif
+#ifndef REPLAY_CELLS
+#error "REPLAY_CELLS must name the cell library of the build"
+#endif
 
 using namespace replay;
 
@@ -25,7 +28,6 @@ namespace {
 
 constexpr uint64_t kBuildId = REPLAY_BUILD_ID;
 constexpr uint64_t kWindowTail = 64;
-constexpr uint64_t kFlushCycles = 16;
 
 std::string text(const char* format, ...) __attribute__((format(printf, 1, 2)));
 std::string text(const char* format, ...) {
@@ -67,7 +69,7 @@ struct JobRise {
 
 struct RegisterRise {
   bool write = false;
-  uint16_t address = 0;
+  uint8_t address = 0;
   uint32_t data = 0;
 };
 
@@ -110,6 +112,8 @@ Window build_window(const std::vector<Record>& records, const HostLog& log) {
 
   // Identity of the RTL and of the run
   uint32_t trace_build = start.word(12);
+  if (trace_build == 0)
+    refuse("the window start record carries BUILD_ID 0, an image built without its RTL key");
   if (trace_build != uint32_t(kBuildId))
     refuse(text("the window start record carries BUILD_ID bits 31:0 %08x, and this replay is built from RTL "
                 "%016" PRIx64,
@@ -121,11 +125,13 @@ Window build_window(const std::vector<Record>& records, const HostLog& log) {
     refuse(text("the log's board line carries BUILD_ID %016" PRIx64 ", and this replay is built from RTL %016" PRIx64,
                 log.build_id, kBuildId));
   window.run = start.byte(7);
-  if (log.run_restarted && log.run != window.run)
+  if (!log.run_restarted) refuse("the log's run line is none, a run without a run restart");
+  if (log.run != window.run)
     refuse(text("the log is of run %u and the trace window of run %u", log.run, window.run));
   window.start_in_reset = start.byte(8) & 1;
   window.start_ready = start.byte(8) & 2;
   if (!window.start_in_reset) refuse("the window starts with the core out of reset, so its state is not known");
+  if (window.start_ready) refuse("the window start record shows res_ready high while the core is in reset");
 
   // Window end, the first cycle that the trace may not hold in full
   for (const Record& record : records) {
@@ -167,7 +173,7 @@ Window build_window(const std::vector<Record>& records, const HostLog& log) {
       case kEventRegister: {
         RegisterRise access;
         access.write = record.byte(7) & 1;
-        access.address = record.half(8) & 0xFFF;
+        access.address = record.byte(8);
         access.data = record.word(12);
         once(window.registers, access);
         break;
@@ -204,9 +210,8 @@ Window build_window(const std::vector<Record>& records, const HostLog& log) {
 // ----------------------------------------------------------------------------
 
 void compare_field(uint64_t cycle, const char* kind, const char* field, unsigned board, unsigned replay,
-                   bool hex = false) {
+                   const char* format = "%u") {
   if (board == replay) return;
-  const char* format = hex ? "%08x" : "%u";
   differs(cycle, std::string(kind) + " " + field, text(format, board), text(format, replay));
 }
 
@@ -214,7 +219,7 @@ void compare_grant(uint64_t c, const Record* board, const GrantTap& tap) {
   if (!board && !tap.valid) return;
   if (!board) differs(c, "grant", "none", text("job %08x on engine %u", tap.job_id, tap.engine));
   if (!tap.valid) differs(c, "grant", text("job %08x on engine %u", board->word(8), board->byte(7) >> 4), "none");
-  compare_field(c, "grant", "job", board->word(8), tap.job_id, true);
+  compare_field(c, "grant", "job", board->word(8), tap.job_id, "%08x");
   compare_field(c, "grant", "entry", board->byte(7) & 15, tap.entry);
   compare_field(c, "grant", "engine", board->byte(7) >> 4, tap.engine);
   compare_field(c, "grant", "sequence", board->half(14), tap.sequence);
@@ -224,10 +229,10 @@ void compare_completion(uint64_t c, const Record* board, const CompletionTap& ta
   if (!board && !tap.valid) return;
   if (!board) differs(c, "completion", "none", text("job %08x code %02x", tap.job_id, tap.code));
   if (!tap.valid) differs(c, "completion", text("job %08x code %02x", board->word(8), board->byte(12)), "none");
-  compare_field(c, "completion", "job", board->word(8), tap.job_id, true);
+  compare_field(c, "completion", "job", board->word(8), tap.job_id, "%08x");
   compare_field(c, "completion", "entry", board->byte(7) & 15, tap.entry);
   compare_field(c, "completion", "engine", board->byte(7) >> 4, tap.engine);
-  compare_field(c, "completion", "code", board->byte(12), tap.code);
+  compare_field(c, "completion", "code", board->byte(12), tap.code, "%02x");
   compare_field(c, "completion", "stored", (board->byte(13) >> 4) & 1, tap.stored);
   compare_field(c, "completion", "expanded", (board->byte(13) >> 5) & 1, tap.expanded);
 }
@@ -236,10 +241,10 @@ void compare_retry(uint64_t c, const Record* board, const RetryTap& tap) {
   if (!board && !tap.valid) return;
   if (!board) differs(c, "retry", "none", text("job %08x from engine %u", tap.job_id, tap.engine));
   if (!tap.valid) differs(c, "retry", text("job %08x from engine %u", board->word(8), board->byte(7) >> 4), "none");
-  compare_field(c, "retry", "job", board->word(8), tap.job_id, true);
+  compare_field(c, "retry", "job", board->word(8), tap.job_id, "%08x");
   compare_field(c, "retry", "entry", board->byte(7) & 15, tap.entry);
   compare_field(c, "retry", "engine", board->byte(7) >> 4, tap.engine);
-  compare_field(c, "retry", "code", board->byte(12), tap.code);
+  compare_field(c, "retry", "code", board->byte(12), tap.code, "%02x");
   compare_field(c, "retry", "target engine", board->byte(13) & 15, tap.target);
 }
 
@@ -248,6 +253,94 @@ const Record* at(const Map& map, uint64_t cycle) {
   auto it = map.find(cycle);
   return it == map.end() ? nullptr : &it->second;
 }
+
+// ----------------------------------------------------------------------------
+// Whole records against the log
+// ----------------------------------------------------------------------------
+
+uint32_t record_job(const std::vector<uint8_t>& record) {
+  if (record.size() < 12) return 0;
+  return uint32_t(record[8]) | uint32_t(record[9]) << 8 | uint32_t(record[10]) << 16 | uint32_t(record[11]) << 24;
+}
+
+// The log holds the core's records in order, less a suffix of those sent
+// before each core reset. After the first record of an interval between
+// resets that the log does not hold next, every later record of the
+// interval is held back too, and a reset drops what is held.
+class LogMatcher {
+ public:
+  explicit LogMatcher(const HostLog& log) : log_(log) {}
+
+  void record(uint64_t cycle, const std::vector<uint8_t>& bytes) {
+    sent_++;
+    bool next_matches = next_ < log_.records.size() && log_.records[next_].bytes == bytes;
+    if (next_matches && held_.empty()) {
+      next_++;
+      dropped_.clear();
+      return;
+    }
+    // A later record of the log with an earlier one missing
+    if (next_matches) report(held_.front());
+    held_.push_back(describe(cycle, bytes));
+  }
+
+  void core_reset() {
+    for (const Held& held : held_) dropped_[held.job] = held;
+    flushed_ += held_.size();
+    held_.clear();
+  }
+
+  // At the window end, a record that no reset dropped is missing from the
+  // log, and so is a dropped record whose job the log still holds next
+  void finish() {
+    if (next_ < log_.records.size()) {
+      auto it = dropped_.find(record_job(log_.records[next_].bytes));
+      if (it != dropped_.end()) report(it->second);
+    }
+    if (!held_.empty()) report(held_.front());
+  }
+
+  size_t matched() const { return next_; }
+  size_t after_window() const { return log_.records.size() - next_; }
+  uint64_t sent() const { return sent_; }
+  uint64_t flushed() const { return flushed_; }
+
+ private:
+  struct Held {
+    uint64_t cycle = 0;
+    uint32_t job = 0;
+    std::string field, board, replay;
+  };
+
+  // The difference as it stands when the record is held back
+  Held describe(uint64_t cycle, const std::vector<uint8_t>& bytes) const {
+    Held held;
+    held.cycle = cycle;
+    held.job = record_job(bytes);
+    if (next_ >= log_.records.size()) {
+      held.field = text("record %zu", next_);
+      held.board = "none in the log";
+      held.replay = text("record of job %08x", held.job);
+      return held;
+    }
+    const std::vector<uint8_t>& board = log_.records[next_].bytes;
+    size_t k = 0;
+    while (k < board.size() && k < bytes.size() && board[k] == bytes[k]) k++;
+    held.field = text("record %zu (log line %zu, job %08x) byte %zu", next_, log_.records[next_].line, held.job, k);
+    held.board = k < board.size() ? text("%02x", board[k]) : "past its end";
+    held.replay = k < bytes.size() ? text("%02x", bytes[k]) : "past its end";
+    return held;
+  }
+
+  [[noreturn]] void report(const Held& held) const { differs(held.cycle, held.field, held.board, held.replay); }
+
+  const HostLog& log_;
+  size_t next_ = 0;
+  std::vector<Held> held_;
+  std::map<uint32_t, Held> dropped_;
+  uint64_t sent_ = 0;
+  uint64_t flushed_ = 0;
+};
 
 struct Options {
   std::string trace;
@@ -263,8 +356,8 @@ void usage() {
       "       talavera-replay [options] LOG TRACE\n"
       "Replays a trace window on verify_core and compares it with the board's trace and log.\n"
       "  --seed N            start values of flops without a reset (default 1)\n"
-      "  --memories MODE     block RAM contents at time 0: model (the DP16KD model's INITVAL,\n"
-      "                      zero) or random (from the seed); default model\n"
+      "  --memories MODE     memory contents at time 0: model (as the cell library's models\n"
+      "                      start them) or random (from the seed); default model\n"
       "  --verbose           print every event of the window\n"
       "Exit status 0 agrees, 1 differs, 2 refused.\n");
 }
@@ -315,15 +408,16 @@ int main(int argc, char** argv) {
          window.run, records.size(), log.jobs.size(), log.records.size());
   printf("replay: window of %" PRIu64 " cycles, %s\n", window.end,
          window.dropped ? "ended by a records-dropped record" : "64 cycles past its last record");
-  printf("replay: seed %u, flops without reset random, block RAM %s\n", options.seed,
-         options.memories == MemoryStart::Random ? "random" : "as the DP16KD model loads it (INITVAL, zero)");
+  printf("replay: core on the %s cell library, seed %u, flops without reset random, memories %s\n",
+         REPLAY_CELLS, options.seed,
+         options.memories == MemoryStart::Random ? "random" : "as the cell models start them");
   fflush(stdout);
 
   CoreHarness core(options.seed, options.memories);
   if (options.memories == MemoryStart::Random) {
     if (core.memories_filled() == 0)
-      refuse("no block RAM contents were found to fill (the build has no public memory)");
-    printf("replay: %zu DP16KD blocks filled with random bits\n", core.memories_filled());
+      refuse("no memory contents were found to fill (the build has no public memory)");
+    printf("replay: %zu memory arrays filled with random bits\n", core.memories_filled());
   }
 
   // Board side of the ports
@@ -339,14 +433,11 @@ int main(int argc, char** argv) {
   const Span* span = nullptr;
 
   // Counts and the log comparison
-  uint64_t grants = 0, completions = 0, retries = 0, record_ends = 0, aborted = 0, flushed = 0;
-  size_t next_log = 0, replay_records = 0;
+  uint64_t grants = 0, completions = 0, retries = 0, record_ends = 0, aborted = 0;
+  LogMatcher matcher(log);
   std::vector<uint8_t> current;
   bool phase_before = false;
   int errors_before = core.design_errors();
-  std::vector<uint64_t> assertions;
-  for (auto& reset : window.resets)
-    if (reset.second) assertions.push_back(reset.first);
 
   for (uint64_t c = 0; c < window.end; c++) {
     // Core reset, followed by the job buffer and the bridge
@@ -356,6 +447,7 @@ int main(int argc, char** argv) {
       if (core_reset) {
         offered = nullptr;
         request_cycles = 0;
+        matcher.core_reset();
       }
     }
 
@@ -390,12 +482,12 @@ int main(int argc, char** argv) {
       access = request->second;
       request_cycles = core_reset ? 0 : 2;
       if (options.verbose)
-        printf("%" PRIu64 ": register %s %03x %08x\n", c, access.write ? "write" : "read", access.address,
+        printf("%" PRIu64 ": register %s %02x %08x\n", c, access.write ? "write" : "read", access.address,
                access.data);
     }
-    inputs.csr_request = request_cycles > 0 && access.address < 64;
+    inputs.csr_request = request_cycles > 0;
     inputs.csr_write = access.write;
-    inputs.csr_address = uint8_t((access.address & 0x3F) << 2);
+    inputs.csr_address = access.address;
     inputs.csr_write_data = access.data;
 
     // res_ready from the spans, held between them
@@ -440,28 +532,8 @@ int main(int argc, char** argv) {
         if (outputs.res_abort) {
           aborted++;
         } else {
-          replay_records++;
-          uint32_t id = current.size() >= 12 ? uint32_t(current[8]) | uint32_t(current[9]) << 8 |
-                                                   uint32_t(current[10]) << 16 | uint32_t(current[11]) << 24
-                                             : 0;
-          bool flushable = std::any_of(assertions.begin(), assertions.end(),
-                                       [&](uint64_t a) { return a > c && a - c < kFlushCycles; });
-          bool same = next_log < log.records.size() && log.records[next_log].bytes == current;
-          if (same) {
-            next_log++;
-          } else if (flushable) {
-            flushed++;
-          } else if (next_log >= log.records.size()) {
-            differs(c, text("record %zu", next_log), "none in the log", text("record of job %08x", id));
-          } else {
-            const std::vector<uint8_t>& board = log.records[next_log].bytes;
-            size_t k = 0;
-            while (k < board.size() && k < current.size() && board[k] == current[k]) k++;
-            std::string field = text("record %zu (log line %zu, job %08x) byte %zu", next_log,
-                                     log.records[next_log].line, id, k);
-            differs(c, field, k < board.size() ? text("%02x", board[k]) : "past its end",
-                    k < current.size() ? text("%02x", current[k]) : "past its end");
-          }
+          matcher.record(c, current);
+          uint32_t id = record_job(current);
           if (options.verbose) printf("%" PRIu64 ": record of job %08x, %zu bytes\n", c, id, current.size());
         }
         current.clear();
@@ -486,15 +558,12 @@ int main(int argc, char** argv) {
               text("%d assertion errors, printed above", core.design_errors() - errors_before));
   }
 
-  // A whole window accounts for every record of the log
-  if (!window.dropped && next_log < log.records.size())
-    differs(window.end, "records", text("%zu in the log", log.records.size()), text("%zu matched", next_log));
-
-  printf("replay: %zu whole records sent, %zu of them compared with the log, %" PRIu64
+  matcher.finish();
+  printf("replay: %" PRIu64 " whole records sent, %zu of them in the log, %" PRIu64
          " left out of the log by a core reset, %" PRIu64 " aborted\n",
-         replay_records, next_log, flushed, aborted);
+         matcher.sent(), matcher.matched(), matcher.flushed(), aborted);
   printf("REPLAY AGREES: window of %" PRIu64 " cycles, %" PRIu64 " grants, %" PRIu64 " completions, %" PRIu64
-         " retries, %" PRIu64 " record ends, %zu records\n",
-         window.end, grants, completions, retries, record_ends, next_log);
+         " retries, %" PRIu64 " record ends, %zu records, %zu log records after the window\n",
+         window.end, grants, completions, retries, record_ends, matcher.matched(), matcher.after_window());
   return 0;
 }

@@ -72,8 +72,8 @@ def plant(kind, args, trace, log_lines):
         address, data = int(args[0], 0), int(args[1], 0)
         picks = [i for i, r in enumerate(records)
                  if r[6] == EVENTS["REGISTER"] and r[7] & 1 and
-                 int.from_bytes(r[8:10], "little") == address and word(r, 12) == data]
-        index = middle(picks, "write of %x to %03x" % (data, address))
+                 r[8] == address and word(r, 12) == data]
+        index = middle(picks, "write of %x to %02x" % (data, address))
         values["cycle"] = cycle_of(records[index])
         del records[index]
 
@@ -110,7 +110,7 @@ def plant(kind, args, trace, log_lines):
 
     elif kind == "trace-build-id":
         start = records[0]
-        low = word(start, 12) ^ 0x00010000
+        low = int(args[0], 0) if args else word(start, 12) ^ 0x00010000
         start[12:16] = low.to_bytes(4, "little")
         values["board"] = "%08x" % low
 
@@ -192,6 +192,35 @@ def plant(kind, args, trace, log_lines):
         dropped[6] = EVENTS["RECORDS_DROPPED"]
         dropped[14] = 1
         records.append(dropped)
+
+    elif kind == "log-drop-before-reset":
+        # Records leave in the order of their completions, so the records
+        # sent before the first core reset are those of the completions
+        # before it, and the log holds a prefix of them
+        resets = [cycle_of(r) for r in records if r[6] == EVENTS["CORE_RESET"] and r[7] & 1]
+        if not resets:
+            raise PlantError("the window has no core reset")
+        ends = sorted(cycle_of(r) + bit for r in records if r[6] == EVENTS["RESULT_PORT"]
+                      for bit in range(32) if word(r, 12) >> bit & 1)
+        ends = [end for end in ends if end < resets[0]]
+        completed = [word(r, 8) for r in sorted(records, key=cycle_of)
+                     if r[6] == EVENTS["COMPLETION"] and cycle_of(r) < resets[0]]
+        lines = [n for n, text in enumerate(log_lines) if text.startswith("record ")]
+        present = 0
+        while (present < len(lines) and present < len(completed) and
+               int.from_bytes(bytes.fromhex(log_lines[lines[present]].split(" ")[2][16:24]), "little")
+               == completed[present]):
+            present += 1
+        position = present - int(args[0])
+        if position < 0:
+            raise PlantError("too few records before the core reset")
+        values.update(cycle=ends[position], index=position)
+        # The ring never held the record, so the offsets after it close up
+        length = len(log_lines[lines[position]].split(" ")[2]) // 2
+        for n in lines[position + 1:]:
+            keyword, offset, data = log_lines[n].split(" ")
+            log_lines[n] = " ".join([keyword, "%08x" % (int(offset, 16) - length), data])
+        del log_lines[lines[position]]
 
     elif kind == "log-version":
         log_lines[0] = "log " + args[0]

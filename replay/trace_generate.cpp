@@ -213,8 +213,7 @@ class JobSender {
 
 // Core side of the register bridge. Its flops move only at the end of core
 // cycles with csr_phase high. The top level passes a request to the core
-// only for word addresses below 64, as byte address 4n, and the recorder
-// takes the request behind that gate.
+// only for word addresses below 64, as byte address 4n.
 class Bridge {
  public:
   struct Access {
@@ -232,14 +231,14 @@ class Bridge {
 
   void drive(CoreInputs& inputs, BoundarySample& sample, bool in_reset) {
     bool request = !in_reset && request_;
-    sample.csr_request = request && access_.address < 64;
-    sample.csr_write = access_.write;
-    sample.csr_address = access_.address;
-    sample.csr_write_data = access_.data;
     inputs.csr_request = request && access_.address < 64;
     inputs.csr_write = access_.write;
     inputs.csr_address = uint8_t((access_.address & 0x3F) << 2);
     inputs.csr_write_data = access_.data;
+    sample.csr_request = inputs.csr_request;
+    sample.csr_write = inputs.csr_write;
+    sample.csr_address = inputs.csr_address;
+    sample.csr_write_data = inputs.csr_write_data;
     // The core reads these only with csr_request, so other cycles carry
     // random values to show it
     if (!inputs.csr_request) {

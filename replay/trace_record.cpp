@@ -111,7 +111,7 @@ int reserved_byte_set(const Record& record) {
   switch (record.event()) {
     case kEventWindowStart: used |= 0xF180; break;
     case kEventJob: used |= 0x3F00; break;
-    case kEventRegister: used |= 0xF380; break;
+    case kEventRegister: used |= 0xF180; break;
     case kEventResultPort: used |= 0xFF00; break;
     case kEventCoreReset: used |= 0x0080; break;
     case kEventDropped: used |= 0xE000; break;
@@ -124,7 +124,7 @@ int reserved_byte_set(const Record& record) {
     if (!(used & (1u << i)) && record.bytes[i] != 0) return i;
   if (record.event() == kEventWindowStart && (record.bytes[8] & 0xFC)) return 8;
   if (record.event() == kEventJob && (record.bytes[13] & 0x60)) return 13;
-  if (record.event() == kEventRegister && ((record.bytes[7] & 0xFE) || (record.bytes[9] & 0xF0))) return 7;
+  if (record.event() == kEventRegister && (record.bytes[7] & 0xFE)) return 7;
   if (record.event() == kEventCoreReset && (record.bytes[7] & 0xFE)) return 7;
   if (record.event() == kEventDropped && (record.bytes[13] & 0xFE)) return 13;
   return -1;

@@ -163,9 +163,14 @@ Log
 
 The log is a text file of one item a line, each line led by a keyword, with
 fields separated by single spaces and bytes written as lower-case
-hexadecimal. Table 17.4 gives the lines. A job is logged once, when it is
-first sent, and a record once, when it is first complete, so a job or a
-stream byte that the link sends again never appears twice.
+hexadecimal. A run of bytes is one field of two digits a byte, byte 0 first,
+and SYS_ID, CORE_ID and the FAULT_ARM, FAULT_STREAM and FAULT_ENGINE values
+have 8 digits and BUILD_ID 16. Lengths, counts, the run number and the trace
+words are decimal, without leading zeros. The log line comes first, and the
+board and run lines each appear once. Table 17.4 gives the lines. A job is
+logged once, when it is first sent, and a record once, when it is first
+complete, so a job or a stream byte that the link sends again never appears
+twice.
 
 .. table:: Table 17.4 Log lines
 

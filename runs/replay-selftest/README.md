@@ -1,43 +1,55 @@
 # Replay self-test on generated windows
 
 Until the chip's boundary recorder lands, replay is checked against windows
-that replay-generate writes without the chip. The generator runs the same
-Verilator build of verify_core on the FPGA cells and drives it through
-models of the host interface's job buffer, the register bridge with the top
-level's range gate, the result FIFO's drain and the core hold flop. Its
-recorder takes every record from the core's ports and taps as section 16 of
-the specification gives them, and its log holds the jobs and the records
-that reach the ring. The main window (tests/cases/replay/window.def) follows
-a run of 10 jobs and a run restart, so the generator's memories hold that
-run's data at the window start and the replay's do not.
+that replay-generate writes without the chip. The generator runs verify_core
+on the FPGA cell library, as the board does, and drives it through models of
+the host interface's job buffer, the register bridge with the top level's
+range gate, the result FIFO's drain and the core hold flop. Its recorder
+takes every record from the core's ports and taps as section 16 of the
+specification gives them, and its log holds the jobs and the records that
+reach the ring. talavera-replay runs the core on the ASIC library, the
+core's own simulation, so each agreement also compares the two libraries.
+The window (tests/cases/replay/window.def) follows a run of 10 jobs and a
+run restart, so the generator's memories hold that run's data at the window
+start and the replay's do not.
 
 ## Results
 
-Commit 112095d, `make replay-selftest`:
+`make replay-selftest` after the merge of the revised sections 16 to 18:
 
-    replay-generate: window of run 1, 27658 cycles, 827 records: GRANT 40 COMPLETION 55 RETRY 3 WINDOW_START 1 JOB 68 REGISTER 16 RESULT_PORT 641 CORE_RESET 3
+    replay-generate: window of run 1, 27658 cycles, 826 records: GRANT 40 COMPLETION 55 RETRY 3 WINDOW_START 1 JOB 68 REGISTER 15 RESULT_PORT 641 CORE_RESET 3
     replay-generate: 54 jobs logged, 54 records logged (1 flushed by a core reset, 0 aborted), 1 core resets alone, 16 register accesses (1 answered with csr_error), 13 jobs sent again after a core reset
-    plant window: REPLAY AGREES: window of 27664 cycles, 40 grants, 55 completions, 3 retries, 55 record ends, 54 records
+    plant window: REPLAY AGREES: window of 27664 cycles, 40 grants, 55 completions, 3 retries, 55 record ends, 54 records, 0 log records after the window
     plant ready_flipped: REPLAY DIFFERS at cycle 14378: record end, board 1, replay 0
     plant log_byte: REPLAY DIFFERS at cycle 14378: record 27 (log line 89, job 4a0b3224) byte 40, board e2, replay b8
+    plant flushed_last: REPLAY AGREES: window of 27664 cycles, 40 grants, 55 completions, 3 retries, 55 record ends, 53 records, 0 log records after the window
+    plant flushed_not_last: REPLAY DIFFERS at cycle 10005: record 15 (log line 66, job 4a06404c) byte 3, board 81, replay 04
     plant trace_build_id: REPLAY REFUSED: the window start record carries BUILD_ID bits 31:0 19e1221b, and this replay is built from RTL 7fd239d619e0221b
-    selftest: 34 passed, 0 failed
-    window from the chip reset: REPLAY AGREES: window of 11083 cycles, 6 grants, 10 completions, 0 retries, 11 record ends, 10 records
+    selftest: 41 passed, 0 failed
     replay self-test: driver rejects 3 wrong expectations
     replay self-test: generator plant caught, replay-generate: record ending in core cycle 13239 fails: job 4a18a73a: stream does not inflate to the job (code 00)
 
+The register access to word 0x40, which the top level answers itself, leaves
+no REGISTER record, so 16 accesses give 15 records. flushed_last removes
+from the log the last record sent before the core reset that the log still
+held, and the replay drops it with the one the reset flushed. flushed_not_last
+removes the one before it, which a later record in the log shows was not
+flushed.
+
 The three retries of the window are a stream flip (code 06), an ADLER fault
 on engine 4 (0F) and a MISMATCH (10). The main window replayed in agreement
-with replay seeds 1 to 10, each with the DP16KD model's zero contents and
-with random block RAM contents, and the windows that the generator wrote
-with plan seeds 2 to 8 replayed in agreement with random contents.
+with replay seeds 1 to 10, each with the memories as the cell models start
+them and with every memory array filled from the seed (96 on the ASIC
+library), and the windows that the generator wrote with plan seeds 2 to 8
+replayed in agreement with filled memories. A replay built on the FPGA
+library (REPLAY_CELLS=fpga) agrees on the window too.
 
 `make replay-memory-plant`, outside CI, builds a copy of the core whose
 matcher drops the test that a head table candidate lies below the current
 position, so the matcher compares the job with history left by earlier
 jobs:
 
-    replay memory plant: caught, REPLAY DIFFERS at cycle 2350: retry code, board 1, replay 7
+    replay memory plant: caught, REPLAY DIFFERS at cycle 1575: completion, board none, replay job 4a194575 code 00
 
 ## Reset before cycle 0
 
@@ -48,7 +60,13 @@ its random value gives the unit no falling reset edge in simulation, so its
 flops keep their random values until the first clock edge. The main window
 hid this, because the generator held the core in reset for nine cycles
 before its window start. Replay and the generator now hold the core in reset
-for four clock edges before cycle 0, which the specification states.
+for four clock edges before cycle 0. On the ASIC library the register file
+runs on the gated csr_clk, which has no edge in reset, so the harness now
+first gives one edge with rst_core_n high, which sets every reset stage, and
+the reset then reaches every unit as a falling edge. The design's assertions
+are off for that edge, because the state is still random. The window from
+the chip reset has left the self-test since, because replay refuses a log
+without a run restart.
 
 | Window from the chip reset | Before                                                         | After                                         |
 |----------------------------|----------------------------------------------------------------|-----------------------------------------------|
@@ -76,6 +94,19 @@ ended early and the log held a record more than the window. With the host
 program changed in the scratch copy to wait 100 us before the read, the same
 run replayed in agreement with replay seeds 1 and 2 and random block RAM.
 Section 17 now gives that wait.
+
+The table was taken with replay on the FPGA library and REGISTER records
+read as the recorder at 2d59638 writes them, the bridge's word address in
+bytes 8 and 9. Section 16 as revised since gives the core's byte address in
+byte 8. Replay, rebuilt to it on the ASIC library, agrees on the 24-job and
+the link loss runs, which make no core register access in their windows,
+and differs on the faults run, whose FAULT_ARM writes then reach byte
+address 09 instead of 24:
+
+    REPLAY DIFFERS at cycle 7215: completion code, board 20, replay 00
+
+The recorder must write csr_address as the core receives it before a chip
+bench trace with register accesses can agree.
 
 A bench change in the scratch copy forced the core's copy of res_ready low
 for one cycle inside the tenth record while res_valid was high. The host's
