@@ -117,11 +117,12 @@ replay reported the record:
 
 ## Times
 
-On a machine with a load average of 12 to 14 from other work, `make
-replay-selftest` took 1 min 32 s on an empty build folder, of which the
-Verilator build of the core took 57 s (two build jobs), and 21 s when built.
-Replay ran the 27,664-cycle window in 1.6 to 2.0 s (about 15,000 core cycles
-a second) and in 1.0 s on a lightly loaded machine, in 10 MB.
+On a machine with a load average of 15 to 17 from other work, `make -j4
+replay-selftest` took 1 min 39 s on an empty build folder, of which the two
+Verilator builds of the core took 51 s (ASIC library) and 75 s (FPGA
+library) side by side, two build jobs each, and 19 s when built. Replay on
+the ASIC library ran the 27,664-cycle window in 0.95 to 1.05 s (about 28,000
+core cycles a second) in 7 MB.
 
 ## Not run
 
