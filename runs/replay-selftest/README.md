@@ -126,9 +126,10 @@ core cycles a second) in 7 MB.
 
 ## Not run
 
-No board trace was replayed. The chip bench traces above come from a
-scratch merge, and no CI target replays one until the recorder lands. The design assertion path of
-replay was never taken, since no input that the log accepts makes the core
-assert. The log parser's checks were seen to fail for an unknown keyword,
-another version, a job logged twice, a short job line, a record length and
-a record offset, and not for each field format of every keyword.
+No board trace was replayed. The chip bench traces above come from a scratch
+merge, and no CI target replays one until the recorder lands. The design
+assertion path of replay was never taken, since no input that the log
+accepts makes the core assert. The log parser's checks were seen to fail for
+an unknown keyword, another version, a job logged twice, a short job line, a
+record length and a record offset, and not for each field format of every
+keyword.
