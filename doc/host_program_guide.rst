@@ -239,7 +239,7 @@ runs are given --allow-absent and show them on ABSENT lines.
    ===========  ======  ===========================================================================
    status       none    SYS_ID and CORE_ID read and checked, every counter read
    loss         48      every record against the model and zlib through a 100 us link loss at
-                        260 us, at least one LINK_EVENT after the first job, job chunks sent
+                        330 us, at least one LINK_EVENT after the first job, job chunks sent
                         again by the program and result bytes sent again by the board
    faults       40      the seven faults of table 4.1 and a core reset, then the trace read
                         through the register window and decoded

@@ -44,7 +44,7 @@ host-program-sim: host-program system-build
 	mkdir -p $(LAB_BUILD)
 	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) status -- \
 	  $(LAB_PROGRAM) status $(LAB_LINK) --allow-absent & status=$$!; \
-	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) loss +link_loss_at_us=260 +link_loss_us=100 -- \
+	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) loss +link_loss_at_us=330 +link_loss_us=100 -- \
 	  $(LAB_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 48 --expect-link-events 1 --allow-absent \
 	  --log $(LAB_BUILD)/loss.run & loss=$$!; \
 	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) faults -- \

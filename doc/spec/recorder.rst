@@ -147,9 +147,9 @@ samples at the clk_core edge that ends cycle c.
 Fields not named in table 16.2 or table 9.3 are zero. The grant, completion
 and retry records keep the formats of table 9.3. A REGISTER record is made
 only for the requests that the chip top level passes to the register file,
-those with link word addresses 0x1000 to 0x103F, and csr_address holds the
-word address n of the register file, which verify_core receives as byte
-address 4n. TRACE_WRITE bits 22:0 read 0 once REGION_FULL is set, when every
+those with link word addresses 0x1000 to 0x103F. Word n of the register
+file reaches verify_core as byte address 4n, and byte 8 holds that byte
+address. TRACE_WRITE bits 22:0 read 0 once REGION_FULL is set, when every
 word of the region has been written.
 
 Holding places

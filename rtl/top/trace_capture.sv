@@ -42,7 +42,7 @@ module trace_capture #(
   input  logic [48:0]  job_header,
   input  logic         csr_request,
   input  logic         csr_write,
-  input  logic [11:0]  csr_address,
+  input  logic [7:0]   csr_address,
   input  logic [31:0]  csr_write_data,
   input  logic         res_valid,
   input  logic         res_ready,
@@ -255,7 +255,7 @@ module trace_capture #(
   logic [7:0]  retry_code;
   logic [12:0] job_length;
   logic        job_zlib, register_write, reset_asserted;
-  logic [11:0] register_address;
+  logic [7:0]  register_address;
   logic [15:0] grant_sequence;
   logic [31:0] span_place_ready, span_place_ends;
 
@@ -389,7 +389,7 @@ module trace_capture #(
   assign kind_fields[RETRY]    = {16'd0, 5'd0, retry_target, retry_code, retry_job_id,
                                   1'b0, retry_engine, retry_entry, EVENT_RETRY};
   assign kind_fields[JOB]      = {16'd0, job_zlib, 2'd0, job_length, job_id, 8'd0, EVENT_JOB};
-  assign kind_fields[REGISTER] = {register_data, 20'd0, register_address, 7'd0, register_write, EVENT_REGISTER};
+  assign kind_fields[REGISTER] = {register_data, 24'd0, register_address, 7'd0, register_write, EVENT_REGISTER};
   assign kind_fields[RESET]    = {64'd0, 7'd0, reset_asserted, EVENT_CORE_RESET};
   assign kind_fields[GRANT]    = {grant_sequence, 16'd0, grant_job_id, 1'b0, grant_engine, grant_entry,
                                   EVENT_GRANT};

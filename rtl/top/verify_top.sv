@@ -300,7 +300,7 @@ module verify_top #(
     .job_header              (job_data[48:0]),
     .csr_request             (core_csr_request),
     .csr_write               (csr_write),
-    .csr_address             (csr_address),
+    .csr_address             ({csr_address[5:0], 2'b00}),
     .csr_write_data          (csr_write_data),
     .res_valid               (res_valid),
     .res_ready               (res_ready),

@@ -316,7 +316,7 @@ module tb_top
         if (dut.job_valid && !boundary_job)
           expect_boundary(8'h11, cycle, '0, dut.job_data[47:16], {16'd0, dut.job_data[48], 2'd0, dut.job_data[12:0]});
         if (dut.core_csr_request && !boundary_csr)
-          expect_boundary(8'h12, cycle, {7'd0, dut.csr_write}, {20'd0, dut.csr_address}, dut.csr_write_data);
+          expect_boundary(8'h12, cycle, {7'd0, dut.csr_write}, {24'd0, dut.csr_address[5:0], 2'b00}, dut.csr_write_data);
         if (dut.trace_grant_valid)
           expect_boundary(8'h01, cycle, {1'b0, dut.trace_grant_engine, dut.trace_grant_entry}, dut.trace_grant_job_id,
                           {dut.trace_grant_sequence, 16'd0});

@@ -41,7 +41,7 @@ module tb_trace;
   logic        job_valid = 1'b0;
   logic [63:0] job_data = '0;
   logic        csr_request = 1'b0, csr_write = 1'b0;
-  logic [11:0] csr_address = '0;
+  logic [7:0]  csr_address = '0;
   logic [31:0] csr_write_data = '0;
   logic        res_valid = 1'b0, res_ready = 1'b0, res_last = 1'b0;
 
@@ -275,7 +275,7 @@ module tb_trace;
         if (job_valid && !job_seen)
           expect_record(8'h11, bench_cycle, '0, job_data[47:16], {16'd0, job_data[48], 2'd0, job_data[12:0]});
         if (csr_request && !csr_seen)
-          expect_record(8'h12, bench_cycle, {7'd0, csr_write}, {20'd0, csr_address}, csr_write_data);
+          expect_record(8'h12, bench_cycle, {7'd0, csr_write}, {24'd0, csr_address}, csr_write_data);
         if (grant_valid)
           expect_record(8'h01, bench_cycle, {1'b0, grant_engine, grant_entry}, grant_job_id,
                         {grant_sequence, 16'd0});
