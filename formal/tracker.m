@@ -14,6 +14,10 @@ const
 -- It lets a done event land after the last byte of the engine's next job.
   DONE_LATEST : JOB_CYCLES + 1;
 
+-- Least cycles from a record's start to its record_done, that of an error
+-- record's four header words with res_ready high
+  RECORD_CYCLES : 7;
+
 -- Planted faults, all false in the design as specified
 const
   FAULT_ONE_PENDING_JOB           : false;
@@ -32,6 +36,7 @@ type
   Job        : 1..JOBS;
   JobCount   : 0..JOBS;
   DoneAge    : 0..DONE_LATEST-1;
+  RecordAge  : 1..RECORD_CYCLES;
 
   HalfState  : enum { HALF_FREE, HALF_LOADING, HALF_LOADED, HALF_RUNNING };
   FifoState  : enum { FIFO_FREE, FIFO_WRITING, FIFO_FULL, FIFO_RELEASING };
@@ -113,6 +118,7 @@ var
   offer            : Sending;
   sending          : boolean;
   sent             : Sending;
+  sent_age         : RecordAge;
   dispatcher_valid : boolean;
   dispatcher_job   : Job;
   arrived          : JobCount;
@@ -392,7 +398,7 @@ begin
   elsif event < EVENT_RECORD then
     return loading_retry();
   else
-    return sending & (event = EVENT_RECORD | sent.kind = KIND_STORED);
+    return sending & sent_age = RECORD_CYCLES & (event = EVENT_RECORD | sent.kind = KIND_STORED);
   end;
 end;
 
@@ -466,8 +472,9 @@ begin
     end;
   end;
 
-  -- Result port: a record that started in an earlier cycle may end
-  if event >= EVENT_RECORD then
+  -- Result port: a record reads its own stream or slot in every cycle it is
+  -- out, and may end once it has been out for RECORD_CYCLES cycles
+  if sending then
     k := sent.entry;
     job := sent.job;
     if sent.kind = KIND_DEFLATE then
@@ -482,7 +489,14 @@ begin
       end;
     end;
     assert found "record read from a FIFO half or slot after its release";
+    if sent_age < RECORD_CYCLES then
+      sent_age := sent_age + 1;
+    end;
+  end;
 
+  if event >= EVENT_RECORD then
+    k := sent.entry;
+    job := sent.job;
     if event = EVENT_RECORD + 1 then
       error_outcome[job] := true;
     end;
@@ -501,6 +515,7 @@ begin
     pop(result_queue);
     sending := false;
     undefine sent;
+    undefine sent_age;
   end;
 
   -- Result port: result assembly takes the offered record once it is idle
@@ -511,6 +526,7 @@ begin
     assert previous_entry[k].state = RECORD_WAITING "record of an entry not waiting";
     sending := true;
     sent := offer;
+    sent_age := 1;
     if FAULT_FREED_AT_RECORD_START then
       if previous_entry[k].kind = KIND_DEFLATE then
         release_stream(sent.engine, sent.half);
@@ -905,6 +921,7 @@ begin
   undefine offer;
   sending := false;
   undefine sent;
+  undefine sent_age;
   dispatcher_valid := false;
   undefine dispatcher_job;
   arrived := 0;

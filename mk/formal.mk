@@ -62,8 +62,10 @@ formal-link:
 	$(call formal_run,link_results,$(FORMAL_LINK_RESULTS),$(FORMAL_LINK_OPTIONS),)
 	$(call formal_pass,link_results)
 
+# The clean tracker takes four threads, because the record length of the RTL
+# doubled its states
 formal-tracker:
-	$(call formal_run,tracker,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS),)
+	$(call formal_run,tracker,$(FORMAL_TRACKER),$(FORMAL_TRACKER_OPTIONS) --threads 4,)
 	$(call formal_pass,tracker)
 
 formal-link-planted:
