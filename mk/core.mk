@@ -99,10 +99,11 @@ $(CORE_BUILD)/smoke/tb_core_smoke: $(CORE_ALL) tb/unit/core/tb_core_smoke.sv
 # bench and the RTL's assertions report through Verilator's %Error and %Fatal
 # messages, which the filter keeps.
 CORE_SMOKE_LINES := "^tb_core_smoke:|%(Error|Fatal):"
+CORE_SMOKE_SHORT := 12=1 13=1 14=5
 
 core-smoke: $(CORE_BUILD)/smoke/tb_core_smoke
 	cd $(CORE_BUILD)/smoke && ./tb_core_smoke +jobs=12 +seed=1 +dump=short.txt | grep -E $(CORE_SMOKE_LINES)
-	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/short.txt 12=1 13=1 14=5
+	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/short.txt $(CORE_SMOKE_SHORT)
 	cd $(CORE_BUILD)/smoke && ./tb_core_smoke +jobs=60 +seed=7 +dump=long.txt | grep -E $(CORE_SMOKE_LINES)
 	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/long.txt 60=1 61=1 62=5
 	cd $(CORE_BUILD)/smoke && ./tb_core_smoke +jobs=16 +seed=3 +zlib +dump=zlib.txt | grep -E $(CORE_SMOKE_LINES)
@@ -111,10 +112,14 @@ core-smoke: $(CORE_BUILD)/smoke/tb_core_smoke
 # The record check of the smoke run on its own dump with a wrong expected
 # flag, with the first record's CRC-32 cleared and with the first record left
 # out, the zlib dump with a zlib job listed as raw and with the header byte
-# 78 of the first zlib stored record changed, and the bench's record count on
-# a register file whose RECORDS_OUT never counts
+# 78 of the first zlib stored record changed, the bench's record count on a
+# register file whose RECORDS_OUT never counts, and the bench's register
+# limits on a register file that never raises csr_ack and on one whose armed
+# faults never clear
 CORE_SMOKE_PLANT := $(PLANT_BUILD)/core-smoke
 CORE_PLANT_COUNT := s/<= records_out         + 32.(event_sum\[1\]);/<= records_out;/
+CORE_PLANT_ACK   := s/^      csr_ack <= csr_request;/      csr_ack <= 0;/
+CORE_PLANT_ARMED := s/^      fault_arm <= fault_arm & ~fault_taken;/      fault_arm <= fault_arm;/
 
 .PHONY: core-smoke-plant
 CI_TESTS += core-smoke-plant
@@ -132,13 +137,18 @@ core-smoke-plant: core-smoke
 	  > $(CORE_SMOKE_PLANT)/header.txt
 	@! cmp -s $(CORE_BUILD)/smoke/zlib.txt $(CORE_SMOKE_PLANT)/format.txt
 	@! cmp -s $(CORE_BUILD)/smoke/zlib.txt $(CORE_SMOKE_PLANT)/header.txt
-	$(call check_plant,core-smoke-flags,python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/short.txt 12=1 13=1 14=4,ERROR job 14: flags 5$(comma) expected 4)
-	$(call check_plant,core-smoke-crc,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/crc.txt 12=1 13=1 14=5,ERROR job 0: length [0-9]* or CRC-32 00000000 wrong)
+	$(call check_plant,core-smoke-flags,python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/short.txt \
+	  $(subst 14=5,14=4,$(CORE_SMOKE_SHORT)),ERROR job 14: flags 5$(comma) expected 4)
+	$(call check_plant,core-smoke-crc,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/crc.txt $(CORE_SMOKE_SHORT),ERROR job 0: length [0-9]* or CRC-32 00000000 wrong)
 	$(call check_plant,core-smoke-format,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/format.txt,for a raw job)
 	$(call check_plant,core-smoke-header,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/header.txt,zlib header or Adler-32 trailer wrong)
-	$(call check_plant,core-smoke-missing,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/missing.txt 12=1 13=1 14=5,ERROR no record for jobs \[[0-9]*\])
+	$(call check_plant,core-smoke-missing,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/missing.txt $(CORE_SMOKE_SHORT),ERROR no record for jobs \[[0-9]*\])
 	$(call source_plant,core-smoke-count,core-smoke,CORE_ALL,rtl/core/register_file.sv,$(CORE_PLANT_COUNT),\
 	  tb_core_smoke: FAIL,CORE_BUILD=$(PLANT_BUILD)/core-smoke-count)
+	$(call source_plant,core-smoke-ack,core-smoke,CORE_ALL,rtl/core/register_file.sv,$(CORE_PLANT_ACK),\
+	  %Fatal: .*register access to 00: csr_ack not 1 after [0-9]* cycles,CORE_BUILD=$(PLANT_BUILD)/core-smoke-ack)
+	$(call source_plant,core-smoke-armed,core-smoke,CORE_ALL,rtl/core/register_file.sv,$(CORE_PLANT_ARMED),\
+	  %Fatal: .*FAULT_ARM still 000000[0-9a-f]* after [0-9]* reads,CORE_BUILD=$(PLANT_BUILD)/core-smoke-armed)
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing of the tracker and result assembly at 67 MHz

@@ -52,6 +52,11 @@ module tb_core_smoke;
   // Register port
   // --------------------------------------------------------------------------
 
+  // Core cycles that a register access may wait for each edge of csr_ack, and
+  // reads of FAULT_ARM while a fault waits for its job
+  localparam int ACK_CYCLES  = 64;
+  localparam int FAULT_READS = 2000;
+
   // Inputs change on the falling edge of the core cycle after a csr_clk edge,
   // so they are stable when the divided clock samples them
   task automatic register_access(input bit write, input logic [7:0] address,
@@ -61,11 +66,29 @@ module tb_core_smoke;
     csr_write      = write;
     csr_address    = address;
     csr_write_data = data;
-    do @(negedge clk); while (csr_phase || !csr_ack);
+    wait_ack(address, 1'b1);
     value = csr_read_data;
     if (csr_error) $fatal(1, "register access to %02h ended with an error", address);
     csr_request = 1'b0;
-    do @(negedge clk); while (csr_phase || csr_ack);
+    wait_ack(address, 1'b0);
+  endtask
+
+  task automatic wait_ack(input logic [7:0] address, input bit level);
+    for (int cycles = 1; ; cycles++) begin
+      @(negedge clk);
+      if (!csr_phase && csr_ack == level) return;
+      if (cycles == ACK_CYCLES)
+        $fatal(1, "register access to %02h: csr_ack not %0d after %0d cycles", address, level, ACK_CYCLES);
+    end
+  endtask
+
+  task automatic wait_fault_taken();
+    logic [31:0] value;
+    for (int reads = 1; reads <= FAULT_READS; reads++) begin
+      register_access(0, 8'h24, 0, value);
+      if (value == 0) return;
+    end
+    $fatal(1, "FAULT_ARM still %08h after %0d reads", value, FAULT_READS);
   endtask
 
   // --------------------------------------------------------------------------
@@ -197,7 +220,7 @@ module tb_core_smoke;
     // A mismatch, then a flipped bit in the retry, gives a stored block
     register_access(1, 8'h24, 32'h20, value);
     send_job(next_id++, 900, 0, zlib_run);
-    do register_access(0, 8'h24, 0, value); while (value != 0);
+    wait_fault_taken();
     register_access(1, 8'h24, 32'h10, value);
     drain(next_id);
 
