@@ -58,7 +58,8 @@ top-sdram-plant: $(TOP_BUILD)/sdram-plant/tb_sdram
 
 # The turnaround cases on planted controllers: a WRITE four clocks after a
 # READ, and DQ held by the FPGA from its first write on, must end in a DQ
-# conflict, and an idle cycle after every write must miss the shortest READ
+# conflict, and an idle cycle after every write must miss the shortest READ,
+# after a ring WRITE and after a trace WRITE alike
 TOP_TURNAROUND_PLANTS := write-after-read read-after-write idle-after-write
 TOP_TURNAROUND_IDLE   := s/^  assign take = state == IDLE && !refresh_pending && pick_valid;/  assign take = state == IDLE \&\& !refresh_pending \&\& pick_valid \&\& !pin_dq_drive;/;s/^          else if (pick_valid) begin/          else if (pick_valid \&\& !pin_dq_drive) begin/
 
@@ -82,6 +83,7 @@ $(TOP_BUILD)/turnaround-%/tb_sdram: $(TOP_BUILD)/turnaround-%/sdram_controller.s
 TOP_TURNAROUND_CAUGHT_write-after-read := SDRAM CHECK FAILED: DQ driven by the FPGA and the device at once
 TOP_TURNAROUND_CAUGHT_read-after-write := SDRAM CHECK FAILED: DQ driven by the FPGA and the device at once
 TOP_TURNAROUND_CAUGHT_idle-after-write := CHECK FAILED tb .*: READ after WRITE, same bank and row: 5 clocks, the controller's shortest is 4
+TOP_TURNAROUND_TRACE := CHECK FAILED tb .*: ring READ after trace WRITE, row open: 5 clocks, the controller's shortest is 4
 
 .PHONY: top-sdram-turnaround-plant
 top-sdram-turnaround-plant: $(foreach plant,$(TOP_TURNAROUND_PLANTS),$(TOP_BUILD)/turnaround-$(plant)/tb_sdram)
@@ -93,6 +95,8 @@ top-sdram-turnaround-plant: $(foreach plant,$(TOP_TURNAROUND_PLANTS),$(TOP_BUILD
 	    { echo "top-sdram-turnaround-plant: FAIL, $(plant) passed"; exit 1; }; \
 	  grep -m 1 "$(TOP_TURNAROUND_CAUGHT_$(plant))" $(TOP_BUILD)/turnaround-$(plant)/sim.log || \
 	    { echo "top-sdram-turnaround-plant: FAIL, $(plant) failed for another reason"; exit 1; };)
+	@grep -m 1 "$(TOP_TURNAROUND_TRACE)" $(TOP_BUILD)/turnaround-idle-after-write/sim.log || \
+	  { echo "top-sdram-turnaround-plant: FAIL, the ring READ after a trace WRITE passed idle-after-write"; exit 1; }
 	@echo "top-sdram-turnaround-plant: every planted turnaround caught"
 
 # Every SDRAM pin register must land in its IOLOGIC: 56 registered pins and

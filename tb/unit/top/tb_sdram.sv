@@ -338,6 +338,24 @@ module tb_sdram;
                      device.refreshes_between, refreshes));
   endtask
 
+  // The ring reader outranks the trace writer, so its READ is presented only
+  // once the trace WRITE has been taken and then follows the write's last word
+  task automatic ring_read_after_trace_write(input string name, input logic [23:0] write_at,
+                                             input logic [23:0] read_at, input int expected);
+    wait_for_start(0);
+    fork
+      issue(2, 1'b1, write_at, 8);
+      begin
+        @(posedge clk_sys);
+        while (!command_ready[2]) @(posedge clk_sys);
+        issue(1, 1'b0, read_at, 8);
+      end
+    join
+    wait_for_reads();
+    turnaround_result({"ring READ after trace WRITE, ", name}, device.write_to_read, expected,
+                      BUDGET_READ_AFTER_WRITE, device.last_read_gap);
+  endtask
+
   task automatic write_after_read(input string name, input logic [23:0] read_at, input logic [23:0] write_at,
                                   input int expected);
     wait_for_start(0);
@@ -367,8 +385,9 @@ module tb_sdram;
     read_after_write("same bank, other row",   word_address(0, 40, 32),  word_address(0, 44, 0),   7, 0);
     read_after_write("refresh between",        word_address(2, 42, 0),   word_address(2, 42, 0),   18, 1);
     write_after_read("same bank and row",      word_address(0, 40, 0),   word_address(0, 40, 64),  5);
-    if (turnaround_cases != 6)
-      fail($sformatf("%0d of 6 turnaround cases run", turnaround_cases));
+    ring_read_after_trace_write("row open",    word_address(2, 4138, 0), word_address(0, 40, 128), 4);
+    if (turnaround_cases != 7)
+      fail($sformatf("%0d of 7 turnaround cases run", turnaround_cases));
   endtask
 
   // --------------------------------------------------------------------------
