@@ -50,11 +50,23 @@ $(TOP_BUILD)/sdram-plant/tb_sdram: $(TOP_SDRAM_RTL) $(TOP_SDRAM_TB)
 	! cmp -s rtl/top/sdram_controller.sv $(@D)/sdram_controller.sv
 	$(TOP_IVERILOG) -s tb_sdram -o $@ $(TOP_SDRAM_TB) $(@D)/sdram_controller.sv rtl/top/sdram_pins.sv
 
-top-sdram-plant: $(TOP_BUILD)/sdram-plant/tb_sdram
+# Read words that never return must end in the bench's time-out, which
+# +limit_us brings forward from 20 ms
+$(TOP_BUILD)/sdram-hang/tb_sdram: $(TOP_SDRAM_RTL) $(TOP_SDRAM_TB)
+	mkdir -p $(@D)
+	sed '/^      if (read_pipe\[READ_LATENCY-2\])$$/,+1d' rtl/top/sdram_controller.sv > $(@D)/sdram_controller.sv
+	test "$$(diff rtl/top/sdram_controller.sv $(@D)/sdram_controller.sv | grep -c '^<')" = 2
+	$(TOP_IVERILOG) -s tb_sdram -o $@ $(TOP_SDRAM_TB) $(@D)/sdram_controller.sv rtl/top/sdram_pins.sv
+
+top-sdram-plant: $(TOP_BUILD)/sdram-plant/tb_sdram $(TOP_BUILD)/sdram-hang/tb_sdram
 	cd $(TOP_BUILD)/sdram-plant && timeout 600 vvp -n tb_sdram > sim.log 2>&1 || true
 	grep -q "^FAIL sdram" $(TOP_BUILD)/sdram-plant/sim.log
 	grep -m 2 "SDRAM CHECK FAILED: .*tRAS" $(TOP_BUILD)/sdram-plant/sim.log
 	@echo "top-sdram-plant: planted tRAS fault caught"
+	cd $(TOP_BUILD)/sdram-hang && timeout 300 vvp -n tb_sdram +turnaround_only +limit_us=100 > sim.log 2>&1 || true
+	! grep -q "CHECK FAILED" $(TOP_BUILD)/sdram-hang/sim.log
+	grep "^FAIL sdram: time-out$$" $(TOP_BUILD)/sdram-hang/sim.log
+	@echo "top-sdram-plant: read words that never return end in the time-out"
 
 # The turnaround cases on planted controllers: a WRITE four clocks after a
 # READ, and DQ held by the FPGA from its first write on, must end in a DQ

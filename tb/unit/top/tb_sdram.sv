@@ -463,8 +463,12 @@ module tb_sdram;
     $finish;
   end
 
+  // +limit_us shortens the limit for the planted hang
+  int limit_us = 20_000;
+
   initial begin
-    #20ms;
+    void'($value$plusargs("limit_us=%d", limit_us));
+    #(longint'(limit_us) * 1000);
     $display("FAIL sdram: time-out");
     $finish;
   end
