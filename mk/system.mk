@@ -108,11 +108,16 @@ system-ring: model-lib
 	$(call system_build,ring,8192)
 	$(SYSTEM_RUN) $(SYSTEM_BUILD)/ring/tb_top $(SYSTEM_BUILD)/ring/logs ring_full
 
-# The host model's record check on a wrong record: the smoke test with one
-# record byte changed on arrival must fail on that record
+# The host model's record check on a wrong record and its count of jobs
+# without a record: the smoke test with one record byte changed on arrival
+# must fail on that record, and with one record dropped on arrival must name
+# its job as missing
 system-plant: system-build
 	$(call system_record_plant,$(SYSTEM_BUILD)/sim/tb_top,$(SYSTEM_BUILD)/sim/plant,smoke,2,RECORD CHECK FAILED)
-	@echo "system-plant: wrong record caught"
+	$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top $(SYSTEM_BUILD)/sim/plant-lost smoke +plant_lost=2 || true
+	grep -q "^FAIL smoke" $(SYSTEM_BUILD)/sim/plant-lost/smoke.log
+	grep -m 1 "^RECORD MISSING: job [0-9a-f]\{8\}" $(SYSTEM_BUILD)/sim/plant-lost/smoke.log
+	@echo "system-plant: wrong record and lost record caught"
 
 # The core reset test on planted faults: the reset only after every record
 # has reached the host, a second core reset pulse after bring-up, the

@@ -281,6 +281,8 @@ module tb_top
 
 `include "top_tests.svh"
 
+  import "DPI-C" function void tb_plant_lost(input int number);
+
   string test_name;
   int    limit_us = 20_000;
 
@@ -297,6 +299,7 @@ module tb_top
     begin
       int number;
       if ($value$plusargs("plant_record=%d", number)) tb_plant_record(number);
+      if ($value$plusargs("plant_lost=%d", number)) tb_plant_lost(number);
     end
     void'($value$plusargs("plant_core_reset=%s", plant_core_reset));
     plant_host_ack = $test$plusargs("plant_host_ack");

@@ -42,6 +42,8 @@ uint64_t stream_offset = 0;
 int failures = 0;
 int records_checked = 0;
 int plant_record = -1;
+int plant_lost = -1;
+int records_arrived = 0;
 int records_of_type[6] = {};
 
 constexpr int kMinMatch = 3;
@@ -66,6 +68,8 @@ uint64_t word(const Bytes& bytes, size_t index) {
 // ----------------------------------------------------------------------------
 
 void check_record(Bytes record) {
+  // A planted lost record is dropped as if it never reached the host
+  if (records_arrived++ == plant_lost) return;
   int number = records_checked++;
   // A 40-byte record, a raw stored one of one byte, has its last byte flipped
   if (number == plant_record) record[record.size() > 40 ? 40 : record.size() - 1] ^= 0x01;
@@ -201,6 +205,8 @@ int tb_job_engine(int id) { return jobs.at(uint32_t(id)).engine; }
 int tb_job_entry(int id) { return jobs.at(uint32_t(id)).entry; }
 
 void tb_plant_record(int number) { plant_record = number; }
+
+void tb_plant_lost(int number) { plant_lost = number; }
 
 // Bytes of the result stream in order; whole records are checked as they close
 void tb_stream_byte(int value) {
