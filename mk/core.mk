@@ -92,25 +92,28 @@ $(CORE_BUILD)/smoke/tb_core_smoke: $(CORE_ALL) tb/unit/core/tb_core_smoke.sv
 	verilator $(CORE_TB_FLAGS) --Mdir $(CORE_BUILD)/smoke/obj --top-module tb_core_smoke \
 	  $(CORE_ALL) tb/unit/core/tb_core_smoke.sv -o ../tb_core_smoke
 
-# The last three jobs of each run carry a mismatch, a flipped stream bit and a
+# After the traffic, three jobs carry a mismatch, a flipped stream bit and a
 # double failure, so their flags are checked. The zlib run sends every other
-# job as zlib and ends with an Adler-32 fault on engine 0, and every zlib
-# record must inflate in Python's zlib and carry the source's Adler-32. The
-# bench and the RTL's assertions report through Verilator's %Error and %Fatal
-# messages, which the filter keeps.
+# job as zlib and follows with an Adler-32 fault on engine 0, and every zlib
+# record must inflate in Python's zlib and carry the source's Adler-32. Each
+# run ends with an even corruption armed while entry 0 is held, which must
+# give the next job an error record (code 21 after a retry) and leave the job
+# after it clean. The bench and the RTL's assertions report through
+# Verilator's %Error and %Fatal messages, which the filter keeps.
 CORE_SMOKE_LINES := "^tb_core_smoke:|%(Error|Fatal):"
-CORE_SMOKE_SHORT := 12=1 13=1 14=5
+CORE_SMOKE_SHORT := 12=1 13=1 14=5 16=1:10:21 17=0
 
 core-smoke: $(CORE_BUILD)/smoke/tb_core_smoke
 	cd $(CORE_BUILD)/smoke && ./tb_core_smoke +jobs=12 +seed=1 +dump=short.txt | grep -E $(CORE_SMOKE_LINES)
 	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/short.txt $(CORE_SMOKE_SHORT)
 	cd $(CORE_BUILD)/smoke && ./tb_core_smoke +jobs=60 +seed=7 +dump=long.txt | grep -E $(CORE_SMOKE_LINES)
-	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/long.txt 60=1 61=1 62=5
+	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/long.txt 60=1 61=1 62=5 64=1:10:21 65=0
 	cd $(CORE_BUILD)/smoke && ./tb_core_smoke +jobs=16 +seed=3 +zlib +dump=zlib.txt | grep -E $(CORE_SMOKE_LINES)
-	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/zlib.txt
+	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/zlib.txt 30=1:10:21 31=0
 
 # The record check of the smoke run on its own dump with a wrong expected
-# flag, with the first record's CRC-32 cleared and with the first record left
+# flag, a wrong expected error code and an error record expected of a clean
+# job, with the first record's CRC-32 cleared and with the first record left
 # out, the zlib dump with a zlib job listed as raw and with the header byte
 # 78 of the first zlib stored record changed, the bench's record count on a
 # register file whose RECORDS_OUT never counts, and the bench's register
@@ -139,6 +142,10 @@ core-smoke-plant: core-smoke
 	@! cmp -s $(CORE_BUILD)/smoke/zlib.txt $(CORE_SMOKE_PLANT)/header.txt
 	$(call check_plant,core-smoke-flags,python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/short.txt \
 	  $(subst 14=5,14=4,$(CORE_SMOKE_SHORT)),ERROR job 14: flags 5$(comma) expected 4)
+	$(call check_plant,core-smoke-error-code,python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/short.txt \
+	  $(subst 16=1:10:21,16=1:10:22,$(CORE_SMOKE_SHORT)),ERROR job 16: error record$(comma) code 21)
+	$(call check_plant,core-smoke-error-job,python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/short.txt \
+	  $(subst 17=0,17=1:10:21,$(CORE_SMOKE_SHORT)),ERROR job 17: record type 01$(comma) expected an error record of code 21)
 	$(call check_plant,core-smoke-crc,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/crc.txt $(CORE_SMOKE_SHORT),ERROR job 0: length [0-9]* or CRC-32 00000000 wrong)
 	$(call check_plant,core-smoke-format,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/format.txt,for a raw job)
 	$(call check_plant,core-smoke-header,python3 tb/unit/core/check_smoke.py $(CORE_SMOKE_PLANT)/header.txt,zlib header or Adler-32 trailer wrong)

@@ -22,14 +22,18 @@ for line in open(sys.argv[1]):
     words = [int(word, 16) for word in fields[:-1]]
     records.append((b"".join(struct.pack("<Q", word) for word in words), fields[-1]))
 
-# Expected outcomes: job=flags, or job=flags:code of the first failed attempt
-expected_flags, expected_code = {}, {}
+# Expected outcomes: job=flags, job=flags:code of the first failed attempt, or
+# job=flags:code:error code of the job's error record
+expected_flags, expected_code, expected_error = {}, {}, {}
 for item in sys.argv[2:]:
     name, value = item.split("=")
-    flags, _, code = value.partition(":")
+    flags, _, codes = value.partition(":")
+    code, _, error_code = codes.partition(":")
     expected_flags[int(name)] = int(flags)
     if code:
         expected_code[int(name)] = int(code, 16)
+    if error_code:
+        expected_error[int(name)] = int(error_code, 16)
 seen = set()
 for data, end in records:
     word0, word1, word2 = struct.unpack("<QQQ", data[:24])
@@ -73,8 +77,11 @@ for data, end in records:
             errors.append(f"{name}: zlib header or Adler-32 trailer wrong")
         if kind == 5 and payload != b"\x78\x01" + stored + trailer:
             errors.append(f"{name}: zlib stored block differs")
-    else:
+    elif expected_error.get(identifier) != code:
         errors.append(f"{name}: error record, code {code:02x}")
+    if identifier in expected_error and kind != 3:
+        errors.append(f"{name}: record type {kind:02x}, expected an error record of code "
+                      f"{expected_error[identifier]:02x}")
     if identifier in expected_flags and flags != expected_flags[identifier]:
         errors.append(f"{name}: flags {flags}, expected {expected_flags[identifier]}")
     if identifier in expected_code and word2 & 0xFF != expected_code[identifier]:

@@ -171,6 +171,13 @@ module tb_core_smoke;
       @(posedge clk);
   endtask
 
+  task automatic wait_entries(int count);
+    for (int t = 0; entries_used != 5'(count); t++) begin
+      if (t == 1000) $fatal(1, "%0d entries in use, not %0d, after 1000 cycles", entries_used, count);
+      @(negedge clk);
+    end
+  endtask
+
   initial begin
     logic [31:0] value;
     int next_id = 0;
@@ -236,6 +243,19 @@ module tb_core_smoke;
       send_job(next_id++, 1300, 0, 1);
       drain(next_id);
     end
+
+    // An even corruption armed while entry 0 is held lands on the next job
+    // allocated, which takes entry 0 once its record has left, and not on
+    // entry 1, the lowest free entry when the fault was armed
+    send_job(next_id++, 1200, 0, zlib_run);
+    wait_entries(1);
+    register_access(1, 8'h24, 32'h08, value);
+    drain(next_id);
+    wait_entries(0);
+    send_job(next_id++, 2000, 0, zlib_run);
+    send_job(next_id++, 2000, 0, zlib_run);
+    drain(next_id);
+    wait_fault_taken();
 
     repeat (50) @(posedge clk);
     register_access(0, 8'h0C, 0, value);
