@@ -34,10 +34,11 @@ $(TOP_BUILD)/sdram/tb_sdram: $(TOP_SDRAM_RTL) $(TOP_SDRAM_TB)
 	$(TOP_IVERILOG) -s tb_sdram -o $@ $(TOP_SDRAM_TB) $(TOP_SDRAM_RTL)
 
 # The first failed checks are shown too, since the summary at the end of the
-# log gives only their count
+# log gives only their count. A run stopped before its first turnaround case
+# still shows the end of its log, where its time-out line stands.
 top-sdram-sim: $(TOP_BUILD)/sdram/tb_sdram
 	cd $(TOP_BUILD)/sdram && timeout 600 vvp -n tb_sdram > sim.log 2>&1 || true
-	grep "^turnaround" $(TOP_BUILD)/sdram/sim.log
+	grep "^turnaround" $(TOP_BUILD)/sdram/sim.log || true
 	grep -m 8 "CHECK FAILED" $(TOP_BUILD)/sdram/sim.log || true
 	tail -8 $(TOP_BUILD)/sdram/sim.log
 	grep -q "^PASS sdram" $(TOP_BUILD)/sdram/sim.log

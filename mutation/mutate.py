@@ -617,6 +617,12 @@ JUDGE_CASES = [
      "python3 tb/unit/core/check_smoke.py build/core/smoke/short.txt 12=1 13=1 14=5\n"
      "ERROR job 3: stream does not inflate to the source\nERROR job 14: aborted record\n"
      "check_smoke: 18 records, 15 jobs, 9 errors\nmake: *** [mk/core.mk:105: core-smoke] Error 1\n", CAUGHT),
+    ("smoke register access that never ends", "core-smoke", 2,
+     "cd build/core/smoke && ./tb_core_smoke +jobs=12 +seed=1 +dump=short.txt | grep -E \"^tb_core_smoke:|%(Error|Fatal):\"\n"
+     "[1360000] %Fatal: tb_core_smoke.sv:81: Assertion failed in tb_core_smoke.wait_ack.unnamedblk1: "
+     "register access to 00: csr_ack not 1 after 64 cycles\n"
+     "%Error: tb/unit/core/tb_core_smoke.sv:81: Verilog $stop\nmake: *** [mk/core.mk:105: core-smoke] Error 1\n",
+     CAUGHT),
     ("smoke bench crash", "core-smoke", 2,
      "tb_core_smoke: 15 jobs, 15 records, 3 retries, RECORDS_OUT 15\n"
      "check_smoke: 15 records, 15 jobs, 0 errors\n" + SEGFAULT +
@@ -626,6 +632,9 @@ JUDGE_CASES = [
      "    [455047000] TEST CHECK FAILED: 19768 result bytes at the host and 8 of 8 records before the reset\n"
      "    FAIL core_reset: 1 check failures, 0 record failures\n"
      "12 passed, 1 failed\nmake: *** [mk/system.mk:74: system-sim] Error 1\n", CAUGHT),
+    ("chip bench record missing line alone", "system-sim", 1,
+     "FAIL smoke (28 s)\n    RECORD MISSING: job 00000101 of 300 bytes\n"
+     "0 passed, 1 failed\nmake: *** [mk/system.mk:74: system-sim] Error 1\n", CAUGHT),
     ("chip bench crash behind its FAIL line", "system-sim", 1,
      "tb/top/run_tests.sh: line 13: 30815 Segmentation fault      \"$binary\" +test=\"$test\" "
      "\"${extra[@]}\" > \"$log\" 2>&1\nPASS smoke (1 s)\nFAIL short (3 s)\n"
@@ -634,7 +643,13 @@ JUDGE_CASES = [
      "CHECK FAILED tb 11732000: READ after WRITE, same bank and row: 5 clocks, the controller's shortest is 4\n"
      "tail -8 build/top/sdram/sim.log\nFAIL sdram: 4 testbench and 0 device errors\n"
      "make: *** [mk/top.mk:43: top-sdram-sim] Error 1\n", CAUGHT),
-    ("SDRAM bench stopped by its time-out", "top-sdram-sim", 2,
+    ("SDRAM bench time-out", "top-sdram-sim", 2,
+     "cd build/top/sdram && timeout 600 vvp -n tb_sdram > sim.log 2>&1 || true\n"
+     "grep \"^turnaround\" build/top/sdram/sim.log || true\ntail -8 build/top/sdram/sim.log\n"
+     "init done at 11052000\nFAIL sdram: time-out\n"
+     "tb/unit/top/tb_sdram.sv:473: $finish called at 20000000000 (1ps)\n"
+     "make: *** [mk/top.mk:44: top-sdram-sim] Error 1\n", CAUGHT),
+    ("SDRAM bench stopped by the shell's time-out", "top-sdram-sim", 2,
      "cd build/top/sdram && timeout 600 vvp -n tb_sdram > sim.log 2>&1 || true\n"
      "tail -8 build/top/sdram/sim.log\ninit done at 11052000\n"
      "turnaround READ after WRITE, same bank and row        4 clocks, 4 expected, 1 allowed; DQ idle 46.5 ns\n"
