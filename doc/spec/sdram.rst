@@ -271,12 +271,13 @@ drives from sT + tCO(min), which needs s of at least 5 (4.2 ns at s = 5,
 
 Table 11.8 gives the idle time of DQ at each of the controller's shortest
 spacings, by calculation and in the two testbenches that check it. The unit
-bench (make top-sdram-sim) issues each case at its shortest spacing and
-fails on any other spacing. Its pin cells have a fixed tCO of 3.0 ns and no
-pin spread, so its idle times lie 1.9 ns (READ) and 0.9 ns (WRITE) above the
-calculation. The chip bench runs at the slow corner of section 12, and its
-sdram_turnaround test must see a ring READ 4 clocks after a ring WRITE. Both
-fail on any clock in which the FPGA and the device drive DQ together.
+bench (make top-sdram-sim) drives the client ports directly, issues each case
+at its shortest spacing and fails on any other spacing. Its pin cells have a
+fixed tCO of 3.0 ns and no pin spread, so its idle times lie 1.9 ns (READ)
+and 0.9 ns (WRITE) above the calculation. The chip bench runs at the slow
+corner of section 12, and its sdram_turnaround test must see a ring READ 4
+clocks after a ring WRITE. Both fail on any clock in which the FPGA and the
+device drive DQ together.
 
 .. table:: Table 11.8 DQ idle time at the shortest spacing
 
@@ -288,12 +289,19 @@ fail on any clock in which the FPGA and the device drive DQ together.
    READ after WRITE, other row       7       68.6 ns      70.5 ns     not seen
    READ after WRITE, refresh         18      156.6 ns     158.5 ns    not seen
    WRITE after READ                  5       4.2 ns       5.1 ns      4.5 ns
+   ring READ after trace WRITE       4       44.6 ns      46.5 ns     not seen
    ================================  ======  ===========  ==========  ==========
 
 The chip bench figures are least values over a whole test, so only the
-shortest case of each direction shows in them. A ring READ 4 clocks after a
-trace WRITE is seen in longer traffic but is not required, because the host
-cannot force it. The ring reader fetches a record as soon as its last word
-is written and the trace writer yields to it, so a trace WRITE is mostly
-followed by a ring WRITE, and a ring READ meets the end of a trace WRITE
-only by chance. The figures are from runs/sdram-turnaround, commit f15c4ce.
+shortest case of each direction shows in them. In the chip bench the host
+cannot force a ring READ 4 clocks after a trace WRITE. The ring reader
+fetches a record as soon as its last word is written and the trace writer
+yields to it, so a trace WRITE is mostly followed by a ring WRITE, and a
+ring READ meets the end of a trace WRITE only by chance. The chip bench
+therefore reports the least spacing of a ring READ after a trace WRITE but
+does not require it. The unit bench reaches the case on purpose. The ring
+reader outranks the trace writer, so the bench presents the ring READ once
+the controller has taken the trace WRITE, and the READ follows the write's
+last word at the shortest spacing, with the row open in its bank. The
+figures are from runs/sdram-turnaround, commit f15c4ce, and those of the
+trace case from commit 17f5a36.

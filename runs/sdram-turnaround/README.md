@@ -141,3 +141,34 @@ times sit above the calculated worst case, and neither
 bench has a fast device clock path with a slow FPGA enable, which is the
 corner the calculation takes. Every figure of the model is still an assumed
 one.
+
+## Ring READ after a trace WRITE in the unit bench
+
+Since 17f5a36 the unit bench runs a seventh directed case, a ring READ
+after a trace WRITE, with the clients driven directly. The ring reader
+(client 1) outranks the trace writer (client 2), so a READ presented with
+the WRITE would be taken first. The bench presents the READ once the
+controller has taken the trace WRITE, so that it waits behind the write's
+eight words and is taken in the first idle cycle after them. The WRITE goes
+to row 4138 of bank 2, in the trace region, and the READ to the open row 40
+of bank 0, in the ring. The case must give 4 clocks exactly, and the DQ
+conflict check of the device model runs on it as on every other case.
+`make top-sdram-sim` at 17f5a36:
+
+    turnaround WRITE after READ, same bank and row        5 clocks, 5 expected, 5 allowed; DQ idle 5.1 ns
+    turnaround ring READ after trace WRITE, row open      4 clocks, 4 expected, 1 allowed; DQ idle 46.5 ns
+    DQ idle at least 46.5 ns before a READ's data and 5.1 ns before a WRITE's, 0 conflicts
+    saturated: 57602 words in 498680000, 462.0 MB/s
+    PASS sdram
+
+The idle time equals that of the ring case, because the spacing and the
+pins are the same. The random traffic after the directed cases shifts with
+the extra case, which moved the saturated figure from 462.5 to 462.0 MB/s.
+The idle-after-write controller of top-sdram-turnaround-plant now must
+fail the new case as well, and does:
+
+    CHECK FAILED tb 17460000: ring READ after trace WRITE, row open: 5 clocks, the controller's shortest is 4
+
+The case adds about 1.6 us of simulation, and the full top-sdram-sim and
+top-sdram-turnaround-plant took 43 s together on a loaded machine. The chip
+bench still reaches the case only by chance and does not require it.
