@@ -288,9 +288,11 @@ Table 8.5 gives the cycles between the events that write the entry table
 and the events that read it. The RTL column comes from the RTL and from the
 core testbench's --verbose traces of lengths, faults, long_end, result_stall
 and retry_load (seed 1, commit 9fd63d7), with the record offer of table 8.3,
-which came later and moved one row by a cycle. A gap runs from the cycle of
-the first event to the first cycle in which the second can act on it. The model
-column gives the same gap in the tracker model (section Model check).
+which came later and moved one row by a cycle. The shortest record was
+measured by a probe on the control testbench (runs/model-murphi). A gap runs
+from the cycle of the first event to the first cycle in which the second can
+act on it. The model column gives the same gap in the tracker model (section
+Model check).
 
 .. table:: Table 8.5 Event gaps
 
@@ -312,7 +314,7 @@ column gives the same gap in the tracker model (section Model check).
    resolve to retry_valid and record_valid          1                               1
    done-time outcome to its record push             2, more behind verdict pushes   the same
    record push to record_valid                      2 (table 8.3)                   2
-   record_valid to record_done                      6 or more, open with stalls     1 or more, open
+   record_valid to record_done                      7 or more, open with stalls     7 or more, open
    record_done to the entry's next allocation       1                               1
    release decision to stream_half_free             2                               2
    job accepted to the job loaded                   a word a cycle at best, open    1 or more, open
@@ -339,7 +341,13 @@ loaded into the offer in the cycle after its push and taken in the next
 cycle while result assembly is idle, and in the cycle of record_done the
 offer moves to the next queued record, which is taken one cycle later. An
 outside event can therefore fall between a record's push and its start. A
-record's end is open in the model and may come in any cycle after its start.
+record ends 7 cycles after result assembly takes it at the earliest, in the
+model as in the RTL. The shortest record is an error record, whose four
+header words leave in the 2nd to 5th cycles after the take with res_ready
+high, and record_done follows its last word by two cycles. Later ends are
+open in the model, as result port stalls and payload words make them in the
+RTL. The source of the record, its stream or slot, must stay owned in every
+cycle that the record is out.
 
 The poisoned flag is written in the cycle the retry is marked loaded, at
 least 17 cycles before its done event reads the entry, and the tracker also

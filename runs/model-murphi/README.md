@@ -5,9 +5,10 @@ protocol with one frame in flight each way (formal/link.m), its job and
 result directions with two frames in flight each way and reordering
 (formal/link_jobs.m, formal/link_results.m), and the tracker pipeline cycle
 by cycle (formal/tracker.m). `make model` builds each checker with rumur,
-compiles it with `cc -O2 -mcx16 ... -lpthread`, runs it on two threads under
-a 300-second limit, and then builds thirteen planted variants that must each
-stop on their expected error (the tracker's on one thread). It is not part of CI. Idle fields (empty
+compiles it with `cc -O2 -mcx16 ... -lpthread`, runs it on two threads (the
+clean tracker on four) under a 300-second limit, and then builds thirteen
+planted variants that must each stop on their expected error (the tracker's
+on one thread). It is not part of CI. Idle fields (empty
 channel slots, unused frame fields, free entries, freed ring words and the
 ghost stream below the host's offset) are undefined, so that states
 differing only in dead values are one state.
@@ -96,45 +97,59 @@ caught all four again, with the same messages, in 11 min 44 s.
 
 ## Result
 
-The rows below are of rumur v2025.02.02. The link rows were run at commit
-3d66df4 on two threads (the whole `make model` then took 4 min 35 s for its
-eight checkers). The tracker rows are of `make -j3 model` at commit 44fbb0a,
-the clean model on two threads and the planted ones on one, after the record
-offer was registered in the model (Record offer below). That run passed its
-seventeen checkers in 2 min 31 s of wall time under a load average of 10 to
-14, the tracker taking 108 s. The tracker model had been rebuilt with the
-RTL's event gaps and error records and cut to 2 entries and 5 jobs at
-ccaf0a4, where `make model` took 6 min 50 s for its eleven checkers on a
-loaded machine (load average about 11), the unchanged link model 115 s
-against 74 s at 3d66df4 and the tracker 130 s, and the same tracker model
-took 117 s to 170 s in other runs as the load moved between 11 and 15. The
-reordering models are in the table above. On the branch that
-added them (4410501, before the tracker model was rebuilt) the whole `make
-model` passed in 12 min 24 s for fourteen checkers on the shared machine,
-its longest the old tracker (258 s), the in-order link (114 s) and
-link_results (70 s). The counts of the planted variants change a little from
-run to run, because two threads reach the error along different paths.
+The rows below are of rumur v2025.02.02 and one `make -j6 model` at commit
+347b4b0, which holds the tracker model of 22b8a01 (Record length below).
+All seventeen checkers passed or stopped on their planted fault in 4 min
+17 s of wall time, with the machine shared by other jobs (load average 13
+to 18 on 15 cores). The clean tracker ran on four threads and the other
+checkers as before, the planted tracker variants on one. The clean link
+models give the state counts of the earlier runs. The counts of the planted
+variants on two threads change a little from run to run, because the
+threads reach the error along different paths.
+
+Earlier runs: the link rows at 3d66df4 on two threads (the whole `make
+model` then took 4 min 35 s for its eight checkers), and the tracker rows of
+`make -j3 model` at 44fbb0a, after the record offer was registered in the
+model (Record offer below), which passed its seventeen checkers in 2 min 31
+s under a load average of 10 to 14, the tracker taking 108 s. The tracker
+model had been rebuilt with the RTL's event gaps and error records and cut
+to 2 entries and 5 jobs at ccaf0a4, where `make model` took 6 min 50 s for
+its eleven checkers on a loaded machine (load average about 11), the
+unchanged link model 115 s against 74 s at 3d66df4 and the tracker 130 s,
+and the same tracker model took 117 s to 170 s in other runs as the load
+moved between 11 and 15. The reordering models are in the table above. On
+the branch that added them (4410501, before the tracker model was rebuilt)
+the whole `make model` passed in 12 min 24 s for fourteen checkers on the
+shared machine, its longest the old tracker (258 s), the in-order link (114
+s) and link_results (70 s).
 
 | Checker | Planted fault | States | Rules fired | Time | Outcome |
 |---|---|---|---|---|---|
-| link | none | 4,595,196 | 33,562,025 | 74 s | no error, liveness proved |
-| tracker | none | 2,102,150 | 7,470,002 | 108 s | no error, cover hit 4,071 times |
-| link_credit | credit without ring reservation | 746,746 | 3,909,719 | 3 s | ring overflow over unacknowledged units |
-| link_replay | no restart on GAP or timeout | 997,164 | 6,164,890 | 21 s | liveness "every result reaches the host" violated |
+| link | none | 4,595,196 | 33,562,025 | 170 s | no error, liveness proved |
+| link_jobs | none | 1,010,940 | 8,990,960 | 19 s | no error, liveness proved |
+| link_results | none | 3,687,178 | 28,858,063 | 58 s | no error, liveness proved |
+| tracker | none | 4,424,194 | 12,838,761 | 194 s | no error, cover hit 4,071 times |
+| link_credit | credit without ring reservation | 568,196 | 2,895,684 | 3 s | ring overflow over unacknowledged units |
+| link_replay | no restart on GAP or timeout | 997,164 | 6,164,890 | 61 s | liveness "every result reaches the host" violated |
+| link_skipped | job numbered two ahead taken as the next | 9,729 | 54,367 | 0 s | job accepted out of order or twice |
+| link_stale_ack | acknowledgement below the acknowledged offset taken | 2,355 | 6,636 | 0 s | invariant "every unacknowledged unit is held in the ring" failed |
+| link_resume | restart one unit past the oldest unacknowledged one | 1,865,417 | 14,737,839 | 56 s | liveness "every record reaches the host once and in ring order" violated |
+| link_ack | host acknowledges only frames that move its offset | 2,301,395 | 17,549,658 | 65 s | the same liveness property violated |
 | tracker_ahead | dispatcher loads a job ahead of a pending retry | 2,561 | 5,360 | 0 s | a retry held back while an engine can take it |
-| tracker_order | loaded job started before a retry | 100,382 | 296,610 | 8 s | deadlock |
+| tracker_order | loaded job started before a retry | 96,174 | 259,933 | 14 s | deadlock |
 | tracker_fifo | FIFO half freed at the done event | 143 | 211 | 0 s | invariant "a FIFO half belongs to one entry" failed |
-| tracker_pending | engine refuses a load while a job waits to start | 28,784 | 81,365 | 2 s | deadlock |
-| tracker_write_half | stream_half_free from the write half alone | 9,934 | 31,071 | 0 s | FIFO half owned twice |
+| tracker_pending | engine refuses a load while a job waits to start | 33,819 | 82,762 | 5 s | deadlock |
+| tracker_write_half | stream_half_free from the write half alone | 116,409 | 299,571 | 18 s | FIFO half owned twice |
 | tracker_parity | compare parity error of a first attempt queued for a retry | 295 | 507 | 0 s | a job with an error outcome is queued for a retry |
-| tracker_record | entry and half freed when the record starts | 5,151 | 12,577 | 0 s | record read from a FIFO half or slot after its release |
+| tracker_record | entry and half freed when the record starts | 5,149 | 12,575 | 0 s | record read from a FIFO half or slot after its release |
 
 Before the rebuild, at 3d66df4, the tracker model ran 3 entries and 6 jobs
 with the done event one cycle after the last byte (7,410,519 states, 138 s),
 and its dispatcher-ahead plant was a listed miss outside `make model`. At
 b631a22, with job loads of one cycle, the tracker took 1,259,586 states in
-94 to 114 s, and from ccaf0a4 to 82395e6, with a record started one cycle
-after its push, 1,703,538 states.
+94 to 114 s, from ccaf0a4 to 82395e6, with a record started one cycle
+after its push, 1,703,538 states, and from 44fbb0a to 22b8a01, with the
+registered record offer and a record of one cycle or more, 2,102,150 states.
 
 The tracker's cover property (every entry held by a retried job while every
 engine holds a loaded first attempt) shows that the state the retry rules
@@ -201,8 +216,75 @@ the cycle of record_done stopped on "offered record is not the queue head"
 with a second record queued (11,857 states) and with the queue otherwise
 empty (8,854 states).
 
-The record's end is still taken as 1 cycle or more after its start, where
-the RTL needs 6 or more, so the model allows more orders there than the RTL.
+The record's end was still taken as 1 cycle or more after its start, so the
+model allowed more orders there than the RTL. It follows the RTL since
+22b8a01 (Record length).
+
+## Record length
+
+A record ended in the cycle after its start in the model, where the RTL
+needs several more. The RTL figure was measured on a copy of the control
+testbench with a probe on result assembly, built outside the repository at
+d0a4ce9. The probe counted the cycles from the take (IDLE with record_valid
+high and record_done low) to record_done over the four core-control runs
+and one more with res_ready always high and jobs of at most 8 bytes. In a
+trace of the last run, an error record taken in cycle 68 left its last word
+(res_last) in cycle 73, and record_done was high in cycle 75.
+
+| Run | Records | Error record, least | Deflate record, least | Stored record, least |
+|---|---|---|---|---|
+| +jobs=1500 +seed=1 +max_length=600 | 1,500 | 7 | 11 | 13 |
+| +jobs=400 +seed=2 +max_length=64 +fail_from=0 +fail_count=400 | 400 | none | 11 | 12 |
+| +jobs=120 +seed=3 +max_length=4096 | 120 | 7 | 20 | 47 |
+| +jobs=400 +seed=4 +ready_pct=20 | 400 | 9 | 14 | 23 |
+| +jobs=400 +seed=5 +ready_pct=100 +max_length=8 | 400 | 7 | 11 | 12 |
+
+A record therefore ends 7 cycles after its take at the earliest. The
+shortest is an error record, whose four header words leave in the 2nd to
+5th cycles after the take and whose record_done follows the last word by
+two cycles. Table 8.5 of the specification gave 6 for this gap and now
+gives 7.
+
+The model keeps the cycles since the record's start in sent_age, from 1 to
+RECORD_CYCLES (7), and takes the record end only at 7. The age is
+undefined while no record is out. With the record out for 6 cycles or
+more, outcomes, grants, loads and releases of other entries fall inside a
+record, and the clean tracker grew from 2,102,150 to 4,424,194 states
+(12,838,761 rules). On two threads it took 215 s under a load average of
+about 4, too close to the limit, so the clean tracker runs on four threads
+(110 s at a load of about 10, 194 s inside `make -j6 model` at 13 to 18).
+The cover count stayed at 4,071.
+
+The check that a record reads its own stream or slot was made at the
+record's end only. With 7 cycles before the end, tracker_record (entry and
+half freed at the record's start) stopped first on "queue overflow" in
+92,061 states: the freed entry took a new job whose outcome was pushed
+while the old record still stood at the head of the record queue. The RTL
+reads the stream or slot through the whole record, so the check is now
+made in every cycle that the record is out, and the plant stops on its own
+error in the first cycle after the start (5,149 states). No checker found
+an error in the design as specified. The table compares each tracker
+checker of d0a4ce9, run on the same machine (the clean one alone on two
+threads in 112 s, the plants by `make -j4 formal-tracker-planted`), with
+347b4b0 (the rows of Result).
+
+| Checker | States before | After | Rules before | After | Cycles of the trace before | After |
+|---|---|---|---|---|---|---|
+| tracker | 2,102,150 | 4,424,194 | 7,470,002 | 12,838,761 | | |
+| tracker_ahead | 2,561 | 2,561 | 5,360 | 5,360 | 11 | 11 |
+| tracker_order | 100,382 | 96,174 | 296,610 | 259,933 | 17 | 17 |
+| tracker_fifo | 143 | 143 | 211 | 211 | 8 | 8 |
+| tracker_pending | 28,784 | 33,819 | 81,365 | 82,762 | 14 | 14 |
+| tracker_write_half | 9,934 | 116,409 | 31,071 | 299,571 | 13 | 19 |
+| tracker_parity | 295 | 295 | 507 | 507 | 9 | 9 |
+| tracker_record | 5,151 | 5,149 | 12,577 | 12,575 | 12 | 12 |
+
+The traces of tracker_ahead, tracker_order, tracker_fifo, tracker_pending,
+tracker_parity and tracker_record are the same cycle for cycle, except that
+tracker_record now stops in cycle 12 with its record still out, where its
+record ended in cycle 12 before. The trace of tracker_write_half is six
+cycles longer, because the record that releases the half now ends 7 cycles
+after its start (Counterexample 7).
 
 ## Link model
 
@@ -305,29 +387,31 @@ two cycles after the release, and an outcome fixed at a done event is pushed
 two cycles after it, behind a verdict of the same cycle. A record is
 offered from a register loaded in the cycle after its push and is taken in
 the next cycle while the result port is idle, or in the cycle after the
-record before it ends. A verdict, a load into an engine (a job from the job
-port or a retry from reader 1) and a record end in any cycle after they
-start, and the dispatcher loads nothing else while a load runs. Each cycle takes up to two events from outside the
-tracker: a done event with its outcome, and one of a job arrival, a grant, a
-verdict, a load end and a record end. The outcomes are chosen where the RTL
-decides them: expanded at the first done event, a CRC-32 difference at a
-retry's done event, pass, fail or a compare parity error at a verdict, a
-parity error at the end of a retry feed, and a failed stored-block check at
-the end of a stored record. A parity error or a CRC-32 difference makes the
-job's only record an error record.
+record before it ends. A verdict and a load into an engine (a job from the
+job port or a retry from reader 1) end in any cycle after they start, a
+record in any cycle from the 7th after its start, and the dispatcher loads
+nothing else while a load runs. Each cycle takes up to two events from
+outside the tracker: a done event with its outcome, and one of a job
+arrival, a grant, a verdict, a load end and a record end. The outcomes are
+chosen where the RTL decides them: expanded at the first done event, a
+CRC-32 difference at a retry's done event, pass, fail or a compare parity
+error at a verdict, a parity error at the end of a retry feed, and a failed
+stored-block check at the end of a stored record. A parity error or a CRC-32
+difference makes the job's only record an error record.
 
 Checked: an entry, slot, input half and FIFO half owned by one job at a
 time, no release of a half that belongs to no job and no start into a half
 that was not free at the start of the cycle, every record read from its own
-job's stream or slot before their release, taken from the head of the
-record queue, sent once and of the kind the job's outcomes give, no retry
-for a job with an error outcome, grants oldest first and retries oldest
-failure first, done events and verdicts matching exactly one entry, every
-entry and half free once all records have left, a waiting retry loaded in
-the first cycle in which no load runs and an engine other than the failed
-one has retry_ready, and no state that no cycle changes. Two checks were also seen to fail on copies of ccaf0a4 outside
-`make model`, on one thread: a retry's done event that ignores the poisoned
-flag stopped on "record kind differs from the job's outcome" (126,912
+job's stream or slot, still owned in every cycle that the record is out,
+taken from the head of the record queue, sent once and of the kind the job's
+outcomes give, no retry for a job with an error outcome, grants oldest first
+and retries oldest failure first, done events and verdicts matching exactly
+one entry, every entry and half free once all records have left, a waiting
+retry loaded in the first cycle in which no load runs and an engine other
+than the failed one has retry_ready, and no state that no cycle changes. Two
+checks were also seen to fail on copies of ccaf0a4 outside `make model`, on
+one thread: a retry's done event that ignores the poisoned flag stopped on
+"record kind differs from the job's outcome" (126,912
 states, 13 s), and a failing first verdict that keeps its half stopped on
 "FIFO half still held after every record has left" with 2 jobs (3,365
 states). With 5 jobs the same copy deadlocked first (1,298,048 states,
@@ -389,14 +473,21 @@ Each case below is a test to write. Rule names are those of the models.
    sent. Covered by host-sim status_lost, which loses every STATUS frame
    around link-up and requires the next within the replay timeout.
 2. Engine refusing a retry (tracker_pending, the engine RTL's load_ready).
-   Six jobs arrive in 9 cycles: pass, failed once three times, pass, pass.
-   By cycle 15 the three entries hold failed first attempts in the retry
-   queue, engines 0 and 2 hold first attempts waiting for an entry and refuse
-   the retry, and the oldest failure may not go back to engine 1, where it
-   failed, so no cycle changes the state.
-   Test: failures on every entry while every engine holds a loaded job
-   (open). The engine RTL (load_ready low while a job waits to start) has
-   this fault, and the fix is the engine's.
+   The trace of the 2-entry model at 347b4b0 runs 14 cycles. Five jobs
+   arrive in cycles 1, 2, 4, 6 and 8. Jobs 1 and 2 start on engines 0 and 1
+   in entries 0 and 1 (cycles 4 and 6), reach the done bus in cycles 9 and
+   11, are granted in cycles 10 and 12 and fail their verdicts in cycles 11
+   and 13, so both entries hold failed first attempts in the retry queue.
+   Jobs 3, 4 and 5 are loaded into engines 0, 1 and 2 (in cycles 7, 9 and
+   14) and wait for an entry. With the fault, an engine that holds a first
+   attempt not yet started refuses the retry. Job 1 may not go back to
+   engine 0, where it failed, engines 1 and 2 refuse it, and no cycle
+   changes the state. At d0a4ce9, before the record length, the trace is the
+   same cycle for cycle. Covered by verification-core retry_deadlock, which
+   builds the state in the RTL, and by verification-deadlock-plant, whose
+   core copy with the old retry_ready rule of the engine (and the dispatcher
+   ahead of a retry) stops there (runs/core-tests). The engine RTL had this
+   fault and now takes a retry beside a loaded first attempt.
 3. Lost result frame without replay (link_replay). The link goes down and
    returns, then a 1-unit frame is lost. The host sets GAP on the next
    frame, the board ignores it, and the lost units are never sent again.
@@ -412,23 +503,27 @@ Each case below is a test to write. Rule names are those of the models.
    the same half. The core testbench reported the same fault in the RTL
    before the half rule (lengths, short_after_long and result_stall).
 7. stream_half_free from the write half (tracker_write_half), the FIFO
-   reading that the half rule replaced. Job 1's record leaves engine 0 in
-   cycle 12 and releases half 0. In cycle 13 job 2's stream in half 1 still
-   waits for its done event, and job 3, granted job 1's entry in that cycle,
-   starts. The flag sees half 1 being written and reports half 0 free, one
-   cycle before the release reaches the FIFO. The RTL's half_owned flag
-   holds the half until the registered release, which the core scenarios
-   cover.
+   reading that the half rule replaced. Job 1's record starts in cycle 11,
+   leaves engine 0 in cycle 18, 7 cycles later, and releases half 0. Job 2
+   has started into half 1 in cycle 15. In cycle 19 job 2's stream in half 1
+   still waits for its done event, and job 3, granted job 1's entry in that
+   cycle, starts. The flag sees half 1 being written and reports half 0
+   free, one cycle before the release reaches the FIFO. The RTL's half_owned
+   flag holds the half until the registered release, which the core
+   scenarios cover.
 8. Compare parity error queued for a retry (tracker_parity). Job 1's verdict
    in cycle 9 carries a compare parity error and the entry goes to the
    retry queue. The RTL gives the error record with no retry, which the
    faults scenario checks (compare parity episode, code 20, flags 0).
 9. Entry and half freed at the record's start (tracker_record). Job 1's
-   verdict passes in cycle 9, and its Deflate record is offered in cycle 10,
-   starts in cycle 11 and ends in cycle 12, after its half was released.
-   The RTL frees both at record_done, and the core testbench found the same
-   fault in the RTL before (an entry reused before its record had left the
-   result port, runs/core-tests).
+   verdict passes in cycle 9, and its Deflate record is offered in cycle 10
+   and starts in cycle 11, where the fault frees its entry and releases its
+   half. In cycle 12, the first cycle that the record is out, it reads a
+   half that is no longer its own. Before the record length the record ended
+   in cycle 12 and the same check stopped it at its end. The RTL frees both
+   at record_done, and the core testbench found the same fault in the RTL
+   before (an entry reused before its record had left the result port,
+   runs/core-tests).
 10. Dispatcher ahead of a retry (tracker_ahead). Job 1 fails its verdict in
     cycle 9 and a load ends in cycle 10. In cycle 11 no load runs and an
     engine other than engine 0 can take the retry, but the dispatcher loads
