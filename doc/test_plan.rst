@@ -549,8 +549,9 @@ about 13 seconds of simulation (runs/zlib-cells).
                                  driven from both ends; the least spacing of a ring READ       45.9 ns; after a
                                  after a trace WRITE is reported                               trace WRITE 44
                                                                                                clocks at least
-   Planted       system-plant    smoke with one byte of the third record changed on arrival    caught
-   record                        must fail
+   Planted       system-plant    smoke with one byte of the third record changed on arrival    caught, both
+   record                        must fail on the record, and with the third record dropped
+                                 on arrival (+plant_lost) must name its job as RECORD MISSING
    Planted       system-zlib-    zlib_smoke with one byte of the second record, a zlib stored  caught
    zlib record   plant           record, changed on arrival must fail
    Planted core  system-core-    core_reset with the reset only after every record is back, a  6 of 6 caught
@@ -917,9 +918,13 @@ clone, 107 targets).
                                    matched without its half, a second unstarted first
                                    attempt, a wrong word count, abort on parity alone, a
                                    grant queue that loses its newer grant
-   core-smoke                      whole core, 12 and 60 jobs, the last three with a           core-smoke-plant
-                                   mismatch, a flipped bit and a double failure, flags
-                                   checked by check_smoke.py
+   core-smoke                      whole core, 12 and 60 raw jobs and 16 mixed with zlib,      core-smoke-plant
+                                   then a mismatch, a flipped bit and a double failure,
+                                   flags checked by check_smoke.py, and an even corruption
+                                   armed while entry 0 is held, which must give the next
+                                   job an error record of code 21 and leave the job after
+                                   it clean; every register access held to 64 cycles for
+                                   each edge of csr_ack and the FAULT_ARM poll to 2000 reads
    core-ooc-tracker (full)         tracker alone at 67 MHz on seeds 1 to 3                     ooc-plant
    core-ooc-result (full)          result assembly with adler32_word alone at 67 MHz on        ooc-plant
                                    seeds 1 to 3
@@ -1007,13 +1012,17 @@ clone, 107 targets).
                                    READ after WRITE at the shortest spacing to the same row    top-sdram-turnaround-
                                    (4 clocks), an open row of another bank (4), a closed bank  plant
                                    (5), another row (7) and across a refresh (18), WRITE
-                                   after READ (5), no clock with DQ driven from both ends;
-                                   then random and saturated traffic of the four clients
-   top-sdram-plant                 a precharge that ignores tRAS must be caught                passes
+                                   after READ (5), a ring READ after a trace WRITE (4), no
+                                   clock with DQ driven from both ends; then random and
+                                   saturated traffic of the four clients, under a 20 ms
+                                   limit
+   top-sdram-plant                 a precharge that ignores tRAS must be caught, and read      passes, 2 of 2 caught
+                                   words that never return must end on the bench's time-out
+                                   line
    top-sdram-turnaround-plant      the turnaround cases on a WRITE 4 clocks after a READ and   passes, 3 of 3 caught
                                    on DQ held by the FPGA after a write must fail on a DQ
                                    conflict, and on an idle cycle after every write on a READ
-                                   5 clocks after a WRITE
+                                   5 clocks after a ring WRITE and after a trace WRITE
    top-sdram-pack                  57 SDRAM pin registers land in IOLOGIC                      top-sdram-pack-plant
    top-sdram-ooc (full)            controller logic alone at 167 MHz                           ooc-plant
    top-trace-sim                   trace FIFO and writer with overflow, a wrapping region and  top-trace-plant
@@ -1041,10 +1050,13 @@ clone, 107 targets).
    ooc-plant                       the frequency check that ends every out-of-context target,  passes, 3 of 3 caught
                                    on the two-clock design: routed for 1000 MHz, held to a
                                    planted 1000 MHz, and a log cut before routing ends
-   core-smoke-plant                check_smoke.py on the smoke dump with a wrong expected      passes, 4 of 4 caught
-                                   flag, a cleared CRC-32 and a record left out, and the
-                                   bench's record count on a register file whose RECORDS_OUT
-                                   never counts
+   core-smoke-plant                check_smoke.py on the smoke dump with a wrong expected      passes, 10 of 10 caught
+                                   flag, a wrong expected error code, an error record
+                                   expected of a clean job, a cleared CRC-32, a record left
+                                   out, a zlib job listed as raw and a changed zlib header;
+                                   the bench on a register file whose RECORDS_OUT never
+                                   counts, one that never raises csr_ack and one whose
+                                   armed faults never clear, each stopped on its own line
    top-sdram-pack-plant            a control pin inverted after its register, and the control  passes, 2 of 2 caught
                                    registers as fabric flops
    top-clocks-plant                the checks of top-clocks-pnr on copies of its log and       passes, 4 of 4 caught
@@ -1089,7 +1101,7 @@ clone, 107 targets).
                                    decoder-zlib-sim and verification-core-zlib
    mutation-selftest               the draw's simulation-only filter on eight fixed cases,     passes; three plants
                                    elsif chains among them, and the verdict on a check's       caught
-                                   output on 33 cases; mutation-selftest-plant runs copies
+                                   output on 36 cases; mutation-selftest-plant runs copies
                                    that ignore elsif, count every failed check as caught and
                                    trust derived lines after a crash, which the cases must
                                    reject
@@ -1099,9 +1111,9 @@ clone, 107 targets).
                                    a moved pin must each fail
    model (outside CI)              Murphi models of the link (one in order, two with two       passes (runs/model-
                                    frames in flight in any order, one direction each) and      murphi)
-                                   the tracker (with the RTL's event gaps and error
-                                   records), then thirteen planted variants that must stop
-                                   on their error
+                                   the tracker (with the RTL's event gaps, its shortest
+                                   record and error records), then thirteen planted variants
+                                   that must stop on their error
    formal-tracker-ahead            tracker model with the dispatcher loading ahead of a        passes (caught), run by
                                    pending retry must report a retry held back while an        make model
                                    engine can take it
@@ -1425,7 +1437,36 @@ no frame reaches the host, so its tests run far longer than when they pass
 s). The RECORD CHECK FAILED line was seen, indented under FAIL smoke, in a
 run of run_tests.sh on the smoke test with a record byte changed on arrival
 (the input of system-plant). RECORD MISSING and the time-out of FAIL sdram
-were not seen.
+were not seen in these runs. Each is now seen in CI on a planted failing
+run, checked on the bench's own line. system-plant drops the third record of
+smoke on arrival in the host model (+plant_lost=2), and the run must fail
+and name the record's job::
+
+   RECORD MISSING: job 00000101 of 300 bytes
+
+top-sdram-plant runs the turnaround cases on a controller copy whose read
+words never return, with the bench's limit brought forward to 100 us
+(+limit_us), and the run must end on FAIL sdram: time-out with no failed
+check. A run of top-sdram-sim on the same copy with the full 20 ms limit
+(3 min 47 s) hung in its first turnaround case and wrote no turnaround line.
+The recipe's grep "^turnaround" exits 1 on that log (run by hand), so the
+recipe as it stood would have stopped there without showing the time-out
+line. That grep may now find nothing, and mutate.py's verdict on the run's
+output is caught, on FAIL sdram: time-out. The smoke bench's register
+accesses had no limit, so an access that never ended was a time-out of
+mutate.py. Each now waits at most 64 core cycles for each edge of csr_ack (2
+are needed) and the FAULT_ARM poll at most 2000 reads (181 are needed), each
+ending in its own $fatal line, which core-smoke's filter keeps and mutate.py
+takes as an assertion message. core-smoke-plant runs the bench on a register
+file that never raises csr_ack and on one whose armed faults never clear::
+
+   %Fatal: tb_core_smoke.sv:81: Assertion failed in tb_core_smoke.wait_ack.unnamedblk1: register access
+   to 00: csr_ack not 1 after 64 cycles
+   %Fatal: tb_core_smoke.sv:91: Assertion failed in tb_core_smoke.wait_fault_taken: FAULT_ARM still
+   00000030 after 2000 reads
+
+The selftest of mutate.py holds a case of each of the three lines, so 36
+verdict cases in all.
 
 With the report lines listed, a draw of one row with seed 99 from the
 tracker, host interface and SDRAM controller patterns, made in the scratch
@@ -1433,3 +1474,88 @@ copy and discarded, gave rows in verify_core.sv line 311, hif_ring_writer.sv
 line 166 and sdram_pins.sv line 54. The same draw on main (93a0479) from the
 tracker pattern still fails with no report lines listed for core-control and
 core-smoke, as in Table 9.3.
+
+Hand-tried fault in verify_core.sv
+----------------------------------
+
+verify_core.sv line 629 connects the allocation strobe of the fault
+controls as ``start_grant != '0``. Turned to ``start_grant == '0``
+(unequal-to-equal), it passed core-smoke when tried by hand. It was then run
+against every CI check that compiles verify_core.sv, found from make -n of
+each CI target on an empty build folder. Five checks ran through mutate.py
+with the fault as row 12 of mutation/table.tsv in a scratch copy of commit
+22b8a01 (run --only 12 --every-check, 9 min 56 s, 292 s of it the checks
+without the fault). The others ran by hand with make in a second scratch
+copy with the fault applied. core-control is named in the row because the
+tracker pattern names it, though it does not compile the file. Table 9.6
+gives the verdicts. No check caught the fault.
+
+.. table:: Table 9.6 Checks run on the hand-tried fault before its test
+
+   ============================  ==========  ========  ==========================================
+   Check                         Run by      Time (s)  Verdict
+   ============================  ==========  ========  ==========================================
+   core-control                  mutate.py   21        passed
+   core-smoke                    mutate.py   35        passed
+   verification-core             mutate.py   73        passed
+   verification-core-zlib        mutate.py   11        passed
+   system-sim                    mutate.py   164       passed
+   core-lint                     make        3         passed
+   verification-cells            make        87        passed
+   verification-xprop            make        22        passed
+   verification-deadlock-ahead   make        64        passed
+   top-chip-sim                  make        52        passed
+   top-xprop                     make        15        passed
+   top-xprop-unreset             make        18        passed
+   ci-synth                      make        314       passed
+   ci-pins                       make        2         passed
+   ci-pack                       make        10        passed
+   sdram-pins                    make        132       passed, with the chip bench build
+   system-zlib                   make        9         passed, on the bench that sdram-pins built
+   ============================  ==========  ========  ==========================================
+
+The CI plant targets that compile the file were not run, because each
+checks its own planted fault in a copy, and no target outside CI was run.
+
+The fault is not equivalent. fault_control then takes every cycle without
+a grant as an allocation of start_entry, the lowest free entry, so an armed
+EVEN_CORRUPTION is aimed in the first such cycle at the entry that is
+lowest free at that time, instead of at the entry of the next allocation.
+The two differ when a lower entry frees before the next job is allocated,
+and when no entry is free, where start_entry reads 0. The only stimulus
+that armed EVEN_CORRUPTION, the faults scenario of the core testbench, arms
+it with the core idle and one job per episode, so the lowest free entry was
+always the one that the next job took, and the other faults are aimed by
+their own strobes.
+
+The smoke bench now ends each run with a case that tells the two apart. A
+1200-byte job is sent and holds entry 0, EVEN_CORRUPTION is armed, and once
+that job's record has left and entry 0 is free, two 2000-byte jobs follow.
+The first takes entry 0 and must end in an error record of code 21 with
+flags 1 and first code 10, after its retry read the corrupted slot. The
+second takes entry 1 and must be clean, and FAULT_ARM must read 0 after
+both. The bench checks that exactly one entry is in use when the fault is
+armed and none when the next job is sent, so that the case keeps its shape,
+and check_smoke.py takes an expected error record as job=flags:code:error
+code. The jobs are 16 and 17 of the short run, 64 and 65 of the long run
+and 30 and 31 of the zlib run, where both are zlib jobs. With the fault,
+the first job is clean and the second gets the error record. mutate.py run
+--only 12 --every-check in a scratch copy with the new case (10 min 6 s)
+gave::
+
+   row 12: rtl/core/verify_core.sv:629 unequal-to-equal: caught (314 s)
+       core-control: passed (22 s)
+       core-smoke: caught (41 s): ERROR job 16: record type 01, expected an error record of code 21
+       verification-core: passed (68 s)
+       verification-core-zlib: passed (7 s)
+       system-sim: passed (173 s)
+
+The fault stays out of mutation/table.tsv, whose rows come from draws only.
+The case adds 3 jobs to each of the three smoke runs, and core-smoke-plant
+gained two checks of the expected error code on the smoke dump, a wrong
+code and an error record expected of the clean job. A copy of the bench
+that waited for two entries in use before the arm stopped on its own line,
+run by hand::
+
+   %Fatal: tb_core_smoke.sv:176: Assertion failed in tb_core_smoke.wait_entries.unnamedblk11: 1 entries in
+   use, not 2, after 1000 cycles
