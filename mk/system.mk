@@ -56,8 +56,8 @@ system-checkers: model-lib
 
 # One build per ring size: the board's tests on a 64 KB ring, the ring test
 # on the smallest ring the host interface takes. A third argument replaces
-# the bench's sources. Every build carries the RTL key as BUILD_ID, as the
-# full synthesis does.
+# the bench's sources and a fourth adds parameters. Every build carries the
+# RTL key as BUILD_ID, as the full synthesis does.
 SYSTEM_BUILD_ID := -GBUILD_ID="64'h$(RTL_KEY)"
 
 define system_build
@@ -65,7 +65,7 @@ define system_build
 	@echo "system: bench build in $(SYSTEM_BUILD)/$(1), ring of $(2) bytes"
 	@$(SYSTEM_IF_CHANGED) $(SYSTEM_BUILD)/$(1)/tb_top $(or $(3),$(SYSTEM_BENCH)) tb/top/host_model.svh tb/top/host_socket.svh \
 	  tb/top/top_tests.svh $(SYSTEM_CPP) $(MODEL_LIB) -- \
-	  verilator $(SYSTEM_VFLAGS) --top-module tb_top -GRING_BYTES=$(2) $(SYSTEM_BUILD_ID) --Mdir $(SYSTEM_BUILD)/$(1)/obj \
+	  verilator $(SYSTEM_VFLAGS) --top-module tb_top -GRING_BYTES=$(2) $(4) $(SYSTEM_BUILD_ID) --Mdir $(SYSTEM_BUILD)/$(1)/obj \
 	  $(SYSTEM_LINK) $(or $(3),$(SYSTEM_BENCH)) $(addprefix $(CURDIR)/,$(SYSTEM_CPP)) -o ../tb_top \
 	  > $(SYSTEM_BUILD)/$(1)/build.log 2>&1 || { grep -m 20 -i error $(SYSTEM_BUILD)/$(1)/build.log; exit 1; }
 endef

@@ -55,6 +55,7 @@ module rgmii_phy
   int  idle_left    = 0;
   bit  in_frame     = 0;
   int  frame_bytes  = 0;
+  int  frame_type   = -1;
   realtime frame_start = 0;
 
   task automatic wait_until(input real edge_time);
@@ -81,10 +82,12 @@ module rgmii_phy
       end else begin
         if (!in_frame) begin
           frame_bytes = 0;
+          frame_type  = -1;
           frame_start = $realtime;
         end
         in_frame = 1;
         frame_bytes++;
+        if (frame_bytes == 23) frame_type = item;
         value = 8'(item);
         valid = 1'b1;
       end
@@ -216,6 +219,8 @@ module rgmii_phy
   int          tx_frames = 0;
   int          tx_bad = 0;
   int          frames_lost = 0;
+  longint      result_end_sent = 0;
+  longint      result_bytes_again = 0;
   byte unsigned tx_bytes[$];
   realtime     tx_change = 0, tx_edge = 0;
 
@@ -290,6 +295,17 @@ module rgmii_phy
                               tx_bytes[length-2], tx_bytes[length-3], tx_bytes[length-4], crc));
         good = 0;
       end
+    end
+
+    // Result stream bytes that the board sends a second time, whether the
+    // first copy reached the host or was lost with the link
+    if (good && length >= 8 + 14 + 16 + 4 && tx_bytes[22] == 8'h81) begin
+      longint offset, stream_end;
+      offset     = longint'({tx_bytes[26], tx_bytes[27], tx_bytes[28], tx_bytes[29]});
+      stream_end = offset + longint'({tx_bytes[32], tx_bytes[33]});
+      if (offset < result_end_sent)
+        result_bytes_again += (stream_end < result_end_sent ? stream_end : result_end_sent) - offset;
+      if (stream_end > result_end_sent) result_end_sent = stream_end;
     end
 
     // Frames sent while the link is down are lost

@@ -8,8 +8,9 @@
 module tb_top
   import top_bench_pkg::*;
 #(
-  parameter int          RING_BYTES = 1 << 16,
-  parameter logic [63:0] BUILD_ID   = '0
+  parameter int          RING_BYTES    = 1 << 16,
+  parameter int          TRACE_RECORDS = 1 << 21,
+  parameter logic [63:0] BUILD_ID      = '0
 );
 
   // ==========================================================================
@@ -42,6 +43,7 @@ module tb_top
   `define TOP_PARAMETERS #( \
     .BUILD_ID          (BUILD_ID), \
     .RING_BYTES        (RING_BYTES), \
+    .TRACE_RECORDS     (TRACE_RECORDS), \
     .MDC_HALF          (4), \
     .MDIO_POLL_CYCLES  (4000), \
     .PHY_RESET_CYCLES  (250), \
@@ -144,6 +146,7 @@ module tb_top
   int          first_take = -1;
   int          release_cycle = -1;
   string       plant_core_reset = "";
+  int          plant_res_ready = 0;
 
 `ifndef NETLIST
   int record_words = 0;
@@ -217,6 +220,42 @@ module tb_top
     end else if (plant_core_reset == "port") begin
       release dut.job_valid;
       release dut.job_ready;
+    end
+
+  // Planted, by +plant_res_ready=N: the core's copy of res_ready held low
+  // for one cycle at word 2 of the N-th record that the core sends, while
+  // res_valid is high. Trace capture and the host's result FIFO see
+  // res_ready high, so the FIFO takes that word twice and the trace shows
+  // the record ending a cycle later than the core would have ended it.
+  int          plant_records_sent = 0;
+  int          plant_record_words = 0;
+  logic [31:0] plant_job;
+  bit          plant_forced = 0;
+  bit          plant_released = 0;
+
+  always @(posedge dut.clk_core)
+    if (dut.res_valid && dut.core_res_ready) begin
+      if (plant_record_words == 1) plant_job = dut.res_data[31:0];
+      plant_record_words++;
+      if (dut.res_last) begin
+        if (plant_forced && plant_records_sent == plant_res_ready - 1)
+          $display("[%0t] res_ready plant: record %0d (job %08x) ends in window cycle %0d", $time, plant_res_ready,
+                   plant_job, dut.trace.cycle);
+        plant_records_sent++;
+        plant_record_words = 0;
+      end
+    end
+
+  always @(negedge dut.clk_core)
+    if (plant_forced && !plant_released) begin
+      release dut.core_res_ready;
+      plant_released = 1;
+    end else if (plant_res_ready > 0 && !plant_forced && plant_records_sent == plant_res_ready - 1 &&
+                 plant_record_words == 2 && dut.res_valid && dut.res_ready) begin
+      force dut.core_res_ready = 1'b0;
+      plant_forced = 1;
+      $display("[%0t] res_ready plant: core res_ready low in window cycle %0d, word 2 of record %0d (job %08x)", $time,
+               dut.trace.cycle, plant_res_ready, plant_job);
     end
 
   // Reset stages: the units of one bridge leave reset in the same cycle, the
@@ -293,6 +332,13 @@ module tb_top
   bit          spacing_seen [SPACING_KINDS] = '{default: 0};
   int          completion_run = 0, completion_run_longest = 0;
 
+  // Event records that the window's region has room for. The last place is
+  // kept for the records-dropped record, and the events of one cycle are
+  // taken or dropped together, so the first cycle whose events do not fit
+  // is the one the records-dropped record must carry.
+  int          region_taken;
+  bit          region_full_expected;
+
   function automatic void expect_boundary(input logic [7:0] kind, input logic [47:0] at, input logic [7:0] byte7,
                                           input logic [31:0] bytes8, input logic [31:0] bytes12);
     boundary_record.push_back({bytes12, bytes8, byte7, kind, at});
@@ -303,13 +349,19 @@ module tb_top
     if (dut.rst_capture_n) begin
       logic [47:0] cycle;
       logic        end_taken;
-      cycle     = dut.trace.cycle;
-      end_taken = dut.res_valid && dut.res_ready && dut.res_last;
+      int          records_before;
+      bit          span_closed;
+      cycle          = dut.trace.cycle;
+      records_before = boundary_record.size();
+      span_closed    = 0;
+      end_taken      = dut.res_valid && dut.res_ready && dut.res_last;
       if (dut.trace.window_first) begin
         boundary_windows++;
         expect_boundary(8'h10, '0, dut.run_number, {30'd0, dut.res_ready, !dut.core.rst_core_n}, BUILD_ID[31:0]);
-        boundary_ready = dut.res_ready;
-        boundary_span  = 0;
+        boundary_ready       = dut.res_ready;
+        boundary_span        = 0;
+        region_taken         = 0;
+        region_full_expected = 0;
       end else begin
         if (dut.core.rst_core_n != boundary_reset_n)
           expect_boundary(8'h14, cycle, {7'd0, !dut.core.rst_core_n}, '0, '0);
@@ -340,7 +392,18 @@ module tb_top
             expect_boundary(8'h13, boundary_span_cycle, '0, boundary_span_ready, boundary_span_ends);
             boundary_ready = dut.res_ready;
             boundary_span  = 0;
+            span_closed    = 1;
           end
+        end
+
+        if (!region_full_expected && boundary_record.size() > records_before) begin
+          if (region_taken + boundary_record.size() - records_before > TRACE_RECORDS - 2) begin
+            region_full_expected = 1;
+            $display("[%0t] trace region of %0d records full in window %0d after %0d event records, first event dropped in cycle %0d",
+                     $time, TRACE_RECORDS, boundary_windows - 1, region_taken,
+                     span_closed ? boundary_span_cycle : cycle);
+          end else
+            region_taken += boundary_record.size() - records_before;
         end
       end
 
@@ -429,6 +492,7 @@ module tb_top
       if ($value$plusargs("plant_lost=%d", number)) tb_plant_lost(number);
     end
     void'($value$plusargs("plant_core_reset=%s", plant_core_reset));
+    void'($value$plusargs("plant_res_ready=%d", plant_res_ready));
     plant_host_ack = $test$plusargs("plant_host_ack");
     if ($test$plusargs("plant_build_id")) build_id_expected[0] = !build_id_expected[0];
     $display("[%0t] test %s, BUILD_ID %016x", $time, test_name, BUILD_ID);
