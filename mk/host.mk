@@ -9,11 +9,11 @@ HOST_RTL     := rtl/top/hif_pkg.sv rtl/top/hif_sync.sv rtl/top/hif_reset_bridge.
                 rtl/top/rgmii_tx.sv rtl/top/hif_rx_monitor.sv rtl/top/hif_mdio.sv \
                 rtl/top/hif_frame_rx.sv rtl/top/hif_job_buffer.sv rtl/top/hif_ring_writer.sv \
                 rtl/top/hif_frame_tx.sv rtl/top/hif_registers.sv rtl/top/hif_csr_bridge.sv \
-                rtl/top/sdram_client_port.sv rtl/top/hif_logic.sv
+                rtl/top/hif_trace_read.sv rtl/top/sdram_client_port.sv rtl/top/hif_logic.sv
 HOST_TB      := tb/unit/host/ecp5_io_models.sv rtl/top/hif.sv rtl/top/sdram_link_pipe.sv \
                 rtl/top/sdram_controller_port.sv tb/unit/host/tb_hif.sv
 HOST_TESTS   := basic bad_fcs duplicate restart credit replay_gap replay_timeout abort core_reset rx_clock link line_rate status_lost \
-               link_led preamble
+               link_led preamble trace_read trace_repeat trace_busy
 HOST_VFLAGS  := --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_hif \
                 -Itb/unit/host -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 HOST_LINT    := -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET -Wno-PROCASSINIT

@@ -48,6 +48,8 @@ module hif_frame_rx #(
   output logic [15:0] register_sequence,
   output logic [15:0] register_address,
   output logic [31:0] register_data,
+  output logic        register_trace,
+  output logic [8:0]  register_words,
 
   // Counters
   output logic        dropped_frame,
@@ -176,7 +178,7 @@ module hif_frame_rx #(
   logic        length_ok, last_is_full, payload_full, payload_tail, credit_ok;
   logic        sequence_match, length_match, id_match, zlib_match;
   logic [1:0]  last_chunk_held;
-  logic        ethertype_ok, type_known, is_job;
+  logic        ethertype_ok, type_known, is_job, is_register, is_trace;
   logic [15:0] payload_end, payload_last;
 
   logic        duplicate_held, next_expected_held, length_ok_held, index_ok_held;
@@ -199,6 +201,8 @@ module hif_frame_rx #(
       ethertype_ok       <= 1'b0;
       type_known         <= 1'b0;
       is_job             <= 1'b0;
+      is_register        <= 1'b0;
+      is_trace           <= 1'b0;
       payload_end        <= '0;
       payload_last       <= '0;
       duplicate_held     <= 1'b0;
@@ -228,8 +232,14 @@ module hif_frame_rx #(
         last_chunk_held <= last_chunk;
         ethertype_ok    <= ethertype == ETHERTYPE;
         is_job          <= frame_type == TYPE_JOB_CHUNK;
+        is_register     <= frame_type == TYPE_REG_READ || frame_type == TYPE_REG_WRITE ||
+                           frame_type == TYPE_TRACE_READ;
+        is_trace        <= frame_type == TYPE_TRACE_READ;
+
+        // A trace read of no words or of more than the buffer is dropped
         type_known      <= frame_type == TYPE_JOB_CHUNK || frame_type == TYPE_REG_READ ||
-                           frame_type == TYPE_REG_WRITE || frame_type == TYPE_ACK;
+                           frame_type == TYPE_REG_WRITE || frame_type == TYPE_ACK ||
+                           (frame_type == TYPE_TRACE_READ && chunk_word != 16'd0 && chunk_word <= 16'd256);
         payload_end     <= payload_bytes + 16'd33;
         payload_last    <= payload_bytes - 16'd1;
       end
@@ -383,13 +393,15 @@ module hif_frame_rx #(
       register_sequence <= '0;
       register_address  <= '0;
       register_data     <= '0;
+      register_trace    <= 1'b0;
+      register_words    <= '0;
       dropped_frame     <= 1'b0;
       duplicate_chunk   <= 1'b0;
       dropped_chunk     <= 1'b0;
       status_request    <= 1'b0;
     end else begin
       ack_valid        <= frame_accepted;
-      register_request <= frame_accepted && (frame_type == TYPE_REG_READ || frame_type == TYPE_REG_WRITE);
+      register_request <= frame_accepted && is_register;
       dropped_frame    <= marker && !rx_flush && (!frame_good || (addressed && !(ethertype_ok
                           && header_complete && type_known && payload_complete)));
       duplicate_chunk  <= chunk_duplicate;
@@ -404,6 +416,8 @@ module hif_frame_rx #(
         register_sequence <= sequence_number;
         register_address  <= payload_bytes;
         register_data     <= job_id;
+        register_trace    <= is_trace;
+        register_words    <= chunk_word[8:0];
       end
     end
   end

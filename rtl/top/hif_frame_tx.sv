@@ -31,13 +31,19 @@ module hif_frame_tx #(
   input  logic [31:0] sys_status,
   input  logic        status_request,
 
-  // Register response
+  // Register or trace response
   input  logic        response_pending,
+  input  logic        response_trace,
   input  logic [15:0] response_sequence,
   input  logic [1:0]  response_status,
   input  logic [15:0] response_address,
   input  logic [31:0] response_data,
   output logic        response_sent,
+
+  // TRACE_DATA payload buffer
+  output logic        buffer_busy,
+  output logic [7:0]  buffer_index,
+  input  logic [31:0] buffer_word,
 
   // SDRAM client 1
   output logic        command_valid,
@@ -299,14 +305,41 @@ module hif_frame_tx #(
   logic         choose;
   logic [31:0]  payload_word;
   logic         word_load;
-  logic         want_frame, want_response, want_result;
+  logic         want_frame, want_response, want_result, want_trace;
+  logic         frame_trace, first_load;
+  logic [10:0]  frame_bytes;
   logic [8:0]   words_left;
   logic [10:0]  payload_last, payload_penultimate;
 
-  // The payload leaves from a fabric register, not from the block RAM output
-  assign word_load = (choose && want_result)
+  // The payload leaves from a fabric register, not from the block RAM
+  // output. The first word is loaded in the cycle after the choice, when
+  // frame_trace already names its source, so that one flop selects between
+  // the prefetch FIFO and the trace buffer.
+  assign word_load = first_load
                      || (frame_state == FRAME_SEND && in_payload && frame_ready
                          && payload_index[1:0] == 2'd3 && words_left != 0);
+
+  assign frame_bytes = want_trace ? response_address[10:0] : result_bytes;
+  assign buffer_busy = frame_trace && frame_state == FRAME_SEND;
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
+    if (!rst_sys_n) begin
+      first_load   <= 1'b0;
+      frame_trace  <= 1'b0;
+      buffer_index <= '0;
+    end else begin
+      first_load <= choose && (want_result || want_trace);
+      if (choose)
+        frame_trace <= want_trace;
+
+      // The index returns to 0 with the last byte of every frame, so the
+      // buffer's registered word is word 0 when the next frame is chosen
+      if (frame_state == FRAME_SEND && frame_ready && frame_last)
+        buffer_index <= '0;
+      else if (word_load)
+        buffer_index <= buffer_index + 1'b1;
+    end
+  end
 
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
@@ -316,11 +349,11 @@ module hif_frame_tx #(
       payload_penultimate <= '0;
     end else begin
       if (word_load)
-        payload_word <= prefetch_data;
+        payload_word <= frame_trace ? buffer_word : prefetch_data;
       if (choose) begin
-        words_left          <= 9'((result_bytes >> 2) - 1'b1);
-        payload_last        <= result_bytes - 1'b1;
-        payload_penultimate <= result_bytes - 11'd2;
+        words_left          <= 9'(frame_bytes >> 2);
+        payload_last        <= frame_bytes - 1'b1;
+        payload_penultimate <= frame_bytes - 11'd2;
       end else if (word_load)
         words_left <= words_left - 1'b1;
     end
@@ -336,6 +369,7 @@ module hif_frame_tx #(
       want_frame    <= 1'b0;
       want_response <= 1'b0;
       want_result   <= 1'b0;
+      want_trace    <= 1'b0;
     end else begin
       waiting_bytes <= write_commit - send_pointer;
       result_full   <= waiting_bytes >= 32'(RESULT_PAYLOAD);
@@ -347,6 +381,7 @@ module hif_frame_tx #(
       want_frame    <= response_pending || result_ready || status_due;
       want_response <= response_pending;
       want_result   <= !response_pending && result_ready;
+      want_trace    <= response_pending && response_trace;
     end
   end
 
@@ -420,7 +455,12 @@ module hif_frame_tx #(
         status_wanted      <= 1'b0;
         sent_credit        <= credit_limit;
         quiet_count        <= '0;
-        if (want_response) begin
+        if (want_trace) begin
+          header <= build_header(host_mac, sys_mac, TYPE_TRACE_DATA, flags, response_sequence,
+                                 send_pointer, credit_limit, response_address, response_data);
+          payload_bytes <= response_address[10:0];
+          response_sent <= 1'b1;
+        end else if (want_response) begin
           header <= build_header(host_mac, sys_mac, TYPE_REG_RESPONSE,
                                  {4'd0, response_status, 1'b0, flags[0]}, response_sequence,
                                  send_pointer, credit_limit, response_address, response_data);
@@ -472,7 +512,7 @@ module hif_frame_tx #(
     if (!rst_sys_n)
       prefetch_pop <= 1'b0;
     else
-      prefetch_pop <= word_load;
+      prefetch_pop <= word_load && !frame_trace;
   end
 
 endmodule

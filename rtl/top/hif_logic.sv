@@ -215,9 +215,10 @@ module hif_logic #(
   logic [47:0] host_mac, sys_mac;
   logic        ack_valid, ack_gap, status_request;
   logic [31:0] ack_offset;
-  logic        register_request, register_write;
+  logic        register_request, register_write, register_trace;
   logic [15:0] register_sequence, register_address;
   logic [31:0] register_data;
+  logic [8:0]  register_words;
   logic        dropped_frame, duplicate_chunk, dropped_chunk;
   logic        link_up_event, link_down_event;
 
@@ -253,6 +254,8 @@ module hif_logic #(
     .register_sequence    (register_sequence),
     .register_address     (register_address),
     .register_data        (register_data),
+    .register_trace       (register_trace),
+    .register_words       (register_words),
     .dropped_frame        (dropped_frame),
     .duplicate_chunk      (duplicate_chunk),
     .dropped_chunk        (dropped_chunk)
@@ -341,12 +344,15 @@ module hif_logic #(
   logic [31:0] ring_read_data;
 
   logic [31:0] replay_timeout, sys_status;
-  logic        response_pending, response_sent;
+  logic        response_pending, response_trace, response_sent;
   logic [15:0] response_sequence, response_address;
   logic [1:0]  response_status;
   logic [31:0] response_data;
   logic        frame_valid, frame_last, frame_ready;
   logic [7:0]  frame_data;
+  logic        trace_buffer_busy;
+  logic [7:0]  trace_buffer_index;
+  logic [31:0] trace_buffer_word;
 
   hif_frame_tx #(.RING_BYTES(RING_BYTES)) frame_tx (
     .clk_sys           (clk_sys),
@@ -368,11 +374,15 @@ module hif_logic #(
     .sys_status        (sys_status),
     .status_request    (status_request),
     .response_pending  (response_pending),
+    .response_trace    (response_trace),
     .response_sequence (response_sequence),
     .response_status   (response_status),
     .response_address  (response_address),
     .response_data     (response_data),
     .response_sent     (response_sent),
+    .buffer_busy       (trace_buffer_busy),
+    .buffer_index      (trace_buffer_index),
+    .buffer_word       (trace_buffer_word),
     .command_valid     (ring_read_command_valid),
     .command_ready     (ring_read_command_ready),
     .command_write     (ring_read_command_write),
@@ -418,12 +428,6 @@ module hif_logic #(
   // Registers
   // ==========================================================================
 
-  logic        trace_command_valid, trace_command_ready, trace_command_write;
-  logic [23:0] trace_command_address;
-  logic [6:0]  trace_command_words;
-  logic        trace_read_valid;
-  logic [31:0] trace_read_data;
-
   // The trace writer is placed by the SDRAM controller, so its pointer is
   // registered on arrival before the register read multiplexer
   logic [22:0] trace_pointer_held;
@@ -438,6 +442,11 @@ module hif_logic #(
       trace_wrapped_held <= trace_wrapped;
     end
 
+  logic        trace_start, trace_done;
+  logic [22:0] trace_first_word;
+  logic [8:0]  trace_words;
+  logic [31:0] trace_last_word;
+
   logic        bridge_request_toggle, bridge_write, bridge_acknowledge_toggle, bridge_error;
   logic [11:0] bridge_address;
   logic [31:0] bridge_write_data, bridge_read_data;
@@ -451,7 +460,10 @@ module hif_logic #(
     .register_sequence         (register_sequence),
     .register_address          (register_address),
     .register_data             (register_data),
+    .register_trace            (register_trace),
+    .register_words            (register_words),
     .response_pending          (response_pending),
+    .response_trace            (response_trace),
     .response_sequence         (response_sequence),
     .response_status           (response_status),
     .response_address          (response_address),
@@ -481,13 +493,36 @@ module hif_logic #(
     .bridge_acknowledge_toggle (bridge_acknowledge_toggle),
     .bridge_read_data          (bridge_read_data),
     .bridge_error              (bridge_error),
-    .trace_command_valid       (trace_command_valid),
-    .trace_command_ready       (trace_command_ready),
-    .trace_command_write       (trace_command_write),
-    .trace_command_address     (trace_command_address),
-    .trace_command_words       (trace_command_words),
-    .trace_read_valid          (trace_read_valid),
-    .trace_read_data           (trace_read_data)
+    .trace_start               (trace_start),
+    .trace_first_word          (trace_first_word),
+    .trace_words               (trace_words),
+    .trace_done                (trace_done),
+    .trace_last_word           (trace_last_word)
+  );
+
+  logic        trace_command_valid, trace_command_ready;
+  logic [23:0] trace_command_address;
+  logic [6:0]  trace_command_words;
+  logic        trace_read_valid;
+  logic [31:0] trace_read_data;
+
+  hif_trace_read trace_reader (
+    .clk_sys         (clk_sys),
+    .rst_sys_n       (rst_sys_n),
+    .start           (trace_start),
+    .first_word      (trace_first_word),
+    .words           (trace_words),
+    .done            (trace_done),
+    .last_word       (trace_last_word),
+    .buffer_busy     (trace_buffer_busy),
+    .buffer_index    (trace_buffer_index),
+    .buffer_word     (trace_buffer_word),
+    .command_valid   (trace_command_valid),
+    .command_ready   (trace_command_ready),
+    .command_address (trace_command_address),
+    .command_words   (trace_command_words),
+    .read_valid      (trace_read_valid),
+    .read_data       (trace_read_data)
   );
 
   hif_csr_bridge csr_bridge (
@@ -572,7 +607,7 @@ module hif_logic #(
     .rst_n               (rst_sys_n),
     .command_valid       (trace_command_valid),
     .command_ready       (trace_command_ready),
-    .command_write       (trace_command_write),
+    .command_write       (1'b0),
     .command_address     (trace_command_address),
     .command_words       (trace_command_words),
     .write_valid         (1'b0),

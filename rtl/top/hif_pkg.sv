@@ -15,9 +15,11 @@ package hif_pkg;
   localparam logic [7:0] TYPE_REG_READ     = 8'h02;
   localparam logic [7:0] TYPE_REG_WRITE    = 8'h03;
   localparam logic [7:0] TYPE_ACK          = 8'h04;
+  localparam logic [7:0] TYPE_TRACE_READ   = 8'h05;
   localparam logic [7:0] TYPE_RESULT_DATA  = 8'h81;
   localparam logic [7:0] TYPE_REG_RESPONSE = 8'h82;
   localparam logic [7:0] TYPE_STATUS       = 8'h83;
+  localparam logic [7:0] TYPE_TRACE_DATA   = 8'h84;
 
   // Register response status
   localparam logic [1:0] STATUS_OK           = 2'd0;

@@ -14,7 +14,10 @@ module hif_registers (
   input  logic [15:0] register_sequence,
   input  logic [15:0] register_address,
   input  logic [31:0] register_data,
+  input  logic        register_trace,
+  input  logic [8:0]  register_words,
   output logic        response_pending,
+  output logic        response_trace,
   output logic [15:0] response_sequence,
   output logic [1:0]  response_status,
   output logic [15:0] response_address,
@@ -51,14 +54,12 @@ module hif_registers (
   input  logic [31:0] bridge_read_data,
   input  logic        bridge_error,
 
-  // SDRAM client 3, trace reader
-  output logic        trace_command_valid,
-  input  logic        trace_command_ready,
-  output logic        trace_command_write,
-  output logic [23:0] trace_command_address,
-  output logic [6:0]  trace_command_words,
-  input  logic        trace_read_valid,
-  input  logic [31:0] trace_read_data
+  // Trace reader
+  output logic        trace_start,
+  output logic [22:0] trace_first_word,
+  output logic [8:0]  trace_words,
+  input  logic        trace_done,
+  input  logic [31:0] trace_last_word
 );
 
   import hif_pkg::*;
@@ -77,7 +78,8 @@ module hif_registers (
   // register, and executed in the next cycle
   localparam int SYS_REGISTERS = 17;
 
-  logic        request_write;
+  logic        request_write, request_trace;
+  logic [8:0]  request_words;
   logic [15:0] request_sequence, request_address;
   logic [31:0] request_data;
   logic [SYS_REGISTERS-1:0] select;
@@ -122,8 +124,7 @@ module hif_registers (
   // Request execution
   // ==========================================================================
 
-  typedef enum logic [2:0] {IDLE, DECIDE, EXECUTE, RESPOND, BRIDGE_LOAD, BRIDGE_WAIT, TRACE_COMMAND,
-                            TRACE_WAIT} state_t;
+  typedef enum logic [2:0] {IDLE, DECIDE, EXECUTE, RESPOND, BRIDGE_LOAD, BRIDGE_WAIT, TRACE_WAIT} state_t;
 
   state_t      state;
   logic        stored_valid;
@@ -131,14 +132,12 @@ module hif_registers (
   logic        complete;
   logic [1:0]  complete_status;
   logic [31:0] complete_data;
-  logic        act_repeat, act_core, act_bad, act_trace, act_local;
+  logic        act_repeat, act_core, act_bad, act_trace, act_burst, act_local;
+  logic        trace_burst;
   logic [SYS_REGISTERS-1:0] write_select;
   logic        bridge_issue;
   logic        bridge_answered;
   logic        sequence_match, low_page;
-
-  assign trace_command_write = 1'b0;
-  assign trace_command_words = 7'd1;
 
   hif_sync acknowledge_sync (
     .clk      (clk_sys),
@@ -161,6 +160,7 @@ module hif_registers (
       state                 <= IDLE;
       stored_valid          <= 1'b0;
       response_pending      <= 1'b0;
+      response_trace        <= 1'b0;
       response_sequence     <= '0;
       response_status       <= '0;
       response_address      <= '0;
@@ -169,14 +169,18 @@ module hif_registers (
       bridge_write          <= 1'b0;
       bridge_address        <= '0;
       bridge_write_data     <= '0;
-      trace_command_valid   <= 1'b0;
-      trace_command_address <= '0;
+      trace_start           <= 1'b0;
+      trace_first_word      <= '0;
+      trace_words           <= '0;
+      trace_burst           <= 1'b0;
       core_reset_request    <= 1'b0;
       sys_mac               <= SYS_MAC_DEFAULT;
       replay_timeout        <= REPLAY_DEFAULT;
       trace_address         <= '0;
       rx_clock_lost         <= 1'b0;
       request_write         <= 1'b0;
+      request_trace         <= 1'b0;
+      request_words         <= '0;
       request_sequence      <= '0;
       request_address       <= '0;
       request_data          <= '0;
@@ -188,9 +192,11 @@ module hif_registers (
       act_core              <= 1'b0;
       act_bad               <= 1'b0;
       act_trace             <= 1'b0;
+      act_burst             <= 1'b0;
       act_local             <= 1'b0;
     end else begin
       bridge_issue <= 1'b0;
+      trace_start  <= 1'b0;
 
       if (response_sent)
         response_pending <= 1'b0;
@@ -203,6 +209,8 @@ module hif_registers (
         IDLE:
           if (register_request && !response_pending && !complete) begin
             request_write    <= register_write;
+            request_trace    <= register_trace;
+            request_words    <= register_words;
             request_sequence <= register_sequence;
             request_address  <= register_address;
             request_data     <= register_data;
@@ -227,18 +235,20 @@ module hif_registers (
             write_select[i] <= low_page && request_address[4:0] == 5'(i) && request_write;
           end
           act_repeat <= repeating;
-          act_core   <= !repeating && core;
-          act_bad    <= !repeating && !core && !known;
-          act_trace  <= !repeating && trace;
-          act_local  <= !repeating && !core && known && !trace;
+          act_core   <= !repeating && !request_trace && core;
+          act_bad    <= !repeating && !request_trace && !core && !known;
+          act_trace  <= !repeating && !request_trace && trace;
+          act_burst  <= !repeating && request_trace;
+          act_local  <= !repeating && !request_trace && !core && known && !trace;
           state      <= EXECUTE;
         end
 
         EXECUTE: begin
           state <= IDLE;
           if (!act_repeat) begin
+            response_trace    <= request_trace;
             response_sequence <= request_sequence;
-            response_address  <= request_address;
+            response_address  <= request_trace ? {5'd0, request_words, 2'b00} : request_address;
           end
           if (act_repeat)
             response_pending <= 1'b1;
@@ -249,10 +259,13 @@ module hif_registers (
             bridge_write_data <= request_data;
             state             <= BRIDGE_LOAD;
           end
-          if (act_trace) begin
-            trace_command_valid   <= 1'b1;
-            trace_command_address <= {1'b1, trace_address};
-            state                 <= TRACE_COMMAND;
+          // A TRACE_DATA register read is a trace read of one word
+          if (act_trace || act_burst) begin
+            trace_start      <= 1'b1;
+            trace_first_word <= act_burst ? request_data[22:0] : trace_address;
+            trace_words      <= act_burst ? request_words : 9'd1;
+            trace_burst      <= act_burst;
+            state            <= TRACE_WAIT;
           end
 
           // A local read answers a cycle later, from the registered value
@@ -289,16 +302,11 @@ module hif_registers (
           if (!core_ready || bridge_answered)
             state <= IDLE;
 
-        TRACE_COMMAND:
-          if (trace_command_ready) begin
-            trace_command_valid <= 1'b0;
-            state               <= TRACE_WAIT;
-          end
-
         TRACE_WAIT:
-          if (trace_read_valid) begin
-            trace_address <= trace_address + 1'b1;
-            state         <= IDLE;
+          if (trace_done) begin
+            if (!trace_burst)
+              trace_address <= trace_address + 1'b1;
+            state <= IDLE;
           end
 
         default: state <= IDLE;
@@ -336,7 +344,7 @@ module hif_registers (
         RESPOND:     complete <= 1'b1;
         BRIDGE_LOAD: complete <= !core_ready;
         BRIDGE_WAIT: complete <= !core_ready || bridge_answered;
-        TRACE_WAIT:  complete <= trace_read_valid;
+        TRACE_WAIT:  complete <= trace_done;
         default:     complete <= 1'b0;
       endcase
 
@@ -350,7 +358,8 @@ module hif_registers (
 
       complete_data <= ({32{state == RESPOND}} & read_held) |
                        ({32{state == BRIDGE_WAIT && core_ready}} & bridge_read_data) |
-                       ({32{state == TRACE_WAIT}} & trace_read_data);
+                       ({32{state == TRACE_WAIT && !trace_burst}} & trace_last_word) |
+                       ({32{state == TRACE_WAIT && trace_burst}} & {9'd0, trace_first_word});
     end
   end
 

@@ -312,6 +312,15 @@ module tb_hif;
   logic [31:0] sdram [int];
   int          sdram_client = -1, sdram_address, sdram_words, sdram_delay;
 
+  // Trace words follow their address, and trace_generation changes them all
+  // so that a second execution of a read can be told from a resent answer
+  int          trace_commands = 0, trace_delay = 0;
+  logic [7:0]  trace_generation = 0;
+
+  function automatic logic [31:0] trace_word(input logic [23:0] address, input logic [7:0] generation = 0);
+    return 32'hA500_0000 ^ {8'd0, address} ^ {generation, 24'd0};
+  endfunction
+
   always @(negedge clk_sys) begin
     c0_cr <= 0; c1_cr <= 0; c3_cr <= 0; c0_wr <= 0; c1_rv <= 0; c3_rv <= 0;
     case (sdram_client)
@@ -331,9 +340,14 @@ module tb_hif;
           sdram_delay = 6;
           c1_cr <= 1;
         end else if (c3_cv) begin
-          sdram_client = 3; sdram_address = int'(c3_ca); sdram_words = 1;
-          check(c3_cn == 1 && !c3_cw, "trace read command");
-          sdram_delay = 5;
+          sdram_client = 3; sdram_address = int'(c3_ca); sdram_words = int'(c3_cn);
+          check(!c3_cw && sdram_words >= 1 && sdram_words <= 64,
+                $sformatf("trace command of %0d words, write %0d", sdram_words, c3_cw));
+          check((sdram_address % 512) + sdram_words <= 512,
+                $sformatf("trace read of %0d words at %06x crosses a row", sdram_words, sdram_address));
+          check(c3_ca[23], $sformatf("trace read at %06x outside the trace region", sdram_address));
+          trace_commands++;
+          sdram_delay = 5 + trace_delay;
           c3_cr <= 1;
         end
       0: begin
@@ -356,9 +370,10 @@ module tb_hif;
         end
       3:
         if (sdram_delay > 0) sdram_delay--;
-        else begin
-          c3_rv <= 1; c3_rd <= 32'hA500_0000 ^ sdram_address;
-          sdram_client = -1;
+        else if ($urandom_range(5) != 0) begin
+          c3_rv <= 1; c3_rd <= trace_word(24'(sdram_address), trace_generation);
+          sdram_address++; sdram_words--;
+          if (sdram_words == 0) sdram_client = -1;
         end
       default: ;
     endcase
@@ -469,6 +484,7 @@ module tb_hif;
   } board_frame_t;
 
   board_frame_t  register_responses[$];
+  board_frame_t  trace_responses[$];
   int            result_frames = 0, status_frames = 0, link_event_frames = 0;
   logic [15:0]   board_accepted = 0, board_credit = 0;
   int            drop_results = 0;
@@ -534,12 +550,19 @@ module tb_hif;
     end
     if (received.flags[0]) link_event_frames++;
     board_credit = received.credit;
-    if (received.frame_type != TYPE_REG_RESPONSE) begin
+    if (received.frame_type != TYPE_REG_RESPONSE && received.frame_type != TYPE_TRACE_DATA) begin
       check(received.sequence_number - board_accepted < 16'h8000, "last accepted moved back");
       board_accepted = received.sequence_number;
     end
     case (received.frame_type)
       TYPE_REG_RESPONSE: register_responses.push_back(received);
+      TYPE_TRACE_DATA: begin
+        check(received.word_10 >= 4 && received.word_10 <= 1024 && received.word_10 % 4 == 0,
+              $sformatf("TRACE_DATA payload of %0d bytes", received.word_10));
+        for (int i = 0; i < received.word_10 && 30 + i < frame.size(); i++)
+          received.payload.push_back(frame[30 + i]);
+        trace_responses.push_back(received);
+      end
       TYPE_STATUS: status_frames++;
       TYPE_RESULT_DATA: begin
         check(received.word_10 >= 1 && received.word_10 <= 1484, "result payload size");
@@ -637,6 +660,55 @@ module tb_hif;
     logic [31:0] ignored;
     register_access(1, address, value, status, ignored);
     check(status == STATUS_OK, $sformatf("write %04x status %0d", address, status));
+  endtask
+
+  // One TRACE_READ and its TRACE_DATA answer, the words compared with the
+  // trace model. A request that must be dropped waits for no answer.
+  task automatic trace_send(input logic [22:0] first, input int count, input bit repeat_sequence = 0);
+    if (!repeat_sequence) register_sequence++;
+    host_send(TYPE_TRACE_READ, register_sequence, 16'(count), 0, {9'd0, first}, no_payload);
+  endtask
+
+  task automatic trace_answer(input logic [15:0] sequence_number, input logic [22:0] first, input int count,
+                              input logic [7:0] generation = 0);
+    int timeout_cycles = 20000;
+    int wait_cycles = 0;
+    while (trace_responses.size() == 0 && wait_cycles < timeout_cycles) begin
+      sys_cycles(1); wait_cycles++;
+    end
+    check(trace_responses.size() != 0, $sformatf("no TRACE_DATA for %0d words at %06x", count, first));
+    if (trace_responses.size() == 0) return;
+    check(trace_responses[0].sequence_number == sequence_number && trace_responses[0].word_12 == {9'd0, first}
+          && trace_responses[0].word_10 == 4 * count && trace_responses[0].payload.size() == 4 * count,
+          $sformatf("TRACE_DATA sequence %04x, first word %08x, %0d of %0d bytes; expected %04x, %06x, %0d",
+                    trace_responses[0].sequence_number, trace_responses[0].word_12,
+                    trace_responses[0].payload.size(), trace_responses[0].word_10, sequence_number, first,
+                    4 * count));
+    for (int i = 0; i < count && 4 * i + 3 < trace_responses[0].payload.size(); i++) begin
+      logic [31:0] word, expected;
+      for (int b = 0; b < 4; b++) word[8*b +: 8] = trace_responses[0].payload[4 * i + b];
+      expected = trace_word({1'b1, 23'(first + 23'(i))}, generation);
+      if (word != expected) begin
+        check(0, $sformatf("trace word %0d of the read at %06x is %08x, expected %08x", i, first, word, expected));
+        break;
+      end
+    end
+    void'(trace_responses.pop_front());
+  endtask
+
+  // Commands end at 64-word boundaries, so a read takes one command for
+  // every 64-word block it touches
+  task automatic trace_read(input logic [22:0] first, input int count);
+    int commands, blocks;
+    commands = trace_commands;
+    blocks   = (int'(first) + count - 1) / 64 - int'(first) / 64 + 1;
+    trace_responses.delete();
+    host_take();
+    trace_send(first, count);
+    host_give();
+    trace_answer(register_sequence, first, count);
+    check(trace_commands - commands == blocks,
+          $sformatf("%0d commands for %0d words at %06x, expected %0d", trace_commands - commands, count, first, blocks));
   endtask
 
   task automatic host_job(input logic [15:0] sequence_number, input byte unsigned job[$],

@@ -490,6 +490,103 @@ task automatic test_preamble();
   check(value == 0, $sformatf("frame with a broken preamble counted, dropped frames %0d", value));
 endtask
 
+task automatic test_trace_read();
+  logic [31:0] value, following;
+
+  // One word, a whole aligned burst, a burst across a row and two that
+  // wrap at the end of the region
+  trace_read(5, 1);
+  trace_read(23'h1000, 256);
+  trace_read(1536 - 100, 256);
+  trace_read(23'h7F_FFEC, 40);
+  trace_read(23'h7F_FFFF, 1);
+
+  // A word count of 0 or above 256 drops the frame
+  trace_responses.delete();
+  host_take();
+  trace_send(0, 0);
+  trace_send(0, 257);
+  host_give();
+  sys_cycles(3000);
+  check(trace_responses.size() == 0, "TRACE_DATA for a word count of 0 or 257");
+  read_register(REG_DROPPED_FRAMES, value);
+  check(value == 2, $sformatf("dropped frames %0d after word counts 0 and 257", value));
+
+  // Register reads after it, the trace window among them
+  read_register(REG_SYS_ID, value);
+  check(value == SYS_ID_VALUE, "SYS_ID after TRACE_READ");
+  read_register(REG_TRACE_ADDRESS, value);
+  check(value == 0, $sformatf("TRACE_ADDRESS %0d after TRACE_READ", value));
+  write_register(REG_TRACE_ADDRESS, 23'h7F_FFFF);
+  read_register(REG_TRACE_DATA, value);
+  read_register(REG_TRACE_DATA, following);
+  check(value == trace_word(24'hFF_FFFF) && following == trace_word(24'h80_0000),
+        $sformatf("trace window words %08x %08x at the end of the region", value, following));
+endtask
+
+task automatic test_trace_repeat();
+  logic [15:0] first_sequence;
+  logic [31:0] value;
+
+  // Trace frames share the transmitter with results
+  for (int i = 0; i < 6; i++) push_record(32'h400 + i, 900, i);
+  trace_read(23'h2000, 256);
+  first_sequence = register_sequence;
+  wait_stream(100000);
+  sys_cycles(500);
+
+  // The repeat is answered from the stored response. A new request sent
+  // while that answer is on the line must not write the buffer under it.
+  trace_generation = 1;
+  trace_responses.delete();
+  host_take();
+  trace_send(23'h2000, 256, 1);
+  while (tx_line.size() < 100) sys_cycles(1);
+  trace_send(23'h3000, 256);
+  host_give();
+  trace_answer(first_sequence, 23'h2000, 256, 0);
+  trace_answer(register_sequence, 23'h3000, 256, 1);
+
+  read_register(REG_SYS_ID, value);
+  check(value == SYS_ID_VALUE, "SYS_ID after the repeat");
+endtask
+
+task automatic test_trace_busy();
+  logic [15:0] first_sequence;
+  logic [1:0]  status;
+  logic [31:0] value;
+
+  // Requests that arrive while a read waits for its words are dropped. The
+  // test stops at a wrong answer, because a second read started under the
+  // first would then also trip the trace reader's own assertion.
+  trace_delay = 3000;
+  trace_responses.delete();
+  register_responses.delete();
+  host_take();
+  trace_send(23'h100, 64);
+  first_sequence = register_sequence;
+  trace_send(23'h900, 1);
+  register_sequence++;
+  host_send(TYPE_REG_READ, register_sequence, 0, REG_SYS_ID, 0, no_payload);
+  host_give();
+  sys_cycles(2000);
+  check(trace_responses.size() == 0 && register_responses.size() == 0,
+        "answer to a request that arrived while a read executed");
+  if (errors != 0) return;
+  trace_answer(first_sequence, 23'h100, 64);
+  trace_delay = 0;
+
+  // The dropped read is executed when the host sends it again
+  register_sequence--;
+  trace_responses.delete();
+  host_take();
+  trace_send(23'h900, 1, 1);
+  host_give();
+  trace_answer(register_sequence, 23'h900, 1);
+  register_access(0, REG_SYS_ID, 0, status, value);
+  check(status == STATUS_OK && value == SYS_ID_VALUE, "REG_READ after the trace reads");
+endtask
+
 task automatic run_test(input string name);
   case (name)
     "basic":          test_basic();
@@ -507,6 +604,9 @@ task automatic run_test(input string name);
     "status_lost":    test_status_lost();
     "link_led":       test_link_led();
     "preamble":       test_preamble();
+    "trace_read":     test_trace_read();
+    "trace_repeat":   test_trace_repeat();
+    "trace_busy":     test_trace_busy();
     default: check(0, {"unknown test ", name});
   endcase
 endtask
