@@ -22,7 +22,7 @@ SYSTEM_BENCH     = tb/top/top_bench_pkg.sv $(SYSTEM_STAND_INS) $(SYSTEM_RTL) tb/
 
 # CI tests, under five minutes together, and the longer ones
 SYSTEM_CI_TESTS := smoke short core_reset rx_reset full_reset lost_result link_loss line_rate sdram_turnaround \
-                   job_overtake result_overtake stale_ack lost_ack
+                   job_overtake result_overtake stale_ack lost_ack trace_read
 SYSTEM_LONG     := parity_abort trace line_rate_long
 SYSTEM_ZLIB     := zlib_smoke zlib_mix zlib_line_rate
 SYSTEM_ZLIB_LONG := zlib_line_rate_long
@@ -134,6 +134,30 @@ system-core-reset-plant: system-build
 	$(call SYSTEM_RESET_PLANT,port,TEST CHECK FAILED: no job word taken in the first 64 core cycles after the reset)
 	$(call SYSTEM_RESET_PLANT,unit,Assertion failed in tb_top.dut.core: verify_core: units in reset)
 	$(call SYSTEM_RESET_PLANT,tap,RESET CHECK FAILED: trace tap event 001 in reset)
+
+# The trace_read test on trace words changed on arrival at the host (region
+# words 1 and 500), on answers that lose their last word, and on answers
+# that are lost. The changed words must fail every comparison, each with
+# its own line in the one run.
+SYSTEM_TRACE_LOG   := $(PLANT_BUILD)/trace-read-word/trace_read.log
+SYSTEM_TRACE_PLANT = $(call check_plant,trace-read-$(1),$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top \
+                     $(PLANT_BUILD)/trace-read-$(1) trace_read +plant_trace=$(1),$(2),\
+                     $(PLANT_BUILD)/trace-read-$(1)/trace_read.log)
+SYSTEM_TRACE_LINE  = @grep -m 1 -e "$(strip $(1))" $(SYSTEM_TRACE_LOG) || \
+                     { echo "plant trace-read-word: FAIL, no line $(strip $(1))"; exit 1; }
+
+.PHONY: system-trace-plant
+CI_TESTS += system-trace-plant
+
+system-trace-plant: system-build
+	$(call SYSTEM_TRACE_PLANT,word,TEST CHECK FAILED: [0-9]* words by TRACE_READ and [0-9]* through the window differ)
+	$(call SYSTEM_TRACE_LINE,TEST CHECK FAILED: TRACE_READ word 1 is [0-9a-f]*$(comma) the SDRAM holds)
+	$(call SYSTEM_TRACE_LINE,TEST CHECK FAILED: TRACE_READ: 1 of [0-9]* words differ from the SDRAM)
+	$(call SYSTEM_TRACE_LINE,TEST CHECK FAILED: [0-9]* grant and [0-9]* completion records in)
+	$(call SYSTEM_TRACE_LINE,TEST CHECK FAILED: TRACE_READ across a row word 500 is)
+	$(call SYSTEM_TRACE_LINE,TEST CHECK FAILED: 1 of words 496 to 527 by TRACE_READ and through the window differ)
+	$(call SYSTEM_TRACE_PLANT,short,HOST CHECK FAILED: TRACE_DATA of [0-9]* words at)
+	$(call SYSTEM_TRACE_PLANT,drop,HOST CHECK FAILED: no TRACE_DATA for)
 
 # The SDRAM model's bus check on a controller that writes four clocks after
 # a read instead of five: the smoke test must fail on a DQ conflict

@@ -122,6 +122,18 @@
   int          response_status;
   int          responses[$];
 
+  // Trace read answers. +plant_trace=word changes region words 1 and 500
+  // in every answer that holds them, short loses the last word of each
+  // answer, and drop loses every answer.
+  bit          trace_valid = 0;
+  int          trace_sequence;
+  logic [31:0] trace_first;
+  logic [31:0] trace_words[$];
+  realtime     trace_arrival;
+  string       plant_trace = "";
+
+  initial void'($value$plusargs("plant_trace=%s", plant_trace));
+
   function automatic int wrap16(int value);
     return value & 'hFFFF;
   endfunction
@@ -349,10 +361,10 @@
     count      = {frame[24], frame[25]};
     word_12    = {frame[26], frame[27], frame[28], frame[29]};
 
-    // Sequence numbers and credits never move back, and a register response
-    // carries its own number instead of the last accepted job. A
+    // Sequence numbers and credits never move back, and a register or trace
+    // response carries its own number instead of the last accepted job. A
     // frame handed on late may carry older numbers, which are ignored.
-    if (frame_type != 8'h82) begin
+    if (frame_type != 8'h82 && frame_type != 8'h84) begin
       if (distance16(accepted, board_accepted) < 0 && !late)
         fail("HOST", $sformatf("last accepted moved back from %0d to %0d", board_accepted, accepted));
       if (distance16(credit, accepted) < 0 || distance16(credit, accepted) > 2)
@@ -403,6 +415,23 @@
         status_frames++;
         board_status      = word_12;
         board_next_offset = offset;
+      end
+      // The answer's size is checked against the request by trace_read
+      8'h84: begin
+        board_knows_host = 1;
+        if (plant_trace != "drop") begin
+          trace_valid    = 1;
+          trace_sequence = accepted;
+          trace_first    = word_12;
+          trace_arrival  = $realtime;
+          trace_words.delete();
+          for (int i = 0; i + 3 < count && 30 + i + 3 < frame.size(); i += 4)
+            trace_words.push_back({frame[30 + i + 3], frame[30 + i + 2], frame[30 + i + 1], frame[30 + i]});
+          if (plant_trace == "word")
+            foreach (trace_words[i])
+              if (word_12 + 32'(i) == 1 || word_12 + 32'(i) == 500) trace_words[i] ^= 32'h0080_0000;
+          if (plant_trace == "short" && trace_words.size() != 0) void'(trace_words.pop_back());
+        end
       end
       default: fail("HOST", $sformatf("frame type %02x", frame_type));
     endcase
@@ -527,6 +556,45 @@
     register_access(1, address, value, ignored, status);
     if (status != STATUS_OK)
       fail("HOST", $sformatf("write of %04x answered status %0d", address, status));
+  endtask
+
+  // One TRACE_READ, sent again with the same number until TRACE_DATA
+  // arrives. The round trip runs from the start of the request on the line
+  // to the end of the answer, and is -1 when the request waited behind
+  // another frame.
+  task automatic trace_read(input int first, input int count, output logic [31:0] words[$],
+                            output real round_trip_ns);
+    byte unsigned none[$];
+    int           tries;
+    realtime      start, line_start;
+    reg_sequence = wrap16(reg_sequence + 1);
+    words.delete();
+    round_trip_ns = -1;
+    for (tries = 0; tries < 8; tries++) begin
+      trace_valid = 0;
+      while (!phy.link_up) #1000;
+      line_start = -1;
+      if (phy.frames_waiting() == 0) begin
+        send_frame(8'h05, reg_sequence, count, 0, 32'(first), none);
+        while (!phy.in_frame) #100;
+        line_start = phy.frame_start;
+      end else
+        send_frame(8'h05, reg_sequence, count, 0, 32'(first), none);
+      start = $realtime;
+      while (!(trace_valid && trace_sequence == reg_sequence) && $realtime - start < 100_000_000)
+        #1000;
+      if (trace_valid && trace_sequence == reg_sequence) break;
+    end
+    if (tries == 8) begin
+      fail("HOST", $sformatf("no TRACE_DATA for %0d words at %06x", count, first));
+      return;
+    end
+    if (trace_first != 32'(first) || trace_words.size() != count)
+      fail("HOST", $sformatf("TRACE_DATA of %0d words at %08x for %0d words at %06x", trace_words.size(),
+                             trace_first, count, first));
+    words = trace_words;
+    if (tries == 0 && line_start >= 0)
+      round_trip_ns = (trace_arrival - line_start) / 1000.0;
   endtask
 
   // ==========================================================================

@@ -423,6 +423,95 @@
     if (completions != 3) fail("TEST", $sformatf("%0d completion events for 3 jobs", completions));
   endtask
 
+  // The trace read back in TRACE_READ bursts and through the register
+  // window, word for word, and both against the SDRAM model. The second
+  // part reads on past TRACE_WRITE and across a row, where the words are
+  // whatever the SDRAM model holds.
+  function automatic logic [31:0] trace_model_word(input int word);
+    logic [23:0] address;
+    address = 24'h80_0000 | 24'(word);
+    return sdram.read_word(address[10:9], address[23:11], address[8:0]);
+  endfunction
+
+  task automatic compare_trace(input string how, input int first, input logic [31:0] words[$]);
+    int wrong = 0;
+    foreach (words[i])
+      if (words[i] !== trace_model_word(first + i)) begin
+        if (wrong < 4)
+          fail("TEST", $sformatf("%s word %0d is %08x, the SDRAM holds %08x", how, first + i, words[i],
+                                 trace_model_word(first + i)));
+        wrong++;
+      end
+    if (wrong > 0) fail("TEST", $sformatf("%s: %0d of %0d words differ from the SDRAM", how, wrong, words.size()));
+  endtask
+
+  task automatic test_trace_read();
+    logic [31:0] pointer, value;
+    logic [31:0] burst[$], part[$], window[$];
+    real         round_trip_ns, window_ns;
+    int          length, events, completions, differ;
+
+    bring_up();
+    for (int n = 0; n < 8; n++) void'(add_job(100 + 300 * n, n % 3));
+    wait_records(4_000);
+    #40_000_000;
+
+    // The written trace, by bursts of up to 256 words and word by word
+    register_read(TRACE_WRITE, pointer);
+    length = int'(pointer[22:0]);
+    for (int first = 0; first < length; first += 256) begin
+      trace_read(first, length - first < 256 ? length - first : 256, part, round_trip_ns);
+      foreach (part[i]) burst.push_back(part[i]);
+    end
+    register_write(TRACE_ADDRESS, 0);
+    for (int i = 0; i < length; i++) begin
+      register_read(TRACE_DATA, value);
+      window.push_back(value);
+    end
+    if (burst != window)
+      fail("TEST", $sformatf("%0d words by TRACE_READ and %0d through the window differ", burst.size(),
+                             window.size()));
+    compare_trace("TRACE_READ", 0, burst);
+
+    // The written trace holds a grant for every decoded job and a
+    // completion for each of the eight
+    events = 0;
+    completions = 0;
+    for (int r = 0; r + 3 < burst.size(); r += 4) begin
+      events += burst[r + 1][23:16] == 8'h01 || burst[r + 1][23:16] == 8'h02;
+      completions += burst[r + 1][23:16] == 8'h02;
+    end
+    if (events != length / 4 || completions != 8)
+      fail("TEST", $sformatf("%0d grant and %0d completion records in %0d words", events - completions,
+                             completions, length));
+
+    // 256 words across the row at word 512, and the same words at its ends
+    // through the window
+    trace_read(512 - 100, 256, part, round_trip_ns);
+    compare_trace("TRACE_READ across a row", 412, part);
+    register_write(TRACE_ADDRESS, 496);
+    differ = 0;
+    for (int i = 0; i < 32; i++) begin
+      register_read(TRACE_DATA, value);
+      differ += 84 + i < part.size() && value !== part[84 + i];
+    end
+    if (differ != 0)
+      fail("TEST", $sformatf("%0d of words 496 to 527 by TRACE_READ and through the window differ", differ));
+
+    // Requests on an idle line, timed from the request's first byte to the
+    // answer's last
+    host_paused = 1;
+    #2_000_000;
+    trace_read(0, 256, part, round_trip_ns);
+    compare_trace("TRACE_READ on an idle line", 0, part);
+    #2_000_000;
+    register_read(TRACE_DATA, value);
+    window_ns = ($realtime - phy.frame_start) / 1000.0;
+    host_paused = 0;
+    $display("[%0t] trace_read: %0d words written; round trips of %0.0f ns for 256 words by TRACE_READ and %0.0f ns for one through the window",
+             $time, length, round_trip_ns, window_ns);
+  endtask
+
   // The link drops while the last chunk of a job is on the line. The host
   // resends only on the LINK_EVENT after link-up, because its resend timeout
   // is set beyond the test.
@@ -746,6 +835,7 @@
       "parity_abort": test_parity_abort();
       "ring_full":    test_ring_full();
       "trace":        test_trace();
+      "trace_read":   test_trace_read();
       "link_loss":    test_link_loss();
       "job_overtake": test_job_overtake();
       "result_overtake": test_result_overtake();
