@@ -65,3 +65,16 @@ $(HOST_BUILD)/top/hif.json: $(HOST_RTL) rtl/top/hif.sv
 
 host-ooc: $(HOST_BUILD)/ooc/hif_logic.json $(HOST_BUILD)/top/hif.json
 	$(call ooc_pnr,$(HOST_BUILD)/ooc,$<,167,$(HOST_SEED))
+
+# The trace reader alone, with the same settings
+.PHONY: host-trace-read-ooc
+FULL_RUNS += host-trace-read-ooc
+
+$(HOST_BUILD)/ooc-trace-read/hif_trace_read.json: rtl/top/hif_trace_read.sv
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "read_slang -D SYNTHESIS $< --top hif_trace_read; \
+	  synth_ecp5 -nowidelut -top hif_trace_read -json $@; tee -q -o $(@D)/stat.txt stat"
+
+host-trace-read-ooc: $(HOST_BUILD)/ooc-trace-read/hif_trace_read.json
+	grep -E "LUT4|TRELLIS_FF|CCU2C|DP16KD" $(HOST_BUILD)/ooc-trace-read/stat.txt
+	$(call ooc_pnr,$(HOST_BUILD)/ooc-trace-read,$<,167,$(HOST_SEED))

@@ -180,6 +180,10 @@ module hif_frame_tx #(
   always @(posedge clk_sys)
     if (rst_sys_n && prefetch_push != (word_valid && discard == 0))
       $fatal(1, "hif_frame_tx: registered push differs from the word register and discard count");
+
+  always @(posedge clk_sys)
+    if (rst_sys_n && settled != (settle == 0))
+      $fatal(1, "hif_frame_tx: settled flag differs from the settle count %0d", settle);
 `endif
 
   hif_fifo #(.WIDTH(32), .ADDR_BITS(9)) prefetch (
@@ -302,19 +306,20 @@ module hif_frame_tx #(
   logic [15:0]  sent_accepted, sent_credit;
   logic [31:0]  quiet_count;
   logic [2:0]   settle;
+  logic         settled;
   logic         choose;
-  logic [31:0]  payload_word;
+  logic [31:0]  payload_word, trace_payload;
   logic         word_load;
   logic         want_frame, want_response, want_result, want_trace;
-  logic         frame_trace, first_load;
+  logic         frame_trace, load_due, first_load;
   logic [10:0]  frame_bytes;
   logic [8:0]   words_left;
   logic [10:0]  payload_last, payload_penultimate;
 
   // The payload leaves from a fabric register, not from the block RAM
-  // output. The first word is loaded in the cycle after the choice, when
-  // frame_trace already names its source, so that one flop selects between
-  // the prefetch FIFO and the trace buffer.
+  // output. The first word is loaded two cycles after the choice, when
+  // frame_trace names its source and the trace buffer, which answers two
+  // cycles after its index, shows word 0.
   assign word_load = first_load
                      || (frame_state == FRAME_SEND && in_payload && frame_ready
                          && payload_index[1:0] == 2'd3 && words_left != 0);
@@ -324,11 +329,14 @@ module hif_frame_tx #(
 
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
-      first_load   <= 1'b0;
-      frame_trace  <= 1'b0;
-      buffer_index <= '0;
+      load_due      <= 1'b0;
+      first_load    <= 1'b0;
+      frame_trace   <= 1'b0;
+      buffer_index  <= '0;
+      trace_payload <= '0;
     end else begin
-      first_load <= choose && (want_result || want_trace);
+      load_due   <= choose && (want_result || want_trace);
+      first_load <= load_due;
       if (choose)
         frame_trace <= want_trace;
 
@@ -338,6 +346,13 @@ module hif_frame_tx #(
         buffer_index <= '0;
       else if (word_load)
         buffer_index <= buffer_index + 1'b1;
+
+      // Trace words have a register of their own that shifts a byte out at
+      // a time, so the prefetch output keeps its single multiplexer
+      if (word_load && frame_trace)
+        trace_payload <= buffer_word;
+      else if (frame_state == FRAME_SEND && in_payload && frame_ready)
+        trace_payload <= trace_payload >> 8;
     end
   end
 
@@ -349,7 +364,7 @@ module hif_frame_tx #(
       payload_penultimate <= '0;
     end else begin
       if (word_load)
-        payload_word <= frame_trace ? buffer_word : prefetch_data;
+        payload_word <= prefetch_data;
       if (choose) begin
         words_left          <= 9'(frame_bytes >> 2);
         payload_last        <= frame_bytes - 1'b1;
@@ -385,7 +400,8 @@ module hif_frame_tx #(
     end
   end
 
-  assign choose = frame_state == FRAME_IDLE && settle == 0 && !replay_pending && want_frame;
+  // settled is settle == 0 held in a flop, so choose is one LUT of flops
+  assign choose = frame_state == FRAME_IDLE && settled && !replay_pending && want_frame;
 
   // The replay is decided a cycle ahead, because replay_apply reaches the
   // pointers, the reader and the prefetch FIFO across the block. A pending
@@ -425,6 +441,7 @@ module hif_frame_tx #(
       quiet_count        <= '0;
       response_sent      <= 1'b0;
       settle             <= '0;
+      settled            <= 1'b1;
     end else begin
       logic [7:0] flags;
 
@@ -434,6 +451,7 @@ module hif_frame_tx #(
         quiet_count <= quiet_count + 1'b1;
       if (settle != 0)
         settle <= settle - 1'b1;
+      settled <= settle <= 3'd1 && !replay_apply && !choose;
       if (status_request)
         status_wanted <= 1'b1;
       if (link_event)
@@ -455,16 +473,13 @@ module hif_frame_tx #(
         status_wanted      <= 1'b0;
         sent_credit        <= credit_limit;
         quiet_count        <= '0;
-        if (want_trace) begin
-          header <= build_header(host_mac, sys_mac, TYPE_TRACE_DATA, flags, response_sequence,
-                                 send_pointer, credit_limit, response_address, response_data);
-          payload_bytes <= response_address[10:0];
-          response_sent <= 1'b1;
-        end else if (want_response) begin
-          header <= build_header(host_mac, sys_mac, TYPE_REG_RESPONSE,
+        // TRACE_DATA differs from REG_RESPONSE in its type and payload
+        // alone, because a trace response always has status OK
+        if (want_response) begin
+          header <= build_header(host_mac, sys_mac, want_trace ? TYPE_TRACE_DATA : TYPE_REG_RESPONSE,
                                  {4'd0, response_status, 1'b0, flags[0]}, response_sequence,
                                  send_pointer, credit_limit, response_address, response_data);
-          payload_bytes <= '0;
+          payload_bytes <= want_trace ? response_address[10:0] : 11'd0;
           response_sent <= 1'b1;
         end else if (want_result) begin
           header <= build_header(host_mac, sys_mac, TYPE_RESULT_DATA, flags, last_accepted,
@@ -504,7 +519,8 @@ module hif_frame_tx #(
   end
 
   assign frame_valid  = frame_state == FRAME_SEND;
-  assign frame_data   = in_payload ? payload_word[8*payload_index[1:0] +: 8] : header[239:232];
+  assign frame_data   = !in_payload ? header[239:232] :
+                        frame_trace ? trace_payload[7:0] : payload_word[8*payload_index[1:0] +: 8];
 
   // The head is popped a cycle after it was loaded, and the next load is
   // at least four cycles later

@@ -139,6 +139,12 @@ module hif_registers (
   logic        bridge_answered;
   logic        sequence_match, low_page;
 
+  // A TRACE_DATA register read is a trace read of one word. The request
+  // fields hold still until the read is done.
+  assign trace_start      = state == EXECUTE && (act_trace || act_burst);
+  assign trace_first_word = act_burst ? request_data[22:0] : trace_address;
+  assign trace_words      = act_burst ? request_words : 9'd1;
+
   hif_sync acknowledge_sync (
     .clk      (clk_sys),
     .rst_n    (rst_sys_n),
@@ -169,9 +175,6 @@ module hif_registers (
       bridge_write          <= 1'b0;
       bridge_address        <= '0;
       bridge_write_data     <= '0;
-      trace_start           <= 1'b0;
-      trace_first_word      <= '0;
-      trace_words           <= '0;
       trace_burst           <= 1'b0;
       core_reset_request    <= 1'b0;
       sys_mac               <= SYS_MAC_DEFAULT;
@@ -196,7 +199,6 @@ module hif_registers (
       act_local             <= 1'b0;
     end else begin
       bridge_issue <= 1'b0;
-      trace_start  <= 1'b0;
 
       if (response_sent)
         response_pending <= 1'b0;
@@ -259,13 +261,9 @@ module hif_registers (
             bridge_write_data <= request_data;
             state             <= BRIDGE_LOAD;
           end
-          // A TRACE_DATA register read is a trace read of one word
           if (act_trace || act_burst) begin
-            trace_start      <= 1'b1;
-            trace_first_word <= act_burst ? request_data[22:0] : trace_address;
-            trace_words      <= act_burst ? request_words : 9'd1;
-            trace_burst      <= act_burst;
-            state            <= TRACE_WAIT;
+            trace_burst <= act_burst;
+            state       <= TRACE_WAIT;
           end
 
           // A local read answers a cycle later, from the registered value
@@ -359,7 +357,7 @@ module hif_registers (
       complete_data <= ({32{state == RESPOND}} & read_held) |
                        ({32{state == BRIDGE_WAIT && core_ready}} & bridge_read_data) |
                        ({32{state == TRACE_WAIT && !trace_burst}} & trace_last_word) |
-                       ({32{state == TRACE_WAIT && trace_burst}} & {9'd0, trace_first_word});
+                       ({32{state == TRACE_WAIT && trace_burst}} & {9'd0, request_data[22:0]});
     end
   end
 

@@ -39,18 +39,22 @@ module hif_trace_read (
 
   state_t      state;
   logic [22:0] address;
-  logic [8:0]  remaining;
+  logic [8:0]  remaining, request_end;
   logic [6:0]  boundary_words;
+  logic        last_block, last_command;
 
-  assign boundary_words = 7'd64 - {1'b0, address[5:0]};
+  assign boundary_words  = 7'd64 - {1'b0, address[5:0]};
+  assign request_end     = remaining + {3'd0, address[5:0]};
+  assign last_block      = request_end <= 9'd64;
+  assign command_address = {1'b1, address};
 
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       state           <= IDLE;
       address         <= '0;
       remaining       <= '0;
+      last_command    <= 1'b0;
       command_valid   <= 1'b0;
-      command_address <= '0;
       command_words   <= '0;
     end else begin
       case (state)
@@ -64,18 +68,18 @@ module hif_trace_read (
         // The buffer is not written while a TRACE_DATA frame still reads it
         PLAN:
           if (!buffer_busy) begin
-            command_valid   <= 1'b1;
-            command_address <= {1'b1, address};
-            command_words   <= remaining < {2'b00, boundary_words} ? remaining[6:0] : boundary_words;
-            state           <= COMMAND;
+            command_valid <= 1'b1;
+            command_words <= last_block ? remaining[6:0] : boundary_words;
+            last_command  <= last_block;
+            state         <= COMMAND;
           end
 
         COMMAND:
           if (command_ready) begin
             command_valid <= 1'b0;
-            address       <= address + {16'd0, command_words};
+            address       <= {address[22:6] + 1'b1, 6'd0};
             remaining     <= remaining - {2'b00, command_words};
-            state         <= remaining == {2'b00, command_words} ? IDLE : PLAN;
+            state         <= last_command ? IDLE : PLAN;
           end
 
         default: state <= IDLE;
@@ -88,14 +92,19 @@ module hif_trace_read (
   // ==========================================================================
 
   logic [31:0] buffer [256];
+  logic [31:0] buffer_read;
   logic [7:0]  write_index;
   logic [8:0]  outstanding;
   logic        final_word;
 
+  // The block RAM output goes straight to a flop, because its clock to
+  // output of 4.3 ns leaves no room for logic at 167 MHz. A word therefore
+  // appears two cycles after its index.
   always_ff @(posedge clk_sys) begin
     if (read_valid)
       buffer[write_index] <= read_data;
-    buffer_word <= buffer[buffer_index];
+    buffer_read <= buffer[buffer_index];
+    buffer_word <= buffer_read;
   end
 
   // done marks the last word of the request, whose data is last_word

@@ -348,6 +348,7 @@ module tb_hif;
           check(c3_ca[23], $sformatf("trace read at %06x outside the trace region", sdram_address));
           trace_commands++;
           sdram_delay = 5 + trace_delay;
+          if (sdram_words < 1) sdram_client = -1;
           c3_cr <= 1;
         end
       0: begin
@@ -679,11 +680,12 @@ module tb_hif;
     check(trace_responses.size() != 0, $sformatf("no TRACE_DATA for %0d words at %06x", count, first));
     if (trace_responses.size() == 0) return;
     check(trace_responses[0].sequence_number == sequence_number && trace_responses[0].word_12 == {9'd0, first}
-          && trace_responses[0].word_10 == 4 * count && trace_responses[0].payload.size() == 4 * count,
-          $sformatf("TRACE_DATA sequence %04x, first word %08x, %0d of %0d bytes; expected %04x, %06x, %0d",
+          && trace_responses[0].word_10 == 4 * count && trace_responses[0].payload.size() == 4 * count
+          && trace_responses[0].flags[7:1] == 0,
+          $sformatf("TRACE_DATA sequence %04x, first word %08x, %0d of %0d bytes, flags %02x; expected %04x, %06x, %0d",
                     trace_responses[0].sequence_number, trace_responses[0].word_12,
-                    trace_responses[0].payload.size(), trace_responses[0].word_10, sequence_number, first,
-                    4 * count));
+                    trace_responses[0].payload.size(), trace_responses[0].word_10, trace_responses[0].flags,
+                    sequence_number, first, 4 * count));
     for (int i = 0; i < count && 4 * i + 3 < trace_responses[0].payload.size(); i++) begin
       logic [31:0] word, expected;
       for (int b = 0; b < 4; b++) word[8*b +: 8] = trace_responses[0].payload[4 * i + b];
