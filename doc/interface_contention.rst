@@ -148,11 +148,13 @@ rule, the outcome is taken from the RTL, and the row says so.
        byte to the next byte to send is ignored.
      - host-sim replay_gap, host-sim replay_timeout, system-sim lost_result
    * - Frames to the host
-     - Register response, result data and status due together
+     - Register or trace response, result data and status due together
      - One frame is chosen only while no frame is on the line and no restart
-       is pending, in the order REG_RESPONSE, RESULT_DATA, STATUS, so a
-       register response waits for at most one RESULT_DATA frame.
-     - no test
+       is pending, in the order REG_RESPONSE, TRACE_DATA, RESULT_DATA,
+       STATUS, so a response waits for at most one RESULT_DATA frame. Only
+       one response is held at a time, so REG_RESPONSE and TRACE_DATA never
+       meet.
+     - host-sim trace_repeat, results and trace reads sent together
    * - Credits
      - A credit step and an acceptance, buffer release, record commit or
        core reset
@@ -186,8 +188,14 @@ rule, the outcome is taken from the RTL, and the row says so.
    * - TRACE_ADDRESS
      - A register write and the advance after a TRACE_DATA read
      - They never meet, because the sys registers execute one request at a
-       time.
-     - none needed
+       time. TRACE_READ does not change TRACE_ADDRESS.
+     - host-sim trace_read
+   * - Trace buffer
+     - A TRACE_READ that arrives while the TRACE_DATA frame of the stored
+       response is on the line
+     - The request is executed, and its first SDRAM command waits until the
+       frame has ended, so the frame keeps the words it started with.
+     - host-sim trace_repeat
    * - Core registers after reset
      - A core access in the first cycles after the core reset ends
      - The sys side sees the core ready two sys cycles after the reset
@@ -204,8 +212,9 @@ rule, the outcome is taken from the RTL, and the row says so.
      - A request with the sequence number of the last one executed
      - It is not executed again, and the stored response is sent again. A
        request that arrives while another executes or its response is unsent
-       is dropped.
-     - host-sim basic
+       is dropped. REG_READ, REG_WRITE and TRACE_READ share the sequence and
+       the stored response.
+     - host-sim basic, host-sim trace_repeat, host-sim trace_busy
    * - Job sequence
      - A chunk of a job at or up to 2^15 behind the last accepted number
      - It is discarded and counted in DUPLICATE_CHUNKS, a STATUS frame

@@ -83,7 +83,8 @@ word address. Addresses 0x1000 to 0x1FFF reach the core register file.
    0x0008   RING_SEND           R       0            next offset to send
    0x0009   JOB_SEQUENCE        R       0            bits 15:0 last accepted, 31:16 credit limit
    0x000A   DROPPED_FRAMES      R       0            frames with a bad FCS, another EtherType, a
-                                                     short header or payload, or an unknown type
+                                                     short header or payload, an unknown type, or
+                                                     a TRACE_READ word count outside 1 to 256
    0x000B   DUPLICATE_CHUNKS    R       0            chunks discarded as duplicates
    0x000C   DROPPED_CHUNKS      R       0            chunks that dropped or failed a job
    0x000D   TRACE_ADDRESS       RW      0            bits 22:0, word in the trace region
@@ -180,8 +181,12 @@ all its words.
 The ring reader reads only committed bytes, so it relies on the controller
 executing commands in the order it takes them, as a read taken after a
 write's last word has been taken must return the written data. The trace
-reader issues one-word reads at byte address 0x2000000 plus four times
-TRACE_ADDRESS.
+reader serves TRACE_DATA register reads, with one-word reads at byte address
+0x2000000 plus four times TRACE_ADDRESS, and TRACE_READ frames, with reads of
+up to 64 words that end at 64-word boundaries. It holds the words of a
+TRACE_READ in a buffer of 256 words (one DP16KD), which is also the payload
+of the stored response, so every command has room for its words when it is
+issued.
 
 The trace writer supplies trace_write_pointer[22:0] and trace_wrapped on
 clk_sys. They are registered on arrival and shown in TRACE_WRITE a cycle

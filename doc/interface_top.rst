@@ -99,10 +99,12 @@ The register window of the host interface reaches the core register file at
 so FAULT_ARM (core byte address 0x24) is at 0x1009. Accesses from 0x1040 to
 0x1FFF are not passed to the core and complete with an error, like an address
 that the register file does not decode. The trace is read through
-TRACE_ADDRESS, TRACE_DATA and TRACE_WRITE of the host interface. TRACE_WRITE
-bits 22:0 hold the trace write pointer in words. Words below it have been
-written, 4 per record in the layout of table 9.3 of the specification, and
-records before the wrap point are overwritten once bit 31 (wrapped) is set.
+TRACE_ADDRESS, TRACE_DATA and TRACE_WRITE of the host interface, or up to 256
+words at a time by TRACE_READ frames (section 10 of the specification).
+TRACE_WRITE bits 22:0 hold the trace write pointer in words. Words below it
+have been written, 4 per record in the layout of table 9.3 of the
+specification, and records before the wrap point are overwritten once bit 31
+(wrapped) is set.
 
 Parameters
 ----------

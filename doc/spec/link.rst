@@ -240,11 +240,47 @@ bytes as they lie in the SDRAM. Word addresses wrap at the end of the region.
 Words at or above TRACE_WRITE hold whatever the SDRAM held. TRACE_ADDRESS is
 not changed.
 
+REG_READ, REG_WRITE and TRACE_READ share one register sequence and one stored
+response, so a repeat is answered with the frame of the request that was
+executed under its number, whatever its own type. A TRACE_DATA frame carries
+only LINK_EVENT in its flags, and bytes 12 to 15 hold bits 22:0 of the first
+word with the upper bits zero. A TRACE_READ with a word count of 0 or above
+256 is dropped and counted in DROPPED_FRAMES, as a frame of unknown type is,
+and leaves the sequence and the stored response alone.
+
+The board reads the words into a buffer of 256 words with SDRAM commands of
+up to 64 words, each ending at a 64-word boundary so that none crosses a row.
+A read of 256 words from a multiple of 64 therefore takes four commands, and
+one from any other word five. A TRACE_READ that arrives while the TRACE_DATA
+frame of the stored response is still on the line is executed, and its
+first command waits until that frame has ended.
+
+Table 10.4 gives the round trips measured on an idle line in the chip
+testbench (test trace_read), from the first preamble byte of the request to
+the last FCS byte of the answer. Both requests are 72 bytes on the line, a
+REG_RESPONSE is 72 and a TRACE_DATA frame of 256 words 1,066. The rest is the
+board's own time, most of it the four SDRAM commands.
+
+.. table:: Table 10.4 Trace read round trips
+
+   ===================  =========  ==============  ===========  ================
+   Request              Words      Round trip      Board time   Per word
+   ===================  =========  ==============  ===========  ================
+   TRACE_READ           256        11,538 ns       2,434 ns     45.1 ns
+   REG_READ TRACE_DATA  1          1,473 ns        321 ns       1,473 ns
+   ===================  =========  ==============  ===========  ================
+
+A full region of 2^23 words takes 32,768 TRACE_READ round trips, 0.378 s of
+link and board time, and 8,388,608 register window round trips, 12.4 s. The
+host adds its own turnaround to every round trip. With an assumed host
+turnaround of 50 us, a full region is read back in 2.0 s by TRACE_READ and in
+7.2 minutes through the register window.
+
 Model check
 -----------
 
 The job and result rules of this section are model-checked in Murphi (make
-model, outside CI) by three models, as table 10.4 gives them. The first
+model, outside CI) by three models, as table 10.5 gives them. The first
 takes both directions with one frame in flight each way, delivered in order,
 so it is the one in which credits wait for ring room that acknowledgements
 free. The other two each take one direction with two frames in flight each
@@ -257,7 +293,7 @@ A frame that overtakes two or more others is not covered, nor is reordering
 in a model that holds both directions. Sequence numbers run modulo 8 from a last
 accepted number of 6, so the numbers of a run wrap.
 
-.. table:: Table 10.4 Link models
+.. table:: Table 10.5 Link models
 
    ============  ===========  ==========================  ==========================================
    Model         In flight    Sizes                       Left out
@@ -292,11 +328,11 @@ a rule enabled in nearly every state, so a deadlock shows as a failure of
 the liveness property. That property requires a path from every reachable
 state on which every job reaches the core and every record reaches the host.
 
-No model found a fault in the board's rules as stated. Table 10.5 gives the
+No model found a fault in the board's rules as stated. Table 10.6 gives the
 faults planted in the models, each caught, and the chip test that makes the
 same case on the chip.
 
-.. table:: Table 10.5 Planted faults of the link models
+.. table:: Table 10.6 Planted faults of the link models
 
    ===================================  ============  =========================================  ===============
    Fault                                Model         Caught as                                  Chip test

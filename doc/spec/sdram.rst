@@ -28,7 +28,8 @@ Clients
 -------
 
 The controller serves four clients, the ring writer, the ring reader for
-transmit, the trace writer and the trace reader behind the register window.
+transmit, the trace writer and the trace reader behind the register window
+and TRACE_READ (section 10).
 Clients are served by fixed priority in that order, so the trace reader has
 the lowest priority.
 
@@ -194,8 +195,7 @@ Efficiency
 
 Table 11.7 gives the share of the 125 MHz cycles that the client rates need,
 with every command counted as a row miss of n + 6 cycles and each refresh as
-14 cycles. The trace reader moves one word per command and is counted at
-1 MB/s, well above the register traffic that the link carries.
+14 cycles.
 
 .. table:: Table 11.7 SDRAM cycle budget
 
@@ -210,6 +210,17 @@ with every command counted as a row miss of n + 6 cycles and each refresh as
    refresh                                    130,200           1.8 M
    total                 287 MB/s                               81.9 M (65.5%)
    ====================  ========  =========  ================  ===============
+
+The trace reader's words leave in TRACE_DATA and REG_RESPONSE frames on the
+transmit line, which it shares with the ring reader, so trace reads take the
+ring reader's place on the line. Counted per byte time on the line with its
+gap, a TRACE_DATA frame of 256 words read from a multiple of 64 needs 280
+cycles for 1,078 byte times (0.260), a RESULT_DATA frame of 1,484 bytes in
+the 64-word commands of table 11.7 needs 406 cycles for 1,538 (0.264), and a
+register window read 7 cycles for 84 (0.083). The ring reader's row therefore
+covers the trace reader as well. The trace reader's own row is kept as a
+margin, which also covers a TRACE_READ of 256 words from any other word
+(five commands, 0.265).
 
 The clients need 65.5% of the cycles, which is 327 MB/s of bus time against
 the 350 MB/s (70% of 500 MB/s) allowed. Shorter commands cost more, so the

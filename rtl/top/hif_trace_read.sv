@@ -79,7 +79,7 @@ module hif_trace_read (
             command_valid <= 1'b0;
             address       <= {address[22:6] + 1'b1, 6'd0};
             remaining     <= remaining - {2'b00, command_words};
-            state         <= last_command ? IDLE : PLAN;
+            state         <= state_t'(last_command ? IDLE : PLAN);
           end
 
         default: state <= IDLE;
