@@ -504,22 +504,26 @@ module hif_frame_rx #(
       buffer_room    <= 1'b0;
       ring_room      <= 1'b0;
     end else begin
-      logic [11:0] reserved_next, core_next;
+      logic [11:0] reserved_next, core_next, core_step;
+      logic        core_done;
 
       credited    <= credit_limit - last_accepted;
       buffer_room <= credited < {14'd0, free_buffers};
       ring_room   <= ring_free >= reserve_needed;
       advance     <= !advance && credit_wait == 0 && buffer_room && ring_room;
 
+      // The release and the record step jobs_in_core by -1, 0 or +1 in one
+      // adder, because buffer_release comes from the job buffer's side of
+      // the block and had two carry chains to pass
+      core_done     = record_commit && jobs_in_core != 0;
+      core_step     = {{11{core_done && !buffer_release}}, buffer_release ^ core_done};
       reserved_next = reserved_jobs + {11'd0, advance};
-      core_next     = jobs_in_core + {11'd0, buffer_release};
+      core_next     = jobs_in_core + core_step;
       if (core_flush) begin
         reserved_next = reserved_next - jobs_in_core;
         core_next     = '0;
-      end else if (record_commit && jobs_in_core != 0) begin
+      end else if (core_done)
         reserved_next = reserved_next - 1'b1;
-        core_next     = core_next - 1'b1;
-      end
 
       if (advance)
         credit_limit <= credit_limit + 1'b1;

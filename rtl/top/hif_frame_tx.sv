@@ -309,7 +309,7 @@ module hif_frame_tx #(
   logic         settled;
   logic         choose;
   logic [31:0]  payload_word, trace_payload;
-  logic         word_load;
+  logic         word_load, payload_take, trace_load;
   logic         want_frame, want_response, want_result, want_trace;
   logic         frame_trace, load_due, first_load;
   logic [10:0]  frame_bytes;
@@ -320,9 +320,12 @@ module hif_frame_tx #(
   // output. The first word is loaded two cycles after the choice, when
   // frame_trace names its source and the trace buffer, which answers two
   // cycles after its index, shows word 0.
-  assign word_load = first_load
-                     || (frame_state == FRAME_SEND && in_payload && frame_ready
-                         && payload_index[1:0] == 2'd3 && words_left != 0);
+  assign payload_take = frame_state == FRAME_SEND && in_payload && frame_ready;
+  assign word_load    = first_load || (payload_take && payload_index[1:0] == 2'd3 && words_left != 0);
+
+  // The trace side loads after the last word too, which is harmless because
+  // the frame ends there, so its load needs no count of words left
+  assign trace_load   = first_load || (payload_take && payload_index[1:0] == 2'd3);
 
   assign frame_bytes = want_trace ? response_address[10:0] : result_bytes;
   assign buffer_busy = frame_trace && frame_state == FRAME_SEND;
@@ -344,14 +347,14 @@ module hif_frame_tx #(
       // buffer's registered word is word 0 when the next frame is chosen
       if (frame_state == FRAME_SEND && frame_ready && frame_last)
         buffer_index <= '0;
-      else if (word_load)
+      else if (trace_load)
         buffer_index <= buffer_index + 1'b1;
 
       // Trace words have a register of their own that shifts a byte out at
       // a time, so the prefetch output keeps its single multiplexer
-      if (word_load && frame_trace)
+      if (trace_load)
         trace_payload <= buffer_word;
-      else if (frame_state == FRAME_SEND && in_payload && frame_ready)
+      else if (payload_take)
         trace_payload <= trace_payload >> 8;
     end
   end

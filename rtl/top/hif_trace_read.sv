@@ -35,7 +35,7 @@ module hif_trace_read (
   // A command ends at the next 64-word boundary, so it never crosses a 2 KB
   // row. The buffer holds a whole request, so every command has room for
   // its words when it is issued.
-  typedef enum logic [1:0] {IDLE, PLAN, COMMAND} state_t;
+  typedef enum logic [1:0] {IDLE, MEASURE, PLAN, COMMAND} state_t;
 
   state_t      state;
   logic [22:0] address;
@@ -43,10 +43,20 @@ module hif_trace_read (
   logic [6:0]  boundary_words;
   logic        last_block, last_command;
 
-  assign boundary_words  = 7'd64 - {1'b0, address[5:0]};
-  assign request_end     = remaining + {3'd0, address[5:0]};
   assign last_block      = request_end <= 9'd64;
   assign command_address = {1'b1, address};
+
+  // The sums are measured a cycle ahead of the plan, so the carry chains
+  // end in flops
+  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
+    if (!rst_sys_n) begin
+      boundary_words <= '0;
+      request_end    <= '0;
+    end else begin
+      boundary_words <= 7'd64 - {1'b0, address[5:0]};
+      request_end    <= remaining + {3'd0, address[5:0]};
+    end
+  end
 
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
@@ -62,8 +72,11 @@ module hif_trace_read (
           if (start) begin
             address   <= first_word;
             remaining <= words;
-            state     <= PLAN;
+            state     <= MEASURE;
           end
+
+        MEASURE:
+          state <= PLAN;
 
         // The buffer is not written while a TRACE_DATA frame still reads it
         PLAN:
@@ -79,7 +92,7 @@ module hif_trace_read (
             command_valid <= 1'b0;
             address       <= {address[22:6] + 1'b1, 6'd0};
             remaining     <= remaining - {2'b00, command_words};
-            state         <= state_t'(last_command ? IDLE : PLAN);
+            state         <= state_t'(last_command ? IDLE : MEASURE);
           end
 
         default: state <= IDLE;

@@ -19,7 +19,7 @@ plants=(
   "link_led#hif_mdio.sv#s/link_up         <= read_data\[2\];/link_up         <= link_up || read_data[2];/#link_led"
   "preamble#rgmii_rx.sv#s/else if (rx_byte == 8'hD5) begin/else if (rx_byte == 8'hD5 \&\& state == PREAMBLE) begin/#preamble"
   "trace_last#hif_trace_read.sv#s/assign last_block      = request_end <= 9'd64;/assign last_block      = request_end <= 9'd32;/#trace_read"
-  "trace_size#hif_trace_read.sv#s/assign boundary_words  = 7'd64 - /assign boundary_words  = 7'd65 - /#trace_read"
+  "trace_size#hif_trace_read.sv#s/boundary_words <= 7'd64 - /boundary_words <= 7'd65 - /#trace_read"
   "trace_region#hif_trace_read.sv#s/assign command_address = {1'b1, address};/assign command_address = {1'b0, address};/#trace_read"
   "trace_count#hif_frame_rx.sv#s/chunk_word <= 16'd256/chunk_word <= 16'd257/#trace_read"
   "trace_header#hif_registers.sv#s/\& {9'd0, request_data\[22:0\]});/\& trace_last_word);/#trace_read"
