@@ -266,8 +266,8 @@ board's own time, most of it the four SDRAM commands.
    ===================  =========  ==============  ===========  ================
    Request              Words      Round trip      Board time   Per word
    ===================  =========  ==============  ===========  ================
-   TRACE_READ           256        11,538 ns       2,434 ns     45.1 ns
-   REG_READ TRACE_DATA  1          1,473 ns        321 ns       1,473 ns
+   TRACE_READ           256        11,546 ns       2,442 ns     45.1 ns
+   REG_READ TRACE_DATA  1          1,481 ns        329 ns       1,481 ns
    ===================  =========  ==============  ===========  ================
 
 A full region of 2^23 words takes 32,768 TRACE_READ round trips, 0.378 s of

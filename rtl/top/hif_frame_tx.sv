@@ -305,6 +305,7 @@ module hif_frame_tx #(
   logic         status_wanted;
   logic [15:0]  sent_accepted, sent_credit;
   logic [31:0]  quiet_count;
+  logic         quiet_due;
   logic [2:0]   settle;
   logic         settled;
   logic         choose;
@@ -384,6 +385,7 @@ module hif_frame_tx #(
       result_full   <= 1'b0;
       result_ready  <= 1'b0;
       status_due    <= 1'b0;
+      quiet_due     <= 1'b0;
       want_frame    <= 1'b0;
       want_response <= 1'b0;
       want_result   <= 1'b0;
@@ -394,8 +396,12 @@ module hif_frame_tx #(
       result_bytes  <= waiting_bytes >= 32'(RESULT_PAYLOAD) ? 11'(RESULT_PAYLOAD) : waiting_bytes[10:0];
       result_ready  <= result_bytes != 0 && (result_full || writer_idle)
                        && {prefetch_count, 2'b00} >= {1'b0, result_bytes};
+      // The quiet compare has a flop of its own, since its carry chain
+      // starts at SYS_REPLAY_TIMEOUT across the block. A STATUS frame falls
+      // due a cycle later, within the five cycles the choice settles.
+      quiet_due     <= quiet_count >= replay_timeout;
       status_due    <= status_wanted || link_event_pending || sent_accepted != last_accepted
-                       || sent_credit != credit_limit || quiet_count >= replay_timeout;
+                       || sent_credit != credit_limit || quiet_due;
       want_frame    <= response_pending || result_ready || status_due;
       want_response <= response_pending;
       want_result   <= !response_pending && result_ready;
