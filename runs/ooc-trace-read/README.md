@@ -1,10 +1,10 @@
 # Out-of-context timing of the host interface with the trace read
 
 The trace read adds TRACE_READ and TRACE_DATA frames to the host interface
-(specification, section 10, Host link protocol). A new unit, hif_trace_read, owns SDRAM
-client 3. It splits a request of up to 256 words into commands that end at
-64-word boundaries and collects the words in a 256-word block RAM buffer,
-which is also the payload of the stored response. The register window's
+(specification, section 10, Host link protocol). A new unit, hif_trace_read,
+owns SDRAM client 3. It splits a request of up to 256 words into commands
+that end at 64-word boundaries and collects the words in a 256-word block
+RAM buffer, which is also the payload of the stored response. The register window's
 one-word reads now pass through the same unit. The transmitter sends the
 buffer as TRACE_DATA, after REG_RESPONSE and ahead of RESULT_DATA.
 
