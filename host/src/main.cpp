@@ -299,6 +299,10 @@ std::string HexBytes(const uint8_t* data, size_t size) {
   return text;
 }
 
+uint32_t LittleEndian32(const uint8_t* data) {
+  return uint32_t(data[0]) | uint32_t(data[1]) << 8 | uint32_t(data[2]) << 16 | uint32_t(data[3]) << 24;
+}
+
 Time Microseconds(double value) { return Time(value * double(kPicosecondsPerMicrosecond)); }
 
 std::unique_ptr<Session> OpenSession(const Options& options) {
@@ -362,15 +366,26 @@ bool ReadOptional(Session& session, uint16_t address, uint32_t* value, Verdict* 
   return false;
 }
 
+// RING_ACK as read, unless the link has already taken bytes past it, which
+// it acknowledged and the board freed and never sends again
+uint32_t ExpectedOffset(LinkHost& link, uint32_t ring_ack) {
+  const uint32_t own = link.expected_offset();
+  if (link.counters().result_bytes != 0 && uint32_t(own - ring_ack) < 0x80000000u) return own;
+  return ring_ack;
+}
+
 struct Identity {
   uint32_t sys_id = 0;
   uint32_t core_id = 0;
+  bool core_in_reset = false;
   bool build_known = false;
   uint64_t build_id = 0;
 };
 
-// Waits for the board, then checks both identification registers
-Identity ReadIdentity(Session& session, const Options& options, Verdict* verdict) {
+// The board keeps its sequence numbers, ring offsets and stored register
+// response from earlier processes until the chip reset, so every command
+// reads SYS_ID first and takes its link state as read, behind its own or not
+Identity OpenBoard(Session& session, const Options& options, Verdict* verdict) {
   Identity identity;
   const Time limit = session.Now() + Microseconds(options.wait_us);
   Access access;
@@ -382,11 +397,19 @@ Identity ReadIdentity(Session& session, const Options& options, Verdict* verdict
   if (identity.sys_id != reg::kSysIdValue)
     verdict->Fail("SYS_ID is " + Hex(identity.sys_id, 8) + ", expected " + Hex(reg::kSysIdValue, 8));
 
+  const uint32_t sequence = session.MustRead(reg::kJobSequence, "JOB_SEQUENCE");
+  const uint32_t ring_ack = session.MustRead(reg::kRingAck, "RING_ACK");
+  session.link().Restart(uint16_t(sequence), uint16_t(sequence >> 16), ExpectedOffset(session.link(), ring_ack));
+
   access = session.Read(reg::kCoreId);
-  if (!access.ok())
+  if (access.answered && access.status == RegisterStatus::kDomainReset) {
+    identity.core_in_reset = true;
+    printf("CORE_ID answers DOMAIN_RESET, the core is held in reset\n");
+  } else if (!access.ok()) {
     verdict->Fail("read of CORE_ID: " + access.Describe());
-  else if (access.data != reg::kCoreIdValue)
+  } else if (access.data != reg::kCoreIdValue) {
     verdict->Fail("CORE_ID is " + Hex(access.data, 8) + ", expected " + Hex(reg::kCoreIdValue, 8));
+  }
   identity.core_id = access.data;
 
   uint32_t low = 0, high = 0;
@@ -414,9 +437,12 @@ std::string DescribeSysStatus(uint32_t value) {
 int CommandStatus(const Options& options) {
   auto session = OpenSession(options);
   Verdict verdict;
-  const Identity identity = ReadIdentity(*session, options, &verdict);
+  const Identity identity = OpenBoard(*session, options, &verdict);
   printf("SYS_ID           %08x\n", identity.sys_id);
-  printf("CORE_ID          %08x\n", identity.core_id);
+  if (identity.core_in_reset)
+    printf("CORE_ID          DOMAIN_RESET, core held in reset\n");
+  else
+    printf("CORE_ID          %08x\n", identity.core_id);
   if (identity.build_known) printf("BUILD_ID         %016" PRIx64 "\n", identity.build_id);
 
   const uint32_t status = session->MustRead(reg::kSysStatus, "SYS_STATUS");
@@ -440,8 +466,11 @@ int CommandStatus(const Options& options) {
                                reg::kDecoderBusy,      reg::kFaultArm};
   for (uint16_t address : counters) {
     const Access access = session->Read(address);
+    const bool held = identity.core_in_reset && access.answered && access.status == RegisterStatus::kDomainReset;
     if (access.ok())
       printf("%-16s %08x %u\n", RegisterName(address).c_str(), access.data, access.data);
+    else if (held)
+      printf("%-16s DOMAIN_RESET\n", RegisterName(address).c_str());
     else
       verdict.Fail("read of " + RegisterName(address) + ": " + access.Describe());
   }
@@ -569,7 +598,7 @@ int CommandFault(const Options& options) {
   if (!fault && name != "clear") throw UsageError("unknown fault " + name + " (see --help)");
   auto session = OpenSession(options);
   Verdict verdict;
-  ReadIdentity(*session, options, &verdict);
+  OpenBoard(*session, options, &verdict);
   const uint32_t value = fault ? fault->bit : reg::kFaultDisarm;
   session->MustWrite(reg::kFaultArm, value, "FAULT_ARM");
   const uint32_t armed = session->MustRead(reg::kFaultArm, "FAULT_ARM");
@@ -583,13 +612,23 @@ int CommandFault(const Options& options) {
 // Trace
 // ----------------------------------------------------------------------------
 
-// Words 0 to TRACE_WRITE of the region, as raw bytes
-bool ReadTrace(Session& session, const Options& options, Bytes* trace, uint32_t* end_word, Verdict* verdict) {
+// The trace writer holds up to 15 records for its age limit of 4096 clk_sys
+// cycles (32.8 us), so TRACE_WRITE is read only this long after the last
+// record and the last core register access
+constexpr double kTraceQuietUs = 100;
+
+// Words 0 to TRACE_WRITE of the region, as raw bytes, read once the core has
+// been quiet since the given time
+bool ReadTrace(Session& session, const Options& options, Time quiet_since, Bytes* trace, uint32_t* trace_write_read,
+               Verdict* verdict) {
+  session.WaitUntil(std::max(quiet_since, session.last_core_access()) + Microseconds(kTraceQuietUs));
+  const Time quiet = std::max(quiet_since, session.last_core_access());
   const uint32_t trace_write = session.MustRead(reg::kTraceWrite, "TRACE_WRITE");
   const uint32_t end = trace_write & kTraceWordMask;
-  *end_word = end;
-  printf("trace: TRACE_WRITE %08x, %u words%s\n", trace_write, end,
-         trace_write & reg::kRegionFull ? ", REGION_FULL" : "");
+  *trace_write_read = trace_write;
+  printf("trace: TRACE_WRITE %08x, %u words%s, read %.1f us after the last record and core register access\n",
+         trace_write, end, trace_write & reg::kRegionFull ? ", REGION_FULL" : "",
+         double(session.Now() - quiet) / double(kPicosecondsPerMicrosecond));
   trace->clear();
   const Time start = session.Now();
   unsigned round_trips = 0;
@@ -640,6 +679,15 @@ bool ReadTrace(Session& session, const Options& options, Bytes* trace, uint32_t*
       }
     printf("trace: %u words equal through the register window\n", end);
   }
+
+  // Nothing reaches the core during the read, so a TRACE_WRITE that moves
+  // means the end of the window was still in the trace FIFO
+  const uint32_t trace_write_after = session.MustRead(reg::kTraceWrite, "TRACE_WRITE");
+  if (trace_write_after != trace_write) {
+    verdict->Fail("TRACE_WRITE moved from " + Hex(trace_write, 8) + " to " + Hex(trace_write_after, 8) +
+                  " while the trace was read, so the file ends before the last records");
+    return false;
+  }
   return true;
 }
 
@@ -674,10 +722,10 @@ int CommandTrace(const Options& options) {
   if (options.arguments.size() != 1) throw UsageError("trace needs the FILE to write");
   auto session = OpenSession(options);
   Verdict verdict;
-  ReadIdentity(*session, options, &verdict);
+  OpenBoard(*session, options, &verdict);
   Bytes trace;
-  uint32_t end = 0;
-  if (ReadTrace(*session, options, &trace, &end, &verdict)) {
+  uint32_t trace_write = 0;
+  if (ReadTrace(*session, options, session->Now(), &trace, &trace_write, &verdict)) {
     if (!WriteFile(options.arguments[0], trace)) verdict.Fail("cannot write " + options.arguments[0]);
     if (options.decode) {
       const int bad = DecodeTrace(trace, true);
@@ -685,7 +733,8 @@ int CommandTrace(const Options& options) {
     }
   }
   session->Close();
-  return verdict.Finish("TRACE", std::to_string(end) + " words to " + options.arguments[0], options.allow_absent);
+  return verdict.Finish("TRACE", std::to_string(trace_write & kTraceWordMask) + " words to " + options.arguments[0],
+                        options.allow_absent);
 }
 
 int CommandDecode(const Options& options) {
@@ -707,13 +756,7 @@ int CommandDecode(const Options& options) {
 int CommandDrain(const Options& options) {
   auto session = OpenSession(options);
   Verdict verdict;
-  ReadIdentity(*session, options, &verdict);
-  const uint32_t sequence = session->MustRead(reg::kJobSequence, "JOB_SEQUENCE");
-  uint32_t ring_ack = session->MustRead(reg::kRingAck, "RING_ACK");
-  uint32_t ring_write = session->MustRead(reg::kRingWrite, "RING_WRITE");
-  session->link().Restart(uint16_t(sequence), uint16_t(sequence >> 16), ring_ack);
-  printf("drain: RING_ACK %08x, RING_WRITE %08x, %u bytes held\n", ring_ack, ring_write, ring_write - ring_ack);
-
+  // Records cut from the expected offset that the link takes at the start
   uint64_t records = 0;
   Bytes pending;
   session->stream_sink = [&](uint32_t, const Bytes& bytes) {
@@ -725,11 +768,16 @@ int CommandDrain(const Options& options) {
       records++;
     }
   };
+  OpenBoard(*session, options, &verdict);
+  uint32_t ring_ack = session->MustRead(reg::kRingAck, "RING_ACK");
+  uint32_t ring_write = session->MustRead(reg::kRingWrite, "RING_WRITE");
+  printf("drain: RING_ACK %08x, RING_WRITE %08x, %u bytes held\n", ring_ack, ring_write, ring_write - ring_ack);
   // The board's RING_ACK catches up once the last acknowledgement arrives
   const Time limit = session->Now() + Microseconds(options.wait_us);
   for (;;) {
     const uint32_t target = ring_write;
-    if (!session->RunUntil([&] { return session->link().expected_offset() == target; }, limit)) {
+    const auto reached = [&] { return uint32_t(session->link().expected_offset() - target) < 0x80000000u; };
+    if (!session->RunUntil(reached, limit)) {
       verdict.Fail("stream stopped at " + Hex(session->link().expected_offset(), 8) + " short of RING_WRITE " +
                    Hex(target, 8));
       break;
@@ -819,8 +867,13 @@ class Run {
   int Execute();
 
  private:
+  bool Prepare(Identity* identity);
+  bool Restart(std::string* run_text);
   bool Quiesce(const char* why);
+  bool WaitIdle(const char* why);
+  bool ReachRingWrite();
   bool Take(const FaultSpec* fault, ModelJob* job);
+  void CheckCompletions(const Bytes& trace, uint32_t trace_write);
   void Submit(ModelJob job);
   void ArmFault(const std::string& name);
   void CoreReset(size_t index);
@@ -840,11 +893,17 @@ class Run {
   uint64_t job_bytes_ = 0;
   uint64_t record_bytes_ = 0;
   uint64_t skipped_bytes_ = 0;
+  uint64_t earlier_bytes_ = 0;  // taken before the stream was checked
+  std::set<uint32_t> decoded_jobs_;  // jobs with a stream record
   Time first_send_ = 0;
   Time last_accept_ = 0;
   Time first_record_ = 0;
   Time last_record_ = 0;
   uint64_t first_record_bytes_ = 0;
+  uint64_t job_frames_before_ = 0;
+  uint64_t job_frames_ = 0;  // job chunks sent up to the last acceptance
+  uint64_t result_frames_before_ = 0;
+  uint64_t result_frames_ = 0;  // RESULT_DATA frames after the first record
   uint64_t accepted_seen_ = 0;
   int faults_armed_ = 0;
   uint64_t link_events_before_ = 0;
@@ -861,12 +920,18 @@ void Run::TakeStream(uint32_t offset, const Bytes& bytes) {
   checker_.Take(offset + skip, Bytes(bytes.begin() + skip, bytes.end()), &completed);
   for (const CompletedRecord& record : completed) {
     fprintf(log_, "record %08x %s\n", record.offset, HexBytes(record.bytes.data(), record.bytes.size()).c_str());
+    const uint8_t type = record.bytes[0];
+    if (record.passed && (type == verify_model::kRecordDeflate || type == verify_model::kRecordZlib))
+      decoded_jobs_.insert(LittleEndian32(record.bytes.data() + 8));
+    const uint64_t frames = session_.link().counters().result_frames;
     if (record_bytes_ == 0) {
       first_record_ = session_.Now();
       first_record_bytes_ = record.bytes.size();
+      result_frames_before_ = frames;
     }
     record_bytes_ += record.bytes.size();
     last_record_ = session_.Now();
+    result_frames_ = frames - result_frames_before_;
   }
 }
 
@@ -877,6 +942,96 @@ bool Run::Quiesce(const char* why) {
   return false;
 }
 
+// An earlier process can have stopped in a restart or while it held the
+// core in reset, with jobs accepted into the job buffers. Those jobs enter
+// the core once it leaves reset and must be done before the restart, or they
+// would enter the new window that the log does not hold.
+bool Run::Prepare(Identity* identity) {
+  const Time limit = session_.Now() + Microseconds(options_.wait_us);
+  uint32_t control = session_.MustRead(reg::kSysControl, "SYS_CONTROL");
+  while ((control & reg::kRunRestart) && session_.Now() < limit)
+    control = session_.MustRead(reg::kSysControl, "SYS_CONTROL");
+  if (control & reg::kRunRestart) {
+    verdict_.Fail("an earlier RUN_RESTART still reads 1 after " + std::to_string(options_.wait_us) + " us");
+    return false;
+  }
+  if (control & reg::kCoreReset) {
+    session_.MustWrite(reg::kSysControl, 0, "SYS_CONTROL");
+    printf("run: CORE_RESET was left set by an earlier process, cleared\n");
+  }
+
+  // CORE_ID once the core is out of reset
+  if (identity->core_in_reset) {
+    Access access;
+    do {
+      access = session_.Read(reg::kCoreId);
+    } while (access.answered && access.status == RegisterStatus::kDomainReset && session_.Now() < limit);
+    if (!access.ok()) {
+      verdict_.Fail("CORE_ID after CORE_RESET was cleared: " + access.Describe());
+      return false;
+    }
+    if (access.data != reg::kCoreIdValue)
+      verdict_.Fail("CORE_ID is " + Hex(access.data, 8) + ", expected " + Hex(reg::kCoreIdValue, 8));
+    identity->core_id = access.data;
+    identity->core_in_reset = false;
+  }
+  return WaitIdle("before the run starts");
+}
+
+// Run restart, which resets the core and starts a trace window
+bool Run::Restart(std::string* run_text) {
+  session_.MustWrite(reg::kSysControl, reg::kRunRestart, "SYS_CONTROL");
+  const Time limit = session_.Now() + Microseconds(options_.wait_us);
+  uint32_t control = 0;
+  do {
+    control = session_.MustRead(reg::kSysControl, "SYS_CONTROL");
+  } while ((control & reg::kRunRestart) && session_.Now() < limit);
+  if (control & reg::kRunRestart) {
+    verdict_.Fail("RUN_RESTART still reads 1 after " + std::to_string(options_.wait_us) + " us");
+    return false;
+  }
+  uint32_t run = 0;
+  if (ReadOptional(session_, reg::kSysRun, &run, &verdict_))
+    *run_text = std::to_string(run & 0xFF);
+  else
+    verdict_.Absent("RUN_RESTART", "SYS_RUN is absent, so the restart cannot be confirmed");
+  return true;
+}
+
+// Core idle (CORE_STATUS bit 8 clear) and every job buffer free, so that no
+// job is in the core or waits to enter it
+bool Run::WaitIdle(const char* why) {
+  const Time limit = session_.Now() + Microseconds(options_.wait_us);
+  for (;;) {
+    const Access status = session_.Read(reg::kCoreStatus);
+    const uint32_t sequence = session_.MustRead(reg::kJobSequence, "JOB_SEQUENCE");
+    const unsigned credits = uint16_t((sequence >> 16) - sequence);
+    if (status.ok() && !(status.data & reg::kCoreBusy) && credits == session_.config().jobs_ahead) return true;
+    if (session_.Now() >= limit) {
+      verdict_.Fail(std::string("core not idle with free job buffers ") + why + " after " +
+                    std::to_string(options_.wait_us) + " us (CORE_STATUS " + status.Describe() + ", JOB_SEQUENCE " +
+                    Hex(sequence, 8) + ")");
+      return false;
+    }
+  }
+}
+
+// Every byte the board has committed to the ring, so that a record that no
+// job of the run owes is still seen
+bool Run::ReachRingWrite() {
+  const Time limit = session_.Now() + Microseconds(options_.wait_us);
+  for (;;) {
+    const uint32_t ring_write = session_.MustRead(reg::kRingWrite, "RING_WRITE");
+    const auto reached = [&] { return uint32_t(session_.link().expected_offset() - ring_write) < 0x80000000u; };
+    if (!session_.RunUntil(reached, limit)) {
+      verdict_.Fail("stream stopped at " + Hex(session_.link().expected_offset(), 8) + " short of RING_WRITE " +
+                    Hex(ring_write, 8));
+      return false;
+    }
+    if (session_.MustRead(reg::kRingWrite, "RING_WRITE") == ring_write) return true;
+  }
+}
+
 bool Run::WaitCredit() {
   const Time limit = session_.Now() + Microseconds(options_.wait_us);
   if (session_.RunUntil([&] { return session_.link().CanSendJob(); }, limit)) return true;
@@ -884,6 +1039,31 @@ bool Run::WaitCredit() {
                 " us (last accepted " + std::to_string(session_.link().last_accepted()) + ", credit limit " +
                 std::to_string(session_.link().credit_limit()) + ")");
   return false;
+}
+
+// The decoder's verdict on every stream record of the run lies in the trace
+// as a completion record, unless the window ended early. A completion that is
+// missing shows a trace read before the end of the window reached the region.
+void Run::CheckCompletions(const Bytes& trace, uint32_t trace_write) {
+  std::set<uint32_t> completed;
+  bool dropped = false;
+  for (size_t at = 0; at + kTraceRecordBytes <= trace.size(); at += kTraceRecordBytes) {
+    const uint8_t event = trace[at + 6];
+    if (event == kTraceCompletion) completed.insert(LittleEndian32(trace.data() + at + 8));
+    dropped = dropped || event == kTraceRecordsDropped;
+  }
+  if (dropped || (trace_write & reg::kRegionFull)) {
+    printf("trace: the window ends before the run, so completions are not checked\n");
+    return;
+  }
+  int missing = 0;
+  for (uint32_t identifier : decoded_jobs_)
+    if (!completed.count(identifier) && ++missing <= 4)
+      printf("trace: no completion record for job %08x\n", identifier);
+  if (missing)
+    verdict_.Fail(std::to_string(missing) + " stream records without a completion record in the trace");
+  else
+    printf("trace: a completion record for each of the %zu stream records\n", decoded_jobs_.size());
 }
 
 // The next job of the plan, or the first from it on that suits a fault
@@ -909,6 +1089,7 @@ void Run::Submit(ModelJob model) {
   if (sent_ == 0) {
     first_send_ = session_.Now();
     link_events_before_ = session_.counters().link_events;
+    job_frames_before_ = session_.link().counters().job_chunks_sent;
   }
   fprintf(log_, "job %08x %s %zu %s\n", job.identifier, job.zlib ? "zlib" : "raw", job.bytes.size(),
           HexBytes(job.bytes.data(), job.bytes.size()).c_str());
@@ -932,7 +1113,7 @@ void Run::ArmFault(const std::string& name) {
     verdict_.Fail("no stream bit of job " + Hex(job.identifier, 8) + " fails its decode for " + name);
     return;
   }
-  if (!Quiesce("before a fault")) return;
+  if (!Quiesce("before a fault") || !WaitIdle("before a fault")) return;
 
   session_.MustWrite(reg::kFaultArm, reg::kFaultDisarm, "FAULT_ARM");
   session_.MustWrite(reg::kFaultStream, plan.stream, "FAULT_STREAM");
@@ -959,7 +1140,7 @@ void Run::ArmFault(const std::string& name) {
 }
 
 void Run::CoreReset(size_t index) {
-  if (!Quiesce("before a core reset")) return;
+  if (!Quiesce("before a core reset") || !WaitIdle("before a core reset")) return;
   session_.MustWrite(reg::kSysControl, reg::kCoreReset, "SYS_CONTROL");
   for (unsigned round = 0; round < options_.reset_rounds; ++round) {
     const Access access = session_.Read(reg::kCoreId);
@@ -992,40 +1173,40 @@ int Run::Execute() {
   if (!log_) throw UsageError("cannot write the log " + options_.log_path);
   fprintf(log_, "log 1\n");
 
-  const Identity identity = ReadIdentity(session_, options_, &verdict_);
+  Identity identity = OpenBoard(session_, options_, &verdict_);
+  if (!Prepare(&identity)) {
+    fclose(log_);
+    log_ = nullptr;
+    return verdict_.Finish("RUN", "no job sent", options_.allow_absent);
+  }
   fprintf(log_, "board %08x %08x %s\n", identity.sys_id, identity.core_id,
           identity.build_known ? Hex(identity.build_id, 16).c_str() : "none");
-
-  // Run restart, with the link idle
   std::string run_text = "none";
-  if (!options_.no_restart) {
-    session_.MustWrite(reg::kSysControl, reg::kRunRestart, "SYS_CONTROL");
-    const Time limit = session_.Now() + Microseconds(options_.wait_us);
-    uint32_t control = 0;
-    do {
-      control = session_.MustRead(reg::kSysControl, "SYS_CONTROL");
-    } while ((control & reg::kRunRestart) && session_.Now() < limit);
-    if (control & reg::kRunRestart) verdict_.Fail("RUN_RESTART still reads 1 after " + std::to_string(options_.wait_us) + " us");
-    uint32_t run = 0;
-    if (ReadOptional(session_, reg::kSysRun, &run, &verdict_)) run_text = std::to_string(run & 0xFF);
-    else verdict_.Absent("RUN_RESTART", "SYS_RUN is absent, so the restart cannot be confirmed");
+  if (!options_.no_restart && !Restart(&run_text)) {
+    fclose(log_);
+    log_ = nullptr;
+    return verdict_.Finish("RUN", "no job sent", options_.allow_absent);
   }
   fprintf(log_, "run %s\n", run_text.c_str());
 
-  // The link state from the board's own numbers
+  // The link state again
   const uint32_t sequence = session_.MustRead(reg::kJobSequence, "JOB_SEQUENCE");
   const uint32_t ring_ack = session_.MustRead(reg::kRingAck, "RING_ACK");
   start_offset_ = session_.MustRead(reg::kRingWrite, "RING_WRITE");
-  session_.link().Restart(uint16_t(sequence), uint16_t(sequence >> 16), ring_ack);
+  const uint32_t expected = ExpectedOffset(session_.link(), ring_ack);
+  earlier_bytes_ = session_.link().counters().result_bytes;
+  session_.link().Restart(uint16_t(sequence), uint16_t(sequence >> 16), expected);
   session_.stream_sink = [this](uint32_t offset, const Bytes& bytes) { TakeStream(offset, bytes); };
   session_.after_frame = [this] {
-    if (session_.link().counters().jobs_accepted != accepted_seen_) {
-      accepted_seen_ = session_.link().counters().jobs_accepted;
+    const LinkCounters& counters = session_.link().counters();
+    if (counters.jobs_accepted != accepted_seen_) {
+      accepted_seen_ = counters.jobs_accepted;
       last_accept_ = session_.Now();
+      job_frames_ = counters.job_chunks_sent - job_frames_before_;
     }
   };
   printf("run: %zu jobs from sequence %u, stream from %08x (%u older bytes held)\n", total,
-         uint16_t(sequence + 1), start_offset_, start_offset_ - ring_ack);
+         uint16_t(sequence + 1), start_offset_, start_offset_ - expected);
 
   // Jobs, with faults and resets between them. A fault sends the job it
   // hits itself, so a second fault after the same count follows that job.
@@ -1056,7 +1237,8 @@ int Run::Execute() {
     if (!Take(nullptr, &job)) break;
     Submit(std::move(job));
   }
-  Quiesce("at the end of the run");
+  // A run ends with every record, an idle core and the stream at RING_WRITE
+  if (Quiesce("at the end of the run") && WaitIdle("at the end of the run")) ReachRingWrite();
   const Time end = last_record_ > first_send_ ? last_record_ : session_.Now();
 
   // Summary
@@ -1094,16 +1276,20 @@ int Run::Execute() {
     printf(" %s %s", RegisterName(address).c_str(), access.ok() ? std::to_string(access.data).c_str() : "?");
   }
   printf("\n");
+  printf("run: ended at last accepted %u and stream offset %08x; %" PRIu64
+         " stream bytes of earlier runs acknowledged without a check\n",
+         session_.link().last_accepted(), session_.link().expected_offset(), earlier_bytes_ + skipped_bytes_);
 
   // Trace after the run
   if (!options_.trace_path.empty()) {
     Bytes trace;
-    uint32_t end_word = 0;
-    if (ReadTrace(session_, options_, &trace, &end_word, &verdict_)) {
+    uint32_t trace_write = 0;
+    if (ReadTrace(session_, options_, last_record_, &trace, &trace_write, &verdict_)) {
       if (!WriteFile(options_.trace_path, trace)) verdict_.Fail("cannot write " + options_.trace_path);
-      fprintf(log_, "trace %s %u %u\n", options_.trace_path.c_str(), 0u, end_word);
+      fprintf(log_, "trace %s %u %u\n", options_.trace_path.c_str(), 0u, trace_write & kTraceWordMask);
       const int bad = DecodeTrace(trace, false);
       if (bad) verdict_.Fail(std::to_string(bad) + " trace records not decoded");
+      CheckCompletions(trace, trace_write);
     }
   }
 
@@ -1120,13 +1306,16 @@ int Run::Execute() {
   const double job_rate = last_accept_ > first_send_ ? job_bytes_ / job_seconds / 1e6 : 0.0;
   const double result_rate =
       last_record_ > first_record_ ? (record_bytes_ - first_record_bytes_) / result_seconds / 1e6 : 0.0;
-  char summary[400];
+  const double job_frame_rate = last_accept_ > first_send_ ? job_frames_ / job_seconds : 0.0;
+  const double result_frame_rate = last_record_ > first_record_ ? result_frames_ / result_seconds : 0.0;
+  char summary[480];
   snprintf(summary, sizeof(summary),
            "%zu jobs, %d records checked (%d zlib and %d raw inflated by zlib), %d failed; "
-           "jobs %.4g MB/s, results %.4g MB/s, %.3f ms in all; %" PRIu64 " link events in the run, %" PRIu64
-           " chunks resent",
+           "jobs %.4g MB/s in %.0f frames/s, results %.4g MB/s in %.0f frames/s, %.3f ms in all; %" PRIu64
+           " link events in the run, %" PRIu64 " chunks resent",
            sent_, checker_.records(), checker_.zlib_inflated(), checker_.raw_inflated(), failed, job_rate,
-           result_rate, double(end - first_send_) / 1e9, link_events, link.job_chunks_resent);
+           job_frame_rate, result_rate, result_frame_rate, double(end - first_send_) / 1e9, link_events,
+           link.job_chunks_resent);
   verdict_.failures += checker_.failed();
   return verdict_.Finish("RUN", summary, options_.allow_absent);
 }

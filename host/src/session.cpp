@@ -88,6 +88,10 @@ bool Session::RunUntil(const std::function<bool()>& done, Time limit) {
   return true;
 }
 
+void Session::WaitUntil(Time until) {
+  while (transport_->Now() < until) Step(until);
+}
+
 // ----------------------------------------------------------------------------
 // Requests
 // ----------------------------------------------------------------------------
@@ -119,14 +123,18 @@ Access Session::Read(uint16_t address) {
   Response response;
   if (!link_.RequestRegisterRead(address, transport_->Now()))
     throw TransportError("register read started while a request was outstanding");
-  return Complete(&response);
+  const Access access = Complete(&response);
+  if (address >= reg::kCore && address < reg::kCore + 0x1000) last_core_access_ = transport_->Now();
+  return access;
 }
 
 Access Session::Write(uint16_t address, uint32_t value) {
   Response response;
   if (!link_.RequestRegisterWrite(address, value, transport_->Now()))
     throw TransportError("register write started while a request was outstanding");
-  return Complete(&response);
+  const Access access = Complete(&response);
+  if (address >= reg::kCore && address < reg::kCore + 0x1000) last_core_access_ = transport_->Now();
+  return access;
 }
 
 Access Session::ReadTrace(uint32_t first_word, unsigned words, Bytes* bytes) {

@@ -62,6 +62,7 @@ constexpr uint32_t kSysIdValue = 0x54560100;
 constexpr uint32_t kCoreIdValue = 0x54560001;
 constexpr uint32_t kCoreReset = 1u << 0;
 constexpr uint32_t kRunRestart = 1u << 1;
+constexpr uint32_t kCoreBusy = 1u << 8;
 constexpr uint32_t kRegionFull = 1u << 31;
 constexpr uint32_t kFaultDisarm = 1u << 31;
 }  // namespace reg
@@ -109,6 +110,12 @@ class Session {
   // Step until done() holds; false once the transport time passes limit
   bool RunUntil(const std::function<bool()>& done, Time limit);
 
+  // Keep the link going until the transport time reaches until
+  void WaitUntil(Time until);
+
+  // Time of the last answer to a core register access, 0 before the first
+  Time last_core_access() const { return last_core_access_; }
+
   // Register accesses, each sent again after the register timeout
   Access Read(uint16_t address);
   Access Write(uint16_t address, uint32_t value);
@@ -133,6 +140,7 @@ class Session {
   bool verbose_;
   SessionCounters counters_;
   Bytes stream_;
+  Time last_core_access_ = 0;
 };
 
 // Register name for messages

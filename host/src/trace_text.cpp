@@ -57,8 +57,8 @@ bool DescribeTraceRecord(const uint8_t* record, std::string* line) {
                word8, Little16(record + 12) & 0x1FFF, record[13] & 0x80 ? "zlib" : "raw");
       break;
     case 0x12:
-      snprintf(text, sizeof(text), "%12llu REGISTER        %s %03x data %08x", (unsigned long long)cycle,
-               byte7 & 1 ? "write" : "read", Little16(record + 8) & 0xFFF, word12);
+      snprintf(text, sizeof(text), "%12llu REGISTER        %s byte address %02x data %08x",
+               (unsigned long long)cycle, byte7 & 1 ? "write" : "read", record[8], word12);
       break;
     case 0x13:
       snprintf(text, sizeof(text), "%12llu RESULT_PORT     res_ready %08x record ends %08x",
