@@ -3,7 +3,9 @@
 // Lock-step service of the host program's simulation transport
 // ============================================================================
 
-  import "DPI-C" function int  host_socket_open(input string path, input string bench, input longint now);
+  import "DPI-C" function int  host_socket_listen(input string path);
+  import "DPI-C" function int  host_socket_accept(input string bench, input longint now);
+  import "DPI-C" function void host_socket_unlisten();
   import "DPI-C" function int  host_socket_next(output longint deadline);
   import "DPI-C" function int  host_socket_frame_bytes();
   import "DPI-C" function int  host_socket_frame_byte(input int index);
@@ -44,6 +46,30 @@
       #(longint'(link_loss_us) * 1_000_000);
       phy.link_up = 1;
       $display("[%0t] host socket: link up", $time);
+    end
+  end
+
+  // Scripted write of SYS_CONTROL.CORE_RESET from the host's address, as
+  // another process on the host makes it while the program sends jobs. The
+  // acknowledgement offset of 0 is below the ring's and is ignored.
+  longint core_reset_at_us = -1;
+
+  initial begin
+    if ($value$plusargs("socket_core_reset_at_us=%d", core_reset_at_us) && core_reset_at_us >= 0) begin
+      byte unsigned frame[$];
+      logic [31:0]  crc;
+      #(core_reset_at_us * 1_000_000);
+      for (int i = 5; i >= 0; i--) frame.push_back(BOARD_MAC[8*i +: 8]);
+      for (int i = 5; i >= 0; i--) frame.push_back(HOST_MAC[8*i +: 8]);
+      frame = {frame, 8'h88, 8'hB5, 8'h03, 8'h00, 8'hFF, 8'hFF, 8'h00, 8'h00, 8'h00, 8'h00,
+               8'h00, 8'h00, 8'h00, 8'h01, 8'h00, 8'h00, 8'h00, 8'h01};
+      while (frame.size() < 60) frame.push_back(8'h00);
+      crc = 32'hFFFF_FFFF;
+      foreach (frame[i]) crc = crc32_byte(crc, frame[i]);
+      crc = ~crc;
+      for (int i = 0; i < 4; i++) frame.push_back(crc[8*i +: 8]);
+      $display("[%0t] host socket: REG_WRITE of SYS_CONTROL.CORE_RESET from the host address", $time);
+      phy.send_frame(frame);
     end
   end
 
@@ -94,31 +120,45 @@
   task automatic serve_host_socket();
     longint deadline;
     int     kind;
+    int     connections = 1;
     host_model_off = 1;
     void'($value$plusargs("socket_plant_result=%d", plant_result));
     void'($value$plusargs("socket_plant_byte=%d", plant_byte));
     void'($value$plusargs("socket_plant_type=%h", plant_type));
+    void'($value$plusargs("host_connections=%d", connections));
     button_n = 0;
     #2_000_000;
     button_n = 1;
-    if (host_socket_open(host_socket_path, $sformatf("tb_top, ring of %0d bytes", RING_BYTES), $time) != 0) begin
+    if (host_socket_listen(host_socket_path) != 0) begin
       fail("BENCH", "host socket not opened");
       return;
     end
-    forever begin
-      kind = host_socket_next(deadline);
-      if (kind == SOCKET_SEND)
-        host_socket_frame_to_board();
-      else if (kind == SOCKET_RUN)
-        host_socket_run(deadline);
-      else if (kind == SOCKET_QUIT)
-        break;
-      else begin
-        fail("BENCH", "host socket connection lost");
+
+    // Connections one after the other, with simulated time held between them
+    for (int connection = 1; connection <= connections; connection++) begin
+      if (host_socket_accept($sformatf("tb_top, ring of %0d bytes", RING_BYTES), $time) != 0) begin
+        fail("BENCH", "host socket connection not taken");
         break;
       end
+      if (connection == connections) host_socket_unlisten();
+      forever begin
+        kind = host_socket_next(deadline);
+        if (kind == SOCKET_SEND)
+          host_socket_frame_to_board();
+        else if (kind == SOCKET_RUN)
+          host_socket_run(deadline);
+        else if (kind == SOCKET_QUIT)
+          break;
+        else begin
+          fail("BENCH", "host socket connection lost");
+          break;
+        end
+      end
+      host_socket_close();
+      if (kind != SOCKET_QUIT) break;
+      if (connections > 1) $display("[%0t] host socket: connection %0d of %0d ended", $time, connection, connections);
     end
-    host_socket_close();
+    host_socket_unlisten();
     $display("[%0t] host socket: %0d frames to the board (%0d lost with the link down), %0d to the host",
              $time, socket_frames_in, socket_frames_link_down, socket_frames_out);
   endtask

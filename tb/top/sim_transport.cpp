@@ -11,6 +11,7 @@
 #include <cstdint>
 #include <cstdio>
 #include <cstring>
+#include <string>
 #include <vector>
 
 namespace {
@@ -26,6 +27,7 @@ constexpr uint8_t kTime = 0x83;
 constexpr uint32_t kMessageBytesMax = 1 << 16;
 
 int listener = -1;
+std::string listener_path;
 int connection = -1;
 std::vector<uint8_t> received;
 std::vector<uint8_t> outgoing;
@@ -66,8 +68,8 @@ bool write_message(uint8_t kind, uint64_t time, const std::vector<uint8_t>& tail
 
 extern "C" {
 
-// Listen on path, take one connection and greet it; 0 on success
-int host_socket_open(const char* path, const char* bench, long long now) {
+// Listen on path; 0 on success
+int host_socket_listen(const char* path) {
   sockaddr_un address{};
   address.sun_family = AF_UNIX;
   if (strlen(path) >= sizeof(address.sun_path)) {
@@ -82,17 +84,29 @@ int host_socket_open(const char* path, const char* bench, long long now) {
     printf("host socket: cannot listen on %s: %s\n", path, strerror(errno));
     return -1;
   }
+  listener_path = path;
   printf("host socket: listening on %s\n", path);
   fflush(stdout);
+  return 0;
+}
+
+// Take the next connection and greet it; 0 on success
+int host_socket_accept(const char* bench, long long now) {
   connection = accept(listener, nullptr, nullptr);
-  close(listener);
-  unlink(path);
   if (connection < 0) {
     printf("host socket: accept: %s\n", strerror(errno));
     return -1;
   }
   std::vector<uint8_t> text(bench, bench + strlen(bench));
   return write_message(kHello, uint64_t(now), text) ? 0 : -1;
+}
+
+// Stop listening once the last connection has been taken
+void host_socket_unlisten() {
+  if (listener >= 0) close(listener);
+  listener = -1;
+  if (!listener_path.empty()) unlink(listener_path.c_str());
+  listener_path.clear();
 }
 
 // Next message from the program: its kind, or -1 when the connection ends.
