@@ -7,19 +7,19 @@ LAB_PROGRAM_BUILD := $(BUILD)/talavera-host
 LAB_PROGRAM       := $(LAB_PROGRAM_BUILD)/talavera-host
 LAB_SOURCES       := $(sort $(wildcard host/src/*.cpp))
 LAB_HEADERS       := $(sort $(wildcard host/src/*.h))
-LAB_CXXFLAGS      := -std=c++17 -O2 -Wall -Wextra -Werror -Ihost/src -Imodel/include
+LAB_CXXFLAGS      := -std=c++17 -O2 -pthread -Wall -Wextra -Werror -Ihost/src -Imodel/include
 
 LAB_BUILD         := $(BUILD)/lab
 LAB_RUN           := host/sim_run.sh
 LAB_SEQUENCE      := host/sim_sequence.sh
 LAB_BENCH          = $(SYSTEM_BUILD)/sim/tb_top
 LAB_LINK           = --register-timeout 50 --job-timeout 300 --wait 2000
-LAB_JOBS          := --class mix --length 16-1500 --format mixed --seed 11
+LAB_JOBS          := --class mix --length 16-1500 --format mixed --seed 11 --threads 2
 LAB_FAULTS        := --fault COMPARE_PARITY@4 --fault RETRY_PARITY@8 --fault STORED_PARITY@12 \
                      --fault EVEN_CORRUPTION@16 --fault STREAM_FLIP@20 --fault MISMATCH@24 --fault ADLER@28 \
                      --core-reset@32
 
-.PHONY: host-program host-program-early host-program-sim host-program-bridge
+.PHONY: host-program host-program-early host-program-sim host-program-bridge host-program-capacity
 CI_TESTS += host-program-sim
 
 host-program: model-lib
@@ -150,3 +150,21 @@ host-program-bridge: host-program system-build
 	rm -rf $(LAB_BUILD)-bridge
 	host/bridge_run.sh $(LAB_PROGRAM) $(LAB_BENCH) $(LAB_BUILD)-bridge $(LAB_JOBS) --count 24 --allow-absent
 	python3 host/inflate_log.py $(LAB_BUILD)-bridge/bridge.run
+
+# ----------------------------------------------------------------------------
+# The host's own rate against the line, outside CI
+# ----------------------------------------------------------------------------
+
+# 4 KB jobs of every class, raw and zlib, made, sent and checked with no
+# board. Fails where this host cannot keep line rate.
+LAB_CAPACITY_CLASSES := text repetitive random mix
+
+host-program-capacity: host-program
+	@failed=0; \
+	for format in raw zlib; do \
+	  for class in $(LAB_CAPACITY_CLASSES); do \
+	    echo "$$class $$format:"; \
+	    $(LAB_PROGRAM) capacity --class $$class --format $$format --count 4000 | sed 's/^/  /' || failed=1; \
+	  done; \
+	done; \
+	exit $$failed

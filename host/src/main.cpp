@@ -8,16 +8,20 @@
 #include <unistd.h>
 
 #include <algorithm>
+#include <chrono>
 #include <cinttypes>
 #include <cstdio>
 #include <cstdlib>
+#include <condition_variable>
 #include <cstring>
 #include <deque>
 #include <fstream>
 #include <iterator>
 #include <map>
+#include <mutex>
 #include <set>
 #include <string>
+#include <thread>
 #include <vector>
 
 #include "frame.h"
@@ -41,6 +45,7 @@ Commands:
   trace FILE             read the trace region into FILE
   decode FILE            print the records of a trace file
   replay LOG TRACE       run the replay program on a run log and a trace file
+  capacity               make, send and check the jobs of a run with no board, against the line rate
   bridge                 forward frames between a testbench (--sim) and an interface
                          (--interface), simulating in steps of --step US
 
@@ -57,7 +62,7 @@ Link options:
   --connect-wait S       seconds to wait for the testbench socket (default 60)
   --verbose              print every frame received
 
-run options:
+run and capacity options:
   --jobs FILE...         one job per file, 1 to 4096 bytes each (ends at the next option)
   --class NAME           corpus class: text, repetitive, random or mix
   --count N              corpus jobs (default 24)
@@ -72,6 +77,7 @@ run options:
   --log FILE             run log (default talavera-run.log)
   --trace FILE           read the trace into FILE after the run
   --wait US              longest wait for a credit or a record, in microseconds (default 20000)
+  --threads N            threads that model the jobs ahead of the link (default: one fewer than the cores)
   --expect-link-events N fail unless N LINK_EVENT frames arrive after the first job
   --allow-absent         report registers and frames the image lacks without failing
 
@@ -93,6 +99,12 @@ Every command ends with a verdict line and exits 0 only when every check passed.
 // ----------------------------------------------------------------------------
 // Options
 // ----------------------------------------------------------------------------
+
+// Every core but one, which the link and the record checks keep busy
+unsigned DefaultThreads() {
+  const unsigned cores = std::thread::hardware_concurrency();
+  return cores > 2 ? cores - 1 : 1;
+}
 
 struct Options {
   std::string command;
@@ -123,6 +135,7 @@ struct Options {
   std::string log_path = "talavera-run.log";
   std::string trace_path;
   double wait_us = 20000;
+  unsigned threads = DefaultThreads();
   unsigned expect_link_events = 0;
   bool allow_absent = false;
 
@@ -253,6 +266,9 @@ Options ParseOptions(int argc, char** argv) {
       options.trace_path = value(word, &inline_value);
     } else if (word == "--wait") {
       options.wait_us = ParseReal(value(word, &inline_value), "--wait");
+    } else if (word == "--threads") {
+      options.threads = unsigned(ParseNumber(value(word, &inline_value), "--threads"));
+      if (options.threads == 0) throw UsageError("--threads must be at least 1");
     } else if (word == "--expect-link-events") {
       options.expect_link_events = unsigned(ParseNumber(value(word, &inline_value), "--expect-link-events"));
     } else if (word == "--allow-absent") {
@@ -854,10 +870,77 @@ class JobSource {
   size_t count_ = 0;
 };
 
+// Jobs of the plan made ahead in worker threads and handed out in order. One
+// thread models a 4 KB text job in about 200 us, against the 34.5 us that a
+// job takes on the line.
+class JobMaker {
+ public:
+  JobMaker(const JobSource& source, unsigned threads) : source_(source), window_(8 * size_t(threads)) {
+    for (unsigned i = 0; i < threads; ++i) workers_.emplace_back([this] { Work(); });
+  }
+
+  ~JobMaker() {
+    {
+      std::lock_guard<std::mutex> lock(mutex_);
+      stop_ = true;
+    }
+    wanted_.notify_all();
+    for (std::thread& worker : workers_) worker.join();
+  }
+
+  // Job i of the plan; called with i counting up from 0
+  ModelJob Get(size_t i) {
+    std::unique_lock<std::mutex> lock(mutex_);
+    taken_ = i;
+    wanted_.notify_all();
+    made_.wait(lock, [&] { return done_.count(i) != 0 || !error_.empty(); });
+    if (!error_.empty()) throw std::runtime_error("job " + std::to_string(i) + ": " + error_);
+    ModelJob job = std::move(done_[i]);
+    done_.erase(i);
+    return job;
+  }
+
+ private:
+  void Work() {
+    std::unique_lock<std::mutex> lock(mutex_);
+    for (;;) {
+      wanted_.wait(lock, [&] { return stop_ || (next_ < source_.count() && next_ < taken_ + window_); });
+      if (stop_) return;
+      const size_t i = next_++;
+      lock.unlock();
+      ModelJob job;
+      std::string error;
+      try {
+        job = source_.Make(i);
+      } catch (const std::exception& exception) {
+        error = exception.what();
+      }
+      lock.lock();
+      if (error.empty())
+        done_[i] = std::move(job);
+      else
+        error_ = error;
+      made_.notify_all();
+    }
+  }
+
+  const JobSource& source_;
+  const size_t window_;
+  std::mutex mutex_;
+  std::condition_variable wanted_;
+  std::condition_variable made_;
+  std::map<size_t, ModelJob> done_;
+  size_t next_ = 0;
+  size_t taken_ = 0;
+  bool stop_ = false;
+  std::string error_;
+  std::vector<std::thread> workers_;
+};
+
 class Run {
  public:
   Run(Session& session, const Options& options, Verdict& verdict)
-      : session_(session), options_(options), verdict_(verdict), source_(options) {}
+      : session_(session), options_(options), verdict_(verdict), source_(options), maker_(source_, options.threads) {}
 
   // A run ended by an error keeps the log written so far
   ~Run() {
@@ -885,6 +968,7 @@ class Run {
   Verdict& verdict_;
   RecordChecker checker_;
   JobSource source_;
+  JobMaker maker_;
   std::deque<ModelJob> ahead_;  // made but not yet sent, in plan order
   size_t made_ = 0;
   FILE* log_ = nullptr;
@@ -1071,7 +1155,7 @@ bool Run::Take(const FaultSpec* fault, ModelJob* job) {
   for (size_t i = 0;; ++i) {
     if (i == ahead_.size()) {
       if (made_ == source_.count()) return false;
-      ahead_.push_back(source_.Make(made_++));
+      ahead_.push_back(maker_.Get(made_++));
     }
     if (!fault || Suits(*fault, ahead_[i])) {
       *job = std::move(ahead_[i]);
@@ -1330,6 +1414,97 @@ int CommandRun(const Options& options) {
 }
 
 // ----------------------------------------------------------------------------
+// capacity
+// ----------------------------------------------------------------------------
+
+// Byte times of a frame on the line, with its padding, FCS, preamble and gap
+double LineByteTimes(size_t frame_bytes) { return double(std::max(frame_bytes, kMinimumFrameBytes) + 4 + 8 + 12); }
+
+// The host's work for a run with no board: jobs modeled by the job threads,
+// their chunks encoded, and the model's record of each job packed into full
+// RESULT_DATA frames, decoded and checked with zlib as the board's would be.
+// The time spent making the board's records is taken out, and the link state
+// machine is left out. A host keeps line rate when the rest takes less time
+// than the line needs for the busier direction.
+int CommandCapacity(const Options& options) {
+  const JobSource source(options);
+  JobMaker maker(source, options.threads);
+  RecordChecker checker;
+  Verdict verdict;
+  const auto start = std::chrono::steady_clock::now();
+  double job_line = 0, result_line = 0;
+  uint64_t job_frames = 0, result_frames = 0, job_bytes = 0;
+  Bytes stream;
+  uint32_t offset = 0;
+  auto send_results = [&](bool all) {
+    while (stream.size() >= kResultDataBytesMax || (all && !stream.empty())) {
+      const size_t bytes = std::min(stream.size(), kResultDataBytesMax);
+      Frame frame;
+      frame.type = FrameType::kResultData;
+      frame.offset = offset;
+      frame.payload.assign(stream.begin(), stream.begin() + long(bytes));
+      stream.erase(stream.begin(), stream.begin() + long(bytes));
+      const std::vector<uint8_t> wire = EncodeFrame(frame);
+      Frame received;
+      if (DecodeFrame(wire.data(), wire.size(), &received) != FrameError::kNone)
+        throw std::runtime_error("RESULT_DATA frame does not decode");
+      checker.Take(received.offset, received.payload, nullptr);
+      offset += uint32_t(bytes);
+      result_frames++;
+      result_line += LineByteTimes(wire.size());
+    }
+  };
+
+  // Time waiting for the job threads, and time standing in for the board
+  using Clock = std::chrono::steady_clock;
+  Clock::duration waiting{}, board{};
+  for (size_t i = 0; i < source.count(); ++i) {
+    const auto asked = Clock::now();
+    ModelJob job = maker.Get(i);
+    waiting += Clock::now() - asked;
+    const bool zlib = job.format == verify_model::Format::Zlib;
+    for (unsigned chunk = 0; chunk < JobChunks(job.source.size()); ++chunk) {
+      const std::vector<uint8_t> wire = EncodeFrame(MakeJobChunk(uint16_t(i + 1), job.identifier, zlib, job.source, chunk));
+      job_frames++;
+      job_line += LineByteTimes(wire.size());
+    }
+    job_bytes += job.source.size();
+    const auto made = Clock::now();
+    verify_model::Outcome outcome = RecordChecker::PlainOutcome(job);
+    outcome.entry = uint8_t(i % 16);
+    const Bytes record =
+        verify_model::record(job.identifier, job.source.data(), job.source.size(), job.stream, job.decode, outcome);
+    stream.insert(stream.end(), record.begin(), record.end());
+    board += Clock::now() - made;
+    if (!checker.AddJob(std::move(job))) throw UsageError("a job identifier is used twice");
+    send_results(false);
+  }
+  send_results(true);
+  const double board_seconds = std::chrono::duration<double>(board).count();
+  const double seconds = std::chrono::duration<double>(Clock::now() - start).count() - board_seconds;
+  const double busy = seconds - std::chrono::duration<double>(waiting).count();
+
+  if (checker.failed() || checker.records() != int(source.count()) || checker.outstanding() != 0)
+    verdict.Fail(std::to_string(checker.records()) + " records checked, " + std::to_string(checker.failed()) +
+                 " failed, of " + std::to_string(source.count()) + " jobs");
+  const double line_seconds = std::max(job_line, result_line) / 125e6;
+  const double jobs = double(source.count());
+  printf("capacity: %.0f jobs/s, %.0f job frames/s, %.0f result frames/s, %.1f MB/s of jobs with %u job threads\n",
+         jobs / seconds, job_frames / seconds, result_frames / seconds, job_bytes / seconds / 1e6, options.threads);
+  printf("line:     %.0f jobs/s, %.0f job frames/s, %.0f result frames/s, %.1f MB/s of jobs\n", jobs / line_seconds,
+         job_frames / line_seconds, result_frames / line_seconds, job_bytes / line_seconds / 1e6);
+  printf("capacity: the main thread busy %.3f s of %.3f s (%.0f jobs/s alone), the board's records %.3f s apart\n",
+         busy, seconds, jobs / busy, board_seconds);
+  if (seconds > line_seconds)
+    verdict.Fail("the host takes " + std::to_string(seconds) + " s where the line takes " +
+                 std::to_string(line_seconds) + " s");
+  char summary[200];
+  snprintf(summary, sizeof(summary), "%zu jobs made, sent and checked in %.3f s, %.2f times the line's %.3f s",
+           source.count(), seconds, seconds / line_seconds, line_seconds);
+  return verdict.Finish("CAPACITY", summary, false);
+}
+
+// ----------------------------------------------------------------------------
 // replay
 // ----------------------------------------------------------------------------
 
@@ -1421,6 +1596,7 @@ int main(int argc, char** argv) {
     if (options.command == "trace") return CommandTrace(options);
     if (options.command == "decode") return CommandDecode(options);
     if (options.command == "replay") return CommandReplay(options);
+    if (options.command == "capacity") return CommandCapacity(options);
     if (options.command == "bridge") return CommandBridge(options);
     throw UsageError("unknown command " + options.command + " (see --help)");
   } catch (const UsageError& error) {
