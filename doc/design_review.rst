@@ -841,8 +841,12 @@ and a row that no test or run covers yet says so.
        run's last record and its last core register access, and the replay
        verdict counts the log records after the window. Sections 17 and 18
        changed.
-     - not yet covered; the CI replay run of section 18, which requires no
-       log record after the window (planned)
+     - host-program-sim reads each run's trace 100 us or more after the
+       run, requires TRACE_WRITE unchanged after the read and a completion
+       record for every stream record, and a copy of the program that reads
+       at once must fail (on the chip bench it missed the last job's grant
+       and completion). The CI replay run of section 18, which requires no
+       log record after the window, is planned.
    * - 55
      - Each command of the host program is a process of its own, while the
        board keeps its sequence numbers and offsets until the chip reset.
@@ -865,9 +869,13 @@ and a row that no test or run covers yet says so.
        sequence number and address, and takes the last accepted number, the
        credit limit and its expected offset from JOB_SEQUENCE and RING_ACK
        as read. Section 17 changed (Runs).
-     - not yet covered; a test of the host link state machine that starts
-       against a board 40,000 jobs and 67,416,800 stream bytes on, and two
-       processes run one after the other on the chip bench (planned)
+     - host-program-sim runs three processes one after the other on one
+       chip bench, and the third must start at the second's last accepted
+       number plus one and stream offset. host-unit link_reset_state takes
+       numbers and an offset far from the state machine's own, and
+       session_stored_register_response and session_stored_trace_response
+       an earlier process's stored response. A board 40,000 jobs and
+       67,416,800 stream bytes on is not tested.
    * - 56
      - A run process stops while it holds CORE_RESET, with two jobs accepted
        into the job buffers, and the next process restarts the run. Section
@@ -884,9 +892,10 @@ and a row that no test or run covers yet says so.
        acknowledged and not checked, because the restart's core reset
        flushed the result FIFO and no earlier record can reach the ring
        after it. Sections 16 and 17 changed.
-     - not yet covered; a chip test that stops a run process while it holds
-       CORE_RESET with jobs in the job buffers and starts another, whose run
-       must pass and replay in agreement (planned)
+     - host-program-sim: the chip bench sets CORE_RESET while a run process
+       sends jobs, and the next process must clear it, acknowledge the
+       records of the two jobs left in the job buffers without a check and
+       pass. The replay of that run is not yet covered.
    * - 57
      - A core reset alone with jobs in the core ends them, and whole records
        still in the result FIFO are lost with them, which ones depending on
@@ -901,7 +910,10 @@ and a row that no test or run covers yet says so.
        every record so far has been checked, so no job is lost and a job
        without a record fails the run. The reset against a job in transfer
        is left to the chip test of row 51. Section 17 changed.
-     - not yet covered; the CI replay run of section 18 (planned)
+     - host-program-sim: the faults run makes seven faults and a core reset
+       on an idle core, and the first process of the sequence run, whose
+       jobs a core reset in mid-run ends, must fail on the jobs without a
+       record. The CI replay run of section 18 is planned.
    * - 58
      - Table 16.2 recorded csr_address bits 11:0, which fit the host's
        12-bit word address of table 3.5 of Interfaces, while verify_core
@@ -966,8 +978,10 @@ and a row that no test or run covers yet says so.
        reading 0 after it. A fault armed with jobs in the core, as the fault
        command can do during another process's run, fails that run on the
        record it changes. Section 17 changed.
-     - not yet covered; the fault of the CI replay run of section 18
-       (planned)
+     - host-program-sim: the faults run arms each of the seven faults on an
+       idle core, checks the record of the job sent alone after it and
+       requires FAULT_ARM to read 0. A fault armed with jobs in the core and
+       the fault of the CI replay run of section 18 are not yet covered.
    * - 63
      - Section 17 sized the program for about 82,000 frames a second each
        way. 4 KB jobs at line rate need 115,955 job frames a second (1078
@@ -975,8 +989,12 @@ and a row that no test or run covers yet says so.
        the sending side needs 41% more than was stated.
      - low
      - Section 17 gives both figures.
-     - not yet covered; the first job set step of the bring-up (Hand-off,
-       table 5.1), not run
+     - The run verdict gives job and result frames a second, and make
+       host-program-capacity measures a host with no board. On the shared
+       build machine 4 KB raw jobs reached 11,165 (text) to 29,872 (random)
+       jobs a second against 28,989, held by the model and the record
+       checks. The first job set step of the bring-up (Hand-off, table 5.1)
+       has not been run.
    * - 64
      - led[3] is lit once a trace record has been dropped since the chip
        reset (Interfaces, table 1.2). The trace region step of the bring-up

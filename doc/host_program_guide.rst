@@ -63,7 +63,15 @@ arguments of the socket mode.
                              board frame of type +socket_plant_type (hexadecimal, default 81,
                              RESULT_DATA) after the FCS check, a planted fault for the
                              program's checks
+   +host_connections=N       serve N program connections one after the other (default 1); QUIT
+                             ends each, and the last ends the testbench
+   +socket_core_reset_at_us  at N us the PHY model sends a REG_WRITE of SYS_CONTROL.CORE_RESET
+   =N                        from the host's address, as another process on the host would
    ========================  ===========================================================================
+
+Simulated time stands still between two connections, so the second program
+finds the board exactly as the first left it, with any board frames still
+queued for the host.
 
 Commands
 ========
@@ -88,14 +96,25 @@ Table 3.1 gives the commands. Options may come before or after the command.
                       its verdict and exit status are passed on
    bridge             forwards frames between a testbench (--sim) and a network interface        none
                       (--interface), section 6
+   capacity           makes, sends and checks the jobs of a run with no board and compares the   CAPACITY
+                      time with the line's (section 8)
    =================  =========================================================================  ==========
 
-Every command but decode and replay first reads SYS_ID until the board
-answers (up to --wait) and checks SYS_ID and CORE_ID. A register that answers
-BAD_ADDRESS where the specification places one, and a TRACE_READ that no
-TRACE_DATA answers, are reported on an ABSENT line and listed in the verdict.
-They fail the command unless --allow-absent is given, which is meant for
-images built before the register or frame existed.
+Each command is a process of its own, while the board keeps its sequence
+numbers, ring offsets and stored register response until the chip reset.
+Every command that talks to the board therefore first reads SYS_ID until the
+board answers (up to --wait), then reads JOB_SEQUENCE and RING_ACK and takes
+its last accepted number, credit limit and expected offset from them as read,
+and then reads CORE_ID and BUILD_ID (section 17 of the specification, Runs).
+A response is taken only with the request's sequence number and address, so
+an earlier process's stored response is passed over and the request is sent
+again with the next number. CORE_ID must read 0x54560001, or DOMAIN_RESET
+while an earlier process holds the core in reset, which the program reports
+on a line of its own. Stream bytes that arrive are acknowledged as usual. A
+register that answers BAD_ADDRESS where the specification places one, and a
+TRACE_READ that no TRACE_DATA answers, are reported on an ABSENT line and
+listed in the verdict. They fail the command unless --allow-absent is given,
+which is meant for images built before the register or frame existed.
 
 Table 3.2 gives the options. Times are microseconds of the transport's time.
 
@@ -127,6 +146,7 @@ Table 3.2 gives the options. Times are microseconds of the transport's time.
    --log FILE                            run: run log, talavera-run.log by default
    --trace FILE              none       run: read the trace into FILE after the run
    --expect-link-events N    0          run: fail unless N LINK_EVENT frames arrive after the first job
+   --threads N               cores - 1  run, capacity: threads that model the jobs ahead of the link
    --register-window         off        trace: read through TRACE_ADDRESS and TRACE_DATA
    --cross-check             off        trace, run --trace: read the words again through the register window and
                                         compare them with the TRACE_READ bursts
@@ -137,14 +157,28 @@ Table 3.2 gives the options. Times are microseconds of the transport's time.
 Runs
 ====
 
-A run builds its jobs before it starts, either from files or from the
-corpus of the model (corpus_block for one class, corpus_mix_block for the
-mix, indexed by the job identifier), and models every job as the chip
-testbench does, with a minimum match length of 3. It then writes
-SYS_CONTROL.RUN_RESTART, waits until the bit reads 0 and reads SYS_RUN,
-takes JOB_SEQUENCE, RING_ACK and RING_WRITE to start its link state, and
-sends the jobs in order. Result bytes below the RING_WRITE read at the start
-belong to earlier runs and are acknowledged without a check.
+A run makes its jobs from files or from the corpus of the model
+(corpus_block for one class, corpus_mix_block for the mix, indexed by the job
+identifier) and models every job as the chip testbench does, with a minimum
+match length of 3. Job threads (--threads) make and model the jobs ahead of
+the link and hand them out in the order of the run, at most eight a thread
+ahead, so the log and every record are the same whatever the number of
+threads. The run then starts in the following order:
+
+1. It reads SYS_CONTROL. It waits for a run restart of an earlier process to
+   end, and clears CORE_RESET if an earlier process left it set.
+2. It waits until the core is idle (CORE_STATUS bit 8 clear) and the credit
+   limit of JOB_SEQUENCE is two ahead of the last accepted number, so that
+   no job of an earlier process is in the core or in a job buffer. Result
+   bytes that arrive meanwhile are acknowledged without a check.
+3. It writes SYS_CONTROL.RUN_RESTART, waits until the bit reads 0 and reads
+   SYS_RUN (unless --no-restart is given).
+4. It reads JOB_SEQUENCE, RING_ACK and RING_WRITE and takes its link state
+   from them again. An expected offset that is already past that RING_ACK is
+   kept, because the board has freed the bytes below it and would never send
+   them again.
+5. It sends the jobs in order. Result bytes below the RING_WRITE of step 4
+   belong to earlier runs and are acknowledged without a check.
 
 Every record is checked when it is complete, against the model's record for
 its job with the engine and tracker entry taken from the record, and every
@@ -154,11 +188,12 @@ identifier that the run never sent, a second record for a job, a job without
 a record at the end and a stream that ends inside a record fail the run.
 
 A fault is armed with the core idle. The program waits for the record of
-every job sent so far, writes FAULT_STREAM, FAULT_ENGINE and FAULT_ARM, then
-sends the next job that suits the fault alone (moving it forward in the run
-where needed) and waits for its record, which must be the record of table
-4.1. FAULT_ARM must then read 0. Where a fault needs a retry to act on, the
-program arms MISMATCH with it, and the log line gives the value written.
+every job sent so far and for the idle core of step 2, writes FAULT_STREAM,
+FAULT_ENGINE and FAULT_ARM, then sends the next job that suits the fault
+alone (moving it forward in the run where needed) and waits for its record,
+which must be the record of table 4.1. FAULT_ARM must then read 0. Where a
+fault needs a retry to act on, the program arms MISMATCH with it, and the log
+line gives the value written.
 
 .. table:: Table 4.1 Fault runs
 
@@ -180,15 +215,35 @@ STREAM_FLIP flips the first bit from word 2, bit 13 onward whose flip makes
 the model's decoder fail or differ from the job. ADLER aims at engine 0,
 because a lone job on an idle core starts there.
 
-A core reset alone also waits for every record first. It sets
-SYS_CONTROL.CORE_RESET, reads CORE_ID --reset-rounds times, each of which
-must answer DOMAIN_RESET, clears the bit and reads CORE_ID until it answers
-OK. The log gives the reset's length as --reset-rounds + 1 round trips, from
-the write that sets the bit to the write that clears it.
+A core reset alone also waits for every record and the idle core first, so
+that no job is lost. It sets SYS_CONTROL.CORE_RESET, reads CORE_ID
+--reset-rounds times, each of which must answer DOMAIN_RESET, clears the bit
+and reads CORE_ID until it answers OK. The log gives the reset's length as
+--reset-rounds + 1 round trips, from the write that sets the bit to the write
+that clears it.
+
+A run ends when every job has its record, the core is idle and the expected
+offset has reached RING_WRITE, read until it no longer moves. The run line
+"run: ended at" gives the last accepted number and the stream offset at the
+end, and the number of stream bytes of earlier runs that were acknowledged
+without a check.
 
 The rates in the verdict line are taken from the first job sent to the last
 job accepted, and from the end of the first record to the end of the last,
-so that the filling of the pipeline is not counted.
+so that the filling of the pipeline is not counted. Each is given in MB/s
+and in frames a second (JOB_CHUNK frames sent, RESULT_DATA frames received),
+to compare with the 115,955 job frames and 81,274 result frames a second of
+4 KB jobs at line rate (section 17 of the specification).
+
+With --trace, the run reads TRACE_WRITE no earlier than 100 us after the
+run's last record and its last core register access, because the trace
+writer holds records for up to its age limit, and the trace line gives the
+time waited. Nothing reaches the core while the trace is read, so
+TRACE_WRITE is read again afterwards and must not have moved. Every stream
+record of the run (types 01 and 04) must then have a completion record with
+its job identifier in the trace, unless the trace holds a records-dropped
+record or REGION_FULL is set. The trace command waits the same 100 us after
+its own CORE_ID read.
 
 Files
 =====
@@ -226,11 +281,11 @@ Continuous integration
 ======================
 
 make host-program-sim runs the program against the chip testbench through
-the sim transport, six testbenches side by side, as table 7.1 gives them.
-All runs use a register timeout of 50 us, a job timeout of 300 us and the
-mixed corpus with lengths of 16 to 1500 bytes, raw and zlib drawn by the
-seed. Until the RTL has RUN_RESTART, SYS_RUN, BUILD_ID and TRACE_READ, the
-runs are given --allow-absent and show them on ABSENT lines.
+the sim transport, eight testbenches side by side, as table 7.1 gives them.
+All runs use a register timeout of 50 us, a job timeout of 300 us, two job
+threads and the mixed corpus with lengths of 16 to 1500 bytes, raw and zlib
+drawn by the seed. Until the RTL has RUN_RESTART, SYS_RUN, BUILD_ID and
+TRACE_READ, the runs are given --allow-absent and show them on ABSENT lines.
 
 .. table:: Table 7.1 Runs of host-program-sim
 
@@ -250,8 +305,31 @@ runs are given --allow-absent and show them on ABSENT lines.
    plant-trace  8       the first TRACE_DATA frame changed after the FCS, which must fail the
                         comparison with the register window (while TRACE_READ is absent, the
                         run must report it absent as the burst run does)
+   early        8       a copy of the program that reads TRACE_WRITE at once after the run, which
+                        must fail with TRACE_WRITE moving or a stream record without its completion
+   sequence     32, 12  three processes on one testbench (host/sim_sequence.sh): the first has
+                and 12  CORE_RESET set by the testbench at 150 us and must fail on its jobs
+                        without a record; the second must clear CORE_RESET, acknowledge the
+                        records of the two jobs left in the job buffers and pass; the third must
+                        start at the second's last accepted number plus one and stream offset,
+                        pass and read its trace at least 100 us after the run
    ===========  ======  ===========================================================================
 
 The logs of the loss and faults runs are then inflated by
 host/inflate_log.py, and a copy of the loss log with one nibble of a zlib
 record changed must fail it.
+
+Host capacity
+=============
+
+At line rate with 4 KB jobs the program must model and send 28,989 jobs, in
+115,955 JOB_CHUNK frames, and take and check up to 81,274 RESULT_DATA frames
+a second. The capacity command measures whether a host can. It makes the
+jobs of a run with the job threads, encodes their chunks, packs the model's
+record of every job into full RESULT_DATA frames, decodes them and checks
+each record against the model and with zlib as a run does, with no board and
+no link state machine. The time taken to make the board's records is left
+out. The command fails when the rest takes longer than the line needs for
+the busier direction, and it also gives the rate of the main thread alone,
+which does the checks. make host-program-capacity runs it on 4,000 jobs of
+4096 bytes of each class, raw and zlib.

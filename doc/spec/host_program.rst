@@ -42,7 +42,8 @@ Times are picoseconds of simulated time, 64 bits, little-endian.
                                behind any frame already on the line
    02    RUN        to bench   deadline; simulate until a frame arrives or the deadline passes,
                                a deadline of all ones until a frame arrives
-   03    QUIT       to bench   none; the testbench ends and prints its verdict
+   03    QUIT       to bench   none; ends the connection, and the last connection ends the
+                               testbench, which prints its verdict
    81    HELLO      to host    time, then text naming the testbench; sent once on connection
    82    FRAME      to host    time, then frame bytes; ends a RUN
    83    TIME       to host    time; the deadline has passed, ends a RUN
@@ -50,7 +51,9 @@ Times are picoseconds of simulated time, 64 bits, little-endian.
 
 A frame from the board with a bad FCS is dropped by the testbench and
 counted, as a NIC would drop it. The testbench listens on the socket path
-given by its +host_socket argument and serves one connection.
+given by its +host_socket argument and serves one connection, or the number
+that its +host_connections argument gives, one after the other. Simulated
+time stands still between two connections.
 
 Link state machine
 ------------------
@@ -127,10 +130,13 @@ A logged run starts in the following order:
    of an earlier process is in the core or waits in a job buffer.
 2. It writes RUN_RESTART and reads SYS_CONTROL until RUN_RESTART reads 0.
 3. It reads SYS_RUN, JOB_SEQUENCE, RING_ACK and RING_WRITE, takes its link
-   state from them again and logs the run line. Stream bytes below that
-   RING_WRITE belong to earlier runs and are acknowledged but not checked.
-   The restart's core reset flushed the result FIFO, so no record of an
-   earlier run can reach the ring after it.
+   state from them again and logs the run line. An expected offset already
+   past that RING_ACK is kept, because the bytes below it were acknowledged
+   while the program waited, the board has freed them and it would never
+   send them again. Stream bytes below that RING_WRITE belong to earlier
+   runs and are acknowledged but not checked. The restart's core reset
+   flushed the result FIFO, so no record of an earlier run can reach the
+   ring after it.
 4. It sends the run's jobs.
 
 A fault or a core reset alone in a run is made on an idle core, after the

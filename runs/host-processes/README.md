@@ -1,0 +1,91 @@
+# Host program processes, trace read and capacity
+
+talavera-host was changed to start every command from the board's own link
+state, to leave an idle core with free job buffers before a run restart, and
+to read a run's trace only after the trace writer's age limit. Figures marked
+"before" are from the program at b40a96c, built from an export of that
+commit, and "after" from this branch, both against the chip bench of this
+branch (RTL without RUN_RESTART, SYS_RUN, BUILD_ID and TRACE_READ, so every
+run reports them absent). The chip bench is deterministic, so each figure
+below repeated exactly on a second run.
+
+## A process after one stopped in a core reset
+
+The chip bench now serves several processes in turn (+host_connections) and
+can write SYS_CONTROL.CORE_RESET from the host's address itself. In the
+sequence run of host-program-sim that write lands at 150 us, while the first
+process sends 32 jobs, so its jobs in the core are lost and two more wait in
+the job buffers. The first process fails in both programs, as it must. The
+second, started on the same bench, failed before:
+
+    CHECK FAILED: read of CORE_ID: DOMAIN_RESET, 00000000
+    RECORD CHECK FAILED: job 0000010c, stream offset 00000be8: record for a job that the run never sent
+    RECORD CHECK FAILED: job 0000010d, stream offset 00000de0: record for a job that the run never sent
+
+It failed on CORE_ID and so sent no job, but it had already written
+RUN_RESTART, which on this RTL cleared CORE_RESET, and read RING_WRITE, and
+the records of the two buffered jobs then arrived above it.
+
+The program now reports the core in reset, clears CORE_RESET, waits until
+CORE_STATUS shows an idle core and JOB_SEQUENCE a credit limit two ahead,
+and acknowledges those records without a check before it starts:
+
+    CORE_ID answers DOMAIN_RESET, the core is held in reset
+    run: CORE_RESET was left set by an earlier process, cleared
+    run: 12 jobs from sequence 15, stream from 00000da8 (0 older bytes held)
+    run: ended at last accepted 26 and stream offset 00002798; 848 stream bytes of earlier runs acknowledged without a check
+
+The third process then starts at sequence 27 and offset 00002798 and passes.
+
+| Process                      | Before (b40a96c)                                      | After                                    |
+|------------------------------|-------------------------------------------------------|------------------------------------------|
+| stopped, 32 jobs             | RUN FAILED, 24 jobs without a record                  | RUN FAILED, 25 jobs without a record     |
+| resumed, 12 jobs             | RUN FAILED, no job sent, 2 records of jobs not sent   | RUN PASSED, 12 records                   |
+| next, 12 jobs with the trace | RUN PASSED from sequence 15                           | RUN PASSED from sequence 27, trace read 101.3 us after the run |
+
+## Trace read after the age limit
+
+The faults run of host-program-sim (40 jobs, seven faults and a core reset)
+read TRACE_WRITE right after the board counters. The trace then held 74
+records (31 grants, 39 completions, 4 retries) and missed the grant and
+completion of job 00000127, the last one, which were still in the trace
+FIFO. Read 101.3 us after the last record and core register access it holds
+76 (32, 40 and 4). Two checks now follow the read: TRACE_WRITE read again
+must not have moved, and every stream record of the run must have a
+completion record in the trace. A copy of the program with the wait set to
+0 fails the first:
+
+    trace: TRACE_WRITE 00000128, 296 words, read 1.3 us after the last record and core register access
+    CHECK FAILED: TRACE_WRITE moved from 00000128 to 00000130 while the trace was read, so the file ends before the last records
+
+and, with that check also taken out by hand, the second:
+
+    trace: no completion record for job 00000127
+    CHECK FAILED: 1 stream records without a completion record in the trace
+
+The early run of host-program-sim keeps the first of these plants on an
+8-job run. On the recorder RTL, REGISTER records of the counter reads join
+the FIFO, and that run has not been made here.
+
+## Capacity
+
+At line rate 4 KB jobs arrive at 28,989 a second. One thread modeled a 4 KB
+text job in about 218 us (compress 108, decode 111) and made the corpus
+block in 106 us more, so the program, which made every job on its one
+thread, could not keep line rate on any class. Jobs are now modeled ahead by
+job threads. make host-program-capacity makes, sends and checks 4,000 jobs
+with no board. These figures are from this shared machine, 15 cores at a
+load of about 17 from other work, and vary by some 20% between runs.
+
+| 4 KB raw jobs | 1 thread (jobs/s) | 14 job threads (jobs/s) | Main thread alone (jobs/s) | Line (jobs/s) |
+|---------------|-------------------|-------------------------|----------------------------|---------------|
+| text          | 3,048             | 11,165                  | 23,369                     | 28,989        |
+| repetitive    | 6,619             | 19,965                  | 50,207                     | 28,989        |
+| random        | 8,524             | 29,872                  | 77,029                     | 28,989        |
+| mix           | 4,658             | 17,901                  | 37,529                     | 28,989        |
+
+The main thread checks every record against the model and inflates it with
+zlib, 31.5 us for a 4 KB text record, so even with free cores it stays below
+line rate on text jobs (18,357 jobs/s for zlib text). Moving the record
+checks to the job threads is the next step. No run on a board or with a raw
+socket at line rate was made.
