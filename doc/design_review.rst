@@ -991,9 +991,9 @@ and a row that no test or run covers yet says so.
      - Section 17 gives both figures.
      - The run verdict gives job and result frames a second, and make
        host-program-capacity measures a host with no board. On the shared
-       build machine 4 KB raw jobs reached 11,165 (text) to 29,872 (random)
-       jobs a second against 28,989, held by the model and the record
-       checks. The first job set step of the bring-up (Hand-off, table 5.1)
+       build machine 4 KB raw jobs reached 13,271 (text) to 33,543 (random)
+       jobs a second against 28,989, held by the job threads that model
+       them. The first job set step of the bring-up (Hand-off, table 5.1)
        has not been run.
    * - 64
      - led[3] is lit once a trace record has been dropped since the chip

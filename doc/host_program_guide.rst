@@ -183,9 +183,13 @@ threads. The run then starts in the following order:
 Every record is checked when it is complete, against the model's record for
 its job with the engine and tracker entry taken from the record, and every
 stream or stored record is inflated by zlib (window bits 15 for types 04 and
-05, raw Deflate for 01 and 02) and compared with the job. A record for an
-identifier that the run never sent, a second record for a job, a job without
-a record at the end and a stream that ends inside a record fail the run.
+05, raw Deflate for 01 and 02) and compared with the job. A record is
+inflated only once it equals the model's record byte for byte, so its
+payload is the model's stream or stored block. The job threads inflate both
+of these when they make the job, and the check takes their verdict, which
+keeps zlib off the thread that runs the link. A record for an identifier
+that the run never sent, a second record for a job, a job without a record
+at the end and a stream that ends inside a record fail the run.
 
 A fault is armed with the core idle. The program waits for the record of
 every job sent so far and for the idle core of step 2, writes FAULT_STREAM,

@@ -28,6 +28,29 @@ std::string Hex(unsigned value, int digits) {
 
 const char* kFieldNames[4] = {"header word 0", "header word 1", "header word 2", "header word 3"};
 
+// zlib's own inflater on a payload, independent of the model's decoder;
+// empty when it gives exactly the job's bytes
+std::string InflateProblem(const uint8_t* payload, size_t size, bool zlib, const Bytes& source) {
+  z_stream stream{};
+  if (inflateInit2(&stream, zlib ? 15 : -15) != Z_OK) return "zlib inflateInit2 failed";
+  Bytes output(source.size() + 1);
+  stream.next_in = const_cast<uint8_t*>(payload);
+  stream.avail_in = unsigned(size);
+  stream.next_out = output.data();
+  stream.avail_out = unsigned(output.size());
+  const int status = inflate(&stream, Z_FINISH);
+  const size_t produced = output.size() - stream.avail_out;
+  const unsigned left = stream.avail_in;
+  const std::string message = stream.msg ? stream.msg : "status " + std::to_string(status);
+  inflateEnd(&stream);
+
+  if (status != Z_STREAM_END) return "zlib inflate ended with " + message;
+  if (left != 0) return std::to_string(left) + " payload bytes after the end of the stream";
+  if (produced != source.size() || !std::equal(source.begin(), source.end(), output.begin()))
+    return "zlib inflates to " + std::to_string(produced) + " bytes that differ from the job";
+  return "";
+}
+
 }  // namespace
 
 size_t RecordBytes(const uint8_t* header) {
@@ -48,6 +71,14 @@ ModelJob ModelOf(uint32_t identifier, verify_model::Format format, Bytes source)
   if (!job.stream.expanded)
     job.decode = verify_model::decode(job.stream.bytes.data(), job.stream.bytes.size(),
                                       job.source.size(), format);
+
+  const bool zlib = format == verify_model::Format::Zlib;
+  if (!job.stream.expanded)
+    job.stream_problem = InflateProblem(job.stream.bytes.data(), job.stream.bytes.size(), zlib, job.source);
+  const Bytes stored = zlib ? verify_model::zlib_stored_block(job.source.data(), job.source.size())
+                            : verify_model::stored_block(job.source.data(), job.source.size());
+  job.stored_problem = InflateProblem(stored.data(), stored.size(), zlib, job.source);
+  job.inflated = true;
   return job;
 }
 
@@ -159,38 +190,22 @@ bool RecordChecker::Check(uint32_t offset, const Bytes& record) {
   return Inflate(job, record, offset);
 }
 
-// zlib's own inflater on every stream and stored record, independent of the
-// model's decoder
+// zlib's own inflater on every stream and stored record. The record has
+// equaled the model's byte for byte, so its payload is the model's stream or
+// stored block, whose verdict was made with the job where it is known.
 bool RecordChecker::Inflate(const ModelJob& job, const Bytes& record, uint32_t offset) {
   const uint8_t type = record[0];
   const bool zlib_type = type == verify_model::kRecordZlib || type == verify_model::kRecordZlibStored;
   const bool raw_type = type == verify_model::kRecordDeflate || type == verify_model::kRecordStored;
   if (!zlib_type && !raw_type) return true;
+  const bool stream_type = type == verify_model::kRecordZlib || type == verify_model::kRecordDeflate;
   const size_t payload = size_t(Word(record.data(), 0) >> 32 & 0xFFFF);
 
-  z_stream stream{};
-  if (inflateInit2(&stream, zlib_type ? 15 : -15) != Z_OK) {
-    Fail(job.identifier, offset, "zlib inflateInit2 failed");
-    return false;
-  }
-  Bytes output(job.source.size() + 1);
-  stream.next_in = const_cast<uint8_t*>(record.data() + kRecordHeaderBytes);
-  stream.avail_in = unsigned(payload);
-  stream.next_out = output.data();
-  stream.avail_out = unsigned(output.size());
-  const int status = inflate(&stream, Z_FINISH);
-  const size_t produced = output.size() - stream.avail_out;
-  const unsigned left = stream.avail_in;
-  const std::string message = stream.msg ? stream.msg : "status " + std::to_string(status);
-  inflateEnd(&stream);
-
   std::string problem;
-  if (status != Z_STREAM_END)
-    problem = "zlib inflate ended with " + message;
-  else if (left != 0)
-    problem = std::to_string(left) + " payload bytes after the end of the stream";
-  else if (produced != job.source.size() || !std::equal(job.source.begin(), job.source.end(), output.begin()))
-    problem = "zlib inflates to " + std::to_string(produced) + " bytes that differ from the job";
+  if (job.inflated && (!stream_type || !job.stream.expanded))
+    problem = stream_type ? job.stream_problem : job.stored_problem;
+  else
+    problem = InflateProblem(record.data() + kRecordHeaderBytes, payload, zlib_type, job.source);
   if (!problem.empty()) {
     Fail(job.identifier, offset, problem);
     return false;

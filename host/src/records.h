@@ -29,6 +29,13 @@ struct ModelJob {
   bool fault = false;  // the record must show fault_outcome
   verify_model::Outcome fault_outcome;
   int records = 0;
+
+  // zlib's verdict on the model's stream and stored payloads, empty when
+  // they inflate to the job, made with the job so that a record equal to the
+  // model's needs no inflate of its own
+  bool inflated = false;
+  std::string stream_problem;
+  std::string stored_problem;
 };
 
 // Record as it first became whole in the result stream

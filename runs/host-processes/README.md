@@ -69,23 +69,29 @@ the FIFO, and that run has not been made here.
 
 ## Capacity
 
-At line rate 4 KB jobs arrive at 28,989 a second. One thread modeled a 4 KB
-text job in about 218 us (compress 108, decode 111) and made the corpus
-block in 106 us more, so the program, which made every job on its one
-thread, could not keep line rate on any class. Jobs are now modeled ahead by
-job threads. make host-program-capacity makes, sends and checks 4,000 jobs
-with no board. These figures are from this shared machine, 15 cores at a
-load of about 17 from other work, and vary by some 20% between runs.
+At line rate 4 KB jobs arrive at 28,989 a second, 34.5 us each. One thread
+modeled a 4 KB text job in about 218 us (compress 108, decode 111) and made
+the corpus block in 106 us more, and the record check took 31.5 us a 4 KB
+text record, mostly zlib's inflate. The program did all of it on one thread,
+so it could not keep line rate on any class. Jobs are now modeled ahead by
+job threads, which also inflate the model's stream and stored block of each
+job, so that the check of a record that equals the model's takes 7.3 us.
+make host-program-capacity makes, sends and checks 4,000 jobs with no board.
+These figures are from this shared machine, 15 cores at a load of 13 to 17
+from other work, and vary by some 20% between runs.
 
-| 4 KB raw jobs | 1 thread (jobs/s) | 14 job threads (jobs/s) | Main thread alone (jobs/s) | Line (jobs/s) |
-|---------------|-------------------|-------------------------|----------------------------|---------------|
-| text          | 3,048             | 11,165                  | 23,369                     | 28,989        |
-| repetitive    | 6,619             | 19,965                  | 50,207                     | 28,989        |
-| random        | 8,524             | 29,872                  | 77,029                     | 28,989        |
-| mix           | 4,658             | 17,901                  | 37,529                     | 28,989        |
+| 4 KB raw jobs | One thread, jobs/s | 14 job threads, jobs/s | 14 job threads and inflate ahead, jobs/s | Main thread alone, jobs/s (before, after) | Line, jobs/s |
+|---------------|--------------------|------------------------|------------------------------------------|-------------------------------------------|--------------|
+| text          | 3,048              | 11,165                 | 13,271                                   | 23,369, 63,828                            | 28,989       |
+| repetitive    | 6,619              | 19,965                 | 24,527                                   | 50,207, 92,495                            | 28,989       |
+| random        | 8,524              | 29,872                 | 33,543                                   | 77,029, 89,476                            | 28,989       |
+| mix           | 4,658              | 17,901                 | 21,567                                   | 37,529, 81,810                            | 28,989       |
 
-The main thread checks every record against the model and inflates it with
-zlib, 31.5 us for a 4 KB text record, so even with free cores it stays below
-line rate on text jobs (18,357 jobs/s for zlib text). Moving the record
-checks to the job threads is the next step. No run on a board or with a raw
-socket at line rate was made.
+The main thread, which runs the link and the checks, now keeps line rate
+alone on every class, raw and zlib (53,971 jobs/s at the least, random zlib
+jobs). Only random raw jobs passed the capacity check here. The other
+classes are held by the job threads on a machine whose cores are mostly
+busy: a text job costs about 350 us of one core, so line rate needs about
+ten free cores. The capacity check planted with a model stream cut by one
+byte before its inflate failed every stream record (zlib inflate ended with
+status -5). No run on a board or with a raw socket at line rate was made.
