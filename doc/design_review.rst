@@ -171,7 +171,7 @@ Table 1.1 gives the findings on the plan.
      - medium
      - A lowest-priority SDRAM trace reader behind a register window, with
        the trace write pointer and wrap status readable.
-     - host-sim basic (trace window read), system-long trace
+     - host-sim basic (trace window read), system-sim trace
 
 Findings of the models
 ======================
@@ -675,7 +675,7 @@ and a row that no test or run covers yet says so.
      - medium
      - Only the rises of job_valid and csr_request are recorded, because the
        job port and the register bridge fix the falls. Section 16 derives the
-       worst burst from the spacings of table 16.4 and sizes the holding
+       worst burst from the spacings of table 16.3 and sizes the holding
        places from it, with the order and depths of row 49.
      - not yet covered
    * - 45
@@ -745,13 +745,12 @@ and a row that no test or run covers yet says so.
        every cycle, the first retry is still held in cycle 6, and the second
        retry is dropped, which ends the window.
      - medium
-     - Held records enter the FIFO in the order RESULT_PORT, CORE_RESET,
-       REGISTER, JOB, RETRY, GRANT, COMPLETION, and a records-dropped record
-       only when nothing is held. Each kind ahead of completions waits
-       behind fewer records than its spacing allows, so one place each
-       suffices. The recounted burst holds at most nine completions, ten if
-       jobs came every 5 cycles, and completions have ten places. Section 16
-       changed.
+     - Section 16 gives the order in which held records enter the FIFO
+       (retry, job, register, core reset, grant, result port,
+       records-dropped, completion), one place for each kind ahead of
+       completions, whose worst wait is shorter than its spacing, and a
+       queue of 16 for completions, since the tracker can post one in every
+       cycle of a run of at most 16 (table 16.3). Section 16 changed.
      - not yet covered; a chip test that makes the burst of section 16 with
        a register poll and a one-word job, requires no record dropped and
        replays the window in agreement (planned)

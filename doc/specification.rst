@@ -128,14 +128,18 @@ leave reset in the same cycle. Table 3.1 lists the stages.
    ============================  ========  ====================================================  =======
 
 The Release column gives the cycles of its clock from the clearing of the
-synchronizer's source to the release of the units. The host's sources are
+synchronizer's source to the release of the units. The core's synchronizer
+is the core reset request's two flops and the core hold flop, whose output
+is rst_core_n (Core reset alone, below). After the chip reset the hold flop
+also waits a cycle for the fan-out stage of trace capture, so the core's
+units leave reset 5 cycles after chip_n. The host's sources are
 combinations of the host's own sys stage, rst_rx_n, rst_core_n and the
-receive clock monitor. The handshakes take rst_core_n and not the core reset
-request, so job_valid, csr_request and res_ready go low in the cycle in which
-the core enters reset. The host sides of the core ports therefore leave
-reset three core cycles after rst_core_n rises, two cycles after the core's
-units, and the host side of the receive FIFO three rx cycles after rst_rx_n.
-The resulting order of release is as follows:
+receive clock monitor. The handshakes take rst_core_n and not the core
+reset request, so job_valid, csr_request and res_ready go low in the cycle
+in which the core enters reset. The host sides of the core ports
+therefore leave reset three core cycles after rst_core_n rises, two cycles
+after the core's units, and the host side of the receive FIFO three rx
+cycles after rst_rx_n. The resulting order of release is as follows:
 
 1. Within one domain, the SDRAM controller, its links, the ring clients of
    the host interface and the trace writer with its client port leave reset

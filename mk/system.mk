@@ -21,9 +21,9 @@ SYSTEM_BENCH     = tb/top/top_bench_pkg.sv $(SYSTEM_STAND_INS) $(SYSTEM_RTL) tb/
                    tb/top/sdram_model.sv tb/top/tb_top.sv
 
 # CI tests, under five minutes together, and the longer ones
-SYSTEM_CI_TESTS := smoke short core_reset rx_reset full_reset lost_result link_loss line_rate sdram_turnaround \
-                   job_overtake result_overtake stale_ack lost_ack
-SYSTEM_LONG     := parity_abort trace line_rate_long
+SYSTEM_CI_TESTS := smoke short core_reset run_restart trace rx_reset full_reset lost_result link_loss line_rate \
+                   sdram_turnaround job_overtake result_overtake stale_ack lost_ack
+SYSTEM_LONG     := parity_abort line_rate_long
 SYSTEM_ZLIB     := zlib_smoke zlib_mix zlib_line_rate
 SYSTEM_ZLIB_LONG := zlib_line_rate_long
 
@@ -56,13 +56,16 @@ system-checkers: model-lib
 
 # One build per ring size: the board's tests on a 64 KB ring, the ring test
 # on the smallest ring the host interface takes. A third argument replaces
-# the bench's sources.
+# the bench's sources. Every build carries the RTL key as BUILD_ID, as the
+# full synthesis does.
+SYSTEM_BUILD_ID := -GBUILD_ID="64'h$(RTL_KEY)"
+
 define system_build
 	@mkdir -p $(SYSTEM_BUILD)/$(1)
 	@echo "system: bench build in $(SYSTEM_BUILD)/$(1), ring of $(2) bytes"
 	@$(SYSTEM_IF_CHANGED) $(SYSTEM_BUILD)/$(1)/tb_top $(or $(3),$(SYSTEM_BENCH)) tb/top/host_model.svh tb/top/host_socket.svh \
 	  tb/top/top_tests.svh $(SYSTEM_CPP) $(MODEL_LIB) -- \
-	  verilator $(SYSTEM_VFLAGS) --top-module tb_top -GRING_BYTES=$(2) --Mdir $(SYSTEM_BUILD)/$(1)/obj \
+	  verilator $(SYSTEM_VFLAGS) --top-module tb_top -GRING_BYTES=$(2) $(SYSTEM_BUILD_ID) --Mdir $(SYSTEM_BUILD)/$(1)/obj \
 	  $(SYSTEM_LINK) $(or $(3),$(SYSTEM_BENCH)) $(addprefix $(CURDIR)/,$(SYSTEM_CPP)) -o ../tb_top \
 	  > $(SYSTEM_BUILD)/$(1)/build.log 2>&1 || { grep -m 20 -i error $(SYSTEM_BUILD)/$(1)/build.log; exit 1; }
 endef
@@ -113,6 +116,14 @@ system-ring: model-lib
 system-plant: system-build
 	$(call system_record_plant,$(SYSTEM_BUILD)/sim/tb_top,$(SYSTEM_BUILD)/sim/plant,smoke,2,RECORD CHECK FAILED)
 	@echo "system-plant: wrong record caught"
+
+# The BUILD_ID read at bring-up against another key than the bench's
+.PHONY: system-build-id-plant
+CI_TESTS += system-build-id-plant
+
+system-build-id-plant: system-build
+	$(call check_plant,build-id,$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top $(PLANT_BUILD)/build-id smoke +plant_build_id,\
+	  TEST CHECK FAILED: BUILD_ID_LOW is [0-9a-f]*$(comma) expected [0-9a-f]*,$(PLANT_BUILD)/build-id/smoke.log)
 
 # The core reset test on planted faults: the reset only after every record
 # has reached the host, a second core reset pulse after bring-up, the
@@ -190,6 +201,19 @@ system-order-plant: system-build
 	$(call check_plant,link-host-ack,$(SYSTEM_RUN) $(SYSTEM_BUILD)/sim/tb_top $(PLANT_BUILD)/link-host-ack lost_ack \
 	  +plant_host_ack,TEST CHECK FAILED: [0-9]* RESULT_DATA frames sent again in the last 0.5 ms)
 
+# The trace's core reset records against the core's own rst_core_n: the
+# capture given the synchronizer's output, a cycle ahead of the hold flop,
+# must fail run_restart on the records of the core boundary
+SYSTEM_PLANT_RESET_RECORD := s/\.core_reset_n            (rst_core_n),/.core_reset_n            (reset_generator.release_synced),/
+
+.PHONY: system-reset-record-plant
+FULL_RUNS += system-reset-record-plant
+
+system-reset-record-plant: model-lib
+	$(call source_plant,reset-record,system-sim,SYSTEM_BENCH,rtl/top/verify_top.sv,$(SYSTEM_PLANT_RESET_RECORD),\
+	  TRACE CHECK FAILED: record 14@[0-9]*:[0-9a-f]* not given by the core boundary,\
+	  SYSTEM_BUILD=$(PLANT_BUILD)/reset-record SYSTEM_CI_TESTS=run_restart)
+
 # ----------------------------------------------------------------------------
 # Smoke test on the synthesized netlist, outside CI
 # ----------------------------------------------------------------------------
@@ -206,7 +230,7 @@ system-netlist-synth:
 	@mkdir -p $(SYSTEM_BUILD)/netlist
 	@echo "system: synthesis of verify_top to $(SYSTEM_NETLIST)"
 	@$(SYSTEM_IF_CHANGED) $(SYSTEM_NETLIST) $(SYSTEM_SYNTH_SOURCES) tb/top/netlist.tcl tb/models/dp16kd.sv -- \
-	  env SYSTEM_SOURCES="$(SYSTEM_SYNTH_SOURCES)" SYSTEM_NETLIST=$(SYSTEM_NETLIST) \
+	  env SYSTEM_SOURCES="$(SYSTEM_SYNTH_SOURCES)" SYSTEM_NETLIST=$(SYSTEM_NETLIST) SYSTEM_BUILD_ID=$(RTL_KEY) \
 	  yosys -q -l $(SYSTEM_BUILD)/netlist/synth.log -c tb/top/netlist.tcl > /dev/null
 	grep -A14 " cells$$" $(SYSTEM_BUILD)/netlist/stat.txt | head -15
 
@@ -219,7 +243,7 @@ system-netlist: system-netlist-synth model-lib
 	@echo "system: netlist bench build in $(SYSTEM_BUILD)/netlist"
 	@$(SYSTEM_IF_CHANGED) $(SYSTEM_BUILD)/netlist/tb_top $(SYSTEM_NETLIST_BENCH) tb/top/host_model.svh tb/top/host_socket.svh \
 	  tb/top/top_tests.svh $(SYSTEM_CPP) $(MODEL_LIB) -- \
-	  verilator $(SYSTEM_VFLAGS) -DNETLIST -Wno-SPECIFYIGN --top-module tb_top -GRING_BYTES=65536 \
+	  verilator $(SYSTEM_VFLAGS) -DNETLIST -Wno-SPECIFYIGN --top-module tb_top -GRING_BYTES=65536 $(SYSTEM_BUILD_ID) \
 	  --Mdir $(SYSTEM_BUILD)/netlist/obj $(SYSTEM_LINK) $(SYSTEM_NETLIST_BENCH) $(addprefix $(CURDIR)/,$(SYSTEM_CPP)) \
 	  -o ../tb_top > $(SYSTEM_BUILD)/netlist/build.log 2>&1 \
 	  || { grep -m 20 -i error $(SYSTEM_BUILD)/netlist/build.log; exit 1; }

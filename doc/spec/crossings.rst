@@ -17,6 +17,7 @@
    Job buffer data         clk_sys    clk_core         buffer            none   buffer not written      job_buffer memory, four EBR
    Register request        clk_sys    clk_core         toggle handshake  8 ns   fields held             bridge_request_toggle, bridge_write, bridge_address, bridge_write_data
    Register response       clk_core   clk_sys          toggle handshake  8 ns   fields held             csr_bridge.acknowledge_toggle, response_read_data, response_error
+   Run restart request     clk_sys    clk_core         toggle handshake  8 ns   fields held             trace_restart_toggle to trace.restart_meta, run_number to trace.window_run
    Receive clock toggle    clk_rx     clk_sys          two-flop sync     8 ns   level                   rx_monitor.divider[3]
    MDIO input              pin        clk_sys          two-flop sync     none   level                   management.mdio_in
    Core activity LEDs      clk_core   clk_sys          two-flop sync     8 ns   level                   led_meta[2:1] from trace.records_lost and busy_seen
@@ -42,16 +43,17 @@ period. The reasons in the Why column are as follows:
   written.
 * Fields held. The fields of a toggle handshake are loaded at least one cycle
   before the toggle moves and held until the other side has acknowledged, so
-  they are sampled at least two cycles after they settle.
+  they are sampled at least two cycles after they settle. The run number is
+  held until the run restart ends, and its end, the trace writer's
+  restart_done, is a clk_sys signal.
 * Single bit. A toggle is one flop, so a late edge only delays the
-  handshake by a cycle. The run restart toggle is answered by the window
-  start record, which reaches the sys side through the trace FIFO.
+  handshake by a cycle.
 * Buffer not written. The core side reads only the job buffer named in the
   request, which the sys side does not write until the job is released.
 * Level. The signal holds for many destination cycles (8 rx cycles for the
   receive clock toggle, 32 sys cycles for MDIO, 2^20 core cycles for core
-  activity, a register round trip of at least 67 core cycles for the core
-  reset request), so a late bit only delays its edge.
+  activity, the core reset request from one register write to the next or
+  through a run restart), so a late bit only delays its edge.
 * Count. The hold counter leaves reset asynchronously, so a release close to
   a clk_ref edge can shorten the count by one cycle. chip_n samples a low
   counter bit at that edge and rises only at the end of the count.

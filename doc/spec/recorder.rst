@@ -28,10 +28,11 @@ and then releases the core. The sequence is as follows:
 2. The core reset is asserted at a clk_core edge (Core reset, below), and
    trace capture writes its core reset record into the old window.
 3. Trace capture takes the restart request once the core is in reset. It
-   writes no further record until every holding place is empty and the trace
-   FIFO has been read empty, then clears its cycle count, its drop count and
-   its count of records in the window, and writes the window start record in
-   cycle 0.
+   opens no further result port span, writes out what its holding places
+   hold, and once they are empty and the write side of the trace FIFO sees
+   it read empty, clears its cycle count, its drop count and its count of
+   places in the window. The next cycle is cycle 0, in which it takes the
+   window start record.
 4. The trace writer finds the window start record at the head of the FIFO,
    sets its write pointer to the first word of the region, clears
    TRACE_WRITE.REGION_FULL and writes the record there. It then tells the
@@ -41,41 +42,50 @@ and then releases the core. The sequence is as follows:
    a core reset record with the release. RUN_RESTART reads 0, and SYS_RUN
    holds the run number of the new window.
 
-The trace writer flushes the FIFO at once while a restart waits for it, so
-the sequence takes a few microseconds and not the writer's 4096-cycle age
-limit. Because the core is held in reset from step 2 to step 5, the job
-port, the register bridge and res_ready stay low, and no event can meet the
-window start. Jobs accepted by the host interface but not yet taken by the
+The trace writer flushes the FIFO at once while a restart waits for it, one
+record to a command, so the sequence takes a few microseconds and not the
+writer's 4096-cycle age limit, and the window start record always heads a
+command of its own. A write of RUN_RESTART while a restart is in progress is
+ignored, and SYS_RUN counts the restarts from 1, modulo 256. Because the
+core is held in reset from step 2 to step 5, the job port, the register
+bridge and res_ready stay low, and no event can meet the window start. Jobs accepted by the host interface but not yet taken by the
 core stay in its job buffers and enter the core after the restart, and
 records already in the ring are sent after it. The host program therefore
 restarts a run only with both job buffers free and the core idle, and it
 takes no record below the ring write offset of the restart as part of the
 new run (section 17, Runs).
 
-The trace never wraps. The writer stops at the end of the region, and trace
-capture counts the records of the window so that the last record it sends
-fits in the region's last place. A window ends at the first event record
-that trace capture drops, because its holding place is full or because the
-region has room only for the final records-dropped record, and in the
-second case every record still held is dropped with it. A result port span
-that is open when a record is dropped is dropped as well, because its record
-would be sent after the records-dropped record, where replay no longer
-reads. A records-dropped record carries the lowest cycle of the records it
-counts, which for a span is its first cycle, so every event of an earlier
-cycle is in the trace ahead of it. Trace capture goes on recording after a drop until
-the region is full, for debugging, but replay stops at the end of the
+The trace never wraps. Trace capture counts the places of the region that
+its records have been given, and takes the events of a cycle only when the
+region has a place for each of them and, while no records-dropped record is
+held, one more for such a record. Otherwise it drops all of them, so the
+region ends in the records-dropped record that tells of the drop. The
+writer sets TRACE_WRITE.REGION_FULL when it writes the region's last word,
+and from then on takes records from the FIFO and discards them until a
+window start record comes to the head. A window ends at the first event
+record that trace capture drops, for any of the reasons of the holding
+places below or for want of room in the region. The records-dropped record
+carries the cycle of the first event it counts, so every event of an earlier
+cycle is in the trace. A result port span that is open when another event
+is dropped closes as usual, and its record can follow the records-dropped
+record, so replay still reads the RESULT_PORT records after it whose span
+begins before the end of the window (section 18). A span that is dropped
+itself gives the records-dropped record its first cycle, unless an earlier
+drop is already counted. Trace capture goes on recording after a drop while
+the region has room, for debugging, but replay stops at the end of the
 window.
 
 Events
 ------
 
 Trace capture records the events of table 16.1. Each kind has its own
-holding place, so events of different kinds in one cycle never meet. The
-falls of job_valid and of csr_request are not recorded, because the job port
-holds job_valid until the job's last word is taken and the register bridge
-lowers csr_request by a fixed rule (Interfaces, section 2). The job words are
-not recorded either, since the host program logs every job and replay takes
-it from the log by its identifier.
+holding place, so events of different kinds in one cycle never meet
+(Holding places, below). The falls of job_valid and of csr_request are not
+recorded, because the job port holds job_valid until the job's last word is
+taken and the register bridge lowers csr_request by a fixed rule
+(Interfaces, section 2). The job words are not recorded either, since the
+host program logs every job and replay takes it from the log by its
+identifier.
 
 .. table:: Table 16.1 Recorded events
 
@@ -85,7 +95,7 @@ it from the log by its identifier.
    window start  cycle 0 of a window                                       10 WINDOW_START
    core reset    each change of the sampled core reset flop                14 CORE_RESET
    job           each cycle in which job_valid rises                       11 JOB
-   register      each cycle in which csr_request rises                     12 REGISTER
+   register      each cycle in which csr_request rises at verify_core      12 REGISTER
    result port   a span of 32 cycles, opened by a change of res_ready or   13 RESULT_PORT
                  a record end taken (res_valid, res_ready and res_last)
    grant         trace_grant_valid (section 9)                             01 GRANT
@@ -135,7 +145,72 @@ samples at the clk_core edge that ends cycle c.
    ==================  =====  ==================================================================
 
 Fields not named in table 16.2 or table 9.3 are zero. The grant, completion
-and retry records keep the formats of table 9.3.
+and retry records keep the formats of table 9.3. A REGISTER record is made
+only for the requests that the chip top level passes to the register file,
+those with link word addresses 0x1000 to 0x103F, and csr_address holds the
+word address n of the register file, which verify_core receives as byte
+address 4n. TRACE_WRITE bits 22:0 read 0 once REGION_FULL is set, when every
+word of the region has been written.
+
+Holding places
+--------------
+
+Trace capture writes one record a cycle into the trace FIFO, from its
+holding places by fixed priority. The window start record comes first, then
+retry, job, register, core reset, grant, result port, records-dropped and
+completion. Each kind has one place, and completions a queue of 16 in
+distributed RAM, because the tracker posts a completion in every cycle for
+as long as its done bus carries resolved jobs. An event that finds its
+place full is dropped unless the place is written in the same cycle, and
+the event then takes it. No kind is dropped as long as each record is
+written before the next event of its kind comes. Table 16.3 gives the
+shortest spacing of each kind as the RTL allows it, and the longest wait of
+a record in the FIFO order, from the cycle after its event to its write,
+with every kind ahead of it at its shortest spacing.
+
+.. table:: Table 16.3 Event spacing and waits
+
+   ===========  =======  ============================================================  ====
+   Kind         Spacing  Limit in the RTL                                              Wait
+   ===========  =======  ============================================================  ====
+   retry        4        the dispatcher takes a retry only when idle, spends at least  1
+                         2 cycles on the staging read of its first word and 1 to
+                         settle
+   job          6        job_valid is high for the header and at least one word, and   2
+                         the next job's request crosses to clk_sys and back through
+                         two synchronizers
+   register     10       csr_request is high for one csr_clk cycle, its answer is      3
+                         taken one csr_clk cycle later, and the next request crosses
+                         to clk_sys and back
+   core reset   10       the request changes only by register writes, each a frame of  4
+                         at least 84 byte times, or at the end of a run restart
+   grant        23       the decoder's front end holds a job from start_valid to its   6
+                         end cycle, at least F = 21 cycles, and the arbiter never
+                         grants in two cycles in a row
+   result port  32       one span at a time                                            8
+   completion   1        runs of at most 16 (below)                                    59
+   ===========  =======  ============================================================  ====
+
+A records-dropped record waits at most 10 cycles. Over a run of 16
+completions in consecutive cycles the kinds ahead write at most 14 records,
+so the queue holds at most 15, and a completion that finds 15 ahead of it is
+written within 59 cycles. The tracker has 16 entries, so a longer run would
+need an entry whose record has left the result port to take a new job and
+complete it within the run. The chip testbench measures the spacing of
+every kind and the longest completion run in every test, and fails on a
+spacing below table 16.3 or a run above 16.
+
+A place keeps only the low 8 bits of its event's cycle, and the record takes
+the upper bits of the cycle count when it is written, one less when the
+stamp is above the count's low byte. This holds while every record is
+written within 255 cycles of its event. Trace capture therefore takes no
+event once its places have been busy for 128 cycles in a row, which the
+waits above never reach, so a record is written at most 128 + 23 + 31 = 182
+cycles after its event (23 records can be held, and a span's record carries
+its first cycle). It also takes no event while the trace FIFO has 32 places
+free or fewer (23 held, 7 of one cycle and 2 for the late pointer), so a
+held record never meets a full FIFO. Events dropped for either reason count
+as dropped for a full place.
 
 Core reset
 ----------
@@ -144,22 +219,26 @@ The core reset alone is asserted and released on clk_core edges. The core
 reset request, from SYS_CONTROL.CORE_RESET or a run restart, is a sys flop.
 It passes a two-flop synchronizer on clk_core into one flop, the core hold
 flop, which also takes the chip reset asynchronously. The core hold flop
-drives rst_core_n and is the flop that trace capture samples for its core
-reset records, so the cycle of each record is the cycle in which rst_core_n
-changes. rst_core_n is low from the cycle of an assertion record and high
-from the cycle of a release record. No bridge follows the flop, because a
-bridge would release the core two cycles after its record. Every unit of the
-core then follows by its fan-out stage (section 3).
+drives rst_core_n of verify_core with no flop between, and it is the flop
+that trace capture samples for its core reset records. rst_core_n therefore
+changes just after the clk_core edge that begins the cycle of the record,
+and has its new value in exactly that cycle. It is low from the cycle of an
+assertion record and high from the cycle of a release record. The fan-out
+stages of the core take it as an asynchronous clear, so every core unit is
+in reset from the cycle of the assertion record through the cycle of the
+release record, and leaves reset in the cycle after it (section 3). The
+host's core-side handshakes are reset from rst_core_n too, so job_valid,
+csr_request and res_ready are low from the cycle of the assertion record,
+and the host's sides of the core ports leave reset three cycles after the
+release record. The chip testbench compares every core reset record with
+the cycle in which verify_core's rst_core_n changes, in every test that
+reads the trace, and checks in every cycle that the three signals are low
+while rst_core_n is low.
 
-The chip reset stays asynchronous. When it ends, the core hold flop and
-trace capture leave reset through synchronizers of their own. rst_core_n
-rises at the third clk_core edge after the chip reset clears, the edge at
-which trace capture is released (table 3.1), and either synchronizer can
-take one edge more. A window that starts at the chip reset can therefore
-begin with the core already out of reset and without a release record.
-Replay refuses such a window, and the host program starts every logged run
-with a run restart, whose window start record always shows the core in
-reset (section 18).
+The chip reset stays asynchronous, and the core hold flop is held in reset
+by it. After the chip reset the hold flop also waits for the fan-out stage
+of trace capture, so the window that starts at the chip reset has the core
+in reset in cycle 0 and its release record in cycle 1 or later.
 
 No core output may depend on the content of a memory written before the
 core's reset. Replay starts every window from memories whose content is
@@ -171,8 +250,10 @@ BUILD_ID
 BUILD_ID identifies the RTL of an image. It is the first 16 hexadecimal
 digits of the SHA-1 of the chip's RTL sources, concatenated in the order in
 which the flow reads them, which are the inputs of the synthesis content key
-without the synthesis script. The flow sets it as the BUILD_ID parameter of
-verify_top, so the sources themselves never hold it. BUILD_ID_LOW and
+without the synthesis script (RTL_KEY of the flow). The flow sets it as the
+BUILD_ID parameter of verify_top in full and CI synthesis, in the chip
+testbench and in the netlist testbench, so the sources themselves never hold
+it. BUILD_ID_LOW and
 BUILD_ID_HIGH (Interfaces, table 3.3) give bits 31:0 and 63:32, and the
 window start record carries bits 31:0. The chip testbench is built with
 BUILD_ID set by the same rule, so a trace from a simulation carries the key
@@ -202,10 +283,10 @@ REGISTER records come one per core register access. The host program keeps
 one register request outstanding, and a round trip takes at least a minimum
 frame each way (84 byte times, 0.672 us), so they come at most 744,048
 times a second even with no host turnaround. A register frame also takes the place on the
-link of a job frame that would give more records, so table 16.3 leaves them
+link of a job frame that would give more records, so table 16.4 leaves them
 out.
 
-The link cases of table 16.3 take jobs at line rate. A chunk of c bytes
+The link cases of table 16.4 take jobs at line rate. A chunk of c bytes
 takes 54 + c byte times on the wire (preamble 8, Ethernet header 14, protocol
 header 16, FCS 4, gap 12), and at least 84 because a frame is padded to 64
 bytes (Interfaces, table 3.2). The core cases take six engines at one byte a
@@ -214,7 +295,7 @@ table 6.3, so 588 bytes is the shortest job at 300 MB/s. The normal figure
 counts four records per job with res_ready steady, and the worst figure
 counts three records per job with RESULT_PORT records at their bound.
 
-.. table:: Table 16.3 Trace record rates
+.. table:: Table 16.4 Trace record rates
 
    =================  =========  =========  =========  ==========  =========  ==========  ===========
    Case               Job bytes  Jobs/s     Normal     Normal      Worst      Worst       Worst trace
@@ -263,51 +344,11 @@ CORE_RESET record shares its cycle with a RESULT_PORT record at most, because
 the taps are tracker flops held in reset from the cycle in which rst_core_n
 falls, and the host's core side holds job_valid and csr_request low while the
 core is in reset (section 3). Six records can therefore meet in one cycle: a
-GRANT, a COMPLETION, a RETRY, a JOB, a REGISTER and a RESULT_PORT record. The
-FIFO takes one record a cycle, so five of them wait. Table 16.4 gives the
-closest spacing of two events of one kind, which sets how such a burst goes
-on.
-
-.. table:: Table 16.4 Closest events of one kind
-
-   ===========  ==============  ==============================================================
-   Event        Spacing         Set by
-   ===========  ==============  ==============================================================
-   grant        22 cycles       the decoder fill of F + 1 cycles that every job pays
-                                (section 6)
-   completion   1 cycle         the tracker queues one outcome a cycle, and outcomes fixed at
-                                done events can follow each other while entries hold them
-   retry        5 cycles        the dispatcher takes a retry, reads at least one staging word
-                                through reader 1 with two cycles of latency, and settles for a
-                                cycle before it takes the next
-   JOB          6 cycles        the header, one data word and the job handshake round trip
-                                through two-flop synchronizers each way (table 4.1)
-   REGISTER     67 cycles       one register round trip, two minimum frames on the link
-   RESULT_PORT  32 cycles       one span
-   ===========  ==============  ==============================================================
-
-Only completions can come in consecutive cycles. A completion and a retry
-each belong to a tracker entry, and the granted job holds one more, so at
-most 15 of them can come in the cycle of the meeting and the cycles after
-it before new jobs take entries. The worst burst is then a COMPLETION in
-every cycle with a RETRY every 5 cycles and a JOB every 6. It brings 20
-records in 12 cycles (12 completions, 3 retries, 2 jobs and the grant,
-register and result port records of the first cycle).
-
-Trace capture writes each event into its holding place at the clk_core edge
-that ends the event's cycle. At each later edge it passes one held record
-into the trace FIFO, taking the kinds in the order RESULT_PORT, CORE_RESET,
-REGISTER, JOB, RETRY, GRANT and COMPLETION, and a records-dropped record only
-when no record is held. In the burst, 11 of the 20 records have entered the
-FIFO by the twelfth edge, so 9 are held. Each kind ahead of completions
-waits behind fewer records than its spacing in table 16.4 allows cycles, so
-its place is empty again before its next event, and a CORE_RESET record
-follows the one before it by at least a register round trip. A retry, for
-example, waits behind at most a result port, a register and a job record.
-These kinds
-therefore have one holding place each, and every other held record is a
-completion. Completions have ten places. Nine can be held at once with the
-spacings of table 16.4, and ten if jobs came every 5 cycles.
+GRANT, a COMPLETION, a RETRY, a JOB, a REGISTER and a RESULT_PORT record.
+Only completions can follow each other in consecutive cycles, so the worst
+burst is a completion in every cycle with the other kinds at their shortest
+spacings of table 16.3, and the holding places of that table take it without
+a drop.
 
 Window size
 -----------
