@@ -870,7 +870,8 @@ and a row that no test or run covers yet says so.
        as read. Section 17 changed (Runs).
      - host-program-sim runs three processes one after the other on one
        chip bench, and the third must start at the second's last accepted
-       number plus one and stream offset. host-unit link_reset_state takes
+       number plus one and stream offset, and each trace must replay in
+       agreement. host-unit link_reset_state takes
        numbers and an offset far from the state machine's own, and
        session_stored_register_response and session_stored_trace_response
        an earlier process's stored response. A board 40,000 jobs and
@@ -893,8 +894,8 @@ and a row that no test or run covers yet says so.
        after it. Sections 16 and 17 changed.
      - host-program-sim: the chip bench sets CORE_RESET while a run process
        sends jobs, and the next process must clear it, acknowledge the
-       records of the two jobs left in the job buffers without a check and
-       pass. The replay of that run is not yet covered.
+       records of the two jobs left in the job buffers without a check, pass
+       and replay in agreement.
    * - 57
      - A core reset alone with jobs in the core ends them, and whole records
        still in the result FIFO are lost with them, which ones depending on
@@ -912,7 +913,8 @@ and a row that no test or run covers yet says so.
      - host-program-sim: the faults run makes seven faults and a core reset
        on an idle core, and the first process of the sequence run, whose
        jobs a core reset in mid-run ends, must fail on the jobs without a
-       record. The CI replay run of section 18 is planned.
+       record and replay in agreement. The CI replay run of section 18 is
+       planned.
    * - 58
      - Table 16.2 recorded csr_address bits 11:0, which fit the host's
        12-bit word address of table 3.5 of Interfaces, while verify_core
@@ -927,8 +929,11 @@ and a row that no test or run covers yet says so.
      - low
      - The REGISTER record carries the core's byte address in byte 8, and
        replay drives it as recorded. Sections 16 and 18 changed.
-     - not yet covered; the fault of the CI replay run of section 18
-       (planned)
+     - not yet covered. Trace capture still records the host's word
+       address in byte 8 (0x09 for FAULT_ARM), and the trace of the faults
+       run of host-program-sim, replayed by hand, differs at the completion
+       of the COMPARE_PARITY job (code 20 on the board, 00 in replay). The
+       fault of the CI replay run of section 18 is planned.
    * - 59
      - Replay checked BUILD_ID but not the run. Given the trace of one run
        and the log of another on the same image, it reports a difference at

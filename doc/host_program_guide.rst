@@ -298,7 +298,7 @@ TRACE_READ, the runs are given --allow-absent and show them on ABSENT lines.
    ===========  ======  ===========================================================================
    status       none    SYS_ID and CORE_ID read and checked, every counter read
    loss         48      every record against the model and zlib through a 100 us link loss at
-                        260 us, at least one LINK_EVENT after the first job, job chunks sent
+                        220 us, at least one LINK_EVENT after the first job, job chunks sent
                         again by the program and result bytes sent again by the board
    faults       40      the seven faults of table 4.1 and a core reset, then the trace read
                         through the register window and decoded
@@ -316,7 +316,8 @@ TRACE_READ, the runs are given --allow-absent and show them on ABSENT lines.
                         without a record; the second must clear CORE_RESET, acknowledge the
                         records of the two jobs left in the job buffers and pass; the third must
                         start at the second's last accepted number plus one and stream offset,
-                        pass and read its trace at least 100 us after the run
+                        pass and read its trace at least 100 us after the run; the trace of each
+                        of the three must replay in agreement (talavera-replay)
    ===========  ======  ===========================================================================
 
 The logs of the loss and faults runs are then inflated by

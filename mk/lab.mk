@@ -61,10 +61,11 @@ host-program-early: model-lib
 # jobs, so it must fail on the jobs left without a record. The second must
 # clear CORE_RESET and see the two jobs left in the job buffers done before
 # it starts, and the third must start at the second's sequence number and
-# stream offset and read its trace at least 100 us after the run.
+# stream offset and read its trace at least 100 us after the run. The trace
+# of each of the three must replay in agreement with its log.
 # RUN_RESTART, SYS_RUN, BUILD_ID and TRACE_READ are reported absent until the
 # RTL has them.
-host-program-sim: host-program host-program-early system-build
+host-program-sim: host-program host-program-early system-build replay-build
 	rm -rf $(LAB_BUILD)
 	mkdir -p $(LAB_BUILD)
 	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) early -- \
@@ -72,14 +73,14 @@ host-program-sim: host-program host-program-early system-build
 	  --log $(LAB_BUILD)/early.run --trace $(LAB_BUILD)/early.trace --register-window & early=$$!; \
 	$(LAB_SEQUENCE) $(LAB_BENCH) $(LAB_BUILD) sequence +socket_core_reset_at_us=150 \
 	  -- stopped $(LAB_PROGRAM) run $(LAB_LINK) --wait 300 $(LAB_JOBS) --count 32 --allow-absent \
-	     --log $(LAB_BUILD)/stopped.run \
+	     --log $(LAB_BUILD)/stopped.run --trace $(LAB_BUILD)/stopped.trace --register-window \
 	  -- resumed $(LAB_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 12 --first-id 0x200 --allow-absent \
-	     --log $(LAB_BUILD)/resumed.run \
+	     --log $(LAB_BUILD)/resumed.run --trace $(LAB_BUILD)/resumed.trace --register-window \
 	  -- next $(LAB_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 12 --first-id 0x300 --allow-absent \
 	     --log $(LAB_BUILD)/next.run --trace $(LAB_BUILD)/next.trace --register-window & sequence=$$!; \
 	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) status -- \
 	  $(LAB_PROGRAM) status $(LAB_LINK) --allow-absent & status=$$!; \
-	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) loss +link_loss_at_us=260 +link_loss_us=100 -- \
+	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) loss +link_loss_at_us=220 +link_loss_us=100 -- \
 	  $(LAB_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 48 --expect-link-events 1 --allow-absent \
 	  --log $(LAB_BUILD)/loss.run & loss=$$!; \
 	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) faults -- \
@@ -120,6 +121,11 @@ host-program-sim: host-program host-program-early system-build
 	grep -F "$$(cat $(LAB_BUILD)/resumed.end)" $(LAB_BUILD)/next.log
 	awk '/^trace: TRACE_WRITE .* us after the last record/ { found = 1; for (i = 1; i < NF; i++) \
 	  if ($$(i + 1) == "us" && $$i + 0 < 100) exit 1 } END { exit !found }' $(LAB_BUILD)/next.log
+	for step in stopped resumed next; do \
+	  $(REPLAY_BIN) $(LAB_BUILD)/$$step.run $(LAB_BUILD)/$$step.trace > $(LAB_BUILD)/$$step.replay || \
+	    { tail -n 2 $(LAB_BUILD)/$$step.replay; exit 1; }; \
+	  grep "^REPLAY AGREES: .*, 0 log records after the window$$" $(LAB_BUILD)/$$step.replay; \
+	done
 	grep -m 2 "RECORD CHECK FAILED" $(LAB_BUILD)/plant.log
 	grep -E "^trace: TRACE_WRITE .* read [0-9.]+ us after" $(LAB_BUILD)/early.log
 	grep -E "^CHECK FAILED: (TRACE_WRITE moved|[0-9]+ stream records without a completion record)" $(LAB_BUILD)/early.log

@@ -67,6 +67,37 @@ The early run of host-program-sim keeps the first of these plants on an
 8-job run. On the recorder RTL, REGISTER records of the counter reads join
 the FIFO, and that run has not been made here.
 
+## With the recorder RTL
+
+The figures above are from the RTL before the boundary recorder, which had
+no RUN_RESTART. After main's merge of the recorder RTL (run restart, SYS_RUN
+and BUILD_ID, TRACE_READ still absent), the runs of host-program-sim give
+the following. In the sequence run the second process starts at sequence
+10 and acknowledges 728 bytes of the first's records without a check, and
+the trace of each of the three processes replays in agreement:
+
+    REPLAY AGREES: window of 4758 cycles, 2 grants, 5 completions, 0 retries, 5 record ends, 5 records, 0 log records after the window
+    REPLAY AGREES: window of 7805 cycles, 8 grants, 12 completions, 0 retries, 12 record ends, 12 records, 0 log records after the window
+    REPLAY AGREES: window of 7923 cycles, 9 grants, 12 completions, 0 retries, 12 record ends, 12 records, 0 log records after the window
+
+The second window holds only its own twelve JOB records, because the two
+buffered jobs of the first process were done before the restart. The early
+run still fails on the planted read (TRACE_WRITE moved from 0000007c to
+00000090). The loss run's link loss at 260 us found no result bytes in
+flight on this RTL (0 repeated result bytes with the program at main and
+with this one), so it moved to 220 us, where the program sends 2 job chunks
+again and the board 504 result bytes.
+
+The trace of the faults run, replayed by hand, differs at the completion of
+the COMPARE_PARITY job, with the program at main as with this one:
+
+    REPLAY DIFFERS at cycle 7024: completion code, board 20, replay 00
+
+Trace capture records the host's word address in byte 8 of a REGISTER
+record (09 for FAULT_ARM), where section 16 gives the core's byte address
+(24), so replay writes no fault. That is left to the recorder RTL and is
+not part of any CI run here.
+
 ## Capacity
 
 At line rate 4 KB jobs arrive at 28,989 a second, 34.5 us each. One thread
