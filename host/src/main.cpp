@@ -1426,11 +1426,12 @@ double LineByteTimes(size_t frame_bytes) { return double(std::max(frame_bytes, k
 // machine is left out. A host keeps line rate when the rest takes less time
 // than the line needs for the busier direction.
 int CommandCapacity(const Options& options) {
+  using Clock = std::chrono::steady_clock;
   const JobSource source(options);
   JobMaker maker(source, options.threads);
   RecordChecker checker;
   Verdict verdict;
-  const auto start = std::chrono::steady_clock::now();
+  const auto start = Clock::now();
   double job_line = 0, result_line = 0;
   uint64_t job_frames = 0, result_frames = 0, job_bytes = 0;
   Bytes stream;
@@ -1455,7 +1456,6 @@ int CommandCapacity(const Options& options) {
   };
 
   // Time waiting for the job threads, and time standing in for the board
-  using Clock = std::chrono::steady_clock;
   Clock::duration waiting{}, board{};
   for (size_t i = 0; i < source.count(); ++i) {
     const auto asked = Clock::now();
@@ -1463,7 +1463,8 @@ int CommandCapacity(const Options& options) {
     waiting += Clock::now() - asked;
     const bool zlib = job.format == verify_model::Format::Zlib;
     for (unsigned chunk = 0; chunk < JobChunks(job.source.size()); ++chunk) {
-      const std::vector<uint8_t> wire = EncodeFrame(MakeJobChunk(uint16_t(i + 1), job.identifier, zlib, job.source, chunk));
+      const std::vector<uint8_t> wire =
+          EncodeFrame(MakeJobChunk(uint16_t(i + 1), job.identifier, zlib, job.source, chunk));
       job_frames++;
       job_line += LineByteTimes(wire.size());
     }
