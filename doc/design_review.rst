@@ -911,10 +911,10 @@ and a row that no test or run covers yet says so.
        without a record fails the run. The reset against a job in transfer
        is left to the chip test of row 51. Section 17 changed.
      - host-program-sim: the faults run makes seven faults and a core reset
-       on an idle core, and the first process of the sequence run, whose
-       jobs a core reset in mid-run ends, must fail on the jobs without a
-       record and replay in agreement. The CI replay run of section 18 is
-       planned.
+       on an idle core and replays in agreement, and the first process of
+       the sequence run, whose jobs a core reset in mid-run ends, must fail
+       on the jobs without a record and replay in agreement. The CI replay
+       run of section 18, with a link loss in the same run, is planned.
    * - 58
      - Table 16.2 recorded csr_address bits 11:0, which fit the host's
        12-bit word address of table 3.5 of Interfaces, while verify_core
@@ -929,11 +929,11 @@ and a row that no test or run covers yet says so.
      - low
      - The REGISTER record carries the core's byte address in byte 8, and
        replay drives it as recorded. Sections 16 and 18 changed.
-     - not yet covered. Trace capture still records the host's word
-       address in byte 8 (0x09 for FAULT_ARM), and the trace of the faults
-       run of host-program-sim, replayed by hand, differs at the completion
-       of the COMPARE_PARITY job (code 20 on the board, 00 in replay). The
-       fault of the CI replay run of section 18 is planned.
+     - host-program-sim replays the trace of its faults run, whose seven
+       faults are armed through REGISTER records, in agreement. Before trace
+       capture took the core's byte address, that replay differed at the
+       completion of the COMPARE_PARITY job (code 20 on the board, 00 in
+       replay).
    * - 59
      - Replay checked BUILD_ID but not the run. Given the trace of one run
        and the log of another on the same image, it reports a difference at
@@ -983,9 +983,9 @@ and a row that no test or run covers yet says so.
        command can do during another process's run, fails that run on the
        record it changes. Section 17 changed.
      - host-program-sim: the faults run arms each of the seven faults on an
-       idle core, checks the record of the job sent alone after it and
-       requires FAULT_ARM to read 0. A fault armed with jobs in the core and
-       the fault of the CI replay run of section 18 are not yet covered.
+       idle core, checks the record of the job sent alone after it, requires
+       FAULT_ARM to read 0 and replays in agreement. A fault armed with jobs
+       in the core is not yet covered.
    * - 63
      - Section 17 sized the program for about 82,000 frames a second each
        way. 4 KB jobs at line rate need 115,955 job frames a second (1078

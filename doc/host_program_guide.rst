@@ -298,10 +298,10 @@ TRACE_READ, the runs are given --allow-absent and show them on ABSENT lines.
    ===========  ======  ===========================================================================
    status       none    SYS_ID and CORE_ID read and checked, every counter read
    loss         48      every record against the model and zlib through a 100 us link loss at
-                        220 us, at least one LINK_EVENT after the first job, job chunks sent
+                        330 us, at least one LINK_EVENT after the first job, job chunks sent
                         again by the program and result bytes sent again by the board
    faults       40      the seven faults of table 4.1 and a core reset, then the trace read
-                        through the register window and decoded
+                        through the register window, decoded and replayed in agreement
    burst        8       the trace read in TRACE_READ bursts and compared word by word with a
                         read through the register window
    plant        8       the second RESULT_DATA frame changed after the FCS, which must fail

@@ -62,7 +62,8 @@ host-program-early: model-lib
 # clear CORE_RESET and see the two jobs left in the job buffers done before
 # it starts, and the third must start at the second's sequence number and
 # stream offset and read its trace at least 100 us after the run. The trace
-# of each of the three must replay in agreement with its log.
+# of each of the three, and that of the faults run, must replay in agreement
+# with its log.
 # RUN_RESTART, SYS_RUN, BUILD_ID and TRACE_READ are reported absent until the
 # RTL has them.
 host-program-sim: host-program host-program-early system-build replay-build
@@ -80,7 +81,7 @@ host-program-sim: host-program host-program-early system-build replay-build
 	     --log $(LAB_BUILD)/next.run --trace $(LAB_BUILD)/next.trace --register-window & sequence=$$!; \
 	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) status -- \
 	  $(LAB_PROGRAM) status $(LAB_LINK) --allow-absent & status=$$!; \
-	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) loss +link_loss_at_us=220 +link_loss_us=100 -- \
+	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) loss +link_loss_at_us=330 +link_loss_us=100 -- \
 	  $(LAB_PROGRAM) run $(LAB_LINK) $(LAB_JOBS) --count 48 --expect-link-events 1 --allow-absent \
 	  --log $(LAB_BUILD)/loss.run & loss=$$!; \
 	$(LAB_RUN) $(LAB_BENCH) $(LAB_BUILD) faults -- \
@@ -121,7 +122,7 @@ host-program-sim: host-program host-program-early system-build replay-build
 	grep -F "$$(cat $(LAB_BUILD)/resumed.end)" $(LAB_BUILD)/next.log
 	awk '/^trace: TRACE_WRITE .* us after the last record/ { found = 1; for (i = 1; i < NF; i++) \
 	  if ($$(i + 1) == "us" && $$i + 0 < 100) exit 1 } END { exit !found }' $(LAB_BUILD)/next.log
-	for step in stopped resumed next; do \
+	for step in stopped resumed next faults; do \
 	  $(REPLAY_BIN) $(LAB_BUILD)/$$step.run $(LAB_BUILD)/$$step.trace > $(LAB_BUILD)/$$step.replay || \
 	    { tail -n 2 $(LAB_BUILD)/$$step.replay; exit 1; }; \
 	  grep "^REPLAY AGREES: .*, 0 log records after the window$$" $(LAB_BUILD)/$$step.replay; \

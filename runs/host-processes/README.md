@@ -85,18 +85,23 @@ buffered jobs of the first process were done before the restart. The early
 run still fails on the planted read (TRACE_WRITE moved from 0000007c to
 00000090). The loss run's link loss at 260 us found no result bytes in
 flight on this RTL (0 repeated result bytes with the program at main and
-with this one), so it moved to 220 us, where the program sends 2 job chunks
-again and the board 504 result bytes.
+with this one). Main moved it to 330 us, where this program also sees the
+board send result bytes again (2 job chunks and 880 result bytes sent
+again).
 
-The trace of the faults run, replayed by hand, differs at the completion of
-the COMPARE_PARITY job, with the program at main as with this one:
+The trace of the faults run first replayed with a difference at the
+completion of the COMPARE_PARITY job, with the program at main as with this
+one:
 
     REPLAY DIFFERS at cycle 7024: completion code, board 20, replay 00
 
-Trace capture records the host's word address in byte 8 of a REGISTER
-record (09 for FAULT_ARM), where section 16 gives the core's byte address
-(24), so replay writes no fault. That is left to the recorder RTL and is
-not part of any CI run here.
+Trace capture then recorded the host's word address in byte 8 of a
+REGISTER record (09 for FAULT_ARM), where section 16 gives the core's byte
+address (24), so replay wrote no fault. Main's RTL now records the byte
+address, and the faults run replays in agreement, so host-program-sim
+requires it:
+
+    REPLAY AGREES: window of 53329 cycles, 32 grants, 40 completions, 4 retries, 42 record ends, 40 records, 0 log records after the window
 
 ## Capacity
 
