@@ -18,7 +18,7 @@ Result stream offset o is held at ring address o mod RING_BYTES. RING_BYTES is
 2^25 on the board, and is a synthesis parameter so that tests can fill a
 small ring. The ring write pointer moves only when a whole record has been
 written, and returns to the record's start on res_abort. Trace records are
-written in order from the start of the trace region and wrap at its end.
+written in order from the start of the trace region and stop at its end.
 
 A 24-bit word address splits into column (bits 8:0), bank (bits 10:9) and
 row (bits 23:11). Each 2 KB block of the address space is therefore one row
@@ -237,19 +237,16 @@ records (8 EBR). The trace writer writes whole records, 16 at a time when 16
 are waiting, or all that are waiting once the oldest has waited 4096 clk_sys
 cycles (32.8 us). A command never crosses a row, so it may carry fewer than
 16 records. The trace write pointer (TRACE_WRITE) counts words from the start
-of the trace region, moves at the end of each command, and wraps from the
-last word of the region to 0, which sets the wrap flag until the next chip
-reset.
+of the trace region and moves at the end of each command. Once the last word
+of the region is written, TRACE_WRITE.REGION_FULL is set and the writer
+discards records until a window start record, which it writes at word 0
+(section 16). While a run restart waits, the writer takes each record as it
+arrives, in a command of its own.
 
-Trace capture never holds the core. Each of the three event kinds (grant,
-completion, retry) has one pending record. A pending record is written into
-the FIFO when the FIFO is not full, grants first, then completions, then
-retries. An event that finds its kind's record still pending is dropped and
-counted. The count is written as a records-dropped record (event 0F) in the
-first cycle with room in the FIFO and no event record pending, carries the
-number dropped since the previous such record, and saturates at 65,535.
-The timestamp counts clk_core cycles from the release of the chip reset and
-is not cleared by the core reset alone.
+Trace capture never holds the core. Its holding places, their order and the
+records-dropped record are given in section 16. The timestamp counts
+clk_core cycles from the window start, at the release of the chip reset or
+at a run restart, and is not cleared by the core reset alone.
 
 Bus turnaround
 --------------
@@ -282,12 +279,13 @@ drives from sT + tCO(min), which needs s of at least 5 (4.2 ns at s = 5,
 
 Table 11.8 gives the idle time of DQ at each of the controller's shortest
 spacings, by calculation and in the two testbenches that check it. The unit
-bench (make top-sdram-sim) issues each case at its shortest spacing and
-fails on any other spacing. Its pin cells have a fixed tCO of 3.0 ns and no
-pin spread, so its idle times lie 1.9 ns (READ) and 0.9 ns (WRITE) above the
-calculation. The chip bench runs at the slow corner of section 12, and its
-sdram_turnaround test must see a ring READ 4 clocks after a ring WRITE. Both
-fail on any clock in which the FPGA and the device drive DQ together.
+bench (make top-sdram-sim) drives the client ports directly, issues each case
+at its shortest spacing and fails on any other spacing. Its pin cells have a
+fixed tCO of 3.0 ns and no pin spread, so its idle times lie 1.9 ns (READ)
+and 0.9 ns (WRITE) above the calculation. The chip bench runs at the slow
+corner of section 12, and its sdram_turnaround test must see a ring READ 4
+clocks after a ring WRITE. Both fail on any clock in which the FPGA and the
+device drive DQ together.
 
 .. table:: Table 11.8 DQ idle time at the shortest spacing
 
@@ -299,12 +297,19 @@ fail on any clock in which the FPGA and the device drive DQ together.
    READ after WRITE, other row       7       68.6 ns      70.5 ns     not seen
    READ after WRITE, refresh         18      156.6 ns     158.5 ns    not seen
    WRITE after READ                  5       4.2 ns       5.1 ns      4.5 ns
+   ring READ after trace WRITE       4       44.6 ns      46.5 ns     not seen
    ================================  ======  ===========  ==========  ==========
 
 The chip bench figures are least values over a whole test, so only the
-shortest case of each direction shows in them. A ring READ 4 clocks after a
-trace WRITE is seen in longer traffic but is not required, because the host
-cannot force it. The ring reader fetches a record as soon as its last word
-is written and the trace writer yields to it, so a trace WRITE is mostly
-followed by a ring WRITE, and a ring READ meets the end of a trace WRITE
-only by chance. The figures are from runs/sdram-turnaround, commit f15c4ce.
+shortest case of each direction shows in them. In the chip bench the host
+cannot force a ring READ 4 clocks after a trace WRITE. The ring reader
+fetches a record as soon as its last word is written and the trace writer
+yields to it, so a trace WRITE is mostly followed by a ring WRITE, and a
+ring READ meets the end of a trace WRITE only by chance. The chip bench
+therefore reports the least spacing of a ring READ after a trace WRITE but
+does not require it. The unit bench reaches the case on purpose. The ring
+reader outranks the trace writer, so the bench presents the ring READ once
+the controller has taken the trace WRITE, and the READ follows the write's
+last word at the shortest spacing, with the row open in its bank. The
+figures are from runs/sdram-turnaround, commit f15c4ce, and those of the
+trace case from commit 17f5a36.

@@ -49,7 +49,7 @@ module tb_hif;
   bit   csr_stall = 0;
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) csr_phase <= 1'b0;
-    else if (!csr_stall) csr_phase <= ~csr_phase;
+    else csr_phase <= !csr_stall && !csr_phase;
 
   // ==========================================================================
   // Device under test
@@ -116,7 +116,8 @@ module tb_hif;
     .trace_read_link_command_valid (l3_cv), .trace_read_link_command (l3_c),
     .trace_read_link_command_credit (l3_cc), .trace_read_link_read_valid (l3_rv),
     .link_read_data (link_read_data),
-    .trace_write_pointer (trace_write_pointer), .trace_wrapped (trace_wrapped),
+    .trace_write_pointer (trace_write_pointer), .trace_region_full (trace_wrapped),
+    .trace_restart_done (1'b0), .trace_restart_toggle (), .trace_restart_waiting (), .run_number (),
     .link_up (link_up)
   );
 
