@@ -169,7 +169,7 @@ system-trace-plant: system-build
 	$(call SYSTEM_TRACE_PLANT,word,TEST CHECK FAILED: [0-9]* words by TRACE_READ and [0-9]* through the window differ)
 	$(call SYSTEM_TRACE_LINE,TEST CHECK FAILED: TRACE_READ word 1 is [0-9a-f]*$(comma) the SDRAM holds)
 	$(call SYSTEM_TRACE_LINE,TEST CHECK FAILED: TRACE_READ: 1 of [0-9]* words differ from the SDRAM)
-	$(call SYSTEM_TRACE_LINE,TEST CHECK FAILED: [0-9]* grant and [0-9]* completion records in)
+	$(call SYSTEM_TRACE_LINE,TEST CHECK FAILED: [0-9]* records of known kinds$(comma) [0-9]* completions and)
 	$(call SYSTEM_TRACE_LINE,TEST CHECK FAILED: TRACE_READ across a row word 500 is)
 	$(call SYSTEM_TRACE_LINE,TEST CHECK FAILED: 1 of words 496 to 527 by TRACE_READ and through the window differ)
 	$(call SYSTEM_TRACE_PLANT,short,HOST CHECK FAILED: TRACE_DATA of [0-9]* words at)

@@ -596,7 +596,7 @@
     logic [31:0] pointer, value;
     logic [31:0] burst[$], part[$], window[$];
     real         round_trip_ns, window_ns;
-    int          length, events, completions, differ;
+    int          length, events, completions, jobs, differ;
 
     bring_up();
     for (int n = 0; n < 8; n++) void'(add_job(100 + 300 * n, n % 3));
@@ -620,17 +620,21 @@
                              window.size()));
     compare_trace("TRACE_READ", 0, burst);
 
-    // The written trace holds a grant for every decoded job and a
-    // completion for each of the eight
+    // The written trace holds records of known kinds only, no drop among
+    // them, and a completion and a job record for each of the eight jobs
     events = 0;
     completions = 0;
+    jobs = 0;
     for (int r = 0; r + 3 < burst.size(); r += 4) begin
-      events += burst[r + 1][23:16] == 8'h01 || burst[r + 1][23:16] == 8'h02;
-      completions += burst[r + 1][23:16] == 8'h02;
+      logic [7:0] event_type;
+      event_type = burst[r + 1][23:16];
+      events += event_type inside {8'h01, 8'h02, 8'h03, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14};
+      completions += event_type == 8'h02;
+      jobs += event_type == 8'h11;
     end
-    if (events != length / 4 || completions != 8)
-      fail("TEST", $sformatf("%0d grant and %0d completion records in %0d words", events - completions,
-                             completions, length));
+    if (events != length / 4 || completions != 8 || jobs != 8)
+      fail("TEST", $sformatf("%0d records of known kinds, %0d completions and %0d jobs in %0d words", events,
+                             completions, jobs, length));
 
     // 256 words across the row at word 512, and the same words at its ends
     // through the window
