@@ -266,11 +266,11 @@ board's own time, most of it the four SDRAM commands.
    ===================  =========  ==============  ===========  ================
    Request              Words      Round trip      Board time   Per word
    ===================  =========  ==============  ===========  ================
-   TRACE_READ           256        11,546 ns       2,442 ns     45.1 ns
+   TRACE_READ           256        11,658 ns       2,554 ns     45.5 ns
    REG_READ TRACE_DATA  1          1,481 ns        329 ns       1,481 ns
    ===================  =========  ==============  ===========  ================
 
-A full region of 2^23 words takes 32,768 TRACE_READ round trips, 0.378 s of
+A full region of 2^23 words takes 32,768 TRACE_READ round trips, 0.382 s of
 link and board time, and 8,388,608 register window round trips, 12.4 s. The
 host adds its own turnaround to every round trip. With an assumed host
 turnaround of 50 us, a full region is read back in 2.0 s by TRACE_READ and in

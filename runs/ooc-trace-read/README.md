@@ -4,45 +4,50 @@ The trace read adds TRACE_READ and TRACE_DATA frames to the host interface
 (specification, section 10, Host link protocol). A new unit, hif_trace_read,
 owns SDRAM client 3. It splits a request of up to 256 words into commands
 that end at 64-word boundaries and collects the words in a 256-word block
-RAM buffer, which is also the payload of the stored response. The register window's
-one-word reads now pass through the same unit. The transmitter sends the
-buffer as TRACE_DATA, after REG_RESPONSE and ahead of RESULT_DATA.
+RAM buffer, which is also the payload of the stored response. The register
+window's one-word reads now pass through the same unit. The transmitter
+sends the buffer as TRACE_DATA, after REG_RESPONSE and ahead of RESULT_DATA.
 
     make host-ooc HOST_SEED="1 2 3 4 5 6"
     make host-trace-read-ooc HOST_SEED="1 2"
 
 run yosys `synth_ecp5 -nowidelut` on hif_logic (or on hif_trace_read), then
 `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer
-static --freq 167 --seed N` with every clock at 167 MHz. The main branch was
-run from its own sources (commit d0a4ce9) in a build folder of its own, with
-the same commands.
+static --freq 167 --seed N` with every clock at 167 MHz. Main was run from
+its own sources (commits d0a4ce9 and 9f4e816), exported into a build folder
+of their own, with the same commands.
 
 ## Result
 
-hif_logic of commit de4d40d meets 167 MHz on every clock on all six seeds.
-Main meets it on three of them, so the same command fails there today
-(seed 2 at 164.83 MHz). The table gives clk_sys, the clock that limits both.
+The branch merged with main 9f4e816 (commit c89112f, whose RTL the later
+commits leave unchanged) meets 167 MHz on every clock on all six seeds, and
+main 9f4e816 on one of them. The table gives clk_sys, the clock that limits
+both.
 
 | Seed | Main clk_sys | Branch clk_sys | Branch clk_rx | Branch clk_core |
 |------|--------------|----------------|---------------|-----------------|
-| 1    | 180.60 MHz   | 177.46 MHz     | 239.18 MHz    | 232.99 MHz      |
-| 2    | 164.83 MHz   | 167.84 MHz     | 218.05 MHz    | 219.78 MHz      |
-| 3    | 159.87 MHz   | 180.28 MHz     | 243.01 MHz    | 209.47 MHz      |
-| 4    | 175.28 MHz   | 181.23 MHz     | 227.12 MHz    | 216.17 MHz      |
-| 5    | 170.10 MHz   | 175.75 MHz     | 221.93 MHz    | 194.55 MHz      |
-| 6    | 161.47 MHz   | 172.80 MHz     | 214.13 MHz    | 222.32 MHz      |
+| 1    | 153.92 MHz   | 174.52 MHz     | 246.73 MHz    | 230.79 MHz      |
+| 2    | 165.81 MHz   | 172.62 MHz     | 258.53 MHz    | 242.90 MHz      |
+| 3    | 164.45 MHz   | 174.92 MHz     | 244.98 MHz    | 252.21 MHz      |
+| 4    | 175.19 MHz   | 175.28 MHz     | 237.30 MHz    | 237.59 MHz      |
+| 5    | 158.20 MHz   | 176.34 MHz     | 263.09 MHz    | 236.91 MHz      |
+| 6    | 165.56 MHz   | 171.14 MHz     | 245.70 MHz    | 251.19 MHz      |
 
-    ooc: build/host/ooc/pnr-1.log: clk_core 232.99 MHz, clk_rx 239.18 MHz, clk_sys 177.46 MHz, 167.00 MHz needed
-    ooc: build/host/ooc/pnr-2.log: clk_core 219.78 MHz, clk_rx 218.05 MHz, clk_sys 167.84 MHz, 167.00 MHz needed
+    ooc: build/host/ooc/pnr-1.log: clk_core 230.79 MHz, clk_rx 246.73 MHz, clk_sys 174.52 MHz, 167.00 MHz needed
+    ooc: build/host/ooc/pnr-6.log: clk_core 251.19 MHz, clk_rx 245.70 MHz, clk_sys 171.14 MHz, 167.00 MHz needed
 
-No trace read path is the worst clk_sys path on any seed. Seed 2 ends in
-the ring writer's write credit (5.96 ns) and seed 6 in the credit counters
-of frame_rx. hif_trace_read alone reaches 187.41 and 185.84 MHz on seeds 1
-and 2.
+No trace read path is the worst clk_sys path on any seed. The worst paths
+end in the receive FIFO's block RAM output register (seed 1), the ring
+reader and the frame state of frame_tx (seeds 2 and 3), the credit counters
+of frame_rx (seeds 4 and 6) and the ring writer (seed 5). hif_trace_read
+alone reaches 187.41 and 185.84 MHz on seeds 1 and 2.
 
-The largest routed delays between domains lie between 0.94 ns (clk_rx to
-clk_sys, seed 3) and 3.19 ns (clk_sys to clk_core, seed 4), below the 8 ns
-bound of every crossing. The trace read adds no crossing.
+Before the merge, at de4d40d against main d0a4ce9, the branch also met
+every seed (167.84 to 181.23 MHz) and main three of six (159.87 to
+180.60 MHz).
+
+The largest routed delays between domains lie between 1.02 ns and 3.05 ns,
+below the 8 ns bound of every crossing. The trace read adds no crossing.
 
 ## Record
 
@@ -68,35 +73,39 @@ seed 3 (165.48 MHz). Routing is most of every failing path here, so one
 change can move a seed by 10 MHz either way, and the last steps were judged
 on six seeds.
 
-The chip bench times a TRACE_READ of 256 words at 11,546 ns from the first
+The chip bench times a TRACE_READ of 256 words at 11,658 ns from the first
 preamble byte of the request to the last FCS byte of the answer, and a
-register window read at 1,481 ns. The request takes 72 byte times on the line
-and the answer 1,066, which leaves 2,442 ns (305 sys cycles) in the board, of
-which four 64-word SDRAM commands take about 280 cycles.
+register window read at 1,481 ns. The request takes 72 byte times on the
+line and the answer 1,066, which leaves 2,554 ns (319 sys cycles) in the
+board, of which four 64-word SDRAM commands take about 280 cycles. Before
+the merge the same test gave 11,546 ns. The 112 ns between them equals 14
+sys cycles, the length of a refresh, but the cause was not traced.
 
 ## Resources
 
-Synthesis of hif_logic gives the following cells before and after.
+Synthesis of hif_logic gives the following cells on main 9f4e816 and on the
+branch merged with it.
 
 | Cell         | Main  | Branch |
 |--------------|-------|--------|
-| LUT4         | 2,894 | 3,178  |
-| CCU2C        | 726   | 751    |
-| TRELLIS_FF   | 3,768 | 4,004  |
+| LUT4         | 2,909 | 3,168  |
+| CCU2C        | 728   | 753    |
+| TRELLIS_FF   | 3,782 | 4,018  |
 | DP16KD       | 8     | 9      |
-| TRELLIS_COMB | 4,704 | 5,058  |
+| TRELLIS_COMB | 4,723 | 5,052  |
 
 hif_trace_read alone is 124 LUT4, 32 CCU2C, 185 TRELLIS_FF and one DP16KD
 (214 TRELLIS_COMB). The rest of the growth is the address and count
 multiplexers of the request path (hif_registers, 71 LUT4), the TRACE_DATA
 payload register and frame choice (hif_frame_tx, 79) and the frame checks
-(hif_frame_rx, 16), each synthesized alone.
+(hif_frame_rx, 16), each synthesized alone before the merge.
 
-On the whole chip, `make ci-synth ci-pack` packs 76,158 TRELLIS_COMB at
-de4d40d against 75,967 on main (+191), of the 76,948 that 92% allows, with
-34,875 TRELLIS_FF (+248) and 137 DP16KD (+1). The same command gave 76,284
-at a138649, whose host logic differs only in the quiet compare, so the quick
-synthesis moves by about a hundred cells between close netlists.
+On the whole chip, `make ci-synth ci-pack` packs 76,586 TRELLIS_COMB on the
+merged branch against 76,376 on main 9f4e816 (+210), of the 76,948 that 92%
+allows, with 35,061 TRELLIS_FF (+248) and 137 DP16KD (+1). Before the merge
+it gave 76,158 at de4d40d against 75,967 at d0a4ce9 (+191), and 76,284 at
+a138649, whose host logic differs from de4d40d only in the quiet compare, so
+the quick synthesis moves by about a hundred cells between close netlists.
 
 ## Not checked
 
@@ -105,5 +114,5 @@ link paths of client 3 and the placement of the new block RAM beside the
 host region are untimed. Hold was not examined out of context. The
 four-state chip run (top-xprop) passes but sends no TRACE_READ, and the
 netlist smoke test was not run. Seeds 1 to 6 of the out-of-context run are
-the only evidence that the margins hold, and seed 2 keeps 0.5%.
+the only evidence that the margins hold, and seed 6 keeps 2.5%.
 
