@@ -644,7 +644,7 @@ and a row that no test or run covers yet says so.
      - While a window is open the trace writer stops at the end of the
        region, and a record that finds it full ends the window as a drop
        does. A window holds 524,287 decoded or 699,049 expanded 4 KB jobs
-       (table 16.5), and TRACE_READ reads it back in 1.23 s, against about
+       (table 16.5), and TRACE_READ reads it back in 1.04 s, against about
        3 minutes through the register window (table 16.6). Section 11 and
        Interfaces still describe the wrap (row 48).
      - not yet covered; a chip test with a small trace region that fills, in

@@ -270,11 +270,8 @@ board's own time, most of it the four SDRAM commands.
    REG_READ TRACE_DATA  1          1,481 ns        329 ns       1,481 ns
    ===================  =========  ==============  ===========  ================
 
-A full region of 2^23 words takes 32,768 TRACE_READ round trips, 0.382 s of
-link and board time, and 8,388,608 register window round trips, 12.4 s. The
-host adds its own turnaround to every round trip. With an assumed host
-turnaround of 50 us, a full region is read back in 2.0 s by TRACE_READ and in
-7.2 minutes through the register window.
+Section 16 gives the read-back time of a full window from these figures
+(table 16.6).
 
 Model check
 -----------

@@ -375,15 +375,13 @@ record per 32 cycles. Table 16.5 gives the jobs of one window at line rate,
 
 The host program reads a full window, 2^23 words, with 32,768 TRACE_READ
 round trips of 256 words or with 8,388,608 reads of TRACE_DATA through the
-register window (section 17). The board side of each is taken from section
-11. The trace reader moves one word per command (table 11.7). With its two
-command credits returned 8 cycles after use (table 11.5) and a row open
-(table 11.3), it takes a command every 4 clk_sys cycles, and its first word
-reaches the client end 16 cycles after its command. 256 words then take
-1,040 cycles (8.32 us). A register read of TRACE_DATA is taken as 20 cycles
-(0.16 us), the 16 of its read and a few of the register logic. A request and
-a REG_RESPONSE are minimum frames of 84 byte times, and a TRACE_DATA frame of
-1024 bytes takes 1078 byte times (8.624 us).
+register window (section 17). The board side of each is the time measured
+in the chip testbench between the end of the request and the start of the
+answer (table 10.4), 2.554 us for a TRACE_READ of 256 words, which the
+trace reader moves in four SDRAM commands of 64 words, and 0.329 us for a
+register read of TRACE_DATA. A request and a REG_RESPONSE are minimum frames
+of 84 byte times with their gap, and a TRACE_DATA frame of 1024 bytes takes
+1078 byte times (8.624 us).
 
 The host turnaround, from the end of a frame from the board to the start of
 the next request on the wire, is assumed to be 20 us for a program on a raw
@@ -394,14 +392,14 @@ socket. It has not been measured. Table 16.6 gives the read-back time.
    ===============  ===========  ========  ========  ========  ===============  ==========  ===========
    Path             Round trips  Request   Board     Response  Host (assumed)   Round trip  Full window
    ===============  ===========  ========  ========  ========  ===============  ==========  ===========
-   TRACE_READ       32,768       0.672 us  8.32 us   8.624 us  20 us            37.6 us     1.23 s
-   register window  8,388,608    0.672 us  0.16 us   0.672 us  20 us            21.5 us     180 s
+   TRACE_READ       32,768       0.672 us  2.554 us  8.624 us  20 us            31.9 us     1.04 s
+   register window  8,388,608    0.672 us  0.329 us  0.672 us  20 us            21.7 us     182 s
    ===============  ===========  ========  ========  ========  ===============  ==========  ===========
 
-A burst read takes 1.23 s, and 0.58 s with no host turnaround at all. The
+A burst read takes 1.04 s, and 0.39 s with no host turnaround at all. The
 register window takes about 3 minutes at the assumed turnaround. Its time on
-the link and the board alone is 1.50 us a word, 12.6 s for the window, so it
-passes a minute through the host turnaround, at any turnaround above 5.6 us.
+the link and the board alone is 1.67 us a word, 14.0 s for the window, so it
+passes a minute through the host turnaround, at any turnaround above 5.5 us.
 A user-space program is assumed not to answer that fast, which is why the
 link carries TRACE_READ.
 
