@@ -99,9 +99,10 @@ The register window of the host interface reaches the core register file at
 so FAULT_ARM (core byte address 0x24) is at 0x1009. Accesses from 0x1040 to
 0x1FFF are not passed to the core and complete with an error, like an address
 that the register file does not decode. The trace is read through
-TRACE_ADDRESS, TRACE_DATA and TRACE_WRITE of the host interface. TRACE_WRITE
-bits 22:0 hold the trace write pointer in words. Words below it have been
-written, 4 per record in the layouts of tables 9.3 and 16.2 of the
+TRACE_ADDRESS, TRACE_DATA and TRACE_WRITE of the host interface, or up to 256
+words at a time by TRACE_READ frames (section 10 of the specification).
+TRACE_WRITE bits 22:0 hold the trace write pointer in words. Words below it
+have been written, 4 per record in the layouts of tables 9.3 and 16.2 of the
 specification, from the window start record at word 0. Bit 31 (REGION_FULL)
 is set when every word of the region has been written, and bits 22:0 then
 read 0.
