@@ -639,7 +639,9 @@ bool ReadTrace(Session& session, const Options& options, Time quiet_since, Bytes
   session.WaitUntil(std::max(quiet_since, session.last_core_access()) + Microseconds(kTraceQuietUs));
   const Time quiet = std::max(quiet_since, session.last_core_access());
   const uint32_t trace_write = session.MustRead(reg::kTraceWrite, "TRACE_WRITE");
-  const uint32_t end = trace_write & kTraceWordMask;
+  // A full region reads word 0 once the pointer has wrapped
+  uint32_t end = trace_write & kTraceWordMask;
+  if ((trace_write & reg::kRegionFull) && end == 0) end = kTraceWordMask + 1;
   *trace_write_read = trace_write;
   printf("trace: TRACE_WRITE %08x, %u words%s, read %.1f us after the last record and core register access\n",
          trace_write, end, trace_write & reg::kRegionFull ? ", REGION_FULL" : "",
@@ -748,7 +750,7 @@ int CommandTrace(const Options& options) {
     }
   }
   session->Close();
-  return verdict.Finish("TRACE", std::to_string(trace_write & kTraceWordMask) + " words to " + options.arguments[0],
+  return verdict.Finish("TRACE", std::to_string(trace.size() / 4) + " words to " + options.arguments[0],
                         options.allow_absent);
 }
 
@@ -1369,7 +1371,7 @@ int Run::Execute() {
     uint32_t trace_write = 0;
     if (ReadTrace(session_, options_, last_record_, &trace, &trace_write, &verdict_)) {
       if (!WriteFile(options_.trace_path, trace)) verdict_.Fail("cannot write " + options_.trace_path);
-      fprintf(log_, "trace %s %u %u\n", options_.trace_path.c_str(), 0u, trace_write & kTraceWordMask);
+      fprintf(log_, "trace %s %u %zu\n", options_.trace_path.c_str(), 0u, trace.size() / 4);
       const int bad = DecodeTrace(trace, false);
       if (bad) verdict_.Fail(std::to_string(bad) + " trace records not decoded");
       CheckCompletions(trace, trace_write);
