@@ -44,7 +44,7 @@ replay-chip: host-program system-build $(REPLAY_BIN)
 	rm -rf $(REPLAY_CI_CHIP) && mkdir -p $(REPLAY_CI_CHIP)
 	$(LAB_RUN) $(REPLAY_CI_BENCH) $(REPLAY_CI_CHIP) chip +link_loss_at_frame=30 -- \
 	  $(LAB_PROGRAM) run $(REPLAY_CI_LINK) $(REPLAY_CI_MIX) --seed 11 --count 48 --fault MISMATCH@32 --core-reset@40 \
-	  --expect-link-events 1 --log $(REPLAY_CI_CHIP)/chip.run --trace $(REPLAY_CI_CHIP)/chip.trace --register-window
+	  --expect-link-events 1 --log $(REPLAY_CI_CHIP)/chip.run --trace $(REPLAY_CI_CHIP)/chip.trace
 	grep "host socket: link loss .* with a JOB_CHUNK and a RESULT_DATA frame on the line" $(REPLAY_CI_CHIP)/chip.bench.log
 	grep -E "host socket: [1-9][0-9]* board frames lost with the link down, [1-9][0-9]* result bytes sent again" \
 	  $(REPLAY_CI_CHIP)/chip.bench.log
@@ -69,7 +69,7 @@ replay-chip-twice: host-program system-build $(REPLAY_BIN)
 	host/sim_sequence.sh $(REPLAY_CI_BENCH) $(REPLAY_CI_TWICE) twice \
 	  $(foreach run,first second,-- $(run) $(LAB_PROGRAM) run $(REPLAY_CI_LINK) $(REPLAY_CI_MIX) \
 	    --seed $(if $(filter first,$(run)),11,12) --first-id $(if $(filter first,$(run)),256,4096) --count 24 \
-	    --log $(REPLAY_CI_TWICE)/$(run).run --trace $(REPLAY_CI_TWICE)/$(run).trace --register-window)
+	    --log $(REPLAY_CI_TWICE)/$(run).run --trace $(REPLAY_CI_TWICE)/$(run).trace)
 	test "$$(cat $(REPLAY_CI_TWICE)/first.status) $$(cat $(REPLAY_CI_TWICE)/second.status)" = "0 0"
 	grep -x "run 1" $(REPLAY_CI_TWICE)/first.run
 	grep -x "run 2" $(REPLAY_CI_TWICE)/second.run
@@ -102,13 +102,13 @@ replay-chip-coincide: host-program system-build $(REPLAY_BIN)
 	rm -rf $(REPLAY_CI_COINCIDE) && mkdir -p $(REPLAY_CI_COINCIDE)/phases
 	$(LAB_RUN) $(REPLAY_CI_BENCH) $(REPLAY_CI_COINCIDE) coincide +coincide +coincide_episodes=5 -- \
 	  $(LAB_PROGRAM) run $(REPLAY_CI_LINK) --jobs $(REPLAY_CI_EPISODES) --format raw \
-	  --log $(REPLAY_CI_COINCIDE)/coincide.run --trace $(REPLAY_CI_COINCIDE)/coincide.trace --register-window \
+	  --log $(REPLAY_CI_COINCIDE)/coincide.run --trace $(REPLAY_CI_COINCIDE)/coincide.trace \
 	  > $(REPLAY_CI_COINCIDE)/coincide.out 2>&1 & coincide=$$!; \
 	host/sim_sequence.sh $(REPLAY_CI_BENCH) $(REPLAY_CI_COINCIDE)/phases phases +reset_phases +reset_anchor_words=4 \
 	  $(foreach case,$(REPLAY_CI_PHASES),-- phase$(case) $(LAB_PROGRAM) run --register-timeout 50 --job-timeout 300 \
 	    --wait 150 --class text --length 600-1200 --seed $(case) --count 2 --first-id $(case)000 \
-	    --log $(REPLAY_CI_COINCIDE)/phases/phase$(case).run --trace $(REPLAY_CI_COINCIDE)/phases/phase$(case).trace \
-	    --register-window) > $(REPLAY_CI_COINCIDE)/phases.out 2>&1 || true; \
+	    --log $(REPLAY_CI_COINCIDE)/phases/phase$(case).run --trace $(REPLAY_CI_COINCIDE)/phases/phase$(case).trace) \
+	  > $(REPLAY_CI_COINCIDE)/phases.out 2>&1 || true; \
 	wait $$coincide || true
 	cat $(REPLAY_CI_COINCIDE)/coincide.out $(REPLAY_CI_COINCIDE)/phases.out
 	grep "coincide: " $(REPLAY_CI_COINCIDE)/coincide.bench.log
@@ -151,10 +151,10 @@ replay-chip-plant: replay-chip replay-small-build
 	rm -rf $(REPLAY_CI_PLANT) && mkdir -p $(REPLAY_CI_PLANT)
 	$(LAB_RUN) $(REPLAY_CI_BENCH) $(REPLAY_CI_PLANT) ready +plant_res_ready=24 -- \
 	  $(LAB_PROGRAM) run $(REPLAY_CI_LINK) $(REPLAY_CI_MIX) --seed 11 --count 24 \
-	  --log $(REPLAY_CI_PLANT)/ready.run --trace $(REPLAY_CI_PLANT)/ready.trace --register-window & ready=$$!; \
+	  --log $(REPLAY_CI_PLANT)/ready.run --trace $(REPLAY_CI_PLANT)/ready.trace & ready=$$!; \
 	$(LAB_RUN) $(SYSTEM_BUILD)/replay-small/tb_top $(REPLAY_CI_PLANT) region -- \
 	  $(LAB_PROGRAM) run $(REPLAY_CI_LINK) $(REPLAY_CI_MIX) --seed 13 --count 90 \
-	  --log $(REPLAY_CI_PLANT)/region.run --trace $(REPLAY_CI_PLANT)/region.trace --register-window & region=$$!; \
+	  --log $(REPLAY_CI_PLANT)/region.run --trace $(REPLAY_CI_PLANT)/region.trace & region=$$!; \
 	wait $$ready || true; wait $$region || true
 	grep "res_ready plant" $(REPLAY_CI_PLANT)/ready.bench.log
 	$(call replay_ci_replay,$(REPLAY_CI_PLANT),ready)
@@ -181,7 +181,7 @@ replay-chip-long: host-program system-build $(REPLAY_BIN)
 	host/sim_sequence.sh $(REPLAY_CI_BENCH) $(REPLAY_CI_LONG) long +limit_us=100000 \
 	  $(foreach class,random text,-- $(class) $(LAB_PROGRAM) run $(REPLAY_CI_LINK) --class $(class) --length 4096 \
 	    --format mixed --seed 21 --count 300 --first-id $(if $(filter random,$(class)),256,65536) \
-	    --log $(REPLAY_CI_LONG)/$(class).run --trace $(REPLAY_CI_LONG)/$(class).trace --register-window)
+	    --log $(REPLAY_CI_LONG)/$(class).run --trace $(REPLAY_CI_LONG)/$(class).trace)
 	test "$$(cat $(REPLAY_CI_LONG)/random.status) $$(cat $(REPLAY_CI_LONG)/text.status)" = "0 0"
 	grep -E "^(RUN|link|trace)" $(REPLAY_CI_LONG)/random.log $(REPLAY_CI_LONG)/text.log
 	$(foreach class,random text,$(call replay_ci_agrees,$(REPLAY_CI_LONG),$(class)))
