@@ -186,3 +186,51 @@ replay-chip-long: host-program system-build $(REPLAY_BIN)
 	grep -E "^(RUN|link|trace)" $(REPLAY_CI_LONG)/random.log $(REPLAY_CI_LONG)/text.log
 	$(foreach class,random text,$(call replay_ci_agrees,$(REPLAY_CI_LONG),$(class)))
 	@echo "replay-chip-long: 300 random and 300 text jobs at line rate replayed whole in agreement"
+
+# ----------------------------------------------------------------------------
+# The verdicts on bad inputs
+# ----------------------------------------------------------------------------
+
+# Each verdict of replay/chip_checks.py run on a copy of a CI run's outputs
+# with one fault, which it must report on its own CHECK FAILED line: a log
+# short of one record, a replay that agrees given as the res_ready plant's,
+# a phase case given another case's program output, a records-dropped record
+# a cycle late, and the coincidence's grant record taken out of its trace.
+REPLAY_CI_BAD := $(REPLAY_CI_BUILD)/bad
+
+.PHONY: replay-chip-check-plant
+CI_TESTS += replay-chip-check-plant
+
+# $(call replay_ci_bad,NAME,COMMAND,PATTERN)
+define replay_ci_bad
+	if $(2) > $(REPLAY_CI_BAD)/$(1).out 2>&1; then echo "replay-chip-check-plant: FAIL, $(1) passed"; exit 1; fi
+	grep -m 1 "^CHECK FAILED: $(3)" $(REPLAY_CI_BAD)/$(1).out
+
+endef
+
+replay-chip-check-plant: replay-chip replay-chip-coincide replay-chip-plant
+	rm -rf $(REPLAY_CI_BAD) && mkdir -p $(REPLAY_CI_BAD)
+	sed '0,/^record /{/^record /d}' $(REPLAY_CI_CHIP)/chip.run > $(REPLAY_CI_BAD)/short.run
+	$(call replay_ci_bad,agrees,$(REPLAY_CI_CHECK) agrees --replay $(REPLAY_CI_CHIP)/chip.replay \
+	  --log $(REPLAY_CI_BAD)/short.run --trace $(REPLAY_CI_CHIP)/chip.trace,.* 48 records replayed$(comma) the log holds 47)
+	$(call replay_ci_bad,res-ready,$(REPLAY_CI_CHECK) res-ready --bench $(REPLAY_CI_PLANT)/ready.bench.log \
+	  --program $(REPLAY_CI_PLANT)/ready.log --replay $(REPLAY_CI_PLANT)/removed/fault_removed.out \
+	  --status 1,the difference 'REPLAY DIFFERS at cycle [0-9]*: completion)
+	cp -r $(REPLAY_CI_COINCIDE)/phases $(REPLAY_CI_BAD)/phases
+	cp $(REPLAY_CI_BAD)/phases/phase$(lastword $(REPLAY_CI_PHASES)).log $(REPLAY_CI_BAD)/phases/phase1.log
+	$(call replay_ci_bad,phases,$(REPLAY_CI_CHECK) phases --bench $(REPLAY_CI_BAD)/phases/phases.bench.log \
+	  --folder $(REPLAY_CI_BAD)/phases --cases $(words $(REPLAY_CI_PHASES)),no line of case 1 matches '^RUN PASSED')
+	python3 -c 'import sys; t = bytearray(open(sys.argv[1], "rb").read()); \
+	  t[-16:-10] = (int.from_bytes(t[-16:-10], "little") + 1).to_bytes(6, "little"); open(sys.argv[2], "wb").write(t)' \
+	  $(REPLAY_CI_PLANT)/region.trace $(REPLAY_CI_BAD)/region.trace
+	$(call replay_ci_bad,region,$(REPLAY_CI_CHECK) region --bench $(REPLAY_CI_PLANT)/region.bench.log \
+	  --program $(REPLAY_CI_PLANT)/region.log --trace $(REPLAY_CI_BAD)/region.trace \
+	  --replay $(REPLAY_CI_PLANT)/region.replay --records $(REPLAY_CI_RECORDS),records-dropped record [0-9]* carries cycle)
+	python3 -c 'import re, sys; meet = int(re.search(r"met in window cycle (\d+)", open(sys.argv[1]).read()).group(1)); \
+	  t = open(sys.argv[2], "rb").read(); r = [t[i:i + 16] for i in range(0, len(t), 16)]; \
+	  open(sys.argv[3], "wb").write(b"".join(x for x in r if not (x[6] == 1 and int.from_bytes(x[0:6], "little") == meet)))' \
+	  $(REPLAY_CI_COINCIDE)/coincide.bench.log $(REPLAY_CI_COINCIDE)/coincide.trace $(REPLAY_CI_BAD)/coincide.trace
+	$(call replay_ci_bad,coincide,$(REPLAY_CI_CHECK) coincide --bench $(REPLAY_CI_COINCIDE)/coincide.bench.log \
+	  --program $(REPLAY_CI_COINCIDE)/coincide.log --log $(REPLAY_CI_COINCIDE)/coincide.run \
+	  --trace $(REPLAY_CI_BAD)/coincide.trace --replay $(REPLAY_CI_COINCIDE)/coincide.replay,no 01 record of job)
+	@echo "replay-chip-check-plant: each verdict of chip_checks.py failed on its bad input"
