@@ -135,17 +135,20 @@ replay-chip-coincide: host-program system-build $(REPLAY_BIN)
 # Removed records: boundary records taken out of replay-chip's trace, each
 # with the verdict of tests/cases/replay_ci/removed.txt.
 #
-# Small region: a bench built with a trace region of 256 records, filled by
-# a run of short jobs. The region ends in the records-dropped record of the
-# cycle that the bench computes from the core's ports, REGION_FULL is set,
-# and the replay of the window agrees with the run's later records after it.
+# Small region: a bench built with a trace region of one SDRAM row, 128
+# records, filled by a run of short jobs. The region ends in the
+# records-dropped record of the cycle that the bench computes from the
+# core's ports, REGION_FULL is set, and the replay of the window agrees with
+# the run's later records after it. The bench is compiled without C++
+# optimization, which builds it in under a minute instead of five for a run
+# of about 30 seconds.
 REPLAY_CI_PLANT   := $(REPLAY_CI_BUILD)/plant
-REPLAY_CI_RECORDS := 256
+REPLAY_CI_RECORDS := 128
 
 .PHONY: replay-small-build
 
 replay-small-build: model-lib
-	$(call system_build,replay-small,65536,,-GTRACE_RECORDS=$(REPLAY_CI_RECORDS))
+	$(call system_build,replay-small,65536,,-GTRACE_RECORDS=$(REPLAY_CI_RECORDS) -CFLAGS -O0)
 
 replay-chip-plant: replay-chip replay-small-build
 	rm -rf $(REPLAY_CI_PLANT) && mkdir -p $(REPLAY_CI_PLANT)
@@ -153,7 +156,7 @@ replay-chip-plant: replay-chip replay-small-build
 	  $(LAB_PROGRAM) run $(REPLAY_CI_LINK) $(REPLAY_CI_MIX) --seed 11 --count 24 \
 	  --log $(REPLAY_CI_PLANT)/ready.run --trace $(REPLAY_CI_PLANT)/ready.trace & ready=$$!; \
 	$(LAB_RUN) $(SYSTEM_BUILD)/replay-small/tb_top $(REPLAY_CI_PLANT) region -- \
-	  $(LAB_PROGRAM) run $(REPLAY_CI_LINK) $(REPLAY_CI_MIX) --seed 13 --count 90 \
+	  $(LAB_PROGRAM) run $(REPLAY_CI_LINK) --class mix --length 16-600 --format mixed --seed 13 --count 48 \
 	  --log $(REPLAY_CI_PLANT)/region.run --trace $(REPLAY_CI_PLANT)/region.trace & region=$$!; \
 	wait $$ready || true; wait $$region || true
 	grep "res_ready plant" $(REPLAY_CI_PLANT)/ready.bench.log
