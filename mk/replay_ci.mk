@@ -176,13 +176,16 @@ replay-chip-plant: replay-chip replay-small-build
 # ----------------------------------------------------------------------------
 
 # 300 random and 300 text jobs of 4096 bytes, two runs on one power-up, each
-# window replayed whole. runs/replay-long keeps the times and rates.
+# window replayed whole. runs/replay-long keeps the times and rates. The
+# program queues every job at once, so its wait for the records covers the
+# whole run of about 10 ms.
 REPLAY_CI_LONG := $(REPLAY_CI_BUILD)/long
 
 replay-chip-long: host-program system-build $(REPLAY_BIN)
 	rm -rf $(REPLAY_CI_LONG) && mkdir -p $(REPLAY_CI_LONG)
 	host/sim_sequence.sh $(REPLAY_CI_BENCH) $(REPLAY_CI_LONG) long +limit_us=100000 \
-	  $(foreach class,random text,-- $(class) $(LAB_PROGRAM) run $(REPLAY_CI_LINK) --class $(class) --length 4096 \
+	  $(foreach class,random text,-- $(class) $(LAB_PROGRAM) run --register-timeout 50 --job-timeout 300 --wait 30000 \
+	    --class $(class) --length 4096 \
 	    --format mixed --seed 21 --count 300 --first-id $(if $(filter random,$(class)),256,65536) \
 	    --log $(REPLAY_CI_LONG)/$(class).run --trace $(REPLAY_CI_LONG)/$(class).trace)
 	test "$$(cat $(REPLAY_CI_LONG)/random.status) $$(cat $(REPLAY_CI_LONG)/text.status)" = "0 0"

@@ -136,7 +136,7 @@ def phases(args):
               (case, request.group(4), request.group(2), job, request.group(5),
                "offered again" if offered_again else "lost in the core, the next job follows"))
     if again == 0 or again == args.cases:
-        raise CheckFailed("every case has the same outcome, so the requests do not straddle the buffer release")
+        raise CheckFailed("every case has the same outcome, so the requests do not straddle the job's last word")
     print("phases: %d cases on the five clk_sys phases, %d offered again and %d lost, each replay agrees" %
           (args.cases, again, args.cases - again))
 
