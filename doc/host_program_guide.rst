@@ -67,6 +67,20 @@ arguments of the socket mode.
                              ends each, and the last ends the testbench
    +socket_core_reset_at_us  at N us the PHY model sends a REG_WRITE of SYS_CONTROL.CORE_RESET
    =N                        from the host's address, as another process on the host would
+   +link_loss_at_frame=N     once the program has sent N frames, the link loss of +link_loss_at_us
+                             starts at the first moment when a JOB_CHUNK is on the line to the
+                             board and a RESULT_DATA frame on the line to the host
+   +plant_res_ready=N        the core's copy of res_ready held low for one cycle at word 2 of the
+                             N-th record the core sends, where trace capture does not see it
+   +reset_phases             in connection c, the core reset request forced high on the clk_sys
+                             edge of phase rank (c - 1) mod 5 among the five edges of round
+                             (c - 1) / 5, counted from the take of word +reset_anchor_words (default
+                             0) before the last of the window's first job, for +reset_hold_ns
+                             (default 2000)
+   +coincide                 the coincidence episodes of the replay CI runs: jobs and a CORE_STATUS
+                             poll of the bench's own are held on the core side of their crossings and
+                             let go in chosen cycles, for up to +coincide_episodes (default 5)
+                             episodes of five jobs
    ========================  ===========================================================================
 
 Simulated time stands still between two connections, so the second program

@@ -751,6 +751,115 @@ assertions are left out, because Icarus does not parse them. The internal
 signals are not checked, and an unknown that never reaches a pin in this
 short run is not found.
 
+Replay of chip bench runs
+-------------------------
+
+The replay targets run the host program against the chip testbench through
+the simulation transport, read each run's trace back with TRACE_READ and
+replay its window on verify_core alone with talavera-replay (specification,
+section 18). They share the bench build of system-sim, except the
+small-region case, which has a bench of its own. replay/chip_checks.py gives
+each run its verdict from the bench log, the program's output, the trace
+file and the replay's verdict line, and a replay that agrees must hold every
+record of the log inside its window, with none after it and no records
+dropped. Table 6.7 lists the runs with the figures of the last run.
+
+.. table:: Table 6.7 Replay runs
+
+   ===============  =======================  ============================================================  ====================
+   Run              Target                   Stimulus and check                                            Status
+   ===============  =======================  ============================================================  ====================
+   chip             replay-chip              48 mixed raw and zlib jobs of 16 to 1500 bytes; a link loss   agrees, 37,681
+                                             of 100 us once the program has sent 30 frames, started when   cycles, 35 grants, 1
+                                             a JOB_CHUNK and a RESULT_DATA frame are on the line;          retry
+                                             MISMATCH armed after 32 jobs and a core reset alone after
+                                             40; the program must pass and send job chunks again, and the
+                                             board must send the lost result bytes again
+   twice            replay-chip-twice        two processes on one power-up, 24 mixed jobs each, each with  agree, 14,679 and
+                                             its run restart (run lines 1 and 2); each window replayed     11,911 cycles
+                                             alone, and the first log against the second trace refused on
+                                             its run number
+   coincide         replay-chip-coincide     episodes of five jobs (tests/cases/replay_ci); a register     met in cycle 17,867
+                                             poll, a grant, a completion, a retry and a 7-byte job placed  of the first episode
+                                             in one cycle, the five records found in that cycle of the     aimed, agrees
+                                             trace, none dropped; the program fails only the record of
+                                             the job that the bench's fault retried
+   phases           replay-chip-coincide     ten processes of two text jobs of 600 to 1200 bytes; a core   5 offered again, 5
+                                             reset request on each clk_sys phase, once 4 to 36 ns and      lost, all agree
+                                             once 44 to 80 ns after the take of the word four before the
+                                             last of the first job; a job offered again must pass, and a
+                                             job lost in the core must be the only job the program
+                                             reports missing
+   res_ready plant  replay-chip-plant        core res_ready low for one cycle at word 2 of the 24th        caught, record 23
+                                             record, below trace capture's tap; the program must fail      differs in byte 26
+                                             that record, and replay must differ at its end cycle or in    at its end cycle
+                                             its bytes
+   Removed records  replay-chip-plant        one record at a time out of the chip run's trace              caught, 4 of 4
+                                             (tests/cases/replay_ci/removed.txt): a JOB record, a
+                                             RESULT_PORT record with a record end, the REGISTER record of
+                                             the MISMATCH write and the core reset's assertion
+   Small region     replay-chip-plant        a bench with a region of 128 records, 48 mixed jobs of 16 to  agrees over 8,810
+                                             600 bytes; REGION_FULL, 128 records read, the last a          cycles, 13 log
+                                             records-dropped record for want of room with the cycle the    records after
+                                             bench computes from the core's ports; replay agrees up to it
+   Bad inputs       replay-chip-check-plant  each verdict of chip_checks.py on a copy of a run's outputs   caught, 5 of 5
+                                             with one fault
+   long (full)      replay-chip-long         300 random and 300 text jobs of 4096 bytes, raw and zlib,     runs/replay-long
+                                             two processes at line rate both ways, each window replayed
+                                             whole
+   ===============  =======================  ============================================================  ====================
+
+The five CI targets took 1 min 24 s together with make -j4 on a shared
+machine after the system-sim bench was built, 52 s of it the build of the
+small-region bench, which is compiled without C++ optimization
+(runs/replay-chip, 5c88976). The long run took 3 min 29 s and is recorded
+in runs/replay-long.
+
+The link loss is placed by the traffic rather than by a time. Once the
+program has sent 30 frames, the PHY model drops the link at the first moment
+when it is sending a JOB_CHUNK to the board and taking a RESULT_DATA frame
+from it, so both directions lose a frame of the run. The PHY model counts the
+result stream bytes that the board sends a second time, lost copies
+included. The program's own count of repeated result bytes stays at zero in
+this run, because every job chunk carries the acknowledgement and the host
+had acknowledged all it held, so it is not required.
+
+The coincidence run holds every job and the bench's own CORE_STATUS poll in
+the host interface, on the core side of their request synchronizers, and
+lets each go in a chosen cycle, as a slower synchronizer would. Nothing is
+held at the core boundary, so trace capture records what the core sees. The
+first episode measures each job alone: the long job's decode from grant to
+completion (577 cycles for 4096 bytes of text), the short job's time from
+job to grant (274 cycles for 224 bytes) and a one-word stored job's time
+from job to completion (29 cycles). In each later episode the bench writes
+FAULT_ARM with MISMATCH from the host's address while the core is idle, lets
+the long job go, and from its grant places the meeting cycle one decode
+later, where its retry falls. The short job's grant, the stored job's
+completion, the fifth job's rise and the poll's csr_request rise are placed
+in the same cycle. The third job waits in the short job's engine, so the
+stored job takes an engine of its own, since on a shared engine its
+completion came 23 cycles after the short job's grant. A miss corrects the
+measured figures and the next episode tries again, and the bench retries
+the long job of each such episode, so the program fails that job's record
+and no other. The meeting was reached in the first episode aimed at it.
+
+The core reset of the phases run forces the sys-side core reset request,
+since a register write cannot be placed on one clk_sys edge from the link,
+and SYS_CONTROL itself never shows it. The edge is chosen by its phase
+against clk_core, so the five cases of each round fall 0, 4, 8, 12 and
+16 ns after a clk_core edge. A request in the first round reaches the core
+while the job is in transfer, which ends the job at the core reset record,
+and the host interface offers it again in full. A request in the second
+round comes after the last word, so the job is lost in the core and the
+next job follows. The trace tells the two apart in both rounds.
+
+Not run or not covered: the coincidence is reached in one cycle of one run,
+and a RESULT_PORT record, the sixth kind that can share the cycle, is not
+placed there. The chip runs read the trace with TRACE_READ only, and the
+register window is left to host-program-sim. The planted res_ready cycle
+falls in the run's last record, so the stream after it is not shifted and
+the program's failure is the one record.
+
 Decoder unit bench
 ==================
 

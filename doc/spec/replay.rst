@@ -162,9 +162,9 @@ Replay in simulation
 
 In CI the chip testbench plays the board. The host program runs traffic
 through the simulation transport with a link loss, which the testbench
-makes at a time given by its arguments (Talavera Verify Subsystem: Host
-Program User Guide, table 2.2), a fault armed in mid-run and a core reset
-alone, reads the trace back and replays it. The replay must agree, with no
+makes while a job chunk and a result frame are on the line (Talavera Verify
+Subsystem: Host Program User Guide, table 2.2), a fault armed in mid-run and
+a core reset alone, reads the trace back and replays it. The replay must agree, with no
 log record after the window. A copy of the run in which the chip testbench
 forces res_ready low for one cycle while res_valid is high, below the
 recorder's tap, must give REPLAY DIFFERS at the end of that record. The host
@@ -172,8 +172,8 @@ interface takes the word that the core holds, so the log has that record
 with one word twice and the host program fails the run, and replay reports
 the record's first differing byte in the cycle of its end.
 
-Until that run exists, replay is checked on windows that a board stand-in
-writes from the same core built on the FPGA cell library, with models of
-the host interface's job buffer, the register bridge, the result FIFO's
-drain and the core hold flop, and a recorder that takes every record from
-the core's ports and taps as section 16 gives them.
+Replay is also checked on windows that a board stand-in writes from the
+same core built on the FPGA cell library, with models of the host
+interface's job buffer, the register bridge, the result FIFO's drain and the
+core hold flop, and a recorder that takes every record from the core's ports
+and taps as section 16 gives them.
