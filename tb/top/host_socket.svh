@@ -84,16 +84,16 @@
   int          socket_connection = 0;
 
 `ifndef NETLIST
-  bit          reset_phases      = 0;
+  bit          reset_phases       = 0;
   int          reset_anchor_words = 0;
-  int          reset_hold_ns     = 2000;
-  bit          reset_armed       = 0;
-  bit          reset_watch       = 0;
-  int          reset_words_left  = -1;
+  int          reset_hold_ns      = 2000;
+  bit          reset_armed        = 0;
+  bit          reset_watch        = 0;
+  int          reset_words_left   = -1;
   logic [31:0] reset_job;
-  longint      core_edge_first   = -1;
-  longint      core_period       = 0;
-  logic        reset_job_seen    = 1'b0;
+  longint      core_edge_first    = -1;
+  longint      core_period        = 0;
+  logic        reset_job_seen     = 1'b0;
 
   always @(posedge dut.clk_core) begin
     if (core_edge_first < 0)
@@ -247,14 +247,12 @@
   logic [15:0] bench_sequence  = 16'hC000;
   bit          bench_answered  = 1;
   logic [31:0] host_ack_offset = '0;
-  int          bench_requests  = 0;
 
   function automatic void bench_request(input bit write, input logic [15:0] address, input logic [31:0] data);
     byte unsigned frame[$];
     logic [31:0]  crc;
     bench_sequence++;
     bench_answered = 0;
-    bench_requests++;
     for (int i = 5; i >= 0; i--) frame.push_back(BOARD_MAC[8*i +: 8]);
     for (int i = 5; i >= 0; i--) frame.push_back(HOST_MAC[8*i +: 8]);
     frame = {frame, 8'h88, 8'hB5, write ? 8'h03 : 8'h02, 8'h00, bench_sequence[15:8], bench_sequence[7:0],
@@ -306,12 +304,13 @@
   bit          coincide          = 0;
   int          coincide_episodes = 5;
   logic [31:0] coincide_base;
-  longint      seen_grant [int unsigned];
+  longint      seen_grant    [int unsigned];
   longint      seen_complete [int unsigned];
-  longint      seen_retry [int unsigned];
-  longint      seen_job [int unsigned];
-  longint      seen_register = -1;
-  logic        seen_job_valid = 1'b0, seen_csr_request = 1'b0;
+  longint      seen_retry    [int unsigned];
+  longint      seen_job      [int unsigned];
+  longint      seen_register    = -1;
+  logic        seen_job_valid   = 1'b0;
+  logic        seen_csr_request = 1'b0;
 
   always @(posedge dut.clk_core)
     if (coincide) begin
