@@ -42,12 +42,15 @@ top-sdram-sim: $(TOP_BUILD)/sdram/tb_sdram
 	tail -8 $(TOP_BUILD)/sdram/sim.log
 	grep -q "^PASS sdram" $(TOP_BUILD)/sdram/sim.log
 
-# A precharge that ignores tRAS must be caught by the device model
+# A precharge that ignores tRAS must be caught by the device model. The rule
+# is taken out of the registered flag and out of the controller's own check
+# of that flag, so that the precharge reaches the pins.
+TOP_PLANT_RAS := s/precharge_ready <= ras_count\[bank\] <= 3.d1 && /precharge_ready <= /;s/precharge_ready != (ras_count\[bank\] == 0 && recovery_count == 0)/precharge_ready != (recovery_count == 0)/
+
 $(TOP_BUILD)/sdram-plant/tb_sdram: $(TOP_SDRAM_RTL) $(TOP_SDRAM_TB)
 	mkdir -p $(@D)
-	sed 's/end else if (ras_count\[bank\] == 0 && recovery_count == 0) begin/end else if (recovery_count == 0) begin/' \
-	  rtl/top/sdram_controller.sv > $(@D)/sdram_controller.sv
-	! cmp -s rtl/top/sdram_controller.sv $(@D)/sdram_controller.sv
+	sed '$(TOP_PLANT_RAS)' rtl/top/sdram_controller.sv > $(@D)/sdram_controller.sv
+	test "$$(diff rtl/top/sdram_controller.sv $(@D)/sdram_controller.sv | grep -c '^<')" = 2
 	$(TOP_IVERILOG) -s tb_sdram -o $@ $(TOP_SDRAM_TB) $(@D)/sdram_controller.sv rtl/top/sdram_pins.sv
 
 top-sdram-plant: $(TOP_BUILD)/sdram-plant/tb_sdram
@@ -60,7 +63,7 @@ top-sdram-plant: $(TOP_BUILD)/sdram-plant/tb_sdram
 # READ, and DQ held by the FPGA from its first write on, must end in a DQ
 # conflict, and an idle cycle after every write must miss the shortest READ
 TOP_TURNAROUND_PLANTS := write-after-read read-after-write idle-after-write
-TOP_TURNAROUND_IDLE   := s/^  assign take = state == IDLE && !refresh_pending && pick_valid;/  assign take = state == IDLE \&\& !refresh_pending \&\& pick_valid \&\& !pin_dq_drive;/;s/^          else if (pick_valid) begin/          else if (pick_valid \&\& !pin_dq_drive) begin/
+TOP_TURNAROUND_IDLE   := s/^  assign take = state == IDLE && !refresh_pending && pick_valid;/  assign take = state == IDLE \&\& !refresh_pending \&\& pick_valid \&\& !pin_dq_drive;/;s/^          else if (pick_valid)$$/          else if (pick_valid \&\& !pin_dq_drive)/
 
 $(TOP_BUILD)/turnaround-write-after-read/sdram_controller.sv: rtl/top/sdram_controller.sv
 	mkdir -p $(@D)
@@ -126,7 +129,25 @@ top-sdram-pack-plant:
 	$(call source_plant,top-sdram-pack-fabric,top-sdram-pack,TOP_SDRAM_RTL,rtl/top/sdram_pins.sv,$(TOP_PLANT_FABRIC),\
 	  ^top-sdram-pack: FAIL$(comma) not 57 IOLOGIC cells,TOP_BUILD=$(PLANT_BUILD)/top-sdram-pack-fabric)
 
-CI_TESTS += top-sdram-sim top-sdram-plant top-sdram-turnaround-plant top-sdram-pack top-sdram-pack-plant
+# A write slot opened a cycle before the spacing counter runs out must fail
+# the controller's own check of its registered flags
+TOP_PLANT_SLOT := /^      write_slot <= writing/s/turnaround_count <= 3.d1;/turnaround_count <= 3'd2;/
+
+$(TOP_BUILD)/flags-plant/tb_sdram: $(TOP_SDRAM_RTL) $(TOP_SDRAM_TB)
+	mkdir -p $(@D)
+	sed "$(TOP_PLANT_SLOT)" rtl/top/sdram_controller.sv > $(@D)/sdram_controller.sv
+	test "$$(diff rtl/top/sdram_controller.sv $(@D)/sdram_controller.sv | grep -c '^<')" = 1
+	$(TOP_IVERILOG) -s tb_sdram -o $@ $(TOP_SDRAM_TB) $(@D)/sdram_controller.sv rtl/top/sdram_pins.sv
+
+.PHONY: top-sdram-flags-plant
+top-sdram-flags-plant: $(TOP_BUILD)/flags-plant/tb_sdram
+	cd $(TOP_BUILD)/flags-plant && timeout 300 vvp -n tb_sdram +turnaround_only > sim.log 2>&1 || true
+	! grep -q "^PASS sdram" $(TOP_BUILD)/flags-plant/sim.log
+	grep -m 1 "sdram_controller: column slots differ from the state" $(TOP_BUILD)/flags-plant/sim.log
+	@echo "top-sdram-flags-plant: early write slot caught"
+
+CI_TESTS += top-sdram-sim top-sdram-plant top-sdram-turnaround-plant top-sdram-flags-plant top-sdram-pack \
+            top-sdram-pack-plant
 
 # ----------------------------------------------------------------------------
 # Trace capture, FIFO and writer with overflow and a wrapping region

@@ -4,5 +4,7 @@
 // ============================================================================
 `verilator_config
 
-// The queue-overflow assertion samples the asynchronous reset on the clock
+// The queue-overflow and flag assertions sample the asynchronous reset on
+// the clock
 lint_off -rule SYNCASYNCNET -file "*/sdram_controller_port.sv"
+lint_off -rule SYNCASYNCNET -file "*/sdram_controller.sv"
