@@ -150,6 +150,50 @@ CI_TESTS += top-sdram-sim top-sdram-plant top-sdram-turnaround-plant top-sdram-f
             top-sdram-pack-plant
 
 # ----------------------------------------------------------------------------
+# The controller against the controller of an earlier commit, both driven by
+# the SDRAM unit bench, outside CI because it reads the repository's history
+# ----------------------------------------------------------------------------
+
+TOP_SDRAM_REFERENCE ?= 72b8460
+TOP_LOCKSTEP        := $(TOP_BUILD)/sdram-lockstep
+
+# Bench with a reference controller beside the one in $(2), run in folder $(1)
+define top_lockstep
+	mkdir -p $(1)
+	git show $(TOP_SDRAM_REFERENCE):rtl/top/sdram_controller.sv \
+	  | sed 's/^module sdram_controller #(/module sdram_controller_reference #(/' > $(1)/sdram_controller_reference.sv
+	grep -q "^module sdram_controller_reference #(" $(1)/sdram_controller_reference.sv
+	$(TOP_IVERILOG) -DSDRAM_REFERENCE -s tb_sdram -o $(1)/tb_sdram $(TOP_SDRAM_TB) $(2) rtl/top/sdram_pins.sv \
+	  $(1)/sdram_controller_reference.sv
+	cd $(1) && timeout 600 vvp -n tb_sdram > sim.log 2>&1 || true
+endef
+
+.PHONY: top-sdram-lockstep top-sdram-lockstep-plant
+
+top-sdram-lockstep:
+	$(call top_lockstep,$(TOP_LOCKSTEP),rtl/top/sdram_controller.sv)
+	grep "^lockstep" $(TOP_LOCKSTEP)/sim.log
+	grep -m 8 "CHECK FAILED" $(TOP_LOCKSTEP)/sim.log || true
+	grep -q "^lockstep: [1-9][0-9]* cycles compared with the reference controller, 0 differences$$" \
+	  $(TOP_LOCKSTEP)/sim.log
+	grep -q "^PASS sdram" $(TOP_LOCKSTEP)/sim.log
+
+# Refresh a cycle early everywhere: within the device's limits, so only the
+# comparison can catch it
+top-sdram-lockstep-plant:
+	mkdir -p $(TOP_LOCKSTEP)-plant
+	sed 's/parameter int REFRESH_INTERVAL = 960,/parameter int REFRESH_INTERVAL = 959,/' \
+	  rtl/top/sdram_controller.sv > $(TOP_LOCKSTEP)-plant/sdram_controller.sv
+	! cmp -s rtl/top/sdram_controller.sv $(TOP_LOCKSTEP)-plant/sdram_controller.sv
+	$(call top_lockstep,$(TOP_LOCKSTEP)-plant,$(TOP_LOCKSTEP)-plant/sdram_controller.sv)
+	grep -m 1 "^lockstep: command is" $(TOP_LOCKSTEP)-plant/sim.log
+	grep -q "^FAIL sdram" $(TOP_LOCKSTEP)-plant/sim.log
+	! grep "CHECK FAILED" $(TOP_LOCKSTEP)-plant/sim.log | grep -v "differences from the reference controller"
+	@echo "top-sdram-lockstep-plant: early refresh caught by the comparison alone"
+
+FULL_RUNS += top-sdram-lockstep top-sdram-lockstep-plant
+
+# ----------------------------------------------------------------------------
 # Trace capture, FIFO and writer with overflow and a wrapping region
 # ----------------------------------------------------------------------------
 

@@ -127,6 +127,93 @@ module tb_sdram;
     .dq_drive (dq_drive)
   );
 
+`ifdef SDRAM_REFERENCE
+  // --------------------------------------------------------------------------
+  // Reference controller in lockstep
+  // --------------------------------------------------------------------------
+
+  // A second controller of another revision takes the same client inputs
+  // and the same read data. Every port output and every pin register must
+  // agree in every cycle, except what the device ignores: bank and address
+  // in a NOP cycle, and the data register while DQ is released.
+  logic [3:0]  reference_command_ready, reference_write_ready, reference_read_valid;
+  logic [31:0] reference_read_data;
+  logic        reference_init_done;
+  logic        reference_cke, reference_cs_n, reference_ras_n, reference_cas_n, reference_we_n;
+  logic        reference_dq_drive;
+  logic [1:0]  reference_ba;
+  logic [12:0] reference_a;
+  logic [3:0]  reference_dqm;
+  logic [31:0] reference_dq_out;
+
+  sdram_controller_reference #(.INIT_CYCLES(INIT_CYCLES)) reference_controller (
+    .clk             (clk_sys),
+    .rst_n           (rst_n),
+    .command_valid   (command_valid),
+    .command_ready   (reference_command_ready),
+    .command_write   (command_write),
+    .command_address (command_address),
+    .command_words   (command_words),
+    .write_valid     (write_valid),
+    .write_ready     (reference_write_ready),
+    .write_data      (write_data),
+    .read_valid      (reference_read_valid),
+    .read_data       (reference_read_data),
+    .pin_cke         (reference_cke),
+    .pin_cs_n        (reference_cs_n),
+    .pin_ras_n       (reference_ras_n),
+    .pin_cas_n       (reference_cas_n),
+    .pin_we_n        (reference_we_n),
+    .pin_ba          (reference_ba),
+    .pin_a           (reference_a),
+    .pin_dqm         (reference_dqm),
+    .pin_dq_out      (reference_dq_out),
+    .pin_dq_drive    (reference_dq_drive),
+    .pin_dq_in       (pin_dq_in),
+    .init_done       (reference_init_done)
+  );
+
+  longint lockstep_cycles = 0;
+  int     lockstep_differences = 0;
+  int     ignored_address = 0, ignored_data = 0;
+
+  task automatic lockstep_check(input string name, input logic [31:0] value, input logic [31:0] reference_value);
+    if (value !== reference_value) begin
+      lockstep_differences++;
+      if (lockstep_differences <= 8)
+        $display("lockstep: %s is %h, the reference controller gives %h, cycle %0d", name, value,
+                 reference_value, lockstep_cycles);
+    end
+  endtask
+
+  always @(negedge clk_sys)
+    if (rst_n) begin
+      logic [3:0] command;
+      command = {pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n};
+      lockstep_check("command_ready", 32'(command_ready), 32'(reference_command_ready));
+      lockstep_check("write_ready", 32'(write_ready), 32'(reference_write_ready));
+      lockstep_check("read_valid", 32'(read_valid), 32'(reference_read_valid));
+      if (read_valid != 0)
+        lockstep_check("read_data", read_data, reference_read_data);
+      lockstep_check("init_done", 32'(init_done), 32'(reference_init_done));
+      lockstep_check("cke", 32'(pin_cke), 32'(reference_cke));
+      lockstep_check("command", 32'(command),
+                     32'({reference_cs_n, reference_ras_n, reference_cas_n, reference_we_n}));
+      lockstep_check("dqm", 32'(pin_dqm), 32'(reference_dqm));
+      lockstep_check("dq_drive", 32'(pin_dq_drive), 32'(reference_dq_drive));
+      if (command != 4'b0111) begin
+        lockstep_check("ba", 32'(pin_ba), 32'(reference_ba));
+        lockstep_check("a", 32'(pin_a), 32'(reference_a));
+      end else if ({pin_ba, pin_a} !== {reference_ba, reference_a})
+        ignored_address++;
+      if (pin_dq_drive)
+        lockstep_check("dq_out", pin_dq_out, reference_dq_out);
+      else if (pin_dq_out !== reference_dq_out)
+        ignored_data++;
+      lockstep_cycles++;
+    end
+`endif
+
   // --------------------------------------------------------------------------
   // Reference memory and checks
   // --------------------------------------------------------------------------
@@ -428,6 +515,14 @@ module tb_sdram;
              device.commands, device.reads, device.writes, device.refreshes, top_bench_pkg::failures);
     $display("DQ idle at least %0.1f ns before a READ's data and %0.1f ns before a WRITE's, %0d conflicts",
              device.read_gap / 1000.0, device.write_gap / 1000.0, device.conflicts);
+`ifdef SDRAM_REFERENCE
+    $display("lockstep: %0d cycles compared with the reference controller, %0d differences", lockstep_cycles,
+             lockstep_differences);
+    $display("lockstep: not compared, bank and address differ in %0d NOP cycles, the data register in %0d cycles with DQ released",
+             ignored_address, ignored_data);
+    if (lockstep_differences != 0)
+      fail($sformatf("%0d differences from the reference controller", lockstep_differences));
+`endif
     if (!$test$plusargs("turnaround_only")) begin
       $display("saturated: %0d words in %0t, %0.1f MB/s", words_moved - measure_words,
                measure_end - measure_start,
