@@ -184,6 +184,12 @@ all banks, gives eight refreshes and writes the mode register (burst length
 afterwards, because every client writes whole words and a read needs DQM low
 two cycles before its data.
 
+The bank and address pins change with every command. Within a command's
+column phase they also carry its bank and next column in the NOP cycles
+between column commands (a write word that comes late, or the wait for the
+read to write spacing), where the device ignores them. The data pins are
+driven only with a WRITE.
+
 A refresh falls due every 960 cycles (7.68 us). It waits for the command in
 progress, precharges all banks and refreshes, so a refresh is delayed by at
 most 70 cycles plus any write gaps. The average interval stays 960 cycles and
