@@ -165,12 +165,17 @@ module sdram_controller #(
   // REFRESH_PRECHARGE, which come at least a cycle after the command or the
   // bank state last changed. No timer is loaded in the cycle before either
   // state, so a timer at 1 or below there reads 0 where the flag is used.
-  logic [3:0] row_match;
-  logic       row_hit, row_conflict, precharge_ready, banks_closable;
+  logic row_hit, row_conflict, precharge_ready, banks_closable;
 
-  for (genvar b = 0; b < 4; b++) begin : row_compare
-    assign row_match[b] = bank_row[b] == row;
-  end
+  // The rows are compared on a carry chain, because ~(a ^ b) + 1 carries
+  // out of its top bit exactly when a equals b. Synthesis keeps the chain as
+  // written, where a tree of LUTs for the 13 bits came out up to eight
+  // levels deep in the whole chip.
+  logic [12:0] selected_row;
+  logic [13:0] row_carry;
+
+  assign selected_row = bank_row[bank];
+  assign row_carry    = {1'b0, ~(selected_row ^ row)} + 14'd1;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -179,8 +184,8 @@ module sdram_controller #(
       precharge_ready <= 1'b0;
       banks_closable  <= 1'b0;
     end else begin
-      row_hit         <= bank_open[bank] && row_match[bank];
-      row_conflict    <= bank_open[bank] && !row_match[bank];
+      row_hit         <= bank_open[bank] && row_carry[13];
+      row_conflict    <= bank_open[bank] && !row_carry[13];
       precharge_ready <= ras_count[bank] <= 3'd1 && recovery_count <= 2'd1;
       banks_closable  <= ras_count[0] <= 3'd1 && ras_count[1] <= 3'd1 && ras_count[2] <= 3'd1
                          && ras_count[3] <= 3'd1 && recovery_count <= 2'd1;
