@@ -46,6 +46,9 @@ TARGETS = [
     (r"^constraints/top\.lpf$", "ci-pins-elaborated"),
     # zlib framing: the Adler-32 units, the engine slices and the decoder's check
     (r"^rtl/core/(decoder_adler|result_slice|adler32_\w+)\.sv$", "adler32-test decoder-zlib-sim verification-core-zlib"),
+    # Boundary recorder and the core hold flop of a run restart. The trace
+    # bench compiles the recorder alone, and only the chip bench has resets.sv.
+    (r"^rtl/top/(trace_(capture|fifo|writer)|resets)\.sv$", "top-trace-sim system-sim"),
 ]
 
 # Fixed list of operators: name, pattern, replacement
@@ -299,6 +302,8 @@ REPORTS = {
                                 r"^    FAIL \w+: \d+ check failures, \d+ record failures$", ASSERTION], []),
     "top-sdram-sim":          ([r"^CHECK FAILED tb \d+: ", r"^\[\d+\] SDRAM CHECK FAILED: ",
                                 r"^FAIL sdram: (\d+ testbench and \d+ device errors|time-out)$"], []),
+    "top-trace-sim":          ([r"^CHECK FAILED (tb|sdram) \d+: ",
+                                r"^FAIL trace: (\d+ testbench and \d+ device errors|time-out)$"], []),
 }
 
 # Causes of a failure without a report, looked for in this order. A signal
@@ -639,6 +644,21 @@ JUDGE_CASES = [
      "tail -8 build/top/sdram/sim.log\ninit done at 11052000\n"
      "turnaround READ after WRITE, same bank and row        4 clocks, 4 expected, 1 allowed; DQ idle 46.5 ns\n"
      "make: *** [mk/top.mk:43: top-sdram-sim] Error 1\n", "no report line"),
+    ("trace bench check", "top-trace-sim", 2,
+     "window 0 (sparse, restart with records in the FIFO): 661 records expected, 661 written\n"
+     "CHECK FAILED tb 630596000: sparse, restart with records in the FIFO: record 13@587:0002010X0007fffX00 "
+     "not expected\ntail -2 build/top/trace/sim.log\nFAIL trace: 504 testbench and 2 device errors\n"
+     "tb/unit/top/tb_trace.sv:834: $finish called at 630596000 (1ps)\n"
+     "make: *** [mk/top.mk:151: top-trace-sim] Error 1\n", CAUGHT),
+    ("trace bench killed by the recipe's time-out", "top-trace-sim", 2,
+     "cd build/top/trace && timeout 900 vvp -n tb_trace > sim.log 2>&1 || true\n"
+     "window 0 (sparse, restart with records in the FIFO): 661 records expected, 661 written\n"
+     "tail -2 build/top/trace/sim.log\nwindow 1 (coincidences and shortest spacings): 1400 records expected, "
+     "1400 written\nmake: *** [mk/top.mk:151: top-trace-sim] Error 1\n", "no report line"),
+    ("trace bench build error", "top-trace-sim", 2,
+     "rtl/top/trace_capture.sv:154: syntax error\n"
+     "rtl/top/trace_capture.sv:154: error: Syntax error in continuous assignment\n"
+     "make: *** [mk/top.mk:144: build/top/trace/tb_trace] Error 2\n", "build error"),
     ("time-out", "decoder-sim", None, "FAIL cycle 23 job ok_literals: ready low in the cycle of start_valid\n",
      "time-out"),
     ("passing check", "decoder-sim", 0, "decoder bench: PASSED\n", PASSED),
