@@ -159,15 +159,17 @@ top-trace-sim: $(TOP_BUILD)/trace/tb_trace
 # where the pointer is; first: a records-dropped record that takes the cycle
 # of the last event dropped; span: spans of 31 cycles; reset: core reset
 # records a cycle late; stamp: the cycle's upper bits taken without the
-# borrow of an older stamp.
-TOP_TRACE_PLANTS := count skid queue region past restart first span reset stamp
+# borrow of an older stamp; wait: a records-dropped record that does not
+# wait for the span open at its first drop, so the region fills with a later
+# cycle in it than the span's.
+TOP_TRACE_PLANTS := count skid queue region past restart first span reset stamp wait
 
 TRACE_PLANT_FILE_count   := trace_capture.sv
 TRACE_PLANT_SED_count    := s/assign lost_count  = count_bits(lost);/assign lost_count  = count_bits(lost \& ~7'b1);/
 TRACE_PLANT_CAUGHT_count := records and [0-9]* dropped for [0-9]* events
 TRACE_PLANT_FILE_skid    := trace_fifo.sv
 TRACE_PLANT_SED_skid     := s/assign advance    = fetched_valid \&\& held != 2'd2;/assign advance    = fetched_valid;/
-TRACE_PLANT_CAUGHT_skid  := record written at word [0-9]*, the window's next word is
+TRACE_PLANT_CAUGHT_skid  := sparse, restart with records in the FIFO: record .* missing
 TRACE_PLANT_FILE_queue   := trace_capture.sv
 TRACE_PLANT_SED_queue    := s/assign full = {completion_count\[4\], place_held};/assign full = {completion_count != 0, place_held};/
 TRACE_PLANT_CAUGHT_queue := coincidences and shortest spacings: records dropped
@@ -194,6 +196,9 @@ TRACE_PLANT_CAUGHT_reset := record 14@[0-9]*:.* \(missing\|not expected\)
 TRACE_PLANT_FILE_stamp   := trace_capture.sv
 TRACE_PLANT_SED_stamp    := s/assign upper       = cycle\[47:8\] - 40'(stamp > cycle\[7:0\]);/assign upper       = cycle[47:8];/
 TRACE_PLANT_CAUGHT_stamp := record .* \(missing\|not expected\)
+TRACE_PLANT_FILE_wait    := trace_capture.sv
+TRACE_PLANT_SED_wait     := s/assign drop_waits  = span_open \&\& drop_since_span;/assign drop_waits  = 1'b0;/
+TRACE_PLANT_CAUGHT_wait  := region filled: first records-dropped record names cycle [0-9]*, the first event missing is of cycle
 
 $(TOP_BUILD)/trace-plant-%/tb_trace: $(TOP_TRACE_RTL) $(TOP_TRACE_TB)
 	mkdir -p $(@D)

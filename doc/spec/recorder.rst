@@ -67,11 +67,16 @@ record that trace capture drops, for any of the reasons of the holding
 places below or for want of room in the region. The records-dropped record
 carries the cycle of the first event it counts, so every event of an earlier
 cycle is in the trace. A result port span that is open when another event
-is dropped closes as usual, and its record can follow the records-dropped
-record, so replay still reads the RESULT_PORT records after it whose span
-begins before the end of the window (section 18). A span that is dropped
-itself gives the records-dropped record its first cycle, unless an earlier
-drop is already counted. Trace capture goes on recording after a drop while
+is dropped closes as usual, and the records-dropped record is not written
+before the span has closed. The span's record then comes ahead of it, or,
+when the span is dropped at its end, the span gives the records-dropped
+record its first cycle. Once the region is full every open span is dropped
+at its end, so without this wait the last records-dropped record of a full
+region could name a cycle after the first one missing. A span that is
+dropped itself gives the records-dropped record its first cycle, unless an
+earlier drop is already counted. Replay still reads the RESULT_PORT records
+after the records-dropped record whose span begins before the end of the
+window (section 18). Trace capture goes on recording after a drop while
 the region has room, for debugging, but replay stops at the end of the
 window.
 
@@ -191,7 +196,9 @@ with every kind ahead of it at its shortest spacing.
    completion   1        runs of at most 16 (below)                                    59
    ===========  =======  ============================================================  ====
 
-A records-dropped record waits at most 10 cycles. Over a run of 16
+A records-dropped record waits at most 10 cycles once the span that was
+open at its first drop has closed, so at most 31 + 10 = 41 cycles after that
+drop. Over a run of 16
 completions in consecutive cycles the kinds ahead write at most 14 records,
 so the queue holds at most 15, and a completion that finds 15 ahead of it is
 written within 59 cycles. The tracker has 16 entries, so a longer run would
@@ -207,7 +214,9 @@ written within 255 cycles of its event. Trace capture therefore takes no
 event once its places have been busy for 128 cycles in a row, which the
 waits above never reach, so a record is written at most 128 + 23 + 31 = 182
 cycles after its event (23 records can be held, and a span's record carries
-its first cycle). It also takes no event while the trace FIFO has 32 places
+its first cycle). A records-dropped record is held back by an open span for
+no longer than that span's record, and its cycle is never before the span's
+first cycle, so it keeps the same bound. It also takes no event while the trace FIFO has 32 places
 free or fewer (23 held, 7 of one cycle and 2 for the late pointer), so a
 held record never meets a full FIFO. Events dropped for either reason count
 as dropped for a full place.

@@ -356,7 +356,7 @@ module trace_capture #(
   // ==========================================================================
 
   logic [KINDS-1:0] select;
-  logic             select_window, select_drop;
+  logic             select_window, select_drop, drop_waits;
   logic [79:0]      window_fields, drop_fields;
   logic [79:0]      kind_fields [KINDS];
   logic [7:0]       kind_stamp [KINDS];
@@ -372,13 +372,13 @@ module trace_capture #(
       select[k] = held[k] && !ahead;
       ahead     = ahead || held[k];
       if (k == SPAN) begin
-        select_drop = drop_held && !ahead;
-        ahead       = ahead || drop_held;
+        select_drop = drop_held && !drop_waits && !ahead;
+        ahead       = ahead || select_drop;
       end
     end
   end
 
-  assign record_valid = !record_full && (window_valid || held != 0 || drop_held);
+  assign record_valid = !record_full && (window_valid || held != 0 || drop_held && !drop_waits);
   assign written      = record_full ? '0 : select;
   assign drop_written = !record_full && select_drop;
   assign places_empty = !window_valid && held == 0 && !drop_held;
@@ -423,11 +423,14 @@ module trace_capture #(
   // ==========================================================================
 
   // A span's events begin in its first cycle, so a span dropped at its end
-  // takes that cycle as the first one dropped unless an earlier drop is held
+  // takes that cycle as the first one dropped unless an earlier drop is held.
+  // The records-dropped record waits for a span that opened before its first
+  // drop, since that span is still dropped at its end once the region is full.
   logic        drop_room, drop_since_span;
   logic [16:0] dropped_sum;
 
   assign dropped_sum = 17'(dropped) + 17'(lost_count);
+  assign drop_waits  = span_open && drop_since_span;
 
   assign drop_fields = {dropped, 7'd0, drop_room, 8'd0, 32'd0, 8'd0, EVENT_DROPPED};
 

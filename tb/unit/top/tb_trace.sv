@@ -411,8 +411,11 @@ module tb_trace;
           fail($sformatf("%s: record %s not expected", name, show(record)));
       end
     foreach (pool[j])
-      if (!pool_used[j] && shown++ < 5)
-        fail($sformatf("%s: record %s missing", name, show(expected_record[pool[j]])));
+      if (!pool_used[j]) begin
+        if (shown < 5)
+          fail($sformatf("%s: record %s missing", name, show(expected_record[pool[j]])));
+        shown++;
+      end
     $display("window %0d (%s): %0d records expected, %0d written", w, name, wanted, found);
     window_records[w] = found;
   endtask
@@ -570,10 +573,12 @@ module tb_trace;
       csr_request = 0;
 
     case (mode)
+      // Grants and retries no closer than the RTL allows them, since a
+      // window of sparse events must keep every record
       SPARSE: begin
-        if (chance(3)) start_grant();
+        if (since_grant >= 23 && chance(3)) start_grant();
         if (chance(3)) start_completion();
-        if (chance(2)) start_retry();
+        if (since_retry >= 4 && chance(2)) start_retry();
         if (!job_valid && since_job > 8 && chance(3)) start_job($urandom_range(3, 1));
         if (!csr_request && since_csr > 12 && chance(3)) start_register();
         result_port(4);
