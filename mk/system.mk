@@ -238,7 +238,7 @@ system-netlist-synth:
 # themselves run far slower than on the RTL
 SYSTEM_NETLIST_TESTS := smoke zlib_smoke
 
-system-netlist: system-netlist-synth model-lib
+system-netlist-bench: system-netlist-synth model-lib
 	python3 tb/top/netlist_cells.py $(SYSTEM_CELLS) $(SYSTEM_NETLIST_CELLS)
 	@echo "system: netlist bench build in $(SYSTEM_BUILD)/netlist"
 	@$(SYSTEM_IF_CHANGED) $(SYSTEM_BUILD)/netlist/tb_top $(SYSTEM_NETLIST_BENCH) tb/top/host_model.svh tb/top/host_socket.svh \
@@ -247,7 +247,29 @@ system-netlist: system-netlist-synth model-lib
 	  --Mdir $(SYSTEM_BUILD)/netlist/obj $(SYSTEM_LINK) $(SYSTEM_NETLIST_BENCH) $(addprefix $(CURDIR)/,$(SYSTEM_CPP)) \
 	  -o ../tb_top > $(SYSTEM_BUILD)/netlist/build.log 2>&1 \
 	  || { grep -m 20 -i error $(SYSTEM_BUILD)/netlist/build.log; exit 1; }
+
+system-netlist: system-netlist-bench
 	$(SYSTEM_RUN) $(SYSTEM_BUILD)/netlist/tb_top $(SYSTEM_BUILD)/netlist/logs $(SYSTEM_NETLIST_TESTS)
+
+# BUILD_ID read from the netlist by talavera-host status through the sim
+# transport. The netlist has no parameters, so the key must have been set at
+# synthesis. The same compare against the key with its last bit inverted must
+# fail, so that a compare which passes on any key is caught.
+SYSTEM_STATUS    := $(SYSTEM_BUILD)/netlist/status
+SYSTEM_OTHER_KEY  = $(shell python3 -c "print('%016x' % (0x$(RTL_KEY) ^ 1))")
+system_build_id   = grep -q "^BUILD_ID  *$(1)$$" $(SYSTEM_STATUS)/status.log
+
+.PHONY: system-netlist-bench system-netlist-build-id
+FULL_RUNS += system-netlist-build-id
+
+system-netlist-build-id: system-netlist-bench host-program
+	rm -rf $(SYSTEM_STATUS)
+	$(LAB_RUN) $(SYSTEM_BUILD)/netlist/tb_top $(SYSTEM_STATUS) status -- $(LAB_PROGRAM) status $(LAB_LINK)
+	grep "^BUILD_ID\|^STATUS" $(SYSTEM_STATUS)/status.log
+	$(call system_build_id,$(RTL_KEY)) || \
+	  { echo "system-netlist-build-id: FAIL, BUILD_ID on the netlist is not the RTL key $(RTL_KEY)"; exit 1; }
+	! $(call system_build_id,$(SYSTEM_OTHER_KEY))
+	@echo "system-netlist-build-id: BUILD_ID $(RTL_KEY) read from the netlist, $(SYSTEM_OTHER_KEY) refused"
 
 # The netlist smoke tests with one record byte changed must fail on that
 # record, a raw stream in smoke and a zlib stored record in zlib_smoke

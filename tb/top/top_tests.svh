@@ -374,6 +374,10 @@
       records.push_back({words[r + 3], words[r + 2], words[r + 1], words[r]});
   endtask
 
+  // The trace tests compare with the boundary records, which the bench builds
+  // from the RTL's own signals and so not on the netlist
+`ifndef NETLIST
+
   // The current window, once every record of it is written: the traffic
   // has stopped, a span has ended and the writer has flushed by age
   task automatic read_window(output logic [127:0] records[$], output int expected_count);
@@ -569,6 +573,8 @@
     read_window(records, expected_count);
     check_window(2, records, expected_count, 8'd2);
   endtask
+
+`endif
 
   // The link drops while the last chunk of a job is on the line. The host
   // resends only on the LINK_EVENT after link-up, because its resend timeout
@@ -892,8 +898,10 @@
       "lost_result":  test_lost_result();
       "parity_abort": test_parity_abort();
       "ring_full":    test_ring_full();
+`ifndef NETLIST
       "trace":        test_trace();
       "run_restart":  test_run_restart();
+`endif
       "link_loss":    test_link_loss();
       "job_overtake": test_job_overtake();
       "result_overtake": test_result_overtake();
