@@ -34,10 +34,11 @@ $(TOP_BUILD)/sdram/tb_sdram: $(TOP_SDRAM_RTL) $(TOP_SDRAM_TB)
 	$(TOP_IVERILOG) -s tb_sdram -o $@ $(TOP_SDRAM_TB) $(TOP_SDRAM_RTL)
 
 # The first failed checks are shown too, since the summary at the end of the
-# log gives only their count
+# log gives only their count. A run stopped before its first turnaround case
+# still shows the end of its log, where its time-out line stands.
 top-sdram-sim: $(TOP_BUILD)/sdram/tb_sdram
 	cd $(TOP_BUILD)/sdram && timeout 600 vvp -n tb_sdram > sim.log 2>&1 || true
-	grep "^turnaround" $(TOP_BUILD)/sdram/sim.log
+	grep "^turnaround" $(TOP_BUILD)/sdram/sim.log || true
 	grep -m 8 "CHECK FAILED" $(TOP_BUILD)/sdram/sim.log || true
 	tail -8 $(TOP_BUILD)/sdram/sim.log
 	grep -q "^PASS sdram" $(TOP_BUILD)/sdram/sim.log
@@ -50,15 +51,28 @@ $(TOP_BUILD)/sdram-plant/tb_sdram: $(TOP_SDRAM_RTL) $(TOP_SDRAM_TB)
 	! cmp -s rtl/top/sdram_controller.sv $(@D)/sdram_controller.sv
 	$(TOP_IVERILOG) -s tb_sdram -o $@ $(TOP_SDRAM_TB) $(@D)/sdram_controller.sv rtl/top/sdram_pins.sv
 
-top-sdram-plant: $(TOP_BUILD)/sdram-plant/tb_sdram
+# Read words that never return must end in the bench's time-out, which
+# +limit_us brings forward from 20 ms
+$(TOP_BUILD)/sdram-hang/tb_sdram: $(TOP_SDRAM_RTL) $(TOP_SDRAM_TB)
+	mkdir -p $(@D)
+	sed '/^      if (read_pipe\[READ_LATENCY-2\])$$/,+1d' rtl/top/sdram_controller.sv > $(@D)/sdram_controller.sv
+	test "$$(diff rtl/top/sdram_controller.sv $(@D)/sdram_controller.sv | grep -c '^<')" = 2
+	$(TOP_IVERILOG) -s tb_sdram -o $@ $(TOP_SDRAM_TB) $(@D)/sdram_controller.sv rtl/top/sdram_pins.sv
+
+top-sdram-plant: $(TOP_BUILD)/sdram-plant/tb_sdram $(TOP_BUILD)/sdram-hang/tb_sdram
 	cd $(TOP_BUILD)/sdram-plant && timeout 600 vvp -n tb_sdram > sim.log 2>&1 || true
 	grep -q "^FAIL sdram" $(TOP_BUILD)/sdram-plant/sim.log
 	grep -m 2 "SDRAM CHECK FAILED: .*tRAS" $(TOP_BUILD)/sdram-plant/sim.log
 	@echo "top-sdram-plant: planted tRAS fault caught"
+	cd $(TOP_BUILD)/sdram-hang && timeout 300 vvp -n tb_sdram +turnaround_only +limit_us=100 > sim.log 2>&1 || true
+	! grep -q "CHECK FAILED" $(TOP_BUILD)/sdram-hang/sim.log
+	grep "^FAIL sdram: time-out$$" $(TOP_BUILD)/sdram-hang/sim.log
+	@echo "top-sdram-plant: read words that never return end in the time-out"
 
 # The turnaround cases on planted controllers: a WRITE four clocks after a
 # READ, and DQ held by the FPGA from its first write on, must end in a DQ
-# conflict, and an idle cycle after every write must miss the shortest READ
+# conflict, and an idle cycle after every write must miss the shortest READ,
+# after a ring WRITE and after a trace WRITE alike
 TOP_TURNAROUND_PLANTS := write-after-read read-after-write idle-after-write
 TOP_TURNAROUND_IDLE   := s/^  assign take = state == IDLE && !refresh_pending && pick_valid;/  assign take = state == IDLE \&\& !refresh_pending \&\& pick_valid \&\& !pin_dq_drive;/;s/^          else if (pick_valid) begin/          else if (pick_valid \&\& !pin_dq_drive) begin/
 
@@ -82,6 +96,7 @@ $(TOP_BUILD)/turnaround-%/tb_sdram: $(TOP_BUILD)/turnaround-%/sdram_controller.s
 TOP_TURNAROUND_CAUGHT_write-after-read := SDRAM CHECK FAILED: DQ driven by the FPGA and the device at once
 TOP_TURNAROUND_CAUGHT_read-after-write := SDRAM CHECK FAILED: DQ driven by the FPGA and the device at once
 TOP_TURNAROUND_CAUGHT_idle-after-write := CHECK FAILED tb .*: READ after WRITE, same bank and row: 5 clocks, the controller's shortest is 4
+TOP_TURNAROUND_TRACE := CHECK FAILED tb .*: ring READ after trace WRITE, row open: 5 clocks, the controller's shortest is 4
 
 .PHONY: top-sdram-turnaround-plant
 top-sdram-turnaround-plant: $(foreach plant,$(TOP_TURNAROUND_PLANTS),$(TOP_BUILD)/turnaround-$(plant)/tb_sdram)
@@ -93,6 +108,8 @@ top-sdram-turnaround-plant: $(foreach plant,$(TOP_TURNAROUND_PLANTS),$(TOP_BUILD
 	    { echo "top-sdram-turnaround-plant: FAIL, $(plant) passed"; exit 1; }; \
 	  grep -m 1 "$(TOP_TURNAROUND_CAUGHT_$(plant))" $(TOP_BUILD)/turnaround-$(plant)/sim.log || \
 	    { echo "top-sdram-turnaround-plant: FAIL, $(plant) failed for another reason"; exit 1; };)
+	@grep -m 1 "$(TOP_TURNAROUND_TRACE)" $(TOP_BUILD)/turnaround-idle-after-write/sim.log || \
+	  { echo "top-sdram-turnaround-plant: FAIL, the ring READ after a trace WRITE passed idle-after-write"; exit 1; }
 	@echo "top-sdram-turnaround-plant: every planted turnaround caught"
 
 # Every SDRAM pin register must land in its IOLOGIC: 56 registered pins and
