@@ -43,12 +43,15 @@ top-sdram-sim: $(TOP_BUILD)/sdram/tb_sdram
 	tail -8 $(TOP_BUILD)/sdram/sim.log
 	grep -q "^PASS sdram" $(TOP_BUILD)/sdram/sim.log
 
-# A precharge that ignores tRAS must be caught by the device model
+# A precharge that ignores tRAS must be caught by the device model. The rule
+# is taken out of the registered flag and out of the controller's own check
+# of that flag, so that the precharge reaches the pins.
+TOP_PLANT_RAS := s/precharge_ready <= ras_count\[bank\] <= 3.d1 && /precharge_ready <= /;s/precharge_ready != (ras_count\[bank\] == 0 && recovery_count == 0)/precharge_ready != (recovery_count == 0)/
+
 $(TOP_BUILD)/sdram-plant/tb_sdram: $(TOP_SDRAM_RTL) $(TOP_SDRAM_TB)
 	mkdir -p $(@D)
-	sed 's/end else if (ras_count\[bank\] == 0 && recovery_count == 0) begin/end else if (recovery_count == 0) begin/' \
-	  rtl/top/sdram_controller.sv > $(@D)/sdram_controller.sv
-	! cmp -s rtl/top/sdram_controller.sv $(@D)/sdram_controller.sv
+	sed '$(TOP_PLANT_RAS)' rtl/top/sdram_controller.sv > $(@D)/sdram_controller.sv
+	test "$$(diff rtl/top/sdram_controller.sv $(@D)/sdram_controller.sv | grep -c '^<')" = 2
 	$(TOP_IVERILOG) -s tb_sdram -o $@ $(TOP_SDRAM_TB) $(@D)/sdram_controller.sv rtl/top/sdram_pins.sv
 
 # Read words that never return must end in the bench's time-out, which
@@ -74,7 +77,7 @@ top-sdram-plant: $(TOP_BUILD)/sdram-plant/tb_sdram $(TOP_BUILD)/sdram-hang/tb_sd
 # conflict, and an idle cycle after every write must miss the shortest READ,
 # after a ring WRITE and after a trace WRITE alike
 TOP_TURNAROUND_PLANTS := write-after-read read-after-write idle-after-write
-TOP_TURNAROUND_IDLE   := s/^  assign take = state == IDLE && !refresh_pending && pick_valid;/  assign take = state == IDLE \&\& !refresh_pending \&\& pick_valid \&\& !pin_dq_drive;/;s/^          else if (pick_valid) begin/          else if (pick_valid \&\& !pin_dq_drive) begin/
+TOP_TURNAROUND_IDLE   := s/^  assign take = state == IDLE && !refresh_pending && pick_valid;/  assign take = state == IDLE \&\& !refresh_pending \&\& pick_valid \&\& !pin_dq_drive;/;s/^          else if (pick_valid)$$/          else if (pick_valid \&\& !pin_dq_drive)/
 
 $(TOP_BUILD)/turnaround-write-after-read/sdram_controller.sv: rtl/top/sdram_controller.sv
 	mkdir -p $(@D)
@@ -143,7 +146,69 @@ top-sdram-pack-plant:
 	$(call source_plant,top-sdram-pack-fabric,top-sdram-pack,TOP_SDRAM_RTL,rtl/top/sdram_pins.sv,$(TOP_PLANT_FABRIC),\
 	  ^top-sdram-pack: FAIL$(comma) not 57 IOLOGIC cells,TOP_BUILD=$(PLANT_BUILD)/top-sdram-pack-fabric)
 
-CI_TESTS += top-sdram-sim top-sdram-plant top-sdram-turnaround-plant top-sdram-pack top-sdram-pack-plant
+# A write slot opened a cycle before the spacing counter runs out must fail
+# the controller's own check of its registered flags
+TOP_PLANT_SLOT := /^      write_slot <= writing/s/turnaround_count <= 3.d1;/turnaround_count <= 3'd2;/
+
+$(TOP_BUILD)/flags-plant/tb_sdram: $(TOP_SDRAM_RTL) $(TOP_SDRAM_TB)
+	mkdir -p $(@D)
+	sed "$(TOP_PLANT_SLOT)" rtl/top/sdram_controller.sv > $(@D)/sdram_controller.sv
+	test "$$(diff rtl/top/sdram_controller.sv $(@D)/sdram_controller.sv | grep -c '^<')" = 1
+	$(TOP_IVERILOG) -s tb_sdram -o $@ $(TOP_SDRAM_TB) $(@D)/sdram_controller.sv rtl/top/sdram_pins.sv
+
+.PHONY: top-sdram-flags-plant
+top-sdram-flags-plant: $(TOP_BUILD)/flags-plant/tb_sdram
+	cd $(TOP_BUILD)/flags-plant && timeout 300 vvp -n tb_sdram +turnaround_only > sim.log 2>&1 || true
+	! grep -q "^PASS sdram" $(TOP_BUILD)/flags-plant/sim.log
+	grep -m 1 "sdram_controller: column slots differ from the state" $(TOP_BUILD)/flags-plant/sim.log
+	@echo "top-sdram-flags-plant: early write slot caught"
+
+CI_TESTS += top-sdram-sim top-sdram-plant top-sdram-turnaround-plant top-sdram-flags-plant top-sdram-pack \
+            top-sdram-pack-plant
+
+# ----------------------------------------------------------------------------
+# The controller against the controller of an earlier commit, both driven by
+# the SDRAM unit bench, outside CI because it reads the repository's history
+# ----------------------------------------------------------------------------
+
+TOP_SDRAM_REFERENCE ?= 72b8460
+TOP_LOCKSTEP        := $(TOP_BUILD)/sdram-lockstep
+
+# Bench with a reference controller beside the one in $(2), run in folder $(1)
+define top_lockstep
+	mkdir -p $(1)
+	git show $(TOP_SDRAM_REFERENCE):rtl/top/sdram_controller.sv \
+	  | sed 's/^module sdram_controller #(/module sdram_controller_reference #(/' > $(1)/sdram_controller_reference.sv
+	grep -q "^module sdram_controller_reference #(" $(1)/sdram_controller_reference.sv
+	$(TOP_IVERILOG) -DSDRAM_REFERENCE -s tb_sdram -o $(1)/tb_sdram $(TOP_SDRAM_TB) $(2) rtl/top/sdram_pins.sv \
+	  $(1)/sdram_controller_reference.sv
+	cd $(1) && timeout 600 vvp -n tb_sdram > sim.log 2>&1 || true
+endef
+
+.PHONY: top-sdram-lockstep top-sdram-lockstep-plant
+
+top-sdram-lockstep:
+	$(call top_lockstep,$(TOP_LOCKSTEP),rtl/top/sdram_controller.sv)
+	grep "^lockstep" $(TOP_LOCKSTEP)/sim.log
+	grep -m 8 "CHECK FAILED" $(TOP_LOCKSTEP)/sim.log || true
+	grep -q "^lockstep: [1-9][0-9]* cycles compared with the reference controller, 0 differences$$" \
+	  $(TOP_LOCKSTEP)/sim.log
+	grep -q "^PASS sdram" $(TOP_LOCKSTEP)/sim.log
+
+# Refresh a cycle early everywhere: within the device's limits, so only the
+# comparison can catch it
+top-sdram-lockstep-plant:
+	mkdir -p $(TOP_LOCKSTEP)-plant
+	sed 's/parameter int REFRESH_INTERVAL = 960,/parameter int REFRESH_INTERVAL = 959,/' \
+	  rtl/top/sdram_controller.sv > $(TOP_LOCKSTEP)-plant/sdram_controller.sv
+	! cmp -s rtl/top/sdram_controller.sv $(TOP_LOCKSTEP)-plant/sdram_controller.sv
+	$(call top_lockstep,$(TOP_LOCKSTEP)-plant,$(TOP_LOCKSTEP)-plant/sdram_controller.sv)
+	grep -m 1 "^lockstep: command is" $(TOP_LOCKSTEP)-plant/sim.log
+	grep -q "^FAIL sdram" $(TOP_LOCKSTEP)-plant/sim.log
+	! grep "CHECK FAILED" $(TOP_LOCKSTEP)-plant/sim.log | grep -v "differences from the reference controller"
+	@echo "top-sdram-lockstep-plant: early refresh caught by the comparison alone"
+
+FULL_RUNS += top-sdram-lockstep top-sdram-lockstep-plant
 
 # ----------------------------------------------------------------------------
 # Trace capture, FIFO and writer: five windows with every event kind, the
@@ -162,7 +227,7 @@ $(TOP_BUILD)/trace/tb_trace: $(TOP_TRACE_RTL) $(TOP_TRACE_TB)
 
 top-trace-sim: $(TOP_BUILD)/trace/tb_trace
 	cd $(TOP_BUILD)/trace && timeout 900 vvp -n tb_trace > sim.log 2>&1 || true
-	grep "^window\|^span ends\|^output slots" $(TOP_BUILD)/trace/sim.log
+	grep "^window\|^span ends\|^output slots" $(TOP_BUILD)/trace/sim.log || true
 	grep -m 8 "CHECK FAILED" $(TOP_BUILD)/trace/sim.log || true
 	tail -2 $(TOP_BUILD)/trace/sim.log
 	grep -q "^PASS trace" $(TOP_BUILD)/trace/sim.log
@@ -176,15 +241,17 @@ top-trace-sim: $(TOP_BUILD)/trace/tb_trace
 # where the pointer is; first: a records-dropped record that takes the cycle
 # of the last event dropped; span: spans of 31 cycles; reset: core reset
 # records a cycle late; stamp: the cycle's upper bits taken without the
-# borrow of an older stamp.
-TOP_TRACE_PLANTS := count skid queue region past restart first span reset stamp
+# borrow of an older stamp; wait: a records-dropped record that does not
+# wait for the span open at its first drop, so the region fills with a later
+# cycle in it than the span's.
+TOP_TRACE_PLANTS := count skid queue region past restart first span reset stamp wait
 
 TRACE_PLANT_FILE_count   := trace_capture.sv
 TRACE_PLANT_SED_count    := s/assign lost_count  = count_bits(lost);/assign lost_count  = count_bits(lost \& ~7'b1);/
 TRACE_PLANT_CAUGHT_count := records and [0-9]* dropped for [0-9]* events
 TRACE_PLANT_FILE_skid    := trace_fifo.sv
 TRACE_PLANT_SED_skid     := s/assign advance    = fetched_valid \&\& held != 2'd2;/assign advance    = fetched_valid;/
-TRACE_PLANT_CAUGHT_skid  := record written at word [0-9]*, the window's next word is
+TRACE_PLANT_CAUGHT_skid  := sparse, restart with records in the FIFO: record .* missing
 TRACE_PLANT_FILE_queue   := trace_capture.sv
 TRACE_PLANT_SED_queue    := s/assign full = {completion_count\[4\], place_held};/assign full = {completion_count != 0, place_held};/
 TRACE_PLANT_CAUGHT_queue := coincidences and shortest spacings: records dropped
@@ -211,6 +278,9 @@ TRACE_PLANT_CAUGHT_reset := record 14@[0-9]*:.* \(missing\|not expected\)
 TRACE_PLANT_FILE_stamp   := trace_capture.sv
 TRACE_PLANT_SED_stamp    := s/assign upper       = cycle\[47:8\] - 40'(stamp > cycle\[7:0\]);/assign upper       = cycle[47:8];/
 TRACE_PLANT_CAUGHT_stamp := record .* \(missing\|not expected\)
+TRACE_PLANT_FILE_wait    := trace_capture.sv
+TRACE_PLANT_SED_wait     := s/assign drop_waits  = span_open \&\& drop_since_span;/assign drop_waits  = 1'b0;/
+TRACE_PLANT_CAUGHT_wait  := region filled: first records-dropped record names cycle [0-9]*, the first event missing is of cycle
 
 $(TOP_BUILD)/trace-plant-%/tb_trace: $(TOP_TRACE_RTL) $(TOP_TRACE_TB)
 	mkdir -p $(@D)

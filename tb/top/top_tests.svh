@@ -374,6 +374,10 @@
       records.push_back({words[r + 3], words[r + 2], words[r + 1], words[r]});
   endtask
 
+  // The trace tests compare with the boundary records, which the bench builds
+  // from the RTL's own signals and so not on the netlist
+`ifndef NETLIST
+
   // The current window, once every record of it is written: the traffic
   // has stopped, a span has ended and the writer has flushed by age
   task automatic read_window(output logic [127:0] records[$], output int expected_count);
@@ -662,6 +666,7 @@
     $display("[%0t] trace_read: %0d words written; round trips of %0.0f ns for 256 words by TRACE_READ and %0.0f ns for one through the window",
              $time, length, round_trip_ns, window_ns);
   endtask
+`endif
 
   // The link drops while the last chunk of a job is on the line. The host
   // resends only on the LINK_EVENT after link-up, because its resend timeout
@@ -985,9 +990,11 @@
       "lost_result":  test_lost_result();
       "parity_abort": test_parity_abort();
       "ring_full":    test_ring_full();
+`ifndef NETLIST
       "trace":        test_trace();
       "trace_read":   test_trace_read();
       "run_restart":  test_run_restart();
+`endif
       "link_loss":    test_link_loss();
       "job_overtake": test_job_overtake();
       "result_overtake": test_result_overtake();
