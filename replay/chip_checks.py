@@ -172,8 +172,8 @@ def res_ready(args):
 
 def region(args):
     bench = lines_of(args.bench)
-    full = matches(r"trace region of (\d+) records full in window (\d+) after (\d+) event records, first event "
-                   r"dropped in cycle (\d+)", bench, args.bench)
+    full = matches(r"trace region of (\d+) records full in window (\d+) after (\d+) event records, records "
+                   r"dropped from cycle (\d+)", bench, args.bench)
     full = full[-1]
     if int(full.group(1)) != args.records:
         raise CheckFailed("the bench has a region of %s records, %d expected" % (full.group(1), args.records))

@@ -334,8 +334,9 @@ module tb_top
 
   // Event records that the window's region has room for. The last place is
   // kept for the records-dropped record, and the events of one cycle are
-  // taken or dropped together, so the first cycle whose events do not fit
-  // is the one the records-dropped record must carry.
+  // taken or dropped together, so the records-dropped record must carry the
+  // first cycle whose events do not fit. A span open then is dropped at its
+  // end, with no room left, and gives the record its first cycle instead.
   int          region_taken;
   bit          region_full_expected;
 
@@ -399,9 +400,9 @@ module tb_top
         if (!region_full_expected && boundary_record.size() > records_before) begin
           if (region_taken + boundary_record.size() - records_before > TRACE_RECORDS - 2) begin
             region_full_expected = 1;
-            $display("[%0t] trace region of %0d records full in window %0d after %0d event records, first event dropped in cycle %0d",
+            $display("[%0t] trace region of %0d records full in window %0d after %0d event records, records dropped from cycle %0d",
                      $time, TRACE_RECORDS, boundary_windows - 1, region_taken,
-                     span_closed ? boundary_span_cycle : cycle);
+                     span_closed || boundary_span ? boundary_span_cycle : cycle);
           end else
             region_taken += boundary_record.size() - records_before;
         end
