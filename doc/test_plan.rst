@@ -855,7 +855,9 @@ next job follows. The trace tells the two apart in both rounds.
 
 Not run or not covered: the coincidence is reached in one cycle of one run,
 and a RESULT_PORT record, the sixth kind that can share the cycle, is not
-placed there. The chip runs read the trace with TRACE_READ only, and the
+placed there. The small region's first drop falls outside any result port
+span, so a records-dropped record that takes the first cycle of an open
+span is not reached on the chip. The chip runs read the trace with TRACE_READ only, and the
 register window is left to host-program-sim. The planted res_ready cycle
 falls in the run's last record, so the stream after it is not shifted and
 the program's failure is the one record.

@@ -7,7 +7,9 @@ from commit 5c88976, run with `make -j4 replay-chip replay-chip-twice
 replay-chip-coincide replay-chip-plant replay-chip-check-plant` on a shared
 machine with a load average of about 9 on 15 cores, the system-sim bench
 already built. All five passed in 1 min 24 s, 52 s of it the build of the
-small-region bench.
+small-region bench. After main was merged at d67d449, with the recorder's
+records-dropped record held back by an open result port span, the five gave
+the same figures at e30507f in 35 s with both benches built.
 
     replay-chip: run through a link loss, a MISMATCH fault and a core reset alone replayed in agreement
     REPLAY AGREES: window of 37681 cycles, 35 grants, 48 completions, 1 retries, 48 record ends, 48 records, 0 log records after the window
@@ -82,7 +84,9 @@ showed the bench-side checks failing:
 The program's read of a full region, which reads 2^23 words when
 TRACE_WRITE shows REGION_FULL with word 0, never ran: the small-region
 bench's 23-bit pointer stops at 512 words and does not wrap as the board's
-does. The chip bench with these changes was not built on the synthesized
-netlist (system-netlist), and the replay runs read the trace with TRACE_READ
-only.
+does. The region run's first drop falls outside any result port span, so
+the bench's expectation for a records-dropped record that takes the first
+cycle of an open span was not reached. The chip bench with these changes was
+not built on the synthesized netlist (system-netlist), and the replay runs
+read the trace with TRACE_READ only.
 
