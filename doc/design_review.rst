@@ -647,10 +647,11 @@ and a row that no test or run covers yet says so.
        (table 16.5), and TRACE_READ reads it back in 1.04 s, against about
        3 minutes through the register window (table 16.6). Section 11 and
        Interfaces still describe the wrap (row 48).
-     - not yet covered; a chip test with a small trace region that fills, in
-       which the window ends at the cycle of the drop and replays in
-       agreement (planned); the trace region step of the bring-up (Hand-off,
-       table 5.1) checks it on a board and has not been run
+     - replay-chip-plant fills a trace region of 128 records on the chip
+       bench: REGION_FULL is set, the window ends at the records-dropped
+       record of the cycle that the bench computes from the core's ports,
+       and it replays in agreement. The trace region step of the bring-up
+       (Hand-off, table 5.1) checks it on a board and has not been run
    * - 43
      - Only the chip reset, which the host cannot cause, reset the
        timestamp, the trace pointer and trace capture. A second logged run
@@ -664,8 +665,9 @@ and a row that no test or run covers yet says so.
        core reset and why no output depends on it.
      - verification-core core_reset checks the records, L_AC and decode
        cycles of the jobs after a core reset against the model, which covers
-       the registers that table 16.7 leaves to test. Two logged runs back to
-       back, each replayed, are not yet covered.
+       the registers that table 16.7 leaves to test. replay-chip-twice
+       replays two logged runs on one power-up, each alone, in agreement, and
+       refuses the first run's log against the second run's trace.
    * - 44
      - Trace capture wrote one record a cycle and held one pending record per
        kind. A CORE_STATUS poll that raises csr_request in the cycle of a
@@ -677,7 +679,9 @@ and a row that no test or run covers yet says so.
        job port and the register bridge fix the falls. Section 16 derives the
        worst burst from the spacings of table 16.3 and sizes the holding
        places from it, with the order and depths of row 49.
-     - not yet covered
+     - replay-chip-coincide places a CORE_STATUS poll, a grant, a
+       completion, a retry and a 7-byte job in one cycle of a chip bench
+       run; no record is dropped and the window replays in agreement
    * - 45
      - The core takes job 7's last word. A CORE_RESET write that lands within
        the three clk_sys cycles before the sys side releases the buffer has
@@ -693,7 +697,10 @@ and a row that no test or run covers yet says so.
        the header's identifier, length and format bit, and replay takes each
        job from the log by its identifier. Rows 51 and 52 give two replay
        rules that this case also needs.
-     - not yet covered
+     - replay-chip-coincide requests a core reset alone on each of the five
+       clk_sys phases against clk_core, once while a job's last words are
+       in transfer (the job is offered again) and once after its last word
+       (the job is lost in the core), and each window replays in agreement
    * - 46
      - A res_ready cycle forced low while res_valid is low changes nothing in
        the core. While res_valid is high it delays the rest of the record by
@@ -705,7 +712,9 @@ and a row that no test or run covers yet says so.
        replay compares it. The planted cycle is placed where res_valid is
        high, and the difference is expected at the end of that record
        (section 18, Replay in simulation).
-     - not yet covered
+     - replay-chip-plant holds the core's res_ready low at word 2 of a
+       record; the program fails that record and replay differs in its bytes
+       at its end cycle
    * - 47
      - The synthesis content key is 12 hexadecimal digits (48 bits), and the
        host registers are 32 bits wide.
@@ -751,9 +760,10 @@ and a row that no test or run covers yet says so.
        completions, whose worst wait is shorter than its spacing, and a
        queue of 16 for completions, since the tracker can post one in every
        cycle of a run of at most 16 (table 16.3). Section 16 changed.
-     - not yet covered; a chip test that makes the burst of section 16 with
-       a register poll and a one-word job, requires no record dropped and
-       replays the window in agreement (planned)
+     - partly: replay-chip-coincide meets a register poll, a grant, a
+       completion, a retry and a one-word job in one cycle with no record
+       dropped and replays in agreement, but no chip test makes the burst of
+       section 16 with completions in consecutive cycles
    * - 50
      - After the chip reset, table 3.1 releases trace capture at the third
        clk_core edge, the core hold flop raises rst_core_n at the same edge,
