@@ -87,7 +87,9 @@ replay-chip-twice: host-program system-build $(REPLAY_BIN)
 # A register poll, a grant, a completion, a retry and a one-word job in one
 # cycle, placed by the bench from up to five episodes of five jobs. The
 # bench retries the first job of each episode after the first with a
-# MISMATCH fault of its own, which the program fails as a wrong record.
+# MISMATCH fault of its own, which the program fails as a wrong record. The
+# job files are written by episode_jobs.py beside them, and must equal what
+# it writes.
 REPLAY_CI_COINCIDE := $(REPLAY_CI_BUILD)/coincide
 REPLAY_CI_EPISODES := $(foreach episode,1 2 3 4 5,$(sort $(wildcard $(REPLAY_CI_CASES)/episode_*.bin)))
 
@@ -99,7 +101,9 @@ REPLAY_CI_EPISODES := $(foreach episode,1 2 3 4 5,$(sort $(wildcard $(REPLAY_CI_
 REPLAY_CI_PHASES := 1 2 3 4 5 6 7 8 9 10
 
 replay-chip-coincide: host-program system-build $(REPLAY_BIN)
-	rm -rf $(REPLAY_CI_COINCIDE) && mkdir -p $(REPLAY_CI_COINCIDE)/phases
+	rm -rf $(REPLAY_CI_COINCIDE) && mkdir -p $(REPLAY_CI_COINCIDE)/phases $(REPLAY_CI_COINCIDE)/jobs
+	python3 $(REPLAY_CI_CASES)/episode_jobs.py $(REPLAY_CI_COINCIDE)/jobs
+	diff -r -x '*.py' -x '*.txt' $(REPLAY_CI_CASES) $(REPLAY_CI_COINCIDE)/jobs
 	$(LAB_RUN) $(REPLAY_CI_BENCH) $(REPLAY_CI_COINCIDE) coincide +coincide +coincide_episodes=5 -- \
 	  $(LAB_PROGRAM) run $(REPLAY_CI_LINK) --jobs $(REPLAY_CI_EPISODES) --format raw \
 	  --log $(REPLAY_CI_COINCIDE)/coincide.run --trace $(REPLAY_CI_COINCIDE)/coincide.trace \
@@ -159,6 +163,8 @@ replay-chip-plant: replay-chip replay-small-build
 	  $(LAB_PROGRAM) run $(REPLAY_CI_LINK) --class mix --length 16-600 --format mixed --seed 13 --count 48 \
 	  --log $(REPLAY_CI_PLANT)/region.run --trace $(REPLAY_CI_PLANT)/region.trace & region=$$!; \
 	wait $$ready || true; wait $$region || true
+	grep -q "^PASS host_socket" $(REPLAY_CI_PLANT)/ready.bench.log
+	grep -q "^PASS host_socket" $(REPLAY_CI_PLANT)/region.bench.log
 	grep "res_ready plant" $(REPLAY_CI_PLANT)/ready.bench.log
 	$(call replay_ci_replay,$(REPLAY_CI_PLANT),ready)
 	$(REPLAY_CI_CHECK) res-ready --bench $(REPLAY_CI_PLANT)/ready.bench.log --program $(REPLAY_CI_PLANT)/ready.log \
@@ -199,9 +205,10 @@ replay-chip-long: host-program system-build $(REPLAY_BIN)
 
 # Each verdict of replay/chip_checks.py run on a copy of a CI run's outputs
 # with one fault, which it must report on its own CHECK FAILED line: a log
-# short of one record, a replay that agrees given as the res_ready plant's,
-# a phase case given another case's program output, a records-dropped record
-# a cycle late, and the coincidence's grant record taken out of its trace.
+# short of one record, a replay that differs at another record given as the
+# res_ready plant's, a phase case given another case's program output, a
+# records-dropped record a cycle late, and the coincidence's grant record
+# taken out of its trace.
 REPLAY_CI_BAD := $(REPLAY_CI_BUILD)/bad
 
 .PHONY: replay-chip-check-plant
