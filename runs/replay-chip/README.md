@@ -9,7 +9,9 @@ machine with a load average of about 9 on 15 cores, the system-sim bench
 already built. All five passed in 1 min 24 s, 52 s of it the build of the
 small-region bench. After main was merged at d67d449, with the recorder's
 records-dropped record held back by an open result port span, the five gave
-the same figures at e30507f in 35 s with both benches built.
+the same figures at e30507f in 35 s with both benches built, and at 64c3bbb
+in 38 s. `make -k -j4 test` passed all 120 targets in 17 min 24 s at
+1f0f4db, from this worktree's build folder and not from a clean clone.
 
     replay-chip: run through a link loss, a MISMATCH fault and a core reset alone replayed in agreement
     REPLAY AGREES: window of 37681 cycles, 35 grants, 48 completions, 1 retries, 48 record ends, 48 records, 0 log records after the window
