@@ -102,14 +102,16 @@ $(CORE_BUILD)/smoke/tb_core_smoke: $(CORE_ALL) tb/unit/core/tb_core_smoke.sv
 # Verilator's %Error and %Fatal messages, which the filter keeps.
 CORE_SMOKE_LINES := "^tb_core_smoke:|%(Error|Fatal):"
 CORE_SMOKE_SHORT := 12=1 13=1 14=5 16=1:10:21 17=0
+CORE_SMOKE_LONG  := 60=1 61=1 62=5 64=1:10:21 65=0
+CORE_SMOKE_ZLIB  := 30=1:10:21 31=0
 
 core-smoke: $(CORE_BUILD)/smoke/tb_core_smoke
 	cd $(CORE_BUILD)/smoke && ./tb_core_smoke +jobs=12 +seed=1 +dump=short.txt | grep -E $(CORE_SMOKE_LINES)
 	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/short.txt $(CORE_SMOKE_SHORT)
 	cd $(CORE_BUILD)/smoke && ./tb_core_smoke +jobs=60 +seed=7 +dump=long.txt | grep -E $(CORE_SMOKE_LINES)
-	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/long.txt 60=1 61=1 62=5 64=1:10:21 65=0
+	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/long.txt $(CORE_SMOKE_LONG)
 	cd $(CORE_BUILD)/smoke && ./tb_core_smoke +jobs=16 +seed=3 +zlib +dump=zlib.txt | grep -E $(CORE_SMOKE_LINES)
-	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/zlib.txt 30=1:10:21 31=0
+	python3 tb/unit/core/check_smoke.py $(CORE_BUILD)/smoke/zlib.txt $(CORE_SMOKE_ZLIB)
 
 # The record check of the smoke run on its own dump with a wrong expected
 # flag, a wrong expected error code and an error record expected of a clean

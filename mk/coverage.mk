@@ -233,13 +233,13 @@ coverage-units:
 	$(call cov_runs,result,tb_result: PASS,$(COV_BUILD)/result/bench +seed=$$(echo $$test | cut -d- -f2),seed-1 seed-2)
 	@rm -f $(COV_BUILD)/smoke/*.dat
 	cd $(COV_BUILD)/smoke && { ./bench +jobs=12 +seed=1 +dump=short.txt +verilator+coverage+file+short.dat \
-	  > short.log 2>&1 && python3 $(CURDIR)/tb/unit/core/check_smoke.py short.txt 12=1 13=1 14=5; } \
+	  > short.log 2>&1 && python3 $(CURDIR)/tb/unit/core/check_smoke.py short.txt $(CORE_SMOKE_SHORT); } \
 	  || { rm -f short.dat; echo "coverage smoke short: FAIL"; exit 1; }
 	cd $(COV_BUILD)/smoke && { ./bench +jobs=60 +seed=7 +dump=long.txt +verilator+coverage+file+long.dat \
-	  > long.log 2>&1 && python3 $(CURDIR)/tb/unit/core/check_smoke.py long.txt 60=1 61=1 62=5; } \
+	  > long.log 2>&1 && python3 $(CURDIR)/tb/unit/core/check_smoke.py long.txt $(CORE_SMOKE_LONG); } \
 	  || { rm -f long.dat; echo "coverage smoke long: FAIL"; exit 1; }
 	cd $(COV_BUILD)/smoke && { ./bench +jobs=16 +seed=3 +zlib +dump=zlib.txt +verilator+coverage+file+zlib.dat \
-	  > zlib.log 2>&1 && python3 $(CURDIR)/tb/unit/core/check_smoke.py zlib.txt; } \
+	  > zlib.log 2>&1 && python3 $(CURDIR)/tb/unit/core/check_smoke.py zlib.txt $(CORE_SMOKE_ZLIB); } \
 	  || { rm -f zlib.dat; echo "coverage smoke zlib: FAIL"; exit 1; }
 
 # Library comparison bench on the FPGA cell library
