@@ -2,7 +2,7 @@
 
 Every Verilator bench whose design files are the RTL itself was built with
 line and toggle coverage, and the coverage files of all their runs were
-merged. The runs were made from commit feb66b8 with make coverage-all, which
+merged. The runs were made from commit 11d678b with make coverage-all, which
 fails when an input coverage file or design tree is missing, when a run fails,
 when a file with procedural code is not instrumented by any bench, when an
 assignment cannot be mapped to toggle points, or when the combined figure is
@@ -47,26 +47,26 @@ Table 1. Lines hit per unit
 
 | Unit                            | Proc. lines | Hit  | Missed | Percent | Assign lines | Hit | Missed | Percent | All lines | Hit  | Missed | Percent |
 |---------------------------------|-------------|------|--------|---------|--------------|-----|--------|---------|-----------|------|--------|---------|
-| Compressor engine               |         524 |  524 |      0 |  100.0% |           80 |  79 |      1 |   98.8% |       604 |  603 |      1 |   99.8% |
+| Compressor engine               |         526 |  526 |      0 |  100.0% |           80 |  80 |      0 |  100.0% |       606 |  606 |      0 |  100.0% |
 | Decoder                         |        1035 |  984 |     51 |   95.1% |           56 |  47 |      9 |   83.9% |      1091 | 1031 |     60 |   94.5% |
 | Staging                         |         213 |  213 |      0 |  100.0% |           28 |  27 |      1 |   96.4% |       241 |  240 |      1 |   99.6% |
 | Compressed FIFO                 |          33 |   33 |      0 |  100.0% |            9 |   7 |      2 |   77.8% |        42 |   40 |      2 |   95.2% |
-| Tracker and dispatcher          |         588 |  585 |      3 |   99.5% |           58 |  58 |      0 |  100.0% |       646 |  643 |      3 |   99.5% |
+| Tracker and dispatcher          |         590 |  587 |      3 |   99.5% |           58 |  58 |      0 |  100.0% |       648 |  645 |      3 |   99.5% |
 | Result assembly                 |         234 |  234 |      0 |  100.0% |           32 |  30 |      2 |   93.8% |       266 |  264 |      2 |   99.2% |
 | Adler-32 units                  |         100 |  100 |      0 |  100.0% |            4 |   2 |      2 |   50.0% |       104 |  102 |      2 |   98.1% |
-| Register file and fault control |         101 |  100 |      1 |   99.0% |           22 |  19 |      3 |   86.4% |       123 |  119 |      4 |   96.7% |
+| Register file and fault control |         101 |  100 |      1 |   99.0% |           22 |  20 |      2 |   90.9% |       123 |  120 |      3 |   97.6% |
 | Core top level                  |           8 |    8 |      0 |  100.0% |            7 |   7 |      0 |  100.0% |        15 |   15 |      0 |  100.0% |
 | ASIC cell library               |          37 |   31 |      6 |   83.8% |            2 |   2 |      0 |  100.0% |        39 |   33 |      6 |   84.6% |
 | FPGA cell library               |          48 |   13 |     35 |   27.1% |           24 |  10 |     14 |   41.7% |        72 |   23 |     49 |   31.9% |
-| Host interface                  |        1216 | 1204 |     12 |   99.0% |           70 |  51 |     19 |   72.9% |      1286 | 1255 |     31 |   97.6% |
+| Host interface                  |        1236 | 1224 |     12 |   99.0% |           71 |  51 |     20 |   71.8% |      1307 | 1275 |     32 |   97.6% |
 | SDRAM controller                |         266 |  263 |      3 |   98.9% |           19 |  14 |      5 |   73.7% |       285 |  277 |      8 |   97.2% |
-| Trace capture                   |         163 |  156 |      7 |   95.7% |           19 |  11 |      8 |   57.9% |       182 |  167 |     15 |   91.8% |
-| Clocks and resets               |          19 |   19 |      0 |  100.0% |            3 |   3 |      0 |  100.0% |        22 |   22 |      0 |  100.0% |
-| Chip top level                  |          27 |   27 |      0 |  100.0% |            4 |   1 |      3 |   25.0% |        31 |   28 |      3 |   90.3% |
-| whole RTL                       |        4612 | 4494 |    118 |   97.4% |          437 | 368 |     69 |   84.2% |      5049 | 4862 |    187 |   96.3% |
+| Trace capture                   |         312 |  288 |     24 |   92.3% |           63 |  32 |     31 |   50.8% |       375 |  320 |     55 |   85.3% |
+| Clocks and resets               |          28 |   28 |      0 |  100.0% |            3 |   3 |      0 |  100.0% |        31 |   31 |      0 |  100.0% |
+| Chip top level                  |          27 |   27 |      0 |  100.0% |            5 |   2 |      3 |   40.0% |        32 |   29 |      3 |   90.6% |
+| whole RTL                       |        4794 | 4659 |    135 |   97.2% |          483 | 392 |     91 |   81.2% |      5277 | 5051 |    226 |   95.7% |
 
-The combined whole-RTL figure of 96.3% meets the release target of 90%. The
-procedural lines alone give 97.4% and the assignment lines alone 84.2%.
+The combined whole-RTL figure of 95.7% meets the release target of 90%. The
+procedural lines alone give 97.2% and the assignment lines alone 81.2%.
 
 Table 2 gives the figure of each file.
 
@@ -103,17 +103,17 @@ Table 2. Lines hit per file
 | rtl/core/decoder_table.sv            | Decoder                         |          28 |  23 |      5 |   82.1% |            3 |   3 |      0 |  100.0% |        31 |  26 |      5 |   83.9% |
 | rtl/core/decoder_walk.sv             | Decoder                         |          47 |  47 |      0 |  100.0% |            8 |   6 |      2 |   75.0% |        55 |  53 |      2 |   96.4% |
 | rtl/core/dispatcher.sv               | Tracker and dispatcher          |         101 |  99 |      2 |   98.0% |           11 |  11 |      0 |  100.0% |       112 | 110 |      2 |   98.2% |
-| rtl/core/engine_coder.sv             | Compressor engine               |         179 | 179 |      0 |  100.0% |           20 |  19 |      1 |   95.0% |       199 | 198 |      1 |   99.5% |
+| rtl/core/engine_coder.sv             | Compressor engine               |         181 | 181 |      0 |  100.0% |           20 |  20 |      0 |  100.0% |       201 | 201 |      0 |  100.0% |
 | rtl/core/engine_matcher.sv           | Compressor engine               |         136 | 136 |      0 |  100.0% |           16 |  16 |      0 |  100.0% |       152 | 152 |      0 |  100.0% |
 | rtl/core/fault_control.sv            | Register file and fault control |          11 |  11 |      0 |  100.0% |           11 |  11 |      0 |  100.0% |        22 |  22 |      0 |  100.0% |
 | rtl/core/read_share.sv               | Tracker and dispatcher          |          11 |  11 |      0 |  100.0% |           15 |  15 |      0 |  100.0% |        26 |  26 |      0 |  100.0% |
-| rtl/core/register_file.sv            | Register file and fault control |          90 |  89 |      1 |   98.9% |           11 |   8 |      3 |   72.7% |       101 |  97 |      4 |   96.0% |
+| rtl/core/register_file.sv            | Register file and fault control |          90 |  89 |      1 |   98.9% |           11 |   9 |      2 |   81.8% |       101 |  98 |      3 |   97.0% |
 | rtl/core/result_assembly.sv          | Result assembly                 |         227 | 227 |      0 |  100.0% |           32 |  30 |      2 |   93.8% |       259 | 257 |      2 |   99.2% |
 | rtl/core/result_slice.sv             | Result assembly                 |           7 |   7 |      0 |  100.0% |            0 |   0 |      0 |       - |         7 |   7 |      0 |  100.0% |
 | rtl/core/staging.sv                  | Staging                         |          36 |  36 |      0 |  100.0% |           10 |  10 |      0 |  100.0% |        46 |  46 |      0 |  100.0% |
 | rtl/core/staging_compare.sv          | Staging                         |         117 | 117 |      0 |  100.0% |           10 |  10 |      0 |  100.0% |       127 | 127 |      0 |  100.0% |
 | rtl/core/staging_crossbar.sv         | Staging                         |          60 |  60 |      0 |  100.0% |            8 |   7 |      1 |   87.5% |        68 |  67 |      1 |   98.5% |
-| rtl/core/tracker.sv                  | Tracker and dispatcher          |         476 | 475 |      1 |   99.8% |           32 |  32 |      0 |  100.0% |       508 | 507 |      1 |   99.8% |
+| rtl/core/tracker.sv                  | Tracker and dispatcher          |         478 | 477 |      1 |   99.8% |           32 |  32 |      0 |  100.0% |       510 | 509 |      1 |   99.8% |
 | rtl/core/verify_core.sv              | Core top level                  |           4 |   4 |      0 |  100.0% |            6 |   6 |      0 |  100.0% |        10 |  10 |      0 |  100.0% |
 | rtl/top/hif.sv                       | Host interface                  |           1 |   1 |      0 |  100.0% |            1 |   1 |      0 |  100.0% |         2 |   2 |      0 |  100.0% |
 | rtl/top/hif_async_fifo.sv            | Host interface                  |          37 |  37 |      0 |  100.0% |            3 |   1 |      2 |   33.3% |        40 |  38 |      2 |   95.0% |
@@ -122,14 +122,14 @@ Table 2. Lines hit per file
 | rtl/top/hif_frame_rx.sv              | Host interface                  |         279 | 279 |      0 |  100.0% |           17 |  17 |      0 |  100.0% |       296 | 296 |      0 |  100.0% |
 | rtl/top/hif_frame_tx.sv              | Host interface                  |         235 | 234 |      1 |   99.6% |            4 |   4 |      0 |  100.0% |       239 | 238 |      1 |   99.6% |
 | rtl/top/hif_job_buffer.sv            | Host interface                  |          76 |  75 |      1 |   98.7% |            3 |   3 |      0 |  100.0% |        79 |  78 |      1 |   98.7% |
-| rtl/top/hif_logic.sv                 | Host interface                  |          14 |  14 |      0 |  100.0% |            8 |   7 |      1 |   87.5% |        22 |  21 |      1 |   95.5% |
+| rtl/top/hif_logic.sv                 | Host interface                  |          16 |  16 |      0 |  100.0% |            8 |   7 |      1 |   87.5% |        24 |  23 |      1 |   95.8% |
 | rtl/top/hif_mdio.sv                  | Host interface                  |          54 |  54 |      0 |  100.0% |            2 |   2 |      0 |  100.0% |        56 |  56 |      0 |  100.0% |
-| rtl/top/hif_registers.sv             | Host interface                  |         169 | 164 |      5 |   97.0% |           16 |   0 |     16 |    0.0% |       185 | 164 |     21 |   88.6% |
+| rtl/top/hif_registers.sv             | Host interface                  |         187 | 182 |      5 |   97.3% |           17 |   0 |     17 |    0.0% |       204 | 182 |     22 |   89.2% |
 | rtl/top/hif_reset_bridge.sv          | Host interface                  |          11 |  11 |      0 |  100.0% |            1 |   1 |      0 |  100.0% |        12 |  12 |      0 |  100.0% |
 | rtl/top/hif_ring_writer.sv           | Host interface                  |         118 | 117 |      1 |   99.2% |            9 |   9 |      0 |  100.0% |       127 | 126 |      1 |   99.2% |
 | rtl/top/hif_rx_monitor.sv            | Host interface                  |          29 |  29 |      0 |  100.0% |            1 |   1 |      0 |  100.0% |        30 |  30 |      0 |  100.0% |
 | rtl/top/hif_sync.sv                  | Host interface                  |           7 |   7 |      0 |  100.0% |            0 |   0 |      0 |       - |         7 |   7 |      0 |  100.0% |
-| rtl/top/resets.sv                    | Clocks and resets               |          19 |  19 |      0 |  100.0% |            3 |   3 |      0 |  100.0% |        22 |  22 |      0 |  100.0% |
+| rtl/top/resets.sv                    | Clocks and resets               |          28 |  28 |      0 |  100.0% |            3 |   3 |      0 |  100.0% |        31 |  31 |      0 |  100.0% |
 | rtl/top/rgmii_rx.sv                  | Host interface                  |          54 |  52 |      2 |   96.3% |            2 |   2 |      0 |  100.0% |        56 |  54 |      2 |   96.4% |
 | rtl/top/rgmii_tx.sv                  | Host interface                  |          55 |  54 |      1 |   98.2% |            2 |   2 |      0 |  100.0% |        57 |  56 |      1 |   98.2% |
 | rtl/top/sdram_client_port.sv         | SDRAM controller                |          28 |  28 |      0 |  100.0% |            4 |   4 |      0 |  100.0% |        32 |  32 |      0 |  100.0% |
@@ -137,10 +137,10 @@ Table 2. Lines hit per file
 | rtl/top/sdram_controller_port.sv     | SDRAM controller                |          50 |  50 |      0 |  100.0% |            4 |   3 |      1 |   75.0% |        54 |  53 |      1 |   98.1% |
 | rtl/top/sdram_link_pipe.sv           | SDRAM controller                |           7 |   6 |      1 |   85.7% |            2 |   1 |      1 |   50.0% |         9 |   7 |      2 |   77.8% |
 | rtl/top/sdram_pins.sv                | SDRAM controller                |           0 |   0 |      0 |       - |            3 |   1 |      2 |   33.3% |         3 |   1 |      2 |   33.3% |
-| rtl/top/trace_capture.sv             | Trace capture                   |          53 |  49 |      4 |   92.5% |            9 |   4 |      5 |   44.4% |        62 |  53 |      9 |   85.5% |
-| rtl/top/trace_fifo.sv                | Trace capture                   |          60 |  60 |      0 |  100.0% |            6 |   4 |      2 |   66.7% |        66 |  64 |      2 |   97.0% |
-| rtl/top/trace_writer.sv              | Trace capture                   |          50 |  47 |      3 |   94.0% |            4 |   3 |      1 |   75.0% |        54 |  50 |      4 |   92.6% |
-| rtl/top/verify_top.sv                | Chip top level                  |          27 |  27 |      0 |  100.0% |            4 |   1 |      3 |   25.0% |        31 |  28 |      3 |   90.3% |
+| rtl/top/trace_capture.sv             | Trace capture                   |         173 | 159 |     14 |   91.9% |           50 |  21 |     29 |   42.0% |       223 | 180 |     43 |   80.7% |
+| rtl/top/trace_fifo.sv                | Trace capture                   |          67 |  67 |      0 |  100.0% |            7 |   5 |      2 |   71.4% |        74 |  72 |      2 |   97.3% |
+| rtl/top/trace_writer.sv              | Trace capture                   |          72 |  62 |     10 |   86.1% |            6 |   6 |      0 |  100.0% |        78 |  68 |     10 |   87.2% |
+| rtl/top/verify_top.sv                | Chip top level                  |          27 |  27 |      0 |  100.0% |            5 |   2 |      3 |   40.0% |        32 |  29 |      3 |   90.6% |
 
 These files hold neither procedural code nor an elaborated continuous
 assignment: rtl/cells/fpga/sram_sdp.sv, rtl/cells/fpga/sram_tdp.sv,
@@ -154,13 +154,14 @@ rtl/core/verify_core.sv line 706, rtl/core/verify_core.sv line 707,
 rtl/core/verify_core.sv line 708, rtl/core/verify_core.sv line 709,
 rtl/core/verify_core.sv line 710, rtl/core/verify_core.sv line 711,
 rtl/core/verify_core.sv line 712, rtl/core/verify_core.sv line 713,
-rtl/top/hif_registers.sv line 87, rtl/top/hif_registers.sv line 101,
-rtl/top/verify_top.sv line 249, rtl/top/verify_top.sv line 250,
-rtl/top/verify_top.sv line 251, rtl/top/verify_top.sv line 252,
+rtl/top/hif_registers.sv line 93, rtl/top/hif_registers.sv line 107,
+rtl/top/hif_registers.sv line 110, rtl/top/hif_registers.sv line 111,
+rtl/top/verify_top.sv line 261, rtl/top/verify_top.sv line 262,
+rtl/top/verify_top.sv line 263, rtl/top/verify_top.sv line 264,
 rtl/cells/asic/cell_icg.sv line 25, rtl/top/hif_frame_tx.sv line 171,
-rtl/top/hif_mdio.sv line 56, rtl/top/hif_registers.sv line 140,
-rtl/top/hif_registers.sv line 141, rtl/top/hif_ring_writer.sv line 128,
-rtl/top/trace_writer.sv line 44.
+rtl/top/hif_mdio.sv line 56, rtl/top/hif_registers.sv line 149,
+rtl/top/hif_registers.sv line 150, rtl/top/hif_ring_writer.sv line 128,
+rtl/top/trace_writer.sv line 54.
 
 These port connections hold logic but drive a cell outside the RTL, a
 primitive that the benches model with coverage turned off, so they have no
@@ -180,21 +181,21 @@ Table 3. Uncovered procedural lines
 | Decoder                         | rtl/core/decoder_offsets.sv |     10 | 39-41, 46-52                             |
 | Decoder                         | rtl/core/decoder_table.sv   |      5 | 35-38, 40                                |
 | Tracker and dispatcher          | rtl/core/dispatcher.sv      |      2 | 186-187                                  |
-| Tracker and dispatcher          | rtl/core/tracker.sv         |      1 | 797                                      |
+| Tracker and dispatcher          | rtl/core/tracker.sv         |      1 | 806                                      |
 | Register file and fault control | rtl/core/register_file.sv   |      1 | 180                                      |
 | ASIC cell library               | rtl/cells/asic/sram_tdp.sv  |      6 | 41, 51-54, 56                            |
 | FPGA cell library               | rtl/cells/fpga/ebr_array.sv |     35 | 34-41, 45-52, 57-74, 77                  |
 | Host interface                  | rtl/top/hif_csr_bridge.sv   |      1 | 76                                       |
 | Host interface                  | rtl/top/hif_frame_tx.sv     |      1 | 262                                      |
 | Host interface                  | rtl/top/hif_job_buffer.sv   |      1 | 175                                      |
-| Host interface                  | rtl/top/hif_registers.sv    |      5 | 267, 269, 283-284, 304                   |
+| Host interface                  | rtl/top/hif_registers.sv    |      5 | 273, 275, 289-290, 310                   |
 | Host interface                  | rtl/top/hif_ring_writer.sv  |      1 | 214                                      |
 | Host interface                  | rtl/top/rgmii_rx.sv         |      2 | 68, 105                                  |
 | Host interface                  | rtl/top/rgmii_tx.sv         |      1 | 111                                      |
 | SDRAM controller                | rtl/top/sdram_controller.sv |      2 | 356-357                                  |
 | SDRAM controller                | rtl/top/sdram_link_pipe.sv  |      1 | 27                                       |
-| Trace capture                   | rtl/top/trace_capture.sv    |      4 | 118, 148-149, 151                        |
-| Trace capture                   | rtl/top/trace_writer.sv     |      3 | 107, 112-113                             |
+| Trace capture                   | rtl/top/trace_capture.sv    |     14 | 448, 450-456, 458-461, 464-465           |
+| Trace capture                   | rtl/top/trace_writer.sv     |     10 | 121-122, 147, 153-157, 160-161           |
 
 Table 4 lists every missed assignment line with the first signal that did not
 toggle both ways, or the reason it was not measured.
@@ -203,7 +204,6 @@ Table 4. Uncovered assignment lines
 
 | Unit                            | File                             | Line | Cause                                                             |
 |---------------------------------|----------------------------------|------|-------------------------------------------------------------------|
-| Compressor engine               | rtl/core/engine_coder.sv         |  350 | queue_kept: 1 of 3 bits never toggled both ways                   |
 | Decoder                         | rtl/core/decoder_adler.sv        |  146 | word_enable: 1 of 8 bits never toggled both ways                  |
 | Decoder                         | rtl/core/decoder_adler.sv        |  199 | verdict_code: 4 of 8 bits never toggled both ways                 |
 | Decoder                         | rtl/core/decoder_adler.sv        |  200 | verdict_cycles: 3 of 13 bits never toggled both ways              |
@@ -220,9 +220,8 @@ Table 4. Uncovered assignment lines
 | Result assembly                 | rtl/core/result_assembly.sv      |  318 | arrive_enable: 1 of 8 bits never toggled both ways                |
 | Adler-32 units                  | rtl/core/adler32_byte.sv         |   29 | next_a: 1 of 21 bits never toggled both ways                      |
 | Adler-32 units                  | rtl/core/adler32_word.sv         |   95 | next_a: 1 of 21 bits never toggled both ways                      |
-| Register file and fault control | rtl/core/register_file.sv        |  259 | fault_stream_word: 3 of 9 bits never toggled both ways            |
+| Register file and fault control | rtl/core/register_file.sv        |  259 | fault_stream_word: 1 of 9 bits never toggled both ways            |
 | Register file and fault control | rtl/core/register_file.sv        |  260 | fault_stream_bit: 1 of 6 bits never toggled both ways             |
-| Register file and fault control | rtl/core/register_file.sv        |  262 | fault_adler_engine: 3 of 3 bits never toggled both ways           |
 | FPGA cell library               | rtl/cells/fpga/cell_icg.sv       |   19 | not elaborated by any merged bench                                |
 | FPGA cell library               | rtl/cells/fpga/cell_icg.sv       |   20 | not elaborated by any merged bench                                |
 | FPGA cell library               | rtl/cells/fpga/ebr_array.sv      |   99 | b_data_padded: 72 of 72 bits never toggled both ways              |
@@ -239,39 +238,63 @@ Table 4. Uncovered assignment lines
 | FPGA cell library               | rtl/cells/fpga/ebr_tile.sv       |   30 | b_read_data: 4 of 36 bits never toggled both ways                 |
 | Host interface                  | rtl/top/hif_async_fifo.sv        |   46 | write_full: 1 of 1 bits never toggled both ways                   |
 | Host interface                  | rtl/top/hif_async_fifo.sv        |   82 | read_count: 3 of 12 bits never toggled both ways                  |
-| Host interface                  | rtl/top/hif_logic.sv             |  241 | port ring_used of frame_rx: 20 of 32 bits never toggled both ways |
-| Host interface                  | rtl/top/hif_registers.sv         |   74 | sys_status: 28 of 32 bits never toggled both ways                 |
-| Host interface                  | rtl/top/hif_registers.sv         |   88 | register_value: 31 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |   89 | register_value: 28 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |   90 | register_value: 32 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |   91 | register_value: 32 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |   92 | register_value: 26 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |   93 | register_value: 15 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |   94 | register_value: 14 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |   95 | register_value: 14 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |   96 | register_value: 16 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |   97 | register_value: 30 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |   98 | register_value: 31 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |   99 | register_value: 31 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |  100 | register_value: 27 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |  102 | register_value: 24 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |  103 | register_value: 32 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_logic.sv             |  248 | port ring_used of frame_rx: 20 of 32 bits never toggled both ways |
+| Host interface                  | rtl/top/hif_registers.sv         |   80 | sys_status: 28 of 32 bits never toggled both ways                 |
+| Host interface                  | rtl/top/hif_registers.sv         |   94 | register_value: 30 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv         |   95 | register_value: 28 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv         |   96 | register_value: 32 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv         |   97 | register_value: 32 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv         |   98 | register_value: 26 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv         |   99 | register_value: 15 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv         |  100 | register_value: 14 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv         |  101 | register_value: 14 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv         |  102 | register_value: 16 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv         |  103 | register_value: 30 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv         |  104 | register_value: 31 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv         |  105 | register_value: 31 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv         |  106 | register_value: 24 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv         |  108 | register_value: 23 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv         |  109 | register_value: 32 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv         |  112 | register_value: 31 of 32 bits never toggled both ways             |
 | SDRAM controller                | rtl/top/sdram_controller.sv      |  142 | pick_address: 7 of 24 bits never toggled both ways                |
 | SDRAM controller                | rtl/top/sdram_controller_port.sv |   69 | command_address: 9 of 24 bits never toggled both ways             |
 | SDRAM controller                | rtl/top/sdram_link_pipe.sv       |   17 | not elaborated by any merged bench                                |
 | SDRAM controller                | rtl/top/sdram_pins.sv            |   42 | control_in: 3 of 24 bits never toggled both ways                  |
 | SDRAM controller                | rtl/top/sdram_pins.sv            |   43 | sdram_cs_n: 1 of 1 bits never toggled both ways                   |
-| Trace capture                   | rtl/top/trace_capture.sv         |   79 | write_dropped: 1 of 1 bits never toggled both ways                |
-| Trace capture                   | rtl/top/trace_capture.sv         |  101 | grant_lost: 1 of 1 bits never toggled both ways                   |
-| Trace capture                   | rtl/top/trace_capture.sv         |  102 | complete_lost: 1 of 1 bits never toggled both ways                |
-| Trace capture                   | rtl/top/trace_capture.sv         |  103 | retry_lost: 1 of 1 bits never toggled both ways                   |
-| Trace capture                   | rtl/top/trace_capture.sv         |  104 | lost: 2 of 2 bits never toggled both ways                         |
-| Trace capture                   | rtl/top/trace_fifo.sv            |   49 | write_full: 1 of 1 bits never toggled both ways                   |
-| Trace capture                   | rtl/top/trace_fifo.sv            |   94 | read_data: 38 of 128 bits never toggled both ways                 |
-| Trace capture                   | rtl/top/trace_writer.sv          |   46 | write_data: 6 of 32 bits never toggled both ways                  |
-| Chip top level                  | rtl/top/verify_top.sv            |  110 | core_range: 1 of 1 bits never toggled both ways                   |
-| Chip top level                  | rtl/top/verify_top.sv            |  118 | csr_error: 1 of 1 bits never toggled both ways                    |
-| Chip top level                  | rtl/top/verify_top.sv            |  119 | csr_read_data: 24 of 32 bits never toggled both ways              |
+| Trace capture                   | rtl/top/trace_capture.sv         |  218 | fit_count: 2 of 3 bits never toggled both ways                    |
+| Trace capture                   | rtl/top/trace_capture.sv         |  219 | drop_held: 1 of 1 bits never toggled both ways                    |
+| Trace capture                   | rtl/top/trace_capture.sv         |  220 | need: 2 of 4 bits never toggled both ways                         |
+| Trace capture                   | rtl/top/trace_capture.sv         |  221 | free_low: 4 of 4 bits never toggled both ways                     |
+| Trace capture                   | rtl/top/trace_capture.sv         |  222 | accept: 1 of 1 bits never toggled both ways                       |
+| Trace capture                   | rtl/top/trace_capture.sv         |  224 | taken_count: 2 of 3 bits never toggled both ways                  |
+| Trace capture                   | rtl/top/trace_capture.sv         |  225 | lost: 7 of 7 bits never toggled both ways                         |
+| Trace capture                   | rtl/top/trace_capture.sv         |  226 | lost_count: 3 of 3 bits never toggled both ways                   |
+| Trace capture                   | rtl/top/trace_capture.sv         |  227 | room_lost: 1 of 1 bits never toggled both ways                    |
+| Trace capture                   | rtl/top/trace_capture.sv         |  228 | drop_create: 1 of 1 bits never toggled both ways                  |
+| Trace capture                   | rtl/top/trace_capture.sv         |  263 | full: 1 of 7 bits never toggled both ways                         |
+| Trace capture                   | rtl/top/trace_capture.sv         |  335 | completion_head: 32 of 57 bits never toggled both ways            |
+| Trace capture                   | rtl/top/trace_capture.sv         |  383 | drop_written: 1 of 1 bits never toggled both ways                 |
+| Trace capture                   | rtl/top/trace_capture.sv         |  387 | window_fields: 77 of 80 bits never toggled both ways              |
+| Trace capture                   | rtl/top/trace_capture.sv         |  389 | kind_fields: 80 of 80 bits never toggled both ways                |
+| Trace capture                   | rtl/top/trace_capture.sv         |  391 | kind_fields: 57 of 80 bits never toggled both ways                |
+| Trace capture                   | rtl/top/trace_capture.sv         |  392 | kind_fields: 75 of 80 bits never toggled both ways                |
+| Trace capture                   | rtl/top/trace_capture.sv         |  393 | kind_fields: 77 of 80 bits never toggled both ways                |
+| Trace capture                   | rtl/top/trace_capture.sv         |  394 | kind_fields: 49 of 80 bits never toggled both ways                |
+| Trace capture                   | rtl/top/trace_capture.sv         |  396 | kind_fields: 16 of 80 bits never toggled both ways                |
+| Trace capture                   | rtl/top/trace_capture.sv         |  397 | kind_fields: 43 of 80 bits never toggled both ways                |
+| Trace capture                   | rtl/top/trace_capture.sv         |  400 | kind_stamp: 8 of 8 bits never toggled both ways                   |
+| Trace capture                   | rtl/top/trace_capture.sv         |  402 | kind_stamp: 3 of 8 bits never toggled both ways                   |
+| Trace capture                   | rtl/top/trace_capture.sv         |  403 | kind_stamp: 1 of 8 bits never toggled both ways                   |
+| Trace capture                   | rtl/top/trace_capture.sv         |  418 | upper: 29 of 40 bits never toggled both ways                      |
+| Trace capture                   | rtl/top/trace_capture.sv         |  419 | record_data: 20 of 128 bits never toggled both ways               |
+| Trace capture                   | rtl/top/trace_capture.sv         |  432 | dropped_sum: 17 of 17 bits never toggled both ways                |
+| Trace capture                   | rtl/top/trace_capture.sv         |  433 | drop_waits: 1 of 1 bits never toggled both ways                   |
+| Trace capture                   | rtl/top/trace_capture.sv         |  435 | drop_fields: 80 of 80 bits never toggled both ways                |
+| Trace capture                   | rtl/top/trace_fifo.sv            |   52 | write_full: 1 of 1 bits never toggled both ways                   |
+| Trace capture                   | rtl/top/trace_fifo.sv            |  114 | read_data: 20 of 128 bits never toggled both ways                 |
+| Chip top level                  | rtl/top/verify_top.sv            |  112 | core_range: 1 of 1 bits never toggled both ways                   |
+| Chip top level                  | rtl/top/verify_top.sv            |  121 | csr_error: 1 of 1 bits never toggled both ways                    |
+| Chip top level                  | rtl/top/verify_top.sv            |  122 | csr_read_data: 24 of 32 bits never toggled both ways              |
 
 top-trace-sim is built in Verilator with the same coverage but kept out of the
 figure. Table 5 lists the missed procedural lines that it reaches and the
@@ -279,161 +302,99 @@ missed assignment lines that it covers on its own.
 
 Table 5. Missed lines reached by top-trace-sim alone
 
-| Unit          | File                     | Kind       | Lines        |
-|---------------|--------------------------|------------|--------------|
-| Trace capture | rtl/top/trace_capture.sv | procedural | 118, 148-149 |
-| Trace capture | rtl/top/trace_capture.sv | assignment | 79, 101-104  |
-| Trace capture | rtl/top/trace_fifo.sv    | assignment | 49           |
-| Trace capture | rtl/top/trace_writer.sv  | procedural | 107          |
+| Unit          | File                     | Kind       | Lines                                                  |
+|---------------|--------------------------|------------|--------------------------------------------------------|
+| Trace capture | rtl/top/trace_capture.sv | procedural | 448, 450-456, 458-461, 464-465                         |
+| Trace capture | rtl/top/trace_capture.sv | assignment | 218-219, 221-222, 224-228, 263, 383, 400, 402-403, 433 |
+| Trace capture | rtl/top/trace_fifo.sv    | assignment | 52                                                     |
+| Trace capture | rtl/top/trace_writer.sv  | procedural | 147                                                    |
 
 ## 3. Change from the earlier record
 
-The earlier record (commit 72b8460) merged the same 93 runs of the same 15
-benches on the same RTL. Verilator's own coverage write adds up the points of
-every instance of a module and names them by one hierarchy with a * in it
-(tb_top.dut.core.* for the Adler-32 word units of the chip bench, for
-example). A port connection with logic is judged on the input port of the
-instance that it feeds, so the added-up points could not be used for it, and
-such a connection was judged only on the benches that wrote the instance by
-name: the core bench, which writes per instance since commit a76011d, and
-the benches in which the instance has a name of its own.
+The earlier record (commit feb66b8) came before the boundary recorder, the
+run restart and BUILD_ID. This one covers them: trace capture with the
+recorder, the trace FIFO, the trace writer that stops at the end of the
+region, the core hold flop of resets.sv, and the RUN_RESTART, SYS_RUN and
+BUILD_ID registers of hif_registers.sv. The same 15 benches were merged, 94
+runs in all. The chip bench gained run_restart, and its trace test now
+compares every record with the core boundary, so the chip bench has 20 runs
+against 19.
 
-Every coverage build now writes its toggle points per instance. The engine
-and decoder benches have a C++ main of their own and call forcePerInstance
-before the write, under VM_COVERAGE. Every --binary build has
-tb/core/coverage_instances.sv bound into its top module (named by the macro
-COVERAGE_TOP), whose initial block calls forcePerInstance through DPI
-(tb/core/coverage_instances.cpp). Both files are given to the coverage builds
-alone, so the CI builds of these benches are unchanged. Table 6 gives the
-points that each bench added up before and the size of its coverage files.
+make coverage-all did not pass on main as merged. The trace bench did not
+build in Verilator 5.046 ("Unsupported: Incrementation in this context" at
+an increment inside a condition of tb_trace.sv), and the coverage run of the
+core smoke bench checked the smoke dump without the error records that the
+smoke bench now expects (ERROR job 16: error record, code 21). The increment
+was moved out of the condition, and coverage-units takes the smoke
+expectations from core.mk. The trace bench then failed two of its own
+checks on Verilator's random stream, which differs from the Icarus one: two
+grants a few cycles apart dropped a record in its sparse window, a spacing
+that table 16.3 of the specification rules out, and, once the bench kept to
+that spacing, the full region ended in a records-dropped record that named
+a later cycle than the first one missing (14048 against 14045 in the Icarus
+run), because a result port span was open when the region filled. The bench now keeps grants and
+retries to their spacing in the sparse windows, and trace capture holds the
+records-dropped record until such a span has closed (runs/recorder-checks).
 
-Table 6. Coverage files before and after the change
+Table 6 compares the combined figure per unit with the earlier record.
 
-| Bench                 | Written per instance by | Most * points in one file before | Files | Size before | Size after |
-|-----------------------|-------------------------|----------------------------------|-------|-------------|------------|
-| core bench            | its main (already)      |                                0 |    12 |      664 MB |     664 MB |
-| core bench, zlib      | its main (already)      |                                0 |    14 |      775 MB |     775 MB |
-| chip bench            | bound module            |                           18,750 |    19 |      567 MB |   1,173 MB |
-| chip bench, 8 KB ring | bound module            |                           18,750 |     1 |       30 MB |      62 MB |
-| host interface        | bound module            |                            2,438 |    15 |       42 MB |      52 MB |
-| chip start            | bound module            |                           18,750 |     1 |       30 MB |      62 MB |
-| SDRAM controller      | bound module            |                                0 |     1 |      0.3 MB |     0.3 MB |
-| staging               | bound module            |                              148 |     3 |      3.7 MB |     5.6 MB |
-| compressed FIFO, ASIC | bound module            |                                0 |     1 |      0.2 MB |     0.2 MB |
-| compressed FIFO, FPGA | bound module            |                              502 |     1 |      0.7 MB |     0.9 MB |
-| control path          | bound module            |                                0 |     4 |      8.8 MB |     8.8 MB |
-| result assembly       | bound module            |                                0 |     2 |      1.5 MB |     1.5 MB |
-| core smoke            | bound module            |                           17,170 |     3 |       79 MB |     165 MB |
-| library comparison    | bound module            |                           16,079 |     1 |       26 MB |      57 MB |
-| engine                | its main                |                              383 |     9 |       12 MB |      13 MB |
-| decoder               | its main                |                            8,279 |     4 |       71 MB |     156 MB |
-| Adler-32 units        | bound module            |                              335 |     2 |      0.4 MB |     0.5 MB |
-| trace, not merged     | bound module            |                                0 |     1 |      0.7 MB |     0.7 MB |
+Table 6. Combined figure per unit before and after
 
-The files of the benches that added nothing up (every module there has one
-instance) are byte for byte the same as before, and so are those of the core
-bench, which shows that the runs repeat exactly. All coverage files together
-grew from 2.31 GB to 3.20 GB, the merged toggle file from 167 MB to 280 MB,
-and build/coverage as a whole, object folders included, takes 6.4 GB.
+| Unit                            | Earlier record, feb66b8 | This record           |
+|---------------------------------|-------------------------|-----------------------|
+| Compressor engine               | 603 of 604, 99.8%       | 606 of 606, 100.0%    |
+| Decoder                         | 1,031 of 1,091, 94.5%   | 1,031 of 1,091, 94.5% |
+| Staging                         | 240 of 241, 99.6%       | 240 of 241, 99.6%     |
+| Compressed FIFO                 | 40 of 42, 95.2%         | 40 of 42, 95.2%       |
+| Tracker and dispatcher          | 643 of 646, 99.5%       | 645 of 648, 99.5%     |
+| Result assembly                 | 264 of 266, 99.2%       | 264 of 266, 99.2%     |
+| Adler-32 units                  | 102 of 104, 98.1%       | 102 of 104, 98.1%     |
+| Register file and fault control | 119 of 123, 96.7%       | 120 of 123, 97.6%     |
+| Core top level                  | 15 of 15, 100.0%        | 15 of 15, 100.0%      |
+| ASIC cell library               | 33 of 39, 84.6%         | 33 of 39, 84.6%       |
+| FPGA cell library               | 23 of 72, 31.9%         | 23 of 72, 31.9%       |
+| Host interface                  | 1,255 of 1,286, 97.6%   | 1,275 of 1,307, 97.6% |
+| SDRAM controller                | 277 of 285, 97.2%       | 277 of 285, 97.2%     |
+| Trace capture                   | 167 of 182, 91.8%       | 320 of 375, 85.3%     |
+| Clocks and resets               | 22 of 22, 100.0%        | 31 of 31, 100.0%      |
+| Chip top level                  | 28 of 31, 90.3%         | 29 of 32, 90.6%       |
+| whole RTL                       | 4,862 of 5,049, 96.3%   | 5,051 of 5,277, 95.7% |
 
-Table 7 compares the figures. The first column is make coverage-report at
-commit 82395e6 on the inputs of a make coverage-all there, with the core
-bench already per instance and every other bench added up, which gave the
-same figures and the same uncovered list as the record at 72b8460. The second
-is this record.
+The whole RTL grew by 228 lines, 193 of them in trace capture, 21 in the
+host interface and 9 in resets.sv. Table 7 gives the files of the recorder
+and of the run restart. Trace capture falls from 91.8% to
+85.3%, because the chip tests never drop a record, so the drop logic and the
+fields it fills are reached by the trace bench alone (Table 5), and because
+the record fields of the new event kinds hold constant bits (section 5.4).
+The run restart's own lines in hif_registers.sv (lines 364 to 395) are all
+hit, and the file's missed lines are the register read values and the
+SYS_MAC writes of section 5.
 
-Table 7. Combined figure per unit before and after
+Table 7. Recorder and run restart files
 
-| Unit                            | Before, 82395e6 inputs | This record           |
-|---------------------------------|------------------------|-----------------------|
-| Compressor engine               | 603 of 604, 99.8%      | 603 of 604, 99.8%     |
-| Decoder                         | 1,031 of 1,091, 94.5%  | 1,031 of 1,091, 94.5% |
-| Staging                         | 240 of 241, 99.6%      | 240 of 241, 99.6%     |
-| Compressed FIFO                 | 40 of 42, 95.2%        | 40 of 42, 95.2%       |
-| Tracker and dispatcher          | 643 of 646, 99.5%      | 643 of 646, 99.5%     |
-| Result assembly                 | 264 of 266, 99.2%      | 264 of 266, 99.2%     |
-| Adler-32 units                  | 102 of 104, 98.1%      | 102 of 104, 98.1%     |
-| Register file and fault control | 119 of 123, 96.7%      | 119 of 123, 96.7%     |
-| Core top level                  | 15 of 15, 100.0%       | 15 of 15, 100.0%      |
-| ASIC cell library               | 33 of 39, 84.6%        | 33 of 39, 84.6%       |
-| FPGA cell library               | 23 of 72, 31.9%        | 23 of 72, 31.9%       |
-| Host interface                  | 1,255 of 1,286, 97.6%  | 1,255 of 1,286, 97.6% |
-| SDRAM controller                | 277 of 285, 97.2%      | 277 of 285, 97.2%     |
-| Trace capture                   | 167 of 182, 91.8%      | 167 of 182, 91.8%     |
-| Clocks and resets               | 22 of 22, 100.0%       | 22 of 22, 100.0%      |
-| Chip top level                  | 28 of 31, 90.3%        | 28 of 31, 90.3%       |
-| whole RTL                       | 4,862 of 5,049, 96.3%  | 4,862 of 5,049, 96.3% |
-
-No line changed its verdict. The uncovered list (build/coverage/uncovered.txt,
-187 lines) is the same line for line. An assignment line is judged on the sum
-over every instance, which is the same whether Verilator adds the instances
-up or writes them apart. The procedural lines hit and missed are the same in
-the merged lcov file. Its count changed on 188 of the 4,612 lines, because
-verilator_coverage gives a line the count of its largest point, and a point
-is now one instance instead of their sum.
-
-Of the 24 source lines with a port connection that holds logic, four feed a
-module that some bench added up. Table 8 names the benches whose points
-judged each of them. The other 20 feed a module that has one instance in
-every bench and were judged on the same points before and after. hif_logic.sv
-line 241 (ring_used of frame_rx) stays missed for the reason in section 5.3.
-
-Table 8. Port connections at modules that benches added up
-
-| Line                   | Port and instance       | Judged before on                                                      | Judged now on, in addition                             | Verdict  |
-|------------------------|-------------------------|-----------------------------------------------------------------------|--------------------------------------------------------|----------|
-| decoder_adler.sv 151   | word_valid of sum_unit  | core and decoder benches                                              | chip, 8 KB ring, chip start, library comparison, smoke | hit both |
-| decoder_adler.sv 152   | word_data of sum_unit   | core and decoder benches                                              | chip, 8 KB ring, chip start, library comparison, smoke | hit both |
-| result_assembly.sv 323 | word_valid of adler     | core, control and result benches                                      | chip, 8 KB ring, chip start, library comparison, smoke | hit both |
-| decoder_history.sv 46  | write_enable of history | core, decoder, smoke, library comparison, chip, 8 KB ring, chip start | none                                                   | hit both |
-
-The three Adler-32 word connections were already hit on the runs that
-counted before, so the runs that now count as well cannot change their
-verdict. The decoder's history copies
-all carry the instance name history and were written under it by every bench,
-since Verilator keeps the last name where only the parents differ
-(copies[*].history). The added-up sram_sdp points were those of the engines'
-history_a and history_b, which are other instances.
-
-The record now fails when a coverage file holds any added-up point of a
-module that a port connection with logic feeds, even where other benches
-wrote that instance's own points. Before, such points were left out without
-a word, and only a connection with no point of its own failed. On the inputs
-of commit 82395e6 the new record fails on the four lines of Table 8 (4,858 of
-5,049 lines counted). With the core smoke bench built again with Verilator's
-own write (17,170 added-up points in each of its files, as before), make
-coverage-report stopped with:
-
-    coverage: FAIL, rtl/core/result_assembly.sv:323: port word_valid of adler is not judged, because a coverage file holds the points of adler32_word (rtl/core/adler32_word.sv) added up over its instances (tb_core_smoke.dut.*)
-    coverage: FAIL, rtl/core/decoder_adler.sv:151: port word_valid of sum_unit is not judged, because a coverage file holds the points of adler32_word (rtl/core/adler32_word.sv) added up over its instances (tb_core_smoke.dut.*)
-    coverage: FAIL, rtl/core/decoder_adler.sv:152: port word_data of sum_unit is not judged, because a coverage file holds the points of adler32_word (rtl/core/adler32_word.sv) added up over its instances (tb_core_smoke.dut.*)
-    coverage: FAIL, rtl/core/decoder_history.sv:46: port write_enable of history is not judged, because a coverage file holds the points of sram_sdp (rtl/cells/asic/sram_sdp.sv) added up over its instances (tb_core_smoke.dut.eng[*)
-    coverage_record: 4858 of 5049 lines, 96.2% against 90%, wrote runs/coverage/README.md
-
-The bench was then built per instance again, and its three files were the
-same as those of the coverage-all run. Note that the check is wider than
-needed. It fails line 46 for the engines' history_a and history_b, because a
-hierarchy with a * does not tell which instances were added up, and every
-bench is meant to write per instance anyway.
-
-The zlib runs of the earlier record are unchanged. They raised the figure on
-this RTL from 96.1% to 96.3%, as the notes of the record at 72b8460 give.
+| File              | Procedural     | Assignment   | All lines           |
+|-------------------|----------------|--------------|---------------------|
+| trace_capture.sv  | 159 of 173     | 21 of 50     | 180 of 223, 80.7%   |
+| trace_fifo.sv     | 67 of 67       | 5 of 7       | 72 of 74, 97.3%     |
+| trace_writer.sv   | 62 of 72       | 6 of 6       | 68 of 78, 87.2%     |
+| resets.sv         | 28 of 28       | 3 of 3       | 31 of 31, 100.0%    |
+| hif_registers.sv  | 182 of 187     | 0 of 17      | 182 of 204, 89.2%   |
 
 ## 4. Benches
 
-Table 9 lists the benches that were merged. Each was built with Verilator
+Table 8 lists the benches that were merged. Each was built with Verilator
 line and toggle coverage on the RTL files themselves (coverage is turned off
 in the benches' own files by tb/core/coverage_off.vlt), and every run had to
 pass its own checks. Each build also writes its elaborated design tree, from
 which the record takes the continuous assignments that bench builds.
 
-Table 9. Benches merged
+Table 8. Benches merged
 
 | Bench                 | Follows                              | Runs                                                                                                               | Cells |
 |-----------------------|--------------------------------------|--------------------------------------------------------------------------------------------------------------------|-------|
 | core bench            | verification-core                    | the 12 CI scenarios, raw jobs, seed 1                                                                              | ASIC  |
 | core bench, zlib      | verification-core-zlib               | the 12 CI scenarios with raw and zlib jobs mixed, zlib_edges and zlib_faults, seed 1, every record inflated        | ASIC  |
-| chip bench            | system-sim, system-long, system-zlib | the 13 CI tests, parity_abort, trace, line_rate_long, zlib_smoke, zlib_mix and zlib_line_rate                      | FPGA  |
+| chip bench            | system-sim, system-long, system-zlib | the 15 CI tests (run_restart and trace among them), parity_abort, line_rate_long, zlib_smoke, zlib_mix and zlib_line_rate | FPGA  |
 | chip bench, 8 KB ring | system-ring                          | ring_full                                                                                                          | FPGA  |
 | host interface        | host-sim                             | the 15 tests                                                                                                       | none  |
 | chip start            | top-chip-sim                         | one run                                                                                                            | FPGA  |
@@ -442,15 +403,15 @@ Table 9. Benches merged
 | compressed FIFO       | staging-fifo-tb                      | one run on each library                                                                                            | both  |
 | control path          | core-control                         | the 4 runs                                                                                                         | none  |
 | result assembly       | core-result                          | seeds 1 and 2                                                                                                      | none  |
-| core smoke            | core-smoke                           | 12 and 60 raw jobs with flags checked, 16 jobs with every other one zlib                                          | ASIC  |
+| core smoke            | core-smoke                           | 12 and 60 raw jobs and 16 jobs with every other one zlib, each run ending in the three jobs of the even corruption case, flags and error records checked | ASIC  |
 | library comparison    | verification-cells                   | 40 jobs on the FPGA build, raw and zlib alternating, record types checked                                          | FPGA  |
 | engine                | engine-test                          | 7 cases at minimum match 3 (the zlib case among them), 2 at minimum match 4                                        | ASIC  |
 | decoder               | decoder-sim, decoder-zlib-sim        | directed and model cases with 60 engine streams, 24 engine streams back to back, the zlib cases with the model's zlib cases and 30 engine streams, 24 zlib engine streams back to back | ASIC  |
 | Adler-32 units        | adler32-test                         | seeds 1 and 2                                                                                                      | none  |
 
-The 14 runs of the core bench with zlib jobs gave 353 records, all of which
-Python's zlib inflated to their sources (types 01: 78, 02: 43, 03: 5, 04:
-132, 05: 95). The Adler-32 units are now instantiated in the core, and
+The 14 runs of the core bench with zlib jobs gave 396 records, all of which
+Python's zlib inflated to their sources (types 01: 103, 02: 48, 03: 5, 04:
+143, 05: 97). The Adler-32 units are now instantiated in the core, and
 their own bench stays merged beside it.
 
 The decoder's case file of decoder-sim is made with --zlib 60, which asks
@@ -467,14 +428,16 @@ figure:
 
 - The trace unit bench (top-trace-sim). Its device model marks DQ undriven
   with Z and checks for it, which two-state Verilator cannot show, so the
-  Verilator build reports 3,619 device errors ("write data not driven")
-  while every testbench check passes (0 testbench errors, 6,845 events,
-  2,776 records, 889 refused cycles with full output slots, wrapped 1).
-  Its random refusals fall differently from the Icarus run, so these counts
-  differ from those of top-trace-sim. make coverage-trace builds it anyway,
-  and Table 5 lists the missed lines that this run reaches: the overflow
-  count and lost-event flags of trace_capture.sv, the full flag of
-  trace_fifo.sv and the wrap flag of trace_writer.sv.
+  Verilator build reports 8,699 device errors ("write data not driven")
+  while every testbench check passes (0 testbench errors; windows of 601,
+  1,400 and 92 records kept exactly, 2,321 events with 1,180 dropped in the
+  window that runs the FIFO short of room, and 2,127 events with 2,047
+  records kept in the region that fills). Its random draws fall differently
+  from the Icarus run, so these counts differ from those of top-trace-sim.
+  make coverage-trace builds it anyway, and Table 5 lists the missed lines
+  that this run reaches: the drop logic and its records of
+  trace_capture.sv, the full flag of trace_fifo.sv and REGION_FULL of
+  trace_writer.sv.
 - The cell macro comparison (staging-cells-sim). It compares four-state
   traces of both libraries in Icarus and skips the bits that the behavioral
   models leave unknown. A coverage build was tried with the behavioral side
@@ -519,7 +482,7 @@ reached by another scenario or test that the project already has.
 
 ### 5.2 Other procedural lines
 
-Procedural lines, 118. FPGA cell library, 35 lines: ebr_array.sv lines 34
+Procedural lines, 135. FPGA cell library, 35 lines: ebr_array.sv lines 34
 to 77 are the constant functions that choose the tile width, which run at
 elaboration only, and their choice is checked against the configuration
 list by staging-cells-map. Decoder, 51 lines: decoder_fields.sv lines 44 to
@@ -539,20 +502,18 @@ happened.
 Tracker, dispatcher and register file, 4 lines. The default branches of the
 dispatcher state and register address cases cannot be reached.
 register_file.sv line 180 answers a read outside the register map, which no
-core scenario makes. tracker.sv line 797 ends a retry whose stream expanded,
+core scenario makes. tracker.sv line 806 ends a retry whose stream expanded,
 which needs a first attempt that did not expand but whose retry does, on
 identical source bytes and in the same format.
 
 Host interface, 12 lines. Default branches of state cases, a preamble cut
 short or broken by another byte (rgmii_rx.sv line 68), writes of
-SYS_MAC_HIGH and SYS_MAC_LOW (hif_registers.sv lines 267 and 269), and the
+SYS_MAC_HIGH and SYS_MAC_LOW (hif_registers.sv lines 273 and 275), and the
 DOMAIN_RESET answer when the core enters reset in the one cycle between the
-address check and the bridge load (lines 283 and 284). SDRAM controller, 3
+address check and the bridge load (lines 289 and 290). SDRAM controller, 3
 lines: the default branch of the command state, and sdram_link_pipe.sv line
 27, the copy between register stages, which exists only with more than the
-one stage the chip uses. Trace capture, 7 lines: the overflow count, the
-wrap flag and a default branch, of which Table 5 shows four reached by
-top-trace-sim.
+one stage the chip uses. Trace capture, 24 lines, in section 5.4.
 
 ### 5.3 Other assignment lines
 
@@ -561,7 +522,7 @@ They were not confirmed by a further run, and the lines put down to counts
 that stay low were not followed further.
 
 - Bits that can never change. A constant in a concatenation or a zero
-  extension: the 28 zero bits of sys_status (hif_registers.sv line 74), the
+  extension: the 28 zero bits of sys_status (hif_registers.sv line 80), the
   upper 18 bits of an 18-bit tile's read word (ebr_tile.sv line 29), the
   unused high bits of the compressed FIFO's RAM word (compressed_fifo.sv
   lines 128 and 129) and CS, which the controller holds low in every command
@@ -573,21 +534,19 @@ that stay low were not followed further.
   of ebr_array.sv line 99 belongs to the port B write, which no instance
   uses.
 - Events the benches never make. No chip-level register access goes beyond
-  the core's 64 words (verify_top.sv lines 110, 118 and 119), and no bench
-  writes SYS_MAC_HIGH or SYS_MAC_LOW (hif_registers.sv lines 90 and 91). The
-  receive and trace FIFOs never fill (hif_async_fifo.sv line 46,
-  trace_fifo.sv line 49), and the trace event losses of trace_capture.sv
-  lines 79 and 101 to 104 come only from top-trace-sim. Corruption was armed
+  the core's 64 words (verify_top.sv lines 112, 121 and 122), and no bench
+  writes SYS_MAC_HIGH or SYS_MAC_LOW (hif_registers.sv lines 96 and 97). The
+  receive FIFO never fills (hif_async_fifo.sv line 46). Corruption was armed
   on some staging groups only (staging_crossbar.sv line 127), and planted
   stream faults stay in a few words and bits (register_file.sv lines 259 and
   260).
 - Counts and addresses whose high bits the runs do not reach: the register
-  read values of hif_registers.sv lines 88, 89 and 92 to 103, which also
-  hold zero-filled fields, the copy span and last offset of decoder_copy.sv
+  read values of hif_registers.sv lines 94, 95, 98 to 106, 108, 109 and 112,
+  which also hold zero-filled fields, the copy span and last offset of decoder_copy.sv
   lines 407 and 408, decoder_formation.sv line 119, the decoder walk of
   decoder_walk.sv lines 111 and 117, result_assembly.sv line 229, the SDRAM pick and
   command addresses, the FIFO read count, the ring use of hif_logic.sv line
-  241, the trace read and write data and the tile addresses and pins of
+  248 and the tile addresses and pins of
   ebr_array.sv lines 102, 103, 134 and 135.
 - Tile rows and lanes of the FPGA library that no merged configuration
   moves: the row select of ebr_array.sv lines 100 and 101, the mask lanes of
@@ -595,6 +554,41 @@ that stay low were not followed further.
 - Not elaborated by any merged bench: the FPGA clock gate (cell_icg.sv lines
   19 and 20, built only by staging-cells-sim) and the direct branch of
   sdram_link_pipe.sv (line 17), which exists only with no register stage.
+
+### 5.4 Recorder lines
+
+Trace capture has 24 procedural and 31 assignment lines that no merged run
+reaches. Table 5 shows that top-trace-sim reaches 15 of the procedural lines
+and covers 16 of the assignment lines. The chip tests never drop a record
+and never fill the region of 2^21 records, so the drop logic of
+trace_capture.sv (lines 448 to 465), the loss and room signals (lines 218
+to 228 but 220, and 383), drop_waits (line 433), the FIFO's full flag
+(trace_fifo.sv line 52) and REGION_FULL of trace_writer.sv (line 147) come
+from the trace bench alone.
+
+The recorder lines that no run reaches, merged or alone, are these:
+
+- trace_writer.sv lines 121, 122 and 153 to 157, the discard state. The
+  writer enters it only when trace capture sends more records than the
+  region holds, and capture's own count of free places sends no more while
+  REGION_WORDS is 4 * TRACE_RECORDS, as verify_top and the trace bench set
+  them. Row 13 of the planted faults is equivalent for this reason.
+- trace_writer.sv lines 160 and 161, the default branch of the state case,
+  for the two unused codes of its 3-bit state.
+- Bits that can never change. The record layouts hold zero fields, so the
+  window start fields (trace_capture.sv line 387, with BUILD_ID_LOW, a
+  parameter), the fields of every kind (lines 389, 391 to 394, 396 and 397),
+  the records-dropped fields (line 435), the record word (line 419) and the
+  FIFO's read word (trace_fifo.sv line 114) can never be hit. need (line
+  220) never reaches 8, because at most six kinds meet in a cycle beside the
+  place of a records-dropped record, so its bit 3 stays zero.
+- Counts and identifiers whose high bits the runs do not reach: the upper
+  part of the 48-bit cycle count (line 418), the high bits of the job
+  identifiers in the completion queue (line 335), and the carry of
+  dropped_sum (line 432), which needs 65,536 drops in one record.
+
+The run restart's register lines in hif_registers.sv and every line of
+resets.sv are hit.
 
 ## 6. Command
 
@@ -604,12 +598,14 @@ that stay low were not followed further.
     make verification-coverage # the core alone, raw runs, runs/core-coverage
     make coverage-record-plant # the record's own checks, in make test
 
-make -j6 coverage-all took 13 minutes 52 seconds on a machine shared with
-other work (a full run beside it), with every build made afresh, against 13
-minutes 7 seconds for the earlier record. With zlib_faults.dat of the core
-bench removed, make coverage-report stopped before the merge with "coverage:
-input build/coverage/core-zlib/zlib_faults.dat is missing", and the file was
-then restored. coverage-record-plant runs the record on a small counter and
+make -j4 coverage-all took 7 minutes 26 seconds on a machine shared with
+other work (load 12 to 17 on 15 cores), after an earlier run on the same
+RTL had built every bench and stopped at the smoke check. Verilator was run
+again for every bench and its C++ was left as it was. On the RTL before the
+merge of main that preceded this record, make -j4 coverage-all with every
+build made afresh took 21 minutes 51 seconds and gave the same figure,
+5,051 of 5,277 lines. The missing-input check was not tried again for this
+record. coverage-record-plant runs the record on a small counter and
 on the flag pair (tests/cases/coverage), in 18 seconds here. The good inputs
 pass, the counter with its one quiet assignment missed and the pair written
 per instance with its held connection missed, and each of six bad inputs
