@@ -713,8 +713,12 @@ and a row that no test or run covers yet says so.
      - BUILD_ID is the first 16 hexadecimal digits of the SHA-1 of the chip's
        RTL sources, in BUILD_ID_LOW and BUILD_ID_HIGH, and the window start
        record carries bits 31:0.
-     - not yet covered; the CORE_ID and BUILD_ID step of the bring-up
-       (Hand-off, table 5.1), not run
+     - system-sim (bring_up compares both registers with the RTL key, and
+       the trace tests the window start record), system-build-id-plant;
+       outside CI, system-netlist-build-id reads BUILD_ID from the
+       synthesized netlist with the host program's status command; the
+       CORE_ID and BUILD_ID step of the bring-up (Hand-off, table 5.1) not
+       run
    * - 48
      - Section 11 (Memory map, Trace writing) and Interfaces (the register
        paragraph of its section 1, trace_wrapped in its section 3 and the

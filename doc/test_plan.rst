@@ -626,6 +626,11 @@ about 13 seconds of simulation (runs/zlib-cells).
    Planted       system-         netlist smoke with one byte of the third record, and          caught, both
    netlist       netlist-plant   zlib_smoke with one byte of the second (a zlib stored
    record        (outside CI)    record), changed on arrival must each fail
+   Netlist       system-         talavera-host status through the sim transport on the         passes, the RTL
+   BUILD_ID      netlist-build-  netlist bench, whose netlist has BUILD_ID only from the       key read
+                 id (outside     synthesis parameter; the BUILD_ID line must be make's
+                 CI)             RTL_KEY, and the same compare against the key with bit 0
+                                 inverted must fail
    SDRAM pins    sdram-pins      smoke at the fast corner must pass; clk_sdram moved to 2.0    passes, all four
                                  ns and to 6.75 ns, outside the command window of 2.1 to       checks caught
                                  6.6 ns, must fail the device's tIS and tIH checks on the
@@ -649,7 +654,11 @@ about 13 seconds of simulation (runs/zlib-cells).
 
 The statuses of sdram-pins and sdram-sweep are those of the I/O budget run
 record (runs/io-budgets, 0483818), and those of the unknown-pin targets, the
-zlib tests and the netlist tests come from runs/zlib-cells. The faults of system-core-reset-plant are
+zlib tests and the netlist tests come from runs/zlib-cells, apart from the
+netlist BUILD_ID and the netlist runs after the recorder, which are in
+runs/recorder-checks. The netlist bench is built without the trace and
+run_restart tests, because their boundary records come from the RTL's own
+signals. The faults of system-core-reset-plant are
 forced from the bench by +plant_core_reset, so it needs no build of its own.
 Every chip bench test also checks the reset fan-out stages of the
 specification's section 3 in every cycle: the units behind one synchronizer
@@ -679,6 +688,11 @@ expects another).
 
 Known failures and gaps
 -----------------------
+
+The netlist bench did not build once the recorder was merged, because the
+trace tests read the boundary records that only the RTL build collects.
+system-netlist failed at the bench build until those tests were left out of
+the netlist build (runs/recorder-checks).
 
 The parity_abort and trace tests arm faults at link address 0x1009, the core
 register FAULT_ARM (byte address 0x24, word 9), by the link protocol's rule
@@ -1060,7 +1074,8 @@ clone, 107 targets).
    top-trace-sim                   trace capture, FIFO and writer on a region of 2,048         top-trace-plant
                                    records in five windows, every record compared with the
                                    recorder's rules applied to the bench's own signals:
-                                   every kind sparse with the writer refused in bursts (the
+                                   every kind sparse, grants and retries no closer than
+                                   table 16.3 allows, with the writer refused in bursts (the
                                    FIFO's output slots full and taken from while full) and a
                                    run restart with records in the FIFO; the coincidences of
                                    design review finding 21 in one cycle and in consecutive
@@ -1068,17 +1083,20 @@ clone, 107 targets).
                                    16.3 with completions in runs of 16, none dropped; grants
                                    and completions in every cycle and the SDRAM held until
                                    the FIFO runs short of room, the first dropped cycle and
-                                   the count checked; a region that fills, ending in a
-                                   records-dropped record for want of room with REGION_FULL
-                                   set and nothing written past it; a window after it
-   top-trace-plant                 ten planted copies, each caught on its own line: retry      passes, 10 of 10
+                                   the count checked; a region that fills while a result
+                                   port span is open, ending in a records-dropped record for
+                                   want of room that names the span's first cycle, with
+                                   REGION_FULL set and nothing written past it; a window
+                                   after it
+   top-trace-plant                 eleven planted copies, each caught on its own line: retry   passes, 11 of 11
                                    drops not counted, a record fetched into full output        caught
                                    slots, one completion place, no REGION_FULL, 16 records
                                    past the region, a window start record where the pointer
                                    is, the last dropped cycle in place of the first, spans of
                                    31 cycles, core reset records a cycle late, a stamp
-                                   without its borrow
-   top-trace-ooc (full)            trace capture alone at 67 MHz and the trace writer at 167   82.94, 85.76 and 249.25,
+                                   without its borrow, a records-dropped record written
+                                   while the span open at its first drop is still open
+   top-trace-ooc (full)            trace capture alone at 67 MHz and the trace writer at 167   75.41, 82.84 and 249.25,
                                    MHz, seeds 1 and 2                                          237.02 MHz
                                                                                                (runs/ooc-recorder)
    top-chip-sim                    chip top out of reset in Verilator                          top-chip-plant
@@ -1128,8 +1146,8 @@ clone, 107 targets).
    full-check-plant (full)         full_check.py on copies of the committed seed: detailed     4 of 4 caught
                                    timings removed, a link register made a LUT, a link route   (runs/full-sys-559c66f)
                                    beyond the clk_sys period, a unit out of its region
-   coverage-all (full)             procedural and continuous-assignment lines over 15 benches  96.3% of 5,049 lines
-                                   merged, each written per instance, 90% required on the      (runs/coverage, feb66b8)
+   coverage-all (full)             procedural and continuous-assignment lines over 15 benches  95.7% of 5,277 lines
+                                   merged, each written per instance, 90% required on the      (runs/coverage, 11d678b)
                                    combined figure; fails on a missing run or design tree, a
                                    failed run, an assignment without toggle points, a point
                                    added up over instances of a module that a port connection
@@ -1142,16 +1160,18 @@ clone, 107 targets).
                                    written per instance, and must fail with the cause when
                                    its instances are added up, alone or merged with the
                                    per-instance run
-   mutation-run                    each row of mutation/table.tsv applied to a copy, its       rows 1, 2, 4 to 6 and 8
-                                   checks run in turn until one reports the fault, after       to 11 caught, 7
-                                   each passed once without a fault (section 9); faults in     equivalent (Table 9.2)
-                                   the SDRAM link modules go to host-sim, whose bench
-                                   compiles them, and faults in the Adler-32 units, the
-                                   engine slices and decoder_adler to adler32-test,
-                                   decoder-zlib-sim and verification-core-zlib
+   mutation-run                    each row of mutation/table.tsv applied to a copy, its       rows 1, 2, 4 to 6, 8
+                                   checks run in turn until one reports the fault, after       to 12 and 14 caught,
+                                   each passed once without a fault (section 9); faults in     7 and 13 equivalent
+                                   the SDRAM link modules go to host-sim, whose bench          (Table 9.2)
+                                   compiles them, faults in the Adler-32 units, the engine
+                                   slices and decoder_adler to adler32-test,
+                                   decoder-zlib-sim and verification-core-zlib, and faults
+                                   in the recorder and resets.sv to top-trace-sim and
+                                   system-sim
    mutation-selftest               the draw's simulation-only filter on eight fixed cases,     passes; three plants
                                    elsif chains among them, and the verdict on a check's       caught
-                                   output on 36 cases; mutation-selftest-plant runs copies
+                                   output on 39 cases; mutation-selftest-plant runs copies
                                    that ignore elsif, count every failed check as caught and
                                    trust derived lines after a crash, which the cases must
                                    reject
@@ -1230,8 +1250,9 @@ errors prints no summary and the smoke bench reports with $fatal. system-sim
 prints up to eight failure lines of a failed test's log, indented under the
 test's FAIL line. top-sdram-sim prints the first eight CHECK FAILED lines of
 its log ahead of the log's last eight lines, which hold the FAIL sdram
-summary. Table 9.1 gives the report lines of each check, with N for a
-number.
+summary, and top-trace-sim prints its first eight CHECK FAILED lines ahead
+of the last two, which hold the FAIL trace summary. Table 9.1 gives the
+report lines of each check, with N for a number.
 
 .. table:: Table 9.1 Report lines by check
 
@@ -1256,15 +1277,18 @@ number.
    core-smoke                ERROR job N or ERROR no record for jobs from check_smoke.py
                              (derived)
    system-sim                [N] SOURCE CHECK FAILED, where SOURCE is TEST, HOST, PHY, RESET,
-                             SDRAM or BENCH (the bench's time limit), RECORD CHECK FAILED or
+                             TRACE, SDRAM or BENCH (the bench's time limit), RECORD CHECK FAILED or
                              RECORD MISSING for a job, or FAIL TEST with its counts of
                              failed checks and records, each indented under FAIL TEST (N s)
    top-sdram-sim             CHECK FAILED tb N from the bench, [N] SDRAM CHECK FAILED from
                              the device model, or FAIL sdram with its error counts or its
                              time-out
+   top-trace-sim             CHECK FAILED tb N from the bench, CHECK FAILED sdram N from the
+                             device model, or FAIL trace with its error counts or its
+                             time-out
    every Verilator check     a Verilator assertion message (Assertion failed in), which the
-                             RTL's assertions and $fatal checks print (top-sdram-sim runs
-                             on Icarus, and its RTL holds no assertion)
+                             RTL's assertions and $fatal checks print (top-sdram-sim and
+                             top-trace-sim run on Icarus, and their RTL holds no assertion)
    ========================  ==================================================================
 
 The run without a fault adds one run of each check to mutation-run, where a
@@ -1289,7 +1313,10 @@ pattern passes on a fault there and leaves it to the other checks: this is
 so for core-control with verify_core.sv, staging-tb with compressed_fifo.sv,
 adler32-test with decoder_adler.sv and result_slice.sv, and decoder-zlib-sim
 with adler32_byte.sv and result_slice.sv (from make -n of each check at
-commit 04a8b85).
+commit 04a8b85). The recorder's pattern holds trace_capture.sv,
+trace_fifo.sv, trace_writer.sv and resets.sv, and top-trace-sim compiles the
+first three with the SDRAM controller, so a fault in resets.sv is left to
+system-sim.
 
 Row 8 is reported by the simulation-only queue check of
 sdram_controller_port.sv, whose $fatal Verilator prints as an assertion
@@ -1302,7 +1329,10 @@ each row is that of its checks up to the first report. The checks that
 reported each fault come from a run with --every-check at the same commit,
 which took 758 s. At commit 1ffcc0d, when every check of a row ran and any
 failure counted, mutation-run took 596 s. The whole CI run (make test) was
-not repeated for this change.
+not repeated for this change. Rows 12 to 14, drawn later in the recorder,
+come from make mutation-run at commit 09ca1d0 on main at 9f4e816, which took
+638 s, 437 s of them for the checks without a fault. system-sim alone took
+262 s of these, and top-trace-sim 12 s.
 
 .. table:: Table 9.2 Planted-fault rows
 
@@ -1332,6 +1362,12 @@ not repeated for this change.
    11    decoder_adler.sv line 192, and-to-or on the      adler32-test,             decoder-zlib-sim,          33
          verdict strobe                                   decoder-zlib-sim,         verification-core-zlib
                                                           verification-core-zlib
+   12    trace_fifo.sv line 112, unequal-to-equal on      top-trace-sim,            both                       19
+         the block RAM fetch                              system-sim
+   13    trace_writer.sv line 156, equal-to-unequal on    top-trace-sim,            equivalent, not run
+         the discard count                                system-sim
+   14    trace_capture.sv line 373, or-to-and on the      top-trace-sim,            top-trace-sim              23
+         record choice's priority chain                   system-sim
    ====  ===============================================  ========================  =========================  ========
 
 Each verdict was seen once on a bad input in a scratch copy of the
@@ -1609,3 +1645,84 @@ run by hand::
 
    %Fatal: tb_core_smoke.sv:176: Assertion failed in tb_core_smoke.wait_entries.unnamedblk11: 1 entries in
    use, not 2, after 1000 cycles
+
+Rows in the boundary recorder
+-----------------------------
+
+The recorder has a file pattern of its own, trace_capture.sv, trace_fifo.sv,
+trace_writer.sv and resets.sv, with top-trace-sim and then system-sim as its
+checks. top-trace-sim runs the recorder on the trace bench in Icarus in
+about 20 s, where events meet at the shortest spacings of the
+specification's table 16.3 and the FIFO and the region run out of room.
+system-sim builds the chip bench and runs its CI tests, run_restart and
+trace among them, and it is the only check that compiles resets.sv.
+
+The rows were drawn with the --lines option over every line of the three
+recorder files, which hold the recorder and its part of the run restart
+(the drain before a window starts, the window start record and the writer's
+flush). The run restart's register bits in hif_registers.sv stay under the
+host interface pattern, and the core hold flop in resets.sv was left out of
+the set. As for the zlib rows, the seed was fixed before the draw as the
+number of the first new row::
+
+   python3 mutation/mutate.py draw --count 2 --seed 12 \
+     --lines rtl/top/trace_capture.sv:1-467 \
+     --lines rtl/top/trace_fifo.sv:1-161 \
+     --lines rtl/top/trace_writer.sv:1-165
+
+Row 12 turns the FIFO's fetch condition around (unequal-to-equal on line
+112), so the block RAM is read when the queue is empty and not when it
+holds records. Row 13 makes the writer's discard state leave after one
+record unless exactly one was planned (equal-to-unequal on line 156). Both
+checks passed on row 13 in a run with --every-check. The discard state is
+entered only when trace capture sends more records than the region holds,
+and capture's own count of free places sends no more while REGION_WORDS is
+4 * TRACE_RECORDS, as verify_top sets them. No run of coverage-all and no
+run of the trace bench reaches the discard state (trace_writer.sv lines
+121, 122 and 153 to 157). Row 13 is therefore listed as equivalent, and row
+14 was drawn in its place with the seed of its own number, over the same
+files with trace_capture.sv at its new length of 470 lines::
+
+   python3 mutation/mutate.py draw --count 1 --seed 14 \
+     --lines rtl/top/trace_capture.sv:1-470 \
+     --lines rtl/top/trace_fifo.sv:1-161 \
+     --lines rtl/top/trace_writer.sv:1-165
+
+Row 14 turns the priority chain of the record choice into an and
+(or-to-and on line 373), so that once no window start record is waiting
+every held kind is chosen in the same cycle and their fields are merged
+into one record. Table 9.7 gives the verdict of each check from runs of
+run --only N --every-check, each in its own copy of the checkout, made
+before the merge of main that follows them (row 12 at commit c3f7351, row
+13 at e18ed4a and row 14 at 72b5468).
+
+.. table:: Table 9.7 Recorder rows with every check
+
+   ====  =============  ========  ==============================================================
+   Row   Check          Time (s)  Verdict and report line
+   ====  =============  ========  ==============================================================
+   12    top-trace-sim  26        caught: CHECK FAILED sdram 11180000: write data not driven
+   12    system-sim     871       caught: [182232400] SDRAM CHECK FAILED: refresh overdue, 9.0
+                                  intervals owed
+   13    top-trace-sim  14        passed
+   13    system-sim     344       passed
+   14    top-trace-sim  29        caught: CHECK FAILED tb 1132036000: sparse, restart with
+                                  records in the FIFO: record 12@936:d91315f7000007ad33 not
+                                  expected
+   14    system-sim     352       passed
+   ====  =============  ========  ==============================================================
+
+system-sim passes on row 14 because the chip tests never hold two records at
+once. Their events are tens of cycles apart (section 6), so the merged
+record is never formed there, and only the trace bench reaches the fault.
+On row 12 the chip bench failed on the SDRAM model's refresh check after a
+long run, and the path from the fault to that check was not traced.
+
+The recorder rows bring top-trace-sim and system-sim into mutation-run,
+which took 638 s at commit 09ca1d0 against 305 s at 8cb447b. The run of the
+two checks without a fault takes 274 s of the growth, nearly all of it the
+model library, the chip bench's build and its 15 tests. Rows 12 and 14 take
+19 s and 23 s, because top-trace-sim reports both and system-sim then does
+not run. make test runs mutation-run beside the other targets at -j4, so
+the CI time grows only where mutation-run is the last target to end. make
+test was not run for this change.

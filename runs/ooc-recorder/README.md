@@ -45,3 +45,31 @@ Only two seeds were run, and the units were timed without the chip's
 placement regions. The whole chip with these units has not been placed and
 routed; `make ci-pack` of the CI synthesis reports 76,368 TRELLIS_COMB
 against 75,967 at e313e6d.
+
+## Records-dropped wait
+
+Trace capture now holds a records-dropped record while the result port span
+that was open at its first drop is still open (specification, section 16).
+Both units were timed again with `make top-trace-ooc` on main at 9f4e816,
+which carries the REGISTER record's byte address, and on the same RTL with
+the wait (11d678b), seeds 1 and 2 each, on a machine shared with other runs.
+
+    Info: Max frequency for clock 'clk_core': 80.40 MHz (PASS at 67.00 MHz)    (capture at 9f4e816, seed 1)
+    Info: Max frequency for clock 'clk_core': 84.39 MHz (PASS at 67.00 MHz)    (capture at 9f4e816, seed 2)
+    Info: Max frequency for clock 'clk_core': 75.41 MHz (PASS at 67.00 MHz)    (capture with the wait, seed 1)
+    Info: Max frequency for clock 'clk_core': 82.84 MHz (PASS at 67.00 MHz)    (capture with the wait, seed 2)
+
+The worst path on seed 1 is of the same class as before, from a holding
+place's register through the fit test and the drop decision into the carry
+chain of the free-place count. The wait adds two terms to the record choice
+and does not lie on it. The writer is unchanged and gave the same figures.
+
+| Unit          | RTL           | TRELLIS_COMB | TRELLIS_FF | Seed 1 Fmax | Seed 2 Fmax |
+|---------------|---------------|--------------|------------|-------------|-------------|
+| trace_capture | 9f4e816       | 770          | 525        | 80.40 MHz   | 84.39 MHz   |
+| trace_capture | with the wait | 796          | 525        | 75.41 MHz   | 82.84 MHz   |
+| trace_writer  | both          | 302          | 118        | 249.25 MHz  | 237.02 MHz  |
+
+The whole design in `make ci-pack` packs 76,410 TRELLIS_COMB with the wait
+against 76,376 at 9f4e816, both 91% of the device and below the 76,948 of
+the 92% rule. The chip was not placed and routed with the wait.
