@@ -31,13 +31,19 @@ module hif_frame_tx #(
   input  logic [31:0] sys_status,
   input  logic        status_request,
 
-  // Register response
+  // Register or trace response
   input  logic        response_pending,
+  input  logic        response_trace,
   input  logic [15:0] response_sequence,
   input  logic [1:0]  response_status,
   input  logic [15:0] response_address,
   input  logic [31:0] response_data,
   output logic        response_sent,
+
+  // TRACE_DATA payload buffer
+  output logic        buffer_busy,
+  output logic [7:0]  buffer_index,
+  input  logic [31:0] buffer_word,
 
   // SDRAM client 1
   output logic        command_valid,
@@ -174,6 +180,10 @@ module hif_frame_tx #(
   always @(posedge clk_sys)
     if (rst_sys_n && prefetch_push != (word_valid && discard == 0))
       $fatal(1, "hif_frame_tx: registered push differs from the word register and discard count");
+
+  always @(posedge clk_sys)
+    if (rst_sys_n && settled != (settle == 0))
+      $fatal(1, "hif_frame_tx: settled flag differs from the settle count %0d", settle);
 `endif
 
   hif_fifo #(.WIDTH(32), .ADDR_BITS(9)) prefetch (
@@ -295,18 +305,60 @@ module hif_frame_tx #(
   logic         status_wanted;
   logic [15:0]  sent_accepted, sent_credit;
   logic [31:0]  quiet_count;
+  logic         quiet_due;
   logic [2:0]   settle;
+  logic         settled;
   logic         choose;
-  logic [31:0]  payload_word;
-  logic         word_load;
-  logic         want_frame, want_response, want_result;
+  logic [31:0]  payload_word, trace_payload;
+  logic         word_load, payload_take, trace_load;
+  logic         want_frame, want_response, want_result, want_trace;
+  logic         frame_trace, load_due, first_load;
+  logic [10:0]  frame_bytes;
   logic [8:0]   words_left;
   logic [10:0]  payload_last, payload_penultimate;
 
-  // The payload leaves from a fabric register, not from the block RAM output
-  assign word_load = (choose && want_result)
-                     || (frame_state == FRAME_SEND && in_payload && frame_ready
-                         && payload_index[1:0] == 2'd3 && words_left != 0);
+  // The payload leaves from a fabric register, not from the block RAM
+  // output. The first word is loaded two cycles after the choice, when
+  // frame_trace names its source and the trace buffer, which answers two
+  // cycles after its index, shows word 0.
+  assign payload_take = frame_state == FRAME_SEND && in_payload && frame_ready;
+  assign word_load    = first_load || (payload_take && payload_index[1:0] == 2'd3 && words_left != 0);
+
+  // The trace side loads after the last word too, which is harmless because
+  // the frame ends there, so its load needs no count of words left
+  assign trace_load   = first_load || (payload_take && payload_index[1:0] == 2'd3);
+
+  assign frame_bytes = want_trace ? response_address[10:0] : result_bytes;
+  assign buffer_busy = frame_trace && frame_state == FRAME_SEND;
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
+    if (!rst_sys_n) begin
+      load_due      <= 1'b0;
+      first_load    <= 1'b0;
+      frame_trace   <= 1'b0;
+      buffer_index  <= '0;
+      trace_payload <= '0;
+    end else begin
+      load_due   <= choose && (want_result || want_trace);
+      first_load <= load_due;
+      if (choose)
+        frame_trace <= want_trace;
+
+      // The index returns to 0 with the last byte of every frame, so the
+      // buffer's registered word is word 0 when the next frame is chosen
+      if (frame_state == FRAME_SEND && frame_ready && frame_last)
+        buffer_index <= '0;
+      else if (trace_load)
+        buffer_index <= buffer_index + 1'b1;
+
+      // Trace words have a register of their own that shifts a byte out at
+      // a time, so the prefetch output keeps its single multiplexer
+      if (trace_load)
+        trace_payload <= buffer_word;
+      else if (payload_take)
+        trace_payload <= trace_payload >> 8;
+    end
+  end
 
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
@@ -318,9 +370,9 @@ module hif_frame_tx #(
       if (word_load)
         payload_word <= prefetch_data;
       if (choose) begin
-        words_left          <= 9'((result_bytes >> 2) - 1'b1);
-        payload_last        <= result_bytes - 1'b1;
-        payload_penultimate <= result_bytes - 11'd2;
+        words_left          <= 9'(frame_bytes >> 2);
+        payload_last        <= frame_bytes - 1'b1;
+        payload_penultimate <= frame_bytes - 11'd2;
       end else if (word_load)
         words_left <= words_left - 1'b1;
     end
@@ -333,24 +385,32 @@ module hif_frame_tx #(
       result_full   <= 1'b0;
       result_ready  <= 1'b0;
       status_due    <= 1'b0;
+      quiet_due     <= 1'b0;
       want_frame    <= 1'b0;
       want_response <= 1'b0;
       want_result   <= 1'b0;
+      want_trace    <= 1'b0;
     end else begin
       waiting_bytes <= write_commit - send_pointer;
       result_full   <= waiting_bytes >= 32'(RESULT_PAYLOAD);
       result_bytes  <= waiting_bytes >= 32'(RESULT_PAYLOAD) ? 11'(RESULT_PAYLOAD) : waiting_bytes[10:0];
       result_ready  <= result_bytes != 0 && (result_full || writer_idle)
                        && {prefetch_count, 2'b00} >= {1'b0, result_bytes};
+      // The quiet compare has a flop of its own, since its carry chain
+      // starts at SYS_REPLAY_TIMEOUT across the block. A STATUS frame falls
+      // due a cycle later, within the five cycles the choice settles.
+      quiet_due     <= quiet_count >= replay_timeout;
       status_due    <= status_wanted || link_event_pending || sent_accepted != last_accepted
-                       || sent_credit != credit_limit || quiet_count >= replay_timeout;
+                       || sent_credit != credit_limit || quiet_due;
       want_frame    <= response_pending || result_ready || status_due;
       want_response <= response_pending;
       want_result   <= !response_pending && result_ready;
+      want_trace    <= response_pending && response_trace;
     end
   end
 
-  assign choose = frame_state == FRAME_IDLE && settle == 0 && !replay_pending && want_frame;
+  // settled is settle == 0 held in a flop, so choose is one LUT of flops
+  assign choose = frame_state == FRAME_IDLE && settled && !replay_pending && want_frame;
 
   // The replay is decided a cycle ahead, because replay_apply reaches the
   // pointers, the reader and the prefetch FIFO across the block. A pending
@@ -390,6 +450,7 @@ module hif_frame_tx #(
       quiet_count        <= '0;
       response_sent      <= 1'b0;
       settle             <= '0;
+      settled            <= 1'b1;
     end else begin
       logic [7:0] flags;
 
@@ -399,6 +460,7 @@ module hif_frame_tx #(
         quiet_count <= quiet_count + 1'b1;
       if (settle != 0)
         settle <= settle - 1'b1;
+      settled <= settle <= 3'd1 && !replay_apply && !choose;
       if (status_request)
         status_wanted <= 1'b1;
       if (link_event)
@@ -420,11 +482,13 @@ module hif_frame_tx #(
         status_wanted      <= 1'b0;
         sent_credit        <= credit_limit;
         quiet_count        <= '0;
+        // TRACE_DATA differs from REG_RESPONSE in its type and payload
+        // alone, because a trace response always has status OK
         if (want_response) begin
-          header <= build_header(host_mac, sys_mac, TYPE_REG_RESPONSE,
+          header <= build_header(host_mac, sys_mac, want_trace ? TYPE_TRACE_DATA : TYPE_REG_RESPONSE,
                                  {4'd0, response_status, 1'b0, flags[0]}, response_sequence,
                                  send_pointer, credit_limit, response_address, response_data);
-          payload_bytes <= '0;
+          payload_bytes <= want_trace ? response_address[10:0] : 11'd0;
           response_sent <= 1'b1;
         end else if (want_result) begin
           header <= build_header(host_mac, sys_mac, TYPE_RESULT_DATA, flags, last_accepted,
@@ -464,7 +528,8 @@ module hif_frame_tx #(
   end
 
   assign frame_valid  = frame_state == FRAME_SEND;
-  assign frame_data   = in_payload ? payload_word[8*payload_index[1:0] +: 8] : header[239:232];
+  assign frame_data   = !in_payload ? header[239:232] :
+                        frame_trace ? trace_payload[7:0] : payload_word[8*payload_index[1:0] +: 8];
 
   // The head is popped a cycle after it was loaded, and the next load is
   // at least four cycles later
@@ -472,7 +537,7 @@ module hif_frame_tx #(
     if (!rst_sys_n)
       prefetch_pop <= 1'b0;
     else
-      prefetch_pop <= word_load;
+      prefetch_pop <= word_load && !frame_trace;
   end
 
 endmodule
