@@ -11,26 +11,45 @@ gate and an ICG-based clock divider, mapped onto block RAM and clock enables by
 an FPGA cell library. A gigabit RGMII link carries jobs, results and register
 access, and a 32-bit SDR SDRAM holds the result ring and the trace.
 
+A boundary recorder in the chip top level writes the core's inputs into the
+trace beside its grant, completion and retry events, so that a run on the
+board can be replayed on verify_core alone in Verilator and compared cycle
+by cycle. The lab host program, talavera-host, runs the board over the link
+(or the chip testbench through a simulation transport), checks every record
+against the bit-exact model and zlib, reads the trace back and starts the
+replay.
+
 The design is described in `doc/specification.rst` (the datasheet),
 `doc/interface.rst` (pins, ports, registers, contention and ordering),
-`doc/design_review.rst` (the review table) and `doc/test_plan.rst`.
+`doc/design_review.rst` (the review table), `doc/test_plan.rst`,
+`doc/handoff.rst` (pins, clocks, resets, floorplan and the bring-up
+procedure) and `doc/host_program_guide.rst` (the host program's user guide).
 
 ## Commands
 
-Release 2.0 is commit 72b8460. It adds zlib framing (RFC 1950) with
-Adler-32 to release 1's raw Deflate, on the same pins, clocks and PLL
-settings. From a worktree of that commit, `make full-run` met every clock on
-all four seeds with 90.2% of the logic cells, the full-length rates of raw
-and zlib jobs, the netlist smoke test, `make model` and whole-RTL coverage
-passed, and the bitstream packed (`runs/release-2.0`). Release 1.1 is commit
+Release 3.0 (lab host program, boundary recorder and board-to-simulation
+replay) is not made. Its RTL, host program, replay and CI tests are on main
+since 75fc2f1, but the full run of the same RTL (71ae354, `runs/full-71ae354`)
+missed clk_sys on the committed seed 1 at 124.05 MHz, in the trace FIFO's
+read-side fetch routed across the die to its block RAM enables. Seeds 2 to 4
+met every clock, with 76,156 logic cells (91.1%). A fix is on branch
+trace-fifo-fetch (ef2796f) and needs a full run. From a worktree of 75fc2f1,
+which has the same RTL as 71ae354: `make -j6 model` passed with every
+planted bug caught (tracker 4.42 million states, 2 min 39 s),
+`coverage-all` gave 95.8% of 5,474 lines, `system-netlist`,
+`system-netlist-plant` and `system-netlist-build-id` passed,
+`verification-core-full` and `-full-zlib` read 6.0000 B/cycle on every set,
+and `replay-chip-long` replayed 300 random and 300 text jobs at 118.5 MB/s
+in agreement.
+
+Release 2.0 is commit 72b8460 (`runs/release-2.0`), release 1.1 is commit
 d28cb2c (`runs/release-1.1`) and release 1.0 is commit af86b6d
 (`runs/release-1.0`). What is not met is listed under Known issues.
 
 The test command is `make test`, which `.ci/run` calls on a clean clone
-after installing what it needs. On commit 72b8460 it passed all 107
-checks in 14 min 0 s from a clean clone with an empty HOME, and on commit
-1a2f8b7, with the changes listed under Known issues items 8 and 10, in
-13 min 14 s.
+after installing what it needs. On commit 75fc2f1 it passed all 120
+checks in 19 min 15 s from a clean clone with an empty HOME, on a machine
+loaded by a full run and the release runs.
 
 | Command | What it does | Where |
 |---|---|---|
@@ -41,6 +60,14 @@ checks in 14 min 0 s from a clean clone with an empty HOME, and on commit
 | `make system-netlist` | the chip smoke tests (raw and zlib) on the synthesized netlist | outside CI, about 16 minutes |
 | `make coverage-all` | procedural line and continuous assignment coverage of the whole RTL over the merged Verilator benches, listed by unit | outside CI |
 | `make model` | the Murphi models (link in order, link jobs and link results with reordering, tracker) and their thirteen planted protocol bugs | outside CI, 2 min 23 s with `-j6` at 72b8460 |
+| `make host-program` | builds `build/talavera-host/talavera-host`, the lab host program (user guide: `doc/host_program_guide.rst`) | either |
+| `make host-program-sim` | the host program against the chip bench through the simulation transport: status, a mixed raw and zlib run through a link loss, the seven faults of the fault table and a core reset alone, three processes on one bench, TRACE_READ bursts compared with the register window, Python's zlib on every zlib record of the logs, planted record, trace-frame and early-read faults; every trace replayed | CI |
+| `make host-unit` | unit tests of the host program's frame codec, link state machine, request numbering and record cutting, written from specification sections 9, 10 and 17 (`host-unit-plant`: four planted faults) | CI |
+| `make replay-selftest` | talavera-replay on a window that a generator records from verify_core's own ports, with 41 planted cases (records removed, bits flipped, other BUILD_ID, truncated traces) | CI |
+| `make replay-chip`, `replay-chip-twice`, `replay-chip-coincide`, `replay-chip-plant`, `replay-chip-check-plant` | the chip bench plays the board: the host program runs traffic with a link loss, a fault and a core reset alone, two logged runs back to back, the five-event coincidence and the core reset at every clk_sys phase, reads the trace back and replays it in agreement; planted res_ready cycle, removed boundary records and a small trace region that fills | CI |
+| `make replay-chip-long` | 300 random and 300 text jobs of 4 KB at line rate through the host program, each window replayed whole | outside CI, about 3.5 minutes |
+| `make system-netlist-build-id` | the host program's status command on the synthesized netlist, BUILD_ID equal to the RTL key | outside CI, about 20 minutes |
+| `make host-program-bridge` | the raw Ethernet transport against the chip bench over a veth pair (needs root) | outside CI |
 | `make model-rates` | the model's compression ratio, stall rate and decoder rate per class (`model-rates-zlib` for zlib jobs) | outside CI |
 | `make decoder-ooc`, `make adler32-ooc` | the decoder and the Adler-32 units alone at 67 MHz | outside CI |
 
@@ -106,6 +133,23 @@ four seeds with every clock met (`runs/full-3ce5d11`, `runs/release-2.0`).
 Each entry gives what is missed or not built, its best figure and what limits
 it.
 
+0. **Release 3.0.** Not made: clk_sys on the committed seed 1 of run
+   71ae354 reached 124.05 MHz against 125 (trace FIFO fetch to its block RAM
+   enables, 6.51 ns of routing). The fix on branch trace-fifo-fetch has not
+   been placed and routed. The design review of the recorder, host program
+   and replay (table 6.1 of the review) ran beside the RTL work, not before
+   it. Nothing has run on a board; the bring-up procedure of the hand-off is
+   unrun. The raw Ethernet transport ran only against the chip bench over a
+   veth pair, at the bench's speed (about 0.011 MB/s). The host program
+   queues every job at once, so its wait for records must cover a whole run,
+   and it models jobs fast enough for line rate on 4 KB text jobs only with
+   about ten free cores. Trace records of jobs shorter than 186 bytes at line
+   rate can pass the trace writer's 50 MB/s share (96.43 MB/s at worst), and
+   a window then ends with a drop. The writer's discard path is reached by no
+   run, and recorder coincidences beyond the chip tests' are tested in the
+   trace unit bench only. Issue items not finished: whether the SDRAM command
+   path left the ten worst clk_sys paths of every seed was not checked in
+   full (seed 4 clk_sys rose from 127.94 to 132.14 MHz).
 1. **Sizes.** The decoder is 24,548 LUT4 alone with its zlib logic, against
    the plan's 12,000 to 15,000, and the tracker 9,130 against 2,500. The
    zlib RTL as built cost about 8,350 cells against its 4,360 estimate
@@ -140,9 +184,7 @@ it.
    outside the merged figure. Since the release every coverage build
    writes its toggle points per instance, with the same figure and the same
    verdict on every line (feb66b8). Verilator 5.046 does not count five reached lines of
-   a function in decoder_table.sv. Two zlib lines are reached by no run: a
-   three-word zlib job end in engine_coder.sv, and the Adler-32 fault on
-   any engine but 0.
+   a function in decoder_table.sv.
 8. **Planted-fault gaps.** Since the release a row counts as caught only
    when one of its checks prints its own failure line, and a row stops at
    its first catch, so CI does not show that verification-core and
@@ -158,9 +200,10 @@ it.
    top-clocks-pnr plants edit copies of its log and configuration, and the
    chip core_reset plants are forced from the bench. Row 7 of the table was
    drawn from simulation-only code and is listed equivalent.
-9. **zlib choices.** A zlib job whose output matches but whose trailer
-   differs fails with code 0F, which hides a compare mismatch behind it;
-   a two-byte zlib stream fails as TRUNCATED.
+9. **zlib choices.** A zlib attempt whose output differs from staging fails
+   with MISMATCH (10), and ADLER (0F) only when the output matches and the
+   trailer does not (`runs/zlib-codes`); a two-byte zlib stream fails as
+   TRUNCATED.
 10. **Mended after the release.** At 72b8460 `make
     verification-coverage`, the core bench's own record outside the
     release list, failed on three port connections of the two Adler-32
