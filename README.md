@@ -147,9 +147,11 @@ it.
    rate can pass the trace writer's 50 MB/s share (96.43 MB/s at worst), and
    a window then ends with a drop. The writer's discard path is reached by no
    run, and recorder coincidences beyond the chip tests' are tested in the
-   trace unit bench only. Issue items not finished: whether the SDRAM command
-   path left the ten worst clk_sys paths of every seed was not checked in
-   full (seed 4 clk_sys rose from 127.94 to 132.14 MHz).
+   trace unit bench only. The SDRAM command path left the ten worst clk_sys paths on
+   every seed of a full run of the controller change alone (f3cffb9, clk_sys
+   150.81, 153.30, 153.33 and 149.63 MHz, `runs/sdram-margin`); on the
+   integrated run 71ae354 this was not checked in full (seed 4 clk_sys rose
+   from 127.94 to 132.14 MHz).
 1. **Sizes.** The decoder is 24,548 LUT4 alone with its zlib logic, against
    the plan's 12,000 to 15,000, and the tracker 9,130 against 2,500. The
    zlib RTL as built cost about 8,350 cells against its 4,360 estimate
