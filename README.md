@@ -32,8 +32,9 @@ replay) is not made. Its RTL, host program, replay and CI tests are on main
 since 75fc2f1, but the full run of the same RTL (71ae354, `runs/full-71ae354`)
 missed clk_sys on the committed seed 1 at 124.05 MHz, in the trace FIFO's
 read-side fetch routed across the die to its block RAM enables. Seeds 2 to 4
-met every clock, with 76,156 logic cells (91.1%). A fix is on branch
-trace-fifo-fetch (ef2796f) and needs a full run. From a worktree of 75fc2f1,
+met every clock, with 76,156 logic cells (91.1%). The fix, a registered
+pointer compare in the trace FIFO, is described in the run record but has
+not been placed and routed and has not landed. From a worktree of 75fc2f1,
 which has the same RTL as 71ae354: `make -j6 model` passed with every
 planted bug caught (tracker 4.42 million states, 2 min 39 s),
 `coverage-all` gave 95.8% of 5,474 lines, `system-netlist`,
@@ -96,6 +97,7 @@ it was made from.
 | The ten worst paths per clock listed | ten worst setup endpoints of every clock on every seed, each seed's endpoint arrival times equal to nextpnr's | met | `runs/release-2.0`, 72b8460, `runs/full-3ce5d11`, `runs/worst-paths` |
 | Logic cells at or below 92% (76,948) | 75,415 of 83,640 (90.2%) with the zlib RTL; 77,470 (92.6%) before the engines' packer savings | met | `runs/release-2.0`, 72b8460; `runs/full-2b55574`, `runs/zlib-room` |
 | Every port with its pin and I/O standard | 78 ports in banks 1, 2, 3 (3.3 V) and 6, 7 (2.5 V), checked against the LPF and the package database | met | `make ci-pins`, `make docs-check` |
+| Every clock on the committed seed, RTL of the recorder and trace read | seed 1: clk_sys 124.05 MHz (FAIL); seeds 2 to 4 meet every clock (clk_sys 140.67, 147.56, 132.14; clk_core 53.01, 52.25, 54.92); 76,156 logic cells (91.1%) | not met | `runs/full-71ae354`, 71ae354 |
 | Committed seed and one of three others meet every clock | all four seeds meet every clock | met | `runs/release-2.0`, 72b8460 |
 | Units timed alone, a third faster than their clock | with the zlib logic: decoder 72.84, 75.23, 74.73 MHz (67), decoder_adler 153.66 and 156.10, engine 76.59 and 77.16 after the packer savings, result assembly 83.06, 81.70, 80.95, tracker 80.55, 74.69, 74.09, adler32_byte 204.33 and 207.30, adler32_word 229.04 and 217.86; staging 91.89, 89.98, 92.57; SDRAM 200.56 and 212.45, hif_logic 174.16 and 182.48 (167) | met | decoder, tracker, result assembly `runs/ooc-decoder`, `runs/ooc-tracker`, `runs/ooc-adler32`, 2b55574; engine `runs/zlib-room`, b81a172; `runs/ooc-staging`, 9fd63d7; `runs/margins-sys`; other `runs/ooc-*` |
 | Link at 118 MB/s each way | 118.69 MB/s of jobs and 119.56 MB/s of results on random blocks in the chip bench (300 jobs, every record once and bit-exact); 118.74 and 120.61 MB/s by calculation | met | `runs/link-fixes`, 4b4f4ac; unchanged after the SDRAM model change (`runs/sdram-turnaround`) |
@@ -135,8 +137,8 @@ it.
 
 0. **Release 3.0.** Not made: clk_sys on the committed seed 1 of run
    71ae354 reached 124.05 MHz against 125 (trace FIFO fetch to its block RAM
-   enables, 6.51 ns of routing). The fix on branch trace-fifo-fetch has not
-   been placed and routed. The design review of the recorder, host program
+   enables, 6.51 ns of routing). The fix described in `runs/full-71ae354`
+   has not been placed and routed and has not landed. The design review of the recorder, host program
    and replay (table 6.1 of the review) ran beside the RTL work, not before
    it. Nothing has run on a board; the bring-up procedure of the hand-off is
    unrun. The raw Ethernet transport ran only against the chip bench over a
