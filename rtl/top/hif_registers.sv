@@ -240,9 +240,11 @@ module hif_registers #(
           known     = low_page && request_address[4:0] < 5'(SYS_REGISTERS);
           trace     = low_page && request_address[4:0] == 5'(REG_TRACE_DATA) && !request_write;
 
+          // A repeat writes nothing, and a trace read is never a write
           for (int i = 0; i < SYS_REGISTERS; i++) begin
             select[i]       <= low_page && request_address[4:0] == 5'(i);
-            write_select[i] <= low_page && request_address[4:0] == 5'(i) && request_write;
+            write_select[i] <= !repeating && !request_trace && low_page && request_address[4:0] == 5'(i)
+                               && request_write;
           end
           act_repeat <= repeating;
           act_core   <= !repeating && !request_trace && core;
