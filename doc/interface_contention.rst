@@ -145,7 +145,8 @@ rule, the outcome is taken from the RTL, and the row says so.
        end and for the ring reader to be idle. The restart then sets the next
        byte to send to the oldest unacknowledged byte rounded down to a
        multiple of 4. An acknowledgement outside the oldest unacknowledged
-       byte to the next byte to send is ignored.
+       byte to the furthest byte sent is ignored, and one past the next byte
+       to send starts a restart from itself.
      - host-sim replay_gap, host-sim replay_timeout, system-sim lost_result
    * - Frames to the host
      - Register or trace response, result data and status due together

@@ -430,13 +430,16 @@ begin
 
   -- Acknowledgement
   assert frame.ack <= sent_high "acknowledgement of a unit never sent";
-  if frame.ack > ack_pointer & frame.ack <= send_pointer then
+  if frame.ack > ack_pointer & frame.ack <= sent_high then
     for o : Position do
       if o >= ack_pointer & o < frame.ack then
         undefine ring[o % RING_UNITS];
       end;
     end;
     ack_pointer := frame.ack;
+    if send_pointer < ack_pointer then
+      replay();
+    end;
   end;
   if frame.gap & !FAULT_NO_REPLAY_ON_GAP then
     replay();

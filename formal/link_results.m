@@ -317,8 +317,9 @@ ruleset count : Count do
   end;
 end;
 
--- An acknowledgement moves the pointer only forward and not past the next
--- unit to send, and GAP restarts the sender after it
+-- An acknowledgement moves the pointer only forward and not past the
+-- furthest unit sent. One past the next unit to send restarts the sender
+-- from it, and GAP restarts the sender after it.
 ruleset i : Slot do
   rule "board receives frame"
     i < to_board_count
@@ -329,7 +330,7 @@ ruleset i : Slot do
     take_to_board(i);
 
     assert frame.ack <= sent_high "acknowledgement of a unit never sent";
-    if frame.ack != ack_pointer & frame.ack <= send_pointer
+    if frame.ack != ack_pointer & frame.ack <= sent_high
        & (frame.ack > ack_pointer | FAULT_STALE_ACK) then
       for o : Position do
         if o >= ack_pointer & o < frame.ack then
@@ -337,6 +338,9 @@ ruleset i : Slot do
         end;
       end;
       ack_pointer := frame.ack;
+      if send_pointer < ack_pointer then
+        replay();
+      end;
     end;
     if frame.gap then
       replay();

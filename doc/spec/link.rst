@@ -170,12 +170,15 @@ through five (runs/link-fixes, commits ce1ec3f and 4b4f4ac).
 
 Every host frame carries a result acknowledgement offset: the host holds every
 stream byte before it. An acknowledgement between the oldest unacknowledged
-byte and the next byte to send frees ring space up to it, and any other value
-is ignored. The sender restarts from the oldest unacknowledged byte when:
+byte and the furthest byte sent since the reset frees ring space up to it,
+and any other value is ignored. The sender restarts from the oldest
+unacknowledged byte when:
 
 * the link comes up after a loss, or RXC returns after an rx reset;
 * a host frame has the GAP flag set (the host saw an offset other than the
   next one it expected);
+* an acknowledgement passes the next byte to send (the host holds bytes sent
+  before a restart);
 * unacknowledged bytes have been outstanding for the replay timeout
   (SYS_REPLAY_TIMEOUT, reset value 125,000 sys cycles, 1 ms) with no
   acknowledgement progress.
@@ -188,9 +191,10 @@ acknowledgement for good, and the board then sends the same bytes again
 after every replay timeout.
 
 The next byte to send is the offset after the last RESULT_DATA frame
-started, and a restart sets it to the oldest unacknowledged byte rounded
-down to a multiple of 4. An acknowledgement above the restart offset is
-therefore ignored until the resent frames have passed it. A restart waits
+started, and the furthest byte sent is the greatest such offset since the
+reset, compared modulo 2^32 from the oldest unacknowledged byte. A restart
+sets the next byte to send to the oldest unacknowledged byte rounded down to
+a multiple of 4, and leaves the furthest byte sent. A restart waits
 for the frame on the line to end. The replay timeout counts sys cycles while
 the oldest unacknowledged byte and the next byte to send differ, and starts
 again at every acknowledgement progress and every restart. The link state is
@@ -348,7 +352,7 @@ same case on the chip.
    ===================================  ============  =========================================  ===============
 
 The second fault shows why an acknowledgement is compared modulo 2^32 with
-both the oldest unacknowledged byte and the next byte to send. A stale one
+both the oldest unacknowledged byte and the furthest byte sent. A stale one
 would move the pointer back over ring words that already hold newer records.
 Only a channel that reorders gives that case, because the host's offsets
 never fall. Reordering also has a cost that the rules accept. A chunk of job

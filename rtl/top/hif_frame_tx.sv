@@ -71,10 +71,14 @@ module hif_frame_tx #(
 
   // The acknowledgement is measured, compared and applied in three cycles.
   // A replay waits for all three, so the send pointer never moves back
-  // under the compare.
-  logic        replay_pending, replay_apply, ack_progress;
+  // under the compare. An acknowledgement is taken up to the furthest byte
+  // sent since the reset, because after a restart the host can hold bytes
+  // beyond the next byte to send. One that passes the next byte to send
+  // starts a replay from itself.
+  logic        replay_pending, replay_apply, ack_progress, ack_passes_send;
   logic        ack_check, ack_gap_check, ack_gap_apply, ack_moved;
-  logic [31:0] ack_candidate, ack_distance, send_distance, ack_target;
+  logic [31:0] ack_candidate, ack_distance, send_distance, sent_distance, ack_target;
+  logic [31:0] sent_high;
   logic [31:0] timeout_count;
   logic        timed_out, unacknowledged;
   logic [31:0] fetch_pointer;
@@ -94,33 +98,38 @@ module hif_frame_tx #(
 
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
-      ack_check      <= 1'b0;
-      ack_gap_check  <= 1'b0;
-      ack_gap_apply  <= 1'b0;
-      ack_progress   <= 1'b0;
-      ack_target     <= '0;
-      ack_candidate  <= '0;
-      ack_distance   <= '0;
-      ack_moved      <= 1'b0;
-      send_distance  <= '0;
-      ack_pointer    <= '0;
-      replay_pending <= 1'b0;
-      timeout_count  <= '0;
-      timed_out      <= 1'b0;
-      unacknowledged <= 1'b0;
+      ack_check       <= 1'b0;
+      ack_gap_check   <= 1'b0;
+      ack_gap_apply   <= 1'b0;
+      ack_progress    <= 1'b0;
+      ack_passes_send <= 1'b0;
+      ack_target      <= '0;
+      ack_candidate   <= '0;
+      ack_distance    <= '0;
+      ack_moved       <= 1'b0;
+      send_distance   <= '0;
+      sent_distance   <= '0;
+      ack_pointer     <= '0;
+      replay_pending  <= 1'b0;
+      timeout_count   <= '0;
+      timed_out       <= 1'b0;
+      unacknowledged  <= 1'b0;
     end else begin
-      timed_out      <= timeout_count >= replay_timeout;
-      unacknowledged <= ack_pointer != send_pointer;
+      timed_out       <= timeout_count >= replay_timeout;
+      unacknowledged  <= ack_pointer != send_pointer;
 
-      ack_check     <= ack_valid;
-      ack_gap_check <= ack_valid && ack_gap;
-      ack_candidate <= ack_offset;
-      ack_distance  <= ack_offset - ack_pointer;
-      ack_moved     <= ack_offset != ack_pointer;
-      send_distance <= send_pointer - ack_pointer;
-      ack_progress  <= ack_check && ack_moved && ack_distance <= send_distance;
-      ack_gap_apply <= ack_gap_check;
-      ack_target    <= ack_candidate;
+      ack_check       <= ack_valid;
+      ack_gap_check   <= ack_valid && ack_gap;
+      ack_candidate   <= ack_offset;
+      ack_distance    <= ack_offset - ack_pointer;
+      ack_moved       <= ack_offset != ack_pointer;
+      send_distance   <= send_pointer - ack_pointer;
+      sent_distance   <= sent_high - ack_pointer;
+      ack_progress    <= ack_check && ack_moved && ack_distance <= sent_distance;
+      ack_passes_send <= ack_check && ack_moved && ack_distance <= sent_distance
+                         && ack_distance > send_distance;
+      ack_gap_apply   <= ack_gap_check;
+      ack_target      <= ack_candidate;
 
       if (ack_progress)
         ack_pointer <= ack_target;
@@ -132,7 +141,7 @@ module hif_frame_tx #(
 
       if (replay_apply)
         replay_pending <= 1'b0;
-      if (ack_gap_apply || link_event
+      if (ack_gap_apply || link_event || ack_passes_send
           || (timed_out && unacknowledged && !replay_apply && timeout_count != 0))
         replay_pending <= 1'b1;
     end
@@ -411,6 +420,41 @@ module hif_frame_tx #(
 
   // settled is settle == 0 held in a flop, so choose is one LUT of flops
   assign choose = frame_state == FRAME_IDLE && settled && !replay_pending && want_frame;
+
+  // Furthest byte sent. Whether a frame reaches past it is measured while
+  // the choice settles, and the new send pointer is taken a cycle after the
+  // choice. The acknowledgement compare meanwhile sees the older value,
+  // which can only refuse bytes of the frame just started.
+  logic [31:0] sent_lead;
+  logic        frame_passes_high, raise_high;
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
+    if (!rst_sys_n) begin
+      sent_high         <= '0;
+      sent_lead         <= '0;
+      frame_passes_high <= 1'b0;
+      raise_high        <= 1'b0;
+    end else begin
+      sent_lead         <= sent_high - send_pointer;
+      frame_passes_high <= sent_lead[31:11] == '0 && sent_lead[10:0] < result_bytes;
+      raise_high        <= choose && want_result && frame_passes_high;
+      if (raise_high)
+        sent_high <= send_pointer;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_sys)
+    if (rst_sys_n && !raise_high && (sent_high - send_pointer > 32'(RING_BYTES)
+                                     || sent_high - ack_pointer > 32'(RING_BYTES)))
+      $fatal(1, "hif_frame_tx: send pointer %0d or acknowledgement %0d beyond the furthest byte sent %0d",
+             send_pointer, ack_pointer, sent_high);
+
+  always @(posedge clk_sys)
+    if (rst_sys_n && choose && want_result
+        && frame_passes_high != ({21'd0, result_bytes} > sent_high - send_pointer))
+      $fatal(1, "hif_frame_tx: furthest-byte compare not settled at the frame choice");
+`endif
 
   // The replay is decided a cycle ahead, because replay_apply reaches the
   // pointers, the reader and the prefetch FIFO across the block. A pending
