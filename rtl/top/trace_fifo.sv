@@ -99,7 +99,7 @@ module trace_fifo #(
   logic [ADDR_BITS:0] read_pointer;
   (* keep *) logic [ADDR_BITS:0] write_gray_meta;
   logic [ADDR_BITS:0] write_gray_synced, write_pointer_synced;
-  logic               fetch;
+  logic               fetch, waiting;
   logic               fetched_valid;
   logic [WIDTH-1:0]   fetched_data;
   logic               advance;
@@ -109,7 +109,7 @@ module trace_fifo #(
   logic [WIDTH-1:0]   slot_data_0, slot_data_1;
 
   assign advance    = fetched_valid && held != 2'd2;
-  assign fetch      = read_gray != write_gray_synced && (!fetched_valid || advance);
+  assign fetch      = waiting && (!fetched_valid || advance);
   assign read_valid = held != 2'd0;
   assign read_data  = drain_slot ? slot_data_1 : slot_data_0;
   assign taken      = read_valid && read_ready;
@@ -137,6 +137,7 @@ module trace_fifo #(
       write_gray_synced    <= '0;
       write_pointer_synced <= '0;
       read_count           <= '0;
+      waiting              <= 1'b0;
     end else begin
       write_gray_meta      <= write_gray;
       write_gray_synced    <= write_gray_meta;
@@ -147,6 +148,12 @@ module trace_fifo #(
         read_pointer <= read_pointer + 1'b1;
         read_gray    <= to_gray(read_pointer + 1'b1);
       end
+
+      // The pointer compare is taken from the next pointer values into a
+      // flop, because fetch drives block RAM enables that can be placed
+      // across the die from the pointers
+      waiting <= (fetch ? to_gray(read_pointer + 1'b1) : read_gray) != write_gray_meta;
+
       if (fetch)
         fetched_valid <= 1'b1;
       else if (advance)
@@ -157,5 +164,11 @@ module trace_fifo #(
       fill_slot  <= fill_slot ^ advance;
       drain_slot <= drain_slot ^ taken;
     end
+
+`ifndef SYNTHESIS
+  always @(posedge read_clk)
+    if (read_rst_n && waiting != (read_gray != write_gray_synced))
+      $fatal(1, "trace_fifo: registered compare differs from the pointer compare");
+`endif
 
 endmodule
