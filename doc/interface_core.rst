@@ -35,7 +35,7 @@ while rst_core_n is low or in that first cycle. Table 2.1 lists the ports.
    trace_grant_*            out         grant event (table 2.4)
    trace_complete_*         out         completion event (table 2.4)
    trace_retry_*            out         retry event (table 2.4)
-   entries_used             out  5      tracker entries in use, registered
+   entries_used             out  5      tracker entries not FREE in the previous cycle
    core_busy                out  1      entries in use or a result word offered
    =======================  ===  =====  ==============================================================
 
@@ -136,12 +136,16 @@ armed at a time.
    ===  ======================  =================================================================
    Bit  Fault                   Effect
    ===  ======================  =================================================================
-   0    COMPARE_PARITY          parity error on a compare read of the next granted job
+   0    COMPARE_PARITY          parity error on the first compare read of the next granted
+                                attempt, with no effect when that attempt fails before its
+                                first byte is compared
    1    RETRY_PARITY            parity error on a word of the next retry feed
    2    STORED_PARITY           parity error on a word of the next stored record
    3    EVEN_CORRUPTION         two bits flipped in a staging word of the next allocated entry
-   4    STREAM_FLIP             bit FAULT_STREAM of the next granted stream is inverted
-   5    MISMATCH                the next resolved first attempt fails with code 10
+   4    STREAM_FLIP             bit FAULT_STREAM of the next granted stream is inverted, and a
+                                flip aimed past the stream's last byte is spent at the grant
+                                with no effect
+   5    MISMATCH                the next first attempt to get a verdict fails with code 10
    6    ADLER                   bit 0 of the Adler-32 trailer is inverted in the next zlib first
                                 attempt packed by engine FAULT_ENGINE
    ===  ======================  =================================================================
@@ -150,15 +154,17 @@ A compare parity error ends the job with an error record (code 20). A retry
 or stored-block parity error gives an error record or an aborted stored
 record followed by one. An even corruption makes the first attempt's compare
 fail, and the retry, fed from the corrupted slot, then ends with code 21. A
-stream flip fails whichever attempt is granted next, so it gives a retry on a
-first attempt and a stored block on a retry. A flip in a zlib stream that the
-decoder inflates to other bytes fails its Adler-32 check too, and the attempt
-fails with code 10. An ADLER fault makes the decoder fail that attempt with
-code 0F, and the retry on another engine computes its own sum, so the job's
-record is the retry's zlib stream. Armed with MISMATCH on the same attempt,
-it gives code 10. An expanded zlib job is stored without a decode and its
-record is not changed by the fault. The fault waits until a zlib first
-attempt ends on its engine, and a raw job or a retry there leaves it armed.
+stream flip fails whichever attempt is granted next, which gives a retry on a
+first attempt and a stored block on a retry, unless the flipped stream still
+decodes to the job's bytes with no decoder error. A flip in a zlib stream
+that the decoder inflates to other bytes fails its Adler-32 check too, and
+the attempt fails with code 10. An ADLER fault makes the decoder fail that
+attempt with code 0F, and the retry on another engine computes its own sum,
+so the job's record is the retry's zlib stream. Armed with MISMATCH on the
+same attempt, it gives code 10. An expanded zlib job is stored without a
+decode and its record is not changed by the fault. The fault waits until a
+zlib first attempt ends on its engine, and a raw job or a retry there leaves
+it armed.
 
 Trace taps
 ----------

@@ -253,7 +253,8 @@ board.
    =================  ===========  ================================================
    RING_BYTES         2^25         ring size, a power of two of at least 8 KB
    MDC_HALF           32           sys cycles in half an MDC period
-   MDIO_POLL_CYCLES   125,000      sys cycles between link reads
+   MDIO_POLL_CYCLES   125,000      sys cycles from the end of one link read to the
+                                   start of the next
    PHY_RESET_CYCLES   1,250,000    sys cycles of PHY reset after the sys reset
    RX_LOST_CYCLES     32           sys cycles without an rx toggle edge
    RX_RELEASE_CYCLES  1,024        sys cycles of toggle before the rx reset ends

@@ -58,10 +58,11 @@ their meaning.
    ======  ==================================================================================
    LED     Lit while
    ======  ==================================================================================
-   led[0]  the PLL is locked
+   led[0]  the PLL is locked and the chip reset has ended
    led[1]  the PHY link is up (host interface link_up, section 10.3 of the specification)
    led[2]  the core was busy within the last 2^20 core cycles (21 ms)
-   led[3]  a trace record has been dropped since the chip reset
+   led[3]  a trace record has been dropped in the current window (since the chip reset or the
+           last run restart)
    ======  ==================================================================================
 
 Resets
@@ -105,7 +106,7 @@ TRACE_WRITE bits 22:0 hold the trace write pointer in words. Words below it
 have been written, 4 per record in the layouts of tables 9.3 and 16.2 of the
 specification, from the window start record at word 0. Bit 31 (REGION_FULL)
 is set when every word of the region has been written, and bits 22:0 then
-read 0.
+hold 4 x TRACE_RECORDS modulo 2^23 (0 on the board).
 
 Parameters
 ----------
