@@ -9,8 +9,8 @@ Core rate
 
 Each engine takes one source byte a cycle, 50 MB/s at 50 MHz, so six engines
 take 6 B/cycle or 300 MB/s. The job port moves 8 bytes a cycle. A 4096-byte
-job holds it for one descriptor beat and 512 data beats, so the port carries
-4096 / 513 = 7.98 B/cycle against a demand of 6 (75%).
+job holds it for 514 cycles, so the port carries 4096 / 514 = 7.97 B/cycle
+against a demand of 6 (75%).
 
 The decoder must keep the same pace. A 4096-byte job arrives every
 4096 / 6 = 682.7 cycles on average, so its decoder occupancy of section 6 may

@@ -75,13 +75,15 @@ such a frame arrives the board sends to the broadcast address.
 The board pads its own frames to 60 bytes before the FCS. In frames other
 than RESULT_DATA, bytes 4 to 7 carry the next offset to send, and LINK_EVENT
 is set in the first frame sent after the link comes up or RXC returns after
-an rx reset. Only one frame is chosen at a time, in the order REG_RESPONSE,
-TRACE_DATA, RESULT_DATA, STATUS.
+an rx reset. The rx domain's first release after the chip reset counts as RXC
+returning, so two frames carry LINK_EVENT when a frame starts between that
+release and the first link-up. Only one frame is chosen at a time, in the
+order REG_RESPONSE, TRACE_DATA, RESULT_DATA, STATUS.
 
 A STATUS frame is due when the last accepted sequence number or the credit
 limit differs from the values in the last frame that carried them, when a
 chunk was discarded as a duplicate or dropped, when the link came up or RXC
-returned, or when no frame has been sent for the replay timeout. It is sent
+returned, or when no frame has started for the replay timeout. It is sent
 only while no RESULT_DATA frame is ready.
 
 Jobs
@@ -194,8 +196,9 @@ therefore ignored until the resent frames have passed it. A restart waits
 for the frame on the line to end. The replay timeout counts sys cycles while
 the oldest unacknowledged byte and the next byte to send differ, and starts
 again at every acknowledgement progress and every restart. The link state is
-the link bit of the PHY's basic status register, read over MDIO every
-125,000 sys cycles. A read takes 65 MDC periods (4,160 sys cycles), and the
+the link bit of the PHY's basic status register, read over MDIO with
+125,000 sys cycles from the end of one read to the start of the next.
+A read takes 65 MDC periods (4,160 sys cycles), and the
 state is taken in the cycle after its last bit.
 
 The host interface drives the link state on its link_up output, which lights
@@ -215,9 +218,11 @@ data and a status: 0 OK, 1 DOMAIN_RESET (the register's domain is in reset),
 executed is not executed again, and its stored response is sent again.
 
 Addresses 0x0000 to 0x0FFF hold the sys registers and addresses 0x1000 to
-0x1FFF the core register file, at word address bits 11:0. Any other address,
-and a core address the register file rejects, answers BAD_ADDRESS. A core
-access while the core is in reset answers DOMAIN_RESET without reaching the
+0x1FFF the core register file, at word address bits 11:0. A sys address
+without a register in table 3.3 of Interfaces (0x0014 to 0x0FFF) answers
+BAD_ADDRESS with read data 0. Any other address, and a core address the
+register file rejects, answers BAD_ADDRESS. A core access while the core is
+in reset answers DOMAIN_RESET without reaching the
 core, and so does one that is pending when the core enters reset. A request
 that arrives while an earlier one is still executing or its response has not
 yet been sent is dropped, and the host's repeat then finds the stored
@@ -236,9 +241,9 @@ is then sent again with the same words. The board answers with one
 TRACE_DATA frame that carries the sequence number, the first word in bytes
 12 to 15, the payload length in bytes 10 and 11 and the words in region
 order, each least significant byte first, so the payload holds the trace
-bytes as they lie in the SDRAM. Word addresses wrap at the end of the region.
-Words at or above TRACE_WRITE hold whatever the SDRAM held. TRACE_ADDRESS is
-not changed.
+bytes as they lie in the SDRAM. Word addresses wrap at 2^23 words, the end
+of the board's region. Words at or above TRACE_WRITE hold whatever the SDRAM
+held. TRACE_ADDRESS is not changed.
 
 REG_READ, REG_WRITE and TRACE_READ share one register sequence and one stored
 response, so a repeat is answered with the frame of the request that was

@@ -154,8 +154,9 @@ and retry records keep the formats of table 9.3. A REGISTER record is made
 only for the requests that the chip top level passes to the register file,
 those with link word addresses 0x1000 to 0x103F. Word n of the register
 file reaches verify_core as byte address 4n, and byte 8 holds that byte
-address. TRACE_WRITE bits 22:0 read 0 once REGION_FULL is set, when every
-word of the region has been written.
+address. Once REGION_FULL is set, when every word of the region has been
+written, TRACE_WRITE bits 22:0 hold 4 x TRACE_RECORDS modulo 2^23 (0 on the
+board).
 
 Holding places
 --------------

@@ -29,6 +29,11 @@ outcomes were fixed (section 8). Table 9.1 gives the header.
    3     63:0    zero
    ====  ======  ===========================================================================
 
+An attempt that ends in a parity or CRC-32 error is not counted as a failed
+attempt, so its code appears only in word 0. An error record that follows an
+aborted stored record (below) keeps that record's flags, engine and word 2
+codes.
+
 A stored block is the bytes 01, n mod 256, n div 256, then their complements
 (NLEN), then the n source bytes, which is one final stored block of RFC 1951.
 A stored record for a 4096-byte job is 32 + 4104 = 4136 bytes.
@@ -69,6 +74,7 @@ records-dropped records, and section 16 those of the boundary records.
    7        bits 3:0 tracker entry, bits 7:4 engine
    8 to 11  host job identifier
    12       code: the verdict code of a completion, the failed code of a retry
-   13       bits 3:0 retry engine, bit 4 stored, bit 5 expanded
+   13       bits 3:0 retry target in retry records and 0 in others, bit 4 stored,
+            bit 5 expanded
    14, 15   grant: decode slot sequence; dropped: count of records dropped
    =======  ===================================================================

@@ -193,11 +193,11 @@ Faults
 
 The register file arms six faults for tests. The stream flip inverts one bit
 of one stream word of the next granted attempt on its way to the decoder. The
-forced mismatch makes the next resolved first attempt fail with code 10. The
-four staging faults are aimed at the slot of the next operation of their kind:
-a grant for the compare parity fault, a retry feed, a stored record and an
-entry allocation for the write corruption. Only one staging fault should be
-armed at a time, because staging has one fault slot.
+forced mismatch makes the next first attempt to get a verdict fail with code
+10. The four staging faults are aimed at the slot of the next operation of
+their kind: a grant for the compare parity fault, a retry feed, a stored
+record and an entry allocation for the write corruption. Only one staging
+fault should be armed at a time, because staging has one fault slot.
 
 Core hierarchy
 --------------
