@@ -50,6 +50,7 @@ module trace_writer #(
   logic [6:0]  words_left;
   logic        word_taken;
   logic        flush, window_head, window_at_head;
+  logic        head_valid, head_window;
 
   assign command_write  = 1'b1;
   assign write_valid    = state == DATA && record_valid;
@@ -58,10 +59,24 @@ module trace_writer #(
   assign record_ready   = (word_taken && word == 2'd3) || (state == DISCARD && record_valid);
   assign window_at_head = record_valid && record_data[55:48] == EVENT_WINDOW;
 
+  // The plan sees the head through flops, because the FIFO's output
+  // multiplexer and the window compare would otherwise reach the pointer
+  // clear and every plan register across the device. No record is taken
+  // outside DATA and DISCARD, so the flags a cycle late still describe the
+  // head that PLAN acts on, and PLAN at worst waits a cycle for it.
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n) begin
+      head_valid  <= 1'b0;
+      head_window <= 1'b0;
+    end else begin
+      head_valid  <= record_valid;
+      head_window <= window_at_head;
+    end
+
   // The pointer is cleared synchronously, by the flops' own reset
   logic pointer_clear;
 
-  assign pointer_clear = state == PLAN && window_at_head && !window_head;
+  assign pointer_clear = state == PLAN && head_window && !window_head;
 
   always_ff @(posedge clk_sys)
     if (!rst_sys_n || pointer_clear)
@@ -114,13 +129,13 @@ module trace_writer #(
         // window start record moves the pointer to word 0 and is planned
         // again from there.
         PLAN:
-          if (window_at_head && !window_head) begin
+          if (head_window && !window_head) begin
             row_records <= 8'd128;
             region_full <= 1'b0;
             window_head <= 1'b1;
-          end else if (record_valid && region_full) begin
+          end else if (head_valid && region_full) begin
             state <= DISCARD;
-          end else if (record_valid) begin
+          end else if (head_valid) begin
             command_valid   <= 1'b1;
             command_address <= {1'b1, pointer};
             command_words   <= 8'(records) > row_records ? 7'(row_records * 4) : 7'(records * 4);
@@ -161,5 +176,11 @@ module trace_writer #(
           state <= IDLE;
       endcase
     end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_sys)
+    if (rst_sys_n && state == PLAN && head_valid && (!record_valid || head_window != window_at_head))
+      $fatal(1, "trace_writer: registered head flags differ from the FIFO head in PLAN");
+`endif
 
 endmodule
