@@ -35,6 +35,7 @@
   localparam int SYS_REPLAY_TIMEOUT = 'h0005;
   localparam int RING_WRITE         = 'h0006;
   localparam int RING_ACK           = 'h0007;
+  localparam int RING_SEND          = 'h0008;
   localparam int JOB_SEQUENCE       = 'h0009;
   localparam int DROPPED_FRAMES     = 'h000A;
   localparam int DUPLICATE_CHUNKS   = 'h000B;
@@ -97,6 +98,12 @@
   bit          ack_owed          = 0;
   bit          plant_host_ack    = 0;
 
+  // With ack_at_once every RESULT_DATA frame is answered at once by an ACK
+  // that goes ahead of the queued job chunks. A chunk carries the offset of
+  // the time it was queued, up to four chunk times before it reaches the
+  // board.
+  bit          ack_at_once       = 0;
+
   // Jobs by absolute number; the number on the wire restarts at 1 after a
   // full reset, and sequence_base holds the jobs before it
   int          job_id [int];
@@ -155,7 +162,8 @@
 
   task automatic send_frame(input int frame_type, input int number, input int field_8,
                             input int field_10, input logic [31:0] field_12,
-                            input byte unsigned payload[$], input bit bad_fcs = 0, input bit zlib = 0);
+                            input byte unsigned payload[$], input bit bad_fcs = 0, input bit zlib = 0,
+                            input bit ahead = 0);
     byte unsigned frame[$];
     logic [31:0]  crc;
     logic [7:0]   flags;
@@ -201,16 +209,18 @@
     if (frame_type == 8'h04 && drop_acks > 0) begin
       drop_acks--;
       acks_dropped++;
-    end else
+    end else if (ahead)
+      phy.send_frame_ahead(frame);
+    else
       phy.send_frame(frame);
     if (verbose)
       $display("[%0t] host: sent %02x number %0d ack %0d field %04x %04x %08x, %0d bytes%s", $time, frame_type,
                number, ack, field_8, field_10, field_12, frame.size(), bad_fcs ? ", bad FCS" : "");
   endtask
 
-  task automatic send_ack();
+  task automatic send_ack(input bit ahead = 0);
     byte unsigned none[$];
-    send_frame(8'h04, 0, 0, 0, 0, none);
+    send_frame(8'h04, 0, 0, 0, 0, none, 0, 0, ahead);
   endtask
 
   task automatic send_job_chunk(input int number, input int k, input bit bad_fcs = 0);
@@ -404,6 +414,7 @@
         end else begin
           if (!plant_host_ack) ack_owed = 1;
           take_results(offset, frame, count);
+          if (ack_at_once && ack_owed) send_ack(1);
         end
       end
       8'h82: begin
@@ -520,31 +531,42 @@
   // Registers
   // ==========================================================================
 
-  task automatic register_access(input bit write, input int address, input logic [31:0] data,
-                                 output logic [31:0] read_data, output int status);
+  // One request under its own register sequence number, sent again until
+  // a response with that number arrives. The response of a repeated number
+  // is the stored one, so its address can differ from the request's.
+  task automatic register_request(input bit write, input int number, input int address, input logic [31:0] data,
+                                  output int answered_address, output logic [31:0] read_data, output int status);
     byte unsigned none[$];
     int           tries;
     realtime      start;
-    reg_sequence = wrap16(reg_sequence + 1);
     for (tries = 0; tries < 8; tries++) begin
       response_valid = 0;
       while (!phy.link_up) #1000;
-      send_frame(write ? 8'h03 : 8'h02, reg_sequence, 0, address, data, none);
+      send_frame(write ? 8'h03 : 8'h02, number, 0, address, data, none);
       start = $realtime;
-      while (!(response_valid && response_sequence == reg_sequence) && $realtime - start < 100_000_000)
+      while (!(response_valid && response_sequence == number) && $realtime - start < 100_000_000)
         #1000;
-      if (response_valid && response_sequence == reg_sequence) break;
+      if (response_valid && response_sequence == number) break;
     end
     if (tries == 8) begin
       fail("HOST", $sformatf("no response to register %04x", address));
+      answered_address = -1;
       read_data = 'x;
       status    = -1;
       return;
     end
-    if (response_address != address)
-      fail("HOST", $sformatf("response for register %04x names %04x", address, response_address));
-    read_data = response_data;
-    status    = response_status;
+    answered_address = response_address;
+    read_data        = response_data;
+    status           = response_status;
+  endtask
+
+  task automatic register_access(input bit write, input int address, input logic [31:0] data,
+                                 output logic [31:0] read_data, output int status);
+    int answered;
+    reg_sequence = wrap16(reg_sequence + 1);
+    register_request(write, reg_sequence, address, data, answered, read_data, status);
+    if (status >= 0 && answered != address)
+      fail("HOST", $sformatf("response for register %04x names %04x", address, answered));
   endtask
 
   task automatic register_read(input int address, output logic [31:0] value);

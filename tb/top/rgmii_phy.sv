@@ -49,6 +49,12 @@ module rgmii_phy
   int  frames_queued = 0;
   bit  clock_running = 0;
 
+  // With stop_loses set, the host's frames still reach the PHY at line rate
+  // while RXC is stopped and are lost there. Otherwise they wait for RXC.
+  bit  stop_loses   = 0;
+  bit  losing       = 0;
+  int  frames_lost_stopped = 0;
+
   real next_edge;
 
   // Idle bytes still owed after the last frame
@@ -57,6 +63,12 @@ module rgmii_phy
   int  frame_bytes  = 0;
   int  frame_type   = -1;
   realtime frame_start = 0;
+
+  // Result acknowledgement offset of the frame on the line, and the furthest
+  // one that reached the board in a whole frame. Job chunks carry the offset
+  // of the time they were queued, so a chunk can arrive with an older one.
+  logic [31:0] frame_ack     = '0;
+  logic [31:0] delivered_ack = '0;
 
   task automatic wait_until(input real edge_time);
     real now;
@@ -75,8 +87,13 @@ module rgmii_phy
       if (item == FRAME_END) begin
         in_frame  = 0;
         idle_left = gap_bytes - 1;
-        frames_sent++;
         frames_queued--;
+        if (losing)
+          frames_lost_stopped++;
+        else begin
+          frames_sent++;
+          if (frame_ack - delivered_ack < 32'h8000_0000) delivered_ack = frame_ack;
+        end
         value = 8'h00;
         valid = 1'b0;
       end else begin
@@ -84,10 +101,12 @@ module rgmii_phy
           frame_bytes = 0;
           frame_type  = -1;
           frame_start = $realtime;
+          if (frames_ahead > 0) frames_ahead--;
         end
         in_frame = 1;
         frame_bytes++;
         if (frame_bytes == 23) frame_type = item;
+        if (frame_bytes >= 27 && frame_bytes <= 30) frame_ack = {frame_ack[23:0], 8'(item)};
         value = 8'(item);
         valid = 1'b1;
       end
@@ -125,7 +144,16 @@ module rgmii_phy
         clock_running = 0;
         stops++;
         if (verbose) $display("[%0t] phy: RXC stopped for %0d ns", $time, stop_hold_ns);
-        #(stop_hold_ns * 1000 + stop_phase_ps);
+        if (stop_loses) begin
+          losing = 1;
+          repeat ((stop_hold_ns * 1000 + stop_phase_ps) / 8000) begin
+            next_byte(value, valid);
+            #8000;
+          end
+          #((stop_hold_ns * 1000 + stop_phase_ps) % 8000);
+          losing = 0;
+        end else
+          #(stop_hold_ns * 1000 + stop_phase_ps);
         drop_frame();
         ppm = stop_ppm;
         next_edge = $realtime;
@@ -189,6 +217,7 @@ module rgmii_phy
     end
     while (to_board.size() > keep) void'(to_board.pop_back());
     frames_queued = in_frame ? 1 : 0;
+    frames_ahead  = 0;
   endfunction
 
   function automatic void send_frame(input byte unsigned frame[$]);
@@ -197,6 +226,28 @@ module rgmii_phy
     foreach (frame[i]) to_board.push_back(int'(frame[i]));
     to_board.push_back(FRAME_END);
     frames_queued++;
+  endfunction
+
+  // A frame put ahead of those waiting, behind the frame on the line and
+  // the frames put ahead before it, as from a host's second transmit queue
+  int frames_ahead = 0;
+
+  function automatic void send_frame_ahead(input byte unsigned frame[$]);
+    int items[$];
+    int position, ends;
+    position = 0;
+    ends     = 0;
+    while (ends < frames_ahead + (in_frame ? 1 : 0)) begin
+      if (to_board[position] == FRAME_END) ends++;
+      position++;
+    end
+    repeat (7) items.push_back(8'h55);
+    items.push_back(8'hD5);
+    foreach (frame[i]) items.push_back(int'(frame[i]));
+    items.push_back(FRAME_END);
+    foreach (items[i]) to_board.insert(position + i, items[i]);
+    frames_queued++;
+    frames_ahead++;
   endfunction
 
   function automatic int frames_waiting();
