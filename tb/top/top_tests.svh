@@ -45,6 +45,21 @@
       fail("TEST", $sformatf("%s is %0d, expected %0d to %0d", name, value, low, high));
   endtask
 
+  // One register request under a given sequence number, and the response
+  // it must get
+  task automatic numbered_request(input string what, input bit write, input int number, input int address,
+                                  input logic [31:0] data, input int response_address,
+                                  input logic [31:0] response_data);
+    int          answered, status;
+    logic [31:0] value;
+    register_request(write, number, address, data, answered, value, status);
+    $display("[%0t] %s under sequence %0d: status %0d, address %04x, data %0d", $time, what, number, status,
+             answered, value);
+    if (status != STATUS_OK || answered != response_address || value !== response_data)
+      fail("TEST", $sformatf("%s answered status %0d, address %04x, data %0d, expected status 0, address %04x, data %0d",
+                             what, status, answered, value, response_address, response_data));
+  endtask
+
   // Every job without a record so far may have been lost to a reset
   task automatic jobs_may_be_lost();
     for (int s = 1; s <= jobs_total; s++)
@@ -574,6 +589,64 @@
     check_window(2, records, expected_count, 8'd2);
   endtask
 
+  // RUN_RESTART repeated under the last executed number after the restart
+  // has ended, while jobs of the new run are in flight. The repeat must get
+  // the stored response and leave the core, SYS_RUN and the window alone.
+  task automatic test_repeat_restart();
+    logic [31:0]  value;
+    logic [127:0] records[$];
+    int           expected_count, number, first_job, home, in_flight;
+    realtime      start;
+
+    bring_up();
+    for (int n = 0; n < 3; n++) void'(add_job(300 + 400 * n, n % 3));
+    wait_records(3_000);
+
+    // Run 1, then its jobs
+    number = wrap16(reg_sequence + 1);
+    reg_sequence = number;
+    numbered_request("REG_WRITE SYS_CONTROL RUN_RESTART", 1, number, SYS_CONTROL, 2, SYS_CONTROL, 0);
+    first_job = jobs_total + 1;
+    for (int n = 0; n < 6; n++) void'(add_job(4096, n % 3));
+
+    // A record of run 1 shows that the restart has ended. No other register
+    // request may come between, or the number would no longer be the last.
+    start = $realtime;
+    while (tb_job_records(job_id[first_job]) == 0 && $realtime - start < 2.0e9) #1000;
+    home = 0;
+    for (int s = first_job; s <= jobs_total; s++) home += tb_job_records(job_id[s]) != 0;
+    in_flight = accepted_total() - (first_job - 1) - home;
+    $display("[%0t] repeat with %0d records of run 1 home and %0d of its jobs accepted without one", $time, home,
+             in_flight);
+    if (home == 0) fail("TEST", "no record of run 1 before the repeat");
+    if (in_flight == 0) fail("TEST", "no job of run 1 in flight at the repeat");
+    numbered_request("repeated REG_WRITE SYS_CONTROL RUN_RESTART", 1, number, SYS_CONTROL, 2, SYS_CONTROL, 0);
+    wait_records(3_000);
+
+    register_read(SYS_CONTROL, value);
+    expect_equal("SYS_CONTROL after the repeat", value, 0);
+    register_read(SYS_RUN, value);
+    expect_equal("SYS_RUN after a repeated run restart", value, 1);
+    if (core_releases != 2)
+      fail("TEST", $sformatf("%0d core reset releases, expected 2 from the chip reset and one run restart",
+                             core_releases));
+
+    // Window 1 is whole from word 0, and no other has started
+    read_window(records, expected_count);
+    check_window(1, records, expected_count, 8'd1);
+    if (boundary_windows != 2)
+      fail("TEST", $sformatf("%0d trace windows started, expected 2", boundary_windows));
+    if (records.size() > 1 && (records[1][55:48] != 8'h14 || records[1][56]))
+      fail("TEST", $sformatf("record 1 of run 1 is %s, not the core reset release", show_record(records[1])));
+
+    // A restart under a new number runs
+    run_restart(2);
+    void'(add_job(64, 1));
+    wait_records(2_000);
+    read_window(records, expected_count);
+    check_window(2, records, expected_count, 8'd2);
+  endtask
+
   // The trace read back in TRACE_READ bursts and through the register
   // window, word for word, and both against the SDRAM model. The second
   // part reads on past TRACE_WRITE and across a row, where the words are
@@ -933,6 +1006,145 @@
       fail("TEST", $sformatf("%0d RESULT_DATA frames sent again in the last 0.5 ms", result_frames - frames_settled));
   endtask
 
+  // Register requests repeated under the last executed number, as a host
+  // sends them when a response is lost. Each repeat must get the stored
+  // response and must not be executed, also when it is a write repeating a
+  // read's number. A REG_WRITE response carries the value before the write.
+  task automatic test_repeat_write();
+    logic [31:0] value;
+    int          number;
+    bring_up();
+
+    // A write repeated with other data
+    number = wrap16(reg_sequence + 1);
+    reg_sequence = number;
+    numbered_request("REG_WRITE SYS_REPLAY_TIMEOUT 333333", 1, number, SYS_REPLAY_TIMEOUT, 333_333,
+                     SYS_REPLAY_TIMEOUT, 125_000);
+    numbered_request("repeated REG_WRITE SYS_REPLAY_TIMEOUT 444444", 1, number, SYS_REPLAY_TIMEOUT, 444_444,
+                     SYS_REPLAY_TIMEOUT, 125_000);
+    register_read(SYS_REPLAY_TIMEOUT, value);
+    expect_equal("SYS_REPLAY_TIMEOUT after a repeated write", value, 333_333);
+
+    // A write under the number of the read before it
+    number = wrap16(reg_sequence + 1);
+    reg_sequence = wrap16(number + 1);
+    numbered_request("REG_WRITE SYS_REPLAY_TIMEOUT 111111", 1, number, SYS_REPLAY_TIMEOUT, 111_111,
+                     SYS_REPLAY_TIMEOUT, 333_333);
+    numbered_request("REG_READ SYS_ID", 0, reg_sequence, SYS_ID, 0, SYS_ID, 32'h5456_0100);
+    numbered_request("REG_WRITE SYS_REPLAY_TIMEOUT 222222 as a repeat", 1, reg_sequence, SYS_REPLAY_TIMEOUT,
+                     222_222, SYS_ID, 32'h5456_0100);
+    register_read(SYS_REPLAY_TIMEOUT, value);
+    expect_equal("SYS_REPLAY_TIMEOUT after a write repeating a read", value, 111_111);
+  endtask
+
+  // RXC lost for 300 us, 12.5 replay timeouts of 3,000 sys cycles, while
+  // 30 random 4 KB jobs run at line rate and the host answers every
+  // RESULT_DATA frame at once. The host keeps taking what the board sends,
+  // so when RXC returns it holds bytes beyond the last acknowledgement that
+  // reached the board, and its acknowledgement of them must free the ring.
+  localparam int ACK_RESTART_TIMEOUT = 3_000;
+  localparam int ACK_RESTART_JOBS    = 30;
+  localparam int ACK_RESTART_STOP_NS = 300_000;
+
+  // In one replay timeout (3,000 byte times) the board starts at most two
+  // RESULT_DATA frames of 1,538 byte times, so the case needs the host to
+  // hold more than their 2,968 stream bytes beyond the acknowledgement.
+  localparam int ACK_RESTART_REACH   = 2 * 1484;
+
+  // Bound from the first job to the last record: the line time of the jobs
+  // (120 chunks of 1,078 byte times, 1,035 us), of the two credited jobs
+  // that the stop can lose and the host sends again (69 us) and of an ACK
+  // of 84 byte times for each of about 85 RESULT_DATA frames (57 us), the
+  // stop (300 us), the rx release (8 us) and the longest record to host
+  // time of line_rate (101 us) add up to 1,570 us, and about a quarter is
+  // added
+  localparam int ACK_RESTART_LIMIT_US = 2_000;
+
+  task automatic test_ack_after_restart();
+    realtime     start;
+    logic [31:0] acknowledged, held, ring_ack, ring_send, ring_write, sequence_value;
+    int          records_at_stop, events_at_stop, missing;
+
+    bring_up();
+    register_write(SYS_REPLAY_TIMEOUT, ACK_RESTART_TIMEOUT);
+    resend_timeout_ns = 1_000_000_000;
+    ack_at_once       = 1;
+    phy.stop_loses    = 1;
+    start = $realtime;
+    for (int n = 0; n < ACK_RESTART_JOBS; n++) void'(add_job(4096, 2));
+
+    // The stop comes 2 us after an acknowledgement that moves the offset
+    // reaches the board while a RESULT_DATA frame is 250 to 1,000 bytes into
+    // the line, so that the acknowledgement has passed the receive side and
+    // no other follows it. The board then starts a third frame before its
+    // first replay timeout, which the host takes, and every later restart
+    // resends only the first two.
+    while (tb_records_checked() < 6 && $realtime - start < 1.0e9) #1000;
+    acknowledged = phy.delivered_ack;
+    while (!(phy.delivered_ack != acknowledged && phy.tx_active && phy.tx_bytes.size() >= 250 &&
+             phy.tx_bytes.size() <= 1000 && phy.tx_bytes[22] == 8'h81) && $realtime - start < 1.2e9) begin
+      acknowledged = phy.delivered_ack;
+      #8000;
+    end
+    if ($realtime - start >= 1.2e9) begin
+      fail("TEST", $sformatf("%0d records home and no acknowledgement with a RESULT_DATA frame under way within 1,200 us",
+                             tb_records_checked()));
+      return;
+    end
+    #2_000_000;
+    records_at_stop = tb_records_checked();
+    events_at_stop  = link_events;
+    fork
+      phy.stop_clock(ACK_RESTART_STOP_NS, phy.ppm, 0);
+    join_none
+    wait (!phy.clock_running);
+    acknowledged = phy.delivered_ack;
+    wait (phy.clock_running);
+    held = expected_offset;
+
+    // Jobs sent before RXC returned may have been lost, and the host sends
+    // them again on the LINK_EVENT
+    link_up_at = $realtime;
+    $display("[%0t] RXC stopped with %0d records home and acknowledgement %0d delivered; back after %0d us with the host at %0d, %0d bytes beyond it",
+             $time, records_at_stop, acknowledged, ACK_RESTART_STOP_NS / 1000, held, held - acknowledged);
+    if (held - acknowledged <= ACK_RESTART_REACH)
+      fail("TEST", $sformatf("host holds %0d bytes beyond its last delivered acknowledgement when RXC returns, the case needs more than %0d",
+                             held - acknowledged, ACK_RESTART_REACH));
+    #20_000_000;
+    register_read(RING_ACK, ring_ack);
+    $display("[%0t] RING_ACK %0d after RXC returned, host at %0d", $time, ring_ack, expected_offset);
+
+    // Every record within the bound
+    forever begin
+      missing = 0;
+      for (int s = 1; s <= jobs_total; s++)
+        if (tb_job_owed(job_id[s])) missing++;
+      if (missing == 0 || $realtime - start > real'(ACK_RESTART_LIMIT_US) * 1.0e6) break;
+      #10_000_000;
+    end
+    register_read(RING_ACK, ring_ack);
+    register_read(RING_SEND, ring_send);
+    register_read(RING_WRITE, ring_write);
+    register_read(JOB_SEQUENCE, sequence_value);
+    $display("[%0t] %0d of %0d records home %0.1f us after the first job; RING_ACK %0d, RING_SEND %0d, RING_WRITE %0d, last accepted %0d, credit limit %0d, host at %0d",
+             $time, ACK_RESTART_JOBS - missing, ACK_RESTART_JOBS, ($realtime - start) / 1.0e6, ring_ack, ring_send,
+             ring_write, sequence_value[15:0], sequence_value[31:16], expected_offset);
+    if (missing != 0)
+      fail("TEST", $sformatf("%0d of %0d records at the host within %0d us, RING_ACK %0d with the host at %0d",
+                             ACK_RESTART_JOBS - missing, ACK_RESTART_JOBS, ACK_RESTART_LIMIT_US, ring_ack,
+                             expected_offset));
+
+    // The last acknowledgement frees the whole ring
+    send_ack();
+    #2_000_000;
+    register_read(RING_ACK, ring_ack);
+    register_read(RING_WRITE, ring_write);
+    expect_equal("RING_ACK at the end", ring_ack, ring_write);
+    expect_equal("RING_WRITE at the end", ring_write, expected_offset);
+    if (link_events <= events_at_stop) fail("TEST", "no LINK_EVENT after RXC returned");
+    expect_counter("RX_CLOCK_LOSSES", RX_CLOCK_LOSSES, 1, 1);
+  endtask
+
   // ==========================================================================
   // SDRAM read after write
   // ==========================================================================
@@ -994,12 +1206,15 @@
       "trace":        test_trace();
       "trace_read":   test_trace_read();
       "run_restart":  test_run_restart();
+      "repeat_restart": test_repeat_restart();
 `endif
       "link_loss":    test_link_loss();
       "job_overtake": test_job_overtake();
       "result_overtake": test_result_overtake();
       "stale_ack":    test_stale_ack();
       "lost_ack":     test_lost_ack();
+      "repeat_write": test_repeat_write();
+      "ack_after_restart": test_ack_after_restart();
       "line_rate":    test_line_rate(24);
       "line_rate_long": test_line_rate(300);
       "zlib_mix":     test_zlib_mix();
