@@ -214,7 +214,8 @@ rule, the outcome is taken from the RTL, and the row says so.
        request that arrives while another executes or its response is unsent
        is dropped. REG_READ, REG_WRITE and TRACE_READ share the sequence and
        the stored response.
-     - host-sim basic, host-sim trace_repeat, host-sim trace_busy
+     - host-sim basic, host-sim trace_repeat, host-sim trace_busy,
+       system-sim repeat_write, system-sim repeat_restart
    * - Job sequence
      - A chunk of a job at or up to 2^15 behind the last accepted number
      - It is discarded and counted in DUPLICATE_CHUNKS, a STATUS frame

@@ -485,7 +485,18 @@ models (job_overtake to lost_ack) were added at commit 4410501, where the
 twelve tests then in system-sim passed in about 50 seconds on a shared
 machine, about 20 of them in the four new tests, and all thirteen passed on
 the merge 6c67636 (runs/model-murphi). The three tests of system-zlib ran in
-about 13 seconds of simulation (runs/zlib-cells).
+about 13 seconds of simulation (runs/zlib-cells). repeat_write,
+repeat_restart and ack_after_restart take about 1, 8 and 16 seconds with the
+register and acknowledgement fixes of the host interface, and fail on the
+RTL without them. The host in ack_after_restart answers every RESULT_DATA
+frame with an ACK ahead of its queued chunks, because a chunk carries the
+offset of the time it was queued and the four chunks of a job are queued
+together. With their offsets alone the acknowledgement would move once a
+job (34.5 us), and the replay timeout of 3,000 cycles would fire in steady
+traffic before RXC stops. The host's frames are lost while RXC is stopped,
+as they are on a cable. Frames held until RXC returns would bring the
+host's offset to the board just after the rx release, before the restart,
+which waits for the frame on the line, and the case would not arise.
 
 .. table:: Table 6.5 Chip tests
 
@@ -552,6 +563,34 @@ about 13 seconds of simulation (runs/zlib-cells).
                                  after, so the board sends its last bytes again; once ACKs
                                  pass, the host's answer to a repeat must end the repeats,
                                  none in the last 0.5 ms of 1.4 ms
+   repeat_write  system-sim      a REG_WRITE of SYS_REPLAY_TIMEOUT (333,333) repeated with     fails on 64aaeff
+                                 444,444 under its register sequence number, and a write of    (444,444 and
+                                 222,222 under the number of the REG_READ of SYS_ID that       222,222 read
+                                 followed a write of 111,111: each repeat must get the stored  back); passes on
+                                 response (status, address and data of the request executed    a7d6775
+                                 under the number) and must not be executed, so the reads
+                                 that follow give 333,333 and 111,111 (section 10 of the
+                                 specification, Host link protocol, Registers)
+   repeat\_      system-sim      RUN_RESTART written, then the same request under the same     fails on 64aaeff
+   restart                       number once a record of run 1 shows that the restart has      (SYS_RUN 2, 3
+                                 ended, with jobs of run 1 in flight: the stored response, a   jobs without a
+                                 record for every job, SYS_RUN 1, two core reset releases,     record, window
+                                 window 1 whole from word 0 with run number 1 and no other     of run 2);
+                                 window started (section 10, Host link protocol, Registers,    passes on
+                                 and section 16, Boundary recorder and trace window); then a   a7d6775
+                                 restart under a new number must give run 2
+   ack_after\_   system-sim      SYS_REPLAY_TIMEOUT 3,000 cycles, 30 random 4096-byte jobs at  fails on 64aaeff
+   restart                       line rate, every RESULT_DATA frame answered at once by an     (RING_ACK stays
+                                 ACK ahead of the queued chunks; with 6 records home RXC       at 25,132 with
+                                 stops for 300 us (12.5 timeouts), 2 us after an               the host at
+                                 acknowledgement that moves the offset reaches the board with  28,952, 7 of 30
+                                 a RESULT_DATA frame under way, and the host's frames are      records); passes
+                                 lost until it returns; the host must then hold more than the  on a7d6775 in
+                                 2,968 bytes that one timeout resends beyond that              1,644 us
+                                 acknowledgement, every record must arrive within 2,000 us of
+                                 the first job (1,570 us derived) and RING_ACK reach
+                                 RING_WRITE at the end (section 10, Host link protocol,
+                                 Results)
    sdram\_       system-sim      10 random 4096-byte jobs, each followed by 4 jobs of 1 to     passes, 12 ring
    turnaround                    31 bytes: a ring READ 4 clocks after a ring WRITE, the        READs at 4
                                  controller's shortest, must be seen, and no clock with DQ     clocks, DQ idle

@@ -22,7 +22,8 @@ SYSTEM_BENCH     = tb/top/top_bench_pkg.sv $(SYSTEM_STAND_INS) $(SYSTEM_RTL) tb/
 
 # CI tests, under five minutes together, and the longer ones
 SYSTEM_CI_TESTS := smoke short core_reset run_restart trace rx_reset full_reset lost_result link_loss line_rate \
-                   sdram_turnaround job_overtake result_overtake stale_ack lost_ack trace_read
+                   sdram_turnaround job_overtake result_overtake stale_ack lost_ack trace_read repeat_write \
+                   repeat_restart ack_after_restart
 SYSTEM_LONG     := parity_abort line_rate_long
 SYSTEM_ZLIB     := zlib_smoke zlib_mix zlib_line_rate
 SYSTEM_ZLIB_LONG := zlib_line_rate_long

@@ -53,10 +53,10 @@
     int          answered, status;
     logic [31:0] value;
     register_request(write, number, address, data, answered, value, status);
-    $display("[%0t] %s under sequence %0d: status %0d, address %04x, data %0d", $time, what, number, status,
+    $display("[%0t] %s under sequence %0d: status %0d, address %04x, data %08x", $time, what, number, status,
              answered, value);
     if (status != STATUS_OK || answered != response_address || value !== response_data)
-      fail("TEST", $sformatf("%s answered status %0d, address %04x, data %0d, expected status 0, address %04x, data %0d",
+      fail("TEST", $sformatf("%s answered status %0d, address %04x, data %08x, expected status 0, address %04x, data %08x",
                              what, status, answered, value, response_address, response_data));
   endtask
 
