@@ -70,6 +70,9 @@ module rgmii_phy
   logic [31:0] frame_ack     = '0;
   logic [31:0] delivered_ack = '0;
 
+  // Frames queued by send_frame_ahead that have not started
+  int  frames_ahead = 0;
+
   task automatic wait_until(input real edge_time);
     real now;
     now = $realtime;
@@ -230,8 +233,6 @@ module rgmii_phy
 
   // A frame put ahead of those waiting, behind the frame on the line and
   // the frames put ahead before it, as from a host's second transmit queue
-  int frames_ahead = 0;
-
   function automatic void send_frame_ahead(input byte unsigned frame[$]);
     int items[$];
     int position, ends;
