@@ -147,7 +147,8 @@ rule, the outcome is taken from the RTL, and the row says so.
        multiple of 4. An acknowledgement outside the oldest unacknowledged
        byte to the furthest byte sent is ignored, and one past the next byte
        to send starts a restart from itself.
-     - host-sim replay_gap, host-sim replay_timeout, system-sim lost_result
+     - host-sim replay_gap, host-sim replay_timeout, system-sim lost_result,
+       system-sim ack_after_restart
    * - Frames to the host
      - Register or trace response, result data and status due together
      - One frame is chosen only while no frame is on the line and no restart

@@ -563,30 +563,30 @@ which waits for the frame on the line, and the case would not arise.
                                  after, so the board sends its last bytes again; once ACKs
                                  pass, the host's answer to a repeat must end the repeats,
                                  none in the last 0.5 ms of 1.4 ms
-   repeat_write  system-sim      a REG_WRITE of SYS_REPLAY_TIMEOUT (333,333) repeated with     fails on 64aaeff
-                                 444,444 under its register sequence number, and a write of    (444,444 and
-                                 222,222 under the number of the REG_READ of SYS_ID that       222,222 read
-                                 followed a write of 111,111: each repeat must get the stored  back); passes on
-                                 response (status, address and data of the request executed    a7d6775
+   repeat_write  system-sim      a REG_WRITE of SYS_REPLAY_TIMEOUT (333,333) repeated with     passes
+                                 444,444 under its register sequence number, and a write of
+                                 222,222 under the number of the REG_READ of SYS_ID that
+                                 followed a write of 111,111: each repeat must get the stored
+                                 response (status, address and data of the request executed
                                  under the number) and must not be executed, so the reads
                                  that follow give 333,333 and 111,111 (section 10 of the
                                  specification, Host link protocol, Registers)
-   repeat\_      system-sim      RUN_RESTART written, then the same request under the same     fails on 64aaeff
-   restart                       number once a record of run 1 shows that the restart has      (SYS_RUN 2, 3
-                                 ended, with jobs of run 1 in flight: the stored response, a   jobs without a
-                                 record for every job, SYS_RUN 1, two core reset releases,     record, window
-                                 window 1 whole from word 0 with run number 1 and no other     of run 2);
-                                 window started (section 10, Host link protocol, Registers,    passes on
-                                 and section 16, Boundary recorder and trace window); then a   a7d6775
+   repeat\_      system-sim      RUN_RESTART written, then the same request under the same     passes
+   restart                       number once a record of run 1 shows that the restart has
+                                 ended, with jobs of run 1 in flight: the stored response, a
+                                 record for every job, SYS_RUN 1, two core reset releases,
+                                 window 1 whole from word 0 with run number 1 and no other
+                                 window started (section 10, Host link protocol, Registers,
+                                 and section 16, Boundary recorder and trace window); then a
                                  restart under a new number must give run 2
-   ack_after\_   system-sim      SYS_REPLAY_TIMEOUT 3,000 cycles, 30 random 4096-byte jobs at  fails on 64aaeff
-   restart                       line rate, every RESULT_DATA frame answered at once by an     (RING_ACK stays
-                                 ACK ahead of the queued chunks; with 6 records home RXC       at 25,132 with
-                                 stops for 300 us (12.5 timeouts), 2 us after an               the host at
-                                 acknowledgement that moves the offset reaches the board with  28,952, 7 of 30
-                                 a RESULT_DATA frame under way, and the host's frames are      records); passes
-                                 lost until it returns; the host must then hold more than the  on a7d6775 in
-                                 2,968 bytes that one timeout resends beyond that              1,644 us
+   ack_after\_   system-sim      SYS_REPLAY_TIMEOUT 3,000 cycles, 30 random 4096-byte jobs at  passes, 30 of 30
+   restart                       line rate, every RESULT_DATA frame answered at once by an     records in
+                                 ACK ahead of the queued chunks; with 6 records home RXC       1,644 us
+                                 stops for 300 us (12.5 timeouts), 2 us after an
+                                 acknowledgement that moves the offset reaches the board with
+                                 a RESULT_DATA frame under way, and the host's frames are
+                                 lost until it returns; the host must then hold more than the
+                                 2,968 bytes that one timeout resends beyond that
                                  acknowledgement, every record must arrive within 2,000 us of
                                  the first job (1,570 us derived) and RING_ACK reach
                                  RING_WRITE at the end (section 10, Host link protocol,

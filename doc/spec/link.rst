@@ -333,6 +333,10 @@ Every model also stops on a state with no enabled rule, but the timers leave
 a rule enabled in nearly every state, so a deadlock shows as a failure of
 the liveness property. That property requires a path from every reachable
 state on which every job reaches the core and every record reaches the host.
+Because a timer may fire at any time, the models cannot show a timer that
+always fires too early, such as a replay timeout shorter than the line time
+of the bytes that the host holds beyond the oldest unacknowledged one after
+a restart. The chip test ack_after_restart makes that case.
 
 No model found a fault in the board's rules as stated. Table 10.6 gives the
 faults planted in the models, each caught, and the chip test that makes the
