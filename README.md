@@ -28,18 +28,22 @@ procedure) and `doc/host_program_guide.rst` (the host program's user guide).
 ## Commands
 
 Release 3.0 (lab host program, boundary recorder and board-to-simulation
-replay) is not made. Its RTL, host program, replay and CI tests are on main
-since 75fc2f1, but the full run of the same RTL (71ae354, `runs/full-71ae354`)
-missed clk_sys on the committed seed 1 at 124.05 MHz, in the trace FIFO's
-read-side fetch routed across the die to its block RAM enables. Seeds 2 to 4
-met every clock, with 76,156 logic cells (91.1%). The fix, a registered
-pointer compare in the trace FIFO, is described in the run record but has
-not been placed and routed and has not landed. From a worktree of 75fc2f1,
-which has the same RTL as 71ae354: `make -j6 model` passed with every
-planted bug caught (tracker 4.42 million states, 2 min 39 s),
-`coverage-all` gave 95.8% of 5,474 lines, `system-netlist`,
-`system-netlist-plant` and `system-netlist-build-id` passed,
-`verification-core-full` and `-full-zlib` read 6.0000 B/cycle on every set,
+replay) is not made. Main holds its RTL, host program, replay and CI tests,
+with two host interface mends since: a repeated register request writes no
+register, and an acknowledgement is taken up to the furthest byte sent, so
+bytes that the host took before a restart are freed at once
+(`runs/link-repeat-ack`). The RTL of main since 79514ae was placed and
+routed in run 79514ae (`runs/full-79514ae`). Seeds 2, 3 and 4 meet every
+clock. The committed seed 1 meets clk_sys (142.03 MHz) and misses clk_core at
+49.92 MHz against 50, in the core's stored-block read path into staging's
+block RAM enables, which is unchanged since release 2.0. Hold, crossings,
+SDRAM links and regions pass on every seed, 76,373 logic cells (91.3%), and
+the bitstream of seed 1 packed. From a worktree of 4ff4a3e, which has the
+same RTL: `system-sim` passed all 19 tests, `make -j6 model` passed with
+every planted bug caught (link 4.39 and tracker 4.42 million states,
+147 s), `system-netlist`, `system-netlist-plant` and
+`system-netlist-build-id` passed, `verification-core-full` and `-full-zlib`
+read 6.0000 B/cycle on every set with the same table as `runs/core-rates`,
 and `replay-chip-long` replayed 300 random and 300 text jobs at 118.5 MB/s
 in agreement.
 
@@ -58,9 +62,9 @@ loaded by a full run and the release runs.
 | `make full-run` | whole design with the stock `synth_ecp5 -nowidelut` (or `FULL_SYNTH_SCRIPT=flow/synth_quick.tcl`), host and SDRAM placement regions, nextpnr-ecp5 static placer on seeds 1 (committed) to 4 side by side, timing, hold, crossing, region, link and pin checks, the ten worst setup endpoints per clock from nextpnr's SDF, placement picture, bitstream from seed 1 | outside CI, 50 minutes to about 3 hours on a shared machine |
 | `make full` | every run outside CI, each rebuilt from committed files: `full-run`, the full-length and long runs, the netlist smoke test and its plant, `model`, `coverage-all`, the units alone and the model's rate tables | outside CI, several hours |
 | `make verification-core-full` | full-length core runs in Verilator on every corpus class, the mix and the short-job set, beside the model's rates (`verification-core-full-zlib` for zlib jobs) | outside CI, under 2 minutes |
-| `make system-netlist` | the chip smoke tests (raw and zlib) on the synthesized netlist | outside CI, about 16 minutes |
+| `make system-netlist` | the chip smoke tests (raw and zlib) on the synthesized netlist | outside CI, 16 to 23 minutes |
 | `make coverage-all` | procedural line and continuous assignment coverage of the whole RTL over the merged Verilator benches, listed by unit | outside CI |
-| `make model` | the Murphi models (link in order, link jobs and link results with reordering, tracker) and their thirteen planted protocol bugs | outside CI, 2 min 23 s with `-j6` at 72b8460 |
+| `make model` | the Murphi models (link in order, link jobs and link results with reordering, tracker) and their thirteen planted protocol bugs | outside CI, 147 s with `-j6` at 4ff4a3e |
 | `make host-program` | builds `build/talavera-host/talavera-host`, the lab host program (user guide: `doc/host_program_guide.rst`) | either |
 | `make host-program-sim` | the host program against the chip bench through the simulation transport: status, a mixed raw and zlib run through a link loss, the seven faults of the fault table and a core reset alone, three processes on one bench, TRACE_READ bursts compared with the register window, Python's zlib on every zlib record of the logs, planted record, trace-frame and early-read faults; every trace replayed | CI |
 | `make host-unit` | unit tests of the host program's frame codec, link state machine, request numbering and record cutting, written from specification sections 9, 10 and 17 (`host-unit-plant`: four planted faults) | CI |
@@ -89,28 +93,27 @@ it was made from.
 | Minimum match length | 3, since the text class decodes at 7.206 B/cycle with the new fill (at least 6 needed) | decided | `runs/model-min-match`, `runs/model-rates`, a7317ee |
 | Per-job results bit-exact to the model, L_AC of 27 cycles on every job | every record, L_AC, end cycle, verdict cycle, decode cycles and bytes of every copy cycle checked on the CI scenarios and the rate sets, with the record handshake registered | met | `runs/core-rates`, 72b8460; `runs/decoder-unit`, 3e976b4 |
 | Core cycle-identical on both cell libraries | 29 boundary outputs equal for 15,777 cycles, 40 records of which 14 zlib streams and 6 zlib stored records | met | `make verification-cells` in CI, 72b8460 |
-| Core clock 50 MHz on the full device | 57.76 MHz on the committed seed; 60.26, 63.12 and 63.72 on seeds 2 to 4 | met on every seed | `runs/release-2.0`, 72b8460 (same netlist and figures as `runs/full-3ce5d11`) |
-| clk_sys 125 MHz on the full device | 140.53 MHz on the committed seed; 139.94, 137.12 and 127.94 on seeds 2 to 4 | met on every seed | `runs/release-2.0`, 72b8460 |
-| RGMII receive 125 MHz on the full device | 165.89, 158.40, 173.34 and 177.18 MHz | met on every seed | `runs/release-2.0`, 72b8460 |
-| Hold on every clock | no hold violation on any seed | met | `runs/release-2.0`, 72b8460 |
-| Every crossing listed, synchronized and bounded | 7 domain pairs on every seed, worst 3.91 ns against 8 ns; 450 host-to-SDRAM link connections flop to flop, worst 4.66 ns of 8 (5.05 as the release's check counted, with the driving flop's clock to output twice) | met | `runs/release-2.0`, 72b8460 |
-| The ten worst paths per clock listed | ten worst setup endpoints of every clock on every seed, each seed's endpoint arrival times equal to nextpnr's | met | `runs/release-2.0`, 72b8460, `runs/full-3ce5d11`, `runs/worst-paths` |
-| Logic cells at or below 92% (76,948) | 75,415 of 83,640 (90.2%) with the zlib RTL; 77,470 (92.6%) before the engines' packer savings | met | `runs/release-2.0`, 72b8460; `runs/full-2b55574`, `runs/zlib-room` |
+| Core clock 50 MHz on the full device | 49.92 MHz on the committed seed 1; 54.82, 54.42 and 51.43 on seeds 2 to 4 (release 2.0: 57.76, 60.26, 63.12, 63.72) | not met on the committed seed | `runs/full-79514ae`, 79514ae (RTL of main); `runs/release-2.0`, 72b8460 |
+| clk_sys 125 MHz on the full device | 142.03 MHz on the committed seed; 141.16, 136.13 and 135.80 on seeds 2 to 4 | met on every seed | `runs/full-79514ae`, 79514ae (RTL of main) |
+| RGMII receive 125 MHz on the full device | 200.40, 193.50, 186.74 and 188.01 MHz | met on every seed | `runs/full-79514ae`, 79514ae (RTL of main) |
+| Hold on every clock | no hold violation on any seed | met | `runs/full-79514ae`, 79514ae (RTL of main) |
+| Every crossing listed, synchronized and bounded | 7 domain pairs on every seed, worst 7.70 ns (ref to core, seed 3) against 8 ns; 462 host-to-SDRAM link connections flop to flop, worst 4.86 ns of 8 | met | `runs/full-79514ae`, 79514ae (RTL of main) |
+| The ten worst paths per clock listed | ten worst setup endpoints of every clock on every seed, each seed's endpoint arrival times equal to nextpnr's | met | `runs/full-79514ae`, 79514ae (RTL of main); `runs/worst-paths` |
+| Logic cells at or below 92% (76,948) | 76,373 of 83,640 (91.3%) with the recorder, trace read and link mends; 75,415 (90.2%) at release 2.0 | met | `runs/full-79514ae`, 79514ae (RTL of main); `runs/release-2.0`, 72b8460 |
 | Every port with its pin and I/O standard | 78 ports in banks 1, 2, 3 (3.3 V) and 6, 7 (2.5 V), checked against the LPF and the package database | met | `make ci-pins`, `make docs-check` |
-| Every clock on the committed seed, RTL of the recorder and trace read | seed 1: clk_sys 124.05 MHz (FAIL); seeds 2 to 4 meet every clock (clk_sys 140.67, 147.56, 132.14; clk_core 53.01, 52.25, 54.92); 76,156 logic cells (91.1%) | not met | `runs/full-71ae354`, 71ae354 |
-| Committed seed and one of three others meet every clock | all four seeds meet every clock | met | `runs/release-2.0`, 72b8460 |
-| Units timed alone, a third faster than their clock | with the zlib logic: decoder 72.84, 75.23, 74.73 MHz (67), decoder_adler 153.66 and 156.10, engine 76.59 and 77.16 after the packer savings, result assembly 83.06, 81.70, 80.95, tracker 80.55, 74.69, 74.09, adler32_byte 204.33 and 207.30, adler32_word 229.04 and 217.86; staging 91.89, 89.98, 92.57; SDRAM 200.56 and 212.45, hif_logic 174.16 and 182.48 (167) | met | decoder, tracker, result assembly `runs/ooc-decoder`, `runs/ooc-tracker`, `runs/ooc-adler32`, 2b55574; engine `runs/zlib-room`, b81a172; `runs/ooc-staging`, 9fd63d7; `runs/margins-sys`; other `runs/ooc-*` |
+| Committed seed and one of three others meet every clock | seeds 2, 3 and 4 meet every clock; the committed seed 1 misses clk_core at 49.92 MHz (release 2.0: all four seeds met) | not met | `runs/full-79514ae`, 79514ae (RTL of main); `runs/release-2.0`, 72b8460 |
+| Units timed alone, a third faster than their clock | with the zlib logic: decoder 72.84, 75.23, 74.73 MHz (67), decoder_adler 153.66 and 156.10, engine 76.59 and 77.16 after the packer savings, result assembly 83.06, 81.70, 80.95, tracker 80.55, 74.69, 74.09, adler32_byte 204.33 and 207.30, adler32_word 229.04 and 217.86; staging 91.89, 89.98, 92.57; SDRAM 200.56 and 212.45, hif_logic 183.42 and 176.58 with the link mends, trace_writer 239.52 and 239.92 with its registered head flags (167) | met | decoder, tracker, result assembly `runs/ooc-decoder`, `runs/ooc-tracker`, `runs/ooc-adler32`, 2b55574; engine `runs/zlib-room`, b81a172; `runs/ooc-staging`, 9fd63d7; `runs/margins-sys`; hif_logic and trace_writer `runs/link-repeat-ack`, 496ecd7 and 79514ae; other `runs/ooc-*` |
 | Link at 118 MB/s each way | 118.69 MB/s of jobs and 119.56 MB/s of results on random blocks in the chip bench (300 jobs, every record once and bit-exact); 118.74 and 120.61 MB/s by calculation | met | `runs/link-fixes`, 4b4f4ac; unchanged after the SDRAM model change (`runs/sdram-turnaround`) |
 | SDRAM 286 of 350 MB/s | 65.5% of the 125 MHz bus cycles for the client rates with refresh and turnaround | met by calculation; 462 MB/s moved by three clients in simulation | specification, SDRAM section; `top-sdram-sim` |
 | SDRAM and RGMII timing budgets | command, write and read windows calculated with the assumed figures marked and checked in the chip bench; DQ turnaround at the controller's shortest spacings (READ 4 clocks after a WRITE: 44.6 ns calculated, 45.9 ns in the chip bench) with the conflict check in the unit, chip and four-state benches | met by calculation and simulation | `runs/io-budgets`, 0483818; `runs/sdram-turnaround`, f15c4ce |
 | Testbench covers 90% of the RTL's lines | 96.3% of 5,049 lines with the zlib runs: procedural 97.4% of 4,612, continuous assignments 84.2% of 437 (every driven bit rising and falling), every unit listed | met | `runs/release-2.0`, 72b8460; `runs/coverage`, feb66b8, the same figure with per-instance toggle points |
-| Smoke test on the synthesized netlist | smoke and zlib_smoke pass on the netlist, and one changed record byte fails each | met | `runs/release-2.0`, 72b8460 |
+| Smoke test on the synthesized netlist | smoke and zlib_smoke pass on the netlist, one changed record byte fails each, and the host program reads BUILD_ID equal to the RTL key from it | met | `system-netlist`, `-plant` and `-build-id` at 4ff4a3e (RTL of 79514ae) |
 | Four-state run in Icarus after reset | core: 4 records of types 01, 02, 04 and 05, 0 unknown control values; chip: raw and zlib records, 0 unknown pins in 8,520 cycles, one SDRAM model with turnaround for every bench | met | `make verification-xprop` and `make top-xprop` in CI, 72b8460 |
 | Retry deadlock state reached in the core and survived | every entry held by a failed job while every engine holds a waiting first attempt, all 40 records returned; a core copy with the plan's first retry rules stops there | met | `runs/core-tests` (retry_deadlock, verification-deadlock-plant in CI) |
 | Six done events in one cycle with short jobs behind | done_burst reaches the burst, the tracker holds two done events per engine, a single holding place is caught (it lost events before) | met | `runs/core-tests`, 5e44a53 |
-| Link and tracker protocols model-checked | the link in order and, one direction at a time, with two frames in flight in any order (4.6, 1.0 and 3.7 million states), every counterexample a chip test; the tracker with the RTL's event gaps, its registered record offer and error records at 2 entries and 5 jobs (2.10 million states after the release, 1.70 million at it); thirteen planted bugs caught, the dispatcher-ahead plant among them | met, with the cuts listed | `runs/model-murphi`, ccaf0a4 and 4410501; `make -j6 model` passed at 72b8460 in 2 min 23 s |
+| Link and tracker protocols model-checked | the link in order and, one direction at a time, with two frames in flight in any order (4.39, 1.01 and 3.74 million states with acknowledgements taken up to the furthest unit sent), every counterexample a chip test; the tracker with the RTL's event gaps, its registered record offer and error records at 2 entries and 5 jobs (4.42 million states with the 7-cycle record); thirteen planted bugs caught, the dispatcher-ahead plant among them | met, with the cuts listed | `runs/model-murphi`, ccaf0a4 and 4410501; `make -j6 model` passed at 4ff4a3e in 147 s |
 | Planted faults caught by CI | every row of `mutation/table.tsv` caught (rows 1, 2, 4, 5, 6, 8, and in the zlib logic row 9 in the Adler-32 byte unit and rows 10 and 11 in the decoder's header compare and verdict), row 7 listed equivalent; every lint, synthesis, packing, out-of-context, smoke, pin, coverage-record and worst-path check also fails once on its own planted input | met | `make mutation-run` and the plant targets in CI, 72b8460 |
-| Bitstream packs | ecppack of seed 1 | met | `runs/release-2.0`, 72b8460 |
+| Bitstream packs | ecppack of seed 1 | met | `runs/full-79514ae`, 79514ae (RTL of main) |
 | zlib jobs bit-exact to the model, every zlib record inflated by Python's zlib | the CI scenarios with raw and zlib jobs mixed, zlib_edges and zlib_faults (retry after an Adler-32 fault, stored fallback): 353 records inflated, 0 failures; decoder bench on every zlib case; chip bench zlib_mix and zlib_line_rate (118.66 MB/s of zlib jobs), and 300 random blocks as zlib jobs at 118.69 MB/s of jobs and 119.76 MB/s of results, every record once and bit-exact | met in Verilator | `verification-core-zlib`, `decoder-zlib-sim`, `system-zlib` in CI, 72b8460; `system-zlib-long` in `runs/release-2.0`; `runs/zlib-tests` |
 | zlib jobs at 6.0000 B/cycle at the core, decoder at pace | 6.0000 B/cycle and 0 lost cycles on every class and the short zlib sets (6.0001 on the short mix), decoder over its occupancy 7.2022, 7.6205, 7.3963 and 6.1196, 6.0950, 6.1689, equal to the model | met in Verilator | `runs/release-2.0`, 72b8460; `runs/zlib-tests` |
 
@@ -135,35 +138,39 @@ four seeds with every clock met (`runs/full-3ce5d11`, `runs/release-2.0`).
 Each entry gives what is missed or not built, its best figure and what limits
 it.
 
-0. **Release 3.0.** Not made: clk_sys on the committed seed 1 of run
-   71ae354 reached 124.05 MHz against 125 (trace FIFO fetch to its block RAM
-   enables, 6.51 ns of routing). The fix described in `runs/full-71ae354`
-   has not been placed and routed and has not landed. The design review of the recorder, host program
-   and replay (table 6.1 of the review) ran beside the RTL work, not before
-   it. Nothing has run on a board; the bring-up procedure of the hand-off is
-   unrun. The raw Ethernet transport ran only against the chip bench over a
-   veth pair, at the bench's speed (about 0.011 MB/s). The host program
-   queues every job at once, so its wait for records must cover a whole run,
-   and it models jobs fast enough for line rate on 4 KB text jobs only with
-   about ten free cores. Trace records of jobs shorter than 186 bytes at line
-   rate can pass the trace writer's 50 MB/s share (96.43 MB/s at worst), and
-   a window then ends with a drop. The writer's discard path is reached by no
-   run, and recorder coincidences beyond the chip tests' are tested in the
-   trace unit bench only. The SDRAM command path left the ten worst clk_sys paths on
-   every seed of a full run of the controller change alone (f3cffb9, clk_sys
-   150.81, 153.30, 153.33 and 149.63 MHz, `runs/sdram-margin`); on the
-   integrated run 71ae354 this was not checked in full (seed 4 clk_sys rose
-   from 127.94 to 132.14 MHz).
+0. **Release 3.0.** Not made: on the committed seed 1 of run 79514ae
+   clk_core reached 49.92 MHz against 50 (20.03 ns, 16.54 ns of it routing),
+   in the core's stored-block read request through read_share and staging's
+   slot checks into block RAM read enables across the die. The core RTL is
+   unchanged since release 2.0, whose seeds reached 57.76 to 63.72 MHz, so
+   the miss comes from where this netlist was placed; seeds 2 to 4 meet
+   every clock. A fix needs a change to that handshake or to where its
+   logic is placed, and none was made or run. The design review of the
+   recorder, host program and replay (table 6.1 of the review) ran beside
+   the RTL work, not before it. Nothing has run on a board; the bring-up
+   procedure of the hand-off is unrun. The raw Ethernet transport ran only
+   against the chip bench over a veth pair, at the bench's speed (about
+   0.011 MB/s). The host program queues every job at once, so its wait for
+   records must cover a whole run, and it models jobs fast enough for line
+   rate on 4 KB text jobs only with about ten free cores. Trace records of
+   jobs shorter than 186 bytes at line rate can pass the trace writer's
+   50 MB/s share (96.43 MB/s at worst), and a window then ends with a drop.
+   The writer's discard path is reached by no run, and recorder
+   coincidences beyond the chip tests' are tested in the trace unit bench
+   only. No SDRAM controller path is among the ten worst clk_sys paths of
+   any seed of run 79514ae.
 1. **Sizes.** The decoder is 24,548 LUT4 alone with its zlib logic, against
    the plan's 12,000 to 15,000, and the tracker 9,130 against 2,500. The
    zlib RTL as built cost about 8,350 cells against its 4,360 estimate
    before the packer savings. Nothing was padded or cut.
-2. **Clock margins.** Every clock is met on all four seeds of release 2.0.
-   The thinnest margin is clk_sys on seed 4 at 127.94 MHz (2.3% over), in
-   the SDRAM controller's take to its command pin registers (5.62 ns of
-   routing inside the SDRAM region). The core clock ends in result
-   assembly's state driving staging's block RAM read enables across the die
-   (13.8 ns of routing on seed 1) or in the tracker.
+2. **Clock margins.** At run 79514ae the thinnest margin is clk_core on
+   seed 1 (missed, item 0) and seed 4 (51.43 MHz, tracker retry queue into
+   its resolve state, 16.71 ns of routing). clk_sys has 8.6% or more on
+   every seed; its worst paths are a reset fan-out into the SDRAM link
+   stages (6.5 ns of routing), the ring writer and the trace writer's own
+   state. Every clock was met on all four seeds of release 2.0. nextpnr's
+   router took 1,441 to 6,360 s per seed on this netlist at 91.3% of the
+   logic cells, and 5,400 s on seed 1 of run 542d497.
 3. **Murphi models.** The link reordering models take one direction at a
    time with two frames in flight; the tracker model runs 2 entries, 3
    engines and 5 jobs, and lets a record end one cycle after it starts,
