@@ -44,8 +44,9 @@ every planted bug caught (link 4.39 and tracker 4.42 million states,
 147 s), `system-netlist`, `system-netlist-plant` and
 `system-netlist-build-id` passed, `verification-core-full` and `-full-zlib`
 read 6.0000 B/cycle on every set with the same table as `runs/core-rates`,
-and `replay-chip-long` replayed 300 random and 300 text jobs at 118.5 MB/s
-in agreement.
+`replay-chip-long` replayed 300 random and 300 text jobs at 118.5 MB/s in
+agreement, `system-long` and `system-zlib-long` passed, and `coverage-all`
+gave 95.8% of 5,509 lines (`runs/coverage`).
 
 Release 2.0 is commit 72b8460 (`runs/release-2.0`), release 1.1 is commit
 d28cb2c (`runs/release-1.1`) and release 1.0 is commit af86b6d
@@ -106,7 +107,7 @@ it was made from.
 | Link at 118 MB/s each way | 118.69 MB/s of jobs and 119.56 MB/s of results on random blocks in the chip bench (300 jobs, every record once and bit-exact); 118.74 and 120.61 MB/s by calculation | met | `runs/link-fixes`, 4b4f4ac; unchanged after the SDRAM model change (`runs/sdram-turnaround`) |
 | SDRAM 286 of 350 MB/s | 65.5% of the 125 MHz bus cycles for the client rates with refresh and turnaround | met by calculation; 462 MB/s moved by three clients in simulation | specification, SDRAM section; `top-sdram-sim` |
 | SDRAM and RGMII timing budgets | command, write and read windows calculated with the assumed figures marked and checked in the chip bench; DQ turnaround at the controller's shortest spacings (READ 4 clocks after a WRITE: 44.6 ns calculated, 45.9 ns in the chip bench) with the conflict check in the unit, chip and four-state benches | met by calculation and simulation | `runs/io-budgets`, 0483818; `runs/sdram-turnaround`, f15c4ce |
-| Testbench covers 90% of the RTL's lines | 96.3% of 5,049 lines with the zlib runs: procedural 97.4% of 4,612, continuous assignments 84.2% of 437 (every driven bit rising and falling), every unit listed | met | `runs/release-2.0`, 72b8460; `runs/coverage`, feb66b8, the same figure with per-instance toggle points |
+| Testbench covers 90% of the RTL's lines | 95.8% of 5,509 lines with the recorder, trace read and link tests: procedural 97.3% of 5,003, continuous assignments 81.4% of 506 (every driven bit rising and falling), every unit listed; 96.3% of 5,049 at release 2.0 | met | `runs/coverage`, `coverage-all` from a worktree of 4ff4a3e (RTL of 79514ae); `runs/release-2.0`, 72b8460 |
 | Smoke test on the synthesized netlist | smoke and zlib_smoke pass on the netlist, one changed record byte fails each, and the host program reads BUILD_ID equal to the RTL key from it | met | `system-netlist`, `-plant` and `-build-id` at 4ff4a3e (RTL of 79514ae) |
 | Four-state run in Icarus after reset | core: 4 records of types 01, 02, 04 and 05, 0 unknown control values; chip: raw and zlib records, 0 unknown pins in 8,520 cycles, one SDRAM model with turnaround for every bench | met | `make verification-xprop` and `make top-xprop` in CI, 72b8460 |
 | Retry deadlock state reached in the core and survived | every entry held by a failed job while every engine holds a waiting first attempt, all 40 records returned; a core copy with the plan's first retry rules stops there | met | `runs/core-tests` (retry_deadlock, verification-deadlock-plant in CI) |

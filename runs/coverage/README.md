@@ -2,7 +2,7 @@
 
 Every Verilator bench whose design files are the RTL itself was built with
 line and toggle coverage, and the coverage files of all their runs were
-merged. The runs were made from commit 11d678b with make coverage-all, which
+merged. The runs were made from the working tree with make coverage-all, which
 fails when an input coverage file or design tree is missing, when a run fails,
 when a file with procedural code is not instrumented by any bench, when an
 assignment cannot be mapped to toggle points, or when the combined figure is
@@ -58,15 +58,15 @@ Table 1. Lines hit per unit
 | Core top level                  |           8 |    8 |      0 |  100.0% |            7 |   7 |      0 |  100.0% |        15 |   15 |      0 |  100.0% |
 | ASIC cell library               |          37 |   31 |      6 |   83.8% |            2 |   2 |      0 |  100.0% |        39 |   33 |      6 |   84.6% |
 | FPGA cell library               |          48 |   13 |     35 |   27.1% |           24 |  10 |     14 |   41.7% |        72 |   23 |     49 |   31.9% |
-| Host interface                  |        1236 | 1224 |     12 |   99.0% |           71 |  51 |     20 |   71.8% |      1307 | 1275 |     32 |   97.6% |
-| SDRAM controller                |         266 |  263 |      3 |   98.9% |           19 |  14 |      5 |   73.7% |       285 |  277 |      8 |   97.2% |
-| Trace capture                   |         312 |  288 |     24 |   92.3% |           63 |  32 |     31 |   50.8% |       375 |  320 |     55 |   85.3% |
+| Host interface                  |        1360 | 1347 |     13 |   99.0% |           82 |  59 |     23 |   72.0% |      1442 | 1406 |     36 |   97.5% |
+| SDRAM controller                |         338 |  335 |      3 |   99.1% |           31 |  25 |      6 |   80.6% |       369 |  360 |      9 |   97.6% |
+| Trace capture                   |         325 |  301 |     24 |   92.6% |           63 |  33 |     30 |   52.4% |       388 |  334 |     54 |   86.1% |
 | Clocks and resets               |          28 |   28 |      0 |  100.0% |            3 |   3 |      0 |  100.0% |        31 |   31 |      0 |  100.0% |
 | Chip top level                  |          27 |   27 |      0 |  100.0% |            5 |   2 |      3 |   40.0% |        32 |   29 |      3 |   90.6% |
-| whole RTL                       |        4794 | 4659 |    135 |   97.2% |          483 | 392 |     91 |   81.2% |      5277 | 5051 |    226 |   95.7% |
+| whole RTL                       |        5003 | 4867 |    136 |   97.3% |          506 | 412 |     94 |   81.4% |      5509 | 5279 |    230 |   95.8% |
 
-The combined whole-RTL figure of 95.7% meets the release target of 90%. The
-procedural lines alone give 97.2% and the assignment lines alone 81.2%.
+The combined whole-RTL figure of 95.8% meets the release target of 90%. The
+procedural lines alone give 97.3% and the assignment lines alone 81.4%.
 
 Table 2 gives the figure of each file.
 
@@ -119,27 +119,28 @@ Table 2. Lines hit per file
 | rtl/top/hif_async_fifo.sv            | Host interface                  |          37 |  37 |      0 |  100.0% |            3 |   1 |      2 |   33.3% |        40 |  38 |      2 |   95.0% |
 | rtl/top/hif_csr_bridge.sv            | Host interface                  |          30 |  29 |      1 |   96.7% |            0 |   0 |      0 |       - |        30 |  29 |      1 |   96.7% |
 | rtl/top/hif_fifo.sv                  | Host interface                  |          47 |  47 |      0 |  100.0% |            1 |   1 |      0 |  100.0% |        48 |  48 |      0 |  100.0% |
-| rtl/top/hif_frame_rx.sv              | Host interface                  |         279 | 279 |      0 |  100.0% |           17 |  17 |      0 |  100.0% |       296 | 296 |      0 |  100.0% |
-| rtl/top/hif_frame_tx.sv              | Host interface                  |         235 | 234 |      1 |   99.6% |            4 |   4 |      0 |  100.0% |       239 | 238 |      1 |   99.6% |
+| rtl/top/hif_frame_rx.sv              | Host interface                  |         289 | 289 |      0 |  100.0% |           17 |  17 |      0 |  100.0% |       306 | 306 |      0 |  100.0% |
+| rtl/top/hif_frame_tx.sv              | Host interface                  |         286 | 285 |      1 |   99.7% |            8 |   7 |      1 |   87.5% |       294 | 292 |      2 |   99.3% |
 | rtl/top/hif_job_buffer.sv            | Host interface                  |          76 |  75 |      1 |   98.7% |            3 |   3 |      0 |  100.0% |        79 |  78 |      1 |   98.7% |
 | rtl/top/hif_logic.sv                 | Host interface                  |          16 |  16 |      0 |  100.0% |            8 |   7 |      1 |   87.5% |        24 |  23 |      1 |   95.8% |
 | rtl/top/hif_mdio.sv                  | Host interface                  |          54 |  54 |      0 |  100.0% |            2 |   2 |      0 |  100.0% |        56 |  56 |      0 |  100.0% |
-| rtl/top/hif_registers.sv             | Host interface                  |         187 | 182 |      5 |   97.3% |           17 |   0 |     17 |    0.0% |       204 | 182 |     22 |   89.2% |
+| rtl/top/hif_registers.sv             | Host interface                  |         193 | 188 |      5 |   97.4% |           20 |   2 |     18 |   10.0% |       213 | 190 |     23 |   89.2% |
 | rtl/top/hif_reset_bridge.sv          | Host interface                  |          11 |  11 |      0 |  100.0% |            1 |   1 |      0 |  100.0% |        12 |  12 |      0 |  100.0% |
 | rtl/top/hif_ring_writer.sv           | Host interface                  |         118 | 117 |      1 |   99.2% |            9 |   9 |      0 |  100.0% |       127 | 126 |      1 |   99.2% |
 | rtl/top/hif_rx_monitor.sv            | Host interface                  |          29 |  29 |      0 |  100.0% |            1 |   1 |      0 |  100.0% |        30 |  30 |      0 |  100.0% |
 | rtl/top/hif_sync.sv                  | Host interface                  |           7 |   7 |      0 |  100.0% |            0 |   0 |      0 |       - |         7 |   7 |      0 |  100.0% |
+| rtl/top/hif_trace_read.sv            | Host interface                  |          57 |  56 |      1 |   98.2% |            4 |   3 |      1 |   75.0% |        61 |  59 |      2 |   96.7% |
 | rtl/top/resets.sv                    | Clocks and resets               |          28 |  28 |      0 |  100.0% |            3 |   3 |      0 |  100.0% |        31 |  31 |      0 |  100.0% |
 | rtl/top/rgmii_rx.sv                  | Host interface                  |          54 |  52 |      2 |   96.3% |            2 |   2 |      0 |  100.0% |        56 |  54 |      2 |   96.4% |
 | rtl/top/rgmii_tx.sv                  | Host interface                  |          55 |  54 |      1 |   98.2% |            2 |   2 |      0 |  100.0% |        57 |  56 |      1 |   98.2% |
 | rtl/top/sdram_client_port.sv         | SDRAM controller                |          28 |  28 |      0 |  100.0% |            4 |   4 |      0 |  100.0% |        32 |  32 |      0 |  100.0% |
-| rtl/top/sdram_controller.sv          | SDRAM controller                |         181 | 179 |      2 |   98.9% |            6 |   5 |      1 |   83.3% |       187 | 184 |      3 |   98.4% |
-| rtl/top/sdram_controller_port.sv     | SDRAM controller                |          50 |  50 |      0 |  100.0% |            4 |   3 |      1 |   75.0% |        54 |  53 |      1 |   98.1% |
+| rtl/top/sdram_controller.sv          | SDRAM controller                |         253 | 251 |      2 |   99.2% |           18 |  15 |      3 |   83.3% |       271 | 266 |      5 |   98.2% |
+| rtl/top/sdram_controller_port.sv     | SDRAM controller                |          50 |  50 |      0 |  100.0% |            4 |   4 |      0 |  100.0% |        54 |  54 |      0 |  100.0% |
 | rtl/top/sdram_link_pipe.sv           | SDRAM controller                |           7 |   6 |      1 |   85.7% |            2 |   1 |      1 |   50.0% |         9 |   7 |      2 |   77.8% |
 | rtl/top/sdram_pins.sv                | SDRAM controller                |           0 |   0 |      0 |       - |            3 |   1 |      2 |   33.3% |         3 |   1 |      2 |   33.3% |
-| rtl/top/trace_capture.sv             | Trace capture                   |         173 | 159 |     14 |   91.9% |           50 |  21 |     29 |   42.0% |       223 | 180 |     43 |   80.7% |
-| rtl/top/trace_fifo.sv                | Trace capture                   |          67 |  67 |      0 |  100.0% |            7 |   5 |      2 |   71.4% |        74 |  72 |      2 |   97.3% |
-| rtl/top/trace_writer.sv              | Trace capture                   |          72 |  62 |     10 |   86.1% |            6 |   6 |      0 |  100.0% |        78 |  68 |     10 |   87.2% |
+| rtl/top/trace_capture.sv             | Trace capture                   |         173 | 159 |     14 |   91.9% |           50 |  22 |     28 |   44.0% |       223 | 181 |     42 |   81.2% |
+| rtl/top/trace_fifo.sv                | Trace capture                   |          71 |  71 |      0 |  100.0% |            7 |   5 |      2 |   71.4% |        78 |  76 |      2 |   97.4% |
+| rtl/top/trace_writer.sv              | Trace capture                   |          81 |  71 |     10 |   87.7% |            6 |   6 |      0 |  100.0% |        87 |  77 |     10 |   88.5% |
 | rtl/top/verify_top.sv                | Chip top level                  |          27 |  27 |      0 |  100.0% |            5 |   2 |      3 |   40.0% |        32 |  29 |      3 |   90.6% |
 
 These files hold neither procedural code nor an elaborated continuous
@@ -154,14 +155,13 @@ rtl/core/verify_core.sv line 706, rtl/core/verify_core.sv line 707,
 rtl/core/verify_core.sv line 708, rtl/core/verify_core.sv line 709,
 rtl/core/verify_core.sv line 710, rtl/core/verify_core.sv line 711,
 rtl/core/verify_core.sv line 712, rtl/core/verify_core.sv line 713,
-rtl/top/hif_registers.sv line 93, rtl/top/hif_registers.sv line 107,
-rtl/top/hif_registers.sv line 110, rtl/top/hif_registers.sv line 111,
+rtl/top/hif_registers.sv line 95, rtl/top/hif_registers.sv line 109,
+rtl/top/hif_registers.sv line 112, rtl/top/hif_registers.sv line 113,
 rtl/top/verify_top.sv line 261, rtl/top/verify_top.sv line 262,
 rtl/top/verify_top.sv line 263, rtl/top/verify_top.sv line 264,
-rtl/cells/asic/cell_icg.sv line 25, rtl/top/hif_frame_tx.sv line 171,
-rtl/top/hif_mdio.sv line 56, rtl/top/hif_registers.sv line 149,
-rtl/top/hif_registers.sv line 150, rtl/top/hif_ring_writer.sv line 128,
-rtl/top/trace_writer.sv line 54.
+rtl/cells/asic/cell_icg.sv line 25, rtl/top/hif_frame_tx.sv line 186,
+rtl/top/hif_mdio.sv line 56, rtl/top/hif_ring_writer.sv line 128,
+rtl/top/trace_writer.sv line 55.
 
 These port connections hold logic but drive a cell outside the RTL, a
 primitive that the benches model with coverage turned off, so they have no
@@ -186,115 +186,119 @@ Table 3. Uncovered procedural lines
 | ASIC cell library               | rtl/cells/asic/sram_tdp.sv  |      6 | 41, 51-54, 56                            |
 | FPGA cell library               | rtl/cells/fpga/ebr_array.sv |     35 | 34-41, 45-52, 57-74, 77                  |
 | Host interface                  | rtl/top/hif_csr_bridge.sv   |      1 | 76                                       |
-| Host interface                  | rtl/top/hif_frame_tx.sv     |      1 | 262                                      |
+| Host interface                  | rtl/top/hif_frame_tx.sv     |      1 | 281                                      |
 | Host interface                  | rtl/top/hif_job_buffer.sv   |      1 | 175                                      |
-| Host interface                  | rtl/top/hif_registers.sv    |      5 | 273, 275, 289-290, 310                   |
+| Host interface                  | rtl/top/hif_registers.sv    |      5 | 286, 288, 302-303, 318                   |
 | Host interface                  | rtl/top/hif_ring_writer.sv  |      1 | 214                                      |
+| Host interface                  | rtl/top/hif_trace_read.sv   |      1 | 98                                       |
 | Host interface                  | rtl/top/rgmii_rx.sv         |      2 | 68, 105                                  |
 | Host interface                  | rtl/top/rgmii_tx.sv         |      1 | 111                                      |
-| SDRAM controller                | rtl/top/sdram_controller.sv |      2 | 356-357                                  |
+| SDRAM controller                | rtl/top/sdram_controller.sv |      2 | 312-313                                  |
 | SDRAM controller                | rtl/top/sdram_link_pipe.sv  |      1 | 27                                       |
 | Trace capture                   | rtl/top/trace_capture.sv    |     14 | 448, 450-456, 458-461, 464-465           |
-| Trace capture                   | rtl/top/trace_writer.sv     |     10 | 121-122, 147, 153-157, 160-161           |
+| Trace capture                   | rtl/top/trace_writer.sv     |     10 | 136-137, 162, 168-172, 175-176           |
 
 Table 4 lists every missed assignment line with the first signal that did not
 toggle both ways, or the reason it was not measured.
 
 Table 4. Uncovered assignment lines
 
-| Unit                            | File                             | Line | Cause                                                             |
-|---------------------------------|----------------------------------|------|-------------------------------------------------------------------|
-| Decoder                         | rtl/core/decoder_adler.sv        |  146 | word_enable: 1 of 8 bits never toggled both ways                  |
-| Decoder                         | rtl/core/decoder_adler.sv        |  199 | verdict_code: 4 of 8 bits never toggled both ways                 |
-| Decoder                         | rtl/core/decoder_adler.sv        |  200 | verdict_cycles: 3 of 13 bits never toggled both ways              |
-| Decoder                         | rtl/core/decoder_copy.sv         |  407 | span_now: 3 of 13 bits never toggled both ways                    |
-| Decoder                         | rtl/core/decoder_copy.sv         |  408 | last_now: 3 of 13 bits never toggled both ways                    |
-| Decoder                         | rtl/core/decoder_formation.sv    |  119 | base_ahead: 1 of 14 bits never toggled both ways                  |
-| Decoder                         | rtl/core/decoder_loop.sv         |   66 | word_read: 5 of 559 bits never toggled both ways                  |
-| Decoder                         | rtl/core/decoder_walk.sv         |  111 | walk_starts: 1 of 48 bits never toggled both ways                 |
-| Decoder                         | rtl/core/decoder_walk.sv         |  117 | walk_header: 4 of 8 bits never toggled both ways                  |
-| Staging                         | rtl/core/staging_crossbar.sv     |  127 | corrupt_now: 1 of 1 bits never toggled both ways                  |
-| Compressed FIFO                 | rtl/core/compressed_fifo.sv      |  128 | unused_port_b_high: 8 of 8 bits never toggled both ways           |
-| Compressed FIFO                 | rtl/core/compressed_fifo.sv      |  129 | unused_port_a_high: 8 of 8 bits never toggled both ways           |
-| Result assembly                 | rtl/core/result_assembly.sv      |  229 | in_flight: 2 of 5 bits never toggled both ways                    |
-| Result assembly                 | rtl/core/result_assembly.sv      |  318 | arrive_enable: 1 of 8 bits never toggled both ways                |
-| Adler-32 units                  | rtl/core/adler32_byte.sv         |   29 | next_a: 1 of 21 bits never toggled both ways                      |
-| Adler-32 units                  | rtl/core/adler32_word.sv         |   95 | next_a: 1 of 21 bits never toggled both ways                      |
-| Register file and fault control | rtl/core/register_file.sv        |  259 | fault_stream_word: 1 of 9 bits never toggled both ways            |
-| Register file and fault control | rtl/core/register_file.sv        |  260 | fault_stream_bit: 1 of 6 bits never toggled both ways             |
-| FPGA cell library               | rtl/cells/fpga/cell_icg.sv       |   19 | not elaborated by any merged bench                                |
-| FPGA cell library               | rtl/cells/fpga/cell_icg.sv       |   20 | not elaborated by any merged bench                                |
-| FPGA cell library               | rtl/cells/fpga/ebr_array.sv      |   99 | b_data_padded: 72 of 72 bits never toggled both ways              |
-| FPGA cell library               | rtl/cells/fpga/ebr_array.sv      |  100 | a_row: 1 of 1 bits never toggled both ways                        |
-| FPGA cell library               | rtl/cells/fpga/ebr_array.sv      |  101 | b_row: 1 of 1 bits never toggled both ways                        |
-| FPGA cell library               | rtl/cells/fpga/ebr_array.sv      |  102 | a_tile_address: 3 of 14 bits never toggled both ways              |
-| FPGA cell library               | rtl/cells/fpga/ebr_array.sv      |  103 | b_tile_address: 3 of 14 bits never toggled both ways              |
-| FPGA cell library               | rtl/cells/fpga/ebr_array.sv      |  124 | columns[0].a_lanes: 1 of 1 bits never toggled both ways           |
-| FPGA cell library               | rtl/cells/fpga/ebr_array.sv      |  125 | columns[0].b_lanes: 1 of 1 bits never toggled both ways           |
-| FPGA cell library               | rtl/cells/fpga/ebr_array.sv      |  134 | columns[0].a_pins: 3 of 14 bits never toggled both ways           |
-| FPGA cell library               | rtl/cells/fpga/ebr_array.sv      |  135 | columns[0].b_pins: 3 of 14 bits never toggled both ways           |
-| FPGA cell library               | rtl/cells/fpga/ebr_tile.sv       |   28 | data_in_b: 4 of 18 bits never toggled both ways                   |
-| FPGA cell library               | rtl/cells/fpga/ebr_tile.sv       |   29 | a_read_data: 18 of 36 bits never toggled both ways                |
-| FPGA cell library               | rtl/cells/fpga/ebr_tile.sv       |   30 | b_read_data: 4 of 36 bits never toggled both ways                 |
-| Host interface                  | rtl/top/hif_async_fifo.sv        |   46 | write_full: 1 of 1 bits never toggled both ways                   |
-| Host interface                  | rtl/top/hif_async_fifo.sv        |   82 | read_count: 3 of 12 bits never toggled both ways                  |
-| Host interface                  | rtl/top/hif_logic.sv             |  248 | port ring_used of frame_rx: 20 of 32 bits never toggled both ways |
-| Host interface                  | rtl/top/hif_registers.sv         |   80 | sys_status: 28 of 32 bits never toggled both ways                 |
-| Host interface                  | rtl/top/hif_registers.sv         |   94 | register_value: 30 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |   95 | register_value: 28 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |   96 | register_value: 32 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |   97 | register_value: 32 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |   98 | register_value: 26 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |   99 | register_value: 15 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |  100 | register_value: 14 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |  101 | register_value: 14 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |  102 | register_value: 16 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |  103 | register_value: 30 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |  104 | register_value: 31 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |  105 | register_value: 31 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |  106 | register_value: 24 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |  108 | register_value: 23 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |  109 | register_value: 32 of 32 bits never toggled both ways             |
-| Host interface                  | rtl/top/hif_registers.sv         |  112 | register_value: 31 of 32 bits never toggled both ways             |
-| SDRAM controller                | rtl/top/sdram_controller.sv      |  142 | pick_address: 7 of 24 bits never toggled both ways                |
-| SDRAM controller                | rtl/top/sdram_controller_port.sv |   69 | command_address: 9 of 24 bits never toggled both ways             |
-| SDRAM controller                | rtl/top/sdram_link_pipe.sv       |   17 | not elaborated by any merged bench                                |
-| SDRAM controller                | rtl/top/sdram_pins.sv            |   42 | control_in: 3 of 24 bits never toggled both ways                  |
-| SDRAM controller                | rtl/top/sdram_pins.sv            |   43 | sdram_cs_n: 1 of 1 bits never toggled both ways                   |
-| Trace capture                   | rtl/top/trace_capture.sv         |  218 | fit_count: 2 of 3 bits never toggled both ways                    |
-| Trace capture                   | rtl/top/trace_capture.sv         |  219 | drop_held: 1 of 1 bits never toggled both ways                    |
-| Trace capture                   | rtl/top/trace_capture.sv         |  220 | need: 2 of 4 bits never toggled both ways                         |
-| Trace capture                   | rtl/top/trace_capture.sv         |  221 | free_low: 4 of 4 bits never toggled both ways                     |
-| Trace capture                   | rtl/top/trace_capture.sv         |  222 | accept: 1 of 1 bits never toggled both ways                       |
-| Trace capture                   | rtl/top/trace_capture.sv         |  224 | taken_count: 2 of 3 bits never toggled both ways                  |
-| Trace capture                   | rtl/top/trace_capture.sv         |  225 | lost: 7 of 7 bits never toggled both ways                         |
-| Trace capture                   | rtl/top/trace_capture.sv         |  226 | lost_count: 3 of 3 bits never toggled both ways                   |
-| Trace capture                   | rtl/top/trace_capture.sv         |  227 | room_lost: 1 of 1 bits never toggled both ways                    |
-| Trace capture                   | rtl/top/trace_capture.sv         |  228 | drop_create: 1 of 1 bits never toggled both ways                  |
-| Trace capture                   | rtl/top/trace_capture.sv         |  263 | full: 1 of 7 bits never toggled both ways                         |
-| Trace capture                   | rtl/top/trace_capture.sv         |  335 | completion_head: 32 of 57 bits never toggled both ways            |
-| Trace capture                   | rtl/top/trace_capture.sv         |  383 | drop_written: 1 of 1 bits never toggled both ways                 |
-| Trace capture                   | rtl/top/trace_capture.sv         |  387 | window_fields: 77 of 80 bits never toggled both ways              |
-| Trace capture                   | rtl/top/trace_capture.sv         |  389 | kind_fields: 80 of 80 bits never toggled both ways                |
-| Trace capture                   | rtl/top/trace_capture.sv         |  391 | kind_fields: 57 of 80 bits never toggled both ways                |
-| Trace capture                   | rtl/top/trace_capture.sv         |  392 | kind_fields: 75 of 80 bits never toggled both ways                |
-| Trace capture                   | rtl/top/trace_capture.sv         |  393 | kind_fields: 77 of 80 bits never toggled both ways                |
-| Trace capture                   | rtl/top/trace_capture.sv         |  394 | kind_fields: 49 of 80 bits never toggled both ways                |
-| Trace capture                   | rtl/top/trace_capture.sv         |  396 | kind_fields: 16 of 80 bits never toggled both ways                |
-| Trace capture                   | rtl/top/trace_capture.sv         |  397 | kind_fields: 43 of 80 bits never toggled both ways                |
-| Trace capture                   | rtl/top/trace_capture.sv         |  400 | kind_stamp: 8 of 8 bits never toggled both ways                   |
-| Trace capture                   | rtl/top/trace_capture.sv         |  402 | kind_stamp: 3 of 8 bits never toggled both ways                   |
-| Trace capture                   | rtl/top/trace_capture.sv         |  403 | kind_stamp: 1 of 8 bits never toggled both ways                   |
-| Trace capture                   | rtl/top/trace_capture.sv         |  418 | upper: 29 of 40 bits never toggled both ways                      |
-| Trace capture                   | rtl/top/trace_capture.sv         |  419 | record_data: 20 of 128 bits never toggled both ways               |
-| Trace capture                   | rtl/top/trace_capture.sv         |  432 | dropped_sum: 17 of 17 bits never toggled both ways                |
-| Trace capture                   | rtl/top/trace_capture.sv         |  433 | drop_waits: 1 of 1 bits never toggled both ways                   |
-| Trace capture                   | rtl/top/trace_capture.sv         |  435 | drop_fields: 80 of 80 bits never toggled both ways                |
-| Trace capture                   | rtl/top/trace_fifo.sv            |   52 | write_full: 1 of 1 bits never toggled both ways                   |
-| Trace capture                   | rtl/top/trace_fifo.sv            |  114 | read_data: 20 of 128 bits never toggled both ways                 |
-| Chip top level                  | rtl/top/verify_top.sv            |  112 | core_range: 1 of 1 bits never toggled both ways                   |
-| Chip top level                  | rtl/top/verify_top.sv            |  121 | csr_error: 1 of 1 bits never toggled both ways                    |
-| Chip top level                  | rtl/top/verify_top.sv            |  122 | csr_read_data: 24 of 32 bits never toggled both ways              |
+| Unit                            | File                          | Line | Cause                                                             |
+|---------------------------------|-------------------------------|------|-------------------------------------------------------------------|
+| Decoder                         | rtl/core/decoder_adler.sv     |  146 | word_enable: 1 of 8 bits never toggled both ways                  |
+| Decoder                         | rtl/core/decoder_adler.sv     |  199 | verdict_code: 4 of 8 bits never toggled both ways                 |
+| Decoder                         | rtl/core/decoder_adler.sv     |  200 | verdict_cycles: 3 of 13 bits never toggled both ways              |
+| Decoder                         | rtl/core/decoder_copy.sv      |  407 | span_now: 3 of 13 bits never toggled both ways                    |
+| Decoder                         | rtl/core/decoder_copy.sv      |  408 | last_now: 3 of 13 bits never toggled both ways                    |
+| Decoder                         | rtl/core/decoder_formation.sv |  119 | base_ahead: 1 of 14 bits never toggled both ways                  |
+| Decoder                         | rtl/core/decoder_loop.sv      |   66 | word_read: 5 of 559 bits never toggled both ways                  |
+| Decoder                         | rtl/core/decoder_walk.sv      |  111 | walk_starts: 1 of 48 bits never toggled both ways                 |
+| Decoder                         | rtl/core/decoder_walk.sv      |  117 | walk_header: 4 of 8 bits never toggled both ways                  |
+| Staging                         | rtl/core/staging_crossbar.sv  |  127 | corrupt_now: 1 of 1 bits never toggled both ways                  |
+| Compressed FIFO                 | rtl/core/compressed_fifo.sv   |  128 | unused_port_b_high: 8 of 8 bits never toggled both ways           |
+| Compressed FIFO                 | rtl/core/compressed_fifo.sv   |  129 | unused_port_a_high: 8 of 8 bits never toggled both ways           |
+| Result assembly                 | rtl/core/result_assembly.sv   |  229 | in_flight: 2 of 5 bits never toggled both ways                    |
+| Result assembly                 | rtl/core/result_assembly.sv   |  318 | arrive_enable: 1 of 8 bits never toggled both ways                |
+| Adler-32 units                  | rtl/core/adler32_byte.sv      |   29 | next_a: 1 of 21 bits never toggled both ways                      |
+| Adler-32 units                  | rtl/core/adler32_word.sv      |   95 | next_a: 1 of 21 bits never toggled both ways                      |
+| Register file and fault control | rtl/core/register_file.sv     |  259 | fault_stream_word: 1 of 9 bits never toggled both ways            |
+| Register file and fault control | rtl/core/register_file.sv     |  260 | fault_stream_bit: 1 of 6 bits never toggled both ways             |
+| FPGA cell library               | rtl/cells/fpga/cell_icg.sv    |   19 | not elaborated by any merged bench                                |
+| FPGA cell library               | rtl/cells/fpga/cell_icg.sv    |   20 | not elaborated by any merged bench                                |
+| FPGA cell library               | rtl/cells/fpga/ebr_array.sv   |   99 | b_data_padded: 72 of 72 bits never toggled both ways              |
+| FPGA cell library               | rtl/cells/fpga/ebr_array.sv   |  100 | a_row: 1 of 1 bits never toggled both ways                        |
+| FPGA cell library               | rtl/cells/fpga/ebr_array.sv   |  101 | b_row: 1 of 1 bits never toggled both ways                        |
+| FPGA cell library               | rtl/cells/fpga/ebr_array.sv   |  102 | a_tile_address: 3 of 14 bits never toggled both ways              |
+| FPGA cell library               | rtl/cells/fpga/ebr_array.sv   |  103 | b_tile_address: 3 of 14 bits never toggled both ways              |
+| FPGA cell library               | rtl/cells/fpga/ebr_array.sv   |  124 | columns[0].a_lanes: 1 of 1 bits never toggled both ways           |
+| FPGA cell library               | rtl/cells/fpga/ebr_array.sv   |  125 | columns[0].b_lanes: 1 of 1 bits never toggled both ways           |
+| FPGA cell library               | rtl/cells/fpga/ebr_array.sv   |  134 | columns[0].a_pins: 3 of 14 bits never toggled both ways           |
+| FPGA cell library               | rtl/cells/fpga/ebr_array.sv   |  135 | columns[0].b_pins: 3 of 14 bits never toggled both ways           |
+| FPGA cell library               | rtl/cells/fpga/ebr_tile.sv    |   28 | data_in_b: 4 of 18 bits never toggled both ways                   |
+| FPGA cell library               | rtl/cells/fpga/ebr_tile.sv    |   29 | a_read_data: 18 of 36 bits never toggled both ways                |
+| FPGA cell library               | rtl/cells/fpga/ebr_tile.sv    |   30 | b_read_data: 4 of 36 bits never toggled both ways                 |
+| Host interface                  | rtl/top/hif_async_fifo.sv     |   46 | write_full: 1 of 1 bits never toggled both ways                   |
+| Host interface                  | rtl/top/hif_async_fifo.sv     |   82 | read_count: 3 of 12 bits never toggled both ways                  |
+| Host interface                  | rtl/top/hif_frame_tx.sv       |  340 | frame_bytes: 2 of 11 bits never toggled both ways                 |
+| Host interface                  | rtl/top/hif_logic.sv          |  249 | port ring_used of frame_rx: 19 of 32 bits never toggled both ways |
+| Host interface                  | rtl/top/hif_registers.sv      |   81 | sys_status: 28 of 32 bits never toggled both ways                 |
+| Host interface                  | rtl/top/hif_registers.sv      |   96 | register_value: 30 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv      |   97 | register_value: 28 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv      |   98 | register_value: 32 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv      |   99 | register_value: 32 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv      |  100 | register_value: 22 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv      |  101 | register_value: 15 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv      |  102 | register_value: 14 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv      |  103 | register_value: 14 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv      |  104 | register_value: 16 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv      |  105 | register_value: 30 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv      |  106 | register_value: 31 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv      |  107 | register_value: 31 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv      |  108 | register_value: 9 of 32 bits never toggled both ways              |
+| Host interface                  | rtl/top/hif_registers.sv      |  110 | register_value: 23 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv      |  111 | register_value: 32 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv      |  114 | register_value: 31 of 32 bits never toggled both ways             |
+| Host interface                  | rtl/top/hif_registers.sv      |  155 | trace_words: 3 of 9 bits never toggled both ways                  |
+| Host interface                  | rtl/top/hif_trace_read.sv     |   47 | command_address: 1 of 24 bits never toggled both ways             |
+| SDRAM controller                | rtl/top/sdram_controller.sv   |  142 | pick_address: 7 of 24 bits never toggled both ways                |
+| SDRAM controller                | rtl/top/sdram_controller.sv   |  177 | selected_row: 7 of 13 bits never toggled both ways                |
+| SDRAM controller                | rtl/top/sdram_controller.sv   |  222 | write_ready: 2 of 4 bits never toggled both ways                  |
+| SDRAM controller                | rtl/top/sdram_link_pipe.sv    |   17 | not elaborated by any merged bench                                |
+| SDRAM controller                | rtl/top/sdram_pins.sv         |   42 | control_in: 3 of 24 bits never toggled both ways                  |
+| SDRAM controller                | rtl/top/sdram_pins.sv         |   43 | sdram_cs_n: 1 of 1 bits never toggled both ways                   |
+| Trace capture                   | rtl/top/trace_capture.sv      |  218 | fit_count: 2 of 3 bits never toggled both ways                    |
+| Trace capture                   | rtl/top/trace_capture.sv      |  219 | drop_held: 1 of 1 bits never toggled both ways                    |
+| Trace capture                   | rtl/top/trace_capture.sv      |  220 | need: 2 of 4 bits never toggled both ways                         |
+| Trace capture                   | rtl/top/trace_capture.sv      |  221 | free_low: 4 of 4 bits never toggled both ways                     |
+| Trace capture                   | rtl/top/trace_capture.sv      |  222 | accept: 1 of 1 bits never toggled both ways                       |
+| Trace capture                   | rtl/top/trace_capture.sv      |  224 | taken_count: 2 of 3 bits never toggled both ways                  |
+| Trace capture                   | rtl/top/trace_capture.sv      |  225 | lost: 7 of 7 bits never toggled both ways                         |
+| Trace capture                   | rtl/top/trace_capture.sv      |  226 | lost_count: 3 of 3 bits never toggled both ways                   |
+| Trace capture                   | rtl/top/trace_capture.sv      |  227 | room_lost: 1 of 1 bits never toggled both ways                    |
+| Trace capture                   | rtl/top/trace_capture.sv      |  228 | drop_create: 1 of 1 bits never toggled both ways                  |
+| Trace capture                   | rtl/top/trace_capture.sv      |  263 | full: 1 of 7 bits never toggled both ways                         |
+| Trace capture                   | rtl/top/trace_capture.sv      |  335 | completion_head: 32 of 57 bits never toggled both ways            |
+| Trace capture                   | rtl/top/trace_capture.sv      |  383 | drop_written: 1 of 1 bits never toggled both ways                 |
+| Trace capture                   | rtl/top/trace_capture.sv      |  387 | window_fields: 77 of 80 bits never toggled both ways              |
+| Trace capture                   | rtl/top/trace_capture.sv      |  389 | kind_fields: 80 of 80 bits never toggled both ways                |
+| Trace capture                   | rtl/top/trace_capture.sv      |  391 | kind_fields: 57 of 80 bits never toggled both ways                |
+| Trace capture                   | rtl/top/trace_capture.sv      |  392 | kind_fields: 75 of 80 bits never toggled both ways                |
+| Trace capture                   | rtl/top/trace_capture.sv      |  393 | kind_fields: 77 of 80 bits never toggled both ways                |
+| Trace capture                   | rtl/top/trace_capture.sv      |  394 | kind_fields: 49 of 80 bits never toggled both ways                |
+| Trace capture                   | rtl/top/trace_capture.sv      |  396 | kind_fields: 16 of 80 bits never toggled both ways                |
+| Trace capture                   | rtl/top/trace_capture.sv      |  397 | kind_fields: 43 of 80 bits never toggled both ways                |
+| Trace capture                   | rtl/top/trace_capture.sv      |  400 | kind_stamp: 8 of 8 bits never toggled both ways                   |
+| Trace capture                   | rtl/top/trace_capture.sv      |  402 | kind_stamp: 3 of 8 bits never toggled both ways                   |
+| Trace capture                   | rtl/top/trace_capture.sv      |  418 | upper: 29 of 40 bits never toggled both ways                      |
+| Trace capture                   | rtl/top/trace_capture.sv      |  419 | record_data: 20 of 128 bits never toggled both ways               |
+| Trace capture                   | rtl/top/trace_capture.sv      |  432 | dropped_sum: 17 of 17 bits never toggled both ways                |
+| Trace capture                   | rtl/top/trace_capture.sv      |  433 | drop_waits: 1 of 1 bits never toggled both ways                   |
+| Trace capture                   | rtl/top/trace_capture.sv      |  435 | drop_fields: 80 of 80 bits never toggled both ways                |
+| Trace capture                   | rtl/top/trace_fifo.sv         |   52 | write_full: 1 of 1 bits never toggled both ways                   |
+| Trace capture                   | rtl/top/trace_fifo.sv         |  114 | read_data: 20 of 128 bits never toggled both ways                 |
+| Chip top level                  | rtl/top/verify_top.sv         |  112 | core_range: 1 of 1 bits never toggled both ways                   |
+| Chip top level                  | rtl/top/verify_top.sv         |  121 | csr_error: 1 of 1 bits never toggled both ways                    |
+| Chip top level                  | rtl/top/verify_top.sv         |  122 | csr_read_data: 24 of 32 bits never toggled both ways              |
 
 top-trace-sim is built in Verilator with the same coverage but kept out of the
 figure. Table 5 lists the missed procedural lines that it reaches and the
@@ -302,12 +306,12 @@ missed assignment lines that it covers on its own.
 
 Table 5. Missed lines reached by top-trace-sim alone
 
-| Unit          | File                     | Kind       | Lines                                                  |
-|---------------|--------------------------|------------|--------------------------------------------------------|
-| Trace capture | rtl/top/trace_capture.sv | procedural | 448, 450-456, 458-461, 464-465                         |
-| Trace capture | rtl/top/trace_capture.sv | assignment | 218-219, 221-222, 224-228, 263, 383, 400, 402-403, 433 |
-| Trace capture | rtl/top/trace_fifo.sv    | assignment | 52                                                     |
-| Trace capture | rtl/top/trace_writer.sv  | procedural | 147                                                    |
+| Unit          | File                     | Kind       | Lines                                              |
+|---------------|--------------------------|------------|----------------------------------------------------|
+| Trace capture | rtl/top/trace_capture.sv | procedural | 448, 450-456, 458-461, 464-465                     |
+| Trace capture | rtl/top/trace_capture.sv | assignment | 218-219, 221-222, 224-228, 263, 383, 400, 402, 433 |
+| Trace capture | rtl/top/trace_fifo.sv    | assignment | 52                                                 |
+| Trace capture | rtl/top/trace_writer.sv  | procedural | 162                                                |
 
 ## 3. Change from the earlier record
 
