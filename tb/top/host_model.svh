@@ -628,13 +628,18 @@
   // ==========================================================================
 
   // Every job defined so far has its record, or the limit ends the wait
+  function automatic int jobs_owed();
+    int missing = 0;
+    for (int s = 1; s <= jobs_total; s++)
+      if (tb_job_owed(job_id[s])) missing++;
+    return missing;
+  endfunction
+
   task automatic wait_records(input int limit_us);
     realtime start;
     start = $realtime;
     forever begin
-      int missing = 0;
-      for (int s = 1; s <= jobs_total; s++)
-        if (tb_job_owed(job_id[s])) missing++;
+      int missing = jobs_owed();
       if (missing == 0) break;
       if ($realtime - start > real'(limit_us) * 1.0e6) begin
         fail("HOST", $sformatf("%0d jobs without a record after %0d us", missing, limit_us));

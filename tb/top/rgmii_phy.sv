@@ -53,7 +53,6 @@ module rgmii_phy
   // while RXC is stopped and are lost there. Otherwise they wait for RXC.
   bit  stop_loses   = 0;
   bit  losing       = 0;
-  int  frames_lost_stopped = 0;
 
   real next_edge;
 
@@ -91,9 +90,7 @@ module rgmii_phy
         in_frame  = 0;
         idle_left = gap_bytes - 1;
         frames_queued--;
-        if (losing)
-          frames_lost_stopped++;
-        else begin
+        if (!losing) begin
           frames_sent++;
           if (frame_ack - delivered_ack < 32'h8000_0000) delivered_ack = frame_ack;
         end
@@ -223,18 +220,24 @@ module rgmii_phy
     frames_ahead  = 0;
   endfunction
 
-  function automatic void send_frame(input byte unsigned frame[$]);
-    repeat (7) to_board.push_back(8'h55);
-    to_board.push_back(8'hD5);
-    foreach (frame[i]) to_board.push_back(int'(frame[i]));
-    to_board.push_back(FRAME_END);
+  // Preamble, frame and end marker, put into the queue at a position
+  function automatic void queue_frame(input byte unsigned frame[$], input int position);
+    int items[$];
+    repeat (7) items.push_back(8'h55);
+    items.push_back(8'hD5);
+    foreach (frame[i]) items.push_back(int'(frame[i]));
+    items.push_back(FRAME_END);
+    foreach (items[i]) to_board.insert(position + i, items[i]);
     frames_queued++;
+  endfunction
+
+  function automatic void send_frame(input byte unsigned frame[$]);
+    queue_frame(frame, to_board.size());
   endfunction
 
   // A frame put ahead of those waiting, behind the frame on the line and
   // the frames put ahead before it, as from a host's second transmit queue
   function automatic void send_frame_ahead(input byte unsigned frame[$]);
-    int items[$];
     int position, ends;
     position = 0;
     ends     = 0;
@@ -242,12 +245,7 @@ module rgmii_phy
       if (to_board[position] == FRAME_END) ends++;
       position++;
     end
-    repeat (7) items.push_back(8'h55);
-    items.push_back(8'hD5);
-    foreach (frame[i]) items.push_back(int'(frame[i]));
-    items.push_back(FRAME_END);
-    foreach (items[i]) to_board.insert(position + i, items[i]);
-    frames_queued++;
+    queue_frame(frame, position);
     frames_ahead++;
   endfunction
 

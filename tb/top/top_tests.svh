@@ -1116,9 +1116,7 @@
 
     // Every record within the bound
     forever begin
-      missing = 0;
-      for (int s = 1; s <= jobs_total; s++)
-        if (tb_job_owed(job_id[s])) missing++;
+      missing = jobs_owed();
       if (missing == 0 || $realtime - start > real'(ACK_RESTART_LIMIT_US) * 1.0e6) break;
       #10_000_000;
     end
