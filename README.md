@@ -59,8 +59,10 @@ loaded by a full run and the release runs. On 1704e1f, with the RTL of
 79514ae and the new chip tests, it passed all 120 checks in 48 min 31 s
 from a clean clone with an empty HOME, on a machine loaded by the sign-off
 runs; row 12 of the mutation table took 867 s of that, because only the
-chip bench reports its catch. Later commits change only the README and
-`runs/`.
+chip bench reports its catch. Later commits change the README and `runs/`,
+and 4ed9080 shares two pieces of the chip bench's PHY and host models
+without a change of behaviour; on it `system-sim` (19 tests), `top-xprop`
+and `system-checkers` passed, and no clean-clone run was made.
 
 | Command | What it does | Where |
 |---|---|---|
