@@ -38,14 +38,21 @@ module read_share (
 );
 
   // The owner changes only with no read in flight, so every returned word
-  // belongs to the owner that issued it.
+  // belongs to the owner that issued it. With no read in flight the retry
+  // feed owns reader 1 when it requests and the stored block owns it
+  // otherwise, whether the block requests or not. The choice therefore does
+  // not wait for block_request, which result assembly derives from its
+  // buffer room late in the cycle: that request reaches staging's accept
+  // and the bank read enables through read_request alone, while the slot,
+  // index and stored flag are settled early. With neither side requesting
+  // nothing is accepted, so which side is chosen then is not seen.
   logic                       owner_block;
   logic [3:0]                 in_flight;
   logic                       switch_allowed;
   logic                       use_block;
 
   assign switch_allowed = in_flight == '0;
-  assign use_block      = switch_allowed ? block_request && !feed_request : owner_block;
+  assign use_block      = switch_allowed ? !feed_request : owner_block;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
