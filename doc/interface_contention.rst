@@ -37,7 +37,7 @@ rule, the outcome is taken from the RTL, and the row says so.
      - With no read in flight the retry feed is served first. Otherwise the
        side that issued the reads in flight keeps reader 1 until their words
        have returned. The order is free.
-     - no test
+     - formal-read-share, a proof of the rule for read_share by k-induction
    * - Compressed FIFO port A
      - Engine stream word and result read in one cycle
      - The stream word is written, and the result read is not accepted and

@@ -1337,6 +1337,14 @@ clone, 107 targets).
    formal-tracker-ahead            tracker model with the dispatcher loading ahead of a        passes (caught), run by
                                    pending retry must report a retry held back while an        make model
                                    engine can take it
+   formal-read-share               read_share proved by k-induction with SymbiYosys against    passes, 3 of 3 cover
+                                   the reader 1 rule of table 4.1 of Interfaces, staging       points reached
+                                   taken as the specification gives it (a request accepted
+                                   when its slot is free, the word back READ1_LATENCY cycles
+                                   later); every cover point (each side served, the feed
+                                   after the block) must be reached
+   formal-read-share-plant         a copy that serves the stored block before a waiting retry  passes (caught)
+                                   feed must fail the check on the side served
    ==============================  ==========================================================  ========================
 
 The lint and synthesis plants run each target through make with one source

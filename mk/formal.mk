@@ -106,3 +106,50 @@ formal-tracker-planted: formal-tracker-ahead
 formal-tracker-ahead:
 	$(call formal_run,tracker_ahead,$(FORMAL_TRACKER),$(FORMAL_TRACKER_PLANT),DISPATCHER_AHEAD_OF_RETRY)
 	$(call formal_catch,tracker_ahead,a retry held back while an engine can take it)
+
+# ----------------------------------------------------------------------------
+# Reader 1's share, proved against the rule of Interfaces, table 4.1
+# ----------------------------------------------------------------------------
+
+.PHONY: formal-read-share formal-read-share-plant
+
+CI_TESTS += formal-read-share formal-read-share-plant
+
+FORMAL_SHARE_RTL   := rtl/core/read_share.sv
+FORMAL_SHARE_CHECK := formal/read_share_rule.sv
+
+# SymbiYosys run: name, read_share source, tasks. Both tasks are written:
+# prove by k-induction, and cover, which must reach every cover statement.
+define share_run
+	@rm -rf $(FORMAL_BUILD)/$(1)
+	@mkdir -p $(FORMAL_BUILD)/$(1)
+	printf '%s\n' '[tasks]' prove cover '[options]' 'prove: mode prove' 'prove: depth 4' \
+	  'cover: mode cover' 'cover: depth 12' '[engines]' 'smtbmc yices' '[script]' \
+	  'read_slang $(abspath $(2)) $(abspath $(FORMAL_SHARE_CHECK)) --top read_share_rule' \
+	  'prep -top read_share_rule' > $(FORMAL_BUILD)/$(1)/check.sby
+	status=0; (cd $(FORMAL_BUILD)/$(1) && timeout $(FORMAL_TIMEOUT) sby -f check.sby $(3)) > $(FORMAL_BUILD)/$(1).log 2>&1 || \
+	  status=$$?; echo $$status > $(FORMAL_BUILD)/$(1).status
+	@grep -E 'DONE|Assert failed|reached cover' $(FORMAL_BUILD)/$(1).log | sed 's/^SBY *[0-9:]* */$(1): /'
+endef
+
+formal-read-share: $(FORMAL_SHARE_RTL) $(FORMAL_SHARE_CHECK)
+	$(call share_run,read_share,$(FORMAL_SHARE_RTL),prove cover)
+	test "$$(cat $(FORMAL_BUILD)/read_share.status)" = 0
+	grep -qF '[check_prove] DONE (PASS, rc=0)' $(FORMAL_BUILD)/read_share.log
+	grep -qF 'successful proof by k-induction' $(FORMAL_BUILD)/read_share.log
+	grep -qF '[check_cover] DONE (PASS, rc=0)' $(FORMAL_BUILD)/read_share.log
+	test "$$(grep -c 'summary: *reached cover statement' $(FORMAL_BUILD)/read_share.log)" = \
+	  "$$(grep -cE '^ *[a-z_]+: +cover ' $(FORMAL_SHARE_CHECK))"
+	@echo "formal-read-share: pass"
+
+# Planted fault: with no read in flight the stored block is served before a
+# waiting retry feed
+formal-read-share-plant: $(FORMAL_SHARE_RTL) $(FORMAL_SHARE_CHECK)
+	@mkdir -p $(FORMAL_BUILD)
+	sed 's/switch_allowed ? !feed_request : owner_block/switch_allowed ? block_request : owner_block/' \
+	  $(FORMAL_SHARE_RTL) > $(FORMAL_BUILD)/read_share_block_first.sv
+	grep -qF 'switch_allowed ? block_request : owner_block' $(FORMAL_BUILD)/read_share_block_first.sv
+	$(call share_run,read_share_plant,$(FORMAL_BUILD)/read_share_block_first.sv,prove)
+	test "$$(cat $(FORMAL_BUILD)/read_share_plant.status)" = 2
+	grep -qE 'basecase: .*Assert failed in read_share_rule: served_side' $(FORMAL_BUILD)/read_share_plant.log
+	@echo "formal-read-share-plant: planted fault caught (served_side)"
