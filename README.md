@@ -29,24 +29,23 @@ procedure) and `doc/host_program_guide.rst` (the host program's user guide).
 
 Release 3.0 (lab host program, boundary recorder and board-to-simulation
 replay) is not made. Main holds its RTL, host program, replay and CI tests,
-with two host interface mends since: a repeated register request writes no
-register, and an acknowledgement is taken up to the furthest byte sent, so
-bytes that the host took before a restart are freed at once
-(`runs/link-repeat-ack`). The RTL of main since 79514ae was placed and
-routed in run 79514ae (`runs/full-79514ae`). Seeds 2, 3 and 4 meet every
-clock. The committed seed 1 meets clk_sys (142.03 MHz) and misses clk_core at
-49.92 MHz against 50, in the core's stored-block read path into staging's
-block RAM enables, which is unchanged since release 2.0. Hold, crossings,
-SDRAM links and regions pass on every seed, 76,373 logic cells (91.3%), and
-the bitstream of seed 1 packed. From a worktree of 4ff4a3e, which has the
-same RTL: `system-sim` passed all 19 tests, `make -j6 model` passed with
-every planted bug caught (link 4.39 and tracker 4.42 million states,
-147 s), `system-netlist`, `system-netlist-plant` and
-`system-netlist-build-id` passed, `verification-core-full` and `-full-zlib`
-read 6.0000 B/cycle on every set with the same table as `runs/core-rates`,
-`replay-chip-long` replayed 300 random and 300 text jobs at 118.5 MB/s in
-agreement, `system-long` and `system-zlib-long` passed, and `coverage-all`
-gave 95.8% of 5,509 lines (`runs/coverage`).
+with three changes since: a repeated register request writes no register,
+an acknowledgement is taken up to the furthest byte sent, so bytes that the
+host took before a restart are freed at once (`runs/link-repeat-ack`), and
+reader 1's owner is chosen without waiting for result assembly's block
+request, which `formal-read-share` proves keeps every request, accept and
+returned word. The RTL of main since 84b9e10 was placed and routed in run
+84b9e10 (`runs/full-84b9e10`): every clock is met on all four seeds
+(clk_core 61.60, 57.00, 60.40 and 52.12 MHz, clk_sys 126.81, 139.37, 126.17
+and 147.15), hold, crossings, SDRAM links and regions pass, 76,301 logic
+cells (91.2%), and the bitstream of seed 1 packed. From the run's worktree
+of 84b9e10: `verification-core-full` and `-full-zlib` read 6.0000 B/cycle
+on every set with the same table as `runs/core-rates`, `replay-chip-long`
+replayed 300 random and 300 text jobs at 118.5 MB/s in agreement,
+`system-netlist`, `system-netlist-plant` and `system-netlist-build-id`
+passed, `system-long` and `system-zlib-long` passed, `coverage-all` gave
+95.8% of 5,509 lines (`runs/coverage`), and `make model` passed with every
+planted bug caught (link 4.39 and tracker 4.42 million states).
 
 Release 2.0 is commit 72b8460 (`runs/release-2.0`), release 1.1 is commit
 d28cb2c (`runs/release-1.1`) and release 1.0 is commit af86b6d
@@ -59,10 +58,12 @@ loaded by a full run and the release runs. On 1704e1f, with the RTL of
 79514ae and the new chip tests, it passed all 120 checks in 48 min 31 s
 from a clean clone with an empty HOME, on a machine loaded by the sign-off
 runs; row 12 of the mutation table took 867 s of that, because only the
-chip bench reports its catch. Later commits change the README and `runs/`,
-and 4ed9080 shares two pieces of the chip bench's PHY and host models
-without a change of behaviour; on it `system-sim` (19 tests), `top-xprop`
-and `system-checkers` passed, and no clean-clone run was made.
+chip bench reports its catch. On 84b9e10 (the reader 1 owner change),
+`make -k -j8 test` passed all 120 checks in the working checkout, not a
+clean clone. `formal-read-share` and `formal-read-share-plant` were added
+in 8b43004, which brings the list to 122 checks; they need sby,
+yosys-smtbmc and yices-smt2, which `.ci/run` requires from the machine
+image.
 
 | Command | What it does | Where |
 |---|---|---|
@@ -72,6 +73,7 @@ and `system-checkers` passed, and no clean-clone run was made.
 | `make verification-core-full` | full-length core runs in Verilator on every corpus class, the mix and the short-job set, beside the model's rates (`verification-core-full-zlib` for zlib jobs) | outside CI, under 2 minutes |
 | `make system-netlist` | the chip smoke tests (raw and zlib) on the synthesized netlist | outside CI, 16 to 23 minutes |
 | `make coverage-all` | procedural line and continuous assignment coverage of the whole RTL over the merged Verilator benches, listed by unit | outside CI |
+| `make formal-read-share` | SymbiYosys proof of read_share against the reader 1 rule of the contention table, with its cover points (`formal-read-share-plant`: block served before a waiting feed) | CI |
 | `make model` | the Murphi models (link in order, link jobs and link results with reordering, tracker) and their thirteen planted protocol bugs | outside CI, 147 s with `-j6` at 4ff4a3e |
 | `make host-program` | builds `build/talavera-host/talavera-host`, the lab host program (user guide: `doc/host_program_guide.rst`) | either |
 | `make host-program-sim` | the host program against the chip bench through the simulation transport: status, a mixed raw and zlib run through a link loss, the seven faults of the fault table and a core reset alone, three processes on one bench, TRACE_READ bursts compared with the register window, Python's zlib on every zlib record of the logs, planted record, trace-frame and early-read faults; every trace replayed | CI |
@@ -101,27 +103,27 @@ it was made from.
 | Minimum match length | 3, since the text class decodes at 7.206 B/cycle with the new fill (at least 6 needed) | decided | `runs/model-min-match`, `runs/model-rates`, a7317ee |
 | Per-job results bit-exact to the model, L_AC of 27 cycles on every job | every record, L_AC, end cycle, verdict cycle, decode cycles and bytes of every copy cycle checked on the CI scenarios and the rate sets, with the record handshake registered | met | `runs/core-rates`, 72b8460; `runs/decoder-unit`, 3e976b4 |
 | Core cycle-identical on both cell libraries | 29 boundary outputs equal for 15,777 cycles, 40 records of which 14 zlib streams and 6 zlib stored records | met | `make verification-cells` in CI, 72b8460 |
-| Core clock 50 MHz on the full device | 49.92 MHz on the committed seed 1; 54.82, 54.42 and 51.43 on seeds 2 to 4 (release 2.0: 57.76, 60.26, 63.12, 63.72) | not met on the committed seed | `runs/full-79514ae`, 79514ae (RTL of main); `runs/release-2.0`, 72b8460 |
-| clk_sys 125 MHz on the full device | 142.03 MHz on the committed seed; 141.16, 136.13 and 135.80 on seeds 2 to 4 | met on every seed | `runs/full-79514ae`, 79514ae (RTL of main) |
-| RGMII receive 125 MHz on the full device | 200.40, 193.50, 186.74 and 188.01 MHz | met on every seed | `runs/full-79514ae`, 79514ae (RTL of main) |
-| Hold on every clock | no hold violation on any seed | met | `runs/full-79514ae`, 79514ae (RTL of main) |
-| Every crossing listed, synchronized and bounded | 7 domain pairs on every seed, worst 7.70 ns (ref to core, seed 3) against 8 ns; 462 host-to-SDRAM link connections flop to flop, worst 4.86 ns of 8 | met | `runs/full-79514ae`, 79514ae (RTL of main) |
-| The ten worst paths per clock listed | ten worst setup endpoints of every clock on every seed, each seed's endpoint arrival times equal to nextpnr's | met | `runs/full-79514ae`, 79514ae (RTL of main); `runs/worst-paths` |
-| Logic cells at or below 92% (76,948) | 76,373 of 83,640 (91.3%) with the recorder, trace read and link mends; 75,415 (90.2%) at release 2.0 | met | `runs/full-79514ae`, 79514ae (RTL of main); `runs/release-2.0`, 72b8460 |
+| Core clock 50 MHz on the full device | 61.60 MHz on the committed seed 1; 57.00, 60.40 and 52.12 on seeds 2 to 4 (run 79514ae, before the reader 1 owner change: 49.92 on seed 1) | met on every seed | `runs/full-84b9e10`, 84b9e10 (RTL of main); `runs/full-79514ae` |
+| clk_sys 125 MHz on the full device | 126.81 MHz on the committed seed; 139.37, 126.17 and 147.15 on seeds 2 to 4 | met on every seed | `runs/full-84b9e10`, 84b9e10 (RTL of main) |
+| RGMII receive 125 MHz on the full device | 222.77, 207.43, 178.70 and 188.15 MHz | met on every seed | `runs/full-84b9e10`, 84b9e10 (RTL of main) |
+| Hold on every clock | no hold violation on any seed | met | `runs/full-84b9e10`, 84b9e10 (RTL of main) |
+| Every crossing listed, synchronized and bounded | 7 domain pairs on every seed, worst 6.03 ns (ref to core, seed 1) against 8 ns; 462 host-to-SDRAM link connections flop to flop, worst 4.73 ns of 8 | met | `runs/full-84b9e10`, 84b9e10 (RTL of main) |
+| The ten worst paths per clock listed | ten worst setup endpoints of every clock on every seed, each seed's endpoint arrival times equal to nextpnr's | met | `runs/full-84b9e10`, 84b9e10 (RTL of main); `runs/worst-paths` |
+| Logic cells at or below 92% (76,948) | 76,301 of 83,640 (91.2%) with the recorder, trace read, link mends and reader 1 owner change; 75,415 (90.2%) at release 2.0 | met | `runs/full-84b9e10`, 84b9e10 (RTL of main); `runs/release-2.0`, 72b8460 |
 | Every port with its pin and I/O standard | 78 ports in banks 1, 2, 3 (3.3 V) and 6, 7 (2.5 V), checked against the LPF and the package database | met | `make ci-pins`, `make docs-check` |
-| Committed seed and one of three others meet every clock | seeds 2, 3 and 4 meet every clock; the committed seed 1 misses clk_core at 49.92 MHz (release 2.0: all four seeds met) | not met | `runs/full-79514ae`, 79514ae (RTL of main); `runs/release-2.0`, 72b8460 |
+| Committed seed and one of three others meet every clock | all four seeds meet every clock | met | `runs/full-84b9e10`, 84b9e10 (RTL of main) |
 | Units timed alone, a third faster than their clock | with the zlib logic: decoder 72.84, 75.23, 74.73 MHz (67), decoder_adler 153.66 and 156.10, engine 76.59 and 77.16 after the packer savings, result assembly 83.06, 81.70, 80.95, tracker 80.55, 74.69, 74.09, adler32_byte 204.33 and 207.30, adler32_word 229.04 and 217.86; staging 91.89, 89.98, 92.57; SDRAM 200.56 and 212.45, hif_logic 183.42 and 176.58 with the link mends, trace_writer 239.52 and 239.92 with its registered head flags (167) | met | decoder, tracker, result assembly `runs/ooc-decoder`, `runs/ooc-tracker`, `runs/ooc-adler32`, 2b55574; engine `runs/zlib-room`, b81a172; `runs/ooc-staging`, 9fd63d7; `runs/margins-sys`; hif_logic and trace_writer `runs/link-repeat-ack`, 496ecd7 and 79514ae; other `runs/ooc-*` |
 | Link at 118 MB/s each way | 118.69 MB/s of jobs and 119.56 MB/s of results on random blocks in the chip bench (300 jobs, every record once and bit-exact); 118.74 and 120.61 MB/s by calculation | met | `runs/link-fixes`, 4b4f4ac; unchanged after the SDRAM model change (`runs/sdram-turnaround`) |
 | SDRAM 286 of 350 MB/s | 65.5% of the 125 MHz bus cycles for the client rates with refresh and turnaround | met by calculation; 462 MB/s moved by three clients in simulation | specification, SDRAM section; `top-sdram-sim` |
 | SDRAM and RGMII timing budgets | command, write and read windows calculated with the assumed figures marked and checked in the chip bench; DQ turnaround at the controller's shortest spacings (READ 4 clocks after a WRITE: 44.6 ns calculated, 45.9 ns in the chip bench) with the conflict check in the unit, chip and four-state benches | met by calculation and simulation | `runs/io-budgets`, 0483818; `runs/sdram-turnaround`, f15c4ce |
-| Testbench covers 90% of the RTL's lines | 95.8% of 5,509 lines with the recorder, trace read and link tests: procedural 97.3% of 5,003, continuous assignments 81.4% of 506 (every driven bit rising and falling), every unit listed; 96.3% of 5,049 at release 2.0 | met | `runs/coverage`, `coverage-all` from a worktree of 4ff4a3e (RTL of 79514ae); `runs/release-2.0`, 72b8460 |
-| Smoke test on the synthesized netlist | smoke and zlib_smoke pass on the netlist, one changed record byte fails each, and the host program reads BUILD_ID equal to the RTL key from it | met | `system-netlist`, `-plant` and `-build-id` at 4ff4a3e (RTL of 79514ae) |
+| Testbench covers 90% of the RTL's lines | 95.8% of 5,509 lines with the recorder, trace read and link tests: procedural 97.3% of 5,003, continuous assignments 81.4% of 506 (every driven bit rising and falling), every unit listed; 96.3% of 5,049 at release 2.0 | met | `runs/coverage`, `coverage-all` from a worktree of 4ff4a3e (RTL of 79514ae), the same record again from the worktree of 84b9e10; `runs/release-2.0`, 72b8460 |
+| Smoke test on the synthesized netlist | smoke and zlib_smoke pass on the netlist, one changed record byte fails each, and the host program reads BUILD_ID equal to the RTL key from it | met | `system-netlist`, `-plant` and `-build-id` at 84b9e10 (`runs/full-84b9e10`) |
 | Four-state run in Icarus after reset | core: 4 records of types 01, 02, 04 and 05, 0 unknown control values; chip: raw and zlib records, 0 unknown pins in 8,520 cycles, one SDRAM model with turnaround for every bench | met | `make verification-xprop` and `make top-xprop` in CI, 72b8460 |
 | Retry deadlock state reached in the core and survived | every entry held by a failed job while every engine holds a waiting first attempt, all 40 records returned; a core copy with the plan's first retry rules stops there | met | `runs/core-tests` (retry_deadlock, verification-deadlock-plant in CI) |
 | Six done events in one cycle with short jobs behind | done_burst reaches the burst, the tracker holds two done events per engine, a single holding place is caught (it lost events before) | met | `runs/core-tests`, 5e44a53 |
-| Link and tracker protocols model-checked | the link in order and, one direction at a time, with two frames in flight in any order (4.39, 1.01 and 3.74 million states with acknowledgements taken up to the furthest unit sent), every counterexample a chip test; the tracker with the RTL's event gaps, its registered record offer and error records at 2 entries and 5 jobs (4.42 million states with the 7-cycle record); thirteen planted bugs caught, the dispatcher-ahead plant among them | met, with the cuts listed | `runs/model-murphi`, ccaf0a4 and 4410501; `make -j6 model` passed at 4ff4a3e in 147 s |
-| Planted faults caught by CI | every row of `mutation/table.tsv` caught (rows 1, 2, 4, 5, 6, 8, in the zlib logic row 9 in the Adler-32 byte unit and rows 10 and 11 in the decoder's header compare and verdict, in the recorder row 12 in the trace FIFO's registered compare and row 14 in trace capture), rows 7 and 13 listed equivalent; every lint, synthesis, packing, out-of-context, smoke, pin, coverage-record and worst-path check also fails once on its own planted input | met | `make mutation-run` and the plant targets in CI, 1704e1f; row 12 is caught by system-sim's compare assertion (top-trace-sim stops on the same assertion but prints no report line that mutate.py reads) |
-| Bitstream packs | ecppack of seed 1 | met | `runs/full-79514ae`, 79514ae (RTL of main) |
+| Link and tracker protocols model-checked | the link in order and, one direction at a time, with two frames in flight in any order (4.39, 1.01 and 3.74 million states with acknowledgements taken up to the furthest unit sent), every counterexample a chip test; the tracker with the RTL's event gaps, its registered record offer and error records at 2 entries and 5 jobs (4.42 million states with the 7-cycle record); thirteen planted bugs caught, the dispatcher-ahead plant among them | met, with the cuts listed | `runs/model-murphi`, ccaf0a4 and 4410501; `make model` passed at 4ff4a3e (147 s with `-j6`) and at 84b9e10 |
+| Planted faults caught by CI | every row of `mutation/table.tsv` caught (rows 1, 2, 4, 5, 6, 8, in the zlib logic row 9 in the Adler-32 byte unit and rows 10 and 11 in the decoder's header compare and verdict, in the recorder row 12 in the trace FIFO's registered compare and row 14 in trace capture), rows 7 and 13 listed equivalent; every lint, synthesis, packing, out-of-context, smoke, pin, coverage-record, worst-path and read_share proof check also fails once on its own planted input | met | `make mutation-run` and the plant targets in CI, 1704e1f; row 12 is caught by system-sim's compare assertion (top-trace-sim stops on the same assertion but prints no report line that mutate.py reads) |
+| Bitstream packs | ecppack of seed 1 | met | `runs/full-84b9e10`, 84b9e10 (RTL of main) |
 | zlib jobs bit-exact to the model, every zlib record inflated by Python's zlib | the CI scenarios with raw and zlib jobs mixed, zlib_edges and zlib_faults (retry after an Adler-32 fault, stored fallback): 353 records inflated, 0 failures; decoder bench on every zlib case; chip bench zlib_mix and zlib_line_rate (118.66 MB/s of zlib jobs), and 300 random blocks as zlib jobs at 118.69 MB/s of jobs and 119.76 MB/s of results, every record once and bit-exact | met in Verilator | `verification-core-zlib`, `decoder-zlib-sim`, `system-zlib` in CI, 72b8460; `system-zlib-long` in `runs/release-2.0`; `runs/zlib-tests` |
 | zlib jobs at 6.0000 B/cycle at the core, decoder at pace | 6.0000 B/cycle and 0 lost cycles on every class and the short zlib sets (6.0001 on the short mix), decoder over its occupancy 7.2022, 7.6205, 7.3963 and 6.1196, 6.0950, 6.1689, equal to the model | met in Verilator | `runs/release-2.0`, 72b8460; `runs/zlib-tests` |
 
@@ -146,14 +148,9 @@ four seeds with every clock met (`runs/full-3ce5d11`, `runs/release-2.0`).
 Each entry gives what is missed or not built, its best figure and what limits
 it.
 
-0. **Release 3.0.** Not made: on the committed seed 1 of run 79514ae
-   clk_core reached 49.92 MHz against 50 (20.03 ns, 16.54 ns of it routing),
-   in the core's stored-block read request through read_share and staging's
-   slot checks into block RAM read enables across the die. The core RTL is
-   unchanged since release 2.0, whose seeds reached 57.76 to 63.72 MHz, so
-   the miss comes from where this netlist was placed; seeds 2 to 4 meet
-   every clock. A fix needs a change to that handshake or to where its
-   logic is placed, and none was made or run. The design review of the
+0. **Release 3.0.** Not made. Since run 84b9e10 main meets every clock on
+   all four seeds with its sign-off runs passed (`runs/full-84b9e10`), but no
+   release has been cut from a clean checkout. The design review of the
    recorder, host program and replay (table 6.1 of the review) ran beside
    the RTL work, not before it. Nothing has run on a board; the bring-up
    procedure of the hand-off is unrun. The raw Ethernet transport ran only
@@ -166,19 +163,23 @@ it.
    The writer's discard path is reached by no run, and recorder
    coincidences beyond the chip tests' are tested in the trace unit bench
    only. No SDRAM controller path is among the ten worst clk_sys paths of
-   any seed of run 79514ae.
+   any seed of run 84b9e10.
 1. **Sizes.** The decoder is 24,548 LUT4 alone with its zlib logic, against
    the plan's 12,000 to 15,000, and the tracker 9,130 against 2,500. The
    zlib RTL as built cost about 8,350 cells against its 4,360 estimate
    before the packer savings. Nothing was padded or cut.
-2. **Clock margins.** At run 79514ae the thinnest margin is clk_core on
-   seed 1 (missed, item 0) and seed 4 (51.43 MHz, tracker retry queue into
-   its resolve state, 16.71 ns of routing). clk_sys has 8.6% or more on
-   every seed; its worst paths are a reset fan-out into the SDRAM link
-   stages (6.5 ns of routing), the ring writer and the trace writer's own
-   state. Every clock was met on all four seeds of release 2.0. nextpnr's
-   router took 1,441 to 6,360 s per seed on this netlist at 91.3% of the
-   logic cells, and 5,400 s on seed 1 of run 542d497.
+2. **Clock margins.** At run 84b9e10 the thinnest margins are clk_sys on
+   seed 3 (126.17 MHz, 0.9%: the trace FIFO's read pointer placed 67 tiles
+   from its fetch flop) and seed 1 (126.81 MHz, 1.4%: the trace writer's
+   region-full state, 6.59 ns of routing), and clk_core on seed 4
+   (52.12 MHz, 4.1%: the tracker's record flags into its grant pick,
+   15.91 ns of routing). The host RTL is unchanged since run 79514ae, where
+   clk_sys had 8.6% or more on every seed, so these margins come from
+   placement. Before the reader 1 owner change, seed 1 of run 79514ae
+   missed clk_core at 49.92 MHz in the stored-block read path into
+   staging's block RAM enables; no such path is among the ten worst core
+   paths of any seed of run 84b9e10. nextpnr's router took 1,247 to
+   1,806 s per seed on this netlist, and up to 6,360 s per seed at 79514ae.
 3. **Murphi models.** The link reordering models take one direction at a
    time with two frames in flight; the tracker model runs 2 entries, 3
    engines and 5 jobs, and lets a record end one cycle after it starts,
@@ -253,7 +254,7 @@ it.
 | `rtl/top` | chip top level, clocks and resets, host interface, SDRAM controller, trace capture |
 | `constraints` | pins and I/O standards, clock-crossing bounds |
 | `model` | the bit-exact C++ model, corpus generator and rate model |
-| `formal` | Murphi models of the link protocol and the tracker pipeline |
+| `formal` | Murphi models of the link protocol and the tracker pipeline, and the SymbiYosys check of reader 1's share |
 | `tb` | testbenches and models (PHY, SDRAM, host) |
 | `flow` | synthesis scripts and the checks of a full-size run |
 | `mutation` | the planted-fault table and the script that draws and applies it |
