@@ -58,12 +58,13 @@ loaded by a full run and the release runs. On 1704e1f, with the RTL of
 79514ae and the new chip tests, it passed all 120 checks in 48 min 31 s
 from a clean clone with an empty HOME, on a machine loaded by the sign-off
 runs; row 12 of the mutation table took 867 s of that, because only the
-chip bench reports its catch. On 84b9e10 (the reader 1 owner change),
-`make -k -j8 test` passed all 120 checks in the working checkout, not a
-clean clone. `formal-read-share` and `formal-read-share-plant` were added
-in 8b43004, which brings the list to 122 checks; they need sby,
-yosys-smtbmc and yices-smt2, which `.ci/run` requires from the machine
-image.
+chip bench reports its catch. `formal-read-share` and
+`formal-read-share-plant` were added in 8b43004, which brings the list to
+122 checks; they need sby, yosys-smtbmc and yices-smt2, which `.ci/run`
+requires from the machine image. On f673b58, with the RTL of 84b9e10 and
+the run record of `runs/full-84b9e10`, CI passed all 122 checks in
+52 min 23 s from a clean clone with an empty HOME, with no other run on
+the machine.
 
 | Command | What it does | Where |
 |---|---|---|
