@@ -123,7 +123,7 @@ it was made from.
 | Retry deadlock state reached in the core and survived | every entry held by a failed job while every engine holds a waiting first attempt, all 40 records returned; a core copy with the plan's first retry rules stops there | met | `runs/core-tests` (retry_deadlock, verification-deadlock-plant in CI) |
 | Six done events in one cycle with short jobs behind | done_burst reaches the burst, the tracker holds two done events per engine, a single holding place is caught (it lost events before) | met | `runs/core-tests`, 5e44a53 |
 | Link and tracker protocols model-checked | the link in order and, one direction at a time, with two frames in flight in any order (4.39, 1.01 and 3.74 million states with acknowledgements taken up to the furthest unit sent), every counterexample a chip test; the tracker with the RTL's event gaps, its registered record offer and error records at 2 entries and 5 jobs (4.42 million states with the 7-cycle record); thirteen planted bugs caught, the dispatcher-ahead plant among them | met, with the cuts listed | `runs/model-murphi`, ccaf0a4 and 4410501; `make model` passed at 4ff4a3e (147 s with `-j6`) and at 84b9e10 |
-| Planted faults caught by CI | every row of `mutation/table.tsv` caught (rows 1, 2, 4, 5, 6, 8, in the zlib logic row 9 in the Adler-32 byte unit and rows 10 and 11 in the decoder's header compare and verdict, in the recorder row 12 in the trace FIFO's registered compare and row 14 in trace capture), rows 7 and 13 listed equivalent; every lint, synthesis, packing, out-of-context, smoke, pin, coverage-record, worst-path and read_share proof check also fails once on its own planted input | met | `make mutation-run` and the plant targets in CI, 1704e1f; row 12 is caught by system-sim's compare assertion (top-trace-sim stops on the same assertion but prints no report line that mutate.py reads) |
+| Planted faults caught by CI | every row of `mutation/table.tsv` caught (rows 1, 2, 4, 5, 6, 8, in the zlib logic row 9 in the Adler-32 byte unit and rows 10 and 11 in the decoder's header compare and verdict, in the recorder row 12 in the trace FIFO's registered compare and row 14 in trace capture), rows 7 and 13 listed equivalent; every lint, synthesis, packing, out-of-context, smoke, pin, coverage-record, worst-path and read_share proof check also fails once on its own planted input | met | `make mutation-run` and the plant targets in CI, 1704e1f and f673b58 (clean clone); row 12 is caught by system-sim's compare assertion (top-trace-sim stops on the same assertion but prints no report line that mutate.py reads) |
 | Bitstream packs | ecppack of seed 1 | met | `runs/full-84b9e10`, 84b9e10 (RTL of main) |
 | zlib jobs bit-exact to the model, every zlib record inflated by Python's zlib | the CI scenarios with raw and zlib jobs mixed, zlib_edges and zlib_faults (retry after an Adler-32 fault, stored fallback): 353 records inflated, 0 failures; decoder bench on every zlib case; chip bench zlib_mix and zlib_line_rate (118.66 MB/s of zlib jobs), and 300 random blocks as zlib jobs at 118.69 MB/s of jobs and 119.76 MB/s of results, every record once and bit-exact | met in Verilator | `verification-core-zlib`, `decoder-zlib-sim`, `system-zlib` in CI, 72b8460; `system-zlib-long` in `runs/release-2.0`; `runs/zlib-tests` |
 | zlib jobs at 6.0000 B/cycle at the core, decoder at pace | 6.0000 B/cycle and 0 lost cycles on every class and the short zlib sets (6.0001 on the short mix), decoder over its occupancy 7.2022, 7.6205, 7.3963 and 6.1196, 6.0950, 6.1689, equal to the model | met in Verilator | `runs/release-2.0`, 72b8460; `runs/zlib-tests` |
