@@ -40,7 +40,8 @@ returned word. The RTL of main since 84b9e10 was placed and routed in run
 and 147.15), hold, crossings, SDRAM links and regions pass, 76,301 logic
 cells (91.2%), and the bitstream of seed 1 packed. From the run's worktree
 of 84b9e10: `verification-core-full` and `-full-zlib` read 6.0000 B/cycle
-on every set with the same table as `runs/core-rates`, `replay-chip-long`
+on every set (6.0001 on the short zlib mix) with the same table as
+`runs/core-rates`, `replay-chip-long`
 replayed 300 random and 300 text jobs at 118.5 MB/s in agreement,
 `system-netlist`, `system-netlist-plant` and `system-netlist-build-id`
 passed, `system-long` and `system-zlib-long` passed, `coverage-all` gave
