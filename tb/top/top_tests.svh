@@ -1190,36 +1190,40 @@
     if (sdram.conflicts != 0) fail("TEST", $sformatf("%0d DQ conflicts", sdram.conflicts));
   endtask
 
+  // Each test is forked, so that Verilator makes it a C++ function of its
+  // own. The tasks a process calls are inlined into its function, and the
+  // compile time of one function holding every test grows much faster
+  // than its size.
   task automatic run_test(input string name);
     case (name)
-      "smoke":        test_smoke();
-      "short":        test_short();
-      "core_reset":   test_core_reset();
-      "rx_reset":     test_rx_reset();
-      "full_reset":   test_full_reset();
-      "lost_result":  test_lost_result();
-      "parity_abort": test_parity_abort();
-      "ring_full":    test_ring_full();
+      "smoke":               fork test_smoke();              join
+      "short":               fork test_short();              join
+      "core_reset":          fork test_core_reset();         join
+      "rx_reset":            fork test_rx_reset();           join
+      "full_reset":          fork test_full_reset();         join
+      "lost_result":         fork test_lost_result();        join
+      "parity_abort":        fork test_parity_abort();       join
+      "ring_full":           fork test_ring_full();          join
 `ifndef NETLIST
-      "trace":        test_trace();
-      "trace_read":   test_trace_read();
-      "run_restart":  test_run_restart();
-      "repeat_restart": test_repeat_restart();
+      "trace":               fork test_trace();              join
+      "trace_read":          fork test_trace_read();         join
+      "run_restart":         fork test_run_restart();        join
+      "repeat_restart":      fork test_repeat_restart();     join
 `endif
-      "link_loss":    test_link_loss();
-      "job_overtake": test_job_overtake();
-      "result_overtake": test_result_overtake();
-      "stale_ack":    test_stale_ack();
-      "lost_ack":     test_lost_ack();
-      "repeat_write": test_repeat_write();
-      "ack_after_restart": test_ack_after_restart();
-      "line_rate":    test_line_rate(24);
-      "line_rate_long": test_line_rate(300);
-      "zlib_mix":     test_zlib_mix();
-      "zlib_smoke":   test_zlib_smoke();
-      "zlib_line_rate": test_line_rate(24, 1);
-      "zlib_line_rate_long": test_line_rate(300, 1);
-      "sdram_turnaround": test_sdram_turnaround();
-      default:        fail("BENCH", $sformatf("unknown test %s", name));
+      "link_loss":           fork test_link_loss();          join
+      "job_overtake":        fork test_job_overtake();       join
+      "result_overtake":     fork test_result_overtake();    join
+      "stale_ack":           fork test_stale_ack();          join
+      "lost_ack":            fork test_lost_ack();           join
+      "repeat_write":        fork test_repeat_write();       join
+      "ack_after_restart":   fork test_ack_after_restart();  join
+      "line_rate":           fork test_line_rate(24);        join
+      "line_rate_long":      fork test_line_rate(300);       join
+      "zlib_mix":            fork test_zlib_mix();           join
+      "zlib_smoke":          fork test_zlib_smoke();         join
+      "zlib_line_rate":      fork test_line_rate(24, 1);     join
+      "zlib_line_rate_long": fork test_line_rate(300, 1);    join
+      "sdram_turnaround":    fork test_sdram_turnaround();   join
+      default:               fail("BENCH", $sformatf("unknown test %s", name));
     endcase
   endtask
