@@ -5,8 +5,9 @@
 
 .PHONY: mutation-run
 
-# Every check of mutation/table.tsv runs once without a fault, then each row
-# is applied to a copy of the checkout and one of its checks must report it
+# Each row of mutation/table.tsv is applied to a copy of the checkout and one
+# of its checks must report it. A check's report counts only after that
+# check has passed once in an unmutated copy, run before its first verdict.
 mutation-run:
 	python3 mutation/mutate.py run
 

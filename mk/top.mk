@@ -228,7 +228,7 @@ $(TOP_BUILD)/trace/tb_trace: $(TOP_TRACE_RTL) $(TOP_TRACE_TB)
 top-trace-sim: $(TOP_BUILD)/trace/tb_trace
 	cd $(TOP_BUILD)/trace && timeout 900 vvp -n tb_trace > sim.log 2>&1 || true
 	grep "^window\|^span ends\|^output slots" $(TOP_BUILD)/trace/sim.log || true
-	grep -m 8 "CHECK FAILED" $(TOP_BUILD)/trace/sim.log || true
+	grep -m 8 "CHECK FAILED\|^FATAL: " $(TOP_BUILD)/trace/sim.log || true
 	tail -2 $(TOP_BUILD)/trace/sim.log
 	grep -q "^PASS trace" $(TOP_BUILD)/trace/sim.log
 

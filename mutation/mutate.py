@@ -7,9 +7,9 @@
   draw  --count N --seed S   add N rows to table.tsv (existing rows are kept);
         [--pool P]           only targets whose file pattern contains P
         [--lines F:A-B,C]    only these lines of file F (repeatable)
-  run   [--only ID]          run every check once without a fault, then apply
-        [--timeout S]        each row to a copy of the checkout and run its
-        [--every-check]      checks in turn until one reports the fault
+  run   [--only ID]          apply each row to a copy of the checkout and run
+        [--timeout S]        its checks in turn until one reports the fault;
+        [--every-check]      each check first passes once without a fault
   show  ID                   print the mutated line of a row as it applies now
   selftest                   check the simulation-only filter and the verdict
                              on a check's output on fixed cases
@@ -280,6 +280,8 @@ def draw(count, seed, pool=None, lines=None):
 # reports count only where no crash was seen, because a crashed bench leaves
 # its files cut short.
 ASSERTION = r"%(Error|Fatal): \S+:\d+: Assertion failed in "
+# Icarus prints a $fatal of the RTL or the bench as FATAL: file:line: message
+ICARUS_FATAL = r"^FATAL: \S+\.s?v:\d+: "
 CORE_FAIL = r"^\w+: FAIL cycle \d+ job [0-9a-f]{8}: "
 DECODER_FAIL = r"^FAIL cycle \d+ job \S+: "
 REPORTS = {
@@ -303,7 +305,7 @@ REPORTS = {
     "top-sdram-sim":          ([r"^CHECK FAILED tb \d+: ", r"^\[\d+\] SDRAM CHECK FAILED: ",
                                 r"^FAIL sdram: (\d+ testbench and \d+ device errors|time-out)$"], []),
     "top-trace-sim":          ([r"^CHECK FAILED (tb|sdram) \d+: ",
-                                r"^FAIL trace: (\d+ testbench and \d+ device errors|time-out)$"], []),
+                                r"^FAIL trace: (\d+ testbench and \d+ device errors|time-out)$", ICARUS_FATAL], []),
 }
 
 # Causes of a failure without a report, looked for in this order. A signal
@@ -449,52 +451,59 @@ def run(only, timeout, every_check):
     if unknown:
         sys.exit(f"mutate: no report lines are listed for {' '.join(unknown)}, so a failure cannot be judged")
 
-    # Every check must pass once without a fault in a copy like the rows' own
-    broken = []
-    started = time.monotonic()
-    with checkout_copy() as work:
-        for check in checks:
-            verdict, line, seconds = run_check(work, check, timeout)
-            print(f"unmutated {show(check, verdict, line, seconds, unmutated=True)}")
-            if verdict != PASSED:
-                broken.append(check)
-    print(f"unmutated checks: {len(checks) - len(broken)} of {len(checks)} pass "
-          f"({time.monotonic() - started:.0f} s)")
-    if broken:
-        sys.exit(f"mutate: checks that do not pass without the fault, so no row was run: {' '.join(broken)}")
-
+    # A check's verdict on a row counts only after the check has passed once
+    # without a fault, in an unmutated copy like the rows' own. That run comes
+    # just before the check's first verdict, in one copy kept for the whole
+    # run, so a check that no row reaches is not run at all.
+    baseline = {}
     missed = []
     unrun = []
-    for row in active:
-        lines, index = locate(row)
-        if lines is None or index is None:
-            print(f"row {row['id']}: line no longer found in {row['file']}: FAIL (update the table by the rules)")
-            missed.append(row["id"])
-            continue
-        lines[index] = apply(lines[index], row["operator"], row["file"])
-        started = time.monotonic()
-        results = []
-        with checkout_copy((row["file"], "\n".join(lines))) as work:
-            for check in row["check"].split():
-                # One report settles the row, so later checks run only on request
-                if results and results[-1][1] == CAUGHT and not every_check:
-                    break
-                results.append((check,) + run_check(work, check, timeout))
-        verdicts = [verdict for _, verdict, _, _ in results]
-        if CAUGHT in verdicts:
-            summary = "caught"
-        elif all(verdict == PASSED for verdict in verdicts):
-            summary = "MISSED"
-            missed.append(row["id"])
-        else:
-            summary = "CHECK COULD NOT RUN"
-            unrun.append(row["id"])
-        print(f"row {row['id']}: {row['file']}:{index + 1} {row['operator']}: {summary} "
-              f"({time.monotonic() - started:.0f} s)")
-        for result in results:
-            print(f"    {show(*result)}")
-        for check in row["check"].split()[len(results):]:
-            print(f"    {check}: not run, the fault was already reported")
+    with contextlib.ExitStack() as stack:
+        unmutated = []
+
+        def passes_unmutated(check):
+            if check not in baseline:
+                if not unmutated:
+                    unmutated.append(stack.enter_context(checkout_copy()))
+                verdict, line, seconds = run_check(unmutated[0], check, timeout)
+                print(f"unmutated {show(check, verdict, line, seconds, unmutated=True)}")
+                baseline[check] = verdict == PASSED
+            return baseline[check]
+
+        for row in active:
+            lines, index = locate(row)
+            if lines is None or index is None:
+                print(f"row {row['id']}: line no longer found in {row['file']}: FAIL (update the table by the rules)")
+                missed.append(row["id"])
+                continue
+            lines[index] = apply(lines[index], row["operator"], row["file"])
+            results = []
+            with checkout_copy((row["file"], "\n".join(lines))) as work:
+                for check in row["check"].split():
+                    # One report settles the row, so later checks run only on request
+                    if results and results[-1][1] == CAUGHT and not every_check:
+                        break
+                    if not passes_unmutated(check):
+                        sys.exit(f"mutate: {check} does not pass without the fault, so row {row['id']} "
+                                 f"and the rows after it were not run")
+                    results.append((check,) + run_check(work, check, timeout))
+            verdicts = [verdict for _, verdict, _, _ in results]
+            if CAUGHT in verdicts:
+                summary = "caught"
+            elif all(verdict == PASSED for verdict in verdicts):
+                summary = "MISSED"
+                missed.append(row["id"])
+            else:
+                summary = "CHECK COULD NOT RUN"
+                unrun.append(row["id"])
+            print(f"row {row['id']}: {row['file']}:{index + 1} {row['operator']}: {summary} "
+                  f"({sum(seconds for _, _, _, seconds in results):.0f} s)")
+            for result in results:
+                print(f"    {show(*result)}")
+            for check in row["check"].split()[len(results):]:
+                print(f"    {check}: not run, the fault was already reported")
+    print(f"unmutated checks: {len(baseline)} run, all passed; reached by no row, so not run: "
+          f"{' '.join(check for check in checks if check not in baseline) or 'none'}")
     problems = []
     if missed:
         problems.append(f"rows not caught: {' '.join(missed)}")
@@ -665,6 +674,13 @@ JUDGE_CASES = [
      "not expected\ntail -2 build/top/trace/sim.log\nFAIL trace: 504 testbench and 2 device errors\n"
      "tb/unit/top/tb_trace.sv:834: $finish called at 630596000 (1ps)\n"
      "make: *** [mk/top.mk:151: top-trace-sim] Error 1\n", CAUGHT),
+    ("trace bench stopped by an RTL assertion", "top-trace-sim", 2,
+     "cd build/top/trace && timeout 900 vvp -n tb_trace > sim.log 2>&1 || true\n"
+     "FATAL: rtl/top/trace_fifo.sv:171: trace_fifo: registered compare differs from the pointer compare\n"
+     "tail -2 build/top/trace/sim.log\n"
+     "FATAL: rtl/top/trace_fifo.sv:171: trace_fifo: registered compare differs from the pointer compare\n"
+     "       Time: 116000  Scope: tb_trace.fifo\n"
+     "make: *** [mk/top.mk:232: top-trace-sim] Error 1\n", CAUGHT),
     ("trace bench killed by the recipe's time-out", "top-trace-sim", 2,
      "cd build/top/trace && timeout 900 vvp -n tb_trace > sim.log 2>&1 || true\n"
      "window 0 (sparse, restart with records in the FIFO): 661 records expected, 661 written\n"
