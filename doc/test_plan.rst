@@ -1311,17 +1311,17 @@ clone, 107 targets).
                                    its instances are added up, alone or merged with the
                                    per-instance run
    mutation-run                    each row of mutation/table.tsv applied to a copy, its       rows 1, 2, 4 to 6, 8
-                                   checks run in turn until one reports the fault, after       to 12 and 14 caught,
-                                   each passed once without a fault (section 9); faults in     7 and 13 equivalent
-                                   the SDRAM link modules go to host-sim, whose bench          (Table 9.2)
-                                   compiles them, faults in the Adler-32 units, the engine
-                                   slices and decoder_adler to adler32-test,
+                                   checks run in turn until one reports the fault, each once   to 12 and 14 caught,
+                                   without a fault before its first verdict (section 9);       7 and 13 equivalent
+                                   faults in the SDRAM link modules go to host-sim, whose      (Table 9.2)
+                                   bench compiles them, faults in the Adler-32 units, the
+                                   engine slices and decoder_adler to adler32-test,
                                    decoder-zlib-sim and verification-core-zlib, and faults
                                    in the recorder and resets.sv to top-trace-sim and
                                    system-sim
    mutation-selftest               the draw's simulation-only filter on eight fixed cases,     passes; three plants
                                    elsif chains among them, and the verdict on a check's       caught
-                                   output on 39 cases; mutation-selftest-plant runs copies
+                                   output on 40 cases; mutation-selftest-plant runs copies
                                    that ignore elsif, count every failed check as caught and
                                    trust derived lines after a crash, which the cases must
                                    reject
@@ -1372,14 +1372,16 @@ as row 3 did with the walk-era symbol stage. A row shown to be equivalent
 stays in the table, is listed with its reason in mutation/equivalent.tsv and
 is not run.
 
-mutation/mutate.py judges a row by what its checks report. It first runs
-every check that the table names once, without a fault, in a copy of the
-checkout with an empty build folder. A check that fails there is named as
-failing without the fault, and mutation-run stops before any row is run. The
-script then applies each row to a new copy and runs the row's checks there in
-turn, each alone with make -k so that every line of its output is its own,
-until one of them reports the fault. For every row and check it prints the
-verdict, the time taken and the line that decided it.
+mutation/mutate.py judges a row by what its checks report. It applies each
+row to a new copy of the checkout with an empty build folder and runs the
+row's checks there in turn, each alone with make -k so that every line of its
+output is its own, until one of them reports the fault. Before a check gives
+its first verdict on a row, the script runs it once without a fault, in an
+unmutated copy that is kept for the whole run. A check that fails there is
+named as failing without the fault, and mutation-run stops before that row
+is run. A check that no row reaches is not run, and the run ends by naming
+it. For every row and check the script prints the verdict, the time taken
+and the line that decided it.
 
 A row is caught only when one of its checks exits with an error and its
 output holds a report line of that check. A bench prints such a line only
@@ -1408,9 +1410,9 @@ errors prints no summary and the smoke bench reports with $fatal. system-sim
 prints up to eight failure lines of a failed test's log, indented under the
 test's FAIL line. top-sdram-sim prints the first eight CHECK FAILED lines of
 its log ahead of the log's last eight lines, which hold the FAIL sdram
-summary, and top-trace-sim prints its first eight CHECK FAILED lines ahead
-of the last two, which hold the FAIL trace summary. Table 9.1 gives the
-report lines of each check, with N for a number.
+summary, and top-trace-sim prints its first eight CHECK FAILED and FATAL
+lines ahead of the last two, which hold the FAIL trace summary. Table 9.1
+gives the report lines of each check, with N for a number.
 
 .. table:: Table 9.1 Report lines by check
 
@@ -1442,19 +1444,23 @@ report lines of each check, with N for a number.
                              the device model, or FAIL sdram with its error counts or its
                              time-out
    top-trace-sim             CHECK FAILED tb N from the bench, CHECK FAILED sdram N from the
-                             device model, or FAIL trace with its error counts or its
-                             time-out
+                             device model, FAIL trace with its error counts or its time-out,
+                             or FATAL: FILE:N, as Icarus prints a $fatal check of the RTL
    every Verilator check     a Verilator assertion message (Assertion failed in), which the
                              RTL's assertions and $fatal checks print (top-sdram-sim and
-                             top-trace-sim run on Icarus, and their RTL holds no assertion)
+                             top-trace-sim run on Icarus)
    ========================  ==================================================================
 
-The run without a fault adds one run of each check to mutation-run, where a
-run of every row's checks without its fault would double the time of the
-rows. Because one report decides a row, a row stops at its first report, so
-verification-core and verification-core-zlib run on a fault only where the
-unit benches named before them pass. The option --every-check runs all of a
-row's checks. The results of the same targets under make test were not used
+The run without a fault adds one run of each check that a row reaches,
+where a run of every row's checks without its fault would double the time of
+the rows. Because one report decides a row, a row stops at its first report,
+so verification-core and verification-core-zlib run on a fault only where
+the unit benches named before them pass, and system-sim only where
+top-trace-sim passes. The option --every-check runs all of a row's checks,
+and each of them once without a fault. The $fatal checks of
+sdram_controller.sv stop top-sdram-sim with the same FATAL line, which is
+not among its report lines, so a fault stopped there would count as a check
+that could not run. No row of the table lies in that file. The results of the same targets under make test were not used
 in place of the run without a fault, because mutation-run would then wait
 for those targets at -j4, and they run in the checkout rather than in a copy
 like the rows. A draw fails for a check that has no report lines listed in
@@ -1480,51 +1486,47 @@ Row 8 is reported by the simulation-only queue check of
 sdram_controller_port.sv, whose $fatal Verilator prints as an assertion
 message. host-sim shows the %Fatal line of a failed test for this reason.
 
-Table 9.2 gives every row with the result of make mutation-run at commit
-8cb447b on the RTL of main (82395e6), and each line as the run found it. The
-run took 305 s, 136 s of them for the checks without a fault, and the time of
-each row is that of its checks up to the first report. The checks that
-reported each fault come from a run with --every-check at the same commit,
-which took 758 s. At commit 1ffcc0d, when every check of a row ran and any
-failure counted, mutation-run took 596 s. The whole CI run (make test) was
-not repeated for this change. Rows 12 to 14, drawn later in the recorder,
-come from make mutation-run at commit 09ca1d0 on main at 9f4e816, which took
-638 s, 437 s of them for the checks without a fault. system-sim alone took
-262 s of these, and top-trace-sim 12 s.
+Table 9.2 gives every row with the result of mutation-run in the
+clean-clone CI of commit 6ae71d2, beside the other targets at -j4, and each
+line as the run found it. Its checks took 574 s, 178 s of them without a
+fault, and the time of each row is that of its checks up to the first
+report. The checks that reported each fault come from a run with
+--every-check at the same commit, alone with a netlist build, which took
+1,561 s, system-sim 210 s of them without a fault.
 
 .. table:: Table 9.2 Planted-fault rows
 
    ====  ===============================================  ========================  =========================  ========
    Row   Fault                                            Check                     Reported by                Time (s)
    ====  ===============================================  ========================  =========================  ========
-   1     constraints/top.lpf line 33, mdc moved to a      ci-pins-elaborated        ci-pins-elaborated         5
+   1     constraints/top.lpf line 33, mdc moved to a      ci-pins-elaborated        ci-pins-elaborated         6
          site of another bank
-   2     engine_matcher.sv line 352, invert-condition     engine-test,              both                       18
+   2     engine_matcher.sv line 352, invert-condition     engine-test,              both                       32
                                                           verification-core
-   4     staging.sv line 180, invert-condition on the     staging-tb,               both                       10
+   4     staging.sv line 180, invert-condition on the     staging-tb,               both                       21
          parity of a reader 1 lane                        verification-core
-   5     decoder_offsets.sv line 108, equal-to-unequal    decoder-sim,              both                       24
+   5     decoder_offsets.sv line 108, equal-to-unequal    decoder-sim,              both                       35
          on the zero 7-bit code                           verification-core
-   6     decoder_data.sv line 110, bit-zero-to-one        decoder-sim,              both                       24
+   6     decoder_data.sv line 110, bit-zero-to-one        decoder-sim,              both                       50
          on select_end                                    verification-core
    7     sdram_controller_port.sv line 120,               host-sim                  equivalent, not run
          invert-condition
-   8     sdram_controller_port.sv line 89,                host-sim                  host-sim                   22
+   8     sdram_controller_port.sv line 89,                host-sim                  host-sim                   53
          bit-zero-to-one on a credit during reset
-   9     adler32_byte.sv line 30, plus-to-minus           adler32-test,             adler32-test,              7
+   9     adler32_byte.sv line 30, plus-to-minus           adler32-test,             adler32-test,              16
                                                           decoder-zlib-sim,         verification-core-zlib
                                                           verification-core-zlib
-   10    decoder_fetch.sv line 208, unequal-to-equal      decoder-sim,              decoder-zlib-sim           26
+   10    decoder_fetch.sv line 208, unequal-to-equal      decoder-sim,              decoder-zlib-sim           57
          on the 78 01 header compare                      decoder-zlib-sim,
                                                           verification-core
-   11    decoder_adler.sv line 192, and-to-or on the      adler32-test,             decoder-zlib-sim,          33
+   11    decoder_adler.sv line 192, and-to-or on the      adler32-test,             decoder-zlib-sim,          77
          verdict strobe                                   decoder-zlib-sim,         verification-core-zlib
                                                           verification-core-zlib
-   12    trace_fifo.sv line 112, unequal-to-equal on      top-trace-sim,            both                       19
-         the block RAM fetch                              system-sim
+   12    trace_fifo.sv line 155, unequal-to-equal on      top-trace-sim,            both                       0
+         the registered fetch compare (waiting)           system-sim
    13    trace_writer.sv line 156, equal-to-unequal on    top-trace-sim,            equivalent, not run
          the discard count                                system-sim
-   14    trace_capture.sv line 373, or-to-and on the      top-trace-sim,            top-trace-sim              23
+   14    trace_capture.sv line 373, or-to-and on the      top-trace-sim,            top-trace-sim              35
          record choice's priority chain                   system-sim
    ====  ===============================================  ========================  =========================  ========
 
@@ -1617,10 +1619,10 @@ decoder_adler::
    lengths: FAIL cycle 18 job 00000000: decoder verdict with no job
 
 Neither row is equivalent. The rows run one after another with a build
-folder each, so the two rows add their own time to mutation-run, 59 s of the
-305 s of Table 9.2 (146 s of 596 s at commit 1ffcc0d, when every check of a
-row ran). make test runs mutation-run beside the other targets at -j4, so the
-CI time grows by that much only where mutation-run is the last target to end.
+folder each, so the two rows add their own time to mutation-run, 134 s of
+the 574 s of Table 9.2. make test runs mutation-run beside the other
+targets at -j4, so the CI time grows by that much only where mutation-run is
+the last target to end.
 
 Report lines seen on planted faults
 -----------------------------------
@@ -1830,7 +1832,10 @@ number of the first new row::
 
 Row 12 turns the FIFO's fetch condition around (unequal-to-equal on line
 112), so the block RAM is read when the queue is empty and not when it
-holds records. Row 13 makes the writer's discard state leave after one
+holds records. That compare now lies in the registered flag waiting (line
+155), which is taken from the next pointer values, and the row follows it
+there. The fault stops the trace bench at once on the simulation-only check
+beside the flag, which compares it with the pointer compare. Row 13 makes the writer's discard state leave after one
 record unless exactly one was planned (equal-to-unequal on line 156). Both
 checks passed on row 13 in a run with --every-check. The discard state is
 entered only when trace capture sends more records than the region holds,
@@ -1876,11 +1881,8 @@ record is never formed there, and only the trace bench reaches the fault.
 On row 12 the chip bench failed on the SDRAM model's refresh check after a
 long run, and the path from the fault to that check was not traced.
 
-The recorder rows bring top-trace-sim and system-sim into mutation-run,
-which took 638 s at commit 09ca1d0 against 305 s at 8cb447b. The run of the
-two checks without a fault takes 274 s of the growth, nearly all of it the
-model library, the chip bench's build and its 15 tests. Rows 12 and 14 take
-19 s and 23 s, because top-trace-sim reports both and system-sim then does
-not run. make test runs mutation-run beside the other targets at -j4, so
-the CI time grows only where mutation-run is the last target to end. make
-test was not run for this change.
+top-trace-sim reports rows 12 and 14, so system-sim reaches no row and
+mutation-run does not run it. In the clean-clone CI of 6ae71d2 the checks of
+mutation-run took 574 s, 0 s of them for row 12 and 35 s for row 14.
+make test runs mutation-run beside the other targets at -j4, so its time
+counts in full only where it is the last target to end.

@@ -53,19 +53,12 @@ d28cb2c (`runs/release-1.1`) and release 1.0 is commit af86b6d
 (`runs/release-1.0`). What is not met is listed under Known issues.
 
 The test command is `make test`, which `.ci/run` calls on a clean clone
-after installing what it needs. On commit 75fc2f1 it passed all 120
-checks in 19 min 15 s from a clean clone with an empty HOME, on a machine
-loaded by a full run and the release runs. On 1704e1f, with the RTL of
-79514ae and the new chip tests, it passed all 120 checks in 48 min 31 s
-from a clean clone with an empty HOME, on a machine loaded by the sign-off
-runs; row 12 of the mutation table took 867 s of that, because only the
-chip bench reports its catch. `formal-read-share` and
-`formal-read-share-plant` were added in 8b43004, which brings the list to
-122 checks; they need sby, yosys-smtbmc and yices-smt2, which `.ci/run`
-requires from the machine image. On f673b58, with the RTL of 84b9e10 and
-the run record of `runs/full-84b9e10`, CI passed all 122 checks in
-52 min 23 s from a clean clone with an empty HOME, with no other run on
-the machine.
+after installing what it needs. On commit 6ae71d2 it passed all 122 checks
+in 21 min 38 s from a clean clone with an empty HOME, with no other run on
+the machine (`runs/ci-time`), which is 1 min 38 s over the twenty-minute
+aim (known issue 11). `formal-read-share` and `formal-read-share-plant`
+need sby, yosys-smtbmc and yices-smt2, which `.ci/run` requires from the
+machine image.
 
 | Command | What it does | Where |
 |---|---|---|
@@ -73,7 +66,7 @@ the machine.
 | `make full-run` | whole design with the stock `synth_ecp5 -nowidelut` (or `FULL_SYNTH_SCRIPT=flow/synth_quick.tcl`), host and SDRAM placement regions, nextpnr-ecp5 static placer on seeds 1 (committed) to 4 side by side, timing, hold, crossing, region, link and pin checks, the ten worst setup endpoints per clock from nextpnr's SDF, placement picture, bitstream from seed 1 | outside CI, 50 minutes to about 3 hours on a shared machine |
 | `make full` | every run outside CI, each rebuilt from committed files: `full-run`, the full-length and long runs, the netlist smoke test and its plant, `model`, `coverage-all`, the units alone and the model's rate tables | outside CI, several hours |
 | `make verification-core-full` | full-length core runs in Verilator on every corpus class, the mix and the short-job set, beside the model's rates (`verification-core-full-zlib` for zlib jobs) | outside CI, under 2 minutes |
-| `make system-netlist` | the chip smoke tests (raw and zlib) on the synthesized netlist | outside CI, 16 to 23 minutes |
+| `make system-netlist` | the chip smoke tests (raw and zlib) on the synthesized netlist | outside CI, 16 to 24 minutes |
 | `make coverage-all` | procedural line and continuous assignment coverage of the whole RTL over the merged Verilator benches, listed by unit | outside CI |
 | `make formal-read-share` | SymbiYosys proof of read_share against the reader 1 rule of the contention table, with its cover points (`formal-read-share-plant`: block served before a waiting feed) | CI |
 | `make model` | the Murphi models (link in order, link jobs and link results with reordering, tracker) and their thirteen planted protocol bugs | outside CI, 147 s with `-j6` at 4ff4a3e |
@@ -124,7 +117,7 @@ it was made from.
 | Retry deadlock state reached in the core and survived | every entry held by a failed job while every engine holds a waiting first attempt, all 40 records returned; a core copy with the plan's first retry rules stops there | met | `runs/core-tests` (retry_deadlock, verification-deadlock-plant in CI) |
 | Six done events in one cycle with short jobs behind | done_burst reaches the burst, the tracker holds two done events per engine, a single holding place is caught (it lost events before) | met | `runs/core-tests`, 5e44a53 |
 | Link and tracker protocols model-checked | the link in order and, one direction at a time, with two frames in flight in any order (4.39, 1.01 and 3.74 million states with acknowledgements taken up to the furthest unit sent), every counterexample a chip test; the tracker with the RTL's event gaps, its registered record offer and error records at 2 entries and 5 jobs (4.42 million states with the 7-cycle record); thirteen planted bugs caught, the dispatcher-ahead plant among them | met, with the cuts listed | `runs/model-murphi`, ccaf0a4 and 4410501; `make model` passed at 4ff4a3e (147 s with `-j6`) and at 84b9e10 |
-| Planted faults caught by CI | every row of `mutation/table.tsv` caught (rows 1, 2, 4, 5, 6, 8, in the zlib logic row 9 in the Adler-32 byte unit and rows 10 and 11 in the decoder's header compare and verdict, in the recorder row 12 in the trace FIFO's registered compare and row 14 in trace capture), rows 7 and 13 listed equivalent; every lint, synthesis, packing, out-of-context, smoke, pin, coverage-record, worst-path and read_share proof check also fails once on its own planted input | met | `make mutation-run` and the plant targets in CI, 1704e1f and f673b58 (clean clone); row 12 is caught by system-sim's compare assertion (top-trace-sim stops on the same assertion but prints no report line that mutate.py reads) |
+| Planted faults caught by CI | every row of `mutation/table.tsv` caught (rows 1, 2, 4, 5, 6, 8, in the zlib logic row 9 in the Adler-32 byte unit and rows 10 and 11 in the decoder's header compare and verdict, in the recorder row 12 in the trace FIFO's registered compare and row 14 in trace capture), rows 7 and 13 listed equivalent; every lint, synthesis, packing, out-of-context, smoke, pin, coverage-record, worst-path and read_share proof check also fails once on its own planted input | met | `make mutation-run` and the plant targets in CI, 6ae71d2 (clean clone); row 12 is reported by top-trace-sim's stop on the trace FIFO's compare check |
 | Bitstream packs | ecppack of seed 1 | met | `runs/full-84b9e10`, 84b9e10 (RTL of main) |
 | zlib jobs bit-exact to the model, every zlib record inflated by Python's zlib | the CI scenarios with raw and zlib jobs mixed, zlib_edges and zlib_faults (retry after an Adler-32 fault, stored fallback): 353 records inflated, 0 failures; decoder bench on every zlib case; chip bench zlib_mix and zlib_line_rate (118.66 MB/s of zlib jobs), and 300 random blocks as zlib jobs at 118.69 MB/s of jobs and 119.76 MB/s of results, every record once and bit-exact | met in Verilator | `verification-core-zlib`, `decoder-zlib-sim`, `system-zlib` in CI, 72b8460; `system-zlib-long` in `runs/release-2.0`; `runs/zlib-tests` |
 | zlib jobs at 6.0000 B/cycle at the core, decoder at pace | 6.0000 B/cycle and 0 lost cycles on every class and the short zlib sets (6.0001 on the short mix), decoder over its occupancy 7.2022, 7.6205, 7.3963 and 6.1196, 6.0950, 6.1689, equal to the model | met in Verilator | `runs/release-2.0`, 72b8460; `runs/zlib-tests` |
@@ -221,7 +214,12 @@ it.
    the synthesis plants use a construct that fails at elaboration. The
    top-clocks-pnr plants edit copies of its log and configuration, and the
    chip core_reset plants are forced from the bench. Row 7 of the table was
-   drawn from simulation-only code and is listed equivalent.
+   drawn from simulation-only code and is listed equivalent. top-trace-sim
+   reports both recorder rows, so system-sim, named after it, runs on them
+   only with --every-check. top-sdram-sim does not read the FATAL line with
+   which Icarus stops on a $fatal check of sdram_controller.sv, so a fault
+   stopped there would count as a check that could not run; no row lies in
+   that file.
 9. **zlib choices.** A zlib attempt whose output differs from staging fails
    with MISMATCH (10), and ADLER (0F) only when the output matches and the
    trailer does not (`runs/zlib-codes`); a two-byte zlib stream fails as
@@ -246,6 +244,15 @@ it.
     release's link check counted the driving flop's clock to output twice;
     mended in full_check.py, the worst link path of the release's reports is
     4.66 ns, not 5.05.
+11. **CI time and folders.** The clean-clone CI of 6ae71d2 took 21 min
+    38 s, 1 min 38 s over the twenty-minute aim. Its targets' recipe time
+    adds up to 4,412 s, or 18 min 23 s over four jobs, and the rest comes
+    from the order in which make starts them. In a timed run the last
+    target, core-smoke-plant, started at 1,130 s of 1,262 s
+    (`runs/ci-time`). core-smoke-plant writes its planted dumps to
+    /core-smoke, outside the build folder, because its folder is set before
+    the plant folder's variable is defined, so two CI runs on one machine
+    would share those files.
 
 ## Layout
 
