@@ -68,7 +68,9 @@ Clean clones, `make -k -j4 test`, no other run on the machine:
 
 After the fix the last target to end was core-smoke-plant (1,130 s to
 1,262 s). The recipe time spread over four jobs is 1,103 s, so the rest of
-the 1,262 s is the order in which make starts the targets.
+the 1,262 s is the order in which make starts the targets. The smoke bench
+was built by 92 s, but make started core-smoke at 974 s and its plant
+after it.
 
 With `--every-check` at 6ae71d2, mutation-run caught every row in 1,561 s.
 system-sim took 210 s without a fault, reported row 12 on the same compare
