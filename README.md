@@ -53,10 +53,11 @@ d28cb2c (`runs/release-1.1`) and release 1.0 is commit af86b6d
 (`runs/release-1.0`). What is not met is listed under Known issues.
 
 The test command is `make test`, which `.ci/run` calls on a clean clone
-after installing what it needs. On commit 6ae71d2 it passed all 122 checks
-in 21 min 38 s from a clean clone with an empty HOME, with no other run on
-the machine (`runs/ci-time`), which is 1 min 38 s over the twenty-minute
-aim (known issue 11). `formal-read-share` and `formal-read-share-plant`
+after installing what it needs. On commit 8cb6f80 it passed all 122 checks
+in 20 min 40 s from a clean clone with an empty HOME, with `system-long`
+and `system-zlib-long` running beside it for its first six minutes, and on
+6ae71d2 in 21 min 38 s with no other run on the machine (`runs/ci-time`).
+Both are over the twenty-minute aim (known issue 11). `formal-read-share` and `formal-read-share-plant`
 need sby, yosys-smtbmc and yices-smt2, which `.ci/run` requires from the
 machine image.
 
@@ -244,8 +245,9 @@ it.
     release's link check counted the driving flop's clock to output twice;
     mended in full_check.py, the worst link path of the release's reports is
     4.66 ns, not 5.05.
-11. **CI time and folders.** The clean-clone CI of 6ae71d2 took 21 min
-    38 s, 1 min 38 s over the twenty-minute aim. Its targets' recipe time
+11. **CI time and folders.** The clean-clone CI took 20 min 40 s at
+    8cb6f80 and 21 min 38 s at 6ae71d2, over the twenty-minute aim by up to
+    1 min 38 s. Its targets' recipe time
     adds up to 4,412 s, or 18 min 23 s over four jobs, and the rest comes
     from the order in which make starts them. In a timed run the last
     target, core-smoke-plant, started at 1,130 s of 1,262 s

@@ -76,7 +76,13 @@ With `--every-check` at 6ae71d2, mutation-run caught every row in 1,561 s.
 system-sim took 210 s without a fault, reported row 12 on the same compare
 check in 128 s and passed on row 14, as before. `make system-netlist`, whose
 bench holds the same tests, passed smoke and zlib_smoke in 1,455 s beside
-that run, 17 minutes of it the netlist bench's build.
+that run, 17 minutes of it the netlist bench's build. On 8cb6f80,
+`make system-long system-zlib-long` passed parity_abort, line_rate_long and
+zlib_line_rate_long in 355 s, and their logs are the same, line for line
+apart from the simulator's wall and CPU times, as those of the sign-off of
+84b9e10, whose RTL is the same. The clean-clone CI of 8cb6f80, whose
+changes since 6ae71d2 are in the documents only, passed all 122 checks in
+20 min 40 s with those two targets running beside it for 355 s.
 
 ## Not checked
 
