@@ -54,7 +54,9 @@ that could not run, and the row waited for system-sim (1,037 s).
 
 ## Figures
 
-Clean clones, `make -k -j4 test`, no other run on the machine:
+Clean clones, `make -k -j4 test`, with no other run on the machine apart
+from three runs of mutate.py on row 12, each under a minute, beside the
+timed run before the fix:
 
 | | 354c8ca (before) | 6ae71d2 (after) |
 |---|---|---|
@@ -87,5 +89,5 @@ changes since 6ae71d2 are in the documents only, passed all 122 checks in
 ## Not checked
 
 The 75fc2f1 build ran beside the `-ftime-report` compile, so its 349 s is
-for a loaded machine. The raw recipe log of the run before the fix was not
+for a machine with one other compile. The raw recipe log of the run before the fix was not
 kept, and the table above gives the figures read from it during the work.
