@@ -57,9 +57,9 @@ after installing what it needs. On commit 8cb6f80 it passed all 122 checks
 in 20 min 40 s from a clean clone with an empty HOME, with `system-long`
 and `system-zlib-long` running beside it for its first six minutes, and on
 6ae71d2 in 21 min 38 s with no other run on the machine (`runs/ci-time`).
-Both are over the twenty-minute aim (known issue 11). `formal-read-share` and `formal-read-share-plant`
-need sby, yosys-smtbmc and yices-smt2, which `.ci/run` requires from the
-machine image.
+Both are over the twenty-minute aim (known issue 11). `formal-read-share`
+and `formal-read-share-plant` need sby, yosys-smtbmc and yices-smt2, which
+`.ci/run` requires from the machine image.
 
 | Command | What it does | Where |
 |---|---|---|
@@ -247,11 +247,10 @@ it.
     4.66 ns, not 5.05.
 11. **CI time and folders.** The clean-clone CI took 20 min 40 s at
     8cb6f80 and 21 min 38 s at 6ae71d2, over the twenty-minute aim by up to
-    1 min 38 s. Its targets' recipe time
-    adds up to 4,412 s, or 18 min 23 s over four jobs, and the rest comes
-    from the order in which make starts them. In a timed run the last
-    target, core-smoke-plant, started at 1,130 s of 1,262 s
-    (`runs/ci-time`). core-smoke-plant writes its planted dumps to
+    1 min 38 s. In a timed run of 6ae71d2 the targets' recipe time adds
+    up to 4,412 s, or 18 min 23 s over four jobs, and the rest comes from
+    the order in which make starts them. The last target, core-smoke-plant,
+    started at 1,130 s of 1,262 s (`runs/ci-time`). core-smoke-plant writes its planted dumps to
     /core-smoke, outside the build folder, because its folder is set before
     the plant folder's variable is defined, so two CI runs on one machine
     would share those files.
